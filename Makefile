@@ -1,0 +1,70 @@
+# Build and test targets for the PRACH extraction prototype.
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+BUILD := build
+STAGE := scripts/run_stage.sh
+export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
+
+# SOURCES
+CORE_RTL   := $(sort $(wildcard rtl/core/*.v))
+CORE_LIB   := $(sort $(wildcard rtl/core/lib/*.v))
+FPGA_LIB   := $(sort $(wildcard rtl/fpga/lib/*.v))
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+UNIT_RTL   := $(sort $(wildcard rtl/link/*.v rtl/bridge/*.v rtl/host/*.v rtl/eth/*.v))
+FPGA_RTL   := $(sort $(wildcard rtl/fpga/*.v))
+TABLES     := $(sort $(wildcard rtl/core/tables/*))
+TOP_RTL    := $(FPGA_LIB) $(COMMON_RTL) $(CORE_RTL) $(UNIT_RTL) $(FPGA_RTL)
+TB_MODELS  := $(sort $(wildcard tb/models/*.v))
+LPF        := constraints/prach_top.lpf
+
+DEVICE := --85k --package CABGA554 --speed 7
+SEED ?= 1
+PLACER ?= static
+
+.PHONY: test lint model-test sim synth pack pnr ooc model mutants clean
+
+# CI SET
+test: lint model-test sim synth pack mutants
+
+lint:
+	$(PYTHON) scripts/lint_core.py
+	$(PYTHON) scripts/check_pins.py
+	bash scripts/lint_rtl.sh
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+sim:
+	bash tb/run_tb.sh ci
+
+sim-full:
+	bash tb/run_tb.sh full
+
+# SYNTHESIS AND PACKING
+synth:
+	mkdir -p $(BUILD)/synth
+	$(STAGE) synth "$(TOP_RTL) $(TABLES) flow/synth.tcl" "$(BUILD)/synth/prach_top.json" \
+	  yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+
+pack: synth
+	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh" "$(BUILD)/pack/report.json" \
+	  bash flow/pack.sh
+
+# PLACE AND ROUTE (outside CI)
+pnr: synth
+	SEED=$(SEED) PLACER=$(PLACER) bash flow/pnr.sh
+
+ooc:
+	bash flow/ooc.sh
+
+# FORMAL PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C murphi
+
+mutants:
+	$(PYTHON) scripts/mutants.py run
+
+clean:
+	rm -rf $(BUILD)/*

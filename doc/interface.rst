@@ -1,0 +1,488 @@
+Interfaces
+==========
+
+This document fixes what is seen at the device pins, at the host registers and at the boundaries
+between units. The specification derives the sizes behind it. Where two requests can meet on one
+address or resource, the outcome is given here, or the order is stated to be free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Frequency
+     - Source
+     - Reset
+   * - ``clk_link_edge``
+     - 245.76 MHz
+     - ``lnk_clk_p`` (PCLKT6_0) through ECLKSYNCB
+     - none (gearing only)
+   * - ``clk_link``
+     - 122.88 MHz
+     - CLKDIVF /2 of the edge clock
+     - ``rst_link_n``
+   * - ``clk_mem``
+     - 122.88 MHz
+     - system PLL, 30.72 MHz x 24 / 6
+     - ``rst_mem_n``
+   * - ``clk_mem_rd``
+     - 122.88 MHz, fixed phase
+     - system PLL
+     - shares ``rst_mem_n``
+   * - ``clk_core``
+     - 49.152 MHz
+     - system PLL, 30.72 MHz x 24 / 15 (the core clock divider's mapping)
+     - ``rst_core_n``
+   * - ``clk_host``
+     - 60 MHz
+     - ``usb_clkout`` through the LRC PLL
+     - ``rst_host_n``
+   * - ``clk_eth_tx``, ``clk_eth_tx90``
+     - 125 MHz, 0 and 90 degrees
+     - ``eth_refclk`` through the ULC PLL
+     - ``rst_eth_n``
+   * - ``clk_eth_rx``
+     - 125 MHz
+     - ``eth_rxc``
+     - ``rst_ethrx_n``
+
+Every reset is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. The sources are the reset button and the lock of the PLL feeding the domain for every
+domain, the clock-loss detector for ``rst_link_n``, and the host soft-reset register (``TOP_RESET``)
+for each domain alone. A crossing whose either side is in reset is reset as a whole, and both of
+its sides report not ready until both releases have been seen.
+
+Sample link
+-----------
+
+Lanes and bit order
+~~~~~~~~~~~~~~~~~~~
+
+Each link frame lasts one 30.72 MHz sample period and carries 16 bits on each of the nine lanes,
+most significant bit first. The forwarded clock runs at 245.76 MHz and data is sampled on both
+edges (491.52 Mb/s per lane).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Contents
+   * - 2a (a = 0 to 3)
+     - in-phase sample of antenna a, 16 bits two's complement, scrambled
+   * - 2a + 1
+     - quadrature sample of antenna a, 16 bits two's complement, scrambled
+   * - 8
+     - header, not scrambled
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:13
+     - ``sync``
+     - always ``3'b110``
+   * - 12:6
+     - ``seq``
+     - frame position in the radio frame, modulo 128
+   * - 5
+     - ``marker``
+     - 1 on the frame that holds sample 0 of a 10 ms radio frame
+   * - 4
+     - ``pos``
+     - one bit of the position word, see below
+   * - 3:0
+     - ``check``
+     - CRC-4, polynomial x^4 + x + 1, initial value 0, over bits 15:4 most significant first
+
+A radio frame holds 307,200 link frames, a multiple of 128, so ``seq`` is the low seven bits of the
+frame position ``fpos`` and ``marker`` is set exactly when ``fpos`` is 0.
+
+Position word
+~~~~~~~~~~~~~
+
+The frames of each group of 32 (``seq[4:0]`` from 0 to 31) carry one 32-bit position word in their
+``pos`` bits, most significant bit in the frame with ``seq[4:0] = 0``. The word is
+``{sfn[9:0], group[13:0], crc8[7:0]}``, where ``group`` is ``fpos / 32`` of the group's first frame
+(0 to 9,599), ``sfn`` is the system frame number and ``crc8`` is the CRC-8 with polynomial
+x^8 + x^2 + x + 1, initial value 0, over the 24 bits before it. A receiver therefore knows the
+absolute frame position 32 frames (about 1 us) after lock, without waiting for a marker.
+
+Scrambler
+~~~~~~~~~
+
+The payload of a frame with sequence count ``seq`` is XORed with 128 bits of PRBS15
+(x^15 + x^14 + 1). The generator is a Fibonacci register ``s[14:0]`` loaded with
+``{seq[6:0], 8'hA5}`` at the start of each frame. Each step outputs ``s[14]`` and shifts in
+``s[14] ^ s[13]`` at bit 0. Output bit ``16 l + i`` scrambles bit ``i`` in time order (bit 15 first)
+of lane ``l``. The descrambler needs only the frame's own ``seq``, so it is locked whenever the
+header is.
+
+Frame judgement and lock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All lanes share one bit slip (0 to 3) and one beat phase (0 to 3), found on lane 8. A frame is
+emitted on the link clock cycle in which its fourth beat is received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - good header
+     - ``sync`` and ``check`` correct and ``seq`` equal to the expected count
+   * - lock
+     - 4 consecutive good headers at one slip and phase (``LOCK_GOOD``)
+   * - loss of lock
+     - 4 consecutive bad headers (``LOSS_BAD``)
+   * - bad frame in lock
+     - written with zero samples and ``err`` set, at its own position
+   * - frames missed while hunting
+     - zero-filled on relock if at most 32 (``ZF_MAX``), else the window is aborted
+
+The frame position counter ``fpos`` runs on through bad headers while locked. A good position word
+whose value differs from the counter reloads the counter and increments ``LNK_POS_ERR``. After a
+relock the counter is invalid until the next good position word, and no window opens while it is
+invalid.
+
+Capture window and grant
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory domain arms the link ahead of time with the level ``arm_req``. While ``arm_req`` is high
+its schedule fields are stable (start frame position, radio frame period and offset, window length
+in frames, occasion number). The link opens a window by itself at the first frame whose ``fpos``
+and ``sfn`` match the armed schedule, provided its synchronized ``arm_req`` is high there. Frame n
+of the occasion is therefore always the first frame of the window, whatever the phase of the two
+clocks. An occasion start that finds ``arm_req`` low is counted as dropped with cause busy.
+
+The memory domain withdraws an arm by lowering ``arm_req``. When the link sees ``arm_req`` fall it
+writes one ``disarm`` entry into capture FIFO A, after the end of any window it has open. The
+memory domain treats the arm as withdrawn only when it reads that entry, so a window that opened
+just before the withdrawal is always captured, because its ``sow`` is ahead of the ``disarm`` in
+the same FIFO. A reset of either side of the capture FIFO also ends the arm, and the memory domain
+sees it as the crossing's reset. A window that the link opens sets ``arm_ack``, which is only a
+status bit for the registers.
+
+Capture stream (link to memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two asynchronous FIFOs with Gray-coded pointers, one per SDRAM, 512 entries each, written by the
+link and read in ``clk_mem``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``data``
+     - 64
+     - ``{I(a), Q(a), I(a+1), Q(a+1)}``, antennas 0 and 1 for FIFO A, 2 and 3 for FIFO B
+   * - ``sow``
+     - 1
+     - first frame of the window (frame n)
+   * - ``eow``
+     - 1
+     - last frame of the window
+   * - ``err``
+     - 1
+     - frame failed its header check and carries zero samples
+   * - ``gap``
+     - 6
+     - zero frames to insert before this frame (short loss of lock)
+   * - ``abort``
+     - 1
+     - window aborted (long loss or lost clock), no data, ends the window
+   * - ``disarm``
+     - 1
+     - the link has seen ``arm_req`` low, no data (FIFO A only)
+
+Pin-to-FIFO latency is a fixed number of link cycles plus the bit slip, so it varies by less than
+one link cycle across resets and relocks. The zero frames of a ``gap`` are written to SDRAM by the
+memory side, so the link never delays a frame.
+
+SDRAM
+-----
+
+Each SDRAM holds one window. Sample word ``w`` of a window is at word address
+``2 f + s`` for frame ``f`` and antenna ``s`` of the chip (0 or 1). A word is
+``{I[15:0], Q[15:0]}``. The word address maps to column ``A[8:0]``, bank ``A[10:9]`` and row
+``A[23:11]``. A format 1 window fills 184,320 words of the 16M. Host-loaded sample files use the
+same layout and region.
+
+Replay stream (memory to core)
+------------------------------
+
+One asynchronous FIFO per FFT lane, read in ``clk_core``, one word per sample, the two antennas of
+the lane interleaved (antenna 0 of the lane first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``data``
+     - 32
+     - ``{I[15:0], Q[15:0]}``
+   * - ``ant``
+     - 1
+     - antenna within the lane
+   * - ``sow``
+     - 1
+     - first word of a replay pass
+   * - ``eow``
+     - 1
+     - last word of a replay pass
+   * - ``pass``
+     - 1
+     - 0 for the whole window, 1 for the second pass over ``[p2_start, p2_start + p2_len)`` frames
+
+Window descriptor
+~~~~~~~~~~~~~~~~~
+
+Sent from the memory to the core domain with a request and acknowledge handshake before the first
+replay word of a window. It is the schedule latched at arm plus what the capture found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``occasion``
+     - 32
+     - occasion number
+   * - ``sfn``
+     - 10
+     - system frame number of frame n
+   * - ``subframe``
+     - 4
+     - subframe of frame n
+   * - ``format``
+     - 2
+     - 0 or 1 (2 and 3 are never captured)
+   * - ``band_start``
+     - 11
+     - first bin of the 72-bin PRACH band, two's complement (bins 1,024 to 2,047 are negative)
+   * - ``h_bank``
+     - 1
+     - correction coefficient bank for this window
+   * - ``win_len``
+     - 17
+     - window length in frames
+   * - ``p2_start``, ``p2_len``
+     - 17, 17
+     - second pass range in frames (``p2_len`` 0 for none)
+   * - ``link_err``
+     - 16
+     - frames zero-filled or with bad headers in this window
+   * - ``source``
+     - 1
+     - 0 live capture, 1 host-loaded file
+
+Core numeric formats
+--------------------
+
+FFT lane
+~~~~~~~~
+
+Decimation in frequency, radix-2^2, 2,048 points, natural-order input, bit-reversed output. Input
+samples are 16-bit, sign-extended to the 18-bit datapath. The first stage is radix-2 on halves of
+1,024 and is followed by a general multiply by ``W_2048^j`` on the lower half (``j`` the position
+in the half). Then five radix-2^2 stage pairs work on blocks of ``L`` = 1,024, 256, 64, 16 and 4
+(quarter ``Q = L/4``):
+
+* stage A, on ``x[n]`` and ``x[n + 2Q]`` (``n`` in the first half of the block): top ``a + b``,
+  bottom ``a - b``, and the bottom is multiplied by ``-j`` when ``n`` lies in the block's second
+  quarter;
+* stage B, on ``x[n]`` and ``x[n + Q]`` within each half: top ``a + b``, bottom ``a - b``;
+* then element ``qQ + j0`` of the block (``q`` 0 to 3) is multiplied by ``W_L^(j0 r(q))`` with
+  ``r = (0, 2, 1, 3)``. There is no multiply after the pair with ``L = 4``.
+
+Stages are numbered 0 (the radix-2 stage) to 10. Stages 0 and 1 keep the full sum. Stages 2 to 10
+halve it, rounding half up, ``(v + 1) >>> 1``. Every stage output is saturated to 18 bits. The
+overall gain is therefore 1/512. Twiddles are 18-bit, ``round(2^16 cos)`` and
+``round(-2^16 sin)`` (half away from zero). A complex multiply forms both 36-bit sums of two
+products exactly, then rounds with ``(p + 2^15) >>> 16`` and saturates to 18 bits. Output bin ``b``
+appears at position ``bitrev11(b)``.
+
+The lane transforms 2,048-sample windows taken from the replay stream at offsets given by the
+window list. Samples outside the window's mask ``[lo, hi)`` are replaced by zero at the input.
+
+Bins, tones and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bin ``b`` (0 to 2,047) is frequency ``b`` x 15 kHz for ``b < 1024`` and ``(b - 2048)`` x 15 kHz
+otherwise. Preamble tone ``k`` (0 to 838) has the absolute tone number
+``k_abs = 12 band_start + 7 + k`` in steps of 1.25 kHz. The bin buffer keeps ``NB`` bins from
+``band_start - BM`` upwards. Accumulator tone ``u`` (0 to ``KA - 1``) has
+``k_abs = 12 band_start + 7 - UM + u``. ``NB``, ``BM``, ``KA``, ``UM``, ``J`` and ``W`` are set by
+the chosen combine and correction structure and given in the specification.
+
+Combine
+~~~~~~~
+
+For every transformed window ``w`` of the window list, every accumulator tone ``u`` and every tap
+``j`` from 0 to ``J - 1``:
+
+* tap bin ``b = floor(k_abs / 12) - J/2 + 1 + j``;
+* phasor ``P`` = ``round(2^16 exp(-j 2 pi p / 24576))`` with ``p = (k_abs t_w) mod 24576``, where
+  ``t_w`` is the window's start relative to the sequence start in samples;
+* weight ``C[class(w)][k_abs mod 12][j]``, 18-bit complex, value ``C / 2^16``;
+* coefficient ``c = sat18((P C + 2^15) >>> 16)``, complex;
+* product ``((c X[b]) + 2^13) >>> 14`` for each component;
+* ``acc[u] += product``, 32-bit two's complement per component.
+
+The bins of one window, and the updates of one tone, are issued in increasing order. The
+accumulators of a window start at zero.
+
+Block exponent and correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last window of a grid, ``e`` is the smallest value from 0 to 14 for which every
+component of every ``acc >>> e`` of that antenna fits 18 bits signed, and the mantissa is
+``m = acc >>> e``. The correction forms, for each preamble tone ``k``,
+``s[k] = sum over t < W of H[bank][rowclass(k)][t] m[k + UM - W/2 + t]`` exactly, then
+``grid[k] = sat16((s + 2^(SH - 1)) >>> SH)`` per component. ``H`` is 18-bit complex.
+
+The grid header's exponent is ``E = e + SH - 9``, so a grid value times ``2^E`` is the direct
+24,576-point DFT of the input samples, in input LSBs.
+
+Grid output
+-----------
+
+Each antenna's grid leaves in three UDP/IPv4 frames of 280, 280 and 279 tones. Ethernet II,
+IPv4 without options (DF set, TTL 64, header checksum computed), UDP checksum 0. Addresses and
+ports come from the Ethernet registers. All multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - magic ``0x5047``
+   * - 2
+     - 1
+     - version, 1
+   * - 3
+     - 1
+     - part (0 to 2)
+   * - 4
+     - 4
+     - occasion number
+   * - 8
+     - 2
+     - system frame number
+   * - 10
+     - 1
+     - subframe
+   * - 11
+     - 1
+     - format
+   * - 12
+     - 1
+     - antenna
+   * - 13
+     - 1
+     - exponent ``E``, signed
+   * - 14
+     - 2
+     - flags: bit 0 link errors in window, bit 1 zero-filled frames, bit 2 drops since last grid,
+       bit 3 grid saturated, bit 4 host-loaded source
+   * - 16
+     - 2
+     - first tone
+   * - 18
+     - 2
+     - tone count
+   * - 20
+     - 2
+     - band start bin, signed
+   * - 22
+     - 2
+     - drop count (running, modulo 2^16)
+   * - 24
+     - 2
+     - link error count of the window
+   * - 26
+     - 6
+     - zero
+   * - 32
+     - 4 per tone
+     - I then Q, 16-bit signed
+
+Host protocol
+-------------
+
+The host talks over the 8-bit USB FIFO. Every command gets exactly one response. Fields are
+big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Host sends
+     - Device answers
+   * - write
+     - ``0x01``, address (4), data (4)
+     - ``0x81``, status
+   * - read
+     - ``0x02``, address (4)
+     - ``0x82``, status, data (4)
+   * - block write
+     - ``0x03``, address (4), count (2), count words of 4 bytes
+     - ``0x83``, status
+   * - block read
+     - ``0x04``, address (4), count (2)
+     - ``0x84``, status, count words of 4 bytes
+
+Status 0 is success, 1 a time-out or a target domain in reset, 2 an unmapped address, 3 an unknown
+command (the device then discards bytes until the FIFO is empty). A block access to a data port
+address repeats that address, and to any other address increments it. A block read that fails
+returns its count of words as zero with the failing status.
+
+An access to a domain that is in reset, or enters reset during the access, completes with status 1
+within 256 host clock cycles, and later commands are served normally.
+
+Register map
+------------
+
+Bits 31:28 of the address select the target, bits 15:0 the register (32-bit words, byte
+addresses in steps of 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Domain
+     - Contents
+   * - 0
+     - host
+     - identity, soft resets, clock and lock status, drop counters copy
+   * - 1
+     - link
+     - lock state, slip and phase, error counters, latency probe
+   * - 2
+     - memory
+     - schedule shadow, bridge state, drop counters, sample load, SDRAM settings
+   * - 3
+     - core
+     - window list, combine weights, correction coefficients, exponent and grid status
+   * - 4
+     - Ethernet TX and RX
+     - MAC and IP addresses, ports, frame counters
+   * - 5
+     - core
+     - trace control and trace store
+
+The registers of each target are listed in the specification under the unit that owns them.

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Each planted fault must make its model fail.
+set -uo pipefail
+cd "$(dirname "$0")"
+build=${BUILD:-../build/murphi}/planted
+mkdir -p "$build"
+failures=0
+
+plant() {
+  local model=$1 name=$2 pattern=$3 replacement=$4
+  local copy=$build/${model}_$name.m
+  if ! grep -qF -- "$pattern" "$model.m"; then
+    echo "planted $name: pattern not found in $model.m"; failures=$((failures + 1)); return
+  fi
+  python3 - "$model.m" "$copy" "$pattern" "$replacement" <<'PY'
+import sys
+source, copy, pattern, replacement = sys.argv[1:]
+text = open(source).read()
+open(copy, "w").write(text.replace(pattern, replacement, 1))
+PY
+  rumur --output "$copy.c" "$copy" >/dev/null && gcc -std=c11 -O2 -mcx16 -o "$copy.bin" "$copy.c" -lpthread || {
+    echo "planted $name: did not build"; failures=$((failures + 1)); return; }
+  timeout 300 "$copy.bin" > "$copy.log" 2>&1
+  if grep -q "error(s) found" "$copy.log" && ! grep -q "No error found" "$copy.log"; then
+    echo "planted $name: caught ($(grep -m1 -E 'failed|error "|assert' "$copy.log" | sed 's/^[[:space:]]*//'))"
+  else
+    echo "planted $name: NOT caught"; failures=$((failures + 1))
+  fi
+}
+
+# BRIDGE WINDOW PROTOCOL
+plant bridge_window arm_not_consumed "    link_armed := false;
+    link := LINK_OPEN;" "    link := LINK_OPEN;"
+plant bridge_window arm_before_ready '!cap_reset_link & !cap_reset_mem & link_req != arm_req' '!cap_reset_link & link_req != arm_req'
+plant bridge_window replay_before_disarm '      sdram_owner_capture := false;
+      seq := SEQ_WAIT_DISARM;' '      sdram_owner_capture := false;
+      seq := SEQ_REPLAY;
+      replay_step := 0;
+      replay_host := false;'
+
+if [ -f combine_pipeline.m ]; then
+  . ./planted_combine.sh
+fi
+
+[ $failures -eq 0 ] || { echo "$failures planted fault(s) not caught"; exit 1; }
+echo "all planted faults caught"
