@@ -1,0 +1,325 @@
+Bit-exact model
+===============
+
+The model is the Python package ``prach_model`` in ``model/``. It follows the core from the
+replay samples to the grid stream in integer NumPy (int64, vectorized over windows and antennas),
+and it writes the stimulus and expected files for the testbench. Float arithmetic is used only to
+build tables and test signals. It installs with ``pip install -e model`` or runs with
+``PYTHONPATH=model``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``fft``
+     - FFT lane, twiddle tables
+   * - ``combine``
+     - phasor ROM, bin selection, coefficients, products and accumulators
+   * - ``correction``
+     - block exponent, banded correction, header exponent
+   * - ``grid``
+     - the core from samples to grid records (``run_core``)
+   * - ``config``
+     - structure parameters and tables, frame timing, window lists
+   * - ``link``
+     - front-end frame stream, impairments, reference receiver
+   * - ``packets``
+     - grid payloads, Ethernet, IPv4 and UDP framing, grid rebuild
+   * - ``preamble``
+     - ``zc_preamble``, ``direct_dft``, ``evm_db``
+   * - ``crc``, ``sdram``, ``regs``
+     - CRC-4, CRC-8, CRC-32 and IPv4 checksum, SDRAM layout, register script
+   * - ``vectors``, ``tables``, ``golden``
+     - vectors, twiddle ROM files and FFT checksums
+
+FFT lane
+--------
+
+``fft.fft_lane`` takes rows of 2,048 samples and returns the 18-bit outputs in position order
+(position ``p`` holds bin ``bitrev11(p)``). ``fft.fft_bins`` gives natural order, and
+``trace=True`` returns every stage and multiplier output for debugging the RTL stage by stage.
+
+The interface leaves the order of halving, ``-j`` and saturation inside a stage open. The model
+uses one order for every butterfly stage:
+
+#. top ``a + b`` and bottom ``a - b`` at full width,
+#. on stages 2 to 10, ``(v + 1) >>> 1`` on each component,
+#. on the A stages, ``(re, im) -> (im, -re)`` for the bottom outputs in the block's second quarter,
+#. saturation to 18 bits.
+
+Note that a bottom output of ``-2^17`` that is turned by ``-j`` saturates to ``2^17 - 1``, and
+that halving before the turn rounds differently from halving after it.
+
+Every one of the 2,048 outputs of stage 0 and of the stages 2, 4, 6 and 8 passes its multiplier,
+including those whose twiddle is ``W^0`` (an exact multiply by ``2^16``). The five ROMs are
+written by ``python -m prach_model.tables --out rtl/core/tables``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - After stage
+     - Entries
+     - Entry ``e`` holds
+   * - ``fft_twiddle_0.hex``
+     - 0
+     - 2,048
+     - ``W_2048^0`` for ``e < 1024``, else ``W_2048^(e - 1024)``
+   * - ``fft_twiddle_1.hex`` to ``fft_twiddle_4.hex``
+     - 2, 4, 6, 8
+     - ``L`` = 1,024, 256, 64, 16
+     - ``W_L^(j0 r(q))`` with ``q = e / (L/4)``, ``j0 = e mod (L/4)``, ``r = (0, 2, 1, 3)``
+
+The ROM of a multiplier is addressed with the sample's index within the 2,048-point frame, modulo
+the table length. A word is 36 bits, ``{re[17:0], im[17:0]}``, nine hex digits per line after the
+first (comment) line.
+
+The lane matches ``numpy.fft.fft / 512`` to about 1.0 LSB rms and at most 4 LSB on random
+full-scale input. The tests allow 1.3 LSB rms and 6 LSB.
+
+Phasor ROM
+----------
+
+``combine.octant_table()`` gives ``round(2^16 exp(-j 2 pi p / 24576))`` for ``p`` from 0 to 3,072
+(the last entry is 45 degrees), and ``combine.phasor_from_octant`` rebuilds any phase from it. For
+``p = 6144 q + r``:
+
+* ``r <= 3072``: ``P = table[r]``,
+* ``r > 3072``: with ``(a, b) = table[6144 - r]``, ``P = (-b, -a)``,
+* then ``P`` is turned by ``-j`` ``q`` times.
+
+This rebuilds all 24,576 phasors exactly, which the tests check. The ROM images themselves are
+written from ``octant_table()`` by the combine's own table generator.
+
+Core path
+---------
+
+``grid.run_core(samples, windows, structure, descriptor)`` runs one grid. For each window list
+entry it takes samples ``[start, start + 2048)`` of the capture for all antennas, zeroes them
+outside ``[lo, hi)``, transforms them, keeps ``NB`` bins from ``band_start - BM``, and accumulates
+as in the interface (phasor, weights, coefficient, product, 32-bit wrap). Wrapping is applied once
+at the end, which gives the same result as wrapping on every update. The block exponent,
+correction and header exponent follow. The result holds every intermediate (bins, kept bins,
+accumulators, ``e``, mantissas) and one grid record per antenna with the header fields.
+
+The scale follows from the formats. The lane gain is 1/512 and a product carries
+``c X 2^16 / 2^14``, so ``acc`` is the direct transform divided by 128. The correction gives
+``m H / 2^SH`` with ``H`` read as ``H / 2^16``, so ``grid 2^(e + SH - 9)`` is the direct transform.
+A test tiles the sequence with twelve windows and gets the direct transform back to -55 dB.
+
+Structure and tables
+~~~~~~~~~~~~~~~~~~~~
+
+The structure is a JSON file (``config.Structure.load(path)``). Without a file the model uses a
+working default, chosen only so that the pipeline runs end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``J``, ``KA``, ``UM``
+     - 4, 896, 28
+     - taps per tone, accumulator tones, tone margin
+   * - ``NB``, ``BM``
+     - 96, 12
+     - bins kept, bin margin
+   * - ``W``, ``SH``
+     - 32, 18
+     - correction taps, correction shift
+   * - ``weights``
+     - one class, weight 1.0 on the nearest bin
+     - ``{"re", "im"}``, each ``[class][k_abs mod 12][j]``, 18-bit
+   * - ``h``
+     - one row, ``2^16`` on the centre tap ``W/2``
+     - ``{"re", "im"}``, each ``[rowclass][t]``, 18-bit
+   * - ``rowclass``
+     - all 0
+     - row class of each of the 839 tones
+   * - ``windows``
+     - lists ``"0"``, ``"1"`` and ``"short"``
+     - entries ``{pass, start, lo, hi, class, t_w}``
+
+The default ``SH`` is 18 because with ``SH = 16`` and a unit centre tap the grid is the 18-bit
+mantissa itself, which saturates 16 bits whenever ``e`` is above 0. The loader refuses a structure whose tap
+bins leave the bin buffer, whose correction taps leave the accumulators, or whose tables exceed
+18 bits or the limits (``J`` 1 to 8, ``KA`` 1,024, ``NB`` 128, ``W`` 64, 16 classes, 32 row
+classes, 64 windows).
+
+With the default sizes the taps of tone ``u`` reach bins ``band_start - 3`` to
+``band_start + 74``, so 9 of the 96 kept bins are spare on each side. The correction reads
+accumulator tones 12 to 881 of 896.
+
+Window lists
+~~~~~~~~~~~~
+
+``start`` is the sample (frame) within the captured window for both passes, and ``t_w`` is
+``start`` minus the sequence start, modulo 24,576. The capture begins at the subframe of the
+occasion.
+
+* Format 0 (``pusch_windows(0)``): the 12 PUSCH symbols that overlap the sequence
+  ``[3168, 27744)``, masked to it. They cover 22,976 of its 24,576 samples.
+* Format 1 (``pusch_windows(1)``): 23 symbols over ``[21024, 70176)``, covering 45,936 of 49,152.
+* Short (``short_windows()``): a 6,144-frame capture with the sequence start at 160, two
+  first-pass windows at 160 and 2,352 (the second with ``hi`` 1,500) and one second-pass window
+  at 1,264 with ``lo`` 256. It is loaded in the format 0 slot.
+
+The model puts no rule on overlap between windows of one pass.
+
+Sample link
+-----------
+
+``link.stream(samples, fpos0, sfn0, impairments)`` builds the frames of the interface
+("Sample link") from ``(4, frames)`` samples: the header with its CRC-4, the position word with its
+CRC-8 and the scrambled payload. It returns the clean frames, the frames sent, one control word
+per frame sent and the serial bits of every lane with the clock gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Impairment
+     - Key
+     - Effect
+   * - header error
+     - ``header_errors {frame: mask}``
+     - mask XORed into the lane 8 word
+   * - payload error
+     - ``bit_errors {frame: [lane, mask]}``
+     - mask XORed into a lane word
+   * - slip
+     - ``slips {frame: +1 or -1}``
+     - every lane gains a bit before the frame, or loses the frame's first bit
+   * - lost clock
+     - ``gaps {frame: n}``
+     - frames ``frame`` to ``frame + n - 1`` are never sent
+
+``link.receive(bits)`` is the reference receiver. It hunts over the 16 bit offsets for
+``LOCK_GOOD`` good headers in sequence, judges every frame while locked, writes a frame that fails
+as zeros, and returns to the hunt after ``LOSS_BAD`` bad headers. The frame whose header completes
+lock is the first one delivered, so the three before it count as missed. The hunt starts at the
+bit after the last frame judged, so a slip that loses a bit costs one frame more than a slip that
+gains one. ``link.captured`` maps the receiver output back to frame positions and returns the
+samples of the window, the frames not received good (``link_err``) and how many of those were
+never delivered (zero-filled).
+
+Grid output
+-----------
+
+``packets.build_payloads(grid)`` gives the three payloads of interface "Grid output" and
+``packets.rebuild_grids(payloads)`` rebuilds ``value 2^E`` for every occasion and antenna from
+payloads alone. ``packets.udp_frame`` adds Ethernet II, IPv4 (DF, TTL 64, identification 0,
+header checksum) and UDP (checksum 0), pads to 60 bytes and appends the FCS.
+``packets.parse_frame`` checks all three.
+
+Test vectors
+------------
+
+``python -m prach_model.vectors --case NAME --out DIR`` reads ``tests/cases/NAME.json`` (or a JSON
+path) and writes the files below. Every file begins with one line
+``// generated by prach_model.vectors --case NAME`` that a reader skips. Numbers are hex where the
+table says so, else decimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Fields
+   * - ``frames.hex``
+     - link frame sent
+     - control (8 hex), then lanes 0 to 8 (4 hex each)
+   * - ``samples_lane{0,1}.hex``
+     - replay word
+     - flags (1 hex: bit 0 ``ant``, 1 ``sow``, 2 ``eow``, 3 ``pass``), data ``{I, Q}`` (8 hex)
+   * - ``descriptor.txt``
+     - field
+     - name and value of the window descriptor fields
+   * - ``windows.txt``
+     - window list entry
+     - pass, start, lo, hi, class, t_w, packed 64-bit word (16 hex)
+   * - ``regs.txt``
+     - register write
+     - ``W``, byte address (8 hex), data (8 hex)
+   * - ``expected_grid.txt``
+     - grid header, then tone
+     - ``grid`` occasion sfn subframe format antenna E flags band_start link_err drop_count,
+       then 839 lines of I and Q
+   * - ``expected_packets.hex``
+     - UDP payload
+     - payload bytes in hex, three per antenna
+
+The control word of ``frames.hex`` marks the impairments. A gap is marked on the first frame sent
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 0
+     - header error injected in this frame
+   * - 1
+     - payload error injected in this frame
+   * - 2
+     - slip before this frame
+   * - 3
+     - the slip loses a bit (else it gains one, a 1)
+   * - 4
+     - the clock stopped before this frame
+   * - 31:16
+     - frames lost in that gap
+
+A case gives ``format``, ``windows`` (a list name, default the format), ``capture_frames``, ``n0``
+(sequence start in the capture), ``band_start``, ``subframe``, ``sfn``, ``occasion``, ``seed``,
+``lead_frames`` (256) and ``tail_frames`` (16) around the window, ``impairments`` (frame numbers
+relative to the window's first frame, negative in the lead-in) and ``antennas``. An antenna is a
+preamble ``{u, cv, delay, level}`` (level in dBFS rms), noise ``{level}``, or a list of both. The
+window starts at ``subframe x 30720`` of radio frame ``sfn``, and lead-in frames before frame
+position 0 belong to the previous radio frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Format, list
+     - Band start
+     - Link
+   * - ``ci_short``
+     - 0, short
+     - 460
+     - clean
+   * - ``ci_neg``
+     - 0, short
+     - -36 (straddles bin 0)
+     - header error at 1,000, slip at 3,000, 12-frame gap in the lead-in
+   * - ``f0_full``
+     - 0, format 0
+     - 200
+     - clean
+   * - ``f1_full``
+     - 1, format 1
+     - -300
+     - clean
+
+The register script loads one format's window list and one bank of weights, ``H``, row classes and
+``SH`` through address and data port pairs. Table words wider than 32 bits are written low word
+first. A window list entry packs pass (60), start (59:43), lo (42:31), hi (30:19), class (18:15)
+and ``t_w`` (14:0). The register addresses in ``regs.py`` follow this model only until the core
+register table is fixed, and they must then be changed there.
+
+Tests
+-----
+
+``pytest tests/test_model.py`` runs in about 2 s. It covers the FFT against NumPy and against the
+committed checksums in ``tests/cases/golden_fft.json`` (written by
+``python -m prach_model.golden``), saturation and rounding in each stage, the twiddle and phasor
+ROM files, the CRC and checksum known answers, the scrambler, headers and position words, the
+link with every impairment, hand-computed combine and correction values, exponent edges, the
+grid scale against the direct transform, packets and the ``ci_short`` and ``ci_neg`` vectors.
+
+``tests/plant_model_fault.py`` copies the model and tests, plants one fault per copy and exits 0
+only if the unmodified copy passes and every planted copy fails: FFT halving by truncation, the
+CRC-8 polynomial ``0x07`` changed to ``0x05``, and the product rounding constant ``2^13`` changed
+to ``2^12``.

@@ -1,0 +1,113 @@
+import numpy as np
+
+from .config import FFT_SIZE, RATIO, SEQ_LEN, TONE_OFFSET
+from .fft import round_half_away, saturate
+
+PHASES = SEQ_LEN
+OCTANT = PHASES // 8
+QUADRANT = PHASES // 4
+ACC_BITS = 32
+
+
+# PHASOR ROM
+
+def phasor(p):
+    """round(2^16 exp(-j 2 pi p / 24576)) as (re, im)."""
+    angle = 2.0 * np.pi * (np.asarray(p, dtype=np.int64) % PHASES) / PHASES
+    re = round_half_away(65536.0 * np.cos(angle)).astype(np.int64)
+    im = round_half_away(-65536.0 * np.sin(angle)).astype(np.int64)
+    return re, im
+
+
+def octant_table():
+    """Phasors of phases 0 to 3,072 inclusive; the last entry saves a special case at 45 degrees."""
+    return phasor(np.arange(OCTANT + 1))
+
+
+def phasor_from_octant(p, table=None):
+    """Rebuild any phasor from the octant table, as the ROM rotation logic does."""
+    re_table, im_table = table if table is not None else octant_table()
+    p = np.asarray(p, dtype=np.int64) % PHASES
+    quadrant = p // QUADRANT
+    r = p % QUADRANT
+    upper = r > OCTANT
+    index = np.where(upper, QUADRANT - r, r)
+    a = re_table[index]
+    b = im_table[index]
+
+    # second octant of the quadrant: P(r) = -j conj(P(6144 - r))
+    re = np.where(upper, -b, a)
+    im = np.where(upper, -a, b)
+
+    # quadrant rotation by (-j)^quadrant
+    for _ in range(3):
+        turn = quadrant > 0
+        re, im = np.where(turn, im, re), np.where(turn, -re, im)
+        quadrant = quadrant - turn
+    return re, im
+
+
+# COMBINE
+
+def wrap(v, bits=ACC_BITS):
+    half = 1 << (bits - 1)
+    return ((np.asarray(v, dtype=np.int64) + half) & ((1 << bits) - 1)) - half
+
+
+def accumulator_tones(band_start, structure):
+    return RATIO * band_start + TONE_OFFSET - structure.UM + np.arange(structure.KA)
+
+
+def coefficients(k_abs, t_w, cls, structure):
+    """c = sat18((P C + 2^15) >>> 16) for every tone (rows) and tap (columns)."""
+    pr, pi = phasor((k_abs * t_w) % PHASES)
+    residue = k_abs % RATIO
+    cr = structure.weights_re[cls][residue]
+    ci = structure.weights_im[cls][residue]
+    pr = pr[:, None]
+    pi = pi[:, None]
+    re = saturate((pr * cr - pi * ci + (1 << 15)) >> 16)
+    im = saturate((pr * ci + pi * cr + (1 << 15)) >> 16)
+    return re, im
+
+
+def tap_index(band_start, structure):
+    """Bin buffer index of every tone and tap."""
+    k_abs = accumulator_tones(band_start, structure)
+    first = structure.first_tap(k_abs) - (band_start - structure.BM)
+    index = first[:, None] + np.arange(structure.J)[None, :]
+    if index.min() < 0 or index.max() >= structure.NB:
+        raise ValueError("tap outside the bin buffer")
+    return index
+
+
+def window_products(kept_re, kept_im, window, band_start, structure):
+    """Products ((c X) + 2^13) >>> 14 of one window, shape (antennas, KA, J)."""
+    k_abs = accumulator_tones(band_start, structure)
+    cr, ci = coefficients(k_abs, window["t_w"], window["class"], structure)
+    index = tap_index(band_start, structure)
+    xr = kept_re[:, index]
+    xi = kept_im[:, index]
+    re = (cr * xr - ci * xi + (1 << 13)) >> 14
+    im = (cr * xi + ci * xr + (1 << 13)) >> 14
+    return re, im
+
+
+def combine(kept_re, kept_im, windows, band_start, structure):
+    """Accumulators (antennas, KA) after every window of a grid; kept bins are (windows, antennas, NB)."""
+    antennas = kept_re.shape[1]
+    acc_re = np.zeros((antennas, structure.KA), dtype=np.int64)
+    acc_im = np.zeros((antennas, structure.KA), dtype=np.int64)
+    for w, window in enumerate(windows):
+        re, im = window_products(kept_re[w], kept_im[w], window, band_start, structure)
+        acc_re += re.sum(axis=-1)
+        acc_im += im.sum(axis=-1)
+
+    # the hardware wraps on every update, and wrapping commutes with the sum
+    return wrap(acc_re), wrap(acc_im)
+
+
+def kept_bins(bins_re, bins_im, band_start, structure):
+    """Keep NB bins from (band_start - BM) mod 2048 of natural-order bins (..., 2048)."""
+    index = (band_start - structure.BM + np.arange(structure.NB)) % FFT_SIZE
+    return bins_re[..., index], bins_im[..., index]

@@ -1,0 +1,186 @@
+import json
+
+import numpy as np
+
+FFT_SIZE = 2048
+SEQ_LEN = 24576
+RATIO = 12
+SUBFRAME = 30720
+SLOT = 15360
+TONES = 839
+TONE_OFFSET = 7
+
+# long preamble formats: cyclic prefix, sequence repeats, captured subframes
+FORMATS = {
+    0: {"cp": 3168, "reps": 1, "subframes": 1},
+    1: {"cp": 21024, "reps": 2, "subframes": 3},
+}
+
+SHORT_WINDOW_FRAMES = 6144
+LIMITS = {"J": (1, 8), "KA": (1, 1024), "NB": (1, 128), "W": (1, 64)}
+MAX_WINDOWS = 64
+MAX_CLASSES = 16
+MAX_ROWCLASSES = 32
+
+
+# FRAME TIMING
+
+def symbol_starts(subframes):
+    """Start of the useful part of every PUSCH symbol in a capture of whole subframes."""
+    starts = []
+    for subframe in range(subframes):
+        for slot in range(2):
+            position = subframe * SUBFRAME + slot * SLOT
+            for symbol in range(7):
+                position += 160 if symbol == 0 else 144
+                starts.append(position)
+                position += FFT_SIZE
+    return starts
+
+
+def sequence_span(fmt):
+    spec = FORMATS[fmt]
+    return spec["cp"], spec["cp"] + SEQ_LEN * spec["reps"]
+
+
+def capture_frames(fmt):
+    return FORMATS[fmt]["subframes"] * SUBFRAME
+
+
+def window_entry(start, lo, hi, t_w, pass_=0, cls=0):
+    return {"pass": pass_, "start": int(start), "lo": int(lo), "hi": int(hi),
+            "class": int(cls), "t_w": int(t_w) % SEQ_LEN}
+
+
+def pusch_windows(fmt):
+    """One window per PUSCH symbol that overlaps the sequence, masked to the sequence."""
+    first, end = sequence_span(fmt)
+    entries = []
+    for start in symbol_starts(FORMATS[fmt]["subframes"]):
+        if start < end and start + FFT_SIZE > first:
+            lo = max(first - start, 0)
+            hi = min(end - start, FFT_SIZE)
+            entries.append(window_entry(start, lo, hi, start - first))
+    return entries
+
+
+def short_windows():
+    """CI list for a short capture: two symbol windows, and one second-pass window over the gap."""
+    first = 160
+    return [
+        window_entry(160, 0, FFT_SIZE, 0),
+        window_entry(2352, 0, 1500, 2352 - first),
+        window_entry(1264, 256, FFT_SIZE, 1264 - first, pass_=1),
+    ]
+
+
+# STRUCTURE
+
+def nearest_bin_weights(taps, classes=1):
+    """Weight 1.0 on the tap holding the bin nearest each residue, zero elsewhere."""
+    weights = np.zeros((classes, RATIO, taps), dtype=np.int64)
+    for residue in range(RATIO):
+        nearest = 0 if residue * 2 < RATIO else 1
+        weights[:, residue, taps // 2 - 1 + nearest] = 1 << 16
+    return weights
+
+
+def identity_h(width):
+    h = np.zeros((1, width), dtype=np.int64)
+    h[0, width // 2] = 1 << 16
+    return h
+
+
+def default_config():
+    taps = 4
+    weights = nearest_bin_weights(taps)
+    h = identity_h(32)
+    return {
+        "J": taps, "KA": 896, "UM": 28, "NB": 96, "BM": 12, "W": 32, "SH": 18,
+        "weights": {"re": weights.tolist(), "im": np.zeros_like(weights).tolist()},
+        "h": {"re": h.tolist(), "im": np.zeros_like(h).tolist()},
+        "rowclass": [0] * TONES,
+        "windows": {"0": pusch_windows(0), "1": pusch_windows(1), "short": short_windows()},
+    }
+
+
+class Structure:
+    """Structure parameters and tables of the combine and correction, checked on load."""
+
+    def __init__(self, spec):
+        self.J = int(spec["J"])
+        self.KA = int(spec["KA"])
+        self.UM = int(spec["UM"])
+        self.NB = int(spec["NB"])
+        self.BM = int(spec["BM"])
+        self.W = int(spec["W"])
+        self.SH = int(spec["SH"])
+        self.weights_re = np.array(spec["weights"]["re"], dtype=np.int64)
+        self.weights_im = np.array(spec["weights"]["im"], dtype=np.int64)
+        self.h_re = np.array(spec["h"]["re"], dtype=np.int64)
+        self.h_im = np.array(spec["h"]["im"], dtype=np.int64)
+        self.rowclass = np.array(spec["rowclass"], dtype=np.int64)
+        self.windows = {str(k): [dict(w) for w in v] for k, v in spec["windows"].items()}
+        self.check()
+
+    @classmethod
+    def load(cls, path=None):
+        if path is None:
+            return cls(default_config())
+        with open(path) as f:
+            return cls(json.load(f))
+
+    def check(self):
+        for name, (low, high) in LIMITS.items():
+            value = getattr(self, name)
+            if not low <= value <= high:
+                raise ValueError("%s = %d outside %d to %d" % (name, value, low, high))
+        if self.J % 2 and self.J != 1:
+            raise ValueError("J must be 1 or even")
+        if not 1 <= self.SH <= 40:
+            raise ValueError("SH = %d out of range" % self.SH)
+        if self.weights_re.shape[1:] != (RATIO, self.J) or self.weights_re.shape[0] > MAX_CLASSES:
+            raise ValueError("weights must be (classes <= 16, 12, J)")
+        if self.h_re.shape[1] != self.W or self.h_re.shape[0] > MAX_ROWCLASSES:
+            raise ValueError("h must be (rowclasses <= 32, W)")
+        for table in (self.weights_re, self.weights_im, self.h_re, self.h_im):
+            if table.min() < -(1 << 17) or table.max() >= (1 << 17):
+                raise ValueError("table value outside 18 bits")
+        if self.rowclass.shape != (TONES,) or self.rowclass.max() >= self.h_re.shape[0] or \
+                self.rowclass.min() < 0:
+            raise ValueError("rowclass must map 839 tones to rows of h")
+
+        # tap bins inside the bin buffer and correction taps inside the accumulators
+        k_first = TONE_OFFSET - self.UM
+        k_last = k_first + self.KA - 1
+        low_bin = k_first // RATIO - self.J // 2 + 1 if self.J > 1 else k_first // RATIO
+        high_bin = k_last // RATIO - self.J // 2 + self.J if self.J > 1 else k_last // RATIO
+        if low_bin < -self.BM or high_bin >= self.NB - self.BM:
+            raise ValueError("tap bins %d to %d leave the bin buffer" % (low_bin, high_bin))
+        if self.UM - self.W // 2 < 0 or TONES - 1 + self.UM - self.W // 2 + self.W - 1 >= self.KA:
+            raise ValueError("correction taps leave the accumulators")
+        for name, entries in self.windows.items():
+            if len(entries) > MAX_WINDOWS:
+                raise ValueError("window list %s longer than %d" % (name, MAX_WINDOWS))
+            for w in entries:
+                if not 0 <= w["lo"] <= w["hi"] <= FFT_SIZE or w["class"] >= self.weights_re.shape[0]:
+                    raise ValueError("bad window entry %r" % (w,))
+
+    def first_tap(self, k_abs):
+        """Tap bin of tap 0 for absolute tones."""
+        if self.J == 1:
+            return k_abs // RATIO
+        return k_abs // RATIO - self.J // 2 + 1
+
+    def window_list(self, name):
+        return self.windows[str(name)]
+
+    def to_dict(self):
+        return {
+            "J": self.J, "KA": self.KA, "UM": self.UM, "NB": self.NB, "BM": self.BM,
+            "W": self.W, "SH": self.SH,
+            "weights": {"re": self.weights_re.tolist(), "im": self.weights_im.tolist()},
+            "h": {"re": self.h_re.tolist(), "im": self.h_im.tolist()},
+            "rowclass": self.rowclass.tolist(),
+            "windows": self.windows,
+        }

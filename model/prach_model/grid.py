@@ -1,0 +1,92 @@
+import numpy as np
+
+from . import combine, correction, fft
+from .config import FFT_SIZE
+
+FLAG_LINK_ERR = 0x01
+FLAG_ZERO_FILL = 0x02
+FLAG_DROPS = 0x04
+FLAG_SATURATED = 0x08
+FLAG_HOST_SOURCE = 0x10
+
+DESCRIPTOR_DEFAULTS = {
+    "occasion": 0, "sfn": 0, "subframe": 0, "format": 0, "band_start": 0, "h_bank": 0,
+    "link_err": 0, "zero_filled": 0, "drops": 0, "drop_count": 0, "source": 0,
+}
+
+
+def complex_parts(samples):
+    samples = np.asarray(samples)
+    if np.iscomplexobj(samples):
+        return np.real(samples).astype(np.int64), np.imag(samples).astype(np.int64)
+    return samples.astype(np.int64), np.zeros(samples.shape, dtype=np.int64)
+
+
+def lane_inputs(samples_re, samples_im, window):
+    """Masked 2,048-sample inputs of one window for every antenna, as the sequencer feeds them."""
+    start = window["start"]
+    if start < 0 or start + FFT_SIZE > samples_re.shape[-1]:
+        raise ValueError("window at %d runs outside the capture" % start)
+    keep = np.zeros(FFT_SIZE, dtype=bool)
+    keep[window["lo"]:window["hi"]] = True
+    re = np.where(keep, samples_re[:, start:start + FFT_SIZE], 0)
+    im = np.where(keep, samples_im[:, start:start + FFT_SIZE], 0)
+    return re, im
+
+
+def transform(samples, windows):
+    """Natural-order bins (windows, antennas, 2048) of every window of the list."""
+    s_re, s_im = complex_parts(samples)
+    antennas = s_re.shape[0]
+    inputs = [lane_inputs(s_re, s_im, w) for w in windows]
+    re = np.concatenate([x[0] for x in inputs])
+    im = np.concatenate([x[1] for x in inputs])
+    b_re, b_im = fft.fft_bins(re, im)
+    shape = (len(windows), antennas, FFT_SIZE)
+    return b_re.reshape(shape), b_im.reshape(shape)
+
+
+def signed_band_start(value):
+    value = int(value) & 0x7FF
+    return value - 2048 if value & 0x400 else value
+
+
+def run_core(samples, windows, structure, descriptor=None):
+    """Bit-exact core from the captured samples (antennas, frames) to the grid stream."""
+    desc = dict(DESCRIPTOR_DEFAULTS)
+    desc.update(descriptor or {})
+    band_start = signed_band_start(desc["band_start"])
+
+    bins_re, bins_im = transform(samples, windows)
+    kept_re, kept_im = combine.kept_bins(bins_re, bins_im, band_start, structure)
+    acc_re, acc_im = combine.combine(kept_re, kept_im, windows, band_start, structure)
+    e = correction.block_exponent(acc_re, acc_im)
+    m_re, m_im = correction.mantissas(acc_re, acc_im, e)
+    g_re, g_im, clipped = correction.correct(m_re, m_im, structure)
+    exponent = correction.header_exponent(e, structure)
+
+    flags = 0
+    flags |= FLAG_LINK_ERR if desc["link_err"] else 0
+    flags |= FLAG_ZERO_FILL if desc["zero_filled"] else 0
+    flags |= FLAG_DROPS if desc["drops"] else 0
+    flags |= FLAG_HOST_SOURCE if desc["source"] else 0
+    grids = []
+    for antenna in range(g_re.shape[0]):
+        grids.append({
+            "occasion": desc["occasion"], "sfn": desc["sfn"], "subframe": desc["subframe"],
+            "format": desc["format"], "antenna": antenna, "exponent": int(exponent[antenna]),
+            "flags": flags | (FLAG_SATURATED if clipped[antenna] else 0),
+            "band_start": band_start, "link_err": desc["link_err"],
+            "drop_count": desc["drop_count"] & 0xFFFF,
+            "re": g_re[antenna], "im": g_im[antenna],
+        })
+    return {
+        "bins_re": bins_re, "bins_im": bins_im, "kept_re": kept_re, "kept_im": kept_im,
+        "acc_re": acc_re, "acc_im": acc_im, "e": e, "m_re": m_re, "m_im": m_im,
+        "grids": grids,
+    }
+
+
+def grid_values(grid):
+    """Absolute grid (direct transform scale) of one grid record: value * 2^E."""
+    return (grid["re"] + 1j * grid["im"]) * 2.0 ** grid["exponent"]

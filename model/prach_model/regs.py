@@ -1,0 +1,85 @@
+import numpy as np
+
+from .config import RATIO, TONES
+
+CORE_TARGET = 3
+
+# core register words (target 3), table ports auto-increment their address
+REGISTERS = {
+    "ACTIVE_BANK": 0x001,
+    "WL_ADDR": 0x010,
+    "WL_DATA": 0x011,
+    "WT_ADDR": 0x012,
+    "WT_DATA": 0x013,
+    "H_ADDR": 0x014,
+    "H_DATA": 0x015,
+    "RC_ADDR": 0x016,
+    "RC_DATA": 0x017,
+    "SH0": 0x018,
+    "SH1": 0x019,
+    "WL_COUNT0": 0x020,
+    "WL_COUNT1": 0x021,
+}
+
+
+def byte_address(name, target=CORE_TARGET):
+    return (target << 28) | (REGISTERS[name] << 2)
+
+
+def pack_window(entry):
+    """64-bit window list entry: pass 60, start 59:43, lo 42:31, hi 30:19, class 18:15, t_w 14:0."""
+    return ((entry["pass"] & 1) << 60) | ((entry["start"] & 0x1FFFF) << 43) | \
+        ((entry["lo"] & 0xFFF) << 31) | ((entry["hi"] & 0xFFF) << 19) | \
+        ((entry["class"] & 0xF) << 15) | (entry["t_w"] & 0x7FFF)
+
+
+def unpack_window(word):
+    return {"pass": (word >> 60) & 1, "start": (word >> 43) & 0x1FFFF, "lo": (word >> 31) & 0xFFF,
+            "hi": (word >> 19) & 0xFFF, "class": (word >> 15) & 0xF, "t_w": word & 0x7FFF}
+
+
+def complex18(re, im):
+    """36-bit table word {re[17:0], im[17:0]} as two register words, low word first."""
+    word = ((int(re) & 0x3FFFF) << 18) | (int(im) & 0x3FFFF)
+    return [word & 0xFFFFFFFF, word >> 32]
+
+
+def table_writes(structure, fmt_slot, windows, bank):
+    """Register writes that load one format's window list and one bank of tables."""
+    writes = []
+
+    def write(name, value):
+        writes.append((byte_address(name), int(value) & 0xFFFFFFFF, name))
+
+    # window list
+    write("WL_ADDR", fmt_slot * 128)
+    for entry in windows:
+        word = pack_window(entry)
+        write("WL_DATA", word & 0xFFFFFFFF)
+        write("WL_DATA", word >> 32)
+    write("WL_COUNT%d" % fmt_slot, len(windows))
+
+    # combine weights, class then residue then tap
+    classes = structure.weights_re.shape[0]
+    write("WT_ADDR", bank << 12)
+    for c in range(classes):
+        for r in range(RATIO):
+            for j in range(structure.J):
+                for half in complex18(structure.weights_re[c, r, j], structure.weights_im[c, r, j]):
+                    write("WT_DATA", half)
+
+    # correction rows and row-class map
+    write("H_ADDR", bank << 12)
+    for row in range(structure.h_re.shape[0]):
+        for t in range(structure.W):
+            for half in complex18(structure.h_re[row, t], structure.h_im[row, t]):
+                write("H_DATA", half)
+    write("RC_ADDR", bank << 10)
+    for k in range(TONES):
+        write("RC_DATA", structure.rowclass[k])
+    write("SH%d" % bank, structure.SH)
+    return writes
+
+
+def table_words(writes):
+    return np.array([w[1] for w in writes], dtype=np.int64)

@@ -1,0 +1,204 @@
+import argparse
+import json
+import os
+
+import numpy as np
+
+from . import grid, link, packets, preamble, regs, sdram
+from .config import FFT_SIZE, FORMATS, SUBFRAME, Structure, capture_frames
+
+CASE_DIR = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
+
+REPLAY_ANT = 0x1
+REPLAY_SOW = 0x2
+REPLAY_EOW = 0x4
+REPLAY_PASS = 0x8
+
+
+# CASE DEFINITION
+
+def load_case(name_or_path):
+    path = name_or_path
+    if not os.path.exists(path):
+        path = os.path.join(CASE_DIR, name_or_path + ".json")
+    with open(path) as f:
+        case = json.load(f)
+    case.setdefault("name", os.path.splitext(os.path.basename(path))[0])
+    return case
+
+
+def case_structure(case):
+    path = case.get("config")
+    if path and not os.path.isabs(path):
+        path = os.path.join(CASE_DIR, path)
+    return Structure.load(path)
+
+
+def case_windows(case, structure):
+    return structure.window_list(case.get("windows", case["format"]))
+
+
+def case_frames(case):
+    return int(case.get("capture_frames", capture_frames(case["format"])))
+
+
+def antenna_samples(case):
+    """Captured samples (4, frames) of the case, before the link."""
+    frames = case_frames(case)
+    fmt = case["format"]
+    n0 = case.get("n0", FORMATS[fmt]["cp"])
+    out = np.zeros((4, frames), dtype=complex)
+    for antenna, spec in enumerate(case["antennas"]):
+        seed = case.get("seed", 0) * 16 + antenna
+        x = np.zeros(frames, dtype=complex)
+        for part in spec if isinstance(spec, list) else [spec]:
+            if part["type"] == "preamble":
+                x = x + preamble.zc_preamble(part["u"], part["cv"], part["delay"], part["level"],
+                                             fmt, frames, band_start=case["band_start"], n0=n0)
+            elif part["type"] == "noise":
+                x = x + preamble.noise(frames, part["level"], seed)
+            else:
+                raise ValueError("unknown antenna content %r" % part["type"])
+        out[antenna] = preamble.quantize(x)
+    return out
+
+
+# LINK AND CAPTURE
+
+def link_stream(case, samples):
+    """Front-end stream with lead-in and tail frames around the capture window."""
+    lead = int(case.get("lead_frames", 256))
+    tail = int(case.get("tail_frames", 16))
+    start = int(case.get("start_fpos", case.get("subframe", 0) * SUBFRAME))
+    rng = np.random.default_rng(case.get("seed", 0) + 1000)
+    pad = lambda n: rng.integers(-512, 512, (4, n)) + 1j * rng.integers(-512, 512, (4, n))
+    payload = np.concatenate([pad(lead), samples, pad(tail)], axis=1)
+    imp = {}
+    for kind, table in case.get("impairments", {}).items():
+        imp[kind] = {str(int(k) + lead): v for k, v in table.items()}
+    fpos0 = (start - lead) % link.FRAMES_PER_RADIO
+    sfn0 = (case.get("sfn", 0) - (1 if start < lead else 0)) % 1024
+    stream = link.stream(payload, fpos0, sfn0, link.Impairments.from_dict(imp))
+    return stream, lead
+
+
+def descriptor(case, link_err, zero_filled):
+    return {
+        "occasion": case.get("occasion", 0), "sfn": case.get("sfn", 0),
+        "subframe": case.get("subframe", 0), "format": case["format"],
+        "band_start": case["band_start"] & 0x7FF, "h_bank": case.get("bank", 0),
+        "link_err": link_err, "zero_filled": zero_filled, "drops": 0, "drop_count": case.get("drop_count", 0),
+        "source": 0,
+    }
+
+
+def second_pass(windows):
+    extra = [w for w in windows if w["pass"] == 1]
+    if not extra:
+        return 0, 0
+    first = min(w["start"] for w in extra)
+    end = max(w["start"] + FFT_SIZE for w in extra)
+    return first, end - first
+
+
+# RUN
+
+def build(case):
+    structure = case_structure(case)
+    windows = case_windows(case, structure)
+    clean = antenna_samples(case)
+    stream, lead = link_stream(case, clean)
+    seen, link_err, zero_filled = link.captured(stream, lead, clean.shape[1])
+    seen = preamble.quantize(seen)
+    desc = descriptor(case, link_err, zero_filled)
+    p2_start, p2_len = second_pass(windows)
+    desc["p2_start"], desc["p2_len"] = p2_start, p2_len
+    desc["win_len"] = clean.shape[1]
+    result = grid.run_core(seen, windows, structure, desc)
+    return {"case": case, "structure": structure, "windows": windows, "clean": clean,
+            "stream": stream, "captured": seen, "descriptor": desc, "core": result}
+
+
+def replay_words(samples, chip, p2_start, p2_len):
+    """Replay stream of one lane: (flags, data) per word, pass 0 then the second pass."""
+    words = sdram.chip_image(samples, chip)
+    out = []
+    passes = [(0, 0, samples.shape[1])]
+    if p2_len:
+        passes.append((1, p2_start, p2_len))
+    for number, first, count in passes:
+        chunk = words[2 * first:2 * (first + count)]
+        flags = np.tile([0, REPLAY_ANT], count)
+        if number:
+            flags = flags | REPLAY_PASS
+        flags[0] |= REPLAY_SOW
+        flags[-1] |= REPLAY_EOW
+        out.append(np.stack([flags, chunk], axis=1))
+    return np.concatenate(out)
+
+
+def write(result, directory):
+    os.makedirs(directory, exist_ok=True)
+    case = result["case"]
+    origin = "// generated by prach_model.vectors --case %s\n" % case["name"]
+
+    def open_out(name):
+        f = open(os.path.join(directory, name), "w")
+        f.write(origin)
+        return f
+
+    # link frames
+    stream = result["stream"]
+    with open_out("frames.hex") as f:
+        for control, words in zip(stream["control"], stream["frames"]):
+            f.write("%08x %s\n" % (control, " ".join("%04x" % w for w in words)))
+
+    # replay streams
+    desc = result["descriptor"]
+    for chip in range(2):
+        with open_out("samples_lane%d.hex" % chip) as f:
+            for flags, data in replay_words(result["captured"], chip, desc["p2_start"], desc["p2_len"]):
+                f.write("%x %08x\n" % (flags, data))
+
+    # descriptor and tables
+    with open_out("descriptor.txt") as f:
+        for key in ("occasion", "sfn", "subframe", "format", "band_start", "h_bank", "win_len",
+                    "p2_start", "p2_len", "link_err", "source"):
+            f.write("%s %d\n" % (key, desc[key]))
+    with open_out("windows.txt") as f:
+        for w in result["windows"]:
+            f.write("%d %d %d %d %d %d %016x\n" % (w["pass"], w["start"], w["lo"], w["hi"],
+                                                   w["class"], w["t_w"], regs.pack_window(w)))
+    with open_out("regs.txt") as f:
+        for address, data, _ in regs.table_writes(result["structure"], case["format"], result["windows"],
+                                                  desc["h_bank"]):
+            f.write("W %08x %08x\n" % (address, data))
+
+    # expected grid and packets
+    with open_out("expected_grid.txt") as f:
+        for g in result["core"]["grids"]:
+            f.write("grid %d %d %d %d %d %d %d %d %d %d\n" % (
+                g["occasion"], g["sfn"], g["subframe"], g["format"], g["antenna"], g["exponent"],
+                g["flags"], g["band_start"], g["link_err"], g["drop_count"]))
+            for re, im in zip(g["re"], g["im"]):
+                f.write("%d %d\n" % (re, im))
+    with open_out("expected_packets.hex") as f:
+        for g in result["core"]["grids"]:
+            for payload in packets.build_payloads(g):
+                f.write(payload.hex() + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="python -m prach_model.vectors")
+    parser.add_argument("--case", required=True, help="case name in tests/cases or a JSON path")
+    parser.add_argument("--out", required=True, help="output directory")
+    args = parser.parse_args()
+    result = build(load_case(args.case))
+    write(result, args.out)
+    for g in result["core"]["grids"]:
+        print("antenna %d exponent %d flags 0x%02x" % (g["antenna"], g["exponent"], g["flags"]))
+    print("link errors %d" % result["descriptor"]["link_err"])
+
+
+if __name__ == "__main__":
+    main()
