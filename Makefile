@@ -35,6 +35,7 @@ lint:
 
 model-test:
 	$(PYTHON) -m pytest -q tests
+	$(PYTHON) tests/plant_model_fault.py
 
 sim:
 	bash tb/run_tb.sh ci

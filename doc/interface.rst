@@ -306,8 +306,10 @@ in the half). Then five radix-2^2 stage pairs work on blocks of ``L`` = 1,024, 2
 * then element ``qQ + j0`` of the block (``q`` 0 to 3) is multiplied by ``W_L^(j0 r(q))`` with
   ``r = (0, 2, 1, 3)``. There is no multiply after the pair with ``L = 4``.
 
-Stages are numbered 0 (the radix-2 stage) to 10. Stages 0 and 1 keep the full sum. Stages 2 to 10
-halve it, rounding half up, ``(v + 1) >>> 1``. Every stage output is saturated to 18 bits. The
+Stages are numbered 0 (the radix-2 stage) to 10. Inside every stage the order is: the sum and
+difference at full width, then on stages 2 to 10 the halving with rounding half up,
+``(v + 1) >>> 1``, then the ``-j`` turn on the A stages, then saturation to 18 bits. Note that a
+bottom output of ``-2^17`` turned by ``-j`` saturates to ``2^17 - 1``. The
 overall gain is therefore 1/512. Twiddles are 18-bit, ``round(2^16 cos)`` and
 ``round(-2^16 sin)`` (half away from zero). A complex multiply forms both 36-bit sums of two
 products exactly, then rounds with ``(p + 2^15) >>> 16`` and saturates to 18 bits. Output bin ``b``

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+set -uo pipefail
+seed=${SEED:-1}
+placer=${PLACER:-static}
+out=build/pnr/seed$seed
+mkdir -p "$out"
+
+# PLACE AND ROUTE
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json build/synth/prach_top.json --lpf constraints/prach_top.lpf \
+  --placer "$placer" --seed "$seed" \
+  --textcfg "$out/prach_top.config" --report "$out/report.json" \
+  --placed-svg "$out/placed.svg" --log "$out/pnr.log"
+status=$?
+echo "nextpnr exit status $status" | tee "$out/summary.txt"
+
+# BITSTREAM
+if [ -f "$out/prach_top.config" ]; then
+  ecppack --compress "$out/prach_top.config" "$out/prach_top.bit" || status=1
+fi
+
+# FIGURES
+python3 scripts/timing_check.py "$out/pnr.log" | tee -a "$out/summary.txt" || status=1
+exit $status
