@@ -1,0 +1,244 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into tests/cases/mutants.csv, then show that each one is caught."""
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "cases", "mutants.csv")
+FIELDS = ["id", "file", "occurrence", "line", "operator", "status", "note"]
+
+# TARGETS AND THEIR CHECKS
+# A file pattern, the check that must fail on a fault in it, and the time it may take.
+TARGETS = [
+    (r"rtl/core/fft_(lane|stage|twiddle)\.v", "bash tb/unit/fft_lane/run.sh directed icarus", 600),
+    (r"constraints/prach_top\.lpf", "python3 scripts/check_pins.py", 120),
+    (r"model/prach_model/(fft|crc|link|correction|combine|packets)\.py",
+     "python3 -m pytest -q -x tests/test_model.py", 300),
+]
+
+# OPERATORS
+# Each takes a line and returns the faulty line, or None where it does not apply.
+# "<=" is left alone in Verilog because it is mostly an assignment.
+VERILOG_SWAPS = [("==", "!="), ("!=", "=="), (" < ", " <= "), (">=", ">"), (" + ", " - "),
+                 (" - ", " + "), ("&&", "||"), ("||", "&&"), (">>>", ">>"), ("1'b1", "1'b0"),
+                 ("1'b0", "1'b1")]
+PYTHON_SWAPS = [("==", "!="), ("<=", "<"), (">=", ">"), (" + ", " - "), (" - ", " + "),
+                (" and ", " or "), (">>", "<<")]
+
+
+def swap_operator(line, swaps, choice):
+    options = [(a, b) for a, b in swaps if a in line]
+    if not options:
+        return None
+    old, new = options[choice % len(options)]
+    return line.replace(old, new, 1)
+
+
+def literal_off_by_one(line, choice):
+    numbers = list(re.finditer(r"(?<![\w'.])(\d+)(?![\w.'])", line))
+    if not numbers:
+        return None
+    match = numbers[choice % len(numbers)]
+    value = int(match.group(1)) + 1
+    return line[:match.start(1)] + str(value) + line[match.end(1):]
+
+
+def lpf_move_site(line, choice):
+    match = re.search(r'SITE "([A-Z]+)(\d+)"', line)
+    if not match:
+        return None
+    row = int(match.group(2))
+    return line[:match.start(2)] + str(row + 1 + choice % 3) + line[match.end(2):]
+
+
+def lpf_frequency(line, choice):
+    match = re.search(r"FREQUENCY PORT \"\S+\" ([\d.]+) MHZ", line)
+    if not match:
+        return None
+    value = float(match.group(1)) * (2 if choice % 2 else 0.5)
+    return line[:match.start(1)] + f"{value:g}" + line[match.end(1):]
+
+
+def lpf_io_type(line, choice):
+    swaps = [("LVCMOS33", "LVCMOS25"), ("LVCMOS25", "LVCMOS33"), ("LVDS", "LVCMOS25")]
+    for old, new in swaps:
+        if f"IO_TYPE={old} " in line or line.rstrip().endswith(f"IO_TYPE={old};"):
+            return line.replace(f"IO_TYPE={old}", f"IO_TYPE={new}", 1)
+    return None
+
+
+OPERATORS = {
+    "verilog-operator": lambda line, c: swap_operator(line, VERILOG_SWAPS, c),
+    "python-operator": lambda line, c: swap_operator(line, PYTHON_SWAPS, c),
+    "literal-plus-one": literal_off_by_one,
+    "lpf-move-site": lpf_move_site,
+    "lpf-frequency": lpf_frequency,
+    "lpf-io-type": lpf_io_type,
+}
+FAMILY = {".v": ["verilog-operator", "literal-plus-one"],
+          ".py": ["python-operator", "literal-plus-one"],
+          ".lpf": ["lpf-move-site", "lpf-frequency", "lpf-io-type"]}
+
+
+def check_for(path):
+    for pattern, command, limit in TARGETS:
+        if re.fullmatch(pattern, path):
+            return command, limit
+    raise SystemExit(f"mutants: no check for {path}")
+
+
+def code_line(path, text):
+    stripped = text.strip()
+    if not stripped:
+        return False
+    if path.endswith(".v"):
+        return not stripped.startswith("//") and not stripped.startswith("`") \
+            and not stripped.startswith("module") and not stripped.startswith("parameter")
+    if path.endswith(".py"):
+        return not stripped.startswith("#") and not stripped.startswith(("import", "from", "def ",
+                                                                        "class ", '"""'))
+    return not stripped.startswith("#")
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def write_table(rows):
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def apply(row, tree):
+    """Return the faulty text of the row's file in tree, or raise LookupError."""
+    path = os.path.join(tree, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    hits = [index for index, text in enumerate(lines) if text.strip() == row["line"]]
+    occurrence = int(row["occurrence"])
+    if occurrence >= len(hits):
+        raise LookupError(f"line not found: {row['line']!r}")
+    index = hits[occurrence]
+    operator, choice = row["operator"].rsplit(":", 1)
+    faulty = OPERATORS[operator](lines[index], int(choice))
+    if faulty is None or faulty == lines[index]:
+        raise LookupError(f"operator {row['operator']} does not apply")
+    lines[index] = faulty
+    return path, "\n".join(lines)
+
+
+def draw(count, seed):
+    rows = read_table()
+    rng = random.Random(seed)
+    tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
+                             check=True).stdout.split()
+    candidates = [path for path in tracked
+                  if any(re.fullmatch(pattern, path) for pattern, _, _ in TARGETS)]
+    if not candidates:
+        raise SystemExit("mutants: no tracked file to draw from")
+    next_id = max([int(row["id"]) for row in rows] + [0]) + 1
+    # The same number of rows for each check, so the constraints always get theirs.
+    quota = {pattern: count for pattern, _, _ in TARGETS}
+    drawn = 0
+    while drawn < count * len(TARGETS):
+        path = rng.choice(candidates)
+        pattern = next(p for p, _, _ in TARGETS if re.fullmatch(p, path))
+        if quota[pattern] == 0:
+            continue
+        with open(os.path.join(ROOT, path)) as handle:
+            lines = handle.read().split("\n")
+        index = rng.randrange(len(lines))
+        if not code_line(path, lines[index]):
+            continue
+        operators = FAMILY[os.path.splitext(path)[1]]
+        operator = rng.choice(operators)
+        choice = rng.randrange(8)
+        if OPERATORS[operator](lines[index], choice) in (None, lines[index]):
+            continue
+        text = lines[index].strip()
+        occurrence = sum(1 for other in lines[:index] if other.strip() == text)
+        rows.append({"id": str(next_id), "file": path, "occurrence": str(occurrence),
+                     "line": text, "operator": f"{operator}:{choice}", "status": "drawn",
+                     "note": ""})
+        next_id += 1
+        drawn += 1
+        quota[pattern] -= 1
+    write_table(rows)
+    print(f"drew {drawn} rows into {os.path.relpath(TABLE, ROOT)}")
+
+
+def run(only):
+    rows = read_table()
+    if not rows:
+        raise SystemExit("mutants: the table is empty")
+    families = {check_for(row["file"])[0] for row in rows if row["status"] != "equivalent"}
+    if len(families) < 3 or not any(row["file"].endswith(".lpf") for row in rows):
+        raise SystemExit("mutants: need faults for at least three checks, one in the constraints")
+
+    caught = missed = listed = 0
+    for row in rows:
+        if only and row["id"] not in only:
+            continue
+        if row["status"] == "equivalent":
+            print(f"fault {row['id']}: listed as equivalent ({row['note']}), not run")
+            listed += 1
+            continue
+        command, limit = check_for(row["file"])
+        with tempfile.TemporaryDirectory(prefix="prach-mutant-") as tree:
+            shutil.copytree(ROOT, tree, dirs_exist_ok=True,
+                            ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+            os.makedirs(os.path.join(tree, "build"), exist_ok=True)
+            try:
+                path, text = apply(row, tree)
+            except LookupError as error:
+                print(f"fault {row['id']}: cannot plant ({error}): FAILED")
+                missed += 1
+                continue
+            with open(path, "w") as handle:
+                handle.write(text)
+            try:
+                result = subprocess.run(command, shell=True, cwd=tree, capture_output=True,
+                                        text=True, timeout=limit)
+                failed = result.returncode != 0
+            except subprocess.TimeoutExpired:
+                failed = False
+                print(f"fault {row['id']}: check timed out")
+        if failed:
+            caught += 1
+            print(f"fault {row['id']} ({row['file']}, {row['operator']}): caught by '{command}'")
+        else:
+            missed += 1
+            print(f"fault {row['id']} ({row['file']}, {row['operator']}): NOT caught by '{command}'")
+    print(f"mutants: {caught} passed, {missed} failed")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="action", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, default=1, help="rows for each check")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    if args.action == "draw":
+        draw(args.count, args.seed)
+    else:
+        sys.exit(run(args.only))
+
+
+if __name__ == "__main__":
+    main()
