@@ -139,20 +139,21 @@ def apply(row, tree):
     return path, "\n".join(lines)
 
 
-def draw(count, seed):
+def draw(count, seed, target=None):
     rows = read_table()
     rng = random.Random(seed)
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                              check=True).stdout.split()
+    targets = [t for t in TARGETS if target is None or t[0] == target]
     candidates = [path for path in tracked
-                  if any(re.fullmatch(pattern, path) for pattern, _, _ in TARGETS)]
+                  if any(re.fullmatch(pattern, path) for pattern, _, _ in targets)]
     if not candidates:
         raise SystemExit("mutants: no tracked file to draw from")
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
     # The same number of rows for each check, so the constraints always get theirs.
-    quota = {pattern: count for pattern, _, _ in TARGETS}
+    quota = {pattern: (count if (pattern, c, l) in targets else 0) for pattern, c, l in TARGETS}
     drawn = 0
-    while drawn < count * len(TARGETS):
+    while drawn < count * len(targets):
         path = rng.choice(candidates)
         pattern = next(p for p, _, _ in TARGETS if re.fullmatch(p, path))
         if quota[pattern] == 0:
@@ -186,6 +187,14 @@ def run(only):
     families = {check_for(row["file"])[0] for row in rows if row["status"] != "equivalent"}
     if len(families) < 3 or not any(row["file"].endswith(".lpf") for row in rows):
         raise SystemExit("mutants: need faults for at least three checks, one in the constraints")
+
+    # Every check must pass on the tree as it is, or a failure would prove nothing.
+    for command, limit in sorted({check_for(row["file"]) for row in rows}):
+        result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
+                                timeout=limit)
+        if result.returncode != 0:
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+            raise SystemExit(f"mutants: '{command}' fails on the unchanged tree")
 
     caught = missed = listed = 0
     for row in rows:
@@ -231,11 +240,12 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=1, help="rows for each check")
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--target", help="draw only for files matching this pattern")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
     if args.action == "draw":
-        draw(args.count, args.seed)
+        draw(args.count, args.seed, args.target)
     else:
         sys.exit(run(args.only))
 
