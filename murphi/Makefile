@@ -8,7 +8,7 @@ TIME_LIMIT ?= 300
 
 .PHONY: all $(MODELS) planted
 
-all: $(MODELS)
+all: $(MODELS) planted
 
 $(MODELS):
 	@mkdir -p $(BUILD)
@@ -19,5 +19,5 @@ $(MODELS):
 	  if [ $$status -ne 0 ]; then echo "$@: FAILED (exit $$status)"; exit 1; fi; \
 	  grep -q "No error found" $(BUILD)/$@.log || { echo "$@: no verdict in log"; exit 1; }
 
-planted:
-	bash planted.sh
+planted: $(MODELS)
+	BUILD=$(BUILD) bash planted.sh

@@ -22,7 +22,7 @@ PY
     echo "planted $name: did not build"; failures=$((failures + 1)); return; }
   timeout 300 "$copy.bin" > "$copy.log" 2>&1
   if grep -q "error(s) found" "$copy.log" && ! grep -q "No error found" "$copy.log"; then
-    echo "planted $name: caught ($(grep -m1 -E 'failed|error "|assert' "$copy.log" | sed 's/^[[:space:]]*//'))"
+    echo "planted $name: caught ($(sed -n '/error trace for the error/{n;n;p;q}' "$copy.log" | sed 's/^[[:space:]]*//'))"
   else
     echo "planted $name: NOT caught"; failures=$((failures + 1))
   fi
@@ -38,9 +38,20 @@ plant bridge_window replay_before_disarm '      sdram_owner_capture := false;
       replay_step := 0;
       replay_host := false;'
 
-if [ -f combine_pipeline.m ]; then
-  . ./planted_combine.sh
-fi
+# ROTATE-ACCUMULATE PIPELINE
+plant combine_pipeline forward_priority '    elsif s6.valid & s6.tone = issue_tone then
+      next6.addend := ADD_ONE_AHEAD;
+    elsif s7.valid & s7.tone = issue_tone then
+      next6.addend := ADD_TWO_AHEAD;' '    elsif s7.valid & s7.tone = issue_tone then
+      next6.addend := ADD_TWO_AHEAD;
+    elsif s6.valid & s6.tone = issue_tone then
+      next6.addend := ADD_ONE_AHEAD;'
+plant combine_pipeline no_two_ahead '    elsif s7.valid & s7.tone = issue_tone then
+      next6.addend := ADD_TWO_AHEAD;' '    elsif false then
+      next6.addend := ADD_TWO_AHEAD;'
+plant combine_pipeline early_release '  if !issuing & !grid_done & !release & slot[start_ptr] = SLOT_FULL then
+    slot[start_ptr] := SLOT_READ;' '  if !issuing & !grid_done & !release & slot[start_ptr] = SLOT_FULL then
+    slot[start_ptr] := SLOT_FREE;'
 
 [ $failures -eq 0 ] || { echo "$failures planted fault(s) not caught"; exit 1; }
 echo "all planted faults caught"
