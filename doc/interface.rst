@@ -334,7 +334,7 @@ Combine
 For every transformed window ``w`` of the window list, every accumulator tone ``u`` and every tap
 ``j`` from 0 to ``J - 1``:
 
-* tap bin ``b = floor(k_abs / 12) - J/2 + 1 + j``;
+* tap bin ``b = floor(k_abs / 12) - floor(J/2) + 1 + j``, or ``floor(k_abs / 12)`` when ``J = 1``;
 * phasor ``P`` = ``round(2^16 exp(-j 2 pi p / 24576))`` with ``p = (k_abs t_w) mod 24576``, where
   ``t_w`` is the window's start relative to the sequence start in samples;
 * weight ``C[class(w)][k_abs mod 12][j]``, 18-bit complex, value ``C / 2^16``;

@@ -1,0 +1,637 @@
+// Phase rotate and coherent combine of one lane, with one accumulator engine per antenna.
+module combine #(
+  parameter J         = 4,
+  parameter KA        = 896,
+  parameter UM        = 28,
+  parameter NB        = 96,
+  parameter BM        = 12,
+  parameter SLOTS     = 4,
+  parameter TABLE_DIR = "rtl/core/tables/"
+) (
+  input                                         clk,
+  input                                         rst_n,
+
+  // WINDOW INFO
+  input                                         info_valid,
+  input      [5:0]                              info_tag,
+  input      [3:0]                              info_class,
+  input      [14:0]                             info_t_w,
+  input                                         info_first,
+  input                                         info_last,
+  input                                         info_bank,
+  input      [10:0]                             info_band_start,
+
+  // WEIGHT TABLE
+  input                                         wt_we,
+  input      [4+$clog2(12*J):0]                 wt_addr,
+  input      [35:0]                             wt_wdata,
+  output reg [1:0]                              wt_bank_busy,
+
+  // BIN BUFFERS
+  input                                         bb0_avail,
+  input                                         bb1_avail,
+  input      [$clog2(SLOTS)-1:0]                bb0_slot,
+  input      [$clog2(SLOTS)-1:0]                bb1_slot,
+  input      [5:0]                              bb0_tag,
+  input      [5:0]                              bb1_tag,
+  output                                        bb_start,
+  output                                        bb_re,
+  output     [$clog2(SLOTS)+$clog2(NB)-1:0]     bb_raddr,
+  input      [35:0]                             bb0_rdata,
+  input      [35:0]                             bb1_rdata,
+  output                                        bb_release,
+
+  // HAND-OVER
+  output                                        grid_ready,
+  output                                        grid_bank,
+  output     [5:0]                              grid_tag,
+  input                                         ici_bank_free,
+  input                                         ici_free_bank,
+  input                                         acc_re,
+  input                                         acc_rbank,
+  input      [((KA > 1) ? $clog2(KA) : 1)-1:0]  acc_raddr,
+  output     [63:0]                             acc_rdata0,
+  output     [63:0]                             acc_rdata1,
+
+  // STATUS
+  output                                        win_done,
+  output     [5:0]                              win_done_tag,
+  output reg [3:0]                              err_event
+);
+
+  localparam AW  = (KA > 1) ? $clog2(KA) : 1;
+  localparam BW  = $clog2(NB);
+  localparam SW  = $clog2(SLOTS);
+  localparam TW  = (J > 1) ? $clog2(J) : 1;
+  localparam WX  = $clog2(12 * J);
+  localparam WAW = 5 + WX;
+  localparam KW  = AW + 1;                 // accumulator key {bank, tone}
+  localparam IW  = 39;
+
+  localparam [15:0] PHASES = 16'd24576;
+  localparam [SW:0] DEPTH  = {1'b1, {SW{1'b0}}};
+
+  // Accumulator tone 0 is k_abs = 12 band_start + 7 - UM. Its residue and the bin of its first tap
+  // do not depend on band_start. The offset keeps the integer division on positive numbers.
+  localparam integer TONE0  = 7 - UM;
+  localparam integer LIFT   = 1024;
+  localparam integer R0     = (TONE0 + 12 * LIFT) % 12;
+  localparam integer Q0     = (TONE0 + 12 * LIFT) / 12 - LIFT;
+  localparam integer QLAST  = (TONE0 + KA - 1 + 12 * LIFT) / 12 - LIFT;
+  localparam integer TAP0   = (J == 1) ? 0 : 1 - J / 2;
+  localparam integer B0     = Q0 + BM + TAP0;
+  localparam integer BLAST  = QLAST + BM + TAP0 + J - 1;
+
+  // Integer structure constants narrowed to the counters they load.
+  /* verilator lint_off WIDTHTRUNC */
+  localparam signed [15:0] TONE0_K  = TONE0;
+  localparam [3:0]         R0_4     = R0;
+  localparam [BW-1:0]      B0_B     = B0;
+  localparam [WX-1:0]      W0       = R0 * J;
+  localparam [TW-1:0]      TAP_END  = J - 1;
+  localparam [AW-1:0]      TONE_END = KA - 1;
+  /* verilator lint_on WIDTHTRUNC */
+
+  localparam [1:0] FREE = 2'd0;
+  localparam [1:0] FILL = 2'd1;
+  localparam [1:0] HELD = 2'd2;
+
+  // An unknown module name stops elaboration when the structure does not fit the bin buffer.
+  generate
+    if (B0 < 0 || BLAST >= NB || J < 1 || J > 8 || KA > 1024 || NB > 128 || (1 << SW) != SLOTS) begin : g_bad
+      combine_parameters_out_of_range u_stop ();
+    end
+  endgenerate
+
+  integer i;
+
+  // INFO FIFO
+  reg  [IW-1:0] info_mem [0:SLOTS-1];
+  reg  [SW:0]   info_wr;
+  reg  [SW:0]   info_rd;
+  wire [SW:0]   info_count = info_wr - info_rd;
+  wire          info_full  = info_count == DEPTH;
+  wire          info_empty = info_count == 0;
+
+  always @(posedge clk)
+    if (info_valid & ~info_full)
+      info_mem[info_wr[SW-1:0]] <= {info_tag, info_class, info_t_w, info_first, info_last, info_bank,
+                                    info_band_start};
+
+  wire [IW-1:0] head       = info_mem[info_rd[SW-1:0]];
+  wire [5:0]    head_tag   = head[38:33];
+  wire [3:0]    head_class = head[32:29];
+  wire [14:0]   head_t_w   = head[28:14];
+  wire          head_first = head[13];
+  wire          head_last  = head[12];
+  wire          head_wbank = head[11];
+  wire [10:0]   head_band  = head[10:0];
+
+  // SETUP
+  reg        next_busy;
+  reg        next_ready;
+  reg [3:0]  next_count;
+  reg [14:0] next_k;
+  reg [14:0] next_t;
+  reg [14:0] next_phase;
+  reg [14:0] next_step;
+  reg [5:0]  next_tag;
+  reg [3:0]  next_class;
+  reg        next_first;
+  reg        next_last;
+  reg        next_wbank;
+
+  wire signed [15:0] band     = {{5{head_band[10]}}, head_band};
+  wire signed [15:0] k_signed = (band <<< 3) + (band <<< 2) + TONE0_K;
+  wire        [14:0] k_mod    = k_signed[15] ? k_signed[14:0] + PHASES[14:0] : k_signed[14:0];
+  wire        [14:0] t_mod    = ({1'b0, head_t_w} >= PHASES) ? head_t_w - PHASES[14:0] : head_t_w;
+
+  // The start phase k t_w mod 24576 is formed one bit of t_w per cycle, most significant first.
+  wire [15:0] doubled     = {next_phase, 1'b0};
+  wire [15:0] doubled_mod = (doubled >= PHASES) ? doubled - PHASES : doubled;
+  wire [15:0] added       = doubled_mod + (next_t[14] ? {1'b0, next_k} : 16'd0);
+  wire [14:0] added_mod   = (added >= PHASES) ? added[14:0] - PHASES[14:0] : added[14:0];
+
+  wire pop = ~next_busy & ~next_ready & ~info_empty;
+  wire start;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      info_wr    <= 0;
+      info_rd    <= 0;
+      next_busy  <= 1'b0;
+      next_ready <= 1'b0;
+    end else begin
+      if (info_valid & ~info_full)
+        info_wr <= info_wr + 1'b1;
+      if (pop) begin
+        info_rd   <= info_rd + 1'b1;
+        next_busy <= 1'b1;
+      end
+      if (next_busy & (next_count == 4'd14)) begin
+        next_busy  <= 1'b0;
+        next_ready <= 1'b1;
+      end
+      if (start)
+        next_ready <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
+      next_count <= 4'd0;
+      next_k     <= k_mod;
+      next_t     <= t_mod;
+      next_phase <= 15'd0;
+      next_step  <= t_mod;
+      next_tag   <= head_tag;
+      next_class <= head_class;
+      next_first <= head_first;
+      next_last  <= head_last;
+      next_wbank <= head_wbank;
+    end else if (next_busy) begin
+      next_count <= next_count + 1'b1;
+      next_t     <= {next_t[13:0], 1'b0};
+      next_phase <= added_mod;
+    end
+  end
+
+  // BANK OWNERSHIP
+  reg  [1:0] bank_state0;
+  reg  [1:0] bank_state1;
+  reg        grid_open;
+  reg        cur_bank;
+
+  wire       new_bank   = ~cur_bank;
+  wire [1:0] new_state  = new_bank ? bank_state1 : bank_state0;
+  wire       start_grid = next_first | ~grid_open;
+  wire       bank_ok    = ~start_grid | (new_state == FREE);
+
+  // ISSUE
+  reg              run;
+  reg [AW-1:0]     tone;
+  reg [TW-1:0]     tap;
+  reg [3:0]        residue;
+  reg [BW-1:0]     tone_bin;
+  reg [BW-1:0]     bin;
+  reg [WX-1:0]     weight_index;
+  reg [14:0]       phase;
+  reg [14:0]       step;
+  reg              win_first;
+  reg              win_last;
+  reg              win_wbank;
+  reg [3:0]        win_class;
+  reg [5:0]        win_tag;
+  reg [SW-1:0]     win_slot;
+
+  assign start = ~run & next_ready & bb0_avail & bb1_avail & bank_ok;
+
+  wire advance    = run & ~wt_we;   // a weight write takes the table port for one issue cycle
+  wire last_tap   = tap == TAP_END;
+  wire last_tone  = tone == TONE_END;
+  wire window_end = last_tap & last_tone;
+  wire wrap       = residue == 4'd11;
+
+  wire [15:0] phase_sum  = {1'b0, phase} + {1'b0, step};
+  wire [14:0] phase_next = (phase_sum >= PHASES) ? phase_sum[14:0] - PHASES[14:0] : phase_sum[14:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      run <= 1'b0;
+    else if (start)
+      run <= 1'b1;
+    else if (advance & window_end)
+      run <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      tone         <= {AW{1'b0}};
+      tap          <= {TW{1'b0}};
+      residue      <= R0_4;
+      tone_bin     <= B0_B;
+      bin          <= B0_B;
+      weight_index <= W0;
+      phase        <= next_phase;
+      step         <= next_step;
+      win_first    <= start_grid;
+      win_last     <= next_last;
+      win_wbank    <= next_wbank;
+      win_class    <= next_class;
+      win_tag      <= next_tag;
+      win_slot     <= bb0_slot;
+    end else if (advance) begin
+      if (last_tap) begin
+        tap          <= {TW{1'b0}};
+        tone         <= tone + 1'b1;
+        residue      <= wrap ? 4'd0 : residue + 1'b1;
+        tone_bin     <= tone_bin + wrap;
+        bin          <= tone_bin + wrap;
+        weight_index <= wrap ? {WX{1'b0}} : weight_index + 1'b1;
+        phase        <= phase_next;
+      end else begin
+        tap          <= tap + 1'b1;
+        bin          <= bin + 1'b1;
+        weight_index <= weight_index + 1'b1;
+      end
+    end
+  end
+
+  assign bb_start = start;
+
+  // GRID CONTROL
+  wire ici_state_ok = (ici_free_bank ? bank_state1 : bank_state0) == HELD;
+  wire ici_read_ok  = (acc_rbank ? bank_state1 : bank_state0) == HELD;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_state0 <= FREE;
+      bank_state1 <= FREE;
+      grid_open   <= 1'b0;
+      cur_bank    <= 1'b1;
+    end else begin
+      if (start & start_grid) begin
+        cur_bank  <= new_bank;
+        grid_open <= 1'b1;
+        if (new_bank) bank_state1 <= FILL;
+        else          bank_state0 <= FILL;
+
+        // A new grid while one is open drops the open grid and frees its bank.
+        if (grid_open) begin
+          if (cur_bank) bank_state1 <= FREE;
+          else          bank_state0 <= FREE;
+        end
+      end else if (advance & window_end & win_last) begin
+        grid_open <= 1'b0;
+      end
+
+      if (grid_ready) begin
+        if (grid_bank) bank_state1 <= HELD;
+        else           bank_state0 <= HELD;
+      end
+
+      if (ici_bank_free & ici_state_ok) begin
+        if (ici_free_bank) bank_state1 <= FREE;
+        else               bank_state0 <= FREE;
+      end
+    end
+  end
+
+  // PIPELINE CONTROL
+  reg [9:1]      valid;
+  reg [7:1]      zero;
+  reg [4:1]      window_last;
+  reg [9:1]      grid_last;
+  reg [9*KW-1:0] key_pipe;
+  reg [9*6-1:0]  tag_pipe;
+  reg [SW-1:0]   slot1, slot2, slot3;
+  reg [BW-1:0]   bin1, bin2, bin3;
+  reg [WAW-1:0]  weight_addr1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      valid <= 9'd0;
+    else
+      valid <= {valid[8:1], advance};
+  end
+
+  always @(posedge clk) begin
+    zero         <= {zero[6:1], win_first & (tap == {TW{1'b0}})};
+    window_last  <= {window_last[3:1], window_end};
+    grid_last    <= {grid_last[8:1], window_end & win_last};
+    key_pipe     <= {key_pipe[8*KW-1:0], cur_bank, tone};
+    tag_pipe     <= {tag_pipe[8*6-1:0], win_tag};
+    slot1        <= win_slot;
+    slot2        <= slot1;
+    slot3        <= slot2;
+    bin1         <= bin;
+    bin2         <= bin1;
+    bin3         <= bin2;
+    weight_addr1 <= {win_wbank, win_class, weight_index};
+  end
+
+  wire [KW-1:0] key6 = key_pipe[6*KW-1 -: KW];
+  wire [KW-1:0] key7 = key_pipe[7*KW-1 -: KW];
+  wire [KW-1:0] key8 = key_pipe[8*KW-1 -: KW];
+  wire [KW-1:0] key9 = key_pipe[9*KW-1 -: KW];
+
+  // WEIGHTS AND PHASOR (S1 to S3)
+  reg          wt_we_q;
+  reg [WAW-1:0] wt_addr_q;
+  reg [35:0]   wt_wdata_q;
+  wire [35:0]  weight_word;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      wt_we_q <= 1'b0;
+    else
+      wt_we_q <= wt_we;
+  end
+
+  always @(posedge clk) begin
+    wt_addr_q  <= wt_addr;
+    wt_wdata_q <= wt_wdata;
+  end
+
+  prach_sram_sp #(
+    .AW (WAW),
+    .DW (36)
+  ) u_weights (
+    .clk   (clk),
+    .we    (wt_we_q),
+    .re    (valid[1]),
+    .addr  (wt_we_q ? wt_addr_q : weight_addr1),
+    .wdata (wt_wdata_q),
+    .rdata (weight_word)
+  );
+
+  wire signed [17:0] p_re;
+  wire signed [17:0] p_im;
+
+  phasor_rom #(
+    .TABLE_DIR (TABLE_DIR)
+  ) u_phasor (
+    .clk   (clk),
+    .valid (advance),
+    .phase (phase),
+    .p_re  (p_re),
+    .p_im  (p_im)
+  );
+
+  reg signed [17:0] weight_re3;
+  reg signed [17:0] weight_im3;
+
+  always @(posedge clk) begin
+    weight_re3 <= weight_word[35:18];
+    weight_im3 <= weight_word[17:0];
+  end
+
+  // COEFFICIENT (S3 to S5)
+  reg signed [35:0] pc_rr, pc_ii, pc_ri, pc_ir;
+  reg signed [17:0] c_re5, c_im5;
+
+  always @(posedge clk) begin
+    pc_rr <= p_re * weight_re3;
+    pc_ii <= p_im * weight_im3;
+    pc_ri <= p_re * weight_im3;
+    pc_ir <= p_im * weight_re3;
+  end
+
+  // sat18((v + 2^15) >>> 16). The rounding shift drops the low bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function [17:0] round_sat;
+    input signed [36:0] v;
+    reg   signed [36:0] r;
+    begin
+      r = v + 37'sd32768;
+      if (r[36:33] == 4'b0000 || r[36:33] == 4'b1111)
+        round_sat = r[33:16];
+      else
+        round_sat = {r[36], {17{~r[36]}}};
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(posedge clk) begin
+    c_re5 <= round_sat({pc_rr[35], pc_rr} - {pc_ii[35], pc_ii});
+    c_im5 <= round_sat({pc_ri[35], pc_ri} + {pc_ir[35], pc_ir});
+  end
+
+  // (v + 2^13) >>> 14
+  /* verilator lint_off UNUSEDSIGNAL */
+  function [22:0] round14;
+    input signed [36:0] v;
+    reg   signed [36:0] r;
+    begin
+      r = v + 37'sd8192;
+      round14 = r[36:14];
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // BIN READ (S3) AND SLOT RELEASE (S4)
+  assign bb_re        = valid[3];
+  assign bb_raddr     = {slot3, bin3};
+  assign bb_release   = valid[4] & window_last[4];
+  assign win_done     = bb_release;
+  assign win_done_tag = tag_pipe[4*6-1 -: 6];
+
+  // FORWARD SELECT (S6)
+  // The word is read at S6 and written back at S8, so the update one ahead (S7) and the one two
+  // ahead (S8, whose write the read cannot see) are forwarded. The read is skipped when either
+  // matches, because a read of the word being written returns no defined data on the FPGA.
+  wire fwd_write_next = valid[7] & (key7 == key6);
+  wire fwd_hold_next  = valid[8] & (key8 == key6);
+  wire read6          = valid[6] & ~zero[6] & ~fwd_write_next & ~fwd_hold_next;
+  reg  fwd_write7;
+  reg  fwd_hold7;
+
+  always @(posedge clk) begin
+    fwd_write7 <= fwd_write_next;
+    fwd_hold7  <= fwd_hold_next;
+  end
+
+  // ACCUMULATOR ENGINES
+  reg ici_bank_q;
+
+  always @(posedge clk)
+    if (acc_re)
+      ici_bank_q <= acc_rbank;
+
+  wire [63:0] ici_word [0:1];
+
+  genvar a, b;
+  generate
+    for (a = 0; a < 2; a = a + 1) begin : g_ant
+      wire [35:0] x_word = (a == 0) ? bb0_rdata : bb1_rdata;
+
+      reg signed [17:0] x_re5, x_im5;
+      reg signed [35:0] cx_rr, cx_ii, cx_ri, cx_ir;
+      reg signed [22:0] prod_re7, prod_im7;
+      reg        [31:0] sum_re8, sum_im8;
+      reg        [31:0] sum_re9, sum_im9;
+      wire       [63:0] bank_word [0:1];
+
+      // product
+      always @(posedge clk) begin
+        x_re5 <= x_word[35:18];
+        x_im5 <= x_word[17:0];
+        cx_rr <= c_re5 * x_re5;
+        cx_ii <= c_im5 * x_im5;
+        cx_ri <= c_re5 * x_im5;
+        cx_ir <= c_im5 * x_re5;
+      end
+
+      always @(posedge clk) begin
+        prod_re7 <= round14({cx_rr[35], cx_rr} - {cx_ii[35], cx_ii});
+        prod_im7 <= round14({cx_ri[35], cx_ri} + {cx_ir[35], cx_ir});
+      end
+
+      // accumulate loop
+      wire [63:0] word7   = key7[KW-1] ? bank_word[1] : bank_word[0];
+      wire [31:0] base_re = zero[7]    ? 32'd0 :
+                            fwd_write7 ? sum_re8 :
+                            fwd_hold7  ? sum_re9 : word7[63:32];
+      wire [31:0] base_im = zero[7]    ? 32'd0 :
+                            fwd_write7 ? sum_im8 :
+                            fwd_hold7  ? sum_im9 : word7[31:0];
+      wire [31:0] next_re = base_re + {{9{prod_re7[22]}}, prod_re7};
+      wire [31:0] next_im = base_im + {{9{prod_im7[22]}}, prod_im7};
+
+      always @(posedge clk) begin
+        sum_re8 <= next_re;
+        sum_im8 <= next_im;
+        sum_re9 <= sum_re8;
+        sum_im9 <= sum_im8;
+      end
+
+      // banks
+      for (b = 0; b < 2; b = b + 1) begin : g_bank
+        wire combine_port = valid[6] & (key6[KW-1] == b);
+
+        prach_sram_dp #(
+          .AW       (AW),
+          .DW       (64),
+          .READ_OLD (0)
+        ) u_acc (
+          .clk   (clk),
+          .we    (valid[8] & (key8[KW-1] == b)),
+          .waddr (key8[AW-1:0]),
+          .wdata ({sum_re8, sum_im8}),
+          .re    (combine_port ? read6 : acc_re & (acc_rbank == b)),
+          .raddr (combine_port ? key6[AW-1:0] : acc_raddr),
+          .rdata (bank_word[b])
+        );
+      end
+
+      assign ici_word[a] = ici_bank_q ? bank_word[1] : bank_word[0];
+
+`ifdef ASSERTIONS
+      // Simulation only: the shadow is a sequential model and reset only gates the checks.
+      /* verilator lint_off BLKSEQ */
+      /* verilator lint_off SYNCASYNCNET */
+      // Shadow accumulators updated in issue order with no pipeline: every forwarded sum must match.
+      reg [31:0] shadow_re [0:(1<<KW)-1];
+      reg [31:0] shadow_im [0:(1<<KW)-1];
+      reg [31:0] expect_re, expect_im;
+      reg        check_ici;
+      reg [KW-1:0] check_key;
+
+      always @(posedge clk) begin
+        check_ici <= 1'b0;
+        if (rst_n & valid[7]) begin
+          expect_re = (zero[7] ? 32'd0 : shadow_re[key7]) + {{9{prod_re7[22]}}, prod_re7};
+          expect_im = (zero[7] ? 32'd0 : shadow_im[key7]) + {{9{prod_im7[22]}}, prod_im7};
+          if (expect_re !== next_re || expect_im !== next_im)
+            $display("ERROR %m: accumulator %0d:%0d is %h %h, sequential %h %h",
+                     key7[KW-1], key7[AW-1:0], next_re, next_im, expect_re, expect_im);
+          shadow_re[key7] = expect_re;
+          shadow_im[key7] = expect_im;
+        end
+        if (rst_n & acc_re & ~(valid[6] & (key6[KW-1] == acc_rbank))) begin
+          check_ici <= 1'b1;
+          check_key <= {acc_rbank, acc_raddr};
+        end
+        if (check_ici & (ici_word[a] !== {shadow_re[check_key], shadow_im[check_key]}))
+          $display("ERROR %m: hand-over read %0d:%0d is %h, sequential %h %h",
+                   check_key[KW-1], check_key[AW-1:0], ici_word[a], shadow_re[check_key],
+                   shadow_im[check_key]);
+      end
+      /* verilator lint_on SYNCASYNCNET */
+      /* verilator lint_on BLKSEQ */
+`endif
+    end
+  endgenerate
+
+  assign acc_rdata0 = ici_word[0];
+  assign acc_rdata1 = ici_word[1];
+
+  // HAND-OVER (S9)
+  assign grid_ready = valid[9] & grid_last[9];
+  assign grid_bank  = key9[KW-1];
+  assign grid_tag   = tag_pipe[9*6-1 -: 6];
+
+  // WEIGHT BANKS IN USE
+  reg [SW-1:0] entry;
+
+  always @* begin
+    wt_bank_busy = 2'b00;
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      entry = i[SW-1:0] - info_rd[SW-1:0];
+      if ({1'b0, entry} < info_count)
+        wt_bank_busy[info_mem[i][11]] = 1'b1;
+    end
+    if (next_busy | next_ready)
+      wt_bank_busy[next_wbank] = 1'b1;
+    if (run)
+      wt_bank_busy[win_wbank] = 1'b1;
+    if (valid[1])
+      wt_bank_busy[weight_addr1[WAW-1]] = 1'b1;
+  end
+
+  // ERRORS
+  wire slot_mismatch = (next_tag != bb0_tag) | (next_tag != bb1_tag) | (bb0_slot != bb1_slot);
+  wire order_error   = next_first ? grid_open : ~grid_open;
+  wire ici_error     = (ici_bank_free & ~ici_state_ok) | (acc_re & ~ici_read_ok);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      err_event <= 4'd0;
+    else
+      err_event <= {ici_error, start & order_error, start & slot_mismatch, info_valid & info_full};
+  end
+
+`ifdef ASSERTIONS
+  always @(posedge clk)
+    if (rst_n) begin
+      if (info_valid & info_full)
+        $display("ERROR %m: window info refused, FIFO full");
+      if (start & slot_mismatch)
+        $display("ERROR %m: window %0d starts on slots tagged %0d and %0d", next_tag, bb0_tag,
+                 bb1_tag);
+      if (ici_error)
+        $display("ERROR %m: correction access to a bank it does not hold");
+    end
+`endif
+
+endmodule
