@@ -1,0 +1,293 @@
+Top-level testbench
+===================
+
+The testbench ``tb/tb_top.v`` places ``prach_top`` on a model board. Every peer is written from
+the interfaces and the requirements, not from the RTL, so a misreading of the interface on either
+side shows up as a failure. The reference is the bit-exact model. We build the testbench with
+Verilator 5 (``--binary --timing``), and the peer models also run in Icarus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - File
+     - Drives
+     - Checks
+   * - front-end board
+     - ``fe_board.v``
+     - ``lnk_clk_p``, ``lnk_d_p[8:0]``
+     - none, it logs the send time of every frame
+   * - SDRAM, 16M x 32
+     - ``sdram_model.v``
+     - read data on ``sd*_dq``
+     - commands, timing, refresh, initialization (``SDRAM-ERROR``)
+   * - FT232H and host
+     - ``usb_host.v``
+     - ``usb_clkout``, ``usb_rxf_n``, ``usb_txe_n``, ``usb_d``
+     - FIFO timing, every response (``USB-ERROR``)
+   * - RGMII transmit monitor
+     - ``rgmii_monitor.v``
+     - none
+     - pin timing, preamble, FCS, IPv4, UDP (``RGMII-ERROR``)
+   * - PHY
+     - ``rgmii_source.v``
+     - ``eth_refclk``, ``eth_rxc``, ``eth_rx_ctl``, ``eth_rxd``
+     - none, it counts good and bad frames sent
+   * - ECP5 cells
+     - ``ecp5_cells.v``
+     - EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX2F, IDDRX1F, ODDRX1F, DELAYG, DELAYF, the I/O registers, BB
+     - none
+
+The board oscillator runs at 30.72 MHz. Every model reads its settings from plusargs, so one
+build serves every scenario.
+
+Front-end board
+---------------
+
+The board plays a ``frames.hex`` file (the model's vector format) onto the nine lanes, most
+significant bit first, one bit per edge of the 245.76 MHz forwarded clock. Data changes half a
+bit before each clock edge, so the clock is centred in the data eye at the pins. The bit period is
+recomputed for every bit from ``+fe_ppm`` plus a triangle drift of ``+fe_drift_ppm`` amplitude and
+``+fe_drift_us`` period, and edge times are kept in absolute time, so the average frequency is
+exact and the edges carry no more than 1 ps of rounding.
+
+Impairments come from the control word of each line, so the model and the board agree on them:
+
+* a header error is already in the lane 8 word,
+* a slip inserts one bit (a 1) in every lane before the frame, or drops the frame's first bit,
+* a lost clock holds clock and data for the length of the lost frames, then the stream resumes
+  with the frame count advanced as real time passed.
+
+Lane skew is set with ``+fe_skew_ps`` (lane l is late by l steps) and ``+fe_skew_lane`` with
+``+fe_skew_lane_ps``. The send log ``+fe_times`` holds, for each frame, its index as sent, its
+index in the clean stream, its sequence count and the time its first bit leaves, in ps.
+
+SDRAM
+-----
+
+The model decodes commands on the rising edge of ``sd*_clk``, reading every input 1 ps late so
+that a pin that changes in the same time step as the clock is seen with its old value. Hold time
+at the pins is left to the I/O timing budget. Storage is allocated per 512-word page on first
+write, 1,024 pages (2^19 words) by default, and an overflow is an error.
+
+We took the timing figures of a -7 speed grade x32 part. They are parameters and they are
+assumptions until the SDRAM is chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - tCK minimum
+     - 7.5 ns
+   * - tAC (CL 3), tOH
+     - 5.4 ns, 2.7 ns
+   * - tRCD, tRP, tRC, tRAS (min, max)
+     - 18, 18, 60 ns, 42 ns to 100 us
+   * - tRRD, tWR, tRFC
+     - 12, 12, 60 ns
+   * - tMRD
+     - 2 cycles
+   * - tIS
+     - 1.5 ns
+   * - power-up wait
+     - 100 us (``+sdram_init_us``)
+
+The refresh rule is a running count. From the end of initialization one REF is owed every
+7.8125 us (64 ms over 8,192 rows), and an error is reported when more than 8 are owed. A REF made
+while 8 or more are already credited ahead is not counted, as in the JEDEC postpone and pull-in
+rule. This covers both the longest gap (9 intervals) and the average rate.
+
+Initialization must be: the power-up wait, PALL, two REF and an MRS (REF and MRS in either order).
+Any ACT, READ, WRITE or BST before that is an error. Bursts of 1, 2, 4, 8 and full page are
+supported in sequential order, with auto precharge, BST and interruption by READ, WRITE or PRE.
+The write burst mode bit gives single writes. Interleaved order, CL other than 2 or 3, power down
+and self refresh are reported as errors.
+
+Read data is driven tAC after the edge before the one that samples it and held until tOH after
+that edge. Between tOH and tAC the outputs carry the inverted next word, so a capture at the
+wrong phase reads wrong data even in a two-state simulator. DQM masks reads two edges later
+(the masked bytes float) and writes on the same edge. A WRITE while an unmasked read word is
+still on the bus is an error.
+
+USB FIFO host
+-------------
+
+The model is the FT232H side of the 245 synchronous FIFO. It drives ``usb_clkout`` at 60 MHz,
+and its outputs change 4 ns after the rising edge. ``usb_d`` is driven while ``usb_oe_n`` is low.
+A byte moves on a rising edge where ``usb_rd_n`` (or ``usb_wr_n``) is low and ``usb_rxf_n`` (or
+``usb_txe_n``) was low. ``+usb_stall`` gives the percentage of cycles in which either flag is held
+high. It reports RD# without OE# low one cycle earlier, WR# with OE# low, and a control pin or
+data change inside 7.5 ns before the edge.
+
+The host runs a script (``+usb_script``), one command per line, numbers in hex. It sends a
+command, waits for its response and checks the code, the status and the data. A response that
+does not arrive within ``+usb_timeout_us`` (200 us) is an error, and so is a byte that arrives
+with no command open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Action
+   * - ``W addr data``
+     - write
+   * - ``R addr data [mask]``
+     - read and compare under the mask
+   * - ``RL addr``
+     - read and log only
+   * - ``BW addr count w0 w1 ...``
+     - block write
+   * - ``BR addr count [w0 w1 ...]``
+     - block read, the words given are compared
+   * - ``E status``
+     - status expected of the next command (default 0)
+   * - ``X b0 b1 ...``
+     - raw bytes, one response expected
+   * - ``D ns``, ``M n``, ``P``
+     - wait, set the marker seen by the testbench, wait for its resume
+
+Every read goes to ``+usb_log`` as address, data and status.
+
+Ethernet
+--------
+
+The monitor samples ``eth_tx_ctl`` and ``eth_txd`` on both edges of ``eth_txc`` (low nibble on
+the rising edge) and requires 1.0 ns of setup and hold, which is met only when the transmit clock
+leaves 90 degrees after the data. A frame must carry seven preamble bytes and the SFD, at least 64
+bytes, a correct FCS, IPv4 without options with a correct header checksum, UDP, consistent
+lengths and a gap of 12 bytes. The UDP payload of every good frame is written as one hex line.
+
+The PHY source drives ``eth_refclk`` at 125 MHz and sends ``+phy_rx_frames`` UDP frames on its
+own ``eth_rxc`` (-50 ppm by default), with a bad FCS on the frames set in ``+phy_rx_bad`` (hex
+mask, frame 1 by default). The data changes 2 ns before each ``eth_rxc`` edge, as a PHY with its
+internal clock delay drives it.
+
+ECP5 cells
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Behaviour in the model
+   * - EHXPLLL
+     - outputs from the measured CLKI period, re-anchored to CLKI at the first input edge that an
+       output shares, so an input offset is followed exactly. Phase is
+       ``(CPHASE + FPHASE/8 - DIV + 1)`` VCO cycles relative to the feedback output. LOCK after
+       64 input cycles (``LOCK_CYCLES``), outputs stop in RST or STDBY
+   * - ECLKSYNCB
+     - STOP taken on the falling edge, no runt pulse
+   * - CLKDIVF
+     - DIV 2.0 and 4.0, output low in RST, ALIGNWD holds the count for one edge
+   * - IDDRX2F
+     - four bits per SCLK rise, Q0 oldest, ALIGNWD moves the word boundary by one bit
+   * - IDDRX1F, ODDRX1F
+     - rising-edge bit first
+   * - DELAYG, DELAYF
+     - 25 ps per tap, USER_DEFINED mode only
+   * - OFS1P3BX, IFS1P3BX, OFS1P3DX, IFS1P3DX, BB
+     - as the library
+
+Note that CLKDIVF drives its output with a blocking assignment. The divided clock then rises in
+the same delta as the edge clock, and IDDRX2F reads its shift register before the edge updates it.
+
+Scenarios
+---------
+
+``tb/scripts/scenarios.py`` builds each scenario from model cases. Occasions are laid on one
+continuous frame stream with random filler between them, and the tail runs long enough for the
+last window to be replayed, corrected and sent. The core tables come from the model's register
+script, and runs of writes to a data port become block writes. Expected payloads are the model's,
+with the drop flag and count set for the occasions that must be dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Content
+     - Purpose
+   * - ``normal``
+     - ``ci_short``, link +80 ppm with 40 ppm drift, board -20 ppm, 20% USB stalls
+     - normal operation with a drifting clock
+   * - ``header_errors``
+     - ``ci_neg`` (header error, slip, 12-frame gap in the lead-in), link -100 ppm
+     - header errors and a short loss
+   * - ``slip``
+     - ``ci_short`` with a lost bit at frame 3,000 and a header error at 4,100
+     - frames from the slip to relock are zero and flagged, later samples at their positions
+   * - ``relock``
+     - ten lost clocks of 300 frames, 2,400 frames apart, before one occasion
+     - latency stage by stage after every relock
+   * - ``host_load``
+     - a host sample load while two live occasions pass, then a third
+     - the two are dropped, the third matches from its first frame
+   * - ``resets``
+     - each domain reset alone through ``TOP_RESET`` between two occasions, an access right after
+       each release
+     - the next occasion is bit-exact
+   * - ``full_f0``
+     - ``f0_full``, outside CI (``make sim-full``)
+     - full-size format 0 occasion
+
+A scenario passes when the testbench summary has no failure (run inside its time limit, no model
+error, every expected packet received), ``check_grids.py`` finds every payload bit-exact and the
+grids rebuilt from the payloads alone (value times 2^E) equal the model's, and, for ``relock``,
+``check_latency.py`` finds the spread of pin-to-FIFO latency within one link cycle (8.14 ns)
+over all locks. Where the capture holds the whole sequence, ``check_grids.py`` also gives the
+error of the rebuilt grid against the direct transform, which must equal the model's own figure.
+
+Latency is measured in two stages. The first runs from the send time to the aligner's frame
+strobe, matched by sequence count, on every frame of every lock. The second runs from the aligner
+to the capture FIFO A write, inside windows. The probes are hierarchical names passed to the build
+as macros (``TB_PROBE_LINK_CLK``, ``TB_PROBE_FRAME_VALID``, ``TB_PROBE_FRAME_SEQ``,
+``TB_PROBE_CAPTURE_WRITE``, ``TB_PROBE_CAPTURE_SOW``), and a build without them fails the latency
+check.
+
+Running
+-------
+
+``bash tb/run_tb.sh ci`` builds the testbench into ``build/tb``, generates the scenarios, runs
+them and prints one closing line ``N passed, N failed``. ``bash tb/run_tb.sh full`` runs
+``full_f0``. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
+the checkers, each with a planted fault that must be caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Planted fault
+     - Caught by
+   * - ECP5 cells
+     - one lane one bit late (DELAYG)
+     - word rotation check
+   * - front-end board
+     - one payload bit flipped, a short line
+     - bit comparison with the model's serial lanes, ``FE-ERROR``
+   * - SDRAM
+     - short tRCD, no refresh, no initialization, capture one edge early
+     - ``SDRAM-ERROR`` and the bench's data check
+   * - USB host
+     - wrong expected value, missing status line, lost response
+     - ``USB-ERROR``
+   * - RGMII monitor
+     - bad FCS, bad IPv4 checksum, transmit clock not shifted
+     - ``RGMII-ERROR``
+   * - ``check_grids.py``
+     - flipped bit, missing packet, wrong exponent
+     - exit status 1
+   * - ``check_latency.py``
+     - one lock 9 ns late
+     - exit status 1
+
+Open items
+----------
+
+* The top level is still a port list, so ``run_tb.sh`` fails at its first step.
+* The register addresses of targets 0, 1, 2 and 4 that the scenarios use are not yet in the
+  specification. ``scenarios.py`` names them and refuses to build while any is missing.
+* The block RAM cells used by the FPGA memory wrappers (DP16KD, PDPW16KD) have no model here.
+* The latency probe names are not yet given.
+* A release in the first cycle after a domain reset is approached only through the host bridge,
+  so the register access lands some cycles after the release. The streams carry traffic on every
+  cycle.

@@ -1,0 +1,519 @@
+// SDR SDRAM, 16M x 32 in four banks, with command, timing, refresh and initialization checks.
+`timescale 1ns/1ps
+
+module sdram_model #(
+    parameter NAME = "sdram",
+    // assumed datasheet figures (ns unless named in cycles)
+    parameter real T_CK_MIN = 7.5,
+    parameter real T_AC = 5.4,           // CL 3
+    parameter real T_OH = 2.7,
+    parameter real T_RCD = 18.0,
+    parameter real T_RP = 18.0,
+    parameter real T_RC = 60.0,
+    parameter real T_RAS = 42.0,
+    parameter real T_RAS_MAX = 100000.0,
+    parameter real T_RRD = 12.0,
+    parameter real T_WR = 12.0,
+    parameter real T_RFC = 60.0,
+    parameter integer T_MRD_CYCLES = 2,
+    parameter real T_REFI = 7812.5,      // 64 ms / 8192 rows
+    parameter integer REF_POSTPONE = 8,  // refreshes that may be owed at any time
+    parameter real T_INIT = 100000.0,
+    parameter integer INIT_REFS = 2,
+    parameter integer SLOTS = 1024,      // 512-word pages held, 2^19 words
+    parameter integer ERROR_PRINTS = 20
+) (
+    input        clk,
+    input        cke,
+    input        cs_n,
+    input        ras_n,
+    input        cas_n,
+    input        we_n,
+    input  [1:0] ba,
+    input [12:0] a,
+    inout [31:0] dq,
+    input  [3:0] dqm
+);
+
+    localparam real TOLERANCE = 0.001;
+    localparam [3:0] CMD_MRS = 4'b0000;
+    localparam [3:0] CMD_REF = 4'b0001;
+    localparam [3:0] CMD_PRE = 4'b0010;
+    localparam [3:0] CMD_ACT = 4'b0011;
+    localparam [3:0] CMD_WRITE = 4'b0100;
+    localparam [3:0] CMD_READ = 4'b0101;
+    localparam [3:0] CMD_BST = 4'b0110;
+    localparam [3:0] CMD_NOP = 4'b0111;
+    localparam [3:0] CMD_DESELECT = 4'b1000;
+
+    // ERRORS
+    integer error_count = 0;
+
+    task report;
+        input [8*48-1:0] message;
+        begin
+            error_count = error_count + 1;
+            if (error_count <= ERROR_PRINTS)
+                $display("SDRAM-ERROR %0s at %0.3f ns: %0s", NAME, $realtime, message);
+        end
+    endtask
+
+    task check_gap;
+        input real since;
+        input real minimum;
+        input [8*48-1:0] message;
+        begin
+            if ($realtime - since < minimum - TOLERANCE)
+                report(message);
+        end
+    endtask
+
+    // SETTINGS
+    real init_time;
+    real refresh_interval;
+
+    initial begin
+        if (!$value$plusargs("sdram_init_us=%f", init_time))
+            init_time = T_INIT / 1000.0;
+        init_time = init_time * 1000.0;
+        if (!$value$plusargs("sdram_refi_ns=%f", refresh_interval))
+            refresh_interval = T_REFI;
+    end
+
+    // SPARSE STORAGE
+    // A 512-word page is allocated on the first write to a bank and row.
+    reg [31:0] store [0:SLOTS*512-1];
+    reg        written [0:SLOTS*512-1];
+    integer    page_slot [0:32767];
+    integer    slots_used = 0;
+    integer    unwritten_reads = 0;
+    integer    index;
+
+    initial begin
+        for (index = 0; index < 32768; index = index + 1)
+            page_slot[index] = -1;
+        for (index = 0; index < SLOTS * 512; index = index + 1)
+            written[index] = 1'b0;
+    end
+
+    function [31:0] word_address;
+        input [1:0] bank;
+        input [12:0] row;
+        input [8:0] column;
+        begin
+            word_address = {7'd0, row, bank, column};
+        end
+    endfunction
+
+    task write_word;
+        input [1:0] bank;
+        input [12:0] row;
+        input [8:0] column;
+        input [31:0] data;
+        input [3:0] mask;
+        integer page;
+        integer location;
+        integer lane;
+        begin
+            page = {row, bank};
+            if (page_slot[page] < 0) begin
+                if (slots_used == SLOTS)
+                    report("storage full, raise SLOTS");
+                else begin
+                    page_slot[page] = slots_used;
+                    slots_used = slots_used + 1;
+                end
+            end
+            if (page_slot[page] >= 0) begin
+                location = page_slot[page] * 512 + column;
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    if (!mask[lane])
+                        store[location][8 * lane +: 8] = data[8 * lane +: 8];
+                written[location] = 1'b1;
+            end
+        end
+    endtask
+
+    function [31:0] read_word;
+        input [1:0] bank;
+        input [12:0] row;
+        input [8:0] column;
+        integer page;
+        begin
+            page = {row, bank};
+            if (page_slot[page] >= 0 && written[page_slot[page] * 512 + column])
+                read_word = store[page_slot[page] * 512 + column];
+            else
+                read_word = 32'hdead0000 ^ word_address(bank, row, column);
+        end
+    endfunction
+
+    function is_written;
+        input [1:0] bank;
+        input [12:0] row;
+        input [8:0] column;
+        begin
+            is_written = page_slot[{row, bank}] >= 0 && written[page_slot[{row, bank}] * 512 + column];
+        end
+    endfunction
+
+    // MODE
+    reg [3:0] burst_length = 4'd0;      // 0 full page
+    reg       burst_single_write = 1'b0;
+    integer   cas_latency = 3;
+    reg       mode_set = 1'b0;
+
+    // BANKS
+    reg        bank_active [0:3];
+    reg [12:0] bank_row [0:3];
+    real       act_time [0:3];
+    real       pre_time [0:3];
+    real       write_end [0:3];
+    real       last_act;
+    real       last_ref;
+    real       last_mrs_edge;
+    real       previous_edge;
+    integer    mrs_cycles;
+
+    initial begin
+        for (index = 0; index < 4; index = index + 1) begin
+            bank_active[index] = 1'b0;
+            act_time[index] = -1.0e9;
+            pre_time[index] = -1.0e9;
+            write_end[index] = -1.0e9;
+        end
+        last_act = -1.0e9;
+        last_ref = -1.0e9;
+        previous_edge = -1.0;
+        mrs_cycles = 1000;
+    end
+
+    // INITIALIZATION
+    real    first_edge = -1.0;
+    reg     init_precharged = 1'b0;
+    integer init_refreshes = 0;
+    reg     init_done = 1'b0;
+    real    init_end;
+    integer refreshes = 0;              // counted after initialization
+    integer refresh_owed = 0;
+    reg     refresh_late = 1'b0;
+
+    // BURST
+    reg        burst_active = 1'b0;
+    reg        burst_write = 1'b0;
+    reg        burst_auto_precharge = 1'b0;
+    reg [1:0]  burst_bank;
+    reg [8:0]  burst_start;
+    integer    burst_count;
+    integer    burst_beats;
+
+    // read beats by the edge that samples them, with the DQM seen two edges earlier
+    reg        slot_valid [0:7];
+    reg [31:0] slot_data [0:7];
+    reg [3:0]  slot_mask [0:7];
+    integer    edge_count = 0;
+    integer    reads = 0;
+    integer    writes = 0;
+
+    initial
+        for (index = 0; index < 8; index = index + 1) begin
+            slot_valid[index] = 1'b0;
+            slot_mask[index] = 4'd0;
+        end
+
+    function [8:0] burst_column;
+        input [8:0] start;
+        input integer count;
+        begin
+            case (burst_length)
+                4'd1: burst_column = start;
+                4'd2: burst_column = {start[8:1], start[0] ^ count[0]};
+                4'd4: burst_column = {start[8:2], start[1:0] + count[1:0]};
+                4'd8: burst_column = {start[8:3], start[2:0] + count[2:0]};
+                default: burst_column = start + count[8:0];
+            endcase
+        end
+    endfunction
+
+    // end a burst early (BST, PRE, or another READ or WRITE)
+    task stop_burst;
+        begin
+            if (burst_active && burst_auto_precharge)
+                report("burst with auto precharge interrupted");
+            if (burst_active && burst_write && burst_count > 0)
+                write_end[burst_bank] = previous_edge;
+            burst_active = 1'b0;
+        end
+    endtask
+
+    reg [31:0] dq_out = 32'd0;
+    reg [3:0]  dq_drive = 4'd0;
+
+    // INPUT SAMPLING
+    // Inputs are read 1 ps late, so a pin that changes in the same time step as the clock is seen
+    // with its old value, as the board delays would have it. Hold time is left to the I/O budget.
+    localparam real SAMPLE_DELAY = 0.001;
+    localparam real T_IS = 1.5;
+
+    reg        cke_d = 1'b0;
+    reg [3:0]  control_d = 4'hf;
+    reg [1:0]  ba_d = 2'd0;
+    reg [12:0] a_d = 13'd0;
+    reg [31:0] dq_d = 32'd0;
+    reg [3:0]  dqm_d = 4'd0;
+    real       control_change = -1.0e9;
+    real       data_change = -1.0e9;
+
+    always @(cke or cs_n or ras_n or cas_n or we_n or ba or a) begin
+        cke_d <= #(SAMPLE_DELAY) cke;
+        control_d <= #(SAMPLE_DELAY) {cs_n, ras_n, cas_n, we_n};
+        ba_d <= #(SAMPLE_DELAY) ba;
+        a_d <= #(SAMPLE_DELAY) a;
+    end
+
+    always @(dq or dqm) begin
+        dq_d <= #(SAMPLE_DELAY) dq;
+        dqm_d <= #(SAMPLE_DELAY) dqm;
+    end
+
+    always @(cke_d or control_d or ba_d or a_d)
+        control_change = $realtime;
+
+    always @(dqm_d or (dq_d & {32{dq_drive == 4'd0}}))
+        data_change = $realtime;
+
+    // COMMANDS
+    reg [3:0]  command;
+    reg [31:0] dq_in;
+    reg        busy_refresh;
+    event      edge_done;
+
+    always @(posedge clk) begin
+        command = control_d[3] ? CMD_DESELECT : {1'b0, control_d[2:0]};
+        dq_in = dq_d;
+        if ($realtime - control_change < T_IS - TOLERANCE && command != CMD_DESELECT)
+            report("command or address inside tIS");
+        edge_count = edge_count + 1;
+        if (first_edge < 0.0)
+            first_edge = $realtime;
+        if (previous_edge >= 0.0 && $realtime - previous_edge < T_CK_MIN - TOLERANCE)
+            report("clock period below tCK");
+
+        if (!cke_d && init_done)
+            report("CKE low (power down is not modelled)");
+
+        busy_refresh = $realtime - last_ref < T_RFC - TOLERANCE;
+        if (busy_refresh && command != CMD_NOP && command != CMD_DESELECT)
+            report("command inside tRFC");
+        if (mrs_cycles < T_MRD_CYCLES && command != CMD_NOP && command != CMD_DESELECT)
+            report("command inside tMRD");
+        mrs_cycles = mrs_cycles + 1;
+
+        // initialization order
+        if (!init_done && command != CMD_NOP && command != CMD_DESELECT) begin
+            if ($realtime - first_edge < init_time - TOLERANCE)
+                report("command before the power-up wait");
+            if (command == CMD_PRE && a_d[10])
+                init_precharged = 1'b1;
+            else if (!init_precharged)
+                report("first command is not PALL");
+            if (command == CMD_ACT || command == CMD_READ || command == CMD_WRITE || command == CMD_BST)
+                report("access before initialization");
+        end
+
+        // burst ending at this edge by its length
+        if (burst_active && burst_beats > 0 && burst_count >= burst_beats) begin
+            if (burst_write)
+                write_end[burst_bank] = previous_edge;
+            if (burst_auto_precharge) begin
+                bank_active[burst_bank] = 1'b0;
+                pre_time[burst_bank] = burst_write ? previous_edge + T_WR : $realtime;
+            end
+            burst_active = 1'b0;
+        end
+
+        case (command)
+            CMD_MRS: begin
+                if (bank_active[0] || bank_active[1] || bank_active[2] || bank_active[3])
+                    report("MRS with a bank open");
+                for (index = 0; index < 4; index = index + 1)
+                    check_gap(pre_time[index], T_RP, "MRS inside tRP");
+                if (ba_d != 2'd0 || a_d[12:10] != 3'd0 || a_d[8:7] != 2'd0)
+                    report("MRS reserved bits set");
+                if (a_d[3])
+                    report("interleaved bursts are not modelled");
+                case (a_d[2:0])
+                    3'd0: burst_length = 4'd1;
+                    3'd1: burst_length = 4'd2;
+                    3'd2: burst_length = 4'd4;
+                    3'd3: burst_length = 4'd8;
+                    3'd7: burst_length = 4'd0;
+                    default: report("MRS burst length reserved");
+                endcase
+                if (a_d[6:4] == 3'd2 || a_d[6:4] == 3'd3)
+                    cas_latency = a_d[6:4];
+                else
+                    report("MRS CAS latency reserved");
+                burst_single_write = a_d[9];
+                mode_set = 1'b1;
+                mrs_cycles = 0;
+                if (!init_done && init_precharged && init_refreshes >= INIT_REFS) begin
+                    init_done = 1'b1;
+                    init_end = $realtime;
+                end
+            end
+
+            CMD_REF: begin
+                if (!cke_d)
+                    report("self refresh is not modelled");
+                if (bank_active[0] || bank_active[1] || bank_active[2] || bank_active[3])
+                    report("REF with a bank open");
+                for (index = 0; index < 4; index = index + 1)
+                    check_gap(pre_time[index], T_RP, "REF inside tRP");
+                last_ref = $realtime;
+                if (init_done && refresh_owed > -REF_POSTPONE)
+                    refreshes = refreshes + 1;
+                if (!init_done && init_precharged) begin
+                    init_refreshes = init_refreshes + 1;
+                    if (mode_set && init_refreshes >= INIT_REFS) begin
+                        init_done = 1'b1;
+                        init_end = $realtime;
+                    end
+                end
+            end
+
+            CMD_PRE: begin
+                for (index = 0; index < 4; index = index + 1)
+                    if (a_d[10] || index == ba_d) begin
+                        if (burst_active && burst_bank == index)
+                            stop_burst;
+                        if (bank_active[index]) begin
+                            check_gap(act_time[index], T_RAS, "PRE inside tRAS");
+                            if ($realtime - act_time[index] > T_RAS_MAX)
+                                report("row open longer than tRAS max");
+                            check_gap(write_end[index], T_WR, "PRE inside tWR");
+                            pre_time[index] = $realtime;
+                        end
+                        bank_active[index] = 1'b0;
+                    end
+            end
+
+            CMD_ACT: begin
+                if (bank_active[ba_d])
+                    report("ACT to an open bank");
+                check_gap(act_time[ba_d], T_RC, "ACT inside tRC");
+                check_gap(pre_time[ba_d], T_RP, "ACT inside tRP");
+                check_gap(last_act, T_RRD, "ACT inside tRRD");
+                bank_active[ba_d] = 1'b1;
+                bank_row[ba_d] = a_d;
+                act_time[ba_d] = $realtime;
+                last_act = $realtime;
+            end
+
+            CMD_READ, CMD_WRITE: begin
+                if (!bank_active[ba_d])
+                    report("READ or WRITE to a closed bank");
+                check_gap(act_time[ba_d], T_RCD, "READ or WRITE inside tRCD");
+                if (a_d[10] && burst_length == 4'd0)
+                    report("auto precharge with a full-page burst");
+                stop_burst;
+                burst_active = bank_active[ba_d];
+                burst_write = command == CMD_WRITE;
+                burst_auto_precharge = a_d[10];
+                burst_bank = ba_d;
+                burst_start = a_d[8:0];
+                burst_count = 0;
+                burst_beats = (burst_write && burst_single_write) ? 1 : burst_length;
+
+                // a WRITE takes the bus, so read beats still due must be masked
+                if (burst_write) begin
+                    if ((slot_valid[edge_count % 8] && slot_mask[edge_count % 8] != 4'hf) ||
+                        (slot_valid[(edge_count + 1) % 8] && slot_mask[(edge_count + 1) % 8] != 4'hf))
+                        report("WRITE while read data is driven");
+                    for (index = 0; index < 8; index = index + 1)
+                        if (index != (edge_count + 7) % 8)
+                            slot_valid[index] = 1'b0;
+                end
+            end
+
+            CMD_BST: begin
+                if (burst_active && burst_auto_precharge)
+                    report("BST on a burst with auto precharge");
+                if (burst_active && burst_write && burst_count > 0)
+                    write_end[burst_bank] = previous_edge;
+                burst_active = 1'b0;
+            end
+
+            default: ;
+        endcase
+
+        // one beat per edge
+        if (burst_active) begin
+            if (burst_write) begin
+                if ($realtime - data_change < T_IS - TOLERANCE)
+                    report("write data inside tIS");
+                if (^(dq_in & {{8{!dqm_d[3]}}, {8{!dqm_d[2]}}, {8{!dqm_d[1]}}, {8{!dqm_d[0]}}}) === 1'bx)
+                    report("write data unknown");
+                write_word(burst_bank, bank_row[burst_bank], burst_column(burst_start, burst_count),
+                           dq_in, dqm_d);
+                writes = writes + 1;
+            end else begin
+                slot_valid[(edge_count + cas_latency) % 8] = 1'b1;
+                slot_mask[(edge_count + cas_latency) % 8] = 4'd0;
+                slot_data[(edge_count + cas_latency) % 8] =
+                    read_word(burst_bank, bank_row[burst_bank], burst_column(burst_start, burst_count));
+                if (!is_written(burst_bank, bank_row[burst_bank], burst_column(burst_start, burst_count)))
+                    unwritten_reads = unwritten_reads + 1;
+                reads = reads + 1;
+            end
+            burst_count = burst_count + 1;
+        end
+
+        // DQM masks read data two edges later
+        slot_mask[(edge_count + 2) % 8] = dqm_d;
+
+        // refresh owed since initialization
+        if (init_done) begin
+            refresh_owed = $rtoi(($realtime - init_end) / refresh_interval) - refreshes;
+            if (refresh_owed > REF_POSTPONE && !refresh_late)
+                report("refresh overdue");
+            refresh_late = refresh_owed > REF_POSTPONE;
+        end
+
+        previous_edge = $realtime;
+        -> edge_done;
+    end
+
+    // READ DATA
+    // A beat is driven tAC after the edge before the one that samples it and held until tOH after
+    // that edge. In between the outputs carry the inverted next word, so a late or early capture
+    // reads wrong data.
+    integer    this_edge;
+    integer    next_slot;
+
+    always @(edge_done) begin
+        this_edge = edge_count;
+        next_slot = (this_edge + 1) % 8;
+        #(T_OH);
+        slot_valid[this_edge % 8] = 1'b0;
+        if (slot_valid[next_slot]) begin
+            dq_out = ~slot_data[next_slot];
+            dq_drive = 4'hf;
+        end else
+            dq_drive = 4'd0;
+        #(T_AC - T_OH);
+        if (slot_valid[next_slot]) begin
+            dq_out = slot_data[next_slot];
+            dq_drive = ~slot_mask[next_slot];
+        end else
+            dq_drive = 4'd0;
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : gen_dq
+            assign dq[8 * lane +: 8] = dq_drive[lane] ? dq_out[8 * lane +: 8] : 8'bz;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,102 @@
+#!/bin/bash
+# Build the top-level testbench with Verilator, run the scenarios and check them against the model.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+ROOT=$(pwd)
+OUT=$ROOT/build/tb
+MODE=${1:-ci}
+export PYTHONPATH=$ROOT/model${PYTHONPATH:+:$PYTHONPATH}
+export TMPDIR=/tmp
+
+finish() {
+  echo "$1 passed, $2 failed"
+  [ "$2" -eq 0 ]
+  exit $?
+}
+
+case $MODE in
+  ci|full) ;;
+  *) echo "usage: tb/run_tb.sh ci|full"; exit 2 ;;
+esac
+
+# TOP LEVEL
+# The testbench needs the whole device, so a top level that is still a port list is a failure.
+if ! python3 - "$ROOT/rtl/fpga/prach_top.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"//.*", "", re.sub(r"/\*.*?\*/", "", text, flags=re.S))
+body = text[text.index(");") + 2:text.rindex("endmodule")]
+sys.exit(0 if body.strip() else 1)
+PY
+then
+  echo "FAIL top level: rtl/fpga/prach_top.v has no body yet, so the top-level testbench cannot run"
+  finish 0 1
+fi
+
+# LATENCY PROBES
+# Hierarchical names in the link receiver, as macros for tb/tb_top.v.
+PROBES=()
+
+# STIMULUS
+mkdir -p "$OUT"
+LIST=ci
+[ "$MODE" = full ] && LIST=full
+if ! python3 tb/scripts/scenarios.py --list $LIST --out "$OUT/scenarios" | tee "$OUT/scenarios.log"; then
+  echo "FAIL stimulus"
+  finish 0 1
+fi
+
+# BUILD
+SOURCES=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v \
+              rtl/eth/*.v rtl/fpga/*.v tb/models/*.v tb/tb_top.v 2>/dev/null)
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+     --top-module tb_top -Irtl/core/tables "${PROBES[@]}" -Mdir "$OUT/obj" -o vtb_top -j 2 \
+     $SOURCES > "$OUT/build.log" 2>&1; then
+  grep -m 20 "%Error" "$OUT/build.log"
+  echo "FAIL build, see $OUT/build.log"
+  finish 0 1
+fi
+
+# RUN AND CHECK
+passed=0
+failed=0
+for directory in "$OUT"/scenarios/*/; do
+  name=$(basename "$directory")
+  grep -q "^$name:" "$OUT/scenarios.log" || continue
+  log=$directory/sim.log
+  timeout 3600 "$OUT/obj/vtb_top" $(cat "$directory/plusargs.txt") > "$log" 2>&1
+  status=$?
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
+  if [ $status -ne 0 ] || [ -z "$summary" ] || ! echo "$summary" | grep -q " 0 failed"; then
+    grep -E "FAIL|ERROR" "$log" | head -n 20
+    echo "FAIL $name: simulation (status $status, ${summary:-no summary})"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  cases=$(python3 -c "import json,sys; print(' '.join('--case ' + c for c in json.load(open(sys.argv[1]))['cases']))" \
+          "$directory/scenario.json")
+  if ! python3 tb/scripts/check_grids.py --received "$directory/udp_payloads.hex" \
+       --expected "$directory/expected_packets.hex" $cases > "$directory/grids.log"; then
+    grep FAIL "$directory/grids.log" | head -n 20
+    echo "FAIL $name: grids"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  if grep -q '"latency": true' "$directory/scenario.json"; then
+    relocks=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['relocks'])" "$directory/scenario.json")
+    if ! python3 tb/scripts/check_latency.py --sends "$directory/fe_times.txt" --events "$directory/events.log" \
+         --relocks "$relocks" > "$directory/latency.log"; then
+      cat "$directory/latency.log"
+      echo "FAIL $name: latency"
+      failed=$((failed + 1))
+      continue
+    fi
+    cat "$directory/latency.log"
+  fi
+  echo "PASS $name"
+  passed=$((passed + 1))
+done
+
+finish $passed $failed

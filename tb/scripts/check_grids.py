@@ -1,0 +1,140 @@
+"""Compare received grid payloads with the model, bit-exact, and rebuild the absolute grids."""
+import argparse
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from prach_model import packets, preamble  # noqa: E402
+from prach_model.config import FORMATS, SEQ_LEN  # noqa: E402
+
+
+def read_payloads(path):
+    payloads = []
+    with open(path) as f:
+        for number, line in enumerate(f):
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            try:
+                payloads.append(bytes.fromhex(line))
+            except ValueError:
+                raise ValueError("%s line %d is not hex" % (path, number + 1))
+    return payloads
+
+
+def keyed(payloads, label, problems):
+    table = {}
+    for payload in payloads:
+        try:
+            record = packets.parse_payload(payload)
+        except ValueError as error:
+            problems.append("%s payload does not parse: %s" % (label, error))
+            continue
+        key = (record["occasion"], record["antenna"], record["part"])
+        if key in table:
+            problems.append("%s payload repeated: occasion %d antenna %d part %d" % ((label,) + key))
+        table[key] = payload
+    return table
+
+
+def case_samples(directory):
+    """Captured samples (4, frames), format, band start and sequence start of one occasion."""
+    fields = {}
+    with open(os.path.join(directory, "descriptor.txt")) as f:
+        for line in f:
+            if not line.startswith("//"):
+                name, value = line.split()
+                fields[name] = int(value)
+    with open(os.path.join(directory, "windows.txt")) as f:
+        first = [line.split() for line in f if not line.startswith("//")][0]
+    n0 = (int(first[1]) - int(first[5])) % SEQ_LEN
+    samples = np.zeros((4, fields["win_len"]), dtype=complex)
+    for lane in range(2):
+        with open(os.path.join(directory, "samples_lane%d.hex" % lane)) as f:
+            rows = [line.split() for line in f if not line.startswith("//")]
+        words = np.array([int(r[1], 16) for r in rows if not int(r[0], 16) & 0x8], dtype=np.int64)
+        re = ((words >> 16) ^ 0x8000) - 0x8000
+        im = ((words & 0xFFFF) ^ 0x8000) - 0x8000
+        samples[2 * lane] = re[0::2] + 1j * im[0::2]
+        samples[2 * lane + 1] = re[1::2] + 1j * im[1::2]
+    band = fields["band_start"] - (2048 if fields["band_start"] & 0x400 else 0)
+    return fields["occasion"], samples, fields["format"], band, n0
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_grids.py")
+    parser.add_argument("--received", required=True)
+    parser.add_argument("--expected", required=True)
+    parser.add_argument("--case", action="append", default=[], help="occasion vector directory")
+    args = parser.parse_args()
+
+    passed, failed = 0, 0
+    problems = []
+    received = keyed(read_payloads(args.received), "received", problems)
+    expected = keyed(read_payloads(args.expected), "expected", problems)
+    if not expected:
+        problems.append("no expected payloads")
+
+    # bit-exact packets
+    for key in sorted(expected):
+        if key not in received:
+            problems.append("missing: occasion %d antenna %d part %d" % key)
+        elif received[key] != expected[key]:
+            payload, reference = received[key], expected[key]
+            first = next((i for i in range(min(len(payload), len(reference))) if payload[i] != reference[i]),
+                         min(len(payload), len(reference)))
+            problems.append("differs: occasion %d antenna %d part %d from byte %d" % (key + (first,)))
+        else:
+            passed += 1
+    for key in sorted(set(received) - set(expected)):
+        problems.append("unexpected: occasion %d antenna %d part %d" % key)
+
+    # absolute grids from the packets alone
+    grids, reference = {}, {}
+    try:
+        grids = packets.rebuild_grids(list(received.values()))
+        reference = packets.rebuild_grids(list(expected.values()))
+    except ValueError as error:
+        problems.append("grid rebuild: %s" % error)
+    for key in sorted(reference):
+        if key in grids and np.array_equal(grids[key], reference[key]):
+            passed += 1
+        else:
+            problems.append("rebuilt grid differs: occasion %d antenna %d" % key)
+
+    # against the direct transform where the capture holds the whole sequence
+    for directory in args.case:
+        occasion, samples, fmt, band, n0 = case_samples(directory)
+        if n0 + SEQ_LEN * FORMATS[fmt]["reps"] > samples.shape[1]:
+            print("occasion %d: direct transform not applied, capture of %d frames ends inside the sequence"
+                  % (occasion, samples.shape[1]))
+            continue
+        for antenna in range(4):
+            key = (occasion, antenna)
+            if key not in grids or key not in reference:
+                continue
+            direct = preamble.direct_dft(samples[antenna], fmt, n0, band)
+            if not np.any(direct):
+                continue
+            figure = preamble.evm_db(grids[key], direct)
+            model = preamble.evm_db(reference[key], direct)
+            print("occasion %d antenna %d: %.2f dB against the direct transform (model %.2f dB)"
+                  % (occasion, antenna, figure, model))
+            if abs(figure - model) < 1e-9:
+                passed += 1
+            else:
+                problems.append("direct transform figure differs: occasion %d antenna %d" % key)
+
+    for problem in problems:
+        print("FAIL " + problem)
+    failed = len(problems)
+    print("check_grids: %d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

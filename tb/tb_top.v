@@ -1,0 +1,210 @@
+// Top-level testbench: prach_top with the board, SDRAM, USB, PHY and front-end models.
+`timescale 1ns/1ps
+
+// Latency probes inside the link receiver. The build passes the hierarchical names with -D, and a
+// probe left undefined logs nothing, which the latency checker reports as a failure.
+`ifndef TB_PROBE_LINK_CLK
+`define TB_PROBE_LINK_CLK 1'b0
+`endif
+`ifndef TB_PROBE_FRAME_VALID
+`define TB_PROBE_FRAME_VALID 1'b0
+`define TB_PROBES_MISSING
+`endif
+`ifndef TB_PROBE_FRAME_SEQ
+`define TB_PROBE_FRAME_SEQ 7'd0
+`endif
+`ifndef TB_PROBE_CAPTURE_WRITE
+`define TB_PROBE_CAPTURE_WRITE 1'b0
+`endif
+`ifndef TB_PROBE_CAPTURE_SOW
+`define TB_PROBE_CAPTURE_SOW 1'b0
+`endif
+
+module tb_top;
+
+    // SETTINGS
+    real    osc_ppm;
+    real    timeout_us;
+    integer expect_packets;
+    reg [1023:0] events_path;
+
+    initial begin
+        if (!$value$plusargs("osc_ppm=%f", osc_ppm))
+            osc_ppm = 0.0;
+        if (!$value$plusargs("timeout_us=%f", timeout_us))
+            timeout_us = 5000.0;
+        if (!$value$plusargs("expect_packets=%d", expect_packets))
+            expect_packets = 0;
+        if (!$value$plusargs("events=%s", events_path))
+            events_path = "events.log";
+    end
+
+    // BOARD OSCILLATOR AND RESET BUTTON
+    reg  clk_osc = 1'b0;
+    reg  rst_btn_n = 1'b0;
+    real osc_time = 0.0;
+
+    initial begin
+        #0;
+        forever begin
+            osc_time = osc_time + 500.0 / 30.72 / (1.0 + osc_ppm * 1.0e-6);
+            #(osc_time - $realtime);
+            clk_osc = !clk_osc;
+        end
+    end
+
+    initial
+        #500 rst_btn_n = 1'b1;
+
+    // PEERS
+    wire        lnk_clk_p;
+    wire [8:0]  lnk_d_p;
+    wire        fe_stopped;
+    wire        fe_done;
+    wire [31:0] fe_frames;
+
+    fe_board fe (
+        .lnk_clk_p(lnk_clk_p), .lnk_d_p(lnk_d_p), .clock_stopped(fe_stopped), .done(fe_done),
+        .frames_sent(fe_frames)
+    );
+
+    wire        sda_clk, sda_cke, sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n;
+    wire [1:0]  sda_ba;
+    wire [12:0] sda_a;
+    wire [31:0] sda_dq;
+    wire [3:0]  sda_dqm;
+    wire        sdb_clk, sdb_cke, sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n;
+    wire [1:0]  sdb_ba;
+    wire [12:0] sdb_a;
+    wire [31:0] sdb_dq;
+    wire [3:0]  sdb_dqm;
+
+    sdram_model #(.NAME("A")) sdram_a (
+        .clk(sda_clk), .cke(sda_cke), .cs_n(sda_cs_n), .ras_n(sda_ras_n), .cas_n(sda_cas_n),
+        .we_n(sda_we_n), .ba(sda_ba), .a(sda_a), .dq(sda_dq), .dqm(sda_dqm)
+    );
+
+    sdram_model #(.NAME("B")) sdram_b (
+        .clk(sdb_clk), .cke(sdb_cke), .cs_n(sdb_cs_n), .ras_n(sdb_ras_n), .cas_n(sdb_cas_n),
+        .we_n(sdb_we_n), .ba(sdb_ba), .a(sdb_a), .dq(sdb_dq), .dqm(sdb_dqm)
+    );
+
+    wire        usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+    wire [7:0]  usb_d;
+    wire [15:0] host_marker;
+    wire        host_done;
+    wire [31:0] host_commands;
+    reg         host_resume = 1'b0;
+
+    usb_host host (
+        .usb_clkout(usb_clkout), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .resume(host_resume),
+        .marker(host_marker), .done(host_done), .commands(host_commands)
+    );
+
+    wire        eth_refclk, eth_txc, eth_tx_ctl, eth_rxc, eth_rx_ctl, eth_mdc, eth_rst_n;
+    wire [3:0]  eth_txd, eth_rxd;
+    wire        eth_mdio;
+    wire [31:0] phy_sent_good, phy_sent_bad;
+
+    rgmii_source phy (
+        .eth_refclk(eth_refclk), .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+        .sent_good(phy_sent_good), .sent_bad(phy_sent_bad)
+    );
+
+    rgmii_monitor monitor (.eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd));
+
+    pullup (eth_mdio);
+
+    // DEVICE
+    wire [3:0] led;
+
+    prach_top dut (
+        .clk_osc(clk_osc), .rst_btn_n(rst_btn_n), .led(led),
+        .lnk_clk_p(lnk_clk_p), .lnk_d_p(lnk_d_p),
+        .sda_clk(sda_clk), .sda_cke(sda_cke), .sda_cs_n(sda_cs_n), .sda_ras_n(sda_ras_n),
+        .sda_cas_n(sda_cas_n), .sda_we_n(sda_we_n), .sda_ba(sda_ba), .sda_a(sda_a), .sda_dq(sda_dq),
+        .sda_dqm(sda_dqm),
+        .sdb_clk(sdb_clk), .sdb_cke(sdb_cke), .sdb_cs_n(sdb_cs_n), .sdb_ras_n(sdb_ras_n),
+        .sdb_cas_n(sdb_cas_n), .sdb_we_n(sdb_we_n), .sdb_ba(sdb_ba), .sdb_a(sdb_a), .sdb_dq(sdb_dq),
+        .sdb_dqm(sdb_dqm),
+        .usb_clkout(usb_clkout), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
+        .eth_refclk(eth_refclk), .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
+        .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd), .eth_mdc(eth_mdc),
+        .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n)
+    );
+
+    // EVENT LOG
+    // Marker changes, lost clocks, aligner frames and capture writes, in ps, for the checkers.
+`ifdef TB_PROBES_MISSING
+    localparam PROBES_WIRED = 0;
+`else
+    localparam PROBES_WIRED = 1;
+`endif
+
+    integer events;
+
+    initial begin
+        #0;
+        events = $fopen(events_path, "w");
+        $fwrite(events, "probes %0d\n", PROBES_WIRED);
+    end
+
+    always @(host_marker)
+        $fwrite(events, "M %0.1f %0d\n", $realtime * 1000.0, host_marker);
+
+    always @(fe_stopped)
+        $fwrite(events, "L %0.1f %0d\n", $realtime * 1000.0, fe_stopped);
+
+    always @(posedge `TB_PROBE_LINK_CLK) begin
+        if (`TB_PROBE_FRAME_VALID)
+            $fwrite(events, "F %0.1f %0d\n", $realtime * 1000.0, `TB_PROBE_FRAME_SEQ);
+        if (`TB_PROBE_CAPTURE_WRITE)
+            $fwrite(events, "C %0.1f %0d\n", $realtime * 1000.0, `TB_PROBE_CAPTURE_SOW);
+    end
+
+    // END OF RUN
+    integer passed = 0;
+    integer failed = 0;
+
+    task check;
+        input condition;
+        input [8*56-1:0] name;
+        begin
+            if (condition)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0s", name);
+            end
+        end
+    endtask
+
+    reg  timed_out = 1'b0;
+    wire finished = host_done && monitor.frames_good + monitor.frames_bad >= expect_packets;
+
+    // polled, because Verilator ends the whole block on a disable of a named fork
+    initial begin
+        #0;
+        while (!finished && $realtime < timeout_us * 1000.0)
+            #1000;
+        timed_out = !finished;
+        if (finished)
+            #20000;
+
+        check(!timed_out, "run finished inside its time limit");
+        check(host_done && host.error_count == 0, "host script and every response");
+        check(sdram_a.error_count == 0, "SDRAM A commands and timing");
+        check(sdram_b.error_count == 0, "SDRAM B commands and timing");
+        check(monitor.error_count == 0, "RGMII frames");
+        check(monitor.frames_good == expect_packets, "grid packet count");
+        check(fe_frames > 0, "front-end frames sent");
+        $display("packets %0d of %0d, host commands %0d, SDRAM pages %0d and %0d", monitor.frames_good,
+                 expect_packets, host_commands, sdram_a.slots_used, sdram_b.slots_used);
+        $fclose(events);
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
