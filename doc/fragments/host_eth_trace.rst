@@ -1,0 +1,498 @@
+Host bridge, Ethernet output and trace
+======================================
+
+The host bridge runs in ``clk_host`` and turns the byte stream of the USB FIFO into register
+accesses on six targets. Target 0 is its own register file. Targets 1 to 5 each have their own
+crossing into the target's domain. The Ethernet unit takes antenna grids from the core, sends
+each one as three UDP frames on RGMII and counts the frames that the PHY receives. The trace unit
+sits in the core and records one probe bus into block RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl/host/host_top.v``
+     - unit top: USB port, parser, host registers, five crossings
+   * - ``rtl/host/host_usb.v``
+     - FT232H-style 245 synchronous FIFO port
+   * - ``rtl/host/host_cmd.v``
+     - command parser, bus access sequencer, load stream
+   * - ``rtl/host/host_xing.v``
+     - register bus crossing into one target domain
+   * - ``rtl/host/host_regs.v``
+     - register target 0
+   * - ``rtl/eth/eth_top.v``
+     - unit top
+   * - ``rtl/eth/eth_grid_in.v``
+     - grid crossing from ``clk_core`` (tone FIFO and header FIFO)
+   * - ``rtl/eth/eth_tx.v``
+     - packetizer, IPv4 checksum, FCS, GMII bytes
+   * - ``rtl/eth/eth_rx.v``
+     - receive frame check and Gray-coded counters
+   * - ``rtl/eth/eth_mdio.v``
+     - MDIO master
+   * - ``rtl/eth/eth_regs.v``
+     - register target 4
+   * - ``rtl/eth/eth_crc32.v``
+     - CRC-32 of one byte
+   * - ``rtl/fpga/rgmii_io.v``
+     - ODDRX1F and IDDRX1F cells of the RGMII pins
+   * - ``rtl/core/trace.v``
+     - trace unit, register target 5
+
+USB FIFO port
+-------------
+
+The port follows the FT232H 245 synchronous FIFO mode. ``clk_host`` is the LRC PLL copy of
+``usb_clkout`` in phase, so every pin is sampled and driven on the rising edge of ``clk_host``.
+Every input is registered first, and a byte counts as received when ``usb_rd_n`` and
+``usb_rxf_n`` were both low at the same edge.
+
+* Reading: ``usb_oe_n`` goes low one cycle before ``usb_rd_n``, and bytes are then taken on every
+  cycle (60 MB/s). An eight-byte receive buffer keeps reading only while four entries are free,
+  because two bytes can still arrive after ``usb_rd_n`` is raised.
+* Writing: the bus turns round for one cycle with neither side driving. Each byte is offered for
+  one cycle with ``usb_wr_n`` low and is offered again if ``usb_txe_n`` was high at that edge, so
+  a byte goes out every two cycles (30 MB/s).
+* Bytes to send win over bytes to receive, so a response is never held up by a host that keeps
+  sending. ``usb_siwu_n`` is held high.
+
+The timing budget uses figures of the FT232H data sheet that are assumed here and not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Figure
+     - Budget at 16.67 ns
+   * - chip to FPGA (``usb_d``, ``usb_rxf_n``, ``usb_txe_n``)
+     - valid 1 to 7.15 ns after ``usb_clkout`` (assumed)
+     - 9.5 ns for board and FPGA input setup
+   * - FPGA to chip (``usb_d``, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``)
+     - chip setup 8 ns, hold 0 ns (assumed)
+     - 8.67 ns for FPGA clock to pad and board
+
+Whether the pin registers land in the I/O cells is not checked yet (no full place and route).
+
+Commands
+--------
+
+The commands, status codes and byte order are those of the interface document. These rules are
+added here.
+
+* An address is unmapped (status 2) when bits 31:28 are above 5, bits 27:16 are not zero or bits
+  1:0 are not zero. Unmapped words inside a target are answered by the target with zero and
+  status 0.
+* An unknown command byte is answered with ``0x80, 3``. Bytes are then discarded until none has
+  arrived for 32 host cycles.
+* A block write goes on reading its words after a failure but writes none of them. Its status is
+  the first failure.
+* A block read sends its status byte with the first word, before later words are read. A later
+  failure sends that word and all words after it as zero. The failure is counted in
+  ``HOST_TIMEOUTS`` or ``HOST_REFUSED`` and its address kept in ``HOST_FAIL_ADDR``, so the host
+  must check these after a long block read.
+* A block access repeats the address of a data port and increments any other. The data ports are
+  fixed in ``host_cmd``: the sample load port ``0x2000_F000``, the core table ports at words
+  ``0x011``, ``0x013``, ``0x015`` and ``0x017`` of target 3 and ``TRC_DATA`` of target 5. A new
+  table port in any target must be added to that list.
+
+Sample file load
+~~~~~~~~~~~~~~~~
+
+A write to ``0x2000_F000`` (target 2, word ``0x3C00``) is not sent over the register crossing.
+Its word leaves on the load stream in ``clk_host`` (``ld_valid``, ``ld_ready``, ``ld_data``,
+``ld_last``) towards the memory domain's load FIFO. ``ld_last`` marks the last word of a block
+write and every single write. A read of that address goes to target 2 like any other.
+
+Register bus crossing
+---------------------
+
+Each of targets 1 to 5 has one ``host_xing``. The host side holds the request word stable and
+raises a request level. The target side sees it through two flops, issues ``rb_req`` with a copy
+of the word, keeps ``rb_rdata`` when ``rb_ack`` comes, and raises an acknowledge level. The host
+side takes the read word as the acknowledge arrives, lowers the request and waits for the
+acknowledge to fall. Both sides share the reset of the crossing (the AND of ``rst_host_n`` and the
+target's reset, released through a ``reset_sync`` on each side), and the host side's release is
+the target's "domain ready" level (``HOST_CLOCKS``).
+
+* A target that is not ready answers at once with status 1. A target that leaves ready during the
+  access also ends it at once with status 1.
+* The time-out is 200 host cycles from the start of the access. The access then ends with status
+  1, but the crossing finishes its own handshake. A later access to that target waits for the
+  crossing to be idle, within its own 200 cycles, so a late acknowledge is never taken as the
+  answer to a newer request.
+* The slowest healthy access is one to the core: three core cycles to see the request, 16 for the
+  slave and three host cycles back, about 28 host cycles, a seventh of the time-out.
+* The testbench measures the status byte at most 225 host cycles after the command's last byte
+  left the FIFO, with ``usb_txe_n`` held high on a sixth of the cycles. The limit is 256.
+
+The request word and the read word cross without synchronizers. They are stable for at least two
+destination cycles before they are sampled, and their routed delay must stay below one period of
+the faster clock (checked out of context, at most 1.7 ns).
+
+Host registers (target 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``HOST_ID``
+     - RO
+     - 0x50524143
+     - identity
+   * - 0x001
+     - ``HOST_VERSION``
+     - RO
+     - 0x00010000
+     - bridge version 1.0
+   * - 0x002
+     - ``TOP_RESET``
+     - RW
+     - 0
+     - [0] link, [1] memory, [2] core, [3] Ethernet TX, [4] Ethernet RX. A 1 holds that domain
+       in reset
+   * - 0x003
+     - ``HOST_CLOCKS``
+     - RO
+     - 0
+     - [0] system PLL lock, [1] Ethernet PLL lock, [2] link clock present, [12:8] targets 1 to 5
+       ready
+   * - 0x004
+     - ``HOST_SCRATCH``
+     - RW
+     - 0
+     - scratch word
+   * - 0x005
+     - ``HOST_TIMEOUTS``
+     - RO
+     - 0
+     - accesses ended by the time-out
+   * - 0x006
+     - ``HOST_REFUSED``
+     - RO
+     - 0
+     - accesses ended because the target was not ready
+   * - 0x007
+     - ``HOST_FAIL_ADDR``
+     - RO
+     - 0
+     - address of the last access counted in the two registers above
+   * - 0x008
+     - ``HOST_DROPS``
+     - RO
+     - 0
+     - drop counter of the memory domain, taken as a Gray-coded word and decoded here
+
+Ethernet output
+---------------
+
+Grid crossing
+~~~~~~~~~~~~~
+
+The grid stream enters ``eth_grid_in`` in ``clk_core``. Tones go into an ``async_fifo`` of 1,024
+words (2 EBR). The header fields are kept at ``grid_first`` and written into a four-entry header
+FIFO with the last tone, so a header on the Ethernet side means that the whole grid is already in
+the tone FIFO and a frame can never run dry. The tone FIFO holds one grid (839 tones) and 185
+tones of the next, and the core waits on ``grid_ready`` beyond that. At most two headers are ever
+waiting.
+
+Frames
+~~~~~~
+
+Each grid leaves as three frames of 280, 280 and 279 tones, in the format of the interface
+document, with IPv4 identification 0. A frame of ``n`` tones is 78 + 4 ``n`` bytes from the
+destination address to the FCS (1,198 bytes for 280 tones). With the preamble, SFD and the gap of
+12 bytes a grid takes 3,650 byte times, 29.2 us at 1 Gb/s. The core needs at least 17 us to emit
+a grid and a lane emits two grids per occasion, so the link is busy for about 117 us in 10 ms.
+
+* The IPv4 checksum is summed one word per cycle under the preamble.
+* Addresses and ports are taken at the start of each frame. ``ETH_CTRL.enable`` is taken when a
+  grid's header is read. While it is 0, every grid is read from the FIFO and discarded, so the
+  core never stalls on a disabled output.
+* The three frames of a grid are separated by 12 idle bytes, and grids by at least that (measured
+  in the testbench).
+* If the grid crossing is reset during a frame, the rest of the frame is sent as zero tones with
+  the FCS inverted, so every receiver drops it, and the rest of the grid is abandoned
+  (``ETH_TX_CUT``).
+
+RGMII
+~~~~~
+
+``rgmii_io`` drives TXD and TX_CTL from ODDRX1F cells on ``clk_eth_tx`` (bits 3:0 and EN in the
+first half of the cycle, bits 7:4 and EN xor ER in the second) and TXC from an ODDRX1F on
+``clk_eth_tx90``, which places each TXC edge 2 ns into its nibble. The receive side takes RXD and
+RX_CTL in IDDRX1F cells on ``eth_rxc``. The PHY is assumed to add its own RXC delay (RGMII-ID)
+and to need at most 1 ns of setup and hold at its TX pins. No pin timing has been checked yet.
+
+Receive counters
+~~~~~~~~~~~~~~~~
+
+``eth_rx`` looks for a preamble and SFD and checks the CRC residue (``0xDEBB20E3``) over the frame
+and its FCS. A frame of at least 64 bytes with a good FCS and no RX_ER is counted as good, and any
+other frame, including one without SFD, as bad. Both counters are 32 bits and cross to
+``clk_eth_tx`` in Gray code. A counter steps at most once per frame, far slower than the two-flop
+synchronizer needs. The RX logic is reset by either Ethernet reset, so the counters always start
+from zero on both sides together.
+
+MDIO
+~~~~
+
+The MDIO master sends Clause 22 frames (32 preamble bits, start, operation, PHY and register
+address, turnaround and 16 data bits). MDC is ``clk_eth_tx`` divided by 64, 1.95 MHz, below the
+2.5 MHz limit. A transaction takes 33 us. Read bits are sampled just before the rising edge of
+MDC. The unit has ``mdc``, ``mdio_o``, ``mdio_oe`` and ``mdio_i``, and the tristate of the
+``eth_mdio`` pin is made at the top level.
+
+Ethernet registers (target 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes are acknowledged on the next cycle and reads on the third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ETH_CTRL``
+     - RW
+     - 0
+     - [0] enable
+   * - 0x001
+     - ``ETH_STATUS``
+     - RO
+     - 0
+     - [0] grid in progress, [1] grid crossing up, [2] receive crossing up, [3] MDIO busy
+   * - 0x002
+     - ``ETH_DST_MAC_HI``
+     - RW
+     - 0x0200
+     - [15:0] destination address bytes 0 and 1
+   * - 0x003
+     - ``ETH_DST_MAC_LO``
+     - RW
+     - 0x00000002
+     - destination address bytes 2 to 5
+   * - 0x004
+     - ``ETH_SRC_MAC_HI``
+     - RW
+     - 0x0200
+     - [15:0] source address bytes 0 and 1
+   * - 0x005
+     - ``ETH_SRC_MAC_LO``
+     - RW
+     - 0x00000001
+     - source address bytes 2 to 5
+   * - 0x006
+     - ``ETH_SRC_IP``
+     - RW
+     - 0xC0A8010A
+     - source IPv4 address (192.168.1.10)
+   * - 0x007
+     - ``ETH_DST_IP``
+     - RW
+     - 0xC0A80101
+     - destination IPv4 address (192.168.1.1)
+   * - 0x008
+     - ``ETH_PORTS``
+     - RW
+     - 0xC350C350
+     - [31:16] source port, [15:0] destination port (50000)
+   * - 0x009
+     - ``ETH_TX_FRAMES``
+     - RO
+     - 0
+     - frames sent
+   * - 0x00A
+     - ``ETH_TX_GRIDS``
+     - RO
+     - 0
+     - grids sent whole
+   * - 0x00B
+     - ``ETH_TX_DROPPED``
+     - RO
+     - 0
+     - grids discarded while disabled
+   * - 0x00C
+     - ``ETH_TX_CUT``
+     - RO
+     - 0
+     - grids abandoned by a reset of the grid crossing
+   * - 0x00D
+     - ``ETH_RX_GOOD``
+     - RO
+     - 0
+     - frames received with a good FCS
+   * - 0x00E
+     - ``ETH_RX_BAD``
+     - RO
+     - 0
+     - frames received with a bad FCS, RX_ER, no SFD or under 64 bytes
+   * - 0x010
+     - ``ETH_MDIO_CMD``
+     - RW
+     - 0
+     - [29:28] operation (1 write, 2 read), [25:21] PHY address, [20:16] register, [15:0] write
+       data. A write starts the transaction and is ignored while one runs
+   * - 0x011
+     - ``ETH_MDIO_STATUS``
+     - RO
+     - 0
+     - [31] busy, [15:0] data of the last read
+
+Trace
+-----
+
+The trace unit selects one of eight 72-bit probe buses (``probe_data[575:0]`` with one valid bit
+each in ``probe_valid[7:0]``, both from the core top) and stores every valid sample of it while
+armed. The store holds 4,096 entries of 72 bits, 294,912 bits, which is exactly 16 EBR in the
+2,048 x 9 shape. Synthesis maps the single ``prach_sram_dp`` of 4,096 x 72 onto 16 DP16KD.
+
+* Arming clears the store pointers, and capture starts with the next sample of the selected bus.
+* A sample matches when ``(sample xor TRC_MATCH) and TRC_MASK`` is zero. The first match while
+  armed is the trigger. A mask of zero triggers on the first sample.
+* ``TRC_PRE`` (0 to 4,095) entries before the trigger are kept if they were captured, and
+  4,095 - ``TRC_PRE`` entries follow it, so a full capture holds 4,096 entries.
+* When done, ``TRC_START`` is the oldest entry and ``TRC_COUNT`` the number of entries. The host
+  writes ``TRC_START`` to ``TRC_ADDR`` and block reads ``3 x TRC_COUNT`` words from ``TRC_DATA``
+  (bits 31:0, 63:32 and 71:64 of each entry), wrapping from 4,095 to 0. A whole store is 12,288
+  words, 49 kB over the USB FIFO.
+* Word 0 of an entry fetches the whole entry, so the three words belong together even while
+  capture runs. The entry being written in the same cycle reads as undefined.
+
+Trace registers (target 5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``TRC_CTRL``
+     - RW
+     - 0
+     - [0] arm (write 1, also restarts a running capture), [1] stop (write 1), [6:4] bus select
+   * - 0x001
+     - ``TRC_STATUS``
+     - RO
+     - 0
+     - [0] armed, [1] triggered, [2] done
+   * - 0x002
+     - ``TRC_PRE``
+     - RW
+     - 0
+     - [11:0] entries kept before the trigger
+   * - 0x003 to 0x005
+     - ``TRC_MASK0`` to ``TRC_MASK2``
+     - RW
+     - 0
+     - mask bits 31:0, 63:32 and 71:64
+   * - 0x006 to 0x008
+     - ``TRC_MATCH0`` to ``TRC_MATCH2``
+     - RW
+     - 0
+     - match bits 31:0, 63:32 and 71:64
+   * - 0x009
+     - ``TRC_DATA``
+     - RO
+     - 0
+     - data port, three words per entry, then the next entry
+   * - 0x00A
+     - ``TRC_ADDR``
+     - RW
+     - 0
+     - [11:0] entry to read, [13:12] word within it (RO). A write sets the word to 0
+   * - 0x00B
+     - ``TRC_START``
+     - RO
+     - 0
+     - [11:0] oldest valid entry
+   * - 0x00C
+     - ``TRC_COUNT``
+     - RO
+     - 0
+     - [12:0] valid entries, up to 4,096
+   * - 0x00D
+     - ``TRC_TRIG_ADDR``
+     - RO
+     - 0
+     - [11:0] entry of the trigger sample
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_host_n``
+     - The USB port, parser and host registers restart (``TOP_RESET`` back to 0). A command in
+       progress gets no response, and the host must resynchronize by reading ``HOST_ID``. All five
+       crossings reset. A target slave that already has ``rb_req`` finishes, and its acknowledge is
+       dropped.
+   * - ``rst_link_n``, ``rst_mem_n``, ``rst_core_n``, ``rst_eth_n``
+     - That target's crossing resets and its accesses answer status 1 until both sides are up
+       again. ``rst_core_n`` covers targets 3 and 5. The load stream's ready comes from the memory
+       side and stays low while that domain is in reset.
+   * - ``rst_eth_n``
+     - Registers return to their reset values, so the output is disabled until the host enables it
+       again. A frame on the wire is cut short. The grid crossing and the receive counters reset,
+       and the core side drops the rest of a grid that the reset cut.
+   * - ``rst_ethrx_n``
+     - The receive counters restart from zero. A frame that is under way when the reset ends is
+       counted as bad. Transmission goes on.
+   * - ``rst_core_n`` (Ethernet side)
+     - The grid crossing resets. A grid that was not whole in the FIFO is lost and never started.
+       A frame that was being sent is finished with zero tones and an inverted FCS.
+   * - ``rst_core_n`` (trace)
+     - Settings return to zero and the unit is idle. The store contents are kept but no longer
+       indexed.
+
+Where requests meet
+-------------------
+
+* Only one command is served at a time, so two host accesses never overlap. A ``TOP_RESET`` write
+  that puts a domain into reset ends an access in flight to that domain with status 1.
+* An Ethernet address written between two frames of one grid applies from the next frame.
+* A second MDIO command written while one runs is ignored, so the host polls ``ETH_MDIO_STATUS``.
+* Writing ``TRC_CTRL`` with arm while capturing restarts the capture. Changes to the bus select,
+  mask or match while armed apply to the next sample.
+* Arm and stop written together arm.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``bash tb/unit/host/run.sh``
+     - ``tb_host``: every target, address errors, unknown command and discard, block access with
+       and without a data port, the load stream, an access to a domain in reset, a domain entering
+       reset during the access, a read queued at a reset release, a time-out followed by a late
+       acknowledge, a host reset during an access, contention on the USB data bus.
+       ``tb_trace``: trigger at once, match with depth 300, early trigger, stop, depth 4,095,
+       reset during capture
+   * - ``bash tb/unit/eth/run.sh``
+     - ``tb_eth``: registers, disabled output, three grids back to back, a bad FCS on the RGMII
+       loop, an Ethernet reset in mid-frame, a core reset in mid-grid followed by a grid, a
+       receive reset alone, MDIO write and read, the gap between frames. ``check_frames.py``
+       compares every good frame byte for byte with the model's frame and rebuilds each grid as
+       absolute values (value times 2 to the power E) from the packets alone. It also runs on a
+       planted frame with one changed tone and a correct FCS, which it must reject

@@ -1,0 +1,58 @@
+// RGMII pins: DDR output and input cells, GMII bytes on the fabric side.
+module rgmii_io (
+    // transmit
+    input        clk_eth_tx,
+    input        clk_eth_tx90,
+    input  [7:0] tx_d,
+    input        tx_en,
+    input        tx_er,
+    output       eth_txc,
+    output       eth_tx_ctl,
+    output [3:0] eth_txd,
+
+    // receive
+    input        eth_rxc,
+    input        eth_rx_ctl,
+    input  [3:0] eth_rxd,
+    output       clk_eth_rx,
+    output [7:0] rx_d,
+    output       rx_dv,
+    output       rx_er
+);
+
+    // TRANSMIT
+    // The low nibble goes out in the first half of the cycle. TXC comes from
+    // the 90 degree clock, so each TXC edge sits in the middle of its nibble.
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_txd
+            ODDRX1F u_txd (.SCLK(clk_eth_tx), .RST(1'b0), .D0(tx_d[i]), .D1(tx_d[i + 4]), .Q(eth_txd[i]));
+        end
+    endgenerate
+
+    ODDRX1F u_tx_ctl (.SCLK(clk_eth_tx), .RST(1'b0), .D0(tx_en), .D1(tx_en ^ tx_er), .Q(eth_tx_ctl));
+    ODDRX1F u_txc (.SCLK(clk_eth_tx90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(eth_txc));
+
+    // RECEIVE
+    // Q0 is the rising-edge nibble and Q1 the falling-edge nibble of the same
+    // RXC cycle. The PHY is assumed to delay RXC internally (RGMII-ID).
+    wire [3:0] rx_rise;
+    wire [3:0] rx_fall;
+    wire       ctl_rise;
+    wire       ctl_fall;
+
+    assign clk_eth_rx = eth_rxc;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_rxd
+            IDDRX1F u_rxd (.D(eth_rxd[i]), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
+        end
+    endgenerate
+
+    IDDRX1F u_rx_ctl (.D(eth_rx_ctl), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+
+    assign rx_d  = {rx_fall, rx_rise};
+    assign rx_dv = ctl_rise;
+    assign rx_er = ctl_rise ^ ctl_fall;
+
+endmodule

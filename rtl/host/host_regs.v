@@ -1,0 +1,111 @@
+// Host registers (target 0): identity, soft resets, clock status, counters.
+module host_regs #(
+    parameter [31:0] VERSION = 32'h0001_0000
+) (
+    input             clk,
+    input             rst_n,
+
+    input             rb_req,
+    input             rb_we,
+    input      [13:0] rb_addr,
+    input      [31:0] rb_wdata,
+    output reg        rb_ack,
+    output reg [31:0] rb_rdata,
+
+    output reg [4:0]  soft_reset,   // {ethrx, eth, core, mem, link}, 1 holds the domain
+
+    // status, asynchronous to clk
+    input             sys_locked,
+    input             eth_locked,
+    input             link_clock_ok,
+    input      [5:1]  target_up,    // already in clk
+    input      [31:0] mem_drops_gray,
+
+    // events
+    input             ev_timeout,
+    input             ev_refused,
+    input      [31:0] ev_address
+);
+
+    // REGISTER MAP
+    localparam [13:0] HOST_ID       = 14'h000;
+    localparam [13:0] HOST_VERSION  = 14'h001;
+    localparam [13:0] TOP_RESET     = 14'h002;
+    localparam [13:0] HOST_CLOCKS   = 14'h003;
+    localparam [13:0] HOST_SCRATCH  = 14'h004;
+    localparam [13:0] HOST_TIMEOUTS = 14'h005;
+    localparam [13:0] HOST_REFUSED  = 14'h006;
+    localparam [13:0] HOST_FAIL_ADDR = 14'h007;
+    localparam [13:0] HOST_DROPS    = 14'h008;
+
+    // SYNCHRONIZERS
+    wire [2:0]  status_sync;
+    wire [31:0] drops_gray_sync;
+    reg  [31:0] drops;
+    integer i;
+
+    sync2 #(.WIDTH(3)) u_status (
+        .clk(clk), .rst_n(rst_n), .d({link_clock_ok, eth_locked, sys_locked}), .q(status_sync));
+    sync2 #(.WIDTH(32)) u_drops (
+        .clk(clk), .rst_n(rst_n), .d(mem_drops_gray), .q(drops_gray_sync));
+
+    always @(*) begin
+        drops[31] = drops_gray_sync[31];
+        for (i = 30; i >= 0; i = i - 1)
+            drops[i] = drops[i + 1] ^ drops_gray_sync[i];
+    end
+
+    // WRITABLE REGISTERS AND COUNTERS
+    reg [31:0] scratch;
+    reg [31:0] timeouts;
+    reg [31:0] refused;
+    reg [31:0] fail_address;
+    wire       write = rb_req & rb_we;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            soft_reset   <= 5'd0;
+            scratch      <= 32'd0;
+            timeouts     <= 32'd0;
+            refused      <= 32'd0;
+            fail_address <= 32'd0;
+        end else begin
+            if (write && rb_addr == TOP_RESET)
+                soft_reset <= rb_wdata[4:0];
+            if (write && rb_addr == HOST_SCRATCH)
+                scratch <= rb_wdata;
+            if (ev_timeout)
+                timeouts <= timeouts + 32'd1;
+            if (ev_refused)
+                refused <= refused + 32'd1;
+            if (ev_timeout || ev_refused)
+                fail_address <= ev_address;
+        end
+    end
+
+    // READ AND ACK
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_ack   <= 1'b0;
+            rb_rdata <= 32'd0;
+        end else begin
+            rb_ack   <= rb_req;
+            rb_rdata <= 32'd0;
+            if (rb_req && !rb_we) begin
+                case (rb_addr)
+                    HOST_ID:        rb_rdata <= 32'h5052_4143;
+                    HOST_VERSION:   rb_rdata <= VERSION;
+                    TOP_RESET:      rb_rdata <= {27'd0, soft_reset};
+                    HOST_CLOCKS:    rb_rdata <= {19'd0, target_up, 5'd0, status_sync};
+                    HOST_SCRATCH:   rb_rdata <= scratch;
+                    HOST_TIMEOUTS:  rb_rdata <= timeouts;
+                    HOST_REFUSED:   rb_rdata <= refused;
+                    HOST_FAIL_ADDR: rb_rdata <= fail_address;
+                    HOST_DROPS:     rb_rdata <= drops;
+                    default:        rb_rdata <= 32'd0;
+                endcase
+            end
+        end
+    end
+
+endmodule
