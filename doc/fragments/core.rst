@@ -1,0 +1,417 @@
+Core control, correction and generic memories
+=============================================
+
+The core top (``prach_core``) holds two lanes. Each lane has a window sequencer, an FFT lane, two
+bin buffers (one per antenna), a combine and an ICI correction. The lanes share the core register
+file (target 3), the window list store and the grid output. Lane ``l`` serves antennas ``2l`` and
+``2l + 1``. Everything runs on ``clk_core`` with the one reset ``rst_core_n``.
+
+Generic memories
+----------------
+
+The core source instantiates only the cells below. ``rtl/core/lib`` holds their behavioural
+models for simulation and the ASIC flow, and ``rtl/fpga/lib`` holds the FPGA versions with the same
+names and ports, which Yosys maps to DP16KD and PDPW16KD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Parameters
+     - Ports
+     - Behaviour
+   * - ``prach_sram_dp``
+     - ``AW``, ``DW``, ``READ_OLD`` (1)
+     - ``clk``, ``we``, ``waddr``, ``wdata``, ``re``, ``raddr``, ``rdata``
+     - simple dual port. ``rdata`` is registered one cycle after ``re`` and holds while ``re`` is
+       low. A read of the word being written returns the old word
+   * - ``prach_sram_sp``
+     - ``AW``, ``DW``
+     - ``clk``, ``we``, ``re``, ``addr``, ``wdata``, ``rdata``
+     - single port, same latency, read before write when ``we`` and ``re`` meet
+   * - ``prach_rom``
+     - ``AW``, ``DW``, ``INIT_FILE``
+     - ``clk``, ``re``, ``addr``, ``rdata``
+     - synchronous ROM loaded with ``$readmemh`` from a generated hex file
+   * - ``prach_clock_gate``
+     - none
+     - ``clk``, ``en``, ``test_en``, ``gclk``
+     - latch-based gate. The FPGA version passes ``clk`` open, so every register behind a gate
+       must also use ``en``
+
+The block RAM gives no defined word when one port reads the address that the other port writes.
+To keep the old-data rule, Yosys delays the write and adds a bypass (48 LUTs and 84 FFs for a
+1,024 x 36 memory). A user that never reads the word it writes in the same cycle sets
+``READ_OLD`` to 0, which drops the bypass. The model then prints an ``ERROR`` line whenever such a
+read happens, so the rule is checked in every simulation.
+
+Window sequencer
+----------------
+
+On a descriptor the sequencer selects the window list of ``{h_bank, format[0]}`` and takes its
+entry count from ``WL_COUNT``. It walks the list in order while it consumes the replay passes. A
+window whose start frame arrives is fed to the FFT lane as 4,096 words (antenna 0 first), with
+samples outside ``[lo, hi)`` replaced by zero. A window starts only when both bin buffers of the
+lane report a free slot, and the replay stream is held until then. Once started, a window is fed
+without gaps except those of the replay stream.
+
+.. list-table:: Window list entry (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - reserved
+     - written as zero
+   * - 60
+     - ``pass``
+     - replay pass that holds the window
+   * - 59:43
+     - ``start``
+     - first frame of the window in the capture (both passes count from frame 0 of the capture)
+   * - 42:31
+     - ``lo``
+     - first sample kept, 0 to 2,048
+   * - 30:19
+     - ``hi``
+     - end of the kept samples, 0 to 2,048
+   * - 18:15
+     - ``class``
+     - window class, selects the combine weights
+   * - 14:0
+     - ``t_w``
+     - window start minus sequence start, modulo 24,576
+
+A sample can be fed to one window only, because the sequencer keeps no sample store. We therefore
+require the following of every list:
+
+* entries of pass 0 come first, then entries of pass 1;
+* within a pass, starts increase and two windows do not overlap (``start[i+1] >= start[i] + 2048``);
+* windows that overlap a window of pass 0 are placed in pass 1, whose range
+  ``[p2_start, p2_start + p2_len)`` must contain them.
+
+A window whose start frame has already passed when it becomes due breaks the first two rules. It
+sets ``list_error`` and drops the occasion.
+
+The window info goes to the combine on the cycle after the last input word of the window, with
+``first_of_grid`` on the first window and ``last_of_grid`` on the last. The bin buffer slot is
+claimed when the first word is fed.
+
+Occasion end and drops
+~~~~~~~~~~~~~~~~~~~~~~
+
+The occasion ends at ``eow`` of its last pass (pass 1 when ``p2_len`` is not zero). The sequencer
+then sends a grid record to the correction and is ready for the next descriptor. A descriptor is
+taken only when both sequencers are idle, and both lanes take it on the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - list done at the last ``eow``
+     - grid record, the grid leaves
+   * - ``eow`` inside a window
+     - the window is completed with zero words and closes the grid, the grid is dropped
+   * - ``eow`` with a window of that pass still due, or the last ``eow`` with windows left
+     - one empty window (4,096 zero words) closes the grid, the grid is dropped
+   * - ``sow`` inside a pass, or a pass 0 ``sow`` while pass 1 is awaited
+     - as above, and the ``sow`` word is held until the next descriptor
+   * - ``rp_cut`` (the replay crossing was reset)
+     - as above
+   * - word whose ``ant`` breaks the alternation
+     - ``list_error``, the occasion is dropped and the word is discarded
+   * - no window fed before the occasion ends
+     - grid record marked without grid, nothing reaches the combine
+   * - words while idle
+     - discarded, except a pass 0 ``sow``, which waits for a descriptor
+
+A pass that stops without ``eow`` would leave the lane waiting, and the next descriptor would not
+be taken. The replay crossing must therefore pulse ``rp_cut`` of the lane when it is reset from
+the memory side.
+
+A dropped grid is still handed over by the combine. The correction then frees the bank without
+output, pulses ``occasion_dropped`` and sets flag bit 2 in the next grid of that lane. Closing the
+grid costs at most 4,096 cycles, and the combine needs no abort path.
+
+Correction (ICI)
+----------------
+
+The correction takes the grid records in order. For a record with a grid it waits for
+``grid_ready`` of the combine, then works on the held bank:
+
+#. Exponent pass. The ``KA`` words of both antennas are read once (one word per cycle) and the
+   exponent ``e`` of each antenna is found from the redundant sign bits of every component.
+#. Tone loop, antenna 0 then antenna 1. Tone ``k`` takes ``G = W/4`` cycles, each with four
+   complex MACs (16 MULT18X18D). The ``W`` mantissas of a tone are held in a ring register that
+   turns by four taps per cycle and by five on the last cycle of a tone, when the next mantissa
+   enters. ``W`` extra tones before tone 0 fill the ring in the same way, and their results are
+   not kept. One accumulator word is read per tone.
+#. Output. The 839 tones of the antenna are written into a grid buffer and leave from it, so the
+   header (exponent and the saturation flag) is complete when the first tone leaves.
+
+After the tone loop of antenna 1 the accumulator bank is freed (``ici_bank_free``) and the tables
+bank is released. The MAC pipeline is nine stages from the ring to the grid buffer. ``H`` is kept
+in four memories (one per tap modulo 4) of ``2 x 32 x G`` words of 36 bits, so one row read gives
+four taps.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+* The tone sum is 44 bits. A mantissa and a coefficient are at most ``2^17`` in magnitude, so a
+  complex product component is below ``2^35`` and 64 taps stay below ``2^41``.
+* Cycles per grid with the default sizes: ``896 + 2 x ((839 + 32) x 8 + 12 + 839) = 16,534``
+  when the output is not stalled, 0.34 ms at 49.152 MHz. A format 1 occasion arrives at most
+  every 10 ms.
+* ``W`` must be a multiple of 4 from 16 to 64, and the correction taps must lie inside the
+  accumulators (``UM >= W/2`` and ``838 + UM + W/2 < KA``), as the model checks.
+* Memories per correction unit with ``W = 32``: ``H`` 4 EBR, row-class map 1 EBR (2,048 x 5), grid
+  buffer 2 EBR (1,024 x 32). ``W = 64`` doubles ``H`` to 8 EBR.
+
+Grid header
+~~~~~~~~~~~
+
+The grid stream carries the header fields with ``grid_first``. The antenna is ``2 x lane +
+antenna``. The exponent is ``E = e + SH - 9`` with the ``SH`` of the bank latched when the grid
+starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag bit
+     - Set when
+   * - 0
+     - descriptor ``link_err`` is not zero
+   * - 1
+     - descriptor ``zero_filled`` is set
+   * - 2
+     - descriptor ``drops`` is set, or this lane dropped an occasion since its last grid
+   * - 3
+     - a tone of this antenna grid saturated
+   * - 4
+     - descriptor ``source`` is set
+
+The drop count field is the descriptor's ``drop_count``. The descriptor therefore carries three
+fields beyond ``link_err``: ``zero_filled`` (1 bit), ``drops`` (1 bit) and ``drop_count`` (16 bits).
+
+Grid output
+~~~~~~~~~~~
+
+The two lanes share the grid stream. A lane keeps the stream for a whole antenna grid, from
+``grid_first`` to ``grid_last``, and the other lane is offered the stream next. The order of the
+lanes is therefore free, and each lane sends antenna ``2l`` before ``2l + 1``.
+
+Tables and banks
+----------------
+
+The window lists, combine weights, ``H``, the row-class map, ``SH`` and the list counts are held in
+two banks. An occasion holds the bank of its descriptor from the cycle its descriptor is taken
+until both corrections have finished with it. The combine reports its own weight banks as well,
+and a bank is in use while either says so. A table word, ``SH`` or count write to a bank in use is
+refused. The table keeps its old contents, the port address still moves on, and the sticky flag
+``CORE_ERRORS[0]`` is set. A write on the cycle a descriptor for that bank is taken is refused.
+
+Table ports take a word address and move on by one word with every access, read or written. A
+36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
+weight and ``H`` ports count over the rows of the table, so a linear stream of words starting at a
+row fills whole rows even when the row length (``12 J`` or ``W``) is not a power of two. Only the
+window list reads back through its port, and the other data ports read as zero.
+
+.. list-table:: Core registers (target 3, word addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CORE_STATUS``
+     - R
+     - 0
+     - [1:0] banks in use, [3:2] sequencers busy, [5:4] corrections busy
+   * - 0x001
+     - ``ACTIVE_BANK``
+     - RW
+     - 0
+     - [0] bank offered to the schedule (``active_bank`` output), not used inside the core
+   * - 0x002
+     - ``CORE_ERRORS``
+     - RW1C
+     - 0
+     - sticky: [0] write refused, [1] list error lane 0, [2] list error lane 1, [3] combine error
+       lane 0, [4] combine error lane 1, [5] bin buffer error
+   * - 0x003
+     - ``WINDOWS_DONE``
+     - R
+     - 0
+     - windows fed, both lanes
+   * - 0x004
+     - ``GRIDS_DONE``
+     - R
+     - 0
+     - lane grids sent (one count per lane and occasion)
+   * - 0x005
+     - ``OCC_DROPPED``
+     - R
+     - 0
+     - occasions dropped in the core, one count per lane
+   * - 0x006
+     - ``EXPONENTS``
+     - R
+     - 0
+     - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
+   * - 0x010
+     - ``WL_ADDR``
+     - RW
+     - 0
+     - [8:0] ``{bank, format, entry[5:0], half}``
+   * - 0x011
+     - ``WL_DATA``
+     - RW
+     - 0
+     - window list data port
+   * - 0x012
+     - ``WT_ADDR``
+     - RW
+     - 0
+     - [12:0] ``{bank, class, residue x J + tap, half}``, bank in bit 12
+   * - 0x013
+     - ``WT_DATA``
+     - W
+     - 0
+     - combine weight data port, ``{re[17:0], im[17:0]}``
+   * - 0x014
+     - ``H_ADDR``
+     - RW
+     - 0
+     - [12:0] ``{bank, row, tap, half}``, bank in bit 12
+   * - 0x015
+     - ``H_DATA``
+     - W
+     - 0
+     - correction coefficient data port, ``{re[17:0], im[17:0]}``
+   * - 0x016
+     - ``RC_ADDR``
+     - RW
+     - 0
+     - [10:0] ``{bank, tone[9:0]}``
+   * - 0x017
+     - ``RC_DATA``
+     - W
+     - 0
+     - row class of a tone, [4:0]
+   * - 0x018, 0x019
+     - ``SH0``, ``SH1``
+     - RW
+     - 16
+     - [5:0] correction shift of bank 0 and 1
+   * - 0x020 to 0x023
+     - ``WL_COUNT``
+     - RW
+     - 0
+     - [6:0] entries of the list ``{bank, format}`` (0x020 bank 0 format 0)
+
+A register access is acknowledged three cycles after ``rb_req``. Unmapped words read as zero.
+The window list store has one read port. A register read of ``WL_DATA`` goes first, then lane 0,
+then lane 1. A lane fetches one entry per window, so the wait is a few cycles.
+
+Reset
+-----
+
+A core reset alone clears every sequencer, FFT, combine and correction state and every register
+of target 3. The table memories keep their words, but ``WL_COUNT`` returns to zero and ``SH`` to 16,
+so the host must load the registers again. Occasions in flight are lost without a grid, and the
+memory domain counts them as dropped because the replay crossing is reset with the core. The
+descriptor and replay ports are not ready during reset and in the first cycle after it, and a
+register access in that cycle is answered normally.
+
+Trace hook-up
+-------------
+
+Target 5 passes through the core top to the trace unit unchanged. The probe bus gives one source
+at a time, registered, as chosen by ``probe_select``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - ``probe_valid``
+     - ``probe_data``
+   * - 0, 1
+     - replay word taken, lane 0 or 1
+     - ``{pass, eow, sow, ant, data[31:0]}``
+   * - 2, 3
+     - FFT output, lane 0 or 1
+     - ``{tag, pos, ant, re[17:0], im[17:0]}``
+   * - 4
+     - window info to a combine
+     - ``{lane, first, last, class, t_w, tag}``
+   * - 5
+     - grid word sent
+     - ``{first, last, antenna, E, flags[3:0], occasion[7:0], data[31:0]}``
+   * - 6, 7
+     - any status pulse
+     - ``{list_error, occasion_dropped, grid_sent, window_done, window_started}``, two bits each
+
+The accumulator updates are inside the combine and are not on the probe bus yet.
+
+Resources and timing
+--------------------
+
+Each unit was placed and routed alone at 65.5 MHz with ``nextpnr-ecp5 --out-of-context --placer
+static``. LUT counts are ``TRELLIS_COMB`` cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT
+     - FF
+     - EBR
+     - MULT18X18D
+     - Fmax
+     - Budget (LUT, EBR, mults)
+   * - ``ici`` (one lane)
+     - 3,915
+     - 3,436
+     - 7
+     - 16
+     - 130.7 MHz
+     - 4,500, 8, 16
+   * - ``window_seq`` (one lane)
+     - 388
+     - 313
+     - 0
+     - 0
+     - 77.9 MHz
+     - part of 4,000, 2, 0
+   * - ``core_regs``
+     - 663
+     - 642
+     - 2
+     - 0
+     - 124.9 MHz
+     - part of 4,000, 2, 0
+
+The two sequencers and the register file come to 1,439 LUTs and 2 EBR against the 4,000 LUTs and
+2 EBR of occasion control, configuration and wrappers. The glue in ``prach_core`` (grid arbiter,
+bank counters, probe multiplexer) was not measured alone.
+
+Testbenches
+-----------
+
+``tb/unit/ici/run_ici.py`` runs the correction alone against the model's exponent and correction
+functions, bit-exact, with six records (normal, without grid, dropped, saturating and not, both
+accumulator and table banks), output stalls and accumulator read latency 1 or 2. ``--plant``
+changes one accumulator after the expected grids are formed, and the run must fail.
+
+``tb/unit/ici/run_core.py`` runs model vectors (``ci_short`` by default) through the whole core in
+Icarus with 20% stalls on both replay streams and on the grid output, and compares every grid
+bit-exact. Scenario 0 is one occasion. Scenario 1 ends pass 0 of lane 0 early at word 5,000, then
+sends a clean occasion, which must come out whole with flag bit 2 on antennas 0 and 1. Scenario 3 is
+scenario 1 with the stream stopped without ``eow`` and ``rp0_cut`` pulsed. ``--cut`` moves the cut
+(5,000 is inside the second window, 4,500 between windows, 200 before the first window). Scenario 2
+writes ``H`` during an occasion (refused, flag set and cleared), resets the core in mid-replay,
+reads a register in the first cycle after reset and runs a clean occasion.

@@ -1,0 +1,382 @@
+`timescale 1ns/1ps
+module tb_core;
+
+  parameter STALL = 20;    // percent of cycles with a stream or grid_ready held low
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  always #10 clk = ~clk;
+
+  // VECTORS
+
+  reg [1023:0]    dir;
+  reg [8*200-1:0] line;
+  reg [8*32-1:0]  key;
+  reg [35:0]      lane_mem0 [0:65535];   // {pass, eow, sow, ant, data}
+  reg [35:0]      lane_mem1 [0:65535];
+  integer         words0, words1;
+  integer         fd, code, out, scenario, cut;
+  reg [31:0]      value, addr, data;
+  reg [31:0]      reg_addr [0:4095];
+  reg [31:0]      reg_data [0:4095];
+  integer         reg_count;
+
+  // DUT
+
+  reg         rb_req = 1'b0, rb_we = 1'b0;
+  reg  [13:0] rb_addr = 14'd0;
+  reg  [31:0] rb_wdata = 32'd0;
+  wire        rb_ack;
+  wire [31:0] rb_rdata;
+  reg         desc_valid = 1'b0;
+  wire        desc_ready;
+  reg  [31:0] d_occasion;
+  reg  [9:0]  d_sfn;
+  reg  [3:0]  d_subframe;
+  reg  [1:0]  d_format;
+  reg  [10:0] d_band;
+  reg         d_bank, d_source, d_filled, d_drops;
+  reg  [16:0] d_len, d_p2_start, d_p2_len;
+  reg  [15:0] d_link_err, d_drop_count;
+  reg         rp0_valid = 1'b0, rp1_valid = 1'b0;
+  wire        rp0_ready, rp1_ready;
+  integer     pos0 = 0, pos1 = 0, len0 = 0, len1 = 0;
+  wire [35:0] w0 = lane_mem0[pos0];
+  wire [35:0] w1 = lane_mem1[pos1];
+  reg         force_eow = 1'b1;
+  reg         rp0_cut = 1'b0;
+  wire        eow0 = w0[34] || (force_eow && pos0 == len0 - 1);
+  wire        grid_valid, grid_first, grid_last;
+  reg         grid_ready = 1'b0;
+  wire [31:0] grid_data, g_occasion;
+  wire [9:0]  g_sfn;
+  wire [3:0]  g_subframe;
+  wire [1:0]  g_format, g_antenna;
+  wire [7:0]  g_exponent;
+  wire [15:0] g_flags, g_link_err, g_drops;
+  wire [10:0] g_band;
+  wire [1:0]  started, done, sent, dropped, list_error;
+  wire        active_bank, probe_valid, rb5_ack, trace_req, trace_we;
+  wire [71:0] probe_data;
+  wire [31:0] rb5_rdata, trace_wdata;
+  wire [13:0] trace_addr;
+
+  prach_core dut (
+    .clk(clk), .rst_n(rst_n),
+    .rp0_valid(rp0_valid), .rp0_ready(rp0_ready), .rp0_data(w0[31:0]), .rp0_ant(w0[32]), .rp0_sow(w0[33]),
+    .rp0_eow(eow0), .rp0_pass(w0[35]), .rp0_cut(rp0_cut),
+    .rp1_valid(rp1_valid), .rp1_ready(rp1_ready), .rp1_data(w1[31:0]), .rp1_ant(w1[32]), .rp1_sow(w1[33]),
+    .rp1_eow(w1[34]), .rp1_pass(w1[35]), .rp1_cut(1'b0),
+    .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_occasion(d_occasion), .desc_sfn(d_sfn),
+    .desc_subframe(d_subframe), .desc_format(d_format), .desc_band_start(d_band), .desc_h_bank(d_bank),
+    .desc_win_len(d_len), .desc_p2_start(d_p2_start), .desc_p2_len(d_p2_len), .desc_link_err(d_link_err),
+    .desc_source(d_source), .desc_zero_filled(d_filled), .desc_drops(d_drops), .desc_drop_count(d_drop_count),
+    .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data), .grid_first(grid_first),
+    .grid_last(grid_last), .grid_occasion(g_occasion), .grid_sfn(g_sfn), .grid_subframe(g_subframe),
+    .grid_format(g_format), .grid_antenna(g_antenna), .grid_exponent(g_exponent), .grid_flags(g_flags),
+    .grid_band_start(g_band), .grid_link_err(g_link_err), .grid_drops(g_drops),
+    .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
+    .rb5_req(1'b0), .rb5_we(1'b0), .rb5_addr(14'd0), .rb5_wdata(32'd0), .rb5_ack(rb5_ack), .rb5_rdata(rb5_rdata),
+    .trace_rb_req(trace_req), .trace_rb_we(trace_we), .trace_rb_addr(trace_addr), .trace_rb_wdata(trace_wdata),
+    .trace_rb_ack(1'b0), .trace_rb_rdata(32'd0),
+    .probe_select(3'd7), .probe_valid(probe_valid), .probe_data(probe_data),
+    .window_started(started), .window_done(done), .grid_sent(sent), .occasion_dropped(dropped),
+    .list_error(list_error), .active_bank(active_bank)
+  );
+
+  // CHECKS
+
+  integer errors = 0;
+  integer grids = 0;
+
+  task check;
+    input ok;
+    input [8*48-1:0] text;
+    begin
+      if (!ok)
+        errors = errors + 1;
+      $display("CHECK %0s %0s", ok ? "ok" : "FAIL", text);
+    end
+  endtask
+
+  // FILES
+
+  task load_lane;
+    input [1023:0] name;
+    input          which;
+    output integer count;
+    reg   [3:0]    flags;
+    reg   [31:0]   word;
+    begin
+      fd = $fopen(name, "r");
+      if (fd == 0) begin
+        $display("ERROR: cannot open %0s", name);
+        $finish;
+      end
+      code = $fgets(line, fd);
+      count = 0;
+      while ($fscanf(fd, "%h %h\n", flags, word) == 2) begin
+        if (which)
+          lane_mem1[count] = {flags, word};
+        else
+          lane_mem0[count] = {flags, word};
+        count = count + 1;
+      end
+      $fclose(fd);
+    end
+  endtask
+
+  // REGISTER BUS
+
+  task rb_write;
+    input [31:0] byte_addr;
+    input [31:0] wdata;
+    begin
+      rb_req <= 1'b1; rb_we <= 1'b1; rb_addr <= byte_addr[15:2]; rb_wdata <= wdata;
+      @(posedge clk);
+      rb_req <= 1'b0;
+      while (!rb_ack) @(posedge clk);
+      @(posedge clk);
+    end
+  endtask
+
+  task rb_read;
+    input [31:0] byte_addr;
+    begin
+      rb_req <= 1'b1; rb_we <= 1'b0; rb_addr <= byte_addr[15:2];
+      @(posedge clk);
+      rb_req <= 1'b0;
+      while (!rb_ack) @(posedge clk);
+      value = rb_rdata;
+      @(posedge clk);
+    end
+  endtask
+
+  task load_registers;
+    integer n;
+    begin
+      for (n = 0; n < reg_count; n = n + 1)
+        rb_write(reg_addr[n], reg_data[n]);
+    end
+  endtask
+
+  // STREAMS
+
+  reg streaming = 1'b0;
+
+  always @(posedge clk) begin
+    if (rp0_valid && rp0_ready) pos0 = pos0 + 1;
+    if (rp1_valid && rp1_ready) pos1 = pos1 + 1;
+    if (!rst_n) begin
+      rp0_valid <= 1'b0;
+      rp1_valid <= 1'b0;
+    end else begin
+      if (!rp0_valid || rp0_ready)
+        rp0_valid <= streaming && pos0 < len0 && ($urandom % 100) >= STALL;
+      if (!rp1_valid || rp1_ready)
+        rp1_valid <= streaming && pos1 < len1 && ($urandom % 100) >= STALL;
+    end
+    grid_ready <= ($urandom % 100) >= STALL;
+  end
+
+  always @(posedge clk)
+    if (rst_n && grid_valid && grid_ready) begin
+      if (grid_first)
+        $fwrite(out, "grid %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", g_occasion, g_sfn, g_subframe,
+                g_format, g_antenna, $signed(g_exponent), g_flags, $signed(g_band), g_link_err, g_drops);
+      $fwrite(out, "%0d %0d\n", $signed(grid_data[31:16]), $signed(grid_data[15:0]));
+      if (grid_last)
+        grids = grids + 1;
+    end
+
+  task occasion;
+    input [31:0] number;
+    input integer lane0_words;
+    integer n;
+    begin
+      d_occasion = number;
+      desc_valid <= 1'b1;
+      @(posedge clk);
+      n = 0;
+      while (!desc_ready && n < 400000) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+      check(desc_ready, "descriptor taken");
+      desc_valid <= 1'b0;
+      streaming = 1'b0;
+      pos0 = 0; pos1 = 0; len0 = lane0_words; len1 = words1;
+      streaming = 1'b1;
+    end
+  endtask
+
+  task wait_streams;
+    integer n;
+    begin
+      n = 0;
+      while ((pos0 < len0 || pos1 < len1) && n < 400000) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+      check(n < 400000, "replay consumed");
+    end
+  endtask
+
+  task wait_grids;
+    input integer count;
+    integer n;
+    begin
+      n = 0;
+      while (grids < count && n < 400000) begin
+        @(posedge clk);
+        n = n + 1;
+      end
+      check(grids == count, "grids out");
+    end
+  endtask
+
+  // SCENARIOS
+
+  integer n;
+  reg [31:0] base;
+
+  initial begin
+    if (!$value$plusargs("dir=%s", dir) || !$value$plusargs("scenario=%d", scenario)) begin
+      $display("ERROR: +dir and +scenario are needed");
+      $finish;
+    end
+    if (!$value$plusargs("cut=%d", cut))
+      cut = 5000;
+    load_lane({dir, "/samples_lane0.hex"}, 0, words0);
+    load_lane({dir, "/samples_lane1.hex"}, 1, words1);
+
+    d_filled = 1'b0; d_drops = 1'b0; d_drop_count = 16'd0; d_source = 1'b0;
+    fd = $fopen({dir, "/descriptor.txt"}, "r");
+    code = $fgets(line, fd);
+    while ($fscanf(fd, "%s %d\n", key, value) == 2)
+      case (key)
+        "occasion":    d_occasion   = value;
+        "sfn":         d_sfn        = value;
+        "subframe":    d_subframe   = value;
+        "format":      d_format     = value;
+        "band_start":  d_band       = value;
+        "h_bank":      d_bank       = value;
+        "win_len":     d_len        = value;
+        "p2_start":    d_p2_start   = value;
+        "p2_len":      d_p2_len     = value;
+        "link_err":    d_link_err   = value;
+        "source":      d_source     = value;
+        "zero_filled": d_filled     = (value != 0);
+        "drops":       d_drops      = value;
+        "drop_count":  d_drop_count = value;
+        default: begin
+          $display("ERROR: unknown descriptor field %0s", key);
+          errors = errors + 1;
+        end
+      endcase
+    $fclose(fd);
+    if ($value$plusargs("zero_filled=%d", value))
+      d_filled = value;
+
+    fd = $fopen({dir, "/regs.txt"}, "r");
+    code = $fgets(line, fd);
+    reg_count = 0;
+    while ($fscanf(fd, "W %h %h\n", addr, data) == 2) begin
+      reg_addr[reg_count] = addr;
+      reg_data[reg_count] = data;
+      reg_count = reg_count + 1;
+    end
+    $fclose(fd);
+
+    base = d_occasion;
+    out = $fopen({dir, "/rtl_grid.txt"}, "w");
+
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    load_registers;
+
+    case (scenario)
+      // one occasion
+      0: begin
+        occasion(base, words0);
+        wait_streams;
+        wait_grids(4);
+      end
+
+      // lane 0 pass cut short, then a clean occasion
+      1: begin
+        occasion(base, cut);
+        wait_streams;
+        occasion(base + 1, words0);
+        wait_streams;
+        wait_grids(6);
+        rb_read(32'h30000014);
+        check(value == 1, "one occasion dropped");
+      end
+
+      // refused table write, reset in mid-traffic, access in the first cycle after reset
+      2: begin
+        occasion(base, words0);
+        repeat (3000) @(posedge clk);
+        rb_write(32'h30000050, 32'h0);
+        rb_write(32'h30000054, 32'h1234);
+        rb_write(32'h30000054, 32'h5);
+        rb_read(32'h30000008);
+        check(value[0] == 1'b1, "write to a bank in use refused");
+        wait_streams;
+        wait_grids(4);
+        rb_write(32'h30000008, 32'h1);
+        rb_read(32'h30000008);
+        check(value[0] == 1'b0, "sticky flag cleared");
+
+        occasion(base + 1, words0);
+        repeat (7000) @(posedge clk);
+        rst_n <= 1'b0;
+        streaming = 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+        rb_req <= 1'b1; rb_we <= 1'b0; rb_addr <= 14'h000;
+        #1;
+        check(!desc_ready && !rp0_ready && !rp1_ready, "no port ready in reset");
+        @(posedge clk);
+        rb_req <= 1'b0;
+        n = 0;
+        while (!rb_ack && n < 16) begin
+          @(posedge clk);
+          n = n + 1;
+        end
+        check(rb_ack && rb_rdata == 32'd0, "first-cycle read answered");
+        load_registers;
+        occasion(base + 2, words0);
+        wait_streams;
+        wait_grids(8);
+      end
+
+      // lane 0 stream stops without eow and the crossing reports the cut
+      3: begin
+        force_eow = 1'b0;
+        occasion(base, cut);
+        wait_streams;
+        repeat (100) @(posedge clk);
+        rp0_cut <= 1'b1;
+        @(posedge clk);
+        rp0_cut <= 1'b0;
+        force_eow = 1'b1;
+        occasion(base + 1, words0);
+        wait_streams;
+        wait_grids(6);
+        rb_read(32'h30000014);
+        check(value == 1, "one occasion dropped");
+      end
+
+      default: $display("ERROR: unknown scenario");
+    endcase
+
+    repeat (50) @(posedge clk);
+    $fclose(out);
+    $display("tb_core: scenario %0d, %0d grids, %0d errors", scenario, grids, errors);
+    $finish;
+  end
+
+endmodule
