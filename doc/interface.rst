@@ -244,6 +244,10 @@ the lane interleaved (antenna 0 of the lane first).
      - 1
      - 0 for the whole window, 1 for the second pass over ``[p2_start, p2_start + p2_len)`` frames
 
+Each lane also receives ``cut``, a one-cycle pulse in ``clk_core`` when the replay crossing is
+reset from the memory side. The core then pads the window in progress with zeros, so its grid
+closes, and drops the occasion.
+
 Window descriptor
 ~~~~~~~~~~~~~~~~~
 
@@ -286,6 +290,15 @@ replay word of a window. It is the schedule latched at arm plus what the capture
    * - ``source``
      - 1
      - 0 live capture, 1 host-loaded file
+   * - ``zero_filled``
+     - 1
+     - the window holds zero-filled frames
+   * - ``drops``
+     - 1
+     - occasions were dropped since the previous window
+   * - ``drop_count``
+     - 16
+     - running drop count, modulo 2^16
 
 Core numeric formats
 --------------------
@@ -449,9 +462,12 @@ big-endian.
      - ``0x84``, status, count words of 4 bytes
 
 Status 0 is success, 1 a time-out or a target domain in reset, 2 an unmapped address, 3 an unknown
-command (the device then discards bytes until the FIFO is empty). A block access to a data port
-address repeats that address, and to any other address increments it. A block read that fails
-returns its count of words as zero with the failing status.
+command. An unknown command is answered ``0x80, 3``, and bytes are then discarded until none has
+arrived for 32 host cycles. An address is unmapped when bits 27:16 or 1:0 are not zero. A block
+access to a data port address repeats that address, and to any other address increments it. A
+block read sends its status with the first word. A word that fails later is sent as zero, and the
+failure is counted in ``HOST_TIMEOUTS``, ``HOST_REFUSED`` or ``HOST_FAIL_ADDR``, so the host reads
+those after a long block read. The sample-file load port is ``0x2000_F000``.
 
 An access to a domain that is in reset, or enters reset during the access, completes with status 1
 within 256 host clock cycles, and later commands are served normally.
