@@ -3,8 +3,9 @@
 set -uo pipefail
 out=build/lint
 mkdir -p "$out"
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-[ -f "$cells" ] || { echo "lint: no ECP5 cell library at $cells"; exit 1; }
+# The testbench's models of the ECP5 cells stand in for the vendor library.
+cells=tb/models/ecp5_cells.v
+[ -f "$cells" ] || { echo "lint: no ECP5 cell models at $cells"; exit 1; }
 
 sources() { for d in "$@"; do ls $d/*.v 2>/dev/null; done; }
 
@@ -31,6 +32,8 @@ run() {
 run core prach_core $(sources rtl/core/lib rtl/core)
 
 # WHOLE DESIGN, FPGA VIEW
-run top prach_top -Wno-fatal $cells $(sources rtl/fpga/lib rtl/common rtl/core rtl/link rtl/bridge rtl/host rtl/eth rtl/fpga)
+# Unconnected outputs of vendor cells and status ports are left open on purpose, and the
+# behavioural DDR output models drive their pad from both clock edges.
+run top prach_top -Wno-fatal -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN $cells $(sources rtl/fpga/lib rtl/common rtl/core rtl/link rtl/bridge rtl/host rtl/eth rtl/fpga)
 
 exit $status

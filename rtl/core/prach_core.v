@@ -90,10 +90,9 @@ module prach_core #(
   input             trace_rb_ack,
   input      [31:0] trace_rb_rdata,
 
-  // probe bus for the trace unit
-  input      [2:0]  probe_select,
-  output reg        probe_valid,
-  output reg [71:0] probe_data,
+  // probe buses for the trace unit, 72 bits each
+  output reg [7:0]   probe_valid,
+  output reg [575:0] probe_data,
 
   // status for the occasion counters
   output     [1:0]  window_started,
@@ -638,35 +637,25 @@ module prach_core #(
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      probe_valid <= 1'b0;
-      probe_data  <= 72'd0;
+      probe_valid <= 8'd0;
+      probe_data  <= 576'd0;
     end else begin
-      case (probe_select)
-        3'd0, 3'd1: begin
-          probe_valid <= rp_take[probe_select[0]];
-          probe_data  <= {36'd0, rp_pass[probe_select[0]], rp_eow[probe_select[0]],
-                          rp_sow[probe_select[0]], rp_ant[probe_select[0]], rp_data[probe_select[0]]};
-        end
-        3'd2, 3'd3: begin
-          probe_valid <= fft_valid[probe_select[0]];
-          probe_data  <= {18'd0, fft_tag[probe_select[0]], fft_pos[probe_select[0]], fft_ant[probe_select[0]],
-                          fft_re[probe_select[0]], fft_im[probe_select[0]]};
-        end
-        3'd4: begin
-          probe_valid <= info_valid[0] || info_valid[1];
-          probe_data  <= {44'd0, info_valid[1], info_first[info_valid[1]], info_last[info_valid[1]],
-                          info_class[info_valid[1]], info_t_w[info_valid[1]], info_tag[info_valid[1]]};
-        end
-        3'd5: begin
-          probe_valid <= grid_valid && grid_ready;
-          probe_data  <= {16'd0, grid_first, grid_last, grid_antenna, grid_exponent, grid_flags[3:0],
-                          grid_occasion[7:0], grid_data};
-        end
-        default: begin
-          probe_valid <= |{window_started, window_done, grid_sent, occasion_dropped, list_error};
-          probe_data  <= {62'd0, list_error, occasion_dropped, grid_sent, window_done, window_started};
-        end
-      endcase
+      probe_valid <= {1'b0,
+                      |{window_started, window_done, grid_sent, occasion_dropped, list_error},
+                      grid_valid && grid_ready,
+                      info_valid[0] || info_valid[1],
+                      fft_valid[1], fft_valid[0],
+                      rp_take[1], rp_take[0]};
+      probe_data  <= {72'd0,
+                      {62'd0, list_error, occasion_dropped, grid_sent, window_done, window_started},
+                      {16'd0, grid_first, grid_last, grid_antenna, grid_exponent, grid_flags[3:0],
+                       grid_occasion[7:0], grid_data},
+                      {44'd0, info_valid[1], info_first[info_valid[1]], info_last[info_valid[1]],
+                       info_class[info_valid[1]], info_t_w[info_valid[1]], info_tag[info_valid[1]]},
+                      {18'd0, fft_tag[1], fft_pos[1], fft_ant[1], fft_re[1], fft_im[1]},
+                      {18'd0, fft_tag[0], fft_pos[0], fft_ant[0], fft_re[0], fft_im[0]},
+                      {36'd0, rp_pass[1], rp_eow[1], rp_sow[1], rp_ant[1], rp_data[1]},
+                      {36'd0, rp_pass[0], rp_eow[0], rp_sow[0], rp_ant[0], rp_data[0]}};
     end
 
 endmodule

@@ -56,8 +56,9 @@ module tb_core;
   wire [15:0] g_flags, g_link_err, g_drops;
   wire [10:0] g_band;
   wire [1:0]  started, done, sent, dropped, list_error;
-  wire        active_bank, probe_valid, rb5_ack, trace_req, trace_we;
-  wire [71:0] probe_data;
+  wire        active_bank, rb5_ack, trace_req, trace_we;
+  wire [7:0]  probe_valid;
+  wire [575:0] probe_data;
   wire [31:0] rb5_rdata, trace_wdata;
   wire [13:0] trace_addr;
 
@@ -79,7 +80,7 @@ module tb_core;
     .rb5_req(1'b0), .rb5_we(1'b0), .rb5_addr(14'd0), .rb5_wdata(32'd0), .rb5_ack(rb5_ack), .rb5_rdata(rb5_rdata),
     .trace_rb_req(trace_req), .trace_rb_we(trace_we), .trace_rb_addr(trace_addr), .trace_rb_wdata(trace_wdata),
     .trace_rb_ack(1'b0), .trace_rb_rdata(32'd0),
-    .probe_select(3'd7), .probe_valid(probe_valid), .probe_data(probe_data),
+    .probe_valid(probe_valid), .probe_data(probe_data),
     .window_started(started), .window_done(done), .grid_sent(sent), .occasion_dropped(dropped),
     .list_error(list_error), .active_bank(active_bank)
   );
