@@ -1,0 +1,137 @@
+// Dual-clock FIFO with Gray-coded pointers and a registered read port.
+module async_fifo #(
+    parameter WIDTH      = 32,
+    parameter ADDR_WIDTH = 9
+) (
+    input                 wr_clk,
+    input                 wr_rst_n,
+    input                 wr_valid,
+    output                wr_ready,
+    input  [WIDTH-1:0]    wr_data,
+    output [ADDR_WIDTH:0] wr_count,   // words held, as seen by the write side
+    output                wr_up,
+
+    input                 rd_clk,
+    input                 rd_rst_n,
+    output                rd_valid,
+    input                 rd_ready,
+    output [WIDTH-1:0]    rd_data,
+    output [ADDR_WIDTH:0] rd_count,   // words readable now, rd_data included
+    output                rd_up
+);
+
+    localparam DEPTH = 1 << ADDR_WIDTH;
+
+    // CROSSING RESET
+    // Either reset clears both pointers. Each side leaves reset only after
+    // both releases have passed its own synchronizer.
+    wire wr_up_n;
+    wire rd_up_n;
+
+    reset_sync u_wr_rst (.clk(wr_clk), .rst_n(wr_rst_n & rd_rst_n), .rst_sync_n(wr_up_n));
+    reset_sync u_rd_rst (.clk(rd_clk), .rst_n(wr_rst_n & rd_rst_n), .rst_sync_n(rd_up_n));
+
+    // STORAGE
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+    reg [WIDTH-1:0] mem_q;
+
+    reg  [ADDR_WIDTH:0] wr_gray;
+    reg  [ADDR_WIDTH:0] rd_gray;
+
+    // WRITE SIDE
+    // wr_ready is registered and drops one word early: when it is set there
+    // were two free words a cycle ago, which leaves room for this cycle's
+    // write whatever happened on the last one.
+    reg  [ADDR_WIDTH:0] wr_bin;
+    reg  [ADDR_WIDTH:0] wr_ahead;      // wr_bin + 1
+    reg  [ADDR_WIDTH:0] wr_ahead_gray;
+    reg                 wr_room;
+    wire [ADDR_WIDTH:0] rd_gray_sync;
+    wire [ADDR_WIDTH:0] rd_bin_sync;
+    wire [ADDR_WIDTH:0] rd_gray_full = {~rd_gray_sync[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_sync[ADDR_WIDTH-2:0]};
+    wire [ADDR_WIDTH:0] wr_ahead_next = wr_ahead + 1'b1;
+    wire                wr_push = wr_valid & wr_room;
+
+    sync2 #(.WIDTH(ADDR_WIDTH + 1)) u_rd_gray (
+        .clk(wr_clk), .rst_n(wr_up_n), .d(rd_gray), .q(rd_gray_sync));
+
+    assign wr_ready = wr_room;
+    assign wr_up    = wr_up_n;
+
+    always @(posedge wr_clk or negedge wr_up_n) begin
+        if (!wr_up_n) begin
+            wr_bin        <= {ADDR_WIDTH+1{1'b0}};
+            wr_gray       <= {ADDR_WIDTH+1{1'b0}};
+            wr_ahead      <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            wr_ahead_gray <= {{ADDR_WIDTH{1'b0}}, 1'b1};
+            wr_room       <= 1'b0;
+        end else begin
+            if (wr_push) begin
+                wr_bin        <= wr_ahead;
+                wr_gray       <= wr_ahead_gray;
+                wr_ahead      <= wr_ahead_next;
+                wr_ahead_gray <= wr_ahead_next ^ (wr_ahead_next >> 1);
+            end
+            wr_room <= (wr_gray != rd_gray_full) && (wr_ahead_gray != rd_gray_full);
+        end
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_push)
+            mem[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
+    end
+
+    assign rd_bin_sync = gray_to_bin(rd_gray_sync);
+    assign wr_count    = wr_bin - rd_bin_sync;
+
+    // READ SIDE
+    reg  [ADDR_WIDTH:0] rd_bin;
+    reg                 rd_held;
+    wire [ADDR_WIDTH:0] wr_gray_sync;
+    wire [ADDR_WIDTH:0] wr_bin_sync;
+    wire [ADDR_WIDTH:0] rd_bin_next = rd_bin + 1'b1;
+    wire                rd_empty = (rd_gray == wr_gray_sync);
+    wire                rd_pop   = rd_up_n & ~rd_empty & (~rd_held | rd_ready);
+
+    sync2 #(.WIDTH(ADDR_WIDTH + 1)) u_wr_gray (
+        .clk(rd_clk), .rst_n(rd_up_n), .d(wr_gray), .q(wr_gray_sync));
+
+    always @(posedge rd_clk or negedge rd_up_n) begin
+        if (!rd_up_n) begin
+            rd_bin  <= {ADDR_WIDTH+1{1'b0}};
+            rd_gray <= {ADDR_WIDTH+1{1'b0}};
+            rd_held <= 1'b0;
+        end else begin
+            if (rd_pop) begin
+                rd_bin  <= rd_bin_next;
+                rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+            end
+            if (rd_pop)
+                rd_held <= 1'b1;
+            else if (rd_ready)
+                rd_held <= 1'b0;
+        end
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_pop)
+            mem_q <= mem[rd_bin[ADDR_WIDTH-1:0]];
+    end
+
+    assign wr_bin_sync = gray_to_bin(wr_gray_sync);
+    assign rd_count    = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, rd_held};
+    assign rd_valid    = rd_held;
+    assign rd_data     = mem_q;
+    assign rd_up       = rd_up_n;
+
+    function [ADDR_WIDTH:0] gray_to_bin;
+        input [ADDR_WIDTH:0] gray;
+        integer i;
+        begin
+            gray_to_bin[ADDR_WIDTH] = gray[ADDR_WIDTH];
+            for (i = ADDR_WIDTH - 1; i >= 0; i = i - 1)
+                gray_to_bin[i] = gray_to_bin[i + 1] ^ gray[i];
+        end
+    endfunction
+
+endmodule

@@ -1,0 +1,270 @@
+// Frame aligner, header judge, lock state machine and descrambler.
+module lnk_frame #(
+    parameter LOCK_GOOD = 4,
+    parameter LOSS_BAD  = 4
+) (
+    input              clk,
+    input              rst_n,
+    input      [35:0]  rx_beat,      // lane l at [4l+3:4l], bit 4l+3 first on the wire
+
+    output reg         f_valid,      // frame emitted in lock
+    output reg         f_good,
+    output reg [6:0]   f_seq,        // expected count, good or not
+    output reg         f_pos_bit,
+    output reg         f_first,      // first frame after lock was gained
+    output reg [127:0] f_data,       // lanes 0..7, lane 0 in the top word
+    output reg [7:0]   f_stamp,      // cycle count when the fourth beat arrived
+    output reg [7:0]   cycle,
+
+    output     [6:0]   next_seq,     // count of the next frame, settled between frames
+    output reg         locked,
+    output reg [1:0]   slip,
+    output reg [1:0]   phase,
+    output reg         lock_event,
+    output reg         unlock_event,
+    output reg         bad_event     // bad header while locked
+);
+
+    // LANE HISTORY
+    reg [19:0] hist [0:8];
+    reg [7:0]  stamp_hist;
+    reg [7:0]  stamp_cand;
+    integer l;
+
+    always @(posedge clk) begin
+        for (l = 0; l < 9; l = l + 1)
+            hist[l] <= {hist[l][15:0], rx_beat[4*l +: 4]};
+        stamp_hist <= cycle;
+        stamp_cand <= stamp_hist;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cycle <= 8'd0;
+        else
+            cycle <= cycle + 8'd1;
+    end
+
+    // HEADER CANDIDATES AND LANE WORDS
+    // Sync, count and CRC of each candidate are worked out a cycle early
+    // from the bits already held, so only the check nibble of the newest
+    // beat is compared on the cycle the header completes.
+    reg [3:0]  pre_crc  [0:3];
+    reg [3:0]  pre_sync;
+    reg [3:0]  pre_seq_eq;
+    reg [3:0]  cand_ok;
+    reg        good_sel;       // header good and count as expected, locked slip
+    reg [6:0]  exp_seq;
+    reg [6:0]  cand_seq [0:3];
+    reg [3:0]  cand_pos;
+    reg [15:0] word [0:7];
+    integer s;
+
+    always @(posedge clk) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            pre_crc[s]    <= crc4(hist[8][s + 11 -: 12]);
+            pre_sync[s]   <= (hist[8][s + 11 -: 3] == 3'b110);
+            pre_seq_eq[s] <= (hist[8][s + 8 -: 7] == exp_seq);
+
+            cand_ok[s]   <= pre_sync[s] && (pre_crc[s] == hist[8][s + 3 -: 4]);
+            if (s[1:0] == slip)
+                good_sel <= pre_sync[s] && (pre_crc[s] == hist[8][s + 3 -: 4]) && pre_seq_eq[s];
+            cand_seq[s]  <= hist[8][s + 12 -: 7];
+            cand_pos[s]  <= hist[8][s + 4];
+        end
+        for (l = 0; l < 8; l = l + 1)
+            word[l] <= hist[l][{3'd0, slip} +: 16];
+    end
+
+    // HUNT TRACKERS
+    // One tracker per slip and beat phase. Each slip keeps a four-deep ring
+    // so the entry leaving it is always the one for the current phase.
+    reg  [1:0] beat;
+    reg  [2:0] trk_count [0:3][0:3];
+    reg  [6:0] trk_exp   [0:3][0:3];
+    reg  [2:0] new_count [0:3];
+    reg  [3:0] hit;
+    integer    p;
+
+    always @(*) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            if (!cand_ok[s])
+                new_count[s] = 3'd0;
+            else if (trk_count[s][3] != 3'd0 && cand_seq[s] == trk_exp[s][3])
+                new_count[s] = (trk_count[s][3] == LOCK_GOOD[2:0]) ? trk_count[s][3] : trk_count[s][3] + 3'd1;
+            else
+                new_count[s] = 3'd1;
+            hit[s] = (new_count[s] == LOCK_GOOD[2:0]);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat <= 2'd0;
+            for (s = 0; s < 4; s = s + 1)
+                for (p = 0; p < 4; p = p + 1) begin
+                    trk_count[s][p] <= 3'd0;
+                    trk_exp[s][p]   <= 7'd0;
+                end
+        end else begin
+            beat <= beat + 2'd1;
+            for (s = 0; s < 4; s = s + 1) begin
+                for (p = 3; p > 0; p = p - 1) begin
+                    trk_count[s][p] <= trk_count[s][p-1];
+                    trk_exp[s][p]   <= trk_exp[s][p-1];
+                end
+                trk_count[s][0] <= new_count[s];
+                trk_exp[s][0]   <= cand_seq[s] + 7'd1;
+            end
+        end
+    end
+
+    // LOCK STATE
+    // A hit is registered before lock is taken, one cycle later, which
+    // still leaves three cycles before the first locked frame.
+    reg  [2:0] bad_run;
+    reg        just_locked;
+    reg  [3:0] hit_q;
+    reg  [1:0] hit_phase;
+    reg  [6:0] hit_seq [0:3];
+    reg        frame_now;      // locked and beat == phase, registered a cycle ahead
+    wire       good_now  = good_sel;
+    reg        hit_any;
+    reg        last_bad;       // bad_run is one short of LOSS_BAD
+    reg  [1:0] first_hit;
+
+    always @(*) begin
+        first_hit = 2'd0;
+        for (s = 3; s >= 0; s = s - 1)
+            if (hit_q[s])
+                first_hit = s[1:0];
+    end
+
+    always @(posedge clk) begin
+        hit_phase <= beat;
+        for (s = 0; s < 4; s = s + 1)
+            hit_seq[s] <= cand_seq[s] + 7'd1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hit_q        <= 4'd0;
+            hit_any      <= 1'b0;
+            last_bad     <= 1'b0;
+            frame_now    <= 1'b0;
+            locked       <= 1'b0;
+            slip         <= 2'd0;
+            phase        <= 2'd0;
+            exp_seq      <= 7'd0;
+            bad_run      <= 3'd0;
+            just_locked  <= 1'b0;
+            lock_event   <= 1'b0;
+            unlock_event <= 1'b0;
+            bad_event    <= 1'b0;
+        end else begin
+            hit_q        <= hit;
+            hit_any      <= (hit != 4'd0);
+            frame_now    <= locked && (beat + 2'd1 == phase);
+            lock_event   <= 1'b0;
+            unlock_event <= 1'b0;
+            bad_event    <= 1'b0;
+
+            if (!locked) begin
+                if (hit_any) begin
+                    locked      <= 1'b1;
+                    slip        <= first_hit;
+                    phase       <= hit_phase;
+                    exp_seq     <= hit_seq[first_hit];
+                    bad_run     <= 3'd0;
+                    last_bad    <= 1'b0;
+                    just_locked <= 1'b1;
+                    lock_event  <= 1'b1;
+                end
+            end else if (frame_now) begin
+                exp_seq     <= exp_seq + 7'd1;
+                just_locked <= 1'b0;
+                if (good_now) begin
+                    bad_run  <= 3'd0;
+                    last_bad <= 1'b0;
+                end else begin
+                    bad_event <= 1'b1;
+                    bad_run   <= bad_run + 3'd1;
+                    last_bad  <= (bad_run == LOSS_BAD[2:0] - 3'd2);
+                    if (last_bad) begin
+                        locked       <= 1'b0;
+                        unlock_event <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign next_seq = exp_seq;
+
+    // DESCRAMBLER
+    // The mask follows the expected count, which is settled three cycles
+    // before the frame, so the PRBS logic is off the frame path.
+    // The mask is linear in the count apart from a constant, so it is built
+    // from two registered halves to keep each stage one LUT deep.
+    reg [127:0] mask_high;
+    reg [127:0] mask_low;
+    reg [127:0] mask;
+
+    always @(posedge clk) begin
+        mask_high <= prbs_mask({exp_seq[6:4], 4'd0});
+        mask_low  <= prbs_mask({3'd0, exp_seq[3:0]}) ^ prbs_mask(7'd0);
+        mask      <= mask_high ^ mask_low;
+    end
+
+    // FRAME OUTPUT
+    integer w;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            f_valid <= 1'b0;
+            f_good  <= 1'b0;
+            f_first <= 1'b0;
+        end else begin
+            f_valid <= frame_now;
+            f_good  <= frame_now & good_now;
+            f_first <= frame_now & just_locked;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_now) begin
+            f_seq     <= exp_seq;
+            f_stamp   <= stamp_cand;
+            f_pos_bit <= cand_pos[slip];
+            for (w = 0; w < 8; w = w + 1)
+                f_data[127 - 16*w -: 16] <= good_now ? (word[w] ^ mask[127 - 16*w -: 16]) : 16'd0;
+        end
+    end
+
+    // FUNCTIONS
+    function [3:0] crc4;
+        input [11:0] bits;
+        integer i;
+        begin
+            crc4 = 4'd0;
+            for (i = 11; i >= 0; i = i - 1)
+                crc4 = {crc4[2:0], 1'b0} ^ ((crc4[3] ^ bits[i]) ? 4'b0011 : 4'b0000);
+        end
+    endfunction
+
+    // Lane l word bit 15 - i takes PRBS output 16 l + i, so the mask is
+    // built with the first output in its top bit.
+    function [127:0] prbs_mask;
+        input [6:0] seq;
+        reg   [14:0] state;
+        integer      n;
+        begin
+            state = {seq, 8'hA5};
+            for (n = 0; n < 128; n = n + 1) begin
+                prbs_mask[127 - n] = state[14];
+                state = {state[13:0], state[14] ^ state[13]};
+            end
+        end
+    endfunction
+
+endmodule

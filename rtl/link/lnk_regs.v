@@ -1,0 +1,144 @@
+// Link register target with status and event counters.
+module lnk_regs (
+    input             clk,
+    input             rst_n,
+
+    input             rb_req,
+    input             rb_we,
+    input      [13:0] rb_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [31:0] rb_wdata,   // only bit 0 of LNK_CTRL is writable
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg        rb_ack,
+    output reg [31:0] rb_rdata,
+
+    // status
+    input             locked,
+    input             pos_valid,
+    input      [1:0]  slip,
+    input      [1:0]  phase,
+    input             win_open,
+    input      [1:0]  arm_state,
+    input             fifo_up,
+    input      [9:0]  sfn,
+    input      [18:0] fpos,
+    input      [31:0] win_occasion,
+    input      [7:0]  probe_cycles,
+
+    // events
+    input             lock_event,
+    input             unlock_event,
+    input             bad_event,
+    input             pos_err_event,
+    input             busy_event,
+    input             open_event,
+    input             abort_event,
+    input             ovf_event,
+    input      [5:0]  zf_frames
+);
+
+    // REGISTER MAP
+    localparam [13:0] LNK_STATUS   = 14'h000;
+    localparam [13:0] LNK_CTRL     = 14'h001;
+    localparam [13:0] LNK_TIME     = 14'h002;
+    localparam [13:0] LNK_PROBE    = 14'h003;
+    localparam [13:0] LNK_LOCKS    = 14'h004;
+    localparam [13:0] LNK_UNLOCKS  = 14'h005;
+    localparam [13:0] LNK_BAD_HDR  = 14'h006;
+    localparam [13:0] LNK_POS_ERR  = 14'h007;
+    localparam [13:0] LNK_OCC_BUSY = 14'h008;
+    localparam [13:0] LNK_WINDOWS  = 14'h009;
+    localparam [13:0] LNK_ABORTS   = 14'h00A;
+    localparam [13:0] LNK_OVF      = 14'h00B;
+    localparam [13:0] LNK_ZF       = 14'h00C;
+    localparam [13:0] LNK_OCCASION = 14'h00D;
+    localparam [13:0] LNK_RELOCK   = 14'h00E;
+
+    // COUNTERS
+    reg  [31:0] cnt_locks;
+    reg  [31:0] cnt_unlocks;
+    reg  [31:0] cnt_bad;
+    reg  [31:0] cnt_pos_err;
+    reg  [31:0] cnt_busy;
+    reg  [31:0] cnt_windows;
+    reg  [31:0] cnt_aborts;
+    reg  [31:0] cnt_ovf;
+    reg  [31:0] cnt_zf;
+    reg  [23:0] relock_cycles;   // from reset or loss of lock to lock
+    reg  [23:0] hunt_cycles;
+    wire        clear = rb_req & rb_we & (rb_addr == LNK_CTRL) & rb_wdata[0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cnt_locks     <= 32'd0;
+            cnt_unlocks   <= 32'd0;
+            cnt_bad       <= 32'd0;
+            cnt_pos_err   <= 32'd0;
+            cnt_busy      <= 32'd0;
+            cnt_windows   <= 32'd0;
+            cnt_aborts    <= 32'd0;
+            cnt_ovf       <= 32'd0;
+            cnt_zf        <= 32'd0;
+            relock_cycles <= 24'd0;
+            hunt_cycles   <= 24'd0;
+        end else if (clear) begin
+            cnt_locks     <= 32'd0;
+            cnt_unlocks   <= 32'd0;
+            cnt_bad       <= 32'd0;
+            cnt_pos_err   <= 32'd0;
+            cnt_busy      <= 32'd0;
+            cnt_windows   <= 32'd0;
+            cnt_aborts    <= 32'd0;
+            cnt_ovf       <= 32'd0;
+            cnt_zf        <= 32'd0;
+        end else begin
+            cnt_locks   <= cnt_locks   + {31'd0, lock_event};
+            cnt_unlocks <= cnt_unlocks + {31'd0, unlock_event};
+            cnt_bad     <= cnt_bad     + {31'd0, bad_event};
+            cnt_pos_err <= cnt_pos_err + {31'd0, pos_err_event};
+            cnt_busy    <= cnt_busy    + {31'd0, busy_event};
+            cnt_windows <= cnt_windows + {31'd0, open_event};
+            cnt_aborts  <= cnt_aborts  + {31'd0, abort_event};
+            cnt_ovf     <= cnt_ovf     + {31'd0, ovf_event};
+            cnt_zf      <= cnt_zf      + {26'd0, zf_frames};
+
+            if (locked)
+                hunt_cycles <= 24'd0;
+            else if (hunt_cycles != 24'hFFFFFF)
+                hunt_cycles <= hunt_cycles + 24'd1;
+            if (lock_event)
+                relock_cycles <= hunt_cycles;
+        end
+    end
+
+    // READ AND ACK
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_ack   <= 1'b0;
+            rb_rdata <= 32'd0;
+        end else begin
+            rb_ack   <= rb_req;
+            rb_rdata <= 32'd0;
+            if (rb_req && !rb_we) begin
+                case (rb_addr)
+                    LNK_STATUS:   rb_rdata <= {22'd0, fifo_up, arm_state, win_open, phase, slip, pos_valid, locked};
+                    LNK_TIME:     rb_rdata <= {3'd0, sfn, fpos};
+                    LNK_PROBE:    rb_rdata <= {22'd0, slip, probe_cycles};
+                    LNK_LOCKS:    rb_rdata <= cnt_locks;
+                    LNK_UNLOCKS:  rb_rdata <= cnt_unlocks;
+                    LNK_BAD_HDR:  rb_rdata <= cnt_bad;
+                    LNK_POS_ERR:  rb_rdata <= cnt_pos_err;
+                    LNK_OCC_BUSY: rb_rdata <= cnt_busy;
+                    LNK_WINDOWS:  rb_rdata <= cnt_windows;
+                    LNK_ABORTS:   rb_rdata <= cnt_aborts;
+                    LNK_OVF:      rb_rdata <= cnt_ovf;
+                    LNK_ZF:       rb_rdata <= cnt_zf;
+                    LNK_OCCASION: rb_rdata <= win_occasion;
+                    LNK_RELOCK:   rb_rdata <= {8'd0, relock_cycles};
+                    default:      rb_rdata <= 32'd0;
+                endcase
+            end
+        end
+    end
+
+endmodule
