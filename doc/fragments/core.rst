@@ -147,27 +147,35 @@ The correction takes the grid records in order. For a record with a grid it wait
    complex MACs (16 MULT18X18D). The ``W`` mantissas of a tone are held in a ring register that
    turns by four taps per cycle and by five on the last cycle of a tone, when the next mantissa
    enters. ``W`` extra tones before tone 0 fill the ring in the same way, and their results are
-   not kept. One accumulator word is read per tone.
+   not kept. One accumulator word is read per tone, except on tone 838. That word would only
+   enter the ring after the last tone, and with ``838 + UM + W/2 = KA`` its address lies past
+   the bank.
 #. Output. The 839 tones of the antenna are written into a grid buffer and leave from it, so the
    header (exponent and the saturation flag) is complete when the first tone leaves.
 
 After the tone loop of antenna 1 the accumulator bank is freed (``ici_bank_free``) and the tables
 bank is released. The MAC pipeline is nine stages from the ring to the grid buffer. ``H`` is kept
-in four memories (one per tap modulo 4) of ``2 x 32 x G`` words of 36 bits, so one row read gives
-four taps.
+in four memories (one per tap modulo 4) of ``2 x 2^RCW x G`` words of 36 bits, so one row read
+gives four taps. ``RCW`` is the row-class width (4 in the core, 16 row classes per bank), and a
+row or row class beyond ``2^RCW - 1`` is never written.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
 * The tone sum is 44 bits. A mantissa and a coefficient are at most ``2^17`` in magnitude, so a
   complex product component is below ``2^35`` and 64 taps stay below ``2^41``.
-* Cycles per grid with the default sizes: ``896 + 2 x ((839 + 32) x 8 + 12 + 839) = 16,534``
-  when the output is not stalled, 0.34 ms at 49.152 MHz. A format 1 occasion arrives at most
-  every 10 ms.
+* The core is built with the chosen structure: ``KA = 902``, ``UM = 32``, ``W = 64``
+  (``G = 16``), ``RCW = 4``. The algorithm note derives these sizes.
+* Cycles per grid: ``902 + 2 x ((839 + 64) x 16 + 12 + 839) = 31,500`` when the output is not
+  stalled, 0.64 ms at 49.152 MHz. An occasion arrives at most every 10 ms.
 * ``W`` must be a multiple of 4 from 16 to 64, and the correction taps must lie inside the
-  accumulators (``UM >= W/2`` and ``838 + UM + W/2 < KA``), as the model checks.
-* Memories per correction unit with ``W = 32``: ``H`` 4 EBR, row-class map 1 EBR (2,048 x 5), grid
-  buffer 2 EBR (1,024 x 32). ``W = 64`` doubles ``H`` to 8 EBR.
+  accumulators (``UM >= W/2`` and ``838 + UM + W/2 <= KA``), as the model checks. The chosen
+  structure sits exactly on the second limit.
+* Memories per correction unit: ``H`` 4 EBR (four 512 x 36), row-class map 1 EBR (2,048 x 4) and
+  grid buffer 2 EBR (1,024 x 32), 7 EBR against a budget of 8. With 32 row classes ``H`` would
+  take 8 EBR.
+* The ring holds ``64 x 36 = 2,304`` bits, each with a two-way multiplexer for the turn by four or
+  five. That is most of the growth in LUTs from ``W = 32`` (see Resources and timing).
 
 Grid header
 ~~~~~~~~~~~
@@ -211,6 +219,8 @@ until both corrections have finished with it. The combine reports its own weight
 and a bank is in use while either says so. A table word, ``SH`` or count write to a bank in use is
 refused. The table keeps its old contents, the port address still moves on, and the sticky flag
 ``CORE_ERRORS[0]`` is set. A write on the cycle a descriptor for that bank is taken is refused.
+An ``H`` word in a row from 16 to 31 and a row class from 16 to 31 are refused in the same way,
+whatever the bank, because the correction holds only 16 rows per bank.
 
 Table ports take a word address and move on by one word with every access, read or written. A
 36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
@@ -286,7 +296,7 @@ window list reads back through its port, and the other data ports read as zero.
      - ``H_ADDR``
      - RW
      - 0
-     - [12:0] ``{bank, row, tap, half}``, bank in bit 12
+     - [12:0] ``{bank, row[4:0], tap[5:0], half}``, rows 16 to 31 refused
    * - 0x015
      - ``H_DATA``
      - W
@@ -301,7 +311,7 @@ window list reads back through its port, and the other data ports read as zero.
      - ``RC_DATA``
      - W
      - 0
-     - row class of a tone, [4:0]
+     - row class of a tone, [4:0], 16 to 31 refused
    * - 0x018, 0x019
      - ``SH0``, ``SH1``
      - RW
@@ -361,7 +371,8 @@ Resources and timing
 --------------------
 
 Each unit was placed and routed alone at 65.5 MHz with ``nextpnr-ecp5 --out-of-context --placer
-static``. LUT counts are ``TRELLIS_COMB`` cells.
+static``. LUT counts are ``TRELLIS_COMB`` cells. The ``ici`` row is the chosen structure, and the
+other two units do not change with it.
 
 .. list-table::
    :header-rows: 1
@@ -374,11 +385,11 @@ static``. LUT counts are ``TRELLIS_COMB`` cells.
      - Fmax
      - Budget (LUT, EBR, mults)
    * - ``ici`` (one lane)
-     - 3,915
-     - 3,436
+     - 5,073
+     - 4,586
      - 7
      - 16
-     - 130.7 MHz
+     - 129.9 MHz
      - 4,500, 8, 16
    * - ``window_seq`` (one lane)
      - 388
@@ -399,19 +410,72 @@ The two sequencers and the register file come to 1,439 LUTs and 2 EBR against th
 2 EBR of occasion control, configuration and wrappers. The glue in ``prach_core`` (grid arbiter,
 bank counters, probe multiplexer) was not measured alone.
 
+The correction misses its LUT budget by 573 at ``W = 64``. The mantissa ring doubled to 2,304
+bits, and each bit carries the two-way turn multiplexer. A ring held in distributed RAM (four
+banks by tap modulo 4, read with a rotation of the four outputs) would replace those multiplexers
+with an estimated 300 LUTs, but it has not been built. The critical path (7.7 ns) runs from the
+exponent register ``e1`` through the carry chain of the shift to the rounding register ``re_s7``.
+
+After synthesis alone (``synth_ecp5 -nowidelut``), the first working sizes compare with the chosen
+structure as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, sizes
+     - LUT4
+     - CCU2C
+     - FF
+     - EBR
+     - MULT18X18D
+   * - ``ici``, ``W`` 32, 32 row classes
+     - 2,985
+     - 321
+     - 3,436
+     - 7
+     - 16
+   * - ``ici``, ``W`` 64, 16 row classes
+     - 4,155
+     - 317
+     - 4,586
+     - 7
+     - 16
+   * - ``prach_core``, first sizes
+     - 14,056
+     - 3,742
+     - 23,586
+     - 108
+     - 96
+   * - ``prach_core``, chosen structure
+     - 16,360
+     - 3,736
+     - 25,888
+     - 108
+     - 96
+
+Both ``prach_core`` builds also use 98 ``TRELLIS_DPR16X4``. With 32 row classes at ``W = 64``
+the core would need 116 EBR.
+
 Testbenches
 -----------
 
 ``tb/unit/ici/run_ici.py`` runs the correction alone against the model's exponent and correction
 functions, bit-exact, with six records (normal, without grid, dropped, saturating and not, both
-accumulator and table banks), output stalls and accumulator read latency 1 or 2. ``--plant``
-changes one accumulator after the expected grids are formed, and the run must fail.
+accumulator and table banks), output stalls and accumulator read latency 1 or 2. ``--size chosen``
+(the default) builds the unit as in the core, and ``--size w32`` keeps the first working sizes
+(``KA`` 896, ``UM`` 28, ``W`` 32, 32 row classes). With 16 row classes the bench also writes
+``H`` rows 16 to 31 and a second pass of row classes from 16 to 31, which must all be refused,
+because an aliased write would overwrite a row or class in use. ``--plant`` changes one
+accumulator after the expected grids are formed, and the run must fail.
 
 ``tb/unit/ici/run_core.py`` runs model vectors (``ci_short`` by default) through the whole core in
 Icarus with 20% stalls on both replay streams and on the grid output, and compares every grid
-bit-exact. Scenario 0 is one occasion. Scenario 1 ends pass 0 of lane 0 early at word 5,000, then
-sends a clean occasion, which must come out whole with flag bit 2 on antennas 0 and 1. Scenario 3 is
-scenario 1 with the stream stopped without ``eow`` and ``rp0_cut`` pulsed. ``--cut`` moves the cut
-(5,000 is inside the second window, 4,500 between windows, 200 before the first window). Scenario 2
-writes ``H`` during an occasion (refused, flag set and cleared), resets the core in mid-replay,
-reads a register in the first cycle after reset and runs a clean occasion.
+bit-exact. It first checks that the register addresses of the model's script match
+``core_regs.v``. Scenario 0 is one occasion. Scenario 1 ends lane 0 early at word 5,000, then
+sends a clean occasion, which must come out whole with flag bit 2 on antennas 0 and 1. Scenario 3
+is scenario 1 with the stream stopped without ``eow`` and ``rp0_cut`` pulsed. ``--cut`` moves the
+cut. In the short cases 5,000 is inside the pass 0 window, 200 is before it and 14,000 is inside
+the pass 1 window. At 12,288 pass 0 is complete and pass 1 never comes, which only scenario 3 can
+end, with ``rp0_cut``. Scenario 2 writes ``H``
+during an occasion (refused, flag set and cleared), resets the core in mid-replay, reads a
+register in the first cycle after reset and runs a clean occasion.

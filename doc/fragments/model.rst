@@ -111,8 +111,11 @@ A test tiles the sequence with twelve windows and gets the direct transform back
 Structure and tables
 ~~~~~~~~~~~~~~~~~~~~
 
-The structure is a JSON file (``config.Structure.load(path)``). Without a file the model uses a
-working default, chosen only so that the pipeline runs end to end.
+The structure is a JSON file (``config.Structure.load(path)``). The chosen structure of each
+format is ``rtl/core/tables/structure_format0.json`` or ``structure_format1.json``, written by the
+algorithm generator and loaded with ``config.Structure.chosen(fmt)``. These two files are the
+reference for formats 0 and 1, and every test case of the core names one of them. Without a file
+the model uses the chosen sizes with plain tables, which the hand-computed tests rely on.
 
 .. list-table::
    :header-rows: 1
@@ -121,13 +124,13 @@ working default, chosen only so that the pipeline runs end to end.
      - Default
      - Meaning
    * - ``J``, ``KA``, ``UM``
-     - 4, 896, 28
+     - 4, 902, 32
      - taps per tone, accumulator tones, tone margin
    * - ``NB``, ``BM``
      - 96, 12
      - bins kept, bin margin
    * - ``W``, ``SH``
-     - 32, 18
+     - 64, 18
      - correction taps, correction shift
    * - ``weights``
      - one class, weight 1.0 on the nearest bin
@@ -139,18 +142,18 @@ working default, chosen only so that the pipeline runs end to end.
      - all 0
      - row class of each of the 839 tones
    * - ``windows``
-     - lists ``"0"``, ``"1"`` and ``"short"``
+     - lists ``"0"`` and ``"1"`` (one window per PUSCH symbol)
      - entries ``{pass, start, lo, hi, class, t_w}``
 
 The default ``SH`` is 18 because with ``SH = 16`` and a unit centre tap the grid is the 18-bit
 mantissa itself, which saturates 16 bits whenever ``e`` is above 0. The loader refuses a structure whose tap
 bins leave the bin buffer, whose correction taps leave the accumulators, or whose tables exceed
-18 bits or the limits (``J`` 1 to 8, ``KA`` 1,024, ``NB`` 128, ``W`` 64, 16 classes, 32 row
-classes, 64 windows).
+18 bits or the limits (``J`` 1 to 8, ``KA`` 1,024, ``NB`` 128, ``W`` a multiple of 4 from 16 to 64,
+16 classes, 16 row classes, 64 windows). The row-class limit is the 16 rows per bank that the
+correction holds.
 
-With the default sizes the taps of tone ``u`` reach bins ``band_start - 3`` to
-``band_start + 74``, so 9 of the 96 kept bins are spare on each side. The correction reads
-accumulator tones 12 to 881 of 896.
+With the chosen sizes the taps reach bins ``band_start - 4`` to ``band_start + 75``, so 8 of the
+96 kept bins are spare on each side. The correction reads every accumulator tone, 0 to 901.
 
 Window lists
 ~~~~~~~~~~~~
@@ -162,9 +165,12 @@ occasion.
 * Format 0 (``pusch_windows(0)``): the 12 PUSCH symbols that overlap the sequence
   ``[3168, 27744)``, masked to it. They cover 22,976 of its 24,576 samples.
 * Format 1 (``pusch_windows(1)``): 23 symbols over ``[21024, 70176)``, covering 45,936 of 49,152.
-* Short (``short_windows()``): a 6,144-frame capture with the sequence start at 160, two
-  first-pass windows at 160 and 2,352 (the second with ``hi`` 1,500) and one second-pass window
-  at 1,264 with ``lo`` 256. It is loaded in the format 0 slot.
+* Chosen lists: the ``"0"`` and ``"1"`` lists of the structure files, with both replay passes.
+* Short (``short_windows(entries, frames)``): the windows of a list, both passes, that end inside
+  a capture of ``frames``. A case asks for it with ``"windows": "short"`` and takes it from the
+  list of its format. For the CI cases (6,144 frames of the format 0 list) these are the pass 0
+  window at 2,352 (class 0, ``lo`` 816, the sequence edge) and the pass 1 window at 3,448
+  (class 1), so the second pass is ``[3448, 5496)``. The next windows end at 6,592 and 7,688.
 
 The model puts no rule on overlap between windows of one pass.
 
@@ -271,7 +277,8 @@ after it.
    * - 31:16
      - frames lost in that gap
 
-A case gives ``format``, ``windows`` (a list name, default the format), ``capture_frames``, ``n0``
+A case gives ``config`` (a structure file, relative to ``tests/cases``), ``format``, ``windows``
+(a list name or ``short``, default the format), ``capture_frames``, ``n0``
 (sequence start in the capture), ``band_start``, ``subframe``, ``sfn``, ``occasion``, ``seed``,
 ``lead_frames`` (256) and ``tail_frames`` (16) around the window, ``impairments`` (frame numbers
 relative to the window's first frame, negative in the lead-in) and ``antennas``. An antenna is a
@@ -283,31 +290,36 @@ position 0 belong to the previous radio frame.
    :header-rows: 1
 
    * - Case
-     - Format, list
+     - Structure, list
      - Band start
      - Link
    * - ``ci_short``
-     - 0, short
+     - format 0, short (6,144 frames)
      - 460
      - clean
    * - ``ci_neg``
-     - 0, short
+     - format 0, short (6,144 frames)
      - -36 (straddles bin 0)
      - header error at 1,000, slip at 3,000, 12-frame gap in the lead-in
    * - ``f0_full``
-     - 0, format 0
+     - format 0, 12 + 11 windows
      - 200
      - clean
    * - ``f1_full``
-     - 1, format 1
+     - format 1, 23 + 23 windows
      - -300
      - clean
 
-The register script loads one format's window list and one bank of weights, ``H``, row classes and
-``SH`` through address and data port pairs. Table words wider than 32 bits are written low word
-first. A window list entry packs pass (60), start (59:43), lo (42:31), hi (30:19), class (18:15)
-and ``t_w`` (14:0). The register addresses in ``regs.py`` follow this model only until the core
-register table is fixed, and they must then be changed there.
+The register script loads, for the case's bank (``bank``, default 0), the window list of
+``{bank, format}`` with its count in ``WL_COUNT``, then the weights, ``H``, the row classes and
+``SH`` of that bank, through the address and data port pairs of the core registers. Table words
+wider than 32 bits are written low word first. A window list entry packs pass (60), start (59:43),
+lo (42:31), hi (30:19), class (18:15) and ``t_w`` (14:0). The word addresses in ``regs.py`` are
+those of ``rtl/core/core_regs.v``, and ``tb/unit/ici/run_core.py`` refuses to run when the two
+differ.
+
+``descriptor.txt`` holds every descriptor field that the core takes, ``zero_filled``, ``drops``
+and ``drop_count`` included.
 
 Tests
 -----
@@ -318,6 +330,19 @@ committed checksums in ``tests/cases/golden_fft.json`` (written by
 ROM files, the CRC and checksum known answers, the scrambler, headers and position words, the
 link with every impairment, hand-computed combine and correction values, exponent edges, the
 grid scale against the direct transform, packets and the ``ci_short`` and ``ci_neg`` vectors.
+
+Through the model, the full cases give these errors against the direct transform of the captured
+samples (``grid 2^E`` against ``preamble.direct_dft``, every antenna).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Antennas 0 to 3 (dB)
+   * - ``f0_full``
+     - -42.0, -41.8, -41.7, -41.7
+   * - ``f1_full``
+     - -46.4, -46.4, -46.3, -46.4
 
 ``tests/plant_model_fault.py`` copies the model and tests, plants one fault per copy and exits 0
 only if the unmodified copy passes and every planted copy fails: FFT halving by truncation, the

@@ -1,4 +1,5 @@
 import json
+import os
 
 import numpy as np
 
@@ -17,10 +18,17 @@ FORMATS = {
 }
 
 SHORT_WINDOW_FRAMES = 6144
-LIMITS = {"J": (1, 8), "KA": (1, 1024), "NB": (1, 128), "W": (1, 64)}
+LIMITS = {"J": (1, 8), "KA": (1, 1024), "NB": (1, 128), "W": (16, 64)}
 MAX_WINDOWS = 64
 MAX_CLASSES = 16
-MAX_ROWCLASSES = 32
+MAX_ROWCLASSES = 16
+
+# chosen structure of each format, written by model.algorithm.generate
+TABLE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl", "core", "tables")
+
+
+def structure_path(fmt):
+    return os.path.normpath(os.path.join(TABLE_DIR, "structure_format%d.json" % fmt))
 
 
 # FRAME TIMING
@@ -64,14 +72,12 @@ def pusch_windows(fmt):
     return entries
 
 
-def short_windows():
-    """CI list for a short capture: two symbol windows, and one second-pass window over the gap."""
-    first = 160
-    return [
-        window_entry(160, 0, FFT_SIZE, 0),
-        window_entry(2352, 0, 1500, 2352 - first),
-        window_entry(1264, 256, FFT_SIZE, 1264 - first, pass_=1),
-    ]
+def short_windows(entries=None, frames=SHORT_WINDOW_FRAMES):
+    """Windows of both passes that end inside a short capture (default: the chosen format 0 list)."""
+    if entries is None:
+        with open(structure_path(0)) as f:
+            entries = json.load(f)["windows"]["0"]
+    return [dict(w) for w in entries if w["start"] + FFT_SIZE <= frames]
 
 
 # STRUCTURE
@@ -92,15 +98,16 @@ def identity_h(width):
 
 
 def default_config():
+    """Sizes of the chosen structure with plain tables: nearest bin, identity H, symbol windows."""
     taps = 4
     weights = nearest_bin_weights(taps)
-    h = identity_h(32)
+    h = identity_h(64)
     return {
-        "J": taps, "KA": 896, "UM": 28, "NB": 96, "BM": 12, "W": 32, "SH": 18,
+        "J": taps, "KA": 902, "UM": 32, "NB": 96, "BM": 12, "W": 64, "SH": 18,
         "weights": {"re": weights.tolist(), "im": np.zeros_like(weights).tolist()},
         "h": {"re": h.tolist(), "im": np.zeros_like(h).tolist()},
         "rowclass": [0] * TONES,
-        "windows": {"0": pusch_windows(0), "1": pusch_windows(1), "short": short_windows()},
+        "windows": {"0": pusch_windows(0), "1": pusch_windows(1)},
     }
 
 
@@ -130,6 +137,10 @@ class Structure:
         with open(path) as f:
             return cls(json.load(f))
 
+    @classmethod
+    def chosen(cls, fmt):
+        return cls.load(structure_path(fmt))
+
     def check(self):
         for name, (low, high) in LIMITS.items():
             value = getattr(self, name)
@@ -137,12 +148,14 @@ class Structure:
                 raise ValueError("%s = %d outside %d to %d" % (name, value, low, high))
         if self.J % 2 and self.J != 1:
             raise ValueError("J must be 1 or even")
+        if self.W % 4:
+            raise ValueError("W must be a multiple of 4")
         if not 1 <= self.SH <= 40:
             raise ValueError("SH = %d out of range" % self.SH)
         if self.weights_re.shape[1:] != (RATIO, self.J) or self.weights_re.shape[0] > MAX_CLASSES:
             raise ValueError("weights must be (classes <= 16, 12, J)")
         if self.h_re.shape[1] != self.W or self.h_re.shape[0] > MAX_ROWCLASSES:
-            raise ValueError("h must be (rowclasses <= 32, W)")
+            raise ValueError("h must be (rowclasses <= 16, W)")
         for table in (self.weights_re, self.weights_im, self.h_re, self.h_im):
             if table.min() < -(1 << 17) or table.max() >= (1 << 17):
                 raise ValueError("table value outside 18 bits")

@@ -19,6 +19,8 @@ REGISTERS = {
     "SH1": 0x019,
     "WL_COUNT0": 0x020,
     "WL_COUNT1": 0x021,
+    "WL_COUNT2": 0x022,
+    "WL_COUNT3": 0x023,
 }
 
 
@@ -51,13 +53,13 @@ def table_writes(structure, fmt_slot, windows, bank):
     def write(name, value):
         writes.append((byte_address(name), int(value) & 0xFFFFFFFF, name))
 
-    # window list
-    write("WL_ADDR", fmt_slot * 128)
+    # window list of {bank, format}, WL_ADDR is {bank, format, entry, half}
+    write("WL_ADDR", (bank << 8) | (fmt_slot << 7))
     for entry in windows:
         word = pack_window(entry)
         write("WL_DATA", word & 0xFFFFFFFF)
         write("WL_DATA", word >> 32)
-    write("WL_COUNT%d" % fmt_slot, len(windows))
+    write("WL_COUNT%d" % (2 * bank + fmt_slot), len(windows))
 
     # combine weights, class then residue then tap
     classes = structure.weights_re.shape[0]

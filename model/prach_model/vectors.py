@@ -5,7 +5,7 @@ import os
 import numpy as np
 
 from . import grid, link, packets, preamble, regs, sdram
-from .config import FFT_SIZE, FORMATS, SUBFRAME, Structure, capture_frames
+from .config import FFT_SIZE, FORMATS, SUBFRAME, Structure, capture_frames, short_windows
 
 CASE_DIR = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
@@ -35,7 +35,11 @@ def case_structure(case):
 
 
 def case_windows(case, structure):
-    return structure.window_list(case.get("windows", case["format"]))
+    """The case's list, or for "short" the windows of the format's list that fit in the capture."""
+    name = str(case.get("windows", case["format"]))
+    if name == "short" and name not in structure.windows:
+        return short_windows(structure.window_list(case["format"]), case_frames(case))
+    return structure.window_list(name)
 
 
 def case_frames(case):
@@ -163,7 +167,7 @@ def write(result, directory):
     # descriptor and tables
     with open_out("descriptor.txt") as f:
         for key in ("occasion", "sfn", "subframe", "format", "band_start", "h_bank", "win_len",
-                    "p2_start", "p2_len", "link_err", "source"):
+                    "p2_start", "p2_len", "link_err", "zero_filled", "drops", "drop_count", "source"):
             f.write("%s %d\n" % (key, desc[key]))
     with open_out("windows.txt") as f:
         for w in result["windows"]:

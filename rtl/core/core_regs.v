@@ -1,7 +1,8 @@
 // Core register file (target 3): table ports, window lists, status and counters.
 module core_regs #(
-  parameter J = 4,
-  parameter W = 32
+  parameter J   = 4,
+  parameter W   = 64,
+  parameter RCW = 4     // row class width
 ) (
   input             clk,
   input             rst_n,
@@ -55,6 +56,7 @@ module core_regs #(
 
   localparam WX  = $clog2(12 * J);
   localparam TB  = $clog2(W);
+  localparam [5:0] ROWS = 1 << RCW;
 
   localparam [13:0] A_STATUS      = 14'h000,
                     A_ACTIVE_BANK = 14'h001,
@@ -143,11 +145,15 @@ module core_regs #(
   wire is_count  = (addr_q[13:2] == A_WL_COUNT[13:2]);
   wire count_bank = addr_q[1];
 
-  // refused writes: a table word or setting of a bank that an occasion holds
+  // H rows and row classes past the 2^RCW rows that the correction holds
+  wire h_row_bad    = ({1'b0, h_row} >= ROWS);
+  wire rc_class_bad = ({1'b0, wdata_q[4:0]} >= ROWS);
+
+  // refused writes: a table word or setting of a bank that an occasion holds, or a missing row
   wire refuse_wl    = write && access_wl && wl_addr[0] && bank_busy[wl_bank];
   wire refuse_wt    = write && access_wt && wt_port[0] && bank_busy[wt_bank];
-  wire refuse_h     = write && access_h && h_port[0] && bank_busy[h_bank];
-  wire refuse_rc    = write && access_rc && bank_busy[rc_bank];
+  wire refuse_h     = write && access_h && h_port[0] && (bank_busy[h_bank] || h_row_bad);
+  wire refuse_rc    = write && access_rc && (bank_busy[rc_bank] || rc_class_bad);
   wire refuse_sh    = write && ((addr_q == A_SH0 && bank_busy[0]) || (addr_q == A_SH1 && bank_busy[1]));
   wire refuse_count = write && is_count && bank_busy[count_bank];
   wire refused      = refuse_wl || refuse_wt || refuse_h || refuse_rc || refuse_sh || refuse_count;
@@ -235,12 +241,12 @@ module core_regs #(
       end
 
       if (access_h) begin
-        h_we   <= write && h_port[0] && !bank_busy[h_bank];
+        h_we   <= write && h_port[0] && !bank_busy[h_bank] && !h_row_bad;
         h_port <= h_step;
       end
 
       if (access_rc) begin
-        rc_we   <= write && !bank_busy[rc_bank];
+        rc_we   <= write && !bank_busy[rc_bank] && !rc_class_bad;
         rc_port <= rc_port + 11'd1;
       end
     end

@@ -1,9 +1,10 @@
 // Block exponent and banded ICI correction of one lane's finished accumulator bank.
 module ici #(
   parameter LANE        = 0,
-  parameter KA          = 896,
-  parameter UM          = 28,
-  parameter W           = 32,    // multiple of 4, 16 to 64
+  parameter KA          = 902,
+  parameter UM          = 32,
+  parameter W           = 64,    // multiple of 4, 16 to 64
+  parameter RCW         = 4,     // row class width, H holds 2^RCW rows per bank
   parameter ACC_LATENCY = 1      // accumulator read latency, 1 or 2
 ) (
   input             clk,
@@ -41,11 +42,11 @@ module ici #(
 
   // table writes
   input             h_we,
-  input      [11:0] h_waddr,         // {bank, rowclass[4:0], tap[5:0]}
+  input      [11:0] h_waddr,         // {bank, rowclass[4:0], tap[5:0]}, rows past 2^RCW refused
   input      [35:0] h_wdata,         // {re[17:0], im[17:0]}
   input             rc_we,
   input      [10:0] rc_waddr,        // {bank, tone[9:0]}
-  input      [4:0]  rc_wdata,
+  input      [4:0]  rc_wdata,        // classes past 2^RCW refused
   input      [5:0]  sh0,
   input      [5:0]  sh1,
 
@@ -79,11 +80,12 @@ module ici #(
   localparam TONES = 839;
   localparam G     = W / 4;
   localparam GW    = (G <= 4) ? 2 : (G <= 8) ? 3 : 4;
-  localparam HAW   = 1 + 5 + GW;
+  localparam HAW   = 1 + RCW + GW;
   localparam DRAIN = 12;
   localparam [9:0]  TONE_BASE  = UM + W / 2;
   localparam [10:0] FILL_TONES = W;
   localparam [10:0] KA_WORDS   = KA;
+  localparam [5:0]  ROWS       = 1 << RCW;
 
   localparam [2:0] S_IDLE  = 3'd0,
                    S_EXP   = 3'd1,
@@ -94,7 +96,7 @@ module ici #(
   // Unsupported sizes stop elaboration on a module that does not exist.
   generate
     if (W % 4 != 0 || W < 16 || W > 64 || ACC_LATENCY < 1 || ACC_LATENCY > 2 || KA > 1024 ||
-        UM < W / 2 || TONES - 1 + UM + W / 2 >= KA) begin : g_bad
+        RCW < 1 || RCW > 5 || UM < W / 2 || TONES - 1 + UM + W / 2 > KA) begin : g_bad
       ici_parameters_out_of_range u_stop ();
     end
   endgenerate
@@ -172,7 +174,7 @@ module ici #(
   wire [HAW-1:0] h_raddr;
   wire [35:0]    h_q [0:3];
   wire           h_re;
-  wire           h_write_ok = h_we && ({28'd0, h_waddr[5:2]} < G);
+  wire           h_write_ok = h_we && ({28'd0, h_waddr[5:2]} < G) && ({1'b0, h_waddr[10:6]} < ROWS);
 
   genvar lane_tap;
   generate
@@ -180,7 +182,7 @@ module ici #(
       prach_sram_dp #(.AW(HAW), .DW(36)) u_h (
         .clk   (clk),
         .we    (h_write_ok && h_waddr[1:0] == lane_tap),
-        .waddr ({h_waddr[11:6], h_waddr[GW+1:2]}),
+        .waddr ({h_waddr[11], h_waddr[5+RCW:6], h_waddr[GW+1:2]}),
         .wdata (h_wdata),
         .re    (h_re),
         .raddr (h_raddr),
@@ -189,16 +191,16 @@ module ici #(
     end
   endgenerate
 
-  reg        rc_re;
-  reg  [9:0] rc_raddr;
-  wire [4:0] rc_q;
-  reg        table_bank;
+  reg            rc_re;
+  reg  [9:0]     rc_raddr;
+  wire [RCW-1:0] rc_q;
+  reg            table_bank;
 
-  prach_sram_dp #(.AW(11), .DW(5)) u_rowclass (
+  prach_sram_dp #(.AW(11), .DW(RCW)) u_rowclass (
     .clk   (clk),
-    .we    (rc_we),
+    .we    (rc_we && ({1'b0, rc_wdata} < ROWS)),
     .waddr (rc_waddr),
-    .wdata (rc_wdata),
+    .wdata (rc_wdata[RCW-1:0]),
     .re    (rc_re),
     .raddr ({table_bank, rc_raddr}),
     .rdata (rc_q)
@@ -212,7 +214,7 @@ module ici #(
   reg  [10:0] return_count;
   reg  [10:0] tone;             // from -W, the first W tones only fill the window
   reg  [GW-1:0] group;
-  reg  [4:0]  rowclass;
+  reg  [RCW-1:0] rowclass;
   reg  [3:0]  drain_count;
   reg  [9:0]  emit_addr;
   reg  [9:0]  sent_count;
@@ -228,8 +230,10 @@ module ici #(
   wire        tone_last  = (tone == TONES - 1);
   wire [10:0] tone_next  = tone + 11'd1;
 
+  // The read of the last tone is skipped. Its word would enter the window only after the last
+  // tone and would lie at KA, past the bank, when the taps reach the end of the accumulators.
   wire       read_now = (state == S_EXP && read_count != KA_WORDS) ||
-                        (state == S_TONE && group == {GW{1'b0}});
+                        (state == S_TONE && group == {GW{1'b0}} && !tone_last);
   reg  [ACC_LATENCY-1:0] ret_valid;
   wire       ret_now  = ret_valid[ACC_LATENCY-1];
 
@@ -308,7 +312,7 @@ module ici #(
       return_count   <= 11'd0;
       tone           <= 11'd0;
       group          <= {GW{1'b0}};
-      rowclass       <= 5'd0;
+      rowclass       <= {RCW{1'b0}};
       drain_count    <= 4'd0;
       acc_bank       <= 1'b0;
       table_bank     <= 1'b0;

@@ -1,11 +1,12 @@
 // PRACH core: two lanes of window sequencer, FFT, bin buffers, combine and correction.
 module prach_core #(
   parameter J         = 4,
-  parameter KA        = 896,
-  parameter UM        = 28,
+  parameter KA        = 902,
+  parameter UM        = 32,
   parameter NB        = 96,
   parameter BM        = 12,
-  parameter W         = 32,
+  parameter W         = 64,
+  parameter RCW       = 4,       // row class width of the correction
   parameter SLOTS     = 4,
   parameter TABLE_DIR = "rtl/core/tables/"
 ) (
@@ -142,7 +143,7 @@ module prach_core #(
   wire [1:0]    bin_error;
   wire [15:0]   exponents;
 
-  core_regs #(.J(J), .W(W)) u_regs (
+  core_regs #(.J(J), .W(W), .RCW(RCW)) u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
     .rb_req           (rb_req),
@@ -506,7 +507,7 @@ module prach_core #(
       wire        grid_sent_pulse;
       wire [3:0]  exponent0, exponent1;
 
-      ici #(.LANE(lane), .KA(KA), .UM(UM), .W(W), .ACC_LATENCY(1)) u_ici (
+      ici #(.LANE(lane), .KA(KA), .UM(UM), .W(W), .RCW(RCW), .ACC_LATENCY(1)) u_ici (
         .clk              (clk),
         .rst_n            (rst_n),
         .rec_valid        (rec_valid),

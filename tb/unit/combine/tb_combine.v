@@ -3,8 +3,8 @@
 module tb_combine;
 
   parameter J         = 4;
-  parameter KA        = 896;
-  parameter UM        = 28;
+  parameter KA        = 902;
+  parameter UM        = 32;
   parameter NB        = 96;
   parameter BM        = 12;
   parameter SLOTS     = 4;

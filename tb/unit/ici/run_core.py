@@ -1,15 +1,36 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from prach_model import regs  # noqa: E402
 CORE = ["prach_core.v", "window_seq.v", "ici.v", "core_regs.v", "fft_lane.v", "fft_stage.v", "fft_twiddle.v",
         "bin_buffer.v", "combine.v", "phasor_rom.v"]
 LIB = ["prach_sram_dp.v", "prach_sram_sp.v", "prach_rom.v"]
 DROP_FLAG = 4
+
+
+def register_map_mismatches():
+    """Registers of the model's script whose word address differs from core_regs.v."""
+    with open(os.path.join(ROOT, "rtl", "core", "core_regs.v")) as f:
+        rtl = {name: int(value, 16) for name, value in re.findall(r"A_(\w+)\s*=\s*14'h([0-9a-fA-F]+)", f.read())}
+    if not rtl:
+        return ["no register addresses found in core_regs.v"]
+    bad = []
+    for name, address in regs.REGISTERS.items():
+        base = re.sub(r"\d$", "", name) if name.startswith("WL_COUNT") else name
+        want = rtl.get(base)
+        if want is not None and base == "WL_COUNT":
+            want += int(name[-1])
+        if want != address:
+            bad.append("%s: model 0x%03x, core_regs.v %s" % (name, address, "none" if want is None else "0x%03x" % want))
+    return bad
 
 
 def blocks(path):
@@ -71,6 +92,12 @@ def main():
     args.out = os.path.abspath(args.out)
     scenarios = args.scenario or [0, 1, 2, 3]
 
+    mismatched = register_map_mismatches()
+    if mismatched:
+        for line in mismatched:
+            print("register map: " + line)
+        sys.exit(1)
+
     vectors = os.path.join(args.out, args.case)
     if not os.path.exists(os.path.join(vectors, "expected_grid.txt")):
         subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", args.case, "--out", vectors],
@@ -80,10 +107,17 @@ def main():
         planted = vectors + "_plant"
         shutil.rmtree(planted, ignore_errors=True)
         shutil.copytree(vectors, planted)
+        # a sample 100 frames inside the kept part of the first pass 0 window, antenna 0
+        with open(os.path.join(planted, "windows.txt")) as f:
+            windows = [[int(v) for v in line.split()[:4]] for line in f if not line.startswith("//")]
+        first = [w for w in windows if w[0] == 0]
+        if not first:
+            sys.exit("--plant needs a pass 0 window in %s" % args.case)
+        line = 1 + 2 * (first[0][1] + first[0][2] + 100)
         with open(os.path.join(planted, "samples_lane0.hex")) as f:
             lines = f.readlines()
-        flags, word = lines[1000].split()
-        lines[1000] = "%s %08x\n" % (flags, int(word, 16) ^ 0x00400000)
+        flags, word = lines[line].split()
+        lines[line] = "%s %08x\n" % (flags, int(word, 16) ^ 0x00400000)
         with open(os.path.join(planted, "samples_lane0.hex"), "w") as f:
             f.writelines(lines)
         vectors = planted

@@ -13,8 +13,14 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from prach_model.correction import block_exponent, correct, header_exponent  # noqa: E402
 
-KA, UM, W, TONES = 896, 28, 32, 839
-RTL = ["rtl/core/ici.v", "rtl/core/lib/prach_sram_dp.v"]
+TONES = 839
+RTL = [os.environ.get("ICI_RTL", "rtl/core/ici.v"), "rtl/core/lib/prach_sram_dp.v"]
+
+# chosen structure, and the first working sizes with all 32 row classes
+SIZES = {
+    "chosen": {"KA": 902, "UM": 32, "W": 64, "RCW": 4},
+    "w32": {"KA": 896, "UM": 28, "W": 32, "RCW": 5},
+}
 
 
 def wrap(v, bits):
@@ -26,25 +32,27 @@ def signed(v, bits):
     return v - (1 << bits) if v >> (bits - 1) else v
 
 
-def accumulators(rng, bits):
+def accumulators(rng, bits, count):
     """Complex accumulators of one antenna whose largest component needs 'bits' bits."""
     top = 1 << (bits - 1)
-    re = rng.integers(-top // 4, top // 4, KA)
-    im = rng.integers(-top // 4, top // 4, KA)
-    re[rng.integers(KA)] = top - 1
-    im[rng.integers(KA)] = -top
+    re = rng.integers(-top // 4, top // 4, count)
+    im = rng.integers(-top // 4, top // 4, count)
+    re[rng.integers(count)] = top - 1
+    im[rng.integers(count)] = -top
     return re, im
 
 
-def build_case(directory, seed, plant):
+def build_case(directory, seed, plant, size):
     rng = np.random.default_rng(seed)
+    KA, UM, W = size["KA"], size["UM"], size["W"]
+    rows = 1 << size["RCW"]
 
     # accumulator banks: exponents 3 and 0, then 14 and 5
     acc = {}
-    acc[0, 0] = accumulators(rng, 21)
-    acc[0, 1] = accumulators(rng, 18)
-    acc[1, 0] = accumulators(rng, 32)
-    acc[1, 1] = accumulators(rng, 23)
+    acc[0, 0] = accumulators(rng, 21, KA)
+    acc[0, 1] = accumulators(rng, 18, KA)
+    acc[1, 0] = accumulators(rng, 32, KA)
+    acc[1, 1] = accumulators(rng, 23, KA)
 
     # tables: bank 1 is loud with a small shift so that it saturates
     h = np.zeros((2, 32, 64, 2), dtype=np.int64)
@@ -52,8 +60,12 @@ def build_case(directory, seed, plant):
     h[1, :, :W] = rng.integers(-(1 << 17), 1 << 17, (32, W, 2))
     h[1, 5, :W] = [(1 << 17) - 1, -(1 << 17)]
     rowclass = np.zeros((2, 1024), dtype=np.int64)
-    rowclass[:, :TONES] = rng.integers(0, 32, (2, TONES))
+    rowclass[:, :TONES] = rng.integers(0, rows, (2, TONES))
     shift = [18, 12]
+
+    # Rows from 'rows' to 31 of h.hex and a second pass of row classes past 'rows' must be refused.
+    # Were they taken, the rows and classes in use would be overwritten by their aliases.
+    refused = rng.integers(rows, 32, 2048) if rows < 32 else np.zeros(0, dtype=np.int64)
 
     # grids: normal, no grid, dropped, then normal ones on every bank pairing
     grids = [
@@ -79,7 +91,7 @@ def build_case(directory, seed, plant):
             re, im = acc[grid["acc"], antenna]
             e = int(block_exponent(re[None, :], im[None, :])[0])
             structure = SimpleNamespace(W=W, UM=UM, SH=shift[grid["table"]],
-                                        h_re=h[grid["table"], :, :W, 0], h_im=h[grid["table"], :, :W, 1],
+                                        h_re=h[grid["table"], :rows, :W, 0], h_im=h[grid["table"], :rows, :W, 1],
                                         rowclass=rowclass[grid["table"], :TONES])
             g_re, g_im, clipped = correct((re >> e)[None, :], (im >> e)[None, :], structure)
             flags = int(grid["link_err"] != 0) | (grid["filled"] << 1) | (int(pending or grid["drops"]) << 2) | \
@@ -113,6 +125,8 @@ def build_case(directory, seed, plant):
         for bank in range(2):
             for tone in range(1024):
                 f.write("%02x\n" % rowclass[bank, tone])
+        for value in refused:
+            f.write("%02x\n" % value)
     with open(os.path.join(directory, "grids.hex"), "w") as f:
         for g in grids:
             word = g["occasion"] | (g["source"] << 32) | (g["band_start"] << 33) | (g["sfn"] << 44) | \
@@ -124,23 +138,24 @@ def build_case(directory, seed, plant):
             f.write("%025x\n" % 0)
     with open(os.path.join(directory, "expected.txt"), "w") as f:
         f.write("\n".join(expected) + "\n")
-    return len(grids), "%03x" % ((shift[1] << 6) | shift[0])
+    return len(grids), "%03x" % ((shift[1] << 6) | shift[0]), len(refused)
 
 
-def simulate(sim, directory, grids, sh, latency):
+def simulate(sim, directory, grids, sh, refused, latency, size):
     tb = os.path.join(ROOT, "tb/unit/ici/tb_ici.v")
     sources = [os.path.join(ROOT, p) for p in RTL]
-    plusargs = ["+case=" + directory, "+sh=" + sh, "+grids=%d" % grids]
+    plusargs = ["+case=" + directory, "+sh=" + sh, "+grids=%d" % grids, "+refused=%d" % refused]
+    params = dict(size, ACC_LATENCY=latency)
     if sim == "icarus":
         binary = os.path.join(directory, "tb_ici.vvp")
-        subprocess.run(["iverilog", "-g2005", "-Ptb_ici.ACC_LATENCY=%d" % latency, "-o", binary, tb] + sources,
-                       check=True)
+        subprocess.run(["iverilog", "-g2005", "-o", binary, tb] + sources +
+                       ["-Ptb_ici.%s=%d" % item for item in params.items()], check=True)
         run = subprocess.run(["vvp", "-n", binary] + plusargs, capture_output=True, text=True, timeout=900)
     else:
         obj = os.path.join(directory, "obj_dir")
         subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                        "-GACC_LATENCY=%d" % latency, "--top-module", "tb_ici", "-Mdir", obj, tb] + sources,
-                       check=True, capture_output=True)
+                        "--top-module", "tb_ici", "-Mdir", obj, tb] + sources +
+                       ["-G%s=%d" % item for item in params.items()], check=True, capture_output=True)
         run = subprocess.run([os.path.join(obj, "Vtb_ici")] + plusargs, capture_output=True, text=True,
                              timeout=900)
     return run.stdout + run.stderr
@@ -151,15 +166,17 @@ def main():
     parser.add_argument("--sim", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--latency", type=int, choices=[1, 2], default=1)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--size", choices=sorted(SIZES), default="chosen")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "core", "ici"))
     parser.add_argument("--plant", action="store_true", help="corrupt one input; the run must fail")
     args = parser.parse_args()
 
-    directory = os.path.join(args.out, "%s_l%d_s%d%s" % (args.sim, args.latency, args.seed,
-                                                          "_plant" if args.plant else ""))
+    directory = os.path.join(args.out, "%s_%s_l%d_s%d%s" % (args.sim, args.size, args.latency, args.seed,
+                                                             "_plant" if args.plant else ""))
     shutil.rmtree(directory, ignore_errors=True)
-    grids, sh = build_case(directory, args.seed, args.plant)
-    log = simulate(args.sim, directory, grids, sh, args.latency)
+    size = SIZES[args.size]
+    grids, sh, refused = build_case(directory, args.seed, args.plant, size)
+    log = simulate(args.sim, directory, grids, sh, refused, args.latency, size)
     print(log.strip())
 
     # every line of the bench's summary and of the output must be accounted for
@@ -176,8 +193,8 @@ def main():
     for i in mismatches[:5]:
         print("line %d: want %r got %r" % (i, want[i] if i < len(want) else None, got[i] if i < len(got) else None))
     ok = len(summary) == 1 and not bench_errors and not mismatches and len(got) > 0
-    print("ICI %s: %d lines compared, %d mismatches, %d bench errors" %
-          ("PASS" if ok else "FAIL", len(want), len(mismatches), len(bench_errors)))
+    print("ICI %s (%s): %d lines compared, %d mismatches, %d bench errors" %
+          ("PASS" if ok else "FAIL", args.size, len(want), len(mismatches), len(bench_errors)))
     sys.exit(0 if ok else 1)
 
 

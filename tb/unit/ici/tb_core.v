@@ -2,6 +2,7 @@
 module tb_core;
 
   parameter STALL = 20;    // percent of cycles with a stream or grid_ready held low
+  parameter LIMIT = 2000000;   // cycles allowed for each wait, a format 1 occasion takes about 400,000
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -12,8 +13,8 @@ module tb_core;
   reg [1023:0]    dir;
   reg [8*200-1:0] line;
   reg [8*32-1:0]  key;
-  reg [35:0]      lane_mem0 [0:65535];   // {pass, eow, sow, ant, data}
-  reg [35:0]      lane_mem1 [0:65535];
+  reg [35:0]      lane_mem0 [0:524287];  // {pass, eow, sow, ant, data}, both passes of format 1
+  reg [35:0]      lane_mem1 [0:524287];
   integer         words0, words1;
   integer         fd, code, out, scenario, cut;
   reg [31:0]      value, addr, data;
@@ -116,13 +117,15 @@ module tb_core;
       end
       code = $fgets(line, fd);
       count = 0;
-      while ($fscanf(fd, "%h %h\n", flags, word) == 2) begin
+      while ($fscanf(fd, "%h %h\n", flags, word) == 2 && count < 524288) begin
         if (which)
           lane_mem1[count] = {flags, word};
         else
           lane_mem0[count] = {flags, word};
         count = count + 1;
       end
+      if (!$feof(fd))
+        $display("ERROR: %0s does not fit the lane store or has a bad line", name);
       $fclose(fd);
     end
   endtask
@@ -199,7 +202,7 @@ module tb_core;
       desc_valid <= 1'b1;
       @(posedge clk);
       n = 0;
-      while (!desc_ready && n < 400000) begin
+      while (!desc_ready && n < LIMIT) begin
         @(posedge clk);
         n = n + 1;
       end
@@ -215,11 +218,11 @@ module tb_core;
     integer n;
     begin
       n = 0;
-      while ((pos0 < len0 || pos1 < len1) && n < 400000) begin
+      while ((pos0 < len0 || pos1 < len1) && n < LIMIT) begin
         @(posedge clk);
         n = n + 1;
       end
-      check(n < 400000, "replay consumed");
+      check(n < LIMIT, "replay consumed");
     end
   endtask
 
@@ -228,7 +231,7 @@ module tb_core;
     integer n;
     begin
       n = 0;
-      while (grids < count && n < 400000) begin
+      while (grids < count && n < LIMIT) begin
         @(posedge clk);
         n = n + 1;
       end

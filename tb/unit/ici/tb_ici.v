@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 module tb_ici;
 
+  parameter KA          = 902;
+  parameter UM          = 32;
+  parameter W           = 64;
+  parameter RCW         = 4;
   parameter ACC_LATENCY = 1;
   parameter STALL       = 30;    // percent of cycles with grid_ready low
 
@@ -12,10 +16,11 @@ module tb_ici;
 
   reg [63:0] acc_mem   [0:4095];  // {bank, antenna, address[9:0]}
   reg [35:0] h_mem     [0:4095];
-  reg [4:0]  rc_mem    [0:2047];
+  reg [4:0]  rc_mem    [0:4095];  // 2,048 classes, then up to 2,048 that must be refused
   reg [99:0] grid_list [0:15];    // {drop_count, drops, zero_filled, nogrid, dropped, acc_bank, table_bank, link_err, format, subframe, sfn, band_start, source, occasion}
   reg [11:0] sh_pair;
   integer    grid_total;
+  integer    refused_total;
   reg [1023:0] case_dir;
   integer    out_file;
 
@@ -62,7 +67,7 @@ module tb_ici;
   wire [3:0]  exponent1;
   wire        busy;
 
-  ici #(.LANE(1), .ACC_LATENCY(ACC_LATENCY)) dut (
+  ici #(.LANE(1), .KA(KA), .UM(UM), .W(W), .RCW(RCW), .ACC_LATENCY(ACC_LATENCY)) dut (
     .clk(clk), .rst_n(rst_n),
     .rec_valid(rec_valid), .rec_ready(rec_ready),
     .rec_occasion(record[31:0]), .rec_source(record[32]), .rec_band_start(record[43:33]),
@@ -171,8 +176,9 @@ module tb_ici;
     $readmemh({case_dir, "/h.hex"}, h_mem);
     $readmemh({case_dir, "/rc.hex"}, rc_mem);
     $readmemh({case_dir, "/grids.hex"}, grid_list);
-    if (!$value$plusargs("sh=%h", sh_pair) || !$value$plusargs("grids=%d", grid_total)) begin
-      $display("ERROR: no +sh or +grids");
+    if (!$value$plusargs("sh=%h", sh_pair) || !$value$plusargs("grids=%d", grid_total) ||
+        !$value$plusargs("refused=%d", refused_total)) begin
+      $display("ERROR: no +sh, +grids or +refused");
       $finish;
     end
     out_file = $fopen({case_dir, "/out.txt"}, "w");
@@ -186,7 +192,7 @@ module tb_ici;
       @(posedge clk);
       h_we <= 1'b1; h_waddr <= n[11:0]; h_wdata <= h_mem[n];
     end
-    for (n = 0; n < 2048; n = n + 1) begin
+    for (n = 0; n < 2048 + refused_total; n = n + 1) begin
       @(posedge clk);
       h_we <= 1'b0;
       rc_we <= 1'b1; rc_waddr <= n[10:0]; rc_wdata <= rc_mem[n];
