@@ -1,0 +1,18 @@
+`timescale 1ns/1ps
+module OFS1P3BX(input PD, input D, input SP, input SCLK, output reg Q);
+  initial Q = 1'b1;
+  always @(posedge SCLK or posedge PD) if (PD) Q <= 1'b1; else if (SP) Q <= D;
+endmodule
+module IFS1P3BX(input PD, input D, input SP, input SCLK, output reg Q);
+  initial Q = 1'b1;
+  always @(posedge SCLK or posedge PD) if (PD) Q <= 1'b1; else if (SP) Q <= D;
+endmodule
+module ODDRX1F(input SCLK, input RST, input D0, input D1, output Q);
+  reg q0 = 0, q1 = 0;
+  always @(posedge SCLK) begin q0 <= D0; q1 <= D1; end
+  assign Q = SCLK ? q0 : q1;
+endmodule
+module BB(input I, input T, output O, inout B);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule

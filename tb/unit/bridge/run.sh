@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# usage: run.sh [extra iverilog -D/-P options]
+set -uo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/unit/bridge
+mkdir -p "$out"
+
+iverilog -g2012 "$@" -o "$out/tb_bridge.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
+  "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v || exit 2
+timeout 1500 vvp -n "$out/tb_bridge.vvp" > "$out/sim.log" 2>&1
+tail -3 "$out/sim.log"
+grep -qx "PASS" "$out/sim.log" && ! grep -q "^FAIL" "$out/sim.log"
