@@ -49,10 +49,11 @@ Clocks and resets
      - ``rst_ethrx_n``
 
 Every reset is asserted asynchronously and released through a two-flop synchronizer in its own
-domain. The sources are the reset button and the lock of the PLL feeding the domain for every
-domain, the clock-loss detector for ``rst_link_n``, and the host soft-reset register (``TOP_RESET``)
-for each domain alone. A crossing whose either side is in reset is reset as a whole, and both of
-its sides report not ready until both releases have been seen.
+domain. The sources are the reset button for every domain, the lock of the PLL feeding the domain
+(no PLL feeds ``clk_eth_rx``), the clock-loss detector for ``rst_link_n``, and the host soft-reset
+register (``TOP_RESET``) for each domain alone except the host domain, which has none. A crossing
+whose either side is in reset is reset as a whole, and both of its sides report not ready until
+both releases have been seen.
 
 Sample link
 -----------
@@ -144,7 +145,8 @@ emitted on the link clock cycle in which its fourth beat is received.
    * - bad frame in lock
      - written with zero samples and ``err`` set, at its own position
    * - frames missed while hunting
-     - zero-filled on relock if at most 32 (``ZF_MAX``), else the window is aborted
+     - zero-filled on relock if at most 32 (``ZF_MAX``) and inside the window, else the window is
+       aborted. A hunt of 40 frames also aborts it
 
 The frame position counter ``fpos`` runs on through bad headers while locked. A good position word
 whose value differs from the counter reloads the counter and increments ``LNK_POS_ERR``. After a
@@ -463,7 +465,8 @@ big-endian.
 
 Status 0 is success, 1 a time-out or a target domain in reset, 2 an unmapped address, 3 an unknown
 command. An unknown command is answered ``0x80, 3``, and bytes are then discarded until none has
-arrived for 32 host cycles. An address is unmapped when bits 27:16 or 1:0 are not zero. A block
+arrived for 32 host cycles. An address is unmapped when bits 31:28 are above 5 or bits 27:16 or 1:0
+are not zero. A block
 access to a data port address repeats that address, and to any other address increments it. A
 block read sends its status with the first word. A word that fails later is sent as zero, and the
 failure is counted in ``HOST_TIMEOUTS``, ``HOST_REFUSED`` or ``HOST_FAIL_ADDR``, so the host reads

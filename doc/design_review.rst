@@ -1,0 +1,213 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: rates, buffer
+depths, clock crossings, resources and pins. Rows R1 to R9 are the faults found then, and S1 to S5
+come from a second reading of the plan. Rows M1 to M4 come from the protocol models
+(``runs/murphi/record.md``). Every fault was fixed in the plan before its unit was designed, or has
+the reason for no fix.
+
+A row is closed only where the named test or run exists in the repository and has passed. The
+evidence is either a run record in ``runs/`` or a run of the command from a clean copy of the
+current tree (pytest, the unit ``run.sh`` scripts, ``run_ici.py``, ``run_core.py`` and
+``make model``, all passing). Rows that depend on the top-level testbench stay open until its
+scenarios pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two nearest bins per tone and a 64-tap banded correction, one preamble without noise:
+       about -10 dB in format 0 and -20 dB in format 1 against the direct transform, and only -13
+       and -29 dB with a 256-tap band. Rectangular windows leak with ``1/d`` tails, the 2,192-sample
+       symbol spacing couples tones about 11.2 apart, and the cycle budget holds ``J`` to 2.
+     - High
+     - The model measured three structures before the combine and correction were fixed. Overlapped
+       crossfade windows over a second replay pass with ``J`` = 4 and ``W`` = 64 give -41.5 dB
+       (format 0) and -46.2 dB (format 1) at the same multiplier count per unit.
+     - ``tests/test_algorithm.py`` (``test_chosen_structure_meets_target``,
+       ``test_candidate_miss_is_recorded``, ``test_check_catches_perturbed_table``),
+       ``runs/algorithm/record.md``
+     - closed, pytest passed. The miss below -50 dBFS input is listed in the specification's
+       known issues
+   * - R2
+     - Format 0 at a subframe start: 1,600 of the 24,576 sequence samples lie in PUSCH prefixes,
+       outside every FFT window. The exact inverse is ill-conditioned, and the boundary symbols
+       (816 samples before and 784 after the sequence) add an effect that depends on the delay.
+     - High
+     - Prefix windows in the second replay pass put every sequence sample in one or two windows.
+       The mask applies the sequence edges and the boundary symbols get their own window classes.
+     - ``tests/test_algorithm.py``, ``runs/algorithm/table.md`` (per delay from 0 to CP, within
+       0.3 dB)
+     - closed, pytest passed
+   * - R3
+     - The forwarded clock stops 1.0 ms into a format 1 capture and relock takes 210 us. A short
+       sequence count wraps, so later samples land early, and zero-filling 30,720 frames would take
+       0.71 ms of SDRAM time while live frames wait in a 512-frame FIFO.
+     - High
+     - Zero fill up to 32 frames at positions from ``seq``. A longer gap, a 40-frame hunt or a lost
+       clock aborts the window as a link drop. The memory domain keeps the radio timing, so
+       occasions missed while the link is down are counted. Relock takes at most 36 us.
+     - ``tb/unit/link/run.sh`` (20-frame outage zero-filled, 100-frame outage aborted, clock lost
+       in a window, eleven relocks). ``tb/scripts/scenarios.py`` scenario ``relock``
+     - open. The link side passed. Outages of 20, 300 and 900 us inside a capture and in the idle
+       gap, with the next window and the drop counters checked, have not run at top level
+   * - R4
+     - A one-bit slip at frame f with lock lost after four bad headers: frames f to f+3 would pass
+       as descrambled noise with no flag, and a gap reckoned from the last good count would add four
+       frames.
+     - Medium
+     - Every frame is judged on its own header, complete on its fourth beat, and a failing frame is
+       written as zeros with ``err`` at its own position. The latency does not change.
+     - ``tb/unit/link/run.sh`` (window with a one-bit slip, every entry checked, latency 4 link
+       cycles in every lock), ``tests/test_model.py`` (``test_link_impairments``). Scenario
+       ``slip``
+     - closed at unit level, the link run passed. Scenario ``slip`` has not run
+   * - R5
+     - A 1.47 MB host sample file takes at least 24.6 ms over USB, so two live occasions start
+       during the load. Their frames fill the capture FIFO, and the next served window starts
+       16.7 us late.
+     - Medium
+     - The link writes only inside a window it opens on an armed occasion, and ``sow`` marks frame
+       n. The bridge discards entries before ``sow``.
+     - ``tb/unit/link/run.sh`` (unarmed occasion counted busy, nothing written). Scenario
+       ``host_load``
+     - open. Scenario ``host_load`` has not run, and the bridge has no testbench in the
+       repository
+   * - R6
+     - A band start written at 4.5 ms into a format 1 replay would change bins from symbol 16 on,
+       and an ``H`` load at 7.0 ms would change rows under the running correction.
+     - High
+     - The schedule is latched at arm and travels in the descriptor. Core tables are held in two
+       banks chosen per window, and a write to a bank in use is refused.
+     - ``tb/unit/ici/run_core.py`` scenario 2 (``H`` written during an occasion, refused, grid
+       bit-exact), ``tb/unit/ici/run_ici.py`` (both banks). Schedule writes during replay: none
+     - open. The core side passed. No test writes the schedule during replay
+   * - R7
+     - A memory reset 2.0 ms into replay returns the replay FIFO write pointer to 0 while the core
+       reads on from 300, or leaves the lane holding 1,856 samples of a symbol, so every later
+       symbol is offset.
+     - High
+     - A reset on either side resets a crossing as a whole, and both sides stay not ready until both
+       releases are seen. Replay words carry ``sow``, ``eow`` and the pass, a ``cut`` pulse ends a
+       lane's window, the core pads and drops the grid, and the bridge counts a reset drop.
+     - ``tb/unit/ici/run_core.py`` scenarios 1 to 3 (early ``eow``, ``cut``, core reset in
+       mid-replay with a read in the first cycle after it), ``tb/unit/link/run.sh`` (crossing cells
+       under 30 resets, link and memory resets alone), ``tb/unit/host/run.sh``. Scenario
+       ``resets``
+     - open. The unit runs passed. Scenario ``resets`` (each domain alone through ``TOP_RESET``
+       with an access after each release) has not run
+   * - R8
+     - Accumulators of about 30 bits against 18-bit multiplier inputs. Full-width products would
+       take 32 multipliers per correction and 120 in the device against 88.
+     - Medium
+     - A block exponent per antenna and grid scales the accumulators to 18-bit mantissas, and the
+       grid header carries ``E``. The exponent is part of the bit-exact model.
+     - ``tests/test_model.py`` (``test_block_exponent_edges``), ``tb/unit/ici/run_ici.py``,
+       ``runs/ooc/ici.md`` (16 MULT18X18D), ``runs/algorithm/record.md`` (level sweep)
+     - closed, pytest and ``run_ici.py`` passed. The level miss is listed in the specification's
+       known issues
+   * - R9
+     - The four system PLL outputs were all taken (memory, two read phases, core), and the LLC PLL
+       kept as a link fallback contradicts the 1 ms relock and does not sit on the forwarded clock
+       ball.
+     - Low
+     - One read phase serves both SDRAMs, the core clock is the divider's mapping on CLKOS2, and
+       the fallback is dropped. The forwarded clock must reach ECLKSYNCB over dedicated routing.
+     - Place and route of a test top with the pin plan, and of the gearbox alone
+       (``runs/ooc/link.md``), both on the dedicated edge clock route. SDRAM read budget in the
+       specification ("SDRAM I/O")
+     - open. The full design has no recorded place and route, and the top does not yet set the
+       read phase (``MEM_RD_PHASE`` is 0, the budget needs 10)
+   * - S1
+     - The capture grant crossed back to the link after the occasion's first frame, so the window
+       started one or two frames late, depending on the clock phase.
+     - High
+     - The bridge arms ahead of the occasion, and the link opens the window by itself at frame n.
+     - ``tb/unit/link/run.sh`` (every window checked entry by entry from its first frame, link
+       clock drifting about 250 ppm against the memory clock). Scenario ``normal``
+     - closed at unit level, the link run passed
+   * - S2
+     - SDRAM read data captured on ``clk_mem_rd`` and used on ``clk_mem`` crossed clocks with no
+       timing check listed.
+     - Medium
+     - The path is listed as a synchronous crossing received on the next ``clk_mem`` edge, and its
+       routed setup and hold are checked against the phase gap.
+     - ``runs/ooc/bridge.md`` (placed ``sdram_io``, 57 cells in IOLOGIC, largest ``clk_mem_rd`` to
+       ``clk_mem`` delay 2.18 ns against 6.5 ns)
+     - open. Hold was not checked, the placement was not that of the full design, and the read
+       phase is not set in the top
+   * - S3
+     - A host access to a link register while the forwarded clock was lost never got an answer and
+       hung the host bridge.
+     - High
+     - The access ends with status 1 within 256 host cycles, formed in the host domain: at once if
+       the crossing is in reset, by a 200-cycle time-out otherwise. A late acknowledge is never
+       taken for a newer request.
+     - ``tb/unit/host/run.sh`` (domain in reset, domain entering reset during the access, time-out
+       with a late acknowledge, status within 225 host cycles)
+     - closed at unit level, the host run passed
+   * - S4
+     - The grid packet had no block exponent, so the absolute grid could not be rebuilt from the
+       packets.
+     - Medium
+     - Every header carries ``E``, and grid value times ``2^E`` is the direct transform in input
+       LSBs. The testbench rebuilds absolute values from the packets alone.
+     - ``tb/unit/eth/run.sh`` (``check_frames.py``, 7 of 7 grids rebuilt, planted frame caught),
+       ``tests/test_model.py`` (``test_packet_round_trip``), ``tests/test_tb_models.py``
+       (``check_grids.py`` with a wrong exponent planted)
+     - closed, the Ethernet run and pytest passed
+   * - S5
+     - Occasion timing hung on one marker bit per 10 ms, so one corrupted marker lost a radio frame
+       of timing.
+     - Medium
+     - A CRC-checked position word every 32 frames, and a frame counter that runs through bad
+       headers and is checked at each word. No window opens before a good word.
+     - ``tests/test_model.py`` (``test_header_and_position_word``), ``tb/unit/link/run.sh``
+       (position jump counted in ``LNK_POS_ERR``, a checked window after every relock)
+     - closed for the link, both passed. The memory copy of the timing still reloads from the
+       marker only, which is listed in the specification's known issues
+   * - M1
+     - Window model: the link resets, re-arms from the still-high ``arm_req``, the sequencer
+       withdraws, then sees the crossing reset and goes idle, and the link's later ``disarm``
+       entry arrives while the sequencer expects nothing.
+     - High
+     - In the model the link acts on ``arm_req`` only while the capture crossing is ready on both
+       sides. The RTL uses the Gray-coded ``{seen, ack}`` handshake instead, with no ``disarm``
+       entry and no readiness gate, and that handshake is not model-checked.
+     - No testbench. The directed case (a link reset while the sequencer withdraws for a load
+       requested right after arming) belongs in a bridge or top-level testbench
+     - open
+   * - M2
+     - Window model: a window aborts on a long loss, the link relocks and a second occasion opens a
+       second window before the sequencer has read the first ``sow``.
+     - High
+     - One arm opens exactly one window. In the RTL the link leaves ``ack`` only when ``arm_req``
+       falls and arms again only from idle.
+     - No testbench. The link testbench lowers ``arm_req`` at every ``ack``, so the case does not
+       arise there
+     - open
+   * - M3
+     - Window model: the invariant "the core's window is the SDRAM window" fails once replay has
+       emptied the SDRAM into the FIFO and a load starts. The fault was in the model.
+     - None
+     - The invariant became "SDRAM is not written while a window is replayed from it". No design
+       change.
+     - ``make model`` (``murphi/bridge_window.m``)
+     - closed, ``make model`` passed with every planted fault caught
+   * - M4
+     - Pipeline model: no counterexample. Its cases are three and four consecutive updates of one
+       accumulator word, and the same with one and two bubbles from weight writes.
+     - None
+     - None needed.
+     - ``make model`` (``murphi/combine_pipeline.m``), ``tb/unit/combine/run.sh`` (case ``chosen``:
+       14,589 forwards from S8, 1,475 from S9 and 150 SRAM reads three behind a write, each
+       checked against a shadow accumulator and the model)
+     - closed, both passed

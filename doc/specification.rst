@@ -1,0 +1,2135 @@
+PRACH extraction prototype
+==========================
+
+The prototype receives four antennas of 30.72 Msps complex samples from the front-end board over a
+nine-lane LVDS link. The link receiver judges and descrambles every frame and writes each PRACH
+occasion window into two capture FIFOs. The speed bridge stores the window in two SDR SDRAMs and
+replays it at 80 % of real time into the core, once for the whole window and once more for the
+windows centred on the cyclic prefixes. The core runs at 49.152 MHz in ASIC style. Each of its two
+lanes transforms 2,048-sample windows of two antennas, keeps the PRACH band bins, rotates and
+weights them onto the 1.25 kHz preamble tone grid and removes the remaining leakage with a banded
+correction. The grids leave as UDP frames on RGMII. A USB FIFO bridge carries registers, tables,
+trace and sample files.
+
+The device is an LFE5U-85F, speed grade 7, CABGA554 (83,640 LUTs, 208 EBR, 156 MULT18X18D). Bit and
+field formats at the pins, at the registers and between units are fixed in Interfaces.
+This document derives the sizes behind them and describes what the units do.
+
+Units and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+     - Copies
+   * - Sample link receiver
+     - ``lnk_gearbox``, ``link_rx`` (``lnk_frame``, ``lnk_window``, ``lnk_regs``), ``clk_loss``
+     - edge, ``clk_link``, ``clk_mem``
+     - 1
+   * - Speed bridge
+     - ``bridge`` (``bridge_seq``, ``bridge_regs``, ``capture_expand``, ``bridge_channel``,
+       ``sdram_ctrl``), ``sdram_io``
+     - ``clk_mem``, ``clk_mem_rd``, ``clk_core``, ``clk_host``
+     - 1, two SDRAM channels
+   * - FFT lane
+     - ``fft_lane``, ``fft_stage``, ``fft_twiddle``
+     - ``clk_core``
+     - 2
+   * - Bin buffer
+     - ``bin_buffer``
+     - ``clk_core``
+     - 4
+   * - Rotate and combine
+     - ``combine``, ``phasor_rom``
+     - ``clk_core``
+     - 2
+   * - ICI correction
+     - ``ici``
+     - ``clk_core``
+     - 2
+   * - Occasion control and core registers
+     - ``window_seq`` (one per lane), ``core_regs``, ``prach_core``
+     - ``clk_core``
+     - 1
+   * - Ethernet output
+     - ``eth_top`` and its modules, ``rgmii_io``
+     - ``clk_core``, ``clk_eth_tx``, ``clk_eth_rx``
+     - 1
+   * - Host bridge
+     - ``host_top`` (``host_usb``, ``host_cmd``, ``host_regs``, five ``host_xing``)
+     - ``clk_host`` and each target's clock
+     - 1
+   * - Trace
+     - ``trace``
+     - ``clk_core``
+     - 1
+
+Lane ``l`` of the core serves antennas ``2l`` and ``2l + 1``, and SDRAM A holds antennas 0 and 1,
+SDRAM B antennas 2 and 3. Each chip therefore feeds exactly one FFT lane.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Used by
+   * - ``clk_link_edge``
+     - 245.76 MHz
+     - forwarded clock on PCLKT6_0 (H2), ECLKSYNCB
+     - IDDRX2F gearing only
+   * - ``clk_link``
+     - 122.88 MHz
+     - CLKDIVF /2 of the edge clock
+     - link receiver, capture FIFO write side
+   * - ``clk_mem``
+     - 122.88 MHz
+     - system PLL, VCO 737.28 MHz (30.72 MHz x 24), /6
+     - bridge, SDRAM controllers, clock-loss detector
+   * - ``clk_mem_rd``
+     - 122.88 MHz, fixed phase
+     - system PLL, /6
+     - SDRAM read data registers in the I/O cells
+   * - ``clk_core``
+     - 49.152 MHz
+     - system PLL, /15
+     - core, trace, grid crossing write side
+   * - ``clk_host``
+     - 60 MHz
+     - ``usb_clkout`` through the LRC PLL, in phase
+     - host bridge
+   * - ``clk_eth_tx``, ``clk_eth_tx90``
+     - 125 MHz, 0 and 90 degrees
+     - ``eth_refclk`` through the ULC PLL
+     - MAC, MDIO, Ethernet registers, RGMII transmit
+   * - ``clk_eth_rx``
+     - 125 MHz
+     - ``eth_rxc`` on PCLKT7_1
+     - RGMII receive counters
+
+The forwarded clock reaches the edge clock over the dedicated route with no PLL, because a PLL
+would have to relock after every lost clock and its lock time does not fit the 1 ms budget. The
+core clock is the FPGA mapping of the core's clock divider. The system PLL output CLKOS3 stays free.
+The core and memory clocks come from one PLL but are treated as unrelated. Every path between
+them goes through a crossing cell.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Cell
+   * - link, memory
+     - capture data, two FIFOs of 512 x 72
+     - ``async_fifo``
+   * - link, memory
+     - arm state ``{seen, ack}``
+     - ``sync2``, 2-bit Gray sequence
+   * - memory, link
+     - ``arm_req`` (fields held stable while it is high)
+     - ``sync2``
+   * - link, memory
+     - radio timing snapshot ``{marker, pos_valid, sfn, fpos}``
+     - ``handshake``
+   * - link, memory
+     - heartbeat (``clk_link`` / 8) to the clock-loss detector
+     - two-flop synchronizer, no reset on the link side
+   * - memory, core
+     - replay data, one FIFO per lane, 512 x 36
+     - ``async_fifo``
+   * - memory, core
+     - window descriptor
+     - ``handshake``, with ``desc_taken`` back through ``pulse_sync``
+   * - memory, core
+     - ``cut`` per lane
+     - synchronizer on the replay FIFO read side
+   * - host, memory
+     - sample file words, 512 x 32
+     - ``async_fifo``
+   * - host, targets 1 to 5
+     - register bus request and read word
+     - ``host_xing``, levels through two flops, words held stable
+   * - memory, host
+     - drop count
+     - ``sync2`` of a Gray-coded word
+   * - core, Ethernet TX
+     - grid tones (1,024 x 32) and headers (four entries)
+     - ``async_fifo``
+   * - Ethernet RX, Ethernet TX
+     - good and bad frame counters
+     - ``sync2`` of Gray-coded counters
+   * - ``clk_mem_rd``, ``clk_mem``
+     - SDRAM read data
+     - synchronous, received on the next ``clk_mem`` edge (see "SDRAM I/O")
+
+Every cell with two sides takes both resets. The AND of the two is asserted asynchronously on both
+sides and released through a ``reset_sync`` in each clock, so a reset on either side clears the
+crossing as a whole. Neither side accepts or presents a transfer until both releases have been
+seen in its own clock. A handshake transfer or pulse in flight at a reset is lost. The words that
+``host_xing`` holds cross without synchronizers, because they are stable for two destination cycles
+before they are sampled. Their routed delay must stay below the shorter period, and the largest
+seen out of context is 1.66 ns.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through a two-flop
+synchronizer in its own clock. The reset button reaches every domain. The lock of the PLL that
+feeds a domain is ANDed in (``clk_eth_rx`` has none), the clock-loss detector holds
+``rst_link_n``, and bits 4:0 of ``TOP_RESET`` hold the link, memory, core, Ethernet TX and
+Ethernet RX domains alone. The host domain has no soft reset. The link registers have their own
+reset (``rst_regs_n``) without the clock-loss hold, and the clock-loss detector has one without the
+memory soft reset. A memory reset therefore leaves the link running.
+
+The table gives what a reset of one domain alone does. "First access" is what the first transfer or
+register access after the release sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Stops and is lost
+     - Counted
+     - Survives
+     - Crossings and first access
+   * - link (lost clock or ``TOP_RESET[0]``)
+     - lock, position and any open window. Capture FIFO contents
+     - the bridge sees ``cap_up`` fall in an open window and counts a link drop. Occasions while
+       the link is down are link drops (the memory copy of the radio timing keeps counting)
+     - link counters across a lost clock (a soft reset clears them). An arm that is still
+       requested is taken again after the release
+     - both capture FIFOs reset as a whole and ``cap_up`` stays low until both releases are seen.
+       The link registers answer on the cycle after ``rb_req`` from the first cycle after release.
+       No window opens before lock and a good position word (at most 70 frames)
+   * - memory (``TOP_RESET[1]``)
+     - sequencer, both SDRAM controllers (re-initialized, 203 us), SDRAM contents, the radio
+       timing copy (invalid until the next marker), a window in capture, replay or load
+     - each replay lane gets one ``cut`` pulse and the core drops the grid (``OCC_DROPPED``, flag
+       bit 2 on the next grid). The bridge counters restart at zero, so the cut window is not
+       counted there. A frame of an open window that meets the reset FIFO counts in ``LNK_OVF``
+     - link lock and position, everything in the core
+     - capture, replay, load and descriptor crossings reset as a whole and ``arm_req`` falls. The
+       link ends an open window with an abort entry once the FIFO is back. Registers of target 2
+       are at their reset values (``SCHED_CTRL.enable`` cleared), so the schedule must be written
+       again
+   * - core (``TOP_RESET[2]``)
+     - sequencers, FFT lanes, bin buffers, combines, corrections, trace settings, targets 3 and 5
+     - a window between descriptor and end of replay is a reset drop in the bridge
+       (``DROP_RESET``). A grid not yet whole in the Ethernet FIFO is lost, and a frame being sent
+       ends with zero tones and an inverted FCS (``ETH_TX_CUT``)
+     - table memories keep their words, but ``WL_COUNT`` returns to 0 and ``SH0``, ``SH1`` to 16,
+       so the host must write them again. The trace store keeps its words, no longer indexed
+     - replay FIFOs, descriptor, grid and register crossings reset. The descriptor and replay ports
+       are not ready during reset and in the first cycle after it. A register access in that cycle
+       is answered normally. The next window starts with its descriptor and ``sow``
+   * - host (button or host PLL lock only)
+     - USB port, parser, host registers (``TOP_RESET`` returns to 0, which releases any held
+       domain), a command in progress (no response)
+     - a running sample load is cut and counted as a reset drop
+     - every other domain
+     - all five register crossings and the load FIFO reset. A slave that already has ``rb_req``
+       finishes and its acknowledge is dropped. The host resynchronizes by reading ``HOST_ID``
+   * - Ethernet TX (``TOP_RESET[3]``)
+     - MAC, packetizer, MDIO, target 4 registers (output disabled), the frame on the wire
+     - the core side drops the rest of a grid that the reset cut
+     - the core
+     - grid crossing and receive counters reset. Until ``ETH_CTRL.enable`` is set again every grid
+       is read and discarded, and the core does not stall
+   * - Ethernet RX (``TOP_RESET[4]``)
+     - receive frame check
+     - a frame under way at the release is counted bad
+     - transmission
+     - receive counters restart from zero on both sides together
+
+A window that a reset cuts does not reach the grid output as data. The next window starts clean on
+its ``sow``.
+
+Sample link
+-----------
+
+Framing
+~~~~~~~
+
+Each link frame lasts one 30.72 MHz sample period and carries 16 bits on each of nine lanes at
+491.52 Mb/s, most significant bit first, sampled on both edges of the 245.76 MHz forwarded clock.
+Lanes 0 to 7 carry I and Q of the four antennas, scrambled, and lane 8 carries the header. The lane
+map, the header (``sync``, ``seq``, ``marker``, ``pos``, CRC-4), the 32-bit position word and the
+PRBS15 scrambler are defined in Interfaces, "Sample link". The scrambler is reloaded
+from the frame's ``seq`` at every frame. The descrambler is locked whenever the header is, and a
+bit error stays inside its frame.
+
+Alignment and judgement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+IDDRX2F cells give 4 bits per lane per link cycle, and a frame spans four link cycles. All lanes share
+one edge clock, so one bit slip (0 to 3) and one beat phase (0 to 3), found on lane 8, apply to all
+nine lanes. Lane-to-lane skew at the pins is a board assumption trimmed with fixed DELAYG taps.
+
+* Lane 8 is held for the last five beats. Every cycle the header candidates at the four slips are
+  checked for sync and CRC-4, and sixteen hunt trackers (one per slip and phase) count
+  consecutive good headers with incrementing ``seq``.
+* The first tracker to reach ``LOCK_GOOD`` = 4 sets slip, phase and the expected count. The
+  trackers keep running in lock. A new slip that has already shown four good headers is taken as
+  soon as lock is lost.
+* In lock a frame is emitted on the cycle after its fourth beat and judged on its header alone
+  (sync, CRC and ``seq`` equal to the expected count). A bad frame is written with zero samples
+  and ``err`` at its own position.
+* ``LOSS_BAD`` = 4 consecutive bad frames drop lock. The frames between a slip and the loss of
+  lock are therefore zero and flagged instead of descrambled noise.
+* The descrambling mask is built from the expected count three cycles ahead and does not
+  depend on the frame being judged.
+
+Position and occasion timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fpos`` and ``sfn`` advance on every frame emitted in lock, good or bad. The 32 ``pos`` bits of a
+group are collected while every frame of the group is good, checked (CRC-8, group below 9,600,
+``group[1:0]`` equal to ``seq[6:5]``) and loaded two cycles before the next frame. A load that
+changes a valid counter increments ``LNK_POS_ERR``. Loss of lock clears ``pos_valid``, and no
+window opens until the next good word, which comes within 64 frames of lock. Occasion timing
+therefore does not wait for the 10 ms marker.
+
+The memory domain keeps a copy of the radio timing (``copy_fpos``, ``copy_sfn``), counted at
+four ``clk_mem`` cycles per frame and reloaded from the link's marker with its ``sfn``. It drives
+the occasion ticks that the bridge counts, so an occasion that falls while the link is down is
+still counted.
+
+Zero fill and abort
+~~~~~~~~~~~~~~~~~~~
+
+While hunting inside a window nothing is written and a timer counts frames. At relock the first
+frame carries ``gap``, the number of frames missed, from ``seq`` minus the last written ``seq``.
+The window is aborted when:
+
+* the gap exceeds ``ZF_MAX`` = 32 frames (1.04 us),
+* the gap would run past the last frame of the window,
+* the hunt lasts 40 frames, or
+* the capture FIFO is full when a frame must be written (also counted in ``LNK_OVF``).
+
+An abort is an entry with no samples that ends the window. Both limits lie far inside the 128-frame
+range of ``seq``, so the gap is exact. The memory side writes the zero frames of a gap, and the
+link does not delay a frame for them. A lost clock resets the link domain instead, and the memory
+side treats the fall of ``cap_up`` in an open window as an abort.
+
+Each FIFO entry is 72 bits. An ``err`` or ``abort`` entry carries no samples, so its flags and gap
+move into the data field behind the escape code ``6'h3F`` in the gap field. The read ports decode
+this into the fields of the interface.
+
+Latency
+~~~~~~~
+
+The aligner emits a frame on the cycle its fourth beat arrives and does not wait on a free-running
+strobe. The pin-to-FIFO latency is therefore fixed apart from the bit slip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - pin to E0
+     - DELAYG, IDDRX2F and the gearbox output register (``beat`` holds the fourth beat)
+   * - E1
+     - lane history in ``lnk_frame``
+   * - E2
+     - header candidates and lane words at the locked slip
+   * - E3
+     - judged, descrambled frame
+   * - E4
+     - FIFO entry in ``lnk_window``
+   * - E5
+     - FIFO RAM write and write pointer
+
+E1 to E5 is 4 link cycles in every lock. The last bit of a frame sits at one of four places in its
+beat, so the time from that bit to E5 takes one of four consecutive values, a spread of 3 bit
+periods (6.1 ns), inside one link cycle (8.14 ns). ``LNK_PROBE`` reads the E1 to E5 count of the
+last frame written, measured with a timestamp carried with the frame.
+
+Clock loss and relock
+~~~~~~~~~~~~~~~~~~~~~
+
+``link_rx`` divides ``clk_link`` by 8 into a heartbeat that runs without reset. ``clk_loss`` in
+``clk_mem`` declares the clock lost after 16 cycles without a heartbeat edge and holds the link
+domain in reset. It then waits for 1,024 edges with no gap and runs the restart sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_mem`` cycles
+     - ``eclk_stop``
+     - ``clkdiv_rst``
+     - ``link_hold_n``
+   * - qualify the returned clock
+     - 4,096 (1,024 edges)
+     - 0
+     - 0
+     - 0
+   * - stop edge clock
+     - 8
+     - 1
+     - 0
+     - 0
+   * - reset divider and gearing
+     - 8
+     - 1
+     - 1
+     - 0
+   * - release divider
+     - 8
+     - 1
+     - 0
+     - 0
+   * - start edge clock
+     - 16
+     - 0
+     - 0
+     - 0
+   * - run
+     - until the heartbeat stops
+     - 0
+     - 0
+     - 1
+
+The relock time from the clock's return to valid timing in the memory domain is the sum of
+qualification (33.3 us), the restart (0.33 us), hunt and lock (at most 6 frames, 0.2 us), the first
+position word (at most 64 frames, 2.1 us) and the snapshot crossing (under 0.1 us). That is at most
+36 us against the 1 ms of the requirements. The same sequence runs at power-up.
+
+Registers (target 1, ``clk_link``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access is acknowledged on the cycle after ``rb_req``. Counters are 32 bits, wrap, reset to 0
+with ``rst_regs_n`` and survive a lost clock. A clear in the cycle of a counted event wins, and the
+event is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``LNK_STATUS``
+     - RO
+     - 0
+     - [0] locked, [1] ``pos_valid``, [3:2] slip, [5:4] beat phase, [6] window open, [8:7] arm
+       state ``{seen, ack}``, [9] both FIFO write sides up
+   * - 0x001
+     - ``LNK_CTRL``
+     - WO
+     - 0
+     - [0] write 1 clears every counter. Reads zero
+   * - 0x002
+     - ``LNK_TIME``
+     - RO
+     - 0
+     - [28:19] ``sfn``, [18:0] ``fpos`` of the next frame
+   * - 0x003
+     - ``LNK_PROBE``
+     - RO
+     - 0
+     - [7:0] link cycles from E1 to E5 of the last frame written, [9:8] slip
+   * - 0x004
+     - ``LNK_LOCKS``
+     - RO
+     - 0
+     - locks gained
+   * - 0x005
+     - ``LNK_UNLOCKS``
+     - RO
+     - 0
+     - locks lost on bad headers
+   * - 0x006
+     - ``LNK_BAD_HDR``
+     - RO
+     - 0
+     - bad frames in lock
+   * - 0x007
+     - ``LNK_POS_ERR``
+     - RO
+     - 0
+     - position words that changed a valid counter
+   * - 0x008
+     - ``LNK_OCC_BUSY``
+     - RO
+     - 0
+     - occasions that found the link unarmed or a window open
+   * - 0x009
+     - ``LNK_WINDOWS``
+     - RO
+     - 0
+     - windows opened
+   * - 0x00A
+     - ``LNK_ABORTS``
+     - RO
+     - 0
+     - abort entries written
+   * - 0x00B
+     - ``LNK_OVF``
+     - RO
+     - 0
+     - frames lost to a full FIFO
+   * - 0x00C
+     - ``LNK_ZF``
+     - RO
+     - 0
+     - frames zero-filled through ``gap``
+   * - 0x00D
+     - ``LNK_OCCASION``
+     - RO
+     - 0
+     - occasion number of the last window opened
+   * - 0x00E
+     - ``LNK_RELOCK``
+     - RO
+     - 0
+     - [23:0] link cycles spent hunting before the last lock
+
+Speed bridge
+------------
+
+A sequencer in ``clk_mem`` owns both SDRAMs. It arms the link ahead of each occasion, writes the two
+capture streams, sends the window descriptor to the core, replays both passes into the two FFT
+lanes under their back-pressure and re-arms. It also writes host sample files into the same region
+and replays them the same way. Each chip has a channel of its own: an SDRAM controller, a burst
+buffer of two 512-word page slots, a fill side and a drain side.
+
+SDRAM layout and bursts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Word ``2 f + s`` holds frame ``f`` and antenna ``s`` of the chip as ``{I, Q}``. The word address
+maps to column ``A[8:0]``, bank ``A[10:9]`` and row ``A[23:11]``. Every window starts at word 0, so
+a 512-word page holds 256 frames and consecutive pages fall in consecutive banks. A 3 ms window of
+92,160 frames takes 360 pages per chip. Capture, load and replay share the region, which is safe
+because they do not overlap in time.
+
+The mode register sets full-page sequential bursts at CAS latency 3 (``0x037``). Every request is
+one burst inside one page: ACTIVE, READ or WRITE at the first column, one word per cycle, then a
+stop. A write ends with BURST TERMINATE and a PRECHARGE one cycle later, which meets tWR. A read
+ends with its PRECHARGE on the cycle after the last READ cycle. No bank is kept open between
+requests, and a refresh does not wait for a precharge.
+
+A refresh falls due every 900 cycles (7.32 us) and is issued before the next request, so it waits
+at most one page burst. The longest gap between refreshes is about 11.6 us (11.1 us seen in
+simulation) and the average stays at 7.32 us, against 8,192 rows in 64 ms. Up to seven due
+refreshes are counted.
+
+The controller timing uses the worse of the -6 and -7 grades of a 16M x 32 part. All figures are
+assumed until a part is chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Assumed
+     - Cycles at 8.138 ns
+   * - tRCD, tRP
+     - 21 ns
+     - 3
+   * - tRC, also tRFC
+     - 70 ns
+     - 9
+   * - tRAS min
+     - 45 ns
+     - 6
+   * - tWR
+     - 15 ns
+     - 2
+   * - tMRD
+     - 2 tCK
+     - 2
+   * - tAC (CL 3), tOH
+     - 6.0 ns, 2.5 ns
+     -
+   * - tIS, tIH
+     - 1.5 ns, 0.8 ns
+     -
+   * - power-up wait
+     - 200 us
+     - 25,000 (203 us)
+
+Power-up holds NOP with CKE and DQM high for 203 us, then issues PRECHARGE ALL, eight AUTO REFRESH
+and LOAD MODE REGISTER.
+
+Capture and the arm handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer raises ``arm_req`` ahead of the occasion with the schedule fields held stable (start
+frame position ``start_subframe x 30,720``, SFN period and offset, window length, occasion number).
+The link latches the fields when its synchronized request rises and opens the window by itself on
+the first frame whose ``fpos`` and ``sfn`` match, with ``pos_valid`` set. Frame n of the occasion is
+therefore the first frame of the window whatever the phase of the two clocks. Every frame emitted
+while the window is open is written to both FIFOs in the same cycle, ``sow`` on frame n and
+``eow`` on the last.
+
+The link reports its arm state as a 2-bit Gray code ``{seen, ack}``, synchronized into ``clk_mem``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Entered when
+   * - idle
+     - ``00``
+     - reset, or four link cycles after done, or ``arm_req`` falls while seen
+   * - seen
+     - ``10``
+     - ``arm_req`` is high in idle (schedule latched)
+   * - ack
+     - ``11``
+     - the window opens on its occasion frame while seen and ``arm_req`` is high
+   * - done
+     - ``01``
+     - ``arm_req`` falls while ack, held for four link cycles
+
+The sequencer arms from ``IDLE`` only when both bits read low. In ``ARMED`` an ``ack`` lowers
+``arm_req`` and starts the capture. A load request, a schedule write, a cleared enable or an armed
+tick without ``ack`` for 2,048 cycles lowers ``arm_req`` and enters ``WITHDRAW``. There an ``ack``
+still starts the capture, and ``seen`` low returns to ``IDLE``. Because one bit changes per step,
+the memory side never sees ``seen`` fall ahead of an ``ack`` that rose before it, and a window
+opened just before a withdrawal is always captured with the schedule it was armed with. The link
+leaves ``ack`` only when ``arm_req`` falls and re-arms only from ``idle``, so one arm opens exactly
+one window. ``ack`` stays high for at least five link cycles. An occasion that finds the link not in
+``seen``, a window open or an abort pending is counted in ``LNK_OCC_BUSY`` and writes nothing to the
+FIFO.
+
+Note that Interfaces ("Capture window and grant") describes a different withdrawal: a ``disarm``
+entry written into capture FIFO A, with no ``arm_seen``. The RTL does not write that entry, has no
+``disarm`` field and does not gate the arm on the capture crossing being ready. The protocol model
+checks the ``disarm`` version, so the Gray-coded handshake as built has not been model-checked (see
+"Known issues").
+
+Each capture expander takes at most one FIFO entry in two cycles, twice the frame rate. An entry
+with ``gap = g`` first writes ``2 g`` zero words, then its two sample words. Entries before the
+``sow`` of an armed window are discarded. The window is dropped with cause link, and no descriptor
+is sent, when either expander sees an ``abort`` entry, ``cap_up`` falling, more frames than the
+armed length or a second ``sow`` (up to two words of the excess frame reach SDRAM past the window),
+or an ``eow`` after a frame count other than the window length. ``link_err`` in the descriptor is
+the larger count of gap and ``err`` frames of the two chips, saturating at 65,535. When both
+windows have ended correctly the partial last pages are flushed, and the descriptor is sent once
+both channels have written every page.
+
+Replay
+~~~~~~
+
+The descriptor crosses with a four-phase handshake, and the first replay word is written only after
+the core has taken it. Pass 0 covers frames ``0`` to ``win_len - 1``. Pass 1 covers ``p2_start`` to
+``p2_start + p2_len - 1`` and is skipped when ``p2_len`` is 0. Both lanes run a pass on their own,
+and the next pass starts when both have finished. Every word carries ``ant`` (bit 0 of its word
+address), ``sow``, ``eow`` and the pass. A page is read into a free slot, and the drain moves words
+into the replay FIFO while it holds fewer than 500. When the last word of the last pass is in both
+FIFOs the window is counted in ``WIN_COUNT`` and the sequencer may arm again. The core may still be
+reading the last 512 words when the next capture starts.
+
+Host sample load
+~~~~~~~~~~~~~~~~
+
+The host writes ``LOAD_LEN`` in frames, sets ``LOAD_CTRL.request`` and block-writes ``4 x LOAD_LEN``
+words to ``0x2000_F000``, four words per frame (antennas 0 to 3). The host bridge passes them into
+the load FIFO without the register crossing. The sequencer takes a load from ``IDLE`` only, so an
+arm is withdrawn first. Words 0 and 1 of a frame go to chip A and words 2 and 3 to chip B. When
+the last word is written the request clears and the file is replayed as a window with
+``source = 1``. Its descriptor takes format, band start, H bank and second pass from the shadow
+registers, the occasion number from the occasion counter at load start, and ``sfn = 0``,
+``link_err = 0``.
+
+* Words that arrive while no load is requested are discarded. Words sent after the request but
+  before the load starts wait in the FIFO.
+* A ``LOAD_LEN`` of 0 or above 92,160, a format of 2 or 3, or a second pass outside the file is
+  refused. The request clears and ``LOAD_CTRL.refused`` is set.
+* Writing 0 to ``LOAD_CTRL.request`` during the load cancels it without a descriptor.
+
+Occasions and drops
+~~~~~~~~~~~~~~~~~~~
+
+An occasion tick is raised on the frame edge where the memory copy reaches the start frame in an
+SFN that matches period and offset, while ``SCHED_CTRL.enable`` is set. The copy is valid from the
+first marker after a memory reset, and the bridge does not arm before then. Ticks closer than
+1.07 ms are ignored, because a marker may move the copy back by a few frames. A tick and the
+``ack`` of its window may come in either order, and they are matched when at most 2,048 cycles
+(16.7 us) apart. Every tick increments ``OCC_COUNT`` and ends in ``WIN_COUNT`` or in exactly one
+drop counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Counted when
+   * - busy
+     - a tick finds the sequencer outside ``ARMED`` with a valid schedule and the link locked
+       (capture, close, descriptor, replay, load, withdrawal, or idle waiting for the arm state to
+       clear)
+   * - link
+     - a tick finds the link unlocked outside ``ARMED``, an armed tick gets no ``ack`` within 2,048
+       cycles, or a captured window fails as listed under "Capture and the arm handshake"
+   * - format
+     - a tick while the schedule is invalid: format 2 or 3, window length 0 or above 92,160
+       frames, second pass outside the window, start subframe above 9 or period above 16
+   * - reset
+     - the core crossing goes down between descriptor and end of replay, or the host domain resets
+       during a load
+
+Two link drops can fall in one cycle, and both are counted. The running total of all four causes
+(modulo 2^16) travels in every descriptor as ``drop_count``, and ``drops`` is set when any occasion
+was dropped since the previous descriptor.
+
+Sequencer
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Accepted inputs and next state
+   * - ``INIT`` (0)
+     - both controllers initialized: ``IDLE``
+   * - ``IDLE`` (1)
+     - valid load request and channels idle: ``LOAD``. Invalid load: refuse. Schedule enabled and
+       valid, copy valid, channels idle, arm state ``00``: latch the schedule, raise ``arm_req``,
+       ``ARMED``
+   * - ``ARMED`` (2)
+     - ``ack``: lower ``arm_req``, ``CAPTURE``. Load request, schedule write, enable cleared or armed
+       tick timed out: lower ``arm_req``, ``WITHDRAW``
+   * - ``WITHDRAW`` (3)
+     - ``ack``: ``CAPTURE``. ``seen`` low: ``IDLE``
+   * - ``CAPTURE`` (4)
+     - both expanders ended: flush, ``CLOSE``. Either failed: link drop, ``IDLE``
+   * - ``CLOSE`` (5)
+     - both fill sides idle: ``DESC``
+   * - ``DESC`` (6)
+     - descriptor accepted: ``DESC_WAIT``. Core crossing down: reset drop, ``IDLE``
+   * - ``DESC_WAIT`` (7)
+     - ``desc_taken``: pass 0, ``REPLAY``. Core crossing down: reset drop, ``IDLE``
+   * - ``REPLAY`` (8)
+     - both lanes done: pass 1 if pass 0 and ``p2_len`` is not 0, else ``WIN_COUNT`` and ``IDLE``.
+       Core crossing down: reset drop, ``IDLE``
+   * - ``LOAD`` (9)
+     - all words routed: flush, clear the request, ``LOAD_CLOSE``. Request cleared: ``IDLE``. Host
+       crossing down: reset drop, ``IDLE``
+   * - ``LOAD_CLOSE`` (10)
+     - both fill sides idle: ``DESC``
+
+The occasion tick is accepted in every state and counted as in the table of drops. Inputs that a
+state does not list are ignored.
+
+Registers (target 2, ``clk_mem``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access is acknowledged one cycle after ``rb_req``. A schedule write (0x001 to 0x00A) while
+armed withdraws the arm, and any schedule write takes effect at the next arm. A counter write in the
+cycle of a counted event leaves the counter at 1. A host write to ``LOAD_CTRL`` in the cycle where
+the sequencer clears the request wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``BR_STATUS``
+     - RO
+     - 0
+     - [3:0] sequencer state (numbers above), [4] both SDRAMs initialized, [5] timing copy
+       valid, [6] link locked, [7] ``arm_req``, [8] replay crossings up, [9] load crossing up
+   * - 0x001
+     - ``SCHED_CTRL``
+     - RW
+     - 0
+     - [0] enable, [2:1] format, [3] H bank, [7:4] start subframe, [10:8] log2 of the SFN period
+       (0 to 4), [15:12] SFN offset
+   * - 0x002
+     - ``SCHED_BAND``
+     - RW
+     - 0
+     - [10:0] band start bin, two's complement
+   * - 0x004, 0x008
+     - ``WIN_LEN_F0``, ``WIN_LEN_F1``
+     - RW
+     - 30,720, 92,160
+     - [16:0] window length in frames for formats 0 and 1
+   * - 0x005, 0x009
+     - ``P2_START_F0``, ``P2_START_F1``
+     - RW
+     - 0
+     - [16:0] first frame of the second pass
+   * - 0x006, 0x00A
+     - ``P2_LEN_F0``, ``P2_LEN_F1``
+     - RW
+     - 0
+     - [16:0] frames in the second pass, 0 for none
+   * - 0x010
+     - ``OCC_COUNT``
+     - RO
+     - 0
+     - occasion ticks seen
+   * - 0x011
+     - ``WIN_COUNT``
+     - RO, write clears
+     - 0
+     - windows replayed to the end
+   * - 0x012 to 0x015
+     - ``DROP_BUSY``, ``DROP_LINK``, ``DROP_FORMAT``, ``DROP_RESET``
+     - RO, write clears
+     - 0
+     - drops per cause
+   * - 0x018
+     - ``LOAD_CTRL``
+     - RW
+     - 0
+     - [0] request (write 1 to start, 0 to cancel, cleared at the end), [1] refused (RO, cleared by
+       the next write)
+   * - 0x019
+     - ``LOAD_LEN``
+     - RW
+     - 0
+     - [16:0] file length in frames
+   * - 0x01C
+     - ``TIMING``
+     - RO
+     - 0
+     - [18:0] ``copy_fpos``, [28:19] ``copy_sfn``
+   * - 0x01D
+     - ``ARM_OCC``
+     - RO
+     - 0
+     - occasion number of the current or last arm
+
+The default second pass lengths are 0, so the host must write ``P2_START`` and ``P2_LEN`` of the
+chosen window lists (see "Window lists and replay passes").
+
+SDRAM I/O
+~~~~~~~~~
+
+``sdram_io`` registers CKE, command, bank, address and DQM in OFS1P3BX cells on ``clk_mem`` and DQ
+in IFS1P3BX cells on ``clk_mem_rd``. The SDRAM clock leaves through an ODDRX1F with ``D0 = 0``,
+``D1 = 1``, so the chip samples every command in the middle of its cycle. An ECP5 I/O cell takes
+one clock, so the DQ output and output-enable registers are fabric flip-flops placed next to their
+pads.
+
+The read data is a synchronous crossing from ``clk_mem_rd`` to ``clk_mem``, received on the
+``clk_mem`` edge that follows the capture edge. Its routed setup and hold must fit in the phase
+gap (6.5 ns for setup at a 1.6 ns phase). The budget below uses the assumed SDRAM figures above and
+these assumed board and device figures: 4.5 ns from a ``clk_mem`` edge to the pad for every I/O
+register and the ODDRX1F, 0.5 ns flight each way, 0.5 ns skew between output pins and 0.3 ns between
+traces. Times run from the ``clk_mem`` edge that launches a command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - command at the chip
+     - 5.0 ns
+   * - chip clock edge that takes it
+     - 4.07 + 5.0 = 9.07 ns
+   * - command setup and hold at the chip
+     - 4.07 - 0.8 = 3.27 ns each, against tIS 1.5 ns and tIH 0.8 ns
+   * - read word valid at the FPGA pin
+     - from 9.07 + 2 x 8.138 + 6.0 + 0.5 = 31.85 ns to 9.07 + 3 x 8.138 + 2.5 + 0.5 = 36.48 ns
+   * - centre of the 4.63 ns window
+     - 34.17 ns, 4 cycles plus 1.61 ns
+   * - ``clk_mem_rd`` phase
+     - 1.6 ns (71 degrees), 2.3 ns margin either side before input setup, hold and jitter
+   * - retiming into ``clk_mem``
+     - 8.138 - 1.6 = 6.5 ns
+
+The controller sees read data ``RD_LAT`` = 6 cycles after it registers READ. The nearest PLL setting
+at a 737.28 MHz VCO is one VCO period plus two eighths, 1.70 ns (``MEM_RD_PHASE`` = 10 in
+``clock_plan``). Write data leaves from fabric flip-flops, so with a route of up to 1.5 ns the setup
+at the chip is 4.07 - 0.8 - 1.5 = 1.77 ns against tIS 1.5 ns. nextpnr-ecp5 does not time that path.
+
+Occasions and windows
+---------------------
+
+Schedule
+~~~~~~~~
+
+The host writes the schedule into the shadow registers of target 2: enable, format, H bank, start
+subframe, SFN period (1 to 16 radio frames) and offset, band start, and per format the window length
+and the second pass range. The sequencer latches it at arm, and the window carries it in its
+descriptor through replay, combine, correction and the grid header. A write therefore does not change
+a window in flight. The core takes the window lists, weights, ``H``, row classes and ``SH`` from the
+table bank named by the descriptor's ``h_bank``.
+
+The capture starts at frame position ``start_subframe x 30,720``. Long preamble formats 0 and 1 are
+served. Formats 2 and 3 are counted as format drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Window
+     - Sequence in the capture (samples)
+     - Windows, pass 0 + pass 1
+     - Second pass (frames)
+   * - 0
+     - 30,720 frames, 1 ms
+     - ``[3168, 27744)``, one sequence of 24,576
+     - 12 + 11
+     - ``p2_start`` 3,448, ``p2_len`` 23,984
+   * - 1
+     - 92,160 frames, 3 ms
+     - ``[21024, 70176)``, two sequences
+     - 23 + 23
+     - ``p2_start`` 21,000, ``p2_len`` 50,320
+
+Symbol timing
+~~~~~~~~~~~~~
+
+A PUSCH slot is 15,360 samples: a 160-sample prefix and six 144-sample prefixes, each followed by
+2,048 useful samples. The useful part of symbol ``s`` of a slot starts at 160 for ``s = 0`` and at
+``2352 + 2192 (s - 1)`` otherwise, and the second slot adds 15,360. The core transforms every
+symbol that overlaps the sequence, starting at those offsets in the capture. ``t_w`` of a window is
+its start minus the sequence start, modulo 24,576.
+
+The boundary symbols are those that straddle an end of the sequence.
+
+* Format 0: symbol 1 starts 816 samples before the sequence and symbol 12 ends 784 samples after
+  it. Their masks ``[lo, hi)`` cut the samples outside the sequence.
+* Format 1: the sequence starts 1,120 samples into the first symbol (start 19,904) and ends
+  48 samples before the end of the last (start 68,176). An extra second-pass window at 69,272 takes
+  the fall of the crossfade into the masked region, because a 48-sample fall would raise the error
+  from -46.4 to -36.8 dB.
+
+Window lists and replay passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window sequencer keeps no sample store, so a replayed sample can be fed to one window only. The
+prefix windows overlap the symbol windows, so they are taken from the second replay pass. Each list
+entry gives pass, start frame, mask ``[lo, hi)``, window class and ``t_w`` (the interface and the
+core registers give the packing). Every list must obey these rules:
+
+* entries of pass 0 come first, then those of pass 1,
+* within a pass, starts increase and windows do not overlap (``start[i+1] >= start[i] + 2048``),
+* windows that overlap a pass 0 window are in pass 1, inside ``[p2_start, p2_start + p2_len)``.
+
+A window whose start has already passed when it falls due sets ``list_error`` and drops the
+occasion. Pass 1 windows start ``cp/2 + 1024`` samples before the useful part of the symbol after
+the prefix, which centres them on the prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Pass 0 starts (class)
+     - Pass 1 starts (class)
+   * - 0
+     - 2352 (0), 4544 to 11120 every 2192 (1), 13312 (2), 15520 (4), 17712 to 24288 every 2192 (1),
+       26480 (5)
+     - 3448 to 12216 every 2192 (1), 14416 (3), 16616 to 25384 every 2192 (1)
+   * - 1
+     - 19904 (6), 22096 to 26480 (1), 28672 (2), 30880 (4), 33072 to 41840 (1), 44032 (2), 46240 (4),
+       48432 to 57200 (1), 59392 (2), 61600 (4), 63792 to 68176 (1), all every 2192
+     - 21000 to 27576 (1), 29776 (3), 31976 to 42936 (1), 45136 (3), 47336 to 58296 (1),
+       60496 (3), 62696 to 67080 (1), all every 2192, then 69272 (7)
+
+The generator ``python3 -m model.algorithm.generate`` writes the lists into
+``rtl/core/tables/windows_format0.hex`` and ``windows_format1.hex``.
+
+Core
+----
+
+Window sequencer
+~~~~~~~~~~~~~~~~
+
+A descriptor is taken only when both lane sequencers are idle, and both take it on the same cycle.
+Each selects the list of ``{h_bank, format[0]}`` with its count from ``WL_COUNT`` and walks it while
+it consumes the replay passes. A window whose start frame arrives is fed to the FFT lane as 4,096
+words (antenna 0 first), with samples outside ``[lo, hi)`` replaced by zero. A window starts only
+when both bin buffers of the lane have a free slot, and the replay stream is held until then. The
+window info goes to the combine on the cycle after the last input word, with ``first_of_grid`` and
+``last_of_grid`` marking the ends of the grid. The occasion ends at ``eow`` of its last pass, and a
+grid record goes to the correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - list done at the last ``eow``
+     - grid record, the grid leaves
+   * - ``eow`` inside a window
+     - the window is completed with zero words and closes the grid, which is dropped
+   * - ``eow`` with a window of that pass still due, or the last ``eow`` with windows left
+     - one empty window (4,096 zero words) closes the grid, which is dropped
+   * - ``sow`` inside a pass, or a pass 0 ``sow`` while pass 1 is awaited
+     - as above, and the ``sow`` word waits for the next descriptor
+   * - ``cut`` of the lane
+     - as above
+   * - a word whose ``ant`` breaks the alternation
+     - ``list_error``, the occasion is dropped and the word discarded
+   * - no window fed before the occasion ends
+     - grid record without grid, nothing reaches the combine
+   * - words while idle
+     - discarded, except a pass 0 ``sow``, which waits for a descriptor
+
+A dropped grid is still handed over by the combine. The correction frees the bank without output,
+counts ``OCC_DROPPED`` and sets flag bit 2 in the next grid of that lane. Closing a grid costs at
+most 4,096 cycles, so the combine needs no abort path.
+
+FFT lane
+~~~~~~~~
+
+Each lane is a radix-2^2 single-path delay feedback pipeline of eleven butterfly stages and five
+twiddle multipliers, bit-exact with ``prach_model.fft.fft_lane``. The two antennas are
+interleaved one word per cycle, so every delay line holds both and is twice the single-antenna
+length. The lines add up to 4,094 words, 4,032 in six ``prach_sram_dp`` rings and 62 in registers.
+A ring reads the head and writes the new tail into the same word three cycles later, and that word
+is read again only ``D`` (at least 64) shifts later, so the memories run with ``READ_OLD = 0``. A
+twiddle multiplier has latency 5 with every step registered.
+
+With continuous input a word leaves 4,149 cycles after it enters. A stage whose input stops at a
+period boundary shifts its bottoms out by itself, so the last window of a pass leaves in full with
+no further input. The stages frame windows by counting words, so the sequencer must deliver every
+window in full. A window of another length misaligns the lane until the next core reset. The tag
+queue holds four tags and at most three windows are in flight.
+
+Bin buffer
+~~~~~~~~~~
+
+One bin buffer per antenna keeps ``NB`` = 96 bins from ``band_start - BM`` (``BM`` = 12) of every
+transformed window, written in bit-reversed order at their offset in a slot and read in bin order.
+It is a ring of four slots of 128 words. A slot is claimed when the sequencer starts a window,
+filled by the FFT output, started by the combine and released once the combine's last bin read has
+returned. It is owned by the FFT output from claim to fill and by the combine from start to release,
+not by both. The last bin is written one cycle after the slot closes and the combine reads three
+cycles after its start at the earliest. A read does not meet that write.
+
+Rotate and combine
+~~~~~~~~~~~~~~~~~~
+
+For every window the combine issues ``KA`` = 902 accumulator tones, each with ``J`` = 4 taps on
+consecutive cycles. Tone 0 has ``k_abs = 12 band_start + 7 - UM`` with ``UM`` = 32. Counters step
+the residue ``k_abs mod 12``, the tap bin, the weight address and the phase, which adds ``t_w`` modulo
+24,576 at every tone. The start phase ``k_abs t_w mod 24576`` is formed one bit per cycle in 15
+cycles while the previous window runs. The coefficient ``c = P C`` does not depend on the antenna.
+It is formed once (4 MULT18X18D), and each antenna has a product of its own (4 each), 12 per
+combine.
+
+The updates pass through ten stages with no stall after S0. The recurrence is the accumulator
+read-modify-write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - issue counters
+   * - S1, S2
+     - weight and phasor reads
+   * - S3
+     - ``P`` and ``C`` registered, bin read in both bin buffers
+   * - S4, S5
+     - ``P C`` products, then ``c`` rounded and saturated, bins registered
+   * - S6
+     - ``c X`` products, accumulator read, key compare with S7 and S8
+   * - S7
+     - product rounded, addend chosen, add
+   * - S8
+     - sum registered and written back
+   * - S9
+     - sum held one more cycle, grid hand-over on the last update
+
+The addend at S7 is chosen in this order: zero for tap 0 of every tone in the first window of a
+grid (no clear pass), the S8 sum when the update one ahead has the same key ``{bank, tone}``, the S9
+sum when the update two ahead has it, else the SRAM word. An update three or more cycles behind
+reads the written word from the SRAM. Where a forward applies the S6 read is not made, because a
+block RAM read of the word being written returns no defined data. In normal traffic the taps of a
+tone use the S8 forward, and a weight write (which holds the issue for one cycle) spreads them onto
+the S9 forward and the SRAM path.
+
+Each antenna has two accumulator banks of ``KA`` words ``{re[31:0], im[31:0]}`` that alternate
+between grids. A ``first_of_grid`` window starts only if the other bank is free. The last window of a
+grid hands its bank to the correction with ``grid_ready``, and the correction frees it when done.
+The correction reads the bank port in any cycle the combine does not.
+
+The phasor ROM holds entries 0 to 3,071 of ``round(2^16 exp(-j 2 pi p / 24576))`` in two ROMs of
+2,048 and 1,024 words. Entry 3,072 (45 degrees) is a constant, because a 3,073rd word would cost a
+further block. Every other phase is rebuilt by folding and turning by ``-j``.
+
+ICI correction
+~~~~~~~~~~~~~~
+
+The correction takes the grid records in order and works on the held bank in three steps:
+
+#. Exponent pass. The ``KA`` words of both antennas are read once and ``e`` of each antenna is
+   found from the redundant sign bits.
+#. Tone loop, antenna 0 then 1. Tone ``k`` takes ``G = W/4`` = 16 cycles of four complex MACs
+   (16 MULT18X18D). The ``W`` = 64 mantissas of a tone sit in a ring that turns by four taps per
+   cycle and by five on the last cycle of a tone, when the next mantissa enters. ``W`` extra tones
+   fill the ring before tone 0.
+#. Output. The 839 tones go into a grid buffer, so the exponent and the saturation flag are in the
+   header before the first tone leaves.
+
+``H`` is held in four memories (one per tap modulo 4) of two banks of 16 row classes, so one read
+gives four taps. The two lanes share the grid stream. A lane keeps it for a whole antenna grid, the
+order of the lanes is free and each lane sends antenna ``2l`` before ``2l + 1``.
+
+Table banks
+~~~~~~~~~~~
+
+The window lists, combine weights, ``H``, row classes, ``SH`` and list counts are held in two banks.
+An occasion holds the bank of its descriptor from the cycle the descriptor is taken until both
+corrections have finished, and the combine reports the weight banks that a window still reads. A
+table word, ``SH`` or count written to a bank in use is refused: the table keeps its contents, the
+port address still moves on and ``CORE_ERRORS[0]`` is set. A write in the cycle a descriptor for
+that bank is taken is refused too. An ``H`` row or a row class from 16 to 31 is refused in every
+bank, because the correction holds only 16 rows per bank and an aliased write would overwrite a row
+in use.
+
+Registers (target 3, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access is acknowledged three cycles after ``rb_req``. Table ports take a word address and move on
+by one word with every access, read or written. A 36-bit or 64-bit table word is written low word
+first and stored when its high word arrives. The weight and ``H`` ports count over the rows of their
+table, so a linear stream from a row start fills whole rows although a row (``12 J`` = 48 or
+``W`` = 64 words) need not be a power of two. Only the window list reads back through its port. The
+window list store has one read port, shared in the order register read, lane 0, lane 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CORE_STATUS``
+     - RO
+     - 0
+     - [1:0] banks in use, [3:2] sequencers busy, [5:4] corrections busy
+   * - 0x001
+     - ``ACTIVE_BANK``
+     - RW
+     - 0
+     - [0] bank offered to the schedule, not used inside the core
+   * - 0x002
+     - ``CORE_ERRORS``
+     - RW1C
+     - 0
+     - sticky: [0] write refused, [1], [2] list error lane 0, 1, [3], [4] combine error lane 0, 1,
+       [5] bin buffer error
+   * - 0x003
+     - ``WINDOWS_DONE``
+     - RO
+     - 0
+     - windows fed, both lanes
+   * - 0x004
+     - ``GRIDS_DONE``
+     - RO
+     - 0
+     - lane grids sent, one per lane and occasion
+   * - 0x005
+     - ``OCC_DROPPED``
+     - RO
+     - 0
+     - occasions dropped in the core, one per lane
+   * - 0x006
+     - ``EXPONENTS``
+     - RO
+     - 0
+     - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
+   * - 0x010
+     - ``WL_ADDR``
+     - RW
+     - 0
+     - [8:0] ``{bank, format, entry[5:0], half}``
+   * - 0x011
+     - ``WL_DATA``
+     - RW
+     - 0
+     - window list port: [60] pass, [59:43] start, [42:31] ``lo``, [30:19] ``hi``, [18:15] class,
+       [14:0] ``t_w``
+   * - 0x012
+     - ``WT_ADDR``
+     - RW
+     - 0
+     - [12:0] ``{bank, 0, class[3:0], residue x J + tap [5:0], half}``
+   * - 0x013
+     - ``WT_DATA``
+     - WO
+     - 0
+     - combine weight port, ``{re[17:0], im[17:0]}``
+   * - 0x014
+     - ``H_ADDR``
+     - RW
+     - 0
+     - [12:0] ``{bank, row[4:0], tap[5:0], half}``
+   * - 0x015
+     - ``H_DATA``
+     - WO
+     - 0
+     - correction coefficient port, ``{re[17:0], im[17:0]}``
+   * - 0x016
+     - ``RC_ADDR``
+     - RW
+     - 0
+     - [10:0] ``{bank, tone[9:0]}``
+   * - 0x017
+     - ``RC_DATA``
+     - WO
+     - 0
+     - [4:0] row class of a tone
+   * - 0x018, 0x019
+     - ``SH0``, ``SH1``
+     - RW
+     - 16
+     - [5:0] correction shift of bank 0 and 1
+   * - 0x020 to 0x023
+     - ``WL_COUNT``
+     - RW
+     - 0
+     - [6:0] entries of the list ``{bank, format}``, 0x020 for bank 0 format 0
+
+The chosen structure needs ``SH`` = 18, not the reset value. The register script of the model
+writes it with the tables.
+
+Generic memories
+~~~~~~~~~~~~~~~~
+
+The core instantiates only ``prach_sram_dp`` (simple dual port, read registered one cycle after
+``re``, old data on a read of the word being written unless ``READ_OLD`` = 0), ``prach_sram_sp``,
+``prach_rom`` (loaded with ``$readmemh``) and ``prach_clock_gate``. ``rtl/core/lib`` holds their
+behavioural models and ``rtl/fpga/lib`` the FPGA versions, which Yosys maps to DP16KD and PDPW16KD.
+The FPGA clock gate passes the clock open, so every register behind a gate also uses its enable. A
+block RAM gives no defined word when one port reads the address the other writes, so Yosys adds a
+write delay and bypass for ``READ_OLD`` = 1. A user that never reads the word it writes sets
+``READ_OLD`` = 0, and the simulation model then prints an ``ERROR`` line for such a read.
+
+Combine and correction algorithm
+--------------------------------
+
+The grid target for absolute tone ``k`` is the direct transform
+``D[k] = sum over n < R N of x[n] exp(-j 2 pi k n / N)`` with ``N`` = 24,576 and ``R`` sequence
+repeats (format 1 gives one grid, the sum of its two sequences). The plan's structure (two nearest
+bins per tone and a 64-tap band) reaches only -9.6 dB in format 0 and -17.0 dB in format 1. Two
+effects cause this. The rectangular symbol windows leak with ``1/d`` tails, and the 2,192-sample
+symbol spacing couples tones about 11.2 apart. In format 0 the prefixes also leave 1,600 of the
+24,576 sequence samples outside every symbol window, and 44 directions of the 839-tone signal then
+keep under a tenth of their energy inside the windows, so no banded correction recovers them.
+
+We therefore cover the sequence with overlapping windows whose weights form a partition of unity.
+Window ``w`` starts at ``t_w`` with weight ``q_w(m)``. If the weights sum to one over the sequence
+and ``X_w`` is the FFT of the masked window input,
+
+``D[k] = sum over w of exp(-j 2 pi k t_w / N) sum over b of X_w[b] Q_w(k/12 - b)``,
+``Q_w(v) = (1/L) sum over m < L of q_w(m) exp(-j 2 pi v m / L)``, ``L`` = 2,048.
+
+The sum over ``b`` is exact over all 2,048 bins. For a smooth ``q`` the kernel ``Q`` falls off fast,
+so the combine keeps the 4 bins ``b = floor(k/12) - 1 + j`` with weights
+``C[class][r][j] = Q_class(r/12 + 1 - j)``, ``r = k mod 12``. Neighbouring windows cross over
+``T`` samples with ``f(t) = sin^2(pi t / 2)`` rising and ``1 - f`` falling. Between a symbol and its
+prefix window ``T = 1024 - cp/2`` (952 or 944). The sequence edges are applied by the mask, never
+by ``q``, so a weight may take any value where its input is masked. The eight window classes differ
+only in rise and fall length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rise, fall
+     - Used for
+   * - 0
+     - 816, 952
+     - format 0, symbol 1
+   * - 1
+     - 952, 952
+     - symbols and prefix windows between 144-sample prefixes
+   * - 2
+     - 952, 944
+     - last symbol of a slot
+   * - 3
+     - 944, 944
+     - prefix window on a 160-sample prefix
+   * - 4
+     - 944, 952
+     - first symbol of a slot
+   * - 5
+     - 952, 784
+     - format 0, symbol 12
+   * - 6
+     - 1096, 952
+     - format 1, first symbol
+   * - 7
+     - 952, 1096
+     - format 1, end window
+
+Four taps leave about -28 dB (format 0) and -37 dB (format 1). The remainder couples tones about
+22.4 apart, because the windows repeat every 1,096 samples (24,576 / 1,096 = 22.4). A 64-tap band
+covers that first order. ``H`` is fitted by least squares per row class ``(7 + k) mod 12`` over white
+input on the 839 tones, one table per format (one shared table reaches only -32 dB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``J``
+     - 4
+     - ``KA J`` must stay below the 4,384 cycles of a symbol
+   * - ``W``
+     - 64
+     - the largest band the correction unit holds
+   * - ``UM``
+     - 32
+     - ``W/2``, so the first tone has all its taps
+   * - ``KA``
+     - 902
+     - ``839 + W - 1``, so the last tone has all its taps
+   * - ``NB``, ``BM``
+     - 96, 12
+     - the taps read bins ``band_start - 4`` to ``band_start + 75``, 8 spare each side
+   * - row classes
+     - 12 of the 16 held
+     - ``(7 + k) mod 12``
+   * - ``C``
+     - 8 classes x 12 x 4, value ``C / 2^16``
+     - one class list for both formats
+   * - ``H``
+     - 12 x 64 per format, value ``H / 2^16``
+     - largest component 65,535
+   * - ``SH``
+     - 18
+     - the grid is ``m/4``, so an 18-bit mantissa fits 16 bits
+
+We measured three structures on 24 test preambles per format (ZC roots 1, 22, 129, 300, 500 and
+837 with cyclic shifts, band starts 100, -36, 1000 and -600, delays 0, 1, 37, 1111, CP/2 and CP),
+in ideal arithmetic and in the interface arithmetic at -12 and -30 dBFS. The table gives the worst
+preamble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Format 0
+     - Format 1
+     - Fits
+   * - symbol windows, ``J`` = 2, ``W`` = 64 (plan)
+     - -9.6 dB
+     - -17.0 dB
+     - yes
+   * - masked symbol windows, ``J`` = 4 joint fit, ``W`` = 256
+     - -11.4 dB
+     - -29.0 dB
+     - no, 12 EBR
+   * - crossfade windows, ``J`` = 4, ``W`` = 64 (chosen)
+     - -41.5 dB
+     - -46.2 dB
+     - yes
+   * - crossfade windows, ``W`` = 96
+     - -47.2 dB
+     - -52.0 dB
+     - no, the correction holds 64 taps
+
+Because the mask removes the samples outside the sequence, the error of the chosen structure
+changes by under 0.3 dB with the delay. The tones halfway between bins (``k mod 12`` near 6) are
+the worst, at -40.9 dB in format 0 and -44.3 dB in format 1. Through the bit-exact model the full
+cases give -41.7 to -42.0 dB (``f0_full``) and -46.3 to -46.4 dB (``f1_full``) on the four
+antennas.
+
+The target is met from 0 dBFS down to -50 dBFS (-37.3 dB in format 0) and missed below. At -60 dBFS
+format 0 reaches -28.9 dB and format 1 -32.2 dB, while the float pipeline stays at -41.8 dB on the
+same samples. The loss is the rounding of the FFT lane and of the combine products with the block
+exponent at 0, not the structure. Noise, frequency offset and signals outside the band were not run,
+and ``H`` is fitted to a white spectrum on the 839 tones only.
+
+Numeric formats
+---------------
+
+The bit-level arithmetic is in Interfaces, "Core numeric formats". The scale follows
+from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - input sample
+     - 16-bit two's complement I and Q, sign-extended to 18 bits
+   * - FFT lane
+     - 18-bit datapath, halving with rounding on stages 2 to 10, gain 1/512. Twiddles 18 bits,
+       ``round(2^16 cos)``
+   * - bin width, tone spacing
+     - 15 kHz, 1.25 kHz (12 tones per bin)
+   * - phasor, weight ``C``, coefficient ``c``, ``H``
+     - 18-bit complex, value ``/ 2^16``
+   * - product into the accumulator
+     - ``(c X + 2^13) >>> 14`` per component
+   * - accumulator
+     - 32-bit two's complement per component, the direct transform divided by 128
+   * - block exponent ``e``
+     - 0 to 14 per antenna and grid, mantissa ``acc >>> e`` in 18 bits
+   * - tone sum
+     - 44 bits
+   * - grid
+     - ``sat16((s + 2^(SH-1)) >>> SH)`` per component
+   * - grid scale
+     - grid value x ``2^E`` is the direct 24,576-point transform in input LSBs, ``E = e + SH - 9``
+
+The accumulator scale is the lane gain 1/512 times the product scale ``2^16 / 2^14``, that is 1/128.
+A full-scale sinusoid over both format 1 sequences gives at most ``49,152 x 2^15 x sqrt(2) / 128``,
+about ``2^24``, per component, so 32 bits leave room for the weights' overshoot. An exponent range of
+0 to 14 with an 18-bit mantissa spans all 32 bits. In the tone sum a mantissa and a coefficient are
+at most ``2^17``, a complex product component stays below ``2^35`` and 64 taps below ``2^41``. With
+``SH`` = 18 and a main tap near ``2^16`` the grid is about a quarter of the mantissa, so
+``E = e + 9``.
+
+Grid output
+-----------
+
+The grid stream enters ``eth_grid_in`` in ``clk_core``. Tones go into a 1,024-word ``async_fifo``
+and the header fields into a four-entry header FIFO, written with the last tone. A header on the
+Ethernet side therefore means the whole grid is already in the tone FIFO, and a frame never runs
+dry. The FIFO holds one grid (839 tones) and 185 tones of the next, and the core waits on
+``grid_ready`` beyond that.
+
+Each antenna grid leaves as three UDP/IPv4 frames of 280, 280 and 279 tones, in the format of the
+Interfaces, "Grid output". The header carries the block exponent ``E``, so the absolute
+grid is rebuilt from the packets alone. A frame of ``n`` tones is ``78 + 4 n`` bytes from the
+destination address to the FCS. With preamble, SFD and a 12-byte gap a grid takes 3,650 byte times,
+29.2 us at 1 Gb/s, and the four grids of an occasion take 117 us.
+
+* The IPv4 checksum is summed under the preamble. Addresses and ports are taken at the start of
+  each frame, so a write between two frames of a grid applies from the next frame.
+* ``ETH_CTRL.enable`` is taken when a grid's header is read. While it is 0 every grid is read and
+  discarded (``ETH_TX_DROPPED``).
+* If the grid crossing is reset during a frame, the rest of the frame is sent as zero tones with the
+  FCS inverted for receivers to drop it, and the rest of the grid is abandoned (``ETH_TX_CUT``).
+
+RGMII transmit uses ODDRX1F cells on ``clk_eth_tx`` for TXD and TX_CTL and one on ``clk_eth_tx90``
+for TXC, which places each TXC edge 2 ns into its nibble. The receive side takes RXD and RX_CTL in
+IDDRX1F cells on ``eth_rxc``, checks preamble, SFD and the CRC residue, and counts a frame of at
+least 64 bytes with a good FCS and no RX_ER as good, any other as bad. The MDIO master sends
+Clause 22 frames at ``clk_eth_tx`` / 64 (1.95 MHz).
+
+Registers (target 4, ``clk_eth_tx``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes are acknowledged on the next cycle and reads on the third. An MDIO command written while one
+runs is ignored, so the host polls ``ETH_MDIO_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ETH_CTRL``
+     - RW
+     - 0
+     - [0] enable
+   * - 0x001
+     - ``ETH_STATUS``
+     - RO
+     - 0
+     - [0] grid in progress, [1] grid crossing up, [2] receive crossing up, [3] MDIO busy
+   * - 0x002
+     - ``ETH_DST_MAC_HI``
+     - RW
+     - 0x0200
+     - [15:0] destination address bytes 0 and 1
+   * - 0x003
+     - ``ETH_DST_MAC_LO``
+     - RW
+     - 0x00000002
+     - destination address bytes 2 to 5
+   * - 0x004
+     - ``ETH_SRC_MAC_HI``
+     - RW
+     - 0x0200
+     - [15:0] source address bytes 0 and 1
+   * - 0x005
+     - ``ETH_SRC_MAC_LO``
+     - RW
+     - 0x00000001
+     - source address bytes 2 to 5
+   * - 0x006
+     - ``ETH_SRC_IP``
+     - RW
+     - 0xC0A8010A
+     - source IPv4 address (192.168.1.10)
+   * - 0x007
+     - ``ETH_DST_IP``
+     - RW
+     - 0xC0A80101
+     - destination IPv4 address (192.168.1.1)
+   * - 0x008
+     - ``ETH_PORTS``
+     - RW
+     - 0xC350C350
+     - [31:16] source port, [15:0] destination port
+   * - 0x009
+     - ``ETH_TX_FRAMES``
+     - RO
+     - 0
+     - frames sent
+   * - 0x00A
+     - ``ETH_TX_GRIDS``
+     - RO
+     - 0
+     - grids sent whole
+   * - 0x00B
+     - ``ETH_TX_DROPPED``
+     - RO
+     - 0
+     - grids discarded while disabled
+   * - 0x00C
+     - ``ETH_TX_CUT``
+     - RO
+     - 0
+     - grids abandoned by a reset of the grid crossing
+   * - 0x00D
+     - ``ETH_RX_GOOD``
+     - RO
+     - 0
+     - frames received good
+   * - 0x00E
+     - ``ETH_RX_BAD``
+     - RO
+     - 0
+     - frames received with a bad FCS, RX_ER, no SFD or under 64 bytes
+   * - 0x010
+     - ``ETH_MDIO_CMD``
+     - RW
+     - 0
+     - [29:28] operation (1 write, 2 read), [25:21] PHY, [20:16] register, [15:0] write data.
+       A write starts the transaction
+   * - 0x011
+     - ``ETH_MDIO_STATUS``
+     - RO
+     - 0
+     - [31] busy, [15:0] data of the last read
+
+Host bridge
+-----------
+
+The host bridge runs in ``clk_host`` and serves the command protocol of Interfaces,
+"Host protocol", one command at a time. It follows the FT232H 245 synchronous FIFO mode.
+``clk_host`` is in phase with ``usb_clkout``, and every pin is registered on its rising edge.
+
+* Reading takes a byte on every cycle. An eight-byte buffer keeps reading only while four entries
+  are free, because two bytes can still arrive after ``usb_rd_n`` rises.
+* Writing turns the bus round for one cycle and offers each byte for one cycle, again if
+  ``usb_txe_n`` was high, so a byte leaves every two cycles (30 MB/s).
+* Bytes to send win over bytes to receive, because a response must not wait behind a host that keeps
+  sending.
+
+An address is unmapped (status 2) when bits 31:28 are above 5 or bits 27:16 or 1:0 are not zero.
+Unmapped words inside a target answer zero with status 0. A block access repeats the address of a
+data port (``0x2000_F000``, the four core table ports and ``TRC_DATA``) and increments any other. A
+block write that fails goes on reading its words but writes none, and its status is the first
+failure. A block read sends its status with the first word, and a later failure sends that word and
+the rest as zero and counts the failure, so the host reads ``HOST_TIMEOUTS``, ``HOST_REFUSED`` and
+``HOST_FAIL_ADDR`` after a long block read.
+
+Each of targets 1 to 5 has one ``host_xing``. The host side holds the request word and raises a
+request level. The target side sees it through two flops, issues ``rb_req``, keeps ``rb_rdata`` at
+``rb_ack`` and raises an acknowledge level, which the host side takes before lowering the request.
+
+* A target whose crossing is in reset answers at once with status 1, and so does one that enters
+  reset during the access.
+* The time-out is 200 host cycles. The access then ends with status 1 while the crossing finishes
+  handshake, and a later access to that target waits for the crossing to be idle. A late
+  acknowledge is therefore not taken for a newer request.
+* The response to an access on a lost link clock is therefore bounded and is formed in the host
+  domain. The status byte leaves at most 225 host cycles after the last command byte (seen in the
+  unit testbench with ``usb_txe_n`` high on a sixth of the cycles), against the 256 of the
+  interface.
+* The slowest healthy access, to the core, takes about 28 host cycles.
+
+Registers (target 0, ``clk_host``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access is acknowledged on the cycle after ``rb_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``HOST_ID``
+     - RO
+     - 0x50524143
+     - identity
+   * - 0x001
+     - ``HOST_VERSION``
+     - RO
+     - 0x00010000
+     - version 1.0
+   * - 0x002
+     - ``TOP_RESET``
+     - RW
+     - 0
+     - [0] link, [1] memory, [2] core, [3] Ethernet TX, [4] Ethernet RX. A 1 holds that domain in
+       reset
+   * - 0x003
+     - ``HOST_CLOCKS``
+     - RO
+     - 0
+     - [0] system PLL lock, [1] Ethernet PLL lock, [2] link clock present, [12:8] targets 1 to 5
+       ready
+   * - 0x004
+     - ``HOST_SCRATCH``
+     - RW
+     - 0
+     - scratch word
+   * - 0x005
+     - ``HOST_TIMEOUTS``
+     - RO
+     - 0
+     - accesses ended by the time-out
+   * - 0x006
+     - ``HOST_REFUSED``
+     - RO
+     - 0
+     - accesses ended because the target was not ready
+   * - 0x007
+     - ``HOST_FAIL_ADDR``
+     - RO
+     - 0
+     - address of the last access counted in the two registers above
+   * - 0x008
+     - ``HOST_DROPS``
+     - RO
+     - 0
+     - drop counter of the memory domain, Gray-coded across and decoded here
+
+Trace
+-----
+
+The trace unit in ``clk_core`` stores every valid sample of one of eight 72-bit probe buses, chosen
+by ``TRC_CTRL``, into a 4,096 x 72 store (16 EBR). A sample matches when
+``(sample xor TRC_MATCH) and TRC_MASK`` is zero, and the first match while armed is the trigger. Up to
+``TRC_PRE`` entries before the trigger are kept and ``4,095 - TRC_PRE`` follow it. The host writes
+``TRC_START`` to ``TRC_ADDR`` and block-reads ``3 x TRC_COUNT`` words from ``TRC_DATA`` (bits 31:0,
+63:32 and 71:64 of each entry). Word 0 of an entry fetches the whole entry, so its three words belong
+together even while capture runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Valid when
+     - Data
+   * - 0, 1
+     - replay word taken, lane 0 or 1
+     - ``{pass, eow, sow, ant, data[31:0]}``
+   * - 2, 3
+     - FFT output, lane 0 or 1
+     - ``{tag, pos, ant, re[17:0], im[17:0]}``
+   * - 4
+     - window info to a combine
+     - ``{lane, first, last, class, t_w, tag}``
+   * - 5
+     - grid word sent
+     - ``{first, last, antenna, E, flags[3:0], occasion[7:0], data[31:0]}``
+   * - 6
+     - any status pulse
+     - ``{list_error, occasion_dropped, grid_sent, window_done, window_started}``, two bits each
+   * - 7
+     - never
+     - zero
+
+Registers (target 5, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing arm while capturing restarts the capture. Arm and stop written together arm. Changes to the
+bus, mask or match while armed apply from the next sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``TRC_CTRL``
+     - RW
+     - 0
+     - [0] arm (write 1), [1] stop (write 1), [6:4] bus
+   * - 0x001
+     - ``TRC_STATUS``
+     - RO
+     - 0
+     - [0] armed, [1] triggered, [2] done
+   * - 0x002
+     - ``TRC_PRE``
+     - RW
+     - 0
+     - [11:0] entries kept before the trigger
+   * - 0x003 to 0x005
+     - ``TRC_MASK0`` to ``TRC_MASK2``
+     - RW
+     - 0
+     - mask bits 31:0, 63:32, 71:64
+   * - 0x006 to 0x008
+     - ``TRC_MATCH0`` to ``TRC_MATCH2``
+     - RW
+     - 0
+     - match bits 31:0, 63:32, 71:64
+   * - 0x009
+     - ``TRC_DATA``
+     - RO
+     - 0
+     - data port, three words per entry
+   * - 0x00A
+     - ``TRC_ADDR``
+     - RW
+     - 0
+     - [11:0] entry to read, [13:12] word within it (RO, a write sets it to 0)
+   * - 0x00B
+     - ``TRC_START``
+     - RO
+     - 0
+     - [11:0] oldest valid entry
+   * - 0x00C
+     - ``TRC_COUNT``
+     - RO
+     - 0
+     - [12:0] valid entries
+   * - 0x00D
+     - ``TRC_TRIG_ADDR``
+     - RO
+     - 0
+     - [11:0] entry of the trigger sample
+
+Where requests meet
+-------------------
+
+* Occasion and a falling ``arm_req``: the window opens if the synchronized request was still high at
+  the occasion frame, and then ``ack`` rises before ``seen`` falls, so the window is captured.
+* Occasion during an open window or a pending abort: counted busy in the link, the open window is
+  unchanged.
+* Frame and abort entry in one link cycle: the frame is written and the abort waits for a cycle
+  with no frame.
+* Position word load and occasion: the load lands two cycles before the next frame, so the occasion
+  is matched against the loaded position.
+* Load request and occasion: the load wins if it is pending while the sequencer is in ``IDLE`` or
+  ``ARMED``. An ``ack`` that rises while withdrawing for the load is captured first, and occasions
+  during the load are busy drops.
+* Schedule write and arm: a write while ``ARMED`` withdraws the arm, and the new schedule is latched
+  at the next arm.
+* Refresh and page request: the controller takes a due refresh first.
+* Table write and descriptor for the same bank in one cycle: the write is refused.
+* Weight write and combine issue: the issue waits one cycle and the write takes the freed read slot.
+* Window list reads: register read first, then lane 0, then lane 1.
+* Host accesses do not overlap, because one command is served at a time. A ``TOP_RESET`` write that
+  resets a domain ends an access in flight there with status 1.
+* Counter clear and event in one cycle: the link's clear wins and the event is lost, while a bridge
+  counter ends at 1. Other units have no clear.
+* Trace store read and write of one entry in one cycle: the read word is undefined.
+
+Sizes and margins
+-----------------
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Rate
+     - Share
+   * - link, nine lanes at 491.52 Mb/s
+     - 4.42 Gb/s, of which payload 128 x 30.72 MHz = 491.52 MB/s
+     -
+   * - capture per SDRAM, 64 bits per frame
+     - 61.44 Mword/s, 245.76 MB/s
+     - 50 % of the raw 491.52 MB/s, 71 % of 344 MB/s at 70 %
+   * - replay per SDRAM, one word per core cycle
+     - 49.152 Mword/s, 196.6 MB/s
+     - 40 % of raw, 57 % of 344 MB/s
+   * - host sample load
+     - at most 15 Mword/s over the USB FIFO
+     - load FIFO read at up to 61 Mword/s
+   * - Ethernet, four grids per occasion
+     - 117 us in 10 ms
+     - 1.2 %
+
+The controller reaches well above the 70 % that the requirements allow for. A 512-word write holds
+the chip from one ACTIVE to the next for ``3 + 512 + 1 + 3 = 519`` cycles (a read 518), and a
+refresh costs 9 cycles in 900, so the sustained efficiency is
+``512 / 519 x (1 - 9 / 900) = 97.6 %``, 480 MB/s per chip. Capture then uses 51 % of the sustained
+rate and replay 41 %.
+
+FIFO depths
+~~~~~~~~~~~
+
+* Capture FIFO, 512 x 72 per SDRAM (511 usable, because the registered write ready falls one word
+  early). At one frame per 30.72 MHz period that is 16.6 us of memory-side stall. During capture
+  one burst-buffer slot is written to SDRAM in 519 cycles plus at most one refresh (528 cycles) while
+  the other fills at half a word per cycle in 1,024 cycles, and row changes and refresh do not reach
+  the capture FIFO in steady state. It absorbs the start of a window, a refresh and the zero words
+  of a gap (at most 64 per chip at ``ZF_MAX`` = 32). Even a stall of a whole page burst and a
+  refresh, 4.3 us or 132 frames, would use a quarter of it.
+* Replay FIFO, 512 x 36 per lane. The drain reads a write-side count that is two cycles old and
+  stops at 500 words. The core drains 500 words in 10.2 us (1,250 memory cycles), more than the
+  528 cycles of a page read and a refresh, and the lane is not starved.
+* Load FIFO, 512 x 32, and the grid tone FIFO, 1,024 x 32 (one grid and 185 tones).
+* Zero fill limit 32 frames and abort timer 40 frames, against the 128-frame range of ``seq``.
+  Writing 30,720 zero frames after a 1 ms outage would take 0.71 ms of SDRAM time while live frames
+  wait in a 512-frame FIFO, so longer losses abort.
+
+Core cycles
+~~~~~~~~~~~
+
+A symbol of 2,048 samples and a 144 or 160-sample prefix per antenna takes 4,384 or 4,416 core
+cycles on a lane, and every unit after the FFT must keep up with that on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work per lane
+     - Cycles
+     - Against
+   * - FFT input per window
+     - 4,096
+     - 4,384 per symbol
+   * - combine per window (``KA J + 1``)
+     - 3,609, plus one per weight write
+     - 4,384 per symbol (82 %)
+   * - combine per occasion, format 0 (23 windows)
+     - 83,007
+     - 491,520 per 10 ms
+   * - combine per occasion, format 1 (46 windows)
+     - 166,014
+     - 491,520 per 10 ms
+   * - correction per grid (``KA + 2 ((839 + W) G + 12 + 839)``)
+     - 31,500 (0.64 ms)
+     - 491,520 per 10 ms
+
+The second pass windows are 2,192 samples apart like the symbols, so the combine keeps up with both
+passes alike. ``J`` = 5 would take 4,510 cycles per window at ``KA`` = 902, more than a symbol.
+
+Window timing
+~~~~~~~~~~~~~
+
+Replay runs at 80 % of real time, 24.576 Mframe/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Format 0
+     - Format 1
+   * - capture
+     - 1.00 ms
+     - 3.00 ms
+   * - pass 0
+     - 1.25 ms
+     - 3.75 ms
+   * - pass 1
+     - 23,984 frames, 0.98 ms
+     - 50,320 frames, 2.05 ms
+   * - bridge busy from frame n to the next arm
+     - 3.23 ms
+     - 8.80 ms
+   * - correction and output after the last window
+     - 0.64 ms and 0.12 ms
+     - 0.64 ms and 0.12 ms
+
+An occasion every 10 ms is served in both formats. In format 1 the bridge re-arms 1.2 ms before the
+next occasion at the shortest period, while the core finishes the previous grid.
+
+Resources
+~~~~~~~~~
+
+Each unit was placed and routed alone with ``nextpnr-ecp5 --out-of-context --placer static`` at
+about a third above its clock (65.5 MHz core, 163.8 MHz link and memory, 80 MHz host, 166 MHz
+Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names its run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - LUT (budget)
+     - EBR (budget)
+     - MULT18X18D (budget)
+     - Fmax (target)
+     - Record
+   * - link receiver
+     - 1
+     - 2,766 (3,600)
+     - 4 (4)
+     - 0 (0)
+     - 171.2 and 190.0 MHz (163.8)
+     - ``runs/ooc/link.md``
+   * - speed bridge, without ``sdram_io``
+     - 1
+     - 3,850 (6,000)
+     - 7 (12)
+     - 0 (0)
+     - ``clk_mem`` 137.9 MHz (163.8), missed
+     - ``runs/ooc/bridge.md``
+   * - FFT lane
+     - 2
+     - 4,906 (5,400)
+     - 18 (18)
+     - 20 (20)
+     - 107.6 MHz (65.5)
+     - ``runs/ooc/fft_lane.md``
+   * - bin buffer
+     - 4
+     - 124 (400)
+     - 1 (8)
+     - 0 (0)
+     - 168.8 MHz, heap placer
+     - ``runs/ooc/combine.md``
+   * - rotate and combine, ``KA`` 896
+     - 2
+     - 2,045 (3,800)
+     - 26 (12)
+     - 12 (8)
+     - 90.0 MHz (65.5)
+     - ``runs/ooc/combine.md``
+   * - ICI correction, ``W`` = 32
+     - 2
+     - 3,915 (4,500)
+     - 7 (8)
+     - 16 (16)
+     - 130.7 MHz (65.5)
+     - ``runs/ooc/ici.md``
+   * - ICI correction, ``W`` = 64 as built
+     - 2
+     - 5,073 (4,500)
+     - 7 (8)
+     - 16 (16)
+     - 129.9 MHz (65.5)
+     - core unit notes, no run record
+   * - window sequencers and core registers
+     - 1
+     - 1,439 (4,000)
+     - 2 (2)
+     - 0 (0)
+     - 77.9 and 124.9 MHz (65.5)
+     - ``runs/ooc/ici.md``
+   * - Ethernet output
+     - 1
+     - 2,105
+     - 2
+     - 0
+     - ``clk_eth`` 165.1 MHz (166), missed
+     - ``runs/ooc/eth.md``
+   * - host bridge
+     - 1
+     - 995 (with Ethernet 5,000)
+     - 0 (with Ethernet 8)
+     - 0 (0)
+     - 96.2 MHz (80)
+     - ``runs/ooc/host.md``
+   * - trace
+     - 1
+     - 1,135 (3,400)
+     - 16 (16)
+     - 0 (0)
+     - 131.0 MHz (65.5)
+     - ``runs/ooc/trace.md``
+
+The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6) and the weights
+(4). Its 32-bit accumulators need more than 12 blocks alone, but a lane with its two bin buffers
+uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
+above (``W`` = 64) the sum is about 36,800 LUTs, 137 EBR and 96 multipliers, against the estimates of
+51,000, 150 and 88. The multipliers exceed the estimate by 8 because each combine forms ``c`` once
+and then one product per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
+the core glue (grid arbiter, bank counters, probes), which were not measured alone.
+
+I/O budgets
+~~~~~~~~~~~
+
+Figures marked "assumed" come from no data sheet of a chosen part or from no measurement and must be
+checked when the parts and the board are fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Assumed figures
+   * - LVDS link, 2.03 ns bit period
+     - data centred on the forwarded clock edges at the pins, lane skew trimmed by fixed DELAYG
+       taps (25 ps per tap)
+     - centre alignment and skew at the pins (board)
+   * - SDRAM commands
+     - 3.27 ns setup and hold at the chip against tIS 1.5 ns, tIH 0.8 ns (see "SDRAM I/O")
+     - SDRAM figures, 4.5 ns clock to pad, 0.5 ns flight, 0.5 ns output skew
+   * - SDRAM read capture
+     - 4.63 ns window, ``clk_mem_rd`` at 1.6 ns with 2.3 ns each side, 6.5 ns to retime
+     - tAC 6.0 ns, tOH 2.5 ns, 0.3 ns trace skew
+   * - SDRAM write data
+     - 1.77 ns setup against tIS 1.5 ns with a 1.5 ns fabric route, not timed by the tools
+     - route length
+   * - USB FIFO input
+     - data valid 1 to 7.15 ns after ``usb_clkout``, 9.5 ns left for board and input setup
+     - FT232H figures
+   * - USB FIFO output
+     - chip setup 8 ns, hold 0 ns, 8.67 ns left for clock to pad and board
+     - FT232H figures
+   * - RGMII transmit
+     - TXC 2 ns (90 degrees) after the data edges
+     - PHY setup and hold at most 1 ns
+   * - RGMII receive
+     - data sampled on ``eth_rxc`` with the PHY's internal delay
+     - PHY in RGMII-ID mode
+
+Verification
+------------
+
+The model package ``prach_model`` is bit-exact to the core from the replay samples to the grid and
+is the reference of every core testbench. The unit testbenches below compare their unit with the
+model, or with a reference of their own where the unit is outside the core. The last column lists the
+planted faults that each was seen to catch. The top-level testbench (``tb/tb_top.v``, scenarios in
+``tb/scripts/scenarios.py``) drives the whole device from a front-end board model with its own
+drifting clock, SDRAM models, a USB host and an RGMII peer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checks
+     - Planted faults caught
+   * - ``python3 -m pytest -q tests``
+     - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
+       against the 35 dB target, pin plan, core primitive lint, testbench models and checkers
+     - perturbed ``H`` tap, bad pin plans, FPGA primitives in the core, faults in every peer model
+   * - ``python3 tests/plant_model_fault.py``
+     - the model tests on faulty copies of the model
+     - FFT truncation, CRC-8 polynomial, product rounding
+   * - ``bash tb/unit/link/run.sh``
+     - crossing cells with resets, the receiver on a drifting clock: bad header, slip, zero fill,
+       abort, overflow, position jump, unarmed occasion, eleven relocks, link and memory resets
+       alone, latency
+     -
+   * - ``bash tb/unit/fft_lane/run.sh``, ``plant.sh``
+     - every output word against the model with stalls, drains, pauses and a reset
+     - turned-bottom rounding, no drain, truncated twiddle products, early tag pop
+   * - ``bash tb/unit/combine/run.sh``
+     - phasor ROM, bin buffers and combine against the model, forwards counted, shadow accumulator
+       assertions, resets in mid-window
+     - S9 forward removed, product rounding removed
+   * - ``python3 tb/unit/ici/run_ici.py``
+     - correction bit-exact, both banks, refused rows, output stalls
+     - one accumulator changed (``--plant``)
+   * - ``python3 tb/unit/ici/run_core.py``
+     - the whole core on model vectors with stalls, early ``eow``, ``cut``, refused ``H`` writes, a
+       core reset in mid-replay and a register read in the first cycle after it
+     - one replayed sample flipped (``--plant``)
+   * - ``bash tb/unit/host/run.sh``
+     - every target, errors, data ports, load stream, domains in reset, time-out with late
+       acknowledge, host reset, trace triggers
+     -
+   * - ``bash tb/unit/eth/run.sh``
+     - frames byte for byte against the model, grids rebuilt from packets alone, resets, MDIO
+     - changed tone with a correct FCS
+   * - ``make model``
+     - window protocol and rotate-accumulate pipeline (rumur)
+     - six faults, listed in ``runs/murphi/record.md``
+   * - ``bash tb/run_tb.sh ci``
+     - scenarios ``normal``, ``header_errors``, ``slip``, ``relock``, ``host_load``, ``resets``
+     -
+
+The table in Design review gives the test behind each fault of the plan and
+whether it has passed.
+
+Known issues
+------------
+
+Misses
+~~~~~~
+
+* ``clk_mem`` of the speed bridge reaches 137.9 MHz out of context against 163.8 MHz (148.8 and
+  151.9 MHz on seeds 2 and 3). It is above the 122.88 MHz of the board. The path is routing on wide
+  enables in the capture expander, and every inferred block RAM read costs 5.05 ns because Yosys
+  does not use the EBR output register.
+* ``clk_eth_tx`` of the Ethernet unit reaches 165.1 MHz against 166 MHz on the committed seed, and
+  156.4 to 162.3 MHz on seeds 2 to 4. The tone FIFO's block RAM output (5.05 ns) feeds the prefetch
+  register directly.
+* The ICI correction uses 5,073 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
+  carries a two-way turn multiplexer on every bit. A ring in distributed RAM, read with a rotation
+  of four outputs, would replace those multiplexers with an estimated 300 LUTs but has not been
+  built. This figure has no run record, and ``runs/ooc/ici.md`` holds the ``W`` = 32 build.
+* The combine uses 26 EBR against 12 and 12 multipliers against 8. The lane total of EBR equals the
+  estimate, but the device needs 96 multipliers against the 88 estimated (of 156).
+* The correction error misses 35 dB at -60 dBFS input: -28.9 dB in format 0 and -32.2 dB in
+  format 1. It meets the target from 0 to -50 dBFS. The cause is rounding in the FFT lane and the
+  combine products with the block exponent at 0.
+
+Not built or not run
+~~~~~~~~~~~~~~~~~~~~
+
+* The arm handshake in the RTL is the Gray-coded ``{seen, ack}`` code, while Interfaces
+  and the protocol model use a ``disarm`` entry in capture FIFO A and gate the arm on the capture
+  crossing being ready. The RTL's handshake has not been model-checked, and the two directed cases
+  from the model's counterexamples (a link reset while the sequencer withdraws, and a second
+  occasion after an aborted window on one arm) are in no testbench. A link reset moves the arm state
+  from ``11`` or ``01`` to ``00`` in one step, two bits at once, which the Gray code does not cover.
+* The top-level testbench has not run. Its scenario script stops before the build because it names
+  registers by a scheme that differs from the register map above (separate schedule fields, a load
+  address register, a single drop count and a host bit in ``TOP_RESET``). Every review row that
+  depends on it stays open.
+* The speed bridge has no unit testbench in the repository. The window overrun check, the load
+  refusal and the load cancel were not exercised.
+* The full design has no recorded place and route. The dedicated edge clock route was shown only on
+  a test top and on the gearbox alone. Hold was checked on no unit, ``clk_loss`` was not timed, and
+  the crossing paths carry no constraint in nextpnr.
+* ``clock_plan`` defaults ``MEM_RD_PHASE`` to 0, and the top does not set it. The read budget needs
+  1.70 ns (``MEM_RD_PHASE`` = 10) for ``RD_LAT`` = 6.
+* ``HOST_DROPS`` reads zero. The top ties the host bridge's drop count input to zero, because the
+  bridge has no Gray-coded drop count output.
+* The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
+  bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
+  the time within 70 frames.
+* The accumulator updates of the combine are not on the trace probe bus, and bus 7 is unused.
+* The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
+  the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
+* The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's
+  6.0 and 2.5 ns, so the read window in simulation is wider than the one the budget assumes.
+* Noise, frequency offset and out-of-band signals were not run through the algorithm. The
+  frequency-offset pre-rotation of the later change is not started.
+* The release checks are not built yet: line coverage of the top-level testbench, the smoke test
+  on the synthesized netlist, the four-state run after reset and full-length runs in Verilator.
+
+Weaknesses
+~~~~~~~~~~
+
+* An FFT lane frames windows by counting words, so a window of the wrong length misaligns the lane
+  until the next core reset. The sequencer pads every window it starts.
+* ``SH0`` and ``SH1`` reset to 16 while the chosen structure needs 18, and a core reset also clears
+  ``WL_COUNT``. The host must reload both after every core reset.
+* The bin buffer did not place with the static placer within 600 s, so its figure comes from the
+  heap placer.
+* The write data to the SDRAM leaves from fabric flip-flops with 1.77 ns of setup at the chip for a
+  1.5 ns route, a small margin that no tool checks.
+* A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
+  occasions with ``list_error``.
+* The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
+  hand-over and the correction's read port (see ``runs/murphi/record.md``).
