@@ -1,4 +1,4 @@
--- Speed bridge window protocol: arm, grant, capture, withdraw, host load, replay and one-side resets.
+-- Speed bridge window protocol: Gray-coded arm handshake, capture, withdraw, host load, replay, one-side resets.
 
 const
   CAP_DEPTH: 3;
@@ -8,36 +8,39 @@ const
 
 type
   window_id: 0..IDS-1;
-  cap_kind: enum { CAP_SOW, CAP_DATA, CAP_EOW, CAP_ABORT, CAP_DISARM };
+  cap_kind: enum { CAP_SOW, CAP_DATA, CAP_EOW, CAP_ABORT };
   cap_entry: record kind: cap_kind; id: window_id; end;
   rep_kind: enum { REP_DESC, REP_SOW, REP_EOW };
   rep_entry: record kind: rep_kind; id: window_id; host: boolean; end;
-  seq_state: enum { SEQ_IDLE, SEQ_ARMED, SEQ_CAPTURE, SEQ_WAIT_DISARM, SEQ_WITHDRAW,
-                    SEQ_LOAD, SEQ_REPLAY };
+  -- {seen, ack}: IDLE 00, SEEN 10, ACK 11, DONE 01
+  arm_code: record seen: boolean; ack: boolean; end;
+  seq_state: enum { SEQ_INIT, SEQ_IDLE, SEQ_ARMED, SEQ_WITHDRAW, SEQ_CAPTURE, SEQ_LOAD, SEQ_REPLAY };
   link_state: enum { LINK_IDLE, LINK_OPEN };
 
 var
   -- LINK DOMAIN
+  arm: arm_code;
+  link_req: boolean;          -- arm_req after its synchronizer
   link: link_state;
-  link_req: boolean;          -- synchronized arm_req
-  link_armed: boolean;        -- may open one window
-  link_disarm_due: boolean;   -- saw arm_req fall, marker not written yet
   link_win: window_id;
   link_frames: 0..FRAMES;
   link_up: boolean;
+  abort_pending: boolean;     -- a write was lost, an abort entry is owed
   occasion: window_id;
 
   -- CAPTURE CROSSING
   cap: array [0..CAP_DEPTH-1] of cap_entry;
   cap_count: 0..CAP_DEPTH;
-  cap_reset_mem: boolean;     -- crossing reset not yet seen by the memory side
+  cap_ready: boolean;         -- both sides out of the crossing reset
   cap_reset_link: boolean;    -- crossing reset not yet seen by the link side
+  cap_reset_mem: boolean;     -- crossing reset not yet seen by the memory side
 
   -- MEMORY DOMAIN
   seq: seq_state;
   arm_req: boolean;
+  mem_view: arm_code;         -- arm code after its synchronizer
   load_request: boolean;
-  capture_win: window_id;
+  capture_started: boolean;   -- the expander has read the window's sow
   replay_step: 0..3;
   replay_host: boolean;
 
@@ -54,12 +57,14 @@ var
   core_host: boolean;
 
   -- GHOST STATE
-  sdram_valid: boolean;       -- SDRAM holds one complete window
+  acked_win: window_id;       -- the window whose ack the link raised last
+  expected_win: window_id;    -- the window the sequencer captures
+  sdram_valid: boolean;
   sdram_win: window_id;
   sdram_host: boolean;
-  sdram_owner_capture: boolean;
+  owner_capture: boolean;
 
--- CROSSING HELPERS
+-- HELPERS
 
 procedure cap_push(kind: cap_kind; id: window_id);
 begin
@@ -111,70 +116,98 @@ procedure seq_enter_idle();
 begin
   seq := SEQ_IDLE;
   arm_req := false;
-  sdram_owner_capture := false;
-  undefine capture_win;
+  capture_started := false;
+  owner_capture := false;
+  undefine expected_win;
   replay_step := 0;
   replay_host := false;
 end;
 
+procedure link_window_closed();
+begin
+  link := LINK_IDLE;
+  undefine link_win;
+  link_frames := 0;
+end;
+
 -- LINK DOMAIN RULES
 
--- The link acts on arm_req only while the capture crossing is ready on both sides.
 rule "link: arm_req crosses"
-  !cap_reset_link & !cap_reset_mem & link_req != arm_req
+  link_req != arm_req
 ==>
 begin
-  if link_req then
-    link_disarm_due := true;
-  end;
   link_req := arm_req;
-  link_armed := arm_req;
+end;
+
+rule "link: arm code steps"
+  true
+==>
+begin
+  if !arm.seen & !arm.ack & link_req & cap_ready & !cap_reset_link then
+    -- the link takes an arm only while the capture crossing is up on both sides
+    arm.seen := true;
+  elsif arm.seen & !arm.ack & !link_req then
+    arm.seen := false;
+  elsif arm.seen & arm.ack & !link_req then
+    arm.seen := false;
+  elsif !arm.seen & arm.ack & mem_view.ack then
+    -- DONE is held for four link cycles, which the memory side always samples
+    arm.ack := false;
+  end;
 end;
 
 rule "link: occasion start"
-  !cap_reset_link & link_up & link = LINK_IDLE
+  link_up & link = LINK_IDLE
 ==>
 begin
-  if link_armed & !cap_reset_mem & cap_count < CAP_DEPTH then
+  if arm.seen & !arm.ack & link_req & !abort_pending & cap_ready & !cap_reset_link then
     -- one arm opens one window
-    link_armed := false;
+    arm.ack := true;
+    acked_win := occasion;
     link := LINK_OPEN;
     link_win := occasion;
     link_frames := FRAMES;
-    cap_push(CAP_SOW, occasion);
+    if cap_ready & cap_count < CAP_DEPTH then
+      cap_push(CAP_SOW, occasion);
+    else
+      abort_pending := true;
+    end;
   end;
   occasion := (occasion + 1) % IDS;
 end;
 
 rule "link: window frame"
-  !cap_reset_link & !cap_reset_mem & link = LINK_OPEN & cap_count < CAP_DEPTH
+  link = LINK_OPEN
 ==>
 begin
-  if link_frames > 0 then
-    cap_push(CAP_DATA, link_win);
-    link_frames := link_frames - 1;
+  if !abort_pending & cap_ready & cap_count < CAP_DEPTH then
+    if link_frames > 0 then
+      cap_push(CAP_DATA, link_win);
+      link_frames := link_frames - 1;
+    else
+      cap_push(CAP_EOW, link_win);
+      link_window_closed();
+    end;
   else
-    cap_push(CAP_EOW, link_win);
-    link := LINK_IDLE;
-    undefine link_win;
+    abort_pending := true;
+    link_window_closed();
   end;
 end;
 
-rule "link: write disarm"
-  !cap_reset_link & !cap_reset_mem & link = LINK_IDLE & link_disarm_due & cap_count < CAP_DEPTH
+rule "link: owed abort written"
+  abort_pending & link = LINK_IDLE & cap_ready & cap_count < CAP_DEPTH
 ==>
 begin
-  cap_push(CAP_DISARM, 0);
-  link_disarm_due := false;
+  cap_push(CAP_ABORT, acked_win);
+  abort_pending := false;
 end;
 
 rule "link: long loss aborts the window"
-  !cap_reset_link & !cap_reset_mem & link = LINK_OPEN & cap_count < CAP_DEPTH
+  link = LINK_OPEN
 ==>
 begin
-  cap_push(CAP_ABORT, link_win);
-  link := LINK_IDLE;
-  undefine link_win;
+  abort_pending := true;
+  link_window_closed();
   link_up := false;
 end;
 
@@ -196,32 +229,55 @@ rule "link: domain reset"
   true
 ==>
 begin
-  link := LINK_IDLE;
-  undefine link_win;
-  link_frames := 0;
+  arm.seen := false;
+  arm.ack := false;
   link_req := false;
-  link_armed := false;
-  link_disarm_due := false;
+  link_window_closed();
   link_up := false;
+  abort_pending := false;
   cap_clear();
+  cap_ready := false;
   cap_reset_mem := true;
-  cap_reset_link := false;
 end;
 
+-- A crossing reset closes an open window without an abort entry, because the memory side sees
+-- the same reset.
 rule "link: sees capture crossing reset"
   cap_reset_link
 ==>
 begin
-  link := LINK_IDLE;
-  undefine link_win;
-  link_frames := 0;
-  link_req := false;
-  link_armed := false;
-  link_disarm_due := false;
+  link_window_closed();
+  abort_pending := false;
   cap_reset_link := false;
 end;
 
+-- The crossing stays down for the reset and its release synchronizers, longer than arm_req takes
+-- to cross, so the link holds the current arm_req by the time the crossing is up.
+rule "capture crossing: both sides released"
+  !cap_ready & !cap_reset_link & !cap_reset_mem & link_req = arm_req
+==>
+begin
+  cap_ready := true;
+end;
+
 -- MEMORY DOMAIN RULES
+
+-- The code is Gray except at a link reset, where ACK or DONE fall to IDLE in one step, so the
+-- synchronizer can show any mix of old and new bits for a cycle.
+-- The sequencer looks at the code every cycle and the link holds each code for a cycle at least
+-- (DONE for four), so an ack is acted on by an armed or withdrawing sequencer before it can change.
+ruleset seen: boolean; ack: boolean do
+rule "mem: arm code crosses"
+  !(mem_view.ack & (seq = SEQ_ARMED | seq = SEQ_WITHDRAW)) &
+  ((seen = arm.seen & ack = arm.ack) |
+  (!arm.seen & !arm.ack & (seen | ack) & (mem_view.seen | mem_view.ack) &
+   (seen -> mem_view.seen) & (ack -> mem_view.ack)))
+==>
+begin
+  mem_view.seen := seen;
+  mem_view.ack := ack;
+end;
+end;
 
 rule "mem: host requests a load"
   !load_request
@@ -230,24 +286,8 @@ begin
   load_request := true;
 end;
 
-rule "mem: sees capture crossing reset"
-  cap_reset_mem
-==>
-begin
-  cap_reset_mem := false;
-  switch seq
-  case SEQ_ARMED:
-    -- stays armed, the link picks arm_req up again after its release
-  case SEQ_CAPTURE:
-    seq_enter_idle();
-  case SEQ_WAIT_DISARM, SEQ_WITHDRAW:
-    seq_enter_idle();
-  else
-  end;
-end;
-
 rule "mem: arm"
-  seq = SEQ_IDLE & !load_request & !cap_reset_mem
+  seq = SEQ_IDLE & !load_request & !mem_view.seen & !mem_view.ack & cap_ready & !cap_reset_mem
 ==>
 begin
   arm_req := true;
@@ -255,19 +295,104 @@ begin
 end;
 
 rule "mem: start load"
-  seq = SEQ_IDLE & load_request & !cap_reset_mem
+  seq = SEQ_IDLE & load_request
 ==>
 begin
   seq := SEQ_LOAD;
   sdram_valid := false;
 end;
 
-rule "mem: withdraw arm for a load"
-  seq = SEQ_ARMED & load_request
+rule "mem: armed"
+  seq = SEQ_ARMED
+==>
+begin
+  if mem_view.ack then
+    arm_req := false;
+    expected_win := acked_win;
+    owner_capture := true;
+    sdram_valid := false;
+    seq := SEQ_CAPTURE;
+  elsif load_request then
+    arm_req := false;
+    seq := SEQ_WITHDRAW;
+  end;
+end;
+
+rule "mem: armed tick times out"
+  seq = SEQ_ARMED & !mem_view.ack
 ==>
 begin
   arm_req := false;
   seq := SEQ_WITHDRAW;
+end;
+
+-- A withdrawal ends after a hold-off longer than the round trip of arm_req to the link and of the
+-- arm code back, with the code idle. The model stands for the hold-off by requiring that the link
+-- has taken the low arm_req and that the code seen is the link's own.
+rule "mem: withdraw"
+  seq = SEQ_WITHDRAW
+==>
+begin
+  if mem_view.ack then
+    expected_win := acked_win;
+    owner_capture := true;
+    sdram_valid := false;
+    seq := SEQ_CAPTURE;
+  elsif !mem_view.seen & !link_req & mem_view.seen = arm.seen & mem_view.ack = arm.ack then
+    seq_enter_idle();
+  end;
+end;
+
+rule "mem: capture entry"
+  seq = SEQ_CAPTURE & cap_ready & !cap_reset_mem & cap_count > 0
+==>
+var entry: cap_entry;
+begin
+  entry := cap[0];
+  cap_pop();
+  if !capture_started then
+    assert entry.kind = CAP_SOW | entry.kind = CAP_ABORT "window without its start";
+    assert entry.id = expected_win "entry of a stale window";
+    if entry.kind = CAP_SOW then
+      capture_started := true;
+    else
+      seq_enter_idle();
+    end;
+  else
+    assert entry.kind != CAP_SOW "second start inside a window";
+    assert entry.id = expected_win "frame of another window";
+    if entry.kind = CAP_EOW then
+      sdram_valid := true;
+      sdram_win := expected_win;
+      sdram_host := false;
+      owner_capture := false;
+      seq := SEQ_REPLAY;
+      replay_step := 0;
+      replay_host := false;
+    elsif entry.kind = CAP_ABORT then
+      seq_enter_idle();
+    end;
+  end;
+end;
+
+-- A link reset holds the crossing down far longer than the arm code takes to cross, so the memory
+-- side has seen the new code before the crossing comes back up.
+rule "mem: sees capture crossing reset"
+  cap_reset_mem & mem_view.seen = arm.seen & mem_view.ack = arm.ack
+==>
+begin
+  cap_reset_mem := false;
+  if seq = SEQ_CAPTURE then
+    seq_enter_idle();
+  end;
+end;
+
+-- The SDRAM initialization after a memory reset (203 us) outlasts the arm_req synchronizer.
+rule "mem: initialized"
+  seq = SEQ_INIT & !link_req & !arm.ack & !arm.seen & !mem_view.seen & !mem_view.ack
+==>
+begin
+  seq := SEQ_IDLE;
 end;
 
 rule "mem: load done"
@@ -281,54 +406,6 @@ begin
   seq := SEQ_REPLAY;
   replay_step := 0;
   replay_host := true;
-end;
-
-rule "mem: read capture entry"
-  !cap_reset_mem & cap_count > 0
-==>
-var entry: cap_entry;
-begin
-  entry := cap[0];
-  cap_pop();
-  switch seq
-  case SEQ_ARMED, SEQ_WITHDRAW:
-    assert entry.kind = CAP_SOW | (seq = SEQ_WITHDRAW & entry.kind = CAP_DISARM)
-      "capture entry outside a window";
-    if entry.kind = CAP_SOW then
-      arm_req := false;
-      capture_win := entry.id;
-      sdram_valid := false;
-      sdram_owner_capture := true;
-      seq := SEQ_CAPTURE;
-    else
-      seq_enter_idle();
-    end;
-  case SEQ_CAPTURE:
-    assert entry.kind != CAP_SOW & entry.kind != CAP_DISARM "unexpected entry in capture";
-    assert entry.id = capture_win "frame of another window in capture";
-    if entry.kind = CAP_EOW then
-      sdram_valid := true;
-      sdram_win := capture_win;
-      sdram_host := false;
-      sdram_owner_capture := false;
-      seq := SEQ_WAIT_DISARM;
-    elsif entry.kind = CAP_ABORT then
-      sdram_owner_capture := false;
-      undefine capture_win;
-      seq := SEQ_WAIT_DISARM;
-    end;
-  case SEQ_WAIT_DISARM:
-    assert entry.kind = CAP_DISARM "unexpected entry while waiting for disarm";
-    if sdram_valid & !sdram_host then
-      seq := SEQ_REPLAY;
-      replay_step := 0;
-      replay_host := false;
-    else
-      seq_enter_idle();
-    end;
-  else
-    error "capture entry while the sequencer expects none";
-  end;
 end;
 
 rule "mem: replay step"
@@ -370,9 +447,13 @@ begin
   sdram_valid := false;
   undefine sdram_win;
   sdram_host := false;
+  seq := SEQ_INIT;
+  mem_view.seen := false;
+  mem_view.ack := false;
   cap_clear();
-  cap_reset_mem := false;
+  cap_ready := false;
   cap_reset_link := true;
+  cap_reset_mem := false;
   rep_clear();
   rep_reset_mem := false;
   rep_reset_core := true;
@@ -434,18 +515,20 @@ end;
 
 startstate "power-on"
 begin
-  link := LINK_IDLE;
+  arm.seen := false;
+  arm.ack := false;
   link_req := false;
-  link_armed := false;
-  link_disarm_due := false;
-  undefine link_win;
-  link_frames := 0;
+  link_window_closed();
   link_up := true;
+  abort_pending := false;
   occasion := 0;
   cap_clear();
-  cap_reset_mem := false;
+  cap_ready := true;
   cap_reset_link := false;
+  cap_reset_mem := false;
   seq_enter_idle();
+  mem_view.seen := false;
+  mem_view.ack := false;
   load_request := false;
   rep_clear();
   rep_reset_mem := false;
@@ -454,6 +537,7 @@ begin
   core_in_window := false;
   undefine core_win;
   core_host := false;
+  undefine acked_win;
   sdram_valid := false;
   undefine sdram_win;
   sdram_host := false;
@@ -462,20 +546,14 @@ end;
 -- PROPERTIES
 
 invariant "capture only into an owned window"
-  sdram_owner_capture -> seq = SEQ_CAPTURE;
-
-invariant "no replay while capturing"
-  seq = SEQ_REPLAY -> !sdram_owner_capture;
-
-invariant "link writes only when the memory side is listening"
-  (link = LINK_OPEN & !cap_reset_link & !cap_reset_mem) ->
-    (seq = SEQ_ARMED | seq = SEQ_WITHDRAW | seq = SEQ_CAPTURE);
-
-invariant "armed link implies an armed sequencer or a withdrawal in flight"
-  (link_armed & !cap_reset_link) -> (seq = SEQ_ARMED | seq = SEQ_WITHDRAW);
+  owner_capture -> seq = SEQ_CAPTURE;
 
 invariant "SDRAM is not written while a window is replayed from it"
-  seq = SEQ_REPLAY -> (sdram_valid & !sdram_owner_capture);
+  seq = SEQ_REPLAY -> (sdram_valid & !owner_capture);
+
+invariant "no capture entry waits while the sequencer is idle and disarmed"
+  (seq = SEQ_IDLE & !arm.seen & !arm.ack & link = LINK_IDLE & !abort_pending & cap_ready &
+   mem_view.seen = arm.seen & mem_view.ack = arm.ack) -> cap_count = 0;
 
 liveness "sequencer returns to idle"
   seq = SEQ_IDLE;

@@ -29,14 +29,9 @@ PY
 }
 
 # BRIDGE WINDOW PROTOCOL
-plant bridge_window arm_not_consumed "    link_armed := false;
-    link := LINK_OPEN;" "    link := LINK_OPEN;"
-plant bridge_window arm_before_ready '!cap_reset_link & !cap_reset_mem & link_req != arm_req' '!cap_reset_link & link_req != arm_req'
-plant bridge_window replay_before_disarm '      sdram_owner_capture := false;
-      seq := SEQ_WAIT_DISARM;' '      sdram_owner_capture := false;
-      seq := SEQ_REPLAY;
-      replay_step := 0;
-      replay_host := false;'
+plant bridge_window second_window_on_one_arm '  if arm.seen & !arm.ack & link_req & !abort_pending & cap_ready & !cap_reset_link then' '  if arm.seen & link_req & !abort_pending & cap_ready & !cap_reset_link then'
+plant bridge_window open_while_crossing_down '  if arm.seen & !arm.ack & link_req & !abort_pending & cap_ready & !cap_reset_link then' '  if arm.seen & !arm.ack & link_req & !abort_pending then'
+plant bridge_window withdraw_on_idle_code '  elsif !mem_view.seen & !link_req & mem_view.seen = arm.seen & mem_view.ack = arm.ack then' '  elsif !mem_view.seen & !mem_view.ack then'
 
 # ROTATE-ACCUMULATE PIPELINE
 plant combine_pipeline forward_priority '    elsif s6.valid & s6.tone = issue_tone then

@@ -5,7 +5,7 @@ and then the planted faults. Both models finish in a few seconds, well inside th
 
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| `bridge_window` | 285,840 | 2,074,984 | 2 s | no error, both liveness properties proved |
+| `bridge_window` | 664,320 | 6,328,804 | 4 s | no error, both liveness properties proved |
 | `combine_pipeline` | 82,520 | 1,320,320 | 4 s | no error, liveness proved |
 
 ## What the window model found
@@ -26,24 +26,45 @@ A third failure was in the model, not the design: the invariant "the core's wind
 window" is false once replay has emptied the SDRAM into the FIFO and a load starts. It was
 replaced by "SDRAM is not written while a window is replayed from it".
 
+## Second version: the handshake as built
+
+The link and the sequencer were built with a Gray-coded two-bit arm code `{seen, ack}` (idle 00,
+seen 10, ack 11, done 01) instead of the `disarm` entry, so `bridge_window` was rewritten to follow
+the RTL. Against the RTL's rules it failed four times. Each failure is a rule that the RTL must
+follow, and the model now has it.
+
+| Counterexample | Rule |
+|---|---|
+| a link reset leaves the link re-armed from a stale `arm_req`; it opens a window into a capture crossing that is still down, owes an abort, writes it later, and that abort fails the next window | the link takes an arm and opens a window only while the capture crossing is up on both sides |
+| a memory reset during a window: the link keeps writing the window's frames into the fresh FIFO, or owes an abort across the reset | on a capture crossing reset the link closes its window with no abort entry, because the memory side sees the same reset |
+| the sequencer withdraws an arm a few cycles after raising it and leaves on the idle code before the link has even shown `seen`; the link then opens a window that nobody captures | a withdrawal ends only after a hold-off longer than the round trip of `arm_req` and the code, with the code idle |
+| after a reset the sequencer arms before the capture crossing is up | the sequencer arms only while the capture crossing is up |
+
+Four assumptions stand for real durations and are written in the model: the done code is held for
+four link cycles, so an armed or withdrawing sequencer acts on an ack before it changes; a link
+reset holds the capture crossing down longer than the code takes to cross; the crossing comes up
+only after `arm_req` has crossed; and the SDRAM initialization after a memory reset (203 us)
+outlasts all of these.
+
 ## Planted faults
 
 `murphi/planted.sh` plants each fault in a copy and requires an error.
 
 | Model | Fault | Caught by |
 |---|---|---|
-| `bridge_window` | the link keeps its arm after opening a window | invariant "armed link implies an armed sequencer or a withdrawal in flight" |
-| `bridge_window` | the link acts on `arm_req` before the crossing is ready | same invariant |
-| `bridge_window` | replay starts at `eow` without waiting for `disarm` | error "capture entry while the sequencer expects none" |
+| `bridge_window` | a second window opens on one arm | assertion "entry of a stale window" |
+| `bridge_window` | the link opens a window while the capture crossing is down | invariant "no capture entry waits while the sequencer is idle and disarmed" |
+| `bridge_window` | the withdrawal ends on the idle code without the hold-off | same invariant |
 | `combine_pipeline` | two-ahead forward takes priority over one-ahead | assertion "accumulator sum differs from the sequential result" |
 | `combine_pipeline` | no two-ahead forward (SRAM read instead) | read of an undefined SRAM word |
 | `combine_pipeline` | slot freed at the start of its window | invariant "an issuing window owns its slot" |
 
 ## What the models leave out
 
-* `bridge_window`: one capture FIFO stands for both (FIFO A carries `disarm`). Frames are one data
-  entry per window, the short-loss zero fill and the SDRAM timing are not modelled, and drop
-  counting is not checked. Window identities run modulo 4.
+* `bridge_window`: one capture FIFO stands for both. Frames are one data entry per window, the
+  short-loss zero fill, the expander's length checks and the SDRAM timing are not modelled, and
+  drop counting is not checked. Window identities run modulo 4. Time is not modelled, so the four
+  duration assumptions above carry what the RTL gets from its clocks.
 * `combine_pipeline`: S0 to S5 are folded into the issue, so the slot release is modelled at the
   issue of the last update rather than at the last bin read (S4). Two tones, three taps, two
   windows per grid, values modulo 3, one accumulator bank (the bank hand-over and the correction's
