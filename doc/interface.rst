@@ -158,18 +158,25 @@ Capture window and grant
 
 The memory domain arms the link ahead of time with the level ``arm_req``. While ``arm_req`` is high
 its schedule fields are stable (start frame position, radio frame period and offset, window length
-in frames, occasion number). The link opens a window by itself at the first frame whose ``fpos``
-and ``sfn`` match the armed schedule, provided its synchronized ``arm_req`` is high there. Frame n
-of the occasion is therefore always the first frame of the window, whatever the phase of the two
-clocks. An occasion start that finds ``arm_req`` low is counted as dropped with cause busy.
+in frames, occasion number). The link answers with a two-bit code ``{seen, ack}`` that changes one
+bit at a time: idle ``00``, seen ``10`` (``arm_req`` taken), ack ``11`` (a window opened), done
+``01`` (``arm_req`` fell after the window opened, held for four link cycles, then idle). The link
+opens a window by itself at the first frame whose ``fpos`` and ``sfn`` match the armed schedule,
+provided it is in seen with ``arm_req`` still high. Frame n of the occasion is therefore always the
+first frame of the window, whatever the phase of the two clocks. An occasion start that finds the
+link not armed is counted as dropped with cause busy.
 
-The memory domain withdraws an arm by lowering ``arm_req``. When the link sees ``arm_req`` fall it
-writes one ``disarm`` entry into capture FIFO A, after the end of any window it has open. The
-memory domain treats the arm as withdrawn only when it reads that entry, so a window that opened
-just before the withdrawal is always captured, because its ``sow`` is ahead of the ``disarm`` in
-the same FIFO. A reset of either side of the capture FIFO also ends the arm, and the memory domain
-sees it as the crossing's reset. A window that the link opens sets ``arm_ack``, which is only a
-status bit for the registers.
+These rules keep the two sides in step:
+
+* one arm opens one window, because the link leaves seen when it opens;
+* the link takes an arm and opens a window only while the capture crossing is up on both sides;
+* a capture crossing reset closes the link's open window with no abort entry, because the memory
+  side sees the same reset;
+* the memory side lowers ``arm_req`` when it sees ack, and captures that window;
+* the memory side withdraws an arm by lowering ``arm_req``. An ack seen before the withdrawal ends
+  belongs to a window that is captured. The withdrawal ends when the code is idle after a hold-off
+  of 16 memory cycles, longer than the round trip of ``arm_req`` and the code;
+* the memory side arms only while the capture crossing is up and the code is idle.
 
 Capture stream (link to memory)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,9 +208,6 @@ link and read in ``clk_mem``.
    * - ``abort``
      - 1
      - window aborted (long loss or lost clock), no data, ends the window
-   * - ``disarm``
-     - 1
-     - the link has seen ``arm_req`` low, no data (FIFO A only)
 
 Pin-to-FIFO latency is a fixed number of link cycles plus the bit slip, so it varies by less than
 one link cycle across resets and relocks. The zero frames of a ``gap`` are written to SDRAM by the
