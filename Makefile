@@ -23,10 +23,10 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 1
 PLACER ?= static
 
-.PHONY: test lint model-test sim synth pack pnr ooc model mutants clean
+.PHONY: test lint model-test units sim sim-full synth pack pnr ooc model mutants clean
 
 # CI SET
-test: lint model-test sim synth pack mutants
+test: lint model-test units sim synth pack mutants
 
 lint:
 	$(PYTHON) scripts/lint_core.py
@@ -36,6 +36,9 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) tests/plant_model_fault.py
+
+units:
+	bash tb/run_units.sh
 
 sim:
 	bash tb/run_tb.sh ci

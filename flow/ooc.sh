@@ -4,35 +4,51 @@ set -uo pipefail
 out=build/ooc
 mkdir -p "$out"
 export TMPDIR=/tmp
+sources=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v rtl/eth/*.v)
 
-# unit top | clock target in MHz | sources
+# unit | placer | clock=MHz ...
 units=(
-  "fft_lane|65.5|rtl/fpga/lib/prach_sram_dp.v rtl/fpga/lib/prach_rom.v rtl/core/fft_stage.v rtl/core/fft_twiddle.v rtl/core/fft_lane.v"
+  "fft_lane|static|clk=65.5"
+  "bin_buffer|heap|clk=65.5"
+  "combine|static|clk=65.5"
+  "window_seq|static|clk=65.5"
+  "ici|static|clk=65.5"
+  "core_regs|static|clk=65.5"
+  "trace|static|clk=65.5"
+  "link_rx|static|clk_link=163.8 clk_mem=163.8"
+  "clk_loss|static|clk=163.8"
+  "bridge|static|clk_mem=163.8 clk_core=65.5 clk_host=80"
+  "host_top|static|clk_host=80 clk_link=163.8 clk_mem=163.8 clk_core=65.5 clk_eth=166"
+  "eth_top|static|clk_core=65.5 clk_eth=166 clk_eth_rx=166"
 )
-[ -f flow/ooc_units.txt ] && mapfile -t -O ${#units[@]} units < <(grep -v '^#' flow/ooc_units.txt | grep .)
 
 run_unit() {
-  local top=$1 freq=$2 sources=$3 dir=$out/$1
+  local top=$1 placer=$2 clocks=$3 dir=$out/$1
   mkdir -p "$dir"
-  yosys -q -l "$dir/synth.log" -p "read_verilog -defer -Irtl/core/tables $sources; \
+  : > "$dir/clocks.py"
+  for clock in $clocks; do
+    echo "ctx.addClock(\"${clock%%=*}\", ${clock##*=})" >> "$dir/clocks.py"
+  done
+  yosys -q -l "$dir/synth.log" -p "read_verilog -defer -DSYNTHESIS $sources; \
     synth_ecp5 -nowidelut -top $top -json $dir/$top.json" || { echo "$top: synthesis failed"; return 1; }
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$top.json" \
-    --out-of-context --freq "$freq" --placer static --seed "${SEED:-1}" \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$top.json" --out-of-context \
+    --pre-pack "$dir/clocks.py" --placer "$placer" --seed "${SEED:-1}" \
     --report "$dir/report.json" --log "$dir/pnr.log" >/dev/null 2>&1
   local rc=$?
-  local fmax
-  fmax=$(grep -E "Max frequency for clock" "$dir/pnr.log" | tail -n 1 | sed 's/^Info: //')
-  [ -n "$fmax" ] || fmax="no frequency reported"
-  echo "$top (target $freq MHz, exit $rc): $fmax"
+  echo "$top (exit $rc)"
+  grep -E "Max frequency for clock" "$dir/pnr.log" | tail -n $(echo $clocks | wc -w) | sed 's/^Info: /  /'
+  grep -E "TRELLIS_COMB|DP16KD|MULT18X18D" "$dir/pnr.log" | tail -n 3 | sed 's/^Info: /  /'
   return $rc
 }
 
 status=0
 pids=()
 for entry in "${units[@]}"; do
-  IFS='|' read -r top freq sources <<< "$entry"
-  run_unit "$top" "$freq" "$sources" > "$out/$top.summary" 2>&1 &
+  IFS='|' read -r top placer clocks <<< "$entry"
+  run_unit "$top" "$placer" "$clocks" > "$out/$top.summary" 2>&1 &
   pids+=($!)
+  # nextpnr uses one core: keep at most six units running
+  while [ "$(jobs -rp | wc -l)" -ge 6 ]; do sleep 5; done
 done
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 cat "$out"/*.summary
