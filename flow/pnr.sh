@@ -10,7 +10,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/prach_top.json --lpf constraints/prach_top.lpf \
   --placer "$placer" --seed "$seed" \
   --textcfg "$out/prach_top.config" --report "$out/report.json" \
-  --placed-svg "$out/placed.svg" --log "$out/pnr.log"
+  --write "$out/routed.json" --log "$out/pnr.log"
 status=$?
 echo "nextpnr exit status $status" | tee "$out/summary.txt"
 
@@ -21,4 +21,6 @@ fi
 
 # FIGURES
 python3 scripts/timing_check.py "$out/pnr.log" | tee -a "$out/summary.txt" || status=1
+python3 scripts/report_util.py "$out/report.json" | tee -a "$out/summary.txt" || status=1
+python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
 exit $status
