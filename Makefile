@@ -23,7 +23,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 1
 PLACER ?= static
 
-.PHONY: test lint model-test units sim sim-full synth pack pnr ooc model mutants clean
+.PHONY: test lint model-test units sim sim-full synth pack pnr ooc utilization model mutants clean
 
 # CI SET
 test: lint model-test units sim synth pack mutants
@@ -62,6 +62,11 @@ pnr: synth
 
 ooc:
 	bash flow/ooc.sh
+
+utilization:
+	mkdir -p $(BUILD)/synth_hier
+	yosys -q -l $(BUILD)/synth_hier/synth.log -c flow/synth_units.tcl
+	$(PYTHON) scripts/unit_utilization.py $(BUILD)/synth_hier/units.txt
 
 # FORMAL PROTOCOL MODELS (outside CI)
 model:
