@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray-coded pointers and a registered read port.
 module async_fifo #(
     parameter WIDTH      = 32,
-    parameter ADDR_WIDTH = 9
+    parameter ADDR_WIDTH = 9,
+    parameter OUT_REG    = 1      // fabric register after the block RAM output
 ) (
     input                 wr_clk,
     input                 wr_rst_n,
@@ -91,7 +92,8 @@ module async_fifo #(
     wire [ADDR_WIDTH:0] wr_bin_sync;
     wire [ADDR_WIDTH:0] rd_bin_next = rd_bin + 1'b1;
     wire                rd_empty = (rd_gray == wr_gray_sync);
-    wire                rd_pop   = rd_up_n & ~rd_empty & (~rd_held | rd_ready);
+    wire                inner_ready;
+    wire                rd_pop   = rd_up_n & ~rd_empty & (~rd_held | inner_ready);
 
     sync2 #(.WIDTH(ADDR_WIDTH + 1)) u_wr_gray (
         .clk(rd_clk), .rst_n(rd_up_n), .d(wr_gray), .q(wr_gray_sync));
@@ -108,7 +110,7 @@ module async_fifo #(
             end
             if (rd_pop)
                 rd_held <= 1'b1;
-            else if (rd_ready)
+            else if (inner_ready)
                 rd_held <= 1'b0;
         end
     end
@@ -119,10 +121,50 @@ module async_fifo #(
     end
 
     assign wr_bin_sync = gray_to_bin(wr_gray_sync);
-    assign rd_count    = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, rd_held};
-    assign rd_valid    = rd_held;
-    assign rd_data     = mem_q;
     assign rd_up       = rd_up_n;
+
+    // OUTPUT REGISTER
+    // The block RAM output is 5 ns after the clock, so a skid buffer in fabric takes the word
+    // before any logic sees it. It keeps full rate and adds one cycle of latency.
+    generate
+        if (OUT_REG != 0) begin : g_out
+            reg             out_valid;
+            reg [WIDTH-1:0] out_data;
+            reg             skid_valid;
+            reg [WIDTH-1:0] skid_data;
+
+            assign inner_ready = ~skid_valid;
+
+            always @(posedge rd_clk or negedge rd_up_n) begin
+                if (!rd_up_n) begin
+                    out_valid  <= 1'b0;
+                    skid_valid <= 1'b0;
+                end else if (!out_valid || rd_ready) begin
+                    out_valid  <= skid_valid | rd_held;
+                    skid_valid <= 1'b0;
+                end else if (rd_held && !skid_valid) begin
+                    skid_valid <= 1'b1;
+                end
+            end
+
+            always @(posedge rd_clk) begin
+                if (!out_valid || rd_ready)
+                    out_data <= skid_valid ? skid_data : mem_q;
+                else if (rd_held && !skid_valid)
+                    skid_data <= mem_q;
+            end
+
+            assign rd_count = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, rd_held} +
+                              {{ADDR_WIDTH{1'b0}}, out_valid} + {{ADDR_WIDTH{1'b0}}, skid_valid};
+            assign rd_valid = out_valid;
+            assign rd_data  = out_data;
+        end else begin : g_direct
+            assign inner_ready = rd_ready;
+            assign rd_count    = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, rd_held};
+            assign rd_valid    = rd_held;
+            assign rd_data     = mem_q;
+        end
+    endgenerate
 
     function [ADDR_WIDTH:0] gray_to_bin;
         input [ADDR_WIDTH:0] gray;

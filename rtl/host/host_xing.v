@@ -16,7 +16,7 @@ module host_xing (
     output reg        rb_req,
     output reg        rb_we,
     output reg [13:0] rb_addr,
-    output reg [31:0] rb_wdata,
+    output reg [31:0] rb_wdata,     // each register bus signal has a spare stage in clk_target
     input             rb_ack,
     input      [31:0] rb_rdata
 );
@@ -93,24 +93,30 @@ module host_xing (
 
     reg  [1:0] target_state;
     wire       req_sync;
+    reg        bus_req;
+    reg        bus_we;
+    reg [13:0] bus_addr;
+    reg [31:0] bus_wdata;
+    reg        bus_ack;
+    reg [31:0] bus_rdata;
 
     sync2 u_req (.clk(clk_target), .rst_n(target_up_n), .d(req), .q(req_sync));
 
     always @(posedge clk_target or negedge target_up_n) begin
         if (!target_up_n) begin
             target_state <= T_IDLE;
-            rb_req       <= 1'b0;
+            bus_req      <= 1'b0;
             ack          <= 1'b0;
         end else begin
-            rb_req <= 1'b0;
+            bus_req <= 1'b0;
             case (target_state)
                 T_IDLE:
                     if (req_sync) begin
-                        rb_req       <= 1'b1;
+                        bus_req      <= 1'b1;
                         target_state <= T_WAIT;
                     end
                 T_WAIT:
-                    if (rb_ack) begin
+                    if (bus_ack) begin
                         ack          <= 1'b1;
                         target_state <= T_HOLD;
                     end
@@ -125,12 +131,32 @@ module host_xing (
 
     always @(posedge clk_target) begin
         if (target_state == T_IDLE && req_sync) begin
-            rb_we    <= hold_we;
-            rb_addr  <= hold_addr;
-            rb_wdata <= hold_wdata;
+            bus_we    <= hold_we;
+            bus_addr  <= hold_addr;
+            bus_wdata <= hold_wdata;
         end
-        if (target_state == T_WAIT && rb_ack)
-            answer <= rb_rdata;
+        if (target_state == T_WAIT && bus_ack)
+            answer <= bus_rdata;
+    end
+
+    // BUS STAGE
+    // One more register each way, placed by the tools next to the target, because the crossing
+    // sits beside the host logic and the route to a far target took most of a link cycle.
+    always @(posedge clk_target or negedge target_up_n) begin
+        if (!target_up_n) begin
+            rb_req  <= 1'b0;
+            bus_ack <= 1'b0;
+        end else begin
+            rb_req  <= bus_req;
+            bus_ack <= rb_ack;
+        end
+    end
+
+    always @(posedge clk_target) begin
+        rb_we     <= bus_we;
+        rb_addr   <= bus_addr;
+        rb_wdata  <= bus_wdata;
+        bus_rdata <= rb_rdata;
     end
 
 endmodule
