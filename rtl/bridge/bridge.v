@@ -212,7 +212,7 @@ module bridge #(
         .load_refused(load_refused),
         .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_sfn(lnk_sfn),
         .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
-        .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen),
+        .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen), .cap_up(cap_a_up && cap_b_up),
         .capture_start(capture_start), .capture_done_a(done_a), .capture_done_b(done_b),
         .capture_failed_a(failed_a), .capture_failed_b(failed_b),
         .capture_err_frames(err_frames_a > err_frames_b ? err_frames_a : err_frames_b),

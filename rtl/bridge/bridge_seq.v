@@ -44,6 +44,7 @@ module bridge_seq #(
     output reg  [31:0]  arm_occasion,
     input  wire         arm_ack,
     input  wire         arm_seen,
+    input  wire         cap_up,           // both capture crossings out of reset
 
     // capture
     output reg          capture_start,
@@ -225,6 +226,7 @@ module bridge_seq #(
     reg         enter_load;
     reg         flush;
     reg  [1:0]  guard;                  // status from the channels lags a start by two cycles
+    reg  [4:0]  withdraw_wait;          // round trip of arm_req to the link and the code back
     reg  [11:0] tick_wait;
     reg  [11:0] ack_wait;
 
@@ -240,6 +242,15 @@ module bridge_seq #(
     wire load_cut = (state == S_LOAD) && !host_up;
 
     assign fill_flush = flush;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            withdraw_wait <= 5'd16;
+        else if (state != S_WITHDRAW)
+            withdraw_wait <= 5'd16;
+        else if (withdraw_wait != 5'd0)
+            withdraw_wait <= withdraw_wait - 5'd1;
+    end
 
     always @(posedge clk) begin
         capture_ended <= capture_done_a && capture_done_b;
@@ -289,7 +300,7 @@ module bridge_seq #(
         end else begin
             can_load <= init_done && channels_idle && load_request && load_ok;
             can_arm <= !load_request && sched_enable && sched_valid && !sched_changed &&
-                       copy_valid && channels_idle && !arm_ack && !arm_seen;
+                       copy_valid && channels_idle && !arm_ack && !arm_seen && cap_up;
             refuse_load <= load_request && !load_ok && !load_refused;
         end
     end
@@ -413,13 +424,15 @@ module bridge_seq #(
                     end
                 end
 
-                // an arm_ack that rises before arm_seen falls belongs to a window that is captured
+                // An arm_ack that rises before the withdrawal ends belongs to a window that is
+                // captured. The idle code only counts after the hold-off, because a link that has
+                // not shown seen yet may still be about to open a window.
                 S_WITHDRAW: begin
                     if (arm_ack) begin
                         d_sfn <= window_sfn;
                         guard <= 2'd2;
                         state <= S_CAPTURE;
-                    end else if (!arm_seen)
+                    end else if (!arm_seen && withdraw_wait == 5'd0)
                         state <= S_IDLE;
                 end
 

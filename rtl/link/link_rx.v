@@ -98,6 +98,8 @@ module link_rx (
 
     // WINDOW
     wire        fifo_ready;
+    wire        wr_up_a;
+    wire        wr_up_b;
     wire        wr_valid;
     wire [71:0] wr_entry_a;
     wire [71:0] wr_entry_b;
@@ -123,7 +125,8 @@ module link_rx (
         .arm_req(arm_req_link), .arm_start_fpos(arm_start_fpos), .arm_sfn_period(arm_sfn_period),
         .arm_sfn_offset(arm_sfn_offset), .arm_win_len(arm_win_len), .arm_occasion(arm_occasion),
         .arm_state(arm_state),
-        .fifo_ready(fifo_ready), .wr_valid(wr_valid), .wr_entry_a(wr_entry_a), .wr_entry_b(wr_entry_b),
+        .fifo_ready(fifo_ready), .fifo_up(wr_up_a & wr_up_b), .wr_valid(wr_valid),
+        .wr_entry_a(wr_entry_a), .wr_entry_b(wr_entry_b),
         .wr_stamp(wr_stamp),
         .fpos(fpos), .sfn(sfn), .pos_valid(pos_valid), .marker(marker),
         .win_open(win_open), .win_occasion(win_occasion),
@@ -134,8 +137,6 @@ module link_rx (
     // Both are written together or not at all, so their entries stay paired.
     wire        wr_ready_a;
     wire        wr_ready_b;
-    wire        wr_up_a;
-    wire        wr_up_b;
     wire        push = wr_valid & fifo_ready;
     wire [71:0] rd_a;
     wire [71:0] rd_b;

@@ -28,6 +28,7 @@ module lnk_window #(
 
     // capture FIFO write
     input              fifo_ready,
+    input              fifo_up,       // capture crossing out of reset on both sides
     output reg         wr_valid,
     output reg [71:0]  wr_entry_a,
     output reg [71:0]  wr_entry_b,
@@ -165,7 +166,8 @@ module lnk_window #(
     reg [1:0] done_hold;
     wire      occasion = f_valid && occ_match;
     reg       abort_pend;
-    wire      open_now = occasion && (arm_state == ARM_SEEN) && arm_req && !win_open && !abort_pend;
+    wire      open_now = occasion && (arm_state == ARM_SEEN) && arm_req && !win_open && !abort_pend &&
+                         fifo_up;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,8 +176,9 @@ module lnk_window #(
             s_valid   <= 1'b0;
         end else begin
             case (arm_state)
+                // an arm is taken only while the capture crossing is up on both sides
                 ARM_IDLE:
-                    if (arm_req) begin
+                    if (arm_req && fifo_up) begin
                         arm_state <= ARM_SEEN;
                         s_valid   <= 1'b1;
                     end
@@ -310,6 +313,15 @@ module lnk_window #(
                 lost        <= 1'b0;
                 wr_valid    <= 1'b1;
                 abort_event <= 1'b1;
+            end
+
+            // A crossing reset closes the window with no abort entry, because the memory side
+            // sees the same reset. An abort owed across it would fail the next window.
+            if (!fifo_up) begin
+                win_open   <= 1'b0;
+                abort_pend <= 1'b0;
+                lost       <= 1'b0;
+                wr_valid   <= 1'b0;
             end
         end
     end
