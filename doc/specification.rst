@@ -594,22 +594,25 @@ The link reports its arm state as a 2-bit Gray code ``{seen, ack}``, synchronize
      - ``01``
      - ``arm_req`` falls while ack, held for four link cycles
 
-The sequencer arms from ``IDLE`` only when both bits read low. In ``ARMED`` an ``ack`` lowers
-``arm_req`` and starts the capture. A load request, a schedule write, a cleared enable or an armed
-tick without ``ack`` for 2,048 cycles lowers ``arm_req`` and enters ``WITHDRAW``. There an ``ack``
-still starts the capture, and ``seen`` low returns to ``IDLE``. Because one bit changes per step,
-the memory side never sees ``seen`` fall ahead of an ``ack`` that rose before it, and a window
-opened just before a withdrawal is always captured with the schedule it was armed with. The link
-leaves ``ack`` only when ``arm_req`` falls and re-arms only from ``idle``, so one arm opens exactly
-one window. ``ack`` stays high for at least five link cycles. An occasion that finds the link not in
-``seen``, a window open or an abort pending is counted in ``LNK_OCC_BUSY`` and writes nothing to the
-FIFO.
+The sequencer arms from ``IDLE`` only when both bits read low and both capture crossings are up.
+In ``ARMED`` an ``ack`` lowers ``arm_req`` and starts the capture. A load request, a schedule write,
+a cleared enable or an armed tick without ``ack`` for 2,048 cycles lowers ``arm_req`` and enters
+``WITHDRAW``. There an ``ack`` still starts the capture, and the idle code ends the withdrawal once
+16 cycles have passed, which is longer than the round trip of ``arm_req`` to the link and of the
+code back. Without the hold-off the sequencer could leave on the idle code of a link that has not
+yet shown ``seen``, and that link could then open a window nobody captures. Because one bit changes
+per step, the memory side never sees ``seen`` fall ahead of an ``ack`` that rose before it, and a
+window opened just before a withdrawal is always captured with the schedule it was armed with.
 
-Note that Interfaces ("Capture window and grant") describes a different withdrawal: a ``disarm``
-entry written into capture FIFO A, with no ``arm_seen``. The RTL does not write that entry, has no
-``disarm`` field and does not gate the arm on the capture crossing being ready. The protocol model
-checks the ``disarm`` version, so the Gray-coded handshake as built has not been model-checked (see
-"Known issues").
+The link leaves ``ack`` only when ``arm_req`` falls and re-arms only from idle, so one arm opens
+exactly one window. It takes an arm, and opens a window, only while the capture crossing is up on
+both sides. A capture crossing reset closes an open window with no abort entry, because the memory
+side sees the same reset, so no abort is owed across a memory reset into the next window. ``ack``
+stays high for at least five link cycles. An occasion that finds the link not in ``seen``, a window
+open or an abort pending is counted in ``LNK_OCC_BUSY`` and writes nothing to the FIFO.
+
+These rules come from the protocol model ``murphi/bridge_window.m``, which follows this handshake
+with one-side resets and whose counterexamples are kept in ``runs/murphi/record.md``.
 
 Each capture expander takes at most one FIFO entry in two cycles, twice the frame rate. An entry
 with ``gap = g`` first writes ``2 g`` zero words, then its two sample words. Entries before the
@@ -2086,12 +2089,10 @@ Misses
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
-* The arm handshake in the RTL is the Gray-coded ``{seen, ack}`` code, while Interfaces
-  and the protocol model use a ``disarm`` entry in capture FIFO A and gate the arm on the capture
-  crossing being ready. The RTL's handshake has not been model-checked, and the two directed cases
-  from the model's counterexamples (a link reset while the sequencer withdraws, and a second
-  occasion after an aborted window on one arm) are in no testbench. A link reset moves the arm state
-  from ``11`` or ``01`` to ``00`` in one step, two bits at once, which the Gray code does not cover.
+* The two directed cases from the window protocol model's counterexamples (a withdrawal a few
+  cycles after an arm, and a link reset around a window open) are not in a testbench. The model
+  itself covers them. A link reset moves the arm code from ``11`` or ``01`` to ``00`` in one step,
+  two bits at once; the model allows the memory side to see any mix of bits for that step.
 * The top-level testbench has not run. Its scenario script stops before the build because it names
   registers by a scheme that differs from the register map above (separate schedule fields, a load
   address register, a single drop count and a host bit in ``TOP_RESET``). Every review row that
