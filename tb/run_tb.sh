@@ -35,7 +35,13 @@ fi
 
 # LATENCY PROBES
 # Hierarchical names in the link receiver, as macros for tb/tb_top.v.
-PROBES=()
+PROBES=(
+  -DTB_PROBE_LINK_CLK=dut.clk_link
+  -DTB_PROBE_FRAME_VALID=dut.lat_probe[0]
+  -DTB_PROBE_FRAME_SEQ=dut.u_link.f_seq
+  -DTB_PROBE_CAPTURE_WRITE=dut.lat_probe[1]
+  -DTB_PROBE_CAPTURE_SOW=dut.u_link.wr_entry_a[7]
+)
 
 # STIMULUS
 mkdir -p "$OUT"
@@ -49,7 +55,7 @@ fi
 # BUILD
 SOURCES=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v \
               rtl/eth/*.v rtl/fpga/*.v tb/models/*.v tb/tb_top.v 2>/dev/null)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial-edge --timescale 1ns/1ps \
      --top-module tb_top -Irtl/core/tables "${PROBES[@]}" -Mdir "$OUT/obj" -o vtb_top -j 2 \
      $SOURCES > "$OUT/build.log" 2>&1; then
   grep -m 20 "%Error" "$OUT/build.log"
@@ -58,45 +64,80 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 fi
 
 # RUN AND CHECK
-passed=0
-failed=0
-for directory in "$OUT"/scenarios/*/; do
+# Two scenarios run side by side. Each leaves its verdict in result.txt, printed in list order.
+JOBS=${TB_JOBS:-2}
+
+run_scenario() {
+  local directory=$1
+  local name log status summary cases relocks started
   name=$(basename "$directory")
-  grep -q "^$name:" "$OUT/scenarios.log" || continue
   log=$directory/sim.log
+  started=$(date +%s)
   timeout 3600 "$OUT/obj/vtb_top" $(cat "$directory/plusargs.txt") > "$log" 2>&1
   status=$?
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
-  if [ $status -ne 0 ] || [ -z "$summary" ] || ! echo "$summary" | grep -q " 0 failed"; then
-    grep -E "FAIL|ERROR" "$log" | head -n 20
-    echo "FAIL $name: simulation (status $status, ${summary:-no summary})"
-    failed=$((failed + 1))
-    continue
-  fi
-
-  cases=$(python3 -c "import json,sys; print(' '.join('--case ' + c for c in json.load(open(sys.argv[1]))['cases']))" \
-          "$directory/scenario.json")
-  if ! python3 tb/scripts/check_grids.py --received "$directory/udp_payloads.hex" \
-       --expected "$directory/expected_packets.hex" $cases > "$directory/grids.log"; then
-    grep FAIL "$directory/grids.log" | head -n 20
-    echo "FAIL $name: grids"
-    failed=$((failed + 1))
-    continue
-  fi
-
-  if grep -q '"latency": true' "$directory/scenario.json"; then
-    relocks=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['relocks'])" "$directory/scenario.json")
-    if ! python3 tb/scripts/check_latency.py --sends "$directory/fe_times.txt" --events "$directory/events.log" \
-         --relocks "$relocks" > "$directory/latency.log"; then
-      cat "$directory/latency.log"
-      echo "FAIL $name: latency"
-      failed=$((failed + 1))
-      continue
+  {
+    if [ $status -ne 0 ] || [ -z "$summary" ] || ! echo "$summary" | grep -q " 0 failed"; then
+      grep -E "FAIL|ERROR" "$log" | head -n 20
+      echo "FAIL $name: simulation (status $status, ${summary:-no summary}, $(( $(date +%s) - started )) s)"
+      return
     fi
-    cat "$directory/latency.log"
+
+    cases=$(python3 -c "import json,sys; print(' '.join('--case ' + c for c in json.load(open(sys.argv[1]))['cases']))" \
+            "$directory/scenario.json")
+    if ! python3 tb/scripts/check_grids.py --received "$directory/udp_payloads.hex" \
+         --expected "$directory/expected_packets.hex" $cases > "$directory/grids.log"; then
+      grep FAIL "$directory/grids.log" | head -n 20
+      echo "FAIL $name: grids"
+      return
+    fi
+
+    if grep -q '"latency": true' "$directory/scenario.json"; then
+      relocks=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['relocks'])" "$directory/scenario.json")
+      if ! python3 tb/scripts/check_latency.py --sends "$directory/fe_times.txt" --events "$directory/events.log" \
+           --relocks "$relocks" > "$directory/latency.log"; then
+        cat "$directory/latency.log"
+        echo "FAIL $name: latency"
+        return
+      fi
+      cat "$directory/latency.log"
+    fi
+    echo "PASS $name ($(( $(date +%s) - started )) s)"
+  } > "$directory/result.txt"
+}
+
+DIRECTORIES=()
+for directory in "$OUT"/scenarios/*/; do
+  name=$(basename "$directory")
+  grep -q "^$name:" "$OUT/scenarios.log" || continue
+  rm -f "$directory/result.txt"
+  DIRECTORIES+=("${directory%/}")
+done
+
+running=0
+for directory in "${DIRECTORIES[@]}"; do
+  run_scenario "$directory" &
+  running=$((running + 1))
+  if [ $running -ge "$JOBS" ]; then
+    wait -n
+    running=$((running - 1))
   fi
-  echo "PASS $name"
-  passed=$((passed + 1))
+done
+wait
+
+passed=0
+failed=0
+for directory in "${DIRECTORIES[@]}"; do
+  if [ -f "$directory/result.txt" ]; then
+    cat "$directory/result.txt"
+  else
+    echo "FAIL $(basename "$directory"): no result"
+  fi
+  if tail -n 1 "$directory/result.txt" 2>/dev/null | grep -q "^PASS"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
 done
 
 finish $passed $failed

@@ -79,14 +79,46 @@ module tb_top;
     wire [31:0] sdb_dq;
     wire [3:0]  sdb_dqm;
 
+    // SDRAM BOARD DELAYS
+    // The I/O cell models switch with no delay, so the assumed figures of the SDRAM I/O budget are
+    // put on the read data: 4.5 ns from clk_mem to the pad and 0.5 ns of flight each way. Clock,
+    // command and write data would all arrive 5 ns late at the chip, which leaves their relation
+    // unchanged, so the whole 5.5 ns round trip is placed on the way back. Without it the capture
+    // edge that RD_LAT counts on falls outside the read data window.
+    localparam real READ_RETURN = 5.5;
+
+    wire [31:0] chip_a_dq, chip_b_dq;
+    wire        sda_dq_oe = dut.u_sda_io.dq_oe_q;
+    wire        sdb_dq_oe = dut.u_sdb_io.dq_oe_q;
+
+    wire [31:0] chip_a_dq_to_pad, chip_b_dq_to_pad;
+
+    tb_delay #(.WIDTH(32), .DELAY(READ_RETURN)) return_a (.d(chip_a_dq), .q(chip_a_dq_to_pad));
+    tb_delay #(.WIDTH(32), .DELAY(READ_RETURN)) return_b (.d(chip_b_dq), .q(chip_b_dq_to_pad));
+
+    // write data goes straight through, copied so that neither bus is read inside the other's driver
+    reg  [31:0] sda_dq_copy = 32'd0;
+    reg  [31:0] sdb_dq_copy = 32'd0;
+
+    always @(sda_dq)
+        sda_dq_copy <= sda_dq;
+
+    always @(sdb_dq)
+        sdb_dq_copy <= sdb_dq;
+
+    assign chip_a_dq = sda_dq_oe ? sda_dq_copy : 32'bz;
+    assign sda_dq = sda_dq_oe ? 32'bz : chip_a_dq_to_pad;
+    assign chip_b_dq = sdb_dq_oe ? sdb_dq_copy : 32'bz;
+    assign sdb_dq = sdb_dq_oe ? 32'bz : chip_b_dq_to_pad;
+
     sdram_model #(.NAME("A")) sdram_a (
         .clk(sda_clk), .cke(sda_cke), .cs_n(sda_cs_n), .ras_n(sda_ras_n), .cas_n(sda_cas_n),
-        .we_n(sda_we_n), .ba(sda_ba), .a(sda_a), .dq(sda_dq), .dqm(sda_dqm)
+        .we_n(sda_we_n), .ba(sda_ba), .a(sda_a), .dq(chip_a_dq), .dqm(sda_dqm)
     );
 
     sdram_model #(.NAME("B")) sdram_b (
         .clk(sdb_clk), .cke(sdb_cke), .cs_n(sdb_cs_n), .ras_n(sdb_ras_n), .cas_n(sdb_cas_n),
-        .we_n(sdb_we_n), .ba(sdb_ba), .a(sdb_a), .dq(sdb_dq), .dqm(sdb_dqm)
+        .we_n(sdb_we_n), .ba(sdb_ba), .a(sdb_a), .dq(chip_b_dq), .dqm(sdb_dqm)
     );
 
     wire        usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
@@ -135,6 +167,29 @@ module tb_top;
         .eth_mdio(eth_mdio), .eth_rst_n(eth_rst_n)
     );
 
+    // HOST PACING
+    // A P line of the host script waits for a resume pulse. The marker set before it names the
+    // condition: 0x8000 + n waits for n grid packets, 0x4000 + t for t x 10 us of simulated time.
+    always begin
+        #1000;
+        if ((host_marker[15] && monitor.frames_good + monitor.frames_bad >= host_marker[14:0]) ||
+            (host_marker[15:14] == 2'b01 && $realtime >= host_marker[13:0] * 10000.0)) begin
+            host_resume = 1'b1;
+            #10;
+            host_resume = 1'b0;
+        end
+    end
+
+    // HOST DOMAIN RESET
+    // The host domain has no soft reset, so a marker of 0x2000 + t drops the host PLL lock for t us.
+    always @(host_marker) begin
+        if (host_marker[15:13] == 3'b001) begin
+            force dut.host_locked = 1'b0;
+            #(host_marker[12:0] * 1000.0);
+            release dut.host_locked;
+        end
+    end
+
     // EVENT LOG
     // Marker changes, lost clocks, aligner frames and capture writes, in ps, for the checkers.
 `ifdef TB_PROBES_MISSING
@@ -151,17 +206,29 @@ module tb_top;
         $fwrite(events, "probes %0d\n", PROBES_WIRED);
     end
 
-    always @(host_marker)
-        $fwrite(events, "M %0.1f %0d\n", $realtime * 1000.0, host_marker);
+    // Time goes through a real first, because Verilator truncates $realtime to whole units when it
+    // is used inside an expression.
+    real now_ps;
 
-    always @(fe_stopped)
-        $fwrite(events, "L %0.1f %0d\n", $realtime * 1000.0, fe_stopped);
+    always @(host_marker) begin
+        now_ps = $realtime;
+        now_ps = now_ps * 1000.0;
+        $fwrite(events, "M %0.1f %0d\n", now_ps, host_marker);
+    end
+
+    always @(fe_stopped) begin
+        now_ps = $realtime;
+        now_ps = now_ps * 1000.0;
+        $fwrite(events, "L %0.1f %0d\n", now_ps, fe_stopped);
+    end
 
     always @(posedge `TB_PROBE_LINK_CLK) begin
+        now_ps = $realtime;
+        now_ps = now_ps * 1000.0;
         if (`TB_PROBE_FRAME_VALID)
-            $fwrite(events, "F %0.1f %0d\n", $realtime * 1000.0, `TB_PROBE_FRAME_SEQ);
+            $fwrite(events, "F %0.1f %0d\n", now_ps, `TB_PROBE_FRAME_SEQ);
         if (`TB_PROBE_CAPTURE_WRITE)
-            $fwrite(events, "C %0.1f %0d\n", $realtime * 1000.0, `TB_PROBE_CAPTURE_SOW);
+            $fwrite(events, "C %0.1f %0d\n", now_ps, `TB_PROBE_CAPTURE_SOW);
     end
 
     // END OF RUN
@@ -207,4 +274,40 @@ module tb_top;
         $finish;
     end
 
+endmodule
+
+
+// Transport delay. Changes queue with their due times and one process plays them out, because an
+// intra-assignment delay reads its right-hand side only when it has run out in this simulator.
+module tb_delay #(
+    parameter integer WIDTH = 1,
+    parameter real DELAY = 1.0,
+    parameter integer DEPTH = 16
+) (
+    input      [WIDTH-1:0] d,
+    output reg [WIDTH-1:0] q
+);
+    reg [WIDTH-1:0] value [0:DEPTH-1];
+    real            due [0:DEPTH-1];
+    integer         head = 0;
+    integer         tail = 0;
+
+    initial
+        q = {WIDTH{1'b0}};
+
+    always @(d) begin
+        value[tail] = d;
+        due[tail] = $realtime + DELAY;
+        tail = (tail + 1) % DEPTH;
+        if (tail == head)
+            $display("ERROR tb_delay %m: more than %0d changes in flight", DEPTH);
+    end
+
+    always begin
+        wait (head != tail);
+        if (due[head] > $realtime)
+            #(due[head] - $realtime);
+        q = value[head];
+        head = (head + 1) % DEPTH;
+    end
 endmodule

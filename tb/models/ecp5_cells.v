@@ -352,19 +352,18 @@ module ODDRX1F #(
 
     initial Q = 1'b0;
 
-    always @(posedge SCLK or posedge RST) begin
+    // One block drives Q, because Verilator schedules a reg driven from two clocked blocks wrongly
+    // and put the low phase on the high one.
+    always @(posedge SCLK or negedge SCLK or posedge RST) begin
         if (RST) begin
             Q <= 1'b0;
             low <= 1'b0;
-        end else begin
+        end else if (SCLK) begin
             Q <= D0;
             low <= D1;
-        end
-    end
-
-    always @(negedge SCLK)
-        if (!RST)
+        end else
             Q <= low;
+    end
 endmodule
 
 // INPUT DELAY, FIXED
