@@ -215,14 +215,14 @@ def test_link_impairments():
     # lock takes the first three frames, a header error costs one frame
     bad = set(np.flatnonzero(~good).tolist())
     assert bad >= {0, 1, 2, 100}
-    # a slip costs four bad frames and three hunt frames
-    assert set(range(200, 207)) <= bad and 207 not in bad
-    # a lost bit moves frame 404 ahead of the hunt, so it costs one frame more
-    assert set(range(400, 408)) <= bad and 408 not in bad
-    # frames lost in the gap, then four bad headers and three hunt frames
-    assert set(range(500, 527)) <= bad and 527 not in bad
-    assert errors == len(bad) == 3 + 1 + 7 + 8 + 27
-    assert missed == 3 + 3 + 4 + 20 + 3
+    # the trackers run in lock, so a slip either way costs the four bad frames only; an added
+    # bit retakes frame 203 already written as bad, which is dropped
+    assert set(range(200, 204)) <= bad and 204 not in bad
+    assert set(range(400, 404)) <= bad and 404 not in bad
+    # frames lost in the gap, then four bad headers, retaken on the old alignment
+    assert set(range(500, 524)) <= bad and 524 not in bad
+    assert errors == len(bad) == 3 + 1 + 4 + 4 + 24
+    assert missed == 3 + 20
 
     # a payload bit error passes the header check and lands in the sample
     flipped = int(samples[1, 50].imag) ^ -0x8000
@@ -442,8 +442,9 @@ def test_vectors_ci_short(tmp_path):
 def test_vectors_link_impairments_reach_the_grid():
     result = vectors.build(vectors.load_case("ci_neg"))
     desc = result["descriptor"]
-    assert desc["link_err"] == 8 and desc["zero_filled"] == 3
-    assert all(g["flags"] & 0x3 == 0x3 for g in result["core"]["grids"])
+    # one header error and the four bad frames of the slip; the slip is retaken with no gap
+    assert desc["link_err"] == 5 and desc["zero_filled"] == 0
+    assert all(g["flags"] & 0x3 == 0x1 for g in result["core"]["grids"])
     assert all(g["band_start"] == -36 for g in result["core"]["grids"])
     clean = result["clean"]
     seen = result["captured"]

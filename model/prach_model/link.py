@@ -291,7 +291,8 @@ def receive(bits, lock_good=LOCK_GOOD, loss_bad=LOSS_BAD):
 
     Returns a list of frame records (bit offset, seq, good, payload words) emitted while
     locked, plus lock and loss events. Records start with the frame whose header completes
-    lock, so the lock_good - 1 frames before it count as missed in the hunt.
+    lock, so the lock_good - 1 frames before it count as missed in the hunt. After a loss of
+    lock an alignment that has already shown lock_good good headers is taken at once.
     """
     bits = np.asarray(bits, dtype=np.int64)
     total = bits.shape[1]
@@ -347,4 +348,30 @@ def receive(bits, lock_good=LOCK_GOOD, loss_bad=LOSS_BAD):
         if bad_run >= loss_bad:
             locked = False
             events.append(("loss", offset, expected))
+
+            # The hunt trackers keep running in lock. After the loss the first frame, at any
+            # alignment within one frame of the old one, that ends after the last judged frame
+            # and completes lock_good good headers in sequence takes lock and is reported.
+            retake = None
+            for end in range(offset + 1, offset + WORD_BITS + 1):
+                start = end - lock_good * WORD_BITS
+                if start < 0 or end > total:
+                    continue
+                checks = [good_header(start + k * WORD_BITS) for k in range(lock_good)]
+                if all(g for g, _ in checks) and all(
+                        checks[k][1] == (checks[0][1] + k) & 0x7F for k in range(lock_good)):
+                    retake = (end - WORD_BITS, checks[-1][1])
+                    break
+            if retake is not None:
+                offset, seq = retake
+                # A slip that adds a bit retakes a frame already written as bad. Frames behind
+                # the next position are dropped, so no position is written twice.
+                behind = (expected - seq) & 0x7F
+                if 0 < behind < 64:
+                    offset += behind * WORD_BITS
+                    seq = expected
+                expected = seq
+                locked = True
+                bad_run = 0
+                events.append(("lock", offset, expected))
     return records, events

@@ -301,11 +301,12 @@ module sdram_ctrl #(
     // on the same edge as its command.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            early_cke <= 1'b0;
+            // CKE stays high through a reset: the chip sees NOP, not an undefined power-down entry
+            early_cke <= 1'b1;
             early_code <= C_NOP;
             early_oe <= 1'b0;
             early_dqm <= 1'b1;
-            cmd_cke <= 1'b0;
+            cmd_cke <= 1'b1;
             cmd_code <= C_NOP;
             cmd_dqm <= 4'hf;
             dq_oe <= 1'b0;

@@ -225,17 +225,20 @@ module lnk_window #(
     // idle cycles between frames to keep the subtractions off the frame path.
     reg  [6:0]  gap;
     reg         gap_fits;
+    reg         gap_behind;            // a relock on a frame already written, after a slip that adds a bit
     reg  [16:0] remain_gap;
     reg  [16:0] remain_step;
 
     always @(posedge clk) begin
         gap         <= next_seq - last_seq - 7'd1;
         gap_fits    <= (gap <= ZF_MAX[6:0]) && ({10'd0, gap} < remain);
+        gap_behind  <= gap[6];
         remain_gap  <= remain - {10'd0, gap} - 17'd1;
         remain_step <= remain - 17'd1;
     end
 
-    wire        frame_wr   = win_open && !abort_pend && f_valid && !(lost && !gap_fits);
+    // Frames behind the last written one are dropped after a relock, so no position is written twice.
+    wire        frame_wr   = win_open && !abort_pend && f_valid && !(lost && (!gap_fits || gap_behind));
     wire [16:0] remain_now = lost ? remain_gap : remain_step;
     wire [5:0]  gap_field  = lost ? gap[5:0] : 6'd0;
     wire        sow_now    = open_now;
@@ -286,7 +289,7 @@ module lnk_window #(
 
             // loss of lock and its limits
             if (win_open && !abort_pend) begin
-                if (lost && f_valid && !gap_fits)
+                if (lost && f_valid && !gap_fits && !gap_behind)
                     abort_pend <= 1'b1;
                 if (!locked && !lost) begin
                     lost        <= 1'b1;

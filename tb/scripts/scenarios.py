@@ -128,7 +128,8 @@ SCENARIOS = {
     },
     "slip": {
         "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0,
-                       "impairments": {"slips": {"3000": -1}, "header_errors": {"4100": 4096}}}],
+                       "impairments": {"slips": {"3000": -1, "5000": 1},
+                                       "header_errors": {"4100": 4096}}}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_POS_ERR": 0, "LNK_WINDOWS": 1, "LNK_ABORTS": 0, "LNK_OVF": 0},
