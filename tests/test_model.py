@@ -194,11 +194,11 @@ def test_link_decode_clean_stream():
     assert decoded["header"]["good"].all()
     assert np.array_equal(link.payload_samples(decoded["payload"]), samples)
     records, events = link.receive(stream["bits"])
-    assert events == [("lock", 3 * 16, (1000 + 3) & 0x7F)]
-    assert all(r["good"] for r in records) and len(records) == 497
+    assert events == [("lock", 4 * 16, (1000 + 4) & 0x7F)]
+    assert all(r["good"] for r in records) and len(records) == 496
     got, errors, missed = link.captured(stream, 0, 500)
-    assert errors == 3 and missed == 3
-    assert np.array_equal(got[:, 3:], samples[:, 3:])
+    assert errors == 4 and missed == 4
+    assert np.array_equal(got[:, 4:], samples[:, 4:])
 
 
 def test_link_impairments():
@@ -212,17 +212,18 @@ def test_link_impairments():
     got, errors, missed = link.captured(stream, 0, 600)
     good = np.any(got != 0, axis=0)
 
-    # lock takes the first three frames, a header error costs one frame
+    # lock takes the four frames of the hunt, a header error costs one frame
     bad = set(np.flatnonzero(~good).tolist())
-    assert bad >= {0, 1, 2, 100}
-    # the trackers run in lock, so a slip either way costs the four bad frames only; an added
-    # bit retakes frame 203 already written as bad, which is dropped
+    assert bad >= {0, 1, 2, 3, 100}
+    # The trackers run in lock, so a slip is retaken at once and the frame after the one that
+    # completes four good headers is the first written. An added bit completes them on frame 203,
+    # so the slip costs its four bad frames; a lost bit completes them on frame 404, one more.
     assert set(range(200, 204)) <= bad and 204 not in bad
-    assert set(range(400, 404)) <= bad and 404 not in bad
-    # frames lost in the gap, then four bad headers, retaken on the old alignment
-    assert set(range(500, 524)) <= bad and 524 not in bad
-    assert errors == len(bad) == 3 + 1 + 4 + 4 + 24
-    assert missed == 3 + 20
+    assert set(range(400, 405)) <= bad and 405 not in bad
+    # frames lost in the gap, four bad headers, then retaken on the old alignment a frame later
+    assert set(range(500, 525)) <= bad and 525 not in bad
+    assert errors == len(bad) == 4 + 1 + 4 + 5 + 25
+    assert missed == 4 + 1 + 20 + 1
 
     # a payload bit error passes the header check and lands in the sample
     flipped = int(samples[1, 50].imag) ^ -0x8000

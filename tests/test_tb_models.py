@@ -422,6 +422,12 @@ module bench;
             #7000;
         end
         idle(4);
+
+        // the words must still be there after the refresh period
+        issue(ACT, 0, 0); idle(2);
+        read_check(0, 0, 0, 1, 0);
+        idle(2);
+        issue(PRE, 0, 0); idle(2);
         $display("SDRAM bench errors %0d mismatches %0d pages %0d unwritten %0d", sdram.error_count,
                  mismatches, sdram.slots_used, sdram.unwritten_reads);
         $finish;

@@ -290,9 +290,9 @@ def receive(bits, lock_good=LOCK_GOOD, loss_bad=LOSS_BAD):
     """Reference receiver on the serial bits: hunt, lock and judge every frame.
 
     Returns a list of frame records (bit offset, seq, good, payload words) emitted while
-    locked, plus lock and loss events. Records start with the frame whose header completes
-    lock, so the lock_good - 1 frames before it count as missed in the hunt. After a loss of
-    lock an alignment that has already shown lock_good good headers is taken at once.
+    locked, plus lock and loss events. Records start with the frame after the one whose header
+    completes lock, so the lock_good frames of the hunt count as missed. After a loss of lock an
+    alignment that has already shown lock_good good headers is taken at its next frame.
     """
     bits = np.asarray(bits, dtype=np.int64)
     total = bits.shape[1]
@@ -326,11 +326,11 @@ def receive(bits, lock_good=LOCK_GOOD, loss_bad=LOSS_BAD):
             if not found:
                 offset += WORD_BITS
                 continue
-            # the frame that completes lock is the first one reported
+            # lock is taken after the frame that completes it, and the next frame is the first reported
             locked = True
             bad_run = 0
-            offset = start + (lock_good - 1) * WORD_BITS
-            expected = (checks[0][1] + lock_good - 1) & 0x7F
+            offset = start + lock_good * WORD_BITS
+            expected = (checks[0][1] + lock_good) & 0x7F
             events.append(("lock", offset, expected))
 
         good, seq = good_header(offset)
@@ -351,7 +351,8 @@ def receive(bits, lock_good=LOCK_GOOD, loss_bad=LOSS_BAD):
 
             # The hunt trackers keep running in lock. After the loss the first frame, at any
             # alignment within one frame of the old one, that ends after the last judged frame
-            # and completes lock_good good headers in sequence takes lock and is reported.
+            # and completes lock_good good headers in sequence takes lock, and the frame after it
+            # is the first reported.
             retake = None
             for end in range(offset + 1, offset + WORD_BITS + 1):
                 start = end - lock_good * WORD_BITS
@@ -360,7 +361,7 @@ def receive(bits, lock_good=LOCK_GOOD, loss_bad=LOSS_BAD):
                 checks = [good_header(start + k * WORD_BITS) for k in range(lock_good)]
                 if all(g for g, _ in checks) and all(
                         checks[k][1] == (checks[0][1] + k) & 0x7F for k in range(lock_good)):
-                    retake = (end - WORD_BITS, checks[-1][1])
+                    retake = (end, (checks[-1][1] + 1) & 0x7F)
                     break
             if retake is not None:
                 offset, seq = retake

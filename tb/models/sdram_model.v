@@ -197,6 +197,7 @@ module sdram_model #(
     integer refreshes = 0;              // counted after initialization
     integer refresh_owed = 0;
     reg     refresh_late = 1'b0;
+    integer contents_lost = 0;
 
     // BURST
     reg        burst_active = 1'b0;
@@ -309,6 +310,15 @@ module sdram_model #(
             report("command inside tMRD");
         mrs_cycles = mrs_cycles + 1;
 
+        // A missed refresh is an error unless the controller initializes the chip again before
+        // it uses it, as it does after its own reset.
+        if (refresh_late && (command == CMD_ACT || command == CMD_READ || command == CMD_WRITE)) begin
+            report("refresh overdue");
+            refresh_late = 1'b0;
+            init_end = $realtime;
+            refreshes = 0;
+        end
+
         // initialization order
         if (!init_done && command != CMD_NOP && command != CMD_DESELECT) begin
             if ($realtime - first_edge < init_time - TOLERANCE)
@@ -360,6 +370,12 @@ module sdram_model #(
                 if (!init_done && init_precharged && init_refreshes >= INIT_REFS) begin
                     init_done = 1'b1;
                     init_end = $realtime;
+                end
+                // a controller that restarts after losing the contents initializes the chip again
+                if (refresh_late) begin
+                    init_end = $realtime;
+                    refreshes = 0;
+                    refresh_late = 1'b0;
                 end
             end
 
@@ -473,11 +489,16 @@ module sdram_model #(
         slot_mask[(edge_count + 2) % 8] = dqm_d;
 
         // refresh owed since initialization
-        if (init_done) begin
+        // A chip left without refresh loses its contents, so the stored words are forgotten.
+        if (init_done && !refresh_late) begin
             refresh_owed = $rtoi(($realtime - init_end) / refresh_interval) - refreshes;
-            if (refresh_owed > REF_POSTPONE && !refresh_late)
-                report("refresh overdue");
-            refresh_late = refresh_owed > REF_POSTPONE;
+            if (refresh_owed > REF_POSTPONE) begin
+                $display("SDRAM-NOTE %0s at %0.3f ns: refresh overdue, contents lost", NAME, $realtime);
+                for (index = 0; index < SLOTS * 512; index = index + 1)
+                    written[index] = 1'b0;
+                contents_lost = contents_lost + 1;
+                refresh_late = 1'b1;
+            end
         end
 
         previous_edge = $realtime;
