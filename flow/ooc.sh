@@ -4,7 +4,7 @@ set -uo pipefail
 out=build/ooc
 mkdir -p "$out"
 export TMPDIR=/tmp
-sources=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v rtl/eth/*.v)
+sources=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v rtl/eth/*.v | tr "\n" " ")
 
 # unit | placer | clock=MHz ...
 units=(

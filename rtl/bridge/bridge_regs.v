@@ -70,6 +70,43 @@ module bridge_regs (
 
     localparam [16:0] WIN_MAX = 17'd92160;
 
+    // BUS STAGE
+    // The bus is registered before any decoding, so the route from the host crossing ends in a flop.
+    reg        req_q;
+    reg        we_q;
+    reg [13:0] addr_q;
+    reg [16:0] wdata_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            req_q <= 1'b0;
+        else
+            req_q <= rb_req;
+    end
+
+    always @(posedge clk) begin
+        if (rb_req) begin
+            we_q    <= rb_we;
+            addr_q  <= rb_addr;
+            wdata_q <= rb_wdata[16:0];
+        end
+    end
+
+    // WRITE STROBES
+    // One strobe per word, decoded a cycle ahead of the write, because the 14-bit compare and the
+    // clock enables of the shadow did not fit in one memory cycle together. The data stage is still
+    // valid then, because the next request comes only after the acknowledge.
+    reg [31:0] write_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_word <= 32'd0;
+        else if (req_q && we_q && addr_q[13:5] == 9'd0)
+            write_word <= 32'd1 << addr_q[4:0];
+        else
+            write_word <= 32'd0;
+    end
+
     // SHADOW
     reg [15:0] sched_ctrl;
     reg [10:0] band;
@@ -77,8 +114,6 @@ module bridge_regs (
     reg [16:0] p2_start [0:1];
     reg [16:0] p2_len [0:1];
     reg        refused;
-
-    wire write = rb_req && rb_we;
 
     assign sched_enable = sched_ctrl[0];
     assign sched_format = sched_ctrl[2:1];
@@ -108,7 +143,7 @@ module bridge_regs (
             sched_p2_start <= 17'd0;
             sched_p2_len <= 17'd0;
         end else begin
-            changed <= {changed[2:0], write && rb_addr >= A_SCHED_CTRL && rb_addr <= A_P2_LEN_F1};
+            changed <= {changed[2:0], |write_word[A_P2_LEN_F1[4:0]:A_SCHED_CTRL[4:0]]};
             fields_ok <= !sched_format[1] && sched_subframe <= 4'd9 && sched_period_log2 <= 3'd4 &&
                          len_sel != 17'd0 && len_sel <= WIN_MAX;
             sched_p2_end <= {1'b0, sched_p2_start} + {1'b0, sched_p2_len};
@@ -134,24 +169,28 @@ module bridge_regs (
             load_len <= 17'd0;
             refused <= 1'b0;
         end else begin
-            if (write) begin
-                case (rb_addr)
-                    A_SCHED_CTRL: sched_ctrl <= rb_wdata[15:0];
-                    A_SCHED_BAND: band <= rb_wdata[10:0];
-                    A_WIN_LEN_F0: win_len[0] <= rb_wdata[16:0];
-                    A_P2_START_F0: p2_start[0] <= rb_wdata[16:0];
-                    A_P2_LEN_F0: p2_len[0] <= rb_wdata[16:0];
-                    A_WIN_LEN_F1: win_len[1] <= rb_wdata[16:0];
-                    A_P2_START_F1: p2_start[1] <= rb_wdata[16:0];
-                    A_P2_LEN_F1: p2_len[1] <= rb_wdata[16:0];
-                    A_LOAD_LEN: load_len <= rb_wdata[16:0];
-                    default: ;
-                endcase
-            end
+            if (write_word[A_SCHED_CTRL[4:0]])
+                sched_ctrl <= wdata_q[15:0];
+            if (write_word[A_SCHED_BAND[4:0]])
+                band <= wdata_q[10:0];
+            if (write_word[A_WIN_LEN_F0[4:0]])
+                win_len[0] <= wdata_q;
+            if (write_word[A_P2_START_F0[4:0]])
+                p2_start[0] <= wdata_q;
+            if (write_word[A_P2_LEN_F0[4:0]])
+                p2_len[0] <= wdata_q;
+            if (write_word[A_WIN_LEN_F1[4:0]])
+                win_len[1] <= wdata_q;
+            if (write_word[A_P2_START_F1[4:0]])
+                p2_start[1] <= wdata_q;
+            if (write_word[A_P2_LEN_F1[4:0]])
+                p2_len[1] <= wdata_q;
+            if (write_word[A_LOAD_LEN[4:0]])
+                load_len <= wdata_q;
 
             // the host write wins over the clear from the sequencer
-            if (write && rb_addr == A_LOAD_CTRL) begin
-                load_request <= rb_wdata[0];
+            if (write_word[A_LOAD_CTRL[4:0]]) begin
+                load_request <= wdata_q[0];
                 refused <= 1'b0;
             end else if (load_clear)
                 load_request <= 1'b0;
@@ -161,17 +200,17 @@ module bridge_regs (
     end
 
     // COUNTERS
+    wire clear_win = write_word[A_WIN_COUNT[4:0]];
+    wire clear_busy = write_word[A_DROP_BUSY[4:0]];
+    wire clear_link = write_word[A_DROP_LINK[4:0]];
+    wire clear_format = write_word[A_DROP_FORMAT[4:0]];
+    wire clear_reset = write_word[A_DROP_RESET[4:0]];
+
     reg [31:0] win_count;
     reg [31:0] busy_count;
     reg [31:0] link_count;
     reg [31:0] format_count;
     reg [31:0] reset_count;
-
-    wire clear_win = write && rb_addr == A_WIN_COUNT;
-    wire clear_busy = write && rb_addr == A_DROP_BUSY;
-    wire clear_link = write && rb_addr == A_DROP_LINK;
-    wire clear_format = write && rb_addr == A_DROP_FORMAT;
-    wire clear_reset = write && rb_addr == A_DROP_RESET;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -189,41 +228,85 @@ module bridge_regs (
         end
     end
 
-    // READ BACK
-    reg [31:0] read_word;
+    // READ, FIRST STAGE
+    // One word of each group of eight is picked here and the group in the last stage. The words sit
+    // in flat vectors indexed by the low address bits, so that the pick maps to a tree of 2:1 muxes
+    // instead of a decoded select with a wide fanout.
+    reg [255:0] sched_words;
+    reg [255:0] f1_words;
+    reg [255:0] count_words;
+    reg [255:0] load_words;
 
     always @(*) begin
-        case (rb_addr)
-            A_STATUS: read_word = {16'd0, status};
-            A_SCHED_CTRL: read_word = {16'd0, sched_ctrl};
-            A_SCHED_BAND: read_word = {21'd0, band};
-            A_WIN_LEN_F0: read_word = {15'd0, win_len[0]};
-            A_P2_START_F0: read_word = {15'd0, p2_start[0]};
-            A_P2_LEN_F0: read_word = {15'd0, p2_len[0]};
-            A_WIN_LEN_F1: read_word = {15'd0, win_len[1]};
-            A_P2_START_F1: read_word = {15'd0, p2_start[1]};
-            A_P2_LEN_F1: read_word = {15'd0, p2_len[1]};
-            A_OCC_COUNT: read_word = occasion_count;
-            A_WIN_COUNT: read_word = win_count;
-            A_DROP_BUSY: read_word = busy_count;
-            A_DROP_LINK: read_word = link_count;
-            A_DROP_FORMAT: read_word = format_count;
-            A_DROP_RESET: read_word = reset_count;
-            A_LOAD_CTRL: read_word = {30'd0, refused, load_request};
-            A_LOAD_LEN: read_word = {15'd0, load_len};
-            A_TIMING: read_word = {3'd0, copy_sfn, copy_fpos};
-            A_ARM_OCC: read_word = arm_occasion;
-            default: read_word = 32'd0;
+        sched_words = 256'd0;
+        sched_words[A_STATUS[2:0] * 32 +: 32] = {16'd0, status};
+        sched_words[A_SCHED_CTRL[2:0] * 32 +: 32] = {16'd0, sched_ctrl};
+        sched_words[A_SCHED_BAND[2:0] * 32 +: 32] = {21'd0, band};
+        sched_words[A_WIN_LEN_F0[2:0] * 32 +: 32] = {15'd0, win_len[0]};
+        sched_words[A_P2_START_F0[2:0] * 32 +: 32] = {15'd0, p2_start[0]};
+        sched_words[A_P2_LEN_F0[2:0] * 32 +: 32] = {15'd0, p2_len[0]};
+
+        f1_words = 256'd0;
+        f1_words[A_WIN_LEN_F1[2:0] * 32 +: 32] = {15'd0, win_len[1]};
+        f1_words[A_P2_START_F1[2:0] * 32 +: 32] = {15'd0, p2_start[1]};
+        f1_words[A_P2_LEN_F1[2:0] * 32 +: 32] = {15'd0, p2_len[1]};
+
+        count_words = 256'd0;
+        count_words[A_OCC_COUNT[2:0] * 32 +: 32] = occasion_count;
+        count_words[A_WIN_COUNT[2:0] * 32 +: 32] = win_count;
+        count_words[A_DROP_BUSY[2:0] * 32 +: 32] = busy_count;
+        count_words[A_DROP_LINK[2:0] * 32 +: 32] = link_count;
+        count_words[A_DROP_FORMAT[2:0] * 32 +: 32] = format_count;
+        count_words[A_DROP_RESET[2:0] * 32 +: 32] = reset_count;
+
+        load_words = 256'd0;
+        load_words[A_LOAD_CTRL[2:0] * 32 +: 32] = {30'd0, refused, load_request};
+        load_words[A_LOAD_LEN[2:0] * 32 +: 32] = {15'd0, load_len};
+        load_words[A_TIMING[2:0] * 32 +: 32] = {3'd0, copy_sfn, copy_fpos};
+        load_words[A_ARM_OCC[2:0] * 32 +: 32] = arm_occasion;
+    end
+
+    reg [31:0] pick_sched;     // words 0x000 to 0x007
+    reg [31:0] pick_f1;        // words 0x008 to 0x00F
+    reg [31:0] pick_count;     // words 0x010 to 0x017
+    reg [31:0] pick_load;      // words 0x018 to 0x01F
+    reg [1:0]  group_q;
+    reg        mapped_q;
+    reg        read_q;
+    reg        busy_q;
+
+    always @(posedge clk) begin
+        pick_sched <= sched_words[addr_q[2:0] * 32 +: 32];
+        pick_f1 <= f1_words[addr_q[2:0] * 32 +: 32];
+        pick_count <= count_words[addr_q[2:0] * 32 +: 32];
+        pick_load <= load_words[addr_q[2:0] * 32 +: 32];
+        group_q <= addr_q[4:3];
+        mapped_q <= addr_q[13:5] == 9'd0;
+    end
+
+    // READ, SECOND STAGE AND ACK
+    reg [31:0] picked;
+
+    always @(*) begin
+        case (group_q)
+            2'd0: picked = pick_sched;
+            2'd1: picked = pick_f1;
+            2'd2: picked = pick_count;
+            default: picked = pick_load;
         endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_q <= 1'b0;
+            busy_q <= 1'b0;
             rb_ack <= 1'b0;
             rb_rdata <= 32'd0;
         end else begin
-            rb_ack <= rb_req;
-            rb_rdata <= (rb_req && !rb_we) ? read_word : 32'd0;
+            read_q <= req_q && !we_q;
+            busy_q <= req_q;
+            rb_ack <= busy_q;
+            rb_rdata <= (read_q && mapped_q) ? picked : 32'd0;
         end
     end
 endmodule

@@ -56,7 +56,29 @@ module eth_regs (
     localparam [13:0] ETH_MDIO_CMD    = 14'h010;
     localparam [13:0] ETH_MDIO_STATUS = 14'h011;
 
-    wire write = rb_req & rb_we;
+    // BUS STAGE
+    // The bus is registered before any decoding, so the route from the host crossing ends in a flop.
+    reg        req_q;
+    reg        we_q;
+    reg [13:0] addr_q;
+    reg [31:0] wdata_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            req_q <= 1'b0;
+        else
+            req_q <= rb_req;
+    end
+
+    always @(posedge clk) begin
+        if (rb_req) begin
+            we_q    <= rb_we;
+            addr_q  <= rb_addr;
+            wdata_q <= rb_wdata;
+        end
+    end
+
+    wire write = req_q & we_q;
 
     // SETTINGS
     reg [31:0] mdio_cmd;
@@ -72,27 +94,38 @@ module eth_regs (
             dst_port <= 16'd50000;
             mdio_cmd <= 32'd0;
         end else if (write) begin
-            case (rb_addr)
-                ETH_CTRL:       enable         <= rb_wdata[0];
-                ETH_DST_MAC_HI: dst_mac[47:32] <= rb_wdata[15:0];
-                ETH_DST_MAC_LO: dst_mac[31:0]  <= rb_wdata;
-                ETH_SRC_MAC_HI: src_mac[47:32] <= rb_wdata[15:0];
-                ETH_SRC_MAC_LO: src_mac[31:0]  <= rb_wdata;
-                ETH_SRC_IP:     src_ip         <= rb_wdata;
-                ETH_DST_IP:     dst_ip         <= rb_wdata;
-                ETH_PORTS:      {src_port, dst_port} <= rb_wdata;
-                ETH_MDIO_CMD:   if (!mdio_busy) mdio_cmd <= rb_wdata;
+            case (addr_q)
+                ETH_CTRL:       enable         <= wdata_q[0];
+                ETH_DST_MAC_HI: dst_mac[47:32] <= wdata_q[15:0];
+                ETH_DST_MAC_LO: dst_mac[31:0]  <= wdata_q;
+                ETH_SRC_MAC_HI: src_mac[47:32] <= wdata_q[15:0];
+                ETH_SRC_MAC_LO: src_mac[31:0]  <= wdata_q;
+                ETH_SRC_IP:     src_ip         <= wdata_q;
+                ETH_DST_IP:     dst_ip         <= wdata_q;
+                ETH_PORTS:      {src_port, dst_port} <= wdata_q;
+                ETH_MDIO_CMD:   if (!mdio_busy) mdio_cmd <= wdata_q;
                 default: ;
             endcase
         end
     end
 
-    // A command written while the previous one runs is ignored.
-    assign mdio_start    = write && rb_addr == ETH_MDIO_CMD && !mdio_busy;
-    assign mdio_op       = rb_wdata[29:28];
-    assign mdio_phy      = rb_wdata[25:21];
-    assign mdio_register = rb_wdata[20:16];
-    assign mdio_wdata    = rb_wdata[15:0];
+    // MDIO COMMAND
+    // The start is a flop of its own, set in the cycle that takes the command word, because it loads
+    // the 64-bit MDIO frame. A command written while the previous one runs is ignored.
+    reg mdio_hit;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            mdio_hit <= 1'b0;
+        else
+            mdio_hit <= write && addr_q == ETH_MDIO_CMD && !mdio_busy;
+    end
+
+    assign mdio_start    = mdio_hit;
+    assign mdio_op       = mdio_cmd[29:28];
+    assign mdio_phy      = mdio_cmd[25:21];
+    assign mdio_register = mdio_cmd[20:16];
+    assign mdio_wdata    = mdio_cmd[15:0];
 
     // COUNTERS
     reg [31:0] frames;
@@ -114,58 +147,73 @@ module eth_regs (
         end
     end
 
-    // READ AND ACK
-    // Reads take three cycles: address, one of eight words in each group of
-    // eight, then the group. Writes are acknowledged on the next cycle.
-    reg  [31:0] words [0:31];
-    reg  [31:0] candidate [0:3];
-    reg  [1:0]  read_q;
-    reg         low_q;
-    reg  [4:0]  index_q;
-    reg  [1:0]  group_q;
-    integer     n;
-
-    always @(*) begin
-        for (n = 0; n < 32; n = n + 1)
-            words[n] = 32'd0;
-        words[ETH_CTRL[4:0]]        = {31'd0, enable};
-        words[ETH_STATUS[4:0]]      = {28'd0, mdio_busy, rx_up, grid_up, tx_busy};
-        words[ETH_DST_MAC_HI[4:0]]  = {16'd0, dst_mac[47:32]};
-        words[ETH_DST_MAC_LO[4:0]]  = dst_mac[31:0];
-        words[ETH_SRC_MAC_HI[4:0]]  = {16'd0, src_mac[47:32]};
-        words[ETH_SRC_MAC_LO[4:0]]  = src_mac[31:0];
-        words[ETH_SRC_IP[4:0]]      = src_ip;
-        words[ETH_DST_IP[4:0]]      = dst_ip;
-        words[ETH_PORTS[4:0]]       = {src_port, dst_port};
-        words[ETH_TX_FRAMES[4:0]]   = frames;
-        words[ETH_TX_GRIDS[4:0]]    = grids;
-        words[ETH_TX_DROPPED[4:0]]  = dropped;
-        words[ETH_TX_CUT[4:0]]      = cut;
-        words[ETH_RX_GOOD[4:0]]     = rx_good;
-        words[ETH_RX_BAD[4:0]]      = rx_bad;
-        words[ETH_MDIO_CMD[4:0]]    = mdio_cmd;
-        words[ETH_MDIO_STATUS[4:0]] = {mdio_busy, 15'd0, mdio_rdata};
-    end
+    // READ, FIRST STAGE
+    // One word of each group of eight is picked here and the group in the last stage.
+    reg [31:0] pick_address;   // words 0x000 to 0x007
+    reg [31:0] pick_count;     // words 0x008 to 0x00F
+    reg [31:0] pick_mdio;      // words 0x010 to 0x017
+    reg [1:0]  group_q;
+    reg        mapped_q;
+    reg        read_q;
+    reg        busy_q;
 
     always @(posedge clk) begin
-        for (n = 0; n < 4; n = n + 1)
-            candidate[n] <= low_q ? words[{n[1:0], index_q[2:0]}] : 32'd0;
-        group_q <= index_q[4:3];
+        case (addr_q[2:0])
+            ETH_CTRL[2:0]:       pick_address <= {31'd0, enable};
+            ETH_STATUS[2:0]:     pick_address <= {28'd0, mdio_busy, rx_up, grid_up, tx_busy};
+            ETH_DST_MAC_HI[2:0]: pick_address <= {16'd0, dst_mac[47:32]};
+            ETH_DST_MAC_LO[2:0]: pick_address <= dst_mac[31:0];
+            ETH_SRC_MAC_HI[2:0]: pick_address <= {16'd0, src_mac[47:32]};
+            ETH_SRC_MAC_LO[2:0]: pick_address <= src_mac[31:0];
+            ETH_SRC_IP[2:0]:     pick_address <= src_ip;
+            ETH_DST_IP[2:0]:     pick_address <= dst_ip;
+            default:             pick_address <= 32'd0;
+        endcase
+
+        case (addr_q[2:0])
+            ETH_PORTS[2:0]:      pick_count <= {src_port, dst_port};
+            ETH_TX_FRAMES[2:0]:  pick_count <= frames;
+            ETH_TX_GRIDS[2:0]:   pick_count <= grids;
+            ETH_TX_DROPPED[2:0]: pick_count <= dropped;
+            ETH_TX_CUT[2:0]:     pick_count <= cut;
+            ETH_RX_GOOD[2:0]:    pick_count <= rx_good;
+            ETH_RX_BAD[2:0]:     pick_count <= rx_bad;
+            default:             pick_count <= 32'd0;
+        endcase
+
+        case (addr_q[2:0])
+            ETH_MDIO_CMD[2:0]:    pick_mdio <= mdio_cmd;
+            ETH_MDIO_STATUS[2:0]: pick_mdio <= {mdio_busy, 15'd0, mdio_rdata};
+            default:              pick_mdio <= 32'd0;
+        endcase
+
+        group_q  <= addr_q[4:3];
+        mapped_q <= addr_q[13:5] == 9'd0;
+    end
+
+    // READ, SECOND STAGE AND ACK
+    reg [31:0] picked;
+
+    always @(*) begin
+        case (group_q)
+            2'd0:    picked = pick_address;
+            2'd1:    picked = pick_count;
+            2'd2:    picked = pick_mdio;
+            default: picked = 32'd0;
+        endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_q   <= 2'd0;
-            low_q    <= 1'b0;
-            index_q  <= 5'd0;
+            read_q   <= 1'b0;
+            busy_q   <= 1'b0;
             rb_ack   <= 1'b0;
             rb_rdata <= 32'd0;
         end else begin
-            read_q   <= {read_q[0], rb_req & ~rb_we};
-            low_q    <= (rb_addr[13:5] == 9'd0);
-            index_q  <= rb_addr[4:0];
-            rb_ack   <= write | read_q[1];
-            rb_rdata <= read_q[1] ? candidate[group_q] : 32'd0;
+            read_q   <= req_q & ~we_q;
+            busy_q   <= req_q;
+            rb_ack   <= busy_q;
+            rb_rdata <= (read_q & mapped_q) ? picked : 32'd0;
         end
     end
 

@@ -54,6 +54,38 @@ module lnk_regs (
     localparam [13:0] LNK_OCCASION = 14'h00D;
     localparam [13:0] LNK_RELOCK   = 14'h00E;
 
+    // BUS STAGE
+    // The bus is registered before any decoding, so the route from the host crossing ends in a flop.
+    reg        req_q;
+    reg        we_q;
+    reg [13:0] addr_q;
+    reg        wdata_q;        // LNK_CTRL[0]
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            req_q <= 1'b0;
+        else
+            req_q <= rb_req;
+    end
+
+    always @(posedge clk) begin
+        if (rb_req) begin
+            we_q    <= rb_we;
+            addr_q  <= rb_addr;
+            wdata_q <= rb_wdata[0];
+        end
+    end
+
+    // CLEAR STROBE
+    reg clear;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clear <= 1'b0;
+        else
+            clear <= req_q & we_q & (addr_q == LNK_CTRL) & wdata_q;
+    end
+
     // COUNTERS
     reg  [31:0] cnt_locks;
     reg  [31:0] cnt_unlocks;
@@ -66,7 +98,6 @@ module lnk_regs (
     reg  [31:0] cnt_zf;
     reg  [23:0] relock_cycles;   // from reset or loss of lock to lock
     reg  [23:0] hunt_cycles;
-    wire        clear = rb_req & rb_we & (rb_addr == LNK_CTRL) & rb_wdata[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -111,33 +142,54 @@ module lnk_regs (
         end
     end
 
-    // READ AND ACK
+    // READ, FIRST STAGE
+    // One word of each group of eight is picked here and the group in the last stage.
+    reg [31:0] pick_low;       // words 0x000 to 0x007
+    reg [31:0] pick_high;      // words 0x008 to 0x00F
+    reg        group_q;
+    reg        mapped_q;
+    reg        read_q;
+    reg        busy_q;
+
+    always @(posedge clk) begin
+        case (addr_q[2:0])
+            LNK_STATUS[2:0]:   pick_low <= {22'd0, fifo_up, arm_state, win_open, phase, slip, pos_valid, locked};
+            LNK_TIME[2:0]:     pick_low <= {3'd0, sfn, fpos};
+            LNK_PROBE[2:0]:    pick_low <= {22'd0, slip, probe_cycles};
+            LNK_LOCKS[2:0]:    pick_low <= cnt_locks;
+            LNK_UNLOCKS[2:0]:  pick_low <= cnt_unlocks;
+            LNK_BAD_HDR[2:0]:  pick_low <= cnt_bad;
+            LNK_POS_ERR[2:0]:  pick_low <= cnt_pos_err;
+            default:           pick_low <= 32'd0;
+        endcase
+
+        case (addr_q[2:0])
+            LNK_OCC_BUSY[2:0]: pick_high <= cnt_busy;
+            LNK_WINDOWS[2:0]:  pick_high <= cnt_windows;
+            LNK_ABORTS[2:0]:   pick_high <= cnt_aborts;
+            LNK_OVF[2:0]:      pick_high <= cnt_ovf;
+            LNK_ZF[2:0]:       pick_high <= cnt_zf;
+            LNK_OCCASION[2:0]: pick_high <= win_occasion;
+            LNK_RELOCK[2:0]:   pick_high <= {8'd0, relock_cycles};
+            default:           pick_high <= 32'd0;
+        endcase
+
+        group_q  <= addr_q[3];
+        mapped_q <= addr_q[13:4] == 10'd0;
+    end
+
+    // READ, SECOND STAGE AND ACK
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_q   <= 1'b0;
+            busy_q   <= 1'b0;
             rb_ack   <= 1'b0;
             rb_rdata <= 32'd0;
         end else begin
-            rb_ack   <= rb_req;
-            rb_rdata <= 32'd0;
-            if (rb_req && !rb_we) begin
-                case (rb_addr)
-                    LNK_STATUS:   rb_rdata <= {22'd0, fifo_up, arm_state, win_open, phase, slip, pos_valid, locked};
-                    LNK_TIME:     rb_rdata <= {3'd0, sfn, fpos};
-                    LNK_PROBE:    rb_rdata <= {22'd0, slip, probe_cycles};
-                    LNK_LOCKS:    rb_rdata <= cnt_locks;
-                    LNK_UNLOCKS:  rb_rdata <= cnt_unlocks;
-                    LNK_BAD_HDR:  rb_rdata <= cnt_bad;
-                    LNK_POS_ERR:  rb_rdata <= cnt_pos_err;
-                    LNK_OCC_BUSY: rb_rdata <= cnt_busy;
-                    LNK_WINDOWS:  rb_rdata <= cnt_windows;
-                    LNK_ABORTS:   rb_rdata <= cnt_aborts;
-                    LNK_OVF:      rb_rdata <= cnt_ovf;
-                    LNK_ZF:       rb_rdata <= cnt_zf;
-                    LNK_OCCASION: rb_rdata <= win_occasion;
-                    LNK_RELOCK:   rb_rdata <= {8'd0, relock_cycles};
-                    default:      rb_rdata <= 32'd0;
-                endcase
-            end
+            read_q   <= req_q & ~we_q;
+            busy_q   <= req_q;
+            rb_ack   <= busy_q;
+            rb_rdata <= (read_q & mapped_q) ? (group_q ? pick_high : pick_low) : 32'd0;
         end
     end
 
