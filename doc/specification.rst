@@ -208,7 +208,7 @@ register access after the release sees.
      - link counters across a lost clock (a soft reset clears them). An arm that is still
        requested is taken again after the release
      - both capture FIFOs reset as a whole and ``cap_up`` stays low until both releases are seen.
-       The link registers answer on the cycle after ``rb_req`` from the first cycle after release.
+       The link registers answer three cycles after ``rb_req`` from the first cycle after release.
        No window opens before lock and a good position word (at most 70 frames)
    * - memory (``TOP_RESET[1]``)
      - sequencer, both SDRAM controllers (re-initialized, 203 us), SDRAM contents, the radio
@@ -407,7 +407,7 @@ position word (at most 64 frames, 2.1 us) and the snapshot crossing (under 0.1 u
 Registers (target 1, ``clk_link``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is acknowledged on the cycle after ``rb_req``. Counters are 32 bits, wrap, reset to 0
+Every access is acknowledged three cycles after ``rb_req``. Counters are 32 bits, wrap, reset to 0
 with ``rst_regs_n`` and survive a lost clock. A clear in the cycle of a counted event wins, and the
 event is lost.
 
@@ -730,7 +730,7 @@ state does not list are ignored.
 Registers (target 2, ``clk_mem``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is acknowledged one cycle after ``rb_req``. A schedule write (0x001 to 0x00A) while
+Every access is acknowledged three cycles after ``rb_req``. A schedule write (0x001 to 0x00A) while
 armed withdraws the arm, and any schedule write takes effect at the next arm. A counter write in the
 cycle of a counted event leaves the counter at 1. A host write to ``LOAD_CTRL`` in the cycle where
 the sequencer clears the request wins.
@@ -1427,7 +1427,7 @@ Clause 22 frames at ``clk_eth_tx`` / 64 (1.95 MHz).
 Registers (target 4, ``clk_eth_tx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes are acknowledged on the next cycle and reads on the third. An MDIO command written while one
+Every access is acknowledged three cycles after ``rb_req``. An MDIO command written while one
 runs is ignored, so the host polls ``ETH_MDIO_STATUS``.
 
 .. list-table::

@@ -2,13 +2,15 @@
 set -uo pipefail
 seed=${SEED:-1}
 placer=${PLACER:-static}
-out=build/pnr/seed$seed
+out=build/pnr/seed$seed${TAG:+_$TAG}
 mkdir -p "$out"
+extra=()
+[ -n "${FLOORPLAN:-}" ] && extra=(--pre-place "$FLOORPLAN")
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/prach_top.json --lpf constraints/prach_top.lpf \
-  --placer "$placer" --seed "$seed" \
+  --placer "$placer" --seed "$seed" "${extra[@]}" \
   --textcfg "$out/prach_top.config" --report "$out/report.json" \
   --write "$out/routed.json" --log "$out/pnr.log"
 status=$?

@@ -253,7 +253,7 @@ MDC. The unit has ``mdc``, ``mdio_o``, ``mdio_oe`` and ``mdio_i``, and the trist
 Ethernet registers (target 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes are acknowledged on the next cycle and reads on the third.
+Every access is acknowledged three cycles after ``rb_req``.
 
 .. list-table::
    :header-rows: 1

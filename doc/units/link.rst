@@ -387,7 +387,7 @@ Addresses are word addresses. All counters are 32 bits, wrap, and reset to zero.
      - RO
      - link cycles spent hunting before the last lock
 
-Every access is acknowledged on the cycle after ``rb_req``, including the first cycle after
+Every access is acknowledged three cycles after ``rb_req``, including the first cycle after
 ``rst_regs_n`` is released.
 
 Resets

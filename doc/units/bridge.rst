@@ -421,8 +421,8 @@ were not exercised.
 Registers (target 2)
 --------------------
 
-Addresses are word addresses. Unmapped words read as zero, and every access is acknowledged one
-cycle after ``rb_req``.
+Addresses are word addresses. Unmapped words read as zero, and every access is acknowledged three
+cycles after ``rb_req``.
 
 .. list-table::
    :header-rows: 1
