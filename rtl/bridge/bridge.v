@@ -93,6 +93,9 @@ module bridge #(
     output wire         desc_drops,
     output wire [15:0]  desc_drop_count,
 
+    // DROP COUNT FOR THE HOST, GRAY CODED (clk_mem)
+    output reg  [31:0]  drops_gray,
+
     // SDRAM A AND B, TO SDRAM_IO (clk_mem)
     output wire         sda_cke,
     output wire [3:0]   sda_cmd,
@@ -136,6 +139,28 @@ module bridge #(
     wire [1:0]  drop_link;
     wire        drop_format;
     wire        drop_reset;
+
+    // Drops of one cycle (up to five) are counted out one per cycle, so the Gray code changes one
+    // bit at a time for the host's synchronizer.
+    reg  [31:0] drops_total;
+    reg  [3:0]  drops_owed;
+    wire [2:0]  drops_now = {2'd0, drop_busy} + {1'd0, drop_link[0]} + {1'd0, drop_link[1]} +
+                            {2'd0, drop_format} + {2'd0, drop_reset};
+
+    always @(posedge clk_mem or negedge rst_mem_n) begin
+        if (!rst_mem_n) begin
+            drops_total <= 32'd0;
+            drops_owed  <= 4'd0;
+            drops_gray  <= 32'd0;
+        end else begin
+            if (drops_owed != 4'd0) begin
+                drops_total <= drops_total + 32'd1;
+                drops_owed  <= drops_owed - 4'd1 + {1'b0, drops_now};
+            end else
+                drops_owed  <= {1'b0, drops_now};
+            drops_gray <= drops_total ^ (drops_total >> 1);
+        end
+    end
     wire [31:0] occasion_count;
     wire [3:0]  state;
     wire [18:0] copy_fpos;

@@ -164,6 +164,7 @@ module prach_top (
     wire [31:0] rp0_data, rp1_data;
     wire        desc_valid, desc_ready, desc_h_bank, desc_source, desc_zero_filled, desc_drops;
     wire        rp0_cut, rp1_cut;
+    wire [31:0] mem_drops_gray;
     wire [15:0] desc_drop_count;
     wire [31:0] desc_occasion;
     wire [9:0]  desc_sfn;
@@ -203,7 +204,7 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count),
+        .desc_drop_count(desc_drop_count), .drops_gray(mem_drops_gray),
         .sda_cke(sda_cke_c), .sda_cmd(sda_cmd), .sda_ba(sda_ba_c), .sda_a(sda_a_c), .sda_dqm(sda_dqm_c),
         .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
         .sdb_cke(sdb_cke_c), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba_c), .sdb_a(sdb_a_c), .sdb_dqm(sdb_dqm_c),
@@ -300,7 +301,7 @@ module prach_top (
         .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
         .usb_siwu_n(usb_siwu_n),
         .soft_reset(soft_reset), .sys_locked(sys_locked), .eth_locked(eth_locked),
-        .link_clock_ok(link_up), .mem_drops_gray(32'd0),
+        .link_clock_ok(link_up), .mem_drops_gray(mem_drops_gray),
         .ld_valid(ld_valid), .ld_ready(ld_ready), .ld_data(ld_data), .ld_last(ld_last),
         .clk_link(clk_link), .rst_link_n(rst_link_regs_n),
         .link_rb_req(link_rb_req), .link_rb_we(link_rb_we), .link_rb_addr(link_rb_addr),

@@ -20,6 +20,7 @@ FE_START_NS = 1000.0
 REGISTERS = {
     "HOST_ID": 0x0000_0000,
     "TOP_RESET": 0x0000_0008,
+    "HOST_DROPS": 0x0000_0020,
     "HOST_CLOCKS": 0x0000_000C,
     "HOST_TIMEOUTS": 0x0000_0014,
     "HOST_REFUSED": 0x0000_0018,
@@ -91,14 +92,14 @@ LINK_READS = ("LNK_STATUS", "LNK_LOCKS", "LNK_UNLOCKS", "LNK_BAD_HDR", "LNK_POS_
               "LNK_ABORTS", "LNK_OVF", "LNK_ZF", "LNK_PROBE", "LNK_RELOCK")
 FINAL_READS = ("OCC_COUNT", "WIN_COUNT", "DROP_BUSY", "DROP_LINK", "DROP_FORMAT", "DROP_RESET", "CORE_ERRORS",
                "GRIDS_DONE", "OCC_DROPPED", "ETH_TX_GRIDS", "ETH_TX_CUT", "ETH_RX_GOOD", "ETH_RX_BAD",
-               "HOST_TIMEOUTS", "HOST_REFUSED")
+               "HOST_TIMEOUTS", "HOST_REFUSED", "HOST_DROPS")
 
 # counters of one served occasion with nothing else happening
 CLEAN_LINK = {"LNK_STATUS": (0x3, 0x3), "LNK_UNLOCKS": 0, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0, "LNK_OCC_BUSY": 0,
               "LNK_WINDOWS": 1, "LNK_ABORTS": 0, "LNK_OVF": 0, "LNK_ZF": 0}
 CLEAN_FINAL = {"OCC_COUNT": 1, "WIN_COUNT": 1, "DROP_BUSY": 0, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": 0,
                "CORE_ERRORS": 0, "GRIDS_DONE": 2, "OCC_DROPPED": 0, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0,
-               "ETH_RX_GOOD": 3, "ETH_RX_BAD": 1, "HOST_TIMEOUTS": 0, "HOST_REFUSED": 0}
+               "ETH_RX_GOOD": 3, "ETH_RX_BAD": 1, "HOST_TIMEOUTS": 0, "HOST_REFUSED": 0, "HOST_DROPS": 0}
 
 SHORT_PLUSARGS = ["+fe_ppm=80", "+fe_drift_ppm=40", "+fe_drift_us=300", "+osc_ppm=-20", "+usb_stall=20"]
 
@@ -158,7 +159,8 @@ SCENARIOS = {
                   ("link_checks",)],
         # the link knows only the schedule of its last arm, so it sees the first drop and not the second
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_OCC_BUSY=1),
-        "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=2, DROP_BUSY=2, GRIDS_DONE=4, ETH_TX_GRIDS=8, LOAD_CTRL=0),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=2, DROP_BUSY=2, GRIDS_DONE=4, ETH_TX_GRIDS=8, LOAD_CTRL=0,
+                      HOST_DROPS=2),
         "plusargs": ["+usb_stall=10"],
     },
     # Every domain alone in reset with an access queued behind its release. The memory reset comes
@@ -176,7 +178,8 @@ SCENARIOS = {
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
                        "LNK_WINDOWS": 2, "LNK_ABORTS": 0, "LNK_OVF": 0, "LNK_ZF": 0},
         "final": {"OCC_COUNT": 3, "WIN_COUNT": 2, "DROP_BUSY": 0, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": 1,
-                  "CORE_ERRORS": 0, "GRIDS_DONE": 2, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0, "HOST_TIMEOUTS": 0},
+                  "CORE_ERRORS": 0, "GRIDS_DONE": 2, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0, "HOST_TIMEOUTS": 0,
+                  "HOST_DROPS": 1},
         "plusargs": SHORT_PLUSARGS + ["+phy_rx_start_us=3700", "+phy_rx_frames=40"],
     },
     "full_f0": {
