@@ -60,6 +60,10 @@ pack: synth
 pnr: synth
 	SEED=$(SEED) PLACER=$(PLACER) bash flow/pnr.sh
 
+pnr-seeds: synth
+	for seed in 1 2 3 4; do SEED=$$seed PLACER=$(PLACER) bash flow/pnr.sh > $(BUILD)/pnr_seed$$seed.log 2>&1 & done; wait
+	for seed in 1 2 3 4; do echo "seed $$seed"; cat $(BUILD)/pnr/seed$$seed/summary.txt; done
+
 ooc:
 	bash flow/ooc.sh
 

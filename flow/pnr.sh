@@ -5,7 +5,8 @@ placer=${PLACER:-static}
 out=build/pnr/seed$seed${TAG:+_$TAG}
 mkdir -p "$out"
 extra=()
-[ -n "${FLOORPLAN:-}" ] && extra=(--pre-place "$FLOORPLAN")
+floorplan=${FLOORPLAN-flow/floorplan.py}
+[ -n "$floorplan" ] && extra=(--pre-place "$floorplan")
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \

@@ -82,8 +82,19 @@ module async_fifo #(
             mem[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
     end
 
+    // The converted pointer is registered, so the count lags a cycle more and never runs below
+    // the truth, and the XOR chain of the conversion stays off the users' paths.
+    reg  [ADDR_WIDTH:0] rd_bin_sync_q;
+
+    always @(posedge wr_clk or negedge wr_up_n) begin
+        if (!wr_up_n)
+            rd_bin_sync_q <= {ADDR_WIDTH+1{1'b0}};
+        else
+            rd_bin_sync_q <= rd_bin_sync;
+    end
+
     assign rd_bin_sync = gray_to_bin(rd_gray_sync);
-    assign wr_count    = wr_bin - rd_bin_sync;
+    assign wr_count    = wr_bin - rd_bin_sync_q;
 
     // READ SIDE
     reg  [ADDR_WIDTH:0] rd_bin;

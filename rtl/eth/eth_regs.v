@@ -80,6 +80,20 @@ module eth_regs (
 
     wire write = req_q & we_q;
 
+    // WRITE STROBES
+    // One registered strobe per writable word, so the address compare and the register enables
+    // are in different cycles. The data word holds until the next access.
+    reg [8:0] write_at;             // CTRL, DST_MAC_HI, DST_MAC_LO, SRC_MAC_HI, SRC_MAC_LO, SRC_IP, DST_IP, PORTS, MDIO_CMD
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_at <= 9'd0;
+        else
+            write_at <= {9{write}} & {addr_q == ETH_MDIO_CMD, addr_q == ETH_PORTS, addr_q == ETH_DST_IP,
+                                      addr_q == ETH_SRC_IP, addr_q == ETH_SRC_MAC_LO, addr_q == ETH_SRC_MAC_HI,
+                                      addr_q == ETH_DST_MAC_LO, addr_q == ETH_DST_MAC_HI, addr_q == ETH_CTRL};
+    end
+
     // SETTINGS
     reg [31:0] mdio_cmd;
 
@@ -93,19 +107,16 @@ module eth_regs (
             src_port <= 16'd50000;
             dst_port <= 16'd50000;
             mdio_cmd <= 32'd0;
-        end else if (write) begin
-            case (addr_q)
-                ETH_CTRL:       enable         <= wdata_q[0];
-                ETH_DST_MAC_HI: dst_mac[47:32] <= wdata_q[15:0];
-                ETH_DST_MAC_LO: dst_mac[31:0]  <= wdata_q;
-                ETH_SRC_MAC_HI: src_mac[47:32] <= wdata_q[15:0];
-                ETH_SRC_MAC_LO: src_mac[31:0]  <= wdata_q;
-                ETH_SRC_IP:     src_ip         <= wdata_q;
-                ETH_DST_IP:     dst_ip         <= wdata_q;
-                ETH_PORTS:      {src_port, dst_port} <= wdata_q;
-                ETH_MDIO_CMD:   if (!mdio_busy) mdio_cmd <= wdata_q;
-                default: ;
-            endcase
+        end else begin
+            if (write_at[0]) enable         <= wdata_q[0];
+            if (write_at[1]) dst_mac[47:32] <= wdata_q[15:0];
+            if (write_at[2]) dst_mac[31:0]  <= wdata_q;
+            if (write_at[3]) src_mac[47:32] <= wdata_q[15:0];
+            if (write_at[4]) src_mac[31:0]  <= wdata_q;
+            if (write_at[5]) src_ip         <= wdata_q;
+            if (write_at[6]) dst_ip         <= wdata_q;
+            if (write_at[7]) {src_port, dst_port} <= wdata_q;
+            if (write_at[8] && !mdio_busy) mdio_cmd <= wdata_q;
         end
     end
 
@@ -118,7 +129,7 @@ module eth_regs (
         if (!rst_n)
             mdio_hit <= 1'b0;
         else
-            mdio_hit <= write && addr_q == ETH_MDIO_CMD && !mdio_busy;
+            mdio_hit <= write_at[8] && !mdio_busy;
     end
 
     assign mdio_start    = mdio_hit;
