@@ -57,8 +57,8 @@ scenarios pass.
        occasions missed while the link is down are counted. Relock takes at most 36 us.
      - ``tb/unit/link/run.sh`` (20-frame outage zero-filled, 100-frame outage aborted, clock lost
        in a window, eleven relocks). ``tb/scripts/scenarios.py`` scenario ``relock``
-     - open. The link side passed. Outages of 20, 300 and 900 us inside a capture and in the idle
-       gap, with the next window and the drop counters checked, have not run at top level
+     - open. The link run and scenario ``relock`` (ten lost clocks, latency and the next window
+       checked) passed. Outages of 300 and 900 us inside a capture at top level have not run
    * - R4
      - A one-bit slip at frame f with lock lost after four bad headers: frames f to f+3 would pass
        as descrambled noise with no flag, and a gap reckoned from the last good count would add four
@@ -69,7 +69,8 @@ scenarios pass.
      - ``tb/unit/link/run.sh`` (window with a one-bit slip, every entry checked, latency 4 link
        cycles in every lock), ``tests/test_model.py`` (``test_link_impairments``). Scenario
        ``slip``
-     - closed at unit level, the link run passed. Scenario ``slip`` has not run
+     - closed, the link run and scenario ``slip`` (a slip each way inside the window, grids and
+       headers bit-exact) passed
    * - R5
      - A 1.47 MB host sample file takes at least 24.6 ms over USB, so two live occasions start
        during the load. Their frames fill the capture FIFO, and the next served window starts
@@ -79,8 +80,8 @@ scenarios pass.
        n. The bridge discards entries before ``sow``.
      - ``tb/unit/link/run.sh`` (unarmed occasion counted busy, nothing written). Scenario
        ``host_load``
-     - open. Scenario ``host_load`` has not run, and the bridge has no testbench in the
-       repository
+     - closed, scenario ``host_load`` (two busy drops during the load, the loaded and the next live
+       window bit-exact) and ``tb/unit/bridge/run.sh`` passed
    * - R6
      - A band start written at 4.5 ms into a format 1 replay would change bins from symbol 16 on,
        and an ``H`` load at 7.0 ms would change rows under the running correction.
@@ -89,7 +90,8 @@ scenarios pass.
        banks chosen per window, and a write to a bank in use is refused.
      - ``tb/unit/ici/run_core.py`` scenario 2 (``H`` written during an occasion, refused, grid
        bit-exact), ``tb/unit/ici/run_ici.py`` (both banks). Schedule writes during replay: none
-     - open. The core side passed. No test writes the schedule during replay
+     - open. The core side passed. No test writes the schedule during a replay, although the
+       sequencer latches it at arm
    * - R7
      - A memory reset 2.0 ms into replay returns the replay FIFO write pointer to 0 while the core
        reads on from 300, or leaves the lane holding 1,856 samples of a symbol, so every later
@@ -102,8 +104,9 @@ scenarios pass.
        mid-replay with a read in the first cycle after it), ``tb/unit/link/run.sh`` (crossing cells
        under 30 resets, link and memory resets alone), ``tb/unit/host/run.sh``. Scenario
        ``resets``
-     - open. The unit runs passed. Scenario ``resets`` (each domain alone through ``TOP_RESET``
-       with an access after each release) has not run
+     - closed with one gap. The unit runs and scenario ``resets`` (each domain alone, the core
+       reset cutting a window in replay, the next window bit-exact) passed. The access after each
+       release comes about 15 host cycles after it, not in the first target cycle
    * - R8
      - Accumulators of about 30 bits against 18-bit multiplier inputs. Full-width products would
        take 32 multipliers per correction and 120 in the device against 88.
@@ -121,11 +124,10 @@ scenarios pass.
      - Low
      - One read phase serves both SDRAMs, the core clock is the divider's mapping on CLKOS2, and
        the fallback is dropped. The forwarded clock must reach ECLKSYNCB over dedicated routing.
-     - Place and route of a test top with the pin plan, and of the gearbox alone
-       (``runs/ooc/link.md``), both on the dedicated edge clock route. SDRAM read budget in the
-       specification ("SDRAM I/O")
-     - open. The full design has no recorded place and route, and the top does not yet set the
-       read phase (``MEM_RD_PHASE`` is 0, the budget needs 10)
+     - ``runs/pnr/run1.md`` to ``run3.md`` (full design, three PLLs, CLKOS3 of the system PLL free,
+       ``Promoted 'u_gearbox.eclk' to bank 6 ECLK0``), ``scripts/timing_check.py``. SDRAM read
+       budget in the specification ("SDRAM I/O"), read phase set to 10 steps in the top
+     - closed, every full place and route shows the dedicated edge clock route
    * - S1
      - The capture grant crossed back to the link after the occasion's first frame, so the window
        started one or two frames late, depending on the clock phase.
@@ -133,17 +135,19 @@ scenarios pass.
      - The bridge arms ahead of the occasion, and the link opens the window by itself at frame n.
      - ``tb/unit/link/run.sh`` (every window checked entry by entry from its first frame, link
        clock drifting about 250 ppm against the memory clock). Scenario ``normal``
-     - closed at unit level, the link run passed
+     - closed, the link run and every top-level scenario passed, each window compared with the
+       model from frame n
    * - S2
      - SDRAM read data captured on ``clk_mem_rd`` and used on ``clk_mem`` crossed clocks with no
        timing check listed.
      - Medium
      - The path is listed as a synchronous crossing received on the next ``clk_mem`` edge, and its
        routed setup and hold are checked against the phase gap.
-     - ``runs/ooc/bridge.md`` (placed ``sdram_io``, 57 cells in IOLOGIC, largest ``clk_mem_rd`` to
-       ``clk_mem`` delay 2.18 ns against 6.5 ns)
-     - open. Hold was not checked, the placement was not that of the full design, and the read
-       phase is not set in the top
+     - ``scripts/timing_check.py`` on every full place and route (``runs/pnr/``: 1.92, 2.16 and
+       1.51 ns against 5.64 ns, the period less the 1.70 ns phase, 0.3 ns setup and 0.5 ns assumed
+       skew), ``tests/test_timing_check.py`` (a late crossing fails)
+     - closed for setup. Hold holds by construction, because the launch follows the capture edge by
+       the phase, and the skew is an assumed allowance, not a routed figure
    * - S3
      - A host access to a link register while the forwarded clock was lost never got an answer and
        hung the host bridge.
@@ -153,7 +157,8 @@ scenarios pass.
        taken for a newer request.
      - ``tb/unit/host/run.sh`` (domain in reset, domain entering reset during the access, time-out
        with a late acknowledge, status within 225 host cycles)
-     - closed at unit level, the host run passed
+     - closed at unit level, the host run passed. No top-level scenario reads a link register
+       while the forwarded clock is lost
    * - S4
      - The grid packet had no block exponent, so the absolute grid could not be rebuilt from the
        packets.
@@ -175,25 +180,27 @@ scenarios pass.
      - closed for the link, both passed. The memory copy of the timing still reloads from the
        marker only, which is listed in the specification's known issues
    * - M1
-     - Window model: the link resets, re-arms from the still-high ``arm_req``, the sequencer
-       withdraws, then sees the crossing reset and goes idle, and the link's later ``disarm``
-       entry arrives while the sequencer expects nothing.
+     - Window model, first version (a ``disarm`` entry in the capture FIFO): the link re-arms from a
+       stale ``arm_req`` after its reset and withdraws into a sequencer that has gone idle; and a
+       second window opens on one arm after an abort and a relock.
      - High
-     - In the model the link acts on ``arm_req`` only while the capture crossing is ready on both
-       sides. The RTL uses the Gray-coded ``{seen, ack}`` handshake instead, with no ``disarm``
-       entry and no readiness gate, and that handshake is not model-checked.
-     - No testbench. The directed case (a link reset while the sequencer withdraws for a load
-       requested right after arming) belongs in a bridge or top-level testbench
-     - open
+     - One arm opens one window, and the link takes an arm only while the capture crossing is up.
+       Both rules carried over to the Gray-coded handshake the RTL uses.
+     - ``make model`` (``murphi/bridge_window.m``, second version), ``runs/murphi/record.md``
+     - closed in the model. No directed testbench case makes these races
    * - M2
-     - Window model: a window aborts on a long loss, the link relocks and a second occasion opens a
-       second window before the sequencer has read the first ``sow``.
+     - Window model, second version (the Gray-coded ``{seen, ack}`` handshake as built): an abort
+       owed across a crossing reset failed the next window; frames of a window open across a
+       memory reset reached the fresh FIFO; a withdrawal ended on the idle code of a link that had
+       not yet shown ``seen``; the sequencer armed while the crossing was down.
      - High
-     - One arm opens exactly one window. In the RTL the link leaves ``ack`` only when ``arm_req``
-       falls and arms again only from idle.
-     - No testbench. The link testbench lowers ``arm_req`` at every ``ack``, so the case does not
-       arise there
-     - open
+     - The link takes an arm and opens a window only while the capture crossing is up, and a
+       crossing reset closes its window with no abort entry. The sequencer arms only with the
+       crossing up and ends a withdrawal only after a 16-cycle hold-off.
+     - ``make model`` with three planted faults caught, ``tb/unit/link/run.sh`` and
+       ``tb/unit/bridge/run.sh`` after the change
+     - closed in the model. The directed cases (a withdrawal a few cycles after an arm, a memory
+       reset inside an open window) are in no testbench
    * - M3
      - Window model: the invariant "the core's window is the SDRAM window" fails once replay has
        emptied the SDRAM into the FIFO and a load starts. The fault was in the model.

@@ -1,0 +1,65 @@
+# Top-level testbench on the whole design
+
+`bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`) at
+commit 66da2a8. The testbench drives `prach_top` through its pins: the front-end board model on its
+own oscillator (+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with
+their timing checks, the USB FIFO host running the model's register script, and the RGMII monitor
+checking every FCS and IPv4 checksum. Every grid payload is compared bit-exact with the model, and
+the absolute grid is rebuilt from the packets alone.
+
+| Scenario | What it does | Result | Wall time |
+|---|---|---|---|
+| normal | one short occasion with stalls and a drifting front-end clock | pass | 50 s |
+| header_errors | a header error and a one-bit slip (bit added) inside the window | pass, headers included | 48 s |
+| slip | a slip each way inside the window and a header error | pass | 65 s |
+| relock | ten lost clocks, latency measured at every lock | pass | 49 s |
+| host_load | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | pass | 186 s |
+| resets | each domain alone in reset with an access after its release, the core reset cutting a window in replay | pass | 162 s |
+| full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 104 s |
+
+The CI set (six scenarios, two at a time, build included) took 5 min 18 s.
+
+Link latency in `relock`, stage by stage, from the front-end model's send time to the capture FIFO
+write (`check_latency.py`):
+
+```
+segment  frames  pin to aligner ns (min, max)  aligner to FIFO ns (min, max)
+      1    5380  78.332 78.336  -
+      2    1060  74.264 74.265  -
+     ...
+     11   13520  78.331 78.336  8.138 8.139
+spread 4.076 ns against one link cycle of 8.138 ns
+```
+
+The two values of the pin-to-aligner stage come from the bit slip found at each lock, so the
+latency stays inside one link cycle.
+
+The full format 0 occasion, rebuilt from the received packets, against the direct 24,576-point
+transform of the same samples:
+
+```
+occasion 0 antenna 0: -41.95 dB against the direct transform (model -41.95 dB)
+occasion 0 antenna 1: -41.82 dB against the direct transform (model -41.82 dB)
+occasion 0 antenna 2: -41.69 dB against the direct transform (model -41.69 dB)
+occasion 0 antenna 3: -41.67 dB against the direct transform (model -41.67 dB)
+check_grids: 20 passed, 0 failed
+```
+
+## Faults the bring-up found
+
+* The scenario builder named registers that the RTL does not have; it now uses the register maps.
+* The model's receiver locked one frame early and hunted again after every loss, while the link
+  takes lock on the frame after the one completing four good headers and retakes a slip at once.
+  The model follows the link now. A slip that adds a bit made the link retake a frame already
+  written and read it as a 127-frame gap, which aborts the window; the link now drops such frames.
+* The SDRAM controller drove CKE low in reset, which the SDRAM model rejects.
+* The SDRAM model reported a missed refresh during the 203 us re-initialization after a memory
+  reset; it now forgets the contents and reports only a chip used again without initialization.
+* The ODDRX1F model drove its pad from two always blocks, which Verilator turned into an inverted
+  SDRAM clock.
+
+## Not run
+
+Outages of 300 and 900 us inside a capture, schedule writes during a replay, a link register read
+while the forwarded clock is lost, and a full format 1 occasion through the top level (the core
+alone matches on it). The access after each reset comes about 15 host cycles after the release.
