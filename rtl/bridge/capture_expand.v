@@ -98,6 +98,13 @@ module capture_expand (
     end
     assign done = ended && !word_valid;
 
+    // The length check is registered: frames settles when an entry is loaded, at least two cycles
+    // before its second word ends the window, and win_len holds for the whole capture.
+    reg length_ok;
+
+    always @(posedge clk)
+        length_ok <= frames == {1'b0, win_len};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             word_valid <= 1'b0;
@@ -185,7 +192,7 @@ module capture_expand (
                     if (e_eow) begin
                         active <= 1'b0;
                         ended <= 1'b1;
-                        if (frames != {1'b0, win_len})
+                        if (!length_ok)
                             failed <= 1'b1;
                     end
                 end
