@@ -2056,9 +2056,20 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``make model``
      - window protocol and rotate-accumulate pipeline (rumur)
      - six faults, listed in ``runs/murphi/record.md``
+   * - ``bash tb/unit/bridge/run.sh``, ``mutant.sh``
+     - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts, host
+       load, core reset in mid-replay, memory reset in mid-capture, no unknown control output
+     - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay
    * - ``bash tb/run_tb.sh ci``
-     - scenarios ``normal``, ``header_errors``, ``slip``, ``relock``, ``host_load``, ``resets``
+     - scenarios ``normal``, ``header_errors``, ``slip``, ``relock``, ``host_load``, ``resets``,
+       results in ``runs/tb/record.md``
+     - a flipped tone byte (``check_grids.py``), the checkers' planted inputs in pytest
+   * - ``bash tb/run_tb.sh full``
+     - one full-size format 0 occasion end to end, grids against the direct transform
      -
+   * - ``python3 scripts/mutants.py run``
+     - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
+     - six drawn faults, one more listed as equivalent
 
 The table in Design review gives the test behind each fault of the plan and
 whether it has passed.
@@ -2069,43 +2080,37 @@ Known issues
 Misses
 ~~~~~~
 
-* ``clk_mem`` of the speed bridge reaches 137.9 MHz out of context against 163.8 MHz (148.8 and
-  151.9 MHz on seeds 2 and 3). It is above the 122.88 MHz of the board. The path is routing on wide
-  enables in the capture expander, and every inferred block RAM read costs 5.05 ns because Yosys
-  does not use the EBR output register.
-* ``clk_eth_tx`` of the Ethernet unit reaches 165.1 MHz against 166 MHz on the committed seed, and
-  156.4 to 162.3 MHz on seeds 2 to 4. The tone FIFO's block RAM output (5.05 ns) feeds the prefetch
-  register directly.
+* Timing of the whole design depends on the seed. With the floorplan of ``flow/floorplan.py``,
+  seed 2 of the fourth place and route meets every clock (``runs/pnr/run4.md``), but ``clk_mem``
+  passes there by only 0.6 % and fails on seed 3 (110.07 MHz). The limit is routing across the
+  bridge's capture and replay control, with 6.5 ns of routing on paths of about ten LUTs.
+* Out of context, three units are short of the one-third margin, although each meets the clock it
+  runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (142 to 147 MHz against 163.8, the
+  sequencer's occasion match), the link's ``clk_mem`` side (about 153 MHz, the block RAM output of
+  the capture FIFO into its skid register) and the Ethernet transmit clock (about 154 to 156 MHz
+  against 166, the tone FIFO's block RAM output). Inferred block RAM does not use the EBR output
+  register, so each read costs 5.05 ns.
 * The ICI correction uses 5,073 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
-  carries a two-way turn multiplexer on every bit. A ring in distributed RAM, read with a rotation
-  of four outputs, would replace those multiplexers with an estimated 300 LUTs but has not been
-  built. This figure has no run record, and ``runs/ooc/ici.md`` holds the ``W`` = 32 build.
+  carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
+  but has not been built.
 * The combine uses 26 EBR against 12 and 12 multipliers against 8. The lane total of EBR equals the
   estimate, but the device needs 96 multipliers against the 88 estimated (of 156).
-* The correction error misses 35 dB at -60 dBFS input: -28.9 dB in format 0 and -32.2 dB in
-  format 1. It meets the target from 0 to -50 dBFS. The cause is rounding in the FFT lane and the
-  combine products with the block exponent at 0.
+* The correction error misses 35 dB at low input: -37.3 dB at -50 dBFS and -28.9 dB at -60 dBFS in
+  format 0. It meets the target from 0 to about -45 dBFS. The cause is rounding in the FFT lane and
+  the combine products with the block exponent at 0.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
-* The two directed cases from the window protocol model's counterexamples (a withdrawal a few
-  cycles after an arm, and a link reset around a window open) are not in a testbench. The model
-  itself covers them. A link reset moves the arm code from ``11`` or ``01`` to ``00`` in one step,
-  two bits at once; the model allows the memory side to see any mix of bits for that step.
-* The top-level testbench has not run. Its scenario script stops before the build because it names
-  registers by a scheme that differs from the register map above (separate schedule fields, a load
-  address register, a single drop count and a host bit in ``TOP_RESET``). Every review row that
-  depends on it stays open.
-* The speed bridge has no unit testbench in the repository. The window overrun check, the load
-  refusal and the load cancel were not exercised.
-* The full design has no recorded place and route. The dedicated edge clock route was shown only on
-  a test top and on the gearbox alone. Hold was checked on no unit, ``clk_loss`` was not timed, and
-  the crossing paths carry no constraint in nextpnr.
-* ``clock_plan`` defaults ``MEM_RD_PHASE`` to 0, and the top does not set it. The read budget needs
-  1.70 ns (``MEM_RD_PHASE`` = 10) for ``RD_LAT`` = 6.
-* ``HOST_DROPS`` reads zero. The top ties the host bridge's drop count input to zero, because the
-  bridge has no Gray-coded drop count output.
+* Hold is not checked anywhere, because nextpnr-ecp5 does not report it.
+* At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay, a link
+  register read while the forwarded clock is lost and a full format 1 occasion have not run (the
+  core alone matches on format 1). The access after each domain reset comes about 15 host cycles
+  after the release, not in the first target cycle.
+* The directed cases of the window model's counterexamples (a withdrawal a few cycles after an arm,
+  a memory reset inside an open window) are in no testbench. The model covers them.
+* The bridge testbench does not exercise the window overrun check, the end-of-window length check,
+  the load refusal or the load cancel. Removing the length check is not caught there.
 * The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
   bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
   the time within 70 frames.
@@ -2113,11 +2118,12 @@ Not built or not run
 * The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
   the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
 * The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's
-  6.0 and 2.5 ns, so the read window in simulation is wider than the one the budget assumes.
+  6.0 and 2.5 ns, and the board delay of 5.5 ns on read data is an assumption of the I/O budget.
 * Noise, frequency offset and out-of-band signals were not run through the algorithm. The
   frequency-offset pre-rotation of the later change is not started.
-* The release checks are not built yet: line coverage of the top-level testbench, the smoke test
-  on the synthesized netlist, the four-state run after reset and full-length runs in Verilator.
+* The release checks are not built: line coverage of the top-level testbench, the smoke test on the
+  synthesized netlist, the four-state run after reset, and full-length runs in Verilator showing the
+  stated rates.
 
 Weaknesses
 ~~~~~~~~~~
@@ -2133,4 +2139,9 @@ Weaknesses
 * A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
   occasions with ``list_error``.
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
-  hand-over and the correction's read port (see ``runs/murphi/record.md``).
+  hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
+  durations with four stated assumptions.
+* Yosys warns of flip-flop outputs that also carry a constant driver in ``lnk_frame``, ``eth_rx``,
+  ``eth_tx``, ``pulse_sync`` and ``handshake`` after its constant propagation. The unit and top-level
+  simulations pass, but the synthesized netlist has not been simulated, so a difference there would
+  go unseen.
