@@ -7,19 +7,23 @@ ASIC-style core (FFT lanes, bin buffers, rotate-combine, ICI correction) at 49.1
 long-preamble grids leave as UDP frames over RGMII. A USB FIFO bridge carries registers, tables,
 trace and sample files.
 
+The design is described in `doc/specification.rst`, its ports, registers and data formats in
+`doc/interface.rst`, and the review of the plan with the test or run that covers each finding in
+`doc/design_review.rst`.
+
 ## Layout
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interfaces, design review table |
-| `rtl/core/` | ASIC-style core (no FPGA primitive) and its generic memories in `rtl/core/lib/` |
+| `doc/` | specification, interfaces, review table; `doc/units/` holds each unit's design notes |
+| `rtl/core/` | ASIC-style core (no FPGA primitive), its generic memories in `rtl/core/lib/`, generated tables in `rtl/core/tables/` |
 | `rtl/link/`, `rtl/bridge/`, `rtl/host/`, `rtl/eth/`, `rtl/common/` | link receiver, speed bridge, host bridge, Ethernet, crossing cells |
 | `rtl/fpga/` | top level, PLLs, I/O gearing and the FPGA mapping of the core's memories |
 | `constraints/` | pin and bank plan, LPF |
-| `model/` | bit-exact NumPy model and the combine and correction study |
-| `murphi/` | protocol models (`make model`) |
+| `model/` | bit-exact NumPy model (`prach_model`) and the combine and correction study (`algorithm`) |
+| `murphi/` | protocol models |
 | `tb/` | top-level testbench, peer models, unit testbenches |
-| `tests/` | pytest suites, `tests/cases/` for inputs the project writes |
+| `tests/` | pytest suites; `tests/cases/` holds inputs the project writes |
 | `flow/`, `scripts/` | synthesis, packing, place and route, checks |
 | `runs/` | records of runs that decided something |
 
@@ -29,13 +33,69 @@ trace and sample files.
 make test
 ```
 
-This is what CI runs (`.ci/run`): RTL lint and the core primitive check, the pin-plan check, the
-model and script tests, the short top-level testbench against the model, synthesis of the whole
-design with `synth_ecp5`, packing for the device (`nextpnr-ecp5 --pack-only`) and the planted
-fault checks. Full-size runs are separate targets: `make sim-full` (a full format 0 occasion),
-`make pnr` (place and route, bitstream), `make ooc` (each unit out of context) and `make model`
-(Murphi, needs Debian's `rumur`).
+This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh virtual
+environment): RTL lint, the core primitive check and the pin-plan check, the model, algorithm,
+script and peer-model tests, every unit testbench, the short top-level testbench against the
+model, synthesis of the whole design with `synth_ecp5`, packing for the device
+(`nextpnr-ecp5 --pack-only`) and the planted-fault table.
+
+Outside CI, each of these rebuilds its results from the committed files:
+
+| Command | What it does |
+|---|---|
+| `make sim-full` | a full-size format 0 occasion end to end in Verilator |
+| `make pnr SEED=n` | place and route, timing judgement, bitstream, placement picture |
+| `make ooc` | each unit placed and routed out of context at about a third above its clock |
+| `make utilization` | per-unit resources from a hierarchical synthesis |
+| `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
+| `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
 
 ## Status
 
-Status is being filled in as the units land.
+Figures below name the commit and the run record they come from.
+
+### Met
+
+* The whole design at full size: two 2,048-point FFT lanes for four antennas, four bin buffers, two
+  rotate-combine units with the one-cycle accumulator loop and its forwarding, two ICI correction
+  units, the link receiver on nine IDDRX2F lanes, the speed bridge with both SDRAM controllers, the
+  host bridge, the Ethernet output and trace capture, on the real pins of the LFE5U-85F-7 CABGA554
+  with three EHXPLLL.
+* The combine and correction algorithm meets the 35 dB target against a direct 24,576-point
+  transform on its test preambles: -41.5 dB worst in format 0 and -46.2 dB in format 1
+  (`runs/algorithm/record.md`, commit 3d0871b). Symbol windows alone reach only about -11 dB in
+  format 0, because the cyclic prefixes leave 1,600 sequence samples in no window; a second replay
+  pass of windows centred on the prefixes, with raised-cosine crossfades, closes the gap.
+* A full-size format 0 occasion, sent over the LVDS link and captured, replayed, transformed,
+  combined, corrected and sent over RGMII, matches the bit-exact model on every grid, with -41.67
+  to -41.95 dB against the direct transform (`runs/tb/record.md`, commit 66da2a8).
+* The six CI scenarios pass bit-exact: drifting front-end clock, header errors, a one-bit slip
+  each way, ten relocks with the link latency inside one link cycle (4.08 ns spread), occasions
+  dropped during a host sample load, and each domain reset alone (`runs/tb/record.md`).
+* Every unit is timed out of context (`runs/ooc/summary.md`), and the whole design has been placed
+  and routed four times (`runs/pnr/`). On seed 2 of the fourth run (commit 66da2a8) every clock
+  meets its frequency with no allow-fail option: link 148.94 MHz, memory 123.61 MHz, core
+  69.00 MHz, host 103.27 MHz, Ethernet TX 152.28 MHz and RX 201.33 MHz. The design uses 37,102
+  LUTs, 137 EBR and 96 MULT18X18D of 83,640, 208 and 156, and the bitstream packs. The edge clock
+  takes the dedicated route from PCLKT6_0 to the bank 6 ECLK.
+* Both Murphi models pass under `make model`, and six planted protocol faults are each caught
+  (`runs/murphi/record.md`). The window model's counterexamples changed the arm handshake.
+* CI plants seven drawn faults in copies of the RTL, the LPF and the model; six are caught and one
+  is listed as equivalent (`tests/cases/mutants.csv`).
+
+### Open
+
+* Timing depends on the seed: memory clock passes by 0.6 % on seed 2 and fails on seed 3 at
+  110.07 MHz (`runs/pnr/run4.md`). Hold is not reported by nextpnr-ecp5 and is not checked.
+* Out of context the bridge, the link's memory side and the Ethernet transmit clock are short of the
+  one-third margin, though above their clocks. The ICI uses 5,073 LUTs against 4,500, the combine
+  26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
+* The correction misses 35 dB below about -45 dBFS input (-28.9 dB at -60 dBFS, format 0).
+* Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
+  link register read while the forwarded clock is lost, a full format 1 occasion. The directed cases
+  of the window model's counterexamples are in no testbench.
+* Release checks not built: line coverage, the smoke test on the synthesized netlist, the four-state
+  run after reset, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.
+
+The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
+review with its covering test is in `doc/design_review.rst`.
