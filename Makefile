@@ -20,7 +20,7 @@ TB_MODELS  := $(sort $(wildcard tb/models/*.v))
 LPF        := constraints/prach_top.lpf
 
 DEVICE := --85k --package CABGA554 --speed 7
-SEED ?= 1
+SEED ?= 2
 PLACER ?= static
 
 .PHONY: test lint model-test units sim sim-full synth pack pnr ooc utilization model mutants clean

@@ -40,10 +40,7 @@ clk_mem:    u_host.u_mem.rb_addr -> u_bridge.u_seq.load_refused ... -> u_bridge.
 The fix that follows registers the bus inside each target before decoding and splits the read
 multiplexers into two registered stages (the bus allows 16 cycles to the acknowledge).
 
-![placement](run2_placement.png)
-
-The picture (`scripts/placement_png.py` from the routed netlist, one colour per unit: lane 0 and
-lane 1 of the core in blue and cyan, bridge orange, link green, host red, Ethernet pink) shows the
+The placement picture of this run (`scripts/placement_png.py` from the routed netlist) showed the
 link's fabric placed in the middle of the die, not next to its bank 6 pins on the left, which
 lengthens the routes from the gearbox and to the host crossing.
 

@@ -30,10 +30,8 @@ The fixes that follow: register the converted read pointer of every asynchronous
 Ethernet writes into registered one-hot strobes, and keep the Ethernet transmit logic in its own
 region beside bank 7.
 
-![placement with the floorplan](run3_floorplan_placement.png)
-
-Colours as in run 2. The link (green) now sits in its region on the left; the Ethernet logic
-(pink) and the bridge (orange) are still spread.
+In the placement picture of the floorplanned run the link sits in its region on the left, while
+the Ethernet logic and the bridge are still spread.
 
 ## Not checked
 

@@ -28,8 +28,6 @@ seed 3, where the worst path runs from the armed window length through the captu
 end-of-window length compare into its control enables (2.54 ns logic, 6.55 ns routing). The next
 change registers that compare.
 
-![placement, seed 2](run4_seed2_placement.png)
-
 ## Not checked
 
 Hold, which nextpnr-ecp5 does not report, and seeds 1 and 4.
