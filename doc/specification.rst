@@ -2081,9 +2081,10 @@ Misses
 ~~~~~~
 
 * Timing of the whole design depends on the seed. With the floorplan of ``flow/floorplan.py``,
-  seed 2 of the fourth place and route meets every clock (``runs/pnr/run4.md``), but ``clk_mem``
-  passes there by only 0.6 % and fails on seed 3 (110.07 MHz). The limit is routing across the
-  bridge's capture and replay control, with 6.5 ns of routing on paths of about ten LUTs.
+  seeds 2 and 3 of the fifth place and route meet every clock (``runs/pnr/run5.md``), and seed 2 is
+  the committed seed. Seed 1 misses ``clk_mem`` (119.49 MHz) and ``clk_eth_tx`` (123.29 MHz) on
+  paths of about ten LUTs with 6.5 ns of routing across the bridge and Ethernet logic, which the
+  floorplan does not hold together.
 * Out of context, three units are short of the one-third margin, although each meets the clock it
   runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (142 to 147 MHz against 163.8, the
   sequencer's occasion match), the link's ``clk_mem`` side (about 153 MHz, the block RAM output of

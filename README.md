@@ -73,11 +73,13 @@ Figures below name the commit and the run record they come from.
   each way, ten relocks with the link latency inside one link cycle (4.08 ns spread), occasions
   dropped during a host sample load, and each domain reset alone (`runs/tb/record.md`).
 * Every unit is timed out of context (`runs/ooc/summary.md`), and the whole design has been placed
-  and routed four times (`runs/pnr/`). On seed 2 of the fourth run (commit 66da2a8) every clock
-  meets its frequency with no allow-fail option: link 148.94 MHz, memory 123.61 MHz, core
-  69.00 MHz, host 103.27 MHz, Ethernet TX 152.28 MHz and RX 201.33 MHz. The design uses 37,102
-  LUTs, 137 EBR and 96 MULT18X18D of 83,640, 208 and 156, and the bitstream packs. The edge clock
-  takes the dedicated route from PCLKT6_0 to the bank 6 ECLK.
+  and routed five times (`runs/pnr/`). On the fifth run (commit 7081ae0) seeds 2 and 3 meet every
+  clock with no allow-fail option. On the committed seed 2: link 146.76 MHz, memory 133.82 MHz,
+  core 62.22 MHz, host 106.58 MHz, Ethernet TX 151.15 MHz and RX 184.74 MHz against 122.88,
+  122.88, 49.152, 60, 125 and 125 MHz. The design uses 37,101 LUTs, 137 EBR and 96 MULT18X18D of
+  83,640, 208 and 156, and the bitstream packs. The edge clock takes the dedicated route from
+  PCLKT6_0 to the bank 6 ECLK, and the SDRAM read crossing has 1.51 ns of routed delay against its
+  5.64 ns budget.
 * Both Murphi models pass under `make model`, and six planted protocol faults are each caught
   (`runs/murphi/record.md`). The window model's counterexamples changed the arm handshake.
 * CI plants seven drawn faults in copies of the RTL, the LPF and the model; six are caught and one
@@ -85,8 +87,9 @@ Figures below name the commit and the run record they come from.
 
 ### Open
 
-* Timing depends on the seed: memory clock passes by 0.6 % on seed 2 and fails on seed 3 at
-  110.07 MHz (`runs/pnr/run4.md`). Hold is not reported by nextpnr-ecp5 and is not checked.
+* Seed 1 misses the memory clock (119.49 MHz) and the Ethernet TX clock (123.29 MHz) on routing
+  across the bridge and Ethernet logic (`runs/pnr/run5.md`). Hold is not reported by nextpnr-ecp5
+  and is not checked.
 * Out of context the bridge, the link's memory side and the Ethernet transmit clock are short of the
   one-third margin, though above their clocks. The ICI uses 5,073 LUTs against 4,500, the combine
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
