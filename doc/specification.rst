@@ -2086,11 +2086,11 @@ Misses
   paths of about ten LUTs with 6.5 ns of routing across the bridge and Ethernet logic, which the
   floorplan does not hold together.
 * Out of context, three units are short of the one-third margin, although each meets the clock it
-  runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (142 to 147 MHz against 163.8, the
-  sequencer's occasion match), the link's ``clk_mem`` side (about 153 MHz, the block RAM output of
-  the capture FIFO into its skid register) and the Ethernet transmit clock (about 154 to 156 MHz
-  against 166, the tone FIFO's block RAM output). Inferred block RAM does not use the EBR output
-  register, so each read costs 5.05 ns.
+  runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (153.12 MHz against 163.8), the link
+  (153.85 MHz on ``clk_mem``, 161.06 MHz on ``clk_link``) and the Ethernet transmit clock
+  (153.16 MHz against 166). Each is limited by an asynchronous FIFO's block RAM output into its
+  skid register: inferred block RAM does not use the EBR output register, so each read costs
+  5.05 ns.
 * The ICI correction uses 5,073 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
