@@ -124,7 +124,7 @@ scenarios pass.
      - Low
      - One read phase serves both SDRAMs, the core clock is the divider's mapping on CLKOS2, and
        the fallback is dropped. The forwarded clock must reach ECLKSYNCB over dedicated routing.
-     - ``runs/pnr/run1.md`` to ``run3.md`` (full design, three PLLs, CLKOS3 of the system PLL free,
+     - ``runs/pnr/run1.md`` to ``run5.md`` (full design, three PLLs, CLKOS3 of the system PLL free,
        ``Promoted 'u_gearbox.eclk' to bank 6 ECLK0``), ``scripts/timing_check.py``. SDRAM read
        budget in the specification ("SDRAM I/O"), read phase set to 10 steps in the top
      - closed, every full place and route shows the dedicated edge clock route
@@ -143,9 +143,9 @@ scenarios pass.
      - Medium
      - The path is listed as a synchronous crossing received on the next ``clk_mem`` edge, and its
        routed setup and hold are checked against the phase gap.
-     - ``scripts/timing_check.py`` on every full place and route (``runs/pnr/``: 1.92, 2.16 and
-       1.51 ns against 5.64 ns, the period less the 1.70 ns phase, 0.3 ns setup and 0.5 ns assumed
-       skew), ``tests/test_timing_check.py`` (a late crossing fails)
+     - ``scripts/timing_check.py`` on every full place and route (``runs/pnr/``: 1.37 to 2.16 ns
+       against 5.64 ns, the period less the 1.70 ns phase, 0.3 ns setup and 0.5 ns assumed skew),
+       ``tests/test_timing_check.py`` (a late crossing fails)
      - closed for setup. Hold holds by construction, because the launch follows the capture edge by
        the phase, and the skew is an assumed allowance, not a routed figure
    * - S3
