@@ -2065,7 +2065,8 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        results in ``runs/tb/record.md``
      - a flipped tone byte (``check_grids.py``), the checkers' planted inputs in pytest
    * - ``bash tb/run_tb.sh full``
-     - one full-size format 0 occasion end to end, grids against the direct transform
+     - one full-size format 0 and one format 1 occasion end to end, grids against the direct
+       transform
      -
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
@@ -2104,10 +2105,9 @@ Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
 * Hold is not checked anywhere, because nextpnr-ecp5 does not report it.
-* At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay, a link
-  register read while the forwarded clock is lost and a full format 1 occasion have not run (the
-  core alone matches on format 1). The access after each domain reset comes about 15 host cycles
-  after the release, not in the first target cycle.
+* At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay and a
+  link register read while the forwarded clock is lost have not run. The access after each domain
+  reset comes about 15 host cycles after the release, not in the first target cycle.
 * The directed cases of the window model's counterexamples (a withdrawal a few cycles after an arm,
   a memory reset inside an open window) are in no testbench. The model covers them.
 * The bridge testbench does not exercise the window overrun check, the end-of-window length check,

@@ -192,6 +192,16 @@ SCENARIOS = {
         "processing_us": 4500,
         "full": True,
     },
+    "full_f1": {
+        "occasions": [{"case": "f1_full", "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 92160 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=-60"],
+        "processing_us": 9000,
+        "full": True,
+    },
 }
 
 

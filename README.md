@@ -43,7 +43,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 | Command | What it does |
 |---|---|
-| `make sim-full` | a full-size format 0 occasion end to end in Verilator |
+| `make sim-full` | full-size format 0 and format 1 occasions end to end in Verilator |
 | `make pnr SEED=n` | place and route, timing judgement, bitstream, placement picture |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
@@ -68,7 +68,8 @@ Figures below name the commit and the run record they come from.
   pass of windows centred on the prefixes, with raised-cosine crossfades, closes the gap.
 * A full-size format 0 occasion, sent over the LVDS link and captured, replayed, transformed,
   combined, corrected and sent over RGMII, matches the bit-exact model on every grid, with -41.67
-  to -41.95 dB against the direct transform (`runs/tb/record.md`, commit 66da2a8).
+  to -41.95 dB against the direct transform, and so does a full format 1 occasion, with -46.31 to
+  -46.45 dB (`make sim-full`, `runs/tb/record.md`, commit 7081ae0).
 * The six CI scenarios pass bit-exact: drifting front-end clock, header errors, a one-bit slip
   each way, ten relocks with the link latency inside one link cycle (4.08 ns spread), occasions
   dropped during a host sample load, and each domain reset alone (`runs/tb/record.md`).
@@ -96,7 +97,7 @@ Figures below name the commit and the run record they come from.
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
 * The correction misses 35 dB below about -45 dBFS input (-28.9 dB at -60 dBFS, format 0).
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
-  link register read while the forwarded clock is lost, a full format 1 occasion. The directed cases
+  link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.
 * Release checks not built: line coverage, the smoke test on the synthesized netlist, the four-state
   run after reset, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.

@@ -1,7 +1,7 @@
 # Top-level testbench on the whole design
 
-`bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`) at
-commit 66da2a8. The testbench drives `prach_top` through its pins: the front-end board model on its
+`bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`): the CI
+set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0. The testbench drives `prach_top` through its pins: the front-end board model on its
 own oscillator (+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with
 their timing checks, the USB FIFO host running the model's register script, and the RGMII monitor
 checking every FCS and IPv4 checksum. Every grid payload is compared bit-exact with the model, and
@@ -15,7 +15,8 @@ the absolute grid is rebuilt from the packets alone.
 | relock | ten lost clocks, latency measured at every lock | pass | 49 s |
 | host_load | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | pass | 186 s |
 | resets | each domain alone in reset with an access after its release, the core reset cutting a window in replay | pass | 162 s |
-| full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 104 s |
+| full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 98 s |
+| full_f1 (`full`) | one full-size format 1 occasion (3 ms window, both passes) | pass, 20 of 20 checks | 226 s |
 
 The CI set (six scenarios, two at a time, build included) took 5 min 18 s.
 
@@ -45,6 +46,16 @@ occasion 0 antenna 3: -41.67 dB against the direct transform (model -41.67 dB)
 check_grids: 20 passed, 0 failed
 ```
 
+The full format 1 occasion:
+
+```
+occasion 0 antenna 0: -46.39 dB against the direct transform (model -46.39 dB)
+occasion 0 antenna 1: -46.45 dB against the direct transform (model -46.45 dB)
+occasion 0 antenna 2: -46.31 dB against the direct transform (model -46.31 dB)
+occasion 0 antenna 3: -46.36 dB against the direct transform (model -46.36 dB)
+check_grids: 20 passed, 0 failed
+```
+
 ## Faults the bring-up found
 
 * The scenario builder named registers that the RTL does not have; it now uses the register maps.
@@ -60,6 +71,5 @@ check_grids: 20 passed, 0 failed
 
 ## Not run
 
-Outages of 300 and 900 us inside a capture, schedule writes during a replay, a link register read
-while the forwarded clock is lost, and a full format 1 occasion through the top level (the core
-alone matches on it). The access after each reset comes about 15 host cycles after the release.
+Outages of 300 and 900 us inside a capture, schedule writes during a replay and a link register
+read while the forwarded clock is lost. The access after each reset comes about 15 host cycles after the release.
