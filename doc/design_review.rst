@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: rates, buffer
 depths, clock crossings, resources and pins. Rows R1 to R9 are the faults found then, and S1 to S5
 come from a second reading of the plan. Rows M1 to M4 come from the protocol models
-(``runs/murphi/record.md``). Every fault was fixed in the plan before its unit was designed, or has
-the reason for no fix.
+(``runs/murphi/record.md``). Every fault has its fix, or the reason for none.
 
 A row is closed only where the named test or run exists in the repository and has passed. The
 evidence is either a run record in ``runs/`` or a run of the command from a clean copy of the
