@@ -71,26 +71,14 @@ module bridge_regs (
     localparam [16:0] WIN_MAX = 17'd92160;
 
     // BUS STAGE
-    // The bus is registered before any decoding, so the route from the host crossing ends in a flop.
-    reg        req_q;
-    reg        we_q;
-    reg [13:0] addr_q;
-    reg [16:0] wdata_q;
+    wire        req_q;
+    wire        we_q;
+    wire [13:0] addr_q;
+    wire [16:0] wdata_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            req_q <= 1'b0;
-        else
-            req_q <= rb_req;
-    end
-
-    always @(posedge clk) begin
-        if (rb_req) begin
-            we_q    <= rb_we;
-            addr_q  <= rb_addr;
-            wdata_q <= rb_wdata[16:0];
-        end
-    end
+    rb_stage #(.DW(17)) u_bus (
+        .clk(clk), .rst_n(rst_n), .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata[16:0]), .req_q(req_q), .we_q(we_q), .addr_q(addr_q), .wdata_q(wdata_q));
 
     // WRITE STROBES
     // One strobe per word, decoded a cycle ahead of the write, because the 14-bit compare and the

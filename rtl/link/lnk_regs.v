@@ -55,26 +55,14 @@ module lnk_regs (
     localparam [13:0] LNK_RELOCK   = 14'h00E;
 
     // BUS STAGE
-    // The bus is registered before any decoding, so the route from the host crossing ends in a flop.
-    reg        req_q;
-    reg        we_q;
-    reg [13:0] addr_q;
-    reg        wdata_q;        // LNK_CTRL[0]
+    wire        req_q;
+    wire        we_q;
+    wire [13:0] addr_q;
+    wire        wdata_q;        // LNK_CTRL[0]
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            req_q <= 1'b0;
-        else
-            req_q <= rb_req;
-    end
-
-    always @(posedge clk) begin
-        if (rb_req) begin
-            we_q    <= rb_we;
-            addr_q  <= rb_addr;
-            wdata_q <= rb_wdata[0];
-        end
-    end
+    rb_stage #(.DW(1)) u_bus (
+        .clk(clk), .rst_n(rst_n), .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata[0]), .req_q(req_q), .we_q(we_q), .addr_q(addr_q), .wdata_q(wdata_q));
 
     // CLEAR STROBE
     reg clear;
