@@ -3,8 +3,10 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 ROOT=$(pwd)
-OUT=$ROOT/build/tb
+OUT=${TB_OUT:-$ROOT/build/tb}
 MODE=${1:-ci}
+shift || true
+ONLY="$*"
 export PYTHONPATH=$ROOT/model${PYTHONPATH:+:$PYTHONPATH}
 export TMPDIR=/tmp
 
@@ -16,7 +18,7 @@ finish() {
 
 case $MODE in
   ci|full) ;;
-  *) echo "usage: tb/run_tb.sh ci|full"; exit 2 ;;
+  *) echo "usage: tb/run_tb.sh ci|full [scenario ...]"; exit 2 ;;
 esac
 
 # TOP LEVEL
@@ -47,7 +49,9 @@ PROBES=(
 mkdir -p "$OUT"
 LIST=ci
 [ "$MODE" = full ] && LIST=full
-if ! python3 tb/scripts/scenarios.py --list $LIST --out "$OUT/scenarios" | tee "$OUT/scenarios.log"; then
+SELECT=(--list $LIST)
+[ -n "$ONLY" ] && SELECT=($ONLY)
+if ! python3 tb/scripts/scenarios.py "${SELECT[@]}" --out "$OUT/scenarios" | tee "$OUT/scenarios.log"; then
   echo "FAIL stimulus"
   finish 0 1
 fi
