@@ -59,8 +59,11 @@ fi
 # BUILD
 SOURCES=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v \
               rtl/eth/*.v rtl/fpga/*.v tb/models/*.v tb/tb_top.v 2>/dev/null)
+# COVERAGE=1 adds line coverage, and each scenario leaves its coverage.dat.
+COVERAGE_FLAGS=()
+[ "${COVERAGE:-0}" = 1 ] && COVERAGE_FLAGS=(--coverage-line)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial-edge --timescale 1ns/1ps \
-     --top-module tb_top -Irtl/core/tables "${PROBES[@]}" -Mdir "$OUT/obj" -o vtb_top -j 2 \
+     --top-module tb_top -Irtl/core/tables "${PROBES[@]}" "${COVERAGE_FLAGS[@]}" -Mdir "$OUT/obj" -o vtb_top -j 2 \
      $SOURCES > "$OUT/build.log" 2>&1; then
   grep -m 20 "%Error" "$OUT/build.log"
   echo "FAIL build, see $OUT/build.log"
@@ -77,7 +80,9 @@ run_scenario() {
   name=$(basename "$directory")
   log=$directory/sim.log
   started=$(date +%s)
-  timeout 3600 "$OUT/obj/vtb_top" $(cat "$directory/plusargs.txt") > "$log" 2>&1
+  rm -f "$directory/coverage.dat"
+  timeout 3600 "$OUT/obj/vtb_top" $(cat "$directory/plusargs.txt") +verilator+coverage+file+"$directory/coverage.dat" \
+    > "$log" 2>&1
   status=$?
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
   {
