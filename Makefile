@@ -23,10 +23,10 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 2
 PLACER ?= static
 
-.PHONY: test lint model-test units sim sim-full synth pack pnr ooc utilization model mutants clean
+.PHONY: test lint model-test units sim sim-full fourstate coverage synth pack pnr ooc utilization model mutants clean
 
 # CI SET
-test: lint model-test units sim synth pack mutants
+test: lint model-test units sim fourstate synth pack mutants
 
 lint:
 	$(PYTHON) scripts/lint_core.py
@@ -45,6 +45,17 @@ sim:
 
 sim-full:
 	bash tb/run_tb.sh full
+
+fourstate:
+	bash tb/run_fourstate.sh
+
+# line coverage of the CI and full sets together (outside CI)
+coverage:
+	rm -rf $(BUILD)/tb_cov/scenarios
+	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 bash tb/run_tb.sh ci
+	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 bash tb/run_tb.sh full
+	$(PYTHON) scripts/coverage_report.py $(BUILD)/tb_cov/scenarios/*/coverage.dat \
+	  --uncovered $(BUILD)/tb_cov/uncovered.txt
 
 # SYNTHESIS AND PACKING
 synth:

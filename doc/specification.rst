@@ -2068,6 +2068,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - one full-size format 0 and one format 1 occasion end to end, grids against the direct
        transform
      -
+   * - ``bash tb/run_fourstate.sh``
+     - the whole RTL under Icarus from power-up to link lock (5 to 260 us of the ``normal``
+       scenario), every output port and every valid, ready, enable, request, acknowledge and reset
+       net free of unknown values
+     - the host crossing's request without its reset
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
      - six drawn faults, one more listed as equivalent
@@ -2122,9 +2127,9 @@ Not built or not run
   6.0 and 2.5 ns, and the board delay of 5.5 ns on read data is an assumption of the I/O budget.
 * Noise, frequency offset and out-of-band signals were not run through the algorithm. The
   frequency-offset pre-rotation of the later change is not started.
-* The release checks are not built: line coverage of the top-level testbench, the smoke test on the
-  synthesized netlist, the four-state run after reset, and full-length runs in Verilator showing the
-  stated rates.
+* The release checks are partly built. The four-state run passes in CI. Line coverage
+  (``make coverage``) is built but its figure is not yet recorded. The smoke test on the synthesized
+  netlist and the full-length runs in Verilator showing the stated rates are not built.
 
 Weaknesses
 ~~~~~~~~~~

@@ -41,7 +41,7 @@ module tb_top;
 
     // BOARD OSCILLATOR AND RESET BUTTON
     reg  clk_osc = 1'b0;
-    reg  rst_btn_n = 1'b0;
+    reg  rst_btn_n = 1'bx;
     real osc_time = 0.0;
 
     initial begin
@@ -53,8 +53,11 @@ module tb_top;
         end
     end
 
-    initial
-        #500 rst_btn_n = 1'b1;
+    // power-on reset after configuration
+    initial begin
+        #0.5 rst_btn_n = 1'b0;
+        #499.5 rst_btn_n = 1'b1;
+    end
 
     // PEERS
     wire        lnk_clk_p;

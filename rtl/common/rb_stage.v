@@ -15,15 +15,18 @@ module rb_stage #(
 );
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             req_q <= 1'b0;
-        else
+            we_q  <= 1'b0;
+        end else begin
             req_q <= rb_req;
+            if (rb_req)
+                we_q <= rb_we;
+        end
     end
 
     always @(posedge clk) begin
         if (rb_req) begin
-            we_q    <= rb_we;
             addr_q  <= rb_addr;
             wdata_q <= rb_wdata;
         end

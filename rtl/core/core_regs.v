@@ -85,14 +85,17 @@ module core_regs #(
   reg [31:0] wdata_q;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       req_q <= 1'b0;
-    else
+      we_q  <= 1'b0;
+    end else begin
       req_q <= rb_req;
+      if (rb_req)
+        we_q <= rb_we;
+    end
 
   always @(posedge clk)
     if (rb_req) begin
-      we_q    <= rb_we;
       addr_q  <= rb_addr;
       wdata_q <= rb_wdata;
     end

@@ -193,9 +193,9 @@ module window_seq (
 
   always @(*) begin
     case (state)
-      S_IDLE:  rp_ready = !(rp_sow && !rp_pass);
-      S_WAIT:  rp_ready = !(rp_sow && pass && !rp_pass) && !stall;
-      S_RUN:   rp_ready = !rp_sow && !stall;
+      S_IDLE:  rp_ready = !(rp_valid && rp_sow && !rp_pass);
+      S_WAIT:  rp_ready = !(rp_valid && rp_sow && pass && !rp_pass) && !stall;
+      S_RUN:   rp_ready = !(rp_valid && rp_sow) && !stall;
       default: rp_ready = 1'b0;
     endcase
   end

@@ -52,9 +52,12 @@ module host_xing (
         if (!host_up_n) begin
             host_state <= H_IDLE;
             req        <= 1'b0;
+            hold_we    <= 1'b0;
             done       <= 1'b0;
         end else begin
             done <= 1'b0;
+            if (host_state == H_IDLE && start)
+                hold_we <= start_we;
             case (host_state)
                 H_IDLE:
                     if (start && !ack_sync) begin
@@ -76,7 +79,6 @@ module host_xing (
 
     always @(posedge clk_host) begin
         if (host_state == H_IDLE && start) begin
-            hold_we    <= start_we;
             hold_addr  <= start_addr;
             hold_wdata <= start_wdata;
         end
@@ -106,9 +108,12 @@ module host_xing (
         if (!target_up_n) begin
             target_state <= T_IDLE;
             bus_req      <= 1'b0;
+            bus_we       <= 1'b0;
             ack          <= 1'b0;
         end else begin
             bus_req <= 1'b0;
+            if (target_state == T_IDLE && req_sync)
+                bus_we <= hold_we;
             case (target_state)
                 T_IDLE:
                     if (req_sync) begin
@@ -131,7 +136,6 @@ module host_xing (
 
     always @(posedge clk_target) begin
         if (target_state == T_IDLE && req_sync) begin
-            bus_we    <= hold_we;
             bus_addr  <= hold_addr;
             bus_wdata <= hold_wdata;
         end
@@ -145,15 +149,16 @@ module host_xing (
     always @(posedge clk_target or negedge target_up_n) begin
         if (!target_up_n) begin
             rb_req  <= 1'b0;
+            rb_we   <= 1'b0;
             bus_ack <= 1'b0;
         end else begin
             rb_req  <= bus_req;
+            rb_we   <= bus_we;
             bus_ack <= rb_ack;
         end
     end
 
     always @(posedge clk_target) begin
-        rb_we     <= bus_we;
         rb_addr   <= bus_addr;
         rb_wdata  <= bus_wdata;
         bus_rdata <= rb_rdata;

@@ -147,7 +147,12 @@ module EHXPLLL #(
 
     // LOCK
     integer lock_count = 0;
-    reg     locked = 1'b0;
+    reg     locked = 1'bx;
+
+    // LOCK is unknown until configuration ends. Its fall after that gives every reset synchronizer
+    // the falling edge that an event simulator needs to assert the reset at power-up.
+    initial
+        #0.5 locked = 1'b0;
 
     always @(posedge CLKI or posedge RST or posedge STDBY)
         if (RST || STDBY) begin

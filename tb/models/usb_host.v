@@ -21,7 +21,10 @@ module usb_host #(
     output reg [31:0] commands
 );
 
-    localparam real SAMPLE_DELAY = 0.001;
+    // Pins are seen a few picoseconds late, because the host PLL model's edges land up to 1 ps
+    // either side of CLKOUT after rounding to the time step, and a pin launched by an edge must
+    // count as changed after it.
+    localparam real SAMPLE_DELAY = 0.005;
     localparam real TOLERANCE = 0.001;
 
     // ERRORS
@@ -101,7 +104,7 @@ module usb_host #(
     always @(usb_d)
         d_d <= #(SAMPLE_DELAY) usb_d;
 
-    always @(rd_n_d or wr_n_d or oe_n_d or (d_d & {8{usb_oe_n}}))
+    always @(rd_n_d or wr_n_d or oe_n_d or (d_d & {8{oe_n_d}}))
         pin_change = $realtime;
 
     assign usb_d = usb_oe_n ? 8'bz : d_out;

@@ -36,7 +36,7 @@ make test
 This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh virtual
 environment): RTL lint, the core primitive check and the pin-plan check, the model, algorithm,
 script and peer-model tests, every unit testbench, the short top-level testbench against the
-model, synthesis of the whole design with `synth_ecp5`, packing for the device
+model, the four-state run of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5`, packing for the device
 (`nextpnr-ecp5 --pack-only`) and the planted-fault table.
 
 Outside CI, each of these rebuilds its results from the committed files:
@@ -44,6 +44,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 | Command | What it does |
 |---|---|
 | `make sim-full` | full-size format 0 and format 1 occasions end to end in Verilator |
+| `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing judgement, bitstream, placement picture |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
@@ -99,8 +100,9 @@ Figures below name the commit and the run record they come from.
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.
-* Release checks not built: line coverage, the smoke test on the synthesized netlist, the four-state
-  run after reset, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.
+* Release checks not built: the line coverage figure (`make coverage` exists), the smoke test on the
+  synthesized netlist, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.
+  The four-state run passes in CI (`runs/fourstate/record.md`).
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
