@@ -55,9 +55,11 @@ scenarios pass.
        clock aborts the window as a link drop. The memory domain keeps the radio timing, so
        occasions missed while the link is down are counted. Relock takes at most 36 us.
      - ``tb/unit/link/run.sh`` (20-frame outage zero-filled, 100-frame outage aborted, clock lost
-       in a window, eleven relocks). ``tb/scripts/scenarios.py`` scenario ``relock``
-     - open. The link run and scenario ``relock`` (ten lost clocks, latency and the next window
-       checked) passed. Outages of 300 and 900 us inside a capture at top level have not run
+       in a window, eleven relocks). Scenarios ``relock`` (four lost clocks) and ``relock_full``
+       (ten), each lock with a captured window, latency stage by stage in every lock
+     - open. The link run passed, and so did ``relock_full``: pin to capture FIFO write 82.40 to
+       86.48 ns in all eleven locks (4.07 ns against 8.14 ns), 6,144 FIFO writes in each. Outages
+       of 300 and 900 us inside a capture at top level have not run
    * - R4
      - A one-bit slip at frame f with lock lost after four bad headers: frames f to f+3 would pass
        as descrambled noise with no flag, and a gap reckoned from the last good count would add four
@@ -101,11 +103,18 @@ scenarios pass.
        lane's window, the core pads and drops the grid, and the bridge counts a reset drop.
      - ``tb/unit/ici/run_core.py`` scenarios 1 to 3 (early ``eow``, ``cut``, core reset in
        mid-replay with a read in the first cycle after it), ``tb/unit/link/run.sh`` (crossing cells
-       under 30 resets, link and memory resets alone), ``tb/unit/host/run.sh``. Scenario
-       ``resets``
-     - closed with one gap. The unit runs and scenario ``resets`` (each domain alone, the core
-       reset cutting a window in replay, the next window bit-exact) passed. The access after each
-       release comes about 15 host cycles after it, not in the first target cycle
+       under 30 resets, link and memory resets alone), ``tb/unit/host/run.sh``. Scenarios
+       ``resets`` (Ethernet TX, Ethernet RX, host, link and core resets alone in traffic, every
+       release followed to its first cycle) and ``mem_reset`` (memory reset in a replay)
+     - open. The unit runs passed. In ``resets`` the first cycle after the link, host and Ethernet
+       RX releases carried an access (lane data, a waiting USB byte, a received frame) with the
+       specified outcome. After the memory, core and Ethernet TX releases no access can reach a
+       port in that cycle from the pins, because each port sits behind a crossing whose own reset
+       synchronizer holds it for two more cycles. The first register request arrives 24 (core) to
+       55 cycles after the release. The occasion after the core reset is not served while
+       ``WL_COUNT`` and ``SH`` return to their reset values, and ``mem_reset`` misses the occasion
+       after the memory reset because the timing copy waits for the next marker. Both scenarios
+       fail
    * - R8
      - Accumulators of about 30 bits against 18-bit multiplier inputs. Full-width products would
        take 32 multipliers per correction and 120 in the device against 88.

@@ -2061,12 +2061,17 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        load, core reset in mid-replay, memory reset in mid-capture, no unknown control output
      - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay
    * - ``bash tb/run_tb.sh ci``
-     - scenarios ``normal``, ``header_errors``, ``slip``, ``relock``, ``host_load``, ``resets``,
-       results in ``runs/tb/record.md``
-     - a flipped tone byte (``check_grids.py``), the checkers' planted inputs in pytest
+     - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
+       the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in
+       traffic, the first cycle after every release), ``mem_reset``, ``trace`` (buses 0 to 6
+       captured and read back during and after the capture), ``trace_bus7``, results in
+       ``runs/tb/record.md``
+     - a flipped tone byte (``check_grids.py``), a lock without a FIFO write
+       (``check_latency.py``), a flipped trace entry (``check_trace.py``), the checkers' planted
+       inputs in pytest
    * - ``bash tb/run_tb.sh full``
-     - one full-size format 0 and one format 1 occasion end to end, grids against the direct
-       transform
+     - ``relock_full`` (ten relocks), one full-size format 0 and one format 1 occasion end to end,
+       grids against the direct transform
      -
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
@@ -2106,16 +2111,33 @@ Not built or not run
 
 * Hold is not checked anywhere, because nextpnr-ecp5 does not report it.
 * At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay and a
-  link register read while the forwarded clock is lost have not run. The access after each domain
-  reset comes about 15 host cycles after the release, not in the first target cycle.
+  link register read while the forwarded clock is lost have not run.
+* No access can be presented from the pins in the first cycle after a memory, core or Ethernet TX
+  reset. Every port of those domains lies behind a crossing that is reset with the domain and
+  released by its own two-flop synchronizer, and a host access to a crossing in reset is refused
+  at once, so none can wait for the release. The first register request reaches the core 24
+  cycles after its release and the memory and Ethernet registers about 55 cycles after theirs,
+  behind the ``TOP_RESET`` write. Scenario ``resets`` lists the core and Ethernet TX cases as
+  failed, and ``mem_reset`` the memory case. The link lanes, the USB FIFO and the RGMII receive
+  pins do carry an access in that cycle, and the core register port is covered in the first cycle
+  at unit level (``run_core.py``).
+* After a core reset the next occasion is not served, because ``WL_COUNT``, ``SH0`` and ``SH1``
+  return to their reset values (scenario ``resets``).
+* The trace probe bus 4 keeps only lane 1's window information when both lanes present one in the
+  same cycle. With the short test case both lanes present their first window together, so lane
+  0's first window does not reach the trace.
 * The directed cases of the window model's counterexamples (a withdrawal a few cycles after an arm,
   a memory reset inside an open window) are in no testbench. The model covers them.
 * The bridge testbench does not exercise the window overrun check, the end-of-window length check,
   the load refusal or the load cancel. Removing the length check is not caught there.
 * The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
   bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
-  the time within 70 frames.
+  the time within 70 frames. Scenario ``mem_reset`` fails on this.
+* Occasion ticks closer than 1.07 ms are not counted, but the bridge still captures an armed
+  window at each of them. In ``relock`` windows 1 ms apart end as reset drops while only every
+  other one is counted in ``OCC_COUNT``, so the drops exceed the ticks.
 * The accumulator updates of the combine are not on the trace probe bus, and bus 7 is unused.
+  Scenario ``trace_bus7`` fails on this.
 * The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
   the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
 * The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's

@@ -106,6 +106,16 @@ run_scenario() {
       fi
       cat "$directory/latency.log"
     fi
+    buses=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('trace', ''))" "$directory/scenario.json")
+    if [ -n "$buses" ]; then
+      if ! python3 tb/scripts/check_trace.py --reads "$directory/usb_reads.log" --probes "$directory/probes.log" \
+           --buses "$buses" > "$directory/trace.log"; then
+        grep FAIL "$directory/trace.log" | head -n 20
+        echo "FAIL $name: trace"
+        return
+      fi
+      cat "$directory/trace.log"
+    fi
     echo "PASS $name ($(( $(date +%s) - started )) s)"
   } > "$directory/result.txt"
 }

@@ -222,6 +222,13 @@ module tb_top;
         $fwrite(events, "L %0.1f %0d\n", now_ps, fe_stopped);
     end
 
+    // every link domain reset, from a lost clock or TOP_RESET, starts a latency segment
+    always @(dut.rst_link_n) begin
+        now_ps = $realtime;
+        now_ps = now_ps * 1000.0;
+        $fwrite(events, "R %0.1f %0d\n", now_ps, dut.rst_link_n);
+    end
+
     always @(posedge `TB_PROBE_LINK_CLK) begin
         now_ps = $realtime;
         now_ps = now_ps * 1000.0;
@@ -231,13 +238,206 @@ module tb_top;
             $fwrite(events, "C %0.1f %0d\n", now_ps, `TB_PROBE_CAPTURE_SOW);
     end
 
+    // TRACE PROBES
+    // Each probe bus rebuilt from its source signals in the field order of the specification, one
+    // line per valid sample, so that check_trace.py can compare the words read back over USB.
+    // Bus 7 has no source yet and logs nothing.
+    reg [1023:0] probes_path;
+    integer      probes = 0;
+    integer      core_cycle = 0;
+
+    initial begin
+        #0;
+        if ($value$plusargs("probes=%s", probes_path))
+            probes = $fopen(probes_path, "w");
+    end
+
+    wire [1:0]  info_lane = {1'b0, dut.u_core.info_valid[1]};
+    wire [71:0] bus_word [0:6];
+    wire [6:0]  bus_valid;
+
+    assign bus_valid[0] = dut.rp0_valid && dut.rp0_ready;
+    assign bus_valid[1] = dut.rp1_valid && dut.rp1_ready;
+    assign bus_valid[2] = dut.u_core.fft_valid[0];
+    assign bus_valid[3] = dut.u_core.fft_valid[1];
+    assign bus_valid[4] = dut.u_core.info_valid[0] || dut.u_core.info_valid[1];
+    assign bus_valid[5] = dut.grid_valid && dut.grid_ready;
+    assign bus_valid[6] = |{dut.core_window_started, dut.core_window_done, dut.core_grid_sent, dut.core_dropped,
+                            dut.core_list_error};
+
+    assign bus_word[0] = {36'd0, dut.rp0_pass, dut.rp0_eow, dut.rp0_sow, dut.rp0_ant, dut.rp0_data};
+    assign bus_word[1] = {36'd0, dut.rp1_pass, dut.rp1_eow, dut.rp1_sow, dut.rp1_ant, dut.rp1_data};
+    assign bus_word[2] = {18'd0, dut.u_core.fft_tag[0], dut.u_core.fft_pos[0], dut.u_core.fft_ant[0],
+                          dut.u_core.fft_re[0], dut.u_core.fft_im[0]};
+    assign bus_word[3] = {18'd0, dut.u_core.fft_tag[1], dut.u_core.fft_pos[1], dut.u_core.fft_ant[1],
+                          dut.u_core.fft_re[1], dut.u_core.fft_im[1]};
+    assign bus_word[4] = {44'd0, info_lane[0], dut.u_core.info_first[info_lane], dut.u_core.info_last[info_lane],
+                          dut.u_core.info_class[info_lane], dut.u_core.info_t_w[info_lane],
+                          dut.u_core.info_tag[info_lane]};
+    assign bus_word[5] = {16'd0, dut.grid_first, dut.grid_last, dut.grid_antenna, dut.grid_exponent,
+                          dut.grid_flags[3:0], dut.grid_occasion[7:0], dut.grid_data};
+    assign bus_word[6] = {62'd0, dut.core_list_error, dut.core_dropped, dut.core_grid_sent, dut.core_window_done,
+                          dut.core_window_started};
+
+    integer bus;
+
+    always @(posedge dut.clk_core) begin
+        core_cycle = core_cycle + 1;
+        if (probes != 0) begin
+            for (bus = 0; bus < 7; bus = bus + 1)
+                if (bus_valid[bus])
+                    $fwrite(probes, "S %0d %0d %018x\n", core_cycle, bus, bus_word[bus]);
+            if (dut.u_trace.arm)
+                $fwrite(probes, "A %0d %0d\n", core_cycle, dut.u_trace.select);
+        end
+    end
+
+    // FIRST CYCLE AFTER A RELEASE
+    // +reset_monitor is a mask of domains ({ethrx, eth, host, core, mem, link}). Every release of
+    // those after the power-up one is followed to the next edge of the domain's clock, where the
+    // port inputs are sampled as the domain's logic takes them. The register ports are then
+    // watched for their first request.
+    integer        reset_monitor;
+    integer        monitored = 0;
+    reg [8*96-1:0] message;
+
+    initial
+        if (!$value$plusargs("reset_monitor=%h", reset_monitor))
+            reset_monitor = 0;
+
+    task first_cycle;
+        input integer    domain;
+        input [8*8-1:0]  name;
+        input            presented;
+        input [8*48-1:0] access;
+        input            outcome;
+        input [8*56-1:0] expected;
+        begin
+            monitored = monitored | (1 << domain);
+            $display("RESET %0s released, first cycle at %0.3f ns: %0s %0s, %0s %0s", name, $realtime, access,
+                     presented ? "presented" : "not presented", expected, outcome ? "seen" : "NOT SEEN");
+            $sformat(message, "%0s reset: an access presented in its first cycle", name);
+            check(presented, message);
+            $sformat(message, "%0s reset: %0s", name, expected);
+            check(outcome, message);
+        end
+    endtask
+
+    task register_port;
+        input [8*8-1:0] name;
+        input integer   cycles;
+        begin
+            if (cycles >= 20000)
+                $display("RESET %0s register port: no request within 20000 cycles of the release", name);
+            else
+                $display("RESET %0s register port: first request %0d cycles after the release", name, cycles);
+        end
+    endtask
+
+    integer link_releases = 0;
+    integer link_cycles;
+
+    always @(posedge dut.rst_link_n) begin
+        link_releases = link_releases + 1;
+        if (reset_monitor[0] && link_releases > 1) begin
+            @(posedge dut.clk_link);
+            first_cycle(0, "link", fe_frames > 0 && !fe_stopped, "frame beats on the lanes",
+                        !dut.lat_probe[1] && !dut.u_link.fifo_ready, "no capture FIFO write and its write side not ready");
+            link_cycles = 1;
+            while (!dut.link_rb_req && link_cycles < 20000) begin
+                @(posedge dut.clk_link);
+                link_cycles = link_cycles + 1;
+            end
+            register_port("link", link_cycles);
+        end
+    end
+
+    integer mem_releases = 0;
+    integer mem_cycles;
+
+    always @(posedge dut.rst_mem_n) begin
+        mem_releases = mem_releases + 1;
+        if (reset_monitor[1] && mem_releases > 1) begin
+            @(posedge dut.clk_mem);
+            first_cycle(1, "memory", dut.mem_rb_req || dut.cap_a_valid || dut.cap_b_valid,
+                        "register request or capture entry", !dut.cap_up && !dut.mem_rb_ack,
+                        "capture crossing down and no register answer");
+            mem_cycles = 1;
+            while (!dut.mem_rb_req && mem_cycles < 20000) begin
+                @(posedge dut.clk_mem);
+                mem_cycles = mem_cycles + 1;
+            end
+            register_port("memory", mem_cycles);
+        end
+    end
+
+    integer core_releases = 0;
+    integer core_cycles;
+
+    always @(posedge dut.rst_core_n) begin
+        core_releases = core_releases + 1;
+        if (reset_monitor[2] && core_releases > 1) begin
+            @(posedge dut.clk_core);
+            first_cycle(2, "core", dut.rp0_valid || dut.rp1_valid || dut.desc_valid || dut.core_rb_req || dut.trc_host_req,
+                        "replay word, descriptor or register request",
+                        !dut.rp0_ready && !dut.rp1_ready && !dut.desc_ready, "replay and descriptor ports not ready");
+            core_cycles = 1;
+            while (!dut.core_rb_req && !dut.trc_host_req && core_cycles < 20000) begin
+                @(posedge dut.clk_core);
+                core_cycles = core_cycles + 1;
+            end
+            register_port("core", core_cycles);
+        end
+    end
+
+    integer host_releases = 0;
+
+    always @(posedge dut.rst_host_n) begin
+        host_releases = host_releases + 1;
+        if (reset_monitor[3] && host_releases > 1) begin
+            @(posedge dut.clk_host);
+            first_cycle(3, "host", !usb_rxf_n, "USB byte waiting (RXF# low)", usb_rd_n,
+                        "no byte taken in that cycle");
+        end
+    end
+
+    integer eth_releases = 0;
+    integer eth_cycles;
+
+    always @(posedge dut.rst_eth_n) begin
+        eth_releases = eth_releases + 1;
+        if (reset_monitor[4] && eth_releases > 1) begin
+            @(posedge dut.clk_eth_tx);
+            first_cycle(4, "eth_tx", dut.eth_rb_req || dut.u_eth.u_grid.tone_valid || dut.u_eth.u_grid.head_valid,
+                        "grid word or register request", !dut.gmii_tx_en && !dut.u_eth.u_grid.eth_up,
+                        "grid crossing down and nothing sent");
+            eth_cycles = 1;
+            while (!dut.eth_rb_req && eth_cycles < 20000) begin
+                @(posedge dut.clk_eth_tx);
+                eth_cycles = eth_cycles + 1;
+            end
+            register_port("eth_tx", eth_cycles);
+        end
+    end
+
+    integer ethrx_releases = 0;
+
+    always @(posedge dut.rst_ethrx_n) begin
+        ethrx_releases = ethrx_releases + 1;
+        if (reset_monitor[5] && ethrx_releases > 1) begin
+            @(posedge dut.clk_eth_rx);
+            first_cycle(5, "eth_rx", eth_rx_ctl, "frame under way (RX_CTL high)", 1'b1,
+                        "counted bad, read back in ETH_RX_BAD");
+        end
+    end
+
     // END OF RUN
     integer passed = 0;
     integer failed = 0;
 
     task check;
         input condition;
-        input [8*56-1:0] name;
+        input [8*96-1:0] name;
         begin
             if (condition)
                 passed = passed + 1;
@@ -269,7 +469,11 @@ module tb_top;
         check(fe_frames > 0, "front-end frames sent");
         $display("packets %0d of %0d, host commands %0d, SDRAM pages %0d and %0d", monitor.frames_good,
                  expect_packets, host_commands, sdram_a.slots_used, sdram_b.slots_used);
+        if (reset_monitor != 0)
+            check((monitored & reset_monitor) == reset_monitor, "every domain of +reset_monitor released and followed");
         $fclose(events);
+        if (probes != 0)
+            $fclose(probes);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -786,7 +786,7 @@ def test_check_grids_planted_fault_caught(short_vectors, plant):
     assert status == 1 and "FAIL" in out, out
 
 
-def write_latency_run(directory, spread_ps):
+def write_latency_run(directory, spread_ps, unwritten=None):
     """Sends every 32,552 ps, aligner frames a fixed 120 ns later, one lock per segment."""
     os.makedirs(directory, exist_ok=True)
     frame_ps = 16 * BIT_NS * 1000
@@ -795,15 +795,16 @@ def write_latency_run(directory, spread_ps):
         events.write("probes 1\n")
         time = 0.0
         for segment in range(3):
+            events.write("R %.1f 1\n" % time)
             for number in range(200):
                 seq = (segment * 200 + number) % 128
                 sends.write("%d %d %d %.1f\n" % (number, number, seq, time))
                 delay = 120000.0 + (spread_ps if segment == 2 else 0.0)
                 events.write("F %.1f %d\n" % (time + delay, seq))
-                if number == 50:
+                if number == 50 and segment != unwritten:
                     events.write("C %.1f 1\n" % (time + delay + 16276.0))
                 time += frame_ps
-            events.write("L %.1f 1\nL %.1f 0\n" % (time, time + 10000.0))
+            events.write("L %.1f 1\nR %.1f 0\nL %.1f 0\n" % (time, time + 100.0, time + 10000.0))
             time += 10000.0
     return directory
 
@@ -820,3 +821,49 @@ def test_check_latency_planted_step_caught():
     status, out = run_script("check_latency.py", "--sends", os.path.join(directory, "sends.txt"),
                              "--events", os.path.join(directory, "events.log"), "--relocks", "2")
     assert status == 1 and "exceeds one link cycle" in out, out
+
+
+def test_check_latency_planted_unwritten_segment_caught():
+    directory = write_latency_run(os.path.join(BUILD, "latency_unwritten"), 0.0, unwritten=1)
+    status, out = run_script("check_latency.py", "--sends", os.path.join(directory, "sends.txt"),
+                             "--events", os.path.join(directory, "events.log"), "--relocks", "2")
+    assert status == 1 and "segment 2: no capture FIFO write" in out, out
+
+
+def write_trace_run(directory, flip=False):
+    """One capture on bus 2, pre-trigger depth 2, trigger on the sample 0x105, five entries read."""
+    os.makedirs(directory, exist_ok=True)
+    samples = [0x100 + n for n in range(12)]
+    with open(os.path.join(directory, "probes.log"), "w") as probes:
+        probes.write("S 5 2 %018x\n" % 0x0FF)
+        probes.write("A 10 2\n")
+        for cycle, word in enumerate(samples, 11):
+            probes.write("S %d 2 %018x\n" % (cycle, word))
+    trc = 0x5000_0000
+    with open(os.path.join(directory, "reads.log"), "w") as reads:
+        reads.write("W %08x 00000002 0\n" % (trc + 8))
+        reads.write("W %08x 00000fff 0\n" % (trc + 0x0C))
+        reads.write("W %08x 00000105 0\n" % (trc + 0x18))
+        reads.write("W %08x 00000021 0\n" % trc)
+        reads.write("R %08x 00000006 0\nR %08x 00000003 0\nR %08x 00000008 0\n" % (trc + 4, trc + 0x2C, trc + 0x30))
+        reads.write("W %08x 00000003 0\n" % (trc + 0x28))
+        for index, word in enumerate(samples[3:8]):
+            if flip and index == 2:
+                word ^= 1 << 40
+            for part, value in enumerate((word & 0xFFFFFFFF, (word >> 32) & 0xFFFFFFFF, word >> 64)):
+                reads.write("B %08x %08x %d\n" % (trc + 0x24, value, 3 * index + part))
+    return directory
+
+
+def test_check_trace_matches_probes():
+    directory = write_trace_run(os.path.join(BUILD, "trace_good"))
+    status, out = run_script("check_trace.py", "--reads", os.path.join(directory, "reads.log"),
+                             "--probes", os.path.join(directory, "probes.log"), "--buses", "2")
+    assert status == 0 and "5 compared" in out, out
+
+
+def test_check_trace_planted_entry_caught():
+    directory = write_trace_run(os.path.join(BUILD, "trace_flip"), flip=True)
+    status, out = run_script("check_trace.py", "--reads", os.path.join(directory, "reads.log"),
+                             "--probes", os.path.join(directory, "probes.log"), "--buses", "2")
+    assert status == 1 and "entry 5 read" in out, out

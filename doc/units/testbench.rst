@@ -144,10 +144,14 @@ with no command open.
      - status expected of the next command (default 0)
    * - ``X b0 b1 ...``
      - raw bytes, one response expected
+   * - ``RW src dst offset``
+     - read ``src``, then write its value plus ``offset`` to ``dst`` (trace read addresses)
+   * - ``C ns``
+     - hold ``usb_clkout`` low, which drops the host PLL lock and resets the host domain
    * - ``D ns``, ``M n``, ``P``
      - wait, set the marker seen by the testbench, wait for its resume
 
-Every read goes to ``+usb_log`` as address, data and status.
+Every read and write goes to ``+usb_log`` as address, data and status.
 
 Ethernet
 --------
@@ -175,7 +179,8 @@ ECP5 cells
      - outputs from the measured CLKI period, re-anchored to CLKI at the first input edge that an
        output shares, so an input offset is followed exactly. Phase is
        ``(CPHASE + FPHASE/8 - DIV + 1)`` VCO cycles relative to the feedback output. LOCK after
-       64 input cycles (``LOCK_CYCLES``), outputs stop in RST or STDBY
+       64 input cycles (``LOCK_CYCLES``), lost when CLKI stops for four periods, outputs stop in
+       RST or STDBY and without LOCK
    * - ECLKSYNCB
      - STOP taken on the falling edge, no runt pulse
    * - CLKDIVF
@@ -217,39 +222,69 @@ with the drop flag and count set for the occasions that must be dropped.
      - ``ci_short`` with a lost bit at frame 3,000 and a header error at 4,100
      - frames from the slip to relock are zero and flagged, later samples at their positions
    * - ``relock``
-     - ten lost clocks of 300 frames, 2,400 frames apart, before one occasion
-     - latency stage by stage after every relock
+     - eleven windows 1 ms apart with the core held in reset, a lost clock of 300 frames after each
+       of the first ten, the eleventh served
+     - latency stage by stage in every lock, each with capture FIFO writes
    * - ``host_load``
      - a host sample load while two live occasions pass, then a third
      - the two are dropped, the third matches from its first frame
    * - ``resets``
-     - each domain reset alone through ``TOP_RESET`` between two occasions, an access right after
-       each release
-     - the next occasion is bit-exact
+     - Ethernet TX, Ethernet RX (inside a received frame), host (USB clock held), link and core
+       (in a replay) resets alone, the first cycle after each release followed
+     - the next occasion is bit-exact with the tables the core kept
+   * - ``mem_reset``
+     - a memory reset in a replay, the register port read around the release
+     - an occasion later in the same radio frame is bit-exact
+   * - ``trace``
+     - three occasions, buses 0 to 6 each captured on a trigger inside an occasion, read back during
+       and after the capture
+     - every entry read equals the probed bus
+   * - ``trace_bus7``
+     - bus 7 armed to trigger on any sample through one occasion
+     - the combine's accumulator updates reach the trace
    * - ``full_f0``
      - ``f0_full``, outside CI (``make sim-full``)
      - full-size format 0 occasion
 
 A scenario passes when the testbench summary has no failure (run inside its time limit, no model
 error, every expected packet received), ``check_grids.py`` finds every payload bit-exact and the
-grids rebuilt from the payloads alone (value times 2^E) equal the model's, and, for ``relock``,
-``check_latency.py`` finds the spread of pin-to-FIFO latency within one link cycle (8.14 ns)
-over all locks. Where the capture holds the whole sequence, ``check_grids.py`` also gives the
+grids rebuilt from the payloads alone (value times 2^E) equal the model's, for ``relock`` and
+``resets`` ``check_latency.py`` finds a capture FIFO write in every lock and the spread of
+pin-to-FIFO latency within one link cycle (8.14 ns) over all of them, and for the trace scenarios
+``check_trace.py`` compares every entry read back. Where the capture holds the whole sequence, ``check_grids.py`` also gives the
 error of the rebuilt grid against the direct transform, which must equal the model's own figure.
 
-Latency is measured in two stages. The first runs from the send time to the aligner's frame
-strobe, matched by sequence count, on every frame of every lock. The second runs from the aligner
-to the capture FIFO A write, inside windows. The probes are hierarchical names passed to the build
+Latency is measured in two stages and as a whole. The first runs from the send time to the
+aligner's frame strobe, matched by sequence count, on every frame of every lock. The second runs
+from the aligner to the capture FIFO A write, inside windows, and the whole from the send time to
+that write. Each release of ``rst_link_n`` (a lost clock or ``TOP_RESET[0]``) starts a segment,
+and a segment with no FIFO write fails. The probes are hierarchical names passed to the build
 as macros (``TB_PROBE_LINK_CLK``, ``TB_PROBE_FRAME_VALID``, ``TB_PROBE_FRAME_SEQ``,
 ``TB_PROBE_CAPTURE_WRITE``, ``TB_PROBE_CAPTURE_SOW``), and a build without them fails the latency
 check.
+
+Trace and reset monitors
+------------------------
+
+With ``+probes`` the testbench rebuilds probe buses 0 to 6 from their source signals, in the field
+order of the specification, and logs every valid sample and every trace arm. ``check_trace.py``
+follows the trace settings and reads in the USB log. Entry ``a`` of a capture must equal sample
+``t - k + (a - TRC_START)`` of the bus after the arm, where ``t`` is the first sample that matches
+and ``k`` the pre-trigger entries kept, and an entry beyond the ``TRC_COUNT`` read just before it is
+skipped as not yet written. Bus 7 has no source to log, so a capture on it fails.
+
+With ``+reset_monitor`` (a mask of link, memory, core, host, Ethernet TX and RX) every release
+after power-up is followed to the next edge of the domain's clock. There the monitor records
+whether an access was presented at one of the domain's ports, whether the specified outcome holds
+(no capture write, replay and descriptor not ready, no USB byte taken, nothing sent), and then how
+many cycles pass until the first register request. A release with no access presented fails.
 
 Running
 -------
 
 ``bash tb/run_tb.sh ci`` builds the testbench into ``build/tb``, generates the scenarios, runs
 them and prints one closing line ``N passed, N failed``. ``bash tb/run_tb.sh full`` runs
-``full_f0``. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
+``relock_full`` and the full-size occasions. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
 the checkers, each with a planted fault that must be caught:
 
 .. list-table::
@@ -277,7 +312,10 @@ the checkers, each with a planted fault that must be caught:
      - flipped bit, missing packet, wrong exponent
      - exit status 1
    * - ``check_latency.py``
-     - one lock 9 ns late
+     - one lock 9 ns late, a lock without a FIFO write
+     - exit status 1
+   * - ``check_trace.py``
+     - one entry bit flipped
      - exit status 1
 
 Open items
@@ -288,6 +326,6 @@ Open items
   specification. ``scenarios.py`` names them and refuses to build while any is missing.
 * The block RAM cells used by the FPGA memory wrappers (DP16KD, PDPW16KD) have no model here.
 * The latency probe names are not yet given.
-* A release in the first cycle after a domain reset is approached only through the host bridge,
-  so the register access lands some cycles after the release. The streams carry traffic on every
-  cycle.
+* An access in the first cycle after a release can be presented from the pins only at the link
+  lanes, the USB FIFO and the RGMII receive pins. Every other port sits behind a crossing that
+  its own reset synchronizer holds for two more cycles (see the specification's known issues).

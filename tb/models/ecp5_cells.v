@@ -159,6 +159,29 @@ module EHXPLLL #(
             locked = lock_count >= LOCK_CYCLES;
         end
 
+    // LOST INPUT
+    // LOCK falls once CLKI has been still for four of its periods. The gap itself is not taken as a
+    // period, so the watch keeps its pace when the input returns.
+    real clki_last = -1.0;
+    real clki_period = 0.0;
+
+    always @(posedge CLKI) begin
+        if (clki_last >= 0.0 && (clki_period == 0.0 || $realtime - clki_last < 2.0 * clki_period))
+            clki_period = $realtime - clki_last;
+        clki_last = $realtime;
+    end
+
+    always begin
+        if (clki_period == 0.0)
+            #100;
+        else
+            #(4.0 * clki_period);
+        if (locked && clki_period > 0.0 && $realtime - clki_last > 4.0 * clki_period) begin
+            locked = 1'b0;
+            lock_count = 0;
+        end
+    end
+
     assign LOCK = locked;
     assign INTLOCK = locked;
     assign REFCLK = CLKI;

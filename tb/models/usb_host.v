@@ -61,7 +61,9 @@ module usb_host #(
     end
 
     // CLOCK
+    // A C line holds CLKOUT low, as the chip does while it re-enumerates.
     real clock_time;
+    real hold_until = 0.0;
 
     initial begin
         usb_clkout = 1'b0;
@@ -70,6 +72,10 @@ module usb_host #(
         forever begin
             clock_time = clock_time + 500.0 / CLOCK_MHZ / (1.0 + clock_ppm * 1.0e-6);
             #(clock_time - $realtime);
+            if (!usb_clkout && $realtime < hold_until) begin
+                #(hold_until - $realtime);
+                clock_time = $realtime;
+            end
             usb_clkout = !usb_clkout;
         end
     end
@@ -235,6 +241,8 @@ module usb_host #(
     reg [31:0] data;
     reg [31:0] mask;
     reg [31:0] wait_ns;
+    reg [31:0] target_address;
+    reg [31:0] offset;
     reg [1023:0] rest;
     reg [7:0]  raw [0:63];
     reg [31:0] words [0:65535];
@@ -255,19 +263,25 @@ module usb_host #(
                 step = step + 1;
                 timed_out = 1'b0;
                 expect_bytes = token == "W" || token == "R" || token == "RL" || token == "BW" ||
-                               token == "BR" || token == "X";
+                               token == "BR" || token == "X" || token == "RW";
 
                 if (token == "#") begin
                     scanned = $fgets(rest, script);
                     step = step - 1;
                 end else if (token == "W") begin
                     scanned = $fscanf(script, "%h %h", address, data);
-                    send_byte(8'h01);
+                    write_register;
+                end else if (token == "RW") begin
+                    scanned = $fscanf(script, "%h %h %h", address, target_address, offset);
+                    send_byte(8'h02);
                     send_word(address);
-                    send_word(data);
-                    receive_header(8'h01);
+                    receive_header(8'h02);
+                    receive_word;
+                    $fwrite(log_file, "R %08x %08x %0d\n", address, received_word, status);
                     commands = commands + 1;
-                    expected_status = 0;
+                    address = target_address;
+                    data = received_word + offset;
+                    write_register;
                 end else if (token == "R" || token == "RL") begin
                     scanned = $fscanf(script, "%h", address);
                     mask = 32'hffffffff;
@@ -343,6 +357,9 @@ module usb_host #(
                     receive_header(raw[0]);
                     commands = commands + 1;
                     expected_status = 0;
+                end else if (token == "C") begin
+                    scanned = $fscanf(script, "%d", wait_ns);
+                    hold_until = $realtime + wait_ns;
                 end else if (token == "D") begin
                     scanned = $fscanf(script, "%d", wait_ns);
                     #(wait_ns);
@@ -368,6 +385,19 @@ module usb_host #(
         $display("USB %0d commands, %0d errors", commands, error_count);
         done = 1'b1;
     end
+
+    // Writes are logged too, so that a checker can follow the settings the host made.
+    task write_register;
+        begin
+            send_byte(8'h01);
+            send_word(address);
+            send_word(data);
+            receive_header(8'h01);
+            $fwrite(log_file, "W %08x %08x %0d\n", address, data, status);
+            commands = commands + 1;
+            expected_status = 0;
+        end
+    endtask
 
     // next character on the line, skipping blanks
     task character_peek;

@@ -72,7 +72,20 @@ REGISTERS = {
     "ETH_TX_CUT": 0x4000_0030,
     "ETH_RX_GOOD": 0x4000_0034,
     "ETH_RX_BAD": 0x4000_0038,
+    "TRC_CTRL": 0x5000_0000,
     "TRC_STATUS": 0x5000_0004,
+    "TRC_PRE": 0x5000_0008,
+    "TRC_MASK0": 0x5000_000C,
+    "TRC_MASK1": 0x5000_0010,
+    "TRC_MASK2": 0x5000_0014,
+    "TRC_MATCH0": 0x5000_0018,
+    "TRC_MATCH1": 0x5000_001C,
+    "TRC_MATCH2": 0x5000_0020,
+    "TRC_DATA": 0x5000_0024,
+    "TRC_ADDR": 0x5000_0028,
+    "TRC_START": 0x5000_002C,
+    "TRC_COUNT": 0x5000_0030,
+    "TRC_TRIG_ADDR": 0x5000_0034,
 }
 
 # TOP_RESET bits. The host domain has no soft reset, so the testbench drops the host PLL lock.
@@ -102,6 +115,70 @@ CLEAN_FINAL = {"OCC_COUNT": 1, "WIN_COUNT": 1, "DROP_BUSY": 0, "DROP_LINK": 0, "
                "ETH_RX_GOOD": 3, "ETH_RX_BAD": 1, "HOST_TIMEOUTS": 0, "HOST_REFUSED": 0, "HOST_DROPS": 0}
 
 SHORT_PLUSARGS = ["+fe_ppm=80", "+fe_drift_ppm=40", "+fe_drift_us=300", "+osc_ppm=-20", "+usb_stall=20"]
+
+def us(time_us):
+    """Frames from an occasion's first frame to a time after it."""
+    return int(round(time_us * 30.72))
+
+
+# TRACE STEPS
+# Times are from frame n of the occasion. With the short case a replay runs from about 204 to
+# 538 us, the FFT outputs of its two windows from 385 to 468 and 539 to 622 us, and the grid words
+# from 1,009 to 1,360 us. TRC_STATUS reads 3 while capturing after the trigger and 6 when done or
+# stopped.
+TRACE_REPLAY_EOW = (1 << 34, 1 << 34 | 1 << 35)           # last word of pass 0: eow set, pass clear
+TRACE_FFT_TAG1 = (1 << 48 | 1024 << 37, 0x3F << 48 | 0x7FF << 37 | 1 << 36)   # tag 1, position 1,024, antenna 0
+TRACE_GRID_ANTENNA1 = (1 << 55 | 1 << 52, 1 << 55 | 3 << 52)   # first word of the antenna 1 grid
+TRACE_GRID_SENT_LANE1 = (1 << 5, 1 << 5)
+TRACE_WINDOW_LAST = (1 << 25, 1 << 25)
+
+
+def trace_steps(occasion, replay_bus, fft_bus, output_bus, output_match):
+    """Three captures on one occasion: replay words, FFT outputs and an output phase bus."""
+    return [
+        # replay, done 31 entries after the trigger
+        ("until", occasion, us(150)), ("trace_arm", replay_bus, 4064) + TRACE_REPLAY_EOW,
+        ("until", occasion, us(470)), ("trace_status", 6), ("trace_read", "TRC_TRIG_ADDR", -16, 24),
+        ("trace_read", "TRC_START", 0, 4),
+        # FFT outputs from the middle of the second window, read while the capture runs, then
+        # stopped with the window's last output and read again
+        ("until", occasion, us(525)), ("trace_arm", fft_bus, 64) + TRACE_FFT_TAG1,
+        ("until", occasion, us(600)), ("trace_status", 3), ("trace_read", "TRC_TRIG_ADDR", -8, 16),
+        ("until", occasion, us(680)), ("trace_stop",), ("trace_status", 6), ("trace_read", "TRC_TRIG_ADDR", -8, 16),
+        ("trace_read", "TRC_START", 0, 8),
+        # output phase, read during the capture, then stopped and read again
+        ("until", occasion, us(800)), ("trace_arm", output_bus, 8) + output_match,
+        ("until", occasion, us(1365)), ("trace_status", 3), ("trace_read", "TRC_TRIG_ADDR", -8, 12),
+        ("until", occasion, us(1420)), ("trace_stop",), ("trace_status", 6), ("trace_read", "TRC_TRIG_ADDR", -8, 12),
+    ]
+
+
+def relock_scenario(count):
+    """Windows 1 ms apart from subframe 1 of SFN 17, a relock after each, and the last served.
+
+    The bridge counts only every other tick 1 ms apart (1.07 ms hold-off), but it captures every
+    armed window, so the served one carries occasion number (count + 1) // 2.
+    """
+    dropped = [{"case": "ci_short", "sfn": 17 + k // 10, "subframe": k % 10, "dropped": True,
+                "relock_after": (1000, 300)} for k in range(1, count + 1)]
+    last = count + 2
+    served = {"case": "ci_short", "sfn": 17 + last // 10, "subframe": last % 10, "occasion": (count + 1) // 2}
+    return {
+        "occasions": dropped + [served],
+        "start_gap": 6000,
+        "steps": [("write", "TOP_RESET", 1 << RESET_BITS["core"])] +
+                 [step for k in range(count) for step in
+                  (("schedule", k), ("until", k, us(500)), ("read", "LNK_PROBE", 4, 0xFF))] +
+                 [("write", "TOP_RESET", 0), ("tables", count), ("schedule", count),
+                  ("until", count, 6144 + 200), ("read", "LNK_PROBE", 4, 0xFF), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=count + 1, LNK_WINDOWS=count + 1),
+        "final": {"WIN_COUNT": 1, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": count, "CORE_ERRORS": 0,
+                  "GRIDS_DONE": 2, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0, "HOST_TIMEOUTS": 0},
+        "plusargs": ["+fe_ppm=-60", "+fe_drift_ppm=30", "+fe_drift_us=500"],
+        "link_resets": count,
+        "latency": True,
+    }
+
 
 # Occasions are cases of the model with overrides, in the order their descriptors leave the
 # bridge. A live occasion starts at subframe 1 or later, because the bridge arms only after a
@@ -137,16 +214,10 @@ SCENARIOS = {
         "final": CLEAN_FINAL,
         "plusargs": ["+fe_ppm=100", "+fe_skew_ps=40"],
     },
-    "relock": {
-        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "lead_frames": 300}],
-        "relocks": {"count": 10, "lost": 300, "spacing": 2400, "settle": 2000},
-        "start_gap": 6000,
-        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
-        "link_final": dict(CLEAN_LINK, LNK_LOCKS=11),
-        "final": CLEAN_FINAL,
-        "plusargs": ["+fe_ppm=-60", "+fe_drift_ppm=30", "+fe_drift_us=500"],
-        "latency": True,
-    },
+    # A lost clock after each window but the last, so that every lock captures a window. The core
+    # is held in reset meanwhile, so those windows end as reset drops at the descriptor, and the
+    # last is served. CI runs four relocks and the full set ten.
+    "relock": relock_scenario(4),
     # Two live occasions fall during a host load and are busy drops. The loaded window is served,
     # then the next live window must match from its first frame.
     "host_load": {
@@ -163,25 +234,84 @@ SCENARIOS = {
                       HOST_DROPS=2),
         "plusargs": ["+usb_stall=10"],
     },
-    # Every domain alone in reset with an access queued behind its release. The memory reset comes
-    # before the radio frame marker, because the timing copy is rebuilt only from a marker. The core
-    # reset cuts the second window in replay, and the third must be exact.
+    # Each domain alone in reset while traffic runs, with +reset_monitor following every release to
+    # its first cycle. The Ethernet RX reset falls inside a received frame, the host reset (USB
+    # clock held) has a read waiting in the FIFO, and the core reset cuts the second window in
+    # replay. The third window must be exact with the tables the core kept.
     "resets": {
         "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
                       {"case": "ci_short", "subframe": 3, "dropped": True},
                       {"case": "ci_short", "subframe": 5, "occasion": 2}],
-        "start_gap": 40000,
-        "steps": [("tables", 0), ("reset", "mem", 2000), ("schedule", 0), ("packets", 12),
-                  ("reset", "eth", 2000), ("network",), ("reset", "ethrx", 2000), ("reset", "host", 2000),
-                  ("reset", "link", 2000), ("schedule", 1), ("until", 1, 6144 + 2000), ("reset", "core", 2000),
-                  ("core_restore", 0), ("schedule", 2), ("until", 2, 6144 + 200), ("link_checks",)],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(1450)),
+                  ("reset", "eth", 2000), ("network",), ("until", 0, us(1520)), ("reset", "ethrx", 2000),
+                  ("usb_clock_stop", 3000), ("reset", "link", 2000), ("schedule", 1),
+                  ("until", 1, 6144 + 2000), ("reset", "core", 2000), ("schedule", 2), ("until", 2, 6144 + 200),
+                  ("link_checks",)],
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
                        "LNK_WINDOWS": 2, "LNK_ABORTS": 0, "LNK_OVF": 0, "LNK_ZF": 0},
         "final": {"OCC_COUNT": 3, "WIN_COUNT": 2, "DROP_BUSY": 0, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": 1,
-                  "CORE_ERRORS": 0, "GRIDS_DONE": 2, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0, "HOST_TIMEOUTS": 0,
-                  "HOST_DROPS": 1},
-        "plusargs": SHORT_PLUSARGS + ["+phy_rx_start_us=3700", "+phy_rx_frames=40"],
+                  "CORE_ERRORS": 0, "GRIDS_DONE": 2, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0, "ETH_RX_BAD": 1,
+                  "HOST_TIMEOUTS": 0, "HOST_DROPS": 1},
+        "plusargs": ["+fe_ppm=80", "+fe_drift_ppm=40", "+fe_drift_us=300", "+osc_ppm=-20",
+                     "+phy_rx_frames=12", "+phy_rx_bytes=1400", "+phy_rx_gap_us=0.2", "+phy_rx_bad=0",
+                     "+reset_monitor=3d"],
+        "phy_rx_at": (0, 1490),
+        "link_resets": 1,
+        "latency": True,
     },
+    # A memory reset in the replay of the second window. The register port is read around the
+    # release, and the third window, in the same radio frame, must be served from the timing the
+    # link still holds. The bridge counters restart, so its drop count is 0 again.
+    "mem_reset": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
+                      {"case": "ci_short", "subframe": 3, "dropped": True},
+                      {"case": "ci_short", "subframe": 6, "occasion": 0, "memory_reset": True}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(700)), ("schedule", 1),
+                  ("until", 1, 6144 + 2000), ("reset", "mem", 2000), ("read", "BR_STATUS"),
+                  ("read", "SCHED_CTRL", 0), ("until", 1, us(500)), ("schedule", 2), ("until", 2, 6144 + 200),
+                  ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
+                       "LNK_WINDOWS": 3, "LNK_ABORTS": 0, "LNK_ZF": 0},
+        "final": {"OCC_COUNT": 1, "WIN_COUNT": 1, "CORE_ERRORS": 0, "GRIDS_DONE": 4, "ETH_TX_GRIDS": 8,
+                  "HOST_TIMEOUTS": 0},
+        "plusargs": ["+fe_ppm=-40", "+reset_monitor=2"],
+    },
+    # Every probe bus is captured with a trigger inside an occasion and read back over USB during
+    # the capture and after it. check_trace.py compares each entry with the probe log.
+    "trace": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
+                      {"case": "ci_short", "subframe": 3, "occasion": 1},
+                      {"case": "ci_short", "subframe": 5, "occasion": 2}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0)] +
+                 trace_steps(0, 0, 2, 5, TRACE_GRID_ANTENNA1) + [("schedule", 1)] +
+                 trace_steps(1, 1, 3, 6, TRACE_GRID_SENT_LANE1) + [("schedule", 2)] +
+                 [("until", 2, us(150)), ("trace_arm", 4, 2) + TRACE_WINDOW_LAST,
+                  ("until", 2, us(545)), ("trace_status", 3), ("trace_read", "TRC_START", 0, 3),
+                  ("until", 2, us(600)), ("trace_stop",), ("trace_status", 6), ("trace_read", "TRC_START", 0, 3),
+                  ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=3),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=3, GRIDS_DONE=6, ETH_TX_GRIDS=12),
+        "tail": 40000,
+        "plusargs": ["+fe_ppm=40", "+osc_ppm=-10"],
+        "trace": True,
+    },
+    # The combine's accumulator updates are bus 7. The trigger takes any sample, so an occasion
+    # must trigger it.
+    "trace_bus7": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(150)), ("trace_arm", 7, 8, 0, 0),
+                  ("until", 0, us(700)), ("trace_status", 2, 2), ("trace_read", "TRC_TRIG_ADDR", -8, 12),
+                  ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "tail": 30000,
+        "trace": True,
+    },
+    "relock_full": dict(relock_scenario(10), full=True, processing_us=2500),
     "full_f0": {
         "occasions": [{"case": "f0_full", "occasion": 0}],
         "start_gap": 6000,
@@ -214,7 +344,7 @@ def address(name):
 def occasion_case(spec):
     case = vectors.load_case(spec["case"])
     for key, value in spec.items():
-        if key not in ("case", "dropped", "load"):
+        if key not in ("case", "dropped", "load", "relock_after", "memory_reset"):
             case[key] = copy.deepcopy(value)
     case["name"] = spec["case"]
     return case
@@ -235,8 +365,8 @@ def filler(first, count, gaps=None, seed=0):
 
 def build_stream(scenario, results):
     """Frames and control words of the whole run and the absolute position of its first frame."""
-    live = [result for spec, result in zip(scenario["occasions"], results) if not spec.get("load")]
-    results = live
+    specs = [spec for spec in scenario["occasions"] if not spec.get("load")]
+    results = [result for spec, result in zip(scenario["occasions"], results) if not spec.get("load")]
     first_case = results[0]["case"]
     marker = first_case.get("sfn", 0) * link.FRAMES_PER_RADIO
     start_gap = int(scenario.get("start_gap", 0))
@@ -270,6 +400,11 @@ def build_stream(scenario, results):
         controls.append(result["stream"]["control"])
         position = start + result["stream"]["clean"].shape[0]
 
+        # a lost clock in the filler after this occasion, (frames after its end, frames lost)
+        if specs[number].get("relock_after"):
+            after, lost = specs[number]["relock_after"]
+            gaps = {after: lost}
+
     f, c = filler(position, int(scenario.get("tail", 4000)), seed=99)
     frames.append(f)
     controls.append(c)
@@ -291,6 +426,8 @@ def expected_payloads(scenario, results):
             drops += 1
             since_grid += 1
             continue
+        if spec.get("memory_reset"):
+            drops = 0
         desc = dict(result["descriptor"])
         if spec.get("load"):
             desc.update(source=1, sfn=0, link_err=0, zero_filled=0)
@@ -443,6 +580,24 @@ def host_script(scenario, results, directory, origin, packet_count):
             kept = {regs.byte_address(n) for n in ("WL_COUNT0", "WL_COUNT1", "WL_COUNT2", "WL_COUNT3", "SH0", "SH1")}
             lines += ["W %08x %08x" % w for w in model_writes(os.path.join(directory, "occasion%d" % args[0]))
                       if w[0] in kept]
+        elif kind == "usb_clock_stop":
+            # CLKOUT held low drops the host PLL lock, and the read waits in the FIFO for the release
+            lines += ["C %d" % args[0], read("HOST_ID", 0x50524143)]
+        elif kind == "trace_arm":
+            bus, pre, match, mask = args
+            lines += [write("TRC_CTRL", 2), write("TRC_PRE", pre)]
+            lines += [write("TRC_MASK%d" % k, mask >> (32 * k)) for k in range(3)]
+            lines += [write("TRC_MATCH%d" % k, match >> (32 * k)) for k in range(3)]
+            lines.append(write("TRC_CTRL", 1 | bus << 4))
+        elif kind == "trace_status":
+            lines.append(read("TRC_STATUS", *args))
+            lines += [read(name) for name in ("TRC_TRIG_ADDR", "TRC_START", "TRC_COUNT")]
+        elif kind == "trace_read":
+            source, offset, entries = args
+            lines.append("RW %08x %08x %08x" % (address(source), address("TRC_ADDR"), offset & 0xFFFFFFFF))
+            lines.append("BR %08x %x" % (address("TRC_DATA"), 3 * entries))
+        elif kind == "trace_stop":
+            lines.append(write("TRC_CTRL", 2))
         elif kind == "link_checks":
             lines += checks(scenario.get("link_final", {}), LINK_READS)
         else:
@@ -493,12 +648,20 @@ def build(name, directory):
              "usb_log": "usb_reads.log", "rgmii_out": "udp_payloads.hex", "events": "events.log"}
     plusargs = list(scenario.get("plusargs", []))
     plusargs += ["+%s=%s" % (key, os.path.join(os.path.abspath(directory), value)) for key, value in files.items()]
+    if "phy_rx_at" in scenario:
+        occasion, after_us = scenario["phy_rx_at"]
+        start_ns = frame_ns(absolute_start(results[occasion]["case"]), origin) + after_us * 1000
+        plusargs.append("+phy_rx_start_us=%.3f" % (start_ns / 1000))
+    if scenario.get("trace"):
+        plusargs.append("+probes=%s" % os.path.join(os.path.abspath(directory), "probes.log"))
     limit_us = run_ns / 1000 + scenario.get("processing_us", 2500)
     plusargs += ["+expect_packets=%d" % len(payloads), "+timeout_us=%d" % int(limit_us)]
     with open(os.path.join(directory, "plusargs.txt"), "w") as f:
         f.write("\n".join(plusargs) + "\n")
     meta = {"name": name, "frames": int(len(frames)), "packets": len(payloads), "run_us": round(limit_us),
-            "latency": bool(scenario.get("latency")), "relocks": scenario.get("relocks", {}).get("count", 0),
+            "trace": ",".join(str(step[1]) for step in scenario["steps"] if step[0] == "trace_arm"),
+            "latency": bool(scenario.get("latency")),
+            "relocks": scenario.get("relocks", {}).get("count", 0) + scenario.get("link_resets", 0),
             "cases": [os.path.join(directory, "occasion%d" % n) for n in range(len(results))
                       if not scenario["occasions"][n].get("dropped")]}
     with open(os.path.join(directory, "scenario.json"), "w") as f:
