@@ -34,8 +34,8 @@ scenarios pass.
      - ``tests/test_algorithm.py`` (``test_chosen_structure_meets_target``,
        ``test_candidate_miss_is_recorded``, ``test_check_catches_perturbed_table``),
        ``runs/algorithm/record.md``
-     - closed, pytest passed. The miss below -50 dBFS input is listed in the specification's
-       known issues
+     - closed, pytest passed from -55 to -12 dBFS input. The format 1 misses with noise and
+       frequency offsets are listed in the specification's known issues
    * - R2
      - Format 0 at a subframe start: 1,600 of the 24,576 sequence samples lie in PUSCH prefixes,
        outside every FFT window. The exact inverse is ill-conditioned, and the boundary symbols

@@ -326,10 +326,10 @@ in the half). Then five radix-2^2 stage pairs work on blocks of ``L`` = 1,024, 2
   ``r = (0, 2, 1, 3)``. There is no multiply after the pair with ``L = 4``.
 
 Stages are numbered 0 (the radix-2 stage) to 10. Inside every stage the order is: the sum and
-difference at full width, then on stages 2 to 10 the halving with rounding half up,
+difference at full width, then on stages 3 to 10 the halving with rounding half up,
 ``(v + 1) >>> 1``, then the ``-j`` turn on the A stages, then saturation to 18 bits. Note that a
 bottom output of ``-2^17`` turned by ``-j`` saturates to ``2^17 - 1``. The
-overall gain is therefore 1/512. Twiddles are 18-bit, ``round(2^16 cos)`` and
+overall gain is therefore 1/256. Twiddles are 18-bit, ``round(2^16 cos)`` and
 ``round(-2^16 sin)`` (half away from zero). A complex multiply forms both 36-bit sums of two
 products exactly, then rounds with ``(p + 2^15) >>> 16`` and saturates to 18 bits. Output bin ``b``
 appears at position ``bitrev11(b)``.
@@ -358,7 +358,7 @@ For every transformed window ``w`` of the window list, every accumulator tone ``
   ``t_w`` is the window's start relative to the sequence start in samples;
 * weight ``C[class(w)][k_abs mod 12][j]``, 18-bit complex, value ``C / 2^16``;
 * coefficient ``c = sat18((P C + 2^15) >>> 16)``, complex;
-* product ``((c X[b]) + 2^13) >>> 14`` for each component;
+* product ``((c X[b]) + 2^11) >>> 12`` for each component;
 * ``acc[u] += product``, 32-bit two's complement per component.
 
 The bins of one window, and the updates of one tone, are issued in increasing order. The
@@ -373,7 +373,7 @@ component of every ``acc >>> e`` of that antenna fits 18 bits signed, and the ma
 ``s[k] = sum over t < W of H[bank][rowclass(k)][t] m[k + UM - W/2 + t]`` exactly, then
 ``grid[k] = sat16((s + 2^(SH - 1)) >>> SH)`` per component. ``H`` is 18-bit complex.
 
-The grid header's exponent is ``E = e + SH - 9``, so a grid value times ``2^E`` is the direct
+The grid header's exponent is ``E = e + SH - 12``, so a grid value times ``2^E`` is the direct
 24,576-point DFT of the input samples, in input LSBs.
 
 Grid output

@@ -1316,8 +1316,8 @@ input on the 839 tones, one table per format (one shared table reaches only -32 
 
 We measured three structures on 24 test preambles per format (ZC roots 1, 22, 129, 300, 500 and
 837 with cyclic shifts, band starts 100, -36, 1000 and -600, delays 0, 1, 37, 1111, CP/2 and CP),
-in ideal arithmetic and in the interface arithmetic at -12 and -30 dBFS. The table gives the worst
-preamble.
+in ideal arithmetic and in the interface arithmetic at both ends of the input level range (-12 and
+-55 dBFS, see "Input levels"). The table gives the worst preamble.
 
 .. list-table::
    :header-rows: 1
@@ -1332,28 +1332,91 @@ preamble.
      - yes
    * - masked symbol windows, ``J`` = 4 joint fit, ``W`` = 256
      - -11.4 dB
-     - -29.0 dB
+     - -28.3 dB
      - no, 12 EBR
    * - crossfade windows, ``J`` = 4, ``W`` = 64 (chosen)
-     - -41.5 dB
-     - -46.2 dB
+     - -38.5 dB
+     - -42.0 dB
      - yes
    * - crossfade windows, ``W`` = 96
-     - -47.2 dB
-     - -52.0 dB
+     - -40.3 dB
+     - -43.4 dB
      - no, the correction holds 64 taps
 
-Because the mask removes the samples outside the sequence, the error of the chosen structure
-changes by under 0.3 dB with the delay. The tones halfway between bins (``k mod 12`` near 6) are
-the worst, at -40.9 dB in format 0 and -44.3 dB in format 1. Through the bit-exact model the full
-cases give -41.7 to -42.0 dB (``f0_full``) and -46.3 to -46.4 dB (``f1_full``) on the four
-antennas.
+In ideal arithmetic the chosen structure reaches -41.5 dB in format 0 and -46.3 dB in format 1, and
+the worst figures above are those at -55 dBFS. Because the mask removes the samples outside the
+sequence, the error changes by under 0.3 dB with the delay. The tones halfway between bins
+(``k mod 12`` near 6) are the worst, at -40.9 dB in format 0 and -44.3 dB in format 1. Through the
+bit-exact model the full cases give -41.67 to -41.96 dB (``f0_full``) and -46.35 to -46.45 dB
+(``f1_full``) on the four antennas.
 
-The target is met from 0 dBFS down to -50 dBFS (-37.3 dB in format 0) and missed below. At -60 dBFS
-format 0 reaches -28.9 dB and format 1 -32.2 dB, while the float pipeline stays at -41.8 dB on the
-same samples. The loss is the rounding of the FFT lane and of the combine products with the block
-exponent at 0, not the structure. Noise, frequency offset and signals outside the band were not run,
-and ``H`` is fitted to a white spectrum on the 839 tones only.
+``H`` is fitted to input that is the same in both sequences of format 1. The part of the input
+that alternates in sign between the two sequences cancels in the direct transform but not in the
+corrected grid, so noise and frequency offsets raise the format 1 error. The probes below show the
+effect.
+
+Probes
+~~~~~~
+
+``python3 -m model.algorithm.probes`` runs the chosen structure through the bit-exact model on the
+preamble of the level sweep (root 129, shift 13, band start -36, delay 37) with one impairment at a
+time. The error is always measured against the direct transform of the same 16-bit samples, noise
+and neighbours included. For a frequency offset it is divided by the power of the preamble's
+transform without the offset, because in format 1 the transform of a preamble offset by half a
+tone is zero. The worst fixed-point figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Format 0
+     - Format 1
+   * - white noise across 30.72 MHz, -55 dBFS in the band, preamble 15 dB below to 20 dB above it
+     - -38.5 dB
+     - -29.4 dB, missed at 0 dB SNR and below
+   * - white noise at -26.7 dBFS in the band (-12 dBFS in all), SNR -15 to +10 dB
+     - -41.4 dB
+     - -29.8 dB, missed at 0 dB SNR and below
+   * - frequency offset 0 to +-625 Hz and 1,250 Hz at -30 dBFS, 625 Hz at -55 dBFS
+     - -38.8 dB
+     - -29.5 dB, missed from 312.5 Hz
+   * - QPSK PUSCH symbols on 24 bins each side of the band or on the rest of the 106-block carrier,
+       at the preamble's spectral density and 10 dB above it
+     - -39.8 dB
+     - -39.0 dB
+
+SNR is the preamble power over the noise power in the 839-tone band. The per-antenna pre-rotation
+of the later change must cover offsets of +-625 Hz, half the tone spacing. An offset of a whole
+number of tones moves the preamble onto other tones of the grid, which the grid already holds
+(1,250 Hz gives -41.8 and -46.4 dB), so only the remainder has to be turned back. Format 0 is
+unaffected by an offset in that range. In format 1 the error rises from -46.4 dB at no offset to
+-40.4 dB at 100 Hz, -35.5 dB at 200 Hz and -29.5 dB at 625 Hz. Noise repeated in the second
+sequence gives -46.3 dB, and noise negated there -29.3 dB. The ideal figures agree with the fixed
+point to 0.4 dB, so the cause is the correction and not the arithmetic.
+The records of every row and their limits are in ``runs/algorithm/probes.json``.
+
+Input levels
+------------
+
+0 dBFS is the power of a full-scale complex tone on the 16-bit link samples, an rms of 32,768. The
+core has to reproduce the direct transform for the whole range of band contents that a radio
+delivers. We derive that range from three assumptions, which must be checked against the radio:
+
+* A1. The front end's gain control holds the received signal 12 dB below full scale, the usual
+  crest-factor back-off for OFDM, so its rms is -12 dBFS.
+* A2. PUSCH fills a 20 MHz carrier of 106 resource blocks, 1,272 subcarriers or 19.08 MHz.
+* A3. Uplink power control keeps PUSCH at most 30 dB above the thermal noise.
+
+The preamble occupies 839 tones of 1.25 kHz, 1.049 MHz or 1/18.2 of the carrier (12.6 dB). A
+preamble alone in an empty carrier takes the whole back-off and arrives at -12 dBFS, the top of the
+range. A preamble at the spectral density of PUSCH arrives at -12 - 12.6 = -24.6 dBFS. The band
+also holds the thermal noise, which by A3 lies at least -24.6 - 30 = -54.6 dBFS in the band. A
+weaker preamble can still be detected under that noise, but its grid is then compared with the
+transform of the noisy samples, and the band holds at least -55 dBFS.
+
+The 35 dB target therefore applies to the test preambles from -55 to -12 dBFS. A preamble below
+-55 dBFS is covered by the noise probe, where it arrives with the noise floor. Each dB of PUSCH
+signal-to-noise ratio above A3 lowers the floor by one dB.
 
 Numeric formats
 ---------------
@@ -1369,16 +1432,16 @@ from it:
    * - input sample
      - 16-bit two's complement I and Q, sign-extended to 18 bits
    * - FFT lane
-     - 18-bit datapath, halving with rounding on stages 2 to 10, gain 1/512. Twiddles 18 bits,
-       ``round(2^16 cos)``
+     - 18-bit datapath, full sums on stages 0 to 2, halving with rounding on stages 3 to 10, gain
+       1/256. Twiddles 18 bits, ``round(2^16 cos)``
    * - bin width, tone spacing
      - 15 kHz, 1.25 kHz (12 tones per bin)
    * - phasor, weight ``C``, coefficient ``c``, ``H``
      - 18-bit complex, value ``/ 2^16``
    * - product into the accumulator
-     - ``(c X + 2^13) >>> 14`` per component
+     - ``(c X + 2^11) >>> 12`` per component
    * - accumulator
-     - 32-bit two's complement per component, the direct transform divided by 128
+     - 32-bit two's complement per component, the direct transform divided by 16
    * - block exponent ``e``
      - 0 to 14 per antenna and grid, mantissa ``acc >>> e`` in 18 bits
    * - tone sum
@@ -1386,15 +1449,92 @@ from it:
    * - grid
      - ``sat16((s + 2^(SH-1)) >>> SH)`` per component
    * - grid scale
-     - grid value x ``2^E`` is the direct 24,576-point transform in input LSBs, ``E = e + SH - 9``
+     - grid value x ``2^E`` is the direct 24,576-point transform in input LSBs, ``E = e + SH - 12``
 
-The accumulator scale is the lane gain 1/512 times the product scale ``2^16 / 2^14``, that is 1/128.
-A full-scale sinusoid over both format 1 sequences gives at most ``49,152 x 2^15 x sqrt(2) / 128``,
-about ``2^24``, per component, so 32 bits leave room for the weights' overshoot. An exponent range of
+The lane scaling is set by the input range. Every halving rounds once, and the signal power at a
+stage falls by half with each halving before it, so the last stages dominate the rounding error
+and every halving left out raises the signal by 6 dB against the roundings after it. Stages 0 to 2
+keep their full sums. The largest lane word on the 24 test preambles at -12 dBFS is then 67,198,
+at the output of stage 2, 5.8 dB below full scale, and white noise at -12 dBFS reaches 74,648
+(4.9 dB). A tone saturates the lane above -6 dBFS, and a preamble near -6 dBFS. Keeping the full
+sum on stage 3 as well would gain another 3.7 dB at -60 dBFS, but the test preambles at -12 dBFS
+then come within 0.4 dB of full scale at stage 3.
+
+The accumulator scale is the lane gain 1/256 times the product scale ``2^16 / 2^12``, that is 1/16.
+A product component is at most ``2^35 / 2^12 = 2^23``, and an accumulator takes ``J`` products
+from each of at most 46 windows, 184 in all, so it stays below ``1.6 x 10^9``, inside 32 bits,
+even with a saturated lane. A preamble at -12 dBFS fills about 20 bits. An exponent range of
 0 to 14 with an 18-bit mantissa spans all 32 bits. In the tone sum a mantissa and a coefficient are
 at most ``2^17``, a complex product component stays below ``2^35`` and 64 taps below ``2^41``. With
 ``SH`` = 18 and a main tap near ``2^16`` the grid is about a quarter of the mantissa, so
-``E = e + 9``.
+``E = e + 6``.
+
+``python3 -m model.algorithm.budget`` splits the error of the level sweep preamble into the share
+of every rounding point, each carried through the rest of the datapath in float. In format 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - -12 dBFS
+     - -55 dBFS
+     - -60 dBFS
+   * - structure and tables (float datapath, integer tables)
+     - -41.8 dB
+     - -41.8 dB
+     - -41.8 dB
+   * - lane stages 10, 9 and 8
+     - -88.4, -91.5, -94.2 dB
+     - -45.5, -48.0, -51.0 dB
+     - -40.9, -43.2, -45.8 dB
+   * - combine products
+     - -101.2 dB
+     - -57.9 dB
+     - -53.0 dB
+   * - grid rounding
+     - -96.5 dB
+     - -65.5 dB
+     - -60.6 dB
+   * - total
+     - -41.8 dB
+     - -38.7 dB
+     - -35.4 dB
+
+The level sweep of the same preamble gives these totals (``runs/algorithm/table.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input (dBFS)
+     - 0
+     - -6
+     - -12
+     - -30
+     - -50
+     - -55
+     - -60
+     - -65
+     - -70
+   * - format 0 (dB)
+     - -17.2, saturated
+     - -41.8
+     - -41.8
+     - -41.8
+     - -40.6
+     - -38.7
+     - -35.4
+     - -31.2
+     - -26.7
+   * - format 1 (dB)
+     - -17.3, saturated
+     - -46.5
+     - -46.5
+     - -46.4
+     - -44.8
+     - -41.9
+     - -38.5
+     - -34.2
+     - -29.6
 
 Grid output
 -----------
@@ -1896,11 +2036,11 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/bridge.md``
    * - FFT lane
      - 2
-     - 4,906 (5,400)
+     - 4,807 (5,400)
      - 18 (18)
      - 20 (20)
-     - 107.6 MHz (65.5)
-     - ``runs/ooc/fft_lane.md``
+     - 105.6 MHz (65.5)
+     - ``runs/ooc/summary.md``
    * - bin buffer
      - 4
      - 124 (400)
@@ -1908,13 +2048,13 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - 0 (0)
      - 168.8 MHz, heap placer
      - ``runs/ooc/combine.md``
-   * - rotate and combine, ``KA`` 896
+   * - rotate and combine
      - 2
-     - 2,045 (3,800)
+     - 2,055 (3,800)
      - 26 (12)
      - 12 (8)
-     - 90.0 MHz (65.5)
-     - ``runs/ooc/combine.md``
+     - 87.0 MHz (65.5)
+     - ``runs/ooc/summary.md``
    * - ICI correction, ``W`` = 32
      - 2
      - 3,915 (4,500)
@@ -1924,11 +2064,11 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/ici.md``
    * - ICI correction, ``W`` = 64 as built
      - 2
-     - 5,073 (4,500)
+     - 5,063 (4,500)
      - 7 (8)
      - 16 (16)
-     - 129.9 MHz (65.5)
-     - core unit notes, no run record
+     - 129.6 MHz (65.5)
+     - ``runs/ooc/summary.md``
    * - window sequencers and core registers
      - 1
      - 1,439 (4,000)
@@ -1961,7 +2101,7 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
 The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6) and the weights
 (4). Its 32-bit accumulators need more than 12 blocks alone, but a lane with its two bin buffers
 uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
-above (``W`` = 64) the sum is about 36,800 LUTs, 137 EBR and 96 multipliers, against the estimates of
+above (``W`` = 64) the sum is about 36,600 LUTs, 137 EBR and 96 multipliers, against the estimates of
 51,000, 150 and 88. The multipliers exceed the estimate by 8 because each combine forms ``c`` once
 and then one product per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
 the core glue (grid arbiter, bank counters, probes), which were not measured alone.
@@ -2022,8 +2162,10 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - Planted faults caught
    * - ``python3 -m pytest -q tests``
      - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
-       against the 35 dB target, pin plan, core primitive lint, testbench models and checkers
-     - perturbed ``H`` tap, bad pin plans, FPGA primitives in the core, faults in every peer model
+       against the 35 dB target at -12 and -55 dBFS, the error budget against the model, the probes
+       against their recorded limits, pin plan, core primitive lint, testbench models and checkers
+     - perturbed ``H`` tap (target and probes), bad pin plans, FPGA primitives in the core, faults
+       in every peer model
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding
@@ -2092,14 +2234,16 @@ Misses
   (153.16 MHz against 166). Each is limited by an asynchronous FIFO's block RAM output into its
   skid register: inferred block RAM does not use the EBR output register, so each read costs
   5.05 ns.
-* The ICI correction uses 5,073 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
+* The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
 * The combine uses 26 EBR against 12 and 12 multipliers against 8. The lane total of EBR equals the
   estimate, but the device needs 96 multipliers against the 88 estimated (of 156).
-* The correction error misses 35 dB at low input: -37.3 dB at -50 dBFS and -28.9 dB at -60 dBFS in
-  format 0. It meets the target from 0 to about -45 dBFS. The cause is rounding in the FFT lane and
-  the combine products with the block exponent at 0.
+* Format 1 grids miss 35 dB for content that differs between the two sequences: white noise at an
+  SNR of 0 dB and below (-33.6 to -29.4 dB) and frequency offsets from 312.5 Hz (-32.4 dB, and
+  -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct
+  transform cancels the difference while the correction does not. A fit that also covers content
+  negated in the second sequence, or a correction of each sequence alone, has not been tried.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
@@ -2120,8 +2264,8 @@ Not built or not run
   the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
 * The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's
   6.0 and 2.5 ns, and the board delay of 5.5 ns on read data is an assumption of the I/O budget.
-* Noise, frequency offset and out-of-band signals were not run through the algorithm. The
-  frequency-offset pre-rotation of the later change is not started.
+* The frequency-offset pre-rotation of the later change is not started. The probes use one
+  preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
 * The release checks are not built: line coverage of the top-level testbench, the smoke test on the
   synthesized netlist, the four-state run after reset, and full-length runs in Verilator showing the
   stated rates.
@@ -2129,6 +2273,8 @@ Not built or not run
 Weaknesses
 ~~~~~~~~~~
 
+* The FFT lane saturates a tone or a test preamble above about -6 dBFS, 6 dB above the input
+  range, and no grid flag reports it (the grid at 0 dBFS is 17 dB off the direct transform).
 * An FFT lane frames windows by counting words, so a window of the wrong length misaligns the lane
   until the next core reset. The sequencer pads every window it starts.
 * ``SH0`` and ``SH1`` reset to 16 while the chosen structure needs 18, and a core reset also clears

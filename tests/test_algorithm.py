@@ -13,9 +13,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from model.algorithm import candidates, generate, pipeline, study  # noqa: E402
+from model.algorithm import budget, candidates, generate, pipeline, probes, study  # noqa: E402
 from model.algorithm.timing import FORMATS  # noqa: E402
-from prach_model import combine, config, correction, fft  # noqa: E402
+from prach_model import combine, config, correction, fft, grid  # noqa: E402
 
 TABLES = os.path.join(ROOT, "rtl", "core", "tables")
 RECORD = os.path.join(ROOT, "runs", "algorithm")
@@ -30,7 +30,7 @@ def error_db(grid, reference):
     return 10 * np.log10(np.sum(np.abs(grid - reference) ** 2) / np.sum(np.abs(reference) ** 2))
 
 
-def measure(structure, cases, levels=(-12.0, -30.0)):
+def measure(structure, cases, levels=study.LEVELS):
     """Worst error over the cases, ideal and fixed point, with the case that gave it."""
     tables = pipeline.FixedTables(structure)
     results = []
@@ -105,7 +105,7 @@ def test_bit_exact_model_gives_same_grid(fmt):
     _, structure = generate.load(structure_path(fmt))
     tables = pipeline.FixedTables(structure)
     cp = FORMATS[fmt]["cp"]
-    for band, delay, level in ((-36, 37, -12.0), (1000, cp, -30.0)):
+    for band, delay, level in ((-36, 37, -12.0), (1000, cp, pipeline.LEVEL_RANGE[0])):
         samples = pipeline.received(fmt, pipeline.zadoff_chu(129, 13), delay, band, level)
         mine, info = pipeline.run_fixed(structure, tables, samples, band)
 
@@ -171,3 +171,55 @@ def test_chosen_structure_recorded(recorded):
         assert entry["meets"] and entry["worst"] <= TARGET_DB
         assert len(entry["cases"]) >= 24
         assert len(entry["residue"]["ideal"]) == 12
+
+
+# ERROR BUDGET
+
+def test_budget_follows_the_bit_exact_model():
+    structure = config.Structure.chosen(0)
+    windows = structure.window_list(0)
+    samples = pipeline.received(0, pipeline.zadoff_chu(129, 13), 37, -36, -60.0)
+    reference = pipeline.direct(0, samples, -36)
+    terms, run = budget.budget(samples, structure, windows, -36, reference)
+    core = grid.run_core(samples[None, :], windows, structure, {"band_start": -36 & 0x7FF})
+    assert np.array_equal(run["grid"], grid.grid_values(core["grids"][0]))
+
+    # the shares of the rounding points add up to the total error
+    parts = sum(value for name, value in terms.items() if name != "total")
+    assert abs(10 * np.log10(parts / terms["total"])) < 0.3
+
+
+# PROBES
+
+@pytest.fixture(scope="module")
+def probe_record():
+    with open(os.path.join(RECORD, "probes.json")) as handle:
+        return json.load(handle)
+
+
+def test_probe_set_is_recorded(probe_record):
+    rows = [{key: row[key] for key in fresh} for row, fresh in zip(probe_record["rows"], probes.probe_list())]
+    assert rows == probes.probe_list()
+    for row in probe_record["rows"]:
+        assert row["limit"] == probes.limit(row["fixed"])
+
+
+@pytest.mark.parametrize("fmt", sorted(FORMATS))
+def test_probes_within_recorded_limits(probe_record, fmt):
+    tables = probes.structures()
+    worse = []
+    for row in probe_record["rows"]:
+        if row["fmt"] != fmt:
+            continue
+        figure = probes.measure(row, tables, with_ideal=False)["fixed"]
+        if figure > row["limit"]:
+            worse.append("%s: %.2f dB against %.1f" % (probes.describe(row), figure, row["limit"]))
+    assert not worse, worse
+
+
+def test_probe_check_catches_bad_input(probe_record):
+    row = next(r for r in probe_record["rows"] if r["kind"] == "pusch" and r["fmt"] == 0)
+    structure = config.Structure.chosen(0)
+    structure.h_re[5, 33] += 8192
+    figure = probes.measure(row, probes.structures(), with_ideal=False, structure=structure)["fixed"]
+    assert figure > row["limit"]

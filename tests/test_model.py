@@ -26,7 +26,7 @@ def test_fft_matches_numpy_within_rounding():
     out_re, out_im = fft.fft_bins(re, im)
     error = out_re + 1j * out_im - fft.reference_bins(re, im)
 
-    # nine halvings and five twiddle roundings give about 1 LSB rms at the output
+    # eight halvings and five twiddle roundings give about 1 LSB rms at the output
     assert np.sqrt(np.mean(np.abs(error) ** 2)) < 1.3
     assert np.abs(error).max() < 6.0
 
@@ -83,12 +83,13 @@ def test_butterfly_rounding_and_rotation():
     x = np.concatenate([a, b], axis=1)
     zero = np.zeros_like(x)
 
-    # stage 1 keeps the full sum and saturates
-    top, _ = fft.butterfly(x, zero, 4, 1, False)
-    assert top[0, :4].tolist() == [131071, -131072, 3, -3]
+    # stages 1 and 2 keep the full sum and saturate
+    for stage in (1, 2):
+        top, _ = fft.butterfly(x, zero, 4, stage, False)
+        assert top[0, :4].tolist() == [131071, -131072, 3, -3]
 
     # later stages halve with (v + 1) >> 1
-    top, _ = fft.butterfly(x, zero, 4, 2, False)
+    top, _ = fft.butterfly(x, zero, 4, 3, False)
     assert top[0, :4].tolist() == [131071, -131072, 2, -1]
 
     # -j on the second quarter: (re, im) -> (im, -re), saturated after the rotation
@@ -253,14 +254,14 @@ def test_combine_hand_values():
     kept_re[0, 40] = 5000
     kept_im[0, 40] = 3000
 
-    # t_w = 0: P = 1, so the product is 4 X on the nearest-bin tap
+    # t_w = 0: P = 1, so the product is 16 X on the nearest-bin tap
     re, im = combine.window_products(kept_re, kept_im, {"t_w": 0, "class": 0}, band_start, structure)
     tone = np.flatnonzero((index[:, structure.J // 2 - 1] == 40) & (k_abs % 12 == 3))[0]
-    assert (re[0, tone].sum(), im[0, tone].sum()) == (20000, 12000)
+    assert (re[0, tone].sum(), im[0, tone].sum()) == (80000, 48000)
 
     # t_w = 2048 turns residue 3 by -j
     re, im = combine.window_products(kept_re, kept_im, {"t_w": 2048, "class": 0}, band_start, structure)
-    assert (re[0, tone].sum(), im[0, tone].sum()) == (12000, -20000)
+    assert (re[0, tone].sum(), im[0, tone].sum()) == (48000, -80000)
 
 
 def test_combine_rounding_and_saturation():
@@ -271,9 +272,9 @@ def test_combine_rounding_and_saturation():
     cr, ci = combine.coefficients(k_abs, 0, 0, structure)
     assert cr.tolist() == [[3] * structure.J] * 2 and not ci.any()
 
-    # ((c X) + 2^13) >>> 14 rounds 1.5 up to 2 and -1.5 up to -1
-    kept_re = np.full((1, structure.NB), 8192, dtype=np.int64)
-    kept_im = np.full((1, structure.NB), -8192, dtype=np.int64)
+    # ((c X) + 2^11) >>> 12 rounds 1.5 up to 2 and -1.5 up to -1
+    kept_re = np.full((1, structure.NB), 2048, dtype=np.int64)
+    kept_im = np.full((1, structure.NB), -2048, dtype=np.int64)
     re, im = combine.window_products(kept_re, kept_im, {"t_w": 0, "class": 0}, 0, structure)
     assert (re == 2).all() and (im == -1).all()
 
@@ -312,7 +313,7 @@ def test_correction_hand_values():
     assert (g_re[0, 100], g_re[0, 99], g_re[0, 101]) == (1000, 500, 0)
     assert (g_re[1, 99], g_im[1, 99]) == (501, -500)
     assert g_re[2, 100] == 32767 and clipped.tolist() == [False, False, True]
-    assert correction.header_exponent(3, structure) == 10
+    assert correction.header_exponent(3, structure) == 7
 
 
 def test_grid_scale_matches_direct_transform():

@@ -92,7 +92,7 @@ Parameters
      - largest component is 65,535
    * - ``SH``
      - 18
-     - the grid is ``m/4``, so 18-bit mantissas fit the 16-bit grid, and ``E = e + 9``
+     - the grid is ``m/4``, so 18-bit mantissas fit the 16-bit grid, and ``E = e + 6``
 
 Accumulator ``u`` holds ``k_abs = 12 band_start - 25 + u``, and preamble tone ``k`` is
 accumulator ``k + 32``. The accumulators beside the preamble carry only leakage, and making them
@@ -215,7 +215,7 @@ Error against the direct transform
 
 Worst over 24 test preambles per format (ZC roots 1, 22, 129, 300, 500 and 837 with cyclic
 shifts, band starts 100, -36, 1000 and -600, delays 0, 1, 37, 1111, CP/2 and CP), with the lane
-arithmetic of the interface and 16-bit input at -12 and -30 dBFS.
+arithmetic of the interface and 16-bit input at -12 and -55 dBFS, the ends of the input range.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +224,14 @@ arithmetic of the interface and 16-bit input at -12 and -30 dBFS.
      - Format 0
      - Format 1
    * - chosen, ``J = 4``, ``W = 64``
-     - -41.5 dB
-     - -46.2 dB
+     - -38.5 dB
+     - -42.0 dB
    * - same with ``W = 96``
-     - -47.2 dB
-     - -52.0 dB
+     - -40.3 dB
+     - -43.4 dB
+
+Both worst figures come from -55 dBFS. At -12 dBFS and in ideal arithmetic the chosen structure
+reaches -41.5 and -46.3 dB.
 
 Because the mask removes everything outside the sequence, the error does not depend on the delay
 or on the band position except through rounding. The tones halfway between bins
@@ -243,17 +246,20 @@ Structures not taken
   ``H`` reach -10.8 and -20.7 dB at ``W = 96``, and -11.4 and -29.0 dB at ``W = 256``. With useful
   samples only, 44 directions of the 839-tone signal keep less than a tenth of their energy inside
   the FFT windows in format 0 (the worst 6.7e-7), so no correction can recover them without
-  amplifying noise. An unbanded inverse gives -15 dB there in ideal arithmetic and +18 dB at
-  -30 dBFS.
+  amplifying noise. An unbanded inverse gives -15 dB there in ideal arithmetic and +36 dB at
+  -55 dBFS.
 
 Limits
 ------
 
-The figures hold for the preamble alone, without noise, frequency offset or signals outside the
-band. ``H`` is fitted to a white spectrum on the 839 tones, so energy on the guard tones or in
-neighbouring bands is corrected less well.
+The figures above hold for the preamble alone. ``H`` is fitted to a white spectrum on the 839 tones,
+the same in both sequences of format 1. The probes of ``model/algorithm/probes.py`` add noise,
+frequency offsets and PUSCH beside the band. Format 0 meets the target in all of them. Format 1
+misses it where the two sequences differ, with noise at an SNR of 0 dB and below (down to -29.4 dB)
+and offsets from 312.5 Hz (-29.5 dB at 625 Hz), because the direct transform cancels that
+difference and the correction does not.
 
-The integer datapath holds the target from 0 dBFS down to -50 dBFS (-37.3 dB in format 0) and
-misses it at -60 dBFS (-28.9 dB in format 0, -32.2 dB in format 1). The float pipeline stays at
--41.8 dB on the same samples, so the loss comes from the rounding in the FFT lane and in the
-combine products, with the block exponent at 0.
+The integer datapath meets the target across the input range of -55 to -12 dBFS. On the level
+sweep preamble format 0 gives -38.7 dB at -55 dBFS and -35.4 dB at -60 dBFS, and format 1 -41.9
+and -38.5 dB. The lane saturates above about -6 dBFS. The rounding of the last lane stages is the
+largest term at the bottom of the range (``runs/algorithm/record.md``).

@@ -181,7 +181,7 @@ Grid header
 ~~~~~~~~~~~
 
 The grid stream carries the header fields with ``grid_first``. The antenna is ``2 x lane +
-antenna``. The exponent is ``E = e + SH - 9`` with the ``SH`` of the bank latched when the grid
+antenna``. The exponent is ``E = e + SH - 12`` with the ``SH`` of the bank latched when the grid
 starts.
 
 .. list-table::
@@ -385,11 +385,11 @@ other two units do not change with it.
      - Fmax
      - Budget (LUT, EBR, mults)
    * - ``ici`` (one lane)
-     - 5,073
+     - 5,063
      - 4,586
      - 7
      - 16
-     - 129.9 MHz
+     - 129.6 MHz
      - 4,500, 8, 16
    * - ``window_seq`` (one lane)
      - 388

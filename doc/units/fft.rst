@@ -35,7 +35,7 @@ line. The bottoms leave while the next period loads.
      - A and B, ``L`` = 1,024
      - 1,024, 512
      - SRAM
-     - 2 only
+     - no
      - table 1, 1,024 words
    * - 3, 4
      - A and B, ``L`` = 256
@@ -170,7 +170,7 @@ Resources
      - Lane, out of context
      - Requirements, per lane
    * - LUTs
-     - 4,906
+     - 4,807
      - 5,400
    * - EBR
      - 18
@@ -184,7 +184,12 @@ Resources
 
 The EBR are 10 for the lines (4, 2, 1, 1, 1, 1) and 8 for tables 0 to 3 (4, 2, 1, 1). Table 4 is
 logic. Table 0 stores its upper half of ones, so a table of the lower 1,024 words would free two
-EBR. The routed lane reaches 107.6 MHz against the 65.5 MHz out-of-context target.
+EBR. The routed lane reaches 105.6 MHz against the 65.5 MHz out-of-context target
+(``runs/ooc/summary.md``).
+
+Stages 0 to 2 keep their full sums, so the lane gain is 1/256. The first build also halved on
+stage 2 (gain 1/512), which left 11.4 dB of headroom at the top of the input range and lost the
+target at its bottom. Only the ``HALVE`` parameter of ``u_stage2`` changed.
 
 Verification
 ------------

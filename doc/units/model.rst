@@ -75,8 +75,9 @@ The ROM of a multiplier is addressed with the sample's index within the 2,048-po
 the table length. A word is 36 bits, ``{re[17:0], im[17:0]}``, nine hex digits per line after the
 first (comment) line.
 
-The lane matches ``numpy.fft.fft / 512`` to about 1.0 LSB rms and at most 4 LSB on random
-full-scale input. The tests allow 1.3 LSB rms and 6 LSB.
+The lane matches ``numpy.fft.fft / 256`` to about 1.0 LSB rms and at most 4 LSB on random input
+of +-8,192. The tests allow 1.3 LSB rms and 6 LSB. Full-scale random input saturates stage 2, as
+it may, since it lies 7 dB above the input range of the specification.
 
 Phasor ROM
 ----------
@@ -103,9 +104,11 @@ at the end, which gives the same result as wrapping on every update. The block e
 correction and header exponent follow. The result holds every intermediate (bins, kept bins,
 accumulators, ``e``, mantissas) and one grid record per antenna with the header fields.
 
-The scale follows from the formats. The lane gain is 1/512 and a product carries
-``c X 2^16 / 2^14``, so ``acc`` is the direct transform divided by 128. The correction gives
-``m H / 2^SH`` with ``H`` read as ``H / 2^16``, so ``grid 2^(e + SH - 9)`` is the direct transform.
+The scale follows from the formats. The lane gain is 1/256 and a product carries
+``c X 2^16 / 2^12``, so ``acc`` is the direct transform divided by 16. The correction gives
+``m H / 2^SH`` with ``H`` read as ``H / 2^16``, so ``grid 2^(e + SH - 12)`` is the direct transform.
+``fft_lane`` and ``butterfly`` take the first halved stage and the rounding as arguments, only so
+that the error budget of ``model/algorithm/budget.py`` can try other schedules.
 A test tiles the sequence with twelve windows and gets the direct transform back to -55 dB.
 
 Structure and tables
@@ -340,11 +343,11 @@ samples (``grid 2^E`` against ``preamble.direct_dft``, every antenna).
    * - Case
      - Antennas 0 to 3 (dB)
    * - ``f0_full``
-     - -42.0, -41.8, -41.7, -41.7
+     - -41.96, -41.82, -41.76, -41.67
    * - ``f1_full``
-     - -46.4, -46.4, -46.3, -46.4
+     - -46.39, -46.45, -46.41, -46.35
 
 ``tests/plant_model_fault.py`` copies the model and tests, plants one fault per copy and exits 0
 only if the unmodified copy passes and every planted copy fails: FFT halving by truncation, the
-CRC-8 polynomial ``0x07`` changed to ``0x05``, and the product rounding constant ``2^13`` changed
-to ``2^12``.
+CRC-8 polynomial ``0x07`` changed to ``0x05``, and the product rounding constant ``2^11`` changed
+to ``2^10``.

@@ -1,13 +1,15 @@
 import numpy as np
 
-from .prach import fft
+from .prach import combine, fft
 from .structure import L, N, correction_matrix, support
 from .timing import (FORMATS, RATIO, SUBFRAME, TONE_OFFSET, TONES,
                      sequence_span)
 
 FULL_SCALE = 32768
+LEVEL_RANGE = (-55.0, -12.0)     # preamble band content in dBFS
 COEFF_SHIFT = 16
 OUTPUT_SHIFT = 18
+PRODUCT_SHIFT = combine.PRODUCT_SHIFT
 ACC_BITS = 32
 MAX_EXPONENT = 14
 
@@ -143,13 +145,14 @@ def run_fixed(structure, tables, samples, band_start):
             wi = saturate((pr * ci + pi * cr + (1 << 15)) >> 16)
             b = np.mod(b0 + j, L)
             xr, xi = spec_r[index, b], spec_i[index, b]
-            acc_r = wrap(acc_r + ((wr * xr - wi * xi + (1 << 13)) >> 14))
-            acc_i = wrap(acc_i + ((wr * xi + wi * xr + (1 << 13)) >> 14))
+            half = 1 << (PRODUCT_SHIFT - 1)
+            acc_r = wrap(acc_r + ((wr * xr - wi * xi + half) >> PRODUCT_SHIFT))
+            acc_i = wrap(acc_i + ((wr * xi + wi * xr + half) >> PRODUCT_SHIFT))
 
     # block exponent
     exponent = block_exponent(acc_r, acc_i)
     mant_r, mant_i = acc_r >> exponent, acc_i >> exponent
-    scale = 2.0 ** (exponent + OUTPUT_SHIFT - 9)
+    scale = 2.0 ** (exponent + OUTPUT_SHIFT + fft.GAIN_SHIFT + PRODUCT_SHIFT - 2 * COEFF_SHIFT)
     if tables.full is not None:
         # floor study only: unbanded float inverse applied to the integer mantissas
         grid = tables.full @ (mant_r + 1j * mant_i) / 2 ** (OUTPUT_SHIFT - COEFF_SHIFT)

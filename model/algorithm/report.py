@@ -1,7 +1,10 @@
 import json
 import sys
 
-MODES = ("ideal", "fixed-12", "fixed-30")
+from .pipeline import LEVEL_RANGE
+
+LEVELS = (LEVEL_RANGE[1], LEVEL_RANGE[0])
+MODES = ("ideal",) + tuple("fixed%d" % level for level in LEVELS)
 H_EBR = 8
 
 
@@ -28,9 +31,9 @@ def summary(results):
                      res["accumulators"], fmt_db(entry["white"])]
                     + [fmt_db(worst(entry["cases"], mode)) for mode in MODES]
                     + ["yes" if entry["meets"] else "**no**", "yes" if fits else "**no**"])
-    return table(["Candidate", "Format", "J", "W", "KA", "White input", "Worst ideal",
-                  "Worst fixed -12 dBFS", "Worst fixed -30 dBFS", "Meets -35 dB",
-                  "Fits cycles and 8 EBR"], rows)
+    return table(["Candidate", "Format", "J", "W", "KA", "White input", "Worst ideal"]
+                 + ["Worst fixed %g dBFS" % level for level in LEVELS]
+                 + ["Meets -35 dB", "Fits cycles and 8 EBR"], rows)
 
 
 def per_delay(results, fmt):
@@ -84,7 +87,8 @@ def sweep(results, fmt):
 
 
 def levels(results, fmt):
-    rows = [["%g" % row["level"], row["exponent"], fmt_db(row["ideal"]), fmt_db(row["fixed"])]
+    rows = [["%g" % row["level"], row["exponent"], fmt_db(row["ideal"]),
+             fmt_db(row["fixed"]) + (" (saturated)" if row.get("saturated") else "")]
             for row in results.get("levels|%d" % fmt, [])]
     if not rows:
         return ""
@@ -105,7 +109,7 @@ def write(results, path):
                   per_delay(results, fmt), "",
                   "## Format %d, per k mod 12, ideal, all test preambles (dB)" % fmt, "",
                   per_residue(results, fmt, "ideal"), "",
-                  "## Format %d, per k mod 12, fixed point at -30 dBFS (dB)" % fmt, "",
+                  "## Format %d, per k mod 12, fixed point at %g dBFS (dB)" % (fmt, LEVELS[-1]), "",
                   per_residue(results, fmt, "fixed"), ""]
         text = sweep(results, fmt)
         if text:

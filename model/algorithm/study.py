@@ -12,7 +12,8 @@ import time
 import numpy as np
 
 from . import candidates, report
-from .pipeline import FixedTables, direct, received, run_fixed, run_float, zadoff_chu
+from .budget import SWEEP_LEVELS
+from .pipeline import LEVEL_RANGE, FixedTables, direct, received, run_fixed, run_float, zadoff_chu
 from .resources import figures
 from .structure import (TONES, TONE_OFFSET, Structure, assign_shapes, combine_matrix,
                         correction_matrix, fit_correction, fitted_weights, overlap_windows,
@@ -20,7 +21,7 @@ from .structure import (TONES, TONE_OFFSET, Structure, assign_shapes, combine_ma
 from .timing import FORMATS, RATIO, SEQ_LEN, sequence_span
 
 TARGET_DB = -35.0
-LEVELS = (-12.0, -30.0)
+LEVELS = (LEVEL_RANGE[1], LEVEL_RANGE[0])
 PREAMBLES = ((129, 0), (22, 13), (837, 419), (500, 200), (1, 55), (300, 600))
 BANDS = (100, -36, 1000, -600)
 
@@ -162,13 +163,14 @@ def level_sweep(fmt):
     tables = FixedTables(structure)
     tones = zadoff_chu(129, 13)
     rows = []
-    for level in (0.0, -12.0, -30.0, -40.0, -50.0, -60.0):
+    for level in SWEEP_LEVELS:
         samples = received(fmt, tones, 37, -36, level)
         reference = direct(fmt, samples, -36)
         grid, info = run_fixed(structure, tables, samples, -36)
         ideal, _ = run_float(structure, samples, -36)
         rows.append(dict(level=level, fixed=db(grid - reference, reference),
-                         ideal=db(ideal - reference, reference), exponent=info["exponent"]))
+                         ideal=db(ideal - reference, reference), exponent=info["exponent"],
+                         saturated=info["saturated"]))
     return rows
 
 
@@ -189,13 +191,13 @@ def run(formats, quick=False, with_sweep=False, log=print):
             if "singular" in structure.notes:
                 singular = structure.notes["singular"]
                 entry["condition"] = float(singular[0] / singular[-1])
-            worst_all = max(worst(rows, key) for key in ("ideal", "fixed-12", "fixed-30"))
+            worst_all = max(worst(rows, key) for key in ["ideal"] + ["fixed%d" % level for level in LEVELS])
             entry["worst"] = worst_all
             entry["meets"] = worst_all <= TARGET_DB
             results["%s|%d" % (name, fmt)] = entry
             log("format %d %-9s ideal %6.1f  fixed %6.1f / %6.1f  worst %6.1f  %s  %.0f s" % (
-                fmt, name, worst(rows, "ideal"), worst(rows, "fixed-12"), worst(rows, "fixed-30"),
-                worst_all, "meets" if entry["meets"] else "MISS", time.time() - start))
+                (fmt, name, worst(rows, "ideal")) + tuple(worst(rows, "fixed%d" % level) for level in LEVELS)
+                + (worst_all, "meets" if entry["meets"] else "MISS", time.time() - start)))
         if with_sweep:
             results["sweep|%d" % fmt] = sweep(fmt)
             results["levels|%d" % fmt] = level_sweep(fmt)

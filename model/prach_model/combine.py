@@ -7,6 +7,7 @@ PHASES = SEQ_LEN
 OCTANT = PHASES // 8
 QUADRANT = PHASES // 4
 ACC_BITS = 32
+PRODUCT_SHIFT = 12
 
 
 # PHASOR ROM
@@ -82,14 +83,15 @@ def tap_index(band_start, structure):
 
 
 def window_products(kept_re, kept_im, window, band_start, structure):
-    """Products ((c X) + 2^13) >>> 14 of one window, shape (antennas, KA, J)."""
+    """Products ((c X) + 2^11) >>> 12 of one window, shape (antennas, KA, J)."""
     k_abs = accumulator_tones(band_start, structure)
     cr, ci = coefficients(k_abs, window["t_w"], window["class"], structure)
     index = tap_index(band_start, structure)
     xr = kept_re[:, index]
     xi = kept_im[:, index]
-    re = (cr * xr - ci * xi + (1 << 13)) >> 14
-    im = (cr * xi + ci * xr + (1 << 13)) >> 14
+    half = 1 << (PRODUCT_SHIFT - 1)
+    re = (cr * xr - ci * xi + half) >> PRODUCT_SHIFT
+    im = (cr * xi + ci * xr + half) >> PRODUCT_SHIFT
     return re, im
 
 

@@ -50,4 +50,4 @@ def correct(m_re, m_im, structure):
 
 
 def header_exponent(e, structure):
-    return np.asarray(e, dtype=np.int64) + structure.SH - 9
+    return np.asarray(e, dtype=np.int64) + structure.SH - 12

@@ -8,7 +8,8 @@ WIDTH = 18
 TWIDDLE_FRAC = 16
 BLOCKS = (1024, 256, 64, 16, 4)
 QUARTER_ROTATION = (0, 2, 1, 3)
-GAIN_SHIFT = 9
+GAIN_SHIFT = 8
+FIRST_HALVED = 3
 
 
 # FIXED-POINT HELPERS
@@ -91,8 +92,11 @@ def halve(v):
     return (v + 1) >> 1
 
 
-def butterfly(re, im, distance, stage, rotate_quarter):
-    """Butterflies of x[n] and x[n + distance] inside blocks of 2 * distance."""
+def butterfly(re, im, distance, stage, rotate_quarter, first_halved=FIRST_HALVED, rounding=None):
+    """Butterflies of x[n] and x[n + distance] inside blocks of 2 * distance.
+
+    first_halved and rounding let the error budget try other schedules; the lane uses the defaults.
+    """
     shape = re.shape
     r = re.reshape(shape[0], -1, 2, distance)
     i = im.reshape(shape[0], -1, 2, distance)
@@ -101,8 +105,9 @@ def butterfly(re, im, distance, stage, rotate_quarter):
     bot_r = r[:, :, 0] - r[:, :, 1]
     bot_i = i[:, :, 0] - i[:, :, 1]
 
-    if stage >= 2:
-        top_r, top_i, bot_r, bot_i = halve(top_r), halve(top_i), halve(bot_r), halve(bot_i)
+    if stage >= first_halved:
+        scale = rounding or halve
+        top_r, top_i, bot_r, bot_i = scale(top_r), scale(top_i), scale(bot_r), scale(bot_i)
 
     # -j on the second quarter of the block, applied before saturation
     if rotate_quarter:
@@ -129,7 +134,7 @@ def apply_twiddles(re, im, index):
     return r.reshape(shape), i.reshape(shape)
 
 
-def fft_lane(re, im, trace=False):
+def fft_lane(re, im, trace=False, first_halved=FIRST_HALVED, rounding=None):
     """Bit-exact lane transform of windows (rows), returns outputs in position order.
 
     Output position p holds bin bitrev11(p). With trace, also returns the list of
@@ -145,7 +150,7 @@ def fft_lane(re, im, trace=False):
     steps = []
 
     # stage 0 and its general twiddle
-    re, im = butterfly(re, im, HALF, 0, False)
+    re, im = butterfly(re, im, HALF, 0, False, first_halved, rounding)
     steps.append(("stage0", re, im))
     re, im = apply_twiddles(re, im, 0)
     steps.append(("twiddle0", re, im))
@@ -153,9 +158,9 @@ def fft_lane(re, im, trace=False):
     # radix-2^2 pairs
     stage = 1
     for pair, size in enumerate(BLOCKS):
-        re, im = butterfly(re, im, size // 2, stage, True)
+        re, im = butterfly(re, im, size // 2, stage, True, first_halved, rounding)
         steps.append(("stage%d" % stage, re, im))
-        re, im = butterfly(re, im, size // 4, stage + 1, False)
+        re, im = butterfly(re, im, size // 4, stage + 1, False, first_halved, rounding)
         steps.append(("stage%d" % (stage + 1), re, im))
         if size > 4:
             re, im = apply_twiddles(re, im, pair + 1)
@@ -175,6 +180,6 @@ def fft_bins(re, im):
 
 
 def reference_bins(re, im):
-    """Float reference for the lane, numpy.fft.fft / 512."""
+    """Float reference for the lane, numpy.fft.fft / 256."""
     x = np.atleast_2d(re).astype(np.float64) + 1j * np.atleast_2d(im).astype(np.float64)
     return np.fft.fft(x, axis=-1) / (1 << GAIN_SHIFT)

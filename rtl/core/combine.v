@@ -437,14 +437,14 @@ module combine #(
     c_im5 <= round_sat({pc_ri[35], pc_ri} + {pc_ir[35], pc_ir});
   end
 
-  // (v + 2^13) >>> 14
+  // (v + 2^11) >>> 12
   /* verilator lint_off UNUSEDSIGNAL */
-  function [22:0] round14;
+  function [24:0] round12;
     input signed [36:0] v;
     reg   signed [36:0] r;
     begin
-      r = v + 37'sd8192;
-      round14 = r[36:14];
+      r = v + 37'sd2048;
+      round12 = r[36:12];
     end
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -487,7 +487,7 @@ module combine #(
 
       reg signed [17:0] x_re5, x_im5;
       reg signed [35:0] cx_rr, cx_ii, cx_ri, cx_ir;
-      reg signed [22:0] prod_re7, prod_im7;
+      reg signed [24:0] prod_re7, prod_im7;
       reg        [31:0] sum_re8, sum_im8;
       reg        [31:0] sum_re9, sum_im9;
       wire       [63:0] bank_word [0:1];
@@ -503,8 +503,8 @@ module combine #(
       end
 
       always @(posedge clk) begin
-        prod_re7 <= round14({cx_rr[35], cx_rr} - {cx_ii[35], cx_ii});
-        prod_im7 <= round14({cx_ri[35], cx_ri} + {cx_ir[35], cx_ir});
+        prod_re7 <= round12({cx_rr[35], cx_rr} - {cx_ii[35], cx_ii});
+        prod_im7 <= round12({cx_ri[35], cx_ri} + {cx_ir[35], cx_ir});
       end
 
       // accumulate loop
@@ -515,8 +515,8 @@ module combine #(
       wire [31:0] base_im = zero[7]    ? 32'd0 :
                             fwd_write7 ? sum_im8 :
                             fwd_hold7  ? sum_im9 : word7[31:0];
-      wire [31:0] next_re = base_re + {{9{prod_re7[22]}}, prod_re7};
-      wire [31:0] next_im = base_im + {{9{prod_im7[22]}}, prod_im7};
+      wire [31:0] next_re = base_re + {{7{prod_re7[24]}}, prod_re7};
+      wire [31:0] next_im = base_im + {{7{prod_im7[24]}}, prod_im7};
 
       always @(posedge clk) begin
         sum_re8 <= next_re;
@@ -560,8 +560,8 @@ module combine #(
       always @(posedge clk) begin
         check_ici <= 1'b0;
         if (rst_n & valid[7]) begin
-          expect_re = (zero[7] ? 32'd0 : shadow_re[key7]) + {{9{prod_re7[22]}}, prod_re7};
-          expect_im = (zero[7] ? 32'd0 : shadow_im[key7]) + {{9{prod_im7[22]}}, prod_im7};
+          expect_re = (zero[7] ? 32'd0 : shadow_re[key7]) + {{7{prod_re7[24]}}, prod_re7};
+          expect_im = (zero[7] ? 32'd0 : shadow_im[key7]) + {{7{prod_im7[24]}}, prod_im7};
           if (expect_re !== next_re || expect_im !== next_im)
             $display("ERROR %m: accumulator %0d:%0d is %h %h, sequential %h %h",
                      key7[KW-1], key7[AW-1:0], next_re, next_im, expect_re, expect_im);

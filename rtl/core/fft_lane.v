@@ -65,7 +65,7 @@ module fft_lane #(
     .in_valid(valid[2]), .in_re(re[2]), .in_im(im[2]),
     .out_valid(valid[3]), .out_re(re[3]), .out_im(im[3]));
 
-  fft_stage #(.LOG_DEPTH(9), .ROTATE(0), .HALVE(1)) u_stage2 (
+  fft_stage #(.LOG_DEPTH(9), .ROTATE(0), .HALVE(0)) u_stage2 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[3]), .in_re(re[3]), .in_im(im[3]),
     .out_valid(valid[4]), .out_re(re[4]), .out_im(im[4]));

@@ -671,7 +671,7 @@ module ici #(
 
   always @(posedge clk)
     if (state == S_DRAIN)
-      grid_exponent <= {4'd0, exponent} + {2'd0, shift} - 8'd9;
+      grid_exponent <= {4'd0, exponent} + {2'd0, shift} - 8'd12;
 
   // occasions dropped in the core are flagged on the next grid that leaves
   always @(posedge clk or negedge rst_n)

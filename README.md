@@ -49,6 +49,8 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
 | `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
+| `python3 -m model.algorithm.budget --format 0 --headroom` | the rounding error of each step across input levels, and the lane headroom |
+| `python3 -m model.algorithm.probes` | the chosen structure with noise, frequency offsets and PUSCH beside the band |
 
 ## Status
 
@@ -62,14 +64,16 @@ Figures below name the commit and the run record they come from.
   host bridge, the Ethernet output and trace capture, on the real pins of the LFE5U-85F-7 CABGA554
   with three EHXPLLL.
 * The combine and correction algorithm meets the 35 dB target against a direct 24,576-point
-  transform on its test preambles: -41.5 dB worst in format 0 and -46.2 dB in format 1
-  (`runs/algorithm/record.md`, commit 3d0871b). Symbol windows alone reach only about -11 dB in
+  transform on its test preambles across the input range of -55 to -12 dBFS: -38.5 dB worst in
+  format 0 and -42.0 dB in format 1, both at -55 dBFS (`runs/algorithm/record.md`, at the commit
+  of the FFT scaling and product rounding change). Symbol windows alone reach only about -11 dB in
   format 0, because the cyclic prefixes leave 1,600 sequence samples in no window; a second replay
   pass of windows centred on the prefixes, with raised-cosine crossfades, closes the gap.
 * A full-size format 0 occasion, sent over the LVDS link and captured, replayed, transformed,
   combined, corrected and sent over RGMII, matches the bit-exact model on every grid, with -41.67
-  to -41.95 dB against the direct transform, and so does a full format 1 occasion, with -46.31 to
-  -46.45 dB (`make sim-full`, `runs/tb/record.md`, commit 7081ae0).
+  to -41.96 dB against the direct transform, and so does a full format 1 occasion, with -46.35 to
+  -46.45 dB (`make sim-full`, `runs/tb/record.md`, at the commit of the FFT scaling and product
+  rounding change).
 * The six CI scenarios pass bit-exact: drifting front-end clock, header errors, a one-bit slip
   each way, ten relocks with the link latency inside one link cycle (4.08 ns spread), occasions
   dropped during a host sample load, and each domain reset alone (`runs/tb/record.md`).
@@ -93,9 +97,11 @@ Figures below name the commit and the run record they come from.
   and is not checked.
 * Out of context the bridge, the link and the Ethernet transmit clock reach about 153 to 161 MHz
   against the one-third margin of 163.8 and 166 MHz, though well above their clocks; each is limited
-  by an inferred block RAM output without its register. The ICI uses 5,073 LUTs against 4,500, the combine
+  by an inferred block RAM output without its register. The ICI uses 5,063 LUTs against 4,500, the combine
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
-* The correction misses 35 dB below about -45 dBFS input (-28.9 dB at -60 dBFS, format 0).
+* Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
+  of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)
+  (`runs/algorithm/probes.md`). The FFT lane saturates above about -6 dBFS without a flag.
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.

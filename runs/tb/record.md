@@ -1,7 +1,8 @@
 # Top-level testbench on the whole design
 
 `bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`): the CI
-set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0. The testbench drives `prach_top` through its pins: the front-end board model on its
+set at commit 66da2a8 (and again at 7081ae0 and at the commit of the FFT scaling and product
+rounding change), the full-size occasions at 7081ae0 and again at that commit. The testbench drives `prach_top` through its pins: the front-end board model on its
 own oscillator (+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with
 their timing checks, the USB FIFO host running the model's register script, and the RGMII monitor
 checking every FCS and IPv4 checksum. Every grid payload is compared bit-exact with the model, and
@@ -15,10 +16,11 @@ the absolute grid is rebuilt from the packets alone.
 | relock | ten lost clocks, latency measured at every lock | pass | 49 s |
 | host_load | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | pass | 186 s |
 | resets | each domain alone in reset with an access after its release, the core reset cutting a window in replay | pass | 162 s |
-| full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 98 s |
-| full_f1 (`full`) | one full-size format 1 occasion (3 ms window, both passes) | pass, 20 of 20 checks | 226 s |
+| full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 89 s |
+| full_f1 (`full`) | one full-size format 1 occasion (3 ms window, both passes) | pass, 20 of 20 checks | 211 s |
 
-The CI set (six scenarios, two at a time, build included) took 5 min 18 s.
+The CI set (six scenarios, two at a time, build included) took 5 min 18 s, and 5 min 15 s after
+the scaling change, all six passing again.
 
 Link latency in `relock`, stage by stage, from the front-end model's send time to the capture FIFO
 write (`check_latency.py`):
@@ -36,12 +38,13 @@ The two values of the pin-to-aligner stage come from the bit slip found at each 
 latency stays inside one link cycle.
 
 The full format 0 occasion, rebuilt from the received packets, against the direct 24,576-point
-transform of the same samples:
+transform of the same samples, after the FFT scaling and product rounding change (lane gain 1/256,
+products `>>> 12`, `E = e + SH - 12`):
 
 ```
-occasion 0 antenna 0: -41.95 dB against the direct transform (model -41.95 dB)
+occasion 0 antenna 0: -41.96 dB against the direct transform (model -41.96 dB)
 occasion 0 antenna 1: -41.82 dB against the direct transform (model -41.82 dB)
-occasion 0 antenna 2: -41.69 dB against the direct transform (model -41.69 dB)
+occasion 0 antenna 2: -41.76 dB against the direct transform (model -41.76 dB)
 occasion 0 antenna 3: -41.67 dB against the direct transform (model -41.67 dB)
 check_grids: 20 passed, 0 failed
 ```
@@ -51,10 +54,21 @@ The full format 1 occasion:
 ```
 occasion 0 antenna 0: -46.39 dB against the direct transform (model -46.39 dB)
 occasion 0 antenna 1: -46.45 dB against the direct transform (model -46.45 dB)
-occasion 0 antenna 2: -46.31 dB against the direct transform (model -46.31 dB)
-occasion 0 antenna 3: -46.36 dB against the direct transform (model -46.36 dB)
+occasion 0 antenna 2: -46.41 dB against the direct transform (model -46.41 dB)
+occasion 0 antenna 3: -46.35 dB against the direct transform (model -46.35 dB)
 check_grids: 20 passed, 0 failed
 ```
+
+| Antenna | Format 0 before (7081ae0) | Format 0 after | Format 1 before | Format 1 after |
+|---|---|---|---|---|
+| 0 | -41.95 | -41.96 | -46.39 | -46.39 |
+| 1 | -41.82 | -41.82 | -46.45 | -46.45 |
+| 2 (-30 dBFS) | -41.69 | -41.76 | -46.31 | -46.41 |
+| 3 | -41.67 | -41.67 | -46.36 | -46.35 |
+
+The full cases hold their preambles at -12 and -30 dBFS, where the old rounding was already below
+the structure's error, so the figures move by at most 0.1 dB. The gain of the change lies at the
+bottom of the input range, which only the model covers (`runs/algorithm/record.md`).
 
 ## Faults the bring-up found
 
