@@ -1,7 +1,7 @@
 # Top-level testbench on the whole design
 
 `bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`): the CI
-set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0, and the scenarios
+set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0 and again after the FFT scaling and product rounding change, and the scenarios
 under "Relocks, resets and trace" at the commit of this change. The testbench drives `prach_top` through its pins: the front-end board model on its
 own oscillator (+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with
 their timing checks, the USB FIFO host running the model's register script, and the RGMII monitor
@@ -17,15 +17,17 @@ the absolute grid is rebuilt from the packets alone.
 | full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 98 s |
 | full_f1 (`full`) | one full-size format 1 occasion (3 ms window, both passes) | pass, 20 of 20 checks | 226 s |
 
-The CI set (six scenarios, two at a time, build included) took 5 min 18 s.
+The CI set (six scenarios, two at a time, build included) took 5 min 18 s, and 5 min 15 s after
+the scaling change, all six passing again.
 
 The full format 0 occasion, rebuilt from the received packets, against the direct 24,576-point
-transform of the same samples:
+transform of the same samples, after the FFT scaling and product rounding change (lane gain 1/256,
+products `>>> 12`, `E = e + SH - 12`):
 
 ```
-occasion 0 antenna 0: -41.95 dB against the direct transform (model -41.95 dB)
+occasion 0 antenna 0: -41.96 dB against the direct transform (model -41.96 dB)
 occasion 0 antenna 1: -41.82 dB against the direct transform (model -41.82 dB)
-occasion 0 antenna 2: -41.69 dB against the direct transform (model -41.69 dB)
+occasion 0 antenna 2: -41.76 dB against the direct transform (model -41.76 dB)
 occasion 0 antenna 3: -41.67 dB against the direct transform (model -41.67 dB)
 check_grids: 20 passed, 0 failed
 ```
@@ -35,8 +37,8 @@ The full format 1 occasion:
 ```
 occasion 0 antenna 0: -46.39 dB against the direct transform (model -46.39 dB)
 occasion 0 antenna 1: -46.45 dB against the direct transform (model -46.45 dB)
-occasion 0 antenna 2: -46.31 dB against the direct transform (model -46.31 dB)
-occasion 0 antenna 3: -46.36 dB against the direct transform (model -46.36 dB)
+occasion 0 antenna 2: -46.41 dB against the direct transform (model -46.41 dB)
+occasion 0 antenna 3: -46.35 dB against the direct transform (model -46.35 dB)
 check_grids: 20 passed, 0 failed
 ```
 
