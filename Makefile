@@ -31,6 +31,7 @@ test: lint model-test units sim synth pack mutants
 lint:
 	$(PYTHON) scripts/lint_core.py
 	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) scripts/check_clocks.py
 	bash scripts/lint_rtl.sh
 
 model-test:

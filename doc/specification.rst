@@ -73,44 +73,91 @@ SDRAM B antennas 2 and 3. Each chip therefore feeds exactly one FFT lane.
 Clocks
 ~~~~~~
 
+Every clock of the design is listed below. A clock that enters on a pin is constrained by a
+``FREQUENCY`` line in ``constraints/prach_top.lpf``. nextpnr derives the others from the PLL and
+divider settings, so the LPF must not constrain them again. ``scripts/check_clocks.py`` compares
+this table with the LPF in ``make lint``.
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Port or net
      - Frequency
      - Source
+     - Constraint
      - Used by
+   * - ``clk_osc``
+     - port ``clk_osc``
+     - 30.72 MHz
+     - board oscillator on A24 (URC_GPLL1T_IN)
+     - LPF
+     - system PLL reference
    * - ``clk_link_edge``
+     - port ``lnk_clk_p``
      - 245.76 MHz
-     - forwarded clock on PCLKT6_0 (H2), ECLKSYNCB
+     - forwarded clock on PCLKT6_0 (H2), ECLKSYNCB (net ``u_gearbox.eclk``)
+     - LPF
      - IDDRX2F gearing only
    * - ``clk_link``
+     - net ``clk_link``
      - 122.88 MHz
      - CLKDIVF /2 of the edge clock
+     - derived from ``clk_link_edge``
      - link receiver, capture FIFO write side
    * - ``clk_mem``
+     - net ``clk_mem``
      - 122.88 MHz
-     - system PLL, VCO 737.28 MHz (30.72 MHz x 24), /6
+     - system PLL CLKOP, VCO 737.28 MHz (30.72 MHz x 24), /6
+     - derived from ``clk_osc``
      - bridge, SDRAM controllers, clock-loss detector
    * - ``clk_mem_rd``
+     - net ``clk_mem_rd``
      - 122.88 MHz, fixed phase
-     - system PLL, /6
+     - system PLL CLKOS, /6
+     - derived from ``clk_osc``
      - SDRAM read data registers in the I/O cells
    * - ``clk_core``
+     - net ``clk_core``
      - 49.152 MHz
-     - system PLL, /15
+     - system PLL CLKOS2, /15
+     - derived from ``clk_osc``
      - core, trace, grid crossing write side
-   * - ``clk_host``
+   * - ``usb_clkout``
+     - port ``usb_clkout``
      - 60 MHz
-     - ``usb_clkout`` through the LRC PLL, in phase
+     - USB FIFO chip on W25 (LRC_GPLL0T_IN)
+     - LPF
+     - host PLL reference
+   * - ``clk_host``
+     - net ``clk_host``
+     - 60 MHz
+     - LRC PLL from ``usb_clkout``, in phase
+     - derived from ``usb_clkout``
      - host bridge
-   * - ``clk_eth_tx``, ``clk_eth_tx90``
-     - 125 MHz, 0 and 90 degrees
-     - ``eth_refclk`` through the ULC PLL
-     - MAC, MDIO, Ethernet registers, RGMII transmit
-   * - ``clk_eth_rx``
+   * - ``eth_refclk``
+     - port ``eth_refclk``
      - 125 MHz
-     - ``eth_rxc`` on PCLKT7_1
+     - PHY reference on C2 (ULC_GPLL0T_IN)
+     - LPF
+     - Ethernet PLL reference
+   * - ``clk_eth_tx``
+     - net ``clk_eth_tx``
+     - 125 MHz
+     - ULC PLL CLKOP from ``eth_refclk``
+     - derived from ``eth_refclk``
+     - MAC, MDIO, Ethernet registers, RGMII transmit
+   * - ``clk_eth_tx90``
+     - net ``clk_eth_tx90``
+     - 125 MHz, 90 degrees
+     - ULC PLL CLKOS
+     - derived from ``eth_refclk``
+     - RGMII transmit clock output
+   * - ``clk_eth_rx``
+     - port ``eth_rxc``
+     - 125 MHz
+     - PHY receive clock on K4 (PCLKT7_1)
+     - LPF
      - RGMII receive counters
 
 The forwarded clock reaches the edge clock over the dedicated route with no PLL, because a PLL
@@ -2022,8 +2069,10 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - Planted faults caught
    * - ``python3 -m pytest -q tests``
      - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
-       against the 35 dB target, pin plan, core primitive lint, testbench models and checkers
-     - perturbed ``H`` tap, bad pin plans, FPGA primitives in the core, faults in every peer model
+       against the 35 dB target, pin plan, LPF clocks against the clock table, the timing judgement
+       of a place and route log, core primitive lint, testbench models and checkers
+     - perturbed ``H`` tap, bad pin plans, bad FREQUENCY lines, a planted hold violation placed and
+       routed by nextpnr-ecp5, FPGA primitives in the core, faults in every peer model
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding
@@ -2104,7 +2153,12 @@ Misses
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
-* Hold is not checked anywhere, because nextpnr-ecp5 does not report it.
+* Hold is checked only by the min-delay analysis of nextpnr-ecp5 0.11.1 (``runs/pnr/hold.md``).
+  It models the global clock network with no delay, so no clock skew enters the check, and the
+  device's skew on the primary clocks is in no check. It also gets clocks related through fabric
+  logic wrong, which is why ``scripts/timing_check.py`` fails a log that has any. The design has
+  none. Hold on crossings between unrelated clocks, the SDRAM read crossing included, is not
+  analysed by the tool.
 * At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay and a
   link register read while the forwarded clock is lost have not run. The access after each domain
   reset comes about 15 host cycles after the release, not in the first target cycle.

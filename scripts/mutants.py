@@ -18,7 +18,12 @@ FIELDS = ["id", "file", "occurrence", "line", "operator", "status", "note"]
 # A file pattern, the check that must fail on a fault in it, and the time it may take.
 TARGETS = [
     (r"rtl/core/fft_(lane|stage|twiddle)\.v", "bash tb/unit/fft_lane/run.sh directed icarus", 600),
-    (r"constraints/prach_top\.lpf", "python3 scripts/check_pins.py", 120),
+    (r"rtl/link/\w+\.v", "env ICARUS=0 bash tb/unit/link/run.sh", 120),
+    (r"rtl/bridge/\w+\.v", "bash tb/unit/bridge/run.sh", 180),
+    (r"rtl/core/combine\.v", "bash tb/unit/combine/run.sh", 120),
+    (r"rtl/core/ici\.v", "python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb", 120),
+    # The clock check runs first, so a FREQUENCY fault is judged against the specification's table.
+    (r"constraints/prach_top\.lpf", "python3 scripts/check_clocks.py && python3 scripts/check_pins.py", 120),
     (r"model/prach_model/(fft|crc|link|correction|combine|packets)\.py",
      "python3 -m pytest -q -x tests/test_model.py", 300),
 ]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge a nextpnr-ecp5 log: every clock against its target, cross-clock paths, edge clock route."""
+"""Judge a nextpnr-ecp5 log: every clock against its target, cross-clock paths, edge clock route, hold."""
+import argparse
 import re
 import sys
 
@@ -17,12 +18,61 @@ READ_PHASE_NS = 1.70   # MEM_RD_PHASE = 10 steps of 1/48 of the 8.138 ns period
 SETUP_NS = 0.30        # assumed flip-flop setup
 SKEW_NS = 0.50         # assumed allowance for skew between the two PLL outputs
 
+# Releases whose min-delay analysis was shown to run on ECP5 (runs/pnr/hold.md). A log without a
+# hold line counts as checked only from one of these.
+HOLD_PROVEN = {"nextpnr-0.11.1"}
+
+
+def judge_hold(text, version):
+    """Print the hold verdict and return 1 if it fails."""
+    routed = text[text.rfind("Routing complete."):] if "Routing complete." in text else ""
+    if not re.search(r"Max frequency for clock|No Fmax available", routed):
+        print("hold: the log ends before the routed timing analysis, hold not checked: FAIL")
+        return 1
+
+    # nextpnr prints the count only when it is above zero, so a clean log has no hold line at all.
+    failed = 0
+    counts = re.findall(r"^Info: (\d+) Hold/min time violations", routed, re.M)
+    if counts:
+        print(f"hold: {counts[-1]} hold/min violations in the routed analysis: FAIL")
+        for path in re.findall(r"^(?:ERROR|Warning): (Hold/min time violation for .*):$", routed, re.M)[:10]:
+            print(f"  {path}")
+        failed = 1
+
+    # A clock-to-clock term marks two clocks that nextpnr relates through fabric logic. nextpnr-0.11.1
+    # applies it with the wrong sign and without the routing, so hold between them is unknown.
+    related, pair = set(), None
+    for line in routed.splitlines():
+        if "Critical path report for" in line or "Hold/min time violation for" in line:
+            header = re.search(r"(?:cross-domain path|violation for path) '([^']+)' -> '([^']+)'", line)
+            pair = header.groups() if header else None
+        elif pair and re.match(r"Info:\s+clk-to-clk\s", line):
+            related.add(pair)
+    for source, sink in sorted(related):
+        print(f"hold: related clocks {source} -> {sink}, hold between them not checked: FAIL")
+        failed = 1
+
+    release = re.search(r"nextpnr-\d[\w.+-]*", version or "")
+    if not release:
+        print("hold: no nextpnr version given, hold not checked: FAIL")
+        return 1
+    if release.group(0) not in HOLD_PROVEN:
+        print(f"hold: {release.group(0)} is not a release whose hold analysis was shown to run on ECP5 "
+              f"({', '.join(sorted(HOLD_PROVEN))}), hold not checked: FAIL")
+        return 1
+    if not failed:
+        print(f"hold: no hold/min violation in the routed analysis of {release.group(0)} "
+              f"(same-clock paths, global clock network taken without skew) PASS")
+    return failed
+
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: timing_check.py PNR_LOG")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log", help="nextpnr-ecp5 log of the routed design")
+    parser.add_argument("--nextpnr-version", help="output of nextpnr-ecp5 --version for the run")
+    args = parser.parse_args()
     try:
-        text = open(sys.argv[1]).read()
+        text = open(args.log).read()
     except OSError as error:
         sys.exit(f"timing_check: {error}")
 
@@ -31,8 +81,9 @@ def main():
     for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)",
                              text):
         found[match.group(1)] = (float(match.group(2)), float(match.group(4)))
+
     if not found:
-        sys.exit("timing_check: no clock frequency in the log")
+        print("no clock frequency in the log")
 
     failed = 0
     for clock, target in TARGETS.items():
@@ -77,7 +128,9 @@ def main():
         print("edge clock: no promotion to a bank edge clock in the log: FAIL")
         failed += 1
 
-    checks = len(TARGETS) + 2
+    failed += judge_hold(text, args.nextpnr_version)
+
+    checks = len(TARGETS) + 3
     print(f"timing: {checks - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -34,10 +34,11 @@ make test
 ```
 
 This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh virtual
-environment): RTL lint, the core primitive check and the pin-plan check, the model, algorithm,
-script and peer-model tests, every unit testbench, the short top-level testbench against the
-model, synthesis of the whole design with `synth_ecp5`, packing for the device
-(`nextpnr-ecp5 --pack-only`) and the planted-fault table.
+environment): RTL lint, the core primitive check, the pin-plan check and the check of the LPF
+clocks against the specification's clock table, the model, algorithm, script and peer-model
+tests, every unit testbench, the short top-level testbench against the model, synthesis of the
+whole design with `synth_ecp5`, packing for the device (`nextpnr-ecp5 --pack-only`) and the
+planted-fault table.
 
 Outside CI, each of these rebuilds its results from the committed files:
 
@@ -89,8 +90,9 @@ Figures below name the commit and the run record they come from.
 ### Open
 
 * Seed 1 misses the memory clock (119.49 MHz) and the Ethernet TX clock (123.29 MHz) on routing
-  across the bridge and Ethernet logic (`runs/pnr/run5.md`). Hold is not reported by nextpnr-ecp5
-  and is not checked.
+  across the bridge and Ethernet logic (`runs/pnr/run5.md`). Hold is judged only by the min-delay
+  analysis of nextpnr-ecp5 0.11.1, which takes no skew on the global clock network
+  (`runs/pnr/hold.md`).
 * Out of context the bridge, the link and the Ethernet transmit clock reach about 153 to 161 MHz
   against the one-third margin of 163.8 and 166 MHz, though well above their clocks; each is limited
   by an inferred block RAM output without its register. The ICI uses 5,073 LUTs against 4,500, the combine

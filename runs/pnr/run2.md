@@ -46,4 +46,6 @@ lengthens the routes from the gearbox and to the host crossing.
 
 ## Not checked
 
-One seed only. Hold was not examined, because nextpnr-ecp5 does not report it.
+One seed only. The log, read again later with the hold judgement of `scripts/timing_check.py`
+(`hold.md`), has no hold/min violation and no related clocks. Hold skew on the global clock
+network is not in that analysis.

@@ -35,4 +35,6 @@ the Ethernet logic and the bridge are still spread.
 
 ## Not checked
 
-Seed 1 only, hold not reported by nextpnr-ecp5.
+Seed 1 only. Both logs, read again later with the hold judgement of `scripts/timing_check.py`
+(`hold.md`), have no hold/min violation and no related clocks. Hold skew on the global clock
+network is not in that analysis.

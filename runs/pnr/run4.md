@@ -30,4 +30,6 @@ change registers that compare.
 
 ## Not checked
 
-Hold, which nextpnr-ecp5 does not report, and seeds 1 and 4.
+Seeds 1 and 4. The logs of seeds 2 and 3, read again later with the hold judgement of
+`scripts/timing_check.py` (`hold.md`), have no hold/min violation and no related clocks. Hold
+skew on the global clock network is not in that analysis.

@@ -37,4 +37,6 @@ violet and the trace in brown.
 
 ## Not checked
 
-Hold, which nextpnr-ecp5 does not report, and seed 4.
+Seed 4. The logs of all three seeds, read again later with the hold judgement of
+`scripts/timing_check.py` (`hold.md`), have no hold/min violation and no related clocks. Hold
+skew on the global clock network is not in that analysis.
