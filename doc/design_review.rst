@@ -226,3 +226,61 @@ scenarios pass.
        14,589 forwards from S8, 1,475 from S9 and 150 SRAM reads three behind a write, each
        checked against a shadow accumulator and the model)
      - closed, both passed
+
+Numeric format change
+---------------------
+
+The change that set the lane gain to 1/256, rounds the combine products at ``2^12`` and gives
+``E = e + SH - 12`` was reviewed in the same way, from the requirements and the changed design. We
+worked saturated and full-scale inputs through the bit-exact model (``prach_model.grid.run_core``)
+and the unit testbenches of the FFT lane, combine and correction. The accumulator bound over the 46
+windows of format 1, the widths of the tone sum and the range of ``E`` hold, and the RTL matches the
+model on saturated lane words. Rows N1 and N2 are the faults found. Their figures come from the
+model at the commit of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - Legal 16-bit input from about -7.5 dBFS up saturates the lane (row N2), and the grid header
+       does not show it. In format 0 the sweep preamble (root 129, shift 13, band start -36,
+       delay 37) gives -34.3 dB at -4 dBFS with 1,277 saturated lane words and -17.2 dB at
+       0 dBFS, and an in-band tone of amplitude 32,767 gives -16.0 dB. The flags are 0 in every
+       case, and ``E`` cannot tell the cases apart (10 for the preamble at -4 dBFS, 13 for an
+       unsaturated tone at -12 dBFS). The first build (lane gain 1/512, products at ``2^14``) gave
+       -41.8, -41.7 and -40.8 dB on the same inputs. The range of "Input levels" rests on the gain
+       control of A1, which host-loaded sample files never pass through.
+     - Medium
+     - Proposed, not built. Each lane stage and twiddle multiplier flags its saturation, the lane
+       ORs the flags per antenna and window and passes them with the tag, and the combine ORs them
+       over the windows of a grid. The correction then sets a new header flag (bit 5, lane
+       saturated) and counts such grids, and ``prach_model.fft.fft_lane`` returns the same flag.
+       Halving stage 2 again would give back the 6 dB at the top but lose them at -55 dBFS, so it
+       is not proposed.
+     - A model test with the sweep preamble at -4 dBFS and the 32,767 tone (flag set) and at
+       -12 dBFS (flag clear). ``tb/unit/fft_lane/run.sh`` comparing the flag with the model on its
+       extreme windows, and a ``run_ici.py`` grid with the flag set
+     - open
+   * - N2
+     - The lane headroom comes from the 24 test preambles (67,198 at -12 dBFS, 5.8 dB below full
+       scale). Over 4,000 format 0 and 1,500 format 1 preambles of random root, shift, band start
+       and delay at -12 dBFS, the largest word is 79,059 (format 0, root 581, shift 724, band
+       start 580, delay 1,649), 4.4 dB below full scale. In format 0, four preambles of root 760
+       (shifts 524, 625, 747 and 257, delays 2,092, 1,017, 50 and 479, band start 100) sharing
+       -12 dBFS reach 82,106 (4.1 dB). Root 581 saturates the lane from -7.5 dBFS and gives
+       -31.8 dB at -5 dBFS, where the sweep preamble still gives -40.8 dB.
+     - Low
+     - Proposed, not built. The design does not change, because the range still holds at
+       -12 dBFS. The specification should give the margin as about 4 dB from a sweep over roots
+       and over mixtures of preambles, and the headroom cases should gain root 581 and the
+       four-preamble mixture.
+     - ``python3 -m model.algorithm.budget --headroom`` with the added cases, and a pytest check
+       that they stay below full scale at -12 dBFS
+     - open
