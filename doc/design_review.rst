@@ -55,9 +55,13 @@ scenarios pass.
        clock aborts the window as a link drop. The memory domain keeps the radio timing, so
        occasions missed while the link is down are counted. Relock takes at most 36 us.
      - ``tb/unit/link/run.sh`` (20-frame outage zero-filled, 100-frame outage aborted, clock lost
-       in a window, eleven relocks). ``tb/scripts/scenarios.py`` scenario ``relock``
-     - open. The link run and scenario ``relock`` (ten lost clocks, latency and the next window
-       checked) passed. Outages of 300 and 900 us inside a capture at top level have not run
+       in a window, eleven relocks). ``tb/scripts/scenarios.py`` scenarios ``relock``, ``outages``
+       and ``outages_full`` (full set)
+     - closed. The link run, ``relock`` and ``outages`` passed: lost clocks of 300 and 900 us
+       2,000 frames into two format 1 captures, each a link drop read during the loss, then 20
+       frames zero-filled and the next window bit-exact. ``outages_full`` passed with the losses
+       1.5 and 2.5 ms into the captures and the 20 frames inside a full format 1 occasion
+       (``runs/tb/record.md``)
    * - R4
      - A one-bit slip at frame f with lock lost after four bad headers: frames f to f+3 would pass
        as descrambled noise with no flag, and a gap reckoned from the last good count would add four
@@ -88,9 +92,11 @@ scenarios pass.
      - The schedule is latched at arm and travels in the descriptor. Core tables are held in two
        banks chosen per window, and a write to a bank in use is refused.
      - ``tb/unit/ici/run_core.py`` scenario 2 (``H`` written during an occasion, refused, grid
-       bit-exact), ``tb/unit/ici/run_ici.py`` (both banks). Schedule writes during replay: none
-     - open. The core side passed. No test writes the schedule during a replay, although the
-       sequencer latches it at arm
+       bit-exact), ``tb/unit/ici/run_ici.py`` (both banks). Scenario ``config_in_flight``
+     - closed. The core runs and ``config_in_flight`` passed: every schedule register written while
+       armed, in capture and in both replay passes, tables of the bank in use written during replay
+       and during the next arm, three windows bit-exact with their own schedules and every bank
+       write refused
    * - R7
      - A memory reset 2.0 ms into replay returns the replay FIFO write pointer to 0 while the core
        reads on from 300, or leaves the lane holding 1,856 samples of a symbol, so every later
@@ -155,9 +161,9 @@ scenarios pass.
        the crossing is in reset, by a 200-cycle time-out otherwise. A late acknowledge is never
        taken for a newer request.
      - ``tb/unit/host/run.sh`` (domain in reset, domain entering reset during the access, time-out
-       with a late acknowledge, status within 225 host cycles)
-     - closed at unit level, the host run passed. No top-level scenario reads a link register
-       while the forwarded clock is lost
+       with a late acknowledge, status within 225 host cycles). Scenario ``clock_loss_host``
+     - closed. The host run and ``clock_loss_host`` passed: link register reads in flight at a
+       stop and during the losses, each status 1 after 215 host cycles
    * - S4
      - The grid packet had no block exponent, so the absolute grid could not be rebuilt from the
        packets.
@@ -197,9 +203,15 @@ scenarios pass.
        crossing reset closes its window with no abort entry. The sequencer arms only with the
        crossing up and ends a withdrawal only after a 16-cycle hold-off.
      - ``make model`` with three planted faults caught, ``tb/unit/link/run.sh`` and
-       ``tb/unit/bridge/run.sh`` after the change
-     - closed in the model. The directed cases (a withdrawal a few cycles after an arm, a memory
-       reset inside an open window) are in no testbench
+       ``tb/unit/bridge/run.sh`` after the change. Scenarios ``arm_withdraw`` and
+       ``mem_reset_window``
+     - open. ``arm_withdraw`` passed, with an arm withdrawn one memory cycle after it rose and
+       before ``seen``, one window opened and the occasion bit-exact. ``arm_withdraw`` and
+       ``clock_loss_host`` check that the sequencer stays idle while the crossing is down. In
+       ``mem_reset_window`` the next window is bit-exact from frame n and no abort or stale frame is
+       seen, but the scenario fails on the SDRAM timing after the reset (listed in the
+       specification's known issues). An abort owed across a crossing reset is not made from the
+       pins
    * - M3
      - Window model: the invariant "the core's window is the SDRAM window" fails once replay has
        emptied the SDRAM into the FIFO and a load starts. The fault was in the model.

@@ -2064,9 +2064,43 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock``, ``host_load``, ``resets``,
        results in ``runs/tb/record.md``
      - a flipped tone byte (``check_grids.py``), the checkers' planted inputs in pytest
+   * - ``bash tb/run_tb.sh ci load_cancel``
+     - refused loads (``LOAD_LEN`` of 0 and 92,161, formats 2 and 3, second pass past the file) read
+       back in ``LOAD_CTRL``, a load cancelled after two blocks and a block sent after the cancel,
+       then a live occasion bit-exact with no drop counted
+     -
+   * - ``bash tb/run_tb.sh ci clock_loss_host``
+     - link register reads in flight at six lost clocks and inside them, each status 1 within 256
+       host cycles, a 1.9 ms loss with the link drop, ``OCC_COUNT`` and ``HOST_CLOCKS`` read during
+       it, lock and the next window after every return within 1 ms, the first occasion after the
+       return bit-exact
+     - reads queued too early to be in flight at a stop, a bound of 200 host cycles, a wrong
+       state marker, a relock limit of 30 us
+   * - ``bash tb/run_tb.sh ci outages``
+     - lost clocks of 300 and 900 us 2,000 frames into two format 1 captures, each a link drop read
+       during the loss, then 20 frames without lock zero-filled inside a window that is bit-exact
+     -
+   * - ``bash tb/run_tb.sh ci config_in_flight``
+     - every schedule register written while armed, in capture and in both replay passes, tables
+       of the bank in use written during replay and the next arm, three windows each bit-exact with
+       the schedule it was armed with, every bank write refused
+     -
+   * - ``bash tb/run_tb.sh ci eth_rx``
+     - twenty receive frames during the grid output: good frames of 64 and 1,518 bytes, frames with
+       a bad FCS, RX_ER, no SFD or 63 bytes, and the counters ``ETH_RX_GOOD`` and ``ETH_RX_BAD``
+     -
+   * - ``bash tb/run_tb.sh ci mem_reset_window``
+     - a memory reset inside an open capture window, the occasion one radio frame later bit-exact
+       from frame n, the SDRAM pins against the model's timing. Fails on tRAS max (known issues)
+     -
+   * - ``bash tb/run_tb.sh ci arm_withdraw``
+     - schedule writes timed to land a few memory cycles after an arm, one arm withdrawn before
+       ``seen``, one window opened, the occasion bit-exact
+     - every timed write 300 ns later
    * - ``bash tb/run_tb.sh full``
      - one full-size format 0 and one format 1 occasion end to end, grids against the direct
-       transform
+       transform. ``outages_full``: a full format 1 occasion with 20 frames zero-filled, lost clocks
+       of 300 us 1.5 ms and of 900 us 2.5 ms into format 1 captures, then an occasion in bank 1
      -
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
@@ -2100,18 +2134,26 @@ Misses
 * The correction error misses 35 dB at low input: -37.3 dB at -50 dBFS and -28.9 dB at -60 dBFS in
   format 0. It meets the target from 0 to about -45 dBFS. The cause is rounding in the FFT lane and
   the combine products with the block exponent at 0.
+* A memory reset during a capture leaves both SDRAMs in a full-page write burst with the row open
+  for the 203 us power-up wait, and the PRECHARGE ALL that follows closes a row open longer than
+  tRAS max (100 us in the testbench's model), so ``mem_reset_window`` fails. The data is masked by
+  DQM and discarded anyway, and the next window is bit-exact. The controller should issue PRECHARGE
+  ALL in the first command cycle after a memory reset, or skip the power-up wait when only the
+  memory domain was reset, because the chips stay powered and initialized.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
 * Hold is not checked anywhere, because nextpnr-ecp5 does not report it.
-* At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay and a
-  link register read while the forwarded clock is lost have not run. The access after each domain
-  reset comes about 15 host cycles after the release, not in the first target cycle.
-* The directed cases of the window model's counterexamples (a withdrawal a few cycles after an arm,
-  a memory reset inside an open window) are in no testbench. The model covers them.
+* At top level the access after each domain reset comes about 15 host cycles after the release,
+  not in the first target cycle.
+* Two cases of the window model's counterexamples are in no testbench: an abort owed across a
+  capture crossing reset, and a second window on one arm after an abort and a relock. Ticks of one
+  schedule are at least 1.07 ms apart, so the second cannot be made from the pins. The model covers
+  both.
 * The bridge testbench does not exercise the window overrun check, the end-of-window length check,
-  the load refusal or the load cancel. Removing the length check is not caught there.
+  the load refusal or the load cancel. Removing the length check is not caught there. The refusal
+  and the cancel are covered at top level by ``load_cancel``.
 * The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
   bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
   the time within 70 frames.

@@ -26,6 +26,8 @@ module tb_top;
     real    osc_ppm;
     real    timeout_us;
     integer expect_packets;
+    integer expect_inflight;
+    real    relock_limit_us;
     reg [1023:0] events_path;
 
     initial begin
@@ -37,6 +39,10 @@ module tb_top;
             expect_packets = 0;
         if (!$value$plusargs("events=%s", events_path))
             events_path = "events.log";
+        if (!$value$plusargs("expect_inflight=%d", expect_inflight))
+            expect_inflight = 0;
+        if (!$value$plusargs("relock_limit_us=%f", relock_limit_us))
+            relock_limit_us = 0.0;
     end
 
     // BOARD OSCILLATOR AND RESET BUTTON
@@ -170,6 +176,7 @@ module tb_top;
     // HOST PACING
     // A P line of the host script waits for a resume pulse. The marker set before it names the
     // condition: 0x8000 + n waits for n grid packets, 0x4000 + t for t x 10 us of simulated time.
+    // The poll keeps to whole microseconds, so a time resume lands exactly on its 10 us step.
     always begin
         #1000;
         if ((host_marker[15] && monitor.frames_good + monitor.frames_bad >= host_marker[14:0]) ||
@@ -177,6 +184,7 @@ module tb_top;
             host_resume = 1'b1;
             #10;
             host_resume = 1'b0;
+            #990;
         end
     end
 
@@ -187,6 +195,125 @@ module tb_top;
             force dut.host_locked = 1'b0;
             #(host_marker[12:0] * 1000.0);
             release dut.host_locked;
+        end
+    end
+
+    // BRIDGE STATE CHECKS
+    // A marker of 0x1000 + state, with 0x100 + 0x10 x pass added for a replay pass, checks the
+    // sequencer at that point of the host script. The probes only measure. The script holds each
+    // such marker for 1 ns, and the count of checks must match the script's.
+    integer state_checks = 0;
+    integer state_misses = 0;
+    integer state_expected;
+
+    initial
+        if (!$value$plusargs("state_checks=%d", state_expected))
+            state_expected = 0;
+
+    always @(host_marker) begin
+        if (host_marker[15:12] == 4'b0001) begin
+            state_checks = state_checks + 1;
+            if (dut.u_bridge.u_seq.state != host_marker[3:0] ||
+                (host_marker[8] && dut.u_bridge.u_seq.replay_pass != host_marker[4])) begin
+                state_misses = state_misses + 1;
+                $display("FAIL bridge state %0d pass %0d at %0.3f us, expected marker %h",
+                         dut.u_bridge.u_seq.state, dut.u_bridge.u_seq.replay_pass, $realtime / 1000.0,
+                         host_marker);
+            end
+        end
+    end
+
+    // LOST CLOCK AND RELOCK
+    // At every stop of the forwarded clock the link register crossing is sampled, so a host access
+    // whose request is out and whose answer has not left the link side is seen. After every return
+    // the times to lock, to a good position word and to the next window are measured. The start gap
+    // of the stream is not counted as a stop.
+    integer stops = 0;
+    integer inflight = 0;
+    real    returned_at = -1.0;
+    real    lock_us = -1.0;
+    real    position_us = -1.0;
+    real    window_us = -1.0;
+    real    lock_slowest_us = 0.0;
+    real    position_slowest_us = 0.0;
+    integer relocks_missed = 0;
+
+    task relock_summary;
+        begin
+            if (returned_at > 0.0) begin
+                $write("relock after stop %0d: clock back at %0.3f us, lock %0.3f us, ", stops, returned_at,
+                       lock_us);
+                $display("position %0.3f us, window %0.3f us later", position_us, window_us);
+            end
+        end
+    endtask
+
+    always @(posedge fe_stopped) begin
+        if ($realtime > 1000.0) begin
+            relock_summary;
+            if (returned_at > 0.0 && (lock_us < 0.0 || position_us < 0.0))
+                relocks_missed = relocks_missed + 1;
+            stops = stops + 1;
+            if (dut.u_host.u_link.host_state == 2'd1 && dut.u_host.u_link.target_state != 2'd2)
+                inflight = inflight + 1;
+            $display("clock stop %0d at %0.3f us: link access host side %0d, link side %0d", stops,
+                     $realtime / 1000.0, dut.u_host.u_link.host_state, dut.u_host.u_link.target_state);
+        end
+    end
+
+    always @(negedge fe_stopped) begin
+        if ($realtime > 1000.0) begin
+            returned_at = $realtime / 1000.0;
+            lock_us = -1.0;
+            position_us = -1.0;
+            window_us = -1.0;
+        end
+    end
+
+    always @(posedge `TB_PROBE_LINK_CLK) begin
+        if (returned_at > 0.0 && !fe_stopped) begin
+            if (lock_us < 0.0 && dut.u_link.locked) begin
+                lock_us = $realtime / 1000.0 - returned_at;
+                if (lock_us > lock_slowest_us)
+                    lock_slowest_us = lock_us;
+            end
+            if (position_us < 0.0 && dut.u_link.pos_valid) begin
+                position_us = $realtime / 1000.0 - returned_at;
+                if (position_us > position_slowest_us)
+                    position_slowest_us = position_us;
+            end
+            if (window_us < 0.0 && `TB_PROBE_CAPTURE_WRITE && `TB_PROBE_CAPTURE_SOW)
+                window_us = $realtime / 1000.0 - returned_at;
+        end
+    end
+
+    // ARM AND WITHDRAWAL
+    // Memory cycles from each rise of arm_req to its fall, and whether seen had come back before it.
+    // +quick_withdraw asks for at least one arm withdrawn within that many cycles and before seen.
+    integer quick_limit;
+    integer arm_cycles = 0;
+    integer quick_withdrawals = 0;
+    reg     arm_seen_before = 1'b0;
+
+    initial
+        if (!$value$plusargs("quick_withdraw=%d", quick_limit))
+            quick_limit = 0;
+
+    always @(posedge dut.clk_mem) begin
+        if (dut.u_bridge.u_seq.arm_req) begin
+            if (arm_cycles == 0 && returned_at > 0.0)
+                $display("arm at %0.3f us, %0.3f us after the clock came back", $realtime / 1000.0,
+                         $realtime / 1000.0 - returned_at);
+            arm_cycles = arm_cycles + 1;
+            if (dut.u_bridge.u_seq.arm_seen)
+                arm_seen_before = 1'b1;
+        end else if (arm_cycles > 0) begin
+            $display("arm withdrawn or taken after %0d memory cycles, seen %0s", arm_cycles,
+                     arm_seen_before ? "shown first" : "not yet shown");
+            if (arm_cycles <= quick_limit && !arm_seen_before)
+                quick_withdrawals = quick_withdrawals + 1;
+            arm_cycles = 0;
+            arm_seen_before = 1'b0;
         end
     end
 
@@ -267,6 +394,25 @@ module tb_top;
         check(monitor.error_count == 0, "RGMII frames");
         check(monitor.frames_good == expect_packets, "grid packet count");
         check(fe_frames > 0, "front-end frames sent");
+        check(state_misses == 0 && state_checks == state_expected, "bridge state at every state marker");
+        if (quick_limit > 0)
+            check(quick_withdrawals > 0, "arm withdrawn before seen within the stated cycles");
+        if (expect_inflight > 0)
+            check(inflight >= expect_inflight, "link access in flight at a clock stop");
+        relock_summary;
+        if (relock_limit_us > 0.0) begin
+            check(relocks_missed == 0 && returned_at >= 0.0 && lock_us >= 0.0 && position_us >= 0.0 &&
+                  lock_slowest_us <= relock_limit_us && position_slowest_us <= relock_limit_us,
+                  "lock and position after every return inside the limit");
+            check(window_us >= 0.0 && window_us <= relock_limit_us,
+                  "next window after the last return inside the limit");
+            $write("slowest relock %0.3f us to lock, %0.3f us to position, ", lock_slowest_us,
+                   position_slowest_us);
+            $display("next window %0.3f us after the last return", window_us);
+        end
+        if (stops > 0)
+            $display("clock stops %0d, link accesses in flight at a stop %0d", stops, inflight);
+        $display("bridge state checks %0d of %0d", state_checks, state_expected);
         $display("packets %0d of %0d, host commands %0d, SDRAM pages %0d and %0d", monitor.frames_good,
                  expect_packets, host_commands, sdram_a.slots_used, sdram_b.slots_used);
         $fclose(events);

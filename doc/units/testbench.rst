@@ -141,7 +141,10 @@ with no command open.
    * - ``BR addr count [w0 w1 ...]``
      - block read, the words given are compared
    * - ``E status``
-     - status expected of the next command (default 0)
+     - status expected of the next command (default 0, -1 takes any status)
+   * - ``T cycles``
+     - bound on the status byte of every later command, counted in host cycles from the device
+       taking the last command byte (0 turns it off)
    * - ``X b0 b1 ...``
      - raw bytes, one response expected
    * - ``D ns``, ``M n``, ``P``
@@ -160,8 +163,10 @@ lengths and a gap of 12 bytes. The UDP payload of every good frame is written as
 
 The PHY source drives ``eth_refclk`` at 125 MHz and sends ``+phy_rx_frames`` UDP frames on its
 own ``eth_rxc`` (-50 ppm by default), with a bad FCS on the frames set in ``+phy_rx_bad`` (hex
-mask, frame 1 by default). The data changes 2 ns before each ``eth_rxc`` edge, as a PHY with its
-internal clock delay drives it.
+mask, frame 1 by default). Further masks pick frames with RX_ER on one byte (``+phy_rx_er``), with
+a ninth preamble byte in place of the SFD (``+phy_rx_nosfd``), of 63 bytes (``+phy_rx_short``), of
+64 bytes (``+phy_rx_min``) and of 1,518 bytes (``+phy_rx_long``). The data changes 2 ns before each
+``eth_rxc`` edge, as a PHY with its internal clock delay drives it.
 
 ECP5 cells
 ----------
@@ -226,9 +231,46 @@ with the drop flag and count set for the occasions that must be dropped.
      - each domain reset alone through ``TOP_RESET`` between two occasions, an access right after
        each release
      - the next occasion is bit-exact
-   * - ``full_f0``
-     - ``f0_full``, outside CI (``make sim-full``)
-     - full-size format 0 occasion
+   * - ``load_cancel``
+     - five refused loads and a load cancelled after two blocks, around one live occasion
+     - refusals in ``LOAD_CTRL``, no descriptor from the cancel, the live window exact
+   * - ``clock_loss_host``
+     - link register reads at and inside seven lost clocks, the last one 1.9 ms long
+     - status 1 within 256 host cycles, drops read during the loss, relock and next window timed
+   * - ``outages``
+     - lost clocks of 300 and 900 us inside two format 1 captures, 20 frames without lock inside a
+       third window
+     - link drops, zero fill, the third occasion exact
+   * - ``config_in_flight``
+     - every schedule register written while armed, in capture and in both replay passes, table
+       writes to the bank in use
+     - each window exact with its own schedule, every bank write refused
+   * - ``eth_rx``
+     - twenty receive frames of six kinds during the grid output
+     - ``ETH_RX_GOOD`` and ``ETH_RX_BAD``
+   * - ``mem_reset_window``
+     - a memory reset inside an open window, the clock stopped for most of the next 10 ms
+     - the occasion one radio frame later exact, SDRAM timing across the reset
+   * - ``arm_withdraw``
+     - schedule writes timed after eight clock returns, when the sequencer arms at once
+     - one window opened, the occasion exact
+   * - ``full_f0``, ``full_f1``
+     - ``f0_full`` and ``f1_full``, outside CI (``make sim-full``)
+     - full-size occasions
+   * - ``outages_full``
+     - ``f1_full`` with 20 frames zero-filled, lost clocks of 300 us and 900 us late in two format 1
+       captures, outside CI
+     - the long form of ``outages``
+
+Some scenarios check the bridge sequencer at points of the host script. A marker of 0x1000 plus
+the state (plus 0x100 and 0x10 times the pass during replay) is compared with the sequencer
+through a hierarchical probe, and the number of such checks must equal the number in the script.
+At every stop of the forwarded clock the testbench samples the link register crossing
+(``+expect_inflight`` asks for a read caught between request and answer), and after every return it
+measures the time to lock, to a good position word and to the next window (``+relock_limit_us``
+bounds them). ``+quick_withdraw`` asks for an arm withdrawn within that many memory cycles. The
+probes only measure and never drive. Stop times are known to the script when the front end runs at
+a fixed offset without drift, because the resume of a time marker lands exactly on its 10 us step.
 
 A scenario passes when the testbench summary has no failure (run inside its time limit, no model
 error, every expected packet received), ``check_grids.py`` finds every payload bit-exact and the
@@ -249,7 +291,7 @@ Running
 
 ``bash tb/run_tb.sh ci`` builds the testbench into ``build/tb``, generates the scenarios, runs
 them and prints one closing line ``N passed, N failed``. ``bash tb/run_tb.sh full`` runs
-``full_f0``. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
+``full_f0``, ``full_f1`` and ``outages_full``. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
 the checkers, each with a planted fault that must be caught:
 
 .. list-table::

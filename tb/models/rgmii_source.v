@@ -1,4 +1,4 @@
-// PHY side: the 125 MHz reference clock and a few UDP receive frames, some with a bad FCS.
+// PHY side: the 125 MHz reference clock and a few UDP receive frames, some of them bad.
 `timescale 1ns/1ps
 
 module rgmii_source (
@@ -17,6 +17,11 @@ module rgmii_source (
     real    gap_us;
     integer frame_count;
     integer bad_mask;
+    integer error_mask;
+    integer no_sfd_mask;
+    integer short_mask;
+    integer minimum_mask;
+    integer longest_mask;
     integer payload_bytes;
 
     initial begin
@@ -34,6 +39,18 @@ module rgmii_source (
             bad_mask = 32'h2;
         if (!$value$plusargs("phy_rx_bytes=%d", payload_bytes))
             payload_bytes = 46;
+
+        // frame kinds, one bit per frame number modulo 32
+        if (!$value$plusargs("phy_rx_er=%h", error_mask))
+            error_mask = 0;
+        if (!$value$plusargs("phy_rx_nosfd=%h", no_sfd_mask))
+            no_sfd_mask = 0;
+        if (!$value$plusargs("phy_rx_short=%h", short_mask))
+            short_mask = 0;
+        if (!$value$plusargs("phy_rx_min=%h", minimum_mask))
+            minimum_mask = 0;
+        if (!$value$plusargs("phy_rx_long=%h", longest_mask))
+            longest_mask = 0;
     end
 
     // CLOCKS
@@ -83,10 +100,14 @@ module rgmii_source (
     integer    number;
     integer    length;
     integer    index;
+    integer    bytes;
+    reg        frame_bad;
 
+    // RX_CTL carries RX_DV in the first half of a byte and RX_DV xor RX_ER in the second
     task send_byte;
         input [7:0] value;
         input enable;
+        input error;
         begin
             @(negedge eth_rxc);
             #2.0;
@@ -94,7 +115,7 @@ module rgmii_source (
             eth_rxd = value[3:0];
             @(posedge eth_rxc);
             #2.0;
-            eth_rx_ctl = enable;
+            eth_rx_ctl = enable ^ error;
             eth_rxd = value[7:4];
         end
     endtask
@@ -107,7 +128,10 @@ module rgmii_source (
         #0;
         #(start_us * 1000.0);
         for (number = 0; number < frame_count; number = number + 1) begin
-            length = 42 + payload_bytes;
+            // 63 and 64 bytes with the FCS, or the longest untagged frame
+            bytes = short_mask[number % 32] ? 17 : minimum_mask[number % 32] ? 18 :
+                    longest_mask[number % 32] ? 1472 : payload_bytes;
+            length = 42 + bytes;
             for (index = 0; index < 6; index = index + 1) begin
                 frame[index] = (index == 0) ? 8'h02 : (index == 5) ? 8'h01 : 8'h00;
                 frame[6 + index] = (index == 0) ? 8'h02 : (index == 5) ? 8'h02 : 8'h00;
@@ -116,7 +140,7 @@ module rgmii_source (
             frame[13] = 8'h00;
 
             // IPv4 header, no options
-            {frame[14], frame[15], frame[16], frame[17]} = {8'h45, 8'h00, 16'd28 + payload_bytes[15:0]};
+            {frame[14], frame[15], frame[16], frame[17]} = {8'h45, 8'h00, 16'd28 + bytes[15:0]};
             {frame[18], frame[19], frame[20], frame[21]} = {number[15:0], 16'h4000};
             {frame[22], frame[23], frame[24], frame[25]} = {8'd64, 8'd17, 16'h0000};
             {frame[26], frame[27], frame[28], frame[29]} = {8'd192, 8'd168, 8'd1, 8'd1};
@@ -130,7 +154,7 @@ module rgmii_source (
 
             // UDP, checksum 0
             {frame[34], frame[35], frame[36], frame[37]} = {16'd50001, 16'd50001};
-            {frame[38], frame[39], frame[40], frame[41]} = {16'd8 + payload_bytes[15:0], 16'h0000};
+            {frame[38], frame[39], frame[40], frame[41]} = {16'd8 + bytes[15:0], 16'h0000};
             for (index = 42; index < length; index = index + 1)
                 frame[index] = index + number;
             crc = 32'hffffffff;
@@ -141,14 +165,16 @@ module rgmii_source (
                 crc = crc ^ 32'h00010000;
             {frame[length + 3], frame[length + 2], frame[length + 1], frame[length]} = crc;
 
-            // preamble, frame, one idle byte
+            // preamble, frame, one idle byte, RX_ER on a byte in the middle
             for (index = 0; index < 7; index = index + 1)
-                send_byte(8'h55, 1'b1);
-            send_byte(8'hd5, 1'b1);
+                send_byte(8'h55, 1'b1, 1'b0);
+            send_byte(no_sfd_mask[number % 32] ? 8'h55 : 8'hd5, 1'b1, 1'b0);
             for (index = 0; index < length + 4; index = index + 1)
-                send_byte(frame[index], 1'b1);
-            send_byte(8'h00, 1'b0);
-            if (bad_mask[number % 32])
+                send_byte(frame[index], 1'b1, error_mask[number % 32] && index == length / 2);
+            send_byte(8'h00, 1'b0, 1'b0);
+            frame_bad = bad_mask[number % 32] || error_mask[number % 32] || no_sfd_mask[number % 32] ||
+                        short_mask[number % 32];
+            if (frame_bad)
                 sent_bad = sent_bad + 1;
             else
                 sent_good = sent_good + 1;

@@ -169,6 +169,7 @@ module sdram_model #(
     real       act_time [0:3];
     real       pre_time [0:3];
     real       write_end [0:3];
+    real       write_unmasked [0:3];    // last write beat with a byte enabled
     real       last_act;
     real       last_ref;
     real       last_mrs_edge;
@@ -181,6 +182,7 @@ module sdram_model #(
             act_time[index] = -1.0e9;
             pre_time[index] = -1.0e9;
             write_end[index] = -1.0e9;
+            write_unmasked[index] = -1.0e9;
         end
         last_act = -1.0e9;
         last_ref = -1.0e9;
@@ -237,12 +239,13 @@ module sdram_model #(
     endfunction
 
     // end a burst early (BST, PRE, or another READ or WRITE)
+    // Write recovery runs from the last beat that DQM left enabled, because masked beats may cover tWR.
     task stop_burst;
         begin
             if (burst_active && burst_auto_precharge)
                 report("burst with auto precharge interrupted");
             if (burst_active && burst_write && burst_count > 0)
-                write_end[burst_bank] = previous_edge;
+                write_end[burst_bank] = write_unmasked[burst_bank];
             burst_active = 1'b0;
         end
     endtask
@@ -456,7 +459,7 @@ module sdram_model #(
                 if (burst_active && burst_auto_precharge)
                     report("BST on a burst with auto precharge");
                 if (burst_active && burst_write && burst_count > 0)
-                    write_end[burst_bank] = previous_edge;
+                    write_end[burst_bank] = write_unmasked[burst_bank];
                 burst_active = 1'b0;
             end
 
@@ -472,6 +475,8 @@ module sdram_model #(
                     report("write data unknown");
                 write_word(burst_bank, bank_row[burst_bank], burst_column(burst_start, burst_count),
                            dq_in, dqm_d);
+                if (dqm_d != 4'hf)
+                    write_unmasked[burst_bank] = $realtime;
                 writes = writes + 1;
             end else begin
                 slot_valid[(edge_count + cas_latency) % 8] = 1'b1;

@@ -27,6 +27,8 @@ module usb_host #(
     // ERRORS
     integer error_count = 0;
     integer step = 0;                    // script commands read
+    integer response_limit = 0;          // host cycles from the last command byte to the status, 0 unchecked
+    integer response_slowest = 0;
 
     task report;
         input [8*64-1:0] message;
@@ -82,6 +84,7 @@ module usb_host #(
     integer   from_head = 0;
     integer   from_tail = 0;
     reg       expect_bytes = 1'b0;
+    real      command_sent = 0.0;        // the device took the last byte of the command
 
     // FIFO PINS
     reg        rd_n_d = 1'b1;
@@ -127,8 +130,11 @@ module usb_host #(
         if (!rd_n_d) begin
             if (!oe_seen)
                 report("RD# low without OE# low a clock earlier");
-            if (!usb_rxf_n)
+            if (!usb_rxf_n) begin
                 to_head = (to_head + 1) % QUEUE;
+                if (to_head == to_tail)
+                    command_sent = $realtime;
+            end
         end
 
         // write by the device
@@ -205,8 +211,9 @@ module usb_host #(
         end
     endtask
 
-    // check the code and status that open every response
+    // check the code and status that open every response, a negative expected status takes any
     integer expected_status;
+    integer response_cycles;
     reg [7:0] status;
 
     task receive_header;
@@ -217,8 +224,19 @@ module usb_host #(
                 report("wrong response code");
             receive_byte;
             status = received;
-            if (!timed_out && status != expected_status)
+            if (!timed_out && expected_status >= 0 && status != expected_status)
                 report("unexpected status");
+
+            // status byte against the bound set with T
+            if (!timed_out && response_limit > 0) begin
+                response_cycles = $rtoi(($realtime - command_sent) * CLOCK_MHZ / 1000.0 + 0.5);
+                if (response_cycles > response_slowest)
+                    response_slowest = response_cycles;
+                $display("USB response at %0.3f ns: status %0d after %0d host cycles", $realtime, status,
+                         response_cycles);
+                if (response_cycles > response_limit)
+                    report("status later than the bound");
+            end
         end
     endtask
 
@@ -330,6 +348,8 @@ module usb_host #(
                     expected_status = 0;
                 end else if (token == "E") begin
                     scanned = $fscanf(script, "%d", expected_status);
+                end else if (token == "T") begin
+                    scanned = $fscanf(script, "%d", response_limit);
                 end else if (token == "X") begin
                     count = 0;
                     character_peek;
@@ -365,6 +385,8 @@ module usb_host #(
         repeat (64) @(posedge usb_clkout);
         if (from_head != from_tail)
             report("bytes left over after the last response");
+        if (response_slowest > 0)
+            $display("USB slowest bounded response %0d host cycles", response_slowest);
         $display("USB %0d commands, %0d errors", commands, error_count);
         done = 1'b1;
     end

@@ -24,6 +24,7 @@ REGISTERS = {
     "HOST_CLOCKS": 0x0000_000C,
     "HOST_TIMEOUTS": 0x0000_0014,
     "HOST_REFUSED": 0x0000_0018,
+    "HOST_FAIL_ADDR": 0x0000_001C,
     "LNK_STATUS": 0x1000_0000,
     "LNK_PROBE": 0x1000_000C,
     "LNK_LOCKS": 0x1000_0010,
@@ -54,11 +55,24 @@ REGISTERS = {
     "LOAD_CTRL": 0x2000_0060,
     "LOAD_LEN": 0x2000_0064,
     "TIMING": 0x2000_0070,
+    "ARM_OCC": 0x2000_0074,
     "LOAD_DATA": 0x2000_F000,
     "CORE_STATUS": 0x3000_0000,
     "CORE_ERRORS": 0x3000_0008,
     "GRIDS_DONE": 0x3000_0010,
     "OCC_DROPPED": 0x3000_0014,
+    "WL_ADDR": 0x3000_0040,
+    "WL_DATA": 0x3000_0044,
+    "WT_ADDR": 0x3000_0048,
+    "WT_DATA": 0x3000_004C,
+    "H_ADDR": 0x3000_0050,
+    "H_DATA": 0x3000_0054,
+    "RC_ADDR": 0x3000_0058,
+    "RC_DATA": 0x3000_005C,
+    "SH0": 0x3000_0060,
+    "SH1": 0x3000_0064,
+    "WL_COUNT0": 0x3000_0080,
+    "WL_COUNT2": 0x3000_0088,
     "ETH_CTRL": 0x4000_0000,
     "ETH_STATUS": 0x4000_0004,
     "ETH_DST_MAC_HI": 0x4000_0008,
@@ -86,6 +100,10 @@ RESET_PROBES = {"link": ("LNK_STATUS", None), "mem": ("SCHED_CTRL", 0), "core": 
 MARK_PACKETS = 0x8000            # + packets received
 MARK_TIME = 0x4000               # + simulated time in units of 10 us
 MARK_HOST_RESET = 0x2000         # + hold in us, host domain reset from the host PLL lock
+MARK_STATE = 0x1000              # + sequencer state, + 0x100 + 0x10 x pass for a replay pass
+
+# sequencer states of the bridge
+STATE = {"IDLE": 1, "ARMED": 2, "CAPTURE": 4, "REPLAY": 8, "LOAD": 9}
 
 # registers read at the end of every scenario, the link ones while the front end still sends
 LINK_READS = ("LNK_STATUS", "LNK_LOCKS", "LNK_UNLOCKS", "LNK_BAD_HDR", "LNK_POS_ERR", "LNK_OCC_BUSY", "LNK_WINDOWS",
@@ -182,6 +200,146 @@ SCENARIOS = {
                   "HOST_DROPS": 1},
         "plusargs": SHORT_PLUSARGS + ["+phy_rx_start_us=3700", "+phy_rx_frames=40"],
     },
+    # A load cancelled part way and five refused loads, each answered in LOAD_CTRL, around a live
+    # occasion that must then be exact. The refusals and the cancel while armed withdraw the arm.
+    "load_cancel": {
+        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("write", "SCHED_CTRL", 2 << 1), ("refuse_load", 6144),
+                  ("write", "SCHED_CTRL", 3 << 1), ("refuse_load", 6144), ("write", "SCHED_CTRL", 0),
+                  ("schedule", 0), ("state", "ARMED"), ("refuse_load", 0), ("refuse_load", 92161),
+                  ("refuse_load", 5000), ("write", "LOAD_CTRL", 0), ("read", "LOAD_CTRL", 0),
+                  ("lines", ["D 3000"]), ("state", "ARMED"), ("load_cancel", 0, 2), ("state", "ARMED"),
+                  ("read", "WIN_COUNT", 0), ("read", "DROP_BUSY", 0), ("read", "DROP_FORMAT", 0),
+                  ("read", "DROP_RESET", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, LOAD_CTRL=0),
+        "plusargs": SHORT_PLUSARGS,
+    },
+    # Link register reads around and inside lost forwarded clocks. Six short losses are each placed
+    # a little later against a read, so that one read is in flight at a stop. The long loss covers
+    # the tick of occasion 0, a link drop read back during the loss, and ends 2,000 frames before
+    # occasion 1, which must be exact. The clock has no drift, so the stop times are known, and the
+    # long loss stays under one gap word (65,535 frames), because a split gap would return the
+    # clock for one frame.
+    "clock_loss_host": {
+        "occasions": [{"filler": True, "dropped": True, "format": 0, "subframe": 3, "sfn": 17,
+                       "band_start": 460, "win_len": 6144, "p2_start": 3448, "p2_len": 2048},
+                      {"case": "ci_short", "subframe": 5, "occasion": 1}],
+        "outages": [(0, -80000 + 2500 * k, 300) for k in range(6)] + [(0, -500, 61440 - 1500)],
+        "start_gap": 6000,
+        "steps": [("lines", ["T 256"])] +
+                 [step for k in range(6) for step in
+                  (("until_stop", k, 200 + 50 * k), ("lines", ["E -1", "RL %08x" % 0x1000_0000]),
+                   ("lines", ["E 1", "RL %08x" % 0x1000_0000]))] +
+                 [("tables", 1), ("schedule", 0), ("state", "ARMED"),
+                  ("until_stop", 6, 250), ("lines", ["E -1", "RL %08x" % 0x1000_0000]),
+                  ("lines", ["E 1", "RL %08x" % 0x1000_0004, "E 1", "RL %08x" % 0x1000_0010]),
+                  ("read", "HOST_CLOCKS", 0, 0x4), ("until", 0, 1200),
+                  ("read", "DROP_LINK", 1), ("read", "OCC_COUNT", 1), ("read", "DROP_BUSY", 0),
+                  ("read", "HOST_DROPS", 1), ("state", "IDLE"), ("schedule", 1),
+                  ("lines", ["E 1", "RL %08x" % 0x1000_0000]), ("state", "IDLE"), ("lines", ["T 0"]),
+                  ("until", 1, 6144 + 200), ("read", "HOST_CLOCKS", 0x4, 0x4), ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_POS_ERR": 0, "LNK_WINDOWS": 1, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0, "LNK_ZF": 0},
+        "final": dict(CLEAN_FINAL, OCC_COUNT=2, DROP_LINK=1, HOST_DROPS=1, HOST_TIMEOUTS=None),
+        "plusargs": ["+fe_ppm=-40", "+osc_ppm=30", "+relock_limit_us=1000", "+expect_inflight=1"],
+    },
+    # Lost clocks of 300 and 900 us inside two format 1 captures abort them as link drops, read
+    # back during each loss. The third occasion loses lock for 20 frames inside its window, which
+    # are zero-filled, and must be exact. The 3 ms windows are aborted 2,000 frames in, so only their
+    # start is simulated.
+    "outages": {
+        "occasions": [{"filler": True, "dropped": True, "format": 1, "subframe": 1, "sfn": 17,
+                       "band_start": 460},
+                      {"filler": True, "dropped": True, "format": 1, "subframe": 3, "sfn": 17,
+                       "band_start": 460},
+                      {"case": "ci_short", "subframe": 5, "occasion": 2,
+                       "impairments": {"header_errors": {str(3000 + k): 0x8000 for k in range(20)}}}],
+        "outages": [(0, 2000, 9216), (1, 2000, 27648)],
+        "start_gap": 6000,
+        "steps": [("schedule", 0), ("until", 0, 1000), ("state", "CAPTURE"), ("schedule", 1),
+                  ("until", 0, 5000), ("read", "DROP_LINK", 1), ("lines", ["E 1", "RL %08x" % 0x1000_0000]),
+                  ("state", "IDLE"), ("tables", 2), ("until", 1, 1000), ("state", "CAPTURE"), ("schedule", 2),
+                  ("until", 1, 20000), ("read", "DROP_LINK", 2), ("read", "HOST_DROPS", 2),
+                  ("until", 2, 6144 + 200), ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_POS_ERR": 0, "LNK_WINDOWS": 3, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0},
+        "final": dict(CLEAN_FINAL, OCC_COUNT=3, DROP_LINK=2, HOST_DROPS=2, HOST_TIMEOUTS=1),
+        "plusargs": SHORT_PLUSARGS,
+    },
+    # Every schedule field is written while armed (the arm is withdrawn and taken again), during the
+    # capture and during both replay passes of occasion 0, and the table bank in use is written
+    # during replay, during the next arm while the correction still holds it, and during the next
+    # replay. Each window must match the schedule it was armed with.
+    "config_in_flight": {
+        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0},
+                      {"case": "ci_short", "subframe": 5, "occasion": 1, "bank": 1, "band_start": -36,
+                       "capture_frames": 5000, "period_log2": 1, "offset": 1},
+                      {"case": "ci_short", "subframe": 7, "occasion": 2, "band_start": 100}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("tables", 1), ("every_field", "arm"), ("state", "ARMED"),
+                  ("every_field", 0), ("state", "ARMED"),
+                  ("until", 0, 1000), ("state", "CAPTURE"), ("every_field", "capture"), ("state", "CAPTURE"),
+                  ("until", 0, 6144 + 1000), ("state", "REPLAY", 0), ("every_field", "arm"),
+                  ("bank_busy", 0, 0), ("state", "REPLAY", 0),
+                  ("until", 0, 6144 + 8300), ("state", "REPLAY", 1), ("every_field", 1), ("state", "REPLAY", 1),
+                  ("until", 0, 6144 + 12000), ("state", "ARMED"), ("bank_busy", 0, 0), ("every_field", 1),
+                  ("state", "ARMED"),
+                  ("until", 1, 1000), ("state", "CAPTURE"), ("every_field", 2), ("state", "CAPTURE"),
+                  ("until", 1, 5000 + 1000), ("state", "REPLAY", 0), ("bank_busy", 1, 1), ("every_field", 2),
+                  ("state", "REPLAY", 0),
+                  ("until", 2, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=3),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=3, GRIDS_DONE=6, ETH_TX_GRIDS=12),
+        "plusargs": SHORT_PLUSARGS,
+    },
+    # Receive frames of every kind the receiver judges, sent while the grids leave.
+    "eth_rx": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("read", "ETH_RX_GOOD", 0), ("read", "ETH_RX_BAD", 0), ("tables", 0), ("schedule", 0),
+                  ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, ETH_RX_GOOD=10, ETH_RX_BAD=10),
+        "plusargs": SHORT_PLUSARGS + ["+phy_rx_start_us=2440", "+phy_rx_gap_us=1", "+phy_rx_frames=20",
+                                      "+phy_rx_bad=42002", "+phy_rx_er=10104", "+phy_rx_nosfd=208",
+                                      "+phy_rx_short=810", "+phy_rx_min=81020", "+phy_rx_long=4040"],
+    },
+    # A memory reset inside an open capture window. The bridge restarts its counters and waits for
+    # the next radio frame marker, and the occasion one radio frame later must be exact from frame n.
+    # The forwarded clock is stopped for most of the wait, which only saves simulation time.
+    "mem_reset_window": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "dropped": True},
+                      {"case": "ci_short", "subframe": 1, "sfn": 18, "occasion": 0, "after_mem_reset": True}],
+        "start_gap": 6000,
+        "outages": [(0, 8000, 307200 - 30720 - 28000)],
+        "steps": [("tables", 1), ("schedule", 0), ("until", 0, 2000), ("state", "CAPTURE"),
+                  ("reset", "mem", 2000), ("schedule", 1), ("until", 1, 6144 + 200), ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_POS_ERR": 0, "LNK_WINDOWS": 2},
+        "final": dict(CLEAN_FINAL, OCC_COUNT=1, WIN_COUNT=1),
+        "plusargs": SHORT_PLUSARGS,
+    },
+    # A schedule write lands a few memory cycles after an arm, which the window model found could
+    # leave a window that nobody captures. The arm is timed by the return of a lost clock, when the
+    # sequencer arms as soon as the capture crossing is up (33.75 us later). Twelve writes are
+    # queued 25 ns apart, which spans the 130 ns by which the host path latency was seen to vary
+    # between runs, so some land a few cycles after the arm. Only one window may open, and the
+    # occasion after them must be exact.
+    "arm_withdraw": {
+        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0}],
+        "outages": [(0, -80000 + 2500 * k, 300) for k in range(12)],
+        "start_gap": 6000,
+        "steps": [("schedule", 0)] +
+                 [step for k in range(12) for step in
+                  (("until_stop", k, -2000), ("write", "SCHED_BAND", 460), ("lines", ["D 1000"]), ("state", "IDLE"),
+                   ("until_return", k, 33300 + 25 * k), ("write", "SCHED_BAND", 460))] +
+                 [("lines", ["D 5000"]), ("state", "ARMED"), ("tables", 0), ("until", 0, 6144 + 200),
+                  ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=None),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=-40", "+osc_ppm=30", "+quick_withdraw=8"],
+    },
     "full_f0": {
         "occasions": [{"case": "f0_full", "occasion": 0}],
         "start_gap": 6000,
@@ -202,6 +360,29 @@ SCENARIOS = {
         "processing_us": 9000,
         "full": True,
     },
+    # The long form of "outages": a full format 1 occasion with 20 frames zero-filled, then lost
+    # clocks of 300 us 1.5 ms into a format 1 capture and of 900 us 2.5 ms into the next, then an
+    # occasion in bank 1 that must be exact.
+    "outages_full": {
+        "occasions": [{"case": "f1_full", "subframe": 1, "occasion": 0,
+                       "impairments": {"header_errors": {str(46080 + k): 0x8000 for k in range(20)}}},
+                      {"filler": True, "dropped": True, "format": 1, "subframe": 1, "sfn": 802, "band_start": -300},
+                      {"filler": True, "dropped": True, "format": 1, "subframe": 4, "sfn": 802, "band_start": -300},
+                      {"case": "ci_short", "subframe": 8, "sfn": 802, "occasion": 3, "bank": 1}],
+        "outages": [(1, 46080, 9216), (2, 76800, 27648)],
+        "start_gap": 6000,
+        "steps": [("schedule", 0), ("tables", 0), ("tables", 3), ("until", 0, 92160 + 200), ("schedule", 1),
+                  ("until", 1, 46080 + 3000), ("read", "DROP_LINK", 1), ("state", "IDLE"), ("schedule", 2),
+                  ("until", 2, 76800 + 20000), ("read", "DROP_LINK", 2), ("schedule", 3),
+                  ("until", 3, 6144 + 200), ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_POS_ERR": 0, "LNK_WINDOWS": 4, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0},
+        "final": dict(CLEAN_FINAL, OCC_COUNT=4, WIN_COUNT=2, DROP_LINK=2, GRIDS_DONE=4, ETH_TX_GRIDS=8,
+                      HOST_DROPS=2),
+        "plusargs": ["+fe_ppm=50", "+fe_drift_ppm=30", "+fe_drift_us=700"],
+        "processing_us": 4000,
+        "full": True,
+    },
 }
 
 
@@ -214,7 +395,7 @@ def address(name):
 def occasion_case(spec):
     case = vectors.load_case(spec["case"])
     for key, value in spec.items():
-        if key not in ("case", "dropped", "load"):
+        if key not in ("case", "dropped", "load", "after_mem_reset"):
             case[key] = copy.deepcopy(value)
     case["name"] = spec["case"]
     return case
@@ -222,6 +403,26 @@ def occasion_case(spec):
 
 def absolute_start(case):
     return case.get("sfn", 0) * link.FRAMES_PER_RADIO + case.get("subframe", 0) * SUBFRAME
+
+
+# Second pass ranges of the full window lists, for schedules that no model case stands behind.
+SCHEDULE_DEFAULTS = {0: (30720, 3448, 23984), 1: (92160, 21000, 50320)}
+
+
+def filler_occasion(spec):
+    """A dropped occasion whose window holds only filler frames, so no model run is needed."""
+    case = {key: spec[key] for key in ("format", "subframe", "sfn", "band_start")}
+    case.update(bank=spec.get("bank", 0), period_log2=spec.get("period_log2", 0), offset=spec.get("offset", 0))
+    win_len, p2_start, p2_len = SCHEDULE_DEFAULTS[case["format"]]
+    desc = {"win_len": spec.get("win_len", win_len), "p2_start": spec.get("p2_start", p2_start),
+            "p2_len": spec.get("p2_len", p2_len)}
+    return {"case": case, "descriptor": desc}
+
+
+def outage_positions(scenario, results):
+    """Lost clocks of the scenario as (absolute frame position, frames), each given against an occasion."""
+    return [(absolute_start(results[index]["case"]) + offset, length)
+            for index, offset, length in scenario.get("outages", [])]
 
 
 def filler(first, count, gaps=None, seed=0):
@@ -235,7 +436,10 @@ def filler(first, count, gaps=None, seed=0):
 
 def build_stream(scenario, results):
     """Frames and control words of the whole run and the absolute position of its first frame."""
-    live = [result for spec, result in zip(scenario["occasions"], results) if not spec.get("load")]
+    outages = outage_positions(scenario, results)
+    placed = set()
+    live = [result for spec, result in zip(scenario["occasions"], results)
+            if not spec.get("load") and not spec.get("filler")]
     results = live
     first_case = results[0]["case"]
     marker = first_case.get("sfn", 0) * link.FRAMES_PER_RADIO
@@ -245,7 +449,7 @@ def build_stream(scenario, results):
     frames, controls = [], []
 
     # lead-in: clock stopped for the start gap, then filler up to the first occasion
-    # a gap word holds at most 65,535 frames, so a long start is cut into gaps one frame apart
+    # a gap word holds at most 65,535 frames, so a long start or outage is cut into gaps one frame apart
     gaps = {}
     first = 0
     while first < start_gap:
@@ -262,6 +466,15 @@ def build_stream(scenario, results):
                 first = start - relocks["count"] * relocks["spacing"] - relocks.get("settle", 2000)
                 for k in range(relocks["count"]):
                     gaps[first - position + k * relocks["spacing"]] = relocks["lost"]
+            for at, length in outages:
+                if position <= at < start:
+                    if at + length > start:
+                        raise ValueError("outage at %d runs into occasion %d" % (at, number))
+                    first = at - position
+                    while first < at - position + length:
+                        gaps[first] = min(60000, at - position + length - first)
+                        first += gaps[first] + 1
+                    placed.add(at)
             f, c = filler(position, start - position, gaps, seed=number)
             frames.append(f)
             controls.append(c)
@@ -270,7 +483,14 @@ def build_stream(scenario, results):
         controls.append(result["stream"]["control"])
         position = start + result["stream"]["clean"].shape[0]
 
-    f, c = filler(position, int(scenario.get("tail", 4000)), seed=99)
+    gaps = {}
+    for at, length in outages:
+        if position <= at < position + int(scenario.get("tail", 4000)) - length:
+            gaps[at - position] = length
+            placed.add(at)
+    if len(placed) != len(outages):
+        raise ValueError("an outage falls inside a model occasion's stream")
+    f, c = filler(position, int(scenario.get("tail", 4000)), gaps, seed=99)
     frames.append(f)
     controls.append(c)
     return np.concatenate(frames), np.concatenate(controls), origin, position + int(scenario.get("tail", 4000))
@@ -287,6 +507,9 @@ def expected_payloads(scenario, results):
     drops = 0
     since_grid = 0
     for spec, result in zip(scenario["occasions"], results):
+        if spec.get("after_mem_reset"):
+            drops = 0
+            since_grid = 0
         if spec.get("dropped"):
             drops += 1
             since_grid += 1
@@ -413,6 +636,91 @@ def reset_lines(domain, hold_ns):
     return lines + [read(probe, value)]
 
 
+def state_lines(name, pass_number=None):
+    """Check the bridge sequencer state at this point of the script, through the testbench."""
+    code = MARK_STATE + STATE[name]
+    if pass_number is not None:
+        code += 0x100 + 0x10 * pass_number
+    return ["M %d" % code, "D 1", "M 0"]
+
+
+def refuse_load_lines(length):
+    """A load that the bridge must refuse: the request clears and LOAD_CTRL.refused is set."""
+    return [write("LOAD_LEN", length), write("LOAD_CTRL", 1), "D 3000", read("LOAD_CTRL", 2)]
+
+
+def cancel_load_lines(case_result, blocks):
+    """A load cancelled after some blocks, then one more block that the bridge must discard."""
+    load = sample_load_lines(case_result)
+    return (load[:2 + blocks] + state_lines("LOAD") +
+            [write("LOAD_CTRL", 0), "D 3000", read("LOAD_CTRL", 0), load[2 + blocks]])
+
+
+# Decoy schedules written while a window is in flight, all of them valid.
+DECOYS = {
+    "arm": {"format": 0, "subframe": 9, "band_start": 1000, "bank": 1, "period_log2": 2, "offset": 3,
+            "f0": (6000, 3000, 2048), "f1": (90000, 20000, 50000)},
+    "capture": {"format": 1, "subframe": 8, "band_start": -500, "bank": 1, "enable": 0,
+                "f0": (20000, 10000, 5000), "f1": SCHEDULE_DEFAULTS[1]},
+}
+
+
+def occasion_fields(result):
+    case, desc = result["case"], result["descriptor"]
+    fields = dict(case)
+    other = 1 - case["format"]
+    fields["f%d" % case["format"]] = (desc["win_len"], desc["p2_start"], desc["p2_len"])
+    fields["f%d" % other] = SCHEDULE_DEFAULTS[other]
+    return fields
+
+
+def every_field_writes(fields):
+    """Every schedule register of both formats, the control word last."""
+    lines = [write("SCHED_BAND", fields["band_start"] & 0x7FF)]
+    for fmt in (0, 1):
+        win_len, p2_start, p2_len = fields["f%d" % fmt]
+        lines += [write("WIN_LEN_F%d" % fmt, win_len), write("P2_START_F%d" % fmt, p2_start),
+                  write("P2_LEN_F%d" % fmt, p2_len)]
+    return lines + [write("SCHED_CTRL", sched_ctrl(fields, fields.get("enable", 1)))]
+
+
+def bank_busy_lines(bank, result):
+    """Writes to every table of a bank that an occasion holds. Each must be refused, which the
+    error bit, the read-back of the shift, the count and the first list entry show."""
+    structure, windows = result["structure"], result["windows"]
+    fmt = result["case"]["format"]
+    count = "WL_COUNT%d" % (2 * bank + fmt)
+    entry = regs.pack_window(windows[0])
+    row = int(structure.rowclass[0])
+    return [read("CORE_STATUS", 1 << bank, 1 << bank),
+            write("WL_ADDR", (bank << 8) | (fmt << 7)), write("WL_DATA", 0x5A5A5A5A), write("WL_DATA", 0x5A5),
+            write("WT_ADDR", (bank << 12) | (windows[0]["class"] << 7) | (structure.J + 1) << 1),
+            "BW %08x 4 0 0 0 0" % address("WT_DATA"),
+            write("H_ADDR", (bank << 12) | (row << 7) | (structure.W // 2) << 1),
+            "BW %08x 2 0 0" % address("H_DATA"),
+            write("RC_ADDR", bank << 10), write("RC_DATA", (row + 1) % 12),
+            write("SH%d" % bank, 5), write(count, 1),
+            read("CORE_ERRORS", 1, 1), write("CORE_ERRORS", 1), read("CORE_ERRORS", 0, 1),
+            read("SH%d" % bank, structure.SH), read(count, len(windows)),
+            write("WL_ADDR", (bank << 8) | (fmt << 7)),
+            read("WL_DATA", entry & 0xFFFFFFFF), read("WL_DATA", entry >> 32)]
+
+
+def stop_lines(scenario, results, origin, number, lead_ns, after_return=False):
+    """Queue the next command lead_ns before lost clock number starts, or before it ends. The front
+    end must run at a fixed offset, and the resume comes on the testbench's 10 us grid."""
+    plusargs = scenario.get("plusargs", [])
+    if any(arg.startswith("+fe_drift_ppm") or arg.startswith("+fe_skew") for arg in plusargs):
+        raise ValueError("stop times need a front end without drift or skew")
+    ppm = next((float(arg.split("=")[1]) for arg in plusargs if arg.startswith("+fe_ppm=")), 0.0)
+    at, length = outage_positions(scenario, results)[number]
+    if after_return:
+        at += length
+    issue = FE_START_NS + (at - origin) * FRAME_NS / (1.0 + ppm * 1.0e-6) - lead_ns
+    grid = int((issue - 1500.0) // 10000.0)
+    return ["M %d" % (MARK_TIME + grid), "P", "D %d" % int(round(issue - grid * 10000.0))]
+
+
 def host_script(scenario, results, directory, origin, packet_count):
     lines = [read("HOST_ID", 0x50524143)] + network_writes()
     for step in scenario.get("steps", [("tables", 0), ("schedule", 0)]):
@@ -438,6 +746,23 @@ def host_script(scenario, results, directory, origin, packet_count):
             lines.append(read(*args))
         elif kind == "network":
             lines += network_writes()
+        elif kind == "lines":
+            lines += list(args[0])
+        elif kind == "state":
+            lines += state_lines(*args)
+        elif kind == "refuse_load":
+            lines += refuse_load_lines(args[0])
+        elif kind == "load_cancel":
+            lines += cancel_load_lines(results[args[0]], args[1])
+        elif kind == "every_field":
+            fields = DECOYS[args[0]] if isinstance(args[0], str) else occasion_fields(results[args[0]])
+            lines += every_field_writes(fields)
+        elif kind == "bank_busy":
+            lines += bank_busy_lines(args[0], results[args[1]])
+        elif kind == "until_stop":
+            lines += stop_lines(scenario, results, origin, *args)
+        elif kind == "until_return":
+            lines += stop_lines(scenario, results, origin, args[0], -args[1], True)
         elif kind == "core_restore":
             # a core reset clears the list counts and the shifts, the tables keep their words
             kept = {regs.byte_address(n) for n in ("WL_COUNT0", "WL_COUNT1", "WL_COUNT2", "WL_COUNT3", "SH0", "SH1")}
@@ -469,6 +794,9 @@ def build(name, directory):
     os.makedirs(directory, exist_ok=True)
     results = []
     for number, spec in enumerate(scenario["occasions"]):
+        if spec.get("filler"):
+            results.append(filler_occasion(spec))
+            continue
         result = vectors.build(occasion_case(spec))
         vectors.write(result, os.path.join(directory, "occasion%d" % number))
         results.append(result)
@@ -486,8 +814,9 @@ def build(name, directory):
             f.write(payload.hex() + "\n")
 
     run_ns = frame_ns(end, origin)
+    script = host_script(scenario, results, directory, origin, len(payloads))
     with open(os.path.join(directory, "host.txt"), "w") as f:
-        f.write("\n".join(host_script(scenario, results, directory, origin, len(payloads))) + "\n")
+        f.write("\n".join(script) + "\n")
 
     files = {"fe_frames": "frames.hex", "fe_times": "fe_times.txt", "usb_script": "host.txt",
              "usb_log": "usb_reads.log", "rgmii_out": "udp_payloads.hex", "events": "events.log"}
@@ -495,6 +824,9 @@ def build(name, directory):
     plusargs += ["+%s=%s" % (key, os.path.join(os.path.abspath(directory), value)) for key, value in files.items()]
     limit_us = run_ns / 1000 + scenario.get("processing_us", 2500)
     plusargs += ["+expect_packets=%d" % len(payloads), "+timeout_us=%d" % int(limit_us)]
+    states = sum(1 for line in script if line.startswith("M ") and int(line[2:]) & 0xF000 == MARK_STATE)
+    if states:
+        plusargs.append("+state_checks=%d" % states)
     with open(os.path.join(directory, "plusargs.txt"), "w") as f:
         f.write("\n".join(plusargs) + "\n")
     meta = {"name": name, "frames": int(len(frames)), "packets": len(payloads), "run_us": round(limit_us),

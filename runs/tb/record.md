@@ -1,7 +1,9 @@
 # Top-level testbench on the whole design
 
 `bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`): the CI
-set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0. The testbench drives `prach_top` through its pins: the front-end board model on its
+set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0. The scenarios
+from `load_cancel` down and `outages_full` were added, and the whole CI set run again, at the commit
+of this change. The testbench drives `prach_top` through its pins: the front-end board model on its
 own oscillator (+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with
 their timing checks, the USB FIFO host running the model's register script, and the RGMII monitor
 checking every FCS and IPv4 checksum. Every grid payload is compared bit-exact with the model, and
@@ -15,10 +17,21 @@ the absolute grid is rebuilt from the packets alone.
 | relock | ten lost clocks, latency measured at every lock | pass | 49 s |
 | host_load | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | pass | 186 s |
 | resets | each domain alone in reset with an access after its release, the core reset cutting a window in replay | pass | 162 s |
+| load_cancel | five refused loads and a load cancelled after two blocks, around one live occasion | pass | 95 s |
+| clock_loss_host | link register reads at and inside seven lost clocks, the last 1.9 ms long over one occasion | pass | 118 s |
+| outages | lost clocks of 300 and 900 us inside two format 1 captures, 20 frames zero-filled in a third window | pass | 115 s |
+| config_in_flight | every schedule register and the bank in use written during arm, capture and both replay passes | pass | 171 s |
+| eth_rx | twenty receive frames of six kinds while the grids leave | pass | 44 s |
+| mem_reset_window | a memory reset inside an open capture window, the next occasion one radio frame later | **fail**, SDRAM tRAS max, grids exact | 173 s |
+| arm_withdraw | schedule writes landing a few memory cycles after arms at twelve clock returns | pass | 89 s |
 | full_f0 (`full`) | one full-size format 0 occasion | pass, 20 of 20 checks | 98 s |
 | full_f1 (`full`) | one full-size format 1 occasion (3 ms window, both passes) | pass, 20 of 20 checks | 226 s |
+| outages_full (`full`) | a full format 1 occasion with 20 frames zero-filled, lost clocks of 300 and 900 us late in two format 1 captures, an occasion in bank 1 | pass, 36 of 36 checks | 473 s |
 
-The CI set (six scenarios, two at a time, build included) took 5 min 18 s.
+The first CI set (six scenarios, two at a time, build included) took 5 min 18 s. The CI set of
+thirteen scenarios, three at a time on a shared and loaded machine, took 8 min 48 s with 12 passed
+and 1 failed (`mem_reset_window`). The wall times of the added rows come from it, and the first six
+took 37 to 173 s in it. A scenario runs at about 60 to 110 us of simulated time per second.
 
 Link latency in `relock`, stage by stage, from the front-end model's send time to the capture FIFO
 write (`check_latency.py`):
@@ -68,8 +81,157 @@ check_grids: 20 passed, 0 failed
   reset; it now forgets the contents and reports only a chip used again without initialization.
 * The ODDRX1F model drove its pad from two always blocks, which Verilator turned into an inverted
   SDRAM clock.
+* The resume pulse of a time marker moved the testbench's 1 us poll by 10 ns each time, so the
+  resumes drifted off their 10 us steps. The poll now keeps to whole microseconds.
+* A state marker set and cleared in one time step was never seen by the testbench, so the first
+  runs of `config_in_flight` passed without checking the sequencer. The script now holds each
+  marker for 1 ns and the testbench compares the number of checks with the script's.
+
+## Lost forwarded clock with host traffic
+
+`clock_loss_host` runs the front end at a fixed -40 ppm with no drift, so the script knows every
+stop time to the nanosecond, and a time marker resumes the host exactly on its 10 us step. Six short
+losses of 300 frames each come 50 ns later against a link register read. At every stop the testbench
+samples the link register crossing. At stop 2 the read had raised its request and the link side
+was still waiting for `rb_ack`, so it was accepted just before the clock stopped. At stop 7, the
+start of the long loss, another read was caught the same way.
+
+```
+clock stop 2 at 738.660 us: link access host side 1, link side 1
+USB response at 742125.000 ns: status 1 after 215 host cycles
+USB slowest bounded response 215 host cycles
+clock stops 7, link accesses in flight at a stop 2
+```
+
+Every link access during a loss, and every one caught at a stop, ended with status 1 after 215 host
+cycles from the last command byte, by the host bridge's 200-cycle time-out, against the 256 of the
+interface. The link register crossing is not reset by the clock-loss detector, so these go by the
+time-out and not at once. `HOST_TIMEOUTS` read 12 at the end.
+
+The long loss starts 500 frames before the tick of occasion 0 and ends 2,000 frames before
+occasion 1. Read during the loss, `HOST_CLOCKS` was 0x1f03 (link clock absent), `DROP_LINK`,
+`OCC_COUNT` and `HOST_DROPS` were 1 and the sequencer stayed in `IDLE` with the schedule enabled.
+After the return `HOST_CLOCKS` was 0x1f07 and occasion 1 was served bit-exact.
+
+| From the clock's return to | Measured | Limit |
+|---|---|---|
+| lock | 33.84 us after every one of the eight returns | 1 ms |
+| good position word | 34.96 to 35.88 us | 36 us to valid timing (specification) |
+| first served occasion | 65.19 us | 1 ms |
+
+The last figure is set by the schedule, because the occasion was placed 2,000 frames (65.1 us) after
+the return.
+
+```
+relock after stop 7: clock back at 5196.520 us, lock 33.844 us, position 34.967 us, window 65.193 us later
+```
+
+## Outages inside a capture
+
+A lost clock resets the link domain, so only a loss of lock with the clock running is zero-filled.
+`outages` stops the clock for 300 us and then 900 us, each 2,000 frames into a format 1 capture
+(92,160 frames armed), and corrupts 20 consecutive headers inside a third window. Only the start of
+each 3 ms window is simulated, because the capture ends at the loss, and whatever follows a loss
+does not depend on its length past the 33 us qualification. `outages_full` makes the same losses
+1.5 ms and 2.5 ms into their captures and puts the 20 bad headers inside a full format 1 occasion.
+
+| Read | `outages` | `outages_full` |
+|---|---|---|
+| `DROP_LINK` during the first loss, the second | 1, 2 | 1, 2 |
+| `LNK_ZF`, `LNK_BAD_HDR`, `LNK_UNLOCKS`, `LNK_ABORTS` | 20, 4, 1, 0 | 20, 4, 1, 0 |
+| `LNK_WINDOWS`, `OCC_COUNT`, `WIN_COUNT` | 3, 3, 1 | 4, 4, 2 |
+
+```
+occasion 0 antenna 0: -46.36 dB against the direct transform (model -46.36 dB)
+occasion 0 antenna 2: -46.24 dB against the direct transform (model -46.24 dB)
+check_grids: 36 passed, 0 failed
+```
+
+`outages_full` was run again after the state markers were counted (below) and passed with its one
+state check in 473 s.
+
+## Configuration in flight
+
+`config_in_flight` writes all eight schedule registers with other values while occasion 0 is armed
+(the arm is withdrawn and taken again with them), during its capture, during replay pass 0 and
+during pass 1. Occasion 1 (bank 1, band -36, 5,000 frames, no second pass, period 2) and occasion 2
+(bank 0, band 100) each take the values written last before their arm. Tables of bank 0 are written
+during both replay passes of occasion 0 and during the arm of occasion 1, while the correction of
+occasion 0 still holds the bank, and bank 1 during the replay of occasion 1. Each time `CORE_STATUS`
+showed the bank in use, `CORE_ERRORS[0]` was set, and `SH`, the list count and the first list entry
+read back unchanged. All 14 state markers matched (`REPLAY` with pass 0 and pass 1 where asked),
+and the three windows were bit-exact (48 of 48 checks).
+
+## Host load, Ethernet receive
+
+In `load_cancel`, `LOAD_CTRL` read 2 (request cleared, refused) after each of a `LOAD_LEN` of 0 and
+92,161, format 2, format 3, and a second pass ending at frame 5,496 of a 5,000-frame file. The first
+two refusals were made with the schedule disabled and the last three while armed. The cancelled load
+left `LOAD_CTRL` at 0, sent no descriptor and counted no drop, the block sent after it was
+discarded, and the live occasion was exact.
+
+In `eth_rx` the PHY sent frames of 64 and 1,518 bytes and ordinary ones, and frames with a bad FCS,
+RX_ER on one byte, no SFD, or 63 bytes. `ETH_RX_GOOD` and `ETH_RX_BAD` read 10 and 10, as sent.
+
+## Memory reset inside a window (fails)
+
+`mem_reset_window` resets the memory domain 2,000 frames into an open capture window. The next
+occasion, one radio frame later after the next marker, was bit-exact from frame n (16 of 16
+checks), with `LNK_ABORTS` and `LNK_OVF` at 0. The scenario fails on the SDRAM pins:
+
+```
+SDRAM-NOTE A at 1456250.641 ns: refresh overdue, contents lost
+SDRAM-ERROR A at 1536598.929 ns: row open longer than tRAS max
+SDRAM-ERROR B at 1536598.929 ns: row open longer than tRAS max
+```
+
+The reset came at about 1,333 us during a full-page write burst. `sdram_ctrl` restarts with the
+power-up sequence, NOP with CKE and DQM high for 25,000 cycles (203 us), so both chips keep the
+burst running, masked, with the row open. The PRECHARGE ALL at 1,536.6 us closes a row opened
+before the reset, past the 100 us tRAS max of the model. This is an RTL fault and is left failing.
+The fix belongs in `sdram_ctrl`: issue PRECHARGE ALL in the first command cycle after a reset, or
+skip the power-up wait when the chip was already initialized and only the memory domain was reset.
+
+The first run also reported "PRE inside tWR" on both chips. The model counted write recovery from
+the last beat of the interrupted burst although DQM masked it, which JEDEC allows, so it now counts
+from the last beat with a byte enabled.
+
+| Run | Errors per chip |
+|---|---|
+| before the model change | row open longer than tRAS max, PRE inside tWR |
+| after | row open longer than tRAS max |
+
+## Arm withdrawn before seen
+
+`arm_withdraw` stops the clock twelve times and rewrites `SCHED_BAND` during each loss, so the
+sequencer waits in `IDLE` and arms as soon as the capture crossing is up, 33.74 to 33.75 us after the
+return. A second write is queued 25 ns later at each return. At one return the arm was withdrawn one
+memory cycle after it rose, before the link had shown `seen`, so the 16-cycle hold-off decided the
+outcome. The link showed `seen` within 5 cycles in every other case.
+
+```
+arm at 1026.320 us, 33.744 us after the clock came back
+arm withdrawn or taken after 1 memory cycles, seen not yet shown
+arm at 1026.475 us, 33.899 us after the clock came back
+```
+
+One window opened (`LNK_WINDOWS` 1, `LNK_OCC_BUSY` 0) and the occasion was exact. In a calibration
+run the same offset landed 8 cycles after the arm instead of 1, so the host path latency varies by
+about 130 ns between runs for reasons we did not find. The twelve offsets span that, and the
+testbench fails the run if no arm is withdrawn within 8 cycles before `seen`.
+
+## Checks seen to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| a read in flight at a clock stop | the first `clock_loss_host`, reads queued 100 to 350 ns before the stops | FAIL |
+| response bound (`T`) | bound of 200 host cycles | `USB-ERROR status later than the bound` on every time-out |
+| state marker | `CAPTURE` expected while armed | `FAIL bridge state 2` |
+| relock limit | 30 us | both relock checks FAIL |
+| quick withdrawal | each timed write 300 ns later | FAIL |
 
 ## Not run
 
-Outages of 300 and 900 us inside a capture, schedule writes during a replay and a link register
-read while the forwarded clock is lost. The access after each reset comes about 15 host cycles after the release.
+The access after each reset comes about 15 host cycles after the release. A link register write
+during a lost clock, an abort owed across a capture crossing reset, and receive frames with a
+damaged preamble were not run.
