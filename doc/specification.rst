@@ -262,10 +262,10 @@ register access after the release sees.
        timing copy (invalid until the next marker), a window in capture, replay or load
      - each replay lane gets one ``cut`` pulse and the core drops the grid (``OCC_DROPPED``, flag
        bit 2 on the next grid). The bridge counters restart at zero, so the cut window is not
-       counted there. A frame of an open window that meets the reset FIFO counts in ``LNK_OVF``
+       counted there. The link closes an open window without an abort entry and counts nothing
      - link lock and position, everything in the core
      - capture, replay, load and descriptor crossings reset as a whole and ``arm_req`` falls. The
-       link ends an open window with an abort entry once the FIFO is back. Registers of target 2
+       link takes no arm until the FIFO is back on both sides. Registers of target 2
        are at their reset values (``SCHED_CTRL.enable`` cleared), so the schedule must be written
        again
    * - core (``TOP_RESET[2]``)
