@@ -1882,10 +1882,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - Record
    * - link receiver
      - 1
-     - 2,766 (3,600)
+     - 2,816 (3,600)
      - 4 (4)
      - 0 (0)
-     - 171.2 and 190.0 MHz (163.8)
+     - 171.6 and 191.0 MHz (163.8)
      - ``runs/ooc/link.md``
    * - speed bridge, without ``sdram_io``
      - 1
@@ -1938,10 +1938,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/ici.md``
    * - Ethernet output
      - 1
-     - 2,105
+     - 2,275
      - 2
      - 0
-     - ``clk_eth`` 165.1 MHz (166), missed
+     - ``clk_eth`` 180.3 MHz (166)
      - ``runs/ooc/eth.md``
    * - host bridge
      - 1
@@ -2086,12 +2086,11 @@ Misses
   the committed seed. Seed 1 misses ``clk_mem`` (119.49 MHz) and ``clk_eth_tx`` (123.29 MHz) on
   paths of about ten LUTs with 6.5 ns of routing across the bridge and Ethernet logic, which the
   floorplan does not hold together.
-* Out of context, three units are short of the one-third margin, although each meets the clock it
-  runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (153.12 MHz against 163.8), the link
-  (153.85 MHz on ``clk_mem``, 161.06 MHz on ``clk_link``) and the Ethernet transmit clock
-  (153.16 MHz against 166). Each is limited by an asynchronous FIFO's block RAM output into its
-  skid register: inferred block RAM does not use the EBR output register, so each read costs
-  5.05 ns.
+* Out of context, the bridge's ``clk_mem`` is short of the one-third margin (153.12 MHz against
+  163.8 at commit 7081ae0, ``runs/ooc/summary.md``), although it meets the 122.88 MHz it runs at.
+  Its worst path then was the host load FIFO's block RAM read. That FIFO now uses the EBR output
+  register, as the link and Ethernet FIFOs do, which closed the link (171.6 and 191.0 MHz) and the
+  Ethernet transmit clock (180.3 MHz) on three seeds, but the bridge has not been run again.
 * The ICI correction uses 5,073 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Each unit alone, placed and routed out of context about a third above its clock.
+# usage: flow/ooc.sh [unit ...]   (SEED, OOC_DIR and JOBS override the seed, folder and parallel runs)
 set -uo pipefail
-out=build/ooc
+out=${OOC_DIR:-build/ooc}
+jobs_max=${JOBS:-6}
 mkdir -p "$out"
 export TMPDIR=/tmp
 sources=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v rtl/eth/*.v | tr "\n" " ")
@@ -41,15 +43,28 @@ run_unit() {
   return $rc
 }
 
+# A named unit that is not in the table is an error, not a skip.
+selected=()
+for entry in "${units[@]}"; do
+  top=${entry%%|*}
+  if [ $# -eq 0 ] || printf '%s\n' "$@" | grep -qx "$top"; then selected+=("$entry"); fi
+done
+for name in "$@"; do
+  printf '%s\n' "${units[@]}" | grep -q "^$name|" || { echo "ooc: no unit $name"; exit 1; }
+done
+
 status=0
 pids=()
-for entry in "${units[@]}"; do
+summaries=()
+for entry in "${selected[@]}"; do
   IFS='|' read -r top placer clocks <<< "$entry"
+  rm -f "$out/$top.summary"
   run_unit "$top" "$placer" "$clocks" > "$out/$top.summary" 2>&1 &
   pids+=($!)
-  # nextpnr uses one core: keep at most six units running
-  while [ "$(jobs -rp | wc -l)" -ge 6 ]; do sleep 5; done
+  summaries+=("$out/$top.summary")
+  # nextpnr uses one core
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do sleep 5; done
 done
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
-cat "$out"/*.summary
+cat "${summaries[@]}"
 exit $status

@@ -201,7 +201,8 @@ words (2 EBR). The header fields are kept at ``grid_first`` and written into a f
 FIFO with the last tone, so a header on the Ethernet side means that the whole grid is already in
 the tone FIFO and a frame can never run dry. The tone FIFO holds one grid (839 tones) and 185
 tones of the next, and the core waits on ``grid_ready`` beyond that. At most two headers are ever
-waiting.
+waiting. The packetizer registers the crossing state (``eth_up``) before any use and takes a
+header only once its copy is up, so head and tones stay in step after a crossing reset.
 
 Frames
 ~~~~~~

@@ -140,6 +140,14 @@ waiting) the window opens on that frame and ``arm_ack`` rises. Otherwise the occ
 ``LNK_OCC_BUSY``. Every frame emitted while the window is open is written, ``sow`` on frame n and
 ``eow`` on the last. Both FIFOs are written in the same cycle or not at all.
 
+The window writer takes ``locked``, the capture crossing state and the arm condition through
+registers of its own, so their routes from the frame path and the crossings end in a flop. The copy
+of ``locked`` is corrected on the frame that loses lock (``f_unlock``) and on the first locked
+cycle (``lock_event``), so it equals ``locked`` on every cycle. The crossing state is one cycle
+late, and its fall comes from an asynchronous reset, so the delay adds no case that the reset could
+not already give. The arm condition is also a cycle old at the frame, and the synchronized request
+is checked again on the frame itself.
+
 Loss of lock in a window
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -167,8 +175,8 @@ released and have passed the FIFO synchronizers.
 Capture stream encoding
 -----------------------
 
-Each FIFO entry is 72 bits, so a 512-entry FIFO fits two DP16KD and the unit stays within its
-four EBR. ``err`` and ``abort`` entries carry no samples, so their flags and gap move into the
+Each FIFO entry is 72 bits, so a 512-entry FIFO fits two EBR in the 36-bit pseudo dual port mode
+(PDPW16KD) and the unit stays within its four EBR. ``err`` and ``abort`` entries carry no samples, so their flags and gap move into the
 data field, and the gap field holds the escape code ``6'h3F``. The read ports decode this and
 present the fields of the interface.
 
@@ -420,9 +428,9 @@ Sizes and margins
   keep its ready flag registered). At 30.72 MHz frames that is 16.6 us of memory-side stall.
 * Zero-fill limit 32 frames (1.04 us), abort timer 40 frames, both far below the 128-frame range
   of ``seq``.
-* Out of context at 163.8 MHz: ``clk_link`` 171.2 MHz, ``clk_mem`` 190.0 MHz. 2,766 LUTs
-  (TRELLIS_COMB), 2,006 FF and 4 EBR, against the requirements' 3,600 LUTs and 4 EBR. No
-  multipliers.
+* Out of context at 163.8 MHz (seed 1): ``clk_link`` 171.6 MHz, ``clk_mem`` 191.0 MHz, and
+  seeds 2 and 3 pass as well (``runs/ooc/link.md``). 2,816 LUTs (TRELLIS_COMB), 2,388 FF and
+  4 EBR, against the requirements' 3,600 LUTs and 4 EBR. No multipliers.
 
 Common crossing cells
 ---------------------
@@ -459,30 +467,48 @@ been seen in its own clock.
      - four-phase request and acknowledge. ``src_data`` is taken on ``src_valid && src_ready``.
        ``dst_valid`` is a one-cycle strobe and ``dst_data`` holds until the next one
    * - ``async_fifo``
-     - ``WIDTH`` (32), ``ADDR_WIDTH`` (9)
+     - ``WIDTH`` (32), ``ADDR_WIDTH`` (9), ``OUT_REG`` (1)
      - ``wr_clk``, ``wr_rst_n``, ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_count``, ``wr_up``,
        ``rd_clk``, ``rd_rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_count``, ``rd_up``
-     - Gray pointers, ``2^ADDR_WIDTH - 1`` usable words in block RAM plus one output register.
-       Both ports are valid/ready streams
+     - Gray pointers, ``2^ADDR_WIDTH - 1`` usable words in ``fifo_ram``, then a two-word skid
+       buffer in fabric. Both ports are valid/ready streams
+   * - ``fifo_ram``
+     - ``WIDTH`` (32), ``ADDR_WIDTH`` (9)
+     - ``wr_clk``, ``wr_en``, ``wr_addr``, ``wr_data``, ``rd_clk``, ``rd_en``, ``rd_addr``,
+       ``out_en``, ``rd_data``
+     - storage of ``async_fifo``. ``rd_en`` loads the read latch and ``out_en`` moves the latch
+       into the output register
 
 Notes on ``async_fifo``:
 
 * ``wr_ready`` is registered. It falls one word before the RAM is full, so the write side keeps
   one word spare.
-* ``rd_data`` comes from the block RAM output register, which holds while ``rd_valid`` is high and
-  ``rd_ready`` is low. ``rd_valid`` rises one read clock after a word becomes visible.
+* ``rd_data`` comes from a fabric register, which holds while ``rd_valid`` is high and
+  ``rd_ready`` is low. A word is read from the RAM on the cycle its write pointer leaves the read
+  side synchronizer, and ``rd_valid`` rises three read clocks later. The read latch, the RAM output
+  register and the skid buffer move on registered conditions only, so ``rd_ready`` reaches no
+  block RAM pin, and the read side keeps one word per cycle.
+* For synthesis, ``fifo_ram`` places PDPW16KD for 512 words (36 bits per EBR) and DP16KD for
+  1,024 to 16,384 words (port A writes, port B reads), both with the EBR output register
+  (``REGMODE`` ``OUTREG``, 0.86 ns clock to output against 5.05 ns without it). Yosys maps no EBR
+  output register from inferred memory. Other depths, and every simulation, use the inferred
+  model, which has the same two read stages.
 * ``wr_count`` is the number of words in the RAM as the write side sees it (never below the truth).
   ``rd_count`` is the number of words that can be read now, including ``rd_data``.
 * ``wr_up`` and ``rd_up`` are high when that side is out of the crossing reset. A fall of ``rd_up``
   tells the reader that the writer (or the reader itself) was reset and the contents are gone.
-* A 512 x 72 instance maps to two DP16KD.
+* A 512 x 72 instance maps to two PDPW16KD and a 1,024 x 32 instance to two DP16KD.
 * A handshake transfer or a pulse in flight when either side is reset is lost.
 
 Verification
 ------------
 
 ``tb/unit/link/run.sh`` lints every file above with Verilator, runs the crossing-cell testbench in
-Icarus and the receiver testbench in Verilator and Icarus. The receiver testbench has its own
+Icarus and the receiver testbench in Verilator and Icarus. The crossing-cell testbench runs three
+times: on the inferred FIFO model (16 x 16) and, with ``SYNTHESIS`` defined, on the EBR instances
+of ``fifo_ram`` (512 x 72 and 1,024 x 32) against the block RAM models of
+``tb/unit/link/ebr_models.v``. Those models follow our reading of the primitives and only the
+modes that ``fifo_ram`` sets, so the mapping is checked against them and not against the device. The receiver testbench has its own
 frame source and gearbox model, a memory side that arms, reads with random back-pressure and
 checks every entry, and a front end that can slip a bit, corrupt headers, jump position and stop
 its clock. It covers:

@@ -2,7 +2,7 @@
 module async_fifo #(
     parameter WIDTH      = 32,
     parameter ADDR_WIDTH = 9,
-    parameter OUT_REG    = 1      // fabric register after the block RAM output
+    parameter OUT_REG    = 1      // fabric skid buffer after the RAM output register
 ) (
     input                 wr_clk,
     input                 wr_rst_n,
@@ -21,8 +21,6 @@ module async_fifo #(
     output                rd_up
 );
 
-    localparam DEPTH = 1 << ADDR_WIDTH;
-
     // CROSSING RESET
     // Either reset clears both pointers. Each side leaves reset only after
     // both releases have passed its own synchronizer.
@@ -31,10 +29,6 @@ module async_fifo #(
 
     reset_sync u_wr_rst (.clk(wr_clk), .rst_n(wr_rst_n & rd_rst_n), .rst_sync_n(wr_up_n));
     reset_sync u_rd_rst (.clk(rd_clk), .rst_n(wr_rst_n & rd_rst_n), .rst_sync_n(rd_up_n));
-
-    // STORAGE
-    reg [WIDTH-1:0] mem [0:DEPTH-1];
-    reg [WIDTH-1:0] mem_q;
 
     reg  [ADDR_WIDTH:0] wr_gray;
     reg  [ADDR_WIDTH:0] rd_gray;
@@ -77,11 +71,6 @@ module async_fifo #(
         end
     end
 
-    always @(posedge wr_clk) begin
-        if (wr_push)
-            mem[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
-    end
-
     // The converted pointer is registered, so the count lags a cycle more and never runs below
     // the truth, and the XOR chain of the conversion stays off the users' paths.
     reg  [ADDR_WIDTH:0] rd_bin_sync_q;
@@ -97,46 +86,55 @@ module async_fifo #(
     assign wr_count    = wr_bin - rd_bin_sync_q;
 
     // READ SIDE
+    // A word read from the RAM passes its read latch (ram_held) and its output register
+    // (ram_valid). Each stage moves when the next one is free or is emptied in the same cycle,
+    // and every enable comes from registers, so rd_ready never reaches the block RAM.
     reg  [ADDR_WIDTH:0] rd_bin;
-    reg                 rd_held;
+    reg                 ram_held;
+    reg                 ram_valid;
     wire [ADDR_WIDTH:0] wr_gray_sync;
     wire [ADDR_WIDTH:0] wr_bin_sync;
     wire [ADDR_WIDTH:0] rd_bin_next = rd_bin + 1'b1;
     wire                rd_empty = (rd_gray == wr_gray_sync);
     wire                inner_ready;
-    wire                rd_pop   = rd_up_n & ~rd_empty & (~rd_held | inner_ready);
+    wire                ram_move = ~ram_valid | inner_ready;
+    wire                rd_pop   = rd_up_n & ~rd_empty & (~ram_held | ram_move);
+    wire [WIDTH-1:0]    ram_q;
 
     sync2 #(.WIDTH(ADDR_WIDTH + 1)) u_wr_gray (
         .clk(rd_clk), .rst_n(rd_up_n), .d(wr_gray), .q(wr_gray_sync));
 
     always @(posedge rd_clk or negedge rd_up_n) begin
         if (!rd_up_n) begin
-            rd_bin  <= {ADDR_WIDTH+1{1'b0}};
-            rd_gray <= {ADDR_WIDTH+1{1'b0}};
-            rd_held <= 1'b0;
+            rd_bin    <= {ADDR_WIDTH+1{1'b0}};
+            rd_gray   <= {ADDR_WIDTH+1{1'b0}};
+            ram_held  <= 1'b0;
+            ram_valid <= 1'b0;
         end else begin
             if (rd_pop) begin
                 rd_bin  <= rd_bin_next;
                 rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
             end
             if (rd_pop)
-                rd_held <= 1'b1;
-            else if (inner_ready)
-                rd_held <= 1'b0;
+                ram_held <= 1'b1;
+            else if (ram_move)
+                ram_held <= 1'b0;
+            if (ram_move)
+                ram_valid <= ram_held;
         end
-    end
-
-    always @(posedge rd_clk) begin
-        if (rd_pop)
-            mem_q <= mem[rd_bin[ADDR_WIDTH-1:0]];
     end
 
     assign wr_bin_sync = gray_to_bin(wr_gray_sync);
     assign rd_up       = rd_up_n;
 
+    // STORAGE
+    fifo_ram #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) u_ram (
+        .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_bin[ADDR_WIDTH-1:0]), .wr_data(wr_data),
+        .rd_clk(rd_clk), .rd_en(rd_pop), .rd_addr(rd_bin[ADDR_WIDTH-1:0]), .out_en(ram_move),
+        .rd_data(ram_q));
+
     // OUTPUT REGISTER
-    // The block RAM output is 5 ns after the clock, so a skid buffer in fabric takes the word
-    // before any logic sees it. It keeps full rate and adds one cycle of latency.
+    // A skid buffer in fabric keeps rd_ready off the RAM enables at full rate.
     generate
         if (OUT_REG != 0) begin : g_out
             reg             out_valid;
@@ -151,29 +149,31 @@ module async_fifo #(
                     out_valid  <= 1'b0;
                     skid_valid <= 1'b0;
                 end else if (!out_valid || rd_ready) begin
-                    out_valid  <= skid_valid | rd_held;
+                    out_valid  <= skid_valid | ram_valid;
                     skid_valid <= 1'b0;
-                end else if (rd_held && !skid_valid) begin
+                end else if (ram_valid && !skid_valid) begin
                     skid_valid <= 1'b1;
                 end
             end
 
             always @(posedge rd_clk) begin
                 if (!out_valid || rd_ready)
-                    out_data <= skid_valid ? skid_data : mem_q;
-                else if (rd_held && !skid_valid)
-                    skid_data <= mem_q;
+                    out_data <= skid_valid ? skid_data : ram_q;
+                else if (ram_valid && !skid_valid)
+                    skid_data <= ram_q;
             end
 
-            assign rd_count = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, rd_held} +
-                              {{ADDR_WIDTH{1'b0}}, out_valid} + {{ADDR_WIDTH{1'b0}}, skid_valid};
+            assign rd_count = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, ram_held} +
+                              {{ADDR_WIDTH{1'b0}}, ram_valid} + {{ADDR_WIDTH{1'b0}}, out_valid} +
+                              {{ADDR_WIDTH{1'b0}}, skid_valid};
             assign rd_valid = out_valid;
             assign rd_data  = out_data;
         end else begin : g_direct
             assign inner_ready = rd_ready;
-            assign rd_count    = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, rd_held};
-            assign rd_valid    = rd_held;
-            assign rd_data     = mem_q;
+            assign rd_count    = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, ram_held} +
+                                 {{ADDR_WIDTH{1'b0}}, ram_valid};
+            assign rd_valid    = ram_valid;
+            assign rd_data     = ram_q;
         end
     endgenerate
 

@@ -131,7 +131,6 @@ module eth_rx (
     // TRANSMIT DOMAIN COPY
     wire [31:0] good_sync;
     wire [31:0] bad_sync;
-    integer i;
 
     sync2 #(.WIDTH(32)) u_good (.clk(clk_tx), .rst_n(tx_up_n), .d(good_gray), .q(good_sync));
     sync2 #(.WIDTH(32)) u_bad (.clk(clk_tx), .rst_n(tx_up_n), .d(bad_gray), .q(bad_sync));
@@ -144,11 +143,12 @@ module eth_rx (
     reg [3:0]  bad_byte;
     reg [31:0] good_bin;
     reg [31:0] bad_bin;
-    reg        good_above;
-    reg        bad_above;
-    integer    j;
 
-    always @(posedge clk_tx) begin
+    // Each process has its own loop indices, because indices shared with the combinational
+    // block below give Yosys flip-flops driven against constants.
+    always @(posedge clk_tx) begin : decode_bytes
+        integer i;
+        integer j;
         for (i = 0; i < 4; i = i + 1) begin
             for (j = 7; j >= 0; j = j - 1) begin
                 good_local[8*i+j] <= ^(good_sync[8*i+7 -: 8] >> j);
@@ -159,7 +159,11 @@ module eth_rx (
         end
     end
 
-    always @(*) begin
+    always @(*) begin : decode_words
+        integer i;
+        integer j;
+        reg     good_above;
+        reg     bad_above;
         for (i = 0; i < 4; i = i + 1) begin
             good_above = 1'b0;
             bad_above  = 1'b0;

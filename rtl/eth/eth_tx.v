@@ -58,7 +58,18 @@ module eth_tx (
 
     wire [9:0]   part_first = (part == 2'd0) ? 10'd0 : (part == 2'd1) ? 10'd280 : 10'd560;
 
-    assign head_ready = (state == S_IDLE);
+    // The crossing state is registered first, so the route from the FIFO reset synchronizers
+    // ends in a flop. A grid is taken only once the copy is up, to keep head and tones in step.
+    reg          up;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            up <= 1'b0;
+        else
+            up <= eth_up;
+    end
+
+    assign head_ready = (state == S_IDLE) && up;
     assign busy       = (state != S_IDLE);
 
     always @(posedge clk or negedge rst_n) begin
@@ -74,12 +85,12 @@ module eth_tx (
             ev_grid <= 1'b0;
             ev_drop <= 1'b0;
             ev_cut  <= 1'b0;
-            if (state != S_IDLE && !eth_up)
+            if (state != S_IDLE && !up)
                 lost <= 1'b1;
 
             case (state)
                 S_IDLE:
-                    if (head_valid) begin
+                    if (head_valid && up) begin
                         part       <= 2'd0;
                         lost       <= 1'b0;
                         drain_left <= TONES;
@@ -87,7 +98,7 @@ module eth_tx (
                     end
 
                 S_WAIT:
-                    if (lost || !eth_up) begin
+                    if (lost || !up) begin
                         ev_cut <= 1'b1;
                         state  <= S_IDLE;
                     end else if (gap == 4'd0) begin
@@ -112,7 +123,7 @@ module eth_tx (
 
                 // Output disabled: the grid is read and thrown away.
                 S_DRAIN:
-                    if (lost || !eth_up) begin
+                    if (lost || !up) begin
                         ev_cut <= 1'b1;
                         state  <= S_IDLE;
                     end else if (tone_valid) begin
@@ -143,7 +154,7 @@ module eth_tx (
     reg  [15:0] f_udp_len;
     reg  [9:0]  f_first;
     reg  [9:0]  f_tones;
-    wire        frame_start = (state == S_WAIT) && !lost && eth_up && gap == 4'd0;
+    wire        frame_start = (state == S_WAIT) && !lost && up && gap == 4'd0;
 
     always @(posedge clk)
         if (frame_start) begin
@@ -234,8 +245,8 @@ module eth_tx (
     reg         fetch_ok;
     wire        fetch      = fetch_ok & tone_valid;
     wire        use_word   = running && phase == F_TONE && tone_byte == 2'd0 && held != 2'd0 && !cut;
-    wire        grid_start = (state == S_IDLE) && head_valid && enable;
-    wire        grid_end   = ((state == S_WAIT) && (lost || !eth_up)) ||
+    wire        grid_start = (state == S_IDLE) && head_valid && up && enable;
+    wire        grid_end   = ((state == S_WAIT) && (lost || !up)) ||
                              ((state == S_NEXT) && (lost || cut || part == 2'd2));
     wire [1:0]  held_next  = grid_start ? 2'd0 : held + {1'b0, fetch} - {1'b0, use_word};
     reg         fetched_last;   // one tone of the grid is still to fetch
@@ -277,7 +288,7 @@ module eth_tx (
             // Starts a cycle after the grid does. The grid's end needs no
             // early stop, because by then every tone was fetched or the
             // crossing was reset.
-            fetch_ok <= fetching && eth_up && !lost && !fetched_all_next && held_next != 2'd2;
+            fetch_ok <= fetching && up && !lost && !fetched_all_next && held_next != 2'd2;
             if (grid_start) begin
                 buffer_write <= 1'b0;
                 buffer_read  <= 1'b0;

@@ -74,6 +74,7 @@ module link_rx (
     wire [6:0]   next_seq;
     wire         f_pos_bit;
     wire         f_first;
+    wire         f_unlock;
     wire [127:0] f_data;
     wire [7:0]   f_stamp;
     wire [7:0]   cycle;
@@ -87,7 +88,8 @@ module link_rx (
     lnk_frame u_frame (
         .clk(clk_link), .rst_n(rst_link_n), .rx_beat(rx_beat),
         .f_valid(f_valid), .f_good(f_good), .f_seq(f_seq), .f_pos_bit(f_pos_bit),
-        .f_first(f_first), .f_data(f_data), .f_stamp(f_stamp), .cycle(cycle), .next_seq(next_seq),
+        .f_first(f_first), .f_unlock(f_unlock), .f_data(f_data), .f_stamp(f_stamp), .cycle(cycle),
+        .next_seq(next_seq),
         .locked(locked), .slip(slip), .phase(phase),
         .lock_event(lock_event), .unlock_event(unlock_event), .bad_event(bad_event));
 
@@ -121,7 +123,8 @@ module link_rx (
     lnk_window u_window (
         .clk(clk_link), .rst_n(rst_link_n),
         .f_valid(f_valid), .f_good(f_good), .f_seq(f_seq), .f_pos_bit(f_pos_bit),
-        .f_first(f_first), .next_seq(next_seq), .f_data(f_data), .f_stamp(f_stamp), .locked(locked),
+        .f_first(f_first), .next_seq(next_seq), .f_data(f_data), .f_stamp(f_stamp),
+        .f_unlock(f_unlock), .locked(locked), .lock_gain(lock_event),
         .arm_req(arm_req_link), .arm_start_fpos(arm_start_fpos), .arm_sfn_period(arm_sfn_period),
         .arm_sfn_offset(arm_sfn_offset), .arm_win_len(arm_win_len), .arm_occasion(arm_occasion),
         .arm_state(arm_state),

@@ -12,6 +12,7 @@ module lnk_frame #(
     output reg [6:0]   f_seq,        // expected count, good or not
     output reg         f_pos_bit,
     output reg         f_first,      // first frame after lock was gained
+    output reg         f_unlock,     // frame on which lock is lost
     output reg [127:0] f_data,       // lanes 0..7, lane 0 in the top word
     output reg [7:0]   f_stamp,      // cycle count when the fourth beat arrived
     output reg [7:0]   cycle,
@@ -29,9 +30,11 @@ module lnk_frame #(
     reg [19:0] hist [0:8];
     reg [7:0]  stamp_hist;
     reg [7:0]  stamp_cand;
-    integer l;
 
-    always @(posedge clk) begin
+    // Every process that loops has its own index, because a variable shared between processes
+    // gives Yosys flip-flops with conflicting and constant drivers.
+    always @(posedge clk) begin : shift_lanes
+        integer l;
         for (l = 0; l < 9; l = l + 1)
             hist[l] <= {hist[l][15:0], rx_beat[4*l +: 4]};
         stamp_hist <= cycle;
@@ -51,29 +54,44 @@ module lnk_frame #(
     // beat is compared on the cycle the header completes.
     reg [3:0]  pre_crc  [0:3];
     reg [3:0]  pre_sync;
-    reg [3:0]  pre_seq_eq;
     reg [3:0]  cand_ok;
     reg        good_sel;       // header good and count as expected, locked slip
     reg [6:0]  exp_seq;
     reg [6:0]  cand_seq [0:3];
     reg [3:0]  cand_pos;
     reg [15:0] word [0:7];
-    integer s;
 
-    always @(posedge clk) begin
+    // The CRC is linear, so the part of the eight older bits is taken a
+    // cycle before the newest beat arrives.
+    reg [3:0]  crc_high [0:3];
+
+    always @(posedge clk) begin : check_candidates
+        integer s;
+        integer l;
         for (s = 0; s < 4; s = s + 1) begin
-            pre_crc[s]    <= crc4(hist[8][s + 11 -: 12]);
+            crc_high[s]   <= crc4({hist[8][s + 7 -: 8], 4'd0});
+            pre_crc[s]    <= crc_high[s] ^ crc4({8'd0, hist[8][s + 3 -: 4]});
             pre_sync[s]   <= (hist[8][s + 11 -: 3] == 3'b110);
-            pre_seq_eq[s] <= (hist[8][s + 8 -: 7] == exp_seq);
 
             cand_ok[s]   <= pre_sync[s] && (pre_crc[s] == hist[8][s + 3 -: 4]);
-            if (s[1:0] == slip)
-                good_sel <= pre_sync[s] && (pre_crc[s] == hist[8][s + 3 -: 4]) && pre_seq_eq[s];
             cand_seq[s]  <= hist[8][s + 12 -: 7];
             cand_pos[s]  <= hist[8][s + 4];
         end
         for (l = 0; l < 8; l = l + 1)
             word[l] <= hist[l][{3'd0, slip} +: 16];
+    end
+
+    // The locked slip's CRC and flags are picked a cycle ahead, so only
+    // the check nibble of the newest beat is chosen and compared on the
+    // judging cycle. slip settles three cycles before the first frame.
+    reg [3:0] sel_crc;
+    reg       sel_flags;
+
+    always @(posedge clk) begin
+        sel_crc   <= crc_high[slip] ^ crc4({8'd0, hist[8][{3'd0, slip} + 5'd3 -: 4]});
+        sel_flags <= (hist[8][{3'd0, slip} + 5'd11 -: 3] == 3'b110) &&
+                     (hist[8][{3'd0, slip} + 5'd8 -: 7] == exp_seq);
+        good_sel  <= sel_flags && (sel_crc == hist[8][{3'd0, slip} + 5'd3 -: 4]);
     end
 
     // HUNT TRACKERS
@@ -84,13 +102,22 @@ module lnk_frame #(
     reg  [6:0] trk_exp   [0:3][0:3];
     reg  [2:0] new_count [0:3];
     reg  [3:0] hit;
-    integer    p;
+    reg  [3:0] seq_match;      // cand_seq equals the expected count leaving the ring
 
-    always @(*) begin
+    // The ring moves every cycle, so the count is compared a cycle early
+    // against the entry that leaves next.
+    always @(posedge clk) begin : match_trackers
+        integer s;
+        for (s = 0; s < 4; s = s + 1)
+            seq_match[s] <= (hist[8][s + 12 -: 7] == trk_exp[s][2]);
+    end
+
+    always @(*) begin : track_counts
+        integer s;
         for (s = 0; s < 4; s = s + 1) begin
             if (!cand_ok[s])
                 new_count[s] = 3'd0;
-            else if (trk_count[s][3] != 3'd0 && cand_seq[s] == trk_exp[s][3])
+            else if (trk_count[s][3] != 3'd0 && seq_match[s])
                 new_count[s] = (trk_count[s][3] == LOCK_GOOD[2:0]) ? trk_count[s][3] : trk_count[s][3] + 3'd1;
             else
                 new_count[s] = 3'd1;
@@ -98,7 +125,9 @@ module lnk_frame #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : shift_trackers
+        integer s;
+        integer p;
         if (!rst_n) begin
             beat <= 2'd0;
             for (s = 0; s < 4; s = s + 1)
@@ -133,14 +162,16 @@ module lnk_frame #(
     reg        last_bad;       // bad_run is one short of LOSS_BAD
     reg  [1:0] first_hit;
 
-    always @(*) begin
+    always @(*) begin : pick_hit
+        integer s;
         first_hit = 2'd0;
         for (s = 3; s >= 0; s = s - 1)
             if (hit_q[s])
                 first_hit = s[1:0];
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : hold_hits
+        integer s;
         hit_phase <= beat;
         for (s = 0; s < 4; s = s + 1)
             hit_seq[s] <= cand_seq[s] + 7'd1;
@@ -221,13 +252,15 @@ module lnk_frame #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            f_valid <= 1'b0;
-            f_good  <= 1'b0;
-            f_first <= 1'b0;
+            f_valid  <= 1'b0;
+            f_good   <= 1'b0;
+            f_first  <= 1'b0;
+            f_unlock <= 1'b0;
         end else begin
-            f_valid <= frame_now;
-            f_good  <= frame_now & good_now;
-            f_first <= frame_now & just_locked;
+            f_valid  <= frame_now;
+            f_good   <= frame_now & good_now;
+            f_first  <= frame_now & just_locked;
+            f_unlock <= locked & frame_now & ~good_now & last_bad;
         end
     end
 

@@ -86,6 +86,7 @@ module lnk_regs (
     reg  [31:0] cnt_zf;
     reg  [23:0] relock_cycles;   // from reset or loss of lock to lock
     reg  [23:0] hunt_cycles;
+    reg         hunt_full;       // hunt_cycles has saturated
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -100,6 +101,7 @@ module lnk_regs (
             cnt_zf        <= 32'd0;
             relock_cycles <= 24'd0;
             hunt_cycles   <= 24'd0;
+            hunt_full     <= 1'b0;
         end else if (clear) begin
             cnt_locks     <= 32'd0;
             cnt_unlocks   <= 32'd0;
@@ -121,10 +123,13 @@ module lnk_regs (
             cnt_ovf     <= cnt_ovf     + {31'd0, ovf_event};
             cnt_zf      <= cnt_zf      + {26'd0, zf_frames};
 
-            if (locked)
+            if (locked) begin
                 hunt_cycles <= 24'd0;
-            else if (hunt_cycles != 24'hFFFFFF)
+                hunt_full   <= 1'b0;
+            end else if (!hunt_full) begin
                 hunt_cycles <= hunt_cycles + 24'd1;
+                hunt_full   <= (hunt_cycles == 24'hFFFFFE);
+            end
             if (lock_event)
                 relock_cycles <= hunt_cycles;
         end

@@ -15,7 +15,9 @@ module lnk_window #(
     input      [6:0]   next_seq,
     input      [127:0] f_data,
     input      [7:0]   f_stamp,
+    input              f_unlock,
     input              locked,
+    input              lock_gain,     // first cycle of a lock
 
     // arm, synchronized request and fields held stable by the memory side
     input              arm_req,
@@ -54,6 +56,27 @@ module lnk_window #(
     localparam [18:0] FPOS_LAST  = 19'd307199;
     localparam [13:0] GROUP_LAST = 14'd9599;
     localparam [5:0]  SPECIAL    = 6'h3F;
+
+    // LOCK STATE
+    // The lock state reaches this module through a local register, so its route from the frame
+    // path ends in a flop. The copy lags locked on two cycles only, the frame that loses lock and
+    // the first cycle of a new lock, and f_unlock and lock_gain correct those.
+    reg  locked_q;
+    wire lock_ok = (locked_q & ~f_unlock) | lock_gain;
+
+    // The crossing state is registered too. Its fall comes from an asynchronous reset, so the
+    // one cycle it is seen late adds no case that the unregistered signal could not give.
+    reg  crossing_up;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            locked_q    <= 1'b0;
+            crossing_up <= 1'b0;
+        end else begin
+            locked_q    <= locked;
+            crossing_up <= fifo_up;
+        end
+    end
 
     // POSITION COUNTER
     reg [30:0] pw;
@@ -106,7 +129,7 @@ module lnk_window #(
             pos_err_event <= 1'b0;
             pw_check      <= 1'b0;
 
-            if (!locked) begin
+            if (!lock_ok) begin
                 pos_valid <= 1'b0;
                 pw_ok     <= 1'b0;
             end else if (f_valid) begin
@@ -150,6 +173,7 @@ module lnk_window #(
     reg [4:0]  s_mask;
     reg [4:0]  s_offset;
     reg [16:0] s_len;
+    reg        s_single;     // window of one frame
     reg        s_valid;
     reg        occ_match;
 
@@ -166,8 +190,18 @@ module lnk_window #(
     reg [1:0] done_hold;
     wire      occasion = f_valid && occ_match;
     reg       abort_pend;
-    wire      open_now = occasion && (arm_state == ARM_SEEN) && arm_req && !win_open && !abort_pend &&
-                         fifo_up;
+    reg       arm_ready;
+    wire      open_now = occasion && arm_ready && arm_req;
+
+    // The arm condition is registered, so at the frame it is a cycle old. A window or its abort
+    // ends long before the next occasion, a radio frame later. The request is checked again on
+    // the frame, because the arm state leaves ARM_SEEN on the cycle it falls.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            arm_ready <= 1'b0;
+        else
+            arm_ready <= (arm_state == ARM_SEEN) && arm_req && !win_open && !abort_pend && crossing_up;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -178,7 +212,7 @@ module lnk_window #(
             case (arm_state)
                 // an arm is taken only while the capture crossing is up on both sides
                 ARM_IDLE:
-                    if (arm_req && fifo_up) begin
+                    if (arm_req && crossing_up) begin
                         arm_state <= ARM_SEEN;
                         s_valid   <= 1'b1;
                     end
@@ -208,6 +242,7 @@ module lnk_window #(
             s_mask       <= arm_sfn_period - 5'd1;
             s_offset     <= {1'b0, arm_sfn_offset} & (arm_sfn_period - 5'd1);
             s_len        <= arm_win_len;
+            s_single     <= (arm_win_len <= 17'd1);
         end
         if (open_now)
             win_occasion <= arm_occasion;
@@ -228,6 +263,8 @@ module lnk_window #(
     reg         gap_behind;            // a relock on a frame already written, after a slip that adds a bit
     reg  [16:0] remain_gap;
     reg  [16:0] remain_step;
+    reg         gap_last;              // remain_gap is zero
+    reg         step_last;             // remain_step is zero
 
     always @(posedge clk) begin
         gap         <= next_seq - last_seq - 7'd1;
@@ -235,14 +272,17 @@ module lnk_window #(
         gap_behind  <= gap[6];
         remain_gap  <= remain - {10'd0, gap} - 17'd1;
         remain_step <= remain - 17'd1;
+        gap_last    <= (remain == {10'd0, gap} + 17'd1);
+        step_last   <= (remain == 17'd1);
     end
 
     // Frames behind the last written one are dropped after a relock, so no position is written twice.
     wire        frame_wr   = win_open && !abort_pend && f_valid && !(lost && (!gap_fits || gap_behind));
     wire [16:0] remain_now = lost ? remain_gap : remain_step;
+    wire        last_now   = lost ? gap_last : step_last;
     wire [5:0]  gap_field  = lost ? gap[5:0] : 6'd0;
     wire        sow_now    = open_now;
-    wire        eow_now    = open_now ? (s_len <= 17'd1) : (remain_now == 17'd0);
+    wire        eow_now    = open_now ? s_single : last_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,7 +308,7 @@ module lnk_window #(
 
             // open
             if (open_now) begin
-                win_open <= !(s_len <= 17'd1);
+                win_open <= !s_single;
                 remain   <= s_len - 17'd1;
                 last_seq <= f_seq;
                 lost     <= 1'b0;
@@ -283,7 +323,7 @@ module lnk_window #(
                 wr_valid <= 1'b1;
                 if (lost)
                     zf_frames <= gap[5:0];
-                if (remain_now == 17'd0)
+                if (last_now)
                     win_open <= 1'b0;
             end
 
@@ -291,11 +331,11 @@ module lnk_window #(
             if (win_open && !abort_pend) begin
                 if (lost && f_valid && !gap_fits && !gap_behind)
                     abort_pend <= 1'b1;
-                if (!locked && !lost) begin
+                if (!lock_ok && !lost) begin
                     lost        <= 1'b1;
                     loss_frames <= 6'd0;
                     loss_beat   <= 2'd0;
-                end else if (lost && !locked) begin
+                end else if (lost && !lock_ok) begin
                     loss_beat <= loss_beat + 2'd1;
                     if (loss_beat == 2'd3)
                         loss_frames <= loss_frames + 6'd1;
@@ -320,7 +360,7 @@ module lnk_window #(
 
             // A crossing reset closes the window with no abort entry, because the memory side
             // sees the same reset. An abort owed across it would fail the next window.
-            if (!fifo_up) begin
+            if (!crossing_up) begin
                 win_open   <= 1'b0;
                 abort_pend <= 1'b0;
                 lost       <= 1'b0;

@@ -1,6 +1,9 @@
 // Randomized check of the common crossing cells with resets in mid-traffic.
 `timescale 1ns/1ps
-module tb_cdc;
+module tb_cdc #(
+    parameter WIDTH      = 16,     // FIFO under test, 16 or more
+    parameter ADDR_WIDTH = 4
+);
 
     reg wr_clk = 1'b0;
     reg rd_clk = 1'b0;
@@ -11,20 +14,24 @@ module tb_cdc;
     always #5.31 rd_clk = ~rd_clk;
 
     // FIFO UNDER TEST
-    reg         wr_valid;
-    wire        wr_ready;
-    reg  [15:0] wr_data;
-    wire        rd_valid;
-    reg         rd_ready;
-    wire [15:0] rd_data;
-    wire [4:0]  wr_count;
-    wire [4:0]  rd_count;
-    wire        wr_up;
-    wire        rd_up;
+    // A wide word carries copies of the 16-bit count, so every bit of the RAM is checked.
+    localparam COPIES = (WIDTH + 15) / 16;
 
-    async_fifo #(.WIDTH(16), .ADDR_WIDTH(4)) dut (
+    reg                   wr_valid;
+    wire                  wr_ready;
+    reg  [15:0]           wr_data;
+    wire [16*COPIES-1:0]  wr_word = {COPIES{wr_data}};
+    wire                  rd_valid;
+    reg                   rd_ready;
+    wire [WIDTH-1:0]      rd_data;
+    wire [ADDR_WIDTH:0]   wr_count;
+    wire [ADDR_WIDTH:0]   rd_count;
+    wire                  wr_up;
+    wire                  rd_up;
+
+    async_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
         .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_valid(wr_valid), .wr_ready(wr_ready),
-        .wr_data(wr_data), .wr_count(wr_count), .wr_up(wr_up),
+        .wr_data(wr_word[WIDTH-1:0]), .wr_count(wr_count), .wr_up(wr_up),
         .rd_clk(rd_clk), .rd_rst_n(rd_rst_n), .rd_valid(rd_valid), .rd_ready(rd_ready),
         .rd_data(rd_data), .rd_count(rd_count), .rd_up(rd_up));
 
@@ -60,6 +67,7 @@ module tb_cdc;
     integer ps_seen = 0;
     integer hs_seen = 0;
     integer ps_gap = 0;
+    integer bit_index;
 
     always @(posedge wr_clk) begin
         if (!wr_up || !wr_rst_n) begin
@@ -67,7 +75,7 @@ module tb_cdc;
         end else begin
             if (wr_valid && wr_ready) begin
                 wr_data <= wr_data + 1'b1;
-                if (wr_count > 5'd16) begin
+                if (wr_count > (1 << ADDR_WIDTH)) begin
                     $display("FAIL wr_count %0d", wr_count);
                     errors = errors + 1;
                 end
@@ -85,12 +93,17 @@ module tb_cdc;
                 errors = errors + 1;
             end
         end else if (rd_valid && rd_ready) begin
-            if (!expect_any && rd_data != expect_word) begin
-                $display("FAIL fifo word %h expected %h", rd_data, expect_word);
+            if (!expect_any && rd_data[15:0] != expect_word) begin
+                $display("FAIL fifo word %h expected %h", rd_data[15:0], expect_word);
                 errors = errors + 1;
             end
+            for (bit_index = 16; bit_index < WIDTH; bit_index = bit_index + 1)
+                if (rd_data[bit_index] !== rd_data[bit_index % 16]) begin
+                    $display("FAIL fifo bit %0d of word %h", bit_index, rd_data[15:0]);
+                    errors = errors + 1;
+                end
             expect_any  <= 1'b0;
-            expect_word <= rd_data + 1'b1;
+            expect_word <= rd_data[15:0] + 1'b1;
             words = words + 1;
         end
     end

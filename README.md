@@ -91,9 +91,10 @@ Figures below name the commit and the run record they come from.
 * Seed 1 misses the memory clock (119.49 MHz) and the Ethernet TX clock (123.29 MHz) on routing
   across the bridge and Ethernet logic (`runs/pnr/run5.md`). Hold is not reported by nextpnr-ecp5
   and is not checked.
-* Out of context the bridge, the link and the Ethernet transmit clock reach about 153 to 161 MHz
-  against the one-third margin of 163.8 and 166 MHz, though well above their clocks; each is limited
-  by an inferred block RAM output without its register. The ICI uses 5,073 LUTs against 4,500, the combine
+* Out of context the bridge's memory clock reaches 153.12 MHz against the one-third margin of
+  163.8 MHz, though well above its clock. The link and the Ethernet output now meet the margin on
+  three seeds, with their FIFOs on the EBR output register (`runs/ooc/summary.md`); the bridge
+  has not been run again since that change. The ICI uses 5,073 LUTs against 4,500, the combine
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
 * The correction misses 35 dB below about -45 dBFS input (-28.9 dB at -60 dBFS, format 0).
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a

@@ -34,3 +34,18 @@ The held request and read words cross without synchronizers. Their largest route
 1.66 ns (`clk_host` to `clk_core`), well below the shortest period involved.
 
 Not checked here: the USB pin timing, which needs the top level and its I/O registers.
+
+## Rerun with the FIFO change
+
+The host bridge uses only `sync2` and `reset_sync` of the common cells, so the change to
+`async_fifo` leaves it as it was. It was placed and routed again on three seeds at the commit of
+this change (`OOC_DIR=build/ooc_sN SEED=N bash flow/ooc.sh host_top`), with 994 TRELLIS_COMB and
+every clock passing.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `clk_host` | 80 MHz | 110.55 MHz | 100.54 MHz | 103.51 MHz |
+| `clk_link` (target side) | 163.8 MHz | 368.73 MHz | 306.37 MHz | 327.23 MHz |
+| `clk_mem` (target side) | 163.8 MHz | 274.27 MHz | 308.26 MHz | 307.03 MHz |
+| `clk_core` (targets 3 and 5) | 65.5 MHz | 272.55 MHz | 271.81 MHz | 264.55 MHz |
+| `clk_eth` (target side) | 166 MHz | 256.87 MHz | 304.04 MHz | 258.87 MHz |

@@ -1,17 +1,81 @@
 # Link receiver, out of context
 
 Synthesis and place and route of `link_rx` alone (frame path, window writer, registers, both
-capture FIFOs and the crossings), both clocks at 163.8 MHz.
+capture FIFOs and the crossings), both clocks at 163.8 MHz through the pre-pack script of
+`flow/ooc.sh`.
 
 ```
-TMPDIR=/tmp yosys -p "read_verilog rtl/link/link_rx.v rtl/link/lnk_frame.v rtl/link/lnk_window.v \
-    rtl/link/lnk_regs.v rtl/common/async_fifo.v rtl/common/sync2.v rtl/common/reset_sync.v \
-    rtl/common/handshake.v; synth_ecp5 -nowidelut -top link_rx -json build/link/link_rx.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/link/link_rx.json \
-    --out-of-context --placer static --freq 163.8
+OOC_DIR=build/ooc_s1 SEED=1 bash flow/ooc.sh link_rx
 ```
 
-## Result
+## FIFO output register and lock state
+
+At commit 7081ae0 the unit reached 161.06 MHz on `clk_link` and 153.85 MHz on `clk_mem` (seed 1,
+`runs/ooc/summary.md`). The `clk_mem` limit was the capture FIFO's block RAM read straight into
+the fabric skid register, 5.05 ns of DP16KD clock to output, because Yosys maps no EBR output
+register. `fifo_ram` now places PDPW16KD (512 deep) or DP16KD (1,024 deep and more) with
+`REGMODE` `OUTREG` for synthesis, and `async_fifo` steps the read latch and the output register
+with their own enables (`CER` and `OCER`), both from registers. The read side keeps its
+valid/ready behaviour and takes one more `clk_mem` cycle. The write side, and so the pin-to-FIFO
+latency, is unchanged.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_fifo_b.rd_gray_TRELLIS_FF_Q_1.Q
+Info:      setup  0.30  5.20 Source u_fifo_b.u_ram.g_pdp.g_tile[0].u_ebr.CEB
+Info: 1.59 ns logic, 3.61 ns routing
+```
+
+After the FIFO change the worst `clk_mem` path is the empty compare into the EBR clock enable
+(run 5, seed 1, above).
+On `clk_link` each fix exposed the next path of five to seven LUTs with about 4.5 ns of routing.
+Each run below is seed 1 unless stated. The unit testbench was run after most steps and on the
+committed design, and it passed each time with 4 link cycles from E1 to E5 on every frame.
+
+| Run | `clk_link` | `clk_mem` | Worst `clk_link` path | Fix |
+|---|---|---|---|---|
+| 7081ae0 | 161.06 MHz | 153.85 MHz | lock state into the window writer (1.50 ns logic, 4.71 ns routing) | FIFO on EBR `OUTREG`, `locked` registered in `lnk_window` |
+| 1 | 162.50 MHz | 228.99 MHz | hunt tracker count compare into `hit_any` | count compare taken a cycle early from the ring entry that leaves next |
+| 2 | 153.54 MHz | 178.51 MHz | capture crossing reset synchronizer (`fifo_up`) through `open_now` into the window writer | `fifo_up` registered in `lnk_window` |
+| 3 | 158.83 MHz, seed 2 153.82 MHz | 190.48 MHz | seed 1 the header CRC-4 (ABC shared the `cand_seq` adder), seed 2 the arm state through `open_now` into `eow` | CRC of the eight older bits taken a cycle early, arm condition registered |
+| 4 | 154.63 MHz, seeds 2 and 3 159.74 and 166.67 MHz | 190.48 MHz | seed 1 the remaining count compare into `eow`, seed 2 the locked slip's header judge | last-frame flags registered with the counts, locked slip's CRC and flags picked a cycle ahead |
+| 5 | 168.66 MHz, seeds 2 and 3 184.98 and 190.29 MHz | 192.16 MHz | hunt time counter enable in `lnk_regs` | request checked again on the occasion frame (a protocol fix, see below) |
+| 6 | 171.50 MHz, seed 2 158.96 MHz | 201.33 MHz | seed 2 the hunt time counter's saturation compare into its 24 enables | saturation kept in a flag beside the counter |
+| 7 | 171.61 MHz | 190.95 MHz | locked state into the selected slip's flags | none |
+
+The locked state is copied into `lnk_window` one cycle late, so the frame that loses lock carries
+`f_unlock` and the first locked cycle `lock_event`, which correct the copy on the two cycles it
+differs. The crossing state is registered without correction, because its fall comes from an
+asynchronous reset and a cycle of delay gives no case that the reset could not give. The arm
+condition is registered too. In runs 4 and 5 it replaced the request on the frame, which would let
+a window open on the cycle the request fell while the arm state went back to idle without
+`arm_ack`. From run 6 the synchronized request is checked again on the occasion frame. That case
+was found by reading, not by a test, and no testbench drives it.
+
+Run 7 is the design as committed:
+
+| Seed | `clk_link` | `clk_mem` | Result |
+|---|---|---|---|
+| 1 | 171.61 MHz | 190.95 MHz | pass |
+| 2 | 177.94 MHz | 184.20 MHz | pass |
+| 3 | 173.85 MHz | 190.84 MHz | pass |
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_frame.locked_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_C_Z_TRELLIS_FF_CE.Q
+Info:      setup  0.00  5.83 Source u_frame.sel_flags_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 4.12 ns routing
+```
+
+Use on seed 1: 2,816 TRELLIS_COMB, 2,388 TRELLIS_FF, 4 DP16KD (the four PDPW16KD of the two
+FIFOs), no multiplier, against the requirements' 3,600 LUTs and 4 EBR. The worst crossing paths
+are 1.88 ns (`clk_link` to `clk_mem`) and 1.74 ns the other way, reported but not constrained.
+
+Figures in this section are at the commit of this change.
+
+## Earlier history
+
+The tables below are from the first closure of the unit, before the runs above.
+
+### Result of the first closure
 
 | Figure | Value | Budget |
 |---|---|---|
@@ -44,7 +108,7 @@ RAM clock enable. The margin on `clk_link` is 4.5% on the committed seed.
 The worst crossing paths are 1.66 ns (`locked` into its synchronizer) and 1.35 ns (a read
 pointer bit into the write-side synchronizer). nextpnr reports them but they carry no constraint.
 
-## Closing timing
+### Closing timing
 
 The first run reached 93.7 MHz. Each run moved the worst path to the next stage, and every fix
 kept the pin-to-FIFO latency at 4 link cycles (E1 to E5), checked by the unit testbench after

@@ -1,10 +1,13 @@
 # Every unit out of context
 
-`make ooc` (`flow/ooc.sh`) at commit 7081ae0: each unit synthesized alone with
+`make ooc` (`flow/ooc.sh`) at commit 7081ae0, with `link_rx`, `eth_top` and `host_top` rerun at
+the commit of this change: each unit synthesized alone with
 `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --out-of-context`, seed 1,
 `--placer static` (the bin buffer with `--placer heap`, on which static did not converge), every
 clock at about a third above its own frequency through a pre-pack script. The unit records beside
-this file give each unit's critical path and its history.
+this file give each unit's critical path and its history. `bash flow/ooc.sh UNIT ...` runs only
+the named units, and `SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of
+runs side by side.
 
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
@@ -13,25 +16,30 @@ this file give each unit's critical path and its history.
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
 | combine | clk 85.83 (PASS at 65.50) | 2046 | 26 | 12 |
 | core_regs | clk 126.55 (PASS at 65.50) | 658 | 2 | 0 |
-| eth_top | clk_eth_rx 209.21 (PASS at 166.00); clk_core 199.56 (PASS at 65.50); clk_eth 153.16 (FAIL at 166.00) | 2269 | 2 | 0 |
+| eth_top | clk_eth_rx 217.72 (PASS at 166.00); clk_core 185.08 (PASS at 65.50); clk_eth 180.34 (PASS at 166.00) | 2275 | 2 | 0 |
 | fft_lane | clk 107.64 (PASS at 65.50) | 4906 | 18 | 20 |
 | host_top | clk_mem 274.27 (PASS at 163.80); clk_link 368.73 (PASS at 163.80); clk_host 110.55 (PASS at 80.00); clk_eth 256.87 (PASS at 166.00); clk_core 272.55 (PASS at 65.50) | 994 | 0 | 0 |
 | ici | clk 129.94 (PASS at 65.50) | 5073 | 7 | 16 |
-| link_rx | clk_link 161.06 (FAIL at 163.80); clk_mem 153.85 (FAIL at 163.80) | 2751 | 4 | 0 |
+| link_rx | clk_link 171.61 (PASS at 163.80); clk_mem 190.95 (PASS at 163.80) | 2816 | 4 | 0 |
 | trace | clk 131.03 (PASS at 65.50) | 1135 | 16 | 0 |
 | window_seq | clk 81.53 (PASS at 65.50) | 388 | 0 | 0 |
 
-Three units are short of the one-third margin, though each is well above the clock it runs at.
-All three are now limited by the same path: an asynchronous FIFO's block RAM output into the
-fabric skid register, 5.05 ns of clock to output with no logic behind it, because Yosys does not
-use the EBR's own output register.
+The rows for `link_rx`, `eth_top` and `host_top` were run again at the commit of this change
+(`OOC_DIR=build/ooc_sN SEED=N bash flow/ooc.sh link_rx eth_top host_top`, seeds 1, 2 and 3). The
+common FIFO now keeps its block RAM word in the EBR output register (`REGMODE` `OUTREG`) instead of
+reading it straight into fabric, and the link and the packetizer register their lock and crossing
+states. Both units now meet the margin on all three seeds (`runs/ooc/link.md`, `runs/ooc/eth.md`),
+and `host_top` is unchanged. The other rows are from commit 7081ae0.
 
-| Unit | Clock | Achieved | Margin target | Runs at | Worst path |
+| Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Margin target |
 |---|---|---|---|---|---|
-| bridge | clk_mem | 153.12 MHz | 163.8 MHz | 122.88 MHz | host load FIFO block RAM (`u_load`) |
-| link_rx | clk_mem | 153.85 MHz | 163.8 MHz | 122.88 MHz | capture FIFO B block RAM |
-| link_rx | clk_link | 161.06 MHz | 163.8 MHz | 122.88 MHz | lock state into the window writer, 1.50 ns logic, 4.71 ns routing |
-| eth_top | clk_eth | 153.16 MHz | 166 MHz | 125 MHz | tone FIFO block RAM |
+| link_rx | clk_link | 171.61 MHz | 177.94 MHz | 173.85 MHz | 163.8 MHz |
+| link_rx | clk_mem | 190.95 MHz | 184.20 MHz | 190.84 MHz | 163.8 MHz |
+| eth_top | clk_eth | 180.34 MHz | 169.38 MHz | 175.84 MHz | 166 MHz |
+| eth_top | clk_eth_rx | 217.72 MHz | 178.99 MHz | 181.59 MHz | 166 MHz |
+
+The bridge is still short on `clk_mem` (153.12 MHz against 163.8 at commit 7081ae0, host load FIFO
+block RAM `u_load`). It uses the same FIFO but was not run again here.
 
 Compared with the run at commit 1e58c40, the bridge's clk_mem rose from 147.34 to 153.12 MHz after
 the registered length compare and FIFO count pointer. The ICI uses 5,073 LUTs against the

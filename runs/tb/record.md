@@ -35,6 +35,10 @@ spread 4.076 ns against one link cycle of 8.138 ns
 The two values of the pin-to-aligner stage come from the bit slip found at each lock, so the
 latency stays inside one link cycle.
 
+The CI set was run again at the commit of the FIFO output register change (`async_fifo` reads one
+more cycle late on every FIFO, and the link window writer registers its lock and crossing states).
+All six scenarios passed, and `relock` gave the same stages and the same spread of 4.076 ns.
+
 The full format 0 occasion, rebuilt from the received packets, against the direct 24,576-point
 transform of the same samples:
 
