@@ -98,9 +98,10 @@ Figures below name the commit and the run record they come from.
   across the bridge and Ethernet logic (`runs/pnr/run5.md`). Hold is judged only by the min-delay
   analysis of nextpnr-ecp5 0.11.1, which takes no skew on the global clock network
   (`runs/pnr/hold.md`).
-* Out of context the bridge, the link and the Ethernet transmit clock reach about 153 to 161 MHz
-  against the one-third margin of 163.8 and 166 MHz, though well above their clocks; each is limited
-  by an inferred block RAM output without its register. The ICI uses 5,063 LUTs against 4,500, the combine
+* Out of context the bridge's memory clock reaches 153.12 MHz against the one-third margin of
+  163.8 MHz, though well above its clock. The link and the Ethernet output now meet the margin on
+  three seeds, with their FIFOs on the EBR output register (`runs/ooc/summary.md`); the bridge
+  has not been run again since that change. The ICI uses 5,063 LUTs against 4,500, the combine
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
   of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)

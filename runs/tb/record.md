@@ -32,6 +32,10 @@ thirteen scenarios, three at a time on a shared and loaded machine, took 8 min 4
 and 1 failed (`mem_reset_window`). The wall times of the added rows come from it, and the first six
 took 37 to 173 s in it. A scenario runs at about 60 to 110 us of simulated time per second.
 
+The CI set was run again at the commit of the FIFO output register change (`async_fifo` reads one
+more cycle late on every FIFO, and the link window writer registers its lock and crossing states).
+All six scenarios passed, and `relock` gave the same stages and the same spread of 4.076 ns.
+
 The full format 0 occasion, rebuilt from the received packets, against the direct 24,576-point
 transform of the same samples, after the FFT scaling and product rounding change (lane gain 1/256,
 products `>>> 12`, `E = e + SH - 12`):
