@@ -51,7 +51,9 @@ Clocks and resets
 Every reset is asserted asynchronously and released through a two-flop synchronizer in its own
 domain. The sources are the reset button for every domain, the lock of the PLL feeding the domain
 (no PLL feeds ``clk_eth_rx``), the clock-loss detector for ``rst_link_n``, and the host soft-reset
-register (``TOP_RESET``) for each domain alone except the host domain, which has none. A crossing
+register (``TOP_RESET``) for each domain alone except the host domain, which has none. A held bit
+of ``TOP_RESET`` (bits 4:0) keeps its domain in reset until it is written back to 0, and a pulse
+bit (bits 12:8, same order) keeps it there for 64 host cycles and then releases it. A crossing
 whose either side is in reset is reset as a whole, and both of its sides report not ready until
 both releases have been seen.
 
@@ -476,8 +478,12 @@ block read sends its status with the first word. A word that fails later is sent
 failure is counted in ``HOST_TIMEOUTS``, ``HOST_REFUSED`` or ``HOST_FAIL_ADDR``, so the host reads
 those after a long block read. The sample-file load port is ``0x2000_F000``.
 
-An access to a domain that is in reset, or enters reset during the access, completes with status 1
-within 256 host clock cycles, and later commands are served normally.
+An access to a target whose domain is in reset waits for it. Its request leaves in the first host
+cycle in which the target's crossing is up, and it is answered normally. The access ends with
+status 1 if the crossing is still down 200 host cycles after the access began, or if it goes down
+after the request has left. Either way the status byte leaves within 256 host cycles of the
+command's last byte, and later commands are served normally. An access meant for the first cycle
+after a reset is sent straight behind a ``TOP_RESET`` pulse write.
 
 Register map
 ------------

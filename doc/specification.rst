@@ -177,7 +177,7 @@ crossing as a whole. Neither side accepts or presents a transfer until both rele
 seen in its own clock. A handshake transfer or pulse in flight at a reset is lost. The words that
 ``host_xing`` holds cross without synchronizers, because they are stable for two destination cycles
 before they are sampled. Their routed delay must stay below the shorter period, and the largest
-seen out of context is 1.66 ns.
+seen out of context is 1.89 ns.
 
 Resets
 ------
@@ -185,13 +185,18 @@ Resets
 Each domain has an active-low reset, asserted asynchronously and released through a two-flop
 synchronizer in its own clock. The reset button reaches every domain. The lock of the PLL that
 feeds a domain is ANDed in (``clk_eth_rx`` has none), the clock-loss detector holds
-``rst_link_n``, and bits 4:0 of ``TOP_RESET`` hold the link, memory, core, Ethernet TX and
-Ethernet RX domains alone. The host domain has no soft reset. The link registers have their own
-reset (``rst_regs_n``) without the clock-loss hold, and the clock-loss detector has one without the
-memory soft reset. A memory reset therefore leaves the link running.
+``rst_link_n``, and ``TOP_RESET`` resets the link, memory, core, Ethernet TX and Ethernet RX
+domains alone. Its bits 4:0 hold a domain until they are written back to 0, and its bits 12:8
+hold it for 64 host cycles and then release it by themselves. The host domain has no soft reset.
+The link registers have their own reset (``rst_regs_n``) without the clock-loss hold, and the
+clock-loss detector has one without the memory soft reset. A memory reset therefore leaves the
+link running.
 
-The table gives what a reset of one domain alone does. "First access" is what the first transfer or
-register access after the release sees.
+The table gives what a reset of one domain alone does. The last column gives, for each port of the
+domain, the cycle in which its first transfer after the release is taken and what it sees. For a
+register port that cycle is the first host cycle in which the target's crossing is up
+(``HOST_CLOCKS`` bits 12:8). An access sent while the domain is in reset waits there and starts in
+that cycle (see "Host bridge").
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +213,10 @@ register access after the release sees.
      - link counters across a lost clock (a soft reset clears them). An arm that is still
        requested is taken again after the release
      - both capture FIFOs reset as a whole and ``cap_up`` stays low until both releases are seen.
-       The link registers answer three cycles after ``rb_req`` from the first cycle after release.
-       No window opens before lock and a good position word (at most 70 frames)
+       Lanes: the first ``clk_link`` edge takes frame beats but writes no capture entry, because
+       the FIFO write side is not ready. No window opens before lock and a good position word (at
+       most 70 frames). Registers (target 1): the first host cycle with the crossing up. The access
+       is answered normally, three link cycles after ``rb_req``
    * - memory (``TOP_RESET[1]``)
      - sequencer, both SDRAM controllers (re-initialized, 203 us), SDRAM contents, the radio
        timing copy (invalid until the next marker), a window in capture, replay or load
@@ -218,9 +225,12 @@ register access after the release sees.
        counted there. A frame of an open window that meets the reset FIFO counts in ``LNK_OVF``
      - link lock and position, everything in the core
      - capture, replay, load and descriptor crossings reset as a whole and ``arm_req`` falls. The
-       link ends an open window with an abort entry once the FIFO is back. Registers of target 2
-       are at their reset values (``SCHED_CTRL.enable`` cleared), so the schedule must be written
-       again
+       link ends an open window with an abort entry once the FIFO is back. Capture, replay and
+       descriptor ports are not ready in the first ``clk_mem`` cycle. Registers (target 2): the
+       first host cycle with the crossing up. The access is answered normally from the reset values
+       (``SCHED_CTRL.enable`` cleared), so the schedule must be written again. Load port
+       (``0x2000_F000``): a waiting word is taken one host cycle later, when the load FIFO's
+       registered ready rises
    * - core (``TOP_RESET[2]``)
      - sequencers, FFT lanes, bin buffers, combines, corrections, trace settings, targets 3 and 5
      - a window between descriptor and end of replay is a reset drop in the bridge
@@ -229,26 +239,33 @@ register access after the release sees.
      - table memories keep their words, but ``WL_COUNT`` returns to 0 and ``SH0``, ``SH1`` to 16,
        so the host must write them again. The trace store keeps its words, no longer indexed
      - replay FIFOs, descriptor, grid and register crossings reset. The descriptor and replay ports
-       are not ready during reset and in the first cycle after it. A register access in that cycle
-       is answered normally. The next window starts with its descriptor and ``sow``
+       are not ready during reset and in the first ``clk_core`` cycle after it. Registers (targets 3
+       and 5): the first host cycle with each crossing up. The access is answered normally. The next
+       window starts with its descriptor and ``sow``
    * - host (button or host PLL lock only)
      - USB port, parser, host registers (``TOP_RESET`` returns to 0, which releases any held
        domain), a command in progress (no response)
      - a running sample load is cut and counted as a reset drop
      - every other domain
      - all five register crossings and the load FIFO reset. A slave that already has ``rb_req``
-       finishes and its acknowledge is dropped. The host resynchronizes by reading ``HOST_ID``
+       finishes and its acknowledge is dropped. USB port: a byte waiting at the release is not
+       taken in the first ``clk_host`` cycle, because ``usb_oe_n`` must be low a cycle before
+       ``usb_rd_n``. The host resynchronizes by reading ``HOST_ID``
    * - Ethernet TX (``TOP_RESET[3]``)
      - MAC, packetizer, MDIO, target 4 registers (output disabled), the frame on the wire
      - the core side drops the rest of a grid that the reset cut
      - the core
-     - grid crossing and receive counters reset. Until ``ETH_CTRL.enable`` is set again every grid
-       is read and discarded, and the core does not stall
+     - grid crossing and receive counters reset. Grid port: the crossing is down and nothing is
+       sent in the first ``clk_eth_tx`` cycle. Registers (target 4): the first host cycle with the
+       crossing up. The access is answered normally from the reset values. Until
+       ``ETH_CTRL.enable`` is set again every grid is read and discarded, and the core does not
+       stall
    * - Ethernet RX (``TOP_RESET[4]``)
      - receive frame check
      - a frame under way at the release is counted bad
      - transmission
-     - receive counters restart from zero on both sides together
+     - receive counters restart from zero on both sides together. RGMII receive pins: a frame
+       under way in the first ``clk_eth_rx`` cycle is counted bad
 
 A window that a reset cuts does not reach the grid output as data. The next window starts clean on
 its ``sow``.
@@ -1551,16 +1568,42 @@ Each of targets 1 to 5 has one ``host_xing``. The host side holds the request wo
 request level. The target side sees it through two flops, issues ``rb_req``, keeps ``rb_rdata`` at
 ``rb_ack`` and raises an acknowledge level, which the host side takes before lowering the request.
 
-* A target whose crossing is in reset answers at once with status 1, and so does one that enters
-  reset during the access.
-* The time-out is 200 host cycles. The access then ends with status 1 while the crossing finishes
-  handshake, and a later access to that target waits for the crossing to be idle. A late
-  acknowledge is therefore not taken for a newer request.
-* The response to an access on a lost link clock is therefore bounded and is formed in the host
-  domain. The status byte leaves at most 225 host cycles after the last command byte (seen in the
-  unit testbench with ``usb_txe_n`` high on a sixth of the cycles), against the 256 of the
-  interface.
+* An access waits until its target's crossing is up and idle, and its request leaves in the first
+  host cycle in which both hold. An access sent while the domain is in reset therefore starts in
+  the first host cycle in which the crossing is up after the release, and is answered normally.
+* The time-out is 200 host cycles from the start of the access, waiting included. The access then
+  ends with status 1 and is counted in ``HOST_REFUSED`` if the crossing is down, otherwise in
+  ``HOST_TIMEOUTS``. A crossing that has sent the request finishes its handshake, and a later
+  access to that target waits for it to be idle, so a late acknowledge is not taken for a newer
+  request.
+* A crossing that goes down after the request has left ends the access at once with status 1
+  (``HOST_REFUSED``), because the request was lost with the crossing.
+* The response is therefore bounded and formed in the host domain, also on a lost link clock. The
+  status byte leaves at most 219 host cycles after the last command byte, against the 256 of the
+  interface (unit testbench at the commit of this change, with the FIFO flags high on a sixth of
+  the cycles).
 * The slowest healthy access, to the core, takes about 28 host cycles.
+
+A pulse bit of ``TOP_RESET`` holds its domain for 64 host cycles (1.07 us) and then releases it, so
+the host can send the access that waits for the release straight behind the write. We set the
+length as follows.
+
+* Every reset is asserted asynchronously and each ``reset_sync`` holds it for two more edges of
+  its clock after the pulse ends, so even one host cycle resets a whole domain. In 64 host cycles
+  the slowest clock, ``clk_core`` at 49.152 MHz, has 52 edges.
+* The crossing comes up two edges of the domain clock and two host edges after the pulse ends, at
+  most 41 + 33 ns (5 host cycles) for the core. The unit testbench sees 2 host cycles for the link,
+  memory and Ethernet TX domains and 4 for the core.
+* The access must already be waiting at the release. It begins 10 host cycles after the pulse
+  when both commands are sent in one transfer, and 23 to 31 cycles after it when the host waits
+  for the write's response (unit testbench). 64 is twice the longer figure.
+* The access must start inside its own time-out. It waits at most 64 + 5 - 10 = 59 of its 200
+  cycles, and its status byte left 62 to 90 host cycles after its last command byte.
+
+The Ethernet TX pulse also drives ``eth_rst_n`` low for 1.07 us. The PHY part and its shortest
+reset pulse are not fixed, so a PHY that needs longer must be reset with the held bit. If the PHY
+also stops its 125 MHz reference in reset, the Ethernet PLL must relock before the domain is
+released, and an access sent behind the pulse ends with status 1 at its time-out.
 
 Registers (target 0, ``clk_host``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1590,7 +1633,10 @@ Every access is acknowledged on the cycle after ``rb_req``.
      - RW
      - 0
      - [0] link, [1] memory, [2] core, [3] Ethernet TX, [4] Ethernet RX. A 1 holds that domain in
-       reset
+       reset until it is written 0. [12:8] pulses on the same domains. A 1 written holds that
+       domain for 64 host cycles and then releases it, and reads back as 1 until then. A pulse
+       written again while it runs starts the count again, and a 0 written to bits 12:8 has no
+       effect. A domain is held while its held bit or its pulse is set
    * - 0x003
      - ``HOST_CLOCKS``
      - RO
@@ -1745,7 +1791,9 @@ Where requests meet
 * Weight write and combine issue: the issue waits one cycle and the write takes the freed read slot.
 * Window list reads: register read first, then lane 0, then lane 1.
 * Host accesses do not overlap, because one command is served at a time. A ``TOP_RESET`` write that
-  resets a domain ends an access in flight there with status 1.
+  resets a domain also resets its crossing, which drops a handshake still open from an access that
+  timed out. An access sent behind a pulse waits and starts in the first host cycle in which the
+  crossing is up.
 * Counter clear and event in one cycle: the link's clear wins and the event is lost, while a bridge
   counter ends at 1. Other units have no clear.
 * Trace store read and write of one entry in one cycle: the read word is undefined.
@@ -2047,9 +2095,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        core reset in mid-replay and a register read in the first cycle after it
      - one replayed sample flipped (``--plant``)
    * - ``bash tb/unit/host/run.sh``
-     - every target, errors, data ports, load stream, domains in reset, time-out with late
-       acknowledge, host reset, trace triggers
-     -
+     - every target, errors, data ports, load stream, domains in reset, accesses and a load word
+       waiting for a release and starting in the first host cycle with the crossing up (a
+       testbench reset and every ``TOP_RESET`` pulse), pulse length, a held bit under a pulse,
+       time-out with late acknowledge, lost link clock, host reset, trace triggers
+     - request one cycle after the crossing is up
    * - ``bash tb/unit/eth/run.sh``
      - frames byte for byte against the model, grids rebuilt from packets alone, resets, MDIO
      - changed tone with a correct FCS
@@ -2117,15 +2167,16 @@ Not built or not run
 * Hold is not checked anywhere, because nextpnr-ecp5 does not report it.
 * At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay and a
   link register read while the forwarded clock is lost have not run.
-* No access can be presented from the pins in the first cycle after a memory, core or Ethernet TX
-  reset. Every port of those domains lies behind a crossing that is reset with the domain and
-  released by its own two-flop synchronizer, and a host access to a crossing in reset is refused
-  at once, so none can wait for the release. The first register request reaches the core 24
-  cycles after its release and the memory and Ethernet registers about 55 cycles after theirs,
-  behind the ``TOP_RESET`` write. Scenario ``resets`` lists the core and Ethernet TX cases as
-  failed, and ``mem_reset`` the memory case. The link lanes, the USB FIFO and the RGMII receive
-  pins do carry an access in that cycle, and the core register port is covered in the first cycle
-  at unit level (``run_core.py``).
+* A register access in the first cycle after a memory, core or Ethernet TX reset has been shown at
+  unit level only. The host bridge keeps an access waiting while the crossing is down and starts it
+  in the first host cycle in which the crossing is up, and a ``TOP_RESET`` pulse releases the
+  domain by itself (``tb/unit/host/run.sh``). The top-level scenarios ``resets`` and ``mem_reset``
+  still release each domain with a second ``TOP_RESET`` write and look for ``rb_req`` in the
+  domain's own first clock cycle, which lies behind the crossing's request synchronizer. They list
+  the core and Ethernet TX cases and the memory case as failed, and have not been run with the
+  pulses. The link lanes, the USB FIFO and the RGMII receive pins do carry an access in that cycle
+  at top level, and the core register port is covered in its first cycle at unit level
+  (``run_core.py``).
 * After a core reset the next occasion is not served, because ``WL_COUNT``, ``SH0`` and ``SH1``
   return to their reset values (scenario ``resets``).
 * The trace probe bus 4 keeps only lane 1's window information when both lanes present one in the

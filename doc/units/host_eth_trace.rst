@@ -116,20 +116,30 @@ acknowledge to fall. Both sides share the reset of the crossing (the AND of ``rs
 target's reset, released through a ``reset_sync`` on each side), and the host side's release is
 the target's "domain ready" level (``HOST_CLOCKS``).
 
-* A target that is not ready answers at once with status 1. A target that leaves ready during the
-  access also ends it at once with status 1.
-* The time-out is 200 host cycles from the start of the access. The access then ends with status
-  1, but the crossing finishes its own handshake. A later access to that target waits for the
-  crossing to be idle, within its own 200 cycles, so a late acknowledge is never taken as the
+* An access waits in ``A_QUEUE`` until the crossing is ready and idle. ``tgt_start`` is formed from
+  those two levels in the same cycle, so the request leaves in the first host cycle in which the
+  crossing is up, also after a reset of the target's domain.
+* The time-out is 200 host cycles from the start of the access, waiting included. The access then
+  ends with status 1 and counts in ``HOST_REFUSED`` if the crossing is down, otherwise in
+  ``HOST_TIMEOUTS``. A crossing that has sent the request finishes its own handshake, and a later
+  access to that target waits for it to be idle, so a late acknowledge is never taken as the
   answer to a newer request.
+* A crossing that leaves ready after the request has left ends the access at once with status 1.
+* The fall of ready is asynchronous to ``clk_host``, so every decision on a fall uses ``up_seen``,
+  a registered copy. Only the start reads ready directly, and ``A_QUEUE`` (001) and ``A_WAIT``
+  (011) differ in one bit, so a fall at the clock edge cannot leave a mixed state.
 * The slowest healthy access is one to the core: three core cycles to see the request, 16 for the
   slave and three host cycles back, about 28 host cycles, a seventh of the time-out.
-* The testbench measures the status byte at most 225 host cycles after the command's last byte
+* The testbench measures the status byte at most 219 host cycles after the command's last byte
   left the FIFO, with ``usb_txe_n`` held high on a sixth of the cycles. The limit is 256.
+
+The sample load word waits in the same way, with ``ld_valid`` held. The load FIFO is not ready
+while the memory domain is in reset, and takes the word one host cycle after the crossing is up,
+when its registered ready rises.
 
 The request word and the read word cross without synchronizers. They are stable for at least two
 destination cycles before they are sampled, and their routed delay must stay below one period of
-the faster clock (checked out of context, at most 1.7 ns).
+the faster clock (checked out of context, at most 1.9 ns).
 
 Host registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +167,9 @@ Host registers (target 0)
      - RW
      - 0
      - [0] link, [1] memory, [2] core, [3] Ethernet TX, [4] Ethernet RX. A 1 holds that domain
-       in reset
+       in reset until it is written 0. [12:8] pulses on the same domains. A 1 written holds that
+       domain for 64 host cycles (``PULSE_CYCLES``) and then releases it, and reads back as 1
+       until then. Writing it again restarts the count, and a 0 has no effect
    * - 0x003
      - ``HOST_CLOCKS``
      - RO
@@ -446,9 +458,10 @@ Resets of one domain
        crossings reset. A target slave that already has ``rb_req`` finishes, and its acknowledge is
        dropped.
    * - ``rst_link_n``, ``rst_mem_n``, ``rst_core_n``, ``rst_eth_n``
-     - That target's crossing resets and its accesses answer status 1 until both sides are up
-       again. ``rst_core_n`` covers targets 3 and 5. The load stream's ready comes from the memory
-       side and stays low while that domain is in reset.
+     - That target's crossing resets. An access sent meanwhile waits and starts in the first host
+       cycle in which the crossing is up again, or ends with status 1 at its time-out.
+       ``rst_core_n`` covers targets 3 and 5. The load stream's ready comes from the memory side
+       and stays low while that domain is in reset.
    * - ``rst_eth_n``
      - Registers return to their reset values, so the output is disabled until the host enables it
        again. A frame on the wire is cut short. The grid crossing and the receive counters reset,
@@ -467,7 +480,8 @@ Where requests meet
 -------------------
 
 * Only one command is served at a time, so two host accesses never overlap. A ``TOP_RESET`` write
-  that puts a domain into reset ends an access in flight to that domain with status 1.
+  that puts a domain into reset also resets its crossing and drops a handshake left open by an
+  access that timed out. An access sent behind a pulse waits for the release.
 * An Ethernet address written between two frames of one grid applies from the next frame.
 * A second MDIO command written while one runs is ignored, so the host polls ``ETH_MDIO_STATUS``.
 * Writing ``TRC_CTRL`` with arm while capturing restarts the capture. Changes to the bus select,
@@ -485,8 +499,14 @@ Verification
    * - ``bash tb/unit/host/run.sh``
      - ``tb_host``: every target, address errors, unknown command and discard, block access with
        and without a data port, the load stream, an access to a domain in reset, a domain entering
-       reset during the access, a read queued at a reset release, a time-out followed by a late
-       acknowledge, a host reset during an access, contention on the USB data bus.
+       reset during the access, a read waiting for a reset release, a time-out followed by a late
+       acknowledge, a ``TOP_RESET`` pulse on every domain with a read (and once a load word)
+       waiting behind it, a held bit under a pulse, a lost link clock, a host reset during an
+       access, contention on the USB data bus. The domain resets pass through a ``reset_sync`` as
+       at the top level. A monitor checks that every request starts on a crossing that is up and
+       idle, and that a waiting access starts in the first host cycle in which its crossing is
+       up. The script also runs ``tb_host`` on a copy of ``host_cmd`` whose request leaves a cycle
+       late, and fails unless the testbench rejects it.
        ``tb_trace``: trigger at once, match with depth 300, early trigger, stop, depth 4,095,
        reset during capture
    * - ``bash tb/unit/eth/run.sh``

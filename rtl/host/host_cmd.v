@@ -17,7 +17,7 @@ module host_cmd #(
     // one crossing per target, bit 0 is the host's own registers
     input      [5:0]  tgt_up,
     input      [5:0]  tgt_idle,
-    output reg [5:0]  tgt_start,
+    output     [5:0]  tgt_start,
     output reg        tgt_we,
     output reg [13:0] tgt_addr,
     output reg [31:0] tgt_wdata,
@@ -54,11 +54,13 @@ module host_cmd #(
     endfunction
 
     // BUS ACCESS
+    // A_QUEUE and A_WAIT differ in one bit, because the start decision reads tgt_up straight from
+    // the crossing and its fall is asynchronous. Every decision on a fall uses up_seen instead.
     localparam [2:0] A_IDLE  = 3'd0;
-    localparam [2:0] A_QUEUE = 3'd1;   // crossing still busy with an abandoned access
-    localparam [2:0] A_WAIT  = 3'd2;
-    localparam [2:0] A_LOAD  = 3'd3;
-    localparam [2:0] A_DONE  = 3'd4;
+    localparam [2:0] A_QUEUE = 3'd1;   // waiting for the crossing to be up and idle
+    localparam [2:0] A_WAIT  = 3'd3;
+    localparam [2:0] A_LOAD  = 3'd4;
+    localparam [2:0] A_DONE  = 3'd6;
 
     reg  [2:0]  access_state;
     reg         acc_start;
@@ -70,17 +72,29 @@ module host_cmd #(
     reg  [31:0] acc_rdata;
     reg  [7:0]  timer;
     reg  [2:0]  target;
+    reg  [5:0]  up_seen;               // tgt_up one cycle late
 
     wire [2:0]  start_target = acc_addr[30:28];
     wire        start_bad    = acc_addr[31] || acc_addr[30:28] > 3'd5 ||
                                acc_addr[27:16] != 12'd0 || acc_addr[1:0] != 2'd0;
-    wire        target_up    = tgt_up[target];
+    wire        target_down  = !up_seen[target];
     wire        expired      = (timer == TIMEOUT[7:0]);
+
+    // The request leaves in the first cycle in which the crossing is up and idle.
+    wire        issue = (access_state == A_QUEUE) && tgt_up[target] && tgt_idle[target] && !expired;
+
+    assign tgt_start = {5'd0, issue} << target;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            up_seen <= 6'd0;
+        else
+            up_seen <= tgt_up;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_state <= A_IDLE;
-            tgt_start    <= 6'd0;
             ld_valid     <= 1'b0;
             ev_timeout   <= 1'b0;
             ev_refused   <= 1'b0;
@@ -88,7 +102,6 @@ module host_cmd #(
             target       <= 3'd0;
             acc_status   <= 2'd0;
         end else begin
-            tgt_start  <= 6'd0;
             ev_timeout <= 1'b0;
             ev_refused <= 1'b0;
             if (access_state != A_IDLE && access_state != A_DONE)
@@ -102,10 +115,6 @@ module host_cmd #(
                         if (start_bad) begin
                             acc_status   <= 2'd2;
                             access_state <= A_DONE;
-                        end else if (!tgt_up[start_target]) begin
-                            acc_status   <= 2'd1;
-                            ev_refused   <= 1'b1;
-                            access_state <= A_DONE;
                         end else if (acc_we && start_target == 3'd2 && acc_addr[15:2] == LOAD_WORD) begin
                             ld_valid     <= 1'b1;
                             access_state <= A_LOAD;
@@ -115,24 +124,21 @@ module host_cmd #(
                     end
 
                 A_QUEUE:
-                    if (!target_up) begin
+                    if (expired) begin
                         acc_status   <= 2'd1;
-                        ev_refused   <= 1'b1;
+                        ev_refused   <= target_down;
+                        ev_timeout   <= ~target_down;
                         access_state <= A_DONE;
-                    end else if (expired) begin
-                        acc_status   <= 2'd1;
-                        ev_timeout   <= 1'b1;
-                        access_state <= A_DONE;
-                    end else if (tgt_idle[target]) begin
-                        tgt_start[target] <= 1'b1;
-                        access_state      <= A_WAIT;
+                    end else if (issue) begin
+                        access_state <= A_WAIT;
                     end
 
+                // The request was lost with the crossing if it went down.
                 A_WAIT:
                     if (tgt_done[target]) begin
                         acc_status   <= 2'd0;
                         access_state <= A_DONE;
-                    end else if (!target_up) begin
+                    end else if (target_down) begin
                         acc_status   <= 2'd1;
                         ev_refused   <= 1'b1;
                         access_state <= A_DONE;
@@ -142,17 +148,18 @@ module host_cmd #(
                         access_state <= A_DONE;
                     end
 
-                // The load word is withdrawn on a time-out, which the load FIFO tolerates.
+                // The load FIFO is not ready while the memory domain is in reset, so the word
+                // waits there. It is withdrawn at the time-out, which the FIFO tolerates.
                 A_LOAD:
                     if (ld_ready) begin
                         ld_valid     <= 1'b0;
                         acc_status   <= 2'd0;
                         access_state <= A_DONE;
-                    end else if (!target_up || expired) begin
+                    end else if (expired) begin
                         ld_valid     <= 1'b0;
                         acc_status   <= 2'd1;
-                        ev_refused   <= ~target_up;
-                        ev_timeout   <= target_up;
+                        ev_refused   <= target_down;
+                        ev_timeout   <= ~target_down;
                         access_state <= A_DONE;
                     end
 

@@ -1,6 +1,7 @@
 // Host registers (target 0): identity, soft resets, clock status, counters.
 module host_regs #(
-    parameter [31:0] VERSION = 32'h0001_0000
+    parameter [31:0] VERSION = 32'h0001_0000,
+    parameter [6:0]  PULSE_CYCLES = 7'd64     // host cycles of a self-clearing soft reset
 ) (
     input             clk,
     input             rst_n,
@@ -12,7 +13,7 @@ module host_regs #(
     output reg        rb_ack,
     output reg [31:0] rb_rdata,
 
-    output reg [4:0]  soft_reset,   // {ethrx, eth, core, mem, link}, 1 holds the domain
+    output reg [4:0]  soft_reset,   // {ethrx, eth, core, mem, link}, 1 resets the domain
 
     // status, asynchronous to clk
     input             sys_locked,
@@ -55,23 +56,59 @@ module host_regs #(
             drops[i] = drops[i + 1] ^ drops_gray_sync[i];
     end
 
+    // SOFT RESETS
+    // Bits 4:0 hold a domain until they are written back to 0. Bits 12:8 hold it for PULSE_CYCLES
+    // and then release it, and read back as 1 until then. soft_reset stays a flop output because
+    // it drives asynchronous resets, which must not see a glitch.
+    wire        write       = rb_req & rb_we;
+    wire        reset_write = write && rb_addr == TOP_RESET;
+    reg  [4:0]  held;
+    reg  [34:0] pulse_left;            // seven bits per domain
+    reg  [4:0]  pulse_next;
+    reg  [34:0] pulse_left_next;
+    reg  [4:0]  pulsing;
+    wire [4:0]  held_next   = reset_write ? rb_wdata[4:0] : held;
+
+    integer d;
+
+    always @(*) begin
+        for (d = 0; d < 5; d = d + 1) begin
+            pulsing[d] = pulse_left[7*d +: 7] != 7'd0;
+            if (reset_write && rb_wdata[8 + d])
+                pulse_left_next[7*d +: 7] = PULSE_CYCLES;
+            else if (pulsing[d])
+                pulse_left_next[7*d +: 7] = pulse_left[7*d +: 7] - 7'd1;
+            else
+                pulse_left_next[7*d +: 7] = 7'd0;
+            pulse_next[d] = pulse_left_next[7*d +: 7] != 7'd0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held       <= 5'd0;
+            pulse_left <= 35'd0;
+            soft_reset <= 5'd0;
+        end else begin
+            held       <= held_next;
+            pulse_left <= pulse_left_next;
+            soft_reset <= held_next | pulse_next;
+        end
+    end
+
     // WRITABLE REGISTERS AND COUNTERS
     reg [31:0] scratch;
     reg [31:0] timeouts;
     reg [31:0] refused;
     reg [31:0] fail_address;
-    wire       write = rb_req & rb_we;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            soft_reset   <= 5'd0;
             scratch      <= 32'd0;
             timeouts     <= 32'd0;
             refused      <= 32'd0;
             fail_address <= 32'd0;
         end else begin
-            if (write && rb_addr == TOP_RESET)
-                soft_reset <= rb_wdata[4:0];
             if (write && rb_addr == HOST_SCRATCH)
                 scratch <= rb_wdata;
             if (ev_timeout)
@@ -95,7 +132,7 @@ module host_regs #(
                 case (rb_addr)
                     HOST_ID:        rb_rdata <= 32'h5052_4143;
                     HOST_VERSION:   rb_rdata <= VERSION;
-                    TOP_RESET:      rb_rdata <= {27'd0, soft_reset};
+                    TOP_RESET:      rb_rdata <= {19'd0, pulsing, 3'd0, held};
                     HOST_CLOCKS:    rb_rdata <= {19'd0, target_up, 5'd0, status_sync};
                     HOST_SCRATCH:   rb_rdata <= scratch;
                     HOST_TIMEOUTS:  rb_rdata <= timeouts;

@@ -18,6 +18,30 @@ run() {
 
 run tb_host tb/unit/host/tb_host.v tb/unit/host/tb_models.v rtl/host/*.v \
   rtl/common/sync2.v rtl/common/reset_sync.v
+
+# PLANTED FAULT
+# The request leaves a cycle after the crossing is up. tb_host must fail on this copy.
+plant=$out/plant
+mkdir -p "$plant"
+sed 's/(access_state == A_QUEUE) \&\& tgt_up\[target\]/(access_state == A_QUEUE) \&\& up_seen[target]/' \
+  rtl/host/host_cmd.v > "$plant/host_cmd.v"
+if cmp -s rtl/host/host_cmd.v "$plant/host_cmd.v"; then
+  echo "tb_host plant: FAILED, the planted line was not found in host_cmd.v"; status=1
+elif ! iverilog -g2005 -Wall -Wno-timescale -o "$plant/tb_host.vvp" tb/unit/host/tb_host.v \
+       tb/unit/host/tb_models.v "$plant/host_cmd.v" rtl/host/host_usb.v rtl/host/host_regs.v \
+       rtl/host/host_xing.v rtl/host/host_top.v rtl/common/sync2.v rtl/common/reset_sync.v \
+       > "$plant/build.log" 2>&1; then
+  echo "tb_host plant: FAILED to build"; cat "$plant/build.log"; status=1
+else
+  vvp -n "$plant/tb_host.vvp" > "$plant/tb_host.log" 2>&1
+  if grep -q "^tb_host: PASS" "$plant/tb_host.log" || \
+     ! grep -q "request not in the first cycle" "$plant/tb_host.log"; then
+    echo "tb_host plant: FAILED, a late request was not caught (see $plant/tb_host.log)"; status=1
+  else
+    echo "tb_host plant: caught, $(grep -c 'ERROR request not in the first cycle' "$plant/tb_host.log") late requests"
+  fi
+fi
+
 [ -f tb/unit/host/tb_trace.v ] || { echo "tb_trace: missing"; exit 1; }
 run tb_trace tb/unit/host/tb_trace.v rtl/core/trace.v rtl/core/lib/prach_sram_dp.v
 exit $status

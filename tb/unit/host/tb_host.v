@@ -9,8 +9,10 @@ module tb_host;
     reg clk_core = 1'b0;
     reg clk_eth  = 1'b0;
 
+    reg link_clock_on = 1'b1;
+
     always #8.333 clk_host = ~clk_host;
-    always #4.069 clk_link = ~clk_link;
+    always #4.069 if (link_clock_on) clk_link = ~clk_link;
     always #4.071 clk_mem  = ~clk_mem;
     always #10.173 clk_core = ~clk_core;
     always #4.0   clk_eth  = ~clk_eth;
@@ -20,6 +22,19 @@ module tb_host;
     reg rst_mem_n  = 1'b0;
     reg rst_core_n = 1'b0;
     reg rst_eth_n  = 1'b0;
+
+    // DOMAIN RESETS
+    // As at the top level, TOP_RESET reaches each domain through a reset_sync in its own clock.
+    wire [4:0] soft_reset;
+    wire       link_reset_n;
+    wire       mem_reset_n;
+    wire       core_reset_n;
+    wire       eth_reset_n;
+
+    reset_sync u_link_reset (.clk(clk_link), .rst_n(rst_link_n & ~soft_reset[0]), .rst_sync_n(link_reset_n));
+    reset_sync u_mem_reset  (.clk(clk_mem),  .rst_n(rst_mem_n  & ~soft_reset[1]), .rst_sync_n(mem_reset_n));
+    reset_sync u_core_reset (.clk(clk_core), .rst_n(rst_core_n & ~soft_reset[2]), .rst_sync_n(core_reset_n));
+    reset_sync u_eth_reset  (.clk(clk_eth),  .rst_n(rst_eth_n  & ~soft_reset[3]), .rst_sync_n(eth_reset_n));
 
     // DEVICE UNDER TEST
     wire [7:0]  usb_d;
@@ -31,9 +46,8 @@ module tb_host;
     wire        usb_wr_n;
     wire        usb_oe_n;
     wire        usb_siwu_n;
-    wire [4:0]  soft_reset;
     wire        ld_valid;
-    reg         ld_ready = 1'b0;
+    reg         ld_ready;
     wire [31:0] ld_data;
     wire        ld_last;
 
@@ -63,18 +77,18 @@ module tb_host;
         .soft_reset(soft_reset), .sys_locked(1'b1), .eth_locked(1'b1), .link_clock_ok(1'b1),
         .mem_drops_gray(32'h0000_0005),
         .ld_valid(ld_valid), .ld_ready(ld_ready), .ld_data(ld_data), .ld_last(ld_last),
-        .clk_link(clk_link), .rst_link_n(rst_link_n),
+        .clk_link(clk_link), .rst_link_n(link_reset_n),
         .link_rb_req(link_rb_req), .link_rb_we(link_rb_we), .link_rb_addr(link_rb_addr),
         .link_rb_wdata(link_rb_wdata), .link_rb_ack(link_rb_ack), .link_rb_rdata(link_rb_rdata),
-        .clk_mem(clk_mem), .rst_mem_n(rst_mem_n),
+        .clk_mem(clk_mem), .rst_mem_n(mem_reset_n),
         .mem_rb_req(mem_rb_req), .mem_rb_we(mem_rb_we), .mem_rb_addr(mem_rb_addr),
         .mem_rb_wdata(mem_rb_wdata), .mem_rb_ack(mem_rb_ack), .mem_rb_rdata(mem_rb_rdata),
-        .clk_core(clk_core), .rst_core_n(rst_core_n),
+        .clk_core(clk_core), .rst_core_n(core_reset_n),
         .core_rb_req(core_rb_req), .core_rb_we(core_rb_we), .core_rb_addr(core_rb_addr),
         .core_rb_wdata(core_rb_wdata), .core_rb_ack(core_rb_ack), .core_rb_rdata(core_rb_rdata),
         .trace_rb_req(trace_rb_req), .trace_rb_we(trace_rb_we), .trace_rb_addr(trace_rb_addr),
         .trace_rb_wdata(trace_rb_wdata), .trace_rb_ack(trace_rb_ack), .trace_rb_rdata(trace_rb_rdata),
-        .clk_eth(clk_eth), .rst_eth_n(rst_eth_n),
+        .clk_eth(clk_eth), .rst_eth_n(eth_reset_n),
         .eth_rb_req(eth_rb_req), .eth_rb_we(eth_rb_we), .eth_rb_addr(eth_rb_addr),
         .eth_rb_wdata(eth_rb_wdata), .eth_rb_ack(eth_rb_ack), .eth_rb_rdata(eth_rb_rdata));
 
@@ -83,19 +97,121 @@ module tb_host;
         .clkout(clk_host), .d(usb_d), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
         .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .drive_fpga(usb_d_oe));
 
-    rb_slave_model s_link (.clk(clk_link), .rst_n(rst_link_n), .rb_req(link_rb_req), .rb_we(link_rb_we),
+    rb_slave_model s_link (.clk(clk_link), .rst_n(link_reset_n), .rb_req(link_rb_req), .rb_we(link_rb_we),
         .rb_addr(link_rb_addr), .rb_wdata(link_rb_wdata), .rb_ack(link_rb_ack), .rb_rdata(link_rb_rdata));
-    rb_slave_model s_mem (.clk(clk_mem), .rst_n(rst_mem_n), .rb_req(mem_rb_req), .rb_we(mem_rb_we),
+    rb_slave_model s_mem (.clk(clk_mem), .rst_n(mem_reset_n), .rb_req(mem_rb_req), .rb_we(mem_rb_we),
         .rb_addr(mem_rb_addr), .rb_wdata(mem_rb_wdata), .rb_ack(mem_rb_ack), .rb_rdata(mem_rb_rdata));
-    rb_slave_model s_core (.clk(clk_core), .rst_n(rst_core_n), .rb_req(core_rb_req), .rb_we(core_rb_we),
+    rb_slave_model s_core (.clk(clk_core), .rst_n(core_reset_n), .rb_req(core_rb_req), .rb_we(core_rb_we),
         .rb_addr(core_rb_addr), .rb_wdata(core_rb_wdata), .rb_ack(core_rb_ack), .rb_rdata(core_rb_rdata));
-    rb_slave_model #(.DATA_PORT(14'h009)) s_trace (.clk(clk_core), .rst_n(rst_core_n),
+    rb_slave_model #(.DATA_PORT(14'h009)) s_trace (.clk(clk_core), .rst_n(core_reset_n),
         .rb_req(trace_rb_req), .rb_we(trace_rb_we), .rb_addr(trace_rb_addr), .rb_wdata(trace_rb_wdata),
         .rb_ack(trace_rb_ack), .rb_rdata(trace_rb_rdata));
-    rb_slave_model s_eth (.clk(clk_eth), .rst_n(rst_eth_n), .rb_req(eth_rb_req), .rb_we(eth_rb_we),
+    rb_slave_model s_eth (.clk(clk_eth), .rst_n(eth_reset_n), .rb_req(eth_rb_req), .rb_we(eth_rb_we),
         .rb_addr(eth_rb_addr), .rb_wdata(eth_rb_wdata), .rb_ack(eth_rb_ack), .rb_rdata(eth_rb_rdata));
 
+    // CHECKS
+    integer errors = 0;
+    integer i;
+    reg [7:0]  status;
+    reg [31:0] value;
+    integer    latency;
+    integer    worst_latency = 0;
+
+    task fail;
+        input [8*64-1:0] what;
+        begin
+            errors = errors + 1;
+            $display("%t ERROR %0s", $time, what);
+        end
+    endtask
+
+    // CROSSING MONITOR
+    // Sampled at each host edge, so every value is the one of the cycle that just ended. For each
+    // target it keeps the cycle in which the crossing was last seen coming up, the cycle in which
+    // an access last began to wait for it and the cycle of the last request start. It also keeps
+    // the cycle of the last load word and the length of the last pulse on each soft reset bit.
+    integer    monitor_cycle = 0;
+    reg  [5:0] up_before = 6'd0;
+    reg  [4:0] soft_before = 5'd0;
+    integer    up_cycle [1:5];
+    integer    queue_cycle [1:5];
+    integer    start_cycle [1:5];
+    integer    soft_rise [0:4];
+    integer    soft_width [0:4];
+    integer    soft_fall [0:4];
+    integer    ld_cycle = -1;
+    integer    t;
+
+    initial
+        for (t = 0; t < 5; t = t + 1) begin
+            up_cycle[t + 1] = -1;
+            queue_cycle[t + 1] = -1;
+            start_cycle[t + 1] = -1;
+            soft_rise[t] = -1;
+            soft_width[t] = -1;
+            soft_fall[t] = -1;
+        end
+
+    always @(posedge clk_host) begin
+        monitor_cycle = monitor_cycle + 1;
+        for (t = 1; t <= 5; t = t + 1) begin
+            if (dut.tgt_up[t] && !up_before[t])
+                up_cycle[t] = monitor_cycle;
+            if (dut.u_cmd.access_state == 3'd0 && dut.u_cmd.acc_start && !dut.u_cmd.start_bad &&
+                dut.u_cmd.start_target == t)
+                queue_cycle[t] = monitor_cycle + 1;
+            if (dut.tgt_start[t]) begin
+                start_cycle[t] = monitor_cycle;
+                if (!dut.tgt_up[t] || !dut.tgt_idle[t])
+                    fail("request started on a crossing that is down or busy");
+            end
+        end
+        for (t = 0; t < 5; t = t + 1) begin
+            if (soft_reset[t] && !soft_before[t])
+                soft_rise[t] = monitor_cycle;
+            if (!soft_reset[t] && soft_before[t]) begin
+                soft_width[t] = monitor_cycle - soft_rise[t];
+                soft_fall[t] = monitor_cycle;
+            end
+        end
+        if (ld_valid && ld_ready)
+            ld_cycle = monitor_cycle;
+        up_before   = dut.tgt_up;
+        soft_before = soft_reset;
+    end
+
+    // The access must have been waiting before the crossing came up, and start in that cycle.
+    task check_first_up;
+        input integer target;
+        begin
+            $display("%t   target %0d: access waiting from cycle %0d, crossing up in cycle %0d, request in cycle %0d (%0d extra)",
+                     $time, target, queue_cycle[target], up_cycle[target], start_cycle[target],
+                     start_cycle[target] - up_cycle[target]);
+            if (queue_cycle[target] < 0 || queue_cycle[target] >= up_cycle[target])
+                fail("access did not wait for the crossing");
+            if (start_cycle[target] != up_cycle[target])
+                fail("request not in the first cycle with the crossing up");
+        end
+    endtask
+
+    // A pulse on TOP_RESET bit 8 + domain, then a read of the target that waits for the release.
+    task pulse_read;
+        input integer domain;
+        input integer target;
+        input [31:0]  expect_data;
+        begin
+            reg_write(32'h0000_0008, 32'h0000_0100 << domain, 0);
+            reg_read({target[3:0], 28'h000_0040}, 0, expect_data);
+            check_latency(256);
+            check_first_up(target);
+            $display("%t   pulse from cycle %0d to %0d, crossing up %0d cycles after its end", $time,
+                     soft_rise[domain], soft_fall[domain], up_cycle[target] - soft_fall[domain]);
+        end
+    endtask
+
     // LOAD STREAM SINK
+    // Like the load FIFO, the sink is not ready while the memory crossing is down, and its
+    // registered ready rises a cycle after the crossing comes up.
     reg [31:0] ld_words [0:255];
     reg        ld_lasts [0:255];
     integer    ld_count = 0;
@@ -106,28 +222,14 @@ module tb_host;
             ld_lasts[ld_count] = ld_last;
             ld_count = ld_count + 1;
         end
-        ld_ready <= ($random & 3) != 0;
     end
 
-    // CHECKS
-    integer errors = 0;
-    integer host_cycle = 0;
-    integer i;
-    reg [7:0]  status;
-    reg [31:0] value;
-    integer    latency;
-    integer    release_refused;
-
-    always @(posedge clk_host)
-        host_cycle = host_cycle + 1;
-
-    task fail;
-        input [8*64-1:0] what;
-        begin
-            errors = errors + 1;
-            $display("%t ERROR %0s", $time, what);
-        end
-    endtask
+    always @(posedge clk_host or negedge mem_reset_n) begin
+        if (!mem_reset_n)
+            ld_ready <= 1'b0;
+        else
+            ld_ready <= dut.tgt_up[2] && ($random & 3) != 0;
+    end
 
     task send32;
         input [31:0] v;
@@ -217,6 +319,8 @@ module tb_host;
     task check_latency;
         input integer limit;
         begin
+            if (latency > worst_latency)
+                worst_latency = latency;
             if (latency > limit) begin
                 $display("%t ERROR status after %0d host cycles", $time, latency);
                 errors = errors + 1;
@@ -357,16 +461,18 @@ module tb_host;
         if (s_mem.writes != 1)
             fail("write reached a target in reset");
 
-        // An access queued right behind the release gets either answer, never a hang.
+        // An access that waits for the release is served normally.
         usb.push(8'h02); send32(32'h2000_0040);
-        wait (usb.to_head == usb.to_tail);
+        for (i = 0; i < 1000 && dut.u_cmd.access_state != 3'd1; i = i + 1)
+            @(posedge clk_host);
+        repeat (5) @(posedge clk_host);
         rst_mem_n = 1'b1;
         head(8'h82, status);
+        check_latency(256);
         get32(value);
-        $display("%t   read at the release: status %0d", $time, status);
-        release_refused = (status == 1) ? 1 : 0;
-        if (!(status == 1 && value == 0) && !(status == 0 && value == 32'h2222_0002))
+        if (status !== 0 || value !== 32'h2222_0002)
             fail("read at the release");
+        check_first_up(2);
         reg_read(32'h2000_0040, 0, 32'h2222_0002);
 
         // (a) a domain that enters reset during the access
@@ -409,7 +515,7 @@ module tb_host;
         repeat (10) @(posedge clk_host);
         reg_read(32'h4000_0040, 0, 32'h4444_0004);
         reg_read(32'h0000_0014, 0, 32'd3);
-        reg_read(32'h0000_0018, 0, 32'd5 + release_refused);
+        reg_read(32'h0000_0018, 0, 32'd5);
         reg_read(32'h0000_001C, 0, 32'h4000_0040);
 
         // all in reset at once, then all back
@@ -424,6 +530,74 @@ module tb_host;
         repeat (10) @(posedge clk_host);
         reg_read(32'h1000_0040, 0, 32'h1111_0001);
         reg_read(32'h5000_0040, 0, 32'h5555_0005);
+
+        // self-clearing soft resets, each followed at once by an access that waits for the release
+        $display("soft reset pulses");
+        reg_write(32'h0000_0008, 32'h0000_1000, 0);
+        reg_read(32'h0000_0008, 0, 32'h0000_1000);
+        wait (soft_reset[4] == 1'b0);
+        reg_read(32'h0000_0008, 0, 32'h0000_0000);
+        pulse_read(0, 1, 32'h1111_0001);
+        pulse_read(1, 2, 32'h2222_0002);
+        pulse_read(2, 3, 32'h3333_0003);
+        pulse_read(3, 4, 32'h4444_0004);
+        wait (soft_reset == 5'd0);
+        for (i = 0; i < 5; i = i + 1) begin
+            $display("%t   TOP_RESET[%0d] pulse %0d host cycles", $time, 8 + i, soft_width[i]);
+            if (soft_width[i] != 64)
+                fail("pulse length");
+        end
+
+        // the pulse and the access sent in one transfer
+        usb.push(8'h01); send32(32'h0000_0008); send32(32'h0000_0400);
+        usb.push(8'h02); send32(32'h5000_0040);
+        head(8'h81, status);
+        if (status !== 0)
+            fail("pulse write status");
+        head(8'h82, status);
+        check_latency(256);
+        get32(value);
+        if (status !== 0 || value !== 32'h5555_0005)
+            fail("read behind the pulse");
+        check_first_up(5);
+        $display("%t   pulse from cycle %0d to %0d, crossing up %0d cycles after its end", $time,
+                 soft_rise[2], soft_fall[2], up_cycle[5] - soft_fall[2]);
+
+        // a load word waits for the memory domain like any access
+        i = ld_count;
+        reg_write(32'h0000_0008, 32'h0000_0200, 0);
+        reg_write(32'h2000_F000, 32'h600D_F00D, 0);
+        check_latency(256);
+        $display("%t   load word waiting from cycle %0d, crossing up in cycle %0d, taken in cycle %0d",
+                 $time, queue_cycle[2], up_cycle[2], ld_cycle);
+        if (ld_count != i + 1 || ld_words[i] !== 32'h600D_F00D || !ld_lasts[i])
+            fail("load word behind the pulse");
+        if (queue_cycle[2] >= up_cycle[2] || ld_cycle <= up_cycle[2])
+            fail("load word did not wait for the crossing");
+
+        // a held bit outlasts a pulse on the same domain
+        reg_write(32'h0000_0008, 32'h0000_0404, 0);
+        repeat (100) @(posedge clk_host);
+        reg_read(32'h0000_0008, 0, 32'h0000_0004);
+        if (soft_reset !== 5'h04)
+            fail("held bit released by the pulse");
+        reg_write(32'h0000_0008, 32'h0, 0);
+        reg_read(32'h3000_0040, 0, 32'h3333_0003);
+
+        // lost link clock, alone and then with the link held in reset
+        $display("lost link clock");
+        link_clock_on = 1'b0;
+        reg_read(32'h1000_0040, 1, 0);
+        check_latency(256);
+        rst_link_n = 1'b0;
+        reg_read(32'h1000_0040, 1, 0);
+        check_latency(256);
+        reg_read(32'h0000_0014, 0, 32'd4);
+        reg_read(32'h0000_0018, 0, 32'd11);
+        link_clock_on = 1'b1;
+        rst_link_n = 1'b1;
+        repeat (10) @(posedge clk_host);
+        reg_read(32'h1000_0040, 0, 32'h1111_0001);
 
         // host reset alone, with a slow access in flight
         $display("host reset during an access");
@@ -447,6 +621,7 @@ module tb_host;
 
         if (usb.contention != 0)
             fail("both sides drove the USB data bus");
+        $display("worst status byte %0d host cycles after the last command byte", worst_latency);
         if (errors == 0)
             $display("tb_host: PASS");
         else
