@@ -510,4 +510,278 @@ addresses in steps of 4).
      - core
      - trace control and trace store
 
-The registers of each target are listed in the specification under the unit that owns them.
+The registers of targets 3 and 5 follow. Those of the other targets are listed in the specification
+under the unit that owns them.
+
+Core registers (target 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are in ``clk_core`` and every access is acknowledged three cycles after ``rb_req``.
+Table ports take a word address and move on by one word with every access, read or written. A
+36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
+weight and ``H`` ports count over the rows of their table, so a linear stream from a row start fills
+whole rows although a row (``12 J`` = 48 or ``W`` = 64 words) need not be a power of two. Only the
+window list reads back through its port. The window list store has one read port, shared in the
+order register read, lane 0, lane 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CORE_STATUS``
+     - RO
+     - 0
+     - [1:0] banks in use, [3:2] sequencers busy, [5:4] corrections busy
+   * - 0x001
+     - ``ACTIVE_BANK``
+     - RW
+     - 0
+     - [0] bank offered to the schedule, not used inside the core
+   * - 0x002
+     - ``CORE_ERRORS``
+     - RW1C
+     - 0
+     - sticky: [0] write refused, [1], [2] list error lane 0, 1, [3], [4] combine error lane 0, 1,
+       [5] bin buffer error
+   * - 0x003
+     - ``WINDOWS_DONE``
+     - RO
+     - 0
+     - windows fed, both lanes
+   * - 0x004
+     - ``GRIDS_DONE``
+     - RO
+     - 0
+     - lane grids sent, one per lane and occasion
+   * - 0x005
+     - ``OCC_DROPPED``
+     - RO
+     - 0
+     - occasions dropped in the core, one per lane
+   * - 0x006
+     - ``EXPONENTS``
+     - RO
+     - 0
+     - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
+   * - 0x010
+     - ``WL_ADDR``
+     - RW
+     - 0
+     - [8:0] ``{bank, format, entry[5:0], half}``
+   * - 0x011
+     - ``WL_DATA``
+     - RW
+     - 0
+     - window list port: [60] pass, [59:43] start, [42:31] ``lo``, [30:19] ``hi``, [18:15] class,
+       [14:0] ``t_w``
+   * - 0x012
+     - ``WT_ADDR``
+     - RW
+     - 0
+     - [12:0] ``{bank, 0, class[3:0], residue x J + tap [5:0], half}``
+   * - 0x013
+     - ``WT_DATA``
+     - WO
+     - 0
+     - combine weight port, ``{re[17:0], im[17:0]}``
+   * - 0x014
+     - ``H_ADDR``
+     - RW
+     - 0
+     - [12:0] ``{bank, row[4:0], tap[5:0], half}``
+   * - 0x015
+     - ``H_DATA``
+     - WO
+     - 0
+     - correction coefficient port, ``{re[17:0], im[17:0]}``
+   * - 0x016
+     - ``RC_ADDR``
+     - RW
+     - 0
+     - [10:0] ``{bank, tone[9:0]}``
+   * - 0x017
+     - ``RC_DATA``
+     - WO
+     - 0
+     - [4:0] row class of a tone
+   * - 0x018, 0x019
+     - ``SH0``, ``SH1``
+     - RW
+     - 18, kept
+     - [5:0] correction shift of bank 0 and 1
+   * - 0x020 to 0x023
+     - ``WL_COUNT``
+     - RW
+     - 0, kept
+     - [6:0] entries of the list ``{bank, format}``, 0x020 for bank 0 format 0
+
+The shifts and list counts belong to the loaded tables. Like the table memories, they keep their
+values through a core reset alone (``TOP_RESET[2]``), and only the reset button or a loss of lock of
+the system PLL returns them to their reset values. Every other register of the target returns
+to its reset value on a core reset. After a power-on the host loads the tables, including
+``WL_COUNT``, before it enables the schedule. The reset value of ``SH`` is that of the chosen
+structure, so a host that loads the chosen tables need not write it.
+
+Trace (target 5)
+~~~~~~~~~~~~~~~~
+
+The trace unit runs in ``clk_core`` and stores every valid sample of the bus chosen in ``TRC_CTRL``.
+An access is acknowledged one cycle after ``rb_req``, or two cycles for a ``TRC_DATA`` word that
+fetches an entry, and one cycle later again when that fetch meets a write of the same entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``TRC_CTRL``
+     - RW
+     - 0
+     - [0] arm (write 1), [1] stop (write 1), [6:4] bus, [8] part of bus 7 (0 real, 1 imaginary),
+       [10:9] antenna of bus 7 (0 to 3)
+   * - 0x001
+     - ``TRC_STATUS``
+     - RO
+     - 0
+     - [0] armed, [1] triggered, [2] done
+   * - 0x002
+     - ``TRC_PRE``
+     - RW
+     - 0
+     - [11:0] entries kept before the trigger
+   * - 0x003 to 0x005
+     - ``TRC_MASK0`` to ``TRC_MASK2``
+     - RW
+     - 0
+     - mask bits 31:0, 63:32, 71:64
+   * - 0x006 to 0x008
+     - ``TRC_MATCH0`` to ``TRC_MATCH2``
+     - RW
+     - 0
+     - match bits 31:0, 63:32, 71:64
+   * - 0x009
+     - ``TRC_DATA``
+     - RO
+     - 0
+     - data port, three words per entry
+   * - 0x00A
+     - ``TRC_ADDR``
+     - RW
+     - 0
+     - [11:0] entry to read, [13:12] word within it (RO, a write sets it to 0)
+   * - 0x00B
+     - ``TRC_START``
+     - RO
+     - 0
+     - [11:0] oldest valid entry
+   * - 0x00C
+     - ``TRC_COUNT``
+     - RO
+     - 0
+     - [12:0] valid entries
+   * - 0x00D
+     - ``TRC_TRIG_ADDR``
+     - RO
+     - 0
+     - [11:0] entry of the trigger sample
+
+Arming clears the store pointers two cycles after the write, so the first sample stored already
+comes from the new bus and view. Writing arm while capturing restarts the capture, and arm and stop
+written together arm. A sample in the cycle of an arm or stop write is not stored. Changes to the
+bus, mask or match while armed apply from the next sample, and a change of the bus 7 view from the
+sample after it.
+
+When the capture is done (``TRC_STATUS[2]``), ``TRC_START`` is the oldest entry and ``TRC_COUNT``
+the number of entries. The host writes ``TRC_START`` to ``TRC_ADDR`` and block-reads
+``3 x TRC_COUNT`` words from ``TRC_DATA``, giving bits 31:0, 63:32 and 71:64 of each entry and
+wrapping from entry 4,095 to 0.
+
+The store may also be read during a capture. Word 0 of an entry fetches all 72 bits, and words 1
+and 2 come from that copy, so the three words of an entry always belong together. The entry is read
+as the store holds it when word 0 is fetched. A fetch that meets the write of the same entry in one
+cycle waits one cycle and returns the entry just written. ``TRC_START``, ``TRC_COUNT`` and
+``TRC_STATUS`` read during a capture give their values at the time of the read, and while the store
+wraps before a trigger, entries from ``TRC_START`` on are overwritten as the read proceeds. A record
+whose entries all belong to one capture therefore needs done or a stop first.
+
+Trace probe buses
+~~~~~~~~~~~~~~~~~
+
+Every bus is registered in the core top and once more in the trace unit before the store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Valid when
+     - Data
+   * - 0, 1
+     - replay word taken, lane 0 or 1
+     - ``{pass, eow, sow, ant, data[31:0]}``
+   * - 2, 3
+     - FFT output, lane 0 or 1
+     - ``{tag, pos, ant, re[17:0], im[17:0]}``
+   * - 4
+     - window info to a combine
+     - ``{lane, first, last, class, t_w, tag}``
+   * - 5
+     - grid word sent
+     - ``{first, last, antenna, E, flags[3:0], occasion[7:0], data[31:0]}``
+   * - 6
+     - any status pulse
+     - ``{list_error, occasion_dropped, grid_sent, window_done, window_started}``, two bits each
+   * - 7
+     - accumulator write of the chosen antenna, one per update
+     - see below
+
+Bus 7 shows every write of one accumulator engine. ``TRC_CTRL[10:9]`` chooses the antenna (the
+combine of lane ``antenna / 2``) and ``TRC_CTRL[8]`` the real or imaginary part of the word. A
+sample is valid in each cycle in which that engine writes its accumulator word, in issue order, so
+a running combine gives one sample per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 71:69
+     - ``tap``
+     - tap ``j`` of the update (0 to ``J - 1``)
+   * - 68:67
+     - ``base``
+     - source of the value that the product is added to: 0 the accumulator memory, 1 and 2 the
+       write of the update issued one and two cycles before, 3 zero
+   * - 66
+     - ``last``
+     - the window is the last of its grid
+   * - 65
+     - ``bank``
+     - accumulator bank
+   * - 64:55
+     - ``tone``
+     - accumulator tone ``u``, the word address
+   * - 54:32
+     - ``product``
+     - product added by the update, 23-bit two's complement
+   * - 31:0
+     - ``value``
+     - value written, 32-bit two's complement
+
+For every sample, ``value = base + product`` modulo 2^32 with ``product`` sign-extended. The base is
+zero for code 3, and otherwise the value last written to the same ``bank`` and ``tone``. Code 3 is
+given to tap 0 of the first window of a grid. Code 1 is given when the update one cycle before wrote
+the same word, and code 2 when only the update two cycles before did. Updates of one tone are issued
+in consecutive cycles unless a weight write holds the issue, so codes 1 and 2 are the common case.
+A window of ``KA`` = 902 tones and ``J`` = 4 taps gives 3,608 samples, so a full store holds one
+window and part of the next.
+

@@ -188,7 +188,9 @@ feeds a domain is ANDed in (``clk_eth_rx`` has none), the clock-loss detector ho
 ``rst_link_n``, and bits 4:0 of ``TOP_RESET`` hold the link, memory, core, Ethernet TX and
 Ethernet RX domains alone. The host domain has no soft reset. The link registers have their own
 reset (``rst_regs_n``) without the clock-loss hold, and the clock-loss detector has one without the
-memory soft reset. A memory reset therefore leaves the link running.
+memory soft reset. A memory reset therefore leaves the link running. In the core, the correction
+shifts and list counts have their own reset (``rst_core_tables_n``) from the button and the system
+PLL lock only.
 
 The table gives what a reset of one domain alone does. "First access" is what the first transfer or
 register access after the release sees.
@@ -222,12 +224,15 @@ register access after the release sees.
        are at their reset values (``SCHED_CTRL.enable`` cleared), so the schedule must be written
        again
    * - core (``TOP_RESET[2]``)
-     - sequencers, FFT lanes, bin buffers, combines, corrections, trace settings, targets 3 and 5
+     - sequencers, FFT lanes, bin buffers, combines, corrections, trace settings, the other
+       registers of targets 3 and 5
      - a window between descriptor and end of replay is a reset drop in the bridge
        (``DROP_RESET``). A grid not yet whole in the Ethernet FIFO is lost, and a frame being sent
        ends with zero tones and an inverted FCS (``ETH_TX_CUT``)
-     - table memories keep their words, but ``WL_COUNT`` returns to 0 and ``SH0``, ``SH1`` to 16,
-       so the host must write them again. The trace store keeps its words, no longer indexed
+     - the loaded tables with ``WL_COUNT``, ``SH0`` and ``SH1``, so the next occasion is served
+       without a reload. The counts are kept rather than given a reset value, because their right
+       value comes from the list that was loaded (a short capture loads a short list). The trace
+       store keeps its words, no longer indexed
      - replay FIFOs, descriptor, grid and register crossings reset. The descriptor and replay ports
        are not ready during reset and in the first cycle after it. A register access in that cycle
        is answered normally. The next window starts with its descriptor and ``sow``
@@ -1099,111 +1104,8 @@ in use.
 Registers (target 3, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An access is acknowledged three cycles after ``rb_req``. Table ports take a word address and move on
-by one word with every access, read or written. A 36-bit or 64-bit table word is written low word
-first and stored when its high word arrives. The weight and ``H`` ports count over the rows of their
-table, so a linear stream from a row start fills whole rows although a row (``12 J`` = 48 or
-``W`` = 64 words) need not be a power of two. Only the window list reads back through its port. The
-window list store has one read port, shared in the order register read, lane 0, lane 1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``CORE_STATUS``
-     - RO
-     - 0
-     - [1:0] banks in use, [3:2] sequencers busy, [5:4] corrections busy
-   * - 0x001
-     - ``ACTIVE_BANK``
-     - RW
-     - 0
-     - [0] bank offered to the schedule, not used inside the core
-   * - 0x002
-     - ``CORE_ERRORS``
-     - RW1C
-     - 0
-     - sticky: [0] write refused, [1], [2] list error lane 0, 1, [3], [4] combine error lane 0, 1,
-       [5] bin buffer error
-   * - 0x003
-     - ``WINDOWS_DONE``
-     - RO
-     - 0
-     - windows fed, both lanes
-   * - 0x004
-     - ``GRIDS_DONE``
-     - RO
-     - 0
-     - lane grids sent, one per lane and occasion
-   * - 0x005
-     - ``OCC_DROPPED``
-     - RO
-     - 0
-     - occasions dropped in the core, one per lane
-   * - 0x006
-     - ``EXPONENTS``
-     - RO
-     - 0
-     - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
-   * - 0x010
-     - ``WL_ADDR``
-     - RW
-     - 0
-     - [8:0] ``{bank, format, entry[5:0], half}``
-   * - 0x011
-     - ``WL_DATA``
-     - RW
-     - 0
-     - window list port: [60] pass, [59:43] start, [42:31] ``lo``, [30:19] ``hi``, [18:15] class,
-       [14:0] ``t_w``
-   * - 0x012
-     - ``WT_ADDR``
-     - RW
-     - 0
-     - [12:0] ``{bank, 0, class[3:0], residue x J + tap [5:0], half}``
-   * - 0x013
-     - ``WT_DATA``
-     - WO
-     - 0
-     - combine weight port, ``{re[17:0], im[17:0]}``
-   * - 0x014
-     - ``H_ADDR``
-     - RW
-     - 0
-     - [12:0] ``{bank, row[4:0], tap[5:0], half}``
-   * - 0x015
-     - ``H_DATA``
-     - WO
-     - 0
-     - correction coefficient port, ``{re[17:0], im[17:0]}``
-   * - 0x016
-     - ``RC_ADDR``
-     - RW
-     - 0
-     - [10:0] ``{bank, tone[9:0]}``
-   * - 0x017
-     - ``RC_DATA``
-     - WO
-     - 0
-     - [4:0] row class of a tone
-   * - 0x018, 0x019
-     - ``SH0``, ``SH1``
-     - RW
-     - 16
-     - [5:0] correction shift of bank 0 and 1
-   * - 0x020 to 0x023
-     - ``WL_COUNT``
-     - RW
-     - 0
-     - [6:0] entries of the list ``{bank, format}``, 0x020 for bank 0 format 0
-
-The chosen structure needs ``SH`` = 18, not the reset value. The register script of the model
-writes it with the tables.
+The register map, the table ports and the settings that a core reset keeps are defined in
+Interfaces, "Core registers (target 3)".
 
 Generic memories
 ~~~~~~~~~~~~~~~~
@@ -1626,103 +1528,13 @@ Every access is acknowledged on the cycle after ``rb_req``.
 Trace
 -----
 
-The trace unit in ``clk_core`` stores every valid sample of one of eight 72-bit probe buses, chosen
-by ``TRC_CTRL``, into a 4,096 x 72 store (16 EBR). A sample matches when
-``(sample xor TRC_MATCH) and TRC_MASK`` is zero, and the first match while armed is the trigger. Up to
-``TRC_PRE`` entries before the trigger are kept and ``4,095 - TRC_PRE`` follow it. The host writes
-``TRC_START`` to ``TRC_ADDR`` and block-reads ``3 x TRC_COUNT`` words from ``TRC_DATA`` (bits 31:0,
-63:32 and 71:64 of each entry). Word 0 of an entry fetches the whole entry, so its three words belong
-together even while capture runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Valid when
-     - Data
-   * - 0, 1
-     - replay word taken, lane 0 or 1
-     - ``{pass, eow, sow, ant, data[31:0]}``
-   * - 2, 3
-     - FFT output, lane 0 or 1
-     - ``{tag, pos, ant, re[17:0], im[17:0]}``
-   * - 4
-     - window info to a combine
-     - ``{lane, first, last, class, t_w, tag}``
-   * - 5
-     - grid word sent
-     - ``{first, last, antenna, E, flags[3:0], occasion[7:0], data[31:0]}``
-   * - 6
-     - any status pulse
-     - ``{list_error, occasion_dropped, grid_sent, window_done, window_started}``, two bits each
-   * - 7
-     - never
-     - zero
-
-Registers (target 5, ``clk_core``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Writing arm while capturing restarts the capture. Arm and stop written together arm. Changes to the
-bus, mask or match while armed apply from the next sample.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``TRC_CTRL``
-     - RW
-     - 0
-     - [0] arm (write 1), [1] stop (write 1), [6:4] bus
-   * - 0x001
-     - ``TRC_STATUS``
-     - RO
-     - 0
-     - [0] armed, [1] triggered, [2] done
-   * - 0x002
-     - ``TRC_PRE``
-     - RW
-     - 0
-     - [11:0] entries kept before the trigger
-   * - 0x003 to 0x005
-     - ``TRC_MASK0`` to ``TRC_MASK2``
-     - RW
-     - 0
-     - mask bits 31:0, 63:32, 71:64
-   * - 0x006 to 0x008
-     - ``TRC_MATCH0`` to ``TRC_MATCH2``
-     - RW
-     - 0
-     - match bits 31:0, 63:32, 71:64
-   * - 0x009
-     - ``TRC_DATA``
-     - RO
-     - 0
-     - data port, three words per entry
-   * - 0x00A
-     - ``TRC_ADDR``
-     - RW
-     - 0
-     - [11:0] entry to read, [13:12] word within it (RO, a write sets it to 0)
-   * - 0x00B
-     - ``TRC_START``
-     - RO
-     - 0
-     - [11:0] oldest valid entry
-   * - 0x00C
-     - ``TRC_COUNT``
-     - RO
-     - 0
-     - [12:0] valid entries
-   * - 0x00D
-     - ``TRC_TRIG_ADDR``
-     - RO
-     - 0
-     - [11:0] entry of the trigger sample
+The trace unit in ``clk_core`` stores every valid sample of one of eight 72-bit probe buses into a
+4,096 x 72 store, which is exactly 16 EBR in the 2,048 x 9 shape. A sample matches when
+``(sample xor TRC_MATCH) and TRC_MASK`` is zero, and the first match while armed is the trigger. Up
+to ``TRC_PRE`` entries before the trigger are kept and ``4,095 - TRC_PRE`` follow it. Bus 7 carries
+the accumulator writes of one combine engine, chosen by antenna and part, because a whole write of
+both parts with its address does not fit 72 bits. The registers and the outcome of a read during a
+capture are defined in Interfaces, "Trace (target 5)", and the buses in "Trace probe buses".
 
 Where requests meet
 -------------------
@@ -1748,7 +1560,8 @@ Where requests meet
   resets a domain ends an access in flight there with status 1.
 * Counter clear and event in one cycle: the link's clear wins and the event is lost, while a bridge
   counter ends at 1. Other units have no clear.
-* Trace store read and write of one entry in one cycle: the read word is undefined.
+* Trace store fetch and write of one entry in one cycle: the fetch waits one cycle and returns the
+  new entry (Interfaces, "Trace (target 5)").
 
 Sizes and margins
 -----------------
@@ -1931,10 +1744,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - core unit notes, no run record
    * - window sequencers and core registers
      - 1
-     - 1,439 (4,000)
+     - 1,440 (4,000)
      - 2 (2)
      - 0 (0)
-     - 77.9 and 124.9 MHz (65.5)
+     - 77.9 and 125.0 MHz (65.5)
      - ``runs/ooc/ici.md``
    * - Ethernet output
      - 1
@@ -1952,10 +1765,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/host.md``
    * - trace
      - 1
-     - 1,135 (3,400)
+     - 1,129 (3,400)
      - 16 (16)
      - 0 (0)
-     - 131.0 MHz (65.5)
+     - 127.4 MHz (65.5)
      - ``runs/ooc/trace.md``
 
 The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6) and the weights
@@ -2022,8 +1835,10 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - Planted faults caught
    * - ``python3 -m pytest -q tests``
      - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
-       against the 35 dB target, pin plan, core primitive lint, testbench models and checkers
-     - perturbed ``H`` tap, bad pin plans, FPGA primitives in the core, faults in every peer model
+       against the 35 dB target, pin plan, core primitive lint, testbench models and checkers, core
+       register reset values against the RTL
+     - perturbed ``H`` tap, bad pin plans, FPGA primitives in the core, faults in every peer model,
+       a shift reset of 16 or on the core soft reset
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding
@@ -2044,11 +1859,13 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - one accumulator changed (``--plant``)
    * - ``python3 tb/unit/ici/run_core.py``
      - the whole core on model vectors with stalls, early ``eow``, ``cut``, refused ``H`` writes, a
-       core reset in mid-replay and a register read in the first cycle after it
+       core reset in mid-replay and a register read in the first cycle after it, trace bus 7 against
+       its own base and product
      - one replayed sample flipped (``--plant``)
    * - ``bash tb/unit/host/run.sh``
      - every target, errors, data ports, load stream, domains in reset, time-out with late
-       acknowledge, host reset, trace triggers
+       acknowledge, host reset, trace triggers, a stop with a full store, trace reads that meet the
+       write of their entry
      -
    * - ``bash tb/unit/eth/run.sh``
      - frames byte for byte against the model, grids rebuilt from packets alone, resets, MDIO
@@ -2115,7 +1932,8 @@ Not built or not run
 * The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
   bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
   the time within 70 frames.
-* The accumulator updates of the combine are not on the trace probe bus, and bus 7 is unused.
+* No top-level scenario reads trace bus 7 yet. Its word is checked by a simulation assertion in the
+  core testbench (``run_core.py``), which sees one antenna and part per scenario.
 * The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
   the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
 * The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's
@@ -2131,8 +1949,8 @@ Weaknesses
 
 * An FFT lane frames windows by counting words, so a window of the wrong length misaligns the lane
   until the next core reset. The sequencer pads every window it starts.
-* ``SH0`` and ``SH1`` reset to 16 while the chosen structure needs 18, and a core reset also clears
-  ``WL_COUNT``. The host must reload both after every core reset.
+* A loss of lock of the system PLL clears ``WL_COUNT`` and sets ``SH`` back to 18 although the table
+  memories keep their words, so the host must load the counts again after it.
 * The bin buffer did not place with the static placer within 600 s, so its figure comes from the
   heap placer.
 * The write data to the SDRAM leaves from fabric flip-flops with 1.77 ns of setup at the chip for a

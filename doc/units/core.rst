@@ -228,100 +228,7 @@ weight and ``H`` ports count over the rows of the table, so a linear stream of w
 row fills whole rows even when the row length (``12 J`` or ``W``) is not a power of two. Only the
 window list reads back through its port, and the other data ports read as zero.
 
-.. list-table:: Core registers (target 3, word addresses)
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``CORE_STATUS``
-     - R
-     - 0
-     - [1:0] banks in use, [3:2] sequencers busy, [5:4] corrections busy
-   * - 0x001
-     - ``ACTIVE_BANK``
-     - RW
-     - 0
-     - [0] bank offered to the schedule (``active_bank`` output), not used inside the core
-   * - 0x002
-     - ``CORE_ERRORS``
-     - RW1C
-     - 0
-     - sticky: [0] write refused, [1] list error lane 0, [2] list error lane 1, [3] combine error
-       lane 0, [4] combine error lane 1, [5] bin buffer error
-   * - 0x003
-     - ``WINDOWS_DONE``
-     - R
-     - 0
-     - windows fed, both lanes
-   * - 0x004
-     - ``GRIDS_DONE``
-     - R
-     - 0
-     - lane grids sent (one count per lane and occasion)
-   * - 0x005
-     - ``OCC_DROPPED``
-     - R
-     - 0
-     - occasions dropped in the core, one count per lane
-   * - 0x006
-     - ``EXPONENTS``
-     - R
-     - 0
-     - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
-   * - 0x010
-     - ``WL_ADDR``
-     - RW
-     - 0
-     - [8:0] ``{bank, format, entry[5:0], half}``
-   * - 0x011
-     - ``WL_DATA``
-     - RW
-     - 0
-     - window list data port
-   * - 0x012
-     - ``WT_ADDR``
-     - RW
-     - 0
-     - [12:0] ``{bank, class, residue x J + tap, half}``, bank in bit 12
-   * - 0x013
-     - ``WT_DATA``
-     - W
-     - 0
-     - combine weight data port, ``{re[17:0], im[17:0]}``
-   * - 0x014
-     - ``H_ADDR``
-     - RW
-     - 0
-     - [12:0] ``{bank, row[4:0], tap[5:0], half}``, rows 16 to 31 refused
-   * - 0x015
-     - ``H_DATA``
-     - W
-     - 0
-     - correction coefficient data port, ``{re[17:0], im[17:0]}``
-   * - 0x016
-     - ``RC_ADDR``
-     - RW
-     - 0
-     - [10:0] ``{bank, tone[9:0]}``
-   * - 0x017
-     - ``RC_DATA``
-     - W
-     - 0
-     - row class of a tone, [4:0], 16 to 31 refused
-   * - 0x018, 0x019
-     - ``SH0``, ``SH1``
-     - RW
-     - 16
-     - [5:0] correction shift of bank 0 and 1
-   * - 0x020 to 0x023
-     - ``WL_COUNT``
-     - RW
-     - 0
-     - [6:0] entries of the list ``{bank, format}`` (0x020 bank 0 format 0)
+The register map is in the interface document under "Core registers (target 3)".
 
 A register access is acknowledged three cycles after ``rb_req``. Unmapped words read as zero.
 The window list store has one read port. A register read of ``WL_DATA`` goes first, then lane 0,
@@ -330,42 +237,52 @@ then lane 1. A lane fetches one entry per window, so the wait is a few cycles.
 Reset
 -----
 
-A core reset alone clears every sequencer, FFT, combine and correction state and every register
-of target 3. The table memories keep their words, but ``WL_COUNT`` returns to zero and ``SH`` to 16,
-so the host must load the registers again. Occasions in flight are lost without a grid, and the
-memory domain counts them as dropped because the replay crossing is reset with the core. The
-descriptor and replay ports are not ready during reset and in the first cycle after it, and a
-register access in that cycle is answered normally.
+A core reset alone clears every sequencer, FFT, combine and correction state and the registers of
+target 3 except the shifts and list counts. Those sit on ``rst_tables_n``, which the top drives
+from the button and the system PLL lock without the soft reset, so they stay with the table
+memories that they describe and the next occasion needs no reload. Their power-on values are
+``SH`` = 18 (the ``SH`` parameter of ``prach_core``) and counts of 0. The list counts get no
+reset value from the structure, because a short capture loads a shorter list than the chosen one.
+
+Occasions in flight are lost without a grid, and the memory domain counts them as dropped because
+the replay crossing is reset with the core. The descriptor and replay ports are not ready during
+reset and in the first cycle after it, and a register access in that cycle is answered normally.
 
 Trace hook-up
 -------------
 
-Target 5 passes through the core top to the trace unit unchanged. The probe bus gives one source
-at a time, registered, as chosen by ``probe_select``.
+Target 5 passes through the core top to the trace unit unchanged. The core top registers all eight
+probe buses every cycle, and the trace unit picks one. The buses and the bus 7 word are given in
+the interface document under "Trace probe buses".
+
+Bus 7 takes its fields from the accumulator write stage (S8) of the combine of lane
+``probe_view[2]``, and ``probe_view[1:0]`` picks antenna and part within the lane. The trace
+unit drives ``probe_view`` from ``TRC_CTRL[10:8]``. Every field below is a register of
+``g_lane[l].u_combine`` at the cycle of the write, and it reaches ``probe_data[575:504]`` one
+cycle later. A testbench can compare the bus with these signals, or with the accumulator memory
+write port (``g_ant[a].g_bank[b].u_acc``: ``we``, ``waddr``, ``wdata``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Select
-     - ``probe_valid``
-     - ``probe_data``
-   * - 0, 1
-     - replay word taken, lane 0 or 1
-     - ``{pass, eow, sow, ant, data[31:0]}``
-   * - 2, 3
-     - FFT output, lane 0 or 1
-     - ``{tag, pos, ant, re[17:0], im[17:0]}``
-   * - 4
-     - window info to a combine
-     - ``{lane, first, last, class, t_w, tag}``
-   * - 5
-     - grid word sent
-     - ``{first, last, antenna, E, flags[3:0], occasion[7:0], data[31:0]}``
-   * - 6, 7
-     - any status pulse
-     - ``{list_error, occasion_dropped, grid_sent, window_done, window_started}``, two bits each
+   * - Field
+     - Signal in the combine
+   * - valid
+     - ``valid[8]``
+   * - ``tap``, ``last``
+     - ``step_pipe[30:28]``, ``step_pipe[31]``
+   * - ``base``
+     - ``base8``
+   * - ``bank``, ``tone``
+     - ``key8``
+   * - ``product``
+     - ``g_ant[a].prod_re8`` or ``g_ant[a].prod_im8``
+   * - ``value``
+     - ``g_ant[a].sum_re8`` or ``g_ant[a].sum_im8``
 
-The accumulator updates are inside the combine and are not on the probe bus yet.
+The product copy (``prod_re8``, ``prod_im8``) and the tap pipe exist for the probe only, about
+130 flip-flops per lane. A whole write of both parts with its address needs 75 bits, so the view
+is chosen instead of widening the trace store.
 
 Resources and timing
 --------------------
@@ -399,14 +316,14 @@ other two units do not change with it.
      - 77.9 MHz
      - part of 4,000, 2, 0
    * - ``core_regs``
-     - 663
-     - 642
+     - 664
+     - 643
      - 2
      - 0
-     - 124.9 MHz
+     - 125.0 MHz
      - part of 4,000, 2, 0
 
-The two sequencers and the register file come to 1,439 LUTs and 2 EBR against the 4,000 LUTs and
+The two sequencers and the register file come to 1,440 LUTs and 2 EBR against the 4,000 LUTs and
 2 EBR of occasion control, configuration and wrappers. The glue in ``prach_core`` (grid arbiter,
 bank counters, probe multiplexer) was not measured alone.
 
@@ -479,3 +396,10 @@ the pass 1 window. At 12,288 pass 0 is complete and pass 1 never comes, which on
 end, with ``rp0_cut``. Scenario 2 writes ``H``
 during an occasion (refused, flag set and cleared), resets the core in mid-replay, reads a
 register in the first cycle after reset and runs a clean occasion.
+
+With ``ASSERTIONS`` defined, ``prach_core`` checks trace bus 7 from the bus alone: every value
+must be its base plus its product, a read base must be the last value seen on that word, and the
+base code must agree with the writes one and two cycles before. The testbench gives each scenario
+its own view (scenario 0 antenna 0 real, 1 antenna 2 imaginary, 2 antenna 1 imaginary, 3
+antenna 3 real). Run by hand on copies of the combine, the check failed on a product off by one
+and on the two forwarding codes swapped.

@@ -356,81 +356,25 @@ Trace
 The trace unit selects one of eight 72-bit probe buses (``probe_data[575:0]`` with one valid bit
 each in ``probe_valid[7:0]``, both from the core top) and stores every valid sample of it while
 armed. The store holds 4,096 entries of 72 bits, 294,912 bits, which is exactly 16 EBR in the
-2,048 x 9 shape. Synthesis maps the single ``prach_sram_dp`` of 4,096 x 72 onto 16 DP16KD.
+2,048 x 9 shape. Synthesis maps the single ``prach_sram_dp`` of 4,096 x 72 onto 16 DP16KD. The
+registers and the read rules are in the interface document under "Trace (target 5)", and the
+buses under "Trace probe buses".
 
-* Arming clears the store pointers, and capture starts with the next sample of the selected bus.
+* Arming clears the store pointers. The arm is delayed two cycles, because the core applies the
+  bus 7 view (``probe_view``, from ``TRC_CTRL[10:8]``) one cycle after the bus select takes effect
+  here, and the first stored sample must come from the new view.
 * A sample matches when ``(sample xor TRC_MATCH) and TRC_MASK`` is zero. The first match while
   armed is the trigger. A mask of zero triggers on the first sample.
 * ``TRC_PRE`` (0 to 4,095) entries before the trigger are kept if they were captured, and
   4,095 - ``TRC_PRE`` entries follow it, so a full capture holds 4,096 entries.
-* When done, ``TRC_START`` is the oldest entry and ``TRC_COUNT`` the number of entries. The host
-  writes ``TRC_START`` to ``TRC_ADDR`` and block reads ``3 x TRC_COUNT`` words from ``TRC_DATA``
-  (bits 31:0, 63:32 and 71:64 of each entry), wrapping from 4,095 to 0. A whole store is 12,288
-  words, 49 kB over the USB FIFO.
-* Word 0 of an entry fetches the whole entry, so the three words belong together even while
-  capture runs. The entry being written in the same cycle reads as undefined.
-
-Trace registers (target 5)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``TRC_CTRL``
-     - RW
-     - 0
-     - [0] arm (write 1, also restarts a running capture), [1] stop (write 1), [6:4] bus select
-   * - 0x001
-     - ``TRC_STATUS``
-     - RO
-     - 0
-     - [0] armed, [1] triggered, [2] done
-   * - 0x002
-     - ``TRC_PRE``
-     - RW
-     - 0
-     - [11:0] entries kept before the trigger
-   * - 0x003 to 0x005
-     - ``TRC_MASK0`` to ``TRC_MASK2``
-     - RW
-     - 0
-     - mask bits 31:0, 63:32 and 71:64
-   * - 0x006 to 0x008
-     - ``TRC_MATCH0`` to ``TRC_MATCH2``
-     - RW
-     - 0
-     - match bits 31:0, 63:32 and 71:64
-   * - 0x009
-     - ``TRC_DATA``
-     - RO
-     - 0
-     - data port, three words per entry, then the next entry
-   * - 0x00A
-     - ``TRC_ADDR``
-     - RW
-     - 0
-     - [11:0] entry to read, [13:12] word within it (RO). A write sets the word to 0
-   * - 0x00B
-     - ``TRC_START``
-     - RO
-     - 0
-     - [11:0] oldest valid entry
-   * - 0x00C
-     - ``TRC_COUNT``
-     - RO
-     - 0
-     - [12:0] valid entries, up to 4,096
-   * - 0x00D
-     - ``TRC_TRIG_ADDR``
-     - RO
-     - 0
-     - [11:0] entry of the trigger sample
+* A sample in the cycle of an arm or stop write is not written to the store. Stored, it would land
+  on the oldest entry of a full store without being counted, and ``TRC_START`` would then point at
+  the newest sample.
+* Word 0 of an entry fetches the whole entry into a copy for words 1 and 2. The block RAM gives no
+  defined word when it reads the entry it writes, and ``READ_OLD`` = 0 leaves out the bypass, so a
+  fetch that meets a store write to the same entry is held one cycle (``fetch_retry``). It then
+  reads the entry just written. The retry cannot meet a write again, because the write pointer has
+  moved on.
 
 Resets of one domain
 --------------------
@@ -460,8 +404,8 @@ Resets of one domain
      - The grid crossing resets. A grid that was not whole in the FIFO is lost and never started.
        A frame that was being sent is finished with zero tones and an inverted FCS.
    * - ``rst_core_n`` (trace)
-     - Settings return to zero and the unit is idle. The store contents are kept but no longer
-       indexed.
+     - Settings return to zero (bus 0, view antenna 0 real) and the unit is idle. The store contents
+       are kept but no longer indexed.
 
 Where requests meet
 -------------------
@@ -471,8 +415,11 @@ Where requests meet
 * An Ethernet address written between two frames of one grid applies from the next frame.
 * A second MDIO command written while one runs is ignored, so the host polls ``ETH_MDIO_STATUS``.
 * Writing ``TRC_CTRL`` with arm while capturing restarts the capture. Changes to the bus select,
-  mask or match while armed apply to the next sample.
+  mask or match while armed apply to the next sample, and a change of the bus 7 view to the sample
+  after it.
 * Arm and stop written together arm.
+* A ``TRC_DATA`` fetch and a store write of the same entry in one cycle: the fetch waits one cycle
+  and returns the entry just written.
 
 Verification
 ------------
@@ -487,8 +434,11 @@ Verification
        and without a data port, the load stream, an access to a domain in reset, a domain entering
        reset during the access, a read queued at a reset release, a time-out followed by a late
        acknowledge, a host reset during an access, contention on the USB data bus.
-       ``tb_trace``: trigger at once, match with depth 300, early trigger, stop, depth 4,095,
-       reset during capture
+       ``tb_trace``: trigger at once, match with depth 300, early trigger, stop, depth 4,095, a stop
+       with a full store (all 4,096 entries consecutive), 64 reads aimed at the entry being written
+       while bus 6 wraps the store (every entry whole, a held fetch returns the written entry, the
+       store never reads the entry it writes), the bus 7 view, reset during capture. Run by hand
+       without the store gate or without the retry, the stop case and the read case fail
    * - ``bash tb/unit/eth/run.sh``
      - ``tb_eth``: registers, disabled output, three grids back to back, a bad FCS on the RGMII
        loop, an Ethernet reset in mid-frame, a core reset in mid-grid followed by a grid, a

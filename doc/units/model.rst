@@ -316,7 +316,9 @@ The register script loads, for the case's bank (``bank``, default 0), the window
 wider than 32 bits are written low word first. A window list entry packs pass (60), start (59:43),
 lo (42:31), hi (30:19), class (18:15) and ``t_w`` (14:0). The word addresses in ``regs.py`` are
 those of ``rtl/core/core_regs.v``, and ``tb/unit/ici/run_core.py`` refuses to run when the two
-differ.
+differ. ``regs.RESET_VALUES`` gives ``SH`` (18) and the list counts (0) after a power-on, and
+``regs.after_core_reset`` the values that a core reset alone leaves, from the writes before it.
+``tests/test_reset_values.py`` holds both against ``core_regs.v`` and ``prach_core.v``.
 
 ``descriptor.txt`` holds every descriptor field that the core takes, ``zero_filled``, ``drops``
 and ``drop_count`` included.

@@ -225,7 +225,8 @@ with the drop flag and count set for the occasions that must be dropped.
    * - ``resets``
      - each domain reset alone through ``TOP_RESET`` between two occasions, an access right after
        each release
-     - the next occasion is bit-exact
+     - the next occasion is bit-exact, and after the core reset ``SH0``, ``SH1`` and ``WL_COUNT``
+       read back as loaded with no table written again
    * - ``full_f0``
      - ``f0_full``, outside CI (``make sim-full``)
      - full-size format 0 occasion

@@ -23,6 +23,24 @@ REGISTERS = {
     "WL_COUNT3": 0x023,
 }
 
+# Values after the button or power-on reset. The shifts and list counts belong to the loaded
+# tables, so a core reset alone leaves them as the host wrote them, and every other register
+# returns to its reset value.
+SH_RESET = 18
+RESET_VALUES = {"SH0": SH_RESET, "SH1": SH_RESET, "WL_COUNT0": 0, "WL_COUNT1": 0, "WL_COUNT2": 0, "WL_COUNT3": 0}
+KEPT_BY_CORE_RESET = {"SH0": 0x3F, "SH1": 0x3F, "WL_COUNT0": 0x7F, "WL_COUNT1": 0x7F, "WL_COUNT2": 0x7F,
+                      "WL_COUNT3": 0x7F}   # with the bits each register holds
+
+
+def after_core_reset(writes):
+    """Register values that a core reset alone keeps, from the writes the host made before it."""
+    values = dict(RESET_VALUES)
+    names = {byte_address(name): name for name in KEPT_BY_CORE_RESET}
+    for address, data in writes:
+        if address in names:
+            values[names[address]] = data & KEPT_BY_CORE_RESET[names[address]]
+    return values
+
 
 def byte_address(name, target=CORE_TARGET):
     return (target << 28) | (REGISTERS[name] << 2)

@@ -56,7 +56,13 @@ module combine #(
   // STATUS
   output                                        win_done,
   output     [5:0]                              win_done_tag,
-  output reg [3:0]                              err_event
+  output reg [3:0]                              err_event,
+
+  // ACCUMULATOR WRITE PROBE
+  output                                        probe_valid,
+  output     [((KA > 1) ? $clog2(KA) : 1)+6:0]  probe_update,   // {tap[2:0], base, last, bank, tone}
+  output     [127:0]                            probe_sum,      // {im, re} of antenna 1, then 0
+  output     [91:0]                             probe_product
 );
 
   localparam AW  = (KA > 1) ? $clog2(KA) : 1;
@@ -350,6 +356,21 @@ module combine #(
     weight_addr1 <= {win_wbank, win_class, weight_index};
   end
 
+  // {last window of the grid, tap} for the probe, J of up to 8
+  wire [2:0]     tap_wide;
+  reg  [8*4-1:0] step_pipe;
+
+  generate
+    if (TW < 3) begin : g_tap_pad
+      assign tap_wide = {{(3 - TW){1'b0}}, tap};
+    end else begin : g_tap_full
+      assign tap_wide = tap[2:0];
+    end
+  endgenerate
+
+  always @(posedge clk)
+    step_pipe <= {step_pipe[7*4-1:0], win_last, tap_wide};
+
   wire [KW-1:0] key6 = key_pipe[6*KW-1 -: KW];
   wire [KW-1:0] key7 = key_pipe[7*KW-1 -: KW];
   wire [KW-1:0] key8 = key_pipe[8*KW-1 -: KW];
@@ -465,10 +486,12 @@ module combine #(
   wire read6          = valid[6] & ~zero[6] & ~fwd_write_next & ~fwd_hold_next;
   reg  fwd_write7;
   reg  fwd_hold7;
+  reg  [1:0] base8;        // 0 read, 1 and 2 forwarded from one and two updates ahead, 3 zero
 
   always @(posedge clk) begin
     fwd_write7 <= fwd_write_next;
     fwd_hold7  <= fwd_hold_next;
+    base8      <= zero[7] ? 2'd3 : fwd_write7 ? 2'd1 : fwd_hold7 ? 2'd2 : 2'd0;
   end
 
   // ACCUMULATOR ENGINES
@@ -490,6 +513,7 @@ module combine #(
       reg signed [22:0] prod_re7, prod_im7;
       reg        [31:0] sum_re8, sum_im8;
       reg        [31:0] sum_re9, sum_im9;
+      reg signed [22:0] prod_re8, prod_im8;
       wire       [63:0] bank_word [0:1];
 
       // product
@@ -524,6 +548,15 @@ module combine #(
         sum_re9 <= sum_re8;
         sum_im9 <= sum_im8;
       end
+
+      // copy of the product that made the S8 write, for the probe only
+      always @(posedge clk) begin
+        prod_re8 <= prod_re7;
+        prod_im8 <= prod_im7;
+      end
+
+      assign probe_sum[64*a +: 64]     = {sum_im8, sum_re8};
+      assign probe_product[46*a +: 46] = {prod_im8, prod_re8};
 
       // banks
       for (b = 0; b < 2; b = b + 1) begin : g_bank
@@ -585,6 +618,10 @@ module combine #(
 
   assign acc_rdata0 = ici_word[0];
   assign acc_rdata1 = ici_word[1];
+
+  // PROBE (S8)
+  assign probe_valid  = valid[8];
+  assign probe_update = {step_pipe[8*4-2 -: 3], base8, step_pipe[8*4-1], key8};
 
   // HAND-OVER (S9)
   assign grid_ready = valid[9] & grid_last[9];

@@ -2,10 +2,12 @@
 module core_regs #(
   parameter J   = 4,
   parameter W   = 64,
+  parameter SH  = 18,   // shift of the chosen structure
   parameter RCW = 4     // row class width
 ) (
   input             clk,
   input             rst_n,
+  input             rst_tables_n,   // button and PLL lock only
 
   // register bus
   input             rb_req,
@@ -204,10 +206,6 @@ module core_regs #(
       h_port      <= 13'd0;
       rc_port     <= 11'd0;
       active_bank <= 1'b0;
-      sh0         <= 6'd16;
-      sh1         <= 6'd16;
-      for (n = 0; n < 4; n = n + 1)
-        count[n] <= 7'd0;
       wt_we       <= 1'b0;
       h_we        <= 1'b0;
       rc_we       <= 1'b0;
@@ -223,12 +221,8 @@ module core_regs #(
           A_WT_ADDR:     wt_port <= wdata_q[12:0];
           A_H_ADDR:      h_port  <= wdata_q[12:0];
           A_RC_ADDR:     rc_port <= wdata_q[10:0];
-          A_SH0:         if (!bank_busy[0]) sh0 <= wdata_q[5:0];
-          A_SH1:         if (!bank_busy[1]) sh1 <= wdata_q[5:0];
           default: ;
         endcase
-        if (is_count && !bank_busy[count_bank])
-          count[addr_q[1:0]] <= wdata_q[6:0];
       end
 
       // data ports move on with every access, refused or not
@@ -249,6 +243,27 @@ module core_regs #(
         rc_we   <= write && !bank_busy[rc_bank] && !rc_class_bad;
         rc_port <= rc_port + 11'd1;
       end
+    end
+
+  // LOADED SETTINGS
+  // The shifts and list counts belong to the loaded tables, so like the table memories they keep
+  // their values through a core soft reset. Only a finished host write changes them, and the host
+  // sends no soft reset while one is in flight.
+  localparam [5:0] SH_RESET = SH;
+
+  always @(posedge clk or negedge rst_tables_n)
+    if (!rst_tables_n) begin
+      sh0 <= SH_RESET;
+      sh1 <= SH_RESET;
+      for (n = 0; n < 4; n = n + 1)
+        count[n] <= 7'd0;
+    end else if (write) begin
+      if (addr_q == A_SH0 && !bank_busy[0])
+        sh0 <= wdata_q[5:0];
+      if (addr_q == A_SH1 && !bank_busy[1])
+        sh1 <= wdata_q[5:0];
+      if (is_count && !bank_busy[count_bank])
+        count[addr_q[1:0]] <= wdata_q[6:0];
     end
 
   // table words, low half first

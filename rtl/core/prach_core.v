@@ -6,12 +6,14 @@ module prach_core #(
   parameter NB        = 96,
   parameter BM        = 12,
   parameter W         = 64,
+  parameter SH        = 18,      // correction shift after a power-on reset
   parameter RCW       = 4,       // row class width of the correction
   parameter SLOTS     = 4,
   parameter TABLE_DIR = "rtl/core/tables/"
 ) (
   input             clk,
   input             rst_n,
+  input             rst_tables_n,    // button and PLL lock only, no soft reset
 
   // replay streams
   input             rp0_valid,
@@ -92,6 +94,7 @@ module prach_core #(
   input      [31:0] trace_rb_rdata,
 
   // probe buses for the trace unit, 72 bits each
+  input      [2:0]   probe_view,     // bus 7: {antenna, part}
   output reg [7:0]   probe_valid,
   output reg [575:0] probe_data,
 
@@ -143,9 +146,10 @@ module prach_core #(
   wire [1:0]    bin_error;
   wire [15:0]   exponents;
 
-  core_regs #(.J(J), .W(W), .RCW(RCW)) u_regs (
+  core_regs #(.J(J), .W(W), .SH(SH), .RCW(RCW)) u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_tables_n     (rst_tables_n),
     .rb_req           (rb_req),
     .rb_we            (rb_we),
     .rb_addr          (rb_addr),
@@ -259,6 +263,10 @@ module prach_core #(
   wire [14:0] info_t_w        [0:1];
   wire        info_first      [0:1];
   wire        info_last       [0:1];
+  wire        acc_valid       [0:1];
+  wire [16:0] acc_update      [0:1];
+  wire [127:0] acc_sum        [0:1];
+  wire [91:0] acc_product     [0:1];
 
   genvar lane;
   generate
@@ -498,7 +506,11 @@ module prach_core #(
         .acc_rdata1      (acc_rdata1),
         .win_done        (win_done),
         .win_done_tag    (win_done_tag),
-        .err_event       (combine_event)
+        .err_event       (combine_event),
+        .probe_valid     (acc_valid[lane]),
+        .probe_update    (acc_update[lane]),
+        .probe_sum       (acc_sum[lane]),
+        .probe_product   (acc_product[lane])
       );
 
       assign combine_error[lane] = |combine_event;
@@ -636,18 +648,24 @@ module prach_core #(
 
   wire [1:0] rp_take = {rp1_valid && rp1_ready, rp0_valid && rp0_ready};
 
+  // accumulator writes of one antenna and part, as chosen by the trace unit
+  wire        view_lane = probe_view[2];
+  wire [1:0]  view_slot = probe_view[1:0];     // {antenna in the lane, part}
+  wire [71:0] acc_word  = {acc_update[view_lane], acc_product[view_lane][23*view_slot +: 23],
+                           acc_sum[view_lane][32*view_slot +: 32]};
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       probe_valid <= 8'd0;
       probe_data  <= 576'd0;
     end else begin
-      probe_valid <= {1'b0,
+      probe_valid <= {acc_valid[view_lane],
                       |{window_started, window_done, grid_sent, occasion_dropped, list_error},
                       grid_valid && grid_ready,
                       info_valid[0] || info_valid[1],
                       fft_valid[1], fft_valid[0],
                       rp_take[1], rp_take[0]};
-      probe_data  <= {72'd0,
+      probe_data  <= {acc_word,
                       {62'd0, list_error, occasion_dropped, grid_sent, window_done, window_started},
                       {16'd0, grid_first, grid_last, grid_antenna, grid_exponent, grid_flags[3:0],
                        grid_occasion[7:0], grid_data},
@@ -658,5 +676,65 @@ module prach_core #(
                       {36'd0, rp_pass[1], rp_eow[1], rp_sow[1], rp_ant[1], rp_data[1]},
                       {36'd0, rp_pass[0], rp_eow[0], rp_sow[0], rp_ant[0], rp_data[0]}};
     end
+
+`ifdef ASSERTIONS
+  // Simulation only. Bus 7 alone must explain every write: the value is its base plus the
+  // product, a forwarded base follows a write to the same key one or two cycles before, and a
+  // read base is the last value seen on that key under the same view. The base code is not
+  // checked for two cycles after a change of view.
+  /* verilator lint_off BLKSEQ */
+  reg [31:0] bus7_last  [0:2047];
+  reg        bus7_known [0:2047];
+  reg [2:0]  bus7_view;
+  reg [2:0]  bus7_sample_view;
+  reg [1:0]  bus7_settle;
+  reg [10:0] bus7_key1, bus7_key2;
+  reg        bus7_valid1, bus7_valid2;
+  reg [31:0] bus7_base;
+  reg [1:0]  bus7_source;
+  integer    bus7_index;
+
+  wire [71:0] bus7 = probe_data[575:504];
+
+  initial begin
+    bus7_valid1 = 1'b0;
+    bus7_valid2 = 1'b0;
+    bus7_view   = 3'd0;
+    bus7_settle = 2'd0;
+    for (bus7_index = 0; bus7_index < 2048; bus7_index = bus7_index + 1)
+      bus7_known[bus7_index] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && probe_valid[7]) begin
+      if (bus7_sample_view != bus7_view) begin
+        for (bus7_index = 0; bus7_index < 2048; bus7_index = bus7_index + 1)
+          bus7_known[bus7_index] = 1'b0;
+        bus7_settle = 2'd2;
+        bus7_view   = bus7_sample_view;
+      end
+      bus7_source = (bus7_valid1 && bus7_key1 == bus7[65:55]) ? 2'd1 :
+                    (bus7_valid2 && bus7_key2 == bus7[65:55]) ? 2'd2 : 2'd0;
+      if (bus7[68:67] == 2'd3 ? bus7[71:69] != 3'd0 : bus7_settle == 2'd0 && bus7[68:67] != bus7_source)
+        $display("ERROR %m: bus 7 base %0d at key %h tap %0d, expected %0d", bus7[68:67], bus7[65:55],
+                 bus7[71:69], bus7_source);
+      bus7_base = (bus7[68:67] == 2'd3) ? 32'd0 : bus7_last[bus7[65:55]];
+      if ((bus7[68:67] == 2'd3 || bus7_known[bus7[65:55]]) &&
+          bus7[31:0] !== bus7_base + {{9{bus7[54]}}, bus7[54:32]})
+        $display("ERROR %m: bus 7 writes %h at key %h, base %h plus product %h", bus7[31:0],
+                 bus7[65:55], bus7_base, bus7[54:32]);
+      bus7_last[bus7[65:55]]  = bus7[31:0];
+      bus7_known[bus7[65:55]] = 1'b1;
+    end
+    bus7_sample_view <= probe_view;
+    if (bus7_settle != 2'd0)
+      bus7_settle = bus7_settle - 2'd1;
+    bus7_valid2      = bus7_valid1;
+    bus7_key2        = bus7_key1;
+    bus7_valid1      = rst_n && probe_valid[7];
+    bus7_key1        = bus7[65:55];
+  end
+  /* verilator lint_on BLKSEQ */
+`endif
 
 endmodule

@@ -6,6 +6,7 @@ module trace (
   // probes from the core top
   input      [575:0] probe_data,
   input      [7:0]   probe_valid,
+  output     [2:0]   probe_view,      // bus 7 source: {antenna, part}
 
   // register slave (target 5)
   input              rb_req,
@@ -37,6 +38,7 @@ module trace (
 
   // SETTINGS
   reg [2:0]  select;
+  reg [2:0]  view;
   reg [11:0] pre_depth;
   reg [71:0] mask;
   reg [71:0] match;
@@ -44,12 +46,16 @@ module trace (
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       select    <= 3'd0;
+      view      <= 3'd0;
       pre_depth <= 12'd0;
       mask      <= 72'd0;
       match     <= 72'd0;
     end else if (write) begin
       case (rb_addr)
-        TRC_CTRL:   select         <= rb_wdata[6:4];
+        TRC_CTRL: begin
+          select <= rb_wdata[6:4];
+          view   <= rb_wdata[10:8];
+        end
         TRC_PRE:    pre_depth      <= rb_wdata[11:0];
         TRC_MASK0:  mask[31:0]     <= rb_wdata;
         TRC_MASK1:  mask[63:32]    <= rb_wdata;
@@ -61,17 +67,22 @@ module trace (
       endcase
     end
 
-  wire stop = write && rb_addr == TRC_CTRL && rb_wdata[1];
+  assign probe_view = view;
 
-  // Arming waits one cycle so that the first sample already comes from the new bus.
-  wire arm_write = write && rb_addr == TRC_CTRL && rb_wdata[0];
-  reg  arm;
+  wire ctrl_write = write && rb_addr == TRC_CTRL;
+  wire arm_write  = ctrl_write && rb_wdata[0];
+  wire stop       = ctrl_write && rb_wdata[1];
+
+  // The core applies the bus 7 view one cycle after the bus select takes effect here, so arming
+  // waits two cycles for the first stored sample to come from the new bus and view.
+  reg  [1:0] arm_delay;
+  wire       arm = arm_delay[1];
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      arm <= 1'b0;
+      arm_delay <= 2'd0;
     else
-      arm <= arm_write;
+      arm_delay <= {arm_delay[0], arm_write};
 
   // PROBE SELECT
   reg [71:0] sample;
@@ -99,7 +110,9 @@ module trace (
   reg  [11:0] trig_addr;
   reg         triggered;
   wire        capturing = (state == T_ARMED) || (state == T_TRIGGERED);
-  wire        store     = capturing & sample_valid;
+  // A sample in the cycle of an arm or stop write is dropped. Written to the store, it would land
+  // on the oldest entry of a full store without being counted.
+  wire        store     = capturing & sample_valid & ~arm_write & ~stop;
   wire        hit       = (((sample ^ match) & mask) == 72'd0);
   wire [12:0] pre_kept  = (fill < {1'b0, pre_depth}) ? fill : {1'b0, pre_depth};
 
@@ -147,8 +160,14 @@ module trace (
   // STORE
   reg  [11:0] read_addr;
   reg  [1:0]  read_word;
-  wire        read_data = read && rb_addr == TRC_DATA;
-  wire        fetch     = read_data && read_word == 2'd0;
+  reg         fetch_retry;
+  wire        read_data  = read && rb_addr == TRC_DATA;
+  wire        fetch_want = (read_data && read_word == 2'd0) || fetch_retry;
+
+  // The block RAM gives no defined word on a read of the entry it writes in the same cycle. Such
+  // a fetch waits one cycle and returns the entry just written.
+  wire        collide    = store && write_addr == read_addr;
+  wire        fetch      = fetch_want && !collide;
   wire [71:0] entry_q;
   reg  [71:32] entry;
   reg         fetch_pending;
@@ -190,22 +209,24 @@ module trace (
     if (!rst_n) begin
       rb_ack        <= 1'b0;
       rb_rdata      <= 32'd0;
+      fetch_retry   <= 1'b0;
       fetch_pending <= 1'b0;
     end else begin
       rb_ack        <= 1'b0;
       rb_rdata      <= 32'd0;
+      fetch_retry   <= fetch_want && collide;
       fetch_pending <= fetch;
       if (fetch_pending) begin
         rb_ack   <= 1'b1;
         rb_rdata <= entry_q[31:0];
-      end else if (read_data && !fetch) begin
+      end else if (read_data && read_word != 2'd0) begin
         rb_ack   <= 1'b1;
         rb_rdata <= (read_word == 2'd1) ? entry[63:32] : {24'd0, entry[71:64]};
-      end else if (rb_req && !fetch) begin
+      end else if (rb_req && !read_data) begin
         rb_ack <= 1'b1;
         if (read) begin
           case (rb_addr)
-            TRC_CTRL:      rb_rdata <= {25'd0, select, 4'd0};
+            TRC_CTRL:      rb_rdata <= {21'd0, view, 1'b0, select, 4'd0};
             TRC_STATUS:    rb_rdata <= {29'd0, state == T_DONE, triggered, capturing};
             TRC_PRE:       rb_rdata <= {20'd0, pre_depth};
             TRC_MASK0:     rb_rdata <= mask[31:0];

@@ -77,11 +77,13 @@ module prach_top (
     wire       link_hold_n;
     wire       board_n = rst_btn_n;
     wire rst_watch_n;                    // clock-loss detector, kept through a memory soft reset
+    wire rst_core_tables_n;              // core shifts and list counts, kept through a core soft reset
     wire rst_mem_n, rst_core_n, rst_host_n, rst_eth_n, rst_ethrx_n, rst_link_n, rst_link_regs_n;
 
     reset_sync u_rst_mem   (.clk(clk_mem),    .rst_n(board_n & sys_locked & ~soft_reset[1]),  .rst_sync_n(rst_mem_n));
     reset_sync u_rst_watch (.clk(clk_mem),    .rst_n(board_n & sys_locked),                   .rst_sync_n(rst_watch_n));
     reset_sync u_rst_core  (.clk(clk_core),   .rst_n(board_n & sys_locked & ~soft_reset[2]),  .rst_sync_n(rst_core_n));
+    reset_sync u_rst_ctab  (.clk(clk_core),   .rst_n(board_n & sys_locked),                   .rst_sync_n(rst_core_tables_n));
     reset_sync u_rst_host  (.clk(clk_host),   .rst_n(board_n & host_locked),                  .rst_sync_n(rst_host_n));
     reset_sync u_rst_eth   (.clk(clk_eth_tx), .rst_n(board_n & eth_locked & ~soft_reset[3]),  .rst_sync_n(rst_eth_n));
     reset_sync u_rst_ethrx (.clk(clk_eth_rx), .rst_n(board_n & ~soft_reset[4]),               .rst_sync_n(rst_ethrx_n));
@@ -241,6 +243,7 @@ module prach_top (
     wire [31:0] trc_wdata, trc_rdata;
     wire [7:0]   probe_valid;
     wire [575:0] probe_data;
+    wire [2:0]   probe_view;
 
     wire        grid_valid, grid_ready, grid_first, grid_last;
     wire [31:0] grid_data, grid_occasion;
@@ -252,7 +255,7 @@ module prach_top (
     wire [10:0] grid_band_start;
 
     prach_core u_core (
-        .clk(clk_core), .rst_n(rst_core_n),
+        .clk(clk_core), .rst_n(rst_core_n), .rst_tables_n(rst_core_tables_n),
         .rp0_valid(rp0_valid), .rp0_ready(rp0_ready), .rp0_data(rp0_data), .rp0_ant(rp0_ant),
         .rp0_sow(rp0_sow), .rp0_eow(rp0_eow), .rp0_pass(rp0_pass), .rp0_cut(rp0_cut),
         .rp1_valid(rp1_valid), .rp1_ready(rp1_ready), .rp1_data(rp1_data), .rp1_ant(rp1_ant),
@@ -274,7 +277,7 @@ module prach_top (
         .rb5_wdata(trc_host_wdata), .rb5_ack(trc_host_ack), .rb5_rdata(trc_host_rdata),
         .trace_rb_req(trc_req), .trace_rb_we(trc_we), .trace_rb_addr(trc_addr),
         .trace_rb_wdata(trc_wdata), .trace_rb_ack(trc_ack), .trace_rb_rdata(trc_rdata),
-        .probe_valid(probe_valid), .probe_data(probe_data),
+        .probe_view(probe_view), .probe_valid(probe_valid), .probe_data(probe_data),
         .window_started(core_window_started), .window_done(core_window_done),
         .grid_sent(core_grid_sent), .occasion_dropped(core_dropped), .list_error(core_list_error),
         .active_bank()
@@ -282,7 +285,7 @@ module prach_top (
 
     trace u_trace (
         .clk(clk_core), .rst_n(rst_core_n), .probe_data(probe_data), .probe_valid(probe_valid),
-        .rb_req(trc_req), .rb_we(trc_we), .rb_addr(trc_addr), .rb_wdata(trc_wdata),
+        .probe_view(probe_view), .rb_req(trc_req), .rb_we(trc_we), .rb_addr(trc_addr), .rb_wdata(trc_wdata),
         .rb_ack(trc_ack), .rb_rdata(trc_rdata)
     );
 

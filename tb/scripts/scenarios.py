@@ -439,10 +439,10 @@ def host_script(scenario, results, directory, origin, packet_count):
         elif kind == "network":
             lines += network_writes()
         elif kind == "core_restore":
-            # a core reset clears the list counts and the shifts, the tables keep their words
-            kept = {regs.byte_address(n) for n in ("WL_COUNT0", "WL_COUNT1", "WL_COUNT2", "WL_COUNT3", "SH0", "SH1")}
-            lines += ["W %08x %08x" % w for w in model_writes(os.path.join(directory, "occasion%d" % args[0]))
-                      if w[0] in kept]
+            # The shifts and list counts survive a core reset with the tables, so they are read back
+            # and compared, never written again.
+            kept = regs.after_core_reset(model_writes(os.path.join(directory, "occasion%d" % args[0])))
+            lines += ["R %08x %08x" % (regs.byte_address(name), value) for name, value in kept.items()]
         elif kind == "link_checks":
             lines += checks(scenario.get("link_final", {}), LINK_READS)
         else:

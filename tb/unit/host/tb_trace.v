@@ -8,7 +8,8 @@ module tb_trace;
     always #10.173 clk = ~clk;
 
     // PROBES
-    // Bus b carries {b, count, ~count}; its count advances on every valid cycle.
+    // Bus b carries {b, count, ~count}; its count advances on every valid cycle. Bus 6 is valid
+    // on every cycle, so its write pointer moves by one a cycle.
     reg  [575:0] probe_data;
     reg  [7:0]   probe_valid;
     reg  [31:0]  count [0:7];
@@ -22,7 +23,7 @@ module tb_trace;
         for (b = 0; b < 8; b = b + 1) begin
             if (probe_valid[b])
                 count[b] = count[b] + 1;
-            probe_valid[b] <= ($random & 3) != 0;
+            probe_valid[b] <= (b == 6) || (($random & 3) != 0);
             probe_data[72*b +: 72] <= {b[7:0], count[b], ~count[b]};
         end
     end
@@ -34,16 +35,19 @@ module tb_trace;
     reg  [31:0] rb_wdata = 32'd0;
     wire        rb_ack;
     wire [31:0] rb_rdata;
+    wire [2:0]  probe_view;
 
     trace dut (
         .clk(clk), .rst_n(rst_n), .probe_data(probe_data), .probe_valid(probe_valid),
-        .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
+        .probe_view(probe_view), .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
         .rb_ack(rb_ack), .rb_rdata(rb_rdata));
 
     // BUS TASKS
     integer errors = 0;
     reg [31:0] value;
+    reg [71:0] entry;
     integer    kept;
+    integer    attempt;
 
     task access;
         input         we;
@@ -104,6 +108,32 @@ module tb_trace;
                     errors = errors + 1;
                 end
             end
+        end
+    endtask
+
+    // STORE PORT MONITOR
+    // The store must never read the entry it writes, and a fetch held back by a write must
+    // return the entry written.
+    integer    collisions = 0;
+    reg [71:0] collided;
+
+    always @(posedge clk) begin
+        if (dut.u_store.we && dut.u_store.re && dut.u_store.waddr == dut.u_store.raddr) begin
+            $display("%t ERROR store read and write of entry %0d in one cycle", $time, dut.u_store.raddr);
+            errors = errors + 1;
+        end
+        if (dut.fetch_want && dut.collide) begin
+            collisions = collisions + 1;
+            collided = dut.sample;
+        end
+    end
+
+    task read_entry;
+        output [71:0] entry;
+        begin
+            access(1'b0, 14'h009, 0); entry[31:0]  = value;
+            access(1'b0, 14'h009, 0); entry[63:32] = value;
+            access(1'b0, 14'h009, 0); entry[71:64] = value[7:0];
         end
     endtask
 
@@ -187,6 +217,56 @@ module tb_trace;
         expect_reg(14'h00C, 32'd4096);
         access(1'b0, 14'h007, 0);
         check_store(8'd1, value, 4095, 4096);
+
+        // a stop with a full store keeps the 4,096 newest entries whole
+        $display("stop with a full store");
+        access(1'b1, 14'h002, 0);
+        access(1'b1, 14'h005, 32'hFF);
+        access(1'b1, 14'h008, 32'hFF);
+        access(1'b1, 14'h000, 32'h61);
+        wait (dut.state == 2'd1 && dut.fill == 13'd4096);
+        repeat (100) @(posedge clk);
+        access(1'b1, 14'h000, 32'h62);
+        expect_reg(14'h001, 32'd4);
+        expect_reg(14'h00C, 32'd4096);
+        access(1'b0, 14'h00B, 0);
+        access(1'b1, 14'h00A, value + 4095);
+        read_entry(entry);
+        check_store(8'd6, entry[63:32] - 4095, 0, 4096);
+
+        // reads while bus 6 wraps the store, aimed at the entry being written
+        $display("read during capture");
+        access(1'b1, 14'h000, 32'h61);
+        wait (dut.state == 2'd1 && dut.fill == 13'd4096);
+        for (attempt = 0; attempt < 64; attempt = attempt + 1) begin
+            collided = 72'd0;
+            kept = collisions;
+            access(1'b1, 14'h00A, dut.write_addr + attempt % 16);
+            read_entry(entry);
+            if (entry[71:64] !== 8'd6 || entry[31:0] !== ~entry[63:32]) begin
+                $display("%t ERROR entry read during capture is not whole: %h", $time, entry);
+                errors = errors + 1;
+            end
+            if (collisions != kept && entry !== collided) begin
+                $display("%t ERROR held fetch returned %h, written %h", $time, entry, collided);
+                errors = errors + 1;
+            end
+        end
+        if (collisions == 0) begin
+            $display("ERROR no read met the write of its entry");
+            errors = errors + 1;
+        end
+        $display("%0d reads met the write of their entry", collisions);
+        access(1'b1, 14'h000, 32'h62);
+
+        // view of bus 7 passed to the core
+        $display("bus 7 view");
+        access(1'b1, 14'h000, 32'h570);
+        expect_reg(14'h000, 32'h570);
+        if (probe_view !== 3'd5) begin
+            $display("ERROR probe view %0d, expected 5", probe_view);
+            errors = errors + 1;
+        end
 
         // reset in mid-capture, then an access in the first cycle after release
         $display("reset during capture");

@@ -6,6 +6,7 @@ module tb_core;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
+  reg rst_tables_n = 1'b0;
   always #10 clk = ~clk;
 
   // VECTORS
@@ -64,7 +65,7 @@ module tb_core;
   wire [13:0] trace_addr;
 
   prach_core dut (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .rst_tables_n(rst_tables_n),
     .rp0_valid(rp0_valid), .rp0_ready(rp0_ready), .rp0_data(w0[31:0]), .rp0_ant(w0[32]), .rp0_sow(w0[33]),
     .rp0_eow(eow0), .rp0_pass(w0[35]), .rp0_cut(rp0_cut),
     .rp1_valid(rp1_valid), .rp1_ready(rp1_ready), .rp1_data(w1[31:0]), .rp1_ant(w1[32]), .rp1_sow(w1[33]),
@@ -81,6 +82,7 @@ module tb_core;
     .rb5_req(1'b0), .rb5_we(1'b0), .rb5_addr(14'd0), .rb5_wdata(32'd0), .rb5_ack(rb5_ack), .rb5_rdata(rb5_rdata),
     .trace_rb_req(trace_req), .trace_rb_we(trace_we), .trace_rb_addr(trace_addr), .trace_rb_wdata(trace_wdata),
     .trace_rb_ack(1'b0), .trace_rb_rdata(32'd0),
+    .probe_view({scenario[0], scenario[1], scenario[0] ^ scenario[1]}),
     .probe_valid(probe_valid), .probe_data(probe_data),
     .window_started(started), .window_done(done), .grid_sent(sent), .occasion_dropped(dropped),
     .list_error(list_error), .active_bank(active_bank)
@@ -297,6 +299,7 @@ module tb_core;
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
+    rst_tables_n <= 1'b1;
     @(posedge clk);
     load_registers;
 

@@ -4,21 +4,23 @@
 `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --out-of-context`, seed 1,
 `--placer static` (the bin buffer with `--placer heap`, on which static did not converge), every
 clock at about a third above its own frequency through a pre-pack script. The unit records beside
-this file give each unit's critical path and its history.
+this file give each unit's critical path and its history. The combine, core_regs and trace rows were
+run again at the commit of this change, with the same commands, after trace bus 7 and the table
+reset were added (`trace.md`).
 
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 168.78 (PASS at 65.50) | 124 | 1 | 0 |
 | bridge | clk_host 254.97 (PASS at 80.00); clk_core 155.13 (PASS at 65.50); clk_mem 153.12 (FAIL at 163.80) | 4365 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
-| combine | clk 85.83 (PASS at 65.50) | 2046 | 26 | 12 |
-| core_regs | clk 126.55 (PASS at 65.50) | 658 | 2 | 0 |
+| combine | clk 91.47 (PASS at 65.50) | 2052 | 26 | 12 |
+| core_regs | clk 124.97 (PASS at 65.50) | 664 | 2 | 0 |
 | eth_top | clk_eth_rx 209.21 (PASS at 166.00); clk_core 199.56 (PASS at 65.50); clk_eth 153.16 (FAIL at 166.00) | 2269 | 2 | 0 |
 | fft_lane | clk 107.64 (PASS at 65.50) | 4906 | 18 | 20 |
 | host_top | clk_mem 274.27 (PASS at 163.80); clk_link 368.73 (PASS at 163.80); clk_host 110.55 (PASS at 80.00); clk_eth 256.87 (PASS at 166.00); clk_core 272.55 (PASS at 65.50) | 994 | 0 | 0 |
 | ici | clk 129.94 (PASS at 65.50) | 5073 | 7 | 16 |
 | link_rx | clk_link 161.06 (FAIL at 163.80); clk_mem 153.85 (FAIL at 163.80) | 2751 | 4 | 0 |
-| trace | clk 131.03 (PASS at 65.50) | 1135 | 16 | 0 |
+| trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
 | window_seq | clk 81.53 (PASS at 65.50) | 388 | 0 | 0 |
 
 Three units are short of the one-third margin, though each is well above the clock it runs at.

@@ -56,6 +56,39 @@ occasion 0 antenna 3: -46.36 dB against the direct transform (model -46.36 dB)
 check_grids: 20 passed, 0 failed
 ```
 
+## Core reset without a table reload
+
+A core reset used to clear `WL_COUNT` and set `SH0` and `SH1` to 16, so the `resets` scenario wrote
+them again after it. The shifts and counts now sit on their own reset from the button and the
+system PLL lock, and `SH` powers up at 18, the chosen structure's value. The scenario's
+`core_restore` step now reads the six registers back and compares them with the values the host
+loaded before the reset, and writes nothing. We ran the CI set at the commit of this change, and
+all six scenarios passed (`resets` in 154 s). The reads after the core reset:
+
+```
+R 30000060 00000012 0
+R 30000064 00000012 0
+R 30000080 00000002 0
+R 30000084 00000000 0
+R 30000088 00000000 0
+R 3000008c 00000000 0
+```
+
+We also ran `resets` once, by hand, with a copy of `core_regs.v` whose shifts and counts take the
+core soft reset again:
+
+| Build | `WL_COUNT0` after the core reset | Third occasion | Scenario |
+|---|---|---|---|
+| counts on the core soft reset (planted) | 0, expected 2 | no grid (12 of 24 packets) | fail, 4 passed, 3 failed |
+| counts on `rst_core_tables_n` | 2 | bit-exact | pass |
+
+```
+USB-ERROR at 4647775.000 ns, step 88: read value differs
+    address 30000080 read 00000000 expected 00000002 mask ffffffff
+FAIL grid packet count
+packets 12 of 24, host commands 98, SDRAM pages 24 and 24
+```
+
 ## Faults the bring-up found
 
 * The scenario builder named registers that the RTL does not have; it now uses the register maps.
