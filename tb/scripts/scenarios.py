@@ -901,10 +901,10 @@ def host_script(scenario, results, directory, origin, packet_count):
         elif kind == "until_return":
             lines += stop_lines(scenario, results, origin, args[0], -args[1], True)
         elif kind == "core_restore":
-            # a core reset clears the list counts and the shifts, the tables keep their words
-            kept = {regs.byte_address(n) for n in ("WL_COUNT0", "WL_COUNT1", "WL_COUNT2", "WL_COUNT3", "SH0", "SH1")}
-            lines += ["W %08x %08x" % w for w in model_writes(os.path.join(directory, "occasion%d" % args[0]))
-                      if w[0] in kept]
+            # The shifts and list counts survive a core reset with the tables, so they are read back
+            # and compared, never written again.
+            kept = regs.after_core_reset(model_writes(os.path.join(directory, "occasion%d" % args[0])))
+            lines += ["R %08x %08x" % (regs.byte_address(name), value) for name, value in kept.items()]
         elif kind == "usb_clock_stop":
             # CLKOUT held low drops the host PLL lock, and the read waits in the FIFO for the release
             lines += ["C %d" % args[0], read("HOST_ID", 0x50524143)]

@@ -10,20 +10,22 @@ the FFT scaling and product rounding change (`runs/algorithm/record.md`). The un
 this file give each unit's critical path and its history.
 `bash flow/ooc.sh UNIT ...` runs only the named units, and `SEED`, `OOC_DIR` and `JOBS` set the
 seed, the output folder and the number of runs side by side.
+The combine, core_regs and trace rows were run again after trace bus 7 and the table reset
+were added (`trace.md`).
 
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 168.78 (PASS at 65.50) | 124 | 1 | 0 |
 | bridge | clk_host 254.97 (PASS at 80.00); clk_core 155.13 (PASS at 65.50); clk_mem 153.12 (FAIL at 163.80) | 4365 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
-| combine | clk 86.98 (PASS at 65.50) | 2055 | 26 | 12 |
-| core_regs | clk 126.55 (PASS at 65.50) | 658 | 2 | 0 |
+| combine | clk 91.47 (PASS at 65.50) | 2052 | 26 | 12 |
+| core_regs | clk 124.97 (PASS at 65.50) | 664 | 2 | 0 |
 | eth_top | clk_eth_rx 217.72 (PASS at 166.00); clk_core 185.08 (PASS at 65.50); clk_eth 180.34 (PASS at 166.00) | 2275 | 2 | 0 |
 | fft_lane | clk 105.61 (PASS at 65.50) | 4807 | 18 | 20 |
 | host_top | clk_mem 274.27 (PASS at 163.80); clk_link 368.73 (PASS at 163.80); clk_host 110.55 (PASS at 80.00); clk_eth 256.87 (PASS at 166.00); clk_core 272.55 (PASS at 65.50) | 994 | 0 | 0 |
 | ici | clk 129.60 (PASS at 65.50) | 5063 | 7 | 16 |
 | link_rx | clk_link 171.61 (PASS at 163.80); clk_mem 190.95 (PASS at 163.80) | 2816 | 4 | 0 |
-| trace | clk 131.03 (PASS at 65.50) | 1135 | 16 | 0 |
+| trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
 | window_seq | clk 81.53 (PASS at 65.50) | 388 | 0 | 0 |
 
 The rows for `link_rx`, `eth_top` and `host_top` were run again at the commit of this change
