@@ -185,8 +185,12 @@ scenarios pass.
      - High
      - One arm opens one window, and the link takes an arm only while the capture crossing is up.
        Both rules carried over to the Gray-coded handshake the RTL uses.
-     - ``make model`` (``murphi/bridge_window.m``, second version), ``runs/murphi/record.md``
-     - closed in the model. No directed testbench case makes these races
+     - ``make model`` (``murphi/bridge_window.m``, second version), ``runs/murphi/record.md``.
+       ``tb/unit/bridge/run.sh`` cases ``link_reset_armed`` (link reset while armed, withdrawal
+       inside the reset or 0 and 4 cycles after the crossing returns) and ``abort_relock``
+     - closed. ``make model`` and both bridge cases passed at the commit of this change. The link
+       is a model in the bridge testbench, and no top-level scenario resets the real link while
+       the bridge is armed
    * - M2
      - Window model, second version (the Gray-coded ``{seen, ack}`` handshake as built): an abort
        owed across a crossing reset failed the next window; frames of a window open across a
@@ -196,18 +200,24 @@ scenarios pass.
      - The link takes an arm and opens a window only while the capture crossing is up, and a
        crossing reset closes its window with no abort entry. The sequencer arms only with the
        crossing up and ends a withdrawal only after a 16-cycle hold-off.
-     - ``make model`` with three planted faults caught, ``tb/unit/link/run.sh`` and
-       ``tb/unit/bridge/run.sh`` after the change
-     - closed in the model. The directed cases (a withdrawal a few cycles after an arm, a memory
-       reset inside an open window) are in no testbench
+     - ``make model`` with three planted faults caught, ``tb/unit/link/run.sh`` (memory reset in
+       mid-window). ``tb/unit/bridge/run.sh`` cases ``withdraw`` (six arm offsets from 2 to 12
+       link cycles before the occasion frame, the ack taken during the withdrawal at 4, 6 and 8),
+       ``link_reset_window``, ``link_reset_replay``, ``mem_reset_armed`` and ``mem_reset_window``,
+       with assertions on every arm (crossing up, code idle, no capture entry waiting), every
+       withdrawal (16 cycles, link idle) and every window the link opens (captured). Planted
+       faults caught: hold-off removed, arm without ``cap_up``
+     - closed, the model and both runs passed at the commit of this change. The link's rules run
+       against a link model in the bridge testbench
    * - M3
      - Window model: the invariant "the core's window is the SDRAM window" fails once replay has
        emptied the SDRAM into the FIFO and a load starts. The fault was in the model.
      - None
      - The invariant became "SDRAM is not written while a window is replayed from it". No design
        change.
-     - ``make model`` (``murphi/bridge_window.m``)
-     - closed, ``make model`` passed with every planted fault caught
+     - ``make model`` (``murphi/bridge_window.m``). ``tb/unit/bridge/run.sh`` asserts the same
+       invariant on the RTL (no WRITE command from ``DESC`` to the end of ``REPLAY``)
+     - closed, ``make model`` passed with every planted fault caught, and the bridge run passed
    * - M4
      - Pipeline model: no counterexample. Its cases are three and four consecutive updates of one
        accumulator word, and the same with one and two bubbles from weight writes.

@@ -218,7 +218,7 @@ register access after the release sees.
        counted there. A frame of an open window that meets the reset FIFO counts in ``LNK_OVF``
      - link lock and position, everything in the core
      - capture, replay, load and descriptor crossings reset as a whole and ``arm_req`` falls. The
-       link ends an open window with an abort entry once the FIFO is back. Registers of target 2
+       link closes an open window with no abort entry. Registers of target 2
        are at their reset values (``SCHED_CTRL.enable`` cleared), so the schedule must be written
        again
    * - core (``TOP_RESET[2]``)
@@ -2057,9 +2057,16 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - window protocol and rotate-accumulate pipeline (rumur)
      - six faults, listed in ``runs/murphi/record.md``
    * - ``bash tb/unit/bridge/run.sh``, ``mutant.sh``
-     - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts, host
-       load, core reset in mid-replay, memory reset in mid-capture, no unknown control output
-     - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay
+     - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts,
+       overrun, short and second-``sow`` windows, host load, load refusal and cancel, core reset in
+       mid-replay, the window model's counterexamples as directed cases (withdrawal sweep, link and
+       memory resets around the arm and inside a window), handshake assertions on every arm and
+       withdrawal, no unknown control output
+     - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay. Removed
+       one at a time: the length check (in every run), the overrun and second-``sow`` checks, the
+       withdrawal hold-off, the ``ack`` during a withdrawal, the ``cap_up`` condition of the arm,
+       each load refusal check, the load cancel and the wait for the last pages before the
+       descriptor
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock``, ``host_load``, ``resets``,
        results in ``runs/tb/record.md``
@@ -2108,10 +2115,8 @@ Not built or not run
 * At top level, outages of 300 and 900 us inside a capture, schedule writes during a replay and a
   link register read while the forwarded clock is lost have not run. The access after each domain
   reset comes about 15 host cycles after the release, not in the first target cycle.
-* The directed cases of the window model's counterexamples (a withdrawal a few cycles after an arm,
-  a memory reset inside an open window) are in no testbench. The model covers them.
-* The bridge testbench does not exercise the window overrun check, the end-of-window length check,
-  the load refusal or the load cancel. Removing the length check is not caught there.
+* The link's side of the window model's counterexamples runs in the bridge testbench against a
+  link model only. No top-level scenario holds the link in reset while the bridge is armed.
 * The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
   bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
   the time within 70 frames.

@@ -401,22 +401,26 @@ out because Yosys does not use the EBR output register.
 Verification
 ------------
 
-We checked the bridge with a development testbench that is not yet in the repository. It runs
-the RTL with ``sdram_io`` and behavioural models of its ECP5 cells, two SDRAM models with the
-assumed figures above (protocol, bank and timing checks, CAS latency 3, tAC and tOH, and the pad,
-board and ``clk_mem_rd`` delays of the budget), a link model on its own drifting clock writing
+The bridge testbench (``tb/unit/bridge/run.sh``) runs the RTL with ``sdram_io`` and behavioural
+models of its ECP5 cells, two SDRAM models with the assumed figures above (protocol, bank and
+timing checks, CAS latency 3, tAC and tOH, and the pad, board and ``clk_mem_rd`` delays of the
+budget), a link model on its own clock that follows the arm handshake of the interface and writes
 real capture FIFOs, and a core model with 30 % random stalls on both lanes. Every replay word is
-checked for data, ``ant``, ``sow``, ``eow`` and pass. The run covers clean windows, a window with
-a bad header and a five-frame gap, an abort, a host load spanning several occasions, a core reset
-in mid replay, two occasions with the link down, an unsupported format and a memory reset in mid
-capture followed by a register write in the first cycle. It checks ``zero_filled`` on every live
-window and one ``cut`` pulse per lane from the memory reset, and it ends with every occasion
-accounted for, no SDRAM model error and no unknown control output after reset.
+checked for data, ``ant``, ``sow``, ``eow`` and pass, and every live descriptor for its occasion,
+band start and ``zero_filled``.
 
-The testbench was seen to fail on four planted faults: tRCD of 2 cycles (SDRAM model errors),
-``RD_LAT`` of 5 (data errors), gap records not expanded (data errors) and a core reset that does
-not cut the replay (data errors). The window overrun check, the load refusal and the load cancel
-were not exercised.
+The cases cover clean windows, a bad header and a five-frame gap, an abort, windows that overrun,
+end short or carry a second ``sow``, a host load spanning two occasions, a load cancel, five
+refused loads, a core reset in mid replay, two occasions with the link down and an unsupported
+format. The window model's counterexamples run as directed cases: a withdrawal swept across the
+occasion frame, link resets while armed, inside a window and during a replay, an abort with a
+quick relock, and memory resets while armed and inside a window. Each case checks the six
+counters and the next window. Assertions on every arm, withdrawal and capture hold the rules of
+the handshake, and the run ends with no SDRAM model error and no unknown control output after
+reset.
+
+The window, load and handshake checks were each seen to fail on a planted fault, and ``run.sh``
+plants the removal of the end-of-window length check in every run. The cases, counts and faults are in ``runs/tb/record.md``.
 
 Registers (target 2)
 --------------------

@@ -1,10 +1,19 @@
 `timescale 1ns/1ps
 module tb_bridge;
   localparam MARKER_FRAMES = 2500;
+  localparam RADIO_CYCLES = 4 * MARKER_FRAMES;
   localparam W = 400, P2S = 100, P2L = 60;
   localparam INIT_WAIT = 2000;
+  localparam HOLDOFF_CYCLES = 16;
   localparam real T_MEM = 8.138, T_LINK = 8.1372, T_CORE = 20.345, T_HOST = 16.667;
   localparam real D_OUT = 4.5, D_BOARD = 0.5, RD_PHASE = 1.6;
+
+  localparam [13:0] A_SCHED_CTRL = 14'h001, A_SCHED_BAND = 14'h002, A_WIN_LEN_F0 = 14'h004,
+                    A_P2_START_F0 = 14'h005, A_P2_LEN_F0 = 14'h006, A_OCC_COUNT = 14'h010,
+                    A_LOAD_CTRL = 14'h018, A_LOAD_LEN = 14'h019;
+  localparam [31:0] CTRL_ON = 32'h0000_0009;      // enable, format 0, bank 1, subframe 0, every radio frame
+  localparam [10:0] BAND = 11'h123;
+  localparam [3:0] S_IDLE = 1, S_ARMED = 2, S_WITHDRAW = 3, S_CAPTURE = 4, S_DESC = 6, S_REPLAY = 8, S_LOAD = 9;
 
   // CLOCKS AND RESETS
   reg clk_mem = 0, clk_link = 0, clk_core = 0, clk_host = 0;
@@ -14,25 +23,28 @@ module tb_bridge;
   always #(T_HOST / 2) clk_host = ~clk_host;
   wire #(RD_PHASE) clk_mem_rd = clk_mem;
   reg rst_mem_n = 0, rst_link_n = 0, rst_core_n = 0, rst_host_n = 0;
+  integer mem_resets = 0;
 
   integer errors = 0;
-  task fail(input [8*80-1:0] msg); begin errors = errors + 1;
-    if (errors < 30) $display("%t TB ERROR: %0s", $realtime, msg); end endtask
+  task fail(input string msg); begin errors = errors + 1;
+    if (errors < 40) $display("%t TB ERROR: %0s", $realtime, msg); end endtask
 
   function [31:0] pat(input [7:0] occ, input [16:0] f, input [1:0] s);
     pat = {occ, s, f[13:0], 8'ha5 ^ f[7:0]};
   endfunction
-  function [31:0] hpat(input [16:0] f, input [1:0] s);
-    hpat = {8'hc3, s, f[13:0], ~f[7:0]};
+  function [31:0] hpat(input [7:0] file, input [16:0] f, input [1:0] s);
+    hpat = {8'hc3 ^ file, s, f[13:0], ~f[7:0]};
   endfunction
 
   // REGISTER BUS
   reg rb_req = 0, rb_we = 0; reg [13:0] rb_addr = 0; reg [31:0] rb_wdata = 0;
   wire rb_ack; wire [31:0] rb_rdata;
+  reg [10:0] band_shadow = 0, band_at_arm = 0;
   task rb_write(input [13:0] addr, input [31:0] data); begin
     @(posedge clk_mem); rb_req <= 1; rb_we <= 1; rb_addr <= addr; rb_wdata <= data;
     @(posedge clk_mem); rb_req <= 0; rb_we <= 0;
     while (!rb_ack) @(posedge clk_mem);
+    if (addr == A_SCHED_BAND) band_shadow = data[10:0];
   end endtask
   task rb_read(input [13:0] addr, output [31:0] data); begin
     @(posedge clk_mem); rb_req <= 1; rb_we <= 0; rb_addr <= addr;
@@ -41,46 +53,106 @@ module tb_bridge;
     data = rb_rdata;
   end endtask
 
+  // FRONT-END TIMING
+  // Free-running, so the radio timing goes on through link resets.
+  reg [1:0] lphase = 0; reg [18:0] lfpos = 0; reg [9:0] lsfn = 10'd100;
+  wire frame_tick = (lphase == 2'd3);
+  wire [18:0] next_fpos = (lfpos == MARKER_FRAMES - 1) ? 19'd0 : lfpos + 19'd1;
+  wire [9:0] next_sfn = (lfpos == MARKER_FRAMES - 1) ? lsfn + 10'd1 : lsfn;
+  always @(posedge clk_link) begin
+    lphase <= lphase + 2'd1;
+    if (frame_tick) begin lfpos <= next_fpos; lsfn <= next_sfn; end
+  end
+
   // LINK MODEL
+  // Arm code, window writer and lock as the interface gives them, with faults injected per window.
+  localparam [1:0] ARM_IDLE = 2'b00, ARM_SEEN = 2'b10, ARM_ACK = 2'b11, ARM_DONE = 2'b01;
+  localparam LOCK_FRAMES = 8, POS_FRAMES = 40;
   wire arm_req; wire [18:0] arm_start; wire [4:0] arm_period; wire [3:0] arm_offset;
   wire [16:0] arm_len; wire [31:0] arm_occasion;
-  reg [1:0] lphase = 0; reg [18:0] lfpos = 0; reg [9:0] lsfn = 10'd100;
+  wire link_req, cap_a_wr_up, cap_b_wr_up, cap_a_wr_ready, cap_b_wr_ready;
+  wire fifo_up = cap_a_wr_up && cap_b_wr_up;
+  sync2 u_req_sync (.clk(clk_link), .rst_n(rst_link_n), .d(arm_req), .q(link_req));
+
   reg link_down = 0;
   integer inject_err = -1, inject_gap = -1, inject_gap_len = 0, inject_abort = -1;
-  reg [1:0] arm_sync_l = 0; reg ack_l = 0;
-  reg win_open = 0; integer win_f = 0; reg [16:0] win_len_l; reg [7:0] win_occ;
-  reg cap_wr = 0; reg [73:0] cap_entry;
-  reg marker_l = 0;
-  reg [63:0] cap_entry_b_data;
+  integer inject_extra = 0, inject_short = 0, inject_sow2 = -1;
+  integer link_windows = 0, link_aborts = 0;
+
+  reg [1:0] code; reg [1:0] done_hold;
+  reg [18:0] s_start; reg [4:0] s_period; reg [3:0] s_offset; reg [16:0] s_len; reg [31:0] s_occ;
+  integer lock_age;                       // frames since reset release or the signal came back
+  wire locked_l = rst_link_n && !link_down && lock_age >= LOCK_FRAMES;
+  wire pos_valid = locked_l && lock_age >= POS_FRAMES;
+  reg win_open; integer win_f, win_end; reg [7:0] win_occ;
+  reg cap_wr; reg [73:0] cap_entry; reg [63:0] cap_entry_b_data;
+  reg marker_l;
   reg frame_zero [0:3][0:131071];
   reg [7:0] occ_by_slot [0:3];
   reg gap_by_slot [0:3];
-  wire frame_tick = (lphase == 2'd3);
+  wire occasion_edge = frame_tick && pos_valid && next_fpos == s_start &&
+                       (next_sfn[4:0] & (s_period - 5'd1)) == {1'b0, s_offset};
+  wire open_now = occasion_edge && code == ARM_SEEN && link_req && !win_open && fifo_up;
+
+  // handshake monitor state shared with the memory side
+  reg awaiting_capture = 0; integer open_mem_resets = 0, orphan_timer = 0;
 
   always @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      lphase <= 0; arm_sync_l <= 0; ack_l <= 0; win_open <= 0; cap_wr <= 0; marker_l <= 0;
+      code <= ARM_IDLE; done_hold <= 0; lock_age <= 0; win_open <= 0; cap_wr <= 0; marker_l <= 0;
+      awaiting_capture = 0; orphan_timer = 0;
     end else begin
-      lphase <= lphase + 1;
-      arm_sync_l <= {arm_sync_l[0], arm_req};
-      if (!arm_sync_l[1]) ack_l <= 0;
       cap_wr <= 0; marker_l <= 0;
-      if (frame_tick) begin
-        if (lfpos == MARKER_FRAMES - 1) begin lfpos <= 0; lsfn <= lsfn + 1; marker_l <= !link_down; end
-        else lfpos <= lfpos + 1;
-        // window frames: the frame now starting is lfpos + 1 (or 0)
-        if (!win_open && !link_down && arm_sync_l[1] && !ack_l && (lfpos == MARKER_FRAMES - 1 ? 19'd0 : lfpos + 1) == arm_start
-            && (((lfpos == MARKER_FRAMES - 1) ? lsfn + 1 : lsfn) & (arm_period - 1)) == arm_offset) begin
-          ack_l <= 1; win_open <= 1; win_f <= 0; win_len_l <= arm_len; win_occ <= arm_occasion[7:0];
-          occ_by_slot[arm_occasion[1:0]] <= arm_occasion[7:0];
-          gap_by_slot[arm_occasion[1:0]] <= inject_gap >= 0;
+
+      // lock and position
+      if (link_down) lock_age <= 0;
+      else if (frame_tick && lock_age < POS_FRAMES) lock_age <= lock_age + 1;
+      if (frame_tick && next_fpos == 0 && pos_valid) marker_l <= 1;
+
+      // arm code
+      case (code)
+        ARM_IDLE:
+          if (link_req && fifo_up) begin
+            code <= ARM_SEEN;
+            s_start <= arm_start; s_period <= arm_period; s_offset <= arm_offset;
+            s_len <= arm_len; s_occ <= arm_occasion;
+          end
+        ARM_SEEN:
+          if (!link_req) code <= ARM_IDLE;
+          else if (open_now) code <= ARM_ACK;
+        ARM_ACK:
+          if (!link_req) begin code <= ARM_DONE; done_hold <= 0; end
+        default: begin
+          done_hold <= done_hold + 1;
+          if (done_hold == 2'd3) begin
+            code <= ARM_IDLE;
+            if (awaiting_capture) orphan_timer = 24;
+          end
         end
+      endcase
+      if (orphan_timer > 0) begin
+        orphan_timer = orphan_timer - 1;
+        if (orphan_timer == 0 && awaiting_capture && open_mem_resets == mem_resets)
+          fail("the link opened a window that the sequencer never captured");
       end
+
+      // window open
+      if (open_now) begin
+        win_open <= 1; win_f <= 0; win_end <= s_len + inject_extra - inject_short;
+        win_occ <= s_occ[7:0];
+        occ_by_slot[s_occ[1:0]] <= s_occ[7:0];
+        gap_by_slot[s_occ[1:0]] <= inject_gap >= 0;
+        link_windows = link_windows + 1;
+        awaiting_capture = 1; open_mem_resets = mem_resets;
+      end
+
+      // window frames
       if (win_open && lphase == 2'd1) begin : frame_out
         integer f; reg zero; reg [5:0] g;
         f = win_f; zero = 0; g = 0;
         if (link_down || f == inject_abort) begin
-          cap_entry <= {64'd0, 1'b0, 1'b1, 1'b0, 6'd0, 1'b1}; cap_wr <= 1; win_open <= 0;
+          cap_entry <= {64'd0, 1'b0, 1'b0, 1'b0, 6'd0, 1'b1}; cap_wr <= 1; win_open <= 0;
+          link_aborts = link_aborts + 1;
         end else if (inject_gap >= 0 && f >= inject_gap && f < inject_gap + inject_gap_len) begin
           frame_zero[win_occ[1:0]][f] = 1;
         end else begin
@@ -88,43 +160,52 @@ module tb_bridge;
           zero = (f == inject_err);
           frame_zero[win_occ[1:0]][f] = zero;
           cap_entry <= {zero ? 32'd0 : pat(win_occ, f, 0), zero ? 32'd0 : pat(win_occ, f, 1),
-                        f == 0, f == win_len_l - 1, zero, g, 1'b0};
+                        f == 0 || f == inject_sow2, f == win_end - 1, zero, g, 1'b0};
           cap_wr <= 1;
           cap_entry_b_data <= {zero ? 32'd0 : pat(win_occ, f, 2), zero ? 32'd0 : pat(win_occ, f, 3)};
         end
         win_f <= f + 1;
-        if (f == win_len_l - 1) win_open <= 0;
+        if (f == win_end - 1) win_open <= 0;
       end
+
+      // A crossing reset closes the window and leaves no abort owed.
+      if (!fifo_up) begin win_open <= 0; cap_wr <= 0; end
     end
   end
 
-  wire lnk_marker;
+  always @(posedge clk_link)
+    if (cap_wr && !(cap_a_wr_ready && cap_b_wr_ready)) fail("capture FIFO full in the link model");
+
+  // link side of the radio timing and lock
+  wire lnk_marker, lnk_locked;
   pulse_sync u_marker (.src_clk(clk_link), .src_rst_n(rst_link_n), .src_pulse(marker_l),
                        .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_pulse(lnk_marker));
-  reg [1:0] ack_m = 0, seen_m = 0;
-  always @(posedge clk_mem) begin ack_m <= {ack_m[0], ack_l}; seen_m <= {seen_m[0], arm_sync_l[1]}; end
+  sync2 u_lock_sync (.clk(clk_mem), .rst_n(rst_mem_n), .d(locked_l), .q(lnk_locked));
+  wire [1:0] code_mem;
+  sync2 #(.WIDTH(2)) u_code_sync (.clk(clk_mem), .rst_n(rst_mem_n), .d(code), .q(code_mem));
 
-  // capture FIFOs
+  // CAPTURE FIFOS
   wire cap_a_up, cap_b_up, cap_a_valid, cap_b_valid, cap_a_ready, cap_b_ready;
   wire [73:0] cap_a_q, cap_b_q;
   async_fifo #(.WIDTH(74), .ADDR_WIDTH(9)) u_cap_a (
-    .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(), .wr_data(cap_entry),
-    .wr_count(), .wr_up(), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_a_valid),
+    .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(cap_a_wr_ready), .wr_data(cap_entry),
+    .wr_count(), .wr_up(cap_a_wr_up), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_a_valid),
     .rd_ready(cap_a_ready), .rd_data(cap_a_q), .rd_count(), .rd_up(cap_a_up));
   async_fifo #(.WIDTH(74), .ADDR_WIDTH(9)) u_cap_b (
-    .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr),
-    .wr_ready(), .wr_data({cap_entry[73:10] == 64'd0 ? 64'd0 : cap_entry_b_data, cap_entry[9:0]}),
-    .wr_count(), .wr_up(), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_b_valid),
+    .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(cap_b_wr_ready),
+    .wr_data({cap_entry[73:10] == 64'd0 ? 64'd0 : cap_entry_b_data, cap_entry[9:0]}),
+    .wr_count(), .wr_up(cap_b_wr_up), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_b_valid),
     .rd_ready(cap_b_ready), .rd_data(cap_b_q), .rd_count(), .rd_up(cap_b_up));
 
   // HOST LOAD
   reg load_valid = 0; reg [31:0] load_data = 0; wire load_ready;
-  integer host_words = 0, host_total = 0, host_gap = 20;
+  integer host_words = 0, host_total = 0, host_rate = 15;
+  reg [7:0] host_file = 0;
   always @(posedge clk_host) begin
     if (load_valid && load_ready) host_words = host_words + 1;
     if (!load_valid || load_ready) begin
-      if (host_words < host_total && ($random & 15) == 0) begin
-        load_valid <= 1; load_data <= hpat(host_words / 4, host_words % 4);
+      if (host_words < host_total && ($random & host_rate) == 0) begin
+        load_valid <= 1; load_data <= hpat(host_file, host_words / 4, host_words % 4);
       end else load_valid <= 0;
     end
   end
@@ -146,9 +227,9 @@ module tb_bridge;
     .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
     .clk_host(clk_host), .rst_host_n(rst_host_n),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
-    .lnk_locked(!link_down), .lnk_marker(lnk_marker), .lnk_sfn(lsfn),
+    .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_sfn(lsfn),
     .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
-    .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(ack_m[1]), .arm_seen(seen_m[1]),
+    .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(code_mem[0]), .arm_seen(code_mem[1]),
     .cap_a_up(cap_a_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_q[73:10]),
     .cap_a_sow(cap_a_q[9]), .cap_a_eow(cap_a_q[8]), .cap_a_err(cap_a_q[7]), .cap_a_gap(cap_a_q[6:1]), .cap_a_abort(cap_a_q[0]),
     .cap_b_up(cap_b_up), .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_q[73:10]),
@@ -210,13 +291,13 @@ module tb_bridge;
   // CORE MODEL AND CHECKER
   reg have_desc = 0; reg [31:0] cur_occ; reg [16:0] cur_len, cur_p2s, cur_p2l; reg cur_src;
   integer lane_pass [0:1], lane_idx [0:1], lane_done [0:1];
-  integer windows_seen = 0, windows_ok = 0, descs = 0, resyncs = 0;
+  integer windows_ok = 0, windows_cut = 0, descs = 0, host_descs = 0, host_expected = 0;
+  reg window_cut = 0;
   integer stall_pct = 30;
-  reg expect_cut = 0;
 
   always @(posedge clk_core) begin
     desc_ready <= !have_desc && (($random % 100) >= stall_pct);
-    rep0_ready <= have_desc && (($random % 100) >= stall_pct || 1'b0);
+    rep0_ready <= have_desc && (($random % 100) >= stall_pct);
     rep1_ready <= have_desc && (($random % 100) >= stall_pct);
   end
 
@@ -226,10 +307,11 @@ module tb_bridge;
       p = lane_pass[lane]; idx = lane_idx[lane];
       first = p ? 2 * cur_p2s : 0; len = p ? 2 * cur_p2l : 2 * cur_len;
       f = (first + idx) / 2; s = (first + idx) % 2;
-      exp = cur_src ? hpat(f, 2 * lane + s) : (frame_zero[cur_occ[1:0]][f] ? 32'd0 : pat(cur_occ[7:0], f, 2 * lane + s));
+      exp = cur_src ? hpat(host_file, f, 2 * lane + s)
+                    : (frame_zero[cur_occ[1:0]][f] ? 32'd0 : pat(cur_occ[7:0], f, 2 * lane + s));
       if (data !== exp || ant !== s || sow !== (idx == 0) || eow !== (idx == len - 1) || pass !== p) begin
         fail("replay word mismatch");
-        if (errors < 30) $display("   lane %0d pass %0d idx %0d: got %h a%b s%b e%b p%b exp %h", lane, p, idx, data, ant, sow, eow, pass, exp);
+        if (errors < 40) $display("   lane %0d pass %0d idx %0d: got %h a%b s%b e%b p%b exp %h", lane, p, idx, data, ant, sow, eow, pass, exp);
       end
       idx = idx + 1;
       if (idx == len) begin
@@ -248,20 +330,28 @@ module tb_bridge;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      if (have_desc) windows_cut = windows_cut + 1;
       have_desc <= 0; lane_pass[0] = 0; lane_pass[1] = 0; lane_idx[0] = 0; lane_idx[1] = 0;
     end else begin
       if (desc_valid && desc_ready) begin
         if (have_desc) fail("descriptor while a window is open");
         have_desc <= 1; descs = descs + 1;
         cur_occ = desc_occasion; cur_len = desc_win_len; cur_p2s = desc_p2_start; cur_p2l = desc_p2_len;
-        cur_src = desc_source; lane_done[0] = 0; lane_done[1] = 0;
+        cur_src = desc_source; lane_done[0] = 0; lane_done[1] = 0; window_cut = 0;
         lane_pass[0] = 0; lane_pass[1] = 0; lane_idx[0] = 0; lane_idx[1] = 0;
-        $display("%t descriptor occ %0d sfn %0d sub %0d fmt %0d band %h bank %b len %0d p2 %0d+%0d err %0d src %b",
+        $display("%t descriptor occ %0d sfn %0d sub %0d fmt %0d band %h bank %b len %0d p2 %0d+%0d err %0d src %b drops %b/%0d zf %b",
           $realtime, desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start, desc_h_bank,
-          desc_win_len, desc_p2_start, desc_p2_len, desc_link_err, desc_source);
-        if (!desc_source && desc_occasion[7:0] !== occ_by_slot[desc_occasion[1:0]]) fail("occasion number");
-        if (!desc_source && desc_zero_filled !== gap_by_slot[desc_occasion[1:0]]) fail("zero_filled flag");
-        $display("            drops %b drop_count %0d zero_filled %b", desc_drops, desc_drop_count, desc_zero_filled);
+          desc_win_len, desc_p2_start, desc_p2_len, desc_link_err, desc_source, desc_drops, desc_drop_count,
+          desc_zero_filled);
+        if (desc_source) begin
+          host_descs = host_descs + 1;
+          if (host_descs > host_expected) fail("descriptor of a host file that was refused or cancelled");
+        end else begin
+          if (desc_occasion[7:0] !== occ_by_slot[desc_occasion[1:0]]) fail("occasion number");
+          if (desc_zero_filled !== gap_by_slot[desc_occasion[1:0]]) fail("zero_filled flag");
+          if (desc_win_len !== W) fail("window length in the descriptor");
+          if (desc_band_start !== band_at_arm) fail("band start differs from the schedule at arm");
+        end
       end
       if (rep0_valid && rep0_ready) begin
         if (!have_desc) fail("replay word without descriptor"); else check_word(0, rep0_data, rep0_ant, rep0_sow, rep0_eow, rep0_pass);
@@ -269,116 +359,456 @@ module tb_bridge;
       if (rep1_valid && rep1_ready) begin
         if (!have_desc) fail("replay word without descriptor"); else check_word(1, rep1_data, rep1_ant, rep1_sow, rep1_eow, rep1_pass);
       end
+      // a cut lane closes its part of the window, and the window is dropped
+      if (have_desc && rep0_cut) begin lane_done[0] = 1; window_cut = 1; end
+      if (have_desc && rep1_cut) begin lane_done[1] = 1; window_cut = 1; end
       if (have_desc && lane_done[0] && lane_done[1]) begin
-        have_desc <= 0; windows_ok = windows_ok + 1; lane_done[0] = 0; lane_done[1] = 0;
+        have_desc <= 0; lane_done[0] = 0; lane_done[1] = 0;
+        if (window_cut) windows_cut = windows_cut + 1; else windows_ok = windows_ok + 1;
       end
     end
   end
 
-  // SEQUENCE
+  // HANDSHAKE MONITORS
+  // The protocol model's rules, checked on every arm, withdrawal and capture of the run.
+  reg [3:0] state_q = 0; reg arm_req_q = 0; reg [1:0] cap_up_q = 0; reg [1:0] code_q = 0;
+  integer withdraw_cycles = 0, withdraw_takes = 0, armed_takes = 0, withdraw_exits = 0;
+  integer words_a = 0, words_b = 0, captures = 0, capture_fails = 0;
+  wire [3:0] seq_state = dut.u_seq.state;
+  reg trace = 0;                          // +states prints every sequencer state change
+  always @(posedge clk_mem) begin
+    state_q <= seq_state; arm_req_q <= arm_req; code_q <= code_mem;
+    if (trace && seq_state != state_q)
+      $display("%t state %0d -> %0d, code %b, cap up %b%b, link window %b", $realtime, state_q, seq_state,
+               code_mem, cap_a_up, cap_b_up, win_open);
+    cap_up_q <= {cap_up_q[0], cap_a_up && cap_b_up};
+
+    // arm
+    if (rst_mem_n && arm_req && !arm_req_q) begin
+      band_at_arm = band_shadow;
+      if (!cap_up_q[1]) fail("arm raised while the capture crossing is down");
+      if (code_q != ARM_IDLE) fail("arm raised while the arm state is not idle");
+      if (cap_a_valid || cap_b_valid) fail("capture entry waiting when the arm is raised");
+    end
+
+    // withdrawal
+    withdraw_cycles <= (seq_state == S_WITHDRAW) ? withdraw_cycles + 1 : 0;
+    if (state_q == S_WITHDRAW && seq_state == S_IDLE) begin
+      withdraw_exits = withdraw_exits + 1;
+      if (withdraw_cycles < HOLDOFF_CYCLES) fail("withdrawal ended before the hold-off");
+      if (code != ARM_IDLE || link_req || win_open) fail("withdrawal ended while the link could still open a window");
+    end
+    if (state_q == S_WITHDRAW && seq_state == S_CAPTURE) withdraw_takes = withdraw_takes + 1;
+    if (state_q == S_ARMED && seq_state == S_CAPTURE) armed_takes = armed_takes + 1;
+
+    // no SDRAM write from the descriptor to the end of the replay
+    if (seq_state >= S_DESC && seq_state <= S_REPLAY && (sda_cmd == 4'b0100 || sdb_cmd == 4'b0100))
+      fail("SDRAM written while a window is replayed from it");
+
+    // capture words, at most two past the armed length
+    if (dut.capture_start) begin
+      awaiting_capture = 0; words_a = 0; words_b = 0;
+    end else if (seq_state == S_CAPTURE) begin
+      if (dut.word_valid_a && dut.fill_ready_a) words_a = words_a + 1;
+      if (dut.word_valid_b && dut.fill_ready_b) words_b = words_b + 1;
+    end
+    if (state_q == S_CAPTURE && seq_state != S_CAPTURE && rst_mem_n) begin
+      captures = captures + 1;
+      if (seq_state == S_IDLE) capture_fails = capture_fails + 1;
+      if (words_a > 2 * arm_len + 2 || words_b > 2 * arm_len + 2) fail("more than two words past the window");
+      if (seq_state != S_IDLE && (words_a != 2 * arm_len || words_b != 2 * arm_len)) fail("window closed with the wrong word count");
+    end
+  end
+
+  // COUNTERS
   reg [31:0] v;
-  integer occ, win, busy, lnk, fmt, rst, k;
+  integer occ, win, busy, lnk, fmt, rst;
+  integer occ0, win0, busy0, lnk0, fmt0, rst0, descs0, host0;
   task counters; begin
-    rb_read(14'h010, v); occ = v; rb_read(14'h011, v); win = v; rb_read(14'h012, v); busy = v;
-    rb_read(14'h013, v); lnk = v; rb_read(14'h014, v); fmt = v; rb_read(14'h015, v); rst = v;
+    rb_read(A_OCC_COUNT, v); occ = v; rb_read(A_OCC_COUNT + 1, v); win = v; rb_read(A_OCC_COUNT + 2, v); busy = v;
+    rb_read(A_OCC_COUNT + 3, v); lnk = v; rb_read(A_OCC_COUNT + 4, v); fmt = v; rb_read(A_OCC_COUNT + 5, v); rst = v;
     $display("%t counters: occasions %0d windows %0d busy %0d link %0d format %0d reset %0d (core windows ok %0d)",
              $realtime, occ, win, busy, lnk, fmt, rst, windows_ok);
   end endtask
-  task wait_windows(input integer n); integer start; begin
-    start = windows_ok;
-    while (windows_ok < start + n) @(posedge clk_mem);
+  task snapshot; begin
+    counters;
+    occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; descs0 = descs; host0 = host_descs;
+  end endtask
+  // Deltas since the snapshot. A value of -1 is not checked, but every occasion must still land in
+  // exactly one counter, and no failed window may send a descriptor.
+  task expect_counts(input string name, input integer d_occ, input integer d_win, input integer d_busy,
+                     input integer d_link, input integer d_fmt, input integer d_rst);
+    integer live; begin
+    counters;
+    live = (win - win0) - (host_descs - host0);
+    $display("  %0s: occasions +%0d windows +%0d (host %0d) busy +%0d link +%0d format +%0d reset +%0d",
+             name, occ - occ0, win - win0, host_descs - host0, busy - busy0, lnk - lnk0, fmt - fmt0, rst - rst0);
+    if ((d_occ >= 0 && occ - occ0 != d_occ) || (d_win >= 0 && win - win0 != d_win) ||
+        (d_busy >= 0 && busy - busy0 != d_busy) || (d_link >= 0 && lnk - lnk0 != d_link) ||
+        (d_fmt >= 0 && fmt - fmt0 != d_fmt) || (d_rst >= 0 && rst - rst0 != d_rst))
+      fail({name, ": counter deltas"});
+    if (occ - occ0 != live + (busy - busy0) + (lnk - lnk0) + (fmt - fmt0) + (rst - rst0))
+      fail({name, ": occasion not accounted exactly once"});
+    if (descs - descs0 != (win - win0) + (rst - rst0)) fail({name, ": descriptors against windows"});
+  end endtask
+
+  // WAITS
+  // windows replayed to the end by the bridge, the core may still be reading the last words
+  integer bridge_windows = 0;
+  always @(posedge clk_mem) if (dut.window_done) bridge_windows = bridge_windows + 1;
+  task wait_windows(input integer n); integer start, t; begin
+    start = bridge_windows; t = 0;
+    while (bridge_windows < start + n && t < (n + 3) * RADIO_CYCLES) begin @(posedge clk_mem); t = t + 1; end
+    if (bridge_windows < start + n) fail("timed out waiting for a replayed window");
   end endtask
   task wait_markers(input integer n); integer i; begin
     for (i = 0; i < n; i = i + 1) begin @(posedge lnk_marker); end
   end endtask
+  task wait_frame(input integer fpos); begin
+    @(posedge clk_link); while (!(lfpos == fpos && lphase == 0)) @(posedge clk_link);
+  end endtask
+  task wait_state(input [3:0] s); integer t; begin
+    t = 0;
+    while (seq_state != s && t < 3 * RADIO_CYCLES) begin @(posedge clk_mem); t = t + 1; end
+    if (seq_state != s) fail("timed out waiting for a sequencer state");
+  end endtask
+  // armed, with the next occasion far enough away for a counter read
+  task settle; integer t; begin
+    t = 0;
+    while (!(seq_state == S_ARMED && lfpos > 50 && lfpos < MARKER_FRAMES - 100) && t < 3 * RADIO_CYCLES) begin
+      @(posedge clk_mem); t = t + 1;
+    end
+    if (seq_state != S_ARMED) fail("sequencer did not arm");
+  end endtask
+  task wait_link_window; integer t; begin
+    t = 0;
+    while (!win_open && t < 2 * RADIO_CYCLES) begin @(posedge clk_link); t = t + 1; end
+    if (!win_open) fail("the link opened no window");
+    while (win_open) @(posedge clk_link);
+  end endtask
   task configure; begin
-    rb_write(14'h004, W); rb_write(14'h005, P2S); rb_write(14'h006, P2L);
-    rb_write(14'h002, 11'h123);
-    rb_write(14'h001, 32'h0000_0009);   // enable, format 0, bank 1, subframe 0, every radio frame
+    rb_write(A_WIN_LEN_F0, W); rb_write(A_P2_START_F0, P2S); rb_write(A_P2_LEN_F0, P2L);
+    rb_write(A_SCHED_BAND, BAND);
+    rb_write(A_SCHED_CTRL, CTRL_ON);
+  end endtask
+  task mem_reset; begin
+    g_chip[0].g_a.u_chip.allow_gap = 1; g_chip[1].g_b.u_chip.allow_gap = 1;
+    mem_resets = mem_resets + 1; band_shadow = 0;
+    rst_mem_n = 0; repeat (5) @(posedge clk_mem); rst_mem_n = 1;
   end endtask
 
-  initial begin
-    if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
-    #100 rst_link_n = 1; rst_core_n = 1; rst_host_n = 1;
-    #50 rst_mem_n = 1;
-    configure;
+  // CASES
+  // +cases=NAME,NAME runs the setup and the named cases only
+  string cases = "";
+  function automatic bit run(input string name);
+    int i, n;
+    n = name.len();
+    run = cases == "";
+    for (i = 0; i + n <= cases.len(); i++)
+      if (cases.substr(i, i + n - 1) == name && (i == 0 || cases[i - 1] == ",") &&
+          (i + n == cases.len() || cases[i + n] == ","))
+        run = 1;
+  endfunction
 
-    // 1: three clean windows
-    wait_windows(3);
-    counters;
-    if (win != 3) fail("window count after three windows");
-
-    // 2: header errors and a gap
+  task case_link_errors; begin
+    settle; snapshot;
     inject_err = 10; inject_gap = 50; inject_gap_len = 5;
-    wait_windows(1);
+    wait_link_window;
     inject_err = -1; inject_gap = -1;
-    wait_windows(1);
+    wait_windows(2);
+    settle; expect_counts("header errors and a gap", 2, 2, 0, 0, 0, 0);
+  end endtask
 
-    // 3: abort inside a window
-    counters; k = lnk;
+  task case_abort; begin
+    settle; snapshot;
     inject_abort = 200;
-    wait_markers(2);
+    wait_link_window;
     inject_abort = -1;
     wait_windows(1);
-    counters;
-    if (lnk != k + 1) fail("abort not counted as link drop");
+    settle; expect_counts("abort", 2, 1, 0, 1, 0, 0);
+  end endtask
 
-    // 4: host load spanning several occasions
-    k = busy;
-    rb_write(14'h019, 300);
-    rb_write(14'h018, 1);
+  task case_host_load; begin
+    settle; snapshot;
+    host_file = 1; host_rate = 7; host_expected = host_expected + 1;
+    rb_write(A_LOAD_LEN, 300);
+    rb_write(A_LOAD_CTRL, 1);
     host_total = 4 * 300; host_words = 0;
     while (host_words < host_total) @(posedge clk_host);
     wait_windows(1);
     if (!cur_src) fail("host window not replayed first");
-    counters;
-    if (busy <= k) fail("no busy drop during host load");
     wait_windows(1);
+    settle; expect_counts("host load", -1, -1, -1, 0, 0, 0);
+    if (busy == busy0) fail("no busy drop during the host load");
+  end endtask
 
-    // 5: core reset in mid replay
-    counters; k = rst;
-    while (!(have_desc && lane_idx[0] > 300)) @(posedge clk_core);
+  task case_core_reset; integer d; begin
+    settle; snapshot;
+    d = descs;
+    while (!(descs > d && have_desc && lane_pass[0] == 0 && lane_idx[0] > 300)) @(posedge clk_core);
     rst_core_n = 0; repeat (5) @(posedge clk_core); rst_core_n = 1;
-    wait_windows(2);
-    counters;
-    if (rst != k + 1) fail("core reset not counted");
+    wait_windows(1);
+    settle; expect_counts("core reset", 2, 1, 0, 0, 0, 1);
+  end endtask
 
-    // 6: link down over two occasions
-    k = lnk;
+  task case_link_down; begin
+    settle; snapshot;
     link_down = 1;
-    repeat (2 * MARKER_FRAMES * 4 + 100) @(posedge clk_link);
+    repeat (2 * RADIO_CYCLES + 100) @(posedge clk_link);
     link_down = 0;
-    wait_windows(2);
-    counters;
-    if (lnk < k + 2) fail("link-down occasions not counted");
+    wait_windows(1);
+    settle; expect_counts("link down", 3, 1, 0, 2, 0, 0);
+  end endtask
 
-    // 7: unsupported format
-    k = fmt;
-    rb_write(14'h001, 32'h0000_000d);   // format 2
+  task case_format; begin
+    settle; snapshot;
+    rb_write(A_SCHED_CTRL, CTRL_ON | 32'h4);    // format 2
     wait_markers(2);
-    rb_write(14'h001, 32'h0000_0009);
-    wait_windows(2);
-    counters;
-    if (fmt < k + 2) fail("format drops not counted");
+    rb_write(A_SCHED_CTRL, CTRL_ON);
+    wait_windows(1);
+    settle; expect_counts("unsupported format", 3, 1, 0, 0, 2, 0);
+  end endtask
 
-    // 8: memory reset in mid capture, then the shadow is written again
-    while (!win_open || win_f < 100) @(posedge clk_link);
-    g_chip[0].g_a.u_chip.allow_gap = 1; g_chip[1].g_b.u_chip.allow_gap = 1;
-    rst_mem_n = 0; repeat (5) @(posedge clk_mem); rst_mem_n = 1;
+  // A window with more frames than armed. The expander must stop writing within two words.
+  task case_overrun; begin
+    settle; snapshot;
+    inject_extra = 150;
+    wait_link_window;
+    inject_extra = 0;
+    if (words_a > 2 * W + 2) fail("overrun window written past its length");
+    wait_windows(1);
+    settle; expect_counts("overrun", 2, 1, 0, 1, 0, 0);
+  end endtask
+
+  task case_short; begin
+    settle; snapshot;
+    inject_short = 8;
+    wait_link_window;
+    inject_short = 0;
+    wait_windows(1);
+    settle; expect_counts("short window", 2, 1, 0, 1, 0, 0);
+  end endtask
+
+  task case_second_sow; begin
+    settle; snapshot;
+    inject_sow2 = 150;
+    wait_link_window;
+    inject_sow2 = -1;
+    wait_windows(1);
+    settle; expect_counts("second sow", 2, 1, 0, 1, 0, 0);
+  end endtask
+
+  // The host stream goes on after the cancel and must be discarded.
+  task case_load_cancel; integer t; begin
+    settle; snapshot;
+    host_file = 2; host_rate = 3;
+    rb_write(A_LOAD_LEN, 300);
+    rb_write(A_LOAD_CTRL, 1);
+    host_total = 4 * 300; host_words = 0;
+    while (!(seq_state == S_LOAD && dut.u_seq.load_count > 200)) @(posedge clk_mem);
+    rb_write(A_LOAD_CTRL, 0);
+    t = 0;
+    while (seq_state == S_LOAD && t < 100) begin @(posedge clk_mem); t = t + 1; end
+    if (seq_state == S_LOAD) fail("load cancel not taken");
+    rb_read(A_LOAD_CTRL, v);
+    if (v[1:0] !== 2'b00) fail("LOAD_CTRL after a cancel");
+    while (host_words < host_total) @(posedge clk_host);
+    wait_windows(1);
+    if (cur_src) fail("cancelled load replayed");
+    settle; expect_counts("load cancel", -1, -1, -1, 0, 0, 0);
+  end endtask
+
+  // Each bad request must clear itself and set refused, with no descriptor.
+  task refuse(input string name, input [31:0] len, input [31:0] ctrl); integer t; begin
+    rb_write(A_LOAD_LEN, len);
+    if (ctrl != CTRL_ON) rb_write(A_SCHED_CTRL, ctrl);
+    rb_write(A_LOAD_CTRL, 1);
+    t = 0;
+    while (dut.load_request && t < 200) begin @(posedge clk_mem); t = t + 1; end
+    repeat (4) @(posedge clk_mem);
+    rb_read(A_LOAD_CTRL, v);
+    $display("%t load %0s: LOAD_CTRL %b, state %0d", $realtime, name, v[1:0], seq_state);
+    if (v[1:0] !== 2'b10) fail({"load not refused: ", name});
+    if (ctrl != CTRL_ON) rb_write(A_SCHED_CTRL, CTRL_ON);
+  end endtask
+
+  task case_load_refused; begin
+    settle; snapshot;
+    refuse("length 0", 0, CTRL_ON);
+    refuse("length 92161", 92161, CTRL_ON);
+    refuse("second pass outside", P2S + P2L - 1, CTRL_ON);
+    refuse("format 2", 200, CTRL_ON | 32'h4);
+    refuse("format 3", 200, CTRL_ON | 32'h6);
+    rb_write(A_LOAD_CTRL, 0);
+    rb_read(A_LOAD_CTRL, v);
+    if (v[1:0] !== 2'b00) fail("refused not cleared by the next write");
+    wait_windows(1);
+    settle; expect_counts("load refused", 1, 1, 0, 0, 0, 0);
+
+    // a file exactly as long as the second pass is accepted
+    snapshot;
+    host_file = 3; host_rate = 3; host_expected = host_expected + 1;
+    rb_write(A_LOAD_LEN, P2S + P2L);
+    rb_write(A_LOAD_CTRL, 1);
+    host_total = 4 * (P2S + P2L); host_words = 0;
+    while (host_words < host_total) @(posedge clk_host);
+    wait_windows(1);
+    if (!cur_src || cur_len != P2S + P2L) fail("file of the second pass length not replayed");
+    settle; expect_counts("load at the pass end", -1, -1, -1, 0, 0, 0);
+  end endtask
+
+  // Model counterexample: a withdrawal a few cycles after the arm, swept across the occasion frame.
+  realtime edge_time = 0;
+  always @(posedge clk_link) if (lfpos == 0 && lphase == 0) edge_time = $realtime;
+  task case_withdraw; integer i, lead, k; realtime t_arm; begin
+    settle; snapshot;
+    for (i = 0; i < 6; i = i + 1) begin
+      lead = 13 + 2 * i;                      // link cycles from the enable write to the occasion edge
+      rb_write(A_SCHED_CTRL, CTRL_ON & ~32'd1);
+      k = (lead + 3) / 4;
+      wait_frame(MARKER_FRAMES - k);
+      repeat (4 * k - lead) @(posedge clk_link);
+      rb_write(A_SCHED_CTRL, CTRL_ON);
+      while (!arm_req) @(posedge clk_mem);
+      t_arm = $realtime;
+      rb_write(A_SCHED_BAND, BAND ^ (i + 1));
+      wait_frame(600);
+      $display("%t withdraw sweep %0d: arm %0.1f ns before the edge, takes armed %0d withdrawing %0d, exits %0d",
+               $realtime, i, edge_time - t_arm, armed_takes, withdraw_takes, withdraw_exits);
+    end
+    rb_write(A_SCHED_BAND, BAND);
+    wait_frame(MARKER_FRAMES - 10);
+    wait_windows(1);
+    settle; expect_counts("withdraw sweep", 7, -1, -1, -1, 0, 0);
+    if (withdraw_takes == 0) fail("no window was taken during a withdrawal");
+  end endtask
+
+  // Model counterexample: a link reset while armed. The link takes the arm again only with the
+  // crossing up, and a withdrawal around that moment must not leave a window behind.
+  task case_link_reset_armed; integer i; begin
+    settle; snapshot;
+    for (i = 0; i < 4; i = i + 1) begin
+      settle;
+      rst_link_n = 0; repeat (25) @(posedge clk_link);
+      if (i == 1) rb_write(A_SCHED_BAND, BAND);
+      repeat (25) @(posedge clk_link); rst_link_n = 1;
+      while (!fifo_up) @(posedge clk_mem);
+      if (i > 1) begin
+        repeat (4 * (i - 2)) @(posedge clk_mem);
+        rb_write(A_SCHED_BAND, BAND);
+      end
+      wait_windows(1);
+    end
+    settle; expect_counts("link reset while armed", 4, 4, 0, 0, 0, 0);
+  end endtask
+
+  task case_link_reset_window; begin
+    settle; snapshot;
+    while (!(win_open && win_f > 150)) @(posedge clk_link);
+    rst_link_n = 0; repeat (50) @(posedge clk_link); rst_link_n = 1;
+    wait_windows(1);
+    settle; expect_counts("link reset in a window", 2, 1, 0, 1, 0, 0);
+  end endtask
+
+  // Model counterexample: the sequencer must not arm while the capture crossing is down.
+  task case_link_reset_replay; begin
+    settle; snapshot;
+    wait_state(S_REPLAY);
+    rst_link_n = 0;
+    wait_state(S_IDLE);
+    repeat (RADIO_CYCLES) @(posedge clk_mem);
+    if (arm_req) fail("armed while the link is in reset");
+    rst_link_n = 1;
+    wait_windows(1);
+    settle; expect_counts("arm while crossing down", 3, 2, 0, 1, 0, 0);
+  end endtask
+
+  // Model counterexample: an abort and a quick relock, with no second window on the same arm. On
+  // frame 0 the abort entry takes the place of the sow, the fastest way a capture can fail.
+  task case_abort_relock; integer opened, f; begin
+    for (f = 0; f <= 2; f = f + 2) begin
+      settle; snapshot;
+      opened = link_windows;
+      while (!(win_open && win_f == f)) @(posedge clk_link);
+      link_down = 1; repeat (80) @(posedge clk_link); link_down = 0;
+      wait_windows(1);
+      if (link_windows != opened + 2) fail("windows opened around an abort");
+      settle; expect_counts("abort and relock", 2, 1, 0, 1, 0, 0);
+    end
+  end endtask
+
+  // Model counterexample: a memory reset with the link armed, then one inside an open window.
+  task case_mem_reset_armed; integer opened; begin
+    settle;
+    opened = link_windows;
+    mem_reset;
+    wait_frame(MARKER_FRAMES - 1); wait_frame(10);
+    if (link_windows != opened) fail("window opened on an arm lost in a memory reset");
+    rb_read(A_SCHED_CTRL, v);
+    if (v !== 0) fail("schedule not cleared by the memory reset");
     configure;
-    wait_windows(2);
+    snapshot;
+    wait_windows(1);
+    settle; expect_counts("memory reset while armed", 1, 1, 0, 0, 0, 0);
+  end endtask
 
-    repeat (50) @(posedge clk_mem);
+  task case_mem_reset_window; integer aborts; begin
+    settle;
+    aborts = link_aborts;
+    while (!win_open || win_f < 100) @(posedge clk_link);
+    mem_reset;
+    if (arm_req) fail("arm_req high after a memory reset");
+    configure;
+    snapshot;
+    wait_windows(1);
+    if (link_aborts != aborts) fail("abort entry written across a memory reset");
+    settle; expect_counts("memory reset in a window", 2, 1, 1, 0, 0, 0);
+  end endtask
+
+  // SEQUENCE
+  initial begin
+    if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
+    if (!$value$plusargs("cases=%s", cases)) cases = "";
+    trace = $test$plusargs("states");
+    #100 rst_link_n = 1; rst_core_n = 1; rst_host_n = 1;
+    #50 rst_mem_n = 1;
+    configure;
+
+    wait_windows(2);
     counters;
-    if (occ != win + busy + lnk + fmt + rst + (dut.u_seq.state == 4'd1 || dut.u_seq.state == 4'd2 ? 0 : 1))
-      $display("note: occasion balance occ %0d vs %0d (state %0d)", occ, win + busy + lnk + fmt + rst, dut.u_seq.state);
-    if (occ - (win + busy + lnk + fmt + rst) > 1) fail("occasion balance");
+    if (win != 2) fail("window count after two windows");
+
+    if (run("link_errors")) case_link_errors;
+    if (run("abort_in_window")) case_abort;
+    if (run("host_load")) case_host_load;
+    if (run("core_reset")) case_core_reset;
+    if (run("link_down")) case_link_down;
+    if (run("format")) case_format;
+    if (run("overrun")) case_overrun;
+    if (run("short")) case_short;
+    if (run("second_sow")) case_second_sow;
+    if (run("load_cancel")) case_load_cancel;
+    if (run("load_refused")) case_load_refused;
+    if (run("withdraw")) case_withdraw;
+    if (run("link_reset_armed")) case_link_reset_armed;
+    if (run("link_reset_window")) case_link_reset_window;
+    if (run("link_reset_replay")) case_link_reset_replay;
+    if (run("abort_relock")) case_abort_relock;
+    if (run("mem_reset_armed")) case_mem_reset_armed;
+    if (run("mem_reset_window")) case_mem_reset_window;
+
+    while (have_desc) @(posedge clk_core);
+    repeat (50) @(posedge clk_mem);
+    if (windows_ok + windows_cut != descs) fail("windows checked by the core against descriptors");
     $display("SDRAM errors A %0d B %0d, refreshes %0d, max refresh gap %0.1f ns",
              g_chip[0].g_a.u_chip.errors, g_chip[1].g_b.u_chip.errors, g_chip[0].g_a.u_chip.refreshes,
              g_chip[0].g_a.u_chip.max_ref_gap);
     errors = errors + g_chip[0].g_a.u_chip.errors + g_chip[1].g_b.u_chip.errors;
-    $display("descriptors %0d, windows checked %0d, cut pulses %0d %0d", descs, windows_ok, cuts0, cuts1);
-    if (cuts0 != 1 || cuts1 != 1) fail("one cut pulse per lane expected from the memory reset");
+    $display("descriptors %0d, windows checked %0d (%0d cut), link windows %0d, captures %0d (%0d failed), cut pulses %0d %0d",
+             descs, windows_ok, windows_cut, link_windows, captures, capture_fails, cuts0, cuts1);
+    $display("arm taken while armed %0d, while withdrawing %0d, withdrawals ended %0d",
+             armed_takes, withdraw_takes, withdraw_exits);
+    if (cuts0 != mem_resets || cuts1 != mem_resets) fail("one cut pulse per lane expected from each memory reset");
     if (errors == 0) $display("PASS"); else $display("FAIL (%0d errors)", errors);
     $finish;
   end
@@ -394,5 +824,5 @@ module tb_bridge;
     $display("%t control outputs known after reset", $realtime);
   end
 
-  initial begin #40_000_000; $display("TIMEOUT"); $display("FAIL"); $finish; end
+  initial begin #8_000_000; $display("TIMEOUT"); $display("FAIL"); $finish; end
 endmodule

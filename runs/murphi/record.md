@@ -22,9 +22,20 @@ The first runs of `bridge_window` failed twice on the protocol as first written 
 * Before either run, the `arm_seen` echo was replaced by a `disarm` entry in capture FIFO A, because
   the echo and the FIFO are two crossings with no order between them.
 
+Both rules carried over to the handshake as built. The bridge testbench (`tb/unit/bridge/run.sh`)
+replays the first trace as case `link_reset_armed`: a link reset while armed, with a withdrawal
+inside the reset, or 0 or 4 cycles after the capture crossing comes back. The second is case
+`abort_relock`, an abort on frame 0 (the abort entry in place of the `sow`) and on frame 2, each
+with a relock 20 frames later and no second window on the arm. The bridge testbench cannot bring
+the next occasion before the sequencer reads the first `sow`, because occasions there are a radio
+frame apart. That part of the race stays with the model and with the link's own rule that it
+leaves `ack` only when `arm_req` falls.
+
 A third failure was in the model, not the design: the invariant "the core's window is the SDRAM
 window" is false once replay has emptied the SDRAM into the FIFO and a load starts. It was
-replaced by "SDRAM is not written while a window is replayed from it".
+replaced by "SDRAM is not written while a window is replayed from it". No directed case is needed
+for a model fault, but the bridge testbench asserts the new invariant on every cycle (no WRITE
+command from `DESC` to the end of `REPLAY`).
 
 ## Second version: the handshake as built
 
@@ -33,12 +44,21 @@ seen 10, ack 11, done 01) instead of the `disarm` entry, so `bridge_window` was 
 the RTL. Against the RTL's rules it failed four times. Each failure is a rule that the RTL must
 follow, and the model now has it.
 
-| Counterexample | Rule |
-|---|---|
-| a link reset leaves the link re-armed from a stale `arm_req`; it opens a window into a capture crossing that is still down, owes an abort, writes it later, and that abort fails the next window | the link takes an arm and opens a window only while the capture crossing is up on both sides |
-| a memory reset during a window: the link keeps writing the window's frames into the fresh FIFO, or owes an abort across the reset | on a capture crossing reset the link closes its window with no abort entry, because the memory side sees the same reset |
-| the sequencer withdraws an arm a few cycles after raising it and leaves on the idle code before the link has even shown `seen`; the link then opens a window that nobody captures | a withdrawal ends only after a hold-off longer than the round trip of `arm_req` and the code, with the code idle |
-| after a reset the sequencer arms before the capture crossing is up | the sequencer arms only while the capture crossing is up |
+| Counterexample | Rule | Directed case in the bridge testbench |
+|---|---|---|
+| a link reset leaves the link re-armed from a stale `arm_req`; it opens a window into a capture crossing that is still down, owes an abort, writes it later, and that abort fails the next window | the link takes an arm and opens a window only while the capture crossing is up on both sides | `link_reset_armed`, `link_reset_window` |
+| a memory reset during a window: the link keeps writing the window's frames into the fresh FIFO, or owes an abort across the reset | on a capture crossing reset the link closes its window with no abort entry, because the memory side sees the same reset | `mem_reset_window`, `mem_reset_armed` |
+| the sequencer withdraws an arm a few cycles after raising it and leaves on the idle code before the link has even shown `seen`; the link then opens a window that nobody captures | a withdrawal ends only after a hold-off longer than the round trip of `arm_req` and the code, with the code idle | `withdraw` |
+| after a reset the sequencer arms before the capture crossing is up | the sequencer arms only while the capture crossing is up | `link_reset_replay` |
+
+The bridge testbench checks the sequencer's rules on the RTL of `bridge_seq.v` directly. The rules
+of the link live in `rtl/link/lnk_window.v`, which the bridge testbench replaces by a model that
+follows the interface, so there the cases check what the bridge does around those events: the
+counters, no capture entry waiting at an arm, no window the sequencer leaves uncaptured, and the
+next window bit-exact. The link's own side is reached by `tb/unit/link/run.sh` (a memory reset in
+mid-window, then a clean window). No run yet holds the real link in reset while the bridge is
+armed. That needs the top-level testbench, with `TOP_RESET[0]` set while `BR_STATUS` shows
+`ARMED`, released before the occasion, and the next two windows compared with the model.
 
 Four assumptions stand for real durations and are written in the model: the done code is held for
 four link cycles, so an armed or withdrawing sequencer acts on an ack before it changes; a link
