@@ -2114,9 +2114,16 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - window protocol and rotate-accumulate pipeline (rumur)
      - six faults, listed in ``runs/murphi/record.md``
    * - ``bash tb/unit/bridge/run.sh``, ``mutant.sh``
-     - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts, host
-       load, core reset in mid-replay, memory reset in mid-capture, no unknown control output
-     - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay
+     - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts,
+       overrun, short and second-``sow`` windows, host load, load refusal and cancel, core reset in
+       mid-replay, the window model's counterexamples as directed cases (withdrawal sweep, link and
+       memory resets around the arm and inside a window), handshake assertions on every arm and
+       withdrawal, no unknown control output
+     - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay. Removed
+       one at a time: the length check (in every run), the overrun and second-``sow`` checks, the
+       withdrawal hold-off, the ``ack`` during a withdrawal, the ``cap_up`` condition of the arm,
+       each load refusal check, the load cancel and the wait for the last pages before the
+       descriptor
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
        the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in
@@ -2228,18 +2235,8 @@ Not built or not run
   pulses. The link lanes, the USB FIFO and the RGMII receive pins do carry an access in that cycle
   at top level, and the core register port is covered in its first cycle at unit level
   (``run_core.py``).
-* After a core reset the next occasion is not served, because ``WL_COUNT``, ``SH0`` and ``SH1``
-  return to their reset values (scenario ``resets``).
-* The trace probe bus 4 keeps only lane 1's window information when both lanes present one in the
-  same cycle. With the short test case both lanes present their first window together, so lane
-  0's first window does not reach the trace.
-* Two cases of the window model's counterexamples are in no testbench: an abort owed across a
-  capture crossing reset, and a second window on one arm after an abort and a relock. Ticks of one
-  schedule are at least 1.07 ms apart, so the second cannot be made from the pins. The model covers
-  both.
-* The bridge testbench does not exercise the window overrun check, the end-of-window length check,
-  the load refusal or the load cancel. Removing the length check is not caught there. The refusal
-  and the cancel are covered at top level by ``load_cancel``.
+* The link's side of the window model's counterexamples runs in the bridge testbench against a
+  link model only. No top-level scenario holds the link in reset while the bridge is armed.
 * The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
   bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
   the time within 70 frames. Scenario ``mem_reset`` fails on this.
