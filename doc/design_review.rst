@@ -173,11 +173,14 @@ scenarios pass.
        of timing.
      - Medium
      - A CRC-checked position word every 32 frames, and a frame counter that runs through bad
-       headers and is checked at each word. No window opens before a good word.
+       headers and is checked at each word. No window opens before a good word. The memory copy of
+       the timing is loaded from the first valid snapshot after a memory reset and reloaded at
+       each marker.
      - ``tests/test_model.py`` (``test_header_and_position_word``), ``tb/unit/link/run.sh``
-       (position jump counted in ``LNK_POS_ERR``, a checked window after every relock)
-     - closed for the link, both passed. The memory copy of the timing still reloads from the
-       marker only, which is listed in the specification's known issues
+       (position jump counted in ``LNK_POS_ERR``, a checked window after every relock),
+       ``tb/unit/bridge/run.sh`` (copy trail at every load, the next occasion served after a memory
+       reset and after one held across a marker)
+     - closed, all three passed
    * - M1
      - Window model, first version (a ``disarm`` entry in the capture FIFO): the link re-arms from a
        stale ``arm_req`` after its reset and withdraws into a sequencer that has gone idle; and a

@@ -178,6 +178,39 @@ These rules keep the two sides in step:
   of 16 memory cycles, longer than the round trip of ``arm_req`` and the code;
 * the memory side arms only while the capture crossing is up and the code is idle.
 
+Radio timing (link to memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link sends its frame position to ``clk_mem`` as a snapshot through a ``handshake``, a new one
+as soon as the last has been taken (about every twelve link cycles). A snapshot is presented for
+one ``clk_mem`` cycle on ``lnk_time`` and its fields hold until the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``lnk_fpos``
+     - 19
+     - frame position of the next frame when the snapshot was taken
+   * - ``lnk_sfn``
+     - 10
+     - ``sfn`` of that frame
+   * - ``lnk_time_valid``
+     - 1
+     - the link is locked and its position has been set from a good position word
+   * - ``lnk_marker``
+     - 1
+     - pulses with the first snapshot taken after frame 0 was emitted
+
+The bridge keeps its own copy of the timing, read as ``TIMING`` (``BR_STATUS[5]`` when valid). An
+invalid copy becomes valid four ``clk_mem`` cycles after the first snapshot with
+``lnk_time_valid``, at frame ``lnk_fpos`` of ``lnk_sfn``. A valid copy returns to frame 0 on each
+``lnk_marker`` and otherwise counts one frame per four ``clk_mem`` cycles. Right after either load
+the copy enters each frame 5 to 18 link cycles after the link emits it. Between markers it drifts
+with the two oscillators.
+
 Capture stream (link to memory)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

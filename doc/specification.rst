@@ -212,7 +212,8 @@ register access after the release sees.
        No window opens before lock and a good position word (at most 70 frames)
    * - memory (``TOP_RESET[1]``)
      - sequencer, both SDRAM controllers (re-initialized, 203 us), SDRAM contents, the radio
-       timing copy (invalid until the next marker), a window in capture, replay or load
+       timing copy (invalid until the first snapshot after the release, about 0.2 us while the link is
+       locked), a window in capture, replay or load
      - each replay lane gets one ``cut`` pulse and the core drops the grid (``OCC_DROPPED``, flag
        bit 2 on the next grid). The bridge counters restart at zero, so the cut window is not
        counted there. A frame of an open window that meets the reset FIFO counts in ``LNK_OVF``
@@ -299,9 +300,47 @@ window opens until the next good word, which comes within 64 frames of lock. Occ
 therefore does not wait for the 10 ms marker.
 
 The memory domain keeps a copy of the radio timing (``copy_fpos``, ``copy_sfn``), counted at
-four ``clk_mem`` cycles per frame and reloaded from the link's marker with its ``sfn``. It drives
-the occasion ticks that the bridge counts, so an occasion that falls while the link is down is
-still counted.
+four ``clk_mem`` cycles per frame. It drives the occasion ticks that the bridge counts, so an
+occasion that falls while the link is down is still counted. The copy is loaded from the link's
+radio timing snapshot, which crosses in a ``handshake`` about every twelve link cycles and carries
+the next frame's ``fpos`` and ``sfn``:
+
+* A copy that is not valid (after a memory reset or at power-up) is loaded from the first
+  snapshot with ``pos_valid`` set. The load waits four ``clk_mem`` cycles after the snapshot
+  arrives and then takes the snapshot's ``fpos`` and ``sfn`` at phase 0. That is the state a copy
+  would reach had it been loaded on arrival with the frame before, the way a marker loads frame 0.
+  While the link stays locked, the copy is valid about 0.2 us after a memory reset is released.
+* A valid copy is reloaded at every marker, to frame 0 at phase 0 with the marker's ``sfn``.
+
+We keep the marker reload for the drift between the front-end and board oscillators, which can
+reach 31 frames per radio frame at 100 ppm. It moves the copy only at frame 0, so it never jumps
+over an occasion's start frame (a multiple of 30,720), and frame 0 itself is tested straight after
+it. A second tick from a copy moved back is ignored through the 1.07 ms hold-off. A reload at every
+position word would correct the drift sooner, but it could jump over a start frame and lose the
+tick. A marker that met a memory reset waits in the link and arrives with the first snapshot after
+the release, up to the length of the reset late, so only a valid copy takes a marker.
+
+The snapshot crossing fixes how far the copy trails the link. Counted from the link cycle in which
+the link emits a frame to the ``clk_mem`` cycle in which the copy enters the same frame, the copy
+trails by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Snapshot taken after the frame
+     - Copy trails the link
+   * - marker
+     - 1 to 13 link cycles (the marker waits for a free snapshot)
+     - 5 to 18 cycles (1.25 to 4.5 frames)
+   * - position
+     - 1 to 4 link cycles (the snapshot's ``fpos`` is the next frame)
+     - 5 to 9 cycles (1.25 to 2.25 frames)
+
+Each adds 4 to 5 ``clk_mem`` cycles of crossing, register and load. A position load therefore
+lands inside the range of a marker reload. The bridge unit testbench checks every load against
+these bounds (seen: 6 to 18 and 6 to 9 cycles) and the copy against the marker bound plus one
+frame of drift between loads.
 
 Zero fill and abort
 ~~~~~~~~~~~~~~~~~~~
@@ -659,7 +698,8 @@ Occasions and drops
 
 An occasion tick is raised on the frame edge where the memory copy reaches the start frame in an
 SFN that matches period and offset, while ``SCHED_CTRL.enable`` is set. The copy is valid from the
-first marker after a memory reset, and the bridge does not arm before then. Ticks closer than
+first snapshot of a valid link position (see "Position and occasion timing"), and the bridge does
+not arm before then. Ticks closer than
 1.07 ms are ignored, because a marker may move the copy back by a few frames. A tick and the
 ``ack`` of its window may come in either order, and they are matched when at most 2,048 cycles
 (16.7 us) apart. Every tick increments ``OCC_COUNT`` and ends in ``WIN_COUNT`` or in exactly one
@@ -1889,10 +1929,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/link.md``
    * - speed bridge, without ``sdram_io``
      - 1
-     - 3,850 (6,000)
+     - 4,406 (6,000)
      - 7 (12)
      - 0 (0)
-     - ``clk_mem`` 137.9 MHz (163.8), missed
+     - ``clk_mem`` 153.9 MHz (163.8), missed
      - ``runs/ooc/bridge.md``
    * - FFT lane
      - 2
@@ -2085,9 +2125,13 @@ Misses
   seeds 2 and 3 of the fifth place and route meet every clock (``runs/pnr/run5.md``), and seed 2 is
   the committed seed. Seed 1 misses ``clk_mem`` (119.49 MHz) and ``clk_eth_tx`` (123.29 MHz) on
   paths of about ten LUTs with 6.5 ns of routing across the bridge and Ethernet logic, which the
-  floorplan does not hold together.
+  floorplan does not hold together. The bridge's end-of-drain decode on that ``clk_mem`` path is
+  now a flop, and three more bridge flags of the same kind are registered. Seed 1 at the commit
+  of that change still misses ``clk_mem`` (120.57 MHz) on a path with 7.21 ns of routing between
+  the two SDRAM channels and a capture expander (``runs/ooc/bridge.md``), and seeds 2 to 4 were
+  not run with it.
 * Out of context, three units are short of the one-third margin, although each meets the clock it
-  runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (153.12 MHz against 163.8), the link
+  runs at (``runs/ooc/summary.md``): the bridge's ``clk_mem`` (153.92 MHz against 163.8), the link
   (153.85 MHz on ``clk_mem``, 161.06 MHz on ``clk_link``) and the Ethernet transmit clock
   (153.16 MHz against 166). Each is limited by an asynchronous FIFO's block RAM output into its
   skid register: inferred block RAM does not use the EBR output register, so each read costs
@@ -2112,9 +2156,6 @@ Not built or not run
   a memory reset inside an open window) are in no testbench. The model covers them.
 * The bridge testbench does not exercise the window overrun check, the end-of-window length check,
   the load refusal or the load cancel. Removing the length check is not caught there.
-* The memory copy of the radio timing is reloaded from the marker only. After a memory reset the
-  bridge cannot arm for up to one radio frame (10 ms), although the link's position word would give
-  the time within 70 frames.
 * The accumulator updates of the combine are not on the trace probe bus, and bus 7 is unused.
 * The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
   the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.

@@ -252,9 +252,13 @@ Occasions and drops
 -------------------
 
 The memory domain keeps its own copy of the radio frame position, ``copy_fpos`` and ``copy_sfn``,
-counted at four ``clk_mem`` cycles per frame and reloaded at every marker from the link
-(``lnk_marker`` with ``lnk_sfn``). It is valid from the first marker after a memory reset, and the
-bridge does not arm before then. An occasion tick is raised on the frame edge where the copy
+counted at four ``clk_mem`` cycles per frame. The link's timing snapshots (``lnk_time`` with
+``lnk_time_valid``, ``lnk_fpos`` and ``lnk_sfn``) load it in two ways. An invalid copy takes the
+first valid snapshot four cycles after it arrives (``position_load``), and a valid copy is reloaded
+to frame 0 at every marker (``marker_load``). The copy is therefore valid about 0.2 us after a
+memory reset while the link is locked, and the bridge does not arm before then. The reasons for
+both loads and the bounds on how far the copy trails the link are derived in the specification,
+"Position and occasion timing". An occasion tick is raised on the frame edge where the copy
 reaches the start frame (``start_subframe x 30,720``) in an SFN that matches the period and
 offset, while ``SCHED_CTRL.enable`` is set. Ticks closer than 1.07 ms are ignored, because a marker
 may move the copy back by a few frames.
@@ -373,7 +377,7 @@ Resets
    * - memory
      - Everything in the bridge restarts: shadow registers to their reset values (enable cleared),
        counters to 0, both SDRAMs re-initialized (203 us), the timing copy invalid until the next
-       marker. The capture, replay, load and descriptor crossings reset as a whole. The SDRAM
+       valid snapshot. The capture, replay, load and descriptor crossings reset as a whole. The SDRAM
        contents are lost. Each replay lane gets one ``cut`` pulse in ``clk_core``, taken from the
        read side of its FIFO through a synchronizer, about three core cycles after the reset.
    * - core
@@ -391,32 +395,70 @@ Resets
 Resources and timing
 --------------------
 
-Out of context the bridge takes 3,943 LUT4 (carry LUTs included), 3,246 flip-flops, 7 EBR and no
-multiplier, against 6,000 LUTs and 12 EBR in the requirements. ``clk_mem`` reaches 138.0 MHz on
-the default seed, and 150.2 and 152.6 MHz on two others. This misses the 163.8 MHz out-of-context
-target, although it is above the 122.88 MHz the board runs. The path is the decode of the
-sequencer state into wide enables, and every inferred block RAM read costs 5.05 ns of clock to
-out because Yosys does not use the EBR output register.
+Out of context the bridge takes 4,406 LUT4 (carry LUTs included), 3,656 flip-flops, 7 EBR and no
+multiplier, against 6,000 LUTs and 12 EBR in the requirements. ``clk_mem`` reaches 153.9 MHz on
+seed 1, 150.3 MHz on seed 2 and 156.0 MHz on seed 3 (``runs/ooc/bridge.md``). This misses the 163.8 MHz
+out-of-context target, although it is well above the 122.88 MHz the board runs. The worst path on
+every seed is the host load FIFO's block RAM output, because Yosys does not use the EBR output
+register and each read costs 5.05 ns of clock to out. The burst buffer reads have the same cost.
+Behind them lies the sequencer's decode of ``arm_ack`` into the occasion wait counters (156.8 MHz
+in a scratch run with the load FIFO in distributed RAM).
+
+Flags that fan out across the bridge come from flops: the end of a drain (``drain_one``), the
+expander's take (a spare register behind its output), and both controllers initialized. The burst
+buffers have no read-during-write bypass behind their block RAM outputs, because a slot is never
+read and written on one word in the same cycle.
 
 Verification
 ------------
 
-We checked the bridge with a development testbench that is not yet in the repository. It runs
-the RTL with ``sdram_io`` and behavioural models of its ECP5 cells, two SDRAM models with the
-assumed figures above (protocol, bank and timing checks, CAS latency 3, tAC and tOH, and the pad,
-board and ``clk_mem_rd`` delays of the budget), a link model on its own drifting clock writing
-real capture FIFOs, and a core model with 30 % random stalls on both lanes. Every replay word is
-checked for data, ``ant``, ``sow``, ``eow`` and pass. The run covers clean windows, a window with
-a bad header and a five-frame gap, an abort, a host load spanning several occasions, a core reset
-in mid replay, two occasions with the link down, an unsupported format and a memory reset in mid
-capture followed by a register write in the first cycle. It checks ``zero_filled`` on every live
-window and one ``cut`` pulse per lane from the memory reset, and it ends with every occasion
-accounted for, no SDRAM model error and no unknown control output after reset.
+``tb/unit/bridge/run.sh`` runs the RTL in Icarus with ``sdram_io`` and behavioural models of its
+ECP5 cells, two SDRAM models with the assumed figures above (protocol, bank and timing checks, CAS
+latency 3, tAC and tOH, and the pad, board and ``clk_mem_rd`` delays of the budget), a link model
+on its own clock (about 100 ppm fast) writing real capture FIFOs and sending timing snapshots
+through a ``handshake`` as the link receiver does, and a core model with 30 % random stalls on
+both lanes. Every replay word is checked for data, ``ant``, ``sow``, ``eow`` and pass. The run
+covers clean windows, a window with a bad header and a five-frame gap, an abort, a host load
+spanning several occasions, a core reset in mid replay, two occasions with the link down, an
+unsupported format, a memory reset in mid capture, and a memory reset held across a marker. After
+each memory reset the timing copy must be valid before the next marker and the next occasion must
+be served as occasion 0 with no drop. The run also checks:
 
-The testbench was seen to fail on four planted faults: tRCD of 2 cycles (SDRAM model errors),
-``RD_LAT`` of 5 (data errors), gap records not expanded (data errors) and a core reset that does
-not cut the replay (data errors). The window overrun check, the load refusal and the load cancel
-were not exercised.
+* ``zero_filled`` on every live window and one ``cut`` pulse per lane from each memory reset;
+* the trail of the timing copy behind the link at every load and every frame, against the bounds
+  of the specification (seen: 6 to 18 link cycles after 26 marker loads, 6 to 9 after 3 position
+  loads);
+* that neither burst buffer reads and writes one word in the same cycle, because the buffers are
+  built without a read-during-write bypass;
+* that every occasion is accounted for, no SDRAM model error and no unknown control output after
+  reset.
+
+``tb/unit/bridge/mutant.sh`` plants a fault in a copy of ``rtl/bridge`` and passes only if the
+testbench fails. These were caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Seen as
+   * - tRCD of 2 cycles
+     - SDRAM model errors
+   * - ``RD_LAT`` of 5
+     - data errors
+   * - gap records not expanded
+     - data errors
+   * - a core reset that does not cut the replay
+     - data errors
+   * - timing copy loaded from markers only, as before the position load
+     - copy still invalid at the marker, first occasion after a reset not served, stale marker load
+   * - position load taken on arrival instead of four cycles later
+     - copy trail of 3 link cycles after a position load
+   * - SDRAM write data fetched from the slot being filled
+     - 68 burst buffer reads that met a write to their word, data errors
+
+Letting an invalid copy take a marker is not caught, because the position load overwrites it
+four cycles later before the copy is valid, so the two are equivalent. The window overrun check,
+the load refusal and the load cancel are not exercised.
 
 Registers (target 2)
 --------------------
@@ -518,7 +560,9 @@ Ports
      - ``rb_req``, ``rb_we``, ``rb_addr[13:0]``, ``rb_wdata``, ``rb_ack``, ``rb_rdata``
    * - link timing
      - ``clk_mem``
-     - ``lnk_locked``, ``lnk_marker`` (one cycle), ``lnk_sfn[9:0]`` (valid with the marker)
+     - ``lnk_locked``, ``lnk_marker`` and ``lnk_time`` (one cycle each, per marker and per
+       snapshot), ``lnk_time_valid``, ``lnk_fpos[18:0]`` and ``lnk_sfn[9:0]`` (the next frame,
+       valid with ``lnk_time``)
    * - arm
      - ``clk_mem``
      - ``arm_req``, ``arm_start[18:0]``, ``arm_period[4:0]`` (1 to 16), ``arm_offset[3:0]``,

@@ -302,10 +302,11 @@ Ports
      - mem
      - FIFO read ports, ``valid``, ``ready``, ``data``, ``sow``, ``eow``, ``err``, ``gap``,
        ``abort``, ``count`` (words readable)
-   * - ``mem_locked``, ``mem_marker``, ``mem_sfn``, ``mem_fpos``, ``mem_time_valid``
+   * - ``mem_locked``, ``mem_marker``, ``mem_time``, ``mem_sfn``, ``mem_fpos``,
+       ``mem_time_valid``
      - out
      - mem
-     - radio timing for the memory-domain copy
+     - radio timing for the memory-domain copy, ``mem_time`` for one cycle with each snapshot
 
 ``clk_loss`` has ``clk`` and ``rst_n`` in ``clk_mem``, ``link_beat`` in, and ``link_hold_n``,
 ``eclk_stop``, ``clkdiv_rst``, ``link_up`` and ``lost_event`` out. Its ``rst_n`` must come from the

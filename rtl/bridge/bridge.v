@@ -24,6 +24,9 @@ module bridge #(
     // LINK, MEMORY-DOMAIN SIDE
     input  wire         lnk_locked,
     input  wire         lnk_marker,
+    input  wire         lnk_time,
+    input  wire         lnk_time_valid,
+    input  wire [18:0]  lnk_fpos,
     input  wire [9:0]   lnk_sfn,
     output wire         arm_req,
     output wire [18:0]  arm_start,
@@ -171,8 +174,17 @@ module bridge #(
     wire        core_up;
     wire        host_up;
 
+    reg         init_done;              // both controllers, a cycle late
+
+    always @(posedge clk_mem or negedge rst_mem_n) begin
+        if (!rst_mem_n)
+            init_done <= 1'b0;
+        else
+            init_done <= init_a && init_b;
+    end
+
     wire [15:0] status = {6'd0, host_up, core_up, arm_req, lnk_locked, copy_valid,
-                          init_a && init_b, state};
+                          init_done, state};
 
     bridge_regs u_regs (
         .clk(clk_mem), .rst_n(rst_mem_n),
@@ -226,7 +238,7 @@ module bridge #(
     wire         desc_taken;
 
     bridge_seq #(.MISS_WAIT(MISS_WAIT), .HOLDOFF(HOLDOFF), .RADIO_FRAMES(RADIO_FRAMES)) u_seq (
-        .clk(clk_mem), .rst_n(rst_mem_n), .init_done(init_a && init_b),
+        .clk(clk_mem), .rst_n(rst_mem_n), .init_done(init_done),
         .sched_enable(sched_enable), .sched_valid(sched_valid), .sched_changed(sched_changed),
         .sched_subframe(sched_subframe), .sched_start(sched_start),
         .sched_period_log2(sched_period_log2), .sched_offset(sched_offset),
@@ -235,7 +247,8 @@ module bridge #(
         .sched_p2_end(sched_p2_end),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
         .load_refused(load_refused),
-        .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_sfn(lnk_sfn),
+        .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
+        .lnk_time_valid(lnk_time_valid), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn),
         .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
         .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen), .cap_up(cap_a_up && cap_b_up),
         .capture_start(capture_start), .capture_done_a(done_a), .capture_done_b(done_b),

@@ -66,8 +66,13 @@ module bridge_channel #(
 
     // BURST BUFFER
     // Two page slots. Fill and SDRAM reads write it, SDRAM writes and the drain read it. The halves
-    // are split by bit, not by address, so the block RAM outputs need no multiplexer.
+    // are split by bit, not by address, so the block RAM outputs need no multiplexer. A slot is
+    // written only while it is not full and read only while it is, so a read never meets a write
+    // to its own word. no_rw_check drops the bypass that Yosys would otherwise put behind the block
+    // RAM output, and the unit testbench asserts that the addresses never meet.
+    (* no_rw_check *)
     reg  [15:0] buffer_hi [0:1023];
+    (* no_rw_check *)
     reg  [15:0] buffer_lo [0:1023];
     reg  [31:0] buffer_q;
     wire        buf_we;
@@ -191,6 +196,7 @@ module bridge_channel #(
     reg         draining;
     reg  [8:0]  drain_col;
     reg  [9:0]  drain_left;
+    reg         drain_one;              // drain_left is 1
     reg         drain_sow;
     reg         drain_eow;
     reg         drain_ant;
@@ -198,7 +204,7 @@ module bridge_channel #(
     reg         fifo_room;              // two cycles old, up to five words may be in flight
     reg         drain_valid;
     wire        drain_go = draining && fifo_room;
-    wire        drain_end = drain_go && drain_left == 10'd1;
+    wire        drain_end = drain_go && drain_one;
 
     wire        replay_quiet = (replay_left == 18'd0) && !req_active && (slot_full == 2'b00) &&
                                !draining && !drain_valid && !rep_valid;
@@ -237,6 +243,7 @@ module bridge_channel #(
             draining <= 1'b0;
             drain_col <= 9'd0;
             drain_left <= 10'd0;
+            drain_one <= 1'b0;
             segment_wait <= 2'd0;
         end else begin
             if (replay_start || req_accept)
@@ -309,10 +316,12 @@ module bridge_channel #(
                 draining <= 1'b1;
                 drain_col <= slot_col[drain_slot];
                 drain_left <= slot_len[drain_slot];
+                drain_one <= slot_len[drain_slot] == 10'd1;
             end
             if (drain_go) begin
                 drain_col <= drain_col + 9'd1;
                 drain_left <= drain_left - 10'd1;
+                drain_one <= drain_left == 10'd2;
                 if (slot_first[drain_slot])
                     slot_first[drain_slot] <= 1'b0;
             end
@@ -355,7 +364,7 @@ module bridge_channel #(
 
     always @(posedge clk) begin
         drain_sow <= slot_first[drain_slot];
-        drain_eow <= slot_last[drain_slot] && drain_left == 10'd1;
+        drain_eow <= slot_last[drain_slot] && drain_one;
         drain_ant <= drain_col[0];
     end
 

@@ -30,9 +30,12 @@ module bridge_seq #(
     output reg          load_clear,
     output reg          load_refused,
 
-    // radio timing from the link
+    // radio timing snapshots from the link
     input  wire         lnk_locked,
     input  wire         lnk_marker,
+    input  wire         lnk_time,         // one cycle per snapshot
+    input  wire         lnk_time_valid,
+    input  wire [18:0]  lnk_fpos,         // next frame of the snapshot
     input  wire [9:0]   lnk_sfn,
 
     // arm handshake
@@ -115,15 +118,30 @@ module bridge_seq #(
     localparam [16:0] WIN_MAX = 17'd92160;
 
     // RADIO TIMING COPY
-    // Four memory cycles per link frame, reloaded at every radio frame marker. A marker restarts the
+    // Four memory cycles per link frame. A valid copy is reloaded at every marker, which restarts the
     // frame, so frame 0 is tested even when the copy was running slow.
+    // An invalid copy waits four cycles after a snapshot and takes its next frame at phase 0. That is
+    // where a copy loaded on arrival with the frame before would stand, and it needs no decrement.
+    // A marker held in the link across a memory reset arrives stale, so an invalid copy ignores it.
     reg  [1:0]  phase;
     reg  [17:0] holdoff;
     reg         occasion_tick;
+    reg  [18:0] snap_fpos;
+    reg  [9:0]  snap_sfn;
+    reg  [3:0]  snap_wait;              // snapshot strobe, delayed
+    wire        marker_load = lnk_marker && copy_valid;
+    wire        position_load = snap_wait[3] && !copy_valid;
     wire [3:0]  period_mask = (4'd1 << sched_period_log2) - 4'd1;
     wire        occasion_now = copy_valid && sched_enable && phase == 2'd0 && holdoff == 18'd0 &&
                                copy_fpos == sched_start &&
                                (copy_sfn[3:0] & period_mask) == (sched_offset & period_mask);
+
+    always @(posedge clk) begin
+        if (lnk_time) begin
+            snap_fpos <= lnk_fpos;
+            snap_sfn <= lnk_sfn;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,13 +149,20 @@ module bridge_seq #(
             copy_fpos <= 19'd0;
             copy_sfn <= 10'd0;
             copy_valid <= 1'b0;
+            snap_wait <= 4'd0;
             holdoff <= 18'd0;
             occasion_tick <= 1'b0;
         end else begin
-            if (lnk_marker) begin
+            snap_wait <= {snap_wait[2:0], lnk_time && lnk_time_valid && !copy_valid};
+
+            if (marker_load) begin
                 phase <= 2'd0;
                 copy_fpos <= 19'd0;
                 copy_sfn <= lnk_sfn;
+            end else if (position_load) begin
+                phase <= 2'd0;
+                copy_fpos <= snap_fpos;
+                copy_sfn <= snap_sfn;
                 copy_valid <= 1'b1;
             end else begin
                 phase <= phase + 2'd1;

@@ -52,8 +52,12 @@ module capture_expand (
     reg         e_abort;
     reg         overrun;                // checked one cycle after the count, words may run two ahead
 
-    // The output register moves on when it is empty or taken, and done waits until it is empty.
-    wire advance = !word_valid || word_ready;
+    // A spare register behind the output lets the expander run on its own flops, so the channel's
+    // ready reaches only the output stage. done waits until both are empty.
+    reg         spare_valid;
+    reg  [31:0] spare_data;
+    wire        advance = !spare_valid;
+    wire        out_free = !word_valid || word_ready;
     wire head = active && entry_valid;
     wire stray = head && !in_window && !e_sow;
     wire dropping = head && (discard || e_abort || stray);
@@ -96,7 +100,7 @@ module capture_expand (
         else
             overrun <= !start && frames > {1'b0, win_len};
     end
-    assign done = ended && !word_valid;
+    assign done = ended && !word_valid && !spare_valid;
 
     // The length check is registered: frames settles when an entry is loaded, at least two cycles
     // before its second word ends the window, and win_len holds for the whole capture.
@@ -105,16 +109,25 @@ module capture_expand (
     always @(posedge clk)
         length_ok <= frames == {1'b0, win_len};
 
+    // OUTPUT AND SPARE
+    wire [31:0] word_next = in_gap ? 32'd0 : (second ? e_data[31:0] : e_data[63:32]);
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             word_valid <= 1'b0;
-        else if (advance)
-            word_valid <= word_take;
+            spare_valid <= 1'b0;
+        end else if (out_free) begin
+            word_valid <= spare_valid || word_take;
+            spare_valid <= 1'b0;
+        end else if (word_take)
+            spare_valid <= 1'b1;
     end
 
     always @(posedge clk) begin
+        if (out_free)
+            word_data <= spare_valid ? spare_data : word_next;
         if (word_take)
-            word_data <= in_gap ? 32'd0 : (second ? e_data[31:0] : e_data[63:32]);
+            spare_data <= word_next;
     end
 
     wire [17:0] frames_next = frames + {11'd0, e_gap} + 18'd1;

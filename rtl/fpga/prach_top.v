@@ -97,8 +97,6 @@ module prach_top (
     /* verilator lint_off UNUSEDSIGNAL */
     wire        link_lost;
     wire [1:0]  lat_probe;
-    wire        mem_time_valid;
-    wire [18:0] mem_fpos;
     wire        ld_last;
     wire [1:0]  core_window_started, core_window_done, core_grid_sent, core_dropped, core_list_error;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -129,8 +127,9 @@ module prach_top (
     wire        cap_b_valid, cap_b_ready, cap_b_sow, cap_b_eow, cap_b_err, cap_b_abort;
     wire [63:0] cap_a_data, cap_b_data;
     wire [5:0]  cap_a_gap, cap_b_gap;
-    wire        mem_locked, mem_marker;
+    wire        mem_locked, mem_marker, mem_time, mem_time_valid;
     wire [9:0]  mem_sfn;
+    wire [18:0] mem_fpos;
 
     link_rx u_link (
         .clk_link(clk_link), .rst_link_n(rst_link_n), .rst_regs_n(rst_link_regs_n),
@@ -148,8 +147,8 @@ module prach_top (
         .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_data),
         .cap_b_sow(cap_b_sow), .cap_b_eow(cap_b_eow), .cap_b_err(cap_b_err), .cap_b_gap(cap_b_gap),
         .cap_b_abort(cap_b_abort), .cap_b_count(),
-        .mem_locked(mem_locked), .mem_marker(mem_marker), .mem_sfn(mem_sfn), .mem_fpos(mem_fpos),
-        .mem_time_valid(mem_time_valid)
+        .mem_locked(mem_locked), .mem_marker(mem_marker), .mem_time(mem_time), .mem_sfn(mem_sfn),
+        .mem_fpos(mem_fpos), .mem_time_valid(mem_time_valid)
     );
 
     // SPEED BRIDGE
@@ -185,7 +184,8 @@ module prach_top (
         .clk_host(clk_host), .rst_host_n(rst_host_n),
         .rb_req(mem_rb_req), .rb_we(mem_rb_we), .rb_addr(mem_rb_addr), .rb_wdata(mem_rb_wdata),
         .rb_ack(mem_rb_ack), .rb_rdata(mem_rb_rdata),
-        .lnk_locked(mem_locked), .lnk_marker(mem_marker), .lnk_sfn(mem_sfn),
+        .lnk_locked(mem_locked), .lnk_marker(mem_marker), .lnk_time(mem_time),
+        .lnk_time_valid(mem_time_valid), .lnk_fpos(mem_fpos), .lnk_sfn(mem_sfn),
         .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
         .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen),
         .cap_a_up(cap_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_data),

@@ -50,6 +50,7 @@ module link_rx (
 
     output         mem_locked,
     output reg     mem_marker,
+    output reg     mem_time,        // one cycle per snapshot
     output reg [9:0]  mem_sfn,
     output reg [18:0] mem_fpos,
     output         mem_time_valid
@@ -215,11 +216,13 @@ module link_rx (
     always @(posedge clk_mem or negedge rst_mem_n) begin
         if (!rst_mem_n) begin
             mem_marker <= 1'b0;
+            mem_time   <= 1'b0;
             time_valid <= 1'b0;
             mem_sfn    <= 10'd0;
             mem_fpos   <= 19'd0;
         end else begin
             mem_marker <= snap_valid & snap_data[30];
+            mem_time   <= snap_valid;
             if (snap_valid) begin
                 time_valid <= snap_data[29];
                 mem_sfn    <= snap_data[28:19];

@@ -98,9 +98,27 @@ module tb_bridge;
     end
   end
 
-  wire lnk_marker;
-  pulse_sync u_marker (.src_clk(clk_link), .src_rst_n(rst_link_n), .src_pulse(marker_l),
-                       .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_pulse(lnk_marker));
+  // radio timing snapshots, sent as the link receiver sends them
+  wire [18:0] next_fpos = (lfpos == MARKER_FRAMES - 1) ? 19'd0 : lfpos + 19'd1;
+  wire [9:0] next_sfn = (lfpos == MARKER_FRAMES - 1) ? lsfn + 10'd1 : lsfn;
+  reg marker_pend = 0;
+  wire snap_ready, snap_valid; wire [30:0] snap_data;
+  wire snap_marker = marker_pend | marker_l;
+  always @(posedge clk_link or negedge rst_link_n)
+    if (!rst_link_n) marker_pend <= 0; else marker_pend <= snap_marker & ~snap_ready;
+  handshake #(.WIDTH(31)) u_snapshot (
+    .src_clk(clk_link), .src_rst_n(rst_link_n), .src_valid(1'b1), .src_ready(snap_ready),
+    .src_data({snap_marker, !link_down, next_sfn, next_fpos}),
+    .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_valid(snap_valid), .dst_data(snap_data));
+  reg lnk_marker = 0, lnk_time = 0, time_valid = 0; reg [9:0] lnk_sfn = 0; reg [18:0] lnk_fpos = 0;
+  always @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      lnk_marker <= 0; lnk_time <= 0; time_valid <= 0; lnk_sfn <= 0; lnk_fpos <= 0;
+    end else begin
+      lnk_marker <= snap_valid & snap_data[30]; lnk_time <= snap_valid;
+      if (snap_valid) {time_valid, lnk_sfn, lnk_fpos} <= snap_data[29:0];
+    end
+  end
   reg [1:0] ack_m = 0, seen_m = 0;
   always @(posedge clk_mem) begin ack_m <= {ack_m[0], ack_l}; seen_m <= {seen_m[0], arm_sync_l[1]}; end
 
@@ -146,7 +164,8 @@ module tb_bridge;
     .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
     .clk_host(clk_host), .rst_host_n(rst_host_n),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
-    .lnk_locked(!link_down), .lnk_marker(lnk_marker), .lnk_sfn(lsfn),
+    .lnk_locked(!link_down), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
+    .lnk_time_valid(time_valid && !link_down), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn),
     .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
     .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(ack_m[1]), .arm_seen(seen_m[1]),
     .cap_a_up(cap_a_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_q[73:10]),
@@ -275,6 +294,62 @@ module tb_bridge;
     end
   end
 
+  // BURST BUFFER ADDRESSES
+  // The buffers are built without a read-during-write bypass, so a read must never meet a write to
+  // the same word.
+  integer clashes = 0;
+  always @(posedge clk_mem) begin
+    if (dut.u_channel_a.buf_we && dut.u_channel_a.buf_re && dut.u_channel_a.buf_waddr == dut.u_channel_a.buf_raddr)
+      clashes = clashes + 1;
+    if (dut.u_channel_b.buf_we && dut.u_channel_b.buf_re && dut.u_channel_b.buf_waddr == dut.u_channel_b.buf_raddr)
+      clashes = clashes + 1;
+  end
+
+  // COPY LAG
+  // Link cycles from the start of a link frame to the start of the same frame in the memory copy.
+  // A reload lands inside the snapshot crossing's bounds, and between reloads the copy may drift
+  // by one more frame.
+  localparam real LAG_LOW = 5.0, LAG_MARKER = 18.01, LAG_POSITION = 9.01, LAG_DRIFT = 4.0;
+  real frame_start [0:63]; integer frame_abs [0:63];
+  real lag, lag_min [0:1], lag_max [0:1];
+  integer loads [0:1];
+  integer copy_abs, slot;
+  reg loaded_marker = 0, loaded_position = 0;
+  initial begin
+    for (slot = 0; slot < 64; slot = slot + 1) frame_abs[slot] = -1;
+    lag_min[0] = 1.0e9; lag_min[1] = 1.0e9; lag_max[0] = -1.0e9; lag_max[1] = -1.0e9;
+    loads[0] = 0; loads[1] = 0;
+  end
+  always @(posedge clk_link) if (rst_link_n && frame_tick) begin : frame_record
+    integer a;
+    a = next_sfn * MARKER_FRAMES + next_fpos;
+    frame_start[a % 64] = $realtime; frame_abs[a % 64] = a;
+  end
+  always @(posedge clk_mem) begin
+    loaded_marker <= dut.u_seq.marker_load; loaded_position <= dut.u_seq.position_load;
+  end
+  always @(negedge clk_mem) if (rst_mem_n && dut.u_seq.copy_valid && dut.u_seq.phase == 2'd0) begin
+    copy_abs = dut.u_seq.copy_sfn * MARKER_FRAMES + dut.u_seq.copy_fpos;
+    if (frame_abs[copy_abs % 64] != copy_abs) fail("copy ahead of the link or far behind it");
+    else begin
+      lag = ($realtime - T_MEM / 2 - frame_start[copy_abs % 64]) / T_LINK;
+      if (loaded_marker || loaded_position) begin : reload
+        integer kind;
+        kind = loaded_position;
+        loads[kind] = loads[kind] + 1;
+        if (lag < lag_min[kind]) lag_min[kind] = lag;
+        if (lag > lag_max[kind]) lag_max[kind] = lag;
+        if (lag <= LAG_LOW || lag > (kind ? LAG_POSITION : LAG_MARKER)) begin
+          fail(kind ? "copy lag after a position load" : "copy lag after a marker load");
+          $display("   lag %0.2f link cycles at frame %0d", lag, dut.u_seq.copy_fpos);
+        end
+      end else if (lag <= LAG_LOW - LAG_DRIFT || lag > LAG_MARKER + LAG_DRIFT) begin
+        fail("copy lag between loads");
+        $display("   lag %0.2f link cycles at frame %0d", lag, dut.u_seq.copy_fpos);
+      end
+    end
+  end
+
   // SEQUENCE
   reg [31:0] v;
   integer occ, win, busy, lnk, fmt, rst, k;
@@ -295,6 +370,17 @@ module tb_bridge;
     rb_write(14'h004, W); rb_write(14'h005, P2S); rb_write(14'h006, P2L);
     rb_write(14'h002, 11'h123);
     rb_write(14'h001, 32'h0000_0009);   // enable, format 0, bank 1, subframe 0, every radio frame
+  end endtask
+
+  task memory_reset_check; real released; integer d; begin
+    released = $realtime;
+    configure;
+    while (!dut.u_seq.copy_valid && lfpos != 0) @(posedge clk_mem);
+    if (!dut.u_seq.copy_valid) fail("timing copy still invalid at the marker after a memory reset");
+    $display("%t timing copy valid %0.0f ns after the memory reset", $realtime, $realtime - released);
+    d = descs;
+    while (descs == d) @(posedge clk_core);
+    if (desc_occasion != 0 || desc_drop_count != 0) fail("first occasion after a memory reset not served");
   end endtask
 
   initial begin
@@ -361,12 +447,22 @@ module tb_bridge;
     counters;
     if (fmt < k + 2) fail("format drops not counted");
 
-    // 8: memory reset in mid capture, then the shadow is written again
+    // 8: memory reset in mid capture, then the shadow is written again. The copy must come back
+    // from a snapshot well before the next marker, so the next occasion is served.
     while (!win_open || win_f < 100) @(posedge clk_link);
     g_chip[0].g_a.u_chip.allow_gap = 1; g_chip[1].g_b.u_chip.allow_gap = 1;
     rst_mem_n = 0; repeat (5) @(posedge clk_mem); rst_mem_n = 1;
-    configure;
+    memory_reset_check;
     wait_windows(2);
+
+    // 9: memory reset held across a marker, which waits in the link and reaches the copy stale
+    while (lfpos != MARKER_FRAMES - 30) @(posedge clk_link);
+    g_chip[0].g_a.u_chip.allow_gap = 1; g_chip[1].g_b.u_chip.allow_gap = 1;
+    rst_mem_n = 0;
+    while (lfpos != 30) @(posedge clk_link);
+    rst_mem_n = 1;
+    memory_reset_check;
+    wait_windows(1);
 
     repeat (50) @(posedge clk_mem);
     counters;
@@ -378,7 +474,12 @@ module tb_bridge;
              g_chip[0].g_a.u_chip.max_ref_gap);
     errors = errors + g_chip[0].g_a.u_chip.errors + g_chip[1].g_b.u_chip.errors;
     $display("descriptors %0d, windows checked %0d, cut pulses %0d %0d", descs, windows_ok, cuts0, cuts1);
-    if (cuts0 != 1 || cuts1 != 1) fail("one cut pulse per lane expected from the memory reset");
+    $display("copy lag after %0d marker loads %0.2f to %0.2f, after %0d position loads %0.2f to %0.2f link cycles",
+             loads[0], lag_min[0], lag_max[0], loads[1], lag_min[1], lag_max[1]);
+    if (loads[0] == 0 || loads[1] < 3) fail("too few copy loads of either kind");
+    $display("burst buffer reads that met a write to their word: %0d", clashes);
+    if (clashes != 0) fail("burst buffer read and write on one word");
+    if (cuts0 != 2 || cuts1 != 2) fail("one cut pulse per lane expected from each memory reset");
     if (errors == 0) $display("PASS"); else $display("FAIL (%0d errors)", errors);
     $finish;
   end

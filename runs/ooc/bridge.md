@@ -63,6 +63,91 @@ of a descriptor field (`d_zero_filled`). It has six LUT levels, and 71 % of the 
 Fewer than 16 endpoints are more than 358 ps short, but a few hundred lie within 426 ps of zero,
 so closing the clock needs more than the next single fix.
 
+## Timing copy load, drain and buffer paths
+
+`flow/ooc.sh`'s bridge entry (same sources, seeds and clocks as above), at the commit of this
+change. The change loads the timing copy from the link's snapshot after a memory reset, and
+pipelines the paths below. The run before it is the same tree without the change.
+
+| Seed | `clk_mem` before | `clk_mem` after | Worst path after |
+|---|---|---|---|
+| 1 | 144.74 MHz | 153.92 MHz | host load FIFO block RAM (`u_load`) |
+| 2 | 147.38 MHz | 150.33 MHz | `u_load` |
+| 3 | not run | 155.96 MHz | `u_load` |
+
+`clk_core` and `clk_host` pass on every run (153.70 and 232.13 MHz after, seed 1). The bridge
+takes 4,406 LUT4 after the change against 4,373 before, 3,656 TRELLIS_FF against 3,706 (the
+buffer bypass held delayed write data) and 7 DP16KD in both.
+
+```
+before, seed 1
+ERROR: Max frequency for clock  'clk_mem': 144.74 MHz (FAIL at 163.80 MHz)
+Info: 1.29 ns logic, 5.62 ns routing        (capture expander word_take into the entry enables)
+after, seed 1
+ERROR: Max frequency for clock  'clk_mem': 153.92 MHz (FAIL at 163.80 MHz)
+Info:   clk-to-q  5.05  5.05 Source u_load.mem.0.0.DOB1
+Info: 5.25 ns logic, 1.24 ns routing
+```
+
+An intermediate run without the registered initialization flag reached 155.64, 154.30 and
+151.77 MHz on seeds 1 to 3, also limited by `u_load`, so the spread between these runs is
+placement.
+
+Paths of the same kind, a flag computed in one place that fans out far, and what was done:
+
+* Replay drain end. `drain_left == 1` was decoded every cycle and fanned out into the slot
+  flags, the drain slot and `drain_eow`. It is now a flop (`drain_one`) set one word ahead. We
+  take this to be the seed 1 miss of the fifth whole-design place and route, whose report names
+  the drain's end-of-window flag. That path could not be reproduced, because the tree has moved
+  since (seed 1 of this tree before the change met `clk_mem` at 130.67 MHz).
+* Capture expander output. The channel's ready reached `word_take` and through it the enables
+  of the 74-bit entry and the word register. A spare register now sits behind the output, so
+  `word_take` depends on the expander's own flops.
+* Burst buffer read. Yosys put a read-during-write bypass (a LUT and delayed write data) behind
+  each block RAM output. The slots are never read and written on one word in the same cycle, so
+  the buffers carry `no_rw_check`, and the unit testbench counts any such read (none seen, 68 with
+  a planted fault).
+* SDRAM initialization done. `init_a && init_b` went straight from both controllers into the
+  sequencer's state enables. It is now registered in `bridge`.
+
+To see the paths behind `u_load`, we ran a scratch copy (not kept) with `u_load` cut to 16 words,
+so that it maps to distributed RAM. Seed 1 then gave 153.40 MHz with the SDRAM initialization
+flag as the worst path, and 156.79 MHz once that flag was registered. The next path is the
+sequencer's `arm_ack` decode (`enter_capture`) into the occasion wait counters, 1.50 ns logic and
+4.88 ns routing. It is left open, because registering `arm_ack` delays the whole arm handshake by
+a cycle and needs the window model to be checked again.
+
+The burst buffer reads still cost 5.05 ns before the first register, so they stay close to the
+target until the block RAM output register is used, as for `u_load`.
+
+### Whole design, seed 1
+
+`make synth` and `SEED=1 bash flow/pnr.sh` (floorplan of `flow/floorplan.py`) on the same tree
+before and after the change, to check the placement dependence that this change set out to
+remove. It was not removed.
+
+| Clock | Seed 1 before | Seed 1 after | Target |
+|---|---|---|---|
+| clk_link | 141.10 MHz | 146.24 MHz | 122.88 MHz |
+| clk_mem | 130.67 MHz | 120.57 MHz (FAIL) | 122.88 MHz |
+| clk_core | 66.96 MHz | 63.00 MHz | 49.152 MHz |
+| clk_host | 100.50 MHz | 104.52 MHz | 60 MHz |
+| clk_eth_tx | 147.23 MHz | 146.86 MHz | 125 MHz |
+| nextpnr exit status | 0 | 1 | |
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_mem': 120.57 MHz (FAIL at 122.88 MHz)
+Info:    routing  3.06  3.52 Net u_bridge.u_channel_a.buf_raddr_LUT4_Z_2_C[0] (45,16) -> (82,36)
+Info:    routing  2.74  6.47 Net u_bridge.u_channel_b.buf_waddr_LUT4_Z_1_D[2] (82,36) -> (51,52)
+Info: 1.08 ns logic, 7.21 ns routing
+```
+
+The miss is a path of four LUTs from a flop near channel A, through channel B's fill side, into
+the enables of expander B's new output stage. Channel B was placed 31 columns away from its
+expander, and 88 % of the delay is routing. The floorplan does not hold the bridge together, so
+the figure still moves with the seed by more than the logic removed here. A placement region for
+the bridge is the next step. Seeds 2 to 4 of the whole design were not run after the change.
+
 ## Closing timing
 
 The first run (one `--freq 163.8` for all three clocks) reached 89 MHz. Each run moved the worst path to the next control decision, and the

@@ -9,7 +9,7 @@ this file give each unit's critical path and its history.
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 168.78 (PASS at 65.50) | 124 | 1 | 0 |
-| bridge | clk_host 254.97 (PASS at 80.00); clk_core 155.13 (PASS at 65.50); clk_mem 153.12 (FAIL at 163.80) | 4365 | 7 | 0 |
+| bridge | clk_host 232.13 (PASS at 80.00); clk_core 153.70 (PASS at 65.50); clk_mem 153.92 (FAIL at 163.80) | 4406 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
 | combine | clk 85.83 (PASS at 65.50) | 2046 | 26 | 12 |
 | core_regs | clk 126.55 (PASS at 65.50) | 658 | 2 | 0 |
@@ -28,12 +28,14 @@ use the EBR's own output register.
 
 | Unit | Clock | Achieved | Margin target | Runs at | Worst path |
 |---|---|---|---|---|---|
-| bridge | clk_mem | 153.12 MHz | 163.8 MHz | 122.88 MHz | host load FIFO block RAM (`u_load`) |
+| bridge | clk_mem | 153.92 MHz | 163.8 MHz | 122.88 MHz | host load FIFO block RAM (`u_load`) |
 | link_rx | clk_mem | 153.85 MHz | 163.8 MHz | 122.88 MHz | capture FIFO B block RAM |
 | link_rx | clk_link | 161.06 MHz | 163.8 MHz | 122.88 MHz | lock state into the window writer, 1.50 ns logic, 4.71 ns routing |
 | eth_top | clk_eth | 153.16 MHz | 166 MHz | 125 MHz | tone FIFO block RAM |
 
-Compared with the run at commit 1e58c40, the bridge's clk_mem rose from 147.34 to 153.12 MHz after
+The bridge row was run again at the commit of the timing copy load and the bridge pipelining,
+with the rest of the tree unchanged. Its record gives seeds 1 to 3 and the paths found behind
+`u_load`. Compared with the run at commit 1e58c40, the bridge's clk_mem rose from 147.34 to 153.12 MHz after
 the registered length compare and FIFO count pointer. The ICI uses 5,073 LUTs against the
 requirements' 4,500, because the mantissa ring of 902 tones is held in flip-flops with a two-way
 multiplexer each.
