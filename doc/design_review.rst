@@ -112,15 +112,17 @@ scenarios pass.
        under 30 resets, link and memory resets alone), ``tb/unit/host/run.sh``. Scenarios
        ``resets`` (Ethernet TX, Ethernet RX, host, link and core resets alone in traffic, every
        release followed to its first cycle) and ``mem_reset`` (memory reset in a replay)
-     - open. The unit runs passed. In ``resets`` the first cycle after the link, host and Ethernet
-       RX releases carried an access (lane data, a waiting USB byte, a received frame) with the
-       specified outcome. After the memory, core and Ethernet TX releases no access can reach a
-       port in that cycle from the pins, because each port sits behind a crossing whose own reset
-       synchronizer holds it for two more cycles. The first register request arrives 24 (core) to
-       55 cycles after the release. The occasion after the core reset is not served while
-       ``WL_COUNT`` and ``SH`` return to their reset values, and ``mem_reset`` misses the occasion
-       after the memory reset because the timing copy waits for the next marker. Both scenarios
-       fail
+     - closed. The unit runs passed, and so did ``resets`` and ``mem_reset`` after the changes that
+       follow. In ``resets`` the first cycle after the link, host and Ethernet RX releases carried
+       an access (lane data, a waiting USB byte, a received frame) with the specified outcome. The
+       link, memory, core and Ethernet TX domains are reset by the self-clearing ``TOP_RESET``
+       pulses, with a register read sent behind each pulse. Every read waited in the host bridge
+       and started in the first host cycle with its crossing up, which the testbench confirmed
+       from the host bridge's start signal, and was answered with the value the specification
+       gives. The occasion after the core reset was bit-exact with the shifts and list counts the
+       core kept, and the occasion after the memory reset with the timing copy loaded from the
+       link's position snapshot (``mem_reset``, grids compared in two rounds because the bridge
+       numbers occasions from 0 again)
    * - R8
      - Accumulators of about 30 bits against 18-bit multiplier inputs. Full-width products would
        take 32 multipliers per correction and 120 in the device against 88.

@@ -770,8 +770,9 @@ Every bus is registered in the core top and once more in the trace unit before t
      - FFT output, lane 0 or 1
      - ``{tag, pos, ant, re[17:0], im[17:0]}``
    * - 4
-     - window info to a combine
-     - ``{lane, first, last, class, t_w, tag}``
+     - window info to either combine
+     - ``{valid1, first1, last1, class1, t_w1, tag1, valid0, first0, last0, class0, t_w0, tag0}``,
+       one 28-bit field per lane, so two windows that start together are both kept
    * - 5
      - grid word sent
      - ``{first, last, antenna, E, flags[3:0], occasion[7:0], data[31:0]}``

@@ -2269,16 +2269,6 @@ Not built or not run
   logic wrong, which is why ``scripts/timing_check.py`` fails a log that has any. The design has
   none. Hold on crossings between unrelated clocks, the SDRAM read crossing included, is not
   analysed by the tool.
-* A register access in the first cycle after a memory, core or Ethernet TX reset has been shown at
-  unit level only. The host bridge keeps an access waiting while the crossing is down and starts it
-  in the first host cycle in which the crossing is up, and a ``TOP_RESET`` pulse releases the
-  domain by itself (``tb/unit/host/run.sh``). The top-level scenarios ``resets`` and ``mem_reset``
-  still release each domain with a second ``TOP_RESET`` write and look for ``rb_req`` in the
-  domain's own first clock cycle, which lies behind the crossing's request synchronizer. They list
-  the core and Ethernet TX cases and the memory case as failed, and have not been run with the
-  pulses. The link lanes, the USB FIFO and the RGMII receive pins do carry an access in that cycle
-  at top level, and the core register port is covered in its first cycle at unit level
-  (``run_core.py``).
 * The link's side of the window model's counterexamples runs in the bridge testbench against a
   link model only. No top-level scenario holds the link in reset while the bridge is armed.
 * Occasion ticks closer than 1.07 ms are not counted, but the bridge still captures an armed

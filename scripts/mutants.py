@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted faults: draw them into tests/cases/mutants.csv, then show that each one is caught."""
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -194,21 +195,21 @@ def run(only):
         raise SystemExit("mutants: need faults for at least three checks, one in the constraints")
 
     # Every check must pass on the tree as it is, or a failure would prove nothing.
-    for command, limit in sorted({check_for(row["file"]) for row in rows}):
-        result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
-                                timeout=limit)
-        if result.returncode != 0:
-            print(result.stdout[-2000:] + result.stderr[-2000:])
-            raise SystemExit(f"mutants: '{command}' fails on the unchanged tree")
+    jobs = int(os.environ.get("MUTANT_JOBS", "6"))
 
-    caught = missed = listed = 0
-    for row in rows:
-        if only and row["id"] not in only:
-            continue
-        if row["status"] == "equivalent":
-            print(f"fault {row['id']}: listed as equivalent ({row['note']}), not run")
-            listed += 1
-            continue
+    def baseline(check):
+        command, limit = check
+        return command, subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
+                                       timeout=limit)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for command, result in pool.map(baseline, sorted({check_for(row["file"]) for row in rows})):
+            if result.returncode != 0:
+                print(result.stdout[-2000:] + result.stderr[-2000:])
+                raise SystemExit(f"mutants: '{command}' fails on the unchanged tree")
+
+    # Each fault in its own copy of the tree, several side by side.
+    def plant(row):
         command, limit = check_for(row["file"])
         with tempfile.TemporaryDirectory(prefix="prach-mutant-") as tree:
             shutil.copytree(ROOT, tree, dirs_exist_ok=True,
@@ -217,24 +218,39 @@ def run(only):
             try:
                 path, text = apply(row, tree)
             except LookupError as error:
-                print(f"fault {row['id']}: cannot plant ({error}): FAILED")
-                missed += 1
-                continue
+                return row, command, None, f"cannot plant ({error})"
             with open(path, "w") as handle:
                 handle.write(text)
             try:
                 result = subprocess.run(command, shell=True, cwd=tree, capture_output=True,
                                         text=True, timeout=limit)
-                failed = result.returncode != 0
+                return row, command, result.returncode != 0, ""
             except subprocess.TimeoutExpired:
-                failed = False
-                print(f"fault {row['id']}: check timed out")
-        if failed:
-            caught += 1
-            print(f"fault {row['id']} ({row['file']}, {row['operator']}): caught by '{command}'")
-        else:
-            missed += 1
-            print(f"fault {row['id']} ({row['file']}, {row['operator']}): NOT caught by '{command}'")
+                return row, command, False, "check timed out"
+
+    caught = missed = listed = 0
+    selected = []
+    for row in rows:
+        if only and row["id"] not in only:
+            continue
+        if row["status"] == "equivalent":
+            print(f"fault {row['id']}: listed as equivalent ({row['note']}), not run")
+            listed += 1
+            continue
+        selected.append(row)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for row, command, failed, remark in pool.map(plant, selected):
+            if failed is None:
+                print(f"fault {row['id']}: {remark}: FAILED")
+                missed += 1
+            elif failed:
+                caught += 1
+                print(f"fault {row['id']} ({row['file']}, {row['operator']}): caught by '{command}'")
+            else:
+                missed += 1
+                extra = f" ({remark})" if remark else ""
+                print(f"fault {row['id']} ({row['file']}, {row['operator']}): NOT caught by '{command}'{extra}")
     print(f"mutants: {caught} passed, {missed} failed")
     return 1 if missed else 0
 

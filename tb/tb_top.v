@@ -382,9 +382,8 @@ module tb_top;
             probes = $fopen(probes_path, "w");
     end
 
-    wire [1:0]  info_lane = {1'b0, dut.u_core.info_valid[1]};
-    wire [71:0] bus_word [0:6];
-    wire [6:0]  bus_valid;
+    wire [71:0] bus_word [0:7];
+    wire [7:0]  bus_valid;
 
     assign bus_valid[0] = dut.rp0_valid && dut.rp0_ready;
     assign bus_valid[1] = dut.rp1_valid && dut.rp1_ready;
@@ -392,6 +391,18 @@ module tb_top;
     assign bus_valid[3] = dut.u_core.fft_valid[1];
     assign bus_valid[4] = dut.u_core.info_valid[0] || dut.u_core.info_valid[1];
     assign bus_valid[5] = dut.grid_valid && dut.grid_ready;
+    // bus 7 under the view that TRC_CTRL[10:8] selects, taken at the combine's probe port
+    wire [2:0]  view = dut.u_trace.probe_view;
+    wire [16:0] view_update  = view[2] ? dut.u_core.g_lane[1].u_combine.probe_update
+                                       : dut.u_core.g_lane[0].u_combine.probe_update;
+    wire [91:0] view_product = view[2] ? dut.u_core.g_lane[1].u_combine.probe_product
+                                       : dut.u_core.g_lane[0].u_combine.probe_product;
+    wire [127:0] view_sum    = view[2] ? dut.u_core.g_lane[1].u_combine.probe_sum
+                                       : dut.u_core.g_lane[0].u_combine.probe_sum;
+
+    assign bus_valid[7] = view[2] ? dut.u_core.g_lane[1].u_combine.probe_valid
+                                  : dut.u_core.g_lane[0].u_combine.probe_valid;
+    assign bus_word[7]  = {view_update, view_product[23 * view[1:0] +: 23], view_sum[32 * view[1:0] +: 32]};
     assign bus_valid[6] = |{dut.core_window_started, dut.core_window_done, dut.core_grid_sent, dut.core_dropped,
                             dut.core_list_error};
 
@@ -401,9 +412,11 @@ module tb_top;
                           dut.u_core.fft_re[0], dut.u_core.fft_im[0]};
     assign bus_word[3] = {18'd0, dut.u_core.fft_tag[1], dut.u_core.fft_pos[1], dut.u_core.fft_ant[1],
                           dut.u_core.fft_re[1], dut.u_core.fft_im[1]};
-    assign bus_word[4] = {44'd0, info_lane[0], dut.u_core.info_first[info_lane], dut.u_core.info_last[info_lane],
-                          dut.u_core.info_class[info_lane], dut.u_core.info_t_w[info_lane],
-                          dut.u_core.info_tag[info_lane]};
+    assign bus_word[4] = {16'd0,
+                          dut.u_core.info_valid[1], dut.u_core.info_first[1], dut.u_core.info_last[1],
+                          dut.u_core.info_class[1], dut.u_core.info_t_w[1], dut.u_core.info_tag[1],
+                          dut.u_core.info_valid[0], dut.u_core.info_first[0], dut.u_core.info_last[0],
+                          dut.u_core.info_class[0], dut.u_core.info_t_w[0], dut.u_core.info_tag[0]};
     assign bus_word[5] = {16'd0, dut.grid_first, dut.grid_last, dut.grid_antenna, dut.grid_exponent,
                           dut.grid_flags[3:0], dut.grid_occasion[7:0], dut.grid_data};
     assign bus_word[6] = {62'd0, dut.core_list_error, dut.core_dropped, dut.core_grid_sent, dut.core_window_done,
@@ -414,7 +427,7 @@ module tb_top;
     always @(posedge dut.clk_core) begin
         core_cycle = core_cycle + 1;
         if (probes != 0) begin
-            for (bus = 0; bus < 7; bus = bus + 1)
+            for (bus = 0; bus < 8; bus = bus + 1)
                 if (bus_valid[bus])
                     $fwrite(probes, "S %0d %0d %018x\n", core_cycle, bus, bus_word[bus]);
             if (dut.u_trace.arm)
@@ -426,7 +439,7 @@ module tb_top;
     // +reset_monitor is a mask of domains ({ethrx, eth, host, core, mem, link}). Every release of
     // those after the power-up one is followed to the next edge of the domain's clock, where the
     // port inputs are sampled as the domain's logic takes them. The register ports are then
-    // watched for their first request.
+    // followed to the first host cycle with their crossing up.
     integer        reset_monitor;
     integer        monitored = 0;
     reg [8*96-1:0] message;
@@ -453,19 +466,45 @@ module tb_top;
         end
     endtask
 
-    task register_port;
+    // A register access sent behind a TOP_RESET pulse waits in the host bridge. The register port's
+    // first cycle after a release is the first host cycle with its crossing up again, and the
+    // access must start in exactly that cycle.
+    task register_first;
+        input integer   domain;
+        input integer   target;
         input [8*8-1:0] name;
-        input integer   cycles;
+        integer cycles;
         begin
-            if (cycles >= 20000)
-                $display("RESET %0s register port: no request within 20000 cycles of the release", name);
-            else
-                $display("RESET %0s register port: first request %0d cycles after the release", name, cycles);
+            cycles = 0;
+            // sampled on falling edges, half a cycle after the host logic has settled
+            @(negedge dut.clk_host);
+            while (!dut.u_host.tgt_up[target] && cycles < 2000) begin
+                @(negedge dut.clk_host);
+                cycles = cycles + 1;
+            end
+            $display("RESET %0s register port: crossing up %0d host cycles after the release, access %0s in that cycle (bridge state %0d, %0d cycles into the access)",
+                     name, cycles, dut.u_host.tgt_start[target] ? "started" : "NOT started",
+                     dut.u_host.u_cmd.access_state, dut.u_host.u_cmd.timer);
+            $sformat(message, "%0s reset: a register access started in the first host cycle with the crossing up", name);
+            check(cycles < 2000 && dut.u_host.tgt_start[target], message);
+        end
+    endtask
+
+    task outcome_first;
+        input integer    domain;
+        input [8*8-1:0]  name;
+        input            outcome;
+        input [8*56-1:0] expected;
+        begin
+            monitored = monitored | (1 << domain);
+            $display("RESET %0s released, first cycle at %0.3f ns: %0s %0s", name, $realtime, expected,
+                     outcome ? "seen" : "NOT SEEN");
+            $sformat(message, "%0s reset: %0s", name, expected);
+            check(outcome, message);
         end
     endtask
 
     integer link_releases = 0;
-    integer link_cycles;
 
     always @(posedge dut.rst_link_n) begin
         link_releases = link_releases + 1;
@@ -473,50 +512,32 @@ module tb_top;
             @(posedge dut.clk_link);
             first_cycle(0, "link", fe_frames > 0 && !fe_stopped, "frame beats on the lanes",
                         !dut.lat_probe[1] && !dut.u_link.fifo_ready, "no capture FIFO write and its write side not ready");
-            link_cycles = 1;
-            while (!dut.link_rb_req && link_cycles < 20000) begin
-                @(posedge dut.clk_link);
-                link_cycles = link_cycles + 1;
-            end
-            register_port("link", link_cycles);
+            if (!dut.u_host.tgt_up[1])
+                register_first(0, 1, "link");
         end
     end
 
     integer mem_releases = 0;
-    integer mem_cycles;
 
     always @(posedge dut.rst_mem_n) begin
         mem_releases = mem_releases + 1;
         if (reset_monitor[1] && mem_releases > 1) begin
             @(posedge dut.clk_mem);
-            first_cycle(1, "memory", dut.mem_rb_req || dut.cap_a_valid || dut.cap_b_valid,
-                        "register request or capture entry", !dut.cap_up && !dut.mem_rb_ack,
-                        "capture crossing down and no register answer");
-            mem_cycles = 1;
-            while (!dut.mem_rb_req && mem_cycles < 20000) begin
-                @(posedge dut.clk_mem);
-                mem_cycles = mem_cycles + 1;
-            end
-            register_port("memory", mem_cycles);
+            outcome_first(1, "memory", !dut.cap_up && !dut.mem_rb_ack,
+                          "capture crossing down and no register answer");
+            register_first(1, 2, "memory");
         end
     end
 
     integer core_releases = 0;
-    integer core_cycles;
 
     always @(posedge dut.rst_core_n) begin
         core_releases = core_releases + 1;
         if (reset_monitor[2] && core_releases > 1) begin
             @(posedge dut.clk_core);
-            first_cycle(2, "core", dut.rp0_valid || dut.rp1_valid || dut.desc_valid || dut.core_rb_req || dut.trc_host_req,
-                        "replay word, descriptor or register request",
-                        !dut.rp0_ready && !dut.rp1_ready && !dut.desc_ready, "replay and descriptor ports not ready");
-            core_cycles = 1;
-            while (!dut.core_rb_req && !dut.trc_host_req && core_cycles < 20000) begin
-                @(posedge dut.clk_core);
-                core_cycles = core_cycles + 1;
-            end
-            register_port("core", core_cycles);
+            outcome_first(2, "core", !dut.rp0_ready && !dut.rp1_ready && !dut.desc_ready,
+                          "replay and descriptor ports not ready");
+            register_first(2, 3, "core");
         end
     end
 
@@ -532,21 +553,14 @@ module tb_top;
     end
 
     integer eth_releases = 0;
-    integer eth_cycles;
 
     always @(posedge dut.rst_eth_n) begin
         eth_releases = eth_releases + 1;
         if (reset_monitor[4] && eth_releases > 1) begin
             @(posedge dut.clk_eth_tx);
-            first_cycle(4, "eth_tx", dut.eth_rb_req || dut.u_eth.u_grid.tone_valid || dut.u_eth.u_grid.head_valid,
-                        "grid word or register request", !dut.gmii_tx_en && !dut.u_eth.u_grid.eth_up,
-                        "grid crossing down and nothing sent");
-            eth_cycles = 1;
-            while (!dut.eth_rb_req && eth_cycles < 20000) begin
-                @(posedge dut.clk_eth_tx);
-                eth_cycles = eth_cycles + 1;
-            end
-            register_port("eth_tx", eth_cycles);
+            outcome_first(4, "eth_tx", !dut.gmii_tx_en && !dut.u_eth.u_grid.eth_up,
+                          "grid crossing down and nothing sent");
+            register_first(4, 4, "eth_tx");
         end
     end
 

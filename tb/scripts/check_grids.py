@@ -27,6 +27,11 @@ def read_payloads(path):
 
 
 def keyed(payloads, label, problems):
+    """Payloads by (round, occasion, antenna, part).
+
+    The bridge numbers occasions from 0 again after a memory reset, so a key seen before starts a
+    new round. A payload repeated inside one occasion still shows, as a round the other side lacks.
+    """
     table = {}
     for payload in payloads:
         try:
@@ -34,11 +39,18 @@ def keyed(payloads, label, problems):
         except ValueError as error:
             problems.append("%s payload does not parse: %s" % (label, error))
             continue
-        key = (record["occasion"], record["antenna"], record["part"])
-        if key in table:
-            problems.append("%s payload repeated: occasion %d antenna %d part %d" % ((label,) + key))
+        key = (0, record["occasion"], record["antenna"], record["part"])
+        while key in table:
+            key = (key[0] + 1,) + key[1:]
         table[key] = payload
     return table
+
+
+def name(key):
+    text = "occasion %d antenna %d" % key[1:3]
+    if len(key) > 3:
+        text += " part %d" % key[3]
+    return text + (" (round %d)" % key[0] if key[0] else "")
 
 
 def case_samples(directory):
@@ -82,39 +94,44 @@ def main():
     # bit-exact packets
     for key in sorted(expected):
         if key not in received:
-            problems.append("missing: occasion %d antenna %d part %d" % key)
+            problems.append("missing: " + name(key))
         elif received[key] != expected[key]:
             payload, reference = received[key], expected[key]
             first = next((i for i in range(min(len(payload), len(reference))) if payload[i] != reference[i]),
                          min(len(payload), len(reference)))
-            problems.append("differs: occasion %d antenna %d part %d from byte %d" % (key + (first,)))
+            problems.append("differs: %s from byte %d" % (name(key), first))
         else:
             passed += 1
     for key in sorted(set(received) - set(expected)):
-        problems.append("unexpected: occasion %d antenna %d part %d" % key)
+        problems.append("unexpected: " + name(key))
 
     # absolute grids from the packets alone
     grids, reference = {}, {}
-    try:
-        grids = packets.rebuild_grids(list(received.values()))
-        reference = packets.rebuild_grids(list(expected.values()))
-    except ValueError as error:
-        problems.append("grid rebuild: %s" % error)
+    for rounds in sorted({key[0] for key in list(received) + list(expected)}):
+        try:
+            for table, out in ((received, grids), (expected, reference)):
+                built = packets.rebuild_grids([p for k, p in table.items() if k[0] == rounds])
+                out.update({(rounds,) + k: grid for k, grid in built.items()})
+        except ValueError as error:
+            problems.append("grid rebuild: %s" % error)
     for key in sorted(reference):
         if key in grids and np.array_equal(grids[key], reference[key]):
             passed += 1
         else:
-            problems.append("rebuilt grid differs: occasion %d antenna %d" % key)
+            problems.append("rebuilt grid differs: " + name(key))
 
     # against the direct transform where the capture holds the whole sequence
+    seen = {}
     for directory in args.case:
         occasion, samples, fmt, band, n0 = case_samples(directory)
+        rounds = seen.get(occasion, 0)
+        seen[occasion] = rounds + 1
         if n0 + SEQ_LEN * FORMATS[fmt]["reps"] > samples.shape[1]:
             print("occasion %d: direct transform not applied, capture of %d frames ends inside the sequence"
                   % (occasion, samples.shape[1]))
             continue
         for antenna in range(4):
-            key = (occasion, antenna)
+            key = (rounds, occasion, antenna)
             if key not in grids or key not in reference:
                 continue
             direct = preamble.direct_dft(samples[antenna], fmt, n0, band)
@@ -122,12 +139,11 @@ def main():
                 continue
             figure = preamble.evm_db(grids[key], direct)
             model = preamble.evm_db(reference[key], direct)
-            print("occasion %d antenna %d: %.2f dB against the direct transform (model %.2f dB)"
-                  % (occasion, antenna, figure, model))
+            print("%s: %.2f dB against the direct transform (model %.2f dB)" % (name(key), figure, model))
             if abs(figure - model) < 1e-9:
                 passed += 1
             else:
-                problems.append("direct transform figure differs: occasion %d antenna %d" % key)
+                problems.append("direct transform figure differs: " + name(key))
 
     for problem in problems:
         print("FAIL " + problem)

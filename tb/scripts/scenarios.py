@@ -104,6 +104,7 @@ REGISTERS = {
 
 # TOP_RESET bits. The host domain has no soft reset, so the testbench drops the host PLL lock.
 RESET_BITS = {"link": 0, "mem": 1, "core": 2, "eth": 3, "ethrx": 4}
+RESET_PULSE = 8                  # TOP_RESET bits 12:8 hold the same domains for 64 host cycles
 
 # register read straight after each release, and its expected value (None logs only)
 RESET_PROBES = {"link": ("LNK_STATUS", None), "mem": ("SCHED_CTRL", 0), "core": ("GRIDS_DONE", 0),
@@ -262,9 +263,10 @@ SCENARIOS = {
                       {"case": "ci_short", "subframe": 5, "occasion": 2}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(1450)),
-                  ("reset", "eth", 2000), ("network",), ("until", 0, us(1520)), ("reset", "ethrx", 2000),
-                  ("usb_clock_stop", 3000), ("reset", "link", 2000), ("schedule", 1),
-                  ("until", 1, 6144 + 2000), ("reset", "core", 2000), ("schedule", 2), ("until", 2, 6144 + 200),
+                  ("reset", "eth", 0), ("network",), ("until", 0, us(1520)), ("reset", "ethrx", 2000),
+                  ("usb_clock_stop", 3000), ("reset", "link", 0), ("schedule", 1),
+                  ("until", 1, 6144 + 2000), ("reset", "core", 0), ("core_restore", 0), ("schedule", 2),
+                  ("until", 2, 6144 + 200),
                   ("link_checks",)],
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
                        "LNK_WINDOWS": 2, "LNK_ABORTS": 0, "LNK_OVF": 0, "LNK_ZF": 0},
@@ -287,7 +289,7 @@ SCENARIOS = {
                       {"case": "ci_short", "subframe": 6, "occasion": 0, "memory_reset": True}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(700)), ("schedule", 1),
-                  ("until", 1, 6144 + 2000), ("reset", "mem", 2000), ("read", "BR_STATUS"),
+                  ("until", 1, 6144 + 2000), ("reset", "mem", 0), ("read", "BR_STATUS"),
                   ("read", "SCHED_CTRL", 0), ("until", 1, us(500)), ("schedule", 2), ("until", 2, 6144 + 200),
                   ("link_checks",)],
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
@@ -764,10 +766,17 @@ def sample_load_lines(case_result):
 
 
 def reset_lines(domain, hold_ns):
-    """One domain alone in reset, released, and an access to it queued straight behind the release."""
+    """One domain alone in reset and an access to it that waits for the release.
+
+    A hold of 0 takes the self-clearing pulse of TOP_RESET (64 host cycles), and the read sent behind
+    it waits in the host bridge and starts in the first host cycle with the crossing up. A longer
+    hold sets the held bit and clears it again, and the read follows the second write.
+    """
     probe, value = RESET_PROBES[domain]
     if domain == "host":
         lines = ["M %d" % (MARK_HOST_RESET + max(1, int(hold_ns / 1000)))]
+    elif hold_ns == 0:
+        lines = [write("TOP_RESET", 1 << (RESET_PULSE + RESET_BITS[domain]))]
     else:
         lines = [write("TOP_RESET", 1 << RESET_BITS[domain]), "D %d" % int(hold_ns), write("TOP_RESET", 0)]
     return lines + [read(probe, value)]
