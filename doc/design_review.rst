@@ -258,16 +258,21 @@ model at the commit of this change.
        -41.8, -41.7 and -40.8 dB on the same inputs. The range of "Input levels" rests on the gain
        control of A1, which host-loaded sample files never pass through.
      - Medium
-     - Proposed, not built. Each lane stage and twiddle multiplier flags its saturation, the lane
-       ORs the flags per antenna and window and passes them with the tag, and the combine ORs them
-       over the windows of a grid. The correction then sets a new header flag (bit 5, lane
-       saturated) and counts such grids, and ``prach_model.fft.fft_lane`` returns the same flag.
+     - Each lane stage and twiddle multiplier flags its saturation, the lane ORs the flags per
+       antenna and window, the bin buffer keeps them with the slot's tag, and the combine ORs them
+       over the windows of a grid. The correction sets header flag bit 5 (lane saturated) and
+       counts such grids in ``SAT_GRIDS``, and ``prach_model.fft.fft_lane`` returns the same flag.
        Halving stage 2 again would give back the 6 dB at the top but lose them at -55 dBFS, so it
-       is not proposed.
-     - A model test with the sweep preamble at -4 dBFS and the 32,767 tone (flag set) and at
-       -12 dBFS (flag clear). ``tb/unit/fft_lane/run.sh`` comparing the flag with the model on its
-       extreme windows, and a ``run_ici.py`` grid with the flag set
-     - open
+       was not done.
+     - ``tests/test_algorithm.py`` (``test_lane_saturation_flag``: sweep preamble at -12, -4 and
+       0 dBFS and the 32,767 tone, both formats), ``tests/test_model.py``
+       (``test_fft_saturation_flag_per_window``). ``tb/unit/fft_lane/run.sh`` comparing the flag
+       with the model, ``plant.sh`` (flags lost in an SRAM stage), ``run_ici.py`` (flags through
+       the bank queue), ``run_core.py --case core_sat`` (flag bit 5 and ``SAT_GRIDS`` on antennas
+       0 and 3)
+     - closed, pytest and the four unit runs passed at the commit of this change. The lane flag was
+       set on 16 of 22 antenna windows of the directed run, and ``plant.sh`` caught the planted
+       fault. No top-level scenario drives a saturating input
    * - N2
      - The lane headroom comes from the 24 test preambles (67,198 at -12 dBFS, 5.8 dB below full
        scale). Over 4,000 format 0 and 1,500 format 1 preambles of random root, shift, band start
@@ -277,10 +282,12 @@ model at the commit of this change.
        -12 dBFS reach 82,106 (4.1 dB). Root 581 saturates the lane from -7.5 dBFS and gives
        -31.8 dB at -5 dBFS, where the sweep preamble still gives -40.8 dB.
      - Low
-     - Proposed, not built. The design does not change, because the range still holds at
-       -12 dBFS. The specification should give the margin as about 4 dB from a sweep over roots
-       and over mixtures of preambles, and the headroom cases should gain root 581 and the
+     - The design does not change, because the range still holds at -12 dBFS. The specification
+       gives the margin as about 4 dB, and the headroom cases include root 581 and the
        four-preamble mixture.
-     - ``python3 -m model.algorithm.budget --headroom`` with the added cases, and a pytest check
-       that they stay below full scale at -12 dBFS
-     - open
+     - ``python3 -m model.algorithm.budget --headroom`` with the added cases,
+       ``tests/test_algorithm.py`` (``test_headroom_cases_stay_below_full_scale``, which also fails
+       on root 581 at -4 dBFS), ``runs/algorithm/record.md``
+     - closed, pytest passed. The budget gives 79,059 (4.4 dB) for root 581 and 82,141 (4.1 dB)
+       for the mixture in format 0. The mixture is formed with equal powers and one rounding, which
+       gives 82,141 where the review found 82,106

@@ -334,6 +334,9 @@ overall gain is therefore 1/256. Twiddles are 18-bit, ``round(2^16 cos)`` and
 products exactly, then rounds with ``(p + 2^15) >>> 16`` and saturates to 18 bits. Output bin ``b``
 appears at position ``bitrev11(b)``.
 
+The lane saturation flag of an antenna and window is set when any stage or twiddle multiplier
+changes a component of that antenna's window by saturating it to 18 bits.
+
 The lane transforms 2,048-sample windows taken from the replay stream at offsets given by the
 window list. Samples outside the window's mask ``[lo, hi)`` are replaced by zero at the input.
 
@@ -419,7 +422,8 @@ ports come from the Ethernet registers. All multi-byte fields are big-endian.
    * - 14
      - 2
      - flags: bit 0 link errors in window, bit 1 zero-filled frames, bit 2 drops since last grid,
-       bit 3 grid saturated, bit 4 host-loaded source
+       bit 3 grid saturated, bit 4 host-loaded source, bit 5 lane saturated (the lane saturation
+       flag of this antenna in any window of the grid)
    * - 16
      - 2
      - first tone

@@ -1049,12 +1049,20 @@ no further input. The stages frame windows by counting words, so the sequencer m
 window in full. A window of another length misaligns the lane until the next core reset. The tag
 queue holds four tags and at most three windows are in flight.
 
+Every stage and twiddle multiplier flags the words it saturates. The flags travel beside the data,
+and the lane ORs them per antenna over the window and presents the result as ``fft_out_sat`` on
+the antenna's last word. The SRAM lines have no spare bit, so an SRAM stage gathers the flags of a
+period per antenna and sends them on that period's bottoms. A period never spans two windows, so a
+flag never reaches a neighbouring window. The flag is bit-exact with the one that
+``prach_model.fft.fft_lane`` returns.
+
 Bin buffer
 ~~~~~~~~~~
 
 One bin buffer per antenna keeps ``NB`` = 96 bins from ``band_start - BM`` (``BM`` = 12) of every
 transformed window, written in bit-reversed order at their offset in a slot and read in bin order.
-It is a ring of four slots of 128 words. A slot is claimed when the sequencer starts a window,
+It is a ring of four slots of 128 words, and each slot also keeps the window's lane saturation flag.
+A slot is claimed when the sequencer starts a window,
 filled by the FFT output, started by the combine and released once the combine's last bin read has
 returned. It is owned by the FFT output from claim to fill and by the combine from start to release,
 not by both. The last bin is written one cycle after the slot closes and the combine reads three
@@ -1107,6 +1115,9 @@ the S9 forward and the SRAM path.
 Each antenna has two accumulator banks of ``KA`` words ``{re[31:0], im[31:0]}`` that alternate
 between grids. A ``first_of_grid`` window starts only if the other bank is free. The last window of a
 grid hands its bank to the correction with ``grid_ready``, and the correction frees it when done.
+The lane saturation flags of both slots are ORed per antenna at every window start and handed over
+with ``grid_ready``. They are copied when the last window issues its last update, because the next
+grid can start before the hand-over.
 The correction reads the bank port in any cycle the combine does not.
 
 The phasor ROM holds entries 0 to 3,071 of ``round(2^16 exp(-j 2 pi p / 24576))`` in two ROMs of
@@ -1126,6 +1137,10 @@ The correction takes the grid records in order and works on the held bank in thr
    fill the ring before tone 0.
 #. Output. The 839 tones go into a grid buffer, so the exponent and the saturation flag are in the
    header before the first tone leaves.
+
+The lane saturation flags wait with their bank in the correction's two-entry queue. An antenna
+grid whose flag is set leaves with header flag bit 5 and is counted in ``SAT_GRIDS``. A dropped
+grid discards its flags with its bank.
 
 ``H`` is held in four memories (one per tap modulo 4) of two banks of 16 row classes, so one read
 gives four taps. The two lanes share the grid stream. A lane keeps it for a whole antenna grid, the
@@ -1197,6 +1212,11 @@ window list store has one read port, shared in the order register read, lane 0, 
      - RO
      - 0
      - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
+   * - 0x007
+     - ``SAT_GRIDS``
+     - RO
+     - 0
+     - antenna grids sent with flag bit 5 (lane saturated), both lanes
    * - 0x010
      - ``WL_ADDR``
      - RW
@@ -1465,6 +1485,12 @@ The 35 dB target therefore applies to the test preambles from -55 to -12 dBFS. A
 -55 dBFS is covered by the noise probe, where it arrives with the noise floor. Each dB of PUSCH
 signal-to-noise ratio above A3 lowers the floor by one dB.
 
+Legal 16-bit input above the range can saturate the FFT lane (see "Numeric formats"). The grid
+then carries header flag bit 5 and is counted in ``SAT_GRIDS``. The flag is set by a single
+saturated lane word, before the error shows (root 581 at -7.5 dBFS still gives -41.8 dB, and
+-31.8 dB at -5 dBFS). Host-loaded sample files never pass the gain control of A1, so the flag is
+the only sign that such a file was too loud.
+
 Numeric formats
 ---------------
 
@@ -1501,11 +1527,45 @@ from it:
 The lane scaling is set by the input range. Every halving rounds once, and the signal power at a
 stage falls by half with each halving before it, so the last stages dominate the rounding error
 and every halving left out raises the signal by 6 dB against the roundings after it. Stages 0 to 2
-keep their full sums. The largest lane word on the 24 test preambles at -12 dBFS is then 67,198,
-at the output of stage 2, 5.8 dB below full scale, and white noise at -12 dBFS reaches 74,648
-(4.9 dB). A tone saturates the lane above -6 dBFS, and a preamble near -6 dBFS. Keeping the full
-sum on stage 3 as well would gain another 3.7 dB at -60 dBFS, but the test preambles at -12 dBFS
-then come within 0.4 dB of full scale at stage 3.
+keep their full sums. Keeping the full sum on stage 3 as well would gain another 3.7 dB at
+-60 dBFS, but the test preambles at -12 dBFS would then come within 0.4 dB of full scale at
+stage 3.
+
+The margin at the top of the range is about 4 dB, as measured on the headroom cases of
+``python3 -m model.algorithm.budget --headroom``. The 24 test preambles alone show 5.8 dB. The
+design review (row N2) swept 4,000 format 0 and 1,500 format 1 preambles of random root, cyclic
+shift, band start and delay, and its two worst cases, a single preamble and a mixture of four, are
+kept as the headroom cases. The sweep itself is not in the repository. The largest lane words at
+-12 dBFS in format 0 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input at -12 dBFS
+     - Largest word
+     - Step
+     - Margin
+   * - 24 test preambles
+     - 67,198
+     - stage 2
+     - 5.8 dB
+   * - white noise
+     - 74,648
+     - twiddle 1
+     - 4.9 dB
+   * - root 581, shift 724, band start 580, delay 1,649
+     - 79,059
+     - stage 2
+     - 4.4 dB
+   * - four preambles of root 760, shifts 524, 625, 747 and 257, delays 2,092, 1,017, 50 and 479,
+       band start 100, equal power
+     - 82,141
+     - twiddle 1
+     - 4.1 dB
+
+A tone saturates the lane above -6 dBFS, and root 581 from -7.6 dBFS. Halving stage 2 would give
+back 6 dB at the top of the range but lose them at -55 dBFS, so the scaling stays, and saturation
+is reported in the grid header instead (see "Input levels").
 
 The accumulator scale is the lane gain 1/256 times the product scale ``2^16 / 2^12``, that is 1/16.
 A product component is at most ``2^35 / 2^12 = 2^23``, and an accumulator takes ``J`` products
@@ -2083,24 +2143,24 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/bridge.md``
    * - FFT lane
      - 2
-     - 4,807 (5,400)
+     - 4,932 (5,400)
      - 18 (18)
      - 20 (20)
-     - 105.6 MHz (65.5)
+     - 105.4 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - bin buffer
      - 4
-     - 124 (400)
+     - 131 (400)
      - 1 (8)
      - 0 (0)
-     - 168.8 MHz, heap placer
-     - ``runs/ooc/combine.md``
+     - 174.3 MHz, heap placer
+     - ``runs/ooc/summary.md``
    * - rotate and combine
      - 2
-     - 2,055 (3,800)
+     - 2,052 (3,800)
      - 26 (12)
      - 12 (8)
-     - 87.0 MHz (65.5)
+     - 88.7 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - ICI correction, ``W`` = 32
      - 2
@@ -2111,10 +2171,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/ici.md``
    * - ICI correction, ``W`` = 64 as built
      - 2
-     - 5,063 (4,500)
+     - 5,068 (4,500)
      - 7 (8)
      - 16 (16)
-     - 129.6 MHz (65.5)
+     - 132.3 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - window sequencers and core registers
      - 1
@@ -2148,9 +2208,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
 The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6) and the weights
 (4). Its 32-bit accumulators need more than 12 blocks alone, but a lane with its two bin buffers
 uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
-above (``W`` = 64) the sum is about 36,600 LUTs, 137 EBR and 96 multipliers, against the estimates of
-51,000, 150 and 88. The multipliers exceed the estimate by 8 because each combine forms ``c`` once
-and then one product per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
+above (``W`` = 64) and the 60 LUTs that ``SAT_GRIDS`` added to the core registers, the sum is about
+36,900 LUTs, 137 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
+multipliers exceed the estimate by 8 because each combine forms ``c`` once and then one product
+per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
 the core glue (grid arbiter, bank counters, probes), which were not measured alone.
 
 I/O budgets
@@ -2209,12 +2270,14 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - Planted faults caught
    * - ``python3 -m pytest -q tests``
      - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
-       against the 35 dB target at -12 and -55 dBFS, the error budget against the model, the probes
+       against the 35 dB target at -12 and -55 dBFS, the lane saturation flag (clear at -12 dBFS,
+       set at -4 and 0 dBFS and by a full-scale tone), the headroom cases below full scale at
+       -12 dBFS, the error budget against the model, the probes
        against their recorded limits, pin plan, LPF clocks against the clock table, the timing
        judgement of a place and route log, core primitive lint, testbench models and checkers
-     - perturbed ``H`` tap (target and probes), bad pin plans, bad FREQUENCY lines, a planted hold
-       violation placed and routed by nextpnr-ecp5, FPGA primitives in the core, faults in every
-       peer model
+     - perturbed ``H`` tap (target and probes), a headroom case at -4 dBFS, bad pin plans, bad
+       FREQUENCY lines, a planted hold violation placed and routed by nextpnr-ecp5, FPGA primitives
+       in the core, faults in every peer model
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding
@@ -2224,18 +2287,22 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        alone, latency
      -
    * - ``bash tb/unit/fft_lane/run.sh``, ``plant.sh``
-     - every output word against the model with stalls, drains, pauses and a reset
-     - turned-bottom rounding, no drain, truncated twiddle products, early tag pop
+     - every output word and the saturation flag against the model with stalls, drains, pauses and
+       a reset
+     - turned-bottom rounding, no drain, truncated twiddle products, flags lost in an SRAM stage,
+       early tag pop
    * - ``bash tb/unit/combine/run.sh``
      - phasor ROM, bin buffers and combine against the model, forwards counted, shadow accumulator
        assertions, resets in mid-window
      - S9 forward removed, product rounding removed
    * - ``python3 tb/unit/ici/run_ici.py``
-     - correction bit-exact, both banks, refused rows, output stalls
+     - correction bit-exact, both banks, refused rows, output stalls, lane saturation flags through
+       the bank queue (a dropped grid's flags not carried over)
      - one accumulator changed (``--plant``)
    * - ``python3 tb/unit/ici/run_core.py``
      - the whole core on model vectors with stalls, early ``eow``, ``cut``, refused ``H`` writes, a
-       core reset in mid-replay and a register read in the first cycle after it
+       core reset in mid-replay and a register read in the first cycle after it. Case ``core_sat``
+       saturates the lane on antennas 0 and 3 (flag bit 5 and ``SAT_GRIDS`` against the model)
      - one replayed sample flipped (``--plant``)
    * - ``bash tb/unit/host/run.sh``
      - every target, errors, data ports, load stream, domains in reset, time-out with late
@@ -2293,7 +2360,7 @@ Misses
   (153.16 MHz against 166). Each is limited by an asynchronous FIFO's block RAM output into its
   skid register: inferred block RAM does not use the EBR output register, so each read costs
   5.05 ns.
-* The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
+* The ICI correction uses 5,068 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
 * The combine uses 26 EBR against 12 and 12 multipliers against 8. The lane total of EBR equals the
@@ -2354,8 +2421,9 @@ Not built or not run
 Weaknesses
 ~~~~~~~~~~
 
-* The FFT lane saturates a tone or a test preamble above about -6 dBFS, 6 dB above the input
-  range, and no grid flag reports it (the grid at 0 dBFS is 17 dB off the direct transform).
+* The FFT lane saturates the worst preamble found from -7.6 dBFS, about 4 dB above the input range
+  (the grid at 0 dBFS is 17 dB off the direct transform). Header flag bit 5 and ``SAT_GRIDS``
+  report it, but the grid is not repaired.
 * An FFT lane frames windows by counting words, so a window of the wrong length misaligns the lane
   until the next core reset. The sequencer pads every window it starts.
 * ``SH0`` and ``SH1`` reset to 16 while the chosen structure needs 18, and a core reset also clears

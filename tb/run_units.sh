@@ -14,6 +14,7 @@ declare -A benches=(
   [eth]="bash tb/unit/eth/run.sh"
   [ici]="python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb"
   [core]="python3 tb/unit/ici/run_core.py --case ci_short --scenario 0 --out build/unit_runs/core_tb"
+  [core_sat]="python3 tb/unit/ici/run_core.py --case core_sat --scenario 0 --out build/unit_runs/core_sat_tb"
 )
 
 for name in "${!benches[@]}"; do

@@ -189,6 +189,39 @@ def test_budget_follows_the_bit_exact_model():
     assert abs(10 * np.log10(parts / terms["total"])) < 0.3
 
 
+def test_headroom_cases_stay_below_full_scale():
+    for case in budget.HEADROOM_CASES:
+        assert budget.headroom(0, [case], -12.0)["peak"] < budget.FULL_SCALE_18, budget.describe(case)
+
+    # the same check fails where the lane saturates
+    assert budget.headroom(0, budget.HEADROOM_CASES[:1], -4.0)["peak"] >= budget.FULL_SCALE_18
+
+
+# LANE SATURATION FLAG
+
+@pytest.mark.parametrize("fmt", sorted(FORMATS))
+def test_lane_saturation_flag(fmt):
+    structure = config.Structure.chosen(fmt)
+    windows = structure.window_list(fmt)
+    case = budget.SWEEP_CASE
+    descriptor = {"band_start": case["band"] & 0x7FF}
+
+    def flag(samples):
+        core = grid.run_core(samples[None, :], windows, structure, descriptor)
+        return bool(core["grids"][0]["flags"] & grid.FLAG_LANE_SATURATED)
+
+    tones = pipeline.zadoff_chu(case["root"], case["shift"])
+    levels = {level: flag(pipeline.received(fmt, tones, case["delay"], case["band"], level))
+              for level in (-12.0, -4.0, 0.0)}
+    assert levels == {-12.0: False, -4.0: True, 0.0: True}
+
+    # an in-band tone of amplitude 32,767
+    n = np.arange(config.capture_frames(fmt))
+    k_abs = 12 * case["band"] + 7 + 419
+    x = 32767 * np.exp(2j * np.pi * k_abs * n / 24576)
+    assert flag(np.round(x.real) + 1j * np.round(x.imag))
+
+
 # PROBES
 
 @pytest.fixture(scope="module")

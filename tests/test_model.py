@@ -77,6 +77,25 @@ def test_fft_saturates_instead_of_wrapping():
     assert bins_re[0, 100] == 131071
 
 
+def test_fft_saturation_flag_per_window():
+    rng = np.random.default_rng(5)
+    n = np.arange(fft.N)
+    re = rng.integers(-2000, 2001, (4, fft.N))
+    im = rng.integers(-2000, 2001, (4, fft.N))
+
+    # rows 1 and 3 carry a full-scale tone, whose bin would need 19 bits
+    for row in (1, 3):
+        re[row] = np.round(32767 * np.cos(2 * np.pi * 300 * n / fft.N))
+        im[row] = np.round(32767 * np.sin(2 * np.pi * 300 * n / fft.N))
+    out_re, out_im, saturated = fft.fft_lane(re, im, flag=True)
+    assert saturated.tolist() == [False, True, False, True]
+
+    plain_re, plain_im = fft.fft_lane(re, im)
+    assert np.array_equal(out_re, plain_re) and np.array_equal(out_im, plain_im)
+    _, _, flags = fft.fft_bins(re, im, flag=True)
+    assert np.array_equal(flags, saturated)
+
+
 def test_butterfly_rounding_and_rotation():
     a = np.array([[131071, -131072, 3, -3]])
     b = np.array([[131071, -131072, 0, 0]])

@@ -261,5 +261,6 @@ difference and the correction does not.
 
 The integer datapath meets the target across the input range of -55 to -12 dBFS. On the level
 sweep preamble format 0 gives -38.7 dB at -55 dBFS and -35.4 dB at -60 dBFS, and format 1 -41.9
-and -38.5 dB. The lane saturates above about -6 dBFS. The rounding of the last lane stages is the
+and -38.5 dB. The lane saturates from about -7.6 dBFS on the worst preamble found, and header flag
+bit 5 marks such grids. The rounding of the last lane stages is the
 largest term at the bottom of the range (``runs/algorithm/record.md``).

@@ -23,7 +23,8 @@ Every slot passes through four steps in ring order, each kept by its own pointer
   window's tag and ``band_start``. The sequencer starts a window only when ``slots_free`` is
   non-zero in both bin buffers of the lane.
 * fill. The FFT output fills the oldest claimed slot. ``fft_out_last`` of the antenna closes the
-  slot, and it is then full.
+  slot, and it is then full. The slot keeps ``fft_out_sat`` of that word as the window's lane
+  saturation flag.
 * start. The combine starts the oldest full slot (``rd_start``) and reads it for one window.
 * release. The combine releases the slot (``rd_release``) once the last bin read of the window
   has returned its data. The slot is free from the next cycle.
@@ -49,9 +50,9 @@ the earliest, so a read never meets that write.
    * - ``fft_out_*``
      - in
      - FFT lane output stream of the lane (both antennas)
-   * - ``rd_avail``, ``rd_slot``, ``rd_tag``
+   * - ``rd_avail``, ``rd_slot``, ``rd_tag``, ``rd_sat``
      - out
-     - a full slot waits, its index and its tag
+     - a full slot waits, its index, its tag and its lane saturation flag
    * - ``rd_start``, ``rd_re``, ``rd_addr``, ``rd_data``, ``rd_release``
      - in, in, in, out, in
      - combine side, with ``rd_addr = {slot, offset}`` and the data one cycle after ``rd_re``
@@ -154,6 +155,10 @@ grids alternate between the banks. A bank is free, filling or held.
   filling bank.
 * The last window of a grid (``last_of_grid``) closes the grid. When its last write is done
   (S9), ``grid_ready`` pulses with ``grid_bank`` and ``grid_tag`` and the bank is held.
+* The lane saturation flags of the two slots are ORed per antenna at every window start, from
+  zero at the first window of a grid. They are copied to ``grid_sat`` when the last window of the
+  grid issues its last update, because the next grid can start before its ``grid_ready``, and
+  they stay there until the next grid closes.
 * The correction reads a held bank through ``acc_re``, ``acc_rbank``, ``acc_raddr`` (data one
   cycle later on ``acc_rdata0`` and ``acc_rdata1``) and frees it with ``ici_bank_free`` and
   ``ici_free_bank``. The next grid can fill the other bank meanwhile.
@@ -187,9 +192,9 @@ Ports
    * - ``bb0_*``, ``bb1_*``, ``bb_*``
      - in, out
      - the read side of the two bin buffers
-   * - ``grid_ready``, ``grid_bank``, ``grid_tag``
+   * - ``grid_ready``, ``grid_bank``, ``grid_tag``, ``grid_sat[1:0]``
      - out
-     - a finished bank is handed over (one cycle)
+     - a finished bank is handed over (one cycle), with the lane saturation flag of each antenna
    * - ``ici_bank_free``, ``ici_free_bank``
      - in
      - the correction frees a bank (one cycle)

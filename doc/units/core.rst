@@ -153,6 +153,11 @@ The correction takes the grid records in order. For a record with a grid it wait
 #. Output. The 839 tones of the antenna are written into a grid buffer and leave from it, so the
    header (exponent and the saturation flag) is complete when the first tone leaves.
 
+The lane saturation flags of a grid come from the combine with ``grid_ready``, one bit per antenna,
+and wait with the bank in the same two-entry queue. A dropped grid discards its flags with its
+bank. After each antenna grid has left, ``grid_lane_sat`` pulses if that antenna's flag was set,
+and ``SAT_GRIDS`` counts the pulses.
+
 After the tone loop of antenna 1 the accumulator bank is freed (``ici_bank_free``) and the tables
 bank is released. The MAC pipeline is nine stages from the ring to the grid buffer. ``H`` is kept
 in four memories (one per tap modulo 4) of ``2 x 2^RCW x G`` words of 36 bits, so one row read
@@ -199,6 +204,8 @@ starts.
      - a tone of this antenna grid saturated
    * - 4
      - descriptor ``source`` is set
+   * - 5
+     - the FFT lane saturated a word of this antenna in a window of the grid
 
 The drop count field is the descriptor's ``drop_count``. The descriptor therefore carries three
 fields beyond ``link_err``: ``zero_filled`` (1 bit), ``drops`` (1 bit) and ``drop_count`` (16 bits).
@@ -272,6 +279,11 @@ window list reads back through its port, and the other data ports read as zero.
      - R
      - 0
      - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
+   * - 0x007
+     - ``SAT_GRIDS``
+     - R
+     - 0
+     - antenna grids sent with flag bit 5 (lane saturated), both lanes
    * - 0x010
      - ``WL_ADDR``
      - RW
@@ -385,11 +397,11 @@ other two units do not change with it.
      - Fmax
      - Budget (LUT, EBR, mults)
    * - ``ici`` (one lane)
-     - 5,063
-     - 4,586
+     - 5,068
+     - 4,593
      - 7
      - 16
-     - 129.6 MHz
+     - 132.3 MHz
      - 4,500, 8, 16
    * - ``window_seq`` (one lane)
      - 388
@@ -461,7 +473,8 @@ Testbenches
 
 ``tb/unit/ici/run_ici.py`` runs the correction alone against the model's exponent and correction
 functions, bit-exact, with six records (normal, without grid, dropped, saturating and not, both
-accumulator and table banks), output stalls and accumulator read latency 1 or 2. ``--size chosen``
+accumulator and table banks, lane saturation flags on one or both antennas, the dropped grid's
+flags not carried to the next), output stalls and accumulator read latency 1 or 2. ``--size chosen``
 (the default) builds the unit as in the core, and ``--size w32`` keeps the first working sizes
 (``KA`` 896, ``UM`` 28, ``W`` 32, 32 row classes). With 16 row classes the bench also writes
 ``H`` rows 16 to 31 and a second pass of row classes from 16 to 31, which must all be refused,
@@ -478,4 +491,7 @@ cut. In the short cases 5,000 is inside the pass 0 window, 200 is before it and 
 the pass 1 window. At 12,288 pass 0 is complete and pass 1 never comes, which only scenario 3 can
 end, with ``rp0_cut``. Scenario 2 writes ``H``
 during an occasion (refused, flag set and cleared), resets the core in mid-replay, reads a
-register in the first cycle after reset and runs a clean occasion.
+register in the first cycle after reset and runs a clean occasion. Scenario 0 also reads
+``SAT_GRIDS`` and compares it with the model's grids that carry flag bit 5. Case ``core_sat``
+drives antennas 0 and 3 into lane saturation (preambles at -4 and 0 dBFS) and antennas 1 and 2 at
+-12 dBFS, so flag bit 5 and the counter are checked set and clear.

@@ -97,6 +97,28 @@ is loaded as the first word of the next period and pushes the next bottom out, i
 as a drain would. A stage sends at most one word a cycle (tops only in the second half of a
 period, bottoms otherwise), so the output never needs to stall.
 
+Saturation flag
+---------------
+
+Every stage and twiddle multiplier reports the words it saturates, and the lane sets
+``fft_out_sat`` on the last word of an antenna (``fft_out_last``) when any step saturated a word of
+that antenna's window. The flag is exact per antenna and window, so it matches the flag of
+``prach_model.fft.fft_lane``. Legal input saturates the lane from about -7.5 dBFS (specification,
+"Numeric formats").
+
+Each step passes a flag bit beside its output words, and every flag stays on words of the window
+it belongs to:
+
+* A twiddle multiplier delays the incoming flag with the data and adds its own saturation.
+* A register line carries a flag bit per word. A top takes the flags of both operands, a bottom
+  stores them, and the saturation of the output scaling is added as the word leaves.
+* An SRAM line has no spare bit in its 36-bit words. The stage gathers the incoming flags and its
+  own saturation per antenna over a period, moves them to a hold register on the last word of the
+  period and sends them on every bottom of that period. A period lies inside one window, so the
+  flags cannot move to the next one. The bottoms of period ``p`` leave before period ``p + 1``
+  ends, so one hold register is enough.
+* The output ORs the flags of each antenna over the window.
+
 Ports and framing
 -----------------
 
@@ -139,6 +161,9 @@ Ports and framing
    * - ``fft_out_first``, ``fft_out_last``
      - out
      - position 0 and position 2,047, high for both antennas
+   * - ``fft_out_sat``
+     - out
+     - with ``fft_out_last``, the lane saturated a word of this antenna's window, else 0
 
 Note that the stages frame windows by counting words. The sequencer must deliver every window it
 starts in full (4,096 words, antenna 0 first, ``fft_in_first`` on word 0) and pad a window that its
@@ -155,8 +180,8 @@ Reset
 -----
 
 ``rst_n`` (the core domain reset) clears the stage counts, the bottom counts, the ring pointers, the
-valid pipeline, the output count and the tag queue. The line contents are not cleared and are
-never sent, because no bottoms are counted. Windows in flight at the reset are lost, and a window
+valid pipeline, the saturation flags, the output count and the tag queue. The line contents are
+not cleared and are never sent, because no bottoms are counted. Windows in flight at the reset are lost, and a window
 that was partly sent ends without ``fft_out_last``. A window whose first word arrives in the first
 cycle after the release is transformed exactly.
 
@@ -170,7 +195,7 @@ Resources
      - Lane, out of context
      - Requirements, per lane
    * - LUTs
-     - 4,807
+     - 4,932
      - 5,400
    * - EBR
      - 18
@@ -179,13 +204,14 @@ Resources
      - 20
      - 20
    * - Flip-flops
-     - 6,091
+     - 6,267
      - not given
 
 The EBR are 10 for the lines (4, 2, 1, 1, 1, 1) and 8 for tables 0 to 3 (4, 2, 1, 1). Table 4 is
 logic. Table 0 stores its upper half of ones, so a table of the lower 1,024 words would free two
-EBR. The routed lane reaches 105.6 MHz against the 65.5 MHz out-of-context target
-(``runs/ooc/summary.md``).
+EBR. The routed lane reaches 105.4 MHz against the 65.5 MHz out-of-context target
+(``runs/ooc/summary.md``). The saturation flags cost 125 LUTs. Their flip-flops are mostly the 62
+flag bits of the register lines and about a dozen flag registers in each SRAM stage.
 
 Stages 0 to 2 keep their full sums, so the lane gain is 1/256. The first build also halved on
 stage 2 (gain 1/512), which left 11.4 dB of headroom at the top of the input range and lost the
@@ -195,7 +221,9 @@ Verification
 ------------
 
 The development testbench (``tb/unit/fft_lane``) drives the lane from a stimulus file and compares
-every output word, with its antenna, position, tag and flags, against the reference model.
+every output word, with its antenna, position, tag, framing flags and saturation flag, against the
+reference model. The directed stream sets the saturation flag on 16 of 22 antenna windows and
+leaves it clear on the rest.
 
 * ``run.sh`` runs the directed stream on Icarus. It has back-to-back windows, impulses, full-scale
   random and constant inputs that saturate stages 1 to 10, stalls inside windows, new windows at
@@ -204,8 +232,8 @@ every output word, with its antenna, position, tag and flags, against the refere
 * ``run.sh random SEED WINDOWS [icarus|verilator]`` builds a random stream of windows, gaps,
   stall rates and pauses.
 * ``plant.sh`` runs the directed stream on copies of the lane with one fault each (the rounding of
-  turned bottoms, no drain, truncating twiddle products, an early tag pop) and fails unless every
-  copy fails the check.
+  turned bottoms, no drain, truncating twiddle products, an SRAM stage losing the flags it
+  gathered, an early tag pop) and fails unless every copy fails the check.
 
 Junk data and flags are driven on every idle cycle, so a word taken without ``fft_in_valid`` would
 show.

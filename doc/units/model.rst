@@ -39,6 +39,9 @@ FFT lane
 ``fft.fft_lane`` takes rows of 2,048 samples and returns the 18-bit outputs in position order
 (position ``p`` holds bin ``bitrev11(p)``). ``fft.fft_bins`` gives natural order, and
 ``trace=True`` returns every stage and multiplier output for debugging the RTL stage by stage.
+``flag=True`` also returns the lane saturation flag of every row, set where any stage or
+multiplier changed a component by saturating it. ``grid.run_core`` ORs the flags of an antenna
+over the windows of the grid into header flag bit 5.
 
 The interface leaves the order of halving, ``-j`` and saturation inside a stage open. The model
 uses one order for every butterfly stage:

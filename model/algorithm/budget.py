@@ -17,6 +17,14 @@ SWEEP_LEVELS = (0.0, -6.0, -12.0, -30.0, -40.0, -50.0, -55.0, -60.0, -65.0, -70.
 SWEEP_CASE = dict(root=129, shift=13, band=-36, delay=37)
 FULL_SCALE_18 = (1 << 17) - 1
 
+# Worst lane words found over random format 0 preambles at -12 dBFS: one preamble alone, and four
+# of root 760 that share the level between them.
+HEADROOM_CASES = (
+    dict(root=581, shift=724, band=580, delay=1649),
+    dict(mixture=[dict(root=760, shift=shift, band=100, delay=delay)
+                  for shift, delay in ((524, 2092), (625, 1017), (747, 50), (257, 479))]),
+)
+
 
 def halve_even(v):
     """v / 2 rounded half to even."""
@@ -216,17 +224,25 @@ def white_capture(fmt, level, seed=1):
     return (np.clip(np.round(x.real), -32768, 32767) + 1j * np.clip(np.round(x.imag), -32768, 32767))
 
 
+def capture(fmt, case, level):
+    """16-bit capture of one case at level dBFS: white noise for None, else one preamble or a
+    mixture whose preambles have equal power."""
+    if case is None:
+        return white_capture(fmt, level)
+    parts = case.get("mixture", [case])
+    share = level - 10 * np.log10(len(parts))
+    x = sum(received(fmt, zadoff_chu(p["root"], p["shift"]), p["delay"], p["band"], share,
+                     integer=False) for p in parts)
+    return np.clip(np.round(x.real), -32768, 32767) + 1j * np.clip(np.round(x.imag), -32768, 32767)
+
+
 def headroom(fmt, cases, level, arithmetic=AS_BUILT):
-    """Largest lane word over the cases (None for white noise), and its margin to 18-bit full scale."""
+    """Largest lane word over the cases, and its margin to 18-bit full scale."""
     structure = config.Structure.chosen(fmt)
     windows = structure.window_list(fmt)
     peaks = dict.fromkeys(STEPS, 0)
     for case in cases:
-        if case is None:
-            samples = white_capture(fmt, level)
-        else:
-            samples = received(fmt, zadoff_chu(case["root"], case["shift"]), case["delay"], case["band"],
-                               level)
+        samples = capture(fmt, case, level)
         s_re, s_im = grid.complex_parts(samples[None, :])
         inputs = [grid.lane_inputs(s_re, s_im, w) for w in windows]
         re = np.concatenate([x[0] for x in inputs])
@@ -238,6 +254,12 @@ def headroom(fmt, cases, level, arithmetic=AS_BUILT):
     worst = max(peaks, key=peaks.get)
     return dict(level=level, step=worst, peak=peaks[worst],
                 margin=float(20 * np.log10(FULL_SCALE_18 / peaks[worst])))
+
+
+def describe(case):
+    parts = case.get("mixture", [case])
+    text = " + ".join("root %(root)d shift %(shift)d delay %(delay)d" % p for p in parts)
+    return "%s, band start %d" % (text, parts[0]["band"])
 
 
 # REPORT
@@ -267,7 +289,8 @@ def main():
     parser.add_argument("--first-halved", type=int, default=AS_BUILT.first_halved)
     parser.add_argument("--product-shift", type=int, default=AS_BUILT.product_shift)
     parser.add_argument("--rounding", choices=("half-up", "even"), default=AS_BUILT.rounding)
-    parser.add_argument("--headroom", action="store_true", help="lane peaks on the test preambles at -12 dBFS")
+    parser.add_argument("--headroom", action="store_true",
+                        help="lane peaks on the test preambles and the headroom cases at -12 dBFS")
     parser.add_argument("--json")
     args = parser.parse_args()
     arithmetic = Arithmetic(args.first_halved, args.product_shift, args.rounding)
@@ -281,10 +304,15 @@ def main():
         from .study import cases
         result["headroom"] = headroom(args.format, cases(args.format), -12.0, arithmetic)
         result["headroom_noise"] = headroom(args.format, [None], -12.0, arithmetic)
+        result["headroom_cases"] = [dict(case=case, **headroom(args.format, [case], -12.0, arithmetic))
+                                    for case in HEADROOM_CASES]
         print("largest lane word at -12 dBFS: %(peak)d in %(step)s, %(margin).1f dB below full scale"
               % result["headroom"])
         print("largest lane word, white noise at -12 dBFS: %(peak)d in %(step)s, %(margin).1f dB below full scale"
               % result["headroom_noise"])
+        for row in result["headroom_cases"]:
+            print("largest lane word, %s at -12 dBFS: %d in %s, %.1f dB below full scale"
+                  % (describe(row["case"]), row["peak"], row["step"], row["margin"]))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=1)

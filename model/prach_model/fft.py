@@ -83,9 +83,13 @@ def write_twiddle_hex(directory):
 # STAGES
 
 def complex_multiply(re, im, wr, wi):
+    return tuple(saturate(v) for v in complex_multiply_unsaturated(re, im, wr, wi))
+
+
+def complex_multiply_unsaturated(re, im, wr, wi):
     pr = re * wr - im * wi
     pi = re * wi + im * wr
-    return saturate((pr + (1 << 15)) >> 16), saturate((pi + (1 << 15)) >> 16)
+    return (pr + (1 << 15)) >> 16, (pi + (1 << 15)) >> 16
 
 
 def halve(v):
@@ -97,6 +101,13 @@ def butterfly(re, im, distance, stage, rotate_quarter, first_halved=FIRST_HALVED
 
     first_halved and rounding let the error budget try other schedules; the lane uses the defaults.
     """
+    out_r, out_i = butterfly_unsaturated(re, im, distance, stage, rotate_quarter, first_halved,
+                                         rounding)
+    return saturate(out_r), saturate(out_i)
+
+
+def butterfly_unsaturated(re, im, distance, stage, rotate_quarter, first_halved=FIRST_HALVED,
+                          rounding=None):
     shape = re.shape
     r = re.reshape(shape[0], -1, 2, distance)
     i = im.reshape(shape[0], -1, 2, distance)
@@ -121,24 +132,29 @@ def butterfly(re, im, distance, stage, rotate_quarter, first_halved=FIRST_HALVED
 
     out_r = np.stack((top_r, bot_r), axis=2).reshape(shape)
     out_i = np.stack((top_i, bot_i), axis=2).reshape(shape)
-    return saturate(out_r), saturate(out_i)
+    return out_r, out_i
 
 
 def apply_twiddles(re, im, index):
+    return tuple(saturate(v) for v in apply_twiddles_unsaturated(re, im, index))
+
+
+def apply_twiddles_unsaturated(re, im, index):
     wr, wi = multiplier_table(index)
     size = wr.size
     shape = re.shape
     r = re.reshape(shape[0], -1, size)
     i = im.reshape(shape[0], -1, size)
-    r, i = complex_multiply(r, i, wr, wi)
+    r, i = complex_multiply_unsaturated(r, i, wr, wi)
     return r.reshape(shape), i.reshape(shape)
 
 
-def fft_lane(re, im, trace=False, first_halved=FIRST_HALVED, rounding=None):
+def fft_lane(re, im, trace=False, first_halved=FIRST_HALVED, rounding=None, flag=False):
     """Bit-exact lane transform of windows (rows), returns outputs in position order.
 
     Output position p holds bin bitrev11(p). With trace, also returns the list of
-    (name, re, im) after every stage and twiddle multiplier.
+    (name, re, im) after every stage and twiddle multiplier. With flag, also returns the
+    saturation flag of every row, set where any stage or twiddle multiplier clipped a word.
     """
     re = np.atleast_2d(np.asarray(re, dtype=np.int64))
     im = np.atleast_2d(np.asarray(im, dtype=np.int64))
@@ -148,34 +164,45 @@ def fft_lane(re, im, trace=False, first_halved=FIRST_HALVED, rounding=None):
             im.min(initial=0) < -32768 or im.max(initial=0) > 32767:
         raise ValueError("input samples must be 16-bit")
     steps = []
+    saturated = np.zeros(re.shape[0], dtype=bool)
+
+    def settle(name, values):
+        nonlocal saturated
+        r, i = values
+        out_r, out_i = saturate(r), saturate(i)
+        saturated = saturated | ((out_r != r) | (out_i != i)).any(axis=-1)
+        steps.append((name, out_r, out_i))
+        return out_r, out_i
 
     # stage 0 and its general twiddle
-    re, im = butterfly(re, im, HALF, 0, False, first_halved, rounding)
-    steps.append(("stage0", re, im))
-    re, im = apply_twiddles(re, im, 0)
-    steps.append(("twiddle0", re, im))
+    re, im = settle("stage0", butterfly_unsaturated(re, im, HALF, 0, False, first_halved, rounding))
+    re, im = settle("twiddle0", apply_twiddles_unsaturated(re, im, 0))
 
     # radix-2^2 pairs
     stage = 1
     for pair, size in enumerate(BLOCKS):
-        re, im = butterfly(re, im, size // 2, stage, True, first_halved, rounding)
-        steps.append(("stage%d" % stage, re, im))
-        re, im = butterfly(re, im, size // 4, stage + 1, False, first_halved, rounding)
-        steps.append(("stage%d" % (stage + 1), re, im))
+        re, im = settle("stage%d" % stage, butterfly_unsaturated(re, im, size // 2, stage, True,
+                                                                 first_halved, rounding))
+        re, im = settle("stage%d" % (stage + 1), butterfly_unsaturated(re, im, size // 4, stage + 1,
+                                                                       False, first_halved, rounding))
         if size > 4:
-            re, im = apply_twiddles(re, im, pair + 1)
-            steps.append(("twiddle%d" % (pair + 1), re, im))
+            re, im = settle("twiddle%d" % (pair + 1), apply_twiddles_unsaturated(re, im, pair + 1))
         stage += 2
 
+    result = (re, im)
     if trace:
-        return re, im, steps
-    return re, im
+        result += (steps,)
+    if flag:
+        result += (saturated,)
+    return result
 
 
-def fft_bins(re, im):
-    """Lane transform in natural bin order, shape (windows, 2048)."""
-    out_r, out_i = fft_lane(re, im)
+def fft_bins(re, im, flag=False):
+    """Lane transform in natural bin order, shape (windows, 2048), and the flags with flag."""
+    out_r, out_i, saturated = fft_lane(re, im, flag=True)
     order = bitrev11(np.arange(N))
+    if flag:
+        return out_r[:, order], out_i[:, order], saturated
     return out_r[:, order], out_i[:, order]
 
 

@@ -8,6 +8,7 @@ FLAG_ZERO_FILL = 0x02
 FLAG_DROPS = 0x04
 FLAG_SATURATED = 0x08
 FLAG_HOST_SOURCE = 0x10
+FLAG_LANE_SATURATED = 0x20
 
 DESCRIPTOR_DEFAULTS = {
     "occasion": 0, "sfn": 0, "subframe": 0, "format": 0, "band_start": 0, "h_bank": 0,
@@ -34,15 +35,20 @@ def lane_inputs(samples_re, samples_im, window):
     return re, im
 
 
-def transform(samples, windows):
-    """Natural-order bins (windows, antennas, 2048) of every window of the list."""
+def transform(samples, windows, flag=False):
+    """Natural-order bins (windows, antennas, 2048) of every window of the list.
+
+    With flag, also returns the lane saturation flags (windows, antennas).
+    """
     s_re, s_im = complex_parts(samples)
     antennas = s_re.shape[0]
     inputs = [lane_inputs(s_re, s_im, w) for w in windows]
     re = np.concatenate([x[0] for x in inputs])
     im = np.concatenate([x[1] for x in inputs])
-    b_re, b_im = fft.fft_bins(re, im)
+    b_re, b_im, saturated = fft.fft_bins(re, im, flag=True)
     shape = (len(windows), antennas, FFT_SIZE)
+    if flag:
+        return b_re.reshape(shape), b_im.reshape(shape), saturated.reshape(shape[:2])
     return b_re.reshape(shape), b_im.reshape(shape)
 
 
@@ -57,7 +63,8 @@ def run_core(samples, windows, structure, descriptor=None):
     desc.update(descriptor or {})
     band_start = signed_band_start(desc["band_start"])
 
-    bins_re, bins_im = transform(samples, windows)
+    bins_re, bins_im, window_saturated = transform(samples, windows, flag=True)
+    lane_saturated = window_saturated.any(axis=0)
     kept_re, kept_im = combine.kept_bins(bins_re, bins_im, band_start, structure)
     acc_re, acc_im = combine.combine(kept_re, kept_im, windows, band_start, structure)
     e = correction.block_exponent(acc_re, acc_im)
@@ -75,7 +82,8 @@ def run_core(samples, windows, structure, descriptor=None):
         grids.append({
             "occasion": desc["occasion"], "sfn": desc["sfn"], "subframe": desc["subframe"],
             "format": desc["format"], "antenna": antenna, "exponent": int(exponent[antenna]),
-            "flags": flags | (FLAG_SATURATED if clipped[antenna] else 0),
+            "flags": flags | (FLAG_SATURATED if clipped[antenna] else 0)
+                     | (FLAG_LANE_SATURATED if lane_saturated[antenna] else 0),
             "band_start": band_start, "link_err": desc["link_err"],
             "drop_count": desc["drop_count"] & 0xFFFF,
             "re": g_re[antenna], "im": g_im[antenna],
@@ -83,7 +91,7 @@ def run_core(samples, windows, structure, descriptor=None):
     return {
         "bins_re": bins_re, "bins_im": bins_im, "kept_re": kept_re, "kept_im": kept_im,
         "acc_re": acc_re, "acc_im": acc_im, "e": e, "m_re": m_re, "m_im": m_im,
-        "grids": grids,
+        "lane_saturated": lane_saturated, "grids": grids,
     }
 
 

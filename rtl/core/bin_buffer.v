@@ -21,10 +21,12 @@ module bin_buffer #(
   input      [5:0]                              fft_out_tag,
   input                                         fft_out_first,
   input                                         fft_out_last,
+  input                                         fft_out_sat,
 
   output                                        rd_avail,
   output     [$clog2(SLOTS)-1:0]                rd_slot,
   output     [5:0]                              rd_tag,
+  output                                        rd_sat,
   input                                         rd_start,
   input                                         rd_re,
   input      [$clog2(SLOTS)+$clog2(NB)-1:0]     rd_addr,
@@ -49,6 +51,7 @@ module bin_buffer #(
   reg [SW:0]   start_ptr;
   reg [SW:0]   release_ptr;
   reg [5:0]    slot_tag [0:SLOTS-1];
+  reg          slot_sat [0:SLOTS-1];   // lane saturated in the slot's window
   reg [10:0]   slot_low [0:SLOTS-1];  // first kept bin
 
   wire [SW:0]   held = claim_ptr - release_ptr;
@@ -60,6 +63,7 @@ module bin_buffer #(
   assign rd_avail   = fill_ptr != start_ptr;
   assign rd_slot    = start_ptr[SW-1:0];
   assign rd_tag     = slot_tag[start_ptr[SW-1:0]];
+  assign rd_sat     = slot_sat[start_ptr[SW-1:0]];
 
   // KEEP
   wire        mine = fft_out_valid & (fft_out_ant == ANT[0]);
@@ -109,6 +113,10 @@ module bin_buffer #(
         release_ptr <= release_ptr + 1'b1;
     end
   end
+
+  always @(posedge clk)
+    if (mine & fft_out_last & filling)
+      slot_sat[fill_slot] <= fft_out_sat;
 
   always @(posedge clk)
     if (claim & ~ring_full) begin

@@ -34,6 +34,8 @@ module combine #(
   input      [$clog2(SLOTS)-1:0]                bb1_slot,
   input      [5:0]                              bb0_tag,
   input      [5:0]                              bb1_tag,
+  input                                         bb0_sat,
+  input                                         bb1_sat,
   output                                        bb_start,
   output                                        bb_re,
   output     [$clog2(SLOTS)+$clog2(NB)-1:0]     bb_raddr,
@@ -45,6 +47,7 @@ module combine #(
   output                                        grid_ready,
   output                                        grid_bank,
   output     [5:0]                              grid_tag,
+  output reg [1:0]                              grid_sat,    // per antenna, with grid_ready
   input                                         ici_bank_free,
   input                                         ici_free_bank,
   input                                         acc_re,
@@ -278,6 +281,22 @@ module combine #(
   end
 
   assign bb_start = start;
+
+  // LANE SATURATION
+  // The flags of a grid are kept until its hand-over, because the next grid may start before it.
+  reg [1:0] open_sat;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_sat <= 2'b00;
+      grid_sat <= 2'b00;
+    end else begin
+      if (start)
+        open_sat <= (start_grid ? 2'b00 : open_sat) | {bb1_sat, bb0_sat};
+      if (advance & window_end & win_last)
+        grid_sat <= open_sat;
+    end
+  end
 
   // GRID CONTROL
   wire ici_state_ok = (ici_free_bank ? bank_state1 : bank_state0) == HELD;

@@ -51,7 +51,8 @@ module core_regs #(
   input      [1:0]  list_error,
   input      [1:0]  combine_error,
   input             bin_error,
-  input      [15:0] exponents        // {lane 1 ant 1, lane 1 ant 0, lane 0 ant 1, lane 0 ant 0}
+  input      [15:0] exponents,       // {lane 1 ant 1, lane 1 ant 0, lane 0 ant 1, lane 0 ant 0}
+  input      [1:0]  lane_sat_grid    // per lane, an antenna grid left with the lane saturation flag
 );
 
   localparam WX  = $clog2(12 * J);
@@ -65,6 +66,7 @@ module core_regs #(
                     A_GRIDS       = 14'h004,
                     A_DROPS       = 14'h005,
                     A_EXPONENTS   = 14'h006,
+                    A_SAT_GRIDS   = 14'h007,
                     A_WL_ADDR     = 14'h010,
                     A_WL_DATA     = 14'h011,
                     A_WT_ADDR     = 14'h012,
@@ -279,13 +281,15 @@ module core_regs #(
   reg [31:0] windows;
   reg [31:0] grids;
   reg [31:0] drops;
+  reg [31:0] sat_grids;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      errors  <= 6'd0;
-      windows <= 32'd0;
-      grids   <= 32'd0;
-      drops   <= 32'd0;
+      errors    <= 6'd0;
+      windows   <= 32'd0;
+      grids     <= 32'd0;
+      drops     <= 32'd0;
+      sat_grids <= 32'd0;
     end else begin
       if (write && addr_q == A_ERRORS)
         errors <= errors & ~wdata_q[5:0];
@@ -304,6 +308,7 @@ module core_regs #(
       windows <= windows + {31'd0, window_done[0]} + {31'd0, window_done[1]};
       grids   <= grids + {31'd0, grid_sent[0]} + {31'd0, grid_sent[1]};
       drops   <= drops + {31'd0, occasion_dropped[0]} + {31'd0, occasion_dropped[1]};
+      sat_grids <= sat_grids + {31'd0, lane_sat_grid[0]} + {31'd0, lane_sat_grid[1]};
     end
 
   // READS
@@ -321,6 +326,7 @@ module core_regs #(
       A_GRIDS:       read_word = grids;
       A_DROPS:       read_word = drops;
       A_EXPONENTS:   read_word = {16'd0, exponents};
+      A_SAT_GRIDS:   read_word = sat_grids;
       A_WL_ADDR:     read_word = {23'd0, wl_addr};
       A_WT_ADDR:     read_word = {19'd0, wt_port};
       A_H_ADDR:      read_word = {19'd0, h_port};

@@ -18,7 +18,8 @@ module fft_lane #(
   output reg [10:0] fft_out_pos,   // bin is bitrev11(pos)
   output reg [5:0]  fft_out_tag,
   output reg        fft_out_first,
-  output reg        fft_out_last
+  output reg        fft_out_last,
+  output reg        fft_out_sat     // on the last word of an antenna, the lane saturated in its window
 );
 
   // INPUT REGISTER
@@ -43,96 +44,114 @@ module fft_lane #(
   wire        valid [0:16];
   wire [17:0] re    [0:16];
   wire [17:0] im    [0:16];
+  wire        sat   [0:16];
 
   assign valid[0] = in_valid;
   assign re[0]    = in_re;
   assign im[0]    = in_im;
+  assign sat[0]   = 1'b0;
 
   // radix-2 stage and general twiddle
   fft_stage #(.LOG_DEPTH(11), .ROTATE(0), .HALVE(0)) u_stage0 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[0]), .in_re(re[0]), .in_im(im[0]),
-    .out_valid(valid[1]), .out_re(re[1]), .out_im(im[1]));
+    .out_valid(valid[1]), .out_re(re[1]), .out_im(im[1]),
+    .in_sat(sat[0]), .out_sat(sat[1]));
 
   fft_twiddle #(.LOG_BLOCK(11), .INIT_FILE({TABLE_DIR, "fft_twiddle_0.hex"})) u_twiddle0 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[1]), .in_re(re[1]), .in_im(im[1]),
-    .out_valid(valid[2]), .out_re(re[2]), .out_im(im[2]));
+    .out_valid(valid[2]), .out_re(re[2]), .out_im(im[2]),
+    .in_sat(sat[1]), .out_sat(sat[2]));
 
   // L = 1024
   fft_stage #(.LOG_DEPTH(10), .ROTATE(1), .HALVE(0)) u_stage1 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[2]), .in_re(re[2]), .in_im(im[2]),
-    .out_valid(valid[3]), .out_re(re[3]), .out_im(im[3]));
+    .out_valid(valid[3]), .out_re(re[3]), .out_im(im[3]),
+    .in_sat(sat[2]), .out_sat(sat[3]));
 
   fft_stage #(.LOG_DEPTH(9), .ROTATE(0), .HALVE(0)) u_stage2 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[3]), .in_re(re[3]), .in_im(im[3]),
-    .out_valid(valid[4]), .out_re(re[4]), .out_im(im[4]));
+    .out_valid(valid[4]), .out_re(re[4]), .out_im(im[4]),
+    .in_sat(sat[3]), .out_sat(sat[4]));
 
   fft_twiddle #(.LOG_BLOCK(10), .INIT_FILE({TABLE_DIR, "fft_twiddle_1.hex"})) u_twiddle1 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[4]), .in_re(re[4]), .in_im(im[4]),
-    .out_valid(valid[5]), .out_re(re[5]), .out_im(im[5]));
+    .out_valid(valid[5]), .out_re(re[5]), .out_im(im[5]),
+    .in_sat(sat[4]), .out_sat(sat[5]));
 
   // L = 256
   fft_stage #(.LOG_DEPTH(8), .ROTATE(1), .HALVE(1)) u_stage3 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[5]), .in_re(re[5]), .in_im(im[5]),
-    .out_valid(valid[6]), .out_re(re[6]), .out_im(im[6]));
+    .out_valid(valid[6]), .out_re(re[6]), .out_im(im[6]),
+    .in_sat(sat[5]), .out_sat(sat[6]));
 
   fft_stage #(.LOG_DEPTH(7), .ROTATE(0), .HALVE(1)) u_stage4 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[6]), .in_re(re[6]), .in_im(im[6]),
-    .out_valid(valid[7]), .out_re(re[7]), .out_im(im[7]));
+    .out_valid(valid[7]), .out_re(re[7]), .out_im(im[7]),
+    .in_sat(sat[6]), .out_sat(sat[7]));
 
   fft_twiddle #(.LOG_BLOCK(8), .INIT_FILE({TABLE_DIR, "fft_twiddle_2.hex"})) u_twiddle2 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[7]), .in_re(re[7]), .in_im(im[7]),
-    .out_valid(valid[8]), .out_re(re[8]), .out_im(im[8]));
+    .out_valid(valid[8]), .out_re(re[8]), .out_im(im[8]),
+    .in_sat(sat[7]), .out_sat(sat[8]));
 
   // L = 64
   fft_stage #(.LOG_DEPTH(6), .ROTATE(1), .HALVE(1)) u_stage5 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[8]), .in_re(re[8]), .in_im(im[8]),
-    .out_valid(valid[9]), .out_re(re[9]), .out_im(im[9]));
+    .out_valid(valid[9]), .out_re(re[9]), .out_im(im[9]),
+    .in_sat(sat[8]), .out_sat(sat[9]));
 
   fft_stage #(.LOG_DEPTH(5), .ROTATE(0), .HALVE(1)) u_stage6 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[9]), .in_re(re[9]), .in_im(im[9]),
-    .out_valid(valid[10]), .out_re(re[10]), .out_im(im[10]));
+    .out_valid(valid[10]), .out_re(re[10]), .out_im(im[10]),
+    .in_sat(sat[9]), .out_sat(sat[10]));
 
   fft_twiddle #(.LOG_BLOCK(6), .INIT_FILE({TABLE_DIR, "fft_twiddle_3.hex"})) u_twiddle3 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[10]), .in_re(re[10]), .in_im(im[10]),
-    .out_valid(valid[11]), .out_re(re[11]), .out_im(im[11]));
+    .out_valid(valid[11]), .out_re(re[11]), .out_im(im[11]),
+    .in_sat(sat[10]), .out_sat(sat[11]));
 
   // L = 16
   fft_stage #(.LOG_DEPTH(4), .ROTATE(1), .HALVE(1)) u_stage7 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[11]), .in_re(re[11]), .in_im(im[11]),
-    .out_valid(valid[12]), .out_re(re[12]), .out_im(im[12]));
+    .out_valid(valid[12]), .out_re(re[12]), .out_im(im[12]),
+    .in_sat(sat[11]), .out_sat(sat[12]));
 
   fft_stage #(.LOG_DEPTH(3), .ROTATE(0), .HALVE(1)) u_stage8 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[12]), .in_re(re[12]), .in_im(im[12]),
-    .out_valid(valid[13]), .out_re(re[13]), .out_im(im[13]));
+    .out_valid(valid[13]), .out_re(re[13]), .out_im(im[13]),
+    .in_sat(sat[12]), .out_sat(sat[13]));
 
   fft_twiddle #(.LOG_BLOCK(4), .INIT_FILE({TABLE_DIR, "fft_twiddle_4.hex"})) u_twiddle4 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[13]), .in_re(re[13]), .in_im(im[13]),
-    .out_valid(valid[14]), .out_re(re[14]), .out_im(im[14]));
+    .out_valid(valid[14]), .out_re(re[14]), .out_im(im[14]),
+    .in_sat(sat[13]), .out_sat(sat[14]));
 
   // L = 4
   fft_stage #(.LOG_DEPTH(2), .ROTATE(1), .HALVE(1)) u_stage9 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[14]), .in_re(re[14]), .in_im(im[14]),
-    .out_valid(valid[15]), .out_re(re[15]), .out_im(im[15]));
+    .out_valid(valid[15]), .out_re(re[15]), .out_im(im[15]),
+    .in_sat(sat[14]), .out_sat(sat[15]));
 
   fft_stage #(.LOG_DEPTH(1), .ROTATE(0), .HALVE(1)) u_stage10 (
     .clk(clk), .rst_n(rst_n),
     .in_valid(valid[15]), .in_re(re[15]), .in_im(im[15]),
-    .out_valid(valid[16]), .out_re(re[16]), .out_im(im[16]));
+    .out_valid(valid[16]), .out_re(re[16]), .out_im(im[16]),
+    .in_sat(sat[15]), .out_sat(sat[16]));
 
   // TAG QUEUE
   // Up to three windows are in flight: the one loading, the one in the delay lines and the one
@@ -160,14 +179,23 @@ module fft_lane #(
     end
 
   // OUTPUT
+  reg [1:0] window_sat;   // per antenna, window so far
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_count     <= 12'd0;
       fft_out_valid <= 1'b0;
+      fft_out_sat   <= 1'b0;
+      window_sat    <= 2'b00;
     end else begin
       if (valid[16])
         out_count <= out_count + 1'b1;
       fft_out_valid <= valid[16];
+      fft_out_sat   <= valid[16] && &out_count[11:1] && (window_sat[out_count[0]] || sat[16]);
+      if (valid[16] && &out_count[11:1])
+        window_sat[out_count[0]] <= 1'b0;
+      else if (valid[16] && sat[16])
+        window_sat[out_count[0]] <= 1'b1;
     end
 
   always @(posedge clk) begin

@@ -9,17 +9,20 @@ module fft_stage #(
   input             in_valid,
   input      [17:0] in_re,
   input      [17:0] in_im,
+  input             in_sat,    // saturation upstream, same window and antenna
   output reg        out_valid,
   output reg [17:0] out_re,
-  output reg [17:0] out_im
+  output reg [17:0] out_im,
+  output reg        out_sat
 );
 
   localparam DEPTH = 1 << LOG_DEPTH;
   localparam [LOG_DEPTH:0] FULL = DEPTH;
   localparam [LOG_DEPTH:0] HALF_FULL = DEPTH / 2;
 
-  // Halve with the rounding increment, then saturate to 18 bits.
-  function [17:0] scale;
+  // Halve with the rounding increment, then saturate to 18 bits. Bit 18 of the result is set
+  // where the word saturated.
+  function [18:0] scale;
     input [18:0] value;
     input        up;
     reg   [19:0] sum;
@@ -28,9 +31,9 @@ module fft_stage #(
       sum = {value[18], value} + {19'd0, up && HALVE != 0};
       result = (HALVE != 0) ? sum[19:1] : sum[18:0];
       if (result[18] != result[17])
-        scale = result[18] ? 18'h20000 : 18'h1ffff;
+        scale = result[18] ? 19'h60000 : 19'h5ffff;
       else
-        scale = result[17:0];
+        scale = {1'b0, result[17:0]};
     end
   endfunction
 
@@ -92,6 +95,7 @@ module fft_stage #(
 
       // HEAD READ
       reg                 read_out, read_compute, read_store, read_turn;
+      reg                 read_sat, read_ant, read_pop_ant, read_end;
       reg [LOG_DEPTH-1:0] read_addr;
       reg [17:0]          read_re, read_im;
 
@@ -110,6 +114,10 @@ module fft_stage #(
         read_addr    <= pointer;
         read_re      <= in_re;
         read_im      <= in_im;
+        read_sat     <= in_sat;
+        read_ant     <= count[0];
+        read_pop_ant <= pending[0];
+        read_end     <= &count;
       end
 
       // BUTTERFLY
@@ -119,6 +127,7 @@ module fft_stage #(
       wire signed [18:0] new_im  = {read_im[17], read_im};
 
       reg                 add_out, add_compute, add_store, add_turn;
+      reg                 add_sat, add_ant, add_pop_ant, add_end;
       reg [LOG_DEPTH-1:0] add_addr;
       reg [18:0]          top_re, top_im, bottom_re, bottom_im;
 
@@ -135,6 +144,10 @@ module fft_stage #(
         add_compute <= read_compute;
         add_turn    <= read_turn;
         add_addr    <= read_addr;
+        add_sat     <= read_sat;
+        add_ant     <= read_ant;
+        add_pop_ant <= read_pop_ant;
+        add_end     <= read_end;
         if (read_compute) begin
           top_re <= head_re + new_re;
           top_im <= head_im + new_im;
@@ -154,6 +167,11 @@ module fft_stage #(
       end
 
       // ROUND AND STORE
+      wire [18:0] top_re_s    = scale(top_re, 1'b1);
+      wire [18:0] top_im_s    = scale(top_im, 1'b1);
+      wire [18:0] bottom_re_s = scale(bottom_re, 1'b1);
+      wire [18:0] bottom_im_s = scale(bottom_im, !add_turn);
+
       always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
           out_valid <= 1'b0;
@@ -166,9 +184,9 @@ module fft_stage #(
       always @(posedge clk) begin
         write_addr <= add_addr;
         if (add_compute) begin
-          out_re     <= scale(top_re, 1'b1);
-          out_im     <= scale(top_im, 1'b1);
-          write_data <= {scale(bottom_re, 1'b1), scale(bottom_im, !add_turn)};
+          out_re     <= top_re_s[17:0];
+          out_im     <= top_im_s[17:0];
+          write_data <= {bottom_re_s[17:0], bottom_im_s[17:0]};
         end else begin
           out_re     <= top_re[17:0];
           out_im     <= top_im[17:0];
@@ -176,12 +194,37 @@ module fft_stage #(
         end
       end
 
+      // SATURATION FLAGS
+      // The line cannot hold a flag bit, so the flags of a period are gathered per antenna and
+      // handed to its bottoms, which leave as the next period loads. A period never spans two
+      // windows, so the flags stay with their own window.
+      wire       clipped = add_compute && (top_re_s[18] || top_im_s[18] ||
+                                           bottom_re_s[18] || bottom_im_s[18]);
+      wire       seen    = add_store && (add_sat || clipped);
+      reg  [1:0] gather;
+      reg  [1:0] hold;
+
+      always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+          gather  <= 2'b00;
+          hold    <= 2'b00;
+          out_sat <= 1'b0;
+        end else begin
+          out_sat <= add_out && !add_compute && hold[add_pop_ant];
+          if (add_compute && add_end) begin
+            hold   <= gather | {seen, 1'b0};
+            gather <= 2'b00;
+          end else if (seen)
+            gather[add_ant] <= 1'b1;
+        end
+
     end else begin : g_register
 
       // REGISTER LINE
       // Bottoms are kept unrounded (19 bits), so the feedback is a single subtractor. The rounding
       // increment of a popped bottom follows from its place in the period.
       reg [37:0] line [0:DEPTH-1];
+      reg        line_sat [0:DEPTH-1];
       integer    i;
 
       wire signed [18:0] x_re = {in_re[17], in_re};
@@ -205,13 +248,16 @@ module fft_stage #(
 
       always @(posedge clk)
         if (shift) begin
-          line[0] <= feed;
-          for (i = 1; i < DEPTH; i = i + 1)
-            line[i] <= line[i-1];
+          line[0]     <= feed;
+          line_sat[0] <= in_valid && (in_sat || (compute && line_sat[DEPTH-1]));
+          for (i = 1; i < DEPTH; i = i + 1) begin
+            line[i]     <= line[i-1];
+            line_sat[i] <= line_sat[i-1];
+          end
         end
 
       // OUTPUT
-      reg        raw_valid, raw_up_im;
+      reg        raw_valid, raw_up_im, raw_sat;
       reg [18:0] raw_re, raw_im;
 
       always @(posedge clk or negedge rst_n)
@@ -222,6 +268,7 @@ module fft_stage #(
 
       always @(posedge clk) begin
         raw_up_im <= !(pop && ROTATE != 0 && pending <= HALF_FULL);
+        raw_sat   <= line_sat[DEPTH-1] || (compute && in_sat);
         if (compute) begin
           raw_re <= head_re + x_re;
           raw_im <= head_im + x_im;
@@ -231,15 +278,21 @@ module fft_stage #(
         end
       end
 
+      wire [18:0] raw_re_s = scale(raw_re, 1'b1);
+      wire [18:0] raw_im_s = scale(raw_im, raw_up_im);
+
       always @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
           out_valid <= 1'b0;
-        else
+          out_sat   <= 1'b0;
+        end else begin
           out_valid <= raw_valid;
+          out_sat   <= raw_valid && (raw_sat || raw_re_s[18] || raw_im_s[18]);
+        end
 
       always @(posedge clk) begin
-        out_re <= scale(raw_re, 1'b1);
-        out_im <= scale(raw_im, raw_up_im);
+        out_re <= raw_re_s[17:0];
+        out_im <= raw_im_s[17:0];
       end
 
     end

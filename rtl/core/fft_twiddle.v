@@ -8,9 +8,11 @@ module fft_twiddle #(
   input             in_valid,
   input      [17:0] in_re,
   input      [17:0] in_im,
+  input             in_sat,
   output reg        out_valid,
   output reg [17:0] out_re,
-  output reg [17:0] out_im
+  output reg [17:0] out_im,
+  output reg        out_sat
 );
 
   // POSITION
@@ -36,6 +38,7 @@ module fft_twiddle #(
   // The table output is registered once more before the products so that the path from the
   // block RAM does not meet the multiplier in the same cycle.
   reg        [3:0]  valid;
+  reg        [3:0]  sat;
   reg signed [17:0] sample_re, sample_im;
   reg signed [17:0] operand_re, operand_im, weight_re, weight_im;
 
@@ -46,6 +49,7 @@ module fft_twiddle #(
       valid <= {valid[2:0], in_valid};
 
   always @(posedge clk) begin
+    sat        <= {sat[2:0], in_sat};
     sample_re  <= in_re;
     sample_im  <= in_im;
     operand_re <= sample_re;
@@ -77,17 +81,21 @@ module fft_twiddle #(
   end
 
   // ROUND AND SATURATE
-  function [17:0] narrow;
+  // Bit 18 of the result is set where the word saturated.
+  function [18:0] narrow;
     input [35:15] value;
     reg   [19:0]  rounded;
     begin
       rounded = value[35:16] + {19'd0, value[15]};
       if (rounded[19:17] != 3'b000 && rounded[19:17] != 3'b111)
-        narrow = rounded[19] ? 18'h20000 : 18'h1ffff;
+        narrow = rounded[19] ? 19'h60000 : 19'h5ffff;
       else
-        narrow = rounded[17:0];
+        narrow = {1'b0, rounded[17:0]};
     end
   endfunction
+
+  wire [18:0] narrow_re = narrow(sum_re[35:15]);
+  wire [18:0] narrow_im = narrow(sum_im[35:15]);
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -95,9 +103,15 @@ module fft_twiddle #(
     else
       out_valid <= valid[3];
 
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      out_sat <= 1'b0;
+    else
+      out_sat <= valid[3] && (sat[3] || narrow_re[18] || narrow_im[18]);
+
   always @(posedge clk) begin
-    out_re <= narrow(sum_re[35:15]);
-    out_im <= narrow(sum_im[35:15]);
+    out_re <= narrow_re[17:0];
+    out_im <= narrow_im[17:0];
   end
 
 endmodule

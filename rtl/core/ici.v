@@ -30,6 +30,7 @@ module ici #(
   // accumulator bank handover
   input             grid_ready_pulse,
   input             grid_ready_bank,
+  input      [1:0]  grid_ready_sat,  // lane saturated, per antenna
   output reg        ici_bank_free,
   output reg        ici_free_bank,
 
@@ -72,6 +73,7 @@ module ici #(
   output reg        grid_done_bank,
   output reg        grid_sent,       // both antenna grids have left
   output reg        grid_drop,       // a record was discarded
+  output reg        grid_lane_sat,   // an antenna grid with the lane saturation flag has left
   output reg [3:0]  exponent0,
   output reg [3:0]  exponent1,
   output reg        busy
@@ -169,6 +171,29 @@ module ici #(
       endcase
     end
 
+  // lane saturation of the pending banks, in the same order
+  reg  [1:0] pend_sat [0:1];
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pend_sat[0] <= 2'b00;
+      pend_sat[1] <= 2'b00;
+    end else begin
+      case ({grid_ready_pulse, pend_pop})
+        2'b10: pend_sat[pend_count[0]] <= grid_ready_sat;
+        2'b01: pend_sat[0] <= pend_sat[1];
+        2'b11: begin
+          if (pend_count == 2'd1)
+            pend_sat[0] <= grid_ready_sat;
+          else begin
+            pend_sat[0] <= pend_sat[1];
+            pend_sat[1] <= grid_ready_sat;
+          end
+        end
+        default: ;
+      endcase
+    end
+
   // TABLES
 
   wire [HAW-1:0] h_raddr;
@@ -223,6 +248,7 @@ module ici #(
   reg  [14:0] bad0, bad1;
   reg         acc_bank;
   reg         sat_seen;
+  reg  [1:0]  lane_sat;
   reg         drops_pending;
 
   wire        issue      = (state == S_TONE);
@@ -329,6 +355,8 @@ module ici #(
       grid_done_bank <= 1'b0;
       grid_sent      <= 1'b0;
       grid_drop      <= 1'b0;
+      grid_lane_sat  <= 1'b0;
+      lane_sat       <= 2'b00;
       exponent0      <= 4'd0;
       exponent1      <= 4'd0;
       busy           <= 1'b0;
@@ -341,6 +369,7 @@ module ici #(
       grid_done     <= 1'b0;
       grid_sent     <= 1'b0;
       grid_drop     <= 1'b0;
+      grid_lane_sat <= 1'b0;
       rc_re         <= 1'b0;
 
       case (state)
@@ -365,6 +394,7 @@ module ici #(
             end else if (pend_count != 0) begin
               pend_pop     <= 1'b1;
               acc_bank     <= pend_bank[0];
+              lane_sat     <= pend_sat[0];
               table_bank   <= head_bank;
               shift        <= head_bank ? sh1 : sh0;
               antenna      <= 1'b0;
@@ -429,6 +459,7 @@ module ici #(
 
         S_EMIT: begin
           if (sent_count == TONES) begin
+            grid_lane_sat <= lane_sat[antenna];
             if (antenna) begin
               rec_pop   <= 1'b1;
               grid_sent <= 1'b1;
@@ -683,6 +714,7 @@ module ici #(
       drops_pending <= 1'b0;
 
   assign grid_antenna = {LANE[0], antenna};
-  assign grid_flags   = {11'd0, header_source, sat_seen, header_drops || drops_pending, header_filled, header_errors};
+  assign grid_flags   = {10'd0, lane_sat[antenna], header_source, sat_seen, header_drops || drops_pending,
+                         header_filled, header_errors};
 
 endmodule

@@ -142,6 +142,7 @@ module prach_core #(
   wire [1:0]    combine_error;
   wire [1:0]    bin_error;
   wire [15:0]   exponents;
+  wire [1:0]    lane_sat_grid;
 
   core_regs #(.J(J), .W(W), .RCW(RCW)) u_regs (
     .clk              (clk),
@@ -181,7 +182,8 @@ module prach_core #(
     .list_error       (list_error),
     .combine_error    (combine_error),
     .bin_error        (|bin_error),
-    .exponents        (exponents)
+    .exponents        (exponents),
+    .lane_sat_grid    (lane_sat_grid)
   );
 
   assign trace_rb_req   = rb5_req;
@@ -360,7 +362,7 @@ module prach_core #(
       );
 
       // FFT
-      wire fft_first, fft_last;
+      wire fft_first, fft_last, fft_sat;
 
       fft_lane #(.TABLE_DIR(TABLE_DIR)) u_fft (
         .clk           (clk),
@@ -377,13 +379,15 @@ module prach_core #(
         .fft_out_pos   (fft_pos[lane]),
         .fft_out_tag   (fft_tag[lane]),
         .fft_out_first (fft_first),
-        .fft_out_last  (fft_last)
+        .fft_out_last  (fft_last),
+        .fft_out_sat   (fft_sat)
       );
 
       // bin buffers
       wire          bb_avail0, bb_avail1;
       wire [SW-1:0] bb_slot0, bb_slot1;
       wire [5:0]    bb_tag0, bb_tag1;
+      wire          bb_sat0, bb_sat1;
       wire          bb_start, bb_re, bb_release;
       wire [SW+BW-1:0] bb_raddr;
       wire [35:0]   bb_rdata0, bb_rdata1;
@@ -404,9 +408,11 @@ module prach_core #(
         .fft_out_tag      (fft_tag[lane]),
         .fft_out_first    (fft_first),
         .fft_out_last     (fft_last),
+        .fft_out_sat      (fft_sat),
         .rd_avail         (bb_avail0),
         .rd_slot          (bb_slot0),
         .rd_tag           (bb_tag0),
+        .rd_sat           (bb_sat0),
         .rd_start         (bb_start),
         .rd_re            (bb_re),
         .rd_addr          (bb_raddr),
@@ -430,9 +436,11 @@ module prach_core #(
         .fft_out_tag      (fft_tag[lane]),
         .fft_out_first    (fft_first),
         .fft_out_last     (fft_last),
+        .fft_out_sat      (fft_sat),
         .rd_avail         (bb_avail1),
         .rd_slot          (bb_slot1),
         .rd_tag           (bb_tag1),
+        .rd_sat           (bb_sat1),
         .rd_start         (bb_start),
         .rd_re            (bb_re),
         .rd_addr          (bb_raddr),
@@ -445,6 +453,7 @@ module prach_core #(
 
       // combine
       wire        grid_ready_pulse, grid_ready_bank;
+      wire [1:0]  grid_ready_sat;
       wire        bank_free, free_bank;
       wire        acc_re, acc_rbank;
       wire [9:0]  acc_raddr;
@@ -480,6 +489,8 @@ module prach_core #(
         .bb1_slot        (bb_slot1),
         .bb0_tag         (bb_tag0),
         .bb1_tag         (bb_tag1),
+        .bb0_sat         (bb_sat0),
+        .bb1_sat         (bb_sat1),
         .bb_start        (bb_start),
         .bb_re           (bb_re),
         .bb_raddr        (bb_raddr),
@@ -489,6 +500,7 @@ module prach_core #(
         .grid_ready      (grid_ready_pulse),
         .grid_bank       (grid_ready_bank),
         .grid_tag        (grid_tag),
+        .grid_sat        (grid_ready_sat),
         .ici_bank_free   (bank_free),
         .ici_free_bank   (free_bank),
         .acc_re          (acc_re),
@@ -527,6 +539,7 @@ module prach_core #(
         .rec_drop_count   (rec_drop_count),
         .grid_ready_pulse (grid_ready_pulse),
         .grid_ready_bank  (grid_ready_bank),
+        .grid_ready_sat   (grid_ready_sat),
         .ici_bank_free    (bank_free),
         .ici_free_bank    (free_bank),
         .acc_rd_en        (acc_re),
@@ -561,6 +574,7 @@ module prach_core #(
         .grid_done_bank   (lane_done_bank[lane]),
         .grid_sent        (grid_sent_pulse),
         .grid_drop        (grid_drop),
+        .grid_lane_sat    (lane_sat_grid[lane]),
         .exponent0        (exponent0),
         .exponent1        (exponent1),
         .busy             (ici_busy[lane])

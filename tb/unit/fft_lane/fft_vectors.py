@@ -143,22 +143,28 @@ def randomized(rng, windows):
 # EXPECTED OUTPUT
 
 def expected_words(windows):
-    """(tag, ant, pos, re, im, first, last) for every output word of the windows in order."""
+    """(tag, ant, pos, re, im, first, last, sat) for every output word of the windows in order.
+
+    sat is the window's saturation flag for the antenna, shown on its last word only.
+    """
     words = []
     if not windows:
         return words
     stack = np.array([w[1] for w in windows])          # (windows, ant, re/im, n)
     re = stack[:, :, 0, :].reshape(-1, N)
     im = stack[:, :, 1, :].reshape(-1, N)
-    out_re, out_im = model.fft_lane(re, im)
+    out_re, out_im, saturated = model.fft_lane(re, im, flag=True)
     out_re = out_re.reshape(len(windows), 2, N)
     out_im = out_im.reshape(len(windows), 2, N)
+    saturated = saturated.reshape(len(windows), 2)
     for w, (tag, _) in enumerate(windows):
         for pos in range(N):
             for ant in range(2):
+                last = pos == N - 1
                 words.append((tag, ant, pos, int(out_re[w, ant, pos]) & 0x3ffff,
                               int(out_im[w, ant, pos]) & 0x3ffff,
-                              1 if pos == 0 else 0, 1 if pos == N - 1 else 0))
+                              1 if pos == 0 else 0, 1 if last else 0,
+                              1 if last and saturated[w, ant] else 0))
     return words
 
 
@@ -188,8 +194,8 @@ def read_log(path):
             if parts[0] == "O":
                 cycle = int(parts[1])
                 re, im = int(parts[2], 16), int(parts[3], 16)
-                ant, pos, tag, first, last = (int(p) for p in parts[4:9])
-                segments[-1].append((cycle, (tag, ant, pos, re, im, first, last)))
+                ant, pos, tag, first, last, sat = (int(p) for p in parts[4:10])
+                segments[-1].append((cycle, (tag, ant, pos, re, im, first, last, sat)))
             elif parts[0] == "R":
                 segments.append([])
             elif parts[0] == "D":
@@ -230,12 +236,14 @@ def check(directory):
             failures.append("segment %d: %d mismatching words in all" % (index, mismatches))
         whole = min(len(got), len(want)) // WORDS
         full_windows += whole
-        print("segment %d: %d output words, %d whole windows of %d" % (index, len(got), whole, len(windows)))
+        flagged = sum(ref[7] for ref in want[:whole * WORDS])
+        print("segment %d: %d output words, %d whole windows of %d, saturation flag on %d of %d antenna windows"
+              % (index, len(got), whole, len(windows), flagged, 2 * whole))
     return failures, full_windows
 
 
 def fmt(word):
-    return "tag %d ant %d pos %d re %05x im %05x first %d last %d" % word
+    return "tag %d ant %d pos %d re %05x im %05x first %d last %d sat %d" % word
 
 
 def main():

@@ -28,5 +28,6 @@ failed=0
 plant rotate_round fft_stage.v "raw_up_im <= !(pop && ROTATE != 0 && pending <= HALF_FULL);" "raw_up_im <= 1'b1;"
 plant no_drain fft_stage.v "wire drain   = !in_valid && count == 0 && pending != 0;" "wire drain   = 1'b0;"
 plant twiddle_truncate fft_twiddle.v "{19'd0, value[15]}" "20'd0"
+plant flag_lost fft_stage.v "hold   <= gather | {seen, 1'b0};" "hold   <= {seen, 1'b0};"
 plant tag_early fft_lane.v "wire tag_pop  = valid[16] && &out_count;" "wire tag_pop  = valid[16] && out_count == 12'd4094;"
 exit $failed

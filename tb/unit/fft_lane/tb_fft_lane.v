@@ -17,6 +17,7 @@ module tb_fft_lane;
   wire [10:0] fft_out_pos;
   wire [5:0]  fft_out_tag;
   wire        fft_out_first, fft_out_last;
+  wire        fft_out_sat;
 
   fft_lane u_dut (
     .clk           (clk),
@@ -33,7 +34,8 @@ module tb_fft_lane;
     .fft_out_pos   (fft_out_pos),
     .fft_out_tag   (fft_out_tag),
     .fft_out_first (fft_out_first),
-    .fft_out_last  (fft_out_last)
+    .fft_out_last  (fft_out_last),
+    .fft_out_sat   (fft_out_sat)
   );
 
   // FILES
@@ -50,8 +52,8 @@ module tb_fft_lane;
   // OUTPUT LOG
   always @(posedge clk)
     if (fft_out_valid)
-      $fdisplay(out, "O %0d %05x %05x %0d %0d %0d %0d %0d", cycle, fft_out_re, fft_out_im,
-                fft_out_ant, fft_out_pos, fft_out_tag, fft_out_first, fft_out_last);
+      $fdisplay(out, "O %0d %05x %05x %0d %0d %0d %0d %0d %0d", cycle, fft_out_re, fft_out_im,
+                fft_out_ant, fft_out_pos, fft_out_tag, fft_out_first, fft_out_last, fft_out_sat);
 
   // STIMULUS
   // One line per clock cycle, applied on the falling edge.

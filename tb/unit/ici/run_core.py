@@ -14,6 +14,7 @@ CORE = ["prach_core.v", "window_seq.v", "ici.v", "core_regs.v", "fft_lane.v", "f
         "bin_buffer.v", "combine.v", "phasor_rom.v"]
 LIB = ["prach_sram_dp.v", "prach_sram_sp.v", "prach_rom.v"]
 DROP_FLAG = 4
+LANE_SAT_FLAG = 0x20
 
 
 def register_map_mismatches():
@@ -134,7 +135,10 @@ def main():
         result = os.path.join(vectors, "rtl_grid.txt")
         if os.path.exists(result):
             os.remove(result)
-        plusargs = ["+dir=" + vectors, "+scenario=%d" % scenario, "+cut=%d" % args.cut]
+        want = expected(model, scenario)
+        sat_grids = sum(1 for header, _ in want.values() if header[6] & LANE_SAT_FLAG)
+        plusargs = ["+dir=" + vectors, "+scenario=%d" % scenario, "+cut=%d" % args.cut,
+                    "+sat_grids=%d" % sat_grids]
         if args.zero_filled is not None:
             plusargs.append("+zero_filled=%d" % args.zero_filled)
         run = subprocess.run(["vvp", "-n", binary] + plusargs, capture_output=True, text=True, timeout=1800,
@@ -145,7 +149,6 @@ def main():
                     if line.startswith("ERROR") or line.startswith("CHECK FAIL")]
         summary = [line for line in log.splitlines() if line.startswith("tb_core:")]
 
-        want = expected(model, scenario)
         got = blocks(result) if os.path.exists(result) else {}
         bad = []
         for key in sorted(set(want) | set(got)):

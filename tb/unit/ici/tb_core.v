@@ -17,6 +17,7 @@ module tb_core;
   reg [35:0]      lane_mem1 [0:524287];
   integer         words0, words1;
   integer         fd, code, out, scenario, cut;
+  integer         sat_grids;
   reg [31:0]      value, addr, data;
   reg [31:0]      reg_addr [0:4095];
   reg [31:0]      reg_data [0:4095];
@@ -251,6 +252,8 @@ module tb_core;
     end
     if (!$value$plusargs("cut=%d", cut))
       cut = 5000;
+    if (!$value$plusargs("sat_grids=%d", sat_grids))
+      sat_grids = 0;
     load_lane({dir, "/samples_lane0.hex"}, 0, words0);
     load_lane({dir, "/samples_lane1.hex"}, 1, words1);
 
@@ -306,6 +309,8 @@ module tb_core;
         occasion(base, words0);
         wait_streams;
         wait_grids(4);
+        rb_read(32'h3000001C);
+        check(value == sat_grids, "grids with the lane saturated counted");
       end
 
       // lane 0 pass cut short, then a clean occasion

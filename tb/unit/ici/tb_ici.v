@@ -17,7 +17,7 @@ module tb_ici;
   reg [63:0] acc_mem   [0:4095];  // {bank, antenna, address[9:0]}
   reg [35:0] h_mem     [0:4095];
   reg [4:0]  rc_mem    [0:4095];  // 2,048 classes, then up to 2,048 that must be refused
-  reg [99:0] grid_list [0:15];    // {drop_count, drops, zero_filled, nogrid, dropped, acc_bank, table_bank, link_err, format, subframe, sfn, band_start, source, occasion}
+  reg [99:0] grid_list [0:15];    // {lane_sat, drop_count, drops, zero_filled, nogrid, dropped, acc_bank, table_bank, link_err, format, subframe, sfn, band_start, source, occasion}
   reg [11:0] sh_pair;
   integer    grid_total;
   integer    refused_total;
@@ -31,6 +31,8 @@ module tb_ici;
   reg  [99:0] record;
   reg         grid_ready_pulse = 1'b0;
   reg         grid_ready_bank = 1'b0;
+  reg  [1:0]  grid_ready_sat = 2'b00;
+  wire        grid_lane_sat;
   wire        ici_bank_free;
   wire        ici_free_bank;
   wire        acc_rd_en;
@@ -75,6 +77,7 @@ module tb_ici;
     .rec_link_err(record[75:60]), .rec_bank(record[76]), .rec_dropped(record[78]), .rec_nogrid(record[79]),
     .rec_zero_filled(record[80]), .rec_drops(record[81]), .rec_drop_count(record[97:82]),
     .grid_ready_pulse(grid_ready_pulse), .grid_ready_bank(grid_ready_bank),
+    .grid_ready_sat(grid_ready_sat), .grid_lane_sat(grid_lane_sat),
     .ici_bank_free(ici_bank_free), .ici_free_bank(ici_free_bank),
     .acc_rd_en(acc_rd_en), .acc_rd_bank(acc_rd_bank), .acc_rd_addr(acc_rd_addr),
     .acc_rd_data0(acc_pipe0[ACC_LATENCY-1]), .acc_rd_data1(acc_pipe1[ACC_LATENCY-1]),
@@ -145,6 +148,8 @@ module tb_ici;
       end
       if (grid_done)
         done_seen = done_seen + 1;
+      if (grid_lane_sat)
+        $fwrite(out_file, "S\n");
     end
 
   // Valid must hold until taken and data must not change meanwhile.
@@ -213,6 +218,7 @@ module tb_ici;
         bank_owned[record[77]] = 1'b1;
         grid_ready_pulse <= 1'b1;
         grid_ready_bank  <= record[77];
+        grid_ready_sat   <= record[99:98];
         @(posedge clk);
         grid_ready_pulse <= 1'b0;
       end

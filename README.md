@@ -100,11 +100,13 @@ Figures below name the commit and the run record they come from.
   (`runs/pnr/hold.md`).
 * Out of context the bridge, the link and the Ethernet transmit clock reach about 153 to 161 MHz
   against the one-third margin of 163.8 and 166 MHz, though well above their clocks; each is limited
-  by an inferred block RAM output without its register. The ICI uses 5,063 LUTs against 4,500, the combine
+  by an inferred block RAM output without its register. The ICI uses 5,068 LUTs against 4,500, the combine
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
   of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)
-  (`runs/algorithm/probes.md`). The FFT lane saturates above about -6 dBFS without a flag.
+  (`runs/algorithm/probes.md`). The FFT lane saturates from about -7.6 dBFS on the worst preamble
+  found, 4.1 dB above the input range. The grid header flags it (bit 5), but the grid is not
+  repaired.
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.

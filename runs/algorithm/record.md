@@ -141,6 +141,52 @@ combine: Info: Max frequency for clock 'clk': 86.98 MHz (PASS at 65.50 MHz)
 
 The worst combine path is now the phasor ROM fold, 11.50 ns, so the accumulator loop is shorter than that.
 
+## Lane headroom and saturation flag
+
+The lane margin of 5.8 dB above was measured on the 24 test preambles only. The design review (row N2) swept random preambles at -12 dBFS and found words 4.4 dB below full scale for one preamble (root 581, shift 724, band start 580, delay 1,649) and 4.1 dB for four preambles of root 760 sharing the level, and the lane saturated silently from about -7.5 dBFS (row N1). We added both as headroom cases of the budget and gave the lane a saturation flag that reaches the grid header. The random sweep itself is not part of the repository. The mixture is formed from four preambles of equal power, summed in float and rounded once to 16 bits, and gives 82,141 where the sweep reported 82,106, from a mixing that was not kept. Both are 4.1 dB below full scale.
+
+```
+python3 -m model.algorithm.budget --format 0 --headroom --json runs/algorithm/budget_format0.json
+largest lane word at -12 dBFS: 67198 in stage2, 5.8 dB below full scale
+largest lane word, white noise at -12 dBFS: 74648 in twiddle1, 4.9 dB below full scale
+largest lane word, root 581 shift 724 delay 1649, band start 580 at -12 dBFS: 79059 in stage2, 4.4 dB below full scale
+largest lane word, root 760 shift 524 delay 2092 + ... + root 760 shift 257 delay 479, band start 100 at -12 dBFS: 82141 in twiddle1, 4.1 dB below full scale
+```
+
+| Input at -12 dBFS | Format 0 | Format 1 |
+|---|---|---|
+| 24 test preambles | 67,198, 5.8 dB | 66,904, 5.8 dB |
+| white noise | 74,648, 4.9 dB | 74,550, 4.9 dB |
+| root 581 | 79,059, 4.4 dB | 78,686, 4.4 dB |
+| four preambles of root 760 | 82,141, 4.1 dB | 75,010, 4.8 dB |
+
+The level sweep tables of the JSON files are unchanged. `test_headroom_cases_stay_below_full_scale` requires both cases below full scale at -12 dBFS, and checks that the same test fails at -4 dBFS, where root 581 reaches the 18-bit limit.
+
+`prach_model.fft.fft_lane(..., flag=True)` now returns a flag per window that is set where any stage or twiddle multiplier clipped a word, and `grid.run_core` sets header bit 5 on an antenna grid when any of its windows has the flag. Before the change, bit 5 did not exist and the flags were 0 in every case below. After it (`grid.run_core`, chosen structures):
+
+| Input | Format 0 | Format 1 |
+|---|---|---|
+| sweep preamble at -12 dBFS | -41.8 dB, clear | -46.5 dB, clear |
+| sweep preamble at -6 dBFS | -41.8 dB, clear | -46.5 dB, clear |
+| sweep preamble at -4 dBFS | -34.3 dB, set | -35.8 dB, set |
+| sweep preamble at 0 dBFS | -17.2 dB, set | -17.3 dB, set |
+| in-band tone of amplitude 32,767 | set | set |
+| root 581 at -8.0 dBFS | -41.8 dB, clear | not run |
+| root 581 at -7.6 dBFS | -41.8 dB, set | not run |
+| root 581 at -5 dBFS | -31.8 dB, set | not run |
+
+The flag is set by a single clipped word, so it shows before the error does. `test_lane_saturation_flag` checks the sweep preamble at -12, -4 and 0 dBFS and the tone in both formats. The RTL flag is compared with the model in the FFT lane testbench and, through the bin buffers, combine and correction, in `run_core.py --case core_sat`.
+
+Runs at the commit of this change:
+
+- `python3 -m pytest -q tests`: 134 passed. `python3 scripts/mutants.py run`: 6 passed, 0 failed.
+- `tb/unit/fft_lane/run.sh`: 11 whole windows bit-exact, flag set on 16 of 22 antenna windows. `run.sh random 5 16`: 16 windows bit-exact, flag set on 12 of 32. `plant.sh` caught all five faults, among them an SRAM stage that drops its gathered flags.
+- `run_ici.py` passed with flags on one and on both antennas and a dropped grid's flags in the queue, and failed on a copy of `ici.v` that takes the flags of the wrong queue entry. `run_core.py --case core_sat --scenario 0` passed (flag bit 5 on antennas 0 and 3, `SAT_GRIDS` 2), and the `SAT_GRIDS` check failed when told to expect 1 on `ci_short`.
+- The other unit testbenches (combine, link, bridge, host, Ethernet, `run_core.py` on `ci_short`) passed, one at a time rather than through `tb/run_units.sh`.
+- `bash tb/run_tb.sh ci`: 6 passed, 3 failed, the same three as before (`resets`, `mem_reset`, `trace_bus7`, `runs/tb/record.md`). `bash tb/run_tb.sh full`: 3 passed, with the full-size grids at the figures of `runs/tb/record.md` (-41.67 to -41.96 dB and -46.35 to -46.45 dB). No top-level scenario saturates the lane.
+- `bash tb/run_fourstate.sh` passed (854 control signals, 0 unknown). `make synth pack` passed: 37,212 LUTs, 137 EBR, 96 multipliers.
+- Out of context (`runs/ooc/summary.md`): fft_lane 105.41 MHz, combine 88.66, ici 132.33, bin_buffer 174.31, core_regs 124.64 MHz, all above 65.5 MHz.
+
 ## Probes
 
 `python3 -m model.algorithm.probes` writes `runs/algorithm/probes.json` and `probes.md`. Each row runs the sweep preamble with one impairment through the bit-exact model, and through the float pipeline for the ideal figure. The error is measured against the direct transform of the same 16-bit samples, noise and neighbours included. For a frequency offset it is divided by the power of the preamble's transform without the offset, because in format 1 the transform of a preamble offset by half a tone is zero. Worst rows:
@@ -172,5 +218,5 @@ Format 0 meets every probe. Format 1 misses wherever the two sequences differ: n
 
 - The whole design was not synthesized, packed or placed again. Only the three changed units were run out of context. `python3 -m pytest -q tests`, `bash tb/run_units.sh`, `bash tb/run_tb.sh ci`, `bash tb/run_tb.sh full` and `python3 scripts/mutants.py run` pass at the commit of this change (`runs/tb/record.md`).
 - The probes use one preamble (root 129, shift 13, band start -36, delay 37). The level range rests on assumptions A1 to A3 of the specification.
-- FFT lane saturation above about -6 dBFS is not flagged anywhere, and the grid at 0 dBFS is 17 dB off the direct transform.
+- The grid at 0 dBFS is still 17 dB off the direct transform. The lane saturation flag reports such grids but does not repair them.
 - The interface gives `grid = sat16(s >>> SH)` with H as a 2^16 value. The generated tables use SH = 18, as in `prach_model`, because SH = 16 would saturate every grid.

@@ -62,3 +62,29 @@ blocks. Every multiplier path therefore has at least the 6.0 ns slack of the cri
 
 Only seed 1 was run, and hold timing was not examined separately. The full-design place and route,
 with the lane next to the other core units, was not run here.
+
+## Saturation flag
+
+The lane saturation flag (a flag bit beside the data of every stage and twiddle multiplier,
+gathered per period in the SRAM stages) was run with the commands of `flow/ooc.sh` for this unit
+(seed 1, static placer, 65.5 MHz) at the commit of that change.
+
+| Figure | Before | After |
+|---|---|---|
+| Fmax (seed 1, routed) | 105.61 MHz | 105.41 MHz |
+| LUTs (TRELLIS_COMB) | 4,807 | 4,932 |
+| Flip-flops | 6,091 (commit 7081ae0) | 6,267 |
+| EBR, MULT18X18D | 18, 20 | 18, 20 |
+
+```
+Info: Max frequency for clock 'clk': 105.41 MHz (PASS at 65.50 MHz)
+Info:   clk-to-q  5.05  5.05 Source u_stage1.g_memory.u_line.g_free.mem.0.0.DOB0
+Info:      setup  0.00  9.49 Source u_stage1.g_memory.bottom_im_TRELLIS_FF_Q_15.DI
+Info: 6.65 ns logic, 2.83 ns routing
+```
+
+The worst path is again a line RAM output into its butterfly, now that of stage 1. No flag logic
+is on it, because each flag is registered beside the word it belongs to. The "Before" column is
+the run after the FFT scaling change in `runs/ooc/summary.md`. That run did not record flip-flops,
+so the count shown is from the first run above, and the difference of 176 includes any change the
+scaling made. Only seed 1 was run.
