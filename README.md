@@ -101,11 +101,13 @@ Figures below name the commit and the run record they come from.
 * Out of context the bridge's memory clock reaches 153.12 MHz against the one-third margin of
   163.8 MHz, though well above its clock. The link and the Ethernet output now meet the margin on
   three seeds, with their FIFOs on the EBR output register (`runs/ooc/summary.md`); the bridge
-  has not been run again since that change. The ICI uses 5,063 LUTs against 4,500, the combine
+  has not been run again since that change. The ICI uses 5,068 LUTs against 4,500, the combine
   26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
   of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)
-  (`runs/algorithm/probes.md`). The FFT lane saturates above about -6 dBFS without a flag.
+  (`runs/algorithm/probes.md`). The FFT lane saturates from about -7.6 dBFS on the worst preamble
+  found, 4.1 dB above the input range. The grid header flags it (bit 5), but the grid is not
+  repaired.
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.
