@@ -803,32 +803,33 @@ a running combine gives one sample per cycle.
    * - Bits
      - Field
      - Meaning
-   * - 71:69
-     - ``tap``
-     - tap ``j`` of the update (0 to ``J - 1``)
-   * - 68:67
+   * - 71
+     - 0
+     -
+   * - 70:69
      - ``base``
      - source of the value that the product is added to: 0 the accumulator memory, 1 and 2 the
        write of the update issued one and two cycles before, 3 zero
-   * - 66
+   * - 68
      - ``last``
      - the window is the last of its grid
-   * - 65
+   * - 67
      - ``bank``
      - accumulator bank
-   * - 64:55
+   * - 66:57
      - ``tone``
      - accumulator tone ``u``, the word address
-   * - 54:32
+   * - 56:32
      - ``product``
-     - product added by the update, 23-bit two's complement
+     - product added by the update, 25-bit two's complement
    * - 31:0
      - ``value``
      - value written, 32-bit two's complement
 
 For every sample, ``value = base + product`` modulo 2^32 with ``product`` sign-extended. The base is
 zero for code 3, and otherwise the value last written to the same ``bank`` and ``tone``. Code 3 is
-given to tap 0 of the first window of a grid. Code 1 is given when the update one cycle before wrote
+given to tap 0 of the first window of a grid, and the tap itself is not on the bus, because the
+product takes its bits. Code 1 is given when the update one cycle before wrote
 the same word, and code 2 when only the update two cycles before did. Updates of one tone are issued
 in consecutive cycles unless a weight write holds the issue, so codes 1 and 2 are the common case.
 A window of ``KA`` = 902 tones and ``J`` = 4 taps gives 3,608 samples, so a full store holds one

@@ -395,14 +395,14 @@ module tb_top;
     wire [2:0]  view = dut.u_trace.probe_view;
     wire [16:0] view_update  = view[2] ? dut.u_core.g_lane[1].u_combine.probe_update
                                        : dut.u_core.g_lane[0].u_combine.probe_update;
-    wire [91:0] view_product = view[2] ? dut.u_core.g_lane[1].u_combine.probe_product
+    wire [99:0] view_product = view[2] ? dut.u_core.g_lane[1].u_combine.probe_product
                                        : dut.u_core.g_lane[0].u_combine.probe_product;
     wire [127:0] view_sum    = view[2] ? dut.u_core.g_lane[1].u_combine.probe_sum
                                        : dut.u_core.g_lane[0].u_combine.probe_sum;
 
     assign bus_valid[7] = view[2] ? dut.u_core.g_lane[1].u_combine.probe_valid
                                   : dut.u_core.g_lane[0].u_combine.probe_valid;
-    assign bus_word[7]  = {view_update, view_product[23 * view[1:0] +: 23], view_sum[32 * view[1:0] +: 32]};
+    assign bus_word[7]  = {1'b0, view_update[13:0], view_product[25 * view[1:0] +: 25], view_sum[32 * view[1:0] +: 32]};
     assign bus_valid[6] = |{dut.core_window_started, dut.core_window_done, dut.core_grid_sent, dut.core_dropped,
                             dut.core_list_error};
 

@@ -65,7 +65,7 @@ module combine #(
   output                                        probe_valid,
   output     [((KA > 1) ? $clog2(KA) : 1)+6:0]  probe_update,   // {tap[2:0], base, last, bank, tone}
   output     [127:0]                            probe_sum,      // {im, re} of antenna 1, then 0
-  output     [91:0]                             probe_product
+  output     [99:0]                             probe_product
 );
 
   localparam AW  = (KA > 1) ? $clog2(KA) : 1;
@@ -532,7 +532,7 @@ module combine #(
       reg signed [24:0] prod_re7, prod_im7;
       reg        [31:0] sum_re8, sum_im8;
       reg        [31:0] sum_re9, sum_im9;
-      reg signed [22:0] prod_re8, prod_im8;
+      reg signed [24:0] prod_re8, prod_im8;
       wire       [63:0] bank_word [0:1];
 
       // product
@@ -575,7 +575,7 @@ module combine #(
       end
 
       assign probe_sum[64*a +: 64]     = {sum_im8, sum_re8};
-      assign probe_product[46*a +: 46] = {prod_im8, prod_re8};
+      assign probe_product[50*a +: 50] = {prod_im8, prod_re8};
 
       // banks
       for (b = 0; b < 2; b = b + 1) begin : g_bank

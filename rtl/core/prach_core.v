@@ -268,7 +268,7 @@ module prach_core #(
   wire        acc_valid       [0:1];
   wire [16:0] acc_update      [0:1];
   wire [127:0] acc_sum        [0:1];
-  wire [91:0] acc_product     [0:1];
+  wire [99:0] acc_product     [0:1];
 
   genvar lane;
   generate
@@ -665,7 +665,8 @@ module prach_core #(
   // accumulator writes of one antenna and part, as chosen by the trace unit
   wire        view_lane = probe_view[2];
   wire [1:0]  view_slot = probe_view[1:0];     // {antenna in the lane, part}
-  wire [71:0] acc_word  = {acc_update[view_lane], acc_product[view_lane][23*view_slot +: 23],
+  // the tap is left out, so the 25-bit product fits beside the key and the value
+  wire [71:0] acc_word  = {1'b0, acc_update[view_lane][13:0], acc_product[view_lane][25*view_slot +: 25],
                            acc_sum[view_lane][32*view_slot +: 32]};
 
   always @(posedge clk or negedge rst_n)
@@ -728,18 +729,17 @@ module prach_core #(
         bus7_settle = 2'd2;
         bus7_view   = bus7_sample_view;
       end
-      bus7_source = (bus7_valid1 && bus7_key1 == bus7[65:55]) ? 2'd1 :
-                    (bus7_valid2 && bus7_key2 == bus7[65:55]) ? 2'd2 : 2'd0;
-      if (bus7[68:67] == 2'd3 ? bus7[71:69] != 3'd0 : bus7_settle == 2'd0 && bus7[68:67] != bus7_source)
-        $display("ERROR %m: bus 7 base %0d at key %h tap %0d, expected %0d", bus7[68:67], bus7[65:55],
-                 bus7[71:69], bus7_source);
-      bus7_base = (bus7[68:67] == 2'd3) ? 32'd0 : bus7_last[bus7[65:55]];
-      if ((bus7[68:67] == 2'd3 || bus7_known[bus7[65:55]]) &&
-          bus7[31:0] !== bus7_base + {{9{bus7[54]}}, bus7[54:32]})
+      bus7_source = (bus7_valid1 && bus7_key1 == bus7[67:57]) ? 2'd1 :
+                    (bus7_valid2 && bus7_key2 == bus7[67:57]) ? 2'd2 : 2'd0;
+      if (bus7[70:69] != 2'd3 && bus7_settle == 2'd0 && bus7[70:69] != bus7_source)
+        $display("ERROR %m: bus 7 base %0d at key %h, expected %0d", bus7[70:69], bus7[67:57], bus7_source);
+      bus7_base = (bus7[70:69] == 2'd3) ? 32'd0 : bus7_last[bus7[67:57]];
+      if ((bus7[70:69] == 2'd3 || bus7_known[bus7[67:57]]) &&
+          bus7[31:0] !== bus7_base + {{7{bus7[56]}}, bus7[56:32]})
         $display("ERROR %m: bus 7 writes %h at key %h, base %h plus product %h", bus7[31:0],
-                 bus7[65:55], bus7_base, bus7[54:32]);
-      bus7_last[bus7[65:55]]  = bus7[31:0];
-      bus7_known[bus7[65:55]] = 1'b1;
+                 bus7[67:57], bus7_base, bus7[56:32]);
+      bus7_last[bus7[67:57]]  = bus7[31:0];
+      bus7_known[bus7[67:57]] = 1'b1;
     end
     bus7_sample_view <= probe_view;
     if (bus7_settle != 2'd0)
@@ -747,7 +747,7 @@ module prach_core #(
     bus7_valid2      = bus7_valid1;
     bus7_key2        = bus7_key1;
     bus7_valid1      = rst_n && probe_valid[7];
-    bus7_key1        = bus7[65:55];
+    bus7_key1        = bus7[67:57];
   end
   /* verilator lint_on BLKSEQ */
 `endif
