@@ -219,8 +219,8 @@ scenarios pass.
        crossing reset closes its window with no abort entry. The sequencer arms only with the
        crossing up and ends a withdrawal only after a 16-cycle hold-off.
      - ``make model`` with three planted faults caught, ``tb/unit/link/run.sh`` (memory reset in
-       mid-window). ``tb/unit/bridge/run.sh`` cases ``withdraw`` (six arm offsets from 2 to 12
-       link cycles before the occasion frame, the ack taken during the withdrawal at 4, 6 and 8),
+       mid-window). ``tb/unit/bridge/run.sh`` cases ``withdraw`` (six arm offsets from 2.5 to 12.5
+       link cycles before the occasion frame, the ack taken during the withdrawal at 4.5 and 6.5),
        ``link_reset_window``, ``link_reset_replay``, ``mem_reset_armed`` and ``mem_reset_window``,
        with assertions on every arm (crossing up, code idle, no capture entry waiting), every
        withdrawal (16 cycles, link idle) and every window the link opens (captured). Planted

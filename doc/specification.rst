@@ -408,8 +408,8 @@ trails by:
 
 Each adds 4 to 5 ``clk_mem`` cycles of crossing, register and load. A position load therefore
 lands inside the range of a marker reload. The bridge unit testbench checks every load against
-these bounds (seen: 6 to 18 and 6 to 9 cycles) and the copy against the marker bound plus one
-frame of drift between loads.
+these bounds (seen at the commit of this change: 5.2 to 15.7 and 6.2 to 8.7 cycles) and the copy
+against the marker bound plus one frame of drift between loads.
 
 Zero fill and abort
 ~~~~~~~~~~~~~~~~~~~
@@ -2157,13 +2157,15 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts,
        overrun, short and second-``sow`` windows, host load, load refusal and cancel, core reset in
        mid-replay, the window model's counterexamples as directed cases (withdrawal sweep, link and
-       memory resets around the arm and inside a window), handshake assertions on every arm and
-       withdrawal, no unknown control output
+       memory resets around the arm and inside a window), a memory reset across a marker,
+       handshake assertions on every arm and withdrawal, the timing copy's trail at every load and
+       frame, burst buffer address clashes, no unknown control output
      - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay. Removed
-       one at a time: the length check (in every run), the overrun and second-``sow`` checks, the
-       withdrawal hold-off, the ``ack`` during a withdrawal, the ``cap_up`` condition of the arm,
-       each load refusal check, the load cancel and the wait for the last pages before the
-       descriptor
+       one at a time: the overrun and second-``sow`` checks, the withdrawal hold-off, the ``ack``
+       during a withdrawal, the ``cap_up`` condition of the arm, each load refusal check, the load
+       cancel and the wait for the last pages before the descriptor. In every run: the length
+       check removed, the copy loaded from markers only, the position load
+       taken on arrival, SDRAM write data read from the slot being filled
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
        the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in

@@ -412,74 +412,61 @@ read and written on one word in the same cycle.
 Verification
 ------------
 
-The bridge testbench (``tb/unit/bridge/run.sh``) runs the RTL with ``sdram_io`` and behavioural
-models of its ECP5 cells, two SDRAM models with the assumed figures above (protocol, bank and
-timing checks, CAS latency 3, tAC and tOH, and the pad, board and ``clk_mem_rd`` delays of the
-budget), a link model on its own clock that follows the arm handshake of the interface and writes
-real capture FIFOs, and a core model with 30 % random stalls on both lanes. Every replay word is
-checked for data, ``ant``, ``sow``, ``eow`` and pass, and every live descriptor for its occasion,
-band start and ``zero_filled``.
+``tb/unit/bridge/run.sh`` runs the RTL in Icarus with ``sdram_io`` and behavioural models of its
+ECP5 cells, two SDRAM models with the assumed figures above (protocol, bank and timing checks, CAS
+latency 3, tAC and tOH, and the pad, board and ``clk_mem_rd`` delays of the budget), and a core
+model with 30 % random stalls on both lanes. The link is a model on its own clock, about 100 ppm
+fast. It follows the arm handshake of the interface, writes real capture FIFOs, and sends its timing
+snapshots through a ``handshake`` cell as the link receiver does, so a marker waits for the next
+free snapshot. Every replay word is checked for data, ``ant``, ``sow``, ``eow`` and pass, and every
+live descriptor for its occasion, window length, band start and ``zero_filled``.
 
 The cases cover clean windows, a bad header and a five-frame gap, an abort, windows that overrun,
 end short or carry a second ``sow``, a host load spanning two occasions, a load cancel, five
 refused loads, a core reset in mid replay, two occasions with the link down and an unsupported
 format. The window model's counterexamples run as directed cases: a withdrawal swept across the
 occasion frame, link resets while armed, inside a window and during a replay, an abort with a
-quick relock, and memory resets while armed and inside a window. Each case checks the six
-counters and the next window. Assertions on every arm, withdrawal and capture hold the rules of
-the handshake, and the run ends with no SDRAM model error and no unknown control output after
-reset.
+quick relock, and memory resets while armed and inside a window. One more memory reset is held
+across a marker, which then reaches the new copy stale. Each case checks the six counters and the
+next window, and ``+cases=NAME,NAME`` runs the named cases alone after the first two windows.
 
-The window, load and handshake checks were each seen to fail on a planted fault, and ``run.sh``
-plants the removal of the end-of-window length check in every run. The cases, counts and faults are in ``runs/tb/record.md``.
+Throughout the run the testbench also checks:
 
-``tb/unit/bridge/run.sh`` runs the RTL in Icarus with ``sdram_io`` and behavioural models of its
-ECP5 cells, two SDRAM models with the assumed figures above (protocol, bank and timing checks, CAS
-latency 3, tAC and tOH, and the pad, board and ``clk_mem_rd`` delays of the budget), a link model
-on its own clock (about 100 ppm fast) writing real capture FIFOs and sending timing snapshots
-through a ``handshake`` as the link receiver does, and a core model with 30 % random stalls on
-both lanes. Every replay word is checked for data, ``ant``, ``sow``, ``eow`` and pass. The run
-covers clean windows, a window with a bad header and a five-frame gap, an abort, a host load
-spanning several occasions, a core reset in mid replay, two occasions with the link down, an
-unsupported format, a memory reset in mid capture, and a memory reset held across a marker. After
-each memory reset the timing copy must be valid before the next marker and the next occasion must
-be served as occasion 0 with no drop. The run also checks:
-
-* ``zero_filled`` on every live window and one ``cut`` pulse per lane from each memory reset;
+* the rules of the handshake on every arm, withdrawal and capture;
+* that after every memory reset the timing copy is valid before the link reaches its next marker,
+  and the first window is served as occasion 0 with no drop;
 * the trail of the timing copy behind the link at every load and every frame, against the bounds
-  of the specification (seen: 6 to 18 link cycles after 26 marker loads, 6 to 9 after 3 position
-  loads);
-* that neither burst buffer reads and writes one word in the same cycle, because the buffers are
-  built without a read-during-write bypass;
-* that every occasion is accounted for, no SDRAM model error and no unknown control output after
-  reset.
+  in the specification ("Position and occasion timing"), and one position load per reset;
+* that no burst buffer read meets a write to its word, because the buffers have no read-during-write
+  bypass;
+* one ``cut`` pulse per lane from each memory reset, no SDRAM model error and no unknown control
+  output after reset.
 
 ``tb/unit/bridge/mutant.sh`` plants a fault in a copy of ``rtl/bridge`` and passes only if the
-testbench fails. These were caught:
+testbench fails on it. ``run.sh`` plants these four in every run and fails if one is missed:
 
 .. list-table::
    :header-rows: 1
 
    * - Planted fault
+     - Case
      - Seen as
-   * - tRCD of 2 cycles
-     - SDRAM model errors
-   * - ``RD_LAT`` of 5
-     - data errors
-   * - gap records not expanded
-     - data errors
-   * - a core reset that does not cut the replay
-     - data errors
-   * - timing copy loaded from markers only, as before the position load
-     - copy still invalid at the marker, first occasion after a reset not served, stale marker load
+   * - end-of-window length check removed
+     - ``short``
+     - window closed with the wrong word count
+   * - timing copy loaded from markers only
+     - ``mem_reset_marker``
+     - copy still invalid at the marker, first occasion not served, stale marker load
    * - position load taken on arrival instead of four cycles later
-     - copy trail of 3 link cycles after a position load
+     - ``mem_reset_window``
+     - copy trail of 4 link cycles after a position load
    * - SDRAM write data fetched from the slot being filled
-     - 68 burst buffer reads that met a write to their word, data errors
+     - ``link_errors``
+     - SDRAM write data unknown, 16 burst buffer reads that met a write, data errors
 
-Letting an invalid copy take a marker is not caught, because the position load overwrites it
-four cycles later before the copy is valid, so the two are equivalent. The window overrun check,
-the load refusal and the load cancel are not exercised.
+The faults run by hand and the figures of the last run are in ``runs/tb/record.md``. Letting an
+invalid copy take a marker cannot be caught, because the position load overwrites it four cycles
+later, before the copy is valid. The two designs are equivalent.
 
 Registers (target 2)
 --------------------

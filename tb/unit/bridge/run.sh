@@ -9,10 +9,22 @@ mkdir -p "$out"
 iverilog -g2012 "$@" -o "$out/tb_bridge.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
   "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v || exit 2
 timeout 600 vvp -n "$out/tb_bridge.vvp" > "$out/sim.log" 2>&1
-tail -4 "$out/sim.log"
+tail -8 "$out/sim.log"
 status=0
 grep -qx "PASS" "$out/sim.log" && ! grep -q "^FAIL" "$out/sim.log" || status=1
 
-# The end-of-window length check removed from a copy must fail the short-window case.
+# PLANTED FAULTS
+# Each copy must fail its case. The last three run side by side to keep the bench near 2.5 minutes.
 bash "$here/mutant.sh" no_length_check capture_expand.v '/if (!length_ok)/{N;d}' +cases=short || status=1
+
+bash "$here/mutant.sh" copy_from_markers_only bridge_seq.v \
+  "s/lnk_marker \&\& copy_valid/lnk_marker/; s/snap_wait\[3\] \&\& !copy_valid/1'b0/; s/copy_sfn <= lnk_sfn;/& copy_valid <= 1'b1;/" \
+  +cases=mem_reset_marker & first=$!
+bash "$here/mutant.sh" position_load_on_arrival bridge_seq.v 's/snap_wait\[3\] \&\& !copy_valid/snap_wait[0] \&\& !copy_valid/' \
+  +cases=mem_reset_window & second=$!
+bash "$here/mutant.sh" write_data_from_fill_slot bridge_channel.v 's/: {sdram_slot, wr_col}/: {fill_slot, wr_col}/' \
+  +cases=link_errors & third=$!
+wait $first || status=1
+wait $second || status=1
+wait $third || status=1
 exit $status

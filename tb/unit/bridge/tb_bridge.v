@@ -1,10 +1,12 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 module tb_bridge;
   localparam MARKER_FRAMES = 2500;
   localparam RADIO_CYCLES = 4 * MARKER_FRAMES;
   localparam W = 400, P2S = 100, P2L = 60;
   localparam INIT_WAIT = 2000;
   localparam HOLDOFF_CYCLES = 16;
+  // The link runs about 100 ppm fast. Its half period needs the 100 fs precision, because at 1 ps it
+  // rounds to the memory clock's and the two never drift.
   localparam real T_MEM = 8.138, T_LINK = 8.1372, T_CORE = 20.345, T_HOST = 16.667;
   localparam real D_OUT = 4.5, D_BOARD = 0.5, RD_PHASE = 1.6;
 
@@ -24,6 +26,7 @@ module tb_bridge;
   wire #(RD_PHASE) clk_mem_rd = clk_mem;
   reg rst_mem_n = 0, rst_link_n = 0, rst_core_n = 0, rst_host_n = 0;
   integer mem_resets = 0;
+  reg copy_pending = 0, first_pending = 0; realtime released = 0;
 
   integer errors = 0;
   task fail(input string msg); begin errors = errors + 1;
@@ -177,10 +180,28 @@ module tb_bridge;
     if (cap_wr && !(cap_a_wr_ready && cap_b_wr_ready)) fail("capture FIFO full in the link model");
 
   // link side of the radio timing and lock
-  wire lnk_marker, lnk_locked;
-  pulse_sync u_marker (.src_clk(clk_link), .src_rst_n(rst_link_n), .src_pulse(marker_l),
-                       .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_pulse(lnk_marker));
+  wire lnk_locked;
   sync2 u_lock_sync (.clk(clk_mem), .rst_n(rst_mem_n), .d(locked_l), .q(lnk_locked));
+
+  // timing snapshots, sent as the link receiver sends them
+  reg marker_pend = 0;
+  wire snap_ready, snap_valid; wire [30:0] snap_data;
+  wire snap_marker = marker_pend | marker_l;
+  always @(posedge clk_link or negedge rst_link_n)
+    if (!rst_link_n) marker_pend <= 0; else marker_pend <= snap_marker & ~snap_ready;
+  handshake #(.WIDTH(31)) u_snapshot (
+    .src_clk(clk_link), .src_rst_n(rst_link_n), .src_valid(1'b1), .src_ready(snap_ready),
+    .src_data({snap_marker, pos_valid, next_sfn, next_fpos}),
+    .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_valid(snap_valid), .dst_data(snap_data));
+  reg lnk_marker = 0, lnk_time = 0, time_valid = 0; reg [9:0] lnk_sfn = 0; reg [18:0] lnk_fpos = 0;
+  always @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      lnk_marker <= 0; lnk_time <= 0; time_valid <= 0; lnk_sfn <= 0; lnk_fpos <= 0;
+    end else begin
+      lnk_marker <= snap_valid & snap_data[30]; lnk_time <= snap_valid;
+      if (snap_valid) {time_valid, lnk_sfn, lnk_fpos} <= snap_data[29:0];
+    end
+  end
   wire [1:0] code_mem;
   sync2 #(.WIDTH(2)) u_code_sync (.clk(clk_mem), .rst_n(rst_mem_n), .d(code), .q(code_mem));
 
@@ -227,7 +248,8 @@ module tb_bridge;
     .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
     .clk_host(clk_host), .rst_host_n(rst_host_n),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
-    .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_sfn(lsfn),
+    .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
+    .lnk_time_valid(time_valid && lnk_locked), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn),
     .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
     .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(code_mem[0]), .arm_seen(code_mem[1]),
     .cap_a_up(cap_a_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_q[73:10]),
@@ -351,7 +373,10 @@ module tb_bridge;
           if (desc_zero_filled !== gap_by_slot[desc_occasion[1:0]]) fail("zero_filled flag");
           if (desc_win_len !== W) fail("window length in the descriptor");
           if (desc_band_start !== band_at_arm) fail("band start differs from the schedule at arm");
+          if (first_pending && (desc_occasion !== 0 || desc_drop_count !== 0))
+            fail("first occasion after a memory reset not served");
         end
+        first_pending = 0;
       end
       if (rep0_valid && rep0_ready) begin
         if (!have_desc) fail("replay word without descriptor"); else check_word(0, rep0_data, rep0_ant, rep0_sow, rep0_eow, rep0_pass);
@@ -417,6 +442,78 @@ module tb_bridge;
       if (seq_state == S_IDLE) capture_fails = capture_fails + 1;
       if (words_a > 2 * arm_len + 2 || words_b > 2 * arm_len + 2) fail("more than two words past the window");
       if (seq_state != S_IDLE && (words_a != 2 * arm_len || words_b != 2 * arm_len)) fail("window closed with the wrong word count");
+    end
+  end
+
+  // BURST BUFFER ADDRESSES
+  // The buffers have no read-during-write bypass, so a read must never meet a write to its word.
+  integer clashes = 0;
+  always @(posedge clk_mem) begin
+    if (dut.u_channel_a.buf_we && dut.u_channel_a.buf_re && dut.u_channel_a.buf_waddr == dut.u_channel_a.buf_raddr)
+      clashes = clashes + 1;
+    if (dut.u_channel_b.buf_we && dut.u_channel_b.buf_re && dut.u_channel_b.buf_waddr == dut.u_channel_b.buf_raddr)
+      clashes = clashes + 1;
+  end
+
+  // COPY TRAIL
+  // Link cycles from the start of a link frame to the start of the same frame in the memory copy.
+  // A load must land inside the bounds of the snapshot crossing, and between loads the copy may
+  // fall back by one more frame.
+  localparam real LAG_LOW = 5.0, LAG_MARKER = 18.01, LAG_POSITION = 9.01, LAG_DRIFT = 4.0;
+  real frame_start [0:63]; integer frame_abs [0:63];
+  real lag, lag_min [0:1], lag_max [0:1], lag_free_max;
+  integer loads [0:1];
+  integer copy_abs, slot;
+  reg loaded_marker = 0, loaded_position = 0;
+  initial begin
+    for (slot = 0; slot < 64; slot = slot + 1) frame_abs[slot] = -1;
+    lag_min[0] = 1.0e9; lag_min[1] = 1.0e9; lag_max[0] = -1.0e9; lag_max[1] = -1.0e9; lag_free_max = -1.0e9;
+    loads[0] = 0; loads[1] = 0;
+  end
+  always @(posedge clk_link) if (frame_tick) begin : frame_record
+    integer a;
+    a = next_sfn * MARKER_FRAMES + next_fpos;
+    frame_start[a % 64] = $realtime; frame_abs[a % 64] = a;
+  end
+  always @(posedge clk_mem) begin
+    loaded_marker <= dut.u_seq.marker_load; loaded_position <= dut.u_seq.position_load;
+  end
+  always @(negedge clk_mem) if (rst_mem_n && dut.u_seq.copy_valid && dut.u_seq.phase == 2'd0) begin
+    copy_abs = dut.u_seq.copy_sfn * MARKER_FRAMES + dut.u_seq.copy_fpos;
+    if (frame_abs[copy_abs % 64] != copy_abs) fail("copy ahead of the link or far behind it");
+    else begin
+      lag = ($realtime - T_MEM / 2 - frame_start[copy_abs % 64]) / T_LINK;
+      if (loaded_marker || loaded_position) begin : reload
+        integer kind;
+        kind = loaded_position;
+        loads[kind] = loads[kind] + 1;
+        if (lag < lag_min[kind]) lag_min[kind] = lag;
+        if (lag > lag_max[kind]) lag_max[kind] = lag;
+        if (lag <= LAG_LOW || lag > (kind ? LAG_POSITION : LAG_MARKER)) begin
+          fail(kind ? "copy lag after a position load" : "copy lag after a marker load");
+          $display("   lag %0.2f link cycles at frame %0d", lag, dut.u_seq.copy_fpos);
+        end
+      end else begin
+        if (lag > lag_free_max) lag_free_max = lag;
+        if (lag <= LAG_LOW - LAG_DRIFT || lag > LAG_MARKER + LAG_DRIFT) begin
+          fail("copy lag between loads");
+          $display("   lag %0.2f link cycles at frame %0d", lag, dut.u_seq.copy_fpos);
+        end
+      end
+    end
+  end
+
+  // COPY AFTER A MEMORY RESET
+  // The copy must be valid before the link reaches the next marker, and the first window must be
+  // occasion 0 with no drop.
+  always @(posedge rst_mem_n) begin copy_pending = 1; first_pending = 1; released = $realtime; end
+  always @(posedge clk_mem) if (rst_mem_n && copy_pending) begin
+    if (dut.u_seq.copy_valid) begin
+      copy_pending = 0;
+      $display("%t timing copy valid %0.0f ns after the memory reset", $realtime, $realtime - released);
+    end else if (lfpos == 0 && lphase == 0) begin
+      copy_pending = 0;
+      fail("timing copy still invalid at the marker after a memory reset");
     end
   end
 
@@ -491,10 +588,14 @@ module tb_bridge;
     rb_write(A_SCHED_BAND, BAND);
     rb_write(A_SCHED_CTRL, CTRL_ON);
   end endtask
-  task mem_reset; begin
+  // held for five cycles, or until the link reaches release_fpos
+  task mem_reset(input integer release_fpos); begin
     g_chip[0].g_a.u_chip.allow_gap = 1; g_chip[1].g_b.u_chip.allow_gap = 1;
     mem_resets = mem_resets + 1; band_shadow = 0;
-    rst_mem_n = 0; repeat (5) @(posedge clk_mem); rst_mem_n = 1;
+    rst_mem_n = 0;
+    if (release_fpos < 0) repeat (5) @(posedge clk_mem);
+    else wait_frame(release_fpos);
+    rst_mem_n = 1;
   end endtask
 
   // CASES
@@ -741,7 +842,7 @@ module tb_bridge;
   task case_mem_reset_armed; integer opened; begin
     settle;
     opened = link_windows;
-    mem_reset;
+    mem_reset(-1);
     wait_frame(MARKER_FRAMES - 1); wait_frame(10);
     if (link_windows != opened) fail("window opened on an arm lost in a memory reset");
     rb_read(A_SCHED_CTRL, v);
@@ -756,13 +857,26 @@ module tb_bridge;
     settle;
     aborts = link_aborts;
     while (!win_open || win_f < 100) @(posedge clk_link);
-    mem_reset;
+    mem_reset(-1);
     if (arm_req) fail("arm_req high after a memory reset");
     configure;
     snapshot;
     wait_windows(1);
     if (link_aborts != aborts) fail("abort entry written across a memory reset");
-    settle; expect_counts("memory reset in a window", 2, 1, 1, 0, 0, 0);
+    settle; expect_counts("memory reset in a window", 1, 1, 0, 0, 0, 0);
+  end endtask
+
+  // A marker that meets the reset waits in the link and reaches the new copy stale.
+  task case_mem_reset_marker; begin
+    settle;
+    wait_frame(MARKER_FRAMES - 30);
+    mem_reset(30);
+    @(posedge lnk_time);
+    if (!lnk_marker) fail("no marker held across the memory reset");
+    configure;
+    snapshot;
+    wait_windows(1);
+    settle; expect_counts("memory reset across a marker", 1, 1, 0, 0, 0, 0);
   end endtask
 
   // SEQUENCE
@@ -796,6 +910,7 @@ module tb_bridge;
     if (run("abort_relock")) case_abort_relock;
     if (run("mem_reset_armed")) case_mem_reset_armed;
     if (run("mem_reset_window")) case_mem_reset_window;
+    if (run("mem_reset_marker")) case_mem_reset_marker;
 
     while (have_desc) @(posedge clk_core);
     repeat (50) @(posedge clk_mem);
@@ -809,6 +924,13 @@ module tb_bridge;
     $display("arm taken while armed %0d, while withdrawing %0d, withdrawals ended %0d",
              armed_takes, withdraw_takes, withdraw_exits);
     if (cuts0 != mem_resets || cuts1 != mem_resets) fail("one cut pulse per lane expected from each memory reset");
+    if (loads[0] == 0) fail("no marker load of the timing copy");
+    else $display("copy lag after %0d marker loads %0.2f to %0.2f link cycles", loads[0], lag_min[0], lag_max[0]);
+    if (loads[1] != mem_resets + 1) fail("not one position load per memory reset");
+    if (loads[1] != 0) $display("copy lag after %0d position loads %0.2f to %0.2f link cycles", loads[1], lag_min[1], lag_max[1]);
+    $display("copy lag between loads at most %0.2f link cycles", lag_free_max);
+    $display("burst buffer reads that met a write to their word: %0d", clashes);
+    if (clashes != 0) fail("burst buffer read and write on one word");
     if (errors == 0) $display("PASS"); else $display("FAIL (%0d errors)", errors);
     $finish;
   end

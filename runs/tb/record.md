@@ -373,17 +373,25 @@ read while the forwarded clock is lost. The access after each reset comes about 
 
 # Bridge unit testbench
 
-`bash tb/unit/bridge/run.sh` (Icarus Verilog 13.0) at the commit of this change: 4.31 ms simulated,
-PASS, then the copy with the end-of-window length check removed, caught. Both took 2 min 46 s on a
-machine with a load average of about 12 on 15 cores, and 161 s inside `tb/run_units.sh` (all eight
-units passed).
+`bash tb/unit/bridge/run.sh` (Icarus Verilog 13.0) at the commit of this change: 4.387 ms simulated,
+PASS, then four planted faults, each caught. The build and simulation alone took 2 min 11 s and the
+whole script 2 min 28 s, on a machine with a load average of about 10 on 15 cores.
+`tb/run_units.sh` was not run.
 
-The link side of the testbench is a model that follows the arm handshake of the interface: the
-Gray-coded `{seen, ack}` with done held for four link cycles, an arm and a window taken only with
-both capture crossings up, a crossing reset closing the window with no abort entry, and lock and a
-valid position 8 and 40 frames after a reset or a loss. Radio frames are cut to 2,500 link frames,
-every radio frame has an occasion at subframe 0, and windows are 400 frames with a second pass of
-60 from frame 100. The core model stalls both lanes 30 % of the time.
+The testbench joins two versions written at the same time. One added the cases below, the handshake
+assertions and `+cases`. The other came with the RTL change that loads the memory copy of the radio
+timing from the link's position snapshot (ports `lnk_time`, `lnk_time_valid`, `lnk_fpos` and
+`lnk_sfn`), and added the snapshot crossing, the copy trail checks, the memory reset across a marker
+and the burst buffer clash count.
+
+The link side is a model that follows the arm handshake of the interface: the Gray-coded
+`{seen, ack}` with done held for four link cycles, an arm and a window taken only with both capture
+crossings up, a crossing reset closing the window with no abort entry, and lock and a valid position
+8 and 40 frames after a reset or a loss. It sends `{marker, pos_valid, sfn, fpos}` of the next frame
+through a `handshake` cell whenever the last snapshot has been taken, and holds a marker in
+`marker_pend` until a snapshot is free, as the link receiver does. Radio frames are cut to 2,500
+link frames, every radio frame has an occasion at subframe 0, and windows are 400 frames with a
+second pass of 60 from frame 100. The core model stalls both lanes 30 % of the time.
 
 Every case starts with the sequencer armed and the six counters read, and reads them again once
 the bridge has replayed the next window. Each occasion must land in exactly one counter, a failed
@@ -400,22 +408,23 @@ window must send no descriptor, and every replayed window is checked word by wor
 | `overrun` | 550 frames against 400 armed, `eow` on the last | 2 | 1 | 0 | 1 | 0 | 0 |
 | `short` | `eow` on frame 391 | 2 | 1 | 0 | 1 | 0 | 0 |
 | `second_sow` | a second `sow` on frame 150 | 2 | 1 | 0 | 1 | 0 | 0 |
-| `load_cancel` | request cleared after 200 words, the host sends the rest | 1 | 1 | 0 | 0 | 0 | 0 |
+| `load_cancel` | request cleared after 200 words, the host sends the rest | 2 | 2 | 0 | 0 | 0 | 0 |
 | `load_refused` | `LOAD_LEN` 0, 92,161 and 159 (pass end 160), format 2 and 3 | 1 | 1 | 0 | 0 | 0 | 0 |
 | | then a file of exactly 160 frames | 1 | 1 (1 host) | 1 | 0 | 0 | 0 |
-| `withdraw` | arm withdrawn about five cycles after it rises, six offsets | 7 | 4 | 3 | 0 | 0 | 0 |
+| `withdraw` | arm withdrawn about five cycles after it rises, six offsets | 7 | 3 | 4 | 0 | 0 | 0 |
 | `link_reset_armed` | link reset while armed, four variants | 4 | 4 | 0 | 0 | 0 | 0 |
 | `link_reset_window` | link reset on frame 150 of a window | 2 | 1 | 0 | 1 | 0 | 0 |
 | `link_reset_replay` | link in reset from the replay until after the next occasion | 3 | 2 | 0 | 1 | 0 | 0 |
 | `abort_relock` | signal lost for 20 frames from frame 0, where the abort entry replaces the `sow` | 2 | 1 | 0 | 1 | 0 | 0 |
 | | the same from frame 2 | 2 | 1 | 0 | 1 | 0 | 0 |
 | `mem_reset_armed` | memory reset while armed, the core still reading | 1 | 1 | 0 | 0 | 0 | 0 |
-| `mem_reset_window` | memory reset on frame 100 of a window | 2 | 1 | 1 | 0 | 0 | 0 |
+| `mem_reset_window` | memory reset on frame 100 of a window | 1 | 1 | 0 | 0 | 0 | 0 |
+| `mem_reset_marker` | memory reset from 30 frames before a marker to 30 frames after it | 1 | 1 | 0 | 0 | 0 | 0 |
 
-The counters of the two memory reset cases start from zero at the reset. In `mem_reset_window` the
-schedule is written again before the next marker, and the occasion on that marker is a busy drop,
-because the timing copy only becomes valid with it. With a start subframe above 0 the bridge would
-arm in time.
+The counters of the three memory reset cases start from zero at the reset. In each of them the
+timing copy was valid 98 to 99 ns after the release, from the first position snapshot, and the next
+occasion was served as occasion 0 with a `drop_count` of 0. In `mem_reset_marker` the first snapshot
+after the release carried the marker that met the reset, and the invalid copy ignored it.
 
 Every cycle of the run also checks the rules of the protocol model:
 
@@ -427,38 +436,79 @@ Every cycle of the run also checks the rules of the protocol model:
 * no SDRAM WRITE from `DESC` to the end of `REPLAY`;
 * a live descriptor carries the band start that was written when its arm rose.
 
-The withdrawal sweep moves the arm from 2 to 12 link cycles ahead of the occasion frame:
+It also measures how far the timing copy trails the link, from the link cycle that starts a frame
+to the `clk_mem` cycle in which the copy enters it. A load must land inside the bounds of the
+specification (more than 5 and at most 18 link cycles after a marker load, at most 9 after a
+position load), and between loads the copy may fall back by up to 4 more cycles. No burst buffer
+read may meet a write to its word.
+
+The withdrawal sweep moves the arm from about 2.5 to 12.5 link cycles ahead of the occasion frame:
 
 ```
-withdraw sweep 0: arm 16.3 ns before the edge, takes armed 19 withdrawing 0, exits 13
-withdraw sweep 1: arm 32.6 ns before the edge, takes armed 19 withdrawing 1, exits 14
-withdraw sweep 2: arm 48.8 ns before the edge, takes armed 19 withdrawing 2, exits 14
-withdraw sweep 3: arm 65.1 ns before the edge, takes armed 19 withdrawing 3, exits 14
-withdraw sweep 4: arm 81.4 ns before the edge, takes armed 19 withdrawing 3, exits 15
-withdraw sweep 5: arm 97.7 ns before the edge, takes armed 19 withdrawing 3, exits 17
-withdraw sweep: occasions +7 windows +4 (host 0) busy +3 link +0 format +0 reset +0
+withdraw sweep 0: arm 20.1 ns before the edge, takes armed 20 withdrawing 0, exits 13
+withdraw sweep 1: arm 36.6 ns before the edge, takes armed 20 withdrawing 1, exits 14
+withdraw sweep 2: arm 53.0 ns before the edge, takes armed 20 withdrawing 2, exits 14
+withdraw sweep 3: arm 69.4 ns before the edge, takes armed 20 withdrawing 2, exits 15
+withdraw sweep 4: arm 85.8 ns before the edge, takes armed 20 withdrawing 2, exits 17
+withdraw sweep 5: arm 102.2 ns before the edge, takes armed 20 withdrawing 2, exits 19
+withdraw sweep: occasions +7 windows +3 (host 0) busy +4 link +0 format +0 reset +0
 ```
 
-At 4, 6 and 8 cycles the link opened the window during the withdrawal and the sequencer captured
-it, with the band start of the arm and not the one written to withdraw it. At the other three
+At 4.5 and 6.5 cycles the link opened the window during the withdrawal and the sequencer captured
+it, with the band start of the arm and not the one written to withdraw it. At the other four
 offsets the link never acked and the occasion was a busy drop. The run ends with
 
 ```
-SDRAM errors A 0 B 0, refreshes 603, max refresh gap 11059.5 ns
-descriptors 32, windows checked 30 (2 cut), link windows 38, captures 37 (7 failed), cut pulses 2 2
-arm taken while armed 35, while withdrawing 3, withdrawals ended 21
+SDRAM errors A 0 B 0, refreshes 619, max refresh gap 11499.0 ns
+descriptors 33, windows checked 31 (2 cut), link windows 39, captures 38 (7 failed), cut pulses 3 3
+arm taken while armed 37, while withdrawing 2, withdrawals ended 23
+copy lag after 49 marker loads 5.17 to 15.66 link cycles
+copy lag after 4 position loads 6.19 to 8.74 link cycles
+copy lag between loads at most 16.65 link cycles
+burst buffer reads that met a write to their word: 0
 PASS
 no_length_check: caught, 34 error lines, first: TB ERROR: window closed with the wrong word count
+position_load_on_arrival: caught, 2 error lines, first: TB ERROR: copy lag after a position load
+write_data_from_fill_slot: caught, 77 error lines, first: SDRAM B ERROR: write data X
+copy_from_markers_only: caught, 39 error lines, first: TB ERROR: timing copy still invalid at the marker after a memory reset
 ```
+
+## Link clock drift
+
+The first run of the joined testbench passed with every copy trail a whole number of cycles (6.00
+to 18.00 after marker loads, 6.00 to 9.00 after position loads) and no more between loads than at a
+load. The link clock was meant to run about 100 ppm fast, but at the testbench's 1 ps precision its
+half period of 4.0686 ns rounds to 4.069 ns, the same as `clk_mem`, so the copy never drifted and the
+check between loads could not fail. The testbench now runs at 100 fs precision and the link period
+is 8.1372 ns as written. The trail now moves by about one link cycle per radio frame of 2,500 frames,
+as the drift predicts.
+
+| Run | 1 ps | 100 fs |
+|---|---|---|
+| link clock period as simulated | 8.138 ns | 8.1372 ns |
+| trail after 48 or 49 marker loads | 6.00 to 18.00 | 5.17 to 15.66 |
+| trail after 4 position loads | 6.00 to 9.00 | 6.19 to 8.74 |
+| largest trail between loads | 18.00 | 16.65 |
+| windows taken during a withdrawal | 3 | 2 |
+| occasions during `load_cancel` | 1 | 2 |
+| simulated time | 4.306 ms | 4.387 ms |
+
+The lowest trail after a marker load, 5.17 cycles, is close to the bound of 5. The withdrawal sweep
+now lands half a cycle later against the occasion edge, so one offset fewer is taken during the
+withdrawal, and one more occasion passes during the load cancel. Neither case checks those counts.
 
 ## Planted faults
 
 `tb/unit/bridge/mutant.sh` plants each fault in a copy of `rtl/bridge` and runs the named case
-alone (`+cases=NAME`). `run.sh` plants the first one in every run and fails if it is not caught.
+alone (`+cases=NAME`). `run.sh` plants the first four in every run and fails if one is not caught.
+The others were run by hand before the testbenches were joined and were not run again on it.
 
 | Fault | Case | First error |
 |---|---|---|
 | end-of-window length check removed | `short` | window closed with the wrong word count |
+| timing copy loaded from markers only | `mem_reset_marker` | timing copy still invalid at the marker after a memory reset, then the first occasion not served and a marker load trailing by 129 cycles |
+| position load taken on arrival instead of four cycles later | `mem_reset_window` | copy lag after a position load (3.99 and 4.02 cycles) |
+| SDRAM write data fetched from the slot being filled | `link_errors` | SDRAM write data X, 16 burst buffer reads that met a write, replay word mismatches |
 | overrun check removed | `overrun` | overrun window written past its length |
 | second-`sow` check removed | `second_sow` | counter deltas (no link drop) |
 | withdrawal hold-off removed | `withdraw` | withdrawal ended before the hold-off |
@@ -472,6 +522,13 @@ alone (`+cases=NAME`). `run.sh` plants the first one in every run and fails if i
 | band start latched when a withdrawn arm is acked | `withdraw` | band start differs from the schedule at arm |
 | busy drop not counted | `host_load` | occasion not accounted exactly once |
 | `window_done` never raised | `link_errors` | timed out waiting for a replayed window, then descriptors against windows |
+
+A copy of the testbench whose link model drops a marker that finds the snapshot crossing busy,
+instead of holding it, failed `mem_reset_marker` on "no marker held across the memory reset" and
+at the end on "no marker load of the timing copy".
+
+Letting an invalid copy take a marker is not a fault that can be caught. The position load
+overwrites the copy four cycles later, before it is valid, so the two designs are equivalent.
 
 The arm state check of the sequencer (arm only on the idle code) is not caught by itself: with
 done held for four link cycles the code is always idle again before a failed capture returns the
@@ -493,3 +550,4 @@ not expanded and a core reset that does not cut the replay. Those four were not 
   the link in reset while the bridge is armed.
 * Format 1, a start subframe above 0, an SFN period above 1 and full-size windows.
 * A host reset during a load (a reset drop), and schedule writes during a replay.
+* A memory reset while the link is unlocked, where the copy must wait for the first valid snapshot.
