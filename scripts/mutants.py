@@ -20,7 +20,7 @@ FIELDS = ["id", "file", "occurrence", "line", "operator", "status", "note"]
 TARGETS = [
     (r"rtl/core/fft_(lane|stage|twiddle)\.v", "bash tb/unit/fft_lane/run.sh directed icarus", 600),
     (r"rtl/link/\w+\.v", "env ICARUS=0 bash tb/unit/link/run.sh", 120),
-    (r"rtl/bridge/\w+\.v", "bash tb/unit/bridge/run.sh", 180),
+    (r"rtl/bridge/\w+\.v", "bash tb/unit/bridge/run.sh", 420),
     (r"rtl/core/combine\.v", "bash tb/unit/combine/run.sh", 120),
     (r"rtl/core/ici\.v", "python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb", 120),
     # The clock check runs first, so a FREQUENCY fault is judged against the specification's table.
@@ -145,7 +145,7 @@ def apply(row, tree):
     return path, "\n".join(lines)
 
 
-def draw(count, seed, target=None):
+def draw(count, seed, target=None, match=None):
     rows = read_table()
     rng = random.Random(seed)
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
@@ -168,6 +168,8 @@ def draw(count, seed, target=None):
             lines = handle.read().split("\n")
         index = rng.randrange(len(lines))
         if not code_line(path, lines[index]):
+            continue
+        if match and not re.search(match, lines[index]):
             continue
         operators = FAMILY[os.path.splitext(path)[1]]
         operator = rng.choice(operators)
@@ -262,11 +264,12 @@ def main():
     draw_parser.add_argument("--count", type=int, default=1, help="rows for each check")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--target", help="draw only for files matching this pattern")
+    draw_parser.add_argument("--match", help="draw only lines matching this regular expression")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
     if args.action == "draw":
-        draw(args.count, args.seed, args.target)
+        draw(args.count, args.seed, args.target, args.match)
     else:
         sys.exit(run(args.only))
 
