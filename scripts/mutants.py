@@ -117,7 +117,11 @@ def read_table():
     if not os.path.exists(TABLE):
         return []
     with open(TABLE, newline="") as handle:
-        return list(csv.DictReader(handle))
+        rows = list(csv.DictReader(handle))
+    for number, row in enumerate(rows, start=2):
+        if None in row or any(row.get(field) is None for field in FIELDS):
+            raise SystemExit(f"mutants: {os.path.relpath(TABLE, ROOT)} line {number} does not have the {len(FIELDS)} fields")
+    return rows
 
 
 def write_table(rows):
