@@ -71,8 +71,8 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial-edg
 fi
 
 # RUN AND CHECK
-# Two scenarios run side by side. Each leaves its verdict in result.txt, printed in list order.
-JOBS=${TB_JOBS:-2}
+# Six scenarios run side by side (TB_JOBS). Each leaves its verdict in result.txt, printed in list order.
+JOBS=${TB_JOBS:-6}
 
 run_scenario() {
   local directory=$1
