@@ -63,6 +63,7 @@ synth:
 	mkdir -p $(BUILD)/synth
 	$(STAGE) synth "$(TOP_RTL) $(TABLES) flow/synth.tcl" "$(BUILD)/synth/prach_top.json" \
 	  yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/synth/prach_top.json
 
 pack: synth
 	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh" "$(BUILD)/pack/report.json" \

@@ -161,7 +161,8 @@ scenarios pass.
        against 5.64 ns, the period less the 1.70 ns phase, 0.3 ns setup and 0.5 ns assumed skew),
        ``tests/test_timing_check.py`` (a late crossing fails)
      - closed for setup. Hold holds by construction, because the launch follows the capture edge by
-       the phase, and the skew is an assumed allowance, not a routed figure
+       the phase, and the skew is an assumed allowance, not a routed figure. nextpnr-ecp5 0.11.1
+       reports no skew between the two PLL outputs (``runs/pnr/crossings.md``)
    * - S3
      - A host access to a link register while the forwarded clock was lost never got an answer and
        hung the host bridge.

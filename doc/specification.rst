@@ -169,62 +169,201 @@ them goes through a crossing cell.
 Crossings
 ~~~~~~~~~
 
+Every path between two clocks enters the destination through the first stage of one of the cells
+below. A ``sync2`` first stage must be fed straight from a flip-flop of the source clock. Words held
+stable by a protocol, and FIFO words read from RAM, may pass through logic. The bound applies to the
+routed arrival at the first stage, which nextpnr gives from the source clock edge. Skew is the
+spread among the bits of one synchronized word, and delay is the latest arrival. Each bound is the
+shorter of the two periods, except the SDRAM read data, whose 5.64 ns is the ``clk_mem`` period
+less the 1.70 ns read phase, 0.3 ns of setup and an allowance of 0.5 ns for skew between the two PLL
+outputs.
+
 .. list-table::
    :header-rows: 1
 
-   * - From, to
+   * - From
+     - To
      - Signals
      - Cell
-   * - link, memory
-     - capture data, two FIFOs of 512 x 72
-     - ``async_fifo``
-   * - link, memory
+     - Method
+     - Bound
+   * - ``clk_link``
+     - ``clk_mem``
+     - capture entries, two FIFOs of 512 x 72
+     - ``async_fifo`` ``u_link.u_fifo_a``, ``u_link.u_fifo_b``
+     - Gray pointers through two flops each way, entries read from block RAM
+     - skew under 8.14 ns
+   * - ``clk_link``
+     - ``clk_mem``
      - arm state ``{seen, ack}``
-     - ``sync2``, 2-bit Gray sequence
-   * - memory, link
-     - ``arm_req`` (fields held stable while it is high)
-     - ``sync2``
-   * - link, memory
+     - ``sync2`` ``u_link.u_arm_state``
+     - 2-bit Gray sequence
+     - skew under 8.14 ns
+   * - ``clk_link``
+     - ``clk_mem``
+     - ``locked``, read as ``mem_locked``
+     - ``sync2`` ``u_link.u_locked``
+     - level
+     - none, one bit
+   * - ``clk_link``
+     - ``clk_mem``
      - radio timing snapshot ``{marker, pos_valid, sfn, fpos}``
-     - ``handshake``
-   * - link, memory
+     - ``handshake`` ``u_link.u_snapshot``
+     - four-phase handshake, word held from request to acknowledge
+     - delay under 8.14 ns
+   * - ``clk_link``
+     - ``clk_mem``
      - heartbeat (``clk_link`` / 8) to the clock-loss detector
-     - two-flop synchronizer, no reset on the link side
-   * - memory, core
-     - replay data, one FIFO per lane, 512 x 36
-     - ``async_fifo``
-   * - memory, core
-     - window descriptor
-     - ``handshake``, with ``desc_taken`` back through ``pulse_sync``
-   * - memory, core
-     - ``cut`` per lane
-     - synchronizer on the replay FIFO read side
-   * - host, memory
+     - ``sync2`` ``u_clk_loss.u_beat``
+     - toggle, edges counted in ``clk_mem``. The link side has no reset
+     - none, one bit
+   * - ``clk_mem``
+     - ``clk_link``
+     - ``arm_req``
+     - ``sync2`` ``u_link.u_arm_req``
+     - level
+     - none, one bit
+   * - ``clk_mem``
+     - ``clk_link``
+     - schedule fields of the arm
+     - ``register`` ``u_link.u_window.s_*``, ``u_link.u_window.win_occasion``
+     - held stable while ``arm_req`` is high and latched when the synchronized request rises
+     - delay under 8.14 ns
+   * - ``clk_mem``
+     - ``clk_link``
+     - ``clkdiv_rst`` to the IDDRX2F resets
+     - ``register`` ``u_gearbox.lane[*].u_iddr``
+     - restart sequence, each step held for 8 ``clk_mem`` cycles while the edge clock is stopped
+     - none, one bit
+   * - ``clk_mem``
+     - ``clk_link_edge``
+     - ``eclk_stop`` and ``clkdiv_rst``
+     - ``register`` ``u_gearbox.u_eclksync``, ``u_gearbox.u_clkdiv``
+     - restart sequence, as above
+     - none, one bit each
+   * - ``clk_mem``
+     - ``clk_core``
+     - replay words, one FIFO of 512 x 36 per lane
+     - ``async_fifo`` ``u_bridge.u_replay_a``, ``u_bridge.u_replay_b``
+     - Gray pointers through two flops each way
+     - skew under 8.14 ns
+   * - ``clk_mem``
+     - ``clk_core``
+     - window descriptor, 146 bits
+     - ``handshake`` ``u_bridge.u_desc``
+     - four-phase handshake, word held from request to acknowledge
+     - delay under 8.14 ns
+   * - ``clk_core``
+     - ``clk_mem``
+     - ``desc_taken``
+     - ``pulse_sync`` ``u_bridge.u_desc_taken``
+     - toggle through two flops
+     - none, one bit
+   * - ``clk_host``
+     - ``clk_mem``
      - sample file words, 512 x 32
-     - ``async_fifo``
-   * - host, targets 1 to 5
-     - register bus request and read word
-     - ``host_xing``, levels through two flops, words held stable
-   * - memory, host
+     - ``async_fifo`` ``u_bridge.u_load``
+     - Gray pointers through two flops each way
+     - skew under 8.14 ns
+   * - ``clk_host``
+     - ``clk_link``
+     - register bus of target 1 and its read word
+     - ``host_xing`` ``u_host.u_link``
+     - request and acknowledge through two flops, words held stable
+     - delay under 8.14 ns
+   * - ``clk_host``
+     - ``clk_mem``
+     - register bus of target 2 and its read word
+     - ``host_xing`` ``u_host.u_mem``
+     - as above
+     - delay under 8.14 ns
+   * - ``clk_host``
+     - ``clk_core``
+     - register bus of targets 3 and 5 and their read words
+     - ``host_xing`` ``u_host.u_core``, ``u_host.u_trace``
+     - as above
+     - delay under 16.66 ns
+   * - ``clk_host``
+     - ``clk_eth_tx``
+     - register bus of target 4 and its read word
+     - ``host_xing`` ``u_host.u_eth``
+     - as above
+     - delay under 8.00 ns
+   * - ``clk_mem``
+     - ``clk_host``
      - drop count
-     - ``sync2`` of a Gray-coded word
-   * - core, Ethernet TX
-     - grid tones (1,024 x 32) and headers (four entries)
-     - ``async_fifo``
-   * - Ethernet RX, Ethernet TX
+     - ``sync2`` ``u_host.u_regs.u_drops``
+     - 32-bit Gray word
+     - skew under 8.14 ns
+   * - ``clk_mem``
+     - ``clk_host``
+     - ``link_up`` of the clock-loss detector
+     - ``sync2`` ``u_host.u_regs.u_status``
+     - level, decoded through logic from the three state bits of ``clk_loss``
+     - none, one bit
+   * - ``async``
+     - ``clk_host``
+     - ``sys_locked``, ``eth_locked``
+     - ``sync2`` ``u_host.u_regs.u_status``
+     - level from a PLL lock output
+     - none, one bit each
+   * - ``clk_core``
+     - ``clk_eth_tx``
+     - grid tones (1,024 x 32) and headers (4 x 117)
+     - ``async_fifo`` ``u_eth.u_grid.u_tones``, ``u_eth.u_grid.u_heads``
+     - Gray pointers through two flops each way, headers read from distributed RAM
+     - skew under 8.00 ns
+   * - ``clk_eth_rx``
+     - ``clk_eth_tx``
      - good and bad frame counters
-     - ``sync2`` of Gray-coded counters
-   * - ``clk_mem_rd``, ``clk_mem``
-     - SDRAM read data
+     - ``sync2`` ``u_eth.u_rx.u_good``, ``u_eth.u_rx.u_bad``
+     - 32-bit Gray counters
+     - skew under 8.00 ns
+   * - ``clk_mem_rd``
+     - ``clk_mem``
+     - SDRAM read data, 32 bits per chip
+     - ``register`` ``u_bridge.u_channel_a.u_ctrl.rd_data_q``,
+       ``u_bridge.u_channel_b.u_ctrl.rd_data_q``
      - synchronous, received on the next ``clk_mem`` edge (see "SDRAM I/O")
+     - delay under 5.64 ns
+   * - any
+     - any
+     - domain resets and the reset of every two-sided cell
+     - ``reset_sync``
+     - asserted asynchronously, released through two flops in the destination clock
+     - none
 
 Every cell with two sides takes both resets. The AND of the two is asserted asynchronously on both
 sides and released through a ``reset_sync`` in each clock, so a reset on either side clears the
 crossing as a whole. Neither side accepts or presents a transfer until both releases have been
 seen in its own clock. A handshake transfer or pulse in flight at a reset is lost. The words that
-``host_xing`` holds cross without synchronizers, because they are stable for two destination cycles
-before they are sampled. Their routed delay must stay below the shorter period, and the largest
-seen out of context is 1.66 ns.
+``handshake`` and ``host_xing`` hold cross without synchronizers, because they are stable for two
+destination cycles before they are sampled. The ``cut`` of each replay lane is no crossing of its
+own. It is the edge of the replay FIFO's read-side ``reset_sync``, which a memory reset asserts
+asynchronously, taken through a ``sync2`` in ``clk_core``.
+
+``link_up`` reaches its synchronizer through a decode of the ``clk_loss`` state. Its row says
+"through logic", which is the only way the check accepts logic in front of a ``sync2``. ``RUN`` is
+entered from ``START`` with one state bit changing and left to ``HOLD``, and no code passed on the
+way decodes as ``RUN``, so the level cannot pulse. The PLL lock outputs are listed as ``async``
+because they belong to no clock.
+
+``scripts/check_crossings.py`` reads this table and the synthesized netlist after every
+``make synth``. It traces the clock of every flip-flop, RAM port, I/O register and edge clock
+control back to a clock of the clock table and follows the logic cone of each data, enable and
+synchronous reset input back to its source registers. Every input fed from another clock must be
+a first stage of a listed cell, in the listed direction: ``meta`` of a ``sync2``, the request and
+acknowledge synchronizers and held words of ``handshake`` and ``host_xing``, the pointer
+synchronizers and RAM read port of ``async_fifo``, or a listed register. A row that matches nothing
+also fails. Every asynchronous reset fed from another clock must end in a ``reset_sync``.
+
+After place and route, ``flow/pnr.sh`` passes nextpnr's report with its detailed net timing to the
+same script, which takes the arrival of every bit at its first stage and judges it against the
+row's bound. nextpnr-ecp5 0.11.1 does not time the ``clkdiv_rst`` inputs of the IDDRX2F cells or
+the PLL lock paths, so those rows carry no bound and are listed as not timed. It also reports no
+clock skew between ``clk_mem_rd`` and ``clk_mem``, so the 0.5 ns allowance of the read crossing
+remains an assumption. ``scripts/timing_check.py`` uses a routed skew in its place when the report
+gives one.
 
 Resets
 ------
@@ -2211,10 +2350,18 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
        against the 35 dB target at -12 and -55 dBFS, the error budget against the model, the probes
        against their recorded limits, pin plan, LPF clocks against the clock table, the timing
-       judgement of a place and route log, core primitive lint, testbench models and checkers
+       judgement of a place and route log, the crossing check on a two-clock case synthesized and
+       routed, core primitive lint, testbench models and checkers
      - perturbed ``H`` tap (target and probes), bad pin plans, bad FREQUENCY lines, a planted hold
-       violation placed and routed by nextpnr-ecp5, FPGA primitives in the core, faults in every
-       peer model
+       violation placed and routed by nextpnr-ecp5, an unlisted synchronizer, a register across
+       clocks, a word mixed with the destination clock, logic before a synchronizer, a stale row, a
+       loose bound, a late Gray bit in a routed report, a register behind 24 LUTs placed and
+       routed, a routed clock skew that closes the read budget, FPGA primitives in the core, faults
+       in every peer model
+   * - ``make synth``
+     - every clock crossing of the synthesized design against the crossing table
+       (``scripts/check_crossings.py``), and in ``flow/pnr.sh`` the routed bound of each
+     -
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding
@@ -2392,9 +2539,19 @@ Not built or not run
   (``make coverage``) is built but its figure is not yet recorded. The smoke test on the synthesized
   netlist and the full-length runs in Verilator showing the stated rates are not built.
 
+* The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
+  clock network without delay, so no clock skew between source and destination registers enters
+  them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
+  timed at all, and the read crossing keeps its assumed skew allowance (see "Crossings"). The
+  bounds have been judged on seeds 1 to 3 of ``runs/pnr/crossings.md`` only.
+
 Weaknesses
 ~~~~~~~~~~
 
+* ``link_up`` is decoded from three state bits of ``clk_loss`` in front of the host status
+  synchronizer. The state codes keep it free of pulses, but the decode depends on the state
+  encoding that synthesis keeps. ``link_hold_n`` carries the same level from a register and could
+  feed the synchronizer instead, which would remove the exception from the crossing table.
 * The FFT lane saturates a tone or a test preamble above about -6 dBFS, 6 dB above the input
   range, and no grid flag reports it (the grid at 0 dBFS is 17 dB off the direct transform).
 * An FFT lane frames windows by counting words, so a window of the wrong length misaligns the lane

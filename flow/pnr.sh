@@ -12,7 +12,7 @@ floorplan=${FLOORPLAN-flow/floorplan.py}
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/prach_top.json --lpf constraints/prach_top.lpf \
   --placer "$placer" --seed "$seed" "${extra[@]}" \
-  --textcfg "$out/prach_top.config" --report "$out/report.json" \
+  --textcfg "$out/prach_top.config" --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --log "$out/pnr.log"
 status=$?
 echo "nextpnr exit status $status" | tee "$out/summary.txt"
@@ -23,7 +23,9 @@ if [ -f "$out/prach_top.config" ]; then
 fi
 
 # FIGURES
-python3 scripts/timing_check.py "$out/pnr.log" --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)" \
+python3 scripts/timing_check.py "$out/pnr.log" --report "$out/report.json" \
+  --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)" | tee -a "$out/summary.txt" || status=1
+python3 scripts/check_crossings.py --netlist build/synth/prach_top.json --report "$out/report.json" 2>&1 \
   | tee -a "$out/summary.txt" || status=1
 python3 scripts/report_util.py "$out/report.json" | tee -a "$out/summary.txt" || status=1
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1

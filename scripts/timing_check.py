@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Judge a nextpnr-ecp5 log: every clock against its target, cross-clock paths, edge clock route, hold."""
 import argparse
+import json
 import re
 import sys
 
@@ -66,10 +67,38 @@ def judge_hold(text, version):
     return failed
 
 
+# CROSSINGS
+def judge_read_skew(path, budget):
+    """Print the SDRAM read crossing with the routed skew between its clocks, and return 1 if it fails."""
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        print(f"SDRAM read crossing: cannot read the routed report {path}: {error}: FAIL")
+        return 1
+    paths = [entry for entry in report.get("critical_paths", [])
+             if "clk_mem_rd" in entry.get("from", "") and re.search(r"clk_mem\$?$", entry.get("to", ""))]
+    if not paths:
+        print(f"SDRAM read crossing: no clk_mem_rd -> clk_mem path in {path}: FAIL")
+        return 1
+    segments = paths[0].get("path", [])
+    delay = sum(segment["delay"] for segment in segments if segment["type"] in ("clk-to-q", "logic", "routing"))
+    skews = [segment["delay"] for segment in segments if "skew" in segment["type"]]
+    if not skews:
+        print(f"SDRAM read crossing: the routed report gives no clock skew between clk_mem_rd and clk_mem, "
+              f"so the {SKEW_NS} ns allowance stays assumed")
+        return 0
+    routed_budget = budget + SKEW_NS - abs(sum(skews))
+    verdict = "PASS" if delay <= routed_budget else "FAIL"
+    print(f"SDRAM read crossing {delay:.2f} ns against {routed_budget:.2f} ns with the routed clock skew of "
+          f"{sum(skews):.2f} ns in place of the allowance {verdict}")
+    return verdict == "FAIL"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="nextpnr-ecp5 log of the routed design")
     parser.add_argument("--nextpnr-version", help="output of nextpnr-ecp5 --version for the run")
+    parser.add_argument("--report", help="nextpnr --report file of the run, for the routed clock skew")
     args = parser.parse_args()
     try:
         text = open(args.log).read()
@@ -119,6 +148,8 @@ def main():
         failed += verdict == "FAIL"
         print(f"SDRAM read crossing {max(read):.2f} ns against {budget:.2f} ns "
               f"(period less {READ_PHASE_NS} ns phase, {SETUP_NS} ns setup, {SKEW_NS} ns skew) {verdict}")
+        if args.report:
+            failed += judge_read_skew(args.report, budget)
 
     promoted = re.findall(r"Promoted '([^']+)' to bank (\d+) ECLK(\d)", text)
     if promoted:

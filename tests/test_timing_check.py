@@ -73,3 +73,17 @@ def test_planted_hold_fault_is_reported(tmp_path):
     result = run(str(log), version)
     assert result.returncode != 0
     assert "hold: 1 hold/min violations in the routed analysis: FAIL" in result.stdout
+
+
+@pytest.mark.parametrize("report, code, message", [
+    ("read_report.json", 0, "gives no clock skew between clk_mem_rd and clk_mem, so the 0.5 ns allowance stays assumed"),
+    ("read_report_skew.json", 1, "1.89 ns against 1.64 ns with the routed clock skew of -4.50 ns in place of the allowance FAIL"),
+    ("read_report_none.json", 1, "no clk_mem_rd -> clk_mem path in"),
+    ("missing.json", 1, "cannot read the routed report"),
+])
+def test_read_crossing_with_routed_skew(report, code, message):
+    command = [sys.executable, os.path.join(ROOT, "scripts", "timing_check.py"), os.path.join(CASES, "good.log"),
+               "--report", os.path.join(CASES, report), "--nextpnr-version", VERSION]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert (result.returncode != 0) == bool(code), result.stdout
+    assert message in result.stdout

@@ -1,0 +1,140 @@
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "check_crossings.py"
+CASES = ROOT / "tests" / "cases" / "crossings"
+SPEC = CASES / "xing_pair.rst"
+
+
+def synthesize(tmp_path, define=None):
+    assert shutil.which("yosys"), "yosys not found"
+    netlist = tmp_path / f"xing_pair_{define or 'clean'}.json"
+    sources = " ".join(str(path) for path in sorted((ROOT / "rtl" / "common").glob("*.v")))
+    read = f"read_verilog {'-D' + define if define else ''} {sources} {CASES / 'xing_pair.v'}"
+    subprocess.run(["yosys", "-q", "-p", f"{read}; synth_ecp5 -top xing_pair -json {netlist}"],
+                   check=True, timeout=120)
+    return netlist
+
+
+def run(*args):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(SPEC), *map(str, args)],
+                            capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture(scope="module")
+def clean(tmp_path_factory):
+    return synthesize(tmp_path_factory.mktemp("clean"))
+
+
+def test_clean_case_passes(clean):
+    code, output = run("--netlist", clean)
+    assert code == 0, output
+    assert "4 endpoints  clk_a -> clk_b sync2 u_gray" in output
+
+
+@pytest.mark.parametrize("define, message", [
+    ("PLANT_UNLISTED", "crossing clk_a -> clk_b into u_stray.meta from count_a[0] is not in the table"),
+    ("PLANT_DIRECT", "crossing clk_a -> clk_b into stray_b from count_a[0] is not in the table"),
+    ("PLANT_SIDE", "enters u_word but not through its first stage"),
+    ("PLANT_LOGIC", "reaches synchronizer u_gray.meta through logic"),
+])
+def test_planted_crossing_fails(tmp_path, define, message):
+    code, output = run("--netlist", synthesize(tmp_path, define))
+    assert code != 0
+    assert message in output
+
+
+def test_stale_row_fails(tmp_path, clean):
+    spec = tmp_path / "spec.rst"
+    spec.write_text(SPEC.read_text().replace("``pulse_sync`` ``u_taken``", "``pulse_sync`` ``u_gone``"))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(spec), "--netlist", str(clean)],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode != 0
+    assert "instance u_gone is not in the netlist" in result.stdout + result.stderr
+    assert "crossing clk_b -> clk_a into u_taken.u_sync.meta" in result.stdout + result.stderr
+
+
+def test_loose_bound_fails(tmp_path, clean):
+    spec = tmp_path / "spec.rst"
+    spec.write_text(SPEC.read_text().replace("skew under 6.66 ns\n   * - ``clk_a``", "skew under 9.5 ns\n   * - ``clk_a``", 1))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(spec), "--netlist", str(clean)],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode != 0
+    assert "bound 9.5 ns is longer than the shorter period of clk_a and clk_b (6.67 ns)" in result.stdout + result.stderr
+
+
+def test_missing_netlist_fails(tmp_path):
+    code, output = run("--netlist", tmp_path / "none.json")
+    assert code != 0
+    assert "cannot read netlist" in output
+
+
+@pytest.fixture(scope="module")
+def routed(tmp_path_factory, clean):
+    assert shutil.which("nextpnr-ecp5"), "nextpnr-ecp5 not found"
+    out = tmp_path_factory.mktemp("routed")
+    report = out / "report.json"
+    # The case has no pin plan, so its pins are left to the placer.
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7",
+                    "--json", str(clean), "--lpf", str(CASES / "xing_pair.lpf"), "--lpf-allow-unconstrained",
+                    "--placer", "static", "--seed", "1", "--report", str(report), "--detailed-timing-report",
+                    "--log", str(out / "pnr.log")], check=True, capture_output=True, timeout=300)
+    return report
+
+
+def test_routed_bounds_pass(clean, routed):
+    code, output = run("--netlist", clean, "--report", routed)
+    assert code == 0, output
+    assert "u_gray.meta: 4 bits" in output and "every bound met" in output
+
+
+def test_planted_late_crossing_fails(tmp_path, clean, routed):
+    report = json.loads(routed.read_text())
+    late = 0
+    for net in report["detailed_net_timings"]:
+        if net["net"] == "gray_a[2]":
+            for endpoint in net["endpoints"]:
+                endpoint["delay"] = [value + 7.0 for value in endpoint["delay"]]
+                late += 1
+    assert late == 1, "the Gray bit to plant was not found in the report"
+    planted = tmp_path / "late.json"
+    planted.write_text(json.dumps(report))
+    code, output = run("--netlist", clean, "--report", planted)
+    assert code != 0
+    assert "u_gray.meta: 4 bits" in output and "against skew under 6.66 ns FAIL" in output
+
+
+def test_planted_late_register_fails(tmp_path):
+    netlist = synthesize(tmp_path, "PLANT_LATE")
+    spec = tmp_path / "spec.rst"
+    spec.write_text(SPEC.read_text() + "   * - ``clk_a``\n     - ``clk_b``\n     - late bit\n"
+                    "     - ``register`` ``late``\n     - held\n     - delay under 6.66 ns\n")
+    report = tmp_path / "report.json"
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7",
+                    "--json", str(netlist), "--lpf", str(CASES / "xing_pair.lpf"), "--lpf-allow-unconstrained",
+                    "--placer", "static", "--seed", "1", "--report", str(report), "--detailed-timing-report",
+                    "--log", str(tmp_path / "pnr.log")], check=True, capture_output=True, timeout=300)
+    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(spec), "--netlist", str(netlist),
+                             "--report", str(report)], capture_output=True, text=True, timeout=120)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0
+    assert re.search(r"late: 1 bit, arrival [\d.]+ to [\d.]+ ns, skew 0.00 ns against delay under 6.66 ns FAIL",
+                     output), output
+
+
+def test_report_without_net_timings_fails(tmp_path, clean, routed):
+    report = json.loads(routed.read_text())
+    del report["detailed_net_timings"]
+    plain = tmp_path / "plain.json"
+    plain.write_text(json.dumps(report))
+    code, output = run("--netlist", clean, "--report", plain)
+    assert code != 0
+    assert "has no detailed_net_timings" in output

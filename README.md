@@ -37,7 +37,8 @@ This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh
 environment): RTL lint, the core primitive check, the pin-plan check and the check of the LPF
 clocks against the specification's clock table, the model, algorithm, script and peer-model
 tests, every unit testbench, the short top-level testbench against the model, the four-state run
-of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5`, packing for
+of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5` and the check of
+its clock crossings against the specification's crossing table, packing for
 the device (`nextpnr-ecp5 --pack-only`) and the planted-fault table.
 
 Outside CI, each of these rebuilds its results from the committed files:
@@ -87,6 +88,11 @@ Figures below name the commit and the run record they come from.
   83,640, 208 and 156, and the bitstream packs. The edge clock takes the dedicated route from
   PCLKT6_0 to the bank 6 ECLK, and the SDRAM read crossing has 1.51 ns of routed delay against its
   5.64 ns budget.
+* Every clock crossing of the synthesized design enters through a cell listed in
+  the specification's crossing table, and on seeds 1 to 3 at the commit of this change every bound
+  of that table is met in the routed delays: 0.93 ns of skew at most on a Gray word, 3.44 ns at
+  most on a held word, 1.89 ns at most on the SDRAM read data against 5.64 ns
+  (`runs/pnr/crossings.md`).
 * Both Murphi models pass under `make model`, and six planted protocol faults are each caught
   (`runs/murphi/record.md`). The window model's counterexamples changed the arm handshake.
 * CI plants seven drawn faults in copies of the RTL, the LPF and the model; six are caught and one
