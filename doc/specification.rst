@@ -236,8 +236,8 @@ feeds a domain is ANDed in (``clk_eth_rx`` has none), the clock-loss detector ho
 domains alone. Its bits 4:0 hold a domain until they are written back to 0, and its bits 12:8
 hold it for 64 host cycles and then release it by themselves. The host domain has no soft reset.
 The link registers have their own reset (``rst_regs_n``) without the clock-loss hold, and the
-clock-loss detector has one without the memory soft reset. A memory reset therefore leaves the
-link running. In the core, the correction
+clock-loss detector has one without the memory soft reset (``rst_watch_n``), which it shares with
+the SDRAM controllers' ``chip_ready`` flags. A memory reset therefore leaves the link running. In the core, the correction
 shifts and list counts have their own reset (``rst_core_tables_n``) from the button and the system
 PLL lock only.
 
@@ -267,13 +267,13 @@ that cycle (see "Host bridge").
        most 70 frames). Registers (target 1): the first host cycle with the crossing up. The access
        is answered normally, three link cycles after ``rb_req``
    * - memory (``TOP_RESET[1]``)
-     - sequencer, both SDRAM controllers (re-initialized, 203 us), SDRAM contents, the radio
-       timing copy (invalid until the first snapshot after the release, about 0.2 us while the link is
-       locked), a window in capture, replay or load
+     - sequencer, both SDRAM controllers (re-initialized without the power-up wait, 0.63 us),
+       SDRAM contents, the radio timing copy (invalid until the first snapshot after the release,
+       about 0.2 us while the link is locked), a window in capture, replay or load
      - each replay lane gets one ``cut`` pulse and the core drops the grid (``OCC_DROPPED``, flag
        bit 2 on the next grid). The bridge counters restart at zero, so the cut window is not
        counted there. The link closes an open window without an abort entry and counts nothing
-     - link lock and position, everything in the core
+     - link lock and position, everything in the core, the controllers' ``chip_ready`` flags
      - capture, replay, load and descriptor crossings reset as a whole and ``arm_req`` falls. The
        link takes no arm until the FIFO is back on both sides. Capture, replay and
        descriptor ports are not ready in the first ``clk_mem`` cycle. Registers (target 2): the
@@ -651,6 +651,9 @@ assumed until a part is chosen.
    * - tRAS min
      - 45 ns
      - 6
+   * - tRAS max
+     - 100 us
+     -
    * - tWR
      - 15 ns
      - 2
@@ -670,6 +673,25 @@ assumed until a part is chosen.
 Power-up holds NOP with CKE and DQM high for 203 us, then issues PRECHARGE ALL, eight AUTO REFRESH
 and LOAD MODE REGISTER.
 
+A memory soft reset leaves both chips powered and programmed, but it can cut a page burst. A
+full-page burst does not end by itself. The chip runs on through the page under NOP with the row
+open, writing nothing and driving nothing while DQM is high, and that row must be precharged
+within tRAS max of its ACTIVE. The 203 us wait would close it too late. Each controller therefore
+keeps a flag (``chip_ready``) on the reset of the clock-loss detector, which a memory soft reset
+does not clear. The flag is set when the mode register is loaded. While it is set, a restart
+issues PRECHARGE ALL in its first cycle and goes straight on to the eight AUTO REFRESH commands and
+LOAD MODE REGISTER. Initialization then ends 77 cycles (0.63 us) after the release.
+
+After a cut burst the chips need only the PRECHARGE ALL and tRP before the next command. The mode
+register keeps its value while the chip is powered, and no refresh is owed, because the contents
+are lost with the reset. We repeat the refreshes and the mode register load anyway, since they cost
+0.6 us and leave the chips as they are after power-up. The PRECHARGE ALL cannot fall inside tRAS
+min, tWR or tRC of the last command before the reset, because the shortest memory reset (the
+``TOP_RESET`` pulse of 64 host cycles, 1.07 us) is longer than each. The row stays open for as long
+as the reset is held, so a reset held through ``TOP_RESET[1]`` must be released within 95 us
+(tRAS max less one page burst). The reset button and a loss of system PLL lock clear the flag, and
+the full power-up sequence runs.
+
 Capture and the arm handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -681,7 +703,8 @@ therefore the first frame of the window whatever the phase of the two clocks. Ev
 while the window is open is written to both FIFOs in the same cycle, ``sow`` on frame n and
 ``eow`` on the last.
 
-The link reports its arm state as a 2-bit Gray code ``{seen, ack}``, synchronized into ``clk_mem``:
+The link reports its arm state as a 2-bit Gray code ``{seen, ack}``, synchronized into ``clk_mem``
+and registered once more beside the sequencer's decode:
 
 .. list-table::
    :header-rows: 1
@@ -706,11 +729,17 @@ The sequencer arms from ``IDLE`` only when both bits read low and both capture c
 In ``ARMED`` an ``ack`` lowers ``arm_req`` and starts the capture. A load request, a schedule write,
 a cleared enable or an armed tick without ``ack`` for 2,048 cycles lowers ``arm_req`` and enters
 ``WITHDRAW``. There an ``ack`` still starts the capture, and the idle code ends the withdrawal once
-16 cycles have passed, which is longer than the round trip of ``arm_req`` to the link and of the
-code back. Without the hold-off the sequencer could leave on the idle code of a link that has not
+16 cycles have passed. The round trip of ``arm_req`` to the link and of the code back takes at
+most eight (three link cycles through the synchronizer and one in the link's arm register, three
+memory cycles back and the sequencer's own register). Without the hold-off the sequencer could leave on the idle code of a link that has not
 yet shown ``seen``, and that link could then open a window nobody captures. Because one bit changes
 per step, the memory side never sees ``seen`` fall ahead of an ``ack`` that rose before it, and a
 window opened just before a withdrawal is always captured with the schedule it was armed with.
+The sequencer's register delays both bits together, so it keeps this order and moves every
+decision on the code one cycle later. The link waits in ack and in seen for ``arm_req`` without a
+time limit, and the done code still shows ``ack`` for four link cycles after ``arm_req`` falls.
+The timing assumptions of the window model therefore hold with the extra cycle, and the capture
+expanders, which take nothing from the capture FIFO before their start, lose no entry to it.
 
 The link leaves ``ack`` only when ``arm_req`` falls and re-arms only from idle, so one arm opens
 exactly one window. It takes an arm, and opens a window, only while the capture crossing is up on
@@ -768,11 +797,20 @@ Occasions and drops
 An occasion tick is raised on the frame edge where the memory copy reaches the start frame in an
 SFN that matches period and offset, while ``SCHED_CTRL.enable`` is set. The copy is valid from the
 first snapshot of a valid link position (see "Position and occasion timing"), and the bridge does
-not arm before then. Ticks closer than
-1.07 ms are ignored, because a marker may move the copy back by a few frames. A tick and the
-``ack`` of its window may come in either order, and they are matched when at most 2,048 cycles
-(16.7 us) apart. Every tick increments ``OCC_COUNT`` and ends in ``WIN_COUNT`` or in exactly one
-drop counter.
+not arm before then. A marker may move the copy back by a few frames, onto the start frame of the
+tick just raised, so a second tick on the same start frame within 1.07 ms is ignored. A tick on
+another start frame is a new occasion, however close, and its window may be captured. The
+hold-off never suppresses an arm, and a window captured 1 ms after the last one is counted like any
+other (the ``relock`` scenario has four such windows). A tick and the ``ack`` of its window may
+come in either order, and they are matched when at most 2,048 cycles (16.7 us) apart.
+
+Every tick increments ``OCC_COUNT`` and ends in ``WIN_COUNT`` or in exactly one drop counter. A
+window can also be captured with no tick of its own, when the link opens it during a withdrawal
+after a schedule write or a cleared enable. Such a window is counted in ``OCC_COUNT`` when its
+2,048 cycles have passed, so every captured window is an occasion and ends in one counter too.
+If the tick of such a window was already counted (a busy drop during the withdrawal, or a link
+drop when the armed tick timed out), that occasion is counted twice, once as the drop and once
+with its window.
 
 .. list-table::
    :header-rows: 1
@@ -2238,11 +2276,12 @@ Misses
   of that change still misses ``clk_mem`` (120.57 MHz) on a path with 7.21 ns of routing between
   the two SDRAM channels and a capture expander (``runs/ooc/bridge.md``), and seeds 2 to 4 were
   not run with it.
-* Out of context, the bridge's ``clk_mem`` is short of the one-third margin (150.33 to
-  155.96 MHz on seeds 1 to 3 against 163.8, ``runs/ooc/bridge.md``), although it meets the
-  122.88 MHz it runs at. Its worst path is the host load FIFO's block RAM read. The link and the
-  Ethernet transmit clock meet the margin on three seeds with their FIFOs on the EBR output
-  register.
+* Out of context, the bridge's ``clk_mem`` meets the one-third margin on seeds 1 and 2 and misses
+  it on seed 3 (168.04, 165.15 and 158.96 MHz against 163.8, ``runs/ooc/bridge.md``), although it
+  meets the 122.88 MHz it runs at. Its block RAMs all read through the EBR output register now, and the
+  worst paths are control decodes of five or six LUTs with about three quarters of their delay in
+  routing. The write data to the SDRAM now leaves the burst buffer's output register for
+  ``sdram_io``, and the whole design has not been placed and routed since.
 * The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
@@ -2253,12 +2292,11 @@ Misses
   -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct
   transform cancels the difference while the correction does not. A fit that also covers content
   negated in the second sequence, or a correction of each sequence alone, has not been tried.
-* A memory reset during a capture leaves both SDRAMs in a full-page write burst with the row open
-  for the 203 us power-up wait, and the PRECHARGE ALL that follows closes a row open longer than
-  tRAS max (100 us in the testbench's model), so ``mem_reset_window`` fails. The data is masked by
-  DQM and discarded anyway, and the next window is bit-exact. The controller should issue PRECHARGE
-  ALL in the first command cycle after a memory reset, or skip the power-up wait when only the
-  memory domain was reset, because the chips stay powered and initialized.
+* ``relock`` fails on the occasion number of its served window. The scenario expects 2, from the
+  time when the bridge counted only every other tick of windows 1 ms apart, and the bridge now
+  counts all five ticks and gives 4 (``OCC_COUNT`` 5, ``WIN_COUNT`` 1, ``DROP_RESET`` 4). With the
+  expected number changed to 4 in a scratch copy of the scenario script, all 16 grid checks of the
+  run pass. The scenario's expectation has to follow.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
@@ -2281,9 +2319,6 @@ Not built or not run
   (``run_core.py``).
 * The link's side of the window model's counterexamples runs in the bridge testbench against a
   link model only. No top-level scenario holds the link in reset while the bridge is armed.
-* Occasion ticks closer than 1.07 ms are not counted, but the bridge still captures an armed
-  window at each of them. In ``relock`` windows 1 ms apart end as reset drops while only every
-  other one is counted in ``OCC_COUNT``, so the drops exceed the ticks.
 * The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
   the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
 * The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's
@@ -2307,6 +2342,10 @@ Weaknesses
   heap placer.
 * The write data to the SDRAM leaves from fabric flip-flops with 1.77 ns of setup at the chip for a
   1.5 ns route, a small margin that no tool checks.
+* A memory reset held through ``TOP_RESET[1]`` beyond the limit given in "SDRAM layout and
+  bursts" leaves the row of a cut burst open past tRAS max, because the controllers issue their
+  PRECHARGE ALL only at the release. The ``TOP_RESET`` pulse is far inside the limit, and no
+  scenario holds the memory reset that long.
 * A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
   occasions with ``list_error``.
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank

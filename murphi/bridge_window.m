@@ -387,7 +387,8 @@ begin
   end;
 end;
 
--- The SDRAM initialization after a memory reset (203 us) outlasts the arm_req synchronizer.
+-- The memory reset and the SDRAM initialization after it (1.07 us and 0.63 us at least) outlast the
+-- arm_req synchronizer.
 rule "mem: initialized"
   seq = SEQ_INIT & !link_req & !arm.ack & !arm.seen & !mem_view.seen & !mem_view.ack
 ==>

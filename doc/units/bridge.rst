@@ -78,6 +78,9 @@ taken from a chosen part:
    * - tRAS (min)
      - 45 ns
      - 6
+   * - tRAS (max)
+     - 100 us
+     -
    * - tWR
      - 15 ns
      - 2
@@ -99,6 +102,14 @@ taken from a chosen part:
 
 The power-up sequence holds NOP for 203 us with CKE high and DQM high, then issues PRECHARGE ALL,
 eight AUTO REFRESH commands and LOAD MODE REGISTER.
+
+A memory soft reset can cut a full-page burst, which the chip then continues under NOP with its
+row open. Each controller keeps ``chip_ready`` on ``rst_chip_n`` (``rst_watch_n`` at the top
+level, which a memory soft reset does not assert), set when the mode register is loaded. With the
+flag set, the restart issues PRECHARGE ALL in its first cycle and runs the refreshes and the mode
+register load without the 203 us wait. The row then closes a few microseconds after its ACTIVE
+instead of past tRAS max, and initialization ends 77 cycles (0.63 us) after the release. The
+reasons and the limit on a held reset are in the specification, "SDRAM layout and bursts".
 
 Efficiency
 ~~~~~~~~~~
@@ -184,7 +195,10 @@ The sequencer arms the link with the schedule it latched (start frame position, 
 offset, window length, occasion number) and keeps ``arm_req`` high until ``arm_ack`` rises. It
 then lowers ``arm_req`` and starts both capture expanders and both fill sides. The link returns
 ``arm_seen`` and ``arm_ack`` as one Gray-coded pair, so ``arm_seen`` never falls ahead of an
-``arm_ack`` that rose before it. The sequencer ends a withdrawal on ``arm_seen`` and does not read
+``arm_ack`` that rose before it. The sequencer registers the pair once more after the link's
+synchronizer (``arm_ack_q``, ``arm_seen_q``) and decodes only the registered copy, which keeps the
+long route from the synchronizer out of the state decode. The round trip of ``arm_req`` and the
+code is then at most eight cycles, half the 16-cycle withdrawal hold-off. The sequencer ends a withdrawal on ``arm_seen`` and does not read
 a ``disarm`` entry from capture FIFO A.
 
 Each expander pops its capture FIFO into a stage register only when the stage is empty, so it
@@ -260,12 +274,16 @@ memory reset while the link is locked, and the bridge does not arm before then. 
 both loads and the bounds on how far the copy trails the link are derived in the specification,
 "Position and occasion timing". An occasion tick is raised on the frame edge where the copy
 reaches the start frame (``start_subframe x 30,720``) in an SFN that matches the period and
-offset, while ``SCHED_CTRL.enable`` is set. Ticks closer than 1.07 ms are ignored, because a marker
-may move the copy back by a few frames.
+offset, while ``SCHED_CTRL.enable`` is set. A marker may move the copy back by a few frames onto
+the start frame it has just passed, so a tick on the start frame of the last tick is ignored for
+1.07 ms (``tick_start``, ``tick_repeat``). A tick on another start frame is always taken.
 
 The two clocks drift, so a tick and the ``arm_ack`` of its window may come in either order. They
-are matched when they are at most 2,048 cycles (16.7 us) apart. Every tick increments
-``OCC_COUNT`` and ends in exactly one of ``WIN_COUNT`` or a drop counter:
+are matched when they are at most 2,048 cycles (16.7 us) apart. A window captured with no tick of
+its own (opened during a withdrawal after a schedule write or a cleared enable) is counted in
+``OCC_COUNT`` when its 2,048 cycles run out (``ack_alone``). Every tick and every captured window
+therefore increments ``OCC_COUNT`` once and ends in exactly one of ``WIN_COUNT`` or a drop
+counter:
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +393,10 @@ Resets
    * - Domain reset alone
      - Effect on the bridge
    * - memory
-     - Everything in the bridge restarts: shadow registers to their reset values (enable cleared),
-       counters to 0, both SDRAMs re-initialized (203 us), the timing copy invalid until the next
-       valid snapshot. The capture, replay, load and descriptor crossings reset as a whole. The SDRAM
-       contents are lost. Each replay lane gets one ``cut`` pulse in ``clk_core``, taken from the
+     - Everything in the bridge restarts except ``chip_ready``: shadow registers to their reset
+       values (enable cleared), counters to 0, both SDRAMs re-initialized without the power-up wait
+       (0.63 us), the timing copy invalid until the next valid snapshot. The capture, replay, load
+       and descriptor crossings reset as a whole. The SDRAM contents are lost. Each replay lane gets one ``cut`` pulse in ``clk_core``, taken from the
        read side of its FIFO through a synchronizer, about three core cycles after the reset.
    * - core
      - The replay FIFOs and the descriptor crossing reset, and no ``cut`` pulse is given. A window
@@ -395,19 +413,21 @@ Resets
 Resources and timing
 --------------------
 
-Out of context the bridge takes 4,406 LUT4 (carry LUTs included), 3,656 flip-flops, 7 EBR and no
-multiplier, against 6,000 LUTs and 12 EBR in the requirements. ``clk_mem`` reaches 153.9 MHz on
-seed 1, 150.3 MHz on seed 2 and 156.0 MHz on seed 3 (``runs/ooc/bridge.md``). This misses the 163.8 MHz
-out-of-context target, although it is well above the 122.88 MHz the board runs. The worst path on
-every seed is the host load FIFO's block RAM output, because Yosys does not use the EBR output
-register and each read costs 5.05 ns of clock to out. The burst buffer reads have the same cost.
-Behind them lies the sequencer's decode of ``arm_ack`` into the occasion wait counters (156.8 MHz
-in a scratch run with the load FIFO in distributed RAM).
+Out of context the bridge takes 4,426 LUT4 (carry LUTs included), 3,622 flip-flops, 7 EBR and no
+multiplier, against 6,000 LUTs and 12 EBR in the requirements. ``clk_mem`` reaches 168.0 MHz on
+seed 1, 165.2 MHz on seed 2 and 159.0 MHz on seed 3 (``runs/ooc/bridge.md``). Seeds 1 and 2 meet
+the 163.8 MHz out-of-context target and seed 3 misses it, although every seed is well above the
+122.88 MHz the board runs. No block RAM read is left on the worst paths. The host load FIFO and both burst buffers read
+through the EBR output register (``fifo_ram``), whose 0.86 ns clock to out replaces 5.05 ns. In
+each channel that register also stands in for the controller's ``dq_out`` register and the sample
+bits of ``rep_data``, so no latency changed. What remains are decodes of five or six LUTs, mostly
+routing: the occasion tick compare, the channel's page request and the capture expander's counts.
 
 Flags that fan out across the bridge come from flops: the end of a drain (``drain_one``), the
-expander's take (a spare register behind its output), and both controllers initialized. The burst
-buffers have no read-during-write bypass behind their block RAM outputs, because a slot is never
-read and written on one word in the same cycle.
+last word of a burst (``remaining_one``), the second pass (``d_p2_used``), the capture close
+(``capture_over``), the expander's take (a spare register behind its output), both controllers
+initialized, and the arm code from the link. A burst buffer slot is never read and written on one
+word in the same cycle, so the buffers need no read-during-write bypass.
 
 Verification
 ------------

@@ -8,6 +8,7 @@ module bridge #(
 ) (
     input  wire         clk_mem,
     input  wire         rst_mem_n,
+    input  wire         rst_chip_n,         // SDRAM state flag, not cleared by a memory soft reset
     input  wire         clk_core,
     input  wire         rst_core_n,
     input  wire         clk_host,
@@ -305,7 +306,7 @@ module bridge #(
     wire [9:0]  rep_count_b;
 
     bridge_channel #(.RD_LAT(RD_LAT), .INIT_WAIT(INIT_WAIT)) u_channel_a (
-        .clk(clk_mem), .rst_n(rst_mem_n), .init_done(init_a),
+        .clk(clk_mem), .rst_n(rst_mem_n), .rst_chip_n(rst_chip_n), .init_done(init_a),
         .fill_start(fill_start),
         .fill_valid(fill_from_host ? load_valid_a : word_valid_a), .fill_ready(fill_ready_a),
         .fill_data(fill_from_host ? host_data : word_data_a),
@@ -317,7 +318,7 @@ module bridge #(
         .dq_out(sda_dq_out), .dq_oe(sda_dq_oe), .dq_in(sda_dq_in));
 
     bridge_channel #(.RD_LAT(RD_LAT), .INIT_WAIT(INIT_WAIT)) u_channel_b (
-        .clk(clk_mem), .rst_n(rst_mem_n), .init_done(init_b),
+        .clk(clk_mem), .rst_n(rst_mem_n), .rst_chip_n(rst_chip_n), .init_done(init_b),
         .fill_start(fill_start),
         .fill_valid(fill_from_host ? load_valid_b : word_valid_b), .fill_ready(fill_ready_b),
         .fill_data(fill_from_host ? host_data : word_data_b),

@@ -5,6 +5,7 @@ module bridge_channel #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        rst_chip_n,
     output wire        init_done,
 
     // fill (capture or host load)
@@ -23,7 +24,7 @@ module bridge_channel #(
     input  wire        replay_pass,
     output wire        replay_idle,
     output reg         rep_valid,
-    output reg  [35:0] rep_data,        // {pass, eow, sow, ant, sample}
+    output wire [35:0] rep_data,        // {pass, eow, sow, ant, sample}
     input  wire [9:0]  rep_count,
 
     // to sdram_io
@@ -55,7 +56,7 @@ module bridge_channel #(
     reg         read_mode;
 
     sdram_ctrl #(.RD_LAT(RD_LAT), .INIT_WAIT(INIT_WAIT)) u_ctrl (
-        .clk(clk), .rst_n(rst_n),
+        .clk(clk), .rst_n(rst_n), .rst_chip_n(rst_chip_n),
         .req_valid(req_valid), .req_ready(req_ready), .req_write(!read_mode),
         .req_addr(req_addr), .req_len(req_len), .req_done(req_done),
         .init_done(init_done),
@@ -65,32 +66,22 @@ module bridge_channel #(
         .dq_out(dq_out), .dq_oe(dq_oe), .dq_in(dq_in));
 
     // BURST BUFFER
-    // Two page slots. Fill and SDRAM reads write it, SDRAM writes and the drain read it. The halves
-    // are split by bit, not by address, so the block RAM outputs need no multiplexer. A slot is
+    // Two page slots. Fill and SDRAM reads write it, SDRAM writes and the drain read it. A slot is
     // written only while it is not full and read only while it is, so a read never meets a write
-    // to its own word. no_rw_check drops the bypass that Yosys would otherwise put behind the block
-    // RAM output, and the unit testbench asserts that the addresses never meet.
-    (* no_rw_check *)
-    reg  [15:0] buffer_hi [0:1023];
-    (* no_rw_check *)
-    reg  [15:0] buffer_lo [0:1023];
-    reg  [31:0] buffer_q;
+    // to its own word. The EBR output register is always enabled, so a word reaches buffer_out
+    // two cycles after its read enable and serves as the DQ output and replay data registers.
     wire        buf_we;
     wire [9:0]  buf_waddr;
     wire [31:0] buf_wdata;
     wire        buf_re;
     wire [9:0]  buf_raddr;
+    wire [31:0] buffer_out;
 
-    always @(posedge clk) begin
-        if (buf_we) begin
-            buffer_hi[buf_waddr] <= buf_wdata[31:16];
-            buffer_lo[buf_waddr] <= buf_wdata[15:0];
-        end
-        if (buf_re)
-            buffer_q <= {buffer_hi[buf_raddr], buffer_lo[buf_raddr]};
-    end
+    fifo_ram #(.WIDTH(32), .ADDR_WIDTH(10)) u_buffer (
+        .wr_clk(clk), .wr_en(buf_we), .wr_addr(buf_waddr), .wr_data(buf_wdata),
+        .rd_clk(clk), .rd_en(buf_re), .rd_addr(buf_raddr), .out_en(1'b1), .rd_data(buffer_out));
 
-    assign wr_data = buffer_q;
+    assign wr_data = buffer_out;
 
     // SLOT STATE
     reg  [1:0]  slot_full;
@@ -368,7 +359,10 @@ module bridge_channel #(
         drain_ant <= drain_col[0];
     end
 
-    // The block RAM output goes straight into a register before the FIFO.
+    reg  [3:0]  rep_flags;
+
     always @(posedge clk)
-        rep_data <= {replay_pass_q, drain_eow, drain_sow, drain_ant, buffer_q};
+        rep_flags <= {replay_pass_q, drain_eow, drain_sow, drain_ant};
+
+    assign rep_data = {rep_flags, buffer_out};
 endmodule

@@ -125,6 +125,8 @@ module bridge_seq #(
     // A marker held in the link across a memory reset arrives stale, so an invalid copy ignores it.
     reg  [1:0]  phase;
     reg  [17:0] holdoff;
+    reg  [18:0] tick_start;             // start frame of the last tick
+    reg         tick_repeat;            // a tick now would repeat the last one inside the hold-off
     reg         occasion_tick;
     reg  [18:0] snap_fpos;
     reg  [9:0]  snap_sfn;
@@ -132,7 +134,7 @@ module bridge_seq #(
     wire        marker_load = lnk_marker && copy_valid;
     wire        position_load = snap_wait[3] && !copy_valid;
     wire [3:0]  period_mask = (4'd1 << sched_period_log2) - 4'd1;
-    wire        occasion_now = copy_valid && sched_enable && phase == 2'd0 && holdoff == 18'd0 &&
+    wire        occasion_now = copy_valid && sched_enable && phase == 2'd0 && !tick_repeat &&
                                copy_fpos == sched_start &&
                                (copy_sfn[3:0] & period_mask) == (sched_offset & period_mask);
 
@@ -141,6 +143,8 @@ module bridge_seq #(
             snap_fpos <= lnk_fpos;
             snap_sfn <= lnk_sfn;
         end
+        if (occasion_now)
+            tick_start <= copy_fpos;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -151,6 +155,7 @@ module bridge_seq #(
             copy_valid <= 1'b0;
             snap_wait <= 4'd0;
             holdoff <= 18'd0;
+            tick_repeat <= 1'b0;
             occasion_tick <= 1'b0;
         end else begin
             snap_wait <= {snap_wait[2:0], lnk_time && lnk_time_valid && !copy_valid};
@@ -175,11 +180,15 @@ module bridge_seq #(
                 end
             end
 
+            // A copy moved back by a marker meets the start frame of its last tick again. Only
+            // that repeat is held off, because a tick on another start frame is a new occasion
+            // and its window may be captured. The flag lags a cycle, inside the four-cycle frame.
             occasion_tick <= occasion_now;
             if (occasion_now)
                 holdoff <= HOLDOFF[17:0] - 18'd1;
             else if (holdoff != 18'd0)
                 holdoff <= holdoff - 18'd1;
+            tick_repeat <= holdoff != 18'd0 && sched_start == tick_start;
         end
     end
 
@@ -193,6 +202,7 @@ module bridge_seq #(
     reg  [16:0] d_win_len;
     reg  [16:0] d_p2_start;
     reg  [16:0] d_p2_len;
+    reg         d_p2_used;              // d_p2_len is not 0
     reg  [15:0] d_link_err;
     reg         d_source;
     reg         d_zero_filled;
@@ -246,6 +256,23 @@ module bridge_seq #(
     assign host_ready = !load_request || (loading && (load_target_b ? fill_ready_b : fill_ready_a));
     assign fill_from_host = in_load;
 
+    // ARM CODE
+    // Both bits of the synchronized code take one more register here, together, so the Gray order
+    // holds. This adds a cycle to the round trip of arm_req and the code, which stays well inside
+    // the 16-cycle withdrawal hold-off.
+    reg         arm_ack_q;
+    reg         arm_seen_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arm_ack_q <= 1'b0;
+            arm_seen_q <= 1'b0;
+        end else begin
+            arm_ack_q <= arm_ack;
+            arm_seen_q <= arm_seen;
+        end
+    end
+
     // MAIN FSM
     reg         enter_capture;
     reg         enter_load;
@@ -257,11 +284,12 @@ module bridge_seq #(
 
     wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
     wire replay_over = guard == 2'd0 && replay_idle_a && replay_idle_b;
-    reg  capture_ended;                 // both expanders done, a cycle old
+    // The expanders keep done from the last window until their start, so the flag also needs the
+    // state. Without it the guard of the cycle before a capture would let that stale done through.
+    reg  capture_over;                  // both expanders done in CAPTURE after the guard, a cycle old
     reg  capture_bad;
     reg  [15:0] err_frames_q;
     reg  zero_filled_q;
-    wire capture_over = capture_ended && guard == 2'd0;
     wire miss_timeout = tick_wait == 12'd1;
     wire replay_cut = !core_up && (state == S_DESC || state == S_DESC_WAIT || state == S_REPLAY);
     wire load_cut = (state == S_LOAD) && !host_up;
@@ -278,7 +306,7 @@ module bridge_seq #(
     end
 
     always @(posedge clk) begin
-        capture_ended <= capture_done_a && capture_done_b;
+        capture_over <= capture_done_a && capture_done_b && guard == 2'd0 && state == S_CAPTURE;
         capture_bad <= capture_failed_a || capture_failed_b;
         err_frames_q <= capture_err_frames;
         zero_filled_q <= capture_zero_filled;
@@ -325,14 +353,14 @@ module bridge_seq #(
         end else begin
             can_load <= init_done && channels_idle && load_request && load_ok;
             can_arm <= !load_request && sched_enable && sched_valid && !sched_changed &&
-                       copy_valid && channels_idle && !arm_ack && !arm_seen && cap_up;
+                       copy_valid && channels_idle && !arm_ack_q && !arm_seen_q && cap_up;
             refuse_load <= load_request && !load_ok && !load_refused;
         end
     end
 
     always @(*) begin
         enter_capture = 1'b0;
-        if ((state == S_ARMED || state == S_WITHDRAW) && arm_ack)
+        if ((state == S_ARMED || state == S_WITHDRAW) && arm_ack_q)
             enter_capture = 1'b1;
         enter_load = (state == S_IDLE) && can_load && !refuse_load;
     end
@@ -355,6 +383,7 @@ module bridge_seq #(
             d_win_len <= 17'd0;
             d_p2_start <= 17'd0;
             d_p2_len <= 17'd0;
+            d_p2_used <= 1'b0;
             d_link_err <= 16'd0;
             d_source <= 1'b0;
             in_load <= 1'b0;
@@ -412,6 +441,7 @@ module bridge_seq #(
                         d_win_len <= load_len;
                         d_p2_start <= sched_p2_start;
                         d_p2_len <= sched_p2_len;
+                        d_p2_used <= sched_p2_len != 17'd0;
                         d_link_err <= 16'd0;
                         d_zero_filled <= 1'b0;
                         d_source <= 1'b1;
@@ -432,13 +462,14 @@ module bridge_seq #(
                         d_win_len <= sched_win_len;
                         d_p2_start <= sched_p2_start;
                         d_p2_len <= sched_p2_len;
+                        d_p2_used <= sched_p2_len != 17'd0;
                         d_source <= 1'b0;
                         state <= S_ARMED;
                     end
                 end
 
                 S_ARMED: begin
-                    if (arm_ack) begin
+                    if (arm_ack_q) begin
                         arm_req <= 1'b0;
                         d_sfn <= window_sfn;
                         guard <= 2'd2;
@@ -453,11 +484,11 @@ module bridge_seq #(
                 // captured. The idle code only counts after the hold-off, because a link that has
                 // not shown seen yet may still be about to open a window.
                 S_WITHDRAW: begin
-                    if (arm_ack) begin
+                    if (arm_ack_q) begin
                         d_sfn <= window_sfn;
                         guard <= 2'd2;
                         state <= S_CAPTURE;
-                    end else if (!arm_seen && withdraw_wait == 5'd0)
+                    end else if (!arm_seen_q && withdraw_wait == 5'd0)
                         state <= S_IDLE;
                 end
 
@@ -496,7 +527,7 @@ module bridge_seq #(
 
                 S_REPLAY: begin
                     if (replay_over) begin
-                        if (!replay_pass && d_p2_len != 17'd0) begin
+                        if (!replay_pass && d_p2_used) begin
                             replay_start <= 1'b1;
                             replay_addr <= {d_p2_start, 1'b0};
                             replay_len <= {d_p2_len, 1'b0};
@@ -554,8 +585,11 @@ module bridge_seq #(
 
     // OCCASION ACCOUNTING
     // A tick and the arm_ack of its window may arrive in either order, MISS_WAIT apart at most.
+    // A window captured without a tick (withdrawn after a schedule write or a cleared enable) is
+    // counted as an occasion when its wait runs out, so every window ends in one counter.
     wire captured_now = enter_capture;
     wire tick_matched = ack_wait != 12'd0 || captured_now;
+    wire ack_alone = ack_wait == 12'd1 && !occasion_tick;
     wire capture_fail = (state == S_CAPTURE) && capture_over && capture_bad;
 
     always @(posedge clk or negedge rst_n) begin
@@ -573,7 +607,7 @@ module bridge_seq #(
                          {1'b0, occasion_tick && !tick_matched && state != S_ARMED && sched_valid &&
                           !lnk_locked};
 
-            if (occasion_tick)
+            if (occasion_tick || ack_alone)
                 occasion_count <= occasion_count + 32'd1;
 
             if (tick_wait != 12'd0)

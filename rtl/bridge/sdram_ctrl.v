@@ -14,6 +14,7 @@ module sdram_ctrl #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        rst_chip_n,      // board and PLL only, kept through a memory soft reset
 
     // request
     input  wire        req_valid,
@@ -27,7 +28,7 @@ module sdram_ctrl #(
     // burst buffer
     output reg         wr_fetch,        // combinational
     output reg  [8:0]  wr_col,
-    input  wire [31:0] wr_data,         // one cycle after wr_fetch
+    input  wire [31:0] wr_data,         // registered, two cycles after wr_fetch
     output wire        rd_valid,
     output wire [8:0]  rd_col,
     output wire [31:0] rd_data,
@@ -38,7 +39,7 @@ module sdram_ctrl #(
     output reg  [1:0]  cmd_ba,
     output reg  [12:0] cmd_a,
     output reg  [3:0]  cmd_dqm,
-    output reg  [31:0] dq_out,
+    output wire [31:0] dq_out,
     output reg         dq_oe,
     input  wire [31:0] dq_in
 );
@@ -78,6 +79,7 @@ module sdram_ctrl #(
     reg [1:0]  bank;
     reg [8:0]  col;
     reg [9:0]  remaining;
+    reg        remaining_one;           // remaining is 1
     reg [3:0]  ras_count;
 
     reg [3:0]  next_code;
@@ -95,6 +97,7 @@ module sdram_ctrl #(
     reg [8:0]  read_col_pipe [0:RD_LAT+1];
     reg [31:0] rd_data_q;
 
+    reg  chip_ready;                    // powered, precharged and mode register loaded
     reg  refresh_due;
     reg  idle;                          // state is S_IDLE, kept as a flop for req_ready
     reg  [2:0] pending_next;
@@ -138,12 +141,29 @@ module sdram_ctrl #(
         end
     end
 
+    // CHIP STATE
+    // A memory soft reset can cut a full-page burst, which the chip then continues under NOP with
+    // the row open. The flag survives that reset, and the restart closes the row with PRECHARGE ALL
+    // in its first cycle. After the 200 us power-up wait it would be past tRAS max.
+    always @(posedge clk or negedge rst_chip_n) begin
+        if (!rst_chip_n)
+            chip_ready <= 1'b0;
+        else if (state == S_INIT_MRS && wait_count == 4'd0)
+            chip_ready <= 1'b1;
+    end
+
     // COMMAND DECODE
     always @(*) begin
         next_code = C_NOP;
         next_ba = bank;
         next_a = 13'd0;
         case (state)
+            S_POWER: begin
+                if (chip_ready) begin
+                    next_code = C_PRE;
+                    next_a = 13'h0400;
+                end
+            end
             S_INIT_PRE: begin
                 next_code = C_PRE;
                 next_a = 13'h0400;
@@ -188,18 +208,22 @@ module sdram_ctrl #(
             bank <= 2'd0;
             col <= 9'd0;
             remaining <= 10'd0;
+            remaining_one <= 1'b0;
             ras_count <= 4'd0;
             req_done <= 1'b0;
         end else begin
             req_done <= 1'b0;
             data_cycle <= (state == S_ACTIVE && wait_count == 4'd1) ||
-                          (data_cycle && remaining != 10'd1);
+                          (data_cycle && !remaining_one);
             if (ras_count != 4'd0)
                 ras_count <= ras_count - 4'd1;
 
             case (state)
                 S_POWER: begin
-                    if (power_count == 15'd0)
+                    if (chip_ready) begin
+                        wait_count <= T_RP - 1;
+                        state <= S_INIT_REF;
+                    end else if (power_count == 15'd0)
                         state <= S_INIT_PRE;
                     else
                         power_count <= power_count - 15'd1;
@@ -236,6 +260,7 @@ module sdram_ctrl #(
                         bank <= req_addr[10:9];
                         col <= req_addr[8:0];
                         remaining <= req_len;
+                        remaining_one <= req_len == 10'd1;
                         wait_count <= T_RCD - 1;
                         ras_count <= T_RAS - 1;
                         state <= S_ACTIVE;
@@ -246,7 +271,8 @@ module sdram_ctrl #(
                     if (wait_count == 4'd0) begin
                         col <= col + 9'd1;
                         remaining <= remaining - 10'd1;
-                        if (remaining == 10'd1) begin
+                        remaining_one <= remaining == 10'd2;
+                        if (remaining_one) begin
                             wait_count <= write ? T_WR - 2 : 0;
                             state <= write ? S_STOP : S_PRECHARGE;
                         end else
@@ -258,7 +284,8 @@ module sdram_ctrl #(
                 S_DATA: begin
                     col <= col + 9'd1;
                     remaining <= remaining - 10'd1;
-                    if (remaining == 10'd1) begin
+                    remaining_one <= remaining == 10'd2;
+                    if (remaining_one) begin
                         wait_count <= write ? T_WR - 2 : 0;
                         state <= write ? S_STOP : S_PRECHARGE;
                     end
@@ -297,8 +324,8 @@ module sdram_ctrl #(
     end
 
     // OUTPUT PIPELINE
-    // The command is delayed one cycle more than the fetch, so write data from the burst buffer lands
-    // on the same edge as its command.
+    // The command passes two registers after its decode, as write data passes the burst buffer's
+    // read latch and output register after the fetch, so both reach sdram_io on the same edge.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             // CKE stays high through a reset: the chip sees NOP, not an undefined power-down entry
@@ -327,8 +354,9 @@ module sdram_ctrl #(
         early_a <= next_a;
         cmd_ba <= early_ba;
         cmd_a <= early_a;
-        dq_out <= wr_data;
     end
+
+    assign dq_out = wr_data;
 
     // READ RETURN
     integer i;
@@ -340,7 +368,7 @@ module sdram_ctrl #(
     end
 
     always @(posedge clk) begin
-        read_last_pipe <= {read_last_pipe[RD_LAT:0], remaining == 10'd1};
+        read_last_pipe <= {read_last_pipe[RD_LAT:0], remaining_one};
         read_col_pipe[0] <= col;
         for (i = 1; i <= RD_LAT + 1; i = i + 1)
             read_col_pipe[i] <= read_col_pipe[i - 1];

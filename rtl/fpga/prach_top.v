@@ -76,7 +76,7 @@ module prach_top (
     wire [4:0] soft_reset;               // {ethrx, eth, core, mem, link}
     wire       link_hold_n;
     wire       board_n = rst_btn_n;
-    wire rst_watch_n;                    // clock-loss detector, kept through a memory soft reset
+    wire rst_watch_n;                    // clock-loss detector and SDRAM state, kept through a memory soft reset
     wire rst_core_tables_n;              // core shifts and list counts, kept through a core soft reset
     wire rst_mem_n, rst_core_n, rst_host_n, rst_eth_n, rst_ethrx_n, rst_link_n, rst_link_regs_n;
 
@@ -182,7 +182,8 @@ module prach_top (
     wire [31:0] sda_dq_out, sda_dq_in, sdb_dq_out, sdb_dq_in;
 
     bridge u_bridge (
-        .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
+        .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .rst_chip_n(rst_watch_n),
+        .clk_core(clk_core), .rst_core_n(rst_core_n),
         .clk_host(clk_host), .rst_host_n(rst_host_n),
         .rb_req(mem_rb_req), .rb_we(mem_rb_we), .rb_addr(mem_rb_addr), .rb_wdata(mem_rb_wdata),
         .rb_ack(mem_rb_ack), .rb_rdata(mem_rb_rdata),

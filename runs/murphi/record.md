@@ -63,8 +63,8 @@ armed. That needs the top-level testbench, with `TOP_RESET[0]` set while `BR_STA
 Four assumptions stand for real durations and are written in the model: the done code is held for
 four link cycles, so an armed or withdrawing sequencer acts on an ack before it changes; a link
 reset holds the capture crossing down longer than the code takes to cross; the crossing comes up
-only after `arm_req` has crossed; and the SDRAM initialization after a memory reset (203 us)
-outlasts all of these.
+only after `arm_req` has crossed; and the memory reset with the SDRAM initialization after it
+(at least 1.07 us and 0.63 us) outlasts all of these.
 
 ## Planted faults
 

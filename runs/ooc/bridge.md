@@ -148,6 +148,77 @@ expander, and 88 % of the delay is routing. The floorplan does not hold the brid
 the figure still moves with the seed by more than the logic removed here. A placement region for
 the bridge is the next step. Seeds 2 to 4 of the whole design were not run after the change.
 
+## Burst buffer output register, arm code and flags
+
+`OOC_DIR=build/ooc_sN SEED=N bash flow/ooc.sh bridge` (one folder per run and seed) for seeds 1
+to 3 side by side, at the commit of this change. The run before it is the same tree before the change, which already has the host
+load FIFO on the EBR output register. There the load FIFO is gone from the report, and the burst
+buffer reads and the `arm_ack` decode named in the last section take its place:
+
+```
+before, seed 1
+ERROR: Max frequency for clock  'clk_mem': 156.49 MHz (FAIL at 163.80 MHz)
+Info:   clk-to-q  5.05  5.05 Source u_channel_b.buffer_hi.0.0.DOB10
+Info: 5.05 ns logic, 1.34 ns routing
+before, seed 2
+ERROR: Max frequency for clock  'clk_mem': 154.87 MHz (FAIL at 163.80 MHz)
+Info:      setup  0.00  6.46 Source u_seq.capture_bad_LUT4_B_Z_LUT4_Z_D_LUT4_D_Z_LUT4_A_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.CE
+Info: 1.50 ns logic, 4.96 ns routing
+```
+
+We made these changes, one run each (all runs after the change also carry its SDRAM restart and
+occasion accounting):
+
+1. The burst buffer of each channel is a `fifo_ram` of 1,024 x 32 on two DP16KD with `REGMODE_B`
+   `OUTREG`. The output register replaces the controller's `dq_out` register and the sample bits
+   of `rep_data`, which loaded the block RAM latch on every cycle, so no latency changes. The
+   sequencer registers `arm_ack` and `arm_seen` once more, together (see the specification,
+   "Capture and the arm handshake", for why the extra cycle is safe).
+2. `d_p2_used` replaces the decode of `d_p2_len != 0` in the replay pass decision.
+3. `remaining_one` replaces `remaining == 1` in the controller, and the sequencer registers
+   `capture_over` with the guard instead of `capture_ended`.
+4. The occasion tick compares were registered and the frame tested at phase 1. This was not kept.
+5. Run 3 again with `capture_over` also gated by the `CAPTURE` state. In run 3 it took the guard
+   of the cycle before, which let the previous window's `done` close the next capture at once.
+   The top-level scenarios `config_in_flight` and `relock` failed on it, so the figures of runs 3
+   and 4 belong to a faulty netlist. The scenarios of the change pass on the tree of run 5
+   (`runs/tb/record.md`).
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst path (seed 1) |
+|---|---|---|---|---|
+| before | 156.49 MHz | 154.87 MHz | 158.50 MHz | burst buffer read into `rep_data` |
+| 1 | 147.97 MHz | not run | not run | `d_p2_len` into the replay pass decision and `replay_cut` |
+| 2 | 157.41 MHz | 153.75 MHz | 164.34 MHz | expander B entry decode into its enables |
+| 3 (faulty) | 162.23 MHz | 155.71 MHz | 167.84 MHz | schedule register through `occasion_now` into the hold-off counter |
+| 4 (faulty, not kept) | 154.25 MHz | 155.28 MHz | 161.19 MHz | expander A entry decode into the descriptor latch |
+| 5 (kept) | 168.04 MHz | 165.15 MHz | 158.96 MHz | expander A error count add into `capture_err_frames` |
+
+```
+after (run 5), seed 1
+Info: Max frequency for clock  'clk_mem': 168.04 MHz (PASS at 163.80 MHz)
+Info: 2.58 ns logic, 3.37 ns routing
+after (run 5), seed 3
+ERROR: Max frequency for clock  'clk_mem': 158.96 MHz (FAIL at 163.80 MHz)
+Info:   clk-to-q  0.46  0.46 Source arm_period_TRELLIS_FF_Q_1_DI_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+Info:      logic  0.21  3.26 Source u_seq.occasion_now_LUT4_Z_D_LUT4_Z.F
+Info: 1.50 ns logic, 4.79 ns routing
+```
+
+After run 5 every worst path is a decode of five or six LUTs, or a short add, with most of its
+delay in routing: the expander's error count (seed 1), the channel's page request decision
+(`req_due`, seed 2, 1.71 ns logic and 4.35 ns routing) and the occasion tick compare into the
+hold-off counter (seed 3). Run 4 removed the tick compare from the report, but the expander and
+sequencer decodes behind it came out worse on two seeds, and it moved the tick by a cycle, so we
+took it back. Between runs the figure moves by up to 8 MHz with placement alone.
+
+`clk_core` (186.32 to 212.86 MHz) and `clk_host` (230.52 to 251.95 MHz) pass on every seed of
+run 5. The bridge takes 4,426 LUT4 against 4,386 before, 3,622 TRELLIS_FF against 3,659 (the
+sample bits of `dq_out` and `rep_data` are now EBR output registers) and 7 DP16KD in both.
+
+The write data now reaches `sdram_io` straight from the EBR output register (0.86 ns clock to
+out) instead of a fabric flip-flop. That path lies outside this run. The whole-design place and
+route was not run after the change, so it is not yet checked there either.
+
 ## Closing timing
 
 The first run (one `--freq 163.8` for all three clocks) reached 89 MHz. Each run moved the worst path to the next control decision, and the
@@ -186,12 +257,11 @@ not raise the figure was kept when it removed its path from the top of the repor
 
 ## Open
 
-* `clk_mem` is 16 % short of 163.8 MHz on the default seed and 7 % short on the best of three.
-  What is left is the decode of the sequencer state into wide enables (the descriptor, the
-  capture entry, the burst buffer slots). The state register is also a status output, so Yosys
-  does not recode it as one-hot. Yosys maps inferred block RAM without its output register, so every block RAM read costs
-  5.05 ns before the first LUT. Block RAM with `REGMODE = "OUTREG"` from an FPGA wrapper, and a
-  placement region for the bridge, are the next steps.
+* `clk_mem` meets 163.8 MHz on seeds 1 and 2 and misses on seed 3 (168.04, 165.15 and
+  158.96 MHz). No block RAM read is left in the report. What is left is the decode of the
+  channel's page request, the expander's counts and the occasion tick into wide enables. The state register is also a status
+  output, so Yosys does not recode it as one-hot. A placement region for the bridge is the next
+  step.
 * The I/O paths of `sdram_io` are not timed by nextpnr-ecp5. A separate placed run of `sdram_io`
   in a small scratch top (inputs from an LFSR, the 57 chip pins placed on bank 0 and 1 with
   LVCMOS33, `--freq 163.8`) put 57 cells in IOLOGIC (24 output registers, 32 input registers on

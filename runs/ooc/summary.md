@@ -16,7 +16,7 @@ were added (`trace.md`).
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 168.78 (PASS at 65.50) | 124 | 1 | 0 |
-| bridge | clk_host 232.13 (PASS at 80.00); clk_core 153.70 (PASS at 65.50); clk_mem 153.92 (FAIL at 163.80) | 4406 | 7 | 0 |
+| bridge | clk_host 251.95 (PASS at 80.00); clk_core 200.36 (PASS at 65.50); clk_mem 168.04 (PASS at 163.80) | 4426 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
 | combine | clk 91.47 (PASS at 65.50) | 2052 | 26 | 12 |
 | core_regs | clk 124.97 (PASS at 65.50) | 664 | 2 | 0 |
@@ -41,10 +41,11 @@ and `host_top` is unchanged. The other rows are from commit 7081ae0.
 | link_rx | clk_mem | 190.95 MHz | 184.20 MHz | 190.84 MHz | 163.8 MHz |
 | eth_top | clk_eth | 180.34 MHz | 169.38 MHz | 175.84 MHz | 166 MHz |
 | eth_top | clk_eth_rx | 217.72 MHz | 178.99 MHz | 181.59 MHz | 166 MHz |
-| bridge | clk_mem | 153.92 MHz | 150.33 MHz | 155.96 MHz | 163.8 MHz |
+| bridge | clk_mem | 168.04 MHz | 165.15 MHz | 158.96 MHz | 163.8 MHz |
 
-The bridge row comes from the timing copy and bridge pipelining change, run on a tree without the
-FIFO output register, and is still limited by the host load FIFO block RAM (`u_load`).
+The bridge rows come from the burst buffer output register change, run at the commit of that
+change with the same settings (`runs/ooc/bridge.md`). Its burst buffers and host load FIFO now read
+through the EBR output register, and its worst paths are control decodes.
 
 Compared with the run at commit 1e58c40, the bridge's clk_mem rose from 147.34 to 153.12 MHz after
 the registered length compare and FIFO count pointer. The ICI uses 5,063 LUTs against the

@@ -329,6 +329,34 @@ from the last beat with a byte enabled.
 | before the model change | row open longer than tRAS max, PRE inside tWR |
 | after | row open longer than tRAS max |
 
+### After the SDRAM restart change
+
+At the commit of that change, `TB_JOBS=3 bash tb/run_tb.sh ci mem_reset_window relock
+arm_withdraw config_in_flight load_cancel host_load normal` passed six of the seven. Each
+controller now keeps `chip_ready` through a memory soft reset and issues PRECHARGE ALL in the first
+cycle after the release, so the row that the reset left open closes 2 us after its burst was cut.
+`mem_reset_window` passes with no SDRAM error (8 of 8 checks, 16 of 16 grid checks, `OCC_COUNT` 1
+and `WIN_COUNT` 1).
+
+| Scenario | Before | After |
+|---|---|---|
+| `mem_reset_window` | row open longer than tRAS max on both chips | pass |
+| `relock` | pass, `OCC_COUNT` 3 against `WIN_COUNT` 1 and `DROP_RESET` 4 | fails on the served grid's occasion number, `OCC_COUNT` 5 |
+| `arm_withdraw`, `config_in_flight`, `load_cancel`, `host_load`, `normal` | not run | pass |
+
+The same change counts every tick on a new start frame, where the 1.07 ms hold-off used to drop
+the second of two ticks 1 ms apart, and counts a window captured without a tick of its own.
+`relock` still expects occasion number 2 on its served window and gets 4, so its grid check
+reports occasion 2 missing and occasion 4 unexpected. Its eight simulation checks pass. With the
+expected number set to 4 in a scratch copy of `tb/scripts/scenarios.py`, `check_grids.py` passed
+16 of 16 on the same received packets. The scenario is left as it is and fails until its
+expectation follows.
+
+A first run of this change registered the capture close with the guard of the cycle before, which
+let the previous window's `done` close a capture at once. `config_in_flight` (bridge state
+markers, responses and packet count) and `relock` (a read value) failed on it, and the flag now
+also needs the `CAPTURE` state.
+
 ## Arm withdrawn before seen
 
 `arm_withdraw` stops the clock twelve times and rewrites `SCHED_BAND` during each loss, so the
