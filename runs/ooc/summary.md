@@ -10,20 +10,20 @@ the FFT scaling and product rounding change (`runs/algorithm/record.md`). The un
 this file give each unit's critical path and its history.
 `bash flow/ooc.sh UNIT ...` runs only the named units, and `SEED`, `OOC_DIR` and `JOBS` set the
 seed, the output folder and the number of runs side by side.
-The trace row was run again after trace bus 7 and the table reset were added (`trace.md`), and
-the bin_buffer, combine, core_regs, fft_lane and ici rows after the lane saturation flag.
+The combine, core_regs and trace rows were run again after trace bus 7 and the table reset
+were added (`trace.md`).
 
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
-| bin_buffer | clk 174.31 (PASS at 65.50) | 131 | 1 | 0 |
-| bridge | clk_host 232.13 (PASS at 80.00); clk_core 153.70 (PASS at 65.50); clk_mem 153.92 (FAIL at 163.80) | 4406 | 7 | 0 |
+| bin_buffer | clk 168.78 (PASS at 65.50) | 124 | 1 | 0 |
+| bridge | clk_host 251.95 (PASS at 80.00); clk_core 200.36 (PASS at 65.50); clk_mem 168.04 (PASS at 163.80) | 4426 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
-| combine | clk 88.66 (PASS at 65.50) | 2052 | 26 | 12 |
-| core_regs | clk 124.64 (PASS at 65.50) | 718 | 2 | 0 |
+| combine | clk 91.47 (PASS at 65.50) | 2052 | 26 | 12 |
+| core_regs | clk 124.97 (PASS at 65.50) | 664 | 2 | 0 |
 | eth_top | clk_eth_rx 217.72 (PASS at 166.00); clk_core 185.08 (PASS at 65.50); clk_eth 180.34 (PASS at 166.00) | 2275 | 2 | 0 |
-| fft_lane | clk 105.41 (PASS at 65.50) | 4932 | 18 | 20 |
+| fft_lane | clk 105.61 (PASS at 65.50) | 4807 | 18 | 20 |
 | host_top | clk_mem 274.27 (PASS at 163.80); clk_link 368.73 (PASS at 163.80); clk_host 110.55 (PASS at 80.00); clk_eth 256.87 (PASS at 166.00); clk_core 272.55 (PASS at 65.50) | 994 | 0 | 0 |
-| ici | clk 132.33 (PASS at 65.50) | 5068 | 7 | 16 |
+| ici | clk 129.60 (PASS at 65.50) | 5063 | 7 | 16 |
 | link_rx | clk_link 171.61 (PASS at 163.80); clk_mem 190.95 (PASS at 163.80) | 2816 | 4 | 0 |
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
 | window_seq | clk 81.53 (PASS at 65.50) | 388 | 0 | 0 |
@@ -41,13 +41,14 @@ and `host_top` is unchanged. The other rows are from commit 7081ae0.
 | link_rx | clk_mem | 190.95 MHz | 184.20 MHz | 190.84 MHz | 163.8 MHz |
 | eth_top | clk_eth | 180.34 MHz | 169.38 MHz | 175.84 MHz | 166 MHz |
 | eth_top | clk_eth_rx | 217.72 MHz | 178.99 MHz | 181.59 MHz | 166 MHz |
-| bridge | clk_mem | 153.92 MHz | 150.33 MHz | 155.96 MHz | 163.8 MHz |
+| bridge | clk_mem | 168.04 MHz | 165.15 MHz | 158.96 MHz | 163.8 MHz |
 
-The bridge row comes from the timing copy and bridge pipelining change, run on a tree without the
-FIFO output register, and is still limited by the host load FIFO block RAM (`u_load`).
+The bridge rows come from the burst buffer output register change, run at the commit of that
+change with the same settings (`runs/ooc/bridge.md`). Its burst buffers and host load FIFO now read
+through the EBR output register, and its worst paths are control decodes.
 
 Compared with the run at commit 1e58c40, the bridge's clk_mem rose from 147.34 to 153.12 MHz after
-the registered length compare and FIFO count pointer. The ICI uses 5,068 LUTs against the
+the registered length compare and FIFO count pointer. The ICI uses 5,063 LUTs against the
 requirements' 4,500, because the mantissa ring of 902 tones is held in flip-flops with a two-way
 multiplexer each.
 
@@ -56,8 +57,3 @@ output into the fold adder of `phasor_rom.v` (11.50 ns, 6.67 ns logic and 4.83 n
 accumulator loop, whose product addend grew from 23 to 25 bits in front of the same 32-bit adder,
 is shorter than that. The FFT lane is limited by the stage 3 line RAM output into its butterfly
 adder (9.47 ns).
-
-The lane saturation flag added logic beside the datapath but none on its worst paths. The FFT lane
-gained 125 LUTs and is limited by the stage 1 line RAM output into its butterfly (9.49 ns). The 32-bit `SAT_GRIDS` counter added 60 LUTs to core_regs. The ICI went from
-5,063 to 5,068 LUTs, the combine and the bin buffer changed by a few LUTs, and every unit moved by
-less than 6 MHz in either direction, within the spread of one placement seed.
