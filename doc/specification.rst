@@ -2502,11 +2502,6 @@ Misses
   -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct
   transform cancels the difference while the correction does not. A fit that also covers content
   negated in the second sequence, or a correction of each sequence alone, has not been tried.
-* ``relock`` fails on the occasion number of its served window. The scenario expects 2, from the
-  time when the bridge counted only every other tick of windows 1 ms apart, and the bridge now
-  counts all five ticks and gives 4 (``OCC_COUNT`` 5, ``WIN_COUNT`` 1, ``DROP_RESET`` 4). With the
-  expected number changed to 4 in a scratch copy of the scenario script, all 16 grid checks of the
-  run pass. The scenario's expectation has to follow.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~

@@ -175,13 +175,13 @@ def trace_steps(occasion, replay_bus, fft_bus, output_bus, output_match):
 def relock_scenario(count):
     """Windows 1 ms apart from subframe 1 of SFN 17, a relock after each, and the last served.
 
-    The bridge counts only every other tick 1 ms apart (1.07 ms hold-off), but it captures every
-    armed window, so the served one carries occasion number (count + 1) // 2.
+    The bridge counts every tick, so the served window carries occasion number count, and
+    OCC_COUNT equals the reset drops plus the one window served.
     """
     dropped = [{"case": "ci_short", "sfn": 17 + k // 10, "subframe": k % 10, "dropped": True,
                 "relock_after": (1000, 300)} for k in range(1, count + 1)]
     last = count + 2
-    served = {"case": "ci_short", "sfn": 17 + last // 10, "subframe": last % 10, "occasion": (count + 1) // 2}
+    served = {"case": "ci_short", "sfn": 17 + last // 10, "subframe": last % 10, "occasion": count}
     return {
         "occasions": dropped + [served],
         "start_gap": 6000,
@@ -191,7 +191,8 @@ def relock_scenario(count):
                  [("write", "TOP_RESET", 0), ("tables", count), ("schedule", count),
                   ("until", count, 6144 + 200), ("read", "LNK_PROBE", 4, 0xFF), ("link_checks",)],
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=count + 1, LNK_WINDOWS=count + 1),
-        "final": {"WIN_COUNT": 1, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": count, "CORE_ERRORS": 0,
+        "final": {"OCC_COUNT": count + 1, "WIN_COUNT": 1, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": count,
+                  "CORE_ERRORS": 0,
                   "GRIDS_DONE": 2, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0, "HOST_TIMEOUTS": 0},
         "plusargs": ["+fe_ppm=-60", "+fe_drift_ppm=30", "+fe_drift_us=500"],
         "link_resets": count,

@@ -25,6 +25,7 @@ module tb_bridge;
   always #(T_HOST / 2) clk_host = ~clk_host;
   wire #(RD_PHASE) clk_mem_rd = clk_mem;
   reg rst_mem_n = 0, rst_link_n = 0, rst_core_n = 0, rst_host_n = 0;
+  reg rst_chip_n = 0;                    // power-up only, kept through memory resets
   integer mem_resets = 0;
   reg copy_pending = 0, first_pending = 0; realtime released = 0;
 
@@ -245,7 +246,7 @@ module tb_bridge;
   integer cuts0 = 0, cuts1 = 0;
 
   bridge #(.INIT_WAIT(INIT_WAIT), .HOLDOFF(4000), .RADIO_FRAMES(MARKER_FRAMES)) dut (
-    .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
+    .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .rst_chip_n(rst_chip_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
     .clk_host(clk_host), .rst_host_n(rst_host_n),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
     .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
@@ -800,7 +801,9 @@ module tb_bridge;
       end
       wait_windows(1);
     end
-    settle; expect_counts("link reset while armed", 4, 4, 0, 0, 0, 0);
+    // A tick that meets the re-arm after a reset is a busy drop or not, depending on where the
+    // arm code round trip ends, so only the windows and the exact accounting are checked.
+    settle; expect_counts("link reset while armed", -1, 4, -1, 0, 0, 0);
   end endtask
 
   task case_link_reset_window; begin
@@ -885,7 +888,7 @@ module tb_bridge;
     if (!$value$plusargs("cases=%s", cases)) cases = "";
     trace = $test$plusargs("states");
     #100 rst_link_n = 1; rst_core_n = 1; rst_host_n = 1;
-    #50 rst_mem_n = 1;
+    #50 rst_mem_n = 1; rst_chip_n = 1;
     configure;
 
     wait_windows(2);
