@@ -23,7 +23,7 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 2
 PLACER ?= static
 
-.PHONY: test lint model-test units sim sim-full fourstate coverage synth pack pnr ooc utilization model mutants clean
+.PHONY: test lint model-test units sim sim-full rates fourstate coverage synth pack pnr ooc utilization model mutants clean
 
 # CI SET
 test: lint model-test units sim fourstate synth pack mutants
@@ -46,6 +46,15 @@ sim:
 
 sim-full:
 	bash tb/run_tb.sh full
+
+# back-to-back full-size occasions and their rates, judged even when a scenario fails (outside CI)
+RATES := $(BUILD)/tb_rates
+rates:
+	status=0; \
+	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=2 bash tb/run_tb.sh full rate_f0 rate_f1 || status=1; \
+	$(PYTHON) tb/scripts/check_rates.py $(RATES)/scenarios/rate_f0/rates.log \
+	  $(RATES)/scenarios/rate_f1/rates.log || status=1; \
+	exit $$status
 
 fourstate:
 	bash tb/run_fourstate.sh

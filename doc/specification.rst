@@ -1927,6 +1927,30 @@ refresh costs 9 cycles in 900, so the sustained efficiency is
 ``512 / 519 x (1 - 9 / 900) = 97.6 %``, 480 MB/s per chip. Capture then uses 51 % of the sustained
 rate and replay 41 %.
 
+The rate runs (``make rates``, ``runs/tb/rates.md``, at the commit of this change) measure each chip
+over four back-to-back occasions of each format. Efficiency is data words over the cycles in which
+the channel is held: a request waits, the controller is away from idle, or read words are still to
+return. Every refresh of a phase is charged to it, also those that fall while the channel waits for
+a page, which is why capture stays below 97.6 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Efficiency
+     - Held share of the phase
+   * - capture
+     - 96.74 % (format 1), 96.75 % (format 0)
+     - 51.6 %, 51.5 %
+   * - replay pass 0
+     - 96.00 %
+     - 41.7 %, 41.8 %
+   * - replay pass 1
+     - 96.00 %, 95.96 %
+     - 41.6 %, 41.7 %
+
+At 96.0 % a chip sustains 472 MB/s, and both 944 MB/s against 688 MB/s at 70 %.
+
 FIFO depths
 ~~~~~~~~~~~
 
@@ -2005,6 +2029,30 @@ Replay runs at 80 % of real time, 24.576 Mframe/s.
 
 An occasion every 10 ms is served in both formats. In format 1 the bridge re-arms 1.2 ms before the
 next occasion at the shortest period, while the core finishes the previous grid.
+
+The rate runs measure, at the replay ports and from frame n at the capture FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Format 0
+     - Format 1
+   * - capture, to the end of ``CLOSE``
+     - 1.0042 ms
+     - 3.0040 ms
+   * - pass 0
+     - 1.2505 ms
+     - 3.7509 ms
+   * - pass 1
+     - 0.9763 ms
+     - 2.0484 ms
+   * - frame n to the next arm
+     - 3.2255 ms
+     - 8.7978 ms
+
+Every pass is longer than at 80 % of real time by two core cycles for each list entry fetched after
+a window (see "Known issues").
 
 Resources
 ~~~~~~~~~
@@ -2272,8 +2320,17 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``bash tb/run_tb.sh full``
      - ``relock_full`` (ten relocks), one full-size format 0 and one format 1 occasion end to end,
        grids against the direct transform. ``outages_full``: a full format 1 occasion with 20 frames zero-filled, lost clocks
-       of 300 us 1.5 ms and of 900 us 2.5 ms into format 1 captures, then an occasion in bank 1
+       of 300 us 1.5 ms and of 900 us 2.5 ms into format 1 captures, then an occasion in bank 1.
+       Also the two rate scenarios of ``make rates``, without their rate check
      -
+   * - ``make rates``
+     - ``rate_f0`` and ``rate_f1``: four full-size occasions of each format in consecutive radio
+       frames, every grid bit-exact and no drop counted, then ``check_rates.py`` on the testbench's
+       rate log: SDRAM efficiency of each chip in capture and in each replay pass against 70 %,
+       every pass at 80 % of real time or faster, windows no more than 10 ms apart with the bridge
+       armed again before the next, results in ``runs/tb/rates.md``
+     - an efficiency of 69 %, a slow pass, a period of 10.001 ms, too few windows, a missing pass,
+       an unparsed line and a missing closing line in pytest
    * - ``bash tb/run_fourstate.sh``
      - the whole RTL under Icarus from power-up to link lock (5 to 260 us of the ``normal``
        scenario), every output port and every valid, ready, enable, request, acknowledge and reset
@@ -2316,6 +2373,11 @@ Misses
   -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct
   transform cancels the difference while the correction does not. A fit that also covers content
   negated in the second sequence, or a correction of each sequence alone, has not been tried.
+* Every replay pass runs slightly slower than 80 % of real time, so the 3 ms window replays in
+  3.7509 ms against 3.75 ms and ``make rates`` fails (``runs/tb/rates.md``). The window sequencer
+  holds ``rp_ready`` low for two cycles after each window while it fetches the next list entry, and
+  the replay FIFO never runs empty. The bridge still re-arms 1.2 ms before the next occasion.
+  Fetching the next entry while the current window is fed would remove the stall.
 * A memory reset during a capture leaves both SDRAMs in a full-page write burst with the row open
   for the 203 us power-up wait, and the PRECHARGE ALL that follows closes a row open longer than
   tRAS max (100 us in the testbench's model), so ``mem_reset_window`` fails. The data is masked by
@@ -2343,9 +2405,11 @@ Not built or not run
   6.0 and 2.5 ns, and the board delay of 5.5 ns on read data is an assumption of the I/O budget.
 * The frequency-offset pre-rotation of the later change is not started. The probes use one
   preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
-* The release checks are partly built. The four-state run passes in CI. Line coverage
-  (``make coverage``) is built but its figure is not yet recorded. The smoke test on the synthesized
-  netlist and the full-length runs in Verilator showing the stated rates are not built.
+* The release checks are partly built. The four-state run passes in CI, and the full-length rate
+  runs are built (``make rates``). Line coverage (``make coverage``) is built but its figure is not
+  yet recorded. The smoke test on the synthesized netlist is not built.
+* The rate runs use nominal core and memory clocks. A slow board oscillator lengthens the replay
+  in proportion, and no run measures it.
 
 Weaknesses
 ~~~~~~~~~~

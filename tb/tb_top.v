@@ -575,6 +575,176 @@ module tb_top;
         end
     end
 
+    // RATE PROBES
+    // +rates names a log of the SDRAM activity of every capture and replay phase and of every pass
+    // on the replay ports, read by check_rates.py. Signals are sampled on falling edges, where the
+    // logic of the clock has settled. A controller is busy while it has a request waiting or is
+    // away from idle (burst, precharge, refresh). The channel is held for those cycles and also
+    // until the last word of a read has come back, because the next request waits for it. A data
+    // word is a write fetch or a read return.
+    reg [1023:0] rates_path;
+    integer      rates = 0;
+
+    initial begin
+        #0;
+        if ($value$plusargs("rates=%s", rates_path))
+            rates = $fopen(rates_path, "w");
+    end
+
+    wire [3:0]  seq_state = dut.u_bridge.u_seq.state;
+    wire [1:0]  chip_word = {dut.u_bridge.u_channel_b.u_ctrl.wr_fetch || dut.u_bridge.u_channel_b.u_ctrl.rd_valid,
+                             dut.u_bridge.u_channel_a.u_ctrl.wr_fetch || dut.u_bridge.u_channel_a.u_ctrl.rd_valid};
+    wire [1:0]  chip_busy = {dut.u_bridge.u_channel_b.u_ctrl.req_valid || !dut.u_bridge.u_channel_b.u_ctrl.req_ready,
+                             dut.u_bridge.u_channel_a.u_ctrl.req_valid || !dut.u_bridge.u_channel_a.u_ctrl.req_ready};
+    wire [1:0]  chip_write = {dut.u_bridge.u_channel_b.u_ctrl.wr_fetch, dut.u_bridge.u_channel_a.u_ctrl.wr_fetch};
+    wire [1:0]  chip_take = {dut.u_bridge.u_channel_b.u_ctrl.req_valid && dut.u_bridge.u_channel_b.u_ctrl.req_ready,
+                             dut.u_bridge.u_channel_a.u_ctrl.req_valid && dut.u_bridge.u_channel_a.u_ctrl.req_ready};
+    wire [1:0]  chip_done = {dut.u_bridge.u_channel_b.u_ctrl.req_done, dut.u_bridge.u_channel_a.u_ctrl.req_done};
+    wire [1:0]  chip_refresh = {dut.u_bridge.u_channel_b.u_ctrl.cmd_code == 4'b0001,
+                                dut.u_bridge.u_channel_a.u_ctrl.cmd_code == 4'b0001};
+    reg  [1:0]  chip_request = 2'b00;       // taken and not yet done
+
+    // phase codes: 0 none, 1 capture (CAPTURE and CLOSE), 2 and 3 replay passes 0 and 1
+    wire [1:0]  phase_now = (seq_state == 4'd4 || seq_state == 4'd5) ? 2'd1 :
+                            (seq_state == 4'd8) ? 2'd2 + dut.u_bridge.u_seq.replay_pass : 2'd0;
+
+    reg  [1:0]  phase = 2'd0;
+    integer     rate_window = 0;
+    integer     phase_cycles;
+    integer     phase_len;
+    integer     chip_words [0:1];
+    integer     chip_writes [0:1];
+    integer     chip_busy_cycles [0:1];
+    integer     chip_held_cycles [0:1];
+    integer     chip_refreshes [0:1];
+    real        phase_start_ns;
+    real        rate_now_ns;
+    integer     chip;
+
+    task phase_line;
+        begin
+            $fwrite(rates, "phase %0d %0s start_ns %0.1f end_ns %0.1f cycles %0d len %0d", rate_window,
+                    phase == 2'd1 ? "capture" : phase == 2'd2 ? "replay0" : "replay1", phase_start_ns,
+                    rate_now_ns, phase_cycles, phase_len);
+            $fwrite(rates, " words %0d %0d writes %0d %0d busy %0d %0d held %0d %0d refresh %0d %0d\n",
+                    chip_words[0], chip_words[1], chip_writes[0], chip_writes[1], chip_busy_cycles[0],
+                    chip_busy_cycles[1], chip_held_cycles[0], chip_held_cycles[1], chip_refreshes[0],
+                    chip_refreshes[1]);
+        end
+    endtask
+
+    always @(negedge dut.clk_mem) begin
+        if (rates != 0) begin
+            rate_now_ns = $realtime;
+            if (phase_now != phase) begin
+                if (phase != 2'd0)
+                    phase_line;
+                if (phase_now == 2'd1)
+                    rate_window = rate_window + 1;
+                phase = phase_now;
+                phase_start_ns = rate_now_ns;
+                phase_cycles = 0;
+                phase_len = (phase_now == 2'd1) ? dut.u_bridge.u_seq.arm_len : 0;
+                for (chip = 0; chip < 2; chip = chip + 1) begin
+                    chip_words[chip] = 0;
+                    chip_writes[chip] = 0;
+                    chip_busy_cycles[chip] = 0;
+                    chip_held_cycles[chip] = 0;
+                    chip_refreshes[chip] = 0;
+                end
+            end
+            if (phase != 2'd0) begin
+                phase_cycles = phase_cycles + 1;
+                if (phase != 2'd1 && dut.u_bridge.u_seq.replay_start)
+                    phase_len = dut.u_bridge.u_seq.replay_len;
+                for (chip = 0; chip < 2; chip = chip + 1) begin
+                    chip_words[chip] = chip_words[chip] + chip_word[chip];
+                    chip_writes[chip] = chip_writes[chip] + chip_write[chip];
+                    chip_busy_cycles[chip] = chip_busy_cycles[chip] + chip_busy[chip];
+                    chip_held_cycles[chip] = chip_held_cycles[chip] +
+                                             (chip_busy[chip] || chip_request[chip] || chip_done[chip]);
+                    chip_refreshes[chip] = chip_refreshes[chip] + chip_refresh[chip];
+                end
+            end
+            for (chip = 0; chip < 2; chip = chip + 1)
+                if (chip_take[chip])
+                    chip_request[chip] = 1'b1;
+                else if (chip_done[chip])
+                    chip_request[chip] = 1'b0;
+        end
+    end
+
+    // window opens at the link and arms
+    real rate_event_ns;
+
+    always @(posedge `TB_PROBE_LINK_CLK) begin
+        if (rates != 0 && `TB_PROBE_CAPTURE_WRITE && `TB_PROBE_CAPTURE_SOW) begin
+            rate_event_ns = $realtime;
+            $fwrite(rates, "open %0.1f\n", rate_event_ns);
+        end
+    end
+
+    always @(posedge dut.u_bridge.u_seq.arm_req) begin
+        if (rates != 0) begin
+            rate_event_ns = $realtime;
+            $fwrite(rates, "arm %0.1f\n", rate_event_ns);
+        end
+    end
+
+    // Replay ports. A pass runs from the clk_core edge that takes its sow word to the edge after
+    // the one that takes its eow word. A cycle without a take is starved (FIFO empty) or stalled
+    // (core not ready).
+    wire [1:0] lane_valid = {dut.rp1_valid, dut.rp0_valid};
+    wire [1:0] lane_take = {dut.rp1_valid && dut.rp1_ready, dut.rp0_valid && dut.rp0_ready};
+    wire [1:0] lane_sow = {dut.rp1_sow, dut.rp0_sow};
+    wire [1:0] lane_eow = {dut.rp1_eow, dut.rp0_eow};
+    wire [1:0] lane_pass = {dut.rp1_pass, dut.rp0_pass};
+
+    integer lane;
+    integer lane_window [0:1];
+    integer lane_words [0:1];
+    integer lane_cycles [0:1];
+    integer lane_starved [0:1];
+    integer lane_stalled [0:1];
+    real    lane_start_ns [0:1];
+    real    core_edge_ns = 0.0;
+    real    core_period_ns;
+
+    initial
+        for (lane = 0; lane < 2; lane = lane + 1) begin
+            lane_window[lane] = 0;
+            lane_words[lane] = 0;
+            lane_cycles[lane] = 0;
+        end
+
+    always @(negedge dut.clk_core) begin
+        if (rates != 0) begin
+            rate_now_ns = $realtime;
+            core_period_ns = rate_now_ns - core_edge_ns;
+            core_edge_ns = rate_now_ns;
+            for (lane = 0; lane < 2; lane = lane + 1) begin
+                if (lane_take[lane] && lane_sow[lane]) begin
+                    if (!lane_pass[lane])
+                        lane_window[lane] = lane_window[lane] + 1;
+                    lane_start_ns[lane] = rate_now_ns;
+                    lane_words[lane] = 0;
+                    lane_cycles[lane] = 0;
+                    lane_starved[lane] = 0;
+                    lane_stalled[lane] = 0;
+                end
+                lane_cycles[lane] = lane_cycles[lane] + 1;
+                lane_starved[lane] = lane_starved[lane] + !lane_valid[lane];
+                lane_stalled[lane] = lane_stalled[lane] + (lane_valid[lane] && !lane_take[lane]);
+                lane_words[lane] = lane_words[lane] + lane_take[lane];
+                if (lane_take[lane] && lane_eow[lane])
+                    $fwrite(rates, "replay %0d lane %0d pass %0d start_ns %0.1f ns %0.1f words %0d cycles %0d starved %0d stalled %0d\n",
+                            lane_window[lane], lane, lane_pass[lane], lane_start_ns[lane],
+                            rate_now_ns + core_period_ns - lane_start_ns[lane], lane_words[lane], lane_cycles[lane],
+                            lane_starved[lane], lane_stalled[lane]);
+            end
+        end
+    end
+
     // END OF RUN
     integer passed = 0;
     integer failed = 0;
@@ -635,6 +805,10 @@ module tb_top;
         if (reset_monitor != 0)
             check((monitored & reset_monitor) == reset_monitor, "every domain of +reset_monitor released and followed");
         $fclose(events);
+        if (rates != 0) begin
+            $fwrite(rates, "end windows %0d open_phase %0d\n", rate_window, phase);
+            $fclose(rates);
+        end
         if (probes != 0)
             $fclose(probes);
         $display("%0d passed, %0d failed", passed, failed);

@@ -321,12 +321,32 @@ whether an access was presented at one of the domain's ports, whether the specif
 (no capture write, replay and descriptor not ready, no USB byte taken, nothing sent), and then how
 many cycles pass until the first register request. A release with no access presented fails.
 
+Rate probes
+-----------
+
+With ``+rates`` the testbench logs, for every capture and for each replay pass, the memory cycles
+of the phase and per SDRAM controller the data words (write fetches and read returns), the refresh
+commands and two busy counts. A controller is busy while a request waits or it is away from idle.
+The channel is held for those cycles and until the last word of a read has returned, because the
+next request waits for that word. The sequencer state sets the phase: ``CAPTURE`` and ``CLOSE``
+for the capture, ``REPLAY`` with its pass bit for the replay. On the replay ports a pass is timed
+from the core edge that takes its ``sow`` word to the edge after its ``eow`` word. Each window open
+at the capture FIFO and each rise of ``arm_req`` is logged with its time. The probes only read.
+
+``check_rates.py`` judges the log against the rates of the requirements: at least 70 % of the held
+cycles carry data on each chip in every phase, every pass replays at 80 % of real time or faster
+(92,160 frames in 3.75 ms), consecutive windows open no more than 10 ms apart and the bridge arms
+again before the next one, over at least three periods. The word counts of every phase must also
+match the window. A log without its closing line fails.
+
 Running
 -------
 
 ``bash tb/run_tb.sh ci`` builds the testbench into ``build/tb``, generates the scenarios, runs
 them and prints one closing line ``N passed, N failed``. ``bash tb/run_tb.sh full`` runs
-``relock_full``, ``full_f0``, ``full_f1`` and ``outages_full``. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
+``relock_full``, ``full_f0``, ``full_f1``, ``outages_full``, ``rate_f0`` and ``rate_f1``.
+``make rates`` runs the two rate scenarios into ``build/tb_rates`` and then ``check_rates.py`` on
+their logs. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
 the checkers, each with a planted fault that must be caught:
 
 .. list-table::
@@ -358,6 +378,10 @@ the checkers, each with a planted fault that must be caught:
      - exit status 1
    * - ``check_trace.py``
      - one entry bit flipped
+     - exit status 1
+   * - ``check_rates.py`` (``tests/test_check_rates.py``)
+     - efficiency of 69 %, a pass 100 cycles long, a period of 10.001 ms, three windows, a missing
+       pass, an unparsed line, no closing line
      - exit status 1
 
 Open items

@@ -199,6 +199,29 @@ def relock_scenario(count):
     }
 
 
+def rate_scenario(case, sfn, subframe, frames, count, ppm):
+    """Occasions of one full-size case in every radio frame (period 10 ms), each bit-exact.
+
+    The enable is cleared inside the last capture, so the timing copy raises no further tick while
+    the last grids leave after the stream has ended.
+    """
+    fmt = vectors.load_case(case)["format"]
+    return {
+        "occasions": [{"case": case, "sfn": sfn + k, "subframe": subframe, "occasion": k, "period_log2": 0,
+                       "offset": 0} for k in range(count)],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", count - 1, 1000),
+                  ("write", "SCHED_CTRL", fmt << 1 | subframe << 4),
+                  ("until", count - 1, frames + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=count),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=count, WIN_COUNT=count, GRIDS_DONE=2 * count, ETH_TX_GRIDS=4 * count),
+        "plusargs": ["+fe_ppm=%d" % ppm],
+        "processing_us": 9000,
+        "rates": True,
+        "full": True,
+    }
+
+
 # Occasions are cases of the model with overrides, in the order their descriptors leave the
 # bridge. A live occasion starts at subframe 1 or later, because the bridge arms only after a
 # radio frame marker and the marker comes 2,000 frames after the stream starts. The steps make
@@ -515,6 +538,11 @@ SCENARIOS = {
         "processing_us": 4000,
         "full": True,
     },
+    # Back-to-back occasions of the longest window of each format at the shortest period, with the
+    # SDRAM and replay port activity logged for check_rates.py. The front end runs fast, so the
+    # period is a little under 10 ms.
+    "rate_f0": rate_scenario("f0_full", 40, 1, 30720, 4, 50),
+    "rate_f1": rate_scenario("f1_full", 801, 4, 92160, 4, 100),
 }
 
 
@@ -992,6 +1020,8 @@ def build(name, directory):
         plusargs.append("+phy_rx_start_us=%.3f" % (start_ns / 1000))
     if scenario.get("trace"):
         plusargs.append("+probes=%s" % os.path.join(os.path.abspath(directory), "probes.log"))
+    if scenario.get("rates"):
+        plusargs.append("+rates=%s" % os.path.join(os.path.abspath(directory), "rates.log"))
     limit_us = run_ns / 1000 + scenario.get("processing_us", 2500)
     plusargs += ["+expect_packets=%d" % len(payloads), "+timeout_us=%d" % int(limit_us)]
     states = sum(1 for line in script if line.startswith("M ") and int(line[2:]) & 0xF000 == MARK_STATE)

@@ -45,6 +45,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 | Command | What it does |
 |---|---|
 | `make sim-full` | full-size format 0 and format 1 occasions end to end in Verilator |
+| `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing judgement, bitstream, placement picture |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
@@ -76,6 +77,9 @@ Figures below name the commit and the run record they come from.
   to -41.96 dB against the direct transform, and so does a full format 1 occasion, with -46.35 to
   -46.45 dB (`make sim-full`, `runs/tb/record.md`, at the commit of the FFT scaling and product
   rounding change).
+* Four full-size occasions of each format, 10 ms apart, pass bit-exact with no drop counted, and
+  each SDRAM moves its data at 96.0 % efficiency or better against the 70 % of the requirements
+  (`make rates`, `runs/tb/rates.md`, at the commit of the rate runs change).
 * The six CI scenarios pass bit-exact: drifting front-end clock, header errors, a one-bit slip
   each way, ten relocks with the link latency inside one link cycle (4.08 ns spread), occasions
   dropped during a host sample load, and each domain reset alone (`runs/tb/record.md`).
@@ -111,8 +115,11 @@ Figures below name the commit and the run record they come from.
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.
+* Every replay pass is two core cycles per window slower than 80 % of real time, so the 3 ms window
+  replays in 3.7509 ms against 3.75 ms and `make rates` fails. The window sequencer stalls the
+  replay port while it fetches its next list entry (`runs/tb/rates.md`).
 * Release checks not built: the line coverage figure (`make coverage` exists), the smoke test on the
-  synthesized netlist, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.
+  synthesized netlist, and pin timing of the SDRAM, USB and RGMII interfaces.
   The four-state run passes in CI (`runs/fourstate/record.md`).
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
