@@ -23,7 +23,8 @@ DEVICE := --85k --package CABGA554 --speed 7
 SEED ?= 2
 PLACER ?= static
 
-.PHONY: test lint model-test units sim sim-full fourstate coverage synth pack pnr ooc utilization model mutants clean
+.PHONY: test lint model-test units sim sim-full fourstate coverage synth pack pnr ooc utilization model mutants clean \
+  netlist netlist-smoke
 
 # CI SET
 test: lint model-test units sim fourstate synth pack mutants
@@ -67,6 +68,14 @@ synth:
 pack: synth
 	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh" "$(BUILD)/pack/report.json" \
 	  bash flow/pack.sh
+
+# NETLIST SMOKE TEST (outside CI)
+netlist: synth
+	mkdir -p $(BUILD)/netlist
+	yosys -q -l $(BUILD)/netlist/write.log flow/netlist.ys
+
+netlist-smoke: netlist
+	bash tb/run_netlist.sh
 
 # PLACE AND ROUTE (outside CI)
 pnr: synth

@@ -2269,6 +2269,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        scenario), every output port and every valid, ready, enable, request, acknowledge and reset
        net free of unknown values
      - the host crossing's request without its reset
+   * - ``make netlist-smoke`` (``tb/run_netlist.sh``, outside CI)
+     - the ``normal`` scenario on the netlist of ``make synth``, written as Verilog by
+       ``flow/netlist.ys`` and simulated in Verilator with Yosys's installed ECP5 cell models, the
+       register reads and ``check_grids.py`` as in the RTL run, results in ``runs/netlist/record.md``
+     - operand B of one multiplier taken as unsigned (``tb/run_netlist.sh planted``)
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
      - six drawn faults, one more listed as equivalent
@@ -2347,9 +2352,13 @@ Not built or not run
   6.0 and 2.5 ns, and the board delay of 5.5 ns on read data is an assumption of the I/O budget.
 * The frequency-offset pre-rotation of the later change is not started. The probes use one
   preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
-* The release checks are partly built. The four-state run passes in CI. Line coverage
-  (``make coverage``) is built but its figure is not yet recorded. The smoke test on the synthesized
-  netlist and the full-length runs in Verilator showing the stated rates are not built.
+* The release checks are partly built. The four-state run passes in CI and the smoke test on the
+  synthesized netlist passes outside it (``runs/netlist/record.md``). Line coverage
+  (``make coverage``) is built but its figure is not yet recorded. The full-length runs in
+  Verilator showing the stated rates are not built.
+* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 22 of the names that
+  ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` among
+  them), so the latency, reset and trace scenarios cannot be checked on it.
 
 Weaknesses
 ~~~~~~~~~~
@@ -2369,7 +2378,8 @@ Weaknesses
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.
-* Yosys warns of flip-flop outputs that also carry a constant driver in ``lnk_frame``, ``eth_rx``,
-  ``eth_tx``, ``pulse_sync`` and ``handshake`` after its constant propagation. The unit and top-level
-  simulations pass, but the synthesized netlist has not been simulated, so a difference there would
-  go unseen.
+* Yosys warns of conflicting drivers in ``lnk_frame`` (``s``, ``l``) and ``eth_rx`` (``i``,
+  ``j``). Each is an integer loop index that more than one always block writes. No logic reads an
+  index outside its unrolled loop, so the flip-flops are removed, and the netlist gives the same
+  packets and register reads as the RTL in the ``normal`` scenario (``runs/netlist/record.md``).
+  A separate index per block would silence the warnings.

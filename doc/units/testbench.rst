@@ -318,13 +318,19 @@ the checkers, each with a planted fault that must be caught:
      - one entry bit flipped
      - exit status 1
 
+``make netlist-smoke`` runs ``normal`` on the synthesized netlist (``tb/run_netlist.sh``). The
+netlist is flat, so ``tb/scripts/netlist_shim.py`` wraps it in a ``prach_top`` that gives back the
+names the testbench reads inside the device, tied low where synthesis removed them. The cells come
+from Yosys's installed ECP5 library, except DP16KD, MULT18X18D and TRELLIS_IO, which
+``tb/models/netlist/ecp5_netlist_cells.v`` models for the modes the netlist uses
+(``runs/netlist/record.md``).
+
 Open items
 ----------
 
 * The top level is still a port list, so ``run_tb.sh`` fails at its first step.
 * The register addresses of targets 0, 1, 2 and 4 that the scenarios use are not yet in the
   specification. ``scenarios.py`` names them and refuses to build while any is missing.
-* The block RAM cells used by the FPGA memory wrappers (DP16KD, PDPW16KD) have no model here.
 * The latency probe names are not yet given.
 * An access in the first cycle after a release can be presented from the pins only at the link
   lanes, the USB FIFO and the RGMII receive pins. Every other port sits behind a crossing that

@@ -50,6 +50,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
+| `make netlist-smoke` | the `normal` scenario on the synthesized netlist with Yosys's ECP5 cell models |
 | `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
 | `python3 -m model.algorithm.budget --format 0 --headroom` | the rounding error of each step across input levels, and the lane headroom |
 | `python3 -m model.algorithm.probes` | the chosen structure with noise, frequency offsets and PUSCH beside the band |
@@ -108,9 +109,10 @@ Figures below name the commit and the run record they come from.
 * Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.
-* Release checks not built: the line coverage figure (`make coverage` exists), the smoke test on the
-  synthesized netlist, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.
-  The four-state run passes in CI (`runs/fourstate/record.md`).
+* Release checks not built: the line coverage figure (`make coverage` exists), full-length rate
+  runs, and pin timing of the SDRAM, USB and RGMII interfaces. The four-state run passes in CI
+  (`runs/fourstate/record.md`), and the smoke test on the synthesized netlist passes outside it
+  (`make netlist-smoke`, `runs/netlist/record.md`).
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
