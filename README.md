@@ -52,6 +52,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
+| `make netlist-smoke` | the `normal` scenario on the synthesized netlist with Yosys's ECP5 cell models |
 | `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
 | `python3 -m model.algorithm.budget --format 0 --headroom` | the rounding error of each step across input levels, and the lane headroom |
 | `python3 -m model.algorithm.probes` | the chosen structure with noise, frequency offsets and PUSCH beside the band |
@@ -124,9 +125,10 @@ Figures below name the commit and the run record they come from.
 * Every replay pass is two core cycles per window slower than 80 % of real time, so the 3 ms window
   replays in 3.7509 ms against 3.75 ms and `make rates` fails. The window sequencer stalls the
   replay port while it fetches its next list entry (`runs/tb/rates.md`).
-* Release checks not built: the line coverage figure (`make coverage` exists), the smoke test on the
-  synthesized netlist, and pin timing of the SDRAM, USB and RGMII interfaces.
-  The four-state run passes in CI (`runs/fourstate/record.md`).
+* Release checks not built: the line coverage figure (`make coverage` exists) and pin timing of the
+  SDRAM, USB and RGMII interfaces. The four-state run passes in CI (`runs/fourstate/record.md`), and
+  the smoke test on the synthesized netlist passes outside it (`make netlist-smoke`,
+  `runs/netlist/record.md`).
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
