@@ -1,59 +1,51 @@
 # Every unit out of context
 
-`make ooc` (`flow/ooc.sh`) at commit 7081ae0, with `link_rx`, `eth_top` and `host_top` rerun at
-the commit of this change: each unit synthesized alone with
-`synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --out-of-context`, seed 1,
-`--placer static` (the bin buffer with `--placer heap`, on which static did not converge), every
-clock at about a third above its own frequency through a pre-pack script. The rows of combine,
-fft_lane and ici come from a rerun of those three units with the same settings at the commit of
-the FFT scaling and product rounding change (`runs/algorithm/record.md`). The unit records beside
-this file give each unit's critical path and its history.
-`bash flow/ooc.sh UNIT ...` runs only the named units, and `SEED`, `OOC_DIR` and `JOBS` set the
-seed, the output folder and the number of runs side by side.
-The combine, core_regs and trace rows were run again after trace bus 7 and the table reset
-were added (`trace.md`).
+`make ooc` (`flow/ooc.sh`): each unit synthesized alone with `synth_ecp5 -nowidelut` and placed
+and routed with `nextpnr-ecp5 --out-of-context`, seed 1, `--placer static` (the bin buffer with
+`--placer heap`, on which static did not converge), every clock at about a third above its own
+frequency through a pre-pack script. The bridge row was run at commit 1bd1fa3, after the SDRAM
+re-initialization and bridge pipelining change, and every other row at commit 87f7b32. No RTL of
+those units changed between the two. `bash flow/ooc.sh UNIT ...` runs only the named units, and
+`SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of runs side by side.
+The unit records beside this file give each unit's critical path and its history.
 
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
-| bin_buffer | clk 168.78 (PASS at 65.50) | 124 | 1 | 0 |
+| bin_buffer | clk 174.31 (PASS at 65.50) | 131 | 1 | 0 |
 | bridge | clk_host 251.95 (PASS at 80.00); clk_core 200.36 (PASS at 65.50); clk_mem 168.04 (PASS at 163.80) | 4426 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
-| combine | clk 91.47 (PASS at 65.50) | 2052 | 26 | 12 |
-| core_regs | clk 124.97 (PASS at 65.50) | 664 | 2 | 0 |
-| eth_top | clk_eth_rx 217.72 (PASS at 166.00); clk_core 185.08 (PASS at 65.50); clk_eth 180.34 (PASS at 166.00) | 2275 | 2 | 0 |
-| fft_lane | clk 105.61 (PASS at 65.50) | 4807 | 18 | 20 |
-| host_top | clk_mem 274.27 (PASS at 163.80); clk_link 368.73 (PASS at 163.80); clk_host 110.55 (PASS at 80.00); clk_eth 256.87 (PASS at 166.00); clk_core 272.55 (PASS at 65.50) | 994 | 0 | 0 |
-| ici | clk 129.60 (PASS at 65.50) | 5063 | 7 | 16 |
-| link_rx | clk_link 171.61 (PASS at 163.80); clk_mem 190.95 (PASS at 163.80) | 2816 | 4 | 0 |
+| combine | clk 90.74 (PASS at 65.50) | 2050 | 26 | 12 |
+| core_regs | clk 122.84 (PASS at 65.50) | 724 | 2 | 0 |
+| eth_top | clk_eth_rx 174.83 (PASS at 166.00); clk_core 195.05 (PASS at 65.50); clk_eth 171.20 (PASS at 166.00) | 2276 | 2 | 0 |
+| fft_lane | clk 105.41 (PASS at 65.50) | 4932 | 18 | 20 |
+| host_top | clk_mem 343.52 (PASS at 163.80); clk_link 291.97 (PASS at 163.80); clk_host 99.31 (PASS at 80.00); clk_eth 273.00 (PASS at 166.00); clk_core 323.52 (PASS at 65.50) | 1134 | 0 | 0 |
+| ici | clk 132.33 (PASS at 65.50) | 5068 | 7 | 16 |
+| link_rx | clk_link 184.40 (PASS at 163.80); clk_mem 190.29 (PASS at 163.80) | 2807 | 4 | 0 |
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
-| window_seq | clk 81.53 (PASS at 65.50) | 388 | 0 | 0 |
+| window_seq | clk 85.11 (PASS at 65.50) | 379 | 0 | 0 |
 
-The rows for `link_rx`, `eth_top` and `host_top` were run again at the commit of this change
-(`OOC_DIR=build/ooc_sN SEED=N bash flow/ooc.sh link_rx eth_top host_top`, seeds 1, 2 and 3). The
-common FIFO now keeps its block RAM word in the EBR output register (`REGMODE` `OUTREG`) instead of
-reading it straight into fabric, and the link and the packetizer register their lock and crossing
-states. Both units now meet the margin on all three seeds (`runs/ooc/link.md`, `runs/ooc/eth.md`),
-and `host_top` is unchanged. The other rows are from commit 7081ae0.
+Every unit now meets the one-third margin on every clock at seed 1. The margin target is
+163.8 MHz for the 122.88 MHz clocks, 166 MHz for the 125 MHz ones, 80 MHz for the host clock and
+65.5 MHz for the core clock.
 
-| Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Margin target |
-|---|---|---|---|---|---|
-| link_rx | clk_link | 171.61 MHz | 177.94 MHz | 173.85 MHz | 163.8 MHz |
-| link_rx | clk_mem | 190.95 MHz | 184.20 MHz | 190.84 MHz | 163.8 MHz |
-| eth_top | clk_eth | 180.34 MHz | 169.38 MHz | 175.84 MHz | 166 MHz |
-| eth_top | clk_eth_rx | 217.72 MHz | 178.99 MHz | 181.59 MHz | 166 MHz |
-| bridge | clk_mem | 168.04 MHz | 165.15 MHz | 158.96 MHz | 163.8 MHz |
+| Unit | Clock | Before (commit 7081ae0) | Now | What changed |
+|---|---|---|---|---|
+| link_rx | clk_link | 161.06 MHz | 184.40 MHz | lock state and arm condition registered in the window writer |
+| link_rx | clk_mem | 153.85 MHz | 190.29 MHz | FIFO block RAM read through the EBR output register |
+| eth_top | clk_eth | 153.16 MHz | 171.20 MHz | the same FIFO change, header gating registered |
+| bridge | clk_mem | 153.12 MHz | 168.04 MHz | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered |
 
-The bridge rows come from the burst buffer output register change, run at the commit of that
-change with the same settings (`runs/ooc/bridge.md`). Its burst buffers and host load FIFO now read
-through the EBR output register, and its worst paths are control decodes.
+The bridge is the closest to its margin and depends on the seed: on the same tree seeds 2 and 3
+gave 165.15 and 158.96 MHz (`bridge.md`), the latter short of 163.8 MHz on a control decode of
+five LUTs with about three quarters of its delay in routing. It meets its 122.88 MHz clock on
+every seed and in every whole-design run since run 6.
 
-Compared with the run at commit 1e58c40, the bridge's clk_mem rose from 147.34 to 153.12 MHz after
-the registered length compare and FIFO count pointer. The ICI uses 5,063 LUTs against the
-requirements' 4,500, because the mantissa ring of 902 tones is held in flip-flops with a two-way
-multiplexer each.
+The per-unit resource figures of the requirements are estimates. Two units are above theirs:
 
-After the FFT scaling and product rounding change the worst combine path is the phasor ROM
-output into the fold adder of `phasor_rom.v` (11.50 ns, 6.67 ns logic and 4.83 ns routing), so the
-accumulator loop, whose product addend grew from 23 to 25 bits in front of the same 32-bit adder,
-is shorter than that. The FFT lane is limited by the stage 3 line RAM output into its butterfly
-adder (9.47 ns).
+* ICI correction, 5,068 LUTs against 4,500. The mantissa ring of 902 tones is held in flip-flops
+  with a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them but
+  costs no timing, so it has not been built.
+* Rotate and combine, 26 EBR against 12 and 12 multipliers against 8. Each combine keeps two banks
+  of accumulators for four antennas in block RAM, and the products of both antennas of a lane run
+  at once. The device total of EBR stays within the requirements' 150, and the 96 multipliers
+  leave 60 of 156 for the later frequency-offset pre-rotation.
