@@ -1,14 +1,77 @@
 # Top-level testbench on the whole design
 
-`bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`): the CI
-set at commit 66da2a8 (and again at 7081ae0), the full-size occasions at 7081ae0 and again after
-the FFT scaling and product rounding change. The scenarios under "Relocks, resets and trace", those
-from `load_cancel` down and `outages_full` were added, and the CI set run again, in the changes that
-follow. The testbench drives `prach_top` through its pins: the front-end board model on its
-own oscillator (+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with
-their timing checks, the USB FIFO host running the model's register script, and the RGMII monitor
-checking every FCS and IPv4 checksum. Every grid payload is compared bit-exact with the model, and
-the absolute grid is rebuilt from the packets alone.
+`bash tb/run_tb.sh ci` and `bash tb/run_tb.sh full` (Verilator 5.046, `--binary --timing`). The
+testbench drives `prach_top` through its pins: the front-end board model on its own oscillator
+(+80 ppm with a slow drift of 40 ppm, or up to +-100 ppm), both SDRAM models with their timing
+checks, the USB FIFO host running the model's register script, and the RGMII monitor checking
+every FCS and IPv4 checksum. Every grid payload is compared bit-exact with the model, and the
+absolute grid is rebuilt from the packets alone.
+
+## Current results
+
+Both sets at commit 1bd1fa3, six scenarios side by side on a shared machine. Every scenario
+passed.
+
+| Scenario | Set | What it does | Wall time |
+|---|---|---|---|
+| normal | CI | one short occasion with stalls and a drifting front-end clock | 56 s |
+| header_errors | CI | a header error and a one-bit slip (bit added) inside the window | 58 s |
+| slip | CI | a slip each way inside the window and a header error | 67 s |
+| relock | CI | five windows 1 ms apart, a lost clock after each of the first four, latency in every lock, the fifth served | 149 s |
+| host_load | CI | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | 206 s |
+| resets | CI | link, memory, core and Ethernet TX reset by `TOP_RESET` pulses, Ethernet RX inside a received frame, host by the USB clock; a register read waiting behind each release, the first cycle after every release checked | 129 s |
+| mem_reset | CI | a memory reset in a replay, the next occasion in the same radio frame | 174 s |
+| trace | CI | buses 0 to 6 captured on a trigger inside an occasion, read back during and after the capture | 133 s |
+| trace_bus7 | CI | the combine's accumulator writes on bus 7 | 50 s |
+| load_cancel | CI | five refused loads and a load cancelled after two blocks, around one live occasion | 105 s |
+| clock_loss_host | CI | link register reads at and inside seven lost clocks, the last 1.9 ms long, relock timed | 139 s |
+| outages | CI | lost clocks of 300 and 900 us inside two format 1 captures, 20 frames zero-filled in a third window | 126 s |
+| config_in_flight | CI | every schedule register and the bank in use written during arm, capture and both replay passes | 212 s |
+| eth_rx | CI | twenty receive frames of six kinds while the grids leave | 63 s |
+| mem_reset_window | CI | a memory reset inside an open capture window, the next occasion one radio frame later | 193 s |
+| arm_withdraw | CI | schedule writes landing a few memory cycles after arms at twelve clock returns | 110 s |
+| relock_full | full | eleven windows, ten lost clocks, latency in every lock | 286 s |
+| full_f0 | full | one full-size format 0 occasion | 83 s |
+| full_f1 | full | one full-size format 1 occasion (3 ms window, both passes) | 225 s |
+| outages_full | full | a full format 1 occasion with 20 frames zero-filled, lost clocks of 300 and 900 us late in two format 1 captures, an occasion in bank 1 | 393 s |
+
+The full-size occasions against the direct 24,576-point transform of the same samples:
+
+| Occasion | Antenna 0 | Antenna 1 | Antenna 2 | Antenna 3 | Grid checks |
+|---|---|---|---|---|---|
+| full_f0 | -41.96 dB | -41.82 dB | -41.76 dB | -41.67 dB | 20 of 20 |
+| full_f1 | -46.39 dB | -46.45 dB | -46.41 dB | -46.35 dB | 20 of 20 |
+| outages_full, zero-filled window | -46.36 dB | -46.41 dB | -46.33 dB | -46.32 dB | 36 of 36 |
+
+Every figure equals the model's to the digit. Link latency from the pin to the capture FIFO write
+in `relock_full`, one segment per lock:
+
+```
+segment  frames  writes  pin to aligner ns  aligner to FIFO ns    pin to FIFO ns
+      1   38840    6144    78.330   78.336     8.138    8.139    86.471   86.475
+      2   29380    6144    74.261   74.267     8.138    8.139    82.402   82.405
+     ...
+     10   29380    6144    74.261   74.267     8.138    8.139    82.402   82.405
+     11   63100    6144    74.261   74.267     8.138    8.139    82.402   82.405
+spread of pin to FIFO 4.073 ns against one link cycle of 8.138 ns
+```
+
+The two values come from the bit slip found at each lock, so the latency stays inside one link
+cycle. The first cycle after every release in `resets`:
+
+```
+RESET eth_tx register port: crossing up 1 host cycles after the release, access started in that cycle
+RESET link register port: crossing up 1 host cycles after the release, access started in that cycle
+RESET core register port: crossing up 0 host cycles after the release, access started in that cycle
+RESET memory register port: crossing up 1 host cycles after the release, access started in that cycle
+```
+
+The sections below keep the history of each scenario, with the faults it found and the runs
+before their fixes.
+
+# History
+
+## Scenarios at earlier commits
 
 | Scenario | What it does | Result | Wall time |
 |---|---|---|---|
