@@ -1240,9 +1240,11 @@ A descriptor is taken only when both lane sequencers are idle, and both take it 
 Each selects the list of ``{h_bank, format[0]}`` with its count from ``WL_COUNT`` and walks it while
 it consumes the replay passes. A window whose start frame arrives is fed to the FFT lane as 4,096
 words (antenna 0 first), with samples outside ``[lo, hi)`` replaced by zero. A window starts only
-when both bin buffers of the lane have a free slot, and the replay stream is held until then. The
-window info goes to the combine on the cycle after the last input word, with ``first_of_grid`` and
-``last_of_grid`` marking the ends of the grid. The occasion ends at ``eow`` of its last pass, and a
+when both bin buffers of the lane have a free slot, and the replay stream is held until then. A
+window keeps a copy of its entry while it is fed, and the next entry is fetched from the start of
+the window, so ``rp_ready`` stays high from one window to the next and a pass runs at one word per
+cycle. The window info goes to the combine on the cycle after the last input word, with
+``first_of_grid`` and ``last_of_grid`` marking the ends of the grid. The occasion ends at ``eow`` of its last pass, and a
 grid record goes to the correction.
 
 .. list-table::
@@ -2207,7 +2209,8 @@ Replay runs at 80 % of real time, 24.576 Mframe/s.
 An occasion every 10 ms is served in both formats. In format 1 the bridge re-arms 1.2 ms before the
 next occasion at the shortest period, while the core finishes the previous grid.
 
-The rate runs measure, at the replay ports and from frame n at the capture FIFO:
+The rate runs (``runs/tb/rates.md``, at the commit of the list prefetch change) measure, at the
+replay ports and from frame n at the capture FIFO:
 
 .. list-table::
    :header-rows: 1
@@ -2219,17 +2222,17 @@ The rate runs measure, at the replay ports and from frame n at the capture FIFO:
      - 1.0042 ms
      - 3.0040 ms
    * - pass 0
-     - 1.2505 ms
-     - 3.7509 ms
+     - 1.2500 ms
+     - 3.7500 ms
    * - pass 1
-     - 0.9763 ms
-     - 2.0484 ms
+     - 0.9759 ms
+     - 2.0475 ms
    * - frame n to the next arm
-     - 3.2255 ms
-     - 8.7978 ms
+     - 3.2245 ms
+     - 8.7958 ms
 
-Every pass is longer than at 80 % of real time by two core cycles for each list entry fetched after
-a window (see "Known issues").
+Every pass takes one core cycle per word on both lanes, and no cycle is lost to the sequencer or to
+an empty replay FIFO.
 
 Resources
 ~~~~~~~~~
@@ -2299,11 +2302,11 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/summary.md``
    * - window sequencers and core registers
      - 1
-     - 1,440 (4,000)
+     - 1,386 (4,000)
      - 2 (2)
      - 0 (0)
-     - 77.9 and 125.0 MHz (65.5)
-     - ``runs/ooc/ici.md``
+     - 92.5 and 125.0 MHz (65.5)
+     - ``runs/tb/rates.md`` (sequencer), ``runs/ooc/ici.md``
    * - Ethernet output
      - 1
      - 2,275
@@ -2559,11 +2562,6 @@ Misses
   -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct
   transform cancels the difference while the correction does not. A fit that also covers content
   negated in the second sequence, or a correction of each sequence alone, has not been tried.
-* Every replay pass runs slightly slower than 80 % of real time, so the 3 ms window replays in
-  3.7509 ms against 3.75 ms and ``make rates`` fails (``runs/tb/rates.md``). The window sequencer
-  holds ``rp_ready`` low for two cycles after each window while it fetches the next list entry, and
-  the replay FIFO never runs empty. The bridge still re-arms 1.2 ms before the next occasion.
-  Fetching the next entry while the current window is fed would remove the stall.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~

@@ -55,6 +55,13 @@ samples outside ``[lo, hi)`` replaced by zero. A window starts only when both bi
 lane report a free slot, and the replay stream is held until then. Once started, a window is fed
 without gaps except those of the replay stream.
 
+When a window starts, the sequencer copies the fields of its entry (mask, class, ``t_w``, tag and
+whether it is the last) into a window register and requests the next entry at once. The fetch
+takes a few cycles against the 4,096 words of the window, so the next entry is held by the
+time the window ends, and ``rp_ready`` stays high across the boundary. Inside a pass the stream is
+then held only for a bin buffer slot. The first entry of an occasion is fetched when the descriptor
+is taken.
+
 .. list-table:: Window list entry (64 bits)
    :header-rows: 1
 
@@ -239,7 +246,8 @@ The register map is in the interface document under "Core registers (target 3)".
 
 A register access is acknowledged three cycles after ``rb_req``. Unmapped words read as zero.
 The window list store has one read port. A register read of ``WL_DATA`` goes first, then lane 0,
-then lane 1. A lane fetches one entry per window, so the wait is a few cycles.
+then lane 1. A lane fetches one entry per window, at the start of the window before it, so a
+lane that waits a cycle for the other does not hold its stream.
 
 Reset
 -----
@@ -316,11 +324,11 @@ other two units do not change with it.
      - 132.3 MHz
      - 4,500, 8, 16
    * - ``window_seq`` (one lane)
-     - 388
-     - 313
+     - 361
+     - 357
      - 0
      - 0
-     - 77.9 MHz
+     - 92.5 MHz
      - part of 4,000, 2, 0
    * - ``core_regs``
      - 664
@@ -330,7 +338,13 @@ other two units do not change with it.
      - 125.0 MHz
      - part of 4,000, 2, 0
 
-The two sequencers and the register file come to 1,440 LUTs and 2 EBR against the 4,000 LUTs and
+The ``window_seq`` row is from ``bash flow/ooc.sh window_seq`` (seed 1) at the commit of the list
+prefetch change. The same command on the sources before that change gave 379 LUTs, 313 FFs and
+85.1 MHz, so the window register costs 44 flip-flops and no LUTs or timing. The worst path
+runs from a control flip-flop through the start compare to the enable of the window register
+(10.8 ns, of which 8.1 ns is routing).
+
+The two sequencers and the register file come to 1,386 LUTs and 2 EBR against the 4,000 LUTs and
 2 EBR of occasion control, configuration and wrappers. The glue in ``prach_core`` (grid arbiter,
 bank counters, probe multiplexer) was not measured alone.
 

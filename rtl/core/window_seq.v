@@ -160,6 +160,17 @@ module window_seq (
 
   assign list_addr = {bank, format[0], index};
 
+  // WINDOW BEING FED
+
+  // The window keeps a copy of its entry, so the next entry is fetched while the window is fed
+  // and the stream is not held at the window end.
+  reg  [5:0]  window_tag;
+  reg  [11:0] window_lo;
+  reg  [11:0] window_hi;
+  reg  [3:0]  window_class;
+  reg  [14:0] window_t_w;
+  reg         window_last;
+
   // WORD HANDLING
 
   reg         pass;
@@ -183,8 +194,8 @@ module window_seq (
   wire        work        = take && (pass_start || running);
   wire        order_bad   = work && (rp_ant != word_odd);
   wire        feed        = work && !order_bad && (in_window || at_start);
-  wire [11:0] word_offset = at_start ? 12'd0 : offset;
-  wire        masked_in   = (word_offset >= entry_lo) && (word_offset < entry_hi);
+  wire        masked_in   = at_start ? (entry_lo == 12'd0 && entry_hi != 12'd0) :
+                                       (offset >= window_lo && offset < window_hi);
   wire        window_end  = in_window && (offset == 12'd2047) && word_odd;
   wire        zero_feed   = (state == S_PAD) || (state == S_ZERO && in_window);
   wire        zero_end    = zero_feed && (offset == 12'd2047) && odd;
@@ -235,6 +246,12 @@ module window_seq (
       in_window        <= 1'b0;
       offset           <= 12'd0;
       windows_fed      <= 7'd0;
+      window_tag       <= 6'd0;
+      window_lo        <= 12'd0;
+      window_hi        <= 12'd0;
+      window_class     <= 4'd0;
+      window_t_w       <= 15'd0;
+      window_last      <= 1'b0;
       bb_claim         <= 1'b0;
       bb_claim_tag     <= 6'd0;
       win_valid        <= 1'b0;
@@ -270,6 +287,7 @@ module window_seq (
                                  windows_fed != 7'd0 && slots_ok)) begin
         bb_claim       <= 1'b1;
         bb_claim_tag   <= index;
+        window_tag     <= index;
         window_started <= 1'b1;
       end
 
@@ -277,11 +295,11 @@ module window_seq (
       if ((feed && window_end) || zero_end) begin
         in_window   <= 1'b0;
         win_valid   <= 1'b1;
-        win_tag     <= index;
-        win_class   <= (state == S_ZERO) ? 4'd0 : entry_class;
-        win_t_w     <= (state == S_ZERO) ? 15'd0 : entry_t_w;
+        win_tag     <= window_tag;
+        win_class   <= (state == S_ZERO) ? 4'd0 : window_class;
+        win_t_w     <= (state == S_ZERO) ? 15'd0 : window_t_w;
         win_first   <= (windows_fed == 7'd0);
-        win_last    <= zero_end || entry_last;
+        win_last    <= zero_end || window_last;
         windows_fed <= windows_fed + 7'd1;
         window_done <= 1'b1;
       end
@@ -316,20 +334,23 @@ module window_seq (
             odd   <= ~word_odd;
 
             if (at_start) begin
-              in_window <= 1'b1;
-              offset    <= 12'd0;
-            end else if (in_window && word_odd)
-              offset <= offset + 12'd1;
-
-            if (window_end) begin
-              entry_valid <= 1'b0;
-              if (entry_last)
-                list_done <= 1'b1;
-              else begin
+              in_window    <= 1'b1;
+              offset       <= 12'd0;
+              window_lo    <= entry_lo;
+              window_hi    <= entry_hi;
+              window_class <= entry_class;
+              window_t_w   <= entry_t_w;
+              window_last  <= entry_last;
+              entry_valid  <= 1'b0;
+              if (!entry_last) begin
                 index    <= index + 6'd1;
                 list_req <= 1'b1;
               end
-            end
+            end else if (in_window && word_odd)
+              offset <= offset + 12'd1;
+
+            if (window_end && window_last)
+              list_done <= 1'b1;
 
             if (passed) begin
               list_error <= 1'b1;
@@ -340,7 +361,7 @@ module window_seq (
               else if (!pass && two_passes) begin
                 pass  <= 1'b1;
                 state <= S_WAIT;
-              end else if (list_done || (window_end && entry_last)) begin
+              end else if (list_done || (window_end && window_last)) begin
                 // an empty list opens no grid
                 rec_dropped <= (windows_fed == 7'd0) && !window_end;
                 rec_nogrid  <= (windows_fed == 7'd0) && !window_end;

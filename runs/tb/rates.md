@@ -1,6 +1,6 @@
 # Rate runs: back-to-back full-size occasions
 
-`make rates` at the commit of this change (Verilator 5.046, `--binary --timing`, the two scenarios
+`make rates` at the commit of the rate runs change (Verilator 5.046, `--binary --timing`, the two scenarios
 side by side on a shared machine). It runs `rate_f0` and `rate_f1` through `tb/run_tb.sh`, then
 `tb/scripts/check_rates.py` on the rate log that `tb_top` writes with `+rates`.
 
@@ -77,7 +77,67 @@ two cycles to fetch. That is 2 x 23 = 46 cycles in format 1 pass 0 and 2 x 22 = 
 last window is the last of the list), and 24 and 20 in format 0. Lane 1 takes one cycle more in
 pass 0 of both formats, which was not traced. All 32 failures of the two logs are of this kind. The slip costs under 1 us of the 1.2 ms between the re-arm and the next occasion, so the
 period is not at risk. Fetching the next entry while the current window is fed would remove the
-stall. That change belongs to the core and was not made here.
+stall. The next section records that change.
+
+## Fix: list prefetch in the window sequencer
+
+`window_seq` now copies the mask, class, `t_w`, tag and last flag of an entry into a window register
+when the window starts, and requests the next entry on the following cycle. The fetch is done long
+before the 4,096th word of the window, so the entry of the next window is held at the boundary and
+the stall condition (no window open, `entry_valid` low, list not done) no longer arises inside a
+pass. Only the first entry of an occasion is still fetched after the descriptor, ahead of the first
+`sow`. The list store arbitration in `core_regs` is unchanged.
+
+Lane 1 had the same two cycles per window plus one. The likely cause is that both lanes ended their
+first window on the same cycle and asked for the store together, so lane 1 was served a cycle
+behind lane 0 and ran one cycle behind it from then on. This was not traced in the old design.
+With the prefetch a wait for the other lane falls inside the window, and both lanes now show no
+stalled cycle.
+
+`make rates` at the commit of this change passed with status 0. Both scenarios pass in
+`run_tb.sh` with every grid bit-exact (`check_grids: 80 passed, 0 failed` in each), and the grids
+against the direct transform are unchanged (-41.67 to -41.96 dB and -46.35 to -46.45 dB).
+
+```
+PASS rate_f0 (766 s)
+PASS rate_f1 (924 s)
+2 passed, 0 failed
+replay 1 lane 0 pass 0 start_ns 7269609.2 ns 3750000.0 words 184320 cycles 184320 starved 0 stalled 0
+replay 1 lane 1 pass 0 start_ns 7269609.2 ns 3750000.0 words 184320 cycles 184320 starved 0 stalled 0
+window frames capture_ms period_ms rearm_ms pass0_ms(lane0,1) pass1_ms(lane0,1)
+1 92160 3.0040 9.9990 8.7958 3.7500,3.7500 2.0475,2.0475
+check_rates: 2 passed, 0 failed
+```
+
+Every pass of the eight occasions has as many cycles as words on both lanes, with 0 starved and
+0 stalled, 16 of 16 replay lines in each log.
+
+| Figure, first window | Limit | Before, format 0 | After, format 0 | Before, format 1 | After, format 1 |
+|---|---|---|---|---|---|
+| pass 0 (lane 0, lane 1) | 1.2500 ms, 3.7500 ms | 1.2505 ms | 1.2500, 1.2500 ms | 3.7509, 3.7510 ms | 3.7500, 3.7500 ms |
+| pass 1 | 0.9759 ms, 2.0475 ms | 0.9763 ms | 0.9759 ms | 2.0484 ms | 2.0475 ms |
+| stalled cycles in pass 0 (lane 0) | 0 | 24 | 0 | 46 | 0 |
+| frame n to the next arm | | 3.2255 ms | 3.2245 ms | 8.7978 ms | 8.7958 ms |
+| `check_rates.py` | | fail | pass | fail | pass |
+
+The SDRAM efficiency of the replay phases stays within 0.03 % of the table above (95.96 to
+96.02 %).
+
+The other checks were run on the same sources.
+
+| Check | Result |
+|---|---|
+| `python3 scripts/lint_core.py`, `bash scripts/lint_rtl.sh` | pass, lint core and top clean |
+| `python3 tb/unit/ici/run_core.py --case ci_short --scenario 0` to `3` | pass, 4, 6, 8 and 6 grids compared |
+| `python3 tb/unit/ici/run_core.py --case core_sat` (scenario 3) | pass, 6 grids compared |
+| `bash tb/run_units.sh` | 9 passed, 0 failed (combine and both core benches among them) |
+| `TB_JOBS=3 bash tb/run_tb.sh ci` | 16 passed, 0 failed |
+| `bash flow/ooc.sh window_seq`, seed 1 | 92.52 MHz against 65.5, 361 LUTs, 357 FFs |
+
+Out of context the same command on a copy of the sources with the old sequencer gave 85.11 MHz,
+379 LUTs and 313 FFs, so the window register costs 44 flip-flops. The worst path now ends on the enable of that
+register (10.81 ns, 2.75 ns logic and 8.06 ns routing). Seeds 2 and 3 were not run, and the whole
+design was not placed and routed with this change.
 
 ## Build and wall time
 
