@@ -4,8 +4,8 @@
 and routed with `nextpnr-ecp5 --out-of-context`, seed 1, `--placer static` (the bin buffer with
 `--placer heap`, on which static did not converge), every clock at about a third above its own
 frequency through a pre-pack script. The bridge row was run at commit 1bd1fa3, after the SDRAM
-re-initialization and bridge pipelining change, and every other row at commit 87f7b32. No RTL of
-those units changed between the two. `bash flow/ooc.sh UNIT ...` runs only the named units, and
+re-initialization and bridge pipelining change, the window_seq row after the window list
+prefetch, and every other row at commit 87f7b32. No RTL of those units changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
 `SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of runs side by side.
 The unit records beside this file give each unit's critical path and its history.
 
@@ -22,7 +22,7 @@ The unit records beside this file give each unit's critical path and its history
 | ici | clk 132.33 (PASS at 65.50) | 5068 | 7 | 16 |
 | link_rx | clk_link 184.40 (PASS at 163.80); clk_mem 190.29 (PASS at 163.80) | 2807 | 4 | 0 |
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
-| window_seq | clk 85.11 (PASS at 65.50) | 379 | 0 | 0 |
+| window_seq | clk 92.52 (PASS at 65.50) | 361 | 0 | 0 |
 
 Every unit now meets the one-third margin on every clock at seed 1. The margin target is
 163.8 MHz for the 122.88 MHz clocks, 166 MHz for the 125 MHz ones, 80 MHz for the host clock and
