@@ -65,7 +65,8 @@ synth:
 	  yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
 
 pack: synth
-	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh" "$(BUILD)/pack/report.json" \
+	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh scripts/check_io_cells.py" \
+	  "$(BUILD)/pack/report.json $(BUILD)/pack/packed.json" \
 	  bash flow/pack.sh
 
 # PLACE AND ROUTE (outside CI)

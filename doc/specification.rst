@@ -116,7 +116,7 @@ this table with the LPF in ``make lint``.
      - 122.88 MHz, fixed phase
      - system PLL CLKOS, /6
      - derived from ``clk_osc``
-     - SDRAM read data registers in the I/O cells
+     - SDRAM DQ registers in the I/O cells
    * - ``clk_core``
      - net ``clk_core``
      - 49.152 MHz
@@ -217,6 +217,9 @@ Crossings
    * - ``clk_mem_rd``, ``clk_mem``
      - SDRAM read data
      - synchronous, received on the next ``clk_mem`` edge (see "SDRAM I/O")
+   * - ``clk_mem`` (falling), ``clk_mem_rd``
+     - SDRAM write data and DQ enable
+     - synchronous, taken by the DQ I/O cells 5.77 ns after the falling edge (see "SDRAM I/O")
 
 Every cell with two sides takes both resets. The AND of the two is asserted asynchronously on both
 sides and released through a ``reset_sync`` in each clock, so a reset on either side clears the
@@ -342,7 +345,8 @@ Alignment and judgement
 
 IDDRX2F cells give 4 bits per lane per link cycle, and a frame spans four link cycles. All lanes share
 one edge clock, so one bit slip (0 to 3) and one beat phase (0 to 3), found on lane 8, apply to all
-nine lanes. Lane-to-lane skew at the pins is a board assumption trimmed with fixed DELAYG taps.
+nine lanes. Lane-to-lane skew at the pins is a board assumption (see "Interface budgets"), and
+every lane has the same DELAYG setting.
 
 * Lane 8 is held for the last five beats. Every cycle the header candidates at the four slips are
   checked for sync and CRC-4, and sixteen hunt trackers (one per slip and phase) count
@@ -927,43 +931,51 @@ chosen window lists (see "Window lists and replay passes").
 SDRAM I/O
 ~~~~~~~~~
 
-``sdram_io`` registers CKE, command, bank, address and DQM in OFS1P3BX cells on ``clk_mem`` and DQ
-in IFS1P3BX cells on ``clk_mem_rd``. The SDRAM clock leaves through an ODDRX1F with ``D0 = 0``,
-``D1 = 1``, so the chip samples every command in the middle of its cycle. An ECP5 I/O cell takes
-one clock, so the DQ output and output-enable registers are fabric flip-flops placed next to their
-pads.
-
-The read data is a synchronous crossing from ``clk_mem_rd`` to ``clk_mem``, received on the
-``clk_mem`` edge that follows the capture edge. Its routed setup and hold must fit in the phase
-gap (6.5 ns for setup at a 1.6 ns phase). The budget below uses the assumed SDRAM figures above and
-these assumed board and device figures: 4.5 ns from a ``clk_mem`` edge to the pad for every I/O
-register and the ODDRX1F, 0.5 ns flight each way, 0.5 ns skew between output pins and 0.3 ns between
-traces. Times run from the ``clk_mem`` edge that launches a command.
+Every SDRAM pin is registered in its I/O cell, which ``scripts/check_io_cells.py`` confirms on the
+packed netlist in ``make pack``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Time
-   * - command at the chip
-     - 5.0 ns
-   * - chip clock edge that takes it
-     - 4.07 + 5.0 = 9.07 ns
-   * - command setup and hold at the chip
-     - 4.07 - 0.8 = 3.27 ns each, against tIS 1.5 ns and tIH 0.8 ns
-   * - read word valid at the FPGA pin
-     - from 9.07 + 2 x 8.138 + 6.0 + 0.5 = 31.85 ns to 9.07 + 3 x 8.138 + 2.5 + 0.5 = 36.48 ns
-   * - centre of the 4.63 ns window
-     - 34.17 ns, 4 cycles plus 1.61 ns
-   * - ``clk_mem_rd`` phase
-     - 1.6 ns (71 degrees), 2.3 ns margin either side before input setup, hold and jitter
-   * - retiming into ``clk_mem``
-     - 8.138 - 1.6 = 6.5 ns
+   * - Pins
+     - I/O cell
+     - Clock
+   * - SDRAM clock
+     - ODDRX1F with ``D0 = 0``, ``D1 = 1``, then a fixed output delay of 40 taps (DELAYG)
+     - ``clk_mem``
+   * - CKE, command, bank, address, DQM
+     - OFS1P3BX
+     - ``clk_mem``
+   * - DQ out, DQ enable
+     - OFS1P3DX, OFS1P3BX
+     - ``clk_mem_rd``
+   * - DQ in
+     - IFS1P3BX
+     - ``clk_mem_rd``
 
-The controller sees read data ``RD_LAT`` = 6 cycles after it registers READ. The nearest PLL setting
-at a 737.28 MHz VCO is one VCO period plus two eighths, 1.70 ns (``MEM_RD_PHASE`` = 10 in
-``clock_plan``). Write data leaves from fabric flip-flops, so with a route of up to 1.5 ns the setup
-at the chip is 4.07 - 0.8 - 1.5 = 1.77 ns against tIS 1.5 ns. nextpnr-ecp5 does not time that path.
+An ECP5 I/O cell has one clock for its input, output and enable registers. The DQ input register
+must take ``clk_mem_rd``, so the DQ output and enable registers run on ``clk_mem_rd`` as well. The
+controller's ``dq_out`` and ``dq_oe`` pass through a falling-edge stage on ``clk_mem`` and are taken
+by the I/O cell on the next ``clk_mem_rd`` edge, 1.70 ns after the ``clk_mem`` edge that takes the
+command of the same cycle. Write data therefore reaches the same chip clock edge as before, and the
+controller's timing of ``dq_out`` and ``dq_oe`` is unchanged. The stage has two paths.
+
+* ``clk_mem`` rising to falling, half a cycle (4.07 ns), timed by nextpnr as part of ``clk_mem``.
+* Falling ``clk_mem`` to rising ``clk_mem_rd``, 5.77 ns of setup and 2.37 ns of hold by phase. It
+  is a crossing between two clocks, which nextpnr reports but does not constrain.
+  ``flow/floorplan.py`` holds each stage register in a region of 13 by 13 tiles around the pads
+  it feeds, and ``scripts/timing_check.py`` fails a routed delay above its budget ("Interface
+  budgets"). The enable has one stage register per chip, so that its fanout to 32 pads falls on
+  this step and not on the half cycle.
+
+The write data leaves 1.70 ns after the commands, so the SDRAM clock is delayed by 1.0 ns at its
+pad to share the margin between the commands, the write data and the read capture ("Interface
+budgets").
+
+The read data is a synchronous crossing from ``clk_mem_rd`` to ``clk_mem``, received on the
+``clk_mem`` edge that follows the capture edge. The controller sees read data ``RD_LAT`` = 6 cycles
+after it registers READ. The read phase is one VCO period plus two eighths, 1.70 ns
+(``MEM_RD_PHASE`` = 10 in ``clock_plan``).
 
 Occasions and windows
 ---------------------
@@ -2110,43 +2122,187 @@ multipliers exceed the estimate by 8 because each combine forms ``c`` once and t
 per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
 the core glue (grid arbiter, bank counters, probes), which were not measured alone.
 
-I/O budgets
-~~~~~~~~~~~
+Interface budgets
+-----------------
 
-Figures marked "assumed" come from no data sheet of a chosen part or from no measurement and must be
-checked when the parts and the board are fixed.
+Each external interface has a timing budget below. A figure marked "assumed" comes from no data
+sheet of a chosen part and from no measurement, and must be checked when the parts and the board
+are fixed. Board figures shared by all the 3.3 V interfaces are assumed as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Figure
+     - Value
+   * - clock to pad of an I/O cell register or ODDRX1F (LVCMOS33, 8 mA, fast slew)
+     - 4.5 ns, assumed
+   * - flight time of one trace
+     - 0.5 ns, assumed
+   * - skew between output pins, between traces
+     - 0.5 ns, 0.3 ns, assumed
+   * - one DELAYG tap
+     - 25 ps, assumed
+
+Every pin register of the SDRAM, USB, RGMII and link pins sits in its I/O cell.
+``scripts/check_io_cells.py`` reads the packed netlist in ``make pack`` (or a routed netlist) and
+fails on a listed pin whose register is a fabric flip-flop, whose cell is missing or whose cell
+takes another clock than the one named here. At the commit of this change it passes on all
+147 pins (``runs/io/record.md``).
+
+SDRAM
+~~~~~
+
+The SDRAM figures are those of the controller table in "SDRAM layout and bursts". tAC 6.0 ns and
+tOH 2.5 ns are assumed for the -7 grade (7 ns at CL 3) of a 16M x 32 part, and are no milder than
+the 5.4 ns and 2.7 ns that the testbench used before. Times run from the ``clk_mem`` edge that
+launches a command (T = 8.138 ns), and setup and hold at the chip lose 0.8 ns to pin and trace
+skew. Both chips have the same budget, and SDRAM B differs only in its routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - command at the chip
+     - 4.5 + 0.5 = 5.0 ns
+   * - chip clock edge that takes it (inverted ODDRX1F, 40 taps of output delay)
+     - 4.07 + 4.5 + 1.0 + 0.5 = 10.07 ns
+   * - command setup and hold at the chip
+     - 10.07 - 5.0 - 0.8 = 4.27 ns and 5.0 + 8.14 - 10.07 - 0.8 = 2.27 ns, against tIS 1.5 ns
+       and tIH 0.8 ns
+   * - write data at the chip (``clk_mem_rd``, 1.70 ns)
+     - 1.70 + 5.0 = 6.70 ns
+   * - write data setup and hold at the chip
+     - 10.07 - 6.70 - 0.8 = 2.57 ns and 6.70 + 8.14 - 10.07 - 0.8 = 3.97 ns
+   * - read word valid at the FPGA pin
+     - from 10.07 + 2 x 8.14 + 6.0 + 0.5 = 32.85 ns to 10.07 + 3 x 8.14 + 2.5 + 0.5 = 37.48 ns
+   * - capture edge (``clk_mem_rd``)
+     - 4 x 8.14 + 1.70 = 34.25 ns
+   * - read margin
+     - 1.40 ns before and 3.23 ns after the capture edge, for 0.3 ns trace skew, input setup and
+       hold and PLL jitter
+   * - read crossing into ``clk_mem``
+     - 8.14 - 1.70 = 6.44 ns, of which 5.64 ns for the routed delay after 0.3 ns setup and 0.5 ns
+       clock skew
+   * - write hand-over into ``clk_mem_rd``
+     - 8.14 + 1.70 - 4.07 = 5.77 ns, of which 4.97 ns for the routed delay, and 2.37 ns of hold
+
+The write data leaves 1.70 ns after the commands, because the DQ I/O cells have one clock.
+Without the clock delay it would meet tIS by 0.07 ns only, while the read window would have
+2.40 ns before the capture edge. We chose 40 taps to bring the two margins close together
+(1.07 ns over tIS and 1.40 ns). A read phase of about 2.6 ns would centre the read window again,
+but ``MEM_RD_PHASE`` is kept at 10 and the read crossing budget with it.
+
+``scripts/timing_check.py`` judges the routed delays of both crossings on every place and route
+log (``runs/io/record.md`` for this change). Both SDRAM
+models of the testbenches use tAC 6.0 ns and tOH 2.5 ns. The top-level testbench puts the whole
+5.5 ns round trip on the read data and checks tIS on every command and write word. The bridge unit
+testbench puts 5.0 ns on every output and 0.5 ns on the read data, with the read phase at 1.6 ns.
+Neither model checks tIH.
+
+USB FIFO
+~~~~~~~~
+
+The FT232H runs in its 245 synchronous FIFO mode at 60 MHz (T = 16.67 ns). Its figures, as the
+testbench's ``usb_host`` model has them, are 1.0 to 7.15 ns from CLKOUT to RXF#, TXE# and data,
+and 7.5 ns of setup for RD#, WR#, OE# and data. The model checks no hold, and 0 ns is assumed.
+These figures are assumed until checked against the FT232H data sheet. ``clk_host`` is aligned by the LRC PLL to ``usb_clkout`` at the
+FPGA pin, so every FPGA edge follows the chip's CLKOUT edge by the 0.5 ns flight. Times run from a
+CLKOUT edge at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - ``clk_host`` edge
+     - 0.5 ns
+   * - RXF#, TXE# and data at the FPGA pin
+     - 1.0 + 0.5 = 1.5 ns to 7.15 + 0.5 = 7.65 ns
+   * - input setup and hold at the FPGA
+     - 16.67 + 0.5 - 7.65 - 0.3 = 9.22 ns and 1.5 - 0.5 - 0.3 = 0.7 ns, for input setup and hold
+       and PLL phase error
+   * - RD#, WR#, OE# and data at the chip
+     - 0.5 + 4.5 + 0.5 = 5.5 ns
+   * - setup and hold at the chip
+     - 16.67 - 5.5 - 0.3 = 10.87 ns against 7.5 ns, and 0.7 ns plus the shortest clock to pad
+       against 0 ns
+
+The input hold of 0.7 ns is the small figure. It rests on the PLL alignment and on the input
+register's hold with a PLL clock, which is a data sheet figure. Each of the eight data pins holds
+its input, output and enable registers in one I/O cell. They share the cell's reset and take no
+clock enable, so ``host_usb`` feeds them the next byte and the next enable in full on every edge.
+SIWU# is tied high and has no register.
+
+RGMII
+~~~~~
+
+The transmit clock comes from ``clk_eth_tx90``, so every TXC edge lies 2.0 ns after the data edge
+of its nibble at the FPGA pins. The PHY must therefore add no transmit delay and must delay the
+receive clock itself (RGMII-RXID). A PHY that also adds its transmit delay puts TXC about 4 ns
+after the data, on the next change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
      - Budget
-     - Assumed figures
-   * - LVDS link, 2.03 ns bit period
-     - data centred on the forwarded clock edges at the pins, lane skew trimmed by fixed DELAYG
-       taps (25 ps per tap)
-     - centre alignment and skew at the pins (board)
-   * - SDRAM commands
-     - 3.27 ns setup and hold at the chip against tIS 1.5 ns, tIH 0.8 ns (see "SDRAM I/O")
-     - SDRAM figures, 4.5 ns clock to pad, 0.5 ns flight, 0.5 ns output skew
-   * - SDRAM read capture
-     - 4.63 ns window, ``clk_mem_rd`` at 1.6 ns with 2.3 ns each side, 6.5 ns to retime
-     - tAC 6.0 ns, tOH 2.5 ns, 0.3 ns trace skew
-   * - SDRAM write data
-     - 1.77 ns setup against tIS 1.5 ns with a 1.5 ns fabric route, not timed by the tools
-     - route length
-   * - USB FIFO input
-     - data valid 1 to 7.15 ns after ``usb_clkout``, 9.5 ns left for board and input setup
-     - FT232H figures
-   * - USB FIFO output
-     - chip setup 8 ns, hold 0 ns, 8.67 ns left for clock to pad and board
-     - FT232H figures
-   * - RGMII transmit
-     - TXC 2 ns (90 degrees) after the data edges
-     - PHY setup and hold at most 1 ns
-   * - RGMII receive
-     - data sampled on ``eth_rxc`` with the PHY's internal delay
-     - PHY in RGMII-ID mode
+     - Assumed
+   * - transmit setup and hold at the PHY
+     - 2.0 - 0.5 - 0.1 = 1.4 ns each, against 1.0 ns
+     - 0.5 ns between the ODDRX1F outputs on ``clk_eth_tx`` and ``clk_eth_tx90``, 0.1 ns trace
+       mismatch, the PHY's 1.0 ns setup and hold without transmit delay
+   * - receive data at the FPGA pins
+     - at least 1.2 - 0.1 = 1.1 ns either side of each RXC edge
+     - the PHY's 1.2 ns with its receive delay on, 0.1 ns trace mismatch
+   * - receive capture
+     - RXC through the primary clock network to the IDDRX1F cells, data through DELAYG in
+       SCLK_CENTERED mode (39 taps in nextpnr-ecp5 0.11.1)
+     - the clock insertion delay and the device's setup and hold for this interface type
+
+The receive data delay follows the GDDRX1_RX.SCLK.Centered interface of the Lattice ECP5
+high-speed I/O technical note, which compensates the insertion delay of a clock on a primary
+clock pin. No tool on this machine reports that insertion delay or the matching setup and hold,
+so the receive budget is not closed in numbers.
+
+The RGMII pins are LVCMOS25 in bank 7. nextpnr-ecp5 0.11.1 sets DRIVE only on 3.3 V pins and
+warns "DRIVE can only be set on 3V3 IO pins" for any other, and the configuration it writes for an
+LVCMOS25 pin is the same with DRIVE 4, 8 or 12 as with none. The transmit pins therefore keep the
+cell's default drive, which is not known.
+
+LVDS link
+~~~~~~~~~
+
+Each lane carries 491.52 Mb/s, a bit period of 2.03 ns, sampled on both edges of the 245.76 MHz
+forwarded clock. The front end sends every lane centred on the clock edges. The forwarded clock
+goes from PCLKT6_0 straight into ECLKSYNCB, and each lane passes a DELAYG in ECLK_CENTERED mode
+(11 taps in nextpnr-ecp5 0.11.1) before its IDDRX2F, as in the GDDRX2_RX.ECLK.Centered interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Assumed
+   * - bit window at the pins
+     - 2.03 ns, the clock edge 1.02 ns from either side
+     -
+   * - front end clock to data skew
+     - 0.2 ns either side
+     - front end output skew
+   * - lane to lane skew
+     - 0.1 ns either side
+     - trace mismatch
+   * - left for the IDDRX2F window and clock jitter
+     - 2.03 - 0.4 - 0.2 = 1.43 ns
+     - the device's setup and hold for this interface type
+
+The word alignment finds one bit slip and one beat phase on lane 8 and applies them to all nine
+lanes, so every lane must sample inside its own bit with the same edge. A lane that drifts more
+than half a bit from lane 8 loses its data while lane 8 stays locked. The ``slip`` scenario runs
+with 40 ps of skew per lane (320 ps across the link), and the front end model's test shows 1.4 ns
+of skew on one lane corrupting that lane. Per-lane trim needs USER_DEFINED taps in
+``lnk_gearbox``, which are not set.
 
 Verification
 ------------
@@ -2279,6 +2435,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        scenario), every output port and every valid, ready, enable, request, acknowledge and reset
        net free of unknown values
      - the host crossing's request without its reset
+   * - ``make pack`` (``scripts/check_io_cells.py``)
+     - every SDRAM, USB, RGMII and link pin register in its I/O cell, on the clock named in
+       "Interface budgets", read from the packed netlist
+     - RD# in a fabric flip-flop (pytest case), the SDRAM DQ and USB pin stages of the previous
+       commit (``runs/io/record.md``)
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
      - six drawn faults, one more listed as equivalent
@@ -2337,10 +2498,19 @@ Not built or not run
 * Occasion ticks closer than 1.07 ms are not counted, but the bridge still captures an armed
   window at each of them. In ``relock`` windows 1 ms apart end as reset drops while only every
   other one is counted in ``OCC_COUNT``, so the drops exceed the ticks.
-* The SDRAM, USB and RGMII pin timing is checked by no tool. Whether the USB pin registers land in
-  the I/O cells is not known, and the RGMII transmit drive cannot be set at 2.5 V.
-* The SDRAM model of the testbench uses -7 figures (tAC 5.4 ns, tOH 2.7 ns), milder than the budget's
-  6.0 and 2.5 ns, and the board delay of 5.5 ns on read data is an assumption of the I/O budget.
+* The interface budgets rest on assumed board, device and chip figures ("Interface budgets").
+  No tool checks pin timing. The tools confirm only that every pin register sits in its I/O cell
+  (``scripts/check_io_cells.py``) and give the routed delays of the two SDRAM crossings.
+* The RGMII receive budget is not closed in numbers, because the insertion delay of RXC and the
+  device's setup and hold for a centred SDR-clocked DDR input are in no tool output here.
+* The RGMII transmit pins keep the default drive of an LVCMOS25 output, because nextpnr-ecp5
+  0.11.1 sets DRIVE only on 3.3 V pins.
+* The USB input hold is 0.7 ns before the input register's own hold and the PLL phase error,
+  neither of which any tool reports.
+* No SDRAM model checks tIH, and the top-level testbench puts the whole assumed 5.5 ns round
+  trip on the read data.
+* The link lanes share one delay setting (ECLK_CENTERED), so lane-to-lane skew at the pins is not
+  trimmed and must stay inside the link budget.
 * The frequency-offset pre-rotation of the later change is not started. The probes use one
   preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
 * The release checks are partly built. The four-state run passes in CI. Line coverage
@@ -2359,8 +2529,9 @@ Weaknesses
   memories keep their words, so the host must load the counts again after it.
 * The bin buffer did not place with the static placer within 600 s, so its figure comes from the
   heap placer.
-* The write data to the SDRAM leaves from fabric flip-flops with 1.77 ns of setup at the chip for a
-  1.5 ns route, a small margin that no tool checks.
+* The SDRAM read margin before the capture edge is 1.40 ns, smaller than the 3.23 ns after it,
+  because the SDRAM clock is delayed by 1.0 ns to give the write data its setup. A read phase of
+  about 2.6 ns would centre it.
 * A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
   occasions with ``list_error``.
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank

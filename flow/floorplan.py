@@ -17,3 +17,31 @@ for name, cell in ctx.cells:
         if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             break
+
+# Hold each SDRAM DQ hand-over flip-flop near the pads it feeds. Its path into the I/O cells
+# crosses from clk_mem to clk_mem_rd, which nextpnr reports but does not constrain, so only
+# placement bounds it. The region is 13 by 13 tiles around the mean position of the pads, clipped
+# to the logic beside the top edge (SDRAM A) or the right edge (SDRAM B).
+import re
+
+pads = {}
+for name, cell in ctx.cells:
+    if cell.type not in ("IOLOGIC", "SIOLOGIC"):
+        continue
+    x, y = map(int, re.match(r"X(\d+)/Y(\d+)", cell.attrs["BEL"]).groups())
+    for port_name, port in cell.ports:
+        if port_name not in ("TXDATA0", "TSDATA0") or port.net is None:
+            continue
+        driver = port.net.driver.cell
+        if driver is not None and driver.type == "TRELLIS_FF" and driver.name.startswith(("u_sda_io.", "u_sdb_io.")):
+            pads.setdefault(driver.name, []).append((x, y))
+
+for index, (name, locations) in enumerate(sorted(pads.items())):
+    x = round(sum(loc[0] for loc in locations) / len(locations))
+    y = round(sum(loc[1] for loc in locations) / len(locations))
+    region = f"sdram_stage_{index}"
+    if y == 0:
+        ctx.createRectangularRegion(region, max(x - 6, 2), 2, min(x + 6, 124), 14)
+    else:
+        ctx.createRectangularRegion(region, x - 14, max(y - 6, 2), x - 2, y + 6)
+    ctx.constrainCellToRegion(name, region)

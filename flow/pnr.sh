@@ -26,5 +26,6 @@ fi
 python3 scripts/timing_check.py "$out/pnr.log" --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)" \
   | tee -a "$out/summary.txt" || status=1
 python3 scripts/report_util.py "$out/report.json" | tee -a "$out/summary.txt" || status=1
+python3 scripts/check_io_cells.py "$out/routed.json" | tee -a "$out/summary.txt" || status=1
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
 exit $status

@@ -14,6 +14,7 @@ TARGETS = {
     "eth_rxc": 125.0,
 }
 
+PERIOD_NS = 1000.0 / 122.88
 READ_PHASE_NS = 1.70   # MEM_RD_PHASE = 10 steps of 1/48 of the 8.138 ns period
 SETUP_NS = 0.30        # assumed flip-flop setup
 SKEW_NS = 0.50         # assumed allowance for skew between the two PLL outputs
@@ -99,7 +100,8 @@ def main():
 
     # Later reports overwrite earlier ones, so the routed figure of each pair is kept.
     crossings = {}
-    for match in re.finditer(r"Max delay (posedge \S+|<async>)\s+-> (posedge \S+|<async>)\s*: ([\d.]+) ns", text):
+    for match in re.finditer(r"Max delay ((?:pos|neg)edge \S+|<async>)\s+-> ((?:pos|neg)edge \S+|<async>)\s*: ([\d.]+) ns",
+                             text):
         crossings[(match.group(1), match.group(2))] = float(match.group(3))
     print("cross-clock paths (nextpnr reports them but does not constrain them):")
     for (source, sink), delay in sorted(crossings.items()):
@@ -114,11 +116,25 @@ def main():
         print("SDRAM read crossing clk_mem_rd -> clk_mem not in the log: FAIL")
         failed += 1
     else:
-        budget = 1000.0 / 122.88 - READ_PHASE_NS - SETUP_NS - SKEW_NS
+        budget = PERIOD_NS - READ_PHASE_NS - SETUP_NS - SKEW_NS
         verdict = "PASS" if max(read) <= budget else "FAIL"
         failed += verdict == "FAIL"
         print(f"SDRAM read crossing {max(read):.2f} ns against {budget:.2f} ns "
               f"(period less {READ_PHASE_NS} ns phase, {SETUP_NS} ns setup, {SKEW_NS} ns skew) {verdict}")
+
+    # SDRAM write data: launched on the falling clk_mem edge and taken by the DQ I/O cells on the
+    # clk_mem_rd edge that follows it by half a period plus the phase. Hold has the phase.
+    write = [delay for (source, sink), delay in crossings.items()
+             if re.match(r"negedge \S*clk_mem\$?$", source) and "clk_mem_rd" in sink]
+    if not write:
+        print("SDRAM write hand-over clk_mem (falling) -> clk_mem_rd not in the log: FAIL")
+        failed += 1
+    else:
+        budget = PERIOD_NS / 2 + READ_PHASE_NS - SETUP_NS - SKEW_NS
+        verdict = "PASS" if max(write) <= budget else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"SDRAM write hand-over {max(write):.2f} ns against {budget:.2f} ns "
+              f"(half period plus {READ_PHASE_NS} ns phase, less {SETUP_NS} ns setup, {SKEW_NS} ns skew) {verdict}")
 
     promoted = re.findall(r"Promoted '([^']+)' to bank (\d+) ECLK(\d)", text)
     if promoted:
@@ -130,7 +146,7 @@ def main():
 
     failed += judge_hold(text, args.nextpnr_version)
 
-    checks = len(TARGETS) + 3
+    checks = len(TARGETS) + 4
     print(f"timing: {checks - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -28,6 +28,7 @@ def test_good_log_passes():
 @pytest.mark.parametrize("name, message", [
     ("slow_mem.log", "clk_mem"),
     ("late_read.log", "SDRAM read crossing"),
+    ("late_write.log", "SDRAM write hand-over"),
     ("no_eclk.log", "edge clock"),
     ("no_core.log", "clk_core"),
     ("missing.log", "No such file"),

@@ -29,8 +29,14 @@ module lnk_gearbox #(
         for (l = 0; l < 9; l = l + 1) begin : lane
             wire data_delayed;
 
-            DELAYG #(.DEL_MODE(DELAY_MODE), .DEL_VALUE(DELAY_VALUE)) u_delay (
-                .A(lnk_data[l]), .Z(data_delayed));
+            // nextpnr takes an explicit DEL_VALUE over the tap count of a named mode, so the
+            // value is passed only in USER_DEFINED mode.
+            if (DELAY_MODE == "USER_DEFINED") begin : user
+                DELAYG #(.DEL_MODE(DELAY_MODE), .DEL_VALUE(DELAY_VALUE)) u_delay (
+                    .A(lnk_data[l]), .Z(data_delayed));
+            end else begin : named
+                DELAYG #(.DEL_MODE(DELAY_MODE)) u_delay (.A(lnk_data[l]), .Z(data_delayed));
+            end
 
             IDDRX2F u_iddr (
                 .D(data_delayed), .SCLK(clk_link), .ECLK(eclk), .RST(clkdiv_rst), .ALIGNWD(1'b0),

@@ -291,18 +291,27 @@ module prach_top (
 
     // HOST BRIDGE
     wire [7:0] usb_d_o;
-    wire       usb_d_oe;
+    wire [7:0] usb_d_release;
+    wire [7:0] usb_d_in;
     wire       eth_rb_req, eth_rb_we, eth_rb_ack;
     wire [13:0] eth_rb_addr;
     wire [31:0] eth_rb_wdata, eth_rb_rdata;
 
-    assign usb_d = usb_d_oe ? usb_d_o : 8'bzzzzzzzz;
+    // The pad enables come straight from their I/O cell registers, because an inferred tristate
+    // would put an inverter between them.
+    genvar usb_bit;
+    generate
+        for (usb_bit = 0; usb_bit < 8; usb_bit = usb_bit + 1) begin : g_usb_d
+            BB u_pad (.I(usb_d_o[usb_bit]), .T(usb_d_release[usb_bit]), .O(usb_d_in[usb_bit]),
+                      .B(usb_d[usb_bit]));
+        end
+    endgenerate
 
     host_top u_host (
         .clk_host(clk_host), .rst_host_n(rst_host_n),
-        .usb_d_i(usb_d), .usb_d_o(usb_d_o), .usb_d_oe(usb_d_oe), .usb_rxf_n(usb_rxf_n),
-        .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
-        .usb_siwu_n(usb_siwu_n),
+        .usb_d_i(usb_d_in), .usb_d_o(usb_d_o), .usb_d_oe(), .usb_d_release(usb_d_release),
+        .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
+        .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
         .soft_reset(soft_reset), .sys_locked(sys_locked), .eth_locked(eth_locked),
         .link_clock_ok(link_up), .mem_drops_gray(mem_drops_gray),
         .ld_valid(ld_valid), .ld_ready(ld_ready), .ld_data(ld_data), .ld_last(ld_last),

@@ -22,7 +22,9 @@ module rgmii_io (
 
     // TRANSMIT
     // The low nibble goes out in the first half of the cycle. TXC comes from
-    // the 90 degree clock, so each TXC edge sits in the middle of its nibble.
+    // the 90 degree clock, so each TXC edge sits 2 ns into its nibble. The PHY
+    // must therefore add no transmit delay of its own (RGMII-RXID or RGMII),
+    // or its TXC edge lands on the next data change.
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_txd
@@ -35,21 +37,28 @@ module rgmii_io (
 
     // RECEIVE
     // Q0 is the rising-edge nibble and Q1 the falling-edge nibble of the same
-    // RXC cycle. The PHY is assumed to delay RXC internally (RGMII-ID).
+    // RXC cycle. The PHY is assumed to delay RXC internally (RGMII-ID), so the
+    // data arrives centred on RXC. RXC reaches the cells through the primary
+    // clock network, and the SCLK_CENTERED input delay puts the data back in
+    // the middle of the window that this late clock samples.
     wire [3:0] rx_rise;
     wire [3:0] rx_fall;
     wire       ctl_rise;
     wire       ctl_fall;
+    wire [3:0] rxd_delayed;
+    wire       rx_ctl_delayed;
 
     assign clk_eth_rx = eth_rxc;
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_rxd
-            IDDRX1F u_rxd (.D(eth_rxd[i]), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
+            DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_delay (.A(eth_rxd[i]), .Z(rxd_delayed[i]));
+            IDDRX1F u_rxd (.D(rxd_delayed[i]), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
         end
     endgenerate
 
-    IDDRX1F u_rx_ctl (.D(eth_rx_ctl), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+    DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_ctl_delay (.A(eth_rx_ctl), .Z(rx_ctl_delayed));
+    IDDRX1F u_rx_ctl (.D(rx_ctl_delayed), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
     assign rx_d  = {rx_fall, rx_rise};
     assign rx_dv = ctl_rise;

@@ -1,5 +1,7 @@
 // SDRAM pins of one chip, registered in the ECP5 I/O cells.
-module sdram_io (
+module sdram_io #(
+    parameter CLK_DELAY = 40            // output delay taps on the SDRAM clock, about 25 ps each
+) (
     input  wire        clk_mem,
     input  wire        clk_mem_rd,
 
@@ -27,8 +29,13 @@ module sdram_io (
 );
 
     // CLOCK
-    // Forwarded inverted, so the chip samples commands in the middle of the clk_mem cycle.
-    ODDRX1F u_clk (.SCLK(clk_mem), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+    // Forwarded inverted, so the chip samples commands in the middle of the clk_mem cycle. The
+    // fixed output delay moves that edge later to balance the write data, which leaves 1.70 ns
+    // after the commands.
+    wire clk_cell;
+
+    ODDRX1F u_clk (.SCLK(clk_mem), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(clk_cell));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CLK_DELAY)) u_clk_delay (.A(clk_cell), .Z(sdram_clk));
 
     // COMMAND AND ADDRESS
     wire [23:0] out_d = {cke, cmd, ba, a, dqm};
@@ -44,21 +51,37 @@ module sdram_io (
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
             sdram_dqm} = out_q;
 
-    // DATA
-    // An ECP5 I/O cell has one clock, and the DQ input register takes clk_mem_rd, so the DQ output
-    // and enable registers sit in the fabric next to the pad.
-    reg  [31:0] dq_out_q;
-    reg         dq_oe_q;
-    wire [31:0] dq_pad;
+    // DATA HAND-OVER
+    // A DQ cell has one clock, and its input register needs clk_mem_rd, so the output and enable
+    // registers run on clk_mem_rd as well. A falling-edge stage gives the clk_mem to clk_mem_rd
+    // step 5.77 ns of setup and 2.37 ns of hold, and the word still meets the chip edge it met
+    // when it left on clk_mem. nextpnr does not time that step, so the floorplan holds each stage
+    // register near the pads it feeds. The single enable register keeps the fanout to the 32 pads
+    // on that slower step.
+    reg [31:0] dq_out_fall;
+    reg        dq_release_fall;
 
-    always @(posedge clk_mem) begin
-        dq_out_q <= dq_out;
-        dq_oe_q <= dq_oe;
+    always @(negedge clk_mem) begin
+        dq_out_fall <= dq_out;
+        dq_release_fall <= !dq_oe;
     end
+
+    // DATA PINS
+    // One enable register per pin, because an I/O cell register drives only its own pad.
+    wire [31:0] dq_out_q;
+    wire [31:0] dq_release;
+    wire [31:0] dq_pad;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        dq_oe_q = !dq_release[0];     // pad enable, watched by the testbenches
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_dq
-            BB u_pad (.I(dq_out_q[i]), .T(!dq_oe_q), .O(dq_pad[i]), .B(sdram_dq[i]));
+            OFS1P3DX u_out (.CD(1'b0), .D(dq_out_fall[i]), .SP(1'b1), .SCLK(clk_mem_rd), .Q(dq_out_q[i]));
+            (* keep *)
+            OFS1P3BX u_release (.PD(1'b0), .D(dq_release_fall), .SP(1'b1), .SCLK(clk_mem_rd),
+                                .Q(dq_release[i]));
+            BB u_pad (.I(dq_out_q[i]), .T(dq_release[i]), .O(dq_pad[i]), .B(sdram_dq[i]));
             IFS1P3BX u_in (.PD(1'b0), .D(dq_pad[i]), .SP(1'b1), .SCLK(clk_mem_rd), .Q(dq_in[i]));
         end
     endgenerate

@@ -7,6 +7,7 @@ module host_top (
     input  [7:0]  usb_d_i,
     output [7:0]  usb_d_o,
     output        usb_d_oe,
+    output [7:0]  usb_d_release,
     input         usb_rxf_n,
     input         usb_txe_n,
     output        usb_rd_n,
@@ -84,7 +85,7 @@ module host_top (
 
     host_usb u_usb (
         .clk(clk_host), .rst_n(rst_host_n),
-        .usb_d_i(usb_d_i), .usb_d_o(usb_d_o), .usb_d_oe(usb_d_oe),
+        .usb_d_i(usb_d_i), .usb_d_o(usb_d_o), .usb_d_oe(usb_d_oe), .usb_d_release(usb_d_release),
         .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n),
         .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_data(rx_data),

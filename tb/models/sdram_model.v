@@ -5,16 +5,16 @@ module sdram_model #(
     parameter NAME = "sdram",
     // assumed datasheet figures (ns unless named in cycles)
     parameter real T_CK_MIN = 7.5,
-    parameter real T_AC = 5.4,           // CL 3
-    parameter real T_OH = 2.7,
-    parameter real T_RCD = 18.0,
-    parameter real T_RP = 18.0,
-    parameter real T_RC = 60.0,
-    parameter real T_RAS = 42.0,
+    parameter real T_AC = 6.0,           // CL 3
+    parameter real T_OH = 2.5,
+    parameter real T_RCD = 21.0,
+    parameter real T_RP = 21.0,
+    parameter real T_RC = 70.0,
+    parameter real T_RAS = 45.0,
     parameter real T_RAS_MAX = 100000.0,
     parameter real T_RRD = 12.0,
-    parameter real T_WR = 12.0,
-    parameter real T_RFC = 60.0,
+    parameter real T_WR = 15.0,
+    parameter real T_RFC = 70.0,
     parameter integer T_MRD_CYCLES = 2,
     parameter real T_REFI = 7812.5,      // 64 ms / 8192 rows
     parameter integer REF_POSTPONE = 8,  // refreshes that may be owed at any time

@@ -16,3 +16,11 @@ module BB(input I, input T, output O, inout B);
   assign B = T ? 1'bz : I;
   assign O = B;
 endmodule
+module OFS1P3DX(input CD, input D, input SP, input SCLK, output reg Q);
+  initial Q = 1'b0;
+  always @(posedge SCLK or posedge CD) if (CD) Q <= 1'b0; else if (SP) Q <= D;
+endmodule
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (input A, output reg Z);
+  initial Z = 1'b0;
+  always @(A) Z <= #(DEL_VALUE * 0.025) A;
+endmodule

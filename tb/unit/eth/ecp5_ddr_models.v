@@ -1,4 +1,4 @@
-// Behavioural ODDRX1F and IDDRX1F for simulation of the RGMII pins.
+// Behavioural ODDRX1F, IDDRX1F and DELAYG for simulation of the RGMII pins.
 `timescale 1ns/1ps
 module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
     reg d0_q = 1'b0;
@@ -19,4 +19,10 @@ module IDDRX1F (input D, input SCLK, input RST, output reg Q0, output reg Q1);
         Q0 <= rise;
         Q1 <= fall;
     end
+endmodule
+
+// Fixed input delay. The named modes are modelled as no delay, because the
+// testbench puts no clock insertion delay on RXC either.
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (input A, output Z);
+    assign Z = A;
 endmodule

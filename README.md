@@ -38,7 +38,8 @@ environment): RTL lint, the core primitive check, the pin-plan check and the che
 clocks against the specification's clock table, the model, algorithm, script and peer-model
 tests, every unit testbench, the short top-level testbench against the model, the four-state run
 of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5`, packing for
-the device (`nextpnr-ecp5 --pack-only`) and the planted-fault table.
+the device (`nextpnr-ecp5 --pack-only`) with the check that every interface pin is registered in
+its I/O cell, and the planted-fault table.
 
 Outside CI, each of these rebuilds its results from the committed files:
 
@@ -112,8 +113,12 @@ Figures below name the commit and the run record they come from.
   link register read while the forwarded clock is lost. The directed cases
   of the window model's counterexamples are in no testbench.
 * Release checks not built: the line coverage figure (`make coverage` exists), the smoke test on the
-  synthesized netlist, full-length rate runs, and pin timing of the SDRAM, USB and RGMII interfaces.
-  The four-state run passes in CI (`runs/fourstate/record.md`).
+  synthesized netlist and full-length rate runs. The four-state run passes in CI
+  (`runs/fourstate/record.md`).
+* Each external interface has a timing budget in the specification, but its board, device and
+  chip figures are assumed and no tool checks pin timing. `make pack` confirms that every SDRAM,
+  USB, RGMII and link pin register sits in its I/O cell (`runs/io/record.md`). The RGMII receive
+  budget is not closed in numbers, and the RGMII transmit drive cannot be set at 2.5 V.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
