@@ -76,7 +76,8 @@ synth:
 	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/synth/prach_top.json
 
 pack: synth
-	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh" "$(BUILD)/pack/report.json" \
+	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh scripts/check_io_cells.py" \
+	  "$(BUILD)/pack/report.json $(BUILD)/pack/packed.json" \
 	  bash flow/pack.sh
 
 # NETLIST SMOKE TEST (outside CI)

@@ -28,5 +28,6 @@ python3 scripts/timing_check.py "$out/pnr.log" --report "$out/report.json" \
 python3 scripts/check_crossings.py --netlist build/synth/prach_top.json --report "$out/report.json" 2>&1 \
   | tee -a "$out/summary.txt" || status=1
 python3 scripts/report_util.py "$out/report.json" | tee -a "$out/summary.txt" || status=1
+python3 scripts/check_io_cells.py "$out/routed.json" | tee -a "$out/summary.txt" || status=1
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
 exit $status
