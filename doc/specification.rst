@@ -2802,8 +2802,14 @@ Weaknesses
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.
-* Yosys warns of conflicting drivers in ``lnk_frame`` (``s``, ``l``) and ``eth_rx`` (``i``,
-  ``j``). Each is an integer loop index that more than one always block writes. No logic reads an
-  index outside its unrolled loop, so the flip-flops are removed, and the netlist gives the same
-  packets and register reads as the RTL in the ``normal`` scenario (``runs/netlist/record.md``).
-  A separate index per block would silence the warnings.
+* The synthesis log has no warning of conflicting or constant drivers since each process of
+  ``lnk_frame`` and ``eth_rx`` got its own loop index (``runs/synth/record.md``). The netlist smoke
+  test ran before that change, with the warnings still present, and gave the same packets and
+  register reads as the RTL (``runs/netlist/record.md``).
+* ``fifo_ram`` places PDPW16KD for 512-word FIFOs, which relies on nextpnr's conversion of that
+  primitive. Yosys's mapping of an inferred 36-bit DP16KD puts the low half of the read word on the
+  other output port, so one of the two bit orders must differ from the silicon. Only a board can
+  tell which, and the simulation models follow the primitive's documentation.
+* An ``rp_cut`` in the same cycle as a taken replay word at a window start or end would send a
+  stray first word or pad a window that has already ended. It needs the replay crossing to offer a
+  word while it is being reset, which no testbench produces.
