@@ -317,3 +317,79 @@ model at the commit of this change.
      - closed, pytest passed. The budget gives 79,059 (4.4 dB) for root 581 and 82,141 (4.1 dB)
        for the mixture in format 0. The mixture is formed with equal powers and one rounding, which
        gives 82,141 where the review found 82,106
+
+SDRAM write path change
+-----------------------
+
+The change that moved the DQ output and enable registers of both SDRAMs into the DQ I/O cells on
+``clk_mem_rd``, fed them from a falling-edge stage on ``clk_mem`` and delayed the SDRAM clock pad by
+40 taps was reviewed in the same way, from the requirements and the changed design. We recomputed
+the SDRAM budget of "Interface budgets" and the hand-over row of the crossing table, and ran the
+bridge unit testbench and scenario ``normal`` of the top-level testbench on the design and on
+copies of it. Both passed on the design. These areas held:
+
+* Bus turnaround. The controller puts tRP and tRCD (six cycles) between the PRECHARGE that ends a
+  read and the next WRITE. In the bridge testbench the shortest gap at the chip pins was 39.1 us
+  from the chip releasing DQ to the FPGA enable, and 225.7 ns the other way.
+* Memory reset and power-up. A reset clears ``dq_oe`` asynchronously, so the stage releases the pads
+  on its next falling edge, and DQM stays high until the chips are initialized. The stage word left
+  from before the reset never reaches a chip. After configuration the stage can hold a drive for
+  the first ``clk_mem_rd`` edge, before its first falling edge, while the chips are in their
+  power-up wait and drive nothing.
+* Hand-over hold. It has 2.37 ns by phase before any routed delay, against the 0.5 ns skew allowance.
+* Write data at the chip. Setup and hold stay above tIS and tIH when the clock pad is taken from the
+  ODDRX1F figures of the device timing data, which are about 0.25 ns faster than the output
+  register's, inside the 0.5 ns pin skew.
+
+Rows W1 and W2 are the faults found. The delay of one DELAYG tap was not checked, because the
+timing data of the flow do not give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - SDRAM read capture with the DQ input path counted. The budget compares the word at the pad
+       with the ``clk_mem_rd`` edge at the register, but the word must still pass the input
+       buffer (0.96 to 1.06 ns for LVCMOS33) and meet the input register's setup of 0.38 ns and
+       hold of 0.29 ns, as the Project Trellis timing data for the -7 grade give them. The word is
+       valid at the pad from 32.85 ns and is needed there by 34.25 - 1.06 - 0.38 = 32.81 ns, so
+       setup fails by 0.03 ns before the 0.3 ns trace skew and the PLL jitter that the 1.40 ns
+       margin was to cover. Hold has 3.90 ns. With 1.43 ns added to the read return, the bridge
+       testbench at the design's 1.70 ns read phase failed with 57,168 errors (replay word
+       mismatch), and scenario ``normal`` failed on every grid.
+     - High
+     - Put the input path into the read budget and cut ``CLK_DELAY`` to 12 taps (0.30 ns). Read
+       setup then has 0.67 ns before trace skew and 0.37 ns after it, write data setup is 1.87 ns
+       against tIS, command setup and hold are 3.57 and 2.97 ns, and read hold is 3.20 ns. Because
+       the write data and the read capture take the same ``clk_mem_rd`` edge, the clock delay and
+       the read phase only trade the two setup margins, which add up to 0.74 ns. The 2.6 ns read
+       phase named in "Interface budgets" would not help. Fewer taps also leave less delay that
+       rests on the unchecked 25 ps per tap.
+     - Both SDRAM testbenches put 1.06 ns of input buffer and 0.38 ns of setup on the read return,
+       and the bridge testbench takes the 1.70 ns read phase in place of 1.6 ns. With that return
+       and 12 taps, the bridge testbench and scenario ``normal`` (tIS checked on every command and
+       write word) passed. ``tb/unit/bridge/run.sh``, ``tb/run_tb.sh ci``
+     - open
+   * - W2
+     - The enable stage on the rising ``clk_mem`` edge (``always @(posedge clk_mem)`` for
+       ``dq_release_fall``). The DQ cells take the same value on the same ``clk_mem_rd`` edge, so
+       the bridge testbench passes unchanged, but the routed path then has 1.70 - 0.3 - 0.5 =
+       0.90 ns where the enable took 3.07 ns in run 3 of ``runs/io/record.md``. ``timing_check.py``
+       lists a rising ``clk_mem`` to ``clk_mem_rd`` path and judges it against nothing (a good log
+       with a 2.97 ns path of that kind added gave 10 passed, 0 failed). ``check_crossings.py``
+       drops the edge from the launch event and judges the arrival against the row's 4.97 ns.
+     - Medium
+     - ``timing_check.py`` fails every ``clk_mem`` to ``clk_mem_rd`` path that is not launched on
+       the falling edge, and ``check_crossings.py`` keeps the launch edge and fails a hand-over
+       row endpoint launched on the rising one.
+     - ``tests/test_timing_check.py`` with a log that carries a rising ``clk_mem`` to
+       ``clk_mem_rd`` path, and a ``check_crossings.py`` case with a rising launch into
+       ``u_sda_io.dq_release``
+     - open
