@@ -376,7 +376,10 @@ timing data of the flow do not give it.
        and the bridge testbench takes the 1.70 ns read phase in place of 1.6 ns. With that return
        and 12 taps, the bridge testbench and scenario ``normal`` (tIS checked on every command and
        write word) passed. ``tb/unit/bridge/run.sh``, ``tb/run_tb.sh ci``
-     - open
+     - closed for the design and the bridge testbench. ``CLK_DELAY`` is 12 taps, the budget in
+       "Interface budgets" counts the input path, and both testbenches put it on the read return.
+       ``tb/unit/bridge/run.sh`` passed with it and the 1.695 ns read phase; the top-level set is
+       in the CI run of the commit that carries the change
    * - W2
      - The enable stage on the rising ``clk_mem`` edge (``always @(posedge clk_mem)`` for
        ``dq_release_fall``). The DQ cells take the same value on the same ``clk_mem_rd`` edge, so
@@ -392,4 +395,6 @@ timing data of the flow do not give it.
      - ``tests/test_timing_check.py`` with a log that carries a rising ``clk_mem`` to
        ``clk_mem_rd`` path, and a ``check_crossings.py`` case with a rising launch into
        ``u_sda_io.dq_release``
-     - open
+     - open for ``check_crossings.py``. ``timing_check.py`` now fails a rising ``clk_mem`` to
+       ``clk_mem_rd`` path, and ``tests/test_timing_check.py`` passes with the log that carries
+       one (``rising_write.log``). The crossing check still drops the launch edge

@@ -1122,7 +1122,7 @@ packed netlist in ``make pack``.
      - I/O cell
      - Clock
    * - SDRAM clock
-     - ODDRX1F with ``D0 = 0``, ``D1 = 1``, then a fixed output delay of 40 taps (DELAYG)
+     - ODDRX1F with ``D0 = 0``, ``D1 = 1``, then a fixed output delay of 12 taps (DELAYG)
      - ``clk_mem``
    * - CKE, command, bank, address, DQM
      - OFS1P3BX
@@ -1149,7 +1149,7 @@ controller's timing of ``dq_out`` and ``dq_oe`` is unchanged. The stage has two 
   budgets"). The enable has one stage register per chip, so that its fanout to 32 pads falls on
   this step and not on the half cycle.
 
-The write data leaves 1.70 ns after the commands, so the SDRAM clock is delayed by 1.0 ns at its
+The write data leaves 1.70 ns after the commands, so the SDRAM clock is delayed by 0.3 ns at its
 pad to share the margin between the commands, the write data and the read capture ("Interface
 budgets").
 
@@ -2397,38 +2397,43 @@ skew. Both chips have the same budget, and SDRAM B differs only in its routes.
      - Time
    * - command at the chip
      - 4.5 + 0.5 = 5.0 ns
-   * - chip clock edge that takes it (inverted ODDRX1F, 40 taps of output delay)
-     - 4.07 + 4.5 + 1.0 + 0.5 = 10.07 ns
+   * - chip clock edge that takes it (inverted ODDRX1F, 12 taps of output delay)
+     - 4.07 + 4.5 + 0.3 + 0.5 = 9.37 ns
    * - command setup and hold at the chip
-     - 10.07 - 5.0 - 0.8 = 4.27 ns and 5.0 + 8.14 - 10.07 - 0.8 = 2.27 ns, against tIS 1.5 ns
+     - 9.37 - 5.0 - 0.8 = 3.57 ns and 5.0 + 8.14 - 9.37 - 0.8 = 2.97 ns, against tIS 1.5 ns
        and tIH 0.8 ns
    * - write data at the chip (``clk_mem_rd``, 1.70 ns)
      - 1.70 + 5.0 = 6.70 ns
    * - write data setup and hold at the chip
-     - 10.07 - 6.70 - 0.8 = 2.57 ns and 6.70 + 8.14 - 10.07 - 0.8 = 3.97 ns
+     - 9.37 - 6.70 - 0.8 = 1.87 ns and 6.70 + 8.14 - 9.37 - 0.8 = 4.67 ns
    * - read word valid at the FPGA pin
-     - from 10.07 + 2 x 8.14 + 6.0 + 0.5 = 32.85 ns to 10.07 + 3 x 8.14 + 2.5 + 0.5 = 37.48 ns
+     - from 9.37 + 2 x 8.14 + 6.0 + 0.5 = 32.15 ns to 9.37 + 3 x 8.14 + 2.5 + 0.5 = 36.78 ns
+   * - DQ input path to the capture register, speed grade 7 (Trellis timing data)
+     - 0.956 to 1.055 ns, setup 0.378 ns, hold 0.285 ns
    * - capture edge (``clk_mem_rd``)
-     - 4 x 8.14 + 1.70 = 34.25 ns
+     - 4 x 8.14 + 1.70 = 34.25 ns, so the word is needed at the pin from 34.25 - 1.055 - 0.378 =
+       32.82 ns to 34.25 - 0.956 + 0.285 = 33.58 ns
    * - read margin
-     - 1.40 ns before and 3.23 ns after the capture edge, for 0.3 ns trace skew, input setup and
-       hold and PLL jitter
+     - 0.67 ns before and 3.20 ns after that window, for 0.3 ns trace skew and PLL jitter
    * - read crossing into ``clk_mem``
      - 8.14 - 1.70 = 6.44 ns, of which 5.64 ns for the routed delay after 0.3 ns setup and 0.5 ns
        clock skew
    * - write hand-over into ``clk_mem_rd``
      - 8.14 + 1.70 - 4.07 = 5.77 ns, of which 4.97 ns for the routed delay, and 2.37 ns of hold
 
-The write data leaves 1.70 ns after the commands, because the DQ I/O cells have one clock.
-Without the clock delay it would meet tIS by 0.07 ns only, while the read window would have
-2.40 ns before the capture edge. We chose 40 taps to bring the two margins close together
-(1.07 ns over tIS and 1.40 ns). A read phase of about 2.6 ns would centre the read window again,
-but ``MEM_RD_PHASE`` is kept at 10 and the read crossing budget with it.
+The write data leaves 1.70 ns after the commands, because the DQ I/O cells have one clock. The
+write data and the read capture use the same ``clk_mem_rd`` edge, so the clock delay and the read
+phase only trade the write setup against the read setup, and the two margins add up to about
+0.74 ns. A first budget took 40 taps and left the DQ input path out, which missed the read setup
+by 0.03 ns (review row W1). With 12 taps the write data has 0.37 ns over tIS and the read 0.67 ns
+before its window, both before trace skew. These margins are thin, and they rest on the assumed
+4.5 ns clock to pad and 25 ps per tap.
 
 ``scripts/timing_check.py`` judges the routed delays of both crossings on every place and route
 log (``runs/io/record.md`` for this change). Both SDRAM
 models of the testbenches use tAC 6.0 ns and tOH 2.5 ns. The top-level testbench puts the whole
-5.5 ns round trip on the read data and checks tIS on every command and write word. The bridge unit
+5.5 ns round trip and the DQ input path (1.433 ns) on the read data and checks tIS on every
+command and write word. The bridge unit
 testbench puts 5.0 ns on every output and 0.5 ns on the read data, with the read phase at 1.6 ns.
 Neither model checks tIH.
 
@@ -2794,9 +2799,9 @@ Weaknesses
   bursts" leaves the row of a cut burst open past tRAS max, because the controllers issue their
   PRECHARGE ALL only at the release. The ``TOP_RESET`` pulse is far inside the limit, and no
   scenario holds the memory reset that long.
-* The SDRAM read margin before the capture edge is 1.40 ns, smaller than the 3.23 ns after it,
-  because the SDRAM clock is delayed by 1.0 ns to give the write data its setup. A read phase of
-  about 2.6 ns would centre it.
+* The SDRAM write setup (0.37 ns over tIS) and read setup (0.67 ns) margins are thin and rest on
+  assumed pad and tap delays, because the write data and the read capture share the ``clk_mem_rd``
+  edge ("Interface budgets").
 * A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
   occasions with ``list_error``.
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank

@@ -167,6 +167,14 @@ def main():
         print(f"SDRAM write hand-over {max(write):.2f} ns against {budget:.2f} ns "
               f"(half period plus {READ_PHASE_NS} ns phase, less {SETUP_NS} ns setup, {SKEW_NS} ns skew) {verdict}")
 
+    # A rising-edge launch into clk_mem_rd would leave the phase alone for the path, so any such
+    # path means the falling-edge stage was lost.
+    rising = [delay for (source, sink), delay in crossings.items()
+              if re.match(r"posedge \S*clk_mem\$?$", source) and "clk_mem_rd" in sink]
+    if rising:
+        print(f"SDRAM write hand-over launched on the rising clk_mem edge ({max(rising):.2f} ns): FAIL")
+        failed += 1
+
     promoted = re.findall(r"Promoted '([^']+)' to bank (\d+) ECLK(\d)", text)
     if promoted:
         for net, bank, index in promoted:

@@ -93,8 +93,10 @@ module tb_top;
     // put on the read data: 4.5 ns from clk_mem to the pad and 0.5 ns of flight each way. Clock,
     // command and write data would all arrive 5 ns late at the chip, which leaves their relation
     // unchanged, so the whole 5.5 ns round trip is placed on the way back. Without it the capture
-    // edge that RD_LAT counts on falls outside the read data window.
-    localparam real READ_RETURN = 5.5;
+    // edge that RD_LAT counts on falls outside the read data window. The DQ input path of speed
+    // grade 7 (1.055 ns pad to register at most, 0.378 ns setup) is added as well, because the
+    // input register model samples with neither.
+    localparam real READ_RETURN = 5.5 + 1.055 + 0.378;
 
     wire [31:0] chip_a_dq, chip_b_dq;
     wire        sda_dq_oe = dut.u_sda_io.dq_oe_q;

@@ -29,6 +29,7 @@ def test_good_log_passes():
     ("slow_mem.log", "clk_mem"),
     ("late_read.log", "SDRAM read crossing"),
     ("late_write.log", "SDRAM write hand-over"),
+    ("rising_write.log", "SDRAM write hand-over launched on the rising clk_mem edge"),
     ("no_eclk.log", "edge clock"),
     ("no_core.log", "clk_core"),
     ("missing.log", "No such file"),

@@ -1,6 +1,6 @@
 // SDRAM pins of one chip, registered in the ECP5 I/O cells.
 module sdram_io #(
-    parameter CLK_DELAY = 40            // output delay taps on the SDRAM clock, about 25 ps each
+    parameter CLK_DELAY = 12            // output delay taps on the SDRAM clock, about 25 ps each
 ) (
     input  wire        clk_mem,
     input  wire        clk_mem_rd,

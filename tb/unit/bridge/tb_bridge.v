@@ -8,7 +8,8 @@ module tb_bridge;
   // The link runs about 100 ppm fast. Its half period needs the 100 fs precision, because at 1 ps it
   // rounds to the memory clock's and the two never drift.
   localparam real T_MEM = 8.138, T_LINK = 8.1372, T_CORE = 20.345, T_HOST = 16.667;
-  localparam real D_OUT = 4.5, D_BOARD = 0.5, RD_PHASE = 1.6;
+  localparam real D_OUT = 4.5, D_BOARD = 0.5, RD_PHASE = 1.695;
+  localparam real D_IN = 1.055 + 0.378;     // DQ pad to input register and its setup, grade 7
 
   localparam [13:0] A_SCHED_CTRL = 14'h001, A_SCHED_BAND = 14'h002, A_WIN_LEN_F0 = 14'h004,
                     A_P2_START_F0 = 14'h005, A_P2_LEN_F0 = 14'h006, A_OCC_COUNT = 14'h010,
@@ -298,7 +299,7 @@ module tb_bridge;
       drive_c <= #(D_OUT + D_BOARD) fpga_drive; dq_to_chip <= #(D_OUT + D_BOARD) u_io.dq_out_q;
     end
     assign dq_chip = drive_c ? dq_to_chip : 32'bz;
-    always @(dq_chip) dq_back <= #(D_BOARD) dq_chip;
+    always @(dq_chip) dq_back <= #(D_BOARD + D_IN) dq_chip;
     assign dq_fpga = fpga_drive ? 32'bz : dq_back;
     if (c == 0) begin : g_a
       sdram_model #(.NAME("A")) u_chip (.clk(clk_c), .cke(cke_c), .cs_n(cs_c), .ras_n(ras_c), .cas_n(cas_c),
