@@ -20,7 +20,7 @@ TB_MODELS  := $(sort $(wildcard tb/models/*.v))
 LPF        := constraints/prach_top.lpf
 
 DEVICE := --85k --package CABGA554 --speed 7
-SEED ?= 2
+SEED ?= 1
 PLACER ?= static
 
 .PHONY: test lint model-test units sim sim-full rates fourstate coverage synth pack pnr pnr-seeds ooc utilization model \

@@ -331,8 +331,10 @@ outputs.
      - SDRAM write data and DQ enable from the falling-edge stage, 32 and 1 bits per chip
      - ``register`` ``u_sda_io.dq_out_q``, ``u_sda_io.dq_release``,
        ``u_sdb_io.dq_out_q``, ``u_sdb_io.dq_release``
-     - synchronous, taken by the DQ I/O cells 5.77 ns after the falling edge (see "SDRAM I/O")
-     - delay under 4.97 ns
+     - synchronous, taken by the DQ I/O cells 5.77 ns after the falling edge (see "SDRAM I/O").
+       nextpnr gives no per-bit arrival into an I/O cell register, so the routed delay is judged
+       as the clock pair's worst path by ``scripts/timing_check.py`` (4.97 ns)
+     - none
    * - any
      - any
      - domain resets and the reset of every two-sided cell

@@ -28,7 +28,7 @@ flag into the channel control, 1.71 ns logic and 6.66 ns routing) and clk_eth_tx
 grid header FIFO's reset synchronizer into the packetizer, 1.65 ns logic and 6.46 ns routing). Both
 are routing-bound across the bridge and Ethernet logic, which the floorplan does not hold together.
 
-![placement, seed 2](run5_seed2_placement.png)
+The placement picture of this run is no longer kept; `runs/pnr/run7.md` has the current one.
 
 The picture (`scripts/placement_png.py` from the routed netlist, one colour per unit) shows core
 lane 0 and lane 1 in blue and cyan, the bridge in orange, the link in green in its region on the
