@@ -2714,21 +2714,16 @@ Known issues
 Misses
 ~~~~~~
 
-* Timing of the whole design depends on the seed. With the floorplan of ``flow/floorplan.py``,
-  seeds 2 and 3 of the fifth place and route meet every clock (``runs/pnr/run5.md``), and seed 2 is
-  the committed seed. Seed 1 misses ``clk_mem`` (119.49 MHz) and ``clk_eth_tx`` (123.29 MHz) on
-  paths of about ten LUTs with 6.5 ns of routing across the bridge and Ethernet logic, which the
-  floorplan does not hold together. The bridge's end-of-drain decode on that ``clk_mem`` path is
-  now a flop, and three more bridge flags of the same kind are registered. Seed 1 at the commit
-  of that change still misses ``clk_mem`` (120.57 MHz) on a path with 7.21 ns of routing between
-  the two SDRAM channels and a capture expander (``runs/ooc/bridge.md``), and seeds 2 to 4 were
-  not run with it.
+* Timing of the whole design depends on the seed. In the seventh place and route
+  (``runs/pnr/run7.md``) seeds 1, 3 and 4 meet every clock and hold, and seed 2 misses ``clk_mem``
+  (116.48 MHz) on a bridge control path from the sequencer to channel A with 6.67 ns of routing.
+  Seed 1 is the committed seed. In the sixth run, before the bridge and SDRAM pad changes, all four
+  seeds met every clock.
 * Out of context, the bridge's ``clk_mem`` meets the one-third margin on seeds 1 and 2 and misses
   it on seed 3 (168.04, 165.15 and 158.96 MHz against 163.8, ``runs/ooc/bridge.md``), although it
-  meets the 122.88 MHz it runs at. Its block RAMs all read through the EBR output register now, and the
+  meets the 122.88 MHz it runs at. Its block RAMs all read through the EBR output register, and the
   worst paths are control decodes of five or six LUTs with about three quarters of their delay in
-  routing. The write data to the SDRAM now leaves the burst buffer's output register for
-  ``sdram_io``, and the whole design has not been placed and routed since.
+  routing.
 * The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
