@@ -46,10 +46,11 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 | Command | What it does |
 |---|---|
-| `make sim-full` | full-size format 0 and format 1 occasions end to end in Verilator |
+| `make sim-full` | the full set: full-size format 0 and format 1 occasions, ten relocks, outages in full captures and the rate scenarios, in Verilator |
 | `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
-| `make pnr SEED=n` | place and route, timing judgement, bitstream, placement picture |
+| `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
+| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
@@ -60,7 +61,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
-Figures below name the commit and the run record they come from.
+Figures below name the commit and the run record they come from. Release 1.0 has not been cut.
 
 ### Met
 
@@ -69,66 +70,73 @@ Figures below name the commit and the run record they come from.
   units, the link receiver on nine IDDRX2F lanes, the speed bridge with both SDRAM controllers, the
   host bridge, the Ethernet output and trace capture, on the real pins of the LFE5U-85F-7 CABGA554
   with three EHXPLLL.
+* Timing of the whole design: the seventh place and route (`runs/pnr/run7.md`, commit e02da1b, no
+  allow-fail option) meets every clock and hold on seeds 1, 3 and 4, and seed 1 is the committed
+  seed. On
+  seed 1: link 169.00 MHz, memory 130.29 MHz, core 66.39 MHz, host 95.52 MHz, Ethernet TX
+  150.01 MHz and RX 186.15 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz. The design uses
+  37,893 LUTs, 137 EBR and 96 MULT18X18D of 83,640, 208 and 156, and the bitstream packs. The edge
+  clock takes the dedicated route from PCLKT6_0 to the bank 6 ECLK, every SDRAM, USB, RGMII and
+  link pin register sits in its I/O cell, and the SDRAM read crossing (2.07 ns) and write
+  hand-over (3.07 ns) are inside their 5.64 and 4.97 ns.
+* Every unit is a third faster than its clock out of context at seed 1 (`runs/ooc/summary.md`):
+  the link, the Ethernet output and the bridge, short of that margin before, now reach 184.40,
+  171.20 and 168.04 MHz against 163.8 and 166 MHz.
+* Every clock crossing of the synthesized design enters through a cell listed in the
+  specification's crossing table (checked after every synthesis in CI), and every bound of that
+  table is met in the routed delays of the four seeds of run 7 and of seeds 1 to 3 of
+  `runs/pnr/crossings.md` (0.93 ns of skew at most on a Gray word, 3.44 ns at most on a held word
+  in the latter).
 * The combine and correction algorithm meets the 35 dB target against a direct 24,576-point
-  transform on its test preambles across the input range of -55 to -12 dBFS: -38.5 dB worst in
-  format 0 and -42.0 dB in format 1, both at -55 dBFS (`runs/algorithm/record.md`, at the commit
-  of the FFT scaling and product rounding change). Symbol windows alone reach only about -11 dB in
-  format 0, because the cyclic prefixes leave 1,600 sequence samples in no window; a second replay
-  pass of windows centred on the prefixes, with raised-cosine crossfades, closes the gap.
-* A full-size format 0 occasion, sent over the LVDS link and captured, replayed, transformed,
-  combined, corrected and sent over RGMII, matches the bit-exact model on every grid, with -41.67
-  to -41.96 dB against the direct transform, and so does a full format 1 occasion, with -46.35 to
-  -46.45 dB (`make sim-full`, `runs/tb/record.md`, at the commit of the FFT scaling and product
-  rounding change).
-* Four full-size occasions of each format, 10 ms apart, pass bit-exact with no drop counted, and
-  each SDRAM moves its data at 96.0 % efficiency or better against the 70 % of the requirements
-  (`make rates`, `runs/tb/rates.md`, at the commit of the rate runs change). Since the list
-  prefetch change every replay pass runs at exactly 80 % of real time, and the 3 ms window replays
-  in 3.7500 ms.
-* The six CI scenarios pass bit-exact: drifting front-end clock, header errors, a one-bit slip
-  each way, ten relocks with the link latency inside one link cycle (4.08 ns spread), occasions
-  dropped during a host sample load, and each domain reset alone (`runs/tb/record.md`).
-* Every unit is timed out of context (`runs/ooc/summary.md`), and the whole design has been placed
-  and routed five times (`runs/pnr/`). On the fifth run (commit 7081ae0) seeds 2 and 3 meet every
-  clock with no allow-fail option. On the committed seed 2: link 146.76 MHz, memory 133.82 MHz,
-  core 62.22 MHz, host 106.58 MHz, Ethernet TX 151.15 MHz and RX 184.74 MHz against 122.88,
-  122.88, 49.152, 60, 125 and 125 MHz. The design uses 37,101 LUTs, 137 EBR and 96 MULT18X18D of
-  83,640, 208 and 156, and the bitstream packs. The edge clock takes the dedicated route from
-  PCLKT6_0 to the bank 6 ECLK, and the SDRAM read crossing has 1.51 ns of routed delay against its
-  5.64 ns budget.
-* Every clock crossing of the synthesized design enters through a cell listed in
-  the specification's crossing table, and on seeds 1 to 3 at the commit of this change every bound
-  of that table is met in the routed delays: 0.93 ns of skew at most on a Gray word, 3.44 ns at
-  most on a held word, 1.89 ns at most on the SDRAM read data against 5.64 ns
-  (`runs/pnr/crossings.md`).
-* Both Murphi models pass under `make model`, and six planted protocol faults are each caught
-  (`runs/murphi/record.md`). The window model's counterexamples changed the arm handshake.
-* CI plants seven drawn faults in copies of the RTL, the LPF and the model; six are caught and one
-  is listed as equivalent (`tests/cases/mutants.csv`).
+  transform on its test preambles across the input range of -55 to -12 dBFS that the specification
+  derives: -38.5 dB worst in format 0 and -42.0 dB in format 1, both at -55 dBFS
+  (`runs/algorithm/record.md`). Format 0 also meets it with noise, frequency offsets up to 625 Hz
+  and PUSCH beside the band at 10 dB higher density (`runs/algorithm/probes.md`).
+* The top-level testbench runs 16 scenarios in CI and 6 more in the full set, all passing
+  bit-exact through the pins at commit 1bd1fa3 (`runs/tb/record.md`): slips, header errors and ten
+  relocks with the link latency inside one link cycle in every lock (4.07 ns spread against
+  8.14 ns), lost clocks with host traffic (relock 33.8 us against 1 ms), outages of 20 frames,
+  300 us and 900 us inside format 1 captures, schedule and table writes in flight, sample loads
+  cancelled and refused, every domain reset alone with a register access starting in the first
+  cycle its port is up, trace capture of all eight probe buses, Ethernet receive, and the window
+  protocol's counterexamples. Full-size occasions reach -41.67 to -41.96 dB (format 0) and -46.35
+  to -46.45 dB (format 1) against the direct transform, equal to the model.
+* Four full-size occasions of each format, 10 ms apart, pass bit-exact with no drop, each SDRAM
+  moves its data at 96 % efficiency against the 70 % of the requirements, and every replay pass
+  runs at exactly 80 % of real time: the 3 ms window replays in 3.7500 ms (`make rates`,
+  `runs/tb/rates.md`).
+* Line coverage of the RTL over both scenario sets is 93.4 % against 90 % (`make coverage`,
+  `runs/coverage/record.md`, commit 54f87a3). The four-state run after reset shows no unknown on
+  894 control nets and runs in CI (`runs/fourstate/record.md`). The synthesized netlist runs the
+  `normal` scenario through the pins with the same output as the RTL (`make netlist-smoke`,
+  `runs/netlist/record.md`, at an earlier commit before the FIFOs used the EBR output register).
+* Hold is judged on every full place and route by nextpnr-ecp5's min-delay analysis, shown to
+  run on ECP5 with a planted violation (`runs/pnr/hold.md`).
+* Both Murphi models pass under `make model`, and their planted protocol faults are caught
+  (`runs/murphi/record.md`). CI plants the drawn faults of `tests/cases/mutants.csv` in copies of
+  the RTL, the LPF and the model, among them a FREQUENCY line that the LPF clock check catches.
 
 ### Open
 
-* Seed 1 misses the memory clock (119.49 MHz) and the Ethernet TX clock (123.29 MHz) on routing
-  across the bridge and Ethernet logic (`runs/pnr/run5.md`). Hold is judged only by the min-delay
-  analysis of nextpnr-ecp5 0.11.1, which takes no skew on the global clock network
-  (`runs/pnr/hold.md`).
-* Out of context the bridge's memory clock reaches 153.12 MHz against the one-third margin of
-  163.8 MHz, though well above its clock. The link and the Ethernet output now meet the margin on
-  three seeds, with their FIFOs on the EBR output register (`runs/ooc/summary.md`); the bridge
-  has not been run again since that change. The ICI uses 5,068 LUTs against 4,500, the combine
-  26 EBR against 12 and 12 multipliers against 8 (96 in the device against 88).
+* Hold is judged without clock skew, because nextpnr-ecp5 0.11.1 takes the global clock network
+  without delay, and the crossing bounds carry the same limit (`runs/pnr/hold.md`).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
   of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)
   (`runs/algorithm/probes.md`). The FFT lane saturates from about -7.6 dBFS on the worst preamble
   found, 4.1 dB above the input range. The grid header flags it (bit 5), but the grid is not
   repaired.
-* Not run at top level: 300 and 900 us outages inside a capture, schedule writes during a replay, a
-  link register read while the forwarded clock is lost. The directed cases
-  of the window model's counterexamples are in no testbench.
-* Release checks not built: the line coverage figure (`make coverage` exists) and pin timing of the
-  SDRAM, USB and RGMII interfaces. The four-state run passes in CI (`runs/fourstate/record.md`), and
-  the smoke test on the synthesized netlist passes outside it (`make netlist-smoke`,
-  `runs/netlist/record.md`).
+* The bridge's memory clock out of context depends on the seed (158.96 MHz on seed 3 against the
+  163.8 MHz margin). The ICI uses 5,068 LUTs against the estimate of 4,500 and the combine 26 EBR
+  and 12 multipliers against 12 and 8, recorded as deviations in `runs/ooc/summary.md`.
+* Each external interface has a timing budget in the specification ("Interface budgets"), but
+  its board, device and chip figures are assumed and no tool checks pin timing. The SDRAM write
+  and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the read window), the RGMII
+  receive budget is not closed in numbers, and the RGMII transmit drive cannot be set at 2.5 V.
+* Seed 2 misses the memory clock (116.48 MHz) on a bridge control path with 6.67 ns of routing
+  (`runs/pnr/run7.md`).
+* Release 1.0 has not been cut: no release run from a clean checkout is recorded, and the
+  hand-off documents (pin and bank plan, clock and reset plan, floorplan) are not yet gathered in
+  `doc/`.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
