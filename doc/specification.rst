@@ -2761,10 +2761,10 @@ Not built or not run
   trimmed and must stay inside the link budget.
 * The frequency-offset pre-rotation of the later change is not started. The probes use one
   preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
-* The release checks are partly built. The four-state run passes in CI, the smoke test on the
-  synthesized netlist passes outside it (``runs/netlist/record.md``) and the full-length rate runs
-  are built (``make rates``). Line coverage (``make coverage``) is built but its figure is not yet
-  recorded.
+* The release checks are built and have run: the four-state run in CI, line coverage of 93.4 %
+  (``runs/coverage/record.md``), the smoke test on the synthesized netlist
+  (``runs/netlist/record.md``) and the full-length rate runs (``runs/tb/rates.md``). No release run
+  from a clean checkout of a release commit is recorded yet.
 * The rate runs use nominal core and memory clocks. A slow board oscillator lengthens the replay
   in proportion, and no run measures it.
 * The netlist runs only the ``normal`` scenario. Synthesis merges or removes 22 of the names that
