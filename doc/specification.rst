@@ -2523,9 +2523,13 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - the host crossing's request without its reset
    * - ``make netlist-smoke`` (``tb/run_netlist.sh``, outside CI)
      - the ``normal`` scenario on the netlist of ``make synth``, written as Verilog by
-       ``flow/netlist.ys`` and simulated in Verilator with Yosys's installed ECP5 cell models, the
-       register reads and ``check_grids.py`` as in the RTL run, results in ``runs/netlist/record.md``
-     - operand B of one multiplier taken as unsigned (``tb/run_netlist.sh planted``)
+       ``flow/netlist.ys`` and simulated in Verilator with Yosys's installed ECP5 cell models and
+       the project's DP16KD, PDPW16KD and MULT18X18D, the register reads and ``check_grids.py`` as
+       in the RTL run, results in ``runs/netlist/record.md``. The block RAM models first pass
+       ``tb/unit/link/tb_cdc.v`` on the EBR instances of ``fifo_ram``
+     - operand B of one multiplier taken as unsigned (``tb/run_netlist.sh planted``). The
+       ``tb_cdc.v`` step fails on PDPW16KD read halves swapped and on a DP16KD output register that
+       ignores OCEB
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
      - six drawn faults, one more listed as equivalent
@@ -2593,9 +2597,16 @@ Not built or not run
   recorded.
 * The rate runs use nominal core and memory clocks. A slow board oscillator lengthens the replay
   in proportion, and no run measures it.
-* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 22 of the names that
-  ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` among
-  them), so the latency, reset and trace scenarios cannot be checked on it.
+* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 28 of the names that
+  ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` and the
+  bridge sequencer's ``state`` among them), so the latency, reset, trace and rate scenarios and the
+  bridge state markers cannot be checked on it.
+* The half order of a 36-bit EBR read is not known for the device. Yosys maps its inferred 36-bit
+  memories with the low half on DOA (26 in the core), and nextpnr-ecp5 0.11.1 converts PDPW16KD
+  with DO0 to DO17 on DOB (7 in ``fifo_ram``), so one of the two groups reads its halves swapped
+  after place and route. The netlist run simulates before the conversion and cannot tell which
+  (``runs/netlist/record.md``), and no board test has been made. After the conversion OCER drives
+  only OCEB, and whether the DOA half holds while ``out_en`` is low is also unchecked.
 * The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
@@ -2629,8 +2640,3 @@ Weaknesses
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.
-* Yosys warns of conflicting drivers in ``lnk_frame`` (``s``, ``l``) and ``eth_rx`` (``i``,
-  ``j``). Each is an integer loop index that more than one always block writes. No logic reads an
-  index outside its unrolled loop, so the flip-flops are removed, and the netlist gives the same
-  packets and register reads as the RTL in the ``normal`` scenario (``runs/netlist/record.md``).
-  A separate index per block would silence the warnings.

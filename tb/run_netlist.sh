@@ -18,7 +18,7 @@ fail() {
   exit 1
 }
 
-for tool in verilator yosys-config python3; do
+for tool in verilator yosys-config python3 iverilog vvp; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 
@@ -43,6 +43,22 @@ if [ "$MODE" = planted ]; then
     sed -E 's/^ *MULT18X18D +\\?([^ ]+).*/planted in \1/'
 fi
 
+# CELL MODELS
+# The link unit's FIFO testbench runs on fifo_ram's block RAM instances with these models in place
+# of its own, which checks their bit order and output register before the long build.
+for shape in 72x9 32x10; do
+  log=$RUN/cells_$shape.log
+  iverilog -g2005 -Wno-timescale -DSYNTHESIS -Ptb_cdc.WIDTH=${shape%x*} -Ptb_cdc.ADDR_WIDTH=${shape#*x} \
+    -o "$RUN/tb_cdc_$shape" tb/unit/link/tb_cdc.v tb/models/netlist/ecp5_netlist_cells.v rtl/common/*.v \
+    > "$log" 2>&1 || { head -n 20 "$log"; fail "cell models, fifo_ram $shape does not build"; }
+  vvp -n "$RUN/tb_cdc_$shape" >> "$log" 2>&1
+  if ! grep -q "^PASS" "$log" || grep -q "FAIL" "$log"; then
+    grep -m 5 -E "FAIL|ERROR|fatal" "$log"
+    fail "cell models, fifo_ram $shape"
+  fi
+  echo "cell models, fifo_ram $shape: $(grep "^PASS" "$log")"
+done
+
 # STIMULUS
 if ! python3 tb/scripts/scenarios.py normal --out "$RUN/scenarios" > "$RUN/scenarios.log"; then
   cat "$RUN/scenarios.log"
@@ -60,8 +76,8 @@ head -n 1 "$RUN/shim.log"
 # Yosys's own ECP5 models are read where they are installed, as a library. NO_INCLUDES leaves out
 # its I/O and flip-flop wrappers (BB and the like), which tb/models/ecp5_cells.v defines for the
 # RTL, and cells_sim.v is not read because its DP16KD is an empty black box. tb/models/netlist adds
-# DP16KD and MULT18X18D, and its TRELLIS_IO replaces the installed one, which Verilator cannot
-# build. simcells.v gives the tristate buffers on usb_d and eth_mdio.
+# DP16KD, PDPW16KD and MULT18X18D, and its TRELLIS_IO replaces the installed one, which Verilator
+# cannot build. simcells.v gives the tristate buffers on usb_d and eth_mdio.
 YOSYS_CELLS=$(yosys-config --datdir)
 LIBRARY=("$YOSYS_CELLS/ecp5/common_sim.vh" "$YOSYS_CELLS/ecp5/ccu2c_sim.vh" "$YOSYS_CELLS/simcells.v")
 for file in "${LIBRARY[@]}"; do

@@ -31,13 +31,14 @@ def main():
     ports = module["ports"]
     text = open(args.testbench).read()
     text = re.sub(r"//.*", "", re.sub(r"/\*.*?\*/", "", text, flags=re.S))
-    paths = sorted(set(re.findall(r"\bdut\.([A-Za-z_][A-Za-z0-9_.]*)", text)))
+    paths = sorted(set(re.findall(r"\bdut\.((?:[A-Za-z_]\w*(?:\[\d+\])?\.)*[A-Za-z_]\w*)", text)))
     if not paths:
         sys.exit("netlist_shim: no dut references found in %s" % args.testbench)
 
     # NAMES BY SCOPE
     # Each dut.a.b.name of the testbench comes back in named blocks a and b, from the flat netlist
-    # net a.b.name or from an array of nets a.b.name[0], a.b.name[1]. A name that synthesis merged
+    # net a.b.name or from an array of nets a.b.name[0], a.b.name[1]. A scope with an index, such as
+    # g_lane[1], is a generate loop of the RTL and comes back as one. A name that synthesis merged
     # or removed is tied low and listed, and only scenarios that do not read it are valid.
     scopes = {}
     missing = []
@@ -71,14 +72,43 @@ def main():
     out += ["", "    prach_top_gates gates (%s);" % ", ".join(".%s(%s)" % (p, p) for p in ports), ""]
 
     # NAMED BLOCKS
+    def children_of(scope):
+        return sorted({s[len(scope)] for s in scopes if len(s) > len(scope) and s[:len(scope)] == scope})
+
     def emit(scope, depth):
         indent = "    " * depth
         for lines in scopes.get(scope, []):
             out.extend(indent + line for line in lines)
-        children = sorted({s[len(scope)] for s in scopes if len(s) > len(scope) and s[:len(scope)] == scope})
-        for child in children:
+        loops = {}
+        for child in children_of(scope):
+            indexed = re.fullmatch(r"(\w+)\[(\d+)\]", child)
+            if indexed:
+                loops.setdefault(indexed.group(1), []).append(int(indexed.group(2)))
+                continue
             out.append("%sif (1) begin : %s" % (indent, child))
             emit(scope + (child,), depth + 1)
+            out.append("%send" % indent)
+
+        # Each element of a loop holds its own named blocks, so every one is a branch of an
+        # if-else chain on the loop index, and the branches share the block name.
+        for base, indices in sorted(loops.items()):
+            elements = {i: scope + ("%s[%d]" % (base, i),) for i in sorted(indices)}
+            for element in elements.values():
+                if scopes.get(element):
+                    sys.exit("netlist_shim: %s has names of its own, which the wrapper cannot give back" %
+                             ".".join(element))
+            index = base + "_index"
+            out.append("%sgenvar %s;" % (indent, index))
+            out.append("%sfor (%s = %d; %s <= %d; %s = %s + 1) begin : %s" %
+                       (indent, index, min(indices), index, max(indices), index, index, base))
+            inner = "    " * (depth + 1)
+            for block in sorted({child for element in elements.values() for child in children_of(element)}):
+                branches = [i for i, element in elements.items() if block in children_of(element)]
+                for number, i in enumerate(branches):
+                    opening = "if" if number == 0 else "end else if"
+                    out.append("%s%s (%s == %d) begin : %s" % (inner, opening, index, i, block))
+                    emit(elements[i] + (block,), depth + 2)
+                out.append("%send" % inner)
             out.append("%send" % indent)
 
     emit((), 1)

@@ -32,9 +32,13 @@ endmodule
 // The array is 1,024 rows of 18 bits, the layout of INITVAL (a row in the low 18 bits of every 20).
 // A 9- or 18-bit port takes a half or a whole row. A 1-, 2- or 4-bit port takes the 16 data bits of
 // a row and skips bits 8 and 17. At 36 bits, port A writes and port B reads two rows at once, low
-// row on DIA and DOA. Port B only reads, which is all that synth_ecp5 asks of it, so a write there
-// stops the run. A read of a word that port A writes at the same edge returns the old word, as the
-// RTL does, although the device leaves it undefined.
+// row on DIA and DOA, the order of Yosys's own 36-bit mapping. Port B only reads, which is all that
+// synth_ecp5 and fifo_ram ask of it, so a write there stops the run. A read of a word that port A
+// writes at the same edge returns the old word, as the RTL does, although the device leaves it
+// undefined.
+// With REGMODE OUTREG the word passes one more register, clocked by the port's clock and loaded
+// whenever OCE is high, whatever CE is. RST clears both stages, at the clock edge with RESETMODE
+// SYNC and at once with ASYNC. GSR is not modelled.
 module DP16KD #(
     parameter integer DATA_WIDTH_A = 18,
     parameter integer DATA_WIDTH_B = 18,
@@ -263,6 +267,135 @@ module DP16KD #(
             DOA2, DOA1, DOA0} = do_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3,
             DOB2, DOB1, DOB0} = do_b;
+
+endmodule
+
+// PSEUDO DUAL PORT BLOCK RAM
+// 512 words of 36 bits. DO0 to DO35 return the word written on DI0 to DI35 in the same bit order,
+// as the cell lists its ports and as fifo_ram wires them. The read port has the same two stages and
+// reset as a DP16KD port, with OCER loading the output register. Only the 36-bit ports that
+// fifo_ram places are modelled, so another width, an INITVAL or a read with ADR0 to ADR4 high stops
+// the run.
+// Yosys's 36-bit mapping takes DO0 to DO17 from DOA of a DP16KD, but nextpnr converts this cell with
+// DO0 to DO17 on DOB. Both cannot match the device, and a run here cannot tell which does.
+module PDPW16KD #(
+    parameter integer DATA_WIDTH_W = 36,
+    parameter integer DATA_WIDTH_R = 36,
+    parameter REGMODE = "NOREG",
+    parameter RESETMODE = "SYNC",
+    parameter ASYNC_RESET_RELEASE = "SYNC",
+    parameter CSDECODE_W = "0b000",
+    parameter CSDECODE_R = "0b000",
+    parameter CLKWMUX = "CLKW",
+    parameter CLKRMUX = "CLKR",
+    parameter GSR = "ENABLED",
+    parameter INIT_DATA = "STATIC",
+    parameter [319:0] INITVAL_00 = 320'h0, parameter [319:0] INITVAL_01 = 320'h0, parameter [319:0] INITVAL_02 = 320'h0,
+    parameter [319:0] INITVAL_03 = 320'h0, parameter [319:0] INITVAL_04 = 320'h0, parameter [319:0] INITVAL_05 = 320'h0,
+    parameter [319:0] INITVAL_06 = 320'h0, parameter [319:0] INITVAL_07 = 320'h0, parameter [319:0] INITVAL_08 = 320'h0,
+    parameter [319:0] INITVAL_09 = 320'h0, parameter [319:0] INITVAL_0A = 320'h0, parameter [319:0] INITVAL_0B = 320'h0,
+    parameter [319:0] INITVAL_0C = 320'h0, parameter [319:0] INITVAL_0D = 320'h0, parameter [319:0] INITVAL_0E = 320'h0,
+    parameter [319:0] INITVAL_0F = 320'h0, parameter [319:0] INITVAL_10 = 320'h0, parameter [319:0] INITVAL_11 = 320'h0,
+    parameter [319:0] INITVAL_12 = 320'h0, parameter [319:0] INITVAL_13 = 320'h0, parameter [319:0] INITVAL_14 = 320'h0,
+    parameter [319:0] INITVAL_15 = 320'h0, parameter [319:0] INITVAL_16 = 320'h0, parameter [319:0] INITVAL_17 = 320'h0,
+    parameter [319:0] INITVAL_18 = 320'h0, parameter [319:0] INITVAL_19 = 320'h0, parameter [319:0] INITVAL_1A = 320'h0,
+    parameter [319:0] INITVAL_1B = 320'h0, parameter [319:0] INITVAL_1C = 320'h0, parameter [319:0] INITVAL_1D = 320'h0,
+    parameter [319:0] INITVAL_1E = 320'h0, parameter [319:0] INITVAL_1F = 320'h0, parameter [319:0] INITVAL_20 = 320'h0,
+    parameter [319:0] INITVAL_21 = 320'h0, parameter [319:0] INITVAL_22 = 320'h0, parameter [319:0] INITVAL_23 = 320'h0,
+    parameter [319:0] INITVAL_24 = 320'h0, parameter [319:0] INITVAL_25 = 320'h0, parameter [319:0] INITVAL_26 = 320'h0,
+    parameter [319:0] INITVAL_27 = 320'h0, parameter [319:0] INITVAL_28 = 320'h0, parameter [319:0] INITVAL_29 = 320'h0,
+    parameter [319:0] INITVAL_2A = 320'h0, parameter [319:0] INITVAL_2B = 320'h0, parameter [319:0] INITVAL_2C = 320'h0,
+    parameter [319:0] INITVAL_2D = 320'h0, parameter [319:0] INITVAL_2E = 320'h0, parameter [319:0] INITVAL_2F = 320'h0,
+    parameter [319:0] INITVAL_30 = 320'h0, parameter [319:0] INITVAL_31 = 320'h0, parameter [319:0] INITVAL_32 = 320'h0,
+    parameter [319:0] INITVAL_33 = 320'h0, parameter [319:0] INITVAL_34 = 320'h0, parameter [319:0] INITVAL_35 = 320'h0,
+    parameter [319:0] INITVAL_36 = 320'h0, parameter [319:0] INITVAL_37 = 320'h0, parameter [319:0] INITVAL_38 = 320'h0,
+    parameter [319:0] INITVAL_39 = 320'h0, parameter [319:0] INITVAL_3A = 320'h0, parameter [319:0] INITVAL_3B = 320'h0,
+    parameter [319:0] INITVAL_3C = 320'h0, parameter [319:0] INITVAL_3D = 320'h0, parameter [319:0] INITVAL_3E = 320'h0,
+    parameter [319:0] INITVAL_3F = 320'h0
+) (
+    input  DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20,
+           DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3,
+           DI2, DI1, DI0,
+    input  ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0,
+    input  BE3, BE2, BE1, BE0,
+    input  CEW, CLKW, CSW2, CSW1, CSW0,
+    input  ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4, ADR3, ADR2, ADR1, ADR0,
+    input  CER, OCER, CLKR, CSR2, CSR1, CSR0, RST,
+    output DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20,
+           DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3,
+           DO2, DO1, DO0
+);
+
+    // PORT BUSES
+    wire [35:0] di = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22,
+                      DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7,
+                      DI6, DI5, DI4, DI3, DI2, DI1, DI0};
+    wire [8:0]  ad_w = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
+    wire [13:0] ad_r = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4, ADR3, ADR2, ADR1, ADR0};
+    wire [35:0] byte_mask = {{9{BE3}}, {9{BE2}}, {9{BE1}}, {9{BE0}}};
+
+    wire select_w = {CSW2, CSW1, CSW0} == {CSDECODE_W[16], CSDECODE_W[8], CSDECODE_W[0]};
+    wire select_r = {CSR2, CSR1, CSR0} == {CSDECODE_R[16], CSDECODE_R[8], CSDECODE_R[0]};
+
+    wire clk_w = (CLKWMUX == "INV") ? !CLKW : CLKW;
+    wire clk_r = (CLKRMUX == "INV") ? !CLKR : CLKR;
+
+    // ARRAY
+    localparam [20479:0] INITVALS = {
+        INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+        INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+        INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+        INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+        INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+        INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+        INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+        INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
+
+    reg [35:0] words [0:511];
+    integer    w;
+
+    initial begin
+        for (w = 0; w < 512; w = w + 1)
+            words[w] = 36'd0;
+        if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36)
+            $fatal(1, "PDPW16KD %m: data width %0d/%0d is not modelled", DATA_WIDTH_W, DATA_WIDTH_R);
+        if (REGMODE != "NOREG" && REGMODE != "OUTREG")
+            $fatal(1, "PDPW16KD %m: REGMODE %s is not modelled", REGMODE);
+        if (INITVALS != 20480'd0)
+            $fatal(1, "PDPW16KD %m: INITVAL is not modelled");
+    end
+
+    // WRITE PORT
+    always @(posedge clk_w)
+        if (CEW && select_w)
+            words[ad_w] <= (words[ad_w] & ~byte_mask) | (di & byte_mask);
+
+    // READ PORT
+    reg [35:0] latch = 36'd0;
+    reg [35:0] out = 36'd0;
+    wire       clear = RESETMODE == "ASYNC" && RST;
+
+    always @(posedge clk_r or posedge clear) begin
+        if (clear || RST) begin
+            latch <= 36'd0;
+            out <= 36'd0;
+        end else begin
+            if (CER && select_r) begin
+                if (ad_r[4:0] != 5'd0)
+                    $fatal(1, "PDPW16KD %m: ADR0 to ADR4 must be low at 36 bits");
+                latch <= words[ad_r[13:5]];
+            end
+            if (OCER)
+                out <= latch;
+        end
+    end
+
+    // OUTPUTS
+    wire [35:0] do_word = (REGMODE == "OUTREG") ? out : latch;
+
+    assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20,
+            DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3,
+            DO2, DO1, DO0} = do_word;
 
 endmodule
 
