@@ -2693,9 +2693,13 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - the host crossing's request without its reset
    * - ``make netlist-smoke`` (``tb/run_netlist.sh``, outside CI)
      - the ``normal`` scenario on the netlist of ``make synth``, written as Verilog by
-       ``flow/netlist.ys`` and simulated in Verilator with Yosys's installed ECP5 cell models, the
-       register reads and ``check_grids.py`` as in the RTL run, results in ``runs/netlist/record.md``
-     - operand B of one multiplier taken as unsigned (``tb/run_netlist.sh planted``)
+       ``flow/netlist.ys`` and simulated in Verilator with Yosys's installed ECP5 cell models and
+       the project's DP16KD, PDPW16KD and MULT18X18D, the register reads and ``check_grids.py`` as
+       in the RTL run, results in ``runs/netlist/record.md``. The block RAM models first pass
+       ``tb/unit/link/tb_cdc.v`` on the EBR instances of ``fifo_ram``
+     - operand B of one multiplier taken as unsigned (``tb/run_netlist.sh planted``). The
+       ``tb_cdc.v`` step fails on PDPW16KD read halves swapped and on a DP16KD output register that
+       ignores OCEB
    * - ``make pack`` (``scripts/check_io_cells.py``)
      - every SDRAM, USB, RGMII and link pin register in its I/O cell, on the clock named in
        "Interface budgets", read from the packed netlist
@@ -2767,9 +2771,16 @@ Not built or not run
   from a clean checkout of a release commit is recorded yet.
 * The rate runs use nominal core and memory clocks. A slow board oscillator lengthens the replay
   in proportion, and no run measures it.
-* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 22 of the names that
-  ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` among
-  them), so the latency, reset and trace scenarios cannot be checked on it.
+* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 28 of the names that
+  ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` and the
+  bridge sequencer's ``state`` among them), so the latency, reset, trace and rate scenarios and the
+  bridge state markers cannot be checked on it.
+* The half order of a 36-bit EBR read is not known for the device. Yosys maps its inferred 36-bit
+  memories with the low half on DOA (26 in the core), and nextpnr-ecp5 0.11.1 converts PDPW16KD
+  with DO0 to DO17 on DOB (7 in ``fifo_ram``), so one of the two groups reads its halves swapped
+  after place and route. The netlist run simulates before the conversion and cannot tell which
+  (``runs/netlist/record.md``), and no board test has been made. After the conversion OCER drives
+  only OCEB, and whether the DOA half holds while ``out_en`` is low is also unchecked.
 * The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
@@ -2805,13 +2816,8 @@ Weaknesses
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.
 * The synthesis log has no warning of conflicting or constant drivers since each process of
-  ``lnk_frame`` and ``eth_rx`` got its own loop index (``runs/synth/record.md``). The netlist smoke
-  test ran before that change, with the warnings still present, and gave the same packets and
-  register reads as the RTL (``runs/netlist/record.md``).
-* ``fifo_ram`` places PDPW16KD for 512-word FIFOs, which relies on nextpnr's conversion of that
-  primitive. Yosys's mapping of an inferred 36-bit DP16KD puts the low half of the read word on the
-  other output port, so one of the two bit orders must differ from the silicon. Only a board can
-  tell which, and the simulation models follow the primitive's documentation.
+  ``lnk_frame`` and ``eth_rx`` got its own loop index (``runs/synth/record.md``), and the netlist
+  gives the same packets and register reads as the RTL (``runs/netlist/record.md``).
 * An ``rp_cut`` in the same cycle as a taken replay word at a window start or end would send a
   stray first word or pad a window that has already ended. It needs the replay crossing to offer a
   word while it is being reset, which no testbench produces.
