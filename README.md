@@ -109,7 +109,7 @@ Figures below name the commit and the run record they come from. Release 1.0 has
   `runs/coverage/record.md`, commit 54f87a3). The four-state run after reset shows no unknown on
   894 control nets and runs in CI (`runs/fourstate/record.md`). The synthesized netlist runs the
   `normal` scenario through the pins with the same output as the RTL (`make netlist-smoke`,
-  `runs/netlist/record.md`, at an earlier commit before the FIFOs used the EBR output register).
+  `runs/netlist/record.md`, on the synthesis of commit 218ffe4).
 * Hold is judged on every full place and route by nextpnr-ecp5's min-delay analysis, shown to
   run on ECP5 with a planted violation (`runs/pnr/hold.md`).
 * Both Murphi models pass under `make model`, and their planted protocol faults are caught
@@ -134,6 +134,9 @@ Figures below name the commit and the run record they come from. Release 1.0 has
   receive budget is not closed in numbers, and the RGMII transmit drive cannot be set at 2.5 V.
 * Seed 2 misses the memory clock (116.48 MHz) on a bridge control path with 6.67 ns of routing
   (`runs/pnr/run7.md`).
+* The half order of a 36-bit block RAM read is not known for the device: Yosys's inferred 36-bit
+  memories and nextpnr's conversion of PDPW16KD put the low half on different output ports, so
+  one of the two groups would read swapped halves on a board. Only a board test can settle it.
 * Release 1.0 has not been cut: no release run from a clean checkout is recorded, and the
   hand-off documents (pin and bank plan, clock and reset plan, floorplan) are not yet gathered in
   `doc/`.
