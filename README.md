@@ -37,8 +37,8 @@ This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh
 environment): RTL lint, the core primitive check, the pin-plan check and the check of the LPF
 clocks against the specification's clock table, the model, algorithm, script and peer-model
 tests, every unit testbench, the short top-level testbench against the model, the four-state run
-of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5` and the check of
-its clock crossings against the specification's crossing table, packing for the device
+of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5` and the check
+of its clock crossings against the specification's crossing table, packing for the device
 (`nextpnr-ecp5 --pack-only`) with the check that every interface pin is registered in its I/O
 cell, and the planted-fault table.
 
@@ -92,19 +92,19 @@ Figures below name the commit and the run record they come from. Release 1.0 has
   derives: -38.5 dB worst in format 0 and -42.0 dB in format 1, both at -55 dBFS
   (`runs/algorithm/record.md`). Format 0 also meets it with noise, frequency offsets up to 625 Hz
   and PUSCH beside the band at 10 dB higher density (`runs/algorithm/probes.md`).
-* The top-level testbench runs 16 scenarios in CI and 6 more in the full set, all passing
-  bit-exact through the pins at commit 1bd1fa3 (`runs/tb/record.md`): slips, header errors and ten
-  relocks with the link latency inside one link cycle in every lock (4.07 ns spread against
-  8.14 ns), lost clocks with host traffic (relock 33.8 us against 1 ms), outages of 20 frames,
-  300 us and 900 us inside format 1 captures, schedule and table writes in flight, sample loads
-  cancelled and refused, every domain reset alone with a register access starting in the first
-  cycle its port is up, trace capture of all eight probe buses, Ethernet receive, and the window
-  protocol's counterexamples. Full-size occasions reach -41.67 to -41.96 dB (format 0) and -46.35
-  to -46.45 dB (format 1) against the direct transform, equal to the model.
+* The top-level testbench runs 16 scenarios in CI and 6 more in the full set, all passing bit-exact
+  through the pins at commit e6344b6 and 29a46d1 (`runs/tb/record.md`): slips, header errors and ten
+  relocks with the link latency inside one link cycle in every lock (4.07 ns spread against 8.14
+  ns), lost clocks with host traffic (relock 33.8 us against 1 ms), outages of 20 frames, 300 us and
+  900 us inside format 1 captures, schedule and table writes in flight, sample loads cancelled and
+  refused, every domain reset alone with a register access starting in the first cycle its port is
+  up, trace capture of all eight probe buses, Ethernet receive, and the window protocol's
+  counterexamples. Full-size occasions reach -41.67 to -41.96 dB (format 0) and -46.35 to -46.45 dB
+  (format 1) against the direct transform, equal to the model.
 * Four full-size occasions of each format, 10 ms apart, pass bit-exact with no drop, each SDRAM
   moves its data at 96 % efficiency against the 70 % of the requirements, and every replay pass
   runs at exactly 80 % of real time: the 3 ms window replays in 3.7500 ms (`make rates`,
-  `runs/tb/rates.md`).
+  `runs/tb/rates.md`, commit 29a46d1).
 * Line coverage of the RTL over both scenario sets is 93.4 % against 90 % (`make coverage`,
   `runs/coverage/record.md`, commit 54f87a3). The four-state run after reset shows no unknown on
   894 control nets and runs in CI (`runs/fourstate/record.md`). The synthesized netlist runs the

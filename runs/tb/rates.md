@@ -155,3 +155,10 @@ probe, gave the same figures to the last digit of the log.
 * The 70 % limit is judged per phase. Capture and replay never overlap in these runs, and a host
   load was not part of them.
 * Refresh spacing is checked by the SDRAM models, not by `check_rates.py`.
+
+## At commit 29a46d1
+
+`make rates` was run again on the final RTL of this round (the SDRAM pad changes and the 12-tap
+clock delay included): `check_rates: 2 passed, 0 failed`. Pass 0 of the 3 ms window replays in
+3.7500 ms on both lanes in all four format 1 occasions, and every capture and replay phase moves
+its data at 95.96 to 96.75 % efficiency.

@@ -9,31 +9,32 @@ absolute grid is rebuilt from the packets alone.
 
 ## Current results
 
-Both sets at commit 1bd1fa3, six scenarios side by side on a shared machine. Every scenario
-passed.
+The CI set in the clean-clone CI run of commit e6344b6 (`.ci/run`, six scenarios side by side on a
+loaded machine), the full set at commit 29a46d1, which has the same RTL and testbench. Every
+scenario passed. The rate scenarios of the full set are in `runs/tb/rates.md`.
 
 | Scenario | Set | What it does | Wall time |
 |---|---|---|---|
-| normal | CI | one short occasion with stalls and a drifting front-end clock | 56 s |
-| header_errors | CI | a header error and a one-bit slip (bit added) inside the window | 58 s |
-| slip | CI | a slip each way inside the window and a header error | 67 s |
-| relock | CI | five windows 1 ms apart, a lost clock after each of the first four, latency in every lock, the fifth served | 149 s |
-| host_load | CI | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | 206 s |
-| resets | CI | link, memory, core and Ethernet TX reset by `TOP_RESET` pulses, Ethernet RX inside a received frame, host by the USB clock; a register read waiting behind each release, the first cycle after every release checked | 129 s |
-| mem_reset | CI | a memory reset in a replay, the next occasion in the same radio frame | 174 s |
-| trace | CI | buses 0 to 6 captured on a trigger inside an occasion, read back during and after the capture | 133 s |
-| trace_bus7 | CI | the combine's accumulator writes on bus 7 | 50 s |
-| load_cancel | CI | five refused loads and a load cancelled after two blocks, around one live occasion | 105 s |
-| clock_loss_host | CI | link register reads at and inside seven lost clocks, the last 1.9 ms long, relock timed | 139 s |
-| outages | CI | lost clocks of 300 and 900 us inside two format 1 captures, 20 frames zero-filled in a third window | 126 s |
-| config_in_flight | CI | every schedule register and the bank in use written during arm, capture and both replay passes | 212 s |
-| eth_rx | CI | twenty receive frames of six kinds while the grids leave | 63 s |
-| mem_reset_window | CI | a memory reset inside an open capture window, the next occasion one radio frame later | 193 s |
-| arm_withdraw | CI | schedule writes landing a few memory cycles after arms at twelve clock returns | 110 s |
-| relock_full | full | eleven windows, ten lost clocks, latency in every lock | 286 s |
-| full_f0 | full | one full-size format 0 occasion | 83 s |
-| full_f1 | full | one full-size format 1 occasion (3 ms window, both passes) | 225 s |
-| outages_full | full | a full format 1 occasion with 20 frames zero-filled, lost clocks of 300 and 900 us late in two format 1 captures, an occasion in bank 1 | 393 s |
+| normal | CI | one short occasion with stalls and a drifting front-end clock | 46 s |
+| header_errors | CI | a header error and a one-bit slip (bit added) inside the window | 57 s |
+| slip | CI | a slip each way inside the window and a header error | 78 s |
+| relock | CI | five windows 1 ms apart, a lost clock after each of the first four, latency in every lock, the fifth served | 185 s |
+| host_load | CI | a sample file loaded over USB while two live occasions pass as drops, then the loaded and a live window | 191 s |
+| resets | CI | link, memory, core and Ethernet TX reset by `TOP_RESET` pulses, Ethernet RX inside a received frame, host by the USB clock; a register read waiting behind each release, the first cycle after every release checked | 176 s |
+| mem_reset | CI | a memory reset in a replay, the next occasion in the same radio frame | 168 s |
+| trace | CI | buses 0 to 6 captured on a trigger inside an occasion, read back during and after the capture | 186 s |
+| trace_bus7 | CI | the combine's accumulator writes on bus 7 | 76 s |
+| load_cancel | CI | five refused loads and a load cancelled after two blocks, around one live occasion | 93 s |
+| clock_loss_host | CI | link register reads at and inside seven lost clocks, the last 1.9 ms long, relock timed | 128 s |
+| outages | CI | lost clocks of 300 and 900 us inside two format 1 captures, 20 frames zero-filled in a third window | 148 s |
+| config_in_flight | CI | every schedule register and the bank in use written during arm, capture and both replay passes | 192 s |
+| eth_rx | CI | twenty receive frames of six kinds while the grids leave | 57 s |
+| mem_reset_window | CI | a memory reset inside an open capture window, the next occasion one radio frame later | 223 s |
+| arm_withdraw | CI | schedule writes landing a few memory cycles after arms at twelve clock returns | 101 s |
+| relock_full | full | eleven windows, ten lost clocks, latency in every lock | 320 s |
+| full_f0 | full | one full-size format 0 occasion | 89 s |
+| full_f1 | full | one full-size format 1 occasion (3 ms window, both passes) | 270 s |
+| outages_full | full | a full format 1 occasion with 20 frames zero-filled, lost clocks of 300 and 900 us late in two format 1 captures, an occasion in bank 1 | 477 s |
 
 The full-size occasions against the direct 24,576-point transform of the same samples:
 
