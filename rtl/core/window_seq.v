@@ -164,7 +164,6 @@ module window_seq (
 
   // The window keeps a copy of its entry, so the next entry is fetched while the window is fed
   // and the stream is not held at the window end.
-  reg  [5:0]  window_tag;
   reg  [11:0] window_lo;
   reg  [11:0] window_hi;
   reg  [3:0]  window_class;
@@ -246,7 +245,6 @@ module window_seq (
       in_window        <= 1'b0;
       offset           <= 12'd0;
       windows_fed      <= 7'd0;
-      window_tag       <= 6'd0;
       window_lo        <= 12'd0;
       window_hi        <= 12'd0;
       window_class     <= 4'd0;
@@ -287,7 +285,6 @@ module window_seq (
                                  windows_fed != 7'd0 && slots_ok)) begin
         bb_claim       <= 1'b1;
         bb_claim_tag   <= index;
-        window_tag     <= index;
         window_started <= 1'b1;
       end
 
@@ -295,7 +292,7 @@ module window_seq (
       if ((feed && window_end) || zero_end) begin
         in_window   <= 1'b0;
         win_valid   <= 1'b1;
-        win_tag     <= window_tag;
+        win_tag     <= bb_claim_tag;
         win_class   <= (state == S_ZERO) ? 4'd0 : window_class;
         win_t_w     <= (state == S_ZERO) ? 15'd0 : window_t_w;
         win_first   <= (windows_fed == 7'd0);
