@@ -24,7 +24,7 @@ SEED ?= 1
 PLACER ?= static
 
 .PHONY: test lint model-test units sim sim-full rates fourstate coverage synth pack pnr pnr-seeds ooc utilization model \
-  mutants clean netlist netlist-smoke
+  mutants clean netlist netlist-smoke release
 
 # CI SET
 test: lint model-test units sim fourstate synth pack mutants
@@ -92,9 +92,15 @@ netlist-smoke: netlist
 pnr: synth
 	SEED=$(SEED) PLACER=$(PLACER) bash flow/pnr.sh
 
+# the committed seed and three others side by side, judged together
 pnr-seeds: synth
-	for seed in 1 2 3 4; do SEED=$$seed PLACER=$(PLACER) bash flow/pnr.sh > $(BUILD)/pnr_seed$$seed.log 2>&1 & done; wait
+	rm -f $(BUILD)/pnr/seed[1-4]/status
+	for seed in 1 2 3 4; do \
+	  ( SEED=$$seed PLACER=$(PLACER) bash flow/pnr.sh > $(BUILD)/pnr_seed$$seed.log 2>&1; \
+	    echo $$? > $(BUILD)/pnr/seed$$seed/status ) & \
+	done; wait
 	for seed in 1 2 3 4; do echo "seed $$seed"; cat $(BUILD)/pnr/seed$$seed/summary.txt; done
+	$(PYTHON) scripts/judge_seeds.py $(BUILD)/pnr --committed $(SEED)
 
 ooc:
 	bash flow/ooc.sh
@@ -103,6 +109,11 @@ utilization:
 	mkdir -p $(BUILD)/synth_hier
 	yosys -q -l $(BUILD)/synth_hier/synth.log -c flow/synth_units.tcl
 	$(PYTHON) scripts/unit_utilization.py $(BUILD)/synth_hier/units.txt
+
+# RELEASE RUN (outside CI): every step above from a clean checkout of COMMIT
+COMMIT ?= HEAD
+release:
+	bash scripts/release.sh $(COMMIT)
 
 # FORMAL PROTOCOL MODELS (outside CI)
 model:
