@@ -1429,7 +1429,7 @@ Generic memories
 The core instantiates only ``prach_sram_dp`` (simple dual port, read registered one cycle after
 ``re``, old data on a read of the word being written unless ``READ_OLD`` = 0), ``prach_sram_sp``,
 ``prach_rom`` (loaded with ``$readmemh``) and ``prach_clock_gate``. ``rtl/core/lib`` holds their
-behavioural models and ``rtl/fpga/lib`` the FPGA versions, which Yosys maps to DP16KD and PDPW16KD.
+behavioural models and ``rtl/fpga/lib`` the FPGA versions, which Yosys maps to DP16KD.
 The FPGA clock gate passes the clock open, so every register behind a gate also uses its enable. A
 block RAM gives no defined word when one port reads the address the other writes, so Yosys adds a
 write delay and bypass for ``READ_OLD`` = 1. A user that never reads the word it writes sets
@@ -2272,9 +2272,9 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
    * - link receiver
      - 1
      - 2,816 (3,600)
-     - 4 (4)
+     - 8 (4)
      - 0 (0)
-     - 171.6 and 191.0 MHz (163.8)
+     - 180.6 and 189.8 MHz (163.8)
      - ``runs/ooc/link.md``
    * - speed bridge, without ``sdram_io``
      - 1
@@ -2694,12 +2694,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``make netlist-smoke`` (``tb/run_netlist.sh``, outside CI)
      - the ``normal`` scenario on the netlist of ``make synth``, written as Verilog by
        ``flow/netlist.ys`` and simulated in Verilator with Yosys's installed ECP5 cell models and
-       the project's DP16KD, PDPW16KD and MULT18X18D, the register reads and ``check_grids.py`` as
+       the project's DP16KD and MULT18X18D, the register reads and ``check_grids.py`` as
        in the RTL run, results in ``runs/netlist/record.md``. The block RAM models first pass
        ``tb/unit/link/tb_cdc.v`` on the EBR instances of ``fifo_ram``
      - operand B of one multiplier taken as unsigned (``tb/run_netlist.sh planted``). The
-       ``tb_cdc.v`` step fails on PDPW16KD read halves swapped and on a DP16KD output register that
-       ignores OCEB
+       ``tb_cdc.v`` step fails on a DP16KD output register that ignores OCEB
    * - ``make pack`` (``scripts/check_io_cells.py``)
      - every SDRAM, USB, RGMII and link pin register in its I/O cell, on the clock named in
        "Interface budgets", read from the packed netlist
@@ -2775,12 +2774,12 @@ Not built or not run
   ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` and the
   bridge sequencer's ``state`` among them), so the latency, reset, trace and rate scenarios and the
   bridge state markers cannot be checked on it.
-* The half order of a 36-bit EBR read is not known for the device. Yosys maps its inferred 36-bit
-  memories with the low half on DOA (26 in the core), and nextpnr-ecp5 0.11.1 converts PDPW16KD
-  with DO0 to DO17 on DOB (7 in ``fifo_ram``), so one of the two groups reads its halves swapped
-  after place and route. The netlist run simulates before the conversion and cannot tell which
-  (``runs/netlist/record.md``), and no board test has been made. After the conversion OCER drives
-  only OCEB, and whether the DOA half holds while ``out_en`` is low is also unchecked.
+* The half order of a 36-bit EBR read rests on Yosys's mapping, which puts the low half on DIA
+  and DOA of a DP16KD (26 inferred memories of the core). nextpnr-ecp5 0.11.1 converts a
+  PDPW16KD with DO0 to DO17 on DOB instead, so the two tools disagree and no document on this
+  machine settles the device's order. ``fifo_ram`` therefore places no 36-bit mode. Its 512-word
+  FIFOs take the 1,024 x 18 mode at the cost of seven EBR, and the design holds no PDPW16KD. No
+  board test of the core's 36-bit memories has been made.
 * The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not

@@ -11,7 +11,7 @@ Generic memories
 
 The core source instantiates only the cells below. ``rtl/core/lib`` holds their behavioural
 models for simulation and the ASIC flow, and ``rtl/fpga/lib`` holds the FPGA versions with the same
-names and ports, which Yosys maps to DP16KD and PDPW16KD.
+names and ports, which Yosys maps to DP16KD.
 
 .. list-table::
    :header-rows: 1

@@ -175,8 +175,10 @@ released and have passed the FIFO synchronizers.
 Capture stream encoding
 -----------------------
 
-Each FIFO entry is 72 bits, so a 512-entry FIFO fits two EBR in the 36-bit pseudo dual port mode
-(PDPW16KD) and the unit stays within its four EBR. ``err`` and ``abort`` entries carry no samples, so their flags and gap move into the
+Each FIFO entry is 72 bits, so a 512-entry FIFO takes four EBR in the 1,024 x 18 mode with the
+top address bit low. The 36-bit pseudo dual port mode would halve that, but its half order is not
+the same in Yosys's mapping and in nextpnr's conversion of PDPW16KD, so the unit takes eight EBR
+against its budget of four. ``err`` and ``abort`` entries carry no samples, so their flags and gap move into the
 data field, and the gap field holds the escape code ``6'h3F``. The read ports decode this and
 present the fields of the interface.
 
@@ -489,8 +491,8 @@ Notes on ``async_fifo``:
   side synchronizer, and ``rd_valid`` rises three read clocks later. The read latch, the RAM output
   register and the skid buffer move on registered conditions only, so ``rd_ready`` reaches no
   block RAM pin, and the read side keeps one word per cycle.
-* For synthesis, ``fifo_ram`` places PDPW16KD for 512 words (36 bits per EBR) and DP16KD for
-  1,024 to 16,384 words (port A writes, port B reads), both with the EBR output register
+* For synthesis, ``fifo_ram`` places DP16KD for 512 to 16,384 words (port A writes, port B reads,
+  512 words in the 1,024 x 18 mode with the top address bit low), with the EBR output register
   (``REGMODE`` ``OUTREG``, 0.86 ns clock to output against 5.05 ns without it). Yosys maps no EBR
   output register from inferred memory. Other depths, and every simulation, use the inferred
   model, which has the same two read stages.
@@ -498,7 +500,7 @@ Notes on ``async_fifo``:
   ``rd_count`` is the number of words that can be read now, including ``rd_data``.
 * ``wr_up`` and ``rd_up`` are high when that side is out of the crossing reset. A fall of ``rd_up``
   tells the reader that the writer (or the reader itself) was reset and the contents are gone.
-* A 512 x 72 instance maps to two PDPW16KD and a 1,024 x 32 instance to two DP16KD.
+* A 512 x 72 instance maps to four DP16KD and a 1,024 x 32 instance to two.
 * A handshake transfer or a pulse in flight when either side is reset is lost.
 
 Verification

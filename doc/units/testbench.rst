@@ -387,7 +387,7 @@ the checkers, each with a planted fault that must be caught:
 ``make netlist-smoke`` runs ``normal`` on the synthesized netlist (``tb/run_netlist.sh``). The
 netlist is flat, so ``tb/scripts/netlist_shim.py`` wraps it in a ``prach_top`` that gives back the
 names the testbench reads inside the device, tied low where synthesis removed them. The cells come
-from Yosys's installed ECP5 library, except DP16KD, PDPW16KD, MULT18X18D and TRELLIS_IO, which
+from Yosys's installed ECP5 library, except DP16KD, MULT18X18D and TRELLIS_IO, which
 ``tb/models/netlist/ecp5_netlist_cells.v`` models for the modes the netlist uses
 (``runs/netlist/record.md``).
 

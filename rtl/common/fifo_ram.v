@@ -25,61 +25,13 @@ module fifo_ram #(
 `endif
 
     generate
-        if (BLOCK && ADDR_WIDTH == 9) begin : g_pdp
-            // 512 x 36 per EBR, pseudo dual port
-            localparam TILES = (WIDTH + 35) / 36;
-
-            wire [TILES*36-1:0] wr_wide = wr_data;
-            wire [TILES*36-1:0] rd_wide;
-
-            genvar t;
-            for (t = 0; t < TILES; t = t + 1) begin : g_tile
-                wire [35:0] di = wr_wide[36*t +: 36];
-                wire [35:0] dq;
-
-                PDPW16KD #(
-                    .DATA_WIDTH_W(36),
-                    .DATA_WIDTH_R(36),
-                    .REGMODE("OUTREG"),
-                    .RESETMODE("SYNC"),
-                    .GSR("DISABLED")
-                ) u_ebr (
-                    .CLKW(wr_clk), .CEW(wr_en),
-                    .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
-                    .BE0(1'b1), .BE1(1'b1), .BE2(1'b1), .BE3(1'b1),
-                    .ADW0(wr_addr[0]), .ADW1(wr_addr[1]), .ADW2(wr_addr[2]), .ADW3(wr_addr[3]),
-                    .ADW4(wr_addr[4]), .ADW5(wr_addr[5]), .ADW6(wr_addr[6]), .ADW7(wr_addr[7]),
-                    .ADW8(wr_addr[8]),
-                    .DI0(di[0]),   .DI1(di[1]),   .DI2(di[2]),   .DI3(di[3]),   .DI4(di[4]),   .DI5(di[5]),
-                    .DI6(di[6]),   .DI7(di[7]),   .DI8(di[8]),   .DI9(di[9]),   .DI10(di[10]), .DI11(di[11]),
-                    .DI12(di[12]), .DI13(di[13]), .DI14(di[14]), .DI15(di[15]), .DI16(di[16]), .DI17(di[17]),
-                    .DI18(di[18]), .DI19(di[19]), .DI20(di[20]), .DI21(di[21]), .DI22(di[22]), .DI23(di[23]),
-                    .DI24(di[24]), .DI25(di[25]), .DI26(di[26]), .DI27(di[27]), .DI28(di[28]), .DI29(di[29]),
-                    .DI30(di[30]), .DI31(di[31]), .DI32(di[32]), .DI33(di[33]), .DI34(di[34]), .DI35(di[35]),
-
-                    .CLKR(rd_clk), .CER(rd_en), .OCER(out_en), .RST(1'b0),
-                    .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
-                    .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0),
-                    .ADR5(rd_addr[0]), .ADR6(rd_addr[1]), .ADR7(rd_addr[2]), .ADR8(rd_addr[3]),
-                    .ADR9(rd_addr[4]), .ADR10(rd_addr[5]), .ADR11(rd_addr[6]), .ADR12(rd_addr[7]),
-                    .ADR13(rd_addr[8]),
-                    .DO0(dq[0]),   .DO1(dq[1]),   .DO2(dq[2]),   .DO3(dq[3]),   .DO4(dq[4]),   .DO5(dq[5]),
-                    .DO6(dq[6]),   .DO7(dq[7]),   .DO8(dq[8]),   .DO9(dq[9]),   .DO10(dq[10]), .DO11(dq[11]),
-                    .DO12(dq[12]), .DO13(dq[13]), .DO14(dq[14]), .DO15(dq[15]), .DO16(dq[16]), .DO17(dq[17]),
-                    .DO18(dq[18]), .DO19(dq[19]), .DO20(dq[20]), .DO21(dq[21]), .DO22(dq[22]), .DO23(dq[23]),
-                    .DO24(dq[24]), .DO25(dq[25]), .DO26(dq[26]), .DO27(dq[27]), .DO28(dq[28]), .DO29(dq[29]),
-                    .DO30(dq[30]), .DO31(dq[31]), .DO32(dq[32]), .DO33(dq[33]), .DO34(dq[34]), .DO35(dq[35]));
-
-                assign rd_wide[36*t +: 36] = dq;
-            end
-
-            assign rd_data = rd_wide[WIDTH-1:0];
-
-        end
-
-        if (BLOCK && ADDR_WIDTH != 9) begin : g_dp
-            // 1,024 x 18 down to 16,384 x 1 per EBR, port A writes and port B reads
-            localparam LOW   = 14 - ADDR_WIDTH;              // address pins below the word
+        if (BLOCK) begin : g_dp
+            // 1,024 x 18 down to 16,384 x 1 per EBR, port A writes and port B reads. A 512-word
+            // FIFO takes the 1,024 x 18 mode with the top address bit low, because the 36-bit
+            // pseudo dual port mode puts its low half on DOA in Yosys's mapping and on DOB in
+            // nextpnr's conversion of PDPW16KD.
+            localparam DEPTH = (ADDR_WIDTH == 9) ? 10 : ADDR_WIDTH;
+            localparam LOW   = 14 - DEPTH;                   // address pins below the word
             localparam SLICE = (LOW == 4) ? 18 : (LOW == 3) ? 9 : (1 << LOW);
             localparam TILES = (WIDTH + SLICE - 1) / SLICE;
 

@@ -132,6 +132,24 @@ each step.
 | 14 | 170.6 MHz, seed 3 157.6 MHz | lock state from the judged frame and the run of bad headers | judged flag for the locked slip and the last-bad flag registered |
 | 15 | 171.2 MHz, all three seeds pass | hunt tracker count | none |
 
+## FIFO storage in the 18-bit mode
+
+Yosys maps a 36-bit memory with the low half on DIA and DOA, while nextpnr-ecp5 0.11.1 converts a
+PDPW16KD with DO0 to DO17 on DOB, so the two tools disagree on the half order of the 36-bit mode.
+`fifo_ram` now places its 512-word FIFOs in the 1,024 x 18 mode of DP16KD with the top address bit
+low, the mode it already used for deeper FIFOs. Each 512 x 72 capture FIFO takes four EBR in place
+of two, so the unit takes eight against its budget of four. Seed 1, same command:
+
+| Figure | PDPW16KD (commit 87f7b32) | DP16KD x 18 |
+|---|---|---|
+| `clk_link` | 184.40 MHz | 180.64 MHz |
+| `clk_mem` | 190.29 MHz | 189.79 MHz |
+| LUTs | 2,807 | 2,816 |
+| EBR | 4 | 8 |
+
+`tb/unit/link/run.sh` passes the 72 x 9 and 32 x 10 FIFO shapes on the EBR instances with the
+block RAM models (`PASS tb_cdc: 5023 words, 671 handshakes, 30 resets`).
+
 ## Gearbox
 
 `lnk_gearbox` was placed and routed on its own with a scratch constraint file (`lnk_clk` on H2,

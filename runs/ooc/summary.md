@@ -5,7 +5,8 @@ and routed with `nextpnr-ecp5 --out-of-context`, seed 1, `--placer static` (the 
 `--placer heap`, on which static did not converge), every clock at about a third above its own
 frequency through a pre-pack script. The bridge row was run at commit 1bd1fa3, after the SDRAM
 re-initialization and bridge pipelining change, the window_seq row after the window list
-prefetch, and every other row at commit 87f7b32. No RTL of those units changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
+prefetch, the link_rx row after the FIFO storage change to the 18-bit mode (`link.md`), and every
+other row at commit 87f7b32. No RTL of those units changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
 `SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of runs side by side.
 The unit records beside this file give each unit's critical path and its history.
 
@@ -20,7 +21,7 @@ The unit records beside this file give each unit's critical path and its history
 | fft_lane | clk 105.41 (PASS at 65.50) | 4932 | 18 | 20 |
 | host_top | clk_mem 343.52 (PASS at 163.80); clk_link 291.97 (PASS at 163.80); clk_host 99.31 (PASS at 80.00); clk_eth 273.00 (PASS at 166.00); clk_core 323.52 (PASS at 65.50) | 1134 | 0 | 0 |
 | ici | clk 132.33 (PASS at 65.50) | 5068 | 7 | 16 |
-| link_rx | clk_link 184.40 (PASS at 163.80); clk_mem 190.29 (PASS at 163.80) | 2807 | 4 | 0 |
+| link_rx | clk_link 180.64 (PASS at 163.80); clk_mem 189.79 (PASS at 163.80) | 2816 | 8 | 0 |
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
 | window_seq | clk 92.52 (PASS at 65.50) | 361 | 0 | 0 |
 
