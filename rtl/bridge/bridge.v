@@ -148,7 +148,7 @@ module bridge #(
     // bit at a time for the host's synchronizer.
     reg  [31:0] drops_total;
     reg  [3:0]  drops_owed;
-    wire [2:0]  drops_now = {2'd0, drop_busy} + {1'd0, drop_link[0]} + {1'd0, drop_link[1]} +
+    wire [2:0]  drops_now = {2'd0, drop_busy} + {1'd0, drop_link} +
                             {2'd0, drop_format} + {2'd0, drop_reset};
 
     always @(posedge clk_mem or negedge rst_mem_n) begin
