@@ -393,8 +393,12 @@ timing data of the flow do not give it.
        the falling edge, and ``check_crossings.py`` keeps the launch edge and fails a hand-over
        row endpoint launched on the rising one.
      - ``tests/test_timing_check.py`` with a log that carries a rising ``clk_mem`` to
-       ``clk_mem_rd`` path, and a ``check_crossings.py`` case with a rising launch into
-       ``u_sda_io.dq_release``
-     - open for ``check_crossings.py``. ``timing_check.py`` now fails a rising ``clk_mem`` to
-       ``clk_mem_rd`` path, and ``tests/test_timing_check.py`` passes with the log that carries
-       one (``rising_write.log``). The crossing check still drops the launch edge
+       ``clk_mem_rd`` path (``rising_write.log``), and ``tests/test_check_crossings.py``
+       (``test_rising_release_fails``) with a rising launch into ``u_sda_io.dq_release`` in an
+       excerpt of a routed report. ``test_rising_stage_fails_in_netlist`` moves the stage of
+       ``sdram_io.v`` to the rising edge, which fails the check after synthesis
+     - closed. ``timing_check.py`` fails a rising ``clk_mem`` to ``clk_mem_rd`` path. The crossing
+       check keeps the launch edge of every routed arrival and of every source register, the
+       hand-over row is marked "falling" with a bound of 4.97 ns, and a bit launched on the other
+       edge fails whatever its delay. The tests pass, and the four routed reports of run 7 pass
+       the crossing check (``runs/pnr/crossings.md``)

@@ -176,7 +176,8 @@ routed arrival at the first stage, which nextpnr gives from the source clock edg
 spread among the bits of one synchronized word, and delay is the latest arrival. Each bound is the
 shorter of the two periods, except the SDRAM read data, whose 5.64 ns is the ``clk_mem`` period
 less the 1.70 ns read phase, 0.3 ns of setup and an allowance of 0.5 ns for skew between the two PLL
-outputs.
+outputs. The SDRAM write hand-over has the 4.97 ns of "Interface budgets". A row is launched on the
+rising edge of its source clock unless the clock is followed by "falling".
 
 .. list-table::
    :header-rows: 1
@@ -326,15 +327,13 @@ outputs.
        ``u_bridge.u_channel_b.u_ctrl.rd_data_q``
      - synchronous, received on the next ``clk_mem`` edge (see "SDRAM I/O")
      - delay under 5.64 ns
-   * - ``clk_mem``
+   * - ``clk_mem`` falling
      - ``clk_mem_rd``
      - SDRAM write data and DQ enable from the falling-edge stage, 32 and 1 bits per chip
      - ``register`` ``u_sda_io.dq_out_q``, ``u_sda_io.dq_release``,
        ``u_sdb_io.dq_out_q``, ``u_sdb_io.dq_release``
-     - synchronous, taken by the DQ I/O cells 5.77 ns after the falling edge (see "SDRAM I/O").
-       nextpnr gives no per-bit arrival into an I/O cell register, so the routed delay is judged
-       as the clock pair's worst path by ``scripts/timing_check.py`` (4.97 ns)
-     - none
+     - synchronous, taken by the DQ I/O cells 5.77 ns after the falling edge (see "SDRAM I/O")
+     - delay under 4.97 ns
    * - any
      - any
      - domain resets and the reset of every two-sided cell
@@ -363,16 +362,21 @@ control back to a clock of the clock table and follows the logic cone of each da
 synchronous reset input back to its source registers. Every input fed from another clock must be
 a first stage of a listed cell, in the listed direction: ``meta`` of a ``sync2``, the request and
 acknowledge synchronizers and held words of ``handshake`` and ``host_xing``, the pointer
-synchronizers and RAM read port of ``async_fifo``, or a listed register. A row that matches nothing
-also fails. Every asynchronous reset fed from another clock must end in a ``reset_sync``.
+synchronizers and RAM read port of ``async_fifo``, or a listed register. Its source registers must
+launch on the row's edge, and a flip-flop or RAM port with an inverted clock in the netlist counts
+as falling. A row that matches nothing also fails. Every asynchronous reset fed from another clock
+must end in a ``reset_sync``.
 
 After place and route, ``flow/pnr.sh`` passes nextpnr's report with its detailed net timing to the
-same script, which takes the arrival of every bit at its first stage and judges it against the
-row's bound. nextpnr-ecp5 0.11.1 does not time the ``clkdiv_rst`` inputs of the IDDRX2F cells or
-the PLL lock paths, so those rows carry no bound and are listed as not timed. It also reports no
-clock skew between ``clk_mem_rd`` and ``clk_mem``, so the 0.5 ns allowance of the read crossing
-remains an assumption. ``scripts/timing_check.py`` uses a routed skew in its place when the report
-gives one.
+same script, which takes the arrival of every bit at its first stage and judges it against the row's
+bound. Each arrival keeps the clock edge that launched it in the report, and a bit launched on an
+edge other than the row's fails whatever its delay. A flip-flop packed into an I/O cell is found
+under the IOLOGIC cell that nextpnr names after its pad (``TXDATA0`` for the output register,
+``TSDATA0`` for the enable). nextpnr-ecp5 0.11.1 does not time the ``clkdiv_rst`` inputs of the
+IDDRX2F cells or the PLL lock paths, so those rows carry no bound and are listed as not timed. It
+also reports no clock skew between ``clk_mem_rd`` and ``clk_mem``, so the 0.5 ns allowance of the
+read crossing remains an assumption. ``scripts/timing_check.py`` uses a routed skew in its place
+when the report gives one.
 
 Resets
 ------
@@ -2785,7 +2789,8 @@ Not built or not run
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
   timed at all, and the read crossing keeps its assumed skew allowance (see "Crossings"). The
-  bounds have been judged on seeds 1 to 3 of ``runs/pnr/crossings.md`` only.
+  bounds have been judged on the four seeds of run 7 (``runs/pnr/crossings.md``) and not on a
+  later place and route.
 
 Weaknesses
 ~~~~~~~~~~

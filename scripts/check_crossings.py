@@ -51,6 +51,11 @@ RAM_PORTS = {
 WIDE_DP16KD = [("CLKA", r"(DIA|DIB|ADA|CEA|WEA|CSA)\d*$", None, "WEA"),
                ("CLKB", r"(ADB|CEB|OCEB|CSB|RSTB)\d*$", r"DO[AB]\d+$", None)]
 
+# nextpnr packs an output or enable flip-flop of an I/O cell into an IOLOGIC named after its pad,
+# or after the port bit for a pad that nextpnr inserted, and reports the arrival at the pin that
+# stands for the pad input the flip-flop drove.
+IOLOGIC_PINS = {"I": "TXDATA0", "T": "TSDATA0"}
+
 
 def constant(bit):
     return isinstance(bit, str)
@@ -67,6 +72,7 @@ class Netlist:
         if len(tops) != 1:
             raise Failure(f"{path}: expected one top module, found {len(tops)}")
         top = tops[0]
+        self.ports = top["ports"]
         self.cells = {name: cell for name, cell in top["cells"].items() if cell["type"] != "$scopeinfo"}
         self.scopes = {name: cell["attributes"].get("module_hdlname", cell["attributes"].get("module", ""))
                        for name, cell in top["cells"].items() if cell["type"] == "$scopeinfo"}
@@ -131,16 +137,29 @@ class Netlist:
             bit = self.cells[cell]["connections"][CLOCK_THROUGH[kind]][0]
         raise Failure(f"clock of {what} could not be traced")
 
-    def add(self, key, domain, outputs, sinks, names=None, storage=()):
+    def add(self, key, domain, outputs, sinks, names=None, storage=(), routed=None, inverted=False):
         self.elements[key] = {"domain": domain, "outputs": outputs, "sinks": sinks,
                               "names": names if names is not None else self.register_names(outputs),
-                              "storage": list(storage)}
+                              "storage": list(storage), "routed": routed or (key, None),
+                              "edge": "falling" if inverted else "rising"}
         for bit in outputs:
             self.output_of[bit] = key
 
     def build_elements(self):
         self.output_of = {}
         self.ram_storage = {}
+        pads = {}
+        for name, port in self.ports.items():
+            if port["direction"] == "output":
+                for index, bit in enumerate(port["bits"]):
+                    label = f"{name}[{index}]" if len(port["bits"]) > 1 else name
+                    pads[bit] = (f"{label}$tr_io$IOL", "TXDATA0")
+        for name, cell in self.cells.items():
+            if cell["type"] in ("TRELLIS_IO", "BB", "OB"):
+                for pin, routed_pin in IOLOGIC_PINS.items():
+                    for bit in cell["connections"].get(pin, []):
+                        pads[bit] = (f"{name}$IOL", routed_pin)
+
         for name, cell in self.cells.items():
             kind, pins, parameters = cell["type"], cell["connections"], cell["parameters"]
             if kind == "TRELLIS_FF":
@@ -149,7 +168,11 @@ class Netlist:
                 sinks = [("data", bit) for bit in data]
                 mode = "reset" if parameters.get("SRMODE", "LSR_OVER_CE") == "ASYNC" else "data"
                 sinks += [(mode, bit) for bit in pins.get("LSR", [])]
-                self.add(name, domain, pins["Q"], sinks)
+                routed = None
+                if cell["attributes"].get("ioff_dir") == "output":
+                    routed = pads.get(pins["Q"][0])
+                self.add(name, domain, pins["Q"], sinks, routed=routed,
+                         inverted=parameters.get("CLKMUX") == "INV")
             elif kind in IO_REGISTERS:
                 domain = self.clock_of(pins["SCLK"][0], f"I/O register {name}")
                 sinks = [("data", bit) for port in IO_REGISTERS[kind] for bit in pins.get(port, [])]
@@ -163,7 +186,8 @@ class Netlist:
             elif kind == "TRELLIS_DPR16X4":
                 domain = self.clock_of(pins["WCK"][0], f"RAM {name}")
                 sinks = [("data", bit) for port in ("DI", "WAD", "WRE") for bit in pins[port]]
-                self.add(name + "/write", domain, [], sinks, names={name})
+                self.add(name + "/write", domain, [], sinks, names={name},
+                         inverted=parameters.get("WCKMUX") == "INV")
                 self.ram_storage[name] = domain
             elif kind in RAM_PORTS:
                 ports = []
@@ -185,7 +209,8 @@ class Netlist:
                 for clock_pin, domain, sinks, out_bits, _ in ports:
                     names = self.register_names(out_bits) or {name}
                     self.add(f"{name}/{clock_pin}", domain, out_bits, sinks, names=names,
-                             storage=[(writer, name) for writer in writers])
+                             storage=[(writer, name) for writer in writers],
+                             inverted=parameters.get(f"{clock_pin}MUX") == "INV")
             elif kind == "EHXPLLL":
                 for bit in pins.get("LOCK", []):
                     self.lock_sources.add(bit)
@@ -256,12 +281,12 @@ class Netlist:
         return frozenset(found), []
 
     def foreign_sources(self, bit, foreign):
-        """Sources of the given domains behind a bit: label to (domain, through logic)."""
+        """Sources of the given domains behind a bit: label to (domain, through logic, launch edge)."""
         found, seen, stack = {}, set(), [(bit, False)]
 
-        def note(label, domain, through_logic):
-            previous = found.get(label, (domain, False))
-            found[label] = (domain, previous[1] or through_logic)
+        def note(label, domain, through_logic, edge=None):
+            previous = found.get(label, (domain, False, edge))
+            found[label] = (domain, previous[1] or through_logic, edge)
 
         while stack:
             bit, through_logic = stack.pop()
@@ -274,7 +299,8 @@ class Netlist:
                 note(f"{self.driver[bit][0]}.LOCK", ASYNC, through_logic)
                 continue
             if bit in self.output_of:
-                note(self.bit_label(bit), self.elements[self.output_of[bit]]["domain"], through_logic)
+                source = self.elements[self.output_of[bit]]
+                note(self.bit_label(bit), source["domain"], through_logic, source["edge"])
                 continue
             cell, port = self.driver[bit]
             inputs, storage = self.inputs_of(cell)
@@ -289,20 +315,23 @@ def find_crossings(netlist):
     crossings = []
     for key, element in netlist.elements.items():
         domain = element["domain"]
-        groups = defaultdict(dict)
+        groups, edges = defaultdict(dict), defaultdict(set)
         for mode, bit in element["sinks"]:
             foreign = memo.get(bit, frozenset()) - {domain} if not constant(bit) else None
             if not foreign:
                 continue
-            for label, (source_domain, through_logic) in netlist.foreign_sources(bit, foreign).items():
+            for label, (source_domain, through_logic, edge) in netlist.foreign_sources(bit, foreign).items():
                 group = groups[(mode, source_domain)]
                 group[label] = group.get(label, False) or through_logic
+                if edge is not None:
+                    edges[(mode, source_domain)].add(edge)
         for writer, ram in element["storage"]:
             if writer != domain:
                 groups[("storage", writer)][f"{ram} (RAM)"] = True
         for (mode, source_domain), sources in groups.items():
             crossings.append({"key": key, "names": element["names"], "to": domain,
-                              "from": source_domain, "mode": mode, "sources": sources})
+                              "from": source_domain, "mode": mode, "sources": sources,
+                              "routed": element["routed"], "edges": edges[(mode, source_domain)]})
     return crossings
 
 
@@ -324,14 +353,19 @@ def read_crossing_table(path, clocks):
         if len(cells) != len(COLUMNS):
             raise Failure(f"{where}: crossing row has {len(cells)} cells, expected {len(COLUMNS)}")
         row = dict(zip(COLUMNS, cells))
-        ends = []
+        # A falling-edge launch is written after the source clock, and every other row launches on
+        # the rising edge.
+        ends, launch_edge = [], "rising"
         for column in ("From", "To"):
-            match = re.fullmatch(r"``(\w+)``|any", row[column])
+            pattern = r"``(\w+)``( falling)?|any" if column == "From" else r"``(\w+)``|any"
+            match = re.fullmatch(pattern, row[column])
             if not match:
                 raise Failure(f"{where}: cannot parse the {column} cell '{row[column]}'")
             name = match.group(1)
             if name is not None and name not in clocks and name != ASYNC:
                 raise Failure(f"{where}: {name} is no clock of the clock table")
+            if column == "From" and match.group(2):
+                launch_edge = "falling"
             ends.append(name)
         tokens = re.findall(r"``([^`]+)``", row["Cell"])
         if not tokens or tokens[0] not in FIRST_STAGES:
@@ -349,7 +383,9 @@ def read_crossing_table(path, clocks):
         table.append({"from": ends[0], "to": ends[1], "kind": kind, "instances": instances,
                       "logic": "through logic" in row["Method"], "bound": bound.group(1),
                       "limit": float(bound.group(2)) if bound.group(2) else None, "where": where,
-                      "label": f"{ends[0] or 'any'} -> {ends[1] or 'any'} {kind} {', '.join(instances)}"})
+                      "edge": launch_edge,
+                      "label": f"{ends[0] or 'any'}{' falling' if launch_edge == 'falling' else ''} -> "
+                               f"{ends[1] or 'any'} {kind} {', '.join(instances)}"})
     return table
 
 
@@ -435,6 +471,8 @@ def compare(netlist, crossings, table, clocks):
             continue
         row, stage, stage_type = found
         used[row["where"]] += 1
+        for edge in sorted(crossing["edges"] - {row["edge"]}):
+            errors.append(f"crossing {what} is launched on the {edge} edge, the row gives {row['edge']}")
         logic = sorted(source for source, through_logic in crossing["sources"].items() if through_logic)
         if stage_type == "sync" and logic:
             if row["logic"]:
@@ -450,32 +488,50 @@ def compare(netlist, crossings, table, clocks):
 
 
 # ROUTED BOUNDS
+EDGES = {"posedge": "rising", "negedge": "falling"}
+
+
 def event_clock(event, clocks):
+    """The clock and edge of a nextpnr clock event, with an edge of None for <async>."""
     if event == "<async>":
-        return ASYNC
-    name = re.sub(r"^(posedge|negedge) ", "", event).replace("$glbnet$", "")
-    name = name.replace("$TRELLIS_IO_IN", "")
+        return ASYNC, None
+    match = re.fullmatch(r"(posedge|negedge) (\S+)", event)
+    if not match:
+        raise Failure(f"cannot parse the clock event '{event}' of the routed report")
+    name = match.group(2).replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
     for clock, entry in clocks.items():
         if name in (clock, entry["target"]):
-            return clock
-    return name
+            return clock, EDGES[match.group(1)]
+    return name, EDGES[match.group(1)]
 
 
 def read_arrivals(path, clocks):
+    """Latest arrival at each cell, by launch clock, then by pin and launch edge."""
     try:
         report = json.loads(read_text(path, "routed report"))
     except json.JSONDecodeError as error:
         raise Failure(f"cannot parse routed report {path}: {error}")
     if "detailed_net_timings" not in report:
         raise Failure(f"{path} has no detailed_net_timings (nextpnr --detailed-timing-report)")
-    arrivals = defaultdict(float)
+    arrivals = defaultdict(dict)
     for net in report["detailed_net_timings"]:
-        launch = event_clock(net["event"], clocks)
+        launch, edge = event_clock(net["event"], clocks)
         for endpoint in net["endpoints"]:
             delay = endpoint["delay"][-1] if isinstance(endpoint["delay"], list) else endpoint["delay"]
-            key = (endpoint["cell"], launch)
-            arrivals[key] = max(arrivals[key], delay)
+            found = arrivals[(endpoint["cell"], launch)]
+            key = (endpoint["port"], edge)
+            found[key] = max(found.get(key, delay), delay)
     return arrivals
+
+
+def launch_arrivals(crossing, arrivals):
+    """Latest arrival of one crossing endpoint for each edge of its source clock."""
+    cell, pin = crossing["routed"]
+    edges = {}
+    for (port, edge), delay in arrivals.get((cell, crossing["from"]), {}).items():
+        if pin in (None, port):
+            edges[edge] = max(edges.get(edge, delay), delay)
+    return edges
 
 
 def routed_bounds(crossings, table, clocks, arrivals):
@@ -490,11 +546,17 @@ def routed_bounds(crossings, table, clocks, arrivals):
             found = match(crossing, table)
             if not found or found[0] is not row or found[2] == "storage":
                 continue
-            stage = found[1]
-            delay = arrivals.get((crossing["key"], crossing["from"]))
-            groups[stage].append((crossing["key"], delay))
+            groups[found[1]].append((crossing["key"], launch_arrivals(crossing, arrivals)))
         for stage, endpoints in sorted(groups.items()):
-            missing = [key for key, delay in endpoints if delay is None]
+            # A launch on the other edge keeps its arrival but loses half a cycle of the budget, so it
+            # fails whatever its delay.
+            wrong = [(key, edge) for key, edges in endpoints for edge in edges if edge not in (None, row["edge"])]
+            if wrong:
+                bits = len({key for key, _ in wrong})
+                lines.append(f"  {stage}: {bits} of {len(endpoints)} bits launched on the {wrong[0][1]} "
+                             f"{row['from']} edge ({wrong[0][0]}), the row gives {row['edge']}: FAIL")
+                failed += 1
+            missing = [key for key, edges in endpoints if not edges]
             if missing and row["bound"] is None:
                 lines.append(f"  {stage}: not timed by nextpnr ({len(missing)} of {len(endpoints)} bits), no bound")
                 continue
@@ -503,10 +565,12 @@ def routed_bounds(crossings, table, clocks, arrivals):
                              f"({missing[0]}): FAIL")
                 failed += 1
                 continue
-            delays = [delay for _, delay in endpoints]
+            delays = [max(edges.values()) for _, edges in endpoints]
             skew = max(delays) - min(delays)
             count = f"{len(delays)} bits" if len(delays) > 1 else "1 bit"
             figures = f"{count}, arrival {min(delays):.2f} to {max(delays):.2f} ns, skew {skew:.2f} ns"
+            if row["edge"] == "falling" and not wrong:
+                figures += " from the falling edge"
             if row["bound"] is None:
                 lines.append(f"  {stage}: {figures} (no bound)")
                 continue
@@ -560,7 +624,7 @@ def main():
     for message in errors:
         print(f"check_crossings: error: {message}", file=sys.stderr)
     if failed:
-        print(f"check_crossings: FAIL ({len(errors)} table errors, {bound_failed} bounds missed)", file=sys.stderr)
+        print(f"check_crossings: FAIL ({len(errors)} table errors, {bound_failed} routed checks failed)", file=sys.stderr)
         return 1
     print(f"check_crossings: pass, {len(crossings)} crossing endpoints in the netlist, all through "
           f"the {len(table)} rows of the table" + (", every bound met" if args.report else ""))

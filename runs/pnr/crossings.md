@@ -85,9 +85,91 @@ violation in the routed analysis (`scripts/timing_check.py`):
 Seed 1 missed `clk_mem` and `clk_eth_tx` in run 5 (`run5.md`) and meets both here. The RTL has
 changed since that run, and we did not look for the change that moved it.
 
+## Launch edge of the SDRAM write hand-over
+
+The write data and the DQ enable leave a falling-edge stage on `clk_mem` and are taken by the DQ
+I/O cells on `clk_mem_rd`. The check read the launch event of every routed net but kept only its
+clock, so a stage moved to the rising edge would have been judged like the falling one, with
+4.07 ns of its budget gone. The hand-over row was not judged by this check at all. nextpnr packs
+the DQ output and enable flip-flops into an IOLOGIC cell named after the pad
+(`u_sda_io.g_dq[0].u_pad$IOL`), so the netlist names found no arrival, and the row carried no
+bound. `scripts/timing_check.py` judged only the worst path of the clock pair.
+
+We changed `scripts/check_crossings.py` as follows:
+
+* Every arrival keeps the edge of its launch event, and an event that is neither `posedge`,
+  `negedge` nor `<async>` stops the check.
+* A row is launched on the rising edge unless its source clock is followed by "falling". The
+  hand-over row now reads `clk_mem` falling, with a bound of delay under 4.97 ns.
+* A bit launched on an edge other than the row's fails, whatever its delay.
+* The netlist check after `make synth` applies the same rule to the source registers of every
+  crossing, where a flip-flop or RAM port with an inverted clock launches on the falling edge.
+* An output or enable flip-flop of an I/O cell is looked up under the pad's IOLOGIC cell, on
+  `TXDATA0` for the data and `TSDATA0` for the enable, so the two pins of one cell are kept apart.
+
+We ran the changed check on the four saved reports of run 7 (`build/pnr/seed1` to `seed4`). The
+netlist is that of `make synth` at the commit of this change, because the one saved with run 7 had
+been replaced by a later synthesis. Every one of its 1,212 crossing endpoints found its arrival in
+each report, so the cell names agree with those of run 7.
+
+```
+make synth
+python3 scripts/check_crossings.py --report <run 7>/pnr/seedN/report.json
+```
+
+All four passed. The netlist check of `make synth` passed as well:
+`check_crossings: pass, 1212 crossing endpoints in the netlist, all through the 25 rows of the table`. The hand-over lines of seed 2, the latest arrival of the four:
+
+```
+   128 endpoints  clk_mem falling -> clk_mem_rd register u_sda_io.dq_out_q, u_sda_io.dq_release, u_sdb_io.dq_out_q, u_sdb_io.dq_release
+  u_sda_io.dq_out_q: 32 bits, arrival 1.48 to 2.27 ns, skew 0.79 ns from the falling edge against delay under 4.97 ns PASS
+  u_sda_io.dq_release: 32 bits, arrival 0.82 to 3.19 ns, skew 2.37 ns from the falling edge against delay under 4.97 ns PASS
+  u_sdb_io.dq_out_q: 32 bits, arrival 1.59 to 2.44 ns, skew 0.85 ns from the falling edge against delay under 4.97 ns PASS
+  u_sdb_io.dq_release: 32 bits, arrival 1.25 to 2.49 ns, skew 1.24 ns from the falling edge against delay under 4.97 ns PASS
+check_crossings: pass, 1212 crossing endpoints in the netlist, all through the 25 rows of the table, every bound met
+```
+
+| Seed | Write data, latest | DQ enable, latest | `timing_check.py` pair | Groups with a bound | Result |
+|---|---|---|---|---|---|
+| 1 | 2.64 ns | 2.97 ns | 3.07 ns | 66 | pass |
+| 2 | 2.44 ns | 3.19 ns | 3.29 ns | 66 | pass |
+| 3 | 2.63 ns | 2.97 ns | 3.07 ns | 66 | pass |
+| 4 | 2.71 ns | 2.95 ns | 3.05 ns | 66 | pass |
+
+The pair figure of `timing_check.py` (from `run7.md`) is 0.10 ns above the latest enable on every
+seed, which is the setup of the IOLOGIC register that nextpnr adds to its path. Both are judged
+against 4.97 ns, which already allows 0.3 ns of setup.
+
+| | Before | After |
+|---|---|---|
+| hand-over row | no bound, 128 bits "not timed by nextpnr" | delay under 4.97 ns, 128 bits judged |
+| launch edge, routed | dropped | kept, and fails against the row's edge |
+| launch edge, netlist | not looked at | from the clock mux of each source register |
+| seed 1 with the old row (no "falling") | pass | 128 netlist errors and 4 routed groups fail |
+
+The case for the tests is a thin top around the real `sdram_io` (`tests/cases/crossings/xing_sdram.v`)
+and the 33 nets into the DQ cells of `u_sda_io`, copied unchanged from the report of run 7,
+seed 1 (`xing_sdram_report.json`, 15 KB). It passes as it is. With the launch event of
+`dq_release_fall` set to `posedge`, the enable fails and the data bits do not:
+
+```
+  u_sda_io.dq_release: 32 of 32 bits launched on the rising clk_mem edge (u_sda_io.g_dq[0].u_release), the row gives falling: FAIL
+```
+
+The tests also fail the unmodified case against a row without "falling", a report with the enable
+pin of one cell removed, and an unknown clock event. A copy of `sdram_io.v` with the stage on
+`posedge clk_mem` fails the netlist check without any report:
+
+```
+check_crossings: error: crossing clk_mem -> clk_mem_rd into u_sda_io.dq_release from u_sda_io.dq_release_fall is launched on the rising edge, the row gives falling
+check_crossings: FAIL (64 table errors, 0 routed checks failed)
+```
+
 ## Not checked
 
-* Seed 4.
+* Seed 4 in the first runs above. The run 7 reports include it.
+* No place and route was run for the launch-edge change, so the figures are those of the saved
+  run 7 reports.
 * nextpnr-ecp5 0.11.1 gives no arrival for the `clkdiv_rst` inputs of the IDDRX2F cells or for the
   PLL lock inputs, so those rows are printed as not timed. They carry no bound, because each level
   is held for at least eight `clk_mem` cycles or changes once.
