@@ -33,6 +33,7 @@ lint:
 	$(PYTHON) scripts/lint_core.py
 	$(PYTHON) scripts/check_pins.py
 	$(PYTHON) scripts/check_clocks.py
+	$(PYTHON) scripts/check_interface.py
 	bash scripts/lint_rtl.sh
 
 model-test:

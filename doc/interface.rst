@@ -5,6 +5,208 @@ This document fixes what is seen at the device pins, at the host registers and a
 between units. The specification derives the sizes behind it. Where two requests can meet on one
 address or resource, the outcome is given here, or the order is stated to be free.
 
+Top-level ports
+---------------
+
+The ports of ``prach_top`` are listed below. Directions are seen from the FPGA and widths are in
+bits. Balls, banks and I/O standards are given in the pin plan ("Pin and bank plan"), and each
+clock's frequency and source under "Clocks and resets".
+
+Board pins
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk_osc``
+     - input
+     - 1
+     - 30.72 MHz oscillator, reference of the system PLL
+   * - ``rst_btn_n``
+     - input
+     - 1
+     - reset button, low resets every domain
+   * - ``led``
+     - output
+     - 4
+     - high while: [0] system PLL locked, [1] Ethernet PLL locked, [2] link locked (seen in
+       ``clk_mem``), [3] link clock present
+
+Link pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``lnk_clk_p``
+     - input
+     - 1
+     - forwarded 245.76 MHz clock, LVDS with the complement ball implied
+   * - ``lnk_d_p``
+     - input
+     - 9
+     - lanes 0 to 8, LVDS, data on both clock edges
+
+SDRAM pins
+~~~~~~~~~~
+
+The two chips have the same ports, ``sda_*`` for SDRAM A (antennas 0 and 1) and ``sdb_*`` for
+SDRAM B (antennas 2 and 3). Commands and addresses leave on ``clk_mem``, and DQ is driven and
+sampled on ``clk_mem_rd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``sda_clk``, ``sdb_clk``
+     - output
+     - 1
+     - ``clk_mem`` inverted, through a fixed output delay
+   * - ``sda_cke``, ``sdb_cke``
+     - output
+     - 1
+     - clock enable
+   * - ``sda_cs_n``, ``sdb_cs_n``
+     - output
+     - 1
+     - chip select
+   * - ``sda_ras_n``, ``sdb_ras_n``
+     - output
+     - 1
+     - row strobe
+   * - ``sda_cas_n``, ``sdb_cas_n``
+     - output
+     - 1
+     - column strobe
+   * - ``sda_we_n``, ``sdb_we_n``
+     - output
+     - 1
+     - write enable
+   * - ``sda_ba``, ``sdb_ba``
+     - output
+     - 2
+     - bank
+   * - ``sda_a``, ``sdb_a``
+     - output
+     - 13
+     - row or column address
+   * - ``sda_dq``, ``sdb_dq``
+     - inout
+     - 32
+     - data, ``{I[15:0], Q[15:0]}`` of one sample word
+   * - ``sda_dqm``, ``sdb_dqm``
+     - output
+     - 4
+     - byte masks
+
+USB FIFO pins
+~~~~~~~~~~~~~
+
+The FIFO chip runs in 245 synchronous FIFO mode, and every pin is registered on the rising edge of
+``clk_host``, which is in phase with ``usb_clkout``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``usb_clkout``
+     - input
+     - 1
+     - 60 MHz clock of the FIFO chip, reference of the host PLL
+   * - ``usb_d``
+     - inout
+     - 8
+     - data, driven by the FPGA only while it writes
+   * - ``usb_rxf_n``
+     - input
+     - 1
+     - low while a byte can be read
+   * - ``usb_txe_n``
+     - input
+     - 1
+     - low while a byte can be written
+   * - ``usb_rd_n``
+     - output
+     - 1
+     - read strobe
+   * - ``usb_wr_n``
+     - output
+     - 1
+     - write strobe
+   * - ``usb_oe_n``
+     - output
+     - 1
+     - output enable of the FIFO chip, low a cycle before ``usb_rd_n``
+   * - ``usb_siwu_n``
+     - output
+     - 1
+     - always high
+
+Ethernet PHY pins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``eth_refclk``
+     - input
+     - 1
+     - 125 MHz PHY reference, input of the Ethernet PLL
+   * - ``eth_txc``
+     - output
+     - 1
+     - RGMII transmit clock, ``clk_eth_tx90``
+   * - ``eth_tx_ctl``
+     - output
+     - 1
+     - RGMII transmit control
+   * - ``eth_txd``
+     - output
+     - 4
+     - RGMII transmit data
+   * - ``eth_rxc``
+     - input
+     - 1
+     - RGMII receive clock, 125 MHz
+   * - ``eth_rx_ctl``
+     - input
+     - 1
+     - RGMII receive control
+   * - ``eth_rxd``
+     - input
+     - 4
+     - RGMII receive data
+   * - ``eth_mdc``
+     - output
+     - 1
+     - MDIO clock, ``clk_eth_tx`` / 64 while a command runs, otherwise low
+   * - ``eth_mdio``
+     - inout
+     - 1
+     - MDIO data, released outside a command and for the turnaround and data of a read
+   * - ``eth_rst_n``
+     - output
+     - 1
+     - PHY reset, equal to ``rst_eth_n``. It is low while the Ethernet TX domain is in reset
+
 Clocks and resets
 -----------------
 
@@ -51,11 +253,18 @@ Clocks and resets
 Every reset is asserted asynchronously and released through a two-flop synchronizer in its own
 domain. The sources are the reset button for every domain, the lock of the PLL feeding the domain
 (no PLL feeds ``clk_eth_rx``), the clock-loss detector for ``rst_link_n``, and the host soft-reset
-register (``TOP_RESET``) for each domain alone except the host domain, which has none. A held bit
-of ``TOP_RESET`` (bits 4:0) keeps its domain in reset until it is written back to 0, and a pulse
-bit (bits 12:8, same order) keeps it there for 64 host cycles and then releases it. A crossing
-whose either side is in reset is reset as a whole, and both of its sides report not ready until
-both releases have been seen.
+register (``TOP_RESET``, under "Host registers (target 0)") for each domain alone except the host
+domain, which has none. A crossing whose either side is in reset is reset as a whole, and both of
+its sides report not ready until both releases have been seen.
+
+Three resets leave sources out, so that some state survives:
+
+* the link registers (``rst_regs_n``) see only the button and the link bits of ``TOP_RESET``, so
+  their counters survive a lost link clock and a loss of the system PLL lock;
+* the clock-loss detector and the SDRAM ``chip_ready`` flags (``rst_watch_n``) see the button and
+  the system PLL lock but not ``TOP_RESET``;
+* the correction shifts and window list counts of the core (``rst_core_tables_n``) see the button
+  and the system PLL lock but not ``TOP_RESET``.
 
 Sample link
 -----------
@@ -509,11 +718,20 @@ big-endian.
 Status 0 is success, 1 a time-out or a target domain in reset, 2 an unmapped address, 3 an unknown
 command. An unknown command is answered ``0x80, 3``, and bytes are then discarded until none has
 arrived for 32 host cycles. An address is unmapped when bits 31:28 are above 5 or bits 27:16 or 1:0
-are not zero. A block
-access to a data port address repeats that address, and to any other address increments it. A
-block read sends its status with the first word. A word that fails later is sent as zero, and the
-failure is counted in ``HOST_TIMEOUTS``, ``HOST_REFUSED`` or ``HOST_FAIL_ADDR``, so the host reads
-those after a long block read. The sample-file load port is ``0x2000_F000``.
+are not zero. Unmapped accesses are not counted in the host registers.
+
+A block access to a data port repeats the address, and to any other address increments it by 4.
+The data ports are ``0x2000_F000`` (sample file load), ``0x3000_0044``, ``0x3000_004C``,
+``0x3000_0054``, ``0x3000_005C`` (core table ports) and ``0x5000_0024`` (``TRC_DATA``).
+
+* A block read sends its status with the first word. When a later word fails, that word and every
+  word after it are sent as zero without an access, and the failure is counted in
+  ``HOST_TIMEOUTS`` or ``HOST_REFUSED`` with its address in ``HOST_FAIL_ADDR``. The host therefore
+  reads those registers after a long block read.
+* A block write that fails goes on reading its words from the FIFO but writes none of the rest,
+  and its status is that of the failed word.
+* A block read of zero words is answered with status 2 for an unmapped address and 0 otherwise. A
+  block write of zero words is answered with status 0 whatever the address.
 
 An access to a target whose domain is in reset waits for it. Its request leaves in the first host
 cycle in which the target's crossing is up, and it is answered normally. The access ends with
@@ -525,8 +743,11 @@ after a reset is sent straight behind a ``TOP_RESET`` pulse write.
 Register map
 ------------
 
-Bits 31:28 of the address select the target, bits 15:0 the register (32-bit words, byte
-addresses in steps of 4).
+Bits 31:28 of a byte address select the target and bits 15:2 the word, so word 0x011 of target 3
+is byte address ``0x3000_0044``. The tables give word addresses. A word that no table lists reads
+zero and ignores writes (two words of target 2 still count as schedule writes), and a write to a
+read-only register or field has no effect. The width of a
+register counts the bits up to its highest implemented bit, and the bits above read zero.
 
 .. list-table::
    :header-rows: 1
@@ -536,25 +757,332 @@ addresses in steps of 4).
      - Contents
    * - 0
      - host
-     - identity, soft resets, clock and lock status, drop counters copy
+     - identity, soft resets, clock and lock status, drop counter copy, access failures
    * - 1
      - link
      - lock state, slip and phase, error counters, latency probe
    * - 2
      - memory
-     - schedule shadow, bridge state, drop counters, sample load, SDRAM settings
+     - schedule shadow, bridge state, occasion and drop counters, sample load
    * - 3
      - core
      - window list, combine weights, correction coefficients, exponent and grid status
    * - 4
-     - Ethernet TX and RX
-     - MAC and IP addresses, ports, frame counters
+     - Ethernet TX
+     - MAC and IP addresses, ports, frame counters, MDIO
    * - 5
      - core
      - trace control and trace store
 
-The registers of targets 3 and 5 follow. Those of the other targets are listed in the specification
-under the unit that owns them.
+The access column uses these terms:
+
+* RO, read only;
+* RW, read and write;
+* WO, write only, and a read returns zero;
+* RW1C, a 1 written to a bit clears it;
+* RO, write clears, where a write of any value clears the counter.
+
+A read returns the register as it stood in one cycle of the target clock, the cycle of ``rb_req``
+for targets 0 and 5 and the cycle after it for targets 1 to 4. The counters are 32 bits and wrap.
+
+Host registers (target 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are in ``clk_host`` and every access is acknowledged in the cycle after ``rb_req``.
+They are reset by the button and the host PLL lock only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Width
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``HOST_ID``
+     - 32
+     - RO
+     - 0x50524143
+     - identity ("PRAC")
+   * - 0x001
+     - ``HOST_VERSION``
+     - 32
+     - RO
+     - 0x00010000
+     - version 1.0
+   * - 0x002
+     - ``TOP_RESET``
+     - 13
+     - RW
+     - 0
+     - [4:0] held resets, [12:8] pulsed resets, both in the order link, memory, core, Ethernet
+       TX, Ethernet RX. A held bit keeps its domain in reset until it is written 0. A pulse bit
+       written 1 keeps its domain in reset for 64 host cycles, reads 1 until then and clears by
+       itself. A 0 written to a pulse bit has no effect
+   * - 0x003
+     - ``HOST_CLOCKS``
+     - 13
+     - RO
+     - 0
+     - [0] system PLL locked, [1] Ethernet PLL locked, [2] link clock present, [12:8] crossings of
+       targets 1 to 5 up. Bits 2:0 pass a two-flop synchronizer
+   * - 0x004
+     - ``HOST_SCRATCH``
+     - 32
+     - RW
+     - 0
+     - scratch word
+   * - 0x005
+     - ``HOST_TIMEOUTS``
+     - 32
+     - RO
+     - 0
+     - accesses ended by the time-out with the target's crossing up
+   * - 0x006
+     - ``HOST_REFUSED``
+     - 32
+     - RO
+     - 0
+     - accesses ended because the target's crossing was down
+   * - 0x007
+     - ``HOST_FAIL_ADDR``
+     - 32
+     - RO
+     - 0
+     - byte address of the last access counted in ``HOST_TIMEOUTS`` or ``HOST_REFUSED``
+   * - 0x008
+     - ``HOST_DROPS``
+     - 32
+     - RO
+     - 0
+     - running count of occasions dropped in the bridge, all causes, carried across in Gray code.
+       It restarts at zero on a memory reset
+
+Link registers (target 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are in ``clk_link`` and every access is acknowledged three cycles after ``rb_req``.
+While the link clock is lost no access is acknowledged, and a host access ends at its time-out. The
+counters and ``LNK_RELOCK`` are reset by ``rst_regs_n`` only. The other fields come from the link
+itself and return to their reset values while a lost clock holds it in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Width
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``LNK_STATUS``
+     - 10
+     - RO
+     - 0
+     - [0] locked, [1] ``pos_valid``, [3:2] slip, [5:4] beat phase, [6] window open, [8:7] arm
+       state ``{seen, ack}``, [9] both capture FIFO write sides up
+   * - 0x001
+     - ``LNK_CTRL``
+     - 1
+     - WO
+     - 0
+     - [0] a 1 clears the counters 0x004 to 0x00C. ``LNK_OCCASION`` and ``LNK_RELOCK`` are not
+       cleared
+   * - 0x002
+     - ``LNK_TIME``
+     - 29
+     - RO
+     - 0
+     - [28:19] ``sfn``, [18:0] ``fpos`` of the next frame
+   * - 0x003
+     - ``LNK_PROBE``
+     - 10
+     - RO
+     - [9:8] 0, [7:0] none
+     - [7:0] link cycles from E1 to E5 of the last frame written, [9:8] slip. Bits 7:0 have no
+       reset and are undefined until the first frame is written
+   * - 0x004
+     - ``LNK_LOCKS``
+     - 32
+     - RO
+     - 0
+     - locks gained
+   * - 0x005
+     - ``LNK_UNLOCKS``
+     - 32
+     - RO
+     - 0
+     - locks lost on bad headers
+   * - 0x006
+     - ``LNK_BAD_HDR``
+     - 32
+     - RO
+     - 0
+     - bad frames in lock
+   * - 0x007
+     - ``LNK_POS_ERR``
+     - 32
+     - RO
+     - 0
+     - position words that changed a valid counter
+   * - 0x008
+     - ``LNK_OCC_BUSY``
+     - 32
+     - RO
+     - 0
+     - occasions that found the link unarmed or a window open
+   * - 0x009
+     - ``LNK_WINDOWS``
+     - 32
+     - RO
+     - 0
+     - windows opened
+   * - 0x00A
+     - ``LNK_ABORTS``
+     - 32
+     - RO
+     - 0
+     - abort entries written
+   * - 0x00B
+     - ``LNK_OVF``
+     - 32
+     - RO
+     - 0
+     - frames lost to a full capture FIFO
+   * - 0x00C
+     - ``LNK_ZF``
+     - 32
+     - RO
+     - 0
+     - frames zero-filled through ``gap``, counted by the frame
+   * - 0x00D
+     - ``LNK_OCCASION``
+     - 32
+     - RO
+     - none
+     - occasion number of the last window opened, undefined until the first window opens
+   * - 0x00E
+     - ``LNK_RELOCK``
+     - 24
+     - RO
+     - 0
+     - link cycles spent hunting before the last lock, saturating at 2^24 - 1
+
+Bridge registers (target 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are in ``clk_mem`` and every access is acknowledged three cycles after ``rb_req``.
+Any write to words 0x001 to 0x00A, the two unused words 0x003 and 0x007 included, is a schedule
+write. The checks that make a schedule valid are given in the specification ("Occasions and
+drops"). The second pass lengths reset to 0, so the host writes
+``P2_START`` and ``P2_LEN`` of the chosen window lists before it sets ``SCHED_CTRL.enable``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Width
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``BR_STATUS``
+     - 10
+     - RO
+     - 0
+     - [3:0] sequencer state (numbered as in the specification, "Sequencer"), [4] both SDRAMs
+       initialized, [5] timing copy valid, [6] link locked, [7] ``arm_req``, [8] replay crossings
+       up, [9] load crossing up
+   * - 0x001
+     - ``SCHED_CTRL``
+     - 16
+     - RW
+     - 0
+     - [0] enable, [2:1] format, [3] H bank, [7:4] start subframe, [10:8] log2 of the SFN period
+       (0 to 4), [15:12] SFN offset. Bit 11 is stored and has no effect
+   * - 0x002
+     - ``SCHED_BAND``
+     - 11
+     - RW
+     - 0
+     - band start bin, two's complement
+   * - 0x004, 0x008
+     - ``WIN_LEN_F0``, ``WIN_LEN_F1``
+     - 17
+     - RW
+     - 30,720, 92,160
+     - window length in frames for formats 0 and 1
+   * - 0x005, 0x009
+     - ``P2_START_F0``, ``P2_START_F1``
+     - 17
+     - RW
+     - 0
+     - first frame of the second pass
+   * - 0x006, 0x00A
+     - ``P2_LEN_F0``, ``P2_LEN_F1``
+     - 17
+     - RW
+     - 0
+     - frames in the second pass, 0 for none
+   * - 0x010
+     - ``OCC_COUNT``
+     - 32
+     - RO
+     - 0
+     - occasions, as defined in the specification ("Occasions and drops")
+   * - 0x011
+     - ``WIN_COUNT``
+     - 32
+     - RO, write clears
+     - 0
+     - windows replayed to the end
+   * - 0x012 to 0x015
+     - ``DROP_BUSY``, ``DROP_LINK``, ``DROP_FORMAT``, ``DROP_RESET``
+     - 32
+     - RO, write clears
+     - 0
+     - drops per cause
+   * - 0x018
+     - ``LOAD_CTRL``
+     - 2
+     - RW
+     - 0
+     - [0] request, written 1 to start a load and 0 to cancel it, cleared by the sequencer at the
+       end of the load, on a refusal and on a cut. [1] refused (RO), set when a load is refused and
+       cleared by the next write
+   * - 0x019
+     - ``LOAD_LEN``
+     - 17
+     - RW
+     - 0
+     - file length in frames
+   * - 0x01C
+     - ``TIMING``
+     - 29
+     - RO
+     - 0
+     - [28:19] ``copy_sfn``, [18:0] ``copy_fpos``
+   * - 0x01D
+     - ``ARM_OCC``
+     - 32
+     - RO
+     - 0
+     - occasion number of the current or last arm
+   * - 0x3C00
+     - ``LOAD_DATA``
+     - 32
+     - WO
+     - 0
+     - sample file port (``0x2000_F000``), four words per frame, antennas 0 to 3
+
+``LOAD_DATA`` is served by the host bridge, which passes each word into the load FIFO without the
+register crossing. A word is answered with status 0 when the FIFO takes it, and with status 1 if the
+FIFO is not ready within the time-out (memory domain in reset). Words that arrive while no load is
+requested are discarded. A read of the port goes to the bridge registers and returns zero.
 
 Core registers (target 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,106 +1092,126 @@ Table ports take a word address and move on by one word with every access, read 
 36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
 weight and ``H`` ports count over the rows of their table, so a linear stream from a row start fills
 whole rows although a row (``12 J`` = 48 or ``W`` = 64 words) need not be a power of two. Only the
-window list reads back through its port. The window list store has one read port, shared in the
-order register read, lane 0, lane 1.
+window list reads back through its port, and a read of the other data ports returns zero. A table
+word, shift or list count written to a bank in use is refused as described in the specification
+("Table banks"), and ``CORE_ERRORS[0]`` is set.
 
 .. list-table::
    :header-rows: 1
 
    * - Word
      - Name
+     - Width
      - Access
      - Reset
      - Meaning
    * - 0x000
      - ``CORE_STATUS``
+     - 6
      - RO
      - 0
      - [1:0] banks in use, [3:2] sequencers busy, [5:4] corrections busy
    * - 0x001
      - ``ACTIVE_BANK``
+     - 1
      - RW
      - 0
      - [0] bank offered to the schedule, not used inside the core
    * - 0x002
      - ``CORE_ERRORS``
+     - 6
      - RW1C
      - 0
      - sticky: [0] write refused, [1], [2] list error lane 0, 1, [3], [4] combine error lane 0, 1,
        [5] bin buffer error
    * - 0x003
      - ``WINDOWS_DONE``
+     - 32
      - RO
      - 0
      - windows fed, both lanes
    * - 0x004
      - ``GRIDS_DONE``
+     - 32
      - RO
      - 0
      - lane grids sent, one per lane and occasion
    * - 0x005
      - ``OCC_DROPPED``
+     - 32
      - RO
      - 0
      - occasions dropped in the core, one per lane
    * - 0x006
      - ``EXPONENTS``
+     - 16
      - RO
      - 0
      - ``e`` of the last grid, 4 bits per antenna, antenna 0 in [3:0]
    * - 0x007
      - ``SAT_GRIDS``
+     - 32
      - RO
      - 0
      - antenna grids sent with flag bit 5 (lane saturated), both lanes
    * - 0x010
      - ``WL_ADDR``
+     - 9
      - RW
      - 0
      - [8:0] ``{bank, format, entry[5:0], half}``
    * - 0x011
      - ``WL_DATA``
+     - 32
      - RW
      - 0
      - window list port: [60] pass, [59:43] start, [42:31] ``lo``, [30:19] ``hi``, [18:15] class,
        [14:0] ``t_w``
    * - 0x012
      - ``WT_ADDR``
+     - 13
      - RW
      - 0
      - [12:0] ``{bank, 0, class[3:0], residue x J + tap [5:0], half}``
    * - 0x013
      - ``WT_DATA``
+     - 32
      - WO
      - 0
      - combine weight port, ``{re[17:0], im[17:0]}``
    * - 0x014
      - ``H_ADDR``
+     - 13
      - RW
      - 0
      - [12:0] ``{bank, row[4:0], tap[5:0], half}``
    * - 0x015
      - ``H_DATA``
+     - 32
      - WO
      - 0
      - correction coefficient port, ``{re[17:0], im[17:0]}``
    * - 0x016
      - ``RC_ADDR``
+     - 11
      - RW
      - 0
      - [10:0] ``{bank, tone[9:0]}``
    * - 0x017
      - ``RC_DATA``
+     - 5
      - WO
      - 0
      - [4:0] row class of a tone
    * - 0x018, 0x019
      - ``SH0``, ``SH1``
+     - 6
      - RW
      - 18, kept
      - [5:0] correction shift of bank 0 and 1
    * - 0x020 to 0x023
-     - ``WL_COUNT``
+     - ``WL_COUNT0`` to ``WL_COUNT3``
+     - 7
      - RW
      - 0, kept
      - [6:0] entries of the list ``{bank, format}``, 0x020 for bank 0 format 0
@@ -674,6 +1222,126 @@ the system PLL returns them to their reset values. Every other register of the t
 to its reset value on a core reset. After a power-on the host loads the tables, including
 ``WL_COUNT``, before it enables the schedule. The reset value of ``SH`` is that of the chosen
 structure, so a host that loads the chosen tables need not write it.
+
+Ethernet registers (target 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are in ``clk_eth_tx`` and every access is acknowledged three cycles after
+``rb_req``. The receive counters are counted in ``clk_eth_rx`` and cross in Gray code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Width
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ETH_CTRL``
+     - 1
+     - RW
+     - 0
+     - [0] enable. While it is 0 every grid is read and discarded
+   * - 0x001
+     - ``ETH_STATUS``
+     - 4
+     - RO
+     - 0
+     - [0] grid in progress, [1] grid crossing up, [2] receive crossing up, [3] MDIO busy
+   * - 0x002
+     - ``ETH_DST_MAC_HI``
+     - 16
+     - RW
+     - 0x0200
+     - destination address bytes 0 and 1
+   * - 0x003
+     - ``ETH_DST_MAC_LO``
+     - 32
+     - RW
+     - 0x00000002
+     - destination address bytes 2 to 5
+   * - 0x004
+     - ``ETH_SRC_MAC_HI``
+     - 16
+     - RW
+     - 0x0200
+     - source address bytes 0 and 1
+   * - 0x005
+     - ``ETH_SRC_MAC_LO``
+     - 32
+     - RW
+     - 0x00000001
+     - source address bytes 2 to 5
+   * - 0x006
+     - ``ETH_SRC_IP``
+     - 32
+     - RW
+     - 0xC0A8010A
+     - source IPv4 address (192.168.1.10)
+   * - 0x007
+     - ``ETH_DST_IP``
+     - 32
+     - RW
+     - 0xC0A80101
+     - destination IPv4 address (192.168.1.1)
+   * - 0x008
+     - ``ETH_PORTS``
+     - 32
+     - RW
+     - 0xC350C350
+     - [31:16] source port, [15:0] destination port (50,000 each)
+   * - 0x009
+     - ``ETH_TX_FRAMES``
+     - 32
+     - RO
+     - 0
+     - frames sent
+   * - 0x00A
+     - ``ETH_TX_GRIDS``
+     - 32
+     - RO
+     - 0
+     - grids sent whole
+   * - 0x00B
+     - ``ETH_TX_DROPPED``
+     - 32
+     - RO
+     - 0
+     - grids discarded while disabled
+   * - 0x00C
+     - ``ETH_TX_CUT``
+     - 32
+     - RO
+     - 0
+     - grids abandoned by a reset of the grid crossing
+   * - 0x00D
+     - ``ETH_RX_GOOD``
+     - 32
+     - RO
+     - 0
+     - frames received good
+   * - 0x00E
+     - ``ETH_RX_BAD``
+     - 32
+     - RO
+     - 0
+     - frames received with a bad FCS, RX_ER, no SFD or under 64 bytes
+   * - 0x010
+     - ``ETH_MDIO_CMD``
+     - 32
+     - RW
+     - 0
+     - [29:28] operation (1 write, 2 read), [25:21] PHY, [20:16] register, [15:0] write data. A
+       write starts the transaction. Operations 0 and 3 are stored and start nothing, and the
+       other bits are stored and ignored
+   * - 0x011
+     - ``ETH_MDIO_STATUS``
+     - 32
+     - RO
+     - 0
+     - [31] busy, [15:0] data of the last read, valid while busy is 0
 
 Trace (target 5)
 ~~~~~~~~~~~~~~~~
@@ -687,64 +1355,101 @@ fetches an entry, and one cycle later again when that fetch meets a write of the
 
    * - Word
      - Name
+     - Width
      - Access
      - Reset
      - Meaning
    * - 0x000
      - ``TRC_CTRL``
+     - 11
      - RW
      - 0
-     - [0] arm (write 1), [1] stop (write 1), [6:4] bus, [8] part of bus 7 (0 real, 1 imaginary),
-       [10:9] antenna of bus 7 (0 to 3)
+     - [0] arm, [1] stop, [6:4] bus, [8] part of bus 7 (0 real, 1 imaginary), [10:9] antenna of
+       bus 7. Arm and stop act when written 1 and read 0
    * - 0x001
      - ``TRC_STATUS``
+     - 3
      - RO
      - 0
-     - [0] armed, [1] triggered, [2] done
+     - [0] capturing (armed, before or after the trigger), [1] triggered, [2] done. Arming
+       clears bits 1 and 2
    * - 0x002
      - ``TRC_PRE``
+     - 12
      - RW
      - 0
      - [11:0] entries kept before the trigger
-   * - 0x003 to 0x005
-     - ``TRC_MASK0`` to ``TRC_MASK2``
+   * - 0x003
+     - ``TRC_MASK0``
+     - 32
      - RW
      - 0
-     - mask bits 31:0, 63:32, 71:64
-   * - 0x006 to 0x008
-     - ``TRC_MATCH0`` to ``TRC_MATCH2``
+     - mask bits 31:0
+   * - 0x004
+     - ``TRC_MASK1``
+     - 32
      - RW
      - 0
-     - match bits 31:0, 63:32, 71:64
+     - mask bits 63:32
+   * - 0x005
+     - ``TRC_MASK2``
+     - 8
+     - RW
+     - 0
+     - mask bits 71:64
+   * - 0x006
+     - ``TRC_MATCH0``
+     - 32
+     - RW
+     - 0
+     - match bits 31:0
+   * - 0x007
+     - ``TRC_MATCH1``
+     - 32
+     - RW
+     - 0
+     - match bits 63:32
+   * - 0x008
+     - ``TRC_MATCH2``
+     - 8
+     - RW
+     - 0
+     - match bits 71:64
    * - 0x009
      - ``TRC_DATA``
+     - 32
      - RO
      - 0
-     - data port, three words per entry
+     - data port, three words per entry, see below
    * - 0x00A
      - ``TRC_ADDR``
+     - 14
      - RW
      - 0
      - [11:0] entry to read, [13:12] word within it (RO, a write sets it to 0)
    * - 0x00B
      - ``TRC_START``
+     - 12
      - RO
      - 0
      - [11:0] oldest valid entry
    * - 0x00C
      - ``TRC_COUNT``
+     - 13
      - RO
      - 0
      - [12:0] valid entries
    * - 0x00D
      - ``TRC_TRIG_ADDR``
+     - 12
      - RO
      - 0
      - [11:0] entry of the trigger sample
 
 Arming clears the store pointers two cycles after the write, so the first sample stored already
 comes from the new bus and view. Writing arm while capturing restarts the capture, and arm and stop
-written together arm. A sample in the cycle of an arm or stop write is not stored. Changes to the
+written together arm. A stop written while nothing is captured has no effect. A sample in the cycle
+of an arm or stop write is not stored. Changes to the
 bus, mask or match while armed apply from the next sample, and a change of the bus 7 view from the
 sample after it.
 
@@ -835,3 +1540,105 @@ in consecutive cycles unless a weight write holds the issue, so codes 1 and 2 ar
 A window of ``KA`` = 902 tones and ``J`` = 4 taps gives 3,608 samples, so a full store holds one
 window and part of the next.
 
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests seen at the ports or registers can meet. The
+trace unit's cases (an arm during a capture, arm and stop together, a sample in the cycle of a
+control write, a change of settings while armed, a fetch against a write of one entry, a read
+during a capture) are given under "Trace (target 5)". Meetings inside the design that the host
+does not see are listed in the specification ("Where requests meet").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two host commands
+     - They are served one at a time in the order received. The bytes of the second wait in the
+       FIFO chip and the receive buffer, and its response follows that of the first.
+   * - a byte to send and a byte to receive on ``usb_d``
+     - The send goes first. A read burst ends as soon as a response byte is waiting.
+   * - an access and a reset of its target domain that is already asserted
+     - The access waits and its request leaves in the first host cycle in which the crossing is
+       up. If the crossing is still down 200 host cycles after the access began, the access ends
+       with status 1 and is counted in ``HOST_REFUSED``.
+   * - an access and a reset of its target domain that starts after the request has left
+     - The access ends at once with status 1 and is counted in ``HOST_REFUSED``. A write may or may
+       not have been performed. Only the settings that a core reset keeps (``SH0``, ``SH1``,
+       ``WL_COUNT0`` to ``WL_COUNT3`` and the table words) can hold such a write afterwards, so the
+       host reads them back or writes them again.
+   * - an access to target 1 and a lost link clock
+     - The link register crossing stays up, so the access ends at its time-out with status 1 and
+       is counted in ``HOST_TIMEOUTS``. The crossing keeps the request until the clock returns,
+       and later accesses to target 1 wait for it and end at their own time-out until then. A
+       ``TOP_RESET`` of the link domain clears the crossing.
+   * - a late acknowledge and a newer access to the same target
+     - The newer access waits until the crossing is idle, so the late acknowledge is never taken
+       for it.
+   * - a host reset and a command in progress
+     - The command gets no response. A target that already has ``rb_req`` finishes the access and
+       its acknowledge is dropped. ``TOP_RESET`` returns to 0, which releases every held domain.
+   * - a ``TOP_RESET`` pulse bit and its pulse still running
+     - The count restarts at 64 host cycles.
+   * - a held bit and a pulse bit of one domain
+     - The domain is held while either is set.
+   * - a ``LOAD_DATA`` word and a memory reset
+     - The word waits until the load FIFO is ready and is taken one host cycle after its ready
+       rises. It ends with status 1 at the time-out if the FIFO is not ready by then.
+   * - a counter read and an increment of that counter
+     - The read returns the count of the sampling cycle given under "Register map", and an
+       increment in that cycle is seen by the next read. ``HOST_DROPS``, ``ETH_RX_GOOD`` and
+       ``ETH_RX_BAD`` cross in Gray code, so a read returns the count before or after a change,
+       never a mix of the two.
+   * - events of both lanes in one core cycle
+     - Both are counted in ``WINDOWS_DONE``, ``GRIDS_DONE``, ``OCC_DROPPED`` and ``SAT_GRIDS``.
+   * - drops of several causes in one memory cycle
+     - Each drop counter takes its own. ``HOST_DROPS`` counts them out one per memory cycle, so it
+       catches up a few cycles later.
+   * - a write of ``LNK_CTRL[0]`` and a link event in one cycle
+     - The clear wins and the event is not counted.
+   * - a write to a bridge counter and an event of that counter in one cycle
+     - The counter is left at the number of events of that cycle, so at 1 for one event.
+   * - a 1 written to a ``CORE_ERRORS`` bit and the setting of that bit in one cycle
+     - The bit stays set.
+   * - a host write to ``LOAD_CTRL`` and the sequencer clearing the request in one cycle
+     - The host write decides the request bit. A refusal in the same cycle still sets the refused
+       bit.
+   * - a load request and an arm or an occasion
+     - The load wins if it is pending while the sequencer is in ``IDLE`` or ``ARMED``. An arm is
+       withdrawn first, and an ``ack`` that rises during the withdrawal is captured before the
+       load starts. Occasions during the load are busy drops.
+   * - a schedule write, or ``SCHED_CTRL.enable`` cleared, while armed
+     - The arm is withdrawn and the new schedule is latched at the next arm. An ``ack`` that
+       rises during the withdrawal belongs to a window that is captured with the schedule of its
+       own arm.
+   * - a schedule write and the next arm
+     - The sequencer does not arm while a schedule write settles (four memory cycles after the
+       write), so an arm never takes a half-checked schedule. A window already captured keeps the
+       descriptor of its own arm.
+   * - a core table write and an occasion that holds the bank
+     - The write is refused as given in the specification ("Table banks"). A write in the cycle
+       in which a descriptor for that bank is taken is refused too.
+   * - an Ethernet address or port write and a grid being sent
+     - The addresses and ports are taken at the start of every frame, so a write applies from the
+       next frame. A MAC address written as two words can straddle a frame start, and one frame
+       then carries half of each, so the addresses are written while ``ETH_CTRL.enable`` is 0 and
+       ``ETH_STATUS[0]`` is clear.
+   * - a change of ``ETH_CTRL.enable`` and a grid in progress
+     - Enable is taken at the start of each grid, so the grid in progress is sent or discarded
+       whole.
+   * - an MDIO command written while one runs
+     - The command is ignored and not stored, and ``ETH_MDIO_CMD`` keeps the one that runs.
+
+Checks
+------
+
+``scripts/check_interface.py`` runs in ``make lint``. It reads the port tables and compares them
+with the port list of ``prach_top``, and reads the register tables and compares them with the
+address constants and read decodes of the six register files. It fails on a port or register that
+is missing on either side, on a different name at one word, on a different direction or width, and
+on any table, declaration or decode it cannot parse. The RTL width of a register is worked out from
+its read decode, so the widths of ``LNK_CTRL``, ``LOAD_DATA``, ``WL_DATA``, ``WT_DATA``,
+``H_DATA``, ``RC_DATA`` and ``TRC_DATA`` are not checked. The access, reset and meaning columns and
+the outcomes above are not checked by the script.

@@ -664,94 +664,8 @@ position word (at most 64 frames, 2.1 us) and the snapshot crossing (under 0.1 u
 Registers (target 1, ``clk_link``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is acknowledged three cycles after ``rb_req``. Counters are 32 bits, wrap, reset to 0
-with ``rst_regs_n`` and survive a lost clock. A clear in the cycle of a counted event wins, and the
-event is lost.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``LNK_STATUS``
-     - RO
-     - 0
-     - [0] locked, [1] ``pos_valid``, [3:2] slip, [5:4] beat phase, [6] window open, [8:7] arm
-       state ``{seen, ack}``, [9] both FIFO write sides up
-   * - 0x001
-     - ``LNK_CTRL``
-     - WO
-     - 0
-     - [0] write 1 clears every counter. Reads zero
-   * - 0x002
-     - ``LNK_TIME``
-     - RO
-     - 0
-     - [28:19] ``sfn``, [18:0] ``fpos`` of the next frame
-   * - 0x003
-     - ``LNK_PROBE``
-     - RO
-     - 0
-     - [7:0] link cycles from E1 to E5 of the last frame written, [9:8] slip
-   * - 0x004
-     - ``LNK_LOCKS``
-     - RO
-     - 0
-     - locks gained
-   * - 0x005
-     - ``LNK_UNLOCKS``
-     - RO
-     - 0
-     - locks lost on bad headers
-   * - 0x006
-     - ``LNK_BAD_HDR``
-     - RO
-     - 0
-     - bad frames in lock
-   * - 0x007
-     - ``LNK_POS_ERR``
-     - RO
-     - 0
-     - position words that changed a valid counter
-   * - 0x008
-     - ``LNK_OCC_BUSY``
-     - RO
-     - 0
-     - occasions that found the link unarmed or a window open
-   * - 0x009
-     - ``LNK_WINDOWS``
-     - RO
-     - 0
-     - windows opened
-   * - 0x00A
-     - ``LNK_ABORTS``
-     - RO
-     - 0
-     - abort entries written
-   * - 0x00B
-     - ``LNK_OVF``
-     - RO
-     - 0
-     - frames lost to a full FIFO
-   * - 0x00C
-     - ``LNK_ZF``
-     - RO
-     - 0
-     - frames zero-filled through ``gap``
-   * - 0x00D
-     - ``LNK_OCCASION``
-     - RO
-     - 0
-     - occasion number of the last window opened
-   * - 0x00E
-     - ``LNK_RELOCK``
-     - RO
-     - 0
-     - [23:0] link cycles spent hunting before the last lock
+The register map of the link, with the reset and clear rules of its counters, is defined in
+Interfaces, "Link registers (target 1)".
 
 Speed bridge
 ------------
@@ -1026,90 +940,9 @@ state does not list are ignored.
 Registers (target 2, ``clk_mem``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is acknowledged three cycles after ``rb_req``. A schedule write (0x001 to 0x00A) while
-armed withdraws the arm, and any schedule write takes effect at the next arm. A counter write in the
-cycle of a counted event leaves the counter at 1. A host write to ``LOAD_CTRL`` in the cycle where
-the sequencer clears the request wins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``BR_STATUS``
-     - RO
-     - 0
-     - [3:0] sequencer state (numbers above), [4] both SDRAMs initialized, [5] timing copy
-       valid, [6] link locked, [7] ``arm_req``, [8] replay crossings up, [9] load crossing up
-   * - 0x001
-     - ``SCHED_CTRL``
-     - RW
-     - 0
-     - [0] enable, [2:1] format, [3] H bank, [7:4] start subframe, [10:8] log2 of the SFN period
-       (0 to 4), [15:12] SFN offset
-   * - 0x002
-     - ``SCHED_BAND``
-     - RW
-     - 0
-     - [10:0] band start bin, two's complement
-   * - 0x004, 0x008
-     - ``WIN_LEN_F0``, ``WIN_LEN_F1``
-     - RW
-     - 30,720, 92,160
-     - [16:0] window length in frames for formats 0 and 1
-   * - 0x005, 0x009
-     - ``P2_START_F0``, ``P2_START_F1``
-     - RW
-     - 0
-     - [16:0] first frame of the second pass
-   * - 0x006, 0x00A
-     - ``P2_LEN_F0``, ``P2_LEN_F1``
-     - RW
-     - 0
-     - [16:0] frames in the second pass, 0 for none
-   * - 0x010
-     - ``OCC_COUNT``
-     - RO
-     - 0
-     - occasion ticks seen
-   * - 0x011
-     - ``WIN_COUNT``
-     - RO, write clears
-     - 0
-     - windows replayed to the end
-   * - 0x012 to 0x015
-     - ``DROP_BUSY``, ``DROP_LINK``, ``DROP_FORMAT``, ``DROP_RESET``
-     - RO, write clears
-     - 0
-     - drops per cause
-   * - 0x018
-     - ``LOAD_CTRL``
-     - RW
-     - 0
-     - [0] request (write 1 to start, 0 to cancel, cleared at the end), [1] refused (RO, cleared by
-       the next write)
-   * - 0x019
-     - ``LOAD_LEN``
-     - RW
-     - 0
-     - [16:0] file length in frames
-   * - 0x01C
-     - ``TIMING``
-     - RO
-     - 0
-     - [18:0] ``copy_fpos``, [28:19] ``copy_sfn``
-   * - 0x01D
-     - ``ARM_OCC``
-     - RO
-     - 0
-     - occasion number of the current or last arm
-
-The default second pass lengths are 0, so the host must write ``P2_START`` and ``P2_LEN`` of the
-chosen window lists (see "Window lists and replay passes").
+The schedule shadow, counters and load control are defined in Interfaces, "Bridge registers
+(target 2)", and the outcome of a register write that meets the sequencer in Interfaces, "Where
+requests meet".
 
 SDRAM I/O
 ~~~~~~~~~
@@ -1825,103 +1658,8 @@ Clause 22 frames at ``clk_eth_tx`` / 64 (1.95 MHz).
 Registers (target 4, ``clk_eth_tx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is acknowledged three cycles after ``rb_req``. An MDIO command written while one
-runs is ignored, so the host polls ``ETH_MDIO_STATUS``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``ETH_CTRL``
-     - RW
-     - 0
-     - [0] enable
-   * - 0x001
-     - ``ETH_STATUS``
-     - RO
-     - 0
-     - [0] grid in progress, [1] grid crossing up, [2] receive crossing up, [3] MDIO busy
-   * - 0x002
-     - ``ETH_DST_MAC_HI``
-     - RW
-     - 0x0200
-     - [15:0] destination address bytes 0 and 1
-   * - 0x003
-     - ``ETH_DST_MAC_LO``
-     - RW
-     - 0x00000002
-     - destination address bytes 2 to 5
-   * - 0x004
-     - ``ETH_SRC_MAC_HI``
-     - RW
-     - 0x0200
-     - [15:0] source address bytes 0 and 1
-   * - 0x005
-     - ``ETH_SRC_MAC_LO``
-     - RW
-     - 0x00000001
-     - source address bytes 2 to 5
-   * - 0x006
-     - ``ETH_SRC_IP``
-     - RW
-     - 0xC0A8010A
-     - source IPv4 address (192.168.1.10)
-   * - 0x007
-     - ``ETH_DST_IP``
-     - RW
-     - 0xC0A80101
-     - destination IPv4 address (192.168.1.1)
-   * - 0x008
-     - ``ETH_PORTS``
-     - RW
-     - 0xC350C350
-     - [31:16] source port, [15:0] destination port
-   * - 0x009
-     - ``ETH_TX_FRAMES``
-     - RO
-     - 0
-     - frames sent
-   * - 0x00A
-     - ``ETH_TX_GRIDS``
-     - RO
-     - 0
-     - grids sent whole
-   * - 0x00B
-     - ``ETH_TX_DROPPED``
-     - RO
-     - 0
-     - grids discarded while disabled
-   * - 0x00C
-     - ``ETH_TX_CUT``
-     - RO
-     - 0
-     - grids abandoned by a reset of the grid crossing
-   * - 0x00D
-     - ``ETH_RX_GOOD``
-     - RO
-     - 0
-     - frames received good
-   * - 0x00E
-     - ``ETH_RX_BAD``
-     - RO
-     - 0
-     - frames received with a bad FCS, RX_ER, no SFD or under 64 bytes
-   * - 0x010
-     - ``ETH_MDIO_CMD``
-     - RW
-     - 0
-     - [29:28] operation (1 write, 2 read), [25:21] PHY, [20:16] register, [15:0] write data.
-       A write starts the transaction
-   * - 0x011
-     - ``ETH_MDIO_STATUS``
-     - RO
-     - 0
-     - [31] busy, [15:0] data of the last read
+The addresses, counters and MDIO registers are defined in Interfaces, "Ethernet registers
+(target 4)".
 
 Host bridge
 -----------
@@ -1989,66 +1727,8 @@ released, and an access sent behind the pulse ends with status 1 at its time-out
 Registers (target 0, ``clk_host``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is acknowledged on the cycle after ``rb_req``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``HOST_ID``
-     - RO
-     - 0x50524143
-     - identity
-   * - 0x001
-     - ``HOST_VERSION``
-     - RO
-     - 0x00010000
-     - version 1.0
-   * - 0x002
-     - ``TOP_RESET``
-     - RW
-     - 0
-     - [0] link, [1] memory, [2] core, [3] Ethernet TX, [4] Ethernet RX. A 1 holds that domain in
-       reset until it is written 0. [12:8] pulses on the same domains. A 1 written holds that
-       domain for 64 host cycles and then releases it, and reads back as 1 until then. A pulse
-       written again while it runs starts the count again, and a 0 written to bits 12:8 has no
-       effect. A domain is held while its held bit or its pulse is set
-   * - 0x003
-     - ``HOST_CLOCKS``
-     - RO
-     - 0
-     - [0] system PLL lock, [1] Ethernet PLL lock, [2] link clock present, [12:8] targets 1 to 5
-       ready
-   * - 0x004
-     - ``HOST_SCRATCH``
-     - RW
-     - 0
-     - scratch word
-   * - 0x005
-     - ``HOST_TIMEOUTS``
-     - RO
-     - 0
-     - accesses ended by the time-out
-   * - 0x006
-     - ``HOST_REFUSED``
-     - RO
-     - 0
-     - accesses ended because the target was not ready
-   * - 0x007
-     - ``HOST_FAIL_ADDR``
-     - RO
-     - 0
-     - address of the last access counted in the two registers above
-   * - 0x008
-     - ``HOST_DROPS``
-     - RO
-     - 0
-     - drop counter of the memory domain, Gray-coded across and decoded here
+The identity, soft reset, status and failure registers are defined in Interfaces, "Host registers
+(target 0)".
 
 Trace
 -----
@@ -2064,6 +1744,11 @@ capture are defined in Interfaces, "Trace (target 5)", and the buses in "Trace p
 Where requests meet
 -------------------
 
+The outcome of every meeting that the host can see at the ports and registers is given in
+Interfaces, "Where requests meet", which covers host commands, domain resets during an access,
+counter reads and clears, register writes against the sequencer, loads against arms and the
+trace unit. The meetings inside the design are these:
+
 * Occasion and a falling ``arm_req``: the window opens if the synchronized request was still high at
   the occasion frame, and then ``ack`` rises before ``seen`` falls, so the window is captured.
 * Occasion during an open window or a pending abort: counted busy in the link, the open window is
@@ -2072,23 +1757,11 @@ Where requests meet
   with no frame.
 * Position word load and occasion: the load lands two cycles before the next frame, so the occasion
   is matched against the loaded position.
-* Load request and occasion: the load wins if it is pending while the sequencer is in ``IDLE`` or
-  ``ARMED``. An ``ack`` that rises while withdrawing for the load is captured first, and occasions
-  during the load are busy drops.
-* Schedule write and arm: a write while ``ARMED`` withdraws the arm, and the new schedule is latched
-  at the next arm.
-* Refresh and page request: the controller takes a due refresh first.
-* Table write and descriptor for the same bank in one cycle: the write is refused.
+* Refresh, fill and replay on one SDRAM: a channel either fills or replays and changes between the
+  two only while idle, so fill and replay never share a chip. Page requests reach the controller
+  one at a time, and a refresh that is due goes before the next one ("SDRAM layout and bursts").
 * Weight write and combine issue: the issue waits one cycle and the write takes the freed read slot.
 * Window list reads: register read first, then lane 0, then lane 1.
-* Host accesses do not overlap, because one command is served at a time. A ``TOP_RESET`` write that
-  resets a domain also resets its crossing, which drops a handshake still open from an access that
-  timed out. An access sent behind a pulse waits and starts in the first host cycle in which the
-  crossing is up.
-* Counter clear and event in one cycle: the link's clear wins and the event is lost, while a bridge
-  counter ends at 1. Other units have no clear.
-* Trace store fetch and write of one entry in one cycle: the fetch waits one cycle and returns the
-  new entry (Interfaces, "Trace (target 5)").
 
 Sizes and margins
 -----------------

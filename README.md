@@ -34,13 +34,14 @@ make test
 ```
 
 This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh virtual
-environment): RTL lint, the core primitive check, the pin-plan check and the check of the LPF
-clocks against the specification's clock table, the model, algorithm, script and peer-model
-tests, every unit testbench, the short top-level testbench against the model, the four-state run
-of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5` and the check
-of its clock crossings against the specification's crossing table, packing for the device
-(`nextpnr-ecp5 --pack-only`) with the check that every interface pin is registered in its I/O
-cell, and the planted-fault table.
+environment): RTL lint, the core primitive check, the pin-plan check, the check of the LPF clocks
+against the specification's clock table and the check of the interface document's port and register
+tables against the top level and the register decodes, the model, algorithm, script and peer-model
+tests, every unit testbench, the short top-level testbench against the model, the four-state run of
+the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5` and the check of
+its clock crossings against the specification's crossing table, packing for the device
+(`nextpnr-ecp5 --pack-only`) with the check that every interface pin is registered in its I/O cell,
+and the planted-fault table.
 
 Outside CI, each of these rebuilds its results from the committed files:
 
