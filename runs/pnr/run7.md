@@ -37,7 +37,9 @@ The post-route crossing check first failed on all four seeds with "no routed arr
 DQ output and enable registers, because nextpnr reports no per-bit arrival into an I/O cell
 register. That row's bound is now judged as the clock pair's worst path by `timing_check.py`
 (the write hand-over line above), and the crossing check run again on the four saved reports
-passes: `check_crossings: pass, 1212 crossing endpoints ... every bound met`.
+passes: `check_crossings: pass, 1212 crossing endpoints ... every bound met`. A later reading of
+the same reports found the per-bit arrivals after all, filed under each pad's IOLOGIC cell, and the
+check now judges the row from them with the launch edge (`runs/pnr/crossings.md`).
 
 The design uses 37,893 LUTs (45.3 %), 137 EBR (65.9 %) and 96 MULT18X18D (61.5 %), and the edge
 clock is on the bank 6 ECLK0 on every seed.
