@@ -32,6 +32,7 @@ test: lint model-test units sim fourstate synth pack mutants
 lint:
 	$(PYTHON) scripts/lint_core.py
 	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) scripts/pin_plan.py --check
 	$(PYTHON) scripts/check_clocks.py
 	bash scripts/lint_rtl.sh
 

@@ -15,7 +15,7 @@ The design is described in `doc/specification.rst`, its ports, registers and dat
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interfaces, review table; `doc/units/` holds each unit's design notes |
+| `doc/` | specification, interfaces, review table, hand-off pages (`doc/handoff.rst`); `doc/units/` holds each unit's design notes |
 | `rtl/core/` | ASIC-style core (no FPGA primitive), its generic memories in `rtl/core/lib/`, generated tables in `rtl/core/tables/` |
 | `rtl/link/`, `rtl/bridge/`, `rtl/host/`, `rtl/eth/`, `rtl/common/` | link receiver, speed bridge, host bridge, Ethernet, crossing cells |
 | `rtl/fpga/` | top level, PLLs, I/O gearing and the FPGA mapping of the core's memories |
@@ -34,8 +34,9 @@ make test
 ```
 
 This is what CI runs (`.ci/run`, which also installs NumPy and pytest in a fresh virtual
-environment): RTL lint, the core primitive check, the pin-plan check and the check of the LPF
-clocks against the specification's clock table, the model, algorithm, script and peer-model
+environment): RTL lint, the core primitive check, the pin-plan check, the check that the generated
+`doc/pin_plan.rst` is current and the check of the LPF clocks against the specification's clock
+table, the model, algorithm, script and peer-model
 tests, every unit testbench, the short top-level testbench against the model, the four-state run
 of the RTL after reset under Icarus, synthesis of the whole design with `synth_ecp5` and the check
 of its clock crossings against the specification's crossing table, packing for the device
@@ -137,9 +138,7 @@ Figures below name the commit and the run record they come from. Release 1.0 has
 * The half order of a 36-bit block RAM read is not known for the device: Yosys's inferred 36-bit
   memories and nextpnr's conversion of PDPW16KD put the low half on different output ports, so
   one of the two groups would read swapped halves on a board. Only a board test can settle it.
-* Release 1.0 has not been cut: no release run from a clean checkout is recorded, and the
-  hand-off documents (pin and bank plan, clock and reset plan, floorplan) are not yet gathered in
-  `doc/`.
+* Release 1.0 has not been cut: no release run from a clean checkout is recorded.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
