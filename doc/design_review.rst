@@ -208,10 +208,12 @@ scenarios pass.
        Both rules carried over to the Gray-coded handshake the RTL uses.
      - ``make model`` (``murphi/bridge_window.m``, second version), ``runs/murphi/record.md``.
        ``tb/unit/bridge/run.sh`` cases ``link_reset_armed`` (link reset while armed, withdrawal
-       inside the reset or 0 and 4 cycles after the crossing returns) and ``abort_relock``
+       inside the reset or 0 and 4 cycles after the crossing returns) and ``abort_relock``.
+       ``tb/run_tb.sh ci link_reset_armed`` (pulse and held bit in ``ARMED``, across frame n and
+       released before it, withdrawal inside the reset)
      - closed. ``make model`` and both bridge cases passed at the commit of this change. The link
-       is a model in the bridge testbench, and no top-level scenario resets the real link while
-       the bridge is armed
+       is a model in the bridge testbench. The top-level scenario passed at the commit of the
+       change that added it, without the withdrawals after the crossing returns
    * - M2
      - Window model, second version (the Gray-coded ``{seen, ack}`` handshake as built): an abort
        owed across a crossing reset failed the next window; frames of a window open across a

@@ -2672,6 +2672,15 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - schedule writes timed to land a few memory cycles after an arm, one arm withdrawn before
        ``seen``, one window opened, the occasion bit-exact
      - every timed write 300 ns later
+   * - ``bash tb/run_tb.sh ci link_reset_armed``
+     - the link domain reset by ``TOP_RESET`` in ``ARMED`` with the clock running. A pulse across
+       frame n and a held bit from 11 us before frame n to 52 us after it, past the armed tick's
+       time-out, are each a link drop with no window. A held bit released 41 us before frame n,
+       with a schedule write inside it, and a pulse released 20 us before it leave the occasion
+       bit-exact, and so does the occasion after the held drop. ``BR_STATUS`` is read in every
+       reset and ``LNK_STATUS`` shows ``seen`` after every release. The testbench counts the
+       resets asserted in ``ARMED`` and the ticks that find the link in reset
+     - the pulse 2.25 us earlier, the held bit 40 us later
    * - ``bash tb/run_tb.sh full``
      - ``relock_full`` (ten relocks), one full-size format 0 and one format 1 occasion end to end,
        grids against the direct transform. ``outages_full``: a full format 1 occasion with 20 frames zero-filled, lost clocks
@@ -2748,8 +2757,12 @@ Not built or not run
   logic wrong, which is why ``scripts/timing_check.py`` fails a log that has any. The design has
   none. Hold on crossings between unrelated clocks, the SDRAM read crossing included, is not
   analysed by the tool.
-* The link's side of the window model's counterexamples runs in the bridge testbench against a
-  link model only. No top-level scenario holds the link in reset while the bridge is armed.
+* At top level the link is reset in ``ARMED`` only through ``TOP_RESET`` (``link_reset_armed``)
+  and by lost clocks. The withdrawals 0 and 4 cycles after the capture crossing returns run in the
+  bridge testbench against a link model only, because a host write cannot be placed to the memory
+  cycle. No scenario releases the link less than 70 frames before frame n. The time to lock and a
+  good position word is bounded in "Resets" but not fixed, so there the occasion can be served or
+  be a link drop.
 * The interface budgets rest on assumed board, device and chip figures ("Interface budgets").
   No tool checks pin timing. The tools confirm only that every pin register sits in its I/O cell
   (``scripts/check_io_cells.py``) and give the routed delays of the two SDRAM crossings.

@@ -322,6 +322,45 @@ module tb_top;
         end
     end
 
+    // LINK RESET AGAINST THE ARM
+    // Every link reset after power-up logs the sequencer state, and every occasion tick whether it
+    // found the link in reset. +link_reset_armed and +link_reset_ticks give the counts that a
+    // scenario places, so a reset that misses its place fails the run instead of testing another case.
+    integer expect_resets_armed;
+    integer expect_ticks_in_reset;
+    integer resets_armed = 0;
+    integer ticks_in_reset = 0;
+
+    initial begin
+        if (!$value$plusargs("link_reset_armed=%d", expect_resets_armed))
+            expect_resets_armed = -1;
+        if (!$value$plusargs("link_reset_ticks=%d", expect_ticks_in_reset))
+            expect_ticks_in_reset = -1;
+    end
+
+    always @(negedge dut.rst_link_n) begin
+        if ($realtime > 1000.0 && expect_resets_armed >= 0) begin
+            if (dut.u_bridge.u_seq.state == 4'd2 && dut.u_bridge.u_seq.arm_req)
+                resets_armed = resets_armed + 1;
+            $display("link reset at %0.3f us, sequencer state %0d, arm_req %0d", $realtime / 1000.0,
+                     dut.u_bridge.u_seq.state, dut.u_bridge.u_seq.arm_req);
+        end
+    end
+
+    always @(posedge dut.rst_link_n) begin
+        if ($realtime > 1000.0 && expect_resets_armed >= 0)
+            $display("link released at %0.3f us", $realtime / 1000.0);
+    end
+
+    always @(posedge dut.clk_mem) begin
+        if (dut.u_bridge.u_seq.occasion_tick && expect_ticks_in_reset >= 0) begin
+            if (!dut.rst_link_n)
+                ticks_in_reset = ticks_in_reset + 1;
+            $display("occasion tick at %0.3f us, link %0s, sequencer state %0d", $realtime / 1000.0,
+                     dut.rst_link_n ? "up" : "in reset", dut.u_bridge.u_seq.state);
+        end
+    end
+
     // EVENT LOG
     // Marker changes, lost clocks, aligner frames and capture writes, in ps, for the checkers.
 `ifdef TB_PROBES_MISSING
@@ -788,6 +827,13 @@ module tb_top;
             check(quick_withdrawals > 0, "arm withdrawn before seen within the stated cycles");
         if (expect_inflight > 0)
             check(inflight >= expect_inflight, "link access in flight at a clock stop");
+        if (expect_resets_armed >= 0)
+            check(resets_armed == expect_resets_armed, "link resets asserted while armed");
+        if (expect_ticks_in_reset >= 0)
+            check(ticks_in_reset == expect_ticks_in_reset, "occasion ticks that found the link in reset");
+        if (expect_resets_armed >= 0 || expect_ticks_in_reset >= 0)
+            $display("link resets while armed %0d of %0d, occasion ticks with the link in reset %0d of %0d",
+                     resets_armed, expect_resets_armed, ticks_in_reset, expect_ticks_in_reset);
         relock_summary;
         if (relock_limit_us > 0.0) begin
             check(relocks_missed == 0 && returned_at >= 0.0 && lock_us >= 0.0 && position_us >= 0.0 &&

@@ -223,6 +223,24 @@ def rate_scenario(case, sfn, subframe, frames, count, ppm):
     }
 
 
+# LINK RESET WHILE ARMED
+LINK_HELD = 1 << RESET_BITS["link"]
+LINK_PULSE = 1 << (RESET_PULSE + RESET_BITS["link"])
+
+# The pulse write is queued this far ahead of frame n at the pins. The write reaches TOP_RESET
+# 0.27 us later, so the 1.07 us pulse covers frame n and the tick of the timing copy after it
+# with about 0.48 us to spare on either side.
+LINK_PULSE_LEAD = 750
+
+# BR_STATUS as (value, mask): state, SDRAMs ready, copy valid, link locked, arm_req, crossings up
+BR_ARMED_LINK_DOWN = (0x3B2, 0x3FF)
+BR_IDLE_LINK_DOWN = (0x331, 0x3FF)
+BR_ARMED_LINK_UP = (0x3F2, 0x3FF)
+
+# LNK_STATUS as (value, mask): locked, pos_valid, no window open, arm state seen, FIFO write sides up
+LINK_SEEN = (0x303, 0x3C3)
+
+
 # Occasions are cases of the model with overrides, in the order their descriptors leave the
 # bridge. A live occasion starts at subframe 1 or later, because the bridge arms only after a
 # radio frame marker and the marker comes 2,000 frames after the stream starts. The steps make
@@ -495,6 +513,47 @@ SCENARIOS = {
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=None),
         "final": CLEAN_FINAL,
         "plusargs": ["+fe_ppm=-40", "+osc_ppm=30", "+quick_withdraw=8"],
+    },
+    # The link domain reset while the bridge is armed. Occasion 0 meets a TOP_RESET pulse centred
+    # on its frame n and occasion 2 a held bit set on the 10 us step after frame n - 20 us and
+    # cleared past the armed tick's time-out, and both must be link drops with no window.
+    # Occasion 1 is armed through a held bit with a withdrawal inside it and through a pulse, both
+    # released well before frame n, and occasion 3 follows the held drop with no reset. Both must
+    # be exact. The link counters restart at every link reset, so they count from the last one.
+    "link_reset_armed": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "seed": 21, "dropped": True},
+                      {"case": "ci_short", "subframe": 2, "seed": 22, "occasion": 1},
+                      {"case": "ci_short", "subframe": 3, "seed": 23, "dropped": True},
+                      {"case": "ci_short", "subframe": 4, "seed": 24, "occasion": 3}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("state", "ARMED"),
+                  ("until_frame", 0, 0, LINK_PULSE_LEAD), ("write", "TOP_RESET", LINK_PULSE),
+                  ("read", "BR_STATUS", *BR_ARMED_LINK_DOWN), ("lines", ["D 5000"]),
+                  ("read", "LNK_STATUS", *LINK_SEEN),
+                  ("until", 0, us(100)), ("read", "DROP_LINK", 1), ("read", "OCC_COUNT", 1), ("read", "WIN_COUNT", 0),
+                  ("schedule", 1), ("lines", ["D 3000"]), ("state", "ARMED"),
+
+                  ("until", 1, -us(80)), ("write", "TOP_RESET", LINK_HELD), ("state", "ARMED"),
+                  ("read", "BR_STATUS", *BR_ARMED_LINK_DOWN), ("write", "SCHED_BAND", 460), ("lines", ["D 1000"]),
+                  ("state", "IDLE"), ("read", "BR_STATUS", *BR_IDLE_LINK_DOWN),
+                  ("until", 1, -us(50)), ("write", "TOP_RESET", 0), ("lines", ["D 5000"]), ("state", "ARMED"),
+                  ("read", "BR_STATUS", *BR_ARMED_LINK_UP), ("read", "LNK_STATUS", *LINK_SEEN),
+                  ("until", 1, -us(25)), ("write", "TOP_RESET", LINK_PULSE), ("read", "BR_STATUS", *BR_ARMED_LINK_DOWN),
+                  ("lines", ["D 5000"]), ("read", "LNK_STATUS", *LINK_SEEN),
+                  ("until", 1, us(300)), ("schedule", 2),
+
+                  ("until", 2, -us(20)), ("write", "TOP_RESET", LINK_HELD), ("state", "ARMED"),
+                  ("read", "BR_STATUS", *BR_ARMED_LINK_DOWN),
+                  ("until", 2, us(40)), ("state", "IDLE"), ("read", "BR_STATUS", *BR_IDLE_LINK_DOWN),
+                  ("read", "DROP_LINK", 2), ("read", "OCC_COUNT", 3), ("read", "WIN_COUNT", 1),
+                  ("write", "TOP_RESET", 0), ("lines", ["D 5000"]), ("state", "ARMED"),
+                  ("read", "LNK_STATUS", *LINK_SEEN),
+                  ("until", 2, us(100)), ("schedule", 3), ("lines", ["D 3000"]), ("state", "ARMED"),
+                  ("until", 3, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=4, WIN_COUNT=2, DROP_LINK=2, GRIDS_DONE=4, ETH_TX_GRIDS=8,
+                      HOST_DROPS=2),
+        "plusargs": ["+fe_ppm=-40", "+osc_ppm=30", "+link_reset_armed=4", "+link_reset_ticks=2"],
     },
     "full_f0": {
         "occasions": [{"case": "f0_full", "occasion": 0}],
@@ -896,6 +955,19 @@ def stop_lines(scenario, results, origin, number, lead_ns, after_return=False):
     return ["M %d" % (MARK_TIME + grid), "P", "D %d" % int(round(issue - grid * 10000.0))]
 
 
+def frame_lines(scenario, results, origin, number, frames, lead_ns):
+    """Queue the next command lead_ns before a frame of an occasion leaves the front end, to the
+    nanosecond. The front end must run at a fixed offset, as for the stop times."""
+    plusargs = scenario.get("plusargs", [])
+    if any(arg.startswith("+fe_drift_ppm") or arg.startswith("+fe_skew") for arg in plusargs):
+        raise ValueError("frame times need a front end without drift or skew")
+    ppm = next((float(arg.split("=")[1]) for arg in plusargs if arg.startswith("+fe_ppm=")), 0.0)
+    at = absolute_start(results[number]["case"]) + frames
+    issue = FE_START_NS + (at - origin) * FRAME_NS / (1.0 + ppm * 1.0e-6) - lead_ns
+    grid = int((issue - 1500.0) // 10000.0)
+    return ["M %d" % (MARK_TIME + grid), "P", "D %d" % int(round(issue - grid * 10000.0))]
+
+
 def host_script(scenario, results, directory, origin, packet_count):
     lines = [read("HOST_ID", 0x50524143)] + network_writes()
     for step in scenario.get("steps", [("tables", 0), ("schedule", 0)]):
@@ -936,6 +1008,8 @@ def host_script(scenario, results, directory, origin, packet_count):
             lines += bank_busy_lines(args[0], results[args[1]])
         elif kind == "until_stop":
             lines += stop_lines(scenario, results, origin, *args)
+        elif kind == "until_frame":
+            lines += frame_lines(scenario, results, origin, *args)
         elif kind == "until_return":
             lines += stop_lines(scenario, results, origin, args[0], -args[1], True)
         elif kind == "core_restore":

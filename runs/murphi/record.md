@@ -56,9 +56,9 @@ of the link live in `rtl/link/lnk_window.v`, which the bridge testbench replaces
 follows the interface, so there the cases check what the bridge does around those events: the
 counters, no capture entry waiting at an arm, no window the sequencer leaves uncaptured, and the
 next window bit-exact. The link's own side is reached by `tb/unit/link/run.sh` (a memory reset in
-mid-window, then a clean window). No run yet holds the real link in reset while the bridge is
-armed. That needs the top-level testbench, with `TOP_RESET[0]` set while `BR_STATUS` shows
-`ARMED`, released before the occasion, and the next two windows compared with the model.
+mid-window, then a clean window). The top-level scenario `link_reset_armed` holds the real link
+in reset through `TOP_RESET[0]` while `BR_STATUS` shows `ARMED`, released before the occasion and
+held across it, and compares the next two windows with the model (`runs/tb/record.md`).
 
 Four assumptions stand for real durations and are written in the model: the done code is held for
 four link cycles, so an armed or withdrawing sequencer acts on an ack before it changes; a link

@@ -31,10 +31,15 @@ scenario passed. The rate scenarios of the full set are in `runs/tb/rates.md`.
 | eth_rx | CI | twenty receive frames of six kinds while the grids leave | 57 s |
 | mem_reset_window | CI | a memory reset inside an open capture window, the next occasion one radio frame later | 223 s |
 | arm_withdraw | CI | schedule writes landing a few memory cycles after arms at twelve clock returns | 101 s |
+| link_reset_armed | CI | the link reset by `TOP_RESET` while armed: a pulse and a held bit across frame n (link drops), a held bit with a withdrawal inside it and a pulse released before frame n, then an occasion with no reset | 89 s |
 | relock_full | full | eleven windows, ten lost clocks, latency in every lock | 320 s |
 | full_f0 | full | one full-size format 0 occasion | 89 s |
 | full_f1 | full | one full-size format 1 occasion (3 ms window, both passes) | 270 s |
 | outages_full | full | a full format 1 occasion with 20 frames zero-filled, lost clocks of 300 and 900 us late in two format 1 captures, an occasion in bank 1 | 477 s |
+
+`link_reset_armed` was added after that run. Its row and the regression with `normal`,
+`arm_withdraw` and `mem_reset_window` were run at the commit of this change (see "Link reset while
+armed").
 
 The full-size occasions against the direct 24,576-point transform of the same samples:
 
@@ -440,6 +445,88 @@ run the same offset landed 8 cycles after the arm instead of 1, so the host path
 about 130 ns between runs for reasons we did not find. The twelve offsets span that, and the
 testbench fails the run if no arm is withdrawn within 8 cycles before `seen`.
 
+## Link reset while armed
+
+`link_reset_armed` resets the link domain through `TOP_RESET` while the sequencer is in `ARMED`
+and the forwarded clock runs. This is the path of the window model's first counterexample, now
+with the link receiver itself. `clock_loss_host` already lost the clock over an armed tick, but a
+lost clock holds the link in reset for the 33 us qualification after its return, longer than the
+tick's time-out, so there the link never takes the stale arm again. Here it comes back within a
+microsecond. Four `ci_short`
+occasions fall in one radio frame, 1 ms apart, each with its own noise seed so that a stale window
+cannot pass for the expected one.
+
+We took the outcome of each placement from the specification ("Resets", "Capture and the arm
+handshake", "Occasions and drops"):
+
+* `ARMED` lists no input for the fall of `cap_up`, and unlisted inputs are ignored, so the
+  sequencer stays armed through the reset.
+* An armed tick without `ack` for 2,048 cycles is a link drop, and no window opens after its start
+  frame has passed.
+* An arm that is still requested is taken again after the release, and the window opens on frame
+  n if lock and a good position word came first (at most 70 frames).
+* A withdrawal inside the reset ends on the idle code, and the sequencer arms again only once the
+  capture crossing is up.
+* A soft reset clears the link counters, so they count from the last link reset.
+
+| Occasion | Reset in `ARMED` | Against frame n at the pins | Expected | Result |
+|---|---|---|---|---|
+| 0 | pulse | from 0.48 us before to 0.61 us after | link drop at the time-out, no window | as expected |
+| 1 | held bit, `SCHED_BAND` written in it | from 71 us to 41 us before | `IDLE` in the reset, armed again at the release | as expected |
+| 1 | pulse | from 21.2 us to 20.2 us before | window opens, occasion served | bit-exact |
+| 2 | held bit | from 11 us before to 52 us after | link drop at the time-out, `IDLE` until the release | as expected |
+| 3 | none | | occasion served | bit-exact |
+
+The pulse is placed to the nanosecond from the front end's frame times. Its write reaches
+`TOP_RESET` 0.27 us after it is queued, and the tick of the timing copy came 0.12 us after frame n,
+so the pulse covers both with about 0.48 us to spare. The other resets are placed on the 10 us
+steps of the host script.
+
+The host reads `BR_STATUS` inside every reset. It read 0x3B2 (`ARMED`, `arm_req`, timing copy
+valid, link unlocked) at each assertion and 0x331 (`IDLE`, no arm) after the withdrawal and after
+the time-out. `LNK_STATUS` showed `seen` about 5 us after each of the four releases, the first time
+while the sequencer was still waiting out the time-out of occasion 0. The sequencer armed again
+33 to 36 ns after each held bit was cleared. `DROP_LINK`, `OCC_COUNT` and `WIN_COUNT` read 1, 1
+and 0 after occasion 0 and 2, 3 and 1 inside the reset of occasion 2. At the end `OCC_COUNT` was
+4, `WIN_COUNT` 2, `DROP_LINK` and `HOST_DROPS` 2, and the link counters since the last reset were
+one lock, one window and no busy occasion. The testbench logs:
+
+```
+link reset at 1260.992 us, sequencer state 2, arm_req 1
+occasion tick at 1261.591 us, link in reset, sequencer state 2
+link released at 1262.074 us
+link reset at 3250.275 us, sequencer state 2, arm_req 1
+occasion tick at 3261.531 us, link in reset, sequencer state 2
+link released at 3313.157 us
+link resets while armed 4 of 4, occasion ticks with the link in reset 2 of 2
+bridge state checks 9 of 9
+packets 24 of 24, host commands 113, SDRAM pages 24 and 24
+10 passed, 0 failed
+check_grids: 32 passed, 0 failed
+```
+
+A fifth link reset at 4,592 us is the lost clock at the end of the stream, in `REPLAY`, and is not
+counted. The scenario takes 89 s alone and fits the CI set.
+
+The regression was run at the commit of this change with `TB_JOBS=2 bash tb/run_tb.sh ci
+link_reset_armed normal arm_withdraw mem_reset_window`. `link_reset_armed` was then run once more
+alone after a `LNK_STATUS` read was added behind the second pulse, with the same testbench build.
+`bash tb/run_fourstate.sh` passed on the changed testbench (907 control signals, 0 unknown, the
+planted request caught).
+
+| Scenario | Result | Wall time |
+|---|---|---|
+| `link_reset_armed` | pass, 10 checks, 32 grid checks | 87 s (89 s alone) |
+| `normal` | pass | 39 s |
+| `arm_withdraw` | pass | 68 s |
+| `mem_reset_window` | pass | 151 s |
+
+The specification bounds the time from a release to lock and a good position word at 70 frames but
+does not fix it. A release less than 70 frames before frame n can therefore leave the occasion
+served or make it a link drop, and the scenario keeps clear of that range. With the pulse moved
+2.25 us earlier it ended 50.6 frames before frame n, and the link opened the window and the
+occasion was captured.
+
 ## Checks seen to fail
 
 | Check | Bad input | Result |
@@ -449,6 +536,8 @@ testbench fails the run if no arm is withdrawn within 8 cycles before `seen`.
 | state marker | `CAPTURE` expected while armed | `FAIL bridge state 2` |
 | relock limit | 30 us | both relock checks FAIL |
 | quick withdrawal | each timed write 300 ns later | FAIL |
+| link resets in `ARMED`, ticks with the link in reset | the pulse of `link_reset_armed` 2.25 us earlier, released 50.6 frames before frame n | `occasion ticks with the link in reset 1 of 2`, window of occasion 0 captured |
+| the same | the held bit of occasion 2 set 40 us later, inside the open window | `link resets while armed 3 of 4`, `1 of 2`, state marker and `BR_STATUS` read, while the drop counters read as in the passing run |
 
 ## Not run
 
@@ -462,6 +551,11 @@ not inside a frame on the wire, because the monitor would count the cut frame as
 
 Outages of 300 and 900 us inside a capture, schedule writes during a replay and a link register
 read while the forwarded clock is lost. The access after each reset comes about 15 host cycles after the release.
+
+`link_reset_armed` does not check the link latency, because three of its five locks capture no
+window and `check_latency.py` fails a lock without a FIFO write. It also has no register access
+waiting behind its link resets, which `resets` covers. A withdrawal placed a few cycles after the
+capture crossing returns from a link reset was not run at top level.
 
 # Bridge unit testbench
 
@@ -638,8 +732,9 @@ not expanded and a core reset that does not cut the replay. Those four were not 
 ## Not covered
 
 * The link is a model here. The link's rules with `rtl/link/lnk_window.v` run in
-  `tb/unit/link/run.sh` (memory reset in mid-window) and at top level, where no scenario yet holds
-  the link in reset while the bridge is armed.
+  `tb/unit/link/run.sh` (memory reset in mid-window) and at top level, where `link_reset_armed`
+  resets the link while the bridge is armed. The withdrawals 0 and 4 cycles after the crossing
+  returns run only here, because a host write cannot be placed to the memory cycle.
 * Format 1, a start subframe above 0, an SFN period above 1 and full-size windows.
 * A host reset during a load (a reset drop), and schedule writes during a replay.
 * A memory reset while the link is unlocked, where the copy must wait for the first valid snapshot.
