@@ -2343,7 +2343,8 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      -
    * - ``bash tb/run_tb.sh ci mem_reset_window``
      - a memory reset inside an open capture window, the occasion one radio frame later bit-exact
-       from frame n, the SDRAM pins against the model's timing. Fails on tRAS max (known issues)
+       from frame n, the SDRAM pins against the model's timing. Passes since the SDRAM warm
+       re-initialization (``runs/tb/record.md``)
      -
    * - ``bash tb/run_tb.sh ci arm_withdraw``
      - schedule writes timed to land a few memory cycles after an arm, one arm withdrawn before
