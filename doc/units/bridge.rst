@@ -312,9 +312,10 @@ cannot be counted in the memory domain, because the reset clears the counters. T
 Sequencer states and messages
 -----------------------------
 
-The sequencer has one state register. Inputs that a state does not list are ignored by the RTL. An
-input marked as an error cannot occur if the rest of the system keeps its rules, and a model should
-flag it.
+The sequencer has one state register, ``state``, which is also the status and trace value. A flag
+per state is kept beside it for the decodes and equals its decode of ``state`` in every cycle.
+Inputs that a state does not list are ignored by the RTL. An input marked as an error cannot occur
+if the rest of the system keeps its rules, and a model should flag it.
 
 .. list-table::
    :header-rows: 1

@@ -125,9 +125,12 @@ module bridge_seq #(
     // A marker held in the link across a memory reset arrives stale, so an invalid copy ignores it.
     reg  [1:0]  phase;
     reg  [17:0] holdoff;
+    reg         holdoff_live;           // holdoff is not 0
     reg  [18:0] tick_start;             // start frame of the last tick
     reg         tick_repeat;            // a tick now would repeat the last one inside the hold-off
     reg         occasion_tick;
+    reg  [18:0] tick_fpos;              // copy_fpos, a cycle old
+    reg         copy_last;              // copy_fpos is FRAME_LAST, a cycle old
     reg  [18:0] snap_fpos;
     reg  [9:0]  snap_sfn;
     reg  [3:0]  snap_wait;              // snapshot strobe, delayed
@@ -143,8 +146,10 @@ module bridge_seq #(
             snap_fpos <= lnk_fpos;
             snap_sfn <= lnk_sfn;
         end
-        if (occasion_now)
-            tick_start <= copy_fpos;
+        tick_fpos <= copy_fpos;
+        copy_last <= copy_fpos == FRAME_LAST;
+        if (occasion_tick)
+            tick_start <= tick_fpos;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -155,6 +160,7 @@ module bridge_seq #(
             copy_valid <= 1'b0;
             snap_wait <= 4'd0;
             holdoff <= 18'd0;
+            holdoff_live <= 1'b0;
             tick_repeat <= 1'b0;
             occasion_tick <= 1'b0;
         end else begin
@@ -171,8 +177,9 @@ module bridge_seq #(
                 copy_valid <= 1'b1;
             end else begin
                 phase <= phase + 2'd1;
+                // copy_fpos has been still for three cycles at phase 3, so copy_last is current
                 if (phase == 2'd3) begin
-                    if (copy_fpos == FRAME_LAST) begin
+                    if (copy_last) begin
                         copy_fpos <= 19'd0;
                         copy_sfn <= copy_sfn + 10'd1;
                     end else
@@ -183,12 +190,22 @@ module bridge_seq #(
             // A copy moved back by a marker meets the start frame of its last tick again. Only
             // that repeat is held off, because a tick on another start frame is a new occasion
             // and its window may be captured. The flag lags a cycle, inside the four-cycle frame.
+            // The hold-off and the tick's start frame are loaded from occasion_tick, a cycle after
+            // the tick, to keep occasion_now off their enables. The count starts one lower and
+            // tick_repeat compares tick_fpos in that cycle, which gives the same flag as a load on
+            // the tick itself.
             occasion_tick <= occasion_now;
-            if (occasion_now)
-                holdoff <= HOLDOFF[17:0] - 18'd1;
-            else if (holdoff != 18'd0)
+            if (occasion_tick) begin
+                holdoff <= HOLDOFF[17:0] - 18'd2;
+                holdoff_live <= HOLDOFF[17:0] != 18'd2;
+            end else if (holdoff_live) begin
                 holdoff <= holdoff - 18'd1;
-            tick_repeat <= holdoff != 18'd0 && sched_start == tick_start;
+                holdoff_live <= holdoff != 18'd1;
+            end
+            if (occasion_tick)
+                tick_repeat <= sched_start == tick_fpos;
+            else
+                tick_repeat <= holdoff_live && sched_start == tick_start;
         end
     end
 
@@ -212,7 +229,6 @@ module bridge_seq #(
     assign desc_data = {d_occasion, d_sfn, d_subframe, d_format, d_band, d_h_bank, d_win_len,
                         d_p2_start, d_p2_len, d_link_err, d_source, d_zero_filled, d_drops,
                         d_drop_count};
-    assign desc_valid = (state == S_DESC);
 
     // SFN of frame n, worked out in three steps from a copy that may sit on either side of a radio
     // frame edge
@@ -273,43 +289,329 @@ module bridge_seq #(
         end
     end
 
-    // MAIN FSM
-    reg         enter_capture;
-    reg         enter_load;
-    reg         flush;
-    reg  [1:0]  guard;                  // status from the channels lags a start by two cycles
-    reg  [4:0]  withdraw_wait;          // round trip of arm_req to the link and the code back
-    reg  [11:0] tick_wait;
-    reg  [11:0] ack_wait;
+    // STATE FLAGS
+    // One flag per state (or group of states) is kept beside the encoded state, which stays as it
+    // is for status and trace. Every flag equals its decode of state in every cycle.
+    reg         in_init;
+    reg         in_idle;
+    reg         in_armed;
+    reg         in_withdraw;
+    reg         in_arming;              // ARMED or WITHDRAW
+    reg         in_capture;
+    reg         in_close_window;        // CLOSE
+    reg         in_close_load;          // LOAD_CLOSE
+    reg         in_close;               // CLOSE or LOAD_CLOSE
+    reg         in_desc;
+    reg         in_desc_wait;
+    reg         in_replay;
+    reg         core_needed;            // DESC, DESC_WAIT or REPLAY
 
-    wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
-    wire replay_over = guard == 2'd0 && replay_idle_a && replay_idle_b;
+    assign desc_valid = in_desc;
+
+    // CONDITION FLAGS
+    // Each flag below equals its named condition in every cycle, because it is set from the next
+    // value of what it tests. No decision moves by a cycle.
+    reg  [1:0]  guard;                  // status from the channels lags a start by two cycles
+    reg         settled;                // guard is 0
+    reg  [4:0]  withdraw_wait;          // round trip of arm_req to the link and the code back
+    reg         withdraw_over;          // withdraw_wait is 0
+    reg  [11:0] tick_wait;
+    reg         tick_live;              // tick_wait is not 0
+    reg         miss_timeout;           // tick_wait is 1
+    reg  [11:0] ack_wait;
+    reg         ack_live;               // ack_wait is not 0
+    reg         ack_one;                // ack_wait is 1
+    reg         pass2_due;              // replay_pass is 0 and d_p2_used is set
+
     // The expanders keep done from the last window until their start, so the flag also needs the
     // state. Without it the guard of the cycle before a capture would let that stale done through.
     reg  capture_over;                  // both expanders done in CAPTURE after the guard, a cycle old
     reg  capture_bad;
     reg  [15:0] err_frames_q;
     reg  zero_filled_q;
-    wire miss_timeout = tick_wait == 12'd1;
-    wire replay_cut = !core_up && (state == S_DESC || state == S_DESC_WAIT || state == S_REPLAY);
-    wire load_cut = (state == S_LOAD) && !host_up;
+
+    always @(posedge clk) begin
+        capture_over <= capture_done_a && capture_done_b && settled && in_capture;
+        capture_bad <= capture_failed_a || capture_failed_b;
+        err_frames_q <= capture_err_frames;
+        zero_filled_q <= capture_zero_filled;
+    end
+
+    // The idle decisions are registered one cycle ahead, because they fan out to the whole
+    // descriptor. Only the sequencer starts the channels, so the flags cannot go stale.
+    // can_load, can_arm and refuse_load are taken from the same sample of load_request and
+    // load_ok, so at most one of them is set.
+    wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
+    wire load_ready = init_done && channels_idle && load_request && load_ok;
+    wire arm_ready = !load_request && sched_enable && sched_valid && !sched_changed && copy_valid &&
+                     channels_idle && !arm_ack_q && !arm_seen_q && cap_up;
+    reg         can_load;
+    reg         can_arm;
+    reg         can_start;              // can_load or can_arm
+    reg         refuse_load;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            can_load <= 1'b0;
+            can_arm <= 1'b0;
+            can_start <= 1'b0;
+            refuse_load <= 1'b0;
+        end else begin
+            can_load <= load_ready;
+            can_arm <= arm_ready;
+            can_start <= load_ready || arm_ready;
+            refuse_load <= load_request && !load_ok && !load_refused;
+        end
+    end
+
+    // TRANSITIONS
+    wire idle_refuse = in_idle && refuse_load;
+    wire idle_load = in_idle && can_load;
+    wire idle_arm = in_idle && can_arm;
+    wire idle_start = in_idle && can_start;
+    wire arm_abandon = load_request || sched_changed || !sched_enable || miss_timeout;
+    wire enter_capture = in_arming && arm_ack_q;
+    wire capture_close = in_capture && capture_over;
+    wire capture_fail = capture_close && capture_bad;
+    wire close_done = settled && fill_idle_a && fill_idle_b;
+    wire desc_latch = in_close && close_done;
+    wire replay_go = in_desc_wait && desc_taken;
+    wire replay_over = in_replay && settled && replay_idle_a && replay_idle_b;
+    wire replay_next = replay_over && pass2_due;
+    wire load_end = in_load && load_request && !load_more;
+    wire replay_cut = !core_up && core_needed;
+    wire load_cut = in_load && !host_up;
+
+    // MAIN FSM
+    // The next state is written per flag, so that every flag stays a few LUTs behind the strobes.
+    // The encoded state is built from the same terms (INIT is 0).
+    wire next_init = in_init && !init_done;
+    wire next_idle = (in_init && init_done) ||
+                     (in_idle && !can_start) ||
+                     (in_withdraw && !arm_ack_q && !arm_seen_q && withdraw_over) ||
+                     capture_fail ||
+                     (replay_over && !pass2_due) ||
+                     (in_load && !load_request) ||
+                     replay_cut || load_cut;
+    wire next_armed = idle_arm || (in_armed && !arm_ack_q && !arm_abandon);
+    wire next_withdraw = (in_armed && !arm_ack_q && arm_abandon) ||
+                         (in_withdraw && !arm_ack_q && (arm_seen_q || !withdraw_over));
+    wire next_capture = enter_capture || (in_capture && !capture_over);
+    wire next_close_window = (capture_close && !capture_bad) || (in_close_window && !close_done);
+    wire next_close_load = (load_end && host_up) || (in_close_load && !close_done);
+    wire next_desc = desc_latch || (in_desc && !desc_ready && core_up);
+    wire next_desc_wait = core_up && ((in_desc && desc_ready) || (in_desc_wait && !desc_taken));
+    wire next_replay = core_up && (replay_go || (in_replay && !(replay_over && !pass2_due)));
+    wire next_load = idle_load || (in_load && load_request && load_more && host_up);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_INIT;
+            in_init <= 1'b1;
+            in_idle <= 1'b0;
+            in_armed <= 1'b0;
+            in_withdraw <= 1'b0;
+            in_arming <= 1'b0;
+            in_capture <= 1'b0;
+            in_close_window <= 1'b0;
+            in_close_load <= 1'b0;
+            in_close <= 1'b0;
+            in_desc <= 1'b0;
+            in_desc_wait <= 1'b0;
+            in_replay <= 1'b0;
+            core_needed <= 1'b0;
+            in_load <= 1'b0;
+        end else begin
+            state <= ({4{next_idle}} & S_IDLE) | ({4{next_armed}} & S_ARMED) |
+                     ({4{next_withdraw}} & S_WITHDRAW) | ({4{next_capture}} & S_CAPTURE) |
+                     ({4{next_close_window}} & S_CLOSE) | ({4{next_desc}} & S_DESC) |
+                     ({4{next_desc_wait}} & S_DESC_WAIT) | ({4{next_replay}} & S_REPLAY) |
+                     ({4{next_load}} & S_LOAD) | ({4{next_close_load}} & S_LOAD_CLOSE);
+            in_init <= next_init;
+            in_idle <= next_idle;
+            in_armed <= next_armed;
+            in_withdraw <= next_withdraw;
+            in_arming <= next_armed || next_withdraw;
+            in_capture <= next_capture;
+            in_close_window <= next_close_window;
+            in_close_load <= next_close_load;
+            in_close <= next_close_window || next_close_load;
+            in_desc <= next_desc;
+            in_desc_wait <= next_desc_wait;
+            in_replay <= next_replay;
+            core_needed <= next_desc || next_desc_wait || next_replay;
+            in_load <= next_load;
+        end
+    end
+
+    // GUARD AND WITHDRAWAL HOLD-OFF
+    wire guard_start = enter_capture || (capture_close && !capture_bad) || replay_go || replay_next ||
+                       load_end;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            guard <= 2'd0;
+            settled <= 1'b1;
+            withdraw_wait <= 5'd16;
+            withdraw_over <= 1'b0;
+        end else begin
+            if (guard_start) begin
+                guard <= 2'd2;
+                settled <= 1'b0;
+            end else if (!settled) begin
+                guard <= guard - 2'd1;
+                settled <= guard == 2'd1;
+            end
+
+            if (!in_withdraw) begin
+                withdraw_wait <= 5'd16;
+                withdraw_over <= 1'b0;
+            end else if (!withdraw_over) begin
+                withdraw_wait <= withdraw_wait - 5'd1;
+                withdraw_over <= withdraw_wait == 5'd1;
+            end
+        end
+    end
+
+    // ARM REQUEST AND FIELDS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arm_req <= 1'b0;
+            arm_start <= 19'd0;
+            arm_period <= 5'd1;
+            arm_offset <= 4'd0;
+            arm_len <= 17'd0;
+            arm_occasion <= 32'd0;
+        end else begin
+            if (idle_arm)
+                arm_req <= 1'b1;
+            else if (in_armed && (arm_ack_q || arm_abandon))
+                arm_req <= 1'b0;
+
+            if (idle_arm) begin
+                arm_start <= sched_start;
+                arm_period <= 5'd1 << sched_period_log2;
+                arm_offset <= sched_offset & period_mask;
+                arm_len <= sched_win_len;
+                arm_occasion <= occasion_count;
+            end
+        end
+    end
+
+    // DESCRIPTOR FIELDS
+    // A load and an arm latch the same schedule fields. Only the window length, the source and
+    // the fields that a capture fills differ.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            d_occasion <= 32'd0;
+            d_sfn <= 10'd0;
+            d_subframe <= 4'd0;
+            d_format <= 2'd0;
+            d_band <= 11'd0;
+            d_h_bank <= 1'b0;
+            d_win_len <= 17'd0;
+            d_p2_start <= 17'd0;
+            d_p2_len <= 17'd0;
+            d_p2_used <= 1'b0;
+            d_link_err <= 16'd0;
+            d_source <= 1'b0;
+            d_zero_filled <= 1'b0;
+        end else begin
+            if (idle_start) begin
+                d_occasion <= occasion_count;
+                d_subframe <= sched_subframe;
+                d_format <= sched_format;
+                d_band <= sched_band;
+                d_h_bank <= sched_h_bank;
+                d_win_len <= can_load ? load_len : sched_win_len;
+                d_p2_start <= sched_p2_start;
+                d_p2_len <= sched_p2_len;
+                d_p2_used <= sched_p2_len != 17'd0;
+                d_source <= can_load;
+            end
+
+            if (idle_load)
+                d_sfn <= 10'd0;
+            else if (enter_capture)
+                d_sfn <= window_sfn;
+
+            if (idle_load) begin
+                d_link_err <= 16'd0;
+                d_zero_filled <= 1'b0;
+            end else if (capture_close) begin
+                d_link_err <= err_frames_q;
+                d_zero_filled <= zero_filled_q;
+            end
+        end
+    end
+
+    // HOST LOAD
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_count <= 19'd0;
+            load_left <= 19'd0;
+            load_more <= 1'b0;
+            load_last <= 1'b0;
+            load_clear <= 1'b0;
+            load_refused <= 1'b0;
+        end else begin
+            load_refused <= idle_refuse;
+            load_clear <= idle_refuse || load_end || load_cut;
+
+            if (idle_load) begin
+                load_count <= 19'd0;
+                load_left <= {load_len, 2'b00};
+                load_more <= 1'b1;
+                load_last <= 1'b0;
+            end else if (load_take) begin
+                load_count <= load_count + 19'd1;
+                load_left <= load_left - 19'd1;
+                load_last <= load_left == 19'd2;
+                if (load_last)
+                    load_more <= 1'b0;
+            end
+        end
+    end
+
+    // CHANNEL STROBES AND REPLAY
+    reg         flush;
 
     assign fill_flush = flush;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            withdraw_wait <= 5'd16;
-        else if (state != S_WITHDRAW)
-            withdraw_wait <= 5'd16;
-        else if (withdraw_wait != 5'd0)
-            withdraw_wait <= withdraw_wait - 5'd1;
-    end
+        if (!rst_n) begin
+            capture_start <= 1'b0;
+            fill_start <= 1'b0;
+            flush <= 1'b0;
+            replay_start <= 1'b0;
+            replay_cancel <= 1'b0;
+            replay_addr <= 18'd0;
+            replay_len <= 18'd0;
+            replay_pass <= 1'b0;
+            pass2_due <= 1'b0;
+            window_done <= 1'b0;
+            drop_reset <= 1'b0;
+        end else begin
+            capture_start <= enter_capture;
+            fill_start <= enter_capture || idle_load;
+            flush <= (capture_close && !capture_bad) || load_end;
+            replay_start <= replay_go || replay_next;
+            replay_cancel <= replay_cut;
+            window_done <= replay_over && !pass2_due;
+            drop_reset <= replay_cut || load_cut;
 
-    always @(posedge clk) begin
-        capture_over <= capture_done_a && capture_done_b && guard == 2'd0 && state == S_CAPTURE;
-        capture_bad <= capture_failed_a || capture_failed_b;
-        err_frames_q <= capture_err_frames;
-        zero_filled_q <= capture_zero_filled;
+            if (replay_go) begin
+                replay_addr <= 18'd0;
+                replay_len <= {d_win_len, 1'b0};
+                replay_pass <= 1'b0;
+                pass2_due <= d_p2_used;
+            end else if (replay_next) begin
+                replay_addr <= {d_p2_start, 1'b0};
+                replay_len <= {d_p2_len, 1'b0};
+                replay_pass <= 1'b1;
+                pass2_due <= 1'b0;
+            end
+        end
     end
 
     // DROP SUMMARY
@@ -319,8 +621,6 @@ module bridge_seq #(
     reg         drop_since;
     wire [2:0]  drop_sum = {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
                            {2'd0, drop_reset};
-    wire        desc_latch = (state == S_CLOSE || state == S_LOAD_CLOSE) && guard == 2'd0 &&
-                             fill_idle_a && fill_idle_b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -339,264 +639,26 @@ module bridge_seq #(
         end
     end
 
-    // The idle decisions are registered one cycle ahead, because they fan out to the whole
-    // descriptor. Only the sequencer starts the channels, so the flags cannot go stale.
-    reg         can_load;
-    reg         can_arm;
-    reg         refuse_load;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            can_load <= 1'b0;
-            can_arm <= 1'b0;
-            refuse_load <= 1'b0;
-        end else begin
-            can_load <= init_done && channels_idle && load_request && load_ok;
-            can_arm <= !load_request && sched_enable && sched_valid && !sched_changed &&
-                       copy_valid && channels_idle && !arm_ack_q && !arm_seen_q && cap_up;
-            refuse_load <= load_request && !load_ok && !load_refused;
-        end
-    end
-
-    always @(*) begin
-        enter_capture = 1'b0;
-        if ((state == S_ARMED || state == S_WITHDRAW) && arm_ack_q)
-            enter_capture = 1'b1;
-        enter_load = (state == S_IDLE) && can_load && !refuse_load;
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state <= S_INIT;
-            arm_req <= 1'b0;
-            arm_start <= 19'd0;
-            arm_period <= 5'd1;
-            arm_offset <= 4'd0;
-            arm_len <= 17'd0;
-            arm_occasion <= 32'd0;
-            d_occasion <= 32'd0;
-            d_sfn <= 10'd0;
-            d_subframe <= 4'd0;
-            d_format <= 2'd0;
-            d_band <= 11'd0;
-            d_h_bank <= 1'b0;
-            d_win_len <= 17'd0;
-            d_p2_start <= 17'd0;
-            d_p2_len <= 17'd0;
-            d_p2_used <= 1'b0;
-            d_link_err <= 16'd0;
-            d_source <= 1'b0;
-            in_load <= 1'b0;
-            load_count <= 19'd0;
-            load_left <= 19'd0;
-            load_more <= 1'b0;
-            load_last <= 1'b0;
-            load_clear <= 1'b0;
-            load_refused <= 1'b0;
-            replay_start <= 1'b0;
-            replay_cancel <= 1'b0;
-            replay_addr <= 18'd0;
-            replay_len <= 18'd0;
-            replay_pass <= 1'b0;
-            flush <= 1'b0;
-            guard <= 2'd0;
-            window_done <= 1'b0;
-            drop_reset <= 1'b0;
-            capture_start <= 1'b0;
-            fill_start <= 1'b0;
-        end else begin
-            load_clear <= 1'b0;
-            load_refused <= 1'b0;
-            replay_start <= 1'b0;
-            replay_cancel <= 1'b0;
-            flush <= 1'b0;
-            capture_start <= enter_capture;
-            fill_start <= enter_capture || enter_load;
-            if (guard != 2'd0)
-                guard <= guard - 2'd1;
-            window_done <= 1'b0;
-            drop_reset <= 1'b0;
-
-            case (state)
-                S_INIT:
-                    if (init_done)
-                        state <= S_IDLE;
-
-                // idle: a pending load goes first, otherwise arm when the last handshake has ended
-                S_IDLE: begin
-                    if (refuse_load) begin
-                        load_refused <= 1'b1;
-                        load_clear <= 1'b1;
-                    end else if (enter_load) begin
-                        load_count <= 19'd0;
-                        load_left <= {load_len, 2'b00};
-                        load_more <= 1'b1;
-                        load_last <= 1'b0;
-                        d_occasion <= occasion_count;
-                        d_sfn <= 10'd0;
-                        d_subframe <= sched_subframe;
-                        d_format <= sched_format;
-                        d_band <= sched_band;
-                        d_h_bank <= sched_h_bank;
-                        d_win_len <= load_len;
-                        d_p2_start <= sched_p2_start;
-                        d_p2_len <= sched_p2_len;
-                        d_p2_used <= sched_p2_len != 17'd0;
-                        d_link_err <= 16'd0;
-                        d_zero_filled <= 1'b0;
-                        d_source <= 1'b1;
-                        in_load <= 1'b1;
-                        state <= S_LOAD;
-                    end else if (can_arm) begin
-                        arm_req <= 1'b1;
-                        arm_start <= sched_start;
-                        arm_period <= 5'd1 << sched_period_log2;
-                        arm_offset <= sched_offset & period_mask;
-                        arm_len <= sched_win_len;
-                        arm_occasion <= occasion_count;
-                        d_occasion <= occasion_count;
-                        d_subframe <= sched_subframe;
-                        d_format <= sched_format;
-                        d_band <= sched_band;
-                        d_h_bank <= sched_h_bank;
-                        d_win_len <= sched_win_len;
-                        d_p2_start <= sched_p2_start;
-                        d_p2_len <= sched_p2_len;
-                        d_p2_used <= sched_p2_len != 17'd0;
-                        d_source <= 1'b0;
-                        state <= S_ARMED;
-                    end
-                end
-
-                S_ARMED: begin
-                    if (arm_ack_q) begin
-                        arm_req <= 1'b0;
-                        d_sfn <= window_sfn;
-                        guard <= 2'd2;
-                        state <= S_CAPTURE;
-                    end else if (load_request || sched_changed || !sched_enable || miss_timeout) begin
-                        arm_req <= 1'b0;
-                        state <= S_WITHDRAW;
-                    end
-                end
-
-                // An arm_ack that rises before the withdrawal ends belongs to a window that is
-                // captured. The idle code only counts after the hold-off, because a link that has
-                // not shown seen yet may still be about to open a window.
-                S_WITHDRAW: begin
-                    if (arm_ack_q) begin
-                        d_sfn <= window_sfn;
-                        guard <= 2'd2;
-                        state <= S_CAPTURE;
-                    end else if (!arm_seen_q && withdraw_wait == 5'd0)
-                        state <= S_IDLE;
-                end
-
-                S_CAPTURE: begin
-                    if (capture_over) begin
-                        d_link_err <= err_frames_q;
-                        d_zero_filled <= zero_filled_q;
-                        if (capture_bad)
-                            state <= S_IDLE;
-                        else begin
-                            flush <= 1'b1;
-                            guard <= 2'd2;
-                            state <= S_CLOSE;
-                        end
-                    end
-                end
-
-                S_CLOSE:
-                    if (desc_latch)
-                        state <= S_DESC;
-
-                S_DESC:
-                    if (desc_ready)
-                        state <= S_DESC_WAIT;
-
-                S_DESC_WAIT: begin
-                    if (desc_taken) begin
-                        replay_start <= 1'b1;
-                        replay_addr <= 18'd0;
-                        replay_len <= {d_win_len, 1'b0};
-                        replay_pass <= 1'b0;
-                        guard <= 2'd2;
-                        state <= S_REPLAY;
-                    end
-                end
-
-                S_REPLAY: begin
-                    if (replay_over) begin
-                        if (!replay_pass && d_p2_used) begin
-                            replay_start <= 1'b1;
-                            replay_addr <= {d_p2_start, 1'b0};
-                            replay_len <= {d_p2_len, 1'b0};
-                            replay_pass <= 1'b1;
-                            guard <= 2'd2;
-                        end else begin
-                            window_done <= 1'b1;
-                            state <= S_IDLE;
-                        end
-                    end
-                end
-
-                S_LOAD: begin
-                    if (!load_request || !load_more)
-                        in_load <= 1'b0;
-                    if (!load_request)
-                        state <= S_IDLE;
-                    else if (!load_more) begin
-                        flush <= 1'b1;
-                        guard <= 2'd2;
-                        load_clear <= 1'b1;
-                        state <= S_LOAD_CLOSE;
-                    end
-                    if (load_take)
-                        load_count <= load_count + 19'd1;
-                    if (load_take) begin
-                        load_left <= load_left - 19'd1;
-                        load_last <= load_left == 19'd2;
-                        if (load_last)
-                            load_more <= 1'b0;
-                    end
-                end
-
-                S_LOAD_CLOSE:
-                    if (desc_latch)
-                        state <= S_DESC;
-
-                default: state <= S_IDLE;
-            endcase
-
-            // resets on the far side of a crossing cut the window
-            if (replay_cut) begin
-                replay_cancel <= 1'b1;
-                drop_reset <= 1'b1;
-                state <= S_IDLE;
-            end
-            if (load_cut) begin
-                in_load <= 1'b0;
-                drop_reset <= 1'b1;
-                load_clear <= 1'b1;
-                state <= S_IDLE;
-            end
-        end
-    end
-
     // OCCASION ACCOUNTING
     // A tick and the arm_ack of its window may arrive in either order, MISS_WAIT apart at most.
     // A window captured without a tick (withdrawn after a schedule write or a cleared enable) is
     // counted as an occasion when its wait runs out, so every window ends in one counter.
     wire captured_now = enter_capture;
-    wire tick_matched = ack_wait != 12'd0 || captured_now;
-    wire ack_alone = ack_wait == 12'd1 && !occasion_tick;
-    wire capture_fail = (state == S_CAPTURE) && capture_over && capture_bad;
+    wire tick_matched = ack_live || captured_now;
+    wire ack_alone = ack_one && !occasion_tick;
+    wire tick_armed = occasion_tick && !tick_matched && in_armed;
+    wire ack_armed = captured_now && !tick_live;
+    wire ack_matched = occasion_tick && tick_matched;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             occasion_count <= 32'd0;
             tick_wait <= 12'd0;
+            tick_live <= 1'b0;
+            miss_timeout <= 1'b0;
             ack_wait <= 12'd0;
+            ack_live <= 1'b0;
+            ack_one <= 1'b0;
             drop_busy <= 1'b0;
             drop_link <= 2'd0;
             drop_format <= 1'b0;
@@ -604,30 +666,43 @@ module bridge_seq #(
             drop_busy <= 1'b0;
             drop_format <= 1'b0;
             drop_link <= {1'b0, miss_timeout && !captured_now} + {1'b0, capture_fail} +
-                         {1'b0, occasion_tick && !tick_matched && state != S_ARMED && sched_valid &&
+                         {1'b0, occasion_tick && !tick_matched && !in_armed && sched_valid &&
                           !lnk_locked};
 
             if (occasion_tick || ack_alone)
                 occasion_count <= occasion_count + 32'd1;
 
-            if (tick_wait != 12'd0)
+            // a capture ends the wait of its tick, and a tick can only start one while armed
+            if (tick_armed) begin
+                tick_wait <= MISS_WAIT[11:0];
+                tick_live <= MISS_WAIT[11:0] != 12'd0;
+                miss_timeout <= MISS_WAIT[11:0] == 12'd1;
+            end else if (captured_now || !tick_live) begin
+                tick_wait <= 12'd0;
+                tick_live <= 1'b0;
+                miss_timeout <= 1'b0;
+            end else begin
                 tick_wait <= tick_wait - 12'd1;
-            if (ack_wait != 12'd0)
-                ack_wait <= ack_wait - 12'd1;
-
-            if (captured_now) begin
-                if (tick_wait != 12'd0)
-                    tick_wait <= 12'd0;
-                else
-                    ack_wait <= MISS_WAIT[11:0];
+                tick_live <= !miss_timeout;
+                miss_timeout <= tick_wait == 12'd2;
             end
 
-            if (occasion_tick) begin
-                if (tick_matched)
-                    ack_wait <= 12'd0;
-                else if (state == S_ARMED)
-                    tick_wait <= MISS_WAIT[11:0];
-                else if (!sched_valid)
+            if (ack_matched || (!ack_armed && !ack_live)) begin
+                ack_wait <= 12'd0;
+                ack_live <= 1'b0;
+                ack_one <= 1'b0;
+            end else if (ack_armed) begin
+                ack_wait <= MISS_WAIT[11:0];
+                ack_live <= MISS_WAIT[11:0] != 12'd0;
+                ack_one <= MISS_WAIT[11:0] == 12'd1;
+            end else begin
+                ack_wait <= ack_wait - 12'd1;
+                ack_live <= !ack_one;
+                ack_one <= ack_wait == 12'd2;
+            end
+
+            if (occasion_tick && !tick_matched && !in_armed) begin
+                if (!sched_valid)
                     drop_format <= 1'b1;
                 else if (lnk_locked)
                     drop_busy <= 1'b1;

@@ -219,6 +219,140 @@ The write data now reaches `sdram_io` straight from the EBR output register (0.8
 out) instead of a fabric flip-flop. That path lies outside this run. The whole-design place and
 route was not run after the change, so it is not yet checked there either.
 
+## Sequencer state flags and terminal counts
+
+`OOC_DIR=build/ooc_sN SEED=N bash flow/ooc.sh bridge` for seeds 1 to 3 side by side, at the
+commit of this change. The run before it is the tree of run 5 above, and it gave the same three
+figures again.
+
+In run 5 the sequencer was still the deepest logic of the bridge. Its main state machine was one
+case statement on the 4-bit `state`, and Yosys built the enables of the arm fields, the
+descriptor fields and the replay fields as one decode of that register with the transition
+conditions behind it. The descriptor enables were six LUTs deep and the arm fields five, with a
+fan-out of about 150 flip-flops. The occasion tick compare (`occasion_now`) drove the enables of
+the hold-off counter and the tick's start frame five LUTs deep. That was the path of seed 3 in run
+5. In the whole design, seed 2 of the seventh place and route (`runs/pnr/run7.md`) missed
+`clk_mem` on a bridge control path that starts in the sequencer.
+
+We changed only `rtl/bridge/bridge_seq.v`:
+
+* A flag per state (`in_idle`, `in_armed`, `in_capture` and so on, plus `in_arming`, `in_close`
+  and `core_needed` for groups) is kept beside `state`. The next value of each flag is written
+  from the flags and registered strobes, and `state` is encoded from the same terms, so it keeps
+  its numbers and its timing for status and trace.
+* The arm fields, the descriptor and the replay fields each have their own enable of one or two
+  LUTs (for example `in_idle && can_arm` for the arm fields). `can_load`, `can_arm` and `refuse_load` come from one sample of
+  `load_request` and `load_ok`, so at most one of them is set and the old priority between them
+  needs no logic. A registered `can_start` (`can_load` or `can_arm`) loads the schedule part of
+  the descriptor.
+* The terminal counts are flags that equal their compare in every cycle, because each is set from
+  the next value of its counter: `settled` (guard is 0), `withdraw_over`, `tick_live`,
+  `miss_timeout`, `ack_live`, `ack_one`, `holdoff_live` and `copy_last` (copy at the last frame,
+  read only at phase 3). `pass2_due` replaces `!replay_pass && d_p2_used` in the replay decision.
+* The hold-off counter and the tick's start frame are loaded from `occasion_tick`, a cycle after
+  the tick. The count starts one lower, and in that cycle `tick_repeat` compares the start frame
+  with the copy's frame of the cycle before, so the flag is the same as before in every cycle.
+
+No decision samples its inputs a cycle later than before, so the two-cycle guard behind a channel
+start still covers the lag of the channels' idle flags and stays at two. The ports of
+`bridge_seq` behave exactly as before, cycle for cycle. The only difference is that
+`d_zero_filled` now has a reset, which is never seen because every descriptor writes it first.
+We checked this with a scratch testbench, not kept, that runs the old and the new `bridge_seq`
+side by side on random inputs (`MISS_WAIT` 20, `HOLDOFF` 64, 40 frames per radio frame) and
+compares every output in every cycle. It found no mismatch in three seeds of 1.5 million cycles
+and three of 400,000, with every state reached and 267 to 318 ticks held off per long seed. It
+caught a hold-off count one too high (656 mismatches), a guard one cycle short (132,338) and a
+`tick_repeat` without the bypass (about 4,000 per long seed, none in 400,000 cycles).
+
+Yosys (`synth_ecp5 -nowidelut` of `bridge`) shows the depth before place and route. We counted
+the LUT4 levels in front of the data, enable and reset pins of every flip-flop of `bridge_seq`,
+with carry cells not counted:
+
+| LUT levels | Flip-flops before | Flip-flops after |
+|---|---|---|
+| 6 | 27 | 0 |
+| 5 | 154 | 20 |
+| 4 | 193 | 49 |
+
+The 20 left at five levels are single registers such as the next-state flags, the wait counters
+and `occasion_tick`, with no wide fan-out behind them.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst path (seed 3) |
+|---|---|---|---|---|
+| before | 168.04 MHz | 165.15 MHz | 158.96 MHz (FAIL) | occasion tick compare into the hold-off counter |
+| 1, state flags and terminal counts | 150.78 MHz (FAIL) | 158.68 MHz (FAIL) | 162.95 MHz (FAIL) | host load valid through channel B into expander B |
+| 2, tick and hold-off loaded from `occasion_tick` | 168.98 MHz | 162.42 MHz (FAIL) | 171.23 MHz | expander B error count add |
+| 3, `holdoff_live` | 167.84 MHz | 166.56 MHz | 167.50 MHz | expander entry decode into an entry enable |
+| 4, kept | 173.28 MHz | 167.84 MHz | 151.38 MHz (FAIL) | expander B entry decode into its entry enable |
+
+Seeds 1 and 2 of run 1 ended on the occasion tick path, from the schedule's period and offset
+through `occasion_now` into the hold-off counter. After run 2 it was in no report, and run 3 took
+the 18-bit zero test out of the counter's enable, where Yosys still showed it five LUTs deep. The
+worst paths of run 2 on seeds 1 and 2 were channel A's fill side into its slot registers and
+channel B's fill side into expander B. Run 4 has the same logic as run 3 with the source tidied
+(the arm and load conditions named once), and Yosys mapped it to four LUTs more. Seeds 4 and 5 of
+run 4 gave 172.92 and 168.66 MHz.
+
+```
+before, seed 3
+ERROR: Max frequency for clock  'clk_mem': 158.96 MHz (FAIL at 163.80 MHz)
+Info:      logic  0.21  3.26 Source u_seq.occasion_now_LUT4_Z_D_LUT4_Z.F
+Info: 1.50 ns logic, 4.79 ns routing
+after (run 4), seed 1
+Info: Max frequency for clock  'clk_mem': 173.28 MHz (PASS at 163.80 MHz)
+Info: 2.62 ns logic, 3.15 ns routing            (expander A error count add)
+after (run 4), seed 2
+Info: Max frequency for clock  'clk_mem': 167.84 MHz (PASS at 163.80 MHz)
+Info: 1.50 ns logic, 4.46 ns routing            (channel A drain decode)
+after (run 4), seed 3
+ERROR: Max frequency for clock  'clk_mem': 151.38 MHz (FAIL at 163.80 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_expand_b.e_sow_LUT4_B_Z_TRELLIS_FF_DI_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_CE_1.Q
+Info:    routing  1.65  3.13 Net u_expand_b.e_sow_LUT4_B_Z_TRELLIS_FF_DI_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_CE_Q[3] (48,43) -> (45,55)
+Info: 1.50 ns logic, 5.11 ns routing
+```
+
+No sequencer decode is the worst path on any seed after run 2. Seed 3 of the kept run misses by 7.6 % on
+a path of five LUTs inside capture expander B, from its entry flags into the enable of its own
+entry register, with one net of 1.65 ns across 12 rows. That is the capture entry decode of run
+22 in the history below, and it lies outside this change. `clk_core` (176.74 to 201.90 MHz) and
+`clk_host` (240.73 to 253.29 MHz) pass on every seed of run 4. The bridge takes 4,442 LUT4
+against 4,426 before, 3,653 TRELLIS_FF against 3,622 (the flags, `tick_fpos` and `copy_last`)
+and 7 DP16KD in both.
+
+### Whole design, seeds 1 and 2
+
+`make synth`, then `SEED=1 bash flow/pnr.sh` and `SEED=2 bash flow/pnr.sh` side by side (floorplan
+of `flow/floorplan.py`) at the commit of this change. Seeds 3 and 4 were not run. The figures
+before are those of the seventh place and route, on its own commit.
+
+| Clock | Seed 1 before | Seed 1 after | Seed 2 before | Seed 2 after | Target |
+|---|---|---|---|---|---|
+| clk_link | 169.00 MHz | 150.08 MHz | 167.17 MHz | 145.43 MHz | 122.88 MHz |
+| clk_mem | 130.29 MHz | 127.94 MHz | 116.48 MHz (FAIL) | 134.46 MHz | 122.88 MHz |
+| clk_core | 66.39 MHz | 69.46 MHz | 61.43 MHz | 69.27 MHz | 49.152 MHz |
+| clk_host | 95.52 MHz | 89.00 MHz | 92.87 MHz | 93.03 MHz | 60 MHz |
+| clk_eth_tx | 150.01 MHz | 157.68 MHz | 159.44 MHz | 150.38 MHz | 125 MHz |
+| eth_rxc | 186.15 MHz | 210.75 MHz | 204.46 MHz | 208.59 MHz | 125 MHz |
+| timing judgement | 10 passed | 10 passed | 9 passed, 1 failed | 10 passed | |
+
+```
+seed 2: timing: 10 passed, 0 failed
+Info: Max frequency for clock               '$glbnet$clk_mem': 134.46 MHz (PASS at 122.88 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_bridge.u_replay_a.u_rd_gray.sync_TRELLIS_FF_Q.Q
+Info: 2.33 ns logic, 5.11 ns routing
+seed 1: timing: 10 passed, 0 failed
+Info:   clk-to-q  0.84  0.84 Source u_bridge.u_channel_b.u_buffer.g_dp.g_tile[0].u_ebr.DOB3
+Info:                          Sink u_sdb_io.dq_out_fall_TRELLIS_FF_Q_3.M
+```
+
+Seed 2 now meets `clk_mem` with 9.4 % in hand. Its worst path is the Gray decode of replay FIFO
+A's read pointer into channel A's FIFO count, and the worst path of seed 1 is the half-cycle write
+hand-over from the burst buffer into the falling-edge DQ register. Neither is in the sequencer.
+Both seeds pass hold, the SDRAM crossing bounds, the crossing check and the I/O cell check, and
+the design takes 37,899 LUTs, 137 EBR and 96 multipliers. The tree has moved since the seventh
+run in other units as well, so the change of `clk_link` and the other clocks is not due to this
+change alone.
+
 ## Closing timing
 
 The first run (one `--freq 163.8` for all three clocks) reached 89 MHz. Each run moved the worst path to the next control decision, and the
@@ -257,11 +391,11 @@ not raise the figure was kept when it removed its path from the top of the repor
 
 ## Open
 
-* `clk_mem` meets 163.8 MHz on seeds 1 and 2 and misses on seed 3 (168.04, 165.15 and
-  158.96 MHz). No block RAM read is left in the report. What is left is the decode of the
-  channel's page request, the expander's counts and the occasion tick into wide enables. The state register is also a status
-  output, so Yosys does not recode it as one-hot. A placement region for the bridge is the next
-  step.
+* `clk_mem` meets 163.8 MHz on seeds 1, 2, 4 and 5 and misses on seed 3 (173.28, 167.84,
+  172.92, 168.66 and 151.38 MHz). No block RAM read and no sequencer path is left in the report.
+  What is left is inside the capture expanders (the entry decode into the entry enable, the error
+  count add) and the channels' fill and drain decodes, five LUTs or a short add each with most of
+  the delay in routing. A placement region for the bridge is the next step.
 * The I/O paths of `sdram_io` are not timed by nextpnr-ecp5. A separate placed run of `sdram_io`
   in a small scratch top (inputs from an LFSR, the 57 chip pins placed on bank 0 and 1 with
   LVCMOS33, `--freq 163.8`) put 57 cells in IOLOGIC (24 output registers, 32 input registers on

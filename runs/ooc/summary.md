@@ -3,8 +3,8 @@
 `make ooc` (`flow/ooc.sh`): each unit synthesized alone with `synth_ecp5 -nowidelut` and placed
 and routed with `nextpnr-ecp5 --out-of-context`, seed 1, `--placer static` (the bin buffer with
 `--placer heap`, on which static did not converge), every clock at about a third above its own
-frequency through a pre-pack script. The bridge row was run at commit 1bd1fa3, after the SDRAM
-re-initialization and bridge pipelining change, the window_seq row after the window list
+frequency through a pre-pack script. The bridge row was run at the commit of the sequencer state
+flag change, the window_seq row after the window list
 prefetch, and every other row at commit 87f7b32. No RTL of those units changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
 `SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of runs side by side.
 The unit records beside this file give each unit's critical path and its history.
@@ -12,7 +12,7 @@ The unit records beside this file give each unit's critical path and its history
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 174.31 (PASS at 65.50) | 131 | 1 | 0 |
-| bridge | clk_host 251.95 (PASS at 80.00); clk_core 200.36 (PASS at 65.50); clk_mem 168.04 (PASS at 163.80) | 4426 | 7 | 0 |
+| bridge | clk_host 240.73 (PASS at 80.00); clk_core 176.74 (PASS at 65.50); clk_mem 173.28 (PASS at 163.80) | 4442 | 7 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
 | combine | clk 90.74 (PASS at 65.50) | 2050 | 26 | 12 |
 | core_regs | clk 122.84 (PASS at 65.50) | 724 | 2 | 0 |
@@ -33,12 +33,14 @@ Every unit now meets the one-third margin on every clock at seed 1. The margin t
 | link_rx | clk_link | 161.06 MHz | 184.40 MHz | lock state and arm condition registered in the window writer |
 | link_rx | clk_mem | 153.85 MHz | 190.29 MHz | FIFO block RAM read through the EBR output register |
 | eth_top | clk_eth | 153.16 MHz | 171.20 MHz | the same FIFO change, header gating registered |
-| bridge | clk_mem | 153.12 MHz | 168.04 MHz | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered |
+| bridge | clk_mem | 153.12 MHz | 173.28 MHz | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered, sequencer state flags and terminal counts |
 
-The bridge is the closest to its margin and depends on the seed: on the same tree seeds 2 and 3
-gave 165.15 and 158.96 MHz (`bridge.md`), the latter short of 163.8 MHz on a control decode of
-five LUTs with about three quarters of its delay in routing. It meets its 122.88 MHz clock on
-every seed and in every whole-design run since run 6.
+The bridge is the closest to its margin and depends on the seed. On the same tree seeds 2 and 3
+gave 167.84 and 151.38 MHz (`bridge.md`), the latter short of 163.8 MHz on the entry decode of a
+capture expander, five LUTs with more than three quarters of the delay in routing. No sequencer
+path is left at the top of any seed. In the whole design, seed 2 of the seventh place and route
+missed 122.88 MHz on a bridge control path (`runs/pnr/run7.md`). At the commit of the sequencer
+change seeds 1 and 2 meet it at 127.94 and 134.46 MHz (`bridge.md`).
 
 The per-unit resource figures of the requirements are estimates. Two units are above theirs:
 
