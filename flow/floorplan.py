@@ -45,3 +45,33 @@ for index, (name, locations) in enumerate(sorted(pads.items())):
     else:
         ctx.createRectangularRegion(region, x - 14, max(y - 6, 2), x - 2, y + 6)
     ctx.constrainCellToRegion(name, region)
+
+# The stage registers launch on the falling clk_mem edge, so the controller's last write data and
+# enable registers reach them in half a cycle. Those registers (and a LUT between, if any) go into
+# the region of the stage they feed.
+# pybind's cell map iterator cannot stand in a comprehension, so the map is copied in a loop.
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+
+
+def driver_of(cell, port_name):
+    for name, port in cell.ports:
+        if name == port_name and port.net is not None:
+            return port.net.driver.cell
+    return None
+
+
+for index, name in enumerate(sorted(pads)):
+    work = [driver_of(cells[name], port) for port in ("M", "DI")]
+    lut_seen = False
+    while work:
+        driver = work.pop()
+        if driver is None:
+            continue
+        if driver.type == "TRELLIS_FF":
+            ctx.constrainCellToRegion(driver.name, f"sdram_stage_{index}")
+        elif driver.type == "TRELLIS_COMB" and not lut_seen:
+            lut_seen = True
+            ctx.constrainCellToRegion(driver.name, f"sdram_stage_{index}")
+            work += [driver_of(driver, port) for port in ("A", "B", "C", "D")]

@@ -99,8 +99,9 @@ module tb_top;
     localparam real READ_RETURN = 5.5 + 1.055 + 0.378;
 
     wire [31:0] chip_a_dq, chip_b_dq;
-    wire        sda_dq_oe = dut.u_sda_io.dq_oe_q;
-    wire        sdb_dq_oe = dut.u_sdb_io.dq_oe_q;
+    // The enable register of DQ 0 stands for all 32, and its net keeps its name in the netlist.
+    wire        sda_dq_oe = !dut.u_sda_io.dq_release[0];
+    wire        sdb_dq_oe = !dut.u_sdb_io.dq_release[0];
 
     wire [31:0] chip_a_dq_to_pad, chip_b_dq_to_pad;
 

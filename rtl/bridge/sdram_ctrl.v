@@ -91,10 +91,17 @@ module sdram_ctrl #(
     reg [12:0] early_a;
     reg        early_oe;
     reg        early_dqm;
+    reg        issue_cke;
+    reg [3:0]  issue_code;
+    reg [1:0]  issue_ba;
+    reg [12:0] issue_a;
+    reg        issue_oe;
+    reg        issue_dqm;
+    reg [31:0] dq_out_q;
 
-    reg [RD_LAT+1:0] read_pipe;
-    reg [RD_LAT+1:0] read_last_pipe;
-    reg [8:0]  read_col_pipe [0:RD_LAT+1];
+    reg [RD_LAT+2:0] read_pipe;
+    reg [RD_LAT+2:0] read_last_pipe;
+    reg [8:0]  read_col_pipe [0:RD_LAT+2];
     reg [31:0] rd_data_q;
 
     reg  chip_ready;                    // powered, precharged and mode register loaded
@@ -318,14 +325,18 @@ module sdram_ctrl #(
                 end
             endcase
 
-            if (read_pipe[RD_LAT + 1] && read_last_pipe[RD_LAT + 1])
+            if (read_pipe[RD_LAT + 2] && read_last_pipe[RD_LAT + 2])
                 req_done <= 1'b1;
         end
     end
 
     // OUTPUT PIPELINE
-    // The command passes two registers after its decode, as write data passes the burst buffer's
-    // read latch and output register after the fetch, so both reach sdram_io on the same edge.
+    // The command passes three registers after its decode, as write data passes the burst
+    // buffer's read latch and output register after the fetch and then dq_out_q, so both reach
+    // sdram_io on the same edge. dq_out_q and dq_oe feed the falling-edge stage of sdram_io in half
+    // a cycle, so the floorplan places them beside it, and the full cycle before them takes the
+    // route from the block RAM. dq_oe has no reset, because a reset net to the pads would take the
+    // half cycle's place as the long path. It follows issue_oe, which is reset, one cycle later.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             // CKE stays high through a reset: the chip sees NOP, not an undefined power-down entry
@@ -333,49 +344,59 @@ module sdram_ctrl #(
             early_code <= C_NOP;
             early_oe <= 1'b0;
             early_dqm <= 1'b1;
+            issue_cke <= 1'b1;
+            issue_code <= C_NOP;
+            issue_oe <= 1'b0;
+            issue_dqm <= 1'b1;
             cmd_cke <= 1'b1;
             cmd_code <= C_NOP;
             cmd_dqm <= 4'hf;
-            dq_oe <= 1'b0;
         end else begin
             early_cke <= 1'b1;
             early_code <= next_code;
             early_oe <= data_cycle && write;
             early_dqm <= !init_done;
-            cmd_cke <= early_cke;
-            cmd_code <= early_code;
-            cmd_dqm <= {4{early_dqm}};
-            dq_oe <= early_oe;
+            issue_cke <= early_cke;
+            issue_code <= early_code;
+            issue_oe <= early_oe;
+            issue_dqm <= early_dqm;
+            cmd_cke <= issue_cke;
+            cmd_code <= issue_code;
+            cmd_dqm <= {4{issue_dqm}};
         end
     end
 
     always @(posedge clk) begin
         early_ba <= next_ba;
         early_a <= next_a;
-        cmd_ba <= early_ba;
-        cmd_a <= early_a;
+        issue_ba <= early_ba;
+        issue_a <= early_a;
+        cmd_ba <= issue_ba;
+        cmd_a <= issue_a;
+        dq_out_q <= wr_data;
+        dq_oe <= issue_oe;
     end
 
-    assign dq_out = wr_data;
+    assign dq_out = dq_out_q;
 
     // READ RETURN
     integer i;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            read_pipe <= {(RD_LAT + 2){1'b0}};
+            read_pipe <= {(RD_LAT + 3){1'b0}};
         else
-            read_pipe <= {read_pipe[RD_LAT:0], data_cycle && !write};
+            read_pipe <= {read_pipe[RD_LAT+1:0], data_cycle && !write};
     end
 
     always @(posedge clk) begin
-        read_last_pipe <= {read_last_pipe[RD_LAT:0], remaining_one};
+        read_last_pipe <= {read_last_pipe[RD_LAT+1:0], remaining_one};
         read_col_pipe[0] <= col;
-        for (i = 1; i <= RD_LAT + 1; i = i + 1)
+        for (i = 1; i <= RD_LAT + 2; i = i + 1)
             read_col_pipe[i] <= read_col_pipe[i - 1];
         rd_data_q <= dq_in;
     end
 
-    assign rd_valid = read_pipe[RD_LAT + 1];
-    assign rd_col = read_col_pipe[RD_LAT + 1];
+    assign rd_valid = read_pipe[RD_LAT + 2];
+    assign rd_col = read_col_pipe[RD_LAT + 2];
     assign rd_data = rd_data_q;
 endmodule

@@ -71,9 +71,6 @@ module sdram_io #(
     wire [31:0] dq_out_q;
     wire [31:0] dq_release;
     wire [31:0] dq_pad;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        dq_oe_q = !dq_release[0];     // pad enable, watched by the testbenches
-    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_dq

@@ -288,7 +288,7 @@ module tb_bridge;
     reg clk_c = 0, cke_c = 0, cs_c = 1, ras_c = 1, cas_c = 1, we_c = 1, drive_c = 0;
     reg [1:0] ba_c = 0; reg [12:0] a_c = 0; reg [3:0] dqm_c = 4'hf; reg [31:0] dq_to_chip = 0;
     reg [31:0] dq_back = 0;
-    wire fpga_drive = u_io.dq_oe_q;
+    wire fpga_drive = !u_io.dq_release[0];
     always @(clk_p) clk_c <= #(D_OUT + D_BOARD) clk_p;
     always @(cke_p or cs_p or ras_p or cas_p or we_p or ba_p or a_p or dqm_p) begin
       cke_c <= #(D_OUT + D_BOARD) cke_p; cs_c <= #(D_OUT + D_BOARD) cs_p; ras_c <= #(D_OUT + D_BOARD) ras_p;
