@@ -981,6 +981,12 @@ command of the same cycle. Write data therefore reaches the same chip clock edge
 controller's timing of ``dq_out`` and ``dq_oe`` is unchanged. The stage has two paths.
 
 * ``clk_mem`` rising to falling, half a cycle (4.07 ns), timed by nextpnr as part of ``clk_mem``.
+  It starts at the controller's last registers, ``dq_out_q`` and ``dq_oe``, which
+  ``flow/floorplan.py`` places in the region of the stage register they feed. The route from the
+  burst buffer's block RAM falls on the full cycle before them, and the commands pass three
+  registers after their decode to stay on the same edge as the data. ``dq_oe`` has no reset and
+  follows the reset ``issue_oe`` one cycle later, so no reset net has to reach the pads in the
+  half cycle.
 * Falling ``clk_mem`` to rising ``clk_mem_rd``, 5.77 ns of setup and 2.37 ns of hold by phase. It
   is a crossing between two clocks, which nextpnr reports but does not constrain.
   ``flow/floorplan.py`` holds each stage register in a region of 13 by 13 tiles around the pads

@@ -11,6 +11,41 @@ The netlist holds 25,737 LUT4, 37,659 TRELLIS_FF, 4,684 CCU2C, 130 DP16KD, 7 PDP
 130 TRELLIS_DPR16X4, 96 MULT18X18D and 64 TRELLIS_IO, besides the PLL, clock, DDR and delay cells
 and nine `$_TBUF_` on `usb_d` and `eth_mdio` (926,935 lines, 42 MB).
 
+## The run on the RTL with the SDRAM pins in their I/O cells
+
+The passing run above was made on a branch that did not yet hold the SDRAM and USB pin registers
+in their I/O cells, the falling-edge write stage or the window list prefetch. On the RTL of commit
+bd9a109, which has all three, the smoke test failed: `simulation: 8 passed, 0 failed`, then
+`check_grids: 0 passed, 16 failed`, with every grid at exponent 6 and the wrong samples. The same
+failure came from the synthesis of bd9a109 alone and from that of the later FIFO storage change,
+so the FIFO change was not the cause.
+
+The testbench resolved each DQ bus with `dut.u_sda_io.dq_oe_q`, a wire that existed only for the
+testbench. Synthesis removed it, the wrapper tied it low, and no write word ever reached the SDRAM
+models, which then returned nothing written. The testbenches now take the enable from the
+`dq_release` net of the enable registers, which keeps its name in the netlist, and the wire is
+gone from `sdram_io.v`.
+
+| | bd9a109 | after the fix |
+|---|---|---|
+| names from the netlist, tied low | 70, 30 | 72, 29 |
+| testbench checks | 8 passed | 8 passed |
+| grids | 0 of 16 | 16 of 16 |
+| netlist build, simulation | 878 s, 162 s | 735 s, 160 s |
+
+```
+cell models, fifo_ram 72x9: PASS tb_cdc: 5023 words, 671 handshakes, 30 resets
+netlist_shim: 72 names from the netlist, 29 tied low
+simulation: 8 passed, 0 failed
+check_grids: 16 passed, 0 failed
+PASS netlist normal
+```
+
+The passing run was made on the synthesis of commit 39c2b42 with the testbench fix and the first
+form of the write path change of 34d1ffd (its `dq_oe` still reset). The release run repeats it on
+the release commit. The netlist now holds no PDPW16KD, so the half order question below concerns
+only the 36-bit memories that Yosys infers.
+
 ## What changed since the last passing run
 
 Two things stopped the run at this commit.
