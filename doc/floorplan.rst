@@ -83,7 +83,8 @@ left to the placer.
    * - ``sdram_stage_0`` to ``sdram_stage_65``
      - 13 tiles around the mean column of the pads fed (top edge), or X 112 to 124 (right edge)
      - Y 2 to 14 (top edge), or 13 tiles around the mean row of the pads fed (right edge)
-     - each falling-edge stage register of ``u_sda_io`` and ``u_sdb_io``
+     - each falling-edge stage register of ``u_sda_io`` and ``u_sdb_io``, and the controller's
+       ``dq_out_q`` bit or ``dq_oe`` (with a LUT between, if any) that feeds it
 
 The link and Ethernet regions keep that logic next to its pins. Run 3 (``runs/pnr/run3.md``)
 placed the link region alone and raised ``clk_link`` on seed 1 from 135.21 to 151.17 MHz. The
@@ -102,26 +103,25 @@ not on the half cycle. Without the regions the hand-over took 5.88 ns against it
 (``runs/io/record.md``). ``scripts/timing_check.py`` judges the routed delay of the step on every
 place and route.
 
-The regions lengthen the other half of the stage, the half cycle from the controller's write data
-on the rising edge of ``clk_mem`` into each stage register, which nextpnr times as part of
-``clk_mem``. In the place and route at the commit of this change (``make pnr``, seed 1) that path
-limits the memory clock to 97.31 MHz against 122.88 MHz, where run 7 reached 130.29 MHz on the same
-seed::
+The other half of the stage, the half cycle on the rising edge of ``clk_mem`` into each stage
+register, is timed by nextpnr as part of ``clk_mem``. It starts at the controller's last write
+data and enable registers (``dq_out_q``, ``dq_oe``), and the script places each of them (and a LUT
+between, if any) in the region of the stage register it feeds. Before that change the path started
+at the burst buffer's block RAM wherever the placer put it, and a place and route of commit bd9a109
+reached 97.31 MHz on seed 1 with 4.30 ns of routing from the block RAM to the pads
+(``runs/pnr/run8.md``).
 
-   Info:   clk-to-q  0.84  0.84 Source u_bridge.u_channel_b.u_buffer.g_dp.g_tile[0].u_ebr.DOB0
-   Info:    routing  4.30  5.14 Net sdb_dq_out[0] (64,70) -> (114,42)
-   Info:                          Sink u_sdb_io.dq_out_fall_TRELLIS_FF_Q.M
-
-Placement of run 7
+Placement of run 8
 ------------------
 
-The committed seed is seed 1 of run 7 (``runs/pnr/run7.md``). ``scripts/placement_png.py`` draws the
+The committed seed is seed 1 of run 8 (``runs/pnr/run8.md``). ``scripts/placement_png.py`` draws the
 routed netlist at 4 pixels per tile, and colours each tile by the unit with most cells in it.
 
-.. image:: ../runs/pnr/run7_seed1_placement.png
-   :alt: Placement of run 7, seed 1, one colour per unit
+.. image:: ../runs/pnr/run8_seed1_placement.png
+   :alt: Placement of run 8, seed 1, one colour per unit
 
-The table gives the tiles of each colour in that picture, with the columns and rows that hold the
+Run 8 keeps the layout of run 7 (``runs/pnr/run7_seed1_placement.png``). The table gives the tiles
+of each colour in the picture of run 7, with the columns and rows that hold the
 middle 80 % of them. Each lane colour also holds the lane's window sequencer, bin buffers, combine
 and correction. The SDRAM pin cells (olive) and the other I/O cells and PLLs (grey) line the
 edges and are left out.
@@ -179,17 +179,15 @@ The link and Ethernet colours lie almost wholly inside their regions, although e
 cells that no region bounds, such as the link's capture FIFOs and the Ethernet grid crossing. The
 bridge lies between the link and the core in the upper left quarter, nearer the SDRAM A pads on
 the top edge than the SDRAM B pads on the right. Its pins are registered in their I/O cells, so
-only the stage registers need to be near the pads. The host bridge sits in the middle, far from
+only the stage registers and the controller registers that feed them need to be near the pads. The host bridge sits in the middle, far from
 the USB pins in the lower right corner. Its pins are registered in their I/O cells as well, and
-run 7 leaves ``clk_host`` 35 MHz above its 60 MHz. The core lanes spread over the right two thirds
+run 8 leaves ``clk_host`` 26 to 35 MHz above its 60 MHz. The core lanes spread over the right two thirds
 of the device and around the other units.
 
 Utilization
 -----------
 
-The device figures of run 7 are the design as committed at e02da1b. The other cells are counted by
-nextpnr after packing at the commit of this change (``make pnr``, seed 1), where the design has
-37,867 TRELLIS_COMB cells.
+The figures are those of run 8, seed 1 (commit 34d1ffd, ``runs/pnr/run8.md``).
 
 .. list-table::
    :header-rows: 1
@@ -199,38 +197,38 @@ nextpnr after packing at the commit of this change (``make pnr``, seed 1), where
      - Available
      - Run
    * - LUT (TRELLIS_COMB)
-     - 37,893 (45.3 %)
+     - 37,883 (45.3 %)
      - 83,640
-     - run 7
+     - run 8
    * - EBR (DP16KD)
-     - 137 (65.9 %)
+     - 144 (69.2 %)
      - 208
-     - run 7
+     - run 8
    * - MULT18X18D
      - 96 (61.5 %)
      - 156
-     - run 7
+     - run 8
    * - TRELLIS_FF
-     - 37,621
+     - 37,772
      - 83,640
-     - this commit
+     - run 8
    * - TRELLIS_IO
      - 161
      - 365
-     - this commit
+     - run 8
    * - IOLOGIC, SIOLOGIC
      - 90, 57
      - 224, 141
-     - this commit
+     - run 8
    * - EHXPLLL
      - 3
      - 4
-     - this commit
+     - run 8
    * - DCCA
      - 8
      - 56
-     - this commit
+     - run 8
    * - ECLKSYNCB, CLKDIVF
      - 1, 1
      - 10, 4
-     - this commit
+     - run 8

@@ -1961,10 +1961,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/link.md``
    * - speed bridge, without ``sdram_io``
      - 1
-     - 4,406 (6,000)
-     - 7 (12)
+     - 4,428 (6,000)
+     - 10 (12)
      - 0 (0)
-     - ``clk_mem`` 153.9 MHz (163.8), missed
+     - ``clk_mem`` 153.6 MHz (163.8), missed, 171.2 MHz on seed 3
      - ``runs/ooc/bridge.md``
    * - FFT lane
      - 2
@@ -2034,7 +2034,7 @@ The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6)
 (4). Its 32-bit accumulators need more than 12 blocks alone, but a lane with its two bin buffers
 uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
 above (``W`` = 64) and the 60 LUTs that ``SAT_GRIDS`` added to the core registers, the sum is about
-36,900 LUTs, 137 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
+36,900 LUTs, 144 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
 multipliers exceed the estimate by 8 because each combine forms ``c`` once and then one product
 per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
 the core glue (grid arbiter, bank counters, probes), which were not measured alone.
@@ -2410,16 +2410,15 @@ Known issues
 Misses
 ~~~~~~
 
-* Timing of the whole design depends on the seed. In the seventh place and route
-  (``runs/pnr/run7.md``) seeds 1, 3 and 4 meet every clock and hold, and seed 2 misses ``clk_mem``
-  (116.48 MHz) on a bridge control path from the sequencer to channel A with 6.67 ns of routing.
-  Seed 1 is the committed seed. In the sixth run, before the bridge and SDRAM pad changes, all four
-  seeds met every clock.
-* Out of context, the bridge's ``clk_mem`` meets the one-third margin on seeds 1 and 2 and misses
-  it on seed 3 (168.04, 165.15 and 158.96 MHz against 163.8, ``runs/ooc/bridge.md``), although it
-  meets the 122.88 MHz it runs at. Its block RAMs all read through the EBR output register, and the
-  worst paths are control decodes of five or six LUTs with about three quarters of their delay in
-  routing.
+* Out of context, the bridge's ``clk_mem`` misses the one-third margin on seeds 1 and 2 and meets
+  it on seed 3 (153.61, 163.05 and 171.17 MHz against 163.8 at commit 34d1ffd,
+  ``runs/ooc/bridge.md``), after three rounds of fixes (block RAM output registers, registered
+  decodes, sequencer state flags). The worst paths are the capture expanders' entry and close
+  flags into the sequencer and the descriptor handshake, five or six LUTs with about three
+  quarters of their delay in routing. The whole design meets the 122.88 MHz it runs at with 8.9 %
+  to 17.1 % in hand on four seeds (``runs/pnr/run8.md``).
+* The link receiver uses 8 EBR against 4, because its two 512 x 72 capture FIFOs take the 1,024 x
+  18 mode (see the 36-bit half order below).
 * The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
@@ -2461,13 +2460,9 @@ Not built or not run
   trimmed and must stay inside the link budget.
 * The frequency-offset pre-rotation of the later change is not started. The probes use one
   preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
-* The release checks are built and have run: the four-state run in CI, line coverage of 93.4 %
-  (``runs/coverage/record.md``), the smoke test on the synthesized netlist
-  (``runs/netlist/record.md``) and the full-length rate runs (``runs/tb/rates.md``). No release run
-  from a clean checkout of a release commit is recorded yet.
 * The rate runs use nominal core and memory clocks. A slow board oscillator lengthens the replay
   in proportion, and no run measures it.
-* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 28 of the names that
+* The netlist runs only the ``normal`` scenario. Synthesis merges or removes 29 of the names that
   ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` and the
   bridge sequencer's ``state`` among them), so the latency, reset, trace and rate scenarios and the
   bridge state markers cannot be checked on it.
@@ -2481,8 +2476,7 @@ Not built or not run
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
   timed at all, and the read crossing keeps its assumed skew allowance (see "Crossings"). The
-  bounds have been judged on the four seeds of run 7 (``runs/pnr/crossings.md``) and not on a
-  later place and route.
+  bounds are judged on every place and route (``runs/pnr/crossings.md``, ``runs/pnr/run8.md``).
 
 Weaknesses
 ~~~~~~~~~~
@@ -2512,6 +2506,10 @@ Weaknesses
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.
+* ``HOST_DROPS`` counted two link drops of one memory cycle as one until commit 354ffe4. No
+  testbench drives two link drops into one cycle, so the fix has not been seen in a run.
+* ``LNK_PROBE[7:0]`` and ``LNK_OCCASION`` have no reset and read undefined until the first frame
+  is written or the first window opens ("Interfaces").
 * The synthesis log has no warning of conflicting or constant drivers since each process of
   ``lnk_frame`` and ``eth_rx`` got its own loop index (``runs/synth/record.md``), and the netlist
   gives the same packets and register reads as the RTL (``runs/netlist/record.md``).

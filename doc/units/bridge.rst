@@ -414,15 +414,16 @@ Resets
 Resources and timing
 --------------------
 
-Out of context the bridge takes 4,426 LUT4 (carry LUTs included), 3,622 flip-flops, 7 EBR and no
-multiplier, against 6,000 LUTs and 12 EBR in the requirements. ``clk_mem`` reaches 168.0 MHz on
-seed 1, 165.2 MHz on seed 2 and 159.0 MHz on seed 3 (``runs/ooc/bridge.md``). Seeds 1 and 2 meet
-the 163.8 MHz out-of-context target and seed 3 misses it, although every seed is well above the
-122.88 MHz the board runs. No block RAM read is left on the worst paths. The host load FIFO and both burst buffers read
-through the EBR output register (``fifo_ram``), whose 0.86 ns clock to out replaces 5.05 ns. In
-each channel that register also stands in for the controller's ``dq_out`` register and the sample
-bits of ``rep_data``, so no latency changed. What remains are decodes of five or six LUTs, mostly
-routing: the occasion tick compare, the channel's page request and the capture expander's counts.
+Out of context the bridge takes 4,428 LUT4 (carry LUTs included), 10 EBR and no multiplier,
+against 6,000 LUTs and 12 EBR in the requirements. At commit 34d1ffd ``clk_mem`` reaches 153.6 MHz
+on seed 1, 163.1 MHz on seed 2 and 171.2 MHz on seed 3 (``runs/ooc/bridge.md``), so it misses the
+163.8 MHz out-of-context target on two seeds, although the whole design meets the 122.88 MHz the
+board runs with 8.9 % to 17.1 % in hand on four seeds (``runs/pnr/run8.md``). No block RAM read is
+left on the worst paths. The host load FIFO, the replay FIFOs and both burst buffers read through
+the EBR output register (``fifo_ram``), whose 0.86 ns clock to out replaces 5.05 ns. The sequencer
+keeps a flag per state and registered terminal counts. What remains are decodes of five or six
+LUTs across two units, mostly routing: the capture expanders' entry and close flags into the
+sequencer and the descriptor handshake.
 
 Flags that fan out across the bridge come from flops: the end of a drain (``drain_one``), the
 last word of a burst (``remaining_one``), the second pass (``d_p2_used``), the capture close

@@ -51,11 +51,12 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
-| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side |
+| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: the committed seed and one other must meet every clock and hold |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
 | `make netlist-smoke` | the `normal` scenario on the synthesized netlist with Yosys's ECP5 cell models |
+| `make release COMMIT=c` | every step of a release from a clean clone of commit `c`: synthesis, `make test`, `make sim-full`, `make rates`, `make pnr-seeds`, `make coverage` and `make netlist-smoke`, each logged with its status and time in `build/release/` of the clone |
 | `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
 | `python3 -m model.algorithm.budget --format 0 --headroom` | the rounding error of each step across input levels, and the lane headroom |
 | `python3 -m model.algorithm.probes` | the chosen structure with noise, frequency offsets and PUSCH beside the band |
@@ -71,23 +72,21 @@ Figures below name the commit and the run record they come from. Release 1.0 has
   units, the link receiver on nine IDDRX2F lanes, the speed bridge with both SDRAM controllers, the
   host bridge, the Ethernet output and trace capture, on the real pins of the LFE5U-85F-7 CABGA554
   with three EHXPLLL.
-* Timing of the whole design: the seventh place and route (`runs/pnr/run7.md`, commit e02da1b, no
-  allow-fail option) meets every clock and hold on seeds 1, 3 and 4, and seed 1 is the committed
-  seed. On
-  seed 1: link 169.00 MHz, memory 130.29 MHz, core 66.39 MHz, host 95.52 MHz, Ethernet TX
-  150.01 MHz and RX 186.15 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz. The design uses
-  37,893 LUTs, 137 EBR and 96 MULT18X18D of 83,640, 208 and 156, and the bitstream packs. The edge
-  clock takes the dedicated route from PCLKT6_0 to the bank 6 ECLK, every SDRAM, USB, RGMII and
-  link pin register sits in its I/O cell, and the SDRAM read crossing (2.07 ns) and write
-  hand-over (3.07 ns) are inside their 5.64 and 4.97 ns.
-* Every unit is a third faster than its clock out of context at seed 1 (`runs/ooc/summary.md`):
-  the link, the Ethernet output and the bridge, short of that margin before, now reach 184.40,
-  171.20 and 168.04 MHz against 163.8 and 166 MHz.
+* Timing of the whole design: the eighth place and route (`runs/pnr/run8.md`, commit 34d1ffd, no
+  allow-fail option) meets every clock and hold on all four seeds, and seed 1 is the committed
+  seed. On seed 1: link 159.77 MHz, memory 143.95 MHz, core 67.06 MHz, host 86.04 MHz, Ethernet TX
+  147.67 MHz and RX 209.42 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz, and the memory
+  clock has 8.9 % to 17.1 % in hand across the seeds. The design uses 37,883 LUTs, 144 EBR and 96
+  MULT18X18D of 83,640, 208 and 156, and the bitstream packs. The edge clock takes the dedicated
+  route from PCLKT6_0 to the bank 6 ECLK, every SDRAM, USB, RGMII and link pin register sits in its
+  I/O cell, and the SDRAM read crossing (2.15 ns) and write hand-over (3.07 ns) are inside their
+  5.64 and 4.97 ns.
+* Every unit except the bridge is a third faster than its clock out of context at seed 1
+  (`runs/ooc/summary.md`).
 * Every clock crossing of the synthesized design enters through a cell listed in the
   specification's crossing table (checked after every synthesis in CI), and every bound of that
-  table is met in the routed delays of the four seeds of run 7 and of seeds 1 to 3 of
-  `runs/pnr/crossings.md` (0.93 ns of skew at most on a Gray word, 3.44 ns at most on a held word
-  in the latter).
+  table is met in the routed delays of the four seeds of run 8, the write hand-over judged bit by
+  bit with its launch edge (`runs/pnr/crossings.md`).
 * The combine and correction algorithm meets the 35 dB target against a direct 24,576-point
   transform on its test preambles across the input range of -55 to -12 dBFS that the specification
   derives: -38.5 dB worst in format 0 and -42.0 dB in format 1, both at -55 dBFS
@@ -126,18 +125,17 @@ Figures below name the commit and the run record they come from. Release 1.0 has
   (`runs/algorithm/probes.md`). The FFT lane saturates from about -7.6 dBFS on the worst preamble
   found, 4.1 dB above the input range. The grid header flags it (bit 5), but the grid is not
   repaired.
-* The bridge's memory clock out of context depends on the seed (158.96 MHz on seed 3 against the
-  163.8 MHz margin). The ICI uses 5,068 LUTs against the estimate of 4,500 and the combine 26 EBR
+* The bridge's memory clock out of context misses the 163.8 MHz margin on two of three seeds
+  (153.61, 163.05 and 171.17 MHz, `runs/ooc/bridge.md`), although the whole design has 8.9 % to
+  17.1 % in hand at 122.88 MHz. The ICI uses 5,068 LUTs against the estimate of 4,500 and the combine 26 EBR
   and 12 multipliers against 12 and 8, recorded as deviations in `runs/ooc/summary.md`.
 * Each external interface has a timing budget in the specification ("Interface budgets"), but
   its board, device and chip figures are assumed and no tool checks pin timing. The SDRAM write
   and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the read window), the RGMII
   receive budget is not closed in numbers, and the RGMII transmit drive cannot be set at 2.5 V.
-* Seed 2 misses the memory clock (116.48 MHz) on a bridge control path with 6.67 ns of routing
-  (`runs/pnr/run7.md`).
-* The half order of a 36-bit block RAM read is not known for the device: Yosys's inferred 36-bit
-  memories and nextpnr's conversion of PDPW16KD put the low half on different output ports, so
-  one of the two groups would read swapped halves on a board. Only a board test can settle it.
+* The half order of a 36-bit block RAM read rests on Yosys's mapping, which nextpnr's conversion of
+  PDPW16KD contradicts. The FIFOs no longer use the 36-bit mode (seven more EBR), but the core's
+  26 inferred 36-bit memories need a board test.
 * Release 1.0 has not been cut: no release run from a clean checkout is recorded.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's

@@ -389,13 +389,39 @@ unit testbench passed after every step.
 Results moved by up to 8 MHz from one run to the next with placement alone, so a fix that did
 not raise the figure was kept when it removed its path from the top of the report.
 
+## After the FIFO storage and write path changes
+
+Commit 34d1ffd adds two changes that reach the bridge: its 512-word FIFOs (the replay FIFOs and
+the host load FIFO) take the 1,024 x 18 mode of DP16KD, three more EBR, and each SDRAM controller
+passes its commands, write data and enable through one more register. Seeds 1 to 3 side by side:
+
+| Figure | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `clk_mem` | 153.61 MHz (FAIL) | 163.05 MHz (FAIL) | 171.17 MHz |
+| `clk_core` | 195.20 MHz | 183.99 MHz | 207.38 MHz |
+| `clk_host` | 255.04 MHz | 244.98 MHz | 265.60 MHz |
+| LUTs, EBR | 4,428, 10 | 4,428, 10 | 4,428, 10 |
+
+```
+seed 1: ERROR: Max frequency for clock  'clk_mem': 153.61 MHz (FAIL at 163.80 MHz)
+        expander A's entry flags through its length check into the sequencer's capture_bad enable
+        1.50 ns logic, 5.01 ns routing
+seed 2: ERROR: Max frequency for clock  'clk_mem': 163.05 MHz (FAIL at 163.80 MHz)
+        the sequencer's descriptor state through the descriptor handshake into its load decode
+        1.29 ns logic, 4.84 ns routing
+```
+
+The seed that misses moved from 3 to 1 and 2 with no change to the paths that limit it. Each is
+five or six LUTs across two units with three quarters of its delay in routing. In the whole design
+the memory clock has 8.9 % to 17.1 % in hand on all four seeds of `runs/pnr/run8.md`.
+
 ## Open
 
-* `clk_mem` meets 163.8 MHz on seeds 1, 2, 4 and 5 and misses on seed 3 (173.28, 167.84,
-  172.92, 168.66 and 151.38 MHz). No block RAM read and no sequencer path is left in the report.
-  What is left is inside the capture expanders (the entry decode into the entry enable, the error
-  count add) and the channels' fill and drain decodes, five LUTs or a short add each with most of
-  the delay in routing. A placement region for the bridge is the next step.
+* `clk_mem` misses the 163.8 MHz margin on some seeds after three rounds of fixes (block RAM
+  output registers, registered decodes, sequencer state flags). At commit 34d1ffd it gives 153.61,
+  163.05 and 171.17 MHz on seeds 1 to 3. What is left is the capture expanders' entry decode and
+  close flags into the sequencer and the descriptor handshake, five or six LUTs each with most of
+  the delay in routing. A placement region for the bridge has not been tried.
 * The I/O paths of `sdram_io` are not timed by nextpnr-ecp5. A separate placed run of `sdram_io`
   in a small scratch top (inputs from an LFSR, the 57 chip pins placed on bank 0 and 1 with
   LVCMOS33, `--freq 163.8`) put 57 cells in IOLOGIC (24 output registers, 32 input registers on

@@ -3,8 +3,8 @@
 `make ooc` (`flow/ooc.sh`): each unit synthesized alone with `synth_ecp5 -nowidelut` and placed
 and routed with `nextpnr-ecp5 --out-of-context`, seed 1, `--placer static` (the bin buffer with
 `--placer heap`, on which static did not converge), every clock at about a third above its own
-frequency through a pre-pack script. The bridge row was run at the commit of the sequencer state
-flag change, the window_seq row after the window list prefetch, the link_rx row after the FIFO
+frequency through a pre-pack script. The bridge row was run at commit 34d1ffd, after the sequencer
+state flags and the SDRAM write path change, the window_seq row after the window list prefetch, the link_rx row after the FIFO
 storage change to the 18-bit mode (`link.md`), and every other row at commit 87f7b32. No RTL of
 those units changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
 `SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of runs side by side.
@@ -13,7 +13,7 @@ The unit records beside this file give each unit's critical path and its history
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 174.31 (PASS at 65.50) | 131 | 1 | 0 |
-| bridge | clk_host 240.73 (PASS at 80.00); clk_core 176.74 (PASS at 65.50); clk_mem 173.28 (PASS at 163.80) | 4442 | 7 | 0 |
+| bridge | clk_host 255.04 (PASS at 80.00); clk_core 195.20 (PASS at 65.50); clk_mem 153.61 (FAIL at 163.80) | 4428 | 10 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
 | combine | clk 90.74 (PASS at 65.50) | 2050 | 26 | 12 |
 | core_regs | clk 122.84 (PASS at 65.50) | 724 | 2 | 0 |
@@ -25,7 +25,7 @@ The unit records beside this file give each unit's critical path and its history
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
 | window_seq | clk 92.52 (PASS at 65.50) | 361 | 0 | 0 |
 
-Every unit now meets the one-third margin on every clock at seed 1. The margin target is
+Every unit except the bridge meets the one-third margin on every clock at seed 1. The margin target is
 163.8 MHz for the 122.88 MHz clocks, 166 MHz for the 125 MHz ones, 80 MHz for the host clock and
 65.5 MHz for the core clock.
 
@@ -34,14 +34,13 @@ Every unit now meets the one-third margin on every clock at seed 1. The margin t
 | link_rx | clk_link | 161.06 MHz | 184.40 MHz | lock state and arm condition registered in the window writer |
 | link_rx | clk_mem | 153.85 MHz | 190.29 MHz | FIFO block RAM read through the EBR output register |
 | eth_top | clk_eth | 153.16 MHz | 171.20 MHz | the same FIFO change, header gating registered |
-| bridge | clk_mem | 153.12 MHz | 173.28 MHz | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered, sequencer state flags and terminal counts |
+| bridge | clk_mem | 153.12 MHz | 153.61 MHz (seeds 2 and 3: 163.05, 171.17) | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered, sequencer state flags and terminal counts |
 
-The bridge is the closest to its margin and depends on the seed. On the same tree seeds 2 and 3
-gave 167.84 and 151.38 MHz (`bridge.md`), the latter short of 163.8 MHz on the entry decode of a
-capture expander, five LUTs with more than three quarters of the delay in routing. No sequencer
-path is left at the top of any seed. In the whole design, seed 2 of the seventh place and route
-missed 122.88 MHz on a bridge control path (`runs/pnr/run7.md`). At the commit of the sequencer
-change seeds 1 and 2 meet it at 127.94 and 134.46 MHz (`bridge.md`).
+The bridge misses the margin on seeds 1 and 2 at commit 34d1ffd (153.61 and 163.05 MHz) and
+meets it on seed 3 (171.17 MHz, `bridge.md`). Its worst paths are the capture expanders' entry and
+close flags into the sequencer and the descriptor handshake, five or six LUTs with three quarters
+of the delay in routing, and the seed that misses changes from run to run. In the whole design the
+memory clock has 8.9 % to 17.1 % in hand on all four seeds of `runs/pnr/run8.md`.
 
 The per-unit resource figures of the requirements are estimates. Two units are above theirs:
 
