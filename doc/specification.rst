@@ -2397,6 +2397,17 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        "Interface budgets", read from the packed netlist
      - RD# in a fabric flip-flop (pytest case), the SDRAM DQ and USB pin stages of the previous
        commit (``runs/io/record.md``)
+   * - ``make pnr-seeds`` (``scripts/judge_seeds.py``, outside CI)
+     - seeds 1 to 4 placed and routed side by side, each judged by ``timing_check.py``,
+       ``check_crossings.py`` and ``check_io_cells.py``, and the target failing unless the
+       committed seed and one other pass
+     - the committed seed failing, only the committed seed passing, a missing status file, clock
+       line or crossing verdict (``tests/test_judge_seeds.py``)
+   * - ``make release COMMIT=c`` (``scripts/release.sh``, outside CI)
+     - a clean clone of ``c``, then synthesis, ``make test``, ``make sim-full``, ``make rates``,
+       ``make pnr-seeds``, ``make coverage`` and ``make netlist-smoke``, failing unless all seven
+       steps pass
+     - a failing step (a stand-in ``make``, checked by hand)
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
      - six drawn faults, one more listed as equivalent
