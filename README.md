@@ -63,7 +63,9 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
-Figures below name the commit and the run record they come from. Release 1.0 has not been cut.
+Release 1.0 is commit 051f4e4. Its release run (`make release COMMIT=051f4e4`, from a clean
+clone) passed all seven steps and is recorded in `runs/release/record.md`. Later commits add only
+that record, this status and documents. Each figure below names its run.
 
 ### Met
 
@@ -71,72 +73,79 @@ Figures below name the commit and the run record they come from. Release 1.0 has
   rotate-combine units with the one-cycle accumulator loop and its forwarding, two ICI correction
   units, the link receiver on nine IDDRX2F lanes, the speed bridge with both SDRAM controllers, the
   host bridge, the Ethernet output and trace capture, on the real pins of the LFE5U-85F-7 CABGA554
-  with three EHXPLLL.
-* Timing of the whole design: the eighth place and route (`runs/pnr/run8.md`, commit 34d1ffd, no
-  allow-fail option) meets every clock and hold on all four seeds, and seed 1 is the committed
-  seed. On seed 1: link 159.77 MHz, memory 143.95 MHz, core 67.06 MHz, host 86.04 MHz, Ethernet TX
-  147.67 MHz and RX 209.42 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz, and the memory
-  clock has 8.9 % to 17.1 % in hand across the seeds. The design uses 37,883 LUTs, 144 EBR and 96
-  MULT18X18D of 83,640, 208 and 156, and the bitstream packs. The edge clock takes the dedicated
-  route from PCLKT6_0 to the bank 6 ECLK, every SDRAM, USB, RGMII and link pin register sits in its
-  I/O cell, and the SDRAM read crossing (2.15 ns) and write hand-over (3.07 ns) are inside their
-  5.64 and 4.97 ns.
-* Every unit except the bridge is a third faster than its clock out of context at seed 1
-  (`runs/ooc/summary.md`).
-* Every clock crossing of the synthesized design enters through a cell listed in the
-  specification's crossing table (checked after every synthesis in CI), and every bound of that
-  table is met in the routed delays of the four seeds of run 8, the write hand-over judged bit by
-  bit with its launch edge (`runs/pnr/crossings.md`).
+  with three EHXPLLL. Every port has its pin and I/O standard (`doc/pin_plan.rst`, generated and
+  checked in CI). The core carries no FPGA primitive (`scripts/lint_core.py` in CI), and the edge
+  clock and link gearing sit on the left, in bank 6.
+* Every clock with hold on all four seeds of the release run, with no allow-fail option
+  (`runs/release/record.md`, the same figures as `runs/pnr/run8.md`). On the committed seed 1: link
+  159.77 MHz, memory 143.95 MHz, core 67.06 MHz, host 86.04 MHz, Ethernet TX 147.67 MHz and RX
+  209.42 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz. The memory clock has 8.9 % to
+  17.1 % in hand across the seeds. The design uses 37,883 LUTs, 144 EBR and 96 MULT18X18D of
+  83,640, 208 and 156, and the bitstream packs. Hold is judged by nextpnr-ecp5's min-delay
+  analysis, shown to run on ECP5 with a planted violation (`runs/pnr/hold.md`).
+* Every clock crossing is listed in the specification's crossing table, a netlist check fails on an
+  unlisted one after every synthesis in CI, and every bound of the table is met in the routed
+  delays of each seed, the SDRAM write hand-over judged bit by bit with its launch edge (read
+  crossing 1.89 to 2.15 ns against 5.64 ns, hand-over 3.04 to 3.07 ns against 4.97 ns,
+  `runs/pnr/crossings.md`).
+* Each external interface has a timing budget with its assumed figures marked (specification,
+  "Interface budgets"), and every SDRAM, USB, RGMII and link pin register sits in its I/O cell
+  (`make pack`, in CI).
+* The top-level testbench passes 17 scenarios in CI and the 6 of the full set bit-exact through the
+  pins in the release run: slips, header errors and ten relocks with the link latency inside one
+  link cycle in every lock (4.073 ns spread against 8.138 ns), lost clocks with host traffic (relock
+  33.84 us against 1 ms), outages inside format 1 captures, schedule and table writes in flight,
+  sample loads cancelled and refused, every domain reset alone with a register access in its first
+  cycle, the link reset while the bridge is armed, trace capture of all eight probe buses, Ethernet
+  receive and the window protocol's counterexamples. Full-size occasions reach -41.67 to -41.96 dB
+  (format 0) and -46.35 to -46.45 dB (format 1) against the direct transform, equal to the model.
+* Four full-size occasions of each format, 10 ms apart, pass with no drop, every SDRAM phase runs
+  at 95.88 % efficiency or better against the 70 % of the requirements, and the 3 ms window replays
+  in 3.7500 ms, exactly 80 % of real time (`make rates` in the release run).
+* Line coverage of the RTL over both scenario sets is 93.7 % against 90 %, the smoke test passes on
+  the synthesized netlist, and the four-state run shows no unknown on 909 control signals after
+  reset (release run; `runs/coverage/record.md`, `runs/netlist/record.md`,
+  `runs/fourstate/record.md` for the tables and the planted faults).
 * The combine and correction algorithm meets the 35 dB target against a direct 24,576-point
   transform on its test preambles across the input range of -55 to -12 dBFS that the specification
-  derives: -38.5 dB worst in format 0 and -42.0 dB in format 1, both at -55 dBFS
-  (`runs/algorithm/record.md`). Format 0 also meets it with noise, frequency offsets up to 625 Hz
-  and PUSCH beside the band at 10 dB higher density (`runs/algorithm/probes.md`).
-* The top-level testbench runs 16 scenarios in CI and 6 more in the full set, all passing bit-exact
-  through the pins at commit e6344b6 and 29a46d1 (`runs/tb/record.md`): slips, header errors and ten
-  relocks with the link latency inside one link cycle in every lock (4.07 ns spread against 8.14
-  ns), lost clocks with host traffic (relock 33.8 us against 1 ms), outages of 20 frames, 300 us and
-  900 us inside format 1 captures, schedule and table writes in flight, sample loads cancelled and
-  refused, every domain reset alone with a register access starting in the first cycle its port is
-  up, trace capture of all eight probe buses, Ethernet receive, and the window protocol's
-  counterexamples. Full-size occasions reach -41.67 to -41.96 dB (format 0) and -46.35 to -46.45 dB
-  (format 1) against the direct transform, equal to the model.
-* Four full-size occasions of each format, 10 ms apart, pass bit-exact with no drop, each SDRAM
-  moves its data at 96 % efficiency against the 70 % of the requirements, and every replay pass
-  runs at exactly 80 % of real time: the 3 ms window replays in 3.7500 ms (`make rates`,
-  `runs/tb/rates.md`, commit 29a46d1).
-* Line coverage of the RTL over both scenario sets is 93.4 % against 90 % (`make coverage`,
-  `runs/coverage/record.md`, commit 54f87a3). The four-state run after reset shows no unknown on
-  894 control nets and runs in CI (`runs/fourstate/record.md`). The synthesized netlist runs the
-  `normal` scenario through the pins with the same output as the RTL (`make netlist-smoke`,
-  `runs/netlist/record.md`, on the synthesis of commit 218ffe4).
-* Hold is judged on every full place and route by nextpnr-ecp5's min-delay analysis, shown to
-  run on ECP5 with a planted violation (`runs/pnr/hold.md`).
-* Both Murphi models pass under `make model`, and their planted protocol faults are caught
-  (`runs/murphi/record.md`). CI plants the drawn faults of `tests/cases/mutants.csv` in copies of
-  the RTL, the LPF and the model, among them a FREQUENCY line that the LPF clock check catches.
+  derives: -38.5 dB worst in format 0 and -42.0 dB in format 1 (`runs/algorithm/record.md`). Format
+  0 also meets it with noise, frequency offsets up to 625 Hz and PUSCH beside the band
+  (`runs/algorithm/probes.md`).
+* The hand-off: the pin and bank plan, the clock and reset plan and the floorplan with its
+  placement picture are in `doc/` (`doc/handoff.rst` lists where each item is kept), and
+  `doc/interface.rst` gives every port, every register and the outcome wherever requests meet, with
+  its port and register tables checked against the RTL in CI.
+* Both Murphi models pass under `make model` (`runs/murphi/record.md`), and CI plants the drawn
+  faults of `tests/cases/mutants.csv` in copies of the RTL, the LPF and the model.
 
 ### Open
 
-* Hold is judged without clock skew, because nextpnr-ecp5 0.11.1 takes the global clock network
-  without delay, and the crossing bounds carry the same limit (`runs/pnr/hold.md`).
+* Out of context, the bridge's memory clock misses the one-third margin on two of three seeds
+  (153.61, 163.05 and 171.17 MHz against 163.8 MHz, `runs/ooc/bridge.md`) after three rounds of
+  fixes. Its worst paths are five or six LUTs across the capture expanders and the sequencer with
+  three quarters of the delay in routing. Every other unit meets the margin at seed 1
+  (`runs/ooc/summary.md`).
+* Hold and the crossing bounds are judged without clock skew, because nextpnr-ecp5 0.11.1 takes the
+  global clock network without delay (`runs/pnr/hold.md`).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
   of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)
   (`runs/algorithm/probes.md`). The FFT lane saturates from about -7.6 dBFS on the worst preamble
   found, 4.1 dB above the input range. The grid header flags it (bit 5), but the grid is not
   repaired.
-* The bridge's memory clock out of context misses the 163.8 MHz margin on two of three seeds
-  (153.61, 163.05 and 171.17 MHz, `runs/ooc/bridge.md`), although the whole design has 8.9 % to
-  17.1 % in hand at 122.88 MHz. The ICI uses 5,068 LUTs against the estimate of 4,500 and the combine 26 EBR
-  and 12 multipliers against 12 and 8, recorded as deviations in `runs/ooc/summary.md`.
-* Each external interface has a timing budget in the specification ("Interface budgets"), but
-  its board, device and chip figures are assumed and no tool checks pin timing. The SDRAM write
-  and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the read window), the RGMII
-  receive budget is not closed in numbers, and the RGMII transmit drive cannot be set at 2.5 V.
+* The interface budgets rest on assumed board, device and chip figures, and no tool checks pin
+  timing. The SDRAM write and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the
+  read window), the RGMII receive budget is not closed in numbers, and the RGMII transmit drive
+  cannot be set at 2.5 V.
 * The half order of a 36-bit block RAM read rests on Yosys's mapping, which nextpnr's conversion of
   PDPW16KD contradicts. The FIFOs no longer use the 36-bit mode (seven more EBR), but the core's
   26 inferred 36-bit memories need a board test.
-* Release 1.0 has not been cut: no release run from a clean checkout is recorded.
+* Deviations from the resource estimates: the ICI uses 5,068 LUTs against 4,500, the combine 26
+  EBR and 12 multipliers against 12 and 8, and the link 8 EBR against 4. The whole design stays
+  inside the 51,000 LUTs and 150 EBR of the requirements and uses 96 multipliers against 88.
+* The later change, the per-antenna frequency-offset pre-rotation in the rotate-and-combine units,
+  has not been started.
+* The netlist smoke test runs only `normal`, and CI takes about 22 to 24 minutes against the
+  20-minute aim.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.

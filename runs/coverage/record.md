@@ -1,5 +1,11 @@
 # Line coverage of the top-level testbench
 
+The release run of release 1.0 (commit 051f4e4, `runs/release/record.md`) measured 93.7 % of
+3,803 lines, with all 17 CI and 6 full scenarios. Against the table below, which is from commit
+54f87a3, `window_seq.v` has 192 lines (152 covered, 79.2 %) after the window list prefetch, the
+sequencer of the bridge 304 (302 covered), and every other file below 95 % has the same figures.
+The two sequencer lines left are the format drop of an invalid schedule, which no scenario makes.
+
 `make coverage` at commit 54f87a3: the testbench built with Verilator `--coverage-line`, every
 scenario of the CI set (16) and the full set (6, the two rate runs included) run once, the
 coverage files merged by `verilator_coverage` and counted per RTL file by

@@ -1,5 +1,9 @@
 # Four-state run after reset
 
+In the release run of release 1.0 (commit 051f4e4, `runs/release/record.md`): `fourstate: 909
+control signals (32 output ports), 0 unknown`, and the planted fault was caught (15 unknown
+signals).
+
 `bash tb/run_fourstate.sh` (Icarus 13.0): the whole RTL with the board, SDRAM, USB and PHY models,
 driven by the `normal` scenario from power-up to 260 us, after the link has locked. Every output
 port of `prach_top` and every net named as a valid, ready, enable, write enable, output enable,

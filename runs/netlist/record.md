@@ -1,5 +1,8 @@
 # Smoke test on the synthesized netlist
 
+In the release run of release 1.0 (commit 051f4e4, `runs/release/record.md`) the smoke test passed:
+8 testbench checks and 16 of 16 grids.
+
 `make netlist-smoke` at the commit of this change (Yosys 0.69+post, Verilator 5.046, Icarus 13.0).
 The target reuses the JSON of `make synth` and writes it as Verilog with `flow/netlist.ys`, which
 renames the module to `prach_top_gates` and drops the attributes. Nothing is synthesized again.

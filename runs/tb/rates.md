@@ -1,5 +1,9 @@
 # Rate runs: back-to-back full-size occasions
 
+In the release run of release 1.0 (commit 051f4e4, `runs/release/record.md`) both rate scenarios
+passed with the same replay times (3.7500 ms for the 3 ms window) and every phase at 95.88 %
+efficiency or better, after the SDRAM write path gained a register stage.
+
 `make rates` at the commit of the rate runs change (Verilator 5.046, `--binary --timing`, the two scenarios
 side by side on a shared machine). It runs `rate_f0` and `rate_f1` through `tb/run_tb.sh`, then
 `tb/scripts/check_rates.py` on the rate log that `tb_top` writes with `+rates`.

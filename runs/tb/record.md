@@ -9,9 +9,11 @@ absolute grid is rebuilt from the packets alone.
 
 ## Current results
 
-The CI set in the clean-clone CI run of commit e6344b6 (`.ci/run`, six scenarios side by side on a
-loaded machine), the full set at commit 29a46d1, which has the same RTL and testbench. Every
-scenario passed. The rate scenarios of the full set are in `runs/tb/rates.md`.
+The release run of release 1.0, commit 051f4e4 (`runs/release/record.md`), passed all 17 scenarios
+of the CI set (`link_reset_armed` added) and all 6 of the full set. The wall times below come from
+the earlier runs of the CI set at commit e6344b6 (`.ci/run`, six scenarios side by side on a
+loaded machine) and of the full set at commit 29a46d1. The rate scenarios of the full set are in
+`runs/tb/rates.md`.
 
 | Scenario | Set | What it does | Wall time |
 |---|---|---|---|
