@@ -42,6 +42,8 @@ short top-level testbench against the model, the four-state run of the RTL after
 Icarus, synthesis of the whole design with `synth_ecp5` and the check of its clock crossings
 against the specification's crossing table, packing for the device (`nextpnr-ecp5 --pack-only`)
 with the check that every interface pin is registered in its I/O cell, and the planted-fault table.
+A clean clone of commit 22dd253 ran `.ci/run` with an empty HOME in 17 min 23 s on an otherwise
+idle machine, against the 20-minute aim.
 
 Outside CI, each of these rebuilds its results from the committed files:
 
@@ -144,8 +146,8 @@ that record, this status and documents. Each figure below names its run.
   inside the 51,000 LUTs and 150 EBR of the requirements and uses 96 multipliers against 88.
 * The later change, the per-antenna frequency-offset pre-rotation in the rotate-and-combine units,
   has not been started.
-* The netlist smoke test runs only `normal`, and CI takes about 22 to 24 minutes against the
-  20-minute aim.
+* The netlist smoke test runs only `normal`, because synthesis removes 29 of the internal names
+  that the other scenarios read.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
 review with its covering test is in `doc/design_review.rst`.
