@@ -496,83 +496,8 @@ Registers (target 2)
 Addresses are word addresses. Unmapped words read as zero, and every access is acknowledged three
 cycles after ``rb_req``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``BR_STATUS``
-     - RO
-     - 0
-     - [3:0] sequencer state (``INIT`` 0 to ``LOAD_CLOSE`` 10 in table order), [4] both SDRAMs
-       initialized, [5] timing copy valid, [6] link locked, [7] ``arm_req``, [8] replay crossings
-       up, [9] load crossing up
-   * - 0x001
-     - ``SCHED_CTRL``
-     - RW
-     - 0
-     - [0] enable, [2:1] format, [3] H bank, [7:4] start subframe, [10:8] log2 of the SFN period
-       (0 to 4), [15:12] SFN offset
-   * - 0x002
-     - ``SCHED_BAND``
-     - RW
-     - 0
-     - [10:0] band start bin
-   * - 0x004, 0x008
-     - ``WIN_LEN_F0``, ``WIN_LEN_F1``
-     - RW
-     - 30,720, 92,160
-     - [16:0] window length in frames for format 0 and 1
-   * - 0x005, 0x009
-     - ``P2_START_F0``, ``P2_START_F1``
-     - RW
-     - 0
-     - [16:0] first frame of the second pass
-   * - 0x006, 0x00A
-     - ``P2_LEN_F0``, ``P2_LEN_F1``
-     - RW
-     - 0
-     - [16:0] frames in the second pass, 0 for none
-   * - 0x010
-     - ``OCC_COUNT``
-     - RO
-     - 0
-     - occasion ticks seen
-   * - 0x011
-     - ``WIN_COUNT``
-     - RO, write clears
-     - 0
-     - windows replayed to the end
-   * - 0x012 to 0x015
-     - ``DROP_BUSY``, ``DROP_LINK``, ``DROP_FORMAT``, ``DROP_RESET``
-     - RO, write clears
-     - 0
-     - drops per cause
-   * - 0x018
-     - ``LOAD_CTRL``
-     - RW
-     - 0
-     - [0] request (write 1 to start, 0 to cancel, cleared by the bridge at the end), [1] refused
-       (RO, cleared by the next write)
-   * - 0x019
-     - ``LOAD_LEN``
-     - RW
-     - 0
-     - [16:0] file length in frames
-   * - 0x01C
-     - ``TIMING``
-     - RO
-     - 0
-     - [18:0] ``copy_fpos``, [28:19] ``copy_sfn``
-   * - 0x01D
-     - ``ARM_OCC``
-     - RO
-     - 0
-     - occasion number of the current or last arm
+The registers, with their widths, access and reset values, are given in ``doc/interface.rst``
+("Bridge registers (target 2)").
 
 A schedule write (0x001 to 0x00A) while armed withdraws the arm.
 

@@ -144,63 +144,7 @@ the faster clock (checked out of context, at most 1.9 ns).
 Host registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``HOST_ID``
-     - RO
-     - 0x50524143
-     - identity
-   * - 0x001
-     - ``HOST_VERSION``
-     - RO
-     - 0x00010000
-     - bridge version 1.0
-   * - 0x002
-     - ``TOP_RESET``
-     - RW
-     - 0
-     - [0] link, [1] memory, [2] core, [3] Ethernet TX, [4] Ethernet RX. A 1 holds that domain
-       in reset until it is written 0. [12:8] pulses on the same domains. A 1 written holds that
-       domain for 64 host cycles (``PULSE_CYCLES``) and then releases it, and reads back as 1
-       until then. Writing it again restarts the count, and a 0 has no effect
-   * - 0x003
-     - ``HOST_CLOCKS``
-     - RO
-     - 0
-     - [0] system PLL lock, [1] Ethernet PLL lock, [2] link clock present, [12:8] targets 1 to 5
-       ready
-   * - 0x004
-     - ``HOST_SCRATCH``
-     - RW
-     - 0
-     - scratch word
-   * - 0x005
-     - ``HOST_TIMEOUTS``
-     - RO
-     - 0
-     - accesses ended by the time-out
-   * - 0x006
-     - ``HOST_REFUSED``
-     - RO
-     - 0
-     - accesses ended because the target was not ready
-   * - 0x007
-     - ``HOST_FAIL_ADDR``
-     - RO
-     - 0
-     - address of the last access counted in the two registers above
-   * - 0x008
-     - ``HOST_DROPS``
-     - RO
-     - 0
-     - drop counter of the memory domain, taken as a Gray-coded word and decoded here
+The registers are given in ``doc/interface.rst`` ("Host registers (target 0)").
 
 Ethernet output
 ---------------
@@ -268,100 +212,7 @@ Ethernet registers (target 4)
 
 Every access is acknowledged three cycles after ``rb_req``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Name
-     - Access
-     - Reset
-     - Meaning
-   * - 0x000
-     - ``ETH_CTRL``
-     - RW
-     - 0
-     - [0] enable
-   * - 0x001
-     - ``ETH_STATUS``
-     - RO
-     - 0
-     - [0] grid in progress, [1] grid crossing up, [2] receive crossing up, [3] MDIO busy
-   * - 0x002
-     - ``ETH_DST_MAC_HI``
-     - RW
-     - 0x0200
-     - [15:0] destination address bytes 0 and 1
-   * - 0x003
-     - ``ETH_DST_MAC_LO``
-     - RW
-     - 0x00000002
-     - destination address bytes 2 to 5
-   * - 0x004
-     - ``ETH_SRC_MAC_HI``
-     - RW
-     - 0x0200
-     - [15:0] source address bytes 0 and 1
-   * - 0x005
-     - ``ETH_SRC_MAC_LO``
-     - RW
-     - 0x00000001
-     - source address bytes 2 to 5
-   * - 0x006
-     - ``ETH_SRC_IP``
-     - RW
-     - 0xC0A8010A
-     - source IPv4 address (192.168.1.10)
-   * - 0x007
-     - ``ETH_DST_IP``
-     - RW
-     - 0xC0A80101
-     - destination IPv4 address (192.168.1.1)
-   * - 0x008
-     - ``ETH_PORTS``
-     - RW
-     - 0xC350C350
-     - [31:16] source port, [15:0] destination port (50000)
-   * - 0x009
-     - ``ETH_TX_FRAMES``
-     - RO
-     - 0
-     - frames sent
-   * - 0x00A
-     - ``ETH_TX_GRIDS``
-     - RO
-     - 0
-     - grids sent whole
-   * - 0x00B
-     - ``ETH_TX_DROPPED``
-     - RO
-     - 0
-     - grids discarded while disabled
-   * - 0x00C
-     - ``ETH_TX_CUT``
-     - RO
-     - 0
-     - grids abandoned by a reset of the grid crossing
-   * - 0x00D
-     - ``ETH_RX_GOOD``
-     - RO
-     - 0
-     - frames received with a good FCS
-   * - 0x00E
-     - ``ETH_RX_BAD``
-     - RO
-     - 0
-     - frames received with a bad FCS, RX_ER, no SFD or under 64 bytes
-   * - 0x010
-     - ``ETH_MDIO_CMD``
-     - RW
-     - 0
-     - [29:28] operation (1 write, 2 read), [25:21] PHY address, [20:16] register, [15:0] write
-       data. A write starts the transaction and is ignored while one runs
-   * - 0x011
-     - ``ETH_MDIO_STATUS``
-     - RO
-     - 0
-     - [31] busy, [15:0] data of the last read
+The registers are given in ``doc/interface.rst`` ("Ethernet registers (target 4)").
 
 Trace
 -----

@@ -327,76 +327,8 @@ the link on a memory reset. ``link_hold_n`` is ANDed into the source of ``rst_li
 Registers (target 1)
 --------------------
 
-Addresses are word addresses. All counters are 32 bits, wrap, and reset to zero.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Meaning
-   * - 0x000
-     - ``LNK_STATUS``
-     - RO
-     - bit 0 locked, 1 ``pos_valid``, 3:2 slip, 5:4 beat phase, 6 window open, 8:7 arm state
-       ``{seen, ack}``, 9 FIFO write side up
-   * - 0x001
-     - ``LNK_CTRL``
-     - WO
-     - bit 0 writes clear every counter, reads zero
-   * - 0x002
-     - ``LNK_TIME``
-     - RO
-     - bits 28:19 ``sfn``, 18:0 ``fpos`` of the next frame
-   * - 0x003
-     - ``LNK_PROBE``
-     - RO
-     - bits 7:0 link cycles from E1 to E5 of the last frame written, 9:8 slip
-   * - 0x004
-     - ``LNK_LOCKS``
-     - RO
-     - locks gained
-   * - 0x005
-     - ``LNK_UNLOCKS``
-     - RO
-     - locks lost on bad headers (a lost clock resets instead)
-   * - 0x006
-     - ``LNK_BAD_HDR``
-     - RO
-     - bad frames in lock
-   * - 0x007
-     - ``LNK_POS_ERR``
-     - RO
-     - position words that changed a valid counter
-   * - 0x008
-     - ``LNK_OCC_BUSY``
-     - RO
-     - occasions dropped unarmed or during a window
-   * - 0x009
-     - ``LNK_WINDOWS``
-     - RO
-     - windows opened
-   * - 0x00A
-     - ``LNK_ABORTS``
-     - RO
-     - abort entries written
-   * - 0x00B
-     - ``LNK_OVF``
-     - RO
-     - frames lost to a full FIFO
-   * - 0x00C
-     - ``LNK_ZF``
-     - RO
-     - frames zero-filled through ``gap``
-   * - 0x00D
-     - ``LNK_OCCASION``
-     - RO
-     - occasion number of the last window opened
-   * - 0x00E
-     - ``LNK_RELOCK``
-     - RO
-     - link cycles spent hunting before the last lock
+The registers, with their widths, access, reset values and what a clear leaves, are given in
+``doc/interface.rst`` ("Link registers (target 1)").
 
 Every access is acknowledged three cycles after ``rb_req``, including the first cycle after
 ``rst_regs_n`` is released.
@@ -431,9 +363,9 @@ Sizes and margins
   keep its ready flag registered). At 30.72 MHz frames that is 16.6 us of memory-side stall.
 * Zero-fill limit 32 frames (1.04 us), abort timer 40 frames, both far below the 128-frame range
   of ``seq``.
-* Out of context at 163.8 MHz (seed 1): ``clk_link`` 171.6 MHz, ``clk_mem`` 191.0 MHz, and
-  seeds 2 and 3 pass as well (``runs/ooc/link.md``). 2,816 LUTs (TRELLIS_COMB), 2,388 FF and
-  4 EBR, against the requirements' 3,600 LUTs and 4 EBR. No multipliers.
+* Out of context at 163.8 MHz (seed 1): ``clk_link`` 180.6 MHz and ``clk_mem`` 189.8 MHz with the
+  capture FIFOs in the 1,024 x 18 mode (``runs/ooc/link.md``). 2,816 LUTs (TRELLIS_COMB) and 8 EBR,
+  against the requirements' 3,600 LUTs and 4 EBR. No multipliers.
 
 Common crossing cells
 ---------------------
