@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_pins import Failure, read_text  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 PORT_SECTION = "Top-level ports"
 REGISTER_SECTION = "Register map"
@@ -33,17 +36,6 @@ RENAMED = {
 
 READ_TARGETS = r"(?:rb_rdata|read_word|pick_\w+)"
 UNDERLINE = re.compile(r"([=\-~^\"'`#*+])\1+$")
-
-
-class Failure(Exception):
-    pass
-
-
-def read_text(path, what):
-    try:
-        return Path(path).read_text()
-    except OSError as error:
-        raise Failure(f"cannot read {what} {path}: {error.strerror}")
 
 
 # DOCUMENT SECTIONS

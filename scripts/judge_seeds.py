@@ -5,7 +5,10 @@ import pathlib
 import re
 import sys
 
-CLOCKS = ["clk_link", "clk_mem", "clk_core", "clk_host", "clk_eth_tx", "eth_rxc"]
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from timing_check import TARGETS  # noqa: E402
+
+CLOCKS = list(TARGETS)
 
 
 def read_seed(folder):
@@ -31,11 +34,8 @@ def read_seed(folder):
             faults.append(f"no {clock} line")
             continue
         figures[clock] = (float(found.group(1)), found.group(3))
-    verdict = re.search(r"^timing: (\d+) passed, (\d+) failed$", summary, re.M)
-    if not verdict:
+    if not re.search(r"^timing: \d+ passed, \d+ failed$", summary, re.M):
         faults.append("no timing verdict line")
-    else:
-        figures["timing"] = verdict.group(0)
     for check in ("check_crossings", "io cells"):
         line = re.search(rf"^{check}: (PASS|FAIL|pass|fail)\b.*$", summary, re.M)
         if not line:

@@ -66,8 +66,10 @@ Outside CI, each of these rebuilds its results from the committed files:
 ## Status
 
 Release 1.0 is commit 051f4e4. Its release run (`make release COMMIT=051f4e4`, from a clean
-clone) passed all seven steps and is recorded in `runs/release/record.md`. Later commits add only
-that record, this status and documents. Each figure below names its run.
+clone) passed all seven steps and is recorded in `runs/release/record.md`. Later commits add that
+record, this status and documents, and make two check scripts take shared pieces from their twins
+(`judge_seeds.py` its clock list from `timing_check.py`, `check_interface.py` its file reading
+from `check_pins.py`) with no change of behaviour. Each figure below names its run.
 
 ### Met
 
