@@ -549,6 +549,9 @@ replay word of a window. It is the schedule latched at arm plus what the capture
    * - ``drop_count``
      - 16
      - running drop count, modulo 2^16
+   * - ``offset``
+     - 4 x 13
+     - frequency offset of antennas 0 to 3 (``FREQ_OFS01``, ``FREQ_OFS23``), antenna 0 lowest
 
 Core numeric formats
 --------------------
@@ -601,15 +604,32 @@ For every transformed window ``w`` of the window list, every accumulator tone ``
 ``j`` from 0 to ``J - 1``:
 
 * tap bin ``b = floor(k_abs / 12) - floor(J/2) + 1 + j``, or ``floor(k_abs / 12)`` when ``J = 1``;
-* phasor ``P`` = ``round(2^16 exp(-j 2 pi p / 24576))`` with ``p = (k_abs t_w) mod 24576``, where
-  ``t_w`` is the window's start relative to the sequence start in samples;
+* phasor ``P`` = ``round(2^16 exp(-j 2 pi p / 24576))`` with ``p = (k_abs t_w + theta0) mod 24576``,
+  where ``t_w`` is the window's start relative to the sequence start in samples, modulo 24,576;
 * weight ``C[class(w)][k_abs mod 12][j]``, 18-bit complex, value ``C / 2^16``;
-* coefficient ``c = sat18((P C + 2^15) >>> 16)``, complex;
-* product ``((c X[b]) + 2^11) >>> 12`` for each component;
+* coefficient of the lane's first antenna ``c0 = sat18((P C + 2^15) >>> 16)``, complex;
+* coefficient of the lane's second antenna ``c1 = c0`` turned by ``R = phasor(d)``, with
+  ``c1.re = sat18((c0.re R.re >>> 16) - (c0.im R.im >>> 16))`` and
+  ``c1.im = sat18((c0.re R.im >>> 16) + (c0.im R.re >>> 16))``;
+* product ``((c X[b]) + 2^11) >>> 12`` for each component, with the antenna's own ``c``;
 * ``acc[u] += product``, 32-bit two's complement per component.
 
-The bins of one window, and the updates of one tone, are issued in increasing order. The
-accumulators of a window start at zero.
+The frequency offset enters through ``theta0`` and ``d``, which are constant over a window. Lane
+``l`` serves antennas ``2 l`` and ``2 l + 1``, whose offset register values (13 bits, two's
+complement, in units of 2^-12 tone) are ``f0`` and ``f1``. With the window centre
+``T = t_w + 24576 turn + 1024`` (``turn`` from the window list entry, so ``T`` counts from the
+sequence start):
+
+* ``q0 = floor(f0 T / 4096)`` and ``q1 = floor(f1 T / 4096)``, exact;
+* ``theta0 = q0 mod 24576`` and ``d = (q1 - q0) mod 24576``.
+
+With both offsets zero, ``theta0 = d = 0``, ``R = (65536, 0)`` and ``c1 = c0``, which is the
+combine of the release without the offset. The bins of one window, and the updates of one tone,
+are issued in increasing order. The accumulators of a window start at zero.
+
+The offset register of an antenna names the frequency ``f`` (in Hz, ``f = 1250 x value / 4096``)
+of its received samples. The grid of samples ``x[n] exp(j 2 pi f n / 30.72 MHz)``, with ``n``
+counted from the first sample of the sequence, approximates the grid of ``x[n]`` alone.
 
 Block exponent and correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,7 +765,7 @@ Register map
 
 Bits 31:28 of a byte address select the target and bits 15:2 the word, so word 0x011 of target 3
 is byte address ``0x3000_0044``. The tables give word addresses. A word that no table lists reads
-zero and ignores writes (two words of target 2 still count as schedule writes), and a write to a
+zero and ignores writes, and a write to a
 read-only register or field has no effect. The width of a
 register counts the bits up to its highest implemented bit, and the bits above read zero.
 
@@ -975,8 +995,7 @@ Bridge registers (target 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers are in ``clk_mem`` and every access is acknowledged three cycles after ``rb_req``.
-Any write to words 0x001 to 0x00A, the two unused words 0x003 and 0x007 included, is a schedule
-write. The checks that make a schedule valid are given in the specification ("Occasions and
+Any write to words 0x001 to 0x00A is a schedule write. The checks that make a schedule valid are given in the specification ("Occasions and
 drops"). The second pass lengths reset to 0, so the host writes
 ``P2_START`` and ``P2_LEN`` of the chosen window lists before it sets ``SCHED_CTRL.enable``.
 
@@ -1010,6 +1029,14 @@ drops"). The second pass lengths reset to 0, so the host writes
      - RW
      - 0
      - band start bin, two's complement
+   * - 0x003, 0x007
+     - ``FREQ_OFS01``, ``FREQ_OFS23``
+     - 29
+     - RW
+     - 0
+     - frequency offset of antennas 0 and 2 in [12:0] and of antennas 1 and 3 in [28:16], two's
+       complement, 1,250 / 4,096 Hz (0.305 Hz) per LSB, -1,250 to +1,249.7 Hz. The accuracy target
+       of the specification holds from -625 to +625 Hz
    * - 0x004, 0x008
      - ``WIN_LEN_F0``, ``WIN_LEN_F1``
      - 17
@@ -1165,8 +1192,10 @@ word, shift or list count written to a bank in use is refused as described in th
      - 32
      - RW
      - 0
-     - window list port: [60] pass, [59:43] start, [42:31] ``lo``, [30:19] ``hi``, [18:15] class,
-       [14:0] ``t_w``
+     - window list port: [62:61] ``turn``, [60] pass, [59:43] start, [42:31] ``lo``,
+       [30:19] ``hi``, [18:15] class, [14:0] ``t_w``. The window starts
+       ``t_w + 24576 turn`` samples after the sequence start, and ``turn`` (-1 to 1, two's
+       complement) enters only the frequency offset
    * - 0x012
      - ``WT_ADDR``
      - 13
@@ -1617,6 +1646,12 @@ does not see are listed in the specification ("Where requests meet").
      - The sequencer does not arm while a schedule write settles (four memory cycles after the
        write), so an arm never takes a half-checked schedule. A window already captured keeps the
        descriptor of its own arm.
+   * - a ``FREQ_OFS01`` or ``FREQ_OFS23`` write and an occasion
+     - The offsets are schedule fields. They are latched at arm and travel in the descriptor, so a
+       write during capture or during either replay pass changes nothing in that occasion, whose
+       windows and both passes all use the offsets of its arm. The next arm takes the new value. A
+       write while armed withdraws the arm like any schedule write, and the occasion is served
+       with the new value unless its ``ack`` rose first.
    * - a core table write and an occasion that holds the bank
      - The write is refused as given in the specification ("Table banks"). A write in the cycle
        in which a descriptor for that bank is taken is refused too.

@@ -29,8 +29,10 @@ def word36(re, im):
 
 
 def list_word(entry):
-    """Window list entry: pass[60] start[59:43] lo[42:31] hi[30:19] class[18:15] t_w[14:0]."""
-    value = 0
+    """Window list entry: turn[62:61] pass[60] start[59:43] lo[42:31] hi[30:19] class[18:15]
+    t_w[14:0]."""
+    assert -2 <= entry["turn"] < 2, entry["turn"]
+    value = entry["turn"] & 3
     for field, bits in ((entry["pass"], 1), (entry["start"], 17), (entry["lo"], 12),
                         (entry["hi"], 12), (entry["class"], 4), (entry["t_w"], 15)):
         assert 0 <= field < 1 << bits, (field, bits)
@@ -62,7 +64,8 @@ def build():
             entries.append({"pass": window.pass_number - 1, "start": window.start,
                             "lo": window.lo - window.start, "hi": window.hi - window.start,
                             "class": classes.index((window.rise, window.fall)),
-                            "t_w": (window.start - seq_lo) % SEQ_LEN})
+                            "t_w": (window.start - seq_lo) % SEQ_LEN,
+                            "turn": (window.start - seq_lo) // SEQ_LEN})
         lists[str(fmt)] = entries
 
     configs = {}
@@ -101,7 +104,7 @@ def load(path):
         start = entry["start"]
         window = Window(entry["pass"] + 1, start, start + entry["lo"], start + entry["hi"],
                         entry["class"], *config["classes"][entry["class"]].values())
-        assert (start - seq_lo) % SEQ_LEN == entry["t_w"]
+        assert start - seq_lo == entry["t_w"] + SEQ_LEN * entry["turn"]
         windows.append(window)
     structure = Structure("C", fmt, windows, shapes, config["taper"], config["J"], config["UM"],
                           guard_high=config["KA"] - 839 - config["UM"])

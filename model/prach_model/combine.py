@@ -8,6 +8,9 @@ OCTANT = PHASES // 8
 QUADRANT = PHASES // 4
 ACC_BITS = 32
 PRODUCT_SHIFT = 12
+OFFSET_BITS = 13          # frequency offset register, two's complement
+OFFSET_FRAC = 12          # offset LSB is 2^-12 of a tone (1,250 / 4,096 Hz)
+ROTATE_SHIFT = 16
 
 
 # PHASOR ROM
@@ -59,9 +62,31 @@ def accumulator_tones(band_start, structure):
     return RATIO * band_start + TONE_OFFSET - structure.UM + np.arange(structure.KA)
 
 
-def coefficients(k_abs, t_w, cls, structure):
-    """c = sat18((P C + 2^15) >>> 16) for every tone (rows) and tap (columns)."""
-    pr, pi = phasor((k_abs * t_w) % PHASES)
+def signed_offset(value):
+    value = int(value) & ((1 << OFFSET_BITS) - 1)
+    return value - (1 << OFFSET_BITS) if value >> (OFFSET_BITS - 1) else value
+
+
+def window_centre(window):
+    """Window centre from the sequence start, from t_w and the turn count of the list entry."""
+    return window["t_w"] + PHASES * window.get("turn", 0) + FFT_SIZE // 2
+
+
+def offset_phase(offset, window):
+    """floor(f T / 2^12): the phase in 1/24,576 turns that antenna offset f gives window centre T."""
+    return (signed_offset(offset) * window_centre(window)) >> OFFSET_FRAC
+
+
+def rotate(cr, ci, rr, ri):
+    """sat18((c_re r_re >>> 16) - (c_im r_im >>> 16)) and the like: c turned by phasor r."""
+    re = saturate((cr * rr >> ROTATE_SHIFT) - (ci * ri >> ROTATE_SHIFT))
+    im = saturate((cr * ri >> ROTATE_SHIFT) + (ci * rr >> ROTATE_SHIFT))
+    return re, im
+
+
+def coefficients(k_abs, t_w, cls, structure, theta=0):
+    """c = sat18((P C + 2^15) >>> 16) for every tone (rows) and tap (columns), P turned by theta."""
+    pr, pi = phasor((k_abs * t_w + theta) % PHASES)
     residue = k_abs % RATIO
     cr = structure.weights_re[cls][residue]
     ci = structure.weights_im[cls][residue]
@@ -82,26 +107,48 @@ def tap_index(band_start, structure):
     return index
 
 
-def window_products(kept_re, kept_im, window, band_start, structure):
-    """Products ((c X) + 2^11) >>> 12 of one window, shape (antennas, KA, J)."""
+def lane_coefficients(k_abs, window, structure, offsets):
+    """Coefficients of the antennas of one lane: the first from its turned phasor, the second
+    from the first turned by the difference of the two offset phases."""
+    phases = [offset_phase(f, window) for f in offsets]
+    cr, ci = coefficients(k_abs, window["t_w"], window["class"], structure, phases[0] % PHASES)
+    out = [(cr, ci)]
+    for phase in phases[1:]:
+        rr, ri = phasor((phase - phases[0]) % PHASES)
+        out.append(rotate(cr, ci, rr, ri))
+    return out
+
+
+def window_products(kept_re, kept_im, window, band_start, structure, offsets=None):
+    """Products ((c X) + 2^11) >>> 12 of one window, shape (antennas, KA, J).
+
+    Antennas 2 l and 2 l + 1 share lane l, and offsets holds one register value per antenna.
+    """
+    antennas = kept_re.shape[0]
+    offsets = [0] * antennas if offsets is None else list(offsets)
     k_abs = accumulator_tones(band_start, structure)
-    cr, ci = coefficients(k_abs, window["t_w"], window["class"], structure)
+    coeffs = []
+    for first in range(0, antennas, 2):
+        coeffs += lane_coefficients(k_abs, window, structure, offsets[first:first + 2])
     index = tap_index(band_start, structure)
-    xr = kept_re[:, index]
-    xi = kept_im[:, index]
     half = 1 << (PRODUCT_SHIFT - 1)
-    re = (cr * xr - ci * xi + half) >> PRODUCT_SHIFT
-    im = (cr * xi + ci * xr + half) >> PRODUCT_SHIFT
+    re = np.zeros((antennas,) + index.shape, dtype=np.int64)
+    im = np.zeros((antennas,) + index.shape, dtype=np.int64)
+    for antenna, (cr, ci) in enumerate(coeffs):
+        xr = kept_re[antenna][index]
+        xi = kept_im[antenna][index]
+        re[antenna] = (cr * xr - ci * xi + half) >> PRODUCT_SHIFT
+        im[antenna] = (cr * xi + ci * xr + half) >> PRODUCT_SHIFT
     return re, im
 
 
-def combine(kept_re, kept_im, windows, band_start, structure):
+def combine(kept_re, kept_im, windows, band_start, structure, offsets=None):
     """Accumulators (antennas, KA) after every window of a grid; kept bins are (windows, antennas, NB)."""
     antennas = kept_re.shape[1]
     acc_re = np.zeros((antennas, structure.KA), dtype=np.int64)
     acc_im = np.zeros((antennas, structure.KA), dtype=np.int64)
     for w, window in enumerate(windows):
-        re, im = window_products(kept_re[w], kept_im[w], window, band_start, structure)
+        re, im = window_products(kept_re[w], kept_im[w], window, band_start, structure, offsets)
         acc_re += re.sum(axis=-1)
         acc_im += im.sum(axis=-1)
 

@@ -57,7 +57,7 @@ def capture_frames(fmt):
 
 def window_entry(start, lo, hi, t_w, pass_=0, cls=0):
     return {"pass": pass_, "start": int(start), "lo": int(lo), "hi": int(hi),
-            "class": int(cls), "t_w": int(t_w) % SEQ_LEN}
+            "class": int(cls), "t_w": int(t_w) % SEQ_LEN, "turn": int(t_w) // SEQ_LEN}
 
 
 def pusch_windows(fmt):

@@ -13,6 +13,7 @@ FLAG_LANE_SATURATED = 0x20
 DESCRIPTOR_DEFAULTS = {
     "occasion": 0, "sfn": 0, "subframe": 0, "format": 0, "band_start": 0, "h_bank": 0,
     "link_err": 0, "zero_filled": 0, "drops": 0, "drop_count": 0, "source": 0,
+    "offsets": (0, 0, 0, 0),
 }
 
 
@@ -66,7 +67,8 @@ def run_core(samples, windows, structure, descriptor=None):
     bins_re, bins_im, window_saturated = transform(samples, windows, flag=True)
     lane_saturated = window_saturated.any(axis=0)
     kept_re, kept_im = combine.kept_bins(bins_re, bins_im, band_start, structure)
-    acc_re, acc_im = combine.combine(kept_re, kept_im, windows, band_start, structure)
+    acc_re, acc_im = combine.combine(kept_re, kept_im, windows, band_start, structure,
+                                     desc["offsets"][:kept_re.shape[1]])
     e = correction.block_exponent(acc_re, acc_im)
     m_re, m_im = correction.mantissas(acc_re, acc_im, e)
     g_re, g_im, clipped = correction.correct(m_re, m_im, structure)

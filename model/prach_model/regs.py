@@ -47,15 +47,18 @@ def byte_address(name, target=CORE_TARGET):
 
 
 def pack_window(entry):
-    """64-bit window list entry: pass 60, start 59:43, lo 42:31, hi 30:19, class 18:15, t_w 14:0."""
-    return ((entry["pass"] & 1) << 60) | ((entry["start"] & 0x1FFFF) << 43) | \
+    """64-bit window list entry: turn 62:61, pass 60, start 59:43, lo 42:31, hi 30:19, class 18:15,
+    t_w 14:0."""
+    return ((entry.get("turn", 0) & 3) << 61) | ((entry["pass"] & 1) << 60) | \
+        ((entry["start"] & 0x1FFFF) << 43) | \
         ((entry["lo"] & 0xFFF) << 31) | ((entry["hi"] & 0xFFF) << 19) | \
         ((entry["class"] & 0xF) << 15) | (entry["t_w"] & 0x7FFF)
 
 
 def unpack_window(word):
-    return {"pass": (word >> 60) & 1, "start": (word >> 43) & 0x1FFFF, "lo": (word >> 31) & 0xFFF,
-            "hi": (word >> 19) & 0xFFF, "class": (word >> 15) & 0xF, "t_w": word & 0x7FFF}
+    turn = (word >> 61) & 3
+    return {"turn": turn - 4 if turn & 2 else turn, "pass": (word >> 60) & 1,
+            "start": (word >> 43) & 0x1FFFF, "lo": (word >> 31) & 0xFFF, "hi": (word >> 19) & 0xFFF, "class": (word >> 15) & 0xF, "t_w": word & 0x7FFF}
 
 
 def complex18(re, im):

@@ -96,6 +96,7 @@ module bridge #(
     output wire         desc_zero_filled,
     output wire         desc_drops,
     output wire [15:0]  desc_drop_count,
+    output wire [51:0]  desc_freq,
 
     // DROP COUNT FOR THE HOST, GRAY CODED (clk_mem)
     output reg  [31:0]  drops_gray,
@@ -129,6 +130,7 @@ module bridge #(
     wire [3:0]  sched_offset;
     wire [1:0]  sched_format;
     wire [10:0] sched_band;
+    wire [51:0] sched_freq;
     wire        sched_h_bank;
     wire [16:0] sched_win_len;
     wire [16:0] sched_p2_start;
@@ -195,6 +197,7 @@ module bridge #(
         .sched_subframe(sched_subframe), .sched_start(sched_start),
         .sched_period_log2(sched_period_log2), .sched_offset(sched_offset),
         .sched_format(sched_format), .sched_band(sched_band), .sched_h_bank(sched_h_bank),
+        .sched_freq(sched_freq),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
         .sched_p2_end(sched_p2_end),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
@@ -235,7 +238,7 @@ module bridge #(
     wire [31:0]  host_data;
     wire         seq_desc_valid;
     wire         seq_desc_ready;
-    wire [145:0] seq_desc_data;
+    wire [197:0] seq_desc_data;
     wire         desc_taken;
 
     bridge_seq #(.MISS_WAIT(MISS_WAIT), .HOLDOFF(HOLDOFF), .RADIO_FRAMES(RADIO_FRAMES)) u_seq (
@@ -244,6 +247,7 @@ module bridge #(
         .sched_subframe(sched_subframe), .sched_start(sched_start),
         .sched_period_log2(sched_period_log2), .sched_offset(sched_offset),
         .sched_format(sched_format), .sched_band(sched_band), .sched_h_bank(sched_h_bank),
+        .sched_freq(sched_freq),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
         .sched_p2_end(sched_p2_end),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
@@ -421,10 +425,10 @@ module bridge #(
 
     // WINDOW DESCRIPTOR
     wire         desc_strobe;
-    wire [145:0] desc_word;
+    wire [197:0] desc_word;
     wire         desc_up_n;
 
-    handshake #(.WIDTH(146)) u_desc (
+    handshake #(.WIDTH(198)) u_desc (
         .src_clk(clk_mem), .src_rst_n(rst_mem_n), .src_valid(seq_desc_valid),
         .src_ready(seq_desc_ready), .src_data(seq_desc_data),
         .dst_clk(clk_core), .dst_rst_n(rst_core_n), .dst_valid(desc_strobe), .dst_data(desc_word));
@@ -442,7 +446,7 @@ module bridge #(
 
     assign {desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start, desc_h_bank,
             desc_win_len, desc_p2_start, desc_p2_len, desc_link_err, desc_source, desc_zero_filled,
-            desc_drops, desc_drop_count} = desc_word;
+            desc_drops, desc_drop_count, desc_freq} = desc_word;
 
     pulse_sync u_desc_taken (
         .src_clk(clk_core), .src_rst_n(rst_core_n), .src_pulse(desc_valid && desc_ready),

@@ -8,7 +8,7 @@ module bridge_regs (
     input  wire        rb_we,
     input  wire [13:0] rb_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [31:0] rb_wdata,        // no register is wider than 17 bits
+    input  wire [31:0] rb_wdata,        // no register field reaches bit 29
     /* verilator lint_on UNUSEDSIGNAL */
     output reg         rb_ack,
     output reg  [31:0] rb_rdata,
@@ -23,6 +23,7 @@ module bridge_regs (
     output wire [3:0]  sched_offset,
     output wire [1:0]  sched_format,
     output wire [10:0] sched_band,
+    output wire [51:0] sched_freq,      // 13 bits per antenna, antenna 0 lowest
     output wire        sched_h_bank,
     output reg  [16:0] sched_win_len,
     output reg  [16:0] sched_p2_start,
@@ -51,9 +52,11 @@ module bridge_regs (
     localparam [13:0] A_STATUS = 14'h000,
                       A_SCHED_CTRL = 14'h001,
                       A_SCHED_BAND = 14'h002,
+                      A_FREQ_OFS01 = 14'h003,
                       A_WIN_LEN_F0 = 14'h004,
                       A_P2_START_F0 = 14'h005,
                       A_P2_LEN_F0 = 14'h006,
+                      A_FREQ_OFS23 = 14'h007,
                       A_WIN_LEN_F1 = 14'h008,
                       A_P2_START_F1 = 14'h009,
                       A_P2_LEN_F1 = 14'h00a,
@@ -74,11 +77,11 @@ module bridge_regs (
     wire        req_q;
     wire        we_q;
     wire [13:0] addr_q;
-    wire [16:0] wdata_q;
+    wire [28:0] wdata_q;
 
-    rb_stage #(.DW(17)) u_bus (
+    rb_stage #(.DW(29)) u_bus (
         .clk(clk), .rst_n(rst_n), .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr),
-        .rb_wdata(rb_wdata[16:0]), .req_q(req_q), .we_q(we_q), .addr_q(addr_q), .wdata_q(wdata_q));
+        .rb_wdata(rb_wdata[28:0]), .req_q(req_q), .we_q(we_q), .addr_q(addr_q), .wdata_q(wdata_q));
 
     // WRITE STROBES
     // One strobe per word, decoded a cycle ahead of the write, because the 14-bit compare and the
@@ -98,6 +101,7 @@ module bridge_regs (
     // SHADOW
     reg [15:0] sched_ctrl;
     reg [10:0] band;
+    reg [12:0] freq [0:3];
     reg [16:0] win_len [0:1];
     reg [16:0] p2_start [0:1];
     reg [16:0] p2_len [0:1];
@@ -110,6 +114,7 @@ module bridge_regs (
     assign sched_period_log2 = sched_ctrl[10:8];
     assign sched_offset = sched_ctrl[15:12];
     assign sched_band = band;
+    assign sched_freq = {freq[3], freq[2], freq[1], freq[0]};
     // The selected and checked schedule is registered in steps, and the change strobe is held until
     // the last step has settled, so that the sequencer never arms on a stale value.
     reg  [3:0] changed;
@@ -147,6 +152,10 @@ module bridge_regs (
         if (!rst_n) begin
             sched_ctrl <= 16'd0;
             band <= 11'd0;
+            freq[0] <= 13'd0;
+            freq[1] <= 13'd0;
+            freq[2] <= 13'd0;
+            freq[3] <= 13'd0;
             win_len[0] <= 17'd30720;
             win_len[1] <= 17'd92160;
             p2_start[0] <= 17'd0;
@@ -161,20 +170,28 @@ module bridge_regs (
                 sched_ctrl <= wdata_q[15:0];
             if (write_word[A_SCHED_BAND[4:0]])
                 band <= wdata_q[10:0];
+            if (write_word[A_FREQ_OFS01[4:0]]) begin
+                freq[0] <= wdata_q[12:0];
+                freq[1] <= wdata_q[28:16];
+            end
+            if (write_word[A_FREQ_OFS23[4:0]]) begin
+                freq[2] <= wdata_q[12:0];
+                freq[3] <= wdata_q[28:16];
+            end
             if (write_word[A_WIN_LEN_F0[4:0]])
-                win_len[0] <= wdata_q;
+                win_len[0] <= wdata_q[16:0];
             if (write_word[A_P2_START_F0[4:0]])
-                p2_start[0] <= wdata_q;
+                p2_start[0] <= wdata_q[16:0];
             if (write_word[A_P2_LEN_F0[4:0]])
-                p2_len[0] <= wdata_q;
+                p2_len[0] <= wdata_q[16:0];
             if (write_word[A_WIN_LEN_F1[4:0]])
-                win_len[1] <= wdata_q;
+                win_len[1] <= wdata_q[16:0];
             if (write_word[A_P2_START_F1[4:0]])
-                p2_start[1] <= wdata_q;
+                p2_start[1] <= wdata_q[16:0];
             if (write_word[A_P2_LEN_F1[4:0]])
-                p2_len[1] <= wdata_q;
+                p2_len[1] <= wdata_q[16:0];
             if (write_word[A_LOAD_LEN[4:0]])
-                load_len <= wdata_q;
+                load_len <= wdata_q[16:0];
 
             // the host write wins over the clear from the sequencer
             if (write_word[A_LOAD_CTRL[4:0]]) begin
@@ -230,6 +247,8 @@ module bridge_regs (
         sched_words[A_STATUS[2:0] * 32 +: 32] = {16'd0, status};
         sched_words[A_SCHED_CTRL[2:0] * 32 +: 32] = {16'd0, sched_ctrl};
         sched_words[A_SCHED_BAND[2:0] * 32 +: 32] = {21'd0, band};
+        sched_words[A_FREQ_OFS01[2:0] * 32 +: 32] = {3'd0, freq[1], 3'd0, freq[0]};
+        sched_words[A_FREQ_OFS23[2:0] * 32 +: 32] = {3'd0, freq[3], 3'd0, freq[2]};
         sched_words[A_WIN_LEN_F0[2:0] * 32 +: 32] = {15'd0, win_len[0]};
         sched_words[A_P2_START_F0[2:0] * 32 +: 32] = {15'd0, p2_start[0]};
         sched_words[A_P2_LEN_F0[2:0] * 32 +: 32] = {15'd0, p2_len[0]};

@@ -18,6 +18,7 @@ module bridge_seq #(
     input  wire [3:0]   sched_offset,
     input  wire [1:0]   sched_format,
     input  wire [10:0]  sched_band,
+    input  wire [51:0]  sched_freq,
     input  wire         sched_h_bank,
     input  wire [16:0]  sched_win_len,
     input  wire [16:0]  sched_p2_start,
@@ -85,7 +86,7 @@ module bridge_seq #(
     input  wire         core_up,
     output wire         desc_valid,
     input  wire         desc_ready,
-    output wire [145:0] desc_data,
+    output wire [197:0] desc_data,
     input  wire         desc_taken,
 
     // counters and status
@@ -215,6 +216,7 @@ module bridge_seq #(
     reg  [3:0]  d_subframe;
     reg  [1:0]  d_format;
     reg  [10:0] d_band;
+    reg  [51:0] d_freq;
     reg         d_h_bank;
     reg  [16:0] d_win_len;
     reg  [16:0] d_p2_start;
@@ -228,7 +230,7 @@ module bridge_seq #(
 
     assign desc_data = {d_occasion, d_sfn, d_subframe, d_format, d_band, d_h_bank, d_win_len,
                         d_p2_start, d_p2_len, d_link_err, d_source, d_zero_filled, d_drops,
-                        d_drop_count};
+                        d_drop_count, d_freq};
 
     // SFN of frame n, worked out in three steps from a copy that may sit on either side of a radio
     // frame edge
@@ -508,6 +510,7 @@ module bridge_seq #(
             d_subframe <= 4'd0;
             d_format <= 2'd0;
             d_band <= 11'd0;
+            d_freq <= 52'd0;
             d_h_bank <= 1'b0;
             d_win_len <= 17'd0;
             d_p2_start <= 17'd0;
@@ -522,6 +525,7 @@ module bridge_seq #(
                 d_subframe <= sched_subframe;
                 d_format <= sched_format;
                 d_band <= sched_band;
+                d_freq <= sched_freq;
                 d_h_bank <= sched_h_bank;
                 d_win_len <= can_load ? load_len : sched_win_len;
                 d_p2_start <= sched_p2_start;

@@ -20,6 +20,8 @@ module combine #(
   input                                         info_last,
   input                                         info_bank,
   input      [10:0]                             info_band_start,
+  input      [1:0]                              info_turn,
+  input      [25:0]                             info_freq,    // offsets of antennas 1 and 0
 
   // WEIGHT TABLE
   input                                         wt_we,
@@ -75,9 +77,8 @@ module combine #(
   localparam WX  = $clog2(12 * J);
   localparam WAW = 5 + WX;
   localparam KW  = AW + 1;                 // accumulator key {bank, tone}
-  localparam IW  = 39;
+  localparam IW  = 67;
 
-  localparam [15:0] PHASES = 16'd24576;
   localparam [SW:0] DEPTH  = {1'b1, {SW{1'b0}}};
 
   // Accumulator tone 0 is k_abs = 12 band_start + 7 - UM. Its residue and the bin of its first tap
@@ -122,12 +123,20 @@ module combine #(
   wire          info_full  = info_count == DEPTH;
   wire          info_empty = info_count == 0;
 
+  // The weight bank of every entry is also kept in flops for wt_bank_busy, so that the entries
+  // themselves can sit in distributed RAM.
+  reg  [SLOTS-1:0] info_wbank;
+
   always @(posedge clk)
-    if (info_valid & ~info_full)
-      info_mem[info_wr[SW-1:0]] <= {info_tag, info_class, info_t_w, info_first, info_last, info_bank,
-                                    info_band_start};
+    if (info_valid & ~info_full) begin
+      info_mem[info_wr[SW-1:0]]   <= {info_freq, info_turn, info_tag, info_class, info_t_w, info_first,
+                                      info_last, info_bank, info_band_start};
+      info_wbank[info_wr[SW-1:0]] <= info_bank;
+    end
 
   wire [IW-1:0] head       = info_mem[info_rd[SW-1:0]];
+  wire [25:0]   head_freq  = head[66:41];
+  wire [1:0]    head_turn  = head[40:39];
   wire [5:0]    head_tag   = head[38:33];
   wire [3:0]    head_class = head[32:29];
   wire [14:0]   head_t_w   = head[28:14];
@@ -150,16 +159,56 @@ module combine #(
   reg        next_last;
   reg        next_wbank;
 
+  // The offset phases q = floor(f T / 4096) of the two antennas, T the window centre. The lane's
+  // first antenna turns the phasor by q0 and the second turns the coefficient by q1 - q0.
+  reg signed [17:0] next_centre;
+  reg signed [12:0] next_freq0;
+  reg signed [12:0] next_freq1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg signed [30:0] next_q0_full;
+  reg signed [30:0] next_q1_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg        [14:0] next_theta;
+  reg        [14:0] next_rotation;
+
+  // Every phase sum is reduced as q mod 24576 = ((q >>> 13) mod 3) 8192 + q[12:0], because
+  // 24576 is 3 x 8192. This takes a small table in place of a compare and a subtraction.
+  localparam [127:0] THIRDS = 128'h92492492492492494924924924924924;   // (q >>> 13) mod 3
+
+  function [14:0] phase_mod;
+    input [18:0] q;
+    begin
+      phase_mod = {THIRDS[{q[18:13], 1'b0} +: 2], q[12:0]};
+    end
+  endfunction
+
   wire signed [15:0] band     = {{5{head_band[10]}}, head_band};
   wire signed [15:0] k_signed = (band <<< 3) + (band <<< 2) + TONE0_K;
-  wire        [14:0] k_mod    = k_signed[15] ? k_signed[14:0] + PHASES[14:0] : k_signed[14:0];
-  wire        [14:0] t_mod    = ({1'b0, head_t_w} >= PHASES) ? head_t_w - PHASES[14:0] : head_t_w;
+  wire        [14:0] k_mod    = phase_mod({{3{k_signed[15]}}, k_signed});
+  wire        [14:0] t_mod    = phase_mod({4'd0, head_t_w});
+
+  // window centre T = t_w + 24576 turn + 1024, with turn from -2 to 1
+  reg  signed [17:0] turn_base;
+
+  always @* begin
+    case (head_turn)
+      2'b01:   turn_base = 18'sd25600;
+      2'b10:   turn_base = -18'sd48128;
+      2'b11:   turn_base = -18'sd23552;
+      default: turn_base = 18'sd1024;
+    endcase
+  end
+
+  wire signed [17:0] centre = $signed({3'b000, head_t_w}) + turn_base;
+
+  wire signed [18:0] q0 = next_q0_full[30:12];
+  wire signed [18:0] q1 = next_q1_full[30:12];
 
   // The start phase k t_w mod 24576 is formed one bit of t_w per cycle, most significant first.
   wire [15:0] doubled     = {next_phase, 1'b0};
-  wire [15:0] doubled_mod = (doubled >= PHASES) ? doubled - PHASES : doubled;
-  wire [15:0] added       = doubled_mod + (next_t[14] ? {1'b0, next_k} : 16'd0);
-  wire [14:0] added_mod   = (added >= PHASES) ? added[14:0] - PHASES[14:0] : added[14:0];
+  wire [14:0] doubled_mod = phase_mod({3'd0, doubled});
+  wire [15:0] added       = {1'b0, doubled_mod} + (next_t[14] ? {1'b0, next_k} : 16'd0);
+  wire [14:0] added_mod   = phase_mod({3'd0, added});
 
   wire pop = ~next_busy & ~next_ready & ~info_empty;
   wire start;
@@ -198,12 +247,26 @@ module combine #(
       next_first <= head_first;
       next_last  <= head_last;
       next_wbank <= head_wbank;
+      next_centre <= centre;
+      next_freq0 <= head_freq[12:0];
+      next_freq1 <= head_freq[25:13];
     end else if (next_busy) begin
       next_count <= next_count + 1'b1;
       next_t     <= {next_t[13:0], 1'b0};
       next_phase <= added_mod;
     end
   end
+
+  // offset phases, settled long before the serial phase is done
+  always @(posedge clk) begin
+    next_q0_full <= next_freq0 * next_centre;
+    next_q1_full <= next_freq1 * next_centre;
+    next_theta   <= phase_mod(q0);
+    next_rotation    <= phase_mod(q1 - q0);
+  end
+
+  wire [15:0] start_sum   = {1'b0, next_phase} + {1'b0, next_theta};
+  wire [14:0] start_phase = phase_mod({3'd0, start_sum});
 
   // BANK OWNERSHIP
   reg  [1:0] bank_state0;
@@ -242,7 +305,7 @@ module combine #(
   wire wrap       = residue == 4'd11;
 
   wire [15:0] phase_sum  = {1'b0, phase} + {1'b0, step};
-  wire [14:0] phase_next = (phase_sum >= PHASES) ? phase_sum[14:0] - PHASES[14:0] : phase_sum[14:0];
+  wire [14:0] phase_next = phase_mod({3'd0, phase_sum});
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -261,7 +324,7 @@ module combine #(
       tone_bin     <= B0_B;
       bin          <= B0_B;
       weight_index <= W0;
-      phase        <= next_phase;
+      phase        <= start_phase;
       step         <= next_step;
       win_first    <= start_grid;
       win_last     <= next_last;
@@ -343,41 +406,51 @@ module combine #(
   end
 
   // PIPELINE CONTROL
-  reg [9:1]      valid;
-  reg [7:1]      zero;
-  reg [4:1]      window_last;
-  reg [9:1]      grid_last;
-  reg [9*KW-1:0] key_pipe;
-  reg [9*6-1:0]  tag_pipe;
-  reg [SW-1:0]   slot1, slot2, slot3;
-  reg [BW-1:0]   bin1, bin2, bin3;
-  reg [WAW-1:0]  weight_addr1;
+  reg [11:1]      valid;
+  reg [9:1]       zero;
+  reg [6:1]       window_last;
+  reg [11:1]      grid_last;
+  reg [11*KW-1:0] key_pipe;
+  reg [11*6-1:0]  tag_pipe;
+  reg [SW-1:0]    slot1, slot2, slot3, slot4, slot5;
+  reg [BW-1:0]    bin1, bin2, bin3, bin4, bin5;
+  reg [WAW-1:0]   weight_addr1;
+
+  // The start pulse is followed too, for the turn of the second antenna.
+  reg [5:1] turn_pipe;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid <= 9'd0;
-    else
-      valid <= {valid[8:1], advance};
+    if (!rst_n) begin
+      valid     <= 11'd0;
+      turn_pipe <= 5'd0;
+    end else begin
+      valid     <= {valid[10:1], advance};
+      turn_pipe <= {turn_pipe[4:1], start};
+    end
   end
 
   always @(posedge clk) begin
-    zero         <= {zero[6:1], win_first & (tap == {TW{1'b0}})};
-    window_last  <= {window_last[3:1], window_end};
-    grid_last    <= {grid_last[8:1], window_end & win_last};
-    key_pipe     <= {key_pipe[8*KW-1:0], cur_bank, tone};
-    tag_pipe     <= {tag_pipe[8*6-1:0], win_tag};
+    zero         <= {zero[8:1], win_first & (tap == {TW{1'b0}})};
+    window_last  <= {window_last[5:1], window_end};
+    grid_last    <= {grid_last[10:1], window_end & win_last};
+    key_pipe     <= {key_pipe[10*KW-1:0], cur_bank, tone};
+    tag_pipe     <= {tag_pipe[10*6-1:0], win_tag};
     slot1        <= win_slot;
     slot2        <= slot1;
     slot3        <= slot2;
+    slot4        <= slot3;
+    slot5        <= slot4;
     bin1         <= bin;
     bin2         <= bin1;
     bin3         <= bin2;
+    bin4         <= bin3;
+    bin5         <= bin4;
     weight_addr1 <= {win_wbank, win_class, weight_index};
   end
 
   // {last window of the grid, tap} for the probe, J of up to 8
-  wire [2:0]     tap_wide;
-  reg  [8*4-1:0] step_pipe;
+  wire [2:0]      tap_wide;
+  reg  [10*4-1:0] step_pipe;
 
   generate
     if (TW < 3) begin : g_tap_pad
@@ -388,12 +461,12 @@ module combine #(
   endgenerate
 
   always @(posedge clk)
-    step_pipe <= {step_pipe[7*4-1:0], win_last, tap_wide};
+    step_pipe <= {step_pipe[9*4-1:0], win_last, tap_wide};
 
-  wire [KW-1:0] key6 = key_pipe[6*KW-1 -: KW];
-  wire [KW-1:0] key7 = key_pipe[7*KW-1 -: KW];
-  wire [KW-1:0] key8 = key_pipe[8*KW-1 -: KW];
-  wire [KW-1:0] key9 = key_pipe[9*KW-1 -: KW];
+  wire [KW-1:0] key8  = key_pipe[8*KW-1 -: KW];
+  wire [KW-1:0] key9  = key_pipe[9*KW-1 -: KW];
+  wire [KW-1:0] key10 = key_pipe[10*KW-1 -: KW];
+  wire [KW-1:0] key11 = key_pipe[11*KW-1 -: KW];
 
   // WEIGHTS AND PHASOR (S1 to S3)
   reg          wt_we_q;
@@ -425,6 +498,7 @@ module combine #(
     .rdata (weight_word)
   );
 
+  // The table is free in the start cycle, which reads the second antenna's turn for the window.
   wire signed [17:0] p_re;
   wire signed [17:0] p_im;
 
@@ -432,8 +506,8 @@ module combine #(
     .TABLE_DIR (TABLE_DIR)
   ) u_phasor (
     .clk   (clk),
-    .valid (advance),
-    .phase (phase),
+    .valid (advance | start),
+    .phase (run ? phase : next_rotation),
     .p_re  (p_re),
     .p_im  (p_im)
   );
@@ -446,9 +520,32 @@ module combine #(
     weight_im3 <= weight_word[17:0];
   end
 
-  // COEFFICIENT (S3 to S5)
+  // TURN OF THE SECOND ANTENNA
+  // The phasor of the start cycle is held until the last update of the previous window has
+  // passed S5, and then replaces the turn in use.
+  reg signed [17:0] turn_next_re, turn_next_im;
+  reg signed [17:0] turn_re, turn_im;
+
+  always @(posedge clk) begin
+    if (turn_pipe[3]) begin
+      turn_next_re <= p_re;
+      turn_next_im <= p_im;
+    end
+    if (turn_pipe[5]) begin
+      turn_re <= turn_next_re;
+      turn_im <= turn_next_im;
+    end
+  end
+
+  // COEFFICIENT (S3 to S7)
   reg signed [35:0] pc_rr, pc_ii, pc_ri, pc_ir;
   reg signed [17:0] c_re5, c_im5;
+  reg signed [17:0] c_re6, c_im6;
+  reg signed [17:0] c_re7, c_im7;
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg signed [35:0] turn_rr, turn_ii, turn_ri, turn_ir;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg signed [17:0] c1_re7, c1_im7;
 
   always @(posedge clk) begin
     pc_rr <= p_re * weight_re3;
@@ -470,11 +567,38 @@ module combine #(
         round_sat = {r[36], {17{~r[36]}}};
     end
   endfunction
+
+  // sat18 of a sum of two products that were each shifted down by 16
+  function [17:0] sat_turn;
+    input signed [20:0] v;
+    begin
+      if (v[20:17] == 4'b0000 || v[20:17] == 4'b1111)
+        sat_turn = v[17:0];
+      else
+        sat_turn = {v[20], {17{~v[20]}}};
+    end
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     c_re5 <= round_sat({pc_rr[35], pc_rr} - {pc_ii[35], pc_ii});
     c_im5 <= round_sat({pc_ri[35], pc_ri} + {pc_ir[35], pc_ir});
+  end
+
+  always @(posedge clk) begin
+    turn_rr <= c_re5 * turn_re;
+    turn_ii <= c_im5 * turn_im;
+    turn_ri <= c_re5 * turn_im;
+    turn_ir <= c_im5 * turn_re;
+    c_re6   <= c_re5;
+    c_im6   <= c_im5;
+  end
+
+  always @(posedge clk) begin
+    c1_re7 <= sat_turn({turn_rr[35], turn_rr[35:16]} - {turn_ii[35], turn_ii[35:16]});
+    c1_im7 <= sat_turn({turn_ri[35], turn_ri[35:16]} + {turn_ir[35], turn_ir[35:16]});
+    c_re7  <= c_re6;
+    c_im7  <= c_im6;
   end
 
   // (v + 2^11) >>> 12
@@ -489,28 +613,28 @@ module combine #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // BIN READ (S3) AND SLOT RELEASE (S4)
-  assign bb_re        = valid[3];
-  assign bb_raddr     = {slot3, bin3};
-  assign bb_release   = valid[4] & window_last[4];
+  // BIN READ (S5) AND SLOT RELEASE (S6)
+  assign bb_re        = valid[5];
+  assign bb_raddr     = {slot5, bin5};
+  assign bb_release   = valid[6] & window_last[6];
   assign win_done     = bb_release;
-  assign win_done_tag = tag_pipe[4*6-1 -: 6];
+  assign win_done_tag = tag_pipe[6*6-1 -: 6];
 
-  // FORWARD SELECT (S6)
-  // The word is read at S6 and written back at S8, so the update one ahead (S7) and the one two
-  // ahead (S8, whose write the read cannot see) are forwarded. The read is skipped when either
+  // FORWARD SELECT (S8)
+  // The word is read at S8 and written back at S10, so the update one ahead (S9) and the one two
+  // ahead (S10, whose write the read cannot see) are forwarded. The read is skipped when either
   // matches, because a read of the word being written returns no defined data on the FPGA.
-  wire fwd_write_next = valid[7] & (key7 == key6);
-  wire fwd_hold_next  = valid[8] & (key8 == key6);
-  wire read6          = valid[6] & ~zero[6] & ~fwd_write_next & ~fwd_hold_next;
-  reg  fwd_write7;
-  reg  fwd_hold7;
-  reg  [1:0] base8;        // 0 read, 1 and 2 forwarded from one and two updates ahead, 3 zero
+  wire fwd_write_next = valid[9] & (key9 == key8);
+  wire fwd_hold_next  = valid[10] & (key10 == key8);
+  wire read8          = valid[8] & ~zero[8] & ~fwd_write_next & ~fwd_hold_next;
+  reg  fwd_write9;
+  reg  fwd_hold9;
+  reg  [1:0] base10;       // 0 read, 1 and 2 forwarded from one and two updates ahead, 3 zero
 
   always @(posedge clk) begin
-    fwd_write7 <= fwd_write_next;
-    fwd_hold7  <= fwd_hold_next;
-    base8      <= zero[7] ? 2'd3 : fwd_write7 ? 2'd1 : fwd_hold7 ? 2'd2 : 2'd0;
+    fwd_write9 <= fwd_write_next;
+    fwd_hold9  <= fwd_hold_next;
+    base10     <= zero[9] ? 2'd3 : fwd_write9 ? 2'd1 : fwd_hold9 ? 2'd2 : 2'd0;
   end
 
   // ACCUMULATOR ENGINES
@@ -526,60 +650,62 @@ module combine #(
   generate
     for (a = 0; a < 2; a = a + 1) begin : g_ant
       wire [35:0] x_word = (a == 0) ? bb0_rdata : bb1_rdata;
+      wire signed [17:0] coef_re = (a == 0) ? c_re7 : c1_re7;
+      wire signed [17:0] coef_im = (a == 0) ? c_im7 : c1_im7;
 
-      reg signed [17:0] x_re5, x_im5;
+      reg signed [17:0] x_re7, x_im7;
       reg signed [35:0] cx_rr, cx_ii, cx_ri, cx_ir;
-      reg signed [24:0] prod_re7, prod_im7;
-      reg        [31:0] sum_re8, sum_im8;
-      reg        [31:0] sum_re9, sum_im9;
-      reg signed [24:0] prod_re8, prod_im8;
+      reg signed [24:0] prod_re9, prod_im9;
+      reg        [31:0] sum_re10, sum_im10;
+      reg        [31:0] sum_re11, sum_im11;
+      reg signed [24:0] prod_re10, prod_im10;
       wire       [63:0] bank_word [0:1];
 
       // product
       always @(posedge clk) begin
-        x_re5 <= x_word[35:18];
-        x_im5 <= x_word[17:0];
-        cx_rr <= c_re5 * x_re5;
-        cx_ii <= c_im5 * x_im5;
-        cx_ri <= c_re5 * x_im5;
-        cx_ir <= c_im5 * x_re5;
+        x_re7 <= x_word[35:18];
+        x_im7 <= x_word[17:0];
+        cx_rr <= coef_re * x_re7;
+        cx_ii <= coef_im * x_im7;
+        cx_ri <= coef_re * x_im7;
+        cx_ir <= coef_im * x_re7;
       end
 
       always @(posedge clk) begin
-        prod_re7 <= round12({cx_rr[35], cx_rr} - {cx_ii[35], cx_ii});
-        prod_im7 <= round12({cx_ri[35], cx_ri} + {cx_ir[35], cx_ir});
+        prod_re9 <= round12({cx_rr[35], cx_rr} - {cx_ii[35], cx_ii});
+        prod_im9 <= round12({cx_ri[35], cx_ri} + {cx_ir[35], cx_ir});
       end
 
       // accumulate loop
-      wire [63:0] word7   = key7[KW-1] ? bank_word[1] : bank_word[0];
-      wire [31:0] base_re = zero[7]    ? 32'd0 :
-                            fwd_write7 ? sum_re8 :
-                            fwd_hold7  ? sum_re9 : word7[63:32];
-      wire [31:0] base_im = zero[7]    ? 32'd0 :
-                            fwd_write7 ? sum_im8 :
-                            fwd_hold7  ? sum_im9 : word7[31:0];
-      wire [31:0] next_re = base_re + {{7{prod_re7[24]}}, prod_re7};
-      wire [31:0] next_im = base_im + {{7{prod_im7[24]}}, prod_im7};
+      wire [63:0] word9   = key9[KW-1] ? bank_word[1] : bank_word[0];
+      wire [31:0] base_re = zero[9]    ? 32'd0 :
+                            fwd_write9 ? sum_re10 :
+                            fwd_hold9  ? sum_re11 : word9[63:32];
+      wire [31:0] base_im = zero[9]    ? 32'd0 :
+                            fwd_write9 ? sum_im10 :
+                            fwd_hold9  ? sum_im11 : word9[31:0];
+      wire [31:0] next_re = base_re + {{7{prod_re9[24]}}, prod_re9};
+      wire [31:0] next_im = base_im + {{7{prod_im9[24]}}, prod_im9};
 
       always @(posedge clk) begin
-        sum_re8 <= next_re;
-        sum_im8 <= next_im;
-        sum_re9 <= sum_re8;
-        sum_im9 <= sum_im8;
+        sum_re10 <= next_re;
+        sum_im10 <= next_im;
+        sum_re11 <= sum_re10;
+        sum_im11 <= sum_im10;
       end
 
-      // copy of the product that made the S8 write, for the probe only
+      // copy of the product that made the S10 write, for the probe only
       always @(posedge clk) begin
-        prod_re8 <= prod_re7;
-        prod_im8 <= prod_im7;
+        prod_re10 <= prod_re9;
+        prod_im10 <= prod_im9;
       end
 
-      assign probe_sum[64*a +: 64]     = {sum_im8, sum_re8};
-      assign probe_product[50*a +: 50] = {prod_im8, prod_re8};
+      assign probe_sum[64*a +: 64]     = {sum_im10, sum_re10};
+      assign probe_product[50*a +: 50] = {prod_im10, prod_re10};
 
       // banks
       for (b = 0; b < 2; b = b + 1) begin : g_bank
-        wire combine_port = valid[6] & (key6[KW-1] == b);
+        wire combine_port = valid[8] & (key8[KW-1] == b);
 
         prach_sram_dp #(
           .AW       (AW),
@@ -587,11 +713,11 @@ module combine #(
           .READ_OLD (0)
         ) u_acc (
           .clk   (clk),
-          .we    (valid[8] & (key8[KW-1] == b)),
-          .waddr (key8[AW-1:0]),
-          .wdata ({sum_re8, sum_im8}),
-          .re    (combine_port ? read6 : acc_re & (acc_rbank == b)),
-          .raddr (combine_port ? key6[AW-1:0] : acc_raddr),
+          .we    (valid[10] & (key10[KW-1] == b)),
+          .waddr (key10[AW-1:0]),
+          .wdata ({sum_re10, sum_im10}),
+          .re    (combine_port ? read8 : acc_re & (acc_rbank == b)),
+          .raddr (combine_port ? key8[AW-1:0] : acc_raddr),
           .rdata (bank_word[b])
         );
       end
@@ -611,16 +737,16 @@ module combine #(
 
       always @(posedge clk) begin
         check_ici <= 1'b0;
-        if (rst_n & valid[7]) begin
-          expect_re = (zero[7] ? 32'd0 : shadow_re[key7]) + {{7{prod_re7[24]}}, prod_re7};
-          expect_im = (zero[7] ? 32'd0 : shadow_im[key7]) + {{7{prod_im7[24]}}, prod_im7};
+        if (rst_n & valid[9]) begin
+          expect_re = (zero[9] ? 32'd0 : shadow_re[key9]) + {{7{prod_re9[24]}}, prod_re9};
+          expect_im = (zero[9] ? 32'd0 : shadow_im[key9]) + {{7{prod_im9[24]}}, prod_im9};
           if (expect_re !== next_re || expect_im !== next_im)
             $display("ERROR %m: accumulator %0d:%0d is %h %h, sequential %h %h",
-                     key7[KW-1], key7[AW-1:0], next_re, next_im, expect_re, expect_im);
-          shadow_re[key7] = expect_re;
-          shadow_im[key7] = expect_im;
+                     key9[KW-1], key9[AW-1:0], next_re, next_im, expect_re, expect_im);
+          shadow_re[key9] = expect_re;
+          shadow_im[key9] = expect_im;
         end
-        if (rst_n & acc_re & ~(valid[6] & (key6[KW-1] == acc_rbank))) begin
+        if (rst_n & acc_re & ~(valid[8] & (key8[KW-1] == acc_rbank))) begin
           check_ici <= 1'b1;
           check_key <= {acc_rbank, acc_raddr};
         end
@@ -638,14 +764,14 @@ module combine #(
   assign acc_rdata0 = ici_word[0];
   assign acc_rdata1 = ici_word[1];
 
-  // PROBE (S8)
-  assign probe_valid  = valid[8];
-  assign probe_update = {step_pipe[8*4-2 -: 3], base8, step_pipe[8*4-1], key8};
+  // PROBE (S10)
+  assign probe_valid  = valid[10];
+  assign probe_update = {step_pipe[10*4-2 -: 3], base10, step_pipe[10*4-1], key10};
 
-  // HAND-OVER (S9)
-  assign grid_ready = valid[9] & grid_last[9];
-  assign grid_bank  = key9[KW-1];
-  assign grid_tag   = tag_pipe[9*6-1 -: 6];
+  // HAND-OVER (S11)
+  assign grid_ready = valid[11] & grid_last[11];
+  assign grid_bank  = key11[KW-1];
+  assign grid_tag   = tag_pipe[11*6-1 -: 6];
 
   // WEIGHT BANKS IN USE
   reg [SW-1:0] entry;
@@ -655,7 +781,7 @@ module combine #(
     for (i = 0; i < SLOTS; i = i + 1) begin
       entry = i[SW-1:0] - info_rd[SW-1:0];
       if ({1'b0, entry} < info_count)
-        wt_bank_busy[info_mem[i][11]] = 1'b1;
+        wt_bank_busy[info_wbank[i]] = 1'b1;
     end
     if (next_busy | next_ready)
       wt_bank_busy[next_wbank] = 1'b1;

@@ -53,6 +53,7 @@ module prach_core #(
   input             desc_zero_filled,
   input             desc_drops,
   input      [15:0] desc_drop_count,
+  input      [51:0] desc_freq,         // frequency offsets, 13 bits per antenna
 
   // grid output
   output            grid_valid,
@@ -137,7 +138,7 @@ module prach_core #(
   wire [7:0]    list_addr [0:1];
   wire [1:0]    list_ack;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [63:0]   list_data;           // bits 63:61 are reserved
+  wire [63:0]   list_data;           // bit 63 is reserved
   /* verilator lint_on UNUSEDSIGNAL */
   wire [1:0]    bank_busy;
   wire [1:0]    seq_busy;
@@ -286,6 +287,8 @@ module prach_core #(
       wire [10:0] claim_band_start;
       wire        info_bank;
       wire [10:0] info_band_start;
+      wire [1:0]  info_turn;
+      wire [25:0] info_freq;
       wire        rec_valid, rec_ready;
       wire [31:0] rec_occasion;
       wire [9:0]  rec_sfn;
@@ -316,6 +319,7 @@ module prach_core #(
         .desc_zero_filled    (desc_zero_filled),
         .desc_drops          (desc_drops),
         .desc_drop_count     (desc_drop_count),
+        .desc_freq           (desc_freq[26 * lane +: 26]),
         .desc_list_count     (list_count),
         .rp_valid            (rp_valid[lane]),
         .rp_ready            (rp_ready[lane]),
@@ -328,7 +332,7 @@ module prach_core #(
         .list_req            (list_req[lane]),
         .list_addr           (list_addr[lane]),
         .list_ack            (list_ack[lane]),
-        .list_data           (list_data[60:0]),
+        .list_data           (list_data[62:0]),
         .fft_in_valid        (fft_in_valid),
         .fft_in_data         (fft_in_data),
         .fft_in_ant          (fft_in_ant),
@@ -347,6 +351,8 @@ module prach_core #(
         .win_last            (info_last[lane]),
         .win_bank            (info_bank),
         .win_band_start      (info_band_start),
+        .win_turn            (info_turn),
+        .win_freq            (info_freq),
         .rec_valid           (rec_valid),
         .rec_ready           (rec_ready),
         .rec_occasion        (rec_occasion),
@@ -487,6 +493,8 @@ module prach_core #(
         .info_last       (info_last[lane]),
         .info_bank       (info_bank),
         .info_band_start (info_band_start),
+        .info_turn       (info_turn),
+        .info_freq       (info_freq),
         .wt_we           (wt_we),
         .wt_addr         (wt_addr),
         .wt_wdata        (wt_wdata),

@@ -19,6 +19,7 @@ module window_seq (
   input             desc_zero_filled,
   input             desc_drops,
   input      [15:0] desc_drop_count,
+  input      [25:0] desc_freq,       // frequency offsets of the lane's two antennas
   input      [6:0]  desc_list_count, // entries in the list that the descriptor selects
 
   // replay stream
@@ -35,7 +36,7 @@ module window_seq (
   output reg        list_req,
   output     [7:0]  list_addr,       // {bank, format[0], index[5:0]}
   input             list_ack,
-  input      [60:0] list_data,       // bits 63:61 of the list word are reserved
+  input      [62:0] list_data,       // bit 63 of the list word is reserved
 
   // FFT lane input
   output reg        fft_in_valid,
@@ -56,10 +57,12 @@ module window_seq (
   output reg [5:0]  win_tag,
   output reg [3:0]  win_class,
   output reg [14:0] win_t_w,
+  output reg [1:0]  win_turn,
   output reg        win_first,
   output reg        win_last,
   output            win_bank,
   output     [10:0] win_band_start,
+  output     [25:0] win_freq,
 
   // grid record to the correction
   output reg        rec_valid,
@@ -108,6 +111,7 @@ module window_seq (
   reg        zero_filled;
   reg        drops;
   reg [15:0] drop_count;
+  reg [25:0] freq;
 
   always @(posedge clk)
     if (desc_accept) begin
@@ -124,6 +128,7 @@ module window_seq (
       zero_filled <= desc_zero_filled;
       drops      <= desc_drops;
       drop_count <= desc_drop_count;
+      freq       <= desc_freq;
     end
 
   assign rec_occasion        = occasion;
@@ -139,12 +144,13 @@ module window_seq (
   assign rec_drop_count      = drop_count;
   assign win_bank            = bank;
   assign win_band_start      = band_start;
+  assign win_freq            = freq;
   assign bb_claim_band_start = band_start;
 
   // LIST ENTRY
 
   reg  [2:0]  state;
-  reg  [60:0] entry;
+  reg  [62:0] entry;
   reg  [6:0]  count;
   reg         entry_valid;
   reg  [5:0]  index;
@@ -156,6 +162,7 @@ module window_seq (
   wire [11:0] entry_hi    = entry[30:19];
   wire [3:0]  entry_class = entry[18:15];
   wire [14:0] entry_t_w   = entry[14:0];
+  wire [1:0]  entry_turn  = entry[62:61];
   wire        entry_last  = ({1'b0, index} == count - 7'd1);
 
   assign list_addr = {bank, format[0], index};
@@ -168,6 +175,7 @@ module window_seq (
   reg  [11:0] window_hi;
   reg  [3:0]  window_class;
   reg  [14:0] window_t_w;
+  reg  [1:0]  window_turn;
   reg         window_last;
 
   // WORD HANDLING
@@ -233,7 +241,7 @@ module window_seq (
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state            <= S_IDLE;
-      entry            <= 61'd0;
+      entry            <= 63'd0;
       count            <= 7'd0;
       entry_valid      <= 1'b0;
       index            <= 6'd0;
@@ -249,6 +257,7 @@ module window_seq (
       window_hi        <= 12'd0;
       window_class     <= 4'd0;
       window_t_w       <= 15'd0;
+      window_turn      <= 2'd0;
       window_last      <= 1'b0;
       bb_claim         <= 1'b0;
       bb_claim_tag     <= 6'd0;
@@ -256,6 +265,7 @@ module window_seq (
       win_tag          <= 6'd0;
       win_class        <= 4'd0;
       win_t_w          <= 15'd0;
+      win_turn         <= 2'd0;
       win_first        <= 1'b0;
       win_last         <= 1'b0;
       rec_valid        <= 1'b0;
@@ -295,6 +305,7 @@ module window_seq (
         win_tag     <= bb_claim_tag;
         win_class   <= (state == S_ZERO) ? 4'd0 : window_class;
         win_t_w     <= (state == S_ZERO) ? 15'd0 : window_t_w;
+        win_turn    <= (state == S_ZERO) ? 2'd0 : window_turn;
         win_first   <= (windows_fed == 7'd0);
         win_last    <= zero_end || window_last;
         windows_fed <= windows_fed + 7'd1;
@@ -337,6 +348,7 @@ module window_seq (
               window_hi    <= entry_hi;
               window_class <= entry_class;
               window_t_w   <= entry_t_w;
+              window_turn  <= entry_turn;
               window_last  <= entry_last;
               entry_valid  <= 1'b0;
               if (!entry_last) begin

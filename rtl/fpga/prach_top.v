@@ -174,6 +174,7 @@ module prach_top (
     wire [10:0] desc_band_start;
     wire [16:0] desc_win_len, desc_p2_start, desc_p2_len;
     wire [15:0] desc_link_err;
+    wire [51:0] desc_freq;
 
     wire        sda_cke_c, sda_dq_oe, sdb_cke_c, sdb_dq_oe;
     wire [3:0]  sda_cmd, sdb_cmd, sda_dqm_c, sdb_dqm_c;
@@ -207,7 +208,7 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count), .drops_gray(mem_drops_gray),
+        .desc_drop_count(desc_drop_count), .desc_freq(desc_freq), .drops_gray(mem_drops_gray),
         .sda_cke(sda_cke_c), .sda_cmd(sda_cmd), .sda_ba(sda_ba_c), .sda_a(sda_a_c), .sda_dqm(sda_dqm_c),
         .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
         .sdb_cke(sdb_cke_c), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba_c), .sdb_a(sdb_a_c), .sdb_dqm(sdb_dqm_c),
@@ -266,7 +267,7 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count),
+        .desc_drop_count(desc_drop_count), .desc_freq(desc_freq),
         .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data),
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),

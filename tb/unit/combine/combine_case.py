@@ -56,6 +56,8 @@ def window_list(case, rng):
                 "bank": grid["bank"],
                 "band_start": grid["band_start"],
                 "reset": bool(grid.get("reset_before", False)) and index == 0,
+                "turn": (index % 3 - 1) if grid.get("turns") else 0,
+                "freq": list(grid.get("freq", (0, 0))),
                 "extreme": bool(grid.get("extreme", False)),
             })
     return windows
@@ -92,8 +94,9 @@ def generate(case, out):
     with open(out / "windows.hex", "w") as fw, open(out / "bins.hex", "w") as fb:
         for w in windows:
             info = (w["tag"] << 33) | (w["class"] << 29) | (w["t_w"] << 14) | (int(w["first"]) << 13) | \
-                (int(w["last"]) << 12) | (w["bank"] << 11) | (w["band_start"] & 0x7FF)
-            fw.write("%x\n" % ((int(w["reset"]) << 60) | info))
+                (int(w["last"]) << 12) | (w["bank"] << 11) | (w["band_start"] & 0x7FF) | \
+                ((w["turn"] & 3) << 39) | ((w["freq"][0] & 0x1FFF) << 41) | ((w["freq"][1] & 0x1FFF) << 54)
+            fw.write("%x\n" % ((int(w["reset"]) << 71) | info))
             re, im = bins_for(w, rng)
             w["bins_re"] = re
             w["bins_im"] = im
@@ -110,7 +113,7 @@ def generate(case, out):
         acc_im = np.zeros((2, case["KA"]), dtype=np.int64)
         for w in members:
             kept_re, kept_im = kept_bins(w["bins_re"], w["bins_im"], grid["band_start"], s)
-            re, im = window_products(kept_re, kept_im, w, grid["band_start"], s)
+            re, im = window_products(kept_re, kept_im, w, grid["band_start"], s, w["freq"])
             acc_re += re.sum(axis=-1)
             acc_im += im.sum(axis=-1)
         expected[members[-1]["tag"]] = {

@@ -27,7 +27,7 @@ module tb_combine;
   reg  [5:0]  claim_tag;
   reg  [10:0] claim_band;
   reg         info_valid;
-  reg  [38:0] info;
+  reg  [66:0] info;
   reg         fft_valid;
   reg  [35:0] fft_data;
   reg         fft_ant;
@@ -94,7 +94,7 @@ module tb_combine;
     .clk (clk), .rst_n (rst_n),
     .info_valid (info_valid), .info_tag (info[38:33]), .info_class (info[32:29]),
     .info_t_w (info[28:14]), .info_first (info[13]), .info_last (info[12]), .info_bank (info[11]),
-    .info_band_start (info[10:0]),
+    .info_band_start (info[10:0]), .info_turn (info[40:39]), .info_freq (info[66:41]),
     .wt_we (wt_we), .wt_addr (wt_addr), .wt_wdata (weights[wt_addr]), .wt_bank_busy (wt_bank_busy),
     .bb0_avail (bb0_avail), .bb1_avail (bb1_avail), .bb0_slot (bb0_slot), .bb1_slot (bb1_slot),
     .bb0_tag (bb0_tag), .bb1_tag (bb1_tag), .bb_start (bb_start), .bb_re (bb_re),
@@ -107,7 +107,7 @@ module tb_combine;
   );
 
   // STIMULUS FILES
-  reg [63:0] windows [0:WINDOWS-1];
+  reg [71:0] windows [0:WINDOWS-1];
   reg [35:0] fft_words [0:WINDOWS*4096-1];
   integer steal_percent, gap, ici_delay, seed;
   integer out_file;
@@ -172,7 +172,7 @@ module tb_combine;
       claim_tag  <= windows[index][38:33];
       claim_band <= windows[index][10:0];
       info_valid <= 1'b1;
-      info       <= windows[index][38:0];
+      info       <= windows[index][66:0];
       @(posedge clk);
       claim      <= 1'b0;
       info_valid <= 1'b0;
@@ -203,7 +203,7 @@ module tb_combine;
     steal_on <= 1'b1;
 
     for (w = 0; w < WINDOWS; w = w + 1) begin
-      if (windows[w][60]) begin
+      if (windows[w][71]) begin
         // reset in mid-traffic, then the next window in the first cycle after release
         start_window(w);
         stream_window(w, 1000 + ($random(seed) & 1023));
@@ -217,9 +217,10 @@ module tb_combine;
       stream_window(w, 4096);
     end
 
-    // drain
+    // drain: the combine and the correction side both idle
     repeat (4 * KA * J + 2000) @(posedge clk);
-    while (ici_busy || ici_queued)
+    while (ici_busy || ici_queued || u_dut.run || u_dut.next_busy || u_dut.next_ready ||
+           u_dut.info_count != 0 || u_dut.valid != 0)
       @(posedge clk);
     repeat (100) @(posedge clk);
     $fclose(out_file);
@@ -330,11 +331,11 @@ module tb_combine;
   // LOOP COVERAGE
   always @(posedge clk)
     if (rst_n) begin
-      if (u_dut.valid[7] && !u_dut.zero[7] && u_dut.fwd_write7)
+      if (u_dut.valid[9] && !u_dut.zero[9] && u_dut.fwd_write9)
         forward_write = forward_write + 1;
-      if (u_dut.valid[7] && !u_dut.zero[7] && !u_dut.fwd_write7 && u_dut.fwd_hold7)
+      if (u_dut.valid[9] && !u_dut.zero[9] && !u_dut.fwd_write9 && u_dut.fwd_hold9)
         forward_hold = forward_hold + 1;
-      if (u_dut.read6 && u_dut.valid[9] && u_dut.key_pipe[9*(AW+1)-1 -: AW+1] == u_dut.key6)
+      if (u_dut.read8 && u_dut.valid[11] && u_dut.key_pipe[11*(AW+1)-1 -: AW+1] == u_dut.key8)
         reads_after_write = reads_after_write + 1;
       if (!u_dut.run && u_dut.next_ready && bb0_avail && bb1_avail && !u_dut.bank_ok)
         bank_waits = bank_waits + 1;

@@ -99,10 +99,13 @@ def main():
             print("register map: " + line)
         sys.exit(1)
 
+    # The vectors are written afresh on every run, because a copy left from an older model would
+    # be compared against the new RTL.
     vectors = os.path.join(args.out, args.case)
-    if not os.path.exists(os.path.join(vectors, "expected_grid.txt")):
-        subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", args.case, "--out", vectors],
-                       cwd=os.path.join(ROOT, "model"), check=True, capture_output=True)
+    if os.path.exists(vectors):
+        shutil.rmtree(vectors)
+    subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", args.case, "--out", vectors],
+                   cwd=os.path.join(ROOT, "model"), check=True, capture_output=True)
 
     if args.plant:
         planted = vectors + "_plant"

@@ -75,6 +75,7 @@ module tb_core;
     .desc_subframe(d_subframe), .desc_format(d_format), .desc_band_start(d_band), .desc_h_bank(d_bank),
     .desc_win_len(d_len), .desc_p2_start(d_p2_start), .desc_p2_len(d_p2_len), .desc_link_err(d_link_err),
     .desc_source(d_source), .desc_zero_filled(d_filled), .desc_drops(d_drops), .desc_drop_count(d_drop_count),
+    .desc_freq(52'd0),
     .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data), .grid_first(grid_first),
     .grid_last(grid_last), .grid_occasion(g_occasion), .grid_sfn(g_sfn), .grid_subframe(g_subframe),
     .grid_format(g_format), .grid_antenna(g_antenna), .grid_exponent(g_exponent), .grid_flags(g_flags),
