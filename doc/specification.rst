@@ -1456,6 +1456,154 @@ sequence gives -46.3 dB, and noise negated there -29.3 dB. The ideal figures agr
 point to 0.4 dB, so the cause is the correction and not the arithmetic.
 The records of every row and their limits are in ``runs/algorithm/probes.json``.
 
+Frequency offset pre-rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna has a frequency offset register. The combine turns that antenna's contribution back by
+the offset, so that a preamble received ``f`` Hz off gives the grid of the same preamble without
+the offset. For samples ``x[n] exp(j 2 pi delta n / N)``, with ``delta = f / 1250`` in tones and
+``n`` counted from the first sample of the sequence, the target is the direct transform of
+``x[n]`` alone, which is ``D`` taken at ``k + delta``. Put into the window sum above,
+
+``D[k + delta] = sum over w of exp(-j 2 pi (k + delta) t_w / N) sum over b of X_w[b] Q_w((k + delta)/12 - b)``.
+
+The offset therefore has two parts. The phase of each window moves by ``2 pi delta t_w / N``, which
+is a constant per window and antenna. Inside each window the spectrum moves by ``delta / 12`` of a
+bin, which would change every weight. We turn only the phase, and take it at the window centre
+``T = t_w + 1024`` instead of its start. The shift inside the window is then a phase ramp of at most
++-7.5 degrees about the centre, and the ramps of two overlapping windows largely cancel, because
+their weights cross over where their ramps have opposite signs. A table of shifted weights per
+antenna would need a second coefficient product per antenna and would cost more than the tenth of
+the combine's logic that the change may take. ``python3 -m model.algorithm.offset`` measures each
+part in float on the sweep preamble, against the transform of the preamble without the offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - No pre-rotation
+     - Window phase from its start
+     - Window phase from its centre (built)
+     - Centre phase and the shift inside the window
+   * - format 0, 100 Hz
+     - -10.8 dB
+     - -32.9 dB
+     - -41.5 dB
+     - -41.8 dB
+   * - format 0, 625 Hz
+     - +3.0 dB
+     - -17.6 dB
+     - -36.8 dB
+     - -40.9 dB
+   * - format 1, 100 Hz
+     - -5.9 dB
+     - -33.3 dB
+     - -46.3 dB
+     - -46.4 dB
+   * - format 1, 625 Hz
+     - 0.0 dB
+     - -17.7 dB
+     - -44.1 dB
+     - -46.0 dB
+
+At 625 Hz the shift inside the window leaves about -38.5 dB of error of its own in format 0, which
+adds to the structure's -41.8 dB, and about -48 dB in format 1. The window phase is what made format
+1 miss the target before, because its two sequences are 24,576 samples apart.
+
+The bit-exact core then runs the 24 test preambles of the study at -12 and -55 dBFS with four
+different offsets on the four antennas of one occasion (+625, -625, +312.5 and -312.5 Hz, and
+-625, +625, +100, -100 Hz, each antenna of a lane taking both signs), against the direct transform
+of the same 16-bit samples with the offset removed. The worst figures over the preambles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Format 0, -12 dBFS
+     - Format 0, -55 dBFS
+     - Format 1, -12 dBFS
+     - Format 1, -55 dBFS
+   * - 0 Hz
+     - -41.54 dB
+     - -38.45 dB
+     - -46.34 dB
+     - -41.97 dB
+   * - +-100 Hz
+     - -41.31 dB
+     - -38.09 dB
+     - -46.25 dB
+     - -41.93 dB
+   * - +-312.5 Hz
+     - -39.71 dB
+     - -37.33 dB
+     - -45.60 dB
+     - -41.69 dB
+   * - +-625 Hz
+     - -36.66 dB
+     - -35.32 dB
+     - -43.87 dB
+     - -41.03 dB
+
+Every figure meets -35 dB. The corner of the range, format 0 at 625 Hz and -55 dBFS, keeps 0.32 dB
+in hand. With every register at zero the grids are those of the release without the offset, bit
+for bit. A register that misses the true offset leaves a residual offset over the whole sequence,
+and the error then grows fast. The worst figures over the same preambles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting error
+     - Format 0, -12 dBFS
+     - Format 0, -55 dBFS
+     - Format 1, -12 dBFS
+     - Format 1, -55 dBFS
+   * - 10 Hz
+     - -29.67 dB
+     - -29.31 dB
+     - -25.49 dB
+     - -25.40 dB
+   * - 50 Hz
+     - -16.72 dB
+     - -16.72 dB
+     - -11.69 dB
+     - -11.68 dB
+   * - 100 Hz
+     - -10.77 dB
+     - -10.77 dB
+     - -5.85 dB
+     - -5.85 dB
+
+These figures, at offsets of +-312.5 and +-625 Hz, are what an estimator upstream must reach. To
+hold -35 dB, scaling these figures with the square of the setting error, the setting must be within
+about 3 Hz, and within about 1.6 Hz at the corner of format 0 at 625 Hz and -55 dBFS.
+
+Offset register
+~~~~~~~~~~~~~~~
+
+The register holds ``delta`` in units of 2^-12 tone (1,250 / 4,096 Hz, 0.305 Hz), 13 bits in two's
+complement, so +-625 Hz is +-2,048 and the register reaches -1,250 to +1,249.7 Hz. Its rounding
+leaves a residual offset of at most half an LSB, ``e`` = 1.2 x 10^-4 tone. Over the ``R N`` samples
+of the sequence that is a phase ramp of ``2 pi e R`` radians, whose error power relative to the
+signal is about ``(2 pi e R)^2 / 12``, -67 dB for format 1 (``R`` = 2) and -73 dB for format 0. The
+window phase ``q = floor(f T / 4096)`` is truncated to a whole step of 2 pi / 24,576, which adds
+phase noise of 2.6 x 10^-4 radians at most, below -75 dB. Twelve bits would reach only +624.7 Hz,
+and an LSB of 2^-10 tone would already leave -55 dB in format 1, so 13 bits at 2^-12 tone is the
+smallest format that holds the whole range with the rounding 30 dB below the target.
+
+``FREQ_OFS01`` and ``FREQ_OFS23`` are schedule words of the bridge (Interfaces, "Bridge
+registers"). They are latched at arm like the band start and travel in the descriptor, so both
+replay passes and every window of an occasion use the offsets of its arm. Lane ``l`` serves
+antennas ``2 l`` and ``2 l + 1``. The combine takes the window centre from the list entry
+(``t_w + 24576 turn + 1024``), forms ``q0`` and ``q1`` with two multipliers while the window's start
+phase is formed, adds ``q0`` to the start phase of the lane's first antenna and reads
+``phasor(q1 - q0)`` from the phasor table in the start cycle, when no update reads it. The second
+antenna's coefficient is the first one's turned by that phasor (Interfaces, "Combine").
+
+The registers are in the memory domain, so a core reset alone keeps them, and the next armed
+occasion uses them. A memory reset, the reset button and a loss of lock of the system PLL (which
+clocks the memory domain) return them to zero together with the rest of the schedule, which the host
+must then write again. A window cut by any of these resets is lost with its grid, as before.
+
 Input levels
 ------------
 
@@ -2469,8 +2617,11 @@ Not built or not run
   trip on the read data.
 * The link lanes share one delay setting (ECLK_CENTERED), so lane-to-lane skew at the pins is not
   trimmed and must stay inside the link budget.
-* The frequency-offset pre-rotation of the later change is not started. The probes use one
-  preamble, and the level range rests on the assumptions A1 to A3 of "Input levels".
+* The frequency offset pre-rotation turns only the window phase. The shift of the spectrum inside
+  each window is left, about -38.5 dB of error at 625 Hz in format 0, so the corner of format 0 at
+  625 Hz and -55 dBFS meets -35 dB by 0.32 dB only. The probes and the offset study use the 24 test
+  preambles or one preamble, and the level range rests on the assumptions A1 to A3 of "Input
+  levels".
 * The rate runs use nominal core and memory clocks. A slow board oscillator lengthens the replay
   in proportion, and no run measures it.
 * The netlist runs only the ``normal`` scenario. Synthesis merges or removes 29 of the names that
