@@ -185,15 +185,15 @@ Ethernet PHY pins
    * - ``eth_rxc``
      - input
      - 1
-     - RGMII receive clock, 125 MHz
+     - RGMII receive clock, 125 MHz, delayed by the PHY
    * - ``eth_rx_ctl``
      - input
      - 1
-     - RGMII receive control
+     - RGMII receive control, centred on both edges of ``eth_rxc``
    * - ``eth_rxd``
      - input
      - 4
-     - RGMII receive data
+     - RGMII receive data, centred on both edges of ``eth_rxc``
    * - ``eth_mdc``
      - output
      - 1
@@ -206,6 +206,10 @@ Ethernet PHY pins
      - output
      - 1
      - PHY reset, equal to ``rst_eth_n``. It is low while the Ethernet TX domain is in reset
+
+The PHY must run in RGMII-RXID mode, with its receive clock delay on and its transmit clock delay
+off. A PHY with its receive delay off is not captured, and one that adds a transmit delay samples
+TXD on the next change. The timing budget is given in the specification, "Interface budgets".
 
 Clocks and resets
 -----------------

@@ -2159,10 +2159,10 @@ SIWU# is tied high and has no register.
 RGMII
 ~~~~~
 
+The PHY must run in RGMII-RXID mode. It delays RXC itself and adds no delay of its own to TXC.
 The transmit clock comes from ``clk_eth_tx90``, so every TXC edge lies 2.0 ns after the data edge
-of its nibble at the FPGA pins. The PHY must therefore add no transmit delay and must delay the
-receive clock itself (RGMII-RXID). A PHY that also adds its transmit delay puts TXC about 4 ns
-after the data, on the next change.
+of its nibble at the FPGA pins. A PHY that also adds its transmit delay puts TXC about 4 ns after
+the data, on the next change.
 
 .. list-table::
    :header-rows: 1
@@ -2174,23 +2174,83 @@ after the data, on the next change.
      - 2.0 - 0.5 - 0.1 = 1.4 ns each, against 1.0 ns
      - 0.5 ns between the ODDRX1F outputs on ``clk_eth_tx`` and ``clk_eth_tx90``, 0.1 ns trace
        mismatch, the PHY's 1.0 ns setup and hold without transmit delay
-   * - receive data at the FPGA pins
-     - at least 1.2 - 0.1 = 1.1 ns either side of each RXC edge
-     - the PHY's 1.2 ns with its receive delay on, 0.1 ns trace mismatch
-   * - receive capture
-     - RXC through the primary clock network to the IDDRX1F cells, data through DELAYG in
-       SCLK_CENTERED mode (39 taps in nextpnr-ecp5 0.11.1)
-     - the clock insertion delay and the device's setup and hold for this interface type
 
-The receive data delay follows the GDDRX1_RX.SCLK.Centered interface of the Lattice ECP5
-high-speed I/O technical note, which compensates the insertion delay of a clock on a primary
-clock pin. No tool on this machine reports that insertion delay or the matching setup and hold,
-so the receive budget is not closed in numbers.
+On the receive side the PHY's delay centres every nibble on its RXC edge at the pins. ``eth_rxc``
+enters on K4, which the Trellis database gives as PCLKT7_1, and nextpnr-ecp5 promotes it to a
+global clock. The route runs from the pad to a DCC in the middle of the left edge, east to the
+centre clock multiplexers at column 67 and back west along the spines to the I/O cells of column 0.
+Each data and control pin passes a DELAYG in SCLK_CENTERED mode before its IDDRX1F, as in the
+GDDRX1_RX.SCLK.Centered interface of the ECP5 high-speed I/O technical note. That delay exists to
+balance the insertion delay of a clock on a primary clock pin, so that the window at the pins
+reaches the cells still centred. Times run from an RXC edge at the FPGA pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - data valid before and after each RXC edge at the PHY pins
+     - 1.2 ns each
+     - RGMII v2.0, TsetupT and TholdT with integrated delay (no PHY is chosen)
+   * - trace mismatch between the data and RXC
+     - 0.1 ns either way
+     - assumed, about 15 mm of length difference, which a length-matched group of six traces meets
+   * - data valid at the FPGA pins
+     - 1.2 - 0.1 = 1.1 ns before and after each edge
+     -
+   * - input buffer from pad to I/O cell (LVCMOS25)
+     - 0.857 to 0.940 ns on the clock and on every data pin, so the clock can lead or trail the
+       data by 0.083 ns
+     - Trellis timing data, speed grade 7
+   * - data delay (DELAYG, SCLK_CENTERED)
+     - 39 x 25 ps = 0.975 ns
+     - 39 taps in the configuration that nextpnr-ecp5 0.11.1 writes (``DEL_VALUE`` 0100111), the
+       tap size assumed in the table above
+   * - clock insertion delay from PCLKT7_1 through the primary clock network to the IDDRX1F
+       clock pins, beyond the input buffer
+     - 0.975 ns
+     - assumed equal to the data delay, because SCLK_CENTERED is the vendor's setting for
+       balancing this path. nextpnr-ecp5 0.11.1 puts 0.25 ns between the pad and the DCC and none
+       after it, which is no device figure
+   * - IDDRX1F setup and hold at D
+     - 0.353 ns and 0.215 ns
+     - Trellis timing data, speed grade 7
+   * - setup margin
+     - 1.1 + (0.975 - 0.975) - 0.083 - 0.353 = 0.66 ns
+     -
+   * - hold margin
+     - 1.1 - (0.975 - 0.975) - 0.083 - 0.215 = 0.80 ns
+     -
+   * - setup and hold of the whole interface type at the pins, as a cross-check
+     - 0.52 ns each, which leaves 1.1 - 0.52 = 0.58 ns either side
+     - assumed as the ECP5 family data sheet's figure for GDDRX1_RX.SCLK.Centered with the clock
+       on a PCLK pin (external switching characteristics), not checked against a copy
+
+The receive capture closes in RGMII-RXID mode with 0.66 ns of setup and 0.80 ns of hold margin,
+or 0.58 ns each by the interface figure. Both rest on the 39 taps balancing the insertion delay.
+The margins allow the insertion delay to lie from 0.66 ns below to 0.80 ns above the data delay,
+which is 0.31 to 1.78 ns with 25 ps taps. A longer insertion delay fails hold first. The route
+crosses half the die and back, so the insertion delay, the tap size and the interface figure must
+be checked against the data sheet before the PHY and the board are fixed. Duty-cycle distortion
+of RXC in the global network moves the falling-edge capture and is not in the budget.
+
+With the PHY's receive delay off (RGMII mode), the data changes within 0.5 ns of each RXC edge
+(RGMII v2.0, TskewT), or 0.6 ns with the trace mismatch. The same cells then clock the IDDRX1F
+while the data changes. The nibble sent on an edge misses setup by 0.6 + 0.083 + 0.353 = 1.04 ns,
+and the nibble before it misses hold by 0.6 + 0.083 + 0.215 = 0.90 ns, so the capture fails in
+this mode. Centring with the FPGA's own delay cell would need a USER_DEFINED delay a quarter
+period (2.0 ns) longer than the insertion delay, about 119 taps against the 127 at most that the
+7-bit ``DEL_VALUE`` holds. Every edge would then take the nibble sent on the edge before, and
+``rgmii_io`` would have to pair the falling-edge nibble of one cycle with the rising-edge nibble of
+the next. Neither is built, so the pin plan, the DELAYG setting and ``rgmii_io`` expect
+RGMII-RXID.
 
 The RGMII pins are LVCMOS25 in bank 7. nextpnr-ecp5 0.11.1 sets DRIVE only on 3.3 V pins and
-warns "DRIVE can only be set on 3V3 IO pins" for any other, and the configuration it writes for an
-LVCMOS25 pin is the same with DRIVE 4, 8 or 12 as with none. The transmit pins therefore keep the
-cell's default drive, which is not known.
+warns "DRIVE can only be set on 3V3 IO pins" for any other. The configuration it writes for an
+LVCMOS25 output is the same with DRIVE 4, 8, 12 or 16 as with none, while DRIVE on a 3.3 V pin
+adds its ``PIOB.DRIVE`` entry (``runs/io/rgmii.md``). The transmit pins therefore keep the cell's
+default drive, which is not known.
 
 LVDS link
 ~~~~~~~~~
@@ -2459,10 +2519,15 @@ Not built or not run
 * The interface budgets rest on assumed board, device and chip figures ("Interface budgets").
   No tool checks pin timing. The tools confirm only that every pin register sits in its I/O cell
   (``scripts/check_io_cells.py``) and give the routed delays of the two SDRAM crossings.
-* The RGMII receive budget is not closed in numbers, because the insertion delay of RXC and the
-  device's setup and hold for a centred SDR-clocked DDR input are in no tool output here.
+* The RGMII receive budget closes only on assumed device figures, with 0.66 ns of setup and 0.80 ns
+  of hold margin for a PHY in RGMII-RXID mode. It takes the 39 taps of SCLK_CENTERED to balance the
+  insertion delay of RXC through the primary clock network, and hold fails if that delay exceeds
+  the data delay by more than 0.80 ns (1.78 ns with 25 ps taps). No tool here reports the
+  insertion delay, and the tap size and the data sheet's setup and hold for this interface type
+  are not checked. A PHY without its receive delay is not captured.
 * The RGMII transmit pins keep the default drive of an LVCMOS25 output, because nextpnr-ecp5
-  0.11.1 sets DRIVE only on 3.3 V pins.
+  0.11.1 sets DRIVE only on 3.3 V pins. Placed again with DRIVE 4, 8, 12 and 16 on a 2.5 V output,
+  a small design gave configurations identical to the one without DRIVE (``runs/io/rgmii.md``).
 * The USB input hold is 0.7 ns before the input register's own hold and the PLL phase error,
   neither of which any tool reports.
 * No SDRAM model checks tIH, and the top-level testbench puts the whole assumed 5.5 ns round

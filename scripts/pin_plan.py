@@ -4,6 +4,7 @@ import difflib
 import os
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -30,6 +31,13 @@ UNITS = [
 
 # Cells that sit between a pad and the fabric, with the ports that face the pad
 PAD_CELLS = {"DELAYG": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
+
+# RGMII receive capture that the delay mode statement rests on
+RGMII_CLOCK = "eth_rxc"
+RGMII_CLOCK_FUNCTION = r"PCLKT\d_\d$"
+RGMII_RECEIVE = r"eth_(rxd\[\d+\]|rx_ctl)$"
+RGMII_DELAY = "DELAYG SCLK_CENTERED"
+RGMII_TRANSMIT_CLOCK = ("eth_txc", "``clk_eth_tx90``")
 
 REGISTER_WORDS = [("out", "output"), ("oe", "enable"), ("in", "input")]
 DDR_WORDS = {"oddr": "DDR output", "iddr": "DDR input"}
@@ -309,7 +317,52 @@ def build_plan(lpf_path, top_path, database):
         if len(bank["volts"]) > 1:
             parts = " and ".join(f"{v:g} V ({sorted(bank['volts'][v])[0]})" for v in sorted(bank["volts"]))
             errors.append(f"{lpf_name}: bank {number} mixes VCCIO {parts}")
+    errors += rgmii_errors(rows)
     return rows, banks, ports, errors
+
+
+# RGMII DELAY MODE
+def rgmii_errors(rows):
+    errors = []
+    by_port = {row["port"]: row for row in rows}
+    clock = by_port.get(RGMII_CLOCK)
+    if clock is None:
+        errors.append(f"RGMII receive: no row for {RGMII_CLOCK}")
+    elif not re.match(RGMII_CLOCK_FUNCTION, clock["function"]):
+        errors.append(f"RGMII receive: {RGMII_CLOCK} on ball {clock['ball']} is not a PCLK input, "
+                      f"so the {RGMII_DELAY} capture and the RGMII-RXID mode do not hold")
+    receive = [row for row in rows if re.match(RGMII_RECEIVE, row["port"])]
+    if not receive:
+        errors.append("RGMII receive: no eth_rxd or eth_rx_ctl rows")
+    for row in receive:
+        if not row["cell"].startswith(RGMII_DELAY):
+            errors.append(f"RGMII receive: {row['port']} has no {RGMII_DELAY} in front of its DDR input, "
+                          "so the RGMII-RXID mode does not hold")
+    port, clock_name = RGMII_TRANSMIT_CLOCK
+    transmit = by_port.get(port)
+    if transmit is None or not transmit["cell"].endswith(f"on {clock_name}"):
+        errors.append(f"RGMII transmit: {port} is not a DDR output on {clock_name}, "
+                      "so the RGMII-RXID mode does not hold")
+    return errors
+
+
+def rgmii_lines(rows):
+    clock = next((row for row in rows if row["port"] == RGMII_CLOCK), None)
+    if clock is None:
+        return []
+    count = sum(1 for row in rows if re.match(RGMII_RECEIVE, row["port"]))
+    mode, setting = RGMII_DELAY.rsplit(" ", 1)
+    text = (
+        "The RGMII pins expect a PHY in RGMII-RXID mode, which delays RXC itself and adds no delay to "
+        f"TXC. ``{RGMII_CLOCK}`` enters on {clock['ball']} ({clock['function']}) and reaches the IDDRX1F "
+        f"cells through the primary clock network. Each of the {count} receive data and control pins "
+        f"passes a {mode} in {setting} mode, which balances that insertion delay for data centred on "
+        "RXC at the pins. A PHY with its receive delay off changes the data on the RXC edges, and the "
+        f"capture fails. ``{RGMII_TRANSMIT_CLOCK[0]}`` leaves from {RGMII_TRANSMIT_CLOCK[1]}, 2 ns into "
+        "each nibble, so a PHY that adds its own transmit delay samples on the next change. The timing "
+        "budget is derived in the specification, \"Interface budgets\"."
+    )
+    return ["RGMII PHY mode", "--------------", ""] + textwrap.wrap(text, 99) + [""]
 
 
 # PAGE
@@ -337,7 +390,8 @@ def render(rows, banks, ports):
         "registers listed in ``scripts/check_io_cells.py`` and the Trellis database of the device.",
         "Change those files and run ``python3 scripts/pin_plan.py`` again. ``make lint`` runs it with",
         "``--check``, which fails while this page is stale, while a port lacks its LOCATE or IOBUF",
-        "line and while a bank holds pins of two VCCIO levels.",
+        "line, while a bank holds pins of two VCCIO levels and while the RGMII pins and cells no longer",
+        "fit the PHY mode stated below.",
         "",
         "The reasons behind the ball choices are given in ``doc/units/pins.rst``, and the clocks that",
         "enter on these pins in ``doc/clock_reset.rst``.",
@@ -358,8 +412,8 @@ def render(rows, banks, ports):
             f"{bank['used']} / {bank['bonded']}",
         ])
     lines += table(["Bank", "Side", "VCCIO", "Interfaces", "Balls used / bonded"], bank_rows)
+    lines += [""] + rgmii_lines(rows)
     lines += [
-        "",
         "Pins",
         "----",
         "",

@@ -70,6 +70,9 @@ def test_missing_page_fails(tmp_path):
      "bank 4 mixes VCCIO 2.5 V (led[2]) and 3.3 V (led[0])"),
     (lambda text: text.replace('SITE "AA24"', 'SITE "AB25"'), "ball AB25 is used twice (led[2], led[3])"),
     (lambda text: text + "BLOCK RESETPATHS;\n", "unparsed LPF line 'BLOCK RESETPATHS;'"),
+    (lambda text: text.replace('"eth_rxc" SITE "K4"', '"eth_rxc" SITE "M4"').replace('"eth_rxd[1]" SITE "M4"',
+                                                                                    '"eth_rxd[1]" SITE "K4"'),
+     "RGMII receive: eth_rxc on ball M4 is not a PCLK input"),
 ])
 def test_bad_lpf_fails(tmp_path, edit, message):
     page = tmp_path / "pin_plan.rst"
@@ -88,6 +91,32 @@ def test_rtl_delay_reaches_page(tmp_path):
     code, output = run("--check", "--top", top)
     assert code == 1
     assert "+     - DELAYG USER_DEFINED 20 taps, DDR output on ``clk_mem``" in output, output
+
+
+def test_page_states_phy_mode():
+    text = " ".join(DOC.read_text().split())
+    assert "The RGMII pins expect a PHY in RGMII-RXID mode" in text
+    assert "``eth_rxc`` enters on K4 (PCLKT7_1)" in text
+    assert "Each of the 5 receive data and control pins passes a DELAYG in SCLK_CENTERED mode" in text
+
+
+@pytest.mark.parametrize("port, cell, message", [
+    ("eth_rxd[2]", "DDR input on ``eth_rxc``", "eth_rxd[2] has no DELAYG SCLK_CENTERED"),
+    ("eth_rx_ctl", "DELAYG USER_DEFINED 0 taps, DDR input on ``eth_rxc``", "eth_rx_ctl has no DELAYG SCLK_CENTERED"),
+    ("eth_txc", "DDR output on ``clk_eth_tx``", "eth_txc is not a DDR output on ``clk_eth_tx90``"),
+])
+def test_rgmii_cells_that_break_the_mode_fail(port, cell, message):
+    sys.path.insert(0, str(SCRIPT.parent))
+    import pin_plan
+    from check_pins import Database
+    rows, _, _, errors = pin_plan.build_plan(LPF, TOP, Database(os.environ.get(
+        "TRELLIS_DB", "/usr/local/share/trellis/database")))
+    assert errors == []
+    for row in rows:
+        if row["port"] == port:
+            row["cell"] = cell
+    found = pin_plan.rgmii_errors(rows)
+    assert len(found) == 1 and message in found[0], found
 
 
 def test_missing_database_fails(tmp_path):

@@ -185,8 +185,9 @@ RGMII
 ``rgmii_io`` drives TXD and TX_CTL from ODDRX1F cells on ``clk_eth_tx`` (bits 3:0 and EN in the
 first half of the cycle, bits 7:4 and EN xor ER in the second) and TXC from an ODDRX1F on
 ``clk_eth_tx90``, which places each TXC edge 2 ns into its nibble. The receive side takes RXD and
-RX_CTL in IDDRX1F cells on ``eth_rxc``. The PHY is assumed to add its own RXC delay (RGMII-ID)
-and to need at most 1 ns of setup and hold at its TX pins. No pin timing has been checked yet.
+RX_CTL in IDDRX1F cells on ``eth_rxc``. The PHY must add its own RXC delay and no TXC delay
+(RGMII-RXID), and is assumed to need at most 1 ns of setup and hold at its TX pins. The pin
+budgets are in the specification, "Interface budgets". No tool checks pin timing.
 
 Receive counters
 ~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ module rgmii_io (
 
     // RECEIVE
     // Q0 is the rising-edge nibble and Q1 the falling-edge nibble of the same
-    // RXC cycle. The PHY is assumed to delay RXC internally (RGMII-ID), so the
+    // RXC cycle. The PHY is assumed to delay RXC internally (RGMII-RXID), so the
     // data arrives centred on RXC. RXC reaches the cells through the primary
     // clock network, and the SCLK_CENTERED input delay puts the data back in
     // the middle of the window that this late clock samples.

@@ -138,8 +138,10 @@ from `check_pins.py`) with no change of behaviour. Each figure below names its r
   repaired.
 * The interface budgets rest on assumed board, device and chip figures, and no tool checks pin
   timing. The SDRAM write and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the
-  read window), the RGMII receive budget is not closed in numbers, and the RGMII transmit drive
-  cannot be set at 2.5 V.
+  read window). The RGMII receive budget closes with 0.66 ns of setup and 0.80 ns of hold margin
+  for a PHY in RGMII-RXID mode, but only if the SCLK_CENTERED data delay balances the insertion
+  delay of RXC, which no tool here reports. The RGMII transmit drive cannot be set at 2.5 V with
+  nextpnr-ecp5 0.11.1.
 * The half order of a 36-bit block RAM read rests on Yosys's mapping, which nextpnr's conversion of
   PDPW16KD contradicts. The FIFOs no longer use the 36-bit mode (seven more EBR), but the core's
   26 inferred 36-bit memories need a board test.
