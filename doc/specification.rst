@@ -2304,15 +2304,17 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - both SDRAM channels against timing-checking SDRAM models, capture with gaps and aborts,
        overrun, short and second-``sow`` windows, host load, load refusal and cancel, core reset in
        mid-replay, the window model's counterexamples as directed cases (withdrawal sweep, link and
-       memory resets around the arm and inside a window), a memory reset across a marker,
-       handshake assertions on every arm and withdrawal, the timing copy's trail at every load and
-       frame, burst buffer address clashes, no unknown control output
+       memory resets around the arm and inside a window), a memory reset across a marker, two
+       link drops in one cycle and in consecutive cycles, ``HOST_DROPS`` against the drop
+       counters in every case, handshake assertions on every arm and withdrawal, the timing copy's
+       trail at every load and frame, burst buffer address clashes, no unknown control output
      - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay. Removed
        one at a time: the overrun and second-``sow`` checks, the withdrawal hold-off, the ``ack``
        during a withdrawal, the ``cap_up`` condition of the arm, each load refusal check, the load
        cancel and the wait for the last pages before the descriptor. In every run: the length
        check removed, the copy loaded from markers only, the position load
-       taken on arrival, SDRAM write data read from the slot being filled
+       taken on arrival, SDRAM write data read from the slot being filled, link drops added to
+       ``HOST_DROPS`` bit by bit
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
        the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in
@@ -2517,8 +2519,9 @@ Weaknesses
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.
-* ``HOST_DROPS`` counted two link drops of one memory cycle as one until commit 354ffe4. No
-  testbench drives two link drops into one cycle, so the fix has not been seen in a run.
+* ``HOST_DROPS`` counted two link drops of one memory cycle as one until commit 354ffe4. The
+  bridge unit testbench now places two link drops in one cycle and reads 2 from ``HOST_DROPS``
+  (case ``double_link_drop``), but no top-level scenario drives that cycle.
 * ``LNK_PROBE[7:0]`` and ``LNK_OCCASION`` have no reset and read undefined until the first frame
   is written or the first window opens ("Interfaces").
 * The synthesis log has no warning of conflicting or constant drivers since each process of

@@ -452,6 +452,15 @@ quick relock, and memory resets while armed and inside a window. One more memory
 across a marker, which then reaches the new copy stale. Each case checks the six counters and the
 next window, and ``+cases=NAME,NAME`` runs the named cases alone after the first two windows.
 
+The drop count reaches ``HOST_DROPS`` through ``drops_gray`` and ``host_regs``, as in the host
+bridge, and in every case it must move by exactly the sum of the four drop counters. The case
+``double_link_drop`` makes two link drops meet. The link goes down on the first frame of a window,
+and the testbench holds the abort entry in the capture FIFOs, so the sequencer is still in
+``CAPTURE`` when the next tick finds the link unlocked. The entry is then released so that the
+capture fails one cycle after that tick and, on the next window, in the tick's own cycle
+(``drop_link`` of 2). ``HOST_DROPS`` must rise by exactly 2 each time, and the testbench checks on
+``drop_link`` that the drops fell in the planned cycles.
+
 Throughout the run the testbench also checks:
 
 * the rules of the handshake on every arm, withdrawal and capture;
@@ -465,7 +474,7 @@ Throughout the run the testbench also checks:
   output after reset.
 
 ``tb/unit/bridge/mutant.sh`` plants a fault in a copy of ``rtl/bridge`` and passes only if the
-testbench fails on it. ``run.sh`` plants these four in every run and fails if one is missed:
+testbench fails on it. ``run.sh`` plants these five in every run and fails if one is missed:
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +494,9 @@ testbench fails on it. ``run.sh`` plants these four in every run and fails if on
    * - SDRAM write data fetched from the slot being filled
      - ``link_errors``
      - SDRAM write data unknown, 16 burst buffer reads that met a write, data errors
+   * - link drops added to ``HOST_DROPS`` bit by bit instead of as a count
+     - ``double_link_drop``
+     - ``HOST_DROPS`` up by 1 after two link drops in one cycle
 
 The faults run by hand and the figures of the last run are in ``runs/tb/record.md``. Letting an
 invalid copy take a marker cannot be caught, because the position load overwrites it four cycles

@@ -7,14 +7,15 @@ out=$root/build/unit/bridge
 mkdir -p "$out"
 
 iverilog -g2012 "$@" -o "$out/tb_bridge.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
-  "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v || exit 2
+  "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v \
+  "$root/rtl/host/host_regs.v" || exit 2
 timeout 600 vvp -n "$out/tb_bridge.vvp" > "$out/sim.log" 2>&1
 tail -8 "$out/sim.log"
 status=0
 grep -qx "PASS" "$out/sim.log" && ! grep -q "^FAIL" "$out/sim.log" || status=1
 
 # PLANTED FAULTS
-# Each copy must fail its case. The last three run side by side to keep the bench near 2.5 minutes.
+# Each copy must fail its case. The last four run side by side to keep the bench near 2.5 minutes.
 bash "$here/mutant.sh" no_length_check capture_expand.v '/if (!length_ok)/{N;d}' +cases=short || status=1
 
 bash "$here/mutant.sh" copy_from_markers_only bridge_seq.v \
@@ -24,7 +25,10 @@ bash "$here/mutant.sh" position_load_on_arrival bridge_seq.v 's/snap_wait\[3\] \
   +cases=mem_reset_window & second=$!
 bash "$here/mutant.sh" write_data_from_fill_slot bridge_channel.v 's/: {sdram_slot, wr_col}/: {fill_slot, wr_col}/' \
   +cases=link_errors & third=$!
+bash "$here/mutant.sh" link_drop_bits bridge.v "s/{1'd0, drop_link} +/{1'd0, drop_link[0]} + {1'd0, drop_link[1]} +/" \
+  +cases=double_link_drop & fourth=$!
 wait $first || status=1
 wait $second || status=1
 wait $third || status=1
+wait $fourth || status=1
 exit $status

@@ -208,17 +208,20 @@ module tb_bridge;
   sync2 #(.WIDTH(2)) u_code_sync (.clk(clk_mem), .rst_n(rst_mem_n), .d(code), .q(code_mem));
 
   // CAPTURE FIFOS
+  // cap_hold keeps the heads of both FIFOs from the bridge, so a case can place the end of a
+  // capture on a chosen memory cycle.
   wire cap_a_up, cap_b_up, cap_a_valid, cap_b_valid, cap_a_ready, cap_b_ready;
   wire [73:0] cap_a_q, cap_b_q;
+  reg cap_hold = 0;
   async_fifo #(.WIDTH(74), .ADDR_WIDTH(9)) u_cap_a (
     .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(cap_a_wr_ready), .wr_data(cap_entry),
     .wr_count(), .wr_up(cap_a_wr_up), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_a_valid),
-    .rd_ready(cap_a_ready), .rd_data(cap_a_q), .rd_count(), .rd_up(cap_a_up));
+    .rd_ready(cap_a_ready && !cap_hold), .rd_data(cap_a_q), .rd_count(), .rd_up(cap_a_up));
   async_fifo #(.WIDTH(74), .ADDR_WIDTH(9)) u_cap_b (
     .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(cap_b_wr_ready),
     .wr_data({cap_entry[73:10] == 64'd0 ? 64'd0 : cap_entry_b_data, cap_entry[9:0]}),
     .wr_count(), .wr_up(cap_b_wr_up), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_b_valid),
-    .rd_ready(cap_b_ready), .rd_data(cap_b_q), .rd_count(), .rd_up(cap_b_up));
+    .rd_ready(cap_b_ready && !cap_hold), .rd_data(cap_b_q), .rd_count(), .rd_up(cap_b_up));
 
   // HOST LOAD
   reg load_valid = 0; reg [31:0] load_data = 0; wire load_ready;
@@ -245,6 +248,7 @@ module tb_bridge;
   wire [16:0] desc_p2_start, desc_p2_len; wire [15:0] desc_link_err; wire desc_source;
   wire desc_zero_filled, desc_drops; wire [15:0] desc_drop_count; wire rep0_cut, rep1_cut;
   integer cuts0 = 0, cuts1 = 0;
+  wire [31:0] drops_gray;
 
   bridge #(.INIT_WAIT(INIT_WAIT), .HOLDOFF(4000), .RADIO_FRAMES(MARKER_FRAMES)) dut (
     .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .rst_chip_n(rst_chip_n), .clk_core(clk_core), .rst_core_n(rst_core_n),
@@ -254,9 +258,9 @@ module tb_bridge;
     .lnk_time_valid(time_valid && lnk_locked), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn),
     .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
     .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(code_mem[0]), .arm_seen(code_mem[1]),
-    .cap_a_up(cap_a_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_q[73:10]),
+    .cap_a_up(cap_a_up), .cap_a_valid(cap_a_valid && !cap_hold), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_q[73:10]),
     .cap_a_sow(cap_a_q[9]), .cap_a_eow(cap_a_q[8]), .cap_a_err(cap_a_q[7]), .cap_a_gap(cap_a_q[6:1]), .cap_a_abort(cap_a_q[0]),
-    .cap_b_up(cap_b_up), .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_q[73:10]),
+    .cap_b_up(cap_b_up), .cap_b_valid(cap_b_valid && !cap_hold), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_q[73:10]),
     .cap_b_sow(cap_b_q[9]), .cap_b_eow(cap_b_q[8]), .cap_b_err(cap_b_q[7]), .cap_b_gap(cap_b_q[6:1]), .cap_b_abort(cap_b_q[0]),
     .load_valid(load_valid), .load_ready(load_ready), .load_data(load_data),
     .rep0_valid(rep0_valid), .rep0_ready(rep0_ready), .rep0_data(rep0_data), .rep0_ant(rep0_ant),
@@ -268,11 +272,28 @@ module tb_bridge;
     .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len), .desc_p2_start(desc_p2_start),
     .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err), .desc_source(desc_source),
     .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops), .desc_drop_count(desc_drop_count),
-    .rep0_cut(rep0_cut), .rep1_cut(rep1_cut),
+    .rep0_cut(rep0_cut), .rep1_cut(rep1_cut), .drops_gray(drops_gray),
     .sda_cke(sda_cke), .sda_cmd(sda_cmd), .sda_ba(sda_ba), .sda_a(sda_a), .sda_dqm(sda_dqm),
     .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
     .sdb_cke(sdb_cke), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba), .sdb_a(sdb_a), .sdb_dqm(sdb_dqm),
     .sdb_dq_out(sdb_dq_out), .sdb_dq_oe(sdb_dq_oe), .sdb_dq_in(sdb_dq_in));
+
+  // HOST DROP COUNT
+  // The host register target decodes the Gray count and serves it as HOST_DROPS.
+  localparam [13:0] HOST_DROPS = 14'h008;
+  reg host_req = 0; reg [13:0] host_addr = 0;
+  wire host_ack; wire [31:0] host_rdata;
+  host_regs u_host_regs (
+    .clk(clk_host), .rst_n(rst_host_n), .rb_req(host_req), .rb_we(1'b0), .rb_addr(host_addr), .rb_wdata(32'd0),
+    .rb_ack(host_ack), .rb_rdata(host_rdata), .soft_reset(), .sys_locked(1'b1), .eth_locked(1'b1),
+    .link_clock_ok(1'b1), .target_up(5'd0), .mem_drops_gray(drops_gray),
+    .ev_timeout(1'b0), .ev_refused(1'b0), .ev_address(32'd0));
+  task host_read(input [13:0] addr, output [31:0] data); begin
+    @(posedge clk_host); host_req <= 1; host_addr <= addr;
+    @(posedge clk_host); host_req <= 0;
+    while (!host_ack) @(posedge clk_host);
+    data = host_rdata;
+  end endtask
 
   // SDRAM PINS, BOARD AND CHIPS
   genvar c;
@@ -521,20 +542,23 @@ module tb_bridge;
 
   // COUNTERS
   reg [31:0] v;
-  integer occ, win, busy, lnk, fmt, rst;
-  integer occ0, win0, busy0, lnk0, fmt0, rst0, descs0, host0;
+  integer occ, win, busy, lnk, fmt, rst, drops;
+  integer occ0, win0, busy0, lnk0, fmt0, rst0, drops0, descs0, host0;
   task counters; begin
     rb_read(A_OCC_COUNT, v); occ = v; rb_read(A_OCC_COUNT + 1, v); win = v; rb_read(A_OCC_COUNT + 2, v); busy = v;
     rb_read(A_OCC_COUNT + 3, v); lnk = v; rb_read(A_OCC_COUNT + 4, v); fmt = v; rb_read(A_OCC_COUNT + 5, v); rst = v;
-    $display("%t counters: occasions %0d windows %0d busy %0d link %0d format %0d reset %0d (core windows ok %0d)",
-             $realtime, occ, win, busy, lnk, fmt, rst, windows_ok);
+    host_read(HOST_DROPS, v); drops = v;
+    $display("%t counters: occasions %0d windows %0d busy %0d link %0d format %0d reset %0d host drops %0d (core windows ok %0d)",
+             $realtime, occ, win, busy, lnk, fmt, rst, drops, windows_ok);
   end endtask
   task snapshot; begin
     counters;
-    occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; descs0 = descs; host0 = host_descs;
+    occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; drops0 = drops;
+    descs0 = descs; host0 = host_descs;
   end endtask
   // Deltas since the snapshot. A value of -1 is not checked, but every occasion must still land in
-  // exactly one counter, and no failed window may send a descriptor.
+  // exactly one counter, HOST_DROPS must follow the four drop counters, and no failed window may
+  // send a descriptor.
   task expect_counts(input string name, input integer d_occ, input integer d_win, input integer d_busy,
                      input integer d_link, input integer d_fmt, input integer d_rst);
     integer live; begin
@@ -548,6 +572,8 @@ module tb_bridge;
       fail({name, ": counter deltas"});
     if (occ - occ0 != live + (busy - busy0) + (lnk - lnk0) + (fmt - fmt0) + (rst - rst0))
       fail({name, ": occasion not accounted exactly once"});
+    if (drops - drops0 != (busy - busy0) + (lnk - lnk0) + (fmt - fmt0) + (rst - rst0))
+      fail({name, ": HOST_DROPS against the drop counters"});
     if (descs - descs0 != (win - win0) + (rst - rst0)) fail({name, ": descriptors against windows"});
   end endtask
 
@@ -883,6 +909,53 @@ module tb_bridge;
     settle; expect_counts("memory reset across a marker", 1, 1, 0, 0, 0, 0);
   end endtask
 
+  // A tick that finds the link unlocked during a capture and the failure of that capture are two
+  // link drops. The link goes down on the first frame of a window, and its abort entry is held in
+  // the capture FIFOs until the next tick, then released so that the capture fails `apart` cycles
+  // after the tick. drop_link is watched to show where the two drops fell.
+  localparam FAIL_CYCLES = 4;             // from the release of the FIFOs to capture_fail
+  integer mem_cycle = 0, link_first = 0, link_last = 0, link_sum = 0;
+  always @(posedge clk_mem) begin
+    mem_cycle = mem_cycle + 1;
+    if (dut.drop_link != 2'd0) begin
+      if (link_sum == 0) link_first = mem_cycle;
+      link_last = mem_cycle; link_sum = link_sum + dut.drop_link;
+    end
+  end
+
+  task drop_pair(input integer apart); integer first_read; begin
+    settle;
+    @(posedge clk_mem) cap_hold <= 1;
+    while (!(win_open && win_f == 0)) @(posedge clk_link);
+    link_down = 1;
+    wait_state(S_CAPTURE);
+    while (dut.u_seq.copy_fpos != MARKER_FRAMES - 20) @(negedge clk_mem);
+    host_read(HOST_DROPS, v); first_read = v;
+    link_sum = 0;
+
+    // the tick comes 9 cycles after phase 0 of the second last frame
+    while (!(dut.u_seq.copy_fpos == MARKER_FRAMES - 2 && dut.u_seq.phase == 2'd0)) @(negedge clk_mem);
+    repeat (9 - FAIL_CYCLES + apart) @(posedge clk_mem);
+    cap_hold <= 0;
+    repeat (50) @(posedge clk_mem);
+    link_down = 0;
+
+    host_read(HOST_DROPS, v);
+    $display("%t link drops %0d, %0d cycles apart, HOST_DROPS %0d to %0d", $realtime, link_sum,
+             link_last - link_first, first_read, v);
+    if (link_sum != 2 || link_last - link_first != apart) fail("link drops not placed as planned");
+    if (v - first_read != 2) fail(apart == 0 ? "HOST_DROPS after two link drops in one cycle"
+                                          : "HOST_DROPS after two link drops in consecutive cycles");
+  end endtask
+
+  task case_double_link_drop; begin
+    settle; snapshot;
+    drop_pair(1);
+    drop_pair(0);
+    wait_windows(1);
+    settle; expect_counts("link drops in one cycle", 5, 1, 0, 4, 0, 0);
+  end endtask
+
   // SEQUENCE
   initial begin
     if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
@@ -915,6 +988,7 @@ module tb_bridge;
     if (run("mem_reset_armed")) case_mem_reset_armed;
     if (run("mem_reset_window")) case_mem_reset_window;
     if (run("mem_reset_marker")) case_mem_reset_marker;
+    if (run("double_link_drop")) case_double_link_drop;
 
     while (have_desc) @(posedge clk_core);
     repeat (50) @(posedge clk_mem);

@@ -608,6 +608,7 @@ window must send no descriptor, and every replayed window is checked word by wor
 | `mem_reset_armed` | memory reset while armed, the core still reading | 1 | 1 | 0 | 0 | 0 | 0 |
 | `mem_reset_window` | memory reset on frame 100 of a window | 1 | 1 | 0 | 0 | 0 | 0 |
 | `mem_reset_marker` | memory reset from 30 frames before a marker to 30 frames after it | 1 | 1 | 0 | 0 | 0 | 0 |
+| `double_link_drop` | two windows held in `CAPTURE` with the link down, each failed by the next tick, see below | 5 | 1 | 0 | 4 | 0 | 0 |
 
 The counters of the three memory reset cases start from zero at the reset. In each of them the
 timing copy was valid 98 to 99 ns after the release, from the first position snapshot, and the next
@@ -688,7 +689,7 @@ withdrawal, and one more occasion passes during the load cancel. Neither case ch
 ## Planted faults
 
 `tb/unit/bridge/mutant.sh` plants each fault in a copy of `rtl/bridge` and runs the named case
-alone (`+cases=NAME`). `run.sh` plants the first four in every run and fails if one is not caught.
+alone (`+cases=NAME`). `run.sh` plants the first five in every run and fails if one is not caught.
 The others were run by hand before the testbenches were joined and were not run again on it.
 
 | Fault | Case | First error |
@@ -697,6 +698,7 @@ The others were run by hand before the testbenches were joined and were not run 
 | timing copy loaded from markers only | `mem_reset_marker` | timing copy still invalid at the marker after a memory reset, then the first occasion not served and a marker load trailing by 129 cycles |
 | position load taken on arrival instead of four cycles later | `mem_reset_window` | copy lag after a position load (3.99 and 4.02 cycles) |
 | SDRAM write data fetched from the slot being filled | `link_errors` | SDRAM write data X, 16 burst buffer reads that met a write, replay word mismatches |
+| link drops added to `HOST_DROPS` bit by bit | `double_link_drop` | HOST_DROPS after two link drops in one cycle |
 | overrun check removed | `overrun` | overrun window written past its length |
 | second-`sow` check removed | `second_sow` | counter deltas (no link drop) |
 | withdrawal hold-off removed | `withdraw` | withdrawal ended before the hold-off |
@@ -730,6 +732,58 @@ was a link drop, and the window after it captured the stale window's frames.
 
 Before these cases, the testbench was seen to fail on tRCD of 2 cycles, `RD_LAT` of 5, gap records
 not expanded and a core reset that does not cut the replay. Those four were not run again.
+
+## Two link drops in one cycle
+
+`HOST_DROPS` is the bridge's `drops_total`, which adds the drops of each cycle and counts them out
+one per cycle. Until commit 354ffe4 it added the two bits of `drop_link`, which is a count of 0 to
+2, so two link drops in one cycle added 1. `DROP_LINK` and the descriptor's `drop_count` always
+took the count. No case had put two link drops into one cycle, and the testbench did not read
+`HOST_DROPS` at all.
+
+Two link drops meet only when a tick finds the link unlocked outside `ARMED` in the cycle in which a
+capture fails. The armed tick's time-out cannot meet either of them, because a capture clears it
+and ticks on other start frames are far more than 2,048 cycles apart. Ticks come once per radio
+frame, so the capture has to last until the next one. The testbench now gates the read side of
+both capture FIFOs (`cap_hold`). `double_link_drop` takes the link down on the first frame of a
+window, keeps the abort entry from the bridge until the next tick, and releases it so that the
+capture fails four cycles later, one cycle after the tick in the first pass and in its cycle in the
+second. It checks on `drop_link` that the drops fell there. `drops_gray` now feeds `host_regs`, and
+every case also checks `HOST_DROPS` against the four drop counters, which covers single drops of
+each cause.
+
+`bash tb/unit/bridge/run.sh` passed, with five planted faults caught, and `make units` passed all
+nine units in two runs (bridge 207 s and 173 s). From the log:
+
+```
+link drops 2, 1 cycles apart, HOST_DROPS 0 to 2
+link drops 2, 0 cycles apart, HOST_DROPS 2 to 4
+link drops in one cycle: occasions +5 windows +1 (host 0) busy +0 link +4 format +0 reset +0
+```
+
+The copy with the line as it was before the fix (`link_drop_bits`, now planted in every run):
+
+```
+link drops 2, 0 cycles apart, HOST_DROPS 2 to 3
+TB ERROR: HOST_DROPS after two link drops in one cycle
+TB ERROR: link drops in one cycle: HOST_DROPS against the drop counters
+```
+
+| `HOST_DROPS` rise | Before the fix | After the fix |
+|---|---|---|
+| two link drops a cycle apart | 2 | 2 |
+| two link drops in one cycle | 1 | 2 |
+| over the whole case (`DROP_LINK` +4) | 3 | 4 |
+
+Two more copies were run by hand. One that adds `drop_link` twice over failed both passes (4 for
+2), and a testbench that releases the FIFOs a cycle early failed on "link drops not placed as
+planned" (2 and 1 cycles apart).
+
+The case adds 0.406 ms of simulated time (4.388 to 4.793 ms). Run side by side on the same machine,
+the earlier cases alone took 2 min 9 s and the whole set 2 min 23 s, and `run.sh` took 3 min 15 s
+at a load average of about 9. The added marker loads bring the lowest trail after a marker load to
+5.05 link cycles, against the bound of 5. No top-level scenario drives two link drops into one
+cycle.
 
 ## Not covered
 
