@@ -252,7 +252,8 @@ scenarios pass.
      - None needed.
      - ``make model`` (``murphi/combine_pipeline.m``), ``tb/unit/combine/run.sh`` (case ``chosen``:
        14,589 forwards from S8, 1,475 from S9 and 150 SRAM reads three behind a write, each
-       checked against a shadow accumulator and the model)
+       checked against a shadow accumulator and the model, at the ten-stage pipeline before the
+       frequency offset; the same forwards are now from S10 and S11)
      - closed, both passed
 
 Numeric format change

@@ -233,7 +233,9 @@ when ``p2_len`` is 0. Both lanes run each pass on their own, and the next pass s
 have finished. Every word carries ``ant`` (bit 0 of its word address), ``sow`` on the first word
 of a pass, ``eow`` on the last and the pass number.
 
-The descriptor also carries ``zero_filled`` (a gap record was expanded in either chip),
+The schedule fields of the descriptor, the four frequency offsets among them, are latched when the
+sequencer arms or a load starts. The descriptor also carries ``zero_filled`` (a gap record was
+expanded in either chip),
 ``drops`` (an occasion was dropped since the previous descriptor) and ``drop_count`` (the running
 total of all four drop causes, modulo 2^16, cleared only by a memory reset). All three are latched
 when the window closes.
@@ -252,7 +254,7 @@ words to the sample-file load port, which the host bridge passes into the load F
 ``{I, Q}``). The sequencer takes the load from ``IDLE`` only, so an arm is first withdrawn. Words
 0 and 1 of a frame go to chip A, words 2 and 3 to chip B. When the last word is written, the
 request bit clears and the file is replayed as a window with ``source = 1``. Its descriptor takes
-format, band start, H bank and second pass from the shadow, the occasion number from the occasion
+format, band start, H bank, the frequency offsets and second pass from the shadow at load start, the occasion number from the occasion
 counter at load start, ``sfn = 0`` and ``link_err = 0``.
 
 * Words that arrive while no load is requested are discarded. Words that arrive after the request

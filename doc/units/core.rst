@@ -55,8 +55,8 @@ samples outside ``[lo, hi)`` replaced by zero. A window starts only when both bi
 lane report a free slot, and the replay stream is held until then. Once started, a window is fed
 without gaps except those of the replay stream.
 
-When a window starts, the sequencer copies the fields of its entry (mask, class, ``t_w``, tag and
-whether it is the last) into a window register and requests the next entry at once. The fetch
+When a window starts, the sequencer copies the fields of its entry (mask, class, ``t_w``,
+``turn``, tag and whether it is the last) into a window register and requests the next entry at once. The fetch
 takes a few cycles against the 4,096 words of the window, so the next entry is held by the
 time the window ends, and ``rp_ready`` stays high across the boundary. Inside a pass the stream is
 then held only for a bin buffer slot. The first entry of an occasion is fetched when the descriptor
@@ -68,9 +68,13 @@ is taken.
    * - Bits
      - Field
      - Meaning
-   * - 63:61
+   * - 63
      - reserved
      - written as zero
+   * - 62:61
+     - ``turn``
+     - whole sequence lengths in the window start, ``floor((start - s0) / 24576)`` for a sequence
+       that starts at ``s0``, two's complement, used only for the frequency offset
    * - 60
      - ``pass``
      - replay pass that holds the window

@@ -73,6 +73,10 @@ module bridge_regs (
 
     localparam [16:0] WIN_MAX = 17'd92160;
 
+    // The offsets are latched at arm like the schedule, but a write to them neither withdraws an
+    // arm nor holds one back, so an offset written while armed applies from the next arm.
+    localparam [9:0] FREQ_WORDS = (10'd1 << (A_FREQ_OFS01 - 14'd1)) | (10'd1 << (A_FREQ_OFS23 - 14'd1));
+
     // BUS STAGE
     wire        req_q;
     wire        we_q;
@@ -136,7 +140,7 @@ module bridge_regs (
             sched_p2_start <= 17'd0;
             sched_p2_len <= 17'd0;
         end else begin
-            changed <= {changed[2:0], |write_word[A_P2_LEN_F1[4:0]:A_SCHED_CTRL[4:0]]};
+            changed <= {changed[2:0], |(write_word[A_P2_LEN_F1[4:0]:A_SCHED_CTRL[4:0]] & ~FREQ_WORDS)};
             fields_ok <= !sched_format[1] && sched_subframe <= 4'd9 && sched_period_log2 <= 3'd4 &&
                          len_sel != 17'd0 && len_sel <= WIN_MAX;
             sched_p2_end <= {1'b0, sched_p2_start} + {1'b0, sched_p2_len};
