@@ -708,7 +708,11 @@ ports come from the Ethernet registers. All multi-byte fields are big-endian.
      - 2
      - link error count of the window
    * - 26
-     - 6
+     - 2
+     - frequency offset of the antenna as applied, the 13-bit register value sign-extended (0
+       when the register is not set, as in grids without the offset)
+   * - 28
+     - 4
      - zero
    * - 32
      - 4 per tone
@@ -999,7 +1003,8 @@ Bridge registers (target 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers are in ``clk_mem`` and every access is acknowledged three cycles after ``rb_req``.
-Any write to words 0x001 to 0x00A is a schedule write. The checks that make a schedule valid are given in the specification ("Occasions and
+Any write to words 0x001 to 0x00A other than ``FREQ_OFS01`` and ``FREQ_OFS23`` is a schedule
+write. The checks that make a schedule valid are given in the specification ("Occasions and
 drops"). The second pass lengths reset to 0, so the host writes
 ``P2_START`` and ``P2_LEN`` of the chosen window lists before it sets ``SCHED_CTRL.enable``.
 
@@ -1198,8 +1203,8 @@ word, shift or list count written to a bank in use is refused as described in th
      - 0
      - window list port: [62:61] ``turn``, [60] pass, [59:43] start, [42:31] ``lo``,
        [30:19] ``hi``, [18:15] class, [14:0] ``t_w``. The window starts
-       ``t_w + 24576 turn`` samples after the sequence start, and ``turn`` (-1 to 1, two's
-       complement) enters only the frequency offset
+       ``t_w + 24576 turn`` samples after the sequence start, and ``turn`` (-2 to 1, two's
+       complement, -1 to 1 in the chosen lists) enters only the frequency offset
    * - 0x012
      - ``WT_ADDR``
      - 13
@@ -1651,11 +1656,11 @@ does not see are listed in the specification ("Where requests meet").
        write), so an arm never takes a half-checked schedule. A window already captured keeps the
        descriptor of its own arm.
    * - a ``FREQ_OFS01`` or ``FREQ_OFS23`` write and an occasion
-     - The offsets are schedule fields. They are latched at arm and travel in the descriptor, so a
-       write during capture or during either replay pass changes nothing in that occasion, whose
-       windows and both passes all use the offsets of its arm. The next arm takes the new value. A
-       write while armed withdraws the arm like any schedule write, and the occasion is served
-       with the new value unless its ``ack`` rose first.
+     - The offsets are latched at arm, or when a load starts, and travel in the descriptor, so a
+       write while armed, during capture or during either replay pass changes nothing in that
+       occasion, whose windows and both passes all use the offsets of its arm. The next arm takes
+       the new value. The write is not a schedule write, so it neither withdraws an arm nor holds
+       the next one back. A write in the cycle of the arm applies from the next arm.
    * - a core table write and an occasion that holds the bank
      - The write is refused as given in the specification ("Table banks"). A write in the cycle
        in which a descriptor for that bank is taken is refused too.

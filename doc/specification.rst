@@ -848,8 +848,8 @@ words to ``0x2000_F000``, four words per frame (antennas 0 to 3). The host bridg
 the load FIFO without the register crossing. The sequencer takes a load from ``IDLE`` only, so an
 arm is withdrawn first. Words 0 and 1 of a frame go to chip A and words 2 and 3 to chip B. When
 the last word is written the request clears and the file is replayed as a window with
-``source = 1``. Its descriptor takes format, band start, H bank and second pass from the shadow
-registers, the occasion number from the occasion counter at load start, and ``sfn = 0``,
+``source = 1``. Its descriptor takes format, band start, H bank, the frequency offsets and second
+pass from the shadow registers when the load starts, as an arm latches them, the occasion number from the occasion counter at load start, and ``sfn = 0``,
 ``link_err = 0``.
 
 * Words that arrive while no load is requested are discarded. Words sent after the request but
@@ -1167,7 +1167,7 @@ It is a ring of four slots of 128 words, and each slot also keeps the window's l
 A slot is claimed when the sequencer starts a window,
 filled by the FFT output, started by the combine and released once the combine's last bin read has
 returned. It is owned by the FFT output from claim to fill and by the combine from start to release,
-not by both. The last bin is written one cycle after the slot closes and the combine reads three
+not by both. The last bin is written one cycle after the slot closes and the combine reads five
 cycles after its start at the earliest. A read does not meet that write.
 
 Rotate and combine
@@ -1177,11 +1177,12 @@ For every window the combine issues ``KA`` = 902 accumulator tones, each with ``
 consecutive cycles. Tone 0 has ``k_abs = 12 band_start + 7 - UM`` with ``UM`` = 32. Counters step
 the residue ``k_abs mod 12``, the tap bin, the weight address and the phase, which adds ``t_w`` modulo
 24,576 at every tone. The start phase ``k_abs t_w mod 24576`` is formed one bit per cycle in 15
-cycles while the previous window runs. The coefficient ``c = P C`` does not depend on the antenna.
-It is formed once (4 MULT18X18D), and each antenna has a product of its own (4 each), 12 per
-combine.
+cycles while the previous window runs, and the first antenna's offset phase ``q0`` is added to it
+(see "Frequency offset pre-rotation"). The coefficient ``c0 = P C`` of the lane's first antenna is
+formed once (4 MULT18X18D), the second antenna's ``c1`` is ``c0`` turned by ``phasor(q1 - q0)`` (4),
+the two offset phases take 2, and each antenna has a product of its own (4 each), 18 per combine.
 
-The updates pass through ten stages with no stall after S0. The recurrence is the accumulator
+The updates pass through twelve stages with no stall after S0. The recurrence is the accumulator
 read-modify-write:
 
 .. list-table::
@@ -1194,25 +1195,29 @@ read-modify-write:
    * - S1, S2
      - weight and phasor reads
    * - S3
-     - ``P`` and ``C`` registered, bin read in both bin buffers
+     - ``P`` and ``C`` registered
    * - S4, S5
-     - ``P C`` products, then ``c`` rounded and saturated, bins registered
-   * - S6
-     - ``c X`` products, accumulator read, key compare with S7 and S8
-   * - S7
-     - product rounded, addend chosen, add
+     - ``P C`` products, then ``c0`` rounded and saturated, bin read in both bin buffers
+   * - S6, S7
+     - ``c0 R`` products, then ``c1`` saturated, bins registered
    * - S8
-     - sum registered and written back
+     - ``c X`` products, accumulator read, key compare with S9 and S10
    * - S9
+     - product rounded, addend chosen, add
+   * - S10
+     - sum registered and written back
+   * - S11
      - sum held one more cycle, grid hand-over on the last update
 
-The addend at S7 is chosen in this order: zero for tap 0 of every tone in the first window of a
-grid (no clear pass), the S8 sum when the update one ahead has the same key ``{bank, tone}``, the S9
-sum when the update two ahead has it, else the SRAM word. An update three or more cycles behind
-reads the written word from the SRAM. Where a forward applies the S6 read is not made, because a
+The addend at S9 is chosen in this order: zero for tap 0 of every tone in the first window of a
+grid (no clear pass), the S10 sum when the update one ahead has the same key ``{bank, tone}``, the
+S11 sum when the update two ahead has it, else the SRAM word. An update three or more cycles behind
+reads the written word from the SRAM. Where a forward applies the S8 read is not made, because a
 block RAM read of the word being written returns no defined data. In normal traffic the taps of a
-tone use the S8 forward, and a weight write (which holds the issue for one cycle) spreads them onto
-the S9 forward and the SRAM path.
+tone use the S10 forward, and a weight write (which holds the issue for one cycle) spreads them onto
+the S11 forward and the SRAM path. The read, write and forward distances are those of the
+ten-stage pipeline before the frequency offset, which the protocol model
+``murphi/combine_pipeline.m`` follows, so the model still applies with its stages renumbered.
 
 Each antenna has two accumulator banks of ``KA`` words ``{re[31:0], im[31:0]}`` that alternate
 between grids. A ``first_of_grid`` window starts only if the other bank is free. The last window of a
@@ -1582,21 +1587,39 @@ Offset register
 
 The register holds ``delta`` in units of 2^-12 tone (1,250 / 4,096 Hz, 0.305 Hz), 13 bits in two's
 complement, so +-625 Hz is +-2,048 and the register reaches -1,250 to +1,249.7 Hz. Its rounding
-leaves a residual offset of at most half an LSB, ``e`` = 1.2 x 10^-4 tone. Over the ``R N`` samples
-of the sequence that is a phase ramp of ``2 pi e R`` radians, whose error power relative to the
-signal is about ``(2 pi e R)^2 / 12``, -67 dB for format 1 (``R`` = 2) and -73 dB for format 0. The
-window phase ``q = floor(f T / 4096)`` is truncated to a whole step of 2 pi / 24,576, which adds
-phase noise of 2.6 x 10^-4 radians at most, below -75 dB. Twelve bits would reach only +624.7 Hz,
-and an LSB of 2^-10 tone would already leave -55 dB in format 1, so 13 bits at 2^-12 tone is the
-smallest format that holds the whole range with the rounding 30 dB below the target.
+leaves a residual offset of at most half an LSB, ``e`` = 1.2 x 10^-4 tone. The residual phase starts
+at zero at the first sample of the sequence and grows to ``phi = 2 pi e R`` over its ``R N``
+samples. Its error power relative to the signal is ``phi^2 / 3`` in format 0, -67.1 dB, and
+``13 phi^2 / 48`` in format 1 (``R`` = 2), where the two sequences are summed, -62.0 dB. The same
+formulas give the setting-error rows above within 0.1 dB. The window phase
+``q = floor(f T / 4096)`` is truncated to a whole step of 2 pi / 24,576, which adds phase noise of
+2.6 x 10^-4 radians at most, below -75 dB. Twelve bits would reach only +624.7 Hz, and an LSB of
+2^-10 tone would already leave -49.9 dB in format 1, so 13 bits at 2^-12 tone is the smallest
+format that holds the whole range with the rounding 27 dB below the target. At the corner of format
+0 at 625 Hz and -55 dBFS the rounding moves -35.32 dB by 0.003 dB.
 
-``FREQ_OFS01`` and ``FREQ_OFS23`` are schedule words of the bridge (Interfaces, "Bridge
+``FREQ_OFS01`` and ``FREQ_OFS23`` are words of the bridge's schedule shadow (Interfaces, "Bridge
 registers"). They are latched at arm like the band start and travel in the descriptor, so both
-replay passes and every window of an occasion use the offsets of its arm. Lane ``l`` serves
+replay passes and every window of an occasion use the offsets of its arm. A host-loaded file takes
+them when its load starts. Unlike the other schedule words, a write to them neither withdraws an arm
+nor holds the next one back, because no check of the schedule depends on them. An offset written
+while armed therefore applies from the next arm, and the armed occasion is served with the old one. Lane ``l`` serves
 antennas ``2 l`` and ``2 l + 1``. The combine takes the window centre from the list entry
 (``t_w + 24576 turn + 1024``), forms ``q0`` and ``q1`` with two multipliers while the window's start
 phase is formed, adds ``q0`` to the start phase of the lane's first antenna and reads
-``phasor(q1 - q0)`` from the phasor table in the start cycle, when no update reads it. The second
+``phasor(q1 - q0)`` from the phasor table in the start cycle, when no update reads it. The turn
+``R`` enters the product registers together with ``c0`` at the edge from S5 to S6. It changes at
+the end of the fifth cycle after the start, after the last update of the previous window has left
+S5 and before the first update of the new one reaches it.
+
+``turn`` is written by the list generator as ``floor((start - s0) / 24576)`` for a window that
+starts at ``start`` in a capture whose sequence starts at ``s0``, next to
+``t_w = (start - s0) mod 24576``. The chosen lists have ``turn`` -1 on the first window of format 0
+and on the first two of format 1, 1 from 46,240 (pass 0) and 47,336 (pass 1) of format 1 on, and 0
+elsewhere, so ``T`` runs from 208 to 24,336 in format 0 and from -96 to 49,272 in format 1. The
+field is two bits in two's complement and every value is taken as written, -2 included. The core
+does not check it against the start and ``t_w``. A wrong ``turn`` is harmless with the offsets at
+zero and turns every window it touches by a whole ``2 pi f / 1250`` otherwise. The second
 antenna's coefficient is the first one's turned by that phasor (Interfaces, "Combine").
 
 The registers are in the memory domain, so a core reset alone keeps them, and the next armed
@@ -1796,7 +1819,8 @@ dry. The FIFO holds one grid (839 tones) and 185 tones of the next, and the core
 
 Each antenna grid leaves as three UDP/IPv4 frames of 280, 280 and 279 tones, in the format of the
 Interfaces, "Grid output". The header carries the block exponent ``E``, so the absolute
-grid is rebuilt from the packets alone. A frame of ``n`` tones is ``78 + 4 n`` bytes from the
+grid is rebuilt from the packets alone, and the frequency offset that the antenna's grid was turned
+back by, from the record of its occasion, so the host can tell which setting a grid used. A frame of ``n`` tones is ``78 + 4 n`` bytes from the
 destination address to the FCS. With preamble, SFD and a 12-byte gap a grid takes 3,650 byte times,
 29.2 us at 1 Gb/s, and the four grids of an occasion take 117 us.
 
@@ -1919,6 +1943,10 @@ trace unit. The meetings inside the design are these:
   two only while idle, so fill and replay never share a chip. Page requests reach the controller
   one at a time, and a refresh that is due goes before the next one ("SDRAM layout and bursts").
 * Weight write and combine issue: the issue waits one cycle and the write takes the freed read slot.
+* Phasor table reads: an update reads it in every issue cycle, and the window's turn
+  ``phasor(q1 - q0)`` in the start cycle, in which no update is issued. The turn in use changes
+  between the last update of one window and the first of the next (see "Frequency offset
+  pre-rotation").
 * Window list reads: register read first, then lane 0, then lane 1.
 
 Sizes and margins
@@ -2183,8 +2211,9 @@ The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6)
 uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
 above (``W`` = 64) and the 60 LUTs that ``SAT_GRIDS`` added to the core registers, the sum is about
 36,900 LUTs, 144 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
-multipliers exceed the estimate by 8 because each combine forms ``c`` once and then one product
-per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
+frequency offset later added 12 multipliers, two phase products and a turn of ``c0`` in each
+combine, so the device uses 108. The multipliers exceed the estimate because each combine forms
+``c0`` once, turns it for the second antenna and then has one product per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
 the core glue (grid arbiter, bank counters, probes), which were not measured alone.
 
 Interface budgets
@@ -2643,8 +2672,9 @@ Misses
 * The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
-* The combine uses 26 EBR against 12 and 12 multipliers against 8. The lane total of EBR equals the
-  estimate, but the device needs 96 multipliers against the 88 estimated (of 156).
+* The combine uses 26 EBR against 12 and 18 multipliers against 8 (12 before the frequency offset).
+  The lane total of EBR equals the estimate, but the device needs 108 multipliers against the 88
+  estimated (of 156).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: white noise at an
   SNR of 0 dB and below (-33.6 to -29.4 dB) and frequency offsets from 312.5 Hz (-32.4 dB, and
   -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct

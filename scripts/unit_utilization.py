@@ -76,8 +76,8 @@ def main():
         sys.exit("unit_utilization: no prach_top section in the report")
 
     memo = {}
-    print("| Unit | LUTs | EBR | MULT18X18D | Requirements' estimate (LUTs, RAMs, mults) |")
-    print("|---|---|---|---|---|")
+    print("| Unit | LUTs | FFs | EBR | MULT18X18D | Requirements' estimate (LUTs, RAMs, mults) |")
+    print("|---|---|---|---|---|---|")
     for _, module, label, estimate in UNITS:
         matches = [name for name in cells if short(name) == module]
         if not matches:
@@ -86,11 +86,11 @@ def main():
         for name in sorted(matches):
             total = totals(cells, name, memo)
             budget = "" if estimate is None else "%d, %d, %d" % estimate
-            print(f"| {label} | {luts(total)} | {total.get('DP16KD', 0)} | "
-                  f"{total.get('MULT18X18D', 0)} | {budget} |")
+            print(f"| {label} | {luts(total)} | {total.get('TRELLIS_FF', 0)} | "
+                  f"{total.get('DP16KD', 0)} | {total.get('MULT18X18D', 0)} | {budget} |")
     total = totals(cells, "prach_top", memo)
-    print(f"| Whole design (Yosys, before packing) | {luts(total)} | {total.get('DP16KD', 0)} | "
-          f"{total.get('MULT18X18D', 0)} | 51000, 150, 88 |")
+    print(f"| Whole design (Yosys, before packing) | {luts(total)} | {total.get('TRELLIS_FF', 0)} | "
+          f"{total.get('DP16KD', 0)} | {total.get('MULT18X18D', 0)} | 51000, 150, 88 |")
 
 
 if __name__ == "__main__":

@@ -88,6 +88,7 @@ def run_core(samples, windows, structure, descriptor=None):
                      | (FLAG_LANE_SATURATED if lane_saturated[antenna] else 0),
             "band_start": band_start, "link_err": desc["link_err"],
             "drop_count": desc["drop_count"] & 0xFFFF,
+            "offset": combine.signed_offset(desc["offsets"][antenna]),
             "re": g_re[antenna], "im": g_im[antenna],
         })
     return {

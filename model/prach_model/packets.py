@@ -30,10 +30,10 @@ def build_payloads(grid):
     im = np.asarray(grid["im"], dtype=np.int64)
     for part, (first, count) in enumerate(PARTS):
         header = struct.pack(
-            ">HBBIHBBBbHHHhHH6x", MAGIC, VERSION, part, grid["occasion"] & 0xFFFFFFFF,
+            ">HBBIHBBBbHHHhHHh4x", MAGIC, VERSION, part, grid["occasion"] & 0xFFFFFFFF,
             grid["sfn"], grid["subframe"], grid["format"], grid["antenna"], grid["exponent"],
             grid["flags"], first, count, grid["band_start"], grid["drop_count"] & 0xFFFF,
-            grid["link_err"] & 0xFFFF)
+            grid["link_err"] & 0xFFFF, grid.get("offset", 0))
         tones = np.empty(2 * count, dtype=">i2")
         tones[0::2] = re[first:first + count]
         tones[1::2] = im[first:first + count]
@@ -45,9 +45,9 @@ def parse_payload(payload):
     payload = bytes(payload)
     if len(payload) < HEADER_BYTES:
         raise ValueError("payload shorter than its header")
-    fields = struct.unpack(">HBBIHBBBbHHHhHH6x", payload[:HEADER_BYTES])
+    fields = struct.unpack(">HBBIHBBBbHHHhHHh4x", payload[:HEADER_BYTES])
     names = ("magic", "version", "part", "occasion", "sfn", "subframe", "format", "antenna",
-             "exponent", "flags", "first", "count", "band_start", "drop_count", "link_err")
+             "exponent", "flags", "first", "count", "band_start", "drop_count", "link_err", "offset")
     record = dict(zip(names, fields))
     if record["magic"] != MAGIC or record["version"] != VERSION:
         raise ValueError("bad magic or version")

@@ -26,6 +26,7 @@ module ici #(
   input             rec_zero_filled,
   input             rec_drops,       // occasions dropped before this one since the last grid
   input      [15:0] rec_drop_count,
+  input      [25:0] rec_freq,        // frequency offsets of antennas 1 and 0
 
   // accumulator bank handover
   input             grid_ready_pulse,
@@ -65,6 +66,7 @@ module ici #(
   output reg [7:0]  grid_exponent,
   output     [15:0] grid_flags,
   output reg [10:0] grid_band_start,
+  output     [12:0] grid_freq,
   output reg [15:0] grid_link_err,
   output reg [15:0] grid_drops,
 
@@ -105,7 +107,7 @@ module ici #(
 
   // RECORD QUEUE
 
-  localparam RECW = 16 + 1 + 1 + 32 + 10 + 4 + 2 + 11 + 1 + 16 + 1 + 1 + 1;
+  localparam RECW = 26 + 16 + 1 + 1 + 32 + 10 + 4 + 2 + 11 + 1 + 16 + 1 + 1 + 1;
 
   reg  [RECW-1:0] rec_mem [0:3];
   reg  [1:0]      rec_head;
@@ -118,7 +120,7 @@ module ici #(
 
   always @(posedge clk)
     if (rec_push)
-      rec_mem[rec_tail] <= {rec_drop_count, rec_drops, rec_zero_filled, rec_occasion, rec_sfn, rec_subframe, rec_format, rec_band_start,
+      rec_mem[rec_tail] <= {rec_freq, rec_drop_count, rec_drops, rec_zero_filled, rec_occasion, rec_sfn, rec_subframe, rec_format, rec_band_start,
                             rec_bank, rec_link_err, rec_source, rec_dropped, rec_nogrid};
 
   always @(posedge clk or negedge rst_n)
@@ -683,11 +685,13 @@ module ici #(
   reg        header_errors;
   reg        header_filled;
   reg        header_drops;
+  reg [25:0] header_freq;
 
   always @(posedge clk)
     if (state == S_IDLE && rec_count != 0 && !rec_pop && !pend_pop && !head_nogrid &&
         !head_dropped && pend_count != 0) begin
       grid_drops      <= head[96:81];
+      header_freq     <= head[122:97];
       header_drops    <= head[80];
       header_filled   <= head[79];
       grid_occasion   <= head[78:47];
@@ -714,6 +718,7 @@ module ici #(
       drops_pending <= 1'b0;
 
   assign grid_antenna = {LANE[0], antenna};
+  assign grid_freq    = antenna ? header_freq[25:13] : header_freq[12:0];
   assign grid_flags   = {10'd0, lane_sat[antenna], header_source, sat_seen, header_drops || drops_pending,
                          header_filled, header_errors};
 

@@ -69,6 +69,7 @@ module prach_core #(
   output     [7:0]  grid_exponent,
   output     [15:0] grid_flags,
   output     [10:0] grid_band_start,
+  output     [12:0] grid_freq,         // frequency offset of the grid's antenna
   output     [15:0] grid_link_err,
   output     [15:0] grid_drops,
 
@@ -249,6 +250,7 @@ module prach_core #(
   wire [7:0]  lane_exponent   [0:1];
   wire [15:0] lane_flags      [0:1];
   wire [10:0] lane_band_start [0:1];
+  wire [12:0] lane_freq       [0:1];
   wire [15:0] lane_link_err   [0:1];
   wire [15:0] lane_drops      [0:1];
   wire        lane_done       [0:1];
@@ -300,6 +302,7 @@ module prach_core #(
       wire        rec_source, rec_dropped, rec_nogrid;
       wire        rec_zero_filled, rec_drops;
       wire [15:0] rec_drop_count;
+      wire [25:0] rec_freq;
 
       window_seq u_seq (
         .clk                 (clk),
@@ -368,6 +371,7 @@ module prach_core #(
         .rec_zero_filled     (rec_zero_filled),
         .rec_drops           (rec_drops),
         .rec_drop_count      (rec_drop_count),
+        .rec_freq            (rec_freq),
         .window_started      (window_started[lane]),
         .window_done         (window_done[lane]),
         .occasion_dropped    (occasion_dropped[lane]),
@@ -557,6 +561,7 @@ module prach_core #(
         .rec_zero_filled  (rec_zero_filled),
         .rec_drops        (rec_drops),
         .rec_drop_count   (rec_drop_count),
+        .rec_freq         (rec_freq),
         .grid_ready_pulse (grid_ready_pulse),
         .grid_ready_bank  (grid_ready_bank),
         .grid_ready_sat   (grid_ready_sat),
@@ -588,6 +593,7 @@ module prach_core #(
         .grid_exponent    (lane_exponent[lane]),
         .grid_flags       (lane_flags[lane]),
         .grid_band_start  (lane_band_start[lane]),
+        .grid_freq        (lane_freq[lane]),
         .grid_link_err    (lane_link_err[lane]),
         .grid_drops       (lane_drops[lane]),
         .grid_done        (lane_done[lane]),
@@ -663,6 +669,7 @@ module prach_core #(
   assign grid_exponent      = lane_exponent[owner];
   assign grid_flags         = lane_flags[owner];
   assign grid_band_start    = lane_band_start[owner];
+  assign grid_freq          = lane_freq[owner];
   assign grid_link_err      = lane_link_err[owner];
   assign grid_drops         = lane_drops[owner];
 

@@ -80,6 +80,7 @@ module window_seq (
   output            rec_zero_filled,
   output            rec_drops,
   output     [15:0] rec_drop_count,
+  output     [25:0] rec_freq,
 
   // status
   output reg        window_started,
@@ -142,6 +143,7 @@ module window_seq (
   assign rec_zero_filled     = zero_filled;
   assign rec_drops           = drops;
   assign rec_drop_count      = drop_count;
+  assign rec_freq            = freq;
   assign win_bank            = bank;
   assign win_band_start      = band_start;
   assign win_freq            = freq;

@@ -18,6 +18,7 @@ module eth_grid_in (
     input  [10:0]  grid_band_start,
     input  [15:0]  grid_link_err,
     input  [15:0]  grid_drops,
+    input  [12:0]  grid_freq,
 
     input          clk_eth,
     input          rst_eth_n,
@@ -26,7 +27,7 @@ module eth_grid_in (
     output [31:0]  tone_data,
     output         head_valid,
     input          head_ready,
-    output [116:0] head_data,
+    output [129:0] head_data,
     output         eth_up
 );
 
@@ -62,12 +63,12 @@ module eth_grid_in (
     wire push      = take & ~skip;
     wire head_push = push & grid_last;
 
-    reg [116:0] header;
+    reg [129:0] header;
 
     always @(posedge clk_core)
         if (take && grid_first)
-            header <= {grid_occasion, grid_sfn, grid_subframe, grid_format, grid_antenna, grid_exponent,
-                       grid_flags, grid_band_start, grid_link_err, grid_drops};
+            header <= {grid_freq, grid_occasion, grid_sfn, grid_subframe, grid_format, grid_antenna,
+                       grid_exponent, grid_flags, grid_band_start, grid_link_err, grid_drops};
 
     // FIFOS
     // The counts are not needed, because ready and valid already say full and empty.
@@ -88,7 +89,7 @@ module eth_grid_in (
         .rd_clk(clk_eth), .rd_rst_n(rst_eth_n), .rd_valid(tone_valid), .rd_ready(tone_ready),
         .rd_data(tone_data), .rd_count(tone_rd_count), .rd_up(tone_rd_up));
 
-    async_fifo #(.WIDTH(117), .ADDR_WIDTH(2)) u_heads (
+    async_fifo #(.WIDTH(130), .ADDR_WIDTH(2)) u_heads (
         .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_valid(head_push), .wr_ready(head_wr_ready),
         .wr_data(header),
         .wr_count(head_wr_count), .wr_up(head_wr_up),

@@ -18,6 +18,7 @@ module eth_top (
     input  [10:0]  grid_band_start,
     input  [15:0]  grid_link_err,
     input  [15:0]  grid_drops,
+    input  [12:0]  grid_freq,
 
     // transmit, registers and MDIO, clk_eth_tx
     input          clk_eth,
@@ -52,7 +53,7 @@ module eth_top (
     wire [31:0]  tone_data;
     wire         head_valid;
     wire         head_ready;
-    wire [116:0] head_data;
+    wire [129:0] head_data;
     wire         grid_up;
 
     eth_grid_in u_grid (
@@ -62,6 +63,7 @@ module eth_top (
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
         .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
+        .grid_freq(grid_freq),
         .clk_eth(clk_eth), .rst_eth_n(rst_eth_n),
         .tone_valid(tone_valid), .tone_ready(tone_ready), .tone_data(tone_data),
         .head_valid(head_valid), .head_ready(head_ready), .head_data(head_data), .eth_up(grid_up));

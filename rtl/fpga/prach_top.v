@@ -254,6 +254,7 @@ module prach_top (
     wire [1:0]  grid_format, grid_antenna;
     wire [7:0]  grid_exponent;
     wire [15:0] grid_flags, grid_link_err, grid_drops;
+    wire [12:0] grid_freq;
     wire [10:0] grid_band_start;
 
     prach_core u_core (
@@ -273,6 +274,7 @@ module prach_top (
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
         .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
+        .grid_freq(grid_freq),
         .rb_req(core_rb_req), .rb_we(core_rb_we), .rb_addr(core_rb_addr), .rb_wdata(core_rb_wdata),
         .rb_ack(core_rb_ack), .rb_rdata(core_rb_rdata),
         .rb5_req(trc_host_req), .rb5_we(trc_host_we), .rb5_addr(trc_host_addr),
@@ -348,6 +350,7 @@ module prach_top (
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
         .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
+        .grid_freq(grid_freq),
         .clk_eth(clk_eth_tx), .rst_eth_n(rst_eth_n),
         .gmii_tx_d(gmii_tx_d), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
         .rb_req(eth_rb_req), .rb_we(eth_rb_we), .rb_addr(eth_rb_addr), .rb_wdata(eth_rb_wdata),

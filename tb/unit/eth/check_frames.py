@@ -28,7 +28,7 @@ def read_grids(path):
     for head, tones in zip(lines[0::2], lines[1::2]):
         if head[0] != "G" or tones[0] != "T":
             raise ValueError("grid file out of step at %r" % head[:2])
-        whole, occasion, sfn, subframe, fmt, antenna, exponent, flags, band, drops, link_err = \
+        whole, occasion, sfn, subframe, fmt, antenna, exponent, flags, band, drops, link_err, offset = \
             (int(v) for v in head[1:])
         words = [int(v, 16) for v in tones[1:]]
         if whole and len(words) != TONES:
@@ -37,7 +37,8 @@ def read_grids(path):
         grids.append({
             "whole": whole, "occasion": occasion & 0xFFFFFFFF, "sfn": sfn, "subframe": subframe,
             "format": fmt, "antenna": antenna, "exponent": exponent, "flags": flags,
-            "band_start": band, "drop_count": drops, "link_err": link_err, "tones": len(words),
+            "band_start": band, "drop_count": drops, "link_err": link_err, "offset": offset,
+            "tones": len(words),
             "re": np.array([signed16(w >> 16) for w in words], dtype=np.int64),
             "im": np.array([signed16(w & 0xFFFF) for w in words], dtype=np.int64)})
     return grids

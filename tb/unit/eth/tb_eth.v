@@ -34,6 +34,7 @@ module tb_eth;
     reg  [10:0] grid_band_start;
     reg  [15:0] grid_link_err;
     reg  [15:0] grid_drops;
+    reg  [12:0] grid_freq;
 
     // DEVICE UNDER TEST
     wire [7:0]  gmii_tx_d;
@@ -61,6 +62,7 @@ module tb_eth;
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
         .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
+        .grid_freq(grid_freq),
         .clk_eth(clk_eth), .rst_eth_n(rst_eth_n),
         .gmii_tx_d(gmii_tx_d), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
         .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
@@ -245,10 +247,11 @@ module tb_eth;
             grid_band_start = $random(seed);
             grid_link_err   = $random(seed);
             grid_drops      = grid_index;
-            $fwrite(grids_file, "G %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", whole,
+            grid_freq       = $random(seed);
+            $fwrite(grids_file, "G %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", whole,
                     grid_occasion, grid_sfn, grid_subframe, grid_format, grid_antenna,
                     $signed(grid_exponent), grid_flags, $signed(grid_band_start), grid_drops,
-                    grid_link_err);
+                    grid_link_err, $signed(grid_freq));
             $fwrite(grids_file, "T");
             t = 0;
             while (t < 839) begin
