@@ -1278,6 +1278,88 @@ block RAM gives no defined word when one port reads the address the other writes
 write delay and bypass for ``READ_OLD`` = 1. A user that never reads the word it writes sets
 ``READ_OLD`` = 0, and the simulation model then prints an ``ERROR`` line for such a read.
 
+36-bit block RAM mode
+~~~~~~~~~~~~~~~~~~~~~
+
+Yosys maps a ``prach_sram_dp`` of at most 512 words and 19 to 36 bits, or each 36-bit column of a
+wider one, to a DP16KD with ``DATA_WIDTH_A`` and ``DATA_WIDTH_B`` of 36, written through port A and
+read through port B. The design holds 22 such blocks, all in the core: the line memories of FFT
+stages 2 to 5, the bin buffers, the ICI history and the list memory. The word is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Write pins
+     - Read pins
+   * - 17:0
+     - DIA0 to DIA17
+     - DOA0 to DOA17
+   * - 35:18
+     - DIB0 to DIB17
+     - DOB0 to DOB17
+
+nextpnr-ecp5 keeps this cell as it is, and for a one-block design it writes ``MODE`` ``PDPW16KD``
+with ``PDPW16KD.DATA_WIDTH_R`` 36, the only 36-bit setting that the Trellis database has for an
+EBR. The packer turns a PDPW16KD instance into the same DP16KD form, with DI0 to DI17 on DIA, DI18
+to DI35 on DIB, DO0 to DO17 on DOB and DO18 to DO35 on DOA.
+
+The two tools agree, because PDPW16KD does not return on DO\ *n* the bit written on DI\ *n*.
+Lattice's IPexpress generator (SCUBA) wires the low half of the word to DI0 to DI17 and reads it
+on DO18 to DO35, and the PDPW16KD mapping of Yosys before ``memory_libmap`` did the same. Through
+the packer both put the low half on DIA and DOA, as the current mapping does. A PDPW16KD wired bit
+for bit reads its halves swapped, which ``fifo_ram`` did while it placed PDPW16KD. We read these
+sources:
+
+* Yosys 0.69, ``techlibs/lattice/brams_16kd.txt`` and ``techlibs/lattice/brams_map_16kd.v``
+  (``$__DP16KD_`` and ``$__PDPW16KD_``). ``techlibs/lattice/cells_sim_ecp5.v`` declares DP16KD as
+  a black box, so Yosys itself models no order.
+* Yosys, ``techlibs/ecp5/brams_connect.py`` at commit 7a1538c, which wrote ``bram_conn_36.vh``
+  with DO0 to DO17 on bits 35:18 of the read word and DO18 to DO35 on bits 17:0.
+* nextpnr, ``ecp5/pack.cc``, ``pack_ebr``. The installed nextpnr-ecp5 0.11.1 packs the same way.
+* Project Trellis 1.4-12-ge821bcb, ``database/ECP5/tiledata/MIB_EBR0/bits.db`` and
+  ``MIB_EBR1/bits.db`` (``EBR0.MODE``, ``EBR0.DP16KD.DATA_WIDTH_A``,
+  ``EBR0.PDPW16KD.DATA_WIDTH_R``).
+* The SCUBA netlist of Lattice Diamond 3.11.2 for a 512 x 32 ECP5 FIFO in the public repository
+  Infineon/sx3_testpattern (``remote_files/sources/IP/gpif_fifo/gpif_fifo_ip/gpif_fifo_ip.v``),
+  which connects ``Data[n]`` to DI\ *n* and ``Q[17:0]`` to DO18 to DO35.
+
+The order on the device therefore rests on the generator's wiring and on nextpnr's pin names for
+the EBR, which every block RAM connection of the flow also relies on. No board test has been made.
+
+A word of the 36-bit mode fills two INITVAL rows, and Yosys puts its low half in the even row.
+Which of the two rows the mode reads on DOA is in none of these sources, and a RAM written at 36
+bits never depends on it. ROMs therefore stay out of the 36-bit mode. ``prach_rom`` marks its
+memory ``narrow_ebr``, and ``flow/narrow_rom.ys`` maps the marked memories to DP16KD at 18 bits or
+less before ``synth_ecp5`` maps the rest. It doubles the logic cost of a ROM bit, so that a ROM of
+19 to 36 bits stays in block RAM or in logic as it did in the 36-bit mode. The twiddle tables of
+FFT stages 2 and 3 (256 and 64 words) now take two blocks each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make synth``
+     - 36-bit ROMs
+     - ROMs at 18 bits
+   * - EBR of 208
+     - 144
+     - 148
+   * - blocks at 36 bits, with INITVAL
+     - 26, 4
+     - 22, 0
+   * - EBR per FFT lane (``make utilization``)
+     - 18
+     - 20
+   * - LUT4
+     - 25,732
+     - 25,759
+
+``scripts/check_ebr_modes.py`` runs in ``make synth`` and fails a netlist that sets INITVAL on a
+block at 36 bits. It failed on the four twiddle blocks of the earlier synthesis.
+``tests/test_check_ebr_modes.py`` synthesizes and packs the cases in ``tests/cases/ebr`` and fails
+if Yosys moves a half to other pins or if nextpnr packs the generator's wiring of PDPW16KD onto
+other pins than the inferred memory.
+
 Combine and correction algorithm
 --------------------------------
 
@@ -1968,10 +2050,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/bridge.md``
    * - FFT lane
      - 2
-     - 4,932 (5,400)
-     - 18 (18)
+     - 4,923 (5,400)
+     - 20 (18)
      - 20 (20)
-     - 105.4 MHz (65.5)
+     - 105.8 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - bin buffer
      - 4
@@ -2034,7 +2116,7 @@ The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6)
 (4). Its 32-bit accumulators need more than 12 blocks alone, but a lane with its two bin buffers
 uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
 above (``W`` = 64) and the 60 LUTs that ``SAT_GRIDS`` added to the core registers, the sum is about
-36,900 LUTs, 144 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
+36,900 LUTs, 148 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
 multipliers exceed the estimate by 8 because each combine forms ``c`` once and then one product
 per antenna. The sum leaves out the top level, ``sdram_io``, the clock plan and
 the core glue (grid arbiter, bank counters, probes), which were not measured alone.
@@ -2259,8 +2341,10 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        in every peer model, a shift reset of 16 or on the core soft reset
    * - ``make synth``
      - every clock crossing of the synthesized design against the crossing table
-       (``scripts/check_crossings.py``), and in ``flow/pnr.sh`` the routed bound of each
-     -
+       (``scripts/check_crossings.py``), and in ``flow/pnr.sh`` the routed bound of each. No block
+       at 36 bits with INITVAL (``scripts/check_ebr_modes.py``), and in pytest the half order of
+       the 36-bit mode in Yosys and in nextpnr's packer (``tests/test_check_ebr_modes.py``)
+     - the synthesis with 36-bit twiddle tables, a 36-bit ROM case, PDPW16KD wired bit for bit
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding
@@ -2429,7 +2513,10 @@ Misses
   quarters of their delay in routing. The whole design meets the 122.88 MHz it runs at with 8.9 %
   to 17.1 % in hand on four seeds (``runs/pnr/run8.md``).
 * The link receiver uses 8 EBR against 4, because its two 512 x 72 capture FIFOs take the 1,024 x
-  18 mode (see the 36-bit half order below).
+  18 mode. The 36-bit mode would halve that, but ``fifo_ram`` reads through the EBR output
+  register, and whether OCEB also holds the DOA half of that mode is not known.
+* The FFT lane uses 20 EBR against 18, because its twiddle tables of stages 2 and 3 stay out of
+  the 36-bit mode ("36-bit block RAM mode"). The design uses 148 EBR against 150.
 * The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
@@ -2477,12 +2564,8 @@ Not built or not run
   ``tb/tb_top.v`` reads inside the device (``rst_link_n``, ``rp0_valid``, ``u_trace.arm`` and the
   bridge sequencer's ``state`` among them), so the latency, reset, trace and rate scenarios and the
   bridge state markers cannot be checked on it.
-* The half order of a 36-bit EBR read rests on Yosys's mapping, which puts the low half on DIA
-  and DOA of a DP16KD (26 inferred memories of the core). nextpnr-ecp5 0.11.1 converts a
-  PDPW16KD with DO0 to DO17 on DOB instead, so the two tools disagree and no document on this
-  machine settles the device's order. ``fifo_ram`` therefore places no 36-bit mode. Its 512-word
-  FIFOs take the 1,024 x 18 mode at the cost of seven EBR, and the design holds no PDPW16KD. No
-  board test of the core's 36-bit memories has been made.
+* The 22 RAMs of the core in the 36-bit block RAM mode have had no board test, and the row order
+  of INITVAL in that mode is not known, so no ROM takes it ("36-bit block RAM mode").
 * The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not

@@ -32,7 +32,8 @@ run_unit() {
     echo "ctx.addClock(\"${clock%%=*}\", ${clock##*=})" >> "$dir/clocks.py"
   done
   yosys -q -l "$dir/synth.log" -p "read_verilog -defer -DSYNTHESIS $sources; \
-    synth_ecp5 -nowidelut -top $top -json $dir/$top.json" || { echo "$top: synthesis failed"; return 1; }
+    synth_ecp5 -nowidelut -top $top -run :map_ram; script flow/narrow_rom.ys; \
+    synth_ecp5 -nowidelut -top $top -json $dir/$top.json -run map_ram:" || { echo "$top: synthesis failed"; return 1; }
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$top.json" --out-of-context \
     --pre-pack "$dir/clocks.py" --placer "$placer" --seed "${SEED:-1}" \
     --report "$dir/report.json" --log "$dir/pnr.log" >/dev/null 2>&1

@@ -13,5 +13,7 @@ foreach file $sources { read_verilog -defer $file }
 hierarchy -top prach_top
 
 # SYNTHESIS
-synth_ecp5 -top prach_top -nowidelut -json $build/prach_top.json
+synth_ecp5 -top prach_top -nowidelut -run :map_ram
+script flow/narrow_rom.ys
+synth_ecp5 -top prach_top -nowidelut -json $build/prach_top.json -run map_ram:
 tee -o $build/utilization.txt stat

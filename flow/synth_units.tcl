@@ -12,5 +12,7 @@ foreach file $sources { read_verilog -defer $file }
 hierarchy -top prach_top
 
 # SYNTHESIS, HIERARCHY KEPT FOR THE PER-UNIT FIGURES
-synth_ecp5 -top prach_top -nowidelut -noflatten
+synth_ecp5 -top prach_top -nowidelut -noflatten -run :map_ram
+script flow/narrow_rom.ys
+synth_ecp5 -top prach_top -nowidelut -noflatten -run map_ram:
 tee -o build/synth_hier/units.txt stat -top prach_top

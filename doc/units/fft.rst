@@ -195,10 +195,10 @@ Resources
      - Lane, out of context
      - Requirements, per lane
    * - LUTs
-     - 4,932
+     - 4,923
      - 5,400
    * - EBR
-     - 18
+     - 20
      - 18
    * - MULT18X18D
      - 20
@@ -207,10 +207,11 @@ Resources
      - 6,267
      - not given
 
-The EBR are 10 for the lines (4, 2, 1, 1, 1, 1) and 8 for tables 0 to 3 (4, 2, 1, 1). Table 4 is
-logic. Table 0 stores its upper half of ones, so a table of the lower 1,024 words would free two
-EBR. The routed lane reaches 105.4 MHz against the 65.5 MHz out-of-context target
-(``runs/ooc/summary.md``). The saturation flags cost 125 LUTs. Their flip-flops are mostly the 62
+The EBR are 10 for the lines (4, 2, 1, 1, 1, 1) and 10 for tables 0 to 3 (4, 2, 2, 2). Tables 2
+and 3 would fit one block each in the 36-bit mode, which no ROM takes (specification, "36-bit
+block RAM mode"). Table 4 is logic. Table 0 stores its upper half of ones, so a table of the lower
+1,024 words would free two EBR. The routed lane reaches 105.8 MHz against the 65.5 MHz
+out-of-context target (``runs/ooc/summary.md``). The saturation flags cost 125 LUTs. Their flip-flops are mostly the 62
 flag bits of the register lines and about a dozen flag registers in each SRAM stage.
 
 Stages 0 to 2 keep their full sums, so the lane gain is 1/256. The first build also halved on

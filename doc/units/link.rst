@@ -176,9 +176,9 @@ Capture stream encoding
 -----------------------
 
 Each FIFO entry is 72 bits, so a 512-entry FIFO takes four EBR in the 1,024 x 18 mode with the
-top address bit low. The 36-bit pseudo dual port mode would halve that, but its half order is not
-the same in Yosys's mapping and in nextpnr's conversion of PDPW16KD, so the unit takes eight EBR
-against its budget of four. ``err`` and ``abort`` entries carry no samples, so their flags and gap move into the
+top address bit low. The 36-bit pseudo dual port mode would halve that, but the FIFO reads through
+the EBR output register, and whether OCEB also holds the DOA half of that mode is not known, so the
+unit takes eight EBR against its budget of four. ``err`` and ``abort`` entries carry no samples, so their flags and gap move into the
 data field, and the gap field holds the escape code ``6'h3F``. The read ports decode this and
 present the fields of the interface.
 

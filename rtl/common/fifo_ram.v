@@ -27,9 +27,8 @@ module fifo_ram #(
     generate
         if (BLOCK) begin : g_dp
             // 1,024 x 18 down to 16,384 x 1 per EBR, port A writes and port B reads. A 512-word
-            // FIFO takes the 1,024 x 18 mode with the top address bit low, because the 36-bit
-            // pseudo dual port mode puts its low half on DOA in Yosys's mapping and on DOB in
-            // nextpnr's conversion of PDPW16KD.
+            // FIFO takes the 1,024 x 18 mode with the top address bit low, because it is not known
+            // whether OCEB also holds the DOA half of the 36-bit mode.
             localparam DEPTH = (ADDR_WIDTH == 9) ? 10 : ADDR_WIDTH;
             localparam LOW   = 14 - DEPTH;                   // address pins below the word
             localparam SLICE = (LOW == 4) ? 18 : (LOW == 3) ? 9 : (1 << LOW);

@@ -10,8 +10,10 @@ module prach_rom #(
   output reg [DW-1:0] rdata
 );
 
-  // The contents come only from the hex file, which a default instance does not have.
+  // The contents come only from the hex file, which a default instance does not have. The flow
+  // keeps a memory marked narrow_ebr out of the 36-bit block RAM mode.
   /* verilator lint_off UNDRIVEN */
+  (* narrow_ebr *)
   reg [DW-1:0] mem [0:(1<<AW)-1];
   /* verilator lint_on UNDRIVEN */
 

@@ -1,0 +1,7 @@
+# ROMS WITHOUT THE 36-BIT MODE
+# Which INITVAL row the 36-bit mode reads on DOA is not settled, so memories marked narrow_ebr are
+# mapped here to DP16KD at 18 bits or less before synth_ecp5 maps the rest. The logic cost of a ROM
+# bit is twice Yosys's default of 1/16, because a ROM of 19 to 36 bits needs twice the blocks at
+# 18 bits. Such a ROM then stays in block RAM or in logic as it did with the 36-bit mode.
+memory_libmap -lib flow/narrow_ebr.txt -logic-cost-rom 0.125 a:narrow_ebr
+memory_map a:narrow_ebr

@@ -140,11 +140,12 @@ from `check_pins.py`) with no change of behaviour. Each figure below names its r
   timing. The SDRAM write and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the
   read window), the RGMII receive budget is not closed in numbers, and the RGMII transmit drive
   cannot be set at 2.5 V.
-* The half order of a 36-bit block RAM read rests on Yosys's mapping, which nextpnr's conversion of
-  PDPW16KD contradicts. The FIFOs no longer use the 36-bit mode (seven more EBR), but the core's
-  26 inferred 36-bit memories need a board test.
+* The 22 RAMs of the core in the 36-bit block RAM mode have had no board test. Yosys and nextpnr
+  agree on their half order, and ROMs stay out of the mode because its INITVAL row order is not
+  known (four more EBR).
 * Deviations from the resource estimates: the ICI uses 5,068 LUTs against 4,500, the combine 26
-  EBR and 12 multipliers against 12 and 8, and the link 8 EBR against 4. The whole design stays
+  EBR and 12 multipliers against 12 and 8, the FFT lane 20 EBR against 18 and the link 8 EBR
+  against 4. The whole design stays
   inside the 51,000 LUTs and 150 EBR of the requirements and uses 96 multipliers against 88.
 * The later change, the per-antenna frequency-offset pre-rotation in the rotate-and-combine units,
   has not been started.

@@ -119,6 +119,15 @@ result is not a hardware check. No Lattice memory guide is available on this mac
 order, and no board test has been made. Whether the DOA half of a converted PDPW16KD is held by
 OCEB, which `fifo_ram` relies on while `out_en` is low, is also open.
 
+The half order was settled later from the tools' sources (specification, "36-bit block RAM
+mode"). PDPW16KD reads the half written on DI0 to DI17 on DO18 to DO35, as Lattice's generator
+wires it, so nextpnr's conversion and Yosys's mapping agree, and the bit-for-bit PDPW16KD model
+above described a wiring that reads its halves swapped on the device. The design holds no
+PDPW16KD. The row order of INITVAL in the 36-bit mode is still open, so ROMs now stay at 18 bits.
+`make netlist-smoke` on that synthesis (148 DP16KD, 22 of them at 36 bits, none initialised)
+passed: `build 813 s`, `simulation 183 s, status 0`, `simulation: 8 passed, 0 failed`,
+`check_grids: 16 passed, 0 failed`.
+
 The three models agree otherwise. The differences are outside what `fifo_ram` uses:
 `ebr_models.v` and the inferred branch start with unknown latches where the netlist models start
 at zero, and `ebr_models.v` reports a reset or an ADR0 to ADR4 read as a failure where the netlist
@@ -205,8 +214,8 @@ netlist planted: caught
 ## Not covered
 
 * The run is zero-delay, with no timing from place and route.
-* The half order of a 36-bit block RAM read on the device is not known, as explained above, and
-  nothing here checks the design after nextpnr's conversion of PDPW16KD.
+* The netlist is simulated before nextpnr, so it cannot show the half order of a 36-bit block RAM
+  read on the device, which rests on the tools' sources (see above). No board test has been made.
 * TRELLIS_FF starts at its set or reset value from the library's `initial`, where the RTL run
   starts from zeros. GSR is not modelled.
 * A block RAM read of a word written at the same edge returns the old word, as the RTL does. The

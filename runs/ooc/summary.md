@@ -1,12 +1,14 @@
 # Every unit out of context
 
-`make ooc` (`flow/ooc.sh`): each unit synthesized alone with `synth_ecp5 -nowidelut` and placed
-and routed with `nextpnr-ecp5 --out-of-context`, seed 1, `--placer static` (the bin buffer with
-`--placer heap`, on which static did not converge), every clock at about a third above its own
-frequency through a pre-pack script. The bridge row was run at commit 34d1ffd, after the sequencer
-state flags and the SDRAM write path change, the window_seq row after the window list prefetch, the link_rx row after the FIFO
-storage change to the 18-bit mode (`link.md`), and every other row at commit 87f7b32. No RTL of
-those units changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
+`make ooc` (`flow/ooc.sh`): each unit synthesized alone with `synth_ecp5 -nowidelut` (ROMs through
+`flow/narrow_rom.ys`) and placed and routed with `nextpnr-ecp5 --out-of-context`, seed 1,
+`--placer static` (the bin buffer with `--placer heap`, on which static did not converge), every
+clock at about a third above its own frequency through a pre-pack script. The bridge row was run at
+commit 34d1ffd, after the sequencer state flags and the SDRAM write path change, the window_seq row
+after the window list prefetch, the link_rx row after the FIFO storage change to the 18-bit mode
+(`link.md`), the fft_lane row after its twiddle tables left the 36-bit block RAM mode (105.41 MHz,
+4,932 LUTs and 18 EBR before), and every other row at commit 87f7b32. No other RTL of those units
+changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
 `SEED`, `OOC_DIR` and `JOBS` set the seed, the output folder and the number of runs side by side.
 The unit records beside this file give each unit's critical path and its history.
 
@@ -18,7 +20,7 @@ The unit records beside this file give each unit's critical path and its history
 | combine | clk 90.74 (PASS at 65.50) | 2050 | 26 | 12 |
 | core_regs | clk 122.84 (PASS at 65.50) | 724 | 2 | 0 |
 | eth_top | clk_eth_rx 174.83 (PASS at 166.00); clk_core 195.05 (PASS at 65.50); clk_eth 171.20 (PASS at 166.00) | 2276 | 2 | 0 |
-| fft_lane | clk 105.41 (PASS at 65.50) | 4932 | 18 | 20 |
+| fft_lane | clk 105.84 (PASS at 65.50) | 4923 | 20 | 20 |
 | host_top | clk_mem 343.52 (PASS at 163.80); clk_link 291.97 (PASS at 163.80); clk_host 99.31 (PASS at 80.00); clk_eth 273.00 (PASS at 166.00); clk_core 323.52 (PASS at 65.50) | 1134 | 0 | 0 |
 | ici | clk 132.33 (PASS at 65.50) | 5068 | 7 | 16 |
 | link_rx | clk_link 180.64 (PASS at 163.80); clk_mem 189.79 (PASS at 163.80) | 2816 | 8 | 0 |
@@ -42,7 +44,7 @@ close flags into the sequencer and the descriptor handshake, five or six LUTs wi
 of the delay in routing, and the seed that misses changes from run to run. In the whole design the
 memory clock has 8.9 % to 17.1 % in hand on all four seeds of `runs/pnr/run8.md`.
 
-The per-unit resource figures of the requirements are estimates. Two units are above theirs:
+The per-unit resource figures of the requirements are estimates. Three units are above theirs:
 
 * ICI correction, 5,068 LUTs against 4,500. The mantissa ring of 902 tones is held in flip-flops
   with a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them but
@@ -51,3 +53,5 @@ The per-unit resource figures of the requirements are estimates. Two units are a
   of accumulators for four antennas in block RAM, and the products of both antennas of a lane run
   at once. The device total of EBR stays within the requirements' 150, and the 96 multipliers
   leave 60 of 156 for the later frequency-offset pre-rotation.
+* FFT lane, 20 EBR against 18. The twiddle tables of stages 2 and 3 take two blocks each at 18
+  bits, because no ROM takes the 36-bit mode.
