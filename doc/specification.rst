@@ -2394,12 +2394,16 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - model arithmetic, link framing and impairments, packets, window lists, the chosen structure
        against the 35 dB target at -12 and -55 dBFS, the lane saturation flag (clear at -12 dBFS,
        set at -4 and 0 dBFS and by a full-scale tone), the headroom cases below full scale at
-       -12 dBFS, the error budget against the model, the probes
-       against their recorded limits, pin plan, LPF clocks against the clock table, the timing
-       judgement of a place and route log, the crossing check on a two-clock case synthesized and
-       routed, core primitive lint, testbench models and checkers, core register reset values against
-       the RTL
-     - perturbed ``H`` tap (target and probes), bad pin plans, bad FREQUENCY lines, a planted hold
+       -12 dBFS, the error budget against the model, the probes against their recorded limits,
+       the frequency offset arithmetic (13-bit register, ``floor(f T / 4096)``, phases modulo
+       24,576, the second antenna's turn, zero offsets equal to the release), preambles 625 and
+       312.5 Hz off turned back by their registers, the window list ``turn`` field, the offset
+       study at -55 dBFS (every preamble at +-625 Hz and a 10 Hz setting error) against its
+       recorded limits, pin plan, LPF clocks against the clock table, the timing judgement of a
+       place and route log, the crossing check on a two-clock case synthesized and routed, core
+       primitive lint, testbench models and checkers, core register reset values against the RTL
+     - perturbed ``H`` tap (target and probes), negated offset registers (offset study), bad pin
+       plans, bad FREQUENCY lines, a planted hold
        violation placed and routed by nextpnr-ecp5, an unlisted synchronizer, a register across
        clocks, a word mixed with the destination clock, logic before a synchronizer, a stale row, a
        loose bound, a late Gray bit in a routed report, a register behind 24 LUTs placed and
@@ -2411,7 +2415,8 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      -
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
-     - FFT truncation, CRC-8 polynomial, product rounding
+     - FFT truncation, CRC-8 polynomial, product rounding, the second antenna's turn shifted once
+       after the sum, the offset phase negated
    * - ``bash tb/unit/link/run.sh``
      - crossing cells with resets, the receiver on a drifting clock: bad header, slip, zero fill,
        abort, overflow, position jump, unarmed occasion, eleven relocks, link and memory resets
@@ -2424,8 +2429,10 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        early tag pop
    * - ``bash tb/unit/combine/run.sh``
      - phasor ROM, bin buffers and combine against the model, forwards counted, shadow accumulator
-       assertions, resets in mid-window
-     - S9 forward removed, product rounding removed
+       assertions, resets in mid-window, frequency offsets of both signs and at the register
+       extremes with turns -1 to 1
+     - S9 forward removed, product rounding removed, ``d`` negated, turn signs swapped, turn
+       staged a cycle early
    * - ``python3 tb/unit/ici/run_ici.py``
      - correction bit-exact, both banks, refused rows, output stalls, lane saturation flags through
        the bank queue (a dropped grid's flags not carried over)
@@ -2558,7 +2565,7 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - a failing step (a stand-in ``make``, checked by hand)
    * - ``python3 scripts/mutants.py run``
      - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
-     - six drawn faults, one more listed as equivalent
+     - 13 drawn faults, three more listed as equivalent
 
 The table in Design review gives the test behind each fault of the plan and
 whether it has passed.

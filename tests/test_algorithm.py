@@ -4,6 +4,7 @@ for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(_name, "2")
 
 import json
+import multiprocessing
 import sys
 
 import numpy as np
@@ -13,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from model.algorithm import budget, candidates, generate, pipeline, probes, study  # noqa: E402
+from model.algorithm import budget, candidates, generate, offset, pipeline, probes, study  # noqa: E402
 from model.algorithm.timing import FORMATS  # noqa: E402
 from prach_model import combine, config, correction, fft, grid  # noqa: E402
 
@@ -256,3 +257,52 @@ def test_probe_check_catches_bad_input(probe_record):
     structure.h_re[5, 33] += 8192
     figure = probes.measure(row, probes.structures(), with_ideal=False, structure=structure)["fixed"]
     assert figure > row["limit"]
+
+
+# FREQUENCY OFFSET
+
+@pytest.fixture(scope="module")
+def offset_record():
+    with open(os.path.join(RECORD, "offset.json")) as handle:
+        return json.load(handle)
+
+
+def offset_worse_than_recorded(results, record):
+    rows = {(r["fmt"], r["level"], r["offset"], r["setting_error"]): r for r in record["rows"]}
+    worse = []
+    for row in offset.summarize(results):
+        key = (row["fmt"], row["level"], row["offset"], row["setting_error"])
+        if key not in rows:
+            worse.append("%r: no recorded row" % (key,))
+        elif row["worst"] > rows[key]["limit"]:
+            worse.append("%r: %.2f dB against %.1f" % (key, row["worst"], rows[key]["limit"]))
+    return worse
+
+
+def test_offset_record_is_consistent(offset_record):
+    for row in offset_record["rows"]:
+        assert row["limit"] == offset.limit(row["worst"])
+        assert row["setting_error"] != 0 or (row["meets"] and row["worst"] <= TARGET_DB)
+
+
+def test_offset_rows_within_recorded_limits(offset_record):
+    # every preamble at -55 dBFS with both antenna sets that hold +-625 Hz, and a 10 Hz setting error
+    jobs = [(fmt, index, -55.0, offsets, offsets) for fmt in sorted(FORMATS)
+            for index in range(len(study.cases(fmt))) for offsets in offset.ANTENNA_SETS[:2]]
+    actual = offset.ANTENNA_SETS[0]
+    wrong = offset.WRONG[0]
+    applied = tuple(hz + (wrong if a % 2 else -wrong) for a, hz in enumerate(actual))
+    jobs += [(0, index, -55.0, actual, applied) for index in range(len(study.cases(0)))]
+    with multiprocessing.get_context("spawn").Pool(2) as pool:
+        results = pool.map(offset.fixed_run, jobs)
+    assert len(offset.summarize(results)) == 16
+    worse = offset_worse_than_recorded(results, offset_record)
+    assert not worse, worse
+
+
+def test_offset_check_catches_bad_input(offset_record):
+    # the registers negated, but the run labelled as set correctly
+    actual = offset.ANTENNA_SETS[0]
+    result = offset.fixed_run((0, 0, -55.0, actual, tuple(-hz for hz in actual)))
+    worse = offset_worse_than_recorded([dict(result, applied=list(actual))], offset_record)
+    assert len(worse) == 4, worse

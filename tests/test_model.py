@@ -304,6 +304,147 @@ def test_combine_rounding_and_saturation():
     assert combine.wrap(np.array([2 ** 31, -2 ** 31 - 1, 5])).tolist() == [-2 ** 31, 2 ** 31 - 1, 5]
 
 
+# FREQUENCY OFFSET
+
+def test_offset_register_wraps_to_13_bits():
+    wrapped = {0: 0, 2048: 2048, 4095: 4095, 4096: -4096, 6144: -2048, 8191: -1, 8192: 0,
+               8192 + 2048: 2048, -1: -1, -4096: -4096}
+    assert {value: combine.signed_offset(value) for value in wrapped} == wrapped
+    window = {"t_w": 5000, "turn": 1}
+    assert combine.offset_phase(8191, window) == combine.offset_phase(-1, window)
+    assert combine.offset_phase(4096, window) == combine.offset_phase(-4096, window)
+
+
+def test_offset_phase_is_floor_at_window_centre():
+    centres = {(0, 0): 1024, (23139, -1): -413, (24575, 1): 50175, (0, -1): -23552}
+    assert {key: combine.window_centre({"t_w": key[0], "turn": key[1]}) for key in centres} == centres
+
+    # q = floor(f T / 4096), rounded down for either sign
+    cases = [(1, 0, -1, -6), (-1, 0, -1, 5), (2048, 23139, -1, -207), (-2048, 23139, -1, 206),
+             (3, 0, 0, 0), (-3, 0, 0, -1), (-4096, 24575, 1, -50175), (4095, 24575, 1, 50162)]
+    for f, t_w, turn, q in cases:
+        assert combine.offset_phase(f, {"t_w": t_w, "turn": turn}) == q, (f, t_w, turn)
+
+
+def test_second_antenna_turn_hand_values():
+    def turned(c, phase):
+        rr, ri = combine.phasor(phase)
+        return tuple(int(v) for v in combine.rotate(np.int64(c[0]), np.int64(c[1]), rr, ri))
+
+    # every product is shifted down on its own, then the sum saturates to 18 bits
+    assert turned((131071, 131071), 3072) == (131071, -1)
+    assert turned((-131072, -131072), 3072) == (-131072, 0)
+    assert turned((1000, -3), 6144) == (-3, -1000)
+    assert tuple(int(v) for v in combine.rotate(np.int64(-1), np.int64(1), 1, 1)) == (-1, -1)
+
+
+def offset_structure(seed):
+    structure = config.Structure.chosen(0)
+    rng = np.random.default_rng(seed)
+    structure.weights_re = rng.integers(-131072, 131072, structure.weights_re.shape)
+    structure.weights_im = rng.integers(-131072, 131072, structure.weights_im.shape)
+    return structure
+
+
+def test_offset_phases_reduce_modulo_24576():
+    structure = offset_structure(21)
+    k_abs = combine.accumulator_tones(300, structure)
+
+    # (f0, f1, t_w, turn, theta0, d) worked by hand from q0 and q1
+    cases = [(-4096, 4095, 24575, 1, 23553, 2033), (4095, -4096, 24575, 1, 1010, 22543),
+             (-1, 0, 0, 0, 24575, 1), (2048, -2048, 23139, -1, 24369, 413), (777, 777, 100, 1, 4875, 0)]
+    saturated = 0
+    for f0, f1, t_w, turn, theta0, d in cases:
+        window = {"t_w": t_w, "turn": turn, "class": 3}
+        (c0_re, c0_im), (c1_re, c1_im) = combine.lane_coefficients(k_abs, window, structure, [f0, f1])
+        re, im = combine.coefficients(k_abs, t_w, 3, structure, theta0)
+        assert np.array_equal(c0_re, re) and np.array_equal(c0_im, im)
+
+        # c1 from the saturated c0 by the interface's formula, in Python integers
+        rr, ri = (int(v) for v in combine.phasor(d))
+        for a, b, x, y in zip(re.ravel(), im.ravel(), c1_re.ravel(), c1_im.ravel()):
+            a, b = int(a), int(b)
+            want = (min(max((a * rr >> 16) - (b * ri >> 16), -131072), 131071),
+                    min(max((a * ri >> 16) + (b * rr >> 16), -131072), 131071))
+            assert (int(x), int(y)) == want
+            saturated += any(v in (-131072, 131071) for v in want)
+    assert saturated > 0
+
+
+def release_products(kept_re, kept_im, window, band_start, structure):
+    """Products of the combine without the offset, written out from the interface."""
+    k_abs = combine.accumulator_tones(band_start, structure)
+    index = combine.tap_index(band_start, structure)
+    pr, pi = combine.phasor((k_abs * window["t_w"]) % 24576)
+    weight_re = structure.weights_re[window["class"]][k_abs % 12]
+    weight_im = structure.weights_im[window["class"]][k_abs % 12]
+    c_re = np.clip((pr[:, None] * weight_re - pi[:, None] * weight_im + 2 ** 15) >> 16, -131072, 131071)
+    c_im = np.clip((pr[:, None] * weight_im + pi[:, None] * weight_re + 2 ** 15) >> 16, -131072, 131071)
+    x_re = kept_re[:, index]
+    x_im = kept_im[:, index]
+    return (c_re * x_re - c_im * x_im + 2 ** 11) >> 12, (c_re * x_im + c_im * x_re + 2 ** 11) >> 12
+
+
+def test_zero_offsets_give_release_products():
+    structure = offset_structure(22)
+    rng = np.random.default_rng(23)
+    kept_re = rng.integers(-131072, 131072, (2, structure.NB))
+    kept_im = rng.integers(-131072, 131072, (2, structure.NB))
+    for turn in (-1, 0, 1):
+        window = {"t_w": int(rng.integers(0, 24576)), "turn": turn, "class": 5}
+        want = release_products(kept_re, kept_im, window, -36, structure)
+        for offsets in (None, (0, 0), (8192, 0)):
+            got = combine.window_products(kept_re, kept_im, window, -36, structure, offsets)
+            assert np.array_equal(got[0], want[0]) and np.array_equal(got[1], want[1]), offsets
+
+    # equal offsets on both antennas leave d = 0, so equal bins give equal products
+    same_re = np.stack([kept_re[0]] * 2)
+    same_im = np.stack([kept_im[0]] * 2)
+    re, im = combine.window_products(same_re, same_im, window, -36, structure, (-4096, -4096))
+    assert np.array_equal(re[0], re[1]) and np.array_equal(im[0], im[1])
+
+
+@pytest.mark.parametrize("fmt", [0, 1])
+def test_offset_register_turns_shifted_preamble_back(fmt):
+    structure = config.Structure.chosen(fmt)
+    cp = config.FORMATS[fmt]["cp"]
+    x = preamble.zc_preamble(129, 13, 0, -12, fmt, config.capture_frames(fmt), band_start=-36)
+    reference = preamble.direct_dft(x, fmt, cp, band_start=-36)
+
+    # samples x[n] exp(j 2 pi f n / 30.72 MHz), n from the sequence start, register 4096 f / 1250
+    hertz = np.array([625.0, -625.0, 312.5, -312.5])
+    registers = [2048, -2048, 1024, -1024]
+    n = np.arange(len(x)) - cp
+    samples = preamble.quantize(x[None, :] * np.exp(2j * np.pi * hertz[:, None] * n / 30.72e6))
+
+    def errors(values):
+        core = grid.run_core(samples, structure.window_list(fmt), structure,
+                             {"band_start": -36 & 0x7FF, "offsets": [v & 0x1FFF for v in values]})
+        return [preamble.evm_db(grid.grid_values(g), reference) for g in core["grids"]]
+
+    assert max(errors(registers)) <= -35.0
+    assert min(errors([-v for v in registers])) > -20.0
+
+
+def test_window_list_turn_field():
+    full = {"turn": -1, "pass": 1, "start": 0x1FFFF, "lo": 0xFFF, "hi": 0xFFF, "class": 15, "t_w": 0x7FFF}
+    assert regs.pack_window(full) == (1 << 63) - 1
+    for turn, bits in ((-1, 3), (0, 0), (1, 1)):
+        entry = dict(full, turn=turn)
+        word = regs.pack_window(entry)
+        assert (word >> 61, word & ((1 << 61) - 1)) == (bits, (1 << 61) - 1)
+        assert regs.unpack_window(word) == entry
+
+    # the format 1 list through WL_DATA, low half first, with turns -1, 0 and 1
+    structure = config.Structure.chosen(1)
+    windows = structure.window_list(1)
+    data = [value for _, value, name in regs.table_writes(structure, 1, windows, 0) if name == "WL_DATA"]
+    assert [regs.unpack_window(low | high << 32) for low, high in zip(data[::2], data[1::2])] == windows
+    assert {w["turn"] for w in windows} == {-1, 0, 1}
+    for w in windows:
+        assert w["start"] - config.FORMATS[1]["cp"] == w["t_w"] + 24576 * w["turn"]
+
+
 def test_block_exponent_edges():
     cases = [(131071, 0), (131072, 1), (-131072, 0), (-131073, 1), (262143, 1), (262144, 2),
              (2 ** 31 - 1, 14), (-2 ** 31, 14), (0, 0)]

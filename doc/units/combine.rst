@@ -276,12 +276,13 @@ antenna only. The device total rises from 88 to 108 of 156 (96 before the freque
 Verification
 ------------
 
-``tb/unit/combine/run.sh`` runs every phase through the phasor ROM and four cases from
+``tb/unit/combine/run.sh`` runs every phase through the phasor ROM and six cases from
 ``tests/cases/combine_*.json`` through a lane of two bin buffers and a combine, in Icarus with
 ``ASSERTIONS`` defined. Each case has random full-range bins and weights in both banks, some
 windows at the 18-bit extremes (``c`` saturates), weight writes that steal issue cycles, gaps in
 the FFT output and a slow correction side. The accumulators read back at every hand-over must
-equal ``prach_model.combine`` for the same windows.
+equal ``prach_model.combine`` for the same windows, and a word with unknown bits never does. A
+grid that a reset cuts before or during its read is checked as far as it was read.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +290,9 @@ equal ``prach_model.combine`` for the same windows.
    * - Case
      - Structure
      - Checks
+   * - ``chosen``
+     - J 4, KA 902, UM 32, 3 grids
+     - the built structure
    * - ``default``
      - J 4, KA 896, NB 96, 4 grids, band across bin 0 and negative
      - working structure, S8 and S9 forwards
@@ -301,9 +305,27 @@ equal ``prach_model.combine`` for the same windows.
    * - ``single``
      - J 1, KA 64, reset in mid-window
      - no same-word updates
+   * - ``offset``
+     - J 4, KA 902, UM 32, 7 grids, 17 windows with turns -1, 0 and 1 in turn, 20 % of issue
+       cycles stolen, reset in mid-window
+     - register values ``f0`` and ``f1`` of 2048 and -2048, -4096 and 4095, 4095 and 0, -4096
+       and -4096, -2048 and 2048, 0 and -1517, 777 and -3001, the second and third pair on windows
+       at the 18-bit extremes. ``c1`` saturates in every window with ``d`` other than 0, and 15
+       windows start while the last update of the one before is still in S1 to S4 (counted by the
+       testbench)
 
-The ``ASSERTIONS`` blocks keep a shadow copy of every accumulator, updated in issue order with
-no pipeline, and flag any S7 sum or hand-over read that differs from it. They also flag bin buffer
-starts and releases out of order. The run was seen to fail with the S9 forward removed (the
-shadow check fires) and with the product rounding constant removed (the model comparison
-fails).
+The other five cases keep both offsets at zero. The ``ASSERTIONS`` blocks keep a shadow copy of
+every accumulator, updated in issue order with no pipeline, and flag any S7 sum or hand-over read
+that differs from it. They also flag bin buffer starts and releases out of order. The run was seen
+to fail with the S9 forward removed (the shadow check fires) and with the product rounding constant
+removed (the model comparison fails). The ``offset`` case was seen to fail, in the model
+comparison, with each of these faults in a copy of ``combine.v``:
+
+* ``d`` formed as ``q0 - q1``, so the second antenna is turned the wrong way (every grid with
+  ``d`` other than 0);
+* the signs of turns 1 and -1 swapped in the window centre;
+* the staging register loaded at ``turn_pipe[2]``, a cycle before the table word arrives (unknown
+  words in the first grid, wrong turns after it).
+
+Loading the turn in use at ``turn_pipe[4]`` instead of ``turn_pipe[5]`` passes, as it should,
+because the last update of the previous window leaves S5 at that same clock edge at the latest.

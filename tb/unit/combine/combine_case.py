@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 from types import SimpleNamespace
@@ -19,6 +20,7 @@ from prach_model.fft import bitrev  # noqa: E402
 MASK18 = (1 << 18) - 1
 LIMIT = 1 << 17
 CLASSES = 16
+INTEGER = re.compile(r"-?\d+")
 
 
 def clog2(n):
@@ -140,22 +142,45 @@ def last_reset(case):
 def check(out):
     expected = json.load(open(out / "expected.json"))
     seen = {}
-    for line in open(out / "grids.txt"):
-        tag, _, ant, u, re, im = (int(v) for v in line.split())
-        seen.setdefault(str(tag), {})[(ant, u)] = (re, im)
-
     failures = 0
+    for number, line in enumerate(open(out / "grids.txt"), start=1):
+        fields = line.split()
+        if len(fields) != 6 or not all(INTEGER.fullmatch(v) for v in fields[:4]):
+            print("grids.txt line %d not understood: %r" % (number, line.strip()))
+            failures += 1
+            continue
+
+        # unknown accumulator bits print as x and never equal a model value
+        tag, _, ant, u = (int(v) for v in fields[:4])
+        value = tuple(int(v) if INTEGER.fullmatch(v) else v for v in fields[4:])
+        seen.setdefault(str(tag), {})[(ant, u)] = value
+
     checked = 0
     for tag, grid in sorted(expected.items(), key=lambda item: item[1]["grid"]):
         if tag not in seen:
             if grid["after_reset"]:
                 print("grid %d (tag %s) was never handed over" % (grid["grid"], tag))
                 failures += 1
+            else:
+                print("grid %d: cut by the reset before its hand-over" % grid["grid"])
             continue
         got = seen[tag]
+        tones = len(grid["re"][0])
+
+        # A reset can cut the correction side's read of an earlier grid, which then loses its tail.
+        if not grid["after_reset"]:
+            read = sum(1 for u in range(tones) if (0, u) in got)
+            if any(((ant, u) in got) != (u < read) for ant in range(2) for u in range(tones)):
+                print("grid %d: words read out of order before the reset" % grid["grid"])
+                failures += 1
+                continue
+            if read < tones:
+                print("grid %d: read cut by the reset after %d of %d tones" % (grid["grid"], read, tones))
+            tones = read
+
         mismatches = 0
         for ant in range(2):
-            for u in range(len(grid["re"][ant])):
+            for u in range(tones):
                 value = got.get((ant, u))
                 want = (grid["re"][ant][u], grid["im"][ant][u])
                 if value != want:

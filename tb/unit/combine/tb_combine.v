@@ -113,7 +113,7 @@ module tb_combine;
   integer out_file;
   integer errors;
   integer updates_stolen;
-  integer forward_write, forward_hold, reads_after_write, bank_waits;
+  integer forward_write, forward_hold, reads_after_write, bank_waits, close_starts;
 
   initial begin
     $readmemh("weights.hex", weights);
@@ -130,6 +130,7 @@ module tb_combine;
     forward_hold = 0;
     reads_after_write = 0;
     bank_waits = 0;
+    close_starts = 0;
   end
 
   // SEQUENCER AND FFT OUTPUT
@@ -227,6 +228,7 @@ module tb_combine;
     $display("%0d issue cycles lost to weight writes, %0d errors", updates_stolen, errors);
     $display("forwarded from write %0d, from hold %0d, read three behind a write %0d, bank waits %0d",
              forward_write, forward_hold, reads_after_write, bank_waits);
+    $display("window starts with the previous window before S5 %0d", close_starts);
     if (errors == 0)
       $display("PASS tb_combine");
     else
@@ -339,6 +341,8 @@ module tb_combine;
         reads_after_write = reads_after_write + 1;
       if (!u_dut.run && u_dut.next_ready && bb0_avail && bb1_avail && !u_dut.bank_ok)
         bank_waits = bank_waits + 1;
+      if (u_dut.start && u_dut.valid[4:1] != 0)
+        close_starts = close_starts + 1;
     end
 
   // ERROR EVENTS
