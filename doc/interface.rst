@@ -629,7 +629,7 @@ sequence start):
 
 With both offsets zero, ``theta0 = d = 0``, ``R = (65536, 0)`` and ``c1 = c0``, which is the
 combine of the release without the offset. The bins of one window, and the updates of one tone,
-are issued in increasing order. The accumulators of a window start at zero.
+are issued in increasing order. The accumulators of a grid start at zero.
 
 The offset register of an antenna names the frequency ``f`` (in Hz, ``f = 1250 x value / 4096``)
 of its received samples. The grid of samples ``x[n] exp(j 2 pi f n / 30.72 MHz)``, with ``n``

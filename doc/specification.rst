@@ -2771,8 +2771,10 @@ Misses
   The lane total of EBR equals the estimate, but the device needs 108 multipliers against the 88
   estimated (of 156).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: white noise at an
-  SNR of 0 dB and below (-33.6 to -29.4 dB) and frequency offsets from 312.5 Hz (-32.4 dB, and
-  -29.5 dB at 625 Hz). ``H`` is fitted to input that repeats in both sequences, and the direct
+  SNR of 0 dB and below (-33.6 to -29.4 dB) and, with the offset registers at zero, frequency
+  offsets from 312.5 Hz (-32.4 dB, and -29.5 dB at 625 Hz). With each register set to its
+  antenna's offset the same offsets meet the target ("Frequency offset pre-rotation"). ``H`` is
+  fitted to input that repeats in both sequences, and the direct
   transform cancels the difference while the correction does not. A fit that also covers content
   negated in the second sequence, or a correction of each sequence alone, has not been tried.
 
