@@ -2464,12 +2464,14 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
        the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in
-       traffic, the first cycle after every release), ``mem_reset``, ``trace`` (buses 0 to 6
-       captured and read back during and after the capture), ``trace_bus7``, results in
-       ``runs/tb/record.md``
+       traffic, the first cycle after every release, the offsets kept by the core reset and used
+       by the next occasion), ``mem_reset`` (the offsets read back as zero and the next occasion
+       served with zero), ``trace`` (buses 0 to 6 captured and read back during and after the
+       capture), ``trace_bus7``, results in ``runs/tb/record.md``
      - a flipped tone byte (``check_grids.py``), a lock without a FIFO write
        (``check_latency.py``), a flipped trace entry (``check_trace.py``), the checkers' planted
-       inputs in pytest
+       inputs in pytest. Offsets kept by a memory reset (``mem_reset``), a model that expects the
+       core reset to clear them (``resets``)
    * - ``bash tb/run_tb.sh ci load_cancel``
      - refused loads (``LOAD_LEN`` of 0 and 92,161, formats 2 and 3, second pass past the file) read
        back in ``LOAD_CTRL``, a load cancelled after two blocks and a block sent after the cancel,
@@ -2487,10 +2489,17 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        during the loss, then 20 frames without lock zero-filled inside a window that is bit-exact
      -
    * - ``bash tb/run_tb.sh ci config_in_flight``
-     - every schedule register written while armed, in capture and in both replay passes, tables
-       of the bank in use written during replay and the next arm, three windows each bit-exact with
-       the schedule it was armed with, every bank write refused
-     -
+     - every schedule register, the offsets included, written while armed, in capture and in both
+       replay passes, an arm with decoy offsets withdrawn by the offset words alone, tables of the
+       bank in use written during replay and the next arm, three windows each bit-exact with the
+       schedule and offsets it was armed with, every bank write refused
+     - an offset write that does not withdraw the arm, a descriptor that takes the offsets at
+       its own time instead of at the arm
+   * - ``bash tb/run_tb.sh ci freq_offset``
+     - a short format 0 and a short format 1 occasion, four different offsets on the four antennas
+       of each, +-625 Hz among them, windows with a negative centre and in both sequences,
+       ``FREQ_OFS01`` and ``FREQ_OFS23`` read back, both bit-exact
+     - antenna 3 written one LSB off the model's value (seen in the format 1 occasion)
    * - ``bash tb/run_tb.sh ci eth_rx``
      - twenty receive frames during the grid output: good frames of 64 and 1,518 bytes, frames with
        a bad FCS, RX_ER, no SFD or 63 bytes, and the counters ``ETH_RX_GOOD`` and ``ETH_RX_BAD``
@@ -2515,7 +2524,9 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - the pulse 2.25 us earlier, the held bit 40 us later
    * - ``bash tb/run_tb.sh full``
      - ``relock_full`` (ten relocks), one full-size format 0 and one format 1 occasion end to end,
-       grids against the direct transform. ``outages_full``: a full format 1 occasion with 20 frames zero-filled, lost clocks
+       grids against the direct transform. ``full_f0_offset`` and ``full_f1_offset``: the same
+       with four offsets each (+-625 Hz with +-312.5 Hz, and with about +-100 Hz), each antenna
+       within -35 dB of the direct transform of its samples with the offset removed. ``outages_full``: a full format 1 occasion with 20 frames zero-filled, lost clocks
        of 300 us 1.5 ms and of 900 us 2.5 ms into format 1 captures, then an occasion in bank 1.
        Also the two rate scenarios of ``make rates``, without their rate check
      -

@@ -94,8 +94,10 @@ run_scenario() {
 
     cases=$(python3 -c "import json,sys; print(' '.join('--case ' + c for c in json.load(open(sys.argv[1]))['cases']))" \
             "$directory/scenario.json")
+    limit=$(python3 -c "import json,sys; v = json.load(open(sys.argv[1])).get('direct_limit_db'); print('' if v is None else '--limit-db %s' % v)" \
+            "$directory/scenario.json")
     if ! python3 tb/scripts/check_grids.py --received "$directory/udp_payloads.hex" \
-         --expected "$directory/expected_packets.hex" $cases > "$directory/grids.log"; then
+         --expected "$directory/expected_packets.hex" $cases $limit > "$directory/grids.log"; then
       grep FAIL "$directory/grids.log" | head -n 20
       echo "FAIL $name: grids"
       return

@@ -11,8 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FAULTS = [
     ("model/prach_model/fft.py", "return (v + 1) >> 1", "return v >> 1"),
     ("model/prach_model/crc.py", "CRC8_POLY = 0x07", "CRC8_POLY = 0x05"),
-    ("model/prach_model/combine.py", "re = (cr * xr - ci * xi + half) >> PRODUCT_SHIFT",
-     "re = (cr * xr - ci * xi + half // 2) >> PRODUCT_SHIFT"),
+    ("model/prach_model/combine.py", "re[antenna] = (cr * xr - ci * xi + half) >> PRODUCT_SHIFT",
+     "re[antenna] = (cr * xr - ci * xi + half // 2) >> PRODUCT_SHIFT"),
 ]
 
 

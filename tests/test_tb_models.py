@@ -786,6 +786,38 @@ def test_check_grids_planted_fault_caught(short_vectors, plant):
     assert status == 1 and "FAIL" in out, out
 
 
+@pytest.fixture(scope="module")
+def offset_vectors():
+    directory = os.path.join(BUILD, "f0_offset")
+    env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+    run = subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", "f0_offset", "--out", directory],
+                         capture_output=True, text=True, env=env, timeout=600)
+    assert run.returncode == 0, run.stderr
+    return directory
+
+
+def test_check_grids_offset_removed(offset_vectors):
+    expected = os.path.join(offset_vectors, "expected_packets.hex")
+    status, out = run_script("check_grids.py", "--received", expected, "--expected", expected,
+                             "--case", offset_vectors, "--limit-db", "-35")
+    assert status == 0 and out.count("Hz removed") == 4 and "24 passed, 0 failed" in out, out
+
+
+def test_check_grids_planted_offset_not_removed_caught(offset_vectors):
+    """The same grids judged as if the samples carried no offset must miss the bound."""
+    planted = offset_vectors + "_kept"
+    shutil.rmtree(planted, ignore_errors=True)
+    shutil.copytree(offset_vectors, planted)
+    path = os.path.join(planted, "descriptor.txt")
+    lines = [re.sub(r"^(offset\d) .*", r"\1 0", line) for line in open(path)]
+    with open(path, "w") as f:
+        f.writelines(lines)
+    expected = os.path.join(planted, "expected_packets.hex")
+    status, out = run_script("check_grids.py", "--received", expected, "--expected", expected,
+                             "--case", planted, "--limit-db", "-35")
+    assert status == 1 and "above the limit" in out, out
+
+
 def write_latency_run(directory, spread_ps, unwritten=None):
     """Sends every 32,552 ps, aligner frames a fixed 120 ns later, one lock per segment."""
     os.makedirs(directory, exist_ok=True)

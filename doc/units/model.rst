@@ -292,6 +292,13 @@ preamble ``{u, cv, delay, level}`` (level in dBFS rms), noise ``{level}``, or a 
 window starts at ``subframe x 30720`` of radio frame ``sfn``, and lead-in frames before frame
 position 0 belong to the previous radio frame.
 
+A short capture can also leave out the first ``skip_frames`` of the full window, which moves the
+window starts and the default ``n0`` back by as much, and ``window_starts`` picks entries of the
+format's list by their start in the full window. ``freq_offsets`` gives the four offset register
+values (signed, 2^-12 tone per LSB). Each antenna's samples are then turned by its offset, with the
+phase counted from the sequence start, before they are rounded to 16 bits, and the descriptor
+carries the same values.
+
 .. list-table::
    :header-rows: 1
 
@@ -315,19 +322,37 @@ position 0 belong to the previous radio frame.
      - format 1, 23 + 23 windows
      - -300
      - clean
+   * - ``ci_offset``
+     - format 0, short (6,144 frames), offsets 2,048, -333, 1,023 and -2,048
+     - 460
+     - clean
+   * - ``ci_offset_f1``
+     - format 1, the pass 0 windows at 19,904, 44,032 and 46,240 and the pass 1 window at 21,000,
+       captured from frame 18,880 (29,408 frames), bank 1, offsets -2,048, 1,500, -777 and 2,048
+     - -300
+     - clean
+   * - ``f0_offset``
+     - format 0, 12 + 11 windows, offsets 2,048, -2,048, 1,024 and -1,024 (+-625 and +-312.5 Hz)
+     - 200
+     - clean
+   * - ``f1_offset``
+     - format 1, 23 + 23 windows, offsets -2,048, 2,048, 328 and -328 (+-625 and about +-100 Hz)
+     - -300
+     - clean
 
 The register script loads, for the case's bank (``bank``, default 0), the window list of
 ``{bank, format}`` with its count in ``WL_COUNT``, then the weights, ``H``, the row classes and
 ``SH`` of that bank, through the address and data port pairs of the core registers. Table words
-wider than 32 bits are written low word first. A window list entry packs pass (60), start (59:43),
-lo (42:31), hi (30:19), class (18:15) and ``t_w`` (14:0). The word addresses in ``regs.py`` are
+wider than 32 bits are written low word first. A window list entry packs ``turn`` (62:61), pass
+(60), start (59:43), lo (42:31), hi (30:19), class (18:15) and ``t_w`` (14:0). The word addresses in ``regs.py`` are
 those of ``rtl/core/core_regs.v``, and ``tb/unit/ici/run_core.py`` refuses to run when the two
 differ. ``regs.RESET_VALUES`` gives ``SH`` (18) and the list counts (0) after a power-on, and
 ``regs.after_core_reset`` the values that a core reset alone leaves, from the writes before it.
 ``tests/test_reset_values.py`` holds both against ``core_regs.v`` and ``prach_core.v``.
 
 ``descriptor.txt`` holds every descriptor field that the core takes, ``zero_filled``, ``drops``
-and ``drop_count`` included.
+and ``drop_count`` included, and the offsets as ``offset0`` to ``offset3`` (13-bit register
+values).
 
 Tests
 -----
@@ -340,7 +365,8 @@ link with every impairment, hand-computed combine and correction values, exponen
 grid scale against the direct transform, packets and the ``ci_short`` and ``ci_neg`` vectors.
 
 Through the model, the full cases give these errors against the direct transform of the captured
-samples (``grid 2^E`` against ``preamble.direct_dft``, every antenna).
+samples (``grid 2^E`` against ``preamble.direct_dft``, every antenna). For the offset cases the
+samples are first turned back by each antenna's offset.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +377,10 @@ samples (``grid 2^E`` against ``preamble.direct_dft``, every antenna).
      - -41.96, -41.82, -41.76, -41.67
    * - ``f1_full``
      - -46.39, -46.45, -46.41, -46.35
+   * - ``f0_offset``
+     - -36.93, -36.85, -39.98, -39.88
+   * - ``f1_offset``
+     - -43.98, -43.95, -46.35, -46.28
 
 ``tests/plant_model_fault.py`` copies the model and tests, plants one fault per copy and exits 0
 only if the unmodified copy passes and every planted copy fails: FFT halving by truncation, the

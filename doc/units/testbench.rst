@@ -208,8 +208,10 @@ Scenarios
 ``tb/scripts/scenarios.py`` builds each scenario from model cases. Occasions are laid on one
 continuous frame stream with random filler between them, and the tail runs long enough for the
 last window to be replayed, corrected and sent. The core tables come from the model's register
-script, and runs of writes to a data port become block writes. Expected payloads are the model's,
-with the drop flag and count set for the occasions that must be dropped.
+script, and runs of writes to a data port become block writes. The schedule of a case that names
+its frequency offsets also writes ``FREQ_OFS01`` and ``FREQ_OFS23``, ahead of ``SCHED_CTRL``, and
+the other cases leave them as they are. Expected payloads are the model's, with the drop flag and
+count set for the occasions that must be dropped.
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +237,15 @@ with the drop flag and count set for the occasions that must be dropped.
      - the two are dropped, the third matches from its first frame
    * - ``resets``
      - Ethernet TX, Ethernet RX (inside a received frame), host (USB clock held), link and core
-       (in a replay) resets alone, the first cycle after each release followed
-     - the next occasion is bit-exact with the tables the core kept
+       (in a replay) resets alone, the first cycle after each release followed, frequency offsets
+       written before the core reset and not after it
+     - the next occasion is bit-exact with the tables and the offsets the core reset kept, which
+       are read back
    * - ``mem_reset``
-     - a memory reset in a replay, the register port read around the release
-     - an occasion later in the same radio frame is bit-exact
+     - a memory reset in a replay, the register port read around the release, the offsets of the
+       cut occasion not written again
+     - an occasion later in the same radio frame is bit-exact with zero offsets, which are read
+       back
    * - ``trace``
      - three occasions, buses 0 to 6 each captured on a trigger inside an occasion, read back during
        and after the capture
@@ -259,8 +265,13 @@ with the drop flag and count set for the occasions that must be dropped.
      - link drops, zero fill, the third occasion exact
    * - ``config_in_flight``
      - every schedule register written while armed, in capture and in both replay passes, table
-       writes to the bank in use
-     - each window exact with its own schedule, every bank write refused
+       writes to the bank in use, an arm taken with decoy offsets and then the offset words
+       written alone
+     - each window exact with its own schedule and offsets, every bank write refused
+   * - ``freq_offset``
+     - ``ci_offset`` (format 0) and ``ci_offset_f1`` (format 1, bank 1), four different offsets each
+       with +-625 Hz among them, the registers read back
+     - both occasions bit-exact
    * - ``eth_rx``
      - twenty receive frames of six kinds during the grid output
      - ``ETH_RX_GOOD`` and ``ETH_RX_BAD``
@@ -273,6 +284,10 @@ with the drop flag and count set for the occasions that must be dropped.
    * - ``full_f0``, ``full_f1``
      - ``f0_full`` and ``f1_full``, outside CI (``make sim-full``)
      - full-size occasions
+   * - ``full_f0_offset``, ``full_f1_offset``
+     - ``f0_offset`` and ``f1_offset``, outside CI
+     - full-size occasions with four offsets, within -35 dB of the direct transform with the
+       offsets removed
    * - ``outages_full``
      - ``f1_full`` with 20 frames zero-filled, lost clocks of 300 us and 900 us late in two format 1
        captures, outside CI
@@ -293,8 +308,11 @@ error, every expected packet received), ``check_grids.py`` finds every payload b
 grids rebuilt from the payloads alone (value times 2^E) equal the model's, for ``relock`` and
 ``resets`` ``check_latency.py`` finds a capture FIFO write in every lock and the spread of
 pin-to-FIFO latency within one link cycle (8.14 ns) over all of them, and for the trace scenarios
-``check_trace.py`` compares every entry read back. Where the capture holds the whole sequence, ``check_grids.py`` also gives the
-error of the rebuilt grid against the direct transform, which must equal the model's own figure.
+``check_trace.py`` compares every entry read back. Where the capture holds the whole sequence,
+``check_grids.py`` also gives the error of the rebuilt grid against the direct transform, which
+must equal the model's own figure. The transform is taken of the captured samples turned back by
+each antenna's offset from the descriptor, counted from the sequence start. A scenario with
+``direct_limit_db`` also bounds the figure (``--limit-db``).
 
 Latency is measured in two stages and as a whole. The first runs from the send time to the
 aligner's frame strobe, matched by sequence count, on every frame of every lock. The second runs
@@ -344,7 +362,8 @@ Running
 
 ``bash tb/run_tb.sh ci`` builds the testbench into ``build/tb``, generates the scenarios, runs
 them and prints one closing line ``N passed, N failed``. ``bash tb/run_tb.sh full`` runs
-``relock_full``, ``full_f0``, ``full_f1``, ``outages_full``, ``rate_f0`` and ``rate_f1``.
+``relock_full``, ``full_f0``, ``full_f1``, ``full_f0_offset``, ``full_f1_offset``,
+``outages_full``, ``rate_f0`` and ``rate_f1``.
 ``make rates`` runs the two rate scenarios into ``build/tb_rates`` and then ``check_rates.py`` on
 their logs. ``pytest tests/test_tb_models.py`` runs a small Icarus bench of every model and of
 the checkers, each with a planted fault that must be caught:
@@ -371,7 +390,8 @@ the checkers, each with a planted fault that must be caught:
      - bad FCS, bad IPv4 checksum, transmit clock not shifted
      - ``RGMII-ERROR``
    * - ``check_grids.py``
-     - flipped bit, missing packet, wrong exponent
+     - flipped bit, missing packet, wrong exponent, the offsets of ``f0_offset`` not removed
+       from the direct transform (+3.0 dB against -35 dB)
      - exit status 1
    * - ``check_latency.py``
      - one lock 9 ns late, a lock without a FIFO write

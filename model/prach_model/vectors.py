@@ -5,7 +5,8 @@ import os
 import numpy as np
 
 from . import grid, link, packets, preamble, regs, sdram
-from .config import FFT_SIZE, FORMATS, SUBFRAME, Structure, capture_frames, short_windows
+from .combine import OFFSET_BITS, OFFSET_FRAC
+from .config import FFT_SIZE, FORMATS, SEQ_LEN, SUBFRAME, Structure, capture_frames, short_windows
 
 CASE_DIR = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
@@ -35,22 +36,52 @@ def case_structure(case):
 
 
 def case_windows(case, structure):
-    """The case's list, or for "short" the windows of the format's list that fit in the capture."""
+    """The case's list, or for "short" the windows of the format's list that fit in the capture.
+
+    A short capture can leave out the first skip_frames of the full window, and window_starts
+    picks entries of the list by their start in the full window. The starts are then counted from
+    the first frame captured.
+    """
     name = str(case.get("windows", case["format"]))
     if name == "short" and name not in structure.windows:
-        return short_windows(structure.window_list(case["format"]), case_frames(case))
+        skip = case_skip(case)
+        entries = structure.window_list(case["format"])
+        if "window_starts" in case:
+            entries = [w for w in entries if w["start"] in case["window_starts"]]
+            if len(entries) != len(case["window_starts"]):
+                raise ValueError("window_starts names a start that is not in the list")
+        entries = [dict(w, start=w["start"] - skip) for w in entries if w["start"] >= skip]
+        return short_windows(entries, case_frames(case))
     return structure.window_list(name)
+
+
+def case_skip(case):
+    return int(case.get("skip_frames", 0))
 
 
 def case_frames(case):
     return int(case.get("capture_frames", capture_frames(case["format"])))
 
 
+def case_offsets(case):
+    """Frequency offset register values of the four antennas, signed."""
+    values = [int(v) for v in case.get("freq_offsets", (0, 0, 0, 0))]
+    limit = 1 << (OFFSET_BITS - 1)
+    if len(values) != 4 or any(not -limit <= v < limit for v in values):
+        raise ValueError("freq_offsets must be four values from %d to %d" % (-limit, limit - 1))
+    return values
+
+
 def antenna_samples(case):
-    """Captured samples (4, frames) of the case, before the link."""
+    """Captured samples (4, frames) of the case, before the link.
+
+    An antenna with a frequency offset register value v carries v / 4096 tones (1,250 v / 4,096 Hz),
+    with its phase counted from the first sample of the sequence.
+    """
     frames = case_frames(case)
     fmt = case["format"]
-    n0 = case.get("n0", FORMATS[fmt]["cp"])
+    n0 = case.get("n0", FORMATS[fmt]["cp"] - case_skip(case))
+    offsets = case_offsets(case)
     out = np.zeros((4, frames), dtype=complex)
     for antenna, spec in enumerate(case["antennas"]):
         seed = case.get("seed", 0) * 16 + antenna
@@ -63,6 +94,9 @@ def antenna_samples(case):
                 x = x + preamble.noise(frames, part["level"], seed)
             else:
                 raise ValueError("unknown antenna content %r" % part["type"])
+        if offsets[antenna]:
+            tones = offsets[antenna] / float(1 << OFFSET_FRAC)
+            x = x * np.exp(2j * np.pi * tones * (np.arange(frames) - n0) / SEQ_LEN)
         out[antenna] = preamble.quantize(x)
     return out
 
@@ -92,7 +126,7 @@ def descriptor(case, link_err, zero_filled):
         "subframe": case.get("subframe", 0), "format": case["format"],
         "band_start": case["band_start"] & 0x7FF, "h_bank": case.get("bank", 0),
         "link_err": link_err, "zero_filled": zero_filled, "drops": 0, "drop_count": case.get("drop_count", 0),
-        "source": 0,
+        "source": 0, "offsets": tuple(v & ((1 << OFFSET_BITS) - 1) for v in case_offsets(case)),
     }
 
 
@@ -169,6 +203,8 @@ def write(result, directory):
         for key in ("occasion", "sfn", "subframe", "format", "band_start", "h_bank", "win_len",
                     "p2_start", "p2_len", "link_err", "zero_filled", "drops", "drop_count", "source"):
             f.write("%s %d\n" % (key, desc[key]))
+        for antenna, value in enumerate(desc["offsets"]):
+            f.write("offset%d %d\n" % (antenna, value))
     with open_out("windows.txt") as f:
         for w in result["windows"]:
             f.write("%d %d %d %d %d %d %016x\n" % (w["pass"], w["start"], w["lo"], w["hi"],

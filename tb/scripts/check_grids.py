@@ -54,7 +54,8 @@ def name(key):
 
 
 def case_samples(directory):
-    """Captured samples (4, frames), format, band start and sequence start of one occasion."""
+    """Captured samples (4, frames), format, band start, sequence start and frequency offsets (in
+    tones) of one occasion."""
     fields = {}
     with open(os.path.join(directory, "descriptor.txt")) as f:
         for line in f:
@@ -74,7 +75,17 @@ def case_samples(directory):
         samples[2 * lane] = re[0::2] + 1j * im[0::2]
         samples[2 * lane + 1] = re[1::2] + 1j * im[1::2]
     band = fields["band_start"] - (2048 if fields["band_start"] & 0x400 else 0)
-    return fields["occasion"], samples, fields["format"], band, n0
+    offsets = []
+    for antenna in range(4):
+        value = fields.get("offset%d" % antenna, 0) & 0x1FFF
+        offsets.append((value - 0x2000 if value & 0x1000 else value) / 4096.0)
+    return fields["occasion"], samples, fields["format"], band, n0, offsets
+
+
+def offset_removed(samples, n0, tones):
+    """Samples turned back by an offset in tones, the phase counted from the sequence start."""
+    n = np.arange(len(samples)) - n0
+    return samples * np.exp(-2j * np.pi * tones * n / SEQ_LEN)
 
 
 def main():
@@ -82,6 +93,7 @@ def main():
     parser.add_argument("--received", required=True)
     parser.add_argument("--expected", required=True)
     parser.add_argument("--case", action="append", default=[], help="occasion vector directory")
+    parser.add_argument("--limit-db", type=float, help="bound on the figure against the direct transform")
     args = parser.parse_args()
 
     passed, failed = 0, 0
@@ -120,10 +132,11 @@ def main():
         else:
             problems.append("rebuilt grid differs: " + name(key))
 
-    # against the direct transform where the capture holds the whole sequence
+    # against the direct transform where the capture holds the whole sequence, taken of the
+    # samples with the antenna's frequency offset removed
     seen = {}
     for directory in args.case:
-        occasion, samples, fmt, band, n0 = case_samples(directory)
+        occasion, samples, fmt, band, n0, offsets = case_samples(directory)
         rounds = seen.get(occasion, 0)
         seen[occasion] = rounds + 1
         if n0 + SEQ_LEN * FORMATS[fmt]["reps"] > samples.shape[1]:
@@ -134,16 +147,22 @@ def main():
             key = (rounds, occasion, antenna)
             if key not in grids or key not in reference:
                 continue
-            direct = preamble.direct_dft(samples[antenna], fmt, n0, band)
+            direct = preamble.direct_dft(offset_removed(samples[antenna], n0, offsets[antenna]), fmt, n0, band)
             if not np.any(direct):
                 continue
             figure = preamble.evm_db(grids[key], direct)
             model = preamble.evm_db(reference[key], direct)
-            print("%s: %.2f dB against the direct transform (model %.2f dB)" % (name(key), figure, model))
+            removed = " with %+.1f Hz removed" % (offsets[antenna] * 1250.0) if offsets[antenna] else ""
+            print("%s: %.2f dB against the direct transform%s (model %.2f dB)" % (name(key), figure, removed, model))
             if abs(figure - model) < 1e-9:
                 passed += 1
             else:
                 problems.append("direct transform figure differs: " + name(key))
+            if args.limit_db is not None:
+                if figure <= args.limit_db:
+                    passed += 1
+                else:
+                    problems.append("%s: %.2f dB above the limit of %.1f dB" % (name(key), figure, args.limit_db))
 
     for problem in problems:
         print("FAIL " + problem)

@@ -40,6 +40,8 @@ REGISTERS = {
     "BR_STATUS": 0x2000_0000,
     "SCHED_CTRL": 0x2000_0004,
     "SCHED_BAND": 0x2000_0008,
+    "FREQ_OFS01": 0x2000_000C,
+    "FREQ_OFS23": 0x2000_001C,
     "WIN_LEN_F0": 0x2000_0010,
     "P2_START_F0": 0x2000_0014,
     "P2_LEN_F0": 0x2000_0018,
@@ -298,17 +300,18 @@ SCENARIOS = {
     # Each domain alone in reset while traffic runs, with +reset_monitor following every release to
     # its first cycle. The Ethernet RX reset falls inside a received frame, the host reset (USB
     # clock held) has a read waiting in the FIFO, and the core reset cuts the second window in
-    # replay. The third window must be exact with the tables the core kept.
+    # replay. The third window must be exact with the tables the core kept, and with the frequency
+    # offsets written for the second, which the core reset leaves in the memory domain.
     "resets": {
-        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
-                      {"case": "ci_short", "subframe": 3, "dropped": True},
-                      {"case": "ci_short", "subframe": 5, "occasion": 2}],
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "freq_offsets": [2048, -2048, 700, -700]},
+                      {"case": "ci_short", "subframe": 3, "dropped": True, "freq_offsets": [-1000, 1000, 2047, -4096]},
+                      {"case": "ci_short", "subframe": 5, "occasion": 2, "freq_offsets": [-1000, 1000, 2047, -4096]}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(1450)),
                   ("reset", "eth", 0), ("network",), ("until", 0, us(1520)), ("reset", "ethrx", 2000),
                   ("usb_clock_stop", 3000), ("reset", "link", 0), ("schedule", 1),
-                  ("until", 1, 6144 + 2000), ("reset", "core", 0), ("core_restore", 0), ("schedule", 2),
-                  ("until", 2, 6144 + 200),
+                  ("until", 1, 6144 + 2000), ("reset", "core", 0), ("core_restore", 0), ("offsets_read", 1),
+                  ("schedule_kept", 2), ("until", 2, 6144 + 200),
                   ("link_checks",)],
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
                        "LNK_WINDOWS": 2, "LNK_ABORTS": 0, "LNK_OVF": 0, "LNK_ZF": 0},
@@ -324,16 +327,18 @@ SCENARIOS = {
     },
     # A memory reset in the replay of the second window. The register port is read around the
     # release, and the third window, in the same radio frame, must be served from the timing the
-    # link still holds. The bridge counters restart, so its drop count is 0 again.
+    # link still holds. The bridge counters restart, so its drop count is 0 again. The reset also
+    # clears the frequency offsets, which the third schedule does not write.
     "mem_reset": {
-        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
-                      {"case": "ci_short", "subframe": 3, "dropped": True},
-                      {"case": "ci_short", "subframe": 6, "occasion": 0, "memory_reset": True}],
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "freq_offsets": [-2048, 2048, -1, 1]},
+                      {"case": "ci_short", "subframe": 3, "dropped": True, "freq_offsets": [1111, -1111, 2048, -2048]},
+                      {"case": "ci_short", "subframe": 6, "occasion": 0, "memory_reset": True,
+                       "freq_offsets": [0, 0, 0, 0]}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("schedule", 0), ("until", 0, us(700)), ("schedule", 1),
                   ("until", 1, 6144 + 2000), ("reset", "mem", 0), ("read", "BR_STATUS"),
-                  ("read", "SCHED_CTRL", 0), ("until", 1, us(500)), ("schedule", 2), ("until", 2, 6144 + 200),
-                  ("link_checks",)],
+                  ("read", "SCHED_CTRL", 0), ("offsets_read", "zero"), ("until", 1, us(500)), ("schedule_kept", 2),
+                  ("until", 2, 6144 + 200), ("link_checks",)],
         "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
                        "LNK_WINDOWS": 3, "LNK_ABORTS": 0, "LNK_ZF": 0},
         "final": {"OCC_COUNT": 1, "WIN_COUNT": 1, "CORE_ERRORS": 0, "GRIDS_DONE": 4, "ETH_TX_GRIDS": 8,
@@ -445,15 +450,19 @@ SCENARIOS = {
     # Every schedule field is written while armed (the arm is withdrawn and taken again), during the
     # capture and during both replay passes of occasion 0, and the table bank in use is written
     # during replay, during the next arm while the correction still holds it, and during the next
-    # replay. Each window must match the schedule it was armed with.
+    # replay. Each window must match the schedule it was armed with. Occasion 0 is first armed with
+    # decoy frequency offsets, which the offset writes alone must withdraw.
     "config_in_flight": {
-        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0},
+        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0, "freq_offsets": [1, -1, 2047, -2048]},
                       {"case": "ci_short", "subframe": 5, "occasion": 1, "bank": 1, "band_start": -36,
-                       "capture_frames": 5000, "period_log2": 1, "offset": 1},
-                      {"case": "ci_short", "subframe": 7, "occasion": 2, "band_start": 100}],
+                       "capture_frames": 5000, "period_log2": 1, "offset": 1,
+                       "freq_offsets": [-2048, 4095, -4096, 555]},
+                      {"case": "ci_short", "subframe": 7, "occasion": 2, "band_start": 100,
+                       "freq_offsets": [0, 0, -300, 2048]}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("tables", 1), ("every_field", "arm"), ("state", "ARMED"),
-                  ("every_field", 0), ("state", "ARMED"),
+                  ("every_field", 0, "capture"), ("state", "ARMED"), ("offsets", 0), ("offsets_read", 0),
+                  ("state", "ARMED"),
                   ("until", 0, 1000), ("state", "CAPTURE"), ("every_field", "capture"), ("state", "CAPTURE"),
                   ("until", 0, 6144 + 1000), ("state", "REPLAY", 0), ("every_field", "arm"),
                   ("bank_busy", 0, 0), ("state", "REPLAY", 0),
@@ -467,6 +476,20 @@ SCENARIOS = {
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=3),
         "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=3, GRIDS_DONE=6, ETH_TX_GRIDS=12),
         "plusargs": SHORT_PLUSARGS,
+    },
+    # Four different frequency offsets in each format, the corners of the accuracy range among them.
+    # The format 1 capture holds windows of both sequences and the first, whose centre lies before
+    # the sequence start, and so covers every turn. The registers are read back after each schedule.
+    "freq_offset": {
+        "occasions": [{"case": "ci_offset", "subframe": 3, "occasion": 0},
+                      {"case": "ci_offset_f1", "subframe": 5, "occasion": 1}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("tables", 1), ("schedule", 0), ("offsets_read", 0), ("state", "ARMED"),
+                  ("until", 0, us(700)), ("schedule", 1), ("offsets_read", 1), ("state", "ARMED"),
+                  ("until", 1, 29408 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=2),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=2, WIN_COUNT=2, GRIDS_DONE=4, ETH_TX_GRIDS=8),
+        "plusargs": ["+fe_ppm=-30", "+fe_drift_ppm=20", "+fe_drift_us=400", "+osc_ppm=15", "+usb_stall=10"],
     },
     # Receive frames of every kind the receiver judges, sent while the grids leave.
     "eth_rx": {
@@ -573,6 +596,30 @@ SCENARIOS = {
         "final": CLEAN_FINAL,
         "plusargs": ["+fe_ppm=-60"],
         "processing_us": 9000,
+        "full": True,
+    },
+    # Full-size occasions with four offsets each, judged against the direct transform of their
+    # samples with the offsets removed.
+    "full_f0_offset": {
+        "occasions": [{"case": "f0_offset", "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("offsets_read", 0), ("until", 0, 30720 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=-50"],
+        "processing_us": 4500,
+        "direct_limit_db": -35.0,
+        "full": True,
+    },
+    "full_f1_offset": {
+        "occasions": [{"case": "f1_offset", "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("offsets_read", 0), ("until", 0, 92160 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=60"],
+        "processing_us": 9000,
+        "direct_limit_db": -35.0,
         "full": True,
     },
     # The long form of "outages": a full format 1 occasion with 20 frames zero-filled, then lost
@@ -828,17 +875,39 @@ def sched_ctrl(case, enable=1):
             (case.get("period_log2", 0) << 8) | (case.get("offset", 0) << 12))
 
 
-def schedule_writes(result, enable=1):
-    """Shadow schedule of one occasion, the control word last so that the arm sees it whole."""
+def offset_words(offsets):
+    """FREQ_OFS01 and FREQ_OFS23 for four offset register values, antenna 0 first."""
+    fields = [int(v) & 0x1FFF for v in offsets]
+    return fields[0] | fields[1] << 16, fields[2] | fields[3] << 16
+
+
+def offset_writes(offsets):
+    ofs01, ofs23 = offset_words(offsets)
+    return [write("FREQ_OFS01", ofs01), write("FREQ_OFS23", ofs23)]
+
+
+def offset_reads(offsets):
+    ofs01, ofs23 = offset_words(offsets)
+    return [read("FREQ_OFS01", ofs01), read("FREQ_OFS23", ofs23)]
+
+
+def schedule_writes(result, offsets=True):
+    """Shadow schedule of one occasion, the control word last so that the arm sees it whole.
+
+    The offset registers are written only for a case that names its offsets, so the scenarios
+    without them keep their timing. With offsets False they are left as the host last wrote them.
+    """
     case, desc = result["case"], result["descriptor"]
     suffix = "F%d" % case["format"]
-    return [
+    lines = [
         write("SCHED_BAND", case["band_start"] & 0x7FF),
         write("WIN_LEN_" + suffix, desc["win_len"]),
         write("P2_START_" + suffix, desc["p2_start"]),
         write("P2_LEN_" + suffix, desc["p2_len"]),
-        write("SCHED_CTRL", sched_ctrl(case, enable)),
     ]
+    if offsets and "freq_offsets" in case:
+        lines += offset_writes(case["freq_offsets"])
+    return lines + [write("SCHED_CTRL", sched_ctrl(case))]
 
 
 def sample_load_lines(case_result):
@@ -893,10 +962,20 @@ def cancel_load_lines(case_result, blocks):
 # Decoy schedules written while a window is in flight, all of them valid.
 DECOYS = {
     "arm": {"format": 0, "subframe": 9, "band_start": 1000, "bank": 1, "period_log2": 2, "offset": 3,
-            "f0": (6000, 3000, 2048), "f1": (90000, 20000, 50000)},
+            "f0": (6000, 3000, 2048), "f1": (90000, 20000, 50000), "freq_offsets": (-3000, 3000, 1500, -1500)},
     "capture": {"format": 1, "subframe": 8, "band_start": -500, "bank": 1, "enable": 0,
-                "f0": (20000, 10000, 5000), "f1": SCHEDULE_DEFAULTS[1]},
+                "f0": (20000, 10000, 5000), "f1": SCHEDULE_DEFAULTS[1], "freq_offsets": (1234, -1234, -700, 700)},
 }
+ZERO_OFFSETS = (0, 0, 0, 0)
+
+
+def offset_source(results, source):
+    """Offsets of an occasion (by number), of a decoy (by name) or zero."""
+    if source == "zero":
+        return ZERO_OFFSETS
+    if isinstance(source, str):
+        return DECOYS[source]["freq_offsets"]
+    return results[source]["case"].get("freq_offsets", ZERO_OFFSETS)
 
 
 def occasion_fields(result):
@@ -909,12 +988,13 @@ def occasion_fields(result):
 
 
 def every_field_writes(fields):
-    """Every schedule register of both formats, the control word last."""
+    """Every schedule register of both formats and the offsets, the control word last."""
     lines = [write("SCHED_BAND", fields["band_start"] & 0x7FF)]
     for fmt in (0, 1):
         win_len, p2_start, p2_len = fields["f%d" % fmt]
         lines += [write("WIN_LEN_F%d" % fmt, win_len), write("P2_START_F%d" % fmt, p2_start),
                   write("P2_LEN_F%d" % fmt, p2_len)]
+    lines += offset_writes(fields.get("freq_offsets", ZERO_OFFSETS))
     return lines + [write("SCHED_CTRL", sched_ctrl(fields, fields.get("enable", 1)))]
 
 
@@ -975,7 +1055,13 @@ def host_script(scenario, results, directory, origin, packet_count):
         if kind == "tables":
             lines += coalesce(model_writes(os.path.join(directory, "occasion%d" % args[0])))
         elif kind == "schedule":
-            lines += schedule_writes(results[args[0]], *args[1:])
+            lines += schedule_writes(results[args[0]])
+        elif kind == "schedule_kept":
+            lines += schedule_writes(results[args[0]], offsets=False)
+        elif kind == "offsets":
+            lines += offset_writes(offset_source(results, args[0]))
+        elif kind == "offsets_read":
+            lines += offset_reads(offset_source(results, args[0]))
         elif kind == "until":
             case = results[args[0]]["case"]
             lines += until_ns(frame_ns(absolute_start(case) + args[1], origin))
@@ -1002,7 +1088,10 @@ def host_script(scenario, results, directory, origin, packet_count):
         elif kind == "load_cancel":
             lines += cancel_load_lines(results[args[0]], args[1])
         elif kind == "every_field":
+            # an optional second argument takes the offsets from another source
             fields = DECOYS[args[0]] if isinstance(args[0], str) else occasion_fields(results[args[0]])
+            if len(args) > 1:
+                fields = dict(fields, freq_offsets=offset_source(results, args[1]))
             lines += every_field_writes(fields)
         elif kind == "bank_busy":
             lines += bank_busy_lines(args[0], results[args[1]])
@@ -1108,6 +1197,7 @@ def build(name, directory):
             "trace": ",".join(str(step[1]) for step in scenario["steps"] if step[0] == "trace_arm"),
             "latency": bool(scenario.get("latency")),
             "relocks": scenario.get("relocks", {}).get("count", 0) + scenario.get("link_resets", 0),
+            "direct_limit_db": scenario.get("direct_limit_db"),
             "cases": [os.path.join(directory, "occasion%d" % n) for n in range(len(results))
                       if not scenario["occasions"][n].get("dropped")]}
     with open(os.path.join(directory, "scenario.json"), "w") as f:

@@ -49,7 +49,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 | Command | What it does |
 |---|---|
-| `make sim-full` | the full set: full-size format 0 and format 1 occasions, ten relocks, outages in full captures and the rate scenarios, in Verilator |
+| `make sim-full` | the full set: full-size format 0 and format 1 occasions with and without frequency offsets, ten relocks, outages in full captures and the rate scenarios, in Verilator |
 | `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |

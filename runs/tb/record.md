@@ -13,7 +13,8 @@ The release run of release 1.0, commit 051f4e4 (`runs/release/record.md`), passe
 of the CI set (`link_reset_armed` added) and all 6 of the full set. The wall times below come from
 the earlier runs of the CI set at commit e6344b6 (`.ci/run`, six scenarios side by side on a
 loaded machine) and of the full set at commit 29a46d1. The rate scenarios of the full set are in
-`runs/tb/rates.md`.
+`runs/tb/rates.md`. The offset scenarios were added later, and their rows come from the run in
+"Frequency offsets" below.
 
 | Scenario | Set | What it does | Wall time |
 |---|---|---|---|
@@ -34,10 +35,13 @@ loaded machine) and of the full set at commit 29a46d1. The rate scenarios of the
 | mem_reset_window | CI | a memory reset inside an open capture window, the next occasion one radio frame later | 223 s |
 | arm_withdraw | CI | schedule writes landing a few memory cycles after arms at twelve clock returns | 101 s |
 | link_reset_armed | CI | the link reset by `TOP_RESET` while armed: a pulse and a held bit across frame n (link drops), a held bit with a withdrawal inside it and a pulse released before frame n, then an occasion with no reset | 89 s |
+| freq_offset | CI | a short format 0 and a short format 1 occasion, four different frequency offsets on each, registers read back | 136 s |
 | relock_full | full | eleven windows, ten lost clocks, latency in every lock | 320 s |
 | full_f0 | full | one full-size format 0 occasion | 89 s |
 | full_f1 | full | one full-size format 1 occasion (3 ms window, both passes) | 270 s |
 | outages_full | full | a full format 1 occasion with 20 frames zero-filled, lost clocks of 300 and 900 us late in two format 1 captures, an occasion in bank 1 | 477 s |
+| full_f0_offset | full | one full-size format 0 occasion, offsets of +-625 and +-312.5 Hz | 114 s |
+| full_f1_offset | full | one full-size format 1 occasion, offsets of +-625 and +-100.1 Hz | 308 s |
 
 `link_reset_armed` was added after that run. Its row and the regression with `normal`,
 `arm_withdraw` and `mem_reset_window` were run at the commit of this change (see "Link reset while
@@ -50,6 +54,8 @@ The full-size occasions against the direct 24,576-point transform of the same sa
 | full_f0 | -41.96 dB | -41.82 dB | -41.76 dB | -41.67 dB | 20 of 20 |
 | full_f1 | -46.39 dB | -46.45 dB | -46.41 dB | -46.35 dB | 20 of 20 |
 | outages_full, zero-filled window | -46.36 dB | -46.41 dB | -46.33 dB | -46.32 dB | 36 of 36 |
+| full_f0_offset, offsets removed | -36.93 dB | -36.85 dB | -39.98 dB | -39.88 dB | 24 of 24 |
+| full_f1_offset, offsets removed | -43.98 dB | -43.95 dB | -46.35 dB | -46.28 dB | 24 of 24 |
 
 Every figure equals the model's to the digit. Link latency from the pin to the capture FIFO write
 in `relock_full`, one segment per lock:
@@ -528,6 +534,87 @@ does not fix it. A release less than 70 frames before frame n can therefore leav
 served or make it a link drop, and the scenario keeps clear of that range. With the pulse moved
 2.25 us earlier it ended 50.6 frames before frame n, and the link opened the window and the
 occasion was captured.
+
+## Frequency offsets
+
+The scenarios below test the per-antenna frequency offset from the interface and the
+specification alone ("Bridge registers (target 2)", "Combine", "Where requests meet", "Frequency
+offset pre-rotation", "Offset register", "Resets"). A case now carries `freq_offsets`, four
+register values, and the model turns each antenna's samples by `value / 4096` tones from the
+sequence start before rounding them to 16 bits. The descriptor carries the same values, so the
+expected grids come from `grid.run_core` with the registers set. The schedule of such a case writes
+`FREQ_OFS01` and `FREQ_OFS23` ahead of `SCHED_CTRL`.
+
+`freq_offset` serves `ci_offset` (format 0, 6,144 frames, offsets 2,048, -333, 1,023 and -2,048)
+and then `ci_offset_f1` (format 1, bank 1, offsets -2,048, 1,500, -777 and 2,048). A short format 1
+capture from frame n would hold no window, so `ci_offset_f1` is captured from frame 18,880 of the
+full window and keeps four entries of the list: the first window (centre at -96 samples, turn -1),
+the prefix window at 21,000 (centre 1,000), and the windows at 44,032 and 46,240 on either side of
+the second sequence start (centres 24,032 and 26,240, turns 0 and 1). With odd register values the
+floor of `f T / 4096` differs from truncation in both formats. Both occasions were bit-exact, and
+the registers read back with antennas 0 and 2 in bits 12:0 and antennas 1 and 3 in bits 28:16.
+
+`config_in_flight` now writes the offsets with every other schedule field. Occasion 0 is first
+armed with its own schedule and decoy offsets, and then only `FREQ_OFS01` and `FREQ_OFS23` are
+written, so the arm must be withdrawn and taken again for the occasion to match. Decoy offsets are
+also written during its capture and replay pass 0, and those of occasion 1 during pass 1. The
+three occasions carry different offsets, the register extremes -4,096 and 4,095 among them, and
+were bit-exact.
+
+`resets` writes new offsets for occasion 1, which the core reset cuts in replay. After the reset
+the host reads them back and writes the schedule of occasion 2 without them, and occasion 2 was
+bit-exact with those kept offsets. `mem_reset` does the same across the memory reset, where both
+words read back 0 and occasion 2 was bit-exact with zero offsets.
+
+The full cases `f0_offset` and `f1_offset` carry the antenna offsets of the specification's study.
+`check_grids.py` now takes the direct transform of the captured samples turned back by each
+antenna's offset from the descriptor, and the two scenarios bound the figure at -35 dB. Without
+the offsets removed the format 1 reference at 625 Hz is zero, because the two sequences cancel.
+
+```
+occasion 0 antenna 0: -36.93 dB against the direct transform with +625.0 Hz removed (model -36.93 dB)
+occasion 0 antenna 1: -36.85 dB against the direct transform with -625.0 Hz removed (model -36.85 dB)
+occasion 0 antenna 2: -39.98 dB against the direct transform with +312.5 Hz removed (model -39.98 dB)
+occasion 0 antenna 3: -39.88 dB against the direct transform with -312.5 Hz removed (model -39.88 dB)
+check_grids: 24 passed, 0 failed
+occasion 0 antenna 0: -43.98 dB against the direct transform with -625.0 Hz removed (model -43.98 dB)
+occasion 0 antenna 1: -43.95 dB against the direct transform with +625.0 Hz removed (model -43.95 dB)
+occasion 0 antenna 2: -46.35 dB against the direct transform with +100.1 Hz removed (model -46.35 dB)
+occasion 0 antenna 3: -46.28 dB against the direct transform with -100.1 Hz removed (model -46.28 dB)
+check_grids: 24 passed, 0 failed
+```
+
+The figures sit close to the worst of the specification's bit-exact table (-36.66 and -43.87 dB at
+625 Hz and -12 dBFS). The format 0 figure at 625 Hz keeps 1.85 dB in hand.
+
+`bash tb/run_tb.sh ci` passed 18 of 18 in 6 min 24 s with the build, six scenarios side by side on
+a machine with a load average of about 8 from other work. The two full scenarios ran side by side
+with four CI scenarios and took 114 s and 308 s. `tb/unit/ici/run_core.py --case ci_offset`
+passed, because its testbench now takes the offsets from `descriptor.txt`.
+
+Planted faults, each in a copy of the repository with its own build:
+
+| Check | Bad input | Result |
+|---|---|---|
+| `freq_offset` grids | antenna 3 written one LSB above the model's value in both occasions | occasion 1 antenna 3 differs, 4 FAIL. Occasion 0 passes, see below |
+| `config_in_flight` grids | an offset write alone is not a schedule write (`changed` ignores words 0x003 and 0x007) | occasion 0 differs on all four antennas, 16 FAIL |
+| the same | the descriptor takes the shadow offsets when it leaves, not those latched at the arm | occasions 0 and 1 differ, 32 FAIL |
+| `mem_reset` read-back and grids | a memory reset keeps the offsets | both `FREQ_OFS` reads `USB-ERROR`, and the occasion after the reset differs on all four antennas (16 FAIL) |
+| `resets` grids | the model expects the core reset to clear the offsets | occasion 2 differs on all four antennas, 16 FAIL |
+| `check_grids.py --limit-db` | `f0_offset` with the offsets of `descriptor.txt` set to 0 (pytest) | +3.01, +3.03, -1.39 and -1.38 dB, 4 FAIL |
+
+Note that one LSB moves `f T / 4096` by `T / 4096` of a phase step, which the floor hides for
+most window centres below 4,096 samples. The short format 0 capture has centres of 208 and 1,304
+samples, so it cannot tell a register one LSB off. On antenna 3 of `ci_offset` the grid first
+changes at four LSB above -2,048. The format 1 capture tells one LSB (the plant above), and by the
+same arithmetic so do the full cases, whose centres reach 24,336 and 48,176 samples.
+
+In the first run of the `config_in_flight` plants, decoy offsets that equalled or nearly equalled
+those of occasion 0 on antennas 2 and 3 hid those antennas, so the decoys were changed and both
+plants run again with the results above.
+
+Not run: a reset by the button or a loss of system PLL lock, which also clear the offsets, a write
+timed into the few cycles between an `ack` and the withdrawal, and offsets with an impaired link.
 
 ## Checks seen to fail
 
