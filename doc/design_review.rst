@@ -405,3 +405,109 @@ timing data of the flow do not give it.
        hand-over row is marked "falling" with a bound of 4.97 ns, and a bit launched on the other
        edge fails whatever its delay. The tests pass, and the four routed reports of run 7 pass
        the crossing check (``runs/pnr/crossings.md``)
+
+Frequency offset pre-rotation
+-----------------------------
+
+The later change, a per-antenna frequency offset turned back inside the combine, was reviewed from
+the requirements and the changed design documents (specification, interfaces, combine notes and
+the offset study), without the RTL, the testbenches or the model source. The review worked the
+window centres of both lists, the register and centre extremes through the products and the
+modulo, back-to-back windows through the staging of the turn, the sign against the target, the
+register budget, writes against arm, capture, replay and load, the resets and the logic budget.
+The review was made after a first version of the RTL had been written. Rows P1 to P9 are the
+faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Every listed test ran with the offsets at zero, where ``R = (65536, 0)`` and ``c1 = c0``. A
+       wrong sign of ``q0``, ``q1 - q0`` taken as ``q0 - q1``, a dropped ``turn`` or a turn staged
+       one cycle early all pass them.
+     - High
+     - Offset cases at every level, and faults planted in the offset logic.
+     - ``tb/unit/combine/run.sh`` case ``offset`` (register extremes, both signs, turns -1 to 1,
+       saturating ``c1``), seven model tests in ``tests/test_model.py``, the offset study rerun in
+       ``tests/test_algorithm.py``, scenarios ``freq_offset``, ``config_in_flight``, ``resets``
+       and ``mem_reset`` in CI, ``full_f0_offset`` and ``full_f1_offset`` in ``make sim-full``,
+       planted-fault rows 15 and 16 and two model faults
+     - closed. Each check was seen to fail on a planted fault (``d`` as ``q0 - q1``, the turn
+       signs swapped, the staging one cycle early, q negated, a register one LSB off)
+   * - P2
+     - ``turn`` was defined only in the interface's register row. The window sequencer note gave
+       bits 63:61 as reserved, so a list written to it has ``turn`` 0 everywhere, and at 625 Hz the
+       22 windows of the second format 1 sequence are turned by exactly pi.
+     - Medium
+     - ``turn = floor((start - s0) / 24576)`` stated in the specification and the sequencer note,
+       with the turns of the chosen lists. The core does not check it.
+     - ``tests/test_model.py`` (the format 1 list through ``WL_DATA`` and
+       ``start - cp = t_w + 24576 turn``), ``generate.load`` asserts the same, scenario
+       ``freq_offset`` covers turns -1, 0 and 1
+     - closed. A wrong ``turn`` is not detected by the core (specification, "Offset register")
+   * - P3
+     - The grid header did not say which offsets a grid used, so after a memory reset a host that
+       forgot the offsets gets unturned grids with nothing in the header to show it.
+     - Medium
+     - Header bytes 26 and 27 carry the antenna's offset as applied, zero when unset, so the
+       packets of grids without the offset are unchanged.
+     - ``tb/unit/eth/run.sh`` (random offsets in every header against the model's packets),
+       scenario ``freq_offset`` (packets against the model)
+     - closed
+   * - P4
+     - The offsets of a host-loaded file were not defined: read at load start or when the
+       descriptor leaves.
+     - Medium
+     - They are latched when the load starts, with the other schedule fields, as the sequencer
+       already did for band start and format.
+     - the specification and the bridge note. No scenario loads a file with offsets
+     - open for a test, listed in the specification's known issues
+   * - P5
+     - An offset write was a schedule write, so one that lands in ``ARMED`` a few memory cycles
+       before frame n withdraws the arm, the link leaves ``seen`` and the occasion is a busy drop.
+     - Low
+     - Offset writes no longer withdraw or hold back an arm. An offset written while armed applies
+       from the next arm.
+     - scenario ``config_in_flight`` (decoy offsets written alone while armed must not reach the
+       occasion)
+     - closed, seen to fail with the offset words counted as schedule writes again
+   * - P6
+     - The register budget used ``phi^2 / 12``, but the residual phase starts at zero at the
+       sequence start: ``phi^2 / 3`` in format 0 and ``13 phi^2 / 48`` in format 1, 5 to 6 dB
+       more. The table of setting errors agrees with the corrected formulas.
+     - Low
+     - Formulas and figures corrected (-67.1 and -62.0 dB at half an LSB, 27 dB below the target).
+     - the specification, "Offset register". No test runs a residual of half an LSB
+     - closed for the document
+   * - P7
+     - No figure showed the logic under a tenth of the combine or the design closed at the same
+       clocks.
+     - Medium
+     - Measured: ``make utilization``, ``make ooc`` and ``make pnr-seeds`` before and after.
+     - ``runs/release/record_1.1.md``, ``runs/ooc/summary.md``
+     - closed
+   * - P8
+     - The note said the previous window's last update had passed S5 when ``R`` changes, but the
+       ``c0 R`` products sit in S6. If the multipliers took ``R`` in S6, the last update of every
+       window would use the next window's turn.
+     - Low
+     - ``R`` enters the product registers with ``c0`` at the S5 to S6 edge, now stated. The turn in
+       use changes at the end of the fifth cycle after the start.
+     - ``tb/unit/combine/run.sh`` case ``offset`` (15 window starts while the previous window's
+       last update is before S5), seen to fail with the staging register loaded one cycle early
+     - closed
+   * - P9
+     - The specification's combine section (ten stages, 12 multipliers, ``c`` independent of the
+       antenna), bin buffer timing, resources, meetings, the sequencer note, the bridge note,
+       the README and row M4 still described the combine before the change.
+     - Low
+     - Updated.
+     - reading of the documents; no tool checks them
+     - closed

@@ -2673,11 +2673,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      -
    * - ``bash tb/run_tb.sh ci config_in_flight``
      - every schedule register, the offsets included, written while armed, in capture and in both
-       replay passes, an arm with decoy offsets withdrawn by the offset words alone, tables of the
+       replay passes, decoy offset words written alone while armed (no withdrawal), tables of the
        bank in use written during replay and the next arm, three windows each bit-exact with the
        schedule and offsets it was armed with, every bank write refused
-     - an offset write that does not withdraw the arm, a descriptor that takes the offsets at
-       its own time instead of at the arm
+     - an offset write that withdraws the arm, a descriptor that takes the offsets at its own time
+       instead of at the arm
    * - ``bash tb/run_tb.sh ci freq_offset``
      - a short format 0 and a short format 1 occasion, four different offsets on the four antennas
        of each, +-625 Hz among them, windows with a negative centre and in both sequences,
@@ -2843,6 +2843,15 @@ Not built or not run
 
 Weaknesses
 ~~~~~~~~~~
+
+* No scenario loads a sample file with offsets set. The bridge latches them at load start with the
+  other schedule fields, but only the arm path is checked with non-zero offsets.
+* The core does not check a list entry's ``turn`` against its start and ``t_w``, so a wrong turn in a
+  host-written list turns its window by a whole ``2 pi f / 1250`` and is not reported.
+* The short format 0 offset case ``ci_offset`` has window centres of 208 and 1,304 samples and
+  cannot tell a register one LSB off. The format 1 case and the full cases do.
+* In the bridge unit testbench the lowest trail of the timing copy after a marker load is 5.05 link
+  cycles against its bound of 5, after the case ``double_link_drop`` added marker loads.
 
 * ``link_up`` is decoded from three state bits of ``clk_loss`` in front of the host status
   synchronizer. The state codes keep it free of pulses, but the decode depends on the state

@@ -265,8 +265,7 @@ count set for the occasions that must be dropped.
      - link drops, zero fill, the third occasion exact
    * - ``config_in_flight``
      - every schedule register written while armed, in capture and in both replay passes, table
-       writes to the bank in use, an arm taken with decoy offsets and then the offset words
-       written alone
+       writes to the bank in use, decoy offset words written alone while armed
      - each window exact with its own schedule and offsets, every bank write refused
    * - ``freq_offset``
      - ``ci_offset`` (format 0) and ``ci_offset_f1`` (format 1, bank 1), four different offsets each

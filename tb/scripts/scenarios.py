@@ -450,8 +450,9 @@ SCENARIOS = {
     # Every schedule field is written while armed (the arm is withdrawn and taken again), during the
     # capture and during both replay passes of occasion 0, and the table bank in use is written
     # during replay, during the next arm while the correction still holds it, and during the next
-    # replay. Each window must match the schedule it was armed with. Occasion 0 is first armed with
-    # decoy frequency offsets, which the offset writes alone must withdraw.
+    # replay. Each window must match the schedule it was armed with. Once occasion 0 is armed with its
+    # own frequency offsets, decoy offsets are written alone. They must neither withdraw the arm nor
+    # reach the occasion.
     "config_in_flight": {
         "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0, "freq_offsets": [1, -1, 2047, -2048]},
                       {"case": "ci_short", "subframe": 5, "occasion": 1, "bank": 1, "band_start": -36,
@@ -461,7 +462,7 @@ SCENARIOS = {
                        "freq_offsets": [0, 0, -300, 2048]}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("tables", 1), ("every_field", "arm"), ("state", "ARMED"),
-                  ("every_field", 0, "capture"), ("state", "ARMED"), ("offsets", 0), ("offsets_read", 0),
+                  ("every_field", 0), ("state", "ARMED"), ("offsets", "capture"), ("offsets_read", "capture"),
                   ("state", "ARMED"),
                   ("until", 0, 1000), ("state", "CAPTURE"), ("every_field", "capture"), ("state", "CAPTURE"),
                   ("until", 0, 6144 + 1000), ("state", "REPLAY", 0), ("every_field", "arm"),

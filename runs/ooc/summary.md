@@ -3,9 +3,10 @@
 `make ooc` (`flow/ooc.sh`): each unit synthesized alone with `synth_ecp5 -nowidelut` (ROMs through
 `flow/narrow_rom.ys`) and placed and routed with `nextpnr-ecp5 --out-of-context`, seed 1,
 `--placer static` (the bin buffer with `--placer heap`, on which static did not converge), every
-clock at about a third above its own frequency through a pre-pack script. The bridge row was run at
-commit 34d1ffd, after the sequencer state flags and the SDRAM write path change, the window_seq row
-after the window list prefetch, the link_rx row after the FIFO storage change to the 18-bit mode
+clock at about a third above its own frequency through a pre-pack script. The rows of the bridge,
+combine, core_regs, eth_top, ici and window_seq were run at commit 439a104, after the frequency
+offset (the descriptor and the occasion record carry the offsets, and the combine turns them), the
+link_rx row after the FIFO storage change to the 18-bit mode
 (`link.md`), the fft_lane row after its twiddle tables left the 36-bit block RAM mode (105.41 MHz,
 4,932 LUTs and 18 EBR before), and every other row at commit 87f7b32. No other RTL of those units
 changed between the runs. `bash flow/ooc.sh UNIT ...` runs only the named units, and
@@ -15,19 +16,19 @@ The unit records beside this file give each unit's critical path and its history
 | Unit | Clocks, achieved (MHz) | LUTs | EBR | MULT18X18D |
 |---|---|---|---|---|
 | bin_buffer | clk 174.31 (PASS at 65.50) | 131 | 1 | 0 |
-| bridge | clk_host 255.04 (PASS at 80.00); clk_core 195.20 (PASS at 65.50); clk_mem 153.61 (FAIL at 163.80) | 4428 | 10 | 0 |
+| bridge | clk_host 234.69 (PASS at 80.00); clk_core 190.08 (PASS at 65.50); clk_mem 166.00 (PASS at 163.80) | 4457 | 10 | 0 |
 | clk_loss | clk 186.43 (PASS at 163.80) | 96 | 0 | 0 |
-| combine | clk 90.74 (PASS at 65.50) | 2050 | 26 | 12 |
-| core_regs | clk 122.84 (PASS at 65.50) | 724 | 2 | 0 |
-| eth_top | clk_eth_rx 174.83 (PASS at 166.00); clk_core 195.05 (PASS at 65.50); clk_eth 171.20 (PASS at 166.00) | 2276 | 2 | 0 |
+| combine | clk 94.87 (PASS at 65.50) | 2211 | 26 | 18 |
+| core_regs | clk 122.90 (PASS at 65.50) | 712 | 2 | 0 |
+| eth_top | clk_eth_rx 206.95 (PASS at 166.00); clk_core 216.03 (PASS at 65.50); clk_eth 175.01 (PASS at 166.00) | 2315 | 2 | 0 |
 | fft_lane | clk 105.84 (PASS at 65.50) | 4923 | 20 | 20 |
 | host_top | clk_mem 343.52 (PASS at 163.80); clk_link 291.97 (PASS at 163.80); clk_host 99.31 (PASS at 80.00); clk_eth 273.00 (PASS at 166.00); clk_core 323.52 (PASS at 65.50) | 1134 | 0 | 0 |
-| ici | clk 132.33 (PASS at 65.50) | 5068 | 7 | 16 |
+| ici | clk 126.90 (PASS at 65.50) | 5120 | 7 | 16 |
 | link_rx | clk_link 180.64 (PASS at 163.80); clk_mem 189.79 (PASS at 163.80) | 2816 | 8 | 0 |
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
-| window_seq | clk 92.52 (PASS at 65.50) | 361 | 0 | 0 |
+| window_seq | clk 89.33 (PASS at 65.50) | 362 | 0 | 0 |
 
-Every unit except the bridge meets the one-third margin on every clock at seed 1. The margin target is
+Every unit meets the one-third margin on every clock at seed 1, the bridge this time too. The margin target is
 163.8 MHz for the 122.88 MHz clocks, 166 MHz for the 125 MHz ones, 80 MHz for the host clock and
 65.5 MHz for the core clock.
 
@@ -37,6 +38,8 @@ Every unit except the bridge meets the one-third margin on every clock at seed 1
 | link_rx | clk_mem | 153.85 MHz | 190.29 MHz | FIFO block RAM read through the EBR output register |
 | eth_top | clk_eth | 153.16 MHz | 171.20 MHz | the same FIFO change, header gating registered |
 | bridge | clk_mem | 153.12 MHz | 153.61 MHz (seeds 2 and 3: 163.05, 171.17) | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered, sequencer state flags and terminal counts |
+| combine | clk | 90.74 MHz, 2,050 LUTs, 12 multipliers | 94.87 MHz, 2,211 LUTs, 18 multipliers | frequency offset (commit 439a104) |
+| bridge | clk_mem | 153.61 MHz | 166.00 MHz at seed 1 | descriptor and schedule shadow 52 bits wider for the offsets (commit 439a104); the seed that misses changes from run to run |
 
 The bridge misses the margin on seeds 1 and 2 at commit 34d1ffd (153.61 and 163.05 MHz) and
 meets it on seed 3 (171.17 MHz, `bridge.md`). Its worst paths are the capture expanders' entry and

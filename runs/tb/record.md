@@ -554,9 +554,12 @@ the second sequence start (centres 24,032 and 26,240, turns 0 and 1). With odd r
 floor of `f T / 4096` differs from truncation in both formats. Both occasions were bit-exact, and
 the registers read back with antennas 0 and 2 in bits 12:0 and antennas 1 and 3 in bits 28:16.
 
-`config_in_flight` now writes the offsets with every other schedule field. Occasion 0 is first
-armed with its own schedule and decoy offsets, and then only `FREQ_OFS01` and `FREQ_OFS23` are
-written, so the arm must be withdrawn and taken again for the occasion to match. Decoy offsets are
+`config_in_flight` now writes the offsets with every other schedule field. In its first version
+occasion 0 was armed with decoy offsets and then only `FREQ_OFS01` and `FREQ_OFS23` were written,
+which had to withdraw the arm. The design review of the change then showed that such a withdrawal
+just before frame n loses the occasion, so an offset write no longer withdraws an arm. The
+scenario now arms occasion 0 with its own offsets and then writes decoy offsets alone while armed,
+which must neither withdraw the arm nor reach the occasion. Decoy offsets are
 also written during its capture and replay pass 0, and those of occasion 1 during pass 1. The
 three occasions carry different offsets, the register extremes -4,096 and 4,095 among them, and
 were bit-exact.
@@ -597,7 +600,7 @@ Planted faults, each in a copy of the repository with its own build:
 | Check | Bad input | Result |
 |---|---|---|
 | `freq_offset` grids | antenna 3 written one LSB above the model's value in both occasions | occasion 1 antenna 3 differs, 4 FAIL. Occasion 0 passes, see below |
-| `config_in_flight` grids | an offset write alone is not a schedule write (`changed` ignores words 0x003 and 0x007) | occasion 0 differs on all four antennas, 16 FAIL |
+| `config_in_flight` grids, first version | an offset write alone is not a schedule write (`changed` ignores words 0x003 and 0x007), which is now the design | occasion 0 differs on all four antennas, 16 FAIL |
 | the same | the descriptor takes the shadow offsets when it leaves, not those latched at the arm | occasions 0 and 1 differ, 32 FAIL |
 | `mem_reset` read-back and grids | a memory reset keeps the offsets | both `FREQ_OFS` reads `USB-ERROR`, and the occasion after the reset differs on all four antennas (16 FAIL) |
 | `resets` grids | the model expects the core reset to clear the offsets | occasion 2 differs on all four antennas, 16 FAIL |
