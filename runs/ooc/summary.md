@@ -28,7 +28,7 @@ The unit records beside this file give each unit's critical path and its history
 | trace | clk 127.37 (PASS at 65.50) | 1129 | 16 | 0 |
 | window_seq | clk 89.33 (PASS at 65.50) | 362 | 0 | 0 |
 
-Every unit meets the one-third margin on every clock at seed 1, the bridge this time too. The margin target is
+Every unit meets the one-third margin on every clock at seed 1. The bridge meets it at seed 1 of commit 439a104 but not at seeds 2 and 3 (160.95 and 160.31 MHz). The margin target is
 163.8 MHz for the 122.88 MHz clocks, 166 MHz for the 125 MHz ones, 80 MHz for the host clock and
 65.5 MHz for the core clock.
 
@@ -39,13 +39,16 @@ Every unit meets the one-third margin on every clock at seed 1, the bridge this 
 | eth_top | clk_eth | 153.16 MHz | 171.20 MHz | the same FIFO change, header gating registered |
 | bridge | clk_mem | 153.12 MHz | 153.61 MHz (seeds 2 and 3: 163.05, 171.17) | load FIFO and burst buffers on the EBR output register, arm code and three decodes registered, sequencer state flags and terminal counts |
 | combine | clk | 90.74 MHz, 2,050 LUTs, 12 multipliers | 94.87 MHz, 2,211 LUTs, 18 multipliers | frequency offset (commit 439a104) |
-| bridge | clk_mem | 153.61 MHz | 166.00 MHz at seed 1 | descriptor and schedule shadow 52 bits wider for the offsets (commit 439a104); the seed that misses changes from run to run |
+| bridge | clk_mem | 153.61 MHz | 166.00 MHz at seed 1, 160.95 and 160.31 MHz at seeds 2 and 3 | descriptor and schedule shadow 52 bits wider for the offsets (commit 439a104); the seed that misses changes from run to run |
 
 The bridge misses the margin on seeds 1 and 2 at commit 34d1ffd (153.61 and 163.05 MHz) and
 meets it on seed 3 (171.17 MHz, `bridge.md`). Its worst paths are the capture expanders' entry and
 close flags into the sequencer and the descriptor handshake, five or six LUTs with three quarters
-of the delay in routing, and the seed that misses changes from run to run. In the whole design the
-memory clock has 8.9 % to 17.1 % in hand on all four seeds of `runs/pnr/run8.md`.
+of the delay in routing, and the seed that misses changes from run to run. At commit 439a104, with
+the offsets in the schedule shadow and the descriptor, it meets the margin on seed 1 (166.00 MHz)
+and misses it on seeds 2 and 3 (160.95 and 160.31 MHz). In the whole design the memory clock had
+8.9 % to 17.1 % in hand on all four seeds of `runs/pnr/run8.md`, and has 7.0 % to 14.4 % on the
+three seeds of `runs/pnr/run9.md` that have finished.
 
 The per-unit resource figures of the requirements are estimates. Three units are above theirs:
 
