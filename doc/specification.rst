@@ -2219,10 +2219,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/link.md``
    * - speed bridge, without ``sdram_io``
      - 1
-     - 4,428 (6,000)
+     - 4,457 (6,000)
      - 10 (12)
      - 0 (0)
-     - ``clk_mem`` 153.6 MHz (163.8), missed, 171.2 MHz on seed 3
+     - ``clk_mem`` 166.0 MHz (163.8), missed on seeds 2 and 3 (161.0 and 160.3 MHz)
      - ``runs/ooc/bridge.md``
    * - FFT lane
      - 2
@@ -2238,12 +2238,12 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - 0 (0)
      - 174.3 MHz, heap placer
      - ``runs/ooc/summary.md``
-   * - rotate and combine
+   * - rotate and combine, with the frequency offset
      - 2
-     - 2,052 (3,800)
+     - 2,211 (3,800), 2,052 before the offset
      - 26 (12)
-     - 12 (8)
-     - 88.7 MHz (65.5)
+     - 18 (8)
+     - 94.9 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - ICI correction, ``W`` = 32
      - 2
@@ -2254,10 +2254,10 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - ``runs/ooc/ici.md``
    * - ICI correction, ``W`` = 64 as built
      - 2
-     - 5,068 (4,500)
+     - 5,120 (4,500)
      - 7 (8)
      - 16 (16)
-     - 132.3 MHz (65.5)
+     - 126.9 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - window sequencers and core registers
      - 1
@@ -2775,7 +2775,7 @@ Misses
   register, and whether OCEB also holds the DOA half of that mode is not known.
 * The FFT lane uses 20 EBR against 18, because its twiddle tables of stages 2 and 3 stay out of
   the 36-bit mode ("36-bit block RAM mode"). The design uses 148 EBR against 150.
-* The ICI correction uses 5,063 LUTs at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
+* The ICI correction uses 5,120 LUTs out of context at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
 * The combine uses 26 EBR against 12 and 18 multipliers against 8 (12 before the frequency offset).

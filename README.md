@@ -39,8 +39,9 @@ environment): RTL lint, the core primitive check, the pin-plan check, the check 
 and the check of the interface document's port and register tables against the top level and the
 register decodes, the model, algorithm, script and peer-model tests, every unit testbench, the
 short top-level testbench against the model, the four-state run of the RTL after reset under
-Icarus, synthesis of the whole design with `synth_ecp5` and the check of its clock crossings
-against the specification's crossing table, packing for the device (`nextpnr-ecp5 --pack-only`)
+Icarus, synthesis of the whole design with `synth_ecp5`, the check of its clock crossings
+against the specification's crossing table and the check that no block RAM holds initial contents
+in the 36-bit mode, packing for the device (`nextpnr-ecp5 --pack-only`)
 with the check that every interface pin is registered in its I/O cell, and the planted-fault table.
 A clean clone of commit 22dd253 ran `.ci/run` with an empty HOME in 17 min 23 s on an otherwise
 idle machine, against the 20-minute aim.
@@ -62,80 +63,113 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
 | `python3 -m model.algorithm.budget --format 0 --headroom` | the rounding error of each step across input levels, and the lane headroom |
 | `python3 -m model.algorithm.probes` | the chosen structure with noise, frequency offsets and PUSCH beside the band |
+| `python3 -m model.algorithm.offset` | the frequency offset turned back: the error of each part in float, and the bit-exact core on the test preambles with offsets set and set wrong |
 
 ## Status
 
-Release 1.0 is commit 051f4e4. Its release run (`make release COMMIT=051f4e4`, from a clean
-clone) passed all seven steps and is recorded in `runs/release/record.md`. Later commits add that
-record, this status and documents, and make two check scripts take shared pieces from their twins
-(`judge_seeds.py` its clock list from `timing_check.py`, `check_interface.py` its file reading
-from `check_pins.py`) with no change of behaviour. Each figure below names its run.
+Release 1.1 is commit 4e0b439. It adds the one later change of the requirements, a per-antenna
+frequency offset turned back inside the rotate-and-combine units, and settles three points left
+open by release 1.0: the half order of the 36-bit block RAM mode, a directed case for two link drops
+in one memory cycle, and the RGMII receive budget. Its release run (`make release COMMIT=4e0b439`,
+from a clean clone) passed all seven steps and is recorded in `runs/release/record_1.1.md`, beside
+the record of release 1.0 (commit 051f4e4, `runs/release/record.md`). Later commits add that record
+and this status. Each figure below names its run.
 
 ### Met
 
 * The whole design at full size: two 2,048-point FFT lanes for four antennas, four bin buffers, two
-  rotate-combine units with the one-cycle accumulator loop and its forwarding, two ICI correction
-  units, the link receiver on nine IDDRX2F lanes, the speed bridge with both SDRAM controllers, the
-  host bridge, the Ethernet output and trace capture, on the real pins of the LFE5U-85F-7 CABGA554
-  with three EHXPLLL. Every port has its pin and I/O standard (`doc/pin_plan.rst`, generated and
-  checked in CI). The core carries no FPGA primitive (`scripts/lint_core.py` in CI), and the edge
-  clock and link gearing sit on the left, in bank 6.
-* Every clock with hold on all four seeds of the release run, with no allow-fail option
-  (`runs/release/record.md`, the same figures as `runs/pnr/run8.md`). On the committed seed 1: link
-  159.77 MHz, memory 143.95 MHz, core 67.06 MHz, host 86.04 MHz, Ethernet TX 147.67 MHz and RX
-  209.42 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz. The memory clock has 8.9 % to
-  17.1 % in hand across the seeds. The design uses 37,883 LUTs, 144 EBR and 96 MULT18X18D of
-  83,640, 208 and 156, and the bitstream packs. Hold is judged by nextpnr-ecp5's min-delay
-  analysis, shown to run on ECP5 with a planted violation (`runs/pnr/hold.md`).
+  rotate-combine units with the one-cycle accumulator loop and its forwarding and the per-antenna
+  frequency offset, two ICI correction units, the link receiver on nine IDDRX2F lanes, the speed
+  bridge with both SDRAM controllers, the host bridge, the Ethernet output and trace capture, on the
+  real pins of the LFE5U-85F-7 CABGA554 with three EHXPLLL. Every port has its pin and I/O standard
+  (`doc/pin_plan.rst`, generated and checked in CI). The core carries no FPGA primitive
+  (`scripts/lint_core.py` in CI), and the edge clock and link gearing sit on the left, in bank 6.
+* Every clock with hold on all four seeds of the release run, at the clocks of release 1.0 and
+  with no allow-fail option (`runs/release/record_1.1.md`, the same figures as `runs/pnr/run9.md`).
+  On the committed seed 1: link 178.92 MHz, memory 131.46 MHz, core 66.24 MHz, host 91.04 MHz,
+  Ethernet TX 143.45 MHz and RX 174.98 MHz against 122.88, 122.88, 49.152, 60, 125 and 125 MHz.
+  The memory clock has 7.0 % to 14.4 % in hand across the seeds and the core clock 26.9 % to 35.8 %.
+  The design uses 38,435 LUTs, 148 EBR and 108 MULT18X18D of 83,640, 208 and 156, and the bitstream
+  packs. Hold is judged by nextpnr-ecp5's min-delay analysis, shown to run on ECP5 with a planted
+  violation (`runs/pnr/hold.md`).
 * Every clock crossing is listed in the specification's crossing table, a netlist check fails on an
   unlisted one after every synthesis in CI, and every bound of the table is met in the routed
   delays of each seed, the SDRAM write hand-over judged bit by bit with its launch edge (read
-  crossing 1.89 to 2.15 ns against 5.64 ns, hand-over 3.04 to 3.07 ns against 4.97 ns,
-  `runs/pnr/crossings.md`).
+  crossing 1.90 to 2.32 ns against 5.64 ns, hand-over 3.04 to 3.29 ns against 4.97 ns, release run).
 * Each external interface has a timing budget with its assumed figures marked (specification,
   "Interface budgets"), and every SDRAM, USB, RGMII and link pin register sits in its I/O cell
-  (`make pack`, in CI).
-* The top-level testbench passes 17 scenarios in CI and the 6 of the full set bit-exact through the
+  (`make pack`, in CI). The RGMII receive budget now closes in numbers for a PHY in RGMII-RXID mode,
+  which the pin plan states (`runs/io/rgmii.md`).
+* The frequency offset: each antenna has a 13-bit register in units of 2^-12 tone (0.305 Hz,
+  -1,250 to +1,249.7 Hz), whose rounding costs -67 dB in format 0 and -62 dB in format 1. The
+  offsets are latched at arm, carried in the descriptor and named in the grid header, and a write
+  in flight applies from the next arm. With each register set to its samples' offset anywhere in
+  +-625 Hz, the grid matches the direct transform with the offset removed to -35.32 dB worst in
+  format 0 and -41.03 dB in format 1 on the 24 test preambles at -55 and -12 dBFS, with four
+  different offsets in every occasion (`runs/algorithm/offset.md`). Format 1, which missed from
+  312.5 Hz without the register, now reaches -41.03 dB at worst at 625 Hz. Settings 10, 50 and 100 Hz off
+  give -25.4 to -29.7, -11.7 to -16.8 and -5.9 to -10.8 dB, what an estimator upstream must reach. With every offset at zero the model's
+  grids of every existing case equal those of release 1.0, bit for bit.
+* The offset costs the two combines 214 LUTs together: 2,114 per copy against 2,007 at commit
+  051f4e4 (`make utilization`), 5.3 % more. Counted after packing out of context, as in the
+  specification's resource table, the combine grows from 2,052 to 2,211 cells, 7.7 %, and runs at
+  94.87 MHz against 65.5 MHz (`runs/ooc/summary.md`). The figures
+  before and after, unit and whole design, are in `runs/release/record_1.1.md`.
+* The top-level testbench passes 18 scenarios in CI and the 8 of the full set bit-exact through the
   pins in the release run: slips, header errors and ten relocks with the link latency inside one
   link cycle in every lock (4.073 ns spread against 8.138 ns), lost clocks with host traffic (relock
-  33.84 us against 1 ms), outages inside format 1 captures, schedule and table writes in flight,
-  sample loads cancelled and refused, every domain reset alone with a register access in its first
-  cycle, the link reset while the bridge is armed, trace capture of all eight probe buses, Ethernet
-  receive and the window protocol's counterexamples. Full-size occasions reach -41.67 to -41.96 dB
-  (format 0) and -46.35 to -46.45 dB (format 1) against the direct transform, equal to the model.
+  33.84 us against 1 ms), outages inside format 1 captures, schedule, offset and table writes in
+  flight, four different offsets per occasion in both formats, sample loads cancelled and refused,
+  every domain reset alone with a register access in its first cycle, the link reset while the
+  bridge is armed, trace capture of all eight probe buses, Ethernet receive and the window
+  protocol's counterexamples. Full-size occasions reach -41.67 to -41.96 dB (format 0) and -46.35
+  to -46.45 dB (format 1) against the direct transform, and with offsets of +-625, +-312.5 and
+  +-100 Hz -36.85 to -39.98 dB and -43.95 to -46.35 dB against the transform with each offset
+  removed, equal to the model.
 * Four full-size occasions of each format, 10 ms apart, pass with no drop, every SDRAM phase runs
   at 95.88 % efficiency or better against the 70 % of the requirements, and the 3 ms window replays
   in 3.7500 ms, exactly 80 % of real time (`make rates` in the release run).
-* Line coverage of the RTL over both scenario sets is 93.7 % against 90 %, the smoke test passes on
-  the synthesized netlist, and the four-state run shows no unknown on 909 control signals after
-  reset (release run; `runs/coverage/record.md`, `runs/netlist/record.md`,
+* Line coverage of the RTL over both scenario sets is 93.8 % against 90 %, the smoke test passes on
+  the synthesized netlist (8 checks, 16 grids), and the four-state run shows no unknown on 909
+  control signals after reset (release run; `runs/coverage/record.md`, `runs/netlist/record.md`,
   `runs/fourstate/record.md` for the tables and the planted faults).
 * The combine and correction algorithm meets the 35 dB target against a direct 24,576-point
   transform on its test preambles across the input range of -55 to -12 dBFS that the specification
   derives: -38.5 dB worst in format 0 and -42.0 dB in format 1 (`runs/algorithm/record.md`). Format
   0 also meets it with noise, frequency offsets up to 625 Hz and PUSCH beside the band
   (`runs/algorithm/probes.md`).
+* The 36-bit block RAM mode: Yosys and nextpnr-ecp5 put the low half of a word on DIA and DOA,
+  which settles the half order of the core's 22 RAMs in that mode from the tools' sources. ROMs
+  leave the mode, whose INITVAL row order is not settled, and `check_ebr_modes.py` fails a netlist
+  with an initialised 36-bit block (specification, "36-bit block RAM mode").
+* `HOST_DROPS` counts two link drops of one memory cycle as two, in a directed case of the bridge
+  testbench that reads 1 with the line before the fix.
 * The hand-off: the pin and bank plan, the clock and reset plan and the floorplan with its
   placement picture are in `doc/` (`doc/handoff.rst` lists where each item is kept), and
   `doc/interface.rst` gives every port, every register and the outcome wherever requests meet, with
-  its port and register tables checked against the RTL in CI.
+  its port and register tables checked against the RTL in CI. The design review of the offset
+  change is in `doc/design_review.rst` (rows P1 to P9).
 * Both Murphi models pass under `make model` (`runs/murphi/record.md`), and CI plants the drawn
   faults of `tests/cases/mutants.csv` in copies of the RTL, the LPF and the model.
 
 ### Open
 
 * Out of context, the bridge's memory clock misses the one-third margin on two of three seeds
-  (153.61, 163.05 and 171.17 MHz against 163.8 MHz, `runs/ooc/bridge.md`) after three rounds of
-  fixes. Its worst paths are five or six LUTs across the capture expanders and the sequencer with
-  three quarters of the delay in routing. Every other unit meets the margin at seed 1
-  (`runs/ooc/summary.md`).
+  (166.00, 160.95 and 160.31 MHz against 163.8 MHz at commit 439a104, `runs/ooc/summary.md`; 153.61,
+  163.05 and 171.17 MHz before the offset) after three rounds of fixes. Its worst paths are five or
+  six LUTs across the capture expanders and the sequencer with three quarters of the delay in
+  routing. Every other unit meets the margin at seed 1.
+* The frequency offset turns only the window phase. The spectrum shift inside each window is left
+  (about -38.5 dB of error at 625 Hz in format 0), so format 0 at 625 Hz and -55 dBFS meets the
+  target by 0.32 dB only, on the 24 test preambles. No scenario loads a sample file with offsets
+  set, and the core does not check a list entry's `turn`.
 * Hold and the crossing bounds are judged without clock skew, because nextpnr-ecp5 0.11.1 takes the
   global clock network without delay (`runs/pnr/hold.md`).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR
-  of 0 dB and below (-29.4 dB worst) and frequency offsets from 312.5 Hz (-29.5 dB at 625 Hz)
-  (`runs/algorithm/probes.md`). The FFT lane saturates from about -7.6 dBFS on the worst preamble
-  found, 4.1 dB above the input range. The grid header flags it (bit 5), but the grid is not
-  repaired.
+  of 0 dB and below (-29.4 dB worst) and, with the offset registers at zero, frequency offsets from
+  312.5 Hz (-29.5 dB at 625 Hz) (`runs/algorithm/probes.md`). The FFT lane saturates from about
+  -7.6 dBFS on the worst preamble found, 4.1 dB above the input range. The grid header flags it
+  (bit 5), but the grid is not repaired.
 * The interface budgets rest on assumed board, device and chip figures, and no tool checks pin
   timing. The SDRAM write and read setup margins are thin (0.37 ns over tIS, 0.67 ns before the
   read window). The RGMII receive budget closes with 0.66 ns of setup and 0.80 ns of hold margin
@@ -145,14 +179,12 @@ from `check_pins.py`) with no change of behaviour. Each figure below names its r
 * The 22 RAMs of the core in the 36-bit block RAM mode have had no board test. Yosys and nextpnr
   agree on their half order, and ROMs stay out of the mode because its INITVAL row order is not
   known (four more EBR).
-* Deviations from the resource estimates: the ICI uses 5,068 LUTs against 4,500, the combine 26
-  EBR and 12 multipliers against 12 and 8, the FFT lane 20 EBR against 18 and the link 8 EBR
-  against 4. The whole design stays
-  inside the 51,000 LUTs and 150 EBR of the requirements and uses 96 multipliers against 88.
-* The later change, the per-antenna frequency-offset pre-rotation in the rotate-and-combine units,
-  has not been started.
+* Deviations from the resource estimates: the ICI uses 5,120 LUTs against 4,500 out of context, the combine 26
+  EBR and 18 multipliers against 12 and 8, the FFT lane 20 EBR against 18 and the link 8 EBR
+  against 4. The whole design stays inside the 51,000 LUTs and 150 EBR of the requirements and uses
+  108 multipliers against 88.
 * The netlist smoke test runs only `normal`, because synthesis removes 29 of the internal names
   that the other scenarios read.
 
 The full list, with causes, is in the specification's "Known issues", and each finding of the plan's
-review with its covering test is in `doc/design_review.rst`.
+review and of the offset change's review with its covering test is in `doc/design_review.rst`.
