@@ -27,7 +27,12 @@ PLACER ?= static
   mutants clean netlist netlist-smoke release
 
 # CI SET
-test: lint model-test units sim fourstate synth pack mutants
+# The unit testbenches, the top-level set, the four-state run and synthesis with packing write to
+# folders of their own, so they run side by side, each with its output kept together.
+test:
+	$(MAKE) lint model-test
+	$(MAKE) -j4 -Otarget units sim fourstate pack
+	$(MAKE) mutants
 
 lint:
 	$(PYTHON) scripts/lint_core.py

@@ -1,5 +1,11 @@
 # Line coverage of the top-level testbench
 
+The release run of release 1.1 (commit 4e0b439, `runs/release/record_1.1.md`) measured 93.8 % of
+3,870 lines, with all 18 CI and 8 full scenarios. The RTL grew by 67 lines since release 1.0, and
+`combine.v` is at 98.1 % (252 of 257). The files below 95 % are those of the table below, with
+`window_seq.v` at 79.7 % (157 of 197), `ici.v` at 93.2 % (300 of 322) and `eth_tx.v` at 91.1 % (205
+of 225). Their uncovered lines were not read again for this release.
+
 The release run of release 1.0 (commit 051f4e4, `runs/release/record.md`) measured 93.7 % of
 3,803 lines, with all 17 CI and 6 full scenarios. Against the table below, which is from commit
 54f87a3, `window_seq.v` has 192 lines (152 covered, 79.2 %) after the window list prefetch, the
