@@ -43,8 +43,10 @@ Icarus, synthesis of the whole design with `synth_ecp5`, the check of its clock 
 against the specification's crossing table and the check that no block RAM holds initial contents
 in the 36-bit mode, packing for the device (`nextpnr-ecp5 --pack-only`)
 with the check that every interface pin is registered in its I/O cell, and the planted-fault table.
-A clean clone of commit 22dd253 ran `.ci/run` with an empty HOME in 17 min 23 s on an otherwise
-idle machine, against the 20-minute aim.
+The unit testbenches, the top-level set, the four-state run and synthesis with packing run side by
+side. A clean clone of commit 28a3ecf ran `.ci/run` with an empty HOME in 16 min 39 s on an
+otherwise idle machine, against the 20-minute aim (22 min 25 s at commit 0a246e8, with the same
+steps in sequence).
 
 Outside CI, each of these rebuilds its results from the committed files:
 
@@ -72,8 +74,9 @@ frequency offset turned back inside the rotate-and-combine units, and settles th
 open by release 1.0: the half order of the 36-bit block RAM mode, a directed case for two link drops
 in one memory cycle, and the RGMII receive budget. Its release run (`make release COMMIT=4e0b439`,
 from a clean clone) passed all seven steps and is recorded in `runs/release/record_1.1.md`, beside
-the record of release 1.0 (commit 051f4e4, `runs/release/record.md`). Later commits add that record
-and this status. Each figure below names its run.
+the record of release 1.0 (commit 051f4e4, `runs/release/record.md`). Later commits add that record,
+this status and the coverage record, and make `make test` run four of its steps side by side,
+which changes neither the design nor any check. Each figure below names its run.
 
 ### Met
 
