@@ -467,8 +467,9 @@ faults found.
      - Medium
      - They are latched when the load starts, with the other schedule fields, as the sequencer
        already did for band start and format.
-     - the specification and the bridge note. No scenario loads a file with offsets
-     - open for a test, listed in the specification's known issues
+     - scenario ``host_load`` (the file loaded with offsets, other offsets written during the
+       load must not reach it)
+     - closed, seen to fail with the descriptor taking the live shadow offsets
    * - P5
      - An offset write was a schedule write, so one that lands in ``ARMED`` a few memory cycles
        before frame n withdraws the arm, the link leaves ``seen`` and the occasion is a busy drop.

@@ -2844,8 +2844,6 @@ Not built or not run
 Weaknesses
 ~~~~~~~~~~
 
-* No scenario loads a sample file with offsets set. The bridge latches them at load start with the
-  other schedule fields, but only the arm path is checked with non-zero offsets.
 * The core does not check a list entry's ``turn`` against its start and ``t_w``, so a wrong turn in a
   host-written list turns its window by a whole ``2 pi f / 1250`` and is not reported.
 * The short format 0 offset case ``ci_offset`` has window centres of 208 and 1,304 samples and

@@ -233,8 +233,10 @@ count set for the occasions that must be dropped.
        of the first ten, the eleventh served
      - latency stage by stage in every lock, each with capture FIFO writes
    * - ``host_load``
-     - a host sample load while two live occasions pass, then a third
-     - the two are dropped, the third matches from its first frame
+     - a host sample load with frequency offsets while two live occasions pass, other offsets
+       written during the load, then a third occasion
+     - the two are dropped, the loaded window has the offsets of the load start, the third matches
+       from its first frame
    * - ``resets``
      - Ethernet TX, Ethernet RX (inside a received frame), host (USB clock held), link and core
        (in a replay) resets alone, the first cycle after each release followed, frequency offsets

@@ -283,11 +283,17 @@ SCENARIOS = {
     "relock": relock_scenario(4),
     # Two live occasions fall during a host load and are busy drops. The loaded window is served,
     # then the next live window must match from its first frame.
+    # The file is loaded with the frequency offsets of the schedule written before the load starts,
+    # and the schedule written during the load, offsets included, must not reach the loaded window.
     "host_load": {
-        "occasions": [{"case": "ci_short", "subframe": 2, "dropped": True},
-                      {"case": "ci_short", "subframe": 4, "dropped": True},
-                      {"case": "ci_short", "subframe": 2, "occasion": 0, "load": True},
-                      {"case": "ci_short", "subframe": 7, "occasion": 2}],
+        "occasions": [{"case": "ci_short", "subframe": 2, "dropped": True,
+                       "freq_offsets": [2048, -1500, 333, -2048]},
+                      {"case": "ci_short", "subframe": 4, "dropped": True,
+                       "freq_offsets": [-700, 900, -4096, 1200]},
+                      {"case": "ci_short", "subframe": 2, "occasion": 0, "load": True,
+                       "freq_offsets": [2048, -1500, 333, -2048]},
+                      {"case": "ci_short", "subframe": 7, "occasion": 2,
+                       "freq_offsets": [-300, 0, 1024, 600]}],
         "steps": [("tables", 0), ("schedule", 0), ("load", 2, "first"), ("until", 0, 100), ("schedule", 1),
                   ("until", 1, 100), ("schedule", 3), ("load", 2, "rest"), ("until", 3, 6144 + 200),
                   ("link_checks",)],

@@ -75,8 +75,9 @@ open by release 1.0: the half order of the 36-bit block RAM mode, a directed cas
 in one memory cycle, and the RGMII receive budget. Its release run (`make release COMMIT=4e0b439`,
 from a clean clone) passed all seven steps and is recorded in `runs/release/record_1.1.md`, beside
 the record of release 1.0 (commit 051f4e4, `runs/release/record.md`). Later commits add that record,
-this status and the coverage record, and make `make test` run four of its steps side by side,
-which changes neither the design nor any check. Each figure below names its run.
+this status and the coverage record, make `make test` run four of its steps side by side, which
+changes neither the design nor any check, and give the `host_load` scenario frequency offsets, so
+that a loaded file is checked with them too. Each figure below names its run.
 
 ### Met
 
@@ -164,8 +165,7 @@ which changes neither the design nor any check. Each figure below names its run.
   routing. Every other unit meets the margin at seed 1.
 * The frequency offset turns only the window phase. The spectrum shift inside each window is left
   (about -38.5 dB of error at 625 Hz in format 0), so format 0 at 625 Hz and -55 dBFS meets the
-  target by 0.32 dB only, on the 24 test preambles. No scenario loads a sample file with offsets
-  set, and the core does not check a list entry's `turn`.
+  target by 0.32 dB only, on the 24 test preambles. The core does not check a list entry's `turn`.
 * Hold and the crossing bounds are judged without clock skew, because nextpnr-ecp5 0.11.1 takes the
   global clock network without delay (`runs/pnr/hold.md`).
 * Format 1 grids miss 35 dB for content that differs between the two sequences: noise at an SNR

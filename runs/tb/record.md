@@ -884,3 +884,11 @@ cycle.
 * Format 1, a start subframe above 0, an SFN period above 1 and full-size windows.
 * A host reset during a load (a reset drop), and schedule writes during a replay.
 * A memory reset while the link is unlocked, where the copy must wait for the first valid snapshot.
+
+## Host load with frequency offsets
+
+After release 1.1 the `host_load` scenario got frequency offsets. The schedule written before the
+load carries the offsets of the loaded file, and the schedule written during the load carries
+others, which must not reach the loaded window. `bash tb/run_tb.sh ci host_load` passed (163 s).
+In a copy whose descriptor takes the live shadow offsets instead of those latched at load start,
+the loaded window differed on antenna 3 and the scenario failed.
