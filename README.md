@@ -44,9 +44,9 @@ against the specification's crossing table and the check that no block RAM holds
 in the 36-bit mode, packing for the device (`nextpnr-ecp5 --pack-only`)
 with the check that every interface pin is registered in its I/O cell, and the planted-fault table.
 The unit testbenches, the top-level set, the four-state run and synthesis with packing run side by
-side. A clean clone of commit 28a3ecf ran `.ci/run` with an empty HOME in 16 min 39 s on an
-otherwise idle machine, against the 20-minute aim (22 min 25 s at commit 0a246e8, with the same
-steps in sequence).
+side. Clean clones of commits 28a3ecf and ed45f47 ran `.ci/run` with an empty HOME in 16 min 39 s
+and 15 min 55 s on an otherwise idle machine, against the 20-minute aim (22 min 25 s at commit
+0a246e8, with the same steps in sequence).
 
 Outside CI, each of these rebuilds its results from the committed files:
 
