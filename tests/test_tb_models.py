@@ -749,14 +749,19 @@ def run_script(name, *args):
     return run.returncode, run.stdout
 
 
-@pytest.fixture(scope="module")
-def short_vectors():
-    directory = os.path.join(BUILD, "ci_short")
+def case_vectors(case):
+    """Vectors of one case, written by the model into the test build folder."""
+    directory = os.path.join(BUILD, case)
     env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
-    run = subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", "ci_short", "--out", directory],
+    run = subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", case, "--out", directory],
                          capture_output=True, text=True, env=env, timeout=600)
     assert run.returncode == 0, run.stderr
     return directory
+
+
+@pytest.fixture(scope="module")
+def short_vectors():
+    return case_vectors("ci_short")
 
 
 def test_check_grids_accepts_model_packets(short_vectors):
@@ -788,12 +793,7 @@ def test_check_grids_planted_fault_caught(short_vectors, plant):
 
 @pytest.fixture(scope="module")
 def offset_vectors():
-    directory = os.path.join(BUILD, "f0_offset")
-    env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
-    run = subprocess.run([sys.executable, "-m", "prach_model.vectors", "--case", "f0_offset", "--out", directory],
-                         capture_output=True, text=True, env=env, timeout=600)
-    assert run.returncode == 0, run.stderr
-    return directory
+    return case_vectors("f0_offset")
 
 
 def test_check_grids_offset_removed(offset_vectors):

@@ -10,10 +10,11 @@ import multiprocessing
 import numpy as np
 
 from . import generate
-from .pipeline import direct, received, window_input, zadoff_chu
+from . import pipeline
+from .pipeline import direct, received, zadoff_chu
 from .prach import combine, config, grid
 from .probes import TARGET_DB, TONE_HZ, to_integer
-from .structure import L, N, correction_matrix, tap_offsets, weight_spectrum, window_weight
+from .structure import L, N, tap_offsets, weight_spectrum, window_weight
 from .study import cases
 from .timing import FORMATS, RATIO, sequence_span
 
@@ -70,19 +71,9 @@ def kernel(structure, delta, centre):
 def run_float(structure, samples, band, delta, centre, shift):
     """Grid in float with the window phase of delta taken at start + centre, and optionally the
     spectrum shift inside each window as well."""
-    seq_lo = sequence_span(structure.fmt)[0]
-    kacc = structure.acc_tones(band)
-    b0 = structure.first_bin(kacc)
-    r = structure.residue(kacc)
-    weights = kernel(structure, delta, centre) if shift else structure.weights
-    acc = np.zeros(len(kacc), complex)
-    for window in structure.windows:
-        spectrum = np.fft.fft(window_input(window, samples))
-        t = window.start - seq_lo
-        phasor = np.exp(-2j * np.pi * (np.mod(kacc * t, N) + delta * (t + centre)) / N)
-        for j in range(structure.taps):
-            acc += phasor * weights[window.shape, r, j] * spectrum[np.mod(b0 + j, L)]
-    return correction_matrix(structure) @ acc
+    weights = kernel(structure, delta, centre) if shift else None
+    grid, _ = pipeline.run_float(structure, samples, band, delta, centre, weights)
+    return grid
 
 
 def split_row(args):

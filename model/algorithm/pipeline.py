@@ -57,7 +57,9 @@ def window_input(window, samples):
     return segment
 
 
-def run_float(structure, samples, band_start):
+def run_float(structure, samples, band_start, delta=0.0, centre=0, weights=None):
+    """Corrected grid and accumulators in float. A frequency offset of delta tones turns each window
+    by its phase at start + centre, and weights may replace the structure's own."""
     fmt = structure.fmt
     seq_lo = sequence_span(fmt)[0]
     kacc = structure.acc_tones(band_start)
@@ -67,10 +69,13 @@ def run_float(structure, samples, band_start):
     for window in structure.windows:
         spectrum = np.fft.fft(window_input(window, samples))
         t = window.start - seq_lo
-        phasor = np.exp(-2j * np.pi * np.mod(kacc * t, N) / N)
-        weights = structure.weights[window.shape, r]
+        phase = np.mod(kacc * t, N)
+        if delta:
+            phase = phase + delta * (t + centre)
+        phasor = np.exp(-2j * np.pi * phase / N)
+        taps = (structure.weights if weights is None else weights)[window.shape, r]
         for j in range(structure.taps):
-            acc += phasor * weights[:, j] * spectrum[np.mod(b0 + j, L)]
+            acc += phasor * taps[:, j] * spectrum[np.mod(b0 + j, L)]
     return correction_matrix(structure) @ acc, acc
 
 

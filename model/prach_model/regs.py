@@ -58,7 +58,8 @@ def pack_window(entry):
 def unpack_window(word):
     turn = (word >> 61) & 3
     return {"turn": turn - 4 if turn & 2 else turn, "pass": (word >> 60) & 1,
-            "start": (word >> 43) & 0x1FFFF, "lo": (word >> 31) & 0xFFF, "hi": (word >> 19) & 0xFFF, "class": (word >> 15) & 0xF, "t_w": word & 0x7FFF}
+            "start": (word >> 43) & 0x1FFFF, "lo": (word >> 31) & 0xFFF, "hi": (word >> 19) & 0xFFF,
+            "class": (word >> 15) & 0xF, "t_w": word & 0x7FFF}
 
 
 def complex18(re, im):

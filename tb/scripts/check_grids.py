@@ -8,7 +8,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from prach_model import packets, preamble  # noqa: E402
+from prach_model import combine, packets, preamble  # noqa: E402
 from prach_model.config import FORMATS, SEQ_LEN  # noqa: E402
 
 
@@ -77,8 +77,8 @@ def case_samples(directory):
     band = fields["band_start"] - (2048 if fields["band_start"] & 0x400 else 0)
     offsets = []
     for antenna in range(4):
-        value = fields.get("offset%d" % antenna, 0) & 0x1FFF
-        offsets.append((value - 0x2000 if value & 0x1000 else value) / 4096.0)
+        value = combine.signed_offset(fields.get("offset%d" % antenna, 0))
+        offsets.append(value / float(1 << combine.OFFSET_FRAC))
     return fields["occasion"], samples, fields["format"], band, n0, offsets
 
 

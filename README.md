@@ -76,8 +76,9 @@ in one memory cycle, and the RGMII receive budget. Its release run (`make releas
 from a clean clone) passed all seven steps and is recorded in `runs/release/record_1.1.md`, beside
 the record of release 1.0 (commit 051f4e4, `runs/release/record.md`). Later commits add that record,
 this status and the coverage record, make `make test` run four of its steps side by side, which
-changes neither the design nor any check, and give the `host_load` scenario frequency offsets, so
-that a loaded file is checked with them too. Each figure below names its run.
+changes neither the design nor any check, give the `host_load` scenario frequency offsets, so
+that a loaded file is checked with them too, and let the offset study and the grid checker use
+the model's float run and register decoding instead of copies, with the same figures. Each figure below names its run.
 
 ### Met
 
