@@ -512,3 +512,86 @@ faults found.
      - Updated.
      - reading of the documents; no tool checks them
      - closed
+
+Board bring-up
+--------------
+
+The plan of the bring-up change (per-lane link training, a wider SDRAM timing window, adjustable
+sampling points and the board self-tests) was reviewed before any of its RTL was written. The
+review read the requirements, the plan and the built design's link, bridge and interface budget
+sections, and worked the tap ranges, eye widths and bad zones, lock during a scan, relocks without
+training, the SDRAM tap sweep against the assumed and faster chips, and the resources. It found the
+scan time (128 taps at up to 231 frames per tap inside 1 ms after a relock), the link tap range
+always holding one eye, the chip clock sweep keeping command setup and hold, arms refused while
+the controllers initialise, 151 of 208 EBR and a memory test of about 0.28 s to be sound. Rows B1
+to B5 are the faults found, and the plan was changed for each before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The plan swept all nine delay taps together. The 128 taps span 1.58 bit periods, so lane 8
+       crosses one of its own bit edges (a bad zone of about 24 taps around 1.43 ns of valid data).
+       With that edge at tap 64 the headers fail from tap 52 to 76, lock is lost, and past tap 76
+       the trackers relock one slip away. A lane half a bit off (eye from tap 36 to 92) is then
+       counted against two frame boundaries, its widest clean run is 16 taps, and its centre lands
+       21 taps (0.5 ns) from the real one.
+     - High
+     - Lane 8 keeps its tap while lanes 0 to 7 are scanned. Lane 8 is scanned afterwards with lock
+       held, its headers judged at the lock slip against the expected ones, and loss of lock
+       suspended for training frames.
+     - pending
+     - open
+   * - B2
+     - The plan centred the SDRAM clock delay on the passing window of a sweep over taps 0 to 98.
+       Write setup still passes at tap 0 (0.07 ns over tIS), so the low edge is always the end of
+       the range and the chosen tap is half the read edge. A chip 1 ns faster at calibration
+       (tAC 5.0 ns) moves the read edge to tap 79 and the setting to tap 39 or 40, which missed
+       read setup in the first budget once the chip warms up. The write setup and the read margin
+       also traded one for one, about 1 ns in all.
+     - High
+     - The write launch and the read capture are decoupled so that every SDRAM margin is at least
+       1.0 ns on the assumed figures. The sweep only reports each chip's window, an edge at the end
+       of the range as not found, and the setting stays at the budget's tap unless the host forces
+       another.
+     - pending
+     - open
+   * - B3
+     - Every link pin is an input, so the receiver cannot ask for training. After a bitstream load
+       or the button, the link relocks in about 36 us with the reset taps and no training follows.
+       A lane with 1.4 ns of skew is then corrupted while lane 8 stays locked, and outside training
+       only header errors are counted, so nothing shows it.
+     - Medium
+     - A trained flag, cleared at configuration and by the button, in the link status and every
+       grid header. The host can require training before an arm. The bring-up procedure starts with
+       a training run asked of the front-end controller.
+     - pending
+     - open
+   * - B4
+     - A board whose forwarded clock sits about half a bit (1.0 ns) from what the reset tap assumes,
+       against the budget's 0.2 ns, samples lane 8 in its bad zone at every slip. No tracker
+       reaches lock, so no scan can start, and only a tap forced by the host brings the link up.
+     - Medium
+     - If no tracker locks within 64 frame periods of hunting, every tap moves by 41 taps (about
+       half a bit) and the hunt repeats, well inside the 1 ms reacquisition limit.
+     - pending
+     - open
+   * - B5
+     - With a 57-tap eye and a 24-tap bad zone the tap range holds two cut windows. If lane 8 takes
+       taps 0 to 53 and lane 5, 4 taps away, takes 74 to 127 (one bit later), training leaves lane 8
+       at slip 1 and lane 5 at slip 2. A relock without training that brings lane 8 back at slip 3
+       needs a bit beyond the frame for lane 5, or puts it two bits off if its slip is stored as
+       absolute. Antenna 2's Q samples are then wrong and no error is counted.
+     - Medium
+     - Each lane takes the clean window nearest lane 8's position, and its slip is kept as an
+       offset of -1, 0 or +1 bit from lane 8's, with one more beat of history per lane at a fixed
+       extra cycle of latency.
+     - pending
+     - open
