@@ -265,6 +265,8 @@ Three resets leave sources out, so that some state survives:
 
 * the link registers (``rst_regs_n``) see only the button and the link bits of ``TOP_RESET``, so
   their counters survive a lost link clock and a loss of the system PLL lock;
+* the link's lane taps, offsets, trained flag and eye maps (``rst_link_keep_n``) see only the
+  button and configuration, so they survive ``TOP_RESET``, a lost link clock and a relock;
 * the clock-loss detector and the SDRAM ``chip_ready`` flags (``rst_watch_n``) see the button and
   the system PLL lock but not ``TOP_RESET``;
 * the correction shifts and window list counts of the core (``rst_core_tables_n``) see the button
@@ -303,7 +305,7 @@ Header
      - Meaning
    * - 15:13
      - ``sync``
-     - always ``3'b110``
+     - ``3'b110`` in a normal frame, ``3'b111`` in a training frame
    * - 12:6
      - ``seq``
      - frame position in the radio frame, modulo 128
@@ -340,11 +342,32 @@ The payload of a frame with sequence count ``seq`` is XORed with 128 bits of PRB
 of lane ``l``. The descrambler needs only the frame's own ``seq``, so it is locked whenever the
 header is.
 
+Training frames
+~~~~~~~~~~~~~~~
+
+A training frame differs from a normal frame only in ``sync`` (``3'b111``) and in its payload.
+``seq``, ``marker``, ``pos`` and ``check`` follow the frame position as in a normal frame, so the
+frame count and the position word run on through training frames. Each payload lane carries the
+scrambled zero sample, that is bits ``16 l`` to ``16 l + 15`` of the frame's scrambler output on
+lane ``l``. The descrambled payload is therefore zero, and every 1 bit of it is a bit error.
+
+The front-end board sends a run of ``TRAIN_RUN`` training frames from the first frame after every
+start of its forwarded clock, and another whenever its own controller asks for one. Normal frames
+follow each run. ``TRAIN_RUN`` is a front-end setting, 8,192 frames (267 us) on the board. A
+shorter run may be used in simulation together with a smaller frame count per tap
+(``LNK_TRAIN_CTRL[15:8]``). Every link pin is an input, so the receiver cannot ask for a run.
+
+Training frames carry no samples and are never written to the capture FIFOs as samples (see
+"Capture stream (link to memory)").
+
 Frame judgement and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-All lanes share one bit slip (0 to 3) and one beat phase (0 to 3), found on lane 8. A frame is
-emitted on the link clock cycle in which its fourth beat is received.
+Lane 8 frames every lane with one bit slip (0 to 3) and one beat phase (0 to 3). Each payload lane
+``l`` has an offset of -1, 0 or +1 bit from lane 8 (+1 when its bits arrive one bit after lane 8's),
+set by training or by the host in ``LNK_LANE_l``, and each lane has its own input delay tap. A frame
+is emitted a fixed number of link cycles after lane 8 delivers its fourth beat. The count includes
+the beat after it, in which a lane one bit late delivers its last bit.
 
 .. list-table::
    :header-rows: 1
@@ -352,13 +375,20 @@ emitted on the link clock cycle in which its fourth beat is received.
    * - Rule
      - Value
    * - good header
-     - ``sync`` and ``check`` correct and ``seq`` equal to the expected count
+     - ``sync`` ``3'b110`` or ``3'b111``, ``check`` correct and ``seq`` equal to the expected count
    * - lock
-     - 4 consecutive good headers at one slip and phase (``LOCK_GOOD``)
+     - 4 consecutive good headers at one slip and phase (``LOCK_GOOD``), of either kind
    * - loss of lock
-     - 4 consecutive bad headers (``LOSS_BAD``)
+     - 4 consecutive bad headers (``LOSS_BAD``). While a scan holds lock (its second phase), bad
+       frames count neither toward ``LOSS_BAD`` nor in ``LNK_BAD_HDR``
+   * - hunt step
+     - after 64 frame periods (512 link cycles) of hunting without lock, every lane's tap moves by
+       41 taps, up if it stays at most 127, else down. Counted in ``LNK_HUNT_STEPS``, and the
+       trained flag is cleared
    * - bad frame in lock
      - written with zero samples and ``err`` set, at its own position
+   * - training frame in lock
+     - never written as samples. It cuts an open window, and it counts in ``LNK_TRAIN_FRAMES``
    * - frames missed while hunting
      - zero-filled on relock if at most 32 (``ZF_MAX``) and inside the window, else the window is
        aborted. A hunt of 40 frames also aborts it
@@ -367,6 +397,30 @@ The frame position counter ``fpos`` runs on through bad headers while locked. A 
 whose value differs from the counter reloads the counter and increments ``LNK_POS_ERR``. After a
 relock the counter is invalid until the next good position word, and no window opens while it is
 invalid.
+
+Training
+~~~~~~~~
+
+In lock, with ``LNK_TRAIN_CTRL[0]`` set, 16 consecutive training frames start a scan. The scan
+measures an eye map of every lane at every tap (and of lanes 0 to 7 at their three offsets) from the
+bit errors of the training frames, then sets each lane to the centre of the error-free run nearest
+lane 8's position. The algorithm and its limits are given in the specification ("Link training").
+The host sees the scan through these registers:
+
+* ``LNK_STATUS[11]`` is set while the scan runs, and ``LNK_STATUS[10]`` (trained) is set when it
+  completes, which also counts ``LNK_TRAINS``;
+* a scan that meets a normal frame, loses lock outside its second phase, or finds a lane with no
+  run ends as failed. Every lane returns to the tap and offset it had before, the trained flag is
+  unchanged, ``LNK_TRAIN_FAILS`` counts it, ``LNK_STATUS[12]`` is set and ``LNK_STATUS[21:13]``
+  shows the lanes without a run;
+* the eye maps are read in ``LNK_EYE``, and each lane's chosen run of the last completed scan in
+  ``LNK_LANE_l[23:10]``;
+* bit errors of training frames received outside a scan, at each lane's own tap and offset, are
+  counted in ``LNK_LANE_ERR_l``.
+
+The trained flag, the taps, the offsets and the eye maps are kept through a link reset, a lost clock
+and a relock. The button and configuration reload the reset taps, set every offset to 0 and clear
+the flag.
 
 Capture window and grant
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,10 +510,19 @@ link and read in ``clk_mem``.
    * - ``abort``
      - 1
      - window aborted (long loss or lost clock), no data, ends the window
+   * - ``train``
+     - 1
+     - set with ``abort`` when a training frame cut the window
 
 Pin-to-FIFO latency is a fixed number of link cycles plus the bit slip, so it varies by less than
 one link cycle across resets and relocks. The zero frames of a ``gap`` are written to SDRAM by the
 memory side, so the link never delays a frame.
+
+A training frame that arrives while a window is open is not written. The window ends with one
+abort entry that has ``train`` set, written in the next cycle without a frame. A window whose
+first frame would be a training frame still opens (``ack`` rises and the arm is used), and it
+consists of one abort entry with ``sow`` and ``train`` set. The link counts these entries in
+``LNK_TRAIN_CUT`` and, like every abort entry, in ``LNK_ABORTS``.
 
 SDRAM
 -----
@@ -893,8 +956,11 @@ Link registers (target 1)
 
 The registers are in ``clk_link`` and every access is acknowledged three cycles after ``rb_req``.
 While the link clock is lost no access is acknowledged, and a host access ends at its time-out. The
-counters and ``LNK_RELOCK`` are reset by ``rst_regs_n`` only. The other fields come from the link
-itself and return to their reset values while a lost clock holds it in reset.
+counters and ``LNK_RELOCK`` are reset by ``rst_regs_n`` only. ``LNK_LANE_0`` to
+``LNK_LANE_8``, ``LNK_EYE_0`` to ``LNK_EYE_255`` and the trained flag ``LNK_STATUS[10]`` are reset
+by the button and configuration only. The other fields come from the link itself and return to
+their reset values while a lost clock holds it in reset. Words 0x00F to 0x014, 0x020 to 0x038 and
+0x100 to 0x1FF belong to the tap controller ``lnk_train``.
 
 .. list-table::
    :header-rows: 1
@@ -907,18 +973,20 @@ itself and return to their reset values while a lost clock holds it in reset.
      - Meaning
    * - 0x000
      - ``LNK_STATUS``
-     - 10
+     - 22
      - RO
      - 0
      - [0] locked, [1] ``pos_valid``, [3:2] slip, [5:4] beat phase, [6] window open, [8:7] arm
-       state ``{seen, ack}``, [9] both capture FIFO write sides up
+       state ``{seen, ack}``, [9] both capture FIFO write sides up, [10] trained, [11] scan
+       running, [12] last scan failed, [21:13] lanes without a run in the last failed scan (lane
+       ``l`` in bit ``13 + l``)
    * - 0x001
      - ``LNK_CTRL``
      - 1
      - WO
      - 0
-     - [0] a 1 clears the counters 0x004 to 0x00C. ``LNK_OCCASION`` and ``LNK_RELOCK`` are not
-       cleared
+     - [0] a 1 clears the counters 0x004 to 0x00C, 0x010 to 0x014 and 0x030 to 0x038.
+       ``LNK_OCCASION`` and ``LNK_RELOCK`` are not cleared
    * - 0x002
      - ``LNK_TIME``
      - 29
@@ -930,8 +998,8 @@ itself and return to their reset values while a lost clock holds it in reset.
      - 10
      - RO
      - [9:8] 0, [7:0] none
-     - [7:0] link cycles from E1 to E5 of the last frame written, [9:8] slip. Bits 7:0 have no
-       reset and are undefined until the first frame is written
+     - [7:0] link cycles from E1 to E6 of the last frame written (5), [9:8] slip. Bits 7:0 have
+       no reset and are undefined until the first frame is written
    * - 0x004
      - ``LNK_LOCKS``
      - 32
@@ -998,6 +1066,67 @@ itself and return to their reset values while a lost clock holds it in reset.
      - RO
      - 0
      - link cycles spent hunting before the last lock, saturating at 2^24 - 1
+   * - 0x00F
+     - ``LNK_TRAIN_CTRL``
+     - 16
+     - RW
+     - 0x1001
+     - [0] start a scan on 16 consecutive training frames, [15:8] frames counted per tap (0 is
+       taken as 1)
+   * - 0x010
+     - ``LNK_TRAINS``
+     - 32
+     - RO
+     - 0
+     - scans completed
+   * - 0x011
+     - ``LNK_TRAIN_FAILS``
+     - 32
+     - RO
+     - 0
+     - scans ended as failed
+   * - 0x012
+     - ``LNK_TRAIN_CUT``
+     - 32
+     - RO
+     - 0
+     - windows cut by a training frame
+   * - 0x013
+     - ``LNK_HUNT_STEPS``
+     - 32
+     - RO
+     - 0
+     - hunt steps
+   * - 0x014
+     - ``LNK_TRAIN_FRAMES``
+     - 32
+     - RO
+     - 0
+     - training frames received in lock
+   * - 0x020 to 0x028
+     - ``LNK_LANE_0`` to ``LNK_LANE_8``
+     - 24
+     - RW
+     - 0x00B
+     - [6:0] tap, [9:8] offset (0, 1 = +1, 3 = -1, lane 8 always 0). A write sets both at once and
+       clears the trained flag, and is ignored while a scan runs. Reads also give [16:10] the low
+       and [23:17] the high tap of the run chosen in the last completed scan
+   * - 0x030 to 0x038
+     - ``LNK_LANE_ERR_0`` to ``LNK_LANE_ERR_8``
+     - 32
+     - RO
+     - 0
+     - bit errors in training frames received outside a scan, at the lane's own tap and offset.
+       Lane 8 counts the bits of ``sync`` and ``seq`` that differ from a training header with the
+       expected count, plus one for a failed check
+   * - 0x100 to 0x1FF
+     - ``LNK_EYE_0`` to ``LNK_EYE_255``
+     - 32
+     - RO
+     - 0
+     - eye map word ``16 l + 4 o + w`` of lane ``l`` (0 to 8) at offset index ``o`` (0 = -1,
+       1 = 0, 2 = +1, lane 8 only 1): bit ``b`` is 1 when tap ``32 w + b`` showed no error. Other
+       words read 0
 
 Bridge registers (target 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1636,6 +1765,14 @@ does not see are listed in the specification ("Where requests meet").
        catches up a few cycles later.
    * - a write of ``LNK_CTRL[0]`` and a link event in one cycle
      - The clear wins and the event is not counted.
+   * - a write of ``LNK_LANE_0`` to ``LNK_LANE_8`` while a scan runs
+     - The write is ignored. A host that forces lanes clears ``LNK_TRAIN_CTRL[0]`` first and
+       writes once ``LNK_STATUS[11]`` reads clear.
+   * - a training frame and an occasion on the same frame
+     - The window opens and ends on that frame as one abort entry with ``sow`` and ``train``, and
+       the arm is used.
+   * - a training frame and an abort entry still owed to the window
+     - The abort keeps its own cause and ``train`` stays clear.
    * - a write to a bridge counter and an event of that counter in one cycle
      - The counter is left at the number of events of that cycle, so at 1 for one event.
    * - a 1 written to a ``CORE_ERRORS`` bit and the setting of that bit in one cycle
@@ -1684,5 +1821,7 @@ address constants and read decodes of the six register files. It fails on a port
 is missing on either side, on a different name at one word, on a different direction or width, and
 on any table, declaration or decode it cannot parse. The RTL width of a register is worked out from
 its read decode, so the widths of ``LNK_CTRL``, ``LOAD_DATA``, ``WL_DATA``, ``WT_DATA``,
-``H_DATA``, ``RC_DATA`` and ``TRC_DATA`` are not checked. The access, reset and meaning columns and
+``H_DATA``, ``RC_DATA`` and ``TRC_DATA`` are not checked. Nor are those of the link words that
+``lnk_regs`` passes to ``lnk_train`` (0x00F to 0x014, 0x020 to 0x038 and 0x100 to 0x1FF), whose
+names and words are checked against the constants of the decode that passes them. The access, reset and meaning columns and
 the outcomes above are not checked by the script.

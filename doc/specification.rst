@@ -387,8 +387,10 @@ feeds a domain is ANDed in (``clk_eth_rx`` has none), the clock-loss detector ho
 ``rst_link_n``, and ``TOP_RESET`` resets the link, memory, core, Ethernet TX and Ethernet RX
 domains alone. Its bits 4:0 hold a domain until they are written back to 0, and its bits 12:8
 hold it for 64 host cycles and then release it by themselves. The host domain has no soft reset.
-The link registers have their own reset (``rst_regs_n``) without the clock-loss hold, and the
-clock-loss detector has one without the memory soft reset (``rst_watch_n``), which it shares with
+The link registers have their own reset (``rst_regs_n``) without the clock-loss hold. The link's
+lane taps, offsets, trained flag and eye maps have one from the button alone
+(``rst_link_keep_n``), because a board that trained once must keep its taps through every relock
+that brings no training frames. The clock-loss detector has one without the memory soft reset (``rst_watch_n``), which it shares with
 the SDRAM controllers' ``chip_ready`` flags. A memory reset therefore leaves the link running. In the core, the correction
 shifts and list counts have their own reset (``rst_core_tables_n``) from the button and the system
 PLL lock only.
@@ -411,8 +413,9 @@ that cycle (see "Host bridge").
      - lock, position and any open window. Capture FIFO contents
      - the bridge sees ``cap_up`` fall in an open window and counts a link drop. Occasions while
        the link is down are link drops (the memory copy of the radio timing keeps counting)
-     - link counters across a lost clock (a soft reset clears them). An arm that is still
-       requested is taken again after the release
+     - link counters across a lost clock (a soft reset clears them). Lane taps, offsets, the
+       trained flag and the eye maps in every case. An arm that is still requested is taken again
+       after the release
      - both capture FIFOs reset as a whole and ``cap_up`` stays low until both releases are seen.
        Lanes: the first ``clk_link`` edge takes frame beats but writes no capture entry, because
        the FIFO write side is not ready. No window opens before lock and a good position word (at
@@ -487,29 +490,44 @@ Lanes 0 to 7 carry I and Q of the four antennas, scrambled, and lane 8 carries t
 map, the header (``sync``, ``seq``, ``marker``, ``pos``, CRC-4), the 32-bit position word and the
 PRBS15 scrambler are defined in Interfaces, "Sample link". The scrambler is reloaded
 from the frame's ``seq`` at every frame. The descrambler is locked whenever the header is, and a
-bit error stays inside its frame.
+bit error stays inside its frame. A training frame has ``sync`` ``3'b111`` and the scrambled zero
+sample on every payload lane, so its descrambled payload is its bit errors.
 
 Alignment and judgement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 IDDRX2F cells give 4 bits per lane per link cycle, and a frame spans four link cycles. All lanes share
-one edge clock, so one bit slip (0 to 3) and one beat phase (0 to 3), found on lane 8, apply to all
-nine lanes. Lane-to-lane skew at the pins is a board assumption (see "Interface budgets"), and
-every lane has the same DELAYG setting.
+one edge clock. Lane 8 frames every lane with one bit slip (0 to 3) and one beat phase (0 to 3), and
+each payload lane has its own DELAYF tap and an offset ``d`` of -1, 0 or +1 bit from lane 8, both
+set by training (see "Link training").
 
-* Lane 8 is held for the last five beats. Every cycle the header candidates at the four slips are
-  checked for sync and CRC-4, and sixteen hunt trackers (one per slip and phase) count
-  consecutive good headers with incrementing ``seq``.
+* Every lane keeps its last six beats. Every cycle the header candidates at the four slips are
+  checked for sync (``3'b110`` or ``3'b111``) and CRC-4, and sixteen hunt trackers (one per slip
+  and phase) count consecutive good headers with incrementing ``seq``.
 * The first tracker to reach ``LOCK_GOOD`` = 4 sets slip, phase and the expected count. The
   trackers keep running in lock. A new slip that has already shown four good headers is taken as
   soon as lock is lost.
-* In lock a frame is emitted on the cycle after its fourth beat and judged on its header alone
-  (sync, CRC and ``seq`` equal to the expected count). A bad frame is written with zero samples
-  and ``err`` at its own position.
+* Lane ``l`` takes its word from a history one beat longer than lane 8 needs, at bit
+  ``slip + 4 - d``. With ``d`` = +1 and slip 0 the lane's last bit is the first bit of the next
+  beat, so every frame leaves one cycle later than in release 1.1, in every lock. The offset (one
+  of three positions) is applied to the history in the cycle after each beat arrives and the slip
+  (one of four) in the next, so neither stage selects among more positions than the slip
+  selection of release 1.1.
+* In lock a frame is judged on its header alone (sync, CRC and ``seq`` equal to the expected
+  count) and emitted at E4 (see "Latency"). A bad frame is written with zero samples
+  and ``err`` at its own position. A good frame with ``sync`` ``3'b111`` is a training frame and
+  is never written as samples.
 * ``LOSS_BAD`` = 4 consecutive bad frames drop lock. The frames between a slip and the loss of
-  lock are therefore zero and flagged instead of descrambled noise.
+  lock are therefore zero and flagged instead of descrambled noise. While ``hold_lock`` is high
+  (the second phase of a scan) bad frames neither count toward ``LOSS_BAD`` nor in
+  ``LNK_BAD_HDR``, and every frame is passed on as a training frame.
 * The descrambling mask is built from the expected count three cycles ahead and does not
   depend on the frame being judged.
+* For the tap controller every frame also gets its bit errors: the 1 bits of each payload lane's
+  descrambled word at its three offsets (0 to 16 each), and for lane 8 the bits of ``sync`` and
+  ``seq`` that differ from ``{3'b111, expected seq}`` plus one for a failed check (0 to 11). They
+  are counted in pairs, nibbles, halves and words, one adder level per cycle, and reach
+  ``lnk_train`` with ``t_valid`` three cycles after the frame.
 
 Position and occasion timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,14 +600,20 @@ link does not delay a frame for them. A lost clock resets the link domain instea
 side treats the fall of ``cap_up`` in an open window as an abort.
 
 Each FIFO entry is 72 bits. An ``err`` or ``abort`` entry carries no samples, so its flags and gap
-move into the data field behind the escape code ``6'h3F`` in the gap field. The read ports decode
-this into the fields of the interface.
+move into the data field behind the escape code ``6'h3F`` in the gap field, with ``train`` in bit
+16. The read ports decode this into the fields of the interface.
+
+A training frame in an open window sets the pending abort with ``train``, and the frame is not
+written. A training frame on which a window would open opens it and sets the pending abort with
+``train`` and ``sow``, so the window still begins with a ``sow`` entry. Either abort is written in
+the next cycle without a frame, like every other abort, and pulses ``train_cut_event`` to
+``lnk_train`` (``LNK_TRAIN_CUT``). An abort already pending for another cause keeps that cause.
 
 Latency
 ~~~~~~~
 
-The aligner emits a frame on the cycle its fourth beat arrives and does not wait on a free-running
-strobe. The pin-to-FIFO latency is therefore fixed apart from the bit slip.
+The aligner emits a frame a fixed number of cycles after its fourth beat arrives and does not wait
+on a free-running strobe. The pin-to-FIFO latency is therefore fixed apart from the bit slip.
 
 .. list-table::
    :header-rows: 1
@@ -597,22 +621,32 @@ strobe. The pin-to-FIFO latency is therefore fixed apart from the bit slip.
    * - Edge
      - Register
    * - pin to E0
-     - DELAYG, IDDRX2F and the gearbox output register (``beat`` holds the fourth beat)
+     - DELAYF, IDDRX2F and the gearbox output register (``beat`` holds the fourth beat)
    * - E1
      - lane history in ``lnk_frame``
    * - E2
-     - header candidates and lane words at the locked slip
+     - header candidates at the locked slip, payload lanes moved by their offsets with the next beat
    * - E3
-     - judged, descrambled frame
+     - judged header, lane words at the locked slip
    * - E4
-     - FIFO entry in ``lnk_window``
+     - descrambled frame
    * - E5
+     - FIFO entry in ``lnk_window``
+   * - E6
      - FIFO RAM write and write pointer
 
-E1 to E5 is 4 link cycles in every lock. The last bit of a frame sits at one of four places in its
-beat, so the time from that bit to E5 takes one of four consecutive values, a spread of 3 bit
-periods (6.1 ns), inside one link cycle (8.14 ns). ``LNK_PROBE`` reads the E1 to E5 count of the
-last frame written, measured with a timestamp carried with the frame.
+E1 to E6 is 5 link cycles in every lock, one more than in release 1.1, where the lane words were
+taken at E2 and the frame left at E3. The extra cycle is the beat that a lane one bit behind lane 8
+needs. The last bit of a frame sits at one of four places in its beat, so the time from that bit to
+E6 takes one of four consecutive values, a spread of 3 bit periods (6.1 ns), inside one link cycle
+(8.14 ns). ``LNK_PROBE`` reads the E1 to E6 count of the last frame written, measured with a
+timestamp carried with the frame.
+
+Lane 8's DELAYF delay adds directly to the pin-to-FIFO latency, 25 ps per tap. The taps are kept
+through every link reset and relock, so there the spread stays at 3 bit periods. A scan, a hunt
+step or a host write moves lane 8, and the spread then grows by the change of its delay. It stays
+inside one link cycle only while lane 8 moves by less than 8.14 - 6.1 = 2.0 ns (81 taps) from
+the tap at which the latency was calibrated. A button press returns lane 8 to the reset tap.
 
 Clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -664,6 +698,13 @@ The relock time from the clock's return to valid timing in the memory domain is 
 qualification (33.3 us), the restart (0.33 us), hunt and lock (at most 6 frames, 0.2 us), the first
 position word (at most 64 frames, 2.1 us) and the snapshot crossing (under 0.1 us). That is at most
 36 us against the 1 ms of the requirements. The same sequence runs at power-up.
+
+Taps, offsets and the trained flag are in ``rst_link_keep_n`` and survive the lost clock, so a
+relock without training frames finds every lane where training left it. If lane 8 sits in its bad
+zone at every slip, no tracker locks and a hunt step moves every tap by 41 taps (half a bit) after
+64 frames. The bad zone is 24 taps wide and repeats every 81 taps (see "LVDS link"), so two taps
+41 apart never both fall in it, and one step brings lane 8 into its eye. A relock with a hunt
+step therefore takes at most 36 + 2.1 = 38.1 us.
 
 Registers (target 1, ``clk_link``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2019,6 +2060,12 @@ trace unit. The meetings inside the design are these:
   unchanged.
 * Frame and abort entry in one link cycle: the frame is written and the abort waits for a cycle
   with no frame.
+* Training frame and an abort already pending: the abort keeps its cause and ``train`` stays clear.
+* Lane offset or tap change and a frame in flight: the new offset applies from the next beat, and a
+  tap moves the sampling point at once, so the frame that straddles the change can take a wrong
+  word on that lane. Offsets and taps change only during a scan (whose frames carry no samples),
+  at its end, on a host write (which clears the trained flag), on a hunt step (out of lock) and at
+  the button.
 * Position word load and occasion: the load lands two cycles before the next frame, so the occasion
   is matched against the loaded position.
 * Refresh, fill and replay on one SDRAM: a channel either fills or replays and changes between the
@@ -2517,8 +2564,8 @@ LVDS link
 
 Each lane carries 491.52 Mb/s, a bit period of 2.03 ns, sampled on both edges of the 245.76 MHz
 forwarded clock. The front end sends every lane centred on the clock edges. The forwarded clock
-goes from PCLKT6_0 straight into ECLKSYNCB, and each lane passes a DELAYG in ECLK_CENTERED mode
-(11 taps in nextpnr-ecp5 0.11.1) before its IDDRX2F, as in the GDDRX2_RX.ECLK.Centered interface.
+goes from PCLKT6_0 straight into ECLKSYNCB, and each lane passes a DELAYF of its own in
+USER_DEFINED mode before its IDDRX2F, as in the GDDRX2_RX.ECLK.Centered interface.
 
 .. list-table::
    :header-rows: 1
@@ -2539,12 +2586,54 @@ goes from PCLKT6_0 straight into ECLKSYNCB, and each lane passes a DELAYG in ECL
      - 2.03 - 0.4 - 0.2 = 1.43 ns
      - the device's setup and hold for this interface type
 
-The word alignment finds one bit slip and one beat phase on lane 8 and applies them to all nine
-lanes, so every lane must sample inside its own bit with the same edge. A lane that drifts more
-than half a bit from lane 8 loses its data while lane 8 stays locked. The ``slip`` scenario runs
-with 40 ps of skew per lane (320 ps across the link), and the front end model's test shows 1.4 ns
-of skew on one lane corrupting that lane. Per-lane trim needs USER_DEFINED taps in
-``lnk_gearbox``, which are not set.
+The table holds for the reset tap, at which every lane samples where release 1.1 sampled. Training
+then trims each lane on its own, so the lane-to-lane row applies only until the first scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - tap
+     - 25 ps
+     - assumed, as for every delay cell of the design
+   * - tap range
+     - 0 to 127, 3.2 ns or 1.58 bit periods
+     - 7-bit ``DEL_VALUE``. An eye is 57 taps (1.43 ns), and the range always holds an
+       error-free run of at least 52 taps, the worst case being a range that starts 5 taps into
+       an eye
+   * - reset tap ``LINK_RESET_TAP``
+     - 11 (0.275 ns)
+     - the delay that the ECLK_CENTERED mode of release 1.1 stands for
+   * - bad zone around each bit edge
+     - 24 taps (0.6 ns)
+     - 2.03 - 1.43 ns, repeating every 81 taps (one bit)
+   * - hunt step
+     - 41 taps (1.025 ns)
+     - half of the 81-tap bit, rounded up
+   * - lane offset
+     - -1, 0 or +1 bit
+     - one bit either way covers the 1.58 bits of the tap range
+
+nextpnr-ecp5 0.11.1 gives a named mode its tap count from a table, 11 taps for ECLK_CENTERED, and
+writes it as the cell's ``DEL_VALUE``. We packed one lane both ways on H3: a DELAYG in
+ECLK_CENTERED mode and a DELAYF in USER_DEFINED mode with ``DEL_VALUE`` 11 both give
+``IOLOGICA.DELAY.DEL_VALUE 0001011`` and otherwise the same IOLOGIC settings. The reset tap is
+therefore the setting of release 1.1 exactly, not a figure of the device. ``LOADN`` reloads it.
+
+A hunt step moves every tap by 41 taps, up while the tap stays at most 127 and down otherwise, so
+from the reset tap the hunt visits 11, 52, 93 and then alternates between 52 and 93. Two taps 41
+apart never both fall in one 24-tap bad zone, and zones are 81 taps apart, so one of two
+consecutive hunt positions always samples lane 8 inside its eye.
+
+Lane 8 frames every lane, and a payload lane takes its word at an offset of -1, 0 or +1 bit from
+lane 8. With its own tap a lane can sit anywhere in a window of 1.58 bits around lane 8, so
+training chooses the eye nearest lane 8's position and stores whole bits as the offset. The
+``slip`` scenario runs with 40 ps of skew per lane (320 ps across the link) at the reset taps,
+and the front end model's test shows 1.4 ns of skew on one lane corrupting that lane until
+training moves it. The link unit testbench runs its windows, ten relocks and all four slips with
+six of the eight payload lanes one bit early or late and the offsets set to match.
 
 Verification
 ------------
@@ -2594,8 +2683,13 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``bash tb/unit/link/run.sh``
      - crossing cells with resets, the receiver on a drifting clock: bad header, slip, zero fill,
        abort, overflow, position jump, unarmed occasion, eleven relocks, link and memory resets
-       alone, latency
-     -
+       alone, latency, lanes one bit early or late with their offsets, a training run with every
+       frame's bit errors at the three offsets, windows cut by training frames, ``hold_lock``,
+       the words passed to ``lnk_train``
+     - planted once each by hand: offsets +1 and -1 swapped, training frames written, a cut at the
+       window's first frame without ``sow``, ``hold_lock`` ignored, errors counted at the wrong
+       offset, lane 8 compared with the normal ``sync``, ``LNK_TRAIN_CTRL`` not passed on,
+       ``tr_rdata`` not read back
    * - ``bash tb/unit/fft_lane/run.sh``, ``plant.sh``
      - every output word and the saturation flag against the model with stalls, drains, pauses and
        a reset
@@ -2820,8 +2914,16 @@ Not built or not run
   neither of which any tool reports.
 * No SDRAM model checks tIH, and the top-level testbench puts the whole assumed 5.5 ns round
   trip on the read data.
-* The link lanes share one delay setting (ECLK_CENTERED), so lane-to-lane skew at the pins is not
-  trimmed and must stay inside the link budget.
+* The pin-to-FIFO latency follows lane 8's tap ("Latency"). Lane 8's tap stays put across link
+  resets and relocks, but a hunt step, a scan that picks another eye or a button press can move it
+  by up to 116 taps (2.9 ns), and the spread of 6.1 ns plus 2.9 ns would exceed one link cycle. The
+  radio's latency calibration therefore holds for one trained setting of lane 8.
+* Per-lane trim rests on the 25 ps tap, which is assumed, and on training frames that only the
+  front-end board can send. Until a scan completes every lane sits at the reset tap with offset 0,
+  and lane-to-lane skew must stay inside the link budget. The trained flag shows which case holds.
+* The link unit testbench drives the lane offsets and ``hold_lock`` itself (forced), and compares
+  the bit errors that ``lnk_frame`` passes on with its own count. It has no DELAYF model, so taps
+  are not moved there.
 * The frequency offset pre-rotation turns only the window phase. The shift of the spectrum inside
   each window is left, about -38.5 dB of error at 625 Hz in format 0, so the corner of format 0 at
   625 Hz and -55 dBFS meets -35 dB by 0.32 dB only. The probes and the offset study use the 24 test

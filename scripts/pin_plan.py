@@ -30,7 +30,7 @@ UNITS = [
 ]
 
 # Cells that sit between a pad and the fabric, with the ports that face the pad
-PAD_CELLS = {"DELAYG": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
+PAD_CELLS = {"DELAYG": ("A", "Z"), "DELAYF": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
 
 # RGMII receive capture that the delay mode statement rests on
 RGMII_CLOCK = "eth_rxc"
@@ -112,7 +112,7 @@ def header_ports(body, source):
 
 def parameter_defaults(body):
     return {name: value.strip().strip('"') for name, value in
-            re.findall(r'\bparameter\s+(?:\[[^\]]*\]\s*)?(\w+)\s*=\s*("[^"]*"|[^,;)\s]+)', body)}
+            re.findall(r'\b(?:localparam|parameter)\s+(?:\[[^\]]*\]\s*)?(\w+)\s*=\s*("[^"]*"|[^,;)\s]+)', body)}
 
 
 def resolve(value, parameters):
@@ -151,18 +151,20 @@ def generate_active(body, position, parameters, source):
 
 
 def describe_cell(cell, parameters, instance):
-    if cell == "DELAYG":
+    if cell in ("DELAYG", "DELAYF"):
         mode = parameters.get("DEL_MODE", "USER_DEFINED")
         if mode == "USER_DEFINED":
-            return f"DELAYG {mode} {parameters.get('DEL_VALUE', '0')} taps"
-        return f"DELAYG {mode}"
+            taps = re.sub(r"^\d*'[dD]", "", parameters.get('DEL_VALUE', '0'))
+            return f"{cell} {mode} {taps} taps"
+        return f"{cell} {mode}"
     return f"{cell} ``{instance}``"
 
 
 def pad_cells(top_path, top_ports):
     found = {}
     top = module_body(top_path, "prach_top")
-    scans = [(top_path, top, {}, None)]
+    top_parameters = parameter_defaults(top)
+    scans = [(top_path, top, top_parameters, None)]
     for path in sorted(FPGA_RTL.glob("*.v")):
         module = path.stem
         if module == "prach_top":
@@ -170,7 +172,7 @@ def pad_cells(top_path, top_ports):
         for _, instance, overrides, wiring in instances(top, module, top_path):
             body = module_body(path, module)
             parameters = parameter_defaults(body)
-            parameters.update({name: resolve(value, parameters) for name, value in overrides.items()})
+            parameters.update({name: resolve(value, top_parameters) for name, value in overrides.items()})
             scans.append((path, body, parameters, (instance, wiring)))
 
     for path, body, parameters, parent in scans:

@@ -36,8 +36,8 @@ def edited_rtl(tmp_path, file, edit):
 def test_committed_document_and_rtl_agree():
     code, output = run()
     assert code == 0, output
-    assert "43 ports and 99 registers of targets 0 to 5 agree" in output
-    assert "widths not checked for 7" in output
+    assert "43 ports and 379 registers of targets 0 to 5 agree" in output
+    assert "widths not checked for 287" in output
 
 
 # DOCUMENT FAULTS
@@ -52,8 +52,8 @@ LNK_OVF_ROW = ("   * - 0x00B\n     - ``LNK_OVF``\n     - 32\n     - RO\n     - 0
                                "     - ``LNK_RELOCK``\n     - 23"),
      "LNK_RELOCK is 23 bits wide in the document, lnk_regs.v reads back 24"),
     (lambda text: text.replace("   * - 0x00E\n     - ``LNK_RELOCK``",
-                               "   * - 0x00F\n     - ``LNK_RELOCK``"),
-     "LNK_RELOCK at word 0x00F of target 1 is not decoded in the RTL, the RTL decodes it at 0x00E"),
+                               "   * - 0x01F\n     - ``LNK_RELOCK``"),
+     "LNK_RELOCK at word 0x01F of target 1 is not decoded in the RTL, the RTL decodes it at 0x00E"),
     (lambda text: text.replace("     - ``HOST_SCRATCH``", "     - ``HOST_SPARE``"),
      "word 0x004 of target 0 is HOST_SPARE in the document and HOST_SCRATCH in host_regs.v"),
     (lambda text: text.replace("   * - ``eth_txd``\n     - output\n     - 4",

@@ -15,10 +15,11 @@ domain in reset while the forwarded clock is absent and restarts the edge clock 
      - Contents
    * - ``lnk_gearbox``
      - edge, ``clk_link``
-     - DELAYG, IDDRX2F per lane, ECLKSYNCB and CLKDIVF on the PCLKT6_0 pad, one fabric register
+     - DELAYF, IDDRX2F per lane, ECLKSYNCB and CLKDIVF on the PCLKT6_0 pad, one fabric register
    * - ``lnk_frame``
      - ``clk_link``
-     - lane history, header candidates for the four slips, hunt trackers, lock state, descrambler
+     - lane history, lane offsets, header candidates for the four slips, hunt trackers, lock state,
+       descrambler, bit errors of every lane at its three offsets
    * - ``lnk_window``
      - ``clk_link``
      - position counter and position word, occasion match, arm handshake, window writer
@@ -48,6 +49,13 @@ The descrambling mask is built from the expected count, which is settled three c
 frame. A frame whose ``seq`` differs from the count is bad and zeroed anyway, so the mask never
 depends on the frame being judged.
 
+Each payload lane keeps one beat more than lane 8 needs. In the cycle after a beat arrives the lane's
+history is moved by its offset (-1, 0 or +1 bit, from ``lnk_train``), and in the next the word is
+taken at the locked slip, so a lane one bit behind lane 8 still delivers its whole word. A header
+with ``sync`` ``3'b111`` is good and marks a training frame, which ``lnk_window`` never writes.
+Three cycles after each frame ``lnk_frame`` hands ``lnk_train`` the bit errors of every payload lane
+at its three offsets and of lane 8's header.
+
 Latency
 ~~~~~~~
 
@@ -67,24 +75,28 @@ write is fixed apart from the bit slip. Edges are counted in ``clk_link``.
      - lane history
      - ``lnk_frame``
    * - E2
-     - header candidates and lane words at the locked slip
+     - header candidates, payload lanes moved by their offsets
      - ``lnk_frame``
    * - E3
-     - judged, descrambled frame
+     - judged header, lane words at the locked slip
      - ``lnk_frame``
    * - E4
+     - descrambled frame
+     - ``lnk_frame``
+   * - E5
      - FIFO entry
      - ``lnk_window``
-   * - E5
+   * - E6
      - FIFO RAM and write pointer
      - ``async_fifo``
 
-From E1 to E5 is 4 link cycles in every lock. ``LNK_PROBE`` measures it in hardware with a
-timestamp carried with the frame. The last bit of a frame sits at one of four places in its beat,
-so the time from that bit to E5 takes one of four consecutive values (16 to 19 bit periods in
-the unit testbench, plus the IDDRX2F and E0). The spread is 3 bit periods, less than one link
-cycle. The unit testbench measured 4 link cycles on each of 1,758 frames across 11 relocks and all
-four slips.
+From E1 to E6 is 5 link cycles in every lock, one more than in release 1.1. ``LNK_PROBE`` measures
+it in hardware with a timestamp carried with the frame. The last bit of a frame sits at one of four
+places in its beat, so the time from that bit to E6 takes one of four consecutive values (20 to 23
+bit periods in the unit testbench, plus the IDDRX2F and E0). The spread is 3 bit periods, less than
+one link cycle. The unit testbench measured 5 link cycles on each of 1,907 frames across 11
+relocks and all four slips, with six of the eight payload lanes one bit early or late from the
+relocks on.
 
 Position and timing
 -------------------
@@ -160,6 +172,11 @@ Loss of lock in a window
 * An abort is an entry with ``abort`` set and no samples, written in a cycle with no frame. It
   ends the window and increments ``LNK_ABORTS``.
 
+A training frame is never written. In an open window it sets the pending abort with ``train``,
+and on the frame where a window would open it opens the window and sets the abort with ``train``
+and ``sow``, so the memory side still sees the window start. The abort entry pulses
+``train_cut_event`` to ``lnk_train``. An abort already pending for another cause keeps that cause.
+
 A full FIFO loses the frame being written. The window is then aborted and the loss counted in
 ``LNK_OVF``. The abort entry waits for a free word.
 
@@ -190,7 +207,7 @@ present the fields of the interface.
      - Escaped entry (bits 5:0 = ``6'h3F``)
    * - 71:8
      - ``data``
-     - bits 15:14 ``{abort, err}``, bits 13:8 ``gap``, others zero
+     - bit 16 ``train``, bits 15:14 ``{abort, err}``, bits 13:8 ``gap``, others zero
    * - 7
      - ``sow``
      - ``sow``
@@ -456,7 +473,18 @@ its clock. It covers:
 * eleven relocks after lost clocks, each followed by a checked window, with the slip moved by one
   bit each time, and one clock loss inside a window (``cap_up`` falls),
 * a link reset alone with a register read in the first cycle after release, and a memory reset
-  alone in mid-window followed by a clean window.
+  alone in mid-window followed by a clean window,
+* writes and reads of the tap controller's words (a write to 0x015 is not passed on, a forced
+  ``tr_rdata`` reads back only at its own words),
+* from the relocks on, lanes 0, 1, 3, 4, 6 and 7 one bit early or late against lane 8, with the
+  receiver's offsets forced to match,
+* a 100-frame training run with the bit errors of every lane at its three offsets and of lane 8
+  compared with a count of its own on every frame, and lock and position kept,
+* a window cut by a training frame, a window that would open on one (one abort entry with ``sow``
+  and ``train``) and a complete window five frames after a training run,
+* 12 bad headers under a forced ``hold_lock`` (no unlock, no ``LNK_BAD_HDR``, all passed on as
+  training frames) and one bad header after it falls.
 
-It does not model the IDDRX2F, the DELAYG or the CLKDIVF reset, and it does not run the official
-front-end board model.
+The offsets and ``hold_lock`` are forced in the testbench, so these checks hold whatever the tap
+controller does. It does not model the IDDRX2F, the DELAYF or the CLKDIVF reset, and it does not
+run the official front-end board model.

@@ -1,12 +1,14 @@
 // Nine-lane 1:4 input gearing on the forwarded link clock.
 module lnk_gearbox #(
-    parameter DELAY_MODE = "ECLK_CENTERED",   // forwarded clock sits mid-bit
-    parameter DELAY_VALUE = 0                 // taps, USER_DEFINED mode only
+    parameter [6:0] RESET_TAP = 7'd11          // DELAYF DEL_VALUE, reloaded by LOADN
 ) (
     input         lnk_clk,       // PCLKT6_0 pad, LVDS from the LPF
     input  [8:0]  lnk_data,
     input         eclk_stop,     // from clk_loss
     input         clkdiv_rst,    // from clk_loss
+    input  [8:0]  dly_move,      // one tap per rising edge, lane l in bit l
+    input  [8:0]  dly_dir,       // 1 = down
+    input         dly_loadn,     // low reloads RESET_TAP on every lane
     output        clk_link,
     output [35:0] rx_beat        // lane l at [4l+3:4l], first bit in 4l+3
 );
@@ -28,15 +30,13 @@ module lnk_gearbox #(
     generate
         for (l = 0; l < 9; l = l + 1) begin : lane
             wire data_delayed;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire at_end;       // CFLAG, lnk_train keeps its own tap count
+            /* verilator lint_on UNUSEDSIGNAL */
 
-            // nextpnr takes an explicit DEL_VALUE over the tap count of a named mode, so the
-            // value is passed only in USER_DEFINED mode.
-            if (DELAY_MODE == "USER_DEFINED") begin : user
-                DELAYG #(.DEL_MODE(DELAY_MODE), .DEL_VALUE(DELAY_VALUE)) u_delay (
-                    .A(lnk_data[l]), .Z(data_delayed));
-            end else begin : named
-                DELAYG #(.DEL_MODE(DELAY_MODE)) u_delay (.A(lnk_data[l]), .Z(data_delayed));
-            end
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RESET_TAP)) u_delay (
+                .A(lnk_data[l]), .LOADN(dly_loadn), .MOVE(dly_move[l]), .DIRECTION(dly_dir[l]),
+                .Z(data_delayed), .CFLAG(at_end));
 
             IDDRX2F u_iddr (
                 .D(data_delayed), .SCLK(clk_link), .ECLK(eclk), .RST(clkdiv_rst), .ALIGNWD(1'b0),

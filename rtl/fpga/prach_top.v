@@ -79,6 +79,7 @@ module prach_top (
     wire rst_watch_n;                    // clock-loss detector and SDRAM state, kept through a memory soft reset
     wire rst_core_tables_n;              // core shifts and list counts, kept through a core soft reset
     wire rst_mem_n, rst_core_n, rst_host_n, rst_eth_n, rst_ethrx_n, rst_link_n, rst_link_regs_n;
+    wire rst_link_keep_n;                // link taps, offsets and trained flag, button and configuration only
 
     reset_sync u_rst_mem   (.clk(clk_mem),    .rst_n(board_n & sys_locked & ~soft_reset[1]),  .rst_sync_n(rst_mem_n));
     reset_sync u_rst_watch (.clk(clk_mem),    .rst_n(board_n & sys_locked),                   .rst_sync_n(rst_watch_n));
@@ -90,10 +91,16 @@ module prach_top (
     reset_sync u_rst_link  (.clk(clk_link),   .rst_n(board_n & sys_locked & link_hold_n & ~soft_reset[0]),
                             .rst_sync_n(rst_link_n));
     reset_sync u_rst_lregs (.clk(clk_link),   .rst_n(board_n & ~soft_reset[0]),               .rst_sync_n(rst_link_regs_n));
+    reset_sync u_rst_lkeep (.clk(clk_link),   .rst_n(board_n),                                .rst_sync_n(rst_link_keep_n));
 
     // SAMPLE LINK
+    // The reset tap is the 11 taps that nextpnr-ecp5 sets for the ECLK_CENTERED mode of release 1.1.
+    localparam [6:0] LINK_RESET_TAP = 7'd11;
+
     wire        eclk_stop, clkdiv_rst, link_beat, link_up;
     wire [35:0] rx_beat;
+    wire [8:0]  dly_move, dly_dir;
+    wire        dly_loadn, link_trained;
 
     // Probes read by the testbench through hierarchical names, not used in the design.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -103,8 +110,9 @@ module prach_top (
     wire [1:0]  core_window_started, core_window_done, core_grid_sent, core_dropped, core_list_error;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    lnk_gearbox u_gearbox (
+    lnk_gearbox #(.RESET_TAP(LINK_RESET_TAP)) u_gearbox (
         .lnk_clk(lnk_clk_p), .lnk_data(lnk_d_p), .eclk_stop(eclk_stop), .clkdiv_rst(clkdiv_rst),
+        .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),
         .clk_link(clk_link), .rx_beat(rx_beat)
     );
 
@@ -127,15 +135,18 @@ module prach_top (
     wire        cap_up;
     wire        cap_a_valid, cap_a_ready, cap_a_sow, cap_a_eow, cap_a_err, cap_a_abort;
     wire        cap_b_valid, cap_b_ready, cap_b_sow, cap_b_eow, cap_b_err, cap_b_abort;
+    wire        cap_a_train, cap_b_train;
     wire [63:0] cap_a_data, cap_b_data;
     wire [5:0]  cap_a_gap, cap_b_gap;
     wire        mem_locked, mem_marker, mem_time, mem_time_valid;
     wire [9:0]  mem_sfn;
     wire [18:0] mem_fpos;
 
-    link_rx u_link (
+    link_rx #(.RESET_TAP(LINK_RESET_TAP)) u_link (
         .clk_link(clk_link), .rst_link_n(rst_link_n), .rst_regs_n(rst_link_regs_n),
+        .rst_keep_n(rst_link_keep_n),
         .rx_beat(rx_beat), .link_beat(link_beat), .lat_probe(lat_probe),
+        .trained(link_trained), .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),
         .rb_req(link_rb_req), .rb_we(link_rb_we), .rb_addr(link_rb_addr), .rb_wdata(link_rb_wdata),
         .rb_ack(link_rb_ack), .rb_rdata(link_rb_rdata),
         .clk_mem(clk_mem), .rst_mem_n(rst_mem_n),
@@ -145,10 +156,10 @@ module prach_top (
         .cap_up(cap_up),
         .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_data),
         .cap_a_sow(cap_a_sow), .cap_a_eow(cap_a_eow), .cap_a_err(cap_a_err), .cap_a_gap(cap_a_gap),
-        .cap_a_abort(cap_a_abort), .cap_a_count(),
+        .cap_a_abort(cap_a_abort), .cap_a_train(cap_a_train), .cap_a_count(),
         .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_data),
         .cap_b_sow(cap_b_sow), .cap_b_eow(cap_b_eow), .cap_b_err(cap_b_err), .cap_b_gap(cap_b_gap),
-        .cap_b_abort(cap_b_abort), .cap_b_count(),
+        .cap_b_abort(cap_b_abort), .cap_b_train(cap_b_train), .cap_b_count(),
         .mem_locked(mem_locked), .mem_marker(mem_marker), .mem_time(mem_time), .mem_sfn(mem_sfn),
         .mem_fpos(mem_fpos), .mem_time_valid(mem_time_valid)
     );
@@ -190,14 +201,15 @@ module prach_top (
         .rb_ack(mem_rb_ack), .rb_rdata(mem_rb_rdata),
         .lnk_locked(mem_locked), .lnk_marker(mem_marker), .lnk_time(mem_time),
         .lnk_time_valid(mem_time_valid), .lnk_fpos(mem_fpos), .lnk_sfn(mem_sfn),
+        .lnk_trained(link_trained),
         .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
         .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen),
         .cap_a_up(cap_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_data),
         .cap_a_sow(cap_a_sow), .cap_a_eow(cap_a_eow), .cap_a_err(cap_a_err), .cap_a_gap(cap_a_gap),
-        .cap_a_abort(cap_a_abort),
+        .cap_a_abort(cap_a_abort), .cap_a_train(cap_a_train),
         .cap_b_up(cap_up), .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_data),
         .cap_b_sow(cap_b_sow), .cap_b_eow(cap_b_eow), .cap_b_err(cap_b_err), .cap_b_gap(cap_b_gap),
-        .cap_b_abort(cap_b_abort),
+        .cap_b_abort(cap_b_abort), .cap_b_train(cap_b_train),
         .load_valid(ld_valid), .load_ready(ld_ready), .load_data(ld_data),
         .rep0_valid(rp0_valid), .rep0_ready(rp0_ready), .rep0_data(rp0_data), .rep0_ant(rp0_ant),
         .rep0_sow(rp0_sow), .rep0_eow(rp0_eow), .rep0_pass(rp0_pass), .rep0_cut(rp0_cut),

@@ -1,12 +1,19 @@
 // Sample link receiver from the gearbox beats to the capture FIFO read ports.
-module link_rx (
+module link_rx #(
+    parameter [6:0] RESET_TAP = 7'd11   // DELAYF DEL_VALUE of every lane
+) (
     // LINK DOMAIN
     input          clk_link,
     input          rst_link_n,
     input          rst_regs_n,      // rst_link_n without the clock-loss hold
+    input          rst_keep_n,      // button and configuration only
     input  [35:0]  rx_beat,
     output         link_beat,       // heartbeat for clk_loss
     output [1:0]   lat_probe,       // {FIFO write, frame emitted}
+    output         trained,
+    output [8:0]   dly_move,        // DELAYF MOVE, lane l in bit l
+    output [8:0]   dly_dir,         // DELAYF DIRECTION, 1 = down
+    output         dly_loadn,       // DELAYF LOADN, all lanes
 
     input          rb_req,
     input          rb_we,
@@ -37,6 +44,7 @@ module link_rx (
     output         cap_a_err,
     output [5:0]   cap_a_gap,
     output         cap_a_abort,
+    output         cap_a_train,
     output [9:0]   cap_a_count,
     output         cap_b_valid,
     input          cap_b_ready,
@@ -46,6 +54,7 @@ module link_rx (
     output         cap_b_err,
     output [5:0]   cap_b_gap,
     output         cap_b_abort,
+    output         cap_b_train,
     output [9:0]   cap_b_count,
 
     output         mem_locked,
@@ -71,6 +80,7 @@ module link_rx (
     // FRAMES
     wire         f_valid;
     wire         f_good;
+    wire         f_train;
     wire [6:0]   f_seq;
     wire [6:0]   next_seq;
     wire         f_pos_bit;
@@ -85,14 +95,23 @@ module link_rx (
     wire         lock_event;
     wire         unlock_event;
     wire         bad_event;
+    wire [15:0]  lane_offset;
+    wire         hold_lock;
+    wire         t_valid;
+    wire         t_train;
+    wire         t_good;
+    wire [119:0] t_err;
+    wire [3:0]   t_err8;
 
     lnk_frame u_frame (
         .clk(clk_link), .rst_n(rst_link_n), .rx_beat(rx_beat),
-        .f_valid(f_valid), .f_good(f_good), .f_seq(f_seq), .f_pos_bit(f_pos_bit),
+        .lane_offset(lane_offset), .hold_lock(hold_lock),
+        .f_valid(f_valid), .f_good(f_good), .f_train(f_train), .f_seq(f_seq), .f_pos_bit(f_pos_bit),
         .f_first(f_first), .f_unlock(f_unlock), .f_data(f_data), .f_stamp(f_stamp), .cycle(cycle),
         .next_seq(next_seq),
         .locked(locked), .slip(slip), .phase(phase),
-        .lock_event(lock_event), .unlock_event(unlock_event), .bad_event(bad_event));
+        .lock_event(lock_event), .unlock_event(unlock_event), .bad_event(bad_event),
+        .t_valid(t_valid), .t_train(t_train), .t_good(t_good), .t_err(t_err), .t_err8(t_err8));
 
     // ARM REQUEST
     wire arm_req_link;
@@ -118,12 +137,13 @@ module link_rx (
     wire        busy_event;
     wire        open_event;
     wire        abort_event;
+    wire        train_cut_event;
     wire        ovf_event;
     wire [5:0]  zf_frames;
 
     lnk_window u_window (
         .clk(clk_link), .rst_n(rst_link_n),
-        .f_valid(f_valid), .f_good(f_good), .f_seq(f_seq), .f_pos_bit(f_pos_bit),
+        .f_valid(f_valid), .f_good(f_good), .f_train(f_train), .f_seq(f_seq), .f_pos_bit(f_pos_bit),
         .f_first(f_first), .next_seq(next_seq), .f_data(f_data), .f_stamp(f_stamp),
         .f_unlock(f_unlock), .locked(locked), .lock_gain(lock_event),
         .arm_req(arm_req_link), .arm_start_fpos(arm_start_fpos), .arm_sfn_period(arm_sfn_period),
@@ -135,7 +155,8 @@ module link_rx (
         .fpos(fpos), .sfn(sfn), .pos_valid(pos_valid), .marker(marker),
         .win_open(win_open), .win_occasion(win_occasion),
         .pos_err_event(pos_err_event), .busy_event(busy_event), .open_event(open_event),
-        .abort_event(abort_event), .ovf_event(ovf_event), .zf_frames(zf_frames));
+        .abort_event(abort_event), .train_cut_event(train_cut_event), .ovf_event(ovf_event),
+        .zf_frames(zf_frames));
 
     // CAPTURE FIFOS
     // Both are written together or not at all, so their entries stay paired.
@@ -177,6 +198,7 @@ module link_rx (
     assign cap_a_gap   = special_a ? rd_a[13:8] : rd_a[5:0];
     assign cap_a_err   = special_a & rd_a[14];
     assign cap_a_abort = special_a & rd_a[15];
+    assign cap_a_train = special_a & rd_a[16];
 
     assign cap_b_data  = special_b ? 64'd0 : rd_b[71:8];
     assign cap_b_sow   = rd_b[7];
@@ -184,6 +206,7 @@ module link_rx (
     assign cap_b_gap   = special_b ? rd_b[13:8] : rd_b[5:0];
     assign cap_b_err   = special_b & rd_b[14];
     assign cap_b_abort = special_b & rd_b[15];
+    assign cap_b_train = special_b & rd_b[16];
 
     // ARM ACK AND ECHO
     wire [1:0] arm_state_mem;
@@ -238,6 +261,28 @@ module link_rx (
 
     assign mem_time_valid = time_valid & mem_locked;
 
+    // TAP CONTROLLER
+    // Taps, offsets and the trained flag sit in rst_keep_n, so a link reset or a lost clock keeps
+    // them. Its counters take rst_regs_n like the ones in lnk_regs.
+    wire        tr_we;
+    wire [8:0]  tr_addr;
+    wire [31:0] tr_wdata;
+    wire [31:0] tr_rdata;
+    wire        counters_clear;
+    wire        scanning;
+    wire        scan_failed;
+    wire [8:0]  no_run;
+
+    lnk_train #(.RESET_TAP(RESET_TAP)) u_train (
+        .clk(clk_link), .rst_n(rst_link_n), .rst_regs_n(rst_regs_n), .rst_keep_n(rst_keep_n),
+        .locked(locked), .t_valid(t_valid), .t_train(t_train), .t_good(t_good), .t_err(t_err),
+        .t_err8(t_err8), .lane_offset(lane_offset), .hold_lock(hold_lock),
+        .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),
+        .trained(trained), .scanning(scanning), .scan_failed(scan_failed), .no_run(no_run),
+        .train_cut_event(train_cut_event),
+        .tr_we(tr_we), .tr_addr(tr_addr), .tr_wdata(tr_wdata), .tr_rdata(tr_rdata),
+        .counters_clear(counters_clear));
+
     // REGISTERS AND PROBE
     reg [7:0] probe_cycles;
 
@@ -254,6 +299,9 @@ module link_rx (
         .clk(clk_link), .rst_n(rst_regs_n),
         .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
         .rb_ack(rb_ack), .rb_rdata(rb_rdata),
+        .tr_we(tr_we), .tr_addr(tr_addr), .tr_wdata(tr_wdata), .tr_rdata(tr_rdata),
+        .counters_clear(counters_clear),
+        .trained(trained), .scanning(scanning), .scan_failed(scan_failed), .no_run(no_run),
         .locked(locked), .pos_valid(pos_valid), .slip(slip), .phase(phase),
         .win_open(win_open), .arm_state(arm_state), .fifo_up(wr_up_a & wr_up_b),
         .sfn(sfn), .fpos(fpos), .win_occasion(win_occasion), .probe_cycles(probe_cycles),

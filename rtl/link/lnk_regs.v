@@ -6,13 +6,22 @@ module lnk_regs (
     input             rb_req,
     input             rb_we,
     input      [13:0] rb_addr,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input      [31:0] rb_wdata,   // only bit 0 of LNK_CTRL is writable
-    /* verilator lint_on UNUSEDSIGNAL */
+    input      [31:0] rb_wdata,
     output reg        rb_ack,
     output reg [31:0] rb_rdata,
 
+    // tap controller words
+    output reg        tr_we,
+    output     [8:0]  tr_addr,
+    output     [31:0] tr_wdata,
+    input      [31:0] tr_rdata,
+    output            counters_clear,
+
     // status
+    input             trained,
+    input             scanning,
+    input             scan_failed,
+    input      [8:0]  no_run,
     input             locked,
     input             pos_valid,
     input      [1:0]  slip,
@@ -54,15 +63,29 @@ module lnk_regs (
     localparam [13:0] LNK_OCCASION = 14'h00D;
     localparam [13:0] LNK_RELOCK   = 14'h00E;
 
+    // Words of the tap controller. A name ending in an underscore is the first of a block, and the
+    // word offset is appended to it (LNK_LANE_0 to LNK_LANE_7).
+    localparam [13:0] LNK_TRAIN_CTRL   = 14'h00F;
+    localparam [13:0] LNK_TRAINS       = 14'h010;
+    localparam [13:0] LNK_TRAIN_FAILS  = 14'h011;
+    localparam [13:0] LNK_TRAIN_CUT    = 14'h012;
+    localparam [13:0] LNK_HUNT_STEPS   = 14'h013;
+    localparam [13:0] LNK_TRAIN_FRAMES = 14'h014;
+    localparam [13:0] LNK_LANE_        = 14'h020;
+    localparam [13:0] LNK_LANE_8       = 14'h028;
+    localparam [13:0] LNK_LANE_ERR_    = 14'h030;
+    localparam [13:0] LNK_LANE_ERR_8   = 14'h038;
+    localparam [13:0] LNK_EYE_         = 14'h100;
+
     // BUS STAGE
     wire        req_q;
     wire        we_q;
     wire [13:0] addr_q;
-    wire        wdata_q;        // LNK_CTRL[0]
+    wire [31:0] wdata_q;
 
-    rb_stage #(.DW(1)) u_bus (
+    rb_stage #(.DW(32)) u_bus (
         .clk(clk), .rst_n(rst_n), .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr),
-        .rb_wdata(rb_wdata[0]), .req_q(req_q), .we_q(we_q), .addr_q(addr_q), .wdata_q(wdata_q));
+        .rb_wdata(rb_wdata), .req_q(req_q), .we_q(we_q), .addr_q(addr_q), .wdata_q(wdata_q));
 
     // CLEAR STROBE
     reg clear;
@@ -71,8 +94,33 @@ module lnk_regs (
         if (!rst_n)
             clear <= 1'b0;
         else
-            clear <= req_q & we_q & (addr_q == LNK_CTRL) & wdata_q;
+            clear <= req_q & we_q & (addr_q == LNK_CTRL) & wdata_q[0];
     end
+
+    // TAP CONTROLLER ACCESS
+    // The address and data hold from the bus stage to the acknowledge, so the write strobe and
+    // the read select are registered and lnk_train answers from its own register a cycle later.
+    wire train_word = (addr_q == LNK_TRAIN_CTRL) || (addr_q == LNK_TRAINS) ||
+                      (addr_q == LNK_TRAIN_FAILS) || (addr_q == LNK_TRAIN_CUT) ||
+                      (addr_q == LNK_HUNT_STEPS) || (addr_q == LNK_TRAIN_FRAMES) ||
+                      (addr_q[13:3] == LNK_LANE_[13:3]) || (addr_q == LNK_LANE_8) ||
+                      (addr_q[13:3] == LNK_LANE_ERR_[13:3]) || (addr_q == LNK_LANE_ERR_8) ||
+                      (addr_q[13:8] == LNK_EYE_[13:8]);
+    reg  train_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tr_we <= 1'b0;
+        else
+            tr_we <= req_q & we_q & train_word;
+    end
+
+    always @(posedge clk)
+        train_q <= train_word;
+
+    assign tr_addr        = addr_q[8:0];
+    assign tr_wdata       = wdata_q;
+    assign counters_clear = clear;
 
     // COUNTERS
     reg  [31:0] cnt_locks;
@@ -146,7 +194,8 @@ module lnk_regs (
 
     always @(posedge clk) begin
         case (addr_q[2:0])
-            LNK_STATUS[2:0]:   pick_low <= {22'd0, fifo_up, arm_state, win_open, phase, slip, pos_valid, locked};
+            LNK_STATUS[2:0]:   pick_low <= {10'd0, no_run, scan_failed, scanning, trained, fifo_up, arm_state,
+                                            win_open, phase, slip, pos_valid, locked};
             LNK_TIME[2:0]:     pick_low <= {3'd0, sfn, fpos};
             LNK_PROBE[2:0]:    pick_low <= {22'd0, slip, probe_cycles};
             LNK_LOCKS[2:0]:    pick_low <= cnt_locks;
@@ -182,7 +231,12 @@ module lnk_regs (
             read_q   <= req_q & ~we_q;
             busy_q   <= req_q;
             rb_ack   <= busy_q;
-            rb_rdata <= (read_q & mapped_q) ? (group_q ? pick_high : pick_low) : 32'd0;
+            if (!read_q)
+                rb_rdata <= 32'd0;
+            else if (train_q)
+                rb_rdata <= tr_rdata;
+            else
+                rb_rdata <= mapped_q ? (group_q ? pick_high : pick_low) : 32'd0;
         end
     end
 

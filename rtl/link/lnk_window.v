@@ -9,6 +9,7 @@ module lnk_window #(
     // frames
     input              f_valid,
     input              f_good,
+    input              f_train,
     input      [6:0]   f_seq,
     input              f_pos_bit,
     input              f_first,
@@ -49,6 +50,7 @@ module lnk_window #(
     output reg         busy_event,
     output reg         open_event,
     output reg         abort_event,
+    output reg         train_cut_event,
     output reg         ovf_event,
     output reg [5:0]   zf_frames
 );
@@ -251,6 +253,8 @@ module lnk_window #(
     // CAPTURE WINDOW
     reg  [16:0] remain;         // frames of the window still to come
     reg  [6:0]  last_seq;
+    reg         abort_train;    // the pending abort was caused by a training frame
+    reg         abort_sow;      // and the window ends on its first entry
     reg         lost;
     reg  [5:0]  loss_frames;
     reg  [1:0]  loss_beat;
@@ -277,7 +281,9 @@ module lnk_window #(
     end
 
     // Frames behind the last written one are dropped after a relock, so no position is written twice.
-    wire        frame_wr   = win_open && !abort_pend && f_valid && !(lost && (!gap_fits || gap_behind));
+    // A training frame is never written and cuts the window instead.
+    wire        frame_wr   = win_open && !abort_pend && f_valid && !f_train && !(lost && (!gap_fits || gap_behind));
+    wire        train_cut  = f_valid && f_train && (open_now || (win_open && !abort_pend));
     wire [16:0] remain_now = lost ? remain_gap : remain_step;
     wire        last_now   = lost ? gap_last : step_last;
     wire [5:0]  gap_field  = lost ? gap[5:0] : 6'd0;
@@ -296,6 +302,9 @@ module lnk_window #(
             busy_event  <= 1'b0;
             open_event  <= 1'b0;
             abort_event <= 1'b0;
+            abort_train <= 1'b0;
+            abort_sow   <= 1'b0;
+            train_cut_event <= 1'b0;
             ovf_event   <= 1'b0;
             zf_frames   <= 6'd0;
         end else begin
@@ -303,11 +312,12 @@ module lnk_window #(
             busy_event  <= occasion & ~open_now;
             open_event  <= open_now;
             abort_event <= 1'b0;
+            train_cut_event <= 1'b0;
             ovf_event   <= wr_lost;
             zf_frames   <= 6'd0;
 
             // open
-            if (open_now) begin
+            if (open_now && !f_train) begin
                 win_open <= !s_single;
                 remain   <= s_len - 17'd1;
                 last_seq <= f_seq;
@@ -348,23 +358,36 @@ module lnk_window #(
             if (wr_lost)
                 abort_pend <= 1'b1;
 
+            // A training frame cuts an open window, or one that would open on it. The abort entry
+            // of a window that never opened carries sow, so the window still has its first entry.
+            if (train_cut) begin
+                abort_pend  <= 1'b1;
+                abort_train <= 1'b1;
+                abort_sow   <= open_now;
+            end
+
             // abort entry, written in a cycle with no frame so the FIFO
             // cannot have filled since fifo_ready was sampled
             if (abort_pend && !wr_valid && !f_valid && fifo_ready) begin
-                abort_pend  <= 1'b0;
-                win_open    <= 1'b0;
-                lost        <= 1'b0;
-                wr_valid    <= 1'b1;
-                abort_event <= 1'b1;
+                abort_pend      <= 1'b0;
+                abort_train     <= 1'b0;
+                abort_sow       <= 1'b0;
+                win_open        <= 1'b0;
+                lost            <= 1'b0;
+                wr_valid        <= 1'b1;
+                abort_event     <= 1'b1;
+                train_cut_event <= abort_train;
             end
 
             // A crossing reset closes the window with no abort entry, because the memory side
             // sees the same reset. An abort owed across it would fail the next window.
             if (!crossing_up) begin
-                win_open   <= 1'b0;
-                abort_pend <= 1'b0;
-                lost       <= 1'b0;
-                wr_valid   <= 1'b0;
+                win_open    <= 1'b0;
+                abort_pend  <= 1'b0;
+                abort_train <= 1'b0;
+                abort_sow   <= 1'b0;
+                lost        <= 1'b0;
+                wr_valid    <= 1'b0;
             end
         end
     end
@@ -377,8 +400,8 @@ module lnk_window #(
     always @(posedge clk) begin
         wr_stamp <= f_stamp;
         if (abort_pend && !wr_valid && !f_valid) begin
-            wr_entry_a <= {56'd0, 8'h80, 1'b0, 1'b0, SPECIAL};
-            wr_entry_b <= {56'd0, 8'h80, 1'b0, 1'b0, SPECIAL};
+            wr_entry_a <= {55'd0, abort_train, 8'h80, abort_sow, 1'b0, SPECIAL};
+            wr_entry_b <= {55'd0, abort_train, 8'h80, abort_sow, 1'b0, SPECIAL};
         end else if (!f_good) begin
             wr_entry_a <= {56'd0, special | 8'h40, sow_now, eow_now, SPECIAL};
             wr_entry_b <= {56'd0, special | 8'h40, sow_now, eow_now, SPECIAL};

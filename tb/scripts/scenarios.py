@@ -189,9 +189,9 @@ def relock_scenario(count):
         "start_gap": 6000,
         "steps": [("write", "TOP_RESET", 1 << RESET_BITS["core"])] +
                  [step for k in range(count) for step in
-                  (("schedule", k), ("until", k, us(500)), ("read", "LNK_PROBE", 4, 0xFF))] +
+                  (("schedule", k), ("until", k, us(500)), ("read", "LNK_PROBE", 5, 0xFF))] +
                  [("write", "TOP_RESET", 0), ("tables", count), ("schedule", count),
-                  ("until", count, 6144 + 200), ("read", "LNK_PROBE", 4, 0xFF), ("link_checks",)],
+                  ("until", count, 6144 + 200), ("read", "LNK_PROBE", 5, 0xFF), ("link_checks",)],
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=count + 1, LNK_WINDOWS=count + 1),
         "final": {"OCC_COUNT": count + 1, "WIN_COUNT": 1, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": count,
                   "CORE_ERRORS": 0,

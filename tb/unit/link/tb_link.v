@@ -30,11 +30,13 @@ module tb_link;
     wire rst_regs_n;
     wire rst_mem_n;
     wire rst_board_n;
+    wire rst_keep_n;
 
     reset_sync u_rst_link (.clk(clk_link), .rst_n(rst_button_n & soft_link_n & link_hold_n), .rst_sync_n(rst_link_n));
     reset_sync u_rst_regs (.clk(clk_link), .rst_n(rst_button_n & soft_link_n), .rst_sync_n(rst_regs_n));
     reset_sync u_rst_mem  (.clk(clk_mem),  .rst_n(rst_button_n & soft_mem_n), .rst_sync_n(rst_mem_n));
     reset_sync u_rst_board (.clk(clk_mem), .rst_n(rst_button_n), .rst_sync_n(rst_board_n));
+    reset_sync u_rst_keep (.clk(clk_link), .rst_n(rst_button_n), .rst_sync_n(rst_keep_n));
 
     // FRAME SOURCE
     integer     cycle_fe = 0;
@@ -42,7 +44,8 @@ module tb_link;
     reg  [18:0] src_fpos = 19'd30720 - 19'd1400;
     reg  [9:0]  src_sfn  = 10'd5;
     reg  [95:0] queue [0:8];
-    integer     queue_len = 16;
+    // Four bits of slack ahead of every frame let a lane run one bit early.
+    integer     queue_len = 20;
     reg  [35:0] rx_beat = 36'd0;
     integer     corrupt_left = 0;
     reg         slip_req = 1'b0;
@@ -51,6 +54,14 @@ module tb_link;
     integer     beat_pos  [0:255];
     integer     l;
     integer     i;
+
+    // Training frames go out while src_fpos is in [train_from, train_to). Lane l runs
+    // lane_skew[l] bits behind lane 8, and each lane's last 128 words are kept by seq.
+    reg  [18:0] train_from = 19'd0;
+    reg  [18:0] train_to   = 19'd0;
+    integer     lane_skew [0:7];
+    reg  [15:0] sent_word [0:1151];       // lane l, seq s at 128 l + s
+    reg         is_train;
 
     function [15:0] sample;
         input [18:0] f;
@@ -124,7 +135,8 @@ module tb_link;
         src_beat <= src_beat + 2'd1;
         if (src_beat == 2'd3) begin
             posword = {src_sfn, src_fpos[18:5], crc8({src_sfn, src_fpos[18:5]})};
-            header  = {3'b110, src_fpos[6:0], src_fpos == 19'd0, posword[31 - src_fpos[4:0]], 4'd0};
+            is_train = (src_fpos >= train_from) && (src_fpos < train_to);
+            header  = {2'b11, is_train, src_fpos[6:0], src_fpos == 19'd0, posword[31 - src_fpos[4:0]], 4'd0};
             header[3:0] = crc4(header[15:4]);
             // corrupted headers, and the frames that relock needs after them
             if (corrupt_left > 0) begin
@@ -139,8 +151,14 @@ module tb_link;
                     impaired[(src_fpos + i) % 4096] = 1'b1;
             slip_req = 1'b0;
             for (l = 0; l < 9; l = l + 1) begin
-                lane_word = (l == 8) ? header : sample(src_fpos, src_sfn, l) ^ scramble_bits(src_fpos[6:0], l);
-                queue[l] = queue[l] | (({80'd0, lane_word} << (80 - extra)) >> queue_len);
+                if (l == 8)
+                    lane_word = header;
+                else if (is_train)
+                    lane_word = scramble_bits(src_fpos[6:0], l);
+                else
+                    lane_word = sample(src_fpos, src_sfn, l) ^ scramble_bits(src_fpos[6:0], l);
+                sent_word[128 * l + src_fpos[6:0]] = lane_word;
+                queue[l] = queue[l] | (({80'd0, lane_word} << (80 - extra)) >> (queue_len + (l == 8 ? 0 : lane_skew[l])));
             end
             beat_edge[src_fpos % 256] = cycle_fe + 2 + (queue_len + extra + 15) / 4;
             beat_pos[src_fpos % 256]  = (queue_len + extra + 15) % 4;
@@ -177,8 +195,11 @@ module tb_link;
     wire        cap_a_valid, cap_b_valid;
     reg         cap_a_ready = 1'b0, cap_b_ready = 1'b0;
     wire [63:0] cap_a_data, cap_b_data;
-    wire        cap_a_sow, cap_a_eow, cap_a_err, cap_a_abort;
-    wire        cap_b_sow, cap_b_eow, cap_b_err, cap_b_abort;
+    wire        cap_a_sow, cap_a_eow, cap_a_err, cap_a_abort, cap_a_train;
+    wire        cap_b_sow, cap_b_eow, cap_b_err, cap_b_abort, cap_b_train;
+    wire        trained;
+    wire [8:0]  dly_move, dly_dir;
+    wire        dly_loadn;
     wire [5:0]  cap_a_gap, cap_b_gap;
     wire [9:0]  cap_a_count, cap_b_count;
     wire        mem_locked;
@@ -190,8 +211,9 @@ module tb_link;
     wire        lost_event;
 
     link_rx dut (
-        .clk_link(clk_link), .rst_link_n(rst_link_n), .rst_regs_n(rst_regs_n), .rx_beat(rx_beat),
-        .link_beat(link_beat), .lat_probe(lat_probe),
+        .clk_link(clk_link), .rst_link_n(rst_link_n), .rst_regs_n(rst_regs_n), .rst_keep_n(rst_keep_n),
+        .rx_beat(rx_beat), .link_beat(link_beat), .lat_probe(lat_probe),
+        .trained(trained), .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),
         .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
         .rb_ack(rb_ack), .rb_rdata(rb_rdata),
         .clk_mem(clk_mem), .rst_mem_n(rst_mem_n),
@@ -201,10 +223,10 @@ module tb_link;
         .cap_up(cap_up),
         .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_data),
         .cap_a_sow(cap_a_sow), .cap_a_eow(cap_a_eow), .cap_a_err(cap_a_err), .cap_a_gap(cap_a_gap),
-        .cap_a_abort(cap_a_abort), .cap_a_count(cap_a_count),
+        .cap_a_abort(cap_a_abort), .cap_a_train(cap_a_train), .cap_a_count(cap_a_count),
         .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_data),
         .cap_b_sow(cap_b_sow), .cap_b_eow(cap_b_eow), .cap_b_err(cap_b_err), .cap_b_gap(cap_b_gap),
-        .cap_b_abort(cap_b_abort), .cap_b_count(cap_b_count),
+        .cap_b_abort(cap_b_abort), .cap_b_train(cap_b_train), .cap_b_count(cap_b_count),
         .mem_locked(mem_locked), .mem_marker(mem_marker), .mem_sfn(mem_sfn), .mem_fpos(mem_fpos),
         .mem_time_valid(mem_time_valid));
 
@@ -250,6 +272,9 @@ module tb_link;
     integer windows_ok = 0;
     integer windows_abort = 0;
     integer windows_cut = 0;
+    integer windows_train = 0;
+    integer windows_train_b = 0;
+    integer windows_train_open = 0;
     integer err_frames = 0;
     integer gap_frames = 0;
     reg     checker_on = 1'b1;
@@ -276,6 +301,10 @@ module tb_link;
             end else if (cap_a_abort) begin
                 in_a <= 1'b0;
                 windows_abort = windows_abort + 1;
+                if (cap_a_train)
+                    windows_train = windows_train + 1;
+                if (cap_a_train && cap_a_sow)
+                    windows_train_open = windows_train_open + 1;
             end else begin
                 if (cap_a_sow) begin
                     pos_a = win_start;
@@ -329,6 +358,8 @@ module tb_link;
                 errors = errors + 1;
             end else if (cap_b_abort) begin
                 in_b <= 1'b0;
+                if (cap_b_train)
+                    windows_train_b = windows_train_b + 1;
             end else begin
                 if (cap_b_sow)
                     pos_b = win_start;
@@ -358,6 +389,94 @@ module tb_link;
         end
     end
 
+    // TRAINING JUDGEMENT
+    // The lane offsets and hold_lock are forced, so the checks hold whatever the tap controller
+    // does. Each frame's errors at the three offsets are worked out from the words sent around it.
+    reg  [15:0] offset_set = 16'd0;
+    reg         hold_set   = 1'b0;
+    reg         err_check_on = 1'b0;
+    integer     err_checks = 0;
+    integer     own_zero = 0;
+    integer     other_errors = 0;
+    integer     train_frames = 0;
+    integer     held_frames = 0;
+    integer     train_cuts = 0;
+    integer     unlocks_held = 0;
+    integer     pos_drops = 0;
+    reg         watch_pos = 1'b0;
+    integer     el;
+    integer     o;
+    integer     k;
+    reg  [6:0]  err_seq;
+    reg  [6:0]  prev_seq;
+    reg  [6:0]  next_seq_tb;
+    reg  [47:0] around;
+    reg  [15:0] taken;
+    reg  [4:0]  expect_err;
+    reg  [3:0]  expect_err8;
+    reg  [15:0] sent_header;
+
+    initial begin
+        force dut.lane_offset = offset_set;
+        force dut.hold_lock   = hold_set;
+    end
+
+    function [4:0] ones;
+        input [15:0] bits;
+        integer n;
+        begin
+            ones = 5'd0;
+            for (n = 0; n < 16; n = n + 1)
+                ones = ones + {4'd0, bits[n]};
+        end
+    endfunction
+
+    always @(negedge clk_link) begin
+        if (dut.train_cut_event)
+            train_cuts = train_cuts + 1;
+        if (dut.unlock_event && hold_set)
+            unlocks_held = unlocks_held + 1;
+        if (watch_pos && !dut.pos_valid)
+            pos_drops = pos_drops + 1;
+        if (dut.t_valid && dut.t_train) begin
+            if (dut.t_good)
+                train_frames = train_frames + 1;
+            else
+                held_frames = held_frames + 1;
+        end
+        if (dut.t_valid && err_check_on) begin
+            err_seq     = dut.f_seq;
+            prev_seq    = err_seq - 7'd1;
+            next_seq_tb = err_seq + 7'd1;
+            for (el = 0; el < 8; el = el + 1)
+                for (o = 0; o < 3; o = o + 1) begin
+                    around = {sent_word[128 * el + prev_seq], sent_word[128 * el + err_seq],
+                              sent_word[128 * el + next_seq_tb]};
+                    k = o - 1 - lane_skew[el];
+                    taken = around[31 - k -: 16];
+                    expect_err = ones(taken ^ scramble_bits(err_seq, el));
+                    if (dut.t_err[15 * el + 5 * o +: 5] != expect_err) begin
+                        $display("FAIL t_err lane %0d offset %0d seq %0d: %0d expected %0d", el, o - 1, err_seq,
+                                 dut.t_err[15 * el + 5 * o +: 5], expect_err);
+                        errors = errors + 1;
+                    end
+                    if (dut.t_train && k == 0 && expect_err == 0)
+                        own_zero = own_zero + 1;
+                    if (dut.t_train && k != 0 && expect_err != 0)
+                        other_errors = other_errors + 1;
+                end
+            sent_header = sent_word[128 * 8 + err_seq];
+            expect_err = ones({6'd0, sent_header[15:6] ^ {3'b111, err_seq}}) +
+                         {4'd0, crc4(sent_header[15:4]) != sent_header[3:0]};
+            expect_err8 = expect_err[3:0];
+            if (dut.t_err8 != expect_err8) begin
+                $display("FAIL t_err8 seq %0d: %0d expected %0d", err_seq, dut.t_err8, expect_err8);
+                errors = errors + 1;
+            end
+            err_checks = err_checks + 1;
+        end
+    end
+
     // REGISTER ACCESS
     reg [31:0] rd_value;
 
@@ -382,6 +501,41 @@ module tb_link;
             rd_value = rb_rdata;
         end
     endtask
+
+    task reg_write(input [13:0] addr, input [31:0] value);
+        integer wait_cycles;
+        begin
+            @(negedge clk_link);
+            rb_req   = 1'b1;
+            rb_we    = 1'b1;
+            rb_addr  = addr;
+            rb_wdata = value;
+            @(negedge clk_link);
+            rb_req = 1'b0;
+            wait_cycles = 1;
+            while (!rb_ack && wait_cycles < 16) begin
+                @(negedge clk_link);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!rb_ack) begin
+                $display("FAIL register write %h: no ack", addr);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Writes that reach the tap controller, as word address and data
+    integer    train_writes = 0;
+    reg [8:0]  train_write_addr;
+    reg [31:0] train_write_data;
+
+    always @(negedge clk_link) begin
+        if (dut.tr_we) begin
+            train_writes     = train_writes + 1;
+            train_write_addr = dut.tr_addr;
+            train_write_data = dut.tr_wdata;
+        end
+    end
 
     // SCENARIO TASKS
     integer t_return;
@@ -454,6 +608,18 @@ module tb_link;
         end
     endtask
 
+    // Lane l runs offsets[2l +: 2] bits behind lane 8 (0, 1 = +1, 3 = -1), and the receiver is
+    // given the same offsets.
+    task set_offsets(input [15:0] offsets);
+        integer n;
+        begin
+            @(negedge clk_fe);
+            for (n = 0; n < 8; n = n + 1)
+                lane_skew[n] = (offsets[2*n +: 2] == 2'd1) ? 1 : (offsets[2*n +: 2] == 2'd3) ? -1 : 0;
+            offset_set = offsets;
+        end
+    endtask
+
     task expect_count(input [13:0] addr, input integer low, input [8*12:1] name);
         begin
             reg_read(addr);
@@ -469,12 +635,22 @@ module tb_link;
     integer run;
     integer start_now;
     integer ok_before;
+    integer pos_err_before;
+    integer frames_before;
+    integer train_before;
+    integer cuts_before;
+    integer unlocks_before;
+    integer bad_before;
+    reg [31:0] read_train;
+    reg [31:0] read_other;
 
     initial begin
         for (i = 0; i < 4096; i = i + 1)
             impaired[i] = 1'b0;
         for (l = 0; l < 9; l = l + 1)
             queue[l] = 96'd0;
+        for (l = 0; l < 8; l = l + 1)
+            lane_skew[l] = 0;
 
         #100 rst_button_n = 1'b1;
 
@@ -484,6 +660,29 @@ module tb_link;
         relock_now = $time - t_return;
         $display("power-up lock and position in %0d ns", relock_now);
         win_sfn = mem_sfn;
+
+        // Automatic scans off, so a tap controller leaves the forced offsets alone. The words of
+        // lnk_train reach it with their data, and no other word does.
+        reg_write(14'h015, 32'h0000_0001);
+        reg_write(14'h123, 32'h0000_ABCD);
+        reg_write(14'h00F, 32'h0000_1000);
+        $display("tap controller writes: %0d, last word %h data %h", train_writes, train_write_addr,
+                 train_write_data);
+        if (train_writes != 2 || train_write_addr != 9'h00F || train_write_data != 32'h0000_1000) begin
+            $display("FAIL writes to the tap controller");
+            errors = errors + 1;
+        end
+        force dut.tr_rdata = 32'h5A5A_1234;
+        reg_read(14'h020);
+        read_train = rd_value;
+        reg_read(14'h015);
+        read_other = rd_value;
+        reg_read(14'h004);
+        release dut.tr_rdata;
+        if (read_train != 32'h5A5A_1234 || read_other != 0 || rd_value != 1) begin
+            $display("FAIL reads through the tap controller (%h, %h, %h)", read_train, read_other, rd_value);
+            errors = errors + 1;
+        end
 
         // window with one bad header, a bit slip and a short outage
         arm(30720, 400, 1);
@@ -553,6 +752,9 @@ module tb_link;
             $display("FAIL overflow did not end the window with an abort");
             errors = errors + 1;
         end
+
+        // From here every lane but 2 and 5 is a bit early or late against lane 8.
+        set_offsets(16'hD34D);
 
         // ten relocks after lost clocks, each with a window and a new slip,
         // one of them cut by the lost clock in mid-window
@@ -654,8 +856,112 @@ module tb_link;
             errors = errors + 1;
         end
 
+        // training run between windows: judged as training with the errors of every lane at
+        // its three offsets, no sample written, lock and position kept
+        reg_read(14'h007);
+        pos_err_before = rd_value;
+        frames_before = train_frames;
+        watch_pos = 1'b1;
+        err_check_on = 1'b1;
+        @(negedge clk_fe);
+        train_from = src_fpos + 19'd20;
+        train_to   = src_fpos + 19'd120;
+        wait_frames(150);
+        err_check_on = 1'b0;
+        reg_read(14'h007);
+        $display("training run: %0d frames judged as training, %0d frames checked, own offset clean %0d, other offsets with errors %0d",
+                 train_frames - frames_before, err_checks, own_zero, other_errors);
+        if (train_frames - frames_before != 100 || err_checks < 140 || own_zero != 800 || other_errors < 1000) begin
+            $display("FAIL training run judgement");
+            errors = errors + 1;
+        end
+        if (rd_value != pos_err_before || pos_drops != 0) begin
+            $display("FAIL position lost or changed across a training run");
+            errors = errors + 1;
+        end
+
+        // window cut by a training frame in mid-window
+        ok_before    = windows_ok;
+        train_before = windows_train;
+        cuts_before  = train_cuts;
+        approach;
+        arm(30720, 300, 30);
+        wait (dut.u_window.win_open);
+        wait_frames(40);
+        @(negedge clk_fe);
+        train_from = src_fpos + 19'd2;
+        train_to   = src_fpos + 19'd40;
+        wait_frames(300);
+        if (windows_ok != ok_before || windows_train != train_before + 1 || train_cuts != cuts_before + 1) begin
+            $display("FAIL window not cut by a training frame (%0d cut entries, %0d events)",
+                     windows_train - train_before, train_cuts - cuts_before);
+            errors = errors + 1;
+        end
+
+        // window that would open on a training frame: one abort entry with sow and train
+        approach;
+        train_from = 19'd30700;
+        train_to   = 19'd30740;
+        arm(30720, 100, 31);
+        wait_frames(400);
+        if (dut.u_window.win_open || windows_train != train_before + 2 || windows_train_open != 1 ||
+            train_cuts != cuts_before + 2 || arm_req) begin
+            $display("FAIL window opening on a training frame not cut (%0d sow cuts)", windows_train_open);
+            errors = errors + 1;
+        end
+
+        // window straight after a training run: complete and at its own position
+        ok_before = windows_ok;
+        approach;
+        train_from = src_fpos + 19'd5;
+        train_to   = 19'd30715;
+        arm(30720, 100, 32);
+        wait (dut.u_window.win_open);
+        wait_frames(150);
+        if (windows_ok != ok_before + 1 || pos_drops != 0) begin
+            $display("FAIL window after a training run");
+            errors = errors + 1;
+        end
+        watch_pos = 1'b0;
+
+        // bad headers under hold_lock count as training frames and neither count nor drop lock
+        reg_read(14'h005);
+        unlocks_before = rd_value;
+        reg_read(14'h006);
+        bad_before = rd_value;
+        hold_set = 1'b1;
+        wait_frames(4);
+        err_check_on = 1'b1;
+        corrupt_left = 12;
+        wait_frames(40);
+        err_check_on = 1'b0;
+        hold_set = 1'b0;
+        wait_frames(4);
+        reg_read(14'h005);
+        i = rd_value;
+        reg_read(14'h006);
+        $display("hold_lock: %0d bad frames held, unlocks %0d to %0d, bad headers %0d to %0d",
+                 held_frames, unlocks_before, i, bad_before, rd_value);
+        if (held_frames != 12 || i != unlocks_before || rd_value != bad_before || unlocks_held != 0 ||
+            !dut.locked) begin
+            $display("FAIL hold_lock");
+            errors = errors + 1;
+        end
+        corrupt_left = 1;
+        wait_frames(10);
+        reg_read(14'h006);
+        if (rd_value != bad_before + 1) begin
+            $display("FAIL bad header not counted after hold_lock fell");
+            errors = errors + 1;
+        end
+        if (windows_train_b != windows_train) begin
+            $display("FAIL train bit differs between the FIFOs");
+            errors = errors + 1;
+        end
+
         // summary
-        $display("windows complete %0d, aborted %0d, cut by clock loss %0d", windows_ok, windows_abort, windows_cut);
+        $display("windows complete %0d, aborted %0d, cut by clock loss %0d, cut by training %0d", windows_ok,
+                 windows_abort, windows_cut, windows_train);
         $display("err frames %0d, zero-filled frames %0d", err_frames, gap_frames);
         $display("relocks %0d, longest relock %0d ns", relocks, relock_max);
         $display("latency over %0d frames: %0d to %0d link cycles, %0d to %0d bit periods",
