@@ -456,6 +456,10 @@ link and read in ``clk_mem``.
    * - ``abort``
      - 1
      - window aborted (long loss or lost clock), no data, ends the window
+   * - ``train``
+     - 1
+     - with ``abort``: the window was cut by a training frame. The bridge counts such a window in
+       ``DROP_TRAIN`` instead of ``DROP_LINK``
 
 Pin-to-FIFO latency is a fixed number of link cycles plus the bit slip, so it varies by less than
 one link cycle across resets and relocks. The zero frames of a ``gap`` are written to SDRAM by the
@@ -553,6 +557,9 @@ replay word of a window. It is the schedule latched at arm plus what the capture
    * - ``drop_count``
      - 16
      - running drop count, modulo 2^16
+   * - ``trained``
+     - 1
+     - link trained flag (synchronized in ``clk_mem``) when the window was armed or the load started
    * - ``offset``
      - 4 x 13
      - frequency offset of antennas 0 to 3 (``FREQ_OFS01``, ``FREQ_OFS23``), antenna 0 lowest
@@ -691,7 +698,8 @@ ports come from the Ethernet registers. All multi-byte fields are big-endian.
      - 2
      - flags: bit 0 link errors in window, bit 1 zero-filled frames, bit 2 drops since last grid,
        bit 3 grid saturated, bit 4 host-loaded source, bit 5 lane saturated (the lane saturation
-       flag of this antenna in any window of the grid)
+       flag of this antenna in any window of the grid), bit 6 link trained when the window was
+       armed or loaded
    * - 16
      - 2
      - first tone
@@ -1019,19 +1027,20 @@ drops"). The second pass lengths reset to 0, so the host writes
      - Meaning
    * - 0x000
      - ``BR_STATUS``
-     - 10
+     - 12
      - RO
      - 0
      - [3:0] sequencer state (numbered as in the specification, "Sequencer"), [4] both SDRAMs
        initialized, [5] timing copy valid, [6] link locked, [7] ``arm_req``, [8] replay crossings
-       up, [9] load crossing up
+       up, [9] load crossing up, [10] link trained (through a two-flop synchronizer), [11] not
+       ready because a sweep or memory test runs (no arm, no load, occasions dropped as busy)
    * - 0x001
      - ``SCHED_CTRL``
      - 16
      - RW
      - 0
      - [0] enable, [2:1] format, [3] H bank, [7:4] start subframe, [10:8] log2 of the SFN period
-       (0 to 4), [15:12] SFN offset. Bit 11 is stored and has no effect
+       (0 to 4), [11] require training, [15:12] SFN offset
    * - 0x002
      - ``SCHED_BAND``
      - 11
@@ -1082,6 +1091,18 @@ drops"). The second pass lengths reset to 0, so the host writes
      - RO, write clears
      - 0
      - drops per cause
+   * - 0x016
+     - ``DROP_TRAIN``
+     - 32
+     - RO, write clears
+     - 0
+     - windows cut by a training frame
+   * - 0x017
+     - ``DROP_UNTRAINED``
+     - 32
+     - RO, write clears
+     - 0
+     - occasions not armed because training is required and the link is not trained
    * - 0x018
      - ``LOAD_CTRL``
      - 2

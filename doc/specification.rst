@@ -208,6 +208,12 @@ rising edge of its source clock unless the clock is followed by "falling".
      - none, one bit
    * - ``clk_link``
      - ``clk_mem``
+     - trained flag, read as ``BR_STATUS[10]`` and latched into the descriptor
+     - ``sync2`` ``u_bridge.u_trained_sync``
+     - level
+     - none, one bit
+   * - ``clk_link``
+     - ``clk_mem``
      - radio timing snapshot ``{marker, pos_valid, sfn, fpos}``
      - ``handshake`` ``u_link.u_snapshot``
      - four-phase handshake, word held from request to acknowledge
@@ -828,6 +834,9 @@ the larger count of gap and ``err`` frames of the two chips, saturating at 65,53
 windows have ended correctly the partial last pages are flushed, and the descriptor is sent once
 both channels have written every page.
 
+An abort entry with ``train`` set means that a training frame cut the window. The capture fails in
+the same way, but the drop is counted with cause train instead of link.
+
 Replay
 ~~~~~~
 
@@ -850,7 +859,7 @@ arm is withdrawn first. Words 0 and 1 of a frame go to chip A and words 2 and 3 
 the last word is written the request clears and the file is replayed as a window with
 ``source = 1``. Its descriptor takes format, band start, H bank, the frequency offsets and second
 pass from the shadow registers when the load starts, as an arm latches them, the occasion number from the occasion counter at load start, and ``sfn = 0``,
-``link_err = 0``.
+``link_err = 0``. It takes the trained flag at load start too.
 
 * Words that arrive while no load is requested are discarded. Words sent after the request but
   before the load starts wait in the FIFO.
@@ -887,7 +896,7 @@ with its window.
    * - busy
      - a tick finds the sequencer outside ``ARMED`` with a valid schedule and the link locked
        (capture, close, descriptor, replay, load, withdrawal, or idle waiting for the arm state to
-       clear)
+       clear), or with the bridge not ready
    * - link
      - a tick finds the link unlocked outside ``ARMED``, an armed tick gets no ``ack`` within 2,048
        cycles, or a captured window fails as listed under "Capture and the arm handshake"
@@ -897,8 +906,21 @@ with its window.
    * - reset
      - the core crossing goes down between descriptor and end of replay, or the host domain resets
        during a load
+   * - train
+     - a captured window fails on an abort entry with ``train`` (a training frame met the window)
+   * - untrained
+     - a tick finds the sequencer outside ``ARMED`` while ``SCHED_CTRL[11]`` requires training and
+       the synchronized trained flag is low
 
-Two link drops can fall in one cycle, and both are counted. The running total of all four causes
+A tick outside ``ARMED`` takes the first cause that applies, in the order format, untrained, busy
+and link. While a sweep or memory test runs the bridge is not ready: it neither arms nor starts a
+load, it withdraws an arm it holds, and its ticks are busy drops even with the link unlocked. With
+training required the sequencer holds back the arm until the flag is set, so the occasions in
+between are untrained drops. A window armed before the flag fell is captured as usual. The flag
+comes from the link through a two-flop synchronizer, and every arm and every load start latches it
+into the descriptor as ``trained``, which the core copies into bit 6 of the flags of each grid.
+
+Two link drops can fall in one cycle, and both are counted. The running total of all six causes
 (modulo 2^16) travels in every descriptor as ``drop_count``, and ``drops`` is set when any occasion
 was dropped since the previous descriptor.
 
@@ -913,16 +935,17 @@ Sequencer
    * - ``INIT`` (0)
      - both controllers initialized: ``IDLE``
    * - ``IDLE`` (1)
-     - valid load request and channels idle: ``LOAD``. Invalid load: refuse. Schedule enabled and
-       valid, copy valid, channels idle, arm state ``00``: latch the schedule, raise ``arm_req``,
-       ``ARMED``
+     - valid load request, channels idle and bridge ready: ``LOAD``. Invalid load: refuse. Schedule
+       enabled and valid, copy valid, channels idle, arm state ``00``, bridge ready, and the link
+       trained if training is required: latch the schedule, raise ``arm_req``, ``ARMED``
    * - ``ARMED`` (2)
-     - ``ack``: lower ``arm_req``, ``CAPTURE``. Load request, schedule write, enable cleared or armed
-       tick timed out: lower ``arm_req``, ``WITHDRAW``
+     - ``ack``: lower ``arm_req``, ``CAPTURE``. Load request, schedule write, enable cleared, bridge
+       not ready or armed tick timed out: lower ``arm_req``, ``WITHDRAW``
    * - ``WITHDRAW`` (3)
      - ``ack``: ``CAPTURE``. ``seen`` low: ``IDLE``
    * - ``CAPTURE`` (4)
-     - both expanders ended: flush, ``CLOSE``. Either failed: link drop, ``IDLE``
+     - both expanders ended: flush, ``CLOSE``. Either failed: link drop (train drop after an abort
+       entry with ``train``), ``IDLE``
    * - ``CLOSE`` (5)
      - both fill sides idle: ``DESC``
    * - ``DESC`` (6)

@@ -36,7 +36,7 @@ def edited_rtl(tmp_path, file, edit):
 def test_committed_document_and_rtl_agree():
     code, output = run()
     assert code == 0, output
-    assert "43 ports and 99 registers of targets 0 to 5 agree" in output
+    assert "43 ports and 101 registers of targets 0 to 5 agree" in output
     assert "widths not checked for 7" in output
 
 
@@ -108,9 +108,9 @@ def test_planted_top_fault(tmp_path, edit, message):
                                "{18'd0, target_up, 6'd0, status_sync}"),
      "HOST_CLOCKS is 13 bits wide in the document, host_regs.v reads back 14"),
     ("bridge/bridge.v",
-     lambda text: text.replace("wire [15:0] status = {6'd0, host_up,",
-                               "wire [15:0] status = {5'd0, 1'b1, host_up,"),
-     "BR_STATUS is 10 bits wide in the document, bridge_regs.v reads back 11"),
+     lambda text: text.replace("wire [15:0] status = {4'd0, maint_busy,",
+                               "wire [15:0] status = {3'd0, 1'b1, maint_busy,"),
+     "BR_STATUS is 12 bits wide in the document, bridge_regs.v reads back 13"),
     ("eth/eth_regs.v",
      lambda text: text.replace("localparam [13:0] ETH_RX_BAD      = 14'h00E;\n",
                                "localparam [13:0] ETH_RX_BAD      = 14'h00E;\n"

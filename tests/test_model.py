@@ -601,6 +601,16 @@ def test_vectors_ci_short(tmp_path):
     assert words[0][0] == "2" and words[2 * 6144 - 1][0] == "5" and words[2 * 6144][0] == "a"
 
 
+def test_trained_flag_reaches_every_grid():
+    case = vectors.load_case("ci_short")
+    assert vectors.build(dict(case))["descriptor"]["trained"] == 0
+    case["trained"] = 1
+    result = vectors.build(case)
+    assert result["descriptor"]["trained"] == 1
+    assert len(result["core"]["grids"]) == 4
+    assert all(g["flags"] & grid.FLAG_LINK_TRAINED for g in result["core"]["grids"])
+
+
 def test_vectors_link_impairments_reach_the_grid():
     result = vectors.build(vectors.load_case("ci_neg"))
     desc = result["descriptor"]

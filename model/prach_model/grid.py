@@ -9,10 +9,11 @@ FLAG_DROPS = 0x04
 FLAG_SATURATED = 0x08
 FLAG_HOST_SOURCE = 0x10
 FLAG_LANE_SATURATED = 0x20
+FLAG_LINK_TRAINED = 0x40
 
 DESCRIPTOR_DEFAULTS = {
     "occasion": 0, "sfn": 0, "subframe": 0, "format": 0, "band_start": 0, "h_bank": 0,
-    "link_err": 0, "zero_filled": 0, "drops": 0, "drop_count": 0, "source": 0,
+    "link_err": 0, "zero_filled": 0, "drops": 0, "drop_count": 0, "source": 0, "trained": 0,
     "offsets": (0, 0, 0, 0),
 }
 
@@ -79,6 +80,7 @@ def run_core(samples, windows, structure, descriptor=None):
     flags |= FLAG_ZERO_FILL if desc["zero_filled"] else 0
     flags |= FLAG_DROPS if desc["drops"] else 0
     flags |= FLAG_HOST_SOURCE if desc["source"] else 0
+    flags |= FLAG_LINK_TRAINED if desc["trained"] else 0
     grids = []
     for antenna in range(g_re.shape[0]):
         grids.append({

@@ -126,7 +126,8 @@ def descriptor(case, link_err, zero_filled):
         "subframe": case.get("subframe", 0), "format": case["format"],
         "band_start": case["band_start"] & 0x7FF, "h_bank": case.get("bank", 0),
         "link_err": link_err, "zero_filled": zero_filled, "drops": 0, "drop_count": case.get("drop_count", 0),
-        "source": 0, "offsets": tuple(v & ((1 << OFFSET_BITS) - 1) for v in case_offsets(case)),
+        "source": 0, "trained": int(case.get("trained", 0)),
+        "offsets": tuple(v & ((1 << OFFSET_BITS) - 1) for v in case_offsets(case)),
     }
 
 
@@ -201,7 +202,8 @@ def write(result, directory):
     # descriptor and tables
     with open_out("descriptor.txt") as f:
         for key in ("occasion", "sfn", "subframe", "format", "band_start", "h_bank", "win_len",
-                    "p2_start", "p2_len", "link_err", "zero_filled", "drops", "drop_count", "source"):
+                    "p2_start", "p2_len", "link_err", "zero_filled", "drops", "drop_count", "source",
+                    "trained"):
             f.write("%s %d\n" % (key, desc[key]))
         for antenna, value in enumerate(desc["offsets"]):
             f.write("offset%d %d\n" % (antenna, value))

@@ -29,6 +29,7 @@ module bridge #(
     input  wire         lnk_time_valid,
     input  wire [18:0]  lnk_fpos,
     input  wire [9:0]   lnk_sfn,
+    input  wire         lnk_trained,        // clk_link
     output wire         arm_req,
     output wire [18:0]  arm_start,
     output wire [4:0]   arm_period,
@@ -47,6 +48,7 @@ module bridge #(
     input  wire         cap_a_err,
     input  wire [5:0]   cap_a_gap,
     input  wire         cap_a_abort,
+    input  wire         cap_a_train,
     input  wire         cap_b_up,
     input  wire         cap_b_valid,
     output wire         cap_b_ready,
@@ -56,6 +58,7 @@ module bridge #(
     input  wire         cap_b_err,
     input  wire [5:0]   cap_b_gap,
     input  wire         cap_b_abort,
+    input  wire         cap_b_train,
 
     // HOST SAMPLE LOAD (clk_host)
     input  wire         load_valid,
@@ -96,6 +99,7 @@ module bridge #(
     output wire         desc_zero_filled,
     output wire         desc_drops,
     output wire [15:0]  desc_drop_count,
+    output wire         desc_trained,
     output wire [51:0]  desc_freq,
 
     // DROP COUNT FOR THE HOST, GRAY CODED (clk_mem)
@@ -136,6 +140,7 @@ module bridge #(
     wire [16:0] sched_p2_start;
     wire [16:0] sched_p2_len;
     wire [17:0] sched_p2_end;
+    wire        sched_train;
     wire        load_request;
     wire [16:0] load_len;
     wire        load_clear;
@@ -145,13 +150,15 @@ module bridge #(
     wire [1:0]  drop_link;
     wire        drop_format;
     wire        drop_reset;
+    wire        drop_train;
+    wire        drop_untrained;
 
     // Drops of one cycle (up to five) are counted out one per cycle, so the Gray code changes one
     // bit at a time for the host's synchronizer.
     reg  [31:0] drops_total;
     reg  [3:0]  drops_owed;
-    wire [2:0]  drops_now = {2'd0, drop_busy} + {1'd0, drop_link} +
-                            {2'd0, drop_format} + {2'd0, drop_reset};
+    wire [2:0]  drops_now = {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
+                            {2'd0, drop_reset} + {2'd0, drop_train} + {2'd0, drop_untrained};
 
     always @(posedge clk_mem or negedge rst_mem_n) begin
         if (!rst_mem_n) begin
@@ -186,7 +193,14 @@ module bridge #(
             init_done <= init_a && init_b;
     end
 
-    wire [15:0] status = {6'd0, host_up, core_up, arm_req, lnk_locked, copy_valid,
+    // LINK TRAINED FLAG AND MAINTENANCE
+    // No sweep or memory test drives maint_busy yet, so the bridge is always ready.
+    wire        trained;
+    wire        maint_busy = 1'b0;
+
+    sync2 u_trained_sync (.clk(clk_mem), .rst_n(rst_mem_n), .d(lnk_trained), .q(trained));
+
+    wire [15:0] status = {4'd0, maint_busy, trained, host_up, core_up, arm_req, lnk_locked, copy_valid,
                           init_done, state};
 
     bridge_regs u_regs (
@@ -199,11 +213,12 @@ module bridge #(
         .sched_format(sched_format), .sched_band(sched_band), .sched_h_bank(sched_h_bank),
         .sched_freq(sched_freq),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
-        .sched_p2_end(sched_p2_end),
+        .sched_p2_end(sched_p2_end), .sched_train(sched_train),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
         .load_refused(load_refused),
         .window_done(window_done), .drop_busy(drop_busy), .drop_link(drop_link),
-        .drop_format(drop_format), .drop_reset(drop_reset),
+        .drop_format(drop_format), .drop_reset(drop_reset), .drop_train(drop_train),
+        .drop_untrained(drop_untrained),
         .occasion_count(occasion_count), .arm_occasion(arm_occasion), .status(status),
         .copy_fpos(copy_fpos), .copy_sfn(copy_sfn));
 
@@ -213,6 +228,8 @@ module bridge #(
     wire         done_b;
     wire         failed_a;
     wire         failed_b;
+    wire         train_a;
+    wire         train_b;
     wire [15:0]  err_frames_a;
     wire [15:0]  err_frames_b;
     wire         zero_filled_a;
@@ -238,26 +255,27 @@ module bridge #(
     wire [31:0]  host_data;
     wire         seq_desc_valid;
     wire         seq_desc_ready;
-    wire [197:0] seq_desc_data;
+    wire [198:0] seq_desc_data;
     wire         desc_taken;
 
     bridge_seq #(.MISS_WAIT(MISS_WAIT), .HOLDOFF(HOLDOFF), .RADIO_FRAMES(RADIO_FRAMES)) u_seq (
-        .clk(clk_mem), .rst_n(rst_mem_n), .init_done(init_done),
+        .clk(clk_mem), .rst_n(rst_mem_n), .init_done(init_done), .maint_busy(maint_busy),
         .sched_enable(sched_enable), .sched_valid(sched_valid), .sched_changed(sched_changed),
         .sched_subframe(sched_subframe), .sched_start(sched_start),
         .sched_period_log2(sched_period_log2), .sched_offset(sched_offset),
         .sched_format(sched_format), .sched_band(sched_band), .sched_h_bank(sched_h_bank),
         .sched_freq(sched_freq),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
-        .sched_p2_end(sched_p2_end),
+        .sched_p2_end(sched_p2_end), .sched_train(sched_train),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
         .load_refused(load_refused),
         .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
-        .lnk_time_valid(lnk_time_valid), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn),
+        .lnk_time_valid(lnk_time_valid), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn), .lnk_trained(trained),
         .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
         .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen), .cap_up(cap_a_up && cap_b_up),
         .capture_start(capture_start), .capture_done_a(done_a), .capture_done_b(done_b),
         .capture_failed_a(failed_a), .capture_failed_b(failed_b),
+        .capture_train_a(train_a), .capture_train_b(train_b),
         .capture_err_frames(err_frames_a > err_frames_b ? err_frames_a : err_frames_b),
         .capture_zero_filled(zero_filled_a || zero_filled_b),
         .fill_start(fill_start), .fill_flush(fill_flush), .fill_from_host(fill_from_host),
@@ -271,7 +289,8 @@ module bridge #(
         .core_up(core_up), .desc_valid(seq_desc_valid), .desc_ready(seq_desc_ready),
         .desc_data(seq_desc_data), .desc_taken(desc_taken),
         .drop_busy(drop_busy), .drop_link(drop_link),
-        .drop_format(drop_format), .drop_reset(drop_reset), .window_done(window_done),
+        .drop_format(drop_format), .drop_reset(drop_reset), .drop_train(drop_train),
+        .drop_untrained(drop_untrained), .window_done(window_done),
         .state(state), .occasion_count(occasion_count),
         .copy_fpos(copy_fpos), .copy_sfn(copy_sfn), .copy_valid(copy_valid));
 
@@ -284,20 +303,20 @@ module bridge #(
     capture_expand u_expand_a (
         .clk(clk_mem), .rst_n(rst_mem_n),
         .start(capture_start), .win_len(arm_len), .done(done_a), .failed(failed_a),
-        .err_frames(err_frames_a), .zero_filled(zero_filled_a),
+        .err_frames(err_frames_a), .zero_filled(zero_filled_a), .train_cut(train_a),
         .cap_up(cap_a_up), .cap_valid(cap_a_valid), .cap_ready(cap_a_ready), .cap_data(cap_a_data),
         .cap_sow(cap_a_sow), .cap_eow(cap_a_eow), .cap_err(cap_a_err), .cap_gap(cap_a_gap),
-        .cap_abort(cap_a_abort),
+        .cap_abort(cap_a_abort), .cap_train(cap_a_train),
         .word_valid(word_valid_a), .word_ready(fill_ready_a),
         .word_data(word_data_a));
 
     capture_expand u_expand_b (
         .clk(clk_mem), .rst_n(rst_mem_n),
         .start(capture_start), .win_len(arm_len), .done(done_b), .failed(failed_b),
-        .err_frames(err_frames_b), .zero_filled(zero_filled_b),
+        .err_frames(err_frames_b), .zero_filled(zero_filled_b), .train_cut(train_b),
         .cap_up(cap_b_up), .cap_valid(cap_b_valid), .cap_ready(cap_b_ready), .cap_data(cap_b_data),
         .cap_sow(cap_b_sow), .cap_eow(cap_b_eow), .cap_err(cap_b_err), .cap_gap(cap_b_gap),
-        .cap_abort(cap_b_abort),
+        .cap_abort(cap_b_abort), .cap_train(cap_b_train),
         .word_valid(word_valid_b), .word_ready(fill_ready_b),
         .word_data(word_data_b));
 
@@ -425,10 +444,10 @@ module bridge #(
 
     // WINDOW DESCRIPTOR
     wire         desc_strobe;
-    wire [197:0] desc_word;
+    wire [198:0] desc_word;
     wire         desc_up_n;
 
-    handshake #(.WIDTH(198)) u_desc (
+    handshake #(.WIDTH(199)) u_desc (
         .src_clk(clk_mem), .src_rst_n(rst_mem_n), .src_valid(seq_desc_valid),
         .src_ready(seq_desc_ready), .src_data(seq_desc_data),
         .dst_clk(clk_core), .dst_rst_n(rst_core_n), .dst_valid(desc_strobe), .dst_data(desc_word));
@@ -446,7 +465,7 @@ module bridge #(
 
     assign {desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start, desc_h_bank,
             desc_win_len, desc_p2_start, desc_p2_len, desc_link_err, desc_source, desc_zero_filled,
-            desc_drops, desc_drop_count, desc_freq} = desc_word;
+            desc_drops, desc_drop_count, desc_trained, desc_freq} = desc_word;
 
     pulse_sync u_desc_taken (
         .src_clk(clk_core), .src_rst_n(rst_core_n), .src_pulse(desc_valid && desc_ready),

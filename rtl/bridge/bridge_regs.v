@@ -29,6 +29,7 @@ module bridge_regs (
     output reg  [16:0] sched_p2_start,
     output reg  [16:0] sched_p2_len,
     output reg  [17:0] sched_p2_end,
+    output wire        sched_train,     // require training
 
     // sample load
     output reg         load_request,
@@ -42,6 +43,8 @@ module bridge_regs (
     input  wire [1:0]  drop_link,
     input  wire        drop_format,
     input  wire        drop_reset,
+    input  wire        drop_train,
+    input  wire        drop_untrained,
     input  wire [31:0] occasion_count,
     input  wire [31:0] arm_occasion,
     input  wire [15:0] status,
@@ -66,6 +69,8 @@ module bridge_regs (
                       A_DROP_LINK = 14'h013,
                       A_DROP_FORMAT = 14'h014,
                       A_DROP_RESET = 14'h015,
+                      A_DROP_TRAIN = 14'h016,
+                      A_DROP_UNTRAINED = 14'h017,
                       A_LOAD_CTRL = 14'h018,
                       A_LOAD_LEN = 14'h019,
                       A_TIMING = 14'h01c,
@@ -116,6 +121,7 @@ module bridge_regs (
     assign sched_h_bank = sched_ctrl[3];
     assign sched_subframe = sched_ctrl[7:4];
     assign sched_period_log2 = sched_ctrl[10:8];
+    assign sched_train = sched_ctrl[11];
     assign sched_offset = sched_ctrl[15:12];
     assign sched_band = band;
     assign sched_freq = {freq[3], freq[2], freq[1], freq[0]};
@@ -214,12 +220,16 @@ module bridge_regs (
     wire clear_link = write_word[A_DROP_LINK[4:0]];
     wire clear_format = write_word[A_DROP_FORMAT[4:0]];
     wire clear_reset = write_word[A_DROP_RESET[4:0]];
+    wire clear_train = write_word[A_DROP_TRAIN[4:0]];
+    wire clear_untrained = write_word[A_DROP_UNTRAINED[4:0]];
 
     reg [31:0] win_count;
     reg [31:0] busy_count;
     reg [31:0] link_count;
     reg [31:0] format_count;
     reg [31:0] reset_count;
+    reg [31:0] train_count;
+    reg [31:0] untrained_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -228,12 +238,16 @@ module bridge_regs (
             link_count <= 32'd0;
             format_count <= 32'd0;
             reset_count <= 32'd0;
+            train_count <= 32'd0;
+            untrained_count <= 32'd0;
         end else begin
             win_count <= (clear_win ? 32'd0 : win_count) + {31'd0, window_done};
             busy_count <= (clear_busy ? 32'd0 : busy_count) + {31'd0, drop_busy};
             link_count <= (clear_link ? 32'd0 : link_count) + {30'd0, drop_link};
             format_count <= (clear_format ? 32'd0 : format_count) + {31'd0, drop_format};
             reset_count <= (clear_reset ? 32'd0 : reset_count) + {31'd0, drop_reset};
+            train_count <= (clear_train ? 32'd0 : train_count) + {31'd0, drop_train};
+            untrained_count <= (clear_untrained ? 32'd0 : untrained_count) + {31'd0, drop_untrained};
         end
     end
 
@@ -269,6 +283,8 @@ module bridge_regs (
         count_words[A_DROP_LINK[2:0] * 32 +: 32] = link_count;
         count_words[A_DROP_FORMAT[2:0] * 32 +: 32] = format_count;
         count_words[A_DROP_RESET[2:0] * 32 +: 32] = reset_count;
+        count_words[A_DROP_TRAIN[2:0] * 32 +: 32] = train_count;
+        count_words[A_DROP_UNTRAINED[2:0] * 32 +: 32] = untrained_count;
 
         load_words = 256'd0;
         load_words[A_LOAD_CTRL[2:0] * 32 +: 32] = {30'd0, refused, load_request};

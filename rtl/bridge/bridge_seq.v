@@ -7,6 +7,7 @@ module bridge_seq #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         init_done,
+    input  wire         maint_busy,       // sweep or memory test running
 
     // schedule shadow
     input  wire         sched_enable,
@@ -24,6 +25,7 @@ module bridge_seq #(
     input  wire [16:0]  sched_p2_start,
     input  wire [16:0]  sched_p2_len,
     input  wire [17:0]  sched_p2_end,
+    input  wire         sched_train,      // require training
 
     // host load control
     input  wire         load_request,
@@ -38,6 +40,7 @@ module bridge_seq #(
     input  wire         lnk_time_valid,
     input  wire [18:0]  lnk_fpos,         // next frame of the snapshot
     input  wire [9:0]   lnk_sfn,
+    input  wire         lnk_trained,      // synchronized
 
     // arm handshake
     output reg          arm_req,
@@ -56,6 +59,8 @@ module bridge_seq #(
     input  wire         capture_done_b,
     input  wire         capture_failed_a,
     input  wire         capture_failed_b,
+    input  wire         capture_train_a,  // failed on an abort entry with train
+    input  wire         capture_train_b,
     input  wire [15:0]  capture_err_frames,
     input  wire         capture_zero_filled,
 
@@ -86,7 +91,7 @@ module bridge_seq #(
     input  wire         core_up,
     output wire         desc_valid,
     input  wire         desc_ready,
-    output wire [197:0] desc_data,
+    output wire [198:0] desc_data,
     input  wire         desc_taken,
 
     // counters and status
@@ -94,6 +99,8 @@ module bridge_seq #(
     output reg  [1:0]   drop_link,        // two link drops can meet in one cycle
     output reg          drop_format,
     output reg          drop_reset,
+    output reg          drop_train,
+    output reg          drop_untrained,
     output reg          window_done,
     output reg  [3:0]   state,
     output reg  [31:0]  occasion_count,
@@ -227,10 +234,11 @@ module bridge_seq #(
     reg         d_zero_filled;
     reg         d_drops;
     reg  [15:0] d_drop_count;
+    reg         d_trained;
 
     assign desc_data = {d_occasion, d_sfn, d_subframe, d_format, d_band, d_h_bank, d_win_len,
                         d_p2_start, d_p2_len, d_link_err, d_source, d_zero_filled, d_drops,
-                        d_drop_count, d_freq};
+                        d_drop_count, d_trained, d_freq};
 
     // SFN of frame n, worked out in three steps from a copy that may sit on either side of a radio
     // frame edge
@@ -329,12 +337,14 @@ module bridge_seq #(
     // state. Without it the guard of the cycle before a capture would let that stale done through.
     reg  capture_over;                  // both expanders done in CAPTURE after the guard, a cycle old
     reg  capture_bad;
+    reg  capture_train;
     reg  [15:0] err_frames_q;
     reg  zero_filled_q;
 
     always @(posedge clk) begin
         capture_over <= capture_done_a && capture_done_b && settled && in_capture;
         capture_bad <= capture_failed_a || capture_failed_b;
+        capture_train <= capture_train_a || capture_train_b;
         err_frames_q <= capture_err_frames;
         zero_filled_q <= capture_zero_filled;
     end
@@ -343,10 +353,11 @@ module bridge_seq #(
     // descriptor. Only the sequencer starts the channels, so the flags cannot go stale.
     // can_load, can_arm and refuse_load are taken from the same sample of load_request and
     // load_ok, so at most one of them is set.
+    wire untrained = sched_train && !lnk_trained;      // training required and missing
     wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
-    wire load_ready = init_done && channels_idle && load_request && load_ok;
+    wire load_ready = init_done && channels_idle && load_request && load_ok && !maint_busy;
     wire arm_ready = !load_request && sched_enable && sched_valid && !sched_changed && copy_valid &&
-                     channels_idle && !arm_ack_q && !arm_seen_q && cap_up;
+                     channels_idle && !arm_ack_q && !arm_seen_q && cap_up && !maint_busy && !untrained;
     reg         can_load;
     reg         can_arm;
     reg         can_start;              // can_load or can_arm
@@ -371,7 +382,7 @@ module bridge_seq #(
     wire idle_load = in_idle && can_load;
     wire idle_arm = in_idle && can_arm;
     wire idle_start = in_idle && can_start;
-    wire arm_abandon = load_request || sched_changed || !sched_enable || miss_timeout;
+    wire arm_abandon = load_request || sched_changed || !sched_enable || miss_timeout || maint_busy;
     wire enter_capture = in_arming && arm_ack_q;
     wire capture_close = in_capture && capture_over;
     wire capture_fail = capture_close && capture_bad;
@@ -519,6 +530,7 @@ module bridge_seq #(
             d_link_err <= 16'd0;
             d_source <= 1'b0;
             d_zero_filled <= 1'b0;
+            d_trained <= 1'b0;
         end else begin
             if (idle_start) begin
                 d_occasion <= occasion_count;
@@ -532,6 +544,7 @@ module bridge_seq #(
                 d_p2_len <= sched_p2_len;
                 d_p2_used <= sched_p2_len != 17'd0;
                 d_source <= can_load;
+                d_trained <= lnk_trained;
             end
 
             if (idle_load)
@@ -624,7 +637,7 @@ module bridge_seq #(
     reg  [15:0] drop_total;
     reg         drop_since;
     wire [2:0]  drop_sum = {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
-                           {2'd0, drop_reset};
+                           {2'd0, drop_reset} + {2'd0, drop_train} + {2'd0, drop_untrained};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -653,6 +666,7 @@ module bridge_seq #(
     wire tick_armed = occasion_tick && !tick_matched && in_armed;
     wire ack_armed = captured_now && !tick_live;
     wire ack_matched = occasion_tick && tick_matched;
+    wire tick_dropped = occasion_tick && !tick_matched && !in_armed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -666,12 +680,15 @@ module bridge_seq #(
             drop_busy <= 1'b0;
             drop_link <= 2'd0;
             drop_format <= 1'b0;
+            drop_train <= 1'b0;
+            drop_untrained <= 1'b0;
         end else begin
             drop_busy <= 1'b0;
             drop_format <= 1'b0;
-            drop_link <= {1'b0, miss_timeout && !captured_now} + {1'b0, capture_fail} +
-                         {1'b0, occasion_tick && !tick_matched && !in_armed && sched_valid &&
-                          !lnk_locked};
+            drop_untrained <= 1'b0;
+            drop_train <= capture_fail && capture_train;
+            drop_link <= {1'b0, miss_timeout && !captured_now} + {1'b0, capture_fail && !capture_train} +
+                         {1'b0, tick_dropped && sched_valid && !untrained && !maint_busy && !lnk_locked};
 
             if (occasion_tick || ack_alone)
                 occasion_count <= occasion_count + 32'd1;
@@ -705,10 +722,13 @@ module bridge_seq #(
                 ack_one <= ack_wait == 12'd2;
             end
 
-            if (occasion_tick && !tick_matched && !in_armed) begin
+            // causes in order: schedule, training, not ready, lock
+            if (tick_dropped) begin
                 if (!sched_valid)
                     drop_format <= 1'b1;
-                else if (lnk_locked)
+                else if (untrained)
+                    drop_untrained <= 1'b1;
+                else if (maint_busy || lnk_locked)
                     drop_busy <= 1'b1;
             end
         end

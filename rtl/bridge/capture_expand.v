@@ -9,6 +9,7 @@ module capture_expand (
     output reg         failed,
     output reg  [15:0] err_frames,
     output reg         zero_filled,
+    output reg         train_cut,       // ended by an abort entry with train
 
     // capture FIFO read side
     input  wire        cap_up,
@@ -20,6 +21,7 @@ module capture_expand (
     input  wire        cap_err,
     input  wire [5:0]  cap_gap,
     input  wire        cap_abort,
+    input  wire        cap_train,
 
     // words to the channel
     output reg         word_valid,
@@ -42,7 +44,7 @@ module capture_expand (
     // is slow, and the FIFO is popped only into an empty stage so its read enable is a flop. One
     // entry in two cycles is twice the frame rate.
     reg         stage_valid;
-    reg  [73:0] stage;
+    reg  [74:0] stage;
     reg         entry_valid;
     reg  [63:0] e_data;
     reg         e_sow;
@@ -50,6 +52,7 @@ module capture_expand (
     reg         e_err;
     reg  [5:0]  e_gap;
     reg         e_abort;
+    reg         e_train;
     reg         overrun;                // checked one cycle after the count, words may run two ahead
 
     // A spare register behind the output lets the expander run on its own flops, so the channel's
@@ -89,9 +92,9 @@ module capture_expand (
 
     always @(posedge clk) begin
         if (!stage_valid)
-            stage <= {cap_data, cap_sow, cap_eow, cap_err, cap_gap, cap_abort};
+            stage <= {cap_data, cap_sow, cap_eow, cap_err, cap_gap, cap_abort, cap_train};
         if (entry_free)
-            {e_data, e_sow, e_eow, e_err, e_gap, e_abort} <= stage;
+            {e_data, e_sow, e_eow, e_err, e_gap, e_abort, e_train} <= stage;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -141,6 +144,7 @@ module capture_expand (
             discard <= 1'b0;
             ended <= 1'b0;
             failed <= 1'b0;
+            train_cut <= 1'b0;
             err_frames <= 16'd0;
             zero_filled <= 1'b0;
             frames <= 18'd0;
@@ -153,6 +157,7 @@ module capture_expand (
             discard <= 1'b0;
             ended <= 1'b0;
             failed <= 1'b0;
+            train_cut <= 1'b0;
             err_frames <= 16'd0;
             zero_filled <= 1'b0;
             frames <= 18'd0;
@@ -176,6 +181,7 @@ module capture_expand (
                     active <= 1'b0;
                     ended <= 1'b1;
                     failed <= 1'b1;
+                    train_cut <= e_train;
                 end else if (discard && e_eow) begin
                     active <= 1'b0;
                     ended <= 1'b1;

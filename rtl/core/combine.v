@@ -554,6 +554,17 @@ module combine #(
     pc_ir <= p_im * weight_re3;
   end
 
+  // 21-bit value saturated to 18 bits
+  function [17:0] sat18;
+    input signed [20:0] v;
+    begin
+      if (v[20:17] == 4'b0000 || v[20:17] == 4'b1111)
+        sat18 = v[17:0];
+      else
+        sat18 = {v[20], {17{~v[20]}}};
+    end
+  endfunction
+
   // sat18((v + 2^15) >>> 16). The rounding shift drops the low bits.
   /* verilator lint_off UNUSEDSIGNAL */
   function [17:0] round_sat;
@@ -561,21 +572,7 @@ module combine #(
     reg   signed [36:0] r;
     begin
       r = v + 37'sd32768;
-      if (r[36:33] == 4'b0000 || r[36:33] == 4'b1111)
-        round_sat = r[33:16];
-      else
-        round_sat = {r[36], {17{~r[36]}}};
-    end
-  endfunction
-
-  // sat18 of a sum of two products that were each shifted down by 16
-  function [17:0] sat_turn;
-    input signed [20:0] v;
-    begin
-      if (v[20:17] == 4'b0000 || v[20:17] == 4'b1111)
-        sat_turn = v[17:0];
-      else
-        sat_turn = {v[20], {17{~v[20]}}};
+      round_sat = sat18(r[36:16]);
     end
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -594,9 +591,10 @@ module combine #(
     c_im6   <= c_im5;
   end
 
+  // each product is shifted down by 16 before the sum
   always @(posedge clk) begin
-    c1_re7 <= sat_turn({turn_rr[35], turn_rr[35:16]} - {turn_ii[35], turn_ii[35:16]});
-    c1_im7 <= sat_turn({turn_ri[35], turn_ri[35:16]} + {turn_ir[35], turn_ir[35:16]});
+    c1_re7 <= sat18({turn_rr[35], turn_rr[35:16]} - {turn_ii[35], turn_ii[35:16]});
+    c1_im7 <= sat18({turn_ri[35], turn_ri[35:16]} + {turn_ir[35], turn_ir[35:16]});
     c_re7  <= c_re6;
     c_im7  <= c_im6;
   end

@@ -27,6 +27,7 @@ module ici #(
   input             rec_drops,       // occasions dropped before this one since the last grid
   input      [15:0] rec_drop_count,
   input      [25:0] rec_freq,        // frequency offsets of antennas 1 and 0
+  input             rec_trained,     // link trained at arm or load start
 
   // accumulator bank handover
   input             grid_ready_pulse,
@@ -107,7 +108,7 @@ module ici #(
 
   // RECORD QUEUE
 
-  localparam RECW = 26 + 16 + 1 + 1 + 32 + 10 + 4 + 2 + 11 + 1 + 16 + 1 + 1 + 1;
+  localparam RECW = 1 + 26 + 16 + 1 + 1 + 32 + 10 + 4 + 2 + 11 + 1 + 16 + 1 + 1 + 1;
 
   reg  [RECW-1:0] rec_mem [0:3];
   reg  [1:0]      rec_head;
@@ -120,7 +121,7 @@ module ici #(
 
   always @(posedge clk)
     if (rec_push)
-      rec_mem[rec_tail] <= {rec_freq, rec_drop_count, rec_drops, rec_zero_filled, rec_occasion, rec_sfn, rec_subframe, rec_format, rec_band_start,
+      rec_mem[rec_tail] <= {rec_trained, rec_freq, rec_drop_count, rec_drops, rec_zero_filled, rec_occasion, rec_sfn, rec_subframe, rec_format, rec_band_start,
                             rec_bank, rec_link_err, rec_source, rec_dropped, rec_nogrid};
 
   always @(posedge clk or negedge rst_n)
@@ -682,6 +683,7 @@ module ici #(
   // HEADER
 
   reg        header_source;
+  reg        header_trained;
   reg        header_errors;
   reg        header_filled;
   reg        header_drops;
@@ -691,6 +693,7 @@ module ici #(
     if (state == S_IDLE && rec_count != 0 && !rec_pop && !pend_pop && !head_nogrid &&
         !head_dropped && pend_count != 0) begin
       grid_drops      <= head[96:81];
+      header_trained  <= head[123];
       header_freq     <= head[122:97];
       header_drops    <= head[80];
       header_filled   <= head[79];
@@ -719,7 +722,7 @@ module ici #(
 
   assign grid_antenna = {LANE[0], antenna};
   assign grid_freq    = antenna ? header_freq[25:13] : header_freq[12:0];
-  assign grid_flags   = {10'd0, lane_sat[antenna], header_source, sat_seen, header_drops || drops_pending,
+  assign grid_flags   = {9'd0, header_trained, lane_sat[antenna], header_source, sat_seen, header_drops || drops_pending,
                          header_filled, header_errors};
 
 endmodule

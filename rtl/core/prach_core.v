@@ -53,6 +53,7 @@ module prach_core #(
   input             desc_zero_filled,
   input             desc_drops,
   input      [15:0] desc_drop_count,
+  input             desc_trained,      // link trained at arm or load start
   input      [51:0] desc_freq,         // frequency offsets, 13 bits per antenna
 
   // grid output
@@ -302,6 +303,7 @@ module prach_core #(
       wire        rec_source, rec_dropped, rec_nogrid;
       wire        rec_zero_filled, rec_drops;
       wire [15:0] rec_drop_count;
+      wire        rec_trained;
       wire [25:0] rec_freq;
 
       window_seq u_seq (
@@ -322,6 +324,7 @@ module prach_core #(
         .desc_zero_filled    (desc_zero_filled),
         .desc_drops          (desc_drops),
         .desc_drop_count     (desc_drop_count),
+        .desc_trained        (desc_trained),
         .desc_freq           (desc_freq[26 * lane +: 26]),
         .desc_list_count     (list_count),
         .rp_valid            (rp_valid[lane]),
@@ -372,6 +375,7 @@ module prach_core #(
         .rec_drops           (rec_drops),
         .rec_drop_count      (rec_drop_count),
         .rec_freq            (rec_freq),
+        .rec_trained         (rec_trained),
         .window_started      (window_started[lane]),
         .window_done         (window_done[lane]),
         .occasion_dropped    (occasion_dropped[lane]),
@@ -562,6 +566,7 @@ module prach_core #(
         .rec_drops        (rec_drops),
         .rec_drop_count   (rec_drop_count),
         .rec_freq         (rec_freq),
+        .rec_trained      (rec_trained),
         .grid_ready_pulse (grid_ready_pulse),
         .grid_ready_bank  (grid_ready_bank),
         .grid_ready_sat   (grid_ready_sat),

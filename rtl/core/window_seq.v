@@ -19,6 +19,7 @@ module window_seq (
   input             desc_zero_filled,
   input             desc_drops,
   input      [15:0] desc_drop_count,
+  input             desc_trained,
   input      [25:0] desc_freq,       // frequency offsets of the lane's two antennas
   input      [6:0]  desc_list_count, // entries in the list that the descriptor selects
 
@@ -81,6 +82,7 @@ module window_seq (
   output            rec_drops,
   output     [15:0] rec_drop_count,
   output     [25:0] rec_freq,
+  output            rec_trained,
 
   // status
   output reg        window_started,
@@ -112,6 +114,7 @@ module window_seq (
   reg        zero_filled;
   reg        drops;
   reg [15:0] drop_count;
+  reg        trained;
   reg [25:0] freq;
 
   always @(posedge clk)
@@ -129,6 +132,7 @@ module window_seq (
       zero_filled <= desc_zero_filled;
       drops      <= desc_drops;
       drop_count <= desc_drop_count;
+      trained    <= desc_trained;
       freq       <= desc_freq;
     end
 
@@ -144,6 +148,7 @@ module window_seq (
   assign rec_drops           = drops;
   assign rec_drop_count      = drop_count;
   assign rec_freq            = freq;
+  assign rec_trained         = trained;
   assign win_bank            = bank;
   assign win_band_start      = band_start;
   assign win_freq            = freq;

@@ -164,6 +164,7 @@ module prach_top (
     wire        rp1_valid, rp1_ready, rp1_ant, rp1_sow, rp1_eow, rp1_pass;
     wire [31:0] rp0_data, rp1_data;
     wire        desc_valid, desc_ready, desc_h_bank, desc_source, desc_zero_filled, desc_drops;
+    wire        desc_trained;
     wire        rp0_cut, rp1_cut;
     wire [31:0] mem_drops_gray;
     wire [15:0] desc_drop_count;
@@ -190,14 +191,15 @@ module prach_top (
         .rb_ack(mem_rb_ack), .rb_rdata(mem_rb_rdata),
         .lnk_locked(mem_locked), .lnk_marker(mem_marker), .lnk_time(mem_time),
         .lnk_time_valid(mem_time_valid), .lnk_fpos(mem_fpos), .lnk_sfn(mem_sfn),
+        .lnk_trained(lnk_trained),
         .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
         .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(arm_ack), .arm_seen(arm_seen),
         .cap_a_up(cap_up), .cap_a_valid(cap_a_valid), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_data),
         .cap_a_sow(cap_a_sow), .cap_a_eow(cap_a_eow), .cap_a_err(cap_a_err), .cap_a_gap(cap_a_gap),
-        .cap_a_abort(cap_a_abort),
+        .cap_a_abort(cap_a_abort), .cap_a_train(cap_a_train),
         .cap_b_up(cap_up), .cap_b_valid(cap_b_valid), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_data),
         .cap_b_sow(cap_b_sow), .cap_b_eow(cap_b_eow), .cap_b_err(cap_b_err), .cap_b_gap(cap_b_gap),
-        .cap_b_abort(cap_b_abort),
+        .cap_b_abort(cap_b_abort), .cap_b_train(cap_b_train),
         .load_valid(ld_valid), .load_ready(ld_ready), .load_data(ld_data),
         .rep0_valid(rp0_valid), .rep0_ready(rp0_ready), .rep0_data(rp0_data), .rep0_ant(rp0_ant),
         .rep0_sow(rp0_sow), .rep0_eow(rp0_eow), .rep0_pass(rp0_pass), .rep0_cut(rp0_cut),
@@ -208,7 +210,8 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count), .desc_freq(desc_freq), .drops_gray(mem_drops_gray),
+        .desc_drop_count(desc_drop_count), .desc_trained(desc_trained), .desc_freq(desc_freq),
+        .drops_gray(mem_drops_gray),
         .sda_cke(sda_cke_c), .sda_cmd(sda_cmd), .sda_ba(sda_ba_c), .sda_a(sda_a_c), .sda_dqm(sda_dqm_c),
         .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
         .sdb_cke(sdb_cke_c), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba_c), .sdb_a(sdb_a_c), .sdb_dqm(sdb_dqm_c),
@@ -268,7 +271,7 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count), .desc_freq(desc_freq),
+        .desc_drop_count(desc_drop_count), .desc_trained(desc_trained), .desc_freq(desc_freq),
         .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data),
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),

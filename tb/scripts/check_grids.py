@@ -8,7 +8,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from prach_model import combine, packets, preamble  # noqa: E402
+from prach_model import combine, grid, packets, preamble  # noqa: E402
 from prach_model.config import FORMATS, SEQ_LEN  # noqa: E402
 
 
@@ -112,6 +112,10 @@ def main():
             first = next((i for i in range(min(len(payload), len(reference))) if payload[i] != reference[i]),
                          min(len(payload), len(reference)))
             problems.append("differs: %s from byte %d" % (name(key), first))
+            trained = [packets.parse_payload(p)["flags"] & grid.FLAG_LINK_TRAINED for p in (payload, reference)]
+            if trained[0] != trained[1]:
+                problems.append("trained flag differs: %s is %d, model %d" % (name(key), trained[0] != 0,
+                                                                             trained[1] != 0))
         else:
             passed += 1
     for key in sorted(set(received) - set(expected)):

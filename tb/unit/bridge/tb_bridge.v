@@ -13,8 +13,9 @@ module tb_bridge;
 
   localparam [13:0] A_SCHED_CTRL = 14'h001, A_SCHED_BAND = 14'h002, A_WIN_LEN_F0 = 14'h004,
                     A_P2_START_F0 = 14'h005, A_P2_LEN_F0 = 14'h006, A_OCC_COUNT = 14'h010,
-                    A_LOAD_CTRL = 14'h018, A_LOAD_LEN = 14'h019;
+                    A_LOAD_CTRL = 14'h018, A_LOAD_LEN = 14'h019, A_STATUS = 14'h000;
   localparam [31:0] CTRL_ON = 32'h0000_0009;      // enable, format 0, bank 1, subframe 0, every radio frame
+  localparam [31:0] CTRL_TRAIN = 32'h0000_0800;   // require training
   localparam [10:0] BAND = 11'h123;
   localparam [3:0] S_IDLE = 1, S_ARMED = 2, S_WITHDRAW = 3, S_CAPTURE = 4, S_DESC = 6, S_REPLAY = 8, S_LOAD = 9;
 
@@ -82,6 +83,8 @@ module tb_bridge;
   reg link_down = 0;
   integer inject_err = -1, inject_gap = -1, inject_gap_len = 0, inject_abort = -1;
   integer inject_extra = 0, inject_short = 0, inject_sow2 = -1;
+  reg inject_train = 0;                   // the injected abort comes from a training frame
+  reg trained_l = 0;                      // the link's trained flag
   integer link_windows = 0, link_aborts = 0;
 
   reg [1:0] code; reg [1:0] done_hold;
@@ -90,7 +93,7 @@ module tb_bridge;
   wire locked_l = rst_link_n && !link_down && lock_age >= LOCK_FRAMES;
   wire pos_valid = locked_l && lock_age >= POS_FRAMES;
   reg win_open; integer win_f, win_end; reg [7:0] win_occ;
-  reg cap_wr; reg [73:0] cap_entry; reg [63:0] cap_entry_b_data;
+  reg cap_wr; reg [74:0] cap_entry; reg [63:0] cap_entry_b_data;
   reg marker_l;
   reg frame_zero [0:3][0:131071];
   reg [7:0] occ_by_slot [0:3];
@@ -156,7 +159,7 @@ module tb_bridge;
         integer f; reg zero; reg [5:0] g;
         f = win_f; zero = 0; g = 0;
         if (link_down || f == inject_abort) begin
-          cap_entry <= {64'd0, 1'b0, 1'b0, 1'b0, 6'd0, 1'b1}; cap_wr <= 1; win_open <= 0;
+          cap_entry <= {!link_down && inject_train, 64'd0, 1'b0, 1'b0, 1'b0, 6'd0, 1'b1}; cap_wr <= 1; win_open <= 0;
           link_aborts = link_aborts + 1;
         end else if (inject_gap >= 0 && f >= inject_gap && f < inject_gap + inject_gap_len) begin
           frame_zero[win_occ[1:0]][f] = 1;
@@ -211,15 +214,15 @@ module tb_bridge;
   // cap_hold keeps the heads of both FIFOs from the bridge, so a case can place the end of a
   // capture on a chosen memory cycle.
   wire cap_a_up, cap_b_up, cap_a_valid, cap_b_valid, cap_a_ready, cap_b_ready;
-  wire [73:0] cap_a_q, cap_b_q;
+  wire [74:0] cap_a_q, cap_b_q;
   reg cap_hold = 0;
-  async_fifo #(.WIDTH(74), .ADDR_WIDTH(9)) u_cap_a (
+  async_fifo #(.WIDTH(75), .ADDR_WIDTH(9)) u_cap_a (
     .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(cap_a_wr_ready), .wr_data(cap_entry),
     .wr_count(), .wr_up(cap_a_wr_up), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_a_valid),
     .rd_ready(cap_a_ready && !cap_hold), .rd_data(cap_a_q), .rd_count(), .rd_up(cap_a_up));
-  async_fifo #(.WIDTH(74), .ADDR_WIDTH(9)) u_cap_b (
+  async_fifo #(.WIDTH(75), .ADDR_WIDTH(9)) u_cap_b (
     .wr_clk(clk_link), .wr_rst_n(rst_link_n), .wr_valid(cap_wr), .wr_ready(cap_b_wr_ready),
-    .wr_data({cap_entry[73:10] == 64'd0 ? 64'd0 : cap_entry_b_data, cap_entry[9:0]}),
+    .wr_data({cap_entry[74], cap_entry[73:10] == 64'd0 ? 64'd0 : cap_entry_b_data, cap_entry[9:0]}),
     .wr_count(), .wr_up(cap_b_wr_up), .rd_clk(clk_mem), .rd_rst_n(rst_mem_n), .rd_valid(cap_b_valid),
     .rd_ready(cap_b_ready && !cap_hold), .rd_data(cap_b_q), .rd_count(), .rd_up(cap_b_up));
 
@@ -247,6 +250,7 @@ module tb_bridge;
   wire [1:0] desc_format; wire [10:0] desc_band_start; wire desc_h_bank; wire [16:0] desc_win_len;
   wire [16:0] desc_p2_start, desc_p2_len; wire [15:0] desc_link_err; wire desc_source;
   wire desc_zero_filled, desc_drops; wire [15:0] desc_drop_count; wire rep0_cut, rep1_cut;
+  wire desc_trained;
   integer cuts0 = 0, cuts1 = 0;
   wire [31:0] drops_gray;
 
@@ -255,13 +259,15 @@ module tb_bridge;
     .clk_host(clk_host), .rst_host_n(rst_host_n),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
     .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
-    .lnk_time_valid(time_valid && lnk_locked), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn),
+    .lnk_time_valid(time_valid && lnk_locked), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn), .lnk_trained(trained_l),
     .arm_req(arm_req), .arm_start(arm_start), .arm_period(arm_period), .arm_offset(arm_offset),
     .arm_len(arm_len), .arm_occasion(arm_occasion), .arm_ack(code_mem[0]), .arm_seen(code_mem[1]),
     .cap_a_up(cap_a_up), .cap_a_valid(cap_a_valid && !cap_hold), .cap_a_ready(cap_a_ready), .cap_a_data(cap_a_q[73:10]),
     .cap_a_sow(cap_a_q[9]), .cap_a_eow(cap_a_q[8]), .cap_a_err(cap_a_q[7]), .cap_a_gap(cap_a_q[6:1]), .cap_a_abort(cap_a_q[0]),
+    .cap_a_train(cap_a_q[74]),
     .cap_b_up(cap_b_up), .cap_b_valid(cap_b_valid && !cap_hold), .cap_b_ready(cap_b_ready), .cap_b_data(cap_b_q[73:10]),
     .cap_b_sow(cap_b_q[9]), .cap_b_eow(cap_b_q[8]), .cap_b_err(cap_b_q[7]), .cap_b_gap(cap_b_q[6:1]), .cap_b_abort(cap_b_q[0]),
+    .cap_b_train(cap_b_q[74]),
     .load_valid(load_valid), .load_ready(load_ready), .load_data(load_data),
     .rep0_valid(rep0_valid), .rep0_ready(rep0_ready), .rep0_data(rep0_data), .rep0_ant(rep0_ant),
     .rep0_sow(rep0_sow), .rep0_eow(rep0_eow), .rep0_pass(rep0_pass),
@@ -272,7 +278,7 @@ module tb_bridge;
     .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len), .desc_p2_start(desc_p2_start),
     .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err), .desc_source(desc_source),
     .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops), .desc_drop_count(desc_drop_count),
-    .rep0_cut(rep0_cut), .rep1_cut(rep1_cut), .drops_gray(drops_gray),
+    .desc_trained(desc_trained), .rep0_cut(rep0_cut), .rep1_cut(rep1_cut), .drops_gray(drops_gray),
     .sda_cke(sda_cke), .sda_cmd(sda_cmd), .sda_ba(sda_ba), .sda_a(sda_a), .sda_dqm(sda_dqm),
     .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
     .sdb_cke(sdb_cke), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba), .sdb_a(sdb_a), .sdb_dqm(sdb_dqm),
@@ -339,6 +345,8 @@ module tb_bridge;
   integer windows_ok = 0, windows_cut = 0, descs = 0, host_descs = 0, host_expected = 0;
   reg window_cut = 0;
   integer stall_pct = 30;
+  reg trained_by_slot [0:3];              // trained flag at each arm
+  reg trained_at_load = 0;
 
   always @(posedge clk_core) begin
     desc_ready <= !have_desc && (($random % 100) >= stall_pct);
@@ -391,7 +399,9 @@ module tb_bridge;
         if (desc_source) begin
           host_descs = host_descs + 1;
           if (host_descs > host_expected) fail("descriptor of a host file that was refused or cancelled");
+          if (desc_trained !== trained_at_load) fail("trained flag of a host file differs from the load start");
         end else begin
+          if (desc_trained !== trained_by_slot[desc_occasion[1:0]]) fail("trained flag differs from the arm");
           if (desc_occasion[7:0] !== occ_by_slot[desc_occasion[1:0]]) fail("occasion number");
           if (desc_zero_filled !== gap_by_slot[desc_occasion[1:0]]) fail("zero_filled flag");
           if (desc_win_len !== W) fail("window length in the descriptor");
@@ -434,6 +444,9 @@ module tb_bridge;
     // arm
     if (rst_mem_n && arm_req && !arm_req_q) begin
       band_at_arm = band_shadow;
+      trained_by_slot[arm_occasion[1:0]] = trained_l;
+      if (dut.maint_busy) fail("arm raised while the bridge is not ready");
+      if (dut.sched_train && !trained_l) fail("arm raised while training is required and missing");
       if (!cap_up_q[1]) fail("arm raised while the capture crossing is down");
       if (code_q != ARM_IDLE) fail("arm raised while the arm state is not idle");
       if (cap_a_valid || cap_b_valid) fail("capture entry waiting when the arm is raised");
@@ -447,6 +460,10 @@ module tb_bridge;
       if (code != ARM_IDLE || link_req || win_open) fail("withdrawal ended while the link could still open a window");
     end
     if (state_q == S_WITHDRAW && seq_state == S_CAPTURE) withdraw_takes = withdraw_takes + 1;
+    if (seq_state == S_LOAD && state_q != S_LOAD) begin
+      trained_at_load = trained_l;
+      if (dut.maint_busy) fail("load started while the bridge is not ready");
+    end
     if (state_q == S_ARMED && seq_state == S_CAPTURE) armed_takes = armed_takes + 1;
 
     // no SDRAM write from the descriptor to the end of the replay
@@ -542,40 +559,49 @@ module tb_bridge;
 
   // COUNTERS
   reg [31:0] v;
-  integer occ, win, busy, lnk, fmt, rst, drops;
-  integer occ0, win0, busy0, lnk0, fmt0, rst0, drops0, descs0, host0;
+  integer occ, win, busy, lnk, fmt, rst, trn, untrn, drops;
+  integer occ0, win0, busy0, lnk0, fmt0, rst0, trn0, untrn0, drops0, descs0, host0;
   task counters; begin
     rb_read(A_OCC_COUNT, v); occ = v; rb_read(A_OCC_COUNT + 1, v); win = v; rb_read(A_OCC_COUNT + 2, v); busy = v;
     rb_read(A_OCC_COUNT + 3, v); lnk = v; rb_read(A_OCC_COUNT + 4, v); fmt = v; rb_read(A_OCC_COUNT + 5, v); rst = v;
+    rb_read(A_OCC_COUNT + 6, v); trn = v; rb_read(A_OCC_COUNT + 7, v); untrn = v;
     host_read(HOST_DROPS, v); drops = v;
-    $display("%t counters: occasions %0d windows %0d busy %0d link %0d format %0d reset %0d host drops %0d (core windows ok %0d)",
-             $realtime, occ, win, busy, lnk, fmt, rst, drops, windows_ok);
+    $display("%t counters: occasions %0d windows %0d busy %0d link %0d format %0d reset %0d train %0d untrained %0d host drops %0d (core windows ok %0d)",
+             $realtime, occ, win, busy, lnk, fmt, rst, trn, untrn, drops, windows_ok);
   end endtask
   task snapshot; begin
     counters;
-    occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; drops0 = drops;
-    descs0 = descs; host0 = host_descs;
+    occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; trn0 = trn; untrn0 = untrn;
+    drops0 = drops; descs0 = descs; host0 = host_descs;
   end endtask
   // Deltas since the snapshot. A value of -1 is not checked, but every occasion must still land in
-  // exactly one counter, HOST_DROPS must follow the four drop counters, and no failed window may
+  // exactly one counter, HOST_DROPS must follow the six drop counters, and no failed window may
   // send a descriptor.
-  task expect_counts(input string name, input integer d_occ, input integer d_win, input integer d_busy,
-                     input integer d_link, input integer d_fmt, input integer d_rst);
-    integer live; begin
+  task expect_drops(input string name, input integer d_occ, input integer d_win, input integer d_busy,
+                    input integer d_link, input integer d_fmt, input integer d_rst, input integer d_train,
+                    input integer d_untrained);
+    integer live, dropped; begin
     counters;
     live = (win - win0) - (host_descs - host0);
-    $display("  %0s: occasions +%0d windows +%0d (host %0d) busy +%0d link +%0d format +%0d reset +%0d",
-             name, occ - occ0, win - win0, host_descs - host0, busy - busy0, lnk - lnk0, fmt - fmt0, rst - rst0);
+    dropped = (busy - busy0) + (lnk - lnk0) + (fmt - fmt0) + (rst - rst0) + (trn - trn0) + (untrn - untrn0);
+    $display("  %0s: occasions +%0d windows +%0d (host %0d) busy +%0d link +%0d format +%0d reset +%0d train +%0d untrained +%0d",
+             name, occ - occ0, win - win0, host_descs - host0, busy - busy0, lnk - lnk0, fmt - fmt0, rst - rst0,
+             trn - trn0, untrn - untrn0);
     if ((d_occ >= 0 && occ - occ0 != d_occ) || (d_win >= 0 && win - win0 != d_win) ||
         (d_busy >= 0 && busy - busy0 != d_busy) || (d_link >= 0 && lnk - lnk0 != d_link) ||
-        (d_fmt >= 0 && fmt - fmt0 != d_fmt) || (d_rst >= 0 && rst - rst0 != d_rst))
+        (d_fmt >= 0 && fmt - fmt0 != d_fmt) || (d_rst >= 0 && rst - rst0 != d_rst) ||
+        (d_train >= 0 && trn - trn0 != d_train) || (d_untrained >= 0 && untrn - untrn0 != d_untrained))
       fail({name, ": counter deltas"});
-    if (occ - occ0 != live + (busy - busy0) + (lnk - lnk0) + (fmt - fmt0) + (rst - rst0))
+    if (occ - occ0 != live + dropped)
       fail({name, ": occasion not accounted exactly once"});
-    if (drops - drops0 != (busy - busy0) + (lnk - lnk0) + (fmt - fmt0) + (rst - rst0))
+    if (drops - drops0 != dropped)
       fail({name, ": HOST_DROPS against the drop counters"});
     if (descs - descs0 != (win - win0) + (rst - rst0)) fail({name, ": descriptors against windows"});
   end endtask
+  task expect_counts(input string name, input integer d_occ, input integer d_win, input integer d_busy,
+                     input integer d_link, input integer d_fmt, input integer d_rst);
+    expect_drops(name, d_occ, d_win, d_busy, d_link, d_fmt, d_rst, 0, 0);
+  endtask
 
   // WAITS
   // windows replayed to the end by the bridge, the core may still be reading the last words
@@ -956,6 +982,71 @@ module tb_bridge;
     settle; expect_counts("link drops in one cycle", 5, 1, 0, 4, 0, 0);
   end endtask
 
+  // Training required on an untrained link: two occasions are not armed and count as untrained,
+  // then the flag rises and the next window carries it. Without the requirement an untrained link
+  // is armed as before.
+  task case_untrained; begin
+    settle; snapshot;
+    rb_write(A_SCHED_CTRL, CTRL_ON | CTRL_TRAIN);
+    wait_markers(2);
+    wait_frame(100);
+    if (arm_req || seq_state != S_IDLE) fail("armed while training is required and missing");
+    trained_l = 1;
+    repeat (8) @(posedge clk_mem);
+    rb_read(A_STATUS, v);
+    if (v[11:10] !== 2'b01) fail("BR_STATUS trained and not-ready bits with a trained link");
+    wait_windows(1);
+    settle; expect_drops("training required", 3, 1, 0, 0, 0, 0, 0, 2);
+
+    snapshot;
+    trained_l = 0;
+    repeat (8) @(posedge clk_mem);
+    rb_read(A_STATUS, v);
+    if (v[10] !== 1'b0) fail("BR_STATUS trained bit after the flag fell");
+    rb_write(A_SCHED_CTRL, CTRL_ON);
+    wait_windows(1);
+    settle; expect_drops("training not required", 1, 1, 0, 0, 0, 0, 0, 0);
+  end endtask
+
+  // An abort entry with train counts as a training drop, not a link drop.
+  task case_train_abort; begin
+    settle; snapshot;
+    inject_abort = 200; inject_train = 1;
+    wait_link_window;
+    inject_abort = -1; inject_train = 0;
+    wait_windows(1);
+    settle; expect_drops("training frame abort", 2, 1, 0, 0, 0, 0, 1, 0);
+  end endtask
+
+  // Not ready (sweep or memory test): the arm is withdrawn, occasions are busy drops even with the
+  // link down, and a load request waits.
+  task case_maint_busy; integer t; begin
+    settle; snapshot;
+    force dut.maint_busy = 1'b1;
+    wait_state(S_IDLE);
+    rb_read(A_STATUS, v);
+    if (v[11] !== 1'b1) fail("BR_STATUS not-ready bit");
+    wait_frame(10);
+    link_down = 1;
+    rb_write(A_LOAD_LEN, 300);
+    rb_write(A_LOAD_CTRL, 1);
+    wait_frame(MARKER_FRAMES - 100);
+    wait_frame(10);
+    t = 0;
+    while (t < 200) begin
+      if (seq_state != S_IDLE || arm_req) fail("sequencer left IDLE while not ready");
+      @(posedge clk_mem); t = t + 1;
+    end
+    rb_read(A_LOAD_CTRL, v);
+    if (v[1:0] !== 2'b01) fail("load request refused or dropped while not ready");
+    rb_write(A_LOAD_CTRL, 0);
+    link_down = 0;
+    wait_frame(100);
+    release dut.maint_busy;
+    wait_windows(1);
+    settle; expect_drops("not ready", 3, 1, 2, 0, 0, 0, 0, 0);
+  end endtask
+
   // SEQUENCE
   initial begin
     if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
@@ -989,6 +1080,9 @@ module tb_bridge;
     if (run("mem_reset_window")) case_mem_reset_window;
     if (run("mem_reset_marker")) case_mem_reset_marker;
     if (run("double_link_drop")) case_double_link_drop;
+    if (run("untrained")) case_untrained;
+    if (run("train_abort")) case_train_abort;
+    if (run("maint_busy")) case_maint_busy;
 
     while (have_desc) @(posedge clk_core);
     repeat (50) @(posedge clk_mem);

@@ -70,13 +70,18 @@ def build_case(directory, seed, plant, size):
     # grids: normal, no grid, dropped, then normal ones on every bank pairing. lane_sat comes with
     # the bank from the combine, one bit per antenna, and the dropped grid's must not reach the next.
     grids = [
-        dict(acc=0, table=0, nogrid=0, dropped=0, link_err=0, source=0, filled=0, drops=0, count=0, lane_sat=0),
-        dict(acc=0, table=1, nogrid=1, dropped=0, link_err=3, source=0, filled=0, drops=0, count=0, lane_sat=0),
-        dict(acc=1, table=1, nogrid=0, dropped=1, link_err=0, source=0, filled=1, drops=0, count=0, lane_sat=3),
-        dict(acc=1, table=1, nogrid=0, dropped=0, link_err=7, source=1, filled=1, drops=0, count=3, lane_sat=2),
-        dict(acc=0, table=1, nogrid=0, dropped=0, link_err=0, source=0, filled=0, drops=1, count=4, lane_sat=0),
+        dict(acc=0, table=0, nogrid=0, dropped=0, link_err=0, source=0, filled=0, drops=0, count=0, lane_sat=0,
+             trained=0),
+        dict(acc=0, table=1, nogrid=1, dropped=0, link_err=3, source=0, filled=0, drops=0, count=0, lane_sat=0,
+             trained=1),
+        dict(acc=1, table=1, nogrid=0, dropped=1, link_err=0, source=0, filled=1, drops=0, count=0, lane_sat=3,
+             trained=1),
+        dict(acc=1, table=1, nogrid=0, dropped=0, link_err=7, source=1, filled=1, drops=0, count=3, lane_sat=2,
+             trained=0),
+        dict(acc=0, table=1, nogrid=0, dropped=0, link_err=0, source=0, filled=0, drops=1, count=4, lane_sat=0,
+             trained=1),
         dict(acc=1, table=0, nogrid=0, dropped=0, link_err=0, source=1, filled=0, drops=0, count=65535,
-             lane_sat=1),
+             lane_sat=1, trained=0),
     ]
     for index, grid in enumerate(grids):
         grid.update(occasion=0x12340000 + index, sfn=(101 * index) % 1024, subframe=index % 10,
@@ -97,7 +102,8 @@ def build_case(directory, seed, plant, size):
                                         rowclass=rowclass[grid["table"], :TONES])
             g_re, g_im, clipped = correct((re >> e)[None, :], (im >> e)[None, :], structure)
             flags = int(grid["link_err"] != 0) | (grid["filled"] << 1) | (int(pending or grid["drops"]) << 2) | \
-                (int(clipped[0]) << 3) | (grid["source"] << 4) | (((grid["lane_sat"] >> antenna) & 1) << 5)
+                (int(clipped[0]) << 3) | (grid["source"] << 4) | (((grid["lane_sat"] >> antenna) & 1) << 5) | \
+                (grid["trained"] << 6)
             exponent = int(header_exponent(e, structure))
             expected.append("H %d %d %d %d %d %d %d %d %d %d" % (
                 grid["occasion"], grid["sfn"], grid["subframe"], grid["format"], 2 + antenna,
@@ -136,10 +142,11 @@ def build_case(directory, seed, plant, size):
             word = g["occasion"] | (g["source"] << 32) | (g["band_start"] << 33) | (g["sfn"] << 44) | \
                 (g["subframe"] << 54) | (g["format"] << 58) | (g["link_err"] << 60) | \
                 (g["table"] << 76) | (g["acc"] << 77) | (g["dropped"] << 78) | (g["nogrid"] << 79) | \
-                (g["filled"] << 80) | (g["drops"] << 81) | (g["count"] << 82) | (g["lane_sat"] << 98)
-            f.write("%025x\n" % word)
+                (g["filled"] << 80) | (g["drops"] << 81) | (g["count"] << 82) | (g["lane_sat"] << 98) | \
+                (g["trained"] << 100)
+            f.write("%026x\n" % word)
         for _ in range(16 - len(grids)):
-            f.write("%025x\n" % 0)
+            f.write("%026x\n" % 0)
     with open(os.path.join(directory, "expected.txt"), "w") as f:
         f.write("\n".join(expected) + "\n")
     return len(grids), "%03x" % ((shift[1] << 6) | shift[0]), len(refused)

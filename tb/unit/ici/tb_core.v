@@ -38,7 +38,7 @@ module tb_core;
   reg  [3:0]  d_subframe;
   reg  [1:0]  d_format;
   reg  [10:0] d_band;
-  reg         d_bank, d_source, d_filled, d_drops;
+  reg         d_bank, d_source, d_filled, d_drops, d_trained;
   reg  [16:0] d_len, d_p2_start, d_p2_len;
   reg  [15:0] d_link_err, d_drop_count;
   reg  [51:0] d_freq;                // 13 bits per antenna, antenna 0 lowest
@@ -76,6 +76,7 @@ module tb_core;
     .desc_subframe(d_subframe), .desc_format(d_format), .desc_band_start(d_band), .desc_h_bank(d_bank),
     .desc_win_len(d_len), .desc_p2_start(d_p2_start), .desc_p2_len(d_p2_len), .desc_link_err(d_link_err),
     .desc_source(d_source), .desc_zero_filled(d_filled), .desc_drops(d_drops), .desc_drop_count(d_drop_count),
+    .desc_trained(d_trained),
     .desc_freq(d_freq),
     .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data), .grid_first(grid_first),
     .grid_last(grid_last), .grid_occasion(g_occasion), .grid_sfn(g_sfn), .grid_subframe(g_subframe),
@@ -261,7 +262,7 @@ module tb_core;
     load_lane({dir, "/samples_lane0.hex"}, 0, words0);
     load_lane({dir, "/samples_lane1.hex"}, 1, words1);
 
-    d_filled = 1'b0; d_drops = 1'b0; d_drop_count = 16'd0; d_source = 1'b0; d_freq = 52'd0;
+    d_filled = 1'b0; d_drops = 1'b0; d_drop_count = 16'd0; d_source = 1'b0; d_freq = 52'd0; d_trained = 1'b0;
     fd = $fopen({dir, "/descriptor.txt"}, "r");
     code = $fgets(line, fd);
     while ($fscanf(fd, "%s %d\n", key, value) == 2)
@@ -280,6 +281,7 @@ module tb_core;
         "zero_filled": d_filled     = (value != 0);
         "drops":       d_drops      = value;
         "drop_count":  d_drop_count = value;
+        "trained":     d_trained    = value;
         "offset0":     d_freq[12:0]  = value[12:0];
         "offset1":     d_freq[25:13] = value[12:0];
         "offset2":     d_freq[38:26] = value[12:0];

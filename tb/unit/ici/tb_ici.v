@@ -17,7 +17,7 @@ module tb_ici;
   reg [63:0] acc_mem   [0:4095];  // {bank, antenna, address[9:0]}
   reg [35:0] h_mem     [0:4095];
   reg [4:0]  rc_mem    [0:4095];  // 2,048 classes, then up to 2,048 that must be refused
-  reg [99:0] grid_list [0:15];    // {lane_sat, drop_count, drops, zero_filled, nogrid, dropped, acc_bank, table_bank, link_err, format, subframe, sfn, band_start, source, occasion}
+  reg [100:0] grid_list [0:15];   // {trained, lane_sat, drop_count, drops, zero_filled, nogrid, dropped, acc_bank, table_bank, link_err, format, subframe, sfn, band_start, source, occasion}
   reg [11:0] sh_pair;
   integer    grid_total;
   integer    refused_total;
@@ -28,7 +28,7 @@ module tb_ici;
 
   reg         rec_valid = 1'b0;
   wire        rec_ready;
-  reg  [99:0] record;
+  reg  [100:0] record;
   reg         grid_ready_pulse = 1'b0;
   reg         grid_ready_bank = 1'b0;
   reg  [1:0]  grid_ready_sat = 2'b00;
@@ -76,6 +76,7 @@ module tb_ici;
     .rec_sfn(record[53:44]), .rec_subframe(record[57:54]), .rec_format(record[59:58]),
     .rec_link_err(record[75:60]), .rec_bank(record[76]), .rec_dropped(record[78]), .rec_nogrid(record[79]),
     .rec_zero_filled(record[80]), .rec_drops(record[81]), .rec_drop_count(record[97:82]),
+    .rec_trained(record[100]),
     .grid_ready_pulse(grid_ready_pulse), .grid_ready_bank(grid_ready_bank),
     .grid_ready_sat(grid_ready_sat), .grid_lane_sat(grid_lane_sat),
     .ici_bank_free(ici_bank_free), .ici_free_bank(ici_free_bank),
