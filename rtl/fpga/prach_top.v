@@ -175,6 +175,7 @@ module prach_top (
     wire        rp1_valid, rp1_ready, rp1_ant, rp1_sow, rp1_eow, rp1_pass;
     wire [31:0] rp0_data, rp1_data;
     wire        desc_valid, desc_ready, desc_h_bank, desc_source, desc_zero_filled, desc_drops;
+    wire        desc_trained;
     wire        rp0_cut, rp1_cut;
     wire [31:0] mem_drops_gray;
     wire [15:0] desc_drop_count;
@@ -220,7 +221,8 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count), .desc_freq(desc_freq), .drops_gray(mem_drops_gray),
+        .desc_drop_count(desc_drop_count), .desc_trained(desc_trained), .desc_freq(desc_freq),
+        .drops_gray(mem_drops_gray),
         .sda_cke(sda_cke_c), .sda_cmd(sda_cmd), .sda_ba(sda_ba_c), .sda_a(sda_a_c), .sda_dqm(sda_dqm_c),
         .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
         .sdb_cke(sdb_cke_c), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba_c), .sdb_a(sdb_a_c), .sdb_dqm(sdb_dqm_c),
@@ -280,7 +282,7 @@ module prach_top (
         .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
-        .desc_drop_count(desc_drop_count), .desc_freq(desc_freq),
+        .desc_drop_count(desc_drop_count), .desc_trained(desc_trained), .desc_freq(desc_freq),
         .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data),
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
