@@ -511,6 +511,177 @@ every lane has the same DELAYG setting.
 * The descrambling mask is built from the expected count three cycles ahead and does not
   depend on the frame being judged.
 
+Link training
+~~~~~~~~~~~~~
+
+``lnk_train`` in ``clk_link`` owns the nine DELAYF cells of the gearbox. It keeps a shadow of every
+cell's tap and a goal tap per lane, and a mover brings each lane to its goal one tap at a time. The
+hunt step, the scan, a host write, the return after a failed scan and the button all act by
+setting goals, so nothing else drives the cells.
+
+The mover works in slots of four link cycles, one tap per lane per slot, all lanes together. The
+shadow and DIRECTION change at the end of the first cycle of a slot, and MOVE is high in the third
+and fourth.
+DIRECTION is therefore steady from a cycle before the rising edge of MOVE until a cycle after its
+fall, and a lane never has more than one pulse in flight. We assume that the cell takes one tap on
+the rising edge of MOVE, with DIRECTION sampled at that edge, and that 16.3 ns high and 16.3 ns low
+are long enough. The cell model of the testbench behaves this way, but we had no device data for
+the pulse widths. LOADN is low while ``rst_keep_n`` is asserted and for four cycles after it, which
+loads DEL_VALUE (the ``RESET_TAP`` parameter) into every cell. A move across the whole range takes
+127 slots (4.1 us).
+
+Hunt step
+^^^^^^^^^
+
+A timer counts link cycles while the link is unlocked, no scan runs and no lane moves. After 512
+cycles (``HUNT_FRAMES`` = 64 frame periods) every lane moves by 41 taps, up if its tap plus 41 is at
+most 127 and down otherwise. The step clears the trained flag and is counted in
+``LNK_HUNT_STEPS``. The timer starts again when the lanes have arrived.
+
+With the budget's figures a bit is 81 taps and the bad zone about 24, so a step taken from
+anywhere in the bad zone lands at least 16 taps inside the neighbouring eye, and one step is
+enough. A link whose lane 8 sits half a bit off is then locked about 39 us after its clock returns
+(33.6 us of qualification and restart, 4.2 us of hunt, 1.3 us for the step, 0.2 us to lock).
+
+Scan
+^^^^
+
+In lock, with ``LNK_TRAIN_CTRL.auto`` set, the 16th consecutive training frame (``TRAIN_START``)
+starts a scan, or the first moment after it at which no lane is moving. A training run starts one
+scan at most, and a new run begins after a frame that is not a training frame or after a loss of
+lock. The taps at the start are saved, and the eye maps are cleared while lanes 0 to 7 go to tap 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lanes 0 to 7
+     - Lane 8
+     - Lock
+   * - phase 1
+     - taps 0 to 127 side by side, three offsets counted at each
+     - holds its tap
+     - normal
+   * - phase 2
+     - back to the saved taps
+     - tap 0, then taps 0 to 127 at its lock slip
+     - held (``hold_lock``)
+   * - lane 8 choice
+     - saved taps
+     - search, move to the centre, two frames
+     - held
+   * - phase 3
+     - search, then every lane to its centre and offset
+     - centre
+     - normal
+   * - end
+     - trained flag set, ``LNK_TRAINS`` counted
+     -
+     -
+
+At every tap the sequencer waits for the mover, lets ``SETTLE`` = 2 frames pass and then counts F
+frames (``LNK_TRAIN_CTRL[15:8]``, 0 taken as 1). A map bit is 1 when none of the F frames had an
+error at that lane, offset and tap. In phase 2 the bit is 1 when none had a lane 8 error at the
+lock slip. Every frame in lock counts except a good normal header, which ends the scan. The two
+settle frames also cover a frame that reports up to 3 cycles after a move.
+
+The maps sit in a 256 x 32 memory of two DP16KD in the 1,024 x 18 mode, at word
+16 l + 4 o + w as in ``LNK_EYE``. Port A belongs to the sequencer and reads through the EBR output
+register. A writer merges the results of a tap into the words by reading and writing each word,
+three cycles per word, while the sequencer moves on. Phase 1 writes 24 words per tap (72 cycles),
+so below about F = 15 the next tap waits for the writer. Port B serves the host.
+
+Choice
+^^^^^^
+
+A search reads one map word at a time and shifts it through one bit per cycle, 140 cycles per map.
+Lane 8 has one map and each other lane three, searched at offset 0 first and then at -1 and +1,
+about 3,500 cycles in all. A run is a stretch of consecutive 1 bits, and a run that touches tap 0
+or 127 is still a run, with the centre of its clipped length. Centres are floor((lo + hi) / 2).
+
+* Lane 8 takes the run that holds its saved tap or, failing that, the run whose nearer end is
+  closest to it (the lower run on a tie). Runs of any length count.
+* Each lane 0 to 7 takes, among its runs of at least ``MIN_EYE`` = 8 taps at any offset, the one
+  whose centre is nearest lane 8's centre. A tie goes to offset 0, then to the lower centre, and
+  between offsets -1 and +1 with one centre to -1.
+
+When every lane has a run, the offsets change and all lanes move to their centres. The flag is
+set once the cells have arrived. ``LNK_LANE_l`` then shows the chosen run's low and high taps.
+
+Failure
+^^^^^^^
+
+A scan fails on a good normal header, on loss of lock (including a link reset or a lost clock),
+when lane 8's map has no run, or when a lane 0 to 7 has no run of 8 taps. Every goal goes back to
+the saved tap, the offsets are untouched (they change only at the end), the flag keeps its value,
+``LNK_TRAIN_FAILS`` counts the scan and ``LNK_STATUS`` shows the failure. The lanes without a run are
+lane 8 alone if its choice failed, otherwise those of lanes 0 to 7 without a run, and none for
+the other causes. A scan that fails with lock held keeps it until lane 8 is back at its saved tap,
+so the return does not drop lock. The maps keep what the scan had written, and taps it did not
+reach read 0.
+
+While lock is held every frame is reported as a training frame, so a normal frame is recognised by
+its good header with the one sync bit wrong. Lane 8 must sample its header cleanly for that, so a
+normal frame that arrives while lane 8 is outside its eye ends the scan only when lane 8 is back
+in it, at the latest on its return to the centre.
+
+Scan length
+^^^^^^^^^^^
+
+The unit testbench measured 25,174 cycles (205 us) for a scan at F = 16 with the lanes starting at
+tap 20. Lanes that start or end near the range ends add at most 1,100 cycles of moves, and every
+further frame per tap adds 1,024 cycles. A default training run of 8,192 frames that starts with
+the forwarded clock leaves 28,280 cycles after a full relock (36 us) and the 16 start frames, so
+F = 16 has about 2,000 cycles in hand and F = 17 still fits in every case. A shorter run in a
+scenario needs a smaller F.
+
+Registers and resets
+^^^^^^^^^^^^^^^^^^^^
+
+The registers are defined in Interfaces, "Link registers (target 1)". Their behaviour in the unit:
+
+* ``LNK_LANE_l`` reads the shadow tap, which follows a write at one tap per slot. A write sets the
+  goal and the offset at once and clears the flag. It is ignored while a scan runs, including the
+  return after a failure. An offset field of 2 is taken as 0, and lane 8's offset is always 0.
+* ``LNK_LANE_ERR_l`` adds the lane's errors at its current offset for every training frame outside
+  a scan. A frame with a bad header also counts when the last good header in this lock was a
+  training header, so that lane 8's own header errors are seen.
+* ``LNK_TRAIN_FRAMES`` counts every frame reported as a training frame, including every frame
+  while lock is held.
+* The eye maps read 0 after the button until a scan starts. A word that a scan writes in the cycle
+  of the host read may read wrong, so the maps are meant to be read after a scan.
+* A map word is read from EBR port B without the output register, because the read must be valid
+  the cycle after the address. That path runs from the block's 5.05 ns clock to output into the
+  read stage of ``lnk_regs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Taps, offsets, flag, maps, chosen runs
+     - Scan
+     - Counters, ``LNK_TRAIN_CTRL``
+   * - ``rst_n`` (link reset, lost clock)
+     - kept
+     - a running scan fails and its taps return once the clock runs
+     - kept
+   * - ``rst_regs_n``
+     - kept
+     - not affected
+     - cleared, control back to 0x1001
+   * - ``rst_keep_n`` (button, configuration)
+     - reset taps through LOADN, offsets 0, flag clear, maps and runs read 0
+     - ends without a return
+     - not affected (the button also asserts ``rst_regs_n``)
+
+``rst_regs_n`` acts synchronously in this unit, together with the counter clear, so that both use
+the flip-flop reset pin. Its ``reset_sync`` holds it until the second clock edge after its source
+is released, so it always spans clock edges.
+
+Out of context at 163.8 MHz (seed 1, ``runs/ooc/link_train.md``) the unit reaches 165.4 MHz with
+1,811 LUT4, 450 CCU2C (3,017 TRELLIS_COMB), 1,602 flip-flops and 2 DP16KD. The 14 counters and the
+register read take about a third of the logic.
+
 Position and occasion timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2596,6 +2767,13 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        abort, overflow, position jump, unarmed occasion, eleven relocks, link and memory resets
        alone, latency
      -
+   * - ``bash tb/unit/link_train/run.sh``
+     - tap controller against a nine-lane eye model and the DELAYF cell models: eye maps and
+       chosen taps of nine scans against ``check_train.py`` (B1 and B5 cases), a lane without a
+       run, normal frames in phases 1 and 2, loss of lock in phase 1, hunt steps up and down,
+       forced taps, counters and clear, each reset alone, MOVE and DIRECTION timing, shadow
+       against cell, on the memory model and on the DP16KD instances
+     - the farthest run taken in place of the nearest
    * - ``bash tb/unit/fft_lane/run.sh``, ``plant.sh``
      - every output word and the saturation flag against the model with stalls, drains, pauses and
        a reset

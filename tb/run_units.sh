@@ -9,6 +9,7 @@ declare -A benches=(
   [fft_lane]="bash tb/unit/fft_lane/run.sh directed icarus"
   [combine]="bash tb/unit/combine/run.sh"
   [link]="env ICARUS=0 bash tb/unit/link/run.sh"
+  [link_train]="bash tb/unit/link_train/run.sh"
   [bridge]="bash tb/unit/bridge/run.sh"
   [host]="bash tb/unit/host/run.sh"
   [eth]="bash tb/unit/eth/run.sh"
