@@ -201,6 +201,16 @@ released on the second edge of the domain clock. The sources are ANDed in front 
      - ``u_rst_lregs``
      - button, ``TOP_RESET`` bit 0 or 8
      - link registers (target 1) and their host crossing
+   * - ``rst_link_count_n``
+     - ``clk_link``
+     - ``u_rst_lcount``
+     - button, ``TOP_RESET`` bit 0 or 8
+     - counters of the tap controller, which clear synchronously and so need a net of their own
+   * - ``rst_link_keep_n``
+     - ``clk_link``
+     - ``u_rst_lkeep``
+     - button
+     - lane taps and offsets, trained flag and eye maps
    * - ``rst_mem_n``
      - ``clk_mem``
      - ``u_rst_mem``

@@ -674,9 +674,10 @@ The registers are defined in Interfaces, "Link registers (target 1)". Their beha
   while lock is held.
 * The eye maps read 0 after the button until a scan starts. A word that a scan writes in the cycle
   of the host read may read wrong, so the maps are meant to be read after a scan.
-* A map word is read from EBR port B without the output register, because the read must be valid
-  the cycle after the address. That path runs from the block's 5.05 ns clock to output into the
-  read stage of ``lnk_regs``.
+* A map word is read from EBR port B through its output register, two cycles after the address,
+  and the other training registers are delayed to match. ``lnk_regs`` therefore acknowledges every
+  access four cycles after ``rb_req``. Without the output register the block's 5.05 ns clock to
+  output ran straight into the read stage, which held the link to 139 MHz out of context.
 
 .. list-table::
    :header-rows: 1

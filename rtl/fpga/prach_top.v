@@ -80,6 +80,7 @@ module prach_top (
     wire rst_core_tables_n;              // core shifts and list counts, kept through a core soft reset
     wire rst_mem_n, rst_core_n, rst_host_n, rst_eth_n, rst_ethrx_n, rst_link_n, rst_link_regs_n;
     wire rst_link_keep_n;                // link taps, offsets and trained flag, button and configuration only
+    wire rst_link_count_n;               // tap controller counters, as rst_link_regs_n
 
     reset_sync u_rst_mem   (.clk(clk_mem),    .rst_n(board_n & sys_locked & ~soft_reset[1]),  .rst_sync_n(rst_mem_n));
     reset_sync u_rst_watch (.clk(clk_mem),    .rst_n(board_n & sys_locked),                   .rst_sync_n(rst_watch_n));
@@ -92,6 +93,8 @@ module prach_top (
                             .rst_sync_n(rst_link_n));
     reset_sync u_rst_lregs (.clk(clk_link),   .rst_n(board_n & ~soft_reset[0]),               .rst_sync_n(rst_link_regs_n));
     reset_sync u_rst_lkeep (.clk(clk_link),   .rst_n(board_n),                                .rst_sync_n(rst_link_keep_n));
+    // Tap controller counters clear synchronously, so they take their own copy of the register reset.
+    reset_sync u_rst_lcount (.clk(clk_link),  .rst_n(board_n & ~soft_reset[0]),               .rst_sync_n(rst_link_count_n));
 
     // SAMPLE LINK
     // The reset tap is the 11 taps that nextpnr-ecp5 sets for the ECLK_CENTERED mode of release 1.1.
@@ -144,7 +147,7 @@ module prach_top (
 
     link_rx #(.RESET_TAP(LINK_RESET_TAP)) u_link (
         .clk_link(clk_link), .rst_link_n(rst_link_n), .rst_regs_n(rst_link_regs_n),
-        .rst_keep_n(rst_link_keep_n),
+        .rst_keep_n(rst_link_keep_n), .rst_count_n(rst_link_count_n),
         .rx_beat(rx_beat), .link_beat(link_beat), .lat_probe(lat_probe),
         .trained(link_trained), .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),
         .rb_req(link_rb_req), .rb_we(link_rb_we), .rb_addr(link_rb_addr), .rb_wdata(link_rb_wdata),

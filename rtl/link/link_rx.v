@@ -7,6 +7,7 @@ module link_rx #(
     input          rst_link_n,
     input          rst_regs_n,      // rst_link_n without the clock-loss hold
     input          rst_keep_n,      // button and configuration only
+    input          rst_count_n,     // as rst_regs_n, for counters that clear synchronously
     input  [35:0]  rx_beat,
     output         link_beat,       // heartbeat for clk_loss
     output [1:0]   lat_probe,       // {FIFO write, frame emitted}
@@ -274,7 +275,7 @@ module link_rx #(
     wire [8:0]  no_run;
 
     lnk_train #(.RESET_TAP(RESET_TAP)) u_train (
-        .clk(clk_link), .rst_n(rst_link_n), .rst_regs_n(rst_regs_n), .rst_keep_n(rst_keep_n),
+        .clk(clk_link), .rst_n(rst_link_n), .rst_regs_n(rst_count_n), .rst_keep_n(rst_keep_n),
         .locked(locked), .t_valid(t_valid), .t_train(t_train), .t_good(t_good), .t_err(t_err),
         .t_err8(t_err8), .lane_offset(lane_offset), .hold_lock(hold_lock),
         .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),

@@ -220,17 +220,26 @@ module lnk_regs (
         mapped_q <= addr_q[13:4] == 10'd0;
     end
 
-    // READ, SECOND STAGE AND ACK
+    // READ, THIRD STAGE AND ACK
+    // The tap controller answers two cycles after the address, from the eye map's output
+    // register, so every access waits for it.
+    reg read_wait;
+    reg busy_wait;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_q   <= 1'b0;
-            busy_q   <= 1'b0;
-            rb_ack   <= 1'b0;
-            rb_rdata <= 32'd0;
+            read_wait <= 1'b0;
+            busy_wait <= 1'b0;
+            read_q    <= 1'b0;
+            busy_q    <= 1'b0;
+            rb_ack    <= 1'b0;
+            rb_rdata  <= 32'd0;
         end else begin
-            read_q   <= req_q & ~we_q;
-            busy_q   <= req_q;
-            rb_ack   <= busy_q;
+            read_wait <= req_q & ~we_q;
+            busy_wait <= req_q;
+            read_q    <= read_wait;
+            busy_q    <= busy_wait;
+            rb_ack    <= busy_q;
             if (!read_q)
                 rb_rdata <= 32'd0;
             else if (train_q)

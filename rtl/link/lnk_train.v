@@ -25,7 +25,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     /* verilator lint_off UNUSEDSIGNAL */
     input  [31:0]  tr_wdata,       // tap, offset and control fields only
     /* verilator lint_on UNUSEDSIGNAL */
-    output [31:0]  tr_rdata,       // valid the cycle after tr_addr settles
+    output [31:0]  tr_rdata,       // valid two cycles after tr_addr settles
     input          counters_clear  // LNK_CTRL[0]
 );
 
@@ -228,9 +228,8 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     // EYE MAP MEMORY
     // Words 16 l + 4 o + w hold the map of lane l at offset index o, taps 32 w to 32 w + 31.
-    // Port A belongs to the sequencer and reads through the EBR output register, two cycles
-    // from address to data. Port B serves the host in one cycle without it, because the
-    // register read must be valid the cycle after the address.
+    // Both ports read through the EBR output register, two cycles from address to data. Port A
+    // belongs to the sequencer and port B to the host.
     reg  [7:0]  ram_addr;
     reg         ram_we;
     reg  [31:0] ram_wdata;
@@ -254,7 +253,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                 .DATA_WIDTH_A(18),
                 .DATA_WIDTH_B(18),
                 .REGMODE_A("OUTREG"),
-                .REGMODE_B("NOREG"),
+                .REGMODE_B("OUTREG"),
                 .RESETMODE("SYNC"),
                 .WRITEMODE_A("NORMAL"),
                 .WRITEMODE_B("NORMAL"),
@@ -293,6 +292,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     reg [31:0] map_ram [0:255];
     reg [31:0] latch_a;
     reg [31:0] out_a;
+    reg [31:0] latch_b;
     reg [31:0] out_b;
 
     always @(posedge clk) begin
@@ -301,7 +301,8 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
         else
             latch_a <= map_ram[ram_addr];
         out_a <= latch_a;
-        out_b <= map_ram[tr_addr[7:0]];
+        latch_b <= map_ram[tr_addr[7:0]];
+        out_b   <= latch_b;
     end
 
     assign ram_q  = out_a;
@@ -999,8 +1000,8 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     end
 
     // REGISTER READ
-    // Eye map words come straight from port B and everything else from a register loaded on
-    // the same edge, so both are valid one cycle after the address.
+    // Eye map words come from the port B output register and everything else from two
+    // registers in step with it, so both are valid two cycles after the address.
     reg  [31:0] read_q;
     reg         map_read;
     wire [3:0]  read_lane  = tr_addr[3:0];
@@ -1050,6 +1051,14 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
         endcase
     end
 
-    assign tr_rdata = map_read ? host_q : read_q;
+    reg  [31:0] read_held;
+    reg         map_held;
+
+    always @(posedge clk) begin
+        read_held <= read_q;
+        map_held  <= map_read;
+    end
+
+    assign tr_rdata = map_held ? host_q : read_held;
 
 endmodule

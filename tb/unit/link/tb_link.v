@@ -212,6 +212,7 @@ module tb_link;
 
     link_rx dut (
         .clk_link(clk_link), .rst_link_n(rst_link_n), .rst_regs_n(rst_regs_n), .rst_keep_n(rst_keep_n),
+        .rst_count_n(rst_regs_n),
         .rx_beat(rx_beat), .link_beat(link_beat), .lat_probe(lat_probe),
         .trained(trained), .dly_move(dly_move), .dly_dir(dly_dir), .dly_loadn(dly_loadn),
         .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata),

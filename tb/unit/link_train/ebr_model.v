@@ -35,9 +35,10 @@ module DP16KD #(
     reg [17:0] latch_a;
     reg [17:0] out_a;
     reg [17:0] latch_b;
+    reg [17:0] out_b;
 
     initial begin
-        if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || REGMODE_A != "OUTREG" || REGMODE_B != "NOREG") begin
+        if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || REGMODE_A != "OUTREG" || REGMODE_B != "OUTREG") begin
             $display("FAIL DP16KD model: mode not modelled");
             $finish;
         end
@@ -65,6 +66,8 @@ module DP16KD #(
     always @(posedge CLKB) begin
         if (CEB && {CSB2, CSB1, CSB0} == 3'b000)
             latch_b <= mem[adb[13:4]];
+        if (OCEB)
+            out_b <= latch_b;
         if (WEB || RSTB)
             $display("FAIL DP16KD model: port B writes and resets are not modelled");
     end
@@ -72,6 +75,6 @@ module DP16KD #(
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
             DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = latch_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
 endmodule
