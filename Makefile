@@ -78,10 +78,12 @@ coverage:
 # SYNTHESIS AND PACKING
 synth:
 	mkdir -p $(BUILD)/synth
-	$(STAGE) synth "$(TOP_RTL) $(TABLES) flow/synth.tcl flow/narrow_rom.ys flow/narrow_ebr.txt" \
+	$(STAGE) synth "$(TOP_RTL) $(TABLES) rtl/host/test_rom.hex flow/synth.tcl flow/narrow_rom.ys flow/narrow_ebr.txt \
+	  flow/wide_ebr.txt" \
 	  "$(BUILD)/synth/prach_top.json" yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_crossings.py --netlist $(BUILD)/synth/prach_top.json
-	$(PYTHON) scripts/check_ebr_modes.py $(BUILD)/synth/prach_top.json
+	$(PYTHON) scripts/check_ebr_modes.py --self-test-rom u_host.u_regs.u_test_mem.rom.0.0 \
+	  $(BUILD)/synth/prach_top.json
 
 pack: synth
 	$(STAGE) pack "$(BUILD)/synth/prach_top.json $(LPF) flow/pack.sh scripts/check_io_cells.py" \

@@ -816,8 +816,9 @@ for targets 0 and 5 and the cycle after it for targets 1 to 4. The counters are 
 Host registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers are in ``clk_host`` and every access is acknowledged in the cycle after ``rb_req``.
-They are reset by the button and the host PLL lock only.
+The registers are in ``clk_host`` and every access is acknowledged in the cycle after ``rb_req``,
+except a read of ``TEST_RAM`` or ``TEST_ROM``, which is acknowledged two cycles after it. They are
+reset by the button and the host PLL lock only.
 
 .. list-table::
    :header-rows: 1
@@ -838,8 +839,8 @@ They are reset by the button and the host PLL lock only.
      - ``HOST_VERSION``
      - 32
      - RO
-     - 0x00010000
-     - version 1.0
+     - 0x00010002
+     - version 1.2
    * - 0x002
      - ``TOP_RESET``
      - 13
@@ -887,6 +888,36 @@ They are reset by the button and the host PLL lock only.
      - 0
      - running count of occasions dropped in the bridge, all causes, carried across in Gray code.
        It restarts at zero on a memory reset
+   * - 0x009
+     - ``HOST_TEST_HIGH``
+     - 4
+     - RW
+     - 0
+     - [3:0] bits 35:32 of a self-test word. A write to ``TEST_RAM`` stores them as bits 35:32 of
+       the word, and every read of ``TEST_RAM`` or ``TEST_ROM`` loads them from the word read
+   * - 0x200 to 0x3FF
+     - ``TEST_RAM0`` to ``TEST_RAM511``
+     - 32
+     - RW
+     - none
+     - [31:0] bits 31:0 of word n of a 512 x 36 block RAM in the 36-bit mode, word n at 0x200 + n.
+       The contents are not reset and are undefined until written
+   * - 0x400 to 0x5FF
+     - ``TEST_ROM0`` to ``TEST_ROM511``
+     - 32
+     - RO
+     - see text
+     - [31:0] bits 31:0 of word n of a 512 x 36 initialised block ROM in the 36-bit mode, word n
+       at 0x400 + n. A write is acknowledged and has no effect
+
+The self-test memories serve the first board test of the 36-bit block RAM mode. A 36-bit word is
+written as ``HOST_TEST_HIGH`` and then ``TEST_RAM``, and read as ``TEST_RAM`` or ``TEST_ROM`` and
+then ``HOST_TEST_HIGH``. Host commands run one at a time, so no other access comes between the two.
+Each 18-bit half of a ``TEST_ROM`` word is the code of the INITVAL row that Yosys places it in,
+row 2n for bits 17:0 and row 2n + 1 for bits 35:18 of word n. ``scripts/test_rom.py`` writes the
+codes to ``rtl/host/test_rom.hex`` and names the rows of any reading (``--decode HIGH WORD``). Word
+0x000 reads 0x3DDDE4BB with ``HOST_TEST_HIGH`` 0x9. The specification's "Self-test memories" gives
+the readings of other row orders.
 
 Link registers (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1380,6 +1411,16 @@ The registers are in ``clk_eth_tx`` and every access is acknowledged three cycle
      - RO
      - 0
      - [31] busy, [15:0] data of the last read, valid while busy is 0
+   * - 0x012
+     - ``ETH_RX_DELAY``
+     - 15
+     - RW
+     - 0x2727
+     - [6:0] receive delay setting, the absolute tap (0 to 127) of the USER_DEFINED DELAYF on
+       ``eth_rxd[3:0]`` and ``eth_rx_ctl``. [14:8] the tap the five cells are at, read only. While
+       the two differ the cells step one tap toward the setting every four cycles, so a write
+       takes effect within 4 x 127 cycles (4.1 us). An Ethernet TX reset returns both fields to 39
+       and reloads 39 taps into the cells
 
 Trace (target 5)
 ~~~~~~~~~~~~~~~~
@@ -1674,6 +1715,14 @@ does not see are listed in the specification ("Where requests meet").
        whole.
    * - an MDIO command written while one runs
      - The command is ignored and not stored, and ``ETH_MDIO_CMD`` keeps the one that runs.
+   * - a ``TEST_RAM`` write and the ``HOST_TEST_HIGH`` write for it, with a self-test read between
+     - The read loads ``HOST_TEST_HIGH`` with bits 35:32 of its own word, so the RAM write stores
+       those. The host writes ``HOST_TEST_HIGH`` again after any self-test read.
+   * - an ``ETH_RX_DELAY`` write and steps still running
+     - The setting is replaced at once, and the cells turn toward it from the tap they are at.
+       ``ETH_RX_DELAY[14:8]`` always shows the tap of the cells.
+   * - a frame received and a step of the receive delay cells
+     - The frame can be received wrong and counted in ``ETH_RX_BAD``.
 
 Checks
 ------

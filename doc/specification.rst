@@ -1365,6 +1365,106 @@ block at 36 bits. It failed on the four twiddle blocks of the earlier synthesis.
 if Yosys moves a half to other pins or if nextpnr packs the generator's wiring of PDPW16KD onto
 other pins than the inferred memory.
 
+Self-test memories
+~~~~~~~~~~~~~~~~~~
+
+The host registers hold a 512 x 36 RAM and an initialised 512 x 36 ROM (``host_test_mem`` in
+``rtl/host``, in ``clk_host``), one DP16KD each, both in the 36-bit mode. The host reaches them as
+``TEST_RAM`` and ``TEST_ROM`` with bits 35:32 in ``HOST_TEST_HIGH`` (Interfaces, "Host registers
+(target 0)"). Their readings on the first board settle what the tools cannot: whether a word
+written at 36 bits returns with its halves in place, and which INITVAL row the mode reads on each
+half.
+
+The RAM is inferred like ``prach_sram_dp``, with one write and one read port, and ``synth_ecp5``
+maps it to the 36-bit mode as it does the core's RAMs. A ROM has no write port, so ``synth_ecp5``
+would read its 36 bits through both ports of a block at 18 bits. The ROM is therefore marked
+``wide_ebr``, and ``flow/narrow_rom.ys`` maps it with ``flow/wide_ebr.txt``, which offers only
+Yosys's ``$__PDPW16KD_`` with 36 bits on both ports. The block is
+``u_host.u_regs.u_test_mem.rom.0.0``. ``make synth`` passes that name to
+``scripts/check_ebr_modes.py --self-test-rom``, which fails if the block is missing, is not at
+36/36 bits or has no INITVAL, and still fails on any other initialised block at 36 bits.
+
+INITVAL row ``r`` (0 to 1,023) holds an 18-bit code of ``r``: a bijection of the row number in bits
+17:8 and eight check bits. Word ``n`` is rows 2n (bits 17:0) and 2n + 1 (bits 35:18), the order in
+which Yosys fills INITVAL. ``scripts/test_rom.py`` writes the words to ``rtl/host/test_rom.hex``,
+checks that the file is current (``--check``, in pytest), prints the readings below
+(``--readings``) and names the rows of any reading (``--decode``). A first ROM with the row number
+in plain binary lost all its constant and address-equal columns to logic in synthesis (18 LUTs and
+a flip-flop beside the block), so no column of the code is constant or equal to an address bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows read on bits 17:0 and 35:18 of word n
+     - ``TEST_ROM`` 0x400
+     - 0x401
+     - 0x5FF
+   * - 2n and 2n + 1 (the tools' order)
+     - 9 3DDDE4BB
+     - 3 6FBC8433
+     - E F0DA727A
+   * - 2n + 1 and 2n
+     - 7 92EE4F77
+     - 2 10CCDBEF
+     - 9 C9EBBC36
+   * - n and n + 512
+     - 8 C159E4BB
+     - B EC4A4F77
+     - E F0DB409B
+   * - n + 512 and n
+     - 7 92EE3056
+     - 9 3DDEFB12
+     - D 026FBC36
+
+Each entry is ``HOST_TEST_HIGH`` read after the word, then the word. For the RAM, the host writes
+``HOST_TEST_HIGH`` 0xF and ``TEST_RAM`` word 0 as 0xFFFC0000, then 0x0 and word 1 as 0x0003FFFF,
+and reads both back. Read as written, word 0 gives 0xF FFFC0000. With the halves crossed between
+the write and read pins it gives 0x0 0003FFFF, and word 1 the other. The two results together say
+what to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - ROM rows
+     - Meaning
+     - Change
+   * - as written
+     - 2n, 2n + 1
+     - the tools' order holds for written words and for INITVAL
+     - none. ROMs may then take the 36-bit mode: ``prach_rom`` in ``rtl/fpga/lib`` drops
+       ``narrow_ebr``, which gives back the 4 EBR of the twiddle tables
+   * - as written
+     - 2n + 1, 2n
+     - the mode reads the odd row on DOA
+     - ROMs stay out of the mode (``narrow_ebr``, ``flow/narrow_ebr.txt``). To let them in, the Yosys
+       mapping must swap the two rows of every word in the INITVAL of a block at 36 bits
+   * - as written
+     - n and n + 512, either order
+     - the mode splits a word across the two halves of the array
+     - as above, with the rows of word n placed at n and n + 512 in the mapping
+   * - halves crossed
+     - 2n, 2n + 1
+     - DIA is read on DOB, and the read side follows INITVAL
+     - the 22 RAMs of the core fail. ``rtl/fpga/lib`` instantiates DP16KD for 19 to 36 bits with DIA
+       and DIB crossed, and the DP16KD model of ``tb/models/netlist`` takes the board's order
+   * - halves crossed
+     - 2n + 1, 2n
+     - DOA and DOB are crossed against nextpnr's names
+     - as above with DOA and DOB crossed, which also puts the ROM right
+   * - any other
+     - any other, or rows not decoded
+     - the mode does not behave as the tools assume
+     - the core's RAMs must leave the mode (``narrow_ebr`` on ``prach_sram_dp``, 22 more EBR, over the
+       150 of the requirements), and the reading is recorded
+
+The host unit testbench runs ``host_test_mem`` twice: as RTL, and as the netlist that the synthesis
+flow maps from it (two DP16KD at 36/36 bits and nothing else), on the DP16KD model of
+``tb/models/netlist``, which reads the even row of a 36-bit word on DOA. Both read all 512 ROM words
+as ``rtl/host/test_rom.hex`` holds them and return 512 written RAM words with all 36 bits, so the
+mapped cells give the first row of the table in the tools' own order. With the model's rows swapped
+the netlist run fails on all 1,024 words.
+
 Combine and correction algorithm
 --------------------------------
 
@@ -1914,10 +2014,23 @@ destination address to the FCS. With preamble, SFD and a 12-byte gap a grid take
   FCS inverted for receivers to drop it, and the rest of the grid is abandoned (``ETH_TX_CUT``).
 
 RGMII transmit uses ODDRX1F cells on ``clk_eth_tx`` for TXD and TX_CTL and one on ``clk_eth_tx90``
-for TXC, which places each TXC edge 2 ns into its nibble. The receive side takes RXD and RX_CTL in
-IDDRX1F cells on ``eth_rxc``, checks preamble, SFD and the CRC residue, and counts a frame of at
+for TXC, which places each TXC edge 2 ns into its nibble. The receive side takes RXD and RX_CTL
+through DELAYF cells set by ``ETH_RX_DELAY`` into IDDRX1F cells on ``eth_rxc``, checks preamble, SFD
+and the CRC residue, and counts a frame of at
 least 64 bytes with a good FCS and no RX_ER as good, any other as bad. The MDIO master sends
 Clause 22 frames at ``clk_eth_tx`` / 64 (1.95 MHz).
+
+The five receive DELAYF cells share one setting. nextpnr-ecp5 writes only ``DELAY.DEL_VALUE`` for
+a DELAYF or DELAYG and turns every named ``DEL_MODE`` into a fixed value of it (39 for
+SCLK_CENTERED, in ``lookup_delay`` of ``ecp5/pack.cc``), so a USER_DEFINED cell with ``DEL_VALUE`` 39
+configures the same delay as the former SCLK_CENTERED DELAYG. ``ETH_RX_DELAY`` is therefore an
+absolute tap from 0 to 127, not a step from the named setting. ``eth_regs`` keeps the tap of the
+cells, since they cannot be read, and while it differs from the setting it sets DIRECTION (1 for
+down) and pulses MOVE for one cycle, one tap every four ``clk_eth_tx`` cycles. The Ethernet TX reset
+holds LOADN low, which reloads 39 taps. The step controls come from ``clk_eth_tx`` and the cells
+feed IDDRX1F cells on ``eth_rxc``, but no data bit crosses there, because the controls move the
+delay and never reach Z. ``scripts/check_crossings.py`` therefore follows a DELAYF from A to Z
+only.
 
 Registers (target 4, ``clk_eth_tx``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2439,10 +2552,11 @@ On the receive side the PHY's delay centres every nibble on its RXC edge at the 
 enters on K4, which the Trellis database gives as PCLKT7_1, and nextpnr-ecp5 promotes it to a
 global clock. The route runs from the pad to a DCC in the middle of the left edge, east to the
 centre clock multiplexers at column 67 and back west along the spines to the I/O cells of column 0.
-Each data and control pin passes a DELAYG in SCLK_CENTERED mode before its IDDRX1F, as in the
-GDDRX1_RX.SCLK.Centered interface of the ECP5 high-speed I/O technical note. That delay exists to
-balance the insertion delay of a clock on a primary clock pin, so that the window at the pins
-reaches the cells still centred. Times run from an RXC edge at the FPGA pins.
+Each data and control pin passes a DELAYF before its IDDRX1F. Its reset tap of 39 is the delay of
+SCLK_CENTERED, as in the GDDRX1_RX.SCLK.Centered interface of the ECP5 high-speed I/O technical
+note. That delay exists to balance the insertion delay of a clock on a primary clock pin, so that
+the window at the pins reaches the cells still centred. ``ETH_RX_DELAY`` moves it on the board.
+Times run from an RXC edge at the FPGA pins.
 
 .. list-table::
    :header-rows: 1
@@ -2463,10 +2577,10 @@ reaches the cells still centred. Times run from an RXC edge at the FPGA pins.
      - 0.857 to 0.940 ns on the clock and on every data pin, so the clock can lead or trail the
        data by 0.083 ns
      - Trellis timing data, speed grade 7
-   * - data delay (DELAYG, SCLK_CENTERED)
+   * - data delay (DELAYF at the reset value of ``ETH_RX_DELAY``)
      - 39 x 25 ps = 0.975 ns
-     - 39 taps in the configuration that nextpnr-ecp5 0.11.1 writes (``DEL_VALUE`` 0100111), the
-       tap size assumed in the table above
+     - 39 taps, the value that nextpnr-ecp5 0.11.1 also writes for SCLK_CENTERED (``DEL_VALUE``
+       0100111), the tap size assumed in the table above
    * - clock insertion delay from PCLKT7_1 through the primary clock network to the IDDRX1F
        clock pins, beyond the input buffer
      - 0.975 ns
@@ -2495,6 +2609,20 @@ crosses half the die and back, so the insertion delay, the tap size and the inte
 be checked against the data sheet before the PHY and the board are fixed. Duty-cycle distortion
 of RXC in the global network moves the falling-edge capture and is not in the budget.
 
+With ``ETH_RX_DELAY`` at tap ``d``, a data delay ``t`` = 0.025 d ns and an insertion delay ``I`` in
+ns, the two margins become
+
+* setup: 1.1 + (t - I) - 0.083 - 0.353 = 0.664 + t - I,
+* hold: 1.1 - (t - I) - 0.083 - 0.215 = 0.802 - t + I.
+
+Both are positive for ``I - 0.664 < t < I + 0.802``, a window of 1.466 ns or 58 taps. Taps 0 to
+127 reach up to t = 3.175 ns, so a passing tap exists for any insertion delay up to 3.84 ns,
+against 1.78 ns at the fixed setting. The margins are equal at ``d = 2.76 + 40 I``, tap
+42 and 0.73 ns each for the assumed 0.975 ns. The reset tap stays 39, the setting of the budget
+above. On the board the passing taps show as a run of taps without ``ETH_RX_BAD`` counts. Its low
+end ``d_lo`` gives the insertion delay as ``I = 0.025 d_lo + 0.664`` ns on the assumed data window
+and setup time, and a run much shorter than 58 taps means less valid data than assumed.
+
 With the PHY's receive delay off (RGMII mode), the data changes within 0.5 ns of each RXC edge
 (RGMII v2.0, TskewT), or 0.6 ns with the trace mismatch. The same cells then clock the IDDRX1F
 while the data changes. The nibble sent on an edge misses setup by 0.6 + 0.083 + 0.353 = 1.04 ns,
@@ -2503,8 +2631,8 @@ this mode. Centring with the FPGA's own delay cell would need a USER_DEFINED del
 period (2.0 ns) longer than the insertion delay, about 119 taps against the 127 at most that the
 7-bit ``DEL_VALUE`` holds. Every edge would then take the nibble sent on the edge before, and
 ``rgmii_io`` would have to pair the falling-edge nibble of one cycle with the rising-edge nibble of
-the next. Neither is built, so the pin plan, the DELAYG setting and ``rgmii_io`` expect
-RGMII-RXID.
+the next. ``ETH_RX_DELAY`` reaches those taps, but the pairing is not built, so the pin plan, the
+reset tap and ``rgmii_io`` expect RGMII-RXID.
 
 The RGMII pins are LVCMOS25 in bank 7. nextpnr-ecp5 0.11.1 sets DRIVE only on 3.3 V pins and
 warns "DRIVE can only be set on 3V3 IO pins" for any other. The configuration it writes for an
@@ -2584,9 +2712,12 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``make synth``
      - every clock crossing of the synthesized design against the crossing table
        (``scripts/check_crossings.py``), and in ``flow/pnr.sh`` the routed bound of each. No block
-       at 36 bits with INITVAL (``scripts/check_ebr_modes.py``), and in pytest the half order of
-       the 36-bit mode in Yosys and in nextpnr's packer (``tests/test_check_ebr_modes.py``)
-     - the synthesis with 36-bit twiddle tables, a 36-bit ROM case, PDPW16KD wired bit for bit
+       at 36 bits with INITVAL but the self-test ROM, which must be one
+       (``scripts/check_ebr_modes.py``), and in pytest the half order of the 36-bit mode in Yosys
+       and in nextpnr's packer (``tests/test_check_ebr_modes.py``)
+     - the synthesis with 36-bit twiddle tables, a 36-bit ROM case, PDPW16KD wired bit for bit, a
+       second initialised ROM at 36 bits, the self-test ROM at 18 bits, missing or without INITVAL,
+       data of another clock through a DELAYF (``tests/test_check_crossings.py``)
    * - ``python3 tests/plant_model_fault.py``
      - the model tests on faulty copies of the model
      - FFT truncation, CRC-8 polynomial, product rounding, the second antenna's turn shifted once
@@ -2621,11 +2752,19 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        waiting for a release and starting in the first host cycle with the crossing up (a
        testbench reset and every ``TOP_RESET`` pulse), pulse length, a held bit under a pulse,
        time-out with late acknowledge, lost link clock, host reset, trace triggers, a stop with a
-       full store, trace reads that meet the write of their entry
-     - request one cycle after the crossing is up
+       full store, trace reads that meet the write of their entry. ``HOST_VERSION``, and the
+       self-test RAM and ROM through the USB FIFO: four RAM words that set and clear each of the 36
+       bits, every ROM word in one block read, 512 RAM words written and read as blocks,
+       ``HOST_TEST_HIGH`` after each read, a ROM write without effect. ``host_test_mem`` alone as
+       RTL and as the mapped netlist of two DP16KD ("Self-test memories")
+     - request one cycle after the crossing is up; RAM halves crossed on read and the DP16KD model's
+       rows swapped (run by hand, 522 and 1,024 errors)
    * - ``bash tb/unit/eth/run.sh``
-     - frames byte for byte against the model, grids rebuilt from packets alone, resets, MDIO
-     - changed tone with a correct FCS
+     - frames byte for byte against the model, grids rebuilt from packets alone, resets, MDIO.
+       ``ETH_RX_DELAY`` moving all five DELAYF cells of ``tb/models/ecp5_cells.v`` to 100 taps, where
+       the loop's frames count as bad, back to 39, where they count as good, and the Ethernet reset
+       reloading 39
+     - changed tone with a correct FCS; DIRECTION inverted (run by hand)
    * - ``make model``
      - window protocol and rotate-accumulate pipeline (rumur)
      - six faults, listed in ``runs/murphi/record.md``
@@ -2774,7 +2913,8 @@ Misses
   18 mode. The 36-bit mode would halve that, but ``fifo_ram`` reads through the EBR output
   register, and whether OCEB also holds the DOA half of that mode is not known.
 * The FFT lane uses 20 EBR against 18, because its twiddle tables of stages 2 and 3 stay out of
-  the 36-bit mode ("36-bit block RAM mode"). The design uses 148 EBR against 150.
+  the 36-bit mode ("36-bit block RAM mode"). The self-test RAM and ROM add two blocks, so the
+  design uses 150 EBR against 150.
 * The ICI correction uses 5,120 LUTs out of context at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
@@ -2808,11 +2948,12 @@ Not built or not run
   No tool checks pin timing. The tools confirm only that every pin register sits in its I/O cell
   (``scripts/check_io_cells.py``) and give the routed delays of the two SDRAM crossings.
 * The RGMII receive budget closes only on assumed device figures, with 0.66 ns of setup and 0.80 ns
-  of hold margin for a PHY in RGMII-RXID mode. It takes the 39 taps of SCLK_CENTERED to balance the
-  insertion delay of RXC through the primary clock network, and hold fails if that delay exceeds
-  the data delay by more than 0.80 ns (1.78 ns with 25 ps taps). No tool here reports the
-  insertion delay, and the tap size and the data sheet's setup and hold for this interface type
-  are not checked. A PHY without its receive delay is not captured.
+  of hold margin for a PHY in RGMII-RXID mode at the reset tap of ``ETH_RX_DELAY``. It takes the 39
+  taps to balance the insertion delay of RXC through the primary clock network, and at that tap
+  hold fails if the insertion delay exceeds 1.78 ns. The register moves the window for insertion
+  delays up to 3.84 ns, but no tool here reports the insertion delay, and the tap size and the data
+  sheet's setup and hold for this interface type are not checked. A PHY without its receive delay
+  is not captured.
 * The RGMII transmit pins keep the default drive of an LVCMOS25 output, because nextpnr-ecp5
   0.11.1 sets DRIVE only on 3.3 V pins. Placed again with DRIVE 4, 8, 12 and 16 on a 2.5 V output,
   a small design gave configurations identical to the one without DRIVE (``runs/io/rgmii.md``).
@@ -2834,7 +2975,8 @@ Not built or not run
   bridge sequencer's ``state`` among them), so the latency, reset, trace and rate scenarios and the
   bridge state markers cannot be checked on it.
 * The 22 RAMs of the core in the 36-bit block RAM mode have had no board test, and the row order
-  of INITVAL in that mode is not known, so no ROM takes it ("36-bit block RAM mode").
+  of INITVAL in that mode is not known, so no ROM of the core takes it ("36-bit block RAM mode").
+  The self-test memories settle both on the first board ("Self-test memories").
 * The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not

@@ -34,7 +34,7 @@ FIRST_STAGES = {
 }
 
 # NETLIST CELL MODELS
-COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV", "$_TBUF_", "DELAYG",
+COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV", "$_TBUF_", "DELAYG", "DELAYF",
                  "MULT18X18D", "ALU54B", "TRELLIS_IO", "BB", "IB", "OB"}
 CLOCK_THROUGH = {"ECLKSYNCB": "ECLKI", "DCCA": "CLKI", "TRELLIS_IO": "B", "IB": "I", "BB": "B"}
 IO_REGISTERS = {"IDDRX1F": ["D", "RST"], "IDDRX2F": ["D", "RST", "ALIGNWD"], "ODDRX1F": ["D0", "D1", "RST"]}
@@ -230,6 +230,9 @@ class Netlist:
             return [], None
         if kind == "TRELLIS_DPR16X4":
             return cell["connections"]["RAD"], cell_name
+        # LOADN, MOVE and DIRECTION of a DELAYF set its tap and never reach Z as data.
+        if kind == "DELAYF":
+            return cell["connections"]["A"], None
         return [bit for name, bits in cell["connections"].items()
                 if cell["port_directions"].get(name) == "input" for bit in bits], None
 

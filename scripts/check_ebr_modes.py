@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail a netlist whose block RAM holds initial contents in the 36-bit mode."""
+"""Fail a netlist whose block RAM holds initial contents in the 36-bit mode, the self-test ROM apart."""
 import argparse
 import json
 import sys
@@ -77,6 +77,8 @@ def plural(count, noun):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON netlist of Yosys or nextpnr-ecp5")
+    parser.add_argument("--self-test-rom", metavar="CELL",
+                        help="block RAM cell that must be an initialised block in the 36-bit mode")
     args = parser.parse_args()
 
     try:
@@ -88,15 +90,32 @@ def main():
         print(f"check_ebr_modes: FAIL {args.netlist}: no DP16KD or PDPW16KD in the netlist")
         return 1
 
-    # Which INITVAL row the 36-bit mode reads on DOA is not settled, unlike its half order.
+    # Which INITVAL row the 36-bit mode reads on DOA is not settled, unlike its half order. The
+    # self-test ROM is the one block allowed to depend on it, because its board readings settle it.
     wide = [row for row in rows if 36 in row[2:4]]
-    refused = [row for row in wide if row[4]]
+    allowed = []
+    if args.self_test_rom:
+        named = [row for row in rows if row[0] == args.self_test_rom]
+        if not named:
+            print(f"check_ebr_modes: FAIL self-test ROM {args.self_test_rom} is not in the netlist")
+            return 1
+        name, kind, write, read, loaded = named[0]
+        if (write, read) != (36, 36) or not loaded:
+            print(f"check_ebr_modes: FAIL self-test ROM {name}: {kind} {write}/{read} bits"
+                  f"{'' if loaded else ' without INITVAL'}, expected an initialised block at 36/36")
+            return 1
+        allowed = [name]
+    refused = [row for row in wide if row[4] and row[0] not in allowed]
     for name, kind, write, read, _ in refused:
         print(f"check_ebr_modes: FAIL {name}: {kind} {write}/{read} bits with INITVAL set")
     if refused:
         print(f"check_ebr_modes: FAIL, {plural(len(refused), 'initialised block')} in the 36-bit mode")
         return 1
-    print(f"check_ebr_modes: pass, {plural(len(rows), 'block')}, {len(wide)} in the 36-bit mode, none initialised")
+    if allowed:
+        print(f"check_ebr_modes: pass, {plural(len(rows), 'block')}, {len(wide)} in the 36-bit mode, "
+              f"initialised only the self-test ROM {allowed[0]}")
+    else:
+        print(f"check_ebr_modes: pass, {plural(len(rows), 'block')}, {len(wide)} in the 36-bit mode, none initialised")
     return 0
 
 

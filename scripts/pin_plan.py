@@ -30,13 +30,13 @@ UNITS = [
 ]
 
 # Cells that sit between a pad and the fabric, with the ports that face the pad
-PAD_CELLS = {"DELAYG": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
+PAD_CELLS = {"DELAYG": ("A", "Z"), "DELAYF": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
 
 # RGMII receive capture that the delay mode statement rests on
 RGMII_CLOCK = "eth_rxc"
 RGMII_CLOCK_FUNCTION = r"PCLKT\d_\d$"
 RGMII_RECEIVE = r"eth_(rxd\[\d+\]|rx_ctl)$"
-RGMII_DELAY = "DELAYG SCLK_CENTERED"
+RGMII_DELAY = "DELAYF USER_DEFINED 39 taps"     # 39 is what nextpnr-ecp5 writes for SCLK_CENTERED
 RGMII_TRANSMIT_CLOCK = ("eth_txc", "``clk_eth_tx90``")
 
 REGISTER_WORDS = [("out", "output"), ("oe", "enable"), ("in", "input")]
@@ -151,11 +151,11 @@ def generate_active(body, position, parameters, source):
 
 
 def describe_cell(cell, parameters, instance):
-    if cell == "DELAYG":
+    if cell in ("DELAYG", "DELAYF"):
         mode = parameters.get("DEL_MODE", "USER_DEFINED")
         if mode == "USER_DEFINED":
-            return f"DELAYG {mode} {parameters.get('DEL_VALUE', '0')} taps"
-        return f"DELAYG {mode}"
+            return f"{cell} {mode} {parameters.get('DEL_VALUE', '0')} taps"
+        return f"{cell} {mode}"
     return f"{cell} ``{instance}``"
 
 
@@ -351,13 +351,15 @@ def rgmii_lines(rows):
     if clock is None:
         return []
     count = sum(1 for row in rows if re.match(RGMII_RECEIVE, row["port"]))
-    mode, setting = RGMII_DELAY.rsplit(" ", 1)
+    cell, mode, taps = RGMII_DELAY.split(" ", 2)
     text = (
         "The RGMII pins expect a PHY in RGMII-RXID mode, which delays RXC itself and adds no delay to "
         f"TXC. ``{RGMII_CLOCK}`` enters on {clock['ball']} ({clock['function']}) and reaches the IDDRX1F "
         f"cells through the primary clock network. Each of the {count} receive data and control pins "
-        f"passes a {mode} in {setting} mode, which balances that insertion delay for data centred on "
-        "RXC at the pins. A PHY with its receive delay off changes the data on the RXC edges, and the "
+        f"passes a {cell} in {mode} mode that starts at {taps}, the delay that nextpnr-ecp5 sets for "
+        "SCLK_CENTERED, which balances that insertion delay for data centred on RXC at the pins. "
+        "``ETH_RX_DELAY`` moves it on the board. A PHY with its receive delay off changes the data on "
+        "the RXC edges, and the "
         f"capture fails. ``{RGMII_TRANSMIT_CLOCK[0]}`` leaves from {RGMII_TRANSMIT_CLOCK[1]}, 2 ns into "
         "each nibble, so a PHY that adds its own transmit delay samples on the next change. The timing "
         "budget is derived in the specification, \"Interface budgets\"."

@@ -239,3 +239,39 @@ def test_rising_stage_fails_in_netlist(tmp_path):
     assert result.returncode != 0
     assert ("crossing clk_mem -> clk_mem_rd into u_sda_io.dq_release from u_sda_io.dq_release_fall "
             "is launched on the rising edge, the row gives falling") in output
+
+
+def with_delay_cell(tmp_path, clean, data_bit):
+    """The clean case with a DELAYF into a new clk_b register, stepped from clk_a registers."""
+    netlist = json.loads(clean.read_text())
+    top = next(m for m in netlist["modules"].values() if m.get("attributes", {}).get("top"))
+    cells = top["cells"]
+    source = {name: cell["connections"]["Q"][0] for name, cell in cells.items()
+              if cell["type"] == "TRELLIS_FF"}
+    clk_b = cells["count_b_TRELLIS_FF_Q"]["connections"]["CLK"]
+    cells["u_delay"] = {
+        "type": "DELAYF", "parameters": {"DEL_MODE": "USER_DEFINED", "DEL_VALUE": "00000000000000000000000000100111"},
+        "attributes": {},
+        "port_directions": {"A": "input", "LOADN": "input", "MOVE": "input", "DIRECTION": "input",
+                            "Z": "output", "CFLAG": "output"},
+        "connections": {"A": [source[data_bit]], "LOADN": ["1"],
+                        "MOVE": [source["count_a_TRELLIS_FF_Q"]],
+                        "DIRECTION": [source["gray_a_TRELLIS_FF_Q"]], "Z": [90001], "CFLAG": [90002]}}
+    probe = json.loads(json.dumps(cells["count_b_TRELLIS_FF_Q"]))
+    probe["connections"].update({"CLK": clk_b, "DI": [90001], "Q": [90003]})
+    cells["probe_b_TRELLIS_FF_Q"] = probe
+    top["netnames"]["probe_b"] = {"hide_name": 0, "bits": [90003], "attributes": {}}
+    path = tmp_path / f"xing_pair_delayf_{data_bit}.json"
+    path.write_text(json.dumps(netlist))
+    return path
+
+
+def test_delay_cell_steps_are_no_crossing(tmp_path, clean):
+    code, output = run("--netlist", with_delay_cell(tmp_path, clean, "count_b_TRELLIS_FF_Q"))
+    assert code == 0, output
+
+
+def test_data_through_a_delay_cell_is_a_crossing(tmp_path, clean):
+    code, output = run("--netlist", with_delay_cell(tmp_path, clean, "count_a_TRELLIS_FF_Q"))
+    assert code != 0
+    assert "crossing clk_a -> clk_b into probe_b" in output, output

@@ -114,3 +114,45 @@ def test_unreadable_or_empty_netlist_fails(tmp_path):
     bare.write_text(json.dumps({"modules": {"top": {"attributes": {"top": "1"}, "cells": {}}}}))
     code, output = check(bare)
     assert code == 1 and "no DP16KD or PDPW16KD" in output, output
+
+
+SELF_TEST_ROM = "rom.0.0"
+
+
+def check_self_test(netlist, name=SELF_TEST_ROM):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--self-test-rom", name, str(netlist)],
+                            capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_self_test_rom_in_the_36_bit_mode_passes_only_by_name(tmp_path):
+    netlist = synthesize(tmp_path, "selftest36.v", "selftest36", narrow=True)
+    code, output = check_self_test(netlist)
+    assert code == 0, output
+    assert f"initialised only the self-test ROM {SELF_TEST_ROM}" in output, output
+    code, output = check(netlist)
+    assert code == 1 and f"FAIL {SELF_TEST_ROM}: DP16KD 36/36 bits with INITVAL set" in output, output
+
+
+def test_another_initialised_36_bit_block_still_fails(tmp_path):
+    netlist = synthesize(tmp_path, "selftest36.v", "selftest36", ["EXTRA"], narrow=True)
+    code, output = check_self_test(netlist)
+    assert code == 1, output
+    assert re.search(r"FAIL other\S*: DP16KD 36/36 bits with INITVAL set", output), output
+    assert f"FAIL {SELF_TEST_ROM}" not in output, output
+
+
+def test_self_test_rom_outside_the_36_bit_mode_fails(tmp_path):
+    netlist = synthesize(tmp_path, "selftest36.v", "selftest36")
+    code, output = check_self_test(netlist)
+    assert code == 1, output
+    assert f"FAIL self-test ROM {SELF_TEST_ROM}: DP16KD 18/18 bits, expected" in output, output
+
+
+def test_self_test_rom_missing_or_not_initialised_fails(tmp_path, inferred):
+    code, output = check_self_test(inferred)
+    assert code == 1 and "is not in the netlist" in output, output
+    cell = next(name for name, c in json.loads(inferred.read_text())["modules"]["ram36"]["cells"].items()
+                if c["type"] == "DP16KD")
+    code, output = check_self_test(inferred, cell)
+    assert code == 1 and "without INITVAL" in output, output

@@ -97,12 +97,12 @@ def test_page_states_phy_mode():
     text = " ".join(DOC.read_text().split())
     assert "The RGMII pins expect a PHY in RGMII-RXID mode" in text
     assert "``eth_rxc`` enters on K4 (PCLKT7_1)" in text
-    assert "Each of the 5 receive data and control pins passes a DELAYG in SCLK_CENTERED mode" in text
+    assert "Each of the 5 receive data and control pins passes a DELAYF in USER_DEFINED mode that starts at 39 taps" in text
 
 
 @pytest.mark.parametrize("port, cell, message", [
-    ("eth_rxd[2]", "DDR input on ``eth_rxc``", "eth_rxd[2] has no DELAYG SCLK_CENTERED"),
-    ("eth_rx_ctl", "DELAYG USER_DEFINED 0 taps, DDR input on ``eth_rxc``", "eth_rx_ctl has no DELAYG SCLK_CENTERED"),
+    ("eth_rxd[2]", "DDR input on ``eth_rxc``", "eth_rxd[2] has no DELAYF USER_DEFINED 39 taps"),
+    ("eth_rx_ctl", "DELAYF USER_DEFINED 0 taps, DDR input on ``eth_rxc``", "eth_rx_ctl has no DELAYF USER_DEFINED 39 taps"),
     ("eth_txc", "DDR output on ``clk_eth_tx``", "eth_txc is not a DDR output on ``clk_eth_tx90``"),
 ])
 def test_rgmii_cells_that_break_the_mode_fail(port, cell, message):

@@ -22,6 +22,9 @@ sits in the core and records one probe bus into block RAM.
      - register bus crossing into one target domain
    * - ``rtl/host/host_regs.v``
      - register target 0
+   * - ``rtl/host/host_test_mem.v``
+     - self-test RAM and ROM of 512 x 36 in the 36-bit block RAM mode, ROM words in
+       ``rtl/host/test_rom.hex`` (written by ``scripts/test_rom.py``)
    * - ``rtl/eth/eth_top.v``
      - unit top
    * - ``rtl/eth/eth_grid_in.v``
@@ -33,11 +36,11 @@ sits in the core and records one probe bus into block RAM.
    * - ``rtl/eth/eth_mdio.v``
      - MDIO master
    * - ``rtl/eth/eth_regs.v``
-     - register target 4
+     - register target 4, receive delay steps
    * - ``rtl/eth/eth_crc32.v``
      - CRC-32 of one byte
    * - ``rtl/fpga/rgmii_io.v``
-     - ODDRX1F and IDDRX1F cells of the RGMII pins
+     - ODDRX1F, DELAYF and IDDRX1F cells of the RGMII pins
    * - ``rtl/core/trace.v``
      - trace unit, register target 5
 

@@ -1,5 +1,7 @@
-// Ethernet registers (target 4): addresses, ports, counters, MDIO.
-module eth_regs (
+// Ethernet registers (target 4): addresses, ports, counters, MDIO, receive delay.
+module eth_regs #(
+    parameter [6:0] RX_DELAY_RESET = 7'd39
+) (
     input             clk,
     input             rst_n,
 
@@ -34,7 +36,11 @@ module eth_regs (
     output     [4:0]  mdio_register,
     output     [15:0] mdio_wdata,
     input             mdio_busy,
-    input      [15:0] mdio_rdata
+    input      [15:0] mdio_rdata,
+
+    output reg        rx_delay_loadn,
+    output reg        rx_delay_move,
+    output reg        rx_delay_direction
 );
 
     // REGISTER MAP
@@ -55,6 +61,7 @@ module eth_regs (
     localparam [13:0] ETH_RX_BAD      = 14'h00E;
     localparam [13:0] ETH_MDIO_CMD    = 14'h010;
     localparam [13:0] ETH_MDIO_STATUS = 14'h011;
+    localparam [13:0] ETH_RX_DELAY    = 14'h012;
 
     // BUS STAGE
     wire        req_q;
@@ -71,15 +78,16 @@ module eth_regs (
     // WRITE STROBES
     // One registered strobe per writable word, so the address compare and the register enables
     // are in different cycles. The data word holds until the next access.
-    reg [8:0] write_at;             // CTRL, DST_MAC_HI, DST_MAC_LO, SRC_MAC_HI, SRC_MAC_LO, SRC_IP, DST_IP, PORTS, MDIO_CMD
+    reg [9:0] write_at;             // CTRL, DST_MAC_HI, DST_MAC_LO, SRC_MAC_HI, SRC_MAC_LO, SRC_IP, DST_IP, PORTS, MDIO_CMD, RX_DELAY
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            write_at <= 9'd0;
+            write_at <= 10'd0;
         else
-            write_at <= {9{write}} & {addr_q == ETH_MDIO_CMD, addr_q == ETH_PORTS, addr_q == ETH_DST_IP,
-                                      addr_q == ETH_SRC_IP, addr_q == ETH_SRC_MAC_LO, addr_q == ETH_SRC_MAC_HI,
-                                      addr_q == ETH_DST_MAC_LO, addr_q == ETH_DST_MAC_HI, addr_q == ETH_CTRL};
+            write_at <= {10{write}} & {addr_q == ETH_RX_DELAY, addr_q == ETH_MDIO_CMD, addr_q == ETH_PORTS,
+                                       addr_q == ETH_DST_IP, addr_q == ETH_SRC_IP, addr_q == ETH_SRC_MAC_LO,
+                                       addr_q == ETH_SRC_MAC_HI, addr_q == ETH_DST_MAC_LO, addr_q == ETH_DST_MAC_HI,
+                                       addr_q == ETH_CTRL};
     end
 
     // SETTINGS
@@ -125,6 +133,47 @@ module eth_regs (
     assign mdio_phy      = mdio_cmd[25:21];
     assign mdio_register = mdio_cmd[20:16];
     assign mdio_wdata    = mdio_cmd[15:0];
+
+    // RECEIVE DELAY
+    // The DELAYF cells cannot be read, so rx_tap follows them. While rx_tap differs from the setting,
+    // every four cycles DIRECTION is set and then MOVE pulses, which steps all five cells by one tap.
+    // A reset holds LOADN low, which reloads RX_DELAY_RESET into the cells.
+    reg [6:0] rx_delay;
+    reg [6:0] rx_tap;
+    reg [1:0] step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_delay           <= RX_DELAY_RESET;
+            rx_tap             <= RX_DELAY_RESET;
+            step               <= 2'd0;
+            rx_delay_loadn     <= 1'b0;
+            rx_delay_move      <= 1'b0;
+            rx_delay_direction <= 1'b0;
+        end else begin
+            rx_delay_loadn <= 1'b1;
+            if (write_at[9])
+                rx_delay <= wdata_q[6:0];
+            case (step)
+                2'd0:
+                    if (rx_delay_loadn && rx_tap != rx_delay) begin
+                        rx_delay_direction <= rx_tap > rx_delay;
+                        step               <= 2'd1;
+                    end
+                2'd1: begin
+                    rx_delay_move <= 1'b1;
+                    step          <= 2'd2;
+                end
+                2'd2: begin
+                    rx_delay_move <= 1'b0;
+                    rx_tap        <= rx_delay_direction ? rx_tap - 7'd1 : rx_tap + 7'd1;
+                    step          <= 2'd3;
+                end
+                default:
+                    step <= 2'd0;
+            endcase
+        end
+    end
 
     // COUNTERS
     reg [31:0] frames;
@@ -183,6 +232,7 @@ module eth_regs (
         case (addr_q[2:0])
             ETH_MDIO_CMD[2:0]:    pick_mdio <= mdio_cmd;
             ETH_MDIO_STATUS[2:0]: pick_mdio <= {mdio_busy, 15'd0, mdio_rdata};
+            ETH_RX_DELAY[2:0]:    pick_mdio <= {17'd0, rx_tap, 1'd0, rx_delay};
             default:              pick_mdio <= 32'd0;
         endcase
 

@@ -44,7 +44,12 @@ module eth_top (
     input          rst_ethrx_n,
     input  [7:0]   gmii_rx_d,
     input          gmii_rx_dv,
-    input          gmii_rx_er
+    input          gmii_rx_er,
+
+    // receive delay steps to the RGMII input cells, clk_eth_tx
+    output         rx_delay_loadn,
+    output         rx_delay_move,
+    output         rx_delay_direction
 );
 
     // GRID CROSSING
@@ -103,7 +108,9 @@ module eth_top (
         .rx_good(rx_good), .rx_bad(rx_bad),
         .mdio_start(mdio_start), .mdio_op(mdio_op), .mdio_phy(mdio_phy),
         .mdio_register(mdio_register), .mdio_wdata(mdio_wdata),
-        .mdio_busy(mdio_busy), .mdio_rdata(mdio_rdata));
+        .mdio_busy(mdio_busy), .mdio_rdata(mdio_rdata),
+        .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move),
+        .rx_delay_direction(rx_delay_direction));
 
     // PACKETIZER
     eth_tx u_tx (

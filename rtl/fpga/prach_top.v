@@ -339,6 +339,7 @@ module prach_top (
     wire [7:0] gmii_tx_d, gmii_rx_d;
     wire       gmii_tx_en, gmii_tx_er, gmii_rx_dv, gmii_rx_er;
     wire       mdio_o, mdio_oe;
+    wire       rx_delay_loadn, rx_delay_move, rx_delay_direction;
 
     assign eth_mdio  = mdio_oe ? mdio_o : 1'bz;
     assign eth_rst_n = rst_eth_n;
@@ -357,7 +358,9 @@ module prach_top (
         .rb_ack(eth_rb_ack), .rb_rdata(eth_rb_rdata),
         .mdc(eth_mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(eth_mdio),
         .clk_eth_rx(clk_eth_rx), .rst_ethrx_n(rst_ethrx_n),
-        .gmii_rx_d(gmii_rx_d), .gmii_rx_dv(gmii_rx_dv), .gmii_rx_er(gmii_rx_er)
+        .gmii_rx_d(gmii_rx_d), .gmii_rx_dv(gmii_rx_dv), .gmii_rx_er(gmii_rx_er),
+        .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move),
+        .rx_delay_direction(rx_delay_direction)
     );
 
     rgmii_io u_rgmii (
@@ -365,7 +368,9 @@ module prach_top (
         .tx_d(gmii_tx_d), .tx_en(gmii_tx_en), .tx_er(gmii_tx_er),
         .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
         .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
-        .clk_eth_rx(clk_eth_rx), .rx_d(gmii_rx_d), .rx_dv(gmii_rx_dv), .rx_er(gmii_rx_er)
+        .clk_eth_rx(clk_eth_rx), .rx_d(gmii_rx_d), .rx_dv(gmii_rx_dv), .rx_er(gmii_rx_er),
+        .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move),
+        .rx_delay_direction(rx_delay_direction)
     );
 
     // STATUS LEDS

@@ -1,5 +1,7 @@
 // RGMII pins: DDR output and input cells, GMII bytes on the fabric side.
-module rgmii_io (
+module rgmii_io #(
+    parameter RX_DELAY_RESET = 39       // taps, reloaded while rx_delay_loadn is low
+) (
     // transmit
     input        clk_eth_tx,
     input        clk_eth_tx90,
@@ -17,7 +19,12 @@ module rgmii_io (
     output       clk_eth_rx,
     output [7:0] rx_d,
     output       rx_dv,
-    output       rx_er
+    output       rx_er,
+
+    // receive delay steps, clk_eth_tx
+    input        rx_delay_loadn,
+    input        rx_delay_move,
+    input        rx_delay_direction
 );
 
     // TRANSMIT
@@ -39,8 +46,9 @@ module rgmii_io (
     // Q0 is the rising-edge nibble and Q1 the falling-edge nibble of the same
     // RXC cycle. The PHY is assumed to delay RXC internally (RGMII-RXID), so the
     // data arrives centred on RXC. RXC reaches the cells through the primary
-    // clock network, and the SCLK_CENTERED input delay puts the data back in
-    // the middle of the window that this late clock samples.
+    // clock network, and the input delay puts the data back in the middle of
+    // the window that this late clock samples. The delay starts at the 39 taps
+    // that nextpnr writes for SCLK_CENTERED and moves with ETH_RX_DELAY.
     wire [3:0] rx_rise;
     wire [3:0] rx_fall;
     wire       ctl_rise;
@@ -52,12 +60,16 @@ module rgmii_io (
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_rxd
-            DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_delay (.A(eth_rxd[i]), .Z(rxd_delayed[i]));
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_RESET)) u_delay (
+                .A(eth_rxd[i]), .LOADN(rx_delay_loadn), .MOVE(rx_delay_move),
+                .DIRECTION(rx_delay_direction), .Z(rxd_delayed[i]), .CFLAG());
             IDDRX1F u_rxd (.D(rxd_delayed[i]), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
         end
     endgenerate
 
-    DELAYG #(.DEL_MODE("SCLK_CENTERED")) u_ctl_delay (.A(eth_rx_ctl), .Z(rx_ctl_delayed));
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_RESET)) u_ctl_delay (
+        .A(eth_rx_ctl), .LOADN(rx_delay_loadn), .MOVE(rx_delay_move),
+        .DIRECTION(rx_delay_direction), .Z(rx_ctl_delayed), .CFLAG());
     IDDRX1F u_rx_ctl (.D(rx_ctl_delayed), .SCLK(clk_eth_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
     assign rx_d  = {rx_fall, rx_rise};

@@ -1,6 +1,6 @@
-// Host registers (target 0): identity, soft resets, clock status, counters.
+// Host registers (target 0): identity, soft resets, clock status, counters, self-test memories.
 module host_regs #(
-    parameter [31:0] VERSION = 32'h0001_0000,
+    parameter [31:0] VERSION = 32'h0001_0002,
     parameter [6:0]  PULSE_CYCLES = 7'd64     // host cycles of a self-clearing soft reset
 ) (
     input             clk,
@@ -38,6 +38,9 @@ module host_regs #(
     localparam [13:0] HOST_REFUSED  = 14'h006;
     localparam [13:0] HOST_FAIL_ADDR = 14'h007;
     localparam [13:0] HOST_DROPS    = 14'h008;
+    localparam [13:0] HOST_TEST_HIGH = 14'h009;
+    localparam [13:0] TEST_RAM      = 14'h200;   // to 0x3FF
+    localparam [13:0] TEST_ROM      = 14'h400;   // to 0x5FF
 
     // SYNCHRONIZERS
     wire [2:0]  status_sync;
@@ -120,14 +123,53 @@ module host_regs #(
         end
     end
 
+    // SELF-TEST MEMORIES
+    // A read of either memory takes one more cycle, because the block RAM registers its word.
+    wire        ram_hit   = rb_addr[13:9] == TEST_RAM[13:9];
+    wire        rom_hit   = rb_addr[13:9] == TEST_ROM[13:9];
+    wire        test_read = rb_req && !rb_we && (ram_hit || rom_hit);
+    reg  [3:0]  test_high;
+    reg         read_q;
+    reg  [13:9] read_addr;
+    wire [35:0] ram_rdata;
+    wire [35:0] rom_rdata;
+    wire        ram_read  = read_addr[13:9] == TEST_RAM[13:9];
+    wire        rom_read  = read_addr[13:9] == TEST_ROM[13:9];
+
+    host_test_mem u_test_mem (
+        .clk(clk), .addr(rb_addr[8:0]),
+        .ram_we(write && ram_hit), .ram_wdata({test_high, rb_wdata}),
+        .ram_re(test_read && ram_hit), .ram_rdata(ram_rdata),
+        .rom_re(test_read && rom_hit), .rom_rdata(rom_rdata));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_high <= 4'd0;
+            read_q    <= 1'b0;
+            read_addr <= 5'd0;
+        end else begin
+            read_q <= test_read;
+            if (test_read)
+                read_addr <= rb_addr[13:9];
+            if (write && rb_addr == HOST_TEST_HIGH)
+                test_high <= rb_wdata[3:0];
+            else if (read_q)
+                test_high <= ram_read ? ram_rdata[35:32] : rom_rdata[35:32];
+        end
+    end
+
     // READ AND ACK
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rb_ack   <= 1'b0;
             rb_rdata <= 32'd0;
         end else begin
-            rb_ack   <= rb_req;
+            rb_ack   <= (rb_req && !test_read) || read_q;
             rb_rdata <= 32'd0;
+            if (read_q) begin
+                if (ram_read) rb_rdata <= ram_rdata[31:0];
+                if (rom_read) rb_rdata <= rom_rdata[31:0];
+            end
             if (rb_req && !rb_we) begin
                 case (rb_addr)
                     HOST_ID:        rb_rdata <= 32'h5052_4143;
@@ -139,6 +181,7 @@ module host_regs #(
                     HOST_REFUSED:   rb_rdata <= refused;
                     HOST_FAIL_ADDR: rb_rdata <= fail_address;
                     HOST_DROPS:     rb_rdata <= drops;
+                    HOST_TEST_HIGH: rb_rdata <= {28'd0, test_high};
                     default:        rb_rdata <= 32'd0;
                 endcase
             end

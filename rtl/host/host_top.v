@@ -94,6 +94,9 @@ module host_top (
     // COMMAND PARSER
     wire [5:0]   tgt_up;
     wire [5:0]   tgt_idle;
+    // The netlist smoke test reads tgt_start, which synthesis otherwise folds into the target
+    // decodes since the self-test memories share it.
+    (* keep *)
     wire [5:0]   tgt_start;
     wire         tgt_we;
     wire [13:0]  tgt_addr;

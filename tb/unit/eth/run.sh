@@ -9,7 +9,7 @@ status=0
 
 # SIMULATION
 if ! iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_eth.vvp" tb/unit/eth/tb_eth.v \
-     tb/unit/eth/ecp5_ddr_models.v rtl/eth/*.v rtl/fpga/rgmii_io.v rtl/common/*.v > "$out/build.log" 2>&1; then
+     tb/models/ecp5_cells.v rtl/eth/*.v rtl/fpga/rgmii_io.v rtl/common/*.v > "$out/build.log" 2>&1; then
   echo "tb_eth: FAILED to build"; cat "$out/build.log"; exit 1
 fi
 rm -f "$out/frames.txt" "$out/grids.txt"

@@ -54,6 +54,9 @@ module tb_eth;
     wire        mdio_o;
     wire        mdio_oe;
     wire        mdio_i;
+    wire        rx_delay_loadn;
+    wire        rx_delay_move;
+    wire        rx_delay_direction;
 
     eth_top dut (
         .clk_core(clk_core), .rst_core_n(rst_core_n),
@@ -69,7 +72,9 @@ module tb_eth;
         .rb_ack(rb_ack), .rb_rdata(rb_rdata),
         .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i),
         .clk_eth_rx(clk_eth_rx), .rst_ethrx_n(rst_ethrx_n),
-        .gmii_rx_d(gmii_rx_d), .gmii_rx_dv(gmii_rx_dv), .gmii_rx_er(gmii_rx_er));
+        .gmii_rx_d(gmii_rx_d), .gmii_rx_dv(gmii_rx_dv), .gmii_rx_er(gmii_rx_er),
+        .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move),
+        .rx_delay_direction(rx_delay_direction));
 
     // RGMII PINS, LOOPED BACK
     // A bit of the loop can be flipped to hand the receiver a bad frame.
@@ -83,7 +88,9 @@ module tb_eth;
         .tx_d(gmii_tx_d), .tx_en(gmii_tx_en), .tx_er(gmii_tx_er),
         .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
         .eth_rxc(eth_txc), .eth_rx_ctl(eth_tx_ctl), .eth_rxd(eth_txd ^ {3'd0, corrupt}),
-        .clk_eth_rx(clk_eth_rx), .rx_d(gmii_rx_d), .rx_dv(gmii_rx_dv), .rx_er(gmii_rx_er));
+        .clk_eth_rx(clk_eth_rx), .rx_d(gmii_rx_d), .rx_dv(gmii_rx_dv), .rx_er(gmii_rx_er),
+        .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move),
+        .rx_delay_direction(rx_delay_direction));
 
     // MDIO PHY MODEL
     // Bits are taken on MDC rising, and read data is driven 10 ns after it.
@@ -225,6 +232,23 @@ module tb_eth;
         end
     endtask
 
+    // RECEIVE DELAY CELLS
+    // Every data and control cell must sit at the tap that ETH_RX_DELAY reports.
+    task expect_taps;
+        input integer taps;
+        begin
+            if (u_pins.g_rxd[0].u_delay.taps != taps || u_pins.g_rxd[1].u_delay.taps != taps ||
+                u_pins.g_rxd[2].u_delay.taps != taps || u_pins.g_rxd[3].u_delay.taps != taps ||
+                u_pins.u_ctl_delay.taps != taps) begin
+                $display("%t ERROR receive delay cells at %0d %0d %0d %0d %0d taps, expected %0d", $time,
+                         u_pins.g_rxd[0].u_delay.taps, u_pins.g_rxd[1].u_delay.taps,
+                         u_pins.g_rxd[2].u_delay.taps, u_pins.g_rxd[3].u_delay.taps,
+                         u_pins.u_ctl_delay.taps, taps);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     // GRID SOURCE
     // Each grid is written to the grid file with whether it must arrive whole.
     integer grid_index = 0;
@@ -286,6 +310,8 @@ module tb_eth;
 
     // SEQUENCE
     integer sent_before;
+    reg [31:0] good_before;
+    reg [31:0] bad_before;
 
     initial begin
         frames_file = $fopen("build/eth/eth/frames.txt", "w");
@@ -303,6 +329,8 @@ module tb_eth;
         expect_reg(14'h008, 32'hC350_C350);
         expect_reg(14'h001, 32'h0000_0006);
         expect_reg(14'h00F, 32'd0);
+        expect_reg(14'h012, 32'h0000_2727);
+        expect_taps(39);
 
         // disabled output drops the grid
         $display("disabled output");
@@ -416,6 +444,48 @@ module tb_eth;
             $display("%t ERROR MDIO read %h", $time, value[15:0]);
             errors = errors + 1;
         end
+
+        // The loop puts each data change 0 ns after its clk_eth edge and samples 2 ns later, so
+        // taps above 80 (2 ns) take the nibble before.
+        $display("receive delay");
+        access(1'b1, 14'h012, 32'd100);
+        repeat (4 * 61 + 10) @(posedge clk_eth);
+        expect_reg(14'h012, 32'h0000_6464);
+        expect_taps(100);
+        access(1'b0, 14'h00D, 0);
+        good_before = value;
+        access(1'b0, 14'h00E, 0);
+        bad_before = value;
+        send_grid(1);
+        repeat (30000) @(posedge clk_eth);
+        expect_reg(14'h00D, good_before);
+        access(1'b0, 14'h00E, 0);
+        if (value == bad_before) begin
+            $display("%t ERROR no bad frame counted at 100 taps", $time);
+            errors = errors + 1;
+        end
+        bad_before = value;
+        access(1'b1, 14'h012, 32'd70);
+        repeat (20) @(posedge clk_eth);
+        access(1'b1, 14'h012, 32'd39);
+        repeat (4 * 61 + 10) @(posedge clk_eth);
+        expect_reg(14'h012, 32'h0000_2727);
+        expect_taps(39);
+        send_grid(1);
+        repeat (30000) @(posedge clk_eth);
+        expect_reg(14'h00D, good_before + 3);
+        expect_reg(14'h00E, bad_before);
+
+        // An Ethernet reset reloads the reset tap.
+        access(1'b1, 14'h012, 32'd5);
+        repeat (4 * 34 + 10) @(posedge clk_eth);
+        expect_taps(5);
+        rst_eth_n = 1'b0;
+        repeat (3) @(posedge clk_eth);
+        expect_taps(39);
+        rst_eth_n = 1'b1;
+        expect_reg(14'h012, 32'h0000_2727);
+        expect_taps(39);
 
         $display("smallest gap between frames %0d bytes", min_gap);
         if (min_gap < 12) begin

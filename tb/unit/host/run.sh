@@ -29,7 +29,7 @@ if cmp -s rtl/host/host_cmd.v "$plant/host_cmd.v"; then
   echo "tb_host plant: FAILED, the planted line was not found in host_cmd.v"; status=1
 elif ! iverilog -g2005 -Wall -Wno-timescale -o "$plant/tb_host.vvp" tb/unit/host/tb_host.v \
        tb/unit/host/tb_models.v "$plant/host_cmd.v" rtl/host/host_usb.v rtl/host/host_regs.v \
-       rtl/host/host_xing.v rtl/host/host_top.v rtl/common/sync2.v rtl/common/reset_sync.v \
+       rtl/host/host_xing.v rtl/host/host_top.v rtl/host/host_test_mem.v rtl/common/sync2.v rtl/common/reset_sync.v \
        > "$plant/build.log" 2>&1; then
   echo "tb_host plant: FAILED to build"; cat "$plant/build.log"; status=1
 else
@@ -40,6 +40,22 @@ else
   else
     echo "tb_host plant: caught, $(grep -c 'ERROR request not in the first cycle' "$plant/tb_host.log") late requests"
   fi
+fi
+
+# SELF-TEST MEMORIES, RTL AND MAPPED CELLS
+# The netlist is mapped by the synthesis flow and read with the project's DP16KD model, which
+# reads a 36-bit word as the even INITVAL row on DOA and the odd row on DOB.
+run tb_test_mem tb/unit/host/tb_test_mem.v rtl/host/host_test_mem.v
+if ! yosys -q -l "$out/test_mem_gates.log" -p "read_verilog rtl/host/host_test_mem.v; \
+     synth_ecp5 -top host_test_mem -run :map_ram; script flow/narrow_rom.ys; \
+     synth_ecp5 -top host_test_mem -json $out/test_mem_gates.json -run map_ram:; \
+     rename host_test_mem host_test_mem_gates; write_verilog -noattr $out/test_mem_gates.v" > /dev/null 2>&1; then
+  echo "tb_test_mem_gates: FAILED to synthesize (see $out/test_mem_gates.log)"; status=1
+elif ! python3 scripts/check_ebr_modes.py --self-test-rom rom.0.0 "$out/test_mem_gates.json"; then
+  status=1
+else
+  run tb_test_mem_gates -DNETLIST tb/unit/host/tb_test_mem.v "$out/test_mem_gates.v" \
+    tb/models/netlist/ecp5_netlist_cells.v
 fi
 
 [ -f tb/unit/host/tb_trace.v ] || { echo "tb_trace: missing"; exit 1; }

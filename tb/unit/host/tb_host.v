@@ -112,6 +112,30 @@ module tb_host;
     // CHECKS
     integer errors = 0;
     integer i;
+    integer k;
+    reg [35:0] word;
+
+    // SELF-TEST WORDS
+    // Four RAM words with every one of the 36 bits set in one word and clear in another.
+    function [8:0] test_address;
+        input integer index;
+        test_address = (index == 0) ? 9'h000 : (index == 1) ? 9'h001 : (index == 2) ? 9'h155 : 9'h1FF;
+    endfunction
+
+    function [35:0] test_pattern;
+        input integer index;
+        test_pattern = (index == 0) ? 36'hFFFFC0000 : (index == 1) ? 36'h00003FFFF :
+                       (index == 2) ? 36'hA5A5A5A5A : 36'h5A5A5A5A5;
+    endfunction
+
+    reg [35:0] rom_words [0:511];
+
+    initial $readmemh("rtl/host/test_rom.hex", rom_words);
+
+    function [35:0] rom_word;
+        input [8:0] address;
+        rom_word = rom_words[address];
+    endfunction
     reg [7:0]  status;
     reg [31:0] value;
     integer    latency;
@@ -352,6 +376,64 @@ module tb_host;
         reg_write(32'h0000_0008, 32'h0, 0);
         reg_read(32'h0000_000C, 0, 32'h0000_1F07);
         reg_read(32'h0000_0020, 0, 32'h0000_0006);
+
+        // self-test memories
+        $display("self-test RAM and ROM");
+        reg_read(32'h0000_0004, 0, 32'h0001_0002);
+        reg_read(32'h0000_0024, 0, 32'h0);
+        for (i = 0; i < 4; i = i + 1) begin
+            reg_write(32'h0000_0024, test_pattern(i) >> 32, 0);
+            reg_write(32'h0000_0800 + 4 * test_address(i), test_pattern(i), 0);
+        end
+        reg_write(32'h0000_0024, 32'h0000_0003, 0);
+        reg_read(32'h0000_0024, 0, 32'h0000_0003);
+        for (i = 0; i < 4; i = i + 1) begin
+            reg_read(32'h0000_0800 + 4 * test_address(i), 0, test_pattern(i));
+            reg_read(32'h0000_0024, 0, test_pattern(i) >> 32);
+        end
+        for (i = 0; i < 4; i = i + 1) begin
+            reg_read(32'h0000_1000 + 4 * test_address(i), 0, rom_word(test_address(i)));
+            reg_read(32'h0000_0024, 0, rom_word(test_address(i)) >> 32);
+        end
+        reg_write(32'h0000_1000, 32'h0, 0);
+        reg_read(32'h0000_1000, 0, rom_word(0));
+        reg_read(32'h0000_0800 + 4 * test_address(3), 0, test_pattern(3));
+
+        // Every ROM word in one block read, then the RAM filled and read back as blocks.
+        usb.push(8'h04); send32(32'h0000_1000); usb.push(8'h02); usb.push(8'h00);
+        head(8'h84, status);
+        if (status !== 0)
+            fail("ROM block read status");
+        for (i = 0; i < 512; i = i + 1) begin
+            get32(value);
+            word = rom_word(i);
+            if (value !== word[31:0]) begin
+                $display("%t ERROR ROM word %0d %h, expected %h", $time, i, value, word[31:0]);
+                errors = errors + 1;
+            end
+        end
+        reg_read(32'h0000_0024, 0, rom_word(511) >> 32);
+        for (i = 0; i < 16; i = i + 1) begin
+            reg_write(32'h0000_0024, i, 0);
+            usb.push(8'h03); send32(32'h0000_0800 + 128 * i); usb.push(8'h00); usb.push(8'd32);
+            for (k = 0; k < 32; k = k + 1)
+                send32(32'h9E37_79B9 * (32 * i + k));
+            head(8'h83, status);
+            if (status !== 0)
+                fail("RAM block write status");
+        end
+        usb.push(8'h04); send32(32'h0000_0800); usb.push(8'h02); usb.push(8'h00);
+        head(8'h84, status);
+        for (i = 0; i < 512; i = i + 1) begin
+            get32(value);
+            if (value !== 32'h9E37_79B9 * i) begin
+                $display("%t ERROR RAM word %0d %h, expected %h", $time, i, value, 32'h9E37_79B9 * i);
+                errors = errors + 1;
+            end
+        end
+        reg_read(32'h0000_0024, 0, 32'd15);
+        reg_read(32'h0000_0800 + 4 * 37, 0, 32'h9E37_79B9 * 37);
+        reg_read(32'h0000_0024, 0, 32'd1);
 
         // every target
         $display("targets 1 to 5");
