@@ -230,6 +230,9 @@ class Netlist:
             return [], None
         if kind == "TRELLIS_DPR16X4":
             return cell["connections"]["RAD"], cell_name
+        # LOADN, MOVE and DIRECTION of a DELAYF set its tap and never reach Z as data.
+        if kind == "DELAYF":
+            return cell["connections"]["A"], None
         return [bit for name, bits in cell["connections"].items()
                 if cell["port_directions"].get(name) == "input" for bit in bits], None
 
