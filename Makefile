@@ -24,7 +24,7 @@ SEED ?= 1
 PLACER ?= static
 
 .PHONY: test lint model-test units sim sim-full rates fourstate coverage synth pack pnr pnr-seeds ooc utilization model \
-  mutants clean netlist netlist-smoke release
+  mutants clean netlist netlist-smoke release sdram-memtest
 
 # CI SET
 # The unit testbenches, the top-level set, the four-state run and synthesis with packing write to
@@ -62,6 +62,14 @@ rates:
 	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=2 bash tb/run_tb.sh full rate_f0 rate_f1 || status=1; \
 	$(PYTHON) tb/scripts/check_rates.py $(RATES)/scenarios/rate_f0/rates.log \
 	  $(RATES)/scenarios/rate_f1/rates.log || status=1; \
+	exit $$status
+
+# every word of both SDRAMs written and read back once, timed (outside CI)
+SDRAM_MEMTEST := $(BUILD)/tb_memtest
+sdram-memtest:
+	@start=$$(date +%s); status=0; \
+	TB_OUT=$(CURDIR)/$(SDRAM_MEMTEST) TB_JOBS=1 bash tb/run_tb.sh full sdram_memtest_full || status=1; \
+	echo "sdram-memtest: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 fourstate:

@@ -20,6 +20,15 @@
 `define TB_PROBE_CAPTURE_SOW 1'b0
 `endif
 
+// DQ capture register of the SDRAM I/O: an IDDRX1F on the falling clk_mem edge behind a DELAYG of
+// 42 taps. A build of another I/O structure passes its own clock expression and taps.
+`ifndef TB_SDRAM_CAPTURE
+`define TB_SDRAM_CAPTURE !dut.clk_mem
+`endif
+`ifndef TB_SDRAM_DQ_TAPS
+`define TB_SDRAM_DQ_TAPS 42
+`endif
+
 module tb_top;
 
     // SETTINGS
@@ -88,49 +97,23 @@ module tb_top;
     wire [31:0] sdb_dq;
     wire [3:0]  sdb_dqm;
 
-    // SDRAM BOARD DELAYS
-    // The I/O cell models switch with no delay, so the assumed figures of the SDRAM I/O budget are
-    // put on the read data: 4.5 ns from clk_mem to the pad and 0.5 ns of flight each way. Clock,
-    // command and write data would all arrive 5 ns late at the chip, which leaves their relation
-    // unchanged, so the whole 5.5 ns round trip is placed on the way back. Without it the capture
-    // edge that RD_LAT counts on falls outside the read data window. The DQ input path of speed
-    // grade 7 (1.055 ns pad to register at most, 0.378 ns setup) is added as well, because the
-    // input register model samples with neither.
-    localparam real READ_RETURN = 5.5 + 1.055 + 0.378;
-
-    wire [31:0] chip_a_dq, chip_b_dq;
+    // SDRAM BOARDS
+    // Each chip sits behind its traces (tb/models/sdram_model.v), with the corner's clock to pad on
+    // the read return and the capture window judged at the DQ capture register.
     // The enable register of DQ 0 stands for all 32, and its net keeps its name in the netlist.
-    wire        sda_dq_oe = !dut.u_sda_io.dq_release[0];
-    wire        sdb_dq_oe = !dut.u_sdb_io.dq_release[0];
+    wire sda_dq_oe = !dut.u_sda_io.dq_release[0];
+    wire sdb_dq_oe = !dut.u_sdb_io.dq_release[0];
 
-    wire [31:0] chip_a_dq_to_pad, chip_b_dq_to_pad;
-
-    tb_delay #(.WIDTH(32), .DELAY(READ_RETURN)) return_a (.d(chip_a_dq), .q(chip_a_dq_to_pad));
-    tb_delay #(.WIDTH(32), .DELAY(READ_RETURN)) return_b (.d(chip_b_dq), .q(chip_b_dq_to_pad));
-
-    // write data goes straight through, copied so that neither bus is read inside the other's driver
-    reg  [31:0] sda_dq_copy = 32'd0;
-    reg  [31:0] sdb_dq_copy = 32'd0;
-
-    always @(sda_dq)
-        sda_dq_copy <= sda_dq;
-
-    always @(sdb_dq)
-        sdb_dq_copy <= sdb_dq;
-
-    assign chip_a_dq = sda_dq_oe ? sda_dq_copy : 32'bz;
-    assign sda_dq = sda_dq_oe ? 32'bz : chip_a_dq_to_pad;
-    assign chip_b_dq = sdb_dq_oe ? sdb_dq_copy : 32'bz;
-    assign sdb_dq = sdb_dq_oe ? 32'bz : chip_b_dq_to_pad;
-
-    sdram_model #(.NAME("A")) sdram_a (
+    sdram_board #(.NAME("A"), .CHIP(0), .DQ_TAPS(`TB_SDRAM_DQ_TAPS)) sdram_a (
         .clk(sda_clk), .cke(sda_cke), .cs_n(sda_cs_n), .ras_n(sda_ras_n), .cas_n(sda_cas_n),
-        .we_n(sda_we_n), .ba(sda_ba), .a(sda_a), .dq(chip_a_dq), .dqm(sda_dqm)
+        .we_n(sda_we_n), .ba(sda_ba), .a(sda_a), .dq(sda_dq), .dqm(sda_dqm), .dq_oe(sda_dq_oe),
+        .capture(`TB_SDRAM_CAPTURE)
     );
 
-    sdram_model #(.NAME("B")) sdram_b (
+    sdram_board #(.NAME("B"), .CHIP(1), .DQ_TAPS(`TB_SDRAM_DQ_TAPS)) sdram_b (
         .clk(sdb_clk), .cke(sdb_cke), .cs_n(sdb_cs_n), .ras_n(sdb_ras_n), .cas_n(sdb_cas_n),
-        .we_n(sdb_we_n), .ba(sdb_ba), .a(sdb_a), .dq(chip_b_dq), .dqm(sdb_dqm)
+        .we_n(sdb_we_n), .ba(sdb_ba), .a(sdb_a), .dq(sdb_dq), .dqm(sdb_dqm), .dq_oe(sdb_dq_oe),
+        .capture(`TB_SDRAM_CAPTURE)
     );
 
     wire        usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
@@ -787,6 +770,74 @@ module tb_top;
         end
     end
 
+    // SDRAM REGISTER RANGES
+    // A command that completes while the marker is 0x0800 + k is a read judged against line k of
+    // +sdram_ranges, a file of "k shift width low high" lines: field [shift +: width] must lie from
+    // low to high. The edges that a chip clock sweep reports are judged this way. The script waits a
+    // nanosecond on either side of such a marker, because a marker set in the time step in which
+    // a command completes could be seen by it.
+    integer      range_lines = 0;
+    integer      range_judged = 0;
+    integer      range_misses = 0;
+    integer      range_pending;
+    integer      range_file;
+    integer      range_index;
+    integer      range_scanned;
+    integer      range_shift [0:63];
+    integer      range_width [0:63];
+    integer      range_low [0:63];
+    integer      range_high [0:63];
+    integer      range_field;
+    reg [1023:0] range_path;
+
+    initial begin
+        if ($value$plusargs("sdram_ranges=%s", range_path)) begin
+            range_file = $fopen(range_path, "r");
+            if (range_file == 0)
+                range_lines = -1;
+            else begin
+                range_scanned = $fscanf(range_file, "%d", range_index);
+                while (range_scanned == 1 && range_index < 64) begin
+                    range_scanned = $fscanf(range_file, "%d %d %d %d", range_shift[range_index],
+                                            range_width[range_index], range_low[range_index],
+                                            range_high[range_index]);
+                    range_lines = range_lines + 1;
+                    range_scanned = $fscanf(range_file, "%d", range_index);
+                end
+                $fclose(range_file);
+            end
+        end
+    end
+
+    always @(host_commands) begin
+        if (host_marker[15:11] == 5'b00001) begin
+            range_pending = host_marker[10:0];
+            range_judged = range_judged + 1;
+            if (range_pending >= range_lines) begin
+                range_misses = range_misses + 1;
+                $display("FAIL SDRAM range %0d: no such line in +sdram_ranges", range_pending);
+            end else begin
+                range_field = (host.received_word >> range_shift[range_pending]) &
+                              ((1 << range_width[range_pending]) - 1);
+                if (range_field < range_low[range_pending] || range_field > range_high[range_pending]) begin
+                    range_misses = range_misses + 1;
+                    $display("FAIL SDRAM range %0d: read %08x from %08x, field %0d outside %0d to %0d",
+                             range_pending, host.received_word, host.address, range_field,
+                             range_low[range_pending], range_high[range_pending]);
+                end else
+                    $display("SDRAM range %0d: field %0d inside %0d to %0d", range_pending, range_field,
+                             range_low[range_pending], range_high[range_pending]);
+            end
+        end
+    end
+
+    // Chips whose timing violations must be counted (bit 0 for A, bit 1 for B), with +sdram_tolerate.
+    integer sdram_faults_expected;
+
+    initial
+        if (!$value$plusargs("sdram_faults_expected=%d", sdram_faults_expected))
+            sdram_faults_expected = -1;
+
     // END OF RUN
     integer passed = 0;
     integer failed = 0;
@@ -818,8 +869,19 @@ module tb_top;
 
         check(!timed_out, "run finished inside its time limit");
         check(host_done && host.error_count == 0, "host script and every response");
-        check(sdram_a.error_count == 0, "SDRAM A commands and timing");
-        check(sdram_b.error_count == 0, "SDRAM B commands and timing");
+        check(sdram_a.chip.error_count == 0, "SDRAM A commands and timing");
+        check(sdram_b.chip.error_count == 0, "SDRAM B commands and timing");
+        if (range_lines != 0)
+            check(range_lines > 0 && range_judged == range_lines && range_misses == 0,
+                  "SDRAM register fields inside their expected ranges");
+        if (sdram_faults_expected >= 0) begin
+            check((sdram_a.chip.timing_faults > 0) == sdram_faults_expected[0] &&
+                  (sdram_b.chip.timing_faults > 0) == sdram_faults_expected[1],
+                  "SDRAM timing violations counted on the expected chips");
+            $display("SDRAM timing violations counted: A %0d (reads %0d), B %0d (reads %0d)",
+                     sdram_a.chip.timing_faults, sdram_a.read_faults, sdram_b.chip.timing_faults,
+                     sdram_b.read_faults);
+        end
         check(monitor.error_count == 0, "RGMII frames");
         check(monitor.frames_good == expect_packets, "grid packet count");
         check(fe_frames > 0, "front-end frames sent");
@@ -850,7 +912,7 @@ module tb_top;
             $display("clock stops %0d, link accesses in flight at a stop %0d", stops, inflight);
         $display("bridge state checks %0d of %0d", state_checks, state_expected);
         $display("packets %0d of %0d, host commands %0d, SDRAM pages %0d and %0d", monitor.frames_good,
-                 expect_packets, host_commands, sdram_a.slots_used, sdram_b.slots_used);
+                 expect_packets, host_commands, sdram_a.chip.slots_used, sdram_b.chip.slots_used);
         if (reset_monitor != 0)
             check((monitored & reset_monitor) == reset_monitor, "every domain of +reset_monitor released and followed");
         $fclose(events);
@@ -866,38 +928,3 @@ module tb_top;
 
 endmodule
 
-
-// Transport delay. Changes queue with their due times and one process plays them out, because an
-// intra-assignment delay reads its right-hand side only when it has run out in this simulator.
-module tb_delay #(
-    parameter integer WIDTH = 1,
-    parameter real DELAY = 1.0,
-    parameter integer DEPTH = 16
-) (
-    input      [WIDTH-1:0] d,
-    output reg [WIDTH-1:0] q
-);
-    reg [WIDTH-1:0] value [0:DEPTH-1];
-    real            due [0:DEPTH-1];
-    integer         head = 0;
-    integer         tail = 0;
-
-    initial
-        q = {WIDTH{1'b0}};
-
-    always @(d) begin
-        value[tail] = d;
-        due[tail] = $realtime + DELAY;
-        tail = (tail + 1) % DEPTH;
-        if (tail == head)
-            $display("ERROR tb_delay %m: more than %0d changes in flight", DEPTH);
-    end
-
-    always begin
-        wait (head != tail);
-        if (due[head] > $realtime)
-            #(due[head] - $realtime);
-        q = value[head];
-        head = (head + 1) % DEPTH;
-    end
-endmodule

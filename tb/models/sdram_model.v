@@ -3,10 +3,14 @@
 
 module sdram_model #(
     parameter NAME = "sdram",
+    parameter integer CHIP = 0,          // index for the fault plusargs, 0 for A and 1 for B
     // assumed datasheet figures (ns unless named in cycles)
     parameter real T_CK_MIN = 7.5,
     parameter real T_AC = 6.0,           // CL 3
     parameter real T_OH = 2.5,
+    parameter real T_IS = 1.5,
+    parameter real T_IH = 0.8,
+    parameter real BOARD_SKEW = 0.0,     // pin and trace skew charged to setup and hold
     parameter real T_RCD = 21.0,
     parameter real T_RP = 21.0,
     parameter real T_RC = 70.0,
@@ -58,6 +62,26 @@ module sdram_model #(
         end
     endtask
 
+    // A command, write or read outside its setup and hold stops the run, unless +sdram_tolerate asks
+    // for the violations to be counted. The word involved is then corrupted.
+    integer timing_faults = 0;
+    reg     tolerate = 1'b0;
+
+    task timing_fault;
+        input [8*48-1:0] message;
+        begin
+            if (tolerate) begin
+                timing_faults = timing_faults + 1;
+                if (timing_faults <= ERROR_PRINTS)
+                    $display("SDRAM-NOTE %0s at %0.3f ns: %0s, counted", NAME, $realtime, message);
+            end else begin
+                report(message);
+                $display("SDRAM-ERROR %0s: run stopped on a timing violation", NAME);
+                $finish;
+            end
+        end
+    endtask
+
     task check_gap;
         input real since;
         input real minimum;
@@ -69,8 +93,10 @@ module sdram_model #(
     endtask
 
     // SETTINGS
-    real init_time;
-    real refresh_interval;
+    real    init_time;
+    real    refresh_interval;
+    real    access_time;
+    integer slots;
 
     initial begin
         if (!$value$plusargs("sdram_init_us=%f", init_time))
@@ -78,21 +104,88 @@ module sdram_model #(
         init_time = init_time * 1000.0;
         if (!$value$plusargs("sdram_refi_ns=%f", refresh_interval))
             refresh_interval = T_REFI;
+        if (!$value$plusargs("sdram_tac_ns=%f", access_time))
+            access_time = T_AC;
+        tolerate = $test$plusargs("sdram_tolerate");
+`ifdef VERILATOR
+        if (!$value$plusargs("sdram_slots=%d", slots))
+            slots = SLOTS;
+`else
+        slots = SLOTS;
+`endif
     end
 
+    // FAULT PLANTS
+    // A data pin of one chip stuck at a level, and two address pins of one chip shorted together,
+    // which both then read as the AND of the two.
+    integer stuck_chip;
+    integer stuck_bit;
+    integer stuck_value;
+    integer short_chip;
+    integer short_low;
+    integer short_high;
+    reg [31:0] stuck_mask = 32'd0;
+    reg [31:0] stuck_level = 32'd0;
+    reg [12:0] short_mask = 13'd0;
+
+    initial begin
+        if ($value$plusargs("sdram_stuck_chip=%d", stuck_chip) && stuck_chip == CHIP) begin
+            if (!$value$plusargs("sdram_stuck_bit=%d", stuck_bit))
+                stuck_bit = 0;
+            if (!$value$plusargs("sdram_stuck_value=%d", stuck_value))
+                stuck_value = 0;
+            stuck_mask = 32'd1 << stuck_bit;
+            stuck_level = stuck_value ? stuck_mask : 32'd0;
+            $display("SDRAM-NOTE %0s: DQ%0d planted stuck at %0d", NAME, stuck_bit, stuck_value);
+        end
+        if ($value$plusargs("sdram_short_chip=%d", short_chip) && short_chip == CHIP) begin
+            if (!$value$plusargs("sdram_short_low=%d", short_low))
+                short_low = 0;
+            if (!$value$plusargs("sdram_short_high=%d", short_high))
+                short_high = 1;
+            short_mask = (13'd1 << short_low) | (13'd1 << short_high);
+            $display("SDRAM-NOTE %0s: A%0d and A%0d planted shorted", NAME, short_low, short_high);
+        end
+    end
+
+    function [31:0] stuck;
+        input [31:0] data;
+        begin
+            stuck = (data & ~stuck_mask) | stuck_level;
+        end
+    endfunction
+
+    function [12:0] shorted;
+        input [12:0] address;
+        begin
+            shorted = ((address & short_mask) == short_mask) ? address : address & ~short_mask;
+        end
+    endfunction
+
     // SPARSE STORAGE
-    // A 512-word page is allocated on the first write to a bank and row.
+    // A 512-word page is allocated on the first write to a bank and row. Under Verilator the store
+    // is sized at the start from +sdram_slots, so a run over every address can hold all 32,768 pages.
+`ifdef VERILATOR
+    reg [31:0] store [];
+    reg        written [];
+`else
     reg [31:0] store [0:SLOTS*512-1];
     reg        written [0:SLOTS*512-1];
+`endif
     integer    page_slot [0:32767];
     integer    slots_used = 0;
     integer    unwritten_reads = 0;
     integer    index;
 
     initial begin
+        #0;
+`ifdef VERILATOR
+        store = new[slots * 512];
+        written = new[slots * 512];
+`endif
         for (index = 0; index < 32768; index = index + 1)
             page_slot[index] = -1;
-        for (index = 0; index < SLOTS * 512; index = index + 1)
+        for (index = 0; index < slots * 512; index = index + 1)
             written[index] = 1'b0;
     end
 
@@ -117,8 +210,8 @@ module sdram_model #(
         begin
             page = {row, bank};
             if (page_slot[page] < 0) begin
-                if (slots_used == SLOTS)
-                    report("storage full, raise SLOTS");
+                if (slots_used == slots)
+                    report("storage full, raise +sdram_slots");
                 else begin
                     page_slot[page] = slots_used;
                     slots_used = slots_used + 1;
@@ -128,7 +221,7 @@ module sdram_model #(
                 location = page_slot[page] * 512 + column;
                 for (lane = 0; lane < 4; lane = lane + 1)
                     if (!mask[lane])
-                        store[location][8 * lane +: 8] = data[8 * lane +: 8];
+                        store[location][8 * lane +: 8] = stuck(data) >> (8 * lane);
                 written[location] = 1'b1;
             end
         end
@@ -255,9 +348,11 @@ module sdram_model #(
 
     // INPUT SAMPLING
     // Inputs are read 1 ps late, so a pin that changes in the same time step as the clock is seen
-    // with its old value, as the board delays would have it. Hold time is left to the I/O budget.
+    // with its old value, as the board delays would have it. Setup and hold are judged against tIS
+    // and tIH with the board skew added.
     localparam real SAMPLE_DELAY = 0.001;
-    localparam real T_IS = 1.5;
+    localparam real SETUP = T_IS + BOARD_SKEW;
+    localparam real HOLD = T_IH + BOARD_SKEW;
 
     reg        cke_d = 1'b0;
     reg [3:0]  control_d = 4'hf;
@@ -267,12 +362,17 @@ module sdram_model #(
     reg [3:0]  dqm_d = 4'd0;
     real       control_change = -1.0e9;
     real       data_change = -1.0e9;
+    real       command_edge = -1.0e9;   // last edge that took a command
+    real       write_edge = -1.0e9;     // last edge that took a write beat
+    reg [1:0]  write_bank;
+    reg [12:0] write_row;
+    reg [8:0]  write_column;
 
     always @(cke or cs_n or ras_n or cas_n or we_n or ba or a) begin
         cke_d <= #(SAMPLE_DELAY) cke;
         control_d <= #(SAMPLE_DELAY) {cs_n, ras_n, cas_n, we_n};
         ba_d <= #(SAMPLE_DELAY) ba;
-        a_d <= #(SAMPLE_DELAY) a;
+        a_d <= #(SAMPLE_DELAY) shorted(a);
     end
 
     always @(dq or dqm) begin
@@ -280,11 +380,20 @@ module sdram_model #(
         dqm_d <= #(SAMPLE_DELAY) dqm;
     end
 
-    always @(cke_d or control_d or ba_d or a_d)
+    always @(cke_d or control_d or ba_d or a_d) begin
         control_change = $realtime;
+        if (control_change - SAMPLE_DELAY - command_edge < HOLD - TOLERANCE)
+            timing_fault("command or address inside tIH");
+    end
 
-    always @(dqm_d or (dq_d & {32{dq_drive == 4'd0}}))
+    // a write beat whose hold is broken is stored corrupted
+    always @(dqm_d or (dq_d & {32{dq_drive == 4'd0}})) begin
         data_change = $realtime;
+        if (data_change - SAMPLE_DELAY - write_edge < HOLD - TOLERANCE) begin
+            timing_fault("write data inside tIH");
+            write_word(write_bank, write_row, write_column, $random, 4'd0);
+        end
+    end
 
     // COMMANDS
     reg [3:0]  command;
@@ -295,8 +404,10 @@ module sdram_model #(
     always @(posedge clk) begin
         command = control_d[3] ? CMD_DESELECT : {1'b0, control_d[2:0]};
         dq_in = dq_d;
-        if ($realtime - control_change < T_IS - TOLERANCE && command != CMD_DESELECT)
-            report("command or address inside tIS");
+        if ($realtime - control_change < SETUP - TOLERANCE && command != CMD_DESELECT)
+            timing_fault("command or address inside tIS");
+        if (command != CMD_DESELECT)
+            command_edge = $realtime;
         edge_count = edge_count + 1;
         if (first_edge < 0.0)
             first_edge = $realtime;
@@ -469,12 +580,18 @@ module sdram_model #(
         // one beat per edge
         if (burst_active) begin
             if (burst_write) begin
-                if ($realtime - data_change < T_IS - TOLERANCE)
-                    report("write data inside tIS");
+                if ($realtime - data_change < SETUP - TOLERANCE) begin
+                    timing_fault("write data inside tIS");
+                    dq_in = $random;
+                end
                 if (^(dq_in & {{8{!dqm_d[3]}}, {8{!dqm_d[2]}}, {8{!dqm_d[1]}}, {8{!dqm_d[0]}}}) === 1'bx)
                     report("write data unknown");
                 write_word(burst_bank, bank_row[burst_bank], burst_column(burst_start, burst_count),
                            dq_in, dqm_d);
+                write_edge = $realtime;
+                write_bank = burst_bank;
+                write_row = bank_row[burst_bank];
+                write_column = burst_column(burst_start, burst_count);
                 if (dqm_d != 4'hf)
                     write_unmasked[burst_bank] = $realtime;
                 writes = writes + 1;
@@ -499,7 +616,7 @@ module sdram_model #(
             refresh_owed = $rtoi(($realtime - init_end) / refresh_interval) - refreshes;
             if (refresh_owed > REF_POSTPONE) begin
                 $display("SDRAM-NOTE %0s at %0.3f ns: refresh overdue, contents lost", NAME, $realtime);
-                for (index = 0; index < SLOTS * 512; index = index + 1)
+                for (index = 0; index < slots * 512; index = index + 1)
                     written[index] = 1'b0;
                 contents_lost = contents_lost + 1;
                 refresh_late = 1'b1;
@@ -513,24 +630,27 @@ module sdram_model #(
     // READ DATA
     // A beat is driven tAC after the edge before the one that samples it and held until tOH after
     // that edge. In between the outputs carry the inverted next word, so a late or early capture
-    // reads wrong data.
+    // reads wrong data. beat_driven marks the valid part for the board model's capture check.
     integer    this_edge;
     integer    next_slot;
+    reg        beat_driven = 1'b0;
 
     always @(edge_done) begin
         this_edge = edge_count;
         next_slot = (this_edge + 1) % 8;
         #(T_OH);
         slot_valid[this_edge % 8] = 1'b0;
+        beat_driven = 1'b0;
         if (slot_valid[next_slot]) begin
-            dq_out = ~slot_data[next_slot];
+            dq_out = ~stuck(slot_data[next_slot]);
             dq_drive = 4'hf;
         end else
             dq_drive = 4'd0;
-        #(T_AC - T_OH);
+        #(access_time - T_OH);
         if (slot_valid[next_slot]) begin
-            dq_out = slot_data[next_slot];
+            dq_out = stuck(slot_data[next_slot]);
             dq_drive = ~slot_mask[next_slot];
+            beat_driven = slot_mask[next_slot] != 4'hf;
         end else
             dq_drive = 4'd0;
     end
@@ -542,4 +662,179 @@ module sdram_model #(
         end
     endgenerate
 
+endmodule
+
+
+// One SDRAM on the board: the chip, its traces and the FPGA's read capture window.
+module sdram_board #(
+    parameter NAME = "sdram",
+    parameter integer CHIP = 0,
+    parameter real CLOCK_TO_PAD = 4.5,   // assumed, +sdram_tco_ns for the corners
+    parameter real FLIGHT = 0.5,
+    parameter real BOARD_SKEW = 0.8,
+    parameter real PATH_MAX = 1.055,     // DQ pad to capture register, speed grade 7
+    parameter real PATH_MIN = 0.956,
+    parameter real CAPTURE_SETUP = 0.378,
+    parameter real CAPTURE_HOLD = 0.285,
+    parameter integer DQ_TAPS = 42       // input delay in front of the capture register
+) (
+    input         clk,
+    input         cke,
+    input         cs_n,
+    input         ras_n,
+    input         cas_n,
+    input         we_n,
+    input  [1:0]  ba,
+    input  [12:0] a,
+    input  [3:0]  dqm,
+    inout  [31:0] dq,
+    input         dq_oe,                 // the FPGA drives DQ
+    input         capture                // rising edge at the DQ capture register
+);
+
+    // SETTINGS
+    // The I/O cell models switch with no delay, so clock, commands and write data reach the chip
+    // together, as they would 5 ns later on the board. The whole round trip (clock to pad and two
+    // flights) is placed on the read data, with the longer input path and the register setup. The
+    // register then samples the chip's output at the start of its window, and the window's length
+    // is judged below.
+    real clock_to_pad;
+    real return_delay;
+    real in_delay;
+    real window;
+
+    initial begin
+        if (!$value$plusargs("sdram_tco_ns=%f", clock_to_pad))
+            clock_to_pad = CLOCK_TO_PAD;
+        return_delay = clock_to_pad + 2.0 * FLIGHT + PATH_MAX + CAPTURE_SETUP;
+        in_delay = DQ_TAPS * 0.025;
+        window = PATH_MAX + CAPTURE_SETUP - PATH_MIN + CAPTURE_HOLD;
+        #0;
+        $display("SDRAM-NOTE %0s: clock to pad %0.2f ns, tAC %0.2f ns, DQ input delay %0d taps, timing violations %0s",
+                 NAME, clock_to_pad, chip.access_time, DQ_TAPS, chip.tolerate ? "counted" : "stop the run");
+    end
+
+    // CHIP
+    wire [31:0] chip_dq;
+    reg  [31:0] dq_copy = 32'd0;
+
+    sdram_model #(.NAME(NAME), .CHIP(CHIP), .BOARD_SKEW(BOARD_SKEW)) chip (
+        .clk(clk), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),
+        .dq(chip_dq), .dqm(dqm)
+    );
+
+    // write data goes straight through, copied so that neither bus is read inside the other's driver
+    always @(dq)
+        dq_copy <= dq;
+
+    assign chip_dq = dq_oe ? dq_copy : 32'bz;
+
+    // READ RETURN
+    // Changes queue with their due times and one process plays them out, because an
+    // intra-assignment delay reads its right-hand side only when it has run out under Verilator.
+    localparam integer DEPTH = 16;
+
+    reg [31:0] queue_value [0:DEPTH-1];
+    real       queue_due [0:DEPTH-1];
+    integer    head = 0;
+    integer    tail = 0;
+    reg [31:0] returned = 32'd0;
+    reg        garbage_on = 1'b0;
+    reg [31:0] garbage = 32'd0;
+
+    always @(chip_dq) begin
+        queue_value[tail] = chip_dq;
+        queue_due[tail] = $realtime + return_delay;
+        tail = (tail + 1) % DEPTH;
+        if (tail == head)
+            $display("SDRAM-ERROR %0s: more than %0d read changes in flight", NAME, DEPTH);
+    end
+
+    always begin
+        wait (head != tail);
+        if (queue_due[head] > $realtime)
+            #(queue_due[head] - $realtime);
+        returned = queue_value[head];
+        head = (head + 1) % DEPTH;
+    end
+
+    assign dq = dq_oe ? 32'bz : garbage_on ? garbage : returned;
+
+    // CAPTURE WINDOW
+    // The chip's output history is kept as segments, each marked as a valid beat or as the filler
+    // between beats. A capture whose window meets either without lying inside one valid beat is a
+    // violation. A window on a released bus is no capture of read data. The check runs
+    // ahead of the predicted capture edge, because a corrupted word must be on the pad before the
+    // input delay. The corruption is held for longer than that delay, since the delay cell model
+    // under Verilator drops pulses shorter than its delay.
+    localparam integer SEGMENTS = 16;
+    localparam real LEAD = 0.05;
+
+    real    segment_start [0:SEGMENTS-1];
+    reg     segment_valid [0:SEGMENTS-1];
+    reg     segment_driven [0:SEGMENTS-1];
+    integer newest = 0;
+    integer segment;
+    real    last_capture = -1.0;
+    real    period = 0.0;
+    real    judge_at;
+    real    window_start;
+    real    segment_end;
+    integer read_faults = 0;
+    integer captures_judged = 0;
+    reg     straddled;
+    event   judge;
+    event   corrupted;
+
+    initial
+        for (segment = 0; segment < SEGMENTS; segment = segment + 1) begin
+            segment_start[segment] = -1.0e9;
+            segment_valid[segment] = 1'b0;
+            segment_driven[segment] = 1'b0;
+        end
+
+    always @(chip.dq_out or chip.dq_drive or chip.beat_driven) begin
+        newest = (newest + 1) % SEGMENTS;
+        segment_start[newest] = $realtime;
+        segment_valid[newest] = chip.beat_driven;
+        segment_driven[newest] = chip.dq_drive != 4'd0;
+    end
+
+    always @(posedge capture) begin
+        if (last_capture >= 0.0)
+            period = $realtime - last_capture;
+        last_capture = $realtime;
+        if (period > in_delay + LEAD) begin
+            judge_at = $realtime + period - in_delay - LEAD;
+            -> judge;
+        end
+    end
+
+    always @(judge) begin
+        #(judge_at - $realtime);
+        window_start = judge_at + LEAD - return_delay;
+        straddled = 1'b0;
+        for (segment = 0; segment < SEGMENTS; segment = segment + 1) begin
+            segment_end = (segment == newest) ? $realtime : segment_start[(segment + 1) % SEGMENTS];
+            if (segment_driven[segment] && segment_end > segment_start[segment] &&
+                segment_start[segment] < window_start + window && segment_end > window_start &&
+                (!segment_valid[segment] || segment_start[segment] > window_start ||
+                 segment_end < window_start + window))
+                straddled = 1'b1;
+        end
+        captures_judged = captures_judged + 1;
+        if (straddled) begin
+            read_faults = read_faults + 1;
+            chip.timing_fault("read capture outside the data window");
+            garbage = $random;
+            garbage_on = 1'b1;
+            -> corrupted;
+        end
+    end
+
+    // a separate process, so that the next judgement is not missed while the word is held
+    always @(corrupted) begin
+        #(in_delay + 2.0 * LEAD);
+        garbage_on = 1'b0;
+    end
 endmodule

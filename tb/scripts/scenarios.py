@@ -13,6 +13,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from prach_model import grid, link, packets, regs, sdram, vectors  # noqa: E402
 from prach_model.config import SUBFRAME  # noqa: E402
 
+import sdram_window  # noqa: E402
+
 FRAME_NS = 1.0e3 / 30.72
 FE_START_NS = 1000.0
 
@@ -104,6 +106,38 @@ REGISTERS = {
     "TRC_TRIG_ADDR": 0x5000_0034,
 }
 
+# SDRAM SWEEP AND MEMORY TEST
+# Bridge words 0x020 to 0x02F as these scenarios assume them, with fields as (register, shift,
+# width). The register map of the sweep and the memory test is not merged yet, so every SDRAM
+# scenario step goes through these two tables and nothing else. The memory test is taken to write
+# memtest_pattern to the words of its range in ascending order, read them back in the same order and
+# report the first word that differs with its lowest differing bit.
+SDRAM_REGISTERS = {
+    "SDR_TAP_A": 0x2000_0080,        # [6:0] chip clock tap of SDRAM A, RW, reset at the budget tap
+    "SDR_TAP_B": 0x2000_0084,
+    "SDR_SWEEP": 0x2000_0088,        # write 1 starts a sweep
+    "SDR_EDGES_A": 0x2000_008C,
+    "SDR_EDGES_B": 0x2000_0090,
+    "MEM_TEST": 0x2000_00A0,         # write 1 starts a memory test
+    "MEM_TEST_WORDS": 0x2000_00A4,   # words per chip from word 0, 0 for every word
+    "MEM_FAIL_ADDR": 0x2000_00A8,
+    "MEM_FAIL_BIT": 0x2000_00AC,
+}
+REGISTERS.update(SDRAM_REGISTERS)
+SDRAM_FIELDS = {
+    "sweep_running": ("SDR_SWEEP", 0, 1), "sweep_done": ("SDR_SWEEP", 1, 1), "sweep_refused": ("SDR_SWEEP", 2, 1),
+    "low_edge": (None, 0, 7), "low_found": (None, 7, 1), "high_edge": (None, 8, 7), "high_found": (None, 15, 1),
+    "test_running": ("MEM_TEST", 0, 1), "test_done": ("MEM_TEST", 1, 1), "test_failed": ("MEM_TEST", 2, 1),
+    "test_refused": ("MEM_TEST", 3, 1), "test_chip": ("MEM_TEST", 4, 1),
+    "fail_address": ("MEM_FAIL_ADDR", 0, 24), "fail_bit": ("MEM_FAIL_BIT", 0, 5),
+    "busy": ("BR_STATUS", 11, 1),
+}
+
+
+def memtest_pattern(word):
+    return (word & 0xFFFFFF) | (~word & 0xFF) << 24
+
+
 # TOP_RESET bits. The host domain has no soft reset, so the testbench drops the host PLL lock.
 RESET_BITS = {"link": 0, "mem": 1, "core": 2, "eth": 3, "ethrx": 4}
 RESET_PULSE = 8                  # TOP_RESET bits 12:8 hold the same domains for 64 host cycles
@@ -117,6 +151,7 @@ MARK_PACKETS = 0x8000            # + packets received
 MARK_TIME = 0x4000               # + simulated time in units of 10 us
 MARK_HOST_RESET = 0x2000         # + hold in us, host domain reset from the host PLL lock
 MARK_STATE = 0x1000              # + sequencer state, + 0x100 + 0x10 x pass for a replay pass
+MARK_SDRAM_RANGE = 0x0800        # + line of the scenario's SDRAM ranges, judges the next read
 
 # sequencer states of the bridge
 STATE = {"IDLE": 1, "ARMED": 2, "CAPTURE": 4, "REPLAY": 8, "LOAD": 9}
@@ -660,6 +695,161 @@ SCENARIOS = {
 }
 
 
+# SDRAM SCENARIOS
+
+def field_read(name, value, register=None):
+    """A read of one field of the SDRAM table, compared under its mask."""
+    default, shift, width = SDRAM_FIELDS[name]
+    mask = ((1 << width) - 1) << shift
+    return ("read", register or default, (value << shift) & mask, mask)
+
+
+def edge_reads(corner):
+    """The edges of both chips against the expectation of the corner. A found edge is judged by the
+    testbench inside its tolerance (marker 0x0800 + line), a missing one must read as not found."""
+    expected = sdram_window.expected_edges(*corner)
+    steps, ranges = [], []
+    for register in ("SDR_EDGES_A", "SDR_EDGES_B"):
+        for side in ("low", "high"):
+            steps.append(field_read(side + "_found", int(expected[side + "_found"]), register))
+            if expected[side + "_found"]:
+                low, high = sdram_window.edge_range(expected[side])
+                _, shift, width = SDRAM_FIELDS[side + "_edge"]
+                steps += [("lines", ["D 1", "M %d" % (MARK_SDRAM_RANGE + len(ranges))]), ("read", register),
+                          ("lines", ["D 1", "M 0"])]
+                ranges.append((shift, width, low, high))
+    return steps, ranges
+
+
+def corner_plusargs(corner, tolerate=False):
+    plusargs = ["+sdram_tco_ns=%.1f" % corner[0], "+sdram_tac_ns=%.1f" % corner[1]]
+    if tolerate:
+        expected = sdram_window.expected_edges(*corner)
+        failing = expected["low_found"] or expected["high_found"]
+        plusargs += ["+sdram_tolerate", "+sdram_faults_expected=%d" % (3 if failing else 0)]
+    return plusargs
+
+
+# an arm that no tick will reach soon: subframe 9 of every sixteenth radio frame, offset 5
+DECOY_ARM = 1 | 9 << 4 | 4 << 8 | 5 << 12
+
+
+def corner_scenario(corner, full):
+    """One occasion captured and replayed bit-exact at the budget tap, at a board corner."""
+    return {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=40"] + corner_plusargs(corner),
+        "full": full,
+    }
+
+
+def sweep_scenario(corner):
+    """A sweep at a corner, its edges judged, then an occasion bit-exact at the restored taps."""
+    edges, ranges = edge_reads(corner)
+    budget = sdram_window.BUDGET_TAP
+    return {
+        "occasions": [{"case": "ci_short", "subframe": 5, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("until", 0, -us(4500)), ("write", "SDR_SWEEP", 1), field_read("busy", 1),
+                  ("until", 0, -us(1500)), field_read("sweep_done", 1), field_read("sweep_running", 0),
+                  field_read("busy", 0)] + edges +
+                 [("read", "SDR_TAP_A", budget, 0x7F), ("read", "SDR_TAP_B", budget, 0x7F),
+                  ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=-40"] + corner_plusargs(corner, tolerate=True),
+        "sdram_ranges": ranges,
+        "full": True,
+    }
+
+
+def memtest_scenario(words, fault_plusargs, chip, expected, refuse, full=False):
+    """A memory test over the first words of both chips with one planted fault, and the first
+    failure it reports. The occasion is never scheduled, because a planted fault would corrupt it."""
+    steps = [("lines", ["D 400000"])]
+    if refuse:
+        steps += [("write", "SCHED_CTRL", DECOY_ARM), ("state", "ARMED"), ("write", "MEM_TEST_WORDS", words),
+                  ("write", "MEM_TEST", 1), ("lines", ["D 2000"]), field_read("test_refused", 1),
+                  field_read("test_running", 0), ("state", "ARMED"), ("write", "SCHED_CTRL", 0),
+                  ("lines", ["D 2000"]), ("state", "IDLE")]
+    steps += [("write", "MEM_TEST_WORDS", words), ("write", "MEM_TEST", 1), ("lines", ["D 1000"]),
+              field_read("test_running", 1), field_read("busy", 1), field_read("test_refused", 0)]
+    if words == 0:
+        steps += [("lines", ["D 100000000"] * 4)]
+    else:
+        steps += [("lines", ["D %d" % (words * 100 + 100000)])]
+    steps += [field_read("test_done", 1), field_read("test_running", 0), field_read("busy", 0)]
+    if expected is None:
+        steps.append(field_read("test_failed", 0))
+    else:
+        steps += [field_read("test_failed", 1), field_read("test_chip", chip),
+                  field_read("fail_address", expected[0]), field_read("fail_bit", expected[1])]
+    return {
+        "occasions": [{"case": "ci_short", "subframe": 1, "dropped": True}],
+        "start_gap": 6000,
+        "steps": steps,
+        "final": {"DROP_BUSY": 0, "HOST_TIMEOUTS": 0},
+        "plusargs": fault_plusargs + (["+sdram_slots=32768"] if words == 0 else []),
+        "processing_us": 500000 if words == 0 else 2500,
+        "full": full,
+    }
+
+
+MEMTEST_WORDS = 2048
+STUCK = (1, 9, 0)                 # chip B, DQ9 stuck low
+SHORT = (0, 3, 7)                 # chip A, A3 and A7 shorted
+
+SDRAM_SCENARIOS = {
+    "sdram_corner_tco55_tac60": corner_scenario((5.5, 6.0), False),
+    "sdram_corner_tco35_tac50": corner_scenario((3.5, 5.0), False),
+    # The sweep is refused while armed. While it runs the bridge shows busy and the occasion that
+    # falls in it is a busy drop. The next one is served at the taps the sweep restored.
+    "sdram_sweep": {
+        "occasions": [{"case": "ci_short", "subframe": 2, "dropped": True},
+                      {"case": "ci_short", "subframe": 8, "occasion": 1}],
+        "start_gap": 6000,
+        "steps": [("tables", 1), ("until", 0, -us(1000)), ("write", "SCHED_CTRL", DECOY_ARM), ("state", "ARMED"),
+                  ("write", "SDR_SWEEP", 1),
+                  ("lines", ["D 2000"]), field_read("sweep_refused", 1), field_read("sweep_running", 0),
+                  field_read("busy", 0), ("state", "ARMED"), ("write", "SCHED_CTRL", 0), ("lines", ["D 2000"]),
+                  ("state", "IDLE"),
+                  ("until", 0, -us(100)), ("write", "SDR_SWEEP", 1), ("lines", ["D 2000"]),
+                  field_read("sweep_refused", 0), field_read("sweep_running", 1), field_read("busy", 1),
+                  ("schedule", 0), ("until", 0, us(50)), field_read("busy", 1), ("read", "DROP_BUSY", 1),
+                  ("read", "WIN_COUNT", 0),
+                  ("until", 0, us(4000)), field_read("sweep_done", 1), field_read("busy", 0)] +
+                 edge_reads((4.5, 6.0))[0] +
+                 [("read", "SDR_TAP_A", sdram_window.BUDGET_TAP, 0x7F),
+                  ("read", "SDR_TAP_B", sdram_window.BUDGET_TAP, 0x7F),
+                  ("schedule", 1), ("until", 1, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_OCC_BUSY=None),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=2, DROP_BUSY=1, HOST_DROPS=1),
+        "plusargs": ["+fe_ppm=30"] + corner_plusargs((4.5, 6.0), tolerate=True),
+        "sdram_ranges": edge_reads((4.5, 6.0))[1],
+    },
+    "sdram_memtest_stuck": memtest_scenario(
+        MEMTEST_WORDS, ["+sdram_stuck_chip=%d" % STUCK[0], "+sdram_stuck_bit=%d" % STUCK[1],
+                        "+sdram_stuck_value=%d" % STUCK[2]],
+        STUCK[0], sdram_window.first_failure(MEMTEST_WORDS, memtest_pattern, stuck=STUCK[1:]), refuse=True),
+    "sdram_memtest_short": memtest_scenario(
+        MEMTEST_WORDS, ["+sdram_short_chip=%d" % SHORT[0], "+sdram_short_low=%d" % SHORT[1],
+                        "+sdram_short_high=%d" % SHORT[2]],
+        SHORT[0], sdram_window.first_failure(MEMTEST_WORDS, memtest_pattern, short=SHORT[1:]), refuse=False),
+    # every word of both chips, run by name only (make sdram-memtest)
+    "sdram_memtest_full": dict(memtest_scenario(0, [], 0, None, refuse=False, full=True), by_name=True),
+}
+for corner in sdram_window.CORNERS:
+    name = "sdram_corner_" + sdram_window.corner_name(*corner)
+    if name not in SDRAM_SCENARIOS:
+        SDRAM_SCENARIOS[name] = corner_scenario(corner, True)
+    SDRAM_SCENARIOS["sdram_sweep_" + sdram_window.corner_name(*corner)] = sweep_scenario(corner)
+SCENARIOS.update(SDRAM_SCENARIOS)
+
+
 def address(name):
     return REGISTERS[name]
 
@@ -1193,6 +1383,12 @@ def build(name, directory):
         plusargs.append("+probes=%s" % os.path.join(os.path.abspath(directory), "probes.log"))
     if scenario.get("rates"):
         plusargs.append("+rates=%s" % os.path.join(os.path.abspath(directory), "rates.log"))
+    if scenario.get("sdram_ranges"):
+        ranges_path = os.path.join(os.path.abspath(directory), "sdram_ranges.txt")
+        with open(ranges_path, "w") as f:
+            for line, fields in enumerate(scenario["sdram_ranges"]):
+                f.write("%d %d %d %d %d\n" % ((line,) + tuple(fields)))
+        plusargs.append("+sdram_ranges=%s" % ranges_path)
     limit_us = run_ns / 1000 + scenario.get("processing_us", 2500)
     plusargs += ["+expect_packets=%d" % len(payloads), "+timeout_us=%d" % int(limit_us)]
     states = sum(1 for line in script if line.startswith("M ") and int(line[2:]) & 0xF000 == MARK_STATE)
@@ -1220,7 +1416,8 @@ def main():
     args = parser.parse_args()
     names = args.names
     if args.list:
-        names = [n for n, s in SCENARIOS.items() if bool(s.get("full")) == (args.list == "full")]
+        names = [n for n, s in SCENARIOS.items()
+                 if bool(s.get("full")) == (args.list == "full") and not s.get("by_name")]
     for name in names:
         meta = build(name, os.path.join(args.out, name))
         print("%s: %d frames, %d packets, %d us" % (name, meta["frames"], meta["packets"], meta["run_us"]))
