@@ -85,16 +85,6 @@ disabled and ``RST`` is tied low).
      -
      -
      -
-     - CLKOS
-     - 6
-     - 3, 2
-     - 1.70 ns (75 degrees)
-     - ``clk_mem_rd``, 122.88 MHz
-   * -
-     -
-     -
-     -
-     -
      - CLKOS2
      - 15
      - 7, 0
@@ -131,10 +121,9 @@ disabled and ``RST`` is tied low).
      - 2.0 ns (90 degrees)
      - ``clk_eth_tx90``, 125 MHz
 
-The read phase of ``clk_mem_rd`` is set by the ``MEM_RD_PHASE`` parameter of ``clock_plan``, in
-eighths of a VCO period (7.5 degrees of ``clk_mem``). ``prach_top`` sets it to 10, which puts the
-read capture 1.70 ns after ``clk_mem`` (see "SDRAM I/O" and "Interface budgets" in the
-specification). CLKOS3 of the system PLL is free, and so is the lower left PLL (EHXPLL_LL).
+The SDRAM read capture takes the falling edge of ``clk_mem`` (see "SDRAM I/O" and "Interface
+budgets" in the specification). CLKOS and CLKOS3 of the system PLL are free, and so is the lower
+left PLL (EHXPLL_LL).
 
 Each PLL input sits on a dedicated input ball of the PLL that uses it (URC, LRC and ULC). The sites are those of the place and route at the commit of this change
 (``make pnr``, seed 1), where the log reads::
@@ -160,17 +149,15 @@ and the crossing table lists both signals without a bound.
 Global networks
 ---------------
 
-nextpnr promotes eight clock nets to the global network, one DCCA each (8 of 56):
+nextpnr promotes seven clock nets to the global network, one DCCA each (7 of 56):
 
-- ``clk_mem``, ``clk_mem_rd`` and ``clk_core`` from the system PLL
+- ``clk_mem`` and ``clk_core`` from the system PLL
 - ``clk_host`` from the host PLL
 - ``clk_eth_tx`` and ``clk_eth_tx90`` from the Ethernet PLL
 - ``clk_link`` from CLKDIVF
 - ``eth_rxc$TRELLIS_IO_IN``, the receive clock straight from its pad
 
-The edge clock stays on its bank ECLK and takes no DCCA. nextpnr-ecp5 0.11.1 takes the global
-network without skew, so the 0.5 ns between ``clk_mem`` and ``clk_mem_rd`` in the read crossing
-budget is assumed.
+The edge clock stays on its bank ECLK and takes no DCCA.
 
 Resets
 ------

@@ -80,36 +80,14 @@ left to the placer.
      - X 2 to 44
      - Y 2 to 34
      - ``u_eth.u_tx.``, ``u_eth.u_regs.``, ``u_eth.u_mdio.``
-   * - ``sdram_stage_0`` to ``sdram_stage_65``
-     - 13 tiles around the mean column of the pads fed (top edge), or X 112 to 124 (right edge)
-     - Y 2 to 14 (top edge), or 13 tiles around the mean row of the pads fed (right edge)
-     - each falling-edge stage register of ``u_sda_io`` and ``u_sdb_io``, and the controller's
-       ``dq_out_q`` bit or ``dq_oe`` (with a LUT between, if any) that feeds it
 
 The link and Ethernet regions keep that logic next to its pins. Run 3 (``runs/pnr/run3.md``)
 placed the link region alone and raised ``clk_link`` on seed 1 from 135.21 to 151.17 MHz. The
 Ethernet region followed in run 4, after the Ethernet register write decode had spread over the
 left half of the device with 7.29 ns of routing on its worst path.
 
-The SDRAM regions are there for timing that nextpnr does not check. Each DQ output register and
-enable register in the I/O cells runs on ``clk_mem_rd`` and is fed from a falling-edge register on
-``clk_mem``. nextpnr reports that step but does not constrain it, so only placement bounds its
-route. The script finds, for every stage register, the pads whose TXDATA0 or TSDATA0 it drives, and
-builds a region of 13 by 13 tiles around their mean position, kept two tiles clear of the edge.
-There are 66 such registers, 32 data bits and one enable per chip. The enable register of a chip
-feeds all 32 of its pads, so its region sits near the middle of the chip's pads and its route to
-the outer pads is long. That is intended, because its fanout must fall on the hand-over step and
-not on the half cycle. Without the regions the hand-over took 5.88 ns against its 4.97 ns budget
-(``runs/io/record.md``). ``scripts/timing_check.py`` judges the routed delay of the step on every
-place and route.
-
-The other half of the stage, the half cycle on the rising edge of ``clk_mem`` into each stage
-register, is timed by nextpnr as part of ``clk_mem``. It starts at the controller's last write
-data and enable registers (``dq_out_q``, ``dq_oe``), and the script places each of them (and a LUT
-between, if any) in the region of the stage register it feeds. Before that change the path started
-at the burst buffer's block RAM wherever the placer put it, and a place and route of commit bd9a109
-reached 97.31 MHz on seed 1 with 4.30 ns of routing from the block RAM to the pads
-(``runs/pnr/run8.md``).
+The SDRAM pins need no region. Every SDRAM register runs on ``clk_mem``, so nextpnr times each path
+into and out of the I/O cells as part of that clock.
 
 Placement of run 8
 ------------------

@@ -59,8 +59,8 @@ SDRAM pins
 ~~~~~~~~~~
 
 The two chips have the same ports, ``sda_*`` for SDRAM A (antennas 0 and 1) and ``sdb_*`` for
-SDRAM B (antennas 2 and 3). Commands and addresses leave on ``clk_mem``, and DQ is driven and
-sampled on ``clk_mem_rd``.
+SDRAM B (antennas 2 and 3). Commands, addresses and write data leave on the rising edge of
+``clk_mem``, and read data is sampled on its falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +233,6 @@ Clocks and resets
      - 122.88 MHz
      - system PLL, 30.72 MHz x 24 / 6
      - ``rst_mem_n``
-   * - ``clk_mem_rd``
-     - 122.88 MHz, fixed phase
-     - system PLL
-     - shares ``rst_mem_n``
    * - ``clk_core``
      - 49.152 MHz
      - system PLL, 30.72 MHz x 24 / 15 (the core clock divider's mapping)

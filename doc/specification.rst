@@ -32,7 +32,7 @@ Units and clocks
    * - Speed bridge
      - ``bridge`` (``bridge_seq``, ``bridge_regs``, ``capture_expand``, ``bridge_channel``,
        ``sdram_ctrl``), ``sdram_io``
-     - ``clk_mem``, ``clk_mem_rd``, ``clk_core``, ``clk_host``
+     - ``clk_mem``, ``clk_core``, ``clk_host``
      - 1, two SDRAM channels
    * - FFT lane
      - ``fft_lane``, ``fft_stage``, ``fft_twiddle``
@@ -110,13 +110,7 @@ this table with the LPF in ``make lint``.
      - 122.88 MHz
      - system PLL CLKOP, VCO 737.28 MHz (30.72 MHz x 24), /6
      - derived from ``clk_osc``
-     - bridge, SDRAM controllers, clock-loss detector
-   * - ``clk_mem_rd``
-     - net ``clk_mem_rd``
-     - 122.88 MHz, fixed phase
-     - system PLL CLKOS, /6
-     - derived from ``clk_osc``
-     - SDRAM DQ registers in the I/O cells
+     - bridge, SDRAM controllers and every SDRAM pin register, clock-loss detector
    * - ``clk_core``
      - net ``clk_core``
      - 49.152 MHz
@@ -162,7 +156,8 @@ this table with the LPF in ``make lint``.
 
 The forwarded clock reaches the edge clock over the dedicated route with no PLL, because a PLL
 would have to relock after every lost clock and its lock time does not fit the 1 ms budget. The
-core clock is the FPGA mapping of the core's clock divider. The system PLL output CLKOS3 stays free.
+core clock is the FPGA mapping of the core's clock divider. The system PLL outputs CLKOS and CLKOS3
+stay free.
 The core and memory clocks come from one PLL but are treated as unrelated. Every path between
 them goes through a crossing cell.
 
@@ -174,10 +169,9 @@ below. A ``sync2`` first stage must be fed straight from a flip-flop of the sour
 stable by a protocol, and FIFO words read from RAM, may pass through logic. The bound applies to the
 routed arrival at the first stage, which nextpnr gives from the source clock edge. Skew is the
 spread among the bits of one synchronized word, and delay is the latest arrival. Each bound is the
-shorter of the two periods, except the SDRAM read data, whose 5.64 ns is the ``clk_mem`` period
-less the 1.70 ns read phase, 0.3 ns of setup and an allowance of 0.5 ns for skew between the two PLL
-outputs. The SDRAM write hand-over has the 4.97 ns of "Interface budgets". A row is launched on the
-rising edge of its source clock unless the clock is followed by "falling".
+shorter of the two periods. A row is launched on the rising edge of its source clock unless the
+clock is followed by "falling". The SDRAM pins cross no clock, because every SDRAM register runs on
+``clk_mem`` ("SDRAM I/O").
 
 .. list-table::
    :header-rows: 1
@@ -320,20 +314,6 @@ rising edge of its source clock unless the clock is followed by "falling".
      - ``sync2`` ``u_eth.u_rx.u_good``, ``u_eth.u_rx.u_bad``
      - 32-bit Gray counters
      - skew under 8.00 ns
-   * - ``clk_mem_rd``
-     - ``clk_mem``
-     - SDRAM read data, 32 bits per chip
-     - ``register`` ``u_bridge.u_channel_a.u_ctrl.rd_data_q``,
-       ``u_bridge.u_channel_b.u_ctrl.rd_data_q``
-     - synchronous, received on the next ``clk_mem`` edge (see "SDRAM I/O")
-     - delay under 5.64 ns
-   * - ``clk_mem`` falling
-     - ``clk_mem_rd``
-     - SDRAM write data and DQ enable from the falling-edge stage, 32 and 1 bits per chip
-     - ``register`` ``u_sda_io.dq_out_q``, ``u_sda_io.dq_release``,
-       ``u_sdb_io.dq_out_q``, ``u_sdb_io.dq_release``
-     - synchronous, taken by the DQ I/O cells 5.77 ns after the falling edge (see "SDRAM I/O")
-     - delay under 4.97 ns
    * - any
      - any
      - domain resets and the reset of every two-sided cell
@@ -364,7 +344,8 @@ a first stage of a listed cell, in the listed direction: ``meta`` of a ``sync2``
 acknowledge synchronizers and held words of ``handshake`` and ``host_xing``, the pointer
 synchronizers and RAM read port of ``async_fifo``, or a listed register. Its source registers must
 launch on the row's edge, and a flip-flop or RAM port with an inverted clock in the netlist counts
-as falling. A row that matches nothing also fails. Every asynchronous reset fed from another clock
+as falling. A DELAYF carries the clock of its data input to ``Z``, and its tap controls reach only
+``CFLAG``. A row that matches nothing also fails. Every asynchronous reset fed from another clock
 must end in a ``reset_sync``.
 
 After place and route, ``flow/pnr.sh`` passes nextpnr's report with its detailed net timing to the
@@ -373,10 +354,7 @@ bound. Each arrival keeps the clock edge that launched it in the report, and a b
 edge other than the row's fails whatever its delay. A flip-flop packed into an I/O cell is found
 under the IOLOGIC cell that nextpnr names after its pad (``TXDATA0`` for the output register,
 ``TSDATA0`` for the enable). nextpnr-ecp5 0.11.1 does not time the ``clkdiv_rst`` inputs of the
-IDDRX2F cells or the PLL lock paths, so those rows carry no bound and are listed as not timed. It
-also reports no clock skew between ``clk_mem_rd`` and ``clk_mem``, so the 0.5 ns allowance of the
-read crossing remains an assumption. ``scripts/timing_check.py`` uses a routed skew in its place
-when the report gives one.
+IDDRX2F cells or the PLL lock paths, so those rows carry no bound and are listed as not timed.
 
 Resets
 ------
@@ -951,8 +929,8 @@ requests meet".
 SDRAM I/O
 ~~~~~~~~~
 
-Every SDRAM pin is registered in its I/O cell, which ``scripts/check_io_cells.py`` confirms on the
-packed netlist in ``make pack``.
+Every SDRAM pin is registered in its I/O cell on ``clk_mem``, which ``scripts/check_io_cells.py``
+confirms on the packed netlist in ``make pack``. No SDRAM path crosses a clock.
 
 .. list-table::
    :header-rows: 1
@@ -961,47 +939,57 @@ packed netlist in ``make pack``.
      - I/O cell
      - Clock
    * - SDRAM clock
-     - ODDRX1F with ``D0 = 0``, ``D1 = 1``, then a fixed output delay of 12 taps (DELAYG)
+     - ODDRX1F with ``D0 = 0``, ``D1 = 1``, then an output DELAYF (``CLK_TAPS`` = 12 after
+       configuration and after LOADN)
      - ``clk_mem``
    * - CKE, command, bank, address, DQM
      - OFS1P3BX
      - ``clk_mem``
    * - DQ out, DQ enable
-     - OFS1P3DX, OFS1P3BX
-     - ``clk_mem_rd``
+     - OFS1P3DX, OFS1P3BX, one enable register per pin
+     - ``clk_mem``
    * - DQ in
-     - IFS1P3BX
-     - ``clk_mem_rd``
+     - input DELAYG of ``DQ_TAPS`` = 42 taps, then IDDRX1F, of which only the falling-edge sample
+       (``Q1``) is used
+     - ``clk_mem``
 
-An ECP5 I/O cell has one clock for its input, output and enable registers. The DQ input register
-must take ``clk_mem_rd``, so the DQ output and enable registers run on ``clk_mem_rd`` as well. The
-controller's ``dq_out`` and ``dq_oe`` pass through a falling-edge stage on ``clk_mem`` and are taken
-by the I/O cell on the next ``clk_mem_rd`` edge, 1.70 ns after the ``clk_mem`` edge that takes the
-command of the same cycle. Write data therefore reaches the same chip clock edge as before, and the
-controller's timing of ``dq_out`` and ``dq_oe`` is unchanged. The stage has two paths.
+The command, the write data and the DQ enable leave on the same rising edge, so the write data
+has the margins of the commands at the chip. The chip clock leaves inverted, half a cycle after
+them, and its DELAYF moves it later by one tap (25 ps assumed) per step. The read word is taken
+by the falling ``clk_mem`` edge 4.5 cycles after the READ leaves its I/O cell, and the fixed input
+delay places that edge inside the read window ("Interface budgets"). The IDDRX1F presents the
+falling-edge sample on ``Q1`` at the next rising edge, from where it reaches the controller's
+``rd_data_q`` as an ordinary ``clk_mem`` path that nextpnr times.
 
-* ``clk_mem`` rising to falling, half a cycle (4.07 ns), timed by nextpnr as part of ``clk_mem``.
-  It starts at the controller's last registers, ``dq_out_q`` and ``dq_oe``, which
-  ``flow/floorplan.py`` places in the region of the stage register they feed. The route from the
-  burst buffer's block RAM falls on the full cycle before them, and the commands pass three
-  registers after their decode to stay on the same edge as the data. ``dq_oe`` has no reset and
-  follows the reset ``issue_oe`` one cycle later, so no reset net has to reach the pads in the
-  half cycle.
-* Falling ``clk_mem`` to rising ``clk_mem_rd``, 5.77 ns of setup and 2.37 ns of hold by phase. It
-  is a crossing between two clocks, which nextpnr reports but does not constrain.
-  ``flow/floorplan.py`` holds each stage register in a region of 13 by 13 tiles around the pads
-  it feeds, and ``scripts/timing_check.py`` fails a routed delay above its budget ("Interface
-  budgets"). The enable has one stage register per chip, so that its fanout to 32 pads falls on
-  this step and not on the half cycle.
+The controller sees the read word ``RD_LAT`` = 7 cycles after the edge that registers READ in
+``cmd_code``. In ``clk_mem`` cycles from that edge:
 
-The write data leaves 1.70 ns after the commands, so the SDRAM clock is delayed by 0.3 ns at its
-pad to share the margin between the commands, the write data and the read capture ("Interface
-budgets").
+* 1: the I/O cell launches the READ, and the chip takes it on its clock edge 9.37 ns later.
+* 5.5: the falling edge takes the word, CAS latency 3 after the chip's edge.
+* 6: the IDDRX1F presents the word on ``dq_in``.
+* 7: ``rd_data_q`` takes it.
 
-The read data is a synchronous crossing from ``clk_mem_rd`` to ``clk_mem``, received on the
-``clk_mem`` edge that follows the capture edge. The controller sees read data ``RD_LAT`` = 6 cycles
-after it registers READ. The read phase is one VCO period plus two eighths, 1.70 ns
-(``MEM_RD_PHASE`` = 10 in ``clock_plan``).
+This is one cycle more than the capture on a separate read clock took, and it costs one cycle per
+read burst.
+
+Each chip's clock delay is moved from ``clk_mem`` through three ports of ``sdram_io``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``clk_tap_move``
+     - a pulse moves the delay by one tap
+   * - ``clk_tap_dir``
+     - direction of a move, 0 adds a tap and 1 removes one
+   * - ``clk_tap_loadn``
+     - low sets the delay back to ``CLK_TAPS``
+
+The DELAYF spans 0 to 127 taps, but the setting must stay inside 0 to 98, where the command setup
+and hold at the chip stay positive ("Interface budgets"). A step while commands run lengthens or
+shortens one chip clock cycle by 25 ps, which the 0.64 ns between the 8.14 ns cycle and the
+chip's tCK of 7.5 ns covers.
 
 Occasions and windows
 ---------------------
@@ -2317,7 +2305,7 @@ are fixed. Board figures shared by all the 3.3 V interfaces are assumed as follo
      - 0.5 ns, assumed
    * - skew between output pins, between traces
      - 0.5 ns, 0.3 ns, assumed
-   * - one DELAYG tap
+   * - one DELAYG or DELAYF tap
      - 25 ps, assumed
 
 Every pin register of the SDRAM, USB, RGMII and link pins sits in its I/O cell.
@@ -2330,57 +2318,166 @@ SDRAM
 ~~~~~
 
 The SDRAM figures are those of the controller table in "SDRAM layout and bursts". tAC 6.0 ns and
-tOH 2.5 ns are assumed for the -7 grade (7 ns at CL 3) of a 16M x 32 part, and are no milder than
-the 5.4 ns and 2.7 ns that the testbench used before. Times run from the ``clk_mem`` edge that
-launches a command (T = 8.138 ns), and setup and hold at the chip lose 0.8 ns to pin and trace
-skew. Both chips have the same budget, and SDRAM B differs only in its routes.
+tOH 2.5 ns are assumed for the -7 grade (7 ns at CL 3) of a 16M x 32 part. Times run from the
+``clk_mem`` edge that launches a command (T = 8.138 ns), and setup and hold at the chip lose 0.8 ns
+to pin and trace skew. The chip clock delay is ``n`` taps, 12 after reset, and the DQ input delay is
+42 taps (1.05 ns). Both chips have the same budget, and SDRAM B differs only in its routes.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Time
-   * - command at the chip
+   * - command, address, DQM and write data at the chip
      - 4.5 + 0.5 = 5.0 ns
-   * - chip clock edge that takes it (inverted ODDRX1F, 12 taps of output delay)
-     - 4.07 + 4.5 + 0.3 + 0.5 = 9.37 ns
-   * - command setup and hold at the chip
-     - 9.37 - 5.0 - 0.8 = 3.57 ns and 5.0 + 8.14 - 9.37 - 0.8 = 2.97 ns, against tIS 1.5 ns
-       and tIH 0.8 ns
-   * - write data at the chip (``clk_mem_rd``, 1.70 ns)
-     - 1.70 + 5.0 = 6.70 ns
-   * - write data setup and hold at the chip
-     - 9.37 - 6.70 - 0.8 = 1.87 ns and 6.70 + 8.14 - 9.37 - 0.8 = 4.67 ns
+   * - chip clock edge that takes them (inverted ODDRX1F, ``n`` taps of DELAYF)
+     - 4.07 + 4.5 + 0.025 ``n`` + 0.5 = 9.07 + 0.025 ``n`` ns, 9.37 ns at 12 taps
+   * - setup and hold at the chip
+     - 9.37 - 5.0 - 0.8 = 3.57 ns and 5.0 + 8.14 - 9.37 - 0.8 = 2.97 ns, against tIS 1.5 ns and
+       tIH 0.8 ns
    * - read word valid at the FPGA pin
      - from 9.37 + 2 x 8.14 + 6.0 + 0.5 = 32.15 ns to 9.37 + 3 x 8.14 + 2.5 + 0.5 = 36.78 ns
-   * - DQ input path to the capture register, speed grade 7 (Trellis timing data)
-     - 0.956 to 1.055 ns, setup 0.378 ns, hold 0.285 ns
-   * - capture edge (``clk_mem_rd``)
-     - 4 x 8.14 + 1.70 = 34.25 ns, so the word is needed at the pin from 34.25 - 1.055 - 0.378 =
-       32.82 ns to 34.25 - 0.956 + 0.285 = 33.58 ns
-   * - read margin
-     - 0.67 ns before and 3.20 ns after that window, for 0.3 ns trace skew and PLL jitter
-   * - read crossing into ``clk_mem``
-     - 8.14 - 1.70 = 6.44 ns, of which 5.64 ns for the routed delay after 0.3 ns setup and 0.5 ns
-       clock skew
-   * - write hand-over into ``clk_mem_rd``
-     - 8.14 + 1.70 - 4.07 = 5.77 ns, of which 4.97 ns for the routed delay, and 2.37 ns of hold
+   * - DQ input path to the IDDRX1F, speed grade 7 (Trellis timing data, setup and hold given for
+       the rising edge and assumed for the falling one)
+     - 0.956 to 1.055 ns plus the 1.05 ns input delay, setup 0.353 ns, hold 0.215 ns
+   * - capture edge (falling ``clk_mem``)
+     - 4.5 x 8.14 = 36.62 ns, so the word is needed at the pin from 36.62 - 1.05 - 1.055 - 0.353 =
+       34.16 ns to 36.62 - 1.05 - 0.956 + 0.215 = 34.83 ns
 
-The write data leaves 1.70 ns after the commands, because the DQ I/O cells have one clock. The
-write data and the read capture use the same ``clk_mem_rd`` edge, so the clock delay and the read
-phase only trade the write setup against the read setup, and the two margins add up to about
-0.74 ns. A first budget took 40 taps and left the DQ input path out, which missed the read setup
-by 0.03 ns (review row W1). With 12 taps the write data has 0.37 ns over tIS and the read 0.67 ns
-before its window, both before trace skew. These margins are thin, and they rest on the assumed
-4.5 ns clock to pad and 25 ps per tap.
+Every margin is at least 1.0 ns on the assumed figures.
 
-``scripts/timing_check.py`` judges the routed delays of both crossings on every place and route
-log (``runs/io/record.md`` for this change). Both SDRAM
-models of the testbenches use tAC 6.0 ns and tOH 2.5 ns. The top-level testbench puts the whole
-5.5 ns round trip and the DQ input path (1.433 ns) on the read data and checks tIS on every
-command and write word. The bridge unit
-testbench puts 5.0 ns on every output and 0.5 ns on the read data, with the read phase at 1.6 ns.
-Neither model checks tIH.
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Setup, or before the read window
+     - Hold, or after the read window
+   * - command, CKE, address and DQM over tIS and tIH
+     - 2.07 ns
+     - 2.17 ns
+   * - write data over tIS and tIH
+     - 2.07 ns
+     - 2.17 ns
+   * - read capture
+     - 34.16 - 32.15 = 2.02 ns
+     - 36.78 - 34.83 = 1.95 ns
+
+The read margins are left for trace skew and PLL jitter. The write data leaves with the commands,
+so its margins are theirs and do not trade against the read capture. The input delay sits near the
+middle of the read window. One tap more or less moves 25 ps from one read margin to the other.
+
+Chip clock taps
+^^^^^^^^^^^^^^^
+
+In ``n`` taps, the command and write data margins are 1.77 + 0.025 ``n`` ns of setup and 2.47 -
+0.025 ``n`` ns of hold. Setup stays positive at every tap and hold up to tap 98, so the sweep
+covers taps 0 to 98. The read margins with the clock to pad ``tCO`` and the access time ``tAC`` are
+
+* before the window: 2 T - 3.46 - ``tCO`` - ``tAC`` - 0.025 ``n`` = 12.82 - ``tCO`` - ``tAC`` -
+  0.025 ``n`` ns,
+* after the window: ``tCO`` + 0.025 ``n`` - 2.85 ns, with tOH 2.5 ns.
+
+A later chip clock moves the read window later against the fixed capture edge, so only the
+upper read edge can fall inside the range. The command and write data margins do not depend on
+``tCO``, because the clock and the commands leave through the same kind of I/O cell.
+
+Corners
+^^^^^^^
+
+The board corners are a clock to pad of 3.5, 4.5 and 5.5 ns on every SDRAM output and a tAC of 5.0
+and 6.0 ns. At the budget's setting of 12 taps every corner is error-free. The command and write
+data margins stay at 2.07 ns and 2.17 ns, and the read margins are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock to pad
+     - tAC
+     - Read margin before
+     - Read margin after
+   * - 3.5 ns
+     - 5.0 ns
+     - 4.02 ns
+     - 0.95 ns
+   * - 3.5 ns
+     - 6.0 ns
+     - 3.02 ns
+     - 0.95 ns
+   * - 4.5 ns
+     - 5.0 ns
+     - 3.02 ns
+     - 1.95 ns
+   * - 4.5 ns
+     - 6.0 ns
+     - 2.02 ns
+     - 1.95 ns
+   * - 5.5 ns
+     - 5.0 ns
+     - 2.02 ns
+     - 2.95 ns
+   * - 5.5 ns
+     - 6.0 ns
+     - 1.02 ns
+     - 2.95 ns
+
+The sweep reports for each chip the lowest and highest tap of 0 to 98 at which a written pattern
+reads back, and an edge at tap 0 or 98 as not found. A tap passes when both read margins above are
+positive, and the command and write data pass across the whole range.
+The expected edges at each corner are below. The high read edge is the largest ``n`` with 12.82 -
+``tCO`` - ``tAC`` - 0.025 ``n`` > 0, which lies 0.7 of a tap inside the next failing tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock to pad
+     - tAC
+     - Write low, high
+     - Read low
+     - Read high
+   * - 3.5 ns
+     - 5.0 ns
+     - not found, not found
+     - not found
+     - not found (172)
+   * - 3.5 ns
+     - 6.0 ns
+     - not found, not found
+     - not found
+     - not found (132)
+   * - 4.5 ns
+     - 5.0 ns
+     - not found, not found
+     - not found
+     - not found (132)
+   * - 4.5 ns
+     - 6.0 ns
+     - not found, not found
+     - not found
+     - 92
+   * - 5.5 ns
+     - 5.0 ns
+     - not found, not found
+     - not found
+     - 92
+   * - 5.5 ns
+     - 6.0 ns
+     - not found, not found
+     - not found
+     - 52
+
+A figure in brackets is where the edge would lie on a longer range.
+
+nextpnr times no pin path, so these budgets rest on the assumed figures alone. The routed
+``clk_mem`` figure covers the paths from the controller into the output registers and from the
+IDDRX1F to ``rd_data_q``, and ``scripts/timing_check.py`` fails a place and route in which one of
+them is not timed in ``clk_mem`` (``runs/io/sdram_single_clock.md``). Both SDRAM models of the testbenches use tAC 6.0 ns and tOH 2.5 ns,
+and their I/O cell models switch with no delay. The top-level testbench therefore puts the whole
+round trip of the nominal corner on the read data (4.5 + 2 x 0.5 + 1.055 + 0.353 = 6.91 ns), so
+that the word reaches the IDDRX1F model, behind its 1.05 ns input delay, when it would reach the
+cell on the board at the setup-side limit. A corner changes that figure with the clock to pad
+(5.91 ns at 3.5 ns, 7.91 ns at 5.5 ns). The bridge unit testbench puts 5.0 ns on every output and
+0.5 + 1.408 ns on the read data. The top-level model checks tIS on every command and write
+word.
 
 USB FIFO
 ~~~~~~~~
@@ -2637,7 +2734,7 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        link drops in one cycle and in consecutive cycles, ``HOST_DROPS`` against the drop
        counters in every case, handshake assertions on every arm and withdrawal, the timing copy's
        trail at every load and frame, burst buffer address clashes, no unknown control output
-     - tRCD of 2, ``RD_LAT`` of 5, gaps not expanded, core reset not cutting the replay. Removed
+     - tRCD of 2, ``RD_LAT`` of 6 or 8, gaps not expanded, core reset not cutting the replay. Removed
        one at a time: the overrun and second-``sow`` checks, the withdrawal hold-off, the ``ack``
        during a withdrawal, the ``cap_up`` condition of the arm, each load refusal check, the load
        cancel and the wait for the last pages before the descriptor. In every run: the length
@@ -2796,8 +2893,7 @@ Not built or not run
   It models the global clock network with no delay, so no clock skew enters the check, and the
   device's skew on the primary clocks is in no check. It also gets clocks related through fabric
   logic wrong, which is why ``scripts/timing_check.py`` fails a log that has any. The design has
-  none. Hold on crossings between unrelated clocks, the SDRAM read crossing included, is not
-  analysed by the tool.
+  none. Hold on crossings between unrelated clocks is not analysed by the tool.
 * At top level the link is reset in ``ARMED`` only through ``TOP_RESET`` (``link_reset_armed``)
   and by lost clocks. The withdrawals 0 and 4 cycles after the capture crossing returns run in the
   bridge testbench against a link model only, because a host write cannot be placed to the memory
@@ -2806,7 +2902,8 @@ Not built or not run
   be a link drop.
 * The interface budgets rest on assumed board, device and chip figures ("Interface budgets").
   No tool checks pin timing. The tools confirm only that every pin register sits in its I/O cell
-  (``scripts/check_io_cells.py``) and give the routed delays of the two SDRAM crossings.
+  (``scripts/check_io_cells.py``) and that nextpnr times every SDRAM path into and out of the I/O
+  cells in ``clk_mem`` (``scripts/timing_check.py``).
 * The RGMII receive budget closes only on assumed device figures, with 0.66 ns of setup and 0.80 ns
   of hold margin for a PHY in RGMII-RXID mode. It takes the 39 taps of SCLK_CENTERED to balance the
   insertion delay of RXC through the primary clock network, and hold fails if that delay exceeds
@@ -2838,8 +2935,8 @@ Not built or not run
 * The crossing bounds are judged on the arrival times of nextpnr-ecp5 0.11.1, which take the global
   clock network without delay, so no clock skew between source and destination registers enters
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
-  timed at all, and the read crossing keeps its assumed skew allowance (see "Crossings"). The
-  bounds are judged on every place and route (``runs/pnr/crossings.md``, ``runs/pnr/run8.md``).
+  timed at all (see "Crossings"). The bounds are judged on every place and route
+  (``runs/pnr/crossings.md``, ``runs/pnr/run8.md``).
 
 Weaknesses
 ~~~~~~~~~~
@@ -2868,9 +2965,10 @@ Weaknesses
   bursts" leaves the row of a cut burst open past tRAS max, because the controllers issue their
   PRECHARGE ALL only at the release. The ``TOP_RESET`` pulse is far inside the limit, and no
   scenario holds the memory reset that long.
-* The SDRAM write setup (0.37 ns over tIS) and read setup (0.67 ns) margins are thin and rest on
-  assumed pad and tap delays, because the write data and the read capture share the ``clk_mem_rd``
-  edge ("Interface budgets").
+* The SDRAM margins and the sweep's expected edges rest on the assumed 25 ps tap, clock to pad and
+  chip figures, and the IDDRX1F setup and hold are taken for its rising edge. Inside the chip clock
+  tap range of 0 to 98 the sweep can find only the upper read edge, and at half of the corners not
+  even that ("Interface budgets").
 * A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
   occasions with ``list_error``.
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank

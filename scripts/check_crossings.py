@@ -34,8 +34,11 @@ FIRST_STAGES = {
 }
 
 # NETLIST CELL MODELS
-COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV", "$_TBUF_", "DELAYG",
+COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV", "$_TBUF_", "DELAYG", "DELAYF",
                  "MULT18X18D", "ALU54B", "TRELLIS_IO", "BB", "IB", "OB"}
+# A DELAYF passes its data from A to Z whatever its tap. Its tap controls reach only CFLAG, so a
+# tap moved from one clock does not put that clock on the data it delays.
+OUTPUT_INPUTS = {("DELAYF", "Z"): ["A"], ("DELAYF", "CFLAG"): ["LOADN", "MOVE", "DIRECTION"]}
 CLOCK_THROUGH = {"ECLKSYNCB": "ECLKI", "DCCA": "CLKI", "TRELLIS_IO": "B", "IB": "I", "BB": "B"}
 IO_REGISTERS = {"IDDRX1F": ["D", "RST"], "IDDRX2F": ["D", "RST", "ALIGNWD"], "ODDRX1F": ["D0", "D1", "RST"]}
 CLOCK_CONTROLS = {"ECLKSYNCB": ("ECLKI", ["STOP"]), "CLKDIVF": ("CLKI", ["RST", "ALIGNWD"])}
@@ -222,7 +225,7 @@ class Netlist:
             else:
                 raise Failure(f"cell {name} of type {kind} is not modelled by this check")
 
-    def inputs_of(self, cell_name):
+    def inputs_of(self, cell_name, output=None):
         """Input bits that a combinational output depends on, and any RAM storage behind it."""
         cell = self.cells[cell_name]
         kind = cell["type"]
@@ -230,6 +233,9 @@ class Netlist:
             return [], None
         if kind == "TRELLIS_DPR16X4":
             return cell["connections"]["RAD"], cell_name
+        if (kind, output) in OUTPUT_INPUTS:
+            return [bit for name in OUTPUT_INPUTS[(kind, output)]
+                    for bit in cell["connections"].get(name, [])], None
         return [bit for name, bits in cell["connections"].items()
                 if cell["port_directions"].get(name) == "input" for bit in bits], None
 
@@ -268,7 +274,7 @@ class Netlist:
         cell, port = self.driver[bit]
         if cell == "port" or self.cells[cell]["type"] not in COMBINATIONAL | {"TRELLIS_DPR16X4"}:
             return frozenset(), []
-        inputs, storage = self.inputs_of(cell)
+        inputs, storage = self.inputs_of(cell, port)
         pending = [other for other in inputs if not constant(other) and other not in memo]
         if pending:
             return None, pending
@@ -303,7 +309,7 @@ class Netlist:
                 note(self.bit_label(bit), source["domain"], through_logic, source["edge"])
                 continue
             cell, port = self.driver[bit]
-            inputs, storage = self.inputs_of(cell)
+            inputs, storage = self.inputs_of(cell, port)
             if storage and self.ram_storage[storage] in foreign:
                 note(f"{storage} (RAM)", self.ram_storage[storage], True)
             stack.extend((other, True) for other in inputs)

@@ -14,10 +14,10 @@ SDRAM_COMMAND = ["cke", "cs_n", "ras_n", "cas_n", "we_n", "ba", "a", "dqm"]
 INTERFACES = {
     "SDRAM A": [("sda_clk", {"oddr"}, "clk_mem")]
     + [(f"sda_{name}", {"out"}, "clk_mem") for name in SDRAM_COMMAND]
-    + [("sda_dq", {"out", "oe", "in"}, "clk_mem_rd")],
+    + [("sda_dq", {"out", "oe", "iddr"}, "clk_mem")],
     "SDRAM B": [("sdb_clk", {"oddr"}, "clk_mem")]
     + [(f"sdb_{name}", {"out"}, "clk_mem") for name in SDRAM_COMMAND]
-    + [("sdb_dq", {"out", "oe", "in"}, "clk_mem_rd")],
+    + [("sdb_dq", {"out", "oe", "iddr"}, "clk_mem")],
     "USB FIFO": [
         ("usb_d", {"out", "oe", "in"}, "clk_host"),
         ("usb_rd_n", {"out"}, "clk_host"),
@@ -131,7 +131,10 @@ def check_pin(netlist, port, index, bit, needs, clock):
         fabric = [name for name, _ in netlist.users.get(pad_in, []) if netlist.cells[name]["type"] == "TRELLIS_FF"]
         where = f"taken by fabric flip-flop {fabric[0]}" if fabric else "not registered in the I/O cell"
         faults.append(f"{label}: input register {where}")
-    if "iddr" in needs and not (taken and mode in DDR_MODES and netlist.net(iol, "RXDATA0") is not None):
+    # A DDR input counts when either sample leaves the cell, because the SDRAM DQ use only the
+    # falling one (RXDATA1).
+    received = iol is not None and any(netlist.net(iol, pin) is not None for pin in ("RXDATA0", "RXDATA1"))
+    if "iddr" in needs and not (taken and mode in DDR_MODES and received):
         faults.append(f"{label}: no DDR input cell")
 
     if iol and not faults:

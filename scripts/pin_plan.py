@@ -30,7 +30,7 @@ UNITS = [
 ]
 
 # Cells that sit between a pad and the fabric, with the ports that face the pad
-PAD_CELLS = {"DELAYG": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
+PAD_CELLS = {"DELAYG": ("A", "Z"), "DELAYF": ("A", "Z"), "ECLKSYNCB": ("ECLKI",), "EHXPLLL": ("CLKI",)}
 
 # RGMII receive capture that the delay mode statement rests on
 RGMII_CLOCK = "eth_rxc"
@@ -151,11 +151,12 @@ def generate_active(body, position, parameters, source):
 
 
 def describe_cell(cell, parameters, instance):
-    if cell == "DELAYG":
+    if cell in ("DELAYG", "DELAYF"):
         mode = parameters.get("DEL_MODE", "USER_DEFINED")
+        reset = " at reset" if cell == "DELAYF" else ""
         if mode == "USER_DEFINED":
-            return f"DELAYG {mode} {parameters.get('DEL_VALUE', '0')} taps"
-        return f"DELAYG {mode}"
+            return f"{cell} {mode} {parameters.get('DEL_VALUE', '0')} taps{reset}"
+        return f"{cell} {mode}"
     return f"{cell} ``{instance}``"
 
 

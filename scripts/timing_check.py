@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge a nextpnr-ecp5 log: every clock against its target, cross-clock paths, edge clock route, hold."""
+"""Judge a nextpnr-ecp5 log: every clock against its target, cross-clock paths, edge clock route, hold,
+and with the routed report the SDRAM I/O paths."""
 import argparse
 import json
 import re
@@ -15,10 +16,16 @@ TARGETS = {
     "eth_rxc": 125.0,
 }
 
-PERIOD_NS = 1000.0 / 122.88
-READ_PHASE_NS = 1.70   # MEM_RD_PHASE = 10 steps of 1/48 of the 8.138 ns period
-SETUP_NS = 0.30        # assumed flip-flop setup
-SKEW_NS = 0.50         # assumed allowance for skew between the two PLL outputs
+# SDRAM I/O cells of each chip: the IOLOGIC of every DQ and command pad, the pins that take the
+# output and enable registers' data, and the pin that carries the IDDRX1F falling-edge sample.
+# Command pins that the controller holds constant (CS#, CKE, unused row bits) have no path, so
+# only the DQ paths are counted.
+SDRAM_CHIPS = {"SDRAM A": ("u_sda_io", "sda_"), "SDRAM B": ("u_sdb_io", "sdb_")}
+SDRAM_INTO = ("TXDATA0", "TSDATA0")
+SDRAM_OUT = "RXDATA1"
+SDRAM_GROUPS = (("dq", "controller to DQ output and enable registers", 64),
+                ("command", "controller to command registers", 1),
+                ("read", "IDDRX1F to controller", 32))
 
 # Releases whose min-delay analysis was shown to run on ECP5 (runs/pnr/hold.md). A log without a
 # hold line counts as checked only from one of these.
@@ -68,38 +75,68 @@ def judge_hold(text, version):
     return failed
 
 
-# CROSSINGS
-def judge_read_skew(path, budget):
-    """Print the SDRAM read crossing with the routed skew between its clocks, and return 1 if it fails."""
+# SDRAM I/O
+def clock_name(event):
+    """The clock of a nextpnr event such as 'posedge $glbnet$clk_mem', with its edge."""
+    match = re.fullmatch(r"(posedge|negedge) (\S+)", event or "")
+    if not match:
+        return None, None
+    return match.group(2).replace("$glbnet$", "").replace("$TRELLIS_IO_IN", ""), match.group(1)
+
+
+def judge_sdram(path):
+    """Print the routed paths into and out of the SDRAM I/O cells, and return the number of failures.
+
+    Every path must be launched and taken on the rising clk_mem edge. A missing path means that
+    nextpnr did not time it, which counts as a failure."""
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
-        print(f"SDRAM read crossing: cannot read the routed report {path}: {error}: FAIL")
+        print(f"SDRAM I/O: cannot read the routed report {path}: {error}: FAIL")
         return 1
-    paths = [entry for entry in report.get("critical_paths", [])
-             if "clk_mem_rd" in entry.get("from", "") and re.search(r"clk_mem\$?$", entry.get("to", ""))]
-    if not paths:
-        print(f"SDRAM read crossing: no clk_mem_rd -> clk_mem path in {path}: FAIL")
+    if "detailed_net_timings" not in report:
+        print(f"SDRAM I/O: {path} has no detailed_net_timings (nextpnr --detailed-timing-report): FAIL")
         return 1
-    segments = paths[0].get("path", [])
-    delay = sum(segment["delay"] for segment in segments if segment["type"] in ("clk-to-q", "logic", "routing"))
-    skews = [segment["delay"] for segment in segments if "skew" in segment["type"]]
-    if not skews:
-        print(f"SDRAM read crossing: the routed report gives no clock skew between clk_mem_rd and clk_mem, "
-              f"so the {SKEW_NS} ns allowance stays assumed")
-        return 0
-    routed_budget = budget + SKEW_NS - abs(sum(skews))
-    verdict = "PASS" if delay <= routed_budget else "FAIL"
-    print(f"SDRAM read crossing {delay:.2f} ns against {routed_budget:.2f} ns with the routed clock skew of "
-          f"{sum(skews):.2f} ns in place of the allowance {verdict}")
-    return verdict == "FAIL"
+
+    failed = 0
+    for chip, (instance, port_prefix) in SDRAM_CHIPS.items():
+        dq_cell = re.compile(rf"{re.escape(instance)}\.g_dq\[\d+\]\.u_pad\$IOL$")
+        command_cell = re.compile(rf"{port_prefix}[^$]*\$tr_io\$IOL$")
+        paths = {"dq": [], "command": [], "read": []}
+        for net in report["detailed_net_timings"]:
+            launch = clock_name(net.get("event"))
+            if dq_cell.match(net.get("driver", "")) and net.get("port") == SDRAM_OUT:
+                for endpoint in net["endpoints"]:
+                    paths["read"].append((launch, clock_name(endpoint.get("event")), endpoint))
+            for endpoint in net["endpoints"]:
+                if endpoint["port"] not in SDRAM_INTO:
+                    continue
+                group = "dq" if dq_cell.match(endpoint["cell"]) else "command" if command_cell.match(endpoint["cell"]) else None
+                if group:
+                    paths[group].append((launch, clock_name(endpoint.get("event")), endpoint))
+        for group, label, least in SDRAM_GROUPS:
+            found = paths[group]
+            wrong = [(launch, capture) for launch, capture, _ in found
+                     if launch != ("clk_mem", "posedge") or capture != ("clk_mem", "posedge")]
+            if len(found) < least or wrong:
+                detail = (f"launched on {wrong[0][0][1]} {wrong[0][0][0]}, taken on {wrong[0][1][1]} {wrong[0][1][0]}"
+                          if wrong else f"{len(found)} paths timed, at least {least} expected")
+                print(f"SDRAM I/O {chip}, {label}: {detail}: FAIL")
+                failed += 1
+                continue
+            delays = [max(endpoint["delay"]) if isinstance(endpoint["delay"], list) else endpoint["delay"]
+                      for _, _, endpoint in found]
+            print(f"SDRAM I/O {chip}, {label}: {len(found)} paths in clk_mem, arrival "
+                  f"{min(delays):.2f} to {max(delays):.2f} ns PASS")
+    return failed
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="nextpnr-ecp5 log of the routed design")
     parser.add_argument("--nextpnr-version", help="output of nextpnr-ecp5 --version for the run")
-    parser.add_argument("--report", help="nextpnr --report file of the run, for the routed clock skew")
+    parser.add_argument("--report", help="nextpnr --report file of the run with --detailed-timing-report, "
+                                         "for the SDRAM I/O paths")
     args = parser.parse_args()
     try:
         text = open(args.log).read()
@@ -136,44 +173,14 @@ def main():
     for (source, sink), delay in sorted(crossings.items()):
         print(f"  {source:40s} -> {sink:40s} {delay:6.2f} ns")
 
-    # SDRAM read data: launched on clk_mem_rd, which lags clk_mem by the read phase, and taken on
-    # the next clk_mem edge. Setup must fit in the period less the phase, a setup time and a skew
-    # allowance. Hold holds by construction, because the launch follows the capture edge by the phase.
-    read = [delay for (source, sink), delay in crossings.items()
-            if "clk_mem_rd" in source and re.search(r"clk_mem\$?$", sink)]
-    if not read:
-        print("SDRAM read crossing clk_mem_rd -> clk_mem not in the log: FAIL")
-        failed += 1
-    else:
-        budget = PERIOD_NS - READ_PHASE_NS - SETUP_NS - SKEW_NS
-        verdict = "PASS" if max(read) <= budget else "FAIL"
-        failed += verdict == "FAIL"
-        print(f"SDRAM read crossing {max(read):.2f} ns against {budget:.2f} ns "
-              f"(period less {READ_PHASE_NS} ns phase, {SETUP_NS} ns setup, {SKEW_NS} ns skew) {verdict}")
-        if args.report:
-            failed += judge_read_skew(args.report, budget)
-
-    # SDRAM write data: launched on the falling clk_mem edge and taken by the DQ I/O cells on the
-    # clk_mem_rd edge that follows it by half a period plus the phase. Hold has the phase.
-    write = [delay for (source, sink), delay in crossings.items()
-             if re.match(r"negedge \S*clk_mem\$?$", source) and "clk_mem_rd" in sink]
-    if not write:
-        print("SDRAM write hand-over clk_mem (falling) -> clk_mem_rd not in the log: FAIL")
-        failed += 1
-    else:
-        budget = PERIOD_NS / 2 + READ_PHASE_NS - SETUP_NS - SKEW_NS
-        verdict = "PASS" if max(write) <= budget else "FAIL"
-        failed += verdict == "FAIL"
-        print(f"SDRAM write hand-over {max(write):.2f} ns against {budget:.2f} ns "
-              f"(half period plus {READ_PHASE_NS} ns phase, less {SETUP_NS} ns setup, {SKEW_NS} ns skew) {verdict}")
-
-    # A rising-edge launch into clk_mem_rd would leave the phase alone for the path, so any such
-    # path means the falling-edge stage was lost.
-    rising = [delay for (source, sink), delay in crossings.items()
-              if re.match(r"posedge \S*clk_mem\$?$", source) and "clk_mem_rd" in sink]
-    if rising:
-        print(f"SDRAM write hand-over launched on the rising clk_mem edge ({max(rising):.2f} ns): FAIL")
-        failed += 1
+    # Every clock in the log must be one of the design's. Another one, such as a second SDRAM
+    # clock or a clock made in fabric logic, would leave paths that nothing here judges.
+    named = set(found) | {event.split()[-1] for pair in crossings for event in pair if event != "<async>"}
+    unknown = [name for name in sorted(named)
+               if not any(re.search(rf"\b{clock}\b|\${clock}\$|{clock}\$", name) for clock in TARGETS)]
+    for name in unknown:
+        print(f"clock {name} is not one of the clocks of the design: FAIL")
+    failed += bool(unknown)
 
     promoted = re.findall(r"Promoted '([^']+)' to bank (\d+) ECLK(\d)", text)
     if promoted:
@@ -184,8 +191,10 @@ def main():
         failed += 1
 
     failed += judge_hold(text, args.nextpnr_version)
-
-    checks = len(TARGETS) + 4
+    checks = len(TARGETS) + 3
+    if args.report:
+        failed += judge_sdram(args.report)
+        checks += len(SDRAM_CHIPS) * len(SDRAM_GROUPS)
     print(f"timing: {checks - failed} passed, {failed} failed")
     return 1 if failed else 0
 

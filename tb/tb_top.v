@@ -94,9 +94,9 @@ module tb_top;
     // command and write data would all arrive 5 ns late at the chip, which leaves their relation
     // unchanged, so the whole 5.5 ns round trip is placed on the way back. Without it the capture
     // edge that RD_LAT counts on falls outside the read data window. The DQ input path of speed
-    // grade 7 (1.055 ns pad to register at most, 0.378 ns setup) is added as well, because the
-    // input register model samples with neither.
-    localparam real READ_RETURN = 5.5 + 1.055 + 0.378;
+    // grade 7 (1.055 ns pad to IDDRX1F at most, 0.353 ns setup) is added as well, because the
+    // IDDRX1F model samples with neither. The input DELAYG model adds its own 1.05 ns.
+    localparam real READ_RETURN = 5.5 + 1.055 + 0.353;
 
     wire [31:0] chip_a_dq, chip_b_dq;
     // The enable register of DQ 0 stands for all 32, and its net keeps its name in the netlist.

@@ -28,7 +28,7 @@ def edited(tmp_path, source, name, edit):
 def test_committed_table_and_lpf_agree():
     code, output = run()
     assert code == 0, output
-    assert "12 clocks in the table, 5 of them constrained" in output
+    assert "11 clocks in the table, 5 of them constrained" in output
 
 
 @pytest.mark.parametrize("edit, message", [

@@ -140,102 +140,40 @@ def test_report_without_net_timings_fails(tmp_path, clean, routed):
     assert "has no detailed_net_timings" in output
 
 
-# SDRAM WRITE HAND-OVER
-# The case report holds the 33 nets into the DQ cells of u_sda_io, copied unchanged from the routed
-# report of run 7, seed 1. Its cell names are those of the real sdram_io behind a thin top.
+# SDRAM PINS
+# The real sdram_io behind a thin top. Every register of its pins runs on clk_mem, so the case
+# table has no row, and a read word or delayed bit taken in the other clock must fail.
 SDRAM_SPEC = CASES / "xing_sdram.rst"
-SDRAM_REPORT = CASES / "xing_sdram_report.json"
 
 
-def synthesize_sdram(directory, sdram_io=ROOT / "rtl" / "fpga" / "sdram_io.v"):
+def synthesize_sdram(directory, define=None):
     assert shutil.which("yosys"), "yosys not found"
-    netlist = directory / "xing_sdram.json"
-    sources = f"{sdram_io} {CASES / 'xing_sdram.v'}"
-    subprocess.run(["yosys", "-q", "-p", f"read_verilog {sources}; synth_ecp5 -top xing_sdram -json {netlist}"],
+    netlist = directory / f"xing_sdram_{define or 'clean'}.json"
+    sources = f"{ROOT / 'rtl' / 'fpga' / 'sdram_io.v'} {CASES / 'xing_sdram.v'}"
+    read = f"read_verilog {'-D' + define if define else ''} {sources}"
+    subprocess.run(["yosys", "-q", "-p", f"{read}; synth_ecp5 -top xing_sdram -json {netlist}"],
                    check=True, timeout=120)
     return netlist
 
 
-@pytest.fixture(scope="module")
-def sdram_netlist(tmp_path_factory):
-    return synthesize_sdram(tmp_path_factory.mktemp("sdram"))
-
-
-def run_sdram(netlist, report, spec=SDRAM_SPEC):
-    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(spec), "--netlist", str(netlist),
-                             "--report", str(report)], capture_output=True, text=True, timeout=120)
+def run_sdram(netlist):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(SDRAM_SPEC), "--netlist", str(netlist)],
+                            capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
 
-def edited_report(tmp_path, edit):
-    report = json.loads(SDRAM_REPORT.read_text())
-    edit(report["detailed_net_timings"])
-    path = tmp_path / "report.json"
-    path.write_text(json.dumps(report))
-    return path
-
-
-def test_handover_case_passes(sdram_netlist):
-    code, output = run_sdram(sdram_netlist, SDRAM_REPORT)
+def test_sdram_pins_cross_no_clock(tmp_path):
+    # The clean case also moves the DELAYF taps from clk_other, which must not count as a crossing.
+    code, output = run_sdram(synthesize_sdram(tmp_path))
     assert code == 0, output
-    assert ("u_sda_io.dq_release: 32 bits, arrival 1.44 to 2.97 ns, skew 1.53 ns from the falling edge "
-            "against delay under 4.97 ns PASS") in output
-    assert "u_sda_io.dq_out_q: 32 bits" in output and "every bound met" in output
+    assert "0 crossing endpoints in the netlist" in output
 
 
-def test_rising_release_fails(tmp_path, sdram_netlist):
-    def rising(nets):
-        moved = [net for net in nets if net["driver"] == "u_sda_io.dq_release_fall_TRELLIS_FF_Q"]
-        assert len(moved) == 1, "the enable stage was not found in the case report"
-        moved[0]["event"] = "posedge $glbnet$clk_mem"
-
-    code, output = run_sdram(sdram_netlist, edited_report(tmp_path, rising))
+@pytest.mark.parametrize("define, message", [
+    ("PLANT_READ_OTHER", "crossing clk_mem -> clk_other into rd_data from dq_in[0] is not in the table"),
+    ("PLANT_DELAY", "crossing clk_mem -> clk_other into late from source_q is not in the table"),
+])
+def test_planted_sdram_crossing_fails(tmp_path, define, message):
+    code, output = run_sdram(synthesize_sdram(tmp_path, define))
     assert code != 0
-    assert ("u_sda_io.dq_release: 32 of 32 bits launched on the rising clk_mem edge "
-            "(u_sda_io.g_dq[0].u_release), the row gives falling: FAIL") in output
-    assert "u_sda_io.dq_out_q: 32 bits, arrival 1.52 to 2.64 ns" in output
-    assert "u_sda_io.dq_out_q: 32 of" not in output
-
-
-def test_falling_launch_into_rising_row_fails(tmp_path, sdram_netlist):
-    spec = tmp_path / "spec.rst"
-    spec.write_text(SDRAM_SPEC.read_text().replace("``clk_mem`` falling", "``clk_mem``"))
-    code, output = run_sdram(sdram_netlist, SDRAM_REPORT, spec)
-    assert code != 0
-    assert "u_sda_io.dq_out_q: 32 of 32 bits launched on the falling clk_mem edge" in output
-    assert "the row gives rising: FAIL" in output
-
-
-def test_missing_enable_pin_fails(tmp_path, sdram_netlist):
-    # The data pin of the same I/O cell stays in the report and must not stand in for the enable.
-    def drop(nets):
-        for net in nets:
-            net["endpoints"] = [endpoint for endpoint in net["endpoints"]
-                                if (endpoint["cell"], endpoint["port"]) != ("u_sda_io.g_dq[5].u_pad$IOL", "TSDATA0")]
-
-    code, output = run_sdram(sdram_netlist, edited_report(tmp_path, drop))
-    assert code != 0
-    assert "u_sda_io.dq_release: no routed arrival for 1 of 32 bits (u_sda_io.g_dq[5].u_release): FAIL" in output
-
-
-def test_unknown_clock_event_fails(tmp_path, sdram_netlist):
-    def garble(nets):
-        nets[0]["event"] = "anyedge $glbnet$clk_mem"
-
-    code, output = run_sdram(sdram_netlist, edited_report(tmp_path, garble))
-    assert code != 0
-    assert "cannot parse the clock event 'anyedge $glbnet$clk_mem'" in output
-
-
-def test_rising_stage_fails_in_netlist(tmp_path):
-    source = (ROOT / "rtl" / "fpga" / "sdram_io.v").read_text()
-    assert source.count("always @(negedge clk_mem)") == 1, "the falling-edge stage was not found in sdram_io.v"
-    moved = tmp_path / "sdram_io.v"
-    moved.write_text(source.replace("always @(negedge clk_mem)", "always @(posedge clk_mem)"))
-    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(SDRAM_SPEC),
-                             "--netlist", str(synthesize_sdram(tmp_path, moved))],
-                            capture_output=True, text=True, timeout=120)
-    output = result.stdout + result.stderr
-    assert result.returncode != 0
-    assert ("crossing clk_mem -> clk_mem_rd into u_sda_io.dq_release from u_sda_io.dq_release_fall "
-            "is launched on the rising edge, the row gives falling") in output
+    assert message in output

@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import shutil
@@ -27,9 +28,7 @@ def test_good_log_passes():
 
 @pytest.mark.parametrize("name, message", [
     ("slow_mem.log", "clk_mem"),
-    ("late_read.log", "SDRAM read crossing"),
-    ("late_write.log", "SDRAM write hand-over"),
-    ("rising_write.log", "SDRAM write hand-over launched on the rising clk_mem edge"),
+    ("extra_clock.log", "clock $glbnet$clk_mem_rd is not one of the clocks of the design: FAIL"),
     ("no_eclk.log", "edge clock"),
     ("no_core.log", "clk_core"),
     ("missing.log", "No such file"),
@@ -77,15 +76,64 @@ def test_planted_hold_fault_is_reported(tmp_path):
     assert "hold: 1 hold/min violations in the routed analysis: FAIL" in result.stdout
 
 
-@pytest.mark.parametrize("report, code, message", [
-    ("read_report.json", 0, "gives no clock skew between clk_mem_rd and clk_mem, so the 0.5 ns allowance stays assumed"),
-    ("read_report_skew.json", 1, "1.89 ns against 1.64 ns with the routed clock skew of -4.50 ns in place of the allowance FAIL"),
-    ("read_report_none.json", 1, "no clk_mem_rd -> clk_mem path in"),
-    ("missing.json", 1, "cannot read the routed report"),
-])
-def test_read_crossing_with_routed_skew(report, code, message):
+# SDRAM I/O PATHS
+# The case report holds the nets into and out of the SDRAM I/O cells, copied from the routed report
+# of seed 1 with every other net left out.
+SDRAM_REPORT = os.path.join(CASES, "sdram_report.json")
+
+
+def run_sdram(tmp_path, edit=None):
+    report = SDRAM_REPORT
+    if edit:
+        data = json.load(open(SDRAM_REPORT))
+        edit(data["detailed_net_timings"])
+        report = tmp_path / "report.json"
+        report.write_text(json.dumps(data))
     command = [sys.executable, os.path.join(ROOT, "scripts", "timing_check.py"), os.path.join(CASES, "good.log"),
-               "--report", os.path.join(CASES, report), "--nextpnr-version", VERSION]
-    result = subprocess.run(command, capture_output=True, text=True)
-    assert (result.returncode != 0) == bool(code), result.stdout
+               "--report", str(report), "--nextpnr-version", VERSION]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_sdram_paths_pass(tmp_path):
+    result = run_sdram(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "SDRAM I/O SDRAM B, IDDRX1F to controller: 32 paths in clk_mem" in result.stdout
+    assert "timing: 15 passed, 0 failed" in result.stdout
+
+
+def drop_reads(nets):
+    nets[:] = [net for net in nets if not (net["driver"].startswith("u_sdb_io.") and net["port"] == "RXDATA1")]
+
+
+def second_clock(nets):
+    moved = [net for net in nets if net["driver"].startswith("u_sda_io.") and net["port"] == "RXDATA1"]
+    moved[0]["event"] = "posedge $glbnet$clk_mem_rd"
+
+
+def falling_capture(nets):
+    for net in nets:
+        for endpoint in net["endpoints"]:
+            if endpoint["cell"].startswith("u_sdb_io.") and endpoint["port"] == "TSDATA0":
+                endpoint["event"] = "negedge $glbnet$clk_mem"
+                return
+
+
+@pytest.mark.parametrize("edit, message", [
+    (drop_reads, "SDRAM I/O SDRAM B, IDDRX1F to controller: 0 paths timed, at least 32 expected: FAIL"),
+    (second_clock, "SDRAM I/O SDRAM A, IDDRX1F to controller: launched on posedge clk_mem_rd, taken on posedge "
+                   "clk_mem: FAIL"),
+    (falling_capture, "SDRAM I/O SDRAM B, controller to DQ output and enable registers: launched on posedge "
+                      "clk_mem, taken on negedge clk_mem: FAIL"),
+])
+def test_planted_sdram_path_fails(tmp_path, edit, message):
+    result = run_sdram(tmp_path, edit)
+    assert result.returncode != 0
     assert message in result.stdout
+
+
+def test_missing_sdram_report_fails(tmp_path):
+    command = [sys.executable, os.path.join(ROOT, "scripts", "timing_check.py"), os.path.join(CASES, "good.log"),
+               "--report", str(tmp_path / "none.json"), "--nextpnr-version", VERSION]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "SDRAM I/O: cannot read the routed report" in result.stdout

@@ -142,303 +142,25 @@ Buffer sizes
 SDRAM I/O and timing budget
 ---------------------------
 
-``sdram_io`` registers CKE, the command, the bank and address and DQM in OFS1P3BX cells clocked by
-``clk_mem``, and DQ in IFS1P3BX cells clocked by ``clk_mem_rd``. The SDRAM clock is forwarded
-through an ODDRX1F with ``D0 = 0`` and ``D1 = 1``, so the chip sees the inverted ``clk_mem`` and
-samples every command in the middle of its cycle. An ECP5 I/O cell has a single clock, and
-nextpnr-ecp5 stops with "IOLOGIC has conflicting clocks" when one pin mixes ``clk_mem`` and
-``clk_mem_rd``. The DQ output and output-enable registers are therefore fabric flip-flops, which
-should be placed next to their pads. A placed and packed run of ``sdram_io`` on bank 0 and 1 pins
-puts 57 cells in IOLOGIC (24 output registers, 32 input registers and the clock ODDRX1F).
+``sdram_io`` registers every SDRAM pin in its I/O cell on ``clk_mem``. CKE, the command, the bank
+and address and DQM sit in OFS1P3BX cells, and each DQ pin holds its output register (OFS1P3DX),
+its own enable register (OFS1P3BX) and an IDDRX1F behind a fixed input DELAYG of 42 taps. Only the
+falling-edge sample of the IDDRX1F is used. The SDRAM clock is forwarded through an ODDRX1F with
+``D0 = 0`` and ``D1 = 1`` and an output DELAYF (12 taps after reset), so the chip sees the inverted
+``clk_mem`` and samples every command and write word in the middle of its cycle. The DELAYF is
+moved through ``clk_tap_move``, ``clk_tap_dir`` and ``clk_tap_loadn``.
 
-The budget below uses the assumed figures of the table above and these board and device figures,
-also assumed: 4.5 ns from a ``clk_mem`` edge to the pad for every I/O register and for the
-ODDRX1F, 0.5 ns flight each way, 0.5 ns skew between any two output pins, and 0.3 ns skew between
-board traces. Times are taken from the ``clk_mem`` edge that launches a command from the I/O
-registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Time
-   * - command at the chip
-     - 5.0 ns
-   * - chip clock edge that takes it
-     - 4.07 + 5.0 = 9.07 ns
-   * - setup and hold of commands at the chip
-     - 4.07 - 0.8 = 3.27 ns each, against tIS 1.5 and tIH 0.8
-   * - read word 0 valid at the FPGA pin, from
-     - 9.07 + 2 x 8.138 + 6.0 + 0.5 = 31.85 ns
-   * - read word 0 valid at the FPGA pin, until
-     - 9.07 + 3 x 8.138 + 2.5 + 0.5 = 36.48 ns
-   * - centre of the 4.63 ns read window
-     - 34.17 ns, that is 4 cycles plus 1.61 ns
-   * - ``clk_mem_rd`` phase after ``clk_mem``
-     - 1.6 ns (71 degrees), margin 2.3 ns either side before input setup, hold and jitter
-   * - retiming into ``clk_mem``
-     - 8.138 - 1.6 = 6.5 ns available
-
-The controller therefore sees read data ``RD_LAT = 6`` cycles after it registers the READ command
-(one cycle to the I/O register, four to the sample, one to retime). The nearest PLL setting to the
-1.6 ns phase at a 737.28 MHz VCO is one VCO period plus two eighths (1.70 ns).
-
-Write data leaves from fabric flip-flops, so it is later than the commands by the route to the
-pad. With a route of up to 1.5 ns the setup at the chip is 4.07 - 0.8 - 1.5 = 1.77 ns against tIS
-1.5 ns, and the hold grows by the same amount. This margin is small, and nextpnr-ecp5 does not time
-the path from a fabric flip-flop to a pad, so it is not checked.
-
-Capture
--------
-
-The sequencer arms the link with the schedule it latched (start frame position, SFN period and
-offset, window length, occasion number) and keeps ``arm_req`` high until ``arm_ack`` rises. It
-then lowers ``arm_req`` and starts both capture expanders and both fill sides. The link returns
-``arm_seen`` and ``arm_ack`` as one Gray-coded pair, so ``arm_seen`` never falls ahead of an
-``arm_ack`` that rose before it. The sequencer registers the pair once more after the link's
-synchronizer (``arm_ack_q``, ``arm_seen_q``) and decodes only the registered copy, which keeps the
-long route from the synchronizer out of the state decode. The round trip of ``arm_req`` and the
-code is then at most eight cycles, half the 16-cycle withdrawal hold-off. The sequencer ends a withdrawal on ``arm_seen`` and does not read
-a ``disarm`` entry from capture FIFO A.
-
-Each expander pops its capture FIFO into a stage register only when the stage is empty, so it
-takes at most one entry in two cycles, twice the frame rate. An entry with ``gap = g`` first writes
-``2 g`` zero words, then its two sample words (antenna ``a`` from ``data[63:32]``, ``a + 1`` from
-``data[31:0]``). Entries with ``err`` already carry zero samples. The expander counts the frames it
-writes, gap frames included, and ends the window on ``eow``. ``link_err`` in the descriptor is the
-number of gap frames plus frames with ``err`` (the larger count of the two chips, saturating at
-65,535).
-
-A window is dropped with cause link, and no descriptor is sent, when either expander sees:
-
-* an ``abort`` entry;
-* its capture crossing going down (``cap_up`` low, a link-domain or memory-domain reset);
-* more frames than the armed window length, or a second ``sow``, in which case it discards entries
-  up to the ``eow`` (the length check runs one cycle behind, so up to two words of the excess
-  frame reach SDRAM beyond the window);
-* an ``eow`` after a frame count other than the window length.
-
-Entries that arrive before the ``sow`` of an armed window are discarded. When both windows have
-ended correctly, the partial last page of each chip is flushed, and the descriptor is sent once
-both channels have written every page.
-
-Replay
-------
-
-The descriptor goes to the core through a four-phase handshake. The sequencer waits until the
-core has taken it (``desc_valid && desc_ready`` in ``clk_core``, returned through a pulse
-synchronizer) before the first replay word of the window is written. Pass 0 then covers frames
-``0`` to ``win_len - 1``. Pass 1 covers ``p2_start`` to ``p2_start + p2_len - 1`` and is skipped
-when ``p2_len`` is 0. Both lanes run each pass on their own, and the next pass starts when both
-have finished. Every word carries ``ant`` (bit 0 of its word address), ``sow`` on the first word
-of a pass, ``eow`` on the last and the pass number.
-
-The schedule fields of the descriptor, the four frequency offsets among them, are latched when the
-sequencer arms or a load starts. The descriptor also carries ``zero_filled`` (a gap record was
-expanded in either chip),
-``drops`` (an occasion was dropped since the previous descriptor) and ``drop_count`` (the running
-total of all four drop causes, modulo 2^16, cleared only by a memory reset). All three are latched
-when the window closes.
-
-A page is read into a free slot, and the drain moves words from a full slot into the replay FIFO
-while it holds fewer than 500 words. When the last word of the last pass is in both FIFOs, the
-window is counted in ``WIN_COUNT`` and the sequencer re-arms. The core may still be reading the
-last 512 words when the next capture starts.
-
-Host sample load
-----------------
-
-The host writes ``LOAD_LEN`` (frames), sets ``LOAD_CTRL.request`` and then sends ``4 x LOAD_LEN``
-words to the sample-file load port, which the host bridge passes into the load FIFO in
-``clk_host``, in frame order with four words per frame (antennas 0 to 3, each
-``{I, Q}``). The sequencer takes the load from ``IDLE`` only, so an arm is first withdrawn. Words
-0 and 1 of a frame go to chip A, words 2 and 3 to chip B. When the last word is written, the
-request bit clears and the file is replayed as a window with ``source = 1``. Its descriptor takes
-format, band start, H bank, the frequency offsets and second pass from the shadow at load start, the occasion number from the occasion
-counter at load start, ``sfn = 0`` and ``link_err = 0``.
-
-* Words that arrive while no load is requested are discarded. Words that arrive after the request
-  but before the load starts wait in the FIFO.
-* The load FIFO is read at most once in two cycles (61 Mword/s), four times the USB rate.
-* A load with ``LOAD_LEN`` of 0, above 92,160 frames, a format of 2 or 3, or a second pass outside
-  the file is refused. The request bit clears and ``LOAD_CTRL.refused`` is set.
-* Writing 0 to ``LOAD_CTRL.request`` during the load cancels it without a descriptor.
-
-Occasions and drops
--------------------
-
-The memory domain keeps its own copy of the radio frame position, ``copy_fpos`` and ``copy_sfn``,
-counted at four ``clk_mem`` cycles per frame. The link's timing snapshots (``lnk_time`` with
-``lnk_time_valid``, ``lnk_fpos`` and ``lnk_sfn``) load it in two ways. An invalid copy takes the
-first valid snapshot four cycles after it arrives (``position_load``), and a valid copy is reloaded
-to frame 0 at every marker (``marker_load``). The copy is therefore valid about 0.2 us after a
-memory reset while the link is locked, and the bridge does not arm before then. The reasons for
-both loads and the bounds on how far the copy trails the link are derived in the specification,
-"Position and occasion timing". An occasion tick is raised on the frame edge where the copy
-reaches the start frame (``start_subframe x 30,720``) in an SFN that matches the period and
-offset, while ``SCHED_CTRL.enable`` is set. A marker may move the copy back by a few frames onto
-the start frame it has just passed, so a tick on the start frame of the last tick is ignored for
-1.07 ms (``tick_start``, ``tick_repeat``). A tick on another start frame is always taken.
-
-The two clocks drift, so a tick and the ``arm_ack`` of its window may come in either order. They
-are matched when they are at most 2,048 cycles (16.7 us) apart. A window captured with no tick of
-its own (opened during a withdrawal after a schedule write or a cleared enable) is counted in
-``OCC_COUNT`` when its 2,048 cycles run out (``ack_alone``). Every tick and every captured window
-therefore increments ``OCC_COUNT`` once and ends in exactly one of ``WIN_COUNT`` or a drop
-counter:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Counted when
-   * - busy
-     - a tick finds the sequencer in any state but ``ARMED``, the schedule valid and the link
-       locked (capture of another window, close, descriptor, replay, host load, withdrawing, or
-       idle waiting for the last handshake to end)
-   * - link
-     - a tick finds the link unlocked outside ``ARMED``; an armed tick gets no ``arm_ack`` within
-       2,048 cycles (the bridge then withdraws and re-arms with the next occasion number); a
-       captured window fails as listed under Capture
-   * - format
-     - a tick while the schedule is invalid: format 2 or 3, window length 0 or above 92,160 frames
-       (3 ms), second pass outside the window, start subframe above 9 or period above 16
-   * - reset
-     - the core domain resets between the descriptor and the end of replay (seen as the replay
-       crossing going down), or the host domain resets during a load
-
-Two link drops can fall in one cycle, and both are counted. A window cut by a memory-domain reset
-cannot be counted in the memory domain, because the reset clears the counters. The core gets a
-``cut`` pulse on each lane and counts it there.
-
-Sequencer states and messages
------------------------------
-
-The sequencer has one state register, ``state``, which is also the status and trace value. A flag
-per state is kept beside it for the decodes and equals its decode of ``state`` in every cycle.
-Inputs that a state does not list are ignored by the RTL. An input marked as an error cannot occur
-if the rest of the system keeps its rules, and a model should flag it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - State
-     - Accepted inputs and next state
-     - Errors
-   * - ``INIT``
-     - both controllers initialized: ``IDLE``
-     - any ``arm_ack``, ``desc_taken``
-   * - ``IDLE``
-     - load requested and valid, channels idle: start fill, ``LOAD``.
-       Load requested and invalid: refuse.
-       Schedule enabled and valid, copy valid, channels idle, ``arm_ack`` and ``arm_seen`` both
-       low: latch the schedule, raise ``arm_req``, ``ARMED``
-     - ``arm_ack`` rising, ``desc_taken``
-   * - ``ARMED``
-     - ``arm_ack``: lower ``arm_req``, start capture, ``CAPTURE``.
-       Load request, schedule write, enable cleared, or armed tick timed out: lower ``arm_req``,
-       ``WITHDRAW``
-     - ``desc_taken``
-   * - ``WITHDRAW``
-     - ``arm_ack``: start capture, ``CAPTURE``. ``arm_seen`` low: ``IDLE``
-     - ``desc_taken``
-   * - ``CAPTURE``
-     - both expanders ended, neither failed: flush, ``CLOSE``. Either failed: drop (link),
-       ``IDLE``
-     - ``desc_taken``
-   * - ``CLOSE``
-     - both fill sides idle: ``DESC``
-     - ``desc_taken``
-   * - ``DESC``
-     - handshake accepts the descriptor: ``DESC_WAIT``. Core crossing down: drop (reset),
-       ``IDLE``
-     - ``arm_ack`` rising
-   * - ``DESC_WAIT``
-     - ``desc_taken``: start pass 0, ``REPLAY``. Core crossing down: drop (reset), ``IDLE``
-     - ``arm_ack`` rising
-   * - ``REPLAY``
-     - both lanes done, pass 0 and ``p2_len`` not 0: start pass 1. Both lanes done otherwise:
-       ``WIN_COUNT``, ``IDLE``. Core crossing down: cancel, drop (reset), ``IDLE``
-     - ``arm_ack`` rising, ``desc_taken``
-   * - ``LOAD``
-     - all words routed: flush, clear the request, ``LOAD_CLOSE``. Request cleared by the host:
-       ``IDLE``. Host crossing down: drop (reset), clear the request, ``IDLE``
-     - ``arm_ack`` rising, ``desc_taken``
-   * - ``LOAD_CLOSE``
-     - both fill sides idle: ``DESC``
-     - ``arm_ack`` rising, ``desc_taken``
-
-The occasion tick is accepted in every state and handled as in the table of drops. The outputs are
-``arm_req`` (level), the start and flush strobes of the channels and expanders, the descriptor
-(held while ``DESC``) and the counter strobes.
-
-Where requests meet
--------------------
-
-* Arm and withdraw: an ``arm_ack`` that rises before ``arm_seen`` falls wins, and its window is
-  captured with the schedule it was armed with.
-* A schedule write while ``ARMED`` withdraws the arm, and the new schedule is latched at the next
-  arm. A write at any other time takes effect at the next arm. A window in flight keeps its
-  descriptor.
-* A load request and an occasion: the load wins if it is pending when the sequencer is in
-  ``IDLE`` or ``ARMED``. Occasions during the load are busy drops. An ``arm_ack`` that rises while
-  withdrawing for the load is captured first, then the load starts.
-* A host write to ``LOAD_CTRL`` in the cycle where the sequencer clears the request wins.
-* A counter write (clear) in the cycle of a counted event leaves the counter at 1.
-* Within a channel, the SDRAM controller takes a due refresh before the next page request.
-
-Resets
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Domain reset alone
-     - Effect on the bridge
-   * - memory
-     - Everything in the bridge restarts except ``chip_ready``: shadow registers to their reset
-       values (enable cleared), counters to 0, both SDRAMs re-initialized without the power-up wait
-       (0.63 us), the timing copy invalid until the next valid snapshot. The capture, replay, load
-       and descriptor crossings reset as a whole. The SDRAM contents are lost. Each replay lane gets one ``cut`` pulse in ``clk_core``, taken from the
-       read side of its FIFO through a synchronizer, about three core cycles after the reset.
-   * - core
-     - The replay FIFOs and the descriptor crossing reset, and no ``cut`` pulse is given. A window
-       between descriptor and end of replay is cancelled and counted as a reset drop. A running
-       SDRAM read finishes into the buffer and is discarded. The next window starts with its
-       descriptor and a ``sow``.
-   * - host
-     - The load FIFO resets. A running load is cut, its request cleared and a reset drop counted.
-       The register bus crossing belongs to the host bridge.
-   * - link
-     - The capture FIFOs reset. A window in capture ends as failed (link drop). The arm handshake
-       restarts on the link side, and an armed sequencer stays armed.
-
-Resources and timing
---------------------
-
-Out of context the bridge takes 4,428 LUT4 (carry LUTs included), 10 EBR and no multiplier,
-against 6,000 LUTs and 12 EBR in the requirements. At commit 34d1ffd ``clk_mem`` reaches 153.6 MHz
-on seed 1, 163.1 MHz on seed 2 and 171.2 MHz on seed 3 (``runs/ooc/bridge.md``), so it misses the
-163.8 MHz out-of-context target on two seeds, although the whole design meets the 122.88 MHz the
-board runs with 8.9 % to 17.1 % in hand on four seeds (``runs/pnr/run8.md``). No block RAM read is
-left on the worst paths. The host load FIFO, the replay FIFOs and both burst buffers read through
-the EBR output register (``fifo_ram``), whose 0.86 ns clock to out replaces 5.05 ns. The sequencer
-keeps a flag per state and registered terminal counts. What remains are decodes of five or six
-LUTs across two units, mostly routing: the capture expanders' entry and close flags into the
-sequencer and the descriptor handshake.
-
-Flags that fan out across the bridge come from flops: the end of a drain (``drain_one``), the
-last word of a burst (``remaining_one``), the second pass (``d_p2_used``), the capture close
-(``capture_over``), the expander's take (a spare register behind its output), both controllers
-initialized, and the arm code from the link. A burst buffer slot is never read and written on one
-word in the same cycle, so the buffers need no read-during-write bypass.
+The controller sees read data ``RD_LAT = 7`` cycles after it registers the READ command: one cycle
+to the I/O register, 4.5 to the falling-edge sample, half a cycle until the IDDRX1F presents it,
+and one into ``rd_data_q``. The budget, the chip clock tap range and the corners are derived in
+the specification, "SDRAM I/O" and "Interface budgets".
 
 Verification
 ------------
 
 ``tb/unit/bridge/run.sh`` runs the RTL in Icarus with ``sdram_io`` and behavioural models of its
 ECP5 cells, two SDRAM models with the assumed figures above (protocol, bank and timing checks, CAS
-latency 3, tAC and tOH, and the pad, board and ``clk_mem_rd`` delays of the budget), and a core
+latency 3, tAC and tOH, and the pad and board delays of the budget), and a core
 model with 30 % random stalls on both lanes. The link is a model on its own clock, about 100 ppm
 fast. It follows the arm handshake of the interface, writes real capture FIFOs, and sends its timing
 snapshots through a ``handshake`` cell as the link receiver does, so a marker waits for the next
@@ -558,6 +280,7 @@ Ports
      - ``sdx_cke``, ``sdx_cmd[3:0]`` (``{cs_n, ras_n, cas_n, we_n}``), ``sdx_ba``, ``sdx_a``,
        ``sdx_dqm``, ``sdx_dq_out``, ``sdx_dq_oe``, ``sdx_dq_in`` (to ``sdram_io``)
 
-``sdram_io`` takes ``clk_mem`` and ``clk_mem_rd`` and the controller side of one chip, and drives
-the chip pins ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
-``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[3:0]`` and ``sdram_dq[31:0]``.
+``sdram_io`` takes ``clk_mem``, the controller side of one chip and the three chip clock tap
+ports, and drives the chip pins ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[3:0]`` and
+``sdram_dq[31:0]``.

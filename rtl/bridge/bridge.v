@@ -1,6 +1,6 @@
 // Speed bridge: two SDRAM channels between the capture FIFOs and the core replay streams.
 module bridge #(
-    parameter RD_LAT = 6,
+    parameter RD_LAT = 7,
     parameter INIT_WAIT = 25000,
     parameter MISS_WAIT = 2048,
     parameter HOLDOFF = 131072,

@@ -1,6 +1,6 @@
 // One SDRAM chip with its two-page burst buffer, fill side and replay side.
 module bridge_channel #(
-    parameter RD_LAT = 6,
+    parameter RD_LAT = 7,
     parameter INIT_WAIT = 25000
 ) (
     input  wire        clk,

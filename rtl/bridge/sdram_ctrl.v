@@ -7,7 +7,7 @@ module sdram_ctrl #(
     parameter T_WR = 2,                 // 15 ns
     parameter T_MRD = 2,
     parameter CAS = 3,
-    parameter RD_LAT = 6,               // READ on cmd_* to data on dq_in
+    parameter RD_LAT = 7,               // READ on cmd_* to the edge that takes dq_in
     parameter INIT_WAIT = 25000,        // 203 us
     parameter INIT_REFRESH = 8,
     parameter REFI = 900                // 7.32 us
@@ -333,10 +333,8 @@ module sdram_ctrl #(
     // OUTPUT PIPELINE
     // The command passes three registers after its decode, as write data passes the burst
     // buffer's read latch and output register after the fetch and then dq_out_q, so both reach
-    // sdram_io on the same edge. dq_out_q and dq_oe feed the falling-edge stage of sdram_io in half
-    // a cycle, so the floorplan places them beside it, and the full cycle before them takes the
-    // route from the block RAM. dq_oe has no reset, because a reset net to the pads would take the
-    // half cycle's place as the long path. It follows issue_oe, which is reset, one cycle later.
+    // sdram_io on the same edge. dq_oe has no reset, so that no reset net has to reach the 64 DQ
+    // enable registers in the I/O cells. It follows issue_oe, which is reset, one cycle later.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             // CKE stays high through a reset: the chip sees NOP, not an undefined power-down entry

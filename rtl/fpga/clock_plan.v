@@ -1,13 +1,10 @@
 // Board PLLs for the memory, core, host and Ethernet clocks.
-module clock_plan #(
-    parameter MEM_RD_PHASE = 0   // read capture phase in steps of 7.5 degrees
-) (
+module clock_plan (
     input  clk_osc,              // 30.72 MHz
     input  usb_clkout,           // 60 MHz
     input  eth_refclk,           // 125 MHz
 
     output clk_mem,
-    output clk_mem_rd,
     output clk_core,
     output sys_locked,
 
@@ -20,11 +17,8 @@ module clock_plan #(
 );
 
     // SYSTEM PLL
-    // VCO 737.28 MHz: 122.88 MHz on CLKOP and CLKOS, 49.152 MHz on CLKOS2.
-    // CLKOS3 stays free. A zero-degree output has CPHASE (DIV - 1) / 2.
-    localparam RD_CPHASE = 2 + MEM_RD_PHASE / 8;
-    localparam RD_FPHASE = MEM_RD_PHASE % 8;
-
+    // VCO 737.28 MHz: 122.88 MHz on CLKOP, 49.152 MHz on CLKOS2.
+    // CLKOS and CLKOS3 stay free. A zero-degree output has CPHASE (DIV - 1) / 2.
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
         .DPHASE_SOURCE("DISABLED"),
@@ -32,14 +26,13 @@ module clock_plan #(
         .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
         .CLKI_DIV(1), .CLKFB_DIV(4), .FEEDBK_PATH("CLKOP"),
         .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(6),   .CLKOP_CPHASE(2),  .CLKOP_FPHASE(0),
-        .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(6),   .CLKOS_CPHASE(RD_CPHASE), .CLKOS_FPHASE(RD_FPHASE),
         .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(15), .CLKOS2_CPHASE(7), .CLKOS2_FPHASE(0)
     ) u_sys_pll (
         .CLKI(clk_osc), .CLKFB(clk_mem), .RST(1'b0), .STDBY(1'b0),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
         .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0),
         .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(clk_mem), .CLKOS(clk_mem_rd), .CLKOS2(clk_core), .CLKOS3(),
+        .CLKOP(clk_mem), .CLKOS(), .CLKOS2(clk_core), .CLKOS3(),
         .LOCK(sys_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 

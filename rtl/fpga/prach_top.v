@@ -57,15 +57,14 @@ module prach_top (
 );
 
     // CLOCKS
-    wire clk_mem, clk_mem_rd, clk_core, sys_locked;
+    wire clk_mem, clk_core, sys_locked;
     wire clk_host, host_locked;
     wire clk_eth_tx, clk_eth_tx90, eth_locked;
     wire clk_link, clk_eth_rx;
 
-    // The read capture phase of 10 steps (1.70 ns) puts RD_LAT = 6 inside the SDRAM read window.
-    clock_plan #(.MEM_RD_PHASE(10)) u_clocks (
+    clock_plan u_clocks (
         .clk_osc(clk_osc), .usb_clkout(usb_clkout), .eth_refclk(eth_refclk),
-        .clk_mem(clk_mem), .clk_mem_rd(clk_mem_rd), .clk_core(clk_core), .sys_locked(sys_locked),
+        .clk_mem(clk_mem), .clk_core(clk_core), .sys_locked(sys_locked),
         .clk_host(clk_host), .host_locked(host_locked),
         .clk_eth_tx(clk_eth_tx), .clk_eth_tx90(clk_eth_tx90), .eth_locked(eth_locked)
     );
@@ -215,19 +214,30 @@ module prach_top (
         .sdb_dq_out(sdb_dq_out), .sdb_dq_oe(sdb_dq_oe), .sdb_dq_in(sdb_dq_in)
     );
 
+    // SDRAM CLOCK TAPS
+    // Held inactive, so each chip clock keeps the reset tap of sdram_io.
+    wire sda_clk_tap_move = 1'b0;
+    wire sda_clk_tap_dir = 1'b0;
+    wire sda_clk_tap_loadn = 1'b1;
+    wire sdb_clk_tap_move = 1'b0;
+    wire sdb_clk_tap_dir = 1'b0;
+    wire sdb_clk_tap_loadn = 1'b1;
+
     sdram_io u_sda_io (
-        .clk_mem(clk_mem), .clk_mem_rd(clk_mem_rd),
+        .clk_mem(clk_mem),
         .cke(sda_cke_c), .cmd(sda_cmd), .ba(sda_ba_c), .a(sda_a_c), .dqm(sda_dqm_c),
         .dq_out(sda_dq_out), .dq_oe(sda_dq_oe), .dq_in(sda_dq_in),
+        .clk_tap_move(sda_clk_tap_move), .clk_tap_dir(sda_clk_tap_dir), .clk_tap_loadn(sda_clk_tap_loadn),
         .sdram_clk(sda_clk), .sdram_cke(sda_cke), .sdram_cs_n(sda_cs_n), .sdram_ras_n(sda_ras_n),
         .sdram_cas_n(sda_cas_n), .sdram_we_n(sda_we_n), .sdram_ba(sda_ba), .sdram_a(sda_a),
         .sdram_dqm(sda_dqm), .sdram_dq(sda_dq)
     );
 
     sdram_io u_sdb_io (
-        .clk_mem(clk_mem), .clk_mem_rd(clk_mem_rd),
+        .clk_mem(clk_mem),
         .cke(sdb_cke_c), .cmd(sdb_cmd), .ba(sdb_ba_c), .a(sdb_a_c), .dqm(sdb_dqm_c),
         .dq_out(sdb_dq_out), .dq_oe(sdb_dq_oe), .dq_in(sdb_dq_in),
+        .clk_tap_move(sdb_clk_tap_move), .clk_tap_dir(sdb_clk_tap_dir), .clk_tap_loadn(sdb_clk_tap_loadn),
         .sdram_clk(sdb_clk), .sdram_cke(sdb_cke), .sdram_cs_n(sdb_cs_n), .sdram_ras_n(sdb_ras_n),
         .sdram_cas_n(sdb_cas_n), .sdram_we_n(sdb_we_n), .sdram_ba(sdb_ba), .sdram_a(sdb_a),
         .sdram_dqm(sdb_dqm), .sdram_dq(sdb_dq)

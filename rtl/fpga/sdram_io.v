@@ -1,9 +1,9 @@
-// SDRAM pins of one chip, registered in the ECP5 I/O cells.
+// SDRAM pins of one chip, registered in the ECP5 I/O cells on clk_mem.
 module sdram_io #(
-    parameter CLK_DELAY = 12            // output delay taps on the SDRAM clock, about 25 ps each
+    parameter CLK_TAPS = 12,            // chip clock output delay after configuration or LOADN, 25 ps taps
+    parameter DQ_TAPS = 42              // read data input delay
 ) (
     input  wire        clk_mem,
-    input  wire        clk_mem_rd,
 
     // controller side
     input  wire        cke,
@@ -13,7 +13,12 @@ module sdram_io #(
     input  wire [3:0]  dqm,
     input  wire [31:0] dq_out,
     input  wire        dq_oe,
-    output wire [31:0] dq_in,           // in clk_mem_rd, retimed by the controller
+    output wire [31:0] dq_in,           // falling-edge sample, presented on the next rising edge
+
+    // chip clock delay, clk_mem
+    input  wire        clk_tap_move,    // one tap per rising edge
+    input  wire        clk_tap_dir,     // 1 = fewer taps
+    input  wire        clk_tap_loadn,   // low reloads CLK_TAPS
 
     // pins
     output wire        sdram_clk,
@@ -29,13 +34,14 @@ module sdram_io #(
 );
 
     // CLOCK
-    // Forwarded inverted, so the chip samples commands in the middle of the clk_mem cycle. The
-    // fixed output delay moves that edge later to balance the write data, which leaves 1.70 ns
-    // after the commands.
+    // Forwarded inverted, so the chip takes commands and write data half a cycle after they leave.
     wire clk_cell;
 
     ODDRX1F u_clk (.SCLK(clk_mem), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(clk_cell));
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CLK_DELAY)) u_clk_delay (.A(clk_cell), .Z(sdram_clk));
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(CLK_TAPS)) u_clk_delay (
+        .A(clk_cell), .LOADN(clk_tap_loadn), .MOVE(clk_tap_move), .DIRECTION(clk_tap_dir),
+        .Z(sdram_clk), .CFLAG()
+    );
 
     // COMMAND AND ADDRESS
     wire [23:0] out_d = {cke, cmd, ba, a, dqm};
@@ -51,35 +57,22 @@ module sdram_io #(
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
             sdram_dqm} = out_q;
 
-    // DATA HAND-OVER
-    // A DQ cell has one clock, and its input register needs clk_mem_rd, so the output and enable
-    // registers run on clk_mem_rd as well. A falling-edge stage gives the clk_mem to clk_mem_rd
-    // step 5.77 ns of setup and 2.37 ns of hold, and the word still meets the chip edge it met
-    // when it left on clk_mem. nextpnr does not time that step, so the floorplan holds each stage
-    // register near the pads it feeds. The single enable register keeps the fanout to the 32 pads
-    // on that slower step.
-    reg [31:0] dq_out_fall;
-    reg        dq_release_fall;
-
-    always @(negedge clk_mem) begin
-        dq_out_fall <= dq_out;
-        dq_release_fall <= !dq_oe;
-    end
-
     // DATA PINS
-    // One enable register per pin, because an I/O cell register drives only its own pad.
+    // One enable register per pin, because an I/O cell register drives only its own pad. The
+    // input takes only the IDDRX1F falling-edge sample (Q1), 4.5 cycles after the READ leaves.
     wire [31:0] dq_out_q;
     wire [31:0] dq_release;
     wire [31:0] dq_pad;
+    wire [31:0] dq_delayed;
 
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_dq
-            OFS1P3DX u_out (.CD(1'b0), .D(dq_out_fall[i]), .SP(1'b1), .SCLK(clk_mem_rd), .Q(dq_out_q[i]));
+            OFS1P3DX u_out (.CD(1'b0), .D(dq_out[i]), .SP(1'b1), .SCLK(clk_mem), .Q(dq_out_q[i]));
             (* keep *)
-            OFS1P3BX u_release (.PD(1'b0), .D(dq_release_fall), .SP(1'b1), .SCLK(clk_mem_rd),
-                                .Q(dq_release[i]));
+            OFS1P3BX u_release (.PD(1'b0), .D(!dq_oe), .SP(1'b1), .SCLK(clk_mem), .Q(dq_release[i]));
             BB u_pad (.I(dq_out_q[i]), .T(dq_release[i]), .O(dq_pad[i]), .B(sdram_dq[i]));
-            IFS1P3BX u_in (.PD(1'b0), .D(dq_pad[i]), .SP(1'b1), .SCLK(clk_mem_rd), .Q(dq_in[i]));
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DQ_TAPS)) u_in_delay (.A(dq_pad[i]), .Z(dq_delayed[i]));
+            IDDRX1F u_in (.D(dq_delayed[i]), .SCLK(clk_mem), .RST(1'b0), .Q0(), .Q1(dq_in[i]));
         end
     endgenerate
 endmodule

@@ -8,8 +8,8 @@ module tb_bridge;
   // The link runs about 100 ppm fast. Its half period needs the 100 fs precision, because at 1 ps it
   // rounds to the memory clock's and the two never drift.
   localparam real T_MEM = 8.138, T_LINK = 8.1372, T_CORE = 20.345, T_HOST = 16.667;
-  localparam real D_OUT = 4.5, D_BOARD = 0.5, RD_PHASE = 1.695;
-  localparam real D_IN = 1.055 + 0.378;     // DQ pad to input register and its setup, grade 7
+  localparam real D_OUT = 4.5, D_BOARD = 0.5;
+  localparam real D_IN = 1.055 + 0.353;     // DQ pad to IDDRX1F and its setup, grade 7
 
   localparam [13:0] A_SCHED_CTRL = 14'h001, A_SCHED_BAND = 14'h002, A_WIN_LEN_F0 = 14'h004,
                     A_P2_START_F0 = 14'h005, A_P2_LEN_F0 = 14'h006, A_OCC_COUNT = 14'h010,
@@ -24,7 +24,6 @@ module tb_bridge;
   always #(T_LINK / 2) clk_link = ~clk_link;
   always #(T_CORE / 2) clk_core = ~clk_core;
   always #(T_HOST / 2) clk_host = ~clk_host;
-  wire #(RD_PHASE) clk_mem_rd = clk_mem;
   reg rst_mem_n = 0, rst_link_n = 0, rst_core_n = 0, rst_host_n = 0;
   reg rst_chip_n = 0;                    // power-up only, kept through memory resets
   integer mem_resets = 0;
@@ -300,7 +299,7 @@ module tb_bridge;
   generate for (c = 0; c < 2; c = c + 1) begin : g_chip
     wire clk_p, cke_p, cs_p, ras_p, cas_p, we_p; wire [1:0] ba_p; wire [12:0] a_p; wire [3:0] dqm_p;
     wire [31:0] dq_fpga, dq_chip, dq_in;
-    sdram_io u_io (.clk_mem(clk_mem), .clk_mem_rd(clk_mem_rd),
+    sdram_io u_io (.clk_mem(clk_mem), .clk_tap_move(1'b0), .clk_tap_dir(1'b0), .clk_tap_loadn(1'b1),
       .cke(c ? sdb_cke : sda_cke), .cmd(c ? sdb_cmd : sda_cmd), .ba(c ? sdb_ba : sda_ba), .a(c ? sdb_a : sda_a),
       .dqm(c ? sdb_dqm : sda_dqm), .dq_out(c ? sdb_dq_out : sda_dq_out), .dq_oe(c ? sdb_dq_oe : sda_dq_oe),
       .dq_in(dq_in), .sdram_clk(clk_p), .sdram_cke(cke_p), .sdram_cs_n(cs_p), .sdram_ras_n(ras_p),
