@@ -153,9 +153,10 @@ def generate_active(body, position, parameters, source):
 def describe_cell(cell, parameters, instance):
     if cell in ("DELAYG", "DELAYF"):
         mode = parameters.get("DEL_MODE", "USER_DEFINED")
+        reset = " at reset" if cell == "DELAYF" else ""
         if mode == "USER_DEFINED":
             taps = re.sub(r"^\d*'[dD]", "", parameters.get('DEL_VALUE', '0'))
-            return f"{cell} {mode} {taps} taps"
+            return f"{cell} {mode} {taps} taps{reset}"
         return f"{cell} {mode}"
     return f"{cell} ``{instance}``"
 

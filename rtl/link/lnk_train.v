@@ -1001,8 +1001,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     // REGISTER READ
     // Eye map words come from the port B output register and everything else from two
-    // registers in step with it, so both are valid two cycles after the address.
-    reg  [31:0] read_q;
+    // register stages in step with it, so both are valid two cycles after the address.
     reg         map_read;
     wire [3:0]  read_lane  = tr_addr[3:0];
     wire        lane_field = tr_addr[3:0] <= 4'd8;
@@ -1031,32 +1030,43 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
             end
     end
 
-    always @(posedge clk) begin
-        map_read <= map_word && maps_valid;
-        case (tr_addr[8:4])
-            5'h00: read_q <= (tr_addr[3:0] == 4'hF) ? {16'd0, per_tap, 7'd0, auto_scan} : 32'd0;
-            5'h01:
-                case (tr_addr[3:0])
-                    LNK_TRAINS[3:0]:       read_q <= cnt_trains;
-                    LNK_TRAIN_FAILS[3:0]:  read_q <= cnt_fails;
-                    LNK_TRAIN_CUT[3:0]:    read_q <= cnt_cut;
-                    LNK_HUNT_STEPS[3:0]:   read_q <= cnt_steps;
-                    LNK_TRAIN_FRAMES[3:0]: read_q <= cnt_frames;
-                    default:               read_q <= 32'd0;
-                endcase
-            5'h02: read_q <= !lane_field ? 32'd0 :
-                             {8'd0, read_hi, read_lo, read_offset, 1'b0, read_tap};
-            5'h03: read_q <= lane_field ? cnt_lane[32*read_lane +: 32] : 32'd0;
-            default: read_q <= 32'd0;
-        endcase
-    end
-
+    // The first stage picks within each group and the second picks the group, one mux level
+    // each, because the lane and counter selects are nine to one.
+    reg  [31:0] ctrl_q;
+    reg  [31:0] count_q;
+    reg  [31:0] lane_q;
+    reg  [31:0] lane_errors_q;
+    reg  [4:0]  group_q;
+    reg         field_q;
     reg  [31:0] read_held;
     reg         map_held;
 
     always @(posedge clk) begin
-        read_held <= read_q;
-        map_held  <= map_read;
+        map_read      <= map_word && maps_valid;
+        group_q       <= tr_addr[8:4];
+        field_q       <= lane_field;
+        ctrl_q        <= (tr_addr[3:0] == 4'hF) ? {16'd0, per_tap, 7'd0, auto_scan} : 32'd0;
+        lane_q        <= {8'd0, read_hi, read_lo, read_offset, 1'b0, read_tap};
+        lane_errors_q <= cnt_lane[32*read_lane +: 32];
+        case (tr_addr[3:0])
+            LNK_TRAINS[3:0]:       count_q <= cnt_trains;
+            LNK_TRAIN_FAILS[3:0]:  count_q <= cnt_fails;
+            LNK_TRAIN_CUT[3:0]:    count_q <= cnt_cut;
+            LNK_HUNT_STEPS[3:0]:   count_q <= cnt_steps;
+            LNK_TRAIN_FRAMES[3:0]: count_q <= cnt_frames;
+            default:               count_q <= 32'd0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        map_held <= map_read;
+        case (group_q)
+            5'h00:   read_held <= ctrl_q;
+            5'h01:   read_held <= count_q;
+            5'h02:   read_held <= field_q ? lane_q : 32'd0;
+            5'h03:   read_held <= field_q ? lane_errors_q : 32'd0;
+            default: read_held <= 32'd0;
+        endcase
     end
 
     assign tr_rdata = map_held ? host_q : read_held;
