@@ -986,7 +986,7 @@ the readings of other row orders.
 Link registers (target 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers are in ``clk_link`` and every access is acknowledged four cycles after ``rb_req``.
+The registers are in ``clk_link`` and every access is acknowledged five cycles after ``rb_req``.
 While the link clock is lost no access is acknowledged, and a host access ends at its time-out. The
 counters and ``LNK_RELOCK`` are reset by ``rst_regs_n`` only. ``LNK_LANE_0`` to
 ``LNK_LANE_8``, ``LNK_EYE_0`` to ``LNK_EYE_255`` and the trained flag ``LNK_STATUS[10]`` are reset

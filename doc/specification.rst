@@ -652,10 +652,12 @@ The registers are defined in Interfaces, "Link registers (target 1)". Their beha
   while lock is held.
 * The eye maps read 0 after the button until a scan starts. A word that a scan writes in the cycle
   of the host read may read wrong, so the maps are meant to be read after a scan.
-* A map word is read from EBR port B through its output register, two cycles after the address,
-  and the other training registers are delayed to match. ``lnk_regs`` therefore acknowledges every
-  access four cycles after ``rb_req``. Without the output register the block's 5.05 ns clock to
-  output ran straight into the read stage, which held the link to 139 MHz out of context.
+* A register read takes three cycles from the address: the lane is decoded, the nine-to-one
+  selects are made, and the group is picked. A map word comes from EBR port B through its output
+  register and waits a cycle to stay in step. ``lnk_regs`` therefore acknowledges every access
+  five cycles after ``rb_req``. With the map read straight from the block (5.05 ns clock to
+  output) and the selects in one cycle, the link reached 139 MHz and then 131 MHz out of context
+  against 163.8 MHz.
 
 .. list-table::
    :header-rows: 1

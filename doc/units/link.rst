@@ -347,7 +347,7 @@ Registers (target 1)
 The registers, with their widths, access, reset values and what a clear leaves, are given in
 ``doc/interface.rst`` ("Link registers (target 1)").
 
-Every access is acknowledged four cycles after ``rb_req``, including the first cycle after
+Every access is acknowledged five cycles after ``rb_req``, including the first cycle after
 ``rst_regs_n`` is released.
 
 Resets

@@ -85,7 +85,7 @@ Ports
      - a window cut by a training frame, counted in ``LNK_TRAIN_CUT``
    * - ``tr_we``, ``tr_addr[8:0]``, ``tr_wdata``, ``tr_rdata``
      - in, out
-     - register access from ``lnk_regs``, read data valid two cycles after the address
+     - register access from ``lnk_regs``, read data valid three cycles after the address
    * - ``counters_clear``
      - in
      - ``LNK_CTRL[0]``

@@ -221,24 +221,24 @@ module lnk_regs (
     end
 
     // READ, THIRD STAGE AND ACK
-    // The tap controller answers two cycles after the address, from the eye map's output
-    // register, so every access waits for it.
-    reg read_wait;
-    reg busy_wait;
+    // The tap controller answers three cycles after the address, through its eye map's output
+    // register and two read stages, so every access waits for it.
+    reg [1:0] read_wait;
+    reg [1:0] busy_wait;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_wait <= 1'b0;
-            busy_wait <= 1'b0;
+            read_wait <= 2'd0;
+            busy_wait <= 2'd0;
             read_q    <= 1'b0;
             busy_q    <= 1'b0;
             rb_ack    <= 1'b0;
             rb_rdata  <= 32'd0;
         end else begin
-            read_wait <= req_q & ~we_q;
-            busy_wait <= req_q;
-            read_q    <= read_wait;
-            busy_q    <= busy_wait;
+            read_wait <= {read_wait[0], req_q & ~we_q};
+            busy_wait <= {busy_wait[0], req_q};
+            read_q    <= read_wait[1];
+            busy_q    <= busy_wait[1];
             rb_ack    <= busy_q;
             if (!read_q)
                 rb_rdata <= 32'd0;

@@ -25,7 +25,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     /* verilator lint_off UNUSEDSIGNAL */
     input  [31:0]  tr_wdata,       // tap, offset and control fields only
     /* verilator lint_on UNUSEDSIGNAL */
-    output [31:0]  tr_rdata,       // valid two cycles after tr_addr settles
+    output [31:0]  tr_rdata,       // valid three cycles after tr_addr settles
     input          counters_clear  // LNK_CTRL[0]
 );
 
@@ -1000,75 +1000,86 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     end
 
     // REGISTER READ
-    // Eye map words come from the port B output register and everything else from two
-    // register stages in step with it, so both are valid two cycles after the address.
-    reg         map_read;
-    wire [3:0]  read_lane  = tr_addr[3:0];
+    // Three register stages from the address: the lane is decoded, the nine-to-one selects are
+    // made as one-hot AND-OR terms, and the group is picked. The eye map word waits one cycle
+    // after the port B output register to stay in step, so every read is valid three cycles
+    // after the address.
     wire        lane_field = tr_addr[3:0] <= 4'd8;
     wire [3:0]  map_lane   = tr_addr[7:4];
     wire [1:0]  map_offset = tr_addr[3:2];
     wire        map_word   = tr_addr[8] && map_lane <= 4'd8 && map_offset != 2'd3 &&
                              (map_lane != 4'd8 || map_offset == 2'd1);
-    reg  [6:0]  read_tap;
-    reg  [6:0]  read_lo;
-    reg  [6:0]  read_hi;
-    reg  [1:0]  read_offset;
+    reg  [8:0]  lane_select;
+    reg  [4:0]  group_a;
+    reg  [3:0]  word_a;
+    reg         field_a;
+    reg         map_a;
 
-    always @(*) begin : lane_fields
+    always @(posedge clk) begin : read_decode
         integer l;
-        read_tap    = 7'd0;
-        read_lo     = 7'd0;
-        read_hi     = 7'd0;
-        read_offset = 2'd0;
         for (l = 0; l < 9; l = l + 1)
-            if (read_lane == l[3:0]) begin
-                read_tap = tap_now[7*l +: 7];
-                read_lo  = kept_lo[7*l +: 7];
-                read_hi  = kept_hi[7*l +: 7];
-                if (l < 8)
-                    read_offset = offsets[2*l +: 2];
-            end
+            lane_select[l] <= tr_addr[3:0] == l[3:0];
+        group_a <= tr_addr[8:4];
+        word_a  <= tr_addr[3:0];
+        field_a <= lane_field;
+        map_a   <= map_word && maps_valid;
     end
 
-    // The first stage picks within each group and the second picks the group, one mux level
-    // each, because the lane and counter selects are nine to one.
-    reg  [31:0] ctrl_q;
-    reg  [31:0] count_q;
-    reg  [31:0] lane_q;
-    reg  [31:0] lane_errors_q;
-    reg  [4:0]  group_q;
-    reg         field_q;
-    reg  [31:0] read_held;
-    reg         map_held;
+    reg  [31:0] ctrl_b;
+    reg  [31:0] count_b;
+    reg  [31:0] lane_b;
+    reg  [31:0] lane_errors_b;
+    reg  [4:0]  group_b;
+    reg         field_b;
+    reg         map_b;
+    reg  [31:0] lane_pick;
+    reg  [31:0] errors_pick;
+
+    always @(*) begin : read_pick
+        integer l;
+        lane_pick   = 32'd0;
+        errors_pick = 32'd0;
+        for (l = 0; l < 9; l = l + 1) begin
+            lane_pick = lane_pick | ({32{lane_select[l]}} &
+                        {8'd0, kept_hi[7*l +: 7], kept_lo[7*l +: 7],
+                         (l < 8) ? offsets[2*(l % 8) +: 2] : 2'd0, 1'b0, tap_now[7*l +: 7]});
+            errors_pick = errors_pick | ({32{lane_select[l]}} & cnt_lane[32*l +: 32]);
+        end
+    end
 
     always @(posedge clk) begin
-        map_read      <= map_word && maps_valid;
-        group_q       <= tr_addr[8:4];
-        field_q       <= lane_field;
-        ctrl_q        <= (tr_addr[3:0] == 4'hF) ? {16'd0, per_tap, 7'd0, auto_scan} : 32'd0;
-        lane_q        <= {8'd0, read_hi, read_lo, read_offset, 1'b0, read_tap};
-        lane_errors_q <= cnt_lane[32*read_lane +: 32];
-        case (tr_addr[3:0])
-            LNK_TRAINS[3:0]:       count_q <= cnt_trains;
-            LNK_TRAIN_FAILS[3:0]:  count_q <= cnt_fails;
-            LNK_TRAIN_CUT[3:0]:    count_q <= cnt_cut;
-            LNK_HUNT_STEPS[3:0]:   count_q <= cnt_steps;
-            LNK_TRAIN_FRAMES[3:0]: count_q <= cnt_frames;
-            default:               count_q <= 32'd0;
+        group_b       <= group_a;
+        field_b       <= field_a;
+        map_b         <= map_a;
+        ctrl_b        <= (word_a == 4'hF) ? {16'd0, per_tap, 7'd0, auto_scan} : 32'd0;
+        lane_b        <= lane_pick;
+        lane_errors_b <= errors_pick;
+        case (word_a)
+            LNK_TRAINS[3:0]:       count_b <= cnt_trains;
+            LNK_TRAIN_FAILS[3:0]:  count_b <= cnt_fails;
+            LNK_TRAIN_CUT[3:0]:    count_b <= cnt_cut;
+            LNK_HUNT_STEPS[3:0]:   count_b <= cnt_steps;
+            LNK_TRAIN_FRAMES[3:0]: count_b <= cnt_frames;
+            default:               count_b <= 32'd0;
         endcase
     end
 
+    reg  [31:0] read_held;
+    reg  [31:0] map_held;
+    reg         map_c;
+
     always @(posedge clk) begin
-        map_held <= map_read;
-        case (group_q)
-            5'h00:   read_held <= ctrl_q;
-            5'h01:   read_held <= count_q;
-            5'h02:   read_held <= field_q ? lane_q : 32'd0;
-            5'h03:   read_held <= field_q ? lane_errors_q : 32'd0;
+        map_c    <= map_b;
+        map_held <= host_q;
+        case (group_b)
+            5'h00:   read_held <= ctrl_b;
+            5'h01:   read_held <= count_b;
+            5'h02:   read_held <= field_b ? lane_b : 32'd0;
+            5'h03:   read_held <= field_b ? lane_errors_b : 32'd0;
             default: read_held <= 32'd0;
         endcase
     end
 
-    assign tr_rdata = map_held ? host_q : read_held;
+    assign tr_rdata = map_c ? map_held : read_held;
 
 endmodule

@@ -270,6 +270,7 @@ module tb_link_train;
         begin
             @(posedge clk); #1 tr_addr = addr;
             @(posedge clk);
+            @(posedge clk);
             @(posedge clk); #1 data = tr_rdata;
         end
     endtask
@@ -454,9 +455,10 @@ module tb_link_train;
             low_cycles[l]  = 2;
         end
 
-        // power-up values, read in the second cycle after the resets end
+        // power-up values, read in the third cycle after the resets end
         wait_cycles(5);
         @(posedge clk); #1 rst_n = 1'b1; rst_regs_n = 1'b1; rst_keep_n = 1'b1; tr_addr = 9'h00F;
+        @(posedge clk);
         @(posedge clk);
         @(posedge clk); #1 check(tr_rdata == 32'h1001, "LNK_TRAIN_CTRL after reset");
         expect_reg(9'h024, {25'd0, RESET_TAP}, "LNK_LANE_4 after reset");
@@ -594,6 +596,7 @@ module tb_link_train;
         wait_cycles(20);
         @(posedge clk); #1 rst_n = 1'b1; tr_addr = 9'h020;
         @(posedge clk);
+        @(posedge clk);
         @(posedge clk); #1 check(tr_rdata[6:0] == saved_tap[0], "lane 0 tap after rst_n");
         check(trained == saved_trained && lane_offset == saved_offset, "rst_n changed the flag or offsets");
         expect_reg(9'h100, data, "eye map after rst_n");
@@ -629,7 +632,8 @@ module tb_link_train;
         button;
         #1 tr_addr = 9'h110;
         @(posedge clk);
-        @(posedge clk); #1 check(tr_rdata == 32'd0, "eye map read in the second cycle after the button");
+        @(posedge clk);
+        @(posedge clk); #1 check(tr_rdata == 32'd0, "eye map read in the third cycle after the button");
         wait_cycles(8);
         for (l = 0; l < 9; l = l + 1)
             check(tap_of(l) == RESET_TAP, "cell not reloaded by the button");
