@@ -3142,6 +3142,26 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        reset and ``LNK_STATUS`` shows ``seen`` after every release. The testbench counts the
        resets asserted in ``ARMED`` and the ticks that find the link in reset
      - the pulse 2.25 us earlier, the held bit 40 us later
+   * - ``bash tb/run_tb.sh ci self_test_mem``
+     - after one occasion served bit-exact: ``HOST_VERSION``, the three ``TEST_ROM`` readings of the
+       tools' order in "Self-test memories", all 512 ``TEST_RAM`` words written and read back with
+       bits 35:32 through ``HOST_TEST_HIGH`` (words 0 and 1 as in the bring-up steps), a ROM write
+       without effect, and a ROM read between ``HOST_TEST_HIGH`` and a RAM write. The RTL holds
+       behavioural arrays, so the run checks the decode, ``HOST_TEST_HIGH`` and the ROM file. The
+       pin and row order of the mapped DP16KD are checked only by the netlist run of
+       ``tb/unit/host/run.sh``, on the project's cell model
+     - both memories read with their halves exchanged, in a copy of the RTL (1,009 errors, the ROM
+       reading the second row of the reading table)
+   * - ``bash tb/run_tb.sh ci rgmii_rx_delay``
+     - the PHY's data 3.2 ns ahead of RXC, as a board with 3.2 ns of RXC insertion delay would show
+       it. At the reset tap of 39 four frames count in ``ETH_RX_BAD`` and none in
+       ``ETH_RX_GOOD``. ``ETH_RX_DELAY`` set to 125 reads 125 in both fields 4.2 us later, and four
+       more frames count good with ``ETH_RX_BAD`` unchanged. ``tb/scripts/rgmii_window.py`` takes
+       both taps from the skew, 25 ps taps and the receive budget (125 has the most even margins,
+       0.74 and 0.73 ns). The cell models have no setup or hold time, so in simulation a tap reads
+       wrong only where the data is more than 2 ns off its edge
+     - the source without skew, which the reset tap reads right. In pytest, a skew that leaves the
+       reset tap readable, data too late for any tap, and a source model that does not delay RXC
    * - ``bash tb/run_tb.sh full``
      - ``relock_full`` (ten relocks), one full-size format 0 and one format 1 occasion end to end,
        grids against the direct transform. ``full_f0_offset`` and ``full_f1_offset``: the same

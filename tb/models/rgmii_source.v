@@ -23,6 +23,9 @@ module rgmii_source (
     integer minimum_mask;
     integer longest_mask;
     integer payload_bytes;
+    integer skew_ps;                     // data against RXC at the pins, positive for later data
+    real    rxc_lag;
+    real    data_lag;
 
     initial begin
         if (!$value$plusargs("phy_ref_ppm=%f", refclk_ppm))
@@ -51,11 +54,17 @@ module rgmii_source (
             minimum_mask = 0;
         if (!$value$plusargs("phy_rx_long=%h", longest_mask))
             longest_mask = 0;
+
+        if (!$value$plusargs("phy_rx_skew_ps=%d", skew_ps))
+            skew_ps = 0;
+        rxc_lag = (skew_ps < 0) ? -skew_ps / 1000.0 : 0.0;
+        data_lag = (skew_ps > 0) ? skew_ps / 1000.0 : 0.0;
     end
 
     // CLOCKS
     real refclk_time;
     real rxc_time;
+    reg  rxc_launch;                     // RXC as the PHY launches data from it
 
     initial begin
         eth_refclk = 1'b0;
@@ -69,14 +78,29 @@ module rgmii_source (
     end
 
     initial begin
+        rxc_launch = 1'b0;
         eth_rxc = 1'b0;
         rxc_time = 1.3;
         #0;
         forever begin
             rxc_time = rxc_time + 4.0 / (1.0 + rxc_ppm * 1.0e-6);
             #(rxc_time - $realtime);
-            eth_rxc = !eth_rxc;
+            rxc_launch = !rxc_launch;
         end
+    end
+
+    // PIN SKEW
+    // Data is launched from rxc_launch, so a negative skew delays RXC behind it instead of moving the
+    // data earlier. The cells then see what a long RXC insertion delay would show them.
+    reg       rx_ctl_launch;
+    reg [3:0] rxd_launch;
+
+    always @(rxc_launch)
+        eth_rxc <= #(rxc_lag) rxc_launch;
+
+    always @(rx_ctl_launch or rxd_launch) begin
+        eth_rx_ctl <= #(data_lag) rx_ctl_launch;
+        eth_rxd <= #(data_lag) rxd_launch;
     end
 
     // FRAMES
@@ -109,18 +133,20 @@ module rgmii_source (
         input enable;
         input error;
         begin
-            @(negedge eth_rxc);
+            @(negedge rxc_launch);
             #2.0;
-            eth_rx_ctl = enable;
-            eth_rxd = value[3:0];
-            @(posedge eth_rxc);
+            rx_ctl_launch = enable;
+            rxd_launch = value[3:0];
+            @(posedge rxc_launch);
             #2.0;
-            eth_rx_ctl = enable ^ error;
-            eth_rxd = value[7:4];
+            rx_ctl_launch = enable ^ error;
+            rxd_launch = value[7:4];
         end
     endtask
 
     initial begin
+        rx_ctl_launch = 1'b0;
+        rxd_launch = 4'd0;
         eth_rx_ctl = 1'b0;
         eth_rxd = 4'd0;
         sent_good = 32'd0;

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from prach_model import grid, link, packets, regs, sdram, vectors  # noqa: E402
 from prach_model.config import SUBFRAME  # noqa: E402
 
+import rgmii_window  # noqa: E402
 import sdram_window  # noqa: E402
 
 FRAME_NS = 1.0e3 / 30.72
@@ -851,6 +852,110 @@ for corner in sdram_window.CORNERS:
         SDRAM_SCENARIOS[name] = corner_scenario(corner, True)
     SDRAM_SCENARIOS["sdram_sweep_" + sdram_window.corner_name(*corner)] = sweep_scenario(corner)
 SCENARIOS.update(SDRAM_SCENARIOS)
+
+
+# SELF-TEST MEMORIES AND RGMII RECEIVE DELAY
+SELF_TEST_REGISTERS = {"HOST_VERSION": 0x0000_0004, "HOST_TEST_HIGH": 0x0000_0024, "ETH_RX_DELAY": 0x4000_0048}
+SELF_TEST_REGISTERS.update({"TEST_RAM%d" % n: 0x0000_0800 + 4 * n for n in range(512)})
+SELF_TEST_REGISTERS.update({"TEST_ROM%d" % n: 0x0000_1000 + 4 * n for n in range(512)})
+REGISTERS.update(SELF_TEST_REGISTERS)
+
+# TEST_ROM readings in the tools' own row order, as HOST_TEST_HIGH and word, from the
+# specification's reading table
+ROM_READINGS = {0x000: 0x9_3DDDE4BB, 0x001: 0x3_6FBC8433, 0x1FF: 0xE_F0DA727A}
+
+
+def ram_word(number):
+    """36-bit TEST_RAM word: the bring-up pair at words 0 and 1, a fixed scramble elsewhere."""
+    if number < 2:
+        return (0xF_FFFC0000, 0x0_0003FFFF)[number]
+    return ((number * 0x9E3779B97 + 0x5A5A5A5A5) % (1 << 36)) ^ (number << 27)
+
+
+def self_test_write(memory, number, word):
+    return [("write", "HOST_TEST_HIGH", word >> 32), ("write", "%s%d" % (memory, number), word & 0xFFFFFFFF)]
+
+
+def self_test_read(memory, number, word):
+    return [("read", "%s%d" % (memory, number), word & 0xFFFFFFFF), ("read", "HOST_TEST_HIGH", word >> 32)]
+
+
+def self_test_steps():
+    steps = [("read", "HOST_VERSION", 0x00010002)]
+    for number, word in sorted(ROM_READINGS.items()):
+        steps += self_test_read("TEST_ROM", number, word)
+
+    # every RAM word written, then read back
+    for number in range(512):
+        steps += self_test_write("TEST_RAM", number, ram_word(number))
+    for number in range(512):
+        steps += self_test_read("TEST_RAM", number, ram_word(number))
+
+    # A ROM write is acknowledged and changes nothing. A self-test read between HOST_TEST_HIGH and
+    # a RAM write sets the bits that the write stores.
+    steps += self_test_write("TEST_ROM", 0, 0x5_12345678) + self_test_read("TEST_ROM", 0, ROM_READINGS[0])
+    steps += [("write", "HOST_TEST_HIGH", 0x6)] + self_test_read("TEST_ROM", 1, ROM_READINGS[1])
+    steps += [("write", "TEST_RAM2", 0xA5A5A5A5)]
+    steps += self_test_read("TEST_RAM", 2, (ROM_READINGS[1] >> 32) << 32 | 0xA5A5A5A5)
+    return steps
+
+
+def wait_until_us(time_us):
+    return ("lines", ["M %d" % (MARK_TIME + int(np.ceil(time_us / 10.0))), "P"])
+
+
+# The source's data leads RXC by 3.2 ns, as on a board whose RXC insertion delay is 3.2 ns against
+# the 0.975 ns that the reset tap balances. Eight frames 30 us apart: four at the reset tap, then
+# the tap moves inside a gap and four more arrive at the tap that the budget predicts. They start
+# after the occasion's window, because the table writes before it take the first 1.2 ms.
+RX_SKEW_PS = -3200
+RX_FIRST_US, RX_GAP_US, RX_FRAMES = 1600.0, 30.0, 8
+RX_FRAME_US = 101 * 8.0 / 1000.0                 # preamble, 88 bytes, FCS and one idle byte
+RX_DELAY_MASK = 0xFFFFFF7F                       # bit 7 lies between the setting and the tap
+
+
+def rx_delay_steps():
+    reset_tap, good_tap = rgmii_window.settings(RX_SKEW_PS / 1000.0)
+    period = RX_FRAME_US + RX_GAP_US
+    half = RX_FRAMES // 2
+    first_done = RX_FIRST_US + (half - 1) * period + RX_FRAME_US
+    second_start = RX_FIRST_US + half * period
+    last_done = RX_FIRST_US + (RX_FRAMES - 1) * period + RX_FRAME_US
+
+    # The reads and the move take about 10 us from the first resume on the 10 us grid.
+    if np.ceil((first_done + 2.0) / 10.0) * 10.0 + 15.0 > second_start:
+        raise ValueError("the tap would still move when frame %d arrives" % half)
+    return [wait_until_us(first_done + 2.0), ("read", "ETH_RX_GOOD", 0), ("read", "ETH_RX_BAD", half),
+            ("read", "ETH_RX_DELAY", reset_tap << 8 | reset_tap, RX_DELAY_MASK),
+            ("write", "ETH_RX_DELAY", good_tap), ("lines", ["D 4200"]),
+            ("read", "ETH_RX_DELAY", good_tap << 8 | good_tap, RX_DELAY_MASK),
+            wait_until_us(last_done + 2.0), ("read", "ETH_RX_GOOD", half), ("read", "ETH_RX_BAD", half)]
+
+
+SELF_TEST_SCENARIOS = {
+    # HOST_VERSION, every TEST_RAM word with its bits 35:32, the ROM readings of the specification's
+    # table, and the outcomes of a ROM write and of a read between HOST_TEST_HIGH and a RAM write.
+    # They follow one served occasion and its link reads, because the front end stops soon after.
+    "self_test_mem": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)] + self_test_steps(),
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, HOST_REFUSED=0),
+        "plusargs": SHORT_PLUSARGS,
+        "processing_us": 4000,
+    },
+    "rgmii_rx_delay": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)] + rx_delay_steps(),
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, ETH_RX_GOOD=RX_FRAMES // 2, ETH_RX_BAD=RX_FRAMES // 2),
+        "plusargs": ["+fe_ppm=-40", "+phy_rx_skew_ps=%d" % RX_SKEW_PS, "+phy_rx_start_us=%.1f" % RX_FIRST_US,
+                     "+phy_rx_gap_us=%.1f" % RX_GAP_US, "+phy_rx_frames=%d" % RX_FRAMES, "+phy_rx_bad=0"],
+    },
+}
+SCENARIOS.update(SELF_TEST_SCENARIOS)
 
 
 def address(name):
