@@ -56,13 +56,19 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     // While lock is held every frame is flagged as training, so a good normal header shows
     // up there as a good header with the one sync bit wrong.
     always @(posedge clk) begin
-        frame_valid  <= t_valid;
         frame_train  <= t_train;
         frame_good   <= t_good;
         frame_err8   <= t_err8;
         lock_q       <= locked;
         normal_frame <= t_valid & t_good & (hold_q ? (t_err8 != 4'd0) : ~t_train);
         stop_scan    <= ~locked | (t_valid & t_good & (hold_q ? (t_err8 != 4'd0) : ~t_train));
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_valid <= 1'b0;
+        else
+            frame_valid <= t_valid;
     end
 
     assign hold_lock = hold_q;
@@ -484,7 +490,6 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     // run end
     always @(posedge clk) begin
-        end_valid  <= sr_busy && sr_state == SR_SHIFT && ((sr_in_run && !sr_bit) || (sr_bit && sr_last_bit));
         end_lo     <= sr_in_run ? sr_run_lo : sr_tap;
         end_hi     <= sr_bit ? sr_tap : sr_tap - 7'd1;
         end_offset <= sr_offset;
@@ -492,7 +497,6 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     // length, centre and edge distances
     always @(posedge clk) begin
-        cand_valid  <= end_valid && (sr_lane8 || (end_hi - end_lo >= MIN_EYE - 7'd1));
         cand_lo     <= end_lo;
         cand_hi     <= end_hi;
         cand_centre <= run_sum[7:1];
@@ -504,7 +508,6 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     // Lane 8 measures from its hold tap to the nearer end of the run, the others from
     // lane 8's centre to the centre of the run.
     always @(posedge clk) begin
-        dist_valid  <= cand_valid;
         dist_lo     <= cand_lo;
         dist_hi     <= cand_hi;
         dist_centre <= cand_centre;
@@ -527,8 +530,22 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     reg  [1:0] cmp_offset;
     reg  [6:0] cmp_distance;
 
+    // The search stages keep the sequencer's reset, so a link reset never drops a run half way.
+    always @(posedge clk or negedge rst_keep_n) begin
+        if (!rst_keep_n) begin
+            end_valid  <= 1'b0;
+            cand_valid <= 1'b0;
+            dist_valid <= 1'b0;
+            cmp_valid  <= 1'b0;
+        end else begin
+            end_valid  <= sr_busy && sr_state == SR_SHIFT && ((sr_in_run && !sr_bit) || (sr_bit && sr_last_bit));
+            cand_valid <= end_valid && (sr_lane8 || (end_hi - end_lo >= MIN_EYE - 7'd1));
+            dist_valid <= cand_valid;
+            cmp_valid  <= dist_valid;
+        end
+    end
+
     always @(posedge clk) begin
-        cmp_valid    <= dist_valid;
         cmp_nearer   <= !best_found || (distance < best_distance);
         cmp_tie      <= (distance == best_distance) && best_offset != 2'd1;
         cmp_lower    <= dist_centre < best_centre;
@@ -838,13 +855,16 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     // Goals follow the command a cycle later, which keeps the sequencer conditions off the
     // 63 goal bits. A hunt step and a host write in one cycle both apply.
     reg  [6:0] write_tap;
-    reg  [3:0] write_lane_q;
+    reg  [8:0] write_select;
 
-    always @(posedge clk)
+    always @(posedge clk) begin : write_decode
+        integer l;
         if (frame_lane_write) begin
-            write_tap    <= tr_wdata[6:0];
-            write_lane_q <= write_lane;
+            write_tap <= tr_wdata[6:0];
+            for (l = 0; l < 9; l = l + 1)
+                write_select[l] <= write_lane == l[3:0];
         end
+    end
 
     always @(posedge clk or negedge rst_keep_n) begin : goals
         integer l;
@@ -858,7 +878,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
             if (goal_cmd[GOAL_HUNT])
                 tap_goal <= hunt_goal;
             for (l = 0; l < 9; l = l + 1)
-                if (goal_cmd[GOAL_WRITE] && write_lane_q == l[3:0])
+                if (goal_cmd[GOAL_WRITE] && write_select[l])
                     tap_goal[7*l +: 7] <= write_tap;
             if (goal_cmd[GOAL_SWEEP])
                 tap_goal[55:0] <= {8{scan_tap}};
