@@ -198,7 +198,7 @@ as bad.
 * The taps with good frames and no bad ones form one run. On the assumed figures it is 58 taps
   wide, and a much narrower run means less valid data at the pins than the budget assumes.
 * Tap 39 should lie inside the run. Its low end ``d_lo`` gives the insertion delay of RXC as
-  0.025 ``d_lo`` + 0.664 ns, against the 0.975 ns that the budget assumes.
+  0.025 ``d_lo`` + 0.802 ns, against the 0.975 ns that the budget assumes.
 * We set ``ETH_RX_DELAY`` to the centre of the run. The setting returns to 39 at every Ethernet TX
   reset, so the host writes it again after one.
 * No run at all, with frames arriving, means the PHY adds no receive delay (RGMII mode). Its mode

@@ -2953,15 +2953,15 @@ of RXC in the global network moves the falling-edge capture and is not in the bu
 With ``ETH_RX_DELAY`` at tap ``d``, a data delay ``t`` = 0.025 d ns and an insertion delay ``I`` in
 ns, the two margins become
 
-* setup: 1.1 + (t - I) - 0.083 - 0.353 = 0.664 + t - I,
-* hold: 1.1 - (t - I) - 0.083 - 0.215 = 0.802 - t + I.
+* setup: 1.1 - (t - I) - 0.083 - 0.353 = 0.664 - t + I,
+* hold: 1.1 + (t - I) - 0.083 - 0.215 = 0.802 + t - I.
 
-Both are positive for ``I - 0.664 < t < I + 0.802``, a window of 1.466 ns or 58 taps. Taps 0 to
-127 reach up to t = 3.175 ns, so a passing tap exists for any insertion delay up to 3.84 ns,
-against 1.78 ns at the fixed setting. The margins are equal at ``d = 2.76 + 40 I``, tap
-42 and 0.73 ns each for the assumed 0.975 ns. The reset tap stays 39, the setting of the budget
+Both are positive for ``I - 0.802 < t < I + 0.664``, a window of 1.466 ns or 58 taps. Taps 0 to
+127 reach up to t = 3.175 ns, so a passing tap exists for any insertion delay up to 3.98 ns,
+against 1.78 ns at the fixed setting. The margins are equal at ``d = 40 I - 2.76``, tap
+36 and 0.74 ns each for the assumed 0.975 ns. The reset tap stays 39, the setting of the budget
 above. On the board the passing taps show as a run of taps without ``ETH_RX_BAD`` counts. Its low
-end ``d_lo`` gives the insertion delay as ``I = 0.025 d_lo + 0.664`` ns on the assumed data window
+end ``d_lo`` gives the insertion delay as ``I = 0.025 d_lo + 0.802`` ns on the assumed data window
 and setup time, and a run much shorter than 58 taps means less valid data than assumed.
 
 With the PHY's receive delay off (RGMII mode), the data changes within 0.5 ns of each RXC edge
@@ -3115,8 +3115,6 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        window's first frame without ``sow``, ``hold_lock`` ignored, errors counted at the wrong
        offset, lane 8 compared with the normal ``sync``, ``LNK_TRAIN_CTRL`` not passed on,
        ``tr_rdata`` not read back
-       alone, latency
-     -
    * - ``bash tb/unit/link_train/run.sh``
      - tap controller against a nine-lane eye model and the DELAYF cell models: eye maps and
        chosen taps of nine scans against ``check_train.py`` (B1 and B5 cases), a lane without a
@@ -3368,7 +3366,7 @@ Not built or not run
   of hold margin for a PHY in RGMII-RXID mode at the reset tap of ``ETH_RX_DELAY``. It takes the 39
   taps to balance the insertion delay of RXC through the primary clock network, and at that tap
   hold fails if the insertion delay exceeds 1.78 ns. The register moves the window for insertion
-  delays up to 3.84 ns, but no tool here reports the insertion delay, and the tap size and the data
+  delays up to 3.98 ns, but no tool here reports the insertion delay, and the tap size and the data
   sheet's setup and hold for this interface type are not checked. A PHY without its receive delay
   is not captured.
 * The RGMII transmit pins keep the default drive of an LVCMOS25 output, because nextpnr-ecp5
