@@ -19,8 +19,10 @@ FIELDS = ["id", "file", "occurrence", "line", "operator", "status", "note"]
 # A file pattern, the check that must fail on a fault in it, and the time it may take.
 TARGETS = [
     (r"rtl/core/fft_(lane|stage|twiddle)\.v", "bash tb/unit/fft_lane/run.sh directed icarus", 600),
+    (r"rtl/link/lnk_train\.v", "bash tb/unit/link_train/run.sh", 300),
     (r"rtl/link/\w+\.v", "env ICARUS=0 bash tb/unit/link/run.sh", 120),
     (r"rtl/bridge/\w+\.v", "bash tb/unit/bridge/run.sh", 420),
+    (r"rtl/fpga/sdram_io\.v", "bash tb/unit/bridge/run.sh", 420),
     (r"rtl/core/combine\.v", "bash tb/unit/combine/run.sh", 120),
     (r"rtl/core/ici\.v", "python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb", 120),
     # The clock check runs first, so a FREQUENCY fault is judged against the specification's table.

@@ -11,7 +11,7 @@ cmp -s "$root/rtl/bridge/$file" "$copy/$file" && { echo "$name: sed changed noth
 
 iverilog -g2012 -o "$copy/tb.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
   "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$copy"/*.v "$root"/rtl/common/*.v \
-  "$root/rtl/host/host_regs.v" || exit 2
+  "$root/rtl/host/host_regs.v" "$root/rtl/host/host_test_mem.v" || exit 2
 timeout 1500 vvp -n "$copy/tb.vvp" "$@" > "$copy/sim.log" 2>&1
 if grep -qx "PASS" "$copy/sim.log" && ! grep -q "^FAIL" "$copy/sim.log"; then
   echo "$name: NOT caught"; exit 1
