@@ -123,6 +123,15 @@ run_scenario() {
       fi
       cat "$directory/trace.log"
     fi
+    if grep -q '"link_check": {' "$directory/scenario.json"; then
+      if ! python3 tb/scripts/check_link.py --scenario "$directory/scenario.json" --reads "$directory/usb_reads.log" \
+           --payloads "$directory/udp_payloads.hex" > "$directory/link.log"; then
+        grep FAIL "$directory/link.log" | head -n 20
+        echo "FAIL $name: link"
+        return
+      fi
+      cat "$directory/link.log"
+    fi
     echo "PASS $name ($(( $(date +%s) - started )) s)"
   } > "$directory/result.txt"
 }

@@ -804,6 +804,13 @@ module tb_top;
         end
     endtask
 
+    // front-end training frames against the count the scenario script planned
+    integer expect_training;
+
+    initial
+        if (!$value$plusargs("expect_training=%d", expect_training))
+            expect_training = -1;
+
     reg  timed_out = 1'b0;
     wire finished = host_done && monitor.frames_good + monitor.frames_bad >= expect_packets;
 
@@ -823,6 +830,8 @@ module tb_top;
         check(monitor.error_count == 0, "RGMII frames");
         check(monitor.frames_good == expect_packets, "grid packet count");
         check(fe_frames > 0, "front-end frames sent");
+        if (expect_training >= 0)
+            check(fe.train_frames == expect_training, "front-end training frames as planned");
         check(state_misses == 0 && state_checks == state_expected, "bridge state at every state marker");
         if (quick_limit > 0)
             check(quick_withdrawals > 0, "arm withdrawn before seen within the stated cycles");

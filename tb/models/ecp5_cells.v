@@ -407,8 +407,26 @@ module DELAYG #(
 
     initial Z = 1'b0;
 
-    always @(A)
-        Z <= #(DELAY) A;
+    // Changes queue with their due times, because an intra-assignment delay in Verilator reads
+    // its right-hand side only when it has run out, which loses pulses shorter than the delay.
+    reg     value [0:31];
+    real    due [0:31];
+    integer head = 0;
+    integer tail = 0;
+
+    always @(A) begin
+        value[tail] = A;
+        due[tail] = $realtime + DELAY;
+        tail = (tail + 1) % 32;
+    end
+
+    always begin
+        wait (head != tail);
+        if (due[head] > $realtime)
+            #(due[head] - $realtime);
+        Z = value[head];
+        head = (head + 1) % 32;
+    end
 endmodule
 
 // INPUT DELAY, DYNAMIC
@@ -442,8 +460,25 @@ module DELAYF #(
 
     assign CFLAG = (taps == 0) || (taps == 127);
 
-    always @(A)
-        Z <= #(taps * 0.025) A;
+    // transport delay, queued as in DELAYG
+    reg     value [0:31];
+    real    due [0:31];
+    integer head = 0;
+    integer tail = 0;
+
+    always @(A) begin
+        value[tail] = A;
+        due[tail] = $realtime + taps * 0.025;
+        tail = (tail + 1) % 32;
+    end
+
+    always begin
+        wait (head != tail);
+        if (due[head] > $realtime)
+            #(due[head] - $realtime);
+        Z = value[head];
+        head = (head + 1) % 32;
+    end
 endmodule
 
 // I/O REGISTERS

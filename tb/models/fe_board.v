@@ -16,6 +16,10 @@ module fe_board #(
     localparam integer CONTROL_SLIP = 2;
     localparam integer CONTROL_SLIP_LOSE = 3;
     localparam integer CONTROL_GAP = 4;
+    localparam integer CONTROL_TRAIN = 5;      // a run asked for from this frame on
+    localparam integer CONTROL_QUIET = 6;      // the clock starts with no run
+    localparam integer CONTROL_INVERT = 7;     // the clock restarts from its other level
+    localparam integer CONTROL_IDLE = 8;       // [9:8] idle bits before the frame
 
     // SETTINGS
     reg [1023:0] frames_path;
@@ -26,6 +30,14 @@ module fe_board #(
     real skew_step_ns;
     real skew_lane_ns;
     integer skew_lane;
+    real lane_ns [0:8];
+    real clock_ns;
+    real zone_ns;
+    integer train_run;
+    integer train_at_start;
+    reg [8*16-1:0] lane_setting;
+    real setting;
+    integer lane_index;
 
     initial begin
         if (!$value$plusargs("fe_frames=%s", frames_path))
@@ -46,6 +58,28 @@ module fe_board #(
             skew_lane = -1;
         skew_step_ns = skew_step_ns / 1000.0;
         skew_lane_ns = skew_lane_ns / 1000.0;
+
+        // own skew of every lane, and the clock edge against lane 8 (0 is mid-bit)
+        for (lane_index = 0; lane_index < 9; lane_index = lane_index + 1) begin
+            $sformat(lane_setting, "fe_lane%0d_ps=%%f", lane_index);
+            if (!$value$plusargs(lane_setting, setting))
+                setting = 0.0;
+            lane_ns[lane_index] = setting / 1000.0 + lane_index * skew_step_ns +
+                                  ((lane_index == skew_lane) ? skew_lane_ns : 0.0);
+        end
+        if (!$value$plusargs("fe_clock_ps=%f", clock_ns))
+            clock_ns = 0.0;
+        clock_ns = lane_ns[8] + clock_ns / 1000.0;
+        if (!$value$plusargs("fe_zone_ps=%f", zone_ns))
+            zone_ns = 0.0;
+        zone_ns = zone_ns / 1000.0;
+
+        // Scenarios written before training frames existed run without them, so the board's
+        // 8,192-frame run is asked for with +fe_train_run.
+        if (!$value$plusargs("fe_train_run=%d", train_run))
+            train_run = 0;
+        if (!$value$plusargs("fe_train_at_start=%d", train_at_start))
+            train_at_start = 1;
     end
 
     // CLOCK FREQUENCY
@@ -63,16 +97,48 @@ module fe_board #(
     endfunction
 
     // LANE SKEW
+    // Each lane and the clock go through a transport delay. Changes queue with their due times,
+    // because an intra-assignment delay in Verilator reads its right-hand side only when it has run
+    // out, which would lose the short pulses of the edge zone.
     reg [8:0] launch;
+    reg       clock_launch;
+    real      shift_ns;
+
+    initial begin
+        #0;
+        shift_ns = (clock_ns < 0.0) ? -clock_ns : 0.0;
+        for (lane_index = 0; lane_index < 9; lane_index = lane_index + 1)
+            if (-lane_ns[lane_index] > shift_ns)
+                shift_ns = -lane_ns[lane_index];
+    end
 
     genvar lane;
     generate
-        for (lane = 0; lane < 9; lane = lane + 1) begin : gen_lane
-            real delay;
+        for (lane = 0; lane < 10; lane = lane + 1) begin : gen_lane
+            localparam integer DEPTH = 32;
+            wire    source = (lane < 9) ? launch[lane % 9] : clock_launch;
+            reg     value [0:DEPTH-1];
+            real    due [0:DEPTH-1];
+            integer head = 0;
+            integer tail = 0;
 
-            always @(launch[lane]) begin
-                delay = lane * skew_step_ns + ((lane == skew_lane) ? skew_lane_ns : 0.0);
-                lnk_d_p[lane] <= #(delay) launch[lane];
+            always @(source) begin
+                value[tail] = source;
+                due[tail] = $realtime + shift_ns + ((lane < 9) ? lane_ns[lane % 9] : clock_ns);
+                tail = (tail + 1) % DEPTH;
+                if (tail == head)
+                    $display("FE-ERROR lane %0d: more than %0d changes in flight", lane, DEPTH);
+            end
+
+            always begin
+                wait (head != tail);
+                if (due[head] > $realtime)
+                    #(due[head] - $realtime);
+                if (lane < 9)
+                    lnk_d_p[lane % 9] = value[head];
+                else
+                    lnk_clk_p = value[head];
+                head = (head + 1) % DEPTH;
             end
         end
     endgenerate
@@ -80,15 +146,26 @@ module fe_board #(
     // SERIAL OUTPUT
     real bit_time;
 
+    // Inside the edge zone every lane drives the inverse of the bit on either side of the
+    // boundary, so a sample taken there is always wrong.
     task send_bit;
         input [8:0] bits;
         real period;
         begin
             period = bit_period(bit_time);
-            #(bit_time - $realtime);
+            if (zone_ns > 0.0) begin
+                if (bit_time - zone_ns / 2.0 > $realtime) begin
+                    #(bit_time - zone_ns / 2.0 - $realtime);
+                    launch = ~launch;
+                end
+                #(bit_time - $realtime);
+                launch = ~bits;
+                #(bit_time + zone_ns / 2.0 - $realtime);
+            end else
+                #(bit_time - $realtime);
             launch = bits;
             #(bit_time + period / 2.0 - $realtime);
-            lnk_clk_p = !lnk_clk_p;
+            clock_launch = !clock_launch;
             bit_time = bit_time + period;
         end
     endtask
@@ -110,10 +187,66 @@ module fe_board #(
     reg [8:0]  bits;
     reg [1023:0] comment;
 
+    // TRAINING FRAMES
+    // A training frame keeps the header of the frame it replaces with sync 3'b111 and a new check,
+    // and every payload lane carries the scrambler mask of its seq, which descrambles to zero.
+    integer train_left;
+    integer train_runs;
+    integer train_frames;
+    reg     train_asked;
+
+    function [3:0] crc4;
+        input [11:0] value;
+        integer k;
+        reg [3:0] crc;
+        reg feedback;
+        begin
+            crc = 4'd0;
+            for (k = 11; k >= 0; k = k - 1) begin
+                feedback = crc[3] ^ value[k];
+                crc = {crc[2:0], 1'b0} ^ (feedback ? 4'b0011 : 4'b0000);
+            end
+            crc4 = crc;
+        end
+    endfunction
+
+    function [127:0] train_mask;
+        input [6:0] seq;
+        integer k;
+        reg [14:0] state;
+        begin
+            state = {seq, 8'hA5};
+            for (k = 127; k >= 0; k = k - 1) begin
+                train_mask[k] = state[14];
+                state = {state[13:0], state[14] ^ state[13]};
+            end
+        end
+    endfunction
+
+    task train_frame;
+        reg [127:0] mask;
+        begin
+            mask = train_mask(words[8][12:6]);
+            for (index = 0; index < 8; index = index + 1)
+                words[index] = mask[127 - 16 * index -: 16];
+            words[8] = {3'b111, words[8][12:4], crc4({3'b111, words[8][12:4]})};
+        end
+    endtask
+
+    // the front-end controller asks for a run, which starts with the next frame
+    task request_training;
+        train_asked = 1'b1;
+    endtask
+
     initial begin
         lnk_clk_p = 1'b0;
         lnk_d_p = 9'd0;
         launch = 9'd0;
+        clock_launch = 1'b0;
+        train_left = 0;
+        train_runs = 0;
+        train_frames = 0;
+        train_asked = 1'b0;
         clock_stopped = 1'b0;
         done = 1'b0;
         frames_sent = 32'd0;
@@ -156,8 +289,27 @@ module fe_board #(
                         for (index = 0; index < 16 * control[31:16]; index = index + 1)
                             bit_time = bit_time + bit_period(bit_time);
                         #(bit_time - $realtime);
+                        if (control[CONTROL_INVERT])
+                            clock_launch = !clock_launch;
                         clock_stopped = 1'b0;
                     end
+
+                    // training run from the first frame after a clock start, or when asked
+                    if (train_run > 0 && ((frames_sent == 0 || control[CONTROL_GAP]) && train_at_start != 0 &&
+                                          !control[CONTROL_QUIET] || control[CONTROL_TRAIN] || train_asked)) begin
+                        train_left = train_run;
+                        train_runs = train_runs + 1;
+                    end
+                    train_asked = 1'b0;
+                    if (train_left > 0) begin
+                        train_frame;
+                        train_left = train_left - 1;
+                        train_frames = train_frames + 1;
+                    end
+
+                    // idle bits move the frame against the receiver's word boundary after a restart
+                    for (index = 0; index < control[CONTROL_IDLE +: 2]; index = index + 1)
+                        send_bit(9'h1ff);
 
                     // one bit slip in every lane
                     first_bit = 0;
@@ -191,6 +343,8 @@ module fe_board #(
             #(bit_time - $realtime);
             $display("FE sent %0d frames, %0d lost in %0d gaps, %0d slips, %0d header errors",
                      frames_sent, lost_frames, gap_frames, slips, header_errors);
+            if (train_run > 0)
+                $display("FE sent %0d training frames in %0d runs", train_frames, train_runs);
             done = 1'b1;
         end
     end

@@ -664,6 +664,290 @@ def address(name):
     return REGISTERS[name]
 
 
+# LINK TRAINING
+import check_link  # noqa: E402
+
+# Register addresses of the training additions, link target words 0x00F to 0x038 and the eye maps
+# from word 0x100, bridge words 0x016 and 0x017.
+REGISTERS.update({
+    "LNK_CTRL": 0x1000_0004,
+    "LNK_TRAIN_CTRL": 0x1000_003C,
+    "LNK_TRAINS": 0x1000_0040,
+    "LNK_TRAIN_FAILS": 0x1000_0044,
+    "LNK_TRAIN_CUT": 0x1000_0048,
+    "LNK_HUNT_STEPS": 0x1000_004C,
+    "LNK_TRAIN_FRAMES": 0x1000_0050,
+    "DROP_TRAIN": 0x2000_0058,
+    "DROP_UNTRAINED": 0x2000_005C,
+})
+REGISTERS.update({"LNK_LANE_%d" % lane: 0x1000_0080 + 4 * lane for lane in range(9)})
+REGISTERS.update({"LNK_LANE_ERR_%d" % lane: 0x1000_00C0 + 4 * lane for lane in range(9)})
+
+TRAIN_RUN = 8192                 # frames, the board's default run
+ZONE_PS = 600                    # edge zone, 24 taps of 25 ps
+TRAIN_CTRL_MANUAL = 0x1000       # 16 frames per tap, no automatic scan
+SCHED_REQUIRE_TRAINING = 1 << 11
+
+# frame control bits the front-end model reads beside the model's own
+CONTROL_TRAIN = 0x20
+CONTROL_QUIET = 0x40
+CONTROL_INVERT = 0x80            # the clock restarts from its other level
+CONTROL_IDLE_SHIFT = 8           # [9:8] idle bits before the frame
+
+# LNK_STATUS as (value, mask): locked, pos_valid, trained, no scan running, last scan not failed
+STATUS_TRAINED = (0x403, 0x1C03)
+STATUS_UNTRAINED = (0x003, 0x1C03)
+
+# Lane skews in ps at the pins, lane 8 first to arrive. They spread over 1.9 ns, and no lane sits
+# near half a bit from lane 8, where the two nearest windows would be almost as far from lane 8's
+# tap and the choice would rest on a single tap.
+LANE_PS = (1900, 380, 1500, 120, 640, 1720, 240, 1620, 0)
+
+# frames from the clock's start to the marker, which then comes after the first training run
+TRAINED_LEAD = TRAIN_RUN + 2300
+
+
+def lane_plusargs(lane_ps, clock_ps, zone_ps=ZONE_PS):
+    return (["+fe_lane%d_ps=%d" % (lane, value) for lane, value in enumerate(lane_ps)] +
+            ["+fe_clock_ps=%d" % clock_ps, "+fe_zone_ps=%d" % zone_ps, "+fe_train_run=%d" % TRAIN_RUN])
+
+
+def eye_reads():
+    """Every lane's tap word and eye map, logged for check_link.py."""
+    lines = ["RL %08x" % address("LNK_LANE_%d" % lane) for lane in range(9)]
+    for lane in range(9):
+        for offset in ((0,) if lane == 8 else (-1, 0, 1)):
+            lines += ["RL %08x" % check_link.eye_address(lane, offset, word) for word in range(4)]
+    return lines
+
+
+def lane_error_reads(expected=0):
+    return [("read", "LNK_LANE_ERR_%d" % lane, expected) for lane in range(9)]
+
+
+def training_check(lane_ps, clock_ps):
+    return {"lane_ps": list(lane_ps), "clock_ps": clock_ps, "zone_ps": ZONE_PS, "reset_tap": None}
+
+
+def nominal_clock_ps():
+    """Clock position against lane 8 that puts the reset tap mid-bit, from the RTL's reset tap.
+
+    The model's cells have no insertion delay, so a delay of the reset tap on the data is matched
+    by the same delay on the clock. Without a lane delay cell in the RTL the clock sits mid-bit.
+    """
+    tap = check_link.reset_tap_from_rtl(ROOT)
+    return 0 if tap is None else int(round(tap * check_link.TAP_NS * 1000))
+
+
+def skew_scenario(clock_ps, full=False, absolute=False):
+    """One training run at the clock's start, a window that must be exact, then a requested run
+    with the automatic scan off, over which every lane must count no error. The taps, windows and
+    eye maps are read last and compared with the skews by check_link.py.
+
+    The clock starts 2,000 frames after a marker, so the bridge takes its timing from the position
+    words and the window opens 0.94 ms after the start. Lock, the scan and that window must all
+    come inside 1 ms of the start. The start gap is longer than elsewhere, because the host needs
+    about 1.2 ms from power-up to load the tables and arm.
+    """
+    after = 6144 + 1000
+    if not absolute:
+        clock_ps += nominal_clock_ps()
+    return {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": True}],
+        "start_gap": 12000,
+        "marker_lead": -2000,
+        "train_requests": [(0, after)],
+        "tail": after + TRAIN_RUN + 16000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, -100), ("read", "LNK_STATUS", *STATUS_TRAINED),
+                  ("read", "LNK_TRAINS", 1), ("read", "LNK_TRAIN_FAILS", 0), ("read", "LNK_HUNT_STEPS"),
+                  ("until", 0, 6144 + 200), ("link_checks",),
+                  ("write", "LNK_TRAIN_CTRL", TRAIN_CTRL_MANUAL), ("write", "LNK_CTRL", 1),
+                  ("until", 0, after + TRAIN_RUN + 100), ("read", "LNK_TRAIN_FRAMES", TRAIN_RUN),
+                  ("read", "LNK_TRAINS", 0)] + lane_error_reads() +
+                 [("read", "LNK_STATUS", *STATUS_TRAINED), ("lines", eye_reads())],
+        "link_final": {"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_WINDOWS": 1, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0, "LNK_ZF": 0},
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=40", "+relock_limit_us=1000"] + lane_plusargs(LANE_PS, clock_ps),
+        "link_check": {"training": training_check(LANE_PS, clock_ps), "trained_flags": {0: True}},
+        "processing_us": 3000,
+        "full": full,
+    }
+
+
+def relock_training_scenario(count, slips):
+    """Windows 2 ms apart, each served, with a lost clock after every window but the last. The
+    clock returns with a training run after even stops and without one after odd stops. Return n
+    sends n mod 4 idle bits before its first frame, and returns 4 to 7 of every eight restart the
+    clock from its other level. On release 1.1 these moved the slip only between two values,
+    because the divided clock restarts on a rising edge. The other two need the restart to land on
+    its other rising edge, which the 90 ppm between the oscillators moves by about 1 ns a return."""
+    occasions = [{"case": "ci_short", "sfn": k // 5, "subframe": 1 + 2 * (k % 5), "occasion": k, "trained": True,
+                  "seed": 40 + k} for k in range(count + 1)]
+    for k in range(count):
+        occasions[k]["relock_after"] = (1000, 300)
+    steps = [("tables", 0)]
+    for k in range(count + 1):
+        steps += [("schedule", k), ("until", k, 100), ("read", "LNK_STATUS", *STATUS_TRAINED)]
+        if k < count:
+            steps += [("until", k, us(700))]
+    steps += [("until", count, 6144 + 200), ("link_checks",)]
+    check = {"trained_flags": {k: True for k in range(count + 1)}}
+    if slips:
+        check["slips"] = True
+    return {
+        "occasions": occasions,
+        "start_gap": 6000,
+        "marker_lead": TRAINED_LEAD,
+        "quiet_returns": "odd",
+        "idle_returns": True,
+        "steps": steps,
+        "link_final": {"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_WINDOWS": count + 1, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0, "LNK_ZF": 0},
+        "final": dict(CLEAN_FINAL, OCC_COUNT=count + 1, WIN_COUNT=count + 1, GRIDS_DONE=2 * (count + 1),
+                      ETH_TX_GRIDS=4 * (count + 1), ETH_RX_GOOD=None, ETH_RX_BAD=None),
+        "plusargs": ["+fe_ppm=-70", "+osc_ppm=20"] + lane_plusargs(LANE_PS, nominal_clock_ps()),
+        "link_resets": count,
+        "latency": True,
+        "link_check": check,
+        "processing_us": 2500,
+        "full": slips,
+    }
+
+
+SCENARIOS.update({
+    "link_skew": skew_scenario(0),
+    "link_skew_half": skew_scenario(1017, full=True),
+    "link_skew_early": skew_scenario(-600, full=True),
+    # Lane 8's own edge zone is centred on tap 64, inside the range it scans with lock held.
+    "link_lane8_edge": skew_scenario(583, full=True, absolute=True),
+    # The clock comes back with training frames after a lane's tap was forced, which clears the
+    # trained flag. Lock, a completed scan and the next window must all come inside 1 ms.
+    "link_reacquire": dict(
+        skew_scenario(0),
+        occasions=[{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": True},
+                   {"case": "ci_short", "subframe": 2, "occasion": 1, "trained": True}],
+        start_gap=6000,
+        marker_lead=TRAINED_LEAD,
+        outages=[(0, 8000, 3000)],
+        train_requests=[],
+        tail=4000,
+        steps=[("tables", 0), ("schedule", 0), ("until", 0, -100), ("read", "LNK_STATUS", *STATUS_TRAINED),
+               ("read", "LNK_TRAINS", 1), ("read", "LNK_HUNT_STEPS"), ("until", 0, 6144 + 200),
+               ("write", "LNK_LANE_3", 0),
+               ("read", "LNK_STATUS", *STATUS_UNTRAINED), ("schedule", 1), ("until", 1, -100),
+               ("read", "LNK_STATUS", *STATUS_TRAINED), ("read", "LNK_TRAINS", 2), ("read", "LNK_TRAIN_FAILS", 0),
+               ("until", 1, 6144 + 200), ("link_checks",), ("lines", eye_reads())],
+        link_final={"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_WINDOWS": 2, "LNK_ABORTS": 0,
+                    "LNK_OVF": 0, "LNK_ZF": 0},
+        final=dict(CLEAN_FINAL, OCC_COUNT=2, WIN_COUNT=2, GRIDS_DONE=4, ETH_TX_GRIDS=8),
+        plusargs=["+fe_ppm=30", "+osc_ppm=-10", "+relock_limit_us=1000"] + lane_plusargs(LANE_PS, nominal_clock_ps()),
+        link_check={"training": training_check(LANE_PS, nominal_clock_ps()), "trained_flags": {0: True, 1: True}},
+    ),
+    "link_relock": relock_training_scenario(4, slips=False),
+    "link_latency": relock_training_scenario(20, slips=True),
+    # The front end starts without a training run. The first window is captured with the flag
+    # clear, the second is not armed because training is required, and a requested run then sets
+    # the flag and the third is armed and exact. The skews are zero and the clock puts the reset
+    # tap mid-bit, so the untrained capture is exact too.
+    "link_untrained": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": False},
+                      {"case": "ci_short", "subframe": 2, "dropped": True},
+                      {"case": "ci_short", "subframe": 3, "occasion": 2, "trained": True}],
+        "start_gap": 6000,
+        "train_requests": [(1, 1000)],
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, -100), ("read", "LNK_STATUS", *STATUS_UNTRAINED),
+                  ("read", "BR_STATUS", 0, 1 << 10), ("until", 0, us(700)), ("schedule_required", 1),
+                  ("until", 1, 200), ("read", "DROP_UNTRAINED", 1), ("read", "WIN_COUNT", 1),
+                  ("read", "LNK_STATUS", *STATUS_UNTRAINED), ("until", 1, 1000 + TRAIN_RUN + 100),
+                  ("read", "LNK_STATUS", *STATUS_TRAINED), ("read", "LNK_TRAINS", 1),
+                  ("read", "BR_STATUS", 1 << 10, 1 << 10), ("schedule_required", 2), ("until", 2, 6144 + 200),
+                  ("link_checks",)],
+        "link_final": {"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_WINDOWS": 2, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0, "LNK_ZF": 0},
+        "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=2, DROP_UNTRAINED=1, GRIDS_DONE=4, ETH_TX_GRIDS=8,
+                      HOST_DROPS=1),
+        "plusargs": ["+fe_ppm=-30", "+fe_train_at_start=0"] + lane_plusargs([0] * 9, nominal_clock_ps()),
+        "link_check": {"trained_flags": {0: False, 2: True}},
+    },
+    # A requested run 2,000 frames into the second window cuts it, and a run that starts 1,000
+    # frames before the third window's first frame keeps that window from opening. Both are cut as
+    # training drops, and the fourth window must be exact.
+    "link_train_cut": dict(
+        skew_scenario(0),
+        occasions=[{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": True},
+                   {"case": "ci_short", "subframe": 2, "dropped": True},
+                   {"case": "ci_short", "subframe": 3, "dropped": True},
+                   {"case": "ci_short", "subframe": 4, "occasion": 3, "trained": True}],
+        start_gap=6000,
+        marker_lead=TRAINED_LEAD,
+        train_requests=[(1, 2000), (2, -1000)],
+        tail=4000,
+        steps=[("tables", 0), ("schedule", 0), ("until", 0, us(700)), ("schedule", 1), ("until", 1, 1000),
+               ("state", "CAPTURE"), ("until", 1, 2200), ("read", "DROP_TRAIN", 1), ("read", "LNK_TRAIN_CUT", 1),
+               ("read", "DROP_LINK", 0), ("until", 1, us(700)), ("schedule", 2), ("until", 2, 200),
+               ("read", "DROP_TRAIN", 2), ("read", "LNK_TRAIN_CUT", 2), ("until", 2, us(700)), ("schedule", 3),
+               ("until", 3, 6144 + 200), ("link_checks",)],
+        link_final={"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_TRAIN_CUT": 2, "LNK_OVF": 0, "LNK_ZF": 0},
+        final=dict(CLEAN_FINAL, OCC_COUNT=4, WIN_COUNT=2, DROP_TRAIN=2, DROP_LINK=0, GRIDS_DONE=4, ETH_TX_GRIDS=8,
+                   HOST_DROPS=2),
+        plusargs=["+fe_ppm=40"] + lane_plusargs(LANE_PS, nominal_clock_ps()),
+        link_check={"trained_flags": {0: True, 3: True}},
+    ),
+})
+
+
+def frame_positions_of(controls, origin):
+    """Absolute position of every frame sent, with the frames lost in gaps counted."""
+    positions = np.empty(len(controls), dtype=np.int64)
+    position = origin
+    for index, control in enumerate(controls):
+        if control & link.CONTROL_GAP:
+            position += int(control) >> 16
+        positions[index] = position
+        position += 1
+    return positions
+
+
+def training_controls(scenario, results, controls, origin):
+    """Front-end requests, quiet returns and idle bits at returns of a link scenario, and a check
+    that no served window meets a training frame."""
+    controls = np.array(controls, dtype=np.int64)
+    positions = frame_positions_of(controls, origin)
+    for number, offset in scenario.get("train_requests", []):
+        at = absolute_start(results[number]["case"]) + offset
+        index = int(np.searchsorted(positions, at))
+        if index >= len(positions) or positions[index] != at:
+            raise ValueError("training request at %d falls in a gap" % at)
+        controls[index] |= CONTROL_TRAIN
+    returns = [index for index in np.flatnonzero(controls & link.CONTROL_GAP) if index > 0]
+    for number, index in enumerate(returns):
+        if scenario.get("quiet_returns") == "odd" and number % 2:
+            controls[index] |= CONTROL_QUIET
+        if scenario.get("idle_returns"):
+            controls[index] |= (number % 4) << CONTROL_IDLE_SHIFT | (CONTROL_INVERT if number // 4 % 2 else 0)
+
+    run = next((int(arg.split("=")[1]) for arg in scenario.get("plusargs", []) if arg.startswith("+fe_train_run=")), 0)
+    at_start = "+fe_train_at_start=0" not in scenario.get("plusargs", [])
+    training = np.zeros(len(controls), dtype=bool)
+    left = 0
+    for index, control in enumerate(controls):
+        if run and ((index == 0 or control & link.CONTROL_GAP) and at_start and not control & CONTROL_QUIET or
+                    control & CONTROL_TRAIN):
+            left = run
+        if left:
+            training[index] = True
+            left -= 1
+    for spec, result in zip(scenario["occasions"], results):
+        if spec.get("dropped") or spec.get("load") or spec.get("filler"):
+            continue
+        start = absolute_start(result["case"])
+        window = (positions >= start) & (positions < start + result["descriptor"]["win_len"])
+        if training[window].any():
+            raise ValueError("a training frame falls in the served window at %d" % start)
+    return controls, int(training.sum())
+
+
 # OCCASIONS
 
 def occasion_case(spec):
@@ -800,6 +1084,7 @@ def expected_payloads(scenario, results):
             desc.update(source=1, sfn=0, link_err=0, zero_filled=0)
         desc["drops"] = since_grid
         desc["drop_count"] = drops
+        desc.setdefault("trained", int(bool(spec.get("trained"))))
         core = grid.run_core(result["captured"], result["windows"], result["structure"], desc)
         for record in core["grids"]:
             payloads.extend(packets.build_payloads(record))
@@ -1131,6 +1416,9 @@ def host_script(scenario, results, directory, origin, packet_count):
             lines.append("BR %08x %x" % (address("TRC_DATA"), 3 * entries))
         elif kind == "trace_stop":
             lines.append(write("TRC_CTRL", 2))
+        elif kind == "schedule_required":
+            lines += schedule_writes(results[args[0]])[:-1]
+            lines.append(write("SCHED_CTRL", sched_ctrl(results[args[0]]["case"]) | SCHED_REQUIRE_TRAINING))
         elif kind == "link_checks":
             lines += checks(scenario.get("link_final", {}), LINK_READS)
         else:
@@ -1165,6 +1453,7 @@ def build(name, directory):
         results.append(result)
 
     frames, controls, origin, end = build_stream(scenario, results)
+    controls, training_frames = training_controls(scenario, results, controls, origin)
     with open(os.path.join(directory, "frames.hex"), "w") as f:
         f.write("// generated by tb/scripts/scenarios.py %s\n" % name)
         for control, words in zip(controls, frames):
@@ -1198,6 +1487,8 @@ def build(name, directory):
     states = sum(1 for line in script if line.startswith("M ") and int(line[2:]) & 0xF000 == MARK_STATE)
     if states:
         plusargs.append("+state_checks=%d" % states)
+    if training_frames:
+        plusargs.append("+expect_training=%d" % training_frames)
     with open(os.path.join(directory, "plusargs.txt"), "w") as f:
         f.write("\n".join(plusargs) + "\n")
     meta = {"name": name, "frames": int(len(frames)), "packets": len(payloads), "run_us": round(limit_us),
@@ -1205,6 +1496,7 @@ def build(name, directory):
             "latency": bool(scenario.get("latency")),
             "relocks": scenario.get("relocks", {}).get("count", 0) + scenario.get("link_resets", 0),
             "direct_limit_db": scenario.get("direct_limit_db"),
+            "link_check": scenario.get("link_check"),
             "cases": [os.path.join(directory, "occasion%d" % n) for n in range(len(results))
                       if not scenario["occasions"][n].get("dropped")]}
     with open(os.path.join(directory, "scenario.json"), "w") as f:

@@ -1,0 +1,107 @@
+# Link training scenarios on the release 1.1 link
+
+The front-end board model (`tb/models/fe_board.v`) now gives every lane its own skew, places the
+forwarded clock anywhere against lane 8, and drives a 0.6 ns edge zone around every bit boundary in
+which each lane carries the inverse of the bits on either side, so a sample taken there is always
+wrong. That leaves 1.43 ns of valid data per bit, 57 taps of 25 ps, with a bad zone of 24 taps. The
+board sends a run of `+fe_train_run` training frames from the first frame after every start of its
+clock and whenever a frame's control word (bit 5) or the `request_training` task asks for one. A
+return can be made quiet (bit 6), restart the clock from its other level (bit 7) or send up to
+three idle bits before its first frame (bits 9:8).
+
+`tb/scripts/check_link.py` works out from these settings what the scan must find: the hold tap of
+lane 8 after the hunt steps, every eye map, every chosen window, tap and offset. It reads the reset
+tap from the `DEL_VALUE` of the lane DELAYF in the gearing RTL and compares the values logged over
+USB (taps and windows within 3 taps, maps exact away from an edge, offsets exact, hunt steps exact).
+It also checks the trained flag (bit 6 of the flags word) in every grid header, read from the
+header bytes because the model does not set that bit yet, and that lane 8 came back at every slip.
+
+We ran every new scenario against the link of release 1.1 as it is in this worktree. It has the
+shared DELAYG in ECLK_CENTERED mode, which the cell model treats as zero delay, and no training
+logic. All of them must fail there, and all of them did.
+
+## Settings
+
+| Setting | Value |
+|---|---|
+| lane skews 0 to 8 | 1900, 380, 1500, 120, 640, 1720, 240, 1620, 0 ps (1.9 ns in all) |
+| clock against lane 8 | reset tap x 25 ps (nominal), + 1017 ps (half a bit), - 600 ps, 583 ps absolute (lane 8's zone centred on tap 64) |
+| edge zone | 600 ps |
+| training run | 8,192 frames from every start, LNK_TRAIN_CTRL at its reset value (16 frames per tap) |
+
+No lane is near half a bit from lane 8. There its two nearest windows would be almost equally far
+from lane 8's tap, and the choice would rest on a single tap. For every reset tap from 0 to 127
+and every clock position above, the nearest window of each lane leads the next by more than the
+3-tap tolerance (`tests/test_check_link.py`).
+
+## Results on the release 1.1 link
+
+| Scenario | Set | How it failed on release 1.1 |
+|---|---|---|
+| link_skew | CI | lock only after the training run (266.8 us), window 935 us after the start, grids differ from byte 15 on, LNK_STATUS 0x21b, LNK_TRAINS 0, trained flag clear in the grid headers, reset tap not found |
+| link_skew_half | full | no lock at all (LNK_STATUS 0x200), no window, no packet: lane 8 is sampled in its edge zone at every slip |
+| link_lane8_edge | full | lock after the training run, grids differ (`check_grids: 0 passed, 16 failed`), never trained, reset tap not found |
+| link_skew_early | full | as link_skew: lock after the run, grids differ (0 passed, 16 failed), never trained |
+| link_reacquire | CI | lock 266.8 us after each start, LNK_STATUS never trained, LNK_TRAINS 0, grids differ |
+| link_untrained | CI | SCHED_CTRL bit 11 has no effect, so the second window was captured (DROP_UNTRAINED 0, LNK_WINDOWS 3) and cut by the requested run as a link drop, the flag never set |
+| link_train_cut | CI | both cuts counted as link drops (DROP_LINK 2, DROP_TRAIN and LNK_TRAIN_CUT 0), grids differ |
+| link_relock | CI | lanes corrupted by the skews (`check_grids: 0 passed, 80 failed`), never trained. The latency held (spread 4.070 ns over five locks), and the six LNK_STATUS reads gave slips 0, 2, 1, 1, 2, 2 |
+| link_latency | full | run before the clock inversion was added, cut by the 3,600 s time-out of `run_tb.sh` at 16 ms of 44 ms, after eight locks. Lock came 266.9 us after returns with training and 33.8 us after quiet ones, never trained. Slips 0, 2, 1, 1, 2, 2, 1, 1 |
+
+The grids and link checks were run by hand on the outputs of the failed simulations, because
+`run_tb.sh` stops at the simulation's verdict. `link_untrained` has no skew, so its grids were
+exact on release 1.1 (`check_grids: 32 passed, 0 failed`), and its failures are the registers and
+the flag of the third window.
+
+The LNK_LANE_ERR reads of `link_skew` returned 0 on release 1.1 because those addresses read as 0
+there, so that part of the check passed without meaning anything. The eye maps, taps and windows
+were not compared at all, because `check_link.py` finds no lane DELAYF in the release 1.1 gearing
+and fails on the missing reset tap.
+
+## Delay cell model under Verilator
+
+The zone test (`tests/test_fe_link.py`) samples lane 3 through a DELAYF at every tap and a DELAYG
+at 40 taps, and compares each sample with where the skews put it. Under Icarus it passed at once.
+Under Verilator every tap from 58 up was wrong on all 751 samples, well inside the eye. Verilator
+reads the right-hand side of `Z <= #(delay) A` only when the delay has run out, so a change that
+follows within the delay overtakes the one before. The zone pulses are 0.3 ns apart and the delays
+reach 3.2 ns. The same holds for any tap above 81 with no zone, where the delay exceeds a bit.
+DELAYG and DELAYF in `tb/models/ecp5_cells.v` now queue each change with its due time, as
+`tb_delay` in the testbench does.
+
+| Zone test under Verilator | Before | After |
+|---|---|---|
+| taps wrong outside the zone | 58 to 127, every sample | none |
+| taps right inside the zone | none | none |
+
+## Existing scenarios with the changed models
+
+With the new board model and the queued delay cells, and none of the new settings, `normal`, `slip`
+(40 ps per lane through the old `+fe_skew_ps`) and `relock` passed on release 1.1 (`TB_JOBS=1 bash
+tb/run_tb.sh ci normal slip relock`, `3 passed, 0 failed`). The frame, host and expected packet
+files of `normal`, `relock` and `outages` are the same byte for byte as before the change, and the
+other existing scenarios still build.
+
+| relock, pin to FIFO | Before | After |
+|---|---|---|
+| spread over five locks | 4.073 ns | 4.073 ns |
+
+## Not checked
+
+- None of the scenarios has run against release 1.2's link, which is not in this worktree. Every
+  expected number comes from the model settings and the decisions, and none from a design reading.
+- The trained flag is taken from the grid header bytes. `check_grids.py` compares the whole
+  payload, so it also needs the model to set bit 6 from the occasion's `trained` entry.
+- `link_latency` needs 44 ms of simulated time, more than the per-scenario time-out of `run_tb.sh`
+  (3,600 s) allows at the 6.3 us/s we saw on a loaded machine. Its USB log was lost with the run, so
+  the slips above come from the simulator's mismatch messages.
+- On release 1.1 the slip at a return followed the parity of the bits and clock edges sent since
+  the start (0 idle bits gave slip 2, one and two gave 1, three gave 2), because the divided clock
+  restarts on a rising edge. Slips 0 and 3 were never reached in eight locks. Restarting the clock
+  from its other level (control bit 7) moved the slip only between the same two values, in a
+  scratch run of `link_relock` with the inversion on returns 2 and 3 (slips 0, 2, 1, 2, 2 from the
+  latency segments, 74.26 ns + slip x 2.03 ns pin to aligner). The other two slips need the
+  restart to land on the other rising edge of the divided clock, which only the drift between the
+  two oscillators moves (about 1 ns per return at the 90 ppm of these scenarios). Whether twenty
+  returns reach every slip on the merged link is not known, and the slip check of `link_latency`
+  may fail for that reason alone.
