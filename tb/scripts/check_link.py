@@ -137,6 +137,11 @@ def reset_tap_from_rtl(root=ROOT):
         path = os.path.join(root, name)
         if os.path.exists(path):
             texts[name] = re.sub(r"//.*", "", open(path).read())
+    def declared(text, token):
+        found = re.search(r"(?:parameter|localparam)\s+(?:integer\s+)?(?:\[[^\]]*\]\s*)?%s\s*=\s*([\w']+)"
+                          % re.escape(token), text)
+        return literal(found.group(1)) if found else None
+
     for name, text in texts.items():
         match = re.search(r"DELAYF\s*#\s*\((.*?)\)\s*\w+\s*\(", text, re.S)
         if not match:
@@ -153,9 +158,10 @@ def reset_tap_from_rtl(root=ROOT):
                 setting = re.search(r"\.%s\s*\(\s*([\w']+)\s*\)" % re.escape(token), override.group(1))
                 if setting and literal(setting.group(1)) is not None:
                     return literal(setting.group(1))
-        parameter = re.search(r"(?:parameter|localparam)\s+(?:integer\s+)?%s\s*=\s*([\w']+)" % re.escape(token), text)
-        if parameter and literal(parameter.group(1)) is not None:
-            return literal(parameter.group(1))
+                if setting and declared(texts["rtl/fpga/prach_top.v"], setting.group(1)) is not None:
+                    return declared(texts["rtl/fpga/prach_top.v"], setting.group(1))
+        if declared(text, token) is not None:
+            return declared(text, token)
     return None
 
 
