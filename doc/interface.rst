@@ -1019,12 +1019,13 @@ drops"). The second pass lengths reset to 0, so the host writes
      - Meaning
    * - 0x000
      - ``BR_STATUS``
-     - 10
+     - 12
      - RO
      - 0
      - [3:0] sequencer state (numbered as in the specification, "Sequencer"), [4] both SDRAMs
        initialized, [5] timing copy valid, [6] link locked, [7] ``arm_req``, [8] replay crossings
-       up, [9] load crossing up
+       up, [9] load crossing up, [11] sweep, memory test or chip clock tap move in progress
+       (``maint_busy``), so the bridge is not ready
    * - 0x001
      - ``SCHED_CTRL``
      - 16
@@ -1108,6 +1109,63 @@ drops"). The second pass lengths reset to 0, so the host writes
      - RO
      - 0
      - occasion number of the current or last arm
+   * - 0x020, 0x021
+     - ``CHIP_TAP_A``, ``CHIP_TAP_B``
+     - 9
+     - RW
+     - 12
+     - [6:0] delay tap of the chip's clock output, 25 ps per tap assumed. A write moves the cell
+       to the value written, one tap every four cycles. [8] refused (RO), set when a write is
+       refused and cleared by the next write. A memory reset reloads tap 12
+   * - 0x022
+     - ``SWEEP_CTRL``
+     - 3
+     - RW
+     - 0
+     - [0] running, written 1 to start a sweep, cleared when it ends. A 0 written has no effect
+       on a running sweep. [1] refused (RO), cleared by the next write. [2] done (RO), set at the
+       end of a sweep and cleared when the next one starts
+   * - 0x023, 0x024
+     - ``SWEEP_A``, ``SWEEP_B``
+     - 19
+     - RO
+     - 0
+     - passing window of the last sweep: [6:0] low edge, [7] low edge found, [14:8] high edge,
+       [15] high edge found, [16] a tap passed, [17] the window holds the working tap, [18] more
+       than one run of passing taps
+   * - 0x028
+     - ``MEMTEST_CTRL``
+     - 6
+     - RW
+     - 0
+     - [0] running, written 1 to start a memory test, cleared when it ends. A 0 written has no
+       effect on a running test. [1] refused (RO), cleared by the next write. [2] inverted
+       pattern, taken at the start. [3] done (RO), [4] failed (RO), [5] chip of the first failure
+       (RO, 0 for A), all three cleared when the next test starts
+   * - 0x029
+     - ``MEMTEST_FIRST``
+     - 24
+     - RW
+     - 0
+     - first word address of the test
+   * - 0x02A
+     - ``MEMTEST_LAST``
+     - 24
+     - RW
+     - 0xFFFFFF
+     - last word address of the test
+   * - 0x02B
+     - ``MEMTEST_FAIL``
+     - 29
+     - RO
+     - 0
+     - first failure: [23:0] word address, [28:24] lowest bit that differs
+   * - 0x02C
+     - ``MEMTEST_DIFF``
+     - 32
+     - RO
+     - 0
+     - bits of the first failing word that differ from the pattern
    * - 0x3C00
      - ``LOAD_DATA``
      - 32
@@ -1661,6 +1719,24 @@ does not see are listed in the specification ("Where requests meet").
        occasion, whose windows and both passes all use the offsets of its arm. The next arm takes
        the new value. The write is not a schedule write, so it neither withdraws an arm nor holds
        the next one back. A write in the cycle of the arm applies from the next arm.
+   * - a sweep or memory test start, or a ``CHIP_TAP_A`` or ``CHIP_TAP_B`` write, while the bridge
+       is busy
+     - The request is refused and its refused bit is set, and nothing moves. The bridge is busy
+       outside ``IDLE``, while a channel is still working, and while a sweep, a memory test or a
+       tap move runs, so the host clears ``SCHED_CTRL.enable`` and waits for ``IDLE`` first. A
+       request taken in ``IDLE`` holds the sequencer and is judged again eight cycles later, so an
+       arm raised in the cycle of the write refuses the request and is not disturbed.
+   * - a ``CHIP_TAP_A`` or ``CHIP_TAP_B`` write during a sweep
+     - The write is refused and sets bit 8 of its register. The sweep goes on and returns both
+       taps to the values they had at its start.
+   * - a sweep, memory test or tap move and an arm, a load request or an occasion
+     - ``BR_STATUS[11]`` is set throughout, the sequencer neither arms nor starts a load, and an
+       occasion is counted in ``DROP_BUSY``. A load request stays set and starts when the bridge is
+       free again.
+   * - a memory reset and a sweep or memory test
+     - The sweep or test ends with no result (``SWEEP_*`` and ``MEMTEST_*`` return to their reset
+       values), both taps reload 12, and the channels own the pins again and start both chips
+       with PRECHARGE ALL.
    * - a core table write and an occasion that holds the bank
      - The write is refused as given in the specification ("Table banks"). A write in the cycle
        in which a descriptor for that bank is taken is refused too.

@@ -941,6 +941,100 @@ Sequencer
 The occasion tick is accepted in every state and counted as in the table of drops. Inputs that a
 state does not list are ignored.
 
+Chip clock sweep and memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep, the memory test and the host's writes of a chip clock tap are run by one engine
+(``mem_check``) beside the sequencer. It has one SDRAM controller of its own, the same
+``sdram_ctrl`` with the same timing, which drives both chips in step through a multiplexer in front
+of each chip's pins, and it compares the read data of each chip on its own. While it runs, the
+engine owns the pins, and the channel controllers go on behind the multiplexers and refresh into
+nothing. We chose this over a request port into the channels because a channel reaches only the
+first 256 K words of its chip, and the test covers all 16 M.
+
+The engine takes a request only while the bridge is idle: the sequencer in ``IDLE`` and both
+channels idle and initialized. It then raises ``maint_busy``, which holds the sequencer
+(no arm, no load, occasions counted as busy drops) and shows in ``BR_STATUS[11]``, and judges the
+bridge again eight cycles later, because the sequencer decides an arm two cycles ahead of its state.
+A request that fails either check is refused. The host therefore clears ``SCHED_CTRL.enable`` and
+waits for ``IDLE`` first. The registers are defined in Interfaces, "Bridge registers (target 2)".
+
+**Pin hand-over.** The engine's controller is held in reset, where it issues NOP, for 12 cycles on
+each side of a change of owner, and chip B changes a cycle after chip A. The channel controller
+refreshes on its own timer, so its last command can fall just before the change, and the 12
+cycles cover tRC, tRP and tMRD whichever controller sent it. On release the engine's controller
+finds ``chip_ready`` set and issues PRECHARGE ALL, eight refreshes and the mode register, so both
+chips are initialized again at the start of every sweep and test. Every decision of the hand-over
+is registered, and the controller's outputs are registered once more beside each chip's
+multiplexer. The gap between two refreshes across a change is at most two refresh intervals and
+one page burst (18.9 us), and the count over 64 ms stays above 8,192.
+
+**Taps.** Each chip clock leaves through a DELAYF whose tap the engine follows in a shadow register.
+The cell moves one tap every four ``clk_mem`` cycles, with the direction set a cycle ahead of the
+move pulse. A memory reset holds ``LOADN`` low, which reloads the budget tap 12, and resets the
+shadow to 12. A tap write moves the cell to any value from 0 to 127, so the host can force a tap
+outside the sweep range, where command setup or hold fails.
+
+**Sweep.** Both chips are swept together over taps 0 to 98 (parameters ``SWEEP_FIRST`` and
+``SWEEP_LAST``, the taps where command setup and hold stay positive). At each tap the cells move,
+16 cycles pass, a burst of 64 words is written at word 0 of each chip and read back, and a tap
+passes if every word matches. The words alternate between 0x55555555 and 0xAAAAAAAA, each XORed
+with the tap number in every byte, so every DQ line toggles on every word and a word left from
+another tap never matches.
+
+* A run of passing taps ends at a failing tap or at the last tap. The first run is the window, and a
+  later run replaces it only if it holds the working tap (the tap in use when the sweep started).
+* The low and high edges are the first and last taps of the window. An edge at the end of the
+  range is reported as not found, since the chip's own edge lies beyond it.
+* After the last tap both cells return to their working taps, never to the window centre, because a
+  centre taken on a clipped window or at another temperature can be worse than the budget's point.
+* The engine's controller is then reset again and initializes both chips, since a command taken
+  at a failing tap can leave a row open or change the mode register. The channels get the pins
+  back after that.
+
+A sweep takes 18,801 to 18,872 cycles (153 us) in the bridge testbench and overwrites words 0 to 63.
+
+**Memory test.** Both chips are tested in step from ``MEMTEST_FIRST`` to ``MEMTEST_LAST`` (the
+whole chip by default): a write pass, then a read pass, in bursts that end at a page end or at the
+last address. Word ``a`` holds ``{~a[7:0], a[23:0]}``, inverted when ``MEMTEST_CTRL[2]`` is set.
+With the address in the data, an address line stuck or shorted shows as a word holding another
+address, and a stuck or shorted DQ line shows in the first word whose address bit drives it the
+other way. A cell stuck at the value it holds is found only by a second, inverted run.
+
+The first word that differs is recorded with its chip, word address, lowest differing bit and
+difference, and the test stops after that burst. The lowest bit is found by a scan of one bit per
+cycle after the record, which the end of the test waits for. Both chips read the same address in
+the same cycle, so the first failure in time is the first in address order, and chip A is taken
+when both fail in one cycle. A start with ``MEMTEST_FIRST`` above
+``MEMTEST_LAST`` is refused. The test overwrites the range.
+
+Each pass of the full range is 32,768 page bursts. A write burst takes 521 cycles and a read burst
+529 (ACTIVE, tRCD, 512 words and, for a read, the return pipeline before the controller reports
+it done). One refresh of 10 cycles every 900 adds 1.1 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Cycles
+     - Time
+   * - 10,256 words (bridge testbench, run)
+     - 21,137
+     - 172 us
+   * - 16,777,216 words per chip (derived)
+     - 32,768 x (521 + 529) x 1.011 = 34.8 M
+     - 0.28 s
+
+The derivation gives 21,290 cycles for the testbench's range, 0.7 % above the run.
+
+The engine adds about 1,370 LUTs and 1,150 flip-flops to the bridge in the hierarchical synthesis
+of ``make utilization`` (5,826 and 5,224 against 4,459 and 4,075, one change earlier) and no EBR.
+Out of context the bridge has 5,875 cells against 4,457 (TRELLIS_COMB).
+
+**Hazard.** A DELAYF step while the chip clock runs can shorten one chip clock period. The engine
+moves the cells only between bursts, when its controller issues NOP or a refresh, and rewrites the
+pattern at every tap. A refresh that meets a shortened period is not checked by any model.
+
 Registers (target 2, ``clk_mem``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2024,6 +2118,9 @@ trace unit. The meetings inside the design are these:
 * Refresh, fill and replay on one SDRAM: a channel either fills or replays and changes between the
   two only while idle, so fill and replay never share a chip. Page requests reach the controller
   one at a time, and a refresh that is due goes before the next one ("SDRAM layout and bursts").
+* A channel and the sweep or test engine on one SDRAM: the engine takes the pins only with the
+  sequencer held in ``IDLE``, and the owner changes only after both controllers have been quiet for
+  10 cycles ("Chip clock sweep and memory test").
 * Weight write and combine issue: the issue waits one cycle and the write takes the freed read slot.
 * Phasor table reads: an update reads it in every issue cycle, and the window's turn
   ``phasor(q1 - q0)`` in the start cycle, in which no update is issued. The turn in use changes
@@ -2644,6 +2741,15 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        check removed, the copy loaded from markers only, the position load
        taken on arrival, SDRAM write data read from the slot being filled, link drops added to
        ``HOST_DROPS`` bit by bit
+   * - ``bash tb/unit/bridge/run.sh`` cases ``sweep``, ``maint_refused``, ``memtest``
+     - three sweeps against a board model whose read fails outside set taps (two runs of passing
+       taps on chip A, a forced tap in the second run, the working tap failing), each chip's tap
+       measured at its clock pad before and after, ``BR_STATUS[11]`` during a sweep, sweep, test
+       and tap write refused while armed, a tap write and a second start refused during a sweep,
+       a clean inverted test, a DQ line of chip B stuck low (first failure 0x002000, bit 13) and
+       row pins 0 and 1 of chip A shorted (first failure 0x000800, bit 12)
+     - by hand with ``mutant.sh``: the window kept on the first run, the test pattern without the
+       row address, the tap direction swapped
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
        the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in
@@ -2770,6 +2876,12 @@ Misses
   flags into the sequencer and the descriptor handshake, five or six LUTs with about three
   quarters of their delay in routing. The whole design meets the 122.88 MHz it runs at with 8.9 %
   to 17.1 % in hand on four seeds (``runs/pnr/run8.md``).
+* With the sweep and test engine, the bridge's ``clk_mem`` out of context reached 132.3, 153.7,
+  134.6 and 155.0 MHz on seeds 1 to 4 before its pin hand-over was registered, against 166.0,
+  161.0, 160.3 and 161.2 MHz without it, for a target of 163.8 MHz. Their worst paths ran from a
+  capture expander's entry flags to an abort flag, six LUTs with up to 5.9 ns of routing. With the
+  hand-over registered, seed 1 reaches 165.4 MHz, and seeds 2 to 4 have not been run again. The
+  whole design on seed 1 (``flow/pnr.sh``) gives ``clk_mem`` 113.4 MHz against 122.88 MHz.
 * The link receiver uses 8 EBR against 4, because its two 512 x 72 capture FIFOs take the 1,024 x
   18 mode. The 36-bit mode would halve that, but ``fifo_ram`` reads through the EBR output
   register, and whether OCEB also holds the DOA half of that mode is not known.
@@ -2840,6 +2952,12 @@ Not built or not run
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
   timed at all, and the read crossing keeps its assumed skew allowance (see "Crossings"). The
   bounds are judged on every place and route (``runs/pnr/crossings.md``, ``runs/pnr/run8.md``).
+* The bridge testbench's read capture misses from tap 39 on, so no sweep there reaches a high
+  edge at the end of the range. Only the low edge at tap 0 is seen reported as not found.
+* The full-range memory test time (0.28 s) is derived from the burst timing and a run of 10,256
+  words, and no run covers a whole chip, because the SDRAM models store 512 rows.
+* No model shortens a chip clock period when a DELAYF steps, so the effect of a tap move on a
+  refresh issued in that cycle is not known.
 
 Weaknesses
 ~~~~~~~~~~

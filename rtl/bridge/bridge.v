@@ -117,7 +117,15 @@ module bridge #(
     output wire [3:0]   sdb_dqm,
     output wire [31:0]  sdb_dq_out,
     output wire         sdb_dq_oe,
-    input  wire [31:0]  sdb_dq_in
+    input  wire [31:0]  sdb_dq_in,
+
+    // CHIP CLOCK DELAY CELLS, TO SDRAM_IO (clk_mem)
+    output wire         sda_tap_move,
+    output wire         sda_tap_dir,
+    output wire         sda_tap_loadn,
+    output wire         sdb_tap_move,
+    output wire         sdb_tap_dir,
+    output wire         sdb_tap_loadn
 );
 
     // REGISTERS
@@ -186,7 +194,29 @@ module bridge #(
             init_done <= init_a && init_b;
     end
 
-    wire [15:0] status = {6'd0, host_up, core_up, arm_req, lnk_locked, copy_valid,
+    wire        maint_busy;
+    wire [1:0]  tap_write;
+    wire        sweep_write;
+    wire        test_write;
+    wire [6:0]  maint_data;
+    wire [23:0] test_first;
+    wire [23:0] test_last;
+    wire [13:0] chip_taps;
+    wire [1:0]  tap_refused;
+    wire        sweep_running;
+    wire        sweep_refused;
+    wire        sweep_done;
+    wire [37:0] sweep_windows;
+    wire        test_running;
+    wire        test_refused;
+    wire        test_done;
+    wire        test_failed;
+    wire        test_fail_chip;
+    wire [23:0] test_fail_addr;
+    wire [4:0]  test_fail_bit;
+    wire [31:0] test_fail_diff;
+
+    wire [15:0] status = {4'd0, maint_busy, 1'b0, host_up, core_up, arm_req, lnk_locked, copy_valid,
                           init_done, state};
 
     bridge_regs u_regs (
@@ -205,7 +235,16 @@ module bridge #(
         .window_done(window_done), .drop_busy(drop_busy), .drop_link(drop_link),
         .drop_format(drop_format), .drop_reset(drop_reset),
         .occasion_count(occasion_count), .arm_occasion(arm_occasion), .status(status),
-        .copy_fpos(copy_fpos), .copy_sfn(copy_sfn));
+        .copy_fpos(copy_fpos), .copy_sfn(copy_sfn),
+        .tap_write(tap_write), .sweep_write(sweep_write), .test_write(test_write),
+        .maint_data(maint_data), .test_first(test_first),
+        .test_last(test_last), .chip_tap_a(chip_taps[6:0]), .chip_tap_b(chip_taps[13:7]),
+        .tap_refused_a(tap_refused[0]), .tap_refused_b(tap_refused[1]),
+        .sweep_running(sweep_running), .sweep_refused(sweep_refused), .sweep_done(sweep_done),
+        .sweep_a(sweep_windows[18:0]), .sweep_b(sweep_windows[37:19]),
+        .test_running(test_running), .test_refused(test_refused), .test_done(test_done),
+        .test_failed(test_failed), .test_fail_chip(test_fail_chip), .test_fail_addr(test_fail_addr),
+        .test_fail_bit(test_fail_bit), .test_fail_diff(test_fail_diff));
 
     // SEQUENCER
     wire         capture_start;
@@ -273,7 +312,8 @@ module bridge #(
         .drop_busy(drop_busy), .drop_link(drop_link),
         .drop_format(drop_format), .drop_reset(drop_reset), .window_done(window_done),
         .state(state), .occasion_count(occasion_count),
-        .copy_fpos(copy_fpos), .copy_sfn(copy_sfn), .copy_valid(copy_valid));
+        .copy_fpos(copy_fpos), .copy_sfn(copy_sfn), .copy_valid(copy_valid),
+        .maint_busy(maint_busy));
 
     // CAPTURE
     wire        word_valid_a;
@@ -302,6 +342,13 @@ module bridge #(
         .word_data(word_data_b));
 
     // SDRAM CHANNELS
+    wire [1:0]  channel_cke;            // chip B in the upper half
+    wire [7:0]  channel_cmd;
+    wire [3:0]  channel_ba;
+    wire [25:0] channel_a;
+    wire [7:0]  channel_dqm;
+    wire [63:0] channel_dq_out;
+    wire [1:0]  channel_dq_oe;
     wire        rep_valid_a;
     wire        rep_valid_b;
     wire [35:0] rep_data_a;
@@ -318,8 +365,9 @@ module bridge #(
         .replay_start(replay_start), .replay_cancel(replay_cancel), .replay_addr(replay_addr),
         .replay_len(replay_len), .replay_pass(replay_pass), .replay_idle(replay_idle_a),
         .rep_valid(rep_valid_a), .rep_data(rep_data_a), .rep_count(rep_count_a),
-        .cmd_cke(sda_cke), .cmd_code(sda_cmd), .cmd_ba(sda_ba), .cmd_a(sda_a), .cmd_dqm(sda_dqm),
-        .dq_out(sda_dq_out), .dq_oe(sda_dq_oe), .dq_in(sda_dq_in));
+        .cmd_cke(channel_cke[0]), .cmd_code(channel_cmd[3:0]), .cmd_ba(channel_ba[1:0]),
+        .cmd_a(channel_a[12:0]), .cmd_dqm(channel_dqm[3:0]), .dq_out(channel_dq_out[31:0]),
+        .dq_oe(channel_dq_oe[0]), .dq_in(sda_dq_in));
 
     bridge_channel #(.RD_LAT(RD_LAT), .INIT_WAIT(INIT_WAIT)) u_channel_b (
         .clk(clk_mem), .rst_n(rst_mem_n), .rst_chip_n(rst_chip_n), .init_done(init_b),
@@ -330,8 +378,32 @@ module bridge #(
         .replay_start(replay_start), .replay_cancel(replay_cancel), .replay_addr(replay_addr),
         .replay_len(replay_len), .replay_pass(replay_pass), .replay_idle(replay_idle_b),
         .rep_valid(rep_valid_b), .rep_data(rep_data_b), .rep_count(rep_count_b),
-        .cmd_cke(sdb_cke), .cmd_code(sdb_cmd), .cmd_ba(sdb_ba), .cmd_a(sdb_a), .cmd_dqm(sdb_dqm),
-        .dq_out(sdb_dq_out), .dq_oe(sdb_dq_oe), .dq_in(sdb_dq_in));
+        .cmd_cke(channel_cke[1]), .cmd_code(channel_cmd[7:4]), .cmd_ba(channel_ba[3:2]),
+        .cmd_a(channel_a[25:13]), .cmd_dqm(channel_dqm[7:4]), .dq_out(channel_dq_out[63:32]),
+        .dq_oe(channel_dq_oe[1]), .dq_in(sdb_dq_in));
+
+    // SWEEP AND MEMORY TEST
+    // The engine drives the pins from controllers of its own while the sequencer is held idle.
+    wire        bridge_idle = init_done && state == 4'd1 && fill_idle_a && fill_idle_b &&
+                              replay_idle_a && replay_idle_b;
+
+    mem_check #(.RD_LAT(RD_LAT), .INIT_WAIT(INIT_WAIT)) u_check (
+        .clk(clk_mem), .rst_n(rst_mem_n), .rst_chip_n(rst_chip_n),
+        .tap_write(tap_write), .sweep_write(sweep_write), .test_write(test_write),
+        .write_data(maint_data), .test_first(test_first), .test_last(test_last),
+        .bridge_idle(bridge_idle), .maint_busy(maint_busy),
+        .taps(chip_taps), .tap_refused(tap_refused), .sweep_running(sweep_running),
+        .sweep_refused(sweep_refused), .sweep_done(sweep_done), .windows(sweep_windows),
+        .test_running(test_running), .test_refused(test_refused), .test_done(test_done),
+        .test_failed(test_failed), .fail_chip(test_fail_chip), .fail_addr(test_fail_addr),
+        .fail_bit(test_fail_bit), .fail_diff(test_fail_diff),
+        .tap_move({sdb_tap_move, sda_tap_move}), .tap_dir({sdb_tap_dir, sda_tap_dir}),
+        .tap_loadn({sdb_tap_loadn, sda_tap_loadn}),
+        .chan_cke(channel_cke), .chan_cmd(channel_cmd), .chan_ba(channel_ba), .chan_a(channel_a),
+        .chan_dqm(channel_dqm), .chan_dq_out(channel_dq_out), .chan_dq_oe(channel_dq_oe),
+        .pin_cke({sdb_cke, sda_cke}), .pin_cmd({sdb_cmd, sda_cmd}), .pin_ba({sdb_ba, sda_ba}),
+        .pin_a({sdb_a, sda_a}), .pin_dqm({sdb_dqm, sda_dqm}), .pin_dq_out({sdb_dq_out, sda_dq_out}),
+        .pin_dq_oe({sdb_dq_oe, sda_dq_oe}), .pin_dq_in({sdb_dq_in, sda_dq_in}));
 
     // REPLAY FIFOS
     // The drain checks the write count instead of wr_ready. The read-side counts are not needed.

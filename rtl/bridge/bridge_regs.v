@@ -46,7 +46,32 @@ module bridge_regs (
     input  wire [31:0] arm_occasion,
     input  wire [15:0] status,
     input  wire [18:0] copy_fpos,
-    input  wire [9:0]  copy_sfn
+    input  wire [9:0]  copy_sfn,
+
+    // chip clock sweep and memory test
+    output wire [1:0]  tap_write,
+    output wire        sweep_write,
+    output wire        test_write,
+    output wire [6:0]  maint_data,
+    output reg  [23:0] test_first,
+    output reg  [23:0] test_last,
+    input  wire [6:0]  chip_tap_a,
+    input  wire [6:0]  chip_tap_b,
+    input  wire        tap_refused_a,
+    input  wire        tap_refused_b,
+    input  wire        sweep_running,
+    input  wire        sweep_refused,
+    input  wire        sweep_done,
+    input  wire [18:0] sweep_a,
+    input  wire [18:0] sweep_b,
+    input  wire        test_running,
+    input  wire        test_refused,
+    input  wire        test_done,
+    input  wire        test_failed,
+    input  wire        test_fail_chip,
+    input  wire [23:0] test_fail_addr,
+    input  wire [4:0]  test_fail_bit,
+    input  wire [31:0] test_fail_diff
 );
 
     localparam [13:0] A_STATUS = 14'h000,
@@ -69,7 +94,17 @@ module bridge_regs (
                       A_LOAD_CTRL = 14'h018,
                       A_LOAD_LEN = 14'h019,
                       A_TIMING = 14'h01c,
-                      A_ARM_OCC = 14'h01d;
+                      A_ARM_OCC = 14'h01d,
+                      A_CHIP_TAP_A = 14'h020,
+                      A_CHIP_TAP_B = 14'h021,
+                      A_SWEEP_CTRL = 14'h022,
+                      A_SWEEP_A = 14'h023,
+                      A_SWEEP_B = 14'h024,
+                      A_MEMTEST_CTRL = 14'h028,
+                      A_MEMTEST_FIRST = 14'h029,
+                      A_MEMTEST_LAST = 14'h02a,
+                      A_MEMTEST_FAIL = 14'h02b,
+                      A_MEMTEST_DIFF = 14'h02c;
 
     localparam [16:0] WIN_MAX = 17'd92160;
 
@@ -100,6 +135,39 @@ module bridge_regs (
             write_word <= 32'd1 << addr_q[4:0];
         else
             write_word <= 32'd0;
+    end
+
+    // SWEEP AND MEMORY TEST WRITES
+    reg [15:0] maint_word;
+    reg        test_invert;             // taken by the engine from the write itself
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            maint_word <= 16'd0;
+        else if (req_q && we_q && addr_q[13:4] == 10'h002)
+            maint_word <= 16'd1 << addr_q[3:0];
+        else
+            maint_word <= 16'd0;
+    end
+
+    assign tap_write = {maint_word[A_CHIP_TAP_B[3:0]], maint_word[A_CHIP_TAP_A[3:0]]};
+    assign sweep_write = maint_word[A_SWEEP_CTRL[3:0]];
+    assign test_write = maint_word[A_MEMTEST_CTRL[3:0]];
+    assign maint_data = wdata_q[6:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_invert <= 1'b0;
+            test_first <= 24'd0;
+            test_last <= 24'hffffff;
+        end else begin
+            if (maint_word[A_MEMTEST_CTRL[3:0]])
+                test_invert <= wdata_q[2];
+            if (maint_word[A_MEMTEST_FIRST[3:0]])
+                test_first <= wdata_q[23:0];
+            if (maint_word[A_MEMTEST_LAST[3:0]])
+                test_last <= wdata_q[23:0];
+        end
     end
 
     // SHADOW
@@ -245,6 +313,8 @@ module bridge_regs (
     reg [255:0] f1_words;
     reg [255:0] count_words;
     reg [255:0] load_words;
+    reg [255:0] maint_words;
+    reg [255:0] test_words;
 
     always @(*) begin
         sched_words = 256'd0;
@@ -275,13 +345,30 @@ module bridge_regs (
         load_words[A_LOAD_LEN[2:0] * 32 +: 32] = {15'd0, load_len};
         load_words[A_TIMING[2:0] * 32 +: 32] = {3'd0, copy_sfn, copy_fpos};
         load_words[A_ARM_OCC[2:0] * 32 +: 32] = arm_occasion;
+
+        maint_words = 256'd0;
+        maint_words[A_CHIP_TAP_A[2:0] * 32 +: 32] = {23'd0, tap_refused_a, 1'b0, chip_tap_a};
+        maint_words[A_CHIP_TAP_B[2:0] * 32 +: 32] = {23'd0, tap_refused_b, 1'b0, chip_tap_b};
+        maint_words[A_SWEEP_CTRL[2:0] * 32 +: 32] = {29'd0, sweep_done, sweep_refused, sweep_running};
+        maint_words[A_SWEEP_A[2:0] * 32 +: 32] = {13'd0, sweep_a};
+        maint_words[A_SWEEP_B[2:0] * 32 +: 32] = {13'd0, sweep_b};
+
+        test_words = 256'd0;
+        test_words[A_MEMTEST_CTRL[2:0] * 32 +: 32] = {26'd0, test_fail_chip, test_failed, test_done,
+                                                      test_invert, test_refused, test_running};
+        test_words[A_MEMTEST_FIRST[2:0] * 32 +: 32] = {8'd0, test_first};
+        test_words[A_MEMTEST_LAST[2:0] * 32 +: 32] = {8'd0, test_last};
+        test_words[A_MEMTEST_FAIL[2:0] * 32 +: 32] = {3'd0, test_fail_bit, test_fail_addr};
+        test_words[A_MEMTEST_DIFF[2:0] * 32 +: 32] = test_fail_diff;
     end
 
     reg [31:0] pick_sched;     // words 0x000 to 0x007
     reg [31:0] pick_f1;        // words 0x008 to 0x00F
     reg [31:0] pick_count;     // words 0x010 to 0x017
     reg [31:0] pick_load;      // words 0x018 to 0x01F
-    reg [1:0]  group_q;
+    reg [31:0] pick_maint;     // words 0x020 to 0x027
+    reg [31:0] pick_test;      // words 0x028 to 0x02F
+    reg [2:0]  group_q;
     reg        mapped_q;
     reg        read_q;
     reg        busy_q;
@@ -291,8 +378,10 @@ module bridge_regs (
         pick_f1 <= f1_words[addr_q[2:0] * 32 +: 32];
         pick_count <= count_words[addr_q[2:0] * 32 +: 32];
         pick_load <= load_words[addr_q[2:0] * 32 +: 32];
-        group_q <= addr_q[4:3];
-        mapped_q <= addr_q[13:5] == 9'd0;
+        pick_maint <= maint_words[addr_q[2:0] * 32 +: 32];
+        pick_test <= test_words[addr_q[2:0] * 32 +: 32];
+        group_q <= addr_q[5:3];
+        mapped_q <= addr_q[13:6] == 8'd0;
     end
 
     // READ, SECOND STAGE AND ACK
@@ -300,10 +389,13 @@ module bridge_regs (
 
     always @(*) begin
         case (group_q)
-            2'd0: picked = pick_sched;
-            2'd1: picked = pick_f1;
-            2'd2: picked = pick_count;
-            default: picked = pick_load;
+            3'd0: picked = pick_sched;
+            3'd1: picked = pick_f1;
+            3'd2: picked = pick_count;
+            3'd3: picked = pick_load;
+            3'd4: picked = pick_maint;
+            3'd5: picked = pick_test;
+            default: picked = 32'd0;
         endcase
     end
 

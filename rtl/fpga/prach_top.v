@@ -181,6 +181,7 @@ module prach_top (
     wire [1:0]  sda_ba_c, sdb_ba_c;
     wire [12:0] sda_a_c, sdb_a_c;
     wire [31:0] sda_dq_out, sda_dq_in, sdb_dq_out, sdb_dq_in;
+    wire        sda_tap_move, sda_tap_dir, sda_tap_loadn, sdb_tap_move, sdb_tap_dir, sdb_tap_loadn;
 
     bridge u_bridge (
         .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .rst_chip_n(rst_watch_n),
@@ -212,7 +213,9 @@ module prach_top (
         .sda_cke(sda_cke_c), .sda_cmd(sda_cmd), .sda_ba(sda_ba_c), .sda_a(sda_a_c), .sda_dqm(sda_dqm_c),
         .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
         .sdb_cke(sdb_cke_c), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba_c), .sdb_a(sdb_a_c), .sdb_dqm(sdb_dqm_c),
-        .sdb_dq_out(sdb_dq_out), .sdb_dq_oe(sdb_dq_oe), .sdb_dq_in(sdb_dq_in)
+        .sdb_dq_out(sdb_dq_out), .sdb_dq_oe(sdb_dq_oe), .sdb_dq_in(sdb_dq_in),
+        .sda_tap_move(sda_tap_move), .sda_tap_dir(sda_tap_dir), .sda_tap_loadn(sda_tap_loadn),
+        .sdb_tap_move(sdb_tap_move), .sdb_tap_dir(sdb_tap_dir), .sdb_tap_loadn(sdb_tap_loadn)
     );
 
     sdram_io u_sda_io (
@@ -221,7 +224,8 @@ module prach_top (
         .dq_out(sda_dq_out), .dq_oe(sda_dq_oe), .dq_in(sda_dq_in),
         .sdram_clk(sda_clk), .sdram_cke(sda_cke), .sdram_cs_n(sda_cs_n), .sdram_ras_n(sda_ras_n),
         .sdram_cas_n(sda_cas_n), .sdram_we_n(sda_we_n), .sdram_ba(sda_ba), .sdram_a(sda_a),
-        .sdram_dqm(sda_dqm), .sdram_dq(sda_dq)
+        .sdram_dqm(sda_dqm), .sdram_dq(sda_dq),
+        .clk_tap_move(sda_tap_move), .clk_tap_dir(sda_tap_dir), .clk_tap_loadn(sda_tap_loadn)
     );
 
     sdram_io u_sdb_io (
@@ -230,7 +234,8 @@ module prach_top (
         .dq_out(sdb_dq_out), .dq_oe(sdb_dq_oe), .dq_in(sdb_dq_in),
         .sdram_clk(sdb_clk), .sdram_cke(sdb_cke), .sdram_cs_n(sdb_cs_n), .sdram_ras_n(sdb_ras_n),
         .sdram_cas_n(sdb_cas_n), .sdram_we_n(sdb_we_n), .sdram_ba(sdb_ba), .sdram_a(sdb_a),
-        .sdram_dqm(sdb_dqm), .sdram_dq(sdb_dq)
+        .sdram_dqm(sdb_dqm), .sdram_dq(sdb_dq),
+        .clk_tap_move(sdb_tap_move), .clk_tap_dir(sdb_tap_dir), .clk_tap_loadn(sdb_tap_loadn)
     );
 
     // CORE

@@ -14,6 +14,10 @@ module tb_bridge;
   localparam [13:0] A_SCHED_CTRL = 14'h001, A_SCHED_BAND = 14'h002, A_WIN_LEN_F0 = 14'h004,
                     A_P2_START_F0 = 14'h005, A_P2_LEN_F0 = 14'h006, A_OCC_COUNT = 14'h010,
                     A_LOAD_CTRL = 14'h018, A_LOAD_LEN = 14'h019;
+  localparam [13:0] A_STATUS = 14'h000, A_CHIP_TAP_A = 14'h020, A_CHIP_TAP_B = 14'h021,
+                    A_SWEEP_CTRL = 14'h022, A_SWEEP_A = 14'h023, A_SWEEP_B = 14'h024,
+                    A_MEMTEST_CTRL = 14'h028, A_MEMTEST_FIRST = 14'h029, A_MEMTEST_LAST = 14'h02a,
+                    A_MEMTEST_FAIL = 14'h02b, A_MEMTEST_DIFF = 14'h02c;
   localparam [31:0] CTRL_ON = 32'h0000_0009;      // enable, format 0, bank 1, subframe 0, every radio frame
   localparam [10:0] BAND = 11'h123;
   localparam [3:0] S_IDLE = 1, S_ARMED = 2, S_WITHDRAW = 3, S_CAPTURE = 4, S_DESC = 6, S_REPLAY = 8, S_LOAD = 9;
@@ -240,6 +244,7 @@ module tb_bridge;
   wire sda_cke, sdb_cke, sda_dq_oe, sdb_dq_oe;
   wire [3:0] sda_cmd, sdb_cmd, sda_dqm, sdb_dqm; wire [1:0] sda_ba, sdb_ba; wire [12:0] sda_a, sdb_a;
   wire [31:0] sda_dq_out, sdb_dq_out, sda_dq_in, sdb_dq_in;
+  wire sda_tap_move, sda_tap_dir, sda_tap_loadn, sdb_tap_move, sdb_tap_dir, sdb_tap_loadn;
   wire rep0_valid, rep1_valid, rep0_ant, rep1_ant, rep0_sow, rep1_sow, rep0_eow, rep1_eow, rep0_pass, rep1_pass;
   wire [31:0] rep0_data, rep1_data;
   reg rep0_ready = 0, rep1_ready = 0, desc_ready = 0;
@@ -276,7 +281,9 @@ module tb_bridge;
     .sda_cke(sda_cke), .sda_cmd(sda_cmd), .sda_ba(sda_ba), .sda_a(sda_a), .sda_dqm(sda_dqm),
     .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
     .sdb_cke(sdb_cke), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba), .sdb_a(sdb_a), .sdb_dqm(sdb_dqm),
-    .sdb_dq_out(sdb_dq_out), .sdb_dq_oe(sdb_dq_oe), .sdb_dq_in(sdb_dq_in));
+    .sdb_dq_out(sdb_dq_out), .sdb_dq_oe(sdb_dq_oe), .sdb_dq_in(sdb_dq_in),
+    .sda_tap_move(sda_tap_move), .sda_tap_dir(sda_tap_dir), .sda_tap_loadn(sda_tap_loadn),
+    .sdb_tap_move(sdb_tap_move), .sdb_tap_dir(sdb_tap_dir), .sdb_tap_loadn(sdb_tap_loadn));
 
   // HOST DROP COUNT
   // The host register target decodes the Gray count and serves it as HOST_DROPS.
@@ -303,8 +310,31 @@ module tb_bridge;
     sdram_io u_io (.clk_mem(clk_mem), .clk_mem_rd(clk_mem_rd),
       .cke(c ? sdb_cke : sda_cke), .cmd(c ? sdb_cmd : sda_cmd), .ba(c ? sdb_ba : sda_ba), .a(c ? sdb_a : sda_a),
       .dqm(c ? sdb_dqm : sda_dqm), .dq_out(c ? sdb_dq_out : sda_dq_out), .dq_oe(c ? sdb_dq_oe : sda_dq_oe),
+      .clk_tap_move(c ? sdb_tap_move : sda_tap_move), .clk_tap_dir(c ? sdb_tap_dir : sda_tap_dir),
+      .clk_tap_loadn(c ? sdb_tap_loadn : sda_tap_loadn),
       .dq_in(dq_in), .sdram_clk(clk_p), .sdram_cke(cke_p), .sdram_cs_n(cs_p), .sdram_ras_n(ras_p),
       .sdram_cas_n(cas_p), .sdram_we_n(we_p), .sdram_ba(ba_p), .sdram_a(a_p), .sdram_dqm(dqm_p), .sdram_dq(dq_fpga));
+
+    // CHIP CLOCK TAP AND BOARD FAULTS
+    // The tap is measured from the falling clk_mem edge to the rising chip clock at the pad, so a
+    // wrong move or direction shows as a wrong tap. Outside the pass taps a read returns bit 0
+    // flipped. stuck_low holds DQ lines at 0 on the way back, and short_rows ORs address pin 0
+    // into pin 1, so row 1 aliases row 3. A word with unknown bits, which the chip drives outside
+    // its access window, comes back as a fixed wrong word, so that a tap where the read capture
+    // misses the data fails in the sweep.
+    realtime fall_time = 0; integer tap_seen = -1;
+    integer pass_low = 0, pass_high = 127, pass_low2 = 200, pass_high2 = 200;
+    reg [31:0] stuck_low = 0; reg short_rows = 0;
+    always @(negedge clk_mem) fall_time = $realtime;
+    always @(posedge clk_p) tap_seen = $rtoi(($realtime - fall_time) / 0.025 + 0.5);
+    wire tap_bad = !((tap_seen >= pass_low && tap_seen <= pass_high) || (tap_seen >= pass_low2 && tap_seen <= pass_high2));
+    function [31:0] board_faults(input [31:0] d); integer b; begin
+      if (d === 32'bz) board_faults = d;
+      else if (^d === 1'bx) board_faults = 32'hdead_beef;
+      else for (b = 0; b < 32; b = b + 1)
+        board_faults[b] = stuck_low[b] ? 1'b0 : (b == 0 && tap_bad) ? ~d[b] : d[b];
+    end endfunction
+
     // pad and board delays, transport style so the clock is not swallowed
     reg clk_c = 0, cke_c = 0, cs_c = 1, ras_c = 1, cas_c = 1, we_c = 1, drive_c = 0;
     reg [1:0] ba_c = 0; reg [12:0] a_c = 0; reg [3:0] dqm_c = 4'hf; reg [31:0] dq_to_chip = 0;
@@ -314,13 +344,13 @@ module tb_bridge;
     always @(cke_p or cs_p or ras_p or cas_p or we_p or ba_p or a_p or dqm_p) begin
       cke_c <= #(D_OUT + D_BOARD) cke_p; cs_c <= #(D_OUT + D_BOARD) cs_p; ras_c <= #(D_OUT + D_BOARD) ras_p;
       cas_c <= #(D_OUT + D_BOARD) cas_p; we_c <= #(D_OUT + D_BOARD) we_p; ba_c <= #(D_OUT + D_BOARD) ba_p;
-      a_c <= #(D_OUT + D_BOARD) a_p; dqm_c <= #(D_OUT + D_BOARD) dqm_p;
+      a_c <= #(D_OUT + D_BOARD) a_p | (short_rows ? {11'd0, a_p[0], 1'b0} : 13'd0); dqm_c <= #(D_OUT + D_BOARD) dqm_p;
     end
     always @(fpga_drive or u_io.dq_out_q) begin
       drive_c <= #(D_OUT + D_BOARD) fpga_drive; dq_to_chip <= #(D_OUT + D_BOARD) u_io.dq_out_q;
     end
     assign dq_chip = drive_c ? dq_to_chip : 32'bz;
-    always @(dq_chip) dq_back <= #(D_BOARD + D_IN) dq_chip;
+    always @(dq_chip) dq_back <= #(D_BOARD + D_IN) board_faults(dq_chip);
     assign dq_fpga = fpga_drive ? 32'bz : dq_back;
     if (c == 0) begin : g_a
       sdram_model #(.NAME("A")) u_chip (.clk(clk_c), .cke(cke_c), .cs_n(cs_c), .ras_n(ras_c), .cas_n(cas_c),
@@ -956,6 +986,150 @@ module tb_bridge;
     settle; expect_counts("link drops in one cycle", 5, 1, 0, 4, 0, 0);
   end endtask
 
+  // SWEEP AND MEMORY TEST
+  // The schedule is switched off so the sequencer stays in IDLE, and switched on again after.
+  task quiet_bridge; integer t; begin
+    settle;
+    rb_write(A_SCHED_CTRL, CTRL_ON & ~32'd1);
+    t = 0;
+    while (t < 100) begin @(posedge clk_mem); t = (seq_state == S_IDLE) ? t + 1 : 0; end
+  end endtask
+  task maint_wait(input [13:0] addr, input string name); integer t; begin
+    t = 0; v = 1;
+    while (v[0] && t < 400) begin repeat (100) @(posedge clk_mem); rb_read(addr, v); t = t + 1; end
+    if (v[0]) fail({name, " still running"});
+  end endtask
+  task expect_taps(input integer a, input integer b, input string name); integer t; begin
+    t = 0; v = 32'h800;
+    while (v[11] && t < 100) begin repeat (20) @(posedge clk_mem); rb_read(A_STATUS, v); t = t + 1; end
+    rb_read(A_CHIP_TAP_A, v);
+    if (v[6:0] != a || g_chip[0].tap_seen != a) begin
+      fail({name, ": chip A tap"}); $display("   register %0d, cell %0d, expected %0d", v[6:0], g_chip[0].tap_seen, a);
+    end
+    rb_read(A_CHIP_TAP_B, v);
+    if (v[6:0] != b || g_chip[1].tap_seen != b) begin
+      fail({name, ": chip B tap"}); $display("   register %0d, cell %0d, expected %0d", v[6:0], g_chip[1].tap_seen, b);
+    end
+  end endtask
+  function [31:0] window(input split, input holds, input integer low, input integer high);
+    window = {split, holds, 1'b1, high != 98, high[6:0], low != 0, low[6:0]};
+  endfunction
+  task sweep_check(input [31:0] a, input [31:0] b, input string name); integer busy_seen; begin
+    rb_write(A_SWEEP_CTRL, 1);
+    busy_seen = 0;
+    repeat (200) @(posedge clk_mem);
+    rb_read(A_STATUS, v); busy_seen = v[11];
+    if (!busy_seen || seq_state != S_IDLE) fail({name, ": BR_STATUS[11] not set or sequencer left IDLE"});
+    maint_wait(A_SWEEP_CTRL, name);
+    if (v[2:0] !== 3'b100) fail({name, ": SWEEP_CTRL after the sweep"});
+    rb_read(A_SWEEP_A, v);
+    if (v !== a) begin fail({name, ": SWEEP_A"}); $display("   got %h expected %h", v, a); end
+    rb_read(A_SWEEP_B, v);
+    if (v !== b) begin fail({name, ": SWEEP_B"}); $display("   got %h expected %h", v, b); end
+    $display("%t %0s: passed", $realtime, name);
+    rb_read(A_STATUS, v);
+    if (v[11]) fail({name, ": BR_STATUS[11] after the sweep"});
+  end endtask
+
+  // The bench's read capture misses from tap 39 on, so every chip fails above tap 38.
+  task case_sweep; begin
+    quiet_bridge;
+    g_chip[0].pass_low = 5; g_chip[0].pass_high = 25; g_chip[0].pass_low2 = 30; g_chip[0].pass_high2 = 34;
+    expect_taps(12, 12, "budget taps");
+    sweep_check(window(1, 1, 5, 25), window(0, 1, 0, 38), "sweep at the budget taps");
+    expect_taps(12, 12, "taps after the sweep");
+
+    // a forced tap in the second run of chip A picks that run and is kept
+    rb_write(A_CHIP_TAP_A, 32);
+    expect_taps(32, 12, "forced tap");
+    sweep_check(window(1, 1, 30, 34), window(0, 1, 0, 38), "sweep at a forced tap");
+    expect_taps(32, 12, "forced tap after the sweep");
+
+    // the working tap fails, so the first run is reported
+    g_chip[0].pass_low = 20; g_chip[0].pass_high = 127; g_chip[0].pass_low2 = 200; g_chip[0].pass_high2 = 200;
+    rb_write(A_CHIP_TAP_A, 12);
+    expect_taps(12, 12, "tap written back");
+    sweep_check(window(0, 0, 20, 38), window(0, 1, 0, 38), "sweep with the working tap failing");
+    g_chip[0].pass_low = 0;
+    configure;
+    wait_windows(1);
+  end endtask
+
+  task case_maint_refused; reg [31:0] earlier; begin
+    settle;
+    rb_read(A_SWEEP_A, earlier);
+    rb_write(A_SWEEP_CTRL, 1);
+    rb_write(A_MEMTEST_CTRL, 1);
+    rb_write(A_CHIP_TAP_B, 40);
+    repeat (20) @(posedge clk_mem);
+    rb_read(A_SWEEP_CTRL, v);
+    if (v[1:0] !== 2'b10) fail("sweep not refused while armed");
+    rb_read(A_MEMTEST_CTRL, v);
+    if (v[1:0] !== 2'b10) fail("memory test not refused while armed");
+    rb_read(A_CHIP_TAP_B, v);
+    if (v[8] !== 1'b1) fail("tap write not refused while armed");
+    expect_taps(12, 12, "taps after refused requests");
+    rb_read(A_SWEEP_A, v);
+    if (v !== earlier) fail("sweep result changed by a refused start");
+    if (seq_state != S_ARMED) fail("refused requests disturbed the arm");
+
+    // a tap write during a sweep is refused and the sweep goes on
+    quiet_bridge;
+    rb_write(A_SWEEP_CTRL, 1);
+    repeat (300) @(posedge clk_mem);
+    rb_write(A_CHIP_TAP_A, 40);
+    rb_read(A_CHIP_TAP_A, v);
+    if (v[8] !== 1'b1) fail("tap write not refused during a sweep");
+    rb_write(A_SWEEP_CTRL, 1);
+    rb_read(A_SWEEP_CTRL, v);
+    if (v[1:0] !== 2'b11) fail("second sweep start not refused");
+    maint_wait(A_SWEEP_CTRL, "sweep with refused writes");
+    expect_taps(12, 12, "taps after a sweep with a refused write");
+    rb_write(A_SWEEP_CTRL, 0);
+    rb_read(A_SWEEP_CTRL, v);
+    if (v[1] !== 1'b0) fail("sweep refused flag not cleared by a write");
+    configure;
+    wait_windows(1);
+  end endtask
+
+  task memtest(input integer first, input integer last, input invert, input [31:0] ctrl, input [31:0] fail_word,
+               input [31:0] diff, input string name); begin
+    rb_write(A_MEMTEST_FIRST, first);
+    rb_write(A_MEMTEST_LAST, last);
+    rb_write(A_MEMTEST_CTRL, {invert, 2'b01});
+    maint_wait(A_MEMTEST_CTRL, name);
+    $display("%t memory test %0s: MEMTEST_CTRL %h", $realtime, name, v);
+    if (v[5:0] !== ctrl) begin fail({name, ": MEMTEST_CTRL"}); $display("   got %h expected %h", v[5:0], ctrl); end
+    rb_read(A_MEMTEST_FAIL, v);
+    if (v !== fail_word) begin fail({name, ": MEMTEST_FAIL"}); $display("   got %h expected %h", v, fail_word); end
+    rb_read(A_MEMTEST_DIFF, v);
+    if (v !== diff) begin fail({name, ": MEMTEST_DIFF"}); $display("   got %h expected %h", v, diff); end
+  end endtask
+
+  task case_memtest; begin
+    quiet_bridge;
+    rb_read(A_MEMTEST_LAST, v);
+    if (v !== 32'h00ff_ffff) fail("MEMTEST_LAST reset value");
+    rb_write(A_MEMTEST_FIRST, 32'h10);
+    rb_write(A_MEMTEST_LAST, 32'h0f);
+    rb_write(A_MEMTEST_CTRL, 1);
+    rb_read(A_MEMTEST_CTRL, v);
+    if (v[1:0] !== 2'b10) fail("memory test with first above last not refused");
+    memtest(32'h0f0, 32'h28ff, 1, 6'b001100, 0, 0, "clean, inverted");
+
+    // stuck DQ line: the first address with bit 13 set
+    g_chip[1].stuck_low = 32'h2000;
+    memtest(32'h0f0, 32'h28ff, 0, 6'b111000, {5'd13, 24'h002000}, 32'h2000, "bit 13 of chip B stuck low");
+    g_chip[1].stuck_low = 0;
+
+    // shorted address pins: row 1 reads row 3, word address bit 12 differs
+    g_chip[0].short_rows = 1;
+    memtest(32'h0f0, 32'h28ff, 0, 6'b011000, {5'd12, 24'h000800}, 32'h1000, "row pins 0 and 1 of chip A shorted");
+    g_chip[0].short_rows = 0;
+    configure;
+    wait_windows(1);
+  end endtask
+
   // SEQUENCE
   initial begin
     if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
@@ -989,6 +1163,9 @@ module tb_bridge;
     if (run("mem_reset_window")) case_mem_reset_window;
     if (run("mem_reset_marker")) case_mem_reset_marker;
     if (run("double_link_drop")) case_double_link_drop;
+    if (run("sweep")) case_sweep;
+    if (run("maint_refused")) case_maint_refused;
+    if (run("memtest")) case_memtest;
 
     while (have_desc) @(posedge clk_core);
     repeat (50) @(posedge clk_mem);
