@@ -686,6 +686,9 @@ is released, so it always spans clock edges.
 Out of context at 163.8 MHz (seed 1, ``runs/ooc/link_train.md``) the unit reaches 165.4 MHz with
 1,811 LUT4, 450 CCU2C (3,017 TRELLIS_COMB), 1,602 flip-flops and 2 DP16KD. The 14 counters and the
 register read take about a third of the logic.
+Inside ``link_rx`` the receiver's ``clk_link`` reaches 148.5 MHz on seed 1 and 164.7 MHz on seed 2
+against 163.8 MHz, and ``clk_mem`` passes on both. The seed 1 path runs from the lane shadow
+compare into ``moving_q`` (``runs/ooc/link_train.md``).
 
 Position and occasion timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ module lnk_frame #(
     // the check nibble of the newest beat is chosen and compared on the
     // judging cycle. slip settles three cycles before the first frame.
     reg [3:0] sel_crc;
-    reg       sel_flags;
+    reg       sel_count;       // count as expected, the flags are taken from sel_header
     reg       sel_train;
     reg       train_sel;
     reg [9:0] sel_header;      // sync and count at the locked slip
@@ -121,11 +121,11 @@ module lnk_frame #(
 
     always @(posedge clk) begin
         sel_crc    <= crc_high[slip] ^ crc4({8'd0, hist[8][{3'd0, slip} + 5'd3 -: 4]});
-        sel_flags  <= (hist[8][{3'd0, slip} + 5'd11 -: 2] == 2'b11) &&
-                      (hist[8][{3'd0, slip} + 5'd8 -: 7] == exp_seq);
+        sel_count  <= (hist[8][{3'd0, slip} + 5'd8 -: 7] == exp_seq);
         sel_train  <= hist[8][{3'd0, slip} + 5'd9];
         sel_header <= hist[8][{3'd0, slip} + 5'd11 -: 10];
-        good_sel   <= sel_flags && (sel_crc == hist[8][{3'd0, slip} + 5'd3 -: 4]);
+        good_sel   <= (sel_header[9:8] == 2'b11) && sel_count &&
+                      (sel_crc == hist[8][{3'd0, slip} + 5'd3 -: 4]);
         train_sel  <= sel_train;
 
         header_diff <= sel_header ^ {3'b111, exp_seq};
@@ -188,7 +188,9 @@ module lnk_frame #(
 
     // LOCK STATE
     // A hit is registered before lock is taken, one cycle later, which
-    // still leaves three cycles before the first locked frame.
+    // still leaves three cycles before the first locked frame. The count
+    // of the first hit is picked as one-hot AND-OR terms to keep the
+    // priority encoder off the exp_seq path.
     reg  [2:0] bad_run;
     reg        just_locked;
     reg  [3:0] hit_q;
@@ -200,6 +202,8 @@ module lnk_frame #(
     reg        hit_any;
     reg        last_bad;       // bad_run is one short of LOSS_BAD
     reg  [1:0] first_hit;
+    reg  [3:0] first_select;   // one-hot first_hit
+    reg  [6:0] first_seq;      // hit_seq[first_hit]
     reg        hold_q;
     reg        gain_now;
     reg        loss_now;
@@ -211,6 +215,11 @@ module lnk_frame #(
         for (s = 3; s >= 0; s = s - 1)
             if (hit_q[s])
                 first_hit = s[1:0];
+        first_select = {hit_q[3] && hit_q[2:0] == 3'd0, hit_q[2] && hit_q[1:0] == 2'd0,
+                        hit_q[1] && !hit_q[0], hit_q[0]};
+        first_seq = 7'd0;
+        for (s = 0; s < 4; s = s + 1)
+            first_seq = first_seq | ({7{first_select[s]}} & hit_seq[s]);
     end
 
     always @(posedge clk) begin : hold_hits
@@ -250,7 +259,7 @@ module lnk_frame #(
                     in_lock     <= 1'b1;
                     slip        <= first_hit;
                     phase       <= hit_phase;
-                    exp_seq     <= hit_seq[first_hit];
+                    exp_seq     <= first_seq;
                     bad_run     <= 3'd0;
                     last_bad    <= 1'b0;
                     just_locked <= 1'b1;

@@ -98,25 +98,35 @@ module lnk_regs (
     end
 
     // TAP CONTROLLER ACCESS
-    // The address and data hold from the bus stage to the acknowledge, so the write strobe and
-    // the read select are registered and lnk_train answers from its own register a cycle later.
-    wire train_word = (addr_q == LNK_TRAIN_CTRL) || (addr_q == LNK_TRAINS) ||
-                      (addr_q == LNK_TRAIN_FAILS) || (addr_q == LNK_TRAIN_CUT) ||
-                      (addr_q == LNK_HUNT_STEPS) || (addr_q == LNK_TRAIN_FRAMES) ||
-                      (addr_q[13:3] == LNK_LANE_[13:3]) || (addr_q == LNK_LANE_8) ||
-                      (addr_q[13:3] == LNK_LANE_ERR_[13:3]) || (addr_q == LNK_LANE_ERR_8) ||
-                      (addr_q[13:8] == LNK_EYE_[13:8]);
-    reg  train_q;
+    // The address and data hold from the bus stage to the acknowledge. The word decode is split
+    // over two register stages to keep it off the bus stage, so the write strobe leaves two
+    // cycles after the bus stage and the read select is ready a cycle before the read stage.
+    wire [13:0] low_addr = {5'd0, addr_q[8:0]};
+    reg         low_page;      // addr_q[13:9] == 0
+    reg         train_low;     // tap controller word if low_page
+    reg         write_q;
+    reg         train_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            tr_we <= 1'b0;
-        else
-            tr_we <= req_q & we_q & train_word;
+    always @(posedge clk) begin
+        low_page  <= addr_q[13:9] == 5'd0;
+        train_low <= (low_addr == LNK_TRAIN_CTRL) || (low_addr == LNK_TRAINS) ||
+                     (low_addr == LNK_TRAIN_FAILS) || (low_addr == LNK_TRAIN_CUT) ||
+                     (low_addr == LNK_HUNT_STEPS) || (low_addr == LNK_TRAIN_FRAMES) ||
+                     (low_addr[13:3] == LNK_LANE_[13:3]) || (low_addr == LNK_LANE_8) ||
+                     (low_addr[13:3] == LNK_LANE_ERR_[13:3]) || (low_addr == LNK_LANE_ERR_8) ||
+                     (low_addr[13:8] == LNK_EYE_[13:8]);
+        train_q   <= low_page && train_low;
     end
 
-    always @(posedge clk)
-        train_q <= train_word;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_q <= 1'b0;
+            tr_we   <= 1'b0;
+        end else begin
+            write_q <= req_q & we_q;
+            tr_we   <= write_q & low_page & train_low;
+        end
+    end
 
     assign tr_addr        = addr_q[8:0];
     assign tr_wdata       = wdata_q;

@@ -75,6 +75,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     // TRAINING RUN DETECTION
     reg [4:0] run_frames;          // consecutive training frames, saturating at TRAIN_START
+    reg       run_full;            // run_frames == TRAIN_START
     reg       run_used;            // this run has started a scan
     reg       in_run;              // last good header in this lock was a training header
     wire      scan_start;
@@ -82,18 +83,23 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run_frames <= 5'd0;
+            run_full   <= 1'b0;
             run_used   <= 1'b0;
             in_run     <= 1'b0;
         end else if (!lock_q) begin
             run_frames <= 5'd0;
+            run_full   <= 1'b0;
             run_used   <= 1'b0;
             in_run     <= 1'b0;
         end else begin
             if (frame_valid) begin
-                if (!frame_train)
+                if (!frame_train) begin
                     run_frames <= 5'd0;
-                else if (run_frames != TRAIN_START)
+                    run_full   <= 1'b0;
+                end else if (run_frames != TRAIN_START) begin
                     run_frames <= run_frames + 5'd1;
+                    run_full   <= (run_frames == TRAIN_START - 5'd1);
+                end
                 if (frame_good)
                     in_run <= frame_train;
                 if (!frame_train)
@@ -131,14 +137,18 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     reg         loadn_q;
     reg  [8:0]  lane_busy;
 
+    // The compare is an XOR so that Yosys does not fold it into the carry chain of the
+    // direction compare below.
     always @(*) begin : busy_lanes
         integer l;
         for (l = 0; l < 9; l = l + 1)
-            lane_busy[l] = (tap_now[7*l +: 7] != tap_goal[7*l +: 7]);
+            lane_busy[l] = (tap_now[7*l +: 7] ^ tap_goal[7*l +: 7]) != 7'd0;
     end
 
     // The idle flag is registered to keep the nine compares off the sequencer paths. A goal
     // command posted in the last two cycles counts as moving, so the flag never lags a goal.
+    // The sequencer raises goal_posted with every command, which keeps the nine command bits
+    // out of the flag.
     localparam GOAL_RESTORE = 0;
     localparam GOAL_START   = 1;
     localparam GOAL_HUNT    = 2;
@@ -150,9 +160,10 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     localparam GOAL_COMMIT  = 8;
 
     reg  [8:0] goal_cmd;
+    reg        goal_posted;        // goal_cmd != 0
     reg        goal_late;
     reg        moving_q;
-    wire       moving = moving_q || (goal_cmd != 9'd0) || goal_late;
+    wire       moving = moving_q || goal_posted || goal_late;
 
     always @(posedge clk or negedge rst_keep_n) begin
         if (!rst_keep_n) begin
@@ -160,7 +171,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
             goal_late <= 1'b0;
         end else begin
             moving_q  <= (lane_busy != 9'd0) || (pulse != 9'd0) || !loadn_q;
-            goal_late <= (goal_cmd != 9'd0);
+            goal_late <= goal_posted;
         end
     end
 
@@ -586,13 +597,15 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     reg  [3:0]  state;
     reg  [6:0]  scan_tap;
     reg  [6:0]  next_tap;
-    reg  [7:0]  frame_count;
+    reg  [7:0]  frame_count;       // frames counted at this tap
+    reg  [1:0]  settle_count;      // frames since the lanes arrived
     reg  [23:0] errors_seen;       // lane l offset index o at bit 3 l + o
     reg  [7:0]  clear_addr;
     reg         clear_done;
     reg         sr_launched;
     reg  [2:0]  search_lane;
-    reg  [7:0]  missing;           // lanes without a run in this scan
+    reg  [6:0]  missing;           // lanes 0 to 6 without a run in this scan
+    reg         any_missing;       // missing != 0
     reg         goals_set;
     reg  [62:0] tap_saved;
     reg  [6:0]  centre8;
@@ -613,19 +626,27 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     reg         in_scan;           // scan running and not yet failed
     wire        abort_scan       = in_scan && stop_scan;
-    wire        frame_lane_write = tr_we && tr_addr[8:4] == 5'h02 && tr_addr[3:0] <= 4'd8;
+    // The lane range checks on tr_addr are written as gates, because Yosys puts a "<= 8" on a
+    // carry chain that then shares logic with the write decode of lnk_regs.
+    wire        lane_word        = !tr_addr[3] || tr_addr[2:0] == 3'd0;
+    wire        frame_lane_write = tr_we && tr_addr[8:4] == 5'h02 && lane_word;
     wire [3:0]  write_lane       = tr_addr[3:0];
+    reg  [6:0]  write_tap;         // host write, decoded a cycle ahead of the goal
+    reg  [1:0]  write_offset;
+    reg  [8:0]  write_select;
     reg         count_done;        // frame_count has reached frames_per_tap, a cycle late
+    reg         last_tap;          // scan_tap == 127, a cycle late
     wire        tap_counted      = (state == ST_P1_COUNT || state == ST_P2_COUNT) && count_done;
 
     always @(posedge clk) begin
         count_done <= (frame_count == frames_per_tap);
         next_tap   <= scan_tap + 7'd1;
+        last_tap   <= (scan_tap == 7'd127);
     end
-    wire        search_over      = sr_launched && !sr_busy && !sr_start;
+    wire        search_over      = sr_launched && !sr_busy;
 
     assign seq_idle   = (state == ST_IDLE);
-    assign scan_start = seq_idle && lock_q && auto_scan && run_frames == TRAIN_START && !run_used && !moving;
+    assign scan_start = seq_idle && lock_q && auto_scan && run_full && !run_used && !moving;
 
     assign wr_start       = tap_counted && !wr_busy && !abort_scan;
     assign wr_start_bits  = (state == ST_P1_COUNT) ? ~errors_seen : {23'd0, ~errors_seen[0]};
@@ -650,21 +671,34 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     wire counted_frame = frame_valid && !normal_frame;
 
+    // The frame counter runs only in the two count states and sits outside the sequencer, so
+    // that its enable stays shallow. It returns to 0 in the cycle after the count is taken.
+    always @(posedge clk or negedge rst_keep_n) begin
+        if (!rst_keep_n)
+            frame_count <= 8'd0;
+        else if (state != ST_P1_COUNT && state != ST_P2_COUNT)
+            frame_count <= 8'd0;
+        else if (!count_done && counted_frame)
+            frame_count <= frame_count + 8'd1;
+    end
+
     always @(posedge clk or negedge rst_keep_n) begin : sequencer
         integer l;
         if (!rst_keep_n) begin
             state       <= ST_IDLE;
             in_scan     <= 1'b0;
             scan_tap    <= 7'd0;
-            frame_count <= 8'd0;
+            settle_count <= 2'd0;
             errors_seen <= 24'd0;
             clear_addr  <= 8'd0;
             clear_done  <= 1'b0;
             sr_launched <= 1'b0;
             search_lane <= 3'd0;
-            missing     <= 8'd0;
+            missing     <= 7'd0;
+            any_missing <= 1'b0;
             goals_set   <= 1'b0;
             goal_cmd    <= 9'd0;
+            goal_posted <= 1'b0;
             offsets     <= 16'd0;
             trained_q   <= 1'b0;
             scanning_q  <= 1'b0;
@@ -676,39 +710,49 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
             event_done   <= 1'b0;
             event_fail   <= 1'b0;
             goal_cmd     <= 9'd0;
+            goal_posted  <= 1'b0;
             if (sr_start)
                 sr_launched <= 1'b1;
             if (!lock_q)
                 hold_q <= 1'b0;
+
+            // a host write reaches the offset with the goal, from the registered decode
+            for (l = 0; l < 8; l = l + 1)
+                if (goal_cmd[GOAL_WRITE] && write_select[l])
+                    offsets[2*l +: 2] <= write_offset;
 
             if (abort_scan) begin
                 // back to the taps of the scan start, offsets were never touched
                 state      <= ST_RESTORE;
                 in_scan    <= 1'b0;
                 goal_cmd[GOAL_RESTORE] <= 1'b1;
+                goal_posted <= 1'b1;
                 event_fail <= 1'b1;
             end else begin
                 case (state)
+                    // The scan's counters are cleared in every idle cycle, which keeps scan_start
+                    // off their enables.
                     ST_IDLE: begin
+                        clear_addr <= 8'd0;
+                        clear_done <= 1'b0;
+                        scan_tap   <= 7'd0;
                         if (scan_start) begin
-                            state      <= ST_P1_PREP;
-                            in_scan    <= 1'b1;
-                            scanning_q <= 1'b1;
+                            state       <= ST_P1_PREP;
+                            in_scan     <= 1'b1;
+                            scanning_q  <= 1'b1;
+                            maps_valid  <= 1'b1;
                             goal_cmd[GOAL_START] <= 1'b1;
-                            clear_addr <= 8'd0;
-                            clear_done <= 1'b0;
-                            maps_valid <= 1'b1;
-                            scan_tap   <= 7'd0;
+                            goal_posted <= 1'b1;
                         end else begin
                             if (hunt_step) begin
                                 trained_q    <= 1'b0;
                                 goal_cmd[GOAL_HUNT] <= 1'b1;
+                                goal_posted <= 1'b1;
                             end
                             if (frame_lane_write) begin
                                 trained_q    <= 1'b0;
                                 goal_cmd[GOAL_WRITE] <= 1'b1;
-                                if (write_lane != 4'd8)
-                                    offsets[2*write_lane +: 2] <= (tr_wdata[9:8] == 2'd2) ? 2'd0 : tr_wdata[9:8];
+                                goal_posted <= 1'b1;
                             end
                         end
                     end
@@ -719,7 +763,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                             clear_addr <= clear_addr + 8'd1;
                             clear_done <= (clear_addr == 8'h8F);
                         end
-                        frame_count <= 8'd0;
+                        settle_count <= 2'd0;
                         if (clear_done && !moving)
                             state <= ST_P1_SETTLE;
                     end
@@ -727,33 +771,34 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                     ST_P1_SETTLE, ST_P2_SETTLE: begin
                         errors_seen <= 24'd0;
                         if (moving)
-                            frame_count <= 8'd0;
+                            settle_count <= 2'd0;
                         else if (frame_valid) begin
-                            if (frame_count == {6'd0, SETTLE} - 8'd1) begin
-                                frame_count <= 8'd0;
-                                state       <= (state == ST_P1_SETTLE) ? ST_P1_COUNT : ST_P2_COUNT;
+                            if (settle_count == SETTLE - 2'd1) begin
+                                settle_count <= 2'd0;
+                                state        <= (state == ST_P1_SETTLE) ? ST_P1_COUNT : ST_P2_COUNT;
                             end else
-                                frame_count <= frame_count + 8'd1;
+                                settle_count <= settle_count + 2'd1;
                         end
                     end
 
                     // Frames after the count are not counted while the writer still holds the last tap.
+                    // Frames are at least four cycles apart, so the late count_done is current on
+                    // every counted frame.
                     ST_P1_COUNT, ST_P2_COUNT: begin
-                        if (frame_count != frames_per_tap && counted_frame) begin
-                            frame_count <= frame_count + 8'd1;
+                        if (!count_done && counted_frame) begin
                             if (state == ST_P1_COUNT)
                                 errors_seen <= errors_seen | frame_errors;
                             else
                                 errors_seen[0] <= errors_seen[0] | (frame_err8 != 4'd0);
                         end
                         if (wr_start) begin
-                            frame_count <= 8'd0;
-                            if (scan_tap == 7'd127) begin
+                            if (last_tap) begin
                                 state       <= (state == ST_P1_COUNT) ? ST_P2_PREP : ST_P2_SEARCH;
                                 sr_launched <= 1'b0;
                             end else begin
-                                scan_tap <= next_tap;
-                                state    <= (state == ST_P1_COUNT) ? ST_P1_SETTLE : ST_P2_SETTLE;
+                                scan_tap    <= next_tap;
+                                state       <= (state == ST_P1_COUNT) ? ST_P1_SETTLE : ST_P2_SETTLE;
+                                goal_posted <= 1'b1;
                                 if (state == ST_P1_COUNT)
                                     goal_cmd[GOAL_SWEEP] <= 1'b1;
                                 else
@@ -769,6 +814,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                             hold_q   <= 1'b1;
                             scan_tap <= 7'd0;
                             goal_cmd[GOAL_RETURN] <= 1'b1;
+                            goal_posted <= 1'b1;
                         end
                     end
 
@@ -778,26 +824,29 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                                 state      <= ST_RESTORE;
                                 in_scan    <= 1'b0;
                                 goal_cmd[GOAL_RESTORE] <= 1'b1;
+                                goal_posted <= 1'b1;
                                 event_fail <= 1'b1;
                             end else begin
-                                state           <= ST_P2_RETURN;
+                                state        <= ST_P2_RETURN;
+                                settle_count <= 2'd0;
                                 goal_cmd[GOAL_CENTRE8] <= 1'b1;
-                                frame_count     <= 8'd0;
+                                goal_posted <= 1'b1;
                             end
                         end
                     end
 
                     ST_P2_RETURN: begin
                         if (moving)
-                            frame_count <= 8'd0;
+                            settle_count <= 2'd0;
                         else if (frame_valid) begin
-                            frame_count <= frame_count + 8'd1;
-                            if (frame_count == {6'd0, SETTLE} - 8'd1) begin
+                            settle_count <= settle_count + 2'd1;
+                            if (settle_count == SETTLE - 2'd1) begin
                                 state       <= ST_P3_SEARCH;
                                 hold_q      <= 1'b0;
                                 search_lane <= 3'd0;
                                 sr_launched <= 1'b0;
-                                missing     <= 8'd0;
+                                missing     <= 7'd0;
+                                any_missing <= 1'b0;
                             end
                         end
                     end
@@ -806,13 +855,16 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                         if (search_over) begin
                             sr_launched <= 1'b0;
                             search_lane <= search_lane + 3'd1;
-                            missing[search_lane]           <= !best_found;
+                            if (search_lane != 3'd7)
+                                missing[search_lane] <= !best_found;
+                            any_missing <= any_missing || !best_found;
                             if (search_lane == 3'd7) begin
                                 goals_set <= 1'b0;
-                                if (!best_found || missing != 8'd0) begin
+                                if (!best_found || any_missing) begin
                                     state      <= ST_RESTORE;
                                     in_scan    <= 1'b0;
                                     goal_cmd[GOAL_RESTORE] <= 1'b1;
+                                    goal_posted <= 1'b1;
                                     event_fail <= 1'b1;
                                 end else
                                     state <= ST_P3_MOVE;
@@ -825,6 +877,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                         if (!goals_set) begin
                             goals_set <= 1'b1;
                             goal_cmd[GOAL_COMMIT] <= 1'b1;
+                            goal_posted <= 1'b1;
                             for (l = 0; l < 8; l = l + 1)
                                 offsets[2*l +: 2] <= (run_offset[2*l +: 2] == 2'd0) ? 2'd3 :
                                                      (run_offset[2*l +: 2] == 2'd2) ? 2'd1 : 2'd0;
@@ -853,16 +906,37 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
 
     // GOAL TAPS
     // Goals follow the command a cycle later, which keeps the sequencer conditions off the
-    // 63 goal bits. A hunt step and a host write in one cycle both apply.
-    reg  [6:0] write_tap;
-    reg  [8:0] write_select;
-
+    // 63 goal bits. Only a hunt step and a host write can share a cycle, and both apply with
+    // the write taking its own lane, so the commands are AND-OR terms per lane rather than a
+    // chain of priority muxes.
     always @(posedge clk) begin : write_decode
         integer l;
         if (frame_lane_write) begin
-            write_tap <= tr_wdata[6:0];
+            write_tap    <= tr_wdata[6:0];
+            write_offset <= (tr_wdata[9:8] == 2'd2) ? 2'd0 : tr_wdata[9:8];
             for (l = 0; l < 9; l = l + 1)
                 write_select[l] <= write_lane == l[3:0];
+        end
+    end
+
+    reg  [62:0] goal_next;
+    reg  [8:0]  goal_load;
+
+    always @(*) begin : goal_terms
+        integer l;
+        reg     written;
+        for (l = 0; l < 9; l = l + 1) begin
+            written = goal_cmd[GOAL_WRITE] && write_select[l];
+            goal_load[l] = goal_cmd[GOAL_RESTORE] || goal_cmd[GOAL_HUNT] || goal_cmd[GOAL_RETURN] || written ||
+                           ((l < 8) ? (goal_cmd[GOAL_START] || goal_cmd[GOAL_SWEEP] || goal_cmd[GOAL_COMMIT]) :
+                                      (goal_cmd[GOAL_SWEEP8] || goal_cmd[GOAL_CENTRE8]));
+            goal_next[7*l +: 7] =
+                ({7{goal_cmd[GOAL_RESTORE] || (l < 8 && goal_cmd[GOAL_RETURN])}} & tap_saved[7*l +: 7]) |
+                ({7{goal_cmd[GOAL_HUNT] && !written}} & hunt_goal[7*l +: 7]) |
+                ({7{written}} & write_tap) |
+                ({7{(l < 8) ? goal_cmd[GOAL_SWEEP] : goal_cmd[GOAL_SWEEP8]}} & scan_tap) |
+                ({7{(l < 8) ? goal_cmd[GOAL_COMMIT] : goal_cmd[GOAL_CENTRE8]}} &
+                 ((l < 8) ? run_centre[7*(l % 8) +: 7] : centre8));
         end
     end
 
@@ -870,36 +944,19 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
         integer l;
         if (!rst_keep_n)
             tap_goal <= {9{RESET_TAP}};
-        else begin
-            if (goal_cmd[GOAL_RESTORE])
-                tap_goal <= tap_saved;
-            if (goal_cmd[GOAL_START])
-                tap_goal[55:0] <= 56'd0;
-            if (goal_cmd[GOAL_HUNT])
-                tap_goal <= hunt_goal;
+        else
             for (l = 0; l < 9; l = l + 1)
-                if (goal_cmd[GOAL_WRITE] && write_select[l])
-                    tap_goal[7*l +: 7] <= write_tap;
-            if (goal_cmd[GOAL_SWEEP])
-                tap_goal[55:0] <= {8{scan_tap}};
-            if (goal_cmd[GOAL_SWEEP8])
-                tap_goal[62:56] <= scan_tap;
-            if (goal_cmd[GOAL_RETURN])
-                tap_goal <= {7'd0, tap_saved[55:0]};
-            if (goal_cmd[GOAL_CENTRE8])
-                tap_goal[62:56] <= centre8;
-            if (goal_cmd[GOAL_COMMIT])
-                for (l = 0; l < 8; l = l + 1)
-                    tap_goal[7*l +: 7] <= run_centre[7*l +: 7];
-        end
+                if (goal_load[l])
+                    tap_goal[7*l +: 7] <= goal_next[7*l +: 7];
     end
 
     // SCAN RESULTS
     // Kept apart from the sequencer, so that their enables stay shallow. A result written
-    // by a search that the scan then abandons is never used.
+    // by a search that the scan then abandons is never used. The saved taps follow the
+    // shadows while idle and so hold the taps of the cycle the scan starts.
     always @(posedge clk) begin : results
         integer l;
-        if (scan_start)
+        if (seq_idle)
             tap_saved <= tap_now;
         if (state == ST_P2_SEARCH && search_over) begin
             centre8         <= best_centre;
@@ -935,7 +992,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     always @(posedge clk)
         fail_lanes <= abort_scan               ? 9'd0 :
                       (state == ST_P2_SEARCH)  ? 9'h100 :
-                      (state == ST_P3_SEARCH)  ? {1'b0, !best_found, missing[6:0]} : 9'd0;
+                      (state == ST_P3_SEARCH)  ? {1'b0, !best_found, missing} : 9'd0;
 
     always @(posedge clk or negedge rst_keep_n) begin
         if (!rst_keep_n) begin
@@ -1024,11 +1081,10 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     // made as one-hot AND-OR terms, and the group is picked. The eye map word waits one cycle
     // after the port B output register to stay in step, so every read is valid three cycles
     // after the address.
-    wire        lane_field = tr_addr[3:0] <= 4'd8;
     wire [3:0]  map_lane   = tr_addr[7:4];
     wire [1:0]  map_offset = tr_addr[3:2];
-    wire        map_word   = tr_addr[8] && map_lane <= 4'd8 && map_offset != 2'd3 &&
-                             (map_lane != 4'd8 || map_offset == 2'd1);
+    wire        map_word   = tr_addr[8] && (!map_lane[3] || map_lane[2:0] == 3'd0) &&
+                             map_offset != 2'd3 && (map_lane != 4'd8 || map_offset == 2'd1);
     reg  [8:0]  lane_select;
     reg  [4:0]  group_a;
     reg  [3:0]  word_a;
@@ -1041,7 +1097,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
             lane_select[l] <= tr_addr[3:0] == l[3:0];
         group_a <= tr_addr[8:4];
         word_a  <= tr_addr[3:0];
-        field_a <= lane_field;
+        field_a <= lane_word;
         map_a   <= map_word && maps_valid;
     end
 

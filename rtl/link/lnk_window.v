@@ -109,6 +109,7 @@ module lnk_window #(
     // mismatch counter, a cycle later.
     reg         pw_applied;
     reg  [2:0]  pos_diff;
+    reg         fpos_last;     // fpos == FPOS_LAST, kept with fpos to take the compare off the sfn enable
 
     always @(posedge clk) begin
         pw_fpos  <= (pw_group == GROUP_LAST) ? 19'd0 : {pw_group + 14'd1, 5'd0};
@@ -119,6 +120,7 @@ module lnk_window #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fpos          <= 19'd0;
+            fpos_last     <= 1'b0;
             sfn           <= 10'd0;
             pos_valid     <= 1'b0;
             pw_ok         <= 1'b0;
@@ -138,15 +140,18 @@ module lnk_window #(
                 pw_ok    <= pw_ok_next;
                 pw_check <= (f_seq[4:0] == 5'd31) & pw_ok_next;
                 marker   <= pos_valid & (fpos == 19'd0);
-                if (fpos == FPOS_LAST) begin
-                    fpos <= 19'd0;
-                    sfn  <= sfn + 10'd1;
+                if (fpos_last) begin
+                    fpos      <= 19'd0;
+                    fpos_last <= 1'b0;
+                    sfn       <= sfn + 10'd1;
                 end else begin
-                    fpos <= fpos + 19'd1;
+                    fpos      <= fpos + 19'd1;
+                    fpos_last <= (fpos == FPOS_LAST - 19'd1);
                 end
             end else if (pw_good) begin
                 pos_valid <= 1'b1;
                 fpos      <= pw_fpos;
+                fpos_last <= (pw_fpos == FPOS_LAST);
                 sfn       <= pw_sfn;
             end
 
@@ -276,7 +281,7 @@ module lnk_window #(
         gap_behind  <= gap[6];
         remain_gap  <= remain - {10'd0, gap} - 17'd1;
         remain_step <= remain - 17'd1;
-        gap_last    <= (remain == {10'd0, gap} + 17'd1);
+        gap_last    <= (remain[16:8] == 9'd0) && (remain[7:0] == {1'b0, gap} + 8'd1);
         step_last   <= (remain == 17'd1);
     end
 
