@@ -36,7 +36,7 @@ def edited_rtl(tmp_path, file, edit):
 def test_committed_document_and_rtl_agree():
     code, output = run()
     assert code == 0, output
-    assert "43 ports and 379 registers of targets 0 to 5 agree" in output
+    assert "43 ports and 1417 registers of targets 0 to 5 agree" in output
     assert "widths not checked for 287" in output
 
 

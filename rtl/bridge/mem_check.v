@@ -141,10 +141,10 @@ module mem_check #(
     wire        start_sweep = sweep_write && write_data[0];
     wire        start_test = test_write && write_data[0];
     wire        can_take = mode == M_IDLE && idle_q;
-    wire        fail_record = test_running && !sweeping && engine_owns == 2'b11 && !test_failed &&
-                              chip_bad != 2'b00;
+    reg         record_armed;           // a test owns both chips
     reg         bit_scan;
     reg         record_q;
+    wire        fail_record = record_armed && !test_failed && !record_q && chip_bad != 2'b00;
     reg         probe;                  // the scanned bit is set
 
     // CONTROLLER
@@ -730,7 +730,19 @@ module mem_check #(
 
     // FIRST FAILURE
     // Both chips read the same addresses in step, so the first failure in time is the first in
-    // address order. Chip A is taken when both fail in one cycle.
+    // address order. Chip A is taken when both fail in one cycle. The failure is staged for a
+    // cycle and recorded from record_q, because its enable reaches 58 registers.
+    reg         stage_chip;
+    reg  [23:0] stage_addr;
+    reg  [31:0] stage_diff;
+
+    always @(posedge clk) begin
+        record_armed <= test_running && !sweeping && engine_owns == 2'b11;
+        stage_chip   <= !chip_bad[0];
+        stage_addr   <= {compare_page, column_three};
+        stage_diff   <= chip_bad[0] ? chip_bad_diff[31:0] : chip_bad_diff[63:32];
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             test_failed <= 1'b0;
@@ -742,11 +754,11 @@ module mem_check #(
             fail_chip <= 1'b0;
             fail_addr <= 24'd0;
             fail_diff <= 32'd0;
-        end else if (fail_record) begin
+        end else if (record_q) begin
             test_failed <= 1'b1;
-            fail_chip <= !chip_bad[0];
-            fail_addr <= {compare_page, column_three};
-            fail_diff <= chip_bad[0] ? chip_bad_diff[31:0] : chip_bad_diff[63:32];
+            fail_chip <= stage_chip;
+            fail_addr <= stage_addr;
+            fail_diff <= stage_diff;
         end
     end
 
