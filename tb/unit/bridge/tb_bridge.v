@@ -312,7 +312,7 @@ module tb_bridge;
   generate for (c = 0; c < 2; c = c + 1) begin : g_chip
     wire clk_p, cke_p, cs_p, ras_p, cas_p, we_p; wire [1:0] ba_p; wire [12:0] a_p; wire [3:0] dqm_p;
     wire [31:0] dq_fpga, dq_chip, dq_in;
-    sdram_io u_io (.clk_mem(clk_mem), .clk_tap_move(1'b0), .clk_tap_dir(1'b0), .clk_tap_loadn(1'b1),
+    sdram_io u_io (.clk_mem(clk_mem),
       .cke(c ? sdb_cke : sda_cke), .cmd(c ? sdb_cmd : sda_cmd), .ba(c ? sdb_ba : sda_ba), .a(c ? sdb_a : sda_a),
       .dqm(c ? sdb_dqm : sda_dqm), .dq_out(c ? sdb_dq_out : sda_dq_out), .dq_oe(c ? sdb_dq_oe : sda_dq_oe),
       .clk_tap_move(c ? sdb_tap_move : sda_tap_move), .clk_tap_dir(c ? sdb_tap_dir : sda_tap_dir),
