@@ -3439,12 +3439,19 @@ Misses
   capture expander's entry flags to an abort flag, six LUTs with up to 5.9 ns of routing. With the
   hand-over registered, seed 1 reaches 165.4 MHz, and seeds 2 to 4 have not been run again. The
   whole design on seed 1 (``flow/pnr.sh``) gives ``clk_mem`` 113.4 MHz against 122.88 MHz.
+* Out of context, the link receiver's ``clk_link`` meets the one-third margin on seed 2 and misses
+  it on seed 1 (164.74 and 148.50 MHz against 163.8), after ten rounds of fixes in the tap
+  controller, the frame aligner and the register decode (``runs/ooc/link_train.md``). The
+  remaining seed 1 paths are the shadow tap compare into the mover's busy flag and a host lane
+  write into the trained flag's enable, five LUTs with most of their delay in routing. Release
+  1.1's link reached 171.61 MHz on seed 1. The tap controller and the per-lane error counts take
+  the unit from 2,780 to 7,183 LUTs (``make utilization``), against 3,600 estimated.
 * The link receiver uses 8 EBR against 4, because its two 512 x 72 capture FIFOs take the 1,024 x
   18 mode. The 36-bit mode would halve that, but ``fifo_ram`` reads through the EBR output
   register, and whether OCEB also holds the DOA half of that mode is not known.
 * The FFT lane uses 20 EBR against 18, because its twiddle tables of stages 2 and 3 stay out of
-  the 36-bit mode ("36-bit block RAM mode"). The self-test RAM and ROM add two blocks, so the
-  design uses 150 EBR against 150.
+  the 36-bit mode ("36-bit block RAM mode"). The self-test RAM and ROM add two blocks and the link
+  eye maps two more, so the design uses 152 EBR against the 150 estimated (of 208).
 * The ICI correction uses 5,120 LUTs out of context at ``W`` = 64 against 4,500. The mantissa ring of 2,304 bits
   carries a two-way multiplexer on every bit. A ring in distributed RAM would remove most of them
   but has not been built.
@@ -3489,8 +3496,10 @@ Not built or not run
   a small design gave configurations identical to the one without DRIVE (``runs/io/rgmii.md``).
 * The USB input hold is 0.7 ns before the input register's own hold and the PLL phase error,
   neither of which any tool reports.
-* No SDRAM model checks tIH, and the top-level testbench puts the whole assumed 5.5 ns round
-  trip on the read data.
+* The SDRAM models check tIS and tIH on commands and write data, and the top-level board model
+  judges each read capture against the window the DQ input path needs. Both rest on the assumed
+  figures of "Interface budgets", and the I/O cell models switch with no delay, so the corner's
+  clock to pad is put on the read return only.
 * The pin-to-FIFO latency follows lane 8's tap ("Latency"). Lane 8's tap stays put across link
   resets and relocks, but a hunt step, a scan that picks another eye or a button press can move it
   by up to 116 taps (2.9 ns), and the spread of 6.1 ns plus 2.9 ns would exceed one link cycle. The
@@ -3520,7 +3529,7 @@ Not built or not run
   them. The IDDRX2F resets from ``clkdiv_rst`` and the PLL lock inputs of the host status are not
   timed at all (see "Crossings"). The bounds are judged on every place and route
   (``runs/pnr/crossings.md``, ``runs/pnr/run8.md``).
-* The bridge testbench's read capture misses from tap 39 on, so no sweep there reaches a high
+* The bridge testbench's read capture misses from tap 93 on, so no sweep there reaches a high
   edge at the end of the range. Only the low edge at tap 0 is seen reported as not found.
 * The full-range memory test time (0.28 s) is derived from the burst timing and a run of 10,256
   words, and no run covers a whole chip, because the SDRAM models store 512 rows.

@@ -37,8 +37,9 @@ def parse(path):
 
 
 def short(name):
-    """Module name without Yosys's parameter hash."""
-    return name.split("\\")[-1]
+    """Module name without Yosys's parameter hash or parameter values."""
+    parts = name.split("\\")
+    return parts[1] if parts[0] == "$paramod" and len(parts) > 2 else parts[-1]
 
 
 def totals(cells, module, memo):

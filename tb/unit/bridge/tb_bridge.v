@@ -1121,25 +1121,26 @@ module tb_bridge;
     if (v[11]) fail({name, ": BR_STATUS[11] after the sweep"});
   end endtask
 
-  // The bench's read capture misses from tap 39 on, so every chip fails above tap 38.
+  // The bench's read capture misses from tap 93 on, as the budget's table gives for its figures,
+  // so every chip fails above tap 92.
   task case_sweep; begin
     quiet_bridge;
     g_chip[0].pass_low = 5; g_chip[0].pass_high = 25; g_chip[0].pass_low2 = 30; g_chip[0].pass_high2 = 34;
     expect_taps(12, 12, "budget taps");
-    sweep_check(window(1, 1, 5, 25), window(0, 1, 0, 38), "sweep at the budget taps");
+    sweep_check(window(1, 1, 5, 25), window(0, 1, 0, 92), "sweep at the budget taps");
     expect_taps(12, 12, "taps after the sweep");
 
     // a forced tap in the second run of chip A picks that run and is kept
     rb_write(A_CHIP_TAP_A, 32);
     expect_taps(32, 12, "forced tap");
-    sweep_check(window(1, 1, 30, 34), window(0, 1, 0, 38), "sweep at a forced tap");
+    sweep_check(window(1, 1, 30, 34), window(0, 1, 0, 92), "sweep at a forced tap");
     expect_taps(32, 12, "forced tap after the sweep");
 
     // the working tap fails, so the first run is reported
     g_chip[0].pass_low = 20; g_chip[0].pass_high = 127; g_chip[0].pass_low2 = 200; g_chip[0].pass_high2 = 200;
     rb_write(A_CHIP_TAP_A, 12);
     expect_taps(12, 12, "tap written back");
-    sweep_check(window(0, 0, 20, 38), window(0, 1, 0, 38), "sweep with the working tap failing");
+    sweep_check(window(0, 0, 20, 92), window(0, 1, 0, 92), "sweep with the working tap failing");
     g_chip[0].pass_low = 0;
     configure;
     wait_windows(1);
