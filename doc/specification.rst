@@ -3298,6 +3298,13 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        (``check_latency.py``), a flipped trace entry (``check_trace.py``), the checkers' planted
        inputs in pytest. Offsets kept by a memory reset (``mem_reset``), a model that expects the
        core reset to clear them (``resets``)
+   * - ``bash tb/run_tb.sh ci sdram_sweep sdram_memtest_stuck sdram_memtest_short``
+     - sweep refused while armed, ``BR_STATUS[11]`` and a busy drop while it runs, both chips'
+       edges within 3 taps of ``tb/scripts/sdram_window.py``, taps back at 12, the next occasion
+       bit-exact. Memory test of words 0x000100 to 0x000A7F refused while armed, a DQ line of chip
+       B stuck low and address pins 0 and 4 of chip A shorted, each with its chip, address, bit and
+       difference (``runs/sdram/record.md``)
+     - the stuck bit moved to chip A, the short's expectation taken per word instead of per burst
    * - ``bash tb/run_tb.sh ci load_cancel``
      - refused loads (``LOAD_LEN`` of 0 and 92,161, formats 2 and 3, second pass past the file) read
        back in ``LOAD_CTRL``, a load cancelled after two blocks and a block sent after the cancel,

@@ -76,7 +76,7 @@ JOBS=${TB_JOBS:-6}
 
 run_scenario() {
   local directory=$1
-  local name log status summary cases relocks started
+  local name log status summary cases relocks started none
   name=$(basename "$directory")
   log=$directory/sim.log
   started=$(date +%s)
@@ -96,8 +96,10 @@ run_scenario() {
             "$directory/scenario.json")
     limit=$(python3 -c "import json,sys; v = json.load(open(sys.argv[1])).get('direct_limit_db'); print('' if v is None else '--limit-db %s' % v)" \
             "$directory/scenario.json")
+    none=$(python3 -c "import json,sys; print('--no-grids' if json.load(open(sys.argv[1])).get('no_grids') else '')" \
+           "$directory/scenario.json")
     if ! python3 tb/scripts/check_grids.py --received "$directory/udp_payloads.hex" \
-         --expected "$directory/expected_packets.hex" $cases $limit > "$directory/grids.log"; then
+         --expected "$directory/expected_packets.hex" $cases $limit $none > "$directory/grids.log"; then
       grep FAIL "$directory/grids.log" | head -n 20
       echo "FAIL $name: grids"
       return

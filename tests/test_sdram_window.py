@@ -57,10 +57,21 @@ def pattern(word):
 
 
 def test_memory_test_expectations():
-    assert sdram_window.first_failure(2048, pattern) is None
-    assert sdram_window.first_failure(2048, pattern, stuck=(9, 0)) == (512, 9)
-    assert sdram_window.first_failure(2048, pattern, stuck=(9, 1)) == (0, 9)
-    # column 128 is the last word written to column 0, and 0 ^ 128 first differs in bit 7
-    assert sdram_window.first_failure(2048, pattern, short=(3, 7)) == (0, 7)
-    assert sdram_window.first_failure(2048, pattern, short=(3, 4)) == (0, 4)
+    assert sdram_window.first_failure(0, 2047, pattern) is None
+    assert sdram_window.first_failure(0, 2047, pattern, stuck=(9, 0)) == (512, 9, 1 << 9)
+    assert sdram_window.first_failure(0, 2047, pattern, stuck=(9, 1)) == (0, 9, 1 << 9)
+    # row 1 lands on row 0, whose word 0 then holds word 2048
+    assert sdram_window.first_failure(0, 4095, pattern, short=(0, 4)) == (0, 11, 1 << 11)
+    # every burst starts at column 0 of rows 0 to 3, so column and row pins 3 and 7 never meet
+    assert sdram_window.first_failure(0, 8191, pattern, short=(3, 7)) is None
     assert sdram_window.chip_location(0x1234567) == (0x1234567 >> 11, 2, 0x167)
+
+
+def test_memory_test_range():
+    # a range that starts inside a page sees only its own words
+    assert sdram_window.first_failure(0x100, 0xA7F, pattern, stuck=(9, 0)) == (0x200, 9, 1 << 9)
+    assert sdram_window.first_failure(0x100, 0xA7F, pattern, short=(0, 4)) == (0x100, 11, 1 << 11)
+    assert sdram_window.first_failure(0x100, 0x8FF, pattern, short=(0, 4)) is None
+    # a burst that starts on a shorted column is moved whole, and reads back through the same move
+    assert sdram_window.first_failure(0x188, 0x1FF, pattern, short=(3, 7)) is None
+    assert sdram_window.first_failure(0x200, 0x2FF, pattern, stuck=(9, 1)) is None

@@ -94,13 +94,19 @@ def main():
     parser.add_argument("--expected", required=True)
     parser.add_argument("--case", action="append", default=[], help="occasion vector directory")
     parser.add_argument("--limit-db", type=float, help="bound on the figure against the direct transform")
+    parser.add_argument("--no-grids", action="store_true", help="the scenario serves no occasion")
     args = parser.parse_args()
 
     passed, failed = 0, 0
     problems = []
     received = keyed(read_payloads(args.received), "received", problems)
     expected = keyed(read_payloads(args.expected), "expected", problems)
-    if not expected:
+    if args.no_grids:
+        if expected:
+            problems.append("expected payloads in a scenario that serves no occasion")
+        else:
+            print("no occasion served, no grids expected")
+    elif not expected:
         problems.append("no expected payloads")
 
     # bit-exact packets

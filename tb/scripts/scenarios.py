@@ -110,29 +110,31 @@ REGISTERS = {
 }
 
 # SDRAM SWEEP AND MEMORY TEST
-# Bridge words 0x020 to 0x02F as these scenarios assume them, with fields as (register, shift,
-# width). The register map of the sweep and the memory test is not merged yet, so every SDRAM
-# scenario step goes through these two tables and nothing else. The memory test is taken to write
-# memtest_pattern to the words of its range in ascending order, read them back in the same order and
-# report the first word that differs with its lowest differing bit.
+# Bridge words 0x020 to 0x02C, and their fields as (register, shift, width). A field with no
+# register is read from the register named in the step.
 SDRAM_REGISTERS = {
-    "SDR_TAP_A": 0x2000_0080,        # [6:0] chip clock tap of SDRAM A, RW, reset at the budget tap
-    "SDR_TAP_B": 0x2000_0084,
-    "SDR_SWEEP": 0x2000_0088,        # write 1 starts a sweep
-    "SDR_EDGES_A": 0x2000_008C,
-    "SDR_EDGES_B": 0x2000_0090,
-    "MEM_TEST": 0x2000_00A0,         # write 1 starts a memory test
-    "MEM_TEST_WORDS": 0x2000_00A4,   # words per chip from word 0, 0 for every word
-    "MEM_FAIL_ADDR": 0x2000_00A8,
-    "MEM_FAIL_BIT": 0x2000_00AC,
+    "CHIP_TAP_A": 0x2000_0080,
+    "CHIP_TAP_B": 0x2000_0084,
+    "SWEEP_CTRL": 0x2000_0088,
+    "SWEEP_A": 0x2000_008C,
+    "SWEEP_B": 0x2000_0090,
+    "MEMTEST_CTRL": 0x2000_00A0,
+    "MEMTEST_FIRST": 0x2000_00A4,
+    "MEMTEST_LAST": 0x2000_00A8,
+    "MEMTEST_FAIL": 0x2000_00AC,
+    "MEMTEST_DIFF": 0x2000_00B0,
 }
 REGISTERS.update(SDRAM_REGISTERS)
 SDRAM_FIELDS = {
-    "sweep_running": ("SDR_SWEEP", 0, 1), "sweep_done": ("SDR_SWEEP", 1, 1), "sweep_refused": ("SDR_SWEEP", 2, 1),
+    "tap": (None, 0, 7), "tap_refused": (None, 8, 1),
+    "sweep_running": ("SWEEP_CTRL", 0, 1), "sweep_refused": ("SWEEP_CTRL", 1, 1), "sweep_done": ("SWEEP_CTRL", 2, 1),
     "low_edge": (None, 0, 7), "low_found": (None, 7, 1), "high_edge": (None, 8, 7), "high_found": (None, 15, 1),
-    "test_running": ("MEM_TEST", 0, 1), "test_done": ("MEM_TEST", 1, 1), "test_failed": ("MEM_TEST", 2, 1),
-    "test_refused": ("MEM_TEST", 3, 1), "test_chip": ("MEM_TEST", 4, 1),
-    "fail_address": ("MEM_FAIL_ADDR", 0, 24), "fail_bit": ("MEM_FAIL_BIT", 0, 5),
+    "tap_passed": (None, 16, 1), "holds_working_tap": (None, 17, 1), "several_runs": (None, 18, 1),
+    "test_running": ("MEMTEST_CTRL", 0, 1), "test_refused": ("MEMTEST_CTRL", 1, 1),
+    "test_inverted": ("MEMTEST_CTRL", 2, 1), "test_done": ("MEMTEST_CTRL", 3, 1),
+    "test_failed": ("MEMTEST_CTRL", 4, 1), "test_chip": ("MEMTEST_CTRL", 5, 1),
+    "fail_address": ("MEMTEST_FAIL", 0, 24), "fail_bit": ("MEMTEST_FAIL", 24, 5),
+    "fail_difference": ("MEMTEST_DIFF", 0, 32),
     "busy": ("BR_STATUS", 11, 1),
 }
 
@@ -709,11 +711,13 @@ def field_read(name, value, register=None):
 
 
 def edge_reads(corner):
-    """The edges of both chips against the expectation of the corner. A found edge is judged by the
-    testbench inside its tolerance (marker 0x0800 + line), a missing one must read as not found."""
+    """The sweep result of both chips against the expectation of the corner. A found edge is judged
+    by the testbench inside its tolerance (marker 0x0800 + line), a missing one must read as not found."""
     expected = sdram_window.expected_edges(*corner)
     steps, ranges = [], []
-    for register in ("SDR_EDGES_A", "SDR_EDGES_B"):
+    for register in ("SWEEP_A", "SWEEP_B"):
+        steps += [field_read("tap_passed", 1, register), field_read("holds_working_tap", 1, register),
+                  field_read("several_runs", 0, register)]
         for side in ("low", "high"):
             steps.append(field_read(side + "_found", int(expected[side + "_found"]), register))
             if expected[side + "_found"]:
@@ -723,6 +727,12 @@ def edge_reads(corner):
                           ("lines", ["D 1", "M 0"])]
                 ranges.append((shift, width, low, high))
     return steps, ranges
+
+
+def taps_restored():
+    """Both chip clock taps back at the budget tap, with no refused write."""
+    return [field_read(name, value, register) for register in ("CHIP_TAP_A", "CHIP_TAP_B")
+            for name, value in (("tap", sdram_window.BUDGET_TAP), ("tap_refused", 0))]
 
 
 def corner_plusargs(corner, tolerate=False):
@@ -754,15 +764,13 @@ def corner_scenario(corner, full):
 def sweep_scenario(corner):
     """A sweep at a corner, its edges judged, then an occasion bit-exact at the restored taps."""
     edges, ranges = edge_reads(corner)
-    budget = sdram_window.BUDGET_TAP
     return {
         "occasions": [{"case": "ci_short", "subframe": 5, "occasion": 0}],
         "start_gap": 6000,
-        "steps": [("tables", 0), ("until", 0, -us(4500)), ("write", "SDR_SWEEP", 1), field_read("busy", 1),
+        "steps": [("tables", 0), ("until", 0, -us(4500)), ("write", "SWEEP_CTRL", 1), field_read("busy", 1),
                   ("until", 0, -us(1500)), field_read("sweep_done", 1), field_read("sweep_running", 0),
-                  field_read("busy", 0)] + edges +
-                 [("read", "SDR_TAP_A", budget, 0x7F), ("read", "SDR_TAP_B", budget, 0x7F),
-                  ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+                  field_read("sweep_refused", 0), field_read("busy", 0)] + edges + taps_restored() +
+                 [("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
         "final": CLEAN_FINAL,
         "plusargs": ["+fe_ppm=-40"] + corner_plusargs(corner, tolerate=True),
@@ -771,41 +779,51 @@ def sweep_scenario(corner):
     }
 
 
-def memtest_scenario(words, fault_plusargs, chip, expected, refuse, full=False):
-    """A memory test over the first words of both chips with one planted fault, and the first
-    failure it reports. The occasion is never scheduled, because a planted fault would corrupt it."""
+def memtest_scenario(first, last, fault_plusargs, expected, refuse, full=False):
+    """A memory test of words first to last of both chips with at most one planted fault, and the
+    first failure it reports as (chip, word, bit, difference). No occasion is scheduled, because a
+    planted fault would corrupt it, so the scenario expects no grids."""
+    window = [("write", "MEMTEST_FIRST", first), ("write", "MEMTEST_LAST", last)]
     steps = [("lines", ["D 400000"])]
     if refuse:
-        steps += [("write", "SCHED_CTRL", DECOY_ARM), ("state", "ARMED"), ("write", "MEM_TEST_WORDS", words),
-                  ("write", "MEM_TEST", 1), ("lines", ["D 2000"]), field_read("test_refused", 1),
-                  field_read("test_running", 0), ("state", "ARMED"), ("write", "SCHED_CTRL", 0),
-                  ("lines", ["D 2000"]), ("state", "IDLE")]
-    steps += [("write", "MEM_TEST_WORDS", words), ("write", "MEM_TEST", 1), ("lines", ["D 1000"]),
-              field_read("test_running", 1), field_read("busy", 1), field_read("test_refused", 0)]
-    if words == 0:
-        steps += [("lines", ["D 100000000"] * 4)]
-    else:
-        steps += [("lines", ["D %d" % (words * 100 + 100000)])]
+        steps += [("write", "SCHED_CTRL", DECOY_ARM), ("state", "ARMED")] + window + \
+                 [("write", "MEMTEST_CTRL", 1), ("lines", ["D 2000"]), field_read("test_refused", 1),
+                  field_read("test_running", 0), field_read("busy", 0), ("state", "ARMED"),
+                  ("write", "SCHED_CTRL", 0), ("lines", ["D 2000"]), ("state", "IDLE")]
+    steps += window + [("write", "MEMTEST_CTRL", 1), ("lines", ["D 1000"]), field_read("test_running", 1),
+                       field_read("busy", 1), field_read("test_refused", 0), field_read("test_inverted", 0)]
+    words = last - first + 1
+    steps += [("lines", ["D 100000000"] * (words // (1 << 22) + 1))] if words > 1 << 16 else \
+             [("lines", ["D %d" % (words * 100 + 100000)])]
     steps += [field_read("test_done", 1), field_read("test_running", 0), field_read("busy", 0)]
     if expected is None:
-        steps.append(field_read("test_failed", 0))
+        steps += [field_read("test_failed", 0), ("read", "MEMTEST_FAIL", 0), ("read", "MEMTEST_DIFF", 0)]
     else:
-        steps += [field_read("test_failed", 1), field_read("test_chip", chip),
-                  field_read("fail_address", expected[0]), field_read("fail_bit", expected[1])]
+        chip, word, bit, difference = expected
+        steps += [field_read("test_failed", 1), field_read("test_chip", chip), field_read("fail_address", word),
+                  field_read("fail_bit", bit), field_read("fail_difference", difference)]
     return {
         "occasions": [{"case": "ci_short", "subframe": 1, "dropped": True}],
         "start_gap": 6000,
         "steps": steps,
         "final": {"DROP_BUSY": 0, "HOST_TIMEOUTS": 0},
-        "plusargs": fault_plusargs + (["+sdram_slots=32768"] if words == 0 else []),
-        "processing_us": 500000 if words == 0 else 2500,
+        "plusargs": fault_plusargs + (["+sdram_slots=32768"] if words > 1 << 16 else []),
+        "processing_us": 500000 if words > 1 << 16 else 2500,
+        "no_grids": True,
         "full": full,
     }
 
 
-MEMTEST_WORDS = 2048
+def memtest_failure(chip, first, last, **fault):
+    word, bit, difference = sdram_window.first_failure(first, last, memtest_pattern, **fault)
+    return chip, word, bit, difference
+
+
+# The CI range starts and ends inside a page, so the first and last bursts are short. It reaches
+# row 1 of banks 0 and 1, which the short moves onto words of row 0 inside the range.
+MEMTEST_FIRST, MEMTEST_LAST = 0x000100, 0x000A7F
 STUCK = (1, 9, 0)                 # chip B, DQ9 stuck low
-SHORT = (0, 3, 7)                 # chip A, A3 and A7 shorted
+SHORT = (0, 0, 4)                 # chip A, A0 and A4 shorted
 
 SDRAM_SCENARIOS = {
     "sdram_corner_tco55_tac60": corner_scenario((5.5, 6.0), False),
@@ -817,34 +835,33 @@ SDRAM_SCENARIOS = {
                       {"case": "ci_short", "subframe": 8, "occasion": 1}],
         "start_gap": 6000,
         "steps": [("tables", 1), ("until", 0, -us(1000)), ("write", "SCHED_CTRL", DECOY_ARM), ("state", "ARMED"),
-                  ("write", "SDR_SWEEP", 1),
+                  ("write", "SWEEP_CTRL", 1),
                   ("lines", ["D 2000"]), field_read("sweep_refused", 1), field_read("sweep_running", 0),
-                  field_read("busy", 0), ("state", "ARMED"), ("write", "SCHED_CTRL", 0), ("lines", ["D 2000"]),
-                  ("state", "IDLE"),
-                  ("until", 0, -us(100)), ("write", "SDR_SWEEP", 1), ("lines", ["D 2000"]),
+                  field_read("sweep_done", 0), field_read("busy", 0), ("state", "ARMED"), ("write", "SCHED_CTRL", 0),
+                  ("lines", ["D 2000"]), ("state", "IDLE"),
+                  ("until", 0, -us(100)), ("write", "SWEEP_CTRL", 1), ("lines", ["D 2000"]),
                   field_read("sweep_refused", 0), field_read("sweep_running", 1), field_read("busy", 1),
                   ("schedule", 0), ("until", 0, us(50)), field_read("busy", 1), ("read", "DROP_BUSY", 1),
                   ("read", "WIN_COUNT", 0),
-                  ("until", 0, us(4000)), field_read("sweep_done", 1), field_read("busy", 0)] +
-                 edge_reads((4.5, 6.0))[0] +
-                 [("read", "SDR_TAP_A", sdram_window.BUDGET_TAP, 0x7F),
-                  ("read", "SDR_TAP_B", sdram_window.BUDGET_TAP, 0x7F),
-                  ("schedule", 1), ("until", 1, 6144 + 200), ("link_checks",)],
+                  ("until", 0, us(4000)), field_read("sweep_done", 1), field_read("sweep_running", 0),
+                  field_read("busy", 0)] +
+                 edge_reads((4.5, 6.0))[0] + taps_restored() +
+                 [("schedule", 1), ("until", 1, 6144 + 200), ("link_checks",)],
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_OCC_BUSY=None),
         "final": dict(CLEAN_FINAL, OCC_COUNT=2, DROP_BUSY=1, HOST_DROPS=1),
         "plusargs": ["+fe_ppm=30"] + corner_plusargs((4.5, 6.0), tolerate=True),
         "sdram_ranges": edge_reads((4.5, 6.0))[1],
     },
     "sdram_memtest_stuck": memtest_scenario(
-        MEMTEST_WORDS, ["+sdram_stuck_chip=%d" % STUCK[0], "+sdram_stuck_bit=%d" % STUCK[1],
-                        "+sdram_stuck_value=%d" % STUCK[2]],
-        STUCK[0], sdram_window.first_failure(MEMTEST_WORDS, memtest_pattern, stuck=STUCK[1:]), refuse=True),
+        MEMTEST_FIRST, MEMTEST_LAST, ["+sdram_stuck_chip=%d" % STUCK[0], "+sdram_stuck_bit=%d" % STUCK[1],
+                                      "+sdram_stuck_value=%d" % STUCK[2]],
+        memtest_failure(STUCK[0], MEMTEST_FIRST, MEMTEST_LAST, stuck=STUCK[1:]), refuse=True),
     "sdram_memtest_short": memtest_scenario(
-        MEMTEST_WORDS, ["+sdram_short_chip=%d" % SHORT[0], "+sdram_short_low=%d" % SHORT[1],
-                        "+sdram_short_high=%d" % SHORT[2]],
-        SHORT[0], sdram_window.first_failure(MEMTEST_WORDS, memtest_pattern, short=SHORT[1:]), refuse=False),
+        MEMTEST_FIRST, MEMTEST_LAST, ["+sdram_short_chip=%d" % SHORT[0], "+sdram_short_low=%d" % SHORT[1],
+                                      "+sdram_short_high=%d" % SHORT[2]],
+        memtest_failure(SHORT[0], MEMTEST_FIRST, MEMTEST_LAST, short=SHORT[1:]), refuse=False),
     # every word of both chips, run by name only (make sdram-memtest)
-    "sdram_memtest_full": dict(memtest_scenario(0, [], 0, None, refuse=False, full=True), by_name=True),
+    "sdram_memtest_full": dict(memtest_scenario(0, 0xFFFFFF, [], None, refuse=False, full=True), by_name=True),
 }
 for corner in sdram_window.CORNERS:
     name = "sdram_corner_" + sdram_window.corner_name(*corner)
@@ -1801,6 +1818,7 @@ def build(name, directory):
             "relocks": scenario.get("relocks", {}).get("count", 0) + scenario.get("link_resets", 0),
             "direct_limit_db": scenario.get("direct_limit_db"),
             "link_check": scenario.get("link_check"),
+            "no_grids": bool(scenario.get("no_grids")),
             "cases": [os.path.join(directory, "occasion%d" % n) for n in range(len(results))
                       if not scenario["occasions"][n].get("dropped")]}
     with open(os.path.join(directory, "scenario.json"), "w") as f:

@@ -80,7 +80,8 @@ def edge_range(expected):
 # MEMORY TEST
 # The word address maps to column A[8:0], bank A[10:9] and row A[23:11]. A stuck data pin forces
 # its bit on every word of the chip. Shorted address pins read as the AND of the two, on the row
-# at ACTIVE and on the column at READ and WRITE.
+# at ACTIVE and on the start column at READ and WRITE. The chip counts the column on by itself
+# through a page burst, so a short shows only where two bursts land on the same words.
 
 def shorted(value, pins):
     if pins is None:
@@ -94,22 +95,32 @@ def chip_location(word, short=None):
     return shorted(row, short), bank, shorted(column, short) & 0x1FF
 
 
-def first_failure(words, pattern, stuck=None, short=None):
-    """First failing word and bit of one chip under a write pass then a read pass, both ascending.
+def first_failure(first, last, pattern, stuck=None, short=None):
+    """First failing word of one chip under a write pass then a read pass over words first to last,
+    both ascending in bursts that end at a page end or at the last word.
 
     stuck is (bit, level), short a pair of address pins. Returns None when every word reads back,
-    otherwise (word, lowest failing bit).
+    otherwise (word, lowest failing bit, bits that differ).
     """
+    bursts = []
+    start = first
+    while start <= last:
+        end = min(last, start | 0x1FF)
+        row, bank, column = chip_location(start, short)
+        bursts.append([(word, (row, bank, column + word - start)) for word in range(start, end + 1)])
+        start = end + 1
     memory = {}
-    for word in range(words):
-        value = pattern(word)
-        if stuck is not None:
-            value = (value & ~(1 << stuck[0])) | (stuck[1] << stuck[0])
-        memory[chip_location(word, short)] = value
-    for word in range(words):
-        difference = memory[chip_location(word, short)] ^ pattern(word)
-        if difference:
-            return word, (difference & -difference).bit_length() - 1
+    for burst in bursts:
+        for word, location in burst:
+            value = pattern(word)
+            if stuck is not None:
+                value = (value & ~(1 << stuck[0])) | (stuck[1] << stuck[0])
+            memory[location] = value
+    for burst in bursts:
+        for word, location in burst:
+            difference = memory[location] ^ pattern(word)
+            if difference:
+                return word, (difference & -difference).bit_length() - 1, difference
     return None
 
 

@@ -81,3 +81,47 @@ taps of the computed one.
   and fields are assumed in one table at the top of the SDRAM part of `tb/scripts/scenarios.py`,
   as is the order of the memory test, and both must be checked against the interface document.
 * `make sdram-memtest` (every word of both chips), for the same reason.
+
+# Sweep and memory test scenarios on the built register map
+
+The SDRAM scenarios were written before bridge words 0x020 to 0x02C existed. We moved them to
+`CHIP_TAP_A/B`, `SWEEP_CTRL`, `SWEEP_A/B` and `MEMTEST_CTRL`, `MEMTEST_FIRST`, `MEMTEST_LAST`,
+`MEMTEST_FAIL`, `MEMTEST_DIFF` with the documented fields. The sweep steps now also read the
+passed, working-tap and several-runs bits, and both tap registers (tap 12, no refusal). The memory
+test runs words 0x000100 to 0x000A7F in CI, and `MEMTEST_DIFF` is checked as well.
+
+The first run against the new map failed `sdram_memtest_short`, whose test found no fault:
+
+```
+R 200000a0 00000008 0
+USB-ERROR at 719541.667 ns, step 23: read value differs
+FAIL sdram_memtest_short: simulation (status 0, 7 passed, 1 failed, 68 s)
+```
+
+The expectation shorted the column of every word, but the model shorts the address pins, and the
+chip counts the column on by itself through a page burst. A short is therefore seen only where
+two bursts land on the same words. `sdram_window.first_failure` now works burst by burst, and the
+planted short is A0 with A4 on chip A, which moves row 1 onto row 0 inside the CI range. The
+memory test's pattern and order, taken from the specification, match `mem_check.v`.
+
+| Scenario | Before | After |
+|---|---|---|
+| `sdram_sweep` | not run (no map) | PASS, both chips high edge 91 (88 to 94), low not found, taps 12 |
+| `sdram_memtest_stuck` | not run | PASS, chip B, 0x000200, bit 9, difference 0x200 |
+| `sdram_memtest_short` | FAIL (no fault found) | PASS, chip A, 0x000100, bit 11, difference 0x800 |
+| `sdram_sweep_tco55_tac60`, `sdram_sweep_tco35_tac50` | not run | PASS |
+| `sdram_corner_tco55_tac60`, `normal` | | PASS |
+
+The memory test scenarios serve no occasion, so `check_grids.py --no-grids` now reports that and
+fails if any payload is expected or received. It failed on `normal`'s payloads with the option,
+and on an empty expected file without it. The chip field failed on a run with the stuck bit moved
+to chip A.
+
+## Not run
+
+* Four of the six `sdram_sweep_*` scenarios (tco35_tac60, tco45_tac50, tco45_tac60, tco55_tac50).
+* `make sdram-memtest`, because the top-level model runs at about 13 us per second and the
+  full range is 0.28 s of simulated time.
+* No bad-input run was made for the new `SWEEP_A/B` and `CHIP_TAP` field reads.
+* The model's high edge of 91 lies one tap below the 92 of "Interface budgets", because the
+  testbench takes 0.378 ns of capture setup against 0.353 ns there.
