@@ -24,7 +24,7 @@ SEED ?= 1
 PLACER ?= static
 
 .PHONY: test lint model-test units sim sim-full rates fourstate coverage synth pack pnr pnr-seeds ooc utilization model \
-  mutants clean netlist netlist-smoke release sdram-memtest
+  mutants clean netlist netlist-smoke release sdram-memtest link-latency
 
 # CI SET
 # The unit testbenches, the top-level set, the four-state run and synthesis with packing write to
@@ -70,6 +70,15 @@ sdram-memtest:
 	@start=$$(date +%s); status=0; \
 	TB_OUT=$(CURDIR)/$(SDRAM_MEMTEST) TB_JOBS=1 bash tb/run_tb.sh full sdram_memtest_full || status=1; \
 	echo "sdram-memtest: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# twenty relocks, ten with training and ten without, with the latency judged in every lock (outside CI
+# and the full set: about two hours of simulation)
+LINK_LATENCY := $(BUILD)/tb_latency
+link-latency:
+	@start=$$(date +%s); status=0; \
+	TB_OUT=$(CURDIR)/$(LINK_LATENCY) TB_JOBS=1 TB_TIMEOUT=14400 bash tb/run_tb.sh full link_latency || status=1; \
+	echo "link-latency: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 fourstate:

@@ -72,7 +72,9 @@ fi
 
 # RUN AND CHECK
 # Six scenarios run side by side (TB_JOBS). Each leaves its verdict in result.txt, printed in list order.
+# A simulation that runs past TB_TIMEOUT seconds (3,600 unless set) fails.
 JOBS=${TB_JOBS:-6}
+TIMEOUT=${TB_TIMEOUT:-3600}
 
 run_scenario() {
   local directory=$1
@@ -81,7 +83,7 @@ run_scenario() {
   log=$directory/sim.log
   started=$(date +%s)
   rm -f "$directory/coverage.dat"
-  timeout 3600 "$OUT/obj/vtb_top" $(cat "$directory/plusargs.txt") +verilator+coverage+file+"$directory/coverage.dat" \
+  timeout "$TIMEOUT" "$OUT/obj/vtb_top" $(cat "$directory/plusargs.txt") +verilator+coverage+file+"$directory/coverage.dat" \
     > "$log" 2>&1
   status=$?
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)

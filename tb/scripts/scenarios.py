@@ -1127,6 +1127,8 @@ def relock_training_scenario(count, slips):
         "link_check": check,
         "processing_us": 2500,
         "full": slips,
+        # 42 ms of simulated time, about two hours: run by name (make link-latency), not in the full set
+        "by_name": slips,
     }
 
 
