@@ -280,13 +280,22 @@ module mem_check #(
                 end
             end
 
-            assign pin_cke[c] = engine_owns[c] ? chip_cke : chan_cke[c];
-            assign pin_cmd[4 * c +: 4] = engine_owns[c] ? chip_cmd : chan_cmd[4 * c +: 4];
-            assign pin_ba[2 * c +: 2] = engine_owns[c] ? chip_ba : chan_ba[2 * c +: 2];
-            assign pin_a[13 * c +: 13] = engine_owns[c] ? chip_a : chan_a[13 * c +: 13];
-            assign pin_dqm[4 * c +: 4] = engine_owns[c] ? chip_dqm : chan_dqm[4 * c +: 4];
-            assign pin_dq_out[32 * c +: 32] = engine_owns[c] ? chip_dq_out : chan_dq_out[32 * c +: 32];
-            assign pin_dq_oe[c] = engine_owns[c] ? chip_dq_oe : chan_dq_oe[c];
+            // A copy of the owner flag, a cycle late, selects the multiplexer, and the floorplan
+            // places it beside the chip's pins. Both sides drive NOP for QUIET cycles around a
+            // change of owner, so the extra cycle is not seen. The copy has no reset, so that
+            // synthesis keeps chip A's apart from engine_owns[1].
+            reg        pin_owner;
+
+            always @(posedge clk)
+                pin_owner <= engine_owns[c];
+
+            assign pin_cke[c] = pin_owner ? chip_cke : chan_cke[c];
+            assign pin_cmd[4 * c +: 4] = pin_owner ? chip_cmd : chan_cmd[4 * c +: 4];
+            assign pin_ba[2 * c +: 2] = pin_owner ? chip_ba : chan_ba[2 * c +: 2];
+            assign pin_a[13 * c +: 13] = pin_owner ? chip_a : chan_a[13 * c +: 13];
+            assign pin_dqm[4 * c +: 4] = pin_owner ? chip_dqm : chan_dqm[4 * c +: 4];
+            assign pin_dq_out[32 * c +: 32] = pin_owner ? chip_dq_out : chan_dq_out[32 * c +: 32];
+            assign pin_dq_oe[c] = pin_owner ? chip_dq_oe : chan_dq_oe[c];
 
             // COMPARE
             // The word for rd_valid arrives a cycle after the controller expects it, because its
