@@ -547,8 +547,8 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - Lane 8 keeps its tap while lanes 0 to 7 are scanned. Lane 8 is scanned afterwards with lock
        held, its headers judged at the lock slip against the expected ones, and loss of lock
        suspended for training frames.
-     - pending
-     - open
+     - ``tb/unit/link_train`` case B1 (lane 8's edge at tap 64, lane 3 half a bit off), passed in CI; scenario ``link_lane8_edge`` in the full set
+     - open. ``link_lane8_edge`` has not run on the current RTL
    * - B2
      - The plan centred the SDRAM clock delay on the passing window of a sweep over taps 0 to 98.
        Write setup still passes at tap 0 (0.07 ns over tIS), so the low edge is always the end of
@@ -561,8 +561,8 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
        1.0 ns on the assumed figures. The sweep only reports each chip's window, an edge at the end
        of the range as not found, and the setting stays at the budget's tap unless the host forces
        another.
-     - pending
-     - open
+     - the single-clock DQ structure (specification, "Interface budgets", every margin 1.95 ns or more); scenarios ``sdram_corner_tco55_tac60``, ``sdram_corner_tco35_tac50`` and ``sdram_sweep`` in CI, the other corners and sweeps in the full set
+     - open. The CI corners and the sweep passed; the full-set corners have not run on the current RTL
    * - B3
      - Every link pin is an input, so the receiver cannot ask for training. After a bitstream load
        or the button, the link relocks in about 36 us with the reset taps and no training follows.
@@ -572,8 +572,8 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - A trained flag, cleared at configuration and by the button, in the link status and every
        grid header. The host can require training before an arm. The bring-up procedure starts with
        a training run asked of the front-end controller.
-     - pending
-     - open
+     - scenario ``link_untrained`` in CI (the arm refused until training, the flag in every grid header)
+     - closed, passed in the clean-clone CI run of commit 75791b4
    * - B4
      - A board whose forwarded clock sits about half a bit (1.0 ns) from what the reset tap assumes,
        against the budget's 0.2 ns, samples lane 8 in its bad zone at every slip. No tracker
@@ -581,8 +581,8 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - Medium
      - If no tracker locks within 64 frame periods of hunting, every tap moves by 41 taps (about
        half a bit) and the hunt repeats, well inside the 1 ms reacquisition limit.
-     - pending
-     - open
+     - ``tb/unit/link_train`` hunt steps up and down, passed in CI; scenario ``link_skew_half`` in the full set
+     - open. ``link_skew_half`` has not run on the current RTL
    * - B5
      - With a 57-tap eye and a 24-tap bad zone the tap range holds two cut windows. If lane 8 takes
        taps 0 to 53 and lane 5, 4 taps away, takes 74 to 127 (one bit later), training leaves lane 8
@@ -593,5 +593,5 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - Each lane takes the clean window nearest lane 8's position, and its slip is kept as an
        offset of -1, 0 or +1 bit from lane 8's, with one more beat of history per lane at a fixed
        extra cycle of latency.
-     - pending
-     - open
+     - ``tb/unit/link_train`` case B5, passed in CI; scenarios ``link_relock`` (passed at commit 75791b4) and ``link_latency``
+     - open. ``link_latency`` held the latency to 4.070 ns over 21 locks but lane 8 never came back at slip 3

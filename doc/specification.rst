@@ -3444,8 +3444,21 @@ Misses
   134.6 and 155.0 MHz on seeds 1 to 4 before its pin hand-over was registered, against 166.0,
   161.0, 160.3 and 161.2 MHz without it, for a target of 163.8 MHz. Their worst paths ran from a
   capture expander's entry flags to an abort flag, six LUTs with up to 5.9 ns of routing. With the
-  hand-over registered, seed 1 reaches 165.4 MHz, and seeds 2 to 4 have not been run again. The
-  whole design on seed 1 (``flow/pnr.sh``) gives ``clk_mem`` 113.4 MHz against 122.88 MHz.
+  hand-over registered, seed 1 reaches 165.4 MHz, and seeds 2 to 4 have not been run again. In the
+  whole design (``make pnr-seeds`` with the first failure staged) ``clk_mem`` reached 117.11,
+  125.05, 117.80 and 118.79 MHz on seeds 1 to 4 against 122.88 MHz. On seeds 1, 2 and 4 the worst
+  path runs from the memory check's owner flag, placed beside its state machine, to SDRAM B's pin
+  multiplexers (5.2 to 6.8 ns of routing). With a copy of the flag per chip placed beside the
+  chip's pins by the floorplan, seeds 1, 3 and 4 meet every clock (146.93, 137.87 and 137.85 MHz)
+  and seed 2 misses ``clk_mem`` at 114.59 MHz (``runs/pnr/run10.md``). Its worst path, and seed 3's
+  before the fix, is a link capture FIFO's read enable, five LUTs from the read counter to the
+  block RAM's clock enable.
+* In ``link_reacquire`` the occasion armed after the clock returns with training frames carries
+  the trained flag clear in its grid headers, although ``LNK_STATUS`` reads trained before it. The
+  cause has not been found. The scenario runs in the full set.
+* ``link_latency`` holds the pin-to-FIFO latency to 4.070 ns over 21 locks against 8.138 ns, but
+  lane 8 came back only at slips 0, 1 and 2, never at 3. The divided clock restarts on a rising
+  edge, and only the drift between the oscillators moves that edge against the data.
 * Out of context, the link receiver's ``clk_link`` meets the one-third margin on seed 2 and misses
   it on seed 1 (164.74 and 148.50 MHz against 163.8), after ten rounds of fixes in the tap
   controller, the frame aligner and the register decode (``runs/ooc/link_train.md``). The

@@ -71,9 +71,9 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial-edg
 fi
 
 # RUN AND CHECK
-# Six scenarios run side by side (TB_JOBS). Each leaves its verdict in result.txt, printed in list order.
+# Eight scenarios run side by side (TB_JOBS). Each leaves its verdict in result.txt, printed in list order.
 # A simulation that runs past TB_TIMEOUT seconds (3,600 unless set) fails.
-JOBS=${TB_JOBS:-6}
+JOBS=${TB_JOBS:-8}
 TIMEOUT=${TB_TIMEOUT:-3600}
 
 run_scenario() {

@@ -1126,7 +1126,7 @@ def relock_training_scenario(count, slips):
         "latency": True,
         "link_check": check,
         "processing_us": 2500,
-        "full": slips,
+        "full": True,
         # 42 ms of simulated time, about two hours: run by name (make link-latency), not in the full set
         "by_name": slips,
     }
@@ -1141,7 +1141,7 @@ SCENARIOS.update({
     # The clock comes back with training frames after a lane's tap was forced, which clears the
     # trained flag. Lock, a completed scan and the next window must all come inside 1 ms.
     "link_reacquire": dict(
-        skew_scenario(0),
+        skew_scenario(0, full=True),
         occasions=[{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": True},
                    {"case": "ci_short", "subframe": 2, "occasion": 1, "trained": True}],
         start_gap=6000,
@@ -1191,7 +1191,7 @@ SCENARIOS.update({
     # frames before the third window's first frame keeps that window from opening. Both are cut as
     # training drops, and the fourth window must be exact.
     "link_train_cut": dict(
-        skew_scenario(0),
+        skew_scenario(0, full=True),
         occasions=[{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": True},
                    {"case": "ci_short", "subframe": 2, "dropped": True},
                    {"case": "ci_short", "subframe": 3, "dropped": True},

@@ -54,6 +54,8 @@ Outside CI, each of these rebuilds its results from the committed files:
 |---|---|
 | `make sim-full` | the full set: full-size format 0 and format 1 occasions with and without frequency offsets, ten relocks, outages in full captures and the rate scenarios, in Verilator |
 | `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
+| `make link-latency` | `link_latency`: twenty relocks, ten with training and ten without, the latency judged in every lock (about two hours) |
+| `make sdram-memtest` | `sdram_memtest_full`: every word of both SDRAM models written and read back, timed |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
 | `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: the committed seed and one other must meet every clock and hold |
@@ -69,6 +71,54 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
+### Board bring-up (release 1.2, open)
+
+The bring-up change is on main but not released: per-lane link training (a DELAYF per lane, lane
+offsets of -1, 0 and +1 bit, training frames, the hunt step, the two-phase scan, eye maps and
+forced taps, the trained flag in the link status and every grid header, windows cut by training
+frames), the SDRAM pins on `clk_mem` alone with the read taken by an IDDRX1F behind a fixed delay,
+each chip clock on a DELAYF with a host-started sweep and memory test, the self-test RAM and ROM,
+the RGMII receive DELAYF and `doc/bringup.rst`. No release run has been made. Each figure below
+names the commit of its run.
+
+Met so far:
+
+* `.ci/run` from a clean clone of commit 75791b4: 29 of 30 top-level scenarios passed, among them
+  `link_skew` (every lane error-free after one training run, eye maps, taps and windows within 3
+  taps of the model), `link_untrained`, `link_relock`, `link_train_cut`, the SDRAM corners tco 5.5 /
+  tAC 6.0 and tco 3.5 / tAC 5.0, the sweep, the stuck-bit and shorted-address memory tests,
+  `self_test_mem` and `rgmii_rx_delay`; every unit testbench and the four-state run (956 control
+  signals, no unknown) passed.
+* The SDRAM budget's margins are 1.95 ns or more on the assumed figures (`runs/io/sdram_single_clock.md`),
+  against the 1.0 ns asked and 0.37 / 0.67 ns before.
+* `make link-latency` at commit 34a63e8 (20 relocks, 10 with training and 10 without, 8,124 s): the
+  pin-to-FIFO latency spread is 4.070 ns against one link cycle of 8.138 ns, with a FIFO write in
+  every lock.
+* `make pnr-seeds` at commit baa2f4e passes: the committed seed 1 and seeds 3 and 4 meet every
+  clock and hold (seed 1: link 146.84, memory 146.93, core 65.34, host 89.43, Ethernet TX 147.60 and
+  RX 206.87 MHz), with 45,019 LUTs, 152 EBR and 108 MULT18X18D (`runs/pnr/run10.md`). Seed 2 misses
+  `clk_mem` at 114.59 MHz on a link capture FIFO's read enable. The run before, at 34a63e8, failed
+  `clk_mem` on seeds 1, 3 and 4 at 117 to 119 MHz, fixed by a copy of the memory check's owner
+  flag beside each chip's pins.
+
+Open:
+
+* `link_reacquire` fails: the occasion after the clock's return carries the trained flag clear in
+  its grid headers, although the link status reads trained before it. It runs in the full set
+  until it is fixed. `link_relock` and `link_train_cut` passed and moved to the full set too, for
+  the CI time (1,859 s and 927 s).
+* `link_latency` fails its slip check: lane 8 came back at slips 0, 1 and 2 in 21 locks, never at
+  slip 3, because the divided clock restarts on a rising edge and only the oscillator drift moves
+  it (`runs/link/record.md`).
+* Not run on this RTL: the full set (`link_skew_half`, `link_skew_early`, `link_lane8_edge` and the
+  per-corner sweeps), `make ooc`, `make utilization`, `make coverage`, `make netlist-smoke` and
+  the release run. The whole-range memory test cannot run on the SDRAM models (512 rows).
+* The CI time of 36 min 16 s at commit 75791b4 ran beside place and route and `link_latency`; the
+  three scenarios moved to the full set take it back towards the 20-minute aim, which has not been
+  measured since.
+
+### Release 1.1
+
 Release 1.1 is commit 4e0b439. It adds the one later change of the requirements, a per-antenna
 frequency offset turned back inside the rotate-and-combine units, and settles three points left
 open by release 1.0: the half order of the 36-bit block RAM mode, a directed case for two link drops
@@ -80,7 +130,7 @@ changes neither the design nor any check, give the `host_load` scenario frequenc
 that a loaded file is checked with them too, and let the offset study and the grid checker use
 the model's float run and register decoding instead of copies, with the same figures. Each figure below names its run.
 
-### Met
+#### Met
 
 * The whole design at full size: two 2,048-point FFT lanes for four antennas, four bin buffers, two
   rotate-combine units with the one-cycle accumulator loop and its forwarding and the per-antenna
@@ -157,7 +207,7 @@ the model's float run and register decoding instead of copies, with the same fig
 * Both Murphi models pass under `make model` (`runs/murphi/record.md`), and CI plants the drawn
   faults of `tests/cases/mutants.csv` in copies of the RTL, the LPF and the model.
 
-### Open
+#### Open
 
 * Out of context, the bridge's memory clock misses the one-third margin on two of three seeds
   (166.00, 160.95 and 160.31 MHz against 163.8 MHz at commit 439a104, `runs/ooc/summary.md`; 153.61,
