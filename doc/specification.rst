@@ -1115,6 +1115,8 @@ training required the sequencer holds back the arm until the flag is set, so the
 between are untrained drops. A window armed before the flag fell is captured as usual. The flag
 comes from the link through a two-flop synchronizer, and every arm and every load start latches it
 into the descriptor as ``trained``, which the core copies into bit 6 of the flags of each grid.
+A scan that completes between the arm and the first frame of the window leaves the flag clear in
+that window's grids (the ``link_reacquire`` scenario).
 
 Two link drops can fall in one cycle, and both are counted. The running total of all six causes
 (modulo 2^16) travels in every descriptor as ``drop_count``, and ``drops`` is set when any occasion
@@ -3453,9 +3455,6 @@ Misses
   and seed 2 misses ``clk_mem`` at 114.59 MHz (``runs/pnr/run10.md``). Its worst path, and seed 3's
   before the fix, is a link capture FIFO's read enable, five LUTs from the read counter to the
   block RAM's clock enable.
-* In ``link_reacquire`` the occasion armed after the clock returns with training frames carries
-  the trained flag clear in its grid headers, although ``LNK_STATUS`` reads trained before it. The
-  cause has not been found. The scenario runs in the full set.
 * ``link_latency`` holds the pin-to-FIFO latency to 4.070 ns over 21 locks against 8.138 ns, but
   lane 8 came back only at slips 0, 1 and 2, never at 3. The divided clock restarts on a rising
   edge, and only the drift between the oscillators moves that edge against the data.
@@ -3558,6 +3557,10 @@ Not built or not run
 
 Weaknesses
 ~~~~~~~~~~
+
+* The trained flag of a grid is the link's flag at the arm. A window armed during a training run
+  that completes before the window's first frame is captured trained but reported untrained
+  (``link_reacquire``).
 
 * The core does not check a list entry's ``turn`` against its start and ``t_w``, so a wrong turn in a
   host-written list turns its window by a whole ``2 pi f / 1250`` and is not reported.

@@ -1139,11 +1139,13 @@ SCENARIOS.update({
     # Lane 8's own edge zone is centred on tap 64, inside the range it scans with lock held.
     "link_lane8_edge": skew_scenario(583, full=True, absolute=True),
     # The clock comes back with training frames after a lane's tap was forced, which clears the
-    # trained flag. Lock, a completed scan and the next window must all come inside 1 ms.
+    # trained flag. Lock, a completed scan and the next window must all come inside 1 ms. The
+    # second window is armed when the first one's replay ends, about 66 us before the scan
+    # completes, so its grids carry the flag clear although the link reads trained before it opens.
     "link_reacquire": dict(
         skew_scenario(0, full=True),
         occasions=[{"case": "ci_short", "subframe": 1, "occasion": 0, "trained": True},
-                   {"case": "ci_short", "subframe": 2, "occasion": 1, "trained": True}],
+                   {"case": "ci_short", "subframe": 2, "occasion": 1, "trained": False}],
         start_gap=6000,
         marker_lead=TRAINED_LEAD,
         outages=[(0, 8000, 3000)],
@@ -1159,7 +1161,7 @@ SCENARIOS.update({
                     "LNK_OVF": 0, "LNK_ZF": 0},
         final=dict(CLEAN_FINAL, OCC_COUNT=2, WIN_COUNT=2, GRIDS_DONE=4, ETH_TX_GRIDS=8),
         plusargs=["+fe_ppm=30", "+osc_ppm=-10", "+relock_limit_us=1000"] + lane_plusargs(LANE_PS, nominal_clock_ps()),
-        link_check={"training": training_check(LANE_PS, nominal_clock_ps()), "trained_flags": {0: True, 1: True}},
+        link_check={"training": training_check(LANE_PS, nominal_clock_ps()), "trained_flags": {0: True, 1: False}},
     ),
     "link_relock": relock_training_scenario(4, slips=False),
     "link_latency": relock_training_scenario(20, slips=True),

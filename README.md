@@ -103,10 +103,11 @@ Met so far:
 
 Open:
 
-* `link_reacquire` fails: the occasion after the clock's return carries the trained flag clear in
-  its grid headers, although the link status reads trained before it. It runs in the full set
-  until it is fixed. `link_relock` and `link_train_cut` passed and moved to the full set too, for
-  the CI time (1,859 s and 927 s).
+* `link_reacquire` failed at commit 75791b4 on its own expectation: the window after the clock's
+  return is armed 66 us before the scan completes, and the trained flag is latched at the arm, as
+  documented, so its grids carry the flag clear. The scenario now expects that and passes on the
+  RTL of 34a63e8 (`runs/link/record.md`). It runs in the full set with `link_relock` and
+  `link_train_cut`, moved there for the CI time (1,859 s and 927 s at 75791b4).
 * `link_latency` fails its slip check: lane 8 came back at slips 0, 1 and 2 in 21 locks, never at
   slip 3, because the divided clock restarts on a rising edge and only the oscillator drift moves
   it (`runs/link/record.md`).

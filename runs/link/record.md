@@ -105,3 +105,37 @@ other existing scenarios still build.
   two oscillators moves (about 1 ns per return at the 90 ppm of these scenarios). Whether twenty
   returns reach every slip on the merged link is not known, and the slip check of `link_latency`
   may fail for that reason alone.
+
+## Trained flag of the window after a reacquire
+
+`link_reacquire` failed in CI with a clean simulation (`11 passed, 0 failed`) and every grid of
+occasion 1 different from byte 15, the flags word (`trained flag differs: occasion 1 antenna 0
+part 0 is 0, model 1`, 24 of 44 grid checks failed). The scenario expected the flag set because
+the link reads trained and `LNK_TRAINS` reads 2 before that window opens.
+
+The flag is latched into the descriptor at the arm, as the specification ("Occasions and drops")
+and the descriptor table of the interface document state. The arm of occasion 1 is raised as soon
+as the replay of occasion 0 ends, which is during the training run after the clock returns. A
+scratch run with the flag and the idle start printed (probes not kept) gave the order:
+
+```
+arm at 2069.934 us, 174.069 us after the clock came back
+idle start with the synchronized flag 0 at 2069.926 us
+link flag set at 2136.061 us, in clk_mem at 2136.073 us
+first frame of window 1 at 2537.864 us
+```
+
+The crossing took 12 ns, and nothing in the RTL was wrong. The scenario now expects the flag clear
+in occasion 1, both in the model's grids and in `check_link.py`, and the specification says which
+window carries the flag clear when a scan completes after its arm.
+
+| link_reacquire | Before | After |
+|---|---|---|
+| simulation checks | 11 passed, 0 failed | 11 passed, 0 failed |
+| check_grids | 20 passed, 24 failed | 32 passed, 0 failed |
+| trained flags, occasions 0 and 1 | 1 and 0, expected 1 and 1 | 1 and 0, expected 1 and 0 |
+
+`link_untrained` and `link_skew` passed with the same build, and `make lint` is clean. The margin
+between the arm and the end of the scan is 66 us in this scenario. A change that slows the replay
+by that much would move the arm after the scan and set the flag, and the scenario would then fail
+on the flag again.
