@@ -20,6 +20,7 @@ module fe_board #(
     localparam integer CONTROL_QUIET = 6;      // the clock starts with no run
     localparam integer CONTROL_INVERT = 7;     // the clock restarts from its other level
     localparam integer CONTROL_IDLE = 8;       // [9:8] idle bits before the frame
+    localparam integer CONTROL_LATE = 10;      // the clock returns two bit periods later
 
     // SETTINGS
     reg [1023:0] frames_path;
@@ -288,6 +289,13 @@ module fe_board #(
                         clock_stopped = 1'b1;
                         for (index = 0; index < 16 * control[31:16]; index = index + 1)
                             bit_time = bit_time + bit_period(bit_time);
+                        // Two bit periods are one edge clock period and half a memory clock
+                        // cycle, so the receiver's restart, timed in clk_mem, lands one edge clock
+                        // edge earlier or later in the returned clock: the divided clock then
+                        // starts on its other rising edge, two bits away.
+                        if (control[CONTROL_LATE])
+                            for (index = 0; index < 2; index = index + 1)
+                                bit_time = bit_time + bit_period(bit_time);
                         #(bit_time - $realtime);
                         if (control[CONTROL_INVERT])
                             clock_launch = !clock_launch;

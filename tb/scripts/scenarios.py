@@ -1008,6 +1008,7 @@ CONTROL_TRAIN = 0x20
 CONTROL_QUIET = 0x40
 CONTROL_INVERT = 0x80            # the clock restarts from its other level
 CONTROL_IDLE_SHIFT = 8           # [9:8] idle bits before the frame
+CONTROL_LATE = 0x400             # the clock returns two bit periods later
 
 # LNK_STATUS as (value, mask): locked, pos_valid, trained, no scan running, last scan not failed
 STATUS_TRAINED = (0x403, 0x1C03)
@@ -1096,7 +1097,11 @@ def relock_training_scenario(count, slips):
     sends n mod 4 idle bits before its first frame, and returns 4 to 7 of every eight restart the
     clock from its other level. On release 1.1 these moved the slip only between two values,
     because the divided clock restarts on a rising edge. The other two need the restart to land on
-    its other rising edge, which the 90 ppm between the oscillators moves by about 1 ns a return."""
+    its other rising edge, which the 90 ppm between the oscillators moves by about 1 ns a return, and
+    twenty such returns reached slips 0, 1 and 2 only. With slips, returns 8 to 15 of every sixteen
+    therefore come two bit periods late: half a memory clock cycle, which moves the receiver's
+    restart by one edge clock edge in the returned clock and the slip by two bits, so every
+    combination of idle bits and clock level is sent with both restart edges."""
     occasions = [{"case": "ci_short", "sfn": k // 5, "subframe": 1 + 2 * (k % 5), "occasion": k, "trained": True,
                   "seed": 40 + k} for k in range(count + 1)]
     for k in range(count):
@@ -1125,6 +1130,7 @@ def relock_training_scenario(count, slips):
         "link_resets": count,
         "latency": True,
         "link_check": check,
+        "late_returns": slips,
         "processing_us": 2500,
         "full": True,
         # 42 ms of simulated time, about two hours: run by name (make link-latency), not in the full set
@@ -1245,6 +1251,8 @@ def training_controls(scenario, results, controls, origin):
             controls[index] |= CONTROL_QUIET
         if scenario.get("idle_returns"):
             controls[index] |= (number % 4) << CONTROL_IDLE_SHIFT | (CONTROL_INVERT if number // 4 % 2 else 0)
+        if scenario.get("late_returns") and number // 8 % 2:
+            controls[index] |= CONTROL_LATE
 
     run = next((int(arg.split("=")[1]) for arg in scenario.get("plusargs", []) if arg.startswith("+fe_train_run=")), 0)
     at_start = "+fe_train_at_start=0" not in scenario.get("plusargs", [])

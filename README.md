@@ -83,6 +83,9 @@ names the commit of its run.
 
 Met so far:
 
+* `.ci/run` from a clean clone of commit 6c6199e with an empty HOME: exit 0 in 28 min 43 s, 27 of 27
+  CI scenarios, 10 unit testbenches, the four-state run (956 control signals, none unknown) and 15
+  planted faults passed.
 * `.ci/run` from a clean clone of commit 75791b4: 29 of 30 top-level scenarios passed, among them
   `link_skew` (every lane error-free after one training run, eye maps, taps and windows within 3
   taps of the model), `link_untrained`, `link_relock`, `link_train_cut`, the SDRAM corners tco 5.5 /
@@ -114,9 +117,10 @@ Open:
 * Not run on this RTL: the full set (`link_skew_half`, `link_skew_early`, `link_lane8_edge` and the
   per-corner sweeps), `make ooc`, `make utilization`, `make coverage`, `make netlist-smoke` and
   the release run. The whole-range memory test cannot run on the SDRAM models (512 rows).
-* The CI time of 36 min 16 s at commit 75791b4 ran beside place and route and `link_latency`; the
-  three scenarios moved to the full set take it back towards the 20-minute aim, which has not been
-  measured since.
+* CI time: 28 min 43 s at commit 6c6199e on a partly loaded machine, against the 20-minute aim
+  (36 min 16 s at 75791b4, beside place and route and `link_latency`). The longest scenarios are
+  `link_skew` (544 s), `sdram_sweep` (455 s), `host_load` (388 s), `mem_reset_window` (378 s) and
+  `freq_offset` (368 s).
 
 ### Release 1.1
 
