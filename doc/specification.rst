@@ -3291,11 +3291,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        row address, the tap direction swapped
    * - ``bash tb/run_tb.sh ci``
      - scenarios ``normal``, ``header_errors``, ``slip``, ``relock`` (four relocks, a window and
-       the latency in each lock), ``host_load``, ``resets`` (each domain but memory alone in
+       the latency in each lock), ``resets`` (each domain but memory alone in
        traffic, the first cycle after every release, the offsets kept by the core reset and used
        by the next occasion), ``mem_reset`` (the offsets read back as zero and the next occasion
-       served with zero), ``trace`` (buses 0 to 6 captured and read back during and after the
-       capture), ``trace_bus7``, results in ``runs/tb/record.md``
+       served with zero), ``trace_bus7``, and in the full set ``host_load`` and ``trace`` (buses 0
+       to 6 captured and read back during and after the capture), results in ``runs/tb/record.md``
      - a flipped tone byte (``check_grids.py``), a lock without a FIFO write
        (``check_latency.py``), a flipped trace entry (``check_trace.py``), the checkers' planted
        inputs in pytest. Offsets kept by a memory reset (``mem_reset``), a model that expects the
@@ -3323,14 +3323,14 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - lost clocks of 300 and 900 us 2,000 frames into two format 1 captures, each a link drop read
        during the loss, then 20 frames without lock zero-filled inside a window that is bit-exact
      -
-   * - ``bash tb/run_tb.sh ci config_in_flight``
+   * - ``bash tb/run_tb.sh full config_in_flight``
      - every schedule register, the offsets included, written while armed, in capture and in both
        replay passes, decoy offset words written alone while armed (no withdrawal), tables of the
        bank in use written during replay and the next arm, three windows each bit-exact with the
        schedule and offsets it was armed with, every bank write refused
      - an offset write that withdraws the arm, a descriptor that takes the offsets at its own time
        instead of at the arm
-   * - ``bash tb/run_tb.sh ci freq_offset``
+   * - ``bash tb/run_tb.sh full freq_offset``
      - a short format 0 and a short format 1 occasion, four different offsets on the four antennas
        of each, +-625 Hz among them, windows with a negative centre and in both sequences,
        ``FREQ_OFS01`` and ``FREQ_OFS23`` read back, both bit-exact
@@ -3339,7 +3339,7 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - twenty receive frames during the grid output: good frames of 64 and 1,518 bytes, frames with
        a bad FCS, RX_ER, no SFD or 63 bytes, and the counters ``ETH_RX_GOOD`` and ``ETH_RX_BAD``
      -
-   * - ``bash tb/run_tb.sh ci mem_reset_window``
+   * - ``bash tb/run_tb.sh full mem_reset_window``
      - a memory reset inside an open capture window, the occasion one radio frame later bit-exact
        from frame n, the SDRAM pins against the model's timing. Passes since the SDRAM warm
        re-initialization (``runs/tb/record.md``)

@@ -1221,6 +1221,15 @@ SCENARIOS.update({
     ),
 })
 
+# CI TIME
+# These five run in the full set only, to bring CI back towards its twenty minutes. Each feature
+# they exercise has a shorter case in CI: host loads in load_cancel, frequency offsets in resets and
+# mem_reset, the trace in trace_bus7, schedule writes while armed in arm_withdraw, and a memory
+# reset in mem_reset. A served host load, the format 1 offsets and the window model's memory reset
+# case are then seen in the full set only.
+for _name in ("config_in_flight", "host_load", "mem_reset_window", "freq_offset", "trace"):
+    SCENARIOS[_name]["full"] = True
+
 
 def frame_positions_of(controls, origin):
     """Absolute position of every frame sent, with the frames lost in gaps counted."""
