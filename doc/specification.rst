@@ -3454,7 +3454,10 @@ Misses
   chip's pins by the floorplan, seeds 1, 3 and 4 meet every clock (146.93, 137.87 and 137.85 MHz)
   and seed 2 misses ``clk_mem`` at 114.59 MHz (``runs/pnr/run10.md``). Its worst path, and seed 3's
   before the fix, is a link capture FIFO's read enable, five LUTs from the read counter to the
-  block RAM's clock enable.
+  block RAM's clock enable. Out of context at commit e2715eb the bridge's ``clk_mem`` reached
+  155.38, 141.72 and 151.93 MHz on seeds 1 to 3 (``runs/ooc/summary.md``). The worst path at
+  seed 1 runs from channel A's burst buffer write address through the sequencer's flush term into
+  the slot length register, six LUTs with 4.73 ns of routing.
 * ``link_latency`` holds the pin-to-FIFO latency to 4.070 ns over 21 locks against 8.138 ns, but
   lane 8 came back only at slips 0, 1 and 2, never at 3. The divided clock restarts on a rising
   edge, and only the drift between the oscillators moves that edge against the data.
@@ -3464,7 +3467,8 @@ Misses
   remaining seed 1 paths are the shadow tap compare into the mover's busy flag and a host lane
   write into the trained flag's enable, five LUTs with most of their delay in routing. Release
   1.1's link reached 171.61 MHz on seed 1. The tap controller and the per-lane error counts take
-  the unit from 2,780 to 7,183 LUTs (``make utilization``), against 3,600 estimated.
+  the unit from 2,780 to 7,183 LUTs (``make utilization``), against 3,600 estimated. At commit
+  e2715eb it reached 148.08, 167.73 and 136.15 MHz on seeds 1 to 3 (``runs/ooc/summary.md``).
 * The link receiver uses 8 EBR against 4, because its two 512 x 72 capture FIFOs take the 1,024 x
   18 mode. The 36-bit mode would halve that, but ``fifo_ram`` reads through the EBR output
   register, and whether OCEB also holds the DOA half of that mode is not known.

@@ -31,9 +31,11 @@ run_unit() {
   for clock in $clocks; do
     echo "ctx.addClock(\"${clock%%=*}\", ${clock##*=})" >> "$dir/clocks.py"
   done
+  # Out of context there are no pads, so registers meant for the I/O cells stay in the fabric.
   yosys -q -l "$dir/synth.log" -p "read_verilog -defer -DSYNTHESIS $sources; \
     synth_ecp5 -nowidelut -top $top -run :map_ram; script flow/narrow_rom.ys; \
-    synth_ecp5 -nowidelut -top $top -json $dir/$top.json -run map_ram:" || { echo "$top: synthesis failed"; return 1; }
+    synth_ecp5 -nowidelut -top $top -run map_ram:; setattr -unset syn_useioff; write_json $dir/$top.json" \
+    || { echo "$top: synthesis failed"; return 1; }
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$top.json" --out-of-context \
     --pre-pack "$dir/clocks.py" --placer "$placer" --seed "${SEED:-1}" \
     --report "$dir/report.json" --log "$dir/pnr.log" >/dev/null 2>&1

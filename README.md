@@ -46,7 +46,9 @@ with the check that every interface pin is registered in its I/O cell, and the p
 The unit testbenches, the top-level set, the four-state run and synthesis with packing run side by
 side. Clean clones of commits 28a3ecf and ed45f47 ran `.ci/run` with an empty HOME in 16 min 39 s
 and 15 min 55 s on an otherwise idle machine, against the 20-minute aim (22 min 25 s at commit
-0a246e8, with the same steps in sequence).
+0a246e8, with the same steps in sequence). The bring-up change took that time up again, see the
+status below. The other targets, `make release` among them, call `python3` and need NumPy and
+pytest in it, so we run them with the virtual environment of `.ci/run` first on PATH.
 
 Outside CI, each of these rebuilds its results from the committed files:
 

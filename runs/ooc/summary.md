@@ -32,6 +32,34 @@ Every unit meets the one-third margin on every clock at seed 1. The bridge meets
 163.8 MHz for the 122.88 MHz clocks, 166 MHz for the 125 MHz ones, 80 MHz for the host clock and
 65.5 MHz for the core clock.
 
+## Units changed by the bring-up change
+
+`flow/ooc.sh link_rx bridge host_top eth_top` at commit e2715eb, seed 1, and `link_rx` and `bridge`
+again at seeds 2 and 3 (`OOC_DIR=build/ooc_sN SEED=N`). The host unit now registers its USB pins
+in the I/O cells, which an out-of-context run cannot pack (`Failed to pack flipflop
+'usb_wr_n_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC`), so `flow/ooc.sh` drops that
+attribute after synthesis and those registers stay in the fabric.
+
+| Unit | Clock (target) | Release 1.1, seed 1 | Seed 1 | Seed 2 | Seed 3 | LUTs, EBR before and after |
+|---|---|---|---|---|---|---|
+| link_rx | clk_link (163.8) | 180.64 | 148.08 | 167.73 | 136.15 | 2,816 and 7,582, 8 and 10 |
+| link_rx | clk_mem (163.8) | 189.79 | 183.69 | 177.49 | 177.78 | |
+| bridge | clk_mem (163.8) | 166.00 | 155.38 | 141.72 | 151.93 | 4,457 and 6,107, 10 and 10 |
+| bridge | clk_core (65.5) | 190.08 | 184.30 | 188.43 | 147.36 | |
+| bridge | clk_host (80) | 234.69 | 241.02 | 218.10 | 250.88 | |
+| host_top | clk_host (80) | 99.31 | 101.09 | | | 1,134 and 1,227, 0 and 2 |
+| eth_top | clk_eth (166) | 175.01 | 176.52 | | | 2,315 and 2,382, 2 and 2 |
+| eth_top | clk_eth_rx (166) | 206.95 | 197.63 | | | |
+
+Every other clock of `host_top` (307.60 MHz and above) and `eth_top` (`clk_core` 184.84 MHz)
+passes. The link receiver meets the third on `clk_link` at seed 2 only. Its worst paths are the
+training logic's lane selects, five to seven LUTs with about three quarters routing
+(`runs/ooc/link_train.md`). The bridge misses it on `clk_mem` at all three seeds. The worst path
+at seed 1 runs from channel A's burst buffer write address through the sequencer's flush term
+into the slot length register, six LUTs and 6.44 ns, 4.73 ns of it routing. Neither is mended in
+this change, and both stand in the known issues. In the whole design the memory and link clocks
+met their 122.88 MHz on three seeds of four (`runs/pnr/run10.md`).
+
 | Unit | Clock | Before (commit 7081ae0) | Now | What changed |
 |---|---|---|---|---|
 | link_rx | clk_link | 161.06 MHz | 184.40 MHz | lock state and arm condition registered in the window writer |
