@@ -52,14 +52,16 @@ units:
 sim:
 	bash tb/run_tb.sh ci
 
+# The full-size scenarios take more than the CI time-out of an hour beside the other release steps.
+FULL_TIMEOUT := 14400
 sim-full:
-	bash tb/run_tb.sh full
+	TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full
 
 # back-to-back full-size occasions and their rates, judged even when a scenario fails (outside CI)
 RATES := $(BUILD)/tb_rates
 rates:
 	status=0; \
-	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=2 bash tb/run_tb.sh full rate_f0 rate_f1 || status=1; \
+	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=2 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full rate_f0 rate_f1 || status=1; \
 	$(PYTHON) tb/scripts/check_rates.py $(RATES)/scenarios/rate_f0/rates.log \
 	  $(RATES)/scenarios/rate_f1/rates.log || status=1; \
 	exit $$status
@@ -68,16 +70,16 @@ rates:
 SDRAM_MEMTEST := $(BUILD)/tb_memtest
 sdram-memtest:
 	@start=$$(date +%s); status=0; \
-	TB_OUT=$(CURDIR)/$(SDRAM_MEMTEST) TB_JOBS=1 bash tb/run_tb.sh full sdram_memtest_full || status=1; \
+	TB_OUT=$(CURDIR)/$(SDRAM_MEMTEST) TB_JOBS=1 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full sdram_memtest_full || status=1; \
 	echo "sdram-memtest: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # twenty relocks, ten with training and ten without, with the latency judged in every lock (outside CI
-# and the full set: about two hours of simulation)
+# and the full set: two to six hours of simulation)
 LINK_LATENCY := $(BUILD)/tb_latency
 link-latency:
 	@start=$$(date +%s); status=0; \
-	TB_OUT=$(CURDIR)/$(LINK_LATENCY) TB_JOBS=1 TB_TIMEOUT=14400 bash tb/run_tb.sh full link_latency || status=1; \
+	TB_OUT=$(CURDIR)/$(LINK_LATENCY) TB_JOBS=1 TB_TIMEOUT=28800 bash tb/run_tb.sh full link_latency || status=1; \
 	echo "link-latency: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -88,7 +90,7 @@ fourstate:
 coverage:
 	rm -rf $(BUILD)/tb_cov/scenarios
 	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 bash tb/run_tb.sh ci
-	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 bash tb/run_tb.sh full
+	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full
 	$(PYTHON) scripts/coverage_report.py $(BUILD)/tb_cov/scenarios/*/coverage.dat \
 	  --uncovered $(BUILD)/tb_cov/uncovered.txt
 
