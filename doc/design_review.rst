@@ -548,7 +548,7 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
        held, its headers judged at the lock slip against the expected ones, and loss of lock
        suspended for training frames.
      - ``tb/unit/link_train`` case B1 (lane 8's edge at tap 64, lane 3 half a bit off), passed in CI; scenario ``link_lane8_edge`` in the full set
-     - open. ``link_lane8_edge`` has not run on the current RTL
+     - closed, ``link_lane8_edge`` passed in the release run of commit e2715eb
    * - B2
      - The plan centred the SDRAM clock delay on the passing window of a sweep over taps 0 to 98.
        Write setup still passes at tap 0 (0.07 ns over tIS), so the low edge is always the end of
@@ -582,7 +582,7 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - If no tracker locks within 64 frame periods of hunting, every tap moves by 41 taps (about
        half a bit) and the hunt repeats, well inside the 1 ms reacquisition limit.
      - ``tb/unit/link_train`` hunt steps up and down, passed in CI; scenario ``link_skew_half`` in the full set
-     - open. ``link_skew_half`` has not run on the current RTL
+     - closed, ``link_skew_half`` and ``link_skew_early`` passed in the release run of commit e2715eb
    * - B5
      - With a 57-tap eye and a 24-tap bad zone the tap range holds two cut windows. If lane 8 takes
        taps 0 to 53 and lane 5, 4 taps away, takes 74 to 127 (one bit later), training leaves lane 8
@@ -594,4 +594,6 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
        offset of -1, 0 or +1 bit from lane 8's, with one more beat of history per lane at a fixed
        extra cycle of latency.
      - ``tb/unit/link_train`` case B5, passed in CI; scenarios ``link_relock`` (passed at commit 75791b4) and ``link_latency``
-     - open. ``link_latency`` held the latency to 4.070 ns over 21 locks but lane 8 never came back at slip 3
+     - open. ``link_latency`` held the latency to 4.070 ns over 21 locks at commit 34a63e8 but lane 8
+       never came back at a fourth slip. With late returns (commit af02bdb) a partial run reached all
+       four slips in 13 locks with occasions 0 to 12 bit-exact, and the whole run has not finished

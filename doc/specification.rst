@@ -3458,9 +3458,13 @@ Misses
   155.38, 141.72 and 151.93 MHz on seeds 1 to 3 (``runs/ooc/summary.md``). The worst path at
   seed 1 runs from channel A's burst buffer write address through the sequencer's flush term into
   the slot length register, six LUTs with 4.73 ns of routing.
-* ``link_latency`` holds the pin-to-FIFO latency to 4.070 ns over 21 locks against 8.138 ns, but
-  lane 8 came back only at slips 0, 1 and 2, never at 3. The divided clock restarts on a rising
-  edge, and only the drift between the oscillators moves that edge against the data.
+* ``link_latency`` has not passed as a whole. At commit 34a63e8 it held the pin-to-FIFO latency to
+  4.070 ns over 21 locks against 8.138 ns, but lane 8 came back only at three of its four slips,
+  because the divided clock restarts on a rising edge and only the drift between the oscillators
+  moves that edge against the data. The front-end model now holds returns 8 to 15 back by two bit
+  periods, and in a partial run at commit af02bdb (13 locks of 21, ``runs/link/record.md``) lane
+  8 came back at all four slips, with a spread of 6.105 ns and occasions 0 to 12 bit-exact. The
+  run takes about six hours beside other work and was not finished.
 * Out of context, the link receiver's ``clk_link`` meets the one-third margin on seed 2 and misses
   it on seed 1 (164.74 and 148.50 MHz against 163.8), after ten rounds of fixes in the tap
   controller, the frame aligner and the register decode (``runs/ooc/link_train.md``). The

@@ -139,3 +139,43 @@ window carries the flag clear when a scan completes after its arm.
 between the arm and the end of the scan is 66 us in this scenario. A change that slows the replay
 by that much would move the arm after the scan and set the flag, and the scenario would then fail
 on the flag again.
+
+## Late returns in link_latency
+
+`make link-latency` at commit 34a63e8 held the latency over 21 locks (spread 4.070 ns) but its
+slip check failed, because lane 8 came back at slips 0, 1 and 2 only. From commit af02bdb the
+front-end model can hold a returning clock back by two bit periods (frame control bit 10), which
+is half a `clk_mem` cycle, so the restart sequence, timed in `clk_mem`, meets the returned clock
+one edge clock edge earlier or later. `link_latency` sends returns 8 to 15 late, so every mix of
+idle bits and clock level is sent both ways.
+
+We started `make link-latency` at af02bdb in a clean clone at 18:13 UTC on 2026-12-22, beside the
+release run, where it simulated about 2 us a second. After 3 hours its 14,400 s time-out would
+have cut it at about 24 ms of 44 ms, so the simulator was left running without it, and the figures
+below come from `check_latency.py` and `check_grids.py` run by hand on its partial output at
+21:35 UTC (13 locks, occasions 0 to 12). The scenario's own verdict, its LNK_STATUS reads and the
+last eight returns were not reached in this run.
+
+```
+segment  frames  writes  pin to aligner ns  aligner to FIFO ns    pin to FIFO ns
+      1   47332    6144    82.678   82.679     8.138    8.139    90.816   90.817
+      2   60100    6144    86.747   86.748     8.138    8.139    94.886   94.887
+      3   60100    6144    84.712   84.713     8.138    8.139    92.851   92.852
+      4   60100    6144    84.712   84.713     8.138    8.139    92.851   92.852
+      5   60101    6144    86.747   86.748     8.138    8.139    94.886   94.887
+     ...
+     10   60100    6144    82.678   82.679     8.138    8.139    90.816   90.817
+     11   60100    6144    84.712   84.713     8.138    8.139    92.851   92.852
+     12   60100    6144    88.782   88.783     8.138    8.139    96.920   96.921
+     13   60100    6144    86.747   86.748     8.138    8.139    94.886   94.887
+check_grids: 208 passed (occasions 0 to 12), the later occasions not yet sent
+```
+
+Pin to aligner takes four values 2.03 ns apart, one per slip, where the twenty locks of 34a63e8
+gave three. The fourth (88.78 ns) came after return 10, the first late return with an even number
+of idle bits; the late returns with odd idle bits came back at the slip of their on-time twins.
+The occasion that followed it, with every lane at its trained offset against lane 8, is
+bit-exact. The pin-to-FIFO spread is now 6.105 ns, inside the 8.138 ns of one link cycle.
+
+Not checked: which of the four values is slip 3 in LNK_STATUS (the USB log is written at the end
+of the run), and returns 12 to 19.
