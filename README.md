@@ -73,56 +73,92 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
-### Board bring-up (release 1.2, open)
+### Release 1.2 (board bring-up, open)
 
-The bring-up change is on main but not released: per-lane link training (a DELAYF per lane, lane
-offsets of -1, 0 and +1 bit, training frames, the hunt step, the two-phase scan, eye maps and
-forced taps, the trained flag in the link status and every grid header, windows cut by training
-frames), the SDRAM pins on `clk_mem` alone with the read taken by an IDDRX1F behind a fixed delay,
-each chip clock on a DELAYF with a host-started sweep and memory test, the self-test RAM and ROM,
-the RGMII receive DELAYF and `doc/bringup.rst`. No release run has been made. Each figure below
-names the commit of its run.
+The release 1.2 candidate is commit e2715eb. It prepares the design for its first board:
+per-lane link training (a DELAYF per lane, lane offsets of -1, 0 and +1 bit, training frames, the
+hunt step, the two-phase scan, eye maps and forced taps, the trained flag in the link status and
+every grid header, windows cut by training frames), the SDRAM pins on `clk_mem` alone with the read
+taken by an IDDRX1F behind a fixed delay, each chip clock on a DELAYF with a host-started sweep and
+memory test, the self-test RAM and ROM, the RGMII receive DELAYF and `doc/bringup.rst`. Its release
+run (`make release COMMIT=e2715eb`, from a clean clone, `runs/release/record_1.2.md`) did not pass.
+The simulations of `rate_f0`, `rate_f1` and `link_relock` were cut by the one-hour time-out of the
+testbench script beside the other steps, and every other scenario, `make test`, `make pnr-seeds`
+and `make netlist-smoke` passed. Commit 6e6a110 gives the full-size simulations four hours each,
+and the release run has not been made again. Later commits record the late returns of
+`link_latency` and the out-of-context runs and write this status. Each figure below names its run.
 
-Met so far:
+#### Met
 
-* `.ci/run` from a clean clone of commit 6c6199e with an empty HOME: exit 0 in 28 min 43 s, 27 of 27
-  CI scenarios, 10 unit testbenches, the four-state run (956 control signals, none unknown) and 15
-  planted faults passed.
-* `.ci/run` from a clean clone of commit 75791b4: 29 of 30 top-level scenarios passed, among them
-  `link_skew` (every lane error-free after one training run, eye maps, taps and windows within 3
-  taps of the model), `link_untrained`, `link_relock`, `link_train_cut`, the SDRAM corners tco 5.5 /
-  tAC 6.0 and tco 3.5 / tAC 5.0, the sweep, the stuck-bit and shorted-address memory tests,
-  `self_test_mem` and `rgmii_rx_delay`; every unit testbench and the four-state run (956 control
-  signals, no unknown) passed.
-* The SDRAM budget's margins are 1.95 ns or more on the assumed figures (`runs/io/sdram_single_clock.md`),
-  against the 1.0 ns asked and 0.37 / 0.67 ns before.
-* `make link-latency` at commit 34a63e8 (20 relocks, 10 with training and 10 without, 8,124 s): the
-  pin-to-FIFO latency spread is 4.070 ns against one link cycle of 8.138 ns, with a FIFO write in
-  every lock.
-* `make pnr-seeds` at commit baa2f4e passes: the committed seed 1 and seeds 3 and 4 meet every
-  clock and hold (seed 1: link 146.84, memory 146.93, core 65.34, host 89.43, Ethernet TX 147.60 and
-  RX 206.87 MHz), with 45,019 LUTs, 152 EBR and 108 MULT18X18D (`runs/pnr/run10.md`). Seed 2 misses
-  `clk_mem` at 114.59 MHz on a link capture FIFO's read enable. The run before, at 34a63e8, failed
-  `clk_mem` on seeds 1, 3 and 4 at 117 to 119 MHz, fixed by a copy of the memory check's owner
-  flag beside each chip's pins.
+* Link skew: after one training run every lane is error-free with skews different on every lane
+  and spread over one bit period, with the forwarded clock at lane 8's centre (`link_skew`), half a
+  bit off (`link_skew_half`, one hunt step), early (`link_skew_early`) and with lane 8's own edge
+  inside its scan (`link_lane8_edge`), all passed in the release run. `link_skew_half` fails on the
+  release 1.1 design, with no lock at all (`runs/link/record.md`).
+* Eye maps: each lane's window, tap and offset read back equal to the front-end model's (within 0
+  of the 3 taps allowed, `link_skew` in the release run).
+* Reacquisition: in `link_reacquire` the link locked 33.85 us after the clock's return, trained
+  again and served the next window 642 us after the return, within the 1 ms (release run).
+* The trained flag, required training before an arm (`link_untrained`) and windows cut by training
+  frames (`link_train_cut`) pass in the release run.
+* SDRAM margins: every command and data setup and hold margin of the budget is 1.95 ns or more on
+  the assumed figures, against the 1.0 ns asked and 0.37 / 0.67 ns in release 1.1
+  (`runs/io/sdram_single_clock.md`).
+* SDRAM corners: captures and replays are bit-exact at the budget's setting at all six corners of
+  clock to pad 3.5, 4.5 and 5.5 ns and tAC 5.0 and 6.0 ns, and the sweep of each corner reports both chips' edges within 3 taps of the model's figures
+  (release run). The release 1.1 structure
+  fails at tco 5.5 / tAC 6.0 (`runs/sdram/record.md`).
+* Memory test: a stuck DQ bit and a shorted address line are each found with the right chip, first
+  failing address and bit (`sdram_memtest_stuck`, `sdram_memtest_short`), and the test is refused
+  while armed.
+* Clocks: `make pnr-seeds` in the release run meets every clock and hold on the committed seed 1
+  and on seeds 3 and 4 with no allow-fail option (seed 1: link 146.84, memory 146.93, core 65.34,
+  host 89.43, Ethernet TX 147.60 and RX 206.87 MHz against 122.88, 122.88, 49.152, 60, 125 and
+  125 MHz). Seed 2 misses `clk_mem` at 114.59 MHz on a link capture FIFO's read enable. Every
+  crossing goes through the 24 rows of the crossing table (1,120 endpoints) with every routed bound
+  met, and every interface pin register sits in its I/O cell.
+* Resources, after packing: 45,019 LUTs, 152 EBR and 108 MULT18X18D, against 38,435, 148 and 108
+  in release 1.1. The figures of each unit before and after are in `runs/release/record_1.2.md`.
+* The CI set of the release run (`make test`): 22 top-level scenarios, 10 unit testbenches, 314
+  pytest cases, the four-state run (956 control signals, none unknown) and 15 planted faults, two
+  of them in the link training logic and the SDRAM I/O, all passed. The netlist smoke test passes
+  `normal` on the synthesized netlist (16 grids). The coverage step had not finished when this status was written.
+* Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct
+  transform, and -36.85 to -39.98 dB with offsets of +-625 and +-312.5 Hz removed, equal to the
+  model, as in release 1.1.
+* Rates: `make rates` run again on the release clone with the four-hour time-out served four
+  full-size occasions of each format 10 ms apart with no drop (`rate_f0` 3,805 s and `rate_f1`
+  4,527 s of simulation). The 3 ms window replays in 3.7500 ms, 80 % of real time, and the lowest
+  SDRAM efficiency of any phase is 95.80 % against the 70 % of the requirements.
+* `make model` passes again on the renumbered combine pipeline and the bring-up change
+  (`runs/murphi/record_1.2.md`). `sat_turn` is folded into one saturation function, and its
+  planted-fault row follows it. Rows B1 to B5 of the plan's review are in `doc/design_review.rst`
+  with their tests; B1, B3 and B4 are closed.
 
-Open:
+#### Open
 
-* `link_reacquire` failed at commit 75791b4 on its own expectation: the window after the clock's
-  return is armed 66 us before the scan completes, and the trained flag is latched at the arm, as
-  documented, so its grids carry the flag clear. The scenario now expects that and passes on the
-  RTL of 34a63e8 (`runs/link/record.md`). It runs in the full set with `link_relock` and
-  `link_train_cut`, moved there for the CI time (1,859 s and 927 s at 75791b4).
-* `link_latency` fails its slip check: lane 8 came back at slips 0, 1 and 2 in 21 locks, never at
-  slip 3, because the divided clock restarts on a rising edge and only the oscillator drift moves
-  it (`runs/link/record.md`).
-* Not run on this RTL: the full set (`link_skew_half`, `link_skew_early`, `link_lane8_edge` and the
-  per-corner sweeps), `make ooc`, `make utilization`, `make coverage`, `make netlist-smoke` and
-  the release run. The whole-range memory test cannot run on the SDRAM models (512 rows).
-* CI time: 28 min 43 s at commit 6c6199e on a partly loaded machine, against the 20-minute aim
-  (36 min 16 s at 75791b4, beside place and route and `link_latency`). The longest scenarios are
-  `link_skew` (544 s), `sdram_sweep` (455 s), `host_load` (388 s), `mem_reset_window` (378 s) and
-  `freq_offset` (368 s).
+* `link_latency` has not passed as a whole. At commit 34a63e8 it held the latency to 4.070 ns over
+  21 locks but lane 8 came back at three slips only. With returns 8 to 15 held back by two bit
+  periods, a partial run at af02bdb reached all four slips in 13 of 21 locks, with a spread of
+  6.105 ns against 8.138 ns and every occasion so far bit-exact (`runs/link/record.md`). The run
+  takes about six hours beside other work. Review rows B2 and B5 stay open until it and the
+  sweeps pass.
+* Out of context, the bridge's `clk_mem` misses the one-third margin at seeds 1 to 3 (155.38,
+  141.72 and 151.93 MHz against 163.8) and the link's `clk_link` at seeds 1 and 3 (148.08 and
+  136.15 MHz, 167.73 at seed 2), at commit e2715eb (`runs/ooc/summary.md`).
+* Resources: the link receiver takes 7,183 LUTs against 3,600 estimated (the tap controller and
+  per-lane error counts), and the design uses 152 EBR against the 150 of the requirements'
+  estimate (self-test RAM and ROM, eye maps), of 208.
+* The whole-range memory test has not run (`make sdram-memtest`, 0.28 s of simulated time at about
+  13 us a second).
+* CI time: `.ci/run` from a clean clone of commit c7074ac with an empty HOME passed in 49 min 45 s,
+  beside the release run's coverage and full-size simulations, against the 20-minute aim. At
+  af02bdb, beside one simulation only, it took 45 min 38 s before five long scenarios moved to the
+  full set. Every top-level simulation is slower since the bring-up change, and the CI time has not
+  been measured on an idle machine since.
+* The link, SDRAM and RGMII settings still rest on assumed figures until a board is measured, and
+  the 36-bit block RAM mode has had no board test. The self-tests and `doc/bringup.rst` are there
+  to settle them.
 
 ### Release 1.1
 
