@@ -562,7 +562,7 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
        of the range as not found, and the setting stays at the budget's tap unless the host forces
        another.
      - the single-clock DQ structure (specification, "Interface budgets", every margin 1.95 ns or more); scenarios ``sdram_corner_tco55_tac60``, ``sdram_corner_tco35_tac50`` and ``sdram_sweep`` in CI, the other corners and sweeps in the full set
-     - open. The CI corners and the sweep passed; the full-set corners have not run on the current RTL
+     - closed. Every corner and the sweep of every corner passed in the release run of commit e2715eb
    * - B3
      - Every link pin is an input, so the receiver cannot ask for training. After a bitstream load
        or the button, the link relocks in about 36 us with the reset taps and no training follows.

@@ -95,8 +95,8 @@ and the release run has not been made again. Later commits record the late retur
   bit off (`link_skew_half`, one hunt step), early (`link_skew_early`) and with lane 8's own edge
   inside its scan (`link_lane8_edge`), all passed in the release run. `link_skew_half` fails on the
   release 1.1 design, with no lock at all (`runs/link/record.md`).
-* Eye maps: each lane's window, tap and offset read back equal to the front-end model's (within 0
-  of the 3 taps allowed, `link_skew` in the release run).
+* Eye maps: each lane's window, tap and offset read back equal to the front-end model's, inside
+  the 3 taps allowed (`link_skew` in the release run).
 * Reacquisition: in `link_reacquire` the link locked 33.85 us after the clock's return, trained
   again and served the next window 642 us after the return, within the 1 ms (release run).
 * The trained flag, required training before an arm (`link_untrained`) and windows cut by training
@@ -105,8 +105,8 @@ and the release run has not been made again. Later commits record the late retur
   the assumed figures, against the 1.0 ns asked and 0.37 / 0.67 ns in release 1.1
   (`runs/io/sdram_single_clock.md`).
 * SDRAM corners: captures and replays are bit-exact at the budget's setting at all six corners of
-  clock to pad 3.5, 4.5 and 5.5 ns and tAC 5.0 and 6.0 ns, and the sweep of each corner reports both chips' edges within 3 taps of the model's figures
-  (release run). The release 1.1 structure
+  clock to pad 3.5, 4.5 and 5.5 ns and tAC 5.0 and 6.0 ns, and the sweep of each corner reports
+  both chips' edges within 3 taps of the model's figures (release run). The release 1.1 structure
   fails at tco 5.5 / tAC 6.0 (`runs/sdram/record.md`).
 * Memory test: a stuck DQ bit and a shorted address line are each found with the right chip, first
   failing address and bit (`sdram_memtest_stuck`, `sdram_memtest_short`), and the test is refused
@@ -122,7 +122,8 @@ and the release run has not been made again. Later commits record the late retur
 * The CI set of the release run (`make test`): 22 top-level scenarios, 10 unit testbenches, 314
   pytest cases, the four-state run (956 control signals, none unknown) and 15 planted faults, two
   of them in the link training logic and the SDRAM I/O, all passed. The netlist smoke test passes
-  `normal` on the synthesized netlist (16 grids). The coverage step had not finished when this status was written.
+  `normal` on the synthesized netlist (16 grids). The coverage step had not finished when this
+  status was written.
 * Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct
   transform, and -36.85 to -39.98 dB with offsets of +-625 and +-312.5 Hz removed, equal to the
   model, as in release 1.1.
@@ -133,7 +134,7 @@ and the release run has not been made again. Later commits record the late retur
 * `make model` passes again on the renumbered combine pipeline and the bring-up change
   (`runs/murphi/record_1.2.md`). `sat_turn` is folded into one saturation function, and its
   planted-fault row follows it. Rows B1 to B5 of the plan's review are in `doc/design_review.rst`
-  with their tests; B1, B3 and B4 are closed.
+  with their tests. B1 to B4 are closed.
 
 #### Open
 
@@ -141,8 +142,9 @@ and the release run has not been made again. Later commits record the late retur
   21 locks but lane 8 came back at three slips only. With returns 8 to 15 held back by two bit
   periods, a partial run at af02bdb reached all four slips in 13 of 21 locks, with a spread of
   6.105 ns against 8.138 ns and every occasion so far bit-exact (`runs/link/record.md`). The run
-  takes about six hours beside other work. Review rows B2 and B5 stay open until it and the
-  sweeps pass.
+  takes about six hours beside other work. Review row B5 stays open until it passes.
+* `link_relock` (four relocks with and without training) was cut at 3,600 s in the release run, so
+  it has not passed on the release RTL. It passed at commit 75791b4.
 * Out of context, the bridge's `clk_mem` misses the one-third margin at seeds 1 to 3 (155.38,
   141.72 and 151.93 MHz against 163.8) and the link's `clk_link` at seeds 1 and 3 (148.08 and
   136.15 MHz, 167.73 at seed 2), at commit e2715eb (`runs/ooc/summary.md`).
