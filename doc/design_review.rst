@@ -596,4 +596,4 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - ``tb/unit/link_train`` case B5, passed in CI; scenarios ``link_relock`` (passed at commit 75791b4) and ``link_latency``
      - open. ``link_latency`` held the latency to 4.070 ns over 21 locks at commit 34a63e8 but lane 8
        never came back at a fourth slip. With late returns (commit af02bdb) a partial run reached all
-       four slips in 13 locks with occasions 0 to 12 bit-exact, and the whole run has not finished
+       four slips in 17 locks with occasions 0 to 15 bit-exact, and the whole run has not finished

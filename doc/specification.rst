@@ -3469,8 +3469,8 @@ Misses
   4.070 ns over 21 locks against 8.138 ns, but lane 8 came back only at three of its four slips,
   because the divided clock restarts on a rising edge and only the drift between the oscillators
   moves that edge against the data. The front-end model now holds returns 8 to 15 back by two bit
-  periods, and in a partial run at commit af02bdb (13 locks of 21, ``runs/link/record.md``) lane
-  8 came back at all four slips, with a spread of 6.105 ns and occasions 0 to 12 bit-exact. The
+  periods, and in a partial run at commit af02bdb (17 locks of 21, ``runs/link/record.md``) lane
+  8 came back at all four slips, with a spread of 6.105 ns and occasions 0 to 15 bit-exact. The
   run takes about six hours beside other work and was not finished.
 * Out of context, the link receiver's ``clk_link`` meets the one-third margin on seed 2 and misses
   it on seed 1 (164.74 and 148.50 MHz against 163.8), after ten rounds of fixes in the tap

@@ -140,8 +140,8 @@ and the release run has not been made again. Later commits record the late retur
 
 * `link_latency` has not passed as a whole. At commit 34a63e8 it held the latency to 4.070 ns over
   21 locks but lane 8 came back at three slips only. With returns 8 to 15 held back by two bit
-  periods, a partial run at af02bdb reached all four slips in 13 of 21 locks, with a spread of
-  6.105 ns against 8.138 ns and every occasion so far bit-exact (`runs/link/record.md`). The run
+  periods, a partial run at af02bdb reached all four slips in 17 of 21 locks, with a spread of
+  6.105 ns against 8.138 ns and occasions 0 to 15 bit-exact (`runs/link/record.md`). The run
   takes about six hours beside other work. Review row B5 stays open until it passes.
 * `link_relock` (four relocks with and without training) was cut at 3,600 s in the release run, so
   it has not passed on the release RTL. It passed at commit 75791b4.

@@ -177,5 +177,10 @@ of idle bits; the late returns with odd idle bits came back at the slip of their
 The occasion that followed it, with every lane at its trained offset against lane 8, is
 bit-exact. The pin-to-FIFO spread is now 6.105 ns, inside the 8.138 ns of one link cycle.
 
+A second look at 22:40 UTC, with the simulator still running, found 17 locks and occasions 0 to
+15 bit-exact (`check_grids: 256 passed`, the rest not yet sent). Returns 12 to 15, late and
+restarting the clock from its other level, came back at all four values (segments 14 to 17:
+88.78, 84.71, 82.68 and 86.75 ns), and the spread stayed at 6.105 ns.
+
 Not checked: which of the four values is slip 3 in LNK_STATUS (the USB log is written at the end
-of the run), and returns 12 to 19.
+of the run), and returns 16 to 19.
