@@ -122,8 +122,8 @@ and the release run has not been made again. Later commits record the late retur
 * The CI set of the release run (`make test`): 22 top-level scenarios, 10 unit testbenches, 314
   pytest cases, the four-state run (956 control signals, none unknown) and 15 planted faults, two
   of them in the link training logic and the SDRAM I/O, all passed. The netlist smoke test passes
-  `normal` on the synthesized netlist (16 grids). The coverage step had not finished when this
-  status was written.
+  `normal` on the synthesized netlist (16 grids), and line coverage over both scenario sets is
+  94.7 % of 5,068 RTL lines against 90 % (`make coverage` in the release run).
 * Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct
   transform, and -36.85 to -39.98 dB with offsets of +-625 and +-312.5 Hz removed, equal to the
   model, as in release 1.1.

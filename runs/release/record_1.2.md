@@ -6,8 +6,8 @@ run on the memory clock alone with each chip clock on a DELAYF and a host-starte
 test, a 36-bit block RAM and an initialised ROM outside the core test the mode on the board, and
 the RGMII receive data get DELAYF cells set from a register. `make release COMMIT=e2715eb` cloned
 the repository into an empty folder, checked out the commit, found the checkout clean and ran
-every release step there with a build folder of its own. It started at 19:59 UTC on 2026-12-22 on
-the 15-core machine that also ran `link_latency` and the out-of-context runs beside it, with the
+every release step there with a build folder of its own. It started at 19:59 UTC on 2026-12-22
+and ended 3 h 15 min later, on the 15-core machine that also ran `link_latency` and the out-of-context runs beside it, with the
 virtual environment of `.ci/run` (NumPy, pytest) first on PATH.
 
 | Tool | Version |
@@ -28,7 +28,8 @@ netlist-smoke exit 0, 1586 s
 test exit 0, 2861 s
 rates exit 2, 3666 s
 sim-full exit 2, 5315 s
-(coverage still running when this record was written)
+coverage exit 0, 11538 s
+release e2715eb3dbbf7d0e59f6cfd65226867c50a5b186: 2 of 7 steps failed (7 expected): FAIL
 ```
 
 The run did not pass. `rates` failed because `rate_f1` was cut by the one-hour time-out of
@@ -49,7 +50,7 @@ again on it.
 | `make sim-full` | 26 passed, 3 cut at 3,600 s (`link_relock`, `rate_f0`, `rate_f1`). Passed: `config_in_flight`, `freq_offset`, `full_f0`, `full_f0_offset`, `full_f1`, `full_f1_offset`, `host_load`, `link_lane8_edge`, `link_reacquire`, `link_skew_early`, `link_skew_half`, `link_train_cut`, `mem_reset_window`, `outages_full`, `relock_full`, `trace`, the four `sdram_corner_tco*` scenarios of the full set and the five `sdram_sweep_tco*` scenarios |
 | `make rates` | `rate_f0` passed, `rate_f1` cut at 3,600 s. Run again in the release clone with `TB_TIMEOUT=14400` from 21:11 UTC: both passed (`rate_f0` 3,805 s, `rate_f1` 4,527 s, `check_rates: 2 passed, 0 failed`) |
 | `make pnr-seeds` | seeds 1, 3 and 4 meet every clock and hold, seed 2 misses `clk_mem`, see below |
-| `make coverage` | not finished when this record was written; in its CI set and full set so far `link_relock` was cut at 3,600 s |
+| `make coverage` | 94.7 % of 5,068 RTL lines against 90 % (`lnk_train.v` 95.1 %, `eth_mdio.v` 45.5 % lowest). `link_relock` and `rate_f1` were cut at 3,600 s here too, so their lines count only where other scenarios reach them |
 | `make netlist-smoke` | 8 testbench checks and 16 grids of `normal` on the synthesized netlist pass |
 | bitstream | ecppack wrote a bitstream for each of the four seeds |
 
