@@ -1,14 +1,14 @@
 # Release 1.2
 
-Release 1.2 is commit e2715eb. It prepares the design for its first board: the link lanes are
+The release 1.2 candidate is commit e2715eb. It prepares the design for its first board: the link lanes are
 trained one by one on DELAYF cells with offsets of -1, 0 and +1 bit against lane 8, the SDRAM pins
 run on the memory clock alone with each chip clock on a DELAYF and a host-started sweep and memory
 test, a 36-bit block RAM and an initialised ROM outside the core test the mode on the board, and
 the RGMII receive data get DELAYF cells set from a register. `make release COMMIT=e2715eb` cloned
 the repository into an empty folder, checked out the commit, found the checkout clean and ran
 every release step there with a build folder of its own. It started at 19:59 UTC on 2026-12-22
-and ended 3 h 15 min later, on the 15-core machine that also ran `link_latency` and the out-of-context runs beside it, with the
-virtual environment of `.ci/run` (NumPy, pytest) first on PATH.
+and ended 3 h 15 min later, on the 15-core machine that also ran `link_latency` and the
+out-of-context runs beside it, with the virtual environment of `.ci/run` (NumPy, pytest) first on PATH.
 
 | Tool | Version |
 |---|---|
