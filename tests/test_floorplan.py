@@ -31,8 +31,9 @@ def prefixes():
     return re.findall(r'\("(u_[^"]+)", "[a-z_0-9]+"\)', SCRIPT.read_text())
 
 
-def run(names):
+def run(names, others=()):
     ctx = Context(names)
+    ctx.cells.extend(others)
     exec(compile(SCRIPT.read_text(), str(SCRIPT), "exec"), {"ctx": ctx})
     return ctx
 
@@ -52,7 +53,5 @@ def test_renamed_register_fails():
 
 
 def test_other_cell_types_not_constrained():
-    ctx = Context([prefix + "_q" for prefix in prefixes()])
-    ctx.cells.append(("u_link.u_frame.ram", Cell("DP16KD")))
-    exec(compile(SCRIPT.read_text(), str(SCRIPT), "exec"), {"ctx": ctx})
+    ctx = run([prefix + "_q" for prefix in prefixes()], [("u_link.u_frame.ram", Cell("DP16KD"))])
     assert "u_link.u_frame.ram" not in ctx.constrained

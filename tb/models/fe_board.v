@@ -287,15 +287,12 @@ module fe_board #(
                         lost_frames = lost_frames + control[31:16];
                         #(bit_time - $realtime);
                         clock_stopped = 1'b1;
-                        for (index = 0; index < 16 * control[31:16]; index = index + 1)
+                        // A late return adds two bit periods, one edge clock period and half a
+                        // memory clock cycle, so the receiver's restart, timed in clk_mem, can
+                        // land on the other rising edge of the returned clock.
+                        for (index = 0; index < 16 * control[31:16] + (control[CONTROL_LATE] ? 2 : 0);
+                             index = index + 1)
                             bit_time = bit_time + bit_period(bit_time);
-                        // Two bit periods are one edge clock period and half a memory clock
-                        // cycle, so the receiver's restart, timed in clk_mem, lands one edge clock
-                        // edge earlier or later in the returned clock: the divided clock then
-                        // starts on its other rising edge, two bits away.
-                        if (control[CONTROL_LATE])
-                            for (index = 0; index < 2; index = index + 1)
-                                bit_time = bit_time + bit_period(bit_time);
                         #(bit_time - $realtime);
                         if (control[CONTROL_INVERT])
                             clock_launch = !clock_launch;

@@ -288,6 +288,10 @@ LINK_SEEN = (0x303, 0x3C3)
 # bridge. A live occasion starts at subframe 1 or later, because the bridge arms only after a
 # radio frame marker and the marker comes 2,000 frames after the stream starts. The steps make
 # the host script. "until" waits for a frame of an occasion, counted from its first frame.
+# host_load, trace, config_in_flight, freq_offset and mem_reset_window run in the full set only,
+# for the CI time. CI keeps shorter cases of their features (load_cancel, trace_bus7, arm_withdraw,
+# the offsets in resets and mem_reset), but a served host load, the format 1 offsets and the window
+# model's memory reset case are then seen in the full set only.
 SCENARIOS = {
     "normal": {
         "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
@@ -327,6 +331,7 @@ SCENARIOS = {
     # The file is loaded with the frequency offsets of the schedule written before the load starts,
     # and the schedule written during the load, offsets included, must not reach the loaded window.
     "host_load": {
+        "full": True,    # full set only, for the CI time
         "occasions": [{"case": "ci_short", "subframe": 2, "dropped": True,
                        "freq_offsets": [2048, -1500, 333, -2048]},
                       {"case": "ci_short", "subframe": 4, "dropped": True,
@@ -395,6 +400,7 @@ SCENARIOS = {
     # Every probe bus is captured with a trigger inside an occasion and read back over USB during
     # the capture and after it. check_trace.py compares each entry with the probe log.
     "trace": {
+        "full": True,    # full set only, for the CI time
         "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
                       {"case": "ci_short", "subframe": 3, "occasion": 1},
                       {"case": "ci_short", "subframe": 5, "occasion": 2}],
@@ -501,6 +507,7 @@ SCENARIOS = {
     # own frequency offsets, decoy offsets are written alone. They must neither withdraw the arm nor
     # reach the occasion.
     "config_in_flight": {
+        "full": True,    # full set only, for the CI time
         "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0, "freq_offsets": [1, -1, 2047, -2048]},
                       {"case": "ci_short", "subframe": 5, "occasion": 1, "bank": 1, "band_start": -36,
                        "capture_frames": 5000, "period_log2": 1, "offset": 1,
@@ -529,6 +536,7 @@ SCENARIOS = {
     # The format 1 capture holds windows of both sequences and the first, whose centre lies before
     # the sequence start, and so covers every turn. The registers are read back after each schedule.
     "freq_offset": {
+        "full": True,    # full set only, for the CI time
         "occasions": [{"case": "ci_offset", "subframe": 3, "occasion": 0},
                       {"case": "ci_offset_f1", "subframe": 5, "occasion": 1}],
         "start_gap": 6000,
@@ -555,6 +563,7 @@ SCENARIOS = {
     # the next radio frame marker, and the occasion one radio frame later must be exact from frame n.
     # The forwarded clock is stopped for most of the wait, which only saves simulation time.
     "mem_reset_window": {
+        "full": True,    # full set only, for the CI time
         "occasions": [{"case": "ci_short", "subframe": 1, "dropped": True},
                       {"case": "ci_short", "subframe": 1, "sfn": 18, "occasion": 0, "after_mem_reset": True}],
         "start_gap": 6000,
@@ -1133,7 +1142,7 @@ def relock_training_scenario(count, slips):
         "late_returns": slips,
         "processing_us": 2500,
         "full": True,
-        # 42 ms of simulated time, about two hours: run by name (make link-latency), not in the full set
+        # 42 ms of simulated time, two to six hours: run by name (make link-latency), not in the full set
         "by_name": slips,
     }
 
@@ -1220,16 +1229,6 @@ SCENARIOS.update({
         link_check={"trained_flags": {0: True, 3: True}},
     ),
 })
-
-# CI TIME
-# These five run in the full set only, to bring CI back towards its twenty minutes. Each feature
-# they exercise has a shorter case in CI: host loads in load_cancel, frequency offsets in resets and
-# mem_reset, the trace in trace_bus7, schedule writes while armed in arm_withdraw, and a memory
-# reset in mem_reset. A served host load, the format 1 offsets and the window model's memory reset
-# case are then seen in the full set only.
-for _name in ("config_in_flight", "host_load", "mem_reset_window", "freq_offset", "trace"):
-    SCENARIOS[_name]["full"] = True
-
 
 def frame_positions_of(controls, origin):
     """Absolute position of every frame sent, with the frames lost in gaps counted."""
