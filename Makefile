@@ -27,12 +27,12 @@ PLACER ?= static
   mutants clean netlist netlist-smoke release sdram-memtest link-latency
 
 # CI SET
-# The unit testbenches, the top-level set, the four-state run and synthesis with packing write to
-# folders of their own, so they run side by side, each with its output kept together.
+# The lint checks run first. The model tests, the unit testbenches, the top-level set, the four-state
+# run, synthesis with packing and the planted faults (each in a copy of the tree) write to folders of
+# their own, so they run side by side, each with its output kept together.
 test:
-	$(MAKE) lint model-test
-	$(MAKE) -j4 -Otarget units sim fourstate pack
-	$(MAKE) mutants
+	$(MAKE) lint
+	$(MAKE) -j6 -Otarget model-test units sim fourstate pack mutants
 
 lint:
 	$(PYTHON) scripts/lint_core.py

@@ -202,54 +202,55 @@ def run(only):
     if len(families) < 3 or not any(row["file"].endswith(".lpf") for row in rows):
         raise SystemExit("mutants: need faults for at least three checks, one in the constraints")
 
-    # Every check must pass on the tree as it is, or a failure would prove nothing.
-    jobs = int(os.environ.get("MUTANT_JOBS", "6"))
-
-    def baseline(check):
-        command, limit = check
-        return command, subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True,
-                                       timeout=limit)
-
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        for command, result in pool.map(baseline, sorted({check_for(row["file"]) for row in rows})):
-            if result.returncode != 0:
-                print(result.stdout[-2000:] + result.stderr[-2000:])
-                raise SystemExit(f"mutants: '{command}' fails on the unchanged tree")
-
-    # Each fault in its own copy of the tree, several side by side.
-    def plant(row):
-        command, limit = check_for(row["file"])
-        with tempfile.TemporaryDirectory(prefix="prach-mutant-") as tree:
-            shutil.copytree(ROOT, tree, dirs_exist_ok=True,
-                            ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
-            os.makedirs(os.path.join(tree, "build"), exist_ok=True)
-            try:
-                path, text = apply(row, tree)
-            except LookupError as error:
-                return row, command, None, f"cannot plant ({error})"
-            with open(path, "w") as handle:
-                handle.write(text)
-            try:
-                result = subprocess.run(command, shell=True, cwd=tree, capture_output=True,
-                                        text=True, timeout=limit)
-                return row, command, result.returncode != 0, ""
-            except subprocess.TimeoutExpired:
-                return row, command, False, "check timed out"
-
-    caught = missed = listed = 0
     selected = []
     for row in rows:
         if only and row["id"] not in only:
             continue
         if row["status"] == "equivalent":
             print(f"fault {row['id']}: listed as equivalent ({row['note']}), not run")
-            listed += 1
             continue
         selected.append(row)
 
+    # Every check runs once on an unchanged copy of the tree and once for each fault in a copy with
+    # that fault, all side by side and longest first. A check that fails on the unchanged copy
+    # proves nothing with its faults, so the run then fails whatever the faults gave.
+    checks = sorted({check_for(row["file"]) for row in selected}, key=lambda check: -check[1])
+    tasks = [(None, check) for check in checks]
+    tasks += sorted(((row, check_for(row["file"])) for row in selected), key=lambda task: -task[1][1])
+    jobs = int(os.environ.get("MUTANT_JOBS", "6"))
+
+    def in_copy(task):
+        row, (command, limit) = task
+        with tempfile.TemporaryDirectory(prefix="prach-mutant-") as tree:
+            shutil.copytree(ROOT, tree, dirs_exist_ok=True,
+                            ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+            os.makedirs(os.path.join(tree, "build"), exist_ok=True)
+            if row is not None:
+                try:
+                    path, text = apply(row, tree)
+                except LookupError as error:
+                    return task, None, f"cannot plant ({error})"
+                with open(path, "w") as handle:
+                    handle.write(text)
+            try:
+                result = subprocess.run(command, shell=True, cwd=tree, capture_output=True,
+                                        text=True, timeout=limit)
+            except subprocess.TimeoutExpired:
+                return task, None, f"check timed out after {limit} s"
+            return task, result.returncode != 0, result.stdout[-2000:] + result.stderr[-2000:]
+
+    caught = missed = 0
+    unchanged_failed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, command, failed, remark in pool.map(plant, selected):
-            if failed is None:
+        for (row, (command, limit)), failed, remark in pool.map(in_copy, tasks):
+            if row is None:
+                if failed is None or failed:
+                    print(remark)
+                    print(f"unchanged copy: '{command}' fails: FAILED")
+                    unchanged_failed.append(command)
+                else:
+                    print(f"unchanged copy: '{command}' passes")
+            elif failed is None:
                 print(f"fault {row['id']}: {remark}: FAILED")
                 missed += 1
             elif failed:
@@ -257,8 +258,10 @@ def run(only):
                 print(f"fault {row['id']} ({row['file']}, {row['operator']}): caught by '{command}'")
             else:
                 missed += 1
-                extra = f" ({remark})" if remark else ""
-                print(f"fault {row['id']} ({row['file']}, {row['operator']}): NOT caught by '{command}'{extra}")
+                print(f"fault {row['id']} ({row['file']}, {row['operator']}): NOT caught by '{command}'")
+    if unchanged_failed:
+        print(f"mutants: {len(unchanged_failed)} of {len(checks)} checks fail on the unchanged tree, so no fault counts: FAILED")
+        return 1
     print(f"mutants: {caught} passed, {missed} failed")
     return 1 if missed else 0
 

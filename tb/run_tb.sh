@@ -60,11 +60,13 @@ fi
 SOURCES=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v \
               rtl/eth/*.v rtl/fpga/*.v tb/models/*.v tb/tb_top.v 2>/dev/null)
 # COVERAGE=1 adds line coverage, and each scenario leaves its coverage.dat.
+# The C++ is compiled with -O2 in place of Verilator's -Os: the simulation is mostly the timing
+# scheduler's coroutines, which -O2 runs in about two thirds of the CPU time, with the same output.
 COVERAGE_FLAGS=()
 [ "${COVERAGE:-0}" = 1 ] && COVERAGE_FLAGS=(--coverage-line)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial-edge --timescale 1ns/1ps \
      --top-module tb_top -Irtl/core/tables "${PROBES[@]}" "${COVERAGE_FLAGS[@]}" -Mdir "$OUT/obj" -o vtb_top -j 2 \
-     $SOURCES > "$OUT/build.log" 2>&1; then
+     -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" $SOURCES > "$OUT/build.log" 2>&1; then
   grep -m 20 "%Error" "$OUT/build.log"
   echo "FAIL build, see $OUT/build.log"
   finish 0 1
