@@ -3423,8 +3423,11 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        steps pass
      - a failing step (a stand-in ``make``, checked by hand)
    * - ``python3 scripts/mutants.py run``
-     - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model
-     - 13 drawn faults, three more listed as equivalent
+     - the faults of ``tests/cases/mutants.csv`` in copies of the RTL, the LPF and the model, each
+       check also run on an unchanged copy, all side by side; the run fails if a check fails on
+       the unchanged copy
+     - 15 drawn faults, three more listed as equivalent. A check failing on the unchanged copy
+       (the CRC-8 polynomial changed in the tree, checked by hand)
 
 The table in Design review gives the test behind each fault of the plan and
 whether it has passed.

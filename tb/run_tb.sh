@@ -73,7 +73,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial-edg
 fi
 
 # RUN AND CHECK
-# Eight scenarios run side by side (TB_JOBS). Each leaves its verdict in result.txt, printed in list order.
+# Eight scenarios run side by side (TB_JOBS). Each leaves its verdict in result.txt, printed in start order.
 # A simulation that runs past TB_TIMEOUT seconds (3,600 unless set) fails.
 JOBS=${TB_JOBS:-8}
 TIMEOUT=${TB_TIMEOUT:-3600}
@@ -142,12 +142,11 @@ run_scenario() {
   } > "$directory/result.txt"
 }
 
+# Scenarios start in the order of the stimulus log, which puts the longest first.
 DIRECTORIES=()
-for directory in "$OUT"/scenarios/*/; do
-  name=$(basename "$directory")
-  grep -q "^$name:" "$OUT/scenarios.log" || continue
-  rm -f "$directory/result.txt"
-  DIRECTORIES+=("${directory%/}")
+for name in $(sed -n 's/^\([A-Za-z0-9_]*\):.*/\1/p' "$OUT/scenarios.log"); do
+  rm -f "$OUT/scenarios/$name/result.txt"
+  DIRECTORIES+=("$OUT/scenarios/$name")
 done
 
 running=0

@@ -1846,6 +1846,27 @@ def build(name, directory):
     return meta
 
 
+# Seconds each CI scenario took in make test at commit 5251360, beside the other CI steps. They
+# only set the order in which tb/run_tb.sh starts the scenarios, longest first, because the set
+# then ends with its longest scenario instead of with one started late. A scenario without a figure
+# starts first.
+CI_SECONDS = {
+    "link_skew": 825, "sdram_sweep": 633, "mem_reset": 528, "relock": 490, "link_untrained": 485,
+    "resets": 444, "outages": 409, "clock_loss_host": 406, "link_reset_armed": 400,
+    "load_cancel": 298, "arm_withdraw": 291, "slip": 219, "trace_bus7": 176, "eth_rx": 166,
+    "header_errors": 163, "self_test_mem": 158, "sdram_corner_tco35_tac50": 153,
+    "rgmii_rx_delay": 151, "normal": 147, "sdram_corner_tco55_tac60": 143,
+    "sdram_memtest_short": 46, "sdram_memtest_stuck": 45,
+}
+
+
+def listed(which):
+    """The scenarios of the CI or full set, those with the longest CI figure first."""
+    names = [n for n, s in SCENARIOS.items()
+             if bool(s.get("full")) == (which == "full") and not s.get("by_name")]
+    return sorted(names, key=lambda name: -CI_SECONDS.get(name, float("inf")))
+
+
 def main():
     parser = argparse.ArgumentParser(prog="scenarios.py")
     parser.add_argument("names", nargs="*")
@@ -1854,8 +1875,7 @@ def main():
     args = parser.parse_args()
     names = args.names
     if args.list:
-        names = [n for n, s in SCENARIOS.items()
-                 if bool(s.get("full")) == (args.list == "full") and not s.get("by_name")]
+        names = listed(args.list)
     for name in names:
         meta = build(name, os.path.join(args.out, name))
         print("%s: %d frames, %d packets, %d us" % (name, meta["frames"], meta["packets"], meta["run_us"]))
