@@ -3464,10 +3464,6 @@ Misses
 * The release run of commit e2715eb did not pass. ``rate_f0``, ``rate_f1`` and ``link_relock``
   were cut by the one-hour time-out of ``tb/run_tb.sh`` beside the other release steps
   (``runs/release/record_1.2.md``). The full-size targets now give each simulation four hours.
-* CI took 49 min 45 s from a clean clone at commit c7074ac beside the release run, and 45 min 38 s
-  at af02bdb beside one simulation, against its twenty-minute aim. Every top-level simulation is
-  slower since the per-lane link, and five long scenarios moved to the full set have not brought
-  it back.
 * ``link_latency`` has not passed as a whole. At commit 34a63e8 it held the pin-to-FIFO latency to
   4.070 ns over 21 locks against 8.138 ns, but lane 8 came back only at three of its four slips,
   because the divided clock restarts on a rising edge and only the drift between the oscillators

@@ -43,11 +43,12 @@ Icarus, synthesis of the whole design with `synth_ecp5`, the check of its clock 
 against the specification's crossing table and the check that no block RAM holds initial contents
 in the 36-bit mode, packing for the device (`nextpnr-ecp5 --pack-only`)
 with the check that every interface pin is registered in its I/O cell, and the planted-fault table.
-The unit testbenches, the top-level set, the four-state run and synthesis with packing run side by
-side. Clean clones of commits 28a3ecf and ed45f47 ran `.ci/run` with an empty HOME in 16 min 39 s
-and 15 min 55 s on an otherwise idle machine, against the 20-minute aim (22 min 25 s at commit
-0a246e8, with the same steps in sequence). The bring-up change took that time up again, see the
-status below. The other targets, `make release` among them, call `python3` and need NumPy and
+After lint, the model tests, the unit testbenches, the top-level set (built with `-O2`, longest
+scenario first), the four-state run, synthesis with packing and the planted faults (each in a copy
+of the tree) run side by side. A clean clone of commit 6939db3 ran `.ci/run` with an empty HOME in
+15 min 24 s, with one `link_latency` simulation beside it, against the 20-minute aim. The bring-up
+change had taken it to 42 min 6 s on CI at f455dfc; `runs/tb/ci_time.md` has the cause and the
+three changes. The other targets, `make release` among them, call `python3` and need NumPy and
 pytest in it, so we run them with the virtual environment of `.ci/run` first on PATH.
 
 Outside CI, each of these rebuilds its results from the committed files:
@@ -124,6 +125,10 @@ and the release run has not been made again. Later commits record the late retur
   of them in the link training logic and the SDRAM I/O, all passed. The netlist smoke test passes
   `normal` on the synthesized netlist (16 grids), and line coverage over both scenario sets is
   94.7 % of 5,068 RTL lines against 90 % (`make coverage` in the release run).
+* CI time: a clean clone of commit 6939db3 ran `.ci/run` with an empty HOME in 15 min 24 s against
+  the 20-minute aim, with one `link_latency` simulation beside it, after the top-level testbench
+  was built with `-O2`, the planted faults moved beside the other steps and the CI scenarios
+  started longest first (`runs/tb/ci_time.md`).
 * Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct
   transform, and -36.85 to -39.98 dB with offsets of +-625 and +-312.5 Hz removed, equal to the
   model, as in release 1.1.
@@ -153,11 +158,6 @@ and the release run has not been made again. Later commits record the late retur
   estimate (self-test RAM and ROM, eye maps), of 208.
 * The whole-range memory test has not run (`make sdram-memtest`, 0.28 s of simulated time at about
   13 us a second).
-* CI time: `.ci/run` from a clean clone of commit c7074ac with an empty HOME passed in 49 min 45 s,
-  beside the release run's coverage and full-size simulations, against the 20-minute aim. At
-  af02bdb, beside one simulation only, it took 45 min 38 s before five long scenarios moved to the
-  full set. Every top-level simulation is slower since the bring-up change, and the CI time has not
-  been measured on an idle machine since.
 * The link, SDRAM and RGMII settings still rest on assumed figures until a board is measured, and
   the 36-bit block RAM mode has had no board test. The self-tests and `doc/bringup.rst` are there
   to settle them.
