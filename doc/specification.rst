@@ -3620,3 +3620,10 @@ Weaknesses
 * An ``rp_cut`` in the same cycle as a taken replay word at a window start or end would send a
   stray first word or pad a window that has already ended. It needs the replay crossing to offer a
   word while it is being reset, which no testbench produces.
+* In the front-end board model a clock that restarts from its other level (control bit 7) begins
+  with a phase of half a bit period, and with no clock skew its extra edge falls in the same time
+  step as the first bit's transition. The bit it samples then depends on the simulator's event
+  order (Icarus takes the old value, which ``test_clock_restarts_inverted`` expects). The late
+  return (control bit 10) acts only together with the gap bit, is not counted in the model's
+  closing line, and lasts two bit periods of the board's own drifting clock, so 4.069 ns only at
+  0 ppm (``test_late_return_restarts_two_bits_later`` runs at 0 ppm).

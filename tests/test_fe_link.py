@@ -1,4 +1,5 @@
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -12,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "tb", "scripts"))
 
 from prach_model import crc, link  # noqa: E402
 import check_link  # noqa: E402
+import scenarios  # noqa: E402
 
 MODELS = os.path.join(ROOT, "tb", "models")
 BUILD = os.path.join(ROOT, "build", "tb", "fe_link")
@@ -64,13 +66,13 @@ def write_frames(path, frames, controls):
             f.write("%08x %s\n" % (int(control), " ".join("%04x" % int(w) for w in words)))
 
 
-def run_bench(name, bench, frames, controls, plusargs, simulator):
+def run_bench(name, bench, frames, controls, plusargs, simulator, board=os.path.join(MODELS, "fe_board.v")):
     directory = os.path.join(BUILD, name)
     os.makedirs(directory, exist_ok=True)
     write_frames(os.path.join(directory, "frames.hex"), frames, controls)
     with open(os.path.join(directory, "bench.v"), "w") as f:
         f.write(bench)
-    sources = [os.path.join(MODELS, "fe_board.v"), os.path.join(MODELS, "ecp5_cells.v"),
+    sources = [board, os.path.join(MODELS, "ecp5_cells.v"),
                os.path.join(directory, "bench.v")]
     if simulator == "icarus":
         if shutil.which("iverilog") is None:
@@ -282,3 +284,138 @@ def test_clock_restarts_inverted():
     # one more edge, taken in the gap, samples the last bit before it again
     assert lanes.size == 30 * 16 + 1
     assert lanes[160] == lanes[159]
+
+
+# LATE CLOCK RETURN
+
+EVENT_BENCH = r"""
+`timescale 1ns/1ps
+module bench;
+    wire clk, stopped, done;
+    wire [8:0] lanes;
+    wire [31:0] sent;
+    fe_board fe (.lnk_clk_p(clk), .lnk_d_p(lanes), .clock_stopped(stopped), .done(done), .frames_sent(sent));
+    integer events;
+    initial events = $fopen("events.txt", "w");
+    always @(clk) if ($realtime > 0.0) $fwrite(events, "c %0.3f %0d %03x\n", $realtime, clk, lanes);
+    always @(lanes) if ($realtime > 0.0) $fwrite(events, "d %0.3f %03x\n", $realtime, lanes);
+    initial begin
+        wait (done);
+        $fclose(events);
+        $finish;
+    end
+endmodule
+"""
+
+BIT_NS = 1.0e3 / 491.52
+RESOLUTION_NS = 0.0015           # every time is rounded to 1 ps on its own
+LATE_GAPS = (10, 24)             # two frames lost, then one with idle bits and an inverted clock
+
+
+def read_events(directory):
+    """Clock edges as (time, level, lanes) and lane changes as (time, lanes), one per time step."""
+    edges, changes = [], {}
+    with open(os.path.join(directory, "events.txt")) as f:
+        for line in f:
+            words = line.split()
+            if words[0] == "c":
+                edges.append((float(words[1]), int(words[2]), int(words[3], 16)))
+            else:
+                changes[float(words[1])] = int(words[2], 16)
+    return edges, sorted(changes.items())
+
+
+def late_case(name, late, board=os.path.join(MODELS, "fe_board.v")):
+    stream = clean_stream(40)
+    controls = np.array(stream["control"])
+    first, second = LATE_GAPS
+    controls[first] |= link.CONTROL_GAP | (2 << 16)
+    controls[second] |= (link.CONTROL_GAP | (1 << 16) | (3 << scenarios.CONTROL_IDLE_SHIFT) |
+                         scenarios.CONTROL_INVERT)
+    if late:
+        controls[list(LATE_GAPS)] |= scenarios.CONTROL_LATE
+    directory, out = run_bench(name, EVENT_BENCH, stream["frames"], controls, [], "icarus", board)
+    assert "FE sent 40 frames, 3 lost in 2 gaps" in out, out
+    return read_events(directory)
+
+
+def restarts(edges):
+    """Index of the first clock edge after every stop."""
+    return [k for k in range(1, len(edges)) if edges[k][0] - edges[k - 1][0] > 2.0 * BIT_NS]
+
+
+def late_problems(plain, late):
+    """Where a run with late returns differs from the same gaps without them, other than by two bit
+    periods added at every return."""
+    plain_edges, plain_changes = plain
+    late_edges, late_changes = late
+    plain_returns = restarts(plain_edges)
+    if len(plain_returns) != len(LATE_GAPS) or restarts(late_edges) != plain_returns:
+        return ["clock stops at edges %s and %s" % (plain_returns, restarts(late_edges))]
+    if len(late_edges) != len(plain_edges) or len(late_changes) != len(plain_changes):
+        return ["%d and %d clock edges, %d and %d lane changes" % (len(plain_edges), len(late_edges),
+                                                                 len(plain_changes), len(late_changes))]
+    problems = []
+
+    # clock edges
+    bounds = [0] + plain_returns + [len(plain_edges)]
+    for returns in range(len(bounds) - 1):
+        for k in range(bounds[returns], bounds[returns + 1]):
+            shift = late_edges[k][0] - plain_edges[k][0]
+            if abs(shift - 2 * returns * BIT_NS) > RESOLUTION_NS:
+                problems.append("edge %d moved %.3f ns after %d late returns" % (k, shift, returns))
+            if late_edges[k][1:] != plain_edges[k][1:]:
+                problems.append("edge %d level and lanes %s, not %s" % (k, late_edges[k][1:], plain_edges[k][1:]))
+
+    # lane changes
+    return_times = [plain_edges[k][0] for k in plain_returns]
+    for k, ((plain_time, plain_lanes), (late_time, late_lanes)) in enumerate(zip(plain_changes, late_changes)):
+        returns = sum(plain_time > time - BIT_NS for time in return_times)
+        shift = late_time - plain_time
+        if abs(shift - 2 * returns * BIT_NS) > RESOLUTION_NS:
+            problems.append("lane change %d moved %.3f ns after %d late returns" % (k, shift, returns))
+        if late_lanes != plain_lanes:
+            problems.append("lane change %d to %03x, not %03x" % (k, late_lanes, plain_lanes))
+    return problems
+
+
+@pytest.fixture(scope="module")
+def late_reference():
+    return late_case("late_plain", False)
+
+
+def test_late_bit_matches_board():
+    with open(os.path.join(MODELS, "fe_board.v")) as f:
+        bit = re.search(r"localparam integer CONTROL_LATE = (\d+);", f.read())
+    assert bit, "fe_board.v defines no CONTROL_LATE"
+    assert scenarios.CONTROL_LATE == 1 << int(bit.group(1))
+
+
+def test_late_return_restarts_two_bits_later(late_reference):
+    late = late_case("late_set", True)
+    problems = late_problems(late_reference, late)
+    assert not problems, "\n".join(problems[:8])
+
+    # The inverted restart's extra edge falls on the first bit's own transition, so its sample is
+    # left out.
+    stream = clean_stream(40)
+    start = LATE_GAPS[1] * 16
+    bits = np.array([[(lanes >> lane) & 1 for _, _, lanes in late[0]] for lane in range(9)], dtype=np.uint8)
+    assert bits.shape[1] == 40 * 16 + 1 + 3
+    assert np.array_equal(bits[:, :start], stream["bits"][:, :start])
+    assert bits[:, start + 1:start + 4].all()
+    assert np.array_equal(bits[:, start + 4:], stream["bits"][:, start:])
+
+
+def test_late_planted_ignored_bit_caught(late_reference):
+    # the copy's gap loop never adds the two bit periods
+    directory = os.path.join(BUILD, "late_ignored")
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(MODELS, "fe_board.v")) as f:
+        source = f.read()
+    planted = source.replace("(control[CONTROL_LATE] ? 2 : 0)", "0")
+    assert planted != source, "late return not found in fe_board.v"
+    board = os.path.join(directory, "fe_board.v")
+    with open(board, "w") as f:
+        f.write(planted)
+    assert late_problems(late_reference, late_case("late_ignored", True, board))
