@@ -16,15 +16,17 @@ TABLE = os.path.join(ROOT, "tests", "cases", "mutants.csv")
 FIELDS = ["id", "file", "occurrence", "line", "operator", "status", "note"]
 
 # TARGETS AND THEIR CHECKS
-# A file pattern, the check that must fail on a fault in it, and the time it may take.
+# A file pattern, the check that must fail on a fault in it, and the time it may take. The limits are
+# four or more times a check's time on an idle machine, because the release runs them beside its other
+# steps (the bridge testbench took 379 s alone and more than 600 s there).
 TARGETS = [
     (r"rtl/core/fft_(lane|stage|twiddle)\.v", "bash tb/unit/fft_lane/run.sh directed icarus", 600),
-    (r"rtl/link/lnk_train\.v", "bash tb/unit/link_train/run.sh", 300),
-    (r"rtl/link/\w+\.v", "env ICARUS=0 bash tb/unit/link/run.sh", 120),
-    (r"rtl/bridge/\w+\.v", "bash tb/unit/bridge/run.sh", 420),
-    (r"rtl/fpga/sdram_io\.v", "bash tb/unit/bridge/run.sh", 420),
-    (r"rtl/core/combine\.v", "bash tb/unit/combine/run.sh", 120),
-    (r"rtl/core/ici\.v", "python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb", 120),
+    (r"rtl/link/lnk_train\.v", "bash tb/unit/link_train/run.sh", 900),
+    (r"rtl/link/\w+\.v", "env ICARUS=0 bash tb/unit/link/run.sh", 600),
+    (r"rtl/bridge/\w+\.v", "bash tb/unit/bridge/run.sh", 1800),
+    (r"rtl/fpga/sdram_io\.v", "bash tb/unit/bridge/run.sh", 1800),
+    (r"rtl/core/combine\.v", "bash tb/unit/combine/run.sh", 600),
+    (r"rtl/core/ici\.v", "python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb", 600),
     # The clock check runs first, so a FREQUENCY fault is judged against the specification's table.
     (r"constraints/prach_top\.lpf", "python3 scripts/check_clocks.py && python3 scripts/check_pins.py", 120),
     (r"model/prach_model/(fft|crc|link|correction|combine|packets)\.py",

@@ -9,7 +9,7 @@ mkdir -p "$out"
 iverilog -g2012 "$@" -o "$out/tb_bridge.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
   "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v \
   "$root/rtl/host/host_regs.v" "$root/rtl/host/host_test_mem.v" || exit 2
-timeout 600 vvp -n "$out/tb_bridge.vvp" > "$out/sim.log" 2>&1
+timeout 1800 vvp -n "$out/tb_bridge.vvp" > "$out/sim.log" 2>&1
 tail -8 "$out/sim.log"
 status=0
 grep -qx "PASS" "$out/sim.log" && ! grep -q "^FAIL" "$out/sim.log" || status=1
