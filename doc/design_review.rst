@@ -593,7 +593,8 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - Each lane takes the clean window nearest lane 8's position, and its slip is kept as an
        offset of -1, 0 or +1 bit from lane 8's, with one more beat of history per lane at a fixed
        extra cycle of latency.
-     - ``tb/unit/link_train`` case B5, passed in CI; scenarios ``link_relock`` (passed at commit 75791b4) and ``link_latency``
-     - open. ``link_latency`` held the latency to 4.070 ns over 21 locks at commit 34a63e8 but lane 8
-       never came back at a fourth slip. With late returns (commit af02bdb) a partial run reached all
-       four slips in 17 locks with occasions 0 to 15 bit-exact, and the whole run has not finished
+     - ``tb/unit/link_train`` case B5, passed in CI; scenarios ``link_relock`` (passed in the release
+       run of commit ee28590) and ``link_latency``
+     - closed. ``link_latency`` passed at commit 5251360: lane 8 came back at all four slips over 21
+       locks, ten of them without training, with a pin-to-FIFO spread of 6.105 ns against 8.138 ns
+       and every occasion bit-exact

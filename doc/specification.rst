@@ -3461,16 +3461,6 @@ Misses
   155.38, 141.72 and 151.93 MHz on seeds 1 to 3 (``runs/ooc/summary.md``). The worst path at
   seed 1 runs from channel A's burst buffer write address through the sequencer's flush term into
   the slot length register, six LUTs with 4.73 ns of routing.
-* The release run of commit e2715eb did not pass. ``rate_f0``, ``rate_f1`` and ``link_relock``
-  were cut by the one-hour time-out of ``tb/run_tb.sh`` beside the other release steps
-  (``runs/release/record_1.2.md``). The full-size targets now give each simulation four hours.
-* ``link_latency`` has not passed as a whole. At commit 34a63e8 it held the pin-to-FIFO latency to
-  4.070 ns over 21 locks against 8.138 ns, but lane 8 came back only at three of its four slips,
-  because the divided clock restarts on a rising edge and only the drift between the oscillators
-  moves that edge against the data. The front-end model now holds returns 8 to 15 back by two bit
-  periods, and in a partial run at commit af02bdb (17 locks of 21, ``runs/link/record.md``) lane
-  8 came back at all four slips, with a spread of 6.105 ns and occasions 0 to 15 bit-exact. The
-  run takes about six hours beside other work and was not finished.
 * Out of context, the link receiver's ``clk_link`` meets the one-third margin on seed 2 and misses
   it on seed 1 (164.74 and 148.50 MHz against 163.8), after ten rounds of fixes in the tap
   controller, the frame aligner and the register decode (``runs/ooc/link_train.md``). The

@@ -57,7 +57,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 |---|---|
 | `make sim-full` | the full set: full-size format 0 and format 1 occasions with and without frequency offsets, ten relocks, outages in full captures and the rate scenarios, in Verilator |
 | `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
-| `make link-latency` | `link_latency`: twenty relocks, ten with training and ten without, the latency judged in every lock (about two hours) |
+| `make link-latency` | `link_latency`: twenty relocks, ten with training and ten without, the latency judged in every lock (14,289 s of simulation at commit 5251360) |
 | `make sdram-memtest` | `sdram_memtest_full`: every word of both SDRAM models written and read back, timed |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
@@ -74,20 +74,18 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
-### Release 1.2 (board bring-up, open)
+### Release 1.2 (board bring-up)
 
-The release 1.2 candidate is commit e2715eb. It prepares the design for its first board:
+Release 1.2 is commit ee28590. It prepares the design for its first board:
 per-lane link training (a DELAYF per lane, lane offsets of -1, 0 and +1 bit, training frames, the
 hunt step, the two-phase scan, eye maps and forced taps, the trained flag in the link status and
 every grid header, windows cut by training frames), the SDRAM pins on `clk_mem` alone with the read
 taken by an IDDRX1F behind a fixed delay, each chip clock on a DELAYF with a host-started sweep and
 memory test, the self-test RAM and ROM, the RGMII receive DELAYF and `doc/bringup.rst`. Its release
-run (`make release COMMIT=e2715eb`, from a clean clone, `runs/release/record_1.2.md`) did not pass.
-The simulations of `rate_f0`, `rate_f1` and `link_relock` were cut by the one-hour time-out of the
-testbench script beside the other steps, and every other scenario, `make test`, `make pnr-seeds`
-and `make netlist-smoke` passed. Commit 6e6a110 gives the full-size simulations four hours each,
-and the release run has not been made again. Later commits record the late returns of
-`link_latency` and the out-of-context runs and write this status. Each figure below names its run.
+run (`make release COMMIT=ee28590`, from a clean clone, `runs/release/record_1.2.md`) passed all
+seven steps in 2 h 38 min. Two earlier release runs failed on time limits of the testbench scripts beside the other steps
+(e2715eb and 6939db3, the same RTL), and the record gives each cause and fix. Later commits write
+this status and the run records. Each figure below names its run.
 
 #### Met
 
@@ -120,11 +118,17 @@ and the release run has not been made again. Later commits record the late retur
   met, and every interface pin register sits in its I/O cell.
 * Resources, after packing: 45,019 LUTs, 152 EBR and 108 MULT18X18D, against 38,435, 148 and 108
   in release 1.1. The figures of each unit before and after are in `runs/release/record_1.2.md`.
-* The CI set of the release run (`make test`): 22 top-level scenarios, 10 unit testbenches, 314
-  pytest cases, the four-state run (956 control signals, none unknown) and 15 planted faults, two
-  of them in the link training logic and the SDRAM I/O, all passed. The netlist smoke test passes
-  `normal` on the synthesized netlist (16 grids), and line coverage over both scenario sets is
-  94.7 % of 5,068 RTL lines against 90 % (`make coverage` in the release run).
+* The CI set of the release run (`make test`, 1,258 s there): 22 top-level scenarios, 10 unit
+  testbenches, 321 pytest cases, the four-state run (956 control signals, none unknown) and 15
+  planted faults, two of them in the link training logic and the SDRAM I/O, all passed. The
+  netlist smoke test passes `normal` on the synthesized netlist (16 grids), and line coverage over
+  both scenario sets is 94.7 % of 5,068 RTL lines against 90 % (`make coverage` in the release run).
+* The full set of the release run: 29 scenarios passed, `link_relock` among them (four relocks with
+  and without training, spread 4.070 ns against 8.138 ns).
+* Link latency: `make link-latency` passed at commit 5251360 (the release RTL). Over 21 locks, ten
+  of them without training, lane 8 came back at all four slips, the pin-to-FIFO spread was 6.105 ns
+  against one link cycle of 8.138 ns and all 336 grid checks passed (`runs/link/record.md`).
+  Review row B5 is closed with it, so all five rows are.
 * CI time: a clean clone of commit 6939db3 ran `.ci/run` with an empty HOME in 15 min 24 s against
   the 20-minute aim, with one `link_latency` simulation beside it, after the top-level testbench
   was built with `-O2`, the planted faults moved beside the other steps and the CI scenarios
@@ -132,24 +136,17 @@ and the release run has not been made again. Later commits record the late retur
 * Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct
   transform, and -36.85 to -39.98 dB with offsets of +-625 and +-312.5 Hz removed, equal to the
   model, as in release 1.1.
-* Rates: `make rates` run again on the release clone with the four-hour time-out served four
-  full-size occasions of each format 10 ms apart with no drop (`rate_f0` 3,805 s and `rate_f1`
-  4,527 s of simulation). The 3 ms window replays in 3.7500 ms, 80 % of real time, and the lowest
-  SDRAM efficiency of any phase is 95.80 % against the 70 % of the requirements.
+* Rates: `make rates` in the release run served four full-size occasions of each format 10 ms
+  apart with no drop (`rate_f0` 2,505 s and `rate_f1` 2,980 s of simulation). The 3 ms window
+  replays in 3.7500 ms, 80 % of real time, and the lowest SDRAM efficiency of any phase is 95.80 %
+  against the 70 % of the requirements.
 * `make model` passes again on the renumbered combine pipeline and the bring-up change
   (`runs/murphi/record_1.2.md`). `sat_turn` is folded into one saturation function, and its
   planted-fault row follows it. Rows B1 to B5 of the plan's review are in `doc/design_review.rst`
-  with their tests. B1 to B4 are closed.
+  with their tests.
 
 #### Open
 
-* `link_latency` has not passed as a whole. At commit 34a63e8 it held the latency to 4.070 ns over
-  21 locks but lane 8 came back at three slips only. With returns 8 to 15 held back by two bit
-  periods, a partial run at af02bdb reached all four slips in 17 of 21 locks, with a spread of
-  6.105 ns against 8.138 ns and occasions 0 to 15 bit-exact (`runs/link/record.md`). The run
-  takes about six hours beside other work. Review row B5 stays open until it passes.
-* `link_relock` (four relocks with and without training) was cut at 3,600 s in the release run, so
-  it has not passed on the release RTL. It passed at commit 75791b4.
 * Out of context, the bridge's `clk_mem` misses the one-third margin at seeds 1 to 3 (155.38,
   141.72 and 151.93 MHz against 163.8) and the link's `clk_link` at seeds 1 and 3 (148.08 and
   136.15 MHz, 167.73 at seed 2), at commit e2715eb (`runs/ooc/summary.md`).

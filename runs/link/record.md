@@ -184,3 +184,26 @@ restarting the clock from its other level, came back at all four values (segment
 
 Not checked: which of the four values is slip 3 in LNK_STATUS (the USB log is written at the end
 of the run), and returns 16 to 19.
+
+### Whole run at 5251360
+
+`make link-latency` in a clean clone of commit 5251360 (the release RTL, the testbench built with
+`-O2`) started at 00:41 UTC on 2026-12-23 beside the CI and release runs and passed after 14,289 s
+of simulation, inside its 28,800 s limit. The scenario's own checks all ran.
+
+```
+     12   60100    6144    88.782   88.783     8.138    8.139    96.920   96.921
+     ...
+     21   63101    6144    86.747   86.748     8.138    8.139    94.886   94.887
+spread of pin to FIFO 6.105 ns against one link cycle of 8.138 ns
+check_latency: 1 passed, 0 failed
+slips seen in lock: [0, 1, 2, 3]
+check_link: 1 passed, 0 failed
+check_grids: 336 passed, 0 failed
+PASS link_latency (14289 s)
+```
+
+Pin to aligner took its four values in 21 locks (82.68 ns in 3, 84.71 ns in 8, 86.75 ns in 8 and
+88.78 ns in 2), and every occasion after a lock carried the trained flag and matched the model.
+The LNK_STATUS reads taken in lock show lane 8 at slips 0, 1, 2 and 3. Which slip goes with
+which delay was not compared.

@@ -1,14 +1,19 @@
 # Release 1.2
 
-The release 1.2 candidate is commit e2715eb. It prepares the design for its first board: the link lanes are
-trained one by one on DELAYF cells with offsets of -1, 0 and +1 bit against lane 8, the SDRAM pins
-run on the memory clock alone with each chip clock on a DELAYF and a host-started sweep and memory
-test, a 36-bit block RAM and an initialised ROM outside the core test the mode on the board, and
-the RGMII receive data get DELAYF cells set from a register. `make release COMMIT=e2715eb` cloned
-the repository into an empty folder, checked out the commit, found the checkout clean and ran
-every release step there with a build folder of its own. It started at 19:59 UTC on 2026-12-22
-and ended 3 h 15 min later, on the 15-core machine that also ran `link_latency` and the
-out-of-context runs beside it, with the virtual environment of `.ci/run` (NumPy, pytest) first on PATH.
+Release 1.2 is commit ee28590. It prepares the design for its first board: the link
+lanes are trained one by one on DELAYF cells with offsets of -1, 0 and +1 bit against lane 8, the
+SDRAM pins run on the memory clock alone with each chip clock on a DELAYF and a host-started sweep
+and memory test, a 36-bit block RAM and an initialised ROM outside the core test the mode on the
+board, and the RGMII receive data get DELAYF cells set from a register. Its RTL, constraints and
+flow are those of e2715eb. The later commits change the testbench side only: four-hour limits for
+the full-size simulations, the top-level testbench built with `-O2`, the CI scenarios started
+longest first, the planted faults run beside the other CI steps with longer limits, and a pytest
+of the front-end model's late return (`runs/tb/ci_time.md`).
+
+`make release COMMIT=ee28590` cloned the repository into an empty folder, checked out the commit,
+found the checkout clean and ran every release step there with a build folder of its own. It
+started at 02:29 UTC on 2026-12-23 and ended 2 h 38 min later, on the 15-core machine that also ran
+`link_latency` beside it, with the virtual environment of `.ci/run` (NumPy, pytest) first on PATH.
 
 | Tool | Version |
 |---|---|
@@ -22,36 +27,41 @@ out-of-context runs beside it, with the virtual environment of `.ci/run` (NumPy,
 Synthesis ran first, alone, and the other six steps ran side by side on its netlist.
 
 ```
-synth exit 0, 126 s
-pnr-seeds exit 0, 1492 s
-netlist-smoke exit 0, 1586 s
-test exit 0, 2861 s
-rates exit 2, 3666 s
-sim-full exit 2, 5315 s
-coverage exit 0, 11538 s
-release e2715eb3dbbf7d0e59f6cfd65226867c50a5b186: 2 of 7 steps failed (7 expected): FAIL
+synth exit 0, 151 s
+test exit 0, 1258 s
+pnr-seeds exit 0, 1486 s
+netlist-smoke exit 0, 1626 s
+rates exit 0, 3144 s
+sim-full exit 0, 4693 s
+coverage exit 0, 9338 s
+release ee2859025b8c802848f1b3e8f6431ac0550957a5: 7 steps passed
 ```
 
-The run did not pass. `rates` failed because `rate_f1` was cut by the one-hour time-out of
-`tb/run_tb.sh` (`FAIL rate_f1: simulation (status 124, no summary, 3600 s)`), and `rate_f0`
-passed. In release 1.1 the whole step took 994 s. The bring-up change slows every top-level
-simulation (the front-end model drives nine lanes through their own delays, and the link runs its
-training logic), and the release runs six steps side by side on 15 cores, with a load of 13 to 22
-during this run. `sim-full` failed the same way: `link_relock`, `rate_f0` and `rate_f1` were cut at 3,600 s,
-and its other 26 scenarios passed. Commit 6e6a110 gives each simulation of `sim-full`, `rates`,
-`coverage` and `sdram-memtest` four hours (`FULL_TIMEOUT`). The release run has not been made
-again on it.
+The run passed. `sim-full` included `link_relock`, cut by the one-hour limit in the first run
+below, and `coverage` ran both sets with every scenario passing.
+
+## Earlier runs
+
+| Started | Commit | Result | Cause | Fix |
+|---|---|---|---|---|
+| 2026-12-22 19:59 UTC, 3 h 15 min | e2715eb | 2 of 7 steps failed | `rate_f0`, `rate_f1` and `link_relock` cut by the 3,600 s limit of `tb/run_tb.sh` beside the other steps (`FAIL rate_f1: simulation (status 124, no summary, 3600 s)`), in `rates` and `sim-full` | four hours for each full-size simulation (`FULL_TIMEOUT`, 6e6a110) |
+| 2026-12-23 01:28 UTC, stopped after `make test` | 6939db3 | `make test` failed (1,413 s) | the bridge testbench's main simulation cut at its own 600 s limit (379 s for the whole bench on an idle machine), which failed the unit set and the planted faults' unchanged-copy check (`unit bridge: FAIL (exit 1, 675 s)`, `mutants: 1 of 8 checks fail on the unchanged tree`) | limits of four or more times each check's idle time (ee28590) |
+
+In the first run the other five steps passed, with the same synthesis, timing and netlist figures
+as below, and coverage 94.7 % of 5,068 lines. In release 1.1 the `rates` step took 994 s. The
+bring-up change slows every top-level simulation, because the front-end model drives nine lanes
+through their own delays and the link runs its training logic, and `-O2` takes back about a third.
 
 ## Results
 
 | Step | Result |
 |---|---|
-| `make test` (the CI set) | lint, pin plan and interface checks pass (161 ports, 43 interface ports and 1,417 registers); pytest 314 passed; 10 unit testbenches passed; top-level CI set 22 passed, 0 failed; four-state run 956 control signals, 0 unknown, planted fault caught; synthesis crossing check 1,120 endpoints through the 24 rows; block RAM mode check 152 blocks, 24 in the 36-bit mode, only the self-test ROM initialised; pack with every interface pin in its I/O cell; planted-fault table 15 passed, 0 failed |
-| `make sim-full` | 26 passed, 3 cut at 3,600 s (`link_relock`, `rate_f0`, `rate_f1`). Passed: `config_in_flight`, `freq_offset`, `full_f0`, `full_f0_offset`, `full_f1`, `full_f1_offset`, `host_load`, `link_lane8_edge`, `link_reacquire`, `link_skew_early`, `link_skew_half`, `link_train_cut`, `mem_reset_window`, `outages_full`, `relock_full`, `trace`, the four `sdram_corner_tco*` scenarios of the full set and the five `sdram_sweep_tco*` scenarios |
-| `make rates` | `rate_f0` passed, `rate_f1` cut at 3,600 s. Run again in the release clone with `TB_TIMEOUT=14400` from 21:11 UTC: both passed (`rate_f0` 3,805 s, `rate_f1` 4,527 s, `check_rates: 2 passed, 0 failed`) |
+| `make test` (the CI set) | 1,258 s. Lint, pin plan and interface checks pass (161 ports, 43 interface ports and 1,417 registers); pytest 321 passed; 10 unit testbenches passed (bridge 623 s); top-level CI set 22 passed, 0 failed; four-state run 956 control signals, 0 unknown, planted fault caught; synthesis crossing check 1,120 endpoints through the 24 rows; block RAM mode check 152 blocks, 24 in the 36-bit mode, only the self-test ROM initialised; pack with every interface pin in its I/O cell; planted-fault table 15 passed, 0 failed, every check passing on its unchanged copy |
+| `make sim-full` | 29 passed, 0 failed (`link_relock` 3,170 s, `rate_f1` 2,631 s, `rate_f0` 2,096 s the longest): `config_in_flight`, `freq_offset`, `full_f0`, `full_f0_offset`, `full_f1`, `full_f1_offset`, `host_load`, `link_lane8_edge`, `link_reacquire`, `link_relock`, `link_skew_early`, `link_skew_half`, `link_train_cut`, `mem_reset_window`, `outages_full`, `rate_f0`, `rate_f1`, `relock_full`, `trace`, the four `sdram_corner_tco*` scenarios of the full set and the five `sdram_sweep_tco*` scenarios |
+| `make rates` | both passed (`rate_f0` 2,505 s, `rate_f1` 2,980 s, `check_rates: 2 passed, 0 failed`) |
 | `make pnr-seeds` | seeds 1, 3 and 4 meet every clock and hold, seed 2 misses `clk_mem`, see below |
-| `make coverage` | 94.7 % of 5,068 RTL lines against 90 % (`lnk_train.v` 95.1 %, `eth_mdio.v` 45.5 % lowest). `link_relock` and `rate_f1` were cut at 3,600 s here too, so their lines count only where other scenarios reach them |
-| `make netlist-smoke` | 8 testbench checks and 16 grids of `normal` on the synthesized netlist pass |
+| `make coverage` | 94.7 % of 5,068 RTL lines against 90 % (`lnk_train.v` 95.1 %, `eth_mdio.v` 45.5 % lowest), every scenario of both sets passed under coverage |
+| `make netlist-smoke` | 8 testbench checks and 16 grids of `normal` on the synthesized netlist pass (simulation 383 s) |
 | bitstream | ecppack wrote a bitstream for each of the four seeds |
 
 ### Link
@@ -65,11 +75,11 @@ again on it.
 | `link_reacquire` | lock 33.85 us and the next window 642 us after the clock's return, training again in between, against 1 ms | passed |
 | `link_untrained` | training required before an arm, the flag in the grid header | passed |
 | `link_train_cut` | a window that meets a training frame cut and counted | passed |
-| `link_relock` | four relocks with and without training, latency in every lock | cut by the time-out at 3,600 s |
+| `link_relock` | four relocks with and without training, latency in every lock | passed, spread 4.070 ns against 8.138 ns |
 | `relock_full` | ten relocks, latency spread 4.073 ns against 8.138 ns | passed |
 
 `link_skew_half` failed on the release 1.1 design with no lock at all (`runs/link/record.md`).
-`link_latency` is not a release step. Its partial run at af02bdb is in `runs/link/record.md`.
+`link_latency` is not a release step. It passed at commit 5251360, the same RTL (`runs/link/record.md`).
 
 ### SDRAM
 
@@ -82,7 +92,7 @@ recorded in `runs/sdram/record.md`.
 
 ### Rates
 
-In the rerun of `make rates`, four occasions of each format 10 ms apart were served with no drop.
+In `make rates`, four occasions of each format 10 ms apart were served with no drop.
 The 1 ms window of format 0 replays in 1.2500 ms and the 3 ms window of format 1 in 3.7500 ms on
 both lanes, and the lowest SDRAM efficiency of any phase on either chip is 95.80 % against the 70 %
 of the requirements, as in release 1.1.
@@ -146,7 +156,7 @@ link and the bridge miss the one-third margin on some seeds (`runs/ooc/summary.m
 
 ## Not part of the release run
 
-* `link_latency` (by name, several hours) and `make sdram-memtest` (the whole address range) did not
-  finish or were not run.
+* `link_latency` (by name, 14,289 s) ran on its own beside the release run and passed.
+  `make sdram-memtest` (the whole address range) was not run.
 * Out-of-context runs are not a release step. They were run on the release RTL for the four
   changed units (`runs/ooc/summary.md`).
