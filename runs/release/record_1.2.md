@@ -81,6 +81,18 @@ through their own delays and the link runs its training logic, and `-O2` takes b
 `link_skew_half` failed on the release 1.1 design with no lock at all (`runs/link/record.md`).
 `link_latency` is not a release step. It passed at commit 5251360, the same RTL (`runs/link/record.md`).
 
+Latency from pin to capture FIFO write, as `check_latency.py` measured it in every lock (minimum
+and maximum per lock), against one link cycle of 8.138 ns:
+
+| Run | Locks | Pin to aligner | Aligner to FIFO | Pin to FIFO | Spread |
+|---|---|---|---|---|---|
+| `relock_full`, release run | 11 | 82.399 to 86.475 ns | 8.138 to 8.139 ns | 90.541 to 94.614 ns | 4.073 ns |
+| `link_relock`, release run | 5 | 82.678 to 86.748 ns | 8.138 to 8.139 ns | 90.816 to 94.887 ns | 4.070 ns |
+| `link_latency`, commit 5251360 | 21 | 82.678 to 88.783 ns | 8.138 to 8.139 ns | 90.816 to 96.921 ns | 6.105 ns |
+
+Pin to aligner steps by one bit period (2.035 ns) with lane 8's slip. `relock_full` comes back at
+two slips and `link_relock` at three, and `link_latency` reaches all four.
+
 ### SDRAM
 
 All six corners (clock to pad 3.5, 4.5 and 5.5 ns, tAC 5.0 and 6.0 ns) passed bit-exact at the
