@@ -45,8 +45,8 @@ in the 36-bit mode, packing for the device (`nextpnr-ecp5 --pack-only`)
 with the check that every interface pin is registered in its I/O cell, and the planted-fault table.
 After lint, the model tests, the unit testbenches, the top-level set (built with `-O2`, longest
 scenario first), the four-state run, synthesis with packing and the planted faults (each in a copy
-of the tree) run side by side. A clean clone of commit 6939db3 ran `.ci/run` with an empty HOME in
-15 min 24 s, with one `link_latency` simulation beside it, against the 20-minute aim. The bring-up
+of the tree) run side by side. A clean clone of commit 1cee2a6 ran `.ci/run` with an empty HOME in
+15 min 33 s on an otherwise idle machine, against the 20-minute aim. The bring-up
 change had taken it to 42 min 6 s on CI at f455dfc; `runs/tb/ci_time.md` has the cause and the
 three changes. The other targets, `make release` among them, call `python3` and need NumPy and
 pytest in it, so we run them with the virtual environment of `.ci/run` first on PATH.
@@ -129,8 +129,9 @@ this status and the run records. Each figure below names its run.
   of them without training, lane 8 came back at all four slips, the pin-to-FIFO spread was 6.105 ns
   against one link cycle of 8.138 ns and all 336 grid checks passed (`runs/link/record.md`).
   Review row B5 is closed with it, so all five rows are.
-* CI time: a clean clone of commit 6939db3 ran `.ci/run` with an empty HOME in 15 min 24 s against
-  the 20-minute aim, with one `link_latency` simulation beside it, after the top-level testbench
+* CI time: a clean clone of commit 1cee2a6 ran `.ci/run` with an empty HOME in 15 min 33 s on an
+  otherwise idle machine against the 20-minute aim (6939db3 took 15 min 24 s beside one
+  simulation), after the top-level testbench
   was built with `-O2`, the planted faults moved beside the other steps and the CI scenarios
   started longest first (`runs/tb/ci_time.md`).
 * Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct

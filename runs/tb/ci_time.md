@@ -52,6 +52,7 @@ generated code and its runtime with `-Os` by default.
 |---|---|---|---|
 | `make test` in a worktree, changes 1 and 2 | 5251360 | 1,330 s (22 min 10 s), passed | `link_latency` (one simulation) |
 | `.ci/run`, clean clone, empty HOME, changes 1 to 3 | 6939db3 | 924 s (15 min 24 s), rc 0 | `link_latency` (one simulation) |
+| `.ci/run`, clean clone, empty HOME, with the longer limits and the late-return pytest | 1cee2a6 | 933 s (15 min 33 s), rc 0 | nothing |
 
 In the second run the longest scenarios were `link_skew` 730 s, `sdram_sweep` 620 s, `relock`
 489 s and `mem_reset` 483 s, the planted faults ended before the top-level set (15 passed), pytest
