@@ -131,9 +131,8 @@ this status and the run records. Each figure below names its run.
   Review row B5 is closed with it, so all five rows are.
 * CI time: a clean clone of commit 1cee2a6 ran `.ci/run` with an empty HOME in 15 min 33 s on an
   otherwise idle machine against the 20-minute aim (6939db3 took 15 min 24 s beside one
-  simulation), after the top-level testbench
-  was built with `-O2`, the planted faults moved beside the other steps and the CI scenarios
-  started longest first (`runs/tb/ci_time.md`).
+  simulation), after the top-level testbench was built with `-O2`, the planted faults moved beside
+  the other steps and the CI scenarios started longest first (`runs/tb/ci_time.md`).
 * Full-size occasions in the release run: -41.67 to -41.96 dB (format 0) against the direct
   transform, and -36.85 to -39.98 dB with offsets of +-625 and +-312.5 Hz removed, equal to the
   model, as in release 1.1.
