@@ -17,17 +17,21 @@ import scenarios  # noqa: E402
 
 MODELS = os.path.join(ROOT, "tb", "models")
 BUILD = os.path.join(ROOT, "build", "tb", "fe_link")
+BOARD = os.path.join(MODELS, "fe_board.v")
 
-# Lane 3 feeds one DELAYF at every tap and a DELAYG at 40 taps, each sampled on both clock edges
-# as the IDDRX2F does.
-ZONE_BENCH = r"""
+# the board and its outputs, shared by every bench below
+BENCH_HEAD = r"""
 `timescale 1ns/1ps
 module bench;
     wire clk, stopped, done;
     wire [8:0] lanes;
     wire [31:0] sent;
     fe_board fe (.lnk_clk_p(clk), .lnk_d_p(lanes), .clock_stopped(stopped), .done(done), .frames_sent(sent));
+"""
 
+# Lane 3 feeds one DELAYF at every tap and a DELAYG at 40 taps, each sampled on both clock edges
+# as the IDDRX2F does.
+ZONE_BENCH = BENCH_HEAD + r"""
     wire [127:0] delayed;
     wire         fixed;
     genvar tap;
@@ -66,7 +70,7 @@ def write_frames(path, frames, controls):
             f.write("%08x %s\n" % (int(control), " ".join("%04x" % int(w) for w in words)))
 
 
-def run_bench(name, bench, frames, controls, plusargs, simulator, board=os.path.join(MODELS, "fe_board.v")):
+def run_bench(name, bench, frames, controls, plusargs, simulator, board=BOARD):
     directory = os.path.join(BUILD, name)
     os.makedirs(directory, exist_ok=True)
     write_frames(os.path.join(directory, "frames.hex"), frames, controls)
@@ -164,14 +168,7 @@ def test_zone_planted_narrow_zone_caught():
 
 # TRAINING FRAMES
 
-FE_BENCH = r"""
-`timescale 1ns/1ps
-module bench;
-    wire clk, stopped, done;
-    wire [8:0] lanes;
-    wire [31:0] sent;
-    fe_board fe (.lnk_clk_p(clk), .lnk_d_p(lanes), .clock_stopped(stopped), .done(done), .frames_sent(sent));
-    integer samples;
+FE_BENCH = BENCH_HEAD + r"""    integer samples;
     real ask_ns;
     initial samples = $fopen("samples.txt", "w");
     always @(posedge clk or negedge clk) $fwrite(samples, "0 0 %03x\n", lanes);
@@ -288,14 +285,7 @@ def test_clock_restarts_inverted():
 
 # LATE CLOCK RETURN
 
-EVENT_BENCH = r"""
-`timescale 1ns/1ps
-module bench;
-    wire clk, stopped, done;
-    wire [8:0] lanes;
-    wire [31:0] sent;
-    fe_board fe (.lnk_clk_p(clk), .lnk_d_p(lanes), .clock_stopped(stopped), .done(done), .frames_sent(sent));
-    integer events;
+EVENT_BENCH = BENCH_HEAD + r"""    integer events;
     initial events = $fopen("events.txt", "w");
     always @(clk) if ($realtime > 0.0) $fwrite(events, "c %0.3f %0d %03x\n", $realtime, clk, lanes);
     always @(lanes) if ($realtime > 0.0) $fwrite(events, "d %0.3f %03x\n", $realtime, lanes);
@@ -325,7 +315,7 @@ def read_events(directory):
     return edges, sorted(changes.items())
 
 
-def late_case(name, late, board=os.path.join(MODELS, "fe_board.v")):
+def late_case(name, late, board=BOARD):
     stream = clean_stream(40)
     controls = np.array(stream["control"])
     first, second = LATE_GAPS
@@ -385,7 +375,7 @@ def late_reference():
 
 
 def test_late_bit_matches_board():
-    with open(os.path.join(MODELS, "fe_board.v")) as f:
+    with open(BOARD) as f:
         bit = re.search(r"localparam integer CONTROL_LATE = (\d+);", f.read())
     assert bit, "fe_board.v defines no CONTROL_LATE"
     assert scenarios.CONTROL_LATE == 1 << int(bit.group(1))
@@ -411,7 +401,7 @@ def test_late_planted_ignored_bit_caught(late_reference):
     # the copy's gap loop never adds the two bit periods
     directory = os.path.join(BUILD, "late_ignored")
     os.makedirs(directory, exist_ok=True)
-    with open(os.path.join(MODELS, "fe_board.v")) as f:
+    with open(BOARD) as f:
         source = f.read()
     planted = source.replace("(control[CONTROL_LATE] ? 2 : 0)", "0")
     assert planted != source, "late return not found in fe_board.v"
