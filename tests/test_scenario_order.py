@@ -25,7 +25,16 @@ def test_scenario_without_figure_starts_first(monkeypatch):
     assert scenarios.listed("ci")[0] == "normal"
 
 
-def test_full_set_keeps_table_order():
-    full = [name for name, entry in scenarios.SCENARIOS.items()
-            if entry.get("full") and not entry.get("by_name")]
-    assert scenarios.listed("full") == full
+def test_full_set_starts_longest_first():
+    names = scenarios.listed("full")
+    known = [name for name in names if name in scenarios.FULL_SECONDS]
+    unknown = [name for name in names if name not in scenarios.FULL_SECONDS]
+    assert names == unknown + known
+    figures = [scenarios.FULL_SECONDS[name] for name in known]
+    assert figures == sorted(figures, reverse=True)
+    assert names.index("link_relock") <= len(unknown)
+
+
+def test_full_figures_name_full_scenarios():
+    full = {name for name, entry in scenarios.SCENARIOS.items() if entry.get("full")}
+    assert set(scenarios.FULL_SECONDS) <= full

@@ -1860,11 +1860,26 @@ CI_SECONDS = {
 }
 
 
+# seconds of each full-set scenario in the sim-full step of the release 1.2 run, beside the other steps
+FULL_SECONDS = {
+    "link_relock": 3170, "rate_f1": 2631, "rate_f0": 2096, "link_train_cut": 1465, "outages_full": 1147,
+    "relock_full": 801, "link_reacquire": 801, "link_skew_early": 682, "full_f1": 673,
+    "full_f1_offset": 659, "link_lane8_edge": 618, "link_skew_half": 586, "host_load": 512,
+    "config_in_flight": 504, "mem_reset_window": 497, "freq_offset": 476, "trace": 451,
+    "sdram_sweep_tco55_tac50": 387, "sdram_sweep_tco45_tac60": 381, "sdram_sweep_tco55_tac60": 373,
+    "sdram_sweep_tco35_tac60": 371, "sdram_sweep_tco45_tac50": 371, "sdram_sweep_tco35_tac50": 358,
+    "full_f0": 259, "full_f0_offset": 248, "sdram_corner_tco35_tac60": 122,
+    "sdram_corner_tco45_tac50": 126, "sdram_corner_tco45_tac60": 129, "sdram_corner_tco55_tac50": 125,
+}
+
+
 def listed(which):
-    """The scenarios of the CI or full set, those with the longest CI figure first."""
+    """The scenarios of the CI or full set, longest first by the set's figures. A scenario without a
+    figure starts first."""
     names = [n for n, s in SCENARIOS.items()
              if bool(s.get("full")) == (which == "full") and not s.get("by_name")]
-    return sorted(names, key=lambda name: -CI_SECONDS.get(name, float("inf")))
+    seconds = FULL_SECONDS if which == "full" else CI_SECONDS
+    return sorted(names, key=lambda name: -seconds.get(name, float("inf")))
 
 
 def main():
