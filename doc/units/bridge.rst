@@ -165,12 +165,15 @@ model with 30 % random stalls on both lanes. The link is a model on its own cloc
 fast. It follows the arm handshake of the interface, writes real capture FIFOs, and sends its timing
 snapshots through a ``handshake`` cell as the link receiver does, so a marker waits for the next
 free snapshot. Every replay word is checked for data, ``ant``, ``sow``, ``eow`` and pass, and every
-live descriptor for its occasion, window length, band start and ``zero_filled``.
+live descriptor for its occasion, format, window length, second pass, band start and
+``zero_filled``.
 
 The cases cover clean windows, a bad header and a five-frame gap, an abort, windows that overrun,
-end short or carry a second ``sow``, a host load spanning two occasions, a load cancel, five
-refused loads, a core reset in mid replay, two occasions with the link down and an unsupported
-format. The window model's counterexamples run as directed cases: a withdrawal swept across the
+end short or carry a second ``sow``, a host load spanning two occasions, a load cancel, four
+refused loads (format 2 among them), a format 3 load replayed with the format 0 second pass, a
+core reset in mid replay, two occasions with the link down, two format 2 occasions counted as
+format drops, and format 3 and format 1 occasions with ``_F1`` words set apart from the ``_F0``
+ones. The window model's counterexamples run as directed cases: a withdrawal swept across the
 occasion frame, link resets while armed, inside a window and during a replay, an abort with a
 quick relock, and memory resets while armed and inside a window. One more memory reset is held
 across a marker, which then reaches the new copy stale. Each case checks the six counters and the
@@ -236,6 +239,34 @@ The registers, with their widths, access and reset values, are given in ``doc/in
 ("Bridge registers (target 2)").
 
 A schedule write (0x001 to 0x00A) while armed withdraws the arm.
+
+The format field of ``SCHED_CTRL`` selects the window length and the second pass. Format 1 takes
+``WIN_LEN_F1``, ``P2_START_F1`` and ``P2_LEN_F1``. Formats 0 and 3 take the ``_F0`` words, because
+format 3 has the sequence and prefix of format 0. The select is decoded when ``SCHED_CTRL`` is
+written, so it adds no logic level in front of the window length check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Window length and second pass
+     - Schedule check
+     - Load check
+   * - 0, 3
+     - ``_F0`` words
+     - served
+     - served
+   * - 1
+     - ``_F1`` words
+     - served
+     - served
+   * - 2
+     - not used
+     - refused, each occasion counted in ``DROP_FORMAT``
+     - refused
+
+The descriptor carries the format as latched at the arm or at the start of a load, so it is 0, 1
+or 3. Nothing else in the bridge or the link decodes the format.
 
 Ports
 -----

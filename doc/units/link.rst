@@ -199,6 +199,13 @@ unit takes eight EBR against its budget of four. ``err`` and ``abort`` entries c
 data field, and the gap field holds the escape code ``6'h3F``. The read ports decode this and
 present the fields of the interface.
 
+The RAM of every ``async_fifo`` reads whenever its read stage is free, even while the FIFO is
+empty, so the pointer compare stays off the block RAM enable. Only a popped word is marked held
+and moves on, and a read that meets a write of the same word is dropped in the stage. A flop
+(``stages_full``) marks both output stages full, so each RAM enable is one LUT of flops. Before
+this, seed 2 of the release 1.2 run missed ``clk_mem`` at 114.59 MHz on five LUTs from the read
+counter of ``u_fifo_b`` to its block RAM clock enable.
+
 .. list-table::
    :header-rows: 1
 

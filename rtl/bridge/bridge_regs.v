@@ -182,6 +182,7 @@ module bridge_regs (
     reg [16:0] win_len [0:1];
     reg [16:0] p2_start [0:1];
     reg [16:0] p2_len [0:1];
+    reg        uses_f1;                 // format 1, the only one on the F1 words
     reg        refused;
 
     assign sched_enable = sched_ctrl[0];
@@ -197,9 +198,9 @@ module bridge_regs (
     // the last step has settled, so that the sequencer never arms on a stale value.
     reg  [3:0] changed;
     reg        fields_ok;
-    wire [16:0] len_sel = win_len[sched_format[0]];
-    wire [16:0] p2_start_sel = p2_start[sched_format[0]];
-    wire [16:0] p2_len_sel = p2_len[sched_format[0]];
+    wire [16:0] len_sel = win_len[uses_f1];
+    wire [16:0] p2_start_sel = p2_start[uses_f1];
+    wire [16:0] p2_len_sel = p2_len[uses_f1];
 
     assign sched_changed = changed != 4'd0;
 
@@ -215,7 +216,7 @@ module bridge_regs (
             sched_p2_len <= 17'd0;
         end else begin
             changed <= {changed[2:0], |(write_word[A_P2_LEN_F1[4:0]:A_SCHED_CTRL[4:0]] & ~FREQ_WORDS)};
-            fields_ok <= !sched_format[1] && sched_subframe <= 4'd9 && sched_period_log2 <= 3'd4 &&
+            fields_ok <= sched_format != 2'd2 && sched_subframe <= 4'd9 && sched_period_log2 <= 3'd4 &&
                          len_sel != 17'd0 && len_sel <= WIN_MAX;
             sched_p2_end <= {1'b0, sched_p2_start} + {1'b0, sched_p2_len};
             sched_valid <= fields_ok && sched_p2_end <= {1'b0, sched_win_len};
@@ -229,6 +230,7 @@ module bridge_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sched_ctrl <= 16'd0;
+            uses_f1 <= 1'b0;
             band <= 11'd0;
             freq[0] <= 13'd0;
             freq[1] <= 13'd0;
@@ -244,8 +246,12 @@ module bridge_regs (
             load_len <= 17'd0;
             refused <= 1'b0;
         end else begin
-            if (write_word[A_SCHED_CTRL[4:0]])
+            // Format 3 has the sequence and prefix of format 0 and takes its words. The select is
+            // decoded from the written word, so that it adds no level to the window length check.
+            if (write_word[A_SCHED_CTRL[4:0]]) begin
                 sched_ctrl <= wdata_q[15:0];
+                uses_f1 <= wdata_q[2:1] == 2'd1;
+            end
             if (write_word[A_SCHED_BAND[4:0]])
                 band <= wdata_q[10:0];
             if (write_word[A_FREQ_OFS01[4:0]]) begin

@@ -262,7 +262,7 @@ module bridge_seq #(
         if (!rst_n)
             load_ok <= 1'b0;
         else
-            load_ok <= load_len != 17'd0 && load_len <= WIN_MAX && sched_format[1] == 1'b0 &&
+            load_ok <= load_len != 17'd0 && load_len <= WIN_MAX && sched_format != 2'd2 &&
                        sched_p2_end <= {1'b0, load_len};
     end
 

@@ -96,9 +96,11 @@ module async_fifo #(
     wire [ADDR_WIDTH:0] wr_bin_sync;
     wire [ADDR_WIDTH:0] rd_bin_next = rd_bin + 1'b1;
     wire                rd_empty = (rd_gray == wr_gray_sync);
-    wire                inner_ready;
-    wire                ram_move = ~ram_valid | inner_ready;
-    wire                rd_pop   = rd_up_n & ~rd_empty & (~ram_held | ram_move);
+    wire                ram_move;
+    wire                ram_valid_next = ram_move ? ram_held : ram_valid;
+    wire                ram_free = rd_up_n & (~ram_held | ram_move);
+    wire                ram_shift = ram_held & ram_move;
+    wire                rd_pop = ram_free & ~rd_empty;
     wire [WIDTH-1:0]    ram_q;
 
     sync2 #(.WIDTH(ADDR_WIDTH + 1)) u_wr_gray (
@@ -119,8 +121,7 @@ module async_fifo #(
                 ram_held <= 1'b1;
             else if (ram_move)
                 ram_held <= 1'b0;
-            if (ram_move)
-                ram_valid <= ram_held;
+            ram_valid <= ram_valid_next;
         end
     end
 
@@ -128,31 +129,40 @@ module async_fifo #(
     assign rd_up       = rd_up_n;
 
     // STORAGE
+    // The RAM reads into a free latch whether or not a word is there, so the pointer compare stays
+    // off its clock enable. Only rd_pop marks a word held and only a held word moves on, so rd_data
+    // is as before in every cycle. A read of an empty FIFO can meet a write of the same word, and
+    // its undefined data is dropped in the latch.
     fifo_ram #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) u_ram (
         .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_bin[ADDR_WIDTH-1:0]), .wr_data(wr_data),
-        .rd_clk(rd_clk), .rd_en(rd_pop), .rd_addr(rd_bin[ADDR_WIDTH-1:0]), .out_en(ram_move),
+        .rd_clk(rd_clk), .rd_en(ram_free), .rd_addr(rd_bin[ADDR_WIDTH-1:0]), .out_en(ram_shift),
         .rd_data(ram_q));
 
     // OUTPUT REGISTER
-    // A skid buffer in fabric keeps rd_ready off the RAM enables at full rate.
+    // A skid buffer in fabric keeps rd_ready off the RAM enables at full rate. The RAM stages
+    // hold only while the RAM output register and the skid buffer are both full, and that is kept
+    // in a register of its own (stages_full), so that each block RAM enable is a single LUT.
     generate
         if (OUT_REG != 0) begin : g_out
             reg             out_valid;
             reg [WIDTH-1:0] out_data;
             reg             skid_valid;
             reg [WIDTH-1:0] skid_data;
+            reg             stages_full;    // ram_valid and skid_valid
+            wire            skid_next = out_valid & ~rd_ready & (skid_valid | ram_valid);
 
-            assign inner_ready = ~skid_valid;
+            assign ram_move = ~stages_full;
 
             always @(posedge rd_clk or negedge rd_up_n) begin
                 if (!rd_up_n) begin
-                    out_valid  <= 1'b0;
-                    skid_valid <= 1'b0;
-                end else if (!out_valid || rd_ready) begin
-                    out_valid  <= skid_valid | ram_valid;
-                    skid_valid <= 1'b0;
-                end else if (ram_valid && !skid_valid) begin
-                    skid_valid <= 1'b1;
+                    out_valid   <= 1'b0;
+                    skid_valid  <= 1'b0;
+                    stages_full <= 1'b0;
+                end else begin
+                    if (!out_valid || rd_ready)
+                        out_valid <= skid_valid | ram_valid;
+                    skid_valid  <= skid_next;
+                    stages_full <= skid_next & ram_valid_next;
                 end
             end
 
@@ -169,7 +179,7 @@ module async_fifo #(
             assign rd_valid = out_valid;
             assign rd_data  = out_data;
         end else begin : g_direct
-            assign inner_ready = rd_ready;
+            assign ram_move    = ~ram_valid | rd_ready;
             assign rd_count    = (wr_bin_sync - rd_bin) + {{ADDR_WIDTH{1'b0}}, ram_held} +
                                  {{ADDR_WIDTH{1'b0}}, ram_valid};
             assign rd_valid    = ram_valid;

@@ -15,7 +15,7 @@ status=0
 grep -qx "PASS" "$out/sim.log" && ! grep -q "^FAIL" "$out/sim.log" || status=1
 
 # PLANTED FAULTS
-# Each copy must fail its case. The last four run side by side to keep the bench near 2.5 minutes.
+# Each copy must fail its case. The last five run side by side to keep the bench near 2.5 minutes.
 bash "$here/mutant.sh" no_length_check capture_expand.v '/if (!length_ok)/{N;d}' +cases=short || status=1
 
 bash "$here/mutant.sh" copy_from_markers_only bridge_seq.v \
@@ -27,8 +27,11 @@ bash "$here/mutant.sh" write_data_from_fill_slot bridge_channel.v 's/: {sdram_sl
   +cases=link_errors & third=$!
 bash "$here/mutant.sh" link_drop_bits bridge.v "s/{1'd0, drop_link} +/{1'd0, drop_link[0]} + {1'd0, drop_link[1]} +/" \
   +cases=double_link_drop & fourth=$!
+bash "$here/mutant.sh" format3_on_f1 bridge_regs.v "s/uses_f1 <= wdata_q\[2:1\] == 2'd1;/uses_f1 <= wdata_q[1];/" \
+  +cases=format3 & fifth=$!
 wait $first || status=1
 wait $second || status=1
 wait $third || status=1
 wait $fourth || status=1
+wait $fifth || status=1
 exit $status

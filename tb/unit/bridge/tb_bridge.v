@@ -14,6 +14,8 @@ module tb_bridge;
   localparam [13:0] A_SCHED_CTRL = 14'h001, A_SCHED_BAND = 14'h002, A_WIN_LEN_F0 = 14'h004,
                     A_P2_START_F0 = 14'h005, A_P2_LEN_F0 = 14'h006, A_OCC_COUNT = 14'h010,
                     A_LOAD_CTRL = 14'h018, A_LOAD_LEN = 14'h019;
+  localparam [13:0] A_WIN_LEN_F1 = 14'h008, A_P2_START_F1 = 14'h009, A_P2_LEN_F1 = 14'h00a;
+  localparam W1 = 440, P2S1 = 80, P2L1 = 40;      // format 1 words, apart from format 0's
   localparam [13:0] A_STATUS = 14'h000, A_CHIP_TAP_A = 14'h020, A_CHIP_TAP_B = 14'h021,
                     A_SWEEP_CTRL = 14'h022, A_SWEEP_A = 14'h023, A_SWEEP_B = 14'h024,
                     A_MEMTEST_CTRL = 14'h028, A_MEMTEST_FIRST = 14'h029, A_MEMTEST_LAST = 14'h02a,
@@ -49,11 +51,13 @@ module tb_bridge;
   reg rb_req = 0, rb_we = 0; reg [13:0] rb_addr = 0; reg [31:0] rb_wdata = 0;
   wire rb_ack; wire [31:0] rb_rdata;
   reg [10:0] band_shadow = 0, band_at_arm = 0;
+  reg [1:0] format_shadow = 0, format_at_arm = 0, format_at_load = 0;
   task rb_write(input [13:0] addr, input [31:0] data); begin
     @(posedge clk_mem); rb_req <= 1; rb_we <= 1; rb_addr <= addr; rb_wdata <= data;
     @(posedge clk_mem); rb_req <= 0; rb_we <= 0;
     while (!rb_ack) @(posedge clk_mem);
     if (addr == A_SCHED_BAND) band_shadow = data[10:0];
+    if (addr == A_SCHED_CTRL) format_shadow = data[2:1];
   end endtask
   task rb_read(input [13:0] addr, output [31:0] data); begin
     @(posedge clk_mem); rb_req <= 1; rb_we <= 0; rb_addr <= addr;
@@ -369,6 +373,7 @@ module tb_bridge;
   assign sdb_dq_in = g_chip[1].dq_in;
 
   // CORE MODEL AND CHECKER
+  integer format3_windows = 0, format1_windows = 0;
   reg have_desc = 0; reg [31:0] cur_occ; reg [16:0] cur_len, cur_p2s, cur_p2l; reg cur_src;
   integer lane_pass [0:1], lane_idx [0:1], lane_done [0:1];
   integer windows_ok = 0, windows_cut = 0, descs = 0, host_descs = 0, host_expected = 0;
@@ -427,13 +432,19 @@ module tb_bridge;
           desc_zero_filled);
         if (desc_source) begin
           host_descs = host_descs + 1;
+          if (desc_format !== format_at_load) fail("format of a host file differs from the load start");
           if (host_descs > host_expected) fail("descriptor of a host file that was refused or cancelled");
           if (desc_trained !== trained_at_load) fail("trained flag of a host file differs from the load start");
         end else begin
           if (desc_trained !== trained_by_slot[desc_occasion[1:0]]) fail("trained flag differs from the arm");
           if (desc_occasion[7:0] !== occ_by_slot[desc_occasion[1:0]]) fail("occasion number");
           if (desc_zero_filled !== gap_by_slot[desc_occasion[1:0]]) fail("zero_filled flag");
-          if (desc_win_len !== W) fail("window length in the descriptor");
+          if (desc_win_len !== (format_at_arm == 2'd1 ? W1 : W)) fail("window length in the descriptor");
+          if (desc_p2_start !== (format_at_arm == 2'd1 ? P2S1 : P2S) || desc_p2_len !== (format_at_arm == 2'd1 ? P2L1 : P2L))
+            fail("second pass in the descriptor");
+          if (desc_format !== format_at_arm) fail("format differs from the schedule at arm");
+          if (desc_format == 2'd3) format3_windows = format3_windows + 1;
+          if (desc_format == 2'd1) format1_windows = format1_windows + 1;
           if (desc_band_start !== band_at_arm) fail("band start differs from the schedule at arm");
           if (first_pending && (desc_occasion !== 0 || desc_drop_count !== 0))
             fail("first occasion after a memory reset not served");
@@ -473,6 +484,7 @@ module tb_bridge;
     // arm
     if (rst_mem_n && arm_req && !arm_req_q) begin
       band_at_arm = band_shadow;
+      format_at_arm = format_shadow;
       trained_by_slot[arm_occasion[1:0]] = trained_l;
       if (dut.maint_busy) fail("arm raised while the bridge is not ready");
       if (dut.sched_train && !trained_l) fail("arm raised while training is required and missing");
@@ -822,7 +834,6 @@ module tb_bridge;
     refuse("length 92161", 92161, CTRL_ON);
     refuse("second pass outside", P2S + P2L - 1, CTRL_ON);
     refuse("format 2", 200, CTRL_ON | 32'h4);
-    refuse("format 3", 200, CTRL_ON | 32'h6);
     rb_write(A_LOAD_CTRL, 0);
     rb_read(A_LOAD_CTRL, v);
     if (v[1:0] !== 2'b00) fail("refused not cleared by the next write");
@@ -833,12 +844,46 @@ module tb_bridge;
     snapshot;
     host_file = 3; host_rate = 3; host_expected = host_expected + 1;
     rb_write(A_LOAD_LEN, P2S + P2L);
+    format_at_load = format_shadow;
     rb_write(A_LOAD_CTRL, 1);
     host_total = 4 * (P2S + P2L); host_words = 0;
     while (host_words < host_total) @(posedge clk_host);
     wait_windows(1);
     if (!cur_src || cur_len != P2S + P2L) fail("file of the second pass length not replayed");
     settle; expect_counts("load at the pass end", -1, -1, -1, 0, 0, 0);
+
+    // a format 3 file is taken with the second pass of format 0
+    while (have_desc) @(posedge clk_core);
+    snapshot;
+    host_file = 4; host_rate = 3; host_expected = host_expected + 1;
+    rb_write(A_SCHED_CTRL, CTRL_ON | 32'h6);
+    rb_write(A_LOAD_LEN, P2S + P2L);
+    format_at_load = 2'd3;
+    rb_write(A_LOAD_CTRL, 1);
+    host_total = 4 * (P2S + P2L); host_words = 0;
+    while (host_words < host_total) @(posedge clk_host);
+    wait_windows(1);
+    if (!cur_src || cur_len != P2S + P2L || cur_p2s != P2S || cur_p2l != P2L)
+      fail("format 3 file not replayed with the format 0 second pass");
+    rb_write(A_SCHED_CTRL, CTRL_ON);
+    settle; expect_counts("format 3 load", -1, -1, -1, 0, 0, 0);
+  end endtask
+
+  // Format 3 occasions take WIN_LEN_F0 and the F0 second pass, format 1 the F1 words.
+  task case_format3; integer f3, f1; begin
+    settle; snapshot;
+    rb_write(A_WIN_LEN_F1, W1); rb_write(A_P2_START_F1, P2S1); rb_write(A_P2_LEN_F1, P2L1);
+    f3 = format3_windows; f1 = format1_windows;
+    rb_write(A_SCHED_CTRL, CTRL_ON | 32'h6);
+    wait_windows(2);
+    rb_write(A_SCHED_CTRL, CTRL_ON | 32'h2);
+    wait_windows(2);
+    rb_write(A_SCHED_CTRL, CTRL_ON);
+    wait_windows(1);
+    settle; expect_counts("formats 3 and 1", -1, -1, -1, 0, 0, 0);
+    $display("%t format 3 windows %0d, format 1 windows %0d", $realtime, format3_windows - f3, format1_windows - f1);
+    if (format3_windows - f3 < 1) fail("no format 3 window served");
+    if (format1_windows - f1 < 1) fail("no format 1 window served");
   end endtask
 
   // Model counterexample: a withdrawal a few cycles after the arm, swept across the occasion frame.
@@ -1240,6 +1285,7 @@ module tb_bridge;
     if (run("core_reset")) case_core_reset;
     if (run("link_down")) case_link_down;
     if (run("format")) case_format;
+    if (run("format3")) case_format3;
     if (run("overrun")) case_overrun;
     if (run("short")) case_short;
     if (run("second_sow")) case_second_sow;
