@@ -79,19 +79,20 @@ Parameters
      - 902
      - ``839 + W - 1``, so the last tone has all its taps
    * - ``NB``, ``BM``
-     - 96, 12
-     - the taps read bins ``band_start - 4`` to ``band_start + 75``
+     - 320, 16
+     - format 0 and 1 taps read bins ``band_start - 4`` to ``band_start + 75``, format 3 taps
+       ``band_start - 8`` to ``band_start + 295``
    * - row classes
-     - 12
+     - 12, and 3 for format 3
      - ``(7 + k) mod 12``, no special rows at the band edges
    * - ``C``
-     - 8 classes x 12 x 4, value ``C / 2^16``
-     - one class list for both formats
+     - 16 classes x 12 x 4, value ``C / 2^16``
+     - one class list for formats 0 and 1 (0 to 7), format 3's own in 8 to 15
    * - ``H``
-     - 12 x 64 per format, value ``H / 2^16``
+     - 12 x 64 per format, rows 12 to 14 for format 3, value ``H / 2^16``
      - largest component is 65,535
    * - ``SH``
-     - 18
+     - 18, and 18 for format 3
      - the grid is ``m/4``, so 18-bit mantissas fit the 16-bit grid, and ``E = e + 6``
 
 Accumulator ``u`` holds ``k_abs = 12 band_start - 25 + u``, and preamble tone ``k`` is
@@ -105,12 +106,12 @@ The generator ``python3 -m model.algorithm.generate`` writes the tables into ``r
 
    * - File
      - Contents
-   * - ``structure_format0.json``, ``structure_format1.json``
+   * - ``structure_format0.json``, ``structure_format1.json``, ``structure_format3.json``
      - the whole structure in the form that ``prach_model.config`` loads, with ``H`` of that format
    * - ``combine_weights.hex``
-     - ``C``, rows of ``12 J`` words ``{re[17:0], im[17:0]}``, class by class
-   * - ``ici_format0.hex``, ``ici_format1.hex``
-     - ``H``, rows of ``W`` words, row class by row class
+     - ``C``, rows of ``12 J`` words ``{re[17:0], im[17:0]}``, class by class, 16 classes
+   * - ``ici_format0.hex``, ``ici_format1.hex``, ``ici_format3.hex``
+     - ``H``, rows of ``W`` words, row class by row class (rows 12 to 14 for format 3)
    * - ``ici_rowclass.hex``
      - row class of each of the 839 tones
    * - ``windows_format0.hex``, ``windows_format1.hex``
@@ -149,6 +150,9 @@ Window classes
    * - 7
      - 952, 1096
      - format 1, end window
+
+Format 3 reads class ``c + 8`` for a list entry of class ``c``, so classes 8 to 13 hold its own
+weights for the windows of classes 0 to 5.
 
 Window lists
 ------------
@@ -249,6 +253,246 @@ Structures not taken
   amplifying noise. An unbanded inverse gives -15 dB there in ideal arithmetic and +36 dB at
   -55 dBFS.
 
+Format 3
+--------
+
+Format 3 sends 839 tones at 5 kHz, so its sequence repeats every 6,144 samples, and its prefix and
+24,576-sample span are those of format 0. Tone ``k3`` is fine tone ``12 band_start + 48 + 4 k3``,
+and the grid target is ``D`` at those tones. Format 3 walks the format 0 window list with the
+weights of class + 8 and the correction rows ``12 + k3 mod 3``. Accumulator ``u`` holds
+``k_abs = 12 band_start - 80 + 4 u``, so the residue ``k_abs mod 12`` takes 0, 4 and 8 in turn,
+and the taps read bins ``band_start - 8`` to ``band_start + 295``. A band start from -1,016 to 728
+keeps all of them inside -1,024 to 1,023. The combine still takes ``KA J`` = 3,608 cycles per
+window.
+
+Weights
+~~~~~~~
+
+With format 0's weights and rows of its own, format 3 reaches -61.6 dB on white input. The four
+taps leave their error on tones 22.4 fine tones apart, which lie off the 5 kHz grid. Noise on the
+off-grid fine tones is orthogonal to ``D``, but it leaks into the grid at -29.4 dB of its density,
+and no ``H`` can remove it because no format 3 accumulator sees those tones. Format 3 therefore
+has weights of its own, fitted by least squares against the direct transform over every fine tone
+of the band, with all windows of the list together and the off-grid tones as zeros of the target
+(``structure.off_grid_weights``). The response of a tone pair depends only on the residue and the
+distance of the two tones, so the fit runs over distances, each weighted by how often the band
+holds it.
+
+The zeros alone lose 7 dB at the ends of the frequency offset register. A tone moved by 1,250 Hz
+lies a quarter of a 5 kHz tone off the grid inside every window, and the window-centre phase does
+not move it back, so the zeros treat it as noise. The fit therefore also takes every preamble tone
+moved by ±625 and ±1,250 Hz, with each window turned back at its centre as the core does, against
+the unmoved tone, at weight 0.5. The weight trades the leak against the offset error. The first
+three rows reproduce the review's figures (-61.6, -29.4 and -30.8 dB with format 0's weights,
+-55.8, -39.5 and -40.8 dB with the zeros alone).
+
+.. list-table:: Format 3, white input, ideal arithmetic (dB per grid tone)
+   :header-rows: 1
+
+   * - Weights of classes 8 to 15
+     - On-grid
+     - Leak
+     - SNR 0 dB
+     - SNR -10 dB
+     - 625 Hz
+     - 1,250 Hz
+     - 1,875 Hz
+     - 2,500 Hz
+   * - format 0's
+     - -61.6
+     - -29.4
+     - -36.3
+     - -30.8
+     - -48.9
+     - -41.9
+     - -36.8
+     - -32.8
+   * - off-grid zeros only
+     - -55.8
+     - -39.5
+     - -46.0
+     - -40.8
+     - -40.2
+     - -34.5
+     - -31.1
+     - -28.5
+   * - zeros and moved tones, weight 0.2
+     - -55.3
+     - -38.1
+     - -44.7
+     - -39.4
+     - -45.5
+     - -39.7
+     - -35.6
+     - -32.1
+   * - **chosen**, weight 0.5
+     - -54.1
+     - -37.1
+     - -43.7
+     - -38.5
+     - -47.6
+     - -41.6
+     - -36.9
+     - -32.9
+   * - weight 1
+     - -53.6
+     - -36.6
+     - -43.1
+     - -37.9
+     - -48.5
+     - -42.3
+     - -37.2
+     - -33.0
+
+The leak is the grid error of unit noise on every off-grid fine tone of the band. The SNR columns
+follow from the first two for a preamble in white noise, with the SNR taken over the
+839 x 5 kHz band and the reference holding the on-grid quarter of the noise. The offset columns
+move every tone and turn every window back at its centre.
+
+Classes 14 and 15 (class + 8 of format 1's classes 6 and 7) are never used by the format 0 list
+and hold zeros, as do the residues other than 0, 4 and 8 in classes 8 to 13.
+
+Correction and shift
+~~~~~~~~~~~~~~~~~~~~
+
+``H`` of format 3 has three rows, one per residue (``k3 mod 3`` = 0, 1, 2 for ``k_abs mod 12`` =
+0, 4, 8), fitted on the 839 tones with format 3's weights as for the other formats, and stored as
+rows 12 to 14 beside format 0's rows 0 to 11. Its largest component is 65,407. We keep
+``SH`` = 18. A smaller shift saturates the 16-bit grid, and a larger one gains nothing.
+
+.. list-table:: Format 3, ``SH``, bit-exact model, worst of 12 test preambles (dB)
+   :header-rows: 1
+
+   * - ``SH``
+     - 0 dBFS
+     - -6 dBFS
+     - -12 dBFS
+     - -55 dBFS
+     - -60 dBFS
+   * - 17
+     - -10.2 (grid saturated)
+     - -10.0 (grid saturated)
+     - -10.0 (grid saturated)
+     - -41.0
+     - -36.4
+   * - **18**
+     - -15.5 (lane saturated)
+     - -50.8
+     - -53.8
+     - -40.9
+     - -36.4
+   * - 19
+     - -15.5 (lane saturated)
+     - -50.8
+     - -53.8
+     - -40.9
+     - -36.3
+
+Accuracy
+~~~~~~~~
+
+The format 3 test preambles take the roots and shifts of the other formats, band starts -1,016,
+100, 728 and -36 (both ends of the range) and delays 0, 1, 37, 1,111, 1,584 and 3,168. The
+bit-exact core meets the target at both ends of the input range and of the offset register. In
+each run two antennas of a lane carry offsets of opposite sign, and the error is taken against the
+direct transform with the true offset removed.
+
+.. list-table:: Format 3, bit-exact core, worst of 24 test preambles (dB)
+   :header-rows: 1
+
+   * - Input
+     - No offset
+     - -625 Hz
+     - +625 Hz
+     - -1,250 Hz (-4,096)
+     - +1,249.7 Hz (4,095)
+   * - -12 dBFS
+     - -53.82
+     - -46.23
+     - -47.48
+     - -39.43
+     - -41.55
+   * - -55 dBFS
+     - -41.02
+     - -40.05
+     - -40.22
+     - -37.33
+     - -38.50
+
+Offsets past the register are not served. On the sweep preamble in float, with the window-centre
+phase, 1,875 Hz gives -36.9 dB and 2,500 Hz (half a tone) -32.9 dB. In ideal arithmetic the
+structure and tables give -53.8 dB on the test preambles. The lane saturates at 0 dBFS as in
+format 0, and at -12 dBFS its largest word is 5.0 dB below full scale on the test preambles.
+
+The probes add white noise, frequency offsets without the register and PUSCH beside the 24
+resource blocks of the band, on the sweep preamble (root 129, shift 13, band start -36, delay 37).
+
+.. list-table:: Format 3 probes, bit-exact model (dB)
+   :header-rows: 1
+
+   * - Probe
+     - Preamble (dBFS)
+     - Ideal
+     - Fixed point
+   * - noise -20.6 dBFS in band, SNR 0 dB
+     - -20.6
+     - -43.8
+     - -43.8
+   * - noise -20.6 dBFS in band, SNR -10 dB
+     - -30.6
+     - -38.5
+     - -38.5
+   * - noise -55 dBFS in band, SNR 0 dB
+     - -55
+     - -43.8
+     - -39.6
+   * - noise -55 dBFS in band, SNR -10 dB
+     - -65
+     - -38.5
+     - **-34.6**
+   * - noise -55 dBFS in band, SNR -15 dB
+     - -70
+     - -37.4
+     - **-33.2**
+   * - PUSCH 24 bins each side, 0 and +10 dB density
+     - -30
+     - -54.0, -52.1
+     - -53.8, -51.9
+   * - PUSCH on the rest of the carrier, 0 and +10 dB density
+     - -30
+     - -53.8, -49.9
+     - -53.6, -49.9
+   * - offset 625 Hz, register at 0
+     - -55
+     - -43.6
+     - -39.3
+
+The two misses put the preamble 10 and 15 dB below the input range. There the rounding of the
+last lane stages (-31.3 dB at -65 dBFS on the clean preamble) adds to the off-grid leak. Format 0
+does not see it in the same probes, because its reference holds all the noise of the band, whereas
+format 3's holds the on-grid quarter. Inside the input range every format 3 probe meets the
+target.
+
+The figures come from these runs, each under two minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 -m model.algorithm.generate``
+     - the tables, ``structure_format3.json`` and ``ici_format3.hex`` among them
+   * - ``python3 -m model.algorithm.study --format 3 --sweep --json build/algorithm/study3.json --table build/algorithm/study3.md``
+     - white-input figures, weights of the moved tones, ``SH``, test preambles
+   * - ``python3 -m model.algorithm.offset --format 3 --json build/algorithm/offset3.json --table build/algorithm/offset3.md``
+     - bit-exact core with the offset registers, and the float offsets past the register
+   * - ``python3 -m model.algorithm.probes --format 3 --json build/algorithm/probes3.json --table build/algorithm/probes3.md``
+     - noise, offsets and PUSCH
+   * - ``python3 -m model.algorithm.budget --format 3 --headroom``
+     - rounding terms across input levels and the lane headroom
+
+Without ``--format`` these commands give formats 0 and 1 exactly as before.
+
 Limits
 ------
 
@@ -257,7 +501,8 @@ the same in both sequences of format 1. The probes of ``model/algorithm/probes.p
 frequency offsets and PUSCH beside the band. Format 0 meets the target in all of them. Format 1
 misses it where the two sequences differ, with noise at an SNR of 0 dB and below (down to -29.4 dB)
 and offsets from 312.5 Hz (-29.5 dB at 625 Hz), because the direct transform cancels that
-difference and the correction does not.
+difference and the correction does not. Format 3 misses it only with noise and the preamble below
+the input range, as given above.
 
 The integer datapath meets the target across the input range of -55 to -12 dBFS. On the level
 sweep preamble format 0 gives -38.7 dB at -55 dBFS and -35.4 dB at -60 dBFS, and format 1 -41.9

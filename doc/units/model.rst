@@ -21,13 +21,14 @@ build tables and test signals. It installs with ``pip install -e model`` or runs
    * - ``grid``
      - the core from samples to grid records (``run_core``)
    * - ``config``
-     - structure parameters and tables, frame timing, window lists
+     - structure parameters and tables, tone grid and band range of each format, frame timing,
+       window lists
    * - ``link``
      - front-end frame stream, impairments, reference receiver
    * - ``packets``
      - grid payloads, Ethernet, IPv4 and UDP framing, grid rebuild
    * - ``preamble``
-     - ``zc_preamble``, ``direct_dft``, ``evm_db``
+     - ``zc_preamble``, ``direct_dft`` (both on the tone grid of the format), ``evm_db``
    * - ``crc``, ``sdram``, ``regs``
      - CRC-4, CRC-8, CRC-32 and IPv4 checksum, SDRAM layout, register script
    * - ``vectors``, ``tables``, ``golden``
@@ -114,13 +115,24 @@ The scale follows from the formats. The lane gain is 1/256 and a product carries
 that the error budget of ``model/algorithm/budget.py`` can try other schedules.
 A test tiles the sequence with twelve windows and gets the direct transform back to -55 dB.
 
+The descriptor's format selects the tone grid. Formats 0 and 1 take accumulator tones
+``k_abs = 12 band_start + 7 - UM + u``. Format 3 takes ``k_abs = 12 band_start + 48 + 4 (u - UM)``,
+the weights of class ``c XOR 8`` for a list entry of class ``c``, and the correction row
+``12 + k3 mod 3`` of its tone ``k3`` in place of the row-class map. The block exponent, rounding
+and header exponent are those of the other formats. ``run_core`` returns no grid and sets
+``refused`` where the core walks the descriptor as an empty list: ``"no rows"`` for format 2, or
+for format 3 with a structure that has no rows 12 to 14, and ``"band"`` for format 3 with a band
+start outside -1,016 to 728. ``combine.accumulator_tones`` and ``combine.tap_index`` raise
+``ValueError`` for such a band start, and ``preamble`` builds a preamble at any band start.
+
 Structure and tables
 ~~~~~~~~~~~~~~~~~~~~
 
 The structure is a JSON file (``config.Structure.load(path)``). The chosen structure of each
-format is ``rtl/core/tables/structure_format0.json`` or ``structure_format1.json``, written by the
-algorithm generator and loaded with ``config.Structure.chosen(fmt)``. These two files are the
-reference for formats 0 and 1, and every test case of the core names one of them. Without a file
+format is ``rtl/core/tables/structure_format0.json``, ``structure_format1.json`` or
+``structure_format3.json``, written by the algorithm generator and loaded with
+``config.Structure.chosen(fmt)``. These files are the reference for their formats, and every test
+case of the core names one of them. Without a file
 the model uses the chosen sizes with plain tables, which the hand-computed tests rely on.
 
 .. list-table::
@@ -133,7 +145,7 @@ the model uses the chosen sizes with plain tables, which the hand-computed tests
      - 4, 902, 32
      - taps per tone, accumulator tones, tone margin
    * - ``NB``, ``BM``
-     - 96, 12
+     - 320, 16
      - bins kept, bin margin
    * - ``W``, ``SH``
      - 64, 18
@@ -149,17 +161,26 @@ the model uses the chosen sizes with plain tables, which the hand-computed tests
      - row class of each of the 839 tones
    * - ``windows``
      - lists ``"0"`` and ``"1"`` (one window per PUSCH symbol)
-     - entries ``{pass, start, lo, hi, class, t_w}``
+     - entries ``{pass, start, lo, hi, class, t_w}``, list ``"3"`` for format 3
 
 The default ``SH`` is 18 because with ``SH = 16`` and a unit centre tap the grid is the 18-bit
 mantissa itself, which saturates 16 bits whenever ``e`` is above 0. The loader refuses a structure whose tap
 bins leave the bin buffer, whose correction taps leave the accumulators, or whose tables exceed
-18 bits or the limits (``J`` 1 to 8, ``KA`` 1,024, ``NB`` 128, ``W`` a multiple of 4 from 16 to 64,
+18 bits or the limits (``J`` 1 to 8, ``KA`` 1,024, ``NB`` 320, ``W`` a multiple of 4 from 16 to 64,
 16 classes, 16 row classes, 64 windows). The row-class limit is the 16 rows per bank that the
-correction holds.
+correction holds. The tap bins are checked on the tone grid of formats 0 and 1, and on that of
+format 3 too where the structure has a ``"3"`` list, whose classes are checked as ``c XOR 8``.
 
-With the chosen sizes the taps reach bins ``band_start - 4`` to ``band_start + 75``, so 8 of the
-96 kept bins are spare on each side. The correction reads every accumulator tone, 0 to 901.
+With the chosen sizes the taps of formats 0 and 1 reach bins ``band_start - 4`` to
+``band_start + 75`` and those of format 3 ``band_start - 8`` to ``band_start + 295``, so 8 of the
+320 kept bins are spare on each side of format 3's. The correction reads every accumulator tone,
+0 to 901.
+
+``structure_format3.json`` has the keys of the other two. Its ``weights`` hold 16 classes, 0 to 7
+equal to format 0's and 8 to 15 format 3's own, ``h`` holds 15 rows, 0 to 11 equal to format 0's
+and 12 to 14 format 3's own, ``rowclass`` is ``12 + k3 mod 3``, ``SH`` is format 3's shift (18),
+and ``windows`` holds the format 0 list as ``"3"``. The weights of formats 0 and 1 also hold the
+16 classes.
 
 Window lists
 ~~~~~~~~~~~~
@@ -171,7 +192,8 @@ occasion.
 * Format 0 (``pusch_windows(0)``): the 12 PUSCH symbols that overlap the sequence
   ``[3168, 27744)``, masked to it. They cover 22,976 of its 24,576 samples.
 * Format 1 (``pusch_windows(1)``): 23 symbols over ``[21024, 70176)``, covering 45,936 of 49,152.
-* Chosen lists: the ``"0"`` and ``"1"`` lists of the structure files, with both replay passes.
+* Chosen lists: the ``"0"`` and ``"1"`` lists of the structure files, with both replay passes,
+  and the ``"3"`` list of format 3, which is the format 0 list.
 * Short (``short_windows(entries, frames)``): the windows of a list, both passes, that end inside
   a capture of ``frames``. A case asks for it with ``"windows": "short"`` and takes it from the
   list of its format. For the CI cases (6,144 frames of the format 0 list) these are the pass 0
@@ -286,6 +308,7 @@ after it.
 A case gives ``config`` (a structure file, relative to ``tests/cases``), ``format``, ``windows``
 (a list name or ``short``, default the format), ``capture_frames``, ``n0``
 (sequence start in the capture), ``band_start``, ``subframe``, ``sfn``, ``occasion``, ``seed``,
+``bank``,
 ``lead_frames`` (256) and ``tail_frames`` (16) around the window, ``impairments`` (frame numbers
 relative to the window's first frame, negative in the lead-in) and ``antennas``. An antenna is a
 preamble ``{u, cv, delay, level}`` (level in dBFS rms), noise ``{level}``, or a list of both. The
@@ -339,15 +362,35 @@ carries the same values.
      - format 1, 23 + 23 windows, offsets -2,048, 2,048, 328 and -328 (+-625 and about +-100 Hz)
      - -300
      - clean
+   * - ``ci_f3_short``
+     - format 3, short (6,144 frames)
+     - -300
+     - clean
+   * - ``ci_f3_offset``
+     - format 3, short (6,144 frames), offsets -4,096, 4,095, 2,048 and -1
+     - 700
+     - clean
+   * - ``f3_full``
+     - format 3, 12 + 11 windows
+     - 728
+     - clean
+   * - ``f3_offset``
+     - format 3, 12 + 11 windows, offsets 4,095, -4,096, -4,096 and 4,095
+     - -1,016
+     - clean
 
 The register script loads, for the case's bank (``bank``, default 0), the window list of
-``{bank, format}`` with its count in ``WL_COUNT``, then the weights, ``H``, the row classes and
-``SH`` of that bank, through the address and data port pairs of the core registers. Table words
+``{bank, format}`` with its count in ``WL_COUNT``, then the weights of classes 0 to 7, rows 0 to
+11 of ``H``, the row classes and ``SH`` of that bank, through the address and data port pairs of
+the core registers. Format 3 loads the format 0 list into ``{bank, 0}``, the weights of classes 8
+to 15 from ``WT_ADDR`` class 8, rows 12 to 14 from ``H_ADDR`` row 12 and ``SH0_F3`` or ``SH1_F3``,
+and no row classes, so a bank loaded with format 0 or 1 and with format 3 holds both. Table words
 wider than 32 bits are written low word first. A window list entry packs ``turn`` (62:61), pass
 (60), start (59:43), lo (42:31), hi (30:19), class (18:15) and ``t_w`` (14:0). The word addresses in ``regs.py`` are
 those of ``rtl/core/core_regs.v``, and ``tb/unit/ici/run_core.py`` refuses to run when the two
-differ. ``regs.RESET_VALUES`` gives ``SH`` (18) and the list counts (0) after a power-on, and
-``regs.after_core_reset`` the values that a core reset alone leaves, from the writes before it.
+differ. ``regs.RESET_VALUES`` gives ``SH`` and ``SH_F3`` (18), the list counts and ``ROWS_LOADED`` (0)
+after a power-on, and ``regs.after_core_reset`` the values that a core reset alone leaves, from
+the writes before it, with the rows-loaded bits of the ``H`` words written.
 ``tests/test_reset_values.py`` holds both against ``core_regs.v`` and ``prach_core.v``.
 
 ``descriptor.txt`` holds every descriptor field that the core takes, ``zero_filled``, ``drops``
@@ -381,6 +424,10 @@ samples are first turned back by each antenna's offset.
      - -36.93, -36.85, -39.98, -39.88
    * - ``f1_offset``
      - -43.98, -43.95, -46.35, -46.28
+   * - ``f3_full``
+     - -53.82, -41.43, -53.88, -53.85
+   * - ``f3_offset``
+     - -41.55, -39.51, -37.57, -41.59
 
 ``tests/plant_model_fault.py`` copies the model and tests, plants one fault per copy and exits 0
 only if the unmodified copy passes and every planted copy fails: FFT halving by truncation, the

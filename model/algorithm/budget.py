@@ -122,16 +122,17 @@ def lane(re, im, arithmetic):
 
 # BACK END
 
-def accumulate(bins, windows, band, structure, arithmetic, exact):
+def accumulate(bins, windows, band, structure, arithmetic, exact, fmt=0):
     """Accumulators of one antenna from natural-order bins (windows, 2048)."""
     kept = bins[:, (band - structure.BM + np.arange(structure.NB)) % fft.N]
-    k_abs = combine.accumulator_tones(band, structure)
-    index = combine.tap_index(band, structure)
+    k_abs = combine.accumulator_tones(band, structure, fmt)
+    index = combine.tap_index(band, structure, fmt)
     half = 1 << (arithmetic.product_shift - 1)
     acc = np.zeros(structure.KA, complex if exact else np.int64)
     acc_im = np.zeros(structure.KA, np.int64)
     for w, window in enumerate(windows):
-        cr, ci = combine.coefficients(k_abs, window["t_w"], window["class"], structure)
+        cr, ci = combine.coefficients(k_abs, window["t_w"], config.weight_class(window["class"], fmt),
+                                      structure)
         x = kept[w][index]
         if exact:
             acc = acc + ((cr + 1j * ci) * x).sum(axis=-1) / 2.0 ** arithmetic.product_shift
@@ -144,11 +145,12 @@ def accumulate(bins, windows, band, structure, arithmetic, exact):
     return combine.wrap(acc), combine.wrap(acc_im)
 
 
-def corrected(acc, structure, arithmetic):
+def corrected(acc, structure, arithmetic, fmt=0):
     """Float correction of accumulators, in direct-transform units."""
     first = np.arange(TONES) + structure.UM - structure.W // 2
     index = first[:, None] + np.arange(structure.W)[None, :]
-    h = structure.h_re[structure.rowclass] + 1j * structure.h_im[structure.rowclass]
+    rows = structure.rows(fmt)
+    h = structure.h_re[rows] + 1j * structure.h_im[rows]
     scale = 2.0 ** (arithmetic.gain_shift + arithmetic.product_shift - 32)
     return (h * acc[index]).sum(axis=-1) * scale
 
@@ -157,43 +159,45 @@ def header_exponent(e, structure, arithmetic):
     return e + structure.SH + arithmetic.gain_shift + arithmetic.product_shift - 32
 
 
-def run_fixed(samples, structure, windows, band, arithmetic=AS_BUILT):
+def run_fixed(samples, structure, windows, band, arithmetic=AS_BUILT, fmt=0):
     """Integer grid of one antenna for any arithmetic, with the lane steps kept for the budget."""
     s_re, s_im = grid.complex_parts(samples[None, :])
     inputs = [grid.lane_inputs(s_re, s_im, w) for w in windows]
     re = np.concatenate([x[0] for x in inputs])
     im = np.concatenate([x[1] for x in inputs])
     bins, exact_bins, shares, peaks = lane(re, im, arithmetic)
-    acc_re, acc_im = accumulate(bins, windows, band, structure, arithmetic, exact=False)
+    acc_re, acc_im = accumulate(bins, windows, band, structure, arithmetic, exact=False, fmt=fmt)
     e = correction.block_exponent(acc_re, acc_im)
     m_re, m_im = correction.mantissas(acc_re, acc_im, e)
-    g_re, g_im, clipped = correction.correct(m_re, m_im, structure)
+    g_re, g_im, clipped = correction.correct(m_re, m_im, structure, fmt)
     values = (g_re[0] + 1j * g_im[0]) * 2.0 ** header_exponent(int(e[0]), structure, arithmetic)
     return dict(bins=bins, exact_bins=exact_bins, shares=shares, peaks=peaks,
                 acc=acc_re + 1j * acc_im, e=int(e[0]), m=m_re[0] + 1j * m_im[0],
                 grid=values, clipped=bool(clipped[0]))
 
 
-def budget(samples, structure, windows, band, reference, arithmetic=AS_BUILT):
+def budget(samples, structure, windows, band, reference, arithmetic=AS_BUILT, fmt=0):
     """Error against the reference, total and per rounding point, as power ratios."""
-    run = run_fixed(samples, structure, windows, band, arithmetic)
+    run = run_fixed(samples, structure, windows, band, arithmetic, fmt)
     power = np.sum(np.abs(reference) ** 2)
 
     def share(values):
         return float(np.sum(np.abs(values) ** 2) / power)
 
+    def fix(acc):
+        return corrected(acc, structure, arithmetic, fmt)
+
     def through(bins):
-        return corrected(accumulate(bins, windows, band, structure, arithmetic, exact=True),
-                         structure, arithmetic)
+        return fix(accumulate(bins, windows, band, structure, arithmetic, exact=True, fmt=fmt))
 
     terms = {"total": share(run["grid"] - reference),
              "structure and tables": share(through(run["exact_bins"]) - reference)}
     for name in STEPS:
         terms[name] = share(through(run["shares"][name]))
-    terms["products"] = share(corrected(run["acc"], structure, arithmetic) - through(run["bins"]))
+    terms["products"] = share(fix(run["acc"]) - through(run["bins"]))
     mantissa = run["m"] * 2.0 ** run["e"]
-    terms["mantissa"] = share(corrected(mantissa - run["acc"], structure, arithmetic))
-    terms["grid"] = share(run["grid"] - corrected(mantissa, structure, arithmetic))
+    terms["mantissa"] = share(fix(mantissa - run["acc"]))
+    terms["grid"] = share(run["grid"] - fix(mantissa))
     return terms, run
 
 
@@ -209,7 +213,7 @@ def level_sweep(fmt, arithmetic=AS_BUILT, levels=SWEEP_LEVELS, case=SWEEP_CASE):
     for level in levels:
         samples = received(fmt, tones, case["delay"], case["band"], level)
         reference = direct(fmt, samples, case["band"])
-        terms, run = budget(samples, structure, windows, case["band"], reference, arithmetic)
+        terms, run = budget(samples, structure, windows, case["band"], reference, arithmetic, fmt)
         rows.append(dict(level=level, exponent=run["e"], clipped=run["clipped"],
                          lane_peak=max(run["peaks"].values()),
                          terms={name: db(value) for name, value in terms.items()}))
@@ -285,7 +289,7 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.algorithm.budget")
-    parser.add_argument("--format", type=int, default=0)
+    parser.add_argument("--format", type=int, default=0, choices=(0, 1, 3))
     parser.add_argument("--first-halved", type=int, default=AS_BUILT.first_halved)
     parser.add_argument("--product-shift", type=int, default=AS_BUILT.product_shift)
     parser.add_argument("--rounding", choices=("half-up", "even"), default=AS_BUILT.rounding)

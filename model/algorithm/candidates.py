@@ -1,7 +1,7 @@
 import numpy as np
 
 from .structure import (Structure, assign_shapes, combine_matrix, fit_correction,
-                        fit_full_correction, joint_weights, overlap_windows,
+                        fit_full_correction, joint_weights, off_grid_weights, overlap_windows,
                         rect_windows, sampled_weights)
 from .resources import CYCLE_LIMIT
 from .timing import FORMATS, TONES
@@ -63,7 +63,56 @@ def overlapped(fmt, width, taps=4, law="rc"):
 
 
 CHOSEN = dict(taps=4, width=64, law="rc")
+F3_CLASS = 8
+
+# Format 3 preamble tones are also fitted moved by +-625 and +-1,250 Hz (half and one fine tone),
+# the ends of the offset register, because weights fitted with the off-grid zeros alone lose
+# 7 dB at 1,250 Hz.
+F3_MOVES = (-1.0, -0.5, 0.5, 1.0)
+F3_MOVE_WEIGHT = 0.5
 
 
 def chosen(fmt):
+    if fmt == 3:
+        return format3()
     return overlapped(fmt, CHOSEN["width"], CHOSEN["taps"], CHOSEN["law"])
+
+
+def weight_classes():
+    """(rise, fall) of every weight class of formats 0 and 1, in the order of the lists."""
+    classes = []
+    for fmt in FORMATS:
+        windows = overlap_windows(fmt)
+        assign_shapes(windows, CHOSEN["law"])
+        for window in windows:
+            if (window.rise, window.fall) not in classes:
+                classes.append((window.rise, window.fall))
+    return classes
+
+
+def format3(own=True, width=CHOSEN["width"], moves=F3_MOVES, move_weight=F3_MOVE_WEIGHT):
+    """F: format 3 on the chosen format 0 windows, with class + 8 for the weights and three rows.
+
+    Classes 0 to 7 hold the sampled weights of formats 0 and 1. Classes 8 to 15 hold format 3's
+    own, fitted with the off-grid fine tones as zeros and the moved tones, or with own False a
+    copy of 0 to 7.
+    """
+    classes = weight_classes()
+    windows = overlap_windows(0)
+    assign_shapes(windows, CHOSEN["law"])
+    for window in windows:
+        window.shape = classes.index((window.rise, window.fall))
+    shapes = [(rise, fall, 0, 0) for rise, fall in classes]
+    low, high = guards(width, CHOSEN["taps"])
+    structure = Structure("F", 3, windows, shapes, CHOSEN["law"], CHOSEN["taps"], low, guard_high=high)
+    shared = sampled_weights(structure)
+    structure.weights = np.concatenate([shared, shared])
+    for window in structure.windows:
+        window.shape += F3_CLASS
+    if own:
+        fitted = off_grid_weights(structure, moves, move_weight)
+        structure.weights[F3_CLASS:] = 0
+        structure.weights[F3_CLASS:len(fitted)] = fitted[F3_CLASS:]
+    structure.width = width
+    fit_correction(structure, [combine_matrix(structure)])
+    return structure

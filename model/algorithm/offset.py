@@ -28,6 +28,12 @@ RECORD = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "r
 # Antenna offsets of one run: both signs on both antennas of each lane, in Hz.
 ANTENNA_SETS = ((625.0, -625.0, 312.5, -312.5), (-625.0, 625.0, 100.0, -100.0), (0.0, 0.0, 0.0, 0.0))
 
+# Format 3 runs the ends of the register (-4,096 and 4,095, -1,250 and +1,249.7 Hz) on the bit-exact
+# core. Its float rows go on past the register, to offsets that are not served.
+REGISTER_ENDS = (-1250.0, 1249.7)
+F3_SETTINGS = (0.0, 625.0, -625.0, 1249.7, -1250.0, 1875.0, 2500.0)
+F3_ANTENNA_SETS = ((-1250.0, 1249.7, 625.0, -625.0), (1249.7, -1250.0, -625.0, 625.0), (0.0, 0.0, 0.0, 0.0))
+
 
 def register(hz):
     """Offset register value for a frequency in Hz, 1,250 / 4,096 Hz per LSB."""
@@ -36,6 +42,19 @@ def register(hz):
 
 def tones(hz):
     return register(hz) / float(1 << combine.OFFSET_FRAC)
+
+
+def served(hz):
+    limit = 1 << (combine.OFFSET_BITS - 1)
+    return -limit <= register(hz) < limit
+
+
+def settings(fmt):
+    return F3_SETTINGS if fmt == 3 else SETTINGS
+
+
+def antenna_sets(fmt):
+    return F3_ANTENNA_SETS if fmt == 3 else ANTENNA_SETS
 
 
 # SIGNALS
@@ -87,13 +106,20 @@ def split_row(args):
     samples = with_offset(x, fmt, delta)
     reference = direct(fmt, x, case["band"])
     band = case["band"]
-    return dict(fmt=fmt, hz=hz,
-                none=db(run_float(structure, samples, band, 0.0, 0, False) - reference, reference),
-                start=db(run_float(structure, samples, band, delta, 0, False) - reference, reference),
-                centre=db(run_float(structure, samples, band, delta, L // 2, False) - reference,
-                          reference),
-                exact=db(run_float(structure, samples, band, delta, L // 2, True) - reference,
+    row = dict(fmt=fmt, hz=hz,
+               none=db(run_float(structure, samples, band, 0.0, 0, False) - reference, reference),
+               start=db(run_float(structure, samples, band, delta, 0, False) - reference, reference),
+               centre=db(run_float(structure, samples, band, delta, L // 2, False) - reference,
                          reference))
+
+    # The shifted kernel is that of the sampled weights, which format 3 does not use.
+    if fmt == 3:
+        row["exact"] = None
+    else:
+        row["exact"] = db(run_float(structure, samples, band, delta, L // 2, True) - reference, reference)
+    if not served(hz):
+        row["served"] = False
+    return row
 
 
 # BIT-EXACT CORE
@@ -108,7 +134,7 @@ def fixed_run(args):
                  integer=False)
     samples = np.array([to_integer(with_offset(x, fmt, tones(hz))) for hz in actual])
     core = grid.run_core(samples, structure.window_list(fmt), structure,
-                         {"band_start": case["band"] & 0x7FF,
+                         {"format": fmt, "band_start": case["band"] & 0x7FF,
                           "offsets": [register(hz) & 0x1FFF for hz in applied]})
     errors = []
     for antenna, hz in enumerate(actual):
@@ -118,15 +144,16 @@ def fixed_run(args):
                 errors=errors)
 
 
-def fixed_jobs():
+def fixed_jobs(formats=tuple(FORMATS)):
     jobs = []
-    for fmt in FORMATS:
+    for fmt in formats:
         for index in range(len(cases(fmt))):
             for level in LEVELS:
-                for offsets in ANTENNA_SETS:
+                for offsets in antenna_sets(fmt):
                     jobs.append((fmt, index, level, offsets, offsets))
                 for wrong in WRONG:
-                    # true offsets of the first set, registers off by +wrong and -wrong
+                    # true offsets of the first format 0 set, inside the register for every
+                    # format, registers off by +wrong and -wrong
                     actual = ANTENNA_SETS[0]
                     applied = tuple(hz + (wrong if a % 2 else -wrong) for a, hz in enumerate(actual))
                     jobs.append((fmt, index, level, actual, applied))
@@ -160,8 +187,12 @@ def markdown(split, table):
              "from its centre (built) | Centre phase and shift inside the window |",
              "|---|---|---|---|---|---|"]
     for row in split:
-        lines.append("| %d | %+.1f | %.1f | %.1f | %.1f | %.1f |" % (
-            row["fmt"], row["hz"], row["none"], row["start"], row["centre"], row["exact"]))
+        exact = "n/a" if row["exact"] is None else "%.1f" % row["exact"]
+        lines.append("| %d | %+.1f | %.1f | %.1f | %.1f | %s |" % (
+            row["fmt"], row["hz"], row["none"], row["start"], row["centre"], exact))
+    if any(not row.get("served", True) for row in split):
+        lines += ["", "Offsets past %+.1f Hz do not fit the register and are not served. Format 3 uses "
+                  "its own weights, so its shifted-kernel column is n/a." % REGISTER_ENDS[1]]
     lines += ["", "## Bit-exact core, worst of the test preambles (dB)", "",
               "| Format | Level (dBFS) | Offset (Hz) | Register error (Hz) | Worst | Meets -35 dB |",
               "|---|---|---|---|---|---|"]
@@ -174,20 +205,27 @@ def markdown(split, table):
 
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.algorithm.offset")
-    parser.add_argument("--json", default=RECORD)
+    parser.add_argument("--format", type=int, action="append", choices=(0, 1, 3))
+    parser.add_argument("--json", help="default %s for formats 0 and 1" % RECORD)
     parser.add_argument("--table")
     parser.add_argument("--jobs", type=int, default=max(1, min(14, os.cpu_count() or 1)))
     args = parser.parse_args()
+    formats = args.format or sorted(FORMATS)
+    if args.json is None:
+        if formats != sorted(FORMATS):
+            parser.error("--json is needed for other formats than 0 and 1")
+        args.json = RECORD
     with multiprocessing.get_context("spawn").Pool(args.jobs) as pool:
-        split = pool.map(split_row, [(fmt, hz) for fmt in FORMATS for hz in SETTINGS])
-        results = pool.map(fixed_run, fixed_jobs())
+        split = pool.map(split_row, [(fmt, hz) for fmt in formats for hz in settings(fmt)])
+        results = pool.map(fixed_run, fixed_jobs(formats))
     table = summarize(results)
     for row in table:
         row["limit"] = limit(row["worst"])
     with open(args.json, "w") as handle:
         json.dump(dict(generated_by="python3 -m model.algorithm.offset", tolerance=TOLERANCE_DB,
-                       antenna_sets=ANTENNA_SETS, wrong=WRONG, split=split, rows=table), handle,
-                  indent=1)
+                       antenna_sets=ANTENNA_SETS if formats == sorted(FORMATS)
+                       else {str(fmt): antenna_sets(fmt) for fmt in formats},
+                       wrong=WRONG, split=split, rows=table), handle, indent=1)
         handle.write("\n")
     text = markdown(split, table)
     if args.table:

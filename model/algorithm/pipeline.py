@@ -2,8 +2,7 @@ import numpy as np
 
 from .prach import combine, fft
 from .structure import L, N, correction_matrix, support
-from .timing import (FORMATS, RATIO, SUBFRAME, TONE_OFFSET, TONES,
-                     sequence_span)
+from .timing import SPECS, SUBFRAME, TONES, preamble_tones, sequence_span
 
 FULL_SCALE = 32768
 LEVEL_RANGE = (-55.0, -12.0)     # preamble band content in dBFS
@@ -22,9 +21,9 @@ def zadoff_chu(root, shift):
 
 def received(fmt, tones, delay, band_start, level_db=-12.0, integer=True):
     """Capture of one occasion holding the delayed preamble and nothing else."""
-    spec = FORMATS[fmt]
+    spec = SPECS[fmt]
     length = SUBFRAME * spec["subframes"]
-    k = RATIO * band_start + TONE_OFFSET + np.arange(TONES)
+    k = preamble_tones(fmt, band_start)
     spectrum = np.zeros(N, complex)
     spectrum[np.mod(k, N)] = tones
     period = np.fft.ifft(spectrum) * N
@@ -43,9 +42,9 @@ def received(fmt, tones, delay, band_start, level_db=-12.0, integer=True):
 def direct(fmt, samples, band_start):
     """Sum of the direct 24,576-point transforms of every sequence repeat."""
     lo, _ = sequence_span(fmt)
-    k = np.mod(RATIO * band_start + TONE_OFFSET + np.arange(TONES), N)
+    k = np.mod(preamble_tones(fmt, band_start), N)
     total = np.zeros(TONES, complex)
-    for rep in range(FORMATS[fmt]["reps"]):
+    for rep in range(SPECS[fmt]["reps"]):
         total += np.fft.fft(samples[lo + rep * N: lo + (rep + 1) * N])[k]
     return total
 

@@ -11,7 +11,7 @@ import numpy as np
 from . import generate
 from .pipeline import LEVEL_RANGE, direct, received, run_float, zadoff_chu
 from .prach import config, grid
-from .timing import FFT_SIZE, FORMATS, SEQ_LEN, SUBFRAME, TONES, symbol_table
+from .timing import FFT_SIZE, FORMATS, SEQ_LEN, SPECS, SUBFRAME, TONE_GRID, TONES, symbol_table
 
 SAMPLE_RATE = 30.72e6
 TONE_HZ = 1250.0
@@ -28,10 +28,19 @@ RECORD = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "r
 
 # SIGNALS
 
-def white_noise(length, band_level, seed):
+def band_bins(fmt):
+    """Bins of the preamble band: 6 resource blocks, or 24 for the 5 kHz tones of format 3."""
+    return BAND_BINS * TONE_GRID[fmt][1]
+
+
+def band_hz(fmt):
+    return BAND_HZ * TONE_GRID[fmt][1]
+
+
+def white_noise(length, band_level, seed, fmt=0):
     """Complex white noise over the whole sample rate whose share in the preamble band is band_level dBFS."""
     rng = np.random.default_rng(seed)
-    total = band_level + 10 * np.log10(SAMPLE_RATE / BAND_HZ)
+    total = band_level + 10 * np.log10(SAMPLE_RATE / band_hz(fmt))
     sigma = 32768.0 * 10 ** (total / 20) / np.sqrt(2)
     return sigma * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
 
@@ -49,12 +58,14 @@ def pusch(length, subframes, bins, tone_power, seed):
     return out
 
 
-def neighbour_bins(band, side):
-    """side bins on each side of the 72-bin band, or every other bin of the carrier for side 0."""
+def neighbour_bins(band, side, fmt=0):
+    """side bins on each side of the band (72 bins, 288 in format 3), or every other bin of the
+    carrier for side 0."""
+    width = band_bins(fmt)
     if side:
-        return np.concatenate([band - side + np.arange(side), band + BAND_BINS + np.arange(side)])
+        return np.concatenate([band - side + np.arange(side), band + width + np.arange(side)])
     carrier = np.arange(CARRIER_BINS) - CARRIER_BINS // 2
-    return carrier[(carrier < band) | (carrier >= band + BAND_BINS)]
+    return carrier[(carrier < band) | (carrier >= band + width)]
 
 
 def to_integer(x):
@@ -64,17 +75,18 @@ def to_integer(x):
 
 # PROBE SET
 
-def probe_list():
-    """Every probe row: kind, format, parameters."""
+def probe_list(formats=tuple(sorted(FORMATS))):
+    """Every probe row: kind, format, parameters. Format 3 adds an SNR of -10 dB."""
     rows = []
     low, high = LEVEL_RANGE
-    top_noise = high - 10 * np.log10(SAMPLE_RATE / BAND_HZ)
-    for fmt in sorted(FORMATS):
+    for fmt in formats:
+        top_noise = high - 10 * np.log10(SAMPLE_RATE / band_hz(fmt))
+        ratios = (-15.0, -10.0, 0.0, 10.0, 20.0) if fmt == 3 else (-15.0, 0.0, 10.0, 20.0)
         for floor in (low, round(float(top_noise), 1)):
-            for snr in (-15.0, 0.0, 10.0, 20.0):
+            for snr in ratios:
                 if floor + snr <= high:
                     rows.append(dict(kind="noise", fmt=fmt, noise=floor, snr=snr, level=floor + snr))
-        if FORMATS[fmt]["reps"] > 1:
+        if SPECS[fmt]["reps"] > 1:
             for second in ("same", "opposite"):
                 rows.append(dict(kind="noise", fmt=fmt, noise=round(float(top_noise), 1), snr=0.0,
                                  level=round(float(top_noise), 1), second=second))
@@ -94,10 +106,10 @@ def samples_for(row):
     x = received(fmt, tones, CASE["delay"], CASE["band"], row["level"], integer=False)
     n = np.arange(len(x))
     if row["kind"] == "noise":
-        noise = white_noise(len(x), row["noise"], seed=fmt * 100 + int(row["snr"]) + 50)
+        noise = white_noise(len(x), row["noise"], seed=fmt * 100 + int(row["snr"]) + 50, fmt=fmt)
         if "second" in row:
             # the second sequence gets the noise of the first, or its negative
-            lo = FORMATS[fmt]["cp"]
+            lo = SPECS[fmt]["cp"]
             sign = 1.0 if row["second"] == "same" else -1.0
             noise[lo + SEQ_LEN:lo + 2 * SEQ_LEN] = sign * noise[lo:lo + SEQ_LEN]
         x = x + noise
@@ -105,11 +117,11 @@ def samples_for(row):
         x = x * np.exp(2j * np.pi * row["offset"] * n / SAMPLE_RATE)
     elif row["kind"] == "pusch":
         # preamble power per Hz times the subcarrier width gives the PUSCH power per bin
-        lo = FORMATS[fmt]["cp"] + CASE["delay"]
+        lo = SPECS[fmt]["cp"] + CASE["delay"]
         preamble_power = np.mean(np.abs(x[lo:lo + SEQ_LEN]) ** 2)
-        per_bin = preamble_power * BIN_HZ / BAND_HZ * 10 ** (row["density"] / 10)
-        bins = neighbour_bins(CASE["band"], row["side"])
-        x = x + pusch(len(x), FORMATS[fmt]["subframes"], bins, per_bin,
+        per_bin = preamble_power * BIN_HZ / band_hz(fmt) * 10 ** (row["density"] / 10)
+        bins = neighbour_bins(CASE["band"], row["side"], fmt)
+        x = x + pusch(len(x), SPECS[fmt]["subframes"], bins, per_bin,
                       seed=fmt * 100 + row["side"] + int(row["density"]))
     return x, to_integer(x)
 
@@ -133,7 +145,7 @@ def measure(row, structures, with_ideal=True, structure=None):
     x, samples = samples_for(row)
     band = CASE["band"]
     core = grid.run_core(samples[None, :], bit_exact.window_list(fmt), bit_exact,
-                         {"band_start": band & 0x7FF})
+                         {"format": fmt, "band_start": band & 0x7FF})
     error = grid.grid_values(core["grids"][0]) - direct(fmt, samples, band)
     out = dict(fixed=float(10 * np.log10(np.sum(np.abs(error) ** 2) / signal_power(row, samples))),
                exponent=int(core["e"][0]),
@@ -145,9 +157,9 @@ def measure(row, structures, with_ideal=True, structure=None):
     return out
 
 
-def structures():
+def structures(formats=tuple(FORMATS)):
     out = {}
-    for fmt in FORMATS:
+    for fmt in formats:
         path = config.structure_path(fmt)
         out[fmt] = (config.Structure.load(path), generate.load(path)[1])
     return out
@@ -183,12 +195,18 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.algorithm.probes")
-    parser.add_argument("--json", default=RECORD)
+    parser.add_argument("--format", type=int, action="append", choices=(0, 1, 3))
+    parser.add_argument("--json", help="default %s for formats 0 and 1" % RECORD)
     parser.add_argument("--table")
     args = parser.parse_args()
-    tables = structures()
+    formats = tuple(args.format or sorted(FORMATS))
+    if args.json is None:
+        if formats != tuple(sorted(FORMATS)):
+            parser.error("--json is needed for other formats than 0 and 1")
+        args.json = RECORD
+    tables = structures(formats)
     rows = []
-    for row in probe_list():
+    for row in probe_list(formats):
         row = dict(row, **measure(row, tables))
         row["limit"] = limit(row["fixed"])
         rows.append(row)

@@ -9,7 +9,7 @@ H_EBR = 8
 
 
 def fmt_db(value):
-    return "%.1f" % value
+    return "n/a" if value is None else "%.1f" % value
 
 
 def table(header, rows):
@@ -97,7 +97,45 @@ def levels(results, fmt):
 
 def entries(results):
     return [value for key, value in results.items()
-            if "|" in key and key.split("|")[0] not in ("sweep", "levels", "observability")]
+            if "|" in key and key.split("|")[0] not in ("sweep", "levels", "observability", "moves", "shifts")]
+
+
+def grid_columns(figures):
+    return ([fmt_db(figures["on_grid"]), fmt_db(figures["leak"])]
+            + [fmt_db(value) for value in figures["noise"].values()]
+            + [fmt_db(value) for value in figures["offsets"].values()])
+
+
+def grid_header(figures):
+    return (["On-grid", "Off-grid leak"] + ["SNR %s dB" % snr for snr in figures["noise"]]
+            + ["%s Hz" % hz for hz in figures["offsets"]])
+
+
+def format3_grid(results):
+    chosen = [e for e in entries(results) if "grid" in e]
+    if not chosen:
+        return ""
+    return table(["Candidate"] + grid_header(chosen[0]["grid"]),
+                 [[e["name"]] + grid_columns(e["grid"]) for e in chosen])
+
+
+def shifts(results):
+    rows = results.get("shifts|3", [])
+    if not rows:
+        return ""
+    levels = list(rows[0]["levels"])
+    body = [[row["shift"]] + [fmt_db(row["levels"][level]["worst"])
+                              + (" (saturated)" if row["levels"][level]["saturated"] else "")
+                              for level in levels] for row in rows]
+    return table(["SH"] + ["%s dBFS" % level for level in levels], body)
+
+
+def moves(results):
+    rows = results.get("moves|3", [])
+    if not rows:
+        return ""
+    return table(["Weight of the moved tones"] + grid_header(rows[0]),
+                 [["%g" % row["move_weight"]] + grid_columns(row) for row in rows])
 
 
 def write(results, path):
@@ -114,6 +152,22 @@ def write(results, path):
         text = sweep(results, fmt)
         if text:
             parts += ["## Format %d, C variants, white input, ideal (dB)" % fmt, "", text, ""]
+        if fmt == 3:
+            parts += ["## Format 3, white input, ideal (dB)", "",
+                      "Error per grid tone against the direct transform: the 839 tones at unit "
+                      "power, unit noise on every off-grid fine tone of the band (leak), the noise "
+                      "figures that follow at the SNR given over the 839 x 5 kHz band, and every "
+                      "tone moved by an offset that the windows turn back at their centre.", "",
+                      format3_grid(results), ""]
+            text = moves(results)
+            if text:
+                parts += ["## Format 3, weights fitted with moved tones, white input, ideal (dB)", "",
+                          "The moved tones are +-625 and +-1,250 Hz. Weight 0 is the fit with "
+                          "the off-grid zeros alone.", "", text, ""]
+            text = shifts(results)
+            if text:
+                parts += ["## Format 3, correction shift, bit-exact model, worst of the quick test "
+                          "preambles (dB)", "", text, ""]
         text = levels(results, fmt)
         if text:
             parts += ["## Format %d, chosen structure across input levels (dB)" % fmt,

@@ -8,8 +8,8 @@ REPLAY_SPS = 0.8 * 30.72e6
 CYCLE_LIMIT = 4300              # combine cycles per window, under 2 x 2192 per symbol and lane
 EBR_WORDS = 512                 # 36-bit words per EBR
 ICI_MACS = 4
-CAPTURE_MS = {0: 1.0, 1: 3.0}
-FIRST_REPLAY_MS = {0: 1.0 / 0.8, 1: 3.75}
+CAPTURE_MS = {0: 1.0, 1: 3.0, 3: 1.0}
+FIRST_REPLAY_MS = {0: 1.0 / 0.8, 1: 3.75, 3: 1.0 / 0.8}
 
 MULTIPLIERS = dict(fft=40, combine_per_lane=12, ici_per_lane=16, lanes=2, device=156)
 

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .timing import (FFT_SIZE, RATIO, SEQ_LEN, TONES, TONE_OFFSET, FORMATS,
+from .timing import (FFT_SIZE, RATIO, SEQ_LEN, SPECS, TONE_GRID, TONES, preamble_tones,
                      sequence_span, symbols_in_sequence)
 
 L = FFT_SIZE
@@ -44,8 +44,16 @@ class Structure:
     def accumulators(self):
         return TONES + self.guard + self.guard_high
 
+    @property
+    def step(self):
+        return TONE_GRID[self.fmt][1]
+
+    def tones(self, band_start=0):
+        return preamble_tones(self.fmt, band_start)
+
     def acc_tones(self, band_start=0):
-        return RATIO * band_start + TONE_OFFSET - self.guard + np.arange(self.accumulators)
+        first = self.tones(band_start)[0]
+        return first + self.step * (np.arange(self.accumulators) - self.guard)
 
     def first_bin(self, k):
         odd = self.taps % 2
@@ -55,11 +63,11 @@ class Structure:
         return np.mod(k, RATIO)
 
     def rowclass(self):
-        return np.mod(TONE_OFFSET + np.arange(TONES), RATIO)
+        return np.mod(self.tones(), RATIO) // self.step
 
     @property
     def rowclasses(self):
-        return RATIO
+        return RATIO // self.step
 
     def combine_cycles(self):
         return self.accumulators * self.taps
@@ -198,7 +206,7 @@ def sampled_weights(structure):
 
 def fitted_weights(structure, ridge=1e-9):
     """Least-squares taps per class and residue against the weighted window transform."""
-    kin = np.arange(TONES) + TONE_OFFSET
+    kin = structure.tones()
     table = np.zeros((len(structure.shapes), RATIO, structure.taps), complex)
     for index, (rise, fall, first, end) in enumerate(structure.shapes):
         q = window_weight(rise, fall, structure.taper)
@@ -221,22 +229,27 @@ def fitted_weights(structure, ridge=1e-9):
 
 def support(fmt, delay):
     """Capture samples that hold the received preamble for a delay."""
-    spec = FORMATS[fmt]
+    spec = SPECS[fmt]
     lo, hi = sequence_span(fmt)
     return lo - spec["cp"] + delay, hi + delay
 
 
-def combine_matrix(structure, delay=0, band_start=0):
-    """Accumulators per unit tone coefficient, normalised to the direct transform."""
+def combine_matrix(structure, delay=0, band_start=0, kin=None, move=0.0):
+    """Accumulators per unit tone coefficient, normalised to the direct transform. The input
+    tones are the preamble tones unless kin gives others. With move, each input tone is moved by
+    that many fine tones and each window turned back by the phase of its centre, as the
+    frequency offset of the core does."""
     fmt = structure.fmt
-    reps = FORMATS[fmt]["reps"]
-    kin = RATIO * band_start + TONE_OFFSET + np.arange(TONES)
+    reps = SPECS[fmt]["reps"]
+    if kin is None:
+        kin = structure.tones(band_start)
+    kin = kin + move
     kacc = structure.acc_tones(band_start)
     b0 = structure.first_bin(kacc)
     r = structure.residue(kacc)
     seq_lo = sequence_span(fmt)[0]
     sig_lo, sig_hi = support(fmt, delay)
-    matrix = np.zeros((len(kacc), TONES), complex)
+    matrix = np.zeros((len(kacc), len(kin)), complex)
     for window in structure.windows:
         first = max(window.lo, sig_lo) - window.start
         end = min(window.hi, sig_hi) - window.start
@@ -246,12 +259,21 @@ def combine_matrix(structure, delay=0, band_start=0):
         bins = np.arange(b0.min(), b0.max() + structure.taps)
         response = tone_response(first, end, bins, kin) * np.exp(2j * np.pi * kin * t / N)[None, :]
         phasor = np.exp(-2j * np.pi * np.mod(kacc * t, N) / N)
+        if move:
+            phasor = phasor * np.exp(-2j * np.pi * move * (t + L / 2) / N)
         weights = structure.weights[window.shape, r]
-        acc = np.zeros((len(kacc), TONES), complex)
+        acc = np.zeros((len(kacc), len(kin)), complex)
         for j in range(structure.taps):
             acc += weights[:, j, None] * response[b0 + j - bins[0]]
         matrix += phasor[:, None] * acc
     return matrix / (N * reps)
+
+
+def off_grid_tones(structure, band_start=0):
+    """Fine tones of the band between the preamble tones (none for formats 0 and 1)."""
+    kin = structure.tones(band_start)
+    every = np.arange(kin[0], kin[-1] + 1)
+    return every[np.mod(every - kin[0], structure.step) != 0]
 
 
 def correction_matrix(structure):
@@ -308,8 +330,8 @@ def joint_weights(structure, ridge=1e-9):
     the prefixes outside every window take away.
     """
     fmt = structure.fmt
-    reps = FORMATS[fmt]["reps"]
-    kin = TONE_OFFSET + np.arange(TONES)
+    reps = SPECS[fmt]["reps"]
+    kin = structure.tones()
     kacc = structure.acc_tones()
     inside = (kacc >= kin[0]) & (kacc <= kin[-1])
     b0 = structure.first_bin(kacc)
@@ -338,4 +360,58 @@ def joint_weights(structure, ridge=1e-9):
         gram = flat.conj() @ flat.T
         gram += ridge * np.trace(gram).real / len(gram) * np.eye(len(gram))
         table[:, r] = np.linalg.solve(gram, flat.conj() @ target.reshape(-1)).reshape(classes, taps)
+    return table
+
+
+
+def off_grid_weights(structure, moves=(), move_weight=0.0, ridge=1e-9):
+    """Least-squares taps per class and residue against the direct transform over every fine tone
+    of the band, all windows together.
+
+    The fine tones off the preamble grid (format 3: three of every four) are zeros of the target,
+    so the combine passes as little of them as four taps allow. Each preamble tone is also fitted
+    moved by every fraction of a fine tone in moves, each window turned back by the phase of its
+    centre as the frequency offset of the core does, against the tone unmoved, with move_weight.
+    The response of a tone pair depends only on the residue and the distance of the two tones, so
+    the fit runs over distances, each counted as often as the band holds it. Classes that no
+    window uses stay zero.
+    """
+    fmt = structure.fmt
+    reps = SPECS[fmt]["reps"]
+    taps = structure.taps
+    kin = structure.tones()
+    distance = np.arange(kin[0] - kin[-1], kin[-1] - kin[0] + 1)
+    on_grid = np.mod(distance, structure.step) == 0
+    seq_lo = sequence_span(fmt)[0]
+    classes = sorted({window.shape for window in structure.windows})
+
+    def design(kout, distances, move):
+        rows = np.zeros((len(distances), len(classes), taps), complex)
+        b0 = structure.first_bin(kout)
+        for window in structure.windows:
+            t = window.start - seq_lo
+            response = tone_response(window.lo - window.start, window.hi - window.start,
+                                     b0 + np.arange(taps), kout + distances + move)
+            turn = np.exp(2j * np.pi * (distances * t - move * L / 2) / N)
+            rows[:, classes.index(window.shape)] += (response * turn).T
+        return rows.reshape(len(distances), -1) / (N * reps)
+
+    table = np.zeros((max(classes) + 1, RATIO, taps), complex)
+    for r in sorted(set(np.mod(kin, RATIO))):
+        outputs = kin[np.mod(kin, RATIO) == r]
+        count = np.array([np.count_nonzero((outputs + d >= kin[0]) & (outputs + d <= kin[-1]))
+                          for d in distance], float)
+        scale = np.sqrt(count)
+        parts = [design(outputs[0], distance, 0.0) * scale[:, None]]
+        targets = [scale * (distance == 0)]
+        scale = np.sqrt(move_weight * count[on_grid])
+        for move in moves:
+            parts.append(design(outputs[0], distance[on_grid], move) * scale[:, None])
+            targets.append(scale * (distance[on_grid] == 0))
+        rows = np.concatenate(parts)
+        target = np.concatenate(targets)
+        gram = rows.conj().T @ rows
+        gram += ridge * np.trace(gram).real / len(gram) * np.eye(len(gram))
+        solution = np.linalg.solve(gram, rows.conj().T @ target).reshape(len(classes), taps)
+        table[classes, r] = solution
     return table

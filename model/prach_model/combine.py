@@ -1,6 +1,6 @@
 import numpy as np
 
-from .config import FFT_SIZE, RATIO, SEQ_LEN, TONE_OFFSET
+from .config import FFT_SIZE, RATIO, SEQ_LEN, TONE_GRID, check_band, weight_class
 from .fft import round_half_away, saturate
 
 PHASES = SEQ_LEN
@@ -58,8 +58,12 @@ def wrap(v, bits=ACC_BITS):
     return ((np.asarray(v, dtype=np.int64) + half) & ((1 << bits) - 1)) - half
 
 
-def accumulator_tones(band_start, structure):
-    return RATIO * band_start + TONE_OFFSET - structure.UM + np.arange(structure.KA)
+def accumulator_tones(band_start, structure, fmt=0):
+    """Fine tone k_abs of every accumulator: 12 band_start + 7 - UM + u for formats 0 and 1,
+    12 band_start + 48 + 4 (u - UM) for format 3."""
+    check_band(fmt, band_start)
+    first, step = TONE_GRID[fmt]
+    return RATIO * band_start + first + step * (np.arange(structure.KA) - structure.UM)
 
 
 def signed_offset(value):
@@ -97,9 +101,9 @@ def coefficients(k_abs, t_w, cls, structure, theta=0):
     return re, im
 
 
-def tap_index(band_start, structure):
+def tap_index(band_start, structure, fmt=0):
     """Bin buffer index of every tone and tap."""
-    k_abs = accumulator_tones(band_start, structure)
+    k_abs = accumulator_tones(band_start, structure, fmt)
     first = structure.first_tap(k_abs) - (band_start - structure.BM)
     index = first[:, None] + np.arange(structure.J)[None, :]
     if index.min() < 0 or index.max() >= structure.NB:
@@ -107,11 +111,12 @@ def tap_index(band_start, structure):
     return index
 
 
-def lane_coefficients(k_abs, window, structure, offsets):
+def lane_coefficients(k_abs, window, structure, offsets, fmt=0):
     """Coefficients of the antennas of one lane: the first from its turned phasor, the second
     from the first turned by the difference of the two offset phases."""
     phases = [offset_phase(f, window) for f in offsets]
-    cr, ci = coefficients(k_abs, window["t_w"], window["class"], structure, phases[0] % PHASES)
+    cls = weight_class(window["class"], fmt)
+    cr, ci = coefficients(k_abs, window["t_w"], cls, structure, phases[0] % PHASES)
     out = [(cr, ci)]
     for phase in phases[1:]:
         rr, ri = phasor((phase - phases[0]) % PHASES)
@@ -119,18 +124,18 @@ def lane_coefficients(k_abs, window, structure, offsets):
     return out
 
 
-def window_products(kept_re, kept_im, window, band_start, structure, offsets=None):
+def window_products(kept_re, kept_im, window, band_start, structure, offsets=None, fmt=0):
     """Products ((c X) + 2^11) >>> 12 of one window, shape (antennas, KA, J).
 
     Antennas 2 l and 2 l + 1 share lane l, and offsets holds one register value per antenna.
     """
     antennas = kept_re.shape[0]
     offsets = [0] * antennas if offsets is None else list(offsets)
-    k_abs = accumulator_tones(band_start, structure)
+    k_abs = accumulator_tones(band_start, structure, fmt)
     coeffs = []
     for first in range(0, antennas, 2):
-        coeffs += lane_coefficients(k_abs, window, structure, offsets[first:first + 2])
-    index = tap_index(band_start, structure)
+        coeffs += lane_coefficients(k_abs, window, structure, offsets[first:first + 2], fmt)
+    index = tap_index(band_start, structure, fmt)
     half = 1 << (PRODUCT_SHIFT - 1)
     re = np.zeros((antennas,) + index.shape, dtype=np.int64)
     im = np.zeros((antennas,) + index.shape, dtype=np.int64)
@@ -142,13 +147,13 @@ def window_products(kept_re, kept_im, window, band_start, structure, offsets=Non
     return re, im
 
 
-def combine(kept_re, kept_im, windows, band_start, structure, offsets=None):
+def combine(kept_re, kept_im, windows, band_start, structure, offsets=None, fmt=0):
     """Accumulators (antennas, KA) after every window of a grid; kept bins are (windows, antennas, NB)."""
     antennas = kept_re.shape[1]
     acc_re = np.zeros((antennas, structure.KA), dtype=np.int64)
     acc_im = np.zeros((antennas, structure.KA), dtype=np.int64)
     for w, window in enumerate(windows):
-        re, im = window_products(kept_re[w], kept_im[w], window, band_start, structure, offsets)
+        re, im = window_products(kept_re[w], kept_im[w], window, band_start, structure, offsets, fmt)
         acc_re += re.sum(axis=-1)
         acc_im += im.sum(axis=-1)
 

@@ -15,10 +15,21 @@ TONE_OFFSET = 7
 FORMATS = {
     0: {"cp": 3168, "reps": 1, "subframes": 1},
     1: {"cp": 21024, "reps": 2, "subframes": 3},
+    3: {"cp": 3168, "reps": 1, "subframes": 1},
 }
 
+# preamble tone k is fine tone 12 band_start + first + step k
+TONE_GRID = {0: (TONE_OFFSET, 1), 1: (TONE_OFFSET, 1), 3: (48, 4)}
+
+# format 3: band starts that keep every tap bin inside -1024 to 1023, its weight classes
+# (class XOR 8 of the list entry) and its correction rows (12 + k3 mod 3)
+F3_BAND_RANGE = (-1016, 728)
+F3_CLASS = 8
+F3_ROW = 12
+F3_ROWS = 3
+
 SHORT_WINDOW_FRAMES = 6144
-LIMITS = {"J": (1, 8), "KA": (1, 1024), "NB": (1, 128), "W": (16, 64)}
+LIMITS = {"J": (1, 8), "KA": (1, 1024), "NB": (1, 320), "W": (16, 64)}
 MAX_WINDOWS = 64
 MAX_CLASSES = 16
 MAX_ROWCLASSES = 16
@@ -29,6 +40,24 @@ TABLE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..",
 
 def structure_path(fmt):
     return os.path.normpath(os.path.join(TABLE_DIR, "structure_format%d.json" % fmt))
+
+
+# TONES OF A FORMAT
+
+def band_served(fmt, band_start):
+    """Formats 0 and 1 take every 11-bit band start and wrap modulo 2048, format 3 a range."""
+    if fmt == 3:
+        return F3_BAND_RANGE[0] <= band_start <= F3_BAND_RANGE[1]
+    return fmt in FORMATS
+
+
+def check_band(fmt, band_start):
+    if not band_served(fmt, band_start):
+        raise ValueError("band start %d outside the range of format %d" % (band_start, fmt))
+
+
+def weight_class(cls, fmt):
+    return cls ^ F3_CLASS if fmt == 3 else cls
 
 
 # FRAME TIMING
@@ -103,7 +132,7 @@ def default_config():
     weights = nearest_bin_weights(taps)
     h = identity_h(64)
     return {
-        "J": taps, "KA": 902, "UM": 32, "NB": 96, "BM": 12, "W": 64, "SH": 18,
+        "J": taps, "KA": 902, "UM": 32, "NB": 320, "BM": 16, "W": 64, "SH": 18,
         "weights": {"re": weights.tolist(), "im": np.zeros_like(weights).tolist()},
         "h": {"re": h.tolist(), "im": np.zeros_like(h).tolist()},
         "rowclass": [0] * TONES,
@@ -163,21 +192,44 @@ class Structure:
                 self.rowclass.min() < 0:
             raise ValueError("rowclass must map 839 tones to rows of h")
 
-        # tap bins inside the bin buffer and correction taps inside the accumulators
-        k_first = TONE_OFFSET - self.UM
-        k_last = k_first + self.KA - 1
-        low_bin = k_first // RATIO - self.J // 2 + 1 if self.J > 1 else k_first // RATIO
-        high_bin = k_last // RATIO - self.J // 2 + self.J if self.J > 1 else k_last // RATIO
-        if low_bin < -self.BM or high_bin >= self.NB - self.BM:
-            raise ValueError("tap bins %d to %d leave the bin buffer" % (low_bin, high_bin))
+        # tap bins inside the bin buffer for the tone grid of every format served
+        for fmt in self.formats():
+            low_bin, high_bin = self.tap_span(fmt)
+            if low_bin < -self.BM or high_bin >= self.NB - self.BM:
+                raise ValueError("format %d tap bins %d to %d leave the bin buffer" % (fmt, low_bin, high_bin))
         if self.UM - self.W // 2 < 0 or TONES - 1 + self.UM - self.W // 2 + self.W - 1 >= self.KA:
             raise ValueError("correction taps leave the accumulators")
         for name, entries in self.windows.items():
             if len(entries) > MAX_WINDOWS:
                 raise ValueError("window list %s longer than %d" % (name, MAX_WINDOWS))
+            fmt = 3 if name == "3" else 0
             for w in entries:
-                if not 0 <= w["lo"] <= w["hi"] <= FFT_SIZE or w["class"] >= self.weights_re.shape[0]:
+                if not 0 <= w["lo"] <= w["hi"] <= FFT_SIZE or \
+                        weight_class(w["class"], fmt) >= self.weights_re.shape[0]:
                     raise ValueError("bad window entry %r" % (w,))
+
+    def formats(self):
+        """Tone grids to check: formats 0 and 1 always, format 3 where the structure has its list."""
+        return (0, 3) if "3" in self.windows else (0,)
+
+    def tap_span(self, fmt):
+        """First and last tap bin of the accumulators, counted from band_start."""
+        first, step = TONE_GRID[fmt]
+        k_first = first - step * self.UM
+        k_last = k_first + step * (self.KA - 1)
+        return self.first_tap(k_first), self.first_tap(k_last) + self.J - 1
+
+    def rows(self, fmt):
+        """Correction row of each of the 839 tones: the row-class map for formats 0 and 1, and
+        12 + k3 mod 3 for format 3."""
+        if fmt == 3:
+            return F3_ROW + np.arange(TONES) % F3_ROWS
+        return self.rowclass
+
+    def has_rows(self, fmt):
+        if fmt == 3:
+            return self.h_re.shape[0] >= F3_ROW + F3_ROWS
+        return fmt in (0, 1)
 
     def first_tap(self, k_abs):
         """Tap bin of tap 0 for absolute tones."""

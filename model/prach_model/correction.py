@@ -26,7 +26,7 @@ def mantissas(acc_re, acc_im, exponent):
     return np.atleast_2d(acc_re) >> e, np.atleast_2d(acc_im) >> e
 
 
-def correct(m_re, m_im, structure):
+def correct(m_re, m_im, structure, fmt=0):
     """Banded correction of mantissas (antennas, KA) to 16-bit grid tones (antennas, 839).
 
     Returns grid re, grid im and a per-antenna flag set where any component saturated.
@@ -34,8 +34,9 @@ def correct(m_re, m_im, structure):
     W = structure.W
     first = np.arange(TONES) + structure.UM - W // 2
     index = first[:, None] + np.arange(W)[None, :]
-    hr = structure.h_re[structure.rowclass]
-    hi = structure.h_im[structure.rowclass]
+    rows = structure.rows(fmt)
+    hr = structure.h_re[rows]
+    hi = structure.h_im[rows]
     xr = m_re[:, index]
     xi = m_im[:, index]
     s_re = (hr * xr - hi * xi).sum(axis=-1)

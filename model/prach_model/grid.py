@@ -1,7 +1,7 @@
 import numpy as np
 
 from . import combine, correction, fft
-from .config import FFT_SIZE
+from .config import FFT_SIZE, band_served
 
 FLAG_LINK_ERR = 0x01
 FLAG_ZERO_FILL = 0x02
@@ -59,20 +59,37 @@ def signed_band_start(value):
     return value - 2048 if value & 0x400 else value
 
 
+def refusal(fmt, band_start, structure):
+    """Why the core walks a descriptor as an empty list, or None. A format without rows in the
+    bank counts before a band start outside the format 3 range."""
+    if not structure.has_rows(fmt):
+        return "no rows"
+    if not band_served(fmt, band_start):
+        return "band"
+    return None
+
+
 def run_core(samples, windows, structure, descriptor=None):
-    """Bit-exact core from the captured samples (antennas, frames) to the grid stream."""
+    """Bit-exact core from the captured samples (antennas, frames) to the grid stream.
+
+    A refused descriptor gives no grid, and "refused" holds the cause.
+    """
     desc = dict(DESCRIPTOR_DEFAULTS)
     desc.update(descriptor or {})
     band_start = signed_band_start(desc["band_start"])
+    fmt = int(desc["format"])
+    refused = refusal(fmt, band_start, structure)
+    if refused:
+        return {"grids": [], "refused": refused}
 
     bins_re, bins_im, window_saturated = transform(samples, windows, flag=True)
     lane_saturated = window_saturated.any(axis=0)
     kept_re, kept_im = combine.kept_bins(bins_re, bins_im, band_start, structure)
     acc_re, acc_im = combine.combine(kept_re, kept_im, windows, band_start, structure,
-                                     desc["offsets"][:kept_re.shape[1]])
+                                     desc["offsets"][:kept_re.shape[1]], fmt)
     e = correction.block_exponent(acc_re, acc_im)
     m_re, m_im = correction.mantissas(acc_re, acc_im, e)
-    g_re, g_im, clipped = correction.correct(m_re, m_im, structure)
+    g_re, g_im, clipped = correction.correct(m_re, m_im, structure, fmt)
     exponent = correction.header_exponent(e, structure)
 
     flags = 0
@@ -96,7 +113,7 @@ def run_core(samples, windows, structure, descriptor=None):
     return {
         "bins_re": bins_re, "bins_im": bins_im, "kept_re": kept_re, "kept_im": kept_im,
         "acc_re": acc_re, "acc_im": acc_im, "e": e, "m_re": m_re, "m_im": m_im,
-        "lane_saturated": lane_saturated, "grids": grids,
+        "lane_saturated": lane_saturated, "grids": grids, "refused": None,
     }
 
 

@@ -1,6 +1,6 @@
 import numpy as np
 
-from .config import FORMATS, RATIO, SEQ_LEN, TONE_OFFSET, TONES
+from .config import FORMATS, RATIO, SEQ_LEN, TONE_GRID, TONES
 
 ROOT_LENGTH = 839
 FULL_SCALE = 32768.0
@@ -12,22 +12,26 @@ def zc_sequence(u, cv=0):
     return np.roll(x, -cv)
 
 
-def tone_numbers(band_start):
-    return RATIO * band_start + TONE_OFFSET + np.arange(TONES)
+def tone_numbers(band_start, fmt=0):
+    """Fine tone (1.25 kHz) of each preamble tone: 12 band_start + 7 + k for formats 0 and 1,
+    12 band_start + 48 + 4 k for format 3 (5 kHz tones)."""
+    first, step = TONE_GRID[fmt]
+    return RATIO * band_start + first + step * np.arange(TONES)
 
 
 def zc_preamble(u, cv, delay, level, fmt, n_total, band_start=0, n0=None):
     """Received long preamble as 16-bit complex integers over a capture of n_total samples.
 
-    The sequence tones sit at k_abs = 12 band_start + 7 + k. level is the rms in dBFS over the
-    preamble. n0 is the sequence start in the capture (the format's cyclic prefix by default),
-    and delay shifts the whole preamble, cyclic prefix included, later by that many samples.
+    The sequence tones sit at tone_numbers(band_start, fmt), so a format 3 sequence repeats every
+    6,144 samples. level is the rms in dBFS over the preamble. n0 is the sequence start in the
+    capture (the format's cyclic prefix by default), and delay shifts the whole preamble, cyclic
+    prefix included, later by that many samples.
     """
     spec = FORMATS[fmt]
     cp = spec["cp"]
     n0 = cp if n0 is None else n0
     spectrum = np.fft.fft(zc_sequence(u, cv))
-    k_abs = tone_numbers(band_start)
+    k_abs = tone_numbers(band_start, fmt)
     grid = np.zeros(SEQ_LEN, dtype=complex)
     grid[k_abs % SEQ_LEN] = spectrum
     period = np.fft.ifft(grid) * SEQ_LEN
@@ -61,7 +65,7 @@ def direct_dft(samples, fmt, n0, band_start=0):
     total = np.zeros(SEQ_LEN, dtype=complex)
     for r in range(reps):
         total += x[n0 + r * SEQ_LEN:n0 + (r + 1) * SEQ_LEN]
-    return np.fft.fft(total)[tone_numbers(band_start) % SEQ_LEN]
+    return np.fft.fft(total)[tone_numbers(band_start, fmt) % SEQ_LEN]
 
 
 def evm_db(grid_abs, ref):

@@ -1,12 +1,14 @@
 import numpy as np
 
-from .config import RATIO, TONES
+from .config import F3_CLASS, F3_ROW, F3_ROWS, RATIO, TONES
 
 CORE_TARGET = 3
 
 # core register words (target 3), table ports auto-increment their address
 REGISTERS = {
     "ACTIVE_BANK": 0x001,
+    "NO_ROWS": 0x008,
+    "BAND_REFUSED": 0x009,
     "WL_ADDR": 0x010,
     "WL_DATA": 0x011,
     "WT_ADDR": 0x012,
@@ -17,29 +19,64 @@ REGISTERS = {
     "RC_DATA": 0x017,
     "SH0": 0x018,
     "SH1": 0x019,
+    "SH0_F3": 0x01A,
+    "SH1_F3": 0x01B,
+    "ROWS_LOADED": 0x01C,
     "WL_COUNT0": 0x020,
     "WL_COUNT1": 0x021,
     "WL_COUNT2": 0x022,
     "WL_COUNT3": 0x023,
 }
 
-# Values after the button or power-on reset. The shifts and list counts belong to the loaded
-# tables, so a core reset alone leaves them as the host wrote them, and every other register
-# returns to its reset value.
+# Values after the button or power-on reset. The shifts, list counts and rows-loaded flags belong
+# to the loaded tables, so a core reset alone leaves them as the host wrote them, and every other
+# register returns to its reset value.
 SH_RESET = 18
-RESET_VALUES = {"SH0": SH_RESET, "SH1": SH_RESET, "WL_COUNT0": 0, "WL_COUNT1": 0, "WL_COUNT2": 0, "WL_COUNT3": 0}
-KEPT_BY_CORE_RESET = {"SH0": 0x3F, "SH1": 0x3F, "WL_COUNT0": 0x7F, "WL_COUNT1": 0x7F, "WL_COUNT2": 0x7F,
-                      "WL_COUNT3": 0x7F}   # with the bits each register holds
+SH_F3_RESET = 18
+RESET_VALUES = {"SH0": SH_RESET, "SH1": SH_RESET, "SH0_F3": SH_F3_RESET, "SH1_F3": SH_F3_RESET,
+                "WL_COUNT0": 0, "WL_COUNT1": 0, "WL_COUNT2": 0, "WL_COUNT3": 0, "ROWS_LOADED": 0}
+KEPT_BY_CORE_RESET = {"SH0": 0x3F, "SH1": 0x3F, "SH0_F3": 0x3F, "SH1_F3": 0x3F, "WL_COUNT0": 0x7F,
+                      "WL_COUNT1": 0x7F, "WL_COUNT2": 0x7F, "WL_COUNT3": 0x7F}   # with the bits each register holds
+H_TAPS = 64
 
 
 def after_core_reset(writes):
-    """Register values that a core reset alone keeps, from the writes the host made before it."""
+    """Register values that a core reset alone keeps, from the writes the host made before it.
+
+    Every write is taken as accepted, so the writes must not meet a bank in use.
+    """
     values = dict(RESET_VALUES)
     names = {byte_address(name): name for name in KEPT_BY_CORE_RESET}
+    h_port = 0
     for address, data in writes:
         if address in names:
             values[names[address]] = data & KEPT_BY_CORE_RESET[names[address]]
+        elif address == byte_address("H_ADDR"):
+            h_port = data & 0x1FFF
+        elif address == byte_address("H_DATA"):
+            values["ROWS_LOADED"] |= rows_loaded_bit(h_port)
+            h_port = next_h_port(h_port)
     return values
+
+
+def next_h_port(port):
+    """H_ADDR after an H_DATA access: {bank, row, tap, half} counts on, and the high half of the
+    last tap moves to tap 0 of the next row."""
+    tap = (port >> 1) & (H_TAPS - 1)
+    if port & 1 and tap == H_TAPS - 1:
+        return ((port >> 7) + 1) << 7
+    return port + 1
+
+
+def rows_loaded_bit(port):
+    """ROWS_LOADED bit that storing the H word at this port sets: rows 0 to 11 mark formats 0 and 1
+    of the bank, rows 12 to 14 format 3, row 15 none."""
+    if not port & 1:
+        return 0
+    bank, row = (port >> 12) & 1, (port >> 7) & 31
+    if row >= F3_ROW + F3_ROWS:
+        return 0
+    return 1 << (2 * bank + (row >= F3_ROW))
 
 
 def byte_address(name, target=CORE_TARGET):
@@ -68,36 +105,51 @@ def complex18(re, im):
     return [word & 0xFFFFFFFF, word >> 32]
 
 
-def table_writes(structure, fmt_slot, windows, bank):
-    """Register writes that load one format's window list and one bank of tables."""
+def table_writes(structure, fmt, windows, bank):
+    """Register writes that load one format's window list and its tables into a bank.
+
+    Formats 0 and 1 take weight classes 0 to 7, rows 0 to 11, the row-class map and SH<bank>.
+    Format 3 takes the list slot of format 0, classes 8 to 15, rows 12 to 14 and SH<bank>_F3, and
+    no map, so a bank can hold format 0 or 1 beside it.
+    """
     writes = []
 
     def write(name, value):
         writes.append((byte_address(name), int(value) & 0xFFFFFFFF, name))
 
     # window list of {bank, format}, WL_ADDR is {bank, format, entry, half}
-    write("WL_ADDR", (bank << 8) | (fmt_slot << 7))
+    slot = 1 if fmt == 1 else 0
+    write("WL_ADDR", (bank << 8) | (slot << 7))
     for entry in windows:
         word = pack_window(entry)
         write("WL_DATA", word & 0xFFFFFFFF)
         write("WL_DATA", word >> 32)
-    write("WL_COUNT%d" % (2 * bank + fmt_slot), len(windows))
+    write("WL_COUNT%d" % (2 * bank + slot), len(windows))
 
     # combine weights, class then residue then tap
     classes = structure.weights_re.shape[0]
-    write("WT_ADDR", bank << 12)
-    for c in range(classes):
+    first_class = F3_CLASS if fmt == 3 else 0
+    write("WT_ADDR", (bank << 12) | (first_class << 7))
+    for c in range(first_class, min(classes, first_class + F3_CLASS)):
         for r in range(RATIO):
             for j in range(structure.J):
                 for half in complex18(structure.weights_re[c, r, j], structure.weights_im[c, r, j]):
                     write("WT_DATA", half)
 
-    # correction rows and row-class map
-    write("H_ADDR", bank << 12)
-    for row in range(structure.h_re.shape[0]):
+    # correction rows
+    rows = structure.h_re.shape[0]
+    first_row = F3_ROW if fmt == 3 else 0
+    last_row = F3_ROW + F3_ROWS if fmt == 3 else min(rows, F3_ROW)
+    write("H_ADDR", (bank << 12) | (first_row << 7))
+    for row in range(first_row, last_row):
         for t in range(structure.W):
             for half in complex18(structure.h_re[row, t], structure.h_im[row, t]):
                 write("H_DATA", half)
+    if fmt == 3:
+        write("SH%d_F3" % bank, structure.SH)
+        return writes
+
+    # row-class map of formats 0 and 1
     write("RC_ADDR", bank << 10)
     for k in range(TONES):
         write("RC_DATA", structure.rowclass[k])

@@ -237,6 +237,8 @@ def main():
     args = parser.parse_args()
     result = build(load_case(args.case))
     write(result, args.out)
+    if result["core"]["refused"]:
+        print("refused (%s): walked as an empty list, no grid" % result["core"]["refused"])
     for g in result["core"]["grids"]:
         print("antenna %d exponent %d flags 0x%02x" % (g["antenna"], g["exponent"], g["flags"]))
     print("link errors %d" % result["descriptor"]["link_err"])

@@ -220,3 +220,40 @@ Format 0 meets every probe. Format 1 misses wherever the two sequences differ: n
 - The probes use one preamble (root 129, shift 13, band start -36, delay 37). The level range rests on assumptions A1 to A3 of the specification.
 - The grid at 0 dBFS is still 17 dB off the direct transform. The lane saturation flag reports such grids but does not repair them.
 - The interface gives `grid = sat16(s >>> SH)` with H as a 2^16 value. The generated tables use SH = 18, as in `prach_model`, because SH = 16 would saturate every grid.
+
+## Format 3
+
+We fitted format 3's own combine weights (classes 8 to 13 used, 14 and 15 zero) and its three
+correction rows, and chose SH = 18. The commands, at the commit that adds format 3:
+
+```
+python3 -m model.algorithm.generate
+python3 -m model.algorithm.study --format 3 --sweep --json runs/algorithm/results_format3.json --table runs/algorithm/table_format3.md
+python3 -m model.algorithm.offset --format 3 --json runs/algorithm/offset_format3.json --table runs/algorithm/offset_format3.md
+python3 -m model.algorithm.probes --format 3 --json runs/algorithm/probes_format3.json --table runs/algorithm/probes_format3.md
+python3 -m model.algorithm.budget --format 3 --headroom
+```
+
+The study took about a minute per candidate, the others under 10 s each. The first fit, with the
+off-grid fine tones as zeros alone, reproduced the plan's figures (-55.8 dB on-grid, leak -39.5 dB,
+-40.8 dB at -10 dB SNR) but lost the offset target: -34.5 dB at 1,250 Hz in ideal arithmetic and
+-32.2 dB bit-exact at -55 dBFS. The plan's -41.9 dB at 1,250 Hz had been worked with format 0's
+weights. The chosen fit also takes every tone moved by +-625 and +-1,250 Hz, each window turned back
+at its centre, at weight 0.5, which costs about 2 dB of leak (`doc/units/algorithm.rst`, "Format 3").
+
+| Case, worst of 24 test preambles | Format 0 weights | Zeros only | Chosen |
+|---|---|---|---|
+| ideal, white input on-grid | -61.6 | -55.8 | -54.1 |
+| ideal, noise at -10 dB SNR | -30.8 | -40.8 | -38.5 |
+| ideal, 1,250 Hz | -41.9 | -34.5 | -41.6 |
+| bit-exact, -12 / -55 dBFS, no offset | -61.3 / -41.2 | -55.5 / -41.1 | -53.8 / -41.0 |
+
+Bit-exact with the chosen tables, the worst preamble is -39.43 dB at -1,250 Hz (register -4,096)
+and -41.55 dB at +1,249.7 Hz (4,095) at -12 dBFS, and -37.33 and -38.50 dB at -55 dBFS. Offsets of
+1,875 and 2,500 Hz do not fit the register and give -36.9 and -32.9 dB in float.
+
+The probes meet -35 dB except two rows where the noise floor sits at -55 dBFS and the preamble below
+the input range: -34.6 dB at SNR -10 dB (preamble at -65 dBFS) and -33.2 dB at SNR -15 dB (-70 dBFS).
+Lane rounding there (-31.3 dB on a clean preamble at -65 dBFS) adds to the off-grid leak. With the
+noise at -20.6 dBFS in band the same SNRs give -38.5 and -37.4 dB, and PUSCH beside the band and on
+the rest of the carrier gives -49.9 dB or better (`probes_format3.md`).
