@@ -598,3 +598,75 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
      - closed. ``link_latency`` passed at commit 5251360: lane 8 came back at all four slips over 21
        locks, ten of them without training, with a pin-to-FIFO spread of 6.105 ns against 8.138 ns
        and every occasion bit-exact
+
+Long preamble format 3
+----------------------
+
+The plan to serve format 3 (839 tones at 5 kHz, the 24,576-sample sequence and 3,168-sample prefix
+of format 0) was reviewed before any of its RTL was written. The review read the requirements, the
+plan and the specification's sections on occasions, windows, the core, the combine and correction,
+the frequency offset, rates and resources, and reproduced two format 0 figures in ideal arithmetic
+with the model's structure functions (-41.8 dB, and -36.9 dB at 625 Hz). It found the fine tone
+``12 band_start + 48 + 4 k3``, the equal sequence and prefix, 304 bins read, ``NB`` = 320, 3,608
+cycles per window, 15 of the 16 rows and ``k_abs`` inside 15 bits to be right. Rows F1 to F5 are
+the faults found, and the plan was changed for each before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The bridge picks the window length and the second pass by ``format[0]``, so format 3 gets
+       92,160 frames and a second pass from frame 21,000. Its first pass-1 window (3,448) has gone
+       by when pass 1 starts, every format 3 occasion ends in ``list_error``, and a host-loaded
+       format 3 file of 30,720 frames is refused.
+     - High
+     - Format 3 takes the window length, second pass and window list of format 0 in the bridge and
+       the core. The schedule and load checks refuse format 2 only. The interface names the
+       registers and tables of each format.
+     - scenarios ``ci_f3_short`` (CI), ``f3_full``, ``f3_load`` and ``format2_drop`` (full set)
+     - open
+   * - F2
+     - The row-class map is addressed by ``{bank, tone}``. A format 3 occasion on a bank loaded
+       with format 0 reads format 0's map (tone 0 takes row 7), and its grid is -28.4 dB against
+       -61.6 dB. Loading format 3's map breaks format 0 on that bank. ``SH`` is per bank only.
+     - High
+     - A format 3 tone's row is formed in logic (``12 + k3 mod 3``). ``SH`` and a rows-loaded flag
+       are kept per bank and format. A descriptor whose format has no rows in its bank is walked
+       as an empty list and counted in ``NO_ROWS``.
+     - scenarios ``f3_alternate`` (formats 0 and 3 on one bank, bit-exact) and ``f3_no_rows``
+     - open
+   * - F3
+     - With format 0's weights the truncation residual sits 22 and 23 fine tones away, off the
+       5 kHz grid. Off-grid noise leaks into the grid at -29.4 dB of its density, so the grid is
+       -30.8 dB against the direct transform at -10 dB SNR, and no ``H`` can remove it.
+     - Medium
+     - Format 3 has combine weights of its own, fitted with the off-grid fine tones as zeros, in
+       window classes 8 to 15.
+     - ``python3 -m model.algorithm.probes --format 3`` (noise at 0 and -10 dB SNR, PUSCH beside
+       the band)
+     - open
+   * - F4
+     - An offset of a whole tone lands on other tones, so a format 3 pre-rotation would need half
+       a tone (2,500 Hz), and the register reaches +-1,250 Hz. The window-centre phase gives
+       -36.8 dB at 1,875 Hz and -32.8 dB at 2,500 Hz even in ideal arithmetic.
+     - Medium
+     - Format 3 serves offsets within the register's range. Larger offsets are listed as not
+       served, with their figures.
+     - ``python3 -m model.algorithm.offset --format 3``, scenarios ``ci_f3_offset`` and
+       ``f3_offset`` (registers at both ends)
+     - open
+   * - F5
+     - 152 EBR plus 12 for 512-word slots is 164 of 208, 14 above the estimate of 150. A list of
+       its own for format 3 would need 768 words in a list memory that is full.
+     - Medium
+     - Slots of 320 words based at ``320 x slot`` (three blocks per antenna). Format 3 reuses the
+       format 0 list. The total and its excess over the estimate are stated with the reason.
+     - resources before and after, per unit and for the whole design, in the release record
+     - open

@@ -585,10 +585,11 @@ replay word of a window. It is the schedule latched at arm plus what the capture
      - subframe of frame n
    * - ``format``
      - 2
-     - 0 or 1 (2 and 3 are never captured)
+     - 0, 1 or 3 (format 2 is never captured)
    * - ``band_start``
      - 11
-     - first bin of the 72-bin PRACH band, two's complement (bins 1,024 to 2,047 are negative)
+     - first bin of the PRACH band (72 bins in formats 0 and 1, 288 in format 3), two's complement
+       (bins 1,024 to 2,047 are negative)
    * - ``h_bank``
      - 1
      - correction coefficient bank for this window
@@ -658,10 +659,30 @@ Bins, tones and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bin ``b`` (0 to 2,047) is frequency ``b`` x 15 kHz for ``b < 1024`` and ``(b - 2048)`` x 15 kHz
-otherwise. Preamble tone ``k`` (0 to 838) has the absolute tone number
-``k_abs = 12 band_start + 7 + k`` in steps of 1.25 kHz. The bin buffer keeps ``NB`` bins from
-``band_start - BM`` upwards. Accumulator tone ``u`` (0 to ``KA - 1``) has
-``k_abs = 12 band_start + 7 - UM + u``. ``NB``, ``BM``, ``KA``, ``UM``, ``J`` and ``W`` are set by
+otherwise. Preamble tone ``k`` (0 to 838) has an absolute tone number ``k_abs`` in steps of
+1.25 kHz, and accumulator tone ``u`` (0 to ``KA - 1``) has one too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Formats
+     - Tone spacing
+     - Preamble tone ``k``
+     - Accumulator tone ``u``
+   * - 0 and 1
+     - 1.25 kHz
+     - ``k_abs = 12 band_start + 7 + k``
+     - ``k_abs = 12 band_start + 7 - UM + u``
+   * - 3
+     - 5 kHz
+     - ``k_abs = 12 band_start + 48 + 4 k``
+     - ``k_abs = 12 band_start + 48 + 4 (u - UM)``
+
+The format 3 band is 24 resource blocks with its first tone 12 tones of 5 kHz above the lower
+edge (TS 38.211, Table 6.3.3.2-1). Its taps read bins ``band_start - 8`` to ``band_start + 295``,
+so ``band_start`` must lie from -1,016 to 728, which keeps every bin read between -1,024 and
+1,023. Formats 0 and 1 take any band start, and their bins wrap modulo 2,048. The bin buffer keeps
+``NB`` bins from ``band_start - BM`` upwards. ``NB``, ``BM``, ``KA``, ``UM``, ``J`` and ``W`` are set by
 the chosen combine and correction structure and given in the specification.
 
 Combine
@@ -673,7 +694,8 @@ For every transformed window ``w`` of the window list, every accumulator tone ``
 * tap bin ``b = floor(k_abs / 12) - floor(J/2) + 1 + j``, or ``floor(k_abs / 12)`` when ``J = 1``;
 * phasor ``P`` = ``round(2^16 exp(-j 2 pi p / 24576))`` with ``p = (k_abs t_w + theta0) mod 24576``,
   where ``t_w`` is the window's start relative to the sequence start in samples, modulo 24,576;
-* weight ``C[class(w)][k_abs mod 12][j]``, 18-bit complex, value ``C / 2^16``;
+* weight ``C[class(w)][k_abs mod 12][j]``, 18-bit complex, value ``C / 2^16``, where ``class(w)`` is
+  the class of the list entry in formats 0 and 1 and that class plus 8 (modulo 16) in format 3;
 * coefficient of the lane's first antenna ``c0 = sat18((P C + 2^15) >>> 16)``, complex;
 * coefficient of the lane's second antenna ``c1 = c0`` turned by ``R = phasor(d)``, with
   ``c1.re = sat18((c0.re R.re >>> 16) - (c0.im R.im >>> 16))`` and
@@ -705,7 +727,9 @@ After the last window of a grid, ``e`` is the smallest value from 0 to 14 for wh
 component of every ``acc >>> e`` of that antenna fits 18 bits signed, and the mantissa is
 ``m = acc >>> e``. The correction forms, for each preamble tone ``k``,
 ``s[k] = sum over t < W of H[bank][rowclass(k)][t] m[k + UM - W/2 + t]`` exactly, then
-``grid[k] = sat16((s + 2^(SH - 1)) >>> SH)`` per component. ``H`` is 18-bit complex.
+``grid[k] = sat16((s + 2^(SH - 1)) >>> SH)`` per component. ``H`` is 18-bit complex. In formats 0
+and 1 ``rowclass(k)`` is the row-class map of the bank and ``SH`` is ``SH0`` or ``SH1``. In format 3
+``rowclass(k) = 12 + (k mod 3)`` and ``SH`` is ``SH0_F3`` or ``SH1_F3``.
 
 The grid header's exponent is ``E = e + SH - 12``, so a grid value times ``2^E`` is the direct
 24,576-point DFT of the input samples, in input LSBs.
@@ -1214,19 +1238,20 @@ drops"). The second pass lengths reset to 0, so the host writes
      - 17
      - RW
      - 30,720, 92,160
-     - window length in frames for formats 0 and 1
+     - window length in frames, ``WIN_LEN_F0`` for formats 0 and 3 and ``WIN_LEN_F1`` for
+       format 1
    * - 0x005, 0x009
      - ``P2_START_F0``, ``P2_START_F1``
      - 17
      - RW
      - 0
-     - first frame of the second pass
+     - first frame of the second pass, ``_F0`` for formats 0 and 3
    * - 0x006, 0x00A
      - ``P2_LEN_F0``, ``P2_LEN_F1``
      - 17
      - RW
      - 0
-     - frames in the second pass, 0 for none
+     - frames in the second pass, 0 for none, ``_F0`` for formats 0 and 3
    * - 0x010
      - ``OCC_COUNT``
      - 32
@@ -1422,6 +1447,20 @@ word, shift or list count written to a bank in use is refused as described in th
      - RO
      - 0
      - antenna grids sent with flag bit 5 (lane saturated), both lanes
+   * - 0x008
+     - ``NO_ROWS``
+     - 32
+     - RO
+     - 0
+     - occasions walked as an empty list because their format has no rows loaded in their bank
+       (format 2 never has rows)
+   * - 0x009
+     - ``BAND_REFUSED``
+     - 32
+     - RO
+     - 0
+     - format 3 occasions with rows loaded whose band start lies outside -1,016 to 728, walked as an
+       empty list
    * - 0x010
      - ``WL_ADDR``
      - 9
@@ -1478,20 +1517,80 @@ word, shift or list count written to a bank in use is refused as described in th
      - 6
      - RW
      - 18, kept
-     - [5:0] correction shift of bank 0 and 1
+     - [5:0] correction shift of formats 0 and 1 in bank 0 and 1
+   * - 0x01A, 0x01B
+     - ``SH0_F3``, ``SH1_F3``
+     - 6
+     - RW
+     - 18, kept
+     - [5:0] correction shift of format 3 in bank 0 and 1
+   * - 0x01C
+     - ``ROWS_LOADED``
+     - 4
+     - RO
+     - 0, kept
+     - [0] bank 0 has rows of formats 0 and 1, [1] bank 0 has rows of format 3, [2] and [3] the same
+       for bank 1. A bit is set when an ``H`` word of a row of its formats is stored (rows 0 to 11
+       for formats 0 and 1, rows 12 to 14 for format 3)
    * - 0x020 to 0x023
      - ``WL_COUNT0`` to ``WL_COUNT3``
      - 7
      - RW
      - 0, kept
-     - [6:0] entries of the list ``{bank, format}``, 0x020 for bank 0 format 0
+     - [6:0] entries of the list ``{bank, format}``, 0x020 for bank 0 format 0. Format 3 walks
+       the format 0 list of its bank
 
-The shifts and list counts belong to the loaded tables. Like the table memories, they keep their
-values through a core reset alone (``TOP_RESET[2]``), and only the reset button or a loss of lock of
+The shifts, list counts and rows-loaded flags belong to the loaded tables. Like the table memories,
+they keep their values through a core reset alone (``TOP_RESET[2]``), and only the reset button or a loss of lock of
 the system PLL returns them to their reset values. Every other register of the target returns
 to its reset value on a core reset. After a power-on the host loads the tables, including
 ``WL_COUNT``, before it enables the schedule. The reset value of ``SH`` is that of the chosen
 structure, so a host that loads the chosen tables need not write it.
+
+Settings and tables of each format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each format takes these registers and tables. A bank can hold formats 0 and 3 together, or formats
+1 and 3, because format 3 has classes and rows of its own. Formats 0 and 1 share the weight classes
+0 to 7 and the rows 0 to 11, so a bank serves one of them at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting or table
+     - Format 0
+     - Format 1
+     - Format 3
+   * - window length and second pass (target 2)
+     - ``WIN_LEN_F0``, ``P2_START_F0``, ``P2_LEN_F0``
+     - ``WIN_LEN_F1``, ``P2_START_F1``, ``P2_LEN_F1``
+     - as format 0
+   * - window list and count
+     - ``{bank, 0}``, ``WL_COUNT0`` or ``WL_COUNT2``
+     - ``{bank, 1}``, ``WL_COUNT1`` or ``WL_COUNT3``
+     - as format 0
+   * - combine weight classes
+     - 0 to 7, the list's class
+     - 0 to 7, the list's class
+     - 8 to 15, the list's class plus 8
+   * - ``H`` rows and row of tone ``k``
+     - 0 to 11, row-class map
+     - 0 to 11, row-class map
+     - 12 to 14, ``12 + (k mod 3)``
+   * - correction shift
+     - ``SH0``, ``SH1``
+     - ``SH0``, ``SH1``
+     - ``SH0_F3``, ``SH1_F3``
+   * - band start
+     - any
+     - any
+     - -1,016 to 728
+
+Format 2 is refused by the schedule and load checks of target 2 and counted in ``DROP_FORMAT``.
+A descriptor whose format has no rows loaded in its bank (``ROWS_LOADED``), or a format 3 descriptor
+whose band start is out of range, is taken by the core and walked as an empty list. The replay
+passes are consumed, no grid leaves, ``OCC_DROPPED`` counts it once per lane as for any occasion
+without windows, and ``NO_ROWS`` or ``BAND_REFUSED`` counts it once.
 
 Ethernet registers (target 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

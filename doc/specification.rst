@@ -7,8 +7,8 @@ occasion window into two capture FIFOs. The speed bridge stores the window in tw
 replays it at 80 % of real time into the core, once for the whole window and once more for the
 windows centred on the cyclic prefixes. The core runs at 49.152 MHz in ASIC style. Each of its two
 lanes transforms 2,048-sample windows of two antennas, keeps the PRACH band bins, rotates and
-weights them onto the 1.25 kHz preamble tone grid and removes the remaining leakage with a banded
-correction. The grids leave as UDP frames on RGMII. A USB FIFO bridge carries registers, tables,
+weights them onto the preamble tone grid (1.25 kHz in long preamble formats 0 and 1, 5 kHz in
+format 3) and removes the remaining leakage with a banded correction. The grids leave as UDP frames on RGMII. A USB FIFO bridge carries registers, tables,
 trace and sample files.
 
 The device is an LFE5U-85F, speed grade 7, CABGA554 (83,640 LUTs, 208 EBR, 156 MULT18X18D). Bit and
@@ -1097,7 +1097,7 @@ with its window.
      - a tick finds the link unlocked outside ``ARMED``, an armed tick gets no ``ack`` within 2,048
        cycles, or a captured window fails as listed under "Capture and the arm handshake"
    * - format
-     - a tick while the schedule is invalid: format 2 or 3, window length 0 or above 92,160
+     - a tick while the schedule is invalid: format 2, window length 0 or above 92,160
        frames, second pass outside the window, start subframe above 9 or period above 16
    * - reset
      - the core crossing goes down between descriptor and end of replay, or the host domain resets
@@ -1342,7 +1342,10 @@ a window in flight. The core takes the window lists, weights, ``H``, row classes
 table bank named by the descriptor's ``h_bank``.
 
 The capture starts at frame position ``start_subframe x 30,720``. Long preamble formats 0 and 1 are
-served. Formats 2 and 3 are counted as format drops.
+served, and format 3, the long preamble of high-speed cells, has the sequence and prefix of format 0,
+so it takes the window, second pass and window list of format 0. Format 2 is counted as a format
+drop, because its four repetitions of 24,576 samples and prefix of 4,688 (102,992 samples, 3.35 ms)
+exceed the 3 ms window that the SDRAM holds and the rates allow.
 
 .. list-table::
    :header-rows: 1
@@ -1362,6 +1365,11 @@ served. Formats 2 and 3 are counted as format drops.
      - ``[21024, 70176)``, two sequences
      - 23 + 23
      - ``p2_start`` 21,000, ``p2_len`` 50,320
+   * - 3
+     - as format 0
+     - ``[3168, 27744)``, four repetitions of 6,144
+     - 12 + 11
+     - as format 0
 
 Symbol timing
 ~~~~~~~~~~~~~
@@ -1423,8 +1431,12 @@ Window sequencer
 ~~~~~~~~~~~~~~~~
 
 A descriptor is taken only when both lane sequencers are idle, and both take it on the same cycle.
-Each selects the list of ``{h_bank, format[0]}`` with its count from ``WL_COUNT`` and walks it while
-it consumes the replay passes. A window whose start frame arrives is fed to the FFT lane as 4,096
+Each selects the list of ``{h_bank, format == 1}`` with its count from ``WL_COUNT`` and walks it
+while it consumes the replay passes, so format 3 walks the format 0 list. A descriptor whose format
+has no rows loaded in its bank, or a format 3 descriptor whose band start lies outside -1,016 to
+728, is walked with a count of zero and counted in ``NO_ROWS`` or ``BAND_REFUSED``. Taking no
+descriptor would hang the bridge's handshake, and discarding its words would hold the pass 0
+``sow``, so the empty list is the path of a grid record without a grid. A window whose start frame arrives is fed to the FFT lane as 4,096
 words (antenna 0 first), with samples outside ``[lo, hi)`` replaced by zero. A window starts only
 when both bin buffers of the lane have a free slot, and the replay stream is held until then. A
 window keeps a copy of its entry while it is fed, and the next entry is fetched from the start of
@@ -1486,9 +1498,12 @@ flag never reaches a neighbouring window. The flag is bit-exact with the one tha
 Bin buffer
 ~~~~~~~~~~
 
-One bin buffer per antenna keeps ``NB`` = 96 bins from ``band_start - BM`` (``BM`` = 12) of every
+One bin buffer per antenna keeps ``NB`` = 320 bins from ``band_start - BM`` (``BM`` = 16) of every
 transformed window, written in bit-reversed order at their offset in a slot and read in bin order.
-It is a ring of four slots of 128 words, and each slot also keeps the window's lane saturation flag.
+Format 3's taps read 304 bins (``band_start - 8`` to ``band_start + 295``) and format 0's and 1's
+read 80, with 8 spare bins each side in format 3. The buffer is a ring of four slots of 320 words
+based at ``320 x slot``, 1,280 words in three 512 x 36 blocks, and each slot also keeps the
+window's lane saturation flag. Slots of 512 words would take a fourth block per antenna.
 A slot is claimed when the sequencer starts a window,
 filled by the FFT output, started by the combine and released once the combine's last bin read has
 returned. It is owned by the FFT output from claim to fill and by the combine from start to release,
@@ -1499,9 +1514,12 @@ Rotate and combine
 ~~~~~~~~~~~~~~~~~~
 
 For every window the combine issues ``KA`` = 902 accumulator tones, each with ``J`` = 4 taps on
-consecutive cycles. Tone 0 has ``k_abs = 12 band_start + 7 - UM`` with ``UM`` = 32. Counters step
-the residue ``k_abs mod 12``, the tap bin, the weight address and the phase, which adds ``t_w`` modulo
-24,576 at every tone. The start phase ``k_abs t_w mod 24576`` is formed one bit per cycle in 15
+consecutive cycles, 3,608 cycles in every format. Tone 0 has ``k_abs = 12 band_start + 7 - UM``
+in formats 0 and 1 and ``k_abs = 12 band_start + 48 - 4 UM`` in format 3, with ``UM`` = 32.
+Counters step the residue ``k_abs mod 12``, the tap bin, the weight address and the phase. In
+formats 0 and 1 the residue steps by one, the tap bin every twelve tones and the phase by ``t_w``
+modulo 24,576. In format 3 the residue steps by 4 modulo 12 (4, 8, 0), the tap bin every three
+tones and the phase by ``4 t_w`` modulo 24,576, and the weight class is the list's class plus 8. The start phase ``k_abs t_w mod 24576`` is formed one bit per cycle in 15
 cycles while the previous window runs, and the first antenna's offset phase ``q0`` is added to it
 (see "Frequency offset pre-rotation"). The coefficient ``c0 = P C`` of the lane's first antenna is
 formed once (4 MULT18X18D), the second antenna's ``c1`` is ``c0`` turned by ``phasor(q1 - q0)`` (4),
@@ -1550,7 +1568,11 @@ grid hands its bank to the correction with ``grid_ready``, and the correction fr
 The lane saturation flags of both slots are ORed per antenna at every window start and handed over
 with ``grid_ready``. They are copied when the last window issues its last update, because the next
 grid can start before the hand-over.
-The correction reads the bank port in any cycle the combine does not.
+The correction reads the bank port in any cycle the combine does not. The core registers the
+accumulator words on their way to the correction, so its read latency is two cycles, because the
+accumulator block RAM output crossing the device to the correction's shift was the core's worst
+path (15.2 ns) once the bin buffers grew. The combine reads a bin at word ``320 x slot`` plus its
+offset in the slot.
 
 The phasor ROM holds entries 0 to 3,071 of ``round(2^16 exp(-j 2 pi p / 24576))`` in two ROMs of
 2,048 and 1,024 words. Entry 3,072 (45 degrees) is a constant, because a 3,073rd word would cost a
@@ -1575,13 +1597,20 @@ grid whose flag is set leaves with header flag bit 5 and is counted in ``SAT_GRI
 grid discards its flags with its bank.
 
 ``H`` is held in four memories (one per tap modulo 4) of two banks of 16 row classes, so one read
-gives four taps. The two lanes share the grid stream. A lane keeps it for a whole antenna grid, the
+gives four taps. Formats 0 and 1 take the row of a tone from the row-class map of the bank. A
+format 3 tone ``k`` takes row ``12 + (k mod 3)``, formed from a counter, because one map per bank
+cannot serve formats 0 and 3 from the same bank (a format 3 grid through format 0's map is
+-28.4 dB against -61.6 dB with its own rows). A bank holds the 12 rows of format 0 or 1 and the 3
+rows of format 3. The shift is ``SH0`` or ``SH1`` in formats 0 and 1 and ``SH0_F3`` or ``SH1_F3``
+in format 3. The two lanes share the grid stream. A lane keeps it for a whole antenna grid, the
 order of the lanes is free and each lane sends antenna ``2l`` before ``2l + 1``.
 
 Table banks
 ~~~~~~~~~~~
 
-The window lists, combine weights, ``H``, row classes, ``SH`` and list counts are held in two banks.
+The window lists, combine weights, ``H``, row classes, shifts, list counts and rows-loaded flags are
+held in two banks. A bank's flag of formats 0 and 1 is set when a word of rows 0 to 11 is stored,
+and its flag of format 3 when a word of rows 12 to 14 is stored. Only the table reset clears them.
 An occasion holds the bank of its descriptor from the cycle the descriptor is taken until both
 corrections have finished, and the combine reports the weight banks that a window still reads. A
 table word, ``SH`` or count written to a bank in use is refused: the table keeps its contents, the
@@ -3610,10 +3639,13 @@ Weaknesses
 * An ``rp_cut`` in the same cycle as a taken replay word at a window start or end would send a
   stray first word or pad a window that has already ended. It needs the replay crossing to offer a
   word while it is being reset, which no testbench produces.
-* In the front-end board model a clock that restarts from its other level (control bit 7) begins
-  with a phase of half a bit period, and with no clock skew its extra edge falls in the same time
-  step as the first bit's transition. The bit it samples then depends on the simulator's event
-  order (Icarus takes the old value, which ``test_clock_restarts_inverted`` expects). The late
+* In the front-end board model a clock that restarts from its other level (control bit 7) puts
+  its extra edge half a bit before the first bit, where the lanes still hold the last bit. It once
+  fell on the first bit's own transition at zero skew, so the sampled bit depended on the
+  simulator's event order. ``test_sampled_bits_independent_of_event_order`` in
+  ``tests/test_fe_link.py`` finds any clock edge in the time step of a lane change, and failed on
+  that model. It needs different time steps only and sets no margin, and it checks the board's
+  pins, not the delay cells behind them. The late
   return (control bit 10) acts only together with the gap bit, is not counted in the model's
   closing line, and lasts two bit periods of the board's own drifting clock, so 4.069 ns only at
   0 ppm (``test_late_return_restarts_two_bits_later`` runs at 0 ppm).

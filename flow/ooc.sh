@@ -8,11 +8,11 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 sources=$(ls rtl/fpga/lib/*.v rtl/common/*.v rtl/core/*.v rtl/link/*.v rtl/bridge/*.v rtl/host/*.v rtl/eth/*.v | tr "\n" " ")
 
-# unit | placer | clock=MHz ...
+# unit | placer | clock=MHz ... | parameter=value ...
 units=(
   "fft_lane|static|clk=65.5"
   "bin_buffer|heap|clk=65.5"
-  "combine|static|clk=65.5"
+  "combine|static|clk=65.5|FORMAT3=1 NB=320 BM=16 KA=902 UM=32"
   "window_seq|static|clk=65.5"
   "ici|static|clk=65.5"
   "core_regs|static|clk=65.5"
@@ -22,18 +22,23 @@ units=(
   "bridge|static|clk_mem=163.8 clk_core=65.5 clk_host=80"
   "host_top|static|clk_host=80 clk_link=163.8 clk_mem=163.8 clk_core=65.5 clk_eth=166"
   "eth_top|static|clk_core=65.5 clk_eth=166 clk_eth_rx=166"
+  "prach_core|static|clk=65.5"
 )
 
 run_unit() {
-  local top=$1 placer=$2 clocks=$3 dir=$out/$1
+  local top=$1 placer=$2 clocks=$3 params=$4 dir=$out/$1 chparam=""
   mkdir -p "$dir"
   : > "$dir/clocks.py"
   for clock in $clocks; do
     echo "ctx.addClock(\"${clock%%=*}\", ${clock##*=})" >> "$dir/clocks.py"
   done
+  for param in $params; do
+    chparam="$chparam chparam -set ${param%%=*} ${param##*=} $top;"
+  done
+
   # Out of context there are no pads, so registers meant for the I/O cells stay in the fabric.
   yosys -q -l "$dir/synth.log" -p "read_verilog -defer -DSYNTHESIS $sources; \
-    synth_ecp5 -nowidelut -top $top -run :map_ram; script flow/narrow_rom.ys; \
+    $chparam synth_ecp5 -nowidelut -top $top -run :map_ram; script flow/narrow_rom.ys; \
     synth_ecp5 -nowidelut -top $top -run map_ram:; setattr -unset syn_useioff; write_json $dir/$top.json" \
     || { echo "$top: synthesis failed"; return 1; }
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$dir/$top.json" --out-of-context \
@@ -60,9 +65,9 @@ status=0
 pids=()
 summaries=()
 for entry in "${selected[@]}"; do
-  IFS='|' read -r top placer clocks <<< "$entry"
+  IFS='|' read -r top placer clocks params <<< "$entry"
   rm -f "$out/$top.summary"
-  run_unit "$top" "$placer" "$clocks" > "$out/$top.summary" 2>&1 &
+  run_unit "$top" "$placer" "$clocks" "$params" > "$out/$top.summary" 2>&1 &
   pids+=($!)
   summaries+=("$out/$top.summary")
   # nextpnr uses one core

@@ -16,6 +16,7 @@ declare -A benches=(
   [ici]="python3 tb/unit/ici/run_ici.py --out build/unit_runs/ici_tb"
   [core]="python3 tb/unit/ici/run_core.py --case ci_short --scenario 0 --out build/unit_runs/core_tb"
   [core_sat]="python3 tb/unit/ici/run_core.py --case core_sat --scenario 0 --out build/unit_runs/core_sat_tb"
+  [core_f3]="python3 tb/unit/ici/run_core.py --case ci_f3_short --scenario 0 --out build/unit_runs/core_f3_tb"
 )
 
 for name in "${!benches[@]}"; do

@@ -36,7 +36,7 @@ def edited_rtl(tmp_path, file, edit):
 def test_committed_document_and_rtl_agree():
     code, output = run()
     assert code == 0, output
-    assert "43 ports and 1417 registers of targets 0 to 5 agree" in output
+    assert "43 ports and 1422 registers of targets 0 to 5 agree" in output
     assert "widths not checked for 287" in output
 
 
@@ -117,7 +117,7 @@ def test_planted_top_fault(tmp_path, edit, message):
                                "    localparam [13:0] ETH_SPARE       = 14'h00F;\n"),
      "ETH_SPARE is declared but never decoded"),
     ("core/core_regs.v",
-     lambda text: text.replace("A_WL_COUNT    = 14'h020;", "A_WL_COUNT    = 14'h024;"),
+     lambda text: text.replace("A_WL_COUNT     = 14'h020;", "A_WL_COUNT     = 14'h024;"),
      "WL_COUNT0 at word 0x024 of target 3 is not in the register tables"),
 ])
 def test_planted_rtl_fault(tmp_path, file, edit, message):

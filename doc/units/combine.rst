@@ -12,11 +12,18 @@ unit testbench compares with it word for word.
 Bin buffer
 ----------
 
-A bin buffer is a ring of ``SLOTS`` slots (4 by default, a power of two) of ``2^ceil(log2 NB)``
-words of ``{re[17:0], im[17:0]}``. It takes the FFT output of its own antenna (``fft_out_ant``
-equal to ``ANT``) and keeps bin ``b = bitrev11(pos)`` when ``(b - band_start + BM) mod 2048`` is
-below ``NB``, at that offset in the slot. Bins therefore land in bit-reversed order and are read
-in bin order.
+A bin buffer is a ring of ``SLOTS`` slots (4 by default, a power of two) of ``NB`` words of
+``{re[17:0], im[17:0]}``, slot ``s`` based at word ``NB s``. It takes the FFT output of its own
+antenna (``fft_out_ant`` equal to ``ANT``) and keeps bin ``b = bitrev11(pos)`` when
+``(b - band_start + BM) mod 2048`` is below ``NB``, at that offset in the slot. Bins therefore land
+in bit-reversed order and are read in bin order.
+
+The core keeps ``NB`` = 320 bins from ``band_start - BM`` with ``BM`` = 16 in every format. Format 3
+taps read offsets 8 to 311 (bins ``band_start - 8`` to ``band_start + 295``), and formats 0 and 1
+read offsets 12 to 91 (``band_start - 4`` to ``band_start + 75``). The memory holds exactly
+``SLOTS x NB`` = 1,280 words, three 512 x 36 blocks. Slots at ``{slot, offset}`` would need 2,048
+words and a fourth block. The write address is formed one cycle after the keep test, as the slot
+base (a constant per slot) plus the offset.
 
 Every slot passes through four steps in ring order, each kept by its own pointer:
 
@@ -56,7 +63,7 @@ the earliest, so a read never meets that write.
      - a full slot waits, its index, its tag and its lane saturation flag
    * - ``rd_start``, ``rd_re``, ``rd_addr``, ``rd_data``, ``rd_release``
      - in, in, in, out, in
-     - combine side, with ``rd_addr = {slot, offset}`` and the data one cycle after ``rd_re``
+     - combine side, with ``rd_addr = NB slot + offset`` and the data one cycle after ``rd_re``
    * - ``err_event[2:0]``
      - out
      - one-cycle events: claim refused (ring full), window output with no claimed slot (the
@@ -69,31 +76,69 @@ Issue order
 ~~~~~~~~~~~
 
 A window is issued tone by tone, ``u`` from 0 to ``KA - 1``, and for each tone the taps ``j``
-from 0 to ``J - 1`` on consecutive cycles. Tone 0 has ``k_abs = 12 band_start + 7 - UM``, so its
-residue ``(7 - UM) mod 12`` and the buffer offset of its first tap,
-``floor((7 - UM) / 12) + BM - J/2 + 1`` (without ``- J/2 + 1`` for ``J = 1``), are constants of the build. The
-counters then step the residue, the tap bin and the weight address, and add ``t_w`` to the phase
-modulo 24,576 at every new tone. The start phase ``k_abs t_w mod 24576`` is formed in 15 cycles,
-one bit of ``t_w`` per cycle, while the previous window runs. Every phase sum stays below 49,152,
-so its reduction modulo 24,576 = 3 x 8,192 keeps the low 13 bits and replaces the upper bits by
-their value modulo 3, which takes a small table instead of a compare and a subtraction. A build whose taps would leave the
-bin buffer stops at elaboration (``combine_parameters_out_of_range``).
+from 0 to ``J - 1`` on consecutive cycles. Tone 0 has ``k_abs = 12 band_start + K0``, so its
+residue ``K0 mod 12`` and the buffer offset of its first tap, ``floor(K0 / 12) + BM - J/2 + 1``
+(without ``- J/2 + 1`` for ``J = 1``), are constants of the build. The counters step the
+residue, the tap bin, the weight address and the phase at every new tone, and the formats differ as
+follows.
 
-A window takes ``KA J + 1`` cycles, plus one cycle for every weight write that arrives during
-it. With ``KA = 896`` and ``J = 4`` that is 3,585 cycles against 4,384 cycles per symbol and lane.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formats 0 and 1
+     - Format 3
+   * - ``K0``
+     - ``7 - UM`` (-25)
+     - ``48 - 4 UM`` (-80)
+   * - residue of tone 0, first tap offset (``UM`` 32, ``BM`` 16)
+     - 11, 12
+     - 4, 8
+   * - residue
+     - plus 1 modulo 12
+     - plus 4 modulo 12 (4, 8, 0)
+   * - tap bin
+     - plus 1 when the residue wraps, every 12 tones
+     - plus 1 when the residue wraps, every 3 tones
+   * - weight address ``residue J + tap``
+     - plus 1 from the last tap
+     - plus ``3 J + 1`` from the last tap, 0 on a wrap
+   * - phase step
+     - ``t_w``
+     - ``4 t_w mod 24576``
+   * - weight class
+     - the list entry's class
+     - the list entry's class plus 8 (modulo 16)
+
+The window info carries the format (``info_format``), and 3 selects the format 3 column. The start
+phase ``k_abs t_w mod 24576`` is formed in 15 cycles, one bit of ``t_w`` per cycle, while the
+previous window runs. The forwarding keys and the issue order are the same in every format, and so
+are the offset phases, the rounding and the accumulators. The tap bin counter holds the bin buffer
+address, ``NB slot`` plus the offset, loaded at the window start. Every phase sum stays below
+49,152 and ``4 t_w`` below 98,304, so the reduction modulo 24,576 = 3 x 8,192 keeps the low 13 bits
+and replaces the upper bits by their value modulo 3, which takes a small table instead of a compare
+and a subtraction. A build whose taps would leave the bin buffer stops at elaboration
+(``combine_parameters_out_of_range``). The format 3 taps are checked only when the parameter
+``FORMAT3`` is 1. The core sets it, and with the default of 0 the format input is ignored, so a
+build for formats 0 and 1 can keep a smaller ``NB``.
+
+A window takes ``KA J + 1`` cycles in every format, plus one cycle for every weight write that
+arrives during it. With ``KA = 902`` and ``J = 4`` that is 3,609 cycles against 4,384 cycles per
+symbol and lane.
 ``KA J`` must stay below 4,384 for the combine to keep up with replay, which allows ``J = 4`` at
 ``KA = 1024`` (4,097) but not ``J = 8``, which halves the window rate.
 
 Tables
 ~~~~~~
 
-The weight table is one single-port SRAM of ``2^(5 + WX)`` words ``{C_re[17:0], C_im[17:0]}``
-with ``WX = ceil(log2(12 J))`` (6 for ``J = 4``). Word ``{bank, class[3:0], residue J + tap}``
-holds ``C[class][residue][tap]`` of weight bank ``bank``. It is written through ``wt_we``,
-``wt_addr`` and ``wt_wdata`` by the core register file. A write holds the issue for one cycle and
-is performed in the next, in the cycle the read stage leaves free. ``wt_bank_busy`` has a bit
-set for each weight bank that a window in the info FIFO, in setup or in issue still reads. The
-register file refuses writes to those banks.
+The weight table is one single-port SRAM of ``2^(5 + WX)`` words ``{C_re[17:0], C_im[17:0]}`` with
+``WX = ceil(log2(12 J))`` (6 for ``J = 4``). Word ``{bank, class[3:0], residue J + tap}`` holds
+``C[class][residue][tap]`` of weight bank ``bank``. Formats 0 and 1 use classes 0 to 7 and format 3
+classes 8 to 15, so a bank can hold the weights of format 0 or 1 and of format 3. The table is
+written through ``wt_we``, ``wt_addr`` and ``wt_wdata`` by the core register file. A write holds
+the issue for one cycle and is performed in the next, in the cycle the read stage leaves free.
+``wt_bank_busy`` has a bit set for each weight bank that a window in the info FIFO, in setup or in
+issue still reads. The register file refuses writes to those banks.
 
 The phasor ROM holds the octant table of the model (entries 0 to 3,071 of ``round(2^16 exp(-j 2
 pi p / 24576))``) in two ROMs of 2,048 and 1,024 words, generated by
@@ -137,7 +182,7 @@ at S1.
    * - S4
      - ``P C`` partial products (4 MULT18X18D)
    * - S5
-     - ``c0 = sat18((P C + 2^15) >>> 16)``, bin read ``{slot, bin}`` in both bin buffers
+     - ``c0 = sat18((P C + 2^15) >>> 16)``, bin read at ``NB slot + offset`` in both bin buffers
    * - S6
      - ``c0 R`` partial products (4 MULT18X18D), slot release on the last update of a window
    * - S7
@@ -201,7 +246,8 @@ Ports
      - Direction
      - Meaning
    * - ``info_valid``, ``info_tag``, ``info_class``, ``info_t_w``, ``info_first``,
-       ``info_last``, ``info_bank``, ``info_band_start``, ``info_turn``, ``info_freq``
+       ``info_last``, ``info_bank``, ``info_band_start``, ``info_format``, ``info_turn``,
+       ``info_freq``
      - in
      - window info, one entry per window started, into a FIFO of ``SLOTS`` entries
    * - ``wt_we``, ``wt_addr``, ``wt_wdata[35:0]``
@@ -244,7 +290,7 @@ may be claimed in the first cycle after the release.
 Sizes
 -----
 
-.. list-table:: Memories of one lane (defaults)
+.. list-table:: Memories of one lane (core build)
    :header-rows: 1
 
    * - Memory
@@ -260,14 +306,16 @@ Sizes
      - 2,048 x 36
      - 4
    * - bin buffer, each of two
-     - 512 x 36
-     - 1
+     - 1,280 x 36
+     - 3
 
-The accumulators need 2 x 2 x 896 x 64 = 229,376 bits, which is more than 12 blocks of 18 Kbit
+The accumulators need 2 x 2 x 902 x 64 = 230,912 bits, which is more than 12 blocks of 18 Kbit
 even when packed without waste. The 64-bit words use four 18-bit columns, so they take 16. The
 requirements' 12 EBR per combine can therefore not be met with 32-bit accumulators. The bin
-buffers take 1 block each against the 8 estimated. A lane with its two bin buffers uses 28 EBR,
-the same as the 28 estimated (12 + 2 x 8), so the device total stays at 150.
+buffers take 3 blocks each against the 8 estimated. They took 1 block each for formats 0 and 1
+alone (96 bins in four slots of 128 words), and format 3's 304 bins need the 320-word slots. A lane
+with its two bin buffers uses 32 EBR against the 28 estimated (12 + 2 x 8), 4 more than before,
+so the two lanes add 8 blocks to the device.
 
 Forming ``c0`` takes 4 MULT18X18D, turning it into ``c1`` 4 more, the two offset phases 2 and
 each antenna's product 4, so a combine uses 18 against the 8 of the requirements. The 8 cover one
@@ -276,7 +324,7 @@ antenna only. The device total rises from 88 to 108 of 156 (96 before the freque
 Verification
 ------------
 
-``tb/unit/combine/run.sh`` runs every phase through the phasor ROM and six cases from
+``tb/unit/combine/run.sh`` runs every phase through the phasor ROM and seven cases from
 ``tests/cases/combine_*.json`` through a lane of two bin buffers and a combine, in Icarus with
 ``ASSERTIONS`` defined. Each case has random full-range bins and weights in both banks, some
 windows at the 18-bit extremes (``c`` saturates), weight writes that steal issue cycles, gaps in
@@ -313,8 +361,14 @@ grid that a reset cuts before or during its read is checked as far as it was rea
        at the 18-bit extremes. ``c1`` saturates in every window with ``d`` other than 0, and 15
        windows start while the last update of the one before is still in S1 to S4 (counted by the
        testbench)
+   * - ``f3``
+     - J 4, KA 902, UM 32, NB 320, BM 16, 8 grids, formats 3 and 0 in turn on both banks
+     - format 3 stepping and class + 8 at band starts -1,016, 728, -300, 0 and 700, with offsets
+       at the register's ends and windows at the 18-bit extremes, and format 0 grids between them
+       at band starts 1,000 and -1,024. A copy of ``combine.v`` without the class XOR 8 failed 5 of
+       the 7 grids checked
 
-The other five cases keep both offsets at zero. The ``ASSERTIONS`` blocks keep a shadow copy of
+The ``chosen``, ``default``, ``taps8``, ``tiny`` and ``single`` cases keep both offsets at zero. The ``ASSERTIONS`` blocks keep a shadow copy of
 every accumulator, updated in issue order with no pipeline, and flag any S7 sum or hand-over read
 that differs from it. They also flag bin buffer starts and releases out of order. The run was seen
 to fail with the S9 forward removed (the shadow check fires) and with the product rounding constant

@@ -21,10 +21,10 @@ names and ports, which Yosys maps to DP16KD.
      - Ports
      - Behaviour
    * - ``prach_sram_dp``
-     - ``AW``, ``DW``, ``READ_OLD`` (1)
+     - ``AW``, ``DW``, ``READ_OLD`` (1), ``WORDS`` (``2^AW``)
      - ``clk``, ``we``, ``waddr``, ``wdata``, ``re``, ``raddr``, ``rdata``
-     - simple dual port. ``rdata`` is registered one cycle after ``re`` and holds while ``re`` is
-       low. A read of the word being written returns the old word
+     - simple dual port of ``WORDS`` words. ``rdata`` is registered one cycle after ``re`` and
+       holds while ``re`` is low. A read of the word being written returns the old word
    * - ``prach_sram_sp``
      - ``AW``, ``DW``
      - ``clk``, ``we``, ``re``, ``addr``, ``wdata``, ``rdata``
@@ -45,15 +45,19 @@ To keep the old-data rule, Yosys delays the write and adds a bypass (48 LUTs and
 ``READ_OLD`` to 0, which drops the bypass. The model then prints an ``ERROR`` line whenever such a
 read happens, so the rule is checked in every simulation.
 
+``WORDS`` below ``2^AW`` lets a memory take fewer blocks than its address width implies. The bin
+buffer uses it for its 1,280 words, which Yosys maps to three 512 x 36 blocks instead of four.
+An address of ``WORDS`` or more must never be used.
+
 Window sequencer
 ----------------
 
-On a descriptor the sequencer selects the window list of ``{h_bank, format[0]}`` and takes its
-entry count from ``WL_COUNT``. It walks the list in order while it consumes the replay passes. A
-window whose start frame arrives is fed to the FFT lane as 4,096 words (antenna 0 first), with
-samples outside ``[lo, hi)`` replaced by zero. A window starts only when both bin buffers of the
-lane report a free slot, and the replay stream is held until then. Once started, a window is fed
-without gaps except those of the replay stream.
+On a descriptor the sequencer selects the window list of ``{h_bank, format == 1}`` and takes its
+entry count from ``WL_COUNT``, so format 3 walks the format 0 list of its bank. It walks the list
+in order while it consumes the replay passes. A window whose start frame arrives is fed to the FFT
+lane as 4,096 words (antenna 0 first), with samples outside ``[lo, hi)`` replaced by zero. A window
+starts only when both bin buffers of the lane report a free slot, and the replay stream is held
+until then. Once started, a window is fed without gaps except those of the replay stream.
 
 When a window starts, the sequencer copies the fields of its entry (mask, class, ``t_w``,
 ``turn``, tag and whether it is the last) into a window register and requests the next entry at once. The fetch
@@ -106,8 +110,26 @@ A window whose start frame has already passed when it becomes due breaks the fir
 sets ``list_error`` and drops the occasion.
 
 The window info goes to the combine on the cycle after the last input word of the window, with
-``first_of_grid`` on the first window and ``last_of_grid`` on the last. The bin buffer slot is
-claimed when the first word is fed.
+``first_of_grid`` on the first window and ``last_of_grid`` on the last. It carries the
+descriptor's format, which selects the combine's tone stepping and weight classes. The bin buffer
+slot is claimed when the first word is fed.
+
+Refused descriptors
+~~~~~~~~~~~~~~~~~~~
+
+The core top checks every descriptor as it is taken. A descriptor is refused when its format has no
+rows loaded in its bank (format 2 never has), or when it is a format 3 descriptor whose band start
+lies outside -1,016 to 728. The format 3 taps read bins ``band_start - 8`` to
+``band_start + 295``, and the range keeps them within -1,024 to 1,023. The limits are derived from
+``UM``, ``KA`` and ``J`` in ``prach_core``.
+
+A refused descriptor is taken as usual, and both sequencers get a list count of zero. Taking no
+descriptor would hang the bridge's handshake, and discarding its words would hold the pass 0
+``sow``. With an empty list the sequencer consumes both passes and sends a grid record without
+grid, which is the path of any occasion in which no window was fed: no grid leaves, and each lane
+pulses ``occasion_dropped``. The refusal is counted once per descriptor, in ``NO_ROWS`` for missing
+rows and otherwise in ``BAND_REFUSED``, so a format 3 descriptor without rows and with a bad band
+start counts in ``NO_ROWS`` only.
 
 Occasion end and drops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,6 +186,11 @@ The correction takes the grid records in order. For a record with a grid it wait
 #. Output. The 839 tones of the antenna are written into a grid buffer and leave from it, so the
    header (exponent and the saturation flag) is complete when the first tone leaves.
 
+The core top registers the accumulator words between the combine and the correction, which is
+built with ``ACC_LATENCY`` = 2, so a word arrives two cycles after its read. Without the register
+the path from the block RAM output across the device to the correction's shift was the longest of
+the core, and it missed 65.5 MHz once the bin buffers grew (see Resources and timing).
+
 The lane saturation flags of a grid come from the combine with ``grid_ready``, one bit per antenna,
 and wait with the bank in the same two-entry queue. A dropped grid discards its flags with its
 bank. After each antenna grid has left, ``grid_lane_sat`` pulses if that antenna's flag was set,
@@ -174,6 +201,17 @@ bank is released. The MAC pipeline is nine stages from the ring to the grid buff
 in four memories (one per tap modulo 4) of ``2 x 2^RCW x G`` words of 36 bits, so one row read
 gives four taps. ``RCW`` is the row-class width (4 in the core, 16 row classes per bank), and a
 row or row class beyond ``2^RCW - 1`` is never written.
+
+The row of a tone depends on the format of the grid record:
+
+* formats 0 and 1 read the row-class map of the table bank at the next tone, one tone ahead;
+* format 3 takes row ``12 + (k mod 3)`` for tone ``k`` from a counter of ``(k + 1) mod 3``, which
+  is held at zero through the fill tones and steps with every tone from tone -1. The map is not
+  used, so a bank can hold format 0 or 1 in rows 0 to 11 and format 3 in rows 12 to 14.
+
+The shift is taken at the start of the grid, ``SH0`` or ``SH1`` of the table bank in formats 0 and
+1 and ``SH0_F3`` or ``SH1_F3`` in format 3. ``RCW`` must be 4 or 5, because format 3 needs rows 12
+to 14.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -197,8 +235,8 @@ Grid header
 ~~~~~~~~~~~
 
 The grid stream carries the header fields with ``grid_first``. The antenna is ``2 x lane +
-antenna``. The exponent is ``E = e + SH - 12`` with the ``SH`` of the bank latched when the grid
-starts.
+antenna``, and the format is the descriptor's (0, 1 or 3). The exponent is ``E = e + SH - 12``
+with the ``SH`` of the bank and format latched when the grid starts.
 
 .. list-table::
    :header-rows: 1
@@ -231,14 +269,20 @@ lanes is therefore free, and each lane sends antenna ``2l`` before ``2l + 1``.
 Tables and banks
 ----------------
 
-The window lists, combine weights, ``H``, the row-class map, ``SH`` and the list counts are held in
-two banks. An occasion holds the bank of its descriptor from the cycle its descriptor is taken
-until both corrections have finished with it. The combine reports its own weight banks as well,
-and a bank is in use while either says so. A table word, ``SH`` or count write to a bank in use is
-refused. The table keeps its old contents, the port address still moves on, and the sticky flag
-``CORE_ERRORS[0]`` is set. A write on the cycle a descriptor for that bank is taken is refused.
-An ``H`` word in a row from 16 to 31 and a row class from 16 to 31 are refused in the same way,
-whatever the bank, because the correction holds only 16 rows per bank.
+The window lists, combine weights, ``H``, the row-class map, the shifts, the list counts and the
+rows-loaded flags are held in two banks. An occasion holds the bank of its descriptor from the
+cycle its descriptor is taken until both corrections have finished with it. The combine reports its
+own weight banks as well, and a bank is in use while either says so. A table word, ``SH`` or count
+write to a bank in use is refused. The table keeps its old contents, the port address still moves
+on, and the sticky flag ``CORE_ERRORS[0]`` is set. A write on the cycle a descriptor for that bank
+is taken is refused. An ``H`` word in a row from 16 to 31 and a row class from 16 to 31 are refused
+in the same way, whatever the bank, because the correction holds only 16 rows per bank. ``SH0_F3``
+and ``SH1_F3`` are refused on a bank in use like ``SH0`` and ``SH1``.
+
+Each bank has two rows-loaded flags (``ROWS_LOADED``). The register file sets the flag of formats 0
+and 1 when it stores an ``H`` word of rows 0 to 11 in the bank, and the flag of format 3 for rows 12
+to 14. Row 15 sets neither. A bank therefore serves a format only after at least one word of that
+format's rows has been written. The flags do not check that every row is complete.
 
 Table ports take a word address and move on by one word with every access, read or written. A
 36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
@@ -257,11 +301,13 @@ Reset
 -----
 
 A core reset alone clears every sequencer, FFT, combine and correction state and the registers of
-target 3 except the shifts and list counts. Those sit on ``rst_tables_n``, which the top drives
-from the button and the system PLL lock without the soft reset, so they stay with the table
-memories that they describe and the next occasion needs no reload. Their power-on values are
-``SH`` = 18 (the ``SH`` parameter of ``prach_core``) and counts of 0. The list counts get no
-reset value from the structure, because a short capture loads a shorter list than the chosen one.
+target 3 except the shifts, list counts and rows-loaded flags. Those sit on ``rst_tables_n``, which
+the top drives from the button and the system PLL lock without the soft reset, so they stay with the
+table memories that they describe and the next occasion needs no reload. Their power-on values are
+``SH0`` and ``SH1`` = 18 (the ``SH`` parameter of ``prach_core``), ``SH0_F3`` and ``SH1_F3`` = 18
+(the ``SH_F3`` parameter), counts of 0 and no rows loaded. The list counts get no reset value from
+the structure, because a short capture loads a shorter list than the chosen one. ``NO_ROWS`` and
+``BAND_REFUSED`` return to 0 on a core reset like the other counters.
 
 Occasions in flight are lost without a grid, and the memory domain counts them as dropped because
 the replay crossing is reset with the core. The descriptor and replay ports are not ready during
@@ -321,42 +367,83 @@ other two units do not change with it.
      - Fmax
      - Budget (LUT, EBR, mults)
    * - ``ici`` (one lane)
-     - 5,068
-     - 4,593
+     - 5,147
+     - 4,623
      - 7
      - 16
-     - 132.3 MHz
+     - 126.3 MHz
      - 4,500, 8, 16
    * - ``window_seq`` (one lane)
-     - 361
-     - 357
+     - 363
+     - 390
      - 0
      - 0
-     - 92.5 MHz
+     - 92.2 MHz
      - part of 4,000, 2, 0
    * - ``core_regs``
-     - 664
-     - 643
+     - 929
+     - 755
      - 2
      - 0
-     - 125.0 MHz
+     - 120.6 MHz
      - part of 4,000, 2, 0
 
-The ``window_seq`` row is from ``bash flow/ooc.sh window_seq`` (seed 1) at the commit of the list
-prefetch change. The same command on the sources before that change gave 379 LUTs, 313 FFs and
-85.1 MHz, so the window register costs 44 flip-flops and no LUTs or timing. The worst path
-runs from a control flip-flop through the start compare to the enable of the window register
-(10.8 ns, of which 8.1 ns is routing).
+The rows are from ``bash flow/ooc.sh ici window_seq core_regs`` (seed 1) with format 3 in place.
+The same command on the sources of release 1.2 gave 5,122 LUTs, 4,620 FFs and 124.7 MHz for
+``ici``, 360 LUTs, 390 FFs and 87.8 MHz for ``window_seq`` and 712 LUTs, 675 FFs and 121.0 MHz for
+``core_regs``. Format 3 thus costs 25 LUTs in the correction (the row counter and the shift
+choice) and 217 LUTs and 80 FFs in the register file, most of them in the two new 32-bit counters
+and the two shifts.
 
-The two sequencers and the register file come to 1,386 LUTs and 2 EBR against the 4,000 LUTs and
+The two sequencers and the register file come to 1,655 LUTs and 2 EBR against the 4,000 LUTs and
 2 EBR of occasion control, configuration and wrappers. The glue in ``prach_core`` (grid arbiter,
 bank counters, probe multiplexer) was not measured alone.
 
 The correction misses its LUT budget by 573 at ``W = 64``. The mantissa ring doubled to 2,304
 bits, and each bit carries the two-way turn multiplexer. A ring held in distributed RAM (four
 banks by tap modulo 4, read with a rotation of the four outputs) would replace those multiplexers
-with an estimated 300 LUTs, but it has not been built. The critical path (7.7 ns) runs from the
-exponent register ``e1`` through the carry chain of the shift to the rounding register ``re_s7``.
+with an estimated 300 LUTs, but it has not been built. The critical path (7.9 ns) runs from the
+exponent register ``e1`` through the carry chain of the shift to the rounding register ``im_s7``.
+
+The whole core was placed and routed alone with the synthesis and ``nextpnr-ecp5`` commands of
+``flow/ooc.sh``, ``prach_core`` as top, ``clk`` at 65.5 MHz and the static placer. Release 1.2 is
+the core before format 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``prach_core``
+     - LUT
+     - FF
+     - EBR
+     - MULT18X18D
+     - Fmax, seed 1
+     - Fmax, seed 2
+   * - release 1.2
+     - 26,789
+     - 27,378
+     - 112
+     - 108
+     - 65.8 MHz
+     - 69.6 MHz
+   * - format 3
+     - 27,445
+     - 27,792
+     - 120
+     - 108
+     - 75.8 MHz
+     - 78.1 MHz
+
+The 8 EBR are the bin buffers, 3 blocks each instead of 1. The 256 flip-flops of the accumulator
+register (described under "Correction (ICI)") are most of the FF growth, and the LUT growth is
+spread over the combine's format 3 counters, the wider bin addresses, the register file and the
+descriptor checks. In release 1.2 the longest path ran from an accumulator block RAM output
+(5.05 ns clock to output) across the device to the correction's shift and the mantissa register
+(15.2 ns at seed 1). With the format 3 bin buffers and no accumulator register, seed 2 gave
+65.3 MHz on that path, and seed 1 first gave 64.8 MHz on the sequencer path from the frame compare
+to the clear of ``fft_in_data``. That clear now leaves out the handshake terms, and the accumulator
+word is registered. The longest paths are then a twiddle product of the FFT lane (13.2 ns, 9.2 ns
+of it routing) at seed 1 and the sequencer's clear of ``fft_in_data`` (12.8 ns) at seed 2.
 
 After synthesis alone (``synth_ecp5 -nowidelut``), the first working sizes compare with the chosen
 structure as follows.

@@ -1,8 +1,8 @@
 // Band bins of one antenna for each window, held in a ring of slots until the combine releases them.
 module bin_buffer #(
   parameter ANT   = 0,
-  parameter NB    = 96,
-  parameter BM    = 12,
+  parameter NB    = 320,
+  parameter BM    = 16,
   parameter SLOTS = 4
 ) (
   input                                         clk,
@@ -29,7 +29,7 @@ module bin_buffer #(
   output                                        rd_sat,
   input                                         rd_start,
   input                                         rd_re,
-  input      [$clog2(SLOTS)+$clog2(NB)-1:0]     rd_addr,
+  input      [$clog2(SLOTS)+$clog2(NB)-1:0]     rd_addr,       // NB x slot + offset
   output     [35:0]                             rd_data,
   input                                         rd_release,
 
@@ -38,10 +38,12 @@ module bin_buffer #(
 
   localparam SW = $clog2(SLOTS);
   localparam BW = $clog2(NB);
+  localparam RW = SW + BW;
   // Integer sizes narrowed to the bin arithmetic.
   /* verilator lint_off WIDTHTRUNC */
   localparam [10:0] MARGIN = BM;
   localparam [10:0] KEPT   = NB;
+  localparam [RW-1:0] SLOT_WORDS = NB;
   /* verilator lint_on WIDTHTRUNC */
   localparam [SW:0] DEPTH  = {1'b1, {SW{1'b0}}};
 
@@ -76,15 +78,29 @@ module bin_buffer #(
     end
   endgenerate
 
-  wire [10:0] offset = bin - slot_low[fill_slot];
-  wire        keep = mine & filling & (offset < KEPT);
+  // Slot s starts at word NB s, so that a slot of NB words takes no more memory than it needs.
+  // The base is a sum of shifted constants, because synthesis maps a product to a multiplier.
+  function [RW-1:0] slot_base;
+    input [SW-1:0] slot;
+    integer s;
+    begin
+      slot_base = {RW{1'b0}};
+      for (s = 0; s < SW; s = s + 1)
+        if (slot[s])
+          slot_base = slot_base + (SLOT_WORDS << s);
+    end
+  endfunction
+
+  wire [RW-1:0] fill_base = slot_base(fill_slot);
+  wire [10:0]   offset    = bin - slot_low[fill_slot];
+  wire          keep      = mine & filling & (offset < KEPT);
 
   reg          write_en;
-  reg [SW+BW-1:0] write_addr;
+  reg [RW-1:0] write_addr;
   reg [35:0]   write_data;
 
   always @(posedge clk) begin
-    write_addr <= {fill_slot, offset[BW-1:0]};
+    write_addr <= fill_base + {{(RW-BW){1'b0}}, offset[BW-1:0]};
     write_data <= {fft_out_re, fft_out_im};
   end
 
@@ -126,9 +142,10 @@ module bin_buffer #(
 
   // STORE
   prach_sram_dp #(
-    .AW       (SW + BW),
+    .AW       (RW),
     .DW       (36),
-    .READ_OLD (0)
+    .READ_OLD (0),
+    .WORDS    (SLOTS * NB)
   ) u_bins (
     .clk   (clk),
     .we    (write_en),
@@ -148,7 +165,7 @@ module bin_buffer #(
         $display("ERROR %m: start of a slot that is not full");
       if (rd_release & (release_ptr == start_ptr))
         $display("ERROR %m: release of a slot that was never started");
-      if (rd_re & (rd_addr[SW+BW-1:BW] == fill_slot) & filling)
+      if (rd_re & (rd_addr >= fill_base) & (rd_addr - fill_base < SLOT_WORDS) & filling)
         $display("ERROR %m: read of the slot being filled");
     end
   /* verilator lint_on SYNCASYNCNET */

@@ -6,6 +6,7 @@ module combine #(
   parameter NB        = 96,
   parameter BM        = 12,
   parameter SLOTS     = 4,
+  parameter FORMAT3   = 0,     // format 3 served, NB and BM must hold its taps
   parameter TABLE_DIR = "rtl/core/tables/"
 ) (
   input                                         clk,
@@ -20,6 +21,7 @@ module combine #(
   input                                         info_last,
   input                                         info_bank,
   input      [10:0]                             info_band_start,
+  input      [1:0]                              info_format,
   input      [1:0]                              info_turn,
   input      [25:0]                             info_freq,    // offsets of antennas 1 and 0
 
@@ -73,33 +75,48 @@ module combine #(
   localparam AW  = (KA > 1) ? $clog2(KA) : 1;
   localparam BW  = $clog2(NB);
   localparam SW  = $clog2(SLOTS);
+  localparam RW  = SW + BW;                // bin buffer address
   localparam TW  = (J > 1) ? $clog2(J) : 1;
   localparam WX  = $clog2(12 * J);
   localparam WAW = 5 + WX;
   localparam KW  = AW + 1;                 // accumulator key {bank, tone}
-  localparam IW  = 67;
+  localparam IW  = 68;
 
   localparam [SW:0] DEPTH  = {1'b1, {SW{1'b0}}};
 
-  // Accumulator tone 0 is k_abs = 12 band_start + 7 - UM. Its residue and the bin of its first tap
-  // do not depend on band_start. The offset keeps the integer division on positive numbers.
+  // Accumulator tone 0 is k_abs = 12 band_start + 7 - UM. In format 3 the tones are four fine tones
+  // apart and tone 0 is k_abs = 12 band_start + 48 - 4 UM. Residue and first tap bin of tone 0 do
+  // not depend on band_start. The offset keeps the integer division on positive numbers.
   localparam integer TONE0  = 7 - UM;
+  localparam integer TONE3  = 48 - 4 * UM;
   localparam integer LIFT   = 1024;
   localparam integer R0     = (TONE0 + 12 * LIFT) % 12;
   localparam integer Q0     = (TONE0 + 12 * LIFT) / 12 - LIFT;
   localparam integer QLAST  = (TONE0 + KA - 1 + 12 * LIFT) / 12 - LIFT;
+  localparam integer R3     = (TONE3 + 12 * LIFT) % 12;
+  localparam integer Q3     = (TONE3 + 12 * LIFT) / 12 - LIFT;
+  localparam integer Q3LAST = (TONE3 + 4 * (KA - 1) + 12 * LIFT) / 12 - LIFT;
   localparam integer TAP0   = (J == 1) ? 0 : 1 - J / 2;
   localparam integer B0     = Q0 + BM + TAP0;
   localparam integer BLAST  = QLAST + BM + TAP0 + J - 1;
+  localparam integer B3     = Q3 + BM + TAP0;
+  localparam integer B3LAST = Q3LAST + BM + TAP0 + J - 1;
 
   // Integer structure constants narrowed to the counters they load.
   /* verilator lint_off WIDTHTRUNC */
-  localparam signed [15:0] TONE0_K  = TONE0;
-  localparam [3:0]         R0_4     = R0;
-  localparam [BW-1:0]      B0_B     = B0;
-  localparam [WX-1:0]      W0       = R0 * J;
-  localparam [TW-1:0]      TAP_END  = J - 1;
-  localparam [AW-1:0]      TONE_END = KA - 1;
+  localparam signed [15:0] TONE0_K    = TONE0;
+  localparam signed [15:0] TONE3_K    = TONE3;
+  localparam [3:0]         R0_4       = R0;
+  localparam [3:0]         R3_4       = R3;
+  localparam [RW-1:0]      B0_A       = B0;
+  localparam [RW-1:0]      B3_A       = B3;
+  localparam [RW-1:0]      SLOT_WORDS = NB;
+  localparam [WX-1:0]      W0         = R0 * J;
+  localparam [WX-1:0]      W3         = R3 * J;
+  localparam [WX-1:0]      W_STEP0    = 1;
+  localparam [WX-1:0]      W_STEP3    = 3 * J + 1;
+  localparam [TW-1:0]      TAP_END    = J - 1;
+  localparam [AW-1:0]      TONE_END   = KA - 1;
   /* verilator lint_on WIDTHTRUNC */
 
   localparam [1:0] FREE = 2'd0;
@@ -108,7 +125,8 @@ module combine #(
 
   // An unknown module name stops elaboration when the structure does not fit the bin buffer.
   generate
-    if (B0 < 0 || BLAST >= NB || J < 1 || J > 8 || KA > 1024 || NB > 128 || (1 << SW) != SLOTS) begin : g_bad
+    if (B0 < 0 || BLAST >= NB || J < 1 || J > 8 || KA > 1024 || NB > 1024 || (1 << SW) != SLOTS ||
+        (FORMAT3 != 0 && (B3 < 0 || B3LAST >= NB))) begin : g_bad
       combine_parameters_out_of_range u_stop ();
     end
   endgenerate
@@ -129,12 +147,14 @@ module combine #(
 
   always @(posedge clk)
     if (info_valid & ~info_full) begin
-      info_mem[info_wr[SW-1:0]]   <= {info_freq, info_turn, info_tag, info_class, info_t_w, info_first,
-                                      info_last, info_bank, info_band_start};
+      info_mem[info_wr[SW-1:0]]   <= {info_format == 2'b11, info_freq, info_turn, info_tag,
+                                      info_class, info_t_w, info_first, info_last, info_bank,
+                                      info_band_start};
       info_wbank[info_wr[SW-1:0]] <= info_bank;
     end
 
   wire [IW-1:0] head       = info_mem[info_rd[SW-1:0]];
+  wire          head_f3    = (FORMAT3 != 0) & head[67];
   wire [25:0]   head_freq  = head[66:41];
   wire [1:0]    head_turn  = head[40:39];
   wire [5:0]    head_tag   = head[38:33];
@@ -155,6 +175,7 @@ module combine #(
   reg [14:0] next_step;
   reg [5:0]  next_tag;
   reg [3:0]  next_class;
+  reg        next_f3;
   reg        next_first;
   reg        next_last;
   reg        next_wbank;
@@ -183,9 +204,10 @@ module combine #(
   endfunction
 
   wire signed [15:0] band     = {{5{head_band[10]}}, head_band};
-  wire signed [15:0] k_signed = (band <<< 3) + (band <<< 2) + TONE0_K;
+  wire signed [15:0] k_signed = (band <<< 3) + (band <<< 2) + (head_f3 ? TONE3_K : TONE0_K);
   wire        [14:0] k_mod    = phase_mod({{3{k_signed[15]}}, k_signed});
   wire        [14:0] t_mod    = phase_mod({4'd0, head_t_w});
+  wire        [14:0] t4_mod   = phase_mod({2'd0, head_t_w, 2'd0});
 
   // window centre T = t_w + 24576 turn + 1024, with turn from -2 to 1
   reg  signed [17:0] turn_base;
@@ -241,9 +263,10 @@ module combine #(
       next_k     <= k_mod;
       next_t     <= t_mod;
       next_phase <= 15'd0;
-      next_step  <= t_mod;
+      next_step  <= head_f3 ? t4_mod : t_mod;
       next_tag   <= head_tag;
-      next_class <= head_class;
+      next_class <= head_class ^ {head_f3, 3'b000};   // format 3 weights are classes 8 to 15
+      next_f3    <= head_f3;
       next_first <= head_first;
       next_last  <= head_last;
       next_wbank <= head_wbank;
@@ -284,8 +307,8 @@ module combine #(
   reg [AW-1:0]     tone;
   reg [TW-1:0]     tap;
   reg [3:0]        residue;
-  reg [BW-1:0]     tone_bin;
-  reg [BW-1:0]     bin;
+  reg [RW-1:0]     tone_bin;                // bin buffer address of tap 0
+  reg [RW-1:0]     bin;
   reg [WX-1:0]     weight_index;
   reg [14:0]       phase;
   reg [14:0]       step;
@@ -294,15 +317,29 @@ module combine #(
   reg              win_wbank;
   reg [3:0]        win_class;
   reg [5:0]        win_tag;
-  reg [SW-1:0]     win_slot;
+  reg              win_f3;
 
   assign start = ~run & next_ready & bb0_avail & bb1_avail & bank_ok;
+
+  // NB x slot as a sum of shifted constants, because synthesis maps a product to a multiplier
+  function [RW-1:0] slot_base;
+    input [SW-1:0] slot;
+    integer s;
+    begin
+      slot_base = {RW{1'b0}};
+      for (s = 0; s < SW; s = s + 1)
+        if (slot[s])
+          slot_base = slot_base + (SLOT_WORDS << s);
+    end
+  endfunction
+
+  wire [RW-1:0] start_bin = slot_base(bb0_slot) + (next_f3 ? B3_A : B0_A);
 
   wire advance    = run & ~wt_we;   // a weight write takes the table port for one issue cycle
   wire last_tap   = tap == TAP_END;
   wire last_tone  = tone == TONE_END;
   wire window_end = last_tap & last_tone;
-  wire wrap       = residue == 4'd11;
+  wire wrap       = win_f3 ? (residue == 4'd8) : (residue == 4'd11);
 
   wire [15:0] phase_sum  = {1'b0, phase} + {1'b0, step};
   wire [14:0] phase_next = phase_mod({3'd0, phase_sum});
@@ -320,10 +357,10 @@ module combine #(
     if (start) begin
       tone         <= {AW{1'b0}};
       tap          <= {TW{1'b0}};
-      residue      <= R0_4;
-      tone_bin     <= B0_B;
-      bin          <= B0_B;
-      weight_index <= W0;
+      residue      <= next_f3 ? R3_4 : R0_4;
+      tone_bin     <= start_bin;
+      bin          <= start_bin;
+      weight_index <= next_f3 ? W3 : W0;
       phase        <= start_phase;
       step         <= next_step;
       win_first    <= start_grid;
@@ -331,15 +368,15 @@ module combine #(
       win_wbank    <= next_wbank;
       win_class    <= next_class;
       win_tag      <= next_tag;
-      win_slot     <= bb0_slot;
+      win_f3       <= next_f3;
     end else if (advance) begin
       if (last_tap) begin
         tap          <= {TW{1'b0}};
         tone         <= tone + 1'b1;
-        residue      <= wrap ? 4'd0 : residue + 1'b1;
+        residue      <= wrap ? 4'd0 : residue + (win_f3 ? 4'd4 : 4'd1);
         tone_bin     <= tone_bin + wrap;
         bin          <= tone_bin + wrap;
-        weight_index <= wrap ? {WX{1'b0}} : weight_index + 1'b1;
+        weight_index <= wrap ? {WX{1'b0}} : weight_index + (win_f3 ? W_STEP3 : W_STEP0);
         phase        <= phase_next;
       end else begin
         tap          <= tap + 1'b1;
@@ -412,8 +449,7 @@ module combine #(
   reg [11:1]      grid_last;
   reg [11*KW-1:0] key_pipe;
   reg [11*6-1:0]  tag_pipe;
-  reg [SW-1:0]    slot1, slot2, slot3, slot4, slot5;
-  reg [BW-1:0]    bin1, bin2, bin3, bin4, bin5;
+  reg [RW-1:0]    bin1, bin2, bin3, bin4, bin5;
   reg [WAW-1:0]   weight_addr1;
 
   // The start pulse is followed too, for the turn of the second antenna.
@@ -435,11 +471,6 @@ module combine #(
     grid_last    <= {grid_last[10:1], window_end & win_last};
     key_pipe     <= {key_pipe[10*KW-1:0], cur_bank, tone};
     tag_pipe     <= {tag_pipe[10*6-1:0], win_tag};
-    slot1        <= win_slot;
-    slot2        <= slot1;
-    slot3        <= slot2;
-    slot4        <= slot3;
-    slot5        <= slot4;
     bin1         <= bin;
     bin2         <= bin1;
     bin3         <= bin2;
@@ -613,7 +644,7 @@ module combine #(
 
   // BIN READ (S5) AND SLOT RELEASE (S6)
   assign bb_re        = valid[5];
-  assign bb_raddr     = {slot5, bin5};
+  assign bb_raddr     = bin5;
   assign bb_release   = valid[6] & window_last[6];
   assign win_done     = bb_release;
   assign win_done_tag = tag_pipe[6*6-1 -: 6];

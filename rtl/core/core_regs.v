@@ -3,6 +3,7 @@ module core_regs #(
   parameter J   = 4,
   parameter W   = 64,
   parameter SH  = 18,   // shift of the chosen structure
+  parameter SH_F3 = 18, // format 3 shift of the chosen structure
   parameter RCW = 4     // row class width
 ) (
   input             clk,
@@ -32,6 +33,9 @@ module core_regs #(
   output reg [4:0]  rc_wdata,
   output reg [5:0]  sh0,
   output reg [5:0]  sh1,
+  output reg [5:0]  sh0_f3,
+  output reg [5:0]  sh1_f3,
+  output reg [3:0]  rows_loaded,    // bit 2 bank + 1 format 3, bit 2 bank formats 0 and 1
   output reg        active_bank,
   output     [27:0] wl_count,       // 7 bits for each {bank, format}
 
@@ -50,6 +54,8 @@ module core_regs #(
   input      [1:0]  window_done,
   input      [1:0]  grid_sent,
   input      [1:0]  occasion_dropped,
+  input             no_rows,         // descriptor refused for want of rows
+  input             band_refused,    // format 3 descriptor refused for its band start
   input      [1:0]  list_error,
   input      [1:0]  combine_error,
   input             bin_error,
@@ -61,25 +67,30 @@ module core_regs #(
   localparam TB  = $clog2(W);
   localparam [5:0] ROWS = 1 << RCW;
 
-  localparam [13:0] A_STATUS      = 14'h000,
-                    A_ACTIVE_BANK = 14'h001,
-                    A_ERRORS      = 14'h002,
-                    A_WINDOWS     = 14'h003,
-                    A_GRIDS       = 14'h004,
-                    A_DROPS       = 14'h005,
-                    A_EXPONENTS   = 14'h006,
-                    A_SAT_GRIDS   = 14'h007,
-                    A_WL_ADDR     = 14'h010,
-                    A_WL_DATA     = 14'h011,
-                    A_WT_ADDR     = 14'h012,
-                    A_WT_DATA     = 14'h013,
-                    A_H_ADDR      = 14'h014,
-                    A_H_DATA      = 14'h015,
-                    A_RC_ADDR     = 14'h016,
-                    A_RC_DATA     = 14'h017,
-                    A_SH0         = 14'h018,
-                    A_SH1         = 14'h019,
-                    A_WL_COUNT    = 14'h020;   // to 0x023, {bank, format}
+  localparam [13:0] A_STATUS       = 14'h000,
+                    A_ACTIVE_BANK  = 14'h001,
+                    A_ERRORS       = 14'h002,
+                    A_WINDOWS      = 14'h003,
+                    A_GRIDS        = 14'h004,
+                    A_DROPS        = 14'h005,
+                    A_EXPONENTS    = 14'h006,
+                    A_SAT_GRIDS    = 14'h007,
+                    A_NO_ROWS      = 14'h008,
+                    A_BAND_REFUSED = 14'h009,
+                    A_WL_ADDR      = 14'h010,
+                    A_WL_DATA      = 14'h011,
+                    A_WT_ADDR      = 14'h012,
+                    A_WT_DATA      = 14'h013,
+                    A_H_ADDR       = 14'h014,
+                    A_H_DATA       = 14'h015,
+                    A_RC_ADDR      = 14'h016,
+                    A_RC_DATA      = 14'h017,
+                    A_SH0          = 14'h018,
+                    A_SH1          = 14'h019,
+                    A_SH0_F3       = 14'h01A,
+                    A_SH1_F3       = 14'h01B,
+                    A_ROWS_LOADED  = 14'h01C,
+                    A_WL_COUNT     = 14'h020;   // to 0x023, {bank, format}
 
   // REQUEST STAGE
 
@@ -161,7 +172,8 @@ module core_regs #(
   wire refuse_wt    = write && access_wt && wt_port[0] && bank_busy[wt_bank];
   wire refuse_h     = write && access_h && h_port[0] && (bank_busy[h_bank] || h_row_bad);
   wire refuse_rc    = write && access_rc && (bank_busy[rc_bank] || rc_class_bad);
-  wire refuse_sh    = write && ((addr_q == A_SH0 && bank_busy[0]) || (addr_q == A_SH1 && bank_busy[1]));
+  wire refuse_sh    = write && (((addr_q == A_SH0 || addr_q == A_SH0_F3) && bank_busy[0]) ||
+                              ((addr_q == A_SH1 || addr_q == A_SH1_F3) && bank_busy[1]));
   wire refuse_count = write && is_count && bank_busy[count_bank];
   wire refused      = refuse_wl || refuse_wt || refuse_h || refuse_rc || refuse_sh || refuse_count;
 
@@ -251,15 +263,18 @@ module core_regs #(
     end
 
   // LOADED SETTINGS
-  // The shifts and list counts belong to the loaded tables, so like the table memories they keep
-  // their values through a core soft reset. Only a finished host write changes them, and the host
-  // sends no soft reset while one is in flight.
-  localparam [5:0] SH_RESET = SH;
+  // The shifts, list counts and rows-loaded flags belong to the loaded tables, so like the table
+  // memories they keep their values through a core soft reset. Only a finished host write changes
+  // them, and the host sends no soft reset while one is in flight.
+  localparam [5:0] SH_RESET    = SH;
+  localparam [5:0] SH_F3_RESET = SH_F3;
 
   always @(posedge clk or negedge rst_tables_n)
     if (!rst_tables_n) begin
       sh0 <= SH_RESET;
       sh1 <= SH_RESET;
+      sh0_f3 <= SH_F3_RESET;
+      sh1_f3 <= SH_F3_RESET;
       for (n = 0; n < 4; n = n + 1)
         count[n] <= 7'd0;
     end else if (write) begin
@@ -267,9 +282,23 @@ module core_regs #(
         sh0 <= wdata_q[5:0];
       if (addr_q == A_SH1 && !bank_busy[1])
         sh1 <= wdata_q[5:0];
+      if (addr_q == A_SH0_F3 && !bank_busy[0])
+        sh0_f3 <= wdata_q[5:0];
+      if (addr_q == A_SH1_F3 && !bank_busy[1])
+        sh1_f3 <= wdata_q[5:0];
       if (is_count && !bank_busy[count_bank])
         count[addr_q[1:0]] <= wdata_q[6:0];
     end
+
+  // ROWS LOADED
+  // An H word stored in rows 0 to 11 marks formats 0 and 1 of its bank, in rows 12 to 14 format 3.
+  wire [4:0] stored_row = h_waddr[10:6];
+
+  always @(posedge clk or negedge rst_tables_n)
+    if (!rst_tables_n)
+      rows_loaded <= 4'd0;
+    else if (h_we && stored_row < 5'd15)
+      rows_loaded[{h_waddr[11], stored_row >= 5'd12}] <= 1'b1;
 
   // table words, low half first
   always @(posedge clk) begin
@@ -297,6 +326,8 @@ module core_regs #(
   reg [31:0] grids;
   reg [31:0] drops;
   reg [31:0] sat_grids;
+  reg [31:0] no_rows_count;
+  reg [31:0] band_refused_count;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -305,6 +336,8 @@ module core_regs #(
       grids     <= 32'd0;
       drops     <= 32'd0;
       sat_grids <= 32'd0;
+      no_rows_count      <= 32'd0;
+      band_refused_count <= 32'd0;
     end else begin
       if (write && addr_q == A_ERRORS)
         errors <= errors & ~wdata_q[5:0];
@@ -324,6 +357,8 @@ module core_regs #(
       grids   <= grids + {31'd0, grid_sent[0]} + {31'd0, grid_sent[1]};
       drops   <= drops + {31'd0, occasion_dropped[0]} + {31'd0, occasion_dropped[1]};
       sat_grids <= sat_grids + {31'd0, lane_sat_grid[0]} + {31'd0, lane_sat_grid[1]};
+      no_rows_count      <= no_rows_count + {31'd0, no_rows};
+      band_refused_count <= band_refused_count + {31'd0, band_refused};
     end
 
   // READS
@@ -334,21 +369,26 @@ module core_regs #(
   always @(*) begin
     read_word = 32'd0;
     case (addr_q)
-      A_STATUS:      read_word = {26'd0, ici_busy, seq_busy, bank_busy};
-      A_ACTIVE_BANK: read_word = {31'd0, active_bank};
-      A_ERRORS:      read_word = {26'd0, errors};
-      A_WINDOWS:     read_word = windows;
-      A_GRIDS:       read_word = grids;
-      A_DROPS:       read_word = drops;
-      A_EXPONENTS:   read_word = {16'd0, exponents};
-      A_SAT_GRIDS:   read_word = sat_grids;
-      A_WL_ADDR:     read_word = {23'd0, wl_addr};
-      A_WT_ADDR:     read_word = {19'd0, wt_port};
-      A_H_ADDR:      read_word = {19'd0, h_port};
-      A_RC_ADDR:     read_word = {21'd0, rc_port};
-      A_SH0:         read_word = {26'd0, sh0};
-      A_SH1:         read_word = {26'd0, sh1};
-      default:       if (is_count) read_word = {25'd0, count[addr_q[1:0]]};
+      A_STATUS:       read_word = {26'd0, ici_busy, seq_busy, bank_busy};
+      A_ACTIVE_BANK:  read_word = {31'd0, active_bank};
+      A_ERRORS:       read_word = {26'd0, errors};
+      A_WINDOWS:      read_word = windows;
+      A_GRIDS:        read_word = grids;
+      A_DROPS:        read_word = drops;
+      A_EXPONENTS:    read_word = {16'd0, exponents};
+      A_SAT_GRIDS:    read_word = sat_grids;
+      A_NO_ROWS:      read_word = no_rows_count;
+      A_BAND_REFUSED: read_word = band_refused_count;
+      A_WL_ADDR:      read_word = {23'd0, wl_addr};
+      A_WT_ADDR:      read_word = {19'd0, wt_port};
+      A_H_ADDR:       read_word = {19'd0, h_port};
+      A_RC_ADDR:      read_word = {21'd0, rc_port};
+      A_SH0:          read_word = {26'd0, sh0};
+      A_SH1:          read_word = {26'd0, sh1};
+      A_SH0_F3:       read_word = {26'd0, sh0_f3};
+      A_SH1_F3:       read_word = {26'd0, sh1_f3};
+      A_ROWS_LOADED:  read_word = {28'd0, rows_loaded};
+      default:        if (is_count) read_word = {25'd0, count[addr_q[1:0]]};
     endcase
   end
 

@@ -52,6 +52,8 @@ module ici #(
   input      [4:0]  rc_wdata,        // classes past 2^RCW refused
   input      [5:0]  sh0,
   input      [5:0]  sh1,
+  input      [5:0]  sh0_f3,          // format 3 shifts
+  input      [5:0]  sh1_f3,
 
   // grid output
   output            grid_valid,
@@ -91,6 +93,7 @@ module ici #(
   localparam [10:0] FILL_TONES = W;
   localparam [10:0] KA_WORDS   = KA;
   localparam [5:0]  ROWS       = 1 << RCW;
+  localparam [RCW-1:0] ROW_F3  = 12;      // first format 3 row, the rows follow k3 mod 3
 
   localparam [2:0] S_IDLE  = 3'd0,
                    S_EXP   = 3'd1,
@@ -101,7 +104,7 @@ module ici #(
   // Unsupported sizes stop elaboration on a module that does not exist.
   generate
     if (W % 4 != 0 || W < 16 || W > 64 || ACC_LATENCY < 1 || ACC_LATENCY > 2 || KA > 1024 ||
-        RCW < 1 || RCW > 5 || UM < W / 2 || TONES - 1 + UM + W / 2 > KA) begin : g_bad
+        RCW < 4 || RCW > 5 || UM < W / 2 || TONES - 1 + UM + W / 2 > KA) begin : g_bad
       ici_parameters_out_of_range u_stop ();
     end
   endgenerate
@@ -141,6 +144,7 @@ module ici #(
   wire            head_nogrid  = head[0];
   wire            head_dropped = head[1];
   wire            head_bank    = head[19];
+  wire            head_f3      = head[32:31] == 2'b11;
 
   // PENDING BANKS
 
@@ -243,6 +247,8 @@ module ici #(
   reg  [10:0] tone;             // from -W, the first W tones only fill the window
   reg  [GW-1:0] group;
   reg  [RCW-1:0] rowclass;
+  reg            format3;
+  reg  [1:0]     row_f3;          // (tone + 1) mod 3, from tone -1
   reg  [3:0]  drain_count;
   reg  [9:0]  emit_addr;
   reg  [9:0]  sent_count;
@@ -342,6 +348,8 @@ module ici #(
       tone           <= 11'd0;
       group          <= {GW{1'b0}};
       rowclass       <= {RCW{1'b0}};
+      format3        <= 1'b0;
+      row_f3         <= 2'd0;
       drain_count    <= 4'd0;
       acc_bank       <= 1'b0;
       table_bank     <= 1'b0;
@@ -399,7 +407,8 @@ module ici #(
               acc_bank     <= pend_bank[0];
               lane_sat     <= pend_sat[0];
               table_bank   <= head_bank;
-              shift        <= head_bank ? sh1 : sh0;
+              format3      <= head_f3;
+              shift        <= head_f3 ? (head_bank ? sh1_f3 : sh0_f3) : (head_bank ? sh1 : sh0);
               antenna      <= 1'b0;
               read_count   <= 11'd0;
               return_count <= 11'd0;
@@ -435,7 +444,8 @@ module ici #(
           end
           if (group_last) begin
             group    <= {GW{1'b0}};
-            rowclass <= rc_q;
+            rowclass <= format3 ? ROW_F3 + {{(RCW-2){1'b0}}, row_f3} : rc_q;
+            row_f3   <= (tone_next[10] || row_f3 == 2'd2) ? 2'd0 : row_f3 + 2'd1;
             tone     <= tone_next;
             if (tone_last) begin
               drain_count <= 4'd0;

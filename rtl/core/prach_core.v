@@ -3,10 +3,11 @@ module prach_core #(
   parameter J         = 4,
   parameter KA        = 902,
   parameter UM        = 32,
-  parameter NB        = 96,
-  parameter BM        = 12,
+  parameter NB        = 320,
+  parameter BM        = 16,
   parameter W         = 64,
   parameter SH        = 18,      // correction shift after a power-on reset
+  parameter SH_F3     = 18,      // format 3 correction shift after a power-on reset
   parameter RCW       = 4,       // row class width of the correction
   parameter SLOTS     = 4,
   parameter TABLE_DIR = "rtl/core/tables/"
@@ -135,6 +136,10 @@ module prach_core #(
   wire [10:0]   rc_waddr;
   wire [4:0]    rc_wdata;
   wire [5:0]    sh0, sh1;
+  wire [5:0]    sh0_f3, sh1_f3;
+  wire [3:0]    rows_loaded;
+  wire          no_rows;
+  wire          band_refused;
   wire [27:0]   wl_count;
   wire [1:0]    list_req;
   wire [7:0]    list_addr [0:1];
@@ -150,7 +155,7 @@ module prach_core #(
   wire [15:0]   exponents;
   wire [1:0]    lane_sat_grid;
 
-  core_regs #(.J(J), .W(W), .SH(SH), .RCW(RCW)) u_regs (
+  core_regs #(.J(J), .W(W), .SH(SH), .SH_F3(SH_F3), .RCW(RCW)) u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
     .rst_tables_n     (rst_tables_n),
@@ -172,6 +177,9 @@ module prach_core #(
     .rc_wdata         (rc_wdata),
     .sh0              (sh0),
     .sh1              (sh1),
+    .sh0_f3           (sh0_f3),
+    .sh1_f3           (sh1_f3),
+    .rows_loaded      (rows_loaded),
     .active_bank      (active_bank),
     .wl_count         (wl_count),
     .list_req0        (list_req[0]),
@@ -186,6 +194,8 @@ module prach_core #(
     .window_done      (window_done),
     .grid_sent        (grid_sent),
     .occasion_dropped (occasion_dropped),
+    .no_rows          (no_rows),
+    .band_refused     (band_refused),
     .list_error       (list_error),
     .combine_error    (combine_error),
     .bin_error        (|bin_error),
@@ -202,10 +212,32 @@ module prach_core #(
 
   // DESCRIPTOR
 
+  // Format 3 taps read bins band_start + LOW3 to band_start + HIGH3 (-8 to 295), which must stay
+  // within -1,024 to 1,023.
+  localparam integer LIFT  = 1024;
+  localparam integer TAP0  = (J == 1) ? 0 : 1 - J / 2;
+  localparam integer LOW3  = (48 - 4 * UM + 12 * LIFT) / 12 - LIFT + TAP0;
+  localparam integer HIGH3 = (48 - 4 * UM + 4 * (KA - 1) + 12 * LIFT) / 12 - LIFT + TAP0 + J - 1;
+  /* verilator lint_off WIDTHTRUNC */
+  localparam signed [10:0] BAND3_LOW  = -1024 - LOW3;
+  localparam signed [10:0] BAND3_HIGH = 1023 - HIGH3;
+  /* verilator lint_on WIDTHTRUNC */
+
   wire [1:0] seq_ready;
   wire       desc_accept = desc_valid && desc_ready;
-  wire [1:0] count_index = {desc_h_bank, desc_format[0]};
-  wire [6:0] list_count  = wl_count[7 * count_index +: 7];
+  wire       desc_f3     = desc_format == 2'b11;
+  wire [1:0] count_index = {desc_h_bank, desc_format == 2'b01};
+
+  // A descriptor without rows for its format, or a format 3 band that the taps would carry past
+  // bin 1,023 or -1,024, is walked as an empty list, so that its replay is still consumed.
+  wire       rows_ok     = desc_format[1] ? desc_f3 && rows_loaded[{desc_h_bank, 1'b1}] :
+                                            rows_loaded[{desc_h_bank, 1'b0}];
+  wire       band_ok     = !desc_f3 || ($signed(desc_band_start) >= BAND3_LOW &&
+                                        $signed(desc_band_start) <= BAND3_HIGH);
+  wire [6:0] list_count  = (rows_ok && band_ok) ? wl_count[7 * count_index +: 7] : 7'd0;
+
+  assign no_rows      = desc_accept && !rows_ok;
+  assign band_refused = desc_accept && rows_ok && !band_ok;
 
   assign desc_ready = alive && (&seq_ready);
 
@@ -290,6 +322,7 @@ module prach_core #(
       wire [10:0] claim_band_start;
       wire        info_bank;
       wire [10:0] info_band_start;
+      wire [1:0]  info_format;
       wire [1:0]  info_turn;
       wire [25:0] info_freq;
       wire        rec_valid, rec_ready;
@@ -357,6 +390,7 @@ module prach_core #(
         .win_last            (info_last[lane]),
         .win_bank            (info_bank),
         .win_band_start      (info_band_start),
+        .win_format          (info_format),
         .win_turn            (info_turn),
         .win_freq            (info_freq),
         .rec_valid           (rec_valid),
@@ -490,7 +524,8 @@ module prach_core #(
       wire        grid_drop;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      combine #(.J(J), .KA(KA), .UM(UM), .NB(NB), .BM(BM), .SLOTS(SLOTS), .TABLE_DIR(TABLE_DIR)) u_combine (
+      combine #(.J(J), .KA(KA), .UM(UM), .NB(NB), .BM(BM), .SLOTS(SLOTS), .FORMAT3(1),
+                .TABLE_DIR(TABLE_DIR)) u_combine (
         .clk             (clk),
         .rst_n           (rst_n),
         .info_valid      (info_valid[lane]),
@@ -501,6 +536,7 @@ module prach_core #(
         .info_last       (info_last[lane]),
         .info_bank       (info_bank),
         .info_band_start (info_band_start),
+        .info_format     (info_format),
         .info_turn       (info_turn),
         .info_freq       (info_freq),
         .wt_we           (wt_we),
@@ -547,7 +583,16 @@ module prach_core #(
       wire        grid_sent_pulse;
       wire [3:0]  exponent0, exponent1;
 
-      ici #(.LANE(lane), .KA(KA), .UM(UM), .W(W), .RCW(RCW), .ACC_LATENCY(1)) u_ici (
+      // The accumulator word is registered on its way to the correction's shift, because the block
+      // RAM output and the route across the device left that path at the clock target.
+      reg  [63:0] acc_held0, acc_held1;
+
+      always @(posedge clk) begin
+        acc_held0 <= acc_rdata0;
+        acc_held1 <= acc_rdata1;
+      end
+
+      ici #(.LANE(lane), .KA(KA), .UM(UM), .W(W), .RCW(RCW), .ACC_LATENCY(2)) u_ici (
         .clk              (clk),
         .rst_n            (rst_n),
         .rec_valid        (rec_valid),
@@ -575,8 +620,8 @@ module prach_core #(
         .acc_rd_en        (acc_re),
         .acc_rd_bank      (acc_rbank),
         .acc_rd_addr      (acc_raddr),
-        .acc_rd_data0     (acc_rdata0),
-        .acc_rd_data1     (acc_rdata1),
+        .acc_rd_data0     (acc_held0),
+        .acc_rd_data1     (acc_held1),
         .h_we             (h_we),
         .h_waddr          (h_waddr),
         .h_wdata          (h_wdata),
@@ -585,6 +630,8 @@ module prach_core #(
         .rc_wdata         (rc_wdata),
         .sh0              (sh0),
         .sh1              (sh1),
+        .sh0_f3           (sh0_f3),
+        .sh1_f3           (sh1_f3),
         .grid_valid       (lane_grid_valid[lane]),
         .grid_ready       (lane_grid_ready[lane]),
         .grid_data        (lane_grid_data[lane]),

@@ -35,7 +35,7 @@ module window_seq (
 
   // window list read
   output reg        list_req,
-  output     [7:0]  list_addr,       // {bank, format[0], index[5:0]}
+  output     [7:0]  list_addr,       // {bank, format == 1, index[5:0]}
   input             list_ack,
   input      [62:0] list_data,       // bit 63 of the list word is reserved
 
@@ -63,6 +63,7 @@ module window_seq (
   output reg        win_last,
   output            win_bank,
   output     [10:0] win_band_start,
+  output     [1:0]  win_format,
   output     [25:0] win_freq,
 
   // grid record to the correction
@@ -151,6 +152,7 @@ module window_seq (
   assign rec_trained         = trained;
   assign win_bank            = bank;
   assign win_band_start      = band_start;
+  assign win_format          = format;
   assign win_freq            = freq;
   assign bb_claim_band_start = band_start;
 
@@ -172,7 +174,8 @@ module window_seq (
   wire [1:0]  entry_turn  = entry[62:61];
   wire        entry_last  = ({1'b0, index} == count - 7'd1);
 
-  assign list_addr = {bank, format[0], index};
+  // Format 3 walks the format 0 list of its bank.
+  assign list_addr = {bank, format == 2'b01, index};
 
   // WINDOW BEING FED
 
@@ -236,8 +239,10 @@ module window_seq (
     else
       fft_in_valid <= feed || zero_feed;
 
+  // The data is not looked at while fft_in_valid is low, so the mask leaves out the handshake terms
+  // of feed, which are the longest path of the core.
   always @(posedge clk) begin
-    fft_in_data  <= (feed && masked_in) ? rp_data : 32'd0;
+    fft_in_data  <= (!zero_feed && masked_in) ? rp_data : 32'd0;
     fft_in_ant   <= zero_feed ? odd : word_odd;
     fft_in_first <= zero_feed ? (offset == 12'd0 && !odd) : (feed && at_start);
     fft_in_tag   <= index;

@@ -2,7 +2,8 @@
 module prach_sram_dp #(
   parameter AW       = 10,
   parameter DW       = 32,
-  parameter READ_OLD = 1   // 0: the user never reads the word it writes in the same cycle
+  parameter READ_OLD = 1,  // 0: the user never reads the word it writes in the same cycle
+  parameter WORDS    = 1 << AW
 ) (
   input               clk,
   input               we,
@@ -13,7 +14,7 @@ module prach_sram_dp #(
   output reg [DW-1:0] rdata
 );
 
-  reg [DW-1:0] mem [0:(1<<AW)-1];
+  reg [DW-1:0] mem [0:WORDS-1];
 
   always @(posedge clk) begin
     if (we)

@@ -2,7 +2,8 @@
 module prach_sram_dp #(
   parameter AW       = 10,
   parameter DW       = 32,
-  parameter READ_OLD = 1
+  parameter READ_OLD = 1,
+  parameter WORDS    = 1 << AW
 ) (
   input               clk,
   input               we,
@@ -17,7 +18,7 @@ module prach_sram_dp #(
   // builds the old-data case from a delayed write and a bypass, which READ_OLD = 0 leaves out.
   generate
     if (READ_OLD != 0) begin : g_old
-      reg [DW-1:0] mem [0:(1<<AW)-1];
+      reg [DW-1:0] mem [0:WORDS-1];
 
       always @(posedge clk) begin
         if (we)
@@ -27,7 +28,7 @@ module prach_sram_dp #(
       end
     end else begin : g_free
       (* no_rw_check *)
-      reg [DW-1:0] mem [0:(1<<AW)-1];
+      reg [DW-1:0] mem [0:WORDS-1];
 
       always @(posedge clk) begin
         if (we)

@@ -61,6 +61,7 @@ def window_list(case, rng):
                 "turn": (index % 3 - 1) if grid.get("turns") else 0,
                 "freq": list(grid.get("freq", (0, 0))),
                 "extreme": bool(grid.get("extreme", False)),
+                "format": int(grid.get("format", 0)),
             })
     return windows
 
@@ -97,7 +98,8 @@ def generate(case, out):
         for w in windows:
             info = (w["tag"] << 33) | (w["class"] << 29) | (w["t_w"] << 14) | (int(w["first"]) << 13) | \
                 (int(w["last"]) << 12) | (w["bank"] << 11) | (w["band_start"] & 0x7FF) | \
-                ((w["turn"] & 3) << 39) | ((w["freq"][0] & 0x1FFF) << 41) | ((w["freq"][1] & 0x1FFF) << 54)
+                ((w["turn"] & 3) << 39) | ((w["freq"][0] & 0x1FFF) << 41) | ((w["freq"][1] & 0x1FFF) << 54) | \
+                (w["format"] << 67)
             fw.write("%x\n" % ((int(w["reset"]) << 71) | info))
             re, im = bins_for(w, rng)
             w["bins_re"] = re
@@ -115,7 +117,7 @@ def generate(case, out):
         acc_im = np.zeros((2, case["KA"]), dtype=np.int64)
         for w in members:
             kept_re, kept_im = kept_bins(w["bins_re"], w["bins_im"], grid["band_start"], s)
-            re, im = window_products(kept_re, kept_im, w, grid["band_start"], s, w["freq"])
+            re, im = window_products(kept_re, kept_im, w, grid["band_start"], s, w["freq"], w["format"])
             acc_re += re.sum(axis=-1)
             acc_im += im.sum(axis=-1)
         expected[members[-1]["tag"]] = {
@@ -126,7 +128,8 @@ def generate(case, out):
         json.dump(expected, f)
 
     params = {"J": case["J"], "KA": case["KA"], "UM": case["UM"], "NB": case["NB"], "BM": case["BM"],
-              "SLOTS": case["SLOTS"], "WINDOWS": len(windows)}
+              "SLOTS": case["SLOTS"], "FORMAT3": int(any(g.get("format") == 3 for g in case["grids"])),
+              "WINDOWS": len(windows)}
     with open(out / "params.txt", "w") as f:
         f.write(" ".join("-Ptb_combine.%s=%d" % item for item in params.items()) + "\n")
     with open(out / "plusargs.txt", "w") as f:

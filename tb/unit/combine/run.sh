@@ -7,7 +7,7 @@ OUT=${COMBINE_OUT:-$ROOT/build/combine/tb}
 export PYTHONPATH=$ROOT/model${PYTHONPATH:+:$PYTHONPATH}
 
 CASES=("$@")
-[ ${#CASES[@]} -eq 0 ] && CASES=(chosen default taps8 tiny single offset)
+[ ${#CASES[@]} -eq 0 ] && CASES=(chosen default taps8 tiny single offset f3)
 
 RTL="rtl/core/bin_buffer.v ${COMBINE_RTL:-rtl/core/combine.v} rtl/core/phasor_rom.v rtl/core/lib/prach_rom.v
      rtl/core/lib/prach_sram_dp.v rtl/core/lib/prach_sram_sp.v tb/unit/combine/tb_combine.v"

@@ -8,6 +8,7 @@ module tb_combine;
   parameter NB        = 96;
   parameter BM        = 12;
   parameter SLOTS     = 4;
+  parameter FORMAT3   = 0;
   parameter WINDOWS   = 4;
   parameter TABLE_DIR = "rtl/core/tables/";
 
@@ -27,7 +28,7 @@ module tb_combine;
   reg  [5:0]  claim_tag;
   reg  [10:0] claim_band;
   reg         info_valid;
-  reg  [66:0] info;
+  reg  [68:0] info;
   reg         fft_valid;
   reg  [35:0] fft_data;
   reg         fft_ant;
@@ -89,12 +90,14 @@ module tb_combine;
   );
 
   combine #(
-    .J (J), .KA (KA), .UM (UM), .NB (NB), .BM (BM), .SLOTS (SLOTS), .TABLE_DIR (TABLE_DIR)
+    .J (J), .KA (KA), .UM (UM), .NB (NB), .BM (BM), .SLOTS (SLOTS), .FORMAT3 (FORMAT3),
+    .TABLE_DIR (TABLE_DIR)
   ) u_dut (
     .clk (clk), .rst_n (rst_n),
     .info_valid (info_valid), .info_tag (info[38:33]), .info_class (info[32:29]),
     .info_t_w (info[28:14]), .info_first (info[13]), .info_last (info[12]), .info_bank (info[11]),
-    .info_band_start (info[10:0]), .info_turn (info[40:39]), .info_freq (info[66:41]),
+    .info_band_start (info[10:0]), .info_format (info[68:67]), .info_turn (info[40:39]),
+    .info_freq (info[66:41]),
     .wt_we (wt_we), .wt_addr (wt_addr), .wt_wdata (weights[wt_addr]), .wt_bank_busy (wt_bank_busy),
     .bb0_avail (bb0_avail), .bb1_avail (bb1_avail), .bb0_slot (bb0_slot), .bb1_slot (bb1_slot),
     .bb0_tag (bb0_tag), .bb1_tag (bb1_tag), .bb_start (bb_start), .bb_re (bb_re),
@@ -173,7 +176,7 @@ module tb_combine;
       claim_tag  <= windows[index][38:33];
       claim_band <= windows[index][10:0];
       info_valid <= 1'b1;
-      info       <= windows[index][66:0];
+      info       <= windows[index][68:0];
       @(posedge clk);
       claim      <= 1'b0;
       info_valid <= 1'b0;

@@ -11,6 +11,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from prach_model.config import Structure  # noqa: E402
 from prach_model.correction import block_exponent, correct, header_exponent  # noqa: E402
 
 TONES = 839
@@ -62,6 +63,7 @@ def build_case(directory, seed, plant, size):
     rowclass = np.zeros((2, 1024), dtype=np.int64)
     rowclass[:, :TONES] = rng.integers(0, rows, (2, TONES))
     shift = [18, 12]
+    shift_f3 = [17, 13]
 
     # Rows from 'rows' to 31 of h.hex and a second pass of row classes past 'rows' must be refused.
     # Were they taken, the rows and classes in use would be overwritten by their aliases.
@@ -83,9 +85,23 @@ def build_case(directory, seed, plant, size):
         dict(acc=1, table=0, nogrid=0, dropped=0, link_err=0, source=1, filled=0, drops=0, count=65535,
              lane_sat=1, trained=0),
     ]
+
+    # Format 3 takes rows 12 + k mod 3 and its own shift, never the row-class map. A format 0 grid
+    # on the same table bank follows to show the map back in use.
+    grids += [
+        dict(acc=0, table=0, nogrid=0, dropped=0, link_err=0, source=0, filled=0, drops=0, count=0, lane_sat=0,
+             trained=1, format=3),
+        dict(acc=1, table=1, nogrid=0, dropped=1, link_err=0, source=0, filled=0, drops=0, count=0, lane_sat=1,
+             trained=0, format=3),
+        dict(acc=1, table=1, nogrid=0, dropped=0, link_err=2, source=1, filled=0, drops=0, count=9, lane_sat=2,
+             trained=0, format=3),
+        dict(acc=0, table=1, nogrid=0, dropped=0, link_err=0, source=0, filled=0, drops=0, count=9, lane_sat=0,
+             trained=1, format=0),
+    ]
     for index, grid in enumerate(grids):
+        grid.setdefault("format", index % 2)
         grid.update(occasion=0x12340000 + index, sfn=(101 * index) % 1024, subframe=index % 10,
-                    format=index % 2, band_start=(2048 - 40 * index) % 2048)
+                    band_start=(2048 - 40 * index) % 2048)
 
     # expected output
     expected = []
@@ -97,10 +113,12 @@ def build_case(directory, seed, plant, size):
         for antenna in range(2):
             re, im = acc[grid["acc"], antenna]
             e = int(block_exponent(re[None, :], im[None, :])[0])
-            structure = SimpleNamespace(W=W, UM=UM, SH=shift[grid["table"]],
+            f3 = grid["format"] == 3
+            structure = SimpleNamespace(W=W, UM=UM, SH=(shift_f3 if f3 else shift)[grid["table"]],
                                         h_re=h[grid["table"], :rows, :W, 0], h_im=h[grid["table"], :rows, :W, 1],
                                         rowclass=rowclass[grid["table"], :TONES])
-            g_re, g_im, clipped = correct((re >> e)[None, :], (im >> e)[None, :], structure)
+            structure.rows = lambda fmt, s=structure: Structure.rows(s, fmt)
+            g_re, g_im, clipped = correct((re >> e)[None, :], (im >> e)[None, :], structure, grid["format"])
             flags = int(grid["link_err"] != 0) | (grid["filled"] << 1) | (int(pending or grid["drops"]) << 2) | \
                 (int(clipped[0]) << 3) | (grid["source"] << 4) | (((grid["lane_sat"] >> antenna) & 1) << 5) | \
                 (grid["trained"] << 6)
@@ -149,7 +167,8 @@ def build_case(directory, seed, plant, size):
             f.write("%026x\n" % 0)
     with open(os.path.join(directory, "expected.txt"), "w") as f:
         f.write("\n".join(expected) + "\n")
-    return len(grids), "%03x" % ((shift[1] << 6) | shift[0]), len(refused)
+    shifts = (shift_f3[1] << 18) | (shift_f3[0] << 12) | (shift[1] << 6) | shift[0]
+    return len(grids), "%06x" % shifts, len(refused)
 
 
 def simulate(sim, directory, grids, sh, refused, latency, size):

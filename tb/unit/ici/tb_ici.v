@@ -18,7 +18,7 @@ module tb_ici;
   reg [35:0] h_mem     [0:4095];
   reg [4:0]  rc_mem    [0:4095];  // 2,048 classes, then up to 2,048 that must be refused
   reg [100:0] grid_list [0:15];   // {trained, lane_sat, drop_count, drops, zero_filled, nogrid, dropped, acc_bank, table_bank, link_err, format, subframe, sfn, band_start, source, occasion}
-  reg [11:0] sh_pair;
+  reg [23:0] sh_pair;              // {sh1_f3, sh0_f3, sh1, sh0}
   integer    grid_total;
   integer    refused_total;
   reg [1023:0] case_dir;
@@ -84,7 +84,7 @@ module tb_ici;
     .acc_rd_data0(acc_pipe0[ACC_LATENCY-1]), .acc_rd_data1(acc_pipe1[ACC_LATENCY-1]),
     .h_we(h_we), .h_waddr(h_waddr), .h_wdata(h_wdata),
     .rc_we(rc_we), .rc_waddr(rc_waddr), .rc_wdata(rc_wdata),
-    .sh0(sh_pair[5:0]), .sh1(sh_pair[11:6]),
+    .sh0(sh_pair[5:0]), .sh1(sh_pair[11:6]), .sh0_f3(sh_pair[17:12]), .sh1_f3(sh_pair[23:18]),
     .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data),
     .grid_first(grid_first), .grid_last(grid_last),
     .grid_occasion(grid_occasion), .grid_sfn(grid_sfn), .grid_subframe(grid_subframe),
