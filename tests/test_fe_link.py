@@ -386,8 +386,8 @@ def test_late_return_restarts_two_bits_later(late_reference):
     problems = late_problems(late_reference, late)
     assert not problems, "\n".join(problems[:8])
 
-    # The inverted restart's extra edge falls on the first bit's own transition, so its sample is
-    # left out.
+    # The inverted restart's extra edge gives one more sample, half a bit before the first bit,
+    # which is left out.
     stream = clean_stream(40)
     start = LATE_GAPS[1] * 16
     bits = np.array([[(lanes >> lane) & 1 for _, _, lanes in late[0]] for lane in range(9)], dtype=np.uint8)
@@ -409,3 +409,77 @@ def test_late_planted_ignored_bit_caught(late_reference):
     with open(board, "w") as f:
         f.write(planted)
     assert late_problems(late_reference, late_case("late_ignored", True, board))
+
+
+# EVENT ORDER
+
+# A clock edge in the same time step as a lane change samples the old or the new bit as the
+# simulator orders the two events, so every case must keep them in different steps.
+ORDER_FRAMES = 48
+ORDER_CONTROLS = {
+    8: link.CONTROL_GAP | (2 << 16),
+    12: link.CONTROL_SLIP,
+    16: link.CONTROL_GAP | (1 << 16) | scenarios.CONTROL_INVERT,
+    24: link.CONTROL_GAP | (1 << 16) | scenarios.CONTROL_INVERT | (3 << scenarios.CONTROL_IDLE_SHIFT),
+    28: link.CONTROL_SLIP | link.CONTROL_SLIP_LOSE,
+    32: link.CONTROL_GAP | (2 << 16) | scenarios.CONTROL_INVERT | scenarios.CONTROL_LATE,
+    40: link.CONTROL_GAP | (1 << 16) | scenarios.CONTROL_LATE,
+}
+ORDER_SKEWS = {
+    "none": [],
+    "lane_steps": ["+fe_skew_ps=100"],
+    "drift": ["+fe_lane3_ps=-600", "+fe_ppm=-40", "+fe_drift_ppm=25", "+fe_drift_us=1"],
+    "clock_late": ["+fe_clock_ps=300", "+fe_lane3_ps=700"],
+    "clock_early": ["+fe_clock_ps=-450", "+fe_ppm=60"],
+}
+
+
+def order_hazards(directory):
+    """Clock edges that share a time step with a lane change, as (edge, time in ps, lanes changed)."""
+    edges, steps = [], {}
+    with open(os.path.join(directory, "events.txt")) as f:
+        for line in f:
+            words = line.split()
+            time = round(float(words[1]) * 1000)
+            if words[0] == "c":
+                edges.append(time)
+            else:
+                steps.setdefault(time, []).append(int(words[2], 16))
+    changed, value = {}, 0
+    for time in sorted(steps):
+        for lanes in steps[time]:
+            changed[time] = changed.get(time, 0) | (value ^ lanes)
+            value = lanes
+    return [(edge, time, changed[time]) for edge, time in enumerate(edges) if changed.get(time)]
+
+
+def order_case(name, plusargs):
+    stream = clean_stream(ORDER_FRAMES)
+    frames = np.array(stream["frames"])
+    controls = np.array(stream["control"])
+    for frame, control in ORDER_CONTROLS.items():
+        controls[frame] |= control
+
+        # Every lane ends the frame before a restart with the inverse of its first bit after it,
+        # so a restart edge on any lane's transition is seen.
+        if control & link.CONTROL_GAP:
+            for lane in range(9):
+                first = 1 if control & (3 << scenarios.CONTROL_IDLE_SHIFT) else frames[frame][lane] >> 15 & 1
+                frames[frame - 1][lane] = frames[frame - 1][lane] & 0xFFFE | (first ^ 1)
+
+    directory, out = run_bench(name, EVENT_BENCH, frames, controls, plusargs, "icarus")
+    assert "FE sent %d frames, 7 lost in 5 gaps, 2 slips" % ORDER_FRAMES in out, out
+    return order_hazards(directory)
+
+
+@pytest.mark.parametrize("skew", list(ORDER_SKEWS))
+def test_sampled_bits_independent_of_event_order(skew):
+    hazards = order_case("order_" + skew, ORDER_SKEWS[skew])
+    assert not hazards, "\n".join("clock edge %d at %.3f ns shares its time step with a change of lanes %03x"
+                                  % (edge, time / 1000.0, lanes) for edge, time, lanes in hazards[:8])
+
+
+def test_order_planted_clock_on_transitions_caught():
+    # a clock half a bit late puts its edges on the transitions of every lane
+    hazards = order_case("order_planted", ["+fe_clock_ps=%.6f" % (BIT_NS * 500.0)])
+    assert len(hazards) > 200

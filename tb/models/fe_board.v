@@ -293,9 +293,16 @@ module fe_board #(
                         for (index = 0; index < 16 * control[31:16] + (control[CONTROL_LATE] ? 2 : 0);
                              index = index + 1)
                             bit_time = bit_time + bit_period(bit_time);
-                        #(bit_time - $realtime);
-                        if (control[CONTROL_INVERT])
+                        // The extra edge of an inverted restart comes half a bit before the first bit,
+                        // where a running clock would have had its edge and the lanes still hold the
+                        // last bit. On the first bit's own transition the bit it samples would depend
+                        // on the simulator's event order.
+                        if (control[CONTROL_INVERT]) begin
+                            if (bit_time - bit_period(bit_time) / 2.0 > $realtime)
+                                #(bit_time - bit_period(bit_time) / 2.0 - $realtime);
                             clock_launch = !clock_launch;
+                        end
+                        #(bit_time - $realtime);
                         clock_stopped = 1'b0;
                     end
 
