@@ -24,7 +24,7 @@ SEED ?= 1
 PLACER ?= static
 
 .PHONY: test lint model-test units sim sim-full rates fourstate coverage synth pack pnr pnr-seeds ooc utilization model \
-  mutants clean netlist netlist-smoke release sdram-memtest link-latency
+  mutants clean netlist netlist-smoke release sdram-memtest sdram-lines link-latency
 
 # CI SET
 # The lint checks run first. The model tests, the unit testbenches, the top-level set, the four-state
@@ -61,17 +61,37 @@ sim-full:
 RATES := $(BUILD)/tb_rates
 rates:
 	status=0; \
-	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=2 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full rate_f0 rate_f1 || status=1; \
+	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=3 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full rate_f0 rate_f1 rate_f3 \
+	  || status=1; \
 	$(PYTHON) tb/scripts/check_rates.py $(RATES)/scenarios/rate_f0/rates.log \
-	  $(RATES)/scenarios/rate_f1/rates.log || status=1; \
+	  $(RATES)/scenarios/rate_f1/rates.log $(RATES)/scenarios/rate_f3/rates.log || status=1; \
 	exit $$status
 
-# every word of both SDRAMs written and read back once, timed (outside CI)
+# every word of both SDRAMs written and read back once, in eight ranges side by side, timed as one
+# (outside CI)
 SDRAM_MEMTEST := $(BUILD)/tb_memtest
+SDRAM_MEMTEST_PARTS := $(foreach part,0 1 2 3 4 5 6 7,sdram_memtest_full_$(part))
 sdram-memtest:
 	@start=$$(date +%s); status=0; \
-	TB_OUT=$(CURDIR)/$(SDRAM_MEMTEST) TB_JOBS=1 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full sdram_memtest_full || status=1; \
+	rm -f $(foreach part,$(SDRAM_MEMTEST_PARTS),$(SDRAM_MEMTEST)/scenarios/$(part)/result.txt); \
+	TB_OUT=$(CURDIR)/$(SDRAM_MEMTEST) TB_JOBS=8 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full \
+	  $(SDRAM_MEMTEST_PARTS) || status=1; \
+	for part in $(SDRAM_MEMTEST_PARTS); do \
+	  grep -q "^PASS $$part " $(SDRAM_MEMTEST)/scenarios/$$part/result.txt 2>/dev/null || \
+	    { echo "FAIL sdram-memtest: $$part has not passed"; status=1; }; \
+	done; \
 	echo "sdram-memtest: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# the memory tests of the line faults from A10 up, each 50 minutes to two hours (outside CI and the
+# full set)
+SDRAM_LINES := $(BUILD)/tb_lines
+SDRAM_LINE_NAMES := $(foreach line,a10_low a10_high a10_a11 a11_low a11_high a11_a12 a12_low a12_high,sdram_memtest_$(line))
+sdram-lines:
+	@start=$$(date +%s); status=0; \
+	TB_OUT=$(CURDIR)/$(SDRAM_LINES) TB_JOBS=8 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full \
+	  $(SDRAM_LINE_NAMES) || status=1; \
+	echo "sdram-lines: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # twenty relocks, ten with training and ten without, with the latency judged in every lock (outside CI
@@ -89,8 +109,8 @@ fourstate:
 # line coverage of the CI and full sets together (outside CI)
 coverage:
 	rm -rf $(BUILD)/tb_cov/scenarios
-	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 bash tb/run_tb.sh ci
-	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=4 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full
+	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=8 bash tb/run_tb.sh ci
+	-COVERAGE=1 TB_OUT=$(CURDIR)/$(BUILD)/tb_cov TB_JOBS=8 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full
 	$(PYTHON) scripts/coverage_report.py $(BUILD)/tb_cov/scenarios/*/coverage.dat \
 	  --uncovered $(BUILD)/tb_cov/uncovered.txt
 

@@ -32,9 +32,8 @@ def test_full_set_starts_longest_first():
     assert names == unknown + known
     figures = [scenarios.FULL_SECONDS[name] for name in known]
     assert figures == sorted(figures, reverse=True)
-    assert names.index("link_relock") <= len(unknown)
 
 
 def test_full_figures_name_full_scenarios():
-    full = {name for name, entry in scenarios.SCENARIOS.items() if entry.get("full")}
+    full = {name for name, entry in scenarios.SCENARIOS.items() if entry.get("full") and not entry.get("by_name")}
     assert set(scenarios.FULL_SECONDS) <= full

@@ -1,11 +1,14 @@
 import os
+import re
 import sys
 
 import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "tb", "scripts"))
 
+import scenarios  # noqa: E402
 import sdram_window  # noqa: E402
 
 
@@ -64,7 +67,7 @@ def test_memory_test_expectations():
     assert sdram_window.first_failure(0, 4095, pattern, short=(0, 4)) == (0, 11, 1 << 11)
     # every burst starts at column 0 of rows 0 to 3, so column and row pins 3 and 7 never meet
     assert sdram_window.first_failure(0, 8191, pattern, short=(3, 7)) is None
-    assert sdram_window.chip_location(0x1234567) == (0x1234567 >> 11, 2, 0x167)
+    assert sdram_window.chip_location(0x123456) == (0x246, 2, 0x056)
 
 
 def test_memory_test_range():
@@ -75,3 +78,131 @@ def test_memory_test_range():
     # a burst that starts on a shorted column is moved whole, and reads back through the same move
     assert sdram_window.first_failure(0x188, 0x1FF, pattern, short=(3, 7)) is None
     assert sdram_window.first_failure(0x200, 0x2FF, pattern, stuck=(9, 1)) is None
+
+
+def test_line_faults():
+    assert sdram_window.faulted(0b101, short=(0, 1)) == 0b100
+    assert sdram_window.faulted(0b011, short=(0, 1)) == 0b011
+    assert sdram_window.faulted(0b011, stuck_line=(1, 0), short=(0, 1)) == 0b001
+    # A0 high moves the row and the start column, and a page burst wraps at the page end
+    assert sdram_window.chip_location(0x1FE, stuck_line=(0, 1)) == (1, 0, 0x1FF)
+    assert sdram_window.first_failure(0x100, 0x1FF, pattern, stuck_line=(0, 1)) is None
+    # row 1 lands on row 0 or row 0 on row 1, and bank 1 on bank 0 or bank 0 on bank 1
+    assert sdram_window.first_failure(0, 4095, pattern, stuck_line=(0, 0)) == (0, 11, 1 << 11)
+    assert sdram_window.first_failure(0, 4095, pattern, stuck_line=(0, 1)) == (0, 11, 1 << 11)
+    assert sdram_window.chip_location(0x200, stuck_line=(13, 0)) == (0, 0, 0)
+    assert sdram_window.first_failure(0x100, 0x3FF, pattern, stuck_line=(13, 1)) == (0x100, 9, 1 << 9)
+    assert sdram_window.first_failure(0x100, 0x3FF, pattern, short=(13, 14)) == (0x100, 9, 1 << 9)
+    # A12 shorted to BA0 opens a row in one bank and writes in another
+    with pytest.raises(ValueError):
+        sdram_window.chip_location(0x800200, short=(12, 13))
+
+
+def test_both_chips_in_step():
+    low, high = {"stuck_line": (0, 0)}, {"stuck_line": (0, 1)}
+    assert sdram_window.memory_test(0, 4095, pattern, {0: low, 1: high}) == (0, 0, 11, 1 << 11)
+    assert sdram_window.memory_test(0, 4095, pattern, {1: high}) == (1, 0, 11, 1 << 11)
+    assert sdram_window.memory_test(0x100, 0x7FF, pattern, {0: {"stuck": (9, 0)}, 1: {"stuck": (8, 0)}}) == \
+        (1, 0x100, 8, 1 << 8)
+    assert sdram_window.memory_test(0, 4095, pattern, {}) is None
+
+
+# LINE FAULT SCENARIOS
+
+def memtest_reads(scenario):
+    """The range of a scenario's last memory test and the MEMTEST fields it expects."""
+    writes = {step[1]: step[2] for step in scenario["steps"] if step[0] == "write"}
+    fields = {}
+    for step in scenario["steps"]:
+        for name, (register, shift, width) in scenarios.SDRAM_FIELDS.items():
+            if step[0] == "read" and step[1] == register and len(step) == 4 and \
+                    step[3] == ((1 << width) - 1) << shift:
+                fields[name] = step[2] >> shift
+    return writes["MEMTEST_FIRST"], writes["MEMTEST_LAST"], fields
+
+
+def plant(plusargs):
+    values = dict(re.match(r"\+(\w+)=(\d+)$", p).groups() for p in plusargs)
+    if "sdram_line_stuck" in values:
+        return int(values["sdram_line_stuck_chip"]), {
+            "stuck_line": (int(values["sdram_line_stuck"]), int(values["sdram_line_stuck_value"]))}
+    return int(values["sdram_short_chip"]), {
+        "short": (int(values["sdram_short_low"]), int(values["sdram_short_high"]))}
+
+
+def line_fault_problems(table):
+    """Line faults without a scenario that reports them on their own chip, word and bit."""
+    problems = []
+    wanted = {}
+    for line in range(sdram_window.LINES):
+        name = sdram_window.line_name(line).lower()
+        wanted["sdram_memtest_%s_low" % name] = {"stuck_line": (line, 0)}
+        wanted["sdram_memtest_%s_high" % name] = {"stuck_line": (line, 1)}
+        if line not in (12, 14):
+            wanted["sdram_memtest_%s_%s" % (name, sdram_window.line_name(line + 1).lower())] = {
+                "short": (line, line + 1)}
+    for name, fault in wanted.items():
+        if name not in table:
+            problems.append("%s: no scenario" % name)
+            continue
+        chip, planted = plant(table[name]["plusargs"])
+        first, last, fields = memtest_reads(table[name])
+        failure = sdram_window.first_failure(first, last, scenarios.memtest_pattern, **fault)
+        if planted != fault:
+            problems.append("%s: plants %s" % (name, planted))
+        elif failure is None:
+            problems.append("%s: range %06x to %06x never reaches the fault" % (name, first, last))
+        elif (fields.get("test_failed"), fields.get("test_chip"), fields.get("fail_address"), fields.get("fail_bit"),
+              fields.get("fail_difference")) != (1, chip) + failure:
+            problems.append("%s: expects %s" % (name, fields))
+        elif table[name]["full"] != (last - first + 1 > scenarios.MEMTEST_CI_WORDS):
+            problems.append("%s: %d words in the %s set" % (name, last - first + 1,
+                                                          "full" if table[name]["full"] else "CI"))
+    return problems
+
+
+def test_every_line_fault_caught():
+    assert not line_fault_problems(scenarios.SCENARIOS)
+
+
+def test_line_fault_planted_wrong_expectation_caught():
+    table = dict(scenarios.SCENARIOS)
+    del table["sdram_memtest_ba1_high"]
+    changed = dict(table["sdram_memtest_a3_a4"])
+    changed["steps"] = [step if step[:2] != ("read", "MEMTEST_FAIL") or step[3] != 0xFFFFFF else
+                        step[:2] + (step[2] + 1, step[3]) for step in changed["steps"]]
+    table["sdram_memtest_a3_a4"] = changed
+    problems = line_fault_problems(table)
+    assert len(problems) == 2 and problems[0].startswith("sdram_memtest_a3_a4: expects"), problems
+
+
+def full_range_problems(table, makefile):
+    """Words of the chip left out of the parts of make sdram-memtest, or covered twice."""
+    listed = re.search(r"^SDRAM_MEMTEST_PARTS := \$\(foreach part,([\d ]+),(\w+)\$\(part\)\)", makefile, re.M)
+    if not listed:
+        return ["the Makefile lists no parts"]
+    names = [listed.group(2) + part for part in listed.group(1).split()]
+    problems = ["%s: no scenario" % name for name in names if name not in table]
+    ranges = sorted(memtest_reads(table[name])[:2] for name in names if name in table)
+    position = 0
+    for first, last in ranges:
+        if first != position:
+            problems.append("words %06x to %06x" % (min(first, position), max(first, position) - 1))
+        position = max(position, last + 1)
+    if position != 1 << 24:
+        problems.append("words %06x to ffffff" % position)
+    for name in names:
+        if name in table and "test_failed" not in memtest_reads(table[name])[2]:
+            problems.append("%s: no verdict" % name)
+    return problems
+
+
+def test_full_range_parts_cover_the_chip():
+    with open(os.path.join(ROOT, "Makefile")) as f:
+        makefile = f.read()
+    assert not full_range_problems(scenarios.SCENARIOS, makefile)
+
+    # a part left out of the Makefile leaves its words untested
+    planted = makefile.replace("0 1 2 3 4 5 6 7,sdram_memtest_full_", "0 1 2 4 5 6 7,sdram_memtest_full_")
+    assert planted != makefile
+    assert full_range_problems(scenarios.SCENARIOS, planted) == ["words 600000 to 7fffff"]

@@ -24,7 +24,7 @@ module sdram_model #(
     parameter integer REF_POSTPONE = 8,  // refreshes that may be owed at any time
     parameter real T_INIT = 100000.0,
     parameter integer INIT_REFS = 2,
-    parameter integer SLOTS = 1024,      // 512-word pages held, 2^19 words
+    parameter integer SLOTS = 1024,      // 512-word pages held at the start, 2^19 words
     parameter integer ERROR_PRINTS = 20
 ) (
     input        clk,
@@ -96,7 +96,6 @@ module sdram_model #(
     real    init_time;
     real    refresh_interval;
     real    access_time;
-    integer slots;
 
     initial begin
         if (!$value$plusargs("sdram_init_us=%f", init_time))
@@ -107,26 +106,26 @@ module sdram_model #(
         if (!$value$plusargs("sdram_tac_ns=%f", access_time))
             access_time = T_AC;
         tolerate = $test$plusargs("sdram_tolerate");
-`ifdef VERILATOR
-        if (!$value$plusargs("sdram_slots=%d", slots))
-            slots = SLOTS;
-`else
-        slots = SLOTS;
-`endif
     end
 
     // FAULT PLANTS
-    // A data pin of one chip stuck at a level, and two address pins of one chip shorted together,
-    // which both then read as the AND of the two.
+    // A data pin of one chip stuck at a level, an address or bank line of one chip stuck at a level,
+    // and two lines of one chip shorted together, which both then read as the AND of the two. Lines
+    // 0 to 12 are A0 to A12, and lines 13 and 14 are BA0 and BA1.
     integer stuck_chip;
     integer stuck_bit;
     integer stuck_value;
+    integer line_chip;
+    integer line_stuck;
+    integer line_value;
     integer short_chip;
     integer short_low;
     integer short_high;
     reg [31:0] stuck_mask = 32'd0;
     reg [31:0] stuck_level = 32'd0;
-    reg [12:0] short_mask = 13'd0;
+    reg [14:0] line_mask = 15'd0;
+    reg [14:0] line_level = 15'd0;
+    reg [14:0] short_mask = 15'd0;
 
     initial begin
         if ($value$plusargs("sdram_stuck_chip=%d", stuck_chip) && stuck_chip == CHIP) begin
@@ -138,13 +137,28 @@ module sdram_model #(
             stuck_level = stuck_value ? stuck_mask : 32'd0;
             $display("SDRAM-NOTE %0s: DQ%0d planted stuck at %0d", NAME, stuck_bit, stuck_value);
         end
+        if ($value$plusargs("sdram_line_stuck_chip=%d", line_chip) && line_chip == CHIP) begin
+            if (!$value$plusargs("sdram_line_stuck=%d", line_stuck))
+                line_stuck = 0;
+            if (!$value$plusargs("sdram_line_stuck_value=%d", line_value))
+                line_value = 0;
+            if (line_stuck < 0 || line_stuck > 14)
+                report("no such address or bank line");
+            line_mask = 15'd1 << line_stuck;
+            line_level = line_value ? line_mask : 15'd0;
+            $display("SDRAM-NOTE %0s: %0s%0d planted stuck at %0d", NAME, line_stuck < 13 ? "A" : "BA",
+                     line_stuck % 13, line_value);
+        end
         if ($value$plusargs("sdram_short_chip=%d", short_chip) && short_chip == CHIP) begin
             if (!$value$plusargs("sdram_short_low=%d", short_low))
                 short_low = 0;
             if (!$value$plusargs("sdram_short_high=%d", short_high))
                 short_high = 1;
-            short_mask = (13'd1 << short_low) | (13'd1 << short_high);
-            $display("SDRAM-NOTE %0s: A%0d and A%0d planted shorted", NAME, short_low, short_high);
+            if (short_low < 0 || short_low > 14 || short_high < 0 || short_high > 14 || short_low == short_high)
+                report("no such pair of lines to short");
+            short_mask = (15'd1 << short_low) | (15'd1 << short_high);
+            $display("SDRAM-NOTE %0s: %0s%0d and %0s%0d planted shorted", NAME, short_low < 13 ? "A" : "BA",
+                     short_low % 13, short_high < 13 ? "A" : "BA", short_high % 13);
         end
     end
 
@@ -155,16 +169,20 @@ module sdram_model #(
         end
     endfunction
 
-    function [12:0] shorted;
-        input [12:0] address;
+    // A stuck line wins over a short on the same chip.
+    function [14:0] faulted;
+        input [14:0] lines;
+        reg   [14:0] shorted;
         begin
-            shorted = ((address & short_mask) == short_mask) ? address : address & ~short_mask;
+            shorted = ((lines & short_mask) == short_mask) ? lines : lines & ~short_mask;
+            faulted = (shorted & ~line_mask) | line_level;
         end
     endfunction
 
     // SPARSE STORAGE
-    // A 512-word page is allocated on the first write to a bank and row. Under Verilator the store
-    // is sized at the start from +sdram_slots, so a run over every address can hold all 32,768 pages.
+    // A 512-word page is allocated on the first write to a bank and row, so every row written is
+    // held apart. Under Verilator the store doubles when it is full, up to all 32,768 pages of the
+    // chip. Icarus keeps SLOTS pages and reports a write beyond them.
 `ifdef VERILATOR
     reg [31:0] store [];
     reg        written [];
@@ -173,6 +191,7 @@ module sdram_model #(
     reg        written [0:SLOTS*512-1];
 `endif
     integer    page_slot [0:32767];
+    integer    slots = SLOTS;
     integer    slots_used = 0;
     integer    unwritten_reads = 0;
     integer    index;
@@ -207,11 +226,21 @@ module sdram_model #(
         integer page;
         integer location;
         integer lane;
+        integer fill;
         begin
             page = {row, bank};
+`ifdef VERILATOR
+            if (page_slot[page] < 0 && slots_used == slots && slots < 32768) begin
+                slots = 2 * slots < 32768 ? 2 * slots : 32768;
+                store = new[slots * 512](store);
+                written = new[slots * 512](written);
+                for (fill = slots_used * 512; fill < slots * 512; fill = fill + 1)
+                    written[fill] = 1'b0;
+            end
+`endif
             if (page_slot[page] < 0) begin
                 if (slots_used == slots)
-                    report("storage full, raise +sdram_slots");
+                    report("storage full, raise SLOTS");
                 else begin
                     page_slot[page] = slots_used;
                     slots_used = slots_used + 1;
@@ -372,7 +401,7 @@ module sdram_model #(
         cke_d <= #(SAMPLE_DELAY) cke;
         control_d <= #(SAMPLE_DELAY) {cs_n, ras_n, cas_n, we_n};
         ba_d <= #(SAMPLE_DELAY) ba;
-        a_d <= #(SAMPLE_DELAY) shorted(a);
+        a_d <= #(SAMPLE_DELAY) a;
     end
 
     always @(dq or dqm) begin
@@ -396,13 +425,19 @@ module sdram_model #(
     end
 
     // COMMANDS
+    // A planted line fault moves the row, bank and column of an access. The mode register and A10
+    // as the precharge all and auto precharge bit are taken from the pins, because a fault there
+    // changes the burst mode or the command, which the memory test expectations do not follow.
     reg [3:0]  command;
     reg [31:0] dq_in;
+    reg [1:0]  access_bank;
+    reg [12:0] access_address;
     reg        busy_refresh;
     event      edge_done;
 
     always @(posedge clk) begin
         command = control_d[3] ? CMD_DESELECT : {1'b0, control_d[2:0]};
+        {access_bank, access_address} = faulted({ba_d, a_d});
         dq_in = dq_d;
         if ($realtime - control_change < SETUP - TOLERANCE && command != CMD_DESELECT)
             timing_fault("command or address inside tIS");
@@ -514,7 +549,7 @@ module sdram_model #(
 
             CMD_PRE: begin
                 for (index = 0; index < 4; index = index + 1)
-                    if (a_d[10] || index == ba_d) begin
+                    if (a_d[10] || index == access_bank) begin
                         if (burst_active && burst_bank == index)
                             stop_burst;
                         if (bank_active[index]) begin
@@ -529,29 +564,29 @@ module sdram_model #(
             end
 
             CMD_ACT: begin
-                if (bank_active[ba_d])
+                if (bank_active[access_bank])
                     report("ACT to an open bank");
-                check_gap(act_time[ba_d], T_RC, "ACT inside tRC");
-                check_gap(pre_time[ba_d], T_RP, "ACT inside tRP");
+                check_gap(act_time[access_bank], T_RC, "ACT inside tRC");
+                check_gap(pre_time[access_bank], T_RP, "ACT inside tRP");
                 check_gap(last_act, T_RRD, "ACT inside tRRD");
-                bank_active[ba_d] = 1'b1;
-                bank_row[ba_d] = a_d;
-                act_time[ba_d] = $realtime;
+                bank_active[access_bank] = 1'b1;
+                bank_row[access_bank] = access_address;
+                act_time[access_bank] = $realtime;
                 last_act = $realtime;
             end
 
             CMD_READ, CMD_WRITE: begin
-                if (!bank_active[ba_d])
+                if (!bank_active[access_bank])
                     report("READ or WRITE to a closed bank");
-                check_gap(act_time[ba_d], T_RCD, "READ or WRITE inside tRCD");
+                check_gap(act_time[access_bank], T_RCD, "READ or WRITE inside tRCD");
                 if (a_d[10] && burst_length == 4'd0)
                     report("auto precharge with a full-page burst");
                 stop_burst;
-                burst_active = bank_active[ba_d];
+                burst_active = bank_active[access_bank];
                 burst_write = command == CMD_WRITE;
                 burst_auto_precharge = a_d[10];
-                burst_bank = ba_d;
-                burst_start = a_d[8:0];
+                burst_bank = access_bank;
+                burst_start = access_address[8:0];
                 burst_count = 0;
                 burst_beats = (burst_write && burst_single_write) ? 1 : burst_length;
 

@@ -68,6 +68,8 @@ REGISTERS = {
     "CORE_ERRORS": 0x3000_0008,
     "GRIDS_DONE": 0x3000_0010,
     "OCC_DROPPED": 0x3000_0014,
+    "NO_ROWS": 0x3000_0020,
+    "BAND_REFUSED": 0x3000_0024,
     "WL_ADDR": 0x3000_0040,
     "WL_DATA": 0x3000_0044,
     "WT_ADDR": 0x3000_0048,
@@ -78,6 +80,9 @@ REGISTERS = {
     "RC_DATA": 0x3000_005C,
     "SH0": 0x3000_0060,
     "SH1": 0x3000_0064,
+    "SH0_F3": 0x3000_0068,
+    "SH1_F3": 0x3000_006C,
+    "ROWS_LOADED": 0x3000_0070,
     "WL_COUNT0": 0x3000_0080,
     "WL_COUNT2": 0x3000_0088,
     "ETH_CTRL": 0x4000_0000,
@@ -166,14 +171,15 @@ LINK_READS = ("LNK_STATUS", "LNK_LOCKS", "LNK_UNLOCKS", "LNK_BAD_HDR", "LNK_POS_
               "LNK_ABORTS", "LNK_OVF", "LNK_ZF", "LNK_PROBE", "LNK_RELOCK")
 FINAL_READS = ("OCC_COUNT", "WIN_COUNT", "DROP_BUSY", "DROP_LINK", "DROP_FORMAT", "DROP_RESET", "DROP_TRAIN",
                "DROP_UNTRAINED", "CORE_ERRORS",
-               "GRIDS_DONE", "OCC_DROPPED", "ETH_TX_GRIDS", "ETH_TX_CUT", "ETH_RX_GOOD", "ETH_RX_BAD",
-               "HOST_TIMEOUTS", "HOST_REFUSED", "HOST_DROPS")
+               "GRIDS_DONE", "OCC_DROPPED", "NO_ROWS", "BAND_REFUSED", "ETH_TX_GRIDS", "ETH_TX_CUT",
+               "ETH_RX_GOOD", "ETH_RX_BAD", "HOST_TIMEOUTS", "HOST_REFUSED", "HOST_DROPS")
 
 # counters of one served occasion with nothing else happening
 CLEAN_LINK = {"LNK_STATUS": (0x3, 0x3), "LNK_UNLOCKS": 0, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0, "LNK_OCC_BUSY": 0,
               "LNK_WINDOWS": 1, "LNK_ABORTS": 0, "LNK_OVF": 0, "LNK_ZF": 0}
 CLEAN_FINAL = {"OCC_COUNT": 1, "WIN_COUNT": 1, "DROP_BUSY": 0, "DROP_LINK": 0, "DROP_FORMAT": 0, "DROP_RESET": 0,
-               "CORE_ERRORS": 0, "GRIDS_DONE": 2, "OCC_DROPPED": 0, "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0,
+               "CORE_ERRORS": 0, "GRIDS_DONE": 2, "OCC_DROPPED": 0, "NO_ROWS": 0, "BAND_REFUSED": 0,
+               "ETH_TX_GRIDS": 4, "ETH_TX_CUT": 0,
                "ETH_RX_GOOD": 3, "ETH_RX_BAD": 1, "HOST_TIMEOUTS": 0, "HOST_REFUSED": 0, "HOST_DROPS": 0}
 
 SHORT_PLUSARGS = ["+fe_ppm=80", "+fe_drift_ppm=40", "+fe_drift_us=300", "+osc_ppm=-20", "+usb_stall=20"]
@@ -434,11 +440,12 @@ SCENARIOS = {
     "relock_full": dict(relock_scenario(10), full=True, processing_us=2500),
     # A load cancelled part way and five refused loads, each answered in LOAD_CTRL, around a live
     # occasion that must then be exact. The refusals and the cancel while armed withdraw the arm.
+    # Format 2 is refused for its format, and format 3 only for a length past the window maximum.
     "load_cancel": {
         "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0}],
         "start_gap": 6000,
         "steps": [("tables", 0), ("write", "SCHED_CTRL", 2 << 1), ("refuse_load", 6144),
-                  ("write", "SCHED_CTRL", 3 << 1), ("refuse_load", 6144), ("write", "SCHED_CTRL", 0),
+                  ("write", "SCHED_CTRL", 3 << 1), ("refuse_load", 92161), ("write", "SCHED_CTRL", 0),
                   ("schedule", 0), ("state", "ARMED"), ("refuse_load", 0), ("refuse_load", 92161),
                   ("refuse_load", 5000), ("write", "LOAD_CTRL", 0), ("read", "LOAD_CTRL", 0),
                   ("lines", ["D 3000"]), ("state", "ARMED"), ("load_cancel", 0, 2), ("state", "ARMED"),
@@ -705,9 +712,170 @@ SCENARIOS = {
     # Back-to-back occasions of the longest window of each format at the shortest period, with the
     # SDRAM and replay port activity logged for check_rates.py. The front end runs fast, so the
     # period is a little under 10 ms.
-    "rate_f0": rate_scenario("f0_full", 40, 1, 30720, 4, 50),
-    "rate_f1": rate_scenario("f1_full", 801, 4, 92160, 4, 100),
+    # run by name in make rates only, which judges them
+    "rate_f0": dict(rate_scenario("f0_full", 40, 1, 30720, 4, 50), by_name=True),
+    "rate_f1": dict(rate_scenario("f1_full", 801, 4, 92160, 4, 100), by_name=True),
 }
+
+
+# FORMAT 3
+# ROWS_LOADED bits: bank 0 formats 0 and 1, bank 0 format 3, then the same for bank 1.
+ROWS_BANK0_F01, ROWS_BANK0_F3, ROWS_BANK1_F01, ROWS_BANK1_F3 = 1, 2, 4, 8
+
+
+def next_after(occasion, step):
+    """Steps that wait until a short occasion is in replay, then write the next schedule."""
+    return [("until", occasion, us(700)), ("schedule", step)]
+
+
+# A refused occasion is captured and replayed as usual, but walked as an empty list: each lane
+# counts OCC_DROPPED and flags its next grid, and NO_ROWS or BAND_REFUSED counts the descriptor.
+FORMAT3_SCENARIOS = {
+    "ci_f3_short": {
+        "occasions": [{"case": "ci_f3_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("read", "ROWS_LOADED", ROWS_BANK0_F3), ("shift_read", 0), ("schedule", 0),
+                  ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": SHORT_PLUSARGS,
+    },
+    "ci_f3_offset": {
+        "occasions": [{"case": "ci_f3_offset", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("offsets_read", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=-30", "+fe_drift_ppm=20", "+fe_drift_us=400", "+osc_ppm=15", "+usb_stall=10"],
+    },
+    # Full-size occasions at both ends of the band start range, judged against the direct
+    # transform too, the second with the offset registers at both ends of their range.
+    "f3_full": {
+        "occasions": [{"case": "f3_full", "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 30720 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=-40"],
+        "processing_us": 4500,
+        "direct_limit_db": -35.0,
+        "full": True,
+    },
+    "f3_offset": {
+        "occasions": [{"case": "f3_offset", "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("offsets_read", 0), ("until", 0, 30720 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": ["+fe_ppm=60"],
+        "processing_us": 4500,
+        "direct_limit_db": -35.0,
+        "full": True,
+    },
+    "rate_f3": dict(rate_scenario("f3_full", 60, 1, 30720, 4, 50), by_name=True),
+    # Formats 0, 3, 1 and 3 in turn. Bank 0 holds formats 0 and 3 and bank 1 formats 1 and 3, and
+    # bank 1 is loaded while bank 0 serves.
+    "f3_mixed": {
+        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0},
+                      {"case": "ci_f3_short", "subframe": 5, "occasion": 1},
+                      {"case": "ci_offset_f1", "subframe": 7, "occasion": 2},
+                      {"case": "ci_f3_offset", "sfn": 18, "subframe": 1, "occasion": 3, "bank": 1,
+                       "band_start": -1016}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("tables", 1), ("read", "ROWS_LOADED", ROWS_BANK0_F01 | ROWS_BANK0_F3),
+                  ("schedule", 0)] + next_after(0, 1) + [("tables", 2), ("tables", 3)] + next_after(1, 2) +
+                 [("until", 2, 29408 + 200), ("schedule", 3), ("until", 3, 6144 + 200), ("link_checks",),
+                  ("read", "ROWS_LOADED", ROWS_BANK0_F01 | ROWS_BANK0_F3 | ROWS_BANK1_F01 | ROWS_BANK1_F3),
+                  ("shift_read", 1), ("shift_read", 3)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=4),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=4, WIN_COUNT=4, GRIDS_DONE=8, ETH_TX_GRIDS=16),
+        "plusargs": ["+fe_ppm=40", "+osc_ppm=-15"],
+        "full": True,
+    },
+    # Formats 0 and 3 in turn on bank 0, format 3 loaded first, so that format 0's row-class map is
+    # the one in the bank. Format 0 keeps its band start wrap (1000).
+    "f3_alternate": {
+        "occasions": [{"case": "ci_short", "subframe": 3, "occasion": 0},
+                      {"case": "ci_f3_short", "subframe": 5, "occasion": 1},
+                      {"case": "ci_short", "subframe": 7, "occasion": 2, "band_start": 1000, "seed": 41},
+                      {"case": "ci_f3_short", "subframe": 9, "occasion": 3, "band_start": 728, "seed": 42}],
+        "start_gap": 6000,
+        "steps": [("tables", 1), ("tables", 0), ("read", "ROWS_LOADED", ROWS_BANK0_F01 | ROWS_BANK0_F3),
+                  ("schedule", 0)] + next_after(0, 1) + next_after(1, 2) + next_after(2, 3) +
+                 [("until", 3, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=4),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=4, WIN_COUNT=4, GRIDS_DONE=8, ETH_TX_GRIDS=16),
+        "plusargs": ["+fe_ppm=-70", "+osc_ppm=25", "+usb_stall=10"],
+        "full": True,
+    },
+    # Bank 0 holds format 3 only and bank 1 format 0 only. Format 3 on bank 1 is refused for its
+    # rows, with its band start inside the range and outside it (counted in NO_ROWS alone), and
+    # format 0 on bank 0 is refused too. The occasion after them is served.
+    "f3_no_rows": {
+        "occasions": [{"case": "ci_f3_short", "subframe": 3, "occasion": 0, "bank": 1, "refused": True},
+                      {"case": "ci_f3_short", "subframe": 5, "occasion": 1, "bank": 1, "band_start": 1000,
+                       "refused": True},
+                      {"case": "ci_short", "subframe": 7, "occasion": 2, "refused": True},
+                      {"case": "ci_f3_short", "subframe": 9, "occasion": 3, "seed": 43}],
+        "start_gap": 6000,
+        "steps": [("tables", 3), ("tables_case", "ci_short", 1),
+                  ("read", "ROWS_LOADED", ROWS_BANK0_F3 | ROWS_BANK1_F01), ("schedule", 0),
+                  ("until", 0, us(700)), ("read", "NO_ROWS", 1), ("read", "OCC_DROPPED", 2), ("schedule", 1),
+                  ("until", 1, us(700)), ("read", "NO_ROWS", 2), ("read", "BAND_REFUSED", 0), ("schedule", 2),
+                  ("until", 2, us(700)), ("read", "NO_ROWS", 3), ("read", "GRIDS_DONE", 0), ("schedule", 3),
+                  ("until", 3, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=4),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=4, WIN_COUNT=4, OCC_DROPPED=6, NO_ROWS=3, BAND_REFUSED=0),
+        "plusargs": ["+fe_ppm=30", "+usb_stall=10"],
+        "full": True,
+    },
+    # Band starts one past each end of the format 3 range are refused, and the low end is served.
+    "f3_band_refused": {
+        "occasions": [{"case": "ci_f3_short", "subframe": 3, "occasion": 0, "band_start": 729, "refused": True},
+                      {"case": "ci_f3_short", "subframe": 5, "occasion": 1, "band_start": -1017, "refused": True},
+                      {"case": "ci_f3_short", "subframe": 7, "occasion": 2, "band_start": -1016, "seed": 44}],
+        "start_gap": 6000,
+        "steps": [("tables", 2), ("schedule", 0),
+                  ("until", 0, us(700)), ("read", "BAND_REFUSED", 1), ("read", "OCC_DROPPED", 2), ("schedule", 1),
+                  ("until", 1, us(700)), ("read", "BAND_REFUSED", 2), ("read", "NO_ROWS", 0), ("schedule", 2),
+                  ("until", 2, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=3),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=3, WIN_COUNT=3, OCC_DROPPED=4, BAND_REFUSED=2),
+        "plusargs": ["+fe_ppm=-20", "+osc_ppm=10"],
+        "full": True,
+    },
+    # A format 2 schedule is never armed and its tick counts in DROP_FORMAT. Format 3 is served after it.
+    "format2_drop": {
+        "occasions": [{"filler": True, "dropped": True, "format": 2, "subframe": 3, "sfn": 17, "band_start": 460},
+                      {"case": "ci_f3_short", "subframe": 5, "occasion": 1}],
+        "start_gap": 6000,
+        "steps": [("tables", 1), ("schedule", 0), ("until", 0, 1000), ("read", "DROP_FORMAT", 1),
+                  ("read", "WIN_COUNT", 0), ("read", "OCC_COUNT", 1), ("state", "IDLE"), ("schedule", 1),
+                  ("until", 1, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=2, DROP_FORMAT=1, HOST_DROPS=1),
+        "plusargs": ["+fe_ppm=20"],
+        "full": True,
+    },
+    # A live format 3 occasion, then a host-loaded format 3 file of 30,720 frames with the format 0
+    # second pass, on bank 1, which holds the full list. The schedule is disabled first, so no tick
+    # falls during the load, and the load is requested once the replay has ended, because LOAD_DATA
+    # words that wait out the host's time-out in a full load FIFO are lost.
+    "f3_load": {
+        "occasions": [{"case": "ci_f3_short", "subframe": 1, "occasion": 0},
+                      {"case": "f3_full", "occasion": 1, "bank": 1, "load": True}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",), ("tables", 1),
+                  ("schedule_off", 1), ("until", 0, us(1000)), ("state", "IDLE"), ("load", 1, "first"),
+                  ("load", 1, "rest")],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, WIN_COUNT=2, GRIDS_DONE=4, ETH_TX_GRIDS=8, LOAD_CTRL=0),
+        "plusargs": ["+fe_ppm=-10", "+usb_stall=10"],
+        "processing_us": 30000,
+        "full": True,
+    },
+}
+SCENARIOS.update(FORMAT3_SCENARIOS)
 
 
 # SDRAM SCENARIOS
@@ -788,12 +956,21 @@ def sweep_scenario(corner):
     }
 
 
+def memtest_ns(first, last):
+    """Longest time of a memory test of words first to last: both passes with the commands and read
+    return of every burst, the refreshes and the hand-over of the pins."""
+    bursts = (last >> 9) - (first >> 9) + 1
+    cycles = 2 * (last - first + 1) + 40 * bursts + 400
+    return int(cycles * 1.02 * 1000.0 / 122.88) + 20000
+
+
 def memtest_scenario(first, last, fault_plusargs, expected, refuse, full=False):
     """A memory test of words first to last of both chips with at most one planted fault, and the
     first failure it reports as (chip, word, bit, difference). No occasion is scheduled, because a
     planted fault would corrupt it, so the scenario expects no grids."""
     window = [("write", "MEMTEST_FIRST", first), ("write", "MEMTEST_LAST", last)]
-    steps = [("lines", ["D 400000"])]
+    lead_ns = 400000 if refuse else MEMTEST_LEAD_NS
+    steps = [("lines", ["D %d" % lead_ns])]
     if refuse:
         steps += [("write", "SCHED_CTRL", DECOY_ARM), ("state", "ARMED")] + window + \
                  [("write", "MEMTEST_CTRL", 1), ("lines", ["D 2000"]), field_read("test_refused", 1),
@@ -801,9 +978,8 @@ def memtest_scenario(first, last, fault_plusargs, expected, refuse, full=False):
                   ("write", "SCHED_CTRL", 0), ("lines", ["D 2000"]), ("state", "IDLE")]
     steps += window + [("write", "MEMTEST_CTRL", 1), ("lines", ["D 1000"]), field_read("test_running", 1),
                        field_read("busy", 1), field_read("test_refused", 0), field_read("test_inverted", 0)]
-    words = last - first + 1
-    steps += [("lines", ["D 100000000"] * (words // (1 << 22) + 1))] if words > 1 << 16 else \
-             [("lines", ["D %d" % (words * 100 + 100000)])]
+    wait_ns = memtest_ns(first, last)
+    steps += [("lines", ["D %d" % min(100000000, wait_ns - part) for part in range(0, wait_ns, 100000000)])]
     steps += [field_read("test_done", 1), field_read("test_running", 0), field_read("busy", 0)]
     if expected is None:
         steps += [field_read("test_failed", 0), ("read", "MEMTEST_FAIL", 0), ("read", "MEMTEST_DIFF", 0)]
@@ -816,8 +992,8 @@ def memtest_scenario(first, last, fault_plusargs, expected, refuse, full=False):
         "start_gap": 6000,
         "steps": steps,
         "final": {"DROP_BUSY": 0, "HOST_TIMEOUTS": 0},
-        "plusargs": fault_plusargs + (["+sdram_slots=32768"] if words > 1 << 16 else []),
-        "processing_us": 500000 if words > 1 << 16 else 2500,
+        "plusargs": fault_plusargs,
+        "processing_us": 2500 + (lead_ns + wait_ns) // 1000,
         "no_grids": True,
         "full": full,
     }
@@ -826,6 +1002,67 @@ def memtest_scenario(first, last, fault_plusargs, expected, refuse, full=False):
 def memtest_failure(chip, first, last, **fault):
     word, bit, difference = sdram_window.first_failure(first, last, memtest_pattern, **fault)
     return chip, word, bit, difference
+
+
+# LINE FAULTS
+# A fault on a line shows only where two words of the range land on one location, and the nearest
+# such words are 2^k apart, k being the word address bit that the line carries as a row or bank
+# bit. Each range reaches into a block of 2^(k+1) words, 2^(k+2) for a short so that both lines
+# start low, and ends 768 words into the block's second 2^k words, which land on its first. It
+# starts 256 words below the block, where no word lands on another, so the first failure is the
+# block's first word. The block is the highest one that holds the range, so the upper rows are
+# stored and reported. Ranges from A5 on (over 2^16 words) take two minutes or more each and run in
+# the full set. Those from A10 on (over 2^21 words) take 50 minutes to two hours each and run by name
+# only (make sdram-lines).
+MEMTEST_LEAD_NS = 260000         # past the controllers' 203 us power-up wait
+MEMTEST_CI_WORDS = 1 << 16
+MEMTEST_FULL_WORDS = 1 << 21
+
+
+def line_bit(line):
+    return 11 + line if line < 13 else line - 4
+
+
+def line_range(line, block_bits):
+    span = 1 << line_bit(line)
+    block = span << block_bits
+    base = (0x1000000 - span - 0x300) // block * block
+    return base - 0x100 if base else 0x100, base + span + 0x2FF
+
+
+def line_scenario(chip, fault, plusargs):
+    """A memory test whose range reaches one planted line fault of one chip."""
+    line = fault["short"][0] if "short" in fault else fault["stuck_line"][0]
+    first, last = line_range(line, 2 if "short" in fault else 1)
+    expected = sdram_window.memory_test(first, last, memtest_pattern, {chip: fault})
+    scenario = memtest_scenario(first, last, plusargs, expected, refuse=False,
+                                full=last - first + 1 > MEMTEST_CI_WORDS)
+    if last - first + 1 > MEMTEST_FULL_WORDS:
+        scenario["by_name"] = True
+    return scenario
+
+
+# from the top line down, so that in the full set, where they start before the scenarios with
+# figures, the longest start first
+LINE_SCENARIOS = {}
+for line in reversed(range(sdram_window.LINES)):
+    name = sdram_window.line_name(line).lower()
+    for chip, level in ((0, 0), (1, 1)):
+        LINE_SCENARIOS["sdram_memtest_%s_%s" % (name, ("low", "high")[level])] = line_scenario(
+            chip, {"stuck_line": (line, level)},
+            ["+sdram_line_stuck_chip=%d" % chip, "+sdram_line_stuck=%d" % line,
+             "+sdram_line_stuck_value=%d" % level])
+    if line not in (12, 14):
+        chip = line % 2
+        LINE_SCENARIOS["sdram_memtest_%s_%s" % (name, sdram_window.line_name(line + 1).lower())] = line_scenario(
+            chip, {"short": (line, line + 1)},
+            ["+sdram_short_chip=%d" % chip, "+sdram_short_low=%d" % line, "+sdram_short_high=%d" % (line + 1)])
+
+# The whole range in parts of 2^21 words run side by side (make sdram-memtest).
+MEMTEST_PARTS = 8
+MEMTEST_FULL = {"sdram_memtest_full_%d" % part: dict(
+    memtest_scenario(part << 21, ((part + 1) << 21) - 1, [], None, refuse=False, full=True), by_name=True)
+    for part in range(MEMTEST_PARTS)}
 
 
 # The CI range starts and ends inside a page, so the first and last bursts are short. It reaches
@@ -869,9 +1106,9 @@ SDRAM_SCENARIOS = {
         MEMTEST_FIRST, MEMTEST_LAST, ["+sdram_short_chip=%d" % SHORT[0], "+sdram_short_low=%d" % SHORT[1],
                                       "+sdram_short_high=%d" % SHORT[2]],
         memtest_failure(SHORT[0], MEMTEST_FIRST, MEMTEST_LAST, short=SHORT[1:]), refuse=False),
-    # every word of both chips, run by name only (make sdram-memtest)
-    "sdram_memtest_full": dict(memtest_scenario(0, 0xFFFFFF, [], None, refuse=False, full=True), by_name=True),
 }
+SDRAM_SCENARIOS.update(LINE_SCENARIOS)
+SDRAM_SCENARIOS.update(MEMTEST_FULL)
 for corner in sdram_window.CORNERS:
     name = "sdram_corner_" + sdram_window.corner_name(*corner)
     if name not in SDRAM_SCENARIOS:
@@ -1288,7 +1525,7 @@ def training_controls(scenario, results, controls, origin):
 def occasion_case(spec):
     case = vectors.load_case(spec["case"])
     for key, value in spec.items():
-        if key not in ("case", "dropped", "load", "relock_after", "memory_reset", "after_mem_reset"):
+        if key not in ("case", "dropped", "load", "relock_after", "memory_reset", "after_mem_reset", "refused"):
             case[key] = copy.deepcopy(value)
     case["name"] = spec["case"]
     return case
@@ -1302,11 +1539,17 @@ def absolute_start(case):
 SCHEDULE_DEFAULTS = {0: (30720, 3448, 23984), 1: (92160, 21000, 50320)}
 
 
+def register_format(fmt):
+    """Format of the window length and second pass registers that a format uses. Format 3 takes
+    format 0's, and format 2, which is never captured, is written to them too."""
+    return 1 if fmt == 1 else 0
+
+
 def filler_occasion(spec):
     """A dropped occasion whose window holds only filler frames, so no model run is needed."""
     case = {key: spec[key] for key in ("format", "subframe", "sfn", "band_start")}
     case.update(bank=spec.get("bank", 0), period_log2=spec.get("period_log2", 0), offset=spec.get("offset", 0))
-    win_len, p2_start, p2_len = SCHEDULE_DEFAULTS[case["format"]]
+    win_len, p2_start, p2_len = SCHEDULE_DEFAULTS[register_format(case["format"])]
     desc = {"win_len": spec.get("win_len", win_len), "p2_start": spec.get("p2_start", p2_start),
             "p2_len": spec.get("p2_len", p2_len)}
     return {"case": case, "descriptor": desc}
@@ -1412,6 +1655,11 @@ def expected_payloads(scenario, results):
             drops += 1
             since_grid += 1
             continue
+
+        # walked as an empty list in the core, which the bridge's drop count does not see
+        if spec.get("refused"):
+            since_grid += 1
+            continue
         if spec.get("memory_reset"):
             drops = 0
         desc = dict(result["descriptor"])
@@ -1483,6 +1731,14 @@ def model_writes(directory):
     return writes
 
 
+def case_table_writes(name, bank):
+    """Table writes of a model case into a bank, for a bank that no occasion of the scenario loads."""
+    case = vectors.load_case(name)
+    structure = vectors.case_structure(case)
+    windows = vectors.case_windows(case, structure)
+    return [(address, data) for address, data, _ in regs.table_writes(structure, case["format"], windows, bank)]
+
+
 def network_writes():
     net = packets.NETWORK_DEFAULTS
     mac = lambda b: (int.from_bytes(b[:2], "big"), int.from_bytes(b[2:], "big"))
@@ -1525,7 +1781,7 @@ def schedule_writes(result, offsets=True):
     without them keep their timing. With offsets False they are left as the host last wrote them.
     """
     case, desc = result["case"], result["descriptor"]
-    suffix = "F%d" % case["format"]
+    suffix = "F%d" % register_format(case["format"])
     lines = [
         write("SCHED_BAND", case["band_start"] & 0x7FF),
         write("WIN_LEN_" + suffix, desc["win_len"]),
@@ -1608,8 +1864,8 @@ def offset_source(results, source):
 def occasion_fields(result):
     case, desc = result["case"], result["descriptor"]
     fields = dict(case)
-    other = 1 - case["format"]
-    fields["f%d" % case["format"]] = (desc["win_len"], desc["p2_start"], desc["p2_len"])
+    other = 1 - register_format(case["format"])
+    fields["f%d" % register_format(case["format"])] = (desc["win_len"], desc["p2_start"], desc["p2_len"])
     fields["f%d" % other] = SCHEDULE_DEFAULTS[other]
     return fields
 
@@ -1754,6 +2010,15 @@ def host_script(scenario, results, directory, origin, packet_count):
         elif kind == "schedule_required":
             lines += schedule_writes(results[args[0]])[:-1]
             lines.append(write("SCHED_CTRL", sched_ctrl(results[args[0]]["case"]) | SCHED_REQUIRE_TRAINING))
+        elif kind == "tables_case":
+            lines += coalesce(case_table_writes(*args))
+        elif kind == "schedule_off":
+            lines += schedule_writes(results[args[0]])[:-1]
+            lines.append(write("SCHED_CTRL", sched_ctrl(results[args[0]]["case"], enable=0)))
+        elif kind == "shift_read":
+            case = results[args[0]]["case"]
+            name = "SH%d%s" % (case.get("bank", 0), "_F3" if case["format"] == 3 else "")
+            lines.append(read(name, results[args[0]]["structure"].SH))
         elif kind == "link_checks":
             lines += checks(scenario.get("link_final", {}), LINK_READS)
         else:
@@ -1840,7 +2105,7 @@ def build(name, directory):
             "link_check": scenario.get("link_check"),
             "no_grids": bool(scenario.get("no_grids")),
             "cases": [os.path.join(directory, "occasion%d" % n) for n in range(len(results))
-                      if not scenario["occasions"][n].get("dropped")]}
+                      if not scenario["occasions"][n].get("dropped") and not scenario["occasions"][n].get("refused")]}
     with open(os.path.join(directory, "scenario.json"), "w") as f:
         json.dump(meta, f, indent=1)
     return meta
@@ -1856,13 +2121,24 @@ CI_SECONDS = {
     "load_cancel": 298, "arm_withdraw": 291, "slip": 219, "trace_bus7": 176, "eth_rx": 166,
     "header_errors": 163, "self_test_mem": 158, "sdram_corner_tco35_tac50": 153,
     "rgmii_rx_delay": 151, "normal": 147, "sdram_corner_tco55_tac60": 143,
+    # line faults, from a run of the memory tests alone, eight side by side on a loaded machine
+    "sdram_memtest_a4_low": 118, "sdram_memtest_a4_a5": 116, "sdram_memtest_a4_high": 115,
+    "sdram_memtest_a3_low": 83, "sdram_memtest_a3_high": 80, "sdram_memtest_a3_a4": 58,
+    "sdram_memtest_ba0_ba1": 55, "sdram_memtest_ba0_low": 52, "sdram_memtest_ba0_high": 50,
+    "sdram_memtest_ba1_low": 50, "sdram_memtest_ba1_high": 50, "sdram_memtest_a2_low": 46,
+    "sdram_memtest_a2_high": 41, "sdram_memtest_a2_a3": 39, "sdram_memtest_a1_a2": 36,
+    "sdram_memtest_a1_high": 35, "sdram_memtest_a1_low": 34, "sdram_memtest_a0_low": 32,
+    "sdram_memtest_a0_high": 29, "sdram_memtest_a0_a1": 29,
     "sdram_memtest_short": 46, "sdram_memtest_stuck": 45,
+    # format 3, from a run of the two alone, side by side
+    "ci_f3_short": 156, "ci_f3_offset": 158,
 }
 
 
-# seconds of each full-set scenario in the sim-full step of the release 1.2 run, beside the other steps
+# seconds of each full-set scenario, most in the sim-full step of the release 1.2 run beside the other
+# steps
 FULL_SECONDS = {
-    "link_relock": 3170, "rate_f1": 2631, "rate_f0": 2096, "link_train_cut": 1465, "outages_full": 1147,
+    "link_relock": 3170, "link_train_cut": 1465, "outages_full": 1147,
     "relock_full": 801, "link_reacquire": 801, "link_skew_early": 682, "full_f1": 673,
     "full_f1_offset": 659, "link_lane8_edge": 618, "link_skew_half": 586, "host_load": 512,
     "config_in_flight": 504, "mem_reset_window": 497, "freq_offset": 476, "trace": 451,
@@ -1870,6 +2146,14 @@ FULL_SECONDS = {
     "sdram_sweep_tco35_tac60": 371, "sdram_sweep_tco45_tac50": 371, "sdram_sweep_tco35_tac50": 358,
     "full_f0": 259, "full_f0_offset": 248, "sdram_corner_tco35_tac60": 122,
     "sdram_corner_tco45_tac50": 126, "sdram_corner_tco45_tac60": 129, "sdram_corner_tco55_tac50": 125,
+    # format 3 and the line faults, run on a machine at load 18 to 40
+    "sdram_memtest_a9_low": 954, "sdram_memtest_a9_high": 920, "sdram_memtest_a9_a10": 916,
+    "sdram_memtest_a8_low": 419, "sdram_memtest_a8_high": 409, "sdram_memtest_a8_a9": 402,
+    "sdram_memtest_a7_a8": 215, "sdram_memtest_a7_low": 212, "sdram_memtest_a7_high": 210,
+    "sdram_memtest_a6_a7": 139, "sdram_memtest_a6_high": 138, "sdram_memtest_a6_low": 137,
+    "sdram_memtest_a5_low": 101, "sdram_memtest_a5_high": 95, "sdram_memtest_a5_a6": 94,
+    "f3_mixed": 1220, "f3_alternate": 1037, "f3_no_rows": 1036, "f3_band_refused": 868,
+    "f3_load": 838, "format2_drop": 684, "f3_offset": 492, "f3_full": 478,
 }
 
 

@@ -78,50 +78,92 @@ def edge_range(expected):
 
 
 # MEMORY TEST
-# The word address maps to column A[8:0], bank A[10:9] and row A[23:11]. A stuck data pin forces
-# its bit on every word of the chip. Shorted address pins read as the AND of the two, on the row
-# at ACTIVE and on the start column at READ and WRITE. The chip counts the column on by itself
-# through a page burst, so a short shows only where two bursts land on the same words.
-
-def shorted(value, pins):
-    if pins is None:
-        return value
-    mask = (1 << pins[0]) | (1 << pins[1])
-    return value if value & mask == mask else value & ~mask
+# The word address maps to column A[8:0], bank A[10:9] and row A[23:11]. Lines 0 to 12 are the
+# address pins A0 to A12 and lines 13 and 14 the bank pins BA0 and BA1. A stuck data pin forces its
+# bit on every word of the chip. A stuck line forces its level, and two shorted lines read as the
+# AND of the two, on the row and bank at ACTIVE and on the start column and bank at READ and WRITE,
+# where A9 to A12 are low. The chip counts the column on by itself through a page burst and wraps
+# at the page end, so a line fault shows only where two bursts land on the same words.
+LINES = 15
 
 
-def chip_location(word, short=None):
+def line_name(line):
+    return "A%d" % line if line < 13 else "BA%d" % (line - 13)
+
+
+def faulted(lines, stuck_line=None, short=None):
+    """Levels of the 15 lines at the chip. A stuck line wins over a short, as in the model."""
+    if short is not None:
+        mask = (1 << short[0]) | (1 << short[1])
+        if lines & mask != mask:
+            lines &= ~mask
+    if stuck_line is not None:
+        lines = lines & ~(1 << stuck_line[0]) | stuck_line[1] << stuck_line[0]
+    return lines
+
+
+def chip_location(word, stuck_line=None, short=None):
+    """Row, bank and start column that a burst starting at word reaches."""
     column, bank, row = word & 0x1FF, (word >> 9) & 3, word >> 11
-    return shorted(row, short), bank, shorted(column, short) & 0x1FF
+    opened = faulted(row | bank << 13, stuck_line, short)
+    accessed = faulted(column | bank << 13, stuck_line, short)
+    if opened >> 13 != accessed >> 13:
+        raise ValueError("word %06x is written in a bank other than the one its ACTIVE opens" % word)
+    return opened & 0x1FFF, opened >> 13, accessed & 0x1FF
 
 
-def first_failure(first, last, pattern, stuck=None, short=None):
+def first_failure(first, last, pattern, stuck=None, stuck_line=None, short=None):
     """First failing word of one chip under a write pass then a read pass over words first to last,
     both ascending in bursts that end at a page end or at the last word.
 
-    stuck is (bit, level), short a pair of address pins. Returns None when every word reads back,
-    otherwise (word, lowest failing bit, bits that differ).
+    stuck is (bit, level) of a data pin, stuck_line (line, level) and short a pair of lines.
+    Returns None when every word reads back, otherwise (word, lowest failing bit, bits that differ).
     """
     bursts = []
     start = first
     while start <= last:
         end = min(last, start | 0x1FF)
-        row, bank, column = chip_location(start, short)
-        bursts.append([(word, (row, bank, column + word - start)) for word in range(start, end + 1)])
+        bursts.append((start, end) + chip_location(start, stuck_line, short))
         start = end + 1
-    memory = {}
-    for burst in bursts:
-        for word, location in burst:
-            value = pattern(word)
+    writers = {}
+    for start, end, row, bank, column in bursts:
+        writers.setdefault((row, bank), []).append((start, end, column))
+
+    # Only a page that two bursts write can hold another word's pattern, and its words are worked
+    # out when the read pass reaches it.
+    for start, end, row, bank, column in bursts:
+        page = writers[(row, bank)]
+        if len(page) == 1 and stuck is None:
+            continue
+        holder = {}
+        for write_start, write_end, write_column in page:
+            for word in range(write_start, write_end + 1):
+                holder[(write_column + word - write_start) & 0x1FF] = word
+        for word in range(start, end + 1):
+            value = pattern(holder[(column + word - start) & 0x1FF])
             if stuck is not None:
                 value = (value & ~(1 << stuck[0])) | (stuck[1] << stuck[0])
-            memory[location] = value
-    for burst in bursts:
-        for word, location in burst:
-            difference = memory[location] ^ pattern(word)
+            difference = value ^ pattern(word)
             if difference:
                 return word, (difference & -difference).bit_length() - 1, difference
     return None
+
+
+def memory_test(first, last, pattern, faults):
+    """First failure of both chips tested in step, as (chip, word, bit, difference), or None.
+
+    faults maps a chip (0 for A, 1 for B) to the keyword arguments of first_failure. Both chips
+    read the same word in the same cycle, so the lower word wins and chip A wins a tie.
+    """
+    found = []
+    for chip in (0, 1):
+        failure = first_failure(first, last, pattern, **faults.get(chip, {}))
+        if failure is not None:
+            found.append((failure[0], chip) + failure[1:])
+    if not found:
+        return None
+    word, chip, bit, difference = min(found)
+    return chip, word, bit, difference
 
 
 def corner_name(clock_to_pad, access):

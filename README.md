@@ -55,10 +55,11 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 | Command | What it does |
 |---|---|
-| `make sim-full` | the full set: full-size format 0 and format 1 occasions with and without frequency offsets, ten relocks, outages in full captures and the rate scenarios, in Verilator |
-| `make rates` | four back-to-back full-size occasions of each format, judged by `check_rates.py` |
+| `make sim-full` | the full set: full-size format 0, 1 and 3 occasions with and without frequency offsets, format sequences and refusals, ten relocks, outages in full captures and the longer memory tests of line faults, in Verilator |
+| `make rates` | four back-to-back full-size occasions of formats 0, 1 and 3 (`rate_f0`, `rate_f1`, `rate_f3`), judged by `check_rates.py` |
 | `make link-latency` | `link_latency`: twenty relocks, ten with training and ten without, the latency judged in every lock (14,289 s of simulation at commit 5251360) |
-| `make sdram-memtest` | `sdram_memtest_full`: every word of both SDRAM models written and read back, timed |
+| `make sdram-memtest` | every word of both SDRAM models written and read back, in eight ranges side by side (`sdram_memtest_full_0` to `_7`), timed as one |
+| `make sdram-lines` | the memory tests of the stuck and shorted address lines A10 to A12 (50 minutes to two hours each), timed |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
 | `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: the committed seed and one other must meet every clock and hold |
