@@ -630,8 +630,9 @@ the faults found, and the plan was changed for each before the RTL was written.
      - Format 3 takes the window length, second pass and window list of format 0 in the bridge and
        the core. The schedule and load checks refuse format 2 only. The interface names the
        registers and tables of each format.
-     - scenarios ``ci_f3_short`` (CI), ``f3_full``, ``f3_load`` and ``format2_drop`` (full set)
-     - open
+     - scenarios ``ci_f3_short`` (CI), ``f3_full``, ``f3_load`` and ``format2_drop`` (full set);
+       bridge testbench case ``format3`` with its planted fault
+     - closed, all passed in the release run of commit 8b0df30
    * - F2
      - The row-class map is addressed by ``{bank, tone}``. A format 3 occasion on a bank loaded
        with format 0 reads format 0's map (tone 0 takes row 7), and its grid is -28.4 dB against
@@ -641,7 +642,7 @@ the faults found, and the plan was changed for each before the RTL was written.
        are kept per bank and format. A descriptor whose format has no rows in its bank is walked
        as an empty list and counted in ``NO_ROWS``.
      - scenarios ``f3_alternate`` (formats 0 and 3 on one bank, bit-exact) and ``f3_no_rows``
-     - open
+     - closed, both passed in the release run of commit 8b0df30
    * - F3
      - With format 0's weights the truncation residual sits 22 and 23 fine tones away, off the
        5 kHz grid. Off-grid noise leaks into the grid at -29.4 dB of its density, so the grid is
@@ -651,7 +652,9 @@ the faults found, and the plan was changed for each before the RTL was written.
        window classes 8 to 15.
      - ``python3 -m model.algorithm.probes --format 3`` (noise at 0 and -10 dB SNR, PUSCH beside
        the band)
-     - open
+     - closed for the 35 dB bar with the noise at -20.6 dBFS in band (-43.8 and -38.5 dB at 0 and
+       -10 dB SNR). Two rows with the preamble below the input range miss (-34.6 and -33.2 dB) and
+       stand in the specification's misses
    * - F4
      - An offset of a whole tone lands on other tones, so a format 3 pre-rotation would need half
        a tone (2,500 Hz), and the register reaches +-1,250 Hz. The window-centre phase gives
@@ -661,7 +664,8 @@ the faults found, and the plan was changed for each before the RTL was written.
        served, with their figures.
      - ``python3 -m model.algorithm.offset --format 3``, scenarios ``ci_f3_offset`` and
        ``f3_offset`` (registers at both ends)
-     - open
+     - closed. Bit-exact model -37.33 dB worst at the register's end, ``f3_offset`` -37.57 to
+       -41.59 dB in the release run. Offsets beyond the register are listed as not served
    * - F5
      - 152 EBR plus 12 for 512-word slots is 164 of 208, 14 above the estimate of 150. A list of
        its own for format 3 would need 768 words in a list memory that is full.
@@ -669,4 +673,5 @@ the faults found, and the plan was changed for each before the RTL was written.
      - Slots of 320 words based at ``320 x slot`` (three blocks per antenna). Format 3 reuses the
        format 0 list. The total and its excess over the estimate are stated with the reason.
      - resources before and after, per unit and for the whole design, in the release record
-     - open
+     - closed. 160 EBR against 152, stated with its reason in ``runs/release/record_1.3.md`` and
+       the specification

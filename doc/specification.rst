@@ -2707,19 +2707,19 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - 20 (20)
      - 105.8 MHz (65.5)
      - ``runs/ooc/summary.md``
-   * - bin buffer
+   * - bin buffer, ``NB`` = 320
      - 4
-     - 131 (400)
-     - 1 (8)
+     - 211 (400), 131 at ``NB`` = 96
+     - 3 (8), 1 at ``NB`` = 96
      - 0 (0)
-     - 174.3 MHz, heap placer
+     - 169.4 MHz, heap placer
      - ``runs/ooc/summary.md``
-   * - rotate and combine, with the frequency offset
+   * - rotate and combine, with the frequency offset and format 3
      - 2
-     - 2,211 (3,800), 2,052 before the offset
+     - 2,278 (3,800), 2,211 before format 3, 2,052 before the offset
      - 26 (12)
      - 18 (8)
-     - 94.9 MHz (65.5)
+     - 87.9 MHz (65.5)
      - ``runs/ooc/summary.md``
    * - ICI correction, ``W`` = 32
      - 2
@@ -2728,20 +2728,20 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
      - 16 (16)
      - 130.7 MHz (65.5)
      - ``runs/ooc/ici.md``
-   * - ICI correction, ``W`` = 64 as built
+   * - ICI correction, ``W`` = 64 as built, with format 3
      - 2
-     - 5,120 (4,500)
+     - 5,147 (4,500)
      - 7 (8)
      - 16 (16)
-     - 126.9 MHz (65.5)
+     - 126.3 MHz (65.5)
      - ``runs/ooc/summary.md``
-   * - window sequencers and core registers
+   * - window sequencers and core registers, with format 3
      - 1
-     - 1,386 (4,000)
+     - 1,655 (4,000)
      - 2 (2)
      - 0 (0)
-     - 92.5 and 125.0 MHz (65.5)
-     - ``runs/tb/rates.md`` (sequencer), ``runs/ooc/ici.md``
+     - 92.2 and 120.6 MHz (65.5)
+     - ``runs/ooc/summary.md``
    * - Ethernet output
      - 1
      - 2,275
@@ -2766,7 +2766,11 @@ Ethernet). LUTs are TRELLIS_COMB cells. The figures are per copy and each names 
 
 The combine holds four 1,024 x 64 accumulator banks (16 EBR), the phasor ROM (6) and the weights
 (4). Its 32-bit accumulators need more than 12 blocks alone, but a lane with its two bin buffers
-uses 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8). With the units at the figures
+used 28 EBR, the 28 that the requirements give the lane (12 + 2 x 8), until format 3. Format 3's
+taps read 304 bins, so each bin buffer takes three blocks and a lane 32. The design then uses 160
+EBR of 208 against the 150 of the requirements' estimate. Slots of 512 words would have taken 164,
+and a window list of its own for format 3 would not fit the full list memory, so format 3 reuses
+the list of format 0. With the units at the figures
 above (``W`` = 64) and the 60 LUTs that ``SAT_GRIDS`` added to the core registers, the sum is about
 36,900 LUTs, 148 EBR and 96 multipliers, against the estimates of 51,000, 150 and 88. The
 frequency offset later added 12 multipliers, two phase products and a turn of ``c0`` in each
@@ -3518,6 +3522,22 @@ Misses
   transform cancels the difference while the correction does not. A fit that also covers content
   negated in the second sequence, or a correction of each sequence alone, has not been tried.
 
+* Format 3 misses 35 dB in two probes where the noise floor sits at -55 dBFS and the preamble
+  below the input range: -34.6 dB at -10 dB SNR (preamble at -65 dBFS) and -33.2 dB at -15 dB SNR
+  (-70 dBFS). The lane's rounding at -65 dBFS (-31.3 dB on a clean preamble) adds to the off-grid
+  leak there, because the format 3 target holds only a quarter of the band's noise. With the noise
+  at -20.6 dBFS in band the same SNRs give -38.5 and -37.4 dB (``runs/algorithm/record.md``).
+* Format 3 serves frequency offsets within the register's -1,250 to +1,249.7 Hz, a quarter of its
+  tone. A UE 1,875 Hz off cannot be set, and in float its window-centre phase would give -36.9 dB at
+  1,875 Hz and -32.9 dB at 2,500 Hz. Offsets beyond the register are not served.
+* Out of context at commit 8b0df30 the bridge's ``clk_mem`` reached 142.90 MHz at seed 1 (157.33 and
+  145.84 MHz at seeds 2 and 3 on the same bridge RTL) and the link's ``clk_link`` 145.54 MHz, against
+  163.8 MHz (``runs/ooc/summary.md``). The bridge's worst path at seed 1 runs from the memory
+  check's ``judge_second`` through a carry chain and five LUTs into its own enable, and the link's
+  from a register address through the training logic's lane write into the trained flag's enable.
+* The design uses 160 EBR against the 150 estimated, because each bin buffer takes three blocks for
+  the 304 bins of format 3 ("Resources").
+
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -3584,7 +3604,19 @@ Not built or not run
 * The bridge testbench's read capture misses from tap 93 on, so no sweep there reaches a high
   edge at the end of the range. Only the low edge at tap 0 is seen reported as not found.
 * The full-range memory test time (0.28 s) is derived from the burst timing and a run of 10,256
-  words, and no run covers a whole chip, because the SDRAM models store 512 rows.
+  words. The SDRAM models now store every row a test touches, and ``make sdram-memtest`` runs the
+  whole range in eight parts side by side, but it has not been run. The memory tests of lines A10
+  to A12 (``make sdram-lines``) passed on a tree with this release's SDRAM models, memory test and
+  bridge but an earlier core and ``async_fifo``, not on the release commit.
+* A bank's rows-loaded flag is set by any one stored ``H`` word of its rows, so it does not show that
+  every row of the format was written.
+* A ``SCHED_CTRL`` write in the two cycles before a load starts can reach the load's descriptor, a
+  format 2 among them, because a load does not wait for the change strobe. The core then walks it
+  as an empty list and counts it in ``NO_ROWS``.
+* Every ``async_fifo`` now reads its RAM while empty, so a read can meet a write of the same word.
+  The stage drops that word, and the write is taken to be unharmed by the other port's read of its
+  address in the ECP5 block RAM, which no data sheet at hand states. The testbench models return
+  unknown data on such reads, and none reached a reader.
 * No model shortens a chip clock period when a DELAYF steps, so the effect of a tap move on a
   refresh issued in that cycle is not known.
 

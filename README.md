@@ -75,6 +75,92 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
+### Release 1.3 (long preamble format 3)
+
+Release 1.3 is commit 8b0df30. It serves long preamble format 3 beside formats 0 and 1: format 3
+takes the window, second pass and window list of format 0, its own combine weights (classes 8 to
+15, fitted with the off-grid fine tones as zeros) and its own three correction rows, formed in
+logic, with a shift and a rows-loaded flag per bank and format. The bin buffers keep 320 bins.
+Format 2 stays a format drop, because its 102,992 samples (3.35 ms) exceed the 3 ms window. The
+release also registers the link FIFO read enable of release 1.2's seed 2 miss, stores every SDRAM
+row a test touches with a memory test for every stuck and shorted address and bank line, and moves
+the front-end model's inverted restart edge off the first bit. Its release run
+(`make release COMMIT=8b0df30`, from a clean clone, `runs/release/record_1.3.md`) passed all seven steps in about 1 h 50 min, with seed 2 of the place and route stopped by hand when its placer did not converge. Later
+commits write this status and the run records. Each figure below names its run.
+
+#### Met
+
+* Format 3 accuracy in the model: the bit-exact model meets -35 dB against the direct transform at
+  every fourth 1.25 kHz tone on its 24 test preambles (six roots and shifts, band starts -1,016,
+  -36, 100 and 728, delays 0 to 3,168): -53.82 dB at -12 dBFS and -41.02 dB at -55 dBFS at worst,
+  and with the offset registers at their ends (-4,096 and 4,095) -39.43 and -41.55 dB at -12 dBFS,
+  -37.33 and -38.50 dB at -55 dBFS (`runs/algorithm/record.md`, "Format 3").
+* Format 3 probes: white noise at 0 and -10 dB SNR gives -43.8 and -38.5 dB with the noise at
+  -20.6 dBFS in band, and PUSCH beside the band and on the rest of the carrier -49.9 dB or better
+  (`runs/algorithm/probes_format3.md`). In ideal arithmetic the grid is -54.1 dB on white input,
+  and -38.5 dB at -10 dB SNR against -30.8 dB with format 0's weights (review row F3).
+* Full-size format 3 occasions in Verilator, bit-exact with the model on all four antennas:
+  -41.43 to -53.88 dB against the direct transform (`f3_full`), and -37.57 to -41.59 dB with the offset registers at
+  both ends of their range (`f3_offset`, release run).
+* Modes: formats 0, 3, 1 and 3 in turn (`f3_mixed`), formats 0 and 3 alternating on one bank,
+  bit-exact (`f3_alternate`, row F2), a format 3 occasion on a bank without format 3 rows counted
+  in `NO_ROWS` and the next one served (`f3_no_rows`), a band start outside -1,016 to 728 counted in
+  `BAND_REFUSED` (`f3_band_refused`), format 2 counted in `DROP_FORMAT` (`format2_drop`) and a
+  host-loaded format 3 file of 30,720 frames served (`f3_load`, row F1), all in the release run.
+  CI runs `ci_f3_short` and `ci_f3_offset`.
+* Rates: `make rates` served four full-size occasions of each of formats 0, 1 and 3 10 ms apart with
+  no drop. The 1 ms window of format 3 replays in 1.2500 ms, and the lowest SDRAM efficiency of any
+  phase is 95.80 % against 70 % (release run).
+* Formats 0 and 1 are unchanged: -41.67 to -41.96 dB and -46.35 to -46.45 dB against the direct
+  transform, -36.85 to -39.98 dB and -43.95 to -46.35 dB with offsets removed, equal to release 1.2
+  (release run).
+* Clocks: `make pnr-seeds` in the release run meets every clock and hold on the committed seed 1
+  and on seeds 3 and 4 with no allow-fail option (seed 1: link 165.10, memory 132.82, core 64.72,
+  host 94.94, Ethernet TX 134.97 and RX 191.06 MHz against 122.88, 122.88, 49.152, 60, 125 and
+  125 MHz). Seed 2 is open, see below (`runs/pnr/run11.md`).
+* Out of context every changed core unit meets the one-third margin at seed 1 of commit 8b0df30:
+  bin buffer 169.38, combine 87.87, window sequencer 92.20, correction 126.29 and core registers
+  120.64 MHz against 65.5 MHz, and the whole core 75.83 and 78.06 MHz at seeds 1 and 2
+  (`runs/ooc/summary.md`).
+* Resources (`make utilization`, ee28590 against 8b0df30): 43,659 to 44,318 LUTs and 44,862 to
+  45,286 FFs before packing, 152 to 160 EBR, 108 multipliers in both. Each bin buffer takes three
+  EBR against one, so a lane uses 32 against the 28 the requirements give it, and the design 160
+  against their estimate of 150 (review row F5). Per unit in `runs/release/record_1.3.md`.
+* Coverage: 94.8 % of 5,113 RTL lines over both sets against 90 %, with no format 3 line left
+  uncovered, and the netlist smoke test passes (release run). The CI set of the release run passed
+  44 scenarios, 11 unit testbenches, 364 pytest cases, the four-state run and 16 planted faults
+  (row 19 in the format 3 combine).
+* The SDRAM models store every row a test touches, and every address line A0 to A12 and bank line
+  BA0 and BA1, stuck low, stuck high and shorted to its neighbour, is caught by the memory test with
+  its chip, first address and bit: A0 to A4 and the bank lines in CI, A5 to A9 in the full set
+  (release run), A10 to A12 in `make sdram-lines` (see Open).
+* The front-end model's inverted restart puts its extra edge half a bit before the first bit, and
+  `test_sampled_bits_independent_of_event_order` (CI) finds no clock edge in the time step of a
+  lane change. It failed on the model of release 1.2 at its three inverted restarts.
+
+#### Open
+
+* Out of context the bridge's `clk_mem` and the link's `clk_link` still miss the one-third margin
+  (142.90 and 145.54 MHz at seed 1 of commit 8b0df30 against 163.8, bridge 157.33 and 145.84 MHz at
+  seeds 2 and 3). Their worst paths are the memory check's judgement and the link training's lane
+  write into the trained flag, not the format logic (`runs/ooc/summary.md`).
+* Two format 3 probes miss where the noise floor sits at -55 dBFS and the preamble below the input
+  range: -34.6 dB at -10 dB SNR and -33.2 dB at -15 dB SNR. Lane rounding at -65 dBFS adds to the
+  off-grid leak there. Offsets beyond the register (1,875 and 2,500 Hz, -36.9 and -32.9 dB in
+  float) are not served (review row F4).
+* The memory tests of lines A10 to A12 (`make sdram-lines`, 50 minutes to two hours each) passed on
+  a tree with the release's SDRAM models and memory test but an earlier core and FIFO, not on the
+  release commit, and `make sdram-memtest` (the whole range, eight parts side by side) has not run.
+* Seed 2 of `make pnr-seeds`: its static placer held the block RAM overlap at 18.1 % for 80 minutes
+  on the release netlist and was stopped, so it has no timing. On the tree of 08:13 that day, before
+  the core's last two timing fixes, seed 2 met every clock (memory 126.55 MHz against 114.59 MHz in
+  release 1.2). `flow/pnr.sh` sets no limit on the placer (`runs/pnr/run11.md`).
+* CI time: `make test` took 1,942 s in the release run beside the other steps (1,258 s in release
+  1.2), because the CI set grew from 22 to 44 scenarios. The clean-clone time on an idle machine
+  may pass the 20-minute aim.
+* Resources: 160 EBR against the 150 estimated, the link receiver 7,177 LUTs against 3,600.
+* The link, SDRAM and RGMII settings still rest on assumed figures until a board is measured.
+
 ### Release 1.2 (board bring-up)
 
 Release 1.2 is commit ee28590. It prepares the design for its first board:

@@ -60,6 +60,41 @@ into the slot length register, six LUTs and 6.44 ns, 4.73 ns of it routing. Neit
 this change, and both stand in the known issues. In the whole design the memory and link clocks
 met their 122.88 MHz on three seeds of four (`runs/pnr/run10.md`).
 
+## Units changed by format 3
+
+`flow/ooc.sh bin_buffer combine window_seq ici core_regs link_rx bridge` at commit 8b0df30 (the
+format 3 RTL), seed 1, on a machine running the release simulations beside it. The combine entry
+now sets the core's parameters (`FORMAT3` 1, `NB` 320, `BM` 16, `KA` 902, `UM` 32), so its row is
+the combine as built. The whole core (`prach_core`, a new entry) was run at seeds 1 and 2 on the
+format 3 RTL before its last documentation edits, in a folder of its own, and the bridge and link
+at seeds 1 to 3 before and after the FIFO read change, also in folders of their own.
+
+| Unit | Clock (target) | Release 1.2 | Format 3, seed 1 | Other seeds | LUTs, EBR before and after |
+|---|---|---|---|---|---|
+| bin_buffer | clk (65.5) | 174.31 | 169.38 | | 131 and 211, 1 and 3 |
+| combine | clk (65.5) | 94.87 | 87.87 | | 2,211 and 2,278, 26 and 26 |
+| window_seq | clk (65.5) | 89.33 | 92.20 | | 360 and 363, 0 and 0 |
+| ici | clk (65.5) | 126.90 | 126.29 | | 5,122 and 5,147, 7 and 7 |
+| core_regs | clk (65.5) | 122.90 | 120.64 | | 712 and 929, 2 and 2 |
+| prach_core | clk (65.5) | 65.79, 69.58 at seed 2 | 75.83 | 78.06 at seed 2 | 26,789 and 27,445, 112 and 120 |
+| link_rx | clk_link (163.8) | 148.08 | 145.54 | | 7,582 and 7,593, 10 and 10 |
+| link_rx | clk_mem (163.8) | 183.69 | 185.49 | 227.53 and 251.83 at seeds 2 and 3 | |
+| bridge | clk_mem (163.8) | 155.38 | 142.90 | 157.33 and 145.84 at seeds 2 and 3 | 6,107 and 6,123, 10 and 10 |
+| bridge | clk_core (65.5) | 184.30 | 208.12 | | |
+| bridge | clk_host (80) | 241.02 | 223.31 | | |
+
+Every core unit meets the one-third margin, and the whole core gains about 10 MHz because the
+accumulator words are now registered on their way to the correction. Before that the format 3 core
+reached 64.77 and 65.25 MHz on seeds 1 and 2, on the window sequencer's data clear and on the
+accumulator read across the device. Its worst paths now are an FFT twiddle product (13.2 ns, 9.2 ns
+of it routing) and the sequencer clear (12.8 ns). The link FIFO's block RAM enables are one LUT of
+flops in every `async_fifo`, against five LUTs from the read counter before, and no FIFO path is
+among the worst paths of `clk_mem` any more. The bridge and the link's `clk_link` still miss the
+margin. The bridge's worst path at seed 1 runs from the memory check's `judge_second` through a
+carry chain and five LUTs into its own enable (7.00 ns), and the link's from a register address
+through the training logic's lane write into the trained flag's enable (6.87 ns). Neither unit's
+format logic is on them. In the whole design every clock meets its frequency on seeds 1, 3 and 4 of the release run (`runs/pnr/run11.md`).
+
 | Unit | Clock | Before (commit 7081ae0) | Now | What changed |
 |---|---|---|---|---|
 | link_rx | clk_link | 161.06 MHz | 184.40 MHz | lock state and arm condition registered in the window writer |
