@@ -134,6 +134,9 @@ commits write this status and the run records. Each figure below names its run.
   BA0 and BA1, stuck low, stuck high and shorted to its neighbour, is caught by the memory test with
   its chip, first address and bit: A0 to A4 and the bank lines in CI, A5 to A9 in the full set
   (release run), A10 to A12 in `make sdram-lines` (see Open).
+* CI time: a clean clone of commit 8b0df30 ran `.ci/run` with an empty HOME in 14 min 24 s on an
+  otherwise idle machine, against the 20-minute aim, with the CI set grown from 22 to 44 scenarios
+  (`make test` took 1,942 s in the release run beside the other steps).
 * The front-end model's inverted restart puts its extra edge half a bit before the first bit, and
   `test_sampled_bits_independent_of_event_order` (CI) finds no clock edge in the time step of a
   lane change. It failed on the model of release 1.2 at its three inverted restarts.
@@ -155,9 +158,6 @@ commits write this status and the run records. Each figure below names its run.
   on the release netlist and was stopped, so it has no timing. On the tree of 08:13 that day, before
   the core's last two timing fixes, seed 2 met every clock (memory 126.55 MHz against 114.59 MHz in
   release 1.2). `flow/pnr.sh` sets no limit on the placer (`runs/pnr/run11.md`).
-* CI time: `make test` took 1,942 s in the release run beside the other steps (1,258 s in release
-  1.2), because the CI set grew from 22 to 44 scenarios. The clean-clone time on an idle machine
-  may pass the 20-minute aim.
 * Resources: 160 EBR against the 150 estimated, the link receiver 7,177 LUTs against 3,600.
 * The link, SDRAM and RGMII settings still rest on assumed figures until a board is measured.
 

@@ -158,6 +158,6 @@ miss it (`runs/ooc/summary.md`).
   on this release.
 * Out-of-context runs are not a release step. They ran on the release RTL for the changed units
   (`runs/ooc/summary.md`).
-* The CI time of this commit from a clean clone on an idle machine was not measured. `make test`
-  took 1,942 s in the release run beside the other steps, against 1,258 s for release 1.2, because
-  the CI set grew from 22 to 44 scenarios.
+* After the release run, a clean clone of 8b0df30 ran `.ci/run` with an empty HOME in 864 s on the
+  otherwise idle machine. `make test` took 1,942 s in the release run beside the other steps,
+  against 1,258 s for release 1.2, because the CI set grew from 22 to 44 scenarios.
