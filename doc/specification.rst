@@ -3608,6 +3608,11 @@ Not built or not run
   whole range in eight parts side by side, but it has not been run. The memory tests of lines A10
   to A12 (``make sdram-lines``) passed on a tree with this release's SDRAM models, memory test and
   bridge but an earlier core and ``async_fifo``, not on the release commit.
+* The SDRAM models' planted line faults move the row, bank and column of every access but leave
+  the mode register load and A10's command role (precharge all, auto precharge) unfaulted, because
+  a fault there changes the burst mode, which the expected results do not model. Under Icarus the
+  models hold 1,024 pages and report a write beyond them. Under Verilator the store grows to all
+  32,768 pages.
 * A bank's rows-loaded flag is set by any one stored ``H`` word of its rows, so it does not show that
   every row of the format was written.
 * A ``SCHED_CTRL`` write in the two cycles before a load starts can reach the load's descriptor, a
