@@ -566,7 +566,10 @@ Window descriptor
 ~~~~~~~~~~~~~~~~~
 
 Sent from the memory to the core domain with a request and acknowledge handshake before the first
-replay word of a window. It is the schedule latched at arm plus what the capture found.
+replay word of each occasion. It is the schedule latched at arm plus what the capture found. A
+window with ``M`` occasions is replayed ``M`` times, once per occasion, and only ``band_start`` and
+``occ_index`` differ between its descriptors. ``drops`` and ``drop_count`` are latched once, at
+the window's first descriptor.
 
 .. list-table::
    :header-rows: 1
@@ -587,9 +590,16 @@ replay word of a window. It is the schedule latched at arm plus what the capture
      - 2
      - 0, 1 or 3 (format 2 is never captured)
    * - ``band_start``
-     - 11
-     - first bin of the PRACH band (72 bins in formats 0 and 1, 288 in format 3), two's complement
-       (bins 1,024 to 2,047 are negative)
+     - 13
+     - first bin of this occasion's band, ``SCHED_BAND + n B`` with ``B`` = 72 bins in formats 0
+       and 1 and 288 in format 3, two's complement and never wrapped. The core takes bits 10:0
+       (bins 1,024 to 2,047 are negative) and checks format 3 on all 13 bits
+   * - ``occ_index``
+     - 3
+     - occasion ``n`` of the window, 0 to ``M - 1``
+   * - ``occ_log2``
+     - 2
+     - log2 of the occasion count ``M``
    * - ``h_bank``
      - 1
      - correction coefficient bank for this window
@@ -681,7 +691,9 @@ otherwise. Preamble tone ``k`` (0 to 838) has an absolute tone number ``k_abs`` 
 The format 3 band is 24 resource blocks with its first tone 12 tones of 5 kHz above the lower
 edge (TS 38.211, Table 6.3.3.2-1). Its taps read bins ``band_start - 8`` to ``band_start + 295``,
 so ``band_start`` must lie from -1,016 to 728, which keeps every bin read between -1,024 and
-1,023. Formats 0 and 1 take any band start, and their bins wrap modulo 2,048. The bin buffer keeps
+1,023. The check is made on the occasion's 13-bit band from the descriptor, and ``band_start`` in
+the formulas is its bits 10:0. Formats 0 and 1 take any band start, and their bins wrap modulo
+2,048. The bin buffer keeps
 ``NB`` bins from ``band_start - BM`` upwards. ``NB``, ``BM``, ``KA``, ``UM``, ``J`` and ``W`` are set by
 the chosen combine and correction structure and given in the specification.
 
@@ -788,7 +800,7 @@ ports come from the Ethernet registers. All multi-byte fields are big-endian.
      - tone count
    * - 20
      - 2
-     - band start bin, signed
+     - band start bin of the occasion, signed (bits 10:0 of the descriptor's ``band_start``)
    * - 22
      - 2
      - drop count (running, modulo 2^16)
@@ -800,7 +812,13 @@ ports come from the Ethernet registers. All multi-byte fields are big-endian.
      - frequency offset of the antenna as applied, the 13-bit register value sign-extended (0
        when the register is not set, as in grids without the offset)
    * - 28
-     - 4
+     - 1
+     - occasion ``n`` of the window
+   * - 29
+     - 1
+     - log2 of the occasion count ``M``
+   * - 30
+     - 2
      - zero
    * - 32
      - 4 per tone
@@ -1214,11 +1232,12 @@ drops"). The second pass lengths reset to 0, so the host writes
        (no arm, no load, occasions dropped as busy)
    * - 0x001
      - ``SCHED_CTRL``
-     - 16
+     - 18
      - RW
      - 0
      - [0] enable, [2:1] format, [3] H bank, [7:4] start subframe, [10:8] log2 of the SFN period
-       (0 to 4), [11] require training, [15:12] SFN offset
+       (0 to 4), [11] require training, [15:12] SFN offset, [17:16] log2 of the occasion count
+       ``M`` (occasions side by side in frequency in one window, 1, 2, 4 or 8)
    * - 0x002
      - ``SCHED_BAND``
      - 11
@@ -1257,25 +1276,25 @@ drops"). The second pass lengths reset to 0, so the host writes
      - 32
      - RO
      - 0
-     - occasions, as defined in the specification ("Occasions and drops")
+     - PRACH occasions, ``M`` per tick, as defined in the specification ("Occasions and drops")
    * - 0x011
      - ``WIN_COUNT``
      - 32
      - RO, write clears
      - 0
-     - windows replayed to the end
+     - occasions replayed to the end of their last pass
    * - 0x012 to 0x015
      - ``DROP_BUSY``, ``DROP_LINK``, ``DROP_FORMAT``, ``DROP_RESET``
      - 32
      - RO, write clears
      - 0
-     - drops per cause
+     - occasions dropped, per cause
    * - 0x016
      - ``DROP_TRAIN``
      - 32
      - RO, write clears
      - 0
-     - windows cut by a training frame
+     - occasions of windows cut by a training frame
    * - 0x017
      - ``DROP_UNTRAINED``
      - 32
@@ -1459,8 +1478,8 @@ word, shift or list count written to a bank in use is refused as described in th
      - 32
      - RO
      - 0
-     - format 3 occasions with rows loaded whose band start lies outside -1,016 to 728, walked as an
-       empty list
+     - format 3 occasions with rows loaded whose 13-bit band (``band_start`` of the descriptor) lies
+       outside -1,016 to 728, walked as an empty list
    * - 0x010
      - ``WL_ADDR``
      - 9
@@ -1530,8 +1549,10 @@ word, shift or list count written to a bank in use is refused as described in th
      - RO
      - 0, kept
      - [0] bank 0 has rows of formats 0 and 1, [1] bank 0 has rows of format 3, [2] and [3] the same
-       for bank 1. A bit is set when an ``H`` word of a row of its formats is stored (rows 0 to 11
-       for formats 0 and 1, rows 12 to 14 for format 3)
+       for bank 1. A row counts as written when its last word (tap 63) is stored, and a bit is set
+       when every row of its formats is written (rows 0 to 11 for formats 0 and 1, rows 12 to 14
+       for format 3). The host writes each row's words in order from its start, as the port's
+       linear stream does, so a row written in part is not counted
    * - 0x020 to 0x023
      - ``WL_COUNT0`` to ``WL_COUNT3``
      - 7
@@ -1581,10 +1602,10 @@ Each format takes these registers and tables. A bank can hold formats 0 and 3 to
      - ``SH0``, ``SH1``
      - ``SH0``, ``SH1``
      - ``SH0_F3``, ``SH1_F3``
-   * - band start
-     - any
-     - any
-     - -1,016 to 728
+   * - band start of the occasion
+     - any, modulo 2,048
+     - any, modulo 2,048
+     - -1,016 to 728, on 13 bits
 
 Format 2 is refused by the schedule and load checks of target 2 and counted in ``DROP_FORMAT``.
 A descriptor whose format has no rows loaded in its bank (``ROWS_LOADED``), or a format 3 descriptor
@@ -2010,6 +2031,10 @@ does not see are listed in the specification ("Where requests meet").
        occasion, whose windows and both passes all use the offsets of its arm. The next arm takes
        the new value. The write is not a schedule write, so it neither withdraws an arm nor holds
        the next one back. A write in the cycle of the arm applies from the next arm.
+   * - a schedule write during the capture or the replays of a window with several occasions
+     - Nothing changes in that window. Every occasion is replayed with the occasion count, band
+       start and format latched at its arm, and a tick that arrives meanwhile is a busy drop of the
+       new schedule's ``M`` occasions.
    * - a sweep or memory test start, or a ``CHIP_TAP_A`` or ``CHIP_TAP_B`` write, while the bridge
        is busy
      - The request is refused and its refused bit is set, and nothing moves. The bridge is busy

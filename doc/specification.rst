@@ -1076,13 +1076,19 @@ hold-off never suppresses an arm, and a window captured 1 ms after the last one 
 other (the ``relock`` scenario has four such windows). A tick and the ``ack`` of its window may
 come in either order, and they are matched when at most 2,048 cycles (16.7 us) apart.
 
-Every tick increments ``OCC_COUNT`` and ends in ``WIN_COUNT`` or in exactly one drop counter. A
-window can also be captured with no tick of its own, when the link opens it during a withdrawal
-after a schedule write or a cleared enable. Such a window is counted in ``OCC_COUNT`` when its
-2,048 cycles have passed, so every captured window is an occasion and ends in one counter too.
-If the tick of such a window was already counted (a busy drop during the withdrawal, or a link
-drop when the armed tick timed out), that occasion is counted twice, once as the drop and once
-with its window.
+Every counter counts PRACH occasions. A window holds ``M`` occasions side by side in frequency
+(``SCHED_CTRL[17:16]``, see "Frequency-multiplexed occasions"), and every tick adds ``M`` to
+``OCC_COUNT``. Each of those occasions ends in ``WIN_COUNT``, which adds one when the last pass of
+an occasion has been replayed, or in exactly one drop counter. The ``M`` of a tick is the one
+latched at the arm of its window, or the schedule's ``M`` for a tick that is dropped. A dropped
+tick adds its ``M`` to its cause, a failed capture adds the window's ``M``, and a window cut after
+``n`` of its occasions were replayed adds ``M - n`` (a reset in the third of four occasions adds
+2). A window can also be captured with no tick of its own, when the link opens it during a
+withdrawal after a schedule write or a cleared enable. Such a window adds its ``M`` to
+``OCC_COUNT`` when its 2,048 cycles have passed, so every captured window ends in the counters
+too. If the tick of such a window was already counted (a busy drop during the withdrawal, or a
+link drop when the armed tick timed out), its occasions are counted twice, once as the drop and
+once with its window.
 
 .. list-table::
    :header-rows: 1
@@ -1118,9 +1124,11 @@ into the descriptor as ``trained``, which the core copies into bit 6 of the flag
 A scan that completes between the arm and the first frame of the window leaves the flag clear in
 that window's grids (the ``link_reacquire`` scenario).
 
-Two link drops can fall in one cycle, and both are counted. The running total of all six causes
-(modulo 2^16) travels in every descriptor as ``drop_count``, and ``drops`` is set when any occasion
-was dropped since the previous descriptor.
+Two link drops can fall in one cycle, and both are counted, up to 16 occasions. The running total
+of all six causes (modulo 2^16) travels in every descriptor as ``drop_count``, and ``drops`` is
+set when any occasion was dropped since the previous window. Both are latched at the first
+descriptor of a window. The host's ``HOST_DROPS`` counts the same total out one occasion per
+cycle, and the count still owed is wide enough for any cycle's drops on top of what is owed.
 
 Sequencer
 ~~~~~~~~~
@@ -1151,8 +1159,9 @@ Sequencer
    * - ``DESC_WAIT`` (7)
      - ``desc_taken``: pass 0, ``REPLAY``. Core crossing down: reset drop, ``IDLE``
    * - ``REPLAY`` (8)
-     - both lanes done: pass 1 if pass 0 and ``p2_len`` is not 0, else ``WIN_COUNT`` and ``IDLE``.
-       Core crossing down: reset drop, ``IDLE``
+     - both lanes done: pass 1 if pass 0 and ``p2_len`` is not 0, else ``WIN_COUNT`` and, for
+       occasion ``n`` below ``M - 1``, the descriptor of occasion ``n + 1`` and ``DESC``, otherwise
+       ``IDLE``. Core crossing down: reset drop of ``M - n``, ``IDLE``
    * - ``LOAD`` (9)
      - all words routed: flush, clear the request, ``LOAD_CLOSE``. Request cleared: ``IDLE``. Host
        crossing down: reset drop, ``IDLE``
@@ -1371,6 +1380,38 @@ exceed the 3 ms window that the SDRAM holds and the rates allow.
      - 12 + 11
      - as format 0
 
+Frequency-multiplexed occasions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell can place ``M`` = 1, 2, 4 or 8 occasions side by side in frequency in one time window
+(msg1-FDM, TS 38.331, RACH-ConfigGeneric). Occasion ``n`` starts ``n B`` bins above the first, with
+``B`` = 72 bins in formats 0 and 1 (6 resource blocks of 1.25 kHz preambles) and 288 in format 3
+(24 resource blocks), as in TS 38.211, clause 5.3.2. The capture already holds the whole carrier,
+so every occasion is in the window. The combine spends 3,609 of the 4,384 cycles of a symbol on one
+band, and a second combine and correction would cost about 14,000 LUTs and 66 EBR, more than the
+48 EBR left. The bridge therefore replays the captured window once per occasion, both passes each
+time, with a descriptor of its own, and the core's loop and tables are the same for every
+occasion.
+
+``SCHED_CTRL[17:16]`` holds ``log2 M``, so reset gives one occasion and no code is invalid. The
+band of occasion ``n`` is ``SCHED_BAND + n B``, formed on 13 bits, which never wraps (the largest
+is 1,023 + 7 x 288 = 3,039). Formats 0 and 1 take it modulo 2,048, which leaves the phase
+``k_abs t_w`` modulo 24,576 unchanged. Format 3 checks the whole sum against -1,016 to 728, and an
+occasion outside is walked as an empty list and counted in ``BAND_REFUSED`` while the window's other
+occasions are served. An 11-bit sum would wrap a band above bin 1,023 back into the range and serve
+bins of no configured occasion. Eight format 3 bands (2,304 bins) cannot all lie in the range, so
+at ``M`` = 8 at least one is refused, and from band start 0 occasions 3 to 7 are.
+
+The accumulator banks alternate between grids, and the correction of one occasion (0.64 ms) runs on
+its bank while the next occasion's combine fills the other, so the next replay follows the last
+pass of the previous one. The grid header carries ``n`` and ``log2 M`` in bytes 28 and 29, which
+stay zero at ``M`` = 1. A host-loaded file is replayed ``M`` times in the same way. The Ethernet
+load grows to ``4 M`` grids per window, at most 32 grids (110,464 bytes) in 20 ms.
+
+With ``M`` occasions active, gain control holds their sum at the top of the input range, so each
+preamble runs from -55 dBFS up to ``-12 - 10 log10 M`` dBFS (-21 dBFS at ``M`` = 8). Eight
+preambles at -12 dBFS each would sum to -3 dBFS, past the lane's saturation point.
+
 Symbol timing
 ~~~~~~~~~~~~~
 
@@ -1433,7 +1474,7 @@ Window sequencer
 A descriptor is taken only when both lane sequencers are idle, and both take it on the same cycle.
 Each selects the list of ``{h_bank, format == 1}`` with its count from ``WL_COUNT`` and walks it
 while it consumes the replay passes, so format 3 walks the format 0 list. A descriptor whose format
-has no rows loaded in its bank, or a format 3 descriptor whose band start lies outside -1,016 to
+has no rows loaded in its bank, or a format 3 descriptor whose 13-bit band lies outside -1,016 to
 728, is walked with a count of zero and counted in ``NO_ROWS`` or ``BAND_REFUSED``. Taking no
 descriptor would hang the bridge's handshake, and discarding its words would hold the pass 0
 ``sow``, so the empty list is the path of a grid record without a grid. A window whose start frame arrives is fed to the FFT lane as 4,096
@@ -1609,8 +1650,11 @@ Table banks
 ~~~~~~~~~~~
 
 The window lists, combine weights, ``H``, row classes, shifts, list counts and rows-loaded flags are
-held in two banks. A bank's flag of formats 0 and 1 is set when a word of rows 0 to 11 is stored,
-and its flag of format 3 when a word of rows 12 to 14 is stored. Only the table reset clears them.
+held in two banks. Each bank keeps one bit per ``H`` row, set when the row's last word (tap 63) is
+stored. The bank's flag of formats 0 and 1 is set when rows 0 to 11 are all written, and its flag
+of format 3 when rows 12 to 14 are. Only the table reset clears them. The rule relies on the host
+writing each row's words in order from its start, as the port's linear stream does, and a row
+written in part without its last word is not counted.
 An occasion holds the bank of its descriptor from the cycle the descriptor is taken until both
 corrections have finished, and the combine reports the weight banks that a window still reads. A
 table word, ``SH`` or count written to a bank in use is refused: the table keeps its contents, the
@@ -3613,8 +3657,6 @@ Not built or not run
   a fault there changes the burst mode, which the expected results do not model. Under Icarus the
   models hold 1,024 pages and report a write beyond them. Under Verilator the store grows to all
   32,768 pages.
-* A bank's rows-loaded flag is set by any one stored ``H`` word of its rows, so it does not show that
-  every row of the format was written.
 * A ``SCHED_CTRL`` write in the two cycles before a load starts can reach the load's descriptor, a
   format 2 among them, because a load does not wait for the change strobe. The core then walks it
   as an empty list and counts it in ``NO_ROWS``.

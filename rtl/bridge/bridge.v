@@ -89,7 +89,9 @@ module bridge #(
     output wire [9:0]   desc_sfn,
     output wire [3:0]   desc_subframe,
     output wire [1:0]   desc_format,
-    output wire [10:0]  desc_band_start,
+    output wire [12:0]  desc_band_start,    // band of this occasion, not wrapped
+    output wire [2:0]   desc_occ_index,
+    output wire [1:0]   desc_occ_log2,
     output wire         desc_h_bank,
     output wire [16:0]  desc_win_len,
     output wire [16:0]  desc_p2_start,
@@ -142,6 +144,8 @@ module bridge #(
     wire [3:0]  sched_offset;
     wire [1:0]  sched_format;
     wire [10:0] sched_band;
+    wire [1:0]  sched_occ_log2;
+    wire [3:0]  sched_occasions;
     wire [51:0] sched_freq;
     wire        sched_h_bank;
     wire [16:0] sched_win_len;
@@ -154,31 +158,34 @@ module bridge #(
     wire        load_clear;
     wire        load_refused;
     wire        window_done;
-    wire        drop_busy;
-    wire [1:0]  drop_link;
-    wire        drop_format;
-    wire        drop_reset;
-    wire        drop_train;
-    wire        drop_untrained;
+    wire [3:0]  drop_busy;
+    wire [4:0]  drop_link;
+    wire [3:0]  drop_format;
+    wire [3:0]  drop_reset;
+    wire [3:0]  drop_train;
+    wire [3:0]  drop_untrained;
 
-    // Drops of one cycle (up to five) are counted out one per cycle, so the Gray code changes one
-    // bit at a time for the host's synchronizer.
+    // Drops of one cycle (two causes of eight occasions each at most) are counted out one per
+    // cycle, so the Gray code changes one bit at a time for the host's synchronizer. Their sum is
+    // registered before it meets the owed count.
     reg  [31:0] drops_total;
-    reg  [3:0]  drops_owed;
-    wire [2:0]  drops_now = {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
-                            {2'd0, drop_reset} + {2'd0, drop_train} + {2'd0, drop_untrained};
+    reg  [7:0]  drops_owed;
+    reg  [5:0]  drops_now;
 
     always @(posedge clk_mem or negedge rst_mem_n) begin
         if (!rst_mem_n) begin
             drops_total <= 32'd0;
-            drops_owed  <= 4'd0;
+            drops_owed  <= 8'd0;
+            drops_now   <= 6'd0;
             drops_gray  <= 32'd0;
         end else begin
-            if (drops_owed != 4'd0) begin
+            drops_now <= {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
+                         {2'd0, drop_reset} + {2'd0, drop_train} + {2'd0, drop_untrained};
+            if (drops_owed != 8'd0) begin
                 drops_total <= drops_total + 32'd1;
-                drops_owed  <= drops_owed - 4'd1 + {1'b0, drops_now};
+                drops_owed  <= drops_owed - 8'd1 + {2'd0, drops_now};
             end else
-                drops_owed  <= {1'b0, drops_now};
+                drops_owed  <= {2'd0, drops_now};
             drops_gray <= drops_total ^ (drops_total >> 1);
         end
     end
@@ -239,7 +246,7 @@ module bridge #(
         .sched_subframe(sched_subframe), .sched_start(sched_start),
         .sched_period_log2(sched_period_log2), .sched_offset(sched_offset),
         .sched_format(sched_format), .sched_band(sched_band), .sched_h_bank(sched_h_bank),
-        .sched_freq(sched_freq),
+        .sched_freq(sched_freq), .sched_occ_log2(sched_occ_log2), .sched_occasions(sched_occasions),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
         .sched_p2_end(sched_p2_end), .sched_train(sched_train),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
@@ -292,7 +299,7 @@ module bridge #(
     wire [31:0]  host_data;
     wire         seq_desc_valid;
     wire         seq_desc_ready;
-    wire [198:0] seq_desc_data;
+    wire [205:0] seq_desc_data;
     wire         desc_taken;
 
     bridge_seq #(.MISS_WAIT(MISS_WAIT), .HOLDOFF(HOLDOFF), .RADIO_FRAMES(RADIO_FRAMES)) u_seq (
@@ -301,7 +308,7 @@ module bridge #(
         .sched_subframe(sched_subframe), .sched_start(sched_start),
         .sched_period_log2(sched_period_log2), .sched_offset(sched_offset),
         .sched_format(sched_format), .sched_band(sched_band), .sched_h_bank(sched_h_bank),
-        .sched_freq(sched_freq),
+        .sched_freq(sched_freq), .sched_occ_log2(sched_occ_log2), .sched_occasions(sched_occasions),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
         .sched_p2_end(sched_p2_end), .sched_train(sched_train),
         .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
@@ -513,10 +520,10 @@ module bridge #(
 
     // WINDOW DESCRIPTOR
     wire         desc_strobe;
-    wire [198:0] desc_word;
+    wire [205:0] desc_word;
     wire         desc_up_n;
 
-    handshake #(.WIDTH(199)) u_desc (
+    handshake #(.WIDTH(206)) u_desc (
         .src_clk(clk_mem), .src_rst_n(rst_mem_n), .src_valid(seq_desc_valid),
         .src_ready(seq_desc_ready), .src_data(seq_desc_data),
         .dst_clk(clk_core), .dst_rst_n(rst_core_n), .dst_valid(desc_strobe), .dst_data(desc_word));
@@ -532,9 +539,10 @@ module bridge #(
             desc_valid <= 1'b0;
     end
 
-    assign {desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start, desc_h_bank,
-            desc_win_len, desc_p2_start, desc_p2_len, desc_link_err, desc_source, desc_zero_filled,
-            desc_drops, desc_drop_count, desc_trained, desc_freq} = desc_word;
+    assign {desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start, desc_occ_index,
+            desc_occ_log2, desc_h_bank, desc_win_len, desc_p2_start, desc_p2_len, desc_link_err,
+            desc_source, desc_zero_filled, desc_drops, desc_drop_count, desc_trained,
+            desc_freq} = desc_word;
 
     pulse_sync u_desc_taken (
         .src_clk(clk_core), .src_rst_n(rst_core_n), .src_pulse(desc_valid && desc_ready),

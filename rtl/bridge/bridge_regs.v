@@ -21,6 +21,8 @@ module bridge_regs (
     output reg  [18:0] sched_start,
     output wire [2:0]  sched_period_log2,
     output wire [3:0]  sched_offset,
+    output wire [1:0]  sched_occ_log2,
+    output reg  [3:0]  sched_occasions, // 1, 2, 4 or 8
     output wire [1:0]  sched_format,
     output wire [10:0] sched_band,
     output wire [51:0] sched_freq,      // 13 bits per antenna, antenna 0 lowest
@@ -39,12 +41,12 @@ module bridge_regs (
 
     // events and status
     input  wire        window_done,
-    input  wire        drop_busy,
-    input  wire [1:0]  drop_link,
-    input  wire        drop_format,
-    input  wire        drop_reset,
-    input  wire        drop_train,
-    input  wire        drop_untrained,
+    input  wire [3:0]  drop_busy,
+    input  wire [4:0]  drop_link,
+    input  wire [3:0]  drop_format,
+    input  wire [3:0]  drop_reset,
+    input  wire [3:0]  drop_train,
+    input  wire [3:0]  drop_untrained,
     input  wire [31:0] occasion_count,
     input  wire [31:0] arm_occasion,
     input  wire [15:0] status,
@@ -176,7 +178,7 @@ module bridge_regs (
     end
 
     // SHADOW
-    reg [15:0] sched_ctrl;
+    reg [17:0] sched_ctrl;
     reg [10:0] band;
     reg [12:0] freq [0:3];
     reg [16:0] win_len [0:1];
@@ -192,6 +194,7 @@ module bridge_regs (
     assign sched_period_log2 = sched_ctrl[10:8];
     assign sched_train = sched_ctrl[11];
     assign sched_offset = sched_ctrl[15:12];
+    assign sched_occ_log2 = sched_ctrl[17:16];
     assign sched_band = band;
     assign sched_freq = {freq[3], freq[2], freq[1], freq[0]};
     // The selected and checked schedule is registered in steps, and the change strobe is held until
@@ -229,7 +232,8 @@ module bridge_regs (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sched_ctrl <= 16'd0;
+            sched_ctrl <= 18'd0;
+            sched_occasions <= 4'd1;
             uses_f1 <= 1'b0;
             band <= 11'd0;
             freq[0] <= 13'd0;
@@ -249,7 +253,8 @@ module bridge_regs (
             // Format 3 has the sequence and prefix of format 0 and takes its words. The select is
             // decoded from the written word, so that it adds no level to the window length check.
             if (write_word[A_SCHED_CTRL[4:0]]) begin
-                sched_ctrl <= wdata_q[15:0];
+                sched_ctrl <= wdata_q[17:0];
+                sched_occasions <= 4'd1 << wdata_q[17:16];
                 uses_f1 <= wdata_q[2:1] == 2'd1;
             end
             if (write_word[A_SCHED_BAND[4:0]])
@@ -316,12 +321,12 @@ module bridge_regs (
             untrained_count <= 32'd0;
         end else begin
             win_count <= (clear_win ? 32'd0 : win_count) + {31'd0, window_done};
-            busy_count <= (clear_busy ? 32'd0 : busy_count) + {31'd0, drop_busy};
-            link_count <= (clear_link ? 32'd0 : link_count) + {30'd0, drop_link};
-            format_count <= (clear_format ? 32'd0 : format_count) + {31'd0, drop_format};
-            reset_count <= (clear_reset ? 32'd0 : reset_count) + {31'd0, drop_reset};
-            train_count <= (clear_train ? 32'd0 : train_count) + {31'd0, drop_train};
-            untrained_count <= (clear_untrained ? 32'd0 : untrained_count) + {31'd0, drop_untrained};
+            busy_count <= (clear_busy ? 32'd0 : busy_count) + {28'd0, drop_busy};
+            link_count <= (clear_link ? 32'd0 : link_count) + {27'd0, drop_link};
+            format_count <= (clear_format ? 32'd0 : format_count) + {28'd0, drop_format};
+            reset_count <= (clear_reset ? 32'd0 : reset_count) + {28'd0, drop_reset};
+            train_count <= (clear_train ? 32'd0 : train_count) + {28'd0, drop_train};
+            untrained_count <= (clear_untrained ? 32'd0 : untrained_count) + {28'd0, drop_untrained};
         end
     end
 
@@ -339,7 +344,7 @@ module bridge_regs (
     always @(*) begin
         sched_words = 256'd0;
         sched_words[A_STATUS[2:0] * 32 +: 32] = {16'd0, status};
-        sched_words[A_SCHED_CTRL[2:0] * 32 +: 32] = {16'd0, sched_ctrl};
+        sched_words[A_SCHED_CTRL[2:0] * 32 +: 32] = {14'd0, sched_ctrl};
         sched_words[A_SCHED_BAND[2:0] * 32 +: 32] = {21'd0, band};
         sched_words[A_FREQ_OFS01[2:0] * 32 +: 32] = {3'd0, freq[1], 3'd0, freq[0]};
         sched_words[A_FREQ_OFS23[2:0] * 32 +: 32] = {3'd0, freq[3], 3'd0, freq[2]};

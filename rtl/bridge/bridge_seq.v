@@ -1,4 +1,4 @@
-// Bridge sequencer: arm, capture, descriptor, two replay passes, host load, and drop counting.
+// Bridge sequencer: arm, capture, a descriptor and both replay passes per occasion, host load, drops.
 module bridge_seq #(
     parameter MISS_WAIT = 2048,         // 16.7 us between an occasion tick and its arm_ack
     parameter HOLDOFF = 131072,         // 1.07 ms without a second tick
@@ -19,6 +19,8 @@ module bridge_seq #(
     input  wire [3:0]   sched_offset,
     input  wire [1:0]   sched_format,
     input  wire [10:0]  sched_band,
+    input  wire [1:0]   sched_occ_log2,
+    input  wire [3:0]   sched_occasions,  // 1 << sched_occ_log2
     input  wire [51:0]  sched_freq,
     input  wire         sched_h_bank,
     input  wire [16:0]  sched_win_len,
@@ -91,16 +93,16 @@ module bridge_seq #(
     input  wire         core_up,
     output wire         desc_valid,
     input  wire         desc_ready,
-    output wire [198:0] desc_data,
+    output wire [205:0] desc_data,
     input  wire         desc_taken,
 
     // counters and status
-    output reg          drop_busy,
-    output reg  [1:0]   drop_link,        // two link drops can meet in one cycle
-    output reg          drop_format,
-    output reg          drop_reset,
-    output reg          drop_train,
-    output reg          drop_untrained,
+    output reg  [3:0]   drop_busy,        // occasions per cycle
+    output reg  [4:0]   drop_link,        // two link drops can meet in one cycle
+    output reg  [3:0]   drop_format,
+    output reg  [3:0]   drop_reset,
+    output reg  [3:0]   drop_train,
+    output reg  [3:0]   drop_untrained,
     output reg          window_done,
     output reg  [3:0]   state,
     output reg  [31:0]  occasion_count,
@@ -222,7 +224,10 @@ module bridge_seq #(
     reg  [9:0]  d_sfn;
     reg  [3:0]  d_subframe;
     reg  [1:0]  d_format;
-    reg  [10:0] d_band;
+    reg  [12:0] d_band;                 // band of occasion d_occ_index, not wrapped
+    reg  [12:0] d_band_step;            // d_band plus one band, a cycle old
+    reg  [2:0]  d_occ_index;
+    reg  [1:0]  d_occ_log2;
     reg  [51:0] d_freq;
     reg         d_h_bank;
     reg  [16:0] d_win_len;
@@ -236,9 +241,9 @@ module bridge_seq #(
     reg  [15:0] d_drop_count;
     reg         d_trained;
 
-    assign desc_data = {d_occasion, d_sfn, d_subframe, d_format, d_band, d_h_bank, d_win_len,
-                        d_p2_start, d_p2_len, d_link_err, d_source, d_zero_filled, d_drops,
-                        d_drop_count, d_trained, d_freq};
+    assign desc_data = {d_occasion, d_sfn, d_subframe, d_format, d_band, d_occ_index, d_occ_log2,
+                        d_h_bank, d_win_len, d_p2_start, d_p2_len, d_link_err, d_source,
+                        d_zero_filled, d_drops, d_drop_count, d_trained, d_freq};
 
     // SFN of frame n, worked out in three steps from a copy that may sit on either side of a radio
     // frame edge
@@ -332,6 +337,15 @@ module bridge_seq #(
     reg         ack_live;               // ack_wait is not 0
     reg         ack_one;                // ack_wait is 1
     reg         pass2_due;              // replay_pass is 0 and d_p2_used is set
+    reg  [3:0]  occasions_left;         // occasions of the window not yet replayed to the end
+    reg         occasion_more;          // occasions_left is above 1
+    reg  [3:0]  tick_occasions;         // occasions of the armed tick that tick_wait times
+    reg  [3:0]  ack_occasions;          // occasions of the captured window that ack_wait times
+    reg  [3:0]  occasion_add;           // occasions counted in the cycle before
+
+    // OCC_COUNT adds occasion_add a cycle late. The arm and the descriptor take the sum, which is
+    // the count a one-cycle update would hold.
+    wire [31:0] occasion_total = occasion_count + {28'd0, occasion_add};
 
     // The expanders keep done from the last window until their start, so the flag also needs the
     // state. Without it the guard of the cycle before a capture would let that stale done through.
@@ -391,6 +405,9 @@ module bridge_seq #(
     wire replay_go = in_desc_wait && desc_taken;
     wire replay_over = in_replay && settled && replay_idle_a && replay_idle_b;
     wire replay_next = replay_over && pass2_due;
+    wire occasion_over = replay_over && !pass2_due;
+    wire occasion_advance = occasion_over && occasion_more && core_up;
+    wire window_over = occasion_over && !occasion_more;
     wire load_end = in_load && load_request && !load_more;
     wire replay_cut = !core_up && core_needed;
     wire load_cut = in_load && !host_up;
@@ -403,7 +420,7 @@ module bridge_seq #(
                      (in_idle && !can_start) ||
                      (in_withdraw && !arm_ack_q && !arm_seen_q && withdraw_over) ||
                      capture_fail ||
-                     (replay_over && !pass2_due) ||
+                     window_over ||
                      (in_load && !load_request) ||
                      replay_cut || load_cut;
     wire next_armed = idle_arm || (in_armed && !arm_ack_q && !arm_abandon);
@@ -412,10 +429,13 @@ module bridge_seq #(
     wire next_capture = enter_capture || (in_capture && !capture_over);
     wire next_close_window = (capture_close && !capture_bad) || (in_close_window && !close_done);
     wire next_close_load = (load_end && host_up) || (in_close_load && !close_done);
-    wire next_desc = desc_latch || (in_desc && !desc_ready && core_up);
+    wire next_desc = desc_latch || occasion_advance || (in_desc && !desc_ready && core_up);
     wire next_desc_wait = core_up && ((in_desc && desc_ready) || (in_desc_wait && !desc_taken));
-    wire next_replay = core_up && (replay_go || (in_replay && !(replay_over && !pass2_due)));
+    wire next_replay = core_up && (replay_go || (in_replay && !occasion_over));
     wire next_load = idle_load || (in_load && load_request && load_more && host_up);
+    // DESC, DESC_WAIT and REPLAY pass among themselves until the last occasion ends or the core
+    // crossing drops, so core_needed does not wait for the three terms above.
+    wire next_core_needed = desc_latch || (core_needed && core_up && !window_over);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -452,7 +472,7 @@ module bridge_seq #(
             in_desc <= next_desc;
             in_desc_wait <= next_desc_wait;
             in_replay <= next_replay;
-            core_needed <= next_desc || next_desc_wait || next_replay;
+            core_needed <= next_core_needed;
             in_load <= next_load;
         end
     end
@@ -506,7 +526,7 @@ module bridge_seq #(
                 arm_period <= 5'd1 << sched_period_log2;
                 arm_offset <= sched_offset & period_mask;
                 arm_len <= sched_win_len;
-                arm_occasion <= occasion_count;
+                arm_occasion <= occasion_total;
             end
         end
     end
@@ -514,13 +534,20 @@ module bridge_seq #(
     // DESCRIPTOR FIELDS
     // A load and an arm latch the same schedule fields. Only the window length, the source and
     // the fields that a capture fills differ.
+    always @(posedge clk)
+        d_band_step <= d_band + (d_format == 2'd3 ? 13'd288 : 13'd72);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             d_occasion <= 32'd0;
             d_sfn <= 10'd0;
             d_subframe <= 4'd0;
             d_format <= 2'd0;
-            d_band <= 11'd0;
+            d_band <= 13'd0;
+            d_occ_index <= 3'd0;
+            d_occ_log2 <= 2'd0;
+            occasions_left <= 4'd1;
+            occasion_more <= 1'b0;
             d_freq <= 52'd0;
             d_h_bank <= 1'b0;
             d_win_len <= 17'd0;
@@ -533,10 +560,9 @@ module bridge_seq #(
             d_trained <= 1'b0;
         end else begin
             if (idle_start) begin
-                d_occasion <= occasion_count;
+                d_occasion <= occasion_total;
                 d_subframe <= sched_subframe;
                 d_format <= sched_format;
-                d_band <= sched_band;
                 d_freq <= sched_freq;
                 d_h_bank <= sched_h_bank;
                 d_win_len <= can_load ? load_len : sched_win_len;
@@ -545,6 +571,20 @@ module bridge_seq #(
                 d_p2_used <= sched_p2_len != 17'd0;
                 d_source <= can_load;
                 d_trained <= lnk_trained;
+            end
+
+            // occasion loop
+            if (idle_start) begin
+                d_band <= {{2{sched_band[10]}}, sched_band};
+                d_occ_index <= 3'd0;
+                d_occ_log2 <= sched_occ_log2;
+                occasions_left <= sched_occasions;
+                occasion_more <= sched_occasions != 4'd1;
+            end else if (occasion_advance) begin
+                d_band <= d_band_step;
+                d_occ_index <= d_occ_index + 3'd1;
+                occasions_left <= occasions_left - 4'd1;
+                occasion_more <= occasions_left != 4'd2;
             end
 
             if (idle_load)
@@ -607,15 +647,15 @@ module bridge_seq #(
             replay_pass <= 1'b0;
             pass2_due <= 1'b0;
             window_done <= 1'b0;
-            drop_reset <= 1'b0;
+            drop_reset <= 4'd0;
         end else begin
             capture_start <= enter_capture;
             fill_start <= enter_capture || idle_load;
             flush <= (capture_close && !capture_bad) || load_end;
             replay_start <= replay_go || replay_next;
             replay_cancel <= replay_cut;
-            window_done <= replay_over && !pass2_due;
-            drop_reset <= replay_cut || load_cut;
+            window_done <= occasion_over;
+            drop_reset <= (replay_cut || load_cut) ? occasions_left : 4'd0;
 
             if (replay_go) begin
                 replay_addr <= 18'd0;
@@ -632,26 +672,32 @@ module bridge_seq #(
     end
 
     // DROP SUMMARY
-    // A running total and a flag for drops since the last descriptor, both latched into the next
-    // descriptor.
+    // A running total and a flag for drops since the last descriptor, both latched into the
+    // window's first descriptor.
+    // The sum of the six counts is registered before it meets the 16-bit total. The descriptor
+    // takes the total with that sum added, so it counts the same drops as a total without the stage.
     reg  [15:0] drop_total;
+    reg  [5:0]  drop_sum;               // drop counts of the cycle before
     reg         drop_since;
-    wire [2:0]  drop_sum = {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
-                           {2'd0, drop_reset} + {2'd0, drop_train} + {2'd0, drop_untrained};
+    wire [15:0] drop_total_now = drop_total + {10'd0, drop_sum};
+    wire        drop_any = |{drop_busy, drop_link, drop_format, drop_reset, drop_train, drop_untrained};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drop_total <= 16'd0;
+            drop_sum <= 6'd0;
             drop_since <= 1'b0;
             d_drops <= 1'b0;
             d_drop_count <= 16'd0;
         end else begin
-            drop_total <= drop_total + {13'd0, drop_sum};
+            drop_sum <= {2'd0, drop_busy} + {1'd0, drop_link} + {2'd0, drop_format} +
+                        {2'd0, drop_reset} + {2'd0, drop_train} + {2'd0, drop_untrained};
+            drop_total <= drop_total_now;
             if (desc_latch) begin
                 d_drops <= drop_since;
-                d_drop_count <= drop_total;
-                drop_since <= drop_sum != 3'd0;
-            end else if (drop_sum != 3'd0)
+                d_drop_count <= drop_total_now;
+                drop_since <= drop_any;
+            end else if (drop_any)
                 drop_since <= 1'b1;
         end
     end
@@ -660,6 +706,8 @@ module bridge_seq #(
     // A tick and the arm_ack of its window may arrive in either order, MISS_WAIT apart at most.
     // A window captured without a tick (withdrawn after a schedule write or a cleared enable) is
     // counted as an occasion when its wait runs out, so every window ends in one counter.
+    // Each tick stands for the occasions of its window. A tick matched to an arm or a capture
+    // counts that window's occasions, and a dropped tick those of the schedule as it is now.
     wire captured_now = enter_capture;
     wire tick_matched = ack_live || captured_now;
     wire ack_alone = ack_one && !occasion_tick;
@@ -667,31 +715,53 @@ module bridge_seq #(
     wire ack_armed = captured_now && !tick_live;
     wire ack_matched = occasion_tick && tick_matched;
     wire tick_dropped = occasion_tick && !tick_matched && !in_armed;
+    wire [3:0] tick_size = ack_live ? ack_occasions :
+                           (in_armed || captured_now) ? occasions_left : sched_occasions;
+
+    // A tick's link drop can meet a timed-out tick or a failed capture in one cycle, never both,
+    // because a capture ends the wait of its tick. The sums of each pair are formed from
+    // registers beside the cause logic, so that only a select follows it.
+    wire link_timeout = miss_timeout && !captured_now;
+    wire link_capture = capture_fail && !capture_train;
+    wire link_tick = tick_dropped && sched_valid && !untrained && !maint_busy && !lnk_locked;
+    wire [4:0] timeout_and_tick = {1'b0, tick_occasions} + {1'b0, sched_occasions};
+    wire [4:0] capture_and_tick = {1'b0, occasions_left} + {1'b0, sched_occasions};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             occasion_count <= 32'd0;
+            occasion_add <= 4'd0;
+            tick_occasions <= 4'd1;
+            ack_occasions <= 4'd1;
             tick_wait <= 12'd0;
             tick_live <= 1'b0;
             miss_timeout <= 1'b0;
             ack_wait <= 12'd0;
             ack_live <= 1'b0;
             ack_one <= 1'b0;
-            drop_busy <= 1'b0;
-            drop_link <= 2'd0;
-            drop_format <= 1'b0;
-            drop_train <= 1'b0;
-            drop_untrained <= 1'b0;
+            drop_busy <= 4'd0;
+            drop_link <= 5'd0;
+            drop_format <= 4'd0;
+            drop_train <= 4'd0;
+            drop_untrained <= 4'd0;
         end else begin
-            drop_busy <= 1'b0;
-            drop_format <= 1'b0;
-            drop_untrained <= 1'b0;
-            drop_train <= capture_fail && capture_train;
-            drop_link <= {1'b0, miss_timeout && !captured_now} + {1'b0, capture_fail && !capture_train} +
-                         {1'b0, tick_dropped && sched_valid && !untrained && !maint_busy && !lnk_locked};
+            drop_busy <= 4'd0;
+            drop_format <= 4'd0;
+            drop_untrained <= 4'd0;
+            drop_train <= (capture_fail && capture_train) ? occasions_left : 4'd0;
+            if (link_timeout)
+                drop_link <= link_tick ? timeout_and_tick : {1'b0, tick_occasions};
+            else if (link_capture)
+                drop_link <= link_tick ? capture_and_tick : {1'b0, occasions_left};
+            else
+                drop_link <= link_tick ? {1'b0, sched_occasions} : 5'd0;
 
-            if (occasion_tick || ack_alone)
-                occasion_count <= occasion_count + 32'd1;
+            occasion_add <= (occasion_tick || ack_alone) ? tick_size : 4'd0;
+            occasion_count <= occasion_total;
+            if (tick_armed)
+                tick_occasions <= occasions_left;
+            if (ack_armed)
+                ack_occasions <= occasions_left;
 
             // a capture ends the wait of its tick, and a tick can only start one while armed
             if (tick_armed) begin
@@ -725,11 +795,11 @@ module bridge_seq #(
             // causes in order: schedule, training, not ready, lock
             if (tick_dropped) begin
                 if (!sched_valid)
-                    drop_format <= 1'b1;
+                    drop_format <= sched_occasions;
                 else if (untrained)
-                    drop_untrained <= 1'b1;
+                    drop_untrained <= sched_occasions;
                 else if (maint_busy || lnk_locked)
-                    drop_busy <= 1'b1;
+                    drop_busy <= sched_occasions;
             end
         end
     end

@@ -291,14 +291,26 @@ module core_regs #(
     end
 
   // ROWS LOADED
-  // An H word stored in rows 0 to 11 marks formats 0 and 1 of its bank, in rows 12 to 14 format 3.
-  wire [4:0] stored_row = h_waddr[10:6];
+  // A row counts as written when its last tap is stored, which a stream from the row start does
+  // after every other word of the row. Formats 0 and 1 need rows 0 to 11 of the bank, format 3
+  // rows 12 to 14.
+  reg  [14:0] rows_written [0:1];
+  wire [4:0]  stored_row  = h_waddr[10:6];
+  wire        row_done    = h_we && {26'd0, h_waddr[5:0]} == W - 1 && stored_row < 5'd15;
+  wire [14:0] row_bit     = row_done ? 15'd1 << stored_row : 15'd0;
+  wire [14:0] written0    = rows_written[0] | (h_waddr[11] ? 15'd0 : row_bit);
+  wire [14:0] written1    = rows_written[1] | (h_waddr[11] ? row_bit : 15'd0);
 
   always @(posedge clk or negedge rst_tables_n)
-    if (!rst_tables_n)
-      rows_loaded <= 4'd0;
-    else if (h_we && stored_row < 5'd15)
-      rows_loaded[{h_waddr[11], stored_row >= 5'd12}] <= 1'b1;
+    if (!rst_tables_n) begin
+      rows_written[0] <= 15'd0;
+      rows_written[1] <= 15'd0;
+      rows_loaded     <= 4'd0;
+    end else begin
+      rows_written[0] <= written0;
+      rows_written[1] <= written1;
+      rows_loaded     <= {&written1[14:12], &written1[11:0], &written0[14:12], &written0[11:0]};
+    end
 
   // table words, low half first
   always @(posedge clk) begin

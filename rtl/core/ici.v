@@ -18,6 +18,8 @@ module ici #(
   input      [3:0]  rec_subframe,
   input      [1:0]  rec_format,
   input      [10:0] rec_band_start,
+  input      [2:0]  rec_occ_index,
+  input      [1:0]  rec_occ_log2,
   input             rec_bank,
   input      [15:0] rec_link_err,
   input             rec_source,
@@ -69,6 +71,8 @@ module ici #(
   output reg [7:0]  grid_exponent,
   output     [15:0] grid_flags,
   output reg [10:0] grid_band_start,
+  output reg [2:0]  grid_occ_index,
+  output reg [1:0]  grid_occ_log2,
   output     [12:0] grid_freq,
   output reg [15:0] grid_link_err,
   output reg [15:0] grid_drops,
@@ -111,7 +115,7 @@ module ici #(
 
   // RECORD QUEUE
 
-  localparam RECW = 1 + 26 + 16 + 1 + 1 + 32 + 10 + 4 + 2 + 11 + 1 + 16 + 1 + 1 + 1;
+  localparam RECW = 2 + 3 + 1 + 26 + 16 + 1 + 1 + 32 + 10 + 4 + 2 + 11 + 1 + 16 + 1 + 1 + 1;
 
   reg  [RECW-1:0] rec_mem [0:3];
   reg  [1:0]      rec_head;
@@ -124,7 +128,8 @@ module ici #(
 
   always @(posedge clk)
     if (rec_push)
-      rec_mem[rec_tail] <= {rec_trained, rec_freq, rec_drop_count, rec_drops, rec_zero_filled, rec_occasion, rec_sfn, rec_subframe, rec_format, rec_band_start,
+      rec_mem[rec_tail] <= {rec_occ_log2, rec_occ_index, rec_trained, rec_freq, rec_drop_count, rec_drops,
+                            rec_zero_filled, rec_occasion, rec_sfn, rec_subframe, rec_format, rec_band_start,
                             rec_bank, rec_link_err, rec_source, rec_dropped, rec_nogrid};
 
   always @(posedge clk or negedge rst_n)
@@ -712,6 +717,8 @@ module ici #(
       grid_subframe   <= head[36:33];
       grid_format     <= head[32:31];
       grid_band_start <= head[30:20];
+      grid_occ_index  <= head[126:124];
+      grid_occ_log2   <= head[128:127];
       grid_link_err   <= head[18:3];
       header_source   <= head[2];
       header_errors   <= (head[18:3] != 16'd0);

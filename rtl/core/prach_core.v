@@ -41,7 +41,9 @@ module prach_core #(
   input      [9:0]  desc_sfn,
   input      [3:0]  desc_subframe,
   input      [1:0]  desc_format,
-  input      [10:0] desc_band_start,
+  input      [12:0] desc_band_start,   // band of this occasion, not wrapped
+  input      [2:0]  desc_occ_index,
+  input      [1:0]  desc_occ_log2,
   input             desc_h_bank,
   // The pass length comes with eow, so win_len is not needed in the core.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -71,6 +73,8 @@ module prach_core #(
   output     [7:0]  grid_exponent,
   output     [15:0] grid_flags,
   output     [10:0] grid_band_start,
+  output     [2:0]  grid_occ_index,
+  output     [1:0]  grid_occ_log2,
   output     [12:0] grid_freq,         // frequency offset of the grid's antenna
   output     [15:0] grid_link_err,
   output     [15:0] grid_drops,
@@ -219,14 +223,18 @@ module prach_core #(
   localparam integer LOW3  = (48 - 4 * UM + 12 * LIFT) / 12 - LIFT + TAP0;
   localparam integer HIGH3 = (48 - 4 * UM + 4 * (KA - 1) + 12 * LIFT) / 12 - LIFT + TAP0 + J - 1;
   /* verilator lint_off WIDTHTRUNC */
-  localparam signed [10:0] BAND3_LOW  = -1024 - LOW3;
-  localparam signed [10:0] BAND3_HIGH = 1023 - HIGH3;
+  localparam signed [12:0] BAND3_LOW  = -1024 - LOW3;
+  localparam signed [12:0] BAND3_HIGH = 1023 - HIGH3;
   /* verilator lint_on WIDTHTRUNC */
 
   wire [1:0] seq_ready;
   wire       desc_accept = desc_valid && desc_ready;
   wire       desc_f3     = desc_format == 2'b11;
   wire [1:0] count_index = {desc_h_bank, desc_format == 2'b01};
+
+  // The lanes take the band modulo 2,048, which formats 0 and 1 wrap. Format 3 is checked on the
+  // full sum, because a band above bin 1,023 would wrap back into its range.
+  wire [10:0] band = desc_band_start[10:0];
 
   // A descriptor without rows for its format, or a format 3 band that the taps would carry past
   // bin 1,023 or -1,024, is walked as an empty list, so that its replay is still consumed.
@@ -283,6 +291,8 @@ module prach_core #(
   wire [7:0]  lane_exponent   [0:1];
   wire [15:0] lane_flags      [0:1];
   wire [10:0] lane_band_start [0:1];
+  wire [2:0]  lane_occ_index  [0:1];
+  wire [1:0]  lane_occ_log2   [0:1];
   wire [12:0] lane_freq       [0:1];
   wire [15:0] lane_link_err   [0:1];
   wire [15:0] lane_drops      [0:1];
@@ -331,6 +341,8 @@ module prach_core #(
       wire [3:0]  rec_subframe;
       wire [1:0]  rec_format;
       wire [10:0] rec_band_start;
+      wire [2:0]  rec_occ_index;
+      wire [1:0]  rec_occ_log2;
       wire        rec_bank;
       wire [15:0] rec_link_err;
       wire        rec_source, rec_dropped, rec_nogrid;
@@ -348,7 +360,9 @@ module prach_core #(
         .desc_sfn            (desc_sfn),
         .desc_subframe       (desc_subframe),
         .desc_format         (desc_format),
-        .desc_band_start     (desc_band_start),
+        .desc_band_start     (band),
+        .desc_occ_index      (desc_occ_index),
+        .desc_occ_log2       (desc_occ_log2),
         .desc_bank           (desc_h_bank),
         .desc_p2_start       (desc_p2_start),
         .desc_p2_len         (desc_p2_len),
@@ -400,6 +414,8 @@ module prach_core #(
         .rec_subframe        (rec_subframe),
         .rec_format          (rec_format),
         .rec_band_start      (rec_band_start),
+        .rec_occ_index       (rec_occ_index),
+        .rec_occ_log2        (rec_occ_log2),
         .rec_bank            (rec_bank),
         .rec_link_err        (rec_link_err),
         .rec_source          (rec_source),
@@ -602,6 +618,8 @@ module prach_core #(
         .rec_subframe     (rec_subframe),
         .rec_format       (rec_format),
         .rec_band_start   (rec_band_start),
+        .rec_occ_index    (rec_occ_index),
+        .rec_occ_log2     (rec_occ_log2),
         .rec_bank         (rec_bank),
         .rec_link_err     (rec_link_err),
         .rec_source       (rec_source),
@@ -645,6 +663,8 @@ module prach_core #(
         .grid_exponent    (lane_exponent[lane]),
         .grid_flags       (lane_flags[lane]),
         .grid_band_start  (lane_band_start[lane]),
+        .grid_occ_index   (lane_occ_index[lane]),
+        .grid_occ_log2    (lane_occ_log2[lane]),
         .grid_freq        (lane_freq[lane]),
         .grid_link_err    (lane_link_err[lane]),
         .grid_drops       (lane_drops[lane]),
@@ -721,6 +741,8 @@ module prach_core #(
   assign grid_exponent      = lane_exponent[owner];
   assign grid_flags         = lane_flags[owner];
   assign grid_band_start    = lane_band_start[owner];
+  assign grid_occ_index     = lane_occ_index[owner];
+  assign grid_occ_log2      = lane_occ_log2[owner];
   assign grid_freq          = lane_freq[owner];
   assign grid_link_err      = lane_link_err[owner];
   assign grid_drops         = lane_drops[owner];

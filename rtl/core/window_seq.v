@@ -11,6 +11,8 @@ module window_seq (
   input      [3:0]  desc_subframe,
   input      [1:0]  desc_format,
   input      [10:0] desc_band_start,
+  input      [2:0]  desc_occ_index,
+  input      [1:0]  desc_occ_log2,
   input             desc_bank,
   input      [16:0] desc_p2_start,
   input      [16:0] desc_p2_len,
@@ -74,6 +76,8 @@ module window_seq (
   output     [3:0]  rec_subframe,
   output     [1:0]  rec_format,
   output     [10:0] rec_band_start,
+  output     [2:0]  rec_occ_index,
+  output     [1:0]  rec_occ_log2,
   output            rec_bank,
   output     [15:0] rec_link_err,
   output            rec_source,
@@ -107,6 +111,8 @@ module window_seq (
   reg [3:0]  subframe;
   reg [1:0]  format;
   reg [10:0] band_start;
+  reg [2:0]  occ_index;
+  reg [1:0]  occ_log2;
   reg        bank;
   reg [16:0] p2_start;
   reg        two_passes;
@@ -125,6 +131,8 @@ module window_seq (
       subframe   <= desc_subframe;
       format     <= desc_format;
       band_start <= desc_band_start;
+      occ_index  <= desc_occ_index;
+      occ_log2   <= desc_occ_log2;
       bank       <= desc_bank;
       p2_start   <= desc_p2_start;
       two_passes <= (desc_p2_len != 17'd0);
@@ -142,6 +150,8 @@ module window_seq (
   assign rec_subframe        = subframe;
   assign rec_format          = format;
   assign rec_band_start      = band_start;
+  assign rec_occ_index       = occ_index;
+  assign rec_occ_log2        = occ_log2;
   assign rec_bank            = bank;
   assign rec_link_err        = link_err;
   assign rec_source          = source;

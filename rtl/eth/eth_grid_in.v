@@ -16,6 +16,8 @@ module eth_grid_in (
     input  [7:0]   grid_exponent,
     input  [15:0]  grid_flags,
     input  [10:0]  grid_band_start,
+    input  [2:0]   grid_occ_index,
+    input  [1:0]   grid_occ_log2,
     input  [15:0]  grid_link_err,
     input  [15:0]  grid_drops,
     input  [12:0]  grid_freq,
@@ -27,7 +29,7 @@ module eth_grid_in (
     output [31:0]  tone_data,
     output         head_valid,
     input          head_ready,
-    output [129:0] head_data,
+    output [134:0] head_data,
     output         eth_up
 );
 
@@ -63,12 +65,13 @@ module eth_grid_in (
     wire push      = take & ~skip;
     wire head_push = push & grid_last;
 
-    reg [129:0] header;
+    reg [134:0] header;
 
     always @(posedge clk_core)
         if (take && grid_first)
-            header <= {grid_freq, grid_occasion, grid_sfn, grid_subframe, grid_format, grid_antenna,
-                       grid_exponent, grid_flags, grid_band_start, grid_link_err, grid_drops};
+            header <= {grid_occ_log2, grid_occ_index, grid_freq, grid_occasion, grid_sfn, grid_subframe,
+                       grid_format, grid_antenna, grid_exponent, grid_flags, grid_band_start, grid_link_err,
+                       grid_drops};
 
     // FIFOS
     // The counts are not needed, because ready and valid already say full and empty.
@@ -89,7 +92,7 @@ module eth_grid_in (
         .rd_clk(clk_eth), .rd_rst_n(rst_eth_n), .rd_valid(tone_valid), .rd_ready(tone_ready),
         .rd_data(tone_data), .rd_count(tone_rd_count), .rd_up(tone_rd_up));
 
-    async_fifo #(.WIDTH(130), .ADDR_WIDTH(2)) u_heads (
+    async_fifo #(.WIDTH(135), .ADDR_WIDTH(2)) u_heads (
         .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_valid(head_push), .wr_ready(head_wr_ready),
         .wr_data(header),
         .wr_count(head_wr_count), .wr_up(head_wr_up),

@@ -16,6 +16,8 @@ module eth_top (
     input  [7:0]   grid_exponent,
     input  [15:0]  grid_flags,
     input  [10:0]  grid_band_start,
+    input  [2:0]   grid_occ_index,
+    input  [1:0]   grid_occ_log2,
     input  [15:0]  grid_link_err,
     input  [15:0]  grid_drops,
     input  [12:0]  grid_freq,
@@ -58,7 +60,7 @@ module eth_top (
     wire [31:0]  tone_data;
     wire         head_valid;
     wire         head_ready;
-    wire [129:0] head_data;
+    wire [134:0] head_data;
     wire         grid_up;
 
     eth_grid_in u_grid (
@@ -67,7 +69,8 @@ module eth_top (
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
-        .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
+        .grid_band_start(grid_band_start), .grid_occ_index(grid_occ_index),
+        .grid_occ_log2(grid_occ_log2), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
         .grid_freq(grid_freq),
         .clk_eth(clk_eth), .rst_eth_n(rst_eth_n),
         .tone_valid(tone_valid), .tone_ready(tone_ready), .tone_data(tone_data),

@@ -19,7 +19,7 @@ module eth_tx (
     input      [31:0]  tone_data,
     input              head_valid,
     output             head_ready,
-    input      [129:0] head_data,
+    input      [134:0] head_data,
 
     // GMII
     output reg [7:0]   gmii_d,
@@ -46,7 +46,7 @@ module eth_tx (
     localparam [2:0] S_DRAIN = 3'd4;
 
     reg  [2:0]   state;
-    reg  [129:0] head;
+    reg  [134:0] head;
     reg  [1:0]   part;
     reg  [9:0]   drain_left;
     reg          lost;           // the crossing was reset during this grid
@@ -383,8 +383,8 @@ module eth_tx (
     assign header_bytes[67] = head[23:16];
     assign header_bytes[68] = {{3{head[129]}}, head[129:125]};
     assign header_bytes[69] = head[124:117];
-    assign header_bytes[70] = 8'h00;
-    assign header_bytes[71] = 8'h00;
+    assign header_bytes[70] = {5'd0, head[132:130]};
+    assign header_bytes[71] = {6'd0, head[134:133]};
     assign header_bytes[72] = 8'h00;
     assign header_bytes[73] = 8'h00;
     assign header_bytes[74] = 8'h00;

@@ -185,7 +185,9 @@ module prach_top (
     wire [9:0]  desc_sfn;
     wire [3:0]  desc_subframe;
     wire [1:0]  desc_format;
-    wire [10:0] desc_band_start;
+    wire [12:0] desc_band_start;
+    wire [2:0]  desc_occ_index;
+    wire [1:0]  desc_occ_log2;
     wire [16:0] desc_win_len, desc_p2_start, desc_p2_len;
     wire [15:0] desc_link_err;
     wire [51:0] desc_freq;
@@ -221,7 +223,8 @@ module prach_top (
         .rep1_sow(rp1_sow), .rep1_eow(rp1_eow), .rep1_pass(rp1_pass), .rep1_cut(rp1_cut),
         .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_occasion(desc_occasion),
         .desc_sfn(desc_sfn), .desc_subframe(desc_subframe), .desc_format(desc_format),
-        .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
+        .desc_band_start(desc_band_start), .desc_occ_index(desc_occ_index), .desc_occ_log2(desc_occ_log2),
+        .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
         .desc_drop_count(desc_drop_count), .desc_trained(desc_trained), .desc_freq(desc_freq),
@@ -277,6 +280,8 @@ module prach_top (
     wire [15:0] grid_flags, grid_link_err, grid_drops;
     wire [12:0] grid_freq;
     wire [10:0] grid_band_start;
+    wire [2:0]  grid_occ_index;
+    wire [1:0]  grid_occ_log2;
 
     prach_core u_core (
         .clk(clk_core), .rst_n(rst_core_n), .rst_tables_n(rst_core_tables_n),
@@ -286,7 +291,8 @@ module prach_top (
         .rp1_sow(rp1_sow), .rp1_eow(rp1_eow), .rp1_pass(rp1_pass), .rp1_cut(rp1_cut),
         .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_occasion(desc_occasion),
         .desc_sfn(desc_sfn), .desc_subframe(desc_subframe), .desc_format(desc_format),
-        .desc_band_start(desc_band_start), .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
+        .desc_band_start(desc_band_start), .desc_occ_index(desc_occ_index), .desc_occ_log2(desc_occ_log2),
+        .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len),
         .desc_p2_start(desc_p2_start), .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err),
         .desc_source(desc_source), .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops),
         .desc_drop_count(desc_drop_count), .desc_trained(desc_trained), .desc_freq(desc_freq),
@@ -294,8 +300,8 @@ module prach_top (
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
-        .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
-        .grid_freq(grid_freq),
+        .grid_band_start(grid_band_start), .grid_occ_index(grid_occ_index), .grid_occ_log2(grid_occ_log2),
+        .grid_link_err(grid_link_err), .grid_drops(grid_drops), .grid_freq(grid_freq),
         .rb_req(core_rb_req), .rb_we(core_rb_we), .rb_addr(core_rb_addr), .rb_wdata(core_rb_wdata),
         .rb_ack(core_rb_ack), .rb_rdata(core_rb_rdata),
         .rb5_req(trc_host_req), .rb5_we(trc_host_we), .rb5_addr(trc_host_addr),
@@ -371,8 +377,8 @@ module prach_top (
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
-        .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
-        .grid_freq(grid_freq),
+        .grid_band_start(grid_band_start), .grid_occ_index(grid_occ_index), .grid_occ_log2(grid_occ_log2),
+        .grid_link_err(grid_link_err), .grid_drops(grid_drops), .grid_freq(grid_freq),
         .clk_eth(clk_eth_tx), .rst_eth_n(rst_eth_n),
         .gmii_tx_d(gmii_tx_d), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
         .rb_req(eth_rb_req), .rb_we(eth_rb_we), .rb_addr(eth_rb_addr), .rb_wdata(eth_rb_wdata),

@@ -4,7 +4,7 @@ set -uo pipefail
 name=$1; file=$2; expr=$3; shift 3
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-copy=$root/build/unit/bridge/mutant/$name
+copy=${BRIDGE_OUT:-$root/build/unit/bridge}/mutant/$name
 rm -rf "$copy"; mkdir -p "$copy"; cp "$root"/rtl/bridge/*.v "$copy/"
 sed -i "$expr" "$copy/$file"
 cmp -s "$root/rtl/bridge/$file" "$copy/$file" && { echo "$name: sed changed nothing"; exit 2; }

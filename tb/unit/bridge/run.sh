@@ -3,12 +3,26 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/unit/bridge
+out=${BRIDGE_OUT:-$root/build/unit/bridge}
+export BRIDGE_OUT=$out
 mkdir -p "$out"
+
+# PLANTED FAULTS, SEVERAL OCCASIONS PER WINDOW
+# Each copy must fail its case. They run beside the main run.
+bash "$here/mutant.sh" band_wraps_at_11_bits bridge_seq.v 's/d_band_step <= d_band + /d_band_step <= {{2{d_band[10]}}, d_band[10:0]} + /' \
+  +cases=fdm_windows & sixth=$!
+bash "$here/mutant.sh" owed_count_4_bits bridge.v 's/reg  \[7:0\]  drops_owed;/reg  [3:0]  drops_owed;/' \
+  +cases=fdm_drops & seventh=$!
+bash "$here/mutant.sh" reset_drop_whole_window bridge_seq.v \
+  "s/(replay_cut || load_cut) ? occasions_left/(replay_cut || load_cut) ? (4'd1 << d_occ_log2)/" +cases=fdm_core_cut & eighth=$!
+bash "$here/mutant.sh" count_live_in_descriptor bridge_seq.v 's/d_band, d_occ_index, d_occ_log2,/d_band, d_occ_index, sched_occ_log2,/' \
+  +cases=fdm_sched_write & ninth=$!
+bash "$here/mutant.sh" load_replayed_once bridge_seq.v \
+  "s/occasion_more <= sched_occasions != 4'd1;/occasion_more <= !can_load \&\& sched_occasions != 4'd1;/" +cases=fdm_host_load & tenth=$!
 
 iverilog -g2012 "$@" -o "$out/tb_bridge.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
   "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v \
-  "$root/rtl/host/host_regs.v" "$root/rtl/host/host_test_mem.v" || exit 2
+  "$root/rtl/host/host_regs.v" "$root/rtl/host/host_test_mem.v" || { wait; exit 2; }
 timeout 1800 vvp -n "$out/tb_bridge.vvp" > "$out/sim.log" 2>&1
 tail -8 "$out/sim.log"
 status=0
@@ -29,9 +43,8 @@ bash "$here/mutant.sh" link_drop_bits bridge.v "s/{1'd0, drop_link} +/{1'd0, dro
   +cases=double_link_drop & fourth=$!
 bash "$here/mutant.sh" format3_on_f1 bridge_regs.v "s/uses_f1 <= wdata_q\[2:1\] == 2'd1;/uses_f1 <= wdata_q[1];/" \
   +cases=format3 & fifth=$!
-wait $first || status=1
-wait $second || status=1
-wait $third || status=1
-wait $fourth || status=1
-wait $fifth || status=1
+
+for job in $first $second $third $fourth $fifth $sixth $seventh $eighth $ninth $tenth; do
+  wait $job || status=1
+done
 exit $status

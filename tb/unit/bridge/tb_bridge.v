@@ -23,7 +23,8 @@ module tb_bridge;
   localparam [31:0] CTRL_ON = 32'h0000_0009;      // enable, format 0, bank 1, subframe 0, every radio frame
   localparam [31:0] CTRL_TRAIN = 32'h0000_0800;   // require training
   localparam [10:0] BAND = 11'h123;
-  localparam [3:0] S_IDLE = 1, S_ARMED = 2, S_WITHDRAW = 3, S_CAPTURE = 4, S_DESC = 6, S_REPLAY = 8, S_LOAD = 9;
+  localparam [3:0] S_IDLE = 1, S_ARMED = 2, S_WITHDRAW = 3, S_CAPTURE = 4, S_DESC = 6, S_DESC_WAIT = 7,
+                   S_REPLAY = 8, S_LOAD = 9;
 
   // CLOCKS AND RESETS
   reg clk_mem = 0, clk_link = 0, clk_core = 0, clk_host = 0;
@@ -50,14 +51,18 @@ module tb_bridge;
   // REGISTER BUS
   reg rb_req = 0, rb_we = 0; reg [13:0] rb_addr = 0; reg [31:0] rb_wdata = 0;
   wire rb_ack; wire [31:0] rb_rdata;
-  reg [10:0] band_shadow = 0, band_at_arm = 0;
+  reg [10:0] band_shadow = 0, band_at_arm = 0, band_at_load = 0;
   reg [1:0] format_shadow = 0, format_at_arm = 0, format_at_load = 0;
+  reg [1:0] log2_shadow = 0, log2_at_arm = 0, log2_at_load = 0;      // SCHED_CTRL[17:16]
+  reg [16:0] len_f0_shadow = 30720, len_f1_shadow = 92160, len_at_arm = 0;
   task rb_write(input [13:0] addr, input [31:0] data); begin
     @(posedge clk_mem); rb_req <= 1; rb_we <= 1; rb_addr <= addr; rb_wdata <= data;
     @(posedge clk_mem); rb_req <= 0; rb_we <= 0;
     while (!rb_ack) @(posedge clk_mem);
     if (addr == A_SCHED_BAND) band_shadow = data[10:0];
-    if (addr == A_SCHED_CTRL) format_shadow = data[2:1];
+    if (addr == A_SCHED_CTRL) begin format_shadow = data[2:1]; log2_shadow = data[17:16]; end
+    if (addr == A_WIN_LEN_F0) len_f0_shadow = data[16:0];
+    if (addr == A_WIN_LEN_F1) len_f1_shadow = data[16:0];
   end endtask
   task rb_read(input [13:0] addr, output [31:0] data); begin
     @(posedge clk_mem); rb_req <= 1; rb_we <= 0; rb_addr <= addr;
@@ -255,10 +260,11 @@ module tb_bridge;
   wire [31:0] rep0_data, rep1_data;
   reg rep0_ready = 0, rep1_ready = 0, desc_ready = 0;
   wire desc_valid; wire [31:0] desc_occasion; wire [9:0] desc_sfn; wire [3:0] desc_subframe;
-  wire [1:0] desc_format; wire [10:0] desc_band_start; wire desc_h_bank; wire [16:0] desc_win_len;
+  wire [1:0] desc_format; wire [12:0] desc_band_start; wire desc_h_bank; wire [16:0] desc_win_len;
+  wire [2:0] desc_occ_index; wire [1:0] desc_occ_log2;
   wire [16:0] desc_p2_start, desc_p2_len; wire [15:0] desc_link_err; wire desc_source;
   wire desc_zero_filled, desc_drops; wire [15:0] desc_drop_count; wire rep0_cut, rep1_cut;
-  wire desc_trained;
+  wire desc_trained; wire [51:0] desc_freq;
   integer cuts0 = 0, cuts1 = 0;
   wire [31:0] drops_gray;
 
@@ -283,10 +289,11 @@ module tb_bridge;
     .rep1_sow(rep1_sow), .rep1_eow(rep1_eow), .rep1_pass(rep1_pass),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_occasion(desc_occasion), .desc_sfn(desc_sfn),
     .desc_subframe(desc_subframe), .desc_format(desc_format), .desc_band_start(desc_band_start),
+    .desc_occ_index(desc_occ_index), .desc_occ_log2(desc_occ_log2),
     .desc_h_bank(desc_h_bank), .desc_win_len(desc_win_len), .desc_p2_start(desc_p2_start),
     .desc_p2_len(desc_p2_len), .desc_link_err(desc_link_err), .desc_source(desc_source),
     .desc_zero_filled(desc_zero_filled), .desc_drops(desc_drops), .desc_drop_count(desc_drop_count),
-    .desc_trained(desc_trained), .rep0_cut(rep0_cut), .rep1_cut(rep1_cut), .drops_gray(drops_gray),
+    .desc_trained(desc_trained), .desc_freq(desc_freq), .rep0_cut(rep0_cut), .rep1_cut(rep1_cut), .drops_gray(drops_gray),
     .sda_cke(sda_cke), .sda_cmd(sda_cmd), .sda_ba(sda_ba), .sda_a(sda_a), .sda_dqm(sda_dqm),
     .sda_dq_out(sda_dq_out), .sda_dq_oe(sda_dq_oe), .sda_dq_in(sda_dq_in),
     .sdb_cke(sdb_cke), .sdb_cmd(sdb_cmd), .sdb_ba(sdb_ba), .sdb_a(sdb_a), .sdb_dqm(sdb_dqm),
@@ -382,8 +389,25 @@ module tb_bridge;
   reg trained_by_slot [0:3];              // trained flag at each arm
   reg trained_at_load = 0;
 
+  // occasions of a window
+  // With desc_at_once the model takes a descriptor as soon as it is offered, while it still reads
+  // the last words of the occasion before. The descriptor is held until both lanes reach it, and a
+  // lane that gets there first goes on into the held occasion.
+  localparam DESC_BITS = 206;
+  wire [DESC_BITS-1:0] desc_word = {desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start,
+    desc_occ_index, desc_occ_log2, desc_h_bank, desc_win_len, desc_p2_start, desc_p2_len, desc_link_err,
+    desc_source, desc_zero_filled, desc_drops, desc_drop_count, desc_trained, desc_freq};
+  reg desc_at_once = 0, desc_held = 0; reg [DESC_BITS-1:0] desc_next;
+  reg [1:0] lane_ahead = 0;
+  reg [189:0] group_common;               // the fields every occasion of a window repeats
+  integer occ_next = 0;                   // index the next descriptor must carry
+  integer groups = 0, group_size = 0;     // windows described to their last occasion
+  integer group_band [0:7];
+  realtime desc_taken_at = 0;
+  integer early_descs = 0;                // descriptors taken while the occasion before was read
+
   always @(posedge clk_core) begin
-    desc_ready <= !have_desc && (($random % 100) >= stall_pct);
+    desc_ready <= desc_at_once ? !desc_held : !have_desc && (($random % 100) >= stall_pct);
     rep0_ready <= have_desc && (($random % 100) >= stall_pct);
     rep1_ready <= have_desc && (($random % 100) >= stall_pct);
   end
@@ -404,9 +428,68 @@ module tb_bridge;
       if (idx == len) begin
         idx = 0;
         if (p == 0 && cur_p2l != 0) p = 1;
-        else begin p = 0; lane_done[lane] = 1; end
+        else begin
+          p = 0; lane_done[lane] = 1;
+          if (lane_ahead[lane]) fail("a lane finished two occasions ahead of the other");
+        end
       end
       lane_pass[lane] = p; lane_idx[lane] = idx;
+    end
+  endtask
+
+  task take_desc(input [DESC_BITS-1:0] d);
+    reg [31:0] occ; reg [9:0] sfn; reg [3:0] sub; reg [1:0] fmt; reg [12:0] band; reg [2:0] index;
+    reg [1:0] log2; reg bank; reg [16:0] len, p2s, p2l; reg [15:0] err, count; reg src, zf, drp, trn;
+    reg [51:0] freq; reg [10:0] band0; reg [1:0] log2_expected; integer n, band_expected;
+    begin
+      {occ, sfn, sub, fmt, band, index, log2, bank, len, p2s, p2l, err, src, zf, drp, count, trn, freq} = d;
+      have_desc <= 1; descs = descs + 1;
+      cur_occ = occ; cur_len = len; cur_p2s = p2s; cur_p2l = p2l;
+      cur_src = src; lane_done[0] = 0; lane_done[1] = 0; window_cut = 0;
+      lane_pass[0] = 0; lane_pass[1] = 0; lane_idx[0] = 0; lane_idx[1] = 0;
+      $display("%t descriptor occ %0d sfn %0d sub %0d fmt %0d band %h (%0d of %0d) bank %b len %0d p2 %0d+%0d err %0d src %b drops %b/%0d zf %b",
+        $realtime, occ, sfn, sub, fmt, band, index, 1 << log2, bank, len, p2s, p2l, err, src, drp, count, zf);
+      if (src) begin
+        host_descs = host_descs + 1;
+        if (fmt !== format_at_load) fail("format of a host file differs from the load start");
+        if (host_descs > host_expected) fail("descriptor of a host file that was refused or cancelled");
+        if (trn !== trained_at_load) fail("trained flag of a host file differs from the load start");
+      end else begin
+        if (trn !== trained_by_slot[occ[1:0]]) fail("trained flag differs from the arm");
+        if (occ[7:0] !== occ_by_slot[occ[1:0]]) fail("occasion number");
+        if (zf !== gap_by_slot[occ[1:0]]) fail("zero_filled flag");
+        if (len !== len_at_arm) fail("window length in the descriptor");
+        if (p2s !== (format_at_arm == 2'd1 ? P2S1 : P2S) || p2l !== (format_at_arm == 2'd1 ? P2L1 : P2L))
+          fail("second pass in the descriptor");
+        if (fmt !== format_at_arm) fail("format differs from the schedule at arm");
+        if (fmt == 2'd3) format3_windows = format3_windows + 1;
+        if (fmt == 2'd1) format1_windows = format1_windows + 1;
+        if (first_pending && (occ !== 0 || count !== 0))
+          fail("first occasion after a memory reset not served");
+      end
+      first_pending = 0;
+
+      // band and index of the occasion
+      band0 = src ? band_at_load : band_at_arm;
+      log2_expected = src ? log2_at_load : log2_at_arm;
+      n = index;
+      band_expected = $signed(band0) + n * (fmt == 2'd3 ? 288 : 72);
+      if ($signed(band) != band_expected) begin
+        fail(src ? "band start of a host file occasion" : "band start differs from the schedule at arm");
+        if (errors < 40) $display("   occasion %0d: band %0d, expected %0d", n, $signed(band), band_expected);
+      end
+      if (log2 !== log2_expected) fail("occasion count differs from the schedule at arm or load");
+      if (n != occ_next) begin
+        fail(n == 0 ? "window left before its last occasion" : "occasion index out of order");
+        if (errors < 40) $display("   occasion index %0d, expected %0d", n, occ_next);
+      end
+      if (n != 0 && {occ, sfn, sub, fmt, log2, bank, len, p2s, p2l, err, src, zf, drp, count, trn, freq} !== group_common)
+        fail("fields differ between the occasions of a window");
+      group_common = {occ, sfn, sub, fmt, log2, bank, len, p2s, p2l, err, src, zf, drp, count, trn, freq};
+      group_band[n] = $signed(band);
+      if (n + 1 == (1 << log2)) begin
+        occ_next = 0; groups = groups + 1; group_size = 1 << log2;
+      end else occ_next = n + 1;
     end
   endtask
 
@@ -414,48 +497,36 @@ module tb_bridge;
     if (rep0_cut) cuts0 = cuts0 + 1;
     if (rep1_cut) cuts1 = cuts1 + 1;
   end
+  always @(negedge rst_mem_n) occ_next = 0;
 
-  always @(posedge clk_core or negedge rst_core_n) begin
+  always @(posedge clk_core or negedge rst_core_n) begin : core_model
+    integer keep_pass [0:1], keep_idx [0:1], lane;
     if (!rst_core_n) begin
       if (have_desc) windows_cut = windows_cut + 1;
       have_desc <= 0; lane_pass[0] = 0; lane_pass[1] = 0; lane_idx[0] = 0; lane_idx[1] = 0;
+      desc_held = 0; lane_ahead = 0; occ_next = 0;
     end else begin
       if (desc_valid && desc_ready) begin
-        if (have_desc) fail("descriptor while a window is open");
-        have_desc <= 1; descs = descs + 1;
-        cur_occ = desc_occasion; cur_len = desc_win_len; cur_p2s = desc_p2_start; cur_p2l = desc_p2_len;
-        cur_src = desc_source; lane_done[0] = 0; lane_done[1] = 0; window_cut = 0;
-        lane_pass[0] = 0; lane_pass[1] = 0; lane_idx[0] = 0; lane_idx[1] = 0;
-        $display("%t descriptor occ %0d sfn %0d sub %0d fmt %0d band %h bank %b len %0d p2 %0d+%0d err %0d src %b drops %b/%0d zf %b",
-          $realtime, desc_occasion, desc_sfn, desc_subframe, desc_format, desc_band_start, desc_h_bank,
-          desc_win_len, desc_p2_start, desc_p2_len, desc_link_err, desc_source, desc_drops, desc_drop_count,
-          desc_zero_filled);
-        if (desc_source) begin
-          host_descs = host_descs + 1;
-          if (desc_format !== format_at_load) fail("format of a host file differs from the load start");
-          if (host_descs > host_expected) fail("descriptor of a host file that was refused or cancelled");
-          if (desc_trained !== trained_at_load) fail("trained flag of a host file differs from the load start");
-        end else begin
-          if (desc_trained !== trained_by_slot[desc_occasion[1:0]]) fail("trained flag differs from the arm");
-          if (desc_occasion[7:0] !== occ_by_slot[desc_occasion[1:0]]) fail("occasion number");
-          if (desc_zero_filled !== gap_by_slot[desc_occasion[1:0]]) fail("zero_filled flag");
-          if (desc_win_len !== (format_at_arm == 2'd1 ? W1 : W)) fail("window length in the descriptor");
-          if (desc_p2_start !== (format_at_arm == 2'd1 ? P2S1 : P2S) || desc_p2_len !== (format_at_arm == 2'd1 ? P2L1 : P2L))
-            fail("second pass in the descriptor");
-          if (desc_format !== format_at_arm) fail("format differs from the schedule at arm");
-          if (desc_format == 2'd3) format3_windows = format3_windows + 1;
-          if (desc_format == 2'd1) format1_windows = format1_windows + 1;
-          if (desc_band_start !== band_at_arm) fail("band start differs from the schedule at arm");
-          if (first_pending && (desc_occasion !== 0 || desc_drop_count !== 0))
-            fail("first occasion after a memory reset not served");
-        end
-        first_pending = 0;
+        desc_taken_at = $realtime;
+        if (!have_desc) take_desc(desc_word);
+        else if (desc_at_once && !desc_held) begin desc_next = desc_word; desc_held = 1; early_descs = early_descs + 1; end
+        else fail("descriptor while a window is open");
       end
       if (rep0_valid && rep0_ready) begin
-        if (!have_desc) fail("replay word without descriptor"); else check_word(0, rep0_data, rep0_ant, rep0_sow, rep0_eow, rep0_pass);
+        if (!have_desc) fail("replay word without descriptor");
+        else if (lane_done[0] && !desc_held) fail("replay word past the end of the occasion");
+        else begin
+          if (lane_done[0]) lane_ahead[0] = 1;
+          check_word(0, rep0_data, rep0_ant, rep0_sow, rep0_eow, rep0_pass);
+        end
       end
       if (rep1_valid && rep1_ready) begin
-        if (!have_desc) fail("replay word without descriptor"); else check_word(1, rep1_data, rep1_ant, rep1_sow, rep1_eow, rep1_pass);
+        if (!have_desc) fail("replay word without descriptor");
+        else if (lane_done[1] && !desc_held) fail("replay word past the end of the occasion");
+        else begin
+          if (lane_done[1]) lane_ahead[1] = 1;
+          check_word(1, rep1_data, rep1_ant, rep1_sow, rep1_eow, rep1_pass);
+        end
       end
       // a cut lane closes its part of the window, and the window is dropped
       if (have_desc && rep0_cut) begin lane_done[0] = 1; window_cut = 1; end
@@ -463,6 +534,16 @@ module tb_bridge;
       if (have_desc && lane_done[0] && lane_done[1]) begin
         have_desc <= 0; lane_done[0] = 0; lane_done[1] = 0;
         if (window_cut) windows_cut = windows_cut + 1; else windows_ok = windows_ok + 1;
+
+        // a lane already inside the held occasion keeps its place
+        if (desc_held) begin
+          for (lane = 0; lane < 2; lane = lane + 1) begin keep_pass[lane] = lane_pass[lane]; keep_idx[lane] = lane_idx[lane]; end
+          desc_held = 0;
+          take_desc(desc_next);
+          for (lane = 0; lane < 2; lane = lane + 1)
+            if (lane_ahead[lane]) begin lane_pass[lane] = keep_pass[lane]; lane_idx[lane] = keep_idx[lane]; end
+          lane_ahead = 0;
+        end
       end
     end
   end
@@ -485,6 +566,8 @@ module tb_bridge;
     if (rst_mem_n && arm_req && !arm_req_q) begin
       band_at_arm = band_shadow;
       format_at_arm = format_shadow;
+      log2_at_arm = log2_shadow;
+      len_at_arm = format_shadow == 2'd1 ? len_f1_shadow : len_f0_shadow;
       trained_by_slot[arm_occasion[1:0]] = trained_l;
       if (dut.maint_busy) fail("arm raised while the bridge is not ready");
       if (dut.sched_train && !trained_l) fail("arm raised while training is required and missing");
@@ -503,6 +586,7 @@ module tb_bridge;
     if (state_q == S_WITHDRAW && seq_state == S_CAPTURE) withdraw_takes = withdraw_takes + 1;
     if (seq_state == S_LOAD && state_q != S_LOAD) begin
       trained_at_load = trained_l;
+      band_at_load = band_shadow; log2_at_load = log2_shadow;
       if (dut.maint_busy) fail("load started while the bridge is not ready");
     end
     if (state_q == S_ARMED && seq_state == S_CAPTURE) armed_takes = armed_takes + 1;
@@ -602,6 +686,20 @@ module tb_bridge;
   reg [31:0] v;
   integer occ, win, busy, lnk, fmt, rst, trn, untrn, drops;
   integer occ0, win0, busy0, lnk0, fmt0, rst0, trn0, untrn0, drops0, descs0, host0;
+  integer reset_events = 0, reset_events0, ticks = 0, ticks0, busy_ticks = 0, busy_ticks0;
+  always @(posedge clk_mem) if (rst_mem_n) begin
+    if (dut.u_seq.replay_cut && (seq_state == S_DESC_WAIT || seq_state == S_REPLAY)) reset_events = reset_events + 1;
+    if (dut.u_seq.occasion_tick) ticks = ticks + 1;
+    if (dut.drop_busy != 0) busy_ticks = busy_ticks + 1;
+  end
+
+  // A dropped tick adds the occasions of the schedule as it stands, to its cause and to OCC_COUNT.
+  always @(posedge clk_mem) if (rst_mem_n && (dut.drop_busy | dut.drop_format | dut.drop_untrained) != 0) begin
+    if ((dut.drop_busy | dut.drop_format | dut.drop_untrained) != (1 << log2_shadow))
+      fail("dropped tick not counted with the occasions of the schedule");
+    if (dut.u_seq.occasion_add != (dut.drop_busy | dut.drop_format | dut.drop_untrained))
+      fail("dropped tick adds to OCC_COUNT other than to its cause");
+  end
   task counters; begin
     rb_read(A_OCC_COUNT, v); occ = v; rb_read(A_OCC_COUNT + 1, v); win = v; rb_read(A_OCC_COUNT + 2, v); busy = v;
     rb_read(A_OCC_COUNT + 3, v); lnk = v; rb_read(A_OCC_COUNT + 4, v); fmt = v; rb_read(A_OCC_COUNT + 5, v); rst = v;
@@ -614,6 +712,7 @@ module tb_bridge;
     counters;
     occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; trn0 = trn; untrn0 = untrn;
     drops0 = drops; descs0 = descs; host0 = host_descs;
+    reset_events0 = reset_events; ticks0 = ticks; busy_ticks0 = busy_ticks;
   end endtask
   // Deltas since the snapshot. A value of -1 is not checked, but every occasion must still land in
   // exactly one counter, HOST_DROPS must follow the six drop counters, and no failed window may
@@ -637,7 +736,7 @@ module tb_bridge;
       fail({name, ": occasion not accounted exactly once"});
     if (drops - drops0 != dropped)
       fail({name, ": HOST_DROPS against the drop counters"});
-    if (descs - descs0 != (win - win0) + (rst - rst0)) fail({name, ": descriptors against windows"});
+    if (descs - descs0 != (win - win0) + (reset_events - reset_events0)) fail({name, ": descriptors against windows"});
   end endtask
   task expect_counts(input string name, input integer d_occ, input integer d_win, input integer d_busy,
                      input integer d_link, input integer d_fmt, input integer d_rst);
@@ -686,7 +785,7 @@ module tb_bridge;
   // held for five cycles, or until the link reaches release_fpos
   task mem_reset(input integer release_fpos); begin
     g_chip[0].g_a.u_chip.allow_gap = 1; g_chip[1].g_b.u_chip.allow_gap = 1;
-    mem_resets = mem_resets + 1; band_shadow = 0;
+    mem_resets = mem_resets + 1; band_shadow = 0; log2_shadow = 0; len_f0_shadow = 30720; len_f1_shadow = 92160;
     rst_mem_n = 0;
     if (release_fpos < 0) repeat (5) @(posedge clk_mem);
     else wait_frame(release_fpos);
@@ -1023,7 +1122,7 @@ module tb_bridge;
     end
   end
 
-  task drop_pair(input integer apart); integer first_read; begin
+  task drop_pair(input integer apart, input integer m); integer first_read; begin
     settle;
     @(posedge clk_mem) cap_hold <= 1;
     while (!(win_open && win_f == 0)) @(posedge clk_link);
@@ -1043,15 +1142,15 @@ module tb_bridge;
     host_read(HOST_DROPS, v);
     $display("%t link drops %0d, %0d cycles apart, HOST_DROPS %0d to %0d", $realtime, link_sum,
              link_last - link_first, first_read, v);
-    if (link_sum != 2 || link_last - link_first != apart) fail("link drops not placed as planned");
-    if (v - first_read != 2) fail(apart == 0 ? "HOST_DROPS after two link drops in one cycle"
-                                          : "HOST_DROPS after two link drops in consecutive cycles");
+    if (link_sum != 2 * m || link_last - link_first != apart) fail("link drops not placed as planned");
+    if (v - first_read != 2 * m) fail(apart == 0 ? "HOST_DROPS after two link drops in one cycle"
+                                              : "HOST_DROPS after two link drops in consecutive cycles");
   end endtask
 
   task case_double_link_drop; begin
     settle; snapshot;
-    drop_pair(1);
-    drop_pair(0);
+    drop_pair(1, 1);
+    drop_pair(0, 1);
     wait_windows(1);
     settle; expect_counts("link drops in one cycle", 5, 1, 0, 4, 0, 0);
   end endtask
@@ -1266,10 +1365,271 @@ module tb_bridge;
     wait_windows(1);
   end endtask
 
+  // SEVERAL OCCASIONS PER WINDOW
+  // The cases below run with a shorter window, and the core model reads every cycle from four
+  // occasions up, so that a window of eight spans little more than a radio frame and a tick still
+  // meets its replay.
+  localparam WF = 200;
+  localparam FULL_RATE = -100;            // stall_pct of a core model that reads every cycle
+  function [31:0] sched(input [1:0] format, input [1:0] log2);
+    sched = CTRL_ON | {29'd0, format, 1'b0} | {14'd0, log2, 16'd0};
+  endfunction
+  task case_result(input string name, input integer errors_before);
+    if (errors == errors_before) $display("case %0s: PASS", name);
+    else $display("case %0s: FAIL (%0d errors)", name, errors - errors_before);
+  endtask
+  task wait_groups(input integer n); integer start, t; begin
+    start = groups; t = 0;
+    while (groups < start + n && t < (3 * n + 3) * RADIO_CYCLES) begin @(posedge clk_mem); t = t + 1; end
+    if (groups < start + n) fail("timed out waiting for the occasions of a window");
+  end endtask
+
+  // occasion changes and the handshake between them
+  integer advances = 0, returns = 0, mem_cycles = 0;
+  reg handshake_watch = 0, handshake_open = 0;
+  integer handshake_from, handshake_count = 0, handshake_min, handshake_max, handshake_sum = 0;
+  realtime handshake_time, core_wait_max = 0;
+  always @(posedge clk_mem) begin
+    mem_cycles = mem_cycles + 1;
+    if (state_q == S_REPLAY && seq_state == S_DESC) advances = advances + 1;
+    if (state_q == S_REPLAY && seq_state == S_IDLE) returns = returns + 1;
+    if (handshake_watch && dut.u_seq.occasion_advance) begin
+      handshake_from = mem_cycles; handshake_time = $realtime; handshake_open = 1;
+    end
+    if (handshake_watch && handshake_open && dut.u_seq.replay_start) begin : handshake_end
+      integer d;
+      d = mem_cycles - handshake_from; handshake_open = 0;
+      if (handshake_count == 0 || d < handshake_min) handshake_min = d;
+      if (handshake_count == 0 || d > handshake_max) handshake_max = d;
+      handshake_sum = handshake_sum + d; handshake_count = handshake_count + 1;
+      if (desc_taken_at - handshake_time > core_wait_max) core_wait_max = desc_taken_at - handshake_time;
+    end
+  end
+
+  // OCCASION BALANCE
+  // At every idle point OCC_COUNT equals the live occasions of WIN_COUNT plus the six drop
+  // counters, less the difference found when the watch starts. A point is four quiet cycles in
+  // IDLE or ARMED, with no tick waiting for its window.
+  reg balance_watch = 0; integer balance_base = 0, balance_points = 0, quiet_cycles = 0;
+  function integer balance_now();
+    balance_now = dut.u_seq.occasion_count - (dut.u_regs.win_count - host_descs) - dut.u_regs.busy_count - dut.u_regs.link_count -
+                  dut.u_regs.format_count - dut.u_regs.reset_count - dut.u_regs.train_count -
+                  dut.u_regs.untrained_count;
+  endfunction
+  always @(posedge clk_mem) if (rst_mem_n && balance_watch) begin
+    if ((seq_state == S_IDLE || seq_state == S_ARMED) && !dut.u_seq.occasion_tick && dut.u_seq.occasion_add == 0 &&
+        !dut.u_seq.tick_live && !dut.u_seq.ack_live && !dut.window_done &&
+        (dut.drop_busy | dut.drop_link | dut.drop_format | dut.drop_reset | dut.drop_train | dut.drop_untrained) == 0)
+      quiet_cycles = quiet_cycles + 1;
+    else
+      quiet_cycles = 0;
+    if (quiet_cycles == 4) begin
+      balance_points = balance_points + 1;
+      if (balance_now() != balance_base) begin
+        fail("OCC_COUNT differs from WIN_COUNT and the drops at an idle point");
+        if (errors < 40) $display("   off by %0d", balance_now() - balance_base);
+      end
+    end
+  end
+  task balance_start; begin
+    balance_base = balance_now(); balance_points = 0; quiet_cycles = 0; balance_watch = 1;
+  end endtask
+  task balance_end(input string name); begin
+    balance_watch = 0;
+    $display("%t %0s: balance held at %0d idle points", $realtime, name, balance_points);
+    if (balance_points == 0) fail({name, ": no idle point to check the balance"});
+  end endtask
+
+  // One window of each count, format and band. The core model checks every occasion's band
+  // against the sum, and the case checks the first and last band against the figures given.
+  task fdm_group(input string name, input [1:0] format, input [1:0] log2, input integer band, input integer last);
+    integer m, n, g, a, r; begin
+    m = 1 << log2;
+    stall_pct = log2 > 2'd1 ? FULL_RATE : 30;
+    rb_write(A_SCHED_BAND, band);
+    rb_write(A_SCHED_CTRL, sched(format, log2));
+    settle; snapshot;
+    g = groups; a = advances; r = returns;
+    wait_groups(1);
+    settle;
+    expect_drops(name, m * (ticks - ticks0), m * (groups - g), m * (busy_ticks - busy_ticks0), 0, 0, 0, 0, 0);
+    $write("%t %0s: bands", $realtime, name);
+    for (n = 0; n < m; n = n + 1) $write(" %0d", group_band[n]);
+    $display("");
+    if (group_size != m) fail({name, ": occasions in the window"});
+    if (group_band[0] != band || group_band[m - 1] != last) fail({name, ": first or last band"});
+    for (n = 1; n < m; n = n + 1)
+      if (group_band[n] - group_band[n - 1] != (format == 2'd3 ? 288 : 72)) fail({name, ": band step"});
+    if (advances - a != (m - 1) * (groups - g) || returns - r != groups - g)
+      fail({name, ": sequencer went through IDLE between occasions"});
+  end endtask
+
+  task case_fdm_windows; integer e; begin
+    e = errors;
+    settle;
+    rb_write(A_WIN_LEN_F0, WF);
+    balance_start;
+    fdm_group("format 0, 2 occasions from band -100", 2'd0, 2'd1, -100, -28);
+    fdm_group("format 0, 8 occasions from band 1000", 2'd0, 2'd3, 1000, 1504);
+    fdm_group("format 3, 8 occasions from band 0", 2'd3, 2'd3, 0, 2016);
+    fdm_group("format 3, 4 occasions from band 500", 2'd3, 2'd2, 500, 1364);
+    fdm_group("format 3, 2 occasions from band -1000", 2'd3, 2'd1, -1000, -712);
+    stall_pct = 30;
+    balance_end("occasion windows");
+    case_result("fdm_windows", e);
+  end endtask
+
+  // Ticks met while eight occasions are replayed, a tick and a failed capture of eight each in one
+  // cycle, and an armed tick that times out.
+  task case_fdm_drops; integer e, g; begin
+    e = errors;
+    stall_pct = FULL_RATE;
+    rb_write(A_WIN_LEN_F0, WF);
+    rb_write(A_SCHED_BAND, BAND);
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd3));
+    settle; balance_start; snapshot;
+    g = groups;
+    wait_groups(1);
+    settle;
+    expect_drops("8 occasions, busy drops", 8 * (ticks - ticks0), 8 * (groups - g), 8 * (busy_ticks - busy_ticks0),
+                 0, 0, 0, 0, 0);
+    if (busy_ticks == busy_ticks0) fail("no tick met the replay of 8 occasions");
+
+    snapshot;
+    g = groups;
+    drop_pair(0, 8);
+    settle;
+    expect_drops("two link drops of 8 in one cycle", 8 * (ticks - ticks0), 8 * (groups - g), 8 * (busy_ticks - busy_ticks0),
+                 16, 0, 0, 0, 0);
+
+    // an armed tick that gets no window
+    snapshot;
+    g = groups;
+    link_down = 1;
+    repeat (RADIO_CYCLES + 100) @(posedge clk_link);
+    link_down = 0;
+    wait_groups(1);
+    settle;
+    expect_drops("armed tick of 8 timed out", 8 * (ticks - ticks0), 8 * (groups - g), 8 * (busy_ticks - busy_ticks0),
+                 8, 0, 0, 0, 0);
+    stall_pct = 30;
+    balance_end("8 occasions");
+    case_result("fdm_drops", e);
+  end endtask
+
+  // The core crossing drops in the third occasion of four: two occasions are served and the other
+  // two are reset drops.
+  task case_fdm_core_cut; integer e, g; begin
+    e = errors;
+    stall_pct = FULL_RATE;
+    rb_write(A_WIN_LEN_F0, WF);
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd2));
+    settle; balance_start; snapshot;
+    g = groups;
+    while (!(seq_state == S_REPLAY && dut.u_seq.d_occ_index == 3'd2)) @(posedge clk_mem);
+    repeat (100) @(posedge clk_mem);
+    if (seq_state != S_REPLAY || dut.u_seq.d_occ_index != 3'd2 || dut.u_seq.replay_pass) fail("occasion 2 not in its first pass");
+    rst_core_n = 0; repeat (5) @(posedge clk_core); rst_core_n = 1;
+    wait_groups(1);
+    settle;
+    expect_drops("core cut in occasion 2 of 4", 4 * (ticks - ticks0), 2 + 4 * (groups - g),
+                 4 * (busy_ticks - busy_ticks0), 0, 0, 2, 0, 0);
+    stall_pct = 30;
+    balance_end("core cut");
+    case_result("fdm_core_cut", e);
+  end endtask
+
+  // The count written while armed withdraws the arm and applies from the next one. Written during
+  // a capture or a replay it leaves the window in flight alone, and a tick meanwhile is a busy drop
+  // of the new count.
+  task case_fdm_sched_write; integer e, g, w, t; begin
+    e = errors;
+    stall_pct = FULL_RATE;
+    rb_write(A_WIN_LEN_F0, WF);
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd0));
+    settle; balance_start;
+    w = withdraw_exits;
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd2));
+    t = 0;
+    while (withdraw_exits == w && t < 200) begin @(posedge clk_mem); t = t + 1; end
+    if (withdraw_exits == w) fail("count written while armed did not withdraw the arm");
+    rb_read(A_SCHED_CTRL, v);
+    if (v !== sched(2'd0, 2'd2)) fail("SCHED_CTRL read back");
+
+    wait_state(S_CAPTURE);
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd3));
+    wait_groups(1);
+    if (group_size != 4) fail("count written during a capture changed the window in flight");
+
+    settle; snapshot;
+    g = groups;
+    while (!(have_desc && occ_next == 2)) @(posedge clk_core);
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd1));
+    wait_groups(1);
+    if (group_size != 8) fail("count written during a replay changed the window in flight");
+    settle;
+    expect_drops("count written during a replay", 8 + 2 * (ticks - ticks0 - 1), 8 + 2 * (groups - g - 1),
+                 2 * (busy_ticks - busy_ticks0), 0, 0, 0, 0, 0);
+    if (busy_ticks == busy_ticks0) fail("no tick met the replay after the count was written");
+    stall_pct = 30;
+    balance_end("count writes");
+    case_result("fdm_sched_write", e);
+  end endtask
+
+  // A host file with two occasions and the schedule off: two descriptors, no occasion counted.
+  task case_fdm_host_load; integer e, t; begin
+    e = errors;
+    settle;
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd1) & ~32'd1);
+    t = 0;
+    while (t < 100) begin @(posedge clk_mem); t = (seq_state == S_IDLE) ? t + 1 : 0; end
+    balance_start; snapshot;
+    host_file = 5; host_rate = 3; host_expected = host_expected + 2; format_at_load = 2'd0;
+    rb_write(A_LOAD_LEN, WF);
+    rb_write(A_LOAD_CTRL, 1);
+    host_total = 4 * WF; host_words = 0;
+    while (host_words < host_total) @(posedge clk_host);
+    wait_groups(1);
+    while (have_desc || seq_state != S_IDLE) @(posedge clk_mem);
+    repeat (20) @(posedge clk_mem);
+    expect_drops("host file with 2 occasions", 0, 2, 0, 0, 0, 0, 0, 0);
+    if (host_descs - host0 != 2 || group_size != 2 || !cur_src) fail("host file not replayed once per occasion");
+    balance_end("host file");
+    case_result("fdm_host_load", e);
+  end endtask
+
+  // The core takes every descriptor as soon as it is offered and reads every cycle, so the gap
+  // between occasions is the bridge's own. +handshake_limit=N sets the largest gap passed.
+  integer handshake_limit = 32;
+  task case_fdm_handshake; integer e; begin
+    e = errors;
+    stall_pct = FULL_RATE;
+    rb_write(A_WIN_LEN_F0, WF);
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd3));
+    settle;
+    while (have_desc) @(posedge clk_core);
+    desc_at_once = 1; handshake_watch = 1; handshake_count = 0; handshake_sum = 0; early_descs = 0; core_wait_max = 0;
+    wait_groups(1);
+    settle;
+    while (have_desc) @(posedge clk_core);
+    stall_pct = 30; desc_at_once = 0; handshake_watch = 0;
+    if (handshake_count != 7) fail("occasion handshakes in a window of 8");
+    else begin
+      $display("occasion handshake: %0d to %0d clk_mem cycles (%0.0f to %0.0f ns, mean %0.1f cycles) from the channels going idle after the last pass of occasion n to the replay start of occasion n + 1, %0d changes in a window of 8, format 0",
+               handshake_min, handshake_max, handshake_min * T_MEM, handshake_max * T_MEM, 1.0 * handshake_sum / handshake_count,
+               handshake_count);
+      $display("occasion handshake: the core took each descriptor at once, at most %0.0f ns after the channels went idle, %0d of them while it still read the occasion before",
+               core_wait_max, early_descs);
+      if (handshake_max > handshake_limit) fail("occasion handshake above the limit");
+    end
+    case_result("fdm_handshake", e);
+  end endtask
+
   // SEQUENCE
   initial begin
     if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
     if (!$value$plusargs("cases=%s", cases)) cases = "";
+    if ($value$plusargs("handshake_limit=%d", handshake_limit)) $display("occasion handshake limit %0d cycles", handshake_limit);
     trace = $test$plusargs("states");
     #100 rst_link_n = 1; rst_core_n = 1; rst_host_n = 1;
     #50 rst_mem_n = 1; rst_chip_n = 1;
@@ -1306,6 +1666,12 @@ module tb_bridge;
     if (run("sweep")) case_sweep;
     if (run("maint_refused")) case_maint_refused;
     if (run("memtest")) case_memtest;
+    if (run("fdm_windows")) case_fdm_windows;
+    if (run("fdm_drops")) case_fdm_drops;
+    if (run("fdm_core_cut")) case_fdm_core_cut;
+    if (run("fdm_sched_write")) case_fdm_sched_write;
+    if (run("fdm_host_load")) case_fdm_host_load;
+    if (run("fdm_handshake")) case_fdm_handshake;
 
     while (have_desc) @(posedge clk_core);
     repeat (50) @(posedge clk_mem);
@@ -1341,5 +1707,5 @@ module tb_bridge;
     $display("%t control outputs known after reset", $realtime);
   end
 
-  initial begin #8_000_000; $display("TIMEOUT"); $display("FAIL"); $finish; end
+  initial begin #14_000_000; $display("TIMEOUT"); $display("FAIL"); $finish; end
 endmodule

@@ -76,7 +76,7 @@ module tb_ici;
     .rec_sfn(record[53:44]), .rec_subframe(record[57:54]), .rec_format(record[59:58]),
     .rec_link_err(record[75:60]), .rec_bank(record[76]), .rec_dropped(record[78]), .rec_nogrid(record[79]),
     .rec_zero_filled(record[80]), .rec_drops(record[81]), .rec_drop_count(record[97:82]),
-    .rec_trained(record[100]),
+    .rec_trained(record[100]), .rec_occ_index(3'd0), .rec_occ_log2(2'd0),
     .grid_ready_pulse(grid_ready_pulse), .grid_ready_bank(grid_ready_bank),
     .grid_ready_sat(grid_ready_sat), .grid_lane_sat(grid_lane_sat),
     .ici_bank_free(ici_bank_free), .ici_free_bank(ici_free_bank),
@@ -90,7 +90,7 @@ module tb_ici;
     .grid_occasion(grid_occasion), .grid_sfn(grid_sfn), .grid_subframe(grid_subframe),
     .grid_format(grid_format), .grid_antenna(grid_antenna), .grid_exponent(grid_exponent),
     .grid_flags(grid_flags), .grid_band_start(grid_band_start), .grid_link_err(grid_link_err),
-    .grid_drops(grid_drops),
+    .grid_drops(grid_drops), .grid_occ_index(), .grid_occ_log2(),
     .grid_done(grid_done), .grid_done_bank(grid_done_bank), .grid_sent(grid_sent), .grid_drop(grid_drop),
     .exponent0(exponent0), .exponent1(exponent1), .busy(busy)
   );
