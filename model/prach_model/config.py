@@ -28,6 +28,11 @@ F3_CLASS = 8
 F3_ROW = 12
 F3_ROWS = 3
 
+# occasions of one window sit B bins apart, and the descriptor holds the band in 13 bits
+OCCASION_BINS = {0: 72, 1: 72, 3: 288}
+MAX_OCCASIONS_LOG2 = 3
+BAND_FIELD_BITS = 13
+
 SHORT_WINDOW_FRAMES = 6144
 LIMITS = {"J": (1, 8), "KA": (1, 1024), "NB": (1, 320), "W": (16, 64)}
 MAX_WINDOWS = 64
@@ -45,10 +50,33 @@ def structure_path(fmt):
 # TONES OF A FORMAT
 
 def band_served(fmt, band_start):
-    """Formats 0 and 1 take every 11-bit band start and wrap modulo 2048, format 3 a range."""
+    """Formats 0 and 1 take every band start and wrap modulo 2048. Format 3 takes a range of the
+    unwrapped band, because a sum above bin 1,023 would wrap back into it."""
     if fmt == 3:
         return F3_BAND_RANGE[0] <= band_start <= F3_BAND_RANGE[1]
     return fmt in FORMATS
+
+
+def occasion_band(fmt, band_start, index):
+    """Band of occasion `index`: SCHED_BAND sign-extended plus index B, never wrapped.
+
+    band_start is a signed value or its 11-bit field.
+    """
+    band_start = int(band_start) & 0x7FF
+    if band_start & 0x400:
+        band_start -= 2048
+    return band_start + int(index) * OCCASION_BINS[fmt]
+
+
+def band_field(band):
+    """desc_band_start[12:0] of an occasion's band."""
+    return int(band) & ((1 << BAND_FIELD_BITS) - 1)
+
+
+def occasion_count(occasions_log2):
+    if not 0 <= int(occasions_log2) <= MAX_OCCASIONS_LOG2:
+        raise ValueError("occasions_log2 must be 0 to %d" % MAX_OCCASIONS_LOG2)
+    return 1 << int(occasions_log2)
 
 
 def check_band(fmt, band_start):

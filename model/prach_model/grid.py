@@ -1,7 +1,7 @@
 import numpy as np
 
 from . import combine, correction, fft
-from .config import FFT_SIZE, band_served
+from .config import FFT_SIZE, band_served, occasion_band, occasion_count
 
 FLAG_LINK_ERR = 0x01
 FLAG_ZERO_FILL = 0x02
@@ -14,7 +14,7 @@ FLAG_LINK_TRAINED = 0x40
 DESCRIPTOR_DEFAULTS = {
     "occasion": 0, "sfn": 0, "subframe": 0, "format": 0, "band_start": 0, "h_bank": 0,
     "link_err": 0, "zero_filled": 0, "drops": 0, "drop_count": 0, "source": 0, "trained": 0,
-    "offsets": (0, 0, 0, 0),
+    "offsets": (0, 0, 0, 0), "occ_index": 0, "occ_log2": 0,
 }
 
 
@@ -59,6 +59,36 @@ def signed_band_start(value):
     return value - 2048 if value & 0x400 else value
 
 
+def core_band(band):
+    """band[10:0], signed: the band that the bin and tone formulas and the header use."""
+    return signed_band_start(band)
+
+
+def occasion_descriptor(window, index):
+    """Descriptor of occasion `index` of a window. Only the band and the index differ between the
+    occasions of a window."""
+    desc = dict(DESCRIPTOR_DEFAULTS)
+    desc.update(window)
+    desc.pop("band", None)
+    count = occasion_count(desc["occ_log2"])
+    if not 0 <= index < count:
+        raise ValueError("occasion %d of a window of %d" % (index, count))
+    band = occasion_band(int(desc["format"]), desc["band_start"], index)
+    desc.update(occ_index=index, band=band, band_start=band & 0x7FF)
+    return desc
+
+
+def run_window(samples, windows, structure, descriptor):
+    """run_core of every occasion of a window, occasion 0 first, from its first descriptor."""
+    count = occasion_count(dict(DESCRIPTOR_DEFAULTS, **descriptor)["occ_log2"])
+    out = []
+    for index in range(count):
+        result = run_core(samples, windows, structure, occasion_descriptor(descriptor, index))
+        result["occ_index"] = index
+        out.append(result)
+    return out
+
+
 def refusal(fmt, band_start, structure):
     """Why the core walks a descriptor as an empty list, or None. A format without rows in the
     bank counts before a band start outside the format 3 range."""
@@ -72,15 +102,18 @@ def refusal(fmt, band_start, structure):
 def run_core(samples, windows, structure, descriptor=None):
     """Bit-exact core from the captured samples (antennas, frames) to the grid stream.
 
-    A refused descriptor gives no grid, and "refused" holds the cause.
+    A refused descriptor gives no grid, and "refused" holds the cause. The descriptor's "band", where
+    given, is the occasion's unwrapped band (the 13-bit field), otherwise "band_start" is taken as
+    the 11-bit field.
     """
     desc = dict(DESCRIPTOR_DEFAULTS)
     desc.update(descriptor or {})
-    band_start = signed_band_start(desc["band_start"])
     fmt = int(desc["format"])
-    refused = refusal(fmt, band_start, structure)
+    band = int(desc["band"]) if "band" in desc else signed_band_start(desc["band_start"])
+    refused = refusal(fmt, band, structure)
     if refused:
         return {"grids": [], "refused": refused}
+    band_start = core_band(band)
 
     bins_re, bins_im, window_saturated = transform(samples, windows, flag=True)
     lane_saturated = window_saturated.any(axis=0)
@@ -108,6 +141,7 @@ def run_core(samples, windows, structure, descriptor=None):
             "band_start": band_start, "link_err": desc["link_err"],
             "drop_count": desc["drop_count"] & 0xFFFF,
             "offset": combine.signed_offset(desc["offsets"][antenna]),
+            "occ_index": int(desc["occ_index"]), "occ_log2": int(desc["occ_log2"]),
             "re": g_re[antenna], "im": g_im[antenna],
         })
     return {

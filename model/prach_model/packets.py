@@ -9,6 +9,10 @@ MAGIC = 0x5047
 VERSION = 1
 PARTS = ((0, 280), (280, 280), (560, 279))
 HEADER_BYTES = 32
+HEADER_FORMAT = ">HBBIHBBBbHHHhHHhBB2x"
+HEADER_FIELDS = ("magic", "version", "part", "occasion", "sfn", "subframe", "format", "antenna",
+                 "exponent", "flags", "first", "count", "band_start", "drop_count", "link_err", "offset",
+                 "occ_index", "occ_log2")
 ETHERTYPE_IPV4 = 0x0800
 UDP_PROTOCOL = 17
 TTL = 64
@@ -30,10 +34,11 @@ def build_payloads(grid):
     im = np.asarray(grid["im"], dtype=np.int64)
     for part, (first, count) in enumerate(PARTS):
         header = struct.pack(
-            ">HBBIHBBBbHHHhHHh4x", MAGIC, VERSION, part, grid["occasion"] & 0xFFFFFFFF,
+            HEADER_FORMAT, MAGIC, VERSION, part, grid["occasion"] & 0xFFFFFFFF,
             grid["sfn"], grid["subframe"], grid["format"], grid["antenna"], grid["exponent"],
             grid["flags"], first, count, grid["band_start"], grid["drop_count"] & 0xFFFF,
-            grid["link_err"] & 0xFFFF, grid.get("offset", 0))
+            grid["link_err"] & 0xFFFF, grid.get("offset", 0), grid.get("occ_index", 0) & 0x7,
+            grid.get("occ_log2", 0) & 0x3)
         tones = np.empty(2 * count, dtype=">i2")
         tones[0::2] = re[first:first + count]
         tones[1::2] = im[first:first + count]
@@ -45,10 +50,7 @@ def parse_payload(payload):
     payload = bytes(payload)
     if len(payload) < HEADER_BYTES:
         raise ValueError("payload shorter than its header")
-    fields = struct.unpack(">HBBIHBBBbHHHhHHh4x", payload[:HEADER_BYTES])
-    names = ("magic", "version", "part", "occasion", "sfn", "subframe", "format", "antenna",
-             "exponent", "flags", "first", "count", "band_start", "drop_count", "link_err", "offset")
-    record = dict(zip(names, fields))
+    record = dict(zip(HEADER_FIELDS, struct.unpack(HEADER_FORMAT, payload[:HEADER_BYTES])))
     if record["magic"] != MAGIC or record["version"] != VERSION:
         raise ValueError("bad magic or version")
     if len(payload) != HEADER_BYTES + 4 * record["count"]:
@@ -59,13 +61,22 @@ def parse_payload(payload):
     return record
 
 
-def rebuild_grids(payloads):
-    """Absolute grids value * 2^E keyed by (occasion, antenna), from payloads alone."""
+def rebuild_grids(payloads, with_index=False):
+    """Absolute grids value * 2^E keyed by (occasion, antenna), from payloads alone.
+
+    With with_index the key is (occasion, occasion index, antenna). Without it a window of several
+    occasions is refused, because its grids share the occasion number.
+    """
     grids = {}
     seen = {}
     for payload in payloads:
         record = parse_payload(payload)
-        key = (record["occasion"], record["antenna"])
+        if with_index:
+            key = (record["occasion"], record["occ_index"], record["antenna"])
+        elif record["occ_log2"] or record["occ_index"]:
+            raise ValueError("grids of several occasions per window need with_index")
+        else:
+            key = (record["occasion"], record["antenna"])
         values = grids.setdefault(key, np.full(TONES, np.nan + 0j))
         first = record["first"]
         scale = 2.0 ** record["exponent"]

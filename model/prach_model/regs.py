@@ -48,14 +48,18 @@ def after_core_reset(writes):
     values = dict(RESET_VALUES)
     names = {byte_address(name): name for name in KEPT_BY_CORE_RESET}
     h_port = 0
+    stored = set()
     for address, data in writes:
         if address in names:
             values[names[address]] = data & KEPT_BY_CORE_RESET[names[address]]
         elif address == byte_address("H_ADDR"):
             h_port = data & 0x1FFF
         elif address == byte_address("H_DATA"):
-            values["ROWS_LOADED"] |= rows_loaded_bit(h_port)
+            row = row_stored(h_port)
+            if row is not None:
+                stored.add(row)
             h_port = next_h_port(h_port)
+    values["ROWS_LOADED"] = rows_loaded_value(stored)
     return values
 
 
@@ -68,15 +72,31 @@ def next_h_port(port):
     return port + 1
 
 
-def rows_loaded_bit(port):
-    """ROWS_LOADED bit that storing the H word at this port sets: rows 0 to 11 mark formats 0 and 1
-    of the bank, rows 12 to 14 format 3, row 15 none."""
-    if not port & 1:
-        return 0
+def row_stored(port):
+    """(bank, row) whose last word an H_DATA access at this port stores, or None.
+
+    A row counts as written when the high half of tap 63 is stored, so the host must write a row's
+    words in order from its start. Row 15 is never counted.
+    """
+    tap = (port >> 1) & (H_TAPS - 1)
+    if not port & 1 or tap != H_TAPS - 1:
+        return None
     bank, row = (port >> 12) & 1, (port >> 7) & 31
     if row >= F3_ROW + F3_ROWS:
-        return 0
-    return 1 << (2 * bank + (row >= F3_ROW))
+        return None
+    return bank, row
+
+
+def rows_loaded_value(stored):
+    """ROWS_LOADED from the (bank, row) pairs written: bit {bank, 0} when rows 0 to 11 all are,
+    bit {bank, 1} when rows 12 to 14 all are."""
+    value = 0
+    for bank in range(2):
+        if all((bank, row) in stored for row in range(F3_ROW)):
+            value |= 1 << (2 * bank)
+        if all((bank, row) in stored for row in range(F3_ROW, F3_ROW + F3_ROWS)):
+            value |= 1 << (2 * bank + 1)
+    return value
 
 
 def byte_address(name, target=CORE_TARGET):

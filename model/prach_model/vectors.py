@@ -6,7 +6,8 @@ import numpy as np
 
 from . import grid, link, packets, preamble, regs, sdram
 from .combine import OFFSET_BITS, OFFSET_FRAC
-from .config import FFT_SIZE, FORMATS, SEQ_LEN, SUBFRAME, Structure, capture_frames, short_windows
+from .config import (FFT_SIZE, FORMATS, SEQ_LEN, SUBFRAME, Structure, band_field, capture_frames,
+                     occasion_band, occasion_count, short_windows)
 
 CASE_DIR = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 
@@ -72,10 +73,37 @@ def case_offsets(case):
     return values
 
 
+def case_occasions_log2(case):
+    value = int(case.get("occasions_log2", 0))
+    occasion_count(value)
+    return value
+
+
+def case_contents(case):
+    """(band, seed, antenna specs) of every part of the window: "antennas" in occasion 0's band,
+    then each entry of "occasion_antennas" in its own occasion's band."""
+    fmt = case["format"]
+    seed = case.get("seed", 0) * 16
+    parts = []
+    if "antennas" in case:
+        parts.append((occasion_band(fmt, case["band_start"], 0), seed, case["antennas"]))
+    per_occasion = case.get("occasion_antennas")
+    if per_occasion is not None:
+        count = occasion_count(case_occasions_log2(case))
+        if len(per_occasion) != count:
+            raise ValueError("occasion_antennas needs %d entries, one per occasion" % count)
+        for index, specs in enumerate(per_occasion):
+            parts.append((occasion_band(fmt, case["band_start"], index), seed + 4096 * (index + 1), specs))
+    if not parts:
+        raise ValueError("the case gives no antennas")
+    return parts
+
+
 def antenna_samples(case):
     """Captured samples (4, frames) of the case, before the link.
 
-    An antenna with a frequency offset register value v carries v / 4096 tones (1,250 v / 4,096 Hz),
+    Every occasion's preambles sit in its own band, and an antenna carries the sum of them all. An
+    antenna with a frequency offset register value v carries v / 4096 tones (1,250 v / 4,096 Hz),
     with its phase counted from the first sample of the sequence.
     """
     frames = case_frames(case)
@@ -83,17 +111,21 @@ def antenna_samples(case):
     n0 = case.get("n0", FORMATS[fmt]["cp"] - case_skip(case))
     offsets = case_offsets(case)
     out = np.zeros((4, frames), dtype=complex)
-    for antenna, spec in enumerate(case["antennas"]):
-        seed = case.get("seed", 0) * 16 + antenna
+    contents = case_contents(case)
+    for antenna in range(4):
         x = np.zeros(frames, dtype=complex)
-        for part in spec if isinstance(spec, list) else [spec]:
-            if part["type"] == "preamble":
-                x = x + preamble.zc_preamble(part["u"], part["cv"], part["delay"], part["level"],
-                                             fmt, frames, band_start=case["band_start"], n0=n0)
-            elif part["type"] == "noise":
-                x = x + preamble.noise(frames, part["level"], seed)
-            else:
-                raise ValueError("unknown antenna content %r" % part["type"])
+        for band, seed, specs in contents:
+            if antenna >= len(specs):
+                continue
+            spec = specs[antenna]
+            for part in spec if isinstance(spec, list) else [spec]:
+                if part["type"] == "preamble":
+                    x = x + preamble.zc_preamble(part["u"], part["cv"], part["delay"], part["level"],
+                                                 fmt, frames, band_start=band, n0=n0)
+                elif part["type"] == "noise":
+                    x = x + preamble.noise(frames, part["level"], seed + antenna)
+                else:
+                    raise ValueError("unknown antenna content %r" % part["type"])
         if offsets[antenna]:
             tones = offsets[antenna] / float(1 << OFFSET_FRAC)
             x = x * np.exp(2j * np.pi * tones * (np.arange(frames) - n0) / SEQ_LEN)
@@ -128,6 +160,7 @@ def descriptor(case, link_err, zero_filled):
         "link_err": link_err, "zero_filled": zero_filled, "drops": 0, "drop_count": case.get("drop_count", 0),
         "source": 0, "trained": int(case.get("trained", 0)),
         "offsets": tuple(v & ((1 << OFFSET_BITS) - 1) for v in case_offsets(case)),
+        "occ_index": 0, "occ_log2": case_occasions_log2(case),
     }
 
 
@@ -153,9 +186,18 @@ def build(case):
     p2_start, p2_len = second_pass(windows)
     desc["p2_start"], desc["p2_len"] = p2_start, p2_len
     desc["win_len"] = clean.shape[1]
-    result = grid.run_core(seen, windows, structure, desc)
+    occasions = []
+    for core in grid.run_window(seen, windows, structure, desc):
+        index = core["occ_index"]
+        occasions.append({"index": index, "descriptor": grid.occasion_descriptor(desc, index), "core": core})
     return {"case": case, "structure": structure, "windows": windows, "clean": clean,
-            "stream": stream, "captured": seen, "descriptor": desc, "core": result}
+            "stream": stream, "captured": seen, "descriptor": desc, "core": occasions[0]["core"],
+            "occasions": occasions}
+
+
+def window_grids(result):
+    """Grid records of every served occasion of the window, occasion 0 first."""
+    return [g for occasion in result["occasions"] for g in occasion["core"]["grids"]]
 
 
 def replay_words(samples, chip, p2_start, p2_len):
@@ -205,8 +247,15 @@ def write(result, directory):
                     "p2_start", "p2_len", "link_err", "zero_filled", "drops", "drop_count", "source",
                     "trained"):
             f.write("%s %d\n" % (key, desc[key]))
+        if desc["occ_log2"]:
+            f.write("occ_log2 %d\n" % desc["occ_log2"])
         for antenna, value in enumerate(desc["offsets"]):
             f.write("offset%d %d\n" % (antenna, value))
+    with open_out("occasions.txt") as f:
+        for occasion in result["occasions"]:
+            band = occasion["descriptor"]["band"]
+            f.write("%d %d %d %d %s\n" % (occasion["index"], band_field(band), band, grid.core_band(band),
+                                          occasion["core"]["refused"] or "-"))
     with open_out("windows.txt") as f:
         for w in result["windows"]:
             f.write("%d %d %d %d %d %d %016x\n" % (w["pass"], w["start"], w["lo"], w["hi"],
@@ -217,15 +266,19 @@ def write(result, directory):
             f.write("W %08x %08x\n" % (address, data))
 
     # expected grid and packets
+    grids = window_grids(result)
     with open_out("expected_grid.txt") as f:
-        for g in result["core"]["grids"]:
-            f.write("grid %d %d %d %d %d %d %d %d %d %d\n" % (
+        for g in grids:
+            line = "grid %d %d %d %d %d %d %d %d %d %d" % (
                 g["occasion"], g["sfn"], g["subframe"], g["format"], g["antenna"], g["exponent"],
-                g["flags"], g["band_start"], g["link_err"], g["drop_count"]))
+                g["flags"], g["band_start"], g["link_err"], g["drop_count"])
+            if desc["occ_log2"]:
+                line += " %d %d" % (g["occ_index"], g["occ_log2"])
+            f.write(line + "\n")
             for re, im in zip(g["re"], g["im"]):
                 f.write("%d %d\n" % (re, im))
     with open_out("expected_packets.hex") as f:
-        for g in result["core"]["grids"]:
+        for g in grids:
             for payload in packets.build_payloads(g):
                 f.write(payload.hex() + "\n")
 
@@ -237,10 +290,14 @@ def main():
     args = parser.parse_args()
     result = build(load_case(args.case))
     write(result, args.out)
-    if result["core"]["refused"]:
-        print("refused (%s): walked as an empty list, no grid" % result["core"]["refused"])
-    for g in result["core"]["grids"]:
-        print("antenna %d exponent %d flags 0x%02x" % (g["antenna"], g["exponent"], g["flags"]))
+    several = len(result["occasions"]) > 1
+    for occasion in result["occasions"]:
+        label = "occasion %d " % occasion["index"] if several else ""
+        core = occasion["core"]
+        if core["refused"]:
+            print("%srefused (%s): walked as an empty list, no grid" % (label, core["refused"]))
+        for g in core["grids"]:
+            print("%santenna %d exponent %d flags 0x%02x" % (label, g["antenna"], g["exponent"], g["flags"]))
     print("link errors %d" % result["descriptor"]["link_err"])
 
 
