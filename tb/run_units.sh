@@ -17,6 +17,8 @@ declare -A benches=(
   [core]="python3 tb/unit/ici/run_core.py --case ci_short --scenario 0 --out build/unit_runs/core_tb"
   [core_sat]="python3 tb/unit/ici/run_core.py --case core_sat --scenario 0 --out build/unit_runs/core_sat_tb"
   [core_f3]="python3 tb/unit/ici/run_core.py --case ci_f3_short --scenario 0 --out build/unit_runs/core_f3_tb"
+  [core_fdm]="python3 tb/unit/ici/run_core.py --case ci_fdm2 --scenario 4 --out build/unit_runs/core_fdm_tb"
+  [core_f3_fdm]="python3 tb/unit/ici/run_core.py --case ci_f3_fdm2 --scenario 4 --out build/unit_runs/core_f3_fdm_tb"
 )
 
 for name in "${!benches[@]}"; do

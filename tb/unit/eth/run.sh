@@ -2,7 +2,7 @@
 # Ethernet output testbench (Icarus) and its frame check against the model.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/eth/eth
+out=${ETH_OUT:-build/eth/eth}
 mkdir -p "$out"
 export PYTHONPATH="$PWD/model${PYTHONPATH:+:$PYTHONPATH}"
 status=0
@@ -13,7 +13,7 @@ if ! iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_eth.vvp" tb/unit/eth/tb_et
   echo "tb_eth: FAILED to build"; cat "$out/build.log"; exit 1
 fi
 rm -f "$out/frames.txt" "$out/grids.txt"
-vvp -n "$out/tb_eth.vvp" > "$out/tb_eth.log" 2>&1
+vvp -n "$out/tb_eth.vvp" +out="$out" > "$out/tb_eth.log" 2>&1
 grep -E "ERROR|PASS|FAIL|gap" "$out/tb_eth.log" | head -20
 grep -q "^tb_eth: PASS" "$out/tb_eth.log" || { echo "tb_eth: FAILED (see $out/tb_eth.log)"; status=1; }
 
@@ -27,5 +27,11 @@ if python3 tb/unit/eth/check_frames.py "$out/frames.txt" "$out/grids.txt" --max-
   echo "check_frames: planted frame NOT caught"; status=1
 else
   echo "check_frames: planted frame caught ($(grep -m1 ERROR "$out/plant.log"))"
+fi
+if python3 tb/unit/eth/check_frames.py "$out/frames.txt" "$out/grids.txt" --max-bad 1 --plant-occasion \
+     > "$out/plant_occasion.log" 2>&1; then
+  echo "check_frames: planted occasion index NOT caught"; status=1
+else
+  echo "check_frames: planted occasion index caught ($(grep -m1 "ERROR.*occasion word" "$out/plant_occasion.log"))"
 fi
 exit $status

@@ -35,6 +35,8 @@ module tb_eth;
     reg  [15:0] grid_link_err;
     reg  [15:0] grid_drops;
     reg  [12:0] grid_freq;
+    reg  [2:0]  grid_occ_index;
+    reg  [1:0]  grid_occ_log2;
 
     // DEVICE UNDER TEST
     wire [7:0]  gmii_tx_d;
@@ -64,7 +66,8 @@ module tb_eth;
         .grid_first(grid_first), .grid_last(grid_last), .grid_occasion(grid_occasion),
         .grid_sfn(grid_sfn), .grid_subframe(grid_subframe), .grid_format(grid_format),
         .grid_antenna(grid_antenna), .grid_exponent(grid_exponent), .grid_flags(grid_flags),
-        .grid_band_start(grid_band_start), .grid_link_err(grid_link_err), .grid_drops(grid_drops),
+        .grid_band_start(grid_band_start), .grid_occ_index(grid_occ_index), .grid_occ_log2(grid_occ_log2),
+        .grid_link_err(grid_link_err), .grid_drops(grid_drops),
         .grid_freq(grid_freq),
         .clk_eth(clk_eth), .rst_eth_n(rst_eth_n),
         .gmii_tx_d(gmii_tx_d), .gmii_tx_en(gmii_tx_en), .gmii_tx_er(gmii_tx_er),
@@ -257,6 +260,15 @@ module tb_eth;
     integer cut_at = -1;            // tone at which the core reset is asserted
     reg     expect_whole;
 
+    // occasion n and log2 M of each grid, repeating every eight grids
+    reg [4:0] occasion_of [0:7];
+    initial begin
+        occasion_of[0] = {3'd0, 2'd0}; occasion_of[1] = {3'd5, 2'd2};
+        occasion_of[2] = {3'd7, 2'd3}; occasion_of[3] = {3'd0, 2'd0};
+        occasion_of[4] = {3'd1, 2'd1}; occasion_of[5] = {3'd3, 2'd2};
+        occasion_of[6] = {3'd6, 2'd3}; occasion_of[7] = {3'd2, 2'd2};
+    end
+
     task send_grid;
         input whole;
         reg [31:0] tone;
@@ -272,10 +284,11 @@ module tb_eth;
             grid_link_err   = $random(seed);
             grid_drops      = grid_index;
             grid_freq       = $random(seed);
-            $fwrite(grids_file, "G %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", whole,
+            {grid_occ_index, grid_occ_log2} = occasion_of[grid_index % 8];
+            $fwrite(grids_file, "G %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", whole,
                     grid_occasion, grid_sfn, grid_subframe, grid_format, grid_antenna,
                     $signed(grid_exponent), grid_flags, $signed(grid_band_start), grid_drops,
-                    grid_link_err, $signed(grid_freq));
+                    grid_link_err, $signed(grid_freq), grid_occ_index, grid_occ_log2);
             $fwrite(grids_file, "T");
             t = 0;
             while (t < 839) begin
@@ -313,9 +326,17 @@ module tb_eth;
     reg [31:0] good_before;
     reg [31:0] bad_before;
 
+    reg [8*256-1:0] out_dir;
+
     initial begin
-        frames_file = $fopen("build/eth/eth/frames.txt", "w");
-        grids_file  = $fopen("build/eth/eth/grids.txt", "w");
+        if (!$value$plusargs("out=%s", out_dir))
+            out_dir = "build/eth/eth";
+        frames_file = $fopen({out_dir, "/frames.txt"}, "w");
+        grids_file  = $fopen({out_dir, "/grids.txt"}, "w");
+        if (frames_file == 0 || grids_file == 0) begin
+            $display("tb_eth: FAIL, cannot write to %0s", out_dir);
+            $finish;
+        end
         $fwrite(frames_file, "N 0a1b2c3d4e5f 020000000001 c0a8020a c0a80201 4000 4001\n");
         #100;
         rst_core_n = 1'b1; rst_eth_n = 1'b1; rst_ethrx_n = 1'b1;

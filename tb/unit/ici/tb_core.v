@@ -37,7 +37,9 @@ module tb_core;
   reg  [9:0]  d_sfn;
   reg  [3:0]  d_subframe;
   reg  [1:0]  d_format;
-  reg  [10:0] d_band;
+  reg  [12:0] d_band;                // band of the occasion, two's complement and not wrapped
+  reg  [2:0]  d_occ_index = 3'd0;
+  reg  [1:0]  d_occ_log2 = 2'd0;
   reg         d_bank, d_source, d_filled, d_drops, d_trained;
   reg  [16:0] d_len, d_p2_start, d_p2_len;
   reg  [15:0] d_link_err, d_drop_count;
@@ -59,6 +61,8 @@ module tb_core;
   wire [7:0]  g_exponent;
   wire [15:0] g_flags, g_link_err, g_drops;
   wire [10:0] g_band;
+  wire [2:0]  g_occ_index;
+  wire [1:0]  g_occ_log2;
   wire [1:0]  started, done, sent, dropped, list_error;
   wire        active_bank, rb5_ack, trace_req, trace_we;
   wire [7:0]  probe_valid;
@@ -73,7 +77,8 @@ module tb_core;
     .rp1_valid(rp1_valid), .rp1_ready(rp1_ready), .rp1_data(w1[31:0]), .rp1_ant(w1[32]), .rp1_sow(w1[33]),
     .rp1_eow(w1[34]), .rp1_pass(w1[35]), .rp1_cut(1'b0),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_occasion(d_occasion), .desc_sfn(d_sfn),
-    .desc_subframe(d_subframe), .desc_format(d_format), .desc_band_start(d_band), .desc_h_bank(d_bank),
+    .desc_subframe(d_subframe), .desc_format(d_format), .desc_band_start(d_band),
+    .desc_occ_index(d_occ_index), .desc_occ_log2(d_occ_log2), .desc_h_bank(d_bank),
     .desc_win_len(d_len), .desc_p2_start(d_p2_start), .desc_p2_len(d_p2_len), .desc_link_err(d_link_err),
     .desc_source(d_source), .desc_zero_filled(d_filled), .desc_drops(d_drops), .desc_drop_count(d_drop_count),
     .desc_trained(d_trained),
@@ -81,7 +86,8 @@ module tb_core;
     .grid_valid(grid_valid), .grid_ready(grid_ready), .grid_data(grid_data), .grid_first(grid_first),
     .grid_last(grid_last), .grid_occasion(g_occasion), .grid_sfn(g_sfn), .grid_subframe(g_subframe),
     .grid_format(g_format), .grid_antenna(g_antenna), .grid_exponent(g_exponent), .grid_flags(g_flags),
-    .grid_band_start(g_band), .grid_link_err(g_link_err), .grid_drops(g_drops),
+    .grid_band_start(g_band), .grid_occ_index(g_occ_index), .grid_occ_log2(g_occ_log2), .grid_link_err(g_link_err),
+    .grid_drops(g_drops),
     .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata),
     .rb5_req(1'b0), .rb5_we(1'b0), .rb5_addr(14'd0), .rb5_wdata(32'd0), .rb5_ack(rb5_ack), .rb5_rdata(rb5_rdata),
     .trace_rb_req(trace_req), .trace_rb_we(trace_we), .trace_rb_addr(trace_addr), .trace_rb_wdata(trace_wdata),
@@ -170,13 +176,143 @@ module tb_core;
     end
   endtask
 
+  // TABLE ROWS
+
+  localparam [31:0] H_ADDR = 32'h30000050, H_DATA = 32'h30000054;
+  localparam [31:0] ROWS_LOADED = 32'h30000070;
+
+  integer    held_row;
+  reg        held_seen = 1'b0;
+  reg [12:0] held_port;                  // tap 63 of the held row, low half
+  reg [31:0] held_word [0:1];
+
+  task load_settings;
+    integer n;
+    begin
+      for (n = 0; n < reg_count; n = n + 1)
+        if (reg_addr[n] != H_ADDR && reg_addr[n] != H_DATA)
+          rb_write(reg_addr[n], reg_data[n]);
+    end
+  endtask
+
+  // The H stream of the vectors is written in full except the last word of one row, which is
+  // held back. A row written up to tap 62 must not count.
+  task load_rows_held;
+    integer    n;
+    reg [12:0] port;
+    reg        skipped, one_row;
+    begin
+      port = 13'd0;
+      skipped = 1'b0;
+      one_row = 1'b0;
+      for (n = 0; n < reg_count; n = n + 1)
+        if (reg_addr[n] == H_ADDR) begin
+          port = reg_data[n][12:0];
+          rb_write(reg_addr[n], reg_data[n]);
+          skipped = 1'b0;
+        end else if (reg_addr[n] == H_DATA) begin
+          if (port[11:7] == held_row && port[6:1] == 6'd63) begin
+            held_word[port[0]] = reg_data[n];
+            held_port = {port[12:1], 1'b0};
+            held_seen = 1'b1;
+            skipped = 1'b1;
+          end else begin
+            if (skipped)
+              rb_write(H_ADDR, {19'd0, port});
+            skipped = 1'b0;
+            rb_write(reg_addr[n], reg_data[n]);
+            if (port[6:0] == 7'h7F && !one_row) begin
+              one_row = 1'b1;
+              rb_read(ROWS_LOADED);
+              check(value == 0, "rows: clear with one row written");
+            end
+          end
+          port = port + 13'd1;
+        end
+      check(held_seen && one_row, "rows: held row in the H stream");
+    end
+  endtask
+
+  task write_held;
+    input both;
+    begin
+      rb_write(H_ADDR, {19'd0, held_port});
+      rb_write(H_DATA, held_word[0]);
+      if (both)
+        rb_write(H_DATA, held_word[1]);
+    end
+  endtask
+
+  task wait_banks_free;
+    integer n;
+    begin
+      n = 0;
+      value = 32'd1;
+      while (value[1:0] != 2'b00 && n < LIMIT) begin
+        rb_read(32'h30000000);
+        n = n + 1;
+      end
+      check(value[1:0] == 2'b00, "banks free");
+    end
+  endtask
+
+  // OCCASION LIST
+  // Each line gives the phase (0 before the held word is written, 1 after), the 13-bit band, the
+  // occasion index and log2 M, the cause the core must give (0 served, 1 no rows, 2 band) and the
+  // words kept per pass (0 for the whole replay).
+
+  integer list_count = 0;
+  integer list_phase [0:31];
+  integer list_band  [0:31];
+  integer list_index [0:31];
+  integer list_log2  [0:31];
+  integer list_cause [0:31];
+  integer list_short [0:31];
+
+  task load_list;
+    input [1023:0] name;
+    integer phase, band, index, log2, cause, kept;
+    begin
+      fd = $fopen(name, "r");
+      if (fd == 0) begin
+        $display("ERROR: cannot open %0s", name);
+        $finish;
+      end
+      code = $fgets(line, fd);
+      while ($fscanf(fd, "%d %d %d %d %d %d\n", phase, band, index, log2, cause, kept) == 6 &&
+             list_count < 32) begin
+        list_phase[list_count] = phase;
+        list_band[list_count]  = band;
+        list_index[list_count] = index;
+        list_log2[list_count]  = log2;
+        list_cause[list_count] = cause;
+        list_short[list_count] = kept;
+        list_count = list_count + 1;
+      end
+      if (!$feof(fd) || list_count == 0)
+        $display("ERROR: %0s has a bad line or no occasion", name);
+      $fclose(fd);
+    end
+  endtask
+
   // STREAMS
 
   reg streaming = 1'b0;
 
+  // A short replay keeps the first words of each pass and its last two, with sow, eow and the
+  // antenna order intact.
+  integer short_words = 0;              // words kept from the start of each pass, 0 for all
+  integer eow_at0, eow_at1;             // end of pass 0 in each lane
+
   always @(posedge clk) begin
     if (rp0_valid && rp0_ready) pos0 = pos0 + 1;
     if (rp1_valid && rp1_ready) pos1 = pos1 + 1;
+    if (short_words != 0) begin
+      if (pos0 == short_words) pos0 = eow_at0 - 1;
+      if (pos0 == eow_at0 + 1 + short_words) pos0 = len0 - 2;
+      if (pos1 == short_words) pos1 = eow_at1 - 1;
+      if (pos1 == eow_at1 + 1 + short_words) pos1 = len1 - 2;
+    end
     if (!rst_n) begin
       rp0_valid <= 1'b0;
       rp1_valid <= 1'b0;
@@ -192,8 +328,9 @@ module tb_core;
   always @(posedge clk)
     if (rst_n && grid_valid && grid_ready) begin
       if (grid_first)
-        $fwrite(out, "grid %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", g_occasion, g_sfn, g_subframe,
-                g_format, g_antenna, $signed(g_exponent), g_flags, $signed(g_band), g_link_err, g_drops);
+        $fwrite(out, "grid %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", g_occasion, g_sfn, g_subframe,
+                g_format, g_antenna, $signed(g_exponent), g_flags, $signed(g_band), g_link_err, g_drops,
+                g_occ_index, g_occ_log2);
       $fwrite(out, "%0d %0d\n", $signed(grid_data[31:16]), $signed(grid_data[15:0]));
       if (grid_last)
         grids = grids + 1;
@@ -232,12 +369,14 @@ module tb_core;
     end
   endtask
 
+  integer grid_limit = LIMIT;
+
   task wait_grids;
     input integer count;
     integer n;
     begin
       n = 0;
-      while (grids < count && n < LIMIT) begin
+      while (grids < count && n < grid_limit) begin
         @(posedge clk);
         n = n + 1;
       end
@@ -249,6 +388,10 @@ module tb_core;
 
   integer n;
   reg [31:0] base;
+  reg [31:0] rows_bit;
+  reg [12:0] window_band;
+  integer    served, refused, no_rows_want, band_want, grids_before;
+  reg        rows_done;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir) || !$value$plusargs("scenario=%d", scenario)) begin
@@ -261,6 +404,10 @@ module tb_core;
       sat_grids = 0;
     load_lane({dir, "/samples_lane0.hex"}, 0, words0);
     load_lane({dir, "/samples_lane1.hex"}, 1, words1);
+    eow_at0 = 0;
+    while (eow_at0 < words0 - 1 && !lane_mem0[eow_at0][34]) eow_at0 = eow_at0 + 1;
+    eow_at1 = 0;
+    while (eow_at1 < words1 - 1 && !lane_mem1[eow_at1][34]) eow_at1 = eow_at1 + 1;
 
     d_filled = 1'b0; d_drops = 1'b0; d_drop_count = 16'd0; d_source = 1'b0; d_freq = 52'd0; d_trained = 1'b0;
     fd = $fopen({dir, "/descriptor.txt"}, "r");
@@ -271,7 +418,7 @@ module tb_core;
         "sfn":         d_sfn        = value;
         "subframe":    d_subframe   = value;
         "format":      d_format     = value;
-        "band_start":  d_band       = value;
+        "band_start":  d_band       = {{2{value[10]}}, value[10:0]};
         "h_bank":      d_bank       = value;
         "win_len":     d_len        = value;
         "p2_start":    d_p2_start   = value;
@@ -282,6 +429,7 @@ module tb_core;
         "drops":       d_drops      = value;
         "drop_count":  d_drop_count = value;
         "trained":     d_trained    = value;
+        "occ_log2":    d_occ_log2   = value;
         "offset0":     d_freq[12:0]  = value[12:0];
         "offset1":     d_freq[25:13] = value[12:0];
         "offset2":     d_freq[38:26] = value[12:0];
@@ -312,7 +460,8 @@ module tb_core;
     rst_n <= 1'b1;
     rst_tables_n <= 1'b1;
     @(posedge clk);
-    load_registers;
+    if (scenario != 4)
+      load_registers;
 
     case (scenario)
       // one occasion
@@ -388,6 +537,97 @@ module tb_core;
         wait_grids(6);
         rb_read(32'h30000014);
         check(value == 1, "one occasion dropped");
+      end
+
+      // occasion list: rows held back, then the band check
+      4: begin
+        if (!$value$plusargs("held_row=%d", held_row))
+          held_row = 5;
+        load_list({dir, "/occasion_list.txt"});
+        window_band = d_band;
+        rows_bit = 32'd1 << {d_bank, d_format == 2'd3};
+
+        rst_tables_n <= 1'b0;
+        @(posedge clk);
+        rst_tables_n <= 1'b1;
+        @(posedge clk);
+        load_settings;
+        rb_read(ROWS_LOADED);
+        check(value == 0, "rows: clear after a tables reset");
+        load_rows_held;
+        rb_read(ROWS_LOADED);
+        check(value == 0, "rows: clear with a row stopped at tap 62");
+        write_held(1'b0);
+        rb_read(ROWS_LOADED);
+        check(value == 0, "rows: clear with tap 63 low half only");
+
+        served = 0; refused = 0; no_rows_want = 0; band_want = 0;
+        rows_done = 1'b0;
+        for (n = 0; n < list_count; n = n + 1) begin
+          if (list_phase[n] != 0 && !rows_done) begin
+            wait_banks_free;
+            write_held(1'b1);
+            rb_read(ROWS_LOADED);
+            check(value == rows_bit, "rows: set once the held row is written");
+            rb_read(32'h30000008);
+            check(value == 0, "rows: no table write refused");
+            rows_done = 1'b1;
+          end
+          d_band = list_band[n];
+          d_occ_index = list_index[n];
+          d_occ_log2 = list_log2[n];
+          short_words = list_short[n];
+          occasion(base + n, words0);
+          wait_streams;
+          short_words = 0;
+          case (list_cause[n])
+            0: served = served + 1;
+            1: no_rows_want = no_rows_want + 1;
+            default: band_want = band_want + 1;
+          endcase
+          rb_read(32'h30000020);
+          check(value == no_rows_want, "rows: NO_ROWS count");
+          rb_read(32'h30000024);
+          check(value == band_want, "band: BAND_REFUSED count");
+        end
+        refused = no_rows_want + band_want;
+        // The correction takes some 32,000 cycles per occasion in formats 0 and 3.
+        grid_limit = (d_format == 2'd1 ? 500000 : 100000) * (served + 1);
+        wait_grids(4 * served);
+        repeat (2000) @(posedge clk);
+        rb_read(32'h30000014);
+        check(value == 2 * refused, "band: refused occasions dropped per lane");
+        rb_read(32'h30000010);
+        check(value == 2 * served, "band: lane grids sent");
+
+        // a core reset alone keeps the rows, a tables reset clears them
+        rst_n <= 1'b0;
+        streaming = 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+        @(posedge clk);
+        rb_read(ROWS_LOADED);
+        check(value == rows_bit, "rows: kept through a core reset");
+        rst_n <= 1'b0;
+        rst_tables_n <= 1'b0;
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+        rst_tables_n <= 1'b1;
+        @(posedge clk);
+        rb_read(ROWS_LOADED);
+        check(value == 0, "rows: cleared by a tables reset");
+        d_band = window_band;
+        d_occ_index = 3'd0;
+        d_occ_log2 = 2'd0;
+        short_words = 64;
+        grids_before = grids;
+        occasion(base + list_count, words0);
+        wait_streams;
+        short_words = 0;
+        repeat (2000) @(posedge clk);
+        rb_read(32'h30000020);
+        check(value == 1, "rows: refused after a tables reset");
+        check(grids == grids_before, "rows: no grid after a tables reset");
       end
 
       default: $display("ERROR: unknown scenario");
