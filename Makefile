@@ -57,14 +57,21 @@ FULL_TIMEOUT := 14400
 sim-full:
 	TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full
 
-# back-to-back full-size occasions and their rates, judged even when a scenario fails (outside CI)
+# back-to-back full-size occasions and their rates, judged even when a scenario fails (outside CI):
+# one occasion per window every 10 ms, four of format 0 every 10 ms, eight of format 0 and two of
+# format 1 every 20 ms, and eight of format 0 with a tick every 10 ms, every other one a busy drop
 RATES := $(BUILD)/tb_rates
+RATE_LOGS = $(foreach name,$(1),$(RATES)/scenarios/$(name)/rates.log)
 rates:
 	status=0; \
-	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=3 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full rate_f0 rate_f1 rate_f3 \
-	  || status=1; \
-	$(PYTHON) tb/scripts/check_rates.py $(RATES)/scenarios/rate_f0/rates.log \
-	  $(RATES)/scenarios/rate_f1/rates.log $(RATES)/scenarios/rate_f3/rates.log || status=1; \
+	TB_OUT=$(CURDIR)/$(RATES) TB_JOBS=7 TB_TIMEOUT=$(FULL_TIMEOUT) bash tb/run_tb.sh full rate_f0 rate_f1 rate_f3 \
+	  rate_f0_fdm4 rate_f0_fdm8 rate_f1_fdm2 rate_f0_fdm8_busy || status=1; \
+	$(PYTHON) tb/scripts/check_rates.py $(call RATE_LOGS,rate_f0 rate_f1 rate_f3) || status=1; \
+	$(PYTHON) tb/scripts/check_rates.py --occasions 4 $(call RATE_LOGS,rate_f0_fdm4) || status=1; \
+	$(PYTHON) tb/scripts/check_rates.py --occasions 8 --period-ms 20 $(call RATE_LOGS,rate_f0_fdm8) || status=1; \
+	$(PYTHON) tb/scripts/check_rates.py --occasions 2 --period-ms 20 $(call RATE_LOGS,rate_f1_fdm2) || status=1; \
+	$(PYTHON) tb/scripts/check_rates.py --occasions 8 --period-ms 20 --ticks-per-window 2 \
+	  $(call RATE_LOGS,rate_f0_fdm8_busy) || status=1; \
 	exit $$status
 
 # every word of both SDRAMs written and read back once, in eight ranges side by side, timed as one

@@ -164,12 +164,25 @@ module tb_top;
 
     // HOST PACING
     // A P line of the host script waits for a resume pulse. The marker set before it names the
-    // condition: 0x8000 + n waits for n grid packets, 0x4000 + t for t x 10 us of simulated time.
-    // The poll keeps to whole microseconds, so a time resume lands exactly on its 10 us step.
+    // condition: 0x8000 + n waits for n grid packets, 0x4000 + t for t x 10 us of simulated time,
+    // and 0x0400 + n for the core to take the descriptor of occasion n of a window after the
+    // marker was set. The poll keeps to whole microseconds, so a time resume lands exactly on its
+    // 10 us step.
+    reg descriptor_seen = 1'b0;
+
+    always @(host_marker)
+        descriptor_seen = 1'b0;
+
+    always @(posedge dut.clk_core)
+        if (host_marker[15:10] == 6'b000001 && dut.desc_valid && dut.desc_ready &&
+            dut.desc_occ_index == host_marker[2:0])
+            descriptor_seen = 1'b1;
+
     always begin
         #1000;
         if ((host_marker[15] && monitor.frames_good + monitor.frames_bad >= host_marker[14:0]) ||
-            (host_marker[15:14] == 2'b01 && $realtime >= host_marker[13:0] * 10000.0)) begin
+            (host_marker[15:14] == 2'b01 && $realtime >= host_marker[13:0] * 10000.0) ||
+            (host_marker[15:10] == 6'b000001 && descriptor_seen)) begin
             host_resume = 1'b1;
             #10;
             host_resume = 1'b0;
@@ -635,6 +648,7 @@ module tb_top;
 
     reg  [1:0]  phase = 2'd0;
     integer     rate_window = 0;
+    integer     rate_occasion = 0;          // replays of the window so far, counted at each pass 0
     integer     phase_cycles;
     integer     phase_len;
     integer     chip_words [0:1];
@@ -648,9 +662,9 @@ module tb_top;
 
     task phase_line;
         begin
-            $fwrite(rates, "phase %0d %0s start_ns %0.1f end_ns %0.1f cycles %0d len %0d", rate_window,
-                    phase == 2'd1 ? "capture" : phase == 2'd2 ? "replay0" : "replay1", phase_start_ns,
-                    rate_now_ns, phase_cycles, phase_len);
+            $fwrite(rates, "phase %0d %0s occasion %0d start_ns %0.1f end_ns %0.1f cycles %0d len %0d",
+                    rate_window, phase == 2'd1 ? "capture" : phase == 2'd2 ? "replay0" : "replay1",
+                    phase == 2'd1 ? 0 : rate_occasion - 1, phase_start_ns, rate_now_ns, phase_cycles, phase_len);
             $fwrite(rates, " words %0d %0d writes %0d %0d busy %0d %0d held %0d %0d refresh %0d %0d\n",
                     chip_words[0], chip_words[1], chip_writes[0], chip_writes[1], chip_busy_cycles[0],
                     chip_busy_cycles[1], chip_held_cycles[0], chip_held_cycles[1], chip_refreshes[0],
@@ -664,8 +678,12 @@ module tb_top;
             if (phase_now != phase) begin
                 if (phase != 2'd0)
                     phase_line;
-                if (phase_now == 2'd1)
+                if (phase_now == 2'd1) begin
                     rate_window = rate_window + 1;
+                    rate_occasion = 0;
+                end
+                if (phase_now == 2'd2)
+                    rate_occasion = rate_occasion + 1;
                 phase = phase_now;
                 phase_start_ns = rate_now_ns;
                 phase_cycles = 0;
@@ -716,9 +734,18 @@ module tb_top;
         end
     end
 
+    // occasion ticks of the timing copy, served or dropped
+    always @(posedge dut.clk_mem) begin
+        if (rates != 0 && dut.u_bridge.u_seq.occasion_tick) begin
+            rate_event_ns = $realtime;
+            $fwrite(rates, "tick %0.1f\n", rate_event_ns);
+        end
+    end
+
     // Replay ports. A pass runs from the clk_core edge that takes its sow word to the edge after
     // the one that takes its eow word. A cycle without a take is starved (FIFO empty) or stalled
-    // (core not ready).
+    // (core not ready). Replays are numbered from 1 over the whole run, one per occasion of every
+    // window, and check_rates.py matches them to the replay phases in order.
     wire [1:0] lane_valid = {dut.rp1_valid, dut.rp0_valid};
     wire [1:0] lane_take = {dut.rp1_valid && dut.rp1_ready, dut.rp0_valid && dut.rp0_ready};
     wire [1:0] lane_sow = {dut.rp1_sow, dut.rp0_sow};
@@ -726,7 +753,7 @@ module tb_top;
     wire [1:0] lane_pass = {dut.rp1_pass, dut.rp0_pass};
 
     integer lane;
-    integer lane_window [0:1];
+    integer lane_replay [0:1];
     integer lane_words [0:1];
     integer lane_cycles [0:1];
     integer lane_starved [0:1];
@@ -737,7 +764,7 @@ module tb_top;
 
     initial
         for (lane = 0; lane < 2; lane = lane + 1) begin
-            lane_window[lane] = 0;
+            lane_replay[lane] = 0;
             lane_words[lane] = 0;
             lane_cycles[lane] = 0;
         end
@@ -750,7 +777,7 @@ module tb_top;
             for (lane = 0; lane < 2; lane = lane + 1) begin
                 if (lane_take[lane] && lane_sow[lane]) begin
                     if (!lane_pass[lane])
-                        lane_window[lane] = lane_window[lane] + 1;
+                        lane_replay[lane] = lane_replay[lane] + 1;
                     lane_start_ns[lane] = rate_now_ns;
                     lane_words[lane] = 0;
                     lane_cycles[lane] = 0;
@@ -763,7 +790,7 @@ module tb_top;
                 lane_words[lane] = lane_words[lane] + lane_take[lane];
                 if (lane_take[lane] && lane_eow[lane])
                     $fwrite(rates, "replay %0d lane %0d pass %0d start_ns %0.1f ns %0.1f words %0d cycles %0d starved %0d stalled %0d\n",
-                            lane_window[lane], lane, lane_pass[lane], lane_start_ns[lane],
+                            lane_replay[lane], lane, lane_pass[lane], lane_start_ns[lane],
                             rate_now_ns + core_period_ns - lane_start_ns[lane], lane_words[lane], lane_cycles[lane],
                             lane_starved[lane], lane_stalled[lane]);
             end

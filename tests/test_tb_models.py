@@ -768,7 +768,7 @@ def test_check_grids_accepts_model_packets(short_vectors):
     expected = os.path.join(short_vectors, "expected_packets.hex")
     status, out = run_script("check_grids.py", "--received", expected, "--expected", expected,
                              "--case", short_vectors)
-    assert status == 0 and "16 passed, 0 failed" in out, out
+    assert status == 0 and "18 passed, 0 failed" in out, out
 
 
 @pytest.mark.parametrize("plant", ["flip", "drop", "exponent"])
@@ -800,7 +800,7 @@ def test_check_grids_offset_removed(offset_vectors):
     expected = os.path.join(offset_vectors, "expected_packets.hex")
     status, out = run_script("check_grids.py", "--received", expected, "--expected", expected,
                              "--case", offset_vectors, "--limit-db", "-35")
-    assert status == 0 and out.count("Hz removed") == 4 and "24 passed, 0 failed" in out, out
+    assert status == 0 and out.count("Hz removed") == 4 and "26 passed, 0 failed" in out, out
 
 
 def test_check_grids_planted_offset_not_removed_caught(offset_vectors):

@@ -162,6 +162,7 @@ MARK_TIME = 0x4000               # + simulated time in units of 10 us
 MARK_HOST_RESET = 0x2000         # + hold in us, host domain reset from the host PLL lock
 MARK_STATE = 0x1000              # + sequencer state, + 0x100 + 0x10 x pass for a replay pass
 MARK_SDRAM_RANGE = 0x0800        # + line of the scenario's SDRAM ranges, judges the next read
+MARK_DESCRIPTOR = 0x0400         # + n, the core takes the descriptor of occasion n of a window
 
 # sequencer states of the bridge
 STATE = {"IDLE": 1, "ARMED": 2, "CAPTURE": 4, "REPLAY": 8, "LOAD": 9}
@@ -249,24 +250,49 @@ def relock_scenario(count):
     }
 
 
-def rate_scenario(case, sfn, subframe, frames, count, ppm):
-    """Occasions of one full-size case in every radio frame (period 10 ms), each bit-exact.
+# replay of both passes of one full-size occasion, in us, with room for the handshake
+REPLAY_US = {0: 2300, 1: 5900, 3: 2300}
 
-    The enable is cleared inside the last capture, so the timing copy raises no further tick while
-    the last grids leave after the stream has ended.
+
+def rate_scenario(case, sfn, subframe, frames, count, ppm, occasions_log2=0, period_log2=0, ticks_per_window=1,
+                  overrides=None):
+    """Windows of one full-size case at the shortest period that serves them, each bit-exact.
+
+    A window comes every 2^period_log2 radio frames and holds 2^occasions_log2 occasions. With
+    ticks_per_window above 1 the schedule ticks that many times per window, and the ticks between
+    windows arrive while the bridge still replays and are busy drops of the whole count. The enable
+    is cleared inside the last capture, so the timing copy raises no further tick while the last
+    grids leave after the stream has ended.
     """
     fmt = vectors.load_case(case)["format"]
+    size = 1 << occasions_log2
+    spacing = ticks_per_window << period_log2
+    occasions, last, dropped, reads = [], 0, 0, []
+    for k in range(count):
+        last = len(occasions)
+        occasions.append(dict(overrides or {}, case=case, sfn=sfn + k * spacing, subframe=subframe,
+                              occasion=size * (k + dropped), period_log2=period_log2,
+                              offset=sfn % (1 << period_log2), occasions_log2=occasions_log2))
+        for tick in range(1, ticks_per_window if k < count - 1 else 1):
+            dropped += 1
+            reads += [("until", len(occasions), us(100)), ("read", "DROP_BUSY", size * dropped)]
+            occasions.append({"filler": True, "dropped": True, "format": fmt, "subframe": subframe,
+                              "sfn": sfn + k * spacing + (tick << period_log2), "band_start": 0,
+                              "occasions_log2": occasions_log2})
+    final = dict(CLEAN_FINAL, OCC_COUNT=size * (count + dropped), WIN_COUNT=size * count, DROP_BUSY=size * dropped,
+                 HOST_DROPS=size * dropped, GRIDS_DONE=2 * size * count, ETH_TX_GRIDS=4 * size * count)
+    if size > 1:
+        final.update(DROP_TRAIN=0, DROP_UNTRAINED=0)
     return {
-        "occasions": [{"case": case, "sfn": sfn + k, "subframe": subframe, "occasion": k, "period_log2": 0,
-                       "offset": 0} for k in range(count)],
+        "occasions": occasions,
         "start_gap": 6000,
-        "steps": [("tables", 0), ("schedule", 0), ("until", count - 1, 1000),
-                  ("write", "SCHED_CTRL", fmt << 1 | subframe << 4),
-                  ("until", count - 1, frames + 200), ("link_checks",)],
-        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=count),
-        "final": dict(CLEAN_FINAL, OCC_COUNT=count, WIN_COUNT=count, GRIDS_DONE=2 * count, ETH_TX_GRIDS=4 * count),
+        "steps": [("tables", 0), ("schedule", 0)] + reads +
+                 [("until", last, 1000), ("write", "SCHED_CTRL", fmt << 1 | subframe << 4),
+                  ("until", last, frames + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=count, LNK_OCC_BUSY=None if dropped else 0),
+        "final": final,
         "plusargs": ["+fe_ppm=%d" % ppm],
-        "processing_us": 9000,
+        "processing_us": 9000 + (size - 1) * REPLAY_US[fmt],
         "rates": True,
         "full": True,
     }
@@ -389,7 +415,8 @@ SCENARIOS = {
     # clears the frequency offsets, which the third schedule does not write.
     "mem_reset": {
         "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "freq_offsets": [-2048, 2048, -1, 1]},
-                      {"case": "ci_short", "subframe": 3, "dropped": True, "freq_offsets": [1111, -1111, 2048, -2048]},
+                      {"case": "ci_short", "subframe": 3, "cut": {"served": 0, "grids": 0},
+                       "freq_offsets": [1111, -1111, 2048, -2048]},
                       {"case": "ci_short", "subframe": 6, "occasion": 0, "memory_reset": True,
                        "freq_offsets": [0, 0, 0, 0]}],
         "start_gap": 6000,
@@ -876,6 +903,197 @@ FORMAT3_SCENARIOS = {
     },
 }
 SCENARIOS.update(FORMAT3_SCENARIOS)
+
+
+# FREQUENCY-MULTIPLEXED OCCASIONS
+# A window of M occasions is replayed once per occasion, and the grids of occasion n carry n and
+# log2 M in their header. Every counter counts occasions, so the final reads balance OCC_COUNT
+# against WIN_COUNT and the six drop counters.
+FDM_FINAL = dict(CLEAN_FINAL, DROP_TRAIN=0, DROP_UNTRAINED=0)
+
+
+def fdm_overrides(name, occasions_log2):
+    """Overrides that give a case fewer occasions: the count and the first entries of its
+    per-occasion antennas."""
+    case = vectors.load_case(name)
+    return {"occasions_log2": occasions_log2, "occasion_antennas": case["occasion_antennas"][:1 << occasions_log2]}
+
+
+def fdm_full(name, **changes):
+    """One full-size window of several occasions, each bit-exact and judged against the direct
+    transform of its own band.
+
+    The enable is cleared after the capture, because the replays outlast the next radio frame,
+    whose tick would find the stream ended and count a link drop. The final reads wait for the last
+    replay, because the grids of the served occasions can all have left while refused ones at the
+    end of the window are still replayed.
+    """
+    case = vectors.load_case(name)
+    size = 1 << case["occasions_log2"]
+    frames = 92160 if case["format"] == 1 else 30720
+    scenario = {
+        "occasions": [{"case": name, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("schedule_read", 0), ("offsets_read", 0),
+                  ("until", 0, frames + 200), ("control", 0, {"enable": 0}), ("link_checks",),
+                  ("until", 0, frames + us(size * REPLAY_US[case["format"]])), ("state", "IDLE")],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(FDM_FINAL, OCC_COUNT=size, WIN_COUNT=size, GRIDS_DONE=2 * size, ETH_TX_GRIDS=4 * size),
+        "processing_us": (9000 if case["format"] == 1 else 4500) + (size - 1) * REPLAY_US[case["format"]],
+        "direct_limit_db": -35.0,
+        "full": True,
+    }
+    scenario.update(changes)
+    return scenario
+
+
+FDM_SCENARIOS = {
+    # Two occasions of a short window, the second 72 bins up and wrapped past bin 1,023.
+    "fdm_short": {
+        "occasions": [{"case": "ci_fdm2", "subframe": 1, "occasion": 0}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("schedule_read", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(FDM_FINAL, OCC_COUNT=2, WIN_COUNT=2, GRIDS_DONE=4, ETH_TX_GRIDS=8),
+        "plusargs": SHORT_PLUSARGS,
+    },
+    # A core reset 100 us into the replay of occasion 1 of 4. Occasion 0 was replayed to the end and
+    # counts in WIN_COUNT, but the reset ends its correction, so none of the window's grids leave.
+    # The cut adds the three occasions left to DROP_RESET, and the next window is served.
+    "fdm_cut": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "occasions_log2": 2,
+                       "cut": {"served": 1, "grids": 0, "core_reset": True}},
+                      {"case": "ci_short", "subframe": 3, "occasion": 4, "seed": 48}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("schedule_read", 0), ("descriptor", 1), ("lines", ["D 100000"]),
+                  ("reset", "core", 0), ("core_restore", 0), ("read", "DROP_RESET", 3), ("read", "WIN_COUNT", 1),
+                  ("read", "OCC_COUNT", 4), ("read", "HOST_DROPS", 3), ("schedule", 1), ("until", 1, 6144 + 200),
+                  ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=2),
+        "final": dict(FDM_FINAL, OCC_COUNT=5, WIN_COUNT=2, DROP_RESET=3, HOST_DROPS=3, GRIDS_DONE=2,
+                      ETH_TX_GRIDS=4),
+        "plusargs": SHORT_PLUSARGS,
+    },
+    "fdm_f0_full": fdm_full("f0_fdm8", plusargs=["+fe_ppm=50"]),
+    "fdm_f3_full": fdm_full("f3_fdm4", plusargs=["+fe_ppm=-40"]),
+    "fdm_f1_full": fdm_full("f1_fdm2", plusargs=["+fe_ppm=-60"]),
+    # Format 3 bands past 728: from band start 0 occasions 3 to 7 (864 to 2,016), from 500 occasions
+    # 1 to 3 (788, 1,076 and 1,364). An 11-bit sum would wrap 4 to 7 and 2 and 3 back into -1,016 to
+    # 728 and serve them. Each is walked as an empty list, and the served occasions are bit-exact.
+    "fdm_f3_refused8": fdm_full("f3_fdm8_refused", direct_limit_db=None, plusargs=["+fe_ppm=30"],
+                                final=dict(FDM_FINAL, OCC_COUNT=8, WIN_COUNT=8, GRIDS_DONE=6, ETH_TX_GRIDS=12,
+                                           OCC_DROPPED=10, BAND_REFUSED=5)),
+    "fdm_f3_refused4": fdm_full("f3_fdm4_refused", direct_limit_db=None, plusargs=["+fe_ppm=-20"],
+                                final=dict(FDM_FINAL, OCC_COUNT=4, WIN_COUNT=4, GRIDS_DONE=2, ETH_TX_GRIDS=4,
+                                           OCC_DROPPED=6, BAND_REFUSED=3)),
+    # The count goes 8, 1, 2 from window to window. Window 0 is armed with two occasions and its
+    # count is then written to eight while armed, so it must be replayed eight times. A count of one
+    # written during its capture must not reach it, and a schedule of two written during its replay
+    # ticks while the bridge is busy, a busy drop of two.
+    "fdm_modes": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "occasions_log2": 3},
+                      {"filler": True, "dropped": True, "format": 0, "subframe": 3, "sfn": 17, "band_start": 460,
+                       "occasions_log2": 1},
+                      {"case": "ci_short", "subframe": 9, "occasion": 10, "seed": 49},
+                      {"case": "ci_fdm2", "sfn": 18, "subframe": 1, "occasion": 11}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule_as", 0, {"occasions_log2": 1}), ("state", "ARMED"),
+                  ("schedule", 0), ("state", "ARMED"), ("schedule_read", 0),
+                  ("until", 0, 1000), ("state", "CAPTURE"), ("schedule_as", 0, {"occasions_log2": 0}),
+                  ("state", "CAPTURE"), ("until", 0, us(700)), ("schedule", 1),
+                  ("until", 1, us(100)), ("read", "DROP_BUSY", 2), ("read", "OCC_COUNT", 10), ("schedule", 2),
+                  ("until", 2, -us(100)), ("state", "ARMED"), ("until", 2, us(700)), ("schedule", 3),
+                  ("until", 3, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=3, LNK_OCC_BUSY=None),
+        "final": dict(FDM_FINAL, OCC_COUNT=13, WIN_COUNT=11, DROP_BUSY=2, HOST_DROPS=2, GRIDS_DONE=22,
+                      ETH_TX_GRIDS=44),
+        "plusargs": ["+fe_ppm=-30", "+osc_ppm=15", "+usb_stall=10"],
+        "full": True,
+    },
+    # A core reset 1.5 ms into the replay of occasion 2 of 4 full-size ones: occasions 0 and 1 have
+    # left (eight grids), 2 is cut and 3 never replays, so DROP_RESET adds 2. The next window is
+    # served with its own tables and zero offsets, which the core reset leaves as window 0 set them.
+    "fdm_core_reset": {
+        "occasions": [dict(fdm_overrides("f0_fdm8", 2), case="f0_fdm8", occasion=0,
+                           cut={"served": 2, "grids": 2, "core_reset": True}),
+                      {"case": "ci_fdm2", "sfn": 41, "subframe": 1, "occasion": 4, "freq_offsets": [0, 0, 0, 0]}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("descriptor", 2), ("lines", ["D 1500000"]),
+                  ("reset", "core", 0), ("core_restore", 0), ("read", "DROP_RESET", 2), ("read", "WIN_COUNT", 2),
+                  ("read", "OCC_COUNT", 4), ("tables", 1), ("schedule", 1), ("until", 1, 6144 + 200),
+                  ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=2),
+        "final": dict(FDM_FINAL, OCC_COUNT=6, WIN_COUNT=4, DROP_RESET=2, HOST_DROPS=2, GRIDS_DONE=4,
+                      ETH_TX_GRIDS=16),
+        "plusargs": ["+fe_ppm=50", "+reset_monitor=4"],
+        "full": True,
+    },
+    # A memory reset 100 us into the replay of occasion 1 of 4. The core pads and drops occasion 1,
+    # occasion 0's grids still leave, and the bridge counters start again from 0. The next window, in
+    # the same radio frame, is served from the timing the link still holds.
+    "fdm_mem_reset": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0, "occasions_log2": 2,
+                       "cut": {"served": 1, "grids": 1}},
+                      {"case": "ci_fdm2", "subframe": 3, "occasion": 0, "memory_reset": True}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("descriptor", 1), ("lines", ["D 100000"]), ("reset", "mem", 0),
+                  ("read", "BR_STATUS"), ("read", "OCC_COUNT", 0), ("read", "WIN_COUNT", 0), ("schedule", 1),
+                  ("until", 1, 6144 + 200), ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1, "LNK_BAD_HDR": 0, "LNK_POS_ERR": 0,
+                       "LNK_WINDOWS": 2, "LNK_ABORTS": 0, "LNK_ZF": 0},
+        "final": dict(FDM_FINAL, OCC_COUNT=2, WIN_COUNT=2, GRIDS_DONE=6, ETH_TX_GRIDS=12, OCC_DROPPED=2,
+                      HOST_DROPS=None),
+        "plusargs": ["+fe_ppm=-40", "+reset_monitor=2"],
+        "full": True,
+    },
+    # A lost clock of 6,000 frames 2,000 frames into the capture of a window of four occasions: a
+    # link drop of four, read back during the loss. The next window must be exact.
+    "fdm_outage": {
+        "occasions": [{"filler": True, "dropped": True, "format": 0, "subframe": 1, "sfn": 17, "band_start": 460,
+                       "win_len": 6144, "p2_start": 3448, "p2_len": 2048, "occasions_log2": 2},
+                      {"case": "ci_fdm2", "subframe": 3, "occasion": 4}],
+        "outages": [(0, 2000, 6000)],
+        "start_gap": 6000,
+        "steps": [("tables", 1), ("schedule", 0), ("until", 0, 1000), ("state", "CAPTURE"), ("until", 0, 5000),
+                  ("read", "DROP_LINK", 4), ("read", "OCC_COUNT", 4), ("read", "WIN_COUNT", 0),
+                  ("read", "HOST_DROPS", 4), ("state", "IDLE"), ("schedule", 1), ("until", 1, 6144 + 200),
+                  ("link_checks",)],
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_POS_ERR": 0, "LNK_WINDOWS": 2, "LNK_ABORTS": 0,
+                       "LNK_OVF": 0},
+        "final": dict(FDM_FINAL, OCC_COUNT=6, WIN_COUNT=2, DROP_LINK=4, HOST_DROPS=4, GRIDS_DONE=4, ETH_TX_GRIDS=8),
+        "plusargs": SHORT_PLUSARGS,
+        "full": True,
+    },
+    # A host-loaded file of two occasions after a live window. The count is latched when the load
+    # starts, so a count of eight written during the load must not reach it. The load adds nothing
+    # to OCC_COUNT and both replays to WIN_COUNT.
+    "fdm_load": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0},
+                      {"case": "ci_fdm2", "occasion": 1, "load": True}],
+        "start_gap": 6000,
+        "steps": [("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",), ("schedule_off", 1),
+                  ("until", 0, us(1500)), ("state", "IDLE"), ("load", 1, "first"),
+                  ("control", 1, {"occasions_log2": 3, "enable": 0}),
+                  ("load", 1, "rest")],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(FDM_FINAL, OCC_COUNT=1, WIN_COUNT=3, GRIDS_DONE=6, ETH_TX_GRIDS=12, LOAD_CTRL=0),
+        "plusargs": ["+fe_ppm=-10", "+usb_stall=10"],
+        "processing_us": 15000,
+        "full": True,
+    },
+    # Rates of windows of several occasions at the shortest period the specification's table gives
+    # them, and eight occasions every 10 ms, where every other tick is a busy drop of eight. Run by
+    # name in make rates only, which judges them.
+    "rate_f0_fdm4": dict(rate_scenario("f0_fdm8", 40, 1, 30720, 4, 50, occasions_log2=2,
+                                       overrides=fdm_overrides("f0_fdm8", 2)), by_name=True),
+    "rate_f0_fdm8": dict(rate_scenario("f0_fdm8", 40, 1, 30720, 4, 50, occasions_log2=3, period_log2=1),
+                         by_name=True),
+    "rate_f1_fdm2": dict(rate_scenario("f1_fdm2", 801, 4, 92160, 4, 100, occasions_log2=1, period_log2=1),
+                         by_name=True),
+    "rate_f0_fdm8_busy": dict(rate_scenario("f0_fdm8", 40, 1, 30720, 4, 50, occasions_log2=3, ticks_per_window=2),
+                              by_name=True),
+}
+SCENARIOS.update(FDM_SCENARIOS)
 
 
 # SDRAM SCENARIOS
@@ -1525,7 +1743,8 @@ def training_controls(scenario, results, controls, origin):
 def occasion_case(spec):
     case = vectors.load_case(spec["case"])
     for key, value in spec.items():
-        if key not in ("case", "dropped", "load", "relock_after", "memory_reset", "after_mem_reset", "refused"):
+        if key not in ("case", "dropped", "load", "relock_after", "memory_reset", "after_mem_reset", "refused",
+                       "cut"):
             case[key] = copy.deepcopy(value)
     case["name"] = spec["case"]
     return case
@@ -1533,6 +1752,11 @@ def occasion_case(spec):
 
 def absolute_start(case):
     return case.get("sfn", 0) * link.FRAMES_PER_RADIO + case.get("subframe", 0) * SUBFRAME
+
+
+def occasions_log2(case):
+    """log2 of the occasions side by side in a window (SCHED_CTRL[17:16])."""
+    return int(case.get("occasions_log2", 0))
 
 
 # Second pass ranges of the full window lists, for schedules that no model case stands behind.
@@ -1548,7 +1772,8 @@ def register_format(fmt):
 def filler_occasion(spec):
     """A dropped occasion whose window holds only filler frames, so no model run is needed."""
     case = {key: spec[key] for key in ("format", "subframe", "sfn", "band_start")}
-    case.update(bank=spec.get("bank", 0), period_log2=spec.get("period_log2", 0), offset=spec.get("offset", 0))
+    case.update(bank=spec.get("bank", 0), period_log2=spec.get("period_log2", 0), offset=spec.get("offset", 0),
+                occasions_log2=spec.get("occasions_log2", 0))
     win_len, p2_start, p2_len = SCHEDULE_DEFAULTS[register_format(case["format"])]
     desc = {"win_len": spec.get("win_len", win_len), "p2_start": spec.get("p2_start", p2_start),
             "p2_len": spec.get("p2_len", p2_len)}
@@ -1643,35 +1868,59 @@ def frame_ns(position, origin):
 
 
 def expected_payloads(scenario, results):
-    """Payloads of every served occasion, with the drops counted since the grid before."""
+    """Payloads of every served occasion, with the drops counted before each window.
+
+    The bridge latches its drop flag and running count at the first descriptor of a window, so
+    every occasion of the window carries them. The core flags the next grid that leaves after an
+    occasion it walked as an empty list or padded after a cut, and a core reset clears that flag.
+    A window cut after n of its M occasions were replayed ("cut") adds M - n drops, and only the
+    grids of its first occasions leave. A memory reset starts the bridge's count and flag again.
+    """
     payloads = []
     drops = 0
-    since_grid = 0
+    bridge_since = 0
+    core_pending = False
     for spec, result in zip(scenario["occasions"], results):
+        count = 1 << occasions_log2(result["case"])
         if spec.get("after_mem_reset"):
             drops = 0
-            since_grid = 0
+            bridge_since = 0
+            core_pending = False
         if spec.get("dropped"):
-            drops += 1
-            since_grid += 1
+            drops += count
+            bridge_since += count
             continue
 
         # walked as an empty list in the core, which the bridge's drop count does not see
         if spec.get("refused"):
-            since_grid += 1
+            bridge_since = 0
+            core_pending = True
             continue
         if spec.get("memory_reset"):
             drops = 0
+            bridge_since = 0
         desc = dict(result["descriptor"])
         if spec.get("load"):
             desc.update(source=1, sfn=0, link_err=0, zero_filled=0)
-        desc["drops"] = since_grid
         desc["drop_count"] = drops
         desc.setdefault("trained", int(bool(spec.get("trained"))))
-        core = grid.run_core(result["captured"], result["windows"], result["structure"], desc)
-        for record in core["grids"]:
-            payloads.extend(packets.build_payloads(record))
-        since_grid = 0
+        flagged = bridge_since > 0
+        bridge_since = 0
+        cut = spec.get("cut", {})
+        served = cut.get("served", count)
+        for index in range(served):
+            occasion = grid.occasion_descriptor(dict(desc, drops=int(flagged or core_pending)), index)
+            core = grid.run_core(result["captured"], result["windows"], result["structure"], occasion)
+            if core["refused"]:
+                core_pending = True
+            elif index < cut.get("grids", served):
+                for record in core["grids"]:
+                    payloads.extend(packets.build_payloads(record))
+                core_pending = False
+        if cut:
+            drops += count - served
+            bridge_since += count - served
+            core_pending = not cut.get("core_reset")
     return payloads
 
 
@@ -1755,7 +2004,7 @@ def network_writes():
 
 def sched_ctrl(case, enable=1):
     return (enable | (case["format"] << 1) | (case.get("bank", 0) << 3) | (case.get("subframe", 0) << 4) |
-            (case.get("period_log2", 0) << 8) | (case.get("offset", 0) << 12))
+            (case.get("period_log2", 0) << 8) | (case.get("offset", 0) << 12) | (occasions_log2(case) << 16))
 
 
 def offset_words(offsets):
@@ -1941,6 +2190,18 @@ def host_script(scenario, results, directory, origin, packet_count):
             lines += schedule_writes(results[args[0]])
         elif kind == "schedule_kept":
             lines += schedule_writes(results[args[0]], offsets=False)
+        elif kind == "schedule_as":
+            # the schedule of an occasion with some fields changed, such as its occasion count
+            lines += schedule_writes(dict(results[args[0]], case=dict(results[args[0]]["case"], **args[1])))
+        elif kind == "control":
+            # SCHED_CTRL alone, from an occasion's schedule with some fields changed
+            fields = dict(args[1])
+            enable = fields.pop("enable", 1)
+            lines.append(write("SCHED_CTRL", sched_ctrl(dict(results[args[0]]["case"], **fields), enable)))
+        elif kind == "schedule_read":
+            lines.append(read("SCHED_CTRL", sched_ctrl(results[args[0]]["case"])))
+        elif kind == "descriptor":
+            lines += ["M %d" % (MARK_DESCRIPTOR + args[0]), "P", "M 0"]
         elif kind == "offsets":
             lines += offset_writes(offset_source(results, args[0]))
         elif kind == "offsets_read":
@@ -2104,8 +2365,8 @@ def build(name, directory):
             "direct_limit_db": scenario.get("direct_limit_db"),
             "link_check": scenario.get("link_check"),
             "no_grids": bool(scenario.get("no_grids")),
-            "cases": [os.path.join(directory, "occasion%d" % n) for n in range(len(results))
-                      if not scenario["occasions"][n].get("dropped") and not scenario["occasions"][n].get("refused")]}
+            "cases": [os.path.join(directory, "occasion%d" % n) for n, spec in enumerate(scenario["occasions"])
+                      if not spec.get("dropped") and not spec.get("refused") and spec.get("cut", {}).get("grids") != 0]}
     with open(os.path.join(directory, "scenario.json"), "w") as f:
         json.dump(meta, f, indent=1)
     return meta
@@ -2132,6 +2393,8 @@ CI_SECONDS = {
     "sdram_memtest_short": 46, "sdram_memtest_stuck": 45,
     # format 3, from a run of the two alone, side by side
     "ci_f3_short": 156, "ci_f3_offset": 158,
+    # several occasions per window, from a run of the two alone, side by side
+    "fdm_cut": 262, "fdm_short": 143,
 }
 
 
@@ -2154,6 +2417,10 @@ FULL_SECONDS = {
     "sdram_memtest_a5_low": 101, "sdram_memtest_a5_high": 95, "sdram_memtest_a5_a6": 94,
     "f3_mixed": 1220, "f3_alternate": 1037, "f3_no_rows": 1036, "f3_band_refused": 868,
     "f3_load": 838, "format2_drop": 684, "f3_offset": 492, "f3_full": 478,
+    # several occasions per window, from runs of five to seven side by side on a machine at load 12 to 58
+    "fdm_modes": 1585, "fdm_f1_full": 1163, "fdm_f0_full": 1100, "fdm_core_reset": 1090,
+    "fdm_f3_refused8": 1055, "fdm_f3_full": 761, "fdm_f3_refused4": 750, "fdm_mem_reset": 496, "fdm_load": 341,
+    "fdm_outage": 326,
 }
 
 
