@@ -2713,6 +2713,50 @@ replay ports and from frame n at the capture FIFO:
 Every pass takes one core cycle per word on both lanes, and no cycle is lost to the sequencer or to
 an empty replay FIFO.
 
+With ``M`` occasions the bridge is busy from frame n to the next arm for ``T1 + (M - 1) Tm``. ``T1``
+is the single occasion's 3.2245 ms (8.7958 ms in format 1), and ``Tm`` is one more occasion: both
+passes (2.2259 or 5.7975 ms), the descriptor handshake of 15 to 17 memory cycles (the bridge
+testbench's ``fdm_handshake``), and the wait until the core has drained the replay FIFOs and takes
+the next descriptor. The rate runs of this release (``runs/tb/rates.md``) measure ``Tm`` = 2.2304 ms
+in format 0 (4.5 us above the passes, the same at ``M`` = 4 and 8) and 5.8022 ms in format 1. The
+SFN period is a power of two of radio frames, so the shortest served period follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``M``
+     - Formats 0 and 3, busy
+     - Served every
+     - Format 1, busy
+     - Served every
+   * - 1
+     - 3.2245 ms
+     - 10 ms
+     - 8.7958 ms
+     - 10 ms
+   * - 2
+     - 5.4549 ms
+     - 10 ms
+     - 14.5980 ms (measured)
+     - 20 ms
+   * - 4
+     - 9.9158 ms (measured)
+     - 10 ms
+     - 26.2024 ms
+     - 40 ms
+   * - 8
+     - 18.8374 ms (measured)
+     - 20 ms
+     - 49.4112 ms
+     - 80 ms
+
+Four occasions of format 0 or 3 every 10 ms leave ``10 - 3.2245 - 3 x 2.2304 = 0.0843`` ms before
+the next tick, and the run measures 83.9 us with the front end 50 ppm fast (a 9.9995 ms period).
+That is less than the 96 us of an estimate from the passes and the handshake alone, because the
+core's drain of about 4.5 us per occasion comes on top. A tick that arrives while the bridge still
+replays is a busy drop of ``M`` occasions (``rate_f0_fdm8_busy``, eight occasions with a tick every
+10 ms: every other tick dropped, ``OCC_COUNT`` 56 = ``WIN_COUNT`` 32 + ``DROP_BUSY`` 24).
+
 Resources
 ~~~~~~~~~
 

@@ -166,3 +166,31 @@ probe, gave the same figures to the last digit of the log.
 clock delay included): `check_rates: 2 passed, 0 failed`. Pass 0 of the 3 ms window replays in
 3.7500 ms on both lanes in all four format 1 occasions, and every capture and replay phase moves
 its data at 95.96 to 96.75 % efficiency.
+
+## Frequency-multiplexed occasions
+
+Four more scenarios run in `make rates` on the RTL of commit 36a50cb (scenarios of 145351d), each
+by name beside the others on a machine at load 12 to 58. Each holds four windows, every one with
+`M` occasions replayed back to back, and the front end runs 50 ppm (format 0) or 100 ppm
+(format 1) fast. `check_rates.py` takes the occasion count, the period and the ticks per window.
+
+| Scenario | Windows | Busy, frame n to the next arm | Margin before the next tick | Lowest efficiency | Time |
+|---|---|---|---|---|---|
+| `rate_f0_fdm4`, `M` 4 every 10 ms | 4, no drop | 9.9158 ms | 83.9 us | 95.79 % | 3,436 s |
+| `rate_f0_fdm8`, `M` 8 every 20 ms | 4, no drop | 18.8374 ms | 1,161.7 us | | 5,699 s |
+| `rate_f1_fdm2`, `M` 2 every 20 ms | 4, no drop | 14.5980 ms | 5,400.6 us | | 5,700 s |
+| `rate_f0_fdm8_busy`, `M` 8, tick every 10 ms | 4, one busy tick each | 18.8374 ms | | | 5,655 s |
+
+```
+rates/scenarios/rate_f0_fdm4/rates.log (4 occasions per window, 10 ms)
+  window frames occasions capture_ms period_ms rearm_ms margin_us busy_ticks
+  1 30720 4 1.0042 9.9995 9.9158 83.9 0
+  smallest margin before the next tick: 83.9 us after window 3
+```
+
+Every pass of every occasion takes 1.2500 and 0.9759 ms (format 0) on both lanes. One more
+occasion costs 2.2304 ms in format 0, the same from `M` 4 and `M` 8, and 5.8022 ms in format 1,
+4.5 and 4.7 us above the passes. The bridge's handshake is 15 to 17 memory cycles, and the rest is
+the core draining its replay FIFOs before it takes the next descriptor. In `rate_f0_fdm8_busy`
+every other tick is a busy drop of eight, and `OCC_COUNT` 56 equals `WIN_COUNT` 32 plus
+`DROP_BUSY` 24. The release run repeats all seven scenarios (`runs/release/record_1.4.md`).
