@@ -675,3 +675,69 @@ the faults found, and the plan was changed for each before the RTL was written.
      - resources before and after, per unit and for the whole design, in the release record
      - closed. 160 EBR against 152, stated with its reason in ``runs/release/record_1.3.md`` and
        the specification
+
+Frequency-multiplexed occasions
+-------------------------------
+
+The plan to serve up to eight occasions side by side in frequency by replaying the window once per
+occasion was reviewed before any of its RTL was written. The review read the requirements, the plan
+and the specification's sections on descriptors, accumulator banks, window timing, drops, the band
+checks and the grid header, and the bridge and core RTL behind them. It recomputed the busy times,
+the core cycles per occasion, the Ethernet load (110,464 bytes per 20 ms at ``M`` = 8) and the 48
+EBR left, and found them right. Rows G1 to G4 are the faults found, and the plan was changed for
+each before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 22 26 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Format 3 at ``M`` = 8 from band start 0 holds occasions 4 to 7 (1,152 to 2,016) in the 11-bit
+       band field as -896 to -32, which pass the -1,016 to 728 check, so 16 grids come from bins of
+       no configured occasion and ``BAND_REFUSED`` counts 1 instead of 5. At ``M`` = 4 from 500,
+       occasions 2 and 3 wrap to -972 and -684 and are served.
+     - Medium
+     - The occasion's band is a 13-bit sum carried in the descriptor. Format 3 checks the whole sum,
+       formats 0 and 1 take it modulo 2,048.
+     - scenarios ``fdm_f3_refused8`` (occasions 0 to 2 bit-exact, 3 to 7 refused) and
+       ``fdm_f3_refused4`` (occasion 0 served, 1 to 3 refused, 788 above the range too); core bench
+       scenario 4 (``core_fdm``, ``core_f3_fdm``); bridge bench case ``fdm_windows``
+     - closed when the release run of release 1.4 passes
+   * - G2
+     - A core reset 7.0 ms after frame n of four format 0 occasions leaves two served and one reset
+       drop that adds 4, so the host sees six occasions for a window of four. The 4-bit owed count
+       behind ``HOST_DROPS`` wraps at 16, so two link drops of eight in one cycle are lost.
+     - Medium
+     - Every counter counts occasions. A tick adds ``M`` to ``OCC_COUNT``, a cut after ``n``
+       served adds ``M - n``, the count is held as ``log2 M`` in two bits, and the owed counts are
+       widened (8 bits behind ``HOST_DROPS``).
+     - bridge bench cases ``fdm_drops`` (two drops of eight in one cycle, balance at every idle
+       point), ``fdm_core_cut`` and ``fdm_sched_write``; scenarios ``fdm_cut`` (CI), ``fdm_core_reset``,
+       ``fdm_mem_reset``, ``fdm_outage``, ``fdm_modes`` and ``rate_f0_fdm8_busy``
+     - closed when the release run of release 1.4 passes
+   * - G3
+     - Eight preambles at -12 dBFS sum to -3 dBFS, past the lane's saturation point, so the
+       accuracy test as planned fails on an input the radio cannot deliver.
+     - Medium
+     - The top of the input range applies to the sum, so each preamble runs from -55 dBFS up to
+       ``-12 - 10 log10 M`` dBFS.
+     - ``python3 -m model.algorithm.occasions`` (``runs/algorithm/occasions.md``); scenarios
+       ``fdm_f0_full``, ``fdm_f3_full`` and ``fdm_f1_full`` with their sums at -12.01 dBFS
+     - closed for offsets within +-625 Hz (worst -35.23 dB). Format 0 with an offset at the
+       register's end misses (-31.13 dB, the same with the neighbours silent) and stands in the
+       specification's misses
+   * - G4
+     - From frame n the next arm of four format 0 occasions comes about 9.9 ms later, before the
+       next tick at 10 ms, so a rate scenario written from the plan's 20 ms would expect busy drops
+       that never come.
+     - Low
+     - Four occasions are served every 10 ms, and the specification derives the margin with the
+       handshake and the core's drain included.
+     - ``rate_f0_fdm4`` (83.9 us measured, 84.3 us derived), ``rate_f0_fdm8``, ``rate_f1_fdm2``
+     - closed when the release run of release 1.4 passes
