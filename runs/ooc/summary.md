@@ -124,3 +124,24 @@ The per-unit resource figures of the requirements are estimates. Three units are
   leave 60 of 156 for the later frequency-offset pre-rotation.
 * FFT lane, 20 EBR against 18. The twiddle tables of stages 2 and 3 take two blocks each at 18
   bits, because no ROM takes the 36-bit mode.
+
+## Units changed by the frequency-multiplexed occasions
+
+`flow/ooc.sh bridge` and `flow/ooc.sh prach_core eth_top` on the RTL of commit 36a50cb against
+its parent f86af1a, seed 1 for the bridge and seeds 1 and 2 for the core, in folders of their own on
+a machine running simulations beside them. The bridge gains the occasion loop and the wider drop
+counts, the core and Ethernet units carry the occasion index and count, and the core registers
+keep a bit per row.
+
+| Unit | Clock (target) | Before | After | LUTs, FFs, EBR before and after |
+|---|---|---|---|---|
+| bridge | clk_mem (163.8) | 142.90 | 151.93 | 5,729 and 5,875 (LUT4 + 2 CCU2C), 5,210 and 5,295 FFs, 10 and 10 EBR |
+| prach_core | clk (65.5) | 75.83, 78.06 at seed 2 | 70.32, 68.16 at seed 2 | 27,445 and 27,527, 27,792 and 27,837 FFs, 120 and 120 EBR, 108 multipliers |
+| eth_top | clk_eth (166) | not timed | not timed | 2,389 and 2,399, 2,671 and 2,701 FFs, 2 and 2 EBR |
+
+The bridge still misses the margin, now on a capture expander path (an intermediate build gave
+148.4 MHz, so about 5 MHz is placement). Its sequencer alone runs at 190.1 MHz, down from 200.2 MHz,
+with the six drop counts into the registered drop sum as its worst path. The core's margin fell
+from 16 % to 7 % and 4 % on existing routing-heavy paths (the window sequencer's feed and a combine
+multiplier route across the device), not on the new fields. The header FIFO of the Ethernet unit
+grows from 130 to 135 bits and stays in distributed RAM.
