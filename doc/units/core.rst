@@ -510,6 +510,15 @@ end, with ``rp0_cut``. Scenario 2 writes ``H``
 during an occasion (refused, flag set and cleared), resets the core in mid-replay, reads a
 register in the first cycle after reset and runs a clean occasion.
 
+Scenario 4 (``core_fdm`` on ``ci_fdm2``, ``core_f3_fdm`` on ``ci_f3_fdm2``) takes descriptors with
+13-bit bands and occasion fields. Format 3 bands of -1,017, 729, 864, 1,152, 2,016 and -1,800 are
+refused and counted in ``BAND_REFUSED``, -1,016 and 728 are served bit-exact, and format 0 bands
+of 1,062 and 3,038 are served modulo 2,048. Every grid must carry its descriptor's ``n`` and
+``log2 M``. The run first writes the whole ``H`` stream but the last word of one row, so
+``ROWS_LOADED`` stays clear and the occasions on that bank are counted in ``NO_ROWS``, then writes
+the word and serves them, and ends with a core reset alone and a tables reset. Refused occasions
+after the first get a short replay, so a refused band served by mistake shows only in the count.
+
 With ``ASSERTIONS`` defined, ``prach_core`` checks trace bus 7 from the bus alone: every value
 must be its base plus its product, a read base must be the last value seen on that word, and the
 base code must agree with the writes one and two cycles before. The testbench gives each scenario

@@ -170,7 +170,10 @@ Each grid leaves as three frames of 280, 280 and 279 tones, in the format of the
 document, with IPv4 identification 0. A frame of ``n`` tones is 78 + 4 ``n`` bytes from the
 destination address to the FCS (1,198 bytes for 280 tones). With the preamble, SFD and the gap of
 12 bytes a grid takes 3,650 byte times, 29.2 us at 1 Gb/s. The core needs at least 17 us to emit
-a grid and a lane emits two grids per occasion, so the link is busy for about 117 us in 10 ms.
+a grid and a lane emits two grids per occasion, so the link is busy for about 117 us in 10 ms,
+and ``M`` times that with ``M`` occasions in a window. Header bytes 28 and 29 carry the occasion
+index and ``log2 M`` from the grid's record, and the testbench sets them to 5 and 2, 7 and 3, and 0
+and 0 on its grids and checks bytes 28 to 31 of every payload.
 
 * The IPv4 checksum is summed one word per cycle under the preamble.
 * Addresses and ports are taken at the start of each frame. ``ETH_CTRL.enable`` is taken when a
