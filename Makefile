@@ -145,14 +145,17 @@ netlist-smoke: netlist
 	bash tb/run_netlist.sh
 
 # PLACE AND ROUTE (outside CI)
+# PLACE_TIMEOUT (seconds, default in flow/pnr.sh) stops a placer that has not converged
 pnr: synth
-	SEED=$(SEED) PLACER=$(PLACER) bash flow/pnr.sh
+	SEED=$(SEED) PLACER=$(PLACER) OUT=$(BUILD)/pnr/seed$(SEED) NETLIST=$(BUILD)/synth/prach_top.json \
+	  bash flow/pnr.sh
 
 # the committed seed and three others side by side, judged together
 pnr-seeds: synth
 	rm -f $(BUILD)/pnr/seed[1-4]/status
 	for seed in 1 2 3 4; do \
-	  ( SEED=$$seed PLACER=$(PLACER) bash flow/pnr.sh > $(BUILD)/pnr_seed$$seed.log 2>&1; \
+	  ( SEED=$$seed PLACER=$(PLACER) OUT=$(BUILD)/pnr/seed$$seed NETLIST=$(BUILD)/synth/prach_top.json \
+	      bash flow/pnr.sh > $(BUILD)/pnr_seed$$seed.log 2>&1; \
 	    echo $$? > $(BUILD)/pnr/seed$$seed/status ) & \
 	done; wait
 	for seed in 1 2 3 4; do echo "seed $$seed"; cat $(BUILD)/pnr/seed$$seed/summary.txt; done

@@ -2,20 +2,52 @@
 set -uo pipefail
 seed=${SEED:-1}
 placer=${PLACER:-static}
-out=build/pnr/seed$seed${TAG:+_$TAG}
+netlist=${NETLIST:-build/synth/prach_top.json}
+out=${OUT:-build/pnr/seed$seed${TAG:+_$TAG}}
 mkdir -p "$out"
+rm -f "$out/pnr.log" "$out/summary.txt"
+place_timeout=${PLACE_TIMEOUT:-2700}
+case $place_timeout in
+  ''|*[!0-9]*)
+    echo "PLACE_TIMEOUT must be a whole number of seconds, not '$place_timeout'"
+    exit 2 ;;
+esac
 extra=()
 floorplan=${FLOORPLAN-flow/floorplan.py}
 [ -n "$floorplan" ] && extra=(--pre-place "$floorplan")
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --json build/synth/prach_top.json --lpf constraints/prach_top.lpf \
+  --json "$netlist" --lpf constraints/prach_top.lpf \
   --placer "$placer" --seed "$seed" "${extra[@]}" \
   --textcfg "$out/prach_top.config" --report "$out/report.json" --detailed-timing-report \
-  --write "$out/routed.json" --log "$out/pnr.log"
+  --write "$out/routed.json" --log "$out/pnr.log" &
+pnr=$!
+
+# PLACER TIME LIMIT
+# A static placer whose overlap stops falling runs on without end, so nextpnr is stopped when it
+# has not started routing PLACE_TIMEOUT seconds after it began (packing included). Four seeds side
+# by side on a loaded machine start routing within 19 minutes, and the default is over twice that.
+start=$SECONDS
+placed=
+while kill -0 "$pnr" 2>/dev/null; do
+  if [ -z "$placed" ] && grep -q '^Info: Routing globals' "$out/pnr.log" 2>/dev/null; then
+    placed=$((SECONDS - start))
+  elif [ -z "$placed" ] && [ $((SECONDS - start)) -ge "$place_timeout" ]; then
+    kill "$pnr"
+    wait "$pnr"
+    last=$(grep 'overlap:' "$out/pnr.log" | tail -n 1)
+    [ -n "$last" ] || last=$(grep -v '^Info: *$' "$out/pnr.log" | tail -n 1)
+    echo "seed $seed: placer did not finish within PLACE_TIMEOUT=$place_timeout s" \
+      "and was stopped, last placer line: ${last:-none}: FAIL" | tee -a "$out/summary.txt"
+    exit 3
+  fi
+  sleep 2
+done
+wait "$pnr"
 status=$?
-echo "nextpnr exit status $status" | tee "$out/summary.txt"
+echo "nextpnr exit status $status" | tee -a "$out/summary.txt"
+echo "placement ${placed:--} s of PLACE_TIMEOUT=$place_timeout s" | tee -a "$out/summary.txt"
 
 # BITSTREAM
 if [ -f "$out/prach_top.config" ]; then
@@ -25,7 +57,7 @@ fi
 # FIGURES
 python3 scripts/timing_check.py "$out/pnr.log" --report "$out/report.json" \
   --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)" | tee -a "$out/summary.txt" || status=1
-python3 scripts/check_crossings.py --netlist build/synth/prach_top.json --report "$out/report.json" 2>&1 \
+python3 scripts/check_crossings.py --netlist "$netlist" --report "$out/report.json" 2>&1 \
   | tee -a "$out/summary.txt" || status=1
 python3 scripts/report_util.py "$out/report.json" | tee -a "$out/summary.txt" || status=1
 python3 scripts/check_io_cells.py "$out/routed.json" | tee -a "$out/summary.txt" || status=1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge make pnr-seeds: the committed seed and at least one other must meet every clock and hold."""
+"""Judge make pnr-seeds: every seed placed, routed and reported, and the committed seed and at least
+one other meeting every clock and hold."""
 import argparse
 import pathlib
 import re
@@ -54,6 +55,7 @@ def main():
 
     root = pathlib.Path(args.folder)
     passed = {}
+    unreported = []
     print(f"{'seed':6}" + "".join(f"{clock:>12}" for clock in CLOCKS) + "   result")
     for seed in args.seeds:
         status, figures, faults = read_seed(root / f"seed{seed}")
@@ -61,6 +63,8 @@ def main():
             figures.get(clock, (0, "FAIL"))[1] == "PASS" for clock in CLOCKS)
         ok = ok and figures.get("check_crossings") == "PASS" and figures.get("io cells") == "PASS"
         passed[seed] = ok
+        if status is None or faults:
+            unreported.append(seed)
         cells = "".join(f"{figures[clock][0]:>8.2f} MHz" if clock in figures else f"{'-':>12}"
                         for clock in CLOCKS)
         result = "PASS" if ok else "FAIL"
@@ -71,6 +75,10 @@ def main():
         print(f"{seed:<6}{cells}   {result}")
 
     others = [seed for seed in args.seeds if seed != args.committed and passed.get(seed)]
+    if unreported:
+        print(f"pnr-seeds: seeds {', '.join(map(str, unreported))} were not placed, routed and "
+              "reported: FAIL")
+        return 1
     if args.committed not in passed:
         print(f"pnr-seeds: committed seed {args.committed} was not run: FAIL")
         return 1

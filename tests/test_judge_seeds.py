@@ -67,4 +67,17 @@ def test_missing_status_or_line_is_never_a_pass(tmp_path):
     assert code == 1
     assert "no clk_host line" in out and "no " in out.splitlines()[2]
     code, out = judge(tmp_path, committed=4)
-    assert code == 1 and "no seed other" in out
+    assert code == 1 and "not placed, routed and reported" in out
+
+
+def test_seed_stopped_by_the_placer_limit_fails(tmp_path):
+    for seed in (1, 3, 4):
+        write_seed(tmp_path, seed)
+    folder = tmp_path / "seed2"
+    folder.mkdir()
+    (folder / "summary.txt").write_text(
+        "seed 2: placer did not finish within PLACE_TIMEOUT=2700 s and was stopped, last placer "
+        "line: Info: overlap: COMB=1.8%, FF=0.8%, RAM=18.1%, MUL=0.0%: FAIL\n")
+    (folder / "status").write_text("3\n")
+    code, out = judge(tmp_path)
+    assert code == 1 and "seeds 2 were not placed" in out
