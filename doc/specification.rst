@@ -3625,6 +3625,16 @@ Misses
   from a register address through the training logic's lane write into the trained flag's enable.
 * The design uses 160 EBR against the 150 estimated, because each bin buffer takes three blocks for
   the 304 bins of format 3 ("Resources").
+* Format 0 misses 35 dB with the offset register at either end of its range (-1,250 or +1,249.7 Hz):
+  -31.13 dB at worst with every occasion of the window active and -31.20 dB with the neighbours
+  silent (``runs/algorithm/occasions.md``). The offset pre-rotation turns only the window phase,
+  and the in-window shift of a whole 1,250 Hz is left, which the accuracy budget of the offset
+  register covers only to +-625 Hz. Formats 1 and 3 meet the target at the register's ends
+  (-38.12 and -37.11 dB). Within +-625 Hz format 0 meets it with every occasion active (-35.23 dB
+  at worst, 0.23 dB inside the target at ``M`` = 8 and -55 dBFS).
+* Out of context at commit 36a50cb the bridge's ``clk_mem`` reached 151.93 MHz at seed 1 against
+  163.8 MHz, its worst path in a capture expander. The sequencer alone fell from 200.2 to
+  190.1 MHz, its worst path now the six per-cycle drop counts into the registered drop sum.
 
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
@@ -3713,6 +3723,29 @@ Not built or not run
 
 Weaknesses
 ~~~~~~~~~~
+
+* ``WIN_COUNT`` counts an occasion when its last word is in the replay FIFOs, not when the core has
+  read it. A core reset in those last microseconds leaves that occasion counted as served with no
+  grid, and the cut adds ``M - n`` for the occasions after it. A ``replay_over`` in the cycle the
+  core crossing goes down counts the occasion both as served and as a reset drop, as in release
+  1.3.
+* The link drop count assumes that a timed-out tick and a failed capture never fall in one cycle,
+  because a capture ends its tick's wait. If both did, the capture's occasions would be lost.
+* A row counts as written when its last word is stored, so a row rewritten in part after a
+  complete load keeps its bit, and a host that writes a row's words out of order can set it early.
+* The static placer can stack twin block RAMs (29 pairs that share 76 % or more of their
+  neighbour cells) and stall above its 15 % legalisation point (``runs/pnr/run12.md``). Placement
+  is free, and a seed that stalls now fails on ``PLACE_TIMEOUT`` instead of running on. The two
+  floorplans that fix the RAMs were slower on ``clk_mem`` and were dropped.
+* The bridge testbench's occasion cases read internal signals of the sequencer and registers for
+  their balance, tick and handshake checks, and its core model takes each descriptor at once. The
+  real core's drain before the next descriptor (about 4.5 us) is measured only in the rate runs.
+  A window captured with no tick of its own, and a host-domain reset during a load, are not tested
+  at ``M`` above 1.
+* ``fdm_cut`` expects no grid from its first window, which holds only while the core reset lands
+  before occasion 0's correction sends anything (about 370 us to spare).
+* The core testbench replays refused occasions after the first one only in part, so a refused band
+  served by mistake shows in ``BAND_REFUSED`` and not as a grid.
 
 * The trained flag of a grid is the link's flag at the arm. A window armed during a training run
   that completes before the window's first frame is captured trained but reported untrained
