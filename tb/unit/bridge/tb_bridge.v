@@ -38,8 +38,12 @@ module tb_bridge;
   reg copy_pending = 0, first_pending = 0; realtime released = 0;
 
   integer errors = 0;
+  // A run that has gone wrong 40 times stops, so a fault that loops the sequencer fails in
+  // minutes rather than at the time-out.
   task fail(input string msg); begin errors = errors + 1;
-    if (errors < 40) $display("%t TB ERROR: %0s", $realtime, msg); end endtask
+    if (errors < 40) $display("%t TB ERROR: %0s", $realtime, msg);
+    else begin $display("FAIL (stopped at %0d errors)", errors); $finish; end
+  end endtask
 
   function [31:0] pat(input [7:0] occ, input [16:0] f, input [1:0] s);
     pat = {occ, s, f[13:0], 8'ha5 ^ f[7:0]};
