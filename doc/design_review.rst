@@ -708,7 +708,8 @@ each before the RTL was written.
      - scenarios ``fdm_f3_refused8`` (occasions 0 to 2 bit-exact, 3 to 7 refused) and
        ``fdm_f3_refused4`` (occasion 0 served, 1 to 3 refused, 788 above the range too); core bench
        scenario 4 (``core_fdm``, ``core_f3_fdm``); bridge bench case ``fdm_windows``
-     - closed when the release run of release 1.4 passes
+     - closed. Both scenarios passed in the release run of commit 8860002, and the core bench's
+       scenario 4 and the bridge bench in its ``make test``
    * - G2
      - A core reset 7.0 ms after frame n of four format 0 occasions leaves two served and one reset
        drop that adds 4, so the host sees six occasions for a window of four. The 4-bit owed count
@@ -720,7 +721,9 @@ each before the RTL was written.
      - bridge bench cases ``fdm_drops`` (two drops of eight in one cycle, balance at every idle
        point), ``fdm_core_cut`` and ``fdm_sched_write``; scenarios ``fdm_cut`` (CI), ``fdm_core_reset``,
        ``fdm_mem_reset``, ``fdm_outage``, ``fdm_modes`` and ``rate_f0_fdm8_busy``
-     - closed when the release run of release 1.4 passes
+     - closed. The bridge bench, ``fdm_cut``, ``fdm_core_reset``, ``fdm_mem_reset`` and ``fdm_modes``
+       passed in the release run of commit 8860002. ``fdm_outage`` and ``rate_f0_fdm8_busy`` passed on
+       the same RTL before it and had not finished in it
    * - G3
      - Eight preambles at -12 dBFS sum to -3 dBFS, past the lane's saturation point, so the
        accuracy test as planned fails on an input the radio cannot deliver.
@@ -740,4 +743,6 @@ each before the RTL was written.
      - Four occasions are served every 10 ms, and the specification derives the margin with the
        handshake and the core's drain included.
      - ``rate_f0_fdm4`` (83.9 us measured, 84.3 us derived), ``rate_f0_fdm8``, ``rate_f1_fdm2``
-     - closed when the release run of release 1.4 passes
+     - closed. ``rate_f0_fdm4`` passed in the release run of commit 8860002 with 83.9 us before
+       the next tick. ``rate_f0_fdm8`` and ``rate_f1_fdm2`` passed on the same RTL before it and had
+       not finished in it

@@ -55,14 +55,14 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 | Command | What it does |
 |---|---|
-| `make sim-full` | the full set: full-size format 0, 1 and 3 occasions with and without frequency offsets, format sequences and refusals, ten relocks, outages in full captures and the longer memory tests of line faults, in Verilator |
-| `make rates` | four back-to-back full-size occasions of formats 0, 1 and 3 (`rate_f0`, `rate_f1`, `rate_f3`), judged by `check_rates.py` |
+| `make sim-full` | the full set: full-size format 0, 1 and 3 occasions with and without frequency offsets, windows of two, four and eight occasions side by side in frequency with their refusals, resets and outages, format sequences and refusals, ten relocks, outages in full captures and the longer memory tests of line faults, in Verilator |
+| `make rates` | four back-to-back full-size windows of formats 0, 1 and 3 (`rate_f0`, `rate_f1`, `rate_f3`), of four format 0 occasions every 10 ms (`rate_f0_fdm4`), eight every 20 ms (`rate_f0_fdm8`), two format 1 occasions every 20 ms (`rate_f1_fdm2`) and eight with a tick every 10 ms (`rate_f0_fdm8_busy`), judged by `check_rates.py` with the margin before the next tick |
 | `make link-latency` | `link_latency`: twenty relocks, ten with training and ten without, the latency judged in every lock (14,289 s of simulation at commit 5251360) |
 | `make sdram-memtest` | every word of both SDRAM models written and read back, in eight ranges side by side (`sdram_memtest_full_0` to `_7`), timed as one |
 | `make sdram-lines` | the memory tests of the stuck and shorted address lines A10 to A12 (50 minutes to two hours each), timed |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
-| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: the committed seed and one other must meet every clock and hold |
+| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: every seed placed, routed and reported, and the committed seed and one other meeting every clock and hold. `PLACE_TIMEOUT` (2,700 s) stops a placer that has not converged |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
@@ -71,9 +71,131 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `python3 -m model.algorithm.study --sweep` | the combine and correction comparison |
 | `python3 -m model.algorithm.budget --format 0 --headroom` | the rounding error of each step across input levels, and the lane headroom |
 | `python3 -m model.algorithm.probes` | the chosen structure with noise, frequency offsets and PUSCH beside the band |
+| `python3 -m model.algorithm.occasions` | every occasion of a window of 2, 4 or 8 against the direct transform of its own band, with its neighbours active and alone |
 | `python3 -m model.algorithm.offset` | the frequency offset turned back: the error of each part in float, and the bit-exact core on the test preambles with offsets set and set wrong |
 
 ## Status
+
+### Release 1.4 (frequency-multiplexed occasions)
+
+The release 1.4 candidate is commit 8860002. It serves up to eight PRACH occasions side by side in frequency in
+one window (msg1-FDM of 1, 2, 4 or 8, `SCHED_CTRL[17:16]`). The bridge replays the captured window,
+or a host-loaded file, once per occasion with a descriptor of its own that carries the occasion
+index, `log2 M` and the occasion's band as a 13-bit sum. Format 3 checks that sum against -1,016 to
+728 and refuses an occasion outside into `BAND_REFUSED`, and formats 0 and 1 take it modulo 2,048.
+Header bytes 28 and 29 carry the index and `log2 M`, and every counter counts occasions. The core's
+loop and tables are the same for every occasion, and a schedule with one occasion behaves as in
+release 1.3. The release also makes `ROWS_LOADED` wait for every row's last word, adds a placer time
+limit to the place and route flow, and records the cause of release 1.3's seed 2 stall. Its release
+run (`make release COMMIT=8860002`, from a clean clone, `runs/release/record_1.4.md`) had not ended when this status
+landed, and stopping for the landing ended it. Synthesis, `make test` (2,435 s), `make netlist-smoke`
+and `make pnr-seeds` passed. `make rates` had passed four of its seven scenarios, `make sim-full`
+39 of its 60 and `make coverage` 83 of its 106, and none had failed. The release run of
+1.4 is therefore open.
+Later commits write this status and the run records. Each figure below names its run.
+
+#### Met
+
+* Schedule and counting: `SCHED_CTRL[17:16]` holds `log2 M`, latched at arm and load start. A tick
+  adds `M` to `OCC_COUNT`, each occasion ends served (`WIN_COUNT`) or in one drop cause, a dropped
+  tick adds `M` to its cause, and a cut after `n` served adds `M - n`. The owed count behind
+  `HOST_DROPS` is 8 bits. The bridge testbench checks the balance at every idle point at `M` = 8,
+  two drops of eight in one cycle (`DROP_LINK` and `HOST_DROPS` +16), a cut in occasion 2 of 4
+  (`DROP_RESET` +2), the count written while armed and during capture and replay, and a host file
+  with `M` = 2 (review row G2).
+* Accuracy in the model (`python3 -m model.algorithm.occasions`, `runs/algorithm/occasions.md`):
+  with every occasion of the window carrying its own preamble, each preamble from -55 dBFS up to
+  `-12 - 10 log10 M` dBFS (row G3), formats 0 and 1 at `M` 2, 4 and 8 and format 3 at `M` 2 and 4
+  meet -35 dB against the direct transform of each occasion's band: worst -38.18 dB without
+  offsets, -35.23 dB with offsets of +-625 Hz, and formats 1 and 3 with the offset registers at both
+  ends of their range -38.12 and -37.11 dB. Format 0 at the register's ends misses, see Open. The
+  neighbours cost at most about 1 dB against the same preamble alone, and no input sample reaches
+  full scale. The model's outputs at `M` = 1 are byte-identical with release 1.3 on all 13 vector
+  cases.
+* Full-size occasions in Verilator, bit-exact with the model on all four antennas and every
+  occasion (release run): `fdm_f0_full` (`M` = 8 from band start 800, occasions 4 to 7
+  wrapped modulo 2,048, offsets of 625 and -312.5 Hz on two antennas) -36.56 to -37.08 dB per
+  occasion against the direct transform with the offsets removed, `fdm_f3_full` (`M` = 4, offset
+  registers at 4,095 and -4,096) -39.43 to -39.51 dB, and `fdm_f1_full` (`M` = 2) -43.91 and
+  -43.94 dB, each antenna's sum at -12.01 dBFS.
+* Refusals (row G1): format 3 with `M` = 8 from band start 0 serves occasions 0 to 2 bit-exact and
+  counts 3 to 7 in `BAND_REFUSED` (`fdm_f3_refused8`), and `M` = 4 from 500 serves occasion 0 and
+  refuses 1 to 3 (`fdm_f3_refused4`, occasion 1 at 788 is above 728 too). The core testbench
+  refuses -1,017, 729, 864, 1,152, 2,016 and -1,800 and serves -1,016 and 728 on 13 bits.
+* Modes and errors: `fdm_modes` (`M` of 8, 1 and 2 in turn, written while armed), `fdm_core_reset`
+  (a core reset in occasion 2 of 4, `DROP_RESET` 2, the next window served), `fdm_mem_reset`,
+  pass in the release run. `fdm_outage` (a link outage inside a capture of four, `DROP_LINK` 4) and
+  `fdm_load` (a host file with `M` = 2) passed on the same RTL and scenarios before the release run
+  and had not finished in it. CI runs `fdm_short` (two short occasions) and `fdm_cut`
+  (a core reset in occasion 1 of 4, `DROP_RESET` 3).
+* Rates (G4): `rate_f0_fdm4` served four format 0 occasions every 10 ms, three windows in a row
+  with no drop and 83.9 us before the next tick, lowest SDRAM efficiency 95.79 % (release run).
+  `rate_f0_fdm8` (eight every 20 ms, 1,161.7 us before the next tick), `rate_f1_fdm2` (two format 1
+  occasions every 20 ms, 5,400.6 us) and `rate_f0_fdm8_busy` (eight with a tick every 10 ms, every
+  other tick a busy drop of eight, `OCC_COUNT` 56 = `WIN_COUNT` 32 + `DROP_BUSY` 24) passed on the
+  same RTL and scenarios (RTL of 36a50cb, scenarios of 145351d, `runs/tb/rates.md`) and were still
+  running in the release run. The specification derives the busy time of each format and count and
+  the 84.3 us margin of four format 0 occasions in 10 ms.
+* One occasion: the stimulus of every release 1.3 scenario is byte-identical to release 1.3's, the
+  CI set passes in the release run, and so do the 39 full-set scenarios that finished there, and `rate_f0`, `rate_f1` and `rate_f3` give
+  release 1.3's figures (frame n to the next arm 3.2245 ms in formats 0 and 3 and 8.7958 ms in
+  format 1, passes of 1.2500 and 3.7500 ms, release run).
+* Clocks: `make pnr-seeds` in the release run places, routes and reports all four seeds, and every
+  seed meets every clock and hold, with no allow-fail option (seed 1: link 160.98, memory 134.44,
+  core 72.10, host 87.83, Ethernet TX 128.12 and RX 190.66 MHz; memory 131.16 to 137.19 MHz over
+  the seeds, `runs/pnr/run13.md`).
+* Seed 2 of release 1.3: the cause is found. The static placer stacks twin block RAMs (29 pairs
+  that share 76 % or more of their neighbour cells) and then holds the RAM overlap above the 15 %
+  at which it legalises block RAMs. `flow/pnr.sh` stops a placer that has not started routing
+  within `PLACE_TIMEOUT` (2,700 s) and fails the seed with its last overlap line, seen on release
+  1.3's seed 2 (`RAM=18.1%`), and `judge_seeds.py` fails a seed that is not placed, routed and
+  reported (`runs/pnr/run12.md`).
+* `ROWS_LOADED` is set when every row of a format is written, a row counting when its last word is
+  stored. The core testbench shows a bank with one row's last word missing refused in `NO_ROWS` and
+  served once the word is written.
+* Out of context the changed core units meet the one-third margin: the whole core 70.32 and
+  68.16 MHz at seeds 1 and 2 against 65.5 (`runs/ooc/summary.md`).
+* Resources (`make utilization`, 8b0df30 against 8860002): no new block RAM or multiplier (160
+  EBR, 108 multipliers in both), 44,318 to 44,562 LUTs and 45,286 to 45,457 FFs before packing.
+  The bridge grows from 6,063 to 6,256 LUTs, the core registers from 856 to 898, and every other
+  changed unit by 12 LUTs or less (`runs/release/record_1.4.md`).
+* CI: the release run's `make test` passed in 2,435 s beside the other steps: 402 pytest cases, 13
+  unit testbenches, 46 CI scenarios, the four-state run (949 control signals, 0 unknown) and 17
+  planted faults, row 20 in the occasion loop among them.
+* Review rows G1 to G4 stand in `doc/design_review.rst` with their tests and runs.
+
+#### Open
+
+* The release run of 8860002 had not ended when this status landed (see above). `make sim-full`,
+  `make coverage` and three rate scenarios were still running, and none of their scenarios had
+  failed. It had run for 2 h 35 min against release 1.3's 1 h 50 min, because the ten new
+  full-size scenarios and four rate runs of 1.5 to 2.5 h each sit beside the coverage run of both
+  sets on 15 cores.
+* Format 0 with an offset register at either end of its range (-1,250 or +1,249.7 Hz) misses
+  35 dB: -31.13 dB at worst with every occasion active and -31.20 dB with the neighbours silent.
+  The pre-rotation turns only the window phase, and its budget covers format 0 to +-625 Hz
+  (release 1.1), so the miss is not from the neighbours. Within +-625 Hz format 0 meets the target
+  by 0.23 dB at `M` = 8 and -55 dBFS.
+* Seed 2's stall is not prevented. Two floorplans that fix the block RAMs placed every seed but
+  slowed `clk_mem` (seed 2 122.68 MHz on the release 1.3 netlist), so release 1.4 keeps the RAMs
+  free, and a seed whose pairs stack fails on the time limit instead (`runs/pnr/run12.md`).
+* Out of context the bridge's `clk_mem` reaches 151.93 MHz at seed 1 against 163.8 (142.90 before),
+  and the link's `clk_link` 145.54 MHz (release 1.3, unchanged RTL).
+* Coverage: `make coverage` did not finish in the release run (83 of 106 scenarios had passed
+  under coverage), so the 90 % line coverage over both sets is not measured for this release
+  (release 1.3: 94.8 % of 5,113 lines). `make sim-full` had 21 scenarios left.
+* SDRAM: `make sdram-memtest` (the whole range) and `make sdram-lines` (A10 to A12) were started on
+  the release commit beside the release run at low priority and stopped after 1 h 34 min to give
+  the release run the machine, so neither has run to the end on this release. The line faults A0 to A4 and BA0, BA1 pass in the CI set of the
+  release run
+* `link_latency` was not run on this release. It last passed as a whole at commit 5251360.
+* Resources: 160 EBR against the 150 estimated, the link receiver 7,177 LUTs against 3,600.
+* CI time was not measured on an idle machine for this release. A clean clone of an earlier commit
+  of this change ran `.ci/run` with an empty HOME in 3,211 s at load 50 to 70 beside a release run
+  and a memory test, and failed there on the mutant runner's 1,800 s limit for the bridge
+  testbench. The testbench now stops at its 40th error, and the release run's `make test` took
+  2,435 s beside the release steps.
+* The link, SDRAM and RGMII settings still rest on assumed figures until a board is measured.
 
 ### Release 1.3 (long preamble format 3)
 
