@@ -31,9 +31,10 @@ pnr=$!
 start=$SECONDS
 placed=
 while kill -0 "$pnr" 2>/dev/null; do
-  if [ -z "$placed" ] && grep -q '^Info: Routing globals' "$out/pnr.log" 2>/dev/null; then
+  if grep -q '^Info: Routing globals' "$out/pnr.log" 2>/dev/null; then
     placed=$((SECONDS - start))
-  elif [ -z "$placed" ] && [ $((SECONDS - start)) -ge "$place_timeout" ]; then
+    break
+  elif [ $((SECONDS - start)) -ge "$place_timeout" ]; then
     kill "$pnr"
     wait "$pnr"
     last=$(grep 'overlap:' "$out/pnr.log" | tail -n 1)
