@@ -1264,7 +1264,8 @@ drops"). The second pass lengths reset to 0, so the host writes
      - 17
      - RW
      - 0
-     - first frame of the second pass, ``_F0`` for formats 0 and 3
+     - first frame of the second pass, ``_F0`` for formats 0 and 3. The window, or ``LOAD_LEN``
+       for a load, must hold ``P2_START + P2_LEN``, also when ``P2_LEN`` is 0
    * - 0x006, 0x00A
      - ``P2_LEN_F0``, ``P2_LEN_F1``
      - 17
@@ -1333,7 +1334,7 @@ drops"). The second pass lengths reset to 0, so the host writes
      - RW
      - 12
      - [6:0] delay tap of the chip's clock output, 25 ps per tap assumed. A write moves the cell
-       to the value written, one tap every four cycles. [8] refused (RO), set when a write is
+       to the value written, one tap every four cycles, and [6:0] reads the tap the cell is at. [8] refused (RO), set when a write is
        refused and cleared by the next write. A memory reset reloads tap 12
    * - 0x022
      - ``SWEEP_CTRL``
@@ -1402,7 +1403,8 @@ Core registers (target 3)
 The registers are in ``clk_core`` and every access is acknowledged three cycles after ``rb_req``.
 Table ports take a word address and move on by one word with every access, read or written. A
 36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
-weight and ``H`` ports count over the rows of their table, so a linear stream from a row start fills
+high word carries the bits above 31 in its low bits (bits 35:32 of a 36-bit word in its bits 3:0).
+The weight and ``H`` ports count over the rows of their table, so a linear stream from a row start fills
 whole rows although a row (``12 J`` = 48 or ``W`` = 64 words) need not be a power of two. Only the
 window list reads back through its port, and a read of the other data ports returns zero. A table
 word, shift or list count written to a bank in use is refused as described in the specification
@@ -1441,7 +1443,7 @@ word, shift or list count written to a bank in use is refused as described in th
      - 32
      - RO
      - 0
-     - windows fed, both lanes
+     - windows fed, both lanes, the zero window that closes a dropped grid included
    * - 0x004
      - ``GRIDS_DONE``
      - 32
@@ -1536,13 +1538,15 @@ word, shift or list count written to a bank in use is refused as described in th
      - 6
      - RW
      - 18, kept
-     - [5:0] correction shift of formats 0 and 1 in bank 0 and 1
+     - [5:0] correction shift of formats 0 and 1 in bank 0 and 1, used from 1 to 44. Above 44
+       the grid is free
    * - 0x01A, 0x01B
      - ``SH0_F3``, ``SH1_F3``
      - 6
      - RW
      - 18, kept
-     - [5:0] correction shift of format 3 in bank 0 and 1
+     - [5:0] correction shift of format 3 in bank 0 and 1, used from 1 to 44. Above 44 the grid
+       is free
    * - 0x01C
      - ``ROWS_LOADED``
      - 4
@@ -1869,7 +1873,8 @@ whose entries all belong to one capture therefore needs done or a stop first.
 Trace probe buses
 ~~~~~~~~~~~~~~~~~
 
-Every bus is registered in the core top and once more in the trace unit before the store.
+Every bus is registered in the core top and once more in the trace unit before the store. Each bus
+is packed from bit 0 upward and its unused high bits are 0. ``tag`` is 6 bits and ``pos`` 11.
 
 .. list-table::
    :header-rows: 1

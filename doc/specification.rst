@@ -970,7 +970,7 @@ The link latches the fields when its synchronized request rises and opens the wi
 the first frame whose ``fpos`` and ``sfn`` match, with ``pos_valid`` set. Frame n of the occasion is
 therefore the first frame of the window whatever the phase of the two clocks. Every frame emitted
 while the window is open is written to both FIFOs in the same cycle, ``sow`` on frame n and
-``eow`` on the last.
+``eow`` on the last. An arm takes ``OCC_COUNT`` as the occasion number, as a load start does.
 
 The link reports its arm state as a 2-bit Gray code ``{seen, ack}``, synchronized into ``clk_mem``
 and registered once more beside the sequencer's decode:
@@ -1053,14 +1053,16 @@ words to ``0x2000_F000``, four words per frame (antennas 0 to 3). The host bridg
 the load FIFO without the register crossing. The sequencer takes a load from ``IDLE`` only, so an
 arm is withdrawn first. Words 0 and 1 of a frame go to chip A and words 2 and 3 to chip B. When
 the last word is written the request clears and the file is replayed as a window with
-``source = 1``. Its descriptor takes format, band start, H bank, the frequency offsets and second
+``source = 1``. Its descriptor takes format, start subframe, band start, H bank, the frequency offsets and second
 pass from the shadow registers when the load starts, as an arm latches them, the occasion number from the occasion counter at load start, and ``sfn = 0``,
 ``link_err = 0``. It takes the trained flag at load start too.
 
 * Words that arrive while no load is requested are discarded. Words sent after the request but
   before the load starts wait in the FIFO.
-* A ``LOAD_LEN`` of 0 or above 92,160, a format of 2 or 3, or a second pass outside the file is
-  refused. The request clears and ``LOAD_CTRL.refused`` is set.
+* A ``LOAD_LEN`` of 0 or above 92,160, a format of 2, or a second pass outside the file is
+  refused. The request clears and ``LOAD_CTRL.refused`` is set. ``LOAD_LEN`` must hold
+  ``P2_START + P2_LEN``, also when ``P2_LEN`` is 0, so a stale ``P2_START`` past the file refuses
+  the load.
 * Writing 0 to ``LOAD_CTRL.request`` during the load cancels it without a descriptor.
 
 Occasions and drops
@@ -1104,7 +1106,10 @@ once with its window.
        cycles, or a captured window fails as listed under "Capture and the arm handshake"
    * - format
      - a tick while the schedule is invalid: format 2, window length 0 or above 92,160
-       frames, second pass outside the window, start subframe above 9 or period above 16
+       frames, or a second pass outside the window. The window must hold ``P2_START + P2_LEN``,
+       also when ``P2_LEN`` is 0, so a stale ``P2_START`` past the window makes every tick a
+       format drop. A start subframe above 9 gives no tick. A period code of 5 to 7 ticks in
+       every SFN whose low four bits equal the offset, each tick a format drop
    * - reset
      - the core crossing goes down between descriptor and end of replay, or the host domain resets
        during a load
@@ -1508,7 +1513,7 @@ grid record goes to the correction.
    * - words while idle
      - discarded, except a pass 0 ``sow``, which waits for a descriptor
 
-A dropped grid is still handed over by the combine. The correction frees the bank without output,
+``list_error`` pulses once per lane and occasion. A dropped grid is still handed over by the combine. The correction frees the bank without output,
 counts ``OCC_DROPPED`` and sets flag bit 2 in the next grid of that lane. Closing a grid costs at
 most 4,096 cycles, so the combine needs no abort path.
 

@@ -264,7 +264,9 @@ Grid output
 
 The two lanes share the grid stream. A lane keeps the stream for a whole antenna grid, from
 ``grid_first`` to ``grid_last``, and the other lane is offered the stream next. The order of the
-lanes is therefore free, and each lane sends antenna ``2l`` before ``2l + 1``.
+lanes is therefore free, and each lane sends antenna ``2l`` before ``2l + 1``. ``grid_data`` is
+``{I[15:0], Q[15:0]}``. ``grid_valid``, the word and its header hold until ``grid_ready`` takes the
+word.
 
 Tables and banks
 ----------------
@@ -279,10 +281,11 @@ is taken is refused. An ``H`` word in a row from 16 to 31 and a row class from 1
 in the same way, whatever the bank, because the correction holds only 16 rows per bank. ``SH0_F3``
 and ``SH1_F3`` are refused on a bank in use like ``SH0`` and ``SH1``.
 
-Each bank has two rows-loaded flags (``ROWS_LOADED``). The register file sets the flag of formats 0
-and 1 when it stores an ``H`` word of rows 0 to 11 in the bank, and the flag of format 3 for rows 12
-to 14. Row 15 sets neither. A bank therefore serves a format only after at least one word of that
-format's rows has been written. The flags do not check that every row is complete.
+Each bank has two rows-loaded flags (``ROWS_LOADED``). A row counts as written when its last word
+(tap 63) is stored. The register file sets the flag of formats 0 and 1 once rows 0 to 11 of the bank
+are all written, and the flag of format 3 once rows 12 to 14 are. Row 15 sets neither, and only the
+table reset clears them. A bank therefore serves a format only after every row of that format has
+had its last word stored.
 
 Table ports take a word address and move on by one word with every access, read or written. A
 36-bit or 64-bit table word is written low word first and stored when its high word arrives. The
@@ -292,7 +295,8 @@ window list reads back through its port, and the other data ports read as zero.
 
 The register map is in the interface document under "Core registers (target 3)".
 
-A register access is acknowledged three cycles after ``rb_req``. Unmapped words read as zero.
+``rb_req`` is a one-cycle pulse that carries ``rb_we``, ``rb_addr`` and ``rb_wdata``, and ``rb_ack``
+pulses once, three cycles later, with ``rb_rdata``. Unmapped words read as zero.
 The window list store has one read port. A register read of ``WL_DATA`` goes first, then lane 0,
 then lane 1. A lane fetches one entry per window, at the start of the window before it, so a
 lane that waits a cycle for the other does not hold its stream.
