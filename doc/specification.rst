@@ -1448,8 +1448,9 @@ core registers give the packing). Every list must obey these rules:
 * windows that overlap a pass 0 window are in pass 1, inside ``[p2_start, p2_start + p2_len)``.
 
 A window whose start has already passed when it falls due sets ``list_error`` and drops the
-occasion. Pass 1 windows start ``cp/2 + 1024`` samples before the useful part of the symbol after
-the prefix, which centres them on the prefix.
+occasion. A pass 0 entry read during pass 1 sets ``list_error`` as it is read, and its occasion is
+dropped when pass 1 ends. Pass 1 windows start ``cp/2 + 1024`` samples before the useful part of
+the symbol after the prefix, which centres them on the prefix.
 
 .. list-table::
    :header-rows: 1
@@ -3367,8 +3368,8 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
      - one accumulator changed (``--plant``)
    * - ``python3 tb/unit/ici/run_core.py``
      - the whole core on model vectors with stalls, early ``eow``, ``cut``, refused ``H`` writes, a
-       core reset in mid-replay and a register read in the first cycle after it, trace bus 7 against
-       its own base and product
+       core reset in mid-replay and a register read in the first cycle after it, a list out of pass
+       order (``list_error`` on both lanes), trace bus 7 against its own base and product
      - one replayed sample flipped (``--plant``)
    * - ``bash tb/unit/host/run.sh``
      - every target, errors, data ports, load stream, domains in reset, accesses and a load word
@@ -3785,7 +3786,9 @@ Weaknesses
   tap range of 0 to 98 the sweep can find only the upper read edge, and at half of the corners not
   even that ("Interface budgets").
 * A sample can be fed to one window per pass only. A list that breaks the ordering rules drops its
-  occasions with ``list_error``.
+  occasions with ``list_error`` once the sequencer reads the entry that breaks them. An entry
+  behind a window that is never served is not read, so that occasion is dropped without
+  ``list_error``.
 * The protocol models leave out the short-loss zero fill, SDRAM timing, drop counting, the bank
   hand-over and the correction's read port (see ``runs/murphi/record.md``), and stand for real
   durations with four stated assumptions.

@@ -19,6 +19,7 @@ declare -A benches=(
   [core_f3]="python3 tb/unit/ici/run_core.py --case ci_f3_short --scenario 0 --out build/unit_runs/core_f3_tb"
   [core_fdm]="python3 tb/unit/ici/run_core.py --case ci_fdm2 --scenario 4 --out build/unit_runs/core_fdm_tb"
   [core_f3_fdm]="python3 tb/unit/ici/run_core.py --case ci_f3_fdm2 --scenario 4 --out build/unit_runs/core_f3_fdm_tb"
+  [core_list]="python3 tb/unit/ici/run_core.py --case ci_offset_f1 --scenario 5 --out build/unit_runs/core_list_tb"
 )
 
 for name in "${!benches[@]}"; do

@@ -107,7 +107,8 @@ require the following of every list:
   ``[p2_start, p2_start + p2_len)`` must contain them.
 
 A window whose start frame has already passed when it becomes due breaks the first two rules. It
-sets ``list_error`` and drops the occasion.
+sets ``list_error`` and drops the occasion. A pass 0 entry read during pass 1 breaks the first
+rule. It sets ``list_error`` as it is read, and the occasion is dropped when pass 1 ends.
 
 The window info goes to the combine on the cycle after the last input word of the window, with
 ``first_of_grid`` on the first window and ``last_of_grid`` on the last. It carries the
@@ -522,6 +523,12 @@ of 1,062 and 3,038 are served modulo 2,048. Every grid must carry its descriptor
 ``ROWS_LOADED`` stays clear and the occasions on that bank are counted in ``NO_ROWS``, then writes
 the word and serves them, and ends with a core reset alone and a tables reset. Refused occasions
 after the first get a short replay, so a refused band served by mistake shows only in the count.
+
+Scenario 5 (``core_list`` on ``ci_offset_f1``) writes a list whose third entry returns to pass 0
+after a pass 1 entry and replays both passes, with a second pass over the pass 1 window. Each lane
+must pulse ``list_error`` and ``occasion_dropped`` once, no grid may leave, ``CORE_ERRORS`` must
+read 0x6 and ``OCC_DROPPED`` 2. A clean occasion follows and must come out bit-exact with flag
+bit 2 on every antenna.
 
 With ``ASSERTIONS`` defined, ``prach_core`` checks trace bus 7 from the bus alone: every value
 must be its base plus its product, a read base must be the last value seen on that word, and the

@@ -93,7 +93,7 @@ module window_seq (
   output reg        window_started,
   output reg        window_done,
   output reg        occasion_dropped,
-  output reg        list_error,      // a window start was passed, or a word out of antenna order
+  output reg        list_error,      // list out of order, or a word out of antenna order
   output            busy
 );
 
@@ -183,6 +183,7 @@ module window_seq (
   wire [14:0] entry_t_w   = entry[14:0];
   wire [1:0]  entry_turn  = entry[62:61];
   wire        entry_last  = ({1'b0, index} == count - 7'd1);
+  wire        list_pass   = list_data[60];
 
   // Format 3 walks the format 0 list of its bank.
   assign list_addr = {bank, format == 2'b01, index};
@@ -310,6 +311,11 @@ module window_seq (
         list_req    <= 1'b0;
         entry       <= list_data;
         entry_valid <= 1'b1;
+
+        // A pass 0 entry that follows a pass 1 window is never due, so the occasion is dropped
+        // when pass 1 ends. Only the error is raised here, and the window being fed ends in full.
+        if (pass && !list_pass)
+          list_error <= 1'b1;
       end
 
       // window start, in the stream or as an empty closing window

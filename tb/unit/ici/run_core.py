@@ -28,6 +28,10 @@ SHORT_REPLAY = 64
 # because a refused occasion after the first would wait in the record queue for its correction.
 F3_LIST = [(-1017, 0, 0), (-1016, 5, 2), (728, 7, 3), (729, 1, 1), (864, 3, 2), (1152, 4, 3),
            (2016, 7, 3), (-1800, 2, 2)]
+# Scenario 5 list, (pass, start frame), with a pass 0 entry after a pass 1 entry, and the second
+# pass it is replayed with, (p2_start, p2_len), which holds the pass 1 window.
+MISORDERED_LIST = [(0, 100), (1, 1100), (0, 2500)]
+MISORDERED_PASS = (1000, 2200)
 
 
 def register_map_mismatches():
@@ -93,7 +97,23 @@ def expected(model, scenario):
     elif scenario == 2:
         add(first, range(4))
         add(first + 2, range(4))
+    elif scenario == 5:
+        add(first + 1, range(4), drop_flag=range(4))
     return want
+
+
+def misordered_writes(result):
+    """Register writes that put MISORDERED_LIST into the list and count of the descriptor's bank
+    and format, or None if the capture cannot hold its windows."""
+    desc = result["descriptor"]
+    windows = [{"pass": number, "start": start, "lo": 0, "hi": 2048, "class": 1, "t_w": 0}
+               for number, start in MISORDERED_LIST]
+    first, count = MISORDERED_PASS
+    end = max(w["start"] for w in windows) + 2048
+    if int(desc["format"]) not in (0, 1) or end > int(desc["win_len"]) or first + count > int(desc["win_len"]):
+        return None
+    writes = regs.table_writes(result["structure"], int(desc["format"]), windows, int(desc["h_bank"]))
+    return [(address, data) for address, data, name in writes if name.startswith("WL_")]
 
 
 def occasion_list(result):
@@ -215,7 +235,7 @@ def case_verdicts(entries, base, checks, bad):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", default="ci_short")
-    parser.add_argument("--scenario", type=int, choices=[0, 1, 2, 3, 4], action="append")
+    parser.add_argument("--scenario", type=int, choices=[0, 1, 2, 3, 4, 5], action="append")
     parser.add_argument("--cut", type=int, default=5000, help="lane 0 words kept in scenarios 1 and 3")
     parser.add_argument("--zero-filled", type=int, default=None)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "core", "core_tb"))
@@ -243,6 +263,15 @@ def main():
         for entry in entries:
             f.write("%d %d %d %d %d %d\n" % entry)
     held_row = 13 if int(result["descriptor"]["format"]) == 3 else 5
+    if 5 in scenarios:
+        writes = misordered_writes(result)
+        if writes is None:
+            sys.exit("scenario 5 needs format 0 or 1 and a capture that holds frames 0 to %d"
+                     % (MISORDERED_LIST[-1][1] + 2047))
+        with open(os.path.join(vectors, "list_order.txt"), "w") as f:
+            f.write("// list with a pass 0 entry after a pass 1 entry\n")
+            for address, data in writes:
+                f.write("W %08x %08x\n" % (address, data))
 
     if args.plant:
         planted = vectors + "_plant"
@@ -281,7 +310,8 @@ def main():
             want = expected(blocks(os.path.join(vectors, "expected_grid.txt")), scenario)
         sat_grids = sum(1 for header, _ in want.values() if header[6] & LANE_SAT_FLAG)
         plusargs = ["+dir=" + vectors, "+scenario=%d" % scenario, "+cut=%d" % args.cut,
-                    "+sat_grids=%d" % sat_grids, "+held_row=%d" % held_row]
+                    "+sat_grids=%d" % sat_grids, "+held_row=%d" % held_row,
+                    "+p2_start=%d" % MISORDERED_PASS[0], "+p2_len=%d" % MISORDERED_PASS[1]]
         if args.zero_filled is not None:
             plusargs.append("+zero_filled=%d" % args.zero_filled)
         run = subprocess.run(["vvp", "-n", binary] + plusargs, capture_output=True, text=True, timeout=1800,

@@ -102,6 +102,16 @@ module tb_core;
 
   integer errors = 0;
   integer grids = 0;
+  integer list_errors0 = 0, list_errors1 = 0;
+  integer drops0 = 0, drops1 = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      list_errors0 = list_errors0 + list_error[0];
+      list_errors1 = list_errors1 + list_error[1];
+      drops0 = drops0 + dropped[0];
+      drops1 = drops1 + dropped[1];
+    end
 
   task check;
     input ok;
@@ -173,6 +183,51 @@ module tb_core;
     begin
       for (n = 0; n < reg_count; n = n + 1)
         rb_write(reg_addr[n], reg_data[n]);
+    end
+  endtask
+
+  // window list words and counts of the vectors only
+  task load_list_registers;
+    integer n;
+    begin
+      for (n = 0; n < reg_count; n = n + 1)
+        if (reg_addr[n] == 32'h30000040 || reg_addr[n] == 32'h30000044 ||
+            (reg_addr[n] >= 32'h30000080 && reg_addr[n] <= 32'h3000008C))
+          rb_write(reg_addr[n], reg_data[n]);
+    end
+  endtask
+
+  task load_writes;
+    input [1023:0] name;
+    integer count;
+    begin
+      fd = $fopen(name, "r");
+      if (fd == 0) begin
+        $display("ERROR: cannot open %0s", name);
+        $finish;
+      end
+      code = $fgets(line, fd);
+      count = 0;
+      while ($fscanf(fd, "W %h %h\n", addr, data) == 2) begin
+        rb_write(addr, data);
+        count = count + 1;
+      end
+      if (!$feof(fd) || count == 0)
+        $display("ERROR: %0s has a bad line or no write", name);
+      $fclose(fd);
+    end
+  endtask
+
+  task wait_core_idle;
+    integer n;
+    begin
+      n = 0;
+      value = 32'h3F;
+      while (value[5:0] != 6'd0 && n < LIMIT) begin
+        rb_read(32'h30000000);
+        n = n + 1;
+      end
+      check(value[5:0] == 6'd0, "core idle");
     end
   endtask
 
@@ -336,6 +391,27 @@ module tb_core;
         grids = grids + 1;
     end
 
+  // Pass 0 of the vectors, then a second pass over frames [first, first + count) in place of
+  // theirs.
+  task second_pass;
+    input integer first;
+    input integer count;
+    integer n, lead;
+    begin
+      lead = 2 * d_len;
+      if (eow_at0 != lead - 1 || eow_at1 != lead - 1 || lead + 2 * count > 524288) begin
+        $display("ERROR: pass 0 of the vectors is not %0d frames or the second pass does not fit", d_len);
+        $finish;
+      end
+      for (n = 0; n < 2 * count; n = n + 1) begin
+        lane_mem0[lead + n] = {1'b1, n == 2 * count - 1, n == 0, n[0], lane_mem0[2 * first + n][31:0]};
+        lane_mem1[lead + n] = {1'b1, n == 2 * count - 1, n == 0, n[0], lane_mem1[2 * first + n][31:0]};
+      end
+      words0 = lead + 2 * count;
+      words1 = lead + 2 * count;
+    end
+  endtask
+
   task occasion;
     input [31:0] number;
     input integer lane0_words;
@@ -392,6 +468,9 @@ module tb_core;
   reg [12:0] window_band;
   integer    served, refused, no_rows_want, band_want, grids_before;
   reg        rows_done;
+  integer    p2_first, p2_count;
+  integer    errors_before, drops_before;
+  reg [16:0] case_p2_start, case_p2_len;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir) || !$value$plusargs("scenario=%d", scenario)) begin
@@ -628,6 +707,61 @@ module tb_core;
         rb_read(32'h30000020);
         check(value == 1, "rows: refused after a tables reset");
         check(grids == grids_before, "rows: no grid after a tables reset");
+      end
+
+      // pass 0 entry after a pass 1 entry, then a clean occasion
+      5: begin
+        if (!$value$plusargs("p2_start=%d", p2_first) || !$value$plusargs("p2_len=%d", p2_count)) begin
+          $display("ERROR: +p2_start and +p2_len are needed");
+          $finish;
+        end
+        load_writes({dir, "/list_order.txt"});
+        second_pass(p2_first, p2_count);
+        case_p2_start = d_p2_start;
+        case_p2_len = d_p2_len;
+        d_p2_start = p2_first;
+        d_p2_len = p2_count;
+        occasion(base, words0);
+        wait_streams;
+        wait_core_idle;
+        repeat (2000) @(posedge clk);
+        check(list_errors0 == 1, "list: list_error once on lane 0");
+        check(list_errors1 == 1, "list: list_error once on lane 1");
+        check(drops0 == 1 && drops1 == 1, "list: occasion_dropped once on each lane");
+        check(grids == 0, "list: no grid out");
+        rb_read(32'h30000008);
+        check(value == 32'h6, "list: CORE_ERRORS bits 1 and 2 alone");
+        rb_read(32'h30000014);
+        check(value == 2, "list: OCC_DROPPED one per lane");
+        rb_read(32'h30000010);
+        check(value == 0, "list: GRIDS_DONE zero");
+        rb_read(32'h30000020);
+        check(value == 0, "list: NO_ROWS zero");
+        rb_read(32'h30000024);
+        check(value == 0, "list: BAND_REFUSED zero");
+        rb_write(32'h30000008, 32'h6);
+        rb_read(32'h30000008);
+        check(value == 0, "list: error bits cleared");
+
+        errors_before = list_errors0 + list_errors1;
+        drops_before = drops0 + drops1;
+        load_list_registers;
+        load_lane({dir, "/samples_lane0.hex"}, 0, words0);
+        load_lane({dir, "/samples_lane1.hex"}, 1, words1);
+        d_p2_start = case_p2_start;
+        d_p2_len = case_p2_len;
+        occasion(base + 1, words0);
+        wait_streams;
+        wait_grids(4);
+        wait_core_idle;
+        check(list_errors0 + list_errors1 == errors_before, "next: no list_error");
+        check(drops0 + drops1 == drops_before, "next: no drop");
+        rb_read(32'h30000008);
+        check(value == 0, "next: CORE_ERRORS clear");
+        rb_read(32'h30000014);
+        check(value == 2, "next: OCC_DROPPED unchanged");
+        rb_read(32'h30000010);
+        check(value == 2, "next: GRIDS_DONE one per lane");
       end
 
       default: $display("ERROR: unknown scenario");
