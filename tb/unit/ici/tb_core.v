@@ -218,16 +218,19 @@ module tb_core;
     end
   endtask
 
-  task wait_core_idle;
+  // Polls status word 0 until the masked busy bits clear.
+  task wait_status_clear;
+    input [5:0] mask;
+    input [8*48-1:0] text;
     integer n;
     begin
       n = 0;
-      value = 32'h3F;
-      while (value[5:0] != 6'd0 && n < LIMIT) begin
+      value = {26'd0, mask};
+      while ((value[5:0] & mask) != 6'd0 && n < LIMIT) begin
         rb_read(32'h30000000);
         n = n + 1;
       end
-      check(value[5:0] == 6'd0, "core idle");
+      check((value[5:0] & mask) == 6'd0, text);
     end
   endtask
 
@@ -295,19 +298,6 @@ module tb_core;
       rb_write(H_DATA, held_word[0]);
       if (both)
         rb_write(H_DATA, held_word[1]);
-    end
-  endtask
-
-  task wait_banks_free;
-    integer n;
-    begin
-      n = 0;
-      value = 32'd1;
-      while (value[1:0] != 2'b00 && n < LIMIT) begin
-        rb_read(32'h30000000);
-        n = n + 1;
-      end
-      check(value[1:0] == 2'b00, "banks free");
     end
   endtask
 
@@ -644,7 +634,7 @@ module tb_core;
         rows_done = 1'b0;
         for (n = 0; n < list_count; n = n + 1) begin
           if (list_phase[n] != 0 && !rows_done) begin
-            wait_banks_free;
+            wait_status_clear(6'h03, "banks free");
             write_held(1'b1);
             rb_read(ROWS_LOADED);
             check(value == rows_bit, "rows: set once the held row is written");
@@ -723,7 +713,7 @@ module tb_core;
         d_p2_len = p2_count;
         occasion(base, words0);
         wait_streams;
-        wait_core_idle;
+        wait_status_clear(6'h3F, "core idle");
         repeat (2000) @(posedge clk);
         check(list_errors0 == 1, "list: list_error once on lane 0");
         check(list_errors1 == 1, "list: list_error once on lane 1");
@@ -753,7 +743,7 @@ module tb_core;
         occasion(base + 1, words0);
         wait_streams;
         wait_grids(4);
-        wait_core_idle;
+        wait_status_clear(6'h3F, "core idle");
         check(list_errors0 + list_errors1 == errors_before, "next: no list_error");
         check(drops0 + drops1 == drops_before, "next: no drop");
         rb_read(32'h30000008);
