@@ -57,6 +57,14 @@ Every PLL takes its feedback from CLKOP, so the VCO runs at the input frequency 
 period and each ``FPHASE`` step by an eighth of one. No logic resets a PLL (``PLLRST_ENA`` is
 disabled and ``RST`` is tied low).
 
+The Ethernet PLL has the PHY's own 125 MHz output as its only reference, and a PHY may stop that
+output while it is in reset. We take it that the PLL drops ``LOCK`` when its reference stops and
+locks again by itself when the reference returns, without a pulse on ``RST``. The ECP5 cell model of
+the testbench behaves so (``LOCK`` falls after four missing input periods and rises 64 input
+cycles after the return), and the host PLL after a lost USB clock rests on the same behaviour. No
+vendor statement of it has been checked, so the first board must confirm it with ``HOST_CLOCKS``
+bit 1 after an Ethernet reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -170,6 +178,11 @@ released on the second edge of the domain clock. The sources are ANDed in front 
 - ``link_hold_n`` from ``clk_loss``, for ``rst_link_n`` only
 - the soft reset bits of ``TOP_RESET`` in the host domain, one per domain except the host domain
 
+The Ethernet TX domain is the exception. Its button, soft reset bits and system PLL lock go to
+``rst_phy_n`` in ``clk_mem``, which drives the PHY reset pin ``eth_rst_n``, and ``rst_eth_n`` is
+released only after ``rst_phy_n`` and the Ethernet PLL lock. The pin is timed from a clock that does
+not come from the PHY, because ``clk_eth_tx`` stops whenever the PHY stops ``eth_refclk``.
+
 .. list-table::
    :header-rows: 1
 
@@ -223,11 +236,16 @@ released on the second edge of the domain clock. The sources are ANDed in front 
      - ``u_rst_host``
      - button, ``host_locked``
      - host bridge, including ``TOP_RESET``
+   * - ``rst_phy_n``
+     - ``clk_mem``
+     - ``u_rst_phy``
+     - button, ``sys_locked``, ``TOP_RESET`` bit 3 or 11
+     - the PHY through ``eth_rst_n``
    * - ``rst_eth_n``
      - ``clk_eth_tx``
      - ``u_rst_eth``
-     - button, ``eth_locked``, ``TOP_RESET`` bit 3 or 11
-     - MAC, packetizer, MDIO, Ethernet registers, and the PHY through ``eth_rst_n``
+     - ``rst_phy_n``, ``eth_locked``
+     - MAC, packetizer, MDIO, Ethernet registers
    * - ``rst_ethrx_n``
      - ``clk_eth_rx``
      - ``u_rst_ethrx``
@@ -247,10 +265,10 @@ comes up only after both releases have been seen (specification, "Crossings"), s
 comes up early waits at its crossings. From power-up or the button, the releases follow the
 clocks:
 
-1. ``rst_mem_n``, ``rst_watch_n``, ``rst_core_n`` and ``rst_core_tables_n`` two edges after the
-   system PLL locks.
+1. ``rst_mem_n``, ``rst_watch_n``, ``rst_core_n``, ``rst_core_tables_n`` and ``rst_phy_n`` two
+   edges after the system PLL locks. ``eth_rst_n`` then takes the PHY out of reset.
 2. ``rst_host_n`` two edges after the host PLL locks, and ``rst_eth_n`` two edges after the
-   Ethernet PLL locks. ``eth_rst_n`` then takes the PHY out of reset.
+   Ethernet PLL locks, which waits for the PHY's reference if the PHY holds it back in reset.
 3. ``rst_link_regs_n`` two ``clk_link`` edges after the forwarded clock runs, since ``clk_loss``
    leaves ECLKSYNCB and CLKDIVF running while it waits.
 4. ``rst_link_n`` once ``clk_loss`` has counted 1,024 heartbeat edges (4,096 ``clk_mem`` cycles,
@@ -276,13 +294,17 @@ counted and when each port takes its first transfer. In short:
   ``rst_core_tables_n``.
 - A host reset resets all five register crossings and the load FIFO, and clears ``TOP_RESET``,
   which releases any held domain.
-- An Ethernet TX reset resets the grid crossing and the receive counters, and pulls ``eth_rst_n``
-  low. A PHY that needs a pulse longer than 1.07 us must be reset with the held bit. A PHY that
-  stops ``eth_rxc`` in reset leaves the receive domain without a clock, but not in reset.
+- An Ethernet TX reset pulls ``eth_rst_n`` low and resets the grid crossing and the receive
+  counters. The domain is released two ``clk_eth_tx`` edges after ``eth_rst_n`` has risen and the
+  Ethernet PLL is locked, so with a PHY that stops ``eth_refclk`` in reset it waits for the relock.
+  A PHY that needs a pulse longer than 1.07 us must be reset with the held bit. A PHY that stops
+  ``eth_rxc`` in reset leaves the receive domain without a clock, but not in reset.
 - An Ethernet RX reset restarts the receive counters on both sides.
 
 A loss of lock acts like the button on the domains behind that PLL. ``sys_locked`` falling resets
-the link, memory and core domains together, including ``rst_watch_n`` and ``rst_core_tables_n``.
+the link, memory and core domains together, including ``rst_watch_n`` and ``rst_core_tables_n``,
+and also the PHY and with it the Ethernet TX domain, since ``rst_phy_n`` is timed in ``clk_mem``.
+``eth_locked`` falling resets the Ethernet TX domain and leaves the PHY out of reset.
 
 Lock indication
 ---------------
@@ -302,7 +324,7 @@ Lock indication
    * - ``mem_locked`` (link lock seen in ``clk_mem``)
      - ``led[2]``
      -
-   * - ``link_up`` (``clk_loss`` in its run state)
+   * - ``link_hold_n`` (``clk_loss`` in its run state)
      - ``led[3]``
      - 2
 

@@ -205,7 +205,10 @@ Ethernet PHY pins
    * - ``eth_rst_n``
      - output
      - 1
-     - PHY reset, equal to ``rst_eth_n``. It is low while the Ethernet TX domain is in reset
+     - PHY reset, from a flip-flop in ``clk_mem``. It is low while the button is pressed, until the
+       system PLL locks and while ``TOP_RESET`` bit 3 or 11 is set, and rises two ``clk_mem`` edges
+       later. The PHY may stop ``eth_refclk`` while it is low and start it at any time after it
+       rises, and the Ethernet TX domain stays in reset until the Ethernet PLL has locked again
 
 The PHY must run in RGMII-RXID mode, with its receive clock delay on and its transmit clock delay
 off. A PHY with its receive delay off is not captured, and one that adds a transmit delay samples
@@ -254,8 +257,10 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
 domain. The sources are the reset button for every domain, the lock of the PLL feeding the domain
 (no PLL feeds ``clk_eth_rx``), the clock-loss detector for ``rst_link_n``, and the host soft-reset
 register (``TOP_RESET``, under "Host registers (target 0)") for each domain alone except the host
-domain, which has none. A crossing whose either side is in reset is reset as a whole, and both of
-its sides report not ready until both releases have been seen.
+domain, which has none. The Ethernet TX domain takes the button, the system PLL lock and its
+``TOP_RESET`` bits through ``eth_rst_n`` and is released after that pin and the Ethernet PLL lock.
+A crossing whose either side is in reset is reset as a whole, and both of its sides report not
+ready until both releases have been seen.
 
 Three resets leave sources out, so that some state survives:
 
@@ -872,7 +877,10 @@ cycle in which the target's crossing is up, and it is answered normally. The acc
 status 1 if the crossing is still down 200 host cycles after the access began, or if it goes down
 after the request has left. Either way the status byte leaves within 256 host cycles of the
 command's last byte, and later commands are served normally. An access meant for the first cycle
-after a reset is sent straight behind a ``TOP_RESET`` pulse write.
+after a reset is sent straight behind a ``TOP_RESET`` pulse write. For target 4 that access is
+answered only if the Ethernet PLL is locked within about 2.3 us of ``eth_rst_n`` rising, because a
+PHY that stops ``eth_refclk`` in reset holds the domain until the relock (specification, "Host
+bridge"). Otherwise the access ends with status 1 and the host waits for ``HOST_CLOCKS`` bit 11.
 
 Register map
 ------------

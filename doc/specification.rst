@@ -298,9 +298,9 @@ clock is followed by "falling". The SDRAM pins cross no clock, because every SDR
      - skew under 8.14 ns
    * - ``clk_mem``
      - ``clk_host``
-     - ``link_up`` of the clock-loss detector
+     - ``link_hold_n`` of the clock-loss detector, read as ``HOST_CLOCKS[2]``
      - ``sync2`` ``u_host.u_regs.u_status``
-     - level, decoded through logic from the three state bits of ``clk_loss``
+     - level
      - none, one bit
    * - ``async``
      - ``clk_host``
@@ -336,11 +336,7 @@ destination cycles before they are sampled. The ``cut`` of each replay lane is n
 own. It is the edge of the replay FIFO's read-side ``reset_sync``, which a memory reset asserts
 asynchronously, taken through a ``sync2`` in ``clk_core``.
 
-``link_up`` reaches its synchronizer through a decode of the ``clk_loss`` state. Its row says
-"through logic", which is the only way the check accepts logic in front of a ``sync2``. ``RUN`` is
-entered from ``START`` with one state bit changing and left to ``HOLD``, and no code passed on the
-way decodes as ``RUN``, so the level cannot pulse. The PLL lock outputs are listed as ``async``
-because they belong to no clock.
+The PLL lock outputs are listed as ``async`` because they belong to no clock.
 
 ``scripts/check_crossings.py`` reads this table and the synthesized netlist after every
 ``make synth``. It traces the clock of every flip-flop, RAM port, I/O register and edge clock
@@ -371,6 +367,9 @@ feeds a domain is ANDed in (``clk_eth_rx`` has none), the clock-loss detector ho
 ``rst_link_n``, and ``TOP_RESET`` resets the link, memory, core, Ethernet TX and Ethernet RX
 domains alone. Its bits 4:0 hold a domain until they are written back to 0, and its bits 12:8
 hold it for 64 host cycles and then release it by themselves. The host domain has no soft reset.
+The button, the Ethernet TX bits of ``TOP_RESET`` and the system PLL lock reach the Ethernet TX
+domain through the PHY reset pin ``eth_rst_n``, which is released in ``clk_mem``, and the domain
+is released after that pin and the Ethernet PLL lock (see "Host bridge").
 The link registers have their own reset (``rst_regs_n``) without the clock-loss hold. The link's
 lane taps, offsets, trained flag and eye maps have one from the button alone
 (``rst_link_keep_n``), because a board that trained once must keep its taps through every relock
@@ -444,12 +443,14 @@ that cycle (see "Host bridge").
        taken in the first ``clk_host`` cycle, because ``usb_oe_n`` must be low a cycle before
        ``usb_rd_n``. The host resynchronizes by reading ``HOST_ID``
    * - Ethernet TX (``TOP_RESET[3]``)
-     - MAC, packetizer, MDIO, target 4 registers (output disabled), the frame on the wire
+     - MAC, packetizer, MDIO, target 4 registers (output disabled), the frame on the wire. The PHY
+       is held in reset through ``eth_rst_n``
      - the core side drops the rest of a grid that the reset cut
      - the core
      - grid crossing and receive counters reset. Grid port: the crossing is down and nothing is
        sent in the first ``clk_eth_tx`` cycle. Registers (target 4): the first host cycle with the
-       crossing up. The access is answered normally from the reset values. Until
+       crossing up, which waits for the Ethernet PLL to relock if the PHY stops its reference in
+       reset. The access is answered normally from the reset values. Until
        ``ETH_CTRL.enable`` is set again every grid is read and discarded, and the core does not
        stall
    * - Ethernet RX (``TOP_RESET[4]``)
@@ -2492,8 +2493,10 @@ length as follows.
   its clock after the pulse ends, so even one host cycle resets a whole domain. In 64 host cycles
   the slowest clock, ``clk_core`` at 49.152 MHz, has 52 edges.
 * The crossing comes up two edges of the domain clock and two host edges after the pulse ends, at
-  most 41 + 33 ns (5 host cycles) for the core. The unit testbench sees 2 host cycles for the link,
-  memory and Ethernet TX domains and 4 for the core.
+  most 41 + 33 ns (5 host cycles) for the core. The Ethernet TX domain adds two ``clk_mem`` edges
+  for the PHY pin in front (16 + 16 + 33 ns) and waits for the Ethernet PLL lock. The unit
+  testbench, which has no PHY pin, sees 2 host cycles for the link, memory and Ethernet TX domains
+  and 4 for the core.
 * The access must already be waiting at the release. It begins 10 host cycles after the pulse
   when both commands are sent in one transfer, and 23 to 31 cycles after it when the host waits
   for the write's response (unit testbench). 64 is twice the longer figure.
@@ -2501,9 +2504,23 @@ length as follows.
   cycles, and its status byte left 62 to 90 host cycles after its last command byte.
 
 The Ethernet TX pulse also drives ``eth_rst_n`` low for 1.07 us. The PHY part and its shortest
-reset pulse are not fixed, so a PHY that needs longer must be reset with the held bit. If the PHY
-also stops its 125 MHz reference in reset, the Ethernet PLL must relock before the domain is
-released, and an access sent behind the pulse ends with status 1 at its time-out.
+reset pulse are not fixed, so a PHY that needs longer must be reset with the held bit. ``eth_rst_n``
+is released in ``clk_mem`` two edges after the pulse, whether or not the PHY's 125 MHz reference
+runs. The Ethernet TX domain is released two ``clk_eth_tx`` edges after that and after the Ethernet
+PLL has locked. A PHY may therefore stop its reference at any time while ``eth_rst_n`` is low and
+start it again at any time after ``eth_rst_n`` rises, and the domain waits for the relock.
+
+* An access sent behind the pulse is answered normally if the Ethernet PLL is locked within about
+  140 host cycles (2.3 us) of ``eth_rst_n`` rising. Its 200-cycle time-out, begun 10 host cycles
+  into the pulse, ends 146 host cycles after it, and the releases of the pin and of the crossing
+  take about 5 of those. A PHY that keeps its reference running meets this. The testbench's PLL
+  model locks 64 reference cycles (0.51 us) after the reference returns, so there the reference may
+  return up to 1.8 us after ``eth_rst_n`` rises.
+* Otherwise the access ends with status 1 at its time-out and is counted in ``HOST_REFUSED``, and
+  the host waits for ``HOST_CLOCKS`` bit 11 before it addresses target 4 again. Target 4 then
+  answers from its reset values.
+* Once the reference has started again it must run without a gap, because every loss of the
+  Ethernet PLL lock resets the domain again.
 
 Registers (target 0, ``clk_host``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3764,10 +3781,6 @@ Weaknesses
 * In the bridge unit testbench the lowest trail of the timing copy after a marker load is 5.05 link
   cycles against its bound of 5, after the case ``double_link_drop`` added marker loads.
 
-* ``link_up`` is decoded from three state bits of ``clk_loss`` in front of the host status
-  synchronizer. The state codes keep it free of pulses, but the decode depends on the state
-  encoding that synthesis keeps. ``link_hold_n`` carries the same level from a register and could
-  feed the synchronizer instead, which would remove the exception from the crossing table.
 * The FFT lane saturates the worst preamble found from -7.6 dBFS, about 4 dB above the input range
   (the grid at 0 dBFS is 17 dB off the direct transform). Header flag bit 5 and ``SAT_GRIDS``
   report it, but the grid is not repaired.

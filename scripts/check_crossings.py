@@ -387,7 +387,7 @@ def read_crossing_table(path, clocks):
         if not bound:
             raise Failure(f"{where}: cannot parse the Bound cell '{row['Bound']}'")
         table.append({"from": ends[0], "to": ends[1], "kind": kind, "instances": instances,
-                      "logic": "through logic" in row["Method"], "bound": bound.group(1),
+                      "bound": bound.group(1),
                       "limit": float(bound.group(2)) if bound.group(2) else None, "where": where,
                       "edge": launch_edge,
                       "label": f"{ends[0] or 'any'}{' falling' if launch_edge == 'falling' else ''} -> "
@@ -434,7 +434,7 @@ def match(crossing, table):
 
 
 def compare(netlist, crossings, table, clocks):
-    errors, notes = [], []
+    errors = []
     used = defaultdict(int)
     resets = [row for row in table if row["kind"] == "reset_sync"]
     reset_scopes = tuple(f"{scope}." for scope, module in netlist.scopes.items() if module == "reset_sync")
@@ -479,18 +479,13 @@ def compare(netlist, crossings, table, clocks):
         used[row["where"]] += 1
         for edge in sorted(crossing["edges"] - {row["edge"]}):
             errors.append(f"crossing {what} is launched on the {edge} edge, the row gives {row['edge']}")
-        logic = sorted(source for source, through_logic in crossing["sources"].items() if through_logic)
-        if stage_type == "sync" and logic:
-            if row["logic"]:
-                notes.append(f"{stage} is fed through logic from {len(logic)} registers of {crossing['from']}, "
-                             f"as the table allows")
-            else:
-                errors.append(f"crossing {what} reaches synchronizer {stage} through logic")
+        if stage_type == "sync" and any(crossing["sources"].values()):
+            errors.append(f"crossing {what} reaches synchronizer {stage} through logic")
 
     for row in table:
         if not used[row["where"]]:
             errors.append(f"{row['where']}: no crossing of the netlist matches the row {row['label']}")
-    return errors, notes, used
+    return errors, used
 
 
 # ROUTED BOUNDS
@@ -604,7 +599,7 @@ def main():
         table = read_crossing_table(args.spec, clocks)
         netlist = Netlist(args.netlist, clock_names)
         crossings = find_crossings(netlist)
-        errors, notes, used = compare(netlist, crossings, table, clocks)
+        errors, used = compare(netlist, crossings, table, clocks)
         bound_lines, bound_failed = [], 0
         if args.report:
             bound_lines, bound_failed = routed_bounds(crossings, table, clocks, read_arrivals(args.report, clocks))
@@ -619,8 +614,6 @@ def main():
                   f"<- {', '.join(sorted(crossing['sources'])[:4])}")
     for row in table:
         print(f"{used[row['where']]:6d} endpoints  {row['label']}")
-    for note in notes:
-        print(f"check_crossings: note: {note}")
     if args.report:
         print(f"routed bounds from {args.report}:")
         for line in bound_lines:

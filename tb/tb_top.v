@@ -133,11 +133,14 @@ module tb_top;
     wire [3:0]  eth_txd, eth_rxd;
     wire        eth_mdio;
     wire [31:0] phy_sent_good, phy_sent_bad;
+    wire        phy_reference;
 
     rgmii_source phy (
-        .eth_refclk(eth_refclk), .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+        .eth_refclk(phy_reference), .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
         .sent_good(phy_sent_good), .sent_bad(phy_sent_bad)
     );
+
+    phy_refclk phy_clock (.reference(phy_reference), .reset_n(eth_rst_n), .refclk(eth_refclk));
 
     rgmii_monitor monitor (.eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd));
 
@@ -917,6 +920,12 @@ module tb_top;
                      sdram_b.read_faults);
         end
         check(monitor.error_count == 0, "RGMII frames");
+        if (phy_clock.stop_from >= 0) begin
+            check(phy_clock.stops == phy_clock.expected_stops && phy_clock.starts == phy_clock.stops,
+                  "PHY reference stopped in reset and running again");
+            $display("PHY reference stops %0d of %0d, starts %0d", phy_clock.stops, phy_clock.expected_stops,
+                     phy_clock.starts);
+        end
         check(monitor.frames_good == expect_packets, "grid packet count");
         check(fe_frames > 0, "front-end frames sent");
         if (expect_training >= 0)

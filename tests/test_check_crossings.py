@@ -52,6 +52,20 @@ def test_planted_crossing_fails(tmp_path, define, message):
     assert message in output
 
 
+def test_decode_before_a_synchronizer_fails(tmp_path):
+    # The row names the decode in its method, which must not let logic in front of a sync2.
+    netlist = synthesize(tmp_path, "PLANT_DECODE")
+    spec = tmp_path / "spec.rst"
+    spec.write_text(SPEC.read_text() + "   * - ``clk_a``\n     - ``clk_b``\n     - state 5 of the sequencer\n"
+                    "     - ``sync2`` ``u_decode``\n     - level, decoded through logic from the state bits\n"
+                    "     - none, one bit\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), "--spec", str(spec), "--netlist", str(netlist)],
+                            capture_output=True, text=True, timeout=120)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0, output
+    assert "reaches synchronizer u_decode.meta through logic" in output, output
+
+
 def test_stale_row_fails(tmp_path, clean):
     spec = tmp_path / "spec.rst"
     spec.write_text(SPEC.read_text().replace("``pulse_sync`` ``u_taken``", "``pulse_sync`` ``u_gone``"))

@@ -204,6 +204,9 @@ Trellis can set DRIVE only on 3.3 V pins. nextpnr warns and drops it elsewhere, 
 DRIVE for the 2.5 V outputs, and they keep the bitstream default. The RGMII transmit drive is not
 chosen until the tools can set it.
 
+``eth_rst_n`` comes from a flip-flop on ``clk_mem`` (``u_rst_phy``) and never waits on a clock of
+the PHY, because a PHY may stop its reference on ``eth_refclk`` while it is in reset.
+
 Pin table
 ~~~~~~~~~
 

@@ -78,6 +78,7 @@ module prach_top (
     wire rst_watch_n;                    // clock-loss detector and SDRAM state, kept through a memory soft reset
     wire rst_core_tables_n;              // core shifts and list counts, kept through a core soft reset
     wire rst_mem_n, rst_core_n, rst_host_n, rst_eth_n, rst_ethrx_n, rst_link_n, rst_link_regs_n;
+    wire rst_phy_n;                      // PHY reset pin, timed in clk_mem
     wire rst_link_keep_n;                // link taps, offsets and trained flag, button and configuration only
     wire rst_link_count_n;               // tap controller counters, as rst_link_regs_n
 
@@ -86,7 +87,10 @@ module prach_top (
     reset_sync u_rst_core  (.clk(clk_core),   .rst_n(board_n & sys_locked & ~soft_reset[2]),  .rst_sync_n(rst_core_n));
     reset_sync u_rst_ctab  (.clk(clk_core),   .rst_n(board_n & sys_locked),                   .rst_sync_n(rst_core_tables_n));
     reset_sync u_rst_host  (.clk(clk_host),   .rst_n(board_n & host_locked),                  .rst_sync_n(rst_host_n));
-    reset_sync u_rst_eth   (.clk(clk_eth_tx), .rst_n(board_n & eth_locked & ~soft_reset[3]),  .rst_sync_n(rst_eth_n));
+    // A PHY may stop eth_refclk, and with it clk_eth_tx, while it is in reset, so its reset is released
+    // in clk_mem. The Ethernet TX domain then waits for that release and for the Ethernet PLL to relock.
+    reset_sync u_rst_phy   (.clk(clk_mem),    .rst_n(board_n & sys_locked & ~soft_reset[3]),  .rst_sync_n(rst_phy_n));
+    reset_sync u_rst_eth   (.clk(clk_eth_tx), .rst_n(rst_phy_n & eth_locked),                 .rst_sync_n(rst_eth_n));
     reset_sync u_rst_ethrx (.clk(clk_eth_rx), .rst_n(board_n & ~soft_reset[4]),               .rst_sync_n(rst_ethrx_n));
     reset_sync u_rst_link  (.clk(clk_link),   .rst_n(board_n & sys_locked & link_hold_n & ~soft_reset[0]),
                             .rst_sync_n(rst_link_n));
@@ -369,7 +373,7 @@ module prach_top (
     wire       rx_delay_loadn, rx_delay_move, rx_delay_direction;
 
     assign eth_mdio  = mdio_oe ? mdio_o : 1'bz;
-    assign eth_rst_n = rst_eth_n;
+    assign eth_rst_n = rst_phy_n;
 
     eth_top u_eth (
         .clk_core(clk_core), .rst_core_n(rst_core_n),

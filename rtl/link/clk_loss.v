@@ -7,7 +7,7 @@ module clk_loss #(
     input      clk,
     input      rst_n,
     input      link_beat,       // toggle from clk_link, one edge every 4 link cycles
-    output reg link_hold_n,     // low holds rst_link_n
+    output reg link_hold_n,     // low holds rst_link_n, high exactly in RUN
     output reg eclk_stop,       // ECLKSYNCB STOP
     output reg clkdiv_rst,      // CLKDIVF RST
     output     link_up,
@@ -101,12 +101,18 @@ module clk_loss #(
                         lost_event  <= 1'b1;
                     end
                 end
-                default:
-                    state <= HOLD;
+                default: begin
+                    state       <= HOLD;
+                    link_hold_n <= 1'b0;
+                    eclk_stop   <= 1'b0;
+                    clkdiv_rst  <= 1'b0;
+                end
             endcase
         end
     end
 
-    assign link_up = (state == RUN);
+    // The status synchronizer and the LED take the flop, because a decode of the state can pass
+    // RUN on the step from DIV_RUN to START, which changes all three bits.
+    assign link_up = link_hold_n;
 
 endmodule

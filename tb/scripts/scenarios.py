@@ -298,6 +298,15 @@ def rate_scenario(case, sfn, subframe, frames, count, ppm, occasions_log2=0, per
     }
 
 
+# PHY REFERENCE STOPPED IN RESET
+ETH_PULSE = 1 << (RESET_PULSE + RESET_BITS["eth"])
+ETH_CLOCKS_UP = (0x803, 0x803)            # HOST_CLOCKS: both PLLs locked, target 4 crossing up
+PHY_RELOCK_NS = 20000                     # pulse, 10 us without reference, relock, with room
+PHY_START_US = 40                         # configuration to the first target 4 access, with room
+ETH_RESET_READS = [("read", "ETH_CTRL", 0), ("read", "ETH_DST_IP", 0xC0A80101), ("read", "ETH_PORTS", 0xC350C350),
+                   ("read", "ETH_TX_GRIDS", 0)]
+
+
 # LINK RESET WHILE ARMED
 LINK_HELD = 1 << RESET_BITS["link"]
 LINK_PULSE = 1 << (RESET_PULSE + RESET_BITS["link"])
@@ -580,6 +589,37 @@ SCENARIOS = {
         "link_final": dict(CLEAN_LINK, LNK_LOCKS=1, LNK_WINDOWS=2),
         "final": dict(CLEAN_FINAL, OCC_COUNT=2, WIN_COUNT=2, GRIDS_DONE=4, ETH_TX_GRIDS=8),
         "plusargs": ["+fe_ppm=-30", "+fe_drift_ppm=20", "+fe_drift_us=400", "+osc_ppm=15", "+usb_stall=10"],
+    },
+    # A PHY that stops its reference 200 ns after RESET_N falls and starts it 10 us after the
+    # release. A pulse of the Ethernet TX reset then stops the PLL's input, and the domain must come
+    # back once the PLL has relocked. The access sent behind the pulse ends at its time-out, target 4
+    # answers from its reset values afterwards, and the grids leave once the host has set it up again.
+    # The receive frames come after the reset.
+    "phy_reset": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 8000,
+        "steps": [("read", "HOST_CLOCKS", *ETH_CLOCKS_UP), ("write", "ETH_DST_IP", 0xC0A80102),
+                  ("read", "ETH_DST_IP", 0xC0A80102), ("write", "TOP_RESET", ETH_PULSE),
+                  ("lines", ["E 1", "RL %08x" % REGISTERS["ETH_PORTS"]]),
+                  ("read", "HOST_FAIL_ADDR", REGISTERS["ETH_PORTS"]), ("lines", ["D %d" % PHY_RELOCK_NS]),
+                  ("read", "HOST_CLOCKS", *ETH_CLOCKS_UP)] + ETH_RESET_READS +
+                 [("network",), ("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(CLEAN_FINAL, HOST_REFUSED=1),
+        "plusargs": SHORT_PLUSARGS + ["+phy_ref_stop_from=1", "+phy_ref_stops=1", "+phy_rx_start_us=100"],
+    },
+    # The same PHY from configuration, so the Ethernet PLL starts without a reference. The host waits
+    # for the domain before its first access to target 4.
+    "phy_reset_start": {
+        "occasions": [{"case": "ci_short", "subframe": 1, "occasion": 0}],
+        "start_gap": 8000,
+        "network_at_start": False,
+        "steps": [("lines", ["M %d" % (MARK_TIME + PHY_START_US // 10), "P"]),
+                  ("read", "HOST_CLOCKS", *ETH_CLOCKS_UP)] + ETH_RESET_READS +
+                 [("network",), ("tables", 0), ("schedule", 0), ("until", 0, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": CLEAN_FINAL,
+        "plusargs": SHORT_PLUSARGS + ["+phy_ref_stop_from=0", "+phy_ref_stops=1", "+phy_rx_start_us=100"],
     },
     # Receive frames of every kind the receiver judges, sent while the grids leave.
     "eth_rx": {
@@ -2181,7 +2221,9 @@ def frame_lines(scenario, results, origin, number, frames, lead_ns):
 
 
 def host_script(scenario, results, directory, origin, packet_count):
-    lines = [read("HOST_ID", 0x50524143)] + network_writes()
+    lines = [read("HOST_ID", 0x50524143)]
+    if scenario.get("network_at_start", True):
+        lines += network_writes()
     for step in scenario.get("steps", [("tables", 0), ("schedule", 0)]):
         kind, args = step[0], step[1:]
         if kind == "tables":
@@ -2395,6 +2437,8 @@ CI_SECONDS = {
     "ci_f3_short": 156, "ci_f3_offset": 158,
     # several occasions per window, from a run of the two alone, side by side
     "fdm_cut": 262, "fdm_short": 143,
+    # a PHY that stops its reference in reset, from a run of the two alone, side by side
+    "phy_reset": 162, "phy_reset_start": 159,
 }
 
 

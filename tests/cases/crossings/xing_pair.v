@@ -101,6 +101,18 @@ module xing_pair (
         stray <= count_a[0];
 
     assign stray_b = stray;
+`elsif PLANT_DECODE
+    // one state of a clk_a sequencer decoded in front of a clk_b synchronizer
+    reg [2:0] state_a;
+
+    always @(posedge clk_a or negedge rst_a_n) begin
+        if (!rst_a_n)
+            state_a <= 3'd0;
+        else if (send_a)
+            state_a <= state_a + 3'd1;
+    end
+
+    sync2 u_decode (.clk(clk_b), .rst_n(rst_b_n), .d(state_a == 3'd5), .q(stray_b));
 `else
     assign stray_b = 1'b0;
 `endif
