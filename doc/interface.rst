@@ -1992,6 +1992,10 @@ does not see are listed in the specification ("Where requests meet").
    * - a host reset and a command in progress
      - The command gets no response. A target that already has ``rb_req`` finishes the access and
        its acknowledge is dropped. ``TOP_RESET`` returns to 0, which releases every held domain.
+   * - a host reset and a sample load
+     - A running load is cut, and its occasions are counted once in ``DROP_RESET``. A request not
+       yet started waits until the load FIFO is up again. The words sent before the reset are
+       lost, so the host writes 0 to ``LOAD_CTRL.request`` and starts the load again.
    * - a ``TOP_RESET`` pulse bit and its pulse still running
      - The count restarts at 64 host cycles.
    * - a held bit and a pulse bit of one domain
@@ -2036,7 +2040,8 @@ does not see are listed in the specification ("Where requests meet").
        own arm.
    * - a schedule write and the next arm
      - The sequencer does not arm while a schedule write settles (four memory cycles after the
-       write), so an arm never takes a half-checked schedule. A window already captured keeps the
+       write), so an arm does not take a half-checked schedule, except from a write in the cycle
+       of the arm decision (specification, "Weaknesses"). A window already captured keeps the
        descriptor of its own arm.
    * - a ``FREQ_OFS01`` or ``FREQ_OFS23`` write and an occasion
      - The offsets are latched at arm, or when a load starts, and travel in the descriptor, so a

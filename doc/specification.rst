@@ -1147,9 +1147,10 @@ Sequencer
    * - ``INIT`` (0)
      - both controllers initialized: ``IDLE``
    * - ``IDLE`` (1)
-     - valid load request, channels idle and bridge ready: ``LOAD``. Invalid load: refuse. Schedule
-       enabled and valid, copy valid, channels idle, arm state ``00``, bridge ready, and the link
-       trained if training is required: latch the schedule, raise ``arm_req``, ``ARMED``
+     - valid load request, host crossing up, channels idle and bridge ready: ``LOAD``. Invalid
+       load: refuse. Schedule enabled and valid, copy valid, channels idle, arm state ``00``,
+       bridge ready, and the link trained if training is required: latch the schedule, raise
+       ``arm_req``, ``ARMED``
    * - ``ARMED`` (2)
      - ``ack``: lower ``arm_req``, ``CAPTURE``. Load request, schedule write, enable cleared, bridge
        not ready or armed tick timed out: lower ``arm_req``, ``WITHDRAW``
@@ -3414,13 +3415,15 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        overrun, short and second-``sow`` windows, host load, load refusal and cancel, core reset in
        mid-replay, the window model's counterexamples as directed cases (withdrawal sweep, link and
        memory resets around the arm and inside a window), a memory reset across a marker, two
-       link drops in one cycle and in consecutive cycles, ``HOST_DROPS`` against the drop
+       link drops in one cycle and in consecutive cycles, a host reset during a load at ``M`` of
+       1, 2, 4 and 8 (``DROP_RESET`` +``M``, one load start) and without a load, ``HOST_DROPS`` against the drop
        counters in every case, handshake assertions on every arm and withdrawal, the timing copy's
        trail at every load and frame, burst buffer address clashes, no unknown control output
      - tRCD of 2, ``RD_LAT`` of 6 or 8, gaps not expanded, core reset not cutting the replay. Removed
        one at a time: the overrun and second-``sow`` checks, the withdrawal hold-off, the ``ack``
        during a withdrawal, the ``cap_up`` condition of the arm, each load refusal check, the load
-       cancel and the wait for the last pages before the descriptor. In every run: the length
+       cancel, the wait for the last pages before the descriptor and ``host_up`` in the load
+       start. In every run: the length
        check removed, the copy loaded from markers only, the position load
        taken on arrival, SDRAM write data read from the slot being filled, link drops added to
        ``HOST_DROPS`` bit by bit
@@ -3747,6 +3750,16 @@ Not built or not run
 Weaknesses
 ~~~~~~~~~~
 
+* The sequencer's arm decision is registered a cycle ahead, and ``sched_changed`` rises a cycle
+  after a schedule write, so a write in the cycle of the decision is not seen by it. The arm can
+  then latch the new period and offset with the old start and length, against the interface's rule
+  that an arm never takes a half-checked schedule. A sweep of write times around an arm in a
+  scratch testbench, not kept, found it at 1 of 32. A load that starts in that cycle is checked
+  against the old schedule in the same way, and the sweep started two loads on a format 2 write.
+* Rewriting ``LOAD_LEN`` while its request is pending can start the load with a length checked a
+  cycle late, for the same reason.
+* A refused load request raises the refusal on two cycles, because the request clears two cycles
+  after the decision. The refused bit is set either way, so no register shows it.
 * ``WIN_COUNT`` counts an occasion when its last word is in the replay FIFOs, not when the core has
   read it. A core reset in those last microseconds leaves that occasion counted as served with no
   grid, and the cut adds ``M - n`` for the occasions after it. A ``replay_over`` in the cycle the
@@ -3763,8 +3776,10 @@ Weaknesses
 * The bridge testbench's occasion cases read internal signals of the sequencer and registers for
   their balance, tick and handshake checks, and its core model takes each descriptor at once. The
   real core's drain before the next descriptor (about 4.5 us) is measured only in the rate runs.
-  A window captured with no tick of its own, and a host-domain reset during a load, are not tested
-  at ``M`` above 1.
+  A window captured with no tick of its own is not tested at ``M`` above 1. The host-domain reset
+  cases (``load_host_reset`` and ``fdm_load_host_reset``) pause the host before the reset, because a
+  reset that lands on a page write leaves the channels busy, and a stale load request could not
+  start then even in the old sequencer.
 * ``fdm_cut`` expects no grid from its first window, which holds only while the core reset lands
   before occasion 0's correction sends anything (about 370 us to spare).
 * The core testbench replays refused occasions after the first one only in part, so a refused band

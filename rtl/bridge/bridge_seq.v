@@ -364,12 +364,13 @@ module bridge_seq #(
     end
 
     // The idle decisions are registered one cycle ahead, because they fan out to the whole
-    // descriptor. Only the sequencer starts the channels, so the flags cannot go stale.
+    // descriptor. Only the sequencer starts the channels, so the flags cannot go stale. The load
+    // request clears a cycle after a cut, so load_ready also needs host_up.
     // can_load, can_arm and refuse_load are taken from the same sample of load_request and
     // load_ok, so at most one of them is set.
     wire untrained = sched_train && !lnk_trained;      // training required and missing
     wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
-    wire load_ready = init_done && channels_idle && load_request && load_ok && !maint_busy;
+    wire load_ready = init_done && channels_idle && load_request && load_ok && host_up && !maint_busy;
     wire arm_ready = !load_request && sched_enable && sched_valid && !sched_changed && copy_valid &&
                      channels_idle && !arm_ack_q && !arm_seen_q && cap_up && !maint_busy && !untrained;
     reg         can_load;

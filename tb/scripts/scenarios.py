@@ -1121,6 +1121,23 @@ FDM_SCENARIOS = {
         "processing_us": 15000,
         "full": True,
     },
+    # The USB clock stops for 30 us after four blocks of a file of two occasions, so the host PLL
+    # unlocks and the host domain resets during the load. The cut file is a reset drop of two, and
+    # the next live window carries those two in its drop count. The pause lets the last block's page
+    # reach SDRAM first, because a cut that meets a page write finds the channels busy.
+    "fdm_load_host_reset": {
+        "occasions": [{"case": "ci_fdm2", "occasion": 0, "load": True, "dropped": True},
+                      {"case": "ci_fdm2", "subframe": 2, "occasion": 0, "seed": 50}],
+        "start_gap": 6000,
+        "steps": [("tables", 1), ("schedule_off", 0), ("load", 0, 4), ("lines", ["D 10000"]), ("state", "LOAD"),
+                  ("usb_clock_stop", 30000), ("read", "DROP_RESET", 2), ("read", "HOST_DROPS", 2),
+                  ("read", "LOAD_CTRL", 0), ("read", "OCC_COUNT", 0), ("state", "IDLE"), ("schedule", 1),
+                  ("until", 1, 6144 + 200), ("link_checks",)],
+        "link_final": dict(CLEAN_LINK, LNK_LOCKS=1),
+        "final": dict(FDM_FINAL, OCC_COUNT=2, WIN_COUNT=2, DROP_RESET=2, HOST_DROPS=2, GRIDS_DONE=4, ETH_TX_GRIDS=8,
+                      LOAD_CTRL=0),
+        "plusargs": ["+fe_ppm=-20", "+usb_stall=10"],
+    },
     # Rates of windows of several occasions at the shortest period the specification's table gives
     # them, and eight occasions every 10 ms, where every other tick is a busy drop of eight. Run by
     # name in make rates only, which judges them.
@@ -2256,9 +2273,13 @@ def host_script(scenario, results, directory, origin, packet_count):
         elif kind == "reset":
             lines += reset_lines(*args)
         elif kind == "load":
+            # the first or second half of the lines, or the length, the request and the first n blocks
             load_lines = sample_load_lines(results[args[0]])
             half = len(load_lines) // 2
-            lines += load_lines[:half] if args[1] == "first" else load_lines[half:]
+            if isinstance(args[1], int):
+                lines += load_lines[:2 + args[1]]
+            else:
+                lines += load_lines[:half] if args[1] == "first" else load_lines[half:]
         elif kind == "write":
             lines.append(write(*args))
         elif kind == "read":
@@ -2439,6 +2460,8 @@ CI_SECONDS = {
     "fdm_cut": 262, "fdm_short": 143,
     # a PHY that stops its reference in reset, from a run of the two alone, side by side
     "phy_reset": 162, "phy_reset_start": 159,
+    # a host reset in a load, from a run of it alone on a machine at load 8 to 12
+    "fdm_load_host_reset": 266,
 }
 
 

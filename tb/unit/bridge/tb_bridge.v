@@ -246,12 +246,15 @@ module tb_bridge;
   reg load_valid = 0; reg [31:0] load_data = 0; wire load_ready;
   integer host_words = 0, host_total = 0, host_rate = 15;
   reg [7:0] host_file = 0;
-  always @(posedge clk_host) begin
-    if (load_valid && load_ready) host_words = host_words + 1;
-    if (!load_valid || load_ready) begin
-      if (host_words < host_total && ($random & host_rate) == 0) begin
-        load_valid <= 1; load_data <= hpat(host_file, host_words / 4, host_words % 4);
-      end else load_valid <= 0;
+  always @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) load_valid <= 0;
+    else begin
+      if (load_valid && load_ready) host_words = host_words + 1;
+      if (!load_valid || load_ready) begin
+        if (host_words < host_total && ($random & host_rate) == 0) begin
+          load_valid <= 1; load_data <= hpat(host_file, host_words / 4, host_words % 4);
+        end else load_valid <= 0;
+      end
     end
   end
 
@@ -408,6 +411,7 @@ module tb_bridge;
   integer groups = 0, group_size = 0;     // windows described to their last occasion
   integer group_band [0:7];
   realtime desc_taken_at = 0;
+  reg taken_source = 0, taken_drops = 0; reg [2:0] taken_index = 0; reg [15:0] taken_drop_count = 0;
   integer early_descs = 0;                // descriptors taken while the occasion before was read
 
   always @(posedge clk_core) begin
@@ -448,6 +452,7 @@ module tb_bridge;
     begin
       {occ, sfn, sub, fmt, band, index, log2, bank, len, p2s, p2l, err, src, zf, drp, count, trn, freq} = d;
       have_desc <= 1; descs = descs + 1;
+      taken_source = src; taken_index = index; taken_drops = drp; taken_drop_count = count;
       cur_occ = occ; cur_len = len; cur_p2s = p2s; cur_p2l = p2l;
       cur_src = src; lane_done[0] = 0; lane_done[1] = 0; window_cut = 0;
       lane_pass[0] = 0; lane_pass[1] = 0; lane_idx[0] = 0; lane_idx[1] = 0;
@@ -556,7 +561,7 @@ module tb_bridge;
   // The protocol model's rules, checked on every arm, withdrawal and capture of the run.
   reg [3:0] state_q = 0; reg arm_req_q = 0; reg [1:0] cap_up_q = 0; reg [1:0] code_q = 0;
   integer withdraw_cycles = 0, withdraw_takes = 0, armed_takes = 0, withdraw_exits = 0;
-  integer words_a = 0, words_b = 0, captures = 0, capture_fails = 0;
+  integer words_a = 0, words_b = 0, captures = 0, capture_fails = 0, load_starts = 0;
   wire [3:0] seq_state = dut.u_seq.state;
   reg trace = 0;                          // +states prints every sequencer state change
   always @(posedge clk_mem) begin
@@ -589,6 +594,7 @@ module tb_bridge;
     end
     if (state_q == S_WITHDRAW && seq_state == S_CAPTURE) withdraw_takes = withdraw_takes + 1;
     if (seq_state == S_LOAD && state_q != S_LOAD) begin
+      load_starts = load_starts + 1;
       trained_at_load = trained_l;
       band_at_load = band_shadow; log2_at_load = log2_shadow;
       if (dut.maint_busy) fail("load started while the bridge is not ready");
@@ -691,6 +697,7 @@ module tb_bridge;
   integer occ, win, busy, lnk, fmt, rst, trn, untrn, drops;
   integer occ0, win0, busy0, lnk0, fmt0, rst0, trn0, untrn0, drops0, descs0, host0;
   integer reset_events = 0, reset_events0, ticks = 0, ticks0, busy_ticks = 0, busy_ticks0;
+  integer files_cut = 0, files_cut0;      // occasions of host files cut by a host reset
   always @(posedge clk_mem) if (rst_mem_n) begin
     if (dut.u_seq.replay_cut && (seq_state == S_DESC_WAIT || seq_state == S_REPLAY)) reset_events = reset_events + 1;
     if (dut.u_seq.occasion_tick) ticks = ticks + 1;
@@ -716,11 +723,12 @@ module tb_bridge;
     counters;
     occ0 = occ; win0 = win; busy0 = busy; lnk0 = lnk; fmt0 = fmt; rst0 = rst; trn0 = trn; untrn0 = untrn;
     drops0 = drops; descs0 = descs; host0 = host_descs;
-    reset_events0 = reset_events; ticks0 = ticks; busy_ticks0 = busy_ticks;
+    reset_events0 = reset_events; ticks0 = ticks; busy_ticks0 = busy_ticks; files_cut0 = files_cut;
   end endtask
   // Deltas since the snapshot. A value of -1 is not checked, but every occasion must still land in
   // exactly one counter, HOST_DROPS must follow the six drop counters, and no failed window may
-  // send a descriptor.
+  // send a descriptor. The occasions of a cut host file have no tick, so they are added to
+  // OCC_COUNT here.
   task expect_drops(input string name, input integer d_occ, input integer d_win, input integer d_busy,
                     input integer d_link, input integer d_fmt, input integer d_rst, input integer d_train,
                     input integer d_untrained);
@@ -736,7 +744,7 @@ module tb_bridge;
         (d_fmt >= 0 && fmt - fmt0 != d_fmt) || (d_rst >= 0 && rst - rst0 != d_rst) ||
         (d_train >= 0 && trn - trn0 != d_train) || (d_untrained >= 0 && untrn - untrn0 != d_untrained))
       fail({name, ": counter deltas"});
-    if (occ - occ0 != live + dropped)
+    if (occ - occ0 + (files_cut - files_cut0) != live + dropped)
       fail({name, ": occasion not accounted exactly once"});
     if (drops - drops0 != dropped)
       fail({name, ": HOST_DROPS against the drop counters"});
@@ -1411,14 +1419,14 @@ module tb_bridge;
   end
 
   // OCCASION BALANCE
-  // At every idle point OCC_COUNT equals the live occasions of WIN_COUNT plus the six drop
-  // counters, less the difference found when the watch starts. A point is four quiet cycles in
-  // IDLE or ARMED, with no tick waiting for its window.
+  // At every idle point OCC_COUNT and the occasions of cut host files equal the live occasions of
+  // WIN_COUNT plus the six drop counters, less the difference found when the watch starts. A point
+  // is four quiet cycles in IDLE or ARMED, with no tick waiting for its window.
   reg balance_watch = 0; integer balance_base = 0, balance_points = 0, quiet_cycles = 0;
   function integer balance_now();
-    balance_now = dut.u_seq.occasion_count - (dut.u_regs.win_count - host_descs) - dut.u_regs.busy_count - dut.u_regs.link_count -
-                  dut.u_regs.format_count - dut.u_regs.reset_count - dut.u_regs.train_count -
-                  dut.u_regs.untrained_count;
+    balance_now = dut.u_seq.occasion_count + files_cut - (dut.u_regs.win_count - host_descs) -
+                  dut.u_regs.busy_count - dut.u_regs.link_count - dut.u_regs.format_count - dut.u_regs.reset_count -
+                  dut.u_regs.train_count - dut.u_regs.untrained_count;
   endfunction
   always @(posedge clk_mem) if (rst_mem_n && balance_watch) begin
     if ((seq_state == S_IDLE || seq_state == S_ARMED) && !dut.u_seq.occasion_tick && dut.u_seq.occasion_add == 0 &&
@@ -1629,6 +1637,98 @@ module tb_bridge;
     case_result("fdm_handshake", e);
   end endtask
 
+  // HOST RESET DURING A LOAD
+  // The host domain goes down part way through a file of M occasions, as it does when the host PLL
+  // unlocks, and comes back 30 us later. The file's M occasions are reset drops, counted once, and
+  // the next live window's descriptor carries them in drop_count. The host stops inside a page and
+  // its last words settle before the reset, because a cut that meets a page write finds the
+  // channels busy.
+  localparam LOAD_FRAMES = 3000;
+  localparam real HOST_DOWN = 30_000.0;
+  task host_reset_in_load(input [1:0] log2); integer m, g, d, t, starts; reg [15:0] expected; begin
+    m = 1 << log2;
+    stall_pct = log2 > 2'd1 ? FULL_RATE : 30;
+    rb_write(A_SCHED_CTRL, sched(2'd0, log2) & ~32'd1);
+    t = 0;
+    while (t < 100) begin @(posedge clk_mem); t = (seq_state == S_IDLE) ? t + 1 : 0; end
+    while (have_desc) @(posedge clk_core);
+    balance_start; snapshot;
+    starts = load_starts;
+
+    // part of the file, then the host domain down and back
+    host_file = 8'h10 + log2; host_rate = 3; format_at_load = 2'd0;
+    rb_write(A_LOAD_LEN, LOAD_FRAMES);
+    rb_write(A_LOAD_CTRL, 1);
+    host_total = 4 * LOAD_FRAMES; host_words = 0;
+    t = 0;
+    while (!(seq_state == S_LOAD && dut.u_seq.load_count > 2500) && t < 100000) begin @(posedge clk_mem); t = t + 1; end
+    host_total = 0;
+    repeat (400) @(posedge clk_mem);
+    if (seq_state != S_LOAD) fail("host file not loading");
+    files_cut = files_cut + m;
+    rst_host_n = 0;
+    #(HOST_DOWN);
+    rst_host_n = 1;
+    repeat (20) @(posedge clk_mem);
+    if (load_starts - starts != 1) begin
+      fail("load started again after the host reset cut it");
+      if (errors < 40) $display("   %0d load starts", load_starts - starts);
+    end
+    rb_read(A_LOAD_CTRL, v);
+    if (v[1:0] !== 2'b00) fail("LOAD_CTRL after a host reset in the load");
+
+    // the next live window
+    while (!(lfpos > 50 && lfpos < MARKER_FRAMES - 100)) @(posedge clk_mem);
+    g = groups; d = descs;
+    rb_write(A_SCHED_CTRL, sched(2'd0, log2));
+    t = 0;
+    while (descs == d && t < 3 * RADIO_CYCLES) begin @(posedge clk_core); t = t + 1; end
+    expected = drops0 + m;
+    if (descs == d) fail("no descriptor after the host reset");
+    else if (taken_source || taken_index != 0 || !taken_drops || taken_drop_count !== expected) begin
+      fail("drop count of the first descriptor after the host reset");
+      if (errors < 40)
+        $display("   source %b index %0d drops %b drop_count %0d, expected %0d", taken_source, taken_index, taken_drops,
+                 taken_drop_count, expected);
+    end
+    wait_groups(1);
+    settle;
+    expect_drops($sformatf("host reset in a load of %0d occasions", m), m * (ticks - ticks0), m * (groups - g),
+                 m * (busy_ticks - busy_ticks0), 0, 0, m, 0, 0);
+    balance_end($sformatf("host reset in a load of %0d", m));
+  end endtask
+
+  // A host reset of 100 us with no load, from just before a tick, counts nothing.
+  task host_reset_no_load; integer m, g, starts; begin
+    m = 2;
+    stall_pct = 30;
+    rb_write(A_SCHED_CTRL, sched(2'd0, 2'd1));
+    settle; balance_start; snapshot;
+    g = groups; starts = load_starts;
+    wait_frame(MARKER_FRAMES - 150);
+    rst_host_n = 0;
+    #(100_000.0);
+    rst_host_n = 1;
+    wait_groups(1);
+    settle;
+    expect_drops("host reset with no load", m * (ticks - ticks0), m * (groups - g), 0, 0, 0, 0, 0, 0);
+    if (ticks == ticks0) fail("no tick while the host domain was down");
+    if (load_starts != starts) fail("load started by a host reset");
+    rb_read(A_LOAD_CTRL, v);
+    if (v[1:0] !== 2'b00) fail("LOAD_CTRL after a host reset");
+    balance_end("host reset with no load");
+  end endtask
+
+  task case_load_host_reset; integer e, k; begin
+    e = errors;
+    settle;
+    rb_write(A_WIN_LEN_F0, WF);
+    for (k = 0; k < 4; k = k + 1) host_reset_in_load(k);
+    host_reset_no_load;
+    stall_pct = 30;
+    case_result("load_host_reset", e);
+  end endtask
+
   // SEQUENCE
   initial begin
     if ($test$plusargs("vcd")) begin $dumpfile("tb.vcd"); $dumpvars(0, tb_bridge); end
@@ -1676,6 +1776,7 @@ module tb_bridge;
     if (run("fdm_sched_write")) case_fdm_sched_write;
     if (run("fdm_host_load")) case_fdm_host_load;
     if (run("fdm_handshake")) case_fdm_handshake;
+    if (run("load_host_reset")) case_load_host_reset;
 
     while (have_desc) @(posedge clk_core);
     repeat (50) @(posedge clk_mem);
