@@ -209,7 +209,7 @@ not come from the PHY, because ``clk_eth_tx`` stops whenever the PHY stops ``eth
    * - ``rst_link_keep_n``
      - ``clk_link``
      - ``u_rst_lkeep``
-     - button
+     - configuration, and the button until the first release
      - lane taps and offsets, trained flag and eye maps
    * - ``rst_mem_n``
      - ``clk_mem``
@@ -252,6 +252,13 @@ not come from the PHY, because ``clk_eth_tx`` stops whenever the PHY stops ``eth
      - button, ``TOP_RESET`` bit 4 or 12
      - receive frame check and its counters
 
+``rst_link_keep_n`` is asserted from configuration until the link clock first runs. Its release
+sets ``link_keep_done`` (power-up value 0), which is ORed with the button in front of
+``u_rst_lkeep``, so every later press leaves the lane taps where training put them, and with them
+the pin-to-FIFO latency. The DELAYF cells agree with the tap controller's shadows, because they
+load DEL_VALUE at configuration and change only on MOVE and LOADN, and a later press neither pulls
+LOADN low nor cuts a MOVE pulse short (the mover sits in ``rst_link_keep_n``).
+
 ``TOP_RESET`` bits 4:0 hold their domain until they are written back to 0. Bits 12:8 hold it for
 64 host cycles (1.07 us) and then clear themselves. Both come from one flip-flop per domain in
 ``clk_host``, so the asynchronous reset inputs never see a decode glitch. The button is not
@@ -269,8 +276,9 @@ clocks:
    edges after the system PLL locks. ``eth_rst_n`` then takes the PHY out of reset.
 2. ``rst_host_n`` two edges after the host PLL locks, and ``rst_eth_n`` two edges after the
    Ethernet PLL locks, which waits for the PHY's reference if the PHY holds it back in reset.
-3. ``rst_link_regs_n`` two ``clk_link`` edges after the forwarded clock runs, since ``clk_loss``
-   leaves ECLKSYNCB and CLKDIVF running while it waits.
+3. ``rst_link_regs_n``, and after configuration ``rst_link_keep_n``, two ``clk_link`` edges
+   after the forwarded clock runs, since ``clk_loss`` leaves ECLKSYNCB and CLKDIVF running while
+   it waits.
 4. ``rst_link_n`` once ``clk_loss`` has counted 1,024 heartbeat edges (4,096 ``clk_mem`` cycles,
    33.3 us) and run the restart sequence (40 cycles), two ``clk_link`` edges after
    ``link_hold_n`` rises.

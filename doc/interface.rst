@@ -266,8 +266,9 @@ Three resets leave sources out, so that some state survives:
 
 * the link registers (``rst_regs_n``) see only the button and the link bits of ``TOP_RESET``, so
   their counters survive a lost link clock and a loss of the system PLL lock;
-* the link's lane taps, offsets, trained flag and eye maps (``rst_link_keep_n``) see only the
-  button and configuration, so they survive ``TOP_RESET``, a lost link clock and a relock;
+* the link's lane taps, offsets, trained flag and eye maps (``rst_link_keep_n``) see only
+  configuration and a button press before the link clock first runs, so they survive every later
+  press, ``TOP_RESET``, a lost link clock and a relock;
 * the clock-loss detector and the SDRAM ``chip_ready`` flags (``rst_watch_n``) see the button and
   the system PLL lock but not ``TOP_RESET``;
 * the correction shifts and window list counts of the core (``rst_core_tables_n``) see the button
@@ -413,15 +414,16 @@ The host sees the scan through these registers:
 * a scan that meets a normal frame, loses lock outside its second phase, or finds a lane with no
   run ends as failed. Every lane returns to the tap and offset it had before, the trained flag is
   unchanged, ``LNK_TRAIN_FAILS`` counts it, ``LNK_STATUS[12]`` is set and ``LNK_STATUS[21:13]``
-  shows the lanes without a run;
+  shows the lanes without a run. A normal frame that arrives while the second phase holds lock
+  ends the scan only once lane 8 is back at the centre of its eye and lock is released;
 * the eye maps are read in ``LNK_EYE``, and each lane's chosen run of the last completed scan in
   ``LNK_LANE_l[23:10]``;
 * bit errors of training frames received outside a scan, at each lane's own tap and offset, are
   counted in ``LNK_LANE_ERR_l``.
 
-The trained flag, the taps, the offsets and the eye maps are kept through a link reset, a lost clock
-and a relock. The button and configuration reload the reset taps, set every offset to 0 and clear
-the flag.
+The trained flag, the taps, the offsets and the eye maps are kept through the button, a link
+reset, a lost clock and a relock, so the pin-to-FIFO latency stays at its calibrated value.
+Configuration loads the reset taps, sets every offset to 0 and clears the flag.
 
 Capture window and grant
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1039,10 +1041,11 @@ Link registers (target 1)
 The registers are in ``clk_link`` and every access is acknowledged five cycles after ``rb_req``.
 While the link clock is lost no access is acknowledged, and a host access ends at its time-out. The
 counters and ``LNK_RELOCK`` are reset by ``rst_regs_n`` only. ``LNK_LANE_0`` to
-``LNK_LANE_8``, ``LNK_EYE_0`` to ``LNK_EYE_255`` and the trained flag ``LNK_STATUS[10]`` are reset
-by the button and configuration only. The other fields come from the link itself and return to
-their reset values while a lost clock holds it in reset. Words 0x00F to 0x014, 0x020 to 0x038 and
-0x100 to 0x1FF belong to the tap controller ``lnk_train``.
+``LNK_LANE_8``, ``LNK_EYE_0`` to ``LNK_EYE_255`` and ``LNK_STATUS`` bits 10 (trained), 12 and
+21:13 (last scan failed, lanes without a run) are reset by configuration only. The other fields
+come from the link itself and return to their reset values while a lost clock holds it in reset.
+Words 0x00F to 0x014, 0x020 to 0x038 and 0x100 to 0x1FF belong to the tap controller
+``lnk_train``.
 
 .. list-table::
    :header-rows: 1

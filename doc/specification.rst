@@ -371,9 +371,11 @@ The button, the Ethernet TX bits of ``TOP_RESET`` and the system PLL lock reach 
 domain through the PHY reset pin ``eth_rst_n``, which is released in ``clk_mem``, and the domain
 is released after that pin and the Ethernet PLL lock (see "Host bridge").
 The link registers have their own reset (``rst_regs_n``) without the clock-loss hold. The link's
-lane taps, offsets, trained flag and eye maps have one from the button alone
-(``rst_link_keep_n``), because a board that trained once must keep its taps through every relock
-that brings no training frames. The clock-loss detector has one without the memory soft reset (``rst_watch_n``), which it shares with
+lane taps, offsets, trained flag and eye maps have one (``rst_link_keep_n``) that is asserted from
+configuration until the link clock first runs and that the button reaches only in that time,
+because a board that trained once must keep its taps, and with them its pin-to-FIFO latency,
+through every later reset and relock that brings no training frames. The
+clock-loss detector has one without the memory soft reset (``rst_watch_n``), which it shares with
 the SDRAM controllers' ``chip_ready`` flags. A memory reset therefore leaves the link running. In the core, the correction
 shifts and list counts have their own reset (``rst_core_tables_n``) from the button and the system
 PLL lock only.
@@ -519,8 +521,8 @@ Link training
 
 ``lnk_train`` in ``clk_link`` owns the nine DELAYF cells of the gearbox. It keeps a shadow of every
 cell's tap and a goal tap per lane, and a mover brings each lane to its goal one tap at a time. The
-hunt step, the scan, a host write, the return after a failed scan and the button all act by
-setting goals, so nothing else drives the cells.
+hunt step, the scan, a host write and the return after a failed scan all act by setting goals,
+so nothing else drives the cells after configuration.
 
 The mover works in slots of four link cycles, one tap per lane per slot, all lanes together. The
 shadow and DIRECTION change at the end of the first cycle of a slot, and MOVE is high in the third
@@ -530,7 +532,10 @@ fall, and a lane never has more than one pulse in flight. We assume that the cel
 the rising edge of MOVE, with DIRECTION sampled at that edge, and that 16.3 ns high and 16.3 ns low
 are long enough. The cell model of the testbench behaves this way, but we had no device data for
 the pulse widths. LOADN is low while ``rst_keep_n`` is asserted and for four cycles after it, which
-loads DEL_VALUE (the ``RESET_TAP`` parameter) into every cell. A move across the whole range takes
+loads DEL_VALUE (the ``RESET_TAP`` parameter) into every cell. ``rst_keep_n`` is asserted only
+from configuration until the link clock first runs (see "Resets"), when the cells hold DEL_VALUE
+already. A later button press leaves LOADN high, so the cells and the shadows keep the same taps
+through it. A move across the whole range takes
 127 slots (4.1 us).
 
 Hunt step
@@ -584,9 +589,10 @@ lock. The taps at the start are saved, and the eye maps are cleared while lanes 
 
 At every tap the sequencer waits for the mover, lets ``SETTLE`` = 2 frames pass and then counts F
 frames (``LNK_TRAIN_CTRL[15:8]``, 0 taken as 1). A map bit is 1 when none of the F frames had an
-error at that lane, offset and tap. In phase 2 the bit is 1 when none had a lane 8 error at the
-lock slip. Every frame in lock counts except a good normal header, which ends the scan. The two
-settle frames also cover a frame that reports up to 3 cycles after a move.
+error at that lane, offset and tap. In phase 2 the bit is 1 when every one had a good header at
+the lock slip, of either kind. Every frame in lock counts except a good normal header judged
+without ``hold_lock``, which ends the scan. The two settle frames also cover a frame that reports
+up to 3 cycles after a move.
 
 The maps sit in a 256 x 32 memory of two DP16KD in the 1,024 x 18 mode, at word
 16 l + 4 o + w as in ``LNK_EYE``. Port A belongs to the sequencer and reads through the EBR output
@@ -614,19 +620,24 @@ set once the cells have arrived. ``LNK_LANE_l`` then shows the chosen run's low 
 Failure
 ^^^^^^^
 
-A scan fails on a good normal header, on loss of lock (including a link reset or a lost clock),
-when lane 8's map has no run, or when a lane 0 to 7 has no run of 8 taps. Every goal goes back to
-the saved tap, the offsets are untouched (they change only at the end), the flag keeps its value,
-``LNK_TRAIN_FAILS`` counts the scan and ``LNK_STATUS`` shows the failure. The lanes without a run are
-lane 8 alone if its choice failed, otherwise those of lanes 0 to 7 without a run, and none for
-the other causes. A scan that fails with lock held keeps it until lane 8 is back at its saved tap,
+A scan fails on a good normal header judged without ``hold_lock``, on loss of lock (including a
+link reset, a lost clock or the button), when lane 8's map has no run, or when a lane 0 to 7 has
+no run of 8 taps. Every goal goes back to the saved tap, the offsets are untouched (they change
+only at the end), the flag keeps its value, ``LNK_TRAIN_FAILS`` counts the scan and
+``LNK_STATUS`` shows the failure. The lanes without a run are lane 8 alone if its choice failed,
+otherwise those of lanes 0 to 7 without a run, and none for the other causes. A scan that fails with lock held keeps it until lane 8 is back at its saved tap,
 so the return does not drop lock. The maps keep what the scan had written, and taps it did not
 reach read 0.
 
-While lock is held every frame is reported as a training frame, so a normal frame is recognised by
-its good header with the one sync bit wrong. Lane 8 must sample its header cleanly for that, so a
-normal frame that arrives while lane 8 is outside its eye ends the scan only when lane 8 is back
-in it, at the latest on its return to the centre.
+While lock is held, from phase 2 until lane 8 has been at its centre for two frames, every frame
+is reported as a training frame and no frame ends the scan. Lane 8 crosses its bad zone in that
+time, and a training header sampled there can pass the CRC-4 and the count with its last sync
+bit flipped, so a normal header seen then proves nothing. Normal frames follow every training
+run. A run that ends in phase 2 therefore ends the scan on the first normal frame after lock is
+released, with lane 8 at its centre and inside its eye. The delay is at most the rest of phase 2
+(128 taps of about 85 cycles at F = 16), the lane 8 search (140 cycles) and two moves of lane 8
+of up to 127 slots each, about 12,000 cycles (98 us) at F = 16. Lane 8's map stays whole, because
+a good normal header in its eye counts as clean.
 
 Scan length
 ^^^^^^^^^^^
@@ -651,7 +662,7 @@ The registers are defined in Interfaces, "Link registers (target 1)". Their beha
   training header, so that lane 8's own header errors are seen.
 * ``LNK_TRAIN_FRAMES`` counts every frame reported as a training frame, including every frame
   while lock is held.
-* The eye maps read 0 after the button until a scan starts. A word that a scan writes in the cycle
+* The eye maps read 0 after configuration until a scan starts. A word that a scan writes in the cycle
   of the host read may read wrong, so the maps are meant to be read after a scan.
 * A register read takes three cycles from the address: the lane is decoded, the nine-to-one
   selects are made, and the group is picked. A map word comes from EBR port B through its output
@@ -667,18 +678,18 @@ The registers are defined in Interfaces, "Link registers (target 1)". Their beha
      - Taps, offsets, flag, maps, chosen runs
      - Scan
      - Counters, ``LNK_TRAIN_CTRL``
-   * - ``rst_n`` (link reset, lost clock)
+   * - ``rst_n`` (link reset, lost clock, button)
      - kept
      - a running scan fails and its taps return once the clock runs
      - kept
-   * - ``rst_regs_n``
+   * - ``rst_regs_n`` (button, ``TOP_RESET`` link bits)
      - kept
      - not affected
      - cleared, control back to 0x1001
-   * - ``rst_keep_n`` (button, configuration)
+   * - ``rst_keep_n`` (configuration)
      - reset taps through LOADN, offsets 0, flag clear, maps and runs read 0
-     - ends without a return
-     - not affected (the button also asserts ``rst_regs_n``)
+     - none runs yet
+     - not affected (``rst_regs_n`` is asserted too)
 
 ``rst_regs_n`` acts synchronously in this unit, together with the counter clear, so that both use
 the flip-flop reset pin. Its ``reset_sync`` holds it until the second clock edge after its source
@@ -805,10 +816,10 @@ E6 takes one of four consecutive values, a spread of 3 bit periods (6.1 ns), ins
 timestamp carried with the frame.
 
 Lane 8's DELAYF delay adds directly to the pin-to-FIFO latency, 25 ps per tap. The taps are kept
-through every link reset and relock, so there the spread stays at 3 bit periods. A scan, a hunt
-step or a host write moves lane 8, and the spread then grows by the change of its delay. It stays
-inside one link cycle only while lane 8 moves by less than 8.14 - 6.1 = 2.0 ns (81 taps) from
-the tap at which the latency was calibrated. A button press returns lane 8 to the reset tap.
+through every reset after configuration, the button's included, and through every relock, so
+there the spread stays at 3 bit periods. A scan, a hunt step or a host write moves lane 8, and the
+spread then grows by the change of its delay. It stays inside one link cycle only while lane 8 moves by less than 8.14 - 6.1 = 2.0 ns (81 taps) from
+the tap at which the latency was calibrated.
 
 Clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2559,7 +2570,7 @@ trace unit. The meetings inside the design are these:
   tap moves the sampling point at once, so the frame that straddles the change can take a wrong
   word on that lane. Offsets and taps change only during a scan (whose frames carry no samples),
   at its end, on a host write (which clears the trained flag), on a hunt step (out of lock) and at
-  the button.
+  configuration.
 * Position word load and occasion: the load lands two cycles before the next frame, so the occasion
   is matched against the loaded position.
 * Refresh, fill and replay on one SDRAM: a channel either fills or replays and changes between the
@@ -3696,9 +3707,9 @@ Not built or not run
   judges each read capture against the window the DQ input path needs. Both rest on the assumed
   figures of "Interface budgets", and the I/O cell models switch with no delay, so the corner's
   clock to pad is put on the read return only.
-* The pin-to-FIFO latency follows lane 8's tap ("Latency"). Lane 8's tap stays put across link
-  resets and relocks, but a hunt step, a scan that picks another eye or a button press can move it
-  by up to 116 taps (2.9 ns), and the spread of 6.1 ns plus 2.9 ns would exceed one link cycle. The
+* The pin-to-FIFO latency follows lane 8's tap ("Latency"). Lane 8's tap stays put across every
+  reset and relock, the button's included, but a hunt step or a scan that picks another eye can
+  move it by up to 116 taps (2.9 ns), and the spread of 6.1 ns plus 2.9 ns would exceed one link cycle. The
   radio's latency calibration therefore holds for one trained setting of lane 8.
 * Per-lane trim rests on the 25 ps tap, which is assumed, and on training frames that only the
   front-end board can send. Until a scan completes every lane sits at the reset tap with offset 0,

@@ -64,7 +64,7 @@ Ports
      - counters and ``LNK_TRAIN_CTRL``, taken synchronously
    * - ``rst_keep_n``
      - in
-     - button and configuration: taps, offsets, flag, maps and chosen runs
+     - configuration only: taps, offsets, flag, maps and chosen runs
    * - ``locked``, ``t_valid``, ``t_train``, ``t_good``, ``t_err``, ``t_err8``
      - in
      - frame reports of ``lnk_frame``, one cycle per frame emitted in lock
@@ -140,8 +140,9 @@ passes only if ``check_train.py`` rejects it.
        no scan with auto off, clear
    * - resets
      - ``rst_n`` alone keeps taps, flag, maps and counters, and in a scan ends it with the taps
-       back. ``rst_regs_n`` clears the counters only. The button reloads the cells and clears
-       offsets, flag and maps. Each has a register read in the first cycle after it ends
+       back. ``rst_regs_n`` clears the counters only. ``rst_keep_n`` (configuration) reloads the
+       cells and clears offsets, flag and maps. Each has a register read in the first cycle after
+       it ends
    * - ``hunt_up``, ``hunt_down``
      - lane 8 half a bit off at tap 20 steps to 61. Forced to 100 it steps down to 59, lane 0
        down from 120 to 79 and lane 1 up from 86 to 127. A hunt step clears the flag

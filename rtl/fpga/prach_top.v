@@ -79,7 +79,9 @@ module prach_top (
     wire rst_core_tables_n;              // core shifts and list counts, kept through a core soft reset
     wire rst_mem_n, rst_core_n, rst_host_n, rst_eth_n, rst_ethrx_n, rst_link_n, rst_link_regs_n;
     wire rst_phy_n;                      // PHY reset pin, timed in clk_mem
-    wire rst_link_keep_n;                // link taps, offsets and trained flag, button and configuration only
+    /* verilator lint_off SYNCASYNCNET */
+    wire rst_link_keep_n;                // link taps, offsets, trained flag and eye maps, from configuration to the first release
+    /* verilator lint_on SYNCASYNCNET */
     wire rst_link_count_n;               // tap controller counters, as rst_link_regs_n
 
     reset_sync u_rst_mem   (.clk(clk_mem),    .rst_n(board_n & sys_locked & ~soft_reset[1]),  .rst_sync_n(rst_mem_n));
@@ -95,7 +97,16 @@ module prach_top (
     reset_sync u_rst_link  (.clk(clk_link),   .rst_n(board_n & sys_locked & link_hold_n & ~soft_reset[0]),
                             .rst_sync_n(rst_link_n));
     reset_sync u_rst_lregs (.clk(clk_link),   .rst_n(board_n & ~soft_reset[0]),               .rst_sync_n(rst_link_regs_n));
-    reset_sync u_rst_lkeep (.clk(clk_link),   .rst_n(board_n),                                .rst_sync_n(rst_link_keep_n));
+    // The button reaches the link keep reset only until its first release after configuration,
+    // so the trained taps, and with them the pin-to-FIFO latency, survive every later press.
+    /* verilator lint_off PROCASSINIT */
+    reg link_keep_done = 1'b0;           // power-up value, set once rst_link_keep_n is released
+    /* verilator lint_on PROCASSINIT */
+    // No reset, because an asynchronous clear from rst_link_keep_n would close a loop through it.
+    always @(posedge clk_link)
+        if (rst_link_keep_n)
+            link_keep_done <= 1'b1;
+    reset_sync u_rst_lkeep (.clk(clk_link),   .rst_n(board_n | link_keep_done),               .rst_sync_n(rst_link_keep_n));
     // Tap controller counters clear synchronously, so they take their own copy of the register reset.
     reset_sync u_rst_lcount (.clk(clk_link),  .rst_n(board_n & ~soft_reset[0]),               .rst_sync_n(rst_link_count_n));
 

@@ -6,7 +6,7 @@ module link_rx #(
     input          clk_link,
     input          rst_link_n,
     input          rst_regs_n,      // rst_link_n without the clock-loss hold
-    input          rst_keep_n,      // button and configuration only
+    input          rst_keep_n,      // configuration only
     input          rst_count_n,     // as rst_regs_n, for counters that clear synchronously
     input  [35:0]  rx_beat,
     output         link_beat,       // heartbeat for clk_loss
@@ -263,8 +263,8 @@ module link_rx #(
     assign mem_time_valid = time_valid & mem_locked;
 
     // TAP CONTROLLER
-    // Taps, offsets and the trained flag sit in rst_keep_n, so a link reset or a lost clock keeps
-    // them. Its counters take rst_regs_n like the ones in lnk_regs.
+    // Taps, offsets and the trained flag sit in rst_keep_n, so a link reset, a lost clock or the
+    // button keeps them. Its counters take rst_regs_n like the ones in lnk_regs.
     wire        tr_we;
     wire [8:0]  tr_addr;
     wire [31:0] tr_wdata;

@@ -3,7 +3,7 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     input          clk,
     input          rst_n,          // link domain, held while the clock is lost
     input          rst_regs_n,     // counters (button and TOP_RESET link bits)
-    input          rst_keep_n,     // button and configuration only: taps, offsets, flag, maps
+    input          rst_keep_n,     // configuration only: taps, offsets, flag, maps
     input          locked,
     input          t_valid,        // one cycle per frame emitted in lock, at most 3 cycles after the frame
     input          t_train,        // that frame is a training frame (good 3'b111 header, or any frame while hold_lock)
@@ -47,21 +47,20 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
     reg        frame_valid;
     reg        frame_train;
     reg        frame_good;
-    reg  [3:0] frame_err8;
     reg        lock_q;
     reg        hold_q;
     reg        normal_frame;
     reg        stop_scan;          // lock lost or a normal frame
 
-    // While lock is held every frame is flagged as training, so a good normal header shows
-    // up there as a good header with the one sync bit wrong.
+    // A frame judged while lock is held always comes flagged as training, so it never ends the
+    // scan. Lane 8 then sweeps its bad zone, where a training header can pass the check with its
+    // last sync bit flipped, and a normal header is only believed once lock is released.
     always @(posedge clk) begin
         frame_train  <= t_train;
         frame_good   <= t_good;
-        frame_err8   <= t_err8;
         lock_q       <= locked;
-        normal_frame <= t_valid & t_good & (hold_q ? (t_err8 != 4'd0) : ~t_train);
-        stop_scan    <= ~locked | (t_valid & t_good & (hold_q ? (t_err8 != 4'd0) : ~t_train));
+        normal_frame <= t_valid & t_good & ~t_train;
+        stop_scan    <= ~locked | (t_valid & t_good & ~t_train);
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -786,10 +785,11 @@ module lnk_train #(parameter [6:0] RESET_TAP = 7'd0) (
                     // every counted frame.
                     ST_P1_COUNT, ST_P2_COUNT: begin
                         if (!count_done && counted_frame) begin
+                            // a normal header in lane 8's eye leaves its tap clean
                             if (state == ST_P1_COUNT)
                                 errors_seen <= errors_seen | frame_errors;
                             else
-                                errors_seen[0] <= errors_seen[0] | (frame_err8 != 4'd0);
+                                errors_seen[0] <= errors_seen[0] | !frame_good;
                         end
                         if (wr_start) begin
                             if (last_tap) begin
