@@ -101,8 +101,9 @@ sdram-lines:
 	echo "sdram-lines: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# twenty relocks, ten with training and ten without, with the latency judged in every lock (outside CI
-# and the full set: two to six hours of simulation)
+# twenty relocks, seventeen after a lost clock (nine of them with training) and three after a press of
+# the button, with the latency judged in every lock (outside CI and the full set: three to seven hours
+# of simulation)
 LINK_LATENCY := $(BUILD)/tb_latency
 link-latency:
 	@start=$$(date +%s); status=0; \

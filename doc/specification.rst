@@ -3378,7 +3378,12 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        chosen taps of nine scans against ``check_train.py`` (B1 and B5 cases), a lane without a
        run, normal frames in phases 1 and 2, loss of lock in phase 1, hunt steps up and down,
        forced taps, counters and clear, each reset alone, MOVE and DIRECTION timing, shadow
-       against cell, on the memory model and on the DP16KD instances
+       against cell, on the memory model and on the DP16KD instances. In Verilator, 120 scans
+       (three seeds of 40, ``tb_train_jitter.v``) from the reset tap 11 after one hunt step to 52,
+       each over a run of 8,192 training frames at ``LNK_TRAIN_CTRL`` 0x1001, with the lanes'
+       edges jittering by +-300 ps (the 24-tap bad zone at taps 5 to 28 and 86 to 109) and lane 8's
+       header bits random inside it: every scan trained with lock held, ``LNK_TRAINS`` counting and
+       ``LNK_TRAIN_FAILS`` 0, every lane inside its eye at its offset
      - the farthest run taken in place of the nearest
    * - ``bash tb/unit/fft_lane/run.sh``, ``plant.sh``
      - every output word and the saturation flag against the model with stalls, drains, pauses and
@@ -3480,6 +3485,23 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
    * - ``bash tb/run_tb.sh ci outages``
      - lost clocks of 300 and 900 us 2,000 frames into two format 1 captures, each a link drop read
        during the loss, then 20 frames without lock zero-filled inside a window that is bit-exact
+     -
+   * - ``bash tb/run_tb.sh full link_latency_button``
+     - lane 8 written to tap 124 and trained there, one window, then two presses of the button with
+       the front end sending on, two windows after the first and one after the second. Idle bits
+       ahead of the windows put the first at the longest of the four latencies of its slips, and
+       one of the two after the first press at the shortest, whichever edge the restart takes.
+       Every window is a reset drop with the core held. The reset values of the counters and
+       settings after each press, lane 8 within 81 taps of its calibrated tap, and the pin-to-FIFO
+       latency of all four windows inside one link cycle (``check_latency.py``)
+     -
+   * - ``make link-latency``
+     - scenario ``link_latency``: lane 8 written to tap 124 and trained there, then 21 served
+       windows with a lost clock after each but the last (training runs after even returns, idle
+       bits, inverted and late restarts). After three of the windows the button is pressed instead,
+       with the front end sending on, and the next window comes 4 ms later with the tables loaded
+       again. The flag in every grid header, all four slips in lock, and the latency of every lock
+       inside one link cycle
      -
    * - ``bash tb/run_tb.sh full config_in_flight``
      - every schedule register, the offsets included, written while armed, in capture and in both

@@ -203,6 +203,16 @@ module tb_top;
         end
     end
 
+    // RESET BUTTON
+    // A marker of 0x0200 + t holds the button down for t us while the front end keeps sending.
+    always @(host_marker) begin
+        if (host_marker[15:9] == 7'b0000001) begin
+            rst_btn_n = 1'b0;
+            #(host_marker[8:0] * 1000.0);
+            rst_btn_n = 1'b1;
+        end
+    end
+
     // BRIDGE STATE CHECKS
     // A marker of 0x1000 + state, with 0x100 + 0x10 x pass added for a replay pass, checks the
     // sequencer at that point of the host script. The probes only measure. The script holds each

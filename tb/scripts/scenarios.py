@@ -163,6 +163,7 @@ MARK_HOST_RESET = 0x2000         # + hold in us, host domain reset from the host
 MARK_STATE = 0x1000              # + sequencer state, + 0x100 + 0x10 x pass for a replay pass
 MARK_SDRAM_RANGE = 0x0800        # + line of the scenario's SDRAM ranges, judges the next read
 MARK_DESCRIPTOR = 0x0400         # + n, the core takes the descriptor of occasion n of a window
+MARK_BUTTON = 0x0200             # + hold in us, the reset button pressed
 
 # sequencer states of the bridge
 STATE = {"IDLE": 1, "ARMED": 2, "CAPTURE": 4, "REPLAY": 8, "LOAD": 9}
@@ -1612,7 +1613,7 @@ def skew_scenario(clock_ps, full=False, absolute=False):
     }
 
 
-def relock_training_scenario(count, slips):
+def relock_training_scenario(count, slips, presses=()):
     """Windows 2 ms apart, each served, with a lost clock after every window but the last. The
     clock returns with a training run after even stops and without one after odd stops. Return n
     sends n mod 4 idle bits before its first frame, and returns 4 to 7 of every eight restart the
@@ -1622,40 +1623,151 @@ def relock_training_scenario(count, slips):
     twenty such returns reached slips 0, 1 and 2 only. With slips, returns 8 to 15 of every sixteen
     therefore come two bit periods late: half a memory clock cycle, which moves the receiver's
     restart by one edge clock edge in the returned clock and the slip by two bits, so every
-    combination of idle bits and clock level is sent with both restart edges."""
-    occasions = [{"case": "ci_short", "sfn": k // 5, "subframe": 1 + 2 * (k % 5), "occasion": k, "trained": True,
-                  "seed": 40 + k} for k in range(count + 1)]
+    combination of idle bits and clock level is sent with both restart edges.
+
+    presses names the windows after which the button is pressed in place of the lost clock, with
+    the front end sending on. Lane 8 is then trained at tap 124 first, as in the button scenario,
+    and every press is followed by the network settings, the tables and a window 4 ms later. The
+    taps and the trained flag survive the press, so every window carries the flag."""
+    occasions, start = [], 1
+    for k in range(count + 1):
+        occasions.append({"case": "ci_short", "sfn": start // 10, "subframe": start % 10, "occasion": k,
+                          "trained": True, "seed": 40 + k})
+        start += 4 if k in presses else 2
     for k in range(count):
-        occasions[k]["relock_after"] = (1000, 300)
+        if k not in presses:
+            occasions[k]["relock_after"] = (1000, 300)
     steps = [("tables", 0)]
+    clock_ps = nominal_clock_ps()
+    marker_lead = TRAINED_LEAD
+    train_requests = []
+    if presses:
+        # lane 8 written to tap 124 once the tables are in and trained there by a requested run
+        clock_ps = BUTTON_CLOCK_PS
+        marker_lead = TRAINED_LEAD + 16000
+        first = occasions[0]["subframe"] * SUBFRAME
+        steps += [("until", 0, 3000 - first), ("write", "LNK_LANE_8", BUTTON_LANE8_TAP),
+                  ("until", 0, 22000 - first), ("read", "LNK_TRAINS", 2), ("read", "LNK_LANE_8", 0x78, 0x78)]
+        train_requests = [(0, 12000 - first)]
     for k in range(count + 1):
         steps += [("schedule", k), ("until", k, 100), ("read", "LNK_STATUS", *STATUS_TRAINED)]
-        if k < count:
+        if k in presses:
+            steps += [("packets", 4 * (k + 1)), ("button", BUTTON_HOLD_US), ("until", k, us(1700))] + \
+                     BUTTON_READS + [("network",), ("tables", k + 1)]
+        elif k < count:
             steps += [("until", k, us(700))]
     steps += [("until", count, 6144 + 200), ("link_checks",)]
     check = {"trained_flags": {k: True for k in range(count + 1)}}
     if slips:
         check["slips"] = True
+    windows = count + 1 - (max(presses) + 1 if presses else 0)
     return {
         "occasions": occasions,
         "start_gap": 6000,
-        "marker_lead": TRAINED_LEAD,
+        "marker_lead": marker_lead,
+        "train_requests": train_requests,
         "quiet_returns": "odd",
         "idle_returns": True,
         "steps": steps,
-        "link_final": {"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_WINDOWS": count + 1, "LNK_ABORTS": 0,
+        "link_final": {"LNK_STATUS": STATUS_TRAINED, "LNK_POS_ERR": 0, "LNK_WINDOWS": windows, "LNK_ABORTS": 0,
                        "LNK_OVF": 0, "LNK_ZF": 0},
-        "final": dict(CLEAN_FINAL, OCC_COUNT=count + 1, WIN_COUNT=count + 1, GRIDS_DONE=2 * (count + 1),
-                      ETH_TX_GRIDS=4 * (count + 1), ETH_RX_GOOD=None, ETH_RX_BAD=None),
-        "plusargs": ["+fe_ppm=-70", "+osc_ppm=20"] + lane_plusargs(LANE_PS, nominal_clock_ps()),
+        "final": dict(CLEAN_FINAL, OCC_COUNT=windows, WIN_COUNT=windows, GRIDS_DONE=2 * windows,
+                      ETH_TX_GRIDS=4 * windows, ETH_RX_GOOD=None, ETH_RX_BAD=None),
+        "plusargs": ["+fe_ppm=-70", "+osc_ppm=20"] + lane_plusargs(LANE_PS, clock_ps),
         "link_resets": count,
         "latency": True,
         "link_check": check,
         "late_returns": slips,
         "processing_us": 2500,
         "full": True,
-        # 42 ms of simulated time, two to six hours: run by name (make link-latency), not in the full set
+        # 48 ms of simulated time, three to seven hours: run by name (make link-latency), not in the full set
         "by_name": slips,
+    }
+
+
+# BUTTON AND LATENCY
+# Lane 8's clock edge sits 340 ps early against mid-bit at tap 0, so the reset tap samples lane 8
+# 0.1 ns inside its eye, and the eye that holds tap 124 runs from 121 to the range end. Lane 8 is
+# written to tap 124 and a training run then centres it there, 113 taps (two bit edges) from the
+# reset tap. Every window is a reset drop with the core held, so the latency is measured without
+# any grid to wait for.
+BUTTON_CLOCK_PS = -340
+BUTTON_LANE8_TAP = 124
+BUTTON_HOLD_US = 2
+CORE_HELD = 1 << RESET_BITS["core"]
+
+# the counters and settings that the button returns to their reset values, read once the link is
+# locked again
+BUTTON_READS = [("read", "TOP_RESET", 0), ("read", "SCHED_CTRL", 0), ("read", "OCC_COUNT", 0),
+                ("read", "WIN_COUNT", 0), ("read", "DROP_RESET", 0), ("read", "LNK_STATUS", 0x3, 0x3),
+                ("read", "LNK_LOCKS", 1), ("read", "LNK_UNLOCKS", 0), ("read", "LNK_BAD_HDR", 0),
+                ("read", "LNK_WINDOWS", 0), ("read", "LNK_TRAINS", 0), ("read", "LNK_TRAIN_FAILS", 0),
+                ("read", "LNK_HUNT_STEPS")]
+
+# Lane 8 within 81 taps of the tap it was calibrated at keeps the latency inside one link cycle
+# (specification, "Latency"). From tap 124 that is tap 64 or more, bit 6 of its tap field.
+LANE8_HELD = ("read", "LNK_LANE_8", 0x40, 0x40)
+
+
+def button_latency_scenario(segments):
+    """Windows in consecutive subframes, and a press of the button after the last window of each
+    segment but the last, with the front end sending on. segments gives the idle bits that the front
+    end sends ahead of each window of each segment, 8,000 frames ahead of a segment's first window
+    (after the press) and 20,000 ahead of the others.
+
+    The latency of a window is set by its slip, four values one bit apart, and an idle bit moves
+    the next window to the value one bit shorter, or from the shortest to the longest. A restart
+    after a press takes one of two edges, two bits apart. Lane 8 calibrated 113 taps above the
+    reset tap samples two bits later than at the reset tap. With [[3], [1, 2], [0]] the first window
+    comes at the longest latency of tap 124, and one of the two after the first press at the
+    shortest of tap 11 whichever edge the restart takes, five bits (10.2 ns) apart if the press
+    returns lane 8 to the reset tap and at most three if it keeps the tap."""
+    occasions, idle, steps = [], [], []
+    for segment in segments:
+        for position, bits in enumerate(segment):
+            subframe = len(occasions) + 1
+            occasions.append({"case": "ci_short", "sfn": subframe // 10, "subframe": subframe % 10,
+                              "dropped": True, "seed": 60 + len(occasions)})
+            # after the press and its reads for a segment's first window
+            if bits:
+                idle.append((len(occasions) - 1, -8000 if position == 0 else -20000, bits))
+    first = occasions[0]["subframe"] * SUBFRAME
+
+    # lane 8 moved after the first lock, then trained from a requested run, well before window 0
+    steps += [("write", "TOP_RESET", CORE_HELD), ("until", 0, 1000 - first), ("write", "LNK_LANE_8", BUTTON_LANE8_TAP),
+              ("until", 0, 16000 - first), ("read", "LNK_TRAINS", 1), ("read", "LNK_TRAIN_FAILS", 0),
+              ("read", "LNK_STATUS", *STATUS_TRAINED), ("read", "LNK_LANE_8", 0x78, 0x78)]
+    number = 0
+    for index, segment in enumerate(segments):
+        if index:
+            steps += [("until", number - 1, us(400)), ("button", BUTTON_HOLD_US), ("until", number - 1, us(650))] + \
+                     BUTTON_READS + [LANE8_HELD, ("write", "TOP_RESET", CORE_HELD)]
+        for position in range(len(segment)):
+            steps.append(("schedule", number))
+            if position + 1 < len(segment):
+                steps.append(("until", number, us(500)))
+            number += 1
+    steps += [("until", number - 1, us(600)), ("write", "TOP_RESET", 0), ("link_checks",)]
+    return {
+        "occasions": occasions,
+        "start_gap": 6000,
+        "marker_lead": 2000,
+        "train_requests": [(0, 4000 - first)],
+        "idle_bits": idle,
+        "tail": 24000,
+        "steps": steps,
+        "link_final": {"LNK_STATUS": (0x3, 0x3), "LNK_LOCKS": 1 + sum(1 for bits in segments[-1] if bits),
+                       "LNK_POS_ERR": 0, "LNK_WINDOWS": len(segments[-1]), "LNK_ABORTS": 0, "LNK_OVF": 0,
+                       "LNK_ZF": 0},
+        "final": {"OCC_COUNT": len(segments[-1]), "WIN_COUNT": 0, "DROP_BUSY": 0, "DROP_LINK": 0,
+                  "DROP_RESET": len(segments[-1]), "GRIDS_DONE": 0, "ETH_TX_GRIDS": 0, "HOST_TIMEOUTS": 0},
+        "plusargs": ["+fe_ppm=-70", "+osc_ppm=20", "+fe_train_at_start=0"] +
+                    lane_plusargs(LANE_PS, BUTTON_CLOCK_PS),
+        "link_resets": len(segments) - 1,
+        "latency": True,
+        "no_grids": True,
+        "processing_us": 600,
+        "full": True,
     }
 
 
@@ -1691,7 +1803,10 @@ SCENARIOS.update({
         link_check={"training": training_check(LANE_PS, nominal_clock_ps()), "trained_flags": {0: True, 1: False}},
     ),
     "link_relock": relock_training_scenario(4, slips=False),
-    "link_latency": relock_training_scenario(20, slips=True),
+    "link_latency": relock_training_scenario(20, slips=True, presses=(4, 9, 14)),
+    # Two presses of the button with lane 8 trained at tap 124: all four slips before the first press
+    # and after it, then one window after the second.
+    "link_latency_button": button_latency_scenario([[3], [1, 2], [0]]),
     # The front end starts without a training run. The first window is captured with the flag
     # clear, the second is not armed because training is required, and a requested run then sets
     # the flag and the third is armed and exact. The skews are zero and the clock puts the reset
@@ -1765,6 +1880,12 @@ def training_controls(scenario, results, controls, origin):
         if index >= len(positions) or positions[index] != at:
             raise ValueError("training request at %d falls in a gap" % at)
         controls[index] |= CONTROL_TRAIN
+    for number, offset, bits in scenario.get("idle_bits", []):
+        at = absolute_start(results[number]["case"]) + offset
+        index = int(np.searchsorted(positions, at))
+        if index >= len(positions) or positions[index] != at:
+            raise ValueError("idle bits at %d fall in a gap" % at)
+        controls[index] |= bits << CONTROL_IDLE_SHIFT
     returns = [index for index in np.flatnonzero(controls & link.CONTROL_GAP) if index > 0]
     for number, index in enumerate(returns):
         if scenario.get("quiet_returns") == "odd" and number % 2:
@@ -2313,6 +2434,10 @@ def host_script(scenario, results, directory, origin, packet_count):
             # and compared, never written again.
             kept = regs.after_core_reset(model_writes(os.path.join(directory, "occasion%d" % args[0])))
             lines += ["R %08x %08x" % (regs.byte_address(name), value) for name, value in kept.items()]
+        elif kind == "button":
+            # every domain resets, the host's among them, so the script waits and resynchronizes
+            lines += ["M %d" % (MARK_BUTTON + args[0]), "D 1", "M 0", "D %d" % (args[0] * 1000 + 3000),
+                      read("HOST_ID", 0x50524143)]
         elif kind == "usb_clock_stop":
             # CLKOUT held low drops the host PLL lock, and the read waits in the FIFO for the release
             lines += ["C %d" % args[0], read("HOST_ID", 0x50524143)]
@@ -2468,7 +2593,7 @@ CI_SECONDS = {
 # seconds of each full-set scenario, most in the sim-full step of the release 1.2 run beside the other
 # steps
 FULL_SECONDS = {
-    "link_relock": 3170, "link_train_cut": 1465, "outages_full": 1147,
+    "link_relock": 3170, "link_train_cut": 1465, "outages_full": 1147, "link_latency_button": 1265,
     "relock_full": 801, "link_reacquire": 801, "link_skew_early": 682, "full_f1": 673,
     "full_f1_offset": 659, "link_lane8_edge": 618, "link_skew_half": 586, "host_load": 512,
     "config_in_flight": 504, "mem_reset_window": 497, "freq_offset": 476, "trace": 451,

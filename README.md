@@ -57,7 +57,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 |---|---|
 | `make sim-full` | the full set: full-size format 0, 1 and 3 occasions with and without frequency offsets, windows of two, four and eight occasions side by side in frequency with their refusals, resets and outages, format sequences and refusals, ten relocks, outages in full captures and the longer memory tests of line faults, in Verilator |
 | `make rates` | four back-to-back full-size windows of formats 0, 1 and 3 (`rate_f0`, `rate_f1`, `rate_f3`), of four format 0 occasions every 10 ms (`rate_f0_fdm4`), eight every 20 ms (`rate_f0_fdm8`), two format 1 occasions every 20 ms (`rate_f1_fdm2`) and eight with a tick every 10 ms (`rate_f0_fdm8_busy`), judged by `check_rates.py` with the margin before the next tick |
-| `make link-latency` | `link_latency`: twenty relocks, ten with training and ten without, the latency judged in every lock (14,289 s of simulation at commit 5251360) |
+| `make link-latency` | `link_latency`: lane 8 trained at tap 124, then twenty relocks, seventeen after a lost clock (nine of them with training) and three after a press of the button with the front end sending on, the latency judged in every lock (not run in this form; the form without presses took 14,289 s at commit 5251360) |
 | `make sdram-memtest` | every word of both SDRAM models written and read back, in eight ranges side by side (`sdram_memtest_full_0` to `_7`), timed as one |
 | `make sdram-lines` | the memory tests of the stuck and shorted address lines A10 to A12 (50 minutes to two hours each), timed |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
