@@ -146,7 +146,8 @@ netlist-smoke: netlist
 	bash tb/run_netlist.sh
 
 # PLACE AND ROUTE (outside CI)
-# PLACE_TIMEOUT (seconds, default in flow/pnr.sh) stops a placer that has not converged
+# PLACE_TIMEOUT (seconds, default in flow/pnr.sh) stops a placer that has not converged, and
+# FALLBACK_PLACER (heap unless set empty) places a stalled seed again
 pnr: synth
 	SEED=$(SEED) PLACER=$(PLACER) OUT=$(BUILD)/pnr/seed$(SEED) NETLIST=$(BUILD)/synth/prach_top.json \
 	  bash flow/pnr.sh

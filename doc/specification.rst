@@ -3698,6 +3698,14 @@ Misses
 Not built or not run
 ~~~~~~~~~~~~~~~~~~~~
 
+* ``make link-latency`` has not run since it gained its three button presses (about 4.5 h of
+  simulation). The latency across the button rests on ``link_latency_button`` alone, two presses
+  with lane 8 at tap 124, so the requirement of one link cycle across every reset is not shown
+  over the whole relock set.
+* No vendor statement on how the ECP5 PLL behaves when its reference stops and returns has been
+  checked. The Ethernet TX domain's release after a PHY reset rests on the cell model, in which
+  ``LOCK`` falls after four missing input periods and rises 64 input cycles after the return
+  (``doc/clock_reset.rst``).
 * Hold is checked only by the min-delay analysis of nextpnr-ecp5 0.11.1 (``runs/pnr/hold.md``).
   It models the global clock network with no delay, so no clock skew enters the check, and the
   device's skew on the primary clocks is in no check. It also gets clocks related through fabric
@@ -3783,6 +3791,21 @@ Not built or not run
 Weaknesses
 ~~~~~~~~~~
 
+* In phase 2 a lane 8 tap counts as clean when every counted header was good, so at one frame per
+  tap a training header that lane 8 reads in its bad zone with the last sync bit flipped marks that
+  tap clean. Lane 8 keeps its saved tap whenever the run holds it, so one such tap should not move
+  the choice, and no run has shown it to.
+* A normal frame that arrives in phase 2 ends the scan only after lock is released, and lane 8 then
+  returns from its centre to its saved tap without lock held. Its clean taps lie in the eye of the
+  saved tap, so lock should hold. The unit testbench shows the scan failing with no lane named
+  and the taps returned in 2,625 to 11,268 cycles.
+* ``link_keep_done`` relies on its power-up value of 0 at configuration. It has no reset of its
+  own, because an asynchronous clear from ``rst_link_keep_n`` would close a loop through
+  ``u_rst_lkeep``.
+* ``link_latency_button`` fails the old keep reset both on its tap reads and on the latency, but
+  the latency part rests on the idle bits putting its first window at the longest of the four
+  slips, which holds for the power-up edge of this testbench. It reads ``LNK_STATUS`` after a press
+  with the lock bits only, and ``link_latency`` checks the trained flag.
 * The sequencer's arm decision is registered a cycle ahead, and ``sched_changed`` rises a cycle
   after a schedule write, so a write in the cycle of the decision is not seen by it. The arm can
   then latch the new period and offset with the old start and length, against the interface's rule
@@ -3804,7 +3827,9 @@ Weaknesses
   complete load keeps its bit, and a host that writes a row's words out of order can set it early.
 * The static placer can stack twin block RAMs (29 pairs that share 76 % or more of their
   neighbour cells) and stall above its 15 % legalisation point (``runs/pnr/run12.md``). Placement
-  is free, and a seed that stalls now fails on ``PLACE_TIMEOUT`` instead of running on. The two
+  is free. A seed that stalls is stopped at ``PLACE_TIMEOUT`` and placed again with the heap
+  placer, which costs the 45 minutes of the limit. On the netlist of commit f746032 the heap placer
+  left 577,330 of wire at seed 4 against 492,592 for the static placer at seed 1. The two
   floorplans that fix the RAMs were slower on ``clk_mem`` and were dropped.
 * The bridge testbench's occasion cases read internal signals of the sequencer and registers for
   their balance, tick and handshake checks, and its core model takes each descriptor at once. The

@@ -11,7 +11,7 @@ SCRIPT = ROOT / "flow" / "pnr.sh"
 
 # STAND-IN FOR NEXTPNR
 # STUCK repeats the overlap line of a static placer that does not converge, CONVERGED starts routing
-# at once and ends after ROUTE_SECONDS.
+# at once and ends after ROUTE_SECONDS, and STUCK_STATIC is stuck with the static placer only.
 FAKE = """#!{python}
 import os, sys, time
 args = sys.argv[1:]
@@ -20,8 +20,10 @@ if "--version" in args:
     sys.exit(0)
 log = open(args[args.index("--log") + 1], "w", buffering=1)
 open(os.environ["FAKE_PID"], "w").write(str(os.getpid()))
-log.write("Info: Running Static placer...\\n")
-if os.environ["FAKE_MODE"] == "converged":
+placer = args[args.index("--placer") + 1]
+log.write(f"Info: Running {{placer}} placer...\\n")
+mode = os.environ["FAKE_MODE"]
+if mode == "converged" or (mode == "stuck_static" and placer != "static"):
     log.write("Info: Routing globals...\\n")
     time.sleep(float(os.environ["ROUTE_SECONDS"]))
     open(os.environ["FAKE_PID"] + ".done", "w").write("routed")
@@ -35,7 +37,7 @@ while True:
 """
 
 
-def run(tmp_path, mode, timeout, route_seconds=0):
+def run(tmp_path, mode, timeout, route_seconds=0, fallback=""):
     bin_dir = tmp_path / "bin"
     bin_dir.mkdir(exist_ok=True)
     fake = bin_dir / "nextpnr-ecp5"
@@ -44,7 +46,7 @@ def run(tmp_path, mode, timeout, route_seconds=0):
     env = dict(os.environ, PATH=f"{bin_dir}{os.pathsep}{os.environ['PATH']}", SEED="7",
                OUT=str(tmp_path / "out"), NETLIST=str(tmp_path / "none.json"), FLOORPLAN="",
                PLACE_TIMEOUT=str(timeout), FAKE_MODE=mode, FAKE_PID=str(tmp_path / "pid"),
-               ROUTE_SECONDS=str(route_seconds))
+               ROUTE_SECONDS=str(route_seconds), FALLBACK_PLACER=fallback)
     start = time.monotonic()
     try:
         result = subprocess.run(["bash", str(SCRIPT)], cwd=ROOT, env=env, capture_output=True,
@@ -90,7 +92,7 @@ def test_routing_not_limited(tmp_path):
     assert seconds >= 12
     summary = (tmp_path / "out" / "summary.txt").read_text().splitlines()
     assert summary[0] == "nextpnr exit status 0"
-    assert summary[1].startswith("placement ") and summary[1].endswith(" s of PLACE_TIMEOUT=8 s")
+    assert summary[1].startswith("placement ") and summary[1].endswith(" s of PLACE_TIMEOUT=8 s, static placer")
 
 
 def test_limit_must_be_seconds(tmp_path):
@@ -98,3 +100,27 @@ def test_limit_must_be_seconds(tmp_path):
     assert result.returncode == 2
     assert "PLACE_TIMEOUT must be a whole number of seconds" in result.stdout
     assert not (tmp_path / "pid").exists()
+
+
+def test_stalled_seed_placed_again(tmp_path):
+    result, seconds, left = run(tmp_path, "stuck_static", timeout=3, fallback="heap")
+    summary = (tmp_path / "out" / "summary.txt").read_text().splitlines()
+    assert summary[0] == ("seed 7: placer did not finish within PLACE_TIMEOUT=3 s and was stopped, "
+                          "last placer line: Info: overlap: COMB=2.0%, FF=1.0%, RAM=18.1%, MUL=0.0%: "
+                          "placing again with the heap placer"), result.stdout
+    assert summary[1] == "nextpnr exit status 0"
+    assert summary[2].startswith("placement ") and summary[2].endswith(" s of PLACE_TIMEOUT=3 s, heap placer")
+    assert "Running static placer" in (tmp_path / "out" / "pnr_static.log").read_text()
+    assert "Running heap placer" in (tmp_path / "out" / "pnr.log").read_text()
+    assert (tmp_path / "pid.done").is_file()
+    assert not left
+
+
+def test_fallback_stall_fails(tmp_path):
+    result, seconds, left = run(tmp_path, "stuck", timeout=3, fallback="heap")
+    assert result.returncode == 3, result.stdout + result.stderr
+    summary = (tmp_path / "out" / "summary.txt").read_text().splitlines()
+    assert summary[0].endswith("placing again with the heap placer")
+    assert summary[1].endswith("RAM=18.1%, MUL=0.0%: FAIL")
+    assert 6 <= seconds < 30
+    assert not left

@@ -62,7 +62,7 @@ Outside CI, each of these rebuilds its results from the committed files:
 | `make sdram-lines` | the memory tests of the stuck and shorted address lines A10 to A12 (50 minutes to two hours each), timed |
 | `make coverage` | line coverage of the RTL over the CI and full scenario sets |
 | `make pnr SEED=n` | place and route, timing and hold judgement, crossing bounds, I/O cell check, bitstream, placement picture |
-| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: every seed placed, routed and reported, and the committed seed and one other meeting every clock and hold. `PLACE_TIMEOUT` (2,700 s) stops a placer that has not converged |
+| `make pnr-seeds` | `make pnr` for seeds 1 to 4 side by side, judged together: every seed placed, routed and reported, and the committed seed and one other meeting every clock and hold. `PLACE_TIMEOUT` (2,700 s) stops a placer that has not converged, and a seed whose static placer stalls is placed again with the heap placer (`FALLBACK_PLACER`) |
 | `make ooc` | each unit placed and routed out of context at about a third above its clock |
 | `make utilization` | per-unit resources from a hierarchical synthesis |
 | `make model` | both Murphi models and their planted faults (Debian's `rumur`) |
