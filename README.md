@@ -76,6 +76,84 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
+### Design mends after release 1.4
+
+Commit f746032 mends six faults of release 1.4, each at its cause and each with a test in the
+project's testbenches that fails on the old RTL and passes now: a list out of pass order now
+raises `list_error`, a host reset during a sample load counts its occasions once, a clean training
+scan no longer ends as failed on a header that lane 8 reads in its bad zone, the PHY reset is timed
+in `clk_mem` so a PHY that stops its reference in reset is released, the link taps survive the
+button, and `link_up` comes from a flop. Commit 79f200a adds the placer fallback that run 15 used.
+The figures below come from runs at f746032 (or later commits with the same RTL), each named with
+its run. Later commits write this status and the run records.
+
+#### Met
+
+* List order: a pass 0 entry read during pass 1 sets `list_error` on both lanes and drops the
+  occasion, with `CORE_ERRORS` bits 1 and 2. The core testbench's scenario 5 (`core_list`, unit
+  step) failed on the old window sequencer (no `list_error`, `CORE_ERRORS` 0) and passes.
+* Host reset during a load: the load start also needs `host_up`, so `DROP_RESET` and `HOST_DROPS`
+  read `M`, not `2 M`. The bridge case `load_host_reset` (`M` of 1, 2, 4 and 8, and a reset
+  without a load) and its planted fault, and the CI scenario `fdm_load_host_reset` (USB clock
+  stopped for 30 us in a load of two occasions, the next grid's drop count 2) failed on the old
+  sequencer and pass.
+* Training scan: a frame judged while lock is held never ends the scan. `tb_train_jitter` (unit
+  step) runs 120 scans whose lane 8 header bits are random in the 24-tap bad zone. The old scan end
+  failed 8 of them and the mended one trains all 120.
+* PHY reset: `eth_rst_n` comes from `rst_phy_n` in `clk_mem`, and the Ethernet TX domain waits
+  for it and the Ethernet PLL's relock. The CI scenarios `phy_reset` (`TOP_RESET` 0x800 with a PHY
+  model that stops its reference 200 ns after reset and restarts it 10 us after release) and
+  `phy_reset_start` (reference stopped from configuration) failed on the old top level
+  (`HOST_CLOCKS` 0x1601, no packet) and pass.
+* Link latency across the button, in part: the link keep reset takes the button only until its
+  first release after configuration. `link_latency_button` (lane 8 trained at tap 124, two
+  presses with the front end sending) failed on the old keep reset (lane 8 back at tap 11, spread
+  10.174 ns) and passes at 77fe64c with a pin-to-FIFO spread of 6.105 ns against one link cycle of
+  8.138 ns. See Open for the whole relock set.
+* `link_up`: `clk_loss` drives it from `link_hold_n`, and the crossing check no longer allows a
+  synchronizer fed through logic. The check fails the old netlist on `u_host.u_regs.u_status.meta`
+  and a decode case in `tests/test_check_crossings.py`.
+* The full set on the mended RTL: all 61 scenarios pass, nine of them in a clean clone of 77fe64c
+  (`link_latency_button`, `link_relock` with a spread of 4.070 ns, `link_train_cut`,
+  `link_reacquire`, `relock_full`, `outages_full`, `fdm_load`, `fdm_outage`, `link_skew_early`,
+  beside `link_untrained` of the CI set) and the other 52 in a clean clone of 79f200a, with the
+  same RTL. `make rates` and `make coverage` were not run.
+* Layout (`runs/pnr/run15.md`, 79f200a): `make pnr-seeds` passes. Seeds 1, 2 and 3 meet every
+  clock and hold (seed 1: link 140.33, memory 135.80, core 70.84, host 85.36, Ethernet TX 161.00
+  and RX 206.53 MHz; memory 132.59 to 144.09 MHz over the three), and all four seeds are placed,
+  routed and reported. Run 14 at f746032 gave the same figures on seeds 1 to 3 and failed
+  `pnr-seeds` on seed 4's stall, which led to the fallback.
+* Crossings, packing and netlist: the crossing check with its routed bounds passes on every
+  reported seed (1,136 endpoints through the 24 rows). `make pack` (I/O cells) and `make
+  netlist-smoke` (2,021 s) pass at f746032, whose netlist is byte-identical with 79f200a's.
+* Resources (`make utilization` at f746032 against release 1.4's 8860002): 44,562 to 44,586 LUTs
+  and 45,457 to 45,460 FFs before packing, 160 EBR and 108 multipliers in both. Packed, 45,959
+  LUTs (45,973 before).
+* CI: clean clones ran `.ci/run` with an empty HOME and passed, 77fe64c in 1,771 s beside the
+  layout and six full-set simulations, and 79f200a in 1,521 s beside one seed and seven
+  simulations (`runs/tb/ci_time.md`).
+
+#### Open
+
+* Link latency across every reset is not shown over the whole relock set. `make link-latency` now
+  presses the button three times among its twenty relocks, but that form has not run (about
+  4.5 h), so the requirement of one link cycle across every reset and relock stays open. The best
+  figure for the button is `link_latency_button`'s 6.105 ns spread over two presses.
+* Seed 4 stalls in the static placer (RAM overlap 18.8 %) and is placed again with the heap
+  placer, which misses `clk_mem` (96.35 MHz against 122.88, on the memory reset's fan-out,
+  run 15). The stall is not prevented.
+* The Ethernet TX release after a PHY reset rests on the ECP5 PLL dropping and regaining lock by
+  itself when its reference stops and returns, as the cell model does. No vendor statement of it
+  was checked, and the first board must confirm it.
+* Found and not mended here (specification, "Weaknesses"): a schedule write in the cycle of the
+  sequencer's arm decision can give an arm with mixed old and new fields, or a load checked
+  against the old schedule; a `LOAD_LEN` rewrite while pending has the same race; a refused load
+  raises the refusal on two cycles. A list with pass 1 entries and no second pass drops a
+  misordered occasion without `list_error`, because the entry behind is never read.
+* CI time was measured only beside other runs (1,521 and 1,771 s), not on an idle machine against
+  the 20-minute aim.
+* The open items of release 1.4 below stand, its release run among them.
+
 ### Release 1.4 (frequency-multiplexed occasions)
 
 The release 1.4 candidate is commit 8860002. It serves up to eight PRACH occasions side by side in frequency in

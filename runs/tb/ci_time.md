@@ -58,3 +58,16 @@ In the second run the longest scenarios were `link_skew` 730 s, `sdram_sweep` 62
 489 s and `mem_reset` 483 s, the planted faults ended before the top-level set (15 passed), pytest
 took 203 s (318 passed) and the bridge testbench 379 s. The set now ends with `link_skew`, which
 started first, so more parallel scenarios would not shorten it; a quicker `link_skew` would.
+
+## After the six design mends
+
+| Run | Commit | Time | Beside it |
+|---|---|---|---|
+| `.ci/run`, clean clone, empty HOME, 48 CI scenarios | 3ae1f80 | 1,472 s (24 min 32 s), rc 0 | eight unit and top-level simulations (load 7 to 27) |
+| `.ci/run`, clean clone, empty HOME, 49 CI scenarios, the jitter scans | 77fe64c | 1,771 s (29 min 31 s), rc 0 | four place and route seeds, the netlist smoke test and six full-set scenarios (load 18 to 25) |
+| `.ci/run`, clean clone, empty HOME, the placer fallback tests | 79f200a | 1,521 s (25 min 21 s), rc 0 | one place and route seed and seven full-set scenarios (load 9 to 12) |
+
+None ran on an idle machine, so the 20-minute aim is not measured for these commits. The
+commits add three CI scenarios (`phy_reset` 162 s, `phy_reset_start` 159 s and
+`fdm_load_host_reset` 266 s, each alone), the core testbench's scenario 5 (about 150 s) and 120
+jitter scans to the link training step (about 35 s).
