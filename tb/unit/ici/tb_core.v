@@ -125,12 +125,9 @@ module tb_core;
 
   // FILES
 
-  task load_lane;
+  // Opens a vector file and skips its title line.
+  task open_file;
     input [1023:0] name;
-    input          which;
-    output integer count;
-    reg   [3:0]    flags;
-    reg   [31:0]   word;
     begin
       fd = $fopen(name, "r");
       if (fd == 0) begin
@@ -138,6 +135,17 @@ module tb_core;
         $finish;
       end
       code = $fgets(line, fd);
+    end
+  endtask
+
+  task load_lane;
+    input [1023:0] name;
+    input          which;
+    output integer count;
+    reg   [3:0]    flags;
+    reg   [31:0]   word;
+    begin
+      open_file(name);
       count = 0;
       while ($fscanf(fd, "%h %h\n", flags, word) == 2 && count < 524288) begin
         if (which)
@@ -201,12 +209,7 @@ module tb_core;
     input [1023:0] name;
     integer count;
     begin
-      fd = $fopen(name, "r");
-      if (fd == 0) begin
-        $display("ERROR: cannot open %0s", name);
-        $finish;
-      end
-      code = $fgets(line, fd);
+      open_file(name);
       count = 0;
       while ($fscanf(fd, "W %h %h\n", addr, data) == 2) begin
         rb_write(addr, data);
@@ -318,12 +321,7 @@ module tb_core;
     input [1023:0] name;
     integer phase, band, index, log2, cause, kept;
     begin
-      fd = $fopen(name, "r");
-      if (fd == 0) begin
-        $display("ERROR: cannot open %0s", name);
-        $finish;
-      end
-      code = $fgets(line, fd);
+      open_file(name);
       while ($fscanf(fd, "%d %d %d %d %d %d\n", phase, band, index, log2, cause, kept) == 6 &&
              list_count < 32) begin
         list_phase[list_count] = phase;
