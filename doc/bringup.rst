@@ -37,7 +37,7 @@ Link training
 -------------
 
 The link receiver cannot ask the front end for anything, because every link pin is an input. A
-board that is loaded or reset while the front end already runs relocks with the reset taps and
+board that is loaded while the front end already runs relocks with the reset taps and
 stays untrained. We therefore start by asking the front-end controller for a training run
 (``TRAIN_RUN`` frames, 8,192 on the board, 267 us). With ``LNK_TRAIN_CTRL.auto`` at its reset value
 of 1, the first 16 training frames in lock start a scan, and the scan ends well inside the run.
@@ -210,6 +210,5 @@ First capture
 With the link trained, the SDRAM tested and the Ethernet receive delay set, we set
 ``SCHED_CTRL`` bit 11 (require training) before enabling the schedule. Occasions then arm only on a
 trained link, an untrained one counts in ``DROP_UNTRAINED``, and every grid header shows bit 6 of
-its flags set. A relock without training (a reseated cable) keeps the trained taps and offsets, but
-a press of the button clears them, and the front-end controller is then asked for a training run
-again.
+its flags set. A relock without training (a reseated cable) keeps the trained taps and offsets, and
+so does a press of the button.

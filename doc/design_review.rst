@@ -569,7 +569,7 @@ to B5 are the faults found, and the plan was changed for each before the RTL was
        A lane with 1.4 ns of skew is then corrupted while lane 8 stays locked, and outside training
        only header errors are counted, so nothing shows it.
      - Medium
-     - A trained flag, cleared at configuration and by the button, in the link status and every
+     - A trained flag, cleared at configuration, in the link status and every
        grid header. The host can require training before an arm. The bring-up procedure starts with
        a training run asked of the front-end controller.
      - scenario ``link_untrained`` in CI (the arm refused until training, the flag in every grid header)
