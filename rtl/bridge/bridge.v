@@ -155,6 +155,7 @@ module bridge #(
     wire        sched_train;
     wire        load_request;
     wire [16:0] load_len;
+    wire        load_len_changed;
     wire        load_clear;
     wire        load_refused;
     wire        window_done;
@@ -249,7 +250,8 @@ module bridge #(
         .sched_freq(sched_freq), .sched_occ_log2(sched_occ_log2), .sched_occasions(sched_occasions),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
         .sched_p2_end(sched_p2_end), .sched_train(sched_train),
-        .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
+        .load_request(load_request), .load_len(load_len), .load_len_changed(load_len_changed),
+        .load_clear(load_clear),
         .load_refused(load_refused),
         .window_done(window_done), .drop_busy(drop_busy), .drop_link(drop_link),
         .drop_format(drop_format), .drop_reset(drop_reset), .drop_train(drop_train),
@@ -311,7 +313,8 @@ module bridge #(
         .sched_freq(sched_freq), .sched_occ_log2(sched_occ_log2), .sched_occasions(sched_occasions),
         .sched_win_len(sched_win_len), .sched_p2_start(sched_p2_start), .sched_p2_len(sched_p2_len),
         .sched_p2_end(sched_p2_end), .sched_train(sched_train),
-        .load_request(load_request), .load_len(load_len), .load_clear(load_clear),
+        .load_request(load_request), .load_len(load_len), .load_len_changed(load_len_changed),
+        .load_clear(load_clear),
         .load_refused(load_refused),
         .lnk_locked(lnk_locked), .lnk_marker(lnk_marker), .lnk_time(lnk_time),
         .lnk_time_valid(lnk_time_valid), .lnk_fpos(lnk_fpos), .lnk_sfn(lnk_sfn), .lnk_trained(trained),

@@ -36,6 +36,7 @@ module bridge_regs (
     // sample load
     output reg         load_request,
     output reg  [16:0] load_len,
+    output wire        load_len_changed,
     input  wire        load_clear,
     input  wire        load_refused,
 
@@ -133,15 +134,24 @@ module bridge_regs (
     // One strobe per word, decoded a cycle ahead of the write, because the 14-bit compare and the
     // clock enables of the shadow did not fit in one memory cycle together. The data stage is still
     // valid then, because the next request comes only after the acknowledge.
+    // sched_write is the strobe of the schedule words that the sequencer checks (SCHED_CTRL to
+    // P2_LEN_F1 but the offsets), decoded beside write_word.
     reg [31:0] write_word;
+    reg        sched_write;
+    wire [31:0] addr_word = 32'd1 << addr_q[4:0];
+    localparam [31:0] SCHED_WORDS = {21'd0, ~FREQ_WORDS, 1'b0};  // words 1 to 10 but the offsets
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             write_word <= 32'd0;
-        else if (req_q && we_q && addr_q[13:5] == 9'd0)
-            write_word <= 32'd1 << addr_q[4:0];
-        else
+            sched_write <= 1'b0;
+        end else if (req_q && we_q && addr_q[13:5] == 9'd0) begin
+            write_word <= addr_word;
+            sched_write <= |(addr_word & SCHED_WORDS);
+        end else begin
             write_word <= 32'd0;
+            sched_write <= 1'b0;
+        end
     end
 
     // SWEEP AND MEMORY TEST WRITES
@@ -197,19 +207,24 @@ module bridge_regs (
     assign sched_occ_log2 = sched_ctrl[17:16];
     assign sched_band = band;
     assign sched_freq = {freq[3], freq[2], freq[1], freq[0]};
-    // The selected and checked schedule is registered in steps, and the change strobe is held until
-    // the last step has settled, so that the sequencer never arms on a stale value.
+    // The selected and checked schedule is registered in steps. The change strobe rises with the
+    // write strobe, a cycle before the shadow takes the word, and is held until the last step has
+    // settled, so that a start decided in a cycle without the strobe latches the fields its check
+    // read. The load length has one step (load_ok) and its own two-cycle strobe.
     reg  [3:0] changed;
+    reg        load_len_wrote;
     reg        fields_ok;
     wire [16:0] len_sel = win_len[uses_f1];
     wire [16:0] p2_start_sel = p2_start[uses_f1];
     wire [16:0] p2_len_sel = p2_len[uses_f1];
 
-    assign sched_changed = changed != 4'd0;
+    assign sched_changed = sched_write || changed != 4'd0;
+    assign load_len_changed = write_word[A_LOAD_LEN[4:0]] || load_len_wrote;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             changed <= 4'd0;
+            load_len_wrote <= 1'b0;
             fields_ok <= 1'b0;
             sched_p2_end <= 18'd0;
             sched_valid <= 1'b0;
@@ -218,7 +233,8 @@ module bridge_regs (
             sched_p2_start <= 17'd0;
             sched_p2_len <= 17'd0;
         end else begin
-            changed <= {changed[2:0], |(write_word[A_P2_LEN_F1[4:0]:A_SCHED_CTRL[4:0]] & ~FREQ_WORDS)};
+            changed <= {changed[2:0], sched_write};
+            load_len_wrote <= write_word[A_LOAD_LEN[4:0]];
             fields_ok <= sched_format != 2'd2 && sched_subframe <= 4'd9 && sched_period_log2 <= 3'd4 &&
                          len_sel != 17'd0 && len_sel <= WIN_MAX;
             sched_p2_end <= {1'b0, sched_p2_start} + {1'b0, sched_p2_len};

@@ -32,6 +32,7 @@ module bridge_seq #(
     // host load control
     input  wire         load_request,
     input  wire [16:0]  load_len,
+    input  wire         load_len_changed, // LOAD_LEN written in this cycle or the one before
     output reg          load_clear,
     output reg          load_refused,
 
@@ -368,15 +369,23 @@ module bridge_seq #(
     // request clears a cycle after a cut, so load_ready also needs host_up.
     // can_load, can_arm and refuse_load are taken from the same sample of load_request and
     // load_ok, so at most one of them is set.
+    // A start latches the schedule, the load length and the trained flag in the cycle after its
+    // decision, while its check (sched_valid, load_ok) reads them up to four cycles earlier. So no
+    // start and no refusal is decided while sched_changed or load_len_changed is set, which covers
+    // a write from its strobe until the check has settled, and the trained flag is taken from the
+    // decision's cycle.
     wire untrained = sched_train && !lnk_trained;      // training required and missing
     wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
-    wire load_ready = init_done && channels_idle && load_request && load_ok && host_up && !maint_busy;
+    wire settled_check = !sched_changed && !load_len_changed;
+    wire load_ready = init_done && channels_idle && load_request && load_ok && settled_check &&
+                      host_up && !maint_busy;
     wire arm_ready = !load_request && sched_enable && sched_valid && !sched_changed && copy_valid &&
                      channels_idle && !arm_ack_q && !arm_seen_q && cap_up && !maint_busy && !untrained;
     reg         can_load;
     reg         can_arm;
     reg         can_start;              // can_load or can_arm
     reg         refuse_load;
+    reg         trained_checked;        // lnk_trained in the cycle of the decision
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -384,11 +393,13 @@ module bridge_seq #(
             can_arm <= 1'b0;
             can_start <= 1'b0;
             refuse_load <= 1'b0;
+            trained_checked <= 1'b0;
         end else begin
             can_load <= load_ready;
             can_arm <= arm_ready;
             can_start <= load_ready || arm_ready;
-            refuse_load <= load_request && !load_ok && !load_refused;
+            refuse_load <= load_request && !load_ok && settled_check && !load_refused;
+            trained_checked <= lnk_trained;
         end
     end
 
@@ -571,7 +582,7 @@ module bridge_seq #(
                 d_p2_len <= sched_p2_len;
                 d_p2_used <= sched_p2_len != 17'd0;
                 d_source <= can_load;
-                d_trained <= lnk_trained;
+                d_trained <= trained_checked;
             end
 
             // occasion loop
