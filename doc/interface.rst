@@ -2041,11 +2041,12 @@ does not see are listed in the specification ("Where requests meet").
      - The arm is withdrawn and the new schedule is latched at the next arm. An ``ack`` that
        rises during the withdrawal belongs to a window that is captured with the schedule of its
        own arm.
-   * - a schedule write and the next arm
-     - The sequencer does not arm while a schedule write settles (four memory cycles after the
-       write), so an arm does not take a half-checked schedule, except from a write in the cycle
-       of the arm decision (specification, "Weaknesses"). A window already captured keeps the
-       descriptor of its own arm.
+   * - a schedule or ``LOAD_LEN`` write and the next arm, load start or load refusal
+     - The sequencer takes none of the three while a schedule write settles, from the cycle of the
+       write until four memory cycles after it, or in the cycle of a ``LOAD_LEN`` write and the one
+       after. An arm or a load therefore starts with exactly the schedule and length that passed
+       its check, and a write that meets a pending load is judged either by the refusal or by the
+       load, never by neither. A window already captured keeps the descriptor of its own arm.
    * - a ``FREQ_OFS01`` or ``FREQ_OFS23`` write and an occasion
      - The offsets are latched at arm, or when a load starts, and travel in the descriptor, so a
        write while armed, during capture or during either replay pass changes nothing in that

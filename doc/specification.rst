@@ -1136,8 +1136,9 @@ and link. While a sweep or memory test runs the bridge is not ready: it neither 
 load, it withdraws an arm it holds, and its ticks are busy drops even with the link unlocked. With
 training required the sequencer holds back the arm until the flag is set, so the occasions in
 between are untrained drops. A window armed before the flag fell is captured as usual. The flag
-comes from the link through a two-flop synchronizer, and every arm and every load start latches it
-into the descriptor as ``trained``, which the core copies into bit 6 of the flags of each grid.
+comes from the link through a two-flop synchronizer, and every arm and every load start latches
+its value in the cycle of the decision into the descriptor as ``trained``, which the core copies
+into bit 6 of the flags of each grid.
 A scan that completes between the arm and the first frame of the window leaves the flag clear in
 that window's grids (the ``link_reacquire`` scenario).
 
@@ -1161,7 +1162,7 @@ Sequencer
      - valid load request, host crossing up, channels idle and bridge ready: ``LOAD``. Invalid
        load: refuse. Schedule enabled and valid, copy valid, channels idle, arm state ``00``,
        bridge ready, and the link trained if training is required: latch the schedule, raise
-       ``arm_req``, ``ARMED``
+       ``arm_req``, ``ARMED``. None of the three while a schedule or ``LOAD_LEN`` write settles
    * - ``ARMED`` (2)
      - ``ack``: lower ``arm_req``, ``CAPTURE``. Load request, schedule write, enable cleared, bridge
        not ready or armed tick timed out: lower ``arm_req``, ``WITHDRAW``
@@ -3432,9 +3433,12 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        mid-replay, the window model's counterexamples as directed cases (withdrawal sweep, link and
        memory resets around the arm and inside a window), a memory reset across a marker, two
        link drops in one cycle and in consecutive cycles, a host reset during a load at ``M`` of
-       1, 2, 4 and 8 (``DROP_RESET`` +``M``, one load start) and without a load, ``HOST_DROPS`` against the drop
-       counters in every case, handshake assertions on every arm and withdrawal, the timing copy's
-       trail at every load and frame, burst buffer address clashes, no unknown control output
+       1, 2, 4 and 8 (``DROP_RESET`` +``M``, one load start) and without a load, a ``SCHED_CTRL`` or
+       ``LOAD_LEN`` write swept cycle by cycle across a load start and an arm decision (each try
+       refused, or started with the fields its check read, both outcomes seen), the trained flag
+       falling at the arm decision, ``HOST_DROPS`` against the drop counters in every case,
+       handshake assertions on every arm and withdrawal, the timing copy's trail at every load and
+       frame, burst buffer address clashes, no unknown control output
      - tRCD of 2, ``RD_LAT`` of 6 or 8, gaps not expanded, core reset not cutting the replay. Removed
        one at a time: the overrun and second-``sow`` checks, the withdrawal hold-off, the ``ack``
        during a withdrawal, the ``cap_up`` condition of the arm, each load refusal check, the load
@@ -3442,7 +3446,8 @@ drifting clock, SDRAM models, a USB host and an RGMII peer.
        start. In every run: the length
        check removed, the copy loaded from markers only, the position load
        taken on arrival, SDRAM write data read from the slot being filled, link drops added to
-       ``HOST_DROPS`` bit by bit
+       ``HOST_DROPS`` bit by bit, the load start without the settled check, ``sched_changed``
+       without the write strobe, the trained flag latched a cycle after the decision
    * - ``bash tb/unit/bridge/run.sh`` cases ``sweep``, ``maint_refused``, ``memtest``
      - three sweeps against a board model whose read fails outside set taps (two runs of passing
        taps on chip A, a forced tap in the second run, the working tap failing), each chip's tap
@@ -3806,14 +3811,6 @@ Weaknesses
   the latency part rests on the idle bits putting its first window at the longest of the four
   slips, which holds for the power-up edge of this testbench. It reads ``LNK_STATUS`` after a press
   with the lock bits only, and ``link_latency`` checks the trained flag.
-* The sequencer's arm decision is registered a cycle ahead, and ``sched_changed`` rises a cycle
-  after a schedule write, so a write in the cycle of the decision is not seen by it. The arm can
-  then latch the new period and offset with the old start and length, against the interface's rule
-  that an arm never takes a half-checked schedule. A sweep of write times around an arm in a
-  scratch testbench, not kept, found it at 1 of 32. A load that starts in that cycle is checked
-  against the old schedule in the same way, and the sweep started two loads on a format 2 write.
-* Rewriting ``LOAD_LEN`` while its request is pending can start the load with a length checked a
-  cycle late, for the same reason.
 * A refused load request raises the refusal on two cycles, because the request clears two cycles
   after the decision. The refused bit is set either way, so no register shows it.
 * ``WIN_COUNT`` counts an occasion when its last word is in the replay FIFOs, not when the core has

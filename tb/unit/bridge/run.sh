@@ -21,6 +21,12 @@ bash "$here/mutant.sh" load_replayed_once bridge_seq.v \
   "s/occasion_more <= sched_occasions != 4'd1;/occasion_more <= !can_load \&\& sched_occasions != 4'd1;/" +cases=fdm_host_load & tenth=$!
 bash "$here/mutant.sh" load_start_without_host bridge_seq.v 's/ host_up && !maint_busy;/ !maint_busy;/' \
   +cases=load_host_reset & eleventh=$!
+bash "$here/mutant.sh" load_start_while_settling bridge_seq.v 's/load_request \&\& load_ok \&\& settled_check \&\&/load_request \&\& load_ok \&\&/' \
+  +cases=load_write_race & twelfth=$!
+bash "$here/mutant.sh" schedule_change_a_cycle_late bridge_regs.v 's/assign sched_changed = sched_write || /assign sched_changed = /' \
+  +cases=arm_write_race & thirteenth=$!
+bash "$here/mutant.sh" trained_after_decision bridge_seq.v 's/d_trained <= trained_checked;/d_trained <= lnk_trained;/' \
+  +cases=arm_write_race & fourteenth=$!
 
 iverilog -g2012 "$@" -o "$out/tb_bridge.vvp" -s tb_bridge "$here/tb_bridge.v" "$here/sdram_model.v" \
   "$here/ecp5_io_models.v" "$root/rtl/fpga/sdram_io.v" "$root"/rtl/bridge/*.v "$root"/rtl/common/*.v \
@@ -46,7 +52,7 @@ bash "$here/mutant.sh" link_drop_bits bridge.v "s/{1'd0, drop_link} +/{1'd0, dro
 bash "$here/mutant.sh" format3_on_f1 bridge_regs.v "s/uses_f1 <= wdata_q\[2:1\] == 2'd1;/uses_f1 <= wdata_q[1];/" \
   +cases=format3 & fifth=$!
 
-for job in $first $second $third $fourth $fifth $sixth $seventh $eighth $ninth $tenth $eleventh; do
+for job in $first $second $third $fourth $fifth $sixth $seventh $eighth $ninth $tenth $eleventh $twelfth $thirteenth $fourteenth; do
   wait $job || status=1
 done
 exit $status

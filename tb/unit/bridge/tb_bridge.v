@@ -1377,6 +1377,199 @@ module tb_bridge;
     wait_windows(1);
   end endtask
 
+  // WRITES AT A START DECISION
+  // The start is held back with maint_busy and released k cycles after the racing write's request,
+  // so the write meets the load or arm decision in every cycle from before its strobe to after
+  // its check has settled. Every start must carry the values that its check read.
+  localparam RACE_FIRST = -3, RACE_LAST = 11;
+  localparam [31:0] CTRL_QUIET = CTRL_ON & ~32'd1;
+  localparam [31:0] RACE_OLD = 32'h0000_1119;     // subframe 1, period 2, offset 1, format 0
+  localparam [31:0] RACE_NEW = 32'h0000_322b;     // subframe 2, period 4, offset 3, format 1
+  integer race_started, race_refused;
+
+  // the write takes the bus at fork cycle 4, maint_busy falls at cycle 4 + k
+  task race_release(input [13:0] addr, input [31:0] data, input integer k); begin
+    fork
+      begin repeat (3) @(posedge clk_mem); rb_write(addr, data); end
+      begin repeat (4 + k) @(posedge clk_mem); @(negedge clk_mem); release dut.maint_busy; end
+    join
+  end endtask
+
+  // Either refused with no load, or a format 0 load of 2 frames that takes exactly the file's 8
+  // words and clears its own request.
+  task load_race(input string name, input [13:0] addr, input [31:0] data, input integer k);
+    integer t, d; begin
+    @(negedge clk_mem) force dut.maint_busy = 1'b1;
+    rb_write(A_SCHED_CTRL, CTRL_QUIET);
+    rb_write(A_LOAD_LEN, 2);
+    rb_write(A_LOAD_CTRL, 1);
+    repeat (8) @(posedge clk_mem);
+    race_release(addr, data, k);
+
+    t = 0;
+    while (seq_state != S_LOAD && dut.load_request && t < 40) begin @(posedge clk_mem); t = t + 1; end
+    if (seq_state == S_LOAD) begin
+      race_started = race_started + 1;
+      if (dut.u_seq.d_format !== 2'd0 || dut.u_seq.d_win_len !== 17'd2 || dut.u_seq.d_source !== 1'b1) begin
+        fail({name, ": load started with values its check did not read"});
+        if (errors < 40) $display("   k %0d: format %0d, length %0d", k, dut.u_seq.d_format, dut.u_seq.d_win_len);
+      end
+      d = host_descs;
+      host_expected = host_expected + 1; format_at_load = 2'd0;
+      host_words = 0; host_total = 8;
+      while (host_words < host_total) @(posedge clk_host);
+      t = 0;
+      while (seq_state == S_LOAD && t < 200) begin @(posedge clk_mem); t = t + 1; end
+      if (seq_state == S_LOAD) begin
+        fail({name, ": load still waiting after the file's 8 words"});
+        if (errors < 40) $display("   k %0d: %0d words to go", k, dut.u_seq.load_left);
+        rb_write(A_LOAD_CTRL, 0);
+        host_expected = host_expected - 1;
+      end else begin
+        if (dut.u_seq.load_count != 8) fail({name, ": load did not take exactly 8 words"});
+        rb_read(A_LOAD_CTRL, v);
+        if (v[1:0] !== 2'b00) fail({name, ": load request not cleared at the end of the file"});
+        t = 0;
+        while ((host_descs == d || have_desc || seq_state != S_IDLE) && t < 20000) begin @(posedge clk_mem); t = t + 1; end
+        if (host_descs != d + 1) fail({name, ": no descriptor for the started load"});
+        else if (cur_len != 2) fail({name, ": window length of the started load"});
+      end
+    end else if (!dut.load_request) begin
+      race_refused = race_refused + 1;
+      rb_read(A_LOAD_CTRL, v);
+      if (v[1:0] !== 2'b10) fail({name, ": request cleared but not refused"});
+    end else fail({name, ": load neither started nor refused"});
+  end endtask
+
+  task case_load_write_race; integer e, k; begin
+    e = errors;
+    quiet_bridge;
+    rb_write(A_P2_START_F0, 0); rb_write(A_P2_LEN_F0, 0);
+    host_file = 8'h20; host_rate = 3;
+
+    race_started = 0; race_refused = 0;
+    for (k = RACE_FIRST; k <= RACE_LAST; k = k + 1) load_race("format 2 write", A_SCHED_CTRL, CTRL_QUIET | 32'h4, k);
+    $display("%t format 2 write at a load start: %0d started, %0d refused", $realtime, race_started, race_refused);
+    if (race_started == 0 || race_refused == 0) fail("format 2 sweep did not cross the load decision");
+
+    race_started = 0; race_refused = 0;
+    for (k = RACE_FIRST; k <= RACE_LAST; k = k + 1) load_race("LOAD_LEN 0 write", A_LOAD_LEN, 0, k);
+    $display("%t LOAD_LEN 0 write at a load start: %0d started, %0d refused", $realtime, race_started, race_refused);
+    if (race_started == 0 || race_refused == 0) fail("LOAD_LEN sweep did not cross the load decision");
+
+    rb_write(A_LOAD_CTRL, 0);
+    configure;
+    settle;
+    case_result("load_write_race", e);
+  end endtask
+
+  // ARM FIELDS
+  // Every arm must match the old schedule or, where it is valid, the new one, in every field.
+  reg race_watch = 0, race_new_valid = 0, race_train = 0, race_last_new = 0;
+  reg [31:0] race_old = 0, race_new = 0;
+  integer race_old_arms = 0, race_new_arms = 0;
+  integer race_early, race_late;           // tries armed first with the old schedule, and the others
+  function [63:0] arm_fields(input [31:0] ctrl);
+    reg [18:0] start; reg [4:0] period; reg [3:0] offset; reg [16:0] len;
+    begin
+      start = ctrl[7:4] * 30720;
+      period = 5'd1 << ctrl[10:8];
+      offset = ctrl[15:12] & (period[3:0] - 4'd1);
+      len = ctrl[2:1] == 2'd1 ? W1 : W;
+      arm_fields = {start, period, offset, len, ctrl[2:1], len};
+    end
+  endfunction
+  wire [63:0] arm_latched = {arm_start, arm_period, arm_offset, arm_len, dut.u_seq.d_format, dut.u_seq.d_win_len};
+  always @(posedge clk_mem) if (race_watch && rst_mem_n && arm_req && !arm_req_q) begin
+    if (arm_latched === arm_fields(race_old)) begin
+      race_old_arms = race_old_arms + 1; race_last_new = 0;
+    end else if (race_new_valid && arm_latched === arm_fields(race_new)) begin
+      race_new_arms = race_new_arms + 1; race_last_new = 1;
+    end else begin
+      fail("arm fields not from one valid schedule");
+      if (errors < 40)
+        $display("   start %0d period %0d offset %0d len %0d, descriptor format %0d win_len %0d", arm_start, arm_period,
+                 arm_offset, arm_len, dut.u_seq.d_format, dut.u_seq.d_win_len);
+    end
+    if (race_train && dut.u_seq.d_trained !== 1'b1) fail("arm with training required carries untrained");
+  end
+
+  // The old schedule never ticks in this bench (subframe 1 lies past its radio frame), so a try
+  // ends armed or idle with no window.
+  task arm_race(input integer k); integer old_arms; begin
+    @(negedge clk_mem) force dut.maint_busy = 1'b1;
+    wait_state(S_IDLE);
+    while (code_mem != ARM_IDLE) @(posedge clk_mem);
+    rb_write(A_SCHED_CTRL, race_old);
+    repeat (8) @(posedge clk_mem);
+    old_arms = race_old_arms;
+    race_release(A_SCHED_CTRL, race_new, k);
+    repeat (150) @(posedge clk_mem);
+
+    if (race_old_arms != old_arms) race_early = race_early + 1;
+    else race_late = race_late + 1;
+    if (race_new_valid ? !(seq_state == S_ARMED && race_last_new) : (seq_state != S_IDLE || arm_req)) begin
+      fail(race_new_valid ? "not armed with the new schedule after the write" : "armed after an invalid schedule write");
+      if (errors < 40) $display("   k %0d: state %0d", k, seq_state);
+    end
+  end endtask
+
+  // The trained flag falls j cycles after maint_busy, so an arm decided on the flag's last
+  // trained cycle latches the descriptor a cycle after it fell.
+  task train_race(input integer j); begin
+    @(negedge clk_mem) begin force dut.maint_busy = 1'b1; force dut.trained = 1'b1; end
+    wait_state(S_IDLE);
+    while (code_mem != ARM_IDLE) @(posedge clk_mem);
+    repeat (8) @(posedge clk_mem);
+    fork
+      begin repeat (4) @(posedge clk_mem); @(negedge clk_mem); release dut.maint_busy; end
+      begin repeat (4 + j) @(posedge clk_mem); @(negedge clk_mem); force dut.trained = 1'b0; end
+    join
+    repeat (20) @(posedge clk_mem);
+  end endtask
+
+  task case_arm_write_race; integer e, k, arms; reg trained_before; begin
+    e = errors;
+    quiet_bridge;
+    rb_write(A_WIN_LEN_F0, W); rb_write(A_P2_START_F0, P2S); rb_write(A_P2_LEN_F0, P2L);
+    rb_write(A_WIN_LEN_F1, W1); rb_write(A_P2_START_F1, P2S1); rb_write(A_P2_LEN_F1, P2L1);
+    race_watch = 1; race_old = RACE_OLD;
+
+    // a valid schedule for a valid one
+    race_new = RACE_NEW; race_new_valid = 1; race_early = 0; race_late = 0;
+    for (k = RACE_FIRST; k <= RACE_LAST; k = k + 1) arm_race(k);
+    $display("%t schedule write at an arm: %0d tries armed first with the old schedule, %0d with the new one only",
+             $realtime, race_early, race_late);
+    if (race_early == 0 || race_late == 0) fail("schedule sweep did not cross the arm decision");
+
+    // format 2
+    race_new = RACE_OLD | 32'h4; race_new_valid = 0; race_early = 0; race_late = 0;
+    for (k = RACE_FIRST; k <= RACE_LAST; k = k + 1) arm_race(k);
+    $display("%t format 2 write at an arm: %0d tries armed with the old schedule, %0d not armed",
+             $realtime, race_early, race_late);
+    if (race_early == 0 || race_late == 0) fail("format 2 sweep did not cross the arm decision");
+
+    // training required, flag falling at the decision
+    @(negedge clk_mem) force dut.maint_busy = 1'b1;
+    trained_before = trained_l; trained_l = 1;
+    race_old = RACE_OLD | CTRL_TRAIN; race_new_valid = 0; race_train = 1;
+    wait_state(S_IDLE);
+    rb_write(A_SCHED_CTRL, race_old);
+    arms = race_old_arms;
+    for (k = -2; k <= 3; k = k + 1) train_race(k);
+    $display("%t trained flag falling at an arm: %0d of 6 tries armed", $realtime, race_old_arms - arms);
+    if (race_old_arms == arms || race_old_arms - arms == 6) fail("trained flag sweep did not cross the arm decision");
+
+    @(negedge clk_mem) force dut.maint_busy = 1'b1;
+    wait_state(S_IDLE);
+    race_watch = 0; race_train = 0;
+    release dut.trained; trained_l = trained_before;
+    configure;
+    release dut.maint_busy;
+    settle;
+    case_result("arm_write_race", e);
+  end endtask
+
   // SEVERAL OCCASIONS PER WINDOW
   // The cases below run with a shorter window, and the core model reads every cycle from four
   // occasions up, so that a window of eight spans little more than a radio frame and a tick still
@@ -1770,6 +1963,8 @@ module tb_bridge;
     if (run("sweep")) case_sweep;
     if (run("maint_refused")) case_maint_refused;
     if (run("memtest")) case_memtest;
+    if (run("load_write_race")) case_load_write_race;
+    if (run("arm_write_race")) case_arm_write_race;
     if (run("fdm_windows")) case_fdm_windows;
     if (run("fdm_drops")) case_fdm_drops;
     if (run("fdm_core_cut")) case_fdm_core_cut;
