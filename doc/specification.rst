@@ -3813,6 +3813,9 @@ Weaknesses
   with the lock bits only, and ``link_latency`` checks the trained flag.
 * A refused load request raises the refusal on two cycles, because the request clears two cycles
   after the decision. The refused bit is set either way, so no register shows it.
+* A tick that falls while a schedule write settles takes its drop cause from the old check and
+  its size from the new ``M``, so a write to format 2 a cycle before a tick counts it as busy or
+  link, not as a format drop. Nothing starts on it. Found by reading the RTL, not by a test.
 * ``WIN_COUNT`` counts an occasion when its last word is in the replay FIFOs, not when the core has
   read it. A core reset in those last microseconds leaves that occasion counted as served with no
   grid, and the cut adds ``M - n`` for the occasions after it. A ``replay_over`` in the cycle the
