@@ -76,6 +76,56 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ## Status
 
+### Load and arm start on a settled check
+
+The RTL is that of commit 0823eb4. Its bridge sequencer takes a load start, a load refusal or an
+arm only while no write to the schedule words or `LOAD_LEN` is settling, so a start latches the
+format, lengths and second pass that its check read, and the descriptor takes the trained flag of
+the decision's cycle. Before it, a write in the one or two cycles before a start could give a
+format 2 load, a load of length 0 that never ended, or an arm with mixed fields. The figures below
+come from runs at 0823eb4 or at later commits with the same RTL, each named with its run.
+
+#### Met
+
+* The bridge cases `load_write_race` and `arm_write_race` (unit step) sweep a `SCHED_CTRL` write
+  to format 2, a `LOAD_LEN` write of 0 and a schedule change across the start decision, 15 write
+  times each, and the trained flag falling at an arm. Every try is refused or starts with the
+  fields its check read, and both outcomes occur (5 loads started and 10 refused per sweep). On
+  the sequencer of bb2f22d both cases fail: loads start with format 2 or length 0 and keep
+  waiting, two arms carry mixed fields and one an untrained flag. Three planted faults (the settled
+  check removed from the load start, the write strobe removed from `sched_changed`, the trained
+  flag latched a cycle late) are caught. `tb/unit/bridge/run.sh` passes with all 14 planted faults
+  caught.
+* Layout (`runs/pnr/run16.md`, 0823eb4): `make pnr-seeds` passes, and all four seeds meet every
+  clock and hold, each placed by the static placer in 450 to 560 s (seed 1: link 142.05, memory
+  133.58, core 67.44, host 85.87, Ethernet TX 150.69 and RX 172.74 MHz; memory 122.96 to
+  133.58 MHz over the four). The crossing check with its routed bounds passes on every seed
+  (1,136 endpoints through the 24 rows), and so do the SDRAM I/O budgets and the I/O cell check.
+* `make pack` passes (23 s) and `make netlist-smoke` passes (1,462 s) in the same clone. Packed,
+  45,976 LUTs, 160 EBR and 108 multipliers.
+* The full set on this RTL: all 61 scenarios pass (`make sim-full` at six jobs in a clean clone
+  of 0823eb4, 5,996 s). `make rates`, `make coverage` and the extended `make link-latency` were
+  not run.
+* CI: a clean clone of b2487ee ran `.ci/run` with an empty HOME and passed in 1,307 s beside the
+  full set, not on an idle machine (`runs/tb/ci_time.md`).
+
+#### Open
+
+* Seed 3 meets `clk_mem` by 0.07 % (122.96 MHz against 122.88). Its worst path, like seed 1's,
+  is channel B's next-command choice in the SDRAM controller, not the mended terms.
+* Run 16 set `PLACE_TIMEOUT` to 1,200 s instead of the default 2,700 s. No seed came near it,
+  and the stall of runs 14 and 15 did not occur on this netlist, but nothing prevents it.
+* A refused load still raises the refusal on two cycles, and a tick that falls while a schedule
+  write settles takes its drop cause from the old check (a format 2 write a cycle before a tick
+  counts it as busy or link). Neither starts anything, and neither was changed here. The second
+  was found by reading the RTL, not by a test.
+* The race cases force `maint_busy` and the synchronized trained flag and probe the sequencer's
+  fields, and their arms never tick. The top-level path of the fault (a tap move, then
+  `LOAD_CTRL` and the racing write in one USB transfer) was not run as a scenario, and writes of
+  `WIN_LEN` or the second-pass words at a decision are not swept.
+* The open items of the section below stand, except the schedule write and `LOAD_LEN` races,
+  which this section closes.
+
 ### Design mends after release 1.4
 
 Commit f746032 mends six faults of release 1.4, each at its cause and each with a test in the
@@ -145,10 +195,9 @@ its run. Later commits write this status and the run records.
 * The Ethernet TX release after a PHY reset rests on the ECP5 PLL dropping and regaining lock by
   itself when its reference stops and returns, as the cell model does. No vendor statement of it
   was checked, and the first board must confirm it.
-* Found and not mended here (specification, "Weaknesses"): a schedule write in the cycle of the
-  sequencer's arm decision can give an arm with mixed old and new fields, or a load checked
-  against the old schedule; a `LOAD_LEN` rewrite while pending has the same race; a refused load
-  raises the refusal on two cycles. A list with pass 1 entries and no second pass drops a
+* Found and not mended here (specification, "Weaknesses"): a refused load raises the refusal on
+  two cycles (the schedule write and `LOAD_LEN` races listed here before are mended in 0823eb4,
+  see the section above). A list with pass 1 entries and no second pass drops a
   misordered occasion without `list_error`, because the entry behind is never read.
 * CI time was measured only beside other runs (1,521 and 1,771 s), not on an idle machine against
   the 20-minute aim.

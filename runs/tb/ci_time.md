@@ -71,3 +71,13 @@ None ran on an idle machine, so the 20-minute aim is not measured for these comm
 commits add three CI scenarios (`phy_reset` 162 s, `phy_reset_start` 159 s and
 `fdm_load_host_reset` 266 s, each alone), the core testbench's scenario 5 (about 150 s) and 120
 jitter scans to the link training step (about 35 s).
+
+## After the settled start check
+
+| Run | Commit | Time | Beside it |
+|---|---|---|---|
+| `.ci/run`, clean clone, empty HOME, the two race cases and three planted faults in the bridge testbench | b2487ee | 1,307 s (21 min 47 s), rc 0 | the full set at six jobs (load about 7) |
+
+The bridge testbench took 770 s in this run (379 s in the 6939db3 run). Its three new planted
+faults run beside the others, and the two cases add about 2 s of simulation. The run was not made
+on an idle machine.
