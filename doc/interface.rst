@@ -2043,8 +2043,8 @@ does not see are listed in the specification ("Where requests meet").
        own arm.
    * - a schedule or ``LOAD_LEN`` write and the next arm, load start or load refusal
      - The sequencer takes none of the three while a schedule write settles, from the cycle of the
-       write until four memory cycles after it, or in the cycle of a ``LOAD_LEN`` write and the one
-       after. An arm or a load therefore starts with exactly the schedule and length that passed
+       write until four memory cycles after it, and starts or refuses no load in the cycle of a
+       ``LOAD_LEN`` write and the one after. An arm or a load therefore starts with exactly the schedule and length that passed
        its check, and a write that meets a pending load is judged either by the refusal or by the
        load, never by neither. A window already captured keeps the descriptor of its own arm.
    * - a ``FREQ_OFS01`` or ``FREQ_OFS23`` write and an occasion

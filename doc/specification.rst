@@ -1162,7 +1162,8 @@ Sequencer
      - valid load request, host crossing up, channels idle and bridge ready: ``LOAD``. Invalid
        load: refuse. Schedule enabled and valid, copy valid, channels idle, arm state ``00``,
        bridge ready, and the link trained if training is required: latch the schedule, raise
-       ``arm_req``, ``ARMED``. None of the three while a schedule or ``LOAD_LEN`` write settles
+       ``arm_req``, ``ARMED``. None of the three while a schedule write settles, and no load start
+       or refusal while a ``LOAD_LEN`` write settles
    * - ``ARMED`` (2)
      - ``ack``: lower ``arm_req``, ``CAPTURE``. Load request, schedule write, enable cleared, bridge
        not ready or armed tick timed out: lower ``arm_req``, ``WITHDRAW``

@@ -371,9 +371,9 @@ module bridge_seq #(
     // load_ok, so at most one of them is set.
     // A start latches the schedule, the load length and the trained flag in the cycle after its
     // decision, while its check (sched_valid, load_ok) reads them up to four cycles earlier. So no
-    // start and no refusal is decided while sched_changed or load_len_changed is set, which covers
-    // a write from its strobe until the check has settled, and the trained flag is taken from the
-    // decision's cycle.
+    // start and no refusal is decided while sched_changed is set, nor a load start or refusal while
+    // load_len_changed is set. Each covers a write from its strobe until the check has settled. The
+    // trained flag is taken from the decision's cycle.
     wire untrained = sched_train && !lnk_trained;      // training required and missing
     wire channels_idle = fill_idle_a && fill_idle_b && replay_idle_a && replay_idle_b;
     wire settled_check = !sched_changed && !load_len_changed;

@@ -78,7 +78,8 @@ Outside CI, each of these rebuilds its results from the committed files:
 
 ### Load and arm start on a settled check
 
-The RTL is that of commit 0823eb4. Its bridge sequencer takes a load start, a load refusal or an
+The RTL is that of commit 0823eb4, with a comment of `bridge_seq.v` reworded later (the
+synthesized netlist is byte-identical). Its bridge sequencer takes a load start, a load refusal or an
 arm only while no write to the schedule words or `LOAD_LEN` is settling, so a start latches the
 format, lengths and second pass that its check read, and the descriptor takes the trained flag of
 the decision's cycle. Before it, a write in the one or two cycles before a start could give a
