@@ -107,11 +107,13 @@ come from runs at 0823eb4 or at later commits with the same RTL, each named with
 * The full set on this RTL: all 61 scenarios pass (`make sim-full` at six jobs in a clean clone
   of 0823eb4, 5,996 s). `make rates`, `make coverage` and the extended `make link-latency` were
   not run.
-* CI: a clean clone of b2487ee ran `.ci/run` with an empty HOME and passed in 1,307 s beside the
-  full set, not on an idle machine (`runs/tb/ci_time.md`).
+* CI: clean clones ran `.ci/run` with an empty HOME and passed, b2487ee in 1,307 s beside the
+  full set and df45508 in 1,509 s on an otherwise idle machine (`runs/tb/ci_time.md`).
 
 #### Open
 
+* CI takes 1,509 s (25 min 9 s) on an idle machine at df45508, against the 20-minute aim. The
+  longest steps are `link_skew` (906 s) and the bridge testbench (810 s), run side by side.
 * Seed 3 meets `clk_mem` by 0.07 % (122.96 MHz against 122.88). Its worst path, like seed 1's,
   is channel B's next-command choice in the SDRAM controller, not the mended terms.
 * Run 16 set `PLACE_TIMEOUT` to 1,200 s instead of the default 2,700 s. No seed came near it,

@@ -77,7 +77,10 @@ jitter scans to the link training step (about 35 s).
 | Run | Commit | Time | Beside it |
 |---|---|---|---|
 | `.ci/run`, clean clone, empty HOME, the two race cases and three planted faults in the bridge testbench | b2487ee | 1,307 s (21 min 47 s), rc 0 | the full set at six jobs (load about 7) |
+| `.ci/run`, clean clone, empty HOME, documents and a reworded comment since b2487ee | df45508 | 1,509 s (25 min 9 s), rc 0 | nothing |
 
-The bridge testbench took 770 s in this run (379 s in the 6939db3 run). Its three new planted
-faults run beside the others, and the two cases add about 2 s of simulation. The run was not made
-on an idle machine.
+The bridge testbench took 770 s in the first run and 810 s in the second (379 s in the 6939db3
+run). Its three new planted faults run beside the others, and the two cases add about 2 s of
+simulation. The second run had the machine to itself and took 1,509 s, so the 20-minute aim is
+missed by about 5 minutes. Its longest steps were `link_skew` 906 s, the bridge testbench 810 s,
+`sdram_sweep` 748 s and `mem_reset` 608 s, all side by side. Nothing was changed for it here.
