@@ -21,6 +21,7 @@ module tb_bridge;
                     A_MEMTEST_CTRL = 14'h028, A_MEMTEST_FIRST = 14'h029, A_MEMTEST_LAST = 14'h02a,
                     A_MEMTEST_FAIL = 14'h02b, A_MEMTEST_DIFF = 14'h02c;
   localparam [31:0] CTRL_ON = 32'h0000_0009;      // enable, format 0, bank 1, subframe 0, every radio frame
+  localparam [31:0] CTRL_QUIET = CTRL_ON & ~32'd1;  // the same schedule, disabled
   localparam [31:0] CTRL_TRAIN = 32'h0000_0800;   // require training
   localparam [10:0] BAND = 11'h123;
   localparam [3:0] S_IDLE = 1, S_ARMED = 2, S_WITHDRAW = 3, S_CAPTURE = 4, S_DESC = 6, S_DESC_WAIT = 7,
@@ -1004,7 +1005,7 @@ module tb_bridge;
     settle; snapshot;
     for (i = 0; i < 6; i = i + 1) begin
       lead = 13 + 2 * i;                      // link cycles from the enable write to the occasion edge
-      rb_write(A_SCHED_CTRL, CTRL_ON & ~32'd1);
+      rb_write(A_SCHED_CTRL, CTRL_QUIET);
       k = (lead + 3) / 4;
       wait_frame(MARKER_FRAMES - k);
       repeat (4 * k - lead) @(posedge clk_link);
@@ -1236,7 +1237,7 @@ module tb_bridge;
   // The schedule is switched off so the sequencer stays in IDLE, and switched on again after.
   task quiet_bridge; integer t; begin
     settle;
-    rb_write(A_SCHED_CTRL, CTRL_ON & ~32'd1);
+    rb_write(A_SCHED_CTRL, CTRL_QUIET);
     t = 0;
     while (t < 100) begin @(posedge clk_mem); t = (seq_state == S_IDLE) ? t + 1 : 0; end
   end endtask
@@ -1382,7 +1383,6 @@ module tb_bridge;
   // so the write meets the load or arm decision in every cycle from before its strobe to after
   // its check has settled. Every start must carry the values that its check read.
   localparam RACE_FIRST = -3, RACE_LAST = 11;
-  localparam [31:0] CTRL_QUIET = CTRL_ON & ~32'd1;
   localparam [31:0] RACE_OLD = 32'h0000_1119;     // subframe 1, period 2, offset 1, format 0
   localparam [31:0] RACE_NEW = 32'h0000_322b;     // subframe 2, period 4, offset 3, format 1
   integer race_started, race_refused;
